@@ -1,0 +1,558 @@
+BCW search board interface
+==========================
+
+This document describes what the host, the board controller and the board's
+own pins see: the link formats in both directions, the job and result records,
+the SPI register map and the top-level ports. The behaviour behind them is in
+the BCW search board specification. Field layouts are given with bit 0 as the
+least significant bit, and every multi-byte field is little-endian.
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Standard
+     - Clock
+     - Function
+   * - ``rx_clk_p`` / ``rx_clk_n``
+     - in
+     - 1 pair
+     - LVDS25
+     - own
+     - Forwarded 300 MHz clock, centred in the data eye
+   * - ``rx_data_p`` / ``rx_data_n``
+     - in
+     - 12 pairs
+     - LVDS25
+     - ``rx_clk``
+     - Host-to-board lanes, 600 Mb/s DDR each
+   * - ``tx_clk_p`` / ``tx_clk_n``
+     - out
+     - 1 pair
+     - LVDS25
+     - own
+     - Forwarded 300 MHz clock, centred in the data eye
+   * - ``tx_data_p`` / ``tx_data_n``
+     - out
+     - 2 pairs
+     - LVDS25
+     - ``tx_clk``
+     - Board-to-host lanes, 600 Mb/s DDR each
+   * - ``osc_25m``
+     - in
+     - 1
+     - LVCMOS25
+     - own
+     - 25 MHz oscillator, PLL reference
+   * - ``spi_sclk``
+     - in
+     - 1
+     - LVCMOS33
+     - own
+     - SPI clock from the board controller, 10 MHz or less
+   * - ``spi_cs_n``
+     - in
+     - 1
+     - LVCMOS33
+     - ``spi_sclk``
+     - SPI chip select, active low
+   * - ``spi_mosi``
+     - in
+     - 1
+     - LVCMOS33
+     - ``spi_sclk``
+     - SPI data in
+   * - ``spi_miso``
+     - out
+     - 1
+     - LVCMOS33
+     - ``spi_sclk``
+     - SPI data out, high impedance while ``spi_cs_n`` is high
+   * - ``irq_n``
+     - out
+     - 1
+     - LVCMOS33
+     - async
+     - Interrupt to the board controller, open drain, active low
+   * - ``rst_n``
+     - in
+     - 1
+     - LVCMOS33
+     - async
+     - Board reset, active low
+
+Each LVDS pair is one port of the top level (``rx_clk``, ``rx_data[11:0]``,
+``tx_clk``, ``tx_data[1:0]``) placed on the pair's true pin. The complement
+pin is implied by the LVDS25 standard. The configuration flash uses the
+dedicated configuration pins and is not a port of the design.
+
+Host-to-board link
+------------------
+
+Lanes and link words
+~~~~~~~~~~~~~~~~~~~~
+
+Each of the 12 lanes carries 600 Mb/s, double data rate on the 300 MHz
+forwarded clock, with no line code. The receiver deserializes four bits per
+lane per 150 MHz word clock. Lane ``L`` supplies bits ``4L+3..4L`` of a 48-bit
+link word, and the bit received first on a lane is the lowest of its four.
+
+Training
+~~~~~~~~
+
+During training the host sends the same 16-nibble sequence on every lane,
+repeated without a gap::
+
+   0 F 0 F 0 F 0 F 0 F 0 F 1 3 7 E
+
+Each nibble is sent least significant bit first. A lane is bit-aligned when
+its received nibbles alternate between 0 and F, and word-aligned when the
+nibble ``E`` is found. Lanes are deskewed so that ``E`` arrives on all 12 lanes
+in the same link word. The receiver tolerates up to three link words of skew
+between lanes. The host trains after power-up and whenever the board asks for
+it with a link status record, for at least 2,048 link words, and then sends an
+alignment marker followed by framed traffic.
+
+Alignment markers
+~~~~~~~~~~~~~~~~~
+
+Framed traffic starts with an alignment marker, and a marker is inserted every
+4,096 link words after that, counting the marker. Markers are removed by the
+receiver before packets are parsed, so a packet may span a marker.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:0
+     - ``0x5A3C96E1``
+   * - 47:32
+     - The host's last issued job number
+
+The receiver declares the framing lost when a marker is missing at its
+position, and regains it after two markers 4,096 words apart.
+
+Packets
+~~~~~~~
+
+A packet is a header word, ``LENGTH`` payload words and a CRC word. An all-zero
+word outside a packet is idle and is skipped.
+
+.. list-table:: Header word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 47:44
+     - ``TYPE``
+   * - 43:32
+     - Reserved, zero
+   * - 31:16
+     - ``SEQ``, packet sequence number, incremented by one for every packet
+   * - 15:0
+     - ``LENGTH``, payload words
+
+The CRC word carries in bits 31:0 the CRC-32 of the header and payload words,
+and zero in bits 47:32. The CRC uses the polynomial 0x04C11DB7, reflected,
+with an initial value of 0xFFFFFFFF and a final inversion, as Ethernet does.
+Each 48-bit word is fed as six bytes, least significant byte first.
+
+.. list-table:: Packet types
+   :header-rows: 1
+
+   * - ``TYPE``
+     - Packet
+     - Payload
+   * - 0x0
+     - Idle
+     - None. The whole word is zero and has no CRC word.
+   * - 0x1
+     - Picture start
+     - One word: bits 15:0 picture width, 31:16 picture height, 32 low delay,
+       47:40 picture number
+   * - 0x2
+     - CTU samples
+     - Word 0: bits 7:0 CTU column, 15:8 CTU row. Then the 128 by 128
+       original samples in raster order, packed.
+   * - 0x3
+     - Window column group
+     - Word 0: bit 0 list, bits 15:8 group number ``G``, 23:16 CTU row. Then
+       ``ROWS`` rows of the 24 columns ``24G`` to ``24G+23``, row by row,
+       packed.
+   * - 0x4
+     - Jobs
+     - 1 to 64 job records of four words each
+   * - 0x5
+     - CTU end
+     - One word: bits 7:0 CTU column, 15:8 CTU row, 31:16 number of jobs in
+       the CTU
+
+Samples are packed as a bit stream of 10-bit values, the first sample in bits
+9:0 of the first word, 24 samples to five words. The last group of a packet is
+padded with zero samples to a whole five words, so a CTU payload is 3,415
+words after word 0 and a column group payload is ``5 * ROWS`` words after word
+0. ``ROWS`` is 208 in the first release and 224 in the second. Row ``i`` of a
+column group is picture row ``clamp(128 * CTU row - ROWS / 2 + 64 + i)``,
+clamped to the picture, so the host pads the window vertically and the board
+pads it horizontally. CTU samples beyond the picture's right or bottom edge
+are don't-care.
+
+Job record
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Field
+   * - 0
+     - 15:0
+     - Job number
+   * - 0
+     - 31:16
+     - CU x, in picture samples
+   * - 0
+     - 47:32
+     - CU y, in picture samples
+   * - 1
+     - 3:0
+     - log2 of the CU width, 2 to 7
+   * - 1
+     - 7:4
+     - log2 of the CU height, 2 to 7
+   * - 1
+     - 9:8
+     - Parameter set
+   * - 1
+     - 15:10
+     - Reserved, zero
+   * - 1
+     - 31:16
+     - List 0 vector x
+   * - 1
+     - 47:32
+     - List 0 vector y
+   * - 2
+     - 15:0
+     - List 1 vector x
+   * - 2
+     - 31:16
+     - List 1 vector y
+   * - 2
+     - 47:32
+     - List 0 predictor x
+   * - 3
+     - 15:0
+     - List 0 predictor y
+   * - 3
+     - 31:16
+     - List 1 predictor x
+   * - 3
+     - 47:32
+     - List 1 predictor y
+
+Vectors and predictors are signed, in quarter samples. The CU lies inside the
+picture and inside the CTU named by the last CTU samples packet, its position
+is a multiple of 4, and its shape is one that VVC can bi-predict (not 4 by 4,
+4 by 8 or 8 by 4). Job numbers increase by one from job to job, modulo 65,536.
+The low-delay flag of the current picture start packet selects the indices
+that are tested.
+
+Sending order and credits
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each CTU the host sends, in this order: the column groups of both lists
+that the CTU needs and that have not been sent in this CTU row, the CTU
+samples, its job packets and a CTU end packet. A CTU at column ``c`` needs the
+groups that overlap picture columns ``128c - 72`` to ``128c + 199``. The first
+CTU of a row starts a new set of groups.
+
+The board keeps each list's groups in a ring of 18 slots of 24 columns. Group
+``G`` of a CTU row goes to slot ``(S + G) mod 18``, where ``S`` is the number
+of groups of that list received before the row's group 0, so the last groups
+of one row and the first groups of the next never share a slot. The host sends
+a row's groups in increasing order from group 0. It may send a column group of
+a list only while fewer than 18 groups of that list are held by the board, and a CTU samples packet only while fewer
+than two CTUs are held. The board returns running totals of freed groups and
+CTUs in credit records, so a lost record is repaired by the next one. A CTU is
+freed when its last result has been queued for transmission. The groups of a
+list that no later CTU of the row needs are freed with it, and every group of
+the row is freed with the row's last CTU.
+
+Board-to-host link
+------------------
+
+The board sends 600 Mb/s on each of two lanes with a forwarded 300 MHz clock.
+Lane 0 carries bits 3:0 and lane 1 bits 7:4 of an 8-bit link byte, one byte
+per 150 MHz word clock, first bit lowest. After its reset and on a retrain
+request from the host the transmitter sends the training sequence for 2,048
+bytes. Then it sends records, with zero bytes between them.
+
+A record is 24 bytes. Byte 0 is 0xA5, byte 1 the record type, bytes 2 to 19
+the payload and bytes 20 to 23 the CRC-32 of bytes 1 to 19, computed as on the
+host link.
+
+.. list-table:: Result record, type 0x01
+   :header-rows: 1
+
+   * - Bytes
+     - Field
+   * - 2-3
+     - Job number
+   * - 4
+     - Status flags
+   * - 5
+     - Best BCW index, 0 to 4
+   * - 6-7
+     - List 0 vector x
+   * - 8-9
+     - List 0 vector y
+   * - 10-11
+     - List 1 vector x
+   * - 12-13
+     - List 1 vector y
+   * - 14-17
+     - Cost
+   * - 18
+     - Parameter set
+   * - 19
+     - Reserved, zero
+
+.. list-table:: Status flags
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Meaning
+   * - 0
+     - ``OUT_OF_WINDOW``
+     - A start vector puts the CU outside the search window. No search was
+       run. The vectors are returned as received, the index is 0 and the
+       cost is 0xFFFFFFFF.
+   * - 1
+     - ``LINK_LOSS``
+     - The descriptor, or data that the job needs, was lost on the link.
+       Vectors are returned as received where the descriptor arrived and are
+       zero otherwise. The index is 0 and the cost 0xFFFFFFFF.
+   * - 2
+     - ``CORE_RESET``
+     - The job was discarded by a core reset. Fields as for ``LINK_LOSS``.
+
+.. list-table:: Link status record, type 0x02
+   :header-rows: 1
+
+   * - Bytes
+     - Field
+   * - 2
+     - Cause: 1 forwarded clock lost, 2 framing lost, 3 CRC error, 4 link up,
+       5 retrain request
+   * - 3-4
+     - Last job number received intact
+   * - 5-6
+     - Host's last issued job number from the latest marker
+   * - 7-19
+     - Reserved, zero
+
+.. list-table:: Credit record, type 0x03
+   :header-rows: 1
+
+   * - Bytes
+     - Field
+   * - 2-3
+     - List 0 column groups freed, running total
+   * - 4-5
+     - List 1 column groups freed, running total
+   * - 6-7
+     - CTUs freed, running total
+   * - 8-9
+     - Jobs received, running total
+   * - 10
+     - Credit epoch, incremented when the totals restart after a relock or a
+       core reset
+   * - 11-19
+     - Reserved, zero
+
+A credit record is sent whenever a total changes and at least every 1,024
+word clocks.
+
+SPI register bus
+----------------
+
+The board controller is the SPI master, in mode 0, most significant bit
+first, at 10 MHz or less. A transfer is an 8-bit command, a 16-bit byte
+address and 32 bits of data, with ``spi_cs_n`` held low throughout. Command
+0x02 writes, command 0x03 reads, and the read data are driven on ``spi_miso``
+during the last 32 bits. Registers are 32 bits wide, addresses are multiples
+of four, reads of unused addresses return zero and writes to them are
+ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x42435701
+     - Design identifier
+   * - 0x004
+     - ``IMAGE``
+     - RO
+     - see fields
+     - 0 fallback image running, 15:8 release (1 for 208 window rows, 2 for
+       224)
+   * - 0x008
+     - ``CONTROL``
+     - RW
+     - 0x00000001
+     - 0 core enable, 1 request retrain, 2 interrupt on link status
+   * - 0x00C
+     - ``DOMAIN_RESET``
+     - W1S
+     - 0
+     - 0 receive, 1 transmit, 2 core. Reads show the resets in progress.
+   * - 0x010
+     - ``STATUS``
+     - RO
+     - 0
+     - 0 PLL locked, 1 forwarded clock active, 2 lanes aligned, 3 framed,
+       4 transmitter up
+   * - 0x014
+     - ``IRQ_STATUS``
+     - W1C
+     - 0
+     - 0 link status record sent, 1 flagged result sent
+   * - 0x018
+     - ``IRQ_ENABLE``
+     - RW
+     - 0
+     - As ``IRQ_STATUS``
+   * - 0x020
+     - ``JOBS_RECEIVED``
+     - RO
+     - 0
+     - Job descriptors received intact
+   * - 0x024
+     - ``RESULTS_SENT``
+     - RO
+     - 0
+     - Result records sent
+   * - 0x028
+     - ``RESULTS_FLAGGED``
+     - RO
+     - 0
+     - Result records with any status flag set
+   * - 0x02C
+     - ``CRC_ERRORS``
+     - RO
+     - 0
+     - Packets dropped for a bad CRC
+   * - 0x030
+     - ``FRAMING_LOSSES``
+     - RO
+     - 0
+     - Framing losses
+   * - 0x034
+     - ``CLOCK_LOSSES``
+     - RO
+     - 0
+     - Forwarded clock losses
+   * - 0x038
+     - ``RELOCKS``
+     - RO
+     - 0
+     - Completed relocks
+   * - 0x03C
+     - ``PORT_BUSY``
+     - RO
+     - 0
+     - Core cycles in which a window read port was busy, either list
+   * - 0x040
+     - ``CORE_CYCLES``
+     - RO
+     - 0
+     - Core cycles counted since the last core reset
+   * - 0x0F0
+     - ``PARAM_COMMIT``
+     - W1S
+     - 0
+     - Bit ``s`` copies parameter set ``s`` to the core
+   * - 0x100 + 0x20s
+     - ``LAMBDA``
+     - RW
+     - 0x00000040
+     - 15:0 lambda of set ``s``, four fraction bits
+   * - 0x104 + 0x20s
+     - ``MVD_BITS0``
+     - RW
+     - 0x07050301
+     - Bits for vector difference classes 0 to 3, one byte each
+   * - 0x108 + 0x20s
+     - ``MVD_BITS1``
+     - RW
+     - 0x0F0D0B09
+     - Classes 4 to 7
+   * - 0x10C + 0x20s
+     - ``MVD_BITS2``
+     - RW
+     - 0x17151311
+     - Classes 8 to 11
+   * - 0x110 + 0x20s
+     - ``MVD_BITS3``
+     - RW
+     - 0x1F1D1B19
+     - Classes 12 to 15
+   * - 0x114 + 0x20s
+     - ``IDX_BITS0``
+     - RW
+     - 0x04030201
+     - Bits for BCW indices 0 to 3, one byte each
+   * - 0x118 + 0x20s
+     - ``IDX_BITS1``
+     - RW
+     - 0x00000004
+     - 7:0 bits for BCW index 4
+
+Counters are 32 bits, wrap, and are cleared only by the control domain's
+reset. Each counter read returns a value sampled in the core, receive or
+transmit domain less than 2 µs earlier.
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Parameter register written while jobs use the set
+     - The write changes only the control domain's copy. The core's copy
+       changes on ``PARAM_COMMIT``, which takes effect before the next job
+       that names the set starts and after every job in flight that names it
+       has finished, so each job uses one version of the set.
+   * - ``PARAM_COMMIT`` written again before the previous commit took effect
+     - The later commit carries the latest values. Commits are not queued.
+   * - Two jobs with one job number in flight
+     - Both are searched and both results carry that number. The order of the
+       two results is free.
+   * - Results of one CTU
+     - Returned in completion order, not in job order.
+   * - Column group or CTU sent with no credit
+     - The packet is dropped, counted as a framing loss and reported with a
+       link status record of cause 2. The host must retrain.
+   * - Reset of a domain during a packet or a transfer
+     - See the specification's reset section. No port accepts a transfer
+       while the logic behind it is in reset.
+   * - SPI transfer cut short by ``spi_cs_n``
+     - A write with fewer than 56 bits is ignored. A read has no side effect.
