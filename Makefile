@@ -1,0 +1,75 @@
+# BCW search board: build, test and full-size runs
+
+SHELL := /bin/bash
+export TMPDIR ?= /tmp
+ROWS ?= 208
+SEED ?= 1
+SEEDS ?= 1 2 3 4
+BUILD := build
+
+.PHONY: all test refmodel refmodel-test cases lint unit link-test board-test core-test \
+        top-test icarus-test synth pack check-constraints mutants pnr release model clean
+
+all: test
+
+# bit-exact model and its unit tests
+refmodel:
+	$(MAKE) -C model
+
+refmodel-test: refmodel
+	$(BUILD)/model/test_model
+
+# regenerate the committed short cases and their expected results
+cases: refmodel
+	python3 tools/gen_cases.py --out tests/cases
+
+# lint the whole RTL with the simulation models of the I/O primitives
+lint:
+	tools/lint.sh
+
+unit: refmodel
+	tb/unit/run.sh
+
+link-test:
+	tb/link_rx/run.sh
+
+board-test:
+	tb/board/run.sh
+
+core-test: refmodel
+	tb/core/run.sh
+
+top-test: refmodel
+	tb/top/run.sh ci
+
+icarus-test:
+	tb/icarus/run.sh
+
+synth:
+	ROWS=$(ROWS) flow/synth.sh
+
+pack: synth
+	flow/pack.sh
+
+check-constraints:
+	python3 tools/check_constraints.py constraints/bcw_top.lpf
+
+# planted faults: each must be caught by the checks named in its row
+mutants:
+	python3 tools/mutants.py run tests/mutants.tsv
+
+test: lint refmodel-test unit link-test board-test core-test top-test icarus-test check-constraints pack mutants
+
+# full-size runs, outside CI
+pnr: synth
+	flow/pnr.sh $(SEED)
+
+release:
+	flow/release.sh $(SEEDS)
+
+# protocol models, outside CI
+model:
+	$(MAKE) -C proto
+
+clean:
+	rm -rf $(BUILD)/*

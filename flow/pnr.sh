@@ -1,0 +1,27 @@
+#!/usr/bin/env bash
+# Place and route the whole design on one seed
+set -uo pipefail
+
+seed=${1:?usage: pnr.sh SEED}
+top=${TOP:-bcw_top}
+netlist=${NETLIST:-build/synth/$top.json}
+out=${OUT:-build/pnr/seed$seed}
+mkdir -p "$out"
+[[ -f $netlist ]] || { echo "pnr: missing netlist $netlist" >&2; exit 1; }
+
+# place and route with every clock constrained by the LPF
+echo "pnr: seed $seed, log in $out/nextpnr.log"
+start=$(date +%s)
+nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
+  --json "$netlist" --lpf constraints/bcw_top.lpf \
+  --placer "${PLACER:-static}" --router "${ROUTER:-router2}" --seed "$seed" \
+  --threads "${THREADS:-4}" \
+  --report "$out/report.json" --placed-svg "$out/placed.svg" \
+  --textcfg "$out/$top.config" ${PNR_OPTIONS:-} > "$out/nextpnr.log" 2>&1
+status=$?
+echo "pnr: nextpnr exit $status after $(( $(date +%s) - start )) s"
+
+# summarize timing and utilization whatever the exit status
+python3 tools/pnr_summary.py "$out/nextpnr.log" "$out/report.json" | tee "$out/summary.txt"
+summary=${PIPESTATUS[0]}
+[[ $status -eq 0 && $summary -eq 0 ]]

@@ -1,0 +1,24 @@
+#!/usr/bin/env bash
+# Synthesize the whole design for the LFE5U-85F
+set -euo pipefail
+
+top=${TOP:-bcw_top}
+rows=${ROWS:-208}
+out=${OUT:-build/synth}
+mkdir -p "$out"
+
+# collect sources in file-list order
+mapfile -t sources < <(grep -v '^\s*#' rtl/files.f | sed '/^\s*$/d')
+for source in "${sources[@]}"; do
+  [[ -f $source ]] || { echo "synth: missing source $source" >&2; exit 1; }
+done
+
+echo "synth: $top, window rows $rows, ${#sources[@]} files"
+yosys -l "$out/synth.log" -q -p "
+  read_slang --top $top -DBCW_WINDOW_ROWS=$rows rtl/synth/ecp5_blackboxes.sv ${sources[*]}
+  synth_ecp5 -top $top ${SYNTH_OPTIONS:-} -json $out/$top.json
+  tee -o $out/stat.txt stat
+"
+
+# fail on a design that lost its logic
+python3 tools/synth_summary.py "$out/stat.txt" "$out/synth.log" | tee "$out/summary.txt"
