@@ -1,0 +1,30 @@
+# BCW model build
+
+BUILD ?= ../build/model
+CXX ?= g++
+CXXFLAGS ?= -O2 -std=c++17 -Wall -Wextra
+
+.PHONY: all test clean
+
+all: $(BUILD)/bcw_model $(BUILD)/test_model $(BUILD)/libbcw_model.a
+
+$(BUILD):
+	mkdir -p $@
+
+$(BUILD)/bcw_model.o: bcw_model.cpp bcw_model.hpp | $(BUILD)
+	$(CXX) $(CXXFLAGS) -c $< -o $@
+
+$(BUILD)/libbcw_model.a: $(BUILD)/bcw_model.o
+	ar rcs $@ $^
+
+$(BUILD)/bcw_model: bcw_model_main.cpp $(BUILD)/libbcw_model.a
+	$(CXX) $(CXXFLAGS) $< $(BUILD)/libbcw_model.a -o $@
+
+$(BUILD)/test_model: test_model.cpp $(BUILD)/libbcw_model.a
+	$(CXX) $(CXXFLAGS) $< $(BUILD)/libbcw_model.a -o $@
+
+test: $(BUILD)/test_model
+	$(BUILD)/test_model
+
+clean:
+	rm -f $(BUILD)/bcw_model.o $(BUILD)/libbcw_model.a $(BUILD)/bcw_model $(BUILD)/test_model

@@ -1,0 +1,255 @@
+// Cost section unit testbench
+#include <cstdint>
+#include <cstdio>
+#include <deque>
+#include <memory>
+#include <random>
+#include <string>
+#include <vector>
+
+#include "Vcost_section.h"
+#include "bcw_model.hpp"
+#include "verilated.h"
+
+namespace {
+
+constexpr int LANES = 32;
+constexpr int WEIGHTS[5] = {4, 5, 3, 10, -2};
+constexpr int TARGET_LIMIT = 40920;
+constexpr int PREDICTION_LIMIT = 4092;
+
+struct Tile {
+  int target[LANES];
+  int prediction[LANES];
+};
+
+struct Cu {
+  std::string name;
+  int weight = 4;
+  std::vector<Tile> tiles;
+};
+
+template <size_t Words>
+void put_field(VlWide<Words>& wide, int offset, int width, uint32_t value) {
+  for (int bit = 0; bit < width; ++bit) {
+    int position = offset + bit;
+    uint32_t mask = 1u << (position % 32);
+    if ((value >> bit) & 1u) wide[position / 32] |= mask;
+    else wide[position / 32] &= ~mask;
+  }
+}
+
+class Bench {
+ public:
+  Bench() : top(new Vcost_section) {
+    top->clk = 0;
+    top->rst = 1;
+    top->in_valid = 0;
+    top->eval();
+  }
+
+  // advance one clock and collect the result of the edge
+  void tick() {
+    top->clk = 1;
+    top->eval();
+    if (top->out_valid) collect();
+    top->clk = 0;
+    top->eval();
+    ++cycle;
+  }
+
+  void reset(int cycles) {
+    top->rst = 1;
+    top->in_valid = 0;
+    for (int k = 0; k < cycles; ++k) tick();
+    top->rst = 0;
+  }
+
+  void drive_tile(const Cu& cu, size_t index) {
+    const Tile& tile = cu.tiles[index];
+    top->in_valid = 1;
+    top->in_first = index == 0;
+    top->in_last = index + 1 == cu.tiles.size();
+    top->in_weight = static_cast<uint8_t>(cu.weight & 0x1F);
+    for (int lane = 0; lane < LANES; ++lane) {
+      put_field(top->in_target, lane * 18, 18, static_cast<uint32_t>(tile.target[lane]) & 0x3FFFF);
+      put_field(top->in_pred, lane * 12, 12, static_cast<uint32_t>(tile.prediction[lane]));
+    }
+  }
+
+  void idle() {
+    top->in_valid = 0;
+    top->in_first = 0;
+    top->in_last = 0;
+  }
+
+  // send one CU, with random gaps between tiles when asked
+  void send(const Cu& cu, std::mt19937& random, int gap_percent) {
+    int64_t sum = 0;
+    for (const Tile& tile : cu.tiles)
+      for (int lane = 0; lane < LANES; ++lane) sum += bcw::lane_cost(tile.target[lane], cu.weight, tile.prediction[lane]);
+    expected.push_back({cu.name, sum});
+    for (size_t k = 0; k < cu.tiles.size(); ++k) {
+      while (gap_percent && static_cast<int>(random() % 100) < gap_percent) {
+        idle();
+        tick();
+      }
+      drive_tile(cu, k);
+      tick();
+    }
+    idle();
+  }
+
+  void drain(int cycles) {
+    idle();
+    for (int k = 0; k < cycles; ++k) tick();
+  }
+
+  void collect() {
+    if (expected.empty()) {
+      ++failed;
+      std::printf("  FAIL unexpected result %u at cycle %llu\n", top->out_cost,
+                  static_cast<unsigned long long>(cycle));
+      return;
+    }
+    auto [name, sum] = expected.front();
+    expected.pop_front();
+    if (static_cast<int64_t>(top->out_cost) == sum) {
+      ++passed;
+    } else {
+      ++failed;
+      std::printf("  FAIL %s: got %u, expected %lld\n", name.c_str(), top->out_cost, static_cast<long long>(sum));
+    }
+  }
+
+  void missing() {
+    while (!expected.empty()) {
+      ++failed;
+      std::printf("  FAIL %s: no result\n", expected.front().first.c_str());
+      expected.pop_front();
+    }
+  }
+
+  std::unique_ptr<Vcost_section> top;
+  std::deque<std::pair<std::string, int64_t>> expected;
+  uint64_t cycle = 0;
+  int passed = 0;
+  int failed = 0;
+};
+
+Tile uniform_tile(int target, int prediction) {
+  Tile tile;
+  for (int lane = 0; lane < LANES; ++lane) {
+    tile.target[lane] = target;
+    tile.prediction[lane] = prediction;
+  }
+  return tile;
+}
+
+Tile random_tile(std::mt19937& random, bool extremes) {
+  Tile tile;
+  for (int lane = 0; lane < LANES; ++lane) {
+    if (extremes) {
+      tile.target[lane] = (random() & 1) ? TARGET_LIMIT : -TARGET_LIMIT;
+      tile.prediction[lane] = (random() & 1) ? PREDICTION_LIMIT : 0;
+    } else {
+      tile.target[lane] = static_cast<int>(random() % (2 * TARGET_LIMIT + 1)) - TARGET_LIMIT;
+      tile.prediction[lane] = static_cast<int>(random() % (PREDICTION_LIMIT + 1));
+    }
+  }
+  return tile;
+}
+
+}  // namespace
+
+int main(int argc, char** argv) {
+  Verilated::commandArgs(argc, argv);
+  std::mt19937 random(20240611);
+  Bench bench;
+  bench.reset(4);
+
+  // extreme tiles for every weight
+  std::printf("extreme targets and predictions\n");
+  const int corner_targets[2] = {TARGET_LIMIT, -TARGET_LIMIT};
+  const int corner_predictions[2] = {0, PREDICTION_LIMIT};
+  for (int weight : WEIGHTS) {
+    for (int target : corner_targets) {
+      for (int prediction : corner_predictions) {
+        Cu cu;
+        cu.name = "w " + std::to_string(weight) + " T " + std::to_string(target) + " B " + std::to_string(prediction);
+        cu.weight = weight;
+        cu.tiles.push_back(uniform_tile(target, prediction));
+        bench.send(cu, random, 0);
+      }
+    }
+    for (int k = 0; k < 8; ++k) {
+      Cu cu;
+      cu.name = "w " + std::to_string(weight) + " mixed extremes " + std::to_string(k);
+      cu.weight = weight;
+      for (int t = 0; t < 4; ++t) cu.tiles.push_back(random_tile(random, true));
+      bench.send(cu, random, 0);
+    }
+  }
+  bench.drain(20);
+  std::printf("  %d passed, %d failed\n", bench.passed, bench.failed);
+
+  // largest CU at the largest lane cost
+  std::printf("128x128 CU at the largest lane cost\n");
+  int passed_before = bench.passed, failed_before = bench.failed;
+  {
+    Cu cu;
+    cu.name = "512 tiles of 81,840";
+    cu.weight = 10;
+    cu.tiles.assign(512, uniform_tile(-TARGET_LIMIT, PREDICTION_LIMIT));
+    bench.send(cu, random, 0);
+    cu.name = "512 tiles, w -2";
+    cu.weight = -2;
+    cu.tiles.assign(512, uniform_tile(-TARGET_LIMIT, 0));
+    bench.send(cu, random, 0);
+  }
+  bench.drain(20);
+  std::printf("  %d passed, %d failed\n", bench.passed - passed_before, bench.failed - failed_before);
+
+  // random CUs back to back and with gaps
+  std::printf("random CUs of every tile count\n");
+  passed_before = bench.passed;
+  failed_before = bench.failed;
+  const int tile_counts[] = {2, 4, 8, 16, 32, 64, 128, 256, 512};
+  for (int k = 0; k < 3000; ++k) {
+    Cu cu;
+    cu.name = "random CU " + std::to_string(k);
+    cu.weight = WEIGHTS[random() % 5];
+    int count = tile_counts[random() % 9];
+    if (count > 64 && random() % 4) count = tile_counts[random() % 5];
+    for (int t = 0; t < count; ++t) cu.tiles.push_back(random_tile(random, random() % 8 == 0));
+    bench.send(cu, random, k % 3 == 0 ? 30 : 0);
+    if (k % 500 == 499) std::printf("  %d CUs sent\n", k + 1);
+  }
+  bench.drain(20);
+  std::printf("  %d passed, %d failed\n", bench.passed - passed_before, bench.failed - failed_before);
+
+  // reset in the middle of a CU, then a CU in the first cycle after reset
+  std::printf("reset during a CU\n");
+  passed_before = bench.passed;
+  failed_before = bench.failed;
+  {
+    Cu cu;
+    cu.name = "aborted CU";
+    cu.weight = 5;
+    for (int t = 0; t < 16; ++t) cu.tiles.push_back(random_tile(random, false));
+    for (size_t t = 0; t < 8; ++t) {
+      bench.drive_tile(cu, t);
+      bench.tick();
+    }
+    bench.reset(2);
+    cu.name = "CU right after reset";
+    bench.send(cu, random, 0);
+    bench.drain(20);
+  }
+  std::printf("  %d passed, %d failed\n", bench.passed - passed_before, bench.failed - failed_before);
+
+  bench.missing();
+  bench.top->final();
+  std::printf("%d passed, %d failed\n", bench.passed, bench.failed);
+  return bench.failed ? 1 : 0;
+}
