@@ -165,3 +165,998 @@ two passes of at most 1.75 samples each, and the eight-tap filter reaches
 three samples before and four after, so every read of an accepted job lies
 within 7.5 samples of the range. The stored window adds 8 samples on every
 side.
+
+Targets
+-------
+
+The figures below are the requirements' own and are never eased. Every
+later section is sized against them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Figure
+   * - Random-access rate
+     - 1080p60, bi-predicted CUs covering each picture once, three indices
+       (one below 256 samples), any CU shape down to 8 by 8
+   * - Low-delay rate
+     - 1080p30, five indices
+   * - Search range
+     - Plus or minus 64 samples across, plus or minus 32 rows (40 rows in
+       the second release), with refinement and filter margin
+   * - Host-to-board link
+     - 12 LVDS pairs at 600 Mb/s (7.2 Gb/s raw) and a forwarded clock, left
+       side, 2.5 V
+   * - Board-to-host link
+     - 2 LVDS pairs and a forwarded clock, right side, 2.5 V
+   * - Clocks
+     - 300 MHz and 150 MHz for receive from the forwarded clock, 300 MHz and
+       150 MHz for transmit, 120 MHz core, 50 MHz control, all but the
+       receive pair from a 25 MHz oscillator
+   * - Result latency
+     - A CTU's last result at most 500 µs after that CTU's last job
+   * - Link loss
+     - Affected jobs flagged, relock and resume within 2 ms, no
+       reconfiguration
+   * - Configuration
+     - A fallback image in the flash boots when the production image fails
+   * - Logic
+     - 50,700 LUTs (61% of the 83,640 of the LFE5U-85F), 144 block RAMs and
+       96 multipliers in the requirements' unit table
+   * - Second release
+     - Same rates with the vertical range widened to plus or minus 40 rows
+
+The requirements also quote a link load of about 5.8 Gb/s. That figure does
+not agree with their own rates, so the rates are kept and the load is
+recomputed under `Link bandwidth`_: a random-access 1080p60 stream of 8 by 8
+CUs needs 6.03 Gb/s in the first release and 6.37 Gb/s in the second.
+
+Window
+------
+
+The board holds one reference window per list. A window is a ring of 18
+slots of 24 columns (432 columns) by ``WINDOW_ROWS`` rows, which is 208 rows
+for plus or minus 32 and 224 rows for plus or minus 40. The release is a
+build parameter (``BCW_WINDOW_ROWS``). A CTU at column ``c`` reads picture
+columns ``128c - 72`` to ``128c + 199``, which is the search range of the
+Window check with 8 samples of margin on each side. While the core searches
+one CTU the link loads the next, so the ring holds two CTUs' columns, 400 in
+all. Such a span touches at most 18 groups (when ``128c - 72`` lies 16
+columns into a group), so 18 slots are exactly enough.
+
+Window row ``i`` holds picture row ``clamp(window_top + i)`` with
+``window_top = 128 * ctu_row - WINDOW_ROWS / 2 + 64``. The host clamps rows
+before it sends them, so the board never clamps a row. The board pads
+columns by clamping every column address to ``[0, pic_width - 1]`` before
+the ring mapping, so the host sends every picture column once per CTU row
+and a new row needs no preload. At a row change the last CTU of a row and
+the first CTU of the next each need at most 9 groups of a 1920-column
+picture, which again fills the ring exactly.
+
+The 8-sample margin is tight on the right and at the bottom. Two passes move
+a list by at most 14 quarter samples per axis, and the eight-tap filter
+reads 3 samples before and 4 after the integer position, so the last
+column that the exact evaluator fetches is exactly ``128c + 199`` (the tap
+there has weight 0 for fraction 1). On the left and at the top one sample
+is spare.
+
+A job whose start vectors fail the Window check is not searched and comes
+back flagged ``OUT_OF_WINDOW``, with the vectors as received. Every job
+that passes the check is searched without any further range test, because
+no read of an accepted job can leave the stored window.
+
+Core structure
+--------------
+
+The core runs in the 120 MHz core clock domain. It contains the units below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Copies
+     - Function
+     - Memory
+   * - Core control
+     - 1
+     - Packet parsing, sample unpacking, window and CTU writes, job intake
+       and window check, context table, scheduling, decisions, results,
+       credits
+     - CTU buffers, context and page tables
+   * - Window store
+     - 2, one per list
+     - Ring of column groups, one 8-row by 11-column read per cycle
+     - 64 banks of 512 by 36 bits each
+   * - Refinement group
+     - 2
+     - Moves one list: bilinear stage, cost sections, target builder
+     - Target buffer, 16 pages
+   * - Cost section
+     - 4 in group 0, 5 in group 1
+     - 32 lanes of ``|T - c * B|`` summed per tile and over the CU
+     -
+   * - Exact evaluator
+     - 1, serving both lists
+     - Eight-tap prediction, BCW weighting and SAD of a final vector pair
+     - Multipliers for the large taps
+
+Window store
+~~~~~~~~~~~~
+
+A window store is built from 64 banks: 8 row banks by 8 word banks, each a
+512 by 36 block RAM with one write port and one read port. A word holds three
+samples (column ``3k`` in bits 9:0, ``3k+1`` in 19:10, ``3k+2`` in 29:20).
+Picture column ``x`` lives at ring column ``rc = (x + ring_offset) mod 432``
+and ring word ``w = rc / 3``. Word ``w`` of window row ``i`` sits in row bank
+``i mod 8`` and word bank ``w mod 8`` at address ``(i / 8) * 18 + w / 8``.
+224 rows use 504 of the 512 addresses, so the second release needs no more
+block RAM. A column group is exactly one ring word in each word bank.
+
+One read per cycle per list returns rows ``i0`` to ``i0 + 7`` and picture
+columns ``x0`` to ``x0 + 10``, each column clamped to the picture before the
+ring mapping. Eleven consecutive columns span at most 5 ring words, and 144
+ring words are a multiple of 8, so a read touches 8 row banks by at most 5
+word banks and no bank twice. One read port per bank is therefore enough.
+
+Tiles, target buffers and pages
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A CU with ``W >= 8`` is processed in 8-wide by 4-high tiles and a CU with
+``W = 4`` in 4-wide by 8-high tiles, numbered in raster order. The four
+candidates of a step on one 8 by 4 tile need an 11 by 7 raw block, which one
+window read covers. A 4 by 8 tile needs 7 by 11, which takes two reads, or
+one read per 8 rows when the group keeps a row history along the CU column.
+Because the bilinear weights are separable and only the last stage rounds, a
+4 by 8 tile is handled as the transpose of an 8 by 4 tile, and its
+candidates are mapped back to picture directions.
+
+Each group has a target buffer of 512 tiles by 32 entries by 18 bits (16
+block RAMs), split into 16 pages of 32 tiles. A CU of ``N`` tiles uses
+``ceil(N / 32)`` consecutive pages, which is always a power of two, starting
+at a multiple of that count. A 128 by 128 CU uses all 16.
+
+Groups, sections and contexts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Group 0 moves list 0 and reads window 0. Group 1 moves list 1 and reads
+window 1, and its fifth cost section evaluates the pass-1 centre from the
+same block reads as the first step. A job runs one context per tested
+index. A context runs in this order:
+
+#. Pages for its pass-1 target are taken in group 1.
+#. Group 0 builds the target ``T = 32 * O - c0 * B0`` (list 0 held) into
+   group 1's pages.
+#. Group 1 runs the three steps of pass 1 and returns the candidates'
+   distortions.
+#. Core control applies the rate term, picks the best candidate and applies
+   the stop rule. If the context goes on, it releases the pass's pages at
+   once, takes pages in the other group, and the group that just moved
+   builds the next target there. The next pass runs on the other group.
+#. After the last pass the exact evaluator computes the exact SAD of the
+   final pair, and core control adds the rate term.
+
+When every context of a job has ended, the job's index decision is made and
+its result record is queued. Each group interleaves up to 16 contexts so
+that the decision loop (24 cycles from the last read of a step to the first
+address of the next) never stalls the sections.
+
+A context releases its pass target at the decision, before it asks for
+pages in the other group. It therefore never holds pages in one group while
+it waits for pages in the other, which is what prevents the deadlock of two
+large CUs that each hold all pages of one group (see
+`Buffer ownership model`_). Pages are granted in job order in each group: a
+context never takes pages while a context of an older job waits for pages
+in that group, so a 128 by 128 CU is not starved by a stream of small ones.
+
+A page allocation uses only the pages that were free at the start of the
+cycle. Pages released by a decision become available one cycle later.
+
+Link
+----
+
+Receive
+~~~~~~~
+
+The receiver brings up the host link in three stages. It first aligns each
+lane to the bit (the nibbles alternate between 0 and F) and to the nibble
+(``E`` found), then deskews the 12 lanes by up to three link words so that
+``E`` arrives on all lanes in one word. It then waits for an alignment
+marker. It is framed after two markers 4,096 words apart, and from then on a
+missing marker at its position is a framing loss. A loss of the forwarded
+clock, a framing loss or a CRC error returns the receiver to the first
+stage.
+
+Packets are parsed by ``LENGTH`` and checked by their CRC word. Data are
+written into the window and CTU buffers as they arrive, before the CRC is
+known, so a packet whose CRC fails leaves invalid data behind. The packet
+sequence number restarts at 0 with the first packet after each training,
+and a packet with an unexpected sequence number is handled as a CRC error.
+After a CRC error the board drops every packet until the next training,
+and its status record asks you to retrain. The bad packet's header may be
+the part that was hit, so neither the next packet boundary nor the slot or
+CTU buffer that the header named can be trusted. For the same reason a
+group whose number is not the next one expected for its list, or whose slot
+is still held, is not written and is handled as a CRC error.
+
+The receive queue hands headers, payload words, packet ends (good or bad)
+and link events to core control. The queue must deliver at least 1.25 link
+words per core cycle, which is the line rate of 150 M words per second at
+the 120 MHz core clock (see `Link bandwidth`_). After a reset of either side
+of the queue, the first entry that core control reads is a link event, so a
+packet in progress is dropped as bad.
+
+Credits and sending order
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+You send column groups, CTU samples, job packets and CTU ends in the order
+given in the BCW search board interface document (Sending order and
+credits). The board counts the groups of each list and
+the CTUs that it has freed, and the jobs that it has received, as running
+totals since the start of the current credit epoch. It returns the totals
+in a credit record whenever one changes and at least every 1,024 core
+cycles, so a lost credit record is repaired by the next one. You hold a
+group from the time you send it until a total covers it. You may send a
+column group of a list while you hold fewer than 18 groups of that list,
+and CTU samples while you hold fewer than 2 CTUs.
+
+The board frees CTUs in the order in which they arrived, even when a later
+CTU finishes first. With a CTU it frees the groups of each list that no
+later CTU of the row needs, and with the row's last CTU it frees every group
+of the row. Because slots are reused in ring order, freeing out of order
+would hand the host a credit for a slot that is still in use.
+
+Each list's groups take ring slots in sending order from the start of the
+epoch. The board computes a group's slot from the group number and CTU row
+in its header and the picture width, never from a count of received
+packets, so a lost group does not move the groups after it. In a new epoch
+the first group sent takes slot 0, so a stream that resumes in the middle of
+a row starts with a ring offset of ``24 * ((-G) mod 18)`` for a first group
+``G``.
+
+Results of a CTU are queued before the credit record that frees the CTU, and
+the record queue keeps its order. When you see a credit that frees a CTU,
+every result of that CTU has therefore been sent, and a result still
+missing was lost on the result link.
+
+Loss handling
+~~~~~~~~~~~~~
+
+When the board loses the forwarded clock, loses framing or sees a CRC
+error, it sends a link status record at once, ahead of any queued record.
+The record gives the cause, the last job number received intact and the
+host's last issued job number from the latest marker. While the receiver is
+down the board repeats the record with cause 5 (retrain request) every
+8,192 transmit word clocks (54.6 µs), so a status record lost on the
+result link does not leave the link down.
+
+When you receive the status record, stop sending packets, train for at
+least 2,048 words and send an alignment marker. The marker carries your
+last issued job number. Send nothing else until a credit record of the next
+epoch arrives.
+
+The board then returns a result for every job you issued:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Job
+     - Result
+   * - Received intact, with its CTU and window groups intact
+     - Searched normally
+   * - Received intact, with a CTU or group lost
+     - ``LINK_LOSS``, vectors as received
+   * - Never received, up to the job number in the first marker after
+       training
+     - ``LINK_LOSS``, zero vectors
+   * - Discarded by a core reset
+     - ``CORE_RESET``, vectors as received
+
+A CTU that a loss cuts short stays held until the jobs that the first
+marker after training reports missing have been returned, so the credit
+that frees it follows their results.
+
+Relock and resume
+~~~~~~~~~~~~~~~~~
+
+After training the board waits until it holds no CTU of the old epoch and
+has returned every job up to the marker's job number. It then starts a new
+credit epoch: every slot and both CTU buffers are free, the totals restart
+from 0 and the epoch number in the credit records goes up by one. The first
+credit record of the new epoch is your signal to resume. You resume with the
+first CTU whose CTU end you had not sent, and you send its whole window as at
+a row start, then its samples and the jobs that you had not issued.
+
+The relock time is derived under `Relock time`_.
+
+Resets
+------
+
+The control domain resets every other domain. It takes its own reset from
+the board reset pin (``rst_n``) and the PLL lock, and it asserts every
+domain's reset with it. ``DOMAIN_RESET`` resets the receive, transmit or
+core domain alone. Each domain reset runs this sequence in the control
+domain:
+
+#. Hold the domain's ports (and the far side of each of its crossings) not
+   ready, and assert the domain's reset and the resets of both sides of its
+   crossings, asynchronously.
+#. For the transmit domain, stop the edge clock, restart its divider and
+   run the edge clock again, so the word clock starts in step with the
+   gearing.
+#. After 32 control cycles, release the resets. Each side leaves reset
+   synchronously to its own clock, within two of its cycles.
+#. After 16 more control cycles, release the hold, but only for sides that
+   have reported leaving reset. A side whose clock is absent stays held,
+   and ``DOMAIN_RESET`` shows its reset as in progress until the clock
+   returns.
+#. For the core domain, copy all four parameter sets to the core again
+   before the first job is accepted.
+
+The job accounting (which job numbers were accepted and not yet returned),
+the credit epoch counter and the write side of the record queue are reset
+only by the board reset, so they survive a core reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain reset alone
+     - Data in flight
+     - Jobs in flight
+   * - Receive
+     - Lane alignment and framing are lost and the receive queue is emptied
+       on both sides. The board sends a status record and you retrain.
+     - Jobs already in the core finish normally. Jobs whose packets were in
+       flight come back ``LINK_LOSS`` after relock.
+   * - Transmit
+     - The record in progress is cut and the record queue is emptied on both
+       sides. The transmitter trains for 2,048 bytes and resumes. The next
+       credit record repairs the totals.
+     - Results that were in the record queue are lost. You detect each one
+       when the credit that frees its CTU arrives. They are not sent again.
+   * - Core
+     - Contexts, tables, CTU buffers and the window bookkeeping are cleared
+       and the receive queue is emptied on both sides. The board requests a
+       retrain and a new epoch starts with every slot free.
+     - Every job accepted and not returned comes back ``CORE_RESET``.
+       Queued results are kept.
+   * - Control (with the board)
+     - Everything, including the counters
+     - None survive. The host must restart the stream after training.
+
+Every port is ready in the first cycle after its reset ends, and a transfer
+in that cycle is handled like any other. The register bus sits in the
+control domain and answers during every other domain's reset.
+
+Clocks
+------
+
+One EHXPLLL runs its VCO at 600 MHz from the 25 MHz oscillator. The receive
+side has no PLL, because a PLL's lock time would not fit the relock budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Source
+   * - Receive edge
+     - 300 MHz
+     - Forwarded clock pin, ECLKSYNCB
+   * - Receive word
+     - 150 MHz
+     - CLKDIVF of the receive edge clock
+   * - Transmit edge
+     - 300 MHz
+     - PLL CLKOP, ECLKSYNCB
+   * - Transmit clock lane edge
+     - 300 MHz, a quarter period later
+     - PLL CLKOS, ECLKSYNCB
+   * - Transmit word
+     - 150 MHz
+     - CLKDIVF of the transmit edge clock
+   * - Core
+     - 120 MHz
+     - PLL CLKOS3
+   * - Control
+     - 50 MHz
+     - PLL CLKOS2
+
+The IDDRX2F and ODDRX2F gearing boxes take their edge clock and the word
+clock divided from it, so each gets its own clock and phase at the boundary.
+
+Clock crossings
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - What
+     - Method
+     - Bound
+   * - Receive word
+     - Core
+     - Receive queue
+     - Asynchronous FIFO, Gray pointers, two-flop synchronizers
+     - Pointer bits routed within 6.6 ns (one word clock) of each other
+   * - Core
+     - Transmit word
+     - Result and credit records
+     - Asynchronous FIFO, Gray pointers
+     - As above
+   * - Control
+     - Transmit word
+     - Link status records, retrain
+     - Request and acknowledge toggle, data held until acknowledged
+     - Data stable two transmit cycles before the toggle is sampled
+   * - Control
+     - Core
+     - Parameter sets, core enable
+     - Request and acknowledge toggle, one ``param_valid`` pulse per set
+     - Data stable two core cycles before the pulse
+   * - Core
+     - Control
+     - Counters, job accounting status
+     - Snapshot handshake
+     - Value at most 2 µs old when read
+   * - Control
+     - Receive word
+     - Lane delays, retrain
+     - Request and acknowledge toggle with a timeout
+     - Timeout 20 µs when the receive clock is absent
+   * - Receive word
+     - Control
+     - Clock activity, link events
+     - Toggle into a two-flop synchronizer, event data held
+     - Loss of the clock seen within 20 µs
+   * - Transmit word
+     - Control
+     - Transmitter up, counters
+     - Two-flop synchronizer, snapshot handshake
+     - Value at most 2 µs old
+   * - SPI pins
+     - Control
+     - ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``
+     - Two-flop synchronizers, 5 samples per SPI clock at 10 MHz
+     - ``spi_miso`` changes within 60 ns after a rising ``spi_sclk``, so it
+       is valid 40 ns before the next one
+   * - ``rst_n``, PLL lock
+     - Every domain
+     - Reset
+     - Asynchronous assert, synchronous release
+     - Release within two cycles of each domain's clock
+
+The routed delays of every crossing are checked against this table at each
+release.
+
+Pins and banks
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Bank
+     - Standard
+     - Pins
+   * - Receive data, 12 pairs, and forwarded clock
+     - 6 (left)
+     - LVDS25, VCCIO 2.5 V
+     - 26, clock on PCLKT6_0
+   * - Transmit data, 2 pairs, and clock
+     - 3 (right)
+     - LVDS25, VCCIO 2.5 V
+     - 6
+   * - 25 MHz oscillator
+     - 3
+     - LVCMOS25
+     - 1, on LRC_GPLL0T_IN
+   * - SPI, interrupt, reset
+     - 0 (top)
+     - LVCMOS33
+     - 6
+   * - Configuration flash
+     - 8
+     - LVCMOS33
+     - Dedicated pins
+
+The ball and site of every port are listed in the Pin table document, which
+is generated from the device database.
+
+Flash layout
+------------
+
+The flash is 128 Mbit. It holds the production image at address 0 and the
+fallback image at the golden address 0x400000, which is aligned to a 64 KiB
+sector and lies well above an uncompressed LFE5U-85F bitstream (1,927,725
+bytes). The jump to the fallback image is in the last page of the flash.
+``ecpmulti`` assembles the image from ``--input`` (the production image),
+``--golden`` and ``--goldenaddr 0x400000`` (the fallback image) and
+``--flashsize 128``. The installed ``ecpmulti`` also wants an address for
+every further input, so a spare copy of the fallback image sits at
+0x800000. The fallback image contains the register bus, reports itself in
+bit 0 of ``IMAGE`` and leaves the links idle. A boot from the fallback image
+on a board has not been run.
+
+Floorplan
+---------
+
+Group 0 with window 0 is placed in the left half, near the receive bank,
+and group 1 with window 1 in the right half, near the transmit bank. The
+exact evaluator, the CTU buffers and core control sit between them. Window
+writes for list 1, the target-build buses between the groups and the exact
+evaluator's block reads cross the middle through pipeline registers. The
+intent is not enforced by constraints. It is checked by reading the
+placement of the routed design.
+
+Sizes and margins
+-----------------
+
+Throughput
+~~~~~~~~~~
+
+At 120 MHz a job has ``120e6 / jobs_per_second`` cycles. A random-access
+1080p60 stream of 256-sample CUs has 486,000 jobs per second, which gives
+246.9 cycles per job. The worst case is four passes, so each list moves in
+two passes of three steps and each window serves two builds. A step costs
+one cycle per tile on its group. With ``N`` tiles and ``k`` contexts per job
+the load of one group is ``6 * N * k`` cycles per job.
+
+Window reads per context and per window are:
+
+* mover: ``6 * N`` (8 by 4 tiles), or ``12 * N`` (4 by 8 tiles, two reads
+  each),
+* build: ``2 * N``, or ``4 * N`` for 4 by 8 tiles,
+* exact: ``W * H / 8``, assuming 4 by 4 output tiles that need 11 by 11 raw
+  samples in two reads. This is an assumed figure until the exact
+  evaluator reports its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - CU stream
+     - Contexts
+     - Cycles per job
+     - Group load
+     - Mover reads
+     - Build reads
+     - Exact reads (assumed)
+     - Window port
+   * - 16 by 16, random access 1080p60
+     - 3
+     - 246.9
+     - 58.3%
+     - 144
+     - 48
+     - 96
+     - 116.6%
+   * - 64 by 4, random access 1080p60
+     - 3
+     - 246.9
+     - 58.3%
+     - 144
+     - 48
+     - 96
+     - 116.6%
+   * - 4 by 64, random access 1080p60
+     - 3
+     - 246.9
+     - 58.3%
+     - 288
+     - 96
+     - 96
+     - 194.4%
+   * - 8 by 8, random access 1080p60
+     - 1
+     - 61.7
+     - 19.4%
+     - 12
+     - 4
+     - 8
+     - 38.9%
+   * - 128 by 128, random access 1080p60
+     - 3
+     - 15,802
+     - 58.3%
+     - 9,216
+     - 3,072
+     - 6,144
+     - 116.6%
+   * - 16 by 16, low delay 1080p30
+     - 5
+     - 493.8
+     - 48.6%
+     - 240
+     - 80
+     - 160
+     - 97.2%
+   * - 64 by 4, low delay 1080p30
+     - 5
+     - 493.8
+     - 48.6%
+     - 240
+     - 80
+     - 160
+     - 97.2%
+
+Reads are per job and per window. If the quarter step takes two cycles per
+tile, the group load rises by a third, to 77.8% in random access and 64.8%
+in low delay.
+
+With the assumed exact reads the window port is overbooked, so the rate is
+not met. The port fits when the exact evaluator reads the raw block of the
+whole CU once per list, or of each 16 by 16 block of a larger CU
+(``ceil((W + 7) / 11) * ceil((H + 7) / 8)`` reads: 9 for 16 by 16, 14 for 64
+by 4, 4 for 8 by 8), and when 4 by 8 tiles keep a row history
+(``ceil((H + 3) / 8)`` reads per step and ``ceil((H + 1) / 8)`` per build):
+
+.. list-table::
+   :header-rows: 1
+
+   * - CU stream
+     - Exact reads per context
+     - Window port
+   * - 16 by 16, random access
+     - 9
+     - 88.7%
+   * - 64 by 4, random access
+     - 14
+     - 94.8%
+   * - 4 by 64, random access, with row history
+     - 9
+     - 98.4%
+   * - 8 by 8, random access
+     - 4
+     - 32.4%
+   * - 128 by 128, random access
+     - 576
+     - 88.7%
+   * - 16 by 16, low delay
+     - 9
+     - 73.9%
+   * - 64 by 4, low delay
+     - 14
+     - 79.0%
+
+The exact evaluator as written walks bands of 8 rows (4 rows for CUs 4
+high) in column steps of 8, with two reads per step. Read from its RTL, not
+yet from its own runs, that is 12 reads per list and context for 16 by 16,
+18 for 64 by 4 and 544 for 128 by 128. The random-access 64 by 4 stream then
+needs 99.6% of the port and 16 by 16 needs 92.3%. A column step of 11, with
+7 columns kept from the previous read, brings 64 by 4 back to 14 reads and
+94.8%.
+
+The margin left for random-access 64 by 4 and 4 by 64 streams is small. The
+next saving is to read the raw region of a whole pass once (21 by 21 samples
+for a 16 by 16 CU, 6 reads instead of 24), which needs a raw buffer per
+context in flight.
+
+Exact interpolator rate
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A 4 by 4 output tile with 11 by 11 raw samples needs 44 horizontal and 16
+vertical one-dimensional outputs, 3.75 per sample. Per list, random access
+needs ``486,000 * 3 * 256 * 3.75 / 120e6 = 11.66`` outputs per cycle for any
+256-sample shape and any larger CU, and low delay 9.72. Against 16 outputs
+per cycle per list that is 73% and 61%. A CU-block evaluator needs
+``W * (H + 7) + W * H`` outputs per CU and list, which is 7.58 per cycle for
+16 by 16 and 11.66 for 64 by 4 in random access.
+
+Block RAM
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - User
+     - Organisation
+     - EBR
+   * - Window stores
+     - 2 by 64 banks of 512 by 36
+     - 128
+   * - Target buffers
+     - 2 by 16 pages in 16 banks
+     - 32
+   * - CTU buffers
+     - 2 buffers of 128 by 128 by 10 bits, 32 banks of 1,024 by 18 (estimate)
+     - 32
+   * - Receive queue
+     - Asynchronous FIFO
+     - 4
+   * - Record queue
+     - Asynchronous FIFO
+     - 2
+   * - Exact evaluator
+     - Line buffers, none if it reads the window per tile
+     - 0 to 8
+   * - Total
+     -
+     - 198 to 206 of 208
+
+The total exceeds the requirements' 144 block RAMs by 54 to 62. The 64-bank
+window store takes 128 where the requirements counted 108, because a
+single-cycle 8 by 11 read needs every row bank and word bank on its own port,
+and the target buffers (32) have no line in the requirements' table. A
+CTU buffer that packs three samples per word would save about 8.
+
+Logic
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Estimate
+     - LUTs
+     - Share of 83,640
+   * - Requirements' unit table (the target)
+     - 50,700
+     - 61%
+   * - Operator count of the first structure
+     - 58,000
+     - 69%
+   * - Recount with the bilinear lanes and the exact interpolator
+     - 58,000 to 68,000
+     - 69% to 81%
+   * - With the 15 by 11 window fetch (about 17,000 per list)
+     - 89,000
+     - 106%
+   * - Measured out of context
+     - In the run records of the window store, the cost section, one
+       refinement group and the exact evaluator
+     -
+
+Any total above 50,700 is recorded against the requirement. The main cause
+is that each of the 288 lanes needs its own bilinear sample in the
+fractional steps.
+
+Link bandwidth
+~~~~~~~~~~~~~~
+
+Samples travel 24 to 5 link words, which wastes no bits. A 1080p picture has
+9 CTU rows (the last one partial) and 15 CTU columns, and 80 column groups
+per list and row. Per picture the host sends:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Packets
+     - Words each
+     - 208 rows
+     - 224 rows
+   * - Column groups, 2 by 80 per row, 9 rows
+     - ``3 + 5 * ROWS``
+     - 1,501,920
+     - 1,617,120
+   * - CTU samples, 135
+     - 3,418
+     - 461,430
+     - 461,430
+   * - Jobs, 32,400 8 by 8 CUs, 64 per packet
+     - 258
+     - 130,614
+     - 130,614
+   * - CTU ends and picture start
+     - 3
+     - 408
+     - 408
+   * - Markers, one per 4,096 words
+     - 1
+     - 512
+     - 540
+   * - Total
+     -
+     - 2,094,884
+     - 2,210,112
+
+At 60 pictures per second that is 125.7 M words per second (6.03 Gb/s, 84%
+of the raw 7.2 Gb/s) in the first release and 132.6 M words per second
+(6.37 Gb/s, 88%) in the second. A stream of 16 by 16 CUs needs 5.75 and
+6.08 Gb/s, and low delay at 30 pictures per second half as much.
+
+Core control must take these words at 120 MHz. One word per cycle is only
+120 M words per second, 105% and 110% of the load above, so the receive
+queue delivers up to two words per cycle. A column group row is 5 link
+words and 8 ring words, one per word bank, so the window write path writes a
+whole group row in one cycle. The CTU buffers must take at least 6 samples
+per cycle, which is the line rate.
+
+Result latency
+~~~~~~~~~~~~~~
+
+Credits allow two CTUs on the board. When the last job of CTU ``c + 1``
+arrives, the core still holds at most the rest of CTU ``c`` and all of
+``c + 1``. CTU ``c + 1``'s new data were sent only after CTU ``c - 1`` had
+been freed, and at line rate they take at least ``T = (10 * 1,043 + 3,418 +
+258) / 150 = 94 µs``, during which the core works on CTU ``c``. With ``Wc``
+the time the window port needs for one full CTU, the latency is at most
+``2 * Wc - T`` plus the pipeline of the last context (4 µs for a 256-sample
+CU) and the record's transmission (0.2 µs).
+
+.. list-table::
+   :header-rows: 1
+
+   * - CU stream
+     - ``Wc``, assumed exact reads
+     - Bound
+     - ``Wc``, CU-block exact reads
+     - Bound
+   * - 16 by 16, random access
+     - 153.6 µs
+     - 218 µs
+     - 116.8 µs
+     - 144 µs
+   * - 16 by 16, low delay
+     - 256.0 µs
+     - 422 µs
+     - 194.7 µs
+     - 300 µs
+   * - 64 by 4, low delay
+     - 256.0 µs
+     - 422 µs
+     - 208.0 µs
+     - 326 µs
+   * - 128 by 128, random access
+     - 153.6 µs
+     - 301 µs
+     - 107.9 µs
+     - 210 µs
+
+The 128 by 128 bound includes 88 µs for the last context's own pipeline. All
+bounds are below 500 µs, but the low-delay bound with the assumed exact
+reads leaves only 78 µs.
+
+Relock time
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+   * - Detect the loss (framing: up to one marker interval)
+     - 27.3 µs
+   * - Send the status record
+     - under 1 µs
+   * - Host reaction (assumed)
+     - 200 µs
+   * - Training, 2,048 words
+     - 13.7 µs
+   * - Framing regained, one marker interval
+     - 27.3 µs
+   * - Old CTUs drained, in parallel with the steps above
+     - up to 2 * ``Wc`` = 512 µs
+   * - Reload of the resumed CTU, 2 by 12 groups, samples and jobs (28,708
+       words, or 30,628 for 224 rows)
+     - 191 µs, or 204 µs
+   * - Total to the first searched job
+     - 716 µs
+
+The total is below 2 ms. A status record lost on the result link adds one
+repeat interval of 54.6 µs.
+
+Protocol models
+---------------
+
+Two Murphi models check the link protocol and the ownership of the core's
+buffers before the RTL. You run both with ``make model`` (outside CI). It
+installs ``rumur`` if it is missing, generates and compiles each verifier
+and fails on any error, deadlock or run longer than five minutes. ``make -C
+proto counterexamples`` takes each fix below out again and passes only if
+its counterexample comes back.
+
+Link protocol model
+~~~~~~~~~~~~~~~~~~~
+
+The model has the host, the link in each direction and the board's job
+accounting, at the smallest size at which requests collide: one CTU row of
+3 CTUs in which CTU ``c`` needs groups ``c`` and ``c + 1``, a ring of 3 slots
+(exactly two CTUs' windows, as 18 slots are), 2 CTU buffers, 3 jobs, links 3
+messages deep and up to two faults. A fault is one of: a packet corrupted on
+the host link after its data were written, a lost forwarded clock (every
+word on the wire lost), a record lost on the result link, a lost status
+record, a transmit-domain reset and a core-domain reset. It checks:
+
+* ownership: no group is written into a slot in use and no CTU arrives
+  without a free buffer,
+* data: an unflagged job reads its own CTU and intact groups,
+* order: packet and job numbers have no gap without a loss, running totals
+  never go back or exceed what was sent, and a credit never overtakes a
+  result of the CTU it frees,
+* accounting: every issued job gets exactly one result, or is known lost
+  on the result link, and a flagged result follows a fault,
+* deadlock and liveness: from every state the row can be sent and every job
+  answered.
+
+Any message that a state does not expect is an error. The model leaves out
+the second list (both behave alike), row changes, picture starts, the
+window check and all timing. The periodic credit record and the repeated
+status record fire only when they can change what the host knows, which
+stands for their timers. It explores 3,273,495 states in about a minute on
+four threads.
+
+Buffer ownership model
+~~~~~~~~~~~~~~~~~~~~~~
+
+The model steps the core cycle by cycle: the host's pacing, a one-entry
+receive queue, the link writer (two cycles per group or CTU), the slot,
+CTU-buffer, job, context and page tables, two group pipelines of two stages
+that overlap commands of different contexts, and the exact evaluator, which
+takes both window ports for its read. Decision outcomes and the scheduler's
+picks are free choices, the host sees credits in the cycle they are freed,
+and passes run up to four. CTU 0 carries two jobs and CTUs 1 and 2 one each.
+Each group has 2 pages, and jobs 0 and 2 are large CUs that need both pages
+of a group. It checks that no slot, CTU buffer or page is written while its
+owner reads it, that every read finds the data written for its CTU and its
+current pass, that a step follows its build, and that no state stalls. It
+explores 17,380 states in about 15 seconds. It models one window for both
+lists, a command as one read cycle, a pass as one command, and no faults
+(the link model covers them).
+
+Findings
+~~~~~~~~
+
+Each fix below is now part of this specification, and each counterexample
+is a case of the top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Counterexample
+     - Fix
+     - Testbench case
+   * - Cut CTU freed early
+     - The clock stops while a job packet is on the wire. The board closes
+       the open CTU and frees it at once, so the credit reaches the host
+       before the ``LINK_LOSS`` result that the marker after training
+       produces, and the host counts the job as lost.
+     - A CTU cut by a loss stays held until the jobs reported missing by
+       the first marker after training are returned.
+     - Stop the forwarded clock for 50 µs inside the last job packet of a
+       CTU. Check that the ``LINK_LOSS`` result of that job (zero vectors)
+       arrives before the credit record whose CTU total frees its CTU.
+   * - CTUs freed out of order
+     - CTU 1 finishes first and frees group 1, which CTU 0 still reads. The
+       host's next group goes to the slot of group 0, which is in use.
+     - CTUs are freed in arrival order.
+     - Put a 128 by 128 job whose contexts run four passes in one CTU and a
+       single 8 by 8 job in the next. Check that the CTU total does not
+       rise before the large job's result and that no window write hits a
+       slot of a held CTU.
+   * - Lost credit
+     - The credit record that frees the last CTU is lost. The host waits
+       for credit forever.
+     - Running totals resent at least every 1,024 core cycles.
+     - Delete the credit record that frees the last CTU from the result
+       lanes. The host must see the totals within 8.5 µs and finish.
+   * - Lost status record
+     - A CRC error is followed by the loss of its status record. The board
+       stays down and the host keeps sending into it.
+     - The status record is repeated with cause 5 every 54.6 µs while the
+       receiver is down.
+     - Corrupt one packet's CRC and delete the status record that follows.
+       A record with cause 5 must follow within 54.6 µs, and every job must
+       come back.
+   * - Page deadlock
+     - A context keeps its target until the next one is built. Job 0 holds
+       both group-0 pages (its pass-2 target) and waits for group 1 for pass
+       3, while job 1 holds a group-1 page (its pass-1 target) and waits for
+       group 0 for pass 2.
+     - A context releases its pass target at the decision, before it waits
+       for pages in the other group.
+     - One random-access 128 by 128 job, whose three contexts each need all
+       16 pages of a group, followed by a 16 by 16 job in the same CTU, on
+       content where every pass moves (start vectors one sample off on a
+       brightness ramp). Every context must reach pass 4 and both results
+       must return within the latency bound.
+
+The writers of the models also had to decide the following, which this
+specification now states: a CRC error always causes a retrain, the
+sequence number restarts after training, a new epoch starts only when no
+old CTU is held and every job up to the marker's number is returned, the
+host sends nothing but the marker between training and the new epoch's
+first credit, the slot of a group follows from its header and not from a
+count of received packets, the job accounting and the record queue survive
+a core reset, and results of a CTU precede the credit that frees it.

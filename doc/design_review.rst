@@ -1,0 +1,177 @@
+BCW search board design review
+==============================
+
+Each row is a fault that a review of the architecture showed with a
+concrete failing case. Rows R1 to R11 come from the review of the first
+structure against the requirements. Rows S1 to S4 come from the review of
+the revised core structure and of the sizes derived in the BCW search board
+specification. A row stays after its fix, together with the test or run
+that shows the fix works.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - A random-access 1080p60 stream of 64 by 4 CUs needs 252 window reads
+       per CU (144 mover, 42 build, 42 exact, 24 for the pass-1 centre) in
+       247 cycles, 102% of the read port. 16 by 16 CUs need 95%.
+     - high
+     - The pass-1 centre is evaluated from the first step's own reads by a
+       fifth cost section. The port is budgeted per CU shape. The wide reads
+       that this row first relied on were replaced under S1, and the new
+       budget is row S4.
+     - Full-length Verilator rate runs on 16 by 16 and 64 by 4 streams,
+       reporting ``PORT_BUSY``
+   * - R2
+     - At a row start the first CTU of the new row brings 272 columns while
+       the last CTU of the old row still holds 272 of the 400. Live columns
+       are overwritten, or the core idles 83 µs per row (4.5% of a
+       picture).
+     - high
+     - The board clamps column addresses at the picture edges, so the host
+       sends each column once per row. Two CTUs at a row change need at
+       most 18 groups, exactly the ring. Credits count groups.
+     - Top-level case with vectors at the left and right edges across a
+       CTU-row change, and a testbench assertion that no window write hits
+       a slot of a held CTU
+   * - R3
+     - Pass 1 has no centre cost, so its tie rule and the stop rule are
+       undefined for the host's vectors, and evaluating the centre
+       separately costs 9.7% of the port.
+     - medium
+     - A fifth cost section in group 1 evaluates the host's vectors from the
+       first step's reads.
+     - Model and RTL agree job for job on flat, zero-motion content where
+       no candidate beats the start
+   * - R4
+     - The exact interpolator is sized at its demand. Random-access 64 by 4
+       CUs need 11.66 one-dimensional outputs per cycle per list against
+       11.7.
+     - high
+     - Sized for 16 outputs per cycle per list (73% busy in the worst
+       case), with multipliers for the large taps.
+     - Rate run on 64 by 4 CUs with the evaluator's busy fraction reported
+   * - R5
+     - A receive-only reset clears the FIFO write pointer while the read
+       pointer stays at 700, and 1,348 stale words are replayed. A pending
+       toggle request runs after the reset. A core reset clears the job
+       accounting, and up to 128 queued jobs vanish without a result.
+     - high
+     - The control domain sequences each domain reset and holds and
+       releases both sides of every crossing together. Requests into a
+       domain without a clock time out. The job accounting and the record
+       queue are reset only with the board, and discarded jobs return
+       ``CORE_RESET``.
+     - Each domain reset alone in mid-traffic in the top-level testbench,
+       with an SPI access and a link transfer in the first cycle after
+       release
+   * - R6
+     - With the fallback image at address 0 it boots every time, and
+       ``ecpmulti`` cannot build that layout.
+     - high
+     - Production image at 0, fallback at the sector-aligned golden address
+       0x400000, jump in the last page, assembled with ``ecpmulti``.
+     - A script that parses the flash image and checks both images and the
+       jump. Booting on a board is not run.
+   * - R7
+     - A lost job descriptor is flagged only when a later packet shows the
+       gap, at least 520 µs after the loss, or a picture later if an intra
+       picture follows.
+     - high
+     - The board sends a link status record at once with the last job
+       received intact, and every marker repeats the host's last issued
+       job number.
+     - Link fault injection in the top-level testbench, with every lost
+       job reported within 500 µs
+   * - R8
+     - A 16 by 8 CU on a brightness ramp returns index 1, which the standard
+       cannot signal for a CU under 256 samples. A stream of 8 by 8 CUs
+       needs 107% of the port and 13 ready contexts per group against 8.
+     - high
+     - Jobs under 256 samples run index 0 alone. Groups interleave up to 16
+       contexts. Descriptor and result rates are sized for 64-sample CUs.
+     - Model and RTL agree on 8 by 8, 8 by 16 and 16 by 8 streams, and a
+       rate run on 8 by 8 CUs
+   * - R9
+     - The search cost and the exact cost weigh rate 32 times apart. With
+       lambda 8, a quarter-sample move that lowers the SAD by 1 and adds 2
+       bits scores -32 + 16 in the search and -1 + 16 in the exact cost.
+     - medium
+     - The search cost's rate term is ``2 * LAMBDA * Rb`` on a distortion
+       that is 32 times a SAD, so both costs rank a pair alike.
+     - Model unit test of that pair of candidates
+   * - R10
+     - The bilinear stage needs 176 to 256 two-tap operations per cycle per
+       group, so the image needs 58,000 to 68,000 LUTs, not 49,400.
+     - high
+     - Re-estimated at 58,000 (69%). A total above 50,700 is recorded
+       against the requirement with its reason. The window store, a cost
+       section and one refinement group are timed out of context first.
+     - Out-of-context runs recorded in the run records
+   * - R11
+     - Low delay with 16 by 16 CUs at a row start: previous CTU (208 µs),
+       row preload (83 µs) and the CTU itself (208 µs) give 499 µs before
+       transmission.
+     - high
+     - Edge clamping removes the preload, and a CTU's jobs follow its data.
+       The bound is derived per CU stream in the specification.
+     - Full-length low-delay run reporting the longest time from a CTU's
+       last job to its last result
+   * - S1
+     - The 15 by 11 window read does not fit. A 15-sample row at offset 1 in
+       three-sample words touches 6 words, so 11 rows read 66 block RAMs at
+       once. The alignment costs about 17,000 LUTs per list and the image
+       about 89,000 LUTs on an 84,000-LUT device.
+     - high
+     - Each window is 64 banks (8 row banks by 8 word banks) read as 8 rows
+       by 11 columns per cycle. Tiles are 8 by 4 or 4 by 8, and builds and
+       exact fetches take several reads.
+     - Out-of-context runs of the window store and of one refinement group,
+       and the recomputed port budget (S4)
+   * - S2
+     - A lost credit is never recovered. A bit error on the result link or a
+       transmit-only reset destroys a credit message, the host sees fewer
+       free columns and CTU buffers, loading and searching alternate, and a
+       second loss hangs the link. A core reset may lose the ownership of
+       loaded columns.
+     - high
+     - Credits are running totals resent at least every 1,024 core cycles
+       and on every change. A credit epoch restarts the totals after a
+       relock or a core reset, once no old CTU is held, with every slot
+       free on both sides.
+     - Top-level scenario that drops a credit record, and the link protocol
+       model (a lost credit deadlocks without the resend)
+   * - S3
+     - The core takes one 48-bit word per cycle, 120 M words per second,
+       and writes one ring word per cycle per list. A random-access 1080p60
+       stream of 8 by 8 CUs brings 125.7 M words per second (132.6 M with
+       224 rows), and a column group brings 1.6 ring words per link word.
+       The receive queue overflows.
+     - high
+     - The receive queue delivers up to two words per cycle, and the window
+       write path writes a whole group row (8 ring words, one per word
+       bank) per cycle. Open until the receive queue and the window write
+       port change.
+     - Full-length rate run at 1080p60 on 8 by 8 CUs with the receive
+       queue's fill level reported, and a receive-queue overflow assertion
+       in the top-level testbench
+   * - S4
+     - With the 8 by 11 read and exact fetches of 11 by 11 per 4 by 4
+       outputs (2 reads per 16 samples), random-access 16 by 16, 64 by 4
+       and 128 by 128 streams need 116.6% of the window port, and 4 by 64
+       streams with two reads per 4 by 8 tile need 194%.
+     - high
+     - The exact evaluator reads the raw block of the whole CU, or of each
+       16 by 16 block, once per list, and 4 by 8 tiles keep a row history.
+       The worst case is then 98.4% (4 by 64) and 94.8% (64 by 4). The
+       exact evaluator as written takes 18 reads per list for 64 by 4 CUs
+       (99.6%). Open until it reaches the CU-block figure and the group
+       reports its reads per CU.
+     - Full-length rate runs on 16 by 16, 64 by 4 and 4 by 64 streams,
+       reporting ``PORT_BUSY``
