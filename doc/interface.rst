@@ -154,7 +154,8 @@ word outside a packet is idle and is skipped.
    * - 43:32
      - Reserved, zero
    * - 31:16
-     - ``SEQ``, packet sequence number, incremented by one for every packet
+     - ``SEQ``, packet sequence number, 0 for the first packet after
+       training and incremented by one for every packet
    * - 15:0
      - ``LENGTH``, payload words
 
@@ -276,15 +277,34 @@ CTU of a row starts a new set of groups.
 
 The board keeps each list's groups in a ring of 18 slots of 24 columns. Group
 ``G`` of a CTU row goes to slot ``(S + G) mod 18``, where ``S`` is the number
-of groups of that list received before the row's group 0, so the last groups
-of one row and the first groups of the next never share a slot. The host sends
-a row's groups in increasing order from group 0. It may send a column group of
-a list only while fewer than 18 groups of that list are held by the board, and a CTU samples packet only while fewer
+of groups of that list received in the current credit epoch before the row's
+group 0, so the last groups of one row and the first groups of the next never
+share a slot. The host sends a row's groups in increasing order from group 0.
+Columns of a row's last group beyond the picture's right edge are don't-care.
+
+The host may send a column group of a list only while fewer than 18 groups of
+that list are held by the board, and a CTU samples packet only while fewer
 than two CTUs are held. The board returns running totals of freed groups and
-CTUs in credit records, so a lost record is repaired by the next one. A CTU is
-freed when its last result has been queued for transmission. The groups of a
-list that no later CTU of the row needs are freed with it, and every group of
-the row is freed with the row's last CTU.
+CTUs in credit records, so a lost record is repaired by the next one. CTUs are
+freed in arrival order. A CTU is freed when its last result has been queued
+for transmission, so its results always precede the credit that frees it. The
+groups of a list that no later CTU of the row needs are freed with it, and
+every group of the row is freed with the row's last CTU.
+
+Loss and relock
+~~~~~~~~~~~~~~~
+
+After a lost clock, lost framing or a bad CRC the board sends a link status
+record at once and drops every packet until the link has been trained again.
+It repeats the record with cause 5 (retrain request) every 8,192 transmit word
+clocks until training starts, so a lost status record is repaired. The host
+retrains on any status record other than cause 4. After training, the host
+sends markers and idle words only until the first credit record of the new
+epoch arrives. The new epoch's totals start at zero, its first column group
+of each list goes to slot 0, and the host resends the groups and the CTU that
+the next CTU needs, as at the start of a row. Jobs that were lost or whose data
+was lost come back flagged ``LINK_LOSS``, and a CTU cut short by the loss is
+freed only after those results.
 
 Board-to-host link
 ------------------
@@ -380,7 +400,7 @@ host link.
      - Reserved, zero
 
 A credit record is sent whenever a total changes and at least every 1,024
-word clocks.
+core clock cycles.
 
 SPI register bus
 ----------------
