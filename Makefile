@@ -8,7 +8,7 @@ SEEDS ?= 1 2 3 4
 BUILD := build
 
 .PHONY: all test refmodel refmodel-test cases lint unit link-test board-test core-test \
-        top-test icarus-test synth pack check-constraints mutants pnr release model clean
+        top-test icarus-test signoff-selftest synth pack check-constraints mutants pnr release model clean
 
 all: test
 
@@ -58,7 +58,10 @@ check-constraints:
 mutants:
 	python3 tools/mutants.py run tests/mutants.tsv
 
-test: lint refmodel-test unit link-test board-test core-test top-test icarus-test check-constraints pack mutants
+signoff-selftest:
+	python3 tools/signoff_selftest.py
+
+test: lint signoff-selftest refmodel-test unit link-test board-test core-test top-test icarus-test check-constraints pack mutants
 
 # full-size runs, outside CI
 pnr: synth

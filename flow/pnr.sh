@@ -12,12 +12,14 @@ mkdir -p "$out"
 # place and route with every clock constrained by the LPF
 echo "pnr: seed $seed, log in $out/nextpnr.log"
 start=$(date +%s)
+export ROUTE_DUMP=$out/route.json
 nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
   --json "$netlist" --lpf constraints/bcw_top.lpf \
   --placer "${PLACER:-static}" --router "${ROUTER:-router2}" --seed "$seed" \
   --threads "${THREADS:-4}" \
   --report "$out/report.json" --placed-svg "$out/placed.svg" \
-  --textcfg "$out/$top.config" ${PNR_OPTIONS:-} > "$out/nextpnr.log" 2>&1
+  --textcfg "$out/$top.config" --post-route flow/post_route.py \
+  ${PNR_OPTIONS:-} > "$out/nextpnr.log" 2>&1
 status=$?
 echo "pnr: nextpnr exit $status after $(( $(date +%s) - start )) s"
 

@@ -11,6 +11,10 @@ mkdir -p "$log"
 # synthesize once, from a clean build of the netlist
 ROWS=${ROWS:-208} flow/synth.sh || { echo "release: synthesis failed" >&2; exit 1; }
 
+# check every clock crossing in the netlist
+python3 tools/cdc_check.py build/synth/bcw_top.json -D BCW_WINDOW_ROWS=${ROWS:-208} --json build/synth/crossings.json \
+  > "$log/cdc-check.txt" 2>&1 || { echo "release: crossing check failed, see $log/cdc-check.txt"; failed_cdc=1; }
+
 # place and route every seed side by side
 for seed in "${seeds[@]}"; do
   flow/pnr.sh "$seed" > "$log/pnr-seed$seed.txt" 2>&1 &
@@ -18,11 +22,16 @@ done
 wait
 
 # report every seed, the committed one first
-failed=0
+failed=${failed_cdc:-0}
 met=()
 for seed in "${seeds[@]}"; do
   echo "== seed $seed"
   cat "build/pnr/seed$seed/summary.txt" 2>/dev/null || echo "no summary"
+  python3 tools/cdc_report.py build/synth/crossings.json "build/pnr/seed$seed/route.json" \
+    "build/pnr/seed$seed/report.json" "build/pnr/seed$seed/nextpnr.log" > "$log/cdc-report-seed$seed.txt" 2>&1 \
+    || { echo "release: routed crossing report failed for seed $seed"; failed=1; }
+  python3 tools/hold_check.py "build/pnr/seed$seed/route.json" > "$log/hold-seed$seed.txt" 2>&1 \
+    || { echo "release: hold unchecked or failed for seed $seed"; failed=1; }
   if grep -q "pnr: nextpnr exit 0" "$log/pnr-seed$seed.txt" && ! grep -q MISSED "build/pnr/seed$seed/summary.txt"; then
     met+=("$seed")
   fi

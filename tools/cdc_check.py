@@ -1,0 +1,682 @@
+#!/usr/bin/env python3
+# Structural clock crossing check on the synthesized netlist
+
+import argparse
+import json
+import os
+import re
+import subprocess
+import sys
+import tempfile
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import cdc_rules  # noqa: E402
+
+# cell ports by role
+COMBINATIONAL = {
+    "LUT4": (("A", "B", "C", "D"), ("Z",)),
+    "LUT2": (("A", "B"), ("Z",)),
+    "PFUMX": (("ALUT", "BLUT", "C0"), ("Z",)),
+    "L6MUX21": (("D0", "D1", "SD"), ("Z",)),
+    "CCU2C": (("A0", "B0", "C0", "D0", "A1", "B1", "C1", "D1", "CIN"), ("S0", "S1", "COUT")),
+    "$_TBUF_": (("A", "E"), ("Y",)),
+    "DELAYF": (("A",), ("Z",)),
+    "DELAYG": (("A",), ("Z",)),
+}
+CLOCK_CELLS = {"EHXPLLL", "ECLKSYNCB", "CLKDIVF", "DCCA", "DCSC", "ECLKBRIDGECS", "OSCG"}
+ARITHMETIC = {"MULT18X18D", "ALU54B"}
+
+
+def base_name(label):
+    """Register path of a bit label, without its trailing index"""
+    return re.sub(r"(\[\d+\])+$", "", label)
+
+
+class Netlist:
+    def __init__(self, path, top):
+        try:
+            data = json.load(open(path))
+        except (OSError, ValueError) as error:
+            sys.exit(f"cdc_check: cannot read {path}: {error}")
+        modules = data.get("modules", {})
+        if top is None:
+            tops = [name for name, module in modules.items()
+                    if module.get("attributes", {}).get("top")]
+            if len(tops) != 1:
+                sys.exit(f"cdc_check: cannot tell the top module from {sorted(modules)[:5]}")
+            top = tops[0]
+        if top not in modules:
+            sys.exit(f"cdc_check: no module {top} in {path}")
+        module = modules[top]
+        self.top = top
+        self.cells = module["cells"]
+        self.ports = module["ports"]
+        self.driver = {}
+        self.sinks = {}
+
+        # drivers and sinks of every bit
+        for name, port in self.ports.items():
+            for index, bit in enumerate(port["bits"]):
+                if port["direction"] == "input":
+                    self.driver[bit] = ("port", name, index)
+        for name, cell in self.cells.items():
+            directions = cell.get("port_directions", {})
+            for port, bits in cell["connections"].items():
+                for index, bit in enumerate(bits):
+                    if isinstance(bit, str):
+                        continue
+                    if directions.get(port) == "output":
+                        self.driver[bit] = ("cell", name, port)
+                    else:
+                        self.sinks.setdefault(bit, []).append((name, port))
+
+        # every public name of a bit, the deepest (the register itself) first
+        aliases = {}
+        for name, net in module["netnames"].items():
+            if net.get("hide_name", 0):
+                continue
+            path = net.get("attributes", {}).get("hdlname", "")
+            instance = ".".join(path.split(" ")[:-1]) if path else name.rsplit(".", 1)[0] if "." in name else ""
+            depth = len(path.split(" ")) if path else name.count(".") + 1
+            for index, bit in enumerate(net["bits"]):
+                if isinstance(bit, str):
+                    continue
+                label = name if len(net["bits"]) == 1 else f"{name}[{index}]"
+                aliases.setdefault(bit, []).append((-depth, len(label), label, instance))
+        self.aliases = {bit: sorted(entries) for bit, entries in aliases.items()}
+
+        self.registers = {}
+        self.instance_file = {}
+
+    def add_hierarchy(self, registers):
+        """Take register path -> source file from the elaborated design"""
+        self.registers = registers
+        for path, source in registers.items():
+            self.instance_file.setdefault(path.rsplit(".", 1)[0] if "." in path else "", source)
+
+    def name(self, bit):
+        if isinstance(bit, str):
+            return f"constant {bit}"
+        entries = self.aliases.get(bit)
+        if not entries:
+            return f"bit {bit}"
+        for entry in entries:
+            if base_name(entry[2]) in self.registers:
+                return entry[2]
+        return entries[0][2]
+
+    def top_name(self, bit):
+        entries = self.aliases.get(bit)
+        return max(entries)[2] if entries else f"bit {bit}"
+
+    def labels(self, bit):
+        return [entry[2] for entry in self.aliases.get(bit, [])]
+
+    def instance(self, bit):
+        entries = self.aliases.get(bit, [])
+        for entry in entries:
+            base = base_name(entry[2])
+            if base in self.registers:
+                return base.rsplit(".", 1)[0] if "." in base else ""
+        return entries[0][3] if entries else None
+
+    def file_of(self, instance):
+        return self.instance_file.get(instance)
+
+    def owner_of_cell(self, cell_name):
+        """Deepest known instance whose path prefixes a cell name"""
+        best = None
+        for instance in self.instance_file:
+            if cell_name.startswith(instance + ".") and (best is None or len(instance) > len(best)):
+                best = instance
+        return best
+
+    def source_file(self, cell_name):
+        source = self.cells[cell_name].get("attributes", {}).get("src", "")
+        return source.split("|")[0].split(":")[0]
+
+
+class Domains:
+    """Clock domain of every clock bit, traced back to its source"""
+
+    def __init__(self, netlist):
+        self.netlist = netlist
+        self.cache = {}
+        self.parent = {}
+        self.problems = []
+
+    def of(self, bit):
+        if bit in self.cache:
+            return self.cache[bit]
+        netlist = self.netlist
+        if isinstance(bit, str):
+            domain = f"constant {bit}"
+        else:
+            driver = netlist.driver.get(bit)
+            if driver is None:
+                domain = f"undriven {netlist.name(bit)}"
+                self.problems.append(f"clock {netlist.name(bit)} has no driver")
+            elif driver[0] == "port":
+                domain = driver[1]
+            else:
+                cell = netlist.cells[driver[1]]
+                kind = cell["type"]
+                if kind == "ECLKSYNCB":
+                    domain = self.of(cell["connections"]["ECLKI"][0])
+                elif kind == "DCCA":
+                    domain = self.of(cell["connections"]["CLKI"][0])
+                elif kind in ("CLKDIVF", "EHXPLLL"):
+                    domain = netlist.top_name(bit)
+                    if kind == "CLKDIVF":
+                        self.parent[domain] = self.of(cell["connections"]["CLKI"][0])
+                else:
+                    domain = netlist.name(bit)
+                    self.problems.append(f"clock {domain} is driven by {kind} {driver[1]}, not a clock cell")
+        self.cache[bit] = domain
+        return domain
+
+    def related(self, first, second):
+        return (first == second or self.parent.get(first) == second
+                or self.parent.get(second) == first)
+
+
+def sequential_ports(netlist, domains, name, cell):
+    """Yield (input port, bit, domain, kind) for every clocked input and
+    (output port, bit, domain) for every clocked output of a cell"""
+    kind = cell["type"]
+    connections = cell["connections"]
+    inputs, outputs = [], []
+    if kind == "TRELLIS_FF":
+        domain = domains.of(connections["CLK"][0])
+        asynchronous = cell["parameters"].get("SRMODE", "LSR_OVER_CE").strip() == "ASYNC"
+        for port in ("DI", "CE", "LSR"):
+            for bit in connections.get(port, []):
+                role = "asynchronous reset" if port == "LSR" and asynchronous else "data"
+                inputs.append((port, bit, domain, role))
+        outputs = [("Q", bit, domain) for bit in connections.get("Q", [])]
+    elif kind == "IDDRX2F":
+        domain = domains.of(connections["SCLK"][0])
+        for port in ("RST", "ALIGNWD"):
+            for bit in connections.get(port, []):
+                inputs.append((port, bit, domain, "data"))
+        outputs = [(port, bit, domain) for port in ("Q0", "Q1", "Q2", "Q3")
+                   for bit in connections.get(port, [])]
+    elif kind == "ODDRX2F":
+        domain = domains.of(connections["SCLK"][0])
+        for port in ("D0", "D1", "D2", "D3", "RST"):
+            for bit in connections.get(port, []):
+                inputs.append((port, bit, domain, "data"))
+    elif kind == "DP16KD":
+        for side in ("A", "B"):
+            clock = connections.get(f"CLK{side}", ["0"])[0]
+            domain = domains.of(clock)
+            for port, bits in connections.items():
+                if port.startswith(("DI" + side, "AD" + side, "CE" + side, "OCE" + side,
+                                    "WE" + side, "CS" + side, "RST" + side)):
+                    for bit in bits:
+                        inputs.append((port, bit, domain, "data"))
+                if port.startswith("DO" + side):
+                    for bit in bits:
+                        outputs.append((port, bit, domain))
+    elif kind == "TRELLIS_DPR16X4":
+        domain = domains.of(connections["WCK"][0])
+        for port in ("DI", "WAD", "WRE"):
+            for bit in connections.get(port, []):
+                inputs.append((port, bit, domain, "data"))
+    elif kind in ("DELAYF", "DELAYG"):
+        # The delay line sits in the I/O logic, whose word clock samples its
+        # controls, so they belong to the domain of the gearing cell it feeds.
+        domain = None
+        for load, load_port in netlist.sinks.get(connections["Z"][0], []):
+            if netlist.cells[load]["type"] == "IDDRX2F" and load_port == "D":
+                domain = domains.of(netlist.cells[load]["connections"]["SCLK"][0])
+        for port in ("LOADN", "MOVE", "DIRECTION"):
+            for bit in connections.get(port, []):
+                if domain is None and not isinstance(bit, str):
+                    domains.problems.append(f"delay control {name}.{port} feeds no gearing cell")
+                    continue
+                inputs.append((port, bit, domain, "data"))
+    return inputs, outputs
+
+
+class Cones:
+    """Sources of every bit: register outputs, memories and pins"""
+
+    def __init__(self, netlist, domains):
+        self.netlist = netlist
+        self.domains = domains
+        self.source_domain = {}
+        self.memory_domain = {}
+        self.unknown = set()
+        self.cache = {}
+        self.interned = {}
+        for name, cell in netlist.cells.items():
+            kind = cell["type"]
+            _, outputs = sequential_ports(netlist, domains, name, cell)
+            for _, bit, domain in outputs:
+                self.source_domain[bit] = domain
+            if kind == "TRELLIS_DPR16X4":
+                self.memory_domain[name] = domains.of(cell["connections"]["WCK"][0])
+            if kind == "DP16KD":
+                writers = set()
+                for side in ("A", "B"):
+                    enable = cell["connections"].get(f"WE{side}", ["0"])[0]
+                    if enable != "0":
+                        writers.add(domains.of(cell["connections"].get(f"CLK{side}", ["0"])[0]))
+                self.memory_domain[name] = writers
+
+    def inputs_of(self, bit):
+        """Combinational inputs behind a bit, or None at a source"""
+        netlist = self.netlist
+        driver = netlist.driver.get(bit)
+        if driver is None or driver[0] == "port":
+            return None
+        cell_name, port = driver[1], driver[2]
+        cell = netlist.cells[cell_name]
+        kind = cell["type"]
+        connections = cell["connections"]
+        if bit in self.source_domain:
+            return None
+        if kind in COMBINATIONAL:
+            return [b for p in COMBINATIONAL[kind][0] for b in connections.get(p, [])]
+        if kind == "TRELLIS_DPR16X4":
+            return [b for b in connections.get("RAD", [])]
+        if kind in ARITHMETIC:
+            return [b for p, bits in connections.items()
+                    if cell.get("port_directions", {}).get(p) == "input" for b in bits]
+        return None
+
+    def source_of(self, bit):
+        """Describe a source bit as (domain, label)"""
+        netlist = self.netlist
+        driver = netlist.driver.get(bit)
+        if isinstance(bit, str):
+            return None
+        if driver is None:
+            return ("undriven", netlist.name(bit))
+        if driver[0] == "port":
+            return (f"pin {driver[1]}", driver[1])
+        cell = netlist.cells[driver[1]]
+        if bit in self.source_domain:
+            return (self.source_domain[bit], netlist.name(bit))
+        if cell["type"] in CLOCK_CELLS:
+            return (f"asynchronous {cell['type']}.{driver[2]}", netlist.name(bit))
+        if cell["type"] not in COMBINATIONAL and cell["type"] not in ARITHMETIC \
+                and cell["type"] != "TRELLIS_DPR16X4":
+            self.unknown.add(cell["type"])
+            return ("unknown", netlist.name(bit))
+        return None
+
+    def domains_behind(self, bit):
+        """Set of source domains in the cone of a bit, cached for every bit visited"""
+        if bit in self.cache:
+            return self.cache[bit]
+        stack = [(bit, False)]
+        while stack:
+            current, expanded = stack.pop()
+            if isinstance(current, str) or current in self.cache:
+                continue
+            source = self.source_of(current)
+            if source is not None:
+                self.cache[current] = self.intern({source[0]})
+                continue
+            inputs = [b for b in (self.inputs_of(current) or []) if not isinstance(b, str)]
+            if not expanded:
+                stack.append((current, True))
+                stack.extend((b, False) for b in inputs if b not in self.cache)
+                continue
+            result = set()
+            driver = self.netlist.driver[current]
+            memory = self.memory_domain.get(driver[1])
+            if memory is not None:
+                result |= memory if isinstance(memory, set) else {memory}
+            for b in inputs:
+                result |= self.cache.get(b, frozenset())
+            self.cache[current] = self.intern(result)
+        return self.cache.get(bit, frozenset())
+
+    def intern(self, domains):
+        frozen = frozenset(domains)
+        return self.interned.setdefault(frozen, frozen)
+
+    def sources_with_bits(self, bit, wanted, memories=False):
+        """List (domain, label, memory cell, source bit) behind a bit"""
+        found = []
+        stack = [bit]
+        seen = set()
+        while stack:
+            current = stack.pop()
+            if current in seen or isinstance(current, str):
+                continue
+            seen.add(current)
+            source = self.source_of(current)
+            if source is not None:
+                if source[0] in wanted:
+                    found.append((source[0], source[1], None, current))
+                continue
+            driver = self.netlist.driver[current]
+            memory = self.memory_domain.get(driver[1]) if memories else None
+            if memory is not None:
+                for domain in (memory if isinstance(memory, set) else {memory}):
+                    if domain in wanted:
+                        found.append((domain, self.netlist.name(current), driver[1], current))
+            stack.extend(self.inputs_of(current) or [])
+        return found
+
+    def sources_behind(self, bit, wanted=None):
+        """List (domain, label, via memory) of the sources in the cone of a bit"""
+        found = []
+        stack = [bit]
+        seen = set()
+        while stack:
+            current = stack.pop()
+            if current in seen or isinstance(current, str):
+                continue
+            seen.add(current)
+            source = self.source_of(current)
+            if source is not None:
+                if wanted is None or source[0] in wanted:
+                    found.append((source[0], source[1], None))
+                continue
+            driver = self.netlist.driver[current]
+            memory = self.memory_domain.get(driver[1])
+            if memory is not None:
+                for domain in (memory if isinstance(memory, set) else {memory}):
+                    if wanted is None or domain in wanted:
+                        found.append((domain, self.netlist.name(current), driver[1]))
+            stack.extend(self.inputs_of(current) or [])
+        return found
+
+
+def elaborate(file_list, top, defines, work):
+    """Register paths and their source files, from the design before synthesis"""
+    try:
+        sources = [line.strip() for line in open(file_list)
+                   if line.strip() and not line.strip().startswith("#")]
+    except OSError as error:
+        sys.exit(f"cdc_check: cannot read {file_list}: {error}")
+    blackboxes = "rtl/synth/ecp5_blackboxes.sv"
+    output = os.path.join(work, "elaborated.json")
+    options = " ".join(f"-D{define}" for define in defines)
+    script = (f"read_slang --top {top} {options} {blackboxes} {' '.join(sources)}; "
+              f"write_json {output}")
+    print(f"cdc_check: elaborating {len(sources)} sources for the register hierarchy")
+    result = subprocess.run(["yosys", "-q", "-p", script], capture_output=True, text=True)
+    if result.returncode != 0:
+        sys.exit(f"cdc_check: elaboration failed\n{result.stdout[-2000:]}{result.stderr[-2000:]}")
+    module = json.load(open(output))["modules"][top]
+    names = {}
+    for name, net in module["netnames"].items():
+        for bit in net["bits"]:
+            names.setdefault(bit, name)
+    registers = {}
+    for name, cell in module["cells"].items():
+        source = cell.get("attributes", {}).get("src", "").split(":")[0]
+        if cell["type"].endswith(("dff", "dffe", "dffsr", "dffsre", "dlatch")):
+            if source.startswith("rtl/"):
+                if name.startswith("$driver$"):
+                    path = base_name(name[len("$driver$"):])
+                else:
+                    path = names.get(cell["connections"]["Q"][0])
+                if path:
+                    registers[path] = source
+    return registers
+
+
+def analyse(netlist):
+    domains = Domains(netlist)
+    cones = Cones(netlist, domains)
+    crossings = []
+    problems = []
+
+    # registers by instance for the synchronizer checks
+    first_stages = {}
+
+    for name, cell in sorted(netlist.cells.items()):
+        kind = cell["type"]
+        if kind not in COMBINATIONAL and kind not in CLOCK_CELLS and kind not in ARITHMETIC \
+                and kind not in ("TRELLIS_FF", "IDDRX2F", "ODDRX2F", "DP16KD", "TRELLIS_DPR16X4"):
+            problems.append(f"unknown cell type {kind} ({name})")
+            continue
+        inputs, _ = sequential_ports(netlist, domains, name, cell)
+        for port, bit, domain, role in inputs:
+            if isinstance(bit, str):
+                continue
+            behind = cones.domains_behind(bit)
+            foreign = {d for d in behind if not domains.related(d, domain)}
+            if not foreign:
+                continue
+            sources = cones.sources_behind(bit, foreign)
+            destination = netlist.name(cell["connections"]["Q"][0]) if kind == "TRELLIS_FF" \
+                else f"{name}.{port}"
+            source_cells = set()
+            for _, _, memory, source_bit in cones.sources_with_bits(bit, foreign, memories=True):
+                source_driver = netlist.driver.get(source_bit)
+                if memory:
+                    source_cells.add(memory)
+                elif source_driver and source_driver[0] == "cell":
+                    source_cells.add(source_driver[1])
+                elif source_driver:
+                    source_cells.add(f"pin {source_driver[1]}")
+            crossing = {
+                "routed_cell": io_cell_name(netlist, cell),
+                "source_cells": sorted(source_cells),
+                "cell": name,
+                "port": port,
+                "destination": destination,
+                "to": domain,
+                "from": sorted(foreign),
+                "sources": sorted({label for _, label, _ in sources}),
+                "role": role,
+            }
+            classify(netlist, cones, domains, cell, bit, crossing, sources, first_stages)
+            crossings.append(crossing)
+
+    # multi-bit synchronizers must carry Gray code or be listed
+    for instance, members in sorted(first_stages.items()):
+        if len(members) < 2:
+            continue
+        parent = instance.rsplit(".", 1)[0]
+        gray = instance.endswith(cdc_rules.POINTER_SYNCHRONIZERS) and \
+            netlist.file_of(parent) == cdc_rules.FIFO_SOURCE and all(
+                any(cdc_rules.instance_of(label, cdc_rules.GRAY_REGISTERS) == parent
+                    for label in netlist.labels(source_bit))
+                for _, source_bit in members)
+        for crossing, _ in members:
+            if gray:
+                crossing["method"] = "Gray pointer, two-flop synchronizer"
+                crossing["bound"] = "gray"
+                continue
+            exception = find_exception(crossing)
+            if exception:
+                crossing["method"] = exception["method"]
+                crossing["exception"] = exception["name"]
+                crossing["bound_ns"] = exception["bound_ns"]
+            else:
+                crossing["violation"] = (f"{len(members)}-bit synchronizer {instance} "
+                                         "without Gray-coded sources or a listed reason")
+
+    problems += domains.problems
+    if cones.unknown:
+        problems.append(f"unknown source cell types {sorted(cones.unknown)}")
+    return crossings, problems, domains
+
+
+def io_cell_name(netlist, cell):
+    """Name nextpnr gives the I/O logic that takes a gearing cell, or None"""
+    kind = cell["type"]
+    if kind in ("DELAYF", "DELAYG"):
+        driver = netlist.driver.get(cell["connections"]["A"][0])
+        if driver and driver[0] == "port":
+            return f"{port_bit_name(netlist, driver[1], driver[2])}$tr_io$IOL"
+    if kind == "IDDRX2F":
+        bit = cell["connections"]["D"][0]
+        driver = netlist.driver.get(bit)
+        if driver and driver[0] == "cell" and netlist.cells[driver[1]]["type"].startswith("DELAY"):
+            bit = netlist.cells[driver[1]]["connections"]["A"][0]
+            driver = netlist.driver.get(bit)
+        if driver and driver[0] == "port":
+            return f"{port_bit_name(netlist, driver[1], driver[2])}$tr_io$IOL"
+    if kind == "ODDRX2F":
+        bit = cell["connections"]["Q"][0]
+        for name, port in netlist.ports.items():
+            if bit in port["bits"]:
+                return f"{port_bit_name(netlist, name, port['bits'].index(bit))}$tr_io$IOL"
+    return None
+
+
+def port_bit_name(netlist, name, index):
+    return name if len(netlist.ports[name]["bits"]) == 1 else f"{name}[{index}]"
+
+
+def find_exception(crossing):
+    for exception in cdc_rules.EXCEPTIONS:
+        if cdc_rules.match(crossing["destination"], [exception["destination"]]) and all(
+                cdc_rules.match(source, exception["sources"]) for source in crossing["sources"]):
+            return exception
+    return None
+
+
+def classify(netlist, cones, domains, cell, bit, crossing, sources, first_stages):
+    register = cell["connections"].get("Q", [None])[0]
+    instance = netlist.instance(register) if register is not None else netlist.owner_of_cell(crossing["cell"])
+    module_file = netlist.file_of(instance) or netlist.source_file(crossing["cell"])
+    driver = netlist.driver.get(bit)
+    direct = driver is not None and (
+        driver[0] == "port" or bit in cones.source_domain
+        or netlist.cells[driver[1]]["type"] in CLOCK_CELLS)
+    crossing["instance"] = instance
+
+    # first stage of a synchronizer
+    method = cdc_rules.SYNCHRONIZER_SOURCES.get(module_file)
+    if method == "reset synchronizer" and crossing["role"] == "asynchronous reset":
+        crossing["method"] = "reset synchronizer, asynchronous assertion"
+        crossing["bound_periods"] = 1.0
+        return
+    if method == "two-flop synchronizer" and crossing["port"] == "DI":
+        crossing["method"] = method
+        if not direct:
+            crossing["violation"] = "logic between the source register and the synchronizer"
+            return
+        if not second_stage_only(netlist, cell):
+            crossing["violation"] = "first synchronizer stage drives more than its second stage"
+            return
+        crossing["bound_periods"] = 1.0
+        first_stages.setdefault(instance, []).append((crossing, bit))
+        return
+
+    # listed crossings
+    exception = find_exception(crossing)
+    if exception:
+        crossing["method"] = exception["method"]
+        crossing["exception"] = exception["name"]
+        crossing["bound_ns"] = exception["bound_ns"]
+        if exception.get("two_stage") and not (direct and second_stage_only(netlist, cell)):
+            crossing["violation"] = "listed as a two-flop synchronizer but is not one"
+        return
+
+    # data read through the memory of an asynchronous FIFO
+    memories = {cell_name for _, _, cell_name in sources if cell_name}
+    plain = [label for _, label, cell_name in sources if not cell_name]
+    if memories and not plain and module_file == cdc_rules.FIFO_SOURCE and all(
+            netlist.owner_of_cell(memory) == instance for memory in memories):
+        crossing["method"] = f"asynchronous FIFO {instance}, memory read after the Gray pointer"
+        crossing["bound_periods"] = 2.0
+        return
+
+    # data held by a toggle handshake and captured under its own request
+    holders = set()
+    for _, _, cell_name, source_bit in cones.sources_with_bits(bit, set(crossing["from"])):
+        holder = None
+        for label in netlist.labels(source_bit):
+            candidate = cdc_rules.instance_of(label, cdc_rules.HANDSHAKE_HOLD_REGISTERS)
+            if candidate is not None and netlist.file_of(candidate) == cdc_rules.HANDSHAKE_SOURCE:
+                holder = candidate
+        holders.add(holder)
+    if None not in holders and len(holders) == 1:
+        handshake = holders.pop()
+        crossing["method"] = f"held by handshake {handshake}"
+        guards = set()
+        for port in ("CE", "DI"):
+            for guard_bit in cell["connections"].get(port, []):
+                if isinstance(guard_bit, str):
+                    continue
+                for _, label, _, source_bit in cones.sources_with_bits(guard_bit, {crossing["to"]}):
+                    if any(alias.startswith(handshake + ".") for alias in netlist.labels(source_bit)):
+                        guards.add(label)
+        if guards:
+            crossing["guard"] = sorted(guards)[:3]
+            crossing["bound_periods"] = 2.0
+        else:
+            crossing["violation"] = "captured without a register of its handshake in the enable"
+        return
+
+    crossing["method"] = "none"
+    crossing["violation"] = "unsynchronized crossing"
+
+
+def second_stage_only(netlist, cell):
+    """The first stage must feed exactly one register of the same clock"""
+    q = cell["connections"]["Q"][0]
+    loads = netlist.sinks.get(q, [])
+    if len(loads) != 1:
+        return False
+    load = netlist.cells[loads[0][0]]
+    return load["type"] == "TRELLIS_FF" and loads[0][1] == "DI" and \
+        load["connections"]["CLK"] == cell["connections"]["CLK"]
+
+
+def main():
+    parser = argparse.ArgumentParser(description="structural clock crossing check")
+    parser.add_argument("netlist", help="Yosys JSON netlist after synth_ecp5")
+    parser.add_argument("--top", help="top module (default: the one marked top)")
+    parser.add_argument("--json", help="write the crossing list here for the routed report")
+    parser.add_argument("--files", default="rtl/files.f", help="source list of the design")
+    parser.add_argument("-D", dest="defines", action="append", default=[], help="define for elaboration")
+    args = parser.parse_args()
+
+    print(f"cdc_check: reading {args.netlist}")
+    netlist = Netlist(args.netlist, args.top)
+    with tempfile.TemporaryDirectory() as work:
+        netlist.add_hierarchy(elaborate(args.files, netlist.top, args.defines, work))
+    crossings, problems, domains = analyse(netlist)
+
+    # list crossings grouped by method and instance
+    groups = {}
+    for crossing in crossings:
+        instance = base_name(crossing["destination"])
+        key = (crossing["from"][0] if len(crossing["from"]) == 1 else "+".join(crossing["from"]),
+               crossing["to"], crossing["method"], instance, crossing.get("violation", ""))
+        groups.setdefault(key, []).append(crossing)
+    print(f"cdc_check: {len(crossings)} crossing inputs in {len(groups)} groups")
+    print(f"{'from':24s} {'to':24s} {'bits':>4s}  destination / method")
+    for key in sorted(groups):
+        source, target, method, instance, violation = key
+        mark = "FAIL " if violation else ""
+        print(f"{source[:24]:24s} {target[:24]:24s} {len(groups[key]):4d}  {mark}{instance}")
+        print(f"{'':55s}{method}{': ' + violation if violation else ''}")
+        if violation:
+            for crossing in groups[key][:2]:
+                print(f"{'':55s}from {', '.join(crossing['sources'][:4])}")
+
+    if args.json:
+        with open(args.json, "w") as handle:
+            json.dump({"crossings": crossings, "related": domains.parent}, handle, indent=1)
+
+    violations = [c for c in crossings if "violation" in c]
+    for problem in problems:
+        print(f"cdc_check: ERROR {problem}")
+    used = {c.get("exception") for c in crossings}
+    for exception in cdc_rules.EXCEPTIONS:
+        if exception["name"] not in used:
+            print(f"cdc_check: warning: listed crossing '{exception['name']}' matched nothing")
+    if violations or problems:
+        print(f"cdc_check: FAILED, {len(violations)} crossing inputs without a recognized method, "
+              f"{len(problems)} netlist problems")
+        return 1
+    print("cdc_check: passed, every crossing is synchronized or listed")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
