@@ -8,12 +8,12 @@ import sys
 IODB = "/usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json"
 PACKAGE = "CABGA756"
 
-# port name pattern, I/O standard, bank
+# port name pattern, I/O standard (nextpnr's LVDS is LVDS25), bank
 PORTS = [
-    (r"rx_clk", "LVDS25", 6),
-    (r"rx_data\[(\d+)\]", "LVDS25", 6),
-    (r"tx_clk", "LVDS25", 3),
-    (r"tx_data\[(\d+)\]", "LVDS25", 3),
+    (r"rx_clk", "LVDS", 6),
+    (r"rx_data\[(\d+)\]", "LVDS", 6),
+    (r"tx_clk", "LVDS", 3),
+    (r"tx_data\[(\d+)\]", "LVDS", 3),
     (r"osc_25m", "LVCMOS25", 3),
     (r"spi_sclk", "LVCMOS33", 0),
     (r"spi_cs_n", "LVCMOS33", 0),
@@ -65,7 +65,7 @@ def main():
         meta = banks.get((pin["row"], pin["col"], pin["pio"]))
         if meta is None or meta["bank"] != bank:
             errors.append(f"{port}: site {site} in bank {meta and meta['bank']}, plan {bank}")
-        if standard == "LVDS25" and pin["pio"] not in ("A", "C"):
+        if standard == "LVDS" and pin["pio"] not in ("A", "C"):
             errors.append(f"{port}: site {site} is PIO {pin['pio']}, not the true pin of a pair")
         if port == "rx_clk" and "PCLKT6_0" not in meta.get("function", ""):
             errors.append(f"{port}: site {site} is not PCLKT6_0")

@@ -23,7 +23,7 @@ RTL_OPERATORS = [
 ]
 CONSTRAINT_OPERATORS = [
     ("frequency", []),
-    ("io_standard", [("LVDS25", "LVCMOS25"), ("LVCMOS33", "LVCMOS25")]),
+    ("io_standard", [("IO_TYPE=LVDS ", "IO_TYPE=LVCMOS25 "), ("LVCMOS33", "LVCMOS25")]),
 ]
 SKIP = re.compile(r"^\s*(//|#|\*|/\*|`|import|package|endpackage|module|endmodule|localparam|parameter|typedef)")
 

@@ -1,0 +1,509 @@
+// Board control, resets and crossings
+
+module board_control
+  import bcw_pkg::*;
+#(
+  parameter int COMMIT_TIMEOUT = 1024,
+  parameter int RECORD_QUEUE_DEPTH_LOG2 = 4
+) (
+  input  logic         control_clk,
+  input  logic         core_clk,
+  input  logic         rx_word_clk,
+  input  logic         tx_word_clk,
+  input  logic         board_reset,
+  input  logic         pll_locked,
+
+  // register bus pins
+  input  logic         spi_sclk,
+  input  logic         spi_cs_n,
+  input  logic         spi_mosi,
+  output logic         spi_miso,
+  output logic         spi_miso_enable,
+  output logic         irq,
+
+  // receiver
+  output logic         rx_word_rst,
+  output logic         rx_queue_rst,
+  output logic         rx_control_rst,
+  input  logic [2:0]   rx_status,
+  input  logic         rx_event_valid,
+  output logic         rx_event_ready,
+  input  logic [7:0]   rx_event_cause,
+  input  logic [15:0]  rx_event_last_job,
+  input  logic [15:0]  rx_event_host_job,
+
+  // core
+  output logic         core_rst,
+  output logic         core_board_rst,
+  output logic         param_valid,
+  output logic [1:0]   param_index,
+  output param_set_t   param_value,
+  output logic         core_enable,
+  input  logic [31:0]  count_jobs_received,
+  input  logic [31:0]  count_port_busy,
+  input  logic [31:0]  count_core_cycles,
+  input  logic         recq_valid,
+  output logic         recq_ready,
+  input  logic [7:0]   recq_type,
+  input  logic [143:0] recq_payload,
+
+  // transmitter
+  output logic         tx_clock_stop,
+  output logic         tx_divider_reset,
+  output logic [7:0]   tx_link_byte
+);
+
+  localparam int RX = 0;
+  localparam int TX = 1;
+  localparam int CORE = 2;
+
+  // domain resets
+  logic       control_rst;
+  logic [2:0] domain_reset;
+  logic [2:0] hold;
+  logic [2:0] resets_in_progress;
+  logic [2:0] released;
+  logic [2:0] reset_request;
+  logic [2:0] register_reset_request;
+  logic [2:0] timeout_reset_request;
+  logic       tx_board_rst;
+  logic       tx_rst;
+
+  reset_sync control_reset_sync (.clk(control_clk), .async_reset(board_reset), .reset(control_rst));
+
+  reset_sequencer sequencer (
+    .clk              (control_clk),
+    .rst              (control_rst),
+    .request          (reset_request),
+    .domain_reset     (domain_reset),
+    .hold             (hold),
+    .in_progress      (resets_in_progress),
+    .released         (released),
+    .tx_clock_stop    (tx_clock_stop),
+    .tx_divider_reset (tx_divider_reset)
+  );
+
+  assign reset_request = register_reset_request | timeout_reset_request;
+
+  // Both ends of a crossing leave reset from one control register, each
+  // through the synchronizer of its own clock.
+  reset_sync rx_word_reset_sync  (.clk(rx_word_clk), .async_reset(board_reset || domain_reset[RX]),   .reset(rx_word_rst));
+  reset_sync rx_queue_reset_sync (.clk(core_clk),    .async_reset(board_reset || domain_reset[RX]),   .reset(rx_queue_rst));
+  reset_sync tx_reset_sync       (.clk(tx_word_clk), .async_reset(board_reset || domain_reset[TX]),   .reset(tx_rst));
+  reset_sync core_reset_sync     (.clk(core_clk),    .async_reset(board_reset || domain_reset[CORE]), .reset(core_rst));
+  reset_sync core_board_sync     (.clk(core_clk),    .async_reset(board_reset),                       .reset(core_board_rst));
+  reset_sync tx_board_sync       (.clk(tx_word_clk), .async_reset(board_reset),                       .reset(tx_board_rst));
+
+  assign rx_control_rst = control_rst || hold[RX];
+
+  // register bus
+  logic        read_valid;
+  logic [13:0] read_word;
+  logic [31:0] read_data;
+  logic        write_valid;
+  logic [13:0] write_word;
+  logic [31:0] write_data;
+
+  spi_slave spi (
+    .clk             (control_clk),
+    .rst             (control_rst),
+    .spi_sclk        (spi_sclk),
+    .spi_cs_n        (spi_cs_n),
+    .spi_mosi        (spi_mosi),
+    .spi_miso        (spi_miso),
+    .spi_miso_enable (spi_miso_enable),
+    .read_valid      (read_valid),
+    .read_word       (read_word),
+    .read_data       (read_data),
+    .write_valid     (write_valid),
+    .write_word      (write_word),
+    .write_data      (write_data)
+  );
+
+  logic [4:0]       status;
+  logic [2:0]       rx_status_sync;
+  logic             pll_locked_sync;
+  logic             tx_up_sync;
+  logic             tx_up;
+  logic             retrain_request;
+  logic             retrain_pending;
+  logic [3:0]       commit_request;
+  logic [3:0]       commits_pending;
+  logic [8:0][31:0] counters;
+  logic             link_status_sent;
+  logic             flagged_result_sent;
+  logic             control_core_enable;
+  logic             parameters_ready;
+  logic [4:0]       parameter_word;
+  logic [31:0]      parameter_data;
+
+  register_file #(.FALLBACK(1'b0)) registers (
+    .clk                  (control_clk),
+    .rst                  (control_rst),
+    .read_valid           (read_valid),
+    .read_word            (read_word),
+    .read_data            (read_data),
+    .write_valid          (write_valid),
+    .write_word           (write_word),
+    .write_data           (write_data),
+    .status               (status),
+    .resets_in_progress   (resets_in_progress),
+    .retrain_pending      (retrain_pending),
+    .commits_pending      (commits_pending),
+    .counters             (counters),
+    .link_status_sent     (link_status_sent),
+    .flagged_result_sent  (flagged_result_sent),
+    .irq                  (irq),
+    .core_enable          (control_core_enable),
+    .retrain_request      (retrain_request),
+    .domain_reset_request (register_reset_request),
+    .commit_request       (commit_request),
+    .parameters_ready     (parameters_ready),
+    .parameter_word       (parameter_word),
+    .parameter_data       (parameter_data)
+  );
+
+  // status bits
+  sync_bit #(.WIDTH(5)) status_sync (
+    .clk (control_clk),
+    .rst (control_rst),
+    .in  ({tx_up, rx_status, pll_locked}),
+    .out ({tx_up_sync, rx_status_sync, pll_locked_sync})
+  );
+
+  assign status = {tx_up_sync && !hold[TX], rx_status_sync, pll_locked_sync};
+
+  // Hold the core disabled after its reset until every parameter set has
+  // been sent again, so that no job starts on a lost set.
+  logic sets_loaded;
+
+  sync_bit core_enable_sync (
+    .clk (core_clk),
+    .rst (core_rst),
+    .in  (control_core_enable && sets_loaded),
+    .out (core_enable)
+  );
+
+  // receiver events and their counters
+  logic [31:0] crc_errors;
+  logic [31:0] framing_losses;
+  logic [31:0] clock_losses;
+  logic [31:0] relocks;
+  logic        lost_since_up;
+
+  assign rx_event_ready = 1'b1;
+
+  always_ff @(posedge control_clk) begin
+    if (control_rst) begin
+      crc_errors     <= '0;
+      framing_losses <= '0;
+      clock_losses   <= '0;
+      relocks        <= '0;
+      lost_since_up  <= 1'b0;
+    end else if (rx_event_valid) begin
+      case (rx_event_cause)
+        CAUSE_CRC_ERROR:    crc_errors <= crc_errors + 32'd1;
+        CAUSE_FRAMING_LOST: begin
+          framing_losses <= framing_losses + 32'd1;
+          lost_since_up  <= 1'b1;
+        end
+        CAUSE_CLOCK_LOST: begin
+          clock_losses  <= clock_losses + 32'd1;
+          lost_since_up <= 1'b1;
+        end
+        CAUSE_LINK_UP: begin
+          if (lost_since_up)
+            relocks <= relocks + 32'd1;
+          lost_since_up <= 1'b0;
+        end
+        default: ;
+      endcase
+    end
+  end
+
+  // The host trains after power-up without being asked, so only a receive
+  // reset from the register bus asks it to retrain.
+  logic started;
+
+  always_ff @(posedge control_clk) begin
+    if (control_rst)
+      started <= 1'b0;
+    else if (released != 0)
+      started <= 1'b1;
+  end
+
+  // link status records
+  logic        tx_status_valid;
+  logic        tx_status_done;
+  logic [7:0]  tx_status_cause;
+  logic [15:0] tx_status_last_good_job;
+  logic [15:0] tx_status_host_last_job;
+  logic        tx_retrain;
+  logic        tx_repeat_retrain;
+  logic        status_timed_out;
+
+  link_status status_records (
+    .control_clk             (control_clk),
+    .control_rst             (control_rst),
+    .event_valid             (rx_event_valid),
+    .event_cause             (rx_event_cause),
+    .event_last_good_job     (rx_event_last_job),
+    .event_host_last_job     (rx_event_host_job),
+    .rx_aligned              (rx_status_sync[1]),
+    .rx_framed               (rx_status_sync[2]),
+    .rx_released             (released[RX] && started),
+    .retrain_request         (retrain_request),
+    .retrain_pending         (retrain_pending),
+    .status_sent             (link_status_sent),
+    .tx_timed_out            (status_timed_out),
+    .tx_hold                 (hold[TX]),
+    .tx_clk                  (tx_word_clk),
+    .tx_rst                  (tx_rst),
+    .tx_status_valid         (tx_status_valid),
+    .tx_status_done          (tx_status_done),
+    .tx_status_cause         (tx_status_cause),
+    .tx_status_last_good_job (tx_status_last_good_job),
+    .tx_status_host_last_job (tx_status_host_last_job),
+    .tx_retrain              (tx_retrain),
+    .tx_repeat_retrain       (tx_repeat_retrain)
+  );
+
+  // record queue, core to transmitter
+  // The queue is cleared only by the board reset. A core or transmit reset
+  // holds its own end still, so no pointer restarts on one side alone.
+  logic         queue_valid;
+  logic         queue_ready;
+  logic [7:0]   queue_type;
+  logic [143:0] queue_payload;
+  logic         queue_write_ready;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [RECORD_QUEUE_DEPTH_LOG2:0] queue_level;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  async_fifo #(
+    .WIDTH      (152),
+    .DEPTH_LOG2 (RECORD_QUEUE_DEPTH_LOG2)
+  ) record_queue (
+    .write_clk   (core_clk),
+    .write_rst   (core_board_rst),
+    .write_valid (recq_valid && !core_rst),
+    .write_ready (queue_write_ready),
+    .write_data  ({recq_type, recq_payload}),
+    .write_level (queue_level),
+    .read_clk    (tx_word_clk),
+    .read_rst    (tx_board_rst),
+    .read_valid  (queue_valid),
+    .read_ready  (queue_ready && !tx_rst),
+    .read_data   ({queue_type, queue_payload})
+  );
+
+  assign recq_ready = queue_write_ready && !core_rst;
+
+  // framer
+  logic result_sent;
+  logic flagged_sent;
+
+  link_tx framer (
+    .clk                  (tx_word_clk),
+    .rst                  (tx_rst),
+    .record_valid         (queue_valid),
+    .record_ready         (queue_ready),
+    .record_type          (queue_type),
+    .record_payload       (queue_payload),
+    .status_valid         (tx_status_valid),
+    .status_done          (tx_status_done),
+    .status_cause         (tx_status_cause),
+    .status_last_good_job (tx_status_last_good_job),
+    .status_host_last_job (tx_status_host_last_job),
+    .retrain              (tx_retrain),
+    .repeat_retrain       (tx_repeat_retrain),
+    .link_byte            (tx_link_byte),
+    .link_up              (tx_up),
+    .result_sent          (result_sent),
+    .flagged_sent         (flagged_sent)
+  );
+
+  sync_pulse flagged_crossing (
+    .source_clk        (tx_word_clk),
+    .source_rst        (tx_rst),
+    .source_pulse      (flagged_sent),
+    .destination_clk   (control_clk),
+    .destination_rst   (control_rst || hold[TX]),
+    .destination_pulse (flagged_result_sent)
+  );
+
+  // transmit counters
+  logic [31:0]      tx_results_sent;
+  logic [31:0]      tx_results_flagged;
+  logic [1:0][31:0] tx_totals;
+  logic             tx_counters_timed_out;
+
+  always_ff @(posedge tx_word_clk) begin
+    if (tx_rst) begin
+      tx_results_sent    <= '0;
+      tx_results_flagged <= '0;
+    end else begin
+      tx_results_sent    <= tx_results_sent + 32'(result_sent);
+      tx_results_flagged <= tx_results_flagged + 32'(flagged_sent);
+    end
+  end
+
+  counter_snapshot #(.COUNT(2), .ACCUMULATE(2'b11)) tx_counters (
+    .control_clk (control_clk),
+    .control_rst (control_rst),
+    .hold        (hold[TX]),
+    .totals      (tx_totals),
+    .timed_out   (tx_counters_timed_out),
+    .domain_clk  (tx_word_clk),
+    .domain_rst  (tx_rst),
+    .counters    ({tx_results_flagged, tx_results_sent})
+  );
+
+  // core counters, the cycle count restarting with the core
+  logic [2:0][31:0] core_totals;
+  logic             core_counters_timed_out;
+
+  counter_snapshot #(.COUNT(3), .ACCUMULATE(3'b011)) core_counters (
+    .control_clk (control_clk),
+    .control_rst (control_rst),
+    .hold        (hold[CORE]),
+    .totals      (core_totals),
+    .timed_out   (core_counters_timed_out),
+    .domain_clk  (core_clk),
+    .domain_rst  (core_rst),
+    .counters    ({count_core_cycles, count_port_busy, count_jobs_received})
+  );
+
+  assign counters = {core_totals[2], core_totals[1], relocks, clock_losses, framing_losses,
+                     crc_errors, tx_totals[1], tx_totals[0], core_totals[0]};
+
+  // parameter commits
+  // A set is gathered from the parameter RAM one word a cycle, then crosses
+  // whole. A core reset loses the core's copies, so every set is sent again
+  // when the core leaves reset.
+  typedef enum logic [1:0] {COMMIT_IDLE, COMMIT_GATHER, COMMIT_ISSUE, COMMIT_WAIT} commit_state_t;
+
+  commit_state_t commit_state;
+  logic [3:0]    commit_waiting;
+  logic [1:0]    commit_set;
+  logic [1:0]    commit_next;
+  logic [2:0]    commit_field;
+  param_set_t    commit_staging;
+  logic          commit_ready;
+  logic          commit_done;
+  logic          commit_timed_out;
+  logic          commit_response;
+  logic [$bits(param_set_t)+1:0] commit_data;
+
+  always_comb begin
+    commit_next = 2'd0;
+    for (int set = 3; set >= 0; set--)
+      if (commit_waiting[set])
+        commit_next = 2'(set);
+  end
+
+  assign parameter_word = {commit_set, commit_field};
+
+  always_ff @(posedge control_clk) begin
+    if (control_rst) begin
+      commit_state   <= COMMIT_IDLE;
+      commit_waiting <= '0;
+      commit_set     <= '0;
+      commit_field   <= '0;
+      commit_staging <= '0;
+    end else begin
+      commit_waiting <= commit_waiting | commit_request | (released[CORE] ? 4'hF : 4'h0);
+
+      case (commit_state)
+        COMMIT_IDLE: begin
+          if (commit_waiting != 0 && parameters_ready && commit_ready && !hold[CORE]) begin
+            commit_state   <= COMMIT_GATHER;
+            commit_set     <= commit_next;
+            commit_field   <= '0;
+            commit_waiting <= (commit_waiting & ~4'(1 << commit_next)) | commit_request
+                            | (released[CORE] ? 4'hF : 4'h0);
+          end
+        end
+
+        COMMIT_GATHER: begin
+          case (commit_field)
+            3'd0:    commit_staging.lambda            <= parameter_data[15:0];
+            3'd1:    commit_staging.mvd_bits[3:0]     <= parameter_data;
+            3'd2:    commit_staging.mvd_bits[7:4]     <= parameter_data;
+            3'd3:    commit_staging.mvd_bits[11:8]    <= parameter_data;
+            3'd4:    commit_staging.mvd_bits[15:12]   <= parameter_data;
+            3'd5:    commit_staging.idx_bits[3:0]     <= parameter_data;
+            default: commit_staging.idx_bits[4]       <= parameter_data[7:0];
+          endcase
+          commit_field <= commit_field + 3'd1;
+          if (commit_field == 3'd6)
+            commit_state <= COMMIT_ISSUE;
+        end
+
+        COMMIT_ISSUE: commit_state <= COMMIT_WAIT;
+
+        default: if (commit_done) commit_state <= COMMIT_IDLE;
+      endcase
+
+      // a core reset drops the set in hand, all sets follow the reset
+      if (hold[CORE])
+        commit_state <= COMMIT_IDLE;
+    end
+  end
+
+  assign commits_pending = commit_waiting | (commit_state != COMMIT_IDLE ? 4'(1 << commit_set) : 4'd0);
+
+  always_ff @(posedge control_clk) begin
+    if (control_rst || hold[CORE] || released[CORE])
+      sets_loaded <= 1'b0;
+    else if (commits_pending == 4'd0)
+      sets_loaded <= 1'b1;
+  end
+
+  toggle_handshake #(
+    .REQUEST_WIDTH  ($bits(param_set_t) + 2),
+    .RESPONSE_WIDTH (1),
+    .TIMEOUT        (COMMIT_TIMEOUT)
+  ) commit_crossing (
+    .source_clk                (control_clk),
+    .source_rst                (control_rst || hold[CORE]),
+    .source_request            (commit_state == COMMIT_ISSUE),
+    .source_request_data       ({commit_set, commit_staging}),
+    .source_ready              (commit_ready),
+    .source_done               (commit_done),
+    .source_response_data      (commit_response),
+    .source_timed_out          (commit_timed_out),
+    .destination_clk           (core_clk),
+    .destination_rst           (core_rst),
+    .destination_request       (param_valid),
+    .destination_request_data  (commit_data),
+    .destination_response_data (1'b0)
+  );
+
+  assign {param_index, param_value} = commit_data;
+
+  // Reset a domain whose crossing has waited too long, which clears both
+  // ends of every crossing into it together.
+  logic [2:0] timed_out;
+  logic [2:0] timed_out_previous;
+
+  assign timed_out = {commit_timed_out || core_counters_timed_out,
+                      status_timed_out || tx_counters_timed_out,
+                      1'b0};
+
+  always_ff @(posedge control_clk) begin
+    if (control_rst)
+      timed_out_previous <= '0;
+    else
+      timed_out_previous <= timed_out;
+  end
+
+  assign timeout_reset_request = timed_out & ~timed_out_previous;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic unused_response;
+  assign unused_response = commit_response;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+endmodule

@@ -1,0 +1,193 @@
+// Control register file
+
+module register_file
+  import bcw_pkg::*;
+#(
+  parameter bit FALLBACK = 1'b0
+) (
+  input  logic        clk,
+  input  logic        rst,
+
+  // register bus
+  input  logic        read_valid,
+  input  logic [13:0] read_word,
+  output logic [31:0] read_data,
+  input  logic        write_valid,
+  input  logic [13:0] write_word,
+  input  logic [31:0] write_data,
+
+  // status and counters
+  input  logic [4:0]  status,
+  input  logic [2:0]  resets_in_progress,
+  input  logic        retrain_pending,
+  input  logic [3:0]  commits_pending,
+  input  logic [8:0][31:0] counters,
+
+  // interrupt sources
+  input  logic        link_status_sent,
+  input  logic        flagged_result_sent,
+  output logic        irq,
+
+  // controls
+  output logic        core_enable,
+  output logic        retrain_request,
+  output logic [2:0]  domain_reset_request,
+  output logic [3:0]  commit_request,
+
+  // parameter words for the commit, set in bits 4:3 and field in 2:0
+  output logic        parameters_ready,
+  input  logic [4:0]  parameter_word,
+  output logic [31:0] parameter_data
+);
+
+  localparam logic [31:0] DESIGN_ID = 32'h42435701;
+  localparam logic [7:0]  RELEASE   = (WINDOW_ROWS == 224) ? 8'd2 : 8'd1;
+
+  // word addresses
+  localparam logic [13:0] ADDRESS_ID           = 14'h000;
+  localparam logic [13:0] ADDRESS_IMAGE        = 14'h001;
+  localparam logic [13:0] ADDRESS_CONTROL      = 14'h002;
+  localparam logic [13:0] ADDRESS_DOMAIN_RESET = 14'h003;
+  localparam logic [13:0] ADDRESS_STATUS       = 14'h004;
+  localparam logic [13:0] ADDRESS_IRQ_STATUS   = 14'h005;
+  localparam logic [13:0] ADDRESS_IRQ_ENABLE   = 14'h006;
+  localparam logic [13:0] ADDRESS_COUNTERS     = 14'h008;
+  localparam logic [13:0] ADDRESS_PARAM_COMMIT = 14'h03C;
+  localparam logic [13:0] ADDRESS_PARAMETERS   = 14'h040;
+
+  // reset value and writable bits of each parameter field
+  function automatic logic [31:0] field_reset(input logic [2:0] field);
+    case (field)
+      3'd0:    return 32'h00000040;
+      3'd1:    return 32'h07050301;
+      3'd2:    return 32'h0F0D0B09;
+      3'd3:    return 32'h17151311;
+      3'd4:    return 32'h1F1D1B19;
+      3'd5:    return 32'h04030201;
+      3'd6:    return 32'h00000004;
+      default: return 32'h00000000;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] field_mask(input logic [2:0] field);
+    case (field)
+      3'd0:    return 32'h0000FFFF;
+      3'd6:    return 32'h000000FF;
+      3'd7:    return 32'h00000000;
+      default: return 32'hFFFFFFFF;
+    endcase
+  endfunction
+
+  logic [1:0]  control;
+  logic [1:0]  irq_status;
+  logic [1:0]  irq_enable;
+  logic [1:0]  irq_clear;
+  logic [3:0]  counter_index;
+
+  assign irq_clear = (write_valid && write_word == ADDRESS_IRQ_STATUS) ? write_data[1:0] : 2'b00;
+
+  // control registers
+  always_ff @(posedge clk) begin
+    retrain_request      <= 1'b0;
+    domain_reset_request <= '0;
+    commit_request       <= '0;
+
+    if (rst) begin
+      control    <= 2'b01;
+      irq_status <= '0;
+      irq_enable <= '0;
+    end else begin
+      if (write_valid) begin
+        case (write_word)
+          ADDRESS_CONTROL: begin
+            control         <= {write_data[2], write_data[0]};
+            retrain_request <= write_data[1];
+          end
+          ADDRESS_DOMAIN_RESET: domain_reset_request <= write_data[2:0];
+          ADDRESS_IRQ_ENABLE:   irq_enable <= write_data[1:0];
+          ADDRESS_PARAM_COMMIT: commit_request <= write_data[3:0];
+          default: ;
+        endcase
+      end
+
+      // set interrupt events ahead of a clear
+      irq_status <= (irq_status & ~irq_clear) | {flagged_result_sent, link_status_sent};
+    end
+  end
+
+  // Bit 2 of CONTROL also enables the link status interrupt, as an
+  // alternative to bit 0 of IRQ_ENABLE.
+  assign irq         = |(irq_status & (irq_enable | {1'b0, control[1]}));
+  assign core_enable = control[0];
+
+  // Parameter sets live in a small RAM, which has no reset, so the reset
+  // values are written into it during the first 32 cycles after reset.
+  logic [31:0] parameter_words [32];
+  logic [5:0]  fill;
+  logic        fill_active;
+  logic        store_write;
+  logic [4:0]  store_word;
+  logic [31:0] store_data;
+
+  assign fill_active = !fill[5];
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      fill <= '0;
+    else if (fill_active)
+      fill <= fill + 6'd1;
+  end
+
+  always_comb begin
+    store_write = fill_active;
+    store_word  = fill[4:0];
+    store_data  = field_reset(fill[2:0]);
+    if (!fill_active) begin
+      store_write = write_valid && write_word[13:5] == ADDRESS_PARAMETERS[13:5];
+      store_word  = write_word[4:0];
+      store_data  = write_data & field_mask(write_word[2:0]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (store_write)
+      parameter_words[store_word] <= store_data;
+  end
+
+  assign parameters_ready = !fill_active && !rst;
+  assign parameter_data   = parameter_words[parameter_word];
+
+  // reads, held until the next read
+  logic [31:0] read_value;
+
+  assign counter_index = 4'(read_word - ADDRESS_COUNTERS);
+
+  always_comb begin
+    read_value = '0;
+    if (read_word[13:5] == ADDRESS_PARAMETERS[13:5]) begin
+      read_value = parameter_words[read_word[4:0]];
+    end else if (read_word >= ADDRESS_COUNTERS && read_word < ADDRESS_COUNTERS + 14'd9) begin
+      read_value = counters[counter_index];
+    end else begin
+      case (read_word)
+        ADDRESS_ID:           read_value = DESIGN_ID;
+        ADDRESS_IMAGE:        read_value = {16'd0, RELEASE, 7'd0, FALLBACK};
+        ADDRESS_CONTROL:      read_value = {29'd0, control[1], retrain_pending, control[0]};
+        ADDRESS_DOMAIN_RESET: read_value = {29'd0, resets_in_progress};
+        ADDRESS_STATUS:       read_value = {27'd0, status};
+        ADDRESS_IRQ_STATUS:   read_value = {30'd0, irq_status};
+        ADDRESS_IRQ_ENABLE:   read_value = {30'd0, irq_enable};
+        ADDRESS_PARAM_COMMIT: read_value = {28'd0, commits_pending};
+        default: ;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      read_data <= '0;
+    else if (read_valid)
+      read_data <= read_value;
+  end
+
+endmodule

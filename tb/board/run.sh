@@ -1,0 +1,34 @@
+#!/usr/bin/env bash
+# Build and run the board control testbench
+set -euo pipefail
+cd "$(dirname "$0")/../.."
+
+out=build/board/tb
+mkdir -p "$out"
+rows=${ROWS:-208}
+
+sources=(
+  rtl/bcw_pkg.sv
+  rtl/common/sync_bit.sv rtl/common/sync_pulse.sv rtl/common/reset_sync.sv
+  rtl/common/toggle_handshake.sv rtl/common/async_fifo.sv
+  rtl/board/board_pll.sv rtl/board/spi_slave.sv rtl/board/register_file.sv
+  rtl/board/reset_sequencer.sv rtl/board/counter_snapshot.sv rtl/board/link_status.sv
+  rtl/board/board_control.sv rtl/board/fallback_top.sv
+  rtl/link/link_tx.sv rtl/link/link_tx_phy.sv
+  rtl/sim/EHXPLLL.sv rtl/sim/ECLKSYNCB.sv rtl/sim/CLKDIVF.sv rtl/sim/ODDRX2F.sv
+  tb/board/board_tb.sv
+)
+
+echo "board-test: building in $out"
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DBCW_WINDOW_ROWS="$rows" \
+  --top-module board_tb -Mdir "$out" -o board_tb "${sources[@]}" > "$out/build.log" 2>&1 \
+  || { tail -30 "$out/build.log"; echo "board-test: build failed" >&2; exit 1; }
+
+echo "board-test: running"
+"$out/board_tb" | tee "$out/run.log"
+
+# pass only on a clean summary line
+summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$out/run.log" | tail -1)
+[[ -n $summary ]] || { echo "board-test: no summary line" >&2; exit 1; }
+[[ $summary == *" 0 failed" ]] || { echo "board-test: failures" >&2; exit 1; }
+echo "board-test: passed"
