@@ -19,25 +19,25 @@ Top-level ports
      - Standard
      - Clock
      - Function
-   * - ``rx_clk_p`` / ``rx_clk_n``
+   * - ``rx_clk``
      - in
      - 1 pair
      - LVDS25
      - own
      - Forwarded 300 MHz clock, centred in the data eye
-   * - ``rx_data_p`` / ``rx_data_n``
+   * - ``rx_data[11:0]``
      - in
      - 12 pairs
      - LVDS25
      - ``rx_clk``
      - Host-to-board lanes, 600 Mb/s DDR each
-   * - ``tx_clk_p`` / ``tx_clk_n``
+   * - ``tx_clk``
      - out
      - 1 pair
      - LVDS25
      - own
      - Forwarded 300 MHz clock, centred in the data eye
-   * - ``tx_data_p`` / ``tx_data_n``
+   * - ``tx_data[1:0]``
      - out
      - 2 pairs
      - LVDS25
@@ -86,9 +86,9 @@ Top-level ports
      - async
      - Board reset, active low
 
-Each LVDS pair is one port of the top level (``rx_clk``, ``rx_data[11:0]``,
-``tx_clk``, ``tx_data[1:0]``) placed on the pair's true pin. The complement
-pin is implied by the LVDS25 standard. The configuration flash uses the
+Each LVDS pair is one port of the top level placed on the pair's true pin.
+The complement pin is implied by the 2.5 V LVDS standard, which the LPF
+names ``LVDS``. The configuration flash uses the
 dedicated configuration pins and is not a port of the design.
 
 Host-to-board link
@@ -436,7 +436,9 @@ ignored.
      - ``CONTROL``
      - RW
      - 0x00000001
-     - 0 core enable, 1 request retrain, 2 interrupt on link status
+     - 0 core enable, 1 request retrain (reads 1 while a retrain is
+       pending), 2 interrupt on link status (either this bit or
+       ``IRQ_ENABLE`` bit 0 enables it)
    * - 0x00C
      - ``DOMAIN_RESET``
      - W1S
