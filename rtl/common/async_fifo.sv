@@ -1,0 +1,107 @@
+// Asynchronous FIFO with Gray pointers
+
+module async_fifo #(
+  parameter int WIDTH      = 8,
+  parameter int DEPTH_LOG2 = 4,
+  parameter int STAGES     = 2
+) (
+  // write side
+  input  logic                  write_clk,
+  input  logic                  write_rst,
+  input  logic                  write_valid,
+  output logic                  write_ready,
+  input  logic [WIDTH-1:0]      write_data,
+  output logic [DEPTH_LOG2:0]   write_level,
+
+  // read side, first word shown ahead
+  input  logic                  read_clk,
+  input  logic                  read_rst,
+  output logic                  read_valid,
+  input  logic                  read_ready,
+  output logic [WIDTH-1:0]      read_data
+);
+
+  localparam int DEPTH = 1 << DEPTH_LOG2;
+
+  logic [WIDTH-1:0] memory [DEPTH];
+
+  logic [DEPTH_LOG2:0] write_binary;
+  logic [DEPTH_LOG2:0] write_gray;
+  logic [DEPTH_LOG2:0] read_gray_synced;
+  logic [DEPTH_LOG2:0] read_binary_synced;
+
+  logic [DEPTH_LOG2:0] read_binary;
+  logic [DEPTH_LOG2:0] read_gray;
+  logic [DEPTH_LOG2:0] write_gray_synced;
+  logic                fetch;
+  logic                read_full;
+
+  function automatic logic [DEPTH_LOG2:0] gray_to_binary(input logic [DEPTH_LOG2:0] gray);
+    logic [DEPTH_LOG2:0] binary;
+    binary[DEPTH_LOG2] = gray[DEPTH_LOG2];
+    for (int i = DEPTH_LOG2 - 1; i >= 0; i--)
+      binary[i] = binary[i + 1] ^ gray[i];
+    return binary;
+  endfunction
+
+  // write pointer
+  always_ff @(posedge write_clk) begin
+    if (write_rst) begin
+      write_binary <= '0;
+      write_gray   <= '0;
+    end else if (write_valid && write_ready) begin
+      write_binary <= write_binary + 1'b1;
+      write_gray   <= (write_binary + 1'b1) ^ ((write_binary + 1'b1) >> 1);
+    end
+  end
+
+  always_ff @(posedge write_clk) begin
+    if (write_valid && write_ready)
+      memory[write_binary[DEPTH_LOG2-1:0]] <= write_data;
+  end
+
+  // level seen by the writer
+  sync_bit #(.WIDTH(DEPTH_LOG2 + 1), .STAGES(STAGES)) read_pointer_sync (
+    .clk(write_clk), .rst(write_rst), .in(read_gray), .out(read_gray_synced)
+  );
+
+  always_ff @(posedge write_clk) begin
+    if (write_rst) read_binary_synced <= '0;
+    else           read_binary_synced <= gray_to_binary(read_gray_synced);
+  end
+
+  // The level lags the reader, so it never shows fewer entries than are held.
+  assign write_level = write_binary - read_binary_synced;
+  assign write_ready = !write_level[DEPTH_LOG2] && !write_rst;
+
+  // read pointer
+  sync_bit #(.WIDTH(DEPTH_LOG2 + 1), .STAGES(STAGES)) write_pointer_sync (
+    .clk(read_clk), .rst(read_rst), .in(write_gray), .out(write_gray_synced)
+  );
+
+  assign fetch = (read_gray != write_gray_synced) && (!read_full || read_ready);
+
+  always_ff @(posedge read_clk) begin
+    if (read_rst) begin
+      read_binary <= '0;
+      read_gray   <= '0;
+    end else if (fetch) begin
+      read_binary <= read_binary + 1'b1;
+      read_gray   <= (read_binary + 1'b1) ^ ((read_binary + 1'b1) >> 1);
+    end
+  end
+
+  // output register
+  always_ff @(posedge read_clk) begin
+    if (fetch) read_data <= memory[read_binary[DEPTH_LOG2-1:0]];
+  end
+
+  always_ff @(posedge read_clk) begin
+    if (read_rst)        read_full <= 1'b0;
+    else if (fetch)      read_full <= 1'b1;
+    else if (read_ready) read_full <= 1'b0;
+  end
+
+  // The reset arrives without waiting for the clock, so hide the output at once.
+  assign read_valid = read_full && !read_rst;
+endmodule

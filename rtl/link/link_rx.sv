@@ -1,0 +1,247 @@
+// Link receiver
+
+module link_rx #(
+  parameter int LANES            = 12,
+  parameter int QUEUE_DEPTH_LOG2 = 10,
+  parameter int CLOCK_TIMEOUT    = 500,
+  parameter int SNAPSHOT_TIMEOUT = 1000
+) (
+  // pins
+  input  logic                  rx_clk,
+  input  logic [LANES-1:0]      rx_data,
+
+  // receive word domain
+  output logic                  word_clk,
+  input  logic                  word_rst,
+
+  // receive queue, core domain
+  input  logic                  core_clk,
+  input  logic                  queue_rst,
+  output logic                  rxq_valid,
+  input  logic                  rxq_ready,
+  output logic [1:0]            rxq_kind,
+  output logic [47:0]           rxq_data,
+
+  // control domain
+  input  logic                  control_clk,
+  input  logic                  control_rst,
+  output logic [2:0]            rx_status,
+  output logic                  event_valid,
+  input  logic                  event_ready,
+  output logic [7:0]            event_cause,
+  output logic [15:0]           event_last_job,
+  output logic [15:0]           event_host_job,
+  output logic [15:0]           last_job,
+  output logic [15:0]           host_job,
+  output logic                  snapshot_timed_out,
+  output logic [LANES-1:0][1:0] lane_offset,
+  output logic [LANES-1:0][1:0] lane_word_delay,
+  output logic [LANES-1:0][6:0] lane_delay,
+  input  logic                  delay_load,
+  input  logic [3:0]            delay_lane,
+  input  logic [6:0]            delay_value,
+  output logic                  delay_busy
+);
+
+  localparam int QUEUE_DEPTH   = 1 << QUEUE_DEPTH_LOG2;
+  localparam int SNAPSHOT_BITS = 4 * LANES + 34;
+
+  logic                   edge_clk;
+  logic                   eclk_stop;
+  logic                   divider_reset;
+  logic [LANES-1:0]       delayed;
+  logic [LANES-1:0]       delay_loadn;
+  logic [LANES-1:0]       delay_move;
+  logic [LANES-1:0][3:0]  raw;
+
+  logic                   lane_search;
+  logic                   lane_advance;
+  logic                   lane_capture;
+  logic [LANES-1:0]       lane_locked;
+  logic [LANES-1:0]       lane_mark_near;
+  logic [4*LANES-1:0]     lane_word;
+  logic [LANES-1:0][1:0]  word_lane_offset;
+  logic [LANES-1:0][1:0]  word_lane_delay;
+  logic                   aligned;
+  logic                   uniform;
+
+  logic                   retrain;
+  logic                   framed;
+  logic                   framed_valid;
+  logic [47:0]            framed_word;
+  logic                   flush;
+  logic                   flush_clock_lost;
+  logic                   link_up;
+  logic [15:0]            word_host_job;
+  logic                   header_error;
+  logic                   word_clock_lost;
+
+  logic                   queue_valid;
+  logic [1:0]             queue_kind;
+  logic [47:0]            queue_data;
+  logic                   queue_ready;
+  logic [QUEUE_DEPTH_LOG2:0] queue_level;
+  logic                   word_event_push;
+  logic [39:0]            word_event_record;
+  logic                   word_event_space;
+  logic [15:0]            word_last_job;
+  logic [3:0]             activity_count;
+
+  logic                   control_clock_lost;
+  logic                   snapshot_request;
+  logic                   snapshot_ready;
+  logic                   snapshot_done;
+  logic [SNAPSHOT_BITS-1:0] snapshot_data;
+  logic [SNAPSHOT_BITS-1:0] snapshot_source;
+  logic [LANES-1:0]       delay_limit;
+  logic [3:0]             event_queue_level;
+  logic                   snapshot_seen;
+  logic                   snapshot_seen_data;
+  logic                   control_event_valid;
+  logic                   control_event_ready;
+  logic [39:0]            control_event_record;
+
+  // clocks
+  ECLKSYNCB edge_sync (.ECLKI(rx_clk), .STOP(eclk_stop), .ECLKO(edge_clk));
+
+  CLKDIVF #(.DIV("2.0")) word_divider (
+    .CLKI(edge_clk), .RST(divider_reset), .ALIGNWD(1'b0), .CDIVX(word_clk)
+  );
+
+  // lanes
+  for (genvar lane = 0; lane < LANES; lane++) begin : lanes
+    DELAYF #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(0)) input_delay (
+      .A(rx_data[lane]), .LOADN(delay_loadn[lane]), .MOVE(delay_move[lane]),
+      .DIRECTION(1'b0), .Z(delayed[lane]), .CFLAG(delay_limit[lane])
+    );
+
+    IDDRX2F deserializer (
+      .D(delayed[lane]), .SCLK(word_clk), .ECLK(edge_clk), .RST(divider_reset),
+      .ALIGNWD(1'b0),
+      .Q3(raw[lane][3]), .Q2(raw[lane][2]), .Q1(raw[lane][1]), .Q0(raw[lane][0])
+    );
+
+    link_rx_lane alignment (
+      .clk(word_clk), .rst(word_rst),
+      .raw(raw[lane]), .search(lane_search), .advance(lane_advance), .capture(lane_capture),
+      .locked(lane_locked[lane]), .mark_near(lane_mark_near[lane]),
+      .nibble(lane_word[4*lane +: 4]), .offset(word_lane_offset[lane]),
+      .word_delay(word_lane_delay[lane])
+    );
+  end
+
+  link_rx_train #(.LANES(LANES)) train (
+    .clk(word_clk), .rst(word_rst),
+    .retrain(retrain), .lane_locked(lane_locked), .lane_mark_near(lane_mark_near),
+    .word(lane_word),
+    .lane_search(lane_search), .lane_advance(lane_advance), .lane_capture(lane_capture),
+    .aligned(aligned), .uniform(uniform)
+  );
+
+  // framing and packets
+  link_rx_framer framer (
+    .clk(word_clk), .rst(word_rst),
+    .aligned(aligned), .uniform(uniform), .word(lane_word),
+    .header_error(header_error), .clock_lost(word_clock_lost),
+    .retrain(retrain), .framed(framed), .out_valid(framed_valid), .out_word(framed_word),
+    .flush(flush), .flush_clock_lost(flush_clock_lost), .link_up(link_up),
+    .host_job(word_host_job)
+  );
+
+  link_rx_parser #(.LEVEL_BITS(QUEUE_DEPTH_LOG2 + 1), .DEPTH(QUEUE_DEPTH)) parser (
+    .clk(word_clk), .rst(word_rst),
+    .in_valid(framed_valid), .in_word(framed_word), .flush(flush),
+    .link_up(link_up), .clock_lost(flush_clock_lost), .host_job(word_host_job),
+    .header_error(header_error),
+    .queue_valid(queue_valid), .queue_kind(queue_kind), .queue_data(queue_data),
+    .queue_level(queue_level),
+    .event_valid(word_event_push), .event_data(word_event_record),
+    .last_good_job(word_last_job)
+  );
+
+  // receive queue
+  async_fifo #(.WIDTH(50), .DEPTH_LOG2(QUEUE_DEPTH_LOG2)) queue (
+    .write_clk(word_clk), .write_rst(word_rst),
+    .write_valid(queue_valid), .write_ready(queue_ready),
+    .write_data({queue_kind, queue_data}), .write_level(queue_level),
+    .read_clk(core_clk), .read_rst(queue_rst),
+    .read_valid(rxq_valid), .read_ready(rxq_ready), .read_data({rxq_kind, rxq_data})
+  );
+
+  // The parser keeps entries in reserve, so a refused write is a design error.
+`ifndef SYNTHESIS
+  always @(posedge word_clk) begin
+    if (!word_rst && queue_valid && !queue_ready)
+      $error("link_rx: receive queue write refused");
+    if (!word_rst && word_event_push && !word_event_space)
+      $warning("link_rx: event crossing full, event dropped");
+  end
+`endif
+
+  // Leave these outputs open. The delay limit flag is not needed because
+  // the control side counts the steps itself.
+  logic unused;
+  assign unused = &{1'b0, delay_limit, event_queue_level, snapshot_seen, snapshot_seen_data};
+
+  // events to the control domain
+  // Events beyond eight waiting in the control crossing are lost there, and
+  // the receive queue still carries the latest one.
+  async_fifo #(.WIDTH(40), .DEPTH_LOG2(3)) event_queue (
+    .write_clk(word_clk), .write_rst(word_rst),
+    .write_valid(word_event_push), .write_ready(word_event_space),
+    .write_data(word_event_record), .write_level(event_queue_level),
+    .read_clk(control_clk), .read_rst(control_rst),
+    .read_valid(control_event_valid), .read_ready(control_event_ready),
+    .read_data(control_event_record)
+  );
+
+  // clock activity and clock loss
+  always_ff @(posedge word_clk) begin
+    if (word_rst) activity_count <= '0;
+    else          activity_count <= activity_count + 4'd1;
+  end
+
+  sync_pulse clock_lost_sync (
+    .source_clk(control_clk), .source_rst(control_rst), .source_pulse(control_clock_lost),
+    .destination_clk(word_clk), .destination_rst(word_rst),
+    .destination_pulse(word_clock_lost)
+  );
+
+  // Gather the snapshot a cycle early, so that the lanes, framer and parser
+  // need not sit next to the crossing.
+  always_ff @(posedge word_clk) begin
+    snapshot_source <= {aligned, framed, word_last_job, word_host_job,
+                        word_lane_offset, word_lane_delay};
+  end
+
+  // status snapshot
+  toggle_handshake #(
+    .REQUEST_WIDTH(1), .RESPONSE_WIDTH(SNAPSHOT_BITS), .TIMEOUT(SNAPSHOT_TIMEOUT)
+  ) snapshot (
+    .source_clk(control_clk), .source_rst(control_rst),
+    .source_request(snapshot_request), .source_request_data(1'b0),
+    .source_ready(snapshot_ready), .source_done(snapshot_done),
+    .source_response_data(snapshot_data), .source_timed_out(snapshot_timed_out),
+    .destination_clk(word_clk), .destination_rst(word_rst),
+    .destination_request(snapshot_seen), .destination_request_data(snapshot_seen_data),
+    .destination_response_data(snapshot_source)
+  );
+
+  link_rx_control #(.LANES(LANES), .CLOCK_TIMEOUT(CLOCK_TIMEOUT)) control (
+    .clk(control_clk), .rst(control_rst),
+    .activity(activity_count[3]), .clock_lost(control_clock_lost),
+    .snapshot_request(snapshot_request), .snapshot_ready(snapshot_ready),
+    .snapshot_done(snapshot_done), .snapshot_data(snapshot_data),
+    .word_event_valid(control_event_valid), .word_event_ready(control_event_ready),
+    .word_event_data(control_event_record),
+    .event_valid(event_valid), .event_ready(event_ready), .event_cause(event_cause),
+    .event_last_job(event_last_job), .event_host_job(event_host_job),
+    .rx_status(rx_status), .last_job(last_job), .host_job(host_job),
+    .lane_offset(lane_offset), .lane_word_delay(lane_word_delay),
+    .delay_load(delay_load), .delay_lane(delay_lane), .delay_value(delay_value),
+    .delay_busy(delay_busy), .lane_delay(lane_delay),
+    .delay_loadn(delay_loadn), .delay_move(delay_move),
+    .eclk_stop(eclk_stop), .divider_reset(divider_reset)
+  );
+
+endmodule

@@ -1,0 +1,251 @@
+// Receive packet parser
+
+module link_rx_parser #(
+  parameter int LEVEL_BITS = 11,
+  parameter int DEPTH      = 1024
+) (
+  input  logic                  clk,
+  input  logic                  rst,
+
+  // framed words
+  input  logic                  in_valid,
+  input  logic [47:0]           in_word,
+  input  logic                  flush,
+  input  logic                  link_up,
+  input  logic                  clock_lost,
+  input  logic [15:0]           host_job,
+  output logic                  header_error,
+
+  // receive queue writes
+  output logic                  queue_valid,
+  output logic [1:0]            queue_kind,
+  output logic [47:0]           queue_data,
+  input  logic [LEVEL_BITS-1:0] queue_level,
+
+  // link events
+  output logic                  event_valid,
+  output logic [39:0]           event_data,
+  output logic [15:0]           last_good_job
+);
+
+  import bcw_pkg::*;
+
+  typedef enum logic [1:0] {IDLE, PAYLOAD, CHECK, HALTED} state_t;
+
+  state_t      state;
+  logic [15:0] remaining;
+  logic [31:0] crc;
+  logic [3:0]  packet_type;
+  logic [1:0]  record_word;
+  logic [15:0] record_job;
+  logic        header_written;
+  logic        dropping;
+  logic        room_data;
+  logic        room_control;
+  logic        crc_good;
+  logic [7:0]  raise_cause;
+  logic [7:0]  event_cause;
+  logic        event_raised;
+  logic        event_pending;
+  logic [39:0] event_pending_data;
+  logic        word_valid;
+  logic [47:0] word;
+  logic        word_zero;
+  logic        word_header_ok;
+  logic [31:0] word_crc;
+  logic        word_flush;
+  logic        word_link_up;
+  logic        word_clock_lost;
+  logic        parse_valid;
+  logic [1:0]  parse_kind;
+  logic [47:0] parse_data;
+  logic        parse_good;
+  logic        job_intact;
+
+  // Reflected CRC-32, the word fed as six bytes from the lowest, each byte
+  // from its lowest bit. Each next-state bit is the parity of a fixed set of
+  // state and data bits, so the sets are worked out once here and give flat
+  // XOR trees instead of a 48-step chain.
+  localparam logic [31:0] CRC_POLYNOMIAL = 32'hEDB88320;
+
+  // The masks are kept flat, 80 bits per CRC bit with the state bits lowest,
+  // because some simulators cannot slice a packed array parameter.
+  function automatic logic [32*80-1:0] crc_masks();
+    logic [32*80-1:0] value;
+    logic [79:0]      feedback;
+    for (int i = 0; i < 32; i++) value[80*i +: 80] = 80'd1 << i;
+    for (int step = 0; step < 48; step++) begin
+      feedback = value[79:0] ^ (80'd1 << (32 + step));
+      for (int i = 0; i < 31; i++)
+        value[80*i +: 80] = value[80*(i + 1) +: 80] ^ (CRC_POLYNOMIAL[i] ? feedback : 80'd0);
+      value[80*31 +: 80] = feedback;
+    end
+    return value;
+  endfunction
+
+  localparam logic [32*80-1:0] CRC_MASKS = crc_masks();
+
+  // The data part is formed a cycle ahead, in the header check stage.
+  function automatic logic [31:0] crc_data_part(input logic [47:0] data);
+    logic [31:0] value;
+    for (int i = 0; i < 32; i++)
+      value[i] = ^(data & CRC_MASKS[80*i + 32 +: 48]);
+    return value;
+  endfunction
+
+  function automatic logic [31:0] crc_state_part(input logic [31:0] state_in);
+    logic [31:0] value;
+    for (int i = 0; i < 32; i++)
+      value[i] = ^(state_in & CRC_MASKS[80*i +: 32]);
+    return value;
+  endfunction
+
+  // accept only the packet types and lengths of the interface
+  function automatic logic header_ok(input logic [3:0] kind, input logic [11:0] reserved,
+                                     input logic [15:0] length);
+    if (reserved != '0) return 1'b0;
+    case (kind)
+      PKT_PICTURE: return length == 16'd1;
+      PKT_CTU:     return length == 16'd3416;
+      PKT_GROUP:   return length == 16'(1 + 5 * WINDOW_ROWS);
+      PKT_JOBS:    return length[15:9] == '0 && length[1:0] == '0 &&
+                          (length[8] ? length[7:2] == '0 : length[7:2] != '0);
+      PKT_CTU_END: return length == 16'd1;
+      default:     return 1'b0;
+    endcase
+  endfunction
+
+  // Keep ten entries free for END and EVENT writes, so that a packet cut
+  // short by a full queue can still be closed. The level seen here lags the
+  // writes by up to four cycles.
+  always_ff @(posedge clk) begin
+    room_data    <= queue_level <= LEVEL_BITS'(DEPTH - 10);
+    room_control <= queue_level <= LEVEL_BITS'(DEPTH - 4);
+  end
+
+  // check the header ahead of the parser
+  always_ff @(posedge clk) begin
+    word_valid      <= in_valid && !rst;
+    word            <= in_word;
+    word_zero       <= in_word == '0;
+    word_header_ok  <= header_ok(in_word[47:44], in_word[43:32], in_word[15:0]);
+    word_crc        <= crc_data_part(in_word);
+    word_flush      <= flush && !rst;
+    word_link_up    <= link_up && !rst;
+    word_clock_lost <= clock_lost;
+  end
+
+  assign crc_good = word[47:32] == 16'd0 && word[31:0] == ~crc;
+
+  // parse and write
+  always_ff @(posedge clk) begin
+    parse_valid  <= 1'b0;
+    parse_data   <= word;
+    parse_good   <= 1'b0;
+    job_intact   <= 1'b0;
+    if (job_intact) last_good_job <= record_job;
+    header_error <= 1'b0;
+    raise_cause  <= 8'd0;
+    if (rst) begin
+      state          <= IDLE;
+      remaining      <= '0;
+      crc            <= '1;
+      packet_type    <= '0;
+      record_word    <= '0;
+      record_job     <= '0;
+      header_written <= 1'b0;
+      dropping       <= 1'b0;
+      last_good_job  <= 16'hFFFF;
+    end else if (word_flush) begin
+      // close a packet cut short
+      if (state != IDLE && state != HALTED && header_written) begin
+        parse_valid <= 1'b1;
+        parse_kind  <= RXQ_END;
+      end
+      state       <= IDLE;
+      crc         <= '1;
+      raise_cause <= word_clock_lost ? CAUSE_CLOCK_LOST : CAUSE_FRAMING_LOST;
+    end else if (word_link_up) begin
+      raise_cause <= CAUSE_LINK_UP;
+    end else if (word_valid) begin
+      case (state)
+        IDLE: begin
+          if (!word_zero) begin
+            if (word_header_ok) begin
+              parse_valid    <= room_data;
+              parse_kind     <= RXQ_HEADER;
+              header_written <= room_data;
+              dropping       <= !room_data;
+              crc            <= crc_state_part(crc) ^ word_crc;
+              packet_type    <= word[47:44];
+              remaining      <= word[15:0];
+              record_word    <= '0;
+              state          <= PAYLOAD;
+            end else begin
+              header_error <= 1'b1;
+              state        <= HALTED;
+            end
+          end
+        end
+
+        PAYLOAD: begin
+          parse_valid <= room_data && !dropping;
+          parse_kind  <= RXQ_PAYLOAD;
+          dropping    <= dropping || !room_data;
+          crc         <= crc_state_part(crc) ^ word_crc;
+          remaining   <= remaining - 16'd1;
+          record_word <= record_word + 2'd1;
+          if (record_word == 2'd0) record_job <= word[15:0];
+          if (remaining == 16'd1) state <= CHECK;
+        end
+
+        CHECK: begin
+          parse_valid <= header_written;
+          parse_kind  <= RXQ_END;
+          parse_good  <= crc_good && !dropping;
+          job_intact  <= crc_good && !dropping && packet_type == PKT_JOBS;
+          if (!crc_good || dropping)
+            raise_cause <= CAUSE_CRC_ERROR;
+          crc   <= '1;
+          state <= IDLE;
+        end
+
+        default: ;
+      endcase
+    end
+  end
+
+  // Raise events a cycle late so that they carry the updated job numbers.
+  // An event waits for a cycle with no packet write, and a newer event
+  // replaces one still waiting.
+  assign event_raised = raise_cause != 8'd0;
+  assign event_cause  = raise_cause;
+
+  always_ff @(posedge clk) begin
+    event_valid <= 1'b0;
+    queue_valid <= 1'b0;
+    queue_kind  <= parse_kind;
+    queue_data  <= parse_kind == RXQ_END ? {47'd0, parse_good} : parse_data;
+    if (rst) begin
+      event_pending      <= 1'b0;
+      event_pending_data <= '0;
+    end else begin
+      if (parse_valid) begin
+        queue_valid <= 1'b1;
+      end else if (event_pending && room_control) begin
+        queue_valid   <= 1'b1;
+        queue_kind    <= RXQ_EVENT;
+        queue_data    <= {8'd0, event_pending_data};
+        event_pending <= 1'b0;
+      end
+      // the control side reports a clock loss itself
+      if (event_raised) begin
+        event_valid        <= event_cause != CAUSE_CLOCK_LOST;
+        event_data         <= {last_good_job, host_job, event_cause};
+        event_pending      <= 1'b1;
+        event_pending_data <= {last_good_job, host_job, event_cause};
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,601 @@
+`timescale 1ps / 1ps
+// Link receiver testbench
+
+module link_rx_tb;
+
+  import bcw_pkg::*;
+
+  localparam int LANES       = 12;
+  localparam int UNIT        = 1666;
+  localparam int CONTROL_HALF = 10000;
+  localparam int CORE_HALF   = 4167;
+  localparam int TRAIN_WORDS = 2100;
+  localparam int MARKER_GAP  = 4096;
+
+  localparam logic [3:0] TRAINING [16] = '{4'h0, 4'hF, 4'h0, 4'hF, 4'h0, 4'hF, 4'h0, 4'hF,
+                                           4'h0, 4'hF, 4'h0, 4'hF, 4'h1, 4'h3, 4'h7, 4'hE};
+
+  // Lane skew in bit times (up to 2 bits plus up to 2 words) and the edge
+  // offset of each lane inside its bit, in picoseconds.
+  localparam int SKEW_BITS [LANES] = '{0, 5, 10, 2, 9, 4, 1, 8, 6, 3, 7, 10};
+  localparam int EDGE_PS   [LANES] = '{300, 420, 180, 500, 100, 350, 250, 450, 150, 300, 400, 200};
+
+  // device under test
+  logic                  rx_clk = 1'b0;
+  logic [LANES-1:0]      rx_data = '0;
+  logic                  word_clk;
+  logic                  word_rst;
+  logic                  core_clk = 1'b0;
+  logic                  queue_rst;
+  logic                  rxq_valid;
+  logic                  rxq_ready;
+  logic [1:0]            rxq_kind;
+  logic [47:0]           rxq_data;
+  logic                  control_clk = 1'b0;
+  logic                  control_rst;
+  logic [2:0]            rx_status;
+  logic                  event_valid;
+  logic [7:0]            event_cause;
+  logic [15:0]           event_last_job;
+  logic [15:0]           event_host_job;
+  logic [15:0]           last_job;
+  logic [15:0]           host_job;
+  logic                  snapshot_timed_out;
+  logic [LANES-1:0][1:0] lane_offset;
+  logic [LANES-1:0][1:0] lane_word_delay;
+  logic [LANES-1:0][6:0] lane_delay;
+  logic                  delay_load = 1'b0;
+  logic [3:0]            delay_lane = '0;
+  logic [6:0]            delay_value = '0;
+  logic                  delay_busy;
+  logic                  reset_request = 1'b1;
+
+  link_rx dut (
+    .rx_clk(rx_clk), .rx_data(rx_data),
+    .word_clk(word_clk), .word_rst(word_rst),
+    .core_clk(core_clk), .queue_rst(queue_rst),
+    .rxq_valid(rxq_valid), .rxq_ready(rxq_ready), .rxq_kind(rxq_kind), .rxq_data(rxq_data),
+    .control_clk(control_clk), .control_rst(control_rst),
+    .rx_status(rx_status), .event_valid(event_valid), .event_ready(1'b1),
+    .event_cause(event_cause), .event_last_job(event_last_job), .event_host_job(event_host_job),
+    .last_job(last_job), .host_job(host_job), .snapshot_timed_out(snapshot_timed_out),
+    .lane_offset(lane_offset), .lane_word_delay(lane_word_delay), .lane_delay(lane_delay),
+    .delay_load(delay_load), .delay_lane(delay_lane), .delay_value(delay_value),
+    .delay_busy(delay_busy)
+  );
+
+  // one reset request for all three sides, as the sequencer gives it
+  reset_sync word_reset (.clk(word_clk), .async_reset(reset_request), .reset(word_rst));
+  reset_sync queue_reset (.clk(core_clk), .async_reset(reset_request), .reset(queue_rst));
+  reset_sync control_reset (.clk(control_clk), .async_reset(reset_request), .reset(control_rst));
+
+  always #(CONTROL_HALF) control_clk = ~control_clk;
+  always #(CORE_HALF) core_clk = ~core_clk;
+
+  // results
+  int passed = 0;
+  int failed = 0;
+  int entry_errors = 0;
+
+  task automatic check(input bit condition, input string what);
+    if (condition) begin
+      passed++;
+      $display("[%0t ns] PASS %s", $time / 1000, what);
+    end else begin
+      failed++;
+      $display("[%0t ns] FAIL %s", $time / 1000, what);
+    end
+  endtask
+
+  // reference CRC, bytewise
+  function automatic logic [31:0] crc_bytes(input logic [31:0] crc, input logic [7:0] data);
+    crc = crc ^ {24'd0, data};
+    for (int i = 0; i < 8; i++)
+      crc = crc[0] ? (crc >> 1) ^ 32'hEDB88320 : crc >> 1;
+    return crc;
+  endfunction
+
+  function automatic logic [31:0] crc_link_word(input logic [31:0] crc, input logic [47:0] word);
+    for (int b = 0; b < 6; b++)
+      crc = crc_bytes(crc, word[8*b +: 8]);
+    return crc;
+  endfunction
+
+  // host model
+  typedef enum int {SEND_HEADER, SEND_PAYLOAD, SEND_CRC, SEND_IDLE} send_kind_t;
+
+  typedef struct {
+    send_kind_t  kind;
+    logic [47:0] word;
+    bit          good;
+    bit          jobs;
+    logic [15:0] last_job;
+  } send_t;
+
+  typedef enum int {HOST_TRAINING, HOST_FRAMED} host_mode_t;
+  typedef enum int {RX_HUNT, RX_CHECK, RX_FRAMED, RX_LOST} receiver_t;
+
+  send_t       pending [$];
+  host_mode_t  host_mode = HOST_TRAINING;
+  receiver_t   receiver = RX_LOST;
+  int          training_words = 0;
+  int          since_marker = 0;
+  bit          drop_marker = 1'b0;
+  bit          clock_running = 1'b1;
+  bit          in_packet = 1'b0;
+  logic [15:0] sequence_number = '0;
+  logic [15:0] next_job = '0;
+  logic [15:0] issued_job = 16'hFFFF;
+  logic [15:0] expected_last_good = 16'hFFFF;
+  logic [15:0] expected_marker_job = 16'hFFFF;
+  longint      words_sent = 0;
+
+  // expected receive queue
+  typedef struct {
+    logic [1:0]  kind;
+    logic [47:0] data;
+    bit          optional;
+    bit          any_value;
+    bit          repeated;
+  } expect_t;
+
+  expect_t     expected [$];
+  logic [39:0] expected_events [$];
+  logic [39:0] expected_control [$];
+  logic [39:0] seen_control [$];
+
+  function automatic void expect_entry(input logic [1:0] kind, input logic [47:0] data);
+    expected.push_back('{kind, data, 1'b0, 1'b0, 1'b0});
+  endfunction
+
+  function automatic void expect_event(input logic [7:0] cause, input bit to_control);
+    logic [39:0] record;
+    record = {expected_last_good, expected_marker_job, cause};
+    expected_events.push_back(record);
+    if (to_control) expected_control.push_back(record);
+  endfunction
+
+  // next link word, with markers every 4,096 words once framed
+  function automatic logic [47:0] next_word();
+    logic [47:0] word;
+    send_t       item;
+    words_sent++;
+    if (host_mode == HOST_TRAINING) begin
+      word = {12{TRAINING[training_words % 16]}};
+      training_words++;
+      if (training_words >= TRAIN_WORDS) begin
+        host_mode    = HOST_FRAMED;
+        since_marker = 0;
+        receiver     = RX_HUNT;
+      end
+      return word;
+    end
+
+    if (since_marker == 0) begin
+      if (drop_marker) begin
+        drop_marker = 1'b0;
+        word        = '0;
+        if (receiver == RX_FRAMED) begin
+          if (in_packet) expect_entry(RXQ_END, 48'd0);
+          expect_event(CAUSE_FRAMING_LOST, 1'b1);
+        end
+        receiver = RX_LOST;
+      end else begin
+        word = {issued_job, MARKER_PATTERN};
+        if (receiver == RX_HUNT) begin
+          receiver = RX_CHECK;
+        end else if (receiver == RX_CHECK) begin
+          receiver            = RX_FRAMED;
+          expected_marker_job = issued_job;
+          expect_event(CAUSE_LINK_UP, 1'b1);
+        end else if (receiver == RX_FRAMED) begin
+          expected_marker_job = issued_job;
+        end
+      end
+    end else if (pending.size() != 0) begin
+      item = pending.pop_front();
+      word = item.word;
+      if (receiver == RX_FRAMED) begin
+        case (item.kind)
+          SEND_HEADER: begin
+            expect_entry(RXQ_HEADER, word);
+            in_packet = 1'b1;
+          end
+          SEND_PAYLOAD: expect_entry(RXQ_PAYLOAD, word);
+          SEND_IDLE: ;
+          default: begin
+            expect_entry(RXQ_END, {47'd0, item.good});
+            in_packet = 1'b0;
+            if (item.good && item.jobs) expected_last_good = item.last_job;
+            if (!item.good) expect_event(CAUSE_CRC_ERROR, 1'b1);
+          end
+        endcase
+      end
+    end else begin
+      word = '0;
+    end
+    since_marker = (since_marker + 1) % MARKER_GAP;
+    return word;
+  endfunction
+
+  // serialize at 600 Mb/s with the lane skews, clock edges in mid-bit
+  logic [47:0]      history [16];
+  longint           unit_count = 0;
+  logic [LANES-1:0] lane_value = '0;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : drivers
+    always @(lane_value[lane]) rx_data[lane] <= #(EDGE_PS[lane]) lane_value[lane];
+  end
+
+  initial begin
+    forever begin
+      if (!clock_running) wait (clock_running);
+      if (unit_count % 4 == 0)
+        history[(unit_count / 4) % 16] = next_word();
+      for (int lane = 0; lane < LANES; lane++) begin
+        longint bit_index;
+        logic   value;
+        bit_index = unit_count - SKEW_BITS[lane];
+        value = bit_index < 0 ? 1'b0 : history[(bit_index / 4) % 16][4 * lane + int'(bit_index % 4)];
+        lane_value[lane] = value;
+      end
+      #(UNIT / 2);
+      rx_clk = ~rx_clk;
+      #(UNIT - UNIT / 2);
+      unit_count++;
+    end
+  end
+
+  // packets
+  task automatic send_packet(input logic [3:0] kind, input logic [47:0] payload [$],
+                             input bit corrupt);
+    logic [47:0] header;
+    logic [31:0] crc;
+    logic [15:0] last_in_packet;
+    header = {kind, 12'd0, sequence_number, 16'(payload.size())};
+    sequence_number++;
+    crc = crc_link_word(32'hFFFFFFFF, header);
+    foreach (payload[i]) crc = crc_link_word(crc, payload[i]);
+    last_in_packet = kind == PKT_JOBS ? payload[payload.size() - 4][15:0] : 16'd0;
+    if (corrupt) payload[1] = payload[1] ^ 48'h000100000000;
+    pending.push_back('{SEND_HEADER, header, 1'b0, 1'b0, 16'd0});
+    foreach (payload[i]) pending.push_back('{SEND_PAYLOAD, payload[i], 1'b0, 1'b0, 16'd0});
+    pending.push_back('{SEND_CRC, {16'd0, ~crc}, !corrupt, kind == PKT_JOBS, last_in_packet});
+  endtask
+
+  function automatic logic [47:0] random_word();
+    return {$urandom(), $urandom()};
+  endfunction
+
+  task automatic send_random(input logic [3:0] kind, input int length, input bit corrupt);
+    logic [47:0] payload [$];
+    for (int i = 0; i < length; i++) payload.push_back(random_word());
+    send_packet(kind, payload, corrupt);
+  endtask
+
+  task automatic send_jobs(input int records, input bit corrupt);
+    logic [47:0] payload [$];
+    for (int r = 0; r < records; r++) begin
+      payload.push_back({random_word()} & 48'hFFFF_FFFF_0000 | {32'd0, next_job});
+      payload.push_back(random_word());
+      payload.push_back(random_word());
+      payload.push_back(random_word());
+      issued_job = next_job;
+      next_job++;
+    end
+    send_packet(PKT_JOBS, payload, corrupt);
+  endtask
+
+  task automatic send_gap(input int words);
+    repeat (words) pending.push_back('{SEND_IDLE, 48'd0, 1'b0, 1'b0, 16'd0});
+  endtask
+
+  task automatic wait_sent();
+    wait (pending.size() == 0);
+    #(200 * UNIT);
+  endtask
+
+  task automatic retrain_host();
+    pending.delete();
+    in_packet      = 1'b0;
+    training_words = 0;
+    host_mode      = HOST_TRAINING;
+    receiver       = RX_LOST;
+  endtask
+
+  task automatic wait_framed(input string what);
+    longint limit;
+    limit = words_sent + 3 * MARKER_GAP;
+    wait (receiver == RX_FRAMED || words_sent > limit);
+    #(400 * UNIT);
+    check(receiver == RX_FRAMED && rx_status == 3'b111, {what, ": framed, status 111"});
+  endtask
+
+  // receive queue checker
+  bit stall_core = 1'b0;
+
+  always_ff @(posedge core_clk) rxq_ready <= !stall_core && ($urandom_range(99) < 97);
+
+  function automatic string kind_name(input logic [1:0] kind);
+    case (kind)
+      RXQ_HEADER:  return "HEADER";
+      RXQ_PAYLOAD: return "PAYLOAD";
+      RXQ_END:     return "END";
+      default:     return "EVENT";
+    endcase
+  endfunction
+
+  function automatic void entry_error(input string message);
+    entry_errors++;
+    if (entry_errors <= 20) $display("[%0t ns] queue: %s", $time / 1000, message);
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (queue_rst && rxq_valid) entry_error("valid during reset");
+    if (!queue_rst && rxq_valid && rxq_ready) begin
+      if (rxq_kind == RXQ_EVENT) begin
+        if (expected_events.size() == 0)
+          entry_error($sformatf("unexpected event %h", rxq_data[39:0]));
+        else if (expected_events[0] != rxq_data[39:0])
+          entry_error($sformatf("event %h, expected %h", rxq_data[39:0], expected_events.pop_front()));
+        else
+          void'(expected_events.pop_front());
+      end else begin
+        bit done;
+        done = 1'b0;
+        while (!done) begin
+          if (expected.size() == 0) begin
+            entry_error($sformatf("unexpected %s %h", kind_name(rxq_kind), rxq_data));
+            done = 1'b1;
+          end else if (expected[0].optional) begin
+            if (rxq_kind == RXQ_PAYLOAD && (expected[0].any_value || expected[0].data == rxq_data)) begin
+              if (!expected[0].repeated) void'(expected.pop_front());
+              done = 1'b1;
+            end else begin
+              void'(expected.pop_front());
+            end
+          end else begin
+            if (expected[0].kind != rxq_kind || expected[0].data != rxq_data)
+              entry_error($sformatf("%s %h, expected %s %h", kind_name(rxq_kind), rxq_data,
+                                    kind_name(expected[0].kind), expected[0].data));
+            void'(expected.pop_front());
+            done = 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // control-domain events
+  longint control_event_time [$];
+
+  always @(posedge control_clk) begin
+    if (!control_rst && event_valid) begin
+      seen_control.push_back({event_last_job, event_host_job, event_cause});
+      control_event_time.push_back($time);
+      $display("[%0t ns] control event cause %0d last job %h host job %h", $time / 1000,
+               event_cause, event_last_job, event_host_job);
+    end
+  end
+
+  // end of a scenario
+  int errors_before = 0;
+
+  task automatic finish_scenario(input string what);
+    longint limit;
+    limit = $time + 40_000_000;
+    wait ((expected.size() == 0 && expected_events.size() == 0) || $time > limit);
+    #(2000 * UNIT);
+    while (expected.size() != 0 && expected[0].optional) void'(expected.pop_front());
+    check(entry_errors == errors_before && expected.size() == 0 && expected_events.size() == 0,
+          $sformatf("%s: queue contents (%0d left, %0d events left, %0d errors)", what,
+                    expected.size(), expected_events.size(), entry_errors - errors_before));
+    check(seen_control == expected_control,
+          $sformatf("%s: control events (%0d seen, %0d expected)", what, seen_control.size(),
+                    expected_control.size()));
+    if (seen_control != expected_control) begin
+      foreach (seen_control[i]) $display("  seen %h", seen_control[i]);
+      foreach (expected_control[i]) $display("  expected %h", expected_control[i]);
+    end
+    errors_before = entry_errors;
+    expected.delete();
+    expected_events.delete();
+    seen_control.delete();
+    expected_control.delete();
+  endtask
+
+  // training monitor: skew - offset + 4 * delay is the same on every lane
+  task automatic check_monitor(input string what);
+    int reference;
+    bit same;
+    reference = SKEW_BITS[0] - int'(lane_offset[0]) + 4 * int'(lane_word_delay[0]);
+    same = 1'b1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      $display("  lane %2d skew %2d offset %0d word delay %0d", lane, SKEW_BITS[lane],
+               lane_offset[lane], lane_word_delay[lane]);
+      if (SKEW_BITS[lane] - int'(lane_offset[lane]) + 4 * int'(lane_word_delay[lane]) != reference)
+        same = 1'b0;
+    end
+    check(same, {what, ": lane offsets and word delays match the skew"});
+  endtask
+
+  // traffic mix
+  task automatic send_mix(input int jobs_packets);
+    send_random(PKT_PICTURE, 1, 1'b0);
+    send_gap(5);
+    send_random(PKT_GROUP, 1 + 5 * WINDOW_ROWS, 1'b0);
+    send_gap(300);
+    send_random(PKT_CTU, 3416, 1'b0);
+    send_gap(900);
+    for (int i = 0; i < jobs_packets; i++) begin
+      send_jobs(1 + i % 64, 1'b0);
+      send_gap(20);
+    end
+    send_random(PKT_CTU_END, 1, 1'b0);
+    send_gap(5);
+  endtask
+
+  // lane delay load, run beside the traffic
+  event delay_test;
+  bit   delay_test_done = 1'b0;
+
+  initial begin
+    @(delay_test);
+    #(3000 * UNIT);
+    @(posedge control_clk);
+    delay_lane  = 4'd5;
+    delay_value = 7'd8;
+    delay_load  = 1'b1;
+    @(posedge control_clk);
+    delay_load  = 1'b0;
+    @(posedge control_clk);
+    check(delay_busy, "delay load busy");
+    wait (!delay_busy);
+    @(posedge control_clk);
+    check(lane_delay[5] == 7'd8 && dut.lanes[5].input_delay.tap == 8,
+          $sformatf("lane 5 delay %0d, model tap %0d", lane_delay[5], dut.lanes[5].input_delay.tap));
+    delay_test_done = 1'b1;
+  end
+
+  // scenarios
+  initial begin
+    longint stop_time;
+    longint event_time;
+    bit     refused;
+
+    $display("link_rx testbench: %0d lanes, %0d ps bit time", LANES, UNIT);
+    check(crc_bytes(crc_bytes(crc_bytes(crc_bytes(crc_bytes(crc_bytes(crc_bytes(crc_bytes(
+            crc_bytes(32'hFFFFFFFF, "1"), "2"), "3"), "4"), "5"), "6"), "7"), "8"), "9")
+          == ~32'hCBF43926, "reference CRC-32 of \"123456789\"");
+
+    // start
+    $display("-- training and link up");
+    #(100 * UNIT);
+    reset_request = 1'b0;
+    retrain_host();
+    wait_framed("first lock");
+    check_monitor("first lock");
+    finish_scenario("first lock");
+
+    $display("-- packets of every type");
+    send_mix(6);
+    wait_sent();
+    finish_scenario("packets");
+    check(last_job == issued_job, $sformatf("last intact job %h is the last issued", last_job));
+
+    $display("-- CRC error in a job packet");
+    send_jobs(3, 1'b0);
+    send_gap(10);
+    send_jobs(2, 1'b1);
+    send_gap(10);
+    send_random(PKT_PICTURE, 1, 1'b0);
+    wait_sent();
+    finish_scenario("CRC error");
+    check(last_job == issued_job - 16'd2, $sformatf("last intact job %h skips the bad packet", last_job));
+
+    $display("-- lane delay load during traffic");
+    send_mix(2);
+    -> delay_test;
+    wait_sent();
+    wait (delay_test_done);
+    finish_scenario("delay load");
+
+    $display("-- queue overflow while the core stalls");
+    stall_core = 1'b1;
+    begin
+      logic [47:0] payload [$];
+      for (int i = 0; i < 3416; i++) payload.push_back(random_word());
+      send_packet(PKT_CTU, payload, 1'b0);
+      // Rewrite the expectations once the packet has been sent: a prefix of
+      // the payload, then a bad END and a CRC error event.
+      wait_sent();
+      expected.delete();
+      expected_events.delete();
+      expected_control.delete();
+      expected.push_back('{RXQ_HEADER, {PKT_CTU, 12'd0, sequence_number - 16'd1, 16'd3416}, 1'b0, 1'b0, 1'b0});
+      foreach (payload[i]) expected.push_back('{RXQ_PAYLOAD, payload[i], 1'b1, 1'b0, 1'b0});
+      expect_entry(RXQ_END, 48'd0);
+      expect_event(CAUSE_CRC_ERROR, 1'b1);
+    end
+    stall_core = 1'b0;
+    #(4000 * UNIT);
+    send_jobs(4, 1'b0);
+    wait_sent();
+    finish_scenario("overflow");
+
+    $display("-- lost marker inside a packet");
+    wait (since_marker == 2000);
+    send_random(PKT_CTU, 3416, 1'b0);
+    drop_marker = 1'b1;
+    wait (receiver == RX_LOST);
+    #(3000 * UNIT);
+    check(rx_status[2] == 1'b0, "framing lost shown in status");
+    retrain_host();
+    wait_framed("relock after lost marker");
+    send_jobs(5, 1'b0);
+    wait_sent();
+    finish_scenario("lost marker");
+
+    $display("-- forwarded clock stopped for 30 us");
+    wait (since_marker == 200);
+    send_random(PKT_CTU, 3416, 1'b0);
+    wait (since_marker == 1200);
+    clock_running = 1'b0;
+    stop_time = $time;
+    // the words still in flight may arrive, then the packet ends bad
+    for (int i = 0; i < 8 && expected.size() != 0; i++) begin
+      expected[expected.size() - 1 - i].optional = 1'b1;
+      expected[expected.size() - 1 - i].any_value = 1'b1;
+    end
+    expected.push_back('{RXQ_PAYLOAD, 48'd0, 1'b1, 1'b1, 1'b1});
+    expect_entry(RXQ_END, 48'd0);
+    expect_event(CAUSE_CLOCK_LOST, 1'b1);
+    #(30_000_000);
+    check(control_event_time.size() != 0 && control_event_time[$] - stop_time <= 20_000_000,
+          $sformatf("clock loss reported %0d ns after the stop",
+                    (control_event_time[$] - stop_time) / 1000));
+    check(rx_status == 3'b000, $sformatf("status %b while the clock is stopped", rx_status));
+    event_time = control_event_time[$];
+    retrain_host();
+    clock_running = 1'b1;
+    wait_framed("relock after clock stop");
+    send_jobs(2, 1'b0);
+    wait_sent();
+    finish_scenario("clock stop");
+    check(!snapshot_timed_out, "snapshot crossing recovered");
+
+    $display("-- receive reset in mid-packet");
+    send_random(PKT_CTU, 3416, 1'b0);
+    wait (pending.size() < 2000);
+    stall_core = 1'b1;
+    #(20 * UNIT);
+    reset_request = 1'b1;
+    #(200 * UNIT);
+    expected.delete();
+    expected_events.delete();
+    expected_control.delete();
+    retrain_host();
+    expected_last_good = 16'hFFFF;
+    stall_core = 1'b0;
+    reset_request = 1'b0;
+    wait (!queue_rst);
+    @(posedge core_clk);
+    check(!rxq_valid, "queue empty in the first cycle after reset");
+    wait_framed("relock after receive reset");
+    send_jobs(3, 1'b0);
+    wait_sent();
+    finish_scenario("receive reset");
+
+    $display("%0d passed, %0d failed", passed, failed);
+    $finish;
+  end
+
+  // time limit
+  initial begin
+    #(2_000_000_000);
+    $display("FAIL time limit reached");
+    $display("%0d passed, %0d failed", passed, failed + 1);
+    $finish;
+  end
+
+endmodule
