@@ -1,0 +1,65 @@
+// Target buffer
+
+module target_buffer (
+  input  logic              clk,
+  input  logic              rst,
+
+  input  logic              wr_valid,
+  input  logic [8:0]        wr_tile,
+  input  logic [31:0][17:0] wr_data,
+
+  input  logic              rd_valid,
+  input  logic [8:0]        rd_tile,
+  input  logic              rd_tall,
+
+  output logic [31:0][17:0] rd_data
+);
+
+  // Register the write across the group boundary
+  logic              write_valid;
+  logic [8:0]        write_tile;
+  logic [31:0][17:0] write_data;
+
+  always_ff @(posedge clk) begin
+    if (rst) write_valid <= 1'b0;
+    else     write_valid <= wr_valid;
+    write_tile <= wr_tile;
+    write_data <= wr_data;
+  end
+
+  // Store two samples per word in sixteen memories
+  logic [15:0][35:0] read_word;
+
+  for (genvar bank = 0; bank < 16; bank++) begin : g_bank
+    (* no_rw_check *) logic [35:0] memory [512];
+
+    always_ff @(posedge clk) begin
+      if (write_valid) memory[write_tile] <= {write_data[2*bank + 1], write_data[2*bank]};
+    end
+
+    always_ff @(posedge clk) begin
+      if (rd_valid) read_word[bank] <= memory[rd_tile];
+    end
+  end
+
+  // Register the tile and reorder a tall tile
+  // A tall tile is filtered transposed, so lane 8i + j takes sample 4j + i.
+  logic              tall1, tall2;
+  logic [31:0][17:0] tile_data;
+
+  always_ff @(posedge clk) begin
+    tall1 <= rd_tall;
+    tall2 <= tall1;
+    for (int bank = 0; bank < 16; bank++) begin
+      tile_data[2*bank]     <= read_word[bank][17:0];
+      tile_data[2*bank + 1] <= read_word[bank][35:18];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 4; i++)
+      for (int j = 0; j < 8; j++)
+        rd_data[8*i + j] <= tall2 ? tile_data[4*j + i] : tile_data[8*i + j];
+  end
+
+endmodule
