@@ -505,6 +505,22 @@ ignored.
      - RO
      - 0
      - Core cycles counted since the last core reset
+   * - 0x050
+     - ``LANE_DELAY``
+     - RW
+     - 0
+     - 6:0 delay in DELAYF steps, 11:8 lane, 16 load in progress, 17 load
+       not finished within 20 µs. A write moves lane 11:8 to delay 6:0. It
+       is ignored while bit 16 reads 1 and for lanes above 11. Reads show
+       the lane of the last load and its delay, which takes the new value
+       when bit 16 clears. Delays are kept through domain resets and
+       return to 0 on the board reset.
+   * - 0x054 + 4r
+     - ``LANE_MONITOR``
+     - RO
+     - 0
+     - Lanes 4r to 4r+3 (r is 0 to 2), one byte each from bit 0: 1:0 bit
+       offset, 3:2 word delay, as found in training
    * - 0x0F0
      - ``PARAM_COMMIT``
      - W1S

@@ -12,18 +12,14 @@ package bcw_pkg;
   localparam int RING_SLOTS    = 18;
   localparam int GROUP_COLUMNS = 24;
   localparam int RING_COLUMNS  = RING_SLOTS * GROUP_COLUMNS;
+  // The behavioural group model of the core bench uses this; the RTL does not.
+  /* verilator lint_off UNUSEDPARAM */
   localparam int RING_WORDS    = RING_COLUMNS / 3;
-
-  // sample widths
-  localparam int SAMPLE_BITS   = 10;
-  localparam int BILINEAR_BITS = 12;
-  localparam int TARGET_BITS   = 18;
-  localparam int TILE_SAMPLES  = 32;
+  /* verilator lint_on UNUSEDPARAM */
 
   // core sizes
   localparam int CONTEXTS_PER_GROUP = 16;
   localparam int TARGET_PAGES       = 16;
-  localparam int PAGE_TILES         = 32;
 
   // link packet types
   localparam logic [3:0] PKT_IDLE    = 4'h0;

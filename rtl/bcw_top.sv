@@ -15,8 +15,8 @@ module bcw_top
   input  logic        spi_sclk,
   input  logic        spi_cs_n,
   input  logic        spi_mosi,
-  output logic        spi_miso,
-  output logic        irq_n
+  output wire         spi_miso,
+  output wire         irq_n
 );
 
   // clocks
@@ -46,14 +46,24 @@ module bcw_top
   logic         irq;
 
   logic         rx_word_rst;
+  logic         rx_word_board_rst;
   logic         rx_queue_rst;
   logic         rx_control_rst;
+  logic         rx_control_board_rst;
   logic [2:0]   rx_status;
   logic         rx_event_valid;
   logic         rx_event_ready;
   logic [7:0]   rx_event_cause;
   logic [15:0]  rx_event_last_job;
   logic [15:0]  rx_event_host_job;
+  logic             rx_delay_load;
+  logic [3:0]       rx_delay_lane;
+  logic [6:0]       rx_delay_value;
+  logic             rx_delay_busy;
+  logic             rx_delay_timed_out;
+  logic [11:0][6:0] rx_lane_delay;
+  logic [11:0][1:0] rx_lane_offset;
+  logic [11:0][1:0] rx_lane_word_delay;
 
   logic         core_rst;
   logic         core_board_rst;
@@ -94,14 +104,24 @@ module bcw_top
     .spi_miso_enable     (spi_miso_enable),
     .irq                 (irq),
     .rx_word_rst         (rx_word_rst),
+    .rx_word_board_rst   (rx_word_board_rst),
     .rx_queue_rst        (rx_queue_rst),
     .rx_control_rst      (rx_control_rst),
+    .rx_control_board_rst(rx_control_board_rst),
     .rx_status           (rx_status),
     .rx_event_valid      (rx_event_valid),
     .rx_event_ready      (rx_event_ready),
     .rx_event_cause      (rx_event_cause),
     .rx_event_last_job   (rx_event_last_job),
     .rx_event_host_job   (rx_event_host_job),
+    .rx_delay_load       (rx_delay_load),
+    .rx_delay_lane       (rx_delay_lane),
+    .rx_delay_value      (rx_delay_value),
+    .rx_delay_busy       (rx_delay_busy),
+    .rx_delay_timed_out  (rx_delay_timed_out),
+    .rx_lane_delay       (rx_lane_delay),
+    .rx_lane_offset      (rx_lane_offset),
+    .rx_lane_word_delay  (rx_lane_word_delay),
     .core_rst            (core_rst),
     .core_board_rst      (core_board_rst),
     .param_valid         (param_valid),
@@ -124,30 +144,29 @@ module bcw_top
   assign spi_miso = spi_miso_enable ? spi_miso_bit : 1'bz;
   assign irq_n    = irq ? 1'b0 : 1'bz;
 
-  // receiver
+  // receiver, with the job numbers and the snapshot time-out left open
+  // because the link events already carry them to the board side
   /* verilator lint_off UNUSEDSIGNAL */
   logic [15:0]      rx_last_job;
   logic [15:0]      rx_host_job;
   logic             rx_snapshot_timed_out;
-  logic [11:0][1:0] rx_lane_offset;
-  logic [11:0][1:0] rx_lane_word_delay;
-  logic [11:0][6:0] rx_lane_delay;
-  logic             rx_delay_busy;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  link_rx receiver (
+  // The core takes one word per queue entry until it can take two.
+  link_rx #(.RXQ_WORDS(1)) receiver (
     .rx_clk             (rx_clk),
     .rx_data            (rx_data),
     .word_clk           (rx_word_clk),
     .word_rst           (rx_word_rst),
+    .word_board_rst     (rx_word_board_rst),
     .core_clk           (core_clk),
     .queue_rst          (rx_queue_rst),
     .rxq_valid          (rxq_valid),
     .rxq_ready          (rxq_ready),
-    .rxq_kind           (rxq_kind),
-    .rxq_data           (rxq_data),
+    .rxq_entry          ({rxq_kind, rxq_data}),
     .control_clk        (control_clk),
     .control_rst        (rx_control_rst),
+    .control_board_rst  (rx_control_board_rst),
     .rx_status          (rx_status),
     .event_valid        (rx_event_valid),
     .event_ready        (rx_event_ready),
@@ -160,10 +179,11 @@ module bcw_top
     .lane_offset        (rx_lane_offset),
     .lane_word_delay    (rx_lane_word_delay),
     .lane_delay         (rx_lane_delay),
-    .delay_load         (1'b0),
-    .delay_lane         (4'd0),
-    .delay_value        (7'd0),
-    .delay_busy         (rx_delay_busy)
+    .delay_load         (rx_delay_load),
+    .delay_lane         (rx_delay_lane),
+    .delay_value        (rx_delay_value),
+    .delay_busy         (rx_delay_busy),
+    .delay_timed_out    (rx_delay_timed_out)
   );
 
   // search core

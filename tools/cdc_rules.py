@@ -29,21 +29,6 @@ EXCEPTIONS = [
         "bound_ns": 20.0,
     },
     {
-        "name": "SPI pins",
-        "destination": "control.spi.*_sync[[]0[]]",
-        "sources": ["spi_sclk", "spi_cs_n", "spi_mosi"],
-        "method": "two-flop synchronizer in the SPI slave",
-        "two_stage": True,
-        "bound_ns": 20.0,
-    },
-    {
-        "name": "status record retrain flag",
-        "destination": "control.status_records.tx_retrain",
-        "sources": ["control.status_records.request_crossing.request_hold[[]35[]]"],
-        "method": "held until the sent pulse returns through control.status_records.sent_crossing",
-        "bound_ns": 13.3,
-    },
-    {
         "name": "receive gearing reset",
         "destination": "receiver.lanes*.RST",
         "sources": ["receiver.*divider_reset"],

@@ -23,14 +23,24 @@ module board_control
 
   // receiver
   output logic         rx_word_rst,
+  output logic         rx_word_board_rst,
   output logic         rx_queue_rst,
   output logic         rx_control_rst,
+  output logic         rx_control_board_rst,
   input  logic [2:0]   rx_status,
   input  logic         rx_event_valid,
   output logic         rx_event_ready,
   input  logic [7:0]   rx_event_cause,
   input  logic [15:0]  rx_event_last_job,
   input  logic [15:0]  rx_event_host_job,
+  output logic         rx_delay_load,
+  output logic [3:0]   rx_delay_lane,
+  output logic [6:0]   rx_delay_value,
+  input  logic         rx_delay_busy,
+  input  logic         rx_delay_timed_out,
+  input  logic [11:0][6:0] rx_lane_delay,
+  input  logic [11:0][1:0] rx_lane_offset,
+  input  logic [11:0][1:0] rx_lane_word_delay,
 
   // core
   output logic         core_rst,
@@ -66,6 +76,7 @@ module board_control
   logic [2:0] reset_request;
   logic [2:0] register_reset_request;
   logic [2:0] timeout_reset_request;
+  logic [2:0] running;
   logic       tx_board_rst;
   logic       tx_rst;
 
@@ -75,6 +86,7 @@ module board_control
     .clk              (control_clk),
     .rst              (control_rst),
     .request          (reset_request),
+    .running          (running),
     .domain_reset     (domain_reset),
     .hold             (hold),
     .in_progress      (resets_in_progress),
@@ -83,7 +95,10 @@ module board_control
     .tx_divider_reset (tx_divider_reset)
   );
 
-  assign reset_request = register_reset_request | timeout_reset_request;
+  // A core reset also resets the receiver, which empties the receive queue
+  // on both sides and asks the host to retrain.
+  assign reset_request = register_reset_request | timeout_reset_request
+                       | {2'b00, register_reset_request[CORE] | timeout_reset_request[CORE]};
 
   // Both ends of a crossing leave reset from one control register, each
   // through the synchronizer of its own clock.
@@ -93,8 +108,23 @@ module board_control
   reset_sync core_reset_sync     (.clk(core_clk),    .async_reset(board_reset || domain_reset[CORE]), .reset(core_rst));
   reset_sync core_board_sync     (.clk(core_clk),    .async_reset(board_reset),                       .reset(core_board_rst));
   reset_sync tx_board_sync       (.clk(tx_word_clk), .async_reset(board_reset),                       .reset(tx_board_rst));
+  reset_sync rx_word_board_sync  (.clk(rx_word_clk), .async_reset(board_reset),                       .reset(rx_word_board_rst));
 
-  assign rx_control_rst = control_rst || hold[RX];
+  assign rx_control_rst       = control_rst || domain_reset[RX];
+  assign rx_control_board_rst = control_rst;
+
+  // report each domain out of reset, one synchronizer per reset
+  logic rx_word_in_reset;
+  logic rx_queue_in_reset;
+  logic tx_in_reset;
+  logic core_in_reset;
+
+  sync_bit #(.RESET_VALUE(1'b1)) rx_word_running_sync  (.clk(control_clk), .rst(control_rst), .in(rx_word_rst),  .out(rx_word_in_reset));
+  sync_bit #(.RESET_VALUE(1'b1)) rx_queue_running_sync (.clk(control_clk), .rst(control_rst), .in(rx_queue_rst), .out(rx_queue_in_reset));
+  sync_bit #(.RESET_VALUE(1'b1)) tx_running_sync       (.clk(control_clk), .rst(control_rst), .in(tx_rst),       .out(tx_in_reset));
+  sync_bit #(.RESET_VALUE(1'b1)) core_running_sync     (.clk(control_clk), .rst(control_rst), .in(core_rst),     .out(core_in_reset));
+
+  assign running = {!core_in_reset, !tx_in_reset, !rx_word_in_reset && !rx_queue_in_reset};
 
   // register bus
   logic        read_valid;
@@ -121,6 +151,7 @@ module board_control
   );
 
   logic [4:0]       status;
+  logic [11:0][3:0] lane_monitor;
   logic [2:0]       rx_status_sync;
   logic             pll_locked_sync;
   logic             tx_up_sync;
@@ -133,6 +164,7 @@ module board_control
   logic             link_status_sent;
   logic             flagged_result_sent;
   logic             control_core_enable;
+  logic             core_enable_source;
   logic             parameters_ready;
   logic [4:0]       parameter_word;
   logic [31:0]      parameter_data;
@@ -147,6 +179,13 @@ module board_control
     .write_word           (write_word),
     .write_data           (write_data),
     .status               (status),
+    .delay_load           (rx_delay_load),
+    .delay_lane           (rx_delay_lane),
+    .delay_value          (rx_delay_value),
+    .delay_busy           (rx_delay_busy),
+    .delay_timed_out      (rx_delay_timed_out),
+    .lane_delay           (rx_lane_delay),
+    .lane_monitor         (lane_monitor),
     .resets_in_progress   (resets_in_progress),
     .retrain_pending      (retrain_pending),
     .commits_pending      (commits_pending),
@@ -173,14 +212,23 @@ module board_control
 
   assign status = {tx_up_sync && !hold[TX], rx_status_sync, pll_locked_sync};
 
+  for (genvar lane = 0; lane < 12; lane++) begin : monitor
+    assign lane_monitor[lane] = {rx_lane_word_delay[lane], rx_lane_offset[lane]};
+  end
+
   // Hold the core disabled after its reset until every parameter set has
   // been sent again, so that no job starts on a lost set.
   logic sets_loaded;
 
+  always_ff @(posedge control_clk) begin
+    if (control_rst) core_enable_source <= 1'b0;
+    else             core_enable_source <= control_core_enable && sets_loaded;
+  end
+
   sync_bit core_enable_sync (
     .clk (core_clk),
     .rst (core_rst),
-    .in  (control_core_enable && sets_loaded),
+    .in  (core_enable_source),
     .out (core_enable)
   );
 
@@ -221,14 +269,15 @@ module board_control
     end
   end
 
-  // The host trains after power-up without being asked, so only a receive
-  // reset from the register bus asks it to retrain.
+  // The host trains after power-up without being asked, so only a later
+  // receive reset asks it to retrain. The first release of the receiver can
+  // come late, when the forwarded clock first appears.
   logic started;
 
   always_ff @(posedge control_clk) begin
     if (control_rst)
       started <= 1'b0;
-    else if (released != 0)
+    else if (released[RX])
       started <= 1'b1;
   end
 
@@ -452,7 +501,9 @@ module board_control
     end
   end
 
-  assign commits_pending = commit_waiting | (commit_state != COMMIT_IDLE ? 4'(1 << commit_set) : 4'd0);
+  // every set is sent again when the core leaves reset
+  assign commits_pending = commit_waiting | (commit_state != COMMIT_IDLE ? 4'(1 << commit_set) : 4'd0)
+                         | (hold[CORE] ? 4'hF : 4'd0);
 
   always_ff @(posedge control_clk) begin
     if (control_rst || hold[CORE] || released[CORE])

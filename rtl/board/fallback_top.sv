@@ -80,10 +80,13 @@ module fallback_top
   logic [3:0] commit_request;
   logic       parameters_ready;
   logic [31:0] parameter_data;
+  logic       delay_load;
+  logic [3:0] delay_lane;
+  logic [6:0] delay_value;
   /* verilator lint_on UNUSEDSIGNAL */
 
   // Only the IMAGE register differs from the production image. Status bits
-  // other than the PLL lock, and every counter, read zero.
+  // other than the PLL lock, every counter and the lane registers read zero.
   register_file #(.FALLBACK(1'b1)) registers (
     .clk                  (control_clk),
     .rst                  (control_rst),
@@ -94,6 +97,13 @@ module fallback_top
     .write_word           (write_word),
     .write_data           (write_data),
     .status               ({4'd0, !control_rst}),
+    .delay_load           (delay_load),
+    .delay_lane           (delay_lane),
+    .delay_value          (delay_value),
+    .delay_busy           (1'b0),
+    .delay_timed_out      (1'b0),
+    .lane_delay           ('0),
+    .lane_monitor         ('0),
     .resets_in_progress   (3'd0),
     .retrain_pending      (1'b0),
     .commits_pending      (4'd0),

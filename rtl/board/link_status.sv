@@ -192,26 +192,30 @@ module link_status
     .destination_response_data (1'b0)
   );
 
-  // hold the record until the framer has sent it
+  // hold the record until the framer has sent it, taking every field
+  // under the request
   logic tx_sent;
+  logic tx_status_retrain;
 
   always_ff @(posedge tx_clk) begin
     tx_retrain <= 1'b0;
     tx_sent    <= 1'b0;
     if (tx_rst) begin
       tx_status_valid         <= 1'b0;
+      tx_status_retrain       <= 1'b0;
       tx_status_cause         <= '0;
       tx_status_last_good_job <= '0;
       tx_status_host_last_job <= '0;
     end else if (tx_request) begin
       tx_status_valid         <= 1'b1;
+      tx_status_retrain       <= tx_request_data[35];
       tx_status_cause         <= {5'd0, tx_request_data[34:32]};
       tx_status_host_last_job <= tx_request_data[31:16];
       tx_status_last_good_job <= tx_request_data[15:0];
     end else if (tx_status_done) begin
       tx_status_valid <= 1'b0;
       tx_sent         <= 1'b1;
-      tx_retrain      <= tx_request_data[35];
+      tx_retrain      <= tx_status_retrain;
     end
   end
 

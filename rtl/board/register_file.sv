@@ -23,6 +23,15 @@ module register_file
   input  logic [3:0]  commits_pending,
   input  logic [8:0][31:0] counters,
 
+  // receive lanes
+  output logic        delay_load,
+  output logic [3:0]  delay_lane,
+  output logic [6:0]  delay_value,
+  input  logic        delay_busy,
+  input  logic        delay_timed_out,
+  input  logic [11:0][6:0] lane_delay,
+  input  logic [11:0][3:0] lane_monitor,
+
   // interrupt sources
   input  logic        link_status_sent,
   input  logic        flagged_result_sent,
@@ -52,6 +61,8 @@ module register_file
   localparam logic [13:0] ADDRESS_IRQ_STATUS   = 14'h005;
   localparam logic [13:0] ADDRESS_IRQ_ENABLE   = 14'h006;
   localparam logic [13:0] ADDRESS_COUNTERS     = 14'h008;
+  localparam logic [13:0] ADDRESS_LANE_DELAY   = 14'h014;
+  localparam logic [13:0] ADDRESS_LANE_MONITOR = 14'h015;
   localparam logic [13:0] ADDRESS_PARAM_COMMIT = 14'h03C;
   localparam logic [13:0] ADDRESS_PARAMETERS   = 14'h040;
 
@@ -83,6 +94,8 @@ module register_file
   logic [1:0]  irq_enable;
   logic [1:0]  irq_clear;
   logic [3:0]  counter_index;
+  logic [3:0]  shown_lane;
+  logic [1:0]  monitor_index;
 
   assign irq_clear = (write_valid && write_word == ADDRESS_IRQ_STATUS) ? write_data[1:0] : 2'b00;
 
@@ -91,14 +104,27 @@ module register_file
     retrain_request      <= 1'b0;
     domain_reset_request <= '0;
     commit_request       <= '0;
+    delay_load           <= 1'b0;
 
     if (rst) begin
-      control    <= 2'b01;
-      irq_status <= '0;
-      irq_enable <= '0;
+      control     <= 2'b01;
+      irq_status  <= '0;
+      irq_enable  <= '0;
+      delay_lane  <= '0;
+      delay_value <= '0;
+      shown_lane  <= '0;
     end else begin
+      // show the lane of the last load that the receiver took
+      if (delay_load && !delay_busy && delay_lane < 4'd12)
+        shown_lane <= delay_lane;
+
       if (write_valid) begin
         case (write_word)
+          ADDRESS_LANE_DELAY: begin
+            delay_load  <= 1'b1;
+            delay_lane  <= write_data[11:8];
+            delay_value <= write_data[6:0];
+          end
           ADDRESS_CONTROL: begin
             control         <= {write_data[2], write_data[0]};
             retrain_request <= write_data[1];
@@ -161,6 +187,7 @@ module register_file
   logic [31:0] read_value;
 
   assign counter_index = 4'(read_word - ADDRESS_COUNTERS);
+  assign monitor_index = 2'(read_word - ADDRESS_LANE_MONITOR);
 
   always_comb begin
     read_value = '0;
@@ -168,6 +195,9 @@ module register_file
       read_value = parameter_words[read_word[4:0]];
     end else if (read_word >= ADDRESS_COUNTERS && read_word < ADDRESS_COUNTERS + 14'd9) begin
       read_value = counters[counter_index];
+    end else if (read_word >= ADDRESS_LANE_MONITOR && read_word < ADDRESS_LANE_MONITOR + 14'd3) begin
+      for (int lane = 0; lane < 4; lane++)
+        read_value[8 * lane +: 4] = lane_monitor[4 * int'(monitor_index) + lane];
     end else begin
       case (read_word)
         ADDRESS_ID:           read_value = DESIGN_ID;
@@ -178,6 +208,8 @@ module register_file
         ADDRESS_IRQ_STATUS:   read_value = {30'd0, irq_status};
         ADDRESS_IRQ_ENABLE:   read_value = {30'd0, irq_enable};
         ADDRESS_PARAM_COMMIT: read_value = {28'd0, commits_pending};
+        ADDRESS_LANE_DELAY:   read_value = {14'd0, delay_timed_out, delay_busy, 4'd0, shown_lane,
+                                            1'b0, lane_delay[shown_lane]};
         default: ;
       endcase
     end

@@ -9,6 +9,7 @@ module reset_sequencer #(
 
   // receive, transmit and core, bits 0 to 2
   input  logic [2:0] request,
+  input  logic [2:0] running,
   output logic [2:0] domain_reset,
   output logic [2:0] hold,
   output logic [2:0] in_progress,
@@ -26,6 +27,7 @@ module reset_sequencer #(
   state_t     state;
   logic [2:0] pending;
   logic [2:0] active;
+  logic [2:0] waiting;
   logic [5:0] count;
 
   // The board reset starts a sequence on every domain, so all of them leave
@@ -37,6 +39,7 @@ module reset_sequencer #(
       state            <= IDLE;
       pending          <= '1;
       active           <= '0;
+      waiting          <= '0;
       count            <= '0;
       domain_reset     <= '1;
       hold             <= '1;
@@ -78,18 +81,27 @@ module reset_sequencer #(
         RELEASE: begin
           count <= count + 6'd1;
           if (count == 6'(RELEASE_CYCLES - 1)) begin
-            state    <= IDLE;
-            hold     <= hold & ~active;
-            released <= active;
-            active   <= '0;
+            state   <= IDLE;
+            waiting <= waiting | active;
+            active  <= '0;
           end
         end
 
         default: state <= IDLE;
       endcase
+
+      // A domain whose clock is absent has not left reset yet, so it stays
+      // held until it reports, and the other domains go on meanwhile.
+      for (int domain = 0; domain < 3; domain++) begin
+        if (waiting[domain] && running[domain] && !active[domain]) begin
+          waiting[domain]  <= 1'b0;
+          hold[domain]     <= 1'b0;
+          released[domain] <= 1'b1;
+        end
+      end
     end
   end
 
-  assign in_progress = pending | active;
+  assign in_progress = pending | active | waiting;
 
 endmodule

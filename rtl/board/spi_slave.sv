@@ -23,27 +23,25 @@ module spi_slave (
   localparam logic [7:0] COMMAND_READ  = 8'h03;
 
   // synchronize the pins
-  logic [2:0] sclk_sync;
-  logic [1:0] cs_sync;
-  logic [1:0] mosi_sync;
+  logic sclk_synced;
+  logic sclk_previous;
+  logic cs_n_synced;
+  logic mosi_synced;
+
+  sync_bit sclk_sync (.clk(clk), .rst(rst), .in(spi_sclk), .out(sclk_synced));
+  sync_bit #(.RESET_VALUE(1'b1)) cs_sync (.clk(clk), .rst(rst), .in(spi_cs_n), .out(cs_n_synced));
+  sync_bit mosi_sync (.clk(clk), .rst(rst), .in(spi_mosi), .out(mosi_synced));
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      sclk_sync <= '0;
-      cs_sync   <= '1;
-      mosi_sync <= '0;
-    end else begin
-      sclk_sync <= {sclk_sync[1:0], spi_sclk};
-      cs_sync   <= {cs_sync[0], spi_cs_n};
-      mosi_sync <= {mosi_sync[0], spi_mosi};
-    end
+    if (rst) sclk_previous <= 1'b0;
+    else     sclk_previous <= sclk_synced;
   end
 
   logic selected;
   logic sclk_rise;
 
-  assign selected  = !cs_sync[1];
-  assign sclk_rise = sclk_sync[1] && !sclk_sync[2];
+  assign selected  = !cs_n_synced;
+  assign sclk_rise = sclk_synced && !sclk_previous;
 
   // shift in command, address and data
   logic [5:0]  bit_count;
@@ -53,7 +51,7 @@ module spi_slave (
   logic [31:0] load_data;
   logic        is_read;
 
-  assign shift_next = {shift_in, mosi_sync[1]};
+  assign shift_next = {shift_in, mosi_synced};
   assign load_data  = (is_read && shift_next[1:0] == 2'b00) ? read_data : 32'd0;
 
   always_ff @(posedge clk) begin

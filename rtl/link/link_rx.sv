@@ -2,29 +2,32 @@
 
 module link_rx #(
   parameter int LANES            = 12,
+  parameter int RXQ_WORDS        = 1,
   parameter int QUEUE_DEPTH_LOG2 = 10,
   parameter int CLOCK_TIMEOUT    = 500,
-  parameter int SNAPSHOT_TIMEOUT = 1000
+  parameter int SNAPSHOT_TIMEOUT = 1000,
+  parameter int DELAY_TIMEOUT    = 1000
 ) (
   // pins
   input  logic                  rx_clk,
   input  logic [LANES-1:0]      rx_data,
 
-  // receive word domain
+  // receive word domain, with the domain reset and the board reset
   output logic                  word_clk,
   input  logic                  word_rst,
+  input  logic                  word_board_rst,
 
   // receive queue, core domain
   input  logic                  core_clk,
   input  logic                  queue_rst,
   output logic                  rxq_valid,
   input  logic                  rxq_ready,
-  output logic [1:0]            rxq_kind,
-  output logic [47:0]           rxq_data,
+  output logic [51*RXQ_WORDS-2:0] rxq_entry,
 
   // control domain
   input  logic                  control_clk,
   input  logic                  control_rst,
+  input  logic                  control_board_rst,
   output logic [2:0]            rx_status,
   output logic                  event_valid,
   input  logic                  event_ready,
@@ -40,11 +43,15 @@ module link_rx #(
   input  logic                  delay_load,
   input  logic [3:0]            delay_lane,
   input  logic [6:0]            delay_value,
-  output logic                  delay_busy
+  output logic                  delay_busy,
+  output logic                  delay_timed_out
 );
 
-  localparam int QUEUE_DEPTH   = 1 << QUEUE_DEPTH_LOG2;
-  localparam int SNAPSHOT_BITS = 4 * LANES + 34;
+  // The queue holds the same number of words either way.
+  localparam int ENTRY_BITS        = 51 * RXQ_WORDS - 1;
+  localparam int ENTRY_DEPTH_LOG2  = QUEUE_DEPTH_LOG2 - (RXQ_WORDS - 1);
+  localparam int QUEUE_DEPTH       = 1 << ENTRY_DEPTH_LOG2;
+  localparam int SNAPSHOT_BITS     = 4 * LANES + 35;
 
   logic                   edge_clk;
   logic                   eclk_stop;
@@ -52,6 +59,16 @@ module link_rx #(
   logic [LANES-1:0]       delayed;
   logic [LANES-1:0]       delay_loadn;
   logic [LANES-1:0]       delay_move;
+  logic                   delay_direction;
+  logic                   delay_done_toggle;
+  logic                   control_delay_request;
+  logic [10:0]            control_delay_data;
+  logic                   control_delay_ready;
+  logic                   control_delay_timed_out;
+  logic                   word_delay_request;
+  logic [10:0]            word_delay_data;
+  logic                   delay_done;
+  logic                   delay_response;
   logic [LANES-1:0][3:0]  raw;
 
   logic                   lane_search;
@@ -79,8 +96,10 @@ module link_rx #(
   logic                   queue_valid;
   logic [1:0]             queue_kind;
   logic [47:0]            queue_data;
-  logic                   queue_ready;
-  logic [QUEUE_DEPTH_LOG2:0] queue_level;
+  logic [ENTRY_DEPTH_LOG2:0] queue_level;
+  logic                   entry_valid;
+  logic                   entry_ready;
+  logic [ENTRY_BITS-1:0]  entry;
   logic                   word_event_push;
   logic [39:0]            word_event_record;
   logic                   word_event_space;
@@ -112,7 +131,7 @@ module link_rx #(
   for (genvar lane = 0; lane < LANES; lane++) begin : lanes
     DELAYF #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(0)) input_delay (
       .A(rx_data[lane]), .LOADN(delay_loadn[lane]), .MOVE(delay_move[lane]),
-      .DIRECTION(1'b0), .Z(delayed[lane]), .CFLAG(delay_limit[lane])
+      .DIRECTION(delay_direction), .Z(delayed[lane]), .CFLAG(delay_limit[lane])
     );
 
     IDDRX2F deserializer (
@@ -140,7 +159,7 @@ module link_rx #(
 
   // framing and packets
   link_rx_framer framer (
-    .clk(word_clk), .rst(word_rst),
+    .clk(word_clk), .rst(word_rst), .board_rst(word_board_rst),
     .aligned(aligned), .uniform(uniform), .word(lane_word),
     .header_error(header_error), .clock_lost(word_clock_lost),
     .retrain(retrain), .framed(framed), .out_valid(framed_valid), .out_word(framed_word),
@@ -148,8 +167,8 @@ module link_rx #(
     .host_job(word_host_job)
   );
 
-  link_rx_parser #(.LEVEL_BITS(QUEUE_DEPTH_LOG2 + 1), .DEPTH(QUEUE_DEPTH)) parser (
-    .clk(word_clk), .rst(word_rst),
+  link_rx_parser #(.LEVEL_BITS(ENTRY_DEPTH_LOG2 + 1), .DEPTH(QUEUE_DEPTH)) parser (
+    .clk(word_clk), .rst(word_rst), .board_rst(word_board_rst),
     .in_valid(framed_valid), .in_word(framed_word), .flush(flush),
     .link_up(link_up), .clock_lost(flush_clock_lost), .host_job(word_host_job),
     .header_error(header_error),
@@ -159,19 +178,44 @@ module link_rx #(
     .last_good_job(word_last_job)
   );
 
+  // Pair the words for a two-word queue. A word waits at most one cycle for
+  // a partner, so the second word of an entry is optional and the first
+  // never is. Entries then arrive at half the word rate at most.
+  if (RXQ_WORDS == 2) begin : pairs
+    logic        held_valid;
+    logic [49:0] held;
+
+    always_ff @(posedge word_clk) begin
+      if (word_rst)        held_valid <= 1'b0;
+      else if (held_valid) held_valid <= 1'b0;
+      else                 held_valid <= queue_valid;
+      if (!held_valid) held <= {queue_kind, queue_data};
+    end
+
+    assign entry_valid = held_valid;
+    assign entry       = {queue_kind, queue_data, queue_valid, held};
+  end else begin : singles
+    assign entry_valid = queue_valid;
+    assign entry       = {queue_kind, queue_data};
+  end
+
   // receive queue
-  async_fifo #(.WIDTH(50), .DEPTH_LOG2(QUEUE_DEPTH_LOG2)) queue (
+  async_fifo #(.WIDTH(ENTRY_BITS), .DEPTH_LOG2(ENTRY_DEPTH_LOG2)) queue (
     .write_clk(word_clk), .write_rst(word_rst),
-    .write_valid(queue_valid), .write_ready(queue_ready),
-    .write_data({queue_kind, queue_data}), .write_level(queue_level),
+    .write_valid(entry_valid), .write_ready(entry_ready),
+    .write_data(entry), .write_level(queue_level),
     .read_clk(core_clk), .read_rst(queue_rst),
-    .read_valid(rxq_valid), .read_ready(rxq_ready), .read_data({rxq_kind, rxq_data})
+    .read_valid(rxq_valid), .read_ready(rxq_ready), .read_data(rxq_entry)
   );
 
   // The parser keeps entries in reserve, so a refused write is a design error.
 `ifndef SYNTHESIS
+  initial
+    if (RXQ_WORDS != 1 && RXQ_WORDS != 2)
+      $fatal(1, "link_rx: RXQ_WORDS must be 1 or 2");
+
   always @(posedge word_clk) begin
-    if (!word_rst && queue_valid && !queue_ready)
+    if (!word_rst && entry_valid && !entry_ready)
       $error("link_rx: receive queue write refused");
     if (!word_rst && word_event_push && !word_event_space)
       $warning("link_rx: event crossing full, event dropped");
@@ -179,9 +223,10 @@ module link_rx #(
 `endif
 
   // Leave these outputs open. The delay limit flag is not needed because
-  // the control side counts the steps itself.
+  // the delay steps keep their own copy of every tap.
   logic unused;
-  assign unused = &{1'b0, delay_limit, event_queue_level, snapshot_seen, snapshot_seen_data};
+  assign unused = &{1'b0, delay_limit, event_queue_level, snapshot_seen, snapshot_seen_data,
+                    delay_done, delay_response};
 
   // events to the control domain
   // Events beyond eight waiting in the control crossing are lost there, and
@@ -210,7 +255,7 @@ module link_rx #(
   // Gather the snapshot a cycle early, so that the lanes, framer and parser
   // need not sit next to the crossing.
   always_ff @(posedge word_clk) begin
-    snapshot_source <= {aligned, framed, word_last_job, word_host_job,
+    snapshot_source <= {delay_done_toggle, aligned, framed, word_last_job, word_host_job,
                         word_lane_offset, word_lane_delay};
   end
 
@@ -227,8 +272,31 @@ module link_rx #(
     .destination_response_data(snapshot_source)
   );
 
-  link_rx_control #(.LANES(LANES), .CLOCK_TIMEOUT(CLOCK_TIMEOUT)) control (
-    .clk(control_clk), .rst(control_rst),
+  // Lane delay requests. The delay lines keep their taps through a receive
+  // reset, so both ends of this crossing are cleared only by the board reset.
+  toggle_handshake #(
+    .REQUEST_WIDTH(11), .RESPONSE_WIDTH(1), .TIMEOUT(DELAY_TIMEOUT)
+  ) delay_crossing (
+    .source_clk(control_clk), .source_rst(control_board_rst),
+    .source_request(control_delay_request), .source_request_data(control_delay_data),
+    .source_ready(control_delay_ready), .source_done(delay_done),
+    .source_response_data(delay_response), .source_timed_out(control_delay_timed_out),
+    .destination_clk(word_clk), .destination_rst(word_board_rst),
+    .destination_request(word_delay_request), .destination_request_data(word_delay_data),
+    .destination_response_data(1'b0)
+  );
+
+  link_rx_delay #(.LANES(LANES)) delay_steps (
+    .clk(word_clk), .rst(word_board_rst),
+    .request(word_delay_request), .request_lane(word_delay_data[10:7]),
+    .request_value(word_delay_data[6:0]), .done_toggle(delay_done_toggle),
+    .loadn(delay_loadn), .move(delay_move), .direction(delay_direction)
+  );
+
+  link_rx_control #(
+    .LANES(LANES), .CLOCK_TIMEOUT(CLOCK_TIMEOUT), .DELAY_TIMEOUT(DELAY_TIMEOUT)
+  ) control (
+    .clk(control_clk), .rst(control_rst), .board_rst(control_board_rst),
     .activity(activity_count[3]), .clock_lost(control_clock_lost),
     .snapshot_request(snapshot_request), .snapshot_ready(snapshot_ready),
     .snapshot_done(snapshot_done), .snapshot_data(snapshot_data),
@@ -239,9 +307,128 @@ module link_rx #(
     .rx_status(rx_status), .last_job(last_job), .host_job(host_job),
     .lane_offset(lane_offset), .lane_word_delay(lane_word_delay),
     .delay_load(delay_load), .delay_lane(delay_lane), .delay_value(delay_value),
-    .delay_busy(delay_busy), .lane_delay(lane_delay),
-    .delay_loadn(delay_loadn), .delay_move(delay_move),
+    .delay_busy(delay_busy), .delay_timed_out(delay_timed_out), .lane_delay(lane_delay),
+    .delay_request(control_delay_request), .delay_request_data(control_delay_data),
+    .delay_ready(control_delay_ready), .delay_request_timed_out(control_delay_timed_out),
     .eclk_stop(eclk_stop), .divider_reset(divider_reset)
   );
+
+endmodule
+
+// Lane delay steps in the receive word domain
+// The delay steps serve only the receiver above, so they share its file.
+/* verilator lint_off DECLFILENAME */
+module link_rx_delay #(
+  parameter int LANES        = 12,
+  parameter int PHASE_CYCLES = 4,
+  parameter int LOAD_CYCLES  = 8
+) (
+  /* verilator lint_on DECLFILENAME */
+  input  logic                  clk,
+  input  logic                  rst,
+
+  // request from the control domain, one at a time
+  input  logic                  request,
+  input  logic [3:0]            request_lane,
+  input  logic [6:0]            request_value,
+  output logic                  done_toggle,
+
+  // delay lines
+  output logic [LANES-1:0]      loadn,
+  output logic [LANES-1:0]      move,
+  output logic                  direction
+);
+
+  typedef enum logic [2:0] {LOAD, IDLE, SELECT, HIGH, LOW} state_t;
+
+  state_t                state;
+  logic [3:0]            phase;
+  logic                  waiting;
+  logic [3:0]            waiting_lane;
+  logic [6:0]            waiting_value;
+  logic [3:0]            lane;
+  logic [6:0]            target;
+  logic [6:0]            current;
+  logic [LANES-1:0][6:0] tap;
+
+  // keep a request that arrives during the reset load
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      waiting       <= 1'b0;
+      waiting_lane  <= '0;
+      waiting_value <= '0;
+    end else if (request) begin
+      waiting       <= 1'b1;
+      waiting_lane  <= request_lane;
+      waiting_value <= request_value;
+    end else if (state == IDLE) begin
+      waiting <= 1'b0;
+    end
+  end
+
+  // A reset pulls every LOADN low, which returns each tap to DEL_VALUE (0),
+  // so the taps and their copies here agree from the start. A lane then
+  // moves one step per MOVE pulse, with DIRECTION settled a phase before
+  // the pulse. The moving lane's tap is worked on in its own register.
+  always_ff @(posedge clk) begin
+    loadn <= '1;
+    move  <= '0;
+    if (rst) begin
+      state       <= LOAD;
+      phase       <= '0;
+      lane        <= '0;
+      target      <= '0;
+      current     <= '0;
+      tap         <= '0;
+      direction   <= 1'b0;
+      done_toggle <= 1'b0;
+      loadn       <= '0;
+    end else begin
+      phase <= phase + 4'd1;
+      case (state)
+        LOAD: begin
+          loadn <= '0;
+          if (phase == 4'(LOAD_CYCLES - 1)) state <= IDLE;
+        end
+
+        IDLE: begin
+          if (waiting) begin
+            lane    <= waiting_lane;
+            target  <= waiting_value;
+            current <= tap[waiting_lane];
+            state   <= SELECT;
+          end
+        end
+
+        SELECT: begin
+          direction <= target < current;
+          phase     <= '0;
+          state     <= LOW;
+        end
+
+        HIGH: begin
+          move[lane] <= 1'b1;
+          if (phase == 4'(PHASE_CYCLES - 1)) begin
+            phase <= '0;
+            state <= LOW;
+          end
+        end
+
+        default: begin
+          if (phase == 4'(PHASE_CYCLES - 1)) begin
+            phase <= '0;
+            if (current == target) begin
+              state       <= IDLE;
+              tap[lane]   <= current;
+              done_toggle <= !done_toggle;
+            end else begin
+              state   <= HIGH;
+              current <= direction ? current - 7'd1 : current + 7'd1;
+            end
+          end
+        end
+      endcase
+    end
+  end
 
 endmodule

@@ -2,10 +2,12 @@
 
 module link_rx_control #(
   parameter int LANES         = 12,
-  parameter int CLOCK_TIMEOUT = 500
+  parameter int CLOCK_TIMEOUT = 500,
+  parameter int DELAY_TIMEOUT = 1000
 ) (
   input  logic                   clk,
   input  logic                   rst,
+  input  logic                   board_rst,
 
   // word clock activity
   input  logic                   activity,
@@ -15,7 +17,7 @@ module link_rx_control #(
   output logic                   snapshot_request,
   input  logic                   snapshot_ready,
   input  logic                   snapshot_done,
-  input  logic [4*LANES+33:0]    snapshot_data,
+  input  logic [4*LANES+34:0]    snapshot_data,
 
   // word-domain events
   input  logic                   word_event_valid,
@@ -39,9 +41,12 @@ module link_rx_control #(
   input  logic [3:0]             delay_lane,
   input  logic [6:0]             delay_value,
   output logic                   delay_busy,
+  output logic                   delay_timed_out,
   output logic [LANES-1:0][6:0]  lane_delay,
-  output logic [LANES-1:0]       delay_loadn,
-  output logic [LANES-1:0]       delay_move,
+  output logic                   delay_request,
+  output logic [10:0]            delay_request_data,
+  input  logic                   delay_ready,
+  input  logic                   delay_request_timed_out,
 
   // edge clock start
   output logic                   eclk_stop,
@@ -59,14 +64,14 @@ module link_rx_control #(
   logic                  framed;
   logic                  lost_pending;
 
-  typedef enum logic [1:0] {DELAY_IDLE, DELAY_LOAD, DELAY_MOVE} delay_state_t;
+  localparam int DELAY_TIMER_BITS = $clog2(DELAY_TIMEOUT + 1);
 
-  delay_state_t delay_state;
-  logic [3:0]   delay_target_lane;
-  logic [6:0]   delay_target;
-  logic [6:0]   delay_count;
-  logic [1:0]   delay_phase;
-  logic [4:0]   start_step;
+  logic                        delay_issued;
+  logic                        delay_done_seen;
+  logic [3:0]                  delay_target_lane;
+  logic [6:0]                  delay_target;
+  logic [DELAY_TIMER_BITS-1:0] delay_timer;
+  logic [4:0]                  start_step;
 
   // watch the word clock
   sync_bit activity_sync (.clk(clk), .rst(rst), .in(activity), .out(activity_seen));
@@ -101,7 +106,8 @@ module link_rx_control #(
       lane_offset     <= '0;
       lane_word_delay <= '0;
     end else if (snapshot_done) begin
-      {lanes_aligned, framed, last_job, host_job, lane_offset, lane_word_delay} <= snapshot_data;
+      {lanes_aligned, framed, last_job, host_job, lane_offset, lane_word_delay}
+        <= snapshot_data[4*LANES+33:0];
     end
   end
 
@@ -121,51 +127,49 @@ module link_rx_control #(
   assign event_host_job   = lost_pending ? host_job : word_event_data[23:8];
   assign event_last_job   = lost_pending ? last_job : word_event_data[39:24];
 
-  // Set a lane delay by reloading DEL_VALUE (zero) and stepping up. The
-  // delay line is asynchronous, so LOADN and MOVE are held two cycles each.
-  assign delay_busy = delay_state != DELAY_IDLE;
+  // Hand a lane delay to the word domain, which steps the delay line there.
+  // The request is complete when a snapshot shows the word side's done
+  // toggle equal to the issue toggle, so a snapshot taken before the word
+  // side saw the request cannot end it early. The taps survive a receive
+  // reset, so this side is cleared only by the board reset.
+  assign delay_busy    = delay_issued != delay_done_seen || !delay_ready;
+  assign delay_request = delay_load && delay_lane < 4'(LANES) && !delay_busy;
+  assign delay_request_data = {delay_lane, delay_value};
 
   always_ff @(posedge clk) begin
-    delay_loadn <= '1;
-    delay_move  <= '0;
-    if (rst) begin
-      delay_state       <= DELAY_IDLE;
+    if (board_rst)          delay_done_seen <= 1'b0;
+    else if (snapshot_done) delay_done_seen <= snapshot_data[4*LANES+34];
+  end
+
+  always_ff @(posedge clk) begin
+    if (board_rst) begin
+      delay_issued      <= 1'b0;
       delay_target_lane <= '0;
       delay_target      <= '0;
-      delay_count       <= '0;
-      delay_phase       <= '0;
       lane_delay        <= '0;
-    end else begin
-      delay_phase <= delay_phase + 2'd1;
-      case (delay_state)
-        DELAY_IDLE: begin
-          if (delay_load && delay_lane < 4'(LANES)) begin
-            delay_state       <= DELAY_LOAD;
-            delay_target_lane <= delay_lane;
-            delay_target      <= delay_value;
-            delay_phase       <= '0;
-          end
-        end
+    end else if (delay_request) begin
+      delay_issued      <= !delay_issued;
+      delay_target_lane <= delay_lane;
+      delay_target      <= delay_value;
+    end else if (snapshot_done && delay_issued != delay_done_seen
+                 && snapshot_data[4*LANES+34] == delay_issued) begin
+      lane_delay[delay_target_lane] <= delay_target;
+    end
+  end
 
-        DELAY_LOAD: begin
-          delay_loadn[delay_target_lane] <= delay_phase[1];
-          delay_count                    <= '0;
-          if (delay_phase == 2'd3) begin
-            lane_delay[delay_target_lane] <= '0;
-            if (delay_target != '0) delay_state <= DELAY_MOVE;
-            else                    delay_state <= DELAY_IDLE;
-          end
-        end
-
-        default: begin
-          delay_move[delay_target_lane] <= !delay_phase[1];
-          if (delay_phase == 2'd3) begin
-            delay_count                   <= delay_count + 7'd1;
-            lane_delay[delay_target_lane] <= delay_count + 7'd1;
-            if (delay_count + 7'd1 == delay_target) delay_state <= DELAY_IDLE;
-          end
-        end
-      endcase
+  // A request that the word side has not finished in time is reported. It
+  // stays busy until the word clock returns, or until a board reset.
+  always_ff @(posedge clk) begin
+    if (board_rst || delay_request) begin
+      delay_timer     <= '0;
+      delay_timed_out <= 1'b0;
+    end else if (delay_busy) begin
+      if (delay_timer != DELAY_TIMER_BITS'(DELAY_TIMEOUT))
+        delay_timer <= delay_timer + 1'b1;
+      else
+        delay_timed_out <= 1'b1;
+      if (delay_request_timed_out)
+        delay_timed_out <= 1'b1;
     end
   end
 

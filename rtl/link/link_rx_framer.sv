@@ -3,6 +3,7 @@
 module link_rx_framer (
   input  logic        clk,
   input  logic        rst,
+  input  logic        board_rst,
 
   input  logic        aligned,
   input  logic        uniform,
@@ -43,10 +44,11 @@ module link_rx_framer (
     flush_clock_lost <= clock_lost && !rst;
     link_up          <= 1'b0;
     out_word         <= word_late;
+    if (board_rst)
+      host_job <= 16'hFFFF;
     if (rst) begin
       state    <= HUNT;
       position <= '0;
-      host_job <= 16'hFFFF;
     end else if (clock_lost || (header_error && state == FRAMED)) begin
       state   <= HUNT;
       retrain <= 1'b1;

@@ -6,6 +6,7 @@ module link_rx_parser #(
 ) (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  board_rst,
 
   // framed words
   input  logic                  in_valid,
@@ -117,7 +118,7 @@ module link_rx_parser #(
 
   // Keep ten entries free for END and EVENT writes, so that a packet cut
   // short by a full queue can still be closed. The level seen here lags the
-  // writes by up to four cycles.
+  // writes by up to five cycles, with the word pairing.
   always_ff @(posedge clk) begin
     room_data    <= queue_level <= LEVEL_BITS'(DEPTH - 10);
     room_control <= queue_level <= LEVEL_BITS'(DEPTH - 4);
@@ -143,7 +144,8 @@ module link_rx_parser #(
     parse_data   <= word;
     parse_good   <= 1'b0;
     job_intact   <= 1'b0;
-    if (job_intact) last_good_job <= record_job;
+    if (board_rst)       last_good_job <= 16'hFFFF;
+    else if (job_intact) last_good_job <= record_job;
     header_error <= 1'b0;
     raise_cause  <= 8'd0;
     if (rst) begin
@@ -155,7 +157,6 @@ module link_rx_parser #(
       record_job     <= '0;
       header_written <= 1'b0;
       dropping       <= 1'b0;
-      last_good_job  <= 16'hFFFF;
     end else if (word_flush) begin
       // close a packet cut short
       if (state != IDLE && state != HALTED && header_written) begin
@@ -221,14 +222,17 @@ module link_rx_parser #(
   assign event_raised = raise_cause != 8'd0;
   assign event_cause  = raise_cause;
 
+  // A reset leaves a framing loss waiting, so that the first entry after it
+  // closes any packet that the core still has open. The job numbers survive
+  // every reset but the board reset, which sets them to none (0xFFFF).
   always_ff @(posedge clk) begin
     event_valid <= 1'b0;
     queue_valid <= 1'b0;
     queue_kind  <= parse_kind;
     queue_data  <= parse_kind == RXQ_END ? {47'd0, parse_good} : parse_data;
     if (rst) begin
-      event_pending      <= 1'b0;
-      event_pending_data <= '0;
+      event_pending      <= 1'b1;
+      event_pending_data <= {last_good_job, host_job, CAUSE_FRAMING_LOST};
     end else begin
       if (parse_valid) begin
         queue_valid <= 1'b1;

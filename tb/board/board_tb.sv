@@ -24,7 +24,9 @@ module board_tb;
   logic rx_word_clk = 1'b0;
 
   always #20000 osc_25m = ~osc_25m;
-  always #3333 rx_word_clk = ~rx_word_clk;
+  bit rx_clock_running = 1'b1;
+
+  always #3333 if (rx_clock_running) rx_word_clk = ~rx_word_clk;
 
   logic tx_edge_source;
   logic tx_clock_edge_source;
@@ -52,14 +54,24 @@ module board_tb;
 
   // receiver stand-in
   logic         rx_word_rst;
+  logic         rx_word_board_rst;
   logic         rx_queue_rst;
   logic         rx_control_rst;
+  logic         rx_control_board_rst;
   logic [2:0]   rx_status = 3'b000;
   logic         rx_event_valid = 1'b0;
   logic         rx_event_ready;
   logic [7:0]   rx_event_cause = '0;
   logic [15:0]  rx_event_last_job = '0;
   logic [15:0]  rx_event_host_job = '0;
+  logic         rx_delay_load;
+  logic [3:0]   rx_delay_lane;
+  logic [6:0]   rx_delay_value;
+  logic         rx_delay_busy = 1'b0;
+  logic         rx_delay_timed_out = 1'b0;
+  logic [11:0][6:0] rx_lane_delay = '0;
+  logic [11:0][1:0] rx_lane_offset = '0;
+  logic [11:0][1:0] rx_lane_word_delay = '0;
 
   // core stand-in
   logic         core_rst;
@@ -96,14 +108,24 @@ module board_tb;
     .spi_miso_enable     (spi_miso_enable),
     .irq                 (irq),
     .rx_word_rst         (rx_word_rst),
+    .rx_word_board_rst   (rx_word_board_rst),
     .rx_queue_rst        (rx_queue_rst),
     .rx_control_rst      (rx_control_rst),
+    .rx_control_board_rst(rx_control_board_rst),
     .rx_status           (rx_status),
     .rx_event_valid      (rx_event_valid),
     .rx_event_ready      (rx_event_ready),
     .rx_event_cause      (rx_event_cause),
     .rx_event_last_job   (rx_event_last_job),
     .rx_event_host_job   (rx_event_host_job),
+    .rx_delay_load       (rx_delay_load),
+    .rx_delay_lane       (rx_delay_lane),
+    .rx_delay_value      (rx_delay_value),
+    .rx_delay_busy       (rx_delay_busy),
+    .rx_delay_timed_out  (rx_delay_timed_out),
+    .rx_lane_delay       (rx_lane_delay),
+    .rx_lane_offset      (rx_lane_offset),
+    .rx_lane_word_delay  (rx_lane_word_delay),
     .core_rst            (core_rst),
     .core_board_rst      (core_board_rst),
     .param_valid         (param_valid),
@@ -154,6 +176,33 @@ module board_tb;
     .spi_miso (fallback_miso),
     .irq_n    (fallback_irq_n)
   );
+
+  // ------------------------------------------------------------------
+  // receiver stand-in for lane delay loads: busy for 1,000 control cycles,
+  // longer than two register transfers
+
+  int         delay_loads_taken = 0;
+  int         delay_loads_refused = 0;
+  int         delay_countdown = 0;
+  logic [3:0] delay_taken_lane;
+  logic [6:0] delay_taken_value;
+
+  always @(posedge control_clk) begin
+    if (rx_delay_load && !rx_delay_busy && rx_delay_lane < 4'd12) begin
+      delay_loads_taken++;
+      delay_countdown   <= 1000;
+      delay_taken_lane  <= rx_delay_lane;
+      delay_taken_value <= rx_delay_value;
+      rx_delay_busy     <= 1'b1;
+    end else begin
+      if (rx_delay_load) delay_loads_refused++;
+      if (delay_countdown == 1) begin
+        rx_lane_delay[delay_taken_lane] <= delay_taken_value;
+        rx_delay_busy <= 1'b0;
+      end
+      if (delay_countdown > 0) delay_countdown <= delay_countdown - 1;
+    end
+  end
 
   // ------------------------------------------------------------------
   // core stand-in: counters, parameter copies and the record queue
@@ -492,6 +541,10 @@ module board_tb;
     expect_register(16'h014, 32'h00000000, "IRQ_STATUS");
     expect_register(16'h018, 32'h00000000, "IRQ_ENABLE");
     expect_register(16'h0F0, 32'h00000000, "PARAM_COMMIT");
+    expect_register(16'h050, 32'h00000000, "LANE_DELAY");
+    for (int index = 0; index < 3; index++)
+      expect_register(16'(16'h054 + 4 * index), 32'h00000000, $sformatf("LANE_MONITOR%0d", index));
+    expect_register(16'h060, 32'h0, "unused 0x060");
     for (int set = 0; set < 4; set++)
       for (int field = 0; field < 7; field++)
         expect_register(16'(16'h100 + 32 * set + 4 * field), PARAMETER_RESETS[field],
@@ -559,6 +612,50 @@ module board_tb;
       spi_transfer(8'h02, 16'h018, 32'h00000003, ignored, 55);
     end
     expect_register(16'h018, 32'h0, "write of 55 bits ignored");
+  endtask
+
+  task automatic scenario_lane_registers;
+    logic [31:0] value;
+    int taken;
+    $display("scenario: lane delay and lane monitor registers");
+
+    // one load, then one refused while busy, then an invalid lane
+    taken = delay_loads_taken;
+    write_register(16'h050, 32'h0000_052A);
+    read_register(16'h050, value);
+    check(value == 32'h0001_0500, $sformatf("LANE_DELAY busy with lane 5 (0x%08x)", value));
+    write_register(16'h050, 32'h0000_0711);
+    wait_time(20);
+    expect_register(16'h050, 32'h0000_052A, "LANE_DELAY lane 5 set to 42");
+    check(delay_loads_taken == taken + 1 && delay_loads_refused == 1,
+          $sformatf("one load taken, one refused while busy (%0d, %0d)",
+                    delay_loads_taken - taken, delay_loads_refused));
+    check(rx_lane_delay[7] == 7'd0, "load refused while busy leaves lane 7 alone");
+    write_register(16'h050, 32'h0000_0C11);
+    wait_time(1);
+    expect_register(16'h050, 32'h0000_052A, "LANE_DELAY ignores lane 12");
+    write_register(16'h050, 32'hFFFF_F0FF);
+    wait_time(25);
+    expect_register(16'h050, 32'h0000_007F, "LANE_DELAY lane 0 set to 127, other bits ignored");
+    rx_delay_timed_out = 1'b1;
+    expect_register(16'h050, 32'h0002_007F, "LANE_DELAY time-out bit");
+    rx_delay_timed_out = 1'b0;
+
+    // monitor packing, one byte per lane
+    for (int lane = 0; lane < 12; lane++) begin
+      rx_lane_offset[lane]     = 2'(lane);
+      rx_lane_word_delay[lane] = 2'(lane / 4 + lane);
+    end
+    for (int index = 0; index < 3; index++) begin
+      logic [31:0] expected;
+      expected = '0;
+      for (int lane = 0; lane < 4; lane++)
+        expected[8 * lane +: 4] = {rx_lane_word_delay[4 * index + lane], rx_lane_offset[4 * index + lane]};
+      expect_register(16'(16'h054 + 4 * index), expected, $sformatf("LANE_MONITOR%0d packing", index));
+    end
+    write_register(16'h054, 32'hFFFF_FFFF);
+    read_register(16'h054, value);
+    check(value == 32'h0F0A_0500, $sformatf("LANE_MONITOR0 ignores writes (0x%08x)", value));
   endtask
 
   task automatic scenario_commit;
@@ -759,6 +856,9 @@ module board_tb;
     int pulses_before [4];
     logic [31:0] jobs;
     logic [31:0] cycles;
+    int rx_resets_before;
+    int records_before;
+    bit seen;
     $display("scenario: core domain reset");
     for (int set = 0; set < 4; set++)
       pulses_before[set] = param_pulses[set];
@@ -767,10 +867,13 @@ module board_tb;
     first_access_armed = 1'b1;
     reset_seen = 1'b0;
     offered.push_back(result_record(300, 8'h04));
+    rx_resets_before = rx_word_resets;
+    records_before = records.size();
     write_register(16'h00C, 32'h4);
     wait_resets_done(polls);
     check(reset_seen, "core reset asserted");
     check(polls < 200, "core reset ends");
+    check(rx_word_resets == rx_resets_before + 1, "core reset also resets the receiver");
 
     // first register access after the reset
     read_register(16'h040, cycles);
@@ -790,6 +893,10 @@ module board_tb;
     check(core_enable === 1'b0, "CONTROL bit 0 disables the core");
     write_register(16'h008, 32'h1);
     check(param_pulses_in_reset == 0, "no parameter pulse during the core reset");
+    retrain_record_since(records_before, seen);
+    check(seen, "retrain request after the core reset");
+    write_register(16'h014, 32'h1);
+    host_trains();
   endtask
 
   task automatic scenario_transmit_reset;
@@ -829,6 +936,48 @@ module board_tb;
     expect_register(16'h024, sent_before + 32'd8, "RESULTS_SENT counts each record once");
   endtask
 
+  // release times of the receive resets: control, word, queue
+  longint rx_release_time [3] = '{0, 0, 0};
+  int     rx_word_resets = 0;
+
+  always @(negedge rx_control_rst) rx_release_time[0] = $time;
+  always @(negedge rx_word_rst)    rx_release_time[1] = $time;
+  always @(negedge rx_queue_rst)   rx_release_time[2] = $time;
+  always @(posedge rx_word_rst)    rx_word_resets++;
+
+  task automatic retrain_record_since(input int start, output bit seen);
+    scan_records();
+    seen = 0;
+    for (int index = start; index < records.size(); index++)
+      if (records[index].kind == REC_STATUS && records[index].payload[7:0] == CAUSE_RETRAIN)
+        seen = 1;
+  endtask
+
+  task automatic scenario_receive_clock_absent;
+    int polls;
+    int start;
+    bit seen;
+    logic [31:0] value;
+    $display("scenario: receive reset without the receive clock");
+    rx_status = 3'b000;
+    start = records.size();
+    rx_clock_running = 1'b0;
+    write_register(16'h00C, 32'h1);
+    wait_time(20);
+    read_register(16'h00C, value);
+    check(value[0] === 1'b1, "receive reset in progress while its clock is stopped");
+    check(rx_word_rst === 1'b1 && rx_control_rst === 1'b0,
+          "word end held in reset, control end released to watch for the clock");
+    expect_register(16'h000, 32'h42435701, "register bus answers without the receive clock");
+    rx_clock_running = 1'b1;
+    wait_resets_done(polls);
+    check(polls < 200, "receive reset ends when the clock returns");
+    wait_time(4);
+    retrain_record_since(start, seen);
+    check(seen, "retrain request once the receiver leaves reset");
+    host_trains();
+  endtask
+
   task automatic scenario_receive_reset;
     int polls;
     int start;
@@ -852,6 +1001,13 @@ module board_tb;
     wait_resets_done(polls);
     check(polls < 200, "receive reset ends");
     check(!rx_word_rst && !rx_queue_rst && !rx_control_rst, "receive ends released");
+    check(rx_release_time[0] > 0 && rx_release_time[1] - rx_release_time[0] < 50000
+          && rx_release_time[1] - rx_release_time[0] > -50000
+          && rx_release_time[2] - rx_release_time[0] < 50000
+          && rx_release_time[2] - rx_release_time[0] > -50000,
+          $sformatf("receive ends released together (word %0d ps, queue %0d ps from control)",
+                    rx_release_time[1] - rx_release_time[0], rx_release_time[2] - rx_release_time[0]));
+    check(!rx_word_board_rst && !rx_control_board_rst, "receive board resets untouched");
     expect_register(16'h000, 32'h42435701, "first access after the receive reset");
     wait_time(4);
     scan_records();
@@ -865,9 +1021,13 @@ module board_tb;
 
   int core_sequences = 0;
 
-  always @(posedge control_clk)
-    if (dut.released[2])
+  logic core_domain_reset_previous = 1'b0;
+
+  always @(posedge control_clk) begin
+    if (dut.domain_reset[2] && !core_domain_reset_previous)
       core_sequences++;
+    core_domain_reset_previous <= dut.domain_reset[2];
+  end
 
   task automatic scenario_core_clock_stop;
     int sequences_before;
@@ -881,8 +1041,11 @@ module board_tb;
     force core_clk = 1'b0;
     write_register(16'h0F0, 32'h1);
     wait_time(30);
-    check(core_sequences > sequences_before, "time-out resets the core domain");
+    check(core_sequences == sequences_before + 1,
+          $sformatf("time-out resets the core domain once (%0d)", core_sequences - sequences_before));
     expect_register(16'h000, 32'h42435701, "register bus answers while the core clock is stopped");
+    read_register(16'h00C, value);
+    check(value[2] === 1'b1, "core reset shown in progress while its clock is stopped");
     read_register(16'h0F0, value);
     check(value[0] === 1'b1, "commit still pending without a core clock");
     check(param_pulses[0] == pulses_before[0], "no parameter pulse without a core clock");
@@ -930,6 +1093,7 @@ module board_tb;
     scenario_reset_values();
     scenario_status();
     scenario_access_types();
+    scenario_lane_registers();
     scenario_commit();
     scenario_counters();
     scenario_transmit();
@@ -938,6 +1102,7 @@ module board_tb;
     scenario_core_reset();
     scenario_transmit_reset();
     scenario_receive_reset();
+    scenario_receive_clock_absent();
     scenario_core_clock_stop();
     scenario_fallback();
 

@@ -1,7 +1,9 @@
 `timescale 1ps / 1ps
 // Link receiver testbench
 
-module link_rx_tb;
+module link_rx_tb #(
+  parameter int RXQ_WORDS = 1
+);
 
   import bcw_pkg::*;
 
@@ -29,8 +31,12 @@ module link_rx_tb;
   logic                  queue_rst;
   logic                  rxq_valid;
   logic                  rxq_ready;
+  logic [51*RXQ_WORDS-2:0] rxq_entry;
   logic [1:0]            rxq_kind;
   logic [47:0]           rxq_data;
+  logic                  rxq_second;
+  logic [1:0]            rxq_kind1;
+  logic [47:0]           rxq_data1;
   logic                  control_clk = 1'b0;
   logic                  control_rst;
   logic [2:0]            rx_status;
@@ -48,29 +54,49 @@ module link_rx_tb;
   logic [3:0]            delay_lane = '0;
   logic [6:0]            delay_value = '0;
   logic                  delay_busy;
+  logic                  delay_timed_out;
   logic                  reset_request = 1'b1;
+  logic                  board_request = 1'b1;
+  logic                  word_board_rst;
+  logic                  control_board_rst;
 
-  link_rx dut (
+  link_rx #(.RXQ_WORDS(RXQ_WORDS)) dut (
     .rx_clk(rx_clk), .rx_data(rx_data),
-    .word_clk(word_clk), .word_rst(word_rst),
+    .word_clk(word_clk), .word_rst(word_rst), .word_board_rst(word_board_rst),
     .core_clk(core_clk), .queue_rst(queue_rst),
-    .rxq_valid(rxq_valid), .rxq_ready(rxq_ready), .rxq_kind(rxq_kind), .rxq_data(rxq_data),
+    .rxq_valid(rxq_valid), .rxq_ready(rxq_ready), .rxq_entry(rxq_entry),
     .control_clk(control_clk), .control_rst(control_rst),
-    .rx_status(rx_status), .event_valid(event_valid), .event_ready(1'b1),
+    .control_board_rst(control_board_rst), .rx_status(rx_status), .event_valid(event_valid), .event_ready(1'b1),
     .event_cause(event_cause), .event_last_job(event_last_job), .event_host_job(event_host_job),
     .last_job(last_job), .host_job(host_job), .snapshot_timed_out(snapshot_timed_out),
     .lane_offset(lane_offset), .lane_word_delay(lane_word_delay), .lane_delay(lane_delay),
     .delay_load(delay_load), .delay_lane(delay_lane), .delay_value(delay_value),
-    .delay_busy(delay_busy)
+    .delay_busy(delay_busy), .delay_timed_out(delay_timed_out)
   );
 
-  // one reset request for all three sides, as the sequencer gives it
-  reset_sync word_reset (.clk(word_clk), .async_reset(reset_request), .reset(word_rst));
-  reset_sync queue_reset (.clk(core_clk), .async_reset(reset_request), .reset(queue_rst));
-  reset_sync control_reset (.clk(control_clk), .async_reset(reset_request), .reset(control_rst));
+  // one domain reset for all three sides, as the sequencer gives it, and
+  // the board reset
+  reset_sync word_reset (.clk(word_clk), .async_reset(reset_request || board_request), .reset(word_rst));
+  reset_sync queue_reset (.clk(core_clk), .async_reset(reset_request || board_request), .reset(queue_rst));
+  reset_sync control_reset (.clk(control_clk), .async_reset(reset_request || board_request),
+                            .reset(control_rst));
+  reset_sync word_board_reset (.clk(word_clk), .async_reset(board_request), .reset(word_board_rst));
+  reset_sync control_board_reset (.clk(control_clk), .async_reset(board_request),
+                                  .reset(control_board_rst));
 
   always #(CONTROL_HALF) control_clk = ~control_clk;
   always #(CORE_HALF) core_clk = ~core_clk;
+
+  // model taps
+  int taps [LANES];
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : tap_copy
+    always @(dut.lanes[lane].input_delay.tap) taps[lane] = dut.lanes[lane].input_delay.tap;
+  end
+
+  function automatic int tap_of(input int lane);
+    return taps[lane];
+  endfunction
 
   // results
   int passed = 0;
@@ -330,39 +356,79 @@ module link_rx_tb;
     if (entry_errors <= 20) $display("[%0t ns] queue: %s", $time / 1000, message);
   endfunction
 
+  // unpack the entry: {kind1, word1, valid1, kind0, word0} or {kind0, word0}
+  assign {rxq_kind, rxq_data} = rxq_entry[49:0];
+
+  if (RXQ_WORDS == 2) begin : second_word
+    assign {rxq_kind1, rxq_data1, rxq_second} = rxq_entry[100:50];
+  end else begin : one_word
+    assign {rxq_kind1, rxq_data1, rxq_second} = '0;
+  end
+
+  task automatic take_word(input logic [1:0] kind, input logic [47:0] data);
+    if (kind == RXQ_EVENT) begin
+      if (expected_events.size() == 0)
+        entry_error($sformatf("unexpected event %h", data[39:0]));
+      else if (expected_events[0] != data[39:0])
+        entry_error($sformatf("event %h, expected %h", data[39:0], expected_events.pop_front()));
+      else
+        void'(expected_events.pop_front());
+    end else begin
+      bit done;
+      done = 1'b0;
+      while (!done) begin
+        if (expected.size() == 0) begin
+          entry_error($sformatf("unexpected %s %h", kind_name(kind), data));
+          done = 1'b1;
+        end else if (expected[0].optional) begin
+          if (kind == RXQ_PAYLOAD && (expected[0].any_value || expected[0].data == data)) begin
+            if (!expected[0].repeated) void'(expected.pop_front());
+            done = 1'b1;
+          end else begin
+            void'(expected.pop_front());
+          end
+        end else begin
+          if (expected[0].kind != kind || expected[0].data != data)
+            entry_error($sformatf("%s %h, expected %s %h", kind_name(kind), data,
+                                  kind_name(expected[0].kind), expected[0].data));
+          void'(expected.pop_front());
+          done = 1'b1;
+        end
+      end
+    end
+  endtask
+
+  longint entries_taken = 0;
+  longint words_taken = 0;
+
   always @(posedge core_clk) begin
     if (queue_rst && rxq_valid) entry_error("valid during reset");
     if (!queue_rst && rxq_valid && rxq_ready) begin
-      if (rxq_kind == RXQ_EVENT) begin
-        if (expected_events.size() == 0)
-          entry_error($sformatf("unexpected event %h", rxq_data[39:0]));
-        else if (expected_events[0] != rxq_data[39:0])
-          entry_error($sformatf("event %h, expected %h", rxq_data[39:0], expected_events.pop_front()));
-        else
-          void'(expected_events.pop_front());
-      end else begin
-        bit done;
-        done = 1'b0;
-        while (!done) begin
-          if (expected.size() == 0) begin
-            entry_error($sformatf("unexpected %s %h", kind_name(rxq_kind), rxq_data));
-            done = 1'b1;
-          end else if (expected[0].optional) begin
-            if (rxq_kind == RXQ_PAYLOAD && (expected[0].any_value || expected[0].data == rxq_data)) begin
-              if (!expected[0].repeated) void'(expected.pop_front());
-              done = 1'b1;
-            end else begin
-              void'(expected.pop_front());
-            end
-          end else begin
-            if (expected[0].kind != rxq_kind || expected[0].data != rxq_data)
-              entry_error($sformatf("%s %h, expected %s %h", kind_name(rxq_kind), rxq_data,
-                                    kind_name(expected[0].kind), expected[0].data));
-            void'(expected.pop_front());
-            done = 1'b1;
-          end
-        end
-      end
+      entries_taken++;
+      words_taken += 1 + int'(rxq_second);
+      take_word(rxq_kind, rxq_data);
+      if (rxq_second) take_word(rxq_kind1, rxq_data1);
+    end
+  end
+
+  // queue level peak, in entries
+  int level_peak = 0;
+
+  always @(posedge word_clk)
+    if (!word_rst && int'(dut.queue_level) > level_peak) level_peak = int'(dut.queue_level);
+
+  // first entry after each reset of the queue
+  bit          first_seen = 1'b0;
+  logic [1:0]  first_kind;
+  logic [47:0] first_data;
+
+  always @(posedge core_clk) begin
+    if (queue_rst)
+      first_seen <= 1'b0;
+    else if (!first_seen && rxq_valid && rxq_ready) begin
+      first_seen <= 1'b1;
+      first_kind <= rxq_kind;
+      first_data <= rxq_data;
     end
   end
 
@@ -435,25 +501,64 @@ module link_rx_tb;
     send_gap(5);
   endtask
 
-  // lane delay load, run beside the traffic
+  // lane delay loads
+  task automatic load_delay(input int lane, input int value);
+    @(posedge control_clk);
+    delay_lane  <= 4'(lane);
+    delay_value <= 7'(value);
+    delay_load  <= 1'b1;
+    @(posedge control_clk);
+    delay_load  <= 1'b0;
+    @(posedge control_clk);
+  endtask
+
+  function automatic bit taps_are(input int lane, input int value);
+    for (int other = 0; other < LANES; other++)
+      if (tap_of(other) != (other == lane ? value : 0)) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // The delay line controls must change only on the receive word clock,
+  // whose I/O logic samples them.
+  logic [2*LANES:0] delay_controls;
+  longint           word_edge_time = -1;
+  int               control_edge_errors = 0;
+  int               control_edges = 0;
+
+  assign delay_controls = {dut.delay_direction, dut.delay_move, dut.delay_loadn};
+
+  always @(posedge word_clk) word_edge_time = $time;
+
+  always @(delay_controls) if (word_edge_time >= 0) begin
+    control_edges++;
+    if ($time != word_edge_time) begin
+      control_edge_errors++;
+      if (control_edge_errors <= 5)
+        $display("[%0t ns] delay control changed away from a word clock edge", $time / 1000);
+    end
+  end
+
+  // run beside the traffic
   event delay_test;
   bit   delay_test_done = 1'b0;
 
   initial begin
     @(delay_test);
     #(3000 * UNIT);
-    @(posedge control_clk);
-    delay_lane  = 4'd5;
-    delay_value = 7'd8;
-    delay_load  = 1'b1;
-    @(posedge control_clk);
-    delay_load  = 1'b0;
-    @(posedge control_clk);
+    load_delay(5, 8);
     check(delay_busy, "delay load busy");
     wait (!delay_busy);
     @(posedge control_clk);
-    check(lane_delay[5] == 7'd8 && dut.lanes[5].input_delay.tap == 8,
-          $sformatf("lane 5 delay %0d, model tap %0d", lane_delay[5], dut.lanes[5].input_delay.tap));
+    check(lane_delay[5] == 7'd8 && taps_are(5, 8),
+          $sformatf("lane 5 delay %0d, model tap %0d", lane_delay[5], tap_of(5)));
+    load_delay(5, 3);
+    wait (!delay_busy);
+    @(posedge control_clk);
+    check(lane_delay[5] == 7'd3 && taps_are(5, 3),
+          $sformatf("lane 5 stepped down to %0d, model tap %0d", lane_delay[5], tap_of(5)));
+    load_delay(12, 9);
+    check(!delay_busy && taps_are(5, 3), "load of lane 12 ignored");
+    check(!delay_timed_out, "no delay time-out with the clock running");
     delay_test_done = 1'b1;
   end
 
@@ -470,9 +575,15 @@ module link_rx_tb;
 
     // start
     $display("-- training and link up");
+    expect_event(CAUSE_FRAMING_LOST, 1'b0);
     #(100 * UNIT);
     reset_request = 1'b0;
+    board_request = 1'b0;
     retrain_host();
+    wait (first_seen);
+    check(first_kind == RXQ_EVENT && first_data[39:0] == {16'hFFFF, 16'hFFFF, CAUSE_FRAMING_LOST},
+          $sformatf("first entry after power-up is a framing loss with no job numbers (%s %h)",
+                    kind_name(first_kind), first_data));
     wait_framed("first lock");
     check_monitor("first lock");
     finish_scenario("first lock");
@@ -550,7 +661,12 @@ module link_rx_tb;
     expected.push_back('{RXQ_PAYLOAD, 48'd0, 1'b1, 1'b1, 1'b1});
     expect_entry(RXQ_END, 48'd0);
     expect_event(CAUSE_CLOCK_LOST, 1'b1);
-    #(30_000_000);
+    #(2_000_000);
+    load_delay(2, 5);
+    #(22_000_000);
+    check(delay_busy && delay_timed_out, "delay load waits and times out without the word clock");
+    check(taps_are(5, 3), "no tap moves without the word clock");
+    #(6_000_000);
     check(control_event_time.size() != 0 && control_event_time[$] - stop_time <= 20_000_000,
           $sformatf("clock loss reported %0d ns after the stop",
                     (control_event_time[$] - stop_time) / 1000));
@@ -563,6 +679,28 @@ module link_rx_tb;
     wait_sent();
     finish_scenario("clock stop");
     check(!snapshot_timed_out, "snapshot crossing recovered");
+    check(!delay_busy && lane_delay[2] == 7'd5 && tap_of(2) == 5 && tap_of(5) == 3,
+          $sformatf("delay load completes when the clock returns (lane 2 tap %0d)", tap_of(2)));
+
+    // The core reads about 116 M entries/s here against 150 M words/s on
+    // the link, which only a two-word queue keeps up with.
+    $display("-- back-to-back packets at the line rate");
+    if (RXQ_WORDS == 2 || $test$plusargs("line_rate")) begin
+      longint entries_before;
+      longint words_before;
+      entries_before = entries_taken;
+      words_before   = words_taken;
+      level_peak     = 0;
+      wait (since_marker == 100);
+      for (int i = 0; i < 4; i++) send_random(PKT_CTU, 3416, 1'b0);
+      wait_sent();
+      finish_scenario("line rate");
+      $display("  %0d words in %0d entries, queue peak %0d entries", words_taken - words_before,
+               entries_taken - entries_before, level_peak);
+      check(level_peak <= 16, $sformatf("queue peak %0d entries at the line rate", level_peak));
+    end else begin
+      $display("  skipped with one word per entry, which cannot keep up");
+    end
 
     $display("-- receive reset in mid-packet");
     send_random(PKT_CTU, 3416, 1'b0);
@@ -575,16 +713,49 @@ module link_rx_tb;
     expected_events.delete();
     expected_control.delete();
     retrain_host();
-    expected_last_good = 16'hFFFF;
+    expect_event(CAUSE_FRAMING_LOST, 1'b0);
     stall_core = 1'b0;
     reset_request = 1'b0;
     wait (!queue_rst);
     @(posedge core_clk);
     check(!rxq_valid, "queue empty in the first cycle after reset");
+    wait (first_seen);
+    check(first_kind == RXQ_EVENT && first_data[39:0] == {expected_last_good, expected_marker_job, CAUSE_FRAMING_LOST},
+          $sformatf("first entry after the receive reset is a framing loss with the kept job numbers (%s %h)",
+                    kind_name(first_kind), first_data));
+    #(200 * UNIT);
+    check(tap_of(2) == 5 && tap_of(5) == 3 && lane_delay[2] == 7'd5 && lane_delay[5] == 7'd3,
+          "lane delays kept through the receive reset");
+    check(control_edges > 0 && control_edge_errors == 0,
+          $sformatf("delay controls change only on word clock edges (%0d changes, %0d off edge)",
+                    control_edges, control_edge_errors));
     wait_framed("relock after receive reset");
     send_jobs(3, 1'b0);
     wait_sent();
     finish_scenario("receive reset");
+
+    $display("-- board reset");
+    load_delay(7, 20);
+    #(100 * UNIT);
+    check(delay_busy, "delay load busy before the board reset");
+    board_request = 1'b1;
+    #(200 * UNIT);
+    retrain_host();
+    expected_last_good  = 16'hFFFF;
+    expected_marker_job = 16'hFFFF;
+    expect_event(CAUSE_FRAMING_LOST, 1'b0);
+    board_request = 1'b0;
+    #(400 * UNIT);
+    wait (first_seen);
+    check(first_kind == RXQ_EVENT && first_data[39:0] == {16'hFFFF, 16'hFFFF, CAUSE_FRAMING_LOST},
+          $sformatf("first entry after the board reset is a framing loss with no job numbers (%s %h)",
+                    kind_name(first_kind), first_data));
+    check(taps_are(0, 0) && lane_delay == '0 && !delay_busy, "board reset loads every tap with 0");
+    load_delay(7, 2);
+    wait (!delay_busy);
+    @(posedge control_clk);
+    check(tap_of(7) == 2 && lane_delay[7] == 7'd2, "first delay load after the board reset");
+    finish_scenario("board reset");
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
