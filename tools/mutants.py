@@ -25,7 +25,8 @@ CONSTRAINT_OPERATORS = [
     ("frequency", []),
     ("io_standard", [("IO_TYPE=LVDS ", "IO_TYPE=LVCMOS25 "), ("LVCMOS33", "LVCMOS25")]),
 ]
-SKIP = re.compile(r"^\s*(//|#|\*|/\*|`|import|package|endpackage|module|endmodule|localparam|parameter|typedef)")
+SKIP = re.compile(r"^\s*(//|#|\*|/\*|`|import|package|endpackage|module|endmodule|localparam|parameter|typedef|"
+                  r"logic|wire|reg|input|output|inout|function|endfunction|task|genvar|int |integer|\)|end\b|begin\b|else\s*$)")
 
 
 def read_table(path):
@@ -72,6 +73,9 @@ def candidate_edits(text, operators, rng):
                 yield name, match.group(2), f"{value / 2:g}"
             continue
         applicable = [(a, b) for a, b in pairs if a in text]
+        if name == "relation" and re.match(r"^\s*[\w.\[\]:+\- ]+<=", text):
+            # a nonblocking assignment, not a comparison
+            applicable = [(a, b) for a, b in applicable if a != "<=" and a != " > "]
         if applicable:
             original, replacement = rng.choice(applicable)
             yield name, original, replacement
