@@ -49,8 +49,32 @@ def main():
     if bad:
         print("\n".join(bad[:10]))
         sys.exit("synth_summary: errors in the synthesis log")
-    if ebr > DEVICE["DP16KD"] or luts > DEVICE["LUT4"] or counts.get("MULT18X18D", 0) > DEVICE["MULT18X18D"]:
-        sys.exit("synth_summary: the design does not fit the device")
+    # a listed miss is reported and tolerated, an unlisted one fails
+    misses = []
+    if luts > REQUIRED_LUTS:
+        misses.append("lut-target")
+    if ebr > DEVICE["DP16KD"] or luts > DEVICE["LUT4"] or counts.get("FF_total", counts.get("TRELLIS_FF", 0)) > DEVICE["TRELLIS_FF"] \
+            or counts.get("MULT18X18D", 0) > DEVICE["MULT18X18D"]:
+        misses.append("device-fit")
+    listed = known_misses()
+    for miss in misses:
+        if miss in listed:
+            print(f"XFAIL {miss}: listed miss ({listed[miss]})")
+        else:
+            sys.exit(f"synth_summary: {miss} missed and not listed in tests/known_misses.txt")
+    for miss in listed:
+        if miss in ("lut-target", "device-fit") and miss not in misses:
+            sys.exit(f"synth_summary: {miss} is listed as a miss but now passes: update tests/known_misses.txt")
+
+
+def known_misses():
+    # identifier, failure-line pattern and reason, separated by tabs
+    listed = {}
+    for line in open("tests/known_misses.txt"):
+        if line.strip() and not line.startswith("#"):
+            fields = line.rstrip("\n").split("\t")
+            listed[fields[0]] = fields[-1]
+    return listed
 
 
 if __name__ == "__main__":

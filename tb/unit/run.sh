@@ -14,7 +14,7 @@ benches=("$@")
 sources_of() {
   case $1 in
     cost_section) echo rtl/core/cost_section.sv ;;
-    window_store) echo rtl/bcw_pkg.sv rtl/core/window_store.sv ;;
+    window_store) echo rtl/bcw_pkg.sv rtl/core/group_bank.sv rtl/core/window_store.sv ;;
     exact_eval) echo rtl/bcw_pkg.sv rtl/core/exact_*.sv ;;
     *) return 1 ;;
   esac
