@@ -1,0 +1,52 @@
+#!/usr/bin/env bash
+# Smoke test of the synthesized netlist
+# usage: tb/netlist/run.sh [CASE]
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+case_name=${1:-crossfade_ra}
+[[ -f $case_name ]] || case_name=$root/tests/cases/$case_name.case
+build=$root/build/tb/netlist
+cells=$(yosys-config --datdir)/ecp5
+mkdir -p "$build"
+
+# reuse the flow's synthesis when it is newer than every source, or the one given in NETLIST_JSON
+json=${NETLIST_JSON:-$root/build/synth/bcw_top.json}
+stale=0
+[[ -f $json ]] || stale=1
+for file in $(grep -v '^\s*#' "$root/rtl/files.f" | sed '/^\s*$/d'); do
+  [[ -z ${NETLIST_JSON:-} && $root/$file -nt $json ]] && stale=1
+done
+if [[ $stale == 1 ]]; then
+  json=$build/synth/bcw_top.json
+  echo "netlist: synthesizing into $build/synth"
+  start=$(date +%s)
+  rm -f "$json"
+  # The flow's own checks on size may fail while a netlist is still written, which is enough to simulate.
+  if ! (cd "$root" && OUT=$build/synth flow/synth.sh) >"$build/synth.out" 2>&1; then
+    tail -5 "$build/synth.out"
+    [[ -f $json ]] || { echo "FAIL netlist (synthesis)"; exit 1; }
+    echo "netlist: flow/synth.sh failed its checks, simulating its netlist anyway"
+  fi
+  echo "netlist: synthesized in $(( $(date +%s) - start )) s"
+fi
+
+# write the netlist as Verilog
+netlist=$build/bcw_top_netlist.v
+if [[ ! -f $netlist || $json -nt $netlist ]]; then
+  yosys -q -p "read_json $json; write_verilog -noattr $netlist" \
+    || { echo "FAIL netlist (netlist writing)"; exit 1; }
+fi
+
+# primitives that the cell library leaves out
+models=$(ls "$root"/rtl/sim/*.sv | tr '\n' ' ')
+grep -q "MULT18X18D" "$netlist" && models+=" $root/tb/netlist/mult18x18d_sim.v"
+grep -q '\$_TBUF_' "$netlist" && models+=" $(yosys-config --datdir)/simcells.v"
+
+# run the top-level testbench on the netlist
+export RTL_FILES="$netlist $cells/cells_sim.v $models"
+export VERILATOR_EXTRA="-I$cells -Wno-UNOPTFLAT -Wno-COMBDLY"
+
+# Compile the flat netlist model without optimization, because at -O2 its C++ takes hours to build.
+export CXX_OPT=${CXX_OPT:--O0}
+exec env COVERAGE= NETLIST=1 "$root/tb/top/run.sh" "$case_name"

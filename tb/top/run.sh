@@ -1,0 +1,118 @@
+#!/usr/bin/env bash
+# Top-level testbench run
+# usage: tb/top/run.sh CASE_OR_SCENARIO [SEED] | ci | --build-only
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+name=${1:?usage: run.sh CASE_OR_SCENARIO [SEED]}
+seed=${2:-1}
+variant=${COVERAGE:+coverage}
+variant=${variant:-plain}
+[[ -n ${NETLIST:-} ]] && variant=netlist
+scenarios="stalls crc_group lost_status lost_jobs clock_stop clock_stop_jobs drop_credit reset_receive reset_transmit reset_core param_commit"
+
+# the CI entry runs the whole regression
+if [[ $name == ci ]]; then
+  exec "$root/tb/top/run_all.sh" "${PARALLEL:-4}"
+fi
+
+# resolve the test and its case
+build_only=0
+if [[ $name == --build-only ]]; then
+  build_only=1
+  test=none
+elif [[ " $scenarios " == *" $name "* ]]; then
+  test=$name
+  case_file=${SCENARIO_CASE:-$root/tests/cases/mixed_random_ra.case}
+elif [[ -f $name ]]; then
+  test=case
+  case_file=$(cd "$(dirname "$name")" && pwd)/$(basename "$name")
+elif [[ -f $root/tests/cases/$name.case ]]; then
+  test=case
+  case_file=$root/tests/cases/$name.case
+else
+  echo "run.sh: no case or scenario named $name" >&2
+  exit 2
+fi
+
+# window rows of the build follow the case
+rows=${ROWS:-208}
+if [[ $build_only == 0 ]]; then
+  rows=$(awk '$1 == "picture" { print $5 }' "$case_file")
+  [[ $rows == 208 || $rows == 224 ]] || { echo "run.sh: no window rows in $case_file" >&2; exit 2; }
+fi
+build=$root/build/tb/top/$variant-$rows
+mkdir -p "$build"
+
+# build the model for scenarios that need other expected results
+model=$root/build/tb/model/bcw_model
+if [[ $test == param_commit || $build_only == 1 ]]; then
+  make -s -C "$root/model" BUILD="$root/build/tb/model" "$model" >/dev/null
+fi
+
+# design sources from the file list, then the I/O primitive models
+if [[ -z ${RTL_FILES:-} ]]; then
+  RTL_FILES=$(grep -v '^\s*#' "$root/rtl/files.f" | sed '/^\s*$/d; s#^#'"$root"'/#' | tr '\n' ' ')
+  RTL_FILES+=" $(ls "$root"/rtl/sim/*.sv | tr '\n' ' ')"
+fi
+for file in $RTL_FILES; do
+  [[ -f $file ]] || { echo "run.sh: missing RTL file $file" >&2; exit 2; }
+done
+tb_files="$root/tb/top/tb_top.sv"
+cpp_files="$root/tb/top/tb_case.cpp $root/tb/top/tb_host.cpp $root/tb/top/tb_result.cpp $root/tb/top/tb_dpi.cpp ${EXTRA_CPP:-}"
+
+# rebuild when a source is newer than the binary, one build at a time
+binary=$build/obj/Vtb_top
+exec 9>"$build/build.lock"
+flock 9
+sources="$RTL_FILES $tb_files $cpp_files ${VERILATOR_EXTRA:-}"
+stale=0
+[[ -x $binary && -f $build/sources.txt && $(cat "$build/sources.txt") == "$sources" ]] || stale=1
+for file in $RTL_FILES $tb_files $cpp_files "$root/tb/top/tb_bench.hpp" "$0"; do
+  [[ $file -nt $binary ]] && stale=1
+done
+
+# A regression keeps the model it built, so that edits to the tree during the run do not mix two designs.
+[[ -n ${KEEP_BUILD:-} && -x $binary && $build_only == 0 ]] && stale=0
+if [[ $stale == 1 ]]; then
+  echo "run.sh: building $variant testbench in $build"
+  coverage_flags=()
+  [[ $variant == coverage ]] && coverage_flags=(--coverage-line)
+  start=$(date +%s)
+  verilator --binary --timing -j "${BUILD_JOBS:-4}" -O3 --top-module tb_top --Mdir "$build/obj" \
+    -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-MULTITOP --timescale 1ps/1ps \
+    -I"$root/rtl" -DBCW_WINDOW_ROWS=$rows "${coverage_flags[@]}" ${VERILATOR_EXTRA:-} \
+    -CFLAGS "${CXX_OPT:--O2} -std=c++17 -I$root/tb/top" \
+    $RTL_FILES $tb_files $cpp_files >"$build/build.log" 2>&1 || {
+      tail -40 "$build/build.log"
+      echo "FAIL $name (build)"
+      exit 1
+    }
+  echo "$sources" >"$build/sources.txt"
+  echo "run.sh: built in $(( $(date +%s) - start )) s"
+fi
+
+flock -u 9
+[[ $build_only == 1 ]] && exit 0
+
+# run
+[[ -f $case_file ]] || { echo "run.sh: missing case $case_file" >&2; exit 2; }
+label=$(basename "$case_file" .case)
+[[ $test == case ]] || label=$test
+work=$root/build/tb/top/runs/$label-$variant-$seed
+mkdir -p "$work"
+rm -f "$work/coverage.dat"
+echo "run.sh: $test on $(basename "$case_file"), seed $seed"
+start=$(date +%s)
+log=$work/sim.log
+set +e
+(cd "$work" && "$binary" +test="$test" +case="$case_file" +seed="$seed" +model="$model" +work="$work" \
+  ${TIMEOUT_US:+"+timeout_us=$TIMEOUT_US"} ${PLUSARGS:-}) 2>&1 | tee "$log"
+set -e
+elapsed=$(( $(date +%s) - start ))
+if grep -q "^PASS $test\$" "$log"; then
+  echo "PASS $label ($elapsed s)"
+  exit 0
+fi
+echo "FAIL $label ($elapsed s, log $log)"
+exit 1

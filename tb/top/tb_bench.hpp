@@ -1,0 +1,264 @@
+// Top-level testbench host side
+#pragma once
+
+#include <cstdint>
+#include <deque>
+#include <map>
+#include <string>
+#include <vector>
+
+namespace tb {
+
+constexpr int64_t kMicrosecond = 1000000;  // in picoseconds
+
+uint32_t crc32(const uint8_t* data, size_t length);
+uint32_t crc32_words(const std::vector<uint64_t>& words, size_t first, size_t count);
+
+// case file contents
+struct ParamSet {
+  bool given = false;
+  int lambda = 0x40;
+  int mvd_bits[16];
+  int idx_bits[5];
+  ParamSet();
+};
+
+struct Job {
+  int number = 0;
+  int x = 0, y = 0, log2_width = 0, log2_height = 0, set = 0;
+  int mv[2][2] = {{0, 0}, {0, 0}};
+  int mvp[2][2] = {{0, 0}, {0, 0}};
+};
+
+struct Expected {
+  int number = 0, status = 0, index = 0;
+  int mv[2][2] = {{0, 0}, {0, 0}};
+  uint32_t cost = 0;
+  int set = 0;
+};
+
+struct Case {
+  std::string path, name;
+  int width = 0, height = 0, low_delay = 0, window_rows = 208;
+  std::vector<uint16_t> planes[3];
+  ParamSet params[4];
+  std::vector<Job> jobs;
+  std::vector<Expected> expected;
+
+  int sample(int plane, int x, int y) const;
+  int ctu_columns() const { return (width + 127) / 128; }
+  int ctu_rows() const { return (height + 127) / 128; }
+  int groups() const { return (width + 23) / 24; }
+};
+
+bool read_case(const std::string& path, Case& c, std::string& error);
+bool read_expected(const std::string& path, std::vector<Expected>& out, std::string& error);
+std::vector<uint32_t> param_registers(const ParamSet& p);
+
+// records seen on the board-to-host link
+struct Record {
+  int type = 0;
+  uint8_t bytes[24];
+  int64_t time = 0;
+  unsigned u8(int i) const { return bytes[i]; }
+  unsigned u16(int i) const { return bytes[i] | (bytes[i + 1] << 8); }
+  uint32_t u32(int i) const { return u16(i) | (uint32_t(u16(i + 2)) << 16); }
+};
+
+// fault and scenario bookkeeping shared by host and checker
+enum class Fault { None, CrcGroup, LostJobs, DropCredit, ClockStop, ResetReceive, ResetTransmit, ResetCore, ParamCommit, LinkDown };
+
+struct FaultWindow {
+  Fault kind = Fault::None;
+  int64_t start = 0, end = -1;  // end < 0 while open
+};
+
+class Bench;
+
+// host-to-board stream
+class HostLink {
+ public:
+  explicit HostLink(Bench& bench) : bench_(bench) {}
+  void start(uint64_t seed);
+  uint64_t next_word(int64_t now);
+  void on_status(const Record& r);
+  void on_credit(const Record& r);
+
+  bool finished() const { return plan_done_ && packet_.empty(); }
+  int64_t words_sent() const { return words_; }
+  int link_up_count() const { return link_up_count_; }
+  int trainings() const { return trainings_; }
+  int resumes() const { return resumes_; }
+  int64_t jobs_issued() const { return jobs_issued_; }
+  int credit_records() const { return credit_records_; }
+  bool in_last_job_packet() const;
+
+  // scenario knobs
+  bool hold = true;            // keep training until the board is set up
+  int pace_percent = 100;      // share of link words that carry packets
+  int idle_percent = 5;        // chance of a pause between packets
+  int idle_max = 24;           // longest pause in words
+  int stall_percent = 0;       // chance of a long stall between packets
+  int stall_max_words = 0;
+  int crc_group_target = -1;   // job that reads the corrupted sample
+  int lost_jobs_target = -1;   // job packet index to drop
+  bool drop_last_ctu_credit = false;
+  int64_t credit_gap_limit = 0;
+
+ private:
+  enum class Mode { Training, Waiting, Running };
+  enum class Item { Picture, Group, Ctu, Jobs, End, Done };
+
+  struct EpochCtu {
+    size_t first_job = 0, end_job = 0;
+    bool ended = false;
+  };
+
+  void plan_ctu_start();
+  bool build_next_packet(int64_t now);
+  void finish_packet(int64_t now);
+  void make_packet(int type, const std::vector<uint64_t>& payload);
+  void resume(int64_t now, const Record& r);
+  void check_freed_ctus(uint16_t total, int64_t now);
+  uint64_t training_word() const;
+  int group_low(int ctu_column) const;
+  int group_high(int ctu_column) const;
+
+  Bench& bench_;
+  uint64_t rng_ = 1;
+  uint32_t random();
+
+  Mode mode_ = Mode::Training;
+  int64_t words_ = 0;
+  int64_t train_words_ = 0;
+  int train_phase_ = 0;
+  bool retrain_request_ = false;
+  bool link_up_seen_ = false;
+  bool new_epoch_seen_ = false;
+  int reference_epoch_ = -1;
+  int link_up_count_ = 0;
+  int trainings_ = 0;
+  int resumes_ = 0;
+  int64_t framed_words_ = 0;
+  int64_t waiting_since_ = 0;
+  int idle_left_ = 0;
+
+  // packet in flight
+  std::deque<uint64_t> packet_;
+  int packet_type_ = 0;
+  int64_t packet_words_ = 0;
+  std::vector<int> packet_jobs_;
+  uint16_t seq_ = 0;
+
+  // sending plan
+  bool plan_done_ = false;
+  Item item_ = Item::Picture;
+  int ctu_column_ = 0, ctu_row_ = 0;
+  int next_group_[2] = {0, 0};
+  std::vector<int64_t> group_sent_[2];
+  size_t job_cursor_ = 0;
+  size_t ctu_job_first_ = 0, ctu_job_end_ = 0;
+  int64_t ctu_data_first_ = -1;
+
+  // credits of the current epoch
+  uint16_t sent_groups_[2] = {0, 0};
+  uint16_t sent_ctus_ = 0;
+  uint16_t freed_groups_[2] = {0, 0};
+  uint16_t freed_ctus_ = 0;
+  int epoch_ = -1;
+  int accounting_epoch_ = -1;
+  int credit_records_ = 0;
+  int64_t last_credit_time_ = -1;
+  std::vector<EpochCtu> epoch_ctus_;
+
+  int job_packets_ = 0;
+  int64_t jobs_issued_ = 0;
+  int last_issued_ = 0;
+};
+
+// board-to-host receiver
+class ResultLink {
+ public:
+  explicit ResultLink(Bench& bench) : bench_(bench) {}
+  void bits(int64_t now, int lane_bits);
+  int records() const { return records_; }
+  int crc_errors() const { return crc_errors_; }
+  int junk_bytes() const { return junk_; }
+  int trainings() const { return trainings_; }
+  bool aligned() const { return aligned_; }
+  int64_t last_training() const { return last_training_; }
+
+ private:
+  void byte(int64_t now, uint8_t value);
+
+  Bench& bench_;
+  uint64_t history_[2] = {0, 0};
+  int64_t bit_count_ = 0;
+  int phase_[2] = {-1, -1};
+  bool aligned_ = false;
+  uint8_t nibble_[2] = {0, 0};
+  int record_length_ = 0;
+  uint8_t record_[24];
+  int records_ = 0, crc_errors_ = 0, junk_ = 0, trainings_ = 0;
+  int pending_junk_ = 0;
+  int64_t last_training_ = -1;
+};
+
+// per-job bookkeeping
+struct JobState {
+  int64_t issued = -1;         // end of its job packet on the wire
+  int64_t ctu_last_issued = -1;
+  int64_t data_first_sent = -1;
+  bool lost = false;           // descriptor dropped by the host
+  bool lost_on_result_link = false;
+  std::vector<Record> results;
+};
+
+class Bench {
+ public:
+  Case test_case;
+  std::vector<Expected> alternate;  // expected results after a parameter commit
+  std::map<int, std::vector<size_t>> job_by_number;
+  std::vector<JobState> jobs;
+  std::vector<FaultWindow> faults;
+  HostLink host{*this};
+  ResultLink result_link{*this};
+  std::string test_name;
+  int failures = 0;
+  int job_failures = 0;
+  int warnings = 0;
+  int status_records = 0;
+  int flagged_results = 0;
+  int results_total = 0;
+  std::vector<Record> statuses;
+  int crc_group = -1, crc_list = -1, crc_row = -1;
+  int alternate_set = -1;
+  int must_flag = -1;          // job that reads the corrupted sample
+  int64_t commit_start = -1, commit_end = -1;
+  int64_t status_deadline = -1;
+  int64_t credit_deadline = -1;
+  int64_t repeat_deadline = -1;
+  bool drop_next_status = false;
+  int64_t last_result_time = -1;
+  bool verbose = false;
+
+  bool load(const std::string& case_path, const std::string& test, uint64_t seed);
+  void fail(const char* format, ...);
+  void fail_job(const char* format, ...);
+  void note(const char* format, ...);
+  void on_record(const Record& r);
+  int finish(int64_t now);
+  bool all_returned() const;
+  int64_t fault_open(Fault kind, int64_t now);
+  void fault_close(Fault kind, int64_t now);
+  bool fault_overlaps(int64_t from, int64_t to, int64_t slack) const;
+  bool result_loss_allowed(int64_t now) const;
+  bool issued_during(Fault kind, int64_t issued) const;
+
+ private:
+  void check_result(size_t index, const Record& r);
+};
+
+extern Bench* bench;
+
+}  // namespace tb

@@ -1,0 +1,235 @@
+// DPI entry points of the top-level testbench
+#include <algorithm>
+#include <cstdio>
+#include <cstdlib>
+#include <fstream>
+#include <sstream>
+
+#include "tb_bench.hpp"
+
+using tb::bench;
+
+namespace {
+
+std::string work_folder = ".";
+std::vector<std::pair<uint32_t, uint32_t>> setup_writes;
+std::vector<std::pair<uint32_t, uint32_t>> commit_writes;
+
+uint32_t param_address(int set, int reg) { return 0x100 + 0x20 * set + 4 * reg; }
+
+// pick the set that most jobs use
+int busiest_set() {
+  int count[4] = {0, 0, 0, 0};
+  for (const tb::Job& j : bench->test_case.jobs) count[j.set & 3]++;
+  int best = 0;
+  for (int s = 1; s < 4; s++)
+    if (count[s] > count[best]) best = s;
+  return best;
+}
+
+// expected results after a commit of changed values
+bool prepare_commit(const std::string& model) {
+  const tb::Case& c = bench->test_case;
+  int set = busiest_set();
+  tb::ParamSet changed = c.params[set];
+  changed.lambda = changed.lambda * 3 + 16;
+  for (int i = 0; i < 16; i++) changed.mvd_bits[i] = changed.mvd_bits[i] + i / 2;
+  changed.idx_bits[0] = changed.idx_bits[0] + 3;
+
+  // write the case with the changed set
+  std::ifstream in(c.path);
+  std::string alternate_case = work_folder + "/commit.case";
+  std::ofstream out(alternate_case);
+  std::string line;
+  std::string folder = c.path.substr(0, c.path.find_last_of('/') + 1);
+  if (folder.empty() || folder[0] != '/') {
+    char* real = realpath(folder.empty() ? "." : folder.c_str(), nullptr);
+    folder = std::string(real ? real : ".") + "/";
+    free(real);
+  }
+  while (std::getline(in, line)) {
+    std::istringstream fields(line);
+    std::string key;
+    fields >> key;
+    int number = -1;
+    if (key == "param" && (fields >> number) && number == set) continue;
+    if (key == "samples") {
+      std::string path;
+      fields >> path;
+      if (path[0] != '/') path = folder + path;
+      out << "samples " << path << "\n";
+      continue;
+    }
+    out << line << "\n";
+  }
+  out << "param " << set << " " << changed.lambda;
+  for (int i = 0; i < 16; i++) out << " " << changed.mvd_bits[i];
+  for (int i = 0; i < 5; i++) out << " " << changed.idx_bits[i];
+  out << "\n";
+  out.close();
+
+  std::string alternate_expected = work_folder + "/commit.exp";
+  std::string command = model + " run " + alternate_case + " > " + alternate_expected;
+  bench->note("running %s", command.c_str());
+  if (model.empty() || std::system(command.c_str()) != 0) {
+    bench->fail("cannot run the model for the changed parameter set");
+    return false;
+  }
+  std::string error;
+  if (!tb::read_expected(alternate_expected, bench->alternate, error) ||
+      bench->alternate.size() != c.jobs.size()) {
+    bench->fail("cannot read %s: %s", alternate_expected.c_str(), error.c_str());
+    return false;
+  }
+  int differ = 0;
+  for (size_t i = 0; i < c.jobs.size(); i++)
+    if (bench->alternate[i].cost != c.expected[i].cost || bench->alternate[i].index != c.expected[i].index) differ++;
+  bench->note("set %d changes the result of %d of %zu jobs", set, differ, c.jobs.size());
+  if (differ == 0) bench->fail("the changed set %d changes no result, so the commit is not observable", set);
+  bench->alternate_set = set;
+  std::vector<uint32_t> values = tb::param_registers(changed);
+  for (size_t r = 0; r < values.size(); r++) commit_writes.push_back({param_address(set, int(r)), values[r]});
+  commit_writes.push_back({0x0F0, 1u << set});
+  return true;
+}
+
+}  // namespace
+
+extern "C" {
+
+int tb_init(const char* case_path, const char* test, int seed, const char* model, const char* folder) {
+  bench = new tb::Bench();
+  work_folder = folder;
+  if (!bench->load(case_path, test, uint64_t(seed))) return 1;
+  std::string name = test;
+  tb::HostLink& host = bench->host;
+  tb::Case& c = bench->test_case;
+
+  // parameter sets that differ from the reset values
+  for (int s = 0; s < 4; s++) {
+    if (!c.params[s].given) continue;
+    std::vector<uint32_t> values = tb::param_registers(c.params[s]);
+    for (size_t r = 0; r < values.size(); r++) setup_writes.push_back({param_address(s, int(r)), values[r]});
+  }
+
+  // scenario settings
+  host.credit_gap_limit = 10500000;
+  if (name == "stalls") {
+    host.stall_percent = 4;
+    host.stall_max_words = 3000;
+  } else if (name == "crc_group" || name == "lost_status") {
+    size_t target = c.jobs.size() / 2;
+    while (target + 1 < c.jobs.size() && c.expected[target].status != 0) target++;
+    if (c.jobs.empty() || c.expected[target].status != 0) {
+      bench->fail("case has no searched job to corrupt");
+      return 1;
+    }
+    const tb::Job& j = c.jobs[target];
+    host.crc_group_target = int(target);
+    bench->must_flag = int(target);
+    bench->crc_list = 0;
+    bench->crc_row = j.y >> 7;
+    bench->crc_group = std::clamp(j.x + (j.mv[0][0] >> 2), 0, c.width - 1) / 24;
+    bench->drop_next_status = name == "lost_status";
+  } else if (name == "lost_jobs") {
+    host.lost_jobs_target = 1;
+  } else if (name == "drop_credit") {
+    host.drop_last_ctu_credit = true;
+  } else if (name == "param_commit") {
+    if (!prepare_commit(model)) return 1;
+  }
+  return 0;
+}
+
+long long tb_host_word(long long now) { return (long long)bench->host.next_word(now); }
+
+void tb_tx_bits(long long now, int bits) { bench->result_link.bits(now, bits); }
+
+int tb_done() { return bench->host.finished() && bench->all_returned(); }
+
+int tb_all_returned() { return bench->all_returned(); }
+
+long long tb_jobs_issued() { return bench->host.jobs_issued(); }
+
+int tb_job_count() { return int(bench->test_case.jobs.size()); }
+
+int tb_results() { return bench->results_total; }
+
+int tb_link_up_count() { return bench->host.link_up_count(); }
+
+int tb_status_count() { return bench->status_records; }
+
+int tb_result_link_trainings() { return bench->result_link.trainings(); }
+
+int tb_window_rows() { return bench->test_case.window_rows; }
+
+int tb_setup_count() { return int(setup_writes.size()); }
+
+long long tb_setup_write(int i) {
+  return (long long)((uint64_t(setup_writes[size_t(i)].first) << 32) | setup_writes[size_t(i)].second);
+}
+
+int tb_commit_count() { return int(commit_writes.size()); }
+
+long long tb_commit_write(int i) {
+  return (long long)((uint64_t(commit_writes[size_t(i)].first) << 32) | commit_writes[size_t(i)].second);
+}
+
+void tb_commit_times(long long start, long long end) {
+  bench->commit_start = start;
+  bench->commit_end = end;
+}
+
+void tb_hold_traffic(int hold) { bench->host.hold = hold != 0; }
+
+void tb_pace(int percent) { bench->host.pace_percent = std::clamp(percent, 1, 100); }
+
+void tb_fault_open(int kind, long long now) { bench->fault_open(tb::Fault(kind), now); }
+
+void tb_fault_close(int kind, long long now) { bench->fault_close(tb::Fault(kind), now); }
+
+int tb_in_last_job_packet() { return bench->host.in_last_job_packet(); }
+
+void tb_fail(const char* message) { bench->fail("%s", message); }
+
+void tb_note(const char* message) { bench->note("%s", message); }
+
+// compare the board's counters with what the testbench saw
+void tb_check_counters(int jobs_received, int results_sent, int results_flagged, int crc_errors, int framing_losses,
+                       int clock_losses, int relocks, int port_busy, int core_cycles) {
+  tb::Bench& b = *bench;
+  int delivered = 0, with_flags = 0;
+  for (size_t i = 0; i < b.jobs.size(); i++) {
+    if (!b.jobs[i].lost) delivered++;
+    for (const tb::Record& r : b.jobs[i].results)
+      if (r.u8(4) != 0) with_flags++;
+  }
+  b.note("counters: jobs %d, results %d, flagged %d, CRC errors %d, framing %d, clock %d, relocks %d, port busy %d, "
+         "core cycles %d",
+         jobs_received, results_sent, results_flagged, crc_errors, framing_losses, clock_losses, relocks, port_busy,
+         core_cycles);
+  std::string name = b.test_name;
+  bool link_fault = name == "clock_stop" || name == "clock_stop_jobs" || name == "reset_receive" ||
+                    name == "reset_core" || name == "crc_group" || name == "lost_status" || name == "lost_jobs";
+  if (name != "reset_transmit" && results_sent != b.results_total)
+    b.fail("RESULTS_SENT is %d, %d result records seen", results_sent, b.results_total);
+  if (name != "reset_transmit" && results_flagged != with_flags)
+    b.fail("RESULTS_FLAGGED is %d, %d flagged records seen", results_flagged, with_flags);
+  if (!link_fault && jobs_received != delivered)
+    b.fail("JOBS_RECEIVED is %d, %d jobs delivered", jobs_received, delivered);
+  if (link_fault && jobs_received > int(b.jobs.size()))
+    b.fail("JOBS_RECEIVED is %d, more than the %zu jobs sent", jobs_received, b.jobs.size());
+  bool crc_fault = name == "crc_group" || name == "lost_status" || name == "lost_jobs";
+  if (crc_fault ? crc_errors != 1 : crc_errors != 0) b.fail("CRC_ERRORS is %d", crc_errors);
+  if (!link_fault && framing_losses != 0) b.fail("FRAMING_LOSSES is %d", framing_losses);
+  bool clock_fault = name == "clock_stop" || name == "clock_stop_jobs";
+  if (clock_fault && (clock_losses < 1 || relocks < 1))
+    b.fail("clock stop left CLOCK_LOSSES %d and RELOCKS %d", clock_losses, relocks);
+  if (!clock_fault && clock_losses != 0) b.fail("CLOCK_LOSSES is %d", clock_losses);
+  // CORE_CYCLES restarts at a core reset, PORT_BUSY does not
+  if (core_cycles <= 0 || port_busy <= 0 || (name != "reset_core" && port_busy > core_cycles))
+    b.fail("PORT_BUSY %d against CORE_CYCLES %d", port_busy, core_cycles);
+}
+
+int tb_finish(long long now) { return bench->finish(now); }
+}

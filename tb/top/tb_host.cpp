@@ -1,0 +1,457 @@
+// Host model of the board link
+#include <algorithm>
+#include <cstdio>
+
+#include "tb_bench.hpp"
+
+namespace tb {
+
+namespace {
+
+constexpr uint64_t kMarker = 0x5A3C96E1ull;
+constexpr int kTrainingMinimum = 2048;
+constexpr int kMarkerInterval = 4096;
+constexpr int kRingSlots = 18;
+constexpr int kCtuBuffers = 2;
+constexpr int kJobsPerPacket = 64;
+constexpr int64_t kResumeLimit = 1000 * kMicrosecond;
+const int kTrainingNibbles[16] = {0x0, 0xF, 0x0, 0xF, 0x0, 0xF, 0x0, 0xF, 0x0, 0xF, 0x0, 0xF, 0x1, 0x3, 0x7, 0xE};
+
+int floor_div(int a, int b) { return a >= 0 ? a / b : -((-a + b - 1) / b); }
+
+// pack 10-bit samples, 24 to five words
+void pack_samples(const std::vector<int>& samples, std::vector<uint64_t>& out) {
+  size_t groups = (samples.size() + 23) / 24;
+  for (size_t g = 0; g < groups; g++) {
+    uint64_t words[5] = {0, 0, 0, 0, 0};
+    for (int k = 0; k < 24; k++) {
+      size_t index = g * 24 + k;
+      uint64_t value = index < samples.size() ? uint64_t(samples[index] & 0x3FF) : 0;
+      int bit = k * 10;
+      words[bit / 48] |= value << (bit % 48);
+      if (bit % 48 > 38) words[bit / 48 + 1] |= value >> (48 - bit % 48);
+    }
+    for (int w = 0; w < 5; w++) out.push_back(words[w] & 0xFFFFFFFFFFFFull);
+  }
+}
+
+}  // namespace
+
+uint32_t HostLink::random() {
+  rng_ ^= rng_ << 13;
+  rng_ ^= rng_ >> 7;
+  rng_ ^= rng_ << 17;
+  return uint32_t(rng_ >> 16);
+}
+
+void HostLink::start(uint64_t seed) {
+  rng_ = seed * 0x9E3779B97F4A7C15ull + 1;
+  const Case& c = bench_.test_case;
+  last_issued_ = c.jobs.empty() ? 0xFFFF : (c.jobs[0].number - 1) & 0xFFFF;
+  for (int list = 0; list < 2; list++) group_sent_[list].assign(size_t(c.groups()), -1);
+  mode_ = Mode::Training;
+  trainings_ = 1;
+}
+
+int HostLink::group_low(int ctu_column) const { return std::max(0, floor_div(128 * ctu_column - 72, 24)); }
+
+int HostLink::group_high(int ctu_column) const {
+  return std::min(bench_.test_case.groups() - 1, (128 * ctu_column + 199) / 24);
+}
+
+uint64_t HostLink::training_word() const {
+  uint64_t nibble = uint64_t(kTrainingNibbles[train_phase_]);
+  uint64_t word = 0;
+  for (int lane = 0; lane < 12; lane++) word |= nibble << (4 * lane);
+  return word;
+}
+
+// start the next CTU of the plan
+void HostLink::plan_ctu_start() {
+  const Case& c = bench_.test_case;
+  if (ctu_column_ == 0) {
+    next_group_[0] = next_group_[1] = 0;
+    for (int list = 0; list < 2; list++) std::fill(group_sent_[list].begin(), group_sent_[list].end(), -1);
+  }
+  ctu_job_first_ = job_cursor_;
+  ctu_job_end_ = job_cursor_;
+  while (ctu_job_end_ < c.jobs.size()) {
+    const Job& j = c.jobs[ctu_job_end_];
+    if ((j.x >> 7) != ctu_column_ || (j.y >> 7) != ctu_row_) break;
+    ctu_job_end_++;
+  }
+  ctu_data_first_ = -1;
+  item_ = Item::Group;
+}
+
+void HostLink::make_packet(int type, const std::vector<uint64_t>& payload) {
+  std::vector<uint64_t> words;
+  words.reserve(payload.size() + 2);
+  words.push_back((uint64_t(type) << 44) | (uint64_t(seq_) << 16) | (payload.size() & 0xFFFF));
+  words.insert(words.end(), payload.begin(), payload.end());
+  words.push_back(crc32_words(words, 0, words.size()));
+  seq_++;
+  packet_.assign(words.begin(), words.end());
+  packet_words_ = int64_t(words.size());
+  packet_type_ = type;
+  packet_jobs_.clear();
+}
+
+// choose the next packet, false when the plan waits for credit or has ended
+bool HostLink::build_next_packet(int64_t now) {
+  const Case& c = bench_.test_case;
+  while (true) {
+    switch (item_) {
+      case Item::Picture: {
+        uint64_t word = uint64_t(c.width & 0xFFFF) | (uint64_t(c.height & 0xFFFF) << 16) |
+                        (uint64_t(c.low_delay & 1) << 32);
+        make_packet(0x1, {word});
+        plan_ctu_start();
+        return true;
+      }
+
+      case Item::Group: {
+        int high = group_high(ctu_column_);
+        int list = next_group_[0] <= high ? 0 : next_group_[1] <= high ? 1 : -1;
+        if (list < 0) {
+          item_ = Item::Ctu;
+          break;
+        }
+        int held = std::max(0, int(int16_t(sent_groups_[list] - freed_groups_[list])));
+        if (held >= kRingSlots) return false;
+        int group = next_group_[list];
+
+        // rows are clamped here, columns beyond the picture are don't-care
+        std::vector<uint64_t> payload;
+        payload.push_back(uint64_t(list) | (uint64_t(group) << 8) | (uint64_t(ctu_row_) << 16));
+        std::vector<int> samples;
+        samples.reserve(size_t(c.window_rows) * 24);
+        int top = 128 * ctu_row_ - c.window_rows / 2 + 64;
+        for (int i = 0; i < c.window_rows; i++) {
+          int y = std::clamp(top + i, 0, c.height - 1);
+          for (int k = 0; k < 24; k++) {
+            int x = 24 * group + k;
+            samples.push_back(x < c.width ? c.sample(1 + list, x, y) : int(random() & 0x3FF));
+          }
+        }
+        pack_samples(samples, payload);
+        make_packet(0x3, payload);
+
+        // corrupt one sample after the CRC so that the board sees a CRC error
+        if (list == bench_.crc_list && group == bench_.crc_group && ctu_row_ == bench_.crc_row &&
+            crc_group_target >= 0) {
+          const Job& j = c.jobs[size_t(crc_group_target)];
+          int row = std::clamp(j.y + (j.mv[list][1] >> 2) - top, 0, c.window_rows - 1);
+          int column = std::clamp(j.x + (j.mv[list][0] >> 2), 0, c.width - 1) - 24 * group;
+          int bit = column * 10 + 9;
+          packet_[size_t(2 + row * 5 + bit / 48)] ^= 1ull << (bit % 48);
+          crc_group_target = -1;
+          bench_.fault_open(Fault::CrcGroup, now);
+          bench_.status_deadline = now + 40 * kMicrosecond;
+          bench_.note("corrupting list %d group %d of CTU row %d", list, group, ctu_row_);
+        }
+        group_sent_[list][size_t(group)] = now;
+        next_group_[list]++;
+        sent_groups_[list]++;
+        return true;
+      }
+
+      case Item::Ctu: {
+        if (std::max(0, int(int16_t(sent_ctus_ - freed_ctus_))) >= kCtuBuffers) return false;
+        std::vector<uint64_t> payload;
+        payload.push_back(uint64_t(ctu_column_) | (uint64_t(ctu_row_) << 8));
+        std::vector<int> samples;
+        samples.reserve(128 * 128);
+        for (int y = 0; y < 128; y++)
+          for (int x = 0; x < 128; x++) {
+            int px = 128 * ctu_column_ + x, py = 128 * ctu_row_ + y;
+            samples.push_back(px < c.width && py < c.height ? c.sample(0, px, py) : int(random() & 0x3FF));
+          }
+        pack_samples(samples, payload);
+        make_packet(0x2, payload);
+        sent_ctus_++;
+
+        // the earliest send of any data the CTU's jobs read
+        ctu_data_first_ = now;
+        for (int list = 0; list < 2; list++)
+          for (int g = group_low(ctu_column_); g <= group_high(ctu_column_); g++)
+            if (group_sent_[list][size_t(g)] >= 0)
+              ctu_data_first_ = std::min(ctu_data_first_, group_sent_[list][size_t(g)]);
+        EpochCtu record;
+        record.first_job = job_cursor_;
+        record.end_job = job_cursor_;
+        epoch_ctus_.push_back(record);
+        item_ = Item::Jobs;
+        return true;
+      }
+
+      case Item::Jobs: {
+        if (job_cursor_ >= ctu_job_end_) {
+          item_ = Item::End;
+          break;
+        }
+        size_t count = std::min<size_t>(ctu_job_end_ - job_cursor_, 1 + random() % kJobsPerPacket);
+        if (random() % 4 != 0) count = std::min<size_t>(ctu_job_end_ - job_cursor_, kJobsPerPacket);
+        std::vector<uint64_t> payload;
+        std::vector<int> indices;
+        for (size_t i = job_cursor_; i < job_cursor_ + count; i++) {
+          const Job& j = c.jobs[i];
+          auto u16 = [](int v) { return uint64_t(uint16_t(v)); };
+          payload.push_back(u16(j.number) | (u16(j.x) << 16) | (u16(j.y) << 32));
+          payload.push_back(u16(j.log2_width & 0xF) | (u16(j.log2_height & 0xF) << 4) | (u16(j.set & 3) << 8) |
+                            (u16(j.mv[0][0]) << 16) | (u16(j.mv[0][1]) << 32));
+          payload.push_back(u16(j.mv[1][0]) | (u16(j.mv[1][1]) << 16) | (u16(j.mvp[0][0]) << 32));
+          payload.push_back(u16(j.mvp[0][1]) | (u16(j.mvp[1][0]) << 16) | (u16(j.mvp[1][1]) << 32));
+          indices.push_back(int(i));
+          bench_.jobs[i].data_first_sent = ctu_data_first_;
+        }
+        job_cursor_ += count;
+        epoch_ctus_.back().end_job = job_cursor_;
+        make_packet(0x4, payload);
+        packet_jobs_ = indices;
+        if (job_packets_++ == lost_jobs_target) {
+          // drop the packet: its sequence number and job numbers are used up
+          for (int i : indices) {
+            bench_.jobs[size_t(i)].lost = true;
+            bench_.jobs[size_t(i)].issued = now;
+          }
+          last_issued_ = c.jobs[size_t(indices.back())].number & 0xFFFF;
+          jobs_issued_ += int64_t(indices.size());
+          packet_.clear();
+          packet_jobs_.clear();
+          bench_.fault_open(Fault::LostJobs, now);
+          bench_.status_deadline = now + 40 * kMicrosecond;
+          bench_.note("dropping job packet with jobs %d to %d", c.jobs[size_t(indices.front())].number,
+                      c.jobs[size_t(indices.back())].number);
+          break;
+        }
+        return true;
+      }
+
+      case Item::End: {
+        int count = int(ctu_job_end_ - ctu_job_first_);
+        make_packet(0x5, {uint64_t(ctu_column_) | (uint64_t(ctu_row_) << 8) | (uint64_t(count & 0xFFFF) << 16)});
+        int64_t last = -1;
+        for (size_t i = ctu_job_first_; i < ctu_job_end_; i++) last = std::max(last, bench_.jobs[i].issued);
+        for (size_t i = ctu_job_first_; i < ctu_job_end_; i++) bench_.jobs[i].ctu_last_issued = last;
+        if (!epoch_ctus_.empty()) epoch_ctus_.back().ended = true;
+        ctu_column_++;
+        if (ctu_column_ >= c.ctu_columns()) {
+          ctu_column_ = 0;
+          ctu_row_++;
+        }
+        if (ctu_row_ >= c.ctu_rows()) {
+          item_ = Item::Done;
+          if (job_cursor_ != c.jobs.size()) bench_.fail("case jobs are not in CTU raster order");
+        } else {
+          plan_ctu_start();
+        }
+        return true;
+      }
+
+      case Item::Done:
+        plan_done_ = true;
+        return false;
+    }
+  }
+}
+
+void HostLink::finish_packet(int64_t now) {
+  if (packet_type_ == 0x4) {
+    for (int i : packet_jobs_) {
+      JobState& s = bench_.jobs[size_t(i)];
+      if (s.issued < 0) s.issued = now;
+    }
+    if (!packet_jobs_.empty()) {
+      last_issued_ = bench_.test_case.jobs[size_t(packet_jobs_.back())].number & 0xFFFF;
+      jobs_issued_ += int64_t(packet_jobs_.size());
+    }
+  }
+  packet_jobs_.clear();
+  idle_left_ = 0;
+
+  // pause between packets
+  if (pace_percent < 100 && packet_words_ > 0)
+    idle_left_ += int(packet_words_ * (100 - pace_percent) / pace_percent);
+  uint32_t draw = random() % 100;
+  if (stall_percent > 0 && draw < uint32_t(stall_percent))
+    idle_left_ += stall_max_words / 2 + int(random() % uint32_t(stall_max_words / 2 + 1));
+  else if (draw < uint32_t(stall_percent + idle_percent))
+    idle_left_ += 1 + int(random() % uint32_t(idle_max));
+}
+
+// Resume after a relock with the first CTU whose end was not sent, its whole window sent as at a row start.
+void HostLink::resume(int64_t now, const Record& r) {
+  mode_ = Mode::Running;
+  resumes_++;
+  sent_groups_[0] = freed_groups_[0] = uint16_t(r.u16(2));
+  sent_groups_[1] = freed_groups_[1] = uint16_t(r.u16(4));
+  sent_ctus_ = freed_ctus_ = uint16_t(r.u16(6));
+  if (sent_groups_[0] || sent_groups_[1] || sent_ctus_)
+    bench_.fail("credit epoch %d starts with totals %u %u %u", epoch_, sent_groups_[0], sent_groups_[1], sent_ctus_);
+  epoch_ctus_.clear();
+  for (Fault kind : {Fault::LinkDown, Fault::CrcGroup, Fault::LostJobs}) bench_.fault_close(kind, now);
+  if (item_ != Item::Picture && item_ != Item::Done) {
+    next_group_[0] = next_group_[1] = group_low(ctu_column_);
+    for (int list = 0; list < 2; list++) std::fill(group_sent_[list].begin(), group_sent_[list].end(), -1);
+    item_ = Item::Group;
+  }
+  bench_.note("epoch %d: resuming at CTU (%d, %d) from group %d", epoch_, ctu_column_, ctu_row_, next_group_[0]);
+}
+
+uint64_t HostLink::next_word(int64_t now) {
+  words_++;
+
+  // stop packets and retrain on a status record
+  if (retrain_request_) {
+    retrain_request_ = false;
+    if (mode_ != Mode::Training) {
+      if (!packet_.empty()) {
+        bench_.note("retrain cuts a packet of type %d short", packet_type_);
+        finish_packet(now);
+        packet_.clear();
+      }
+      if (mode_ == Mode::Running) bench_.fault_open(Fault::LinkDown, now);
+      mode_ = Mode::Training;
+      train_words_ = 0;
+      train_phase_ = 0;
+      trainings_++;
+    }
+  }
+
+  // send the training sequence
+  if (mode_ == Mode::Training) {
+    uint64_t word = training_word();
+    train_phase_ = (train_phase_ + 1) % 16;
+    train_words_++;
+    if (train_phase_ == 0 && train_words_ >= kTrainingMinimum && !hold) {
+      mode_ = Mode::Waiting;
+      framed_words_ = 0;
+      seq_ = 0;
+      link_up_seen_ = false;
+      new_epoch_seen_ = false;
+      reference_epoch_ = epoch_;
+      waiting_since_ = now;
+      bench_.note("training done after %lld words, markers follow", (long long)train_words_);
+    }
+    return word;
+  }
+
+  // insert an alignment marker every 4,096 words
+  if (framed_words_++ % kMarkerInterval == 0) return kMarker | (uint64_t(last_issued_ & 0xFFFF) << 32);
+
+  // send nothing else until link up and the first credit record of the next epoch
+  if (mode_ == Mode::Waiting) {
+    if (waiting_since_ >= 0 && now - waiting_since_ > kResumeLimit) {
+      bench_.fail("no link up and new credit epoch within %lld us of training (link up %d, epoch %d)",
+                  (long long)(kResumeLimit / kMicrosecond), int(link_up_seen_), epoch_);
+      waiting_since_ = -1;
+    }
+    return 0;
+  }
+
+  if (packet_.empty()) {
+    if (idle_left_ > 0) {
+      idle_left_--;
+      return 0;
+    }
+    if (!build_next_packet(now) || packet_.empty()) return 0;
+  }
+  uint64_t word = packet_.front();
+  packet_.pop_front();
+  if (packet_.empty()) finish_packet(now);
+  return word;
+}
+
+void HostLink::on_status(const Record& r) {
+  int cause = r.u8(2);
+  if (cause == 4) {
+    link_up_count_++;
+    if (mode_ == Mode::Waiting) link_up_seen_ = true;
+  } else if (cause >= 1 && cause <= 5) {
+    retrain_request_ = true;
+  }
+}
+
+// check that the results of freed CTUs came first
+void HostLink::check_freed_ctus(uint16_t total, int64_t now) {
+  for (uint16_t k = freed_ctus_; k != total; k++) {
+    if (k >= epoch_ctus_.size()) {
+      bench_.fail("credit frees CTU %u of the epoch, only %zu were sent", k, epoch_ctus_.size());
+      return;
+    }
+    const EpochCtu& ctu = epoch_ctus_[k];
+    if (!ctu.ended && mode_ == Mode::Running)
+      bench_.fail("credit frees CTU %u of the epoch before its end was sent", k);
+    for (size_t i = ctu.first_job; i < ctu.end_job; i++) {
+      if (!bench_.jobs[i].results.empty()) continue;
+      if (bench_.result_loss_allowed(now)) {
+        bench_.jobs[i].lost_on_result_link = true;
+      } else {
+        bench_.fail_job("credit frees the CTU of job %d before its result", bench_.test_case.jobs[i].number);
+      }
+    }
+  }
+}
+
+void HostLink::on_credit(const Record& r) {
+  credit_records_++;
+  int epoch = r.u8(10);
+  uint16_t groups0 = uint16_t(r.u16(2)), groups1 = uint16_t(r.u16(4)), ctus = uint16_t(r.u16(6));
+
+  // records come at least every 1,024 core cycles
+  if (credit_gap_limit > 0 && last_credit_time_ >= 0 && r.time - last_credit_time_ > credit_gap_limit &&
+      !bench_.fault_overlaps(last_credit_time_, r.time, 0))
+    bench_.fail("%.2f us between credit records", double(r.time - last_credit_time_) / kMicrosecond);
+  last_credit_time_ = r.time;
+
+  if (drop_last_ctu_credit && ctus != freed_ctus_ && mode_ == Mode::Running && plan_done_ &&
+      int(uint16_t(sent_ctus_ - ctus)) == 0) {
+    drop_last_ctu_credit = false;
+    bench_.note("dropping the credit record that frees the last CTU");
+    bench_.fault_open(Fault::DropCredit, r.time);
+    bench_.fault_close(Fault::DropCredit, r.time);
+    bench_.credit_deadline = r.time + 9 * kMicrosecond;
+    return;
+  }
+  if (bench_.credit_deadline >= 0 && ctus != freed_ctus_) {
+    if (r.time > bench_.credit_deadline)
+      bench_.fail("the lost credit was repaired %.1f us late",
+                  double(r.time - bench_.credit_deadline) / kMicrosecond);
+    bench_.credit_deadline = -1;
+  }
+
+  // a new epoch after training is the signal to resume
+  if (epoch != epoch_) {
+    bench_.note("credit epoch %d follows %d at %.1f us", epoch, epoch_, double(r.time) / kMicrosecond);
+    epoch_ = epoch;
+    if (mode_ == Mode::Waiting && epoch != reference_epoch_) new_epoch_seen_ = true;
+    if (mode_ == Mode::Running)
+      bench_.fail("credit epoch changed to %d without a retrain", epoch);
+  }
+  if (mode_ == Mode::Waiting && link_up_seen_ && new_epoch_seen_) {
+    resume(r.time, r);
+    accounting_epoch_ = epoch;
+    return;
+  }
+  if (epoch != accounting_epoch_) return;
+
+  // a total may never pass what was sent
+  if (int16_t(sent_groups_[0] - groups0) < 0 || int16_t(sent_groups_[1] - groups1) < 0 ||
+      int16_t(sent_ctus_ - ctus) < 0 || int16_t(groups0 - freed_groups_[0]) < 0 ||
+      int16_t(groups1 - freed_groups_[1]) < 0 || int16_t(ctus - freed_ctus_) < 0)
+    bench_.fail("credit totals %u %u %u against sent %u %u %u and freed %u %u %u", groups0, groups1, ctus,
+                sent_groups_[0], sent_groups_[1], sent_ctus_, freed_groups_[0], freed_groups_[1], freed_ctus_);
+  else
+    check_freed_ctus(ctus, r.time);
+  freed_groups_[0] = groups0;
+  freed_groups_[1] = groups1;
+  freed_ctus_ = ctus;
+}
+
+bool HostLink::in_last_job_packet() const {
+  return mode_ == Mode::Running && packet_type_ == 0x4 && job_cursor_ == ctu_job_end_ && packet_.size() > 1 &&
+         int64_t(packet_.size()) < packet_words_;
+}
+
+}  // namespace tb

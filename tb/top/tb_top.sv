@@ -1,0 +1,437 @@
+// BCW board top-level testbench
+
+module tb_top;
+  timeunit 1ps;
+  timeprecision 1ps;
+
+  import "DPI-C" function int tb_init(input string case_path, input string test, input int seed, input string model,
+                                      input string folder);
+  import "DPI-C" function longint tb_host_word(input longint now);
+  import "DPI-C" function void tb_tx_bits(input longint now, input int bits);
+  import "DPI-C" function int tb_done();
+  import "DPI-C" function longint tb_jobs_issued();
+  import "DPI-C" function int tb_job_count();
+  import "DPI-C" function int tb_results();
+  import "DPI-C" function int tb_link_up_count();
+  import "DPI-C" function int tb_status_count();
+  import "DPI-C" function int tb_result_link_trainings();
+  import "DPI-C" function int tb_window_rows();
+  import "DPI-C" function int tb_setup_count();
+  import "DPI-C" function longint tb_setup_write(input int i);
+  import "DPI-C" function int tb_commit_count();
+  import "DPI-C" function longint tb_commit_write(input int i);
+  import "DPI-C" function void tb_commit_times(input longint start, input longint finish);
+  import "DPI-C" function void tb_hold_traffic(input int hold);
+  import "DPI-C" function void tb_pace(input int percent);
+  import "DPI-C" function void tb_fault_open(input int kind, input longint now);
+  import "DPI-C" function void tb_fault_close(input int kind, input longint now);
+  import "DPI-C" function int tb_in_last_job_packet();
+  import "DPI-C" function void tb_fail(input string message);
+  import "DPI-C" function void tb_note(input string message);
+  import "DPI-C" function void tb_check_counters(input int jobs_received, input int results_sent,
+                                                 input int results_flagged, input int crc_errors,
+                                                 input int framing_losses, input int clock_losses, input int relocks,
+                                                 input int port_busy, input int core_cycles);
+  import "DPI-C" function int tb_finish(input longint now);
+
+  localparam int FAULT_CLOCK_STOP = 4;
+  localparam int FAULT_RESET_RECEIVE = 5;
+  localparam int FAULT_RESET_TRANSMIT = 6;
+  localparam int FAULT_RESET_CORE = 7;
+  localparam int FAULT_PARAM_COMMIT = 8;
+
+  // register addresses
+  localparam logic [15:0] REG_ID = 16'h000;
+  localparam logic [15:0] REG_IMAGE = 16'h004;
+  localparam logic [15:0] REG_CONTROL = 16'h008;
+  localparam logic [15:0] REG_DOMAIN_RESET = 16'h00C;
+  localparam logic [15:0] REG_STATUS = 16'h010;
+  localparam logic [15:0] REG_IRQ_STATUS = 16'h014;
+  localparam logic [15:0] REG_IRQ_ENABLE = 16'h018;
+  localparam logic [15:0] REG_JOBS_RECEIVED = 16'h020;
+  localparam logic [15:0] REG_CORE_CYCLES = 16'h040;
+  localparam logic [15:0] REG_PARAM_COMMIT = 16'h0F0;
+
+  // board pins
+  logic rx_clk = 1'b0;
+  logic [11:0] rx_data = '0;
+  wire tx_clk;
+  wire [1:0] tx_data;
+  logic osc_25m = 1'b0;
+  logic spi_sclk = 1'b0;
+  logic spi_cs_n = 1'b1;
+  logic spi_mosi = 1'b0;
+  wire spi_miso;
+  wire irq_n;
+  logic rst_n = 1'b0;
+
+  bcw_top dut (
+    .rx_clk  (rx_clk),
+    .rx_data (rx_data),
+    .tx_clk  (tx_clk),
+    .tx_data (tx_data),
+    .osc_25m (osc_25m),
+    .spi_sclk(spi_sclk),
+    .spi_cs_n(spi_cs_n),
+    .spi_mosi(spi_mosi),
+    .spi_miso(spi_miso),
+    .irq_n   (irq_n),
+    .rst_n   (rst_n)
+  );
+
+  // Model the board's pull-up on the open-drain interrupt line.
+  pullup (irq_n);
+
+  string test_name = "case";
+  string case_path = "";
+  string model_path = "";
+  string work_folder = ".";
+  int seed = 1;
+  longint timeout_us = 20000;
+  longint spi_half = 50000;
+  bit verbose = 1'b0;
+
+  // board oscillator
+  always #20000 osc_25m = ~osc_25m;
+
+  // Lane skew and clock drift
+  // The host clock wanders within +-100 ppm of nominal around a random offset. Each lane gets a whole-bit skew
+  // (up to two words and two bits) and a fraction of up to 180 ps. The forwarded clock edge sits in the middle
+  // of the bit after the median lane.
+  localparam real UNIT_INTERVAL = 1666.6667;
+  real ppm_offset = 0.0;
+  real ppm_wander = 0.0;
+  real wander_period = 300.0e6;
+  int whole_skew[12];
+  int fraction_skew[12];
+  logic [15:0] lane_history[12];
+  bit clock_run = 1'b1;
+  bit stop_in_jobs = 1'b0;
+  bit clock_stopped = 1'b0;
+  real host_time = 2000.0;
+
+  task automatic wait_until(input real t);
+    longint target;
+    target = longint'(t);
+    if (target > $time) #(target - $time);
+  endtask
+
+  // serialize host words onto the lanes
+  initial begin : serializer
+    longint word;
+    real ppm;
+    real period;
+    #1;
+    forever begin
+      if (!clock_run) begin
+        clock_stopped = 1'b1;
+        wait (clock_run);
+        clock_stopped = 1'b0;
+        host_time = $realtime + 100.0;
+      end
+      word = tb_host_word($time);
+      if (stop_in_jobs && tb_in_last_job_packet()) begin
+        stop_in_jobs = 1'b0;
+        clock_run = 1'b0;
+      end
+      ppm = ppm_offset + ppm_wander * $sin(6.2831853 * host_time / wander_period);
+      period = UNIT_INTERVAL * (1.0 + ppm * 1.0e-6);
+      for (int b = 0; b < 4; b++) begin
+        for (int lane = 0; lane < 12; lane++) lane_history[lane] = {lane_history[lane][14:0], word[4*lane+b]};
+        for (int f = 0; f <= 180; f += 60) begin
+          wait_until(host_time + real'(f));
+          for (int lane = 0; lane < 12; lane++)
+            if (fraction_skew[lane] == f) rx_data[lane] = lane_history[lane][whole_skew[lane]];
+        end
+        wait_until(host_time + 90.0 + period / 2.0);
+        rx_clk = ~rx_clk;
+        host_time = host_time + period;
+      end
+    end
+  end
+
+  // deserialize the result lanes and check the eye
+  longint last_data_change = 0;
+  longint last_clock_edge = 0;
+  int eye_violations = 0;
+
+  always @(tx_data) begin
+    if ($time - last_clock_edge < 300 && tb_result_link_trainings() > 0) eye_violations++;
+    last_data_change = $time;
+  end
+
+  always @(posedge tx_clk or negedge tx_clk) begin
+    if ($time - last_data_change < 300 && tb_result_link_trainings() > 0) eye_violations++;
+    last_clock_edge = $time;
+    tb_tx_bits($time, int'(tx_data));
+  end
+
+  // SPI master, mode 0, most significant bit first
+  bit spi_busy = 1'b0;
+  longint spi_last_end = 0;
+
+  task automatic spi_transfer(input logic [7:0] command, input logic [15:0] address, input logic [31:0] data,
+                              output logic [31:0] read_data);
+    logic [55:0] out_bits;
+    logic [55:0] in_bits;
+    while (spi_busy) #(spi_half);
+    spi_busy = 1'b1;
+    out_bits = {command, address, data};
+    spi_cs_n = 1'b0;
+    for (int i = 55; i >= 0; i--) begin
+      spi_mosi = out_bits[i];
+      #(spi_half);
+      spi_sclk = 1'b1;
+      in_bits[i] = spi_miso;
+      #(spi_half);
+      spi_sclk = 1'b0;
+    end
+    #(spi_half);
+    spi_cs_n = 1'b1;
+    spi_mosi = 1'b0;
+    spi_last_end = $time;
+    #(2 * spi_half);
+    read_data = in_bits[31:0];
+    spi_busy = 1'b0;
+  endtask
+
+  task automatic spi_write(input logic [15:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    spi_transfer(8'h02, address, data, unused);
+  endtask
+
+  task automatic spi_read(input logic [15:0] address, output logic [31:0] data);
+    spi_transfer(8'h03, address, 32'h0, data);
+  endtask
+
+  task automatic expect_register(input logic [15:0] address, input logic [31:0] mask, input logic [31:0] value);
+    logic [31:0] data;
+    spi_read(address, data);
+    if ((data & mask) !== value) tb_fail($sformatf("register 0x%03x reads 0x%08x, expected 0x%08x under mask 0x%08x",
+                                                   address, data, value, mask));
+  endtask
+
+  task automatic wait_jobs(input longint count);
+    while (tb_jobs_issued() < count && !tb_done()) #1000000;
+  endtask
+
+  task automatic note(input string message);
+    tb_note($sformatf("%0.1f us: %s", $realtime / 1.0e6, message));
+  endtask
+
+  // Domain reset in mid-traffic
+  // The reset is requested through DOMAIN_RESET and the register is polled until the domain is out of reset.
+  // Reads of JOBS_RECEIVED and CORE_CYCLES keep the SPI bus and the counter crossings busy across the release,
+  // and the host link sends a word in every cycle, so both see the first cycle after the reset ends.
+  task automatic domain_reset(input int bit_index, input int fault);
+    logic [31:0] data;
+    longint start;
+    longint polls;
+    int links;
+    links = tb_link_up_count();
+
+    // vary the phase of the polls against the release from seed to seed
+    #($urandom_range(5000000, 0));
+    start = $time;
+    tb_fault_open(fault, $time);
+    note($sformatf("resetting domain %0d", bit_index));
+    spi_write(REG_DOMAIN_RESET, 32'h1 << bit_index);
+    polls = 0;
+    do begin
+      spi_read(REG_DOMAIN_RESET, data);
+      spi_read(bit_index == 2 ? REG_CORE_CYCLES : REG_JOBS_RECEIVED, data);
+      spi_read(REG_DOMAIN_RESET, data);
+      polls++;
+    end while (data[bit_index] && polls < 200);
+    if (polls >= 200) tb_fail("domain reset did not end within 200 polls");
+    note($sformatf("domain %0d out of reset after %0.1f us", bit_index, ($time - start) / 1.0e6));
+    spi_read(REG_CORE_CYCLES, data);
+    if (bit_index == 0) begin
+      while (tb_link_up_count() == links && $time - start < 2000000000) #1000000;
+      if (tb_link_up_count() == links) tb_fail("no link up record within 2 ms of a receive reset");
+    end
+    tb_fault_close(fault, $time + 5000000);
+  endtask
+
+  // scenario actions in mid-traffic
+  task automatic run_scenario();
+    logic [31:0] data;
+    longint third;
+    longint start;
+    int links;
+    third = longint'(tb_job_count() / 3);
+    case (test_name)
+      "stalls": begin
+        for (int i = 1; i <= 2; i++) begin
+          wait_jobs(third * i);
+          note("core disabled for 30 us");
+          spi_write(REG_CONTROL, 32'h4);
+          #30000000;
+          spi_write(REG_CONTROL, 32'h5);
+        end
+      end
+
+      "clock_stop", "clock_stop_jobs": begin
+        wait_jobs(third);
+        links = tb_link_up_count();
+        if (test_name == "clock_stop") begin
+          clock_run = 1'b0;
+        end else begin
+          stop_in_jobs = 1'b1;
+          wait (!clock_run);
+        end
+        wait (clock_stopped);
+        tb_fault_open(FAULT_CLOCK_STOP, $time);
+        note($sformatf("forwarded clock stopped%s", test_name == "clock_stop" ? "" : " inside a CTU's last job packet"));
+        if (test_name == "clock_stop") #100000000;
+        else #50000000;
+        clock_run = 1'b1;
+        start = $time;
+        note("forwarded clock restarted");
+        while (tb_link_up_count() == links && $time - start < 2000000000) #1000000;
+        if (tb_link_up_count() == links) tb_fail("no relock within 2 ms of the clock restart");
+        else note($sformatf("relocked %0.1f us after the clock restart", ($time - start) / 1.0e6));
+        tb_fault_close(FAULT_CLOCK_STOP, $time + 5000000);
+      end
+
+      "reset_receive": begin
+        wait_jobs(third);
+        domain_reset(0, FAULT_RESET_RECEIVE);
+      end
+
+      "reset_transmit": begin
+        wait_jobs(third);
+        domain_reset(1, FAULT_RESET_TRANSMIT);
+      end
+
+      "reset_core": begin
+        wait_jobs(third);
+        domain_reset(2, FAULT_RESET_CORE);
+      end
+
+      "param_commit": begin
+        longint commit_start;
+        longint write_value;
+        wait_jobs(third);
+        note("changing a parameter set in use");
+        for (int i = 0; i < tb_commit_count() - 1; i++) begin
+          write_value = tb_commit_write(i);
+          spi_write(write_value[47:32], write_value[31:0]);
+        end
+        commit_start = $time;
+        write_value = tb_commit_write(tb_commit_count() - 1);
+        spi_write(write_value[47:32], write_value[31:0]);
+        tb_commit_times(commit_start, $time + 2000000);
+        note("PARAM_COMMIT written");
+      end
+
+      default: ;
+    endcase
+  endtask
+
+  // main sequence
+  initial begin : main
+    logic [31:0] data;
+    logic [31:0] counters[9];
+    longint write_value;
+    longint limit;
+    int failures;
+    int release_number;
+    int pace;
+    logic [95:0] progress;
+    longint progress_time;
+
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("case=%s", case_path));
+    void'($value$plusargs("model=%s", model_path));
+    void'($value$plusargs("work=%s", work_folder));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("timeout_us=%d", timeout_us));
+    void'($value$plusargs("spi_half_ps=%d", spi_half));
+    pace = 100;
+    void'($value$plusargs("pace=%d", pace));
+    verbose = $test$plusargs("verbose");
+
+    // draw skew and drift from the seed
+    void'($urandom(seed));
+    for (int lane = 0; lane < 12; lane++) begin
+      whole_skew[lane] = $urandom_range(10, 0);
+      fraction_skew[lane] = 60 * $urandom_range(3, 0);
+      lane_history[lane] = '0;
+    end
+    ppm_offset = real'($urandom_range(160, 0)) - 80.0;
+    ppm_wander = 20.0;
+    wander_period = 200.0e6 + real'($urandom_range(200, 0)) * 1.0e6;
+
+    if (tb_init(case_path, test_name, seed, model_path, work_folder) != 0) begin
+      void'(tb_finish($time));
+      $display("FAIL %s", test_name);
+      $finish;
+    end
+    tb_pace(pace);
+    note($sformatf("test %s, seed %0d, host clock %0.1f ppm +- %0.1f, packets on %0d%% of link words", test_name,
+                   seed, ppm_offset, ppm_wander, pace));
+
+    // power-up reset
+    #2000000;
+    rst_n = 1'b1;
+    note("board reset released");
+
+    // board controller setup
+    #20000000;
+    expect_register(REG_ID, 32'hFFFFFFFF, 32'h42435701);
+    release_number = tb_window_rows() == 224 ? 2 : 1;
+    expect_register(REG_IMAGE, 32'h0000FF01, release_number << 8);
+    expect_register(REG_STATUS, 32'h1, 32'h1);
+    for (int i = 0; i < tb_setup_count(); i++) begin
+      write_value = tb_setup_write(i);
+      spi_write(write_value[47:32], write_value[31:0]);
+    end
+    spi_write(REG_PARAM_COMMIT, 32'hF);
+    spi_write(REG_IRQ_ENABLE, 32'h3);
+    spi_write(REG_CONTROL, 32'h5);
+    note($sformatf("%0d parameter registers written and committed", tb_setup_count()));
+    tb_hold_traffic(0);
+
+    fork
+      run_scenario();
+    join_none
+
+    // wait for every result
+    // Give up early when neither a job nor a result has moved for 3 ms, which is longer than any relock.
+    limit = timeout_us * 1000000;
+    progress = {tb_jobs_issued(), 32'(tb_results())};
+    progress_time = $time;
+    while (!tb_done() && $time < limit && $time - progress_time < 3000000000) begin
+      #1000000;
+      if ($time % 200000000 < 1000000)
+        note($sformatf("%0d of %0d jobs sent, %0d results", tb_jobs_issued(), tb_job_count(), tb_results()));
+      if ({tb_jobs_issued(), 32'(tb_results())} != progress) begin
+        progress = {tb_jobs_issued(), 32'(tb_results())};
+        progress_time = $time;
+      end
+    end
+    if (!tb_done()) tb_fail($sformatf("stopped at %0.1f us with %0d of %0d jobs sent and %0d results", $realtime / 1.0e6,
+                                      tb_jobs_issued(), tb_job_count(), tb_results()));
+    #20000000;
+
+    // final register checks
+    expect_register(REG_STATUS, 32'h1F, 32'h1F);
+    spi_read(REG_IRQ_STATUS, data);
+    if (!data[0]) tb_fail("IRQ_STATUS shows no link status record");
+    if (irq_n !== 1'b0) tb_fail("irq_n is not asserted with IRQ_STATUS set");
+    spi_write(REG_IRQ_STATUS, 32'h3);
+    #1000000;
+    if (irq_n !== 1'b1) tb_fail("irq_n stays asserted after IRQ_STATUS is cleared");
+    for (int i = 0; i < 9; i++) spi_read(16'h020 + 16'(4 * i), counters[i]);
+    tb_check_counters(counters[0], counters[1], counters[2], counters[3], counters[4], counters[5], counters[6],
+                      counters[7], counters[8]);
+    if (eye_violations > 0)
+      tb_fail($sformatf("%0d transmit data edges within 300 ps of a clock edge", eye_violations));
+
+    failures = tb_finish($time);
+    $display("%s %s", failures == 0 ? "PASS" : "FAIL", test_name);
+    $finish;
+  end
+
+endmodule

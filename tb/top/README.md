@@ -1,0 +1,85 @@
+# Top-level testbench
+
+The testbench drives the real top level, `bcw_top`, through its pins only. A host model written in C++ builds the
+host-to-board link stream from a test case and hands it, one 48-bit link word at a time, to a SystemVerilog process
+that serializes the 12 lanes at 600 Mb/s with a forwarded 300 MHz clock centred in the eye. A second process samples
+the two result lanes on both edges of the board's forwarded clock, and the C++ side aligns them on the training
+sequence, finds the records and checks every result against the model's expected results. A board-controller model
+on the SPI pins sets the board up, runs the scenario's register accesses and reads the counters at the end.
+
+## Running
+
+You run one test with `tb/top/run.sh`, which builds the Verilator model into `build/tb/top/` when a source has
+changed, runs it and returns non-zero on any failure. The design sources come from `rtl/files.f`, followed by the
+I/O primitive models in `rtl/sim/`. A case with 224 window rows is run on a build for the second release.
+
+```
+tb/top/run.sh mixed_random_ra       # a case in tests/cases/
+tb/top/run.sh path/to/other.case    # any case file
+tb/top/run.sh clock_stop [SEED]     # a scenario, on tests/cases/mixed_random_ra.case
+tb/top/run.sh ci                    # every case and every scenario, as CI runs them
+tb/top/run_all.sh [PARALLEL]        # the same, with PARALLEL runs side by side (4)
+COVERAGE=1 tb/top/run_all.sh        # the same with line coverage of the RTL
+```
+
+Each run prints its progress and ends with `PASS NAME` or `FAIL NAME`. The regression ends with `N passed,
+N failed`. `SCENARIO_CASE` selects another case for the scenarios, `TIMEOUT_US` changes the 20 ms limit on
+simulated time, and `PLUSARGS` passes options to the simulation (`+pace=50` sends packets on only half of the link
+words, which you can use to look past a receive path that cannot take the line rate). A run also stops when no job
+has been sent and no result received for 3 ms. The log and any coverage data of a run are kept in
+`build/tb/top/runs/`.
+
+## Host model
+
+The host trains for at least 2,048 link words, then sends alignment markers and idle words until the board reports
+link up and a credit record of a new epoch arrives. Framed traffic has a marker every 4,096 words with the last job
+number the host has issued. For each CTU the host sends the column groups of both lists that the CTU needs and that
+are not yet on the board, the CTU samples, its jobs in packets of up to 64 and the CTU end. Column groups and CTU
+samples wait for credit, which is the number sent in the epoch less the running total freed. Random runs of idle
+words are placed between packets. Samples that lie beyond the picture, which the board must never read, are sent as
+random values.
+
+On any link status record other than link up, the host cuts the packet in progress, trains again and waits as at
+power-up. It then resumes with the first CTU whose end it had not sent, sending that CTU's whole window as at a row
+start, its samples and the jobs it had not issued. The packet sequence number restarts at 0 after each training.
+
+| Setting | Value |
+|---|---|
+| Lane skew | 0 to 10 bit times, plus 0, 60, 120 or 180 ps, drawn from the seed |
+| Forwarded clock | 300 MHz, offset up to 80 ppm from nominal, plus a 20 ppm sine wander with a 200 to 400 us period |
+| Board oscillator | 25 MHz exactly |
+| SPI clock | 10 MHz |
+
+## Checks
+
+| Check | Rule |
+|---|---|
+| Result | An unflagged result equals the expected result of its job number exactly |
+| Flags | LINK_LOSS or CORE_RESET only on a job in flight during a fault, with index 0, cost 0xFFFFFFFF and the sent vectors, or zero vectors for a job that was never received |
+| Completeness | Every job comes back exactly once (results in the record queue at a transmit reset may be lost) |
+| Latency | 500 us from the CTU's last job, or 2 ms for a job caught by a fault |
+| Records | Good CRC, known type, reserved bytes zero, no stray bytes outside training |
+| Credits | Totals never go back or pass what was sent, a CTU is freed only after its results, records at most 10.5 us apart |
+| Result link timing | No data edge within 300 ps of a clock edge |
+| Registers | ID, IMAGE, STATUS, the interrupt and every counter against what the testbench counted |
+
+## Scenarios
+
+| Scenario | What happens | What must follow |
+|---|---|---|
+| `stalls` | Long idle stretches on the host link and two 30 us stops of the core through CONTROL | Every result exact |
+| `crc_group` | One sample of a list 0 column group is corrupted after its CRC was computed | A status record within 40 us, a retrain, and a job that reads the sample flagged if it was sent before the resume |
+| `lost_status` | As `crc_group`, and the status record is dropped | A retrain request within 60 us of the dropped record |
+| `lost_jobs` | The second job packet is dropped, its sequence number and job numbers used up | A status record within 40 us, its jobs flagged LINK_LOSS with zero vectors |
+| `clock_stop` | The forwarded clock stops for 100 us | Link up within 2 ms of the restart, CLOCK_LOSSES and RELOCKS counted |
+| `clock_stop_jobs` | The forwarded clock stops for 50 us inside the last job packet of a CTU | The cut job's LINK_LOSS result before the credit that frees its CTU |
+| `drop_credit` | The credit record that frees the last CTU is ignored | The totals repaired within 9 us |
+| `reset_receive`, `reset_transmit`, `reset_core` | DOMAIN_RESET of one domain in mid-traffic, with SPI reads across the release | Jobs caught by the reset flagged or exact, later jobs exact |
+| `param_commit` | The most used parameter set is rewritten and committed while its jobs run | Each job matches the old or the new set, the new one once it was sent after the commit |
+
+## Other runs
+
+`tb/icarus/run.sh` runs the top level in Icarus for a short time after reset and fails if `tx_clk`, `tx_data`,
+`irq_n` (with a pull-up) or `spi_miso` during a read is X or Z. `tb/netlist/run.sh` takes the synthesis result of
+`flow/synth.sh`, writes it as Verilog and runs the testbench on it with the Yosys ECP5 simulation cells and a model
+of the unregistered MULT18X18D.
