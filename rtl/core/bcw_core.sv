@@ -1,0 +1,321 @@
+// BCW search core
+
+module bcw_core
+  import bcw_pkg::*;
+  import core_pkg::*;
+(
+  input  logic          clk,
+  input  logic          rst,
+  input  logic          board_rst,
+
+  // receive queue
+  input  logic          rxq_valid,
+  output logic          rxq_ready,
+  input  logic [1:0]    rxq_kind,
+  input  logic [47:0]   rxq_data,
+
+  // record queue
+  output logic          recq_valid,
+  input  logic          recq_ready,
+  output logic [7:0]    recq_type,
+  output logic [143:0]  recq_payload,
+
+  // control
+  input  logic          param_valid,
+  input  logic [1:0]    param_index,
+  input  param_set_t    param_value,
+  input  logic          core_enable,
+
+  // counters
+  output logic [31:0]   count_jobs_received,
+  output logic [31:0]   count_results_sent,
+  output logic [31:0]   count_results_flagged,
+  output logic [31:0]   count_port_busy,
+  output logic [31:0]   count_core_cycles
+);
+
+  // parse the receive queue
+  logic [1:0]        win_wr_valid;
+  logic [7:0]        win_wr_row;
+  logic [7:0]        win_wr_word;
+  logic [29:0]       win_wr_data;
+  logic              ctu_write_valid;
+  logic              ctu_write_buffer;
+  logic [6:0]        ctu_write_y;
+  logic [3:0]        ctu_write_x8;
+  logic [7:0][9:0]   ctu_write_data;
+  logic              push_valid;
+  logic              push_ready;
+  stored_job_t       push_job;
+  logic              commit;
+  logic              abort;
+  logic              store_busy;
+  logic              store_empty;
+  ctu_record_t [1:0] ctu;
+  logic              returned_valid;
+  logic              returned_buffer;
+  logic              gap_valid;
+  logic              gap_ready;
+  job_gap_t          gap;
+  logic [1:0][15:0]  groups_freed;
+  logic [15:0]       ctus_freed;
+  logic [15:0]       jobs_received;
+  logic              jobs_added;
+  logic [6:0]        jobs_added_count;
+  logic              restart;
+
+  core_rx receiver (
+    .clk, .rst, .board_rst,
+    .rxq_valid, .rxq_ready, .rxq_kind, .rxq_data,
+    .win_wr_valid, .win_wr_row, .win_wr_word, .win_wr_data,
+    .ctu_write_valid, .ctu_write_buffer, .ctu_write_y, .ctu_write_x8, .ctu_write_data,
+    .push_valid, .push_ready, .push_job, .commit, .abort, .store_busy, .store_empty,
+    .ctu, .returned_valid, .returned_buffer,
+    .gap_valid, .gap_ready, .gap,
+    .groups_freed, .ctus_freed, .jobs_received, .jobs_added, .jobs_added_count, .restart
+  );
+
+  // store and account for the jobs
+  logic                 launch_valid;
+  stored_job_t          launch_job;
+  logic [SLOT_BITS-1:0] launch_slot;
+  logic                 launch_take;
+  logic                 done_valid;
+  logic [SLOT_BITS-1:0] done_slot;
+  logic                 flush_valid;
+  logic                 flush_ready;
+  stored_job_t          flush_job;
+
+  core_job_store store (
+    .clk, .rst, .board_rst,
+    .push_valid, .push_ready, .push_job, .commit, .abort,
+    .launch_valid, .launch_job, .launch_slot, .launch_take,
+    .done_valid, .done_slot,
+    .flush_valid, .flush_ready, .flush_job,
+    .busy(store_busy), .empty(store_empty)
+  );
+
+  // hold the parameter sets
+  param_set_t [3:0] params;
+  logic [3:0]       param_pending;
+  logic             job_start;
+  logic [1:0]       job_start_set;
+  logic             finish_valid;
+  logic [1:0]       finish_set;
+
+  core_params parameters (
+    .clk, .rst, .board_rst,
+    .param_valid, .param_index, .param_value,
+    .job_start, .job_start_set, .job_finish(finish_valid), .job_finish_set(finish_set),
+    .active(params), .pending(param_pending)
+  );
+
+  // start the jobs
+  logic          job_write;
+  logic [4:0]    job_write_id;
+  job_info_t     job_write_info;
+  logic          meta_write;
+  job_meta_t     meta_write_value;
+  logic          new_valid;
+  logic          new_ready;
+  logic [4:0]    new_context;
+  logic [4:0]    new_job;
+  logic [2:0]    new_index;
+  logic          context_free_valid;
+  logic [4:0]    context_free;
+  logic          job_free_valid;
+  logic [4:0]    job_free;
+  logic          flag_valid;
+  logic          flag_ready;
+  result_entry_t flag_result;
+  logic [15:0]   pic_width;
+
+  core_launcher launcher (
+    .clk, .rst, .core_enable,
+    .launch_valid, .launch_job, .launch_slot, .launch_take,
+    .ctu, .param_pending,
+    .job_write, .job_write_id, .job_write_info, .meta_write, .meta_write_value,
+    .job_start, .job_start_set,
+    .new_valid, .new_ready, .new_context, .new_job, .new_index,
+    .context_free_valid, .context_free, .job_free_valid, .job_free,
+    .flag_valid, .flag_ready, .flag_result,
+    .pic_width
+  );
+
+  // run the contexts
+  logic [1:0]         cmd_valid;
+  logic [1:0]         cmd_ready;
+  step_cmd_t [1:0]    cmd;
+  logic [1:0]         result_valid;
+  step_result_t [1:0] result;
+  logic               exact_cmd_valid;
+  logic               exact_cmd_ready;
+  exact_cmd_t         exact_cmd;
+  logic               exact_result_valid;
+  exact_result_t      exact_result;
+  logic [1:0]         page_request_valid;
+  page_request_t      page_request;
+  logic [1:0]         page_release_valid;
+  logic [3:0]         page_release;
+  logic [2:0]         page_release_size_log2;
+  logic [1:0]         grant_valid;
+  logic [1:0]         grant_ready;
+  logic [1:0][4:0]    grant_context;
+  logic [1:0][3:0]    grant_page;
+  logic               outcome_valid;
+  context_outcome_t   outcome;
+
+  core_engine engine (
+    .clk, .rst,
+    .new_valid, .new_ready, .new_context, .new_job, .new_index,
+    .job_write, .job_write_id, .job_write_info,
+    .params,
+    .cmd_valid, .cmd_ready, .cmd, .result_valid, .result,
+    .exact_cmd_valid, .exact_cmd_ready, .exact_cmd, .exact_result_valid, .exact_result,
+    .page_request_valid, .page_request,
+    .page_release_valid, .page_release, .page_release_size_log2,
+    .grant_valid, .grant_ready, .grant_context, .grant_page,
+    .outcome_valid, .outcome, .context_free_valid, .context_free
+  );
+
+  for (genvar group = 0; group < 2; group++) begin : g_pages
+    core_pages pages (
+      .clk, .rst,
+      .request_valid(page_request_valid[group]), .request(page_request),
+      .release_valid(page_release_valid[group]), .release_page(page_release),
+      .release_size_log2(page_release_size_log2),
+      .grant_valid(grant_valid[group]), .grant_ready(grant_ready[group]),
+      .grant_context(grant_context[group]), .grant_page(grant_page[group])
+    );
+  end
+
+  // decide the index
+  logic          searched_valid;
+  result_entry_t searched;
+
+  core_index index_decision (
+    .clk, .rst,
+    .start_valid(meta_write), .start_job(job_write_id), .start_meta(meta_write_value),
+    .outcome_valid, .outcome,
+    .result_valid(searched_valid), .result(searched),
+    .job_free_valid, .job_free
+  );
+
+  // send results and credits
+  logic [7:0] epoch;
+  logic       sent_result;
+  logic       sent_flagged;
+
+  core_records records (
+    .clk, .rst,
+    .searched_valid, .searched,
+    .flag_valid, .flag_ready, .flag_result,
+    .gap_valid, .gap_ready, .gap,
+    .flush_valid, .flush_ready, .flush_job,
+    .groups_freed, .ctus_freed, .jobs_received, .epoch,
+    .recq_valid, .recq_ready, .recq_type, .recq_payload,
+    .done_valid, .done_slot, .returned_valid, .returned_buffer,
+    .finish_valid, .finish_set, .sent_result, .sent_flagged
+  );
+
+  // share the CTU buffers between both builders and the exact evaluator
+  logic [2:0]      o_req_valid;
+  logic [2:0]      o_req_ready;
+  logic [2:0]      o_req_buffer;
+  logic [2:0][6:0] o_req_x;
+  logic [2:0][6:0] o_req_y;
+  logic [2:0]      o_req_tall;
+  logic [2:0]      o_resp_valid;
+  logic [31:0][9:0] o_resp_data;
+
+  core_ctu_buffer #(.PORTS(3)) ctu_buffer (
+    .clk, .rst,
+    .write_valid(ctu_write_valid), .write_buffer(ctu_write_buffer), .write_y(ctu_write_y),
+    .write_x8(ctu_write_x8), .write_data(ctu_write_data),
+    .req_valid(o_req_valid), .req_ready(o_req_ready), .req_buffer(o_req_buffer),
+    .req_x(o_req_x), .req_y(o_req_y), .req_tall(o_req_tall),
+    .resp_valid(o_resp_valid), .resp_data(o_resp_data)
+  );
+
+  // connect the refinement groups
+  logic [1:0]                  target_valid;
+  logic [1:0][8:0]             target_tile;
+  logic [1:0][31:0][17:0]      target_data;
+  logic [1:0]                  ex_req_valid;
+  logic [1:0]                  ex_req_ready;
+  logic signed [1:0][12:0]     ex_req_x;
+  logic [1:0][7:0]             ex_req_row;
+  logic [1:0][8:0]             ex_req_ring_offset;
+  logic [1:0]                  ex_resp_valid;
+  logic [1:0][7:0][10:0][9:0]  ex_resp_block;
+  logic [1:0]                  port_busy;
+
+  for (genvar group = 0; group < 2; group++) begin : g_group
+    refine_group #(.GROUP(group)) refine (
+      .clk, .rst, .pic_width,
+      .win_wr_valid(win_wr_valid[group]), .win_wr_row, .win_wr_word, .win_wr_data,
+      .cmd_valid(cmd_valid[group]), .cmd_ready(cmd_ready[group]), .cmd(cmd[group]),
+      .result_valid(result_valid[group]), .result(result[group]),
+      .tgt_out_valid(target_valid[group]), .tgt_out_tile(target_tile[group]),
+      .tgt_out_data(target_data[group]),
+      .tgt_in_valid(target_valid[1-group]), .tgt_in_tile(target_tile[1-group]),
+      .tgt_in_data(target_data[1-group]),
+      .o_req_valid(o_req_valid[group]), .o_req_ready(o_req_ready[group]),
+      .o_req_buffer(o_req_buffer[group]), .o_req_x(o_req_x[group]), .o_req_y(o_req_y[group]),
+      .o_req_tall(o_req_tall[group]),
+      .o_resp_valid(o_resp_valid[group]), .o_resp_data(o_resp_data),
+      .ex_req_valid(ex_req_valid[group]), .ex_req_ready(ex_req_ready[group]),
+      .ex_req_x(ex_req_x[group]), .ex_req_row(ex_req_row[group]),
+      .ex_req_ring_offset(ex_req_ring_offset[group]),
+      .ex_resp_valid(ex_resp_valid[group]), .ex_resp_block(ex_resp_block[group]),
+      .port_busy(port_busy[group])
+    );
+  end
+
+  // connect the exact evaluator
+  /* verilator lint_off UNUSEDSIGNAL */
+  // Not counted, the window port counter covers its reads.
+  logic exact_busy;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  exact_eval exact (
+    .clk, .rst, .pic_width,
+    .cmd_valid(exact_cmd_valid), .cmd_ready(exact_cmd_ready), .cmd(exact_cmd),
+    .result_valid(exact_result_valid), .result(exact_result),
+    .win_req_valid(ex_req_valid), .win_req_ready(ex_req_ready), .win_req_x(ex_req_x),
+    .win_req_row(ex_req_row), .win_req_ring_offset(ex_req_ring_offset),
+    .win_resp_valid(ex_resp_valid), .win_resp_block(ex_resp_block),
+    .o_req_valid(o_req_valid[2]), .o_req_ready(o_req_ready[2]), .o_req_buffer(o_req_buffer[2]),
+    .o_req_x(o_req_x[2]), .o_req_y(o_req_y[2]), .o_req_tall(o_req_tall[2]),
+    .o_resp_valid(o_resp_valid[2]), .o_resp_data(o_resp_data),
+    .busy(exact_busy)
+  );
+
+  // Counters and the epoch live on board_rst: a core reset starts a new
+  // credit epoch and must not clear what the registers report.
+  logic rst_before;
+
+  always_ff @(posedge clk) begin
+    if (board_rst) begin
+      epoch                 <= '0;
+      rst_before            <= 1'b0;
+      count_jobs_received   <= '0;
+      count_results_sent    <= '0;
+      count_results_flagged <= '0;
+      count_port_busy       <= '0;
+    end else begin
+      rst_before <= rst;
+      if ((rst_before && !rst) || restart) epoch <= epoch + 8'd1;
+      if (jobs_added) count_jobs_received <= count_jobs_received + 32'(jobs_added_count);
+      if (sent_result) count_results_sent <= count_results_sent + 32'd1;
+      if (sent_flagged) count_results_flagged <= count_results_flagged + 32'd1;
+      if (|port_busy) count_port_busy <= count_port_busy + 32'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) count_core_cycles <= '0;
+    else count_core_cycles <= count_core_cycles + 32'd1;
+  end
+
+endmodule

@@ -1,0 +1,165 @@
+// CTU sample buffers
+
+module core_ctu_buffer #(
+  parameter int PORTS = 3
+) (
+  input  logic                  clk,
+  input  logic                  rst,
+
+  // sample writes, eight samples of one row
+  input  logic                  write_valid,
+  input  logic                  write_buffer,
+  input  logic [6:0]            write_y,
+  input  logic [3:0]            write_x8,
+  input  logic [7:0][9:0]       write_data,
+
+  // tile reads
+  input  logic [PORTS-1:0]      req_valid,
+  output logic [PORTS-1:0]      req_ready,
+  input  logic [PORTS-1:0]      req_buffer,
+  input  logic [PORTS-1:0][6:0] req_x,
+  input  logic [PORTS-1:0][6:0] req_y,
+  input  logic [PORTS-1:0]      req_tall,
+  output logic [PORTS-1:0]      resp_valid,
+  output logic [31:0][9:0]      resp_data
+);
+
+  // Samples are kept as rows of 4x4 blocks. Memory (parity, r) holds row r of
+  // every block whose (column + row) is even or odd, so the two blocks of an
+  // 8x4 or a 4x8 tile are always in different memories.
+
+  // grant one requester, round robin
+  logic [PORTS-1:0]         later;
+  logic [$clog2(PORTS)-1:0] grant;
+  logic                     grant_valid;
+
+  always_comb begin
+    logic [PORTS-1:0] pool;
+    pool        = (req_valid & later) != '0 ? req_valid & later : req_valid;
+    grant       = '0;
+    for (int k = PORTS - 1; k >= 0; k--)
+      if (pool[k]) grant = ($clog2(PORTS))'(k);
+    grant_valid = req_valid != '0;
+  end
+
+  always_comb begin
+    req_ready = '0;
+    if (grant_valid) req_ready[grant] = 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) later <= '1;
+    else if (grant_valid)
+      for (int k = 0; k < PORTS; k++) later[k] <= ($clog2(PORTS))'(k) > grant;
+  end
+
+  // address the two blocks of the tile
+  logic       read_buffer;
+  logic [4:0] block_x;
+  logic [4:0] block_y;
+  logic       read_tall;
+  logic [3:0] second_pair;
+  logic [4:0] second_y;
+  logic       first_parity;
+  logic [9:0] first_address;
+  logic [9:0] second_address;
+  logic       address_parity;
+  logic [9:0] address_first;
+  logic [9:0] address_second;
+
+  always_comb begin
+    read_buffer    = req_buffer[grant];
+    block_x        = req_x[grant][6:2];
+    block_y        = req_y[grant][6:2];
+    read_tall      = req_tall[grant];
+    second_pair    = read_tall ? block_x[4:1] : 4'((block_x + 5'd1) >> 1);
+    second_y       = read_tall ? block_y + 5'd1 : block_y;
+    first_parity   = block_x[0] ^ block_y[0];
+    first_address  = {read_buffer, block_y, block_x[4:1]};
+    second_address = {read_buffer, second_y, second_pair};
+  end
+
+  assign address_parity = first_parity;
+  assign address_first  = first_address;
+  assign address_second = second_address;
+
+  // address the write
+  logic       write_parity;
+  logic [9:0] write_address;
+
+  assign write_parity  = write_y[2];
+  assign write_address = {write_buffer, write_y[6:2], write_x8};
+
+  // store rows of blocks
+  logic [1:0][3:0][39:0] read_data;
+
+  for (genvar parity = 0; parity < 2; parity++) begin : g_parity
+    for (genvar row = 0; row < 4; row++) begin : g_row
+      logic [39:0] memory [1024];
+      logic        write_enable;
+      logic [39:0] write_word;
+      logic [9:0]  read_address;
+
+      always_comb begin
+        write_enable = write_valid && write_y[1:0] == 2'(row);
+        write_word   = (write_parity == 1'(parity)) ? write_data[3:0] : write_data[7:4];
+        read_address = (address_parity == 1'(parity)) ? address_first : address_second;
+      end
+
+      always_ff @(posedge clk) begin
+        if (write_enable) memory[write_address] <= write_word;
+        read_data[parity][row] <= memory[read_address];
+      end
+    end
+  end
+
+  // Register the addresses after the arbiter and the memory outputs before
+  // the tile mux, because the block RAM setup and clock-to-output delays
+  // leave too little of the cycle.
+  logic [1:0][3:0][39:0]         read_register;
+  logic [1:0]                    stage_valid;
+  logic [1:0][$clog2(PORTS)-1:0] stage_port;
+  logic [1:0]                    stage_tall_pipe;
+  logic [1:0]                    stage_parity_pipe;
+  logic                          stage_tall;
+  logic                          stage_parity;
+
+  assign stage_tall   = stage_tall_pipe[1];
+  assign stage_parity = stage_parity_pipe[1];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage_valid <= '0;
+      resp_valid  <= '0;
+    end else begin
+      stage_valid <= {stage_valid[0], grant_valid};
+      resp_valid  <= '0;
+      if (stage_valid[1]) resp_valid[stage_port[1]] <= 1'b1;
+    end
+    stage_port        <= {stage_port[0], grant};
+    stage_tall_pipe   <= {stage_tall_pipe[0], read_tall};
+    stage_parity_pipe <= {stage_parity_pipe[0], first_parity};
+    read_register     <= read_data;
+  end
+
+  // assemble the tile
+  logic [3:0][39:0] first_rows;
+  logic [3:0][39:0] second_rows;
+  logic [31:0][9:0] tile;
+
+  always_comb begin
+    first_rows  = read_register[stage_parity];
+    second_rows = read_register[!stage_parity];
+    for (int k = 0; k < 32; k++) begin
+      if (stage_tall)
+        tile[k] = (k < 16) ? first_rows[k / 4][(k % 4) * 10 +: 10]
+                           : second_rows[(k - 16) / 4][(k % 4) * 10 +: 10];
+      else
+        tile[k] = (k % 8 < 4) ? first_rows[k / 8][(k % 8) * 10 +: 10]
+                              : second_rows[k / 8][(k % 8 - 4) * 10 +: 10];
+    end
+  end
+
+  always_ff @(posedge clk) resp_data <= tile;
+
+endmodule

@@ -1,0 +1,61 @@
+// Pool of free identifiers
+
+module core_ids #(
+  parameter int COUNT = 32
+) (
+  input  logic                     clk,
+  input  logic                     rst,
+  input  logic                     take,
+  output logic                     available,
+  output logic [$clog2(COUNT)-1:0] id,
+  input  logic                     give_valid,
+  input  logic [$clog2(COUNT)-1:0] give_id
+);
+
+  localparam int BITS = $clog2(COUNT);
+
+  // Hand out never-used identifiers first, then returned ones in order, so
+  // that no reset loop is needed. The output is a register for timing.
+  logic [BITS:0] fresh;
+  logic          returned_valid;
+  logic          returned_pop;
+  logic [BITS-1:0] returned_id;
+  logic          refill;
+  logic          returned_space;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [BITS:0] returned_count;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  core_fifo #(.WIDTH(BITS), .DEPTH(COUNT)) returned (
+    .clk, .rst,
+    .in_valid(give_valid), .in_ready(returned_space), .in_data(give_id),
+    .out_valid(returned_valid), .out_ready(returned_pop), .out_data(returned_id),
+    .count(returned_count)
+  );
+
+  assign refill       = !available || take;
+  assign returned_pop = refill && fresh == (BITS + 1)'(COUNT) && returned_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fresh     <= '0;
+      available <= 1'b0;
+    end else if (refill) begin
+      if (fresh != (BITS + 1)'(COUNT)) begin
+        id        <= fresh[BITS-1:0];
+        fresh     <= fresh + 1'b1;
+        available <= 1'b1;
+      end else begin
+        id        <= returned_id;
+        available <= returned_valid;
+      end
+    end
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (!rst) assert (!give_valid || returned_space) else $error("core_ids: more identifiers returned than taken");
+  end
+`endif
+
+endmodule

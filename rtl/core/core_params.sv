@@ -1,0 +1,75 @@
+// Parameter sets
+
+module core_params
+  import bcw_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst,
+  input  logic                board_rst,
+
+  // committed sets from the control domain
+  input  logic                param_valid,
+  input  logic [1:0]          param_index,
+  input  param_set_t          param_value,
+
+  // jobs that use each set
+  input  logic                job_start,
+  input  logic [1:0]          job_start_set,
+  input  logic                job_finish,
+  input  logic [1:0]          job_finish_set,
+
+  output param_set_t [3:0]    active,
+  output logic [3:0]          pending
+);
+
+  // take the register reset values
+  function automatic param_set_t reset_set();
+    param_set_t value;
+    value.lambda = 16'h0040;
+    for (int class_index = 0; class_index < 16; class_index++)
+      value.mvd_bits[class_index] = 8'(2 * class_index + 1);
+    value.idx_bits = {8'd4, 8'd4, 8'd3, 8'd2, 8'd1};
+    return value;
+  endfunction
+
+  param_set_t [3:0] waiting;
+  logic [3:0][5:0]  in_flight;
+
+  // count jobs in flight per set
+  always_ff @(posedge clk) begin
+    if (rst) in_flight <= '0;
+    else begin
+      for (int set = 0; set < 4; set++) begin
+        logic started;
+        logic finished;
+        started  = job_start && job_start_set == 2'(set);
+        finished = job_finish && job_finish_set == 2'(set);
+        if (started && !finished) in_flight[set] <= in_flight[set] + 1'b1;
+        else if (finished && !started) in_flight[set] <= in_flight[set] - 1'b1;
+      end
+    end
+  end
+
+  // Sets live on board_rst, because the control domain does not commit them
+  // again after a core reset. A commit waits until no job uses the set.
+  always_ff @(posedge clk) begin
+    if (board_rst) begin
+      for (int set = 0; set < 4; set++) begin
+        active[set]  <= reset_set();
+        waiting[set] <= reset_set();
+      end
+      pending <= '0;
+    end else begin
+      for (int set = 0; set < 4; set++) begin
+        if (param_valid && param_index == 2'(set)) begin
+          waiting[set] <= param_value;
+          pending[set] <= 1'b1;
+        end else if (pending[set] && (rst || in_flight[set] == '0)) begin
+          active[set]  <= waiting[set];
+          pending[set] <= 1'b0;
+        end
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,571 @@
+// Packet parsing, unpacking and buffer bookkeeping
+
+module core_rx
+  import bcw_pkg::*;
+  import core_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst,
+  input  logic                board_rst,
+
+  // receive queue
+  input  logic                rxq_valid,
+  output logic                rxq_ready,
+  input  logic [1:0]          rxq_kind,
+  input  logic [47:0]         rxq_data,
+
+  // window writes
+  output logic [1:0]          win_wr_valid,
+  output logic [7:0]          win_wr_row,
+  output logic [7:0]          win_wr_word,
+  output logic [29:0]         win_wr_data,
+
+  // CTU sample writes
+  output logic                ctu_write_valid,
+  output logic                ctu_write_buffer,
+  output logic [6:0]          ctu_write_y,
+  output logic [3:0]          ctu_write_x8,
+  output logic [7:0][9:0]     ctu_write_data,
+
+  // job store
+  output logic                push_valid,
+  input  logic                push_ready,
+  output stored_job_t         push_job,
+  output logic                commit,
+  output logic                abort,
+  input  logic                store_busy,
+  input  logic                store_empty,
+
+  // CTU records and returned jobs
+  output ctu_record_t [1:0]   ctu,
+  input  logic                returned_valid,
+  input  logic                returned_buffer,
+
+  // lost job numbers
+  output logic                gap_valid,
+  input  logic                gap_ready,
+  output job_gap_t            gap,
+
+  // credit totals
+  output logic [1:0][15:0]    groups_freed,
+  output logic [15:0]         ctus_freed,
+  output logic [15:0]         jobs_received,
+  output logic                jobs_added,
+  output logic [6:0]          jobs_added_count,
+  output logic                restart
+);
+
+  typedef enum logic [1:0] {
+    PARSE_PACKET,
+    PARSE_CHECK,
+    PARSE_DRAIN
+  } parse_state_t;
+
+  parse_state_t state;
+  logic         in_packet;
+  logic [3:0]   packet_type;
+  logic [15:0]  word_count;
+  logic         dropped;
+
+  wire header  = rxq_kind == RXQ_HEADER;
+  wire payload = rxq_kind == RXQ_PAYLOAD;
+  wire ending  = rxq_kind == RXQ_END;
+  wire link_event = rxq_kind == RXQ_EVENT;
+  wire good    = rxq_data[0];
+  wire first_word = payload && in_packet && word_count == 16'd0;
+
+  // keep the picture
+  logic [15:0] picture_width;
+  logic        low_delay;
+  logic [15:0] next_width;
+  logic        next_low_delay;
+
+  // track the window ring of each list
+  logic [1:0]             row_valid;
+  logic [1:0][7:0]        current_row;
+  logic [1:0][7:0]        last_group;
+  logic [1:0][4:0]        row_base;
+  logic [1:0][4:0]        next_slot;
+  logic [1:0][17:0]       slot_valid;
+  logic [1:0][17:0][15:0] slot_tag;
+  logic                   group_list;
+  logic [4:0]             group_slot;
+  logic [7:0]             group_number;
+  logic [7:0]             group_row;
+
+  // track the CTU records
+  logic        write_buffer;
+  logic        current_buffer;
+  logic        have_current;
+  logic        head_buffer;
+
+  // collect the jobs of the packet
+  logic [2:0][47:0] job_words;
+  logic [1:0]       job_word;
+  logic [6:0]       packet_jobs;
+  logic [15:0]      first_number;
+  logic [15:0]      last_number;
+  logic [15:0]      covered;
+  logic             covered_valid;
+  logic             reset_seen;
+
+  // unpack the samples
+  logic [3:0][47:0] block;
+  logic [2:0]       block_word;
+  logic [1:0]       window_pending;
+  logic [29:0]      window_first;
+  logic [29:0]      window_second;
+  logic [11:0]      window_index;
+  logic [11:0]      ctu_index;
+
+  // accept the current entry
+  logic job_complete;
+  logic entry_gap;
+
+  assign job_complete = payload && in_packet && packet_type == PKT_JOBS && job_word == 2'd3;
+  assign entry_gap    = link_event || (ending && in_packet && packet_type == PKT_JOBS);
+
+  always_comb begin
+    rxq_ready = !rst && !store_busy && state == PARSE_PACKET;
+    if (payload && in_packet && packet_type == PKT_GROUP && window_pending == 2'd2) rxq_ready = 1'b0;
+    if (job_complete && !push_ready) rxq_ready = 1'b0;
+    if (entry_gap && !gap_ready) rxq_ready = 1'b0;
+  end
+
+  wire take = rxq_valid && rxq_ready;
+
+  // decode a job
+  always_comb begin
+    job_t decoded;
+    decoded = job_from_words({rxq_data, job_words[2], job_words[1], job_words[0]});
+    push_job             = '0;
+    push_job.number      = decoded.number;
+    push_job.x           = decoded.x[6:0];
+    push_job.y           = decoded.y[6:0];
+    push_job.log2_width  = decoded.log2_width;
+    push_job.log2_height = decoded.log2_height;
+    push_job.param_set   = decoded.param_set;
+    push_job.mv0         = decoded.mv0;
+    push_job.mv1         = decoded.mv1;
+    push_job.mvp0        = decoded.mvp0;
+    push_job.mvp1        = decoded.mvp1;
+    push_job.ctu_buffer  = current_buffer;
+    push_job.low_delay   = low_delay;
+    push_job.misplaced   = !have_current || decoded.x[15:7] != {1'b0, ctu[current_buffer].column}
+                           || decoded.y[15:7] != {1'b0, ctu[current_buffer].row};
+  end
+
+  assign push_valid = take && job_complete;
+
+  // Place a group one cycle after its header word, which is before its
+  // first window write. A new row starts at the slot after the last group.
+  logic            group_placing;
+  logic            group_done;
+  logic [1:0][15:0] groups_received;
+  logic [4:0]      header_base;
+  logic [4:0] header_slot;
+
+  logic [4:0] group_reduced;
+  logic [5:0] slot_sum;
+
+  always_comb begin
+    slot_sum    = 6'(header_base) + 6'(group_reduced);
+    header_slot = slot_sum >= 6'd18 ? 5'(slot_sum - 6'd18) : 5'(slot_sum);
+  end
+
+  // find job numbers skipped since the last one seen
+  logic [15:0] event_host_last;
+  logic [15:0] event_received;
+  logic [15:0] event_start;
+
+  always_comb begin
+    event_host_last = rxq_data[23:8];
+    event_received  = rxq_data[39:24];
+    event_start     = event_received;
+    if (covered_valid && $signed(covered - event_received) > 0) event_start = covered;
+    gap_valid = 1'b0;
+    gap       = {covered + 16'd1, first_number - 16'd1, reset_seen};
+    if (take && link_event) begin
+      gap       = {event_start + 16'd1, event_host_last, reset_seen};
+      gap_valid = $signed(event_host_last - event_start) > 0;
+    end else if (take && ending && in_packet && packet_type == PKT_JOBS && good && packet_jobs != '0) begin
+      gap_valid = covered_valid && $signed(first_number - covered - 16'd1) > 0;
+    end
+  end
+
+  // CTU check: four divisions share one registered divider, then one group
+  // per cycle
+  logic [2:0]  check_phase;
+  logic [7:0]  check_group;
+  logic [7:0]  check_last;
+  logic        check_ok;
+  logic [11:0] check_freed;
+  logic [15:0] divide_input;
+  logic [15:0] divide_register;
+  logic [11:0] quotient_next;
+  logic [11:0] quotient;
+  logic        row_end;
+
+  always_comb begin
+    logic [15:0] origin;
+    logic [15:0] right;
+    origin = {1'b0, ctu[current_buffer].column, 7'd0};
+    right  = origin + 16'd199 > picture_width - 16'd1 ? picture_width - 16'd1 : origin + 16'd199;
+    case (check_phase)
+      3'd0:    divide_input = origin < 16'd72 ? 16'd0 : origin - 16'd72;
+      3'd1:    divide_input = right;
+      3'd2:    divide_input = origin + 16'd56;
+      default: divide_input = picture_width + 16'd23;
+    endcase
+    quotient_next = divide_by_24(divide_register);
+    row_end  = origin + 16'd128 >= picture_width;
+  end
+
+  always_ff @(posedge clk) begin
+    divide_register <= divide_input;
+    quotient        <= quotient_next;
+  end
+
+  logic [1:0][4:0] check_slot;
+  logic [1:0]      check_present;
+  logic [1:0]      present;
+  logic            present_valid;
+
+  always_comb begin
+    for (int list = 0; list < 2; list++) begin
+      check_present[list] = row_valid[list] && current_row[list] == ctu[current_buffer].row
+                            && slot_valid[list][check_slot[list]]
+                            && slot_tag[list][check_slot[list]] == {ctu[current_buffer].row, check_group};
+    end
+  end
+
+  // free the oldest CTU once its results are queued, over two cycles
+  logic       free_ctu;
+  logic       freeing;
+  logic [8:0] free_count;
+  logic [8:0] free_groups;
+  logic [8:0] row_freed;
+  logic [7:0] row_freed_row;
+
+  always_comb begin
+    logic [8:0] base;
+    free_ctu = state != PARSE_DRAIN && !freeing && ctu[head_buffer].held && ctu[head_buffer].ended
+               && ctu[head_buffer].checked && ctu[head_buffer].outstanding == '0;
+    base = ctu[head_buffer].row == row_freed_row ? row_freed : 9'd0;
+    free_groups = ctu[head_buffer].freed_upto > base ? ctu[head_buffer].freed_upto - base : 9'd0;
+  end
+
+  // parse the packets
+  always_ff @(posedge clk) begin
+    commit          <= 1'b0;
+    abort           <= 1'b0;
+    jobs_added      <= 1'b0;
+    restart         <= 1'b0;
+    if (rst) begin
+      state          <= PARSE_PACKET;
+      in_packet      <= 1'b0;
+      packet_type    <= PKT_IDLE;
+      dropped        <= 1'b0;
+      group_list     <= 1'b0;
+      group_placing  <= 1'b0;
+      group_done     <= 1'b0;
+      picture_width  <= 16'd0;
+      low_delay      <= 1'b0;
+      row_valid      <= '0;
+      next_slot      <= '0;
+      row_base       <= '0;
+      slot_valid     <= '0;
+      write_buffer   <= 1'b0;
+      current_buffer <= 1'b0;
+      have_current   <= 1'b0;
+      head_buffer    <= 1'b0;
+      ctu            <= '0;
+      freeing        <= 1'b0;
+      groups_freed   <= '0;
+      groups_received <= '0;
+      ctus_freed     <= '0;
+      jobs_received  <= '0;
+      row_freed      <= '0;
+      row_freed_row  <= '0;
+    end else begin
+
+      // mark a group complete one cycle after its end
+      group_done <= 1'b0;
+      if (group_done) begin
+        slot_valid[group_list][group_slot] <= 1'b1;
+        slot_tag[group_list][group_slot]   <= {group_row, group_number};
+      end
+
+      // place a new group in its ring
+      if (group_placing) begin
+        group_placing <= 1'b0;
+        group_slot    <= header_slot;
+        row_valid[group_list]   <= 1'b1;
+        current_row[group_list] <= group_row;
+        last_group[group_list]  <= group_number;
+        row_base[group_list]    <= header_base;
+        next_slot[group_list]   <= header_slot == 5'd17 ? 5'd0 : header_slot + 5'd1;
+        slot_valid[group_list][header_slot] <= 1'b0;
+      end
+
+      // count the returned jobs
+      for (int buffer = 0; buffer < 2; buffer++) begin
+        if (returned_valid && returned_buffer == 1'(buffer))
+          ctu[buffer].outstanding <= ctu[buffer].outstanding - 9'd1;
+      end
+
+      // free a CTU and its groups
+      freeing <= free_ctu;
+      if (free_ctu) free_count <= free_groups;
+      if (freeing) begin
+        ctu[head_buffer].held <= 1'b0;
+        head_buffer      <= !head_buffer;
+        ctus_freed       <= ctus_freed + 16'd1;
+        groups_freed[0]  <= groups_freed[0] + 16'(free_count);
+        groups_freed[1]  <= groups_freed[1] + 16'(free_count);
+        row_freed        <= ctu[head_buffer].row_end ? 9'd0 : ctu[head_buffer].freed_upto;
+        row_freed_row    <= ctu[head_buffer].row;
+      end
+
+      case (state)
+        PARSE_PACKET: if (take) begin
+          if (header) begin
+            in_packet   <= 1'b1;
+            packet_type <= rxq_data[47:44];
+            word_count  <= '0;
+            dropped     <= 1'b0;
+            job_word    <= '0;
+            packet_jobs <= '0;
+            block_word  <= '0;
+            if (in_packet) abort <= 1'b1;
+          end else if (payload && in_packet) begin
+            word_count <= word_count + 16'd1;
+            if (word_count != 16'd0) block_word <= block_word == 3'd4 ? 3'd0 : block_word + 3'd1;
+            if (word_count != 16'd0 && block_word != 3'd4) block[block_word[1:0]] <= rxq_data;
+            case (packet_type)
+              PKT_PICTURE: if (first_word) begin
+                next_width     <= rxq_data[15:0];
+                next_low_delay <= rxq_data[32];
+              end
+              PKT_CTU: if (first_word) begin
+                if (ctu[write_buffer].held) dropped <= 1'b1;
+                else begin
+                  ctu[write_buffer]             <= '0;
+                  ctu[write_buffer].held        <= 1'b1;
+                  ctu[write_buffer].column      <= rxq_data[7:0];
+                  ctu[write_buffer].row         <= rxq_data[15:8];
+                  ctu[write_buffer].width       <= picture_width;
+                  ctu[write_buffer].ring_offset <= {{row_base[1], 4'd0} + {1'b0, row_base[1], 3'd0},
+                                                    {row_base[0], 4'd0} + {1'b0, row_base[0], 3'd0}};
+                  if (ctu[!write_buffer].held) ctu[!write_buffer].ended <= 1'b1;
+                  current_buffer <= write_buffer;
+                  write_buffer   <= !write_buffer;
+                  have_current   <= 1'b1;
+                end
+              end
+              // Drop a group sent while 18 are held, because it would overwrite live data.
+              PKT_GROUP: if (first_word) begin
+                if (groups_received[rxq_data[0]] - groups_freed[rxq_data[0]] >= 16'(RING_SLOTS)) dropped <= 1'b1;
+                else begin
+                  groups_received[rxq_data[0]] <= groups_received[rxq_data[0]] + 16'd1;
+                  group_placing <= 1'b1;
+                end
+                group_list    <= rxq_data[0];
+                group_number  <= rxq_data[15:8];
+                group_row     <= rxq_data[23:16];
+                group_reduced <= MOD18[rxq_data[15:8]];
+                header_base   <= (!row_valid[rxq_data[0]] || rxq_data[23:16] != current_row[rxq_data[0]]
+                                  || rxq_data[15:8] <= last_group[rxq_data[0]])
+                                 ? next_slot[rxq_data[0]] : row_base[rxq_data[0]];
+              end
+              PKT_JOBS: begin
+                job_word <= job_word + 2'd1;
+                if (job_word != 2'd3) job_words[job_word] <= rxq_data;
+                if (job_complete) begin
+                  packet_jobs <= packet_jobs + 7'd1;
+                  if (packet_jobs == '0) first_number <= push_job.number;
+                  last_number <= push_job.number;
+                end
+              end
+              default: ;
+            endcase
+          end else if (ending && in_packet) begin
+            in_packet <= 1'b0;
+            case (packet_type)
+              PKT_PICTURE: if (good && word_count != '0) begin
+                picture_width <= next_width;
+                low_delay     <= next_low_delay;
+                row_valid     <= '0;
+              end
+              PKT_CTU: if (!dropped && word_count != '0) begin
+                if (good && word_count == 16'(CTU_WORDS + 1)) begin
+                  state       <= PARSE_CHECK;
+                  check_phase <= '0;
+                  check_ok    <= 1'b1;
+                end else begin
+                  ctu[current_buffer].checked <= 1'b1;
+                end
+              end
+              PKT_GROUP: group_done <= good && !dropped && word_count == 16'(5 * WINDOW_ROWS + 1);
+              PKT_JOBS: begin
+                if (good) begin
+                  commit           <= 1'b1;
+                  jobs_added       <= 1'b1;
+                  jobs_added_count <= packet_jobs;
+                  jobs_received    <= jobs_received + 16'(packet_jobs);
+                  ctu[current_buffer].outstanding <= ctu[current_buffer].outstanding + 9'(packet_jobs)
+                      - 9'(returned_valid && returned_buffer == current_buffer);
+                end else begin
+                  abort <= 1'b1;
+                end
+              end
+              PKT_CTU_END: if (good && have_current) ctu[current_buffer].ended <= 1'b1;
+              default: ;
+            endcase
+          end else if (link_event) begin
+            if (rxq_data[7:0] == CAUSE_LINK_UP) state <= PARSE_DRAIN;
+          end
+        end
+
+        // check that every group the CTU needs arrived intact
+        PARSE_CHECK: begin
+          if (check_phase < 3'd6) check_phase <= check_phase + 3'd1;
+          case (check_phase)
+            3'd0, 3'd1: present_valid <= 1'b0;
+            3'd2: check_group <= quotient[7:0];
+            3'd3: begin
+              check_last <= quotient[7:0];
+              for (int list = 0; list < 2; list++) check_slot[list] <= ring_slot(row_base[list], check_group);
+            end
+            3'd4: check_freed <= quotient;
+            3'd5: begin
+              if (row_end || check_freed > quotient) check_freed <= quotient;
+            end
+            3'd6: begin
+              present       <= check_present;
+              present_valid <= 1'b1;
+              if (present_valid) check_ok <= check_ok && &present;
+              check_group <= check_group + 8'd1;
+              for (int list = 0; list < 2; list++)
+                check_slot[list] <= check_slot[list] == 5'd17 ? 5'd0 : check_slot[list] + 5'd1;
+              if (check_group == check_last) check_phase <= 3'd7;
+            end
+            default: begin
+              state <= PARSE_PACKET;
+              ctu[current_buffer].checked    <= 1'b1;
+              ctu[current_buffer].usable     <= check_ok && &present;
+              ctu[current_buffer].freed_upto <= 9'(check_freed);
+              ctu[current_buffer].row_end    <= row_end;
+            end
+          endcase
+        end
+
+        // after a relock, finish the accepted jobs and start a new epoch
+        default: begin
+          if (store_empty) begin
+            state          <= PARSE_PACKET;
+            in_packet      <= 1'b0;
+            row_valid      <= '0;
+            next_slot      <= '0;
+            row_base       <= '0;
+            slot_valid     <= '0;
+            write_buffer   <= 1'b0;
+            current_buffer <= 1'b0;
+            have_current   <= 1'b0;
+            head_buffer    <= 1'b0;
+            ctu            <= '0;
+            groups_freed   <= '0;
+            groups_received <= '0;
+            ctus_freed     <= '0;
+            jobs_received  <= '0;
+            row_freed      <= '0;
+            restart        <= 1'b1;
+          end
+        end
+      endcase
+    end
+  end
+
+  // remember the numbers seen through a core reset
+  always_ff @(posedge clk) begin
+    if (board_rst) begin
+      covered_valid <= 1'b0;
+      covered       <= '0;
+      reset_seen    <= 1'b0;
+    end else if (rst) begin
+      reset_seen <= 1'b1;
+    end else if (take && link_event) begin
+      covered <= gap_valid ? event_host_last : event_start;
+      covered_valid <= 1'b1;
+      reset_seen    <= 1'b0;
+    end else if (take && ending && in_packet && packet_type == PKT_JOBS && good && packet_jobs != '0) begin
+      if (!covered_valid || $signed(last_number - covered) > 0) covered <= last_number;
+      covered_valid <= 1'b1;
+      reset_seen    <= 1'b0;
+    end
+  end
+
+  // write window words, two for some link words
+  always_ff @(posedge clk) begin
+    logic accept;
+    accept = take && payload && in_packet && packet_type == PKT_GROUP && word_count != 16'd0;
+    if (rst) window_pending <= '0;
+    else if (accept && (block_word == 3'd1 || block_word == 3'd3 || block_word == 3'd4))
+      window_pending <= 2'd2;
+    else if (accept)
+      window_pending <= 2'd1;
+    else if (window_pending != '0)
+      window_pending <= window_pending - 2'd1;
+
+    if (window_pending != '0) window_first <= window_second;
+    if (accept) begin
+      case (block_word)
+        3'd0: window_first <= rxq_data[29:0];
+        3'd1: begin
+          window_first  <= {rxq_data[11:0], block[0][47:30]};
+          window_second <= rxq_data[41:12];
+        end
+        3'd2: window_first <= {rxq_data[23:0], block[1][47:42]};
+        3'd3: begin
+          window_first  <= {rxq_data[5:0], block[2][47:24]};
+          window_second <= rxq_data[35:6];
+        end
+        default: begin
+          window_first  <= {rxq_data[17:0], block[3][47:36]};
+          window_second <= rxq_data[47:18];
+        end
+      endcase
+    end
+    if (window_pending != '0) window_index <= window_index + 12'd1;
+    if (take && header) window_index <= '0;
+  end
+
+  always_comb begin
+    win_wr_valid = '0;
+    win_wr_valid[group_list] = window_pending != '0 && window_index < 12'(8 * WINDOW_ROWS) && !dropped;
+    win_wr_row  = 8'(window_index >> 3);
+    win_wr_word = 8'({group_slot, 3'd0}) + 8'(window_index[2:0]);
+    win_wr_data = window_first;
+  end
+
+  // write CTU rows, eight samples at a time
+  always_ff @(posedge clk) begin
+    logic accept;
+    accept = take && payload && in_packet && packet_type == PKT_CTU && word_count != 16'd0 && !dropped;
+    ctu_write_valid <= 1'b0;
+    if (accept && (block_word == 3'd1 || block_word == 3'd3 || block_word == 3'd4)) begin
+      ctu_write_valid <= ctu_index < 12'd2048;
+      ctu_index       <= ctu_index + 12'd1;
+    end
+    if (take && header) ctu_index <= '0;
+    ctu_write_buffer <= current_buffer;
+    ctu_write_y      <= ctu_index[10:4];
+    ctu_write_x8     <= ctu_index[3:0];
+    case (block_word)
+      3'd1:    ctu_write_data <= {rxq_data[31:0], block[0]};
+      3'd3:    ctu_write_data <= {rxq_data[15:0], block[2], block[1][47:32]};
+      default: ctu_write_data <= {rxq_data, block[3][47:16]};
+    endcase
+  end
+
+endmodule

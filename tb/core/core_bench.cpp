@@ -1,0 +1,607 @@
+// Core testbench
+
+#include <algorithm>
+#include <cinttypes>
+#include <cstdio>
+#include <cstdlib>
+#include <cstring>
+#include <deque>
+#include <fstream>
+#include <map>
+#include <memory>
+#include <random>
+#include <set>
+#include <sstream>
+#include <string>
+#include <vector>
+
+#include "Vbcw_core.h"
+#include "bcw_model.hpp"
+#include "verilated.h"
+
+namespace {
+
+constexpr int RXQ_HEADER = 0;
+constexpr int RXQ_PAYLOAD = 1;
+constexpr int RXQ_END = 2;
+constexpr int RXQ_EVENT = 3;
+constexpr int REC_RESULT = 1;
+constexpr int REC_CREDIT = 3;
+
+struct Entry {
+  int kind;
+  uint64_t data;
+  int ctu_end = -1;
+  int last_job = -1;
+};
+
+// one packet and the credit it needs
+struct Packet {
+  enum Need { NONE, GROUP, CTU } need = NONE;
+  int list = 0;
+  std::vector<Entry> entries;
+  std::vector<int> jobs;
+};
+
+struct Options {
+  std::string case_path;
+  std::string expected_path;
+  unsigned seed = 1;
+  int rx_stall = 20;
+  int rec_stall = 20;
+  int jobs_per_packet = 16;
+  uint64_t max_cycles = 0;
+  int corrupt_group = -1;
+  int corrupt_jobs = -1;
+  uint64_t core_reset = 0;
+  int link_up_ctu = -1;
+  uint64_t commit_every = 0;
+  bool verbose = false;
+};
+
+struct Expected {
+  int status, index, mv[4], set;
+  uint32_t cost;
+  int seen = 0;
+};
+
+uint64_t mask48(uint64_t value) { return value & 0xFFFFFFFFFFFFull; }
+
+// pack 10-bit samples, 24 to five words
+std::vector<uint64_t> pack(const std::vector<int>& samples) {
+  size_t groups = (samples.size() + 23) / 24;
+  std::vector<uint64_t> words(groups * 5, 0);
+  for (size_t i = 0; i < samples.size(); ++i) {
+    size_t bit = i * 10;
+    uint64_t value = static_cast<uint64_t>(samples[i] & 1023);
+    size_t word = bit / 48, offset = bit % 48;
+    words[word] |= mask48(value << offset);
+    if (offset > 38) words[word + 1] |= value >> (48 - offset);
+  }
+  return words;
+}
+
+class Host {
+ public:
+  Host(const bcw::Case& bcw_case, const Options& options) : case_(bcw_case), options_(options) {
+    columns_ = (case_.width + 127) / 128;
+    ctus_ = columns_ * ((case_.height + 127) / 128);
+    ctu_jobs_.resize(ctus_);
+    int previous = -1;
+    for (size_t j = 0; j < case_.jobs.size(); ++j) {
+      int ctu = (case_.jobs[j].y >> 7) * columns_ + (case_.jobs[j].x >> 7);
+      if (ctu < previous) {
+        std::fprintf(stderr, "core_bench: jobs not in CTU raster order in %s\n", case_.path.c_str());
+        std::exit(2);
+      }
+      previous = ctu;
+      ctu_jobs_[ctu].push_back(static_cast<int>(j));
+    }
+    picture();
+  }
+
+  // move packets whose credit is available into the entry queue
+  void feed(std::deque<Entry>& queue) {
+    while (!waiting_epoch_ && queue.size() < 64) {
+      if (pending_.empty()) {
+        if (next_ctu_ >= ctus_) return;
+        if (next_ctu_ == link_up_ctu_) {
+          link_up_ctu_ = -1;
+          queue.push_back({RXQ_EVENT, 4});
+          restart();
+          return;
+        }
+        build_ctu(next_ctu_++);
+      }
+      const Packet& packet = pending_.front();
+      if (packet.need == Packet::GROUP && held_groups(packet.list) >= 18) return;
+      if (packet.need == Packet::CTU && held_ctus() >= 2) return;
+      if (packet.need == Packet::GROUP) ++sent_groups_[packet.list];
+      if (packet.need == Packet::CTU) ++sent_ctus_;
+      for (int number : packet.jobs) {
+        issued_.insert(number);
+        last_issued_ = number;
+      }
+      for (const Entry& entry : packet.entries) queue.push_back(entry);
+      pending_.pop_front();
+    }
+  }
+
+  // start again at the next CTU once the board shows a new credit epoch
+  void restart() {
+    pending_.clear();
+    waiting_epoch_ = true;
+    fresh_row_ = true;
+    restart_ctu_ = next_ctu_;
+    picture();
+  }
+
+  void credit(const uint8_t* payload) {
+    int epoch = payload[8];
+    if (waiting_epoch_ && epoch == epoch_) return;
+    if (waiting_epoch_) {
+      waiting_epoch_ = false;
+      sent_groups_[0] = sent_groups_[1] = sent_ctus_ = 0;
+    }
+    epoch_ = epoch;
+    freed_groups_[0] = payload[0] | payload[1] << 8;
+    freed_groups_[1] = payload[2] | payload[3] << 8;
+    freed_ctus_ = payload[4] | payload[5] << 8;
+    ++credits_;
+  }
+
+  void link_up_before(int ctu) { link_up_ctu_ = ctu; }
+  bool done() const { return next_ctu_ >= ctus_ && pending_.empty(); }
+  bool issued(int number) const { return issued_.count(number) > 0; }
+  int last_issued() const { return last_issued_; }
+  int credits() const { return credits_; }
+  int restart_ctu() const { return restart_ctu_; }
+  int ctu_of(int job) const { return (case_.jobs[job].y >> 7) * columns_ + (case_.jobs[job].x >> 7); }
+  const std::vector<int>& lost_jobs() const { return lost_jobs_; }
+  const std::vector<int>& broken_ctus() const { return broken_ctus_; }
+  int held_groups(int list) const { return (sent_groups_[list] - freed_groups_[list]) & 0xFFFF; }
+  int held_ctus() const { return (sent_ctus_ - freed_ctus_) & 0xFFFF; }
+
+ private:
+  void packet(int type, const std::vector<uint64_t>& payload, Packet::Need need = Packet::NONE, int list = 0,
+              bool bad = false) {
+    Packet result;
+    result.need = need;
+    result.list = list;
+    uint64_t header = static_cast<uint64_t>(type) << 44 | static_cast<uint64_t>(sequence_++ & 0xFFFF) << 16 |
+                      (payload.size() & 0xFFFF);
+    result.entries.push_back({RXQ_HEADER, header});
+    for (uint64_t word : payload) result.entries.push_back({RXQ_PAYLOAD, mask48(word)});
+    result.entries.push_back({RXQ_END, bad ? 0u : 1u});
+    pending_.push_back(result);
+  }
+
+  void picture() {
+    packet(1, {static_cast<uint64_t>(case_.width) | static_cast<uint64_t>(case_.height) << 16 |
+               static_cast<uint64_t>(case_.low_delay) << 32});
+  }
+
+  void build_ctu(int ctu) {
+    const int width = case_.width, rows = case_.window_rows;
+    int cx = ctu % columns_, cy = ctu / columns_;
+    if (cx == 0 || fresh_row_) next_group_ = std::max(0, 128 * cx - 72) / 24;
+    fresh_row_ = false;
+
+    // column groups not yet sent in this row
+    int last = std::min(width - 1, 128 * cx + 199) / 24;
+    for (; next_group_ <= last; ++next_group_) {
+      for (int list = 0; list < 2; ++list) {
+        std::vector<int> samples;
+        for (int i = 0; i < rows; ++i) {
+          int y = 128 * cy - rows / 2 + 64 + i;
+          for (int c = 0; c < 24; ++c) samples.push_back(case_.reference[list].at(24 * next_group_ + c, y));
+        }
+        std::vector<uint64_t> payload{static_cast<uint64_t>(list) | static_cast<uint64_t>(next_group_) << 8 |
+                                      static_cast<uint64_t>(cy) << 16};
+        for (uint64_t word : pack(samples)) payload.push_back(word);
+        bool bad = group_packets_++ == options_.corrupt_group;
+        if (bad) {
+          payload[7] ^= 0x5;
+          // every CTU of the row that reads this group loses its data
+          for (int c = 0; c < columns_; ++c)
+            if (std::max(0, 128 * c - 72) / 24 <= next_group_ && next_group_ <= std::min(width - 1, 128 * c + 199) / 24)
+              broken_ctus_.push_back(cy * columns_ + c);
+        }
+        packet(3, payload, Packet::GROUP, list, bad);
+      }
+    }
+
+    // CTU samples
+    std::vector<int> samples;
+    for (int y = 0; y < 128; ++y)
+      for (int x = 0; x < 128; ++x) samples.push_back(case_.original.at(128 * cx + x, 128 * cy + y));
+    std::vector<uint64_t> payload{static_cast<uint64_t>(cx) | static_cast<uint64_t>(cy) << 8};
+    for (uint64_t word : pack(samples)) payload.push_back(word);
+    packet(2, payload, Packet::CTU);
+
+    // jobs, a lost packet followed by the receiver's event
+    std::vector<uint64_t> jobs;
+    std::vector<int> numbers;
+    auto flush = [&]() {
+      if (jobs.empty()) return;
+      bool bad = job_packets_++ == options_.corrupt_jobs;
+      packet(4, jobs, Packet::NONE, 0, bad);
+      pending_.back().jobs = numbers;
+      pending_.back().entries.back().last_job = bad ? -1 : numbers.back();
+      if (bad) {
+        for (int number : numbers) lost_jobs_.push_back(number);
+        uint64_t host_last = numbers.back() & 0xFFFF, received = (numbers.front() - 1) & 0xFFFF;
+        Packet event;
+        event.entries.push_back({RXQ_EVENT, 3 | host_last << 8 | received << 24});
+        pending_.push_back(event);
+      }
+      jobs.clear();
+      numbers.clear();
+    };
+    for (int index : ctu_jobs_[ctu]) {
+      const bcw::Job& j = case_.jobs[index];
+      auto u16 = [](int value) { return static_cast<uint64_t>(value & 0xFFFF); };
+      jobs.push_back(u16(j.number) | u16(j.x) << 16 | u16(j.y) << 32);
+      jobs.push_back(u16(j.log2_width | j.log2_height << 4 | j.set << 8) | u16(j.mv[0].x) << 16 |
+                     u16(j.mv[0].y) << 32);
+      jobs.push_back(u16(j.mv[1].x) | u16(j.mv[1].y) << 16 | u16(j.mvp[0].x) << 32);
+      jobs.push_back(u16(j.mvp[0].y) | u16(j.mvp[1].x) << 16 | u16(j.mvp[1].y) << 32);
+      numbers.push_back(j.number);
+      if (static_cast<int>(jobs.size()) >= 4 * options_.jobs_per_packet) flush();
+    }
+    flush();
+    packet(5, {static_cast<uint64_t>(cx) | static_cast<uint64_t>(cy) << 8 |
+               static_cast<uint64_t>(ctu_jobs_[ctu].size()) << 16});
+    pending_.back().entries.back().ctu_end = ctu;
+  }
+
+  const bcw::Case& case_;
+  const Options& options_;
+  int columns_ = 0;
+  int ctus_ = 0;
+  std::vector<std::vector<int>> ctu_jobs_;
+  std::deque<Packet> pending_;
+  int next_ctu_ = 0;
+  int next_group_ = 0;
+  bool fresh_row_ = true;
+  bool waiting_epoch_ = false;
+  int restart_ctu_ = -1;
+  int link_up_ctu_ = -1;
+  int epoch_ = -1;
+  int sequence_ = 0;
+  int group_packets_ = 0;
+  int job_packets_ = 0;
+  int sent_groups_[2] = {0, 0};
+  int freed_groups_[2] = {0, 0};
+  int sent_ctus_ = 0;
+  int freed_ctus_ = 0;
+  int credits_ = 0;
+  std::vector<int> lost_jobs_;
+  std::vector<int> broken_ctus_;
+  std::set<int> issued_;
+  int last_issued_ = -1;
+};
+
+std::map<int, Expected> read_expected(const std::string& path) {
+  std::ifstream in(path);
+  if (!in) {
+    std::fprintf(stderr, "core_bench: cannot open %s\n", path.c_str());
+    std::exit(2);
+  }
+  std::map<int, Expected> expected;
+  std::string line;
+  while (std::getline(in, line)) {
+    if (line.empty() || line[0] == '#') continue;
+    std::istringstream fields(line);
+    std::string keyword;
+    int number;
+    Expected e;
+    if (!(fields >> keyword >> number >> e.status >> e.index >> e.mv[0] >> e.mv[1] >> e.mv[2] >> e.mv[3] >> e.cost >>
+          e.set) ||
+        keyword != "result") {
+      std::fprintf(stderr, "core_bench: cannot parse '%s' in %s\n", line.c_str(), path.c_str());
+      std::exit(2);
+    }
+    expected[number] = e;
+  }
+  return expected;
+}
+
+// write a parameter set onto the packed port
+void put_bits(VlWide<6>& wide, int low, int count, uint32_t value) {
+  for (int i = 0; i < count; ++i) {
+    int bit = low + i;
+    uint32_t& word = wide[bit / 32];
+    if (value >> i & 1u) word |= 1u << (bit % 32);
+    else word &= ~(1u << (bit % 32));
+  }
+}
+
+Options parse(int argc, char** argv) {
+  Options options;
+  for (int i = 1; i < argc; ++i) {
+    std::string arg = argv[i];
+    auto value = [&]() -> std::string {
+      if (i + 1 >= argc) {
+        std::fprintf(stderr, "core_bench: %s needs a value\n", arg.c_str());
+        std::exit(2);
+      }
+      return argv[++i];
+    };
+    if (arg == "--exp") options.expected_path = value();
+    else if (arg == "--seed") options.seed = std::stoul(value());
+    else if (arg == "--rx-stall") options.rx_stall = std::stoi(value());
+    else if (arg == "--rec-stall") options.rec_stall = std::stoi(value());
+    else if (arg == "--jobs-per-packet") options.jobs_per_packet = std::stoi(value());
+    else if (arg == "--max-cycles") options.max_cycles = std::stoull(value());
+    else if (arg == "--corrupt-group") options.corrupt_group = std::stoi(value());
+    else if (arg == "--corrupt-jobs") options.corrupt_jobs = std::stoi(value());
+    else if (arg == "--core-reset") options.core_reset = std::stoull(value());
+    else if (arg == "--link-up") options.link_up_ctu = std::stoi(value());
+    else if (arg == "--commit-every") options.commit_every = std::stoull(value());
+    else if (arg == "--verbose") options.verbose = true;
+    else if (arg[0] == '+') continue;
+    else if (options.case_path.empty()) options.case_path = arg;
+    else {
+      std::fprintf(stderr, "core_bench: unexpected argument %s\n", arg.c_str());
+      std::exit(2);
+    }
+  }
+  if (options.case_path.empty()) {
+    std::fprintf(stderr, "usage: core_bench CASE [--exp FILE] [--seed N] [--rx-stall PCT] [--rec-stall PCT]\n");
+    std::exit(2);
+  }
+  if (options.expected_path.empty()) {
+    options.expected_path = options.case_path;
+    size_t dot = options.expected_path.rfind(".case");
+    if (dot != std::string::npos) options.expected_path.replace(dot, 5, ".exp");
+  }
+  return options;
+}
+
+}  // namespace
+
+int main(int argc, char** argv) {
+  Options options = parse(argc, argv);
+  auto context = std::make_unique<VerilatedContext>();
+  context->commandArgs(argc, argv);
+  auto core = std::make_unique<Vbcw_core>(context.get());
+
+  bcw::Case bcw_case = bcw::read_case(options.case_path);
+  std::map<int, Expected> expected = read_expected(options.expected_path);
+  if (expected.size() != bcw_case.jobs.size()) {
+    std::fprintf(stderr, "core_bench: %zu expected results for %zu jobs\n", expected.size(), bcw_case.jobs.size());
+    return 2;
+  }
+  Host host(bcw_case, options);
+  if (options.link_up_ctu >= 0) host.link_up_before(options.link_up_ctu);
+  std::map<int, int> job_of;
+  for (size_t j = 0; j < bcw_case.jobs.size(); ++j) job_of[bcw_case.jobs[j].number] = static_cast<int>(j);
+  std::mt19937 random(options.seed);
+  std::uniform_int_distribution<int> percent(0, 99);
+  std::printf("core_bench: %s, %dx%d, %s, %zu jobs, seed %u\n", options.case_path.c_str(), bcw_case.width,
+              bcw_case.height, bcw_case.low_delay ? "low delay" : "random access", bcw_case.jobs.size(),
+              options.seed);
+
+  uint64_t cycle = 0;
+  auto tick = [&]() {
+    core->clk = 0;
+    core->eval();
+    core->clk = 1;
+    core->eval();
+    ++cycle;
+  };
+
+  // reset both domains
+  core->rst = 1;
+  core->board_rst = 1;
+  core->rxq_valid = 0;
+  core->recq_ready = 0;
+  core->param_valid = 0;
+  core->core_enable = 1;
+  for (int i = 0; i < 8; ++i) tick();
+  core->board_rst = 0;
+  core->rst = 0;
+  tick();
+
+  // commit the four parameter sets
+  auto set_params = [&](int set) {
+    const bcw::ParamSet& params = bcw_case.params[set];
+    VlWide<6> value;
+    for (int i = 0; i < 6; ++i) value[i] = 0;
+    for (int k = 0; k < 5; ++k) put_bits(value, 8 * k, 8, params.idx_bits[k]);
+    for (int k = 0; k < 16; ++k) put_bits(value, 40 + 8 * k, 8, params.mvd_bits[k]);
+    put_bits(value, 168, 16, params.lambda);
+    core->param_value = value;
+    core->param_index = set;
+  };
+  for (int set = 0; set < 4; ++set) {
+    set_params(set);
+    core->param_valid = 1;
+    tick();
+    core->param_valid = 0;
+    tick();
+  }
+
+  // run the stream
+  std::deque<Entry> queue;
+  uint64_t start = cycle, last_result = cycle;
+  uint64_t limit = options.max_cycles ? options.max_cycles : 1000000 + 2000ull * bcw_case.jobs.size();
+  size_t results = 0;
+  int passed = 0, failed = 0, flagged = 0;
+  bool presented = false;
+  bool reset_done = false;
+  uint64_t words_taken = 0, words_refused = 0, host_waiting = 0;
+  std::map<int, uint64_t> ctu_ended, ctu_answered;
+  uint64_t last_credit = cycle, credit_gap = 0, last_progress = cycle;
+  int last_taken_job = -1;
+  int commits = 0;
+  Entry current{};
+  while (results < expected.size() && cycle - start < limit) {
+    // reset the core alone, which also empties the receive queue
+    if (options.core_reset && !reset_done && cycle - start == options.core_reset) {
+      reset_done = true;
+      std::printf("core_bench: core reset at cycle %" PRIu64 "\n", cycle - start);
+      core->rst = 1;
+      core->rxq_valid = 0;
+      core->recq_ready = 0;
+      for (int i = 0; i < 16; ++i) tick();
+      core->rst = 0;
+      queue.clear();
+      presented = false;
+
+      // the receiver reports its job numbers once the queue restarts
+      queue.push_back({RXQ_EVENT, static_cast<uint64_t>(host.last_issued() & 0xFFFF) << 8 |
+                                      static_cast<uint64_t>(last_taken_job & 0xFFFF) << 24});
+      host.restart();
+      std::printf("core_bench: host restarts at CTU %d\n", host.restart_ctu());
+    }
+
+    // commit an unchanged set while jobs use it
+    core->param_valid = 0;
+    if (options.commit_every && (cycle - start) % options.commit_every == 0) {
+      set_params(commits % 4);
+      core->param_valid = 1;
+      ++commits;
+    }
+
+    host.feed(queue);
+    if (!presented && !queue.empty() && percent(random) >= options.rx_stall) {
+      current = queue.front();
+      queue.pop_front();
+      presented = true;
+    }
+    core->rxq_valid = presented;
+    core->rxq_kind = current.kind;
+    core->rxq_data = current.data;
+    core->recq_ready = percent(random) >= options.rec_stall;
+
+    core->clk = 0;
+    core->eval();
+    bool taken = presented && core->rxq_ready;
+    if (taken) ++words_taken;
+    else if (presented) ++words_refused;
+    else if (queue.empty() && !host.done()) ++host_waiting;
+    bool record = core->recq_valid && core->recq_ready;
+    uint8_t payload[18];
+    for (int i = 0; i < 18; ++i) payload[i] = core->recq_payload[i / 4] >> (8 * (i % 4)) & 0xFF;
+    int type = core->recq_type;
+    core->clk = 1;
+    core->eval();
+    ++cycle;
+    if (taken && current.ctu_end >= 0) ctu_ended[current.ctu_end] = cycle;
+    if (taken && current.last_job >= 0) last_taken_job = current.last_job;
+    if (taken || record) last_progress = cycle;
+    if (cycle - last_progress > 500000) {
+      std::printf("core_bench: no progress for 500000 cycles\n");
+      break;
+    }
+    if (taken) presented = false;
+    if (!record) continue;
+
+    // check one record
+    if (type == REC_CREDIT) {
+      host.credit(payload);
+      credit_gap = std::max(credit_gap, cycle - last_credit);
+      last_credit = cycle;
+      continue;
+    }
+    if (type != REC_RESULT) {
+      std::printf("core_bench: unexpected record type %d\n", type);
+      ++failed;
+      continue;
+    }
+    ++results;
+    last_result = cycle;
+    auto s16 = [&](int at) { return static_cast<int>(static_cast<int16_t>(payload[at] | payload[at + 1] << 8)); };
+    int number = payload[0] | payload[1] << 8;
+    int status = payload[2], index = payload[3];
+    int mv[4] = {s16(4), s16(6), s16(8), s16(10)};
+    uint32_t cost = payload[12] | payload[13] << 8 | payload[14] << 16 | static_cast<uint32_t>(payload[15]) << 24;
+    int set = payload[16];
+    if (status) ++flagged;
+    auto found = expected.find(number);
+    if (found == expected.end()) {
+      std::printf("FAIL job %d: no such job\n", number);
+      ++failed;
+      continue;
+    }
+    Expected e = found->second;
+    const bcw::Job& job = bcw_case.jobs[job_of[number]];
+    ctu_answered[host.ctu_of(job_of[number])] = cycle;
+    int received[4] = {job.mv[0].x, job.mv[0].y, job.mv[1].x, job.mv[1].y};
+    bool lost = std::count(host.lost_jobs().begin(), host.lost_jobs().end(), number) > 0;
+    bool broken = std::count(host.broken_ctus().begin(), host.broken_ctus().end(), host.ctu_of(job_of[number])) > 0;
+    if (lost) e = Expected{2, 0, {0, 0, 0, 0}, 0, 0xFFFFFFFFu};
+    else if (broken && e.status == 0) e = Expected{2, 0, {received[0], received[1], received[2], received[3]},
+                                                   job.set, 0xFFFFFFFFu};
+
+    // A job sent before a core reset may come back discarded, with its vectors
+    // if it was accepted and zero ones if it was lost in the queue. A job the
+    // host abandoned at the restart may come back flagged as lost.
+    bool before_reset = reset_done && host.ctu_of(job_of[number]) < host.restart_ctu();
+    bool abandoned = before_reset && !host.issued(number);
+    bool zero = mv[0] == 0 && mv[1] == 0 && mv[2] == 0 && mv[3] == 0;
+    bool as_received = mv[0] == received[0] && mv[1] == received[1] && mv[2] == received[2] && mv[3] == received[3];
+    if (before_reset && (status == 4 || (abandoned && status == 2))) {
+      e = Expected{status, 0, {mv[0], mv[1], mv[2], mv[3]}, as_received ? job.set : 0, 0xFFFFFFFFu};
+      if (!(zero || (as_received && status == 4))) e.status = -1;
+    }
+    bool same = ++found->second.seen == 1 && e.status == status && e.index == index && e.cost == cost && e.set == set;
+    for (int k = 0; k < 4; ++k) same = same && e.mv[k] == mv[k];
+    if (same) {
+      ++passed;
+      if (options.verbose) std::printf("pass job %d\n", number);
+    } else {
+      ++failed;
+      std::printf("FAIL job %d: got status %d index %d mv %d %d %d %d cost %u set %d seen %d; expected status %d "
+                  "index %d mv %d %d %d %d cost %u set %d\n",
+                  number, status, index, mv[0], mv[1], mv[2], mv[3], cost, set, found->second.seen, e.status, e.index, e.mv[0],
+                  e.mv[1], e.mv[2], e.mv[3], e.cost, e.set);
+    }
+    if (results % 100 == 0)
+      std::printf("core_bench: %zu of %zu results at cycle %" PRIu64 "\n", results, expected.size(), cycle - start);
+  }
+
+  // missing results
+  for (const auto& [number, e] : expected) {
+    if (e.seen == 0 && (!reset_done || host.issued(number))) {
+      std::printf("FAIL job %d: no result\n", number);
+      ++failed;
+    }
+  }
+  if (results < expected.size())
+    std::printf("core_bench: stopped after %" PRIu64 " cycles, stream %s, %zu entries queued\n", cycle - start,
+                host.done() ? "sent" : "not sent", queue.size());
+
+  std::printf("core_bench: %d flagged results, %d credit records, %d parameter commits\n", flagged, host.credits(),
+              commits);
+  std::printf("core_bench: receive queue: %" PRIu64 " entries taken, %" PRIu64 " cycles refused by the core, %" PRIu64
+              " cycles with the host waiting for credit\n",
+              words_taken, words_refused, host_waiting);
+  // credit records at least every 1,024 cycles while the queue is free
+  std::printf("core_bench: longest gap between credit records %" PRIu64 " cycles\n", credit_gap);
+  if (options.rec_stall == 0 && credit_gap > 1024) {
+    std::printf("FAIL credit records %" PRIu64 " cycles apart\n", credit_gap);
+    ++failed;
+  }
+
+  uint64_t worst = 0;
+  int worst_ctu = -1;
+  for (const auto& [ctu, ended] : ctu_ended) {
+    auto answered = ctu_answered.find(ctu);
+    if (answered != ctu_answered.end() && answered->second > ended && answered->second - ended > worst) {
+      worst = answered->second - ended;
+      worst_ctu = ctu;
+    }
+  }
+  std::printf("core_bench: longest wait from a CTU end to its last result %" PRIu64 " cycles (%.1f us, CTU %d)\n",
+              worst, worst / 120.0, worst_ctu);
+  std::printf("core_bench: window ports busy in %.1f%% of the cycles\n",
+              100.0 * core->count_port_busy / static_cast<double>(cycle));
+  std::printf("core_bench: %" PRIu64 " cycles per picture (%.3f ms at 120 MHz)\n", last_result - start,
+              (last_result - start) / 120000.0);
+  std::printf("%d passed, %d failed\n", passed, failed);
+  core->final();
+  return failed == 0 && passed > 0 ? 0 : 1;
+}

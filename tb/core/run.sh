@@ -1,0 +1,100 @@
+#!/usr/bin/env bash
+# Core testbench: build and run on cases
+set -euo pipefail
+cd "$(dirname "$0")/../.."
+
+# --behavioural replaces both datapath units with the bench models,
+# --behavioural-group only the refinement groups
+units=rtl
+case "${1:-}" in
+  --behavioural) units=behavioural; shift ;;
+  --behavioural-group) units=mixed; shift ;;
+esac
+
+# check the datapath units
+mapfile -t core_sources < <(ls rtl/core/core_*.sv | grep -v core_pkg.sv)
+case "$units" in
+  rtl) needed=(rtl/core/refine_group.sv rtl/core/exact_eval.sv) ;;
+  mixed) needed=(rtl/core/exact_eval.sv) ;;
+  *) needed=() ;;
+esac
+for unit in "${needed[@]}"; do
+  if [ ! -f "$unit" ]; then
+    echo "core test: $unit is missing (--behavioural runs the bench models instead)"
+    exit 1
+  fi
+done
+case "$units" in
+  rtl) mapfile -t unit_sources < <(ls rtl/core/*.sv | grep -v -e '/core_' -e '/bcw_core.sv') ;;
+  mixed) mapfile -t unit_sources < <(ls rtl/core/group_pkg.sv rtl/core/exact_*.sv 2>/dev/null;
+                                     echo tb/core/behavioural/refine_group.sv) ;;
+  *) unit_sources=(tb/core/behavioural/refine_group.sv tb/core/behavioural/exact_eval.sv) ;;
+esac
+
+# every case named, or every committed one and the fault scenarios
+runs=("$@")
+if [ ${#runs[@]} -eq 0 ]; then
+  mapfile -t runs < <(ls tests/cases/*.case 2>/dev/null)
+  scenario_case=tests/cases/picture_edges_rowchange.case
+  for arguments in "--corrupt-group 4" "--corrupt-jobs 0" "--core-reset 60000" "--link-up 4" \
+                   "--commit-every 997" "--rx-stall 60 --rec-stall 60 --seed 7"; do
+    runs+=("$scenario_case $arguments")
+  done
+fi
+if [ ${#runs[@]} -eq 0 ]; then
+  echo "core test: no cases found"
+  exit 1
+fi
+
+echo "core test: building the model library"
+make -s -C model BUILD="$PWD/build/core/model" "$PWD/build/core/model/libbcw_model.a"
+
+# build once per window height
+build_bench() {
+  local rows=$1 build=build/core/$units-$1
+  mkdir -p "$build"
+  echo "core test: building the bench with $units units, window rows $rows"
+  verilator --cc --exe --build -j 4 --assert -Wno-fatal -Wno-lint -Wno-style -DBCW_WINDOW_ROWS="$rows" \
+    --top-module bcw_core -Mdir "$build" -o core_bench \
+    -CFLAGS "-O2 -std=c++17 -I$PWD/model" \
+    rtl/bcw_pkg.sv rtl/core/core_pkg.sv "${core_sources[@]}" "${unit_sources[@]}" rtl/core/bcw_core.sv \
+    tb/core/core_bench.cpp "$PWD/build/core/model/libbcw_model.a" > "$build/build.log" 2>&1 || {
+    tail -30 "$build/build.log"
+    echo "core test: build failed"
+    return 1
+  }
+}
+
+passed=0
+failed=0
+built=""
+for run in "${runs[@]}"; do
+  read -r case_file arguments <<< "$run"
+  if [ ! -f "$case_file" ]; then
+    echo "core test: missing case $case_file"
+    failed=$((failed + 1))
+    continue
+  fi
+  rows=$(awk '$1 == "picture" {print $5}' "$case_file")
+  if [ -z "$rows" ]; then
+    echo "core test: no picture line in $case_file"
+    failed=$((failed + 1))
+    continue
+  fi
+  if [[ " $built " != *" $rows "* ]]; then
+    build_bench "$rows"
+    built="$built $rows"
+  fi
+  build=build/core/$units-$rows
+  log="$build/$(basename "$case_file" .case)$(echo "$arguments" | tr -d ' -').log"
+  echo "core test: $case_file $arguments"
+  # shellcheck disable=SC2086
+  if "$build/core_bench" "$case_file" $arguments ${BENCH_ARGS:-} > "$log"; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+  fi
+  grep -v "^core_bench: [0-9]* of" "$log" | tail -3
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ] && [ "$passed" -gt 0 ]
