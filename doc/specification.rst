@@ -336,6 +336,13 @@ index. A context runs in this order:
 #. After the last pass the exact evaluator computes the exact SAD of the
    final pair, and core control adds the rate term.
 
+A job is checked before any context starts. A start vector outside the
+window, or a CU shape that VVC cannot bi-predict, returns the job at once
+with ``OUT_OF_WINDOW``; this check comes before the check for lost data. A
+parameter commit waits until no job that uses the set is in flight, and new
+jobs that name the set wait for the commit. A change of picture width waits
+until no job is in flight, because the groups take one width.
+
 When every context of a job has ended, the job's index decision is made and
 its result record is queued. Each group interleaves up to 16 contexts so
 that the decision loop (24 cycles from the last read of a step to the first
@@ -494,8 +501,14 @@ domain:
    before the first job is accepted.
 
 The job accounting (which job numbers were accepted and not yet returned),
-the credit epoch counter and the write side of the record queue are reset
-only by the board reset, so they survive a core reset.
+the credit epoch counter, the counters, the parameter sets, the last job
+number seen and the record queue are reset only by the board reset, so they
+survive a core reset. A core reset also resets the receive domain, so the
+receive queue is emptied on both sides, and the first entry after it is a
+framing-loss event that closes any packet left open. Lane delays survive
+every domain reset and return to zero only with the board. A crossing into
+the core or transmit domain that waits more than 1,024 control cycles (about
+20 µs) resets that domain automatically.
 
 .. list-table::
    :header-rows: 1
@@ -509,11 +522,13 @@ only by the board reset, so they survive a core reset.
      - Jobs already in the core finish normally. Jobs whose packets were in
        flight come back ``LINK_LOSS`` after relock.
    * - Transmit
-     - The record in progress is cut and the record queue is emptied on both
-       sides. The transmitter trains for 2,048 bytes and resumes. The next
-       credit record repairs the totals.
-     - Results that were in the record queue are lost. You detect each one
-       when the credit that frees its CTU arrives. They are not sent again.
+     - The record in progress is cut. The transmitter trains for 2,048 bytes
+       and then sends the cut record again whole. The record queue is reset
+       only with the board, so it keeps every record, and a status record in
+       flight is issued again.
+     - None are lost. A record cut within about two word clocks of its last
+       byte can arrive twice, so you drop a repeated result of a job that
+       has already returned.
    * - Core
      - Contexts, tables, CTU buffers and the window bookkeeping are cleared
        and the receive queue is emptied on both sides. The board requests a
