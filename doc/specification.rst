@@ -917,14 +917,26 @@ Logic
    * - With the 15 by 11 window fetch (about 17,000 per list)
      - 89,000
      - 106%
-   * - Measured out of context
-     - In the run records of the window store, the cost section, one
-       refinement group and the exact evaluator
-     -
+   * - Refinement group 1, placed alone (runs/ooc-refine-group.md)
+     - 50,466
+     - 60%
+   * - Whole design, synthesized (runs/synth-full-2.md)
+     - 126,308
+     - 151%
 
-Any total above 50,700 is recorded against the requirement. The main cause
-is that each of the 288 lanes needs its own bilinear sample in the
-fractional steps.
+The measured design is two and a half times the requirement and does not
+fit the device, so it is recorded against both. In one refinement group the
+five cost sections take 18,075 LUTs (a lane costs about 87, against the
+plan's 2,600 per section), the window store with its alignment 12,981 and
+the bilinear stage 10,298. The exact evaluator takes about 21,400 and core
+control about 12,000. The savings known but not made (weighting once per
+filter grid point, four-way selects built from LUT4 and PFUMX, ``-nowidelut``
+for the sections) come to about 9,000 per group and do not close the gap. A
+design that fits needs fewer candidate lanes per cycle or a cheaper fetch,
+which is an architecture change that needs its own review. Halving the lanes
+to 4 by 4 tiles would fit (an estimate of about 51,000 to 68,000 LUTs) but
+would raise the random-access group load above 100%, so the rate, the
+external requirement, would be missed instead.
 
 Link bandwidth
 ~~~~~~~~~~~~~~
