@@ -1,0 +1,16 @@
+// Register copy
+
+// Each instance stays a separate register, so one copy can be placed next to
+// every group of loads. Flattened copies of the same signal would be merged.
+(* keep_hierarchy *)
+module exact_copy #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  always_ff @(posedge clk) q <= d;
+
+endmodule
