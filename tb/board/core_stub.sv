@@ -8,8 +8,9 @@ module bcw_core
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic          board_rst,
   input  logic          rxq_valid,
-  input  logic [1:0]    rxq_kind,
-  input  logic [47:0]   rxq_data,
+  input  logic [1:0][1:0]  rxq_kind,
+  input  logic [1:0][47:0] rxq_data,
+  input  logic          rxq_second,
   input  logic          recq_ready,
   input  logic          param_valid,
   input  logic [1:0]    param_index,
@@ -24,7 +25,8 @@ module bcw_core
   output logic [31:0]   count_results_sent,
   output logic [31:0]   count_results_flagged,
   output logic [31:0]   count_port_busy,
-  output logic [31:0]   count_core_cycles
+  output logic [31:0]   count_core_cycles,
+  output logic          credit_violation
 );
 
   // take every queue entry, send no records
@@ -36,6 +38,7 @@ module bcw_core
   assign count_results_sent    = '0;
   assign count_results_flagged = '0;
   assign count_port_busy       = '0;
+  assign credit_violation      = 1'b0;
 
   always_ff @(posedge clk) begin
     if (rst) count_core_cycles <= '0;

@@ -112,8 +112,8 @@ module top_tb;
       entries++;
       if (!first_seen) begin
         first_seen <= 1'b1;
-        first_kind <= dut.rxq_kind;
-        first_data <= dut.rxq_data;
+        first_kind <= dut.rxq_kind[0];
+        first_data <= dut.rxq_data[0];
       end
     end
   end
