@@ -76,11 +76,13 @@ module bcw_top
   logic [31:0]  count_results_flagged;
   logic [31:0]  count_port_busy;
   logic [31:0]  count_core_cycles;
+  logic         core_credit_violation;
 
-  logic         rxq_valid;
-  logic         rxq_ready;
-  logic [1:0]   rxq_kind;
-  logic [47:0]  rxq_data;
+  logic             rxq_valid;
+  logic             rxq_ready;
+  logic [1:0][1:0]  rxq_kind;
+  logic [1:0][47:0] rxq_data;
+  logic             rxq_second;
   logic         recq_valid;
   logic         recq_ready;
   logic [7:0]   recq_type;
@@ -131,6 +133,7 @@ module bcw_top
     .count_jobs_received (count_jobs_received),
     .count_port_busy     (count_port_busy),
     .count_core_cycles   (count_core_cycles),
+    .core_credit_violation (core_credit_violation),
     .recq_valid          (recq_valid),
     .recq_ready          (recq_ready),
     .recq_type           (recq_type),
@@ -152,8 +155,8 @@ module bcw_top
   logic             rx_snapshot_timed_out;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // The core takes one word per queue entry until it can take two.
-  link_rx #(.RXQ_WORDS(1)) receiver (
+  // Pair the link words, because the core clock is below the word rate.
+  link_rx #(.RXQ_WORDS(2)) receiver (
     .rx_clk             (rx_clk),
     .rx_data            (rx_data),
     .word_clk           (rx_word_clk),
@@ -163,7 +166,7 @@ module bcw_top
     .queue_rst          (rx_queue_rst),
     .rxq_valid          (rxq_valid),
     .rxq_ready          (rxq_ready),
-    .rxq_entry          ({rxq_kind, rxq_data}),
+    .rxq_entry          ({rxq_kind[1], rxq_data[1], rxq_second, rxq_kind[0], rxq_data[0]}),
     .control_clk        (control_clk),
     .control_rst        (rx_control_rst),
     .control_board_rst  (rx_control_board_rst),
@@ -200,6 +203,7 @@ module bcw_top
     .rxq_ready             (rxq_ready),
     .rxq_kind              (rxq_kind),
     .rxq_data              (rxq_data),
+    .rxq_second            (rxq_second),
     .recq_valid            (recq_valid),
     .recq_ready            (recq_ready),
     .recq_type             (recq_type),
@@ -212,7 +216,8 @@ module bcw_top
     .count_results_sent    (count_results_sent),
     .count_results_flagged (count_results_flagged),
     .count_port_busy       (count_port_busy),
-    .count_core_cycles     (count_core_cycles)
+    .count_core_cycles     (count_core_cycles),
+    .credit_violation      (core_credit_violation)
   );
 
   // transmitter

@@ -8,11 +8,12 @@ module bcw_core
   input  logic          rst,
   input  logic          board_rst,
 
-  // receive queue
-  input  logic          rxq_valid,
-  output logic          rxq_ready,
-  input  logic [1:0]    rxq_kind,
-  input  logic [47:0]   rxq_data,
+  // receive queue, two words an entry
+  input  logic               rxq_valid,
+  output logic               rxq_ready,
+  input  logic [1:0][1:0]    rxq_kind,
+  input  logic [1:0][47:0]   rxq_data,
+  input  logic               rxq_second,
 
   // record queue
   output logic          recq_valid,
@@ -31,14 +32,15 @@ module bcw_core
   output logic [31:0]   count_results_sent,
   output logic [31:0]   count_results_flagged,
   output logic [31:0]   count_port_busy,
-  output logic [31:0]   count_core_cycles
+  output logic [31:0]   count_core_cycles,
+  output logic          credit_violation
 );
 
   // parse the receive queue
   logic [1:0]        win_wr_valid;
   logic [7:0]        win_wr_row;
-  logic [7:0]        win_wr_word;
-  logic [29:0]       win_wr_data;
+  logic [4:0]        win_wr_slot;
+  logic [7:0][29:0]  win_wr_data;
   logic              ctu_write_valid;
   logic              ctu_write_buffer;
   logic [6:0]        ctu_write_y;
@@ -66,13 +68,14 @@ module bcw_core
 
   core_rx receiver (
     .clk, .rst, .board_rst,
-    .rxq_valid, .rxq_ready, .rxq_kind, .rxq_data,
-    .win_wr_valid, .win_wr_row, .win_wr_word, .win_wr_data,
+    .rxq_valid, .rxq_ready, .rxq_kind, .rxq_data, .rxq_second,
+    .win_wr_valid, .win_wr_row, .win_wr_slot, .win_wr_data,
     .ctu_write_valid, .ctu_write_buffer, .ctu_write_y, .ctu_write_x8, .ctu_write_data,
     .push_valid, .push_ready, .push_job, .commit, .abort, .store_busy, .store_empty,
     .ctu, .returned_valid, .returned_buffer,
     .gap_valid, .gap_ready, .gap,
-    .groups_freed, .ctus_freed, .jobs_received, .jobs_added, .jobs_added_count, .restart
+    .groups_freed, .ctus_freed, .jobs_received, .jobs_added, .jobs_added_count, .restart,
+    .credit_violation
   );
 
   // store and account for the jobs
@@ -253,7 +256,7 @@ module bcw_core
   for (genvar group = 0; group < 2; group++) begin : g_group
     refine_group #(.GROUP(group)) refine (
       .clk, .rst, .pic_width,
-      .win_wr_valid(win_wr_valid[group]), .win_wr_row, .win_wr_word, .win_wr_data,
+      .win_wr_valid(win_wr_valid[group]), .win_wr_row, .win_wr_slot, .win_wr_data,
       .cmd_valid(cmd_valid[group]), .cmd_ready(cmd_ready[group]), .cmd(cmd[group]),
       .result_valid(result_valid[group]), .result(result[group]),
       .tgt_out_valid(target_valid[group]), .tgt_out_tile(target_tile[group]),
@@ -293,19 +296,15 @@ module bcw_core
 
   // Counters and the epoch live on board_rst: a core reset starts a new
   // credit epoch and must not clear what the registers report.
-  logic rst_before;
-
   always_ff @(posedge clk) begin
     if (board_rst) begin
       epoch                 <= '0;
-      rst_before            <= 1'b0;
       count_jobs_received   <= '0;
       count_results_sent    <= '0;
       count_results_flagged <= '0;
       count_port_busy       <= '0;
     end else begin
-      rst_before <= rst;
-      if ((rst_before && !rst) || restart) epoch <= epoch + 8'd1;
+      if (restart) epoch <= epoch + 8'd1;
       if (jobs_added) count_jobs_received <= count_jobs_received + 32'(jobs_added_count);
       if (sent_result) count_results_sent <= count_results_sent + 32'd1;
       if (sent_flagged) count_results_flagged <= count_results_flagged + 32'd1;

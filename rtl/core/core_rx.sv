@@ -8,17 +8,18 @@ module core_rx
   input  logic                rst,
   input  logic                board_rst,
 
-  // receive queue
+  // receive queue, two words an entry
   input  logic                rxq_valid,
   output logic                rxq_ready,
-  input  logic [1:0]          rxq_kind,
-  input  logic [47:0]         rxq_data,
+  input  logic [1:0][1:0]     rxq_kind,
+  input  logic [1:0][47:0]    rxq_data,
+  input  logic                rxq_second,
 
-  // window writes
+  // window row writes
   output logic [1:0]          win_wr_valid,
   output logic [7:0]          win_wr_row,
-  output logic [7:0]          win_wr_word,
-  output logic [29:0]         win_wr_data,
+  output logic [4:0]          win_wr_slot,
+  output logic [7:0][29:0]    win_wr_data,
 
   // CTU sample writes
   output logic                ctu_write_valid,
@@ -52,7 +53,8 @@ module core_rx
   output logic [15:0]         jobs_received,
   output logic                jobs_added,
   output logic [6:0]          jobs_added_count,
-  output logic                restart
+  output logic                restart,
+  output logic                credit_violation
 );
 
   typedef enum logic [1:0] {
@@ -67,11 +69,22 @@ module core_rx
   logic [15:0]  word_count;
   logic         dropped;
 
-  wire header  = rxq_kind == RXQ_HEADER;
-  wire payload = rxq_kind == RXQ_PAYLOAD;
-  wire ending  = rxq_kind == RXQ_END;
-  wire link_event = rxq_kind == RXQ_EVENT;
-  wire good    = rxq_data[0];
+  // Take the second word of an entry alone in the next cycle when the pair
+  // cannot be parsed together. Only sample words of groups and CTUs pair up.
+  logic         second_pending;
+  logic [1:0]   lead_kind;
+  logic [47:0]  lead_data;
+  logic [47:0]  second_data;
+
+  assign lead_kind   = second_pending ? rxq_kind[1] : rxq_kind[0];
+  assign lead_data   = second_pending ? rxq_data[1] : rxq_data[0];
+  assign second_data = rxq_data[1];
+
+  wire header  = lead_kind == RXQ_HEADER;
+  wire payload = lead_kind == RXQ_PAYLOAD;
+  wire ending  = lead_kind == RXQ_END;
+  wire link_event = lead_kind == RXQ_EVENT;
+  wire good    = lead_data[0];
   wire first_word = payload && in_packet && word_count == 16'd0;
 
   // keep the picture
@@ -112,10 +125,10 @@ module core_rx
   // unpack the samples
   logic [3:0][47:0] block;
   logic [2:0]       block_word;
-  logic [1:0]       window_pending;
-  logic [29:0]      window_first;
-  logic [29:0]      window_second;
-  logic [11:0]      window_index;
+  logic [2:0]       second_word;
+  logic             lead_sample;
+  logic [4:0][47:0] merged;
+  logic [7:0]       window_row;
   logic [11:0]      ctu_index;
 
   // accept the current entry
@@ -125,19 +138,38 @@ module core_rx
   assign job_complete = payload && in_packet && packet_type == PKT_JOBS && job_word == 2'd3;
   assign entry_gap    = link_event || (ending && in_packet && packet_type == PKT_JOBS);
 
+  logic lead_ready;
+  logic pair;
+
   always_comb begin
-    rxq_ready = !rst && !store_busy && state == PARSE_PACKET;
-    if (payload && in_packet && packet_type == PKT_GROUP && window_pending == 2'd2) rxq_ready = 1'b0;
-    if (job_complete && !push_ready) rxq_ready = 1'b0;
-    if (entry_gap && !gap_ready) rxq_ready = 1'b0;
+    lead_ready = !rst && !store_busy && state == PARSE_PACKET;
+    if (job_complete && !push_ready) lead_ready = 1'b0;
+    if (entry_gap && !gap_ready) lead_ready = 1'b0;
   end
 
-  wire take = rxq_valid && rxq_ready;
+  // Pair two sample words unless they end two CTU writes, because the CTU
+  // buffer takes one write of eight samples per cycle.
+  always_comb begin
+    lead_sample = payload && in_packet && word_count != 16'd0;
+    second_word = lead_sample ? (block_word == 3'd4 ? 3'd0 : block_word + 3'd1) : block_word;
+    pair = !second_pending && rxq_second && payload && in_packet && rxq_kind[1] == RXQ_PAYLOAD
+           && (packet_type == PKT_GROUP || (packet_type == PKT_CTU && !(lead_sample && block_word == 3'd3)));
+  end
+
+  assign rxq_ready = lead_ready && (second_pending || !rxq_second || pair);
+
+  wire take        = rxq_valid && lead_ready;
+  wire take_second = take && pair;
+
+  always_ff @(posedge clk) begin
+    if (rst)       second_pending <= 1'b0;
+    else if (take) second_pending <= !second_pending && rxq_second && !pair;
+  end
 
   // decode a job
   always_comb begin
     job_t decoded;
-    decoded = job_from_words({rxq_data, job_words[2], job_words[1], job_words[0]});
+    decoded = job_from_words({lead_data, job_words[2], job_words[1], job_words[0]});
     push_job             = '0;
     push_job.number      = decoded.number;
     push_job.x           = decoded.x[6:0];
@@ -179,8 +211,8 @@ module core_rx
   logic [15:0] event_start;
 
   always_comb begin
-    event_host_last = rxq_data[23:8];
-    event_received  = rxq_data[39:24];
+    event_host_last = lead_data[23:8];
+    event_received  = lead_data[39:24];
     event_start     = event_received;
     if (covered_valid && $signed(covered - event_received) > 0) event_start = covered;
     gap_valid = 1'b0;
@@ -331,7 +363,7 @@ module core_rx
         PARSE_PACKET: if (take) begin
           if (header) begin
             in_packet   <= 1'b1;
-            packet_type <= rxq_data[47:44];
+            packet_type <= lead_data[47:44];
             word_count  <= '0;
             dropped     <= 1'b0;
             job_word    <= '0;
@@ -339,21 +371,23 @@ module core_rx
             block_word  <= '0;
             if (in_packet) abort <= 1'b1;
           end else if (payload && in_packet) begin
-            word_count <= word_count + 16'd1;
-            if (word_count != 16'd0) block_word <= block_word == 3'd4 ? 3'd0 : block_word + 3'd1;
-            if (word_count != 16'd0 && block_word != 3'd4) block[block_word[1:0]] <= rxq_data;
+            word_count <= word_count + (take_second ? 16'd2 : 16'd1);
+            if (lead_sample && block_word != 3'd4) block[block_word[1:0]] <= lead_data;
+            if (take_second && second_word != 3'd4) block[second_word[1:0]] <= second_data;
+            if (take_second) block_word <= second_word == 3'd4 ? 3'd0 : second_word + 3'd1;
+            else             block_word <= second_word;
             case (packet_type)
               PKT_PICTURE: if (first_word) begin
-                next_width     <= rxq_data[15:0];
-                next_low_delay <= rxq_data[32];
+                next_width     <= lead_data[15:0];
+                next_low_delay <= lead_data[32];
               end
               PKT_CTU: if (first_word) begin
                 if (ctu[write_buffer].held) dropped <= 1'b1;
                 else begin
                   ctu[write_buffer]             <= '0;
                   ctu[write_buffer].held        <= 1'b1;
-                  ctu[write_buffer].column      <= rxq_data[7:0];
-                  ctu[write_buffer].row         <= rxq_data[15:8];
+                  ctu[write_buffer].column      <= lead_data[7:0];
+                  ctu[write_buffer].row         <= lead_data[15:8];
                   ctu[write_buffer].width       <= picture_width;
                   ctu[write_buffer].ring_offset <= {{row_base[1], 4'd0} + {1'b0, row_base[1], 3'd0},
                                                     {row_base[0], 4'd0} + {1'b0, row_base[0], 3'd0}};
@@ -365,22 +399,27 @@ module core_rx
               end
               // Drop a group sent while 18 are held, because it would overwrite live data.
               PKT_GROUP: if (first_word) begin
-                if (groups_received[rxq_data[0]] - groups_freed[rxq_data[0]] >= 16'(RING_SLOTS)) dropped <= 1'b1;
+                if (groups_received[lead_data[0]] - groups_freed[lead_data[0]] >= 16'(RING_SLOTS)) dropped <= 1'b1;
                 else begin
-                  groups_received[rxq_data[0]] <= groups_received[rxq_data[0]] + 16'd1;
+                  groups_received[lead_data[0]] <= groups_received[lead_data[0]] + 16'd1;
                   group_placing <= 1'b1;
+                  // A stream resuming mid-row sent no group below this one.
+                  if (groups_received == '0) begin
+                    row_freed     <= 9'(lead_data[15:8]);
+                    row_freed_row <= lead_data[23:16];
+                  end
                 end
-                group_list    <= rxq_data[0];
-                group_number  <= rxq_data[15:8];
-                group_row     <= rxq_data[23:16];
-                group_reduced <= MOD18[rxq_data[15:8]];
-                header_base   <= (!row_valid[rxq_data[0]] || rxq_data[23:16] != current_row[rxq_data[0]]
-                                  || rxq_data[15:8] <= last_group[rxq_data[0]])
-                                 ? next_slot[rxq_data[0]] : row_base[rxq_data[0]];
+                group_list    <= lead_data[0];
+                group_number  <= lead_data[15:8];
+                group_row     <= lead_data[23:16];
+                group_reduced <= MOD18[lead_data[15:8]];
+                header_base   <= (!row_valid[lead_data[0]] || lead_data[23:16] != current_row[lead_data[0]]
+                                  || lead_data[15:8] <= last_group[lead_data[0]])
+                                 ? next_slot[lead_data[0]] : row_base[lead_data[0]];
               end
               PKT_JOBS: begin
                 job_word <= job_word + 2'd1;
-                if (job_word != 2'd3) job_words[job_word] <= rxq_data;
+                if (job_word != 2'd3) job_words[job_word] <= lead_data;
                 if (job_complete) begin
                   packet_jobs <= packet_jobs + 7'd1;
                   if (packet_jobs == '0) first_number <= push_job.number;
@@ -423,7 +462,7 @@ module core_rx
               default: ;
             endcase
           end else if (link_event) begin
-            if (rxq_data[7:0] == CAUSE_LINK_UP) state <= PARSE_DRAIN;
+            if (lead_data[7:0] == CAUSE_LINK_UP) state <= PARSE_DRAIN;
           end
         end
 
@@ -486,6 +525,11 @@ module core_rx
     end
   end
 
+  // report a CTU or group sent without credit
+  assign credit_violation = take && first_word
+      && ((packet_type == PKT_CTU && ctu[write_buffer].held)
+          || (packet_type == PKT_GROUP && groups_received[lead_data[0]] - groups_freed[lead_data[0]] >= 16'(RING_SLOTS)));
+
   // remember the numbers seen through a core reset
   always_ff @(posedge clk) begin
     if (board_rst) begin
@@ -505,55 +549,52 @@ module core_rx
     end
   end
 
-  // write window words, two for some link words
-  always_ff @(posedge clk) begin
-    logic accept;
-    accept = take && payload && in_packet && packet_type == PKT_GROUP && word_count != 16'd0;
-    if (rst) window_pending <= '0;
-    else if (accept && (block_word == 3'd1 || block_word == 3'd3 || block_word == 3'd4))
-      window_pending <= 2'd2;
-    else if (accept)
-      window_pending <= 2'd1;
-    else if (window_pending != '0)
-      window_pending <= window_pending - 2'd1;
+  // Merge the words of this cycle with the block. A second word in position
+  // 0 starts the next block, so it stays out of the merged one.
+  always_comb begin
+    merged = {48'd0, block};
+    for (int k = 1; k < 5; k++)
+      if (take_second && second_word == 3'(k)) merged[k] = second_data;
+    for (int k = 0; k < 5; k++)
+      if (lead_sample && block_word == 3'(k)) merged[k] = lead_data;
+  end
 
-    if (window_pending != '0) window_first <= window_second;
-    if (accept) begin
-      case (block_word)
-        3'd0: window_first <= rxq_data[29:0];
-        3'd1: begin
-          window_first  <= {rxq_data[11:0], block[0][47:30]};
-          window_second <= rxq_data[41:12];
-        end
-        3'd2: window_first <= {rxq_data[23:0], block[1][47:42]};
-        3'd3: begin
-          window_first  <= {rxq_data[5:0], block[2][47:24]};
-          window_second <= rxq_data[35:6];
-        end
-        default: begin
-          window_first  <= {rxq_data[17:0], block[3][47:36]};
-          window_second <= rxq_data[47:18];
-        end
-      endcase
-    end
-    if (window_pending != '0) window_index <= window_index + 12'd1;
-    if (take && header) window_index <= '0;
+  // write a whole group row once its fifth word arrives
+  logic       row_done;
+  logic       row_write;
+  logic       row_list;
+
+  assign row_done = take && payload && in_packet && packet_type == PKT_GROUP
+                    && ((lead_sample && block_word == 3'd4) || (take_second && second_word == 3'd4));
+
+  always_ff @(posedge clk) begin
+    if (rst) row_write <= 1'b0;
+    else     row_write <= row_done && !dropped && 9'(window_row) < 9'(WINDOW_ROWS);
+    row_list    <= group_list;
+    win_wr_row  <= window_row;
+    win_wr_slot <= group_slot;
+    win_wr_data <= merged;
+    if (row_done && 9'(window_row) < 9'(WINDOW_ROWS)) window_row <= window_row + 8'd1;
+    if (take && header) window_row <= '0;
   end
 
   always_comb begin
     win_wr_valid = '0;
-    win_wr_valid[group_list] = window_pending != '0 && window_index < 12'(8 * WINDOW_ROWS) && !dropped;
-    win_wr_row  = 8'(window_index >> 3);
-    win_wr_word = 8'({group_slot, 3'd0}) + 8'(window_index[2:0]);
-    win_wr_data = window_first;
+    win_wr_valid[row_list] = row_write;
   end
 
   // write CTU rows, eight samples at a time
   always_ff @(posedge clk) begin
-    logic accept;
-    accept = take && payload && in_packet && packet_type == PKT_CTU && word_count != 16'd0 && !dropped;
+    logic       accept;
+    logic [2:0] write_at;
+    logic       write;
+    accept   = take && payload && in_packet && packet_type == PKT_CTU && !dropped;
+    write_at = take_second && (second_word == 3'd1 || second_word == 3'd3 || second_word == 3'd4)
+               ? second_word : block_word;
+    write    = accept && (write_at == 3'd1 || write_at == 3'd3 || write_at == 3'd4)
+               && (lead_sample || write_at == second_word && take_second);
     ctu_write_valid <= 1'b0;
-    if (accept && (block_word == 3'd1 || block_word == 3'd3 || block_word == 3'd4)) begin
+    if (write) begin
       ctu_write_valid <= ctu_index < 12'd2048;
       ctu_index       <= ctu_index + 12'd1;
     end
@@ -561,10 +602,10 @@ module core_rx
     ctu_write_buffer <= current_buffer;
     ctu_write_y      <= ctu_index[10:4];
     ctu_write_x8     <= ctu_index[3:0];
-    case (block_word)
-      3'd1:    ctu_write_data <= {rxq_data[31:0], block[0]};
-      3'd3:    ctu_write_data <= {rxq_data[15:0], block[2], block[1][47:32]};
-      default: ctu_write_data <= {rxq_data, block[3][47:16]};
+    case (write_at)
+      3'd1:    ctu_write_data <= {merged[1][31:0], merged[0]};
+      3'd3:    ctu_write_data <= {merged[3][15:0], merged[2], merged[1][47:32]};
+      default: ctu_write_data <= {merged[4], merged[3][47:16]};
     endcase
   end
 

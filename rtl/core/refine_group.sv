@@ -12,8 +12,8 @@ module refine_group
 
   input  logic                  win_wr_valid,
   input  logic [7:0]            win_wr_row,
-  input  logic [7:0]            win_wr_word,
-  input  logic [29:0]           win_wr_data,
+  input  logic [4:0]            win_wr_slot,
+  input  logic [7:0][29:0]      win_wr_data,
 
   input  logic                  cmd_valid,
   output logic                  cmd_ready,
@@ -291,7 +291,7 @@ module refine_group
 
   window_store window (
     .clk, .rst, .pic_width,
-    .wr_valid(win_wr_valid), .wr_row(win_wr_row), .wr_word(win_wr_word), .wr_data(win_wr_data),
+    .wr_valid(win_wr_valid), .wr_row(win_wr_row), .wr_slot(win_wr_slot), .wr_data(win_wr_data),
     .rd_valid(port_busy),
     .rd_x(exact_read ? ex_req_x : slot_x),
     .rd_row(exact_read ? ex_req_row : slot_row),

@@ -9,8 +9,8 @@ module window_store
 
   input  logic                     wr_valid,
   input  logic [7:0]               wr_row,
-  input  logic [7:0]               wr_word,
-  input  logic [29:0]              wr_data,
+  input  logic [4:0]               wr_slot,
+  input  logic [7:0][29:0]         wr_data,
 
   input  logic                     rd_valid,
   input  logic signed [12:0]       rd_x,
@@ -22,28 +22,30 @@ module window_store
 );
 
   // Register the write request
-  logic        write_valid;
-  logic [7:0]  write_row, write_word;
-  logic [29:0] write_data;
+  logic             write_valid;
+  logic [7:0]       write_row;
+  logic [4:0]       write_slot;
+  logic [7:0][29:0] write_data;
 
   always_ff @(posedge clk) begin
     if (rst) write_valid <= 1'b0;
     else     write_valid <= wr_valid;
     write_row  <= wr_row;
-    write_word <= wr_word;
+    write_slot <= wr_slot;
     write_data <= wr_data;
   end
 
-  // Decode the write bank and address
-  logic [63:0] write_enable;
-  logic [8:0]  write_address;
-  logic [29:0] write_word_data;
+  // Decode the row bank and address. A group row is the eight ring words of
+  // one slot, one in each word bank, so all eight banks are written together.
+  logic [7:0]       write_enable;
+  logic [8:0]       write_address;
+  logic [7:0][29:0] write_word_data;
 
   always_ff @(posedge clk) begin
     write_enable <= '0;
     if (write_valid && !rst)
-      write_enable[{write_row[2:0], write_word[2:0]}] <= 1'b1;
-    write_address   <= (9'(write_row[7:3]) << 4) + (9'(write_row[7:3]) << 1) + 9'(write_word[7:3]);
+      write_enable[write_row[2:0]] <= 1'b1;
+    write_address   <= (9'(write_row[7:3]) << 4) + (9'(write_row[7:3]) << 1) + 9'(write_slot);
     write_word_data <= write_data;
   end
 
@@ -274,7 +276,7 @@ module window_store
     for (genvar j = 0; j < 8; j++) begin : g_word_bank
       group_bank bank (
         .clk,
-        .wr_enable(write_enable[b*8 + j]), .wr_address(write_address), .wr_data(write_word_data),
+        .wr_enable(write_enable[b]), .wr_address(write_address), .wr_data(write_word_data[j]),
         .rd_address(bank_address[b][j]), .rd_data(bank_data[b][j])
       );
     end

@@ -57,6 +57,7 @@ struct Options {
   int link_up_ctu = -1;
   uint64_t commit_every = 0;
   bool verbose = false;
+  bool line_rate = false;
 };
 
 struct Expected {
@@ -308,7 +309,8 @@ std::map<int, Expected> read_expected(const std::string& path) {
 }
 
 // write a parameter set onto the packed port
-void put_bits(VlWide<6>& wide, int low, int count, uint32_t value) {
+template <std::size_t N>
+void put_bits(VlWide<N>& wide, int low, int count, uint32_t value) {
   for (int i = 0; i < count; ++i) {
     int bit = low + i;
     uint32_t& word = wide[bit / 32];
@@ -340,6 +342,7 @@ Options parse(int argc, char** argv) {
     else if (arg == "--link-up") options.link_up_ctu = std::stoi(value());
     else if (arg == "--commit-every") options.commit_every = std::stoull(value());
     else if (arg == "--verbose") options.verbose = true;
+    else if (arg == "--line-rate") options.line_rate = true;
     else if (arg[0] == '+') continue;
     else if (options.case_path.empty()) options.case_path = arg;
     else {
@@ -348,7 +351,7 @@ Options parse(int argc, char** argv) {
     }
   }
   if (options.case_path.empty()) {
-    std::fprintf(stderr, "usage: core_bench CASE [--exp FILE] [--seed N] [--rx-stall PCT] [--rec-stall PCT]\n");
+    std::fprintf(stderr, "usage: core_bench CASE [--exp FILE] [--seed N] [--rx-stall PCT] [--rec-stall PCT] [--line-rate]\n");
     std::exit(2);
   }
   if (options.expected_path.empty()) {
@@ -436,7 +439,12 @@ int main(int argc, char** argv) {
   uint64_t last_credit = cycle, credit_gap = 0, last_progress = cycle;
   int last_taken_job = -1;
   int commits = 0;
-  Entry current{};
+  Entry current{}, partner{};
+  bool paired = false;
+  std::deque<Entry> arrived;
+  int link_tokens = 0;
+  size_t most_arrived = 0;
+  uint64_t pairs_taken = 0;
   while (results < expected.size() && cycle - start < limit) {
     // reset the core alone, which also empties the receive queue
     if (options.core_reset && !reset_done && cycle - start == options.core_reset) {
@@ -448,10 +456,11 @@ int main(int argc, char** argv) {
       for (int i = 0; i < 16; ++i) tick();
       core->rst = 0;
       queue.clear();
+      arrived.clear();
       presented = false;
 
       // the receiver reports its job numbers once the queue restarts
-      queue.push_back({RXQ_EVENT, static_cast<uint64_t>(host.last_issued() & 0xFFFF) << 8 |
+      (options.line_rate ? arrived : queue).push_back({RXQ_EVENT, static_cast<uint64_t>(host.last_issued() & 0xFFFF) << 8 |
                                       static_cast<uint64_t>(last_taken_job & 0xFFFF) << 24});
       host.restart();
       std::printf("core_bench: host restarts at CTU %d\n", host.restart_ctu());
@@ -466,14 +475,44 @@ int main(int argc, char** argv) {
     }
 
     host.feed(queue);
-    if (!presented && !queue.empty() && percent(random) >= options.rx_stall) {
-      current = queue.front();
-      queue.pop_front();
+    // Move words over the link at 150 M words per second, five words every
+    // four core cycles, when the line rate is modelled. A lone word waits
+    // for its partner while more are on the way, as in the receiver.
+    std::deque<Entry>& source = options.line_rate ? arrived : queue;
+    if (options.line_rate) {
+      link_tokens = std::min(link_tokens + 5, 8);
+      while (link_tokens >= 4 && !queue.empty()) {
+        arrived.push_back(queue.front());
+        queue.pop_front();
+        link_tokens -= 4;
+      }
+      most_arrived = std::max(most_arrived, arrived.size());
+    }
+    bool waiting_partner = options.line_rate && source.size() == 1 && !queue.empty();
+
+    // present one or two words an entry, as the receiver pairs them
+    if (!presented && !source.empty() && !waiting_partner && percent(random) >= options.rx_stall) {
+      current = source.front();
+      source.pop_front();
+      paired = !source.empty() && percent(random) >= options.rx_stall;
+      if (paired) {
+        partner = source.front();
+        source.pop_front();
+      }
       presented = true;
     }
+    VlWide<3> words;
+    for (int i = 0; i < 3; ++i) words[i] = 0;
+    put_bits(words, 0, 32, static_cast<uint32_t>(current.data));
+    put_bits(words, 32, 16, static_cast<uint32_t>(current.data >> 32));
+    if (paired) {
+      put_bits(words, 48, 32, static_cast<uint32_t>(partner.data));
+      put_bits(words, 80, 16, static_cast<uint32_t>(partner.data >> 32));
+    }
     core->rxq_valid = presented;
-    core->rxq_kind = current.kind;
-    core->rxq_data = current.data;
+    core->rxq_kind = current.kind | (paired ? partner.kind : 0) << 2;
+    core->rxq_data = words;
+    core->rxq_second = paired;
     core->recq_ready = percent(random) >= options.rec_stall;
 
     core->clk = 0;
@@ -481,7 +520,7 @@ int main(int argc, char** argv) {
     bool taken = presented && core->rxq_ready;
     if (taken) ++words_taken;
     else if (presented) ++words_refused;
-    else if (queue.empty() && !host.done()) ++host_waiting;
+    else if (source.empty() && queue.empty() && !host.done()) ++host_waiting;
     bool record = core->recq_valid && core->recq_ready;
     uint8_t payload[18];
     for (int i = 0; i < 18; ++i) payload[i] = core->recq_payload[i / 4] >> (8 * (i % 4)) & 0xFF;
@@ -491,6 +530,9 @@ int main(int argc, char** argv) {
     ++cycle;
     if (taken && current.ctu_end >= 0) ctu_ended[current.ctu_end] = cycle;
     if (taken && current.last_job >= 0) last_taken_job = current.last_job;
+    if (taken && paired && partner.ctu_end >= 0) ctu_ended[partner.ctu_end] = cycle;
+    if (taken && paired && partner.last_job >= 0) last_taken_job = partner.last_job;
+    if (taken && paired) ++pairs_taken;
     if (taken || record) last_progress = cycle;
     if (cycle - last_progress > 500000) {
       std::printf("core_bench: no progress for 500000 cycles\n");
@@ -579,6 +621,17 @@ int main(int argc, char** argv) {
   std::printf("core_bench: receive queue: %" PRIu64 " entries taken, %" PRIu64 " cycles refused by the core, %" PRIu64
               " cycles with the host waiting for credit\n",
               words_taken, words_refused, host_waiting);
+  std::printf("core_bench: %" PRIu64 " link words taken, %" PRIu64 " entries of two\n", words_taken + pairs_taken,
+              pairs_taken);
+  // The receive queue holds 1,024 words and the link cannot be held back.
+  if (options.line_rate) {
+    std::printf("core_bench: receive queue held at most %zu words at line rate\n", most_arrived);
+    if (most_arrived > 1024) {
+      std::printf("FAIL receive queue overflow, %zu words\n", most_arrived);
+      ++failed;
+    }
+  }
+
   // credit records at least every 1,024 cycles while the queue is free
   std::printf("core_bench: longest gap between credit records %" PRIu64 " cycles\n", credit_gap);
   if (options.rec_stall == 0 && credit_gap > 1024) {

@@ -37,7 +37,8 @@ if [ ${#runs[@]} -eq 0 ]; then
   mapfile -t runs < <(ls tests/cases/*.case 2>/dev/null)
   scenario_case=tests/cases/picture_edges_rowchange.case
   for arguments in "--corrupt-group 4" "--corrupt-jobs 0" "--core-reset 60000" "--link-up 4" \
-                   "--commit-every 997" "--rx-stall 60 --rec-stall 60 --seed 7"; do
+                   "--commit-every 997" "--rx-stall 60 --rec-stall 60 --seed 7" \
+                   "--line-rate --rx-stall 0 --rec-stall 0"; do
     runs+=("$scenario_case $arguments")
   done
 fi
@@ -46,19 +47,22 @@ if [ ${#runs[@]} -eq 0 ]; then
   exit 1
 fi
 
+# CORE_BUILD moves the build folder
+build_root=${CORE_BUILD:-build/core}
+
 echo "core test: building the model library"
-make -s -C model BUILD="$PWD/build/core/model" "$PWD/build/core/model/libbcw_model.a"
+make -s -C model BUILD="$PWD/$build_root/model" "$PWD/$build_root/model/libbcw_model.a"
 
 # build once per window height
 build_bench() {
-  local rows=$1 build=build/core/$units-$1
+  local rows=$1 build=$build_root/$units-$1
   mkdir -p "$build"
   echo "core test: building the bench with $units units, window rows $rows"
   verilator --cc --exe --build -j 4 --assert -Wno-fatal -Wno-lint -Wno-style -DBCW_WINDOW_ROWS="$rows" \
     --top-module bcw_core -Mdir "$build" -o core_bench \
     -CFLAGS "-O2 -std=c++17 -I$PWD/model" \
     rtl/bcw_pkg.sv rtl/core/core_pkg.sv "${core_sources[@]}" "${unit_sources[@]}" rtl/core/bcw_core.sv \
-    tb/core/core_bench.cpp "$PWD/build/core/model/libbcw_model.a" > "$build/build.log" 2>&1 || {
+    tb/core/core_bench.cpp "$PWD/$build_root/model/libbcw_model.a" > "$build/build.log" 2>&1 || {
     tail -30 "$build/build.log"
     echo "core test: build failed"
     return 1
@@ -85,7 +89,7 @@ for run in "${runs[@]}"; do
     build_bench "$rows"
     built="$built $rows"
   fi
-  build=build/core/$units-$rows
+  build=$build_root/$units-$rows
   log="$build/$(basename "$case_file" .case)$(echo "$arguments" | tr -d ' -').log"
   echo "core test: $case_file $arguments"
   # shellcheck disable=SC2086

@@ -20,8 +20,9 @@ module refine_group_tb;
 
   logic [15:0]           pic_width = 16'(WIDTH);
   logic                  win_wr_valid = 1'b0;
-  logic [7:0]            win_wr_row = '0, win_wr_word = '0;
-  logic [29:0]           win_wr_data = '0;
+  logic [7:0]            win_wr_row = '0;
+  logic [4:0]            win_wr_slot = '0;
+  logic [7:0][29:0]      win_wr_data = '0;
   logic                  cmd_valid = 1'b0;
   logic                  cmd_ready;
   step_cmd_t             cmd = '0;
@@ -270,18 +271,18 @@ module refine_group_tb;
         for (int x = 0; x < 128; x++)
           original[b][y][x] = 10'($urandom);
     for (int row = 0; row < ROWS; row++)
-      for (int word = 0; word < 144; word++) begin
-        logic [29:0] data;
-        for (int s = 0; s < 3; s++) begin
+      for (int slot = 0; slot < 18; slot++) begin
+        logic [7:0][29:0] data;
+        for (int s = 0; s < 24; s++) begin
           int ring_column, x;
-          ring_column = 3 * word + s;
+          ring_column = 24 * slot + s;
           x = (ring_column - RING_OFFSET + 432) % 432;
-          data[10*s +: 10] = x < WIDTH ? 10'(sample(x, WINDOW_TOP + row)) : 10'($urandom);
+          data[s / 3][10*(s % 3) +: 10] = x < WIDTH ? 10'(sample(x, WINDOW_TOP + row)) : 10'($urandom);
         end
         @(negedge clk);
         win_wr_valid = 1'b1;
         win_wr_row = 8'(row);
-        win_wr_word = 8'(word);
+        win_wr_slot = 5'(slot);
         win_wr_data = data;
       end
     @(negedge clk);

@@ -9,8 +9,9 @@ module window_store_tb;
 
   logic [15:0]           pic_width = 16'd1920;
   logic                  wr_valid = 1'b0;
-  logic [7:0]            wr_row = '0, wr_word = '0;
-  logic [29:0]           wr_data = '0;
+  logic [7:0]            wr_row = '0;
+  logic [4:0]            wr_slot = '0;
+  logic [7:0][29:0]      wr_data = '0;
   logic                  rd_valid = 1'b0;
   logic signed [12:0]    rd_x = '0;
   logic [7:0]            rd_row = '0;
@@ -68,16 +69,16 @@ module window_store_tb;
 
   task automatic fill(int seed_offset);
     for (int row = 0; row < ROWS; row++)
-      for (int word = 0; word < 144; word++) begin
-        logic [29:0] data;
-        for (int s = 0; s < 3; s++) begin
-          data[10*s +: 10] = 10'($urandom);
-          ring[row][3*word + s] = data[10*s +: 10];
+      for (int slot = 0; slot < 18; slot++) begin
+        logic [7:0][29:0] data;
+        for (int s = 0; s < 24; s++) begin
+          data[s / 3][10*(s % 3) +: 10] = 10'($urandom);
+          ring[row][24*slot + s] = data[s / 3][10*(s % 3) +: 10];
         end
         @(negedge clk);
         wr_valid = 1'b1;
         wr_row   = 8'(row);
-        wr_word  = 8'(word);
+        wr_slot  = 5'(slot);
         wr_data  = data;
       end
     @(negedge clk);

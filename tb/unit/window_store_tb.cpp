@@ -68,29 +68,32 @@ class Bench {
     top->pic_width = static_cast<uint16_t>(width);
   }
 
-  // drive one word write for the next edge
-  void write_word(int row, int word, const int samples[3]) {
+  // drive one group row write for the next edge
+  void write_row(int row, int slot, const int samples[GROUP_COLUMNS]) {
     top->wr_valid = 1;
     top->wr_row = static_cast<uint8_t>(row);
-    top->wr_word = static_cast<uint8_t>(word);
-    top->wr_data = static_cast<uint32_t>(samples[0]) | static_cast<uint32_t>(samples[1]) << 10 |
-                   static_cast<uint32_t>(samples[2]) << 20;
-    for (int s = 0; s < 3; ++s) ring[row][3 * word + s] = samples[s];
+    top->wr_slot = static_cast<uint8_t>(slot);
+    for (int i = 0; i < 8; ++i) top->wr_data[i] = 0;
+    for (int s = 0; s < GROUP_COLUMNS; ++s) {
+      for (int bit = 0; bit < 10; ++bit) {
+        int at = 10 * s + bit;
+        if (samples[s] >> bit & 1) top->wr_data[at / 32] |= 1u << (at % 32);
+      }
+      ring[row][3 * (slot * 8) + s] = samples[s];
+    }
   }
 
-  // write one column group of every row into its ring slot
+  // write one column group of every row into its ring slot, a row per cycle
   void write_group(int group, int slot, bool with_reads, std::mt19937& random, int first_live, int last_live) {
     for (int row = 0; row < STORE_ROWS; ++row) {
-      for (int k = 0; k < 8; ++k) {
-        int samples[3];
-        for (int s = 0; s < 3; ++s) {
-          int column = GROUP_COLUMNS * group + 3 * k + s;
-          samples[s] = column < picture_width ? picture_sample(row, column) : static_cast<int>(random() % 1024);
-        }
-        write_word(row, slot * 8 + k, samples);
-        if (with_reads) read_random(random, first_live, last_live, "read during writes");
-        tick();
+      int samples[GROUP_COLUMNS];
+      for (int s = 0; s < GROUP_COLUMNS; ++s) {
+        int column = GROUP_COLUMNS * group + s;
+        samples[s] = column < picture_width ? picture_sample(row, column) : static_cast<int>(random() % 1024);
       }
+      write_row(row, slot, samples);
+      if (with_reads) read_random(random, first_live, last_live, "read during writes");
+      tick();
     }
   }
 

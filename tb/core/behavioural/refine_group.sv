@@ -10,8 +10,8 @@ module refine_group
   input  logic [15:0]             pic_width,
   input  logic                    win_wr_valid,
   input  logic [7:0]              win_wr_row,
-  input  logic [7:0]              win_wr_word,
-  input  logic [29:0]             win_wr_data,
+  input  logic [4:0]              win_wr_slot,
+  input  logic [7:0][29:0]        win_wr_data,
   input  logic                    cmd_valid,
   output logic                    cmd_ready,
   input  step_cmd_t               cmd,
@@ -48,7 +48,8 @@ module refine_group
 
   // stores
   always_ff @(posedge clk) begin
-    if (win_wr_valid) window[win_wr_row][win_wr_word] <= win_wr_data;
+    if (win_wr_valid)
+      for (int k = 0; k < 8; k++) window[win_wr_row][8 * int'(win_wr_slot) + k] <= win_wr_data[k];
     if (tgt_in_valid)
       for (int k = 0; k < 32; k++) target[tgt_in_tile][k] <= tgt_in_data[k];
   end
