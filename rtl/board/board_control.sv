@@ -52,6 +52,7 @@ module board_control
   input  logic [31:0]  count_jobs_received,
   input  logic [31:0]  count_port_busy,
   input  logic [31:0]  count_core_cycles,
+  input  logic         core_credit_violation,
   input  logic         recq_valid,
   output logic         recq_ready,
   input  logic [7:0]   recq_type,
@@ -281,6 +282,19 @@ module board_control
       started <= 1'b1;
   end
 
+  // Cross the core's credit violations on the board reset only, because a
+  // core reset clearing a set toggle would raise a false one.
+  logic credit_violation;
+
+  sync_pulse violation_crossing (
+    .source_clk        (core_clk),
+    .source_rst        (core_board_rst),
+    .source_pulse      (core_credit_violation),
+    .destination_clk   (control_clk),
+    .destination_rst   (control_rst),
+    .destination_pulse (credit_violation)
+  );
+
   // link status records
   logic        tx_status_valid;
   logic        tx_status_done;
@@ -298,6 +312,7 @@ module board_control
     .event_cause             (rx_event_cause),
     .event_last_good_job     (rx_event_last_job),
     .event_host_last_job     (rx_event_host_job),
+    .credit_violation        (credit_violation),
     .rx_aligned              (rx_status_sync[1]),
     .rx_framed               (rx_status_sync[2]),
     .rx_released             (released[RX] && started),
@@ -409,11 +424,12 @@ module board_control
     .counters    ({tx_results_flagged, tx_results_sent})
   );
 
-  // core counters, the cycle count restarting with the core
+  // Core counters. The core keeps its job and port counts through a core
+  // reset, and only the cycle count restarts with it.
   logic [2:0][31:0] core_totals;
   logic             core_counters_timed_out;
 
-  counter_snapshot #(.COUNT(3), .ACCUMULATE(3'b011)) core_counters (
+  counter_snapshot #(.COUNT(3), .ACCUMULATE(3'b000), .SURVIVE(3'b011)) core_counters (
     .control_clk (control_clk),
     .control_rst (control_rst),
     .hold        (hold[CORE]),

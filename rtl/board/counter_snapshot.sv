@@ -3,6 +3,7 @@
 module counter_snapshot #(
   parameter int       COUNT      = 1,
   parameter bit [COUNT-1:0] ACCUMULATE = '1,
+  parameter bit [COUNT-1:0] SURVIVE    = '0,
   parameter int       PERIOD     = 32,
   parameter int       TIMEOUT    = 1024
 ) (
@@ -63,16 +64,19 @@ module counter_snapshot #(
   );
 
   // A reset of the domain alone restarts its counters, so the total at
-  // that moment becomes the base that later samples are added to.
+  // that moment becomes the base that later samples are added to. Counters
+  // that the domain keeps through its reset are left as they are.
   always_ff @(posedge control_clk) begin
     if (control_rst) begin
       totals <= '0;
       base   <= '0;
     end else if (hold) begin
       for (int index = 0; index < COUNT; index++) begin
-        base[index] <= ACCUMULATE[index] ? totals[index] : 32'd0;
-        if (!ACCUMULATE[index])
-          totals[index] <= '0;
+        if (!SURVIVE[index]) begin
+          base[index] <= ACCUMULATE[index] ? totals[index] : 32'd0;
+          if (!ACCUMULATE[index])
+            totals[index] <= '0;
+        end
       end
     end else if (done) begin
       for (int index = 0; index < COUNT; index++)

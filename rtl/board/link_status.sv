@@ -11,6 +11,7 @@ module link_status
   input  logic [7:0]  event_cause,
   input  logic [15:0] event_last_good_job,
   input  logic [15:0] event_host_last_job,
+  input  logic        credit_violation,
   input  logic        rx_aligned,
   input  logic        rx_framed,
   input  logic        rx_released,
@@ -57,7 +58,7 @@ module link_status
 
   assign retrain_set = (event_valid && (event_cause == CAUSE_CLOCK_LOST || event_cause == CAUSE_FRAMING_LOST ||
                                         event_cause == CAUSE_CRC_ERROR))
-                    || rx_released || retrain_request;
+                    || credit_violation || rx_released || retrain_request;
 
   always_ff @(posedge control_clk) begin
     if (control_rst) begin
@@ -90,6 +91,19 @@ module link_status
   logic [3:0]      push_entry;
   logic            pop;
 
+  // Keep a credit violation until it is queued. It is reported as a framing
+  // loss, because the host must retrain before it sends again.
+  logic violation_pending;
+
+  always_ff @(posedge control_clk) begin
+    if (control_rst)
+      violation_pending <= 1'b0;
+    else if (credit_violation)
+      violation_pending <= 1'b1;
+    else if (!event_valid && queue_count != 3'd4)
+      violation_pending <= 1'b0;
+  end
+
   // keep a register bus request until it is queued
   logic retrain_asked;
 
@@ -98,7 +112,7 @@ module link_status
       retrain_asked <= 1'b0;
     else if (retrain_request)
       retrain_asked <= 1'b1;
-    else if (!event_valid && queue_count != 3'd4)
+    else if (!event_valid && !violation_pending && queue_count != 3'd4)
       retrain_asked <= 1'b0;
   end
 
@@ -107,6 +121,8 @@ module link_status
     push_entry = {1'b0, event_cause[2:0]};
     if (event_valid)
       push_entry = {1'b0, event_cause[2:0]};
+    else if (violation_pending)
+      push_entry = {1'b0, CAUSE_FRAMING_LOST[2:0]};
     else if (retrain_asked)
       push_entry = {1'b1, CAUSE_RETRAIN[2:0]};
     else if (rx_released)

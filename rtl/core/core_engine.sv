@@ -536,25 +536,77 @@ module core_engine
     if (rst) begin
       cmd_push           <= '0;
       exact_push         <= 1'b0;
-      page_request_valid <= '0;
       page_release_valid <= '0;
       outcome_valid      <= 1'b0;
       context_free_valid <= 1'b0;
     end else begin
       cmd_push           <= cmd_push_now;
       exact_push         <= exact_push_now;
-      page_request_valid <= page_request_valid_now;
       page_release_valid <= page_release_valid_now;
       outcome_valid      <= outcome_valid_now;
       context_free_valid <= context_free_valid_now;
     end
     cmd_next               <= cmd_next_now;
     exact_next             <= exact_next_now;
-    page_request           <= page_request_now;
     page_release           <= page_release_now;
     page_release_size_log2 <= page_release_size_log2_now;
     outcome                <= outcome_now;
     context_free           <= context_free_now;
+  end
+
+  // Grant pages in job order. Context numbers run round a ring in creation
+  // order, so the oldest context waiting in a group is the first one at or
+  // after the next number to be handed out. One request per group is with
+  // the allocator at a time, and a request waits here until then.
+  logic [1:0][CONTEXTS-1:0] page_waiting;
+  logic [CONTEXTS-1:0][2:0] page_size;
+  logic [4:0]               ring_start;
+  logic [1:0]               page_outstanding;
+  logic [1:0]               oldest_valid;
+  logic [1:0][4:0]          oldest;
+  logic [1:0]               page_issue;
+
+  always_comb begin
+    for (int group = 0; group < 2; group++) begin
+      page_issue[group] = oldest_valid[group] && !page_outstanding[group] && page_waiting[group][oldest[group]];
+    end
+    if (page_issue[0]) page_issue[1] = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      page_waiting       <= '0;
+      page_outstanding   <= '0;
+      oldest_valid       <= '0;
+      ring_start         <= '0;
+      page_request_valid <= '0;
+    end else begin
+      if (new_valid && new_ready) ring_start <= new_context + 5'd1;
+
+      // find the oldest waiting context of each group
+      for (int group = 0; group < 2; group++) begin
+        logic [CONTEXTS-1:0] rotated;
+        rotated = (page_waiting[group] >> ring_start) | (page_waiting[group] << (6'd32 - 6'(ring_start)));
+        oldest_valid[group] <= rotated != '0;
+        oldest[group]       <= ring_start;
+        for (int rank = CONTEXTS - 1; rank >= 0; rank--)
+          if (rotated[rank]) oldest[group] <= ring_start + 5'(rank);
+      end
+
+      // hand the oldest to the allocator
+      page_request_valid <= page_issue;
+      for (int group = 0; group < 2; group++) begin
+        if (page_issue[group]) begin
+          page_waiting[group][oldest[group]] <= 1'b0;
+          page_outstanding[group]            <= 1'b1;
+        end
+        if (grant_valid[group] && grant_ready[group]) page_outstanding[group] <= 1'b0;
+        if (page_request_valid_now[group]) page_waiting[group][page_request_now.context_id] <= 1'b1;
+      end
+    end
+    if (page_request_valid_now != '0) page_size[page_request_now.context_id] <= page_request_now.size_log2;
+    page_request.context_id <= page_issue[0] ? oldest[0] : oldest[1];
+    page_request.size_log2  <= page_size[page_issue[0] ? oldest[0] : oldest[1]];
   end
 
   logic [2:0] size_log2;

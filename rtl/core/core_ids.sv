@@ -1,7 +1,8 @@
 // Pool of free identifiers
 
 module core_ids #(
-  parameter int COUNT = 32
+  parameter int COUNT    = 32,
+  parameter bit IN_ORDER = 1'b0
 ) (
   input  logic                     clk,
   input  logic                     rst,
@@ -14,48 +15,79 @@ module core_ids #(
 
   localparam int BITS = $clog2(COUNT);
 
-  // Hand out never-used identifiers first, then returned ones in order, so
-  // that no reset loop is needed. The output is a register for timing.
-  logic [BITS:0] fresh;
-  logic          returned_valid;
-  logic          returned_pop;
-  logic [BITS-1:0] returned_id;
-  logic          refill;
-  logic          returned_space;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [BITS:0] returned_count;
-  /* verilator lint_on UNUSEDSIGNAL */
+  // In order, identifiers are handed out round the ring and one still in use
+  // holds the ring up, so that ring order is creation order. COUNT must be a
+  // power of two.
+  if (IN_ORDER) begin : g_ring
+    logic [COUNT-1:0] busy;
+    logic [BITS-1:0]  pointer;
 
-  core_fifo #(.WIDTH(BITS), .DEPTH(COUNT)) returned (
-    .clk, .rst,
-    .in_valid(give_valid), .in_ready(returned_space), .in_data(give_id),
-    .out_valid(returned_valid), .out_ready(returned_pop), .out_data(returned_id),
-    .count(returned_count)
-  );
-
-  assign refill       = !available || take;
-  assign returned_pop = refill && fresh == (BITS + 1)'(COUNT) && returned_valid;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      fresh     <= '0;
-      available <= 1'b0;
-    end else if (refill) begin
-      if (fresh != (BITS + 1)'(COUNT)) begin
-        id        <= fresh[BITS-1:0];
-        fresh     <= fresh + 1'b1;
-        available <= 1'b1;
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        busy    <= '0;
+        pointer <= '0;
       end else begin
-        id        <= returned_id;
-        available <= returned_valid;
+        if (take) begin
+          busy[pointer] <= 1'b1;
+          pointer       <= pointer + 1'b1;
+        end
+        if (give_valid) busy[give_id] <= 1'b0;
       end
     end
-  end
+
+    assign available = !rst && !busy[pointer];
+    assign id        = pointer;
 
 `ifndef SYNTHESIS
-  always_ff @(posedge clk) begin
-    if (!rst) assert (!give_valid || returned_space) else $error("core_ids: more identifiers returned than taken");
-  end
+    always_ff @(posedge clk) begin
+      if (!rst) assert (!give_valid || busy[give_id]) else $error("core_ids: identifier returned twice");
+    end
 `endif
+  end else begin : g_pool
+
+    // Hand out never-used identifiers first, then returned ones in order, so
+    // that no reset loop is needed. The output is a register for timing.
+    logic [BITS:0] fresh;
+    logic          returned_valid;
+    logic          returned_pop;
+    logic [BITS-1:0] returned_id;
+    logic          refill;
+    logic          returned_space;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [BITS:0] returned_count;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    core_fifo #(.WIDTH(BITS), .DEPTH(COUNT)) returned (
+      .clk, .rst,
+      .in_valid(give_valid), .in_ready(returned_space), .in_data(give_id),
+      .out_valid(returned_valid), .out_ready(returned_pop), .out_data(returned_id),
+      .count(returned_count)
+    );
+
+    assign refill       = !available || take;
+    assign returned_pop = refill && fresh == (BITS + 1)'(COUNT) && returned_valid;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        fresh     <= '0;
+        available <= 1'b0;
+      end else if (refill) begin
+        if (fresh != (BITS + 1)'(COUNT)) begin
+          id        <= fresh[BITS-1:0];
+          fresh     <= fresh + 1'b1;
+          available <= 1'b1;
+        end else begin
+          id        <= returned_id;
+          available <= returned_valid;
+        end
+      end
+    end
+
+`ifndef SYNTHESIS
+    always_ff @(posedge clk) begin
+      if (!rst) assert (!give_valid || returned_space) else $error("core_ids: more identifiers returned than taken");
+    end
+`endif
+  end
 
 endmodule

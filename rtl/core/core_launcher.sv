@@ -109,7 +109,8 @@ module core_launcher
     .give_valid(job_free_valid), .give_id(job_free)
   );
 
-  core_ids #(.COUNT(CONTEXTS)) context_ids (
+  // Contexts are numbered in ring order, which the page grants follow.
+  core_ids #(.COUNT(CONTEXTS), .IN_ORDER(1'b1)) context_ids (
     .clk, .rst, .take(new_valid && new_ready), .available(free_context_found), .id(free_context),
     .give_valid(context_free_valid), .give_id(context_free)
   );

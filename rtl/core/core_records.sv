@@ -92,7 +92,31 @@ module core_records
   logic        credit_due;
   logic        credit_changed;
   logic        credit_sent_ever;
+  logic        credit_hold;
+  logic [7:0]  hold_epoch;
+  logic        gap_pending;
+  logic        credit_blocked;
 
+  // After a core reset no credit record is sent until the new epoch starts,
+  // because the totals restart from zero and the host must retrain first.
+  // The reset at power-up is let through, so that the records of the first
+  // epoch go out as before.
+  logic was_running;
+
+  initial was_running = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst) was_running <= 1'b1;
+    if (rst) credit_hold <= was_running;
+    else if (epoch != hold_epoch) credit_hold <= 1'b0;
+    if (rst) hold_epoch <= epoch;
+  end
+
+  // While lost jobs are being reported, a credit record repeats the last
+  // totals sent, so no credit frees a CTU ahead of those results. A new
+  // epoch waits for them altogether.
+  assign gap_pending    = gap_waiting || gap_active;
+  assign credit_blocked = credit_hold || (gap_pending && (!credit_sent_ever || sent_epoch != epoch));
 
   // choose the next record
   logic          load;
@@ -105,8 +129,8 @@ module core_records
   result_entry_t chosen;
 
   assign load        = !rst && (!out_full || recq_ready);
-  assign pick_credit = load && (credit_due || (credit_changed
-                       && !flush_valid && !gap_waiting && !flag_valid && !result_waiting));
+  assign pick_credit = load && !credit_blocked && (credit_due || (credit_changed
+                       && !flush_valid && !gap_pending && !flag_valid && !result_waiting));
   assign pick_flush  = load && !pick_credit && flush_valid;
   assign pick_gap    = load && !pick_credit && !pick_flush && gap_waiting;
   assign pick_flag   = load && !pick_credit && !pick_flush && !pick_gap && flag_valid;
@@ -115,7 +139,7 @@ module core_records
   // Compare the totals one cycle late for timing. The flag is cleared when a
   // record is taken, so an unchanged total is not sent twice.
   always_ff @(posedge clk) begin
-    if (rst || pick_credit) credit_changed <= 1'b0;
+    if (rst || (pick_credit && !gap_pending)) credit_changed <= 1'b0;
     else credit_changed <= !credit_sent_ever || sent_totals != {jobs_received, ctus_freed, groups_freed}
                            || sent_epoch != epoch;
   end
@@ -170,16 +194,18 @@ module core_records
       credit_age <= credit_due ? credit_age : credit_age + 10'd1;
       credit_due <= credit_due || credit_age == 10'(CREDIT_PERIOD - 1);
       if (pick_credit) begin
-        credit_age       <= '0;
-        credit_due       <= 1'b0;
-        credit_sent_ever <= 1'b1;
+        credit_age <= '0;
+        credit_due <= 1'b0;
       end
+      if (pick_credit && !gap_pending) credit_sent_ever <= 1'b1;
     end
     if (load) begin
       out_credit <= pick_credit;
       out_entry  <= chosen;
     end
-    if (pick_credit) begin
+    if (pick_credit && gap_pending) begin
+      recq_payload <= {72'd0, sent_epoch, sent_totals};
+    end else if (pick_credit) begin
       sent_totals <= {jobs_received, ctus_freed, groups_freed};
       sent_epoch  <= epoch;
       recq_payload <= {72'd0, epoch, jobs_received, ctus_freed, groups_freed[1], groups_freed[0]};

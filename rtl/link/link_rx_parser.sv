@@ -40,6 +40,8 @@ module link_rx_parser #(
   logic [1:0]  record_word;
   logic [15:0] record_job;
   logic        header_written;
+  logic [15:0] expected_sequence;
+  logic        sequence_ok;
   logic        dropping;
   logic        room_data;
   logic        room_control;
@@ -136,7 +138,8 @@ module link_rx_parser #(
     word_clock_lost <= clock_lost;
   end
 
-  assign crc_good = word[47:32] == 16'd0 && word[31:0] == ~crc;
+  assign crc_good    = word[47:32] == 16'd0 && word[31:0] == ~crc;
+  assign sequence_ok = word[31:16] == expected_sequence;
 
   // parse and write
   always_ff @(posedge clk) begin
@@ -157,6 +160,7 @@ module link_rx_parser #(
       record_job     <= '0;
       header_written <= 1'b0;
       dropping       <= 1'b0;
+      expected_sequence <= '0;
     end else if (word_flush) begin
       // close a packet cut short
       if (state != IDLE && state != HALTED && header_written) begin
@@ -167,12 +171,19 @@ module link_rx_parser #(
       crc         <= '1;
       raise_cause <= word_clock_lost ? CAUSE_CLOCK_LOST : CAUSE_FRAMING_LOST;
     end else if (word_link_up) begin
-      raise_cause <= CAUSE_LINK_UP;
+      raise_cause       <= CAUSE_LINK_UP;
+      expected_sequence <= '0;
     end else if (word_valid) begin
       case (state)
         IDLE: begin
           if (!word_zero) begin
-            if (word_header_ok) begin
+            // A skipped sequence number means a whole packet was lost, so
+            // it is reported and handled as a CRC error.
+            if (word_header_ok && !sequence_ok) begin
+              raise_cause <= CAUSE_CRC_ERROR;
+              state       <= HALTED;
+            end else if (word_header_ok) begin
+              expected_sequence <= expected_sequence + 16'd1;
               parse_valid    <= room_data;
               parse_kind     <= RXQ_HEADER;
               header_written <= room_data;
@@ -205,10 +216,14 @@ module link_rx_parser #(
           parse_kind  <= RXQ_END;
           parse_good  <= crc_good && !dropping;
           job_intact  <= crc_good && !dropping && packet_type == PKT_JOBS;
-          if (!crc_good || dropping)
+          crc         <= '1;
+          state       <= IDLE;
+
+          // drop every packet after a bad one until the next training
+          if (!crc_good || dropping) begin
             raise_cause <= CAUSE_CRC_ERROR;
-          crc   <= '1;
-          state <= IDLE;
+            state       <= HALTED;
+          end
         end
 
         default: ;

@@ -218,14 +218,19 @@ module board_tb;
   int          param_unstable = 0;
   logic        param_valid_previous = 1'b0;
 
+  // The core keeps its job and port counts through a core reset, as the
+  // real core does, and restarts only the cycle count.
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
-      jobs_counter  <= '0;
-      busy_counter  <= '0;
       cycle_counter <= '0;
     end else begin
       cycle_counter <= cycle_counter + 1;
-      busy_counter  <= busy_counter + {31'd0, cycle_counter[0]};
+    end
+    if (core_board_rst) begin
+      jobs_counter <= '0;
+      busy_counter <= '0;
+    end else if (!core_rst) begin
+      busy_counter <= busy_counter + {31'd0, cycle_counter[0]};
       if (jobs_to_add > 0) begin
         jobs_counter <= jobs_counter + 1;
         jobs_to_add  <= jobs_to_add - 1;

@@ -139,7 +139,7 @@ module link_rx_tb #(
   } send_t;
 
   typedef enum int {HOST_TRAINING, HOST_FRAMED} host_mode_t;
-  typedef enum int {RX_HUNT, RX_CHECK, RX_FRAMED, RX_LOST} receiver_t;
+  typedef enum int {RX_HUNT, RX_CHECK, RX_FRAMED, RX_HALTED, RX_LOST} receiver_t;
 
   send_t       pending [$];
   host_mode_t  host_mode = HOST_TRAINING;
@@ -201,8 +201,8 @@ module link_rx_tb #(
       if (drop_marker) begin
         drop_marker = 1'b0;
         word        = '0;
-        if (receiver == RX_FRAMED) begin
-          if (in_packet) expect_entry(RXQ_END, 48'd0);
+        if (receiver == RX_FRAMED || receiver == RX_HALTED) begin
+          if (in_packet && receiver == RX_FRAMED) expect_entry(RXQ_END, 48'd0);
           expect_event(CAUSE_FRAMING_LOST, 1'b1);
         end
         receiver = RX_LOST;
@@ -214,7 +214,7 @@ module link_rx_tb #(
           receiver            = RX_FRAMED;
           expected_marker_job = issued_job;
           expect_event(CAUSE_LINK_UP, 1'b1);
-        end else if (receiver == RX_FRAMED) begin
+        end else if (receiver == RX_FRAMED || receiver == RX_HALTED) begin
           expected_marker_job = issued_job;
         end
       end
@@ -233,7 +233,11 @@ module link_rx_tb #(
             expect_entry(RXQ_END, {47'd0, item.good});
             in_packet = 1'b0;
             if (item.good && item.jobs) expected_last_good = item.last_job;
-            if (!item.good) expect_event(CAUSE_CRC_ERROR, 1'b1);
+            // the receiver drops every packet after a bad one until training
+            if (!item.good) begin
+              expect_event(CAUSE_CRC_ERROR, 1'b1);
+              receiver = RX_HALTED;
+            end
           end
         endcase
       end
@@ -323,8 +327,10 @@ module link_rx_tb #(
 
   task automatic retrain_host();
     pending.delete();
-    in_packet      = 1'b0;
-    training_words = 0;
+    in_packet       = 1'b0;
+    training_words  = 0;
+    sequence_number = '0;
+    if (receiver == RX_HALTED) expect_event(CAUSE_FRAMING_LOST, 1'b1);
     host_mode      = HOST_TRAINING;
     receiver       = RX_LOST;
   endtask
@@ -603,6 +609,8 @@ module link_rx_tb #(
     wait_sent();
     finish_scenario("CRC error");
     check(last_job == issued_job - 16'd2, $sformatf("last intact job %h skips the bad packet", last_job));
+    retrain_host();
+    wait_framed("relock after CRC error");
 
     $display("-- lane delay load during traffic");
     send_mix(2);
@@ -627,6 +635,7 @@ module link_rx_tb #(
       foreach (payload[i]) expected.push_back('{RXQ_PAYLOAD, payload[i], 1'b1, 1'b0, 1'b0});
       expect_entry(RXQ_END, 48'd0);
       expect_event(CAUSE_CRC_ERROR, 1'b1);
+      receiver = RX_HALTED;
     end
     stall_core = 1'b0;
     #(4000 * UNIT);
