@@ -38,8 +38,16 @@ def main():
         lines.append(line.rstrip("\n"))
     status = process.wait()
 
-    # every failure line must belong to a listed miss
+    # every failure line must belong to a listed miss, and so must the
+    # error lines of the log that a failure line points to
     failures = [l for l in lines if re.search(r"\bFAIL\b|ERROR", l) and not re.search(r"\b0 failed\b", l)]
+    for line in list(failures):
+        match = re.search(r"\blog (\S+?)\)?$", line)
+        if match:
+            try:
+                failures += [f"{match.group(1)}: {l.rstrip()}" for l in open(match.group(1)) if "ERROR" in l]
+            except OSError:
+                failures.append(f"unreadable log {match.group(1)}")
     unexplained = [l for l in failures if not any(entries[n][0].search(l) for n in names)]
     seen = {n for n in names if any(entries[n][0].search(l) for l in failures)}
     if status == 0 and not seen:
