@@ -43,7 +43,7 @@ The reads are the cost of the 8 by 11 read. With the plan's mover and build read
 | 3 | load and select controls registered and copied per list | 26,337 | 25,983 | 112 | 108.0 |
 | 4 | hierarchy kept in synthesis | 27,226 | 27,478 | 112 | 109.5 |
 | 5 | registered multipliers | 26,440 | 23,167 | 112 | 146.7 |
-| 6 | filters kept whole | RESULT6_LUT | RESULT6_FF | 112 | RESULT6_FMAX |
+| 6 | filters kept whole | | | 112 | not routed |
 
 All runs used seed 1.
 
@@ -68,7 +68,7 @@ routing   5.08  ...g_column[0].u_filter.coefficient_four[0] (56,35) -> (109,34)
 setup     0.04  ...g_column[3].u_filter.u_three.u_multiplier.B1
 ```
 
-Version 6 keeps every filter whole, so each decodes its own coefficients next to its multipliers.
+Version 6 kept every filter whole, so that each decodes its own coefficients next to its multipliers. Its placement estimate was no better than version 5's (109.6 against 109.0 MHz) and routing had not converged after an hour, with a few hundred congested arcs left, so the run was stopped and the change taken back. Version 5 is the committed one. A registered coefficient per filter, fed from the existing register copies, is the next thing to try.
 
 ## LUTs
 
