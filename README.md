@@ -20,7 +20,31 @@ The design is described in three documents:
 
 ## Status
 
-STATUS_TABLE
+Figures below come from the run records in `runs/`, made on the tree of
+commit COMMIT_REF or its parents as each record says. Met means shown by a
+run; open means missed, unchecked or not built, with the reason in the known
+issues.
+
+| Requirement | State | Evidence |
+|---|---|---|
+| Search algorithm, bit-exact against the model | met in simulation | Core bench: every result of 12 cases and 8 scenarios matches; 113,517 jobs of 8 full 1080p cases match (runs/rate-intake.md) |
+| Top-level testbench against the model, with skew, drift, stalls, errors and resets | partly met | 18 of 23 pass at the full link rate, the other five miss only the 500 µs limit (runs/top-regression-1.md) |
+| Random access at 1080p60 | open | 2.25M cycles per picture against 2.0M for 16 by 16 CUs (runs/rate-intake.md) |
+| Low delay at 1080p30 | open | 3.86M (16 by 16) and 4.01M (64 by 4) against 4.0M (runs/rate-intake.md) |
+| Results within 500 µs of a CTU's last job | open | 253 µs random access 16 by 16, 525.6 µs low delay mixed (runs/rate-intake.md) |
+| Flag, relock and resume within 2 ms after a link loss | met in simulation | Top-level scenarios `clock_stop`, `clock_stop_jobs`, `lost_jobs`, `crc_group`, `lost_status` |
+| Each domain reset alone, with an access in the first cycle after | met in simulation except as listed | Board bench (197 checks) and top-level scenarios `reset_receive`, `reset_transmit`, `reset_core` |
+| 50,700 LUTs | open | 126,308 LUTs synthesized (runs/synth-full-2.md) |
+| Fit on the LFE5U-85F, every clock met | open | The design does not fit (171% of logic cells at packing, runs/pnr-full-1.md); the board level with a core stand-in meets every clock on four seeds (runs/pnr-board-standin.md) |
+| Hold | open | Not analysed by nextpnr-ecp5; `tools/hold_check.py` reports unchecked |
+| Every port with its pin and I/O standard | met | `tools/check_constraints.py` against the Trellis database; pins in doc/pins.rst |
+| Clock crossings listed, synchronized and bounded | met for the board level | `tools/cdc_check.py` and `tools/cdc_report.py` (runs/pnr-board-standin.md); not run on the whole design |
+| Fallback image in the flash | built, not booted | `tools/flash_image.sh` and `tools/check_flash.py`; no hardware here |
+| Protocol models | met | `make model`: two Murphi models pass, six counterexamples became specification rules |
+| 90% RTL line coverage | met | 96.4% of 3,100 lines over the top-level regression (runs/top-regression-1.md) |
+| Four-state run after reset | ICARUS_STATE | ICARUS_EVIDENCE |
+| Netlist smoke test | open | Too slow here (see the known issues) |
+| Second release, plus or minus 40 rows | built | Every bench also builds with 224 window rows; the `window_edges_224` case runs |
 
 ## Building and testing
 
@@ -59,4 +83,84 @@ Long cases for the rate runs are generated with
 
 ## Known issues
 
-KNOWN_ISSUES
+Each entry is a missed target, a failing or unrun check, or a part not
+built, with its reason. Entries 1 and 2 are also in `tests/known_misses.txt`,
+from which CI reports them as expected failures (XFAIL) while still running
+the checks; an entry that starts to pass there fails CI until it is removed.
+
+1. **The design does not fit the device, and it is 2.5 times the LUT
+   target.** Synthesis gives 126,308 LUTs (carry cells counted twice) and
+   108,846 flip-flops, 151% and 130% of the LFE5U-85F, against the
+   requirements' 50,700 LUTs (runs/synth-full-2.md). One refinement group
+   alone is 50,466 LUTs: five cost sections 18,075 (about 87 LUTs a lane),
+   the window store's alignment network 12,981 and the bilinear stage 10,298
+   (runs/ooc-refine-group.md). The exact evaluator is 26,440
+   (runs/ooc-exact-eval.md) and core control about 12,000. Known savings
+   (weighting once per filter grid point, four-way selects from LUT4 and
+   PFUMX, `-nowidelut` in the sections) come to about 9,000 per group and do
+   not close the gap. Fitting needs a smaller architecture (fewer candidate
+   lanes per cycle or a cheaper fetch), which needs a new review; halving
+   the lanes would fit but would miss the random-access rate instead.
+2. **No whole-design place and route exists.** The packed design needs 171%
+   of the logic cells and the placer does not converge (runs/pnr-full-1.md),
+   so no clock of the whole image is met or measured, and no bitstream of
+   the whole design is packed. The board level with a core stand-in meets
+   every clock on four seeds (runs/pnr-board-standin.md).
+3. **Core timing is far from 120 MHz.** One refinement group routed alone
+   reaches 58.8 MHz, limited by sequencer control nets that cross the die
+   (runs/ooc-refine-group-route.md). The window store alone reaches 149.0 MHz
+   and the exact evaluator 146.7 MHz, both below their 160 MHz
+   out-of-context aim (runs/rate-intake.md, runs/ooc-exact-eval.md). The
+   whole-design synthesis flattens the hierarchy, which undoes the
+   `keep_hierarchy` copies that the exact evaluator relies on.
+4. **Hold is not checked.** nextpnr-ecp5 has no hold analysis, and its
+   delay data are not bounds, so `tools/hold_check.py` always reports
+   unchecked and the release flow fails on it (doc/timing.rst, section
+   Hold).
+5. **Random access at 1080p60 is missed by 12 to 16%.** The core takes
+   2.25M cycles per picture for 16 by 16 CUs and 2.32M for 64 by 4 against
+   2.0M, with the window read ports busy 90 to 92% (runs/rate-intake.md). The
+   exact evaluator's 8-row by 11-column reads take 36 reads per 16 by 16 CU
+   and 54 per 64 by 4 CU against the plan's 18 (review row S4). Low delay
+   with 64 by 4 CUs takes 4.01M cycles against 4.0M.
+6. **The 500 µs result limit is missed on heavy CTUs.** Low delay with mixed
+   CUs waits up to 525.6 µs at line rate (runs/rate-intake.md), and the
+   top-level cases `crossfade_ld` (503.7 µs), `window_edges` and
+   `window_edges_224` (up to about 1,000 µs; CTUs with seven 128 by 128 CUs,
+   above the rated load) fail on it. They stay in the regression as listed
+   misses.
+7. **The four-state run and the netlist smoke test.** ICARUS_ISSUE The
+   netlist smoke test builds (about 40 minutes) but simulates at about
+   0.8 µs per second and reached link up without a job, so it is not in CI
+   and has no result.
+8. **Rates are shown at core level, not at the top level.** The full 1080p
+   runs drive the core bench at line rate (`--line-rate`); the top-level
+   bench simulates about 100 µs per second, too slow for full pictures.
+9. **Pictures narrower than 11 columns are not supported.** The window
+   store cannot clamp both picture edges inside one 11-column block, and the
+   unit bench's 8-column case fails (listed miss `narrow-picture`).
+10. **Hardware-only checks were not run.** Booting the fallback image from
+    flash, the LVDS eye, and the DELAYF, ECLKSYNCB and CLKDIVF sequences
+    cannot be run here. The IDDRX2F and ODDRX2F figures in doc/timing.rst
+    are the example values of a Lattice technical note, marked as assumed.
+    The installed ecpmulti requires `--address` with `--golden`, so the
+    flash image carries a spare copy of the fallback image at 0x800000.
+11. **Protocol weaknesses found and not fixed.** A result record lost to a
+    bit error on the result link is detected by the host but never sent
+    again. The core learns of a forwarded-clock loss only when the clock
+    returns (the control domain reports it at once). Counts made in the last
+    0.7 µs before a domain reset are lost, and a transmit reset within two
+    word clocks of a record's end can send the record twice. The cause-2
+    status record for a credit violation can carry stale job numbers.
+12. **The routed crossing report fails its own model check** on three of
+    four board-level seeds: its delay model of one reset synchronizer is
+    0.27 ns below nextpnr's figure. Every crossing is within its bound
+    (runs/pnr-board-standin.md). The crossing checks were not run on the
+    whole design, which cannot be placed.
+13. **Block RAM and multiplier counts exceed the requirements' table.** 192
+    EBR against 144 and 118 multipliers against 96, for the reasons in the
+    specification's EBR budget.
+14. **CI takes about 35 minutes**, above the 20-minute aim, mostly for the
+    whole-design synthesis (about 15 minutes).
+15. **The model has no second implementation.** It is checked by
+    hand-computed values and targeted tests only.
