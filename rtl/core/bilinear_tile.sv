@@ -36,17 +36,25 @@ module bilinear_tile (
     return first_term + second_term;
   endfunction
 
+  // The stages below form their sums in generate loops and register them
+  // whole, because Icarus takes a variable index only in the last packed
+  // dimension.
+
   // Add the horizontal pairs
   logic [6:0][10:0][9:0] raw;
-  logic [6:0][9:0][10:0] raw_sum;
+  logic [6:0][9:0][10:0] raw_sum, horizontal_pairs;
   logic [1:0]            phase_a_x1, phase_a_y1, phase_b_x1, phase_b_y1;
   logic [3:0]            picks1;
 
+  for (genvar r = 0; r < 7; r++) begin : g_pair_row
+    for (genvar c = 0; c < 10; c++) begin : g_pair
+      assign horizontal_pairs[r][c] = 11'(in_block[r][c]) + 11'(in_block[r][c+1]);
+    end
+  end
+
   always_ff @(posedge clk) begin
-    raw <= in_block;
-    for (int r = 0; r < 7; r++)
-      for (int c = 0; c < 10; c++)
-        raw_sum[r][c] <= 11'(in_block[r][c]) + 11'(in_block[r][c+1]);
+    raw     <= in_block;
+    raw_sum <= horizontal_pairs;
     phase_a_x1 <= in_phase_a_x;
     phase_a_y1 <= in_phase_a_y;
     phase_b_x1 <= in_phase_b_x;
@@ -55,20 +63,28 @@ module bilinear_tile (
   end
 
   // Filter horizontally
-  logic [4:0][9:0][11:0] across_a;
-  logic [6:0][7:0][11:0] across_b;
+  logic [4:0][9:0][11:0] across_a, filter_a;
+  logic [6:0][7:0][11:0] across_b, filter_b;
   logic [1:0]            phase_a_y2, phase_b_y2;
   logic [3:0]            picks2;
 
+  for (genvar r = 0; r < 5; r++) begin : g_across_a_row
+    for (genvar c = 0; c < 10; c++) begin : g_across_a
+      assign filter_a[r][c] = 12'(two_tap(12'(raw[r+1][c]), 12'(raw[r+1][c+1]),
+                                          13'(raw_sum[r+1][c]), phase_a_x1));
+    end
+  end
+
+  for (genvar r = 0; r < 7; r++) begin : g_across_b_row
+    for (genvar c = 0; c < 8; c++) begin : g_across_b
+      assign filter_b[r][c] = 12'(two_tap(12'(raw[r][c+1]), 12'(raw[r][c+2]),
+                                          13'(raw_sum[r][c+1]), phase_b_x1));
+    end
+  end
+
   always_ff @(posedge clk) begin
-    for (int r = 0; r < 5; r++)
-      for (int c = 0; c < 10; c++)
-        across_a[r][c] <= 12'(two_tap(12'(raw[r+1][c]), 12'(raw[r+1][c+1]),
-                                      13'(raw_sum[r+1][c]), phase_a_x1));
-    for (int r = 0; r < 7; r++)
-      for (int c = 0; c < 8; c++)
-        across_b[r][c] <= 12'(two_tap(12'(raw[r][c+1]), 12'(raw[r][c+2]),
-                                      13'(raw_sum[r][c+1]), phase_b_x1));
+    across_a   <= filter_a;
+    across_b   <= filter_b;
     phase_a_y2 <= phase_a_y1;
     phase_b_y2 <= phase_b_y1;
     picks2     <= picks1;
@@ -77,20 +93,28 @@ module bilinear_tile (
   // Add the vertical pairs
   logic [4:0][9:0][11:0] across_a3;
   logic [6:0][7:0][11:0] across_b3;
-  logic [3:0][9:0][12:0] down_sum_a;
-  logic [5:0][7:0][12:0] down_sum_b;
+  logic [3:0][9:0][12:0] down_sum_a, down_pair_a;
+  logic [5:0][7:0][12:0] down_sum_b, down_pair_b;
   logic [1:0]            phase_a_y3, phase_b_y3;
   logic [3:0]            picks3;
 
+  for (genvar r = 0; r < 4; r++) begin : g_down_a_row
+    for (genvar c = 0; c < 10; c++) begin : g_down_a
+      assign down_pair_a[r][c] = 13'(across_a[r][c]) + 13'(across_a[r+1][c]);
+    end
+  end
+
+  for (genvar r = 0; r < 6; r++) begin : g_down_b_row
+    for (genvar c = 0; c < 8; c++) begin : g_down_b
+      assign down_pair_b[r][c] = 13'(across_b[r][c]) + 13'(across_b[r+1][c]);
+    end
+  end
+
   always_ff @(posedge clk) begin
-    across_a3 <= across_a;
-    across_b3 <= across_b;
-    for (int r = 0; r < 4; r++)
-      for (int c = 0; c < 10; c++)
-        down_sum_a[r][c] <= 13'(across_a[r][c]) + 13'(across_a[r+1][c]);
-    for (int r = 0; r < 6; r++)
-      for (int c = 0; c < 8; c++)
-        down_sum_b[r][c] <= 13'(across_b[r][c]) + 13'(across_b[r+1][c]);
+    across_a3  <= across_a;
+    across_b3  <= across_b;
+    down_sum_a <= down_pair_a;
+    down_sum_b <= down_pair_b;
     phase_a_y3 <= phase_a_y2;
     phase_b_y3 <= phase_b_y2;
     picks3     <= picks2;
@@ -113,32 +137,49 @@ module bilinear_tile (
     return sum[14:3];
   endfunction
 
-  logic [3:0][9:0][11:0] grid_a;
-  logic [5:0][7:0][11:0] grid_b;
+  logic [3:0][9:0][11:0] grid_a, rounded_a;
+  logic [5:0][7:0][11:0] grid_b, rounded_b;
   logic [3:0]            picks4;
 
+  for (genvar r = 0; r < 4; r++) begin : g_grid_a_row
+    for (genvar c = 0; c < 10; c++) begin : g_grid_a
+      assign rounded_a[r][c] = two_tap_round(across_a3[r][c], across_a3[r+1][c], down_sum_a[r][c],
+                                             phase_a_y3);
+    end
+  end
+
+  for (genvar r = 0; r < 6; r++) begin : g_grid_b_row
+    for (genvar c = 0; c < 8; c++) begin : g_grid_b
+      assign rounded_b[r][c] = two_tap_round(across_b3[r][c], across_b3[r+1][c], down_sum_b[r][c],
+                                             phase_b_y3);
+    end
+  end
+
   always_ff @(posedge clk) begin
-    for (int r = 0; r < 4; r++)
-      for (int c = 0; c < 10; c++)
-        grid_a[r][c] <= two_tap_round(across_a3[r][c], across_a3[r+1][c], down_sum_a[r][c],
-                                      phase_a_y3);
-    for (int r = 0; r < 6; r++)
-      for (int c = 0; c < 8; c++)
-        grid_b[r][c] <= two_tap_round(across_b3[r][c], across_b3[r+1][c], down_sum_b[r][c],
-                                      phase_b_y3);
+    grid_a <= rounded_a;
+    grid_b <= rounded_b;
     picks4 <= picks3;
   end
 
   // Pick the candidate tiles
+  logic [31:0][11:0] left_tile, right_tile, up_tile, down_tile, centre_tile;
+
+  for (genvar i = 0; i < 4; i++) begin : g_pick_row
+    for (genvar j = 0; j < 8; j++) begin : g_pick
+      assign left_tile[8*i + j]   = picks4[0] ? grid_a[i][j + 1] : grid_a[i][j];
+      assign right_tile[8*i + j]  = picks4[1] ? grid_a[i][j + 2] : grid_a[i][j + 1];
+      assign up_tile[8*i + j]     = picks4[2] ? grid_b[i + 1][j] : grid_b[i][j];
+      assign down_tile[8*i + j]   = picks4[3] ? grid_b[i + 2][j] : grid_b[i + 1][j];
+      assign centre_tile[8*i + j] = grid_b[i + 1][j];
+    end
+  end
+
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 4; i++)
-      for (int j = 0; j < 8; j++) begin
-        out_left[8*i + j]   <= picks4[0] ? grid_a[i][j + 1] : grid_a[i][j];
-        out_right[8*i + j]  <= picks4[1] ? grid_a[i][j + 2] : grid_a[i][j + 1];
-        out_up[8*i + j]     <= picks4[2] ? grid_b[i + 1][j] : grid_b[i][j];
-        out_down[8*i + j]   <= picks4[3] ? grid_b[i + 2][j] : grid_b[i + 1][j];
-        out_centre[8*i + j] <= grid_b[i + 1][j];
-      end
+    out_left   <= left_tile;
+    out_right  <= right_tile;
+    out_up     <= up_tile;
+    out_down   <= down_tile;
+    out_centre <= centre_tile;
   end
 
 endmodule

@@ -67,10 +67,20 @@ module core_ctu_buffer #(
   logic [9:0] address_first;
   logic [9:0] address_second;
 
+  // Copy the granted position out, because Icarus takes a variable index
+  // only in the last packed dimension. Its low bits address samples within
+  // a block and are not needed here.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [6:0] grant_x;
+  logic [6:0] grant_y;
+  /* verilator lint_on UNUSEDSIGNAL */
+
   always_comb begin
+    grant_x        = req_x[grant];
+    grant_y        = req_y[grant];
     read_buffer    = req_buffer[grant];
-    block_x        = req_x[grant][6:2];
-    block_y        = req_y[grant][6:2];
+    block_x        = grant_x[6:2];
+    block_y        = grant_y[6:2];
     read_tall      = req_tall[grant];
     second_pair    = read_tall ? block_x[4:1] : 4'((block_x + 5'd1) >> 1);
     second_y       = read_tall ? block_y + 5'd1 : block_y;
@@ -151,12 +161,14 @@ module core_ctu_buffer #(
     first_rows  = read_register[stage_parity];
     second_rows = read_register[!stage_parity];
     for (int k = 0; k < 32; k++) begin
-      if (stage_tall)
-        tile[k] = (k < 16) ? first_rows[k / 4][(k % 4) * 10 +: 10]
-                           : second_rows[(k - 16) / 4][(k % 4) * 10 +: 10];
-      else
-        tile[k] = (k % 8 < 4) ? first_rows[k / 8][(k % 8) * 10 +: 10]
-                              : second_rows[k / 8][(k % 8 - 4) * 10 +: 10];
+      logic [39:0] row;
+      if (stage_tall) begin
+        row     = (k < 16) ? first_rows[k / 4] : second_rows[(k - 16) / 4];
+        tile[k] = row[(k % 4) * 10 +: 10];
+      end else begin
+        row     = (k % 8 < 4) ? first_rows[k / 8] : second_rows[k / 8];
+        tile[k] = (k % 8 < 4) ? row[(k % 8) * 10 +: 10] : row[(k % 8 - 4) * 10 +: 10];
+      end
     end
   end
 

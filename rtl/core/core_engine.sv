@@ -219,7 +219,8 @@ module core_engine
     incoming = '0;
     case (source)
       3'd0, 3'd1: begin
-        incoming.kind        = step_head[source[0]].kind == STEP_BUILD ? EVENT_BUILD : EVENT_STEP;
+        if (step_head[source[0]].kind == STEP_BUILD) incoming.kind = EVENT_BUILD;
+        else                                         incoming.kind = EVENT_STEP;
         incoming.group       = source[0];
         incoming.context_id  = step_head[source[0]].context_id;
         incoming.centre_cost = step_head[source[0]].centre_cost;
@@ -369,17 +370,22 @@ module core_engine
   mv_t [3:0]   candidate5;
 
   always_ff @(posedge clk) begin
-    param_set_t table_set;
+    param_set_t       table_set;
+    logic [15:0][7:0] mvd_bits;
+    logic [4:0][7:0]  idx_bits;
+    // Copy the tables out, because Icarus takes no variable index after a member select.
     table_set   = params[job4.param_set];
-    left_x5     <= table_set.mvd_bits[class_left_x4];
-    right_x5    <= table_set.mvd_bits[class_right_x4];
-    centre_x5   <= table_set.mvd_bits[class_centre_x4];
-    up_y5       <= table_set.mvd_bits[class_up_y4];
-    down_y5     <= table_set.mvd_bits[class_down_y4];
-    centre_y5   <= table_set.mvd_bits[class_centre_y4];
-    held_x5     <= table_set.mvd_bits[class_held_x4];
-    held_y5     <= table_set.mvd_bits[class_held_y4];
-    index_bits5 <= (32'(job4.log2_width) + 32'(job4.log2_height) >= 8) ? table_set.idx_bits[context4.index] : 8'd0;
+    mvd_bits    = table_set.mvd_bits;
+    idx_bits    = table_set.idx_bits;
+    left_x5     <= mvd_bits[class_left_x4];
+    right_x5    <= mvd_bits[class_right_x4];
+    centre_x5   <= mvd_bits[class_centre_x4];
+    up_y5       <= mvd_bits[class_up_y4];
+    down_y5     <= mvd_bits[class_down_y4];
+    centre_y5   <= mvd_bits[class_centre_y4];
+    held_x5     <= mvd_bits[class_held_x4];
+    held_y5     <= mvd_bits[class_held_y4];
+    index_bits5 <= (32'(job4.log2_width) + 32'(job4.log2_height) >= 8) ? idx_bits[context4.index] : 8'd0;
     lambda5     <= table_set.lambda;
     event5      <= event4;
     context5    <= context4;
@@ -437,10 +443,12 @@ module core_engine
   mv_t [3:0]        candidate8;
 
   always_ff @(posedge clk) begin
-    logic first_step;
+    logic             first_step;
+    logic [3:0][31:0] step_cost;
     first_step = context7.pass == 3'd1 && context7.step == 2'd0;
+    step_cost  = event7.cost;
     cost8[0] <= first_step ? 34'(event7.centre_cost) + 34'({rate7[0], 1'b0}) : context7.best_cost;
-    for (int k = 1; k < 5; k++) cost8[k] <= 34'(event7.cost[k-1]) + 34'({rate7[k], 1'b0});
+    for (int k = 1; k < 5; k++) cost8[k] <= 34'(step_cost[k-1]) + 34'({rate7[k], 1'b0});
     exact_cost8 <= 32'({event7.cost[0][27:0], 4'd0}) + 32'(rate7[0]);
     event8     <= event7;
     context8   <= context7;
@@ -568,7 +576,9 @@ module core_engine
 
   always_comb begin
     for (int group = 0; group < 2; group++) begin
-      page_issue[group] = oldest_valid[group] && !page_outstanding[group] && page_waiting[group][oldest[group]];
+      logic [CONTEXTS-1:0] waiting;
+      waiting = page_waiting[group];
+      page_issue[group] = oldest_valid[group] && !page_outstanding[group] && waiting[oldest[group]];
     end
     if (page_issue[0]) page_issue[1] = 1'b0;
   end
@@ -596,12 +606,18 @@ module core_engine
       // hand the oldest to the allocator
       page_request_valid <= page_issue;
       for (int group = 0; group < 2; group++) begin
+        // Name the group's row by a constant, because Icarus takes a
+        // variable index only in the last packed dimension.
         if (page_issue[group]) begin
-          page_waiting[group][oldest[group]] <= 1'b0;
-          page_outstanding[group]            <= 1'b1;
+          if (group == 0) page_waiting[0][oldest[group]] <= 1'b0;
+          else            page_waiting[1][oldest[group]] <= 1'b0;
+          page_outstanding[group] <= 1'b1;
         end
         if (grant_valid[group] && grant_ready[group]) page_outstanding[group] <= 1'b0;
-        if (page_request_valid_now[group]) page_waiting[group][page_request_now.context_id] <= 1'b1;
+        if (page_request_valid_now[group]) begin
+          if (group == 0) page_waiting[0][page_request_now.context_id] <= 1'b1;
+          else            page_waiting[1][page_request_now.context_id] <= 1'b1;
+        end
       end
     end
     if (page_request_valid_now != '0) page_size[page_request_now.context_id] <= page_request_now.size_log2;
@@ -620,13 +636,15 @@ module core_engine
   end
 
   always_comb begin
-    context_t next;
-    logic     group;
-    logic     moved;
-    logic     stop;
+    context_t        next;
+    logic            group;
+    logic            moved;
+    logic            stop;
+    logic [1:0][8:0] ring_offset;
 
     next                   = context9;
     group                  = event9.group;
+    ring_offset            = job9.ring_offset;
     context_write          = 1'b0;
     context_write_id       = event9.context_id;
     cmd_push_now               = '0;
@@ -659,7 +677,7 @@ module core_engine
           next.state         = CONTEXT_BUILD;
           context_write      = 1'b1;
           cmd_push_now[!group]   = 1'b1;
-          cmd_next_now           = command(template, STEP_BUILD, !group, job9.ring_offset[!group], context9.index,
+          cmd_next_now           = command(template, STEP_BUILD, !group, ring_offset[!group], context9.index,
                                        group ? context9.mv0 : context9.mv1, 3'd0, 1'b0, event9.page);
         end
 
@@ -669,7 +687,7 @@ module core_engine
           next.state         = CONTEXT_SEARCH;
           context_write      = 1'b1;
           cmd_push_now[!group]   = 1'b1;
-          cmd_next_now           = command(template, STEP_SEARCH, !group, job9.ring_offset[!group], context9.index,
+          cmd_next_now           = command(template, STEP_SEARCH, !group, ring_offset[!group], context9.index,
                                        group ? context9.mv0 : context9.mv1, 3'd4, context9.pass == 3'd1,
                                        context9.page);
         end
@@ -683,7 +701,7 @@ module core_engine
           if (context9.step != 2'd2) begin
             next.step        = context9.step + 2'd1;
             cmd_push_now[group]  = 1'b1;
-            cmd_next_now         = command(template, STEP_SEARCH, group, job9.ring_offset[group], context9.index,
+            cmd_next_now         = command(template, STEP_SEARCH, group, ring_offset[group], context9.index,
                                        moved_vector, context9.step == 2'd0 ? 3'd2 : 3'd1, 1'b0, context9.page);
           end else begin
             moved = moved_vector != context9.pass_start;

@@ -25,9 +25,11 @@ module core_params
   // take the register reset values
   function automatic param_set_t reset_set();
     param_set_t value;
+    logic [15:0][7:0] class_bits;
     value.lambda = 16'h0040;
     for (int class_index = 0; class_index < 16; class_index++)
-      value.mvd_bits[class_index] = 8'(2 * class_index + 1);
+      class_bits[class_index] = 8'(2 * class_index + 1);
+    value.mvd_bits = class_bits;
     value.idx_bits = {8'd4, 8'd4, 8'd3, 8'd2, 8'd1};
     return value;
   endfunction

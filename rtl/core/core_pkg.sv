@@ -167,18 +167,23 @@ package core_pkg;
   endfunction
 
   // group number mod 18, as a table so that it maps to logic, not a divider
-  function automatic logic [255:0][4:0] mod18_table();
-    logic [255:0][4:0] entries;
-    for (int k = 0; k < 256; k++) entries[k] = 5'(k % 18);
+  function automatic logic [1279:0] mod18_table();
+    logic [1279:0] entries;
+    for (int k = 0; k < 256; k++) entries[5*k +: 5] = 5'(k % 18);
     return entries;
   endfunction
 
-  localparam logic [255:0][4:0] MOD18 = mod18_table();
+  // Keep the table flat, five bits an entry, because Icarus takes no packed array parameter.
+  localparam logic [1279:0] MOD18 = mod18_table();
+
+  function automatic logic [4:0] mod18(input logic [7:0] group);
+    return MOD18[5*group +: 5];
+  endfunction
 
   // (base + group) mod 18, base below 18
   function automatic logic [4:0] ring_slot(input logic [4:0] base, input logic [7:0] group);
     logic [5:0] sum;
-    sum = 6'(base) + 6'(MOD18[group]);
+    sum = 6'(base) + 6'(mod18(group));
     return sum >= 6'd18 ? 5'(sum - 6'd18) : 5'(sum);
   endfunction
 

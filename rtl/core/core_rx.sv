@@ -263,11 +263,18 @@ module core_rx
   logic [1:0]      present;
   logic            present_valid;
 
+  // Icarus takes a variable index only in the last packed dimension, so
+  // each list's ring is copied out before its slot is picked, and writes
+  // below name the list or buffer by a constant.
   always_comb begin
     for (int list = 0; list < 2; list++) begin
+      logic [17:0]       valid_row;
+      logic [17:0][15:0] tag_row;
+      valid_row = slot_valid[list];
+      tag_row   = slot_tag[list];
       check_present[list] = row_valid[list] && current_row[list] == ctu[current_buffer].row
-                            && slot_valid[list][check_slot[list]]
-                            && slot_tag[list][check_slot[list]] == {ctu[current_buffer].row, check_group};
+                            && valid_row[check_slot[list]]
+                            && tag_row[check_slot[list]] == {ctu[current_buffer].row, check_group};
     end
   end
 
@@ -323,9 +330,13 @@ module core_rx
 
       // mark a group complete one cycle after its end
       group_done <= 1'b0;
-      if (group_done) begin
-        slot_valid[group_list][group_slot] <= 1'b1;
-        slot_tag[group_list][group_slot]   <= {group_row, group_number};
+      if (group_done && group_list) begin
+        slot_valid[1][group_slot] <= 1'b1;
+        slot_tag[1][group_slot]   <= {group_row, group_number};
+      end
+      if (group_done && !group_list) begin
+        slot_valid[0][group_slot] <= 1'b1;
+        slot_tag[0][group_slot]   <= {group_row, group_number};
       end
 
       // place a new group in its ring
@@ -337,20 +348,20 @@ module core_rx
         last_group[group_list]  <= group_number;
         row_base[group_list]    <= header_base;
         next_slot[group_list]   <= header_slot == 5'd17 ? 5'd0 : header_slot + 5'd1;
-        slot_valid[group_list][header_slot] <= 1'b0;
+        if (group_list) slot_valid[1][header_slot] <= 1'b0;
+        else            slot_valid[0][header_slot] <= 1'b0;
       end
 
       // count the returned jobs
-      for (int buffer = 0; buffer < 2; buffer++) begin
-        if (returned_valid && returned_buffer == 1'(buffer))
-          ctu[buffer].outstanding <= ctu[buffer].outstanding - 9'd1;
-      end
+      if (returned_valid && !returned_buffer) ctu[0].outstanding <= ctu[0].outstanding - 9'd1;
+      if (returned_valid && returned_buffer)  ctu[1].outstanding <= ctu[1].outstanding - 9'd1;
 
       // free a CTU and its groups
       freeing <= free_ctu;
       if (free_ctu) free_count <= free_groups;
       if (freeing) begin
-        ctu[head_buffer].held <= 1'b0;
+        if (head_buffer) ctu[1].held <= 1'b0;
+        else             ctu[0].held <= 1'b0;
         head_buffer      <= !head_buffer;
         ctus_freed       <= ctus_freed + 16'd1;
         groups_freed[0]  <= groups_freed[0] + 16'(free_count);
@@ -384,14 +395,17 @@ module core_rx
               PKT_CTU: if (first_word) begin
                 if (ctu[write_buffer].held) dropped <= 1'b1;
                 else begin
-                  ctu[write_buffer]             <= '0;
-                  ctu[write_buffer].held        <= 1'b1;
-                  ctu[write_buffer].column      <= lead_data[7:0];
-                  ctu[write_buffer].row         <= lead_data[15:8];
-                  ctu[write_buffer].width       <= picture_width;
-                  ctu[write_buffer].ring_offset <= {{row_base[1], 4'd0} + {1'b0, row_base[1], 3'd0},
-                                                    {row_base[0], 4'd0} + {1'b0, row_base[0], 3'd0}};
-                  if (ctu[!write_buffer].held) ctu[!write_buffer].ended <= 1'b1;
+                  ctu_record_t opened;
+                  opened             = '0;
+                  opened.held        = 1'b1;
+                  opened.column      = lead_data[7:0];
+                  opened.row         = lead_data[15:8];
+                  opened.width       = picture_width;
+                  opened.ring_offset = {{row_base[1], 4'd0} + {1'b0, row_base[1], 3'd0},
+                                        {row_base[0], 4'd0} + {1'b0, row_base[0], 3'd0}};
+                  ctu[write_buffer] <= opened;
+                  if (write_buffer && ctu[0].held)  ctu[0].ended <= 1'b1;
+                  if (!write_buffer && ctu[1].held) ctu[1].ended <= 1'b1;
                   current_buffer <= write_buffer;
                   write_buffer   <= !write_buffer;
                   have_current   <= 1'b1;
@@ -412,7 +426,7 @@ module core_rx
                 group_list    <= lead_data[0];
                 group_number  <= lead_data[15:8];
                 group_row     <= lead_data[23:16];
-                group_reduced <= MOD18[lead_data[15:8]];
+                group_reduced <= mod18(lead_data[15:8]);
                 header_base   <= (!row_valid[lead_data[0]] || lead_data[23:16] != current_row[lead_data[0]]
                                   || lead_data[15:8] <= last_group[lead_data[0]])
                                  ? next_slot[lead_data[0]] : row_base[lead_data[0]];
@@ -441,8 +455,10 @@ module core_rx
                   state       <= PARSE_CHECK;
                   check_phase <= '0;
                   check_ok    <= 1'b1;
+                end else if (current_buffer) begin
+                  ctu[1].checked <= 1'b1;
                 end else begin
-                  ctu[current_buffer].checked <= 1'b1;
+                  ctu[0].checked <= 1'b1;
                 end
               end
               PKT_GROUP: group_done <= good && !dropped && word_count == 16'(5 * WINDOW_ROWS + 1);
@@ -452,13 +468,20 @@ module core_rx
                   jobs_added       <= 1'b1;
                   jobs_added_count <= packet_jobs;
                   jobs_received    <= jobs_received + 16'(packet_jobs);
-                  ctu[current_buffer].outstanding <= ctu[current_buffer].outstanding + 9'(packet_jobs)
-                      - 9'(returned_valid && returned_buffer == current_buffer);
+                  if (current_buffer)
+                    ctu[1].outstanding <= ctu[1].outstanding + 9'(packet_jobs)
+                        - 9'(returned_valid && returned_buffer == current_buffer);
+                  else
+                    ctu[0].outstanding <= ctu[0].outstanding + 9'(packet_jobs)
+                        - 9'(returned_valid && returned_buffer == current_buffer);
                 end else begin
                   abort <= 1'b1;
                 end
               end
-              PKT_CTU_END: if (good && have_current) ctu[current_buffer].ended <= 1'b1;
+              PKT_CTU_END: begin
+                if (good && have_current && current_buffer)  ctu[1].ended <= 1'b1;
+                if (good && have_current && !current_buffer) ctu[0].ended <= 1'b1;
+              end
               default: ;
             endcase
           end else if (link_event) begin
@@ -491,10 +514,17 @@ module core_rx
             end
             default: begin
               state <= PARSE_PACKET;
-              ctu[current_buffer].checked    <= 1'b1;
-              ctu[current_buffer].usable     <= check_ok && &present;
-              ctu[current_buffer].freed_upto <= 9'(check_freed);
-              ctu[current_buffer].row_end    <= row_end;
+              if (current_buffer) begin
+                ctu[1].checked    <= 1'b1;
+                ctu[1].usable     <= check_ok && &present;
+                ctu[1].freed_upto <= 9'(check_freed);
+                ctu[1].row_end    <= row_end;
+              end else begin
+                ctu[0].checked    <= 1'b1;
+                ctu[0].usable     <= check_ok && &present;
+                ctu[0].freed_upto <= 9'(check_freed);
+                ctu[0].row_end    <= row_end;
+              end
             end
           endcase
         end

@@ -162,17 +162,20 @@ module exact_eval
   logic [2:0] column_write;
   logic [2:0] column_read;
 
+  // Write whole entries, because Icarus takes no member select on an array of structures.
   always_ff @(posedge clk) begin
     if (part_grab && walk_part) begin
-      column_queue[column_write].prime      <= !walk_narrow && walk_column == 5'd0;
-      column_queue[column_write].first      <= walk_band == 4'd0 && walk_column == (walk_narrow ? 5'd0 : 5'd1);
-      column_queue[column_write].last       <= walk_band == walk_bands_last && walk_column == walk_columns_last;
-      column_queue[column_write].tall       <= walk_tall;
-      column_queue[column_write].narrow     <= walk_narrow;
-      column_queue[column_write].fraction_x <= walk_fraction_x;
-      column_queue[column_write].fraction_y <= walk_fraction_y;
-      column_queue[column_write].weight     <= walk_weight;
-      column_queue[column_write].context_id <= walk_context;
+      column_t queued;
+      queued.prime      = !walk_narrow && walk_column == 5'd0;
+      queued.first      = walk_band == 4'd0 && walk_column == (walk_narrow ? 5'd0 : 5'd1);
+      queued.last       = walk_band == walk_bands_last && walk_column == walk_columns_last;
+      queued.tall       = walk_tall;
+      queued.narrow     = walk_narrow;
+      queued.fraction_x = walk_fraction_x;
+      queued.fraction_y = walk_fraction_y;
+      queued.weight     = walk_weight;
+      queued.context_id = walk_context;
+      column_queue[column_write] <= queued;
     end
   end
 
@@ -425,7 +428,7 @@ module exact_eval
   // Token pipeline
 
   token_t issue;
-  token_t token [1:STAGES-1];
+  token_t [STAGES-1:1] token;
   logic   last_pair;
 
   always_comb begin
@@ -445,10 +448,14 @@ module exact_eval
 
   // Only the valid bits are reset. The other fields follow them.
   always_ff @(posedge clk) begin
-    token[1] <= issue;
-    for (int stage = 2; stage < STAGES; stage++) token[stage] <= token[stage-1];
-    if (rst) begin
-      for (int stage = 1; stage < STAGES; stage++) token[stage].valid <= 1'b0;
+    token_t moved;
+    moved = issue;
+    if (rst) moved.valid = 1'b0;
+    token[1] <= moved;
+    for (int stage = 2; stage < STAGES; stage++) begin
+      moved = token[stage-1];
+      if (rst) moved.valid = 1'b0;
+      token[stage] <= moved;
     end
   end
 
@@ -531,11 +538,19 @@ module exact_eval
     );
   end
 
+  // Pick the window in generate loops, because Icarus takes a variable index
+  // only in the last packed dimension.
+  logic [8:0][7:0][15:0] picked_window;
+
+  for (genvar row = 0; row < 9; row++) begin : g_pick_row
+    for (genvar column = 0; column < 8; column++) begin : g_pick
+      assign picked_window[row][column] = vertical_column_first[column] ? column_window[0][row][column]
+                                                                        : column_window[1][row][column];
+    end
+  end
+
   always_ff @(posedge clk) begin
-    for (int row = 0; row < 9; row++)
-      for (int column = 0; column < 8; column++)
-        vertical_window[row][column] <= vertical_column_first[column] ? column_window[0][row][column]
-                                                                      : column_window[1][row][column];
+    vertical_window <= picked_window;
     vertical_fraction <= vertical_first ? token[STAGE_VERTICAL].fraction_y[0]
                                         : token[STAGE_VERTICAL+LIST_DELAY].fraction_y[1];
   end
@@ -604,9 +619,13 @@ module exact_eval
 
   always_comb begin
     for (int half = 0; half < 2; half++) begin
+      logic [7:0][16:0] predicted;
+      logic [7:0][16:0] delayed;
+      predicted = prediction[half];
+      delayed   = first_line[LIST_DELAY-1][half];
       for (int column = 0; column < 8; column++) begin
-        difference[half][column] = 18'($signed(prediction[half][column]))
-                                   - 18'($signed(first_line[LIST_DELAY-1][half][column]));
+        difference[half][column] = 18'($signed(predicted[column]))
+                                   - 18'($signed(delayed[column]));
         shifted[half][column] = 16'(weighted[half][column] >>> 7);
         error[half][column]   = $signed({1'b0, original[half][column]}) - $signed({1'b0, clipped[half][column]});
       end
@@ -615,9 +634,11 @@ module exact_eval
 
   always_ff @(posedge clk) begin
     for (int half = 0; half < 2; half++) begin
+      logic [7:0][16:0] delayed;
+      delayed = first_line[LIST_DELAY-1][half];
       for (int column = 0; column < 8; column++) begin
         // offset the list 0 prediction
-        offset[half][column]   <= 18'($signed(first_line[LIST_DELAY-1][half][column])) + 18'sd8;
+        offset[half][column]   <= 18'($signed(delayed[column])) + 18'sd8;
         offset_2[half][column] <= offset[half][column];
 
         // add eight times the offset list 0 prediction

@@ -1,9 +1,5 @@
 // Eight-tap luma filter
 
-// Kept whole so that every filter decodes its own coefficients next to its
-// multipliers. Flattened, one shared decode drove multipliers across the
-// device.
-(* keep_hierarchy *)
 module exact_filter #(
   parameter int INPUT_BITS  = 11,
   parameter int SHIFT       = 2,

@@ -102,15 +102,22 @@ module exact_list #(
   logic [14:0][3:0][9:0]  history;
 
   always_ff @(posedge clk) begin
+    // Copy each row out, because Icarus takes a variable index only in the
+    // last packed dimension. Only its columns 4 to 7 are kept.
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [10:0][9:0] kept;
+    /* verilator lint_on UNUSEDSIGNAL */
     for (int row = 0; row < 8; row++) begin
+      kept = current[row];
       if (first_row[row]) begin
-        history[row] <= current[row][7:4];
+        history[row] <= kept[7:4];
         current[row] <= landing_front[row];
       end
     end
     for (int row = 8; row < 15; row++) begin
+      kept = current[row];
       if (second_row[row]) begin
-        history[row] <= current[row][7:4];
+        history[row] <= kept[7:4];
         if (tall_row[row]) current[row] <= landing_front[row-7];
         else if (row < 11) current[row] <= landing_front[row-3];
       end
@@ -130,8 +137,12 @@ module exact_list #(
 
   always_ff @(posedge clk) begin
     for (int position = 0; position < 15; position++) begin
-      pair_rows[0][position] <= raw_rows[{select_group_pair[position/4], 1'b0}][position];
-      pair_rows[1][position] <= raw_rows[{select_group_pair[position/4], 1'b1}][position];
+      logic [14:0][9:0] even_row;
+      logic [14:0][9:0] odd_row;
+      even_row = raw_rows[{select_group_pair[position/4], 1'b0}];
+      odd_row  = raw_rows[{select_group_pair[position/4], 1'b1}];
+      pair_rows[0][position] <= even_row[position];
+      pair_rows[1][position] <= odd_row[position];
     end
   end
 

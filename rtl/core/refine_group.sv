@@ -305,24 +305,30 @@ module refine_group
   // Assemble the filter block
   // A tall tile takes rows 0 to 7 of the previous read and rows 0 to 2 of
   // this one, transposed. A second pass keeps the block of the first.
-  logic [7:0][6:0][9:0]  previous;
-  logic [6:0][10:0][9:0] frame;
+  // The transposed frame is formed in generate loops, because Icarus takes
+  // a variable index only in the last packed dimension.
+  logic [7:0][6:0][9:0]  previous, block_left;
+  logic [6:0][10:0][9:0] frame, tall_frame;
 
   assign block_tag = tags[STAGE_BLOCK];
 
+  for (genvar r = 0; r < 8; r++) begin : g_block_left
+    assign block_left[r] = block[r][6:0];
+  end
+
+  for (genvar r = 0; r < 7; r++) begin : g_tall_row
+    for (genvar c = 0; c < 11; c++) begin : g_tall
+      if (c < 8) begin : g_previous
+        assign tall_frame[r][c] = previous[c][r];
+      end else begin : g_block
+        assign tall_frame[r][c] = block[c-8][r];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (block_tag.has_read) begin
-      for (int r = 0; r < 8; r++)
-        for (int c = 0; c < 7; c++)
-          previous[r][c] <= block[r][c];
-    end
-    if (block_tag.has_read && block_tag.emit) begin
-      for (int r = 0; r < 7; r++)
-        for (int c = 0; c < 11; c++)
-          if (!block_tag.tall) frame[r][c] <= block[r][c];
-          else if (c < 8)      frame[r][c] <= previous[c][r];
-          else                 frame[r][c] <= block[c-8][r];
-    end
+    if (block_tag.has_read) previous <= block_left;
+    if (block_tag.has_read && block_tag.emit) frame <= block_tag.tall ? tall_frame : block[6:0];
   end
 
   // Filter the candidates

@@ -51,8 +51,10 @@ module target_buffer (
     tall1 <= rd_tall;
     tall2 <= tall1;
     for (int bank = 0; bank < 16; bank++) begin
-      tile_data[2*bank]     <= read_word[bank][17:0];
-      tile_data[2*bank + 1] <= read_word[bank][35:18];
+      logic [35:0] word;
+      word = read_word[bank];
+      tile_data[2*bank]     <= word[17:0];
+      tile_data[2*bank + 1] <= word[35:18];
     end
   end
 

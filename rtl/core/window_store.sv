@@ -250,11 +250,11 @@ module window_store
   logic [2:0]           edge_word5;
   logic [1:0]           edge_sample5;
 
-  always_comb begin
-    for (int b = 0; b < 8; b++)
-      for (int j = 0; j < 8; j++)
-        bank_address[b][j] = row_base7[b < row_phase7 ? 1 : 0]
-                           + 9'(j < first_bank7 ? word_next7 : word_part7);
+  for (genvar b = 0; b < 8; b++) begin : g_address_row
+    for (genvar j = 0; j < 8; j++) begin : g_address
+      assign bank_address[b][j] = row_base7[b < row_phase7 ? 1 : 0]
+                                + 9'(j < first_bank7 ? word_next7 : word_part7);
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -337,24 +337,29 @@ module window_store
     if (rst) valid_six <= 1'b0;
     else     valid_six <= read_valid_mem[2];
     for (int b = 0; b < 8; b++) begin
+      // Copy each row to a local first, because Icarus takes a variable index only in the last packed dimension.
+      logic [7:0][29:0] row_words;
       logic [23:0][9:0] slot;
+      logic [15:0][9:0] rotated;
+      row_words = words[b];
       slot = words[b];
       for (int m = 0; m < 16; m++)
         case (shift_six_mem[2])
-          2'd0:    by_six[b][m] <= slot[m];
-          2'd1:    by_six[b][m] <= slot[(m + 6) % 24];
-          2'd2:    by_six[b][m] <= slot[(m + 12) % 24];
-          default: by_six[b][m] <= slot[(m + 18) % 24];
+          2'd0:    rotated[m] = slot[m];
+          2'd1:    rotated[m] = slot[(m + 6) % 24];
+          2'd2:    rotated[m] = slot[(m + 12) % 24];
+          default: rotated[m] = slot[(m + 18) % 24];
         endcase
+      by_six[b] <= rotated;
       case (edge_word_mem[2])
-        3'd0:    edge_word[b] <= words[b][0];
-        3'd1:    edge_word[b] <= words[b][1];
-        3'd2:    edge_word[b] <= words[b][2];
-        3'd3:    edge_word[b] <= words[b][3];
-        3'd4:    edge_word[b] <= words[b][4];
-        3'd5:    edge_word[b] <= words[b][5];
-        3'd6:    edge_word[b] <= words[b][6];
-        default: edge_word[b] <= words[b][7];
+        3'd0:    edge_word[b] <= row_words[0];
+        3'd1:    edge_word[b] <= row_words[1];
+        3'd2:    edge_word[b] <= row_words[2];
+        3'd3:    edge_word[b] <= row_words[3];
+        3'd4:    edge_word[b] <= row_words[4];
+        3'd5:    edge_word[b] <= row_words[5];
+        3'd6:    edge_word[b] <= row_words[6];
+        default: edge_word[b] <= row_words[7];
       endcase
     end
     edge_sample_six <= edge_sample_mem[2];
@@ -376,16 +381,22 @@ module window_store
     if (rst) valid_two <= 1'b0;
     else     valid_two <= valid_six;
     for (int b = 0; b < 8; b++) begin
+      logic [15:0][9:0] six_row;
+      logic [11:0][9:0] rotated;
+      logic [29:0]      edge_bits;
+      six_row   = by_six[b];
+      edge_bits = edge_word[b];
       for (int m = 0; m < 12; m++)
         case (shift_two_six)
-          2'd0:    by_two[b][m] <= by_six[b][m];
-          2'd1:    by_two[b][m] <= by_six[b][m + 2];
-          default: by_two[b][m] <= by_six[b][m + 4];
+          2'd0:    rotated[m] = six_row[m];
+          2'd1:    rotated[m] = six_row[m + 2];
+          default: rotated[m] = six_row[m + 4];
         endcase
+      by_two[b] <= rotated;
       case (edge_sample_six)
-        2'd0:    edge_sample[b] <= edge_word[b][9:0];
-        2'd1:    edge_sample[b] <= edge_word[b][19:10];
-        default: edge_sample[b] <= edge_word[b][29:20];
+        2'd0:    edge_sample[b] <= edge_bits[9:0];
+        2'd1:    edge_sample[b] <= edge_bits[19:10];
+        default: edge_sample[b] <= edge_bits[29:20];
       endcase
     end
     row_phase_two <= row_phase_six;
@@ -401,11 +412,16 @@ module window_store
   always_ff @(posedge clk) begin
     if (rst) valid_one <= 1'b0;
     else     valid_one <= valid_two;
-    for (int b = 0; b < 8; b++)
+    for (int b = 0; b < 8; b++) begin
+      logic [11:0][9:0] two_row;
+      logic [10:0][9:0] shifted;
+      two_row = by_two[b];
       for (int k = 0; k < 11; k++)
-        if (pad_two[k])          by_one[b][k] <= edge_sample[b];
-        else if (shift_one_two)  by_one[b][k] <= by_two[b][k + 1];
-        else                     by_one[b][k] <= by_two[b][k];
+        if (pad_two[k])          shifted[k] = edge_sample[b];
+        else if (shift_one_two)  shifted[k] = two_row[k + 1];
+        else                     shifted[k] = two_row[k];
+      by_one[b] <= shifted;
+    end
     row_phase_one <= row_phase_two;
   end
 
