@@ -21,7 +21,7 @@ The design is described in three documents:
 ## Status
 
 Figures below come from the run records in `runs/`, made on the tree of
-commit COMMIT_REF or its parents as each record says. Met means shown by a
+commit a7bb206 or its parents as each record says. Met means shown by a
 run; open means missed, unchecked or not built, with the reason in the known
 issues.
 
@@ -34,15 +34,15 @@ issues.
 | Results within 500 µs of a CTU's last job | open | 253 µs random access 16 by 16, 525.6 µs low delay mixed (runs/rate-intake.md) |
 | Flag, relock and resume within 2 ms after a link loss | met in simulation | Top-level scenarios `clock_stop`, `clock_stop_jobs`, `lost_jobs`, `crc_group`, `lost_status` |
 | Each domain reset alone, with an access in the first cycle after | met in simulation except as listed | Board bench (197 checks) and top-level scenarios `reset_receive`, `reset_transmit`, `reset_core` |
-| 50,700 LUTs | open | 126,308 LUTs synthesized (runs/synth-full-2.md) |
-| Fit on the LFE5U-85F, every clock met | open | The design does not fit (171% of logic cells at packing, runs/pnr-full-1.md); the board level with a core stand-in meets every clock on four seeds (runs/pnr-board-standin.md) |
+| 50,700 LUTs | open | 128,838 LUTs synthesized, 154% of the device (runs/ci-1.md) |
+| Fit on the LFE5U-85F, every clock met | open | The design does not fit (171% to 174% of the logic cells at packing, runs/pnr-full-1.md and runs/ci-1.md); the board level with a core stand-in meets every clock on four seeds (runs/pnr-board-standin.md) |
 | Hold | open | Not analysed by nextpnr-ecp5; `tools/hold_check.py` reports unchecked |
 | Every port with its pin and I/O standard | met | `tools/check_constraints.py` against the Trellis database; pins in doc/pins.rst |
 | Clock crossings listed, synchronized and bounded | met for the board level | `tools/cdc_check.py` and `tools/cdc_report.py` (runs/pnr-board-standin.md); not run on the whole design |
 | Fallback image in the flash | built, not booted | `tools/flash_image.sh` and `tools/check_flash.py`; no hardware here |
 | Protocol models | met | `make model`: two Murphi models pass, six counterexamples became specification rules |
 | 90% RTL line coverage | met | 96.4% of 3,100 lines over the top-level regression (runs/top-regression-1.md) |
-| Four-state run after reset | ICARUS_STATE | ICARUS_EVIDENCE |
+| Four-state run after reset | met for the ports | Icarus run of the real top level: no unknown value on the control outputs over 30 µs after reset (`tb/icarus/run.sh`) |
 | Netlist smoke test | open | Too slow here (see the known issues) |
 | Second release, plus or minus 40 rows | built | Every bench also builds with 224 window rows; the `window_edges_224` case runs |
 
@@ -55,10 +55,10 @@ if you want results to survive a fresh checkout.
 
 | Command | What it does | Time |
 |---|---|---|
-| `make test` | Everything that CI runs (`.ci/run` calls it): lint, model tests, unit benches, link, board, core and top-level benches, the four-state run, the sign-off self-test, the constraint check, synthesis and packing, and the planted faults | TEST_TIME |
+| `make test` | Everything that CI runs (`.ci/run` calls it): lint, model tests, unit benches, link, board, core and top-level benches, the four-state run, the sign-off self-test, the constraint check, synthesis and packing, and the planted faults | 28 min (runs/ci-1.md) |
 | `make refmodel-test` | Build the bit-exact model and run its unit tests | seconds |
 | `make cases` | Regenerate the short cases in `tests/cases/` with their expected results | 10 s |
-| `make synth`, `make pack` | Synthesize the whole design and pack it for the device | SYNTH_TIME |
+| `make synth`, `make pack` | Synthesize the whole design and pack it for the device | 15 min |
 | `make pnr SEED=n` | Place and route one seed | see runs/ |
 | `make release` | Full-size runs: four seeds, crossing and hold checks, bitstream and flash image | hours |
 | `make model` | The two Murphi protocol models (installs rumur) | 2 min |
@@ -89,9 +89,10 @@ from which CI reports them as expected failures (XFAIL) while still running
 the checks; an entry that starts to pass there fails CI until it is removed.
 
 1. **The design does not fit the device, and it is 2.5 times the LUT
-   target.** Synthesis gives 126,308 LUTs (carry cells counted twice) and
-   108,846 flip-flops, 151% and 130% of the LFE5U-85F, against the
-   requirements' 50,700 LUTs (runs/synth-full-2.md). One refinement group
+   target.** Synthesis gives 128,838 LUTs (carry cells counted twice) and
+   110,052 flip-flops, 154% and 132% of the LFE5U-85F, against the
+   requirements' 50,700 LUTs (runs/ci-1.md, and runs/synth-full-2.md for
+   the earlier figures). One refinement group
    alone is 50,466 LUTs: five cost sections 18,075 (about 87 LUTs a lane),
    the window store's alignment network 12,981 and the bilinear stage 10,298
    (runs/ooc-refine-group.md). The exact evaluator is 26,440
@@ -129,10 +130,13 @@ the checks; an entry that starts to pass there fails CI until it is removed.
    `window_edges_224` (up to about 1,000 µs; CTUs with seven 128 by 128 CUs,
    above the rated load) fail on it. They stay in the regression as listed
    misses.
-7. **The four-state run and the netlist smoke test.** ICARUS_ISSUE The
+7. **The four-state run is short and the netlist smoke test has no result.**
+   The Icarus run watches only the ports, for 30 µs after reset and with no
+   link traffic, so unknown values inside the core are not checked. The
    netlist smoke test builds (about 40 minutes) but simulates at about
    0.8 µs per second and reached link up without a job, so it is not in CI
-   and has no result.
+   and has no result. The exact evaluator's Icarus rewrite was not proved
+   equal (the proof timed out) and rests on its unit bench.
 8. **Rates are shown at core level, not at the top level.** The full 1080p
    runs drive the core bench at line rate (`--line-rate`); the top-level
    bench simulates about 100 µs per second, too slow for full pictures.
@@ -160,7 +164,7 @@ the checks; an entry that starts to pass there fails CI until it is removed.
 13. **Block RAM and multiplier counts exceed the requirements' table.** 192
     EBR against 144 and 118 multipliers against 96, for the reasons in the
     specification's EBR budget.
-14. **CI takes about 35 minutes**, above the 20-minute aim, mostly for the
-    whole-design synthesis (about 15 minutes).
+14. **CI takes 28 minutes** (runs/ci-1.md), above the 20-minute aim, mostly
+    for the whole-design synthesis (about 15 minutes).
 15. **The model has no second implementation.** It is checked by
     hand-computed values and targeted tests only.
