@@ -8,7 +8,7 @@ indices, refines both vectors and returns the best index, the vectors and the
 cost over a 2-lane link. A register bus over SPI sets modes and reads
 counters.
 
-The design is described in three documents:
+The design is described in these documents:
 
 | Document | Contents |
 |---|---|
@@ -27,7 +27,7 @@ issues.
 
 | Requirement | State | Evidence |
 |---|---|---|
-| Search algorithm, bit-exact against the model | met in simulation | Core bench: every result of 12 cases and 8 scenarios matches; 113,517 jobs of 8 full 1080p cases match (runs/rate-intake.md) |
+| Search algorithm, bit-exact against the model | met in simulation | Core bench: every result of 19 runs (12 cases, 7 fault scenarios) matches; 113,517 jobs of 8 full 1080p cases match (runs/rate-intake.md) |
 | Top-level testbench against the model, with skew, drift, stalls, errors and resets | partly met | 18 of 23 pass at the full link rate, the other five miss only the 500 µs limit (runs/top-regression-1.md) |
 | Random access at 1080p60 | open | 2.25M cycles per picture against 2.0M for 16 by 16 CUs (runs/rate-intake.md) |
 | Low delay at 1080p30 | open | 3.86M (16 by 16) and 4.01M (64 by 4) against 4.0M (runs/rate-intake.md) |
@@ -59,7 +59,8 @@ if you want results to survive a fresh checkout.
 | `make refmodel-test` | Build the bit-exact model and run its unit tests | seconds |
 | `make cases` | Regenerate the short cases in `tests/cases/` with their expected results | 10 s |
 | `make synth`, `make pack` | Synthesize the whole design and pack it for the device | 15 min |
-| `make pnr SEED=n` | Place and route one seed | see runs/ |
+| `make pnr SEED=n` | Place and route the whole design on one seed (fails today: the design does not fit) | see runs/ |
+| `flow/pnr_board.sh 1 2 3 4` | Place and route the board level with the core stand-in, four seeds side by side | 2 min |
 | `make release` | Full-size runs: four seeds, crossing and hold checks, bitstream and flash image | hours |
 | `make model` | The two Murphi protocol models (installs rumur) | 2 min |
 
@@ -168,3 +169,8 @@ the checks; an entry that starts to pass there fails CI until it is removed.
     for the whole-design synthesis (about 15 minutes).
 15. **The model has no second implementation.** It is checked by
     hand-computed values and targeted tests only.
+16. **Two protocol-model counterexamples have no directed testbench case.**
+    The page deadlock (a random-access 128 by 128 job with a 16 by 16 job
+    where every pass moves) and CTUs freed out of order are prevented by
+    rules in the specification and the RTL, but no generated case aims at
+    them; the core bench's scenarios only cover them incidentally.
