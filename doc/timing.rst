@@ -258,7 +258,12 @@ The routed report then bounds the delay of each crossing after placement.
    * - Control
      - Transmit word
      - Retrain flag of a status record
-     - Held until the sent pulse returns through its own synchronizer
+     - Captured under the status record's request toggle
+     - 13.3 ns
+   * - Control
+     - Receive word
+     - Lane delay load (lane, value)
+     - ``toggle_handshake``, completion returned by a snapshot
      - 13.3 ns
    * - Control
      - Receive and transmit gearing
@@ -269,7 +274,7 @@ The routed report then bounds the delay of each crossing after placement.
    * - SPI pins
      - Control
      - ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``
-     - Two-flop synchronizers in the SPI slave
+     - ``sync_bit`` two-flop synchronizers
      - 20 ns
    * - ``rst_n``, PLL lock, domain resets
      - Every domain
@@ -277,16 +282,17 @@ The routed report then bounds the delay of each crossing after placement.
      - Asynchronous assertion, release through ``reset_sync``
      - One period of the receiving clock
 
-The named exceptions (status bits, retrain flag, gearing resets and SPI
-pins) are listed in ``tools/cdc_rules.py`` with the registers they cover.
-An exception that no longer matches anything is reported, so the list
-cannot grow stale unnoticed.
+The named exceptions (board status bits and the receive and transmit
+gearing resets) are listed in ``tools/cdc_rules.py`` with the registers they
+cover. An exception that no longer matches anything is reported, so the list
+cannot grow stale unnoticed. The SPI pins now pass through the library's
+``sync_bit`` and the retrain flag is captured under its own request, so
+neither needs an exception.
 
-The DELAYF controls (``LOADN``, ``MOVE`` and ``DIRECTION``) are sampled by
-the word clock of the I/O logic that holds the delay line, and nextpnr times
-them against it. They are driven from the control domain in the current
-receiver, so both checks fail on ``MOVE`` until the delay controls are moved
-to the receive word clock or given a listed reason.
+The DELAYF controls (``LOADN``, ``MOVE`` and ``DIRECTION``) are driven from
+the receive word domain. A lane delay load travels from the control domain
+through ``toggle_handshake``, and the control domain sees it finish through
+a snapshot, so no control-domain register reaches the delay line.
 
 Running the checks
 ------------------
