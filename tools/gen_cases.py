@@ -591,6 +591,22 @@ def build_stream(name, description, shapes, low_delay, seed):
     return case
 
 
+def build_page_contention(name, seed):
+    # A 128 by 128 CU holds every target page of a group for a whole pass,
+    # while the next CTU's 16 by 16 CUs ask for pages in both groups. Host
+    # vectors are always one sample off, so that passes move.
+    rng = random.Random(seed)
+    width, height = 256, 128
+    case = Case(name, "a 128 by 128 CU then 16 by 16 CUs competing for target pages", width, height, False)
+    layer = random_layer(rng, width, height, 2, 3.0)
+    case.planes = plain_planes(case, rng, layer)
+    case.params = [(0, 100, DEFAULT_MVD_BITS, DEFAULT_IDX_BITS)]
+    cus = [(0, 0, 128, 128)] + uniform_layout(width, height, 16, 16)[64:]
+    t0, t1 = reference_times(False)
+    motion_jobs(case, rng, cus, [layer_motion(layer, t0), layer_motion(layer, t1)], [0], error_chance=1.0)
+    return case
+
+
 def build_flat_zero_motion(name, seed):
     rng = random.Random(seed)
     width, height = 256, 128
@@ -724,6 +740,7 @@ SHORT_CASES = [
                                                                                  (16, 4), (4, 32), (32, 4), (8, 8)],
         True, seed)),
     ("flat_zero_motion", lambda seed: build_flat_zero_motion("flat_zero_motion", seed)),
+    ("page_contention", lambda seed: build_page_contention("page_contention", seed)),
     ("mixed_random_ra", lambda seed: build_mixed("mixed_random_ra", False, seed)),
     ("mixed_random_ld", lambda seed: build_mixed("mixed_random_ld", True, seed)),
 ]

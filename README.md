@@ -169,8 +169,10 @@ the checks; an entry that starts to pass there fails CI until it is removed.
     for the whole-design synthesis (about 15 minutes).
 15. **The model has no second implementation.** It is checked by
     hand-computed values and targeted tests only.
-16. **Two protocol-model counterexamples have no directed testbench case.**
-    The page deadlock (a random-access 128 by 128 job with a 16 by 16 job
-    where every pass moves) and CTUs freed out of order are prevented by
-    rules in the specification and the RTL, but no generated case aims at
-    them; the core bench's scenarios only cover them incidentally.
+16. **One protocol-model counterexample has no directed testbench case.**
+    CTUs freed out of order are prevented by rules in the specification and
+    the RTL, but no generated case aims at them. The page-deadlock
+    counterexample has the case `page_contention` (a random-access 128 by
+    128 CU whose contexts all run four passes, followed by a CTU of 16 by 16
+    CUs), added after the CI run of runs/ci-1.md; it passes in the core
+    bench and the top-level bench.
