@@ -142,7 +142,7 @@ var
   b_sent_jobs: total_t;
   b_sent_epoch: epoch_t;
 
--- link helpers
+-- link functions
 
 procedure push_packet(p: packet_t);
 begin
@@ -205,7 +205,7 @@ begin
   push_packet(p);
 end;
 
--- host helpers
+-- host functions
 
 procedure host_retire(j: job_t);
 begin
@@ -217,7 +217,7 @@ begin
   end;
 end;
 
--- board helpers
+-- board functions
 
 procedure board_free_slots();
 begin
