@@ -1124,8 +1124,12 @@ lists, a command as one read cycle, a pass as one command, and no faults
 Findings
 ~~~~~~~~
 
-Each fix below is now part of this specification, and each counterexample
-is a case of the top-level testbench.
+Each fix below is now part of this specification. The last column gives
+the directed case that each counterexample needs. The top-level testbench
+covers the cut CTU (``clock_stop_jobs``), the lost credit
+(``drop_credit``), the lost status record (``lost_status``) and the page
+deadlock (the case ``page_contention``). The case for CTUs freed out of
+order is not built yet and is in the README's known issues.
 
 .. list-table::
    :header-rows: 1
