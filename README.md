@@ -55,7 +55,7 @@ if you want results to survive a fresh checkout.
 
 | Command | What it does | Time |
 |---|---|---|
-| `make test` | Everything that CI runs (`.ci/run` calls it): lint, model tests, unit benches, link, board, core and top-level benches, the four-state run, the sign-off self-test, the constraint check, synthesis and packing, and the planted faults | 28 min (runs/ci-1.md) |
+| `make test` | Everything that CI runs (`.ci/run` calls it): lint, model tests, unit benches, link, board, core and top-level benches, the four-state run, the sign-off self-test, the constraint check, synthesis and packing, and the planted faults | 28 to 30 min (runs/ci-1.md) |
 | `make refmodel-test` | Build the bit-exact model and run its unit tests | seconds |
 | `make cases` | Regenerate the short cases in `tests/cases/` with their expected results | 10 s |
 | `make synth`, `make pack` | Synthesize the whole design and pack it for the device | 15 min |
@@ -165,7 +165,7 @@ the checks; an entry that starts to pass there fails CI until it is removed.
 13. **Block RAM and multiplier counts exceed the requirements' table.** 192
     EBR against 144 and 118 multipliers against 96, for the reasons in the
     specification's EBR budget.
-14. **CI takes 28 minutes** (runs/ci-1.md), above the 20-minute aim, mostly
+14. **CI takes 28 to 30 minutes** (runs/ci-1.md), above the 20-minute aim, mostly
     for the whole-design synthesis (about 15 minutes).
 15. **The model has no second implementation.** It is checked by
     hand-computed values and targeted tests only.

@@ -65,3 +65,11 @@ Place and route, the release flow's crossing and hold checks, the netlist
 smoke test, the rate runs on the long cases and the protocol models run
 outside CI (`make pnr`, `make release`, `tb/core/run.sh` on the long
 cases, `make model`).
+
+## Second clean run
+
+After the case `page_contention` was added, `.ci/run` was run again in a
+fresh clone of commit `a6ae8c5` and passed in 1,772 s. The top-level regression
+gave 19 passed and 5 failed, the 5 being the listed latency miss, and the
+core bench 20 passed, 0 failed. Every other step gave the same figures as
+above. The commits after `a6ae8c5` change only comments and documents.
