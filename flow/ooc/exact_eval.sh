@@ -3,12 +3,12 @@
 set -e
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build="$root/build/exact/ooc"
+build=${EXACT_BUILD:-$root/build/exact/ooc}
 seed=${1:-1}
 mkdir -p "$build"
 
-# Synthesis keeps the hierarchy so that the keep_hierarchy modules (filters,
-# lists and register copies) are not flattened and merged.
+# Synthesis keeps the hierarchy so that the keep_hierarchy modules (lists and
+# register copies) are not flattened and merged.
 echo "synthesizing exact_eval into $build"
 sources="$root/rtl/synth/ecp5_blackboxes.sv $root/rtl/bcw_pkg.sv $root/rtl/core/exact_copy.sv $root/rtl/core/exact_multiply.sv $root/rtl/core/exact_filter.sv $root/rtl/core/exact_list.sv $root/rtl/core/exact_eval.sv"
 yosys -q -l "$build/synth.log" -p "read_slang --best-effort-hierarchy -I $root/rtl $sources --top exact_eval; \

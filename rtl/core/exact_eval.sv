@@ -43,25 +43,25 @@ module exact_eval
   localparam int COLUMN_DEPTH   = 8;
   localparam int ORIGINAL_TILES = 16;
 
-  // Pipeline stages, in cycles after a row pair is issued. The list control
-  // is registered here and again in each list, so a list selects the pair
-  // two cycles after issue. List 1 runs four cycles behind list 0 from its
-  // horizontal results on, so both lists share one set of vertical filters
-  // without collisions: a step never has a vertical output in its first
-  // four pairs.
-  localparam int LIST_DELAY      = 4;
-  localparam int STAGE_VERTICAL  = 9;
-  localparam int STAGE_FIRST     = STAGE_VERTICAL + 6;
-  localparam int STAGE_COMBINE   = STAGE_FIRST + LIST_DELAY;
-  localparam int STAGE_ORIGINAL  = STAGE_COMBINE + 3;
-  localparam int STAGE_ACCUMULATE = STAGE_COMBINE + 9;
-  localparam int STAGES          = STAGE_ACCUMULATE + 2;
+  // Pipeline stages, in cycles after a row is issued. The list control is
+  // registered here and again in each list, so a list reads the row two
+  // cycles after issue. List 1 reads eight cycles behind list 0, so both
+  // lists share one set of vertical filters without collisions: a step has
+  // no vertical output in its first seven rows and ends with one row that
+  // has none either.
+  localparam int LIST_DELAY       = 8;
+  localparam int STAGE_VERTICAL   = 9;
+  localparam int STAGE_RELEASE    = 11;
+  localparam int STAGE_FIRST      = STAGE_VERTICAL + 6;
+  localparam int STAGE_COMBINE    = STAGE_FIRST + LIST_DELAY;
+  localparam int STAGE_ORIGINAL   = STAGE_COMBINE + 3;
+  localparam int STAGE_ACCUMULATE = STAGE_COMBINE + 8;
+  localparam int STAGES           = STAGE_ACCUMULATE + 2;
 
   typedef struct packed {
     logic              valid;
-    logic [2:0]        pair;
-    logic              output_pair;
-    logic [1:0]        quarter;
+    logic              output_row;
+    logic [2:0]        band_row;
     logic              narrow;
     logic [1:0][1:0]   fraction_y;
     logic signed [4:0] weight;
@@ -69,6 +69,7 @@ module exact_eval
     logic              first;
     logic              last;
     logic              release_tile;
+    logic [2:0]        release_slots;
   } token_t;
 
   // Window walker
@@ -126,8 +127,8 @@ module exact_eval
   logic [4:0] parts_reserved;
   logic       part_reserved;
   logic [1:0] part_sent;
-  logic       load_first;
-  logic       load_second;
+  logic [2:0] slots_released;
+  logic       column_start;
   logic       part_grab;
   logic       part_hold;
   logic       part_done;
@@ -149,6 +150,7 @@ module exact_eval
     logic              prime;
     logic              first;
     logic              last;
+    logic              band_last;
     logic              tall;
     logic              narrow;
     logic [1:0][1:0]   fraction_x;
@@ -169,6 +171,7 @@ module exact_eval
       queued.prime      = !walk_narrow && walk_column == 5'd0;
       queued.first      = walk_band == 4'd0 && walk_column == (walk_narrow ? 5'd0 : 5'd1);
       queued.last       = walk_band == walk_bands_last && walk_column == walk_columns_last;
+      queued.band_last  = walk_column == walk_columns_last;
       queued.tall       = walk_tall;
       queued.narrow     = walk_narrow;
       queued.fraction_x = walk_fraction_x;
@@ -179,7 +182,14 @@ module exact_eval
     end
   end
 
-  assign next_column = column_queue[column_read];
+  // Register the head of the queue. A column starts at least two cycles
+  // after it is queued, because its second block must land first, so the
+  // registered head is never stale when it is used.
+  logic [2:0] column_read_next;
+
+  assign column_read_next = column_read + 3'(column_start);
+
+  always_ff @(posedge clk) next_column <= column_queue[column_read_next];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -187,7 +197,7 @@ module exact_eval
       column_read  <= '0;
     end else begin
       if (part_grab && walk_part) column_write <= column_write + 3'd1;
-      if (load_second) column_read <= column_read + 3'd1;
+      if (column_start) column_read <= column_read + 3'd1;
     end
   end
 
@@ -201,7 +211,7 @@ module exact_eval
     end else begin
       if (part_grab) part_reserved <= 1'b1;
 
-      parts_reserved <= parts_reserved + 5'(part_grab) - 5'(load_first || load_second);
+      parts_reserved <= parts_reserved + 5'(part_grab) - 5'(slots_released);
 
       if (part_done) begin
         part_reserved <= 1'b0;
@@ -339,12 +349,13 @@ module exact_eval
 
   // Step engine
 
-  logic [1:0]        response_waiting;
-  logic              loaded_first;
-  logic [3:0]        pairs_left;
-  logic [2:0]        pair;
+  logic [4:0]        rows_left;
+  logic [3:0]        row;
+  logic [3:0]        column_slot;
+  logic [3:0]        step_slot;
   logic              step_first;
   logic              step_last;
+  logic              step_band_last;
   logic              step_tall;
   logic              step_narrow;
   logic [1:0][1:0]   step_fraction_x;
@@ -353,51 +364,66 @@ module exact_eval
   logic [4:0]        step_context;
   logic [1:0]        column_tiles;
 
-  // count the responses waiting in each landing queue
+  // Count the responses that no column has taken yet. The start conditions
+  // are registered from the next counts, so that the start decision is one
+  // level of logic in front of its wide fanout.
   logic [1:0][4:0] waiting_count;
+  logic [1:0][4:0] waiting_next;
+  logic [1:0]      column_waiting;
+  logic            step_ending;
+  logic [4:0]      unclaimed_next;
+  logic            tiles_one;
+  logic            tiles_two;
+
+  always_comb begin
+    for (int list = 0; list < 2; list++)
+      waiting_next[list] = waiting_count[list] + 5'(win_resp_valid[list]) - (column_start ? 5'd2 : 5'd0);
+  end
 
   always_ff @(posedge clk) begin
     for (int list = 0; list < 2; list++) begin
-      if (rst) waiting_count[list] <= '0;
-      else waiting_count[list] <= waiting_count[list] + 5'(win_resp_valid[list])
-                                  - 5'(load_first || load_second);
+      if (rst) begin
+        waiting_count[list]  <= '0;
+        column_waiting[list] <= 1'b0;
+      end else begin
+        waiting_count[list]  <= waiting_next[list];
+        column_waiting[list] <= waiting_next[list] >= 5'd2;
+      end
     end
   end
 
-  always_comb begin
-    for (int list = 0; list < 2; list++) response_waiting[list] = waiting_count[list] != 5'd0;
-  end
-
+  // start a column when both of its reads have landed in both lists
   always_comb begin
     column_tiles = (next_column.tall && !next_column.narrow) ? 2'd2 : 2'd1;
-    load_first = &response_waiting && !loaded_first && (pairs_left == 4'd0 || pair >= 3'd4);
-    load_second = loaded_first && &response_waiting && pairs_left <= 4'd1
-                  && (next_column.prime || original_unclaimed >= 5'(column_tiles));
+    column_start = &column_waiting && step_ending
+                   && (next_column.prime || (column_tiles[1] ? tiles_two : tiles_one));
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      loaded_first <= 1'b0;
-      pairs_left   <= '0;
-      pair         <= '0;
+      rows_left   <= '0;
+      row         <= '0;
+      column_slot <= '0;
+      step_ending <= 1'b1;
     end else begin
-      if (load_first) loaded_first <= 1'b1;
-      else if (load_second) loaded_first <= 1'b0;
-
-      if (load_second) begin
-        pairs_left <= next_column.prime ? 4'd0 : (next_column.tall ? 4'd8 : 4'd6);
-        pair       <= '0;
-      end else if (pairs_left != 4'd0) begin
-        pairs_left <= pairs_left - 4'd1;
-        pair       <= pair + 3'd1;
+      step_ending <= column_start ? next_column.prime : rows_left <= 5'd2;
+      if (column_start) begin
+        rows_left   <= next_column.prime ? 5'd0 : (next_column.tall ? 5'd16 : 5'd12);
+        row         <= '0;
+        column_slot <= column_slot + 4'd2;
+      end else if (rows_left != 5'd0) begin
+        rows_left <= rows_left - 5'd1;
+        row       <= row + 4'd1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (load_second) begin
+    if (column_start) begin
+      step_slot       <= column_slot;
       step_first      <= next_column.first;
       step_last       <= next_column.last;
+      step_band_last  <= next_column.band_last;
       step_tall       <= next_column.tall;
       step_narrow     <= next_column.narrow;
       step_fraction_x <= next_column.fraction_x;
@@ -408,8 +434,13 @@ module exact_eval
   end
 
   // original tile accounting
+  assign unclaimed_next = original_unclaimed + 5'(o_resp_valid)
+                          - ((column_start && !next_column.prime) ? 5'(column_tiles) : 5'd0);
+
   always_ff @(posedge clk) begin
     if (rst) begin
+      tiles_one          <= 1'b0;
+      tiles_two          <= 1'b0;
       original_count     <= '0;
       original_pending   <= '0;
       original_unclaimed <= '0;
@@ -418,8 +449,9 @@ module exact_eval
     end else begin
       original_pending <= original_pending + 5'(original_issue) - 5'(o_resp_valid);
       original_count   <= original_count + 5'(o_resp_valid) - 5'(original_release);
-      original_unclaimed <= original_unclaimed + 5'(o_resp_valid)
-                            - ((load_second && !next_column.prime) ? 5'(column_tiles) : 5'd0);
+      original_unclaimed <= unclaimed_next;
+      tiles_one          <= unclaimed_next >= 5'd1;
+      tiles_two          <= unclaimed_next >= 5'd2;
       if (o_resp_valid) original_tail <= original_tail + 4'd1;
       if (original_release) original_head <= original_head + 4'd1;
     end
@@ -429,21 +461,36 @@ module exact_eval
 
   token_t issue;
   token_t [STAGES-1:1] token;
-  logic   last_pair;
+  logic   issue_valid;
+  logic   last_output;
+  logic   last_row;
+  logic   second_read;
+  logic [3:0] issue_slot;
+  logic [2:0] issue_row;
 
+  // A step of 8 rows reads raw rows 8 to 14 from rows 1 to 7 of its second
+  // block, and a step of 4 rows reads rows 8 to 10 from rows 5 to 7. Its last
+  // row (15 or 11) only keeps the lists apart and its result is not used.
   always_comb begin
-    last_pair = step_tall ? (pair == 3'd7) : (pair == 3'd5);
-    issue.valid        = pairs_left != 4'd0;
-    issue.pair         = pair;
-    issue.output_pair  = pair >= 3'd4;
-    issue.quarter      = pair[1:0];
-    issue.narrow       = step_narrow;
-    issue.fraction_y   = step_fraction_y;
-    issue.weight       = step_weight;
-    issue.context_id   = step_context;
-    issue.first        = step_first && pair == 3'd4;
-    issue.last         = step_last && last_pair;
-    issue.release_tile = step_tall ? (pair == 3'd7 || (!step_narrow && pair == 3'd5)) : pair == 3'd5;
+    issue_valid = rows_left != 5'd0;
+    last_output = step_tall ? (row == 4'd14) : (row == 4'd10);
+    last_row    = step_tall ? (row == 4'd15) : (row == 4'd11);
+    second_read = row[3];
+    issue_slot  = second_read ? step_slot + 4'd1 : step_slot;
+    issue_row   = !second_read ? row[2:0] : 3'(row - (step_tall ? 4'd7 : 4'd3));
+
+    issue.valid         = issue_valid;
+    issue.output_row    = row >= 4'd7 && (step_tall ? row <= 4'd14 : row <= 4'd10);
+    issue.band_row      = 3'(row - 4'd7);
+    issue.narrow        = step_narrow;
+    issue.fraction_y    = step_fraction_y;
+    issue.weight        = step_weight;
+    issue.context_id    = step_context;
+    issue.first         = step_first && row == 4'd7;
+    issue.last          = step_last && last_output;
+    issue.release_tile  = step_narrow ? row == 4'd14 : (row == 4'd10 || row == 4'd14);
+    issue.release_slots = !last_row ? 3'd0
+                          : (step_narrow ? 3'd0 : 3'd2) + (step_band_last ? 3'd2 : 3'd0);
   end
 
   // Only the valid bits are reset. The other fields follow them.
@@ -459,36 +506,25 @@ module exact_eval
     end
   end
 
-  // The horizontal fraction is used one cycle after selection. It is taken
-  // from the step registers because a new step loads them only after its
-  // selection cycle.
-  logic [1:0][1:0] select_fraction_x;
-
-  always_ff @(posedge clk) select_fraction_x <= step_fraction_x;
+  // Release the slots of a step after list 1 has read them for the last
+  // time. List 1 reads ten cycles after issue, and a new block can land two
+  // cycles after the walker takes a slot.
+  assign slots_released = token[STAGE_RELEASE].valid ? token[STAGE_RELEASE].release_slots : 3'd0;
 
   // List datapaths
 
-  logic [1:0][8:0][7:0][15:0] column_window;
-  logic                       list_load_first;
-  logic                       list_load_second;
-  logic                       list_second_tall;
+  logic [1:0][7:0][7:0][15:0] column_window;
   logic                       list_select_valid;
-  logic [2:0]                 list_select_pair;
+  logic [3:0]                 list_select_slot;
+  logic [2:0]                 list_select_row;
   logic [1:0][1:0]            list_fraction_x;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      list_load_first   <= 1'b0;
-      list_load_second  <= 1'b0;
-      list_select_valid <= 1'b0;
-    end else begin
-      list_load_first   <= load_first;
-      list_load_second  <= load_second;
-      list_select_valid <= issue.valid;
-    end
-    list_second_tall <= next_column.tall;
-    list_select_pair <= issue.pair;
-    list_fraction_x  <= select_fraction_x;
+    if (rst) list_select_valid <= 1'b0;
+    else list_select_valid <= issue_valid;
+    list_select_slot <= issue_slot;
+    list_select_row  <= issue_row;
+    list_fraction_x  <= step_fraction_x;
   end
 
   for (genvar list = 0; list < 2; list++) begin : g_list
@@ -499,11 +535,9 @@ module exact_eval
       .rst           (rst),
       .response_valid(win_resp_valid[list]),
       .response_block(win_resp_block[list]),
-      .load_first    (list_load_first),
-      .load_second   (list_load_second),
-      .second_tall   (list_second_tall),
       .select_valid  (list_select_valid),
-      .select_pair   (list_select_pair),
+      .select_slot   (list_select_slot),
+      .select_row    (list_select_row),
       .fraction_x    (list_fraction_x[list]),
       .column_window (column_window[list])
     );
@@ -513,12 +547,12 @@ module exact_eval
 
   logic                  vertical_first;
   logic                  vertical_second;
-  logic [8:0][7:0][15:0] vertical_window;
+  logic [7:0][7:0][15:0] vertical_window;
   logic [1:0]            vertical_fraction;
 
-  assign vertical_first  = token[STAGE_VERTICAL].valid && token[STAGE_VERTICAL].output_pair;
+  assign vertical_first  = token[STAGE_VERTICAL].valid && token[STAGE_VERTICAL].output_row;
   assign vertical_second = token[STAGE_VERTICAL+LIST_DELAY].valid
-                           && token[STAGE_VERTICAL+LIST_DELAY].output_pair;
+                           && token[STAGE_VERTICAL+LIST_DELAY].output_row;
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin
@@ -533,19 +567,19 @@ module exact_eval
   for (genvar column = 0; column < 8; column++) begin : g_vertical_select
     exact_copy #(.WIDTH(1)) u_copy (
       .clk(clk),
-      .d  (token[STAGE_VERTICAL-1].valid && token[STAGE_VERTICAL-1].output_pair),
+      .d  (token[STAGE_VERTICAL-1].valid && token[STAGE_VERTICAL-1].output_row),
       .q  (vertical_column_first[column])
     );
   end
 
   // Pick the window in generate loops, because Icarus takes a variable index
   // only in the last packed dimension.
-  logic [8:0][7:0][15:0] picked_window;
+  logic [7:0][7:0][15:0] picked_window;
 
-  for (genvar row = 0; row < 9; row++) begin : g_pick_row
+  for (genvar tap = 0; tap < 8; tap++) begin : g_pick_row
     for (genvar column = 0; column < 8; column++) begin : g_pick
-      assign picked_window[row][column] = vertical_column_first[column] ? column_window[0][row][column]
-                                                                        : column_window[1][row][column];
+      assign picked_window[tap][column] = vertical_column_first[column] ? column_window[0][tap][column]
+                                                                        : column_window[1][tap][column];
     end
   end
 
@@ -555,34 +589,32 @@ module exact_eval
                                         : token[STAGE_VERTICAL+LIST_DELAY].fraction_y[1];
   end
 
-  logic [1:0][7:0][16:0] prediction;
+  logic [7:0][16:0] prediction;
 
-  for (genvar half = 0; half < 2; half++) begin : g_vertical_row
-    for (genvar column = 0; column < 8; column++) begin : g_vertical_column
-      logic [7:0][15:0]   taps;
-      logic signed [16:0] value;
+  for (genvar column = 0; column < 8; column++) begin : g_vertical_column
+    logic [7:0][15:0]   taps;
+    logic signed [16:0] value;
 
-      for (genvar k = 0; k < 8; k++) begin : g_tap
-        assign taps[k] = vertical_window[half+k][column];
-      end
-
-      exact_filter #(
-        .INPUT_BITS (16),
-        .SHIFT      (6),
-        .RESULT_BITS(17)
-      ) u_filter (
-        .clk     (clk),
-        .fraction(vertical_fraction),
-        .sample  (taps),
-        .result  (value)
-      );
-
-      assign prediction[half][column] = value;
+    for (genvar k = 0; k < 8; k++) begin : g_tap
+      assign taps[k] = vertical_window[k][column];
     end
+
+    exact_filter #(
+      .INPUT_BITS (16),
+      .SHIFT      (6),
+      .RESULT_BITS(17)
+    ) u_filter (
+      .clk     (clk),
+      .fraction(vertical_fraction),
+      .sample  (taps),
+      .result  (value)
+    );
+
+    assign prediction[column] = value;
   end
 
   // delay list 0 predictions to meet list 1
-  logic [LIST_DELAY-1:0][1:0][7:0][16:0] first_line;
+  logic [LIST_DELAY-1:0][7:0][16:0] first_line;
 
   always_ff @(posedge clk) begin
     first_line[0] <= prediction;
@@ -591,107 +623,93 @@ module exact_eval
 
   // Weighted prediction and SAD
 
-  logic signed [17:0] difference [2][8];
-  logic signed [17:0] offset     [2][8];
-  logic signed [22:0] product    [2][8];
-  logic signed [17:0] offset_2   [2][8];
-  logic signed [22:0] weighted   [2][8];
-  logic        [9:0]  clipped    [2][8];
-  logic        [9:0]  original   [2][8];
-  logic        [9:0]  distance   [2][8];
-  logic signed [15:0] shifted    [2][8];
-  logic signed [10:0] error      [2][8];
+  logic signed [17:0] difference [8];
+  logic signed [17:0] offset     [8];
+  logic signed [22:0] product    [8];
+  logic signed [17:0] offset_2   [8];
+  logic signed [22:0] weighted   [8];
+  logic        [9:0]  clipped    [8];
+  logic        [9:0]  original   [8];
+  logic        [9:0]  distance   [8];
+  logic signed [15:0] shifted    [8];
+  logic signed [10:0] error      [8];
+  logic [7:0][16:0]   delayed;
+
+  assign delayed = first_line[LIST_DELAY-1];
 
   // weight the difference of the predictions
-  for (genvar half = 0; half < 2; half++) begin : g_weight_row
-    for (genvar column = 0; column < 8; column++) begin : g_weight_column
-      exact_multiply #(
-        .A_BITS(18),
-        .B_BITS(5)
-      ) u_weight (
-        .clk    (clk),
-        .a      (difference[half][column]),
-        .b      (token[STAGE_COMBINE].weight),
-        .product(product[half][column])
-      );
-    end
+  for (genvar column = 0; column < 8; column++) begin : g_weight
+    exact_multiply #(
+      .A_BITS(18),
+      .B_BITS(5)
+    ) u_weight (
+      .clk    (clk),
+      .a      (difference[column]),
+      .b      (token[STAGE_COMBINE].weight),
+      .product(product[column])
+    );
   end
 
   always_comb begin
-    for (int half = 0; half < 2; half++) begin
-      logic [7:0][16:0] predicted;
-      logic [7:0][16:0] delayed;
-      predicted = prediction[half];
-      delayed   = first_line[LIST_DELAY-1][half];
-      for (int column = 0; column < 8; column++) begin
-        difference[half][column] = 18'($signed(predicted[column]))
-                                   - 18'($signed(delayed[column]));
-        shifted[half][column] = 16'(weighted[half][column] >>> 7);
-        error[half][column]   = $signed({1'b0, original[half][column]}) - $signed({1'b0, clipped[half][column]});
-      end
+    for (int column = 0; column < 8; column++) begin
+      difference[column] = 18'($signed(prediction[column])) - 18'($signed(delayed[column]));
+      shifted[column]    = 16'(weighted[column] >>> 7);
+      error[column]      = $signed({1'b0, original[column]}) - $signed({1'b0, clipped[column]});
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int half = 0; half < 2; half++) begin
-      logic [7:0][16:0] delayed;
-      delayed = first_line[LIST_DELAY-1][half];
-      for (int column = 0; column < 8; column++) begin
-        // offset the list 0 prediction
-        offset[half][column]   <= 18'($signed(delayed[column])) + 18'sd8;
-        offset_2[half][column] <= offset[half][column];
+    for (int column = 0; column < 8; column++) begin
+      // offset the list 0 prediction
+      offset[column]   <= 18'($signed(delayed[column])) + 18'sd8;
+      offset_2[column] <= offset[column];
 
-        // add eight times the offset list 0 prediction
-        weighted[half][column] <= (23'(offset_2[half][column]) <<< 3) + product[half][column];
+      // add eight times the offset list 0 prediction
+      weighted[column] <= (23'(offset_2[column]) <<< 3) + product[column];
 
-        // round and clip
-        if (shifted[half][column] < 16'sd0) clipped[half][column] <= '0;
-        else if (shifted[half][column] > 16'sd1023) clipped[half][column] <= 10'd1023;
-        else clipped[half][column] <= 10'(shifted[half][column]);
+      // round and clip
+      if (shifted[column] < 16'sd0) clipped[column] <= '0;
+      else if (shifted[column] > 16'sd1023) clipped[column] <= 10'd1023;
+      else clipped[column] <= 10'(shifted[column]);
 
-        // absolute error, narrow tiles use columns 4 to 7
-        if (token[STAGE_ORIGINAL+1].narrow && column < 4) distance[half][column] <= '0;
-        else if (error[half][column] < 11'sd0) distance[half][column] <= 10'(-error[half][column]);
-        else distance[half][column] <= 10'(error[half][column]);
-      end
+      // absolute error, narrow tiles use columns 4 to 7
+      if (token[STAGE_ORIGINAL+1].narrow && column < 4) distance[column] <= '0;
+      else if (error[column] < 11'sd0) distance[column] <= 10'(-error[column]);
+      else distance[column] <= 10'(error[column]);
     end
   end
 
-  // pick original samples for the lanes
+  // Pick the original samples of the row. An 8 by 4 tile holds a row in 8
+  // samples, a 4 by 8 tile in 4 samples for columns 4 to 7.
   logic       original_narrow_lanes;
-  logic [1:0] original_quarter;
+  logic [2:0] original_row;
 
   assign original_narrow_lanes = token[STAGE_ORIGINAL].narrow;
-  assign original_quarter      = token[STAGE_ORIGINAL].quarter;
+  assign original_row          = token[STAGE_ORIGINAL].band_row;
 
   always_ff @(posedge clk) begin
-    for (int half = 0; half < 2; half++) begin
-      for (int column = 0; column < 8; column++) begin
-        if (original_narrow_lanes)
-          original[half][column] <= original_front[{original_quarter, 3'd0} + 5'(half * 4 + column - 4)];
-        else
-          original[half][column] <= original_front[{original_quarter[0], 4'd0} + 5'(half * 8 + column)];
-      end
+    for (int column = 0; column < 8; column++) begin
+      if (original_narrow_lanes && column >= 4)
+        original[column] <= original_front[{original_row, 2'(column)}];
+      else
+        original[column] <= original_front[{original_row[1:0], 3'(column)}];
     end
   end
 
-  assign original_release = token[STAGE_ORIGINAL].valid && token[STAGE_ORIGINAL].output_pair
+  assign original_release = token[STAGE_ORIGINAL].valid && token[STAGE_ORIGINAL].output_row
                             && token[STAGE_ORIGINAL].release_tile;
 
   // sum the lanes
-  logic [7:0][10:0] sum_eight;
-  logic [3:0][11:0] sum_four;
-  logic [1:0][12:0] sum_two;
-  logic [13:0]      sum_one;
+  logic [3:0][10:0] sum_four;
+  logic [1:0][11:0] sum_two;
+  logic [12:0]      sum_one;
 
   always_ff @(posedge clk) begin
-    for (int lane = 0; lane < 8; lane++)
-      sum_eight[lane] <= 11'(distance[lane/4][(lane%4)*2]) + 11'(distance[lane/4][(lane%4)*2+1]);
     for (int lane = 0; lane < 4; lane++)
-      sum_four[lane] <= 12'(sum_eight[lane*2]) + 12'(sum_eight[lane*2+1]);
+      sum_four[lane] <= 11'(distance[lane*2]) + 11'(distance[lane*2+1]);
     for (int lane = 0; lane < 2; lane++)
-      sum_two[lane] <= 13'(sum_four[lane*2]) + 13'(sum_four[lane*2+1]);
-    sum_one <= 14'(sum_two[0]) + 14'(sum_two[1]);
+      sum_two[lane] <= 12'(sum_four[lane*2]) + 12'(sum_four[lane*2+1]);
+    sum_one <= 13'(sum_two[0]) + 13'(sum_two[1]);
   end
 
   // accumulate over the CU
@@ -699,7 +717,7 @@ module exact_eval
   logic [23:0] accumulator;
   logic [23:0] accumulator_next;
 
-  assign accumulate       = token[STAGE_ACCUMULATE].valid && token[STAGE_ACCUMULATE].output_pair;
+  assign accumulate       = token[STAGE_ACCUMULATE].valid && token[STAGE_ACCUMULATE].output_row;
   assign accumulator_next = (token[STAGE_ACCUMULATE].first ? 24'd0 : accumulator) + 24'(sum_one);
 
   always_ff @(posedge clk) begin
@@ -722,7 +740,7 @@ module exact_eval
     for (int stage = 1; stage < STAGES; stage++) tokens_active |= token[stage].valid;
   end
 
-  assign busy = walking || original_walking || parts_reserved != 5'd0 || loaded_first
+  assign busy = walking || original_walking || parts_reserved != 5'd0 || rows_left != 5'd0
                 || original_count != 5'd0 || original_pending != 5'd0 || tokens_active;
 
 endmodule

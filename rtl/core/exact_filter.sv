@@ -22,10 +22,10 @@ module exact_filter #(
   typedef logic signed [SUM_BITS-1:0]   sum_t;
 
   // decode fraction
+  logic fraction_zero;
   logic fraction_one;
   logic fraction_two;
   logic fraction_three;
-  logic fraction_zero;
 
   assign fraction_zero  = fraction == 2'd0;
   assign fraction_one   = fraction == 2'd1;
@@ -45,41 +45,55 @@ module exact_filter #(
     endcase
   end
 
-  // weight the outer taps by 0, 1 or 4
   sample_t tap [8];
-  quad_t   outer_first;
-  quad_t   outer_last;
-  sample_t subtract_first;
-  sample_t subtract_last;
 
   always_comb begin
     for (int k = 0; k < 8; k++) tap[k] = sample_t'(sample[k]);
-    outer_first    = fraction_three ? quad_t'(tap[1]) : quad_t'(tap[1]) <<< 2;
-    subtract_first = fraction_three ? '0 : tap[0];
-    outer_last     = fraction_one ? quad_t'(tap[6]) : quad_t'(tap[6]) <<< 2;
-    subtract_last  = fraction_one ? '0 : tap[7];
+  end
+
+  // Form the outer pairs for fraction 2 and pick per fraction. Fraction 1
+  // keeps only tap 6 on the right and fraction 3 only tap 1 on the left.
+  // Fraction 0 zeroes every small tap here, so no later stage tests it.
+  quad_t outer_first;
+  quad_t outer_last;
+  quad_t left;
+  quad_t right;
+
+  always_comb begin
+    outer_first = (quad_t'(tap[1]) <<< 2) - quad_t'(tap[0]);
+    outer_last  = (quad_t'(tap[6]) <<< 2) - quad_t'(tap[7]);
+    if (fraction_zero) left = '0;
+    else if (fraction_three) left = quad_t'(tap[1]);
+    else left = outer_first;
+    if (fraction_zero) right = '0;
+    else if (fraction_one) right = quad_t'(tap[6]);
+    else right = outer_last;
   end
 
   // scale the inner taps before the common factor
   double_t inner_first;
   double_t inner_last;
 
-  assign inner_first = fraction_one   ? double_t'(tap[2]) <<< 1 : double_t'(tap[2]);
-  assign inner_last  = fraction_three ? double_t'(tap[5]) <<< 1 : double_t'(tap[5]);
+  always_comb begin
+    if (fraction_zero) inner_first = '0;
+    else if (fraction_one) inner_first = double_t'(tap[2]) <<< 1;
+    else inner_first = double_t'(tap[2]);
+    if (fraction_zero) inner_last = '0;
+    else if (fraction_three) inner_last = double_t'(tap[5]) <<< 1;
+    else inner_last = double_t'(tap[5]);
+  end
 
   // stage 1
-  outer_t left_1;
-  outer_t right_1;
-  quad_t  inner_1;
-  logic   two_1;
-  logic   zero_1;
+  quad_t left_1;
+  quad_t right_1;
+  quad_t inner_1;
+  logic  two_1;
 
   always_ff @(posedge clk) begin
-    left_1              <= outer_t'(outer_first) - outer_t'(subtract_first);
-    right_1             <= outer_t'(outer_last) - outer_t'(subtract_last);
-    inner_1             <= quad_t'(inner_first) + quad_t'(inner_last);
-    two_1               <= fraction_two;
-    zero_1              <= fraction_zero;
+    left_1  <= left;
+    right_1 <= right;
+    inner_1 <= quad_t'(inner_first) + quad_t'(inner_last);
+    two_1   <= fraction_two;
   end
 
   // stages 1 and 2, centre products in the multipliers
@@ -107,31 +121,27 @@ module exact_filter #(
   );
 
   // stage 2
-  eleven_t  five_2;
-  quad_t    inner_2;
-  outer_t   outer_2;
-  logic two_2;
-  logic zero_2;
+  eleven_t five_2;
+  quad_t   inner_2;
+  outer_t  outer_2;
+  logic    two_2;
 
   always_ff @(posedge clk) begin
-    five_2          <= (eleven_t'(inner_1) <<< 2) + eleven_t'(inner_1);
-    inner_2         <= inner_1;
-    outer_2         <= left_1 + right_1;
-    two_2           <= two_1;
-    zero_2          <= zero_1;
+    five_2  <= (eleven_t'(inner_1) <<< 2) + eleven_t'(inner_1);
+    inner_2 <= inner_1;
+    outer_2 <= outer_t'(left_1) + outer_t'(right_1);
+    two_2   <= two_1;
   end
 
   // stage 3, eleven times the inner sum at half phase
   sum_t    centre_3;
   eleven_t inner_3;
   outer_t  outer_3;
-  logic zero_3;
 
   always_ff @(posedge clk) begin
     centre_3 <= sum_t'(product_three_2) + sum_t'(product_four_2);
     inner_3  <= (two_2 ? five_2 <<< 1 : five_2) + (two_2 ? eleven_t'(inner_2) : '0);
     outer_3  <= outer_2;
-    zero_3   <= zero_2;
   end
 
   // stage 4
@@ -140,7 +150,7 @@ module exact_filter #(
 
   always_ff @(posedge clk) begin
     centre_4 <= centre_3;
-    taps_4   <= zero_3 ? '0 : sum_t'(outer_3) - sum_t'(inner_3);
+    taps_4   <= sum_t'(outer_3) - sum_t'(inner_3);
   end
 
   // stage 5

@@ -9,6 +9,7 @@ module exact_smoke;
   int          latency       = 4;
   int          ready_percent = 100;
   int          gap_percent   = 0;
+  int          interval      = 1;
   int          shape_width   = 0;
   int          shape_height  = 0;
 
@@ -116,6 +117,7 @@ module exact_smoke;
   int                         window_errors;
   int                         busy_cycles;
   int                         window_reads [2];
+  int                         since_grant [2];
   int                         original_reads;
 
   always @(posedge clk) begin
@@ -158,12 +160,17 @@ module exact_smoke;
       end
       original_line_data[0] <= tile;
     end
-    win_req_ready <= 2'b11;
-    o_req_ready   <= 1'b1;
-    if (ready_percent < 100) begin
-      win_req_ready[0] <= ($urandom % 100) < ready_percent;
-      win_req_ready[1] <= ($urandom % 100) < ready_percent;
-      o_req_ready      <= ($urandom % 100) < ready_percent;
+    o_req_ready <= 1'b1;
+    if (ready_percent < 100) o_req_ready <= ($urandom % 100) < ready_percent;
+
+    // grant each window port at most once per interval
+    for (int list = 0; list < 2; list++) begin
+      int since;
+      since = (win_req_valid[list] && win_req_ready[list]) ? 1 : since_grant[list] + 1;
+      if (since > interval) since = interval;
+      since_grant[list] <= since;
+      win_req_ready[list] <= since >= interval
+                             && (ready_percent >= 100 || ($urandom % 100) < ready_percent);
     end
     if (busy) busy_cycles++;
   end
@@ -244,8 +251,8 @@ module exact_smoke;
     return total;
   endfunction
 
-  // reference SAD of the rows 2q and 2q+1 of one step, for tracing
-  function automatic int expected_part(exact_cmd_t command, int band, int step, int quarter);
+  // reference SAD of one row of one step, for tracing
+  function automatic int expected_part(exact_cmd_t command, int band, int step, int band_row);
     int total;
     int band_rows;
     int columns;
@@ -254,7 +261,7 @@ module exact_smoke;
     columns   = command.log2_width == 2 ? 4 : 8;
     w         = int'(command.weight);
     total     = 0;
-    for (int j = band * band_rows + 2 * quarter; j < band * band_rows + 2 * quarter + 2; j++)
+    for (int j = band * band_rows + band_row; j < band * band_rows + band_row + 1; j++)
       for (int i = step * columns; i < step * columns + columns; i++) begin
         int p0;
         int p1;
@@ -350,21 +357,21 @@ module exact_smoke;
 
   always @(negedge clk) begin
     if (trace >= 0 && sent.size() != 0 && sent[0].context_id == 5'(trace) && dut.accumulate) begin
-      int band_count;
       int step_count;
-      int quarters;
+      int band_rows;
       int band;
       int step;
-      int quarter;
-      quarters   = sent[0].log2_height >= 3 ? 4 : 2;
+      int band_row;
+      band_rows  = sent[0].log2_height >= 3 ? 8 : 4;
       step_count = sent[0].log2_width == 2 ? 1 : (1 << sent[0].log2_width) / 8;
-      band_count = (1 << sent[0].log2_height) / (quarters * 2);
       if (dut.token[dut.STAGE_ACCUMULATE].first) trace_index = 0;
-      quarter = trace_index % quarters;
-      step    = (trace_index / quarters) % step_count;
-      band    = trace_index / quarters / step_count;
-      $display("trace t=%0t id=%0d first=%0d last=%0d band %0d step %0d pair %0d: %0d expected %0d", $time, dut.token[dut.STAGE_ACCUMULATE].context_id, dut.token[dut.STAGE_ACCUMULATE].first, dut.token[dut.STAGE_ACCUMULATE].last, band, step, quarter,
-               dut.sum_one, expected_part(sent[0], band, step, quarter));
+      band_row = trace_index % band_rows;
+      step     = (trace_index / band_rows) % step_count;
+      band     = trace_index / band_rows / step_count;
+      $display("trace t=%0t id=%0d first=%0d last=%0d band %0d step %0d row %0d: %0d expected %0d", $time,
+               dut.token[dut.STAGE_ACCUMULATE].context_id, dut.token[dut.STAGE_ACCUMULATE].first,
+               dut.token[dut.STAGE_ACCUMULATE].last, band, step, band_row, dut.sum_one,
+               expected_part(sent[0], band, step, band_row));
       trace_index++;
     end
   end
@@ -401,12 +408,13 @@ module exact_smoke;
     void'($value$plusargs("latency=%d", latency));
     void'($value$plusargs("ready=%d", ready_percent));
     void'($value$plusargs("gap=%d", gap_percent));
+    void'($value$plusargs("interval=%d", interval));
     void'($value$plusargs("width=%d", shape_width));
     void'($value$plusargs("height=%d", shape_height));
     void'($value$plusargs("trace=%d", trace));
     void'($urandom(seed));
-    $display("exact_smoke: seed %0d, %0d commands, latency %0d, ready %0d%%, gap %0d%%",
-             seed, commands, latency, ready_percent, gap_percent);
+    $display("exact_smoke: seed %0d, %0d commands, latency %0d, ready %0d%%, window grant interval %0d, gap %0d%%",
+             seed, commands, latency, ready_percent, interval, gap_percent);
 
     // fill pictures with a mix of texture and ramps
     for (int plane = 0; plane < 3; plane++)

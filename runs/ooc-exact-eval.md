@@ -44,8 +44,45 @@ The reads are the cost of the 8 by 11 read. With the plan's mover and build read
 | 4 | hierarchy kept in synthesis | 27,226 | 27,478 | 112 | 109.5 |
 | 5 | registered multipliers | 26,440 | 23,167 | 112 | 146.7 |
 | 6 | filters kept whole | | | 112 | not routed |
+| 7 | half rate, 8 outputs per cycle per list | 16,521 | 11,156 | 56 | 171.6 |
 
 All runs used seed 1.
+
+## Half rate
+
+Version 7 halves the evaluator so that the whole design fits the device.
+Each list has 8 horizontal filters, one row of eight outputs per cycle, and
+the 8 vertical filters and 8 weighting multipliers are shared by both
+lists. List 1 runs 8 cycles behind list 0, so the lists never need the
+vertical filters in the same cycle. The ports are unchanged. That is 24
+filters of two multipliers each and 8 weighting multipliers, 56 in all.
+
+```
+Info:           MULT18X18D:      56/    156    35%
+Info:           TRELLIS_FF:   11156/  83640    13%
+Info:         TRELLIS_COMB:   16521/  83640    19%
+Info:         TRELLIS_RAMW:     694/  10455     6%
+Info: Max frequency for clock 'clk': 171.56 MHz (PASS at 160.00 MHz)
+```
+
+It meets 160 MHz with 7% to spare. The smoke bench measured the cycles per
+context below with the window port granted every second cycle, as the
+refinement group grants it (`+latency=17 +interval=2`, 40 commands of one
+shape each, every result matched).
+
+| CU | Window reads per context and list | Cycles per context |
+|---|---|---|
+| 16 by 16 | 12 | 67.4 |
+| 64 by 4 | 18 | 98.4 |
+| 8 by 8 | 4 | 18.4 |
+| 4 by 16 | 4 | 33.4 |
+| 128 by 128 | 544 | 4,113 |
+
+The shared vertical filters set the rate of square CUs (64 cycles for 16 by
+16) and the horizontal filters that of flat ones (88 cycles for 64 by 4).
+The unit bench (`tb/unit/run.sh exact_eval`) passed with 1,947 checks and
+the smoke bench with 200. The Design section above describes versions 1
+to 6, which had 16 filters per list.
 
 ## Cause and fix
 
