@@ -5,7 +5,11 @@ Each row is a fault that a review of the architecture showed with a
 concrete failing case. Rows R1 to R11 come from the review of the first
 structure against the requirements. Rows S1 to S4 come from the review of
 the revised core structure and of the sizes derived in the BCW search board
-specification. A row stays after its fix, together with the test or run
+specification. Rows S5 to S13 come from the review of a core with two
+refinement groups at half sample rate, and rows S14 to S24 from the review
+of the single refinement group that replaced it. Those two reviews read the
+RTL, the specification and the benches, and ran the unit and smoke benches,
+but derived the load figures by reading, not by measurement. A row stays after its fix, together with the test or run
 that shows the fix works.
 
 .. list-table::
@@ -175,3 +179,133 @@ that shows the fix works.
        reports its reads per CU.
      - Full-length rate runs on 16 by 16, 64 by 4 and 4 by 64 streams,
        reporting ``PORT_BUSY``
+   * - S5
+     - The half-rate core misses both required rates on every content. Its group needs
+       about 40 cycles per wide tile and context, so random-access 1080p60
+       streams of 16 by 16 CUs need 389% of the cycles.
+     - high
+     - None in this structure. Throughput is given as the slowest of group, window
+       port and exact evaluator, and the miss is listed.
+     - Full-length rate runs on 16 by 16 and 64 by 4 streams (8.09 M and 8.57 M cycles
+       per picture against 2.0 M)
+   * - S6
+     - Result latency grows with the load. Low-delay 16 by 16 streams return results
+       763 µs after the CTU's last job, 64 by 4 785 µs and random-access 128 by
+       128 624 µs, against the 500 µs limit.
+     - high
+     - Open. Holding jobs back by a credit per CTU would bound the latency but not the
+       rate.
+     - Top-level regression (``latency-500us``) and the full-length runs
+   * - S7
+     - The plan gives no fit figure for the half-rate core, and two groups at half
+       rate still need about 97,000 LUTs.
+     - high
+     - The two groups were merged into one that serves both sides.
+     - Whole-design synthesis and place and route
+   * - S8
+     - An exact evaluator with 8 outputs per cycle per list is below the full-rate
+       demand (146% for random-access 64 by 4 streams).
+     - medium
+     - None while the group sets the rate, which is slower still.
+     - Exact evaluator smoke bench, cycles per command per shape
+   * - S9
+     - A half tile could be emitted after the window frame that it needs has been
+       overwritten by the next read.
+     - medium
+     - The whole frame is latched at the completing read of a tile.
+     - Group smoke bench and the half-tile assertion in the group
+   * - S10
+     - The drain of old CTUs after a relock is about 1.28 ms at the measured rate.
+     - low
+     - Restated in the specification. The total stays under 2 ms.
+     - Top-level ``clock_stop`` scenario
+   * - S11
+     - The block RAM section still describes 8-row banks.
+     - low
+     - Rewritten for 4-row banks.
+     - Document edit
+   * - S12
+     - With 224 rows the second half of an exact read at row 224 and above wraps past
+       address 1,024.
+     - low
+     - None. The wrapped rows are never used by the evaluator.
+     - Window store unit bench at 224 rows
+   * - S13
+     - The specification has no multiplier budget.
+     - low
+     - A multiplier line was added to the logic section.
+     - Whole-design synthesis
+   * - S14
+     - The group smoke bench failed on several seeds after the preload of target
+       buffers, because it forced the builder outputs from a loop variable.
+     - low
+     - The bench forces from module-level variables and keeps a search off a page
+       until that page's build has returned. No RTL change.
+     - Group smoke bench, seeds 1, 2, 3, 5 and 7
+   * - S15
+     - The group gives the exact evaluator the window port after each tile-walk read,
+       not only in free slots, so exact reads add to the group cycles instead
+       of overlapping them. 64 by 4 streams could reach 476% instead of 389%.
+     - medium
+     - Open. Either serve exact reads only in free or repeat slots with an age limit,
+       or state the load as the sum.
+     - Full-length rate runs (8.57 M cycles per picture for 64 by 4 against 8.09 M for
+       16 by 16)
+   * - S16
+     - A build starts fetching original tiles only when it becomes the current
+       command, so each build waits four or more cycles (8 by 8 streams 156%
+       instead of 130%).
+     - low
+     - Open. Fetch from the pending command.
+     - Full-length rate run on 8 by 8 CUs (not run for this structure)
+   * - S17
+     - The buffer ownership model still has two group pipelines, so its results no
+       longer cover the single group that takes both sides in turn.
+     - medium
+     - Open. The model needs one pipeline with round-robin between sides.
+     - Buffer ownership model (not rerun)
+   * - S18
+     - The decision loop of about 24 cycles in the specification is stale. The group
+       alone takes 35 cycles from the last read to its result, and one group
+       now serves 32 contexts.
+     - low
+     - Open. Restate the loop and the contexts needed to cover it.
+     - Top-level run counting idle group cycles while contexts wait
+   * - S19
+     - No assertion ties the tag pipeline's stage to the window store's 17-cycle
+       latency, so a latency change would send blocks to the wrong slot without
+       notice.
+     - low
+     - Open. Assert that a returned block always has a read tag.
+     - Group smoke bench with the assertion
+   * - S20
+     - In the second cycle of an exact read the group does not check that the request
+       is still valid and unchanged. The evaluator holds it, but nothing checks
+       this.
+     - low
+     - Open. Assert a stable request across both halves.
+     - Group and exact evaluator smoke benches
+   * - S21
+     - Pages of a build and a search are disjoint and a build's writes land before its
+       result, but no assertion checks either.
+     - low
+     - Open. Assert no read and write of one page in one cycle.
+     - Group smoke bench, top-level ``page_contention`` case
+   * - S22
+     - The assertion that no two half tiles meet in one cycle cannot fire, and a
+       pass-1 centre on list 0 is dropped without a check.
+     - low
+     - Open. Add an assertion that list 0 never asks for the centre.
+     - Lint and group smoke bench
+   * - S23
+     - Pictures narrower than 11 columns get wrong samples at the right edge of a
+       block padded on both sides.
+     - low
+     - Open, listed as ``narrow-picture``.
+     - Window store unit bench at width 8
+   * - S24
+     - The arbitration between the tile walk and the two exact lists is tested only
+       with light exact traffic.
+     - medium
+     - Open. The group smoke bench needs a mode that saturates the exact ports.
+     - Group smoke bench (``tb/group_smoke/run.sh``)

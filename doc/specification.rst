@@ -265,16 +265,17 @@ The core runs in the 120 MHz core clock domain. It contains the units below.
        credits
      - CTU buffers, context and page tables
    * - Window store
-     - 2, one per list
-     - Ring of column groups, one 8-row by 11-column read per cycle
-     - 64 banks of 512 by 36 bits each
+     - 1, holding both lists
+     - Ring of column groups per list, one 4-row by 11-column read per
+       cycle from either list
+     - 2 by 32 banks of 1,024 by 36 bits
    * - Refinement group
-     - 2
-     - Moves one list: bilinear stage, cost sections, target builder
-     - Target buffer, 16 pages
+     - 1
+     - Moves either list: bilinear stage, cost sections, target builder
+     - One target buffer per list, 16 pages each
    * - Cost section
-     - 4 in group 0, 5 in group 1
-     - 32 lanes of ``|T - c * B|`` summed per tile and over the CU
+     - 5
+     - 16 lanes of ``|T - c * B|`` summed per half tile and over the CU
      -
    * - Exact evaluator
      - 1, serving both lists
@@ -284,34 +285,53 @@ The core runs in the 120 MHz core clock domain. It contains the units below.
 Window store
 ~~~~~~~~~~~~
 
-A window store is built from 64 banks: 8 row banks by 8 word banks, each a
-512 by 36 block RAM with one write port and one read port. A word holds three
-samples (column ``3k`` in bits 9:0, ``3k+1`` in 19:10, ``3k+2`` in 29:20).
-Picture column ``x`` lives at ring column ``rc = (x + ring_offset) mod 432``
-and ring word ``w = rc / 3``. Word ``w`` of window row ``i`` sits in row bank
-``i mod 8`` and word bank ``w mod 8`` at address ``(i / 8) * 18 + w / 8``.
-224 rows use 504 of the 512 addresses, so the second release needs no more
-block RAM. A column group is exactly one ring word in each word bank.
+The window store holds one ring per list. A list's ring is built from 32
+banks, 4 row banks by 8 word banks, each a 1,024 by 36 memory of two block
+RAMs with one write port and one read port.
+A word holds three samples (column ``3k`` in bits 9:0, ``3k+1`` in 19:10,
+``3k+2`` in 29:20). Picture column ``x`` lives at ring column ``rc = (x +
+ring_offset) mod 432`` and ring word ``w = rc / 3``. Word ``w`` of window row
+``i`` sits in row bank ``i mod 4`` and word bank ``w mod 8`` at address ``(i
+/ 4) * 18 + w / 8``. 224 rows use 1,008 of the 1,024 addresses, so the second
+release needs no more block RAM. A column group is exactly one ring word in
+each word bank.
 
-One read per cycle per list returns rows ``i0`` to ``i0 + 7`` and picture
-columns ``x0`` to ``x0 + 10``, each column clamped to the picture before the
-ring mapping. Eleven consecutive columns span at most 5 ring words, and 144
-ring words are a multiple of 8, so a read touches 8 row banks by at most 5
+One read per cycle returns rows ``i0`` to ``i0 + 3`` and picture columns
+``x0`` to ``x0 + 10`` of one list, each column clamped to the picture before
+the ring mapping. Both lists share the address logic and the alignment
+network, and the words of the list read are selected at the bank outputs. Eleven consecutive columns span at most 5 ring words, and 144
+ring words are a multiple of 8, so a read touches 4 row banks by at most 5
 word banks and no bank twice. One read port per bank is therefore enough.
+The block arrives 17 cycles after the request. An 8-row block for the exact
+evaluator is read as two such reads in consecutive cycles.
+
+The window store was first built as one store per list, each with 8 row
+banks, an 8-row read and its own alignment network of about 12,900 LUTs,
+and with one refinement group per list. That design did not fit the device
+(see `Logic`_). The store now has one 4-row network for both lists.
 
 Tiles, target buffers and pages
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A CU with ``W >= 8`` is processed in 8-wide by 4-high tiles and a CU with
 ``W = 4`` in 4-wide by 8-high tiles, numbered in raster order. The four
-candidates of a step on one 8 by 4 tile need an 11 by 7 raw block, which one
-window read covers. A 4 by 8 tile needs 7 by 11, which takes two reads, or
-one read per 8 rows when the group keeps a row history along the CU column.
-Because the bilinear weights are separable and only the last stage rounds, a
-4 by 8 tile is handled as the transpose of an 8 by 4 tile, and its
-candidates are mapped back to picture directions.
+candidates of a step on one 8 by 4 tile need an 11 by 7 raw block, which two
+window reads cover (rows 0 to 3 and 4 to 7). A 4 by 8 tile needs 7 by 11.
+The group keeps its last two reads, so tile ``t`` of a 4-wide CU is formed
+from the reads of rows ``8t``, ``8t + 4`` and ``8t + 8``, and a CU of ``N``
+such tiles takes ``2N + 1`` reads. Because the bilinear weights are
+separable and only the last stage rounds, a 4 by 8 tile is handled as the
+transpose of an 8 by 4 tile, and its candidates are mapped back to picture
+directions.
 
-Each group has a target buffer of 512 tiles by 32 entries by 18 bits (16
+The group filters and costs a tile in two halves of two tile rows each, one
+half per cycle, so a step takes two cycles per tile and a quarter step four
+(left and up in the first pass, right and down in the second). The second
+read of a tile completes its frame. Its first half leaves the frame in the
+next cycle, the second half in the cycle after, and the two halves of a
+quarter step's second pass follow at once.
+
+Each list has a target buffer of 512 tiles by 32 entries by 18 bits (16
 block RAMs), split into 16 pages of 32 tiles. A CU of ``N`` tiles uses
 ``ceil(N / 32)`` consecutive pages, which is always a power of two, starting
 at a multiple of that count. A 128 by 128 CU uses all 16.
@@ -319,10 +339,15 @@ at a multiple of that count. A 128 by 128 CU uses all 16.
 Groups, sections and contexts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Group 0 moves list 0 and reads window 0. Group 1 moves list 1 and reads
-window 1, and its fifth cost section evaluates the pass-1 centre from the
-same block reads as the first step. A job runs one context per tested
-index. A context runs in this order:
+Core control keeps two sides, group 0 and group 1. Group ``l`` is the side
+that moves list ``l``: it has its own command stream, page pool and target
+buffer. One refinement group serves both sides. It takes one command at a
+time, from the two streams in turn when both have one waiting, reads the
+window of the list that the command moves, and returns the result on that
+side's result stream. A build of list ``l`` writes the target buffer of the
+other side. The fifth cost section evaluates the pass-1 centre of a group 1
+step from the same block reads as the first step. A job runs one context
+per tested index. A context runs in this order:
 
 #. Pages for its pass-1 target are taken in group 1.
 #. Group 0 builds the target ``T = 32 * O - c0 * B0`` (list 0 held) into
@@ -698,13 +723,12 @@ on a board has not been run.
 Floorplan
 ---------
 
-Group 0 with window 0 is placed in the left half, near the receive bank,
-and group 1 with window 1 in the right half, near the transmit bank. The
-exact evaluator, the CTU buffers and core control sit between them. Window
-writes for list 1, the target-build buses between the groups and the exact
-evaluator's block reads cross the middle through pipeline registers. The
-intent is not enforced by constraints. It is checked by reading the
-placement of the routed design.
+The window store's 128 block RAMs fill most of the device's block RAM rows,
+so the refinement group and its alignment network sit in the middle of the
+die, with the exact evaluator, the CTU buffers and core control around
+them. The receive logic is placed near the left bank and the transmit logic
+near the right bank. The intent is not enforced by constraints. It is
+checked by reading the placement of the routed design.
 
 Sizes and margins
 -----------------
@@ -714,19 +738,24 @@ Throughput
 
 At 120 MHz a job has ``120e6 / jobs_per_second`` cycles. A random-access
 1080p60 stream of 256-sample CUs has 486,000 jobs per second, which gives
-246.9 cycles per job. The worst case is four passes, so each list moves in
-two passes of three steps and each window serves two builds. A step costs
-one cycle per tile on its group. With ``N`` tiles and ``k`` contexts per job
-the load of one group is ``6 * N * k`` cycles per job.
+246.9 cycles per job, and a low-delay 1080p30 stream 493.8. The worst case
+is four passes, so each list moves in two passes of three steps and each
+window serves two builds.
 
-Window reads per context and per window are:
+The refinement group spends two cycles per tile on an integer or half step
+and on a build, and four on a quarter step. A tile of a CU 8 or more wide
+takes two window reads in every step and build, and a CU of ``N`` tiles 4
+wide takes ``2N + 1``. An exact evaluation takes two port cycles per 8-row
+block. The group moves both lists, so per context, with ``N`` tiles of a
+wide CU and ``E`` exact blocks per list, it needs:
 
-* mover: ``6 * N`` (8 by 4 tiles), or ``12 * N`` (4 by 8 tiles, two reads
-  each),
-* build: ``2 * N``, or ``4 * N`` for 4 by 8 tiles,
-* exact: ``W * H / 8``, assuming 4 by 4 output tiles that need 11 by 11 raw
-  samples in two reads. This is an assumed figure until the exact
-  evaluator reports its own.
+* group cycles: ``2 * (2 * (2N + 2N + 4N) + 2 * 2N) = 40N``,
+* window port cycles: ``2 * (2 * 3 * 2N + 2 * 2N + 2E) = 32N + 4E``.
+
+The exact evaluator's blocks per context and list are 12 for 16 by 16, 18
+for 64 by 4, 4 for 8 by 8 and 544 for 128 by 128 (see its record in
+``runs/``). The table gives the load at the required rates in the worst
+case of four passes.
 
 .. list-table::
    :header-rows: 1
@@ -734,130 +763,130 @@ Window reads per context and per window are:
    * - CU stream
      - Contexts
      - Cycles per job
+     - Group cycles
      - Group load
-     - Mover reads
-     - Build reads
-     - Exact reads (assumed)
+     - Port cycles
      - Window port
    * - 16 by 16, random access 1080p60
      - 3
      - 246.9
-     - 58.3%
-     - 144
-     - 48
-     - 96
-     - 116.6%
+     - 960
+     - 389%
+     - 912
+     - 369%
    * - 64 by 4, random access 1080p60
      - 3
      - 246.9
-     - 58.3%
-     - 144
-     - 48
-     - 96
-     - 116.6%
-   * - 4 by 64, random access 1080p60
-     - 3
-     - 246.9
-     - 58.3%
-     - 288
-     - 96
-     - 96
-     - 194.4%
+     - 960
+     - 389%
+     - 984
+     - 399%
    * - 8 by 8, random access 1080p60
      - 1
      - 61.7
-     - 19.4%
-     - 12
-     - 4
-     - 8
-     - 38.9%
+     - 80
+     - 130%
+     - 80
+     - 130%
    * - 128 by 128, random access 1080p60
      - 3
      - 15,802
-     - 58.3%
-     - 9,216
-     - 3,072
-     - 6,144
-     - 116.6%
+     - 61,440
+     - 389%
+     - 55,680
+     - 352%
    * - 16 by 16, low delay 1080p30
      - 5
      - 493.8
-     - 48.6%
-     - 240
-     - 80
-     - 160
-     - 97.2%
+     - 1,600
+     - 324%
+     - 1,520
+     - 308%
    * - 64 by 4, low delay 1080p30
      - 5
      - 493.8
-     - 48.6%
-     - 240
-     - 80
-     - 160
-     - 97.2%
+     - 1,600
+     - 324%
+     - 1,640
+     - 332%
 
-Reads are per job and per window. If the quarter step takes two cycles per
-tile, the group load rises by a third, to 77.8% in random access and 64.8%
-in low delay.
-
-With the assumed exact reads the window port is overbooked, so the rate is
-not met. The port fits when the exact evaluator reads the raw block of the
-whole CU once per list, or of each 16 by 16 block of a larger CU
-(``ceil((W + 7) / 11) * ceil((H + 7) / 8)`` reads: 9 for 16 by 16, 14 for 64
-by 4, 4 for 8 by 8), and when 4 by 8 tiles keep a row history
-(``ceil((H + 3) / 8)`` reads per step and ``ceil((H + 1) / 8)`` per build):
+The group and the window port are both overbooked, the port slightly more
+for 64 by 4 CUs. A context that stops after two passes needs half the group
+cycles (194% for 16 by 16 in random access). The full-length runs measured
+the cycles per picture below, with the receive queue at line rate
+(``runs/rate-single-group.md``). Every result matched the model.
 
 .. list-table::
    :header-rows: 1
 
    * - CU stream
-     - Exact reads per context
-     - Window port
-   * - 16 by 16, random access
-     - 9
-     - 88.7%
-   * - 64 by 4, random access
-     - 14
-     - 94.8%
-   * - 4 by 64, random access, with row history
-     - 9
-     - 98.4%
-   * - 8 by 8, random access
-     - 4
-     - 32.4%
-   * - 128 by 128, random access
-     - 576
-     - 88.7%
-   * - 16 by 16, low delay
-     - 9
-     - 73.9%
-   * - 64 by 4, low delay
-     - 14
-     - 79.0%
+     - Cycles per picture
+     - Budget
+     - Load
+     - Window port busy
+   * - 16 by 16, random access 1080p60
+     - 8,085,791
+     - 2,000,000
+     - 404%
+     - 81.5%
+   * - 64 by 4, random access 1080p60
+     - 8,574,775
+     - 2,000,000
+     - 429%
+     - 83.7%
+   * - 16 by 16, low delay 1080p30
+     - 14,145,157
+     - 4,000,000
+     - 354%
+     - 81.3%
 
-The exact evaluator as written walks bands of 8 rows (4 rows for CUs 4
-high) in column steps of 8, with two reads per step. Read from its RTL, not
-yet from its own runs, that is 12 reads per list and context for 16 by 16,
-18 for 64 by 4 and 544 for 128 by 128. The random-access 64 by 4 stream then
-needs 99.6% of the port and 16 by 16 needs 92.3%. A column step of 11, with
-7 columns kept from the previous read, brings 64 by 4 back to 14 reads and
-94.8%.
-
-The margin left for random-access 64 by 4 and 4 by 64 streams is small. The
-next saving is to read the raw region of a whole pass once (21 by 21 samples
-for a 16 by 16 CU, 6 reads instead of 24), which needs a raw buffer per
-context in flight.
+The measured loads are a little above the table's, because exact reads
+take port cycles that the group could have used for the tile walk. Both
+rates are missed by a factor of about four, which is the price of fitting
+the device (see `Logic`_). The first build, with one group and one 8-row
+store per list, needed a quarter of these cycles and missed random access
+by 12% to 16% in the full-length runs, but it did not fit.
 
 Exact interpolator rate
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-A 4 by 4 output tile with 11 by 11 raw samples needs 44 horizontal and 16
-vertical one-dimensional outputs, 3.75 per sample. Per list, random access
-needs ``486,000 * 3 * 256 * 3.75 / 120e6 = 11.66`` outputs per cycle for any
-256-sample shape and any larger CU, and low delay 9.72. Against 16 outputs
-per cycle per list that is 73% and 61%. A CU-block evaluator needs
-``W * (H + 7) + W * H`` outputs per CU and list, which is 7.58 per cycle for
-16 by 16 and 11.66 for 64 by 4 in random access.
+The exact evaluator has 8 horizontal filters per list, 8 vertical filters
+shared by both lists and 8 weighting multipliers. A CU of ``W`` by ``H``
+needs ``W * (H + 7)`` horizontal outputs per list and ``W * H`` vertical
+outputs per list. The horizontal filters give 8 per cycle per list and the
+vertical filters 8 per cycle for both lists, so a 16 by 16 context needs 64
+cycles and a 64 by 4 context 88. The smoke bench measured the cycles per
+context below, with the window port granted every second cycle (see the
+evaluator's record in ``runs/``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - CU
+     - Cycles per context
+     - Random access 1080p60
+     - Low delay 1080p30
+   * - 16 by 16
+     - 67.4
+     - 82%
+     - 68%
+   * - 64 by 4
+     - 98.4
+     - 120%
+     - 100%
+   * - 8 by 8
+     - 18.4
+     - 30%
+     -
+   * - 128 by 128
+     - 4,113
+     - 78%
+     -
+
+The evaluator misses the random-access rate of 64 by 4 CUs by 20%, but the
+refinement group needs four times the required cycles on the same stream,
+so the evaluator is not what sets the rate.
+
 
 Block RAM
 ~~~~~~~~~
@@ -868,75 +897,127 @@ Block RAM
    * - User
      - Organisation
      - EBR
-   * - Window stores
-     - 2 by 64 banks of 512 by 36
+   * - Window store
+     - 2 by 32 banks of 1,024 by 36
      - 128
    * - Target buffers
      - 2 by 16 pages in 16 banks
      - 32
    * - CTU buffers
-     - 2 buffers of 128 by 128 by 10 bits, 32 banks of 1,024 by 18 (estimate)
-     - 32
+     - 2 buffers of 128 by 128 by 10 bits
+     - 24
+   * - Job store
+     - Jobs of the CTUs on the board
+     - 5
    * - Receive queue
      - Asynchronous FIFO
-     - 4
-   * - Record queue
-     - Asynchronous FIFO
-     - 2
-   * - Exact evaluator
-     - Line buffers, none if it reads the window per tile
-     - 0 to 8
+     - 3
    * - Total
      -
-     - 198 to 206 of 208
+     - 192 of 208
 
-The total exceeds the requirements' 144 block RAMs by 54 to 62. The 64-bank
-window store takes 128 where the requirements counted 108, because a
-single-cycle 8 by 11 read needs every row bank and word bank on its own port,
-and the target buffers (32) have no line in the requirements' table. A
-CTU buffer that packs three samples per word would save about 8.
+The total exceeds the requirements' 144 block RAMs by 48. A window bank
+holds 1,024 words of 30 bits in two block RAMs of 1,024 by 18, and 4 row
+banks by 8 word banks give each list the single-cycle 4 by 11 read without
+any bank read twice. The requirements' table counted 108 for the windows
+and has no line for the target buffers.
+
 
 Logic
 ~~~~~
 
+LUT counts below are LUT4 cells plus both halves of every carry cell and
+distributed RAM cell, as Yosys reports them after ``synth_ecp5 -nowidelut``
+with the hierarchy kept (``runs/synth-full-3.md``). The flattened design is
+3% smaller.
+
 .. list-table::
    :header-rows: 1
 
-   * - Estimate
+   * - Part
      - LUTs
-     - Share of 83,640
-   * - Requirements' unit table (the target)
+     - Flip-flops
+     - EBR
+     - Multipliers
+   * - Cost sections, 5
+     - 9,285
+     - 8,190
+     -
+     -
+   * - Window store, both lists
+     - 7,393
+     - 9,309
+     - 128
+     -
+   * - Bilinear stage
+     - 6,266
+     - 4,936
+     -
+     -
+   * - Target builder
+     - 2,603
+     - 1,581
+     -
+     -
+   * - Target buffers
+     - 1,656
+     - 2,908
+     - 32
+     -
+   * - Group sequencer
+     - 2,550
+     - 3,713
+     -
+     -
+   * - Exact evaluator
+     - 12,513
+     - 11,358
+     -
+     - 56
+   * - Core control
+     - 14,647
+     - 10,091
+     - 5
+     - 6
+   * - CTU buffers
+     - 1,037
+     - 834
+     - 24
+     -
+   * - Link receive
+     - 1,898
+     - 1,872
+     - 3
+     -
+   * - Board control, link transmit, registers
+     - 1,868
+     - 2,112
+     -
+     -
+   * - Total, hierarchy kept
+     - 61,716
+     - 56,904
+     - 192
+     - 62
+   * - Requirements' table
      - 50,700
-     - 61%
-   * - Operator count of the first structure
-     - 58,000
-     - 69%
-   * - Recount with the bilinear lanes and the exact interpolator
-     - 58,000 to 68,000
-     - 69% to 81%
-   * - With the 15 by 11 window fetch (about 17,000 per list)
-     - 89,000
-     - 106%
-   * - Refinement group 1, placed alone (runs/ooc-refine-group.md)
-     - 50,466
-     - 60%
-   * - Whole design, synthesized (runs/synth-full-2.md)
-     - 126,308
-     - 151%
+     -
+     - 144
+     - 96
 
-The measured design is two and a half times the requirement and does not
-fit the device, so it is recorded against both. In one refinement group the
-five cost sections take 18,075 LUTs (a lane costs about 87, against the
-plan's 2,600 per section), the window store with its alignment 12,981 and
-the bilinear stage 10,298. The exact evaluator takes about 21,400 and core
-control about 12,000. The savings known but not made (weighting once per
-filter grid point, four-way selects built from LUT4 and PFUMX, ``-nowidelut``
-for the sections) come to about 9,000 per group and do not close the gap. A
-design that fits needs fewer candidate lanes per cycle or a cheaper fetch,
-which is an architecture change that needs its own review. Halving the lanes
-to 4 by 4 tiles would fit (an estimate of about 51,000 to 68,000 LUTs) but
-would raise the random-access group load above 100%, so the rate, the
-external requirement, would be missed instead.
+Flattened, the whole design takes 59,897 LUTs (72% of 83,640), 51,183 flip-flops,
+192 block RAMs and 62 multipliers (``runs/synth-full-3.md``). After packing,
+nextpnr counts 70,763 logic cells (84%). This is 18% above the requirements'
+50,700 LUTs, which stays a listed miss, but the design fits the device. The
+requirements' table has 96 multipliers, and the design uses 62.
+
+The first build, with one group per list at full sample rate and an exact
+evaluator of 16 outputs per cycle per list, took 126,308 LUTs and could not
+be placed (``runs/synth-full-2.md``). Halving the lanes, sharing one window
+store and one group between the lists, and halving the exact evaluator
+brought it to the figure above, at the cost of the rate (see
+`Throughput`_).
+
 
 Link bandwidth
 ~~~~~~~~~~~~~~
@@ -997,42 +1078,31 @@ arrives, the core still holds at most the rest of CTU ``c`` and all of
 ``c + 1``. CTU ``c + 1``'s new data were sent only after CTU ``c - 1`` had
 been freed, and at line rate they take at least ``T = (10 * 1,043 + 3,418 +
 258) / 150 = 94 µs``, during which the core works on CTU ``c``. With ``Wc``
-the time the window port needs for one full CTU, the latency is at most
-``2 * Wc - T`` plus the pipeline of the last context (4 µs for a 256-sample
-CU) and the record's transmission (0.2 µs).
+the time the core needs for one full CTU, the latency is at most ``2 * Wc -
+T`` plus the pipeline of the last context and the record's transmission
+(0.2 µs).
+
+The single group needs ``Wc`` of about 500 µs for a random-access CTU of 16
+by 16 CUs and about 870 µs for a low-delay one (cycles per picture over 135
+CTUs), so the latency is missed. The full-length runs measured the longest
+wait from a CTU's last job to its last result below
+(``runs/rate-single-group.md``).
 
 .. list-table::
    :header-rows: 1
 
    * - CU stream
-     - ``Wc``, assumed exact reads
-     - Bound
-     - ``Wc``, CU-block exact reads
-     - Bound
+     - Longest wait
    * - 16 by 16, random access
-     - 153.6 µs
-     - 218 µs
-     - 116.8 µs
-     - 144 µs
+     - 1,056 µs
+   * - 64 by 4, random access
+     - 1,137 µs
    * - 16 by 16, low delay
-     - 256.0 µs
-     - 422 µs
-     - 194.7 µs
-     - 300 µs
-   * - 64 by 4, low delay
-     - 256.0 µs
-     - 422 µs
-     - 208.0 µs
-     - 326 µs
-   * - 128 by 128, random access
-     - 153.6 µs
-     - 301 µs
-     - 107.9 µs
-     - 210 µs
+     - 1,855 µs
 
-The 128 by 128 bound includes 88 µs for the last context's own pipeline. All
-bounds are below 500 µs, but the low-delay bound with the assumed exact
-reads leaves only 78 µs.
+Every one of these is above the 500 µs limit, which is a listed miss. The
+limit needs the rate to be met first.
+
 
 Relock time
 ~~~~~~~~~~~
@@ -1053,15 +1123,19 @@ Relock time
    * - Framing regained, one marker interval
      - 27.3 µs
    * - Old CTUs drained, in parallel with the steps above
-     - up to 2 * ``Wc`` = 512 µs
+     - up to the longest wait of `Result latency`_, 1,855 µs
    * - Reload of the resumed CTU, 2 by 12 groups, samples and jobs (28,708
        words, or 30,628 for 224 rows)
      - 191 µs, or 204 µs
    * - Total to the first searched job
-     - 716 µs
+     - 1,247 µs (random access), 2,046 µs (low delay)
 
-The total is below 2 ms. A status record lost on the result link adds one
-repeat interval of 54.6 µs.
+The total is the drain plus the reload, because the drain outlasts every
+other step. It is below 2 ms for random-access streams and 2% above it for
+low-delay streams of 16 by 16 CUs, which is a listed miss that follows from
+the rate. A status record lost on the result link adds one repeat interval
+of 54.6 µs. These figures are derived from the full-length runs and were
+not simulated as a relock.
 
 Protocol models
 ---------------

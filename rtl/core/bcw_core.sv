@@ -221,17 +221,17 @@ module bcw_core
     .finish_valid, .finish_set, .sent_result, .sent_flagged
   );
 
-  // share the CTU buffers between both builders and the exact evaluator
-  logic [2:0]      o_req_valid;
-  logic [2:0]      o_req_ready;
-  logic [2:0]      o_req_buffer;
-  logic [2:0][6:0] o_req_x;
-  logic [2:0][6:0] o_req_y;
-  logic [2:0]      o_req_tall;
-  logic [2:0]      o_resp_valid;
+  // share the CTU buffers between the builder and the exact evaluator
+  logic [1:0]      o_req_valid;
+  logic [1:0]      o_req_ready;
+  logic [1:0]      o_req_buffer;
+  logic [1:0][6:0] o_req_x;
+  logic [1:0][6:0] o_req_y;
+  logic [1:0]      o_req_tall;
+  logic [1:0]      o_resp_valid;
   logic [31:0][9:0] o_resp_data;
 
-  core_ctu_buffer #(.PORTS(3)) ctu_buffer (
+  core_ctu_buffer #(.PORTS(2)) ctu_buffer (
     .clk, .rst,
     .write_valid(ctu_write_valid), .write_buffer(ctu_write_buffer), .write_y(ctu_write_y),
     .write_x8(ctu_write_x8), .write_data(ctu_write_data),
@@ -240,10 +240,7 @@ module bcw_core
     .resp_valid(o_resp_valid), .resp_data(o_resp_data)
   );
 
-  // connect the refinement groups
-  logic [1:0]                  target_valid;
-  logic [1:0][8:0]             target_tile;
-  logic [1:0][31:0][17:0]      target_data;
+  // connect the refinement group
   logic [1:0]                  ex_req_valid;
   logic [1:0]                  ex_req_ready;
   logic signed [1:0][12:0]     ex_req_x;
@@ -251,29 +248,21 @@ module bcw_core
   logic [1:0][8:0]             ex_req_ring_offset;
   logic [1:0]                  ex_resp_valid;
   logic [1:0][7:0][10:0][9:0]  ex_resp_block;
-  logic [1:0]                  port_busy;
+  logic                        port_busy;
 
-  for (genvar group = 0; group < 2; group++) begin : g_group
-    refine_group #(.GROUP(group)) refine (
-      .clk, .rst, .pic_width,
-      .win_wr_valid(win_wr_valid[group]), .win_wr_row, .win_wr_slot, .win_wr_data,
-      .cmd_valid(cmd_valid[group]), .cmd_ready(cmd_ready[group]), .cmd(cmd[group]),
-      .result_valid(result_valid[group]), .result(result[group]),
-      .tgt_out_valid(target_valid[group]), .tgt_out_tile(target_tile[group]),
-      .tgt_out_data(target_data[group]),
-      .tgt_in_valid(target_valid[1-group]), .tgt_in_tile(target_tile[1-group]),
-      .tgt_in_data(target_data[1-group]),
-      .o_req_valid(o_req_valid[group]), .o_req_ready(o_req_ready[group]),
-      .o_req_buffer(o_req_buffer[group]), .o_req_x(o_req_x[group]), .o_req_y(o_req_y[group]),
-      .o_req_tall(o_req_tall[group]),
-      .o_resp_valid(o_resp_valid[group]), .o_resp_data(o_resp_data),
-      .ex_req_valid(ex_req_valid[group]), .ex_req_ready(ex_req_ready[group]),
-      .ex_req_x(ex_req_x[group]), .ex_req_row(ex_req_row[group]),
-      .ex_req_ring_offset(ex_req_ring_offset[group]),
-      .ex_resp_valid(ex_resp_valid[group]), .ex_resp_block(ex_resp_block[group]),
-      .port_busy(port_busy[group])
-    );
-  end
+  refine_group refine (
+    .clk, .rst, .pic_width,
+    .win_wr_valid, .win_wr_row, .win_wr_slot, .win_wr_data,
+    .cmd_valid, .cmd_ready, .cmd,
+    .result_valid, .result,
+    .o_req_valid(o_req_valid[0]), .o_req_ready(o_req_ready[0]),
+    .o_req_buffer(o_req_buffer[0]), .o_req_x(o_req_x[0]), .o_req_y(o_req_y[0]),
+    .o_req_tall(o_req_tall[0]),
+    .o_resp_valid(o_resp_valid[0]), .o_resp_data(o_resp_data),
+    .ex_req_valid, .ex_req_ready, .ex_req_x, .ex_req_row, .ex_req_ring_offset,
+    .ex_resp_valid, .ex_resp_block,
+    .port_busy
+  );
 
   // connect the exact evaluator
   /* verilator lint_off UNUSEDSIGNAL */
@@ -288,9 +277,9 @@ module bcw_core
     .win_req_valid(ex_req_valid), .win_req_ready(ex_req_ready), .win_req_x(ex_req_x),
     .win_req_row(ex_req_row), .win_req_ring_offset(ex_req_ring_offset),
     .win_resp_valid(ex_resp_valid), .win_resp_block(ex_resp_block),
-    .o_req_valid(o_req_valid[2]), .o_req_ready(o_req_ready[2]), .o_req_buffer(o_req_buffer[2]),
-    .o_req_x(o_req_x[2]), .o_req_y(o_req_y[2]), .o_req_tall(o_req_tall[2]),
-    .o_resp_valid(o_resp_valid[2]), .o_resp_data(o_resp_data),
+    .o_req_valid(o_req_valid[1]), .o_req_ready(o_req_ready[1]), .o_req_buffer(o_req_buffer[1]),
+    .o_req_x(o_req_x[1]), .o_req_y(o_req_y[1]), .o_req_tall(o_req_tall[1]),
+    .o_resp_valid(o_resp_valid[1]), .o_resp_data(o_resp_data),
     .busy(exact_busy)
   );
 
@@ -308,7 +297,7 @@ module bcw_core
       if (jobs_added) count_jobs_received <= count_jobs_received + 32'(jobs_added_count);
       if (sent_result) count_results_sent <= count_results_sent + 32'd1;
       if (sent_flagged) count_results_flagged <= count_results_flagged + 32'd1;
-      if (|port_busy) count_port_busy <= count_port_busy + 32'd1;
+      if (port_busy) count_port_busy <= count_port_busy + 32'd1;
     end
   end
 

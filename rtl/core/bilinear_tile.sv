@@ -3,7 +3,7 @@
 module bilinear_tile (
   input  logic                  clk,
 
-  input  logic [6:0][10:0][9:0] in_block,
+  input  logic [4:0][10:0][9:0] in_block,
   input  logic [1:0]            in_phase_a_x,
   input  logic [1:0]            in_phase_a_y,
   input  logic [1:0]            in_phase_b_x,
@@ -13,15 +13,16 @@ module bilinear_tile (
   input  logic                  in_pick_up,
   input  logic                  in_pick_down,
 
-  output logic [31:0][11:0]     out_left,
-  output logic [31:0][11:0]     out_right,
-  output logic [31:0][11:0]     out_up,
-  output logic [31:0][11:0]     out_down,
-  output logic [31:0][11:0]     out_centre
+  output logic [15:0][11:0]     out_left,
+  output logic [15:0][11:0]     out_right,
+  output logic [15:0][11:0]     out_up,
+  output logic [15:0][11:0]     out_down,
+  output logic [15:0][11:0]     out_centre
 );
 
-  // Engine A filters block rows 1 to 5 over every column for the left and
-  // right candidates. Engine B filters rows 0 to 6 over columns 1 to 9 for
+  // The block is the five frame rows of one half tile (two tile rows).
+  // Engine A filters block rows 1 to 3 over every column for the left and
+  // right candidates. Engine B filters rows 0 to 4 over columns 1 to 9 for
   // the up, down and centre candidates. Each engine works at one phase pair,
   // and the candidates are picked from its output grid by offset.
 
@@ -41,12 +42,12 @@ module bilinear_tile (
   // dimension.
 
   // Add the horizontal pairs
-  logic [6:0][10:0][9:0] raw;
-  logic [6:0][9:0][10:0] raw_sum, horizontal_pairs;
+  logic [4:0][10:0][9:0] raw;
+  logic [4:0][9:0][10:0] raw_sum, horizontal_pairs;
   logic [1:0]            phase_a_x1, phase_a_y1, phase_b_x1, phase_b_y1;
   logic [3:0]            picks1;
 
-  for (genvar r = 0; r < 7; r++) begin : g_pair_row
+  for (genvar r = 0; r < 5; r++) begin : g_pair_row
     for (genvar c = 0; c < 10; c++) begin : g_pair
       assign horizontal_pairs[r][c] = 11'(in_block[r][c]) + 11'(in_block[r][c+1]);
     end
@@ -63,19 +64,19 @@ module bilinear_tile (
   end
 
   // Filter horizontally
-  logic [4:0][9:0][11:0] across_a, filter_a;
-  logic [6:0][7:0][11:0] across_b, filter_b;
+  logic [2:0][9:0][11:0] across_a, filter_a;
+  logic [4:0][7:0][11:0] across_b, filter_b;
   logic [1:0]            phase_a_y2, phase_b_y2;
   logic [3:0]            picks2;
 
-  for (genvar r = 0; r < 5; r++) begin : g_across_a_row
+  for (genvar r = 0; r < 3; r++) begin : g_across_a_row
     for (genvar c = 0; c < 10; c++) begin : g_across_a
       assign filter_a[r][c] = 12'(two_tap(12'(raw[r+1][c]), 12'(raw[r+1][c+1]),
                                           13'(raw_sum[r+1][c]), phase_a_x1));
     end
   end
 
-  for (genvar r = 0; r < 7; r++) begin : g_across_b_row
+  for (genvar r = 0; r < 5; r++) begin : g_across_b_row
     for (genvar c = 0; c < 8; c++) begin : g_across_b
       assign filter_b[r][c] = 12'(two_tap(12'(raw[r][c+1]), 12'(raw[r][c+2]),
                                           13'(raw_sum[r][c+1]), phase_b_x1));
@@ -91,20 +92,20 @@ module bilinear_tile (
   end
 
   // Add the vertical pairs
-  logic [4:0][9:0][11:0] across_a3;
-  logic [6:0][7:0][11:0] across_b3;
-  logic [3:0][9:0][12:0] down_sum_a, down_pair_a;
-  logic [5:0][7:0][12:0] down_sum_b, down_pair_b;
+  logic [2:0][9:0][11:0] across_a3;
+  logic [4:0][7:0][11:0] across_b3;
+  logic [1:0][9:0][12:0] down_sum_a, down_pair_a;
+  logic [3:0][7:0][12:0] down_sum_b, down_pair_b;
   logic [1:0]            phase_a_y3, phase_b_y3;
   logic [3:0]            picks3;
 
-  for (genvar r = 0; r < 4; r++) begin : g_down_a_row
+  for (genvar r = 0; r < 2; r++) begin : g_down_a_row
     for (genvar c = 0; c < 10; c++) begin : g_down_a
       assign down_pair_a[r][c] = 13'(across_a[r][c]) + 13'(across_a[r+1][c]);
     end
   end
 
-  for (genvar r = 0; r < 6; r++) begin : g_down_b_row
+  for (genvar r = 0; r < 4; r++) begin : g_down_b_row
     for (genvar c = 0; c < 8; c++) begin : g_down_b
       assign down_pair_b[r][c] = 13'(across_b[r][c]) + 13'(across_b[r+1][c]);
     end
@@ -137,18 +138,18 @@ module bilinear_tile (
     return sum[14:3];
   endfunction
 
-  logic [3:0][9:0][11:0] grid_a, rounded_a;
-  logic [5:0][7:0][11:0] grid_b, rounded_b;
+  logic [1:0][9:0][11:0] grid_a, rounded_a;
+  logic [3:0][7:0][11:0] grid_b, rounded_b;
   logic [3:0]            picks4;
 
-  for (genvar r = 0; r < 4; r++) begin : g_grid_a_row
+  for (genvar r = 0; r < 2; r++) begin : g_grid_a_row
     for (genvar c = 0; c < 10; c++) begin : g_grid_a
       assign rounded_a[r][c] = two_tap_round(across_a3[r][c], across_a3[r+1][c], down_sum_a[r][c],
                                              phase_a_y3);
     end
   end
 
-  for (genvar r = 0; r < 6; r++) begin : g_grid_b_row
+  for (genvar r = 0; r < 4; r++) begin : g_grid_b_row
     for (genvar c = 0; c < 8; c++) begin : g_grid_b
       assign rounded_b[r][c] = two_tap_round(across_b3[r][c], across_b3[r+1][c], down_sum_b[r][c],
                                              phase_b_y3);
@@ -162,9 +163,9 @@ module bilinear_tile (
   end
 
   // Pick the candidate tiles
-  logic [31:0][11:0] left_tile, right_tile, up_tile, down_tile, centre_tile;
+  logic [15:0][11:0] left_tile, right_tile, up_tile, down_tile, centre_tile;
 
-  for (genvar i = 0; i < 4; i++) begin : g_pick_row
+  for (genvar i = 0; i < 2; i++) begin : g_pick_row
     for (genvar j = 0; j < 8; j++) begin : g_pick
       assign left_tile[8*i + j]   = picks4[0] ? grid_a[i][j + 1] : grid_a[i][j];
       assign right_tile[8*i + j]  = picks4[1] ? grid_a[i][j + 2] : grid_a[i][j + 1];

@@ -11,17 +11,17 @@ module cost_section (
   input  logic                   in_first,
   input  logic                   in_last,
   input  logic signed [4:0]      in_weight,
-  input  logic [31:0][17:0]      in_target,
-  input  logic [31:0][11:0]      in_pred,
+  input  logic [15:0][17:0]      in_target,
+  input  logic [15:0][11:0]      in_pred,
 
   output logic                   out_valid,
   output logic [31:0]            out_cost
 );
 
-  // Cycles from a tile at the inputs to its CU total at the outputs
-  localparam int LATENCY = 10;
+  // Cycles from a half tile at the inputs to its CU total at the outputs
+  localparam int LATENCY = 9;
 
-  localparam int LANES = 32;
+  localparam int LANES = 16;
 
   // Register the control along the lanes and the tree
   logic [LATENCY-2:0] valid_pipe, first_pipe, last_pipe;
@@ -40,8 +40,8 @@ module cost_section (
   // The target reaches every section of the group, so each section takes its
   // own copy before the lanes.
   logic signed [4:0] weight_in;
-  logic [31:0][17:0] target_in;
-  logic [31:0][11:0] pred_in;
+  logic [15:0][17:0] target_in;
+  logic [15:0][11:0] pred_in;
 
   always_ff @(posedge clk) begin
     weight_in <= in_weight;
@@ -127,53 +127,45 @@ module cost_section (
   end
 
   // Add pairs of lanes
-  logic [17:0] level1 [16];
-  logic [3:0][3:0] sign_count1;
+  logic [17:0] level1 [8];
+  logic [1:0][3:0] sign_count1;
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 16; i++)
+    for (int i = 0; i < 8; i++)
       level1[i] <= 18'(magnitude[2*i]) + 18'(magnitude[2*i+1]);
-    for (int i = 0; i < 4; i++)
+    for (int i = 0; i < 2; i++)
       sign_count1[i] <= 4'($countones(negative[8*i +: 8]));
   end
 
   // Reduce the tree
-  logic [18:0] level2 [8];
-  logic [19:0] level3 [4];
-  logic [20:0] level4 [2];
-  logic [5:0]  sign_count2;
-  logic [5:0]  sign_count3, sign_count4;
-
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 8; i++)
-      level2[i] <= 19'(level1[2*i]) + 19'(level1[2*i+1]);
-    sign_count2 <= 6'(sign_count1[0]) + 6'(sign_count1[1]) + 6'(sign_count1[2]) + 6'(sign_count1[3]);
-  end
+  logic [18:0] level2 [4];
+  logic [19:0] level3 [2];
+  logic [4:0]  sign_count2, sign_count3;
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 4; i++)
-      level3[i] <= 20'(level2[2*i]) + 20'(level2[2*i+1]);
-    sign_count3 <= sign_count2;
+      level2[i] <= 19'(level1[2*i]) + 19'(level1[2*i+1]);
+    sign_count2 <= 5'(sign_count1[0]) + 5'(sign_count1[1]);
   end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 2; i++)
-      level4[i] <= 21'(level3[2*i]) + 21'(level3[2*i+1]);
-    sign_count4 <= sign_count3;
+      level3[i] <= 20'(level2[2*i]) + 20'(level2[2*i+1]);
+    sign_count3 <= sign_count2;
   end
 
   // Close the tile sum
-  logic [21:0] tile_sum;
-  logic [5:0]  sign_count5;
-  logic [21:0] tile_total;
+  logic [20:0] tile_sum;
+  logic [4:0]  sign_count4;
+  logic [20:0] tile_total;
 
   always_ff @(posedge clk) begin
-    tile_sum    <= 22'(level4[0]) + 22'(level4[1]);
-    sign_count5 <= sign_count4;
+    tile_sum    <= 21'(level3[0]) + 21'(level3[1]);
+    sign_count4 <= sign_count3;
   end
 
   always_ff @(posedge clk) begin
-    tile_total <= tile_sum + 22'(sign_count5);
+    tile_total <= tile_sum + 21'(sign_count4);
   end
 
   // Accumulate over the tiles of the CU

@@ -7,18 +7,18 @@ module group_bank (
   input  logic        clk,
 
   input  logic        wr_enable,
-  input  logic [8:0]  wr_address,
+  input  logic [9:0]  wr_address,
   input  logic [29:0] wr_data,
 
-  input  logic [8:0]  rd_address,
+  input  logic [9:0]  rd_address,
   output logic [29:0] rd_data
 );
 
   // Register the write and the read address at the bank
   logic        write_enable;
-  logic [8:0]  write_address;
+  logic [9:0]  write_address;
   logic [29:0] write_data;
-  logic [8:0]  read_address;
+  logic [9:0]  read_address;
 
   always_ff @(posedge clk) begin
     write_enable  <= wr_enable;
@@ -31,7 +31,7 @@ module group_bank (
   // Reads and writes of one address in one cycle never meet in use, because
   // a column group is written only into a free ring slot, so the collision
   // logic is left out.
-  (* no_rw_check *) logic [29:0] memory [512];
+  (* no_rw_check *) logic [29:0] memory [1024];
   logic [29:0] read_word;
 
   always_ff @(posedge clk) begin

@@ -3,58 +3,47 @@
 module refine_group
   import bcw_pkg::*;
   import group_pkg::*;
-#(
-  parameter int GROUP = 0
-) (
-  input  logic                  clk,
-  input  logic                  rst,
-  input  logic [15:0]           pic_width,
+(
+  input  logic                       clk,
+  input  logic                       rst,
+  input  logic [15:0]                pic_width,
 
-  input  logic                  win_wr_valid,
-  input  logic [7:0]            win_wr_row,
-  input  logic [4:0]            win_wr_slot,
-  input  logic [7:0][29:0]      win_wr_data,
+  input  logic [1:0]                 win_wr_valid,
+  input  logic [7:0]                 win_wr_row,
+  input  logic [4:0]                 win_wr_slot,
+  input  logic [7:0][29:0]           win_wr_data,
 
-  input  logic                  cmd_valid,
-  output logic                  cmd_ready,
-  input  step_cmd_t             cmd,
+  input  logic [1:0]                 cmd_valid,
+  output logic [1:0]                 cmd_ready,
+  input  step_cmd_t [1:0]            cmd,
 
-  output logic                  result_valid,
-  output step_result_t          result,
+  output logic [1:0]                 result_valid,
+  output step_result_t [1:0]         result,
 
-  output logic                  tgt_out_valid,
-  output logic [8:0]            tgt_out_tile,
-  output logic [31:0][17:0]     tgt_out_data,
+  output logic                       o_req_valid,
+  input  logic                       o_req_ready,
+  output logic                       o_req_buffer,
+  output logic [6:0]                 o_req_x,
+  output logic [6:0]                 o_req_y,
+  output logic                       o_req_tall,
+  input  logic                       o_resp_valid,
+  input  logic [31:0][9:0]           o_resp_data,
 
-  input  logic                  tgt_in_valid,
-  input  logic [8:0]            tgt_in_tile,
-  input  logic [31:0][17:0]     tgt_in_data,
-
-  output logic                  o_req_valid,
-  input  logic                  o_req_ready,
-  output logic                  o_req_buffer,
-  output logic [6:0]            o_req_x,
-  output logic [6:0]            o_req_y,
-  output logic                  o_req_tall,
-  input  logic                  o_resp_valid,
-  input  logic [31:0][9:0]      o_resp_data,
-
-  input  logic                  ex_req_valid,
-  output logic                  ex_req_ready,
-  input  logic signed [12:0]    ex_req_x,
-  input  logic [7:0]            ex_req_row,
-  input  logic [8:0]            ex_req_ring_offset,
-  output logic                  ex_resp_valid,
-  output logic [7:0][10:0][9:0] ex_resp_block,
-  output logic                  port_busy
+  input  logic [1:0]                 ex_req_valid,
+  output logic [1:0]                 ex_req_ready,
+  input  logic signed [1:0][12:0]    ex_req_x,
+  input  logic [1:0][7:0]            ex_req_row,
+  input  logic [1:0][8:0]            ex_req_ring_offset,
+  output logic [1:0]                 ex_resp_valid,
+  output logic [1:0][7:0][10:0][9:0] ex_resp_block,
+  output logic                       port_busy
 );
-
-  localparam bit WITH_CENTRE = GROUP == 1;
 
   // Command as the sequencer walks it
   // Positions and phases are in the tile frame, which is the picture for
   // tiles 8 wide and the transposed picture for tiles 4 wide.
   typedef struct packed {
+    logic               list;
     logic               build;
     logic               tall;
     logic               two_pass;
@@ -77,7 +66,7 @@ module refine_group
     logic [3:0]         picks;
   } plan_t;
 
-  function automatic plan_t make_plan(input step_cmd_t command);
+  function automatic plan_t make_plan(input step_cmd_t command, input logic list);
     plan_t plan;
     logic               tall;
     logic signed [15:0] frame_x, frame_y;
@@ -93,10 +82,11 @@ module refine_group
     up    = frame_y - step;
     down  = frame_y + step;
 
+    plan.list         = list;
     plan.build        = command.kind == STEP_BUILD;
     plan.tall         = tall;
     plan.two_pass     = command.kind != STEP_BUILD && command.step_size == 3'd1;
-    plan.with_centre  = WITH_CENTRE && command.with_centre && command.kind != STEP_BUILD;
+    plan.with_centre  = list && command.with_centre && command.kind != STEP_BUILD;
     plan.context_id   = command.context_id;
     plan.weight       = command.weight;
     plan.across_count = tall ? 5'd1 : 5'(16'd1 << (command.log2_width - 4'd3));
@@ -133,56 +123,85 @@ module refine_group
   logic  pending_valid, active;
   logic  advance, last_slot;
 
-  assign cmd_ready = !pending_valid;
+  // Take the commands of both lists in turn
+  logic prefer_list;
+  wire  take_list = cmd_valid[prefer_list] ? prefer_list : !prefer_list;
+  wire  take      = !pending_valid && cmd_valid[take_list];
+
+  assign cmd_ready = {2{!pending_valid}} & {take_list, !take_list};
 
   always_ff @(posedge clk) begin
     if (rst) begin
       pending_valid <= 1'b0;
+      prefer_list   <= 1'b0;
     end else begin
-      if (cmd_valid && cmd_ready) pending_valid <= 1'b1;
-      else if (pending_valid && (!active || (advance && last_slot))) pending_valid <= 1'b0;
+      if (take) begin
+        pending_valid <= 1'b1;
+        prefer_list   <= !take_list;
+      end else if (pending_valid && (!active || (advance && last_slot))) begin
+        pending_valid <= 1'b0;
+      end
     end
-    if (cmd_valid && cmd_ready) pending <= make_plan(cmd);
+    if (take) pending <= make_plan(cmd[take_list], take_list);
   end
 
   // Walk the slots of the current command
-  // A tall command reads one block more than it has tiles and emits tile t
-  // with read t + 1. A quarter step repeats every tile with a second pass
-  // from the held block.
-  logic [9:0] read_index;
+  // A tile takes two reads of four rows, and the second completes its
+  // filter frame. A tall command first reads one block more, because tile t
+  // is formed from rows 8t to 8t + 10. A quarter step repeats every tile
+  // with a second pass of two slots from the held frame.
   logic [9:0] tile_index;
   logic [4:0] tile_column;
-  logic       pass;
+  logic [1:0] phase;
+  logic       primed;
   logic       load_next;
 
-  wire  repeat_slot = current.two_pass && pass;
-  wire  slot_emits  = !current.tall || read_index != 10'd0 || repeat_slot;
+  wire  priming     = current.tall && !primed;
+  wire  repeat_slot = phase[1];
   wire  read_slot   = !repeat_slot;
+  wire  completes   = !priming && phase == 2'd1;
+  wire  tile_done   = !priming && (current.two_pass ? phase == 2'd3 : phase == 2'd1);
 
-  assign last_slot = tile_index == current.last_tile
-                     && (repeat_slot || !current.two_pass)
-                     && slot_emits;
+  assign last_slot = tile_done && tile_index == current.last_tile;
   assign load_next = pending_valid && (!active || (advance && last_slot));
 
   // Wait for the original tile of a build
   logic [4:0] original_available;
-  wire  needs_original = current.build && slot_emits && read_slot;
+  wire  needs_original = current.build && !priming && phase == 2'd0;
   wire  original_ready = original_available != 5'd0;
 
   // Share the window port with the exact evaluator
-  logic prefer_exact;
-  wire  want_read  = active && read_slot && (!needs_original || original_ready);
-  wire  seq_read   = want_read && (!ex_req_valid || !prefer_exact);
-  wire  exact_read = ex_req_valid && (!want_read || prefer_exact);
+  // An exact block is read as two halves in consecutive cycles, and the
+  // request is taken with the second. The lists of the exact evaluator take
+  // turns.
+  logic prefer_exact, exact_second, exact_list, prefer_exact_list;
+  wire  exact_wants = |ex_req_valid;
+  wire  exact_pick  = ex_req_valid[prefer_exact_list] ? prefer_exact_list : !prefer_exact_list;
+  wire  want_read   = active && read_slot && (!needs_original || original_ready);
+  wire  seq_read    = want_read && !exact_second && (!exact_wants || !prefer_exact);
+  wire  exact_read  = exact_second || (exact_wants && !seq_read);
+  wire  read_list   = exact_second ? exact_list : exact_read ? exact_pick : current.list;
 
   assign advance      = seq_read || (active && repeat_slot);
-  assign ex_req_ready = exact_read;
+  assign ex_req_ready = {2{exact_second}} & {exact_list, !exact_list};
   assign port_busy    = seq_read || exact_read;
 
   always_ff @(posedge clk) begin
-    if (rst) prefer_exact <= 1'b0;
-    else if (exact_read) prefer_exact <= 1'b0;
-    else if (seq_read && ex_req_valid) prefer_exact <= 1'b1;
+    if (rst) begin
+      prefer_exact      <= 1'b0;
+      exact_second      <= 1'b0;
+      exact_list        <= 1'b0;
+      prefer_exact_list <= 1'b0;
+    end else begin
+      exact_second <= exact_read && !exact_second;
+      if (exact_read && !exact_second) exact_list <= exact_pick;
+      if (exact_second) begin
+        prefer_exact      <= 1'b0;
+        prefer_exact_list <= !exact_list;
+      end else if (seq_read && exact_wants) begin
+        prefer_exact <= 1'b1;
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -195,47 +214,47 @@ module refine_group
     end
 
     if (load_next) begin
-      current     <= pending;
-      read_index  <= '0;
       tile_index  <= '0;
       tile_column <= '0;
-      pass        <= 1'b0;
+      phase       <= '0;
+      primed      <= 1'b0;
+      current     <= pending;
     end else if (advance) begin
-      if (read_slot) read_index <= read_index + 10'd1;
-      if (current.two_pass && slot_emits && !pass) begin
-        pass <= 1'b1;
-      end else if (slot_emits) begin
-        pass       <= 1'b0;
+      if (priming) begin
+        primed <= 1'b1;
+      end else if (tile_done) begin
+        phase      <= '0;
         tile_index <= tile_index + 10'd1;
-      end
-      if (read_slot && !current.tall) begin
-        if (tile_column == current.across_count - 5'd1) begin
-          tile_column <= '0;
-        end else begin
-          tile_column <= tile_column + 5'd1;
-        end
+        if (!current.tall)
+          tile_column <= tile_column == current.across_count - 5'd1 ? 5'd0 : tile_column + 5'd1;
+      end else begin
+        phase <= phase + 2'd1;
       end
     end
   end
 
   // Address the block of the slot
   // The address is kept in registers and stepped with the counters, so the
-  // port select sees no adder.
+  // port select sees no adder. A wide tile reads its top rows and then the
+  // four below, and the next tile row starts at those.
   logic signed [12:0] slot_x;
-  logic [7:0]         slot_row;
+  logic [7:0]         slot_row, slot_row_below;
 
   always_ff @(posedge clk) begin
     if (load_next) begin
-      slot_x   <= 13'(pending.read_x);
-      slot_row <= pending.read_row;
-    end else if (advance && read_slot) begin
-      if (current.tall) begin
-        slot_row <= slot_row + 8'd8;
+      slot_x         <= 13'(pending.read_x);
+      slot_row       <= pending.read_row;
+      slot_row_below <= pending.read_row + 8'd4;
+    end else if (seq_read) begin
+      if (current.tall || phase == 2'd0) begin
+        slot_row       <= slot_row_below;
+        slot_row_below <= slot_row_below + 8'd4;
       end else if (tile_column == current.across_count - 5'd1) begin
-        slot_x   <= 13'(current.read_x);
-        slot_row <= slot_row + 8'd4;
+        slot_x <= 13'(current.read_x);
       end else begin
-        slot_x   <= slot_x + 13'sd8;
+        slot_x         <= slot_x + 13'sd8;
+        slot_row       <= slot_row - 8'd4;
+        slot_row_below <= slot_row;
       end
     end
   end
@@ -247,8 +266,10 @@ module refine_group
     issue_tag = '0;
     issue_tag.valid       = advance;
     issue_tag.has_read    = seq_read;
-    issue_tag.emit        = slot_emits;
-    issue_tag.pass        = pass;
+    issue_tag.completes   = completes;
+    issue_tag.repeats     = repeat_slot;
+    issue_tag.half        = phase[0];
+    issue_tag.pass        = repeat_slot;
     issue_tag.two_pass    = current.two_pass;
     issue_tag.build       = current.build;
     issue_tag.tall        = current.tall;
@@ -256,64 +277,79 @@ module refine_group
     issue_tag.last        = tile_index == current.last_tile;
     issue_tag.final_slot  = last_slot;
     issue_tag.with_centre = current.with_centre;
+    issue_tag.list        = current.list;
     issue_tag.context_id  = current.context_id;
     issue_tag.weight      = current.weight;
-    issue_tag.tile        = 9'(tile_index);
     issue_tag.target_tile = current.build ? {current.build_page, 5'd0} + 9'(tile_index)
                                           : {current.page, 5'd0} + 9'(tile_index);
-    issue_tag.phase_a_x   = pass ? current.phase_right : current.phase_left;
+    issue_tag.phase_a_x   = repeat_slot ? current.phase_right : current.phase_left;
     issue_tag.phase_a_y   = current.phase_y;
     issue_tag.phase_b_x   = current.phase_x;
-    issue_tag.phase_b_y   = pass ? current.phase_down : current.phase_up;
+    issue_tag.phase_b_y   = repeat_slot ? current.phase_down : current.phase_up;
     issue_tag.picks       = current.picks;
   end
 
-  // Carry the tags down the pipeline
-  // Each stage reads only the fields it needs, and synthesis drops the rest.
+  // Carry the slot tags to the frame
   /* verilator lint_off UNUSEDSIGNAL */
-  slot_tag_t tags [1:STAGE_RESULT];
-  slot_tag_t block_tag, filter_tag, target_tag, lane_tag, result_tag;
+  slot_tag_t tags [1:STAGE_BLOCK+2];
+  slot_tag_t block_tag;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic      exact_tags [1:WINDOW_LATENCY];
+  logic [2:0] exact_tags [1:WINDOW_LATENCY];
 
   always_ff @(posedge clk) begin
     tags[1] <= rst ? '0 : issue_tag;
-    for (int stage = 2; stage <= STAGE_RESULT; stage++)
+    for (int stage = 2; stage <= STAGE_BLOCK + 2; stage++)
       tags[stage] <= rst ? '0 : tags[stage-1];
-    exact_tags[1] <= !rst && exact_read;
+    exact_tags[1] <= rst ? 3'b000 : {read_list, exact_second, exact_read};
     for (int stage = 2; stage <= WINDOW_LATENCY; stage++)
-      exact_tags[stage] <= !rst && exact_tags[stage-1];
+      exact_tags[stage] <= rst ? 3'b000 : exact_tags[stage-1];
   end
 
   // Window store
   logic                  block_valid;
-  logic [7:0][10:0][9:0] block;
+  logic [3:0][10:0][9:0] block;
 
   window_store window (
     .clk, .rst, .pic_width,
     .wr_valid(win_wr_valid), .wr_row(win_wr_row), .wr_slot(win_wr_slot), .wr_data(win_wr_data),
-    .rd_valid(port_busy),
-    .rd_x(exact_read ? ex_req_x : slot_x),
-    .rd_row(exact_read ? ex_req_row : slot_row),
-    .rd_ring_offset(exact_read ? ex_req_ring_offset : current.ring_offset),
+    .rd_valid(port_busy), .rd_list(read_list),
+    .rd_x(exact_read ? ex_req_x[read_list] : slot_x),
+    .rd_row(exact_read ? (exact_second ? ex_req_row[read_list] + 8'd4 : ex_req_row[read_list])
+                       : slot_row),
+    .rd_ring_offset(exact_read ? ex_req_ring_offset[read_list] : current.ring_offset),
     .rd_resp_valid(block_valid), .rd_block(block)
   );
 
-  assign ex_resp_valid = exact_tags[WINDOW_LATENCY] && block_valid;
-  assign ex_resp_block = block;
+  // Join the halves of an exact block
+  logic [3:0][10:0][9:0] exact_top;
 
-  // Assemble the filter block
-  // A tall tile takes rows 0 to 7 of the previous read and rows 0 to 2 of
-  // this one, transposed. A second pass keeps the block of the first.
-  // The transposed frame is formed in generate loops, because Icarus takes
-  // a variable index only in the last packed dimension.
-  logic [7:0][6:0][9:0]  previous, block_left;
-  logic [6:0][10:0][9:0] frame, tall_frame;
+  always_ff @(posedge clk) begin
+    if (exact_tags[WINDOW_LATENCY][0] && !exact_tags[WINDOW_LATENCY][1]) exact_top <= block;
+  end
+
+  wire exact_arrives = exact_tags[WINDOW_LATENCY][1] && block_valid;
+
+  assign ex_resp_valid    = {2{exact_arrives}} & {exact_tags[WINDOW_LATENCY][2], !exact_tags[WINDOW_LATENCY][2]};
+  assign ex_resp_block[0] = {block, exact_top};
+  assign ex_resp_block[1] = {block, exact_top};
+
+  // Assemble the filter frame
+  // The last two reads are kept. A wide tile takes the four rows of its
+  // first read and rows 0 to 2 of the second. A tall tile takes eight rows
+  // from the two reads before and rows 0 to 2 of this one, transposed. The
+  // transposed frame is formed in generate loops, because Icarus takes a
+  // variable index only in the last packed dimension.
+  logic [7:0][10:0][9:0] previous;
+  logic [6:0][10:0][9:0] frame, wide_frame, tall_frame;
 
   assign block_tag = tags[STAGE_BLOCK];
 
-  for (genvar r = 0; r < 8; r++) begin : g_block_left
-    assign block_left[r] = block[r][6:0];
+  for (genvar r = 0; r < 7; r++) begin : g_wide_row
+    if (r < 4) begin : g_top
+      assign wide_frame[r] = previous[r + 4];
+    end else begin : g_bottom
+      assign wide_frame[r] = block[r - 4];
+    end
   end
 
   for (genvar r = 0; r < 7; r++) begin : g_tall_row
@@ -327,41 +363,105 @@ module refine_group
   end
 
   always_ff @(posedge clk) begin
-    if (block_tag.has_read) previous <= block_left;
-    if (block_tag.has_read && block_tag.emit) frame <= block_tag.tall ? tall_frame : block[6:0];
+    if (block_tag.has_read) previous <= {block, previous[7:4]};
+    if (block_tag.has_read && block_tag.completes) frame <= block_tag.tall ? tall_frame : wide_frame;
+  end
+
+  // Send the half tiles
+  // A completing read sends its first half one cycle after the frame is
+  // written and its second half in the next cycle. The repeats of a quarter
+  // step follow the completing read at once, so they send in the two cycles
+  // after it, and no two half tiles meet.
+  slot_tag_t half_tag, first_tag, second_tag;
+  logic      half_valid;
+
+  assign first_tag  = tags[STAGE_BLOCK+1];
+  assign second_tag = tags[STAGE_BLOCK+2];
+
+  always_comb begin
+    half_tag   = second_tag;
+    half_valid = 1'b0;
+    if (first_tag.valid && first_tag.completes) begin
+      half_tag      = first_tag;
+      half_tag.half = 1'b0;
+      half_valid    = 1'b1;
+    end else if (second_tag.valid && second_tag.completes) begin
+      half_tag.half = 1'b1;
+      half_valid    = 1'b1;
+    end else if (second_tag.valid && second_tag.repeats) begin
+      half_valid    = 1'b1;
+    end
+    half_tag.valid = half_valid;
+    half_tag.first = half_tag.first && !half_tag.half;
+    half_tag.last  = half_tag.last && half_tag.half;
+    half_tag.final_slot = half_tag.final_slot && half_tag.half;
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (!rst && first_tag.valid && first_tag.completes
+        && second_tag.valid && (second_tag.completes || second_tag.repeats))
+      $error("refine_group: two half tiles in one cycle");
+  end
+`endif
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  slot_tag_t halves [1:HALF_RESULT];
+  slot_tag_t target_tag, lane_tag, result_tag;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always_ff @(posedge clk) begin
+    halves[1] <= rst ? '0 : half_tag;
+    for (int stage = 2; stage <= HALF_RESULT; stage++)
+      halves[stage] <= rst ? '0 : halves[stage-1];
   end
 
   // Filter the candidates
-  logic [31:0][11:0] pred_left, pred_right, pred_up, pred_down, pred_centre;
+  logic [4:0][10:0][9:0] half_frame;
+  logic [15:0][11:0]     pred_left, pred_right, pred_up, pred_down, pred_centre;
 
-  assign filter_tag = tags[STAGE_BLOCK + 1];
+  assign half_frame = half_tag.half ? frame[6:2] : frame[4:0];
 
   bilinear_tile bilinear (
     .clk,
-    .in_block(frame),
-    .in_phase_a_x(filter_tag.phase_a_x), .in_phase_a_y(filter_tag.phase_a_y),
-    .in_phase_b_x(filter_tag.phase_b_x), .in_phase_b_y(filter_tag.phase_b_y),
-    .in_pick_left(filter_tag.picks[0]), .in_pick_right(filter_tag.picks[1]),
-    .in_pick_up(filter_tag.picks[2]), .in_pick_down(filter_tag.picks[3]),
+    .in_block(half_frame),
+    .in_phase_a_x(half_tag.phase_a_x), .in_phase_a_y(half_tag.phase_a_y),
+    .in_phase_b_x(half_tag.phase_b_x), .in_phase_b_y(half_tag.phase_b_y),
+    .in_pick_left(half_tag.picks[0]), .in_pick_right(half_tag.picks[1]),
+    .in_pick_up(half_tag.picks[2]), .in_pick_down(half_tag.picks[3]),
     .out_left(pred_left), .out_right(pred_right), .out_up(pred_up), .out_down(pred_down),
     .out_centre(pred_centre)
   );
 
-  // Read the target of the tile
-  logic [31:0][17:0] target;
+  // Read the target of the half tile
+  // Buffer l holds the targets of the steps that move list l, and a build
+  // of list l writes the buffer of the other list.
+  logic                   built_valid, built_buffer;
+  logic [8:0]             built_tile;
+  logic [31:0][17:0]      built_data;
+  logic [1:0][15:0][17:0] buffer_data;
+  logic [15:0][17:0]      target;
+  logic [TARGET_LATENCY-1:0] target_list;
 
-  assign target_tag = tags[STAGE_TARGET];
+  assign target_tag = halves[HALF_TARGET];
 
-  target_buffer targets (
-    .clk, .rst,
-    .wr_valid(tgt_in_valid), .wr_tile(tgt_in_tile), .wr_data(tgt_in_data),
-    .rd_valid(target_tag.valid && target_tag.emit && !target_tag.build),
-    .rd_tile(target_tag.target_tile), .rd_tall(target_tag.tall),
-    .rd_data(target)
-  );
+  for (genvar list = 0; list < 2; list++) begin : g_targets
+    target_buffer targets (
+      .clk, .rst,
+      .wr_valid(built_valid && built_buffer == 1'(list)), .wr_tile(built_tile),
+      .wr_data(built_data),
+      .rd_valid(target_tag.valid && !target_tag.build && target_tag.list == 1'(list)),
+      .rd_tile(target_tag.target_tile), .rd_tall(target_tag.tall), .rd_half(target_tag.half),
+      .rd_data(buffer_data[list])
+    );
+  end
+
+  always_ff @(posedge clk) target_list <= {target_list[TARGET_LATENCY-2:0], target_tag.list};
+
+  assign target = buffer_data[target_list[TARGET_LATENCY-1]];
 
   // Evaluate the candidates
-  wire       lane_search = lane_tag.valid && lane_tag.emit && !lane_tag.build;
+  wire       lane_search = lane_tag.valid && !lane_tag.build;
   wire       lane_late   = lane_tag.pass == lane_tag.two_pass;
   // The centre section exists in group 1 only
   /* verilator lint_off UNUSEDSIGNAL */
@@ -369,9 +469,9 @@ module refine_group
   /* verilator lint_on UNUSEDSIGNAL */
   logic [4:0]        section_done;
   logic [4:0][31:0]  section_cost;
-  logic [31:0][11:0] section_pred [5];
+  logic [15:0][11:0] section_pred [5];
 
-  assign lane_tag = tags[STAGE_LANES];
+  assign lane_tag = halves[HALF_LANES];
 
   always_comb begin
     section_pred[0] = pred_left;
@@ -388,9 +488,7 @@ module refine_group
     section_last  = {5{lane_tag.last}};
   end
 
-  localparam int SECTIONS = WITH_CENTRE ? 5 : 4;
-
-  for (genvar section = 0; section < SECTIONS; section++) begin : g_section
+  for (genvar section = 0; section < 5; section++) begin : g_section
     cost_section cost (
       .clk, .rst,
       .in_valid(section_valid[section]), .in_first(section_first[section]),
@@ -398,11 +496,6 @@ module refine_group
       .in_target(target), .in_pred(section_pred[section]),
       .out_valid(section_done[section]), .out_cost(section_cost[section])
     );
-  end
-
-  if (!WITH_CENTRE) begin : g_no_centre
-    assign section_done[4] = 1'b0;
-    assign section_cost[4] = '0;
   end
 
   // Build targets for the other group
@@ -414,7 +507,8 @@ module refine_group
   logic [9:0]   original_tile;
   logic [4:0]   original_column;
   logic [9:0]   original_row;
-  wire  build_pop = lane_tag.valid && lane_tag.emit && lane_tag.build;
+  wire  build_half = lane_tag.valid && lane_tag.build;
+  wire  build_pop  = build_half && lane_tag.half;
 
   assign o_req_valid  = active && current.build && original_tile != current.tile_count
                         && original_outstanding != 5'(ORIGINAL_DEPTH);
@@ -468,38 +562,45 @@ module refine_group
 
   target_builder builder (
     .clk, .rst,
-    .in_valid(build_pop), .in_tall(lane_tag.tall), .in_weight(lane_tag.weight),
-    .in_tile(lane_tag.target_tile), .in_pred(pred_centre),
-    .in_original(original_queue[queue_read]),
-    .out_valid(tgt_out_valid), .out_tile(tgt_out_tile), .out_data(tgt_out_data)
+    .in_valid(build_half), .in_half(lane_tag.half), .in_tall(lane_tag.tall),
+    .in_weight(lane_tag.weight), .in_tile(lane_tag.target_tile), .in_buffer(!lane_tag.list),
+    .in_pred(pred_centre), .in_original(original_queue[queue_read]),
+    .out_valid(built_valid), .out_tile(built_tile), .out_buffer(built_buffer),
+    .out_data(built_data)
   );
 
   // Collect the results
   // Sections that finish on the first pass of a quarter step are read from
-  // their hold registers one cycle later, together with the others.
+  // their hold registers later, together with the others.
   logic [4:0][31:0] held_cost;
 
-  assign result_tag = tags[STAGE_RESULT];
+  assign result_tag = halves[HALF_RESULT];
 
   always_ff @(posedge clk) begin
     for (int section = 0; section < 5; section++)
       if (section_done[section]) held_cost[section] <= section_cost[section];
   end
 
+  step_result_t step_result;
+
   always_ff @(posedge clk) begin
-    if (rst) result_valid <= 1'b0;
-    else     result_valid <= result_tag.valid && result_tag.final_slot;
-    result.context_id  <= result_tag.context_id;
-    result.kind        <= result_tag.build ? STEP_BUILD : STEP_SEARCH;
-    result.centre_cost <= '0;
-    result.cost        <= '0;
+    if (rst) result_valid <= '0;
+    else     result_valid <= {2{result_tag.valid && result_tag.final_slot}}
+                             & {result_tag.list, !result_tag.list};
+    step_result.context_id  <= result_tag.context_id;
+    step_result.kind        <= result_tag.build ? STEP_BUILD : STEP_SEARCH;
+    step_result.centre_cost <= '0;
+    step_result.cost        <= '0;
     if (!result_tag.build) begin
-      result.centre_cost <= result_tag.with_centre ? held_cost[4] : 32'd0;
+      step_result.centre_cost <= result_tag.with_centre ? held_cost[4] : 32'd0;
       if (result_tag.tall)
-        result.cost <= {held_cost[1], held_cost[0], held_cost[3], held_cost[2]};
+        step_result.cost <= {held_cost[1], held_cost[0], held_cost[3], held_cost[2]};
       else
-        result.cost <= {held_cost[3], held_cost[2], held_cost[1], held_cost[0]};
+        step_result.cost <= {held_cost[3], held_cost[2], held_cost[1], held_cost[0]};
     end
   end
+
+  assign result[0] = step_result;
+  assign result[1] = step_result;
 
 endmodule

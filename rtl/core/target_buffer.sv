@@ -11,8 +11,9 @@ module target_buffer (
   input  logic              rd_valid,
   input  logic [8:0]        rd_tile,
   input  logic              rd_tall,
+  input  logic              rd_half,
 
-  output logic [31:0][17:0] rd_data
+  output logic [15:0][17:0] rd_data
 );
 
   // Register the write across the group boundary
@@ -44,12 +45,15 @@ module target_buffer (
 
   // Register the tile and reorder a tall tile
   // A tall tile is filtered transposed, so lane 8i + j takes sample 4j + i.
-  logic              tall1, tall2;
+  // Half h of the tile holds filter rows 2h and 2h + 1.
+  logic              tall1, tall2, half1, half2;
   logic [31:0][17:0] tile_data;
 
   always_ff @(posedge clk) begin
     tall1 <= rd_tall;
     tall2 <= tall1;
+    half1 <= rd_half;
+    half2 <= half1;
     for (int bank = 0; bank < 16; bank++) begin
       logic [35:0] word;
       word = read_word[bank];
@@ -59,9 +63,10 @@ module target_buffer (
   end
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 4; i++)
+    for (int i = 0; i < 2; i++)
       for (int j = 0; j < 8; j++)
-        rd_data[8*i + j] <= tall2 ? tile_data[4*j + i] : tile_data[8*i + j];
+        if (tall2) rd_data[8*i + j] <= half2 ? tile_data[4*j + i + 2] : tile_data[4*j + i];
+        else       rd_data[8*i + j] <= half2 ? tile_data[8*i + j + 16] : tile_data[8*i + j];
   end
 
 endmodule

@@ -7,28 +7,29 @@ module window_store
   input  logic                     rst,
   input  logic [15:0]              pic_width,
 
-  input  logic                     wr_valid,
+  input  logic [1:0]               wr_valid,
   input  logic [7:0]               wr_row,
   input  logic [4:0]               wr_slot,
   input  logic [7:0][29:0]         wr_data,
 
   input  logic                     rd_valid,
+  input  logic                     rd_list,
   input  logic signed [12:0]       rd_x,
   input  logic [7:0]               rd_row,
   input  logic [8:0]               rd_ring_offset,
 
   output logic                     rd_resp_valid,
-  output logic [7:0][10:0][9:0]    rd_block
+  output logic [3:0][10:0][9:0]    rd_block
 );
 
   // Register the write request
-  logic             write_valid;
+  logic [1:0]       write_valid;
   logic [7:0]       write_row;
   logic [4:0]       write_slot;
   logic [7:0][29:0] write_data;
 
   always_ff @(posedge clk) begin
-    if (rst) write_valid <= 1'b0;
+    if (rst) write_valid <= '0;
     else     write_valid <= wr_valid;
     write_row  <= wr_row;
     write_slot <= wr_slot;
@@ -37,15 +38,18 @@ module window_store
 
   // Decode the row bank and address. A group row is the eight ring words of
   // one slot, one in each word bank, so all eight banks are written together.
-  logic [7:0]       write_enable;
-  logic [8:0]       write_address;
+  logic [1:0][3:0]  write_enable;
+  logic [9:0]       write_address;
   logic [7:0][29:0] write_word_data;
 
+  for (genvar list = 0; list < 2; list++) begin : g_write_enable
+    always_ff @(posedge clk)
+      for (int bank = 0; bank < 4; bank++)
+        write_enable[list][bank] <= write_valid[list] && !rst && write_row[1:0] == 2'(bank);
+  end
+
   always_ff @(posedge clk) begin
-    write_enable <= '0;
-    if (write_valid && !rst)
-      write_enable[write_row[2:0]] <= 1'b1;
-    write_address   <= (9'(write_row[7:3]) << 4) + (9'(write_row[7:3]) << 1) + 9'(write_slot);
+    write_address   <= (10'(write_row[7:2]) << 4) + (10'(write_row[7:2]) << 1) + 10'(write_slot);
     write_word_data <= write_data;
   end
 
@@ -204,13 +208,13 @@ module window_store
   // The first ring word is 8 * group + slot / 3, so its word bank is slot / 3
   // and its address part is the group.
   logic       read_valid7;
-  logic [2:0] row_phase7;
+  logic [1:0] row_phase7;
   logic [4:0] rotation7;
   logic [4:0] edge_slot7;
   logic [3:0] left_pad7, right_keep7;
   logic [2:0] first_bank7;
   logic [4:0] word_part7, word_next7;
-  logic [8:0] row_base7 [2];
+  logic [9:0] row_base7 [2];
 
   always_ff @(posedge clk) begin
     logic [4:0] slot_first, rotation;
@@ -221,7 +225,7 @@ module window_store
     edge_sum   = 6'(rotation) + 6'(column7.left_edge ? column7.left_pad : column7.right_keep);
 
     read_valid7  <= column7.valid && !rst;
-    row_phase7   <= column7.row[2:0];
+    row_phase7   <= column7.row[1:0];
     rotation7    <= rotation;
     edge_slot7   <= edge_sum >= 6'd24 ? 5'(edge_sum - 6'd24) : 5'(edge_sum);
     left_pad7    <= column7.left_pad;
@@ -229,20 +233,20 @@ module window_store
     first_bank7  <= 3'(slot_quotient(slot_first, 3));
     word_part7   <= column7.multiple;
     word_next7   <= column7.multiple == 5'd17 ? 5'd0 : column7.multiple + 5'd1;
-    row_base7[0] <= ((9'(column7.row[7:3]) << 4) + (9'(column7.row[7:3]) << 1));
-    row_base7[1] <= ((9'(column7.row[7:3]) << 4) + (9'(column7.row[7:3]) << 1)) + 9'd18;
+    row_base7[0] <= ((10'(column7.row[7:2]) << 4) + (10'(column7.row[7:2]) << 1));
+    row_base7[1] <= ((10'(column7.row[7:2]) << 4) + (10'(column7.row[7:2]) << 1)) + 10'd18;
   end
 
   // Form the bank addresses and the alignment controls
   // Word bank j reads the ring word w with w mod 8 = j among the five words
-  // from the first one, and row bank b the row with row mod 8 = b among the
-  // eight rows from the first one. The 24 samples of a row bank sit in slot
+  // from the first one, and row bank b the row with row mod 4 = b among the
+  // four rows from the first one. The 24 samples of a row bank sit in slot
   // (ring column mod 24), and the block is rotated out of them in three steps
   // of 6, 2 and 1 slots. Columns outside the picture take the edge sample in
   // the last step.
   logic                 read_valid5;
-  logic [7:0][7:0][8:0] bank_address;
-  logic [2:0]           row_phase5;
+  logic [3:0][7:0][9:0] bank_address;
+  logic [1:0]           row_phase5;
   logic [1:0]           shift_six5;
   logic                 shift_one5;
   logic [1:0]           shift_two5;
@@ -250,10 +254,10 @@ module window_store
   logic [2:0]           edge_word5;
   logic [1:0]           edge_sample5;
 
-  for (genvar b = 0; b < 8; b++) begin : g_address_row
+  for (genvar b = 0; b < 4; b++) begin : g_address_row
     for (genvar j = 0; j < 8; j++) begin : g_address
       assign bank_address[b][j] = row_base7[b < row_phase7 ? 1 : 0]
-                                + 9'(j < first_bank7 ? word_next7 : word_part7);
+                                + 10'(j < first_bank7 ? word_next7 : word_part7);
     end
   end
 
@@ -270,21 +274,31 @@ module window_store
   end
 
   // Bank memories
-  logic [7:0][7:0][29:0] bank_data;
+  // Both lists share the address and the alignment, and only the words of
+  // the list read are taken past the memories.
+  logic [1:0][3:0][7:0][29:0] bank_data;
 
-  for (genvar b = 0; b < 8; b++) begin : g_row_bank
-    for (genvar j = 0; j < 8; j++) begin : g_word_bank
-      group_bank bank (
-        .clk,
-        .wr_enable(write_enable[b]), .wr_address(write_address), .wr_data(write_word_data[j]),
-        .rd_address(bank_address[b][j]), .rd_data(bank_data[b][j])
-      );
+  for (genvar list = 0; list < 2; list++) begin : g_list
+    for (genvar b = 0; b < 4; b++) begin : g_row_bank
+      for (genvar j = 0; j < 8; j++) begin : g_word_bank
+        group_bank bank (
+          .clk,
+          .wr_enable(write_enable[list][b]), .wr_address(write_address),
+          .wr_data(write_word_data[j]),
+          .rd_address(bank_address[b][j]), .rd_data(bank_data[list][b][j])
+        );
+      end
     end
   end
 
+  // Carry the list of each read to the memory outputs
+  logic [11:0] list_pipe;
+
+  always_ff @(posedge clk) list_pipe <= {list_pipe[10:0], rd_list};
+
   // Carry the controls past the memories
   logic [2:0]       read_valid_mem;
-  logic [2:0]       row_phase_mem [3];
+  logic [1:0]       row_phase_mem [3];
   logic [1:0]       shift_six_mem [3];
   logic             shift_one_mem [3];
   logic [1:0]       shift_two_mem [3];
@@ -319,16 +333,16 @@ module window_store
   end
 
   // Register the bank outputs
-  logic [7:0][7:0][29:0] words;
+  logic [3:0][7:0][29:0] words;
 
-  always_ff @(posedge clk) words <= bank_data;
+  always_ff @(posedge clk) words <= list_pipe[11] ? bank_data[1] : bank_data[0];
 
   // Rotate by multiples of six slots and pick the edge word of each row
   logic                  valid_six;
-  logic [7:0][15:0][9:0] by_six;
-  logic [7:0][29:0]      edge_word;
+  logic [3:0][15:0][9:0] by_six;
+  logic [3:0][29:0]      edge_word;
   logic [1:0]            edge_sample_six;
-  logic [2:0]            row_phase_six;
+  logic [1:0]            row_phase_six;
   logic                  shift_one_six;
   logic [1:0]            shift_two_six;
   logic [10:0]           pad_six;
@@ -336,7 +350,7 @@ module window_store
   always_ff @(posedge clk) begin
     if (rst) valid_six <= 1'b0;
     else     valid_six <= read_valid_mem[2];
-    for (int b = 0; b < 8; b++) begin
+    for (int b = 0; b < 4; b++) begin
       // Copy each row to a local first, because Icarus takes a variable index only in the last packed dimension.
       logic [7:0][29:0] row_words;
       logic [23:0][9:0] slot;
@@ -371,16 +385,16 @@ module window_store
 
   // Rotate by two or four slots and pick the edge sample
   logic                  valid_two;
-  logic [7:0][11:0][9:0] by_two;
-  logic [7:0][9:0]       edge_sample;
-  logic [2:0]            row_phase_two;
+  logic [3:0][11:0][9:0] by_two;
+  logic [3:0][9:0]       edge_sample;
+  logic [1:0]            row_phase_two;
   logic                  shift_one_two;
   logic [10:0]           pad_two;
 
   always_ff @(posedge clk) begin
     if (rst) valid_two <= 1'b0;
     else     valid_two <= valid_six;
-    for (int b = 0; b < 8; b++) begin
+    for (int b = 0; b < 4; b++) begin
       logic [15:0][9:0] six_row;
       logic [11:0][9:0] rotated;
       logic [29:0]      edge_bits;
@@ -406,13 +420,13 @@ module window_store
 
   // Rotate by one slot and replace columns beyond the picture
   logic                  valid_one;
-  logic [7:0][10:0][9:0] by_one;
-  logic [2:0]            row_phase_one;
+  logic [3:0][10:0][9:0] by_one;
+  logic [1:0]            row_phase_one;
 
   always_ff @(posedge clk) begin
     if (rst) valid_one <= 1'b0;
     else     valid_one <= valid_two;
-    for (int b = 0; b < 8; b++) begin
+    for (int b = 0; b < 4; b++) begin
       logic [11:0][9:0] two_row;
       logic [10:0][9:0] shifted;
       two_row = by_two[b];
@@ -429,8 +443,8 @@ module window_store
   always_ff @(posedge clk) begin
     if (rst) rd_resp_valid <= 1'b0;
     else     rd_resp_valid <= valid_one;
-    for (int r = 0; r < 8; r++)
-      rd_block[r] <= by_one[3'(r + int'(row_phase_one))];
+    for (int r = 0; r < 4; r++)
+      rd_block[r] <= by_one[2'(r + int'(row_phase_one))];
   end
 
 endmodule

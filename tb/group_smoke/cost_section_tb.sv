@@ -9,15 +9,23 @@ module cost_section_tb;
 
   logic                   in_valid = 1'b0, in_first = 1'b0, in_last = 1'b0;
   logic signed [4:0]      in_weight = '0;
-  logic [31:0][17:0]      in_target = '0;
-  logic [31:0][11:0]      in_pred = '0;
+  logic [15:0][17:0]      in_target = '0;
+  logic [15:0][11:0]      in_pred = '0;
   logic                   out_valid;
   logic [31:0]            out_cost;
 
   cost_section dut (.*);
 
-  // Expected totals in order
+  localparam int LATENCY = 9;
+
+  // Count the clock edges
+  longint cycle = 0;
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  // Expected totals and result cycles in order
   longint expected [$];
+  longint due [$];
   int passed = 0, failed = 0;
 
   always @(posedge clk) begin
@@ -27,9 +35,10 @@ module cost_section_tb;
         failed++;
       end else begin
         automatic longint want = expected.pop_front();
-        if (longint'(out_cost) == want) passed++;
+        automatic longint want_cycle = due.pop_front();
+        if (longint'(out_cost) == want && cycle == want_cycle) passed++;
         else begin
-          $display("FAIL: cost %0d, expected %0d", out_cost, want);
+          $display("FAIL: cost %0d in cycle %0d, expected %0d in cycle %0d", out_cost, cycle, want, want_cycle);
           failed++;
         end
       end
@@ -50,13 +59,15 @@ module cost_section_tb;
     repeat (4) @(posedge clk);
     rst = 1'b0;
 
-    // Drive CUs of random length with random gaps
+    // Drive CUs of random length with random gaps, a half tile per cycle
     for (int cu = 0; cu < 400; cu++) begin
       automatic int tiles = 1 + $urandom_range(0, 20);
       automatic int weight = pick_weight(cu);
       automatic longint total = 0;
+      automatic int halves;
       if (cu == 3) tiles = 512;
-      for (int t = 0; t < tiles; t++) begin
+      halves = 2 * tiles;
+      for (int t = 0; t < halves; t++) begin
         while ($urandom_range(0, 3) == 0) begin
           @(negedge clk);
           in_valid = 1'b0;
@@ -64,9 +75,9 @@ module cost_section_tb;
         @(negedge clk);
         in_valid  = 1'b1;
         in_first  = (t == 0);
-        in_last   = (t == tiles - 1);
+        in_last   = (t == halves - 1);
         in_weight = 5'(weight);
-        for (int lane = 0; lane < 32; lane++) begin
+        for (int lane = 0; lane < 16; lane++) begin
           int target, pred, mode;
           mode = (cu < 20) ? cu % 4 : 4;
           case (mode)
@@ -83,7 +94,10 @@ module cost_section_tb;
           in_pred[lane]   = 12'(pred);
           total += (target - weight * pred) < 0 ? -(target - weight * pred) : (target - weight * pred);
         end
-        if (t == tiles - 1) expected.push_back(total);
+        if (t == halves - 1) begin
+          expected.push_back(total);
+          due.push_back(cycle + LATENCY);
+        end
       end
       @(negedge clk);
       in_valid = 1'b0;
@@ -96,6 +110,7 @@ module cost_section_tb;
       failed += expected.size();
     end
     $display("%0d passed, %0d failed", passed, failed);
+    if (failed != 0) $fatal(1, "cost_section_tb: %0d checks failed", failed);
     $finish;
   end
 

@@ -226,6 +226,7 @@ class Bench {
   std::string test_name;
   int failures = 0;
   int job_failures = 0;
+  int latency_failures = 0;
   int warnings = 0;
   int status_records = 0;
   int flagged_results = 0;

@@ -293,9 +293,11 @@ void Bench::check_result(size_t index, const Record& r) {
     if (!state.lost) fail_job("job %d returned before its CTU was sent", job.number);
   } else {
     int64_t limit = affected ? kRecoveryLimit : kResultLimit;
-    if (r.time - reference > limit)
+    if (r.time - reference > limit) {
+      latency_failures++;
       fail_job("job %d returned %.1f us after its CTU's last job (limit %.0f us)", job.number, us(r.time - reference),
            us(limit));
+    }
   }
 
   if (flagged) {
@@ -367,7 +369,13 @@ int Bench::finish(int64_t now) {
   if (status_deadline >= 0) fail("no status record after the link fault");
   if (repeat_deadline >= 0) fail("no repeated retrain request after the dropped status record");
   if (credit_deadline >= 0) fail("the dropped credit record was never repaired");
-  if (job_failures > 30) note("%d job checks failed in all", job_failures);
+  if (job_failures > 30) note("%d job checks failed in all, %d of them on latency", job_failures, latency_failures);
+
+  // The lines above stop at 30, so report the other job checks that they hid.
+  if (job_failures > 30 && job_failures > latency_failures) {
+    failures++;
+    std::printf("[tb] ERROR: %d job checks other than latency failed\n", job_failures - latency_failures);
+  }
   note("%d results (%d flagged), %d status records, %d credit records, %d records, %lld link words, %.1f us",
        results_total, flagged_results, status_records, host.credit_records(), result_link.records(),
        (long long)host.words_sent(), us(now));

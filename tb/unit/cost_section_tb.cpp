@@ -13,20 +13,29 @@
 
 namespace {
 
-constexpr int LANES = 32;
+constexpr int TILE_SAMPLES = 32;
+constexpr int LANES = 16;
+constexpr int LATENCY = 9;
 constexpr int WEIGHTS[5] = {4, 5, 3, 10, -2};
 constexpr int TARGET_LIMIT = 40920;
 constexpr int PREDICTION_LIMIT = 4092;
 
 struct Tile {
-  int target[LANES];
-  int prediction[LANES];
+  int target[TILE_SAMPLES];
+  int prediction[TILE_SAMPLES];
 };
 
 struct Cu {
   std::string name;
   int weight = 4;
   std::vector<Tile> tiles;
+  bool single_half = false;
+};
+
+struct Expected {
+  std::string name;
+  int64_t sum = 0;
+  uint64_t due = 0;
 };
 
 template <size_t Words>
@@ -65,15 +74,20 @@ class Bench {
     top->rst = 0;
   }
 
-  void drive_tile(const Cu& cu, size_t index) {
-    const Tile& tile = cu.tiles[index];
+  // number of half tiles that a CU sends
+  static size_t halves_of(const Cu& cu) { return cu.single_half ? 1 : 2 * cu.tiles.size(); }
+
+  // drive half tile index of a CU, tile rows 0 and 1 first, then rows 2 and 3
+  void drive_half(const Cu& cu, size_t index) {
+    const Tile& tile = cu.tiles[index / 2];
+    int first_sample = LANES * static_cast<int>(index % 2);
     top->in_valid = 1;
     top->in_first = index == 0;
-    top->in_last = index + 1 == cu.tiles.size();
+    top->in_last = index + 1 == halves_of(cu);
     top->in_weight = static_cast<uint8_t>(cu.weight & 0x1F);
     for (int lane = 0; lane < LANES; ++lane) {
-      put_field(top->in_target, lane * 18, 18, static_cast<uint32_t>(tile.target[lane]) & 0x3FFFF);
-      put_field(top->in_pred, lane * 12, 12, static_cast<uint32_t>(tile.prediction[lane]));
+      put_field(top->in_target, lane * 18, 18, static_cast<uint32_t>(tile.target[first_sample + lane]) & 0x3FFFF);
+      put_field(top->in_pred, lane * 12, 12, static_cast<uint32_t>(tile.prediction[first_sample + lane]));
     }
   }
 
@@ -83,18 +97,24 @@ class Bench {
     top->in_last = 0;
   }
 
-  // send one CU, with random gaps between tiles when asked
+  // send one CU, with random gaps between half tiles when asked
   void send(const Cu& cu, std::mt19937& random, int gap_percent) {
     int64_t sum = 0;
-    for (const Tile& tile : cu.tiles)
-      for (int lane = 0; lane < LANES; ++lane) sum += bcw::lane_cost(tile.target[lane], cu.weight, tile.prediction[lane]);
-    expected.push_back({cu.name, sum});
-    for (size_t k = 0; k < cu.tiles.size(); ++k) {
+    size_t halves = halves_of(cu);
+    for (size_t k = 0; k < halves; ++k) {
+      const Tile& tile = cu.tiles[k / 2];
+      for (int lane = 0; lane < LANES; ++lane) {
+        int sample = LANES * static_cast<int>(k % 2) + lane;
+        sum += bcw::lane_cost(tile.target[sample], cu.weight, tile.prediction[sample]);
+      }
+    }
+    for (size_t k = 0; k < halves; ++k) {
       while (gap_percent && static_cast<int>(random() % 100) < gap_percent) {
         idle();
         tick();
       }
-      drive_tile(cu, k);
+      drive_half(cu, k);
+      if (k + 1 == halves) expected.push_back({cu.name, sum, cycle + LATENCY});
       tick();
     }
     idle();
@@ -112,26 +132,31 @@ class Bench {
                   static_cast<unsigned long long>(cycle));
       return;
     }
-    auto [name, sum] = expected.front();
+    Expected want = expected.front();
     expected.pop_front();
-    if (static_cast<int64_t>(top->out_cost) == sum) {
-      ++passed;
-    } else {
-      ++failed;
-      std::printf("  FAIL %s: got %u, expected %lld\n", name.c_str(), top->out_cost, static_cast<long long>(sum));
-    }
+
+    // check the latency, the result is valid in the cycle after this edge
+    bool late = cycle + 1 != want.due;
+    if (late)
+      std::printf("  FAIL %s: result in cycle %llu, expected in cycle %llu\n", want.name.c_str(),
+                  static_cast<unsigned long long>(cycle + 1), static_cast<unsigned long long>(want.due));
+    if (static_cast<int64_t>(top->out_cost) != want.sum)
+      std::printf("  FAIL %s: got %u, expected %lld\n", want.name.c_str(), top->out_cost,
+                  static_cast<long long>(want.sum));
+    if (late || static_cast<int64_t>(top->out_cost) != want.sum) ++failed;
+    else ++passed;
   }
 
   void missing() {
     while (!expected.empty()) {
       ++failed;
-      std::printf("  FAIL %s: no result\n", expected.front().first.c_str());
+      std::printf("  FAIL %s: no result\n", expected.front().name.c_str());
       expected.pop_front();
     }
   }
 
   std::unique_ptr<Vcost_section> top;
-  std::deque<std::pair<std::string, int64_t>> expected;
+  std::deque<Expected> expected;
   uint64_t cycle = 0;
   int passed = 0;
   int failed = 0;
@@ -139,22 +164,22 @@ class Bench {
 
 Tile uniform_tile(int target, int prediction) {
   Tile tile;
-  for (int lane = 0; lane < LANES; ++lane) {
-    tile.target[lane] = target;
-    tile.prediction[lane] = prediction;
+  for (int sample = 0; sample < TILE_SAMPLES; ++sample) {
+    tile.target[sample] = target;
+    tile.prediction[sample] = prediction;
   }
   return tile;
 }
 
 Tile random_tile(std::mt19937& random, bool extremes) {
   Tile tile;
-  for (int lane = 0; lane < LANES; ++lane) {
+  for (int sample = 0; sample < TILE_SAMPLES; ++sample) {
     if (extremes) {
-      tile.target[lane] = (random() & 1) ? TARGET_LIMIT : -TARGET_LIMIT;
-      tile.prediction[lane] = (random() & 1) ? PREDICTION_LIMIT : 0;
+      tile.target[sample] = (random() & 1) ? TARGET_LIMIT : -TARGET_LIMIT;
+      tile.prediction[sample] = (random() & 1) ? PREDICTION_LIMIT : 0;
     } else {
-      tile.target[lane] = static_cast<int>(random() % (2 * TARGET_LIMIT + 1)) - TARGET_LIMIT;
-      tile.prediction[lane] = static_cast<int>(random() % (PREDICTION_LIMIT + 1));
+      tile.target[sample] = static_cast<int>(random() % (2 * TARGET_LIMIT + 1)) - TARGET_LIMIT;
+      tile.prediction[sample] = static_cast<int>(random() % (PREDICTION_LIMIT + 1));
     }
   }
   return tile;
@@ -187,6 +212,16 @@ int main(int argc, char** argv) {
       cu.name = "w " + std::to_string(weight) + " mixed extremes " + std::to_string(k);
       cu.weight = weight;
       for (int t = 0; t < 4; ++t) cu.tiles.push_back(random_tile(random, true));
+      bench.send(cu, random, 0);
+    }
+
+    // send one half tile with both flags set
+    for (int k = 0; k < 4; ++k) {
+      Cu cu;
+      cu.name = "w " + std::to_string(weight) + " first and last half " + std::to_string(k);
+      cu.weight = weight;
+      cu.single_half = true;
+      cu.tiles.push_back(random_tile(random, true));
       bench.send(cu, random, 0);
     }
   }
@@ -237,8 +272,8 @@ int main(int argc, char** argv) {
     cu.name = "aborted CU";
     cu.weight = 5;
     for (int t = 0; t < 16; ++t) cu.tiles.push_back(random_tile(random, false));
-    for (size_t t = 0; t < 8; ++t) {
-      bench.drive_tile(cu, t);
+    for (size_t half = 0; half < 16; ++half) {
+      bench.drive_half(cu, half);
       bench.tick();
     }
     bench.reset(2);

@@ -17,20 +17,24 @@ constexpr int RING_COLUMNS = 432;
 constexpr int RING_WORDS = 144;
 constexpr int GROUP_COLUMNS = 24;
 constexpr int STORE_ROWS = 224;
-constexpr int BLOCK_ROWS = 8;
+constexpr int BLOCK_ROWS = 4;
+constexpr int READ_LATENCY = 17;
+constexpr int LISTS = 2;
 constexpr int BLOCK_COLUMNS = 11;
 
-// sample of a picture row and column, distinct for nearby positions
-int picture_sample(int row, int column) {
-  uint32_t h = static_cast<uint32_t>(row) * 2654435761u ^ static_cast<uint32_t>(column + 4096) * 40503u;
+// sample of a list's picture row and column, distinct for nearby positions and between lists
+int picture_sample(int list, int row, int column) {
+  uint32_t h = static_cast<uint32_t>(row + 256 * list) * 2654435761u ^ static_cast<uint32_t>(column + 4096) * 40503u;
   h ^= h >> 13;
   return static_cast<int>(h % 1024);
 }
 
 struct Request {
   std::string name;
+  int list = 0;
   int x = 0;
   int row = 0;
+  uint64_t due = 0;
   int expected[BLOCK_ROWS][BLOCK_COLUMNS];
 };
 
@@ -42,7 +46,8 @@ class Bench {
     top->wr_valid = 0;
     top->rd_valid = 0;
     top->eval();
-    for (auto& row : ring) std::fill(std::begin(row), std::end(row), -1);
+    for (auto& window : ring)
+      for (auto& row : window) std::fill(std::begin(row), std::end(row), -1);
   }
 
   void tick() {
@@ -68,9 +73,9 @@ class Bench {
     top->pic_width = static_cast<uint16_t>(width);
   }
 
-  // drive one group row write for the next edge
-  void write_row(int row, int slot, const int samples[GROUP_COLUMNS]) {
-    top->wr_valid = 1;
+  // drive one group row write of list 0, list 1 or both for the next edge
+  void write_row(int lists, int row, int slot, const int samples[GROUP_COLUMNS]) {
+    top->wr_valid = static_cast<uint8_t>(lists);
     top->wr_row = static_cast<uint8_t>(row);
     top->wr_slot = static_cast<uint8_t>(slot);
     for (int i = 0; i < 8; ++i) top->wr_data[i] = 0;
@@ -79,38 +84,58 @@ class Bench {
         int at = 10 * s + bit;
         if (samples[s] >> bit & 1) top->wr_data[at / 32] |= 1u << (at % 32);
       }
-      ring[row][3 * (slot * 8) + s] = samples[s];
+      for (int list = 0; list < LISTS; ++list)
+        if (lists >> list & 1) ring[list][row][3 * (slot * 8) + s] = samples[s];
     }
   }
 
-  // write one column group of every row into its ring slot, a row per cycle
+  // write one column group of every row into its ring slot, a row of one list per cycle
   void write_group(int group, int slot, bool with_reads, std::mt19937& random, int first_live, int last_live) {
+    for (int row = 0; row < STORE_ROWS; ++row) {
+      for (int list = 0; list < LISTS; ++list) {
+        int samples[GROUP_COLUMNS];
+        for (int s = 0; s < GROUP_COLUMNS; ++s) {
+          int column = GROUP_COLUMNS * group + s;
+          samples[s] = column < picture_width ? picture_sample(list, row, column) : static_cast<int>(random() % 1024);
+        }
+        write_row(1 << list, row, slot, samples);
+        if (with_reads) read_random(random, first_live, last_live, "read during writes");
+        tick();
+      }
+    }
+  }
+
+  // write one column group of every row into both lists at once
+  void write_group_both(int group, int slot, bool with_reads, std::mt19937& random, int first_live, int last_live) {
     for (int row = 0; row < STORE_ROWS; ++row) {
       int samples[GROUP_COLUMNS];
       for (int s = 0; s < GROUP_COLUMNS; ++s) {
         int column = GROUP_COLUMNS * group + s;
-        samples[s] = column < picture_width ? picture_sample(row, column) : static_cast<int>(random() % 1024);
+        samples[s] = column < picture_width ? picture_sample(0, row, column) : static_cast<int>(random() % 1024);
       }
-      write_row(row, slot, samples);
+      write_row(3, row, slot, samples);
       if (with_reads) read_random(random, first_live, last_live, "read during writes");
       tick();
     }
   }
 
   // queue a read for the next edge
-  void read(int x, int row, const std::string& name) {
+  void read(int list, int x, int row, const std::string& name) {
     Request request;
-    request.name = name + " x " + std::to_string(x) + " row " + std::to_string(row);
+    request.name = name + " x " + std::to_string(x) + " row " + std::to_string(row) + " list " + std::to_string(list);
+    request.list = list;
     request.x = x;
     request.row = row;
+    request.due = cycle + READ_LATENCY;
     for (int r = 0; r < BLOCK_ROWS; ++r) {
       for (int c = 0; c < BLOCK_COLUMNS; ++c) {
         int column = std::clamp(x + c, 0, picture_width - 1);
         int ring_column = (column + offset) % RING_COLUMNS;
-        request.expected[r][c] = ring[row + r][ring_column];
+        request.expected[r][c] = ring[list][row + r][ring_column];
       }
     }
     top->rd_valid = 1;
+    top->rd_list = static_cast<uint8_t>(list);
     top->rd_x = static_cast<uint16_t>(x & 0x1FFF);
     top->rd_row = static_cast<uint8_t>(row);
     top->rd_ring_offset = static_cast<uint16_t>(offset);
@@ -123,7 +148,7 @@ class Bench {
     int high = last_live == picture_width - 1 ? picture_width + 12 : last_live - BLOCK_COLUMNS + 1;
     int x = low + static_cast<int>(random() % static_cast<unsigned>(high - low + 1));
     int row = static_cast<int>(random() % (row_limit - BLOCK_ROWS + 1));
-    read(x, row, name);
+    read(static_cast<int>(random() % LISTS), x, row, name);
   }
 
   void drain(int cycles) {
@@ -139,6 +164,13 @@ class Bench {
     Request request = pending.front();
     pending.pop_front();
     int wrong = 0;
+
+    // check the latency, the block is valid in the cycle after this edge
+    if (cycle + 1 != request.due) {
+      std::printf("  FAIL %s: block in cycle %llu, expected in cycle %llu\n", request.name.c_str(),
+                  static_cast<unsigned long long>(cycle + 1), static_cast<unsigned long long>(request.due));
+      ++wrong;
+    }
     for (int r = 0; r < BLOCK_ROWS; ++r) {
       for (int c = 0; c < BLOCK_COLUMNS; ++c) {
         int bit = (r * BLOCK_COLUMNS + c) * 10;
@@ -169,7 +201,7 @@ class Bench {
   }
 
   std::unique_ptr<Vwindow_store> top;
-  int ring[STORE_ROWS][RING_COLUMNS];
+  int ring[LISTS][STORE_ROWS][RING_COLUMNS];
   std::deque<Request> pending;
   int picture_width = 1920;
   int offset = 0;
@@ -229,18 +261,46 @@ int main(int argc, char** argv) {
     int lowest = first_live == 0 ? -40 : width - 60;
     int highest = last_live == width - 1 ? width + 30 : last_live - BLOCK_COLUMNS + 1;
     for (int x = lowest; x <= highest; ++x) {
-      bench.read(x, static_cast<int>(random() % (bench.row_limit - BLOCK_ROWS + 1)), "width " + std::to_string(width));
+      bench.read(static_cast<int>(random() % LISTS), x, static_cast<int>(random() % (bench.row_limit - BLOCK_ROWS + 1)),
+                 "width " + std::to_string(width));
       bench.tick();
     }
     if (first_live == 0) {
-      bench.read(-4096, 0, "far left");
+      bench.read(0, -4096, 0, "far left");
       bench.tick();
     }
-    bench.read(4095, bench.row_limit - BLOCK_ROWS, "far right");
+    bench.read(1, 4095, bench.row_limit - BLOCK_ROWS, "far right");
     bench.tick();
     bench.drain(20);
     std::string name = "width " + std::to_string(width) + ", start slot " + std::to_string(start_slot);
     report(name.c_str(), bench, passed_before, failed_before);
+  }
+
+  // every block row, then 8-row blocks as two reads in consecutive cycles
+  std::printf("every row\n");
+  {
+    int passed_before = bench.passed, failed_before = bench.failed;
+    int start_slot = 5, first_group = 7;
+    bench.set_picture(1920, GROUP_COLUMNS * start_slot);
+    load_window(bench, random, first_group, start_slot);
+    int first_live = GROUP_COLUMNS * first_group;
+    int span = RING_COLUMNS - BLOCK_COLUMNS + 1;
+    for (int row = 0; row + BLOCK_ROWS <= bench.row_limit; ++row) {
+      for (int list = 0; list < LISTS; ++list) {
+        bench.read(list, first_live + static_cast<int>(random() % span), row, "row sweep");
+        bench.tick();
+      }
+    }
+    for (int row = 0; row + 2 * BLOCK_ROWS <= bench.row_limit; ++row) {
+      int x = first_live + static_cast<int>(random() % span);
+      int list = row % 2;
+      bench.read(list, x, row, "upper half");
+      bench.tick();
+      bench.read(list, x, row + BLOCK_ROWS, "lower half");
+      bench.tick();
+    }
+    bench.drain(20);
+    report("every row and row pairs", bench, passed_before, failed_before);
   }
 
   // reads while the next groups are written
@@ -249,8 +309,9 @@ int main(int argc, char** argv) {
     int passed_before = bench.passed, failed_before = bench.failed;
     bench.set_picture(1920, 0);
     load_window(bench, random, 0, 0);
-    // write groups 18..23 over groups 0..5 while groups 6..17 are read
-    for (int group = 18; group < 24; ++group) bench.write_group(group, group % 18, true, random, 144, 431);
+    // write groups 18..23 over groups 0..5 while groups 6..17 are read, the first three into both lists at once
+    for (int group = 18; group < 21; ++group) bench.write_group_both(group, group % 18, true, random, 144, 431);
+    for (int group = 21; group < 24; ++group) bench.write_group(group, group % 18, true, random, 144, 431);
     bench.drain(20);
     for (int k = 0; k < 400; ++k) {
       bench.read_random(random, 144, 575, "after the writes");
@@ -258,6 +319,24 @@ int main(int argc, char** argv) {
     }
     bench.drain(20);
     report("six groups written under reads", bench, passed_before, failed_before);
+  }
+
+  // a write to one list leaves the other unchanged
+  std::printf("list separation\n");
+  {
+    int passed_before = bench.passed, failed_before = bench.failed;
+    std::vector<int> samples(GROUP_COLUMNS);
+    for (int row = 0; row < STORE_ROWS; ++row) {
+      for (int s = 0; s < GROUP_COLUMNS; ++s) samples[s] = picture_sample(1, row, GROUP_COLUMNS * 24 + s);
+      bench.write_row(2, row, 6, samples.data());
+      bench.tick();
+    }
+    for (int k = 0; k < 400; ++k) {
+      bench.read_random(random, 144, 575, "after a list 1 write");
+      bench.tick();
+    }
+    bench.drain(20);
+    report("slot 6 written in list 1 only", bench, passed_before, failed_before);
   }
 
   // reset, then a read in the first cycle after it

@@ -2,75 +2,66 @@
 
 module refine_group
   import bcw_pkg::*;
-#(
-  parameter int GROUP = 0
-) (
-  input  logic                    clk,
-  input  logic                    rst,
-  input  logic [15:0]             pic_width,
-  input  logic                    win_wr_valid,
-  input  logic [7:0]              win_wr_row,
-  input  logic [4:0]              win_wr_slot,
-  input  logic [7:0][29:0]        win_wr_data,
-  input  logic                    cmd_valid,
-  output logic                    cmd_ready,
-  input  step_cmd_t               cmd,
-  output logic                    result_valid,
-  output step_result_t            result,
-  output logic                    tgt_out_valid,
-  output logic [8:0]              tgt_out_tile,
-  output logic [31:0][17:0]       tgt_out_data,
-  input  logic                    tgt_in_valid,
-  input  logic [8:0]              tgt_in_tile,
-  input  logic [31:0][17:0]       tgt_in_data,
-  output logic                    o_req_valid,
-  input  logic                    o_req_ready,
-  output logic                    o_req_buffer,
-  output logic [6:0]              o_req_x,
-  output logic [6:0]              o_req_y,
-  output logic                    o_req_tall,
-  input  logic                    o_resp_valid,
-  input  logic [31:0][9:0]        o_resp_data,
-  input  logic                    ex_req_valid,
-  output logic                    ex_req_ready,
-  input  logic signed [12:0]      ex_req_x,
-  input  logic [7:0]              ex_req_row,
-  input  logic [8:0]              ex_req_ring_offset,
-  output logic                    ex_resp_valid,
-  output logic [7:0][10:0][9:0]   ex_resp_block,
-  output logic                    port_busy
+(
+  input  logic                       clk,
+  input  logic                       rst,
+  input  logic [15:0]                pic_width,
+  input  logic [1:0]                 win_wr_valid,
+  input  logic [7:0]                 win_wr_row,
+  input  logic [4:0]                 win_wr_slot,
+  input  logic [7:0][29:0]           win_wr_data,
+  input  logic [1:0]                 cmd_valid,
+  output logic [1:0]                 cmd_ready,
+  input  step_cmd_t [1:0]            cmd,
+  output logic [1:0]                 result_valid,
+  output step_result_t [1:0]         result,
+  output logic                       o_req_valid,
+  input  logic                       o_req_ready,
+  output logic                       o_req_buffer,
+  output logic [6:0]                 o_req_x,
+  output logic [6:0]                 o_req_y,
+  output logic                       o_req_tall,
+  input  logic                       o_resp_valid,
+  input  logic [31:0][9:0]           o_resp_data,
+  input  logic [1:0]                 ex_req_valid,
+  output logic [1:0]                 ex_req_ready,
+  input  logic signed [1:0][12:0]    ex_req_x,
+  input  logic [1:0][7:0]            ex_req_row,
+  input  logic [1:0][8:0]            ex_req_ring_offset,
+  output logic [1:0]                 ex_resp_valid,
+  output logic [1:0][7:0][10:0][9:0] ex_resp_block,
+  output logic                       port_busy
 );
 
   localparam int LATENCY = 20;
 
-  logic [29:0]        window [256][RING_WORDS];
-  logic signed [17:0] target [512][32];
+  logic [29:0]        window [2][256][RING_WORDS];
+  logic signed [17:0] target [2][512][32];
 
-  // stores
+  // windows of both lists
   always_ff @(posedge clk) begin
-    if (win_wr_valid)
-      for (int k = 0; k < 8; k++) window[win_wr_row][8 * int'(win_wr_slot) + k] <= win_wr_data[k];
-    if (tgt_in_valid)
-      for (int k = 0; k < 32; k++) target[tgt_in_tile][k] <= tgt_in_data[k];
+    for (int list = 0; list < 2; list++)
+      if (win_wr_valid[list])
+        for (int k = 0; k < 8; k++) window[list][win_wr_row][8 * int'(win_wr_slot) + k] <= win_wr_data[k];
   end
 
-  // read one sample of the window
-  function automatic int sample(input int row, input int x, input int ring_offset);
+  // read one sample of a list's window
+  function automatic int sample(input int list, input int row, input int x, input int ring_offset);
     int clamped;
     int ring_column;
     logic [29:0] word;
     if (row < 0 || row >= WINDOW_ROWS) begin
-      $error("refine_group %0d: window row %0d out of range", GROUP, row);
+      $error("refine_group: list %0d window row %0d out of range", list, row);
       return 0;
     end
     clamped = x < 0 ? 0 : (x > int'(pic_width) - 1 ? int'(pic_width) - 1 : x);
     ring_column = (clamped + ring_offset) % RING_COLUMNS;
-    word = window[row][ring_column / 3];
+    word = window[list][row][ring_column / 3];
     return int'(word[(ring_column % 3) * 10 +: 10]);
   endfunction
 
-  function automatic int bilinear(input int x, input int y, input mv_t mv, input int window_top,
-                                  input int ring_offset);
+  function automatic int bilinear(input int list, input int x, input int y, input mv_t mv,
+                                  input int window_top, input int ring_offset);
     int px;
     int py;
     int fx;
@@ -81,9 +72,10 @@ module refine_group
     py = y + (int'(mv.y) >>> 2);
     fx = int'(mv.x) & 3;
     fy = int'(mv.y) & 3;
-    top    = (4 - fx) * sample(py - window_top, px, ring_offset) + fx * sample(py - window_top, px + 1, ring_offset);
-    bottom = (4 - fx) * sample(py + 1 - window_top, px, ring_offset)
-             + fx * sample(py + 1 - window_top, px + 1, ring_offset);
+    top    = (4 - fx) * sample(list, py - window_top, px, ring_offset)
+             + fx * sample(list, py - window_top, px + 1, ring_offset);
+    bottom = (4 - fx) * sample(list, py + 1 - window_top, px, ring_offset)
+             + fx * sample(list, py + 1 - window_top, px + 1, ring_offset);
     return ((4 - fy) * top + fy * bottom + 2) >>> 2;
   endfunction
 
@@ -101,7 +93,8 @@ module refine_group
     end
   endfunction
 
-  function automatic longint distortion(input step_cmd_t command, input mv_t mv);
+  // a search of list l reads target buffer l
+  function automatic longint distortion(input int list, input step_cmd_t command, input mv_t mv);
     longint total;
     int tiles;
     int x;
@@ -113,24 +106,31 @@ module refine_group
       for (int k = 0; k < 32; k++) begin
         int difference;
         tile_position(int'(command.log2_width), t, k, x, y);
-        b = bilinear(int'(command.cu_x) + x, int'(command.cu_y) + y, mv, int'(command.window_top),
+        b = bilinear(list, int'(command.cu_x) + x, int'(command.cu_y) + y, mv, int'(command.window_top),
                      int'(command.ring_offset));
-        difference = int'(target[int'(command.page) * 32 + t][k]) - int'(command.weight) * b;
+        difference = int'(target[list][int'(command.page) * 32 + t][k]) - int'(command.weight) * b;
         total += longint'(difference < 0 ? -difference : difference);
       end
     end
     return total;
   endfunction
 
-  // one command at a time
+  // one command at a time, from the two sides in turn
+  // Side l moves list l, and a build of list l writes target buffer 1 - l.
   typedef enum logic [2:0] {IDLE, WAIT, BUILD_REQUEST, BUILD_RESPONSE, DONE} state_t;
-  state_t    state;
-  step_cmd_t current;
-  int        countdown;
-  int        tile;
-  int        tiles;
+  state_t       state;
+  step_cmd_t    current;
+  logic         list, prefer_list;
+  step_result_t step_result;
+  int           countdown;
+  int           tile;
+  int           tiles;
 
-  assign cmd_ready   = state == IDLE && !rst;
+  wire take_list = cmd_valid[prefer_list] ? prefer_list : !prefer_list;
+
+  assign cmd_ready   = {2{state == IDLE && !rst}} & {take_list, !take_list};
+  assign result[0]   = step_result;
+  assign result[1]   = step_result;
   assign o_req_valid = state == BUILD_REQUEST;
   assign o_req_buffer = current.ctu_buffer;
   assign o_req_tall   = current.log2_width == 4'd2;
@@ -144,38 +144,45 @@ module refine_group
   end
 
   always_ff @(posedge clk) begin
-    result_valid  <= 1'b0;
-    tgt_out_valid <= 1'b0;
-    if (rst) state <= IDLE;
-    else begin
+    result_valid <= '0;
+    if (rst) begin
+      state       <= IDLE;
+      prefer_list <= 1'b0;
+    end else begin
       case (state)
-        IDLE: if (cmd_valid) begin
+        IDLE: if (cmd_valid[take_list]) begin
+          step_cmd_t command;
+          command = cmd[take_list];
           if ($test$plusargs("trace"))
-            $display("%0t group %0d: context %0d %s centre %0d,%0d step %0d page %0d build page %0d", $time, GROUP,
-                     cmd.context_id, cmd.kind == STEP_BUILD ? "build" : "search", cmd.centre.x, cmd.centre.y,
-                     cmd.step_size, cmd.page, cmd.build_page);
-          current <= cmd;
-          tiles   = 1 << (int'(cmd.log2_width) + int'(cmd.log2_height) - 5);
+            $display("%0t group %0d: context %0d %s centre %0d,%0d step %0d page %0d build page %0d", $time,
+                     take_list, command.context_id, command.kind == STEP_BUILD ? "build" : "search",
+                     command.centre.x, command.centre.y, command.step_size, command.page, command.build_page);
+          current     <= command;
+          list        <= take_list;
+          prefer_list <= !take_list;
+          tiles   = 1 << (int'(command.log2_width) + int'(command.log2_height) - 5);
           tile    <= 0;
-          if (cmd.kind == STEP_SEARCH) begin
+          if (command.kind == STEP_SEARCH) begin
             mv_t candidate [4];
             int  step;
-            step = int'(cmd.step_size);
-            candidate[0] = '{x: cmd.centre.x - 16'(step), y: cmd.centre.y};
-            candidate[1] = '{x: cmd.centre.x + 16'(step), y: cmd.centre.y};
-            candidate[2] = '{x: cmd.centre.x, y: cmd.centre.y - 16'(step)};
-            candidate[3] = '{x: cmd.centre.x, y: cmd.centre.y + 16'(step)};
-            result.context_id  <= cmd.context_id;
-            result.kind        <= cmd.kind;
-            for (int k = 0; k < 4; k++) result.cost[k] <= 32'(distortion(cmd, candidate[k]));
-            result.centre_cost <= (GROUP == 1 && cmd.with_centre) ? 32'(distortion(cmd, cmd.centre)) : 32'd0;
+            step = int'(command.step_size);
+            candidate[0] = '{x: command.centre.x - 16'(step), y: command.centre.y};
+            candidate[1] = '{x: command.centre.x + 16'(step), y: command.centre.y};
+            candidate[2] = '{x: command.centre.x, y: command.centre.y - 16'(step)};
+            candidate[3] = '{x: command.centre.x, y: command.centre.y + 16'(step)};
+            step_result.context_id <= command.context_id;
+            step_result.kind       <= command.kind;
+            for (int k = 0; k < 4; k++)
+              step_result.cost[k] <= 32'(distortion(int'(take_list), command, candidate[k]));
+            step_result.centre_cost <= (take_list && command.with_centre)
+                                       ? 32'(distortion(1, command, command.centre)) : 32'd0;
             countdown <= tiles + LATENCY;
             state     <= WAIT;
           end else begin
-            result.context_id  <= cmd.context_id;
-            result.kind        <= cmd.kind;
-            result.cost        <= '0;
-            result.centre_cost <= '0;
+            step_result.context_id  <= command.context_id;
+            step_result.kind        <= command.kind;
+            step_result.cost        <= '0;
+            step_result.centre_cost <= '0;
             state <= BUILD_REQUEST;
           end
         end
@@ -190,12 +197,11 @@ module refine_group
             int y;
             int b;
             tile_position(int'(current.log2_width), tile, k, x, y);
-            b = bilinear(int'(current.cu_x) + x, int'(current.cu_y) + y, current.centre,
+            b = bilinear(int'(list), int'(current.cu_x) + x, int'(current.cu_y) + y, current.centre,
                          int'(current.window_top), int'(current.ring_offset));
-            tgt_out_data[k] <= 18'(32 * int'(o_resp_data[k]) - int'(current.weight) * b);
+            target[!list][int'(current.build_page) * 32 + tile][k]
+              <= 18'(32 * int'(o_resp_data[k]) - int'(current.weight) * b);
           end
-          tgt_out_valid <= 1'b1;
-          tgt_out_tile  <= 9'(int'(current.build_page) * 32 + tile);
           tiles = 1 << (int'(current.log2_width) + int'(current.log2_height) - 5);
           if (tile + 1 == tiles) state <= DONE;
           else begin
@@ -204,29 +210,32 @@ module refine_group
           end
         end
         default: begin
-          result_valid <= 1'b1;
+          result_valid <= {list, !list};
           state        <= IDLE;
         end
       endcase
     end
   end
 
-  // exact evaluator reads, two cycles
-  logic                  ex_stage;
-  logic [7:0][10:0][9:0] ex_block;
+  // exact evaluator reads of both lists, two cycles
+  logic [1:0]                 ex_stage;
+  logic [1:0][7:0][10:0][9:0] ex_block;
 
-  assign ex_req_ready = !rst;
-  assign port_busy    = ex_req_valid || state != IDLE;
+  assign ex_req_ready = {2{!rst}};
+  assign port_busy    = |ex_req_valid || state != IDLE;
 
   always_ff @(posedge clk) begin
-    ex_stage      <= ex_req_valid && !rst;
+    ex_stage      <= rst ? 2'b00 : ex_req_valid;
     ex_resp_valid <= ex_stage;
     ex_resp_block <= ex_block;
-    if (ex_req_valid)
-      for (int r = 0; r < 8; r++)
-        for (int c = 0; c < 11; c++)
-          ex_block[r][c] <= int'(ex_req_row) + r < WINDOW_ROWS
-              ? 10'(sample(int'(ex_req_row) + r, int'(ex_req_x) + c, int'(ex_req_ring_offset))) : 10'd0;
+    for (int l = 0; l < 2; l++)
+      if (ex_req_valid[l])
+        for (int r = 0; r < 8; r++)
+          for (int c = 0; c < 11; c++)
+            ex_block[l][r][c] <= int'(ex_req_row[l]) + r < WINDOW_ROWS
+                ? 10'(sample(l, int'(ex_req_row[l]) + r, int'($signed(ex_req_x[l])) + c,
+                             int'(ex_req_ring_offset[l])))
+                : 10'd0;
   end
 
 endmodule
