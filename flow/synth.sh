@@ -13,9 +13,11 @@ for source in "${sources[@]}"; do
   [[ -f $source ]] || { echo "synth: missing source $source" >&2; exit 1; }
 done
 
+# Read with the hierarchy, so that synth_ecp5 flattens every module except
+# the keep_hierarchy ones and does not merge their register copies.
 echo "synth: $top, window rows $rows, ${#sources[@]} files"
 yosys -l "$out/synth.log" -q -p "
-  read_slang --top $top -DBCW_WINDOW_ROWS=$rows rtl/synth/ecp5_blackboxes.sv ${sources[*]}
+  read_slang --best-effort-hierarchy --top $top -DBCW_WINDOW_ROWS=$rows rtl/synth/ecp5_blackboxes.sv ${sources[*]}
   synth_ecp5 -top $top ${SYNTH_OPTIONS:-} -json $out/$top.json
   tee -o $out/stat.txt stat
 "

@@ -45,7 +45,18 @@ def main():
 
     # catch elaboration problems that still give a netlist
     log = open(log_path).read()
-    bad = [l for l in log.splitlines() if re.search(r"(?i)\berror\b", l)]
+    bad = []
+    and_gates = None
+    for line in log.splitlines():
+        match = re.match(r"Extracted (\d+) AND gates", line)
+        if match:
+            and_gates = int(match.group(1))
+        # ABC's last step fails on a module with no logic (a kept register
+        # copy or block RAM bank), which leaves that module as it was.
+        if "Abc_FrameUpdateGia(): Transformation has failed" in line and and_gates == 0:
+            continue
+        if re.search(r"(?i)\berror\b", line):
+            bad.append(line)
     if bad:
         print("\n".join(bad[:10]))
         sys.exit("synth_summary: errors in the synthesis log")

@@ -39,12 +39,10 @@ module cost_section (
   // Register the inputs at the section
   // The target reaches every section of the group, so each section takes its
   // own copy before the lanes.
-  logic signed [4:0] weight_in;
   logic [15:0][17:0] target_in;
   logic [15:0][11:0] pred_in;
 
   always_ff @(posedge clk) begin
-    weight_in <= in_weight;
     target_in <= in_target;
     pred_in   <= in_pred;
   end
@@ -53,22 +51,31 @@ module cost_section (
   // The product c*B is split as major - minor with major in {0, 4B, 8B} and
   // minor in {-2B, -B, 0, B, 2B}, so that each operand select needs one LUT
   // per bit.
-  logic [1:0] major_select;
+  // The decode is registered with the inputs, because it drives every lane.
+  logic [1:0] major_select, major_select_next;
   logic       minor_enable, minor_double, minor_negate;
+  logic       minor_enable_next, minor_double_next, minor_negate_next;
 
   always_comb begin
-    major_select = 2'd1;
-    minor_enable = 1'b0;
-    minor_double = 1'b0;
-    minor_negate = 1'b0;
-    case (weight_in)
-      5'sd3:   begin major_select = 2'd1; minor_enable = 1'b1; end
-      5'sd4:   begin major_select = 2'd1; end
-      5'sd5:   begin major_select = 2'd1; minor_enable = 1'b1; minor_negate = 1'b1; end
-      5'sd10:  begin major_select = 2'd2; minor_enable = 1'b1; minor_double = 1'b1; minor_negate = 1'b1; end
-      -5'sd2:  begin major_select = 2'd0; minor_enable = 1'b1; minor_double = 1'b1; end
+    major_select_next = 2'd1;
+    minor_enable_next = 1'b0;
+    minor_double_next = 1'b0;
+    minor_negate_next = 1'b0;
+    case (in_weight)
+      5'sd3:   begin major_select_next = 2'd1; minor_enable_next = 1'b1; end
+      5'sd4:   begin major_select_next = 2'd1; end
+      5'sd5:   begin major_select_next = 2'd1; minor_enable_next = 1'b1; minor_negate_next = 1'b1; end
+      5'sd10:  begin major_select_next = 2'd2; minor_enable_next = 1'b1; minor_double_next = 1'b1; minor_negate_next = 1'b1; end
+      -5'sd2:  begin major_select_next = 2'd0; minor_enable_next = 1'b1; minor_double_next = 1'b1; end
       default: ;
     endcase
+  end
+
+  always_ff @(posedge clk) begin
+    major_select <= major_select_next;
+    minor_enable <= minor_enable_next;
+    minor_double <= minor_double_next;
+    minor_negate <= minor_negate_next;
   end
 
   // Subtract the major term

@@ -34,6 +34,7 @@ The synthesis log shows one DP16KD per bank (64 in all) and no memory mapped to 
 | 10, seed 2 | | 13,369 | 7,371 | 168.7 | |
 | 10, seed 3 | | 13,369 | 7,371 | 165.9 | |
 | 11 | each bank a kept module with its own registers | 13,379 | 9,419 | 156.5 | block RAM output to its register |
+| 12 | both lists in one store, 4-row read, static placer | 7,713 | 6,599 | 168.2 | column clamp into the edge select |
 
 All runs use the heap placer and seed 1 unless noted. Version 3 was not run through nextpnr.
 
@@ -52,9 +53,11 @@ routing   2.13  6.39 ... bank.rd_data_TRELLIS_FF_Q
 
 The block RAM's own output register (REGMODE OUTREG) would remove this limit. Yosys does not infer it, and instantiating DP16KD directly needs the cell's parameters, which `read_slang` accepts only if the flow also reads the installed `cells_bb.v`. The committed version is 11, because in the group the banks are far apart and version 10's single register row cannot sit beside all of them.
 
+Version 12 holds both lists in one store of 4 row banks by 8 word banks per list and reads 4 rows by 11 columns of either list, with one alignment network for both. It is the committed one, and it meets 160 MHz alone. It was read flattened, before the flows read the hierarchy, so the banks' register copies may have been merged in this run.
+
 ## What it means
 
-The alignment of one list costs about 12,500 LUTs, plus about 600 for the bank addresses and 300 for the address stages. Before version 10 the largest parts were the six-slot step (3,841), the two-slot step with the edge replacement (2,880), the row rotation (2,644) and the edge pick (1,443). The plan's figure of 16,000 LUTs per list included the bilinear stage, which adds about 10,000 more (see the refinement group record), so a list's store, fetch and filter come to about 24,000 LUTs.
+For version 11, the alignment of one list cost about 12,500 LUTs, plus about 600 for the bank addresses and 300 for the address stages. Before version 10 the largest parts were the six-slot step (3,841), the two-slot step with the edge replacement (2,880), the row rotation (2,644) and the edge pick (1,443). The plan's figure of 16,000 LUTs per list included the bilinear stage, which adds about 10,000 more (see the refinement group record), so a list's store, fetch and filter come to about 24,000 LUTs.
 
 A four-way select can be built from two LUT4 and the slice's PFUMX, which would save about 2,200 LUTs here. Yosys maps it as a six-input LUT (four LUT4) with wide LUTs on and as three LUT4 with them off. Instantiating LUT4 and PFUMX directly fails under `read_slang`, which does not accept the INIT parameter of a library black box, so it is not done.
 
