@@ -276,15 +276,17 @@ that shows the fix works.
        latency, so a latency change would send blocks to the wrong slot without
        notice.
      - low
-     - Open. Assert that a returned block always has a read tag.
+     - The group asserts that every returned block has exactly one read
+       tag. A planted one-cycle shift of the tag was caught.
      - Group smoke bench with the assertion
    * - S20
      - In the second cycle of an exact read the group does not check that the request
        is still valid and unchanged. The evaluator holds it, but nothing checks
        this.
      - low
-     - Open. Assert a stable request across both halves.
-     - Group and exact evaluator smoke benches
+     - The group asserts that an exact request stays valid and unchanged
+       across both halves.
+     - Group smoke bench and core bench, with the assertion
    * - S21
      - Pages of a build and a search are disjoint and a build's writes land before its
        result, but no assertion checks either.
@@ -295,7 +297,8 @@ that shows the fix works.
      - The assertion that no two half tiles meet in one cycle cannot fire, and a
        pass-1 centre on list 0 is dropped without a check.
      - low
-     - Open. Add an assertion that list 0 never asks for the centre.
+     - The group asserts that list 0 never asks for the centre. The smoke
+       bench had asked for it on both lists and now asks on list 1 only.
      - Lint and group smoke bench
    * - S23
      - Pictures narrower than 11 columns get wrong samples at the right edge of a

@@ -398,10 +398,33 @@ module refine_group
   end
 
 `ifndef SYNTHESIS
+  // Check the slot timing
+  // Every block must be one that a tag expects, so a change of the store's
+  // latency shows here. An exact request must hold still for both halves.
+  logic               exact_held_valid;
+  logic signed [12:0] exact_held_x;
+  logic [7:0]         exact_held_row;
+  logic [8:0]         exact_held_offset;
+
   always_ff @(posedge clk) begin
+    exact_held_valid  <= ex_req_valid[read_list];
+    exact_held_x      <= ex_req_x[read_list];
+    exact_held_row    <= ex_req_row[read_list];
+    exact_held_offset <= ex_req_ring_offset[read_list];
+
     if (!rst && first_tag.valid && first_tag.completes
         && second_tag.valid && (second_tag.completes || second_tag.repeats))
       $error("refine_group: two half tiles in one cycle");
+    if (!rst && block_valid != (block_tag.has_read || exact_tags[WINDOW_LATENCY][0]))
+      $error("refine_group: window block without its tag");
+    if (!rst && block_tag.has_read && exact_tags[WINDOW_LATENCY][0])
+      $error("refine_group: window block with two tags");
+    if (!rst && exact_second && !(exact_held_valid && ex_req_valid[read_list] && exact_held_x == ex_req_x[read_list]
+                                  && exact_held_row == ex_req_row[read_list]
+                                  && exact_held_offset == ex_req_ring_offset[read_list]))
+      $error("refine_group: exact request changed between its halves");
+    if (!rst && take && !take_list && cmd[0].with_centre && cmd[0].kind != STEP_BUILD)
+      $error("refine_group: pass-1 centre asked on list 0");
   end
 `endif
 

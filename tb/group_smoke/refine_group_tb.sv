@@ -459,7 +459,8 @@ module refine_group_tb;
     step = $urandom_range(0, 2) == 0 ? 4 : $urandom_range(0, 1) == 0 ? 2 : 1;
     command.step_size   = 3'(step);
     command.weight      = 5'(pick_weight($urandom_range(0, 4)));
-    command.with_centre = step == 4 && $urandom_range(0, 1) == 0;
+    // core control asks for the pass-1 centre on list 1 only
+    command.with_centre = side == 1 && step == 4 && $urandom_range(0, 1) == 0;
     command.page        = 4'($urandom_range(0, 16 - pages));
     command.build_page  = 4'($urandom_range(0, 16 - pages));
     command.ctu_buffer  = 1'($urandom_range(0, 1));
