@@ -7,13 +7,18 @@ import struct
 import sys
 import zlib
 
-# colour by the first level of the instance name
-COLOURS = {
-    "receiver": (220, 60, 50),
-    "transmitter": (40, 120, 220),
-    "control": (40, 170, 80),
-    "core": (230, 160, 30),
-}
+# colour by the longest matching prefix of the instance name
+COLOURS = [
+    ("core.refine.window", (120, 60, 200), "purple window store"),
+    ("core.refine.bilinear", (230, 100, 180), "pink bilinear stage"),
+    ("core.refine.g_section", (250, 200, 40), "yellow cost sections"),
+    ("core.refine", (160, 110, 40), "brown rest of the group"),
+    ("core.exact", (40, 190, 190), "cyan exact evaluator"),
+    ("core", (240, 130, 30), "orange core control"),
+    ("receiver", (220, 60, 50), "red receiver"),
+    ("transmitter", (40, 120, 220), "blue transmitter"),
+    ("control", (40, 170, 80), "green board control"),
+]
 OTHER = (150, 150, 150)
 SCALE = 3
 
@@ -43,7 +48,8 @@ def main():
         if not match:
             continue
         x, y = int(match.group(1)), int(match.group(2))
-        unit = name.split(".")[0] if "." in name else ""
+        unit = next((prefix for prefix, _, _ in COLOURS if name == prefix or name.startswith(prefix + ".")
+                     or name.startswith(prefix + "[")), "")
         tiles.setdefault((x, y), {}).setdefault(unit, 0)
         tiles[(x, y)][unit] += 1
     if not tiles:
@@ -55,13 +61,13 @@ def main():
     pixels = [[(255, 255, 255)] * width for _ in range(height)]
     for (x, y), units in tiles.items():
         unit = max(units, key=units.get)
-        colour = COLOURS.get(unit, OTHER)
+        colour = next((colour for prefix, colour, _ in COLOURS if prefix == unit), OTHER)
         for dy in range(SCALE):
             for dx in range(SCALE):
                 pixels[y * SCALE + dy][x * SCALE + dx] = colour
     write_png(sys.argv[2], width, height, pixels)
-    print(f"placement_picture: {len(tiles)} tiles, {width} by {height} pixels, "
-          f"red receiver, blue transmitter, green control, orange core, grey other")
+    legend = ", ".join(text for _, _, text in COLOURS)
+    print(f"placement_picture: {len(tiles)} tiles, {width} by {height} pixels, {legend}, grey other")
 
 
 if __name__ == "__main__":

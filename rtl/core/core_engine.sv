@@ -568,11 +568,23 @@ module core_engine
   // the allocator at a time, and a request waits here until then.
   logic [1:0][CONTEXTS-1:0] page_waiting;
   logic [CONTEXTS-1:0][2:0] page_size;
-  logic [4:0]               ring_start;
+  logic [CONTEXTS-1:0]      ring_mask;
   logic [1:0]               page_outstanding;
   logic [1:0]               oldest_valid;
   logic [1:0][4:0]          oldest;
   logic [1:0]               page_issue;
+
+  // number of the lowest set bit, from its one-hot mask
+  function automatic logic [4:0] lowest_set(input logic [CONTEXTS-1:0] bits);
+    logic [CONTEXTS-1:0] lowest;
+    lowest = bits & (~bits + 1'b1);
+    for (int b = 0; b < 5; b++) begin
+      logic [CONTEXTS-1:0] with_bit;
+      for (int i = 0; i < CONTEXTS; i++) with_bit[i] = lowest[i] && ((i >> b) & 1) == 1;
+      lowest_set[b] = |with_bit;
+    end
+    return lowest_set;
+  endfunction
 
   always_comb begin
     for (int group = 0; group < 2; group++) begin
@@ -588,19 +600,19 @@ module core_engine
       page_waiting       <= '0;
       page_outstanding   <= '0;
       oldest_valid       <= '0;
-      ring_start         <= '0;
+      ring_mask          <= '1;
       page_request_valid <= '0;
     end else begin
-      if (new_valid && new_ready) ring_start <= new_context + 5'd1;
+      if (new_valid && new_ready) ring_mask <= {CONTEXTS{1'b1}} << 5'(new_context + 5'd1);
 
-      // find the oldest waiting context of each group
+      // Find the oldest waiting context of each group. It is the lowest
+      // waiting number at or after the ring start, or else the lowest one
+      // below it, and both searches run side by side to avoid a serial chain.
       for (int group = 0; group < 2; group++) begin
-        logic [CONTEXTS-1:0] rotated;
-        rotated = (page_waiting[group] >> ring_start) | (page_waiting[group] << (6'd32 - 6'(ring_start)));
-        oldest_valid[group] <= rotated != '0;
-        oldest[group]       <= ring_start;
-        for (int rank = CONTEXTS - 1; rank >= 0; rank--)
-          if (rotated[rank]) oldest[group] <= ring_start + 5'(rank);
+        logic [CONTEXTS-1:0] after_start;
+        after_start          = page_waiting[group] & ring_mask;
+        oldest_valid[group] <= page_waiting[group] != '0;
+        oldest[group]       <= after_start != '0 ? lowest_set(after_start) : lowest_set(page_waiting[group]);
       end
 
       // hand the oldest to the allocator

@@ -194,6 +194,16 @@ module core_rx
   logic            group_placing;
   logic            group_done;
   logic [1:0][15:0] groups_received;
+
+  // Register whether each list holds all its ring slots. The flag lags the
+  // counters by a cycle, which is safe because group packets start hundreds
+  // of cycles apart and a freed group reaches the host only through a credit
+  // record. An assertion below checks the flag wherever it is used.
+  logic [1:0] ring_full;
+
+  always_ff @(posedge clk)
+    for (int list = 0; list < 2; list++)
+      ring_full[list] <= groups_received[list] - groups_freed[list] >= 16'(RING_SLOTS);
   logic [4:0]      header_base;
   logic [4:0] header_slot;
 
@@ -413,7 +423,7 @@ module core_rx
               end
               // Drop a group sent while 18 are held, because it would overwrite live data.
               PKT_GROUP: if (first_word) begin
-                if (groups_received[lead_data[0]] - groups_freed[lead_data[0]] >= 16'(RING_SLOTS)) dropped <= 1'b1;
+                if (ring_full[lead_data[0]]) dropped <= 1'b1;
                 else begin
                   groups_received[lead_data[0]] <= groups_received[lead_data[0]] + 16'd1;
                   group_placing <= 1'b1;
@@ -558,7 +568,14 @@ module core_rx
   // report a CTU or group sent without credit
   assign credit_violation = take && first_word
       && ((packet_type == PKT_CTU && ctu[write_buffer].held)
-          || (packet_type == PKT_GROUP && groups_received[lead_data[0]] - groups_freed[lead_data[0]] >= 16'(RING_SLOTS)));
+          || (packet_type == PKT_GROUP && ring_full[lead_data[0]]));
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && take && first_word && packet_type == PKT_GROUP
+        && ring_full[lead_data[0]] != (groups_received[lead_data[0]] - groups_freed[lead_data[0]] >= 16'(RING_SLOTS)))
+      $error("core_rx: ring credit flag out of date");
+`endif
 
   // remember the numbers seen through a core reset
   always_ff @(posedge clk) begin

@@ -11,6 +11,29 @@ DEFINES="-G GROUP=1" PNR_OPTIONS=--no-route flow/ooc/ooc.sh refine_group SEED NA
 
 The second form stops after placement and gives nextpnr's placement estimate of the clock, which takes about 20 minutes instead of more than an hour.
 
+## Single group at half sample rate
+
+The core now has one refinement group at half sample rate that serves both lists, with one window store of 4 row banks by 8 word banks per list, five cost sections of 16 lanes and one target buffer per list. It was run with `PLACER=static flow/ooc/ooc.sh refine_group 1 NAME`, placed and routed to the end at 160 MHz.
+
+| Run | Change | Logic cells | FFs | EBR | Fmax (MHz) |
+|---|---|---|---|---|---|
+| a | first single group, read flattened | 31,661 | 25,478 | 160 | 92.6 |
+| b | target builder registers its weight decode | 32,272 | 25,486 | 160 | 91.5 |
+| c | cost sections register their weight decode, hierarchy kept | 32,327 | 29,978 | 160 | 141.7 |
+
+Runs a and b were limited by the weight decode. Read flattened, synthesis merged the weight register of the builder and of all five sections into one, and its decode crossed the die to every lane (3.5 and 4.0 ns of routing on one path in run b):
+
+```
+clk-to-q  0.40  0.40 Source g_section[4].cost.weight_in_TRELLIS_FF_Q.Q
+routing   3.45  4.64 Net g_section[1].cost.minor_double_LUT4_Z_D[2] (98,83) -> (101,15)
+routing   3.98  8.80 Net g_section[0].cost.minor_double (101,15) -> (119,78)
+1.98 ns logic, 8.96 ns routing
+```
+
+Run c reads the design with its hierarchy, so each `keep_hierarchy` section keeps its own registers, and registers the decode with the inputs. It meets the 120 MHz core clock with 18% to spare but misses the 160 MHz aim by 11%. Its worst path is the window port select: the sequencer's slot decision, the pick between the two exact lists and the +4 row of an exact block's second half, into the store's request register (7.06 ns). Adding the 4 rows one cycle early would take the adder off this path, and is not done.
+
+The figures below this section describe the earlier group of one list at full sample rate.
+
 ## Design
 
 The group walks one command at a time, one slot per cycle, and takes the next command into a holding register while the current one runs, so commands of different contexts follow each other with no empty slot. A slot is a window read, or the repeat of the previous block for the second pass of a quarter step. The tag of every slot travels down a delay line, and each stage reads its own fields from it.
