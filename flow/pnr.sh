@@ -13,12 +13,13 @@ mkdir -p "$out"
 echo "pnr: seed $seed, log in $out/nextpnr.log"
 start=$(date +%s)
 export ROUTE_DUMP=$out/route.json
+export PLACE_DUMP=$out/placement.json
 nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
   --json "$netlist" --lpf constraints/bcw_top.lpf \
   --placer "${PLACER:-static}" --router "${ROUTER:-router2}" --seed "$seed" \
   --threads "${THREADS:-4}" \
   --report "$out/report.json" --placed-svg "$out/placed.svg" \
-  --textcfg "$out/$top.config" --post-route flow/post_route.py \
+  --textcfg "$out/$top.config" --pre-route flow/pre_route.py --post-route flow/post_route.py \
   ${PNR_OPTIONS:-} > "$out/nextpnr.log" 2>&1
 status=$?
 echo "pnr: nextpnr exit $status after $(( $(date +%s) - start )) s"

@@ -34,9 +34,34 @@ def write_png(path, width, height, pixels):
         png.write(chunk(b"IEND", b""))
 
 
+def from_svg(svg_path, png_path):
+    # nextpnr's placement drawing marks each used bel in red, on a 50-unit
+    # grid of tiles, so shade each tile by its count of used bels
+    counts = {}
+    for match in re.finditer(r'<rect x="([\d.]+)" y="([\d.]+)"[^>]*fill="#FF8080"', open(svg_path).read()):
+        tile = (int(float(match.group(1)) // 50), int(float(match.group(2)) // 50))
+        counts[tile] = counts.get(tile, 0) + 1
+    if not counts:
+        sys.exit("placement_picture: no used bels in the drawing")
+    width = (max(x for x, _ in counts) + 2) * SCALE
+    height = (max(y for _, y in counts) + 2) * SCALE
+    most = max(counts.values())
+    pixels = [[(255, 255, 255)] * width for _ in range(height)]
+    for (x, y), count in counts.items():
+        level = 230 - int(200 * count / most)
+        for dy in range(SCALE):
+            for dx in range(SCALE):
+                pixels[y * SCALE + dy][x * SCALE + dx] = (level, level, level)
+    write_png(png_path, width, height, pixels)
+    print(f"placement_picture: {len(counts)} tiles, {width} by {height} pixels, darker tiles hold more used bels")
+
+
 def main():
     if len(sys.argv) != 3:
-        sys.exit("usage: placement_picture.py ROUTE_JSON OUT_PNG")
+        sys.exit("usage: placement_picture.py ROUTE_JSON|PLACED_SVG OUT_PNG")
+    if sys.argv[1].endswith(".svg"):
+        from_svg(sys.argv[1], sys.argv[2])
+        return
     cells = json.load(open(sys.argv[1]))["cells"]
     if not cells:
         sys.exit("placement_picture: no cells in the dump")
