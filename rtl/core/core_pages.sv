@@ -61,28 +61,44 @@ module core_pages
     else if (request_direct) head <= request;
   end
 
-  // find the lowest aligned free block
+  // Find the lowest aligned free block
+  // The search runs for every block size side by side, each as the lowest
+  // set bit of its free starts, and the head's size picks one, which avoids
+  // a priority chain across the pages.
   logic [TARGET_PAGES-1:0] used;
   logic                    found;
   logic [3:0]              found_page;
   logic [TARGET_PAGES-1:0] found_bits;
+  logic [4:0]              size_found;
+  logic [3:0]              size_page [5];
+  logic [TARGET_PAGES-1:0] size_bits [5];
 
   always_comb begin
-    logic [TARGET_PAGES-1:0] block_bits;
-    found      = 1'b0;
-    found_page = '0;
-    found_bits = '0;
-    block_bits = TARGET_PAGES'((32'd1 << (32'd1 << head.size_log2)) - 1);
-    for (int position = TARGET_PAGES - 1; position >= 0; position--) begin
-      logic [TARGET_PAGES-1:0] bits;
-      bits = block_bits << position;
-      if (position % (1 << head.size_log2) == 0 && position + (1 << head.size_log2) <= TARGET_PAGES
-          && (used & bits) == '0) begin
-        found      = 1'b1;
-        found_page = 4'(position);
-        found_bits = bits;
+    for (int size = 0; size < 5; size++) begin
+      logic [TARGET_PAGES-1:0] starts, lowest, bits;
+      logic [3:0]              page;
+      for (int position = 0; position < TARGET_PAGES; position++) begin
+        logic [TARGET_PAGES-1:0] block;
+        block = TARGET_PAGES'(((32'd1 << (1 << size)) - 1) << position);
+        starts[position] = position % (1 << size) == 0 && position + (1 << size) <= TARGET_PAGES
+                           && (used & block) == '0;
       end
+      lowest = starts & (~starts + 1'b1);
+      size_found[size] = starts != '0;
+      for (int bit_index = 0; bit_index < 4; bit_index++) begin
+        logic [TARGET_PAGES-1:0] with_bit;
+        for (int position = 0; position < TARGET_PAGES; position++)
+          with_bit[position] = lowest[position] && ((position >> bit_index) & 1) == 1;
+        page[bit_index] = |with_bit;
+      end
+      for (int position = 0; position < TARGET_PAGES; position++)
+        bits[position] = lowest[position & ~((1 << size) - 1)];
+      size_page[size] = page;
+      size_bits[size] = bits;
     end
+    found      = head.size_log2 <= 3'd4 && size_found[head.size_log2];
+    found_page = size_page[head.size_log2 <= 3'd4 ? head.size_log2 : 3'd0];
+    found_bits = size_bits[head.size_log2 <= 3'd4 ? head.size_log2 : 3'd0];
   end
 
   assign head_take = head_valid && found && (!grant_valid || grant_ready);

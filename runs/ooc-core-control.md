@@ -17,19 +17,22 @@ The script reads the whole file list with the hierarchy kept, runs `synth_ecp5 -
 | core_rx, before | 3,394 | | 82.0 | group credit check: 16-bit subtract and compare after the word select |
 | core_rx, after | 3,400 | 1,879 | 84.4 | packet parse: word count, drop and pair decisions into the CTU write data |
 | core_ctu_buffer | 1,077 | 838 | 102.8 | read arbitration into the bank address adder and the output select |
-| core_pages | 296 | 60 | 103.2 | page grant into the request queue's count |
+| core_pages, before | 296 | 60 | 103.2 | lowest free block, a 16-deep priority chain, into the request queue's count |
+| core_pages, after | 363 | 60 | 121.2 | lowest free block, now parallel, into the request queue's count |
 | core_job_store | 1,356 | 435 | 103.7 | tentative pointer compare into push ready and abort |
 | core_launcher | 765 | 115 | 121.6 | not read |
 | core_index | 1,062 | 229 | 123.2 | not read |
 | core_records | 1,290 | 302 | 128.7 | not read |
 
-Only core_index, core_launcher and core_records reach the 120 MHz core clock alone, and none reaches 160 MHz. Routed into the whole device, where their neighbours are the group's block RAM columns, every one of them would be slower still.
+Before the changes below, only core_index, core_launcher and core_records reached the 120 MHz core clock alone, and core_pages now does too. None reaches 160 MHz. Routed into the whole device, where their neighbours are the group's block RAM columns, every one of them would be slower still.
 
 ## Cause and fix
 
 The oldest-waiting search of core_engine rotated the 32 waiting bits by the ring start, ran a priority chain 32 levels deep and added the ring start back. It now keeps a registered mask of the numbers at or after the ring start, finds the lowest waiting number inside the mask and outside it side by side (each as the lowest set bit, `x & -x`, encoded by OR trees), and picks one. The result is the same number, and the engine went from 65.7 to 78.4 MHz.
 
 core_rx compared the count of groups held for a list with the ring size in the cycle that took a group's first word. The comparison is now registered per list one cycle ahead. It lags the counters by one cycle, which is safe because group packets start hundreds of cycles apart and a freed group reaches the host only through a credit record. An assertion checks the flag against the live comparison wherever it is used, and the core bench passed with it (20 of 20 runs). The gain was small (82.0 to 84.4 MHz), because the next path, the parser's word decisions, is almost as long.
+
+The page allocator of each side searched for the lowest free block of the head request's size with a priority chain over the 16 pages. It now searches for every block size side by side, each as the lowest set bit of its free starts, and the head's size picks one (103.2 to 121.2 MHz). The core bench passed 20 of 20 runs.
 
 The remaining paths are control: chains of ready and valid decisions across several queues and arbiters in one cycle. Closing them needs registered handshakes (skid buffers on the event and result queues, and a registered grant in the page allocator and the CTU buffer) and splitting the parser's word decisions over two cycles. That was not done.
 
