@@ -44,6 +44,22 @@ A second synthesis of the same tree kept the hierarchy (`read_slang --best-effor
 | Board control, link transmit, registers | 1,868 | 2,112 | | |
 | Total | 61,716 | 56,904 | 192 | 62 |
 
+## Hierarchy kept
+
+After the weight decode of the cost sections and the builder was registered, `flow/synth.sh` was changed to read the design with its hierarchy, so that `synth_ecp5` flattens every module except the `keep_hierarchy` ones (commit 7036789):
+
+```
+LUT4 (logic)                    40788  48.8%
+CCU2C (2 LUTs each)              8309
+LUTs incl. carry and RAM        60552  72.4%
+TRELLIS_FF                      55779  66.7%
+EBR (DP16KD + PDPW16KD)           192  92.3%
+MULT18X18D                         62  39.7%
+requirement LUT target          50700  NOT MET
+```
+
+It takes 655 LUTs and 4,596 flip-flops more, because equal registers of the kept modules (window banks, cost sections, the builder, the exact evaluator's register copies) are no longer merged. That merging was what made the weight decode one net across the die. ABC reported `Abc_FrameUpdateGia(): Transformation has failed` 98 times, each for a kept module with no logic (0 AND gates, a register copy or a block RAM bank), which it leaves as it was. The summary script now accepts that message only after a module of 0 AND gates.
+
 ## What it means
 
 The design fits the device with 28% of the LUTs and 39% of the flip-flops to spare, so it can be placed (runs/pnr-full-2.md). It is still 18% above the requirements' 50,700 LUTs. Core control (14,647) is now the largest single unit, and the exact evaluator (12,513) the second, against the requirements' 2,600 and 9,000. The EBR count is unchanged at 192, 48 above the requirements' 144, because the window store keeps 32 banks per list for its single-cycle read.
