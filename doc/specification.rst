@@ -276,7 +276,7 @@ The core runs in the 120 MHz core clock domain. It contains the units below.
    * - Cost section
      - 5
      - 16 lanes of ``|T - c * B|`` summed per half tile and over the CU
-     -
+     - A multiplier per lane for ``c * B``
    * - Exact evaluator
      - 1, serving both lists
      - Eight-tap prediction, BCW weighting and SAD of a final vector pair
@@ -369,9 +369,11 @@ jobs that name the set wait for the commit. A change of picture width waits
 until no job is in flight, because the groups take one width.
 
 When every context of a job has ended, the job's index decision is made and
-its result record is queued. Each group interleaves up to 16 contexts so
-that the decision loop (24 cycles from the last read of a step to the first
-address of the next) never stalls the sections.
+its result record is queued. Each side interleaves up to 16 contexts, so
+the one group can choose among 32. The group alone takes about 35 cycles
+from the last read of a step to its result, so the decision loop is longer
+than the 24 cycles first planned. Whether 32 contexts always cover it was
+not measured (review row S18).
 
 A context releases its pass target at the decision, before it asks for
 pages in the other group. It therefore never holds pages in one group while
@@ -727,8 +729,10 @@ The window store's 128 block RAMs fill most of the device's block RAM rows,
 so the refinement group and its alignment network sit in the middle of the
 die, with the exact evaluator, the CTU buffers and core control around
 them. The receive logic is placed near the left bank and the transmit logic
-near the right bank. The intent is not enforced by constraints. It is
-checked by reading the placement of the routed design.
+near the right bank. The intent is not enforced by constraints. The
+whole design fills 85% of the logic cells, so its placement spreads every
+unit over most of the die, and the design has not routed
+(``runs/pnr-full-2.md``).
 
 Sizes and margins
 -----------------
@@ -1010,6 +1014,13 @@ Flattened, the whole design takes 59,897 LUTs (72% of 83,640), 51,183 flip-flops
 nextpnr counts 70,763 logic cells (84%). This is 18% above the requirements'
 50,700 LUTs, which stays a listed miss, but the design fits the device. The
 requirements' table has 96 multipliers, and the design uses 62.
+
+The design above did not route at 85% of the logic cells
+(``runs/pnr-full-2.md``), so each cost lane now forms ``c * B`` in a
+multiplier block with registered inputs and output. That halves a section
+to 1,097 logic cells and brings the whole design to 55,669 LUTs (67%) and
+53,852 flip-flops, with 142 of the 156 multipliers, 46 more than the
+requirements' table (``runs/ooc-cost-section.md``).
 
 The first build, with one group per list at full sample rate and an exact
 evaluator of 16 outputs per cycle per list, took 126,308 LUTs and could not

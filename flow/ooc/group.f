@@ -1,5 +1,6 @@
 rtl/bcw_pkg.sv
 rtl/core/group_pkg.sv
+rtl/core/exact_multiply.sv
 rtl/core/cost_section.sv
 rtl/core/group_bank.sv
 rtl/core/window_store.sv

@@ -16,7 +16,7 @@ sources=$(grep -v '^#' flow/ooc/group.f | tr '\n' ' ')
 
 echo "ooc: synthesizing $top into $out"
 yosys -q -l "$out/synth.log" -p "
-  read_slang --best-effort-hierarchy ${DEFINES:-} $sources --top $top
+  read_slang --best-effort-hierarchy ${DEFINES:-} rtl/synth/ecp5_blackboxes.sv $sources --top $top
   synth_ecp5 -top $top ${SYNTH_OPTIONS:-} -json $out/$top.json
   tee -o $out/stat.txt stat
 "

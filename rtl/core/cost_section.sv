@@ -1,7 +1,7 @@
 // Cost section
 
-// Keep every section whole, because merging the weight decode of all
-// sections and the builder gives one net with thousands of loads.
+// Keep every section whole, because merging the weight registers of all
+// sections gives one net with thousands of loads across the die.
 (* keep_hierarchy *)
 module cost_section (
   input  logic                   clk,
@@ -40,83 +40,29 @@ module cost_section (
   // The target reaches every section of the group, so each section takes its
   // own copy before the lanes.
   logic [15:0][17:0] target_in;
-  logic [15:0][11:0] pred_in;
 
-  always_ff @(posedge clk) begin
-    target_in <= in_target;
-    pred_in   <= in_pred;
-  end
+  always_ff @(posedge clk) target_in <= in_target;
 
-  // Decode the weight into two shifted terms
-  // The product c*B is split as major - minor with major in {0, 4B, 8B} and
-  // minor in {-2B, -B, 0, B, 2B}, so that each operand select needs one LUT
-  // per bit.
-  // The decode is registered with the inputs, because it drives every lane.
-  logic [1:0] major_select, major_select_next;
-  logic       minor_enable, minor_double, minor_negate;
-  logic       minor_enable_next, minor_double_next, minor_negate_next;
-
-  always_comb begin
-    major_select_next = 2'd1;
-    minor_enable_next = 1'b0;
-    minor_double_next = 1'b0;
-    minor_negate_next = 1'b0;
-    case (in_weight)
-      5'sd3:   begin major_select_next = 2'd1; minor_enable_next = 1'b1; end
-      5'sd4:   begin major_select_next = 2'd1; end
-      5'sd5:   begin major_select_next = 2'd1; minor_enable_next = 1'b1; minor_negate_next = 1'b1; end
-      5'sd10:  begin major_select_next = 2'd2; minor_enable_next = 1'b1; minor_double_next = 1'b1; minor_negate_next = 1'b1; end
-      -5'sd2:  begin major_select_next = 2'd0; minor_enable_next = 1'b1; minor_double_next = 1'b1; end
-      default: ;
-    endcase
-  end
-
-  always_ff @(posedge clk) begin
-    major_select <= major_select_next;
-    minor_enable <= minor_enable_next;
-    minor_double <= minor_double_next;
-    minor_negate <= minor_negate_next;
-  end
-
-  // Subtract the major term
-  logic signed [17:0] partial [LANES];
-  logic [11:0]        pred_hold [LANES];
-  logic               minor_enable1, minor_double1, minor_negate1;
-
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      logic [17:0] major;
-      case (major_select)
-        2'd1:    major = 18'(pred_in[lane]) << 2;
-        2'd2:    major = 18'(pred_in[lane]) << 3;
-        default: major = '0;
-      endcase
-      partial[lane]   <= signed'(target_in[lane]) - signed'(major);
-      pred_hold[lane] <= pred_in[lane];
-    end
-    minor_enable1 <= minor_enable;
-    minor_double1 <= minor_double;
-    minor_negate1 <= minor_negate;
-  end
-
-  // Add the minor term
-  // The negation of the minor term enters as the carry of a widened add.
-  // The target lies within +-40,920 and c*B within -8,184 and 40,920, so the
-  // difference fits 18 bits.
+  // Form T - c*B in two stages
+  // Each lane has a multiplier block with registered inputs and output,
+  // which take the place of the input and product registers and fewer
+  // logic cells than shifted terms and adders. The weight lies within -2
+  // and 10 and B below 4,096, so the product fits 18 bits, and with the
+  // target within +-40,920 so does the difference.
+  logic signed [17:0] product [LANES];
+  logic signed [17:0] target_hold [LANES];
   logic signed [17:0] difference [LANES];
 
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    exact_multiply #(.A_BITS(5), .B_BITS(13)) multiplier (
+      .clk, .a(in_weight), .b(signed'({1'b0, in_pred[lane]})), .product(product[lane])
+    );
+  end
+
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      logic [17:0] minor;
-      /* verilator lint_off UNUSEDSIGNAL */
-      // The low bit only carries the negation into the sum
-      logic [18:0] sum;
-      /* verilator lint_on UNUSEDSIGNAL */
-      minor = minor_double1 ? 18'(pred_hold[lane]) << 1 : 18'(pred_hold[lane]);
-      if (!minor_enable1) minor = '0;
-      if (minor_negate1)  minor = ~minor;
-      sum = {partial[lane], 1'b1} + {minor, minor_negate1};
-      difference[lane] <= signed'(sum[18:1]);
+      target_hold[lane] <= signed'(target_in[lane]);
+      difference[lane]  <= target_hold[lane] - product[lane];
     end
   end
 

@@ -27,6 +27,8 @@ The script runs `read_slang` and `synth_ecp5 -top cost_section`, then `nextpnr-e
 | 3 | `-nowidelut` | heap, 2 | 4,055 | 2,242 | 193.4 |
 | 4, 16 lanes for half tiles | default | static, 1 | 2,424 | 1,638 | 200.5 |
 | 5, weight decode registered with the inputs | default | static, 1 | 2,043 | 1,638 | 232.1 |
+| 6, c·B in an inferred multiplier per lane | default | static, 1 | 1,097 | 1,731 | 153.9 |
+| 7, c·B in a multiplier with registered inputs and output | default | static, 1 | 1,097 | 1,246 | 270.9 |
 
 Version 3 was the section of 32 lanes. Its worst path runs through the carry chain of a lane's second subtraction:
 
@@ -39,7 +41,9 @@ fmax 191.2
 
 ## Cause and fix
 
-Version 4 halves the section to 16 lanes, so that one refinement group at half sample rate fits the device with the rest of the design. Version 5 is the committed one. Inside the whole refinement group, synthesis had merged the weight register and decode of all five sections and the target builder into one, and its output crossed the die to every lane (3.5 and 4.0 ns of routing on the group's worst path, runs/ooc-refine-group.md). Version 5 registers the decoded weight with the inputs, and the flows now read the design with its hierarchy, so every section keeps its own decode next to its lanes.
+Version 4 halves the section to 16 lanes, so that one refinement group at half sample rate fits the device with the rest of the design. Version 5 was committed first. Inside the whole refinement group, synthesis had merged the weight register and decode of all five sections and the target builder into one, and its output crossed the die to every lane (3.5 and 4.0 ns of routing on the group's worst path, runs/ooc-refine-group.md). Version 5 registers the decoded weight with the inputs, and the flows now read the design with its hierarchy, so every section keeps its own decode next to its lanes.
+
+The whole design did not route at 85% of the logic cells (runs/pnr-full-2.md), so version 6 moves c·B into a MULT18X18D per lane, 16 per section and 80 in all, which the device has to spare (62 of 156 were in use). A lane then needs one subtraction instead of two operand selects and two adders, and the section falls from 2,043 to 1,097 logic cells. Inferred, the multiplier has no registers of its own, and its 3.07 ns plus the routes to and from it limited the section to 153.9 MHz. Version 7, the committed one, instantiates the multiplier with its input and output registers (the exact evaluator's `exact_multiply`), which take the place of the section's B input register and product register, so the latency is unchanged at 9 cycles. It reaches 270.9 MHz. The unit bench passed 3,083 checks on both versions.
 
 Version 2 grew by half when only the widths were cut. The default mapping merges the weight decode into every lane's operand select and builds each select as a six-input LUT (four LUT4, two PFUMX and an L6MUX21). Keeping the decoded weight as nets did not stop it. Version 3 splits c·B as major minus minor, with the major term in {0, 4B, 8B} and the minor term in {-2B, -B, 0, B, 2B}, so each operand select has at most four inputs. The negation of the minor term enters as the carry of a widened add. With `-nowidelut` the section is 4,055 LUTs, 15% below the default mapping, with timing still 19% above 160 MHz. The same option leaves the window store and the bilinear stage unchanged, so `-nowidelut` is worth using for the whole image.
 
