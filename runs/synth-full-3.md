@@ -60,6 +60,22 @@ requirement LUT target          50700  NOT MET
 
 It takes 655 LUTs and 4,596 flip-flops more, because equal registers of the kept modules (window banks, cost sections, the builder, the exact evaluator's register copies) are no longer merged. That merging was what made the weight decode one net across the die. ABC reported `Abc_FrameUpdateGia(): Transformation has failed` 98 times, each for a kept module with no logic (0 AND gates, a register copy or a block RAM bank), which it leaves as it was. The summary script now accepts that message only after a module of 0 AND gates.
 
+## Multipliers in the cost lanes
+
+With c·B formed in a registered MULT18X18D per cost lane (commit ecbf613), the same flow gives:
+
+```
+LUT4 (logic)                    37133  44.4%
+CCU2C (2 LUTs each)              7695
+LUTs incl. carry and RAM        55669  66.6%
+TRELLIS_FF                      53852  64.4%
+EBR (DP16KD + PDPW16KD)           192  92.3%
+MULT18X18D                        142  91.0%
+requirement LUT target          50700  NOT MET
+```
+
+That is 4,883 LUTs and 1,927 flip-flops less than the hierarchy-kept run above, and 80 multipliers more.
+
 ## What it means
 
 The design fits the device with 28% of the LUTs and 39% of the flip-flops to spare, so it can be placed (runs/pnr-full-2.md). It is still 18% above the requirements' 50,700 LUTs. Core control (14,647) is now the largest single unit, and the exact evaluator (12,513) the second, against the requirements' 2,600 and 9,000. The EBR count is unchanged at 192, 48 above the requirements' 144, because the window store keeps 32 banks per list for its single-cycle read.
