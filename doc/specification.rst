@@ -1020,7 +1020,8 @@ The design above did not route at 85% of the logic cells
 multiplier block with registered inputs and output. That halves a section
 to 1,097 logic cells and brings the whole design to 55,669 LUTs (67%) and
 53,852 flip-flops, with 142 of the 156 multipliers, 46 more than the
-requirements' table (``runs/ooc-cost-section.md``).
+requirements' table (``runs/ooc-cost-section.md``). After packing, nextpnr
+counts 66,231 logic cells (79%), and the design still has not routed.
 
 The first build, with one group per list at full sample rate and an exact
 evaluator of 16 outputs per cycle per list, took 126,308 LUTs and could not

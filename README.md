@@ -21,27 +21,27 @@ The design is described in these documents:
 ## Status
 
 Figures below come from the run records in `runs/`, made on the tree of
-commit a7bb206 or its parents as each record says. Met means shown by a
+commit 2e1f1b2 or its parents as each record says. Met means shown by a
 run; open means missed, unchecked or not built, with the reason in the known
 issues.
 
 | Requirement | State | Evidence |
 |---|---|---|
-| Search algorithm, bit-exact against the model | met in simulation | Core bench: every result of 19 runs (12 cases, 7 fault scenarios) matches; 113,517 jobs of 8 full 1080p cases match (runs/rate-intake.md) |
-| Top-level testbench against the model, with skew, drift, stalls, errors and resets | partly met | 18 of 23 pass at the full link rate, the other five miss only the 500 µs limit (runs/top-regression-1.md) |
-| Random access at 1080p60 | open | 2.25M cycles per picture against 2.0M for 16 by 16 CUs (runs/rate-intake.md) |
-| Low delay at 1080p30 | open | 3.86M (16 by 16) and 4.01M (64 by 4) against 4.0M (runs/rate-intake.md) |
-| Results within 500 µs of a CTU's last job | open | 253 µs random access 16 by 16, 525.6 µs low delay mixed (runs/rate-intake.md) |
-| Flag, relock and resume within 2 ms after a link loss | met in simulation | Top-level scenarios `clock_stop`, `clock_stop_jobs`, `lost_jobs`, `crc_group`, `lost_status` |
-| Each domain reset alone, with an access in the first cycle after | met in simulation except as listed | Board bench (197 checks) and top-level scenarios `reset_receive`, `reset_transmit`, `reset_core` |
-| 50,700 LUTs | open | 128,838 LUTs synthesized, 154% of the device (runs/ci-1.md) |
-| Fit on the LFE5U-85F, every clock met | open | The design does not fit (171% to 174% of the logic cells at packing, runs/pnr-full-1.md and runs/ci-1.md); the board level with a core stand-in meets every clock on four seeds (runs/pnr-board-standin.md) |
+| Search algorithm, bit-exact against the model | met in simulation | Core bench: every result of 20 runs (13 cases, 7 fault scenarios) matches; 24,420 jobs of 3 full 1080p cases match (runs/rate-single-group.md) |
+| Top-level testbench against the model, with skew, drift, stalls, errors and resets | partly met | 4 of 24 pass at the full link rate, the other 20 miss only the 500 µs limit (runs/top-regression-2.md) |
+| Random access at 1080p60 | open | 8.09 M cycles per picture against 2.0 M for 16 by 16 CUs, 404% (runs/rate-single-group.md) |
+| Low delay at 1080p30 | open | 14.1 M cycles per picture against 4.0 M for 16 by 16 CUs, 354% (runs/rate-single-group.md) |
+| Results within 500 µs of a CTU's last job | open | 1,056 µs random access 16 by 16, 1,855 µs low delay 16 by 16 (runs/rate-single-group.md) |
+| Flag, relock and resume within 2 ms after a link loss | met in short simulations, open at full load | Top-level scenarios `clock_stop`, `clock_stop_jobs`, `lost_jobs`, `crc_group`, `lost_status` meet 2 ms for the affected jobs; derived 2,046 µs for low delay at full load (specification, Relock time) |
+| Each domain reset alone, with an access in the first cycle after | met in simulation except as listed | Board bench (197 checks) and top-level scenarios `reset_receive`, `reset_transmit`, `reset_core` (their only errors are latency) |
+| 50,700 LUTs | open | 55,669 LUTs synthesized, 67% of the device and 110% of the target (runs/synth-full-3.md) |
+| Fit on the LFE5U-85F, every clock met | open | The design packs and places (79% of the logic cells) but has not routed; the placer estimates the core clock at 28 to 47 MHz against 120 MHz (runs/pnr-full-2.md); the board level with a core stand-in meets every clock on four seeds (runs/pnr-board-standin.md) |
 | Hold | open | Not analysed by nextpnr-ecp5; `tools/hold_check.py` reports unchecked |
 | Every port with its pin and I/O standard | met | `tools/check_constraints.py` against the Trellis database; pins in doc/pins.rst |
 | Clock crossings listed, synchronized and bounded | met for the board level | `tools/cdc_check.py` and `tools/cdc_report.py` (runs/pnr-board-standin.md); not run on the whole design |
 | Fallback image in the flash | built, not booted | `tools/flash_image.sh` and `tools/check_flash.py`; no hardware here |
-| Protocol models | met | `make model`: two Murphi models pass, six counterexamples became specification rules |
-| 90% RTL line coverage | met | 96.4% of 3,100 lines over the top-level regression (runs/top-regression-1.md) |
+| Protocol models | partly met | `make model`: two Murphi models pass, six counterexamples became specification rules; the buffer ownership model still has two group pipelines (review row S17) |
+| 90% RTL line coverage | met | 96.2% of 3,095 lines over the top-level regression (runs/top-regression-2.md) |
 | Four-state run after reset | met for the ports | Icarus run of the real top level: no unknown value on the control outputs over 30 µs after reset (`tb/icarus/run.sh`) |
 | Netlist smoke test | open | Too slow here (see the known issues) |
 | Second release, plus or minus 40 rows | built | Every bench also builds with 224 window rows; the `window_edges_224` case runs |
@@ -55,11 +55,13 @@ if you want results to survive a fresh checkout.
 
 | Command | What it does | Time |
 |---|---|---|
-| `make test` | Everything that CI runs (`.ci/run` calls it): lint, model tests, unit benches, link, board, core and top-level benches, the four-state run, the sign-off self-test, the constraint check, synthesis and packing, and the planted faults | 28 to 30 min (runs/ci-1.md) |
+| `make test` | Everything that CI runs (`.ci/run` calls it): lint, model tests, unit benches, link, board, core and top-level benches, the four-state run, the sign-off self-test, the constraint check, synthesis and packing, and the planted faults | 29 min (runs/ci-2.md) |
 | `make refmodel-test` | Build the bit-exact model and run its unit tests | seconds |
 | `make cases` | Regenerate the short cases in `tests/cases/` with their expected results | 10 s |
 | `make synth`, `make pack` | Synthesize the whole design and pack it for the device | 15 min |
-| `make pnr SEED=n` | Place and route the whole design on one seed (fails today: the design does not fit) | see runs/ |
+| `make pnr SEED=n` | Place and route the whole design on one seed | about 40 min to place; routing has not finished (runs/pnr-full-2.md) |
+| `tb/group_smoke/run.sh [--seed N]` | Smoke benches of the window store, cost section and refinement group against behavioural models (not in CI) | 3 min |
+| `flow/ooc/ooc.sh UNIT`, `flow/ooc/unit.sh UNIT` | Time a group unit or a core control unit alone, out of context at 160 MHz | 2 to 40 min |
 | `flow/pnr_board.sh 1 2 3 4` | Place and route the board level with the core stand-in, four seeds side by side | 2 min |
 | `make release` | Full-size runs: four seeds, crossing and hold checks, bitstream and flash image | hours |
 | `make model` | The two Murphi protocol models (installs rumur) | 2 min |
@@ -74,7 +76,7 @@ Long cases for the rate runs are generated with
 |---|---|
 | `rtl/` | SystemVerilog: `core/` search core, `link/` receive and transmit, `board/` clocks, resets, registers, `common/` crossings, `sim/` simulation models of the ECP5 I/O primitives, `synth/` primitive declarations for synthesis |
 | `model/` | Bit-exact C++ model, its command-line driver and unit tests |
-| `tb/` | Testbenches: `unit/`, `link_rx/`, `board/`, `core/`, `top/`, `icarus/`, `netlist/` |
+| `tb/` | Testbenches: `unit/`, `link_rx/`, `board/`, `core/`, `top/`, `icarus/`, `netlist/`, and the smoke benches `group_smoke/` and `exact_smoke/` |
 | `tests/cases/` | Short test cases written by `tools/gen_cases.py`, with expected results from the model |
 | `tests/mutants.tsv` | Planted faults drawn by `tools/mutants.py` |
 | `constraints/` | Pin and clock constraints, generated by `tools/pinplan.py` |
@@ -85,94 +87,116 @@ Long cases for the rate runs are generated with
 ## Known issues
 
 Each entry is a missed target, a failing or unrun check, or a part not
-built, with its reason. Entries 1 and 2 are also in `tests/known_misses.txt`,
-from which CI reports them as expected failures (XFAIL) while still running
-the checks; an entry that starts to pass there fails CI until it is removed.
+built, with its reason. Entries 1, 5 and 8 are also in
+`tests/known_misses.txt`, from which CI reports them as expected failures
+(XFAIL) while still running the checks; an entry that starts to pass there
+fails CI until it is removed.
 
-1. **The design does not fit the device, and it is 2.5 times the LUT
-   target.** Synthesis gives 128,838 LUTs (carry cells counted twice) and
-   110,052 flip-flops, 154% and 132% of the LFE5U-85F, against the
-   requirements' 50,700 LUTs (runs/ci-1.md, and runs/synth-full-2.md for
-   the earlier figures). One refinement group
-   alone is 50,466 LUTs: five cost sections 18,075 (about 87 LUTs a lane),
-   the window store's alignment network 12,981 and the bilinear stage 10,298
-   (runs/ooc-refine-group.md). The exact evaluator is 26,440
-   (runs/ooc-exact-eval.md) and core control about 12,000. Known savings
-   (weighting once per filter grid point, four-way selects from LUT4 and
-   PFUMX, `-nowidelut` in the sections) come to about 9,000 per group and do
-   not close the gap. Fitting needs a smaller architecture (fewer candidate
-   lanes per cycle or a cheaper fetch), which needs a new review; halving
-   the lanes would fit but would miss the random-access rate instead.
-2. **No whole-design place and route exists.** The packed design needs 171%
-   of the logic cells and the placer does not converge (runs/pnr-full-1.md),
-   so no clock of the whole image is met or measured, and no bitstream of
-   the whole design is packed. The board level with a core stand-in meets
-   every clock on four seeds (runs/pnr-board-standin.md).
-3. **Core timing is far from 120 MHz.** One refinement group routed alone
-   reaches 58.8 MHz, limited by sequencer control nets that cross the die
-   (runs/ooc-refine-group-route.md). The window store alone reaches 149.0 MHz
-   and the exact evaluator 146.7 MHz, both below their 160 MHz
-   out-of-context aim (runs/rate-intake.md, runs/ooc-exact-eval.md). The
-   whole-design synthesis flattens the hierarchy, which undoes the
-   `keep_hierarchy` copies that the exact evaluator relies on.
+1. **The design is 10% above the LUT target.** Synthesis gives 55,669 LUTs
+   (carry cells counted twice) and 53,852 flip-flops, 67% and 64% of the
+   LFE5U-85F, against the requirements' 50,700 LUTs (runs/synth-full-3.md).
+   Core control (14,647) and the exact evaluator (12,513) are the largest
+   units, against the requirements' 2,600 for loop control and 9,000 for the
+   interpolators.
+2. **The whole design has not routed, and its timing is far from met.** It
+   packs into 79% of the logic cells and 64% of the flip-flops and places
+   on every attempt, but router2 stalled with tens of thousands of overused
+   wires on every run (runs/pnr-full-2.md). The placer estimates the core
+   clock at 28 to 47 MHz against 120 MHz, and the link's word clocks at 96
+   to 136 MHz against 150 MHz. Timed alone, the exact evaluator reaches
+   171.6 MHz and the refinement group 141.7 MHz, 11% short of the 160 MHz
+   out-of-context aim (runs/ooc-refine-group.md). Core control is slower:
+   core_engine 78.4 MHz, core_rx 84.4 MHz, the CTU buffer and job store
+   about 103 MHz and the page allocator 121.2 MHz
+   (runs/ooc-core-control.md). Moving c·B into multiplier
+   blocks cut the logic cells from 85% to 79% but did not make routing
+   converge. The placement spreads the window store along the top rows and
+   the group's other units across the middle and bottom, with core control
+   between them, and the most congested nets are the window store's
+   alignment selects. A floorplan that keeps the group together and
+   registered handshakes in core control are the next steps. Neither was
+   tried.
+3. **Both required rates are missed by a factor of about four.** To fit the
+   device, the core has one refinement group at half sample rate for both
+   lists. It takes 8.09 M cycles per picture for random access with 16 by
+   16 CUs and 8.57 M with 64 by 4 CUs against 2.0 M, and 14.1 M for low
+   delay against 4.0 M (runs/rate-single-group.md). The group gives exact
+   reads the window port after every tile-walk read, which adds a few
+   percent (review row S15). The earlier structure with one group per list
+   at full rate was within 16% of the random-access rate but needed 171% of
+   the logic cells (runs/rate-intake.md, runs/pnr-full-1.md).
 4. **Hold is not checked.** nextpnr-ecp5 has no hold analysis, and its
    delay data are not bounds, so `tools/hold_check.py` always reports
    unchecked and the release flow fails on it (doc/timing.rst, section
    Hold).
-5. **Random access at 1080p60 is missed by 12 to 16%.** The core takes
-   2.25M cycles per picture for 16 by 16 CUs and 2.32M for 64 by 4 against
-   2.0M, with the window read ports busy 90 to 92% (runs/rate-intake.md). The
-   exact evaluator's 8-row by 11-column reads take 36 reads per 16 by 16 CU
-   and 54 per 64 by 4 CU against the plan's 18 (review row S4). Low delay
-   with 64 by 4 CUs takes 4.01M cycles against 4.0M.
-6. **The 500 µs result limit is missed on heavy CTUs.** Low delay with mixed
-   CUs waits up to 525.6 µs at line rate (runs/rate-intake.md), and the
-   top-level cases `crossfade_ld` (503.7 µs), `window_edges` and
-   `window_edges_224` (up to about 1,000 µs; CTUs with seven 128 by 128 CUs,
-   above the rated load) fail on it. They stay in the regression as listed
-   misses.
-7. **The four-state run is short and the netlist smoke test has no result.**
+5. **The 500 µs result limit is missed.** It follows from the rate. The
+   full-length runs wait up to 1,056 µs (random access) and 1,855 µs (low
+   delay) from a CTU's last job to its last result
+   (runs/rate-single-group.md), and 20 of the 24 top-level runs fail on it
+   (listed miss `latency-500us`; every other check in them passes). The
+   relock time derived from the same figures is 2,046 µs for low delay at
+   full load, 2% above the 2 ms limit (specification, Relock time); the
+   short top-level fault scenarios meet it.
+6. **The four-state run is short and the netlist smoke test has no result.**
    The Icarus run watches only the ports, for 30 µs after reset and with no
    link traffic, so unknown values inside the core are not checked. The
-   netlist smoke test builds (about 40 minutes) but simulates at about
-   0.8 µs per second and reached link up without a job, so it is not in CI
-   and has no result. The exact evaluator's Icarus rewrite was not proved
-   equal (the proof timed out) and rests on its unit bench.
-8. **Rates are shown at core level, not at the top level.** The full 1080p
+   netlist smoke test built (about 40 minutes) for the earlier structure
+   but simulated at about 0.8 µs per second and reached link up without a
+   job, so it is not in CI and has no result.
+7. **Rates are shown at core level, not at the top level.** The full 1080p
    runs drive the core bench at line rate (`--line-rate`); the top-level
-   bench simulates about 100 µs per second, too slow for full pictures.
-9. **Pictures narrower than 11 columns are not supported.** The window
+   bench simulates about 100 µs per second, too slow for full pictures. The
+   8 by 8, mixed and low-delay 64 by 4 long cases were not run on the
+   current structure.
+8. **Pictures narrower than 11 columns are not supported.** The window
    store cannot clamp both picture edges inside one 11-column block, and the
-   unit bench's 8-column case fails (listed miss `narrow-picture`).
-10. **Hardware-only checks were not run.** Booting the fallback image from
-    flash, the LVDS eye, and the DELAYF, ECLKSYNCB and CLKDIVF sequences
-    cannot be run here. The IDDRX2F and ODDRX2F figures in doc/timing.rst
-    are the example values of a Lattice technical note, marked as assumed.
-    The installed ecpmulti requires `--address` with `--golden`, so the
-    flash image carries a spare copy of the fallback image at 0x800000.
-11. **Protocol weaknesses found and not fixed.** A result record lost to a
+   unit bench's 8-column case fails (listed miss `narrow-picture`, review
+   row S23).
+9. **Hardware-only checks were not run.** Booting the fallback image from
+   flash, the LVDS eye, and the DELAYF, ECLKSYNCB and CLKDIVF sequences
+   cannot be run here. The IDDRX2F and ODDRX2F figures in doc/timing.rst
+   are the example values of a Lattice technical note, marked as assumed.
+   The installed ecpmulti requires `--address` with `--golden`, so the
+   flash image carries a spare copy of the fallback image at 0x800000.
+10. **Protocol weaknesses found and not fixed.** A result record lost to a
     bit error on the result link is detected by the host but never sent
     again. The core learns of a forwarded-clock loss only when the clock
     returns (the control domain reports it at once). Counts made in the last
     0.7 µs before a domain reset are lost, and a transmit reset within two
     word clocks of a record's end can send the record twice. The cause-2
     status record for a credit violation can carry stale job numbers.
-12. **The routed crossing report fails its own model check** on three of
+11. **The routed crossing report fails its own model check** on three of
     four board-level seeds: its delay model of one reset synchronizer is
     0.27 ns below nextpnr's figure. Every crossing is within its bound
     (runs/pnr-board-standin.md). The crossing checks were not run on the
-    whole design, which cannot be placed.
-13. **Block RAM and multiplier counts exceed the requirements' table.** 192
-    EBR against 144 and 118 multipliers against 96, for the reasons in the
-    specification's EBR budget.
-14. **CI takes 28 to 30 minutes** (runs/ci-1.md), above the 20-minute aim, mostly
-    for the whole-design synthesis (about 15 minutes).
-15. **The model has no second implementation.** It is checked by
+    whole design, which has not routed.
+12. **Block RAM and multipliers exceed the requirements' table.** 192 EBR
+    against 144, because the window store keeps 32 banks per list for its
+    single-cycle read and the target buffers have no line in the table
+    (specification, Block RAM). 142 multipliers against 96, because every
+    cost lane forms c·B in a multiplier block to save logic cells
+    (runs/ooc-cost-section.md).
+13. **CI takes about 29 minutes** (1,718 s in runs/ci-2.md), above the
+    20-minute aim, mostly for the whole-design synthesis (about 15 minutes).
+14. **The model has no second implementation.** It is checked by
     hand-computed values and targeted tests only.
-16. **One protocol-model counterexample has no directed testbench case.**
+15. **One protocol-model counterexample has no directed testbench case.**
     CTUs freed out of order are prevented by rules in the specification and
     the RTL, but no generated case aims at them. The page-deadlock
-    counterexample has the case `page_contention` (a random-access 128 by
-    128 CU whose contexts all run four passes, followed by a CTU of 16 by 16
-    CUs), added after the CI run of runs/ci-1.md; it passes in the core
-    bench and the top-level bench.
+    counterexample has the case `page_contention`.
+16. **The buffer ownership model is out of date.** It still models two group
+    pipelines, while one group now takes both sides in turn, so its
+    ownership and no-stall results do not cover the current design (review
+    row S17).
+17. **Review findings of the single group are open.** Rows S15 to S18, S21
+    and S24 of doc/design_review.rst are open: exact reads add to the
+    group's cycles, builds wait for original tiles, the ownership model and
+    the decision loop figure are stale, page ownership inside the group has
+    no assertion, and the arbitration is tested only with light exact
+    traffic.
+18. **The behavioural stand-ins are not in CI.** `tb/core/run.sh
+    --behavioural` and `--behavioural-group` pass on
+    `picture_edges_rowchange` only, and `tb/group_smoke/run.sh` and
+    `tb/exact_smoke/run.sh` are run by hand. `tb/core/run.sh` builds part of
+    its model library under the checkout when `CORE_BUILD` is an absolute
+    path.

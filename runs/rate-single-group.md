@@ -24,6 +24,8 @@ core_bench: 8085791 cycles per picture (67.382 ms at 120 MHz)
 8160 passed, 0 failed
 ```
 
+The random-access 16 by 16 case was run again on commit 2e1f1b2, after core control's timing changes and the multipliers in the cost lanes, which keep every latency. It gave the same 8,085,791 cycles per picture and 8,160 passed, 0 failed.
+
 ## Cause
 
 The structure was chosen to fit the device, and the rate was expected to fall by about four. The specification's throughput table gives 389% of the cycles for both random-access cases, from the group's 40 cycles per wide tile and context. The measured loads are 4% and 10% higher. The group hands the window port to the exact evaluator after each tile-walk read, so exact reads add to the group's cycles instead of filling its free slots, and 64 by 4 CUs have more exact reads per context than 16 by 16. The port is busy in only 81% to 84% of the cycles, because a quarter step spends two of its four cycles on repeats of the held frame.

@@ -39,6 +39,8 @@ Every result matched the model, every fault scenario recovered within its own li
 
 The new count was seen to fail once. With the comparison of results inverted in the bench, `small_bcw_stream` printed `226 job checks failed in all, 98 of them on latency` and `ERROR: 128 job checks other than latency failed`, which the listed miss does not cover.
 
+The regression was run again after the cost lanes moved c·B into multiplier blocks (commit 2e1f1b2) and gave the same result, 4 passed and 20 failed on latency only.
+
 ## What followed
 
 The latency miss now names 20 runs in `tests/known_misses.txt`. Its cause is the rate (runs/rate-single-group.md). Line coverage is 96.2%, against 96.4% before the change.
