@@ -932,7 +932,8 @@ Logic
 
 LUT counts below are LUT4 cells plus both halves of every carry cell and
 distributed RAM cell, as Yosys reports them after ``synth_ecp5 -nowidelut``
-with the hierarchy kept (``runs/synth-full-3.md``). The flattened design is
+with the hierarchy kept (``runs/synth-full-3.md``), before the cost lanes
+moved ``c * B`` into multiplier blocks (see below). The flattened design is
 3% smaller.
 
 .. list-table::

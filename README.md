@@ -55,7 +55,7 @@ if you want results to survive a fresh checkout.
 
 | Command | What it does | Time |
 |---|---|---|
-| `make test` | Everything that CI runs (`.ci/run` calls it): lint, model tests, unit benches, link, board, core and top-level benches, the four-state run, the sign-off self-test, the constraint check, synthesis and packing, and the planted faults | 29 min (runs/ci-2.md) |
+| `make test` | Everything that CI runs (`.ci/run` calls it): lint, model tests, unit benches, link, board, core and top-level benches, the four-state run, the sign-off self-test, the constraint check, synthesis and packing, and the planted faults | 23 to 29 min (runs/ci-2.md) |
 | `make refmodel-test` | Build the bit-exact model and run its unit tests | seconds |
 | `make cases` | Regenerate the short cases in `tests/cases/` with their expected results | 10 s |
 | `make synth`, `make pack` | Synthesize the whole design and pack it for the device | 15 min |
@@ -176,8 +176,9 @@ fails CI until it is removed.
     (specification, Block RAM). 142 multipliers against 96, because every
     cost lane forms c·B in a multiplier block to save logic cells
     (runs/ooc-cost-section.md).
-13. **CI takes about 29 minutes** (1,718 s in runs/ci-2.md), above the
-    20-minute aim, mostly for the whole-design synthesis (about 15 minutes).
+13. **CI takes 23 to 29 minutes** (1,359 s and 1,718 s in runs/ci-2.md),
+    above the 20-minute aim, mostly for the whole-design synthesis (about
+    15 minutes).
 14. **The model has no second implementation.** It is checked by
     hand-computed values and targeted tests only.
 15. **One protocol-model counterexample has no directed testbench case.**

@@ -49,6 +49,18 @@ mutants: M5 caught (25 s): 0 passed, 12953 failed
 
 The window store's read loop of M5 was rewritten for 4 row banks (`b < 4` instead of `b < 8`), and the same fault followed it to line 353.
 
+## Second clean run
+
+After the timing changes to core control and the multipliers in the cost lanes, `.ci/run` was run again in a fresh clone of commit `31e5f37`, with an empty HOME, and passed in 1,359 s (23 minutes) on a machine with no other runs. Every step gave the counts above, except the synthesis figures:
+
+```
+LUTs incl. carry and RAM        56085  67.1%
+TRELLIS_FF                      53852  64.4%
+MULT18X18D                        142  91.0%
+```
+
+The five planted faults were caught.
+
 ## Not run in CI
 
-Place and route, the release flow's crossing and hold checks, the netlist smoke test, the rate runs on the long cases, the group and exact evaluator smoke benches and the protocol models run outside CI. The commits after `e072b8c` change core control's timing (core_engine, core_rx) and were checked with lint and the core bench, not with a new clean-checkout run.
+Place and route, the release flow's crossing and hold checks, the netlist smoke test, the rate runs on the long cases, the group and exact evaluator smoke benches and the protocol models run outside CI. The first run took 1,718 s while four place and route runs shared the machine.
