@@ -268,11 +268,11 @@ The core runs in the 120 MHz core clock domain. It contains the units below.
      - 1, holding both lists
      - Ring of column groups per list, one 4-row by 11-column read per
        cycle from either list
-     - 2 by 32 banks of 1,024 by 36 bits
+     - 32 banks of 2,048 by 30 bits, both lists in each
    * - Refinement group
      - 1
      - Moves either list: bilinear stage, cost sections, target builder
-     - One target buffer per list, 16 pages each
+     - One target buffer holding both lists, 16 pages per list
    * - Cost section
      - 5
      - 16 lanes of ``|T - c * B|`` summed per half tile and over the CU
@@ -285,21 +285,23 @@ The core runs in the 120 MHz core clock domain. It contains the units below.
 Window store
 ~~~~~~~~~~~~
 
-The window store holds one ring per list. A list's ring is built from 32
-banks, 4 row banks by 8 word banks, each a 1,024 by 36 memory of two block
-RAMs with one write port and one read port.
+The window store holds one ring per list in 32 banks, 4 row banks by 8
+word banks. Each bank is a 2,048 by 30 memory of four block RAMs with one
+write port and one read port, and holds both lists, the list being the top
+address bit. One list is written per cycle.
 A word holds three samples (column ``3k`` in bits 9:0, ``3k+1`` in 19:10,
 ``3k+2`` in 29:20). Picture column ``x`` lives at ring column ``rc = (x +
 ring_offset) mod 432`` and ring word ``w = rc / 3``. Word ``w`` of window row
 ``i`` sits in row bank ``i mod 4`` and word bank ``w mod 8`` at address ``(i
 / 4) * 18 + w / 8``. 224 rows use 1,008 of the 1,024 addresses, so the second
 release needs no more block RAM. A column group is exactly one ring word in
-each word bank.
+each word bank. Until the banks held both lists, each list had its own 32
+banks of 1,024 words and a 1,920-bit list select followed the memories.
 
 One read per cycle returns rows ``i0`` to ``i0 + 3`` and picture columns
 ``x0`` to ``x0 + 10`` of one list, each column clamped to the picture before
 the ring mapping. Both lists share the address logic and the alignment
-network, and the words of the list read are selected at the bank outputs. Eleven consecutive columns span at most 5 ring words, and 144
+network, and the list read is the top bit of every bank address. Eleven consecutive columns span at most 5 ring words, and 144
 ring words are a multiple of 8, so a read touches 4 row banks by at most 5
 word banks and no bank twice. One read port per bank is therefore enough.
 The block arrives 17 cycles after the request. An 8-row block for the exact
@@ -331,8 +333,10 @@ read of a tile completes its frame. Its first half leaves the frame in the
 next cycle, the second half in the cycle after, and the two halves of a
 quarter step's second pass follow at once.
 
-Each list has a target buffer of 512 tiles by 32 entries by 18 bits (16
-block RAMs), split into 16 pages of 32 tiles. A CU of ``N`` tiles uses
+Each list has 512 tiles by 32 entries by 18 bits of target buffer, split
+into 16 pages of 32 tiles. Both lists share one buffer of 16 memories of
+1,024 by 36 bits (32 block RAMs), with the list in the top address bit, so
+that one write path and one read path serve both. A CU of ``N`` tiles uses
 ``ceil(N / 32)`` consecutive pages, which is always a power of two, starting
 at a multiple of that count. A 128 by 128 CU uses all 16.
 
@@ -902,10 +906,10 @@ Block RAM
      - Organisation
      - EBR
    * - Window store
-     - 2 by 32 banks of 1,024 by 36
+     - 32 banks of 2,048 by 30, both lists
      - 128
    * - Target buffers
-     - 2 by 16 pages in 16 banks
+     - 16 banks of 1,024 by 36, 16 pages per list
      - 32
    * - CTU buffers
      - 2 buffers of 128 by 128 by 10 bits
@@ -921,9 +925,11 @@ Block RAM
      - 192 of 208
 
 The total exceeds the requirements' 144 block RAMs by 48. A window bank
-holds 1,024 words of 30 bits in two block RAMs of 1,024 by 18, and 4 row
-banks by 8 word banks give each list the single-cycle 4 by 11 read without
-any bank read twice. The requirements' table counted 108 for the windows
+holds 2,048 words of 30 bits, 1,024 per list, in four block RAMs of 2,048
+by 9, and 4 row banks by 8 word banks give the single-cycle 4 by 11 read
+without any bank read twice. Holding both lists in each memory halves the
+block RAM data pins that the fabric must reach, compared with a bank per
+list, at the same block RAM count. The requirements' table counted 108 for the windows
 and has no line for the target buffers.
 
 

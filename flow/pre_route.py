@@ -15,6 +15,23 @@ cells = {}
 for item in ctx.cells:
     cells[item.first] = {"bel": str(item.second.bel) if item.second.bel else None}
 
+# List each net's driver and users by packed cell name, for the wire
+# estimates. The user vector's iterator is walked by hand, because the
+# binding does not make it iterable.
+nets = {}
+for item in ctx.nets:
+    net = item.second
+    users = []
+    walker = iter(net.users)
+    while True:
+        try:
+            user = next(walker)
+        except StopIteration:
+            break
+        if user.cell:
+            users.append(user.cell.name)
+    nets[item.first] = {"driver": net.driver.cell.name if net.driver.cell else None, "users": users}
+
 with open(output, "w") as dump:
-    json.dump({"cells": cells}, dump)
-print(f"pre_route: {len(cells)} cells written to {output}")
+    json.dump({"cells": cells, "nets": nets}, dump)
+print(f"pre_route: {len(cells)} cells and {len(nets)} nets written to {output}")

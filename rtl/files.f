@@ -28,7 +28,7 @@ rtl/core/core_params.sv
 rtl/core/core_records.sv
 rtl/core/core_rx.sv
 rtl/core/cost_section.sv
-rtl/core/exact_copy.sv
+rtl/core/register_copy.sv
 rtl/core/exact_eval.sv
 rtl/core/exact_filter.sv
 rtl/core/exact_list.sv

@@ -10,7 +10,7 @@ mkdir -p "$build"
 # Synthesis keeps the hierarchy so that the keep_hierarchy modules (lists and
 # register copies) are not flattened and merged.
 echo "synthesizing exact_eval into $build"
-sources="$root/rtl/synth/ecp5_blackboxes.sv $root/rtl/bcw_pkg.sv $root/rtl/core/exact_copy.sv $root/rtl/core/exact_multiply.sv $root/rtl/core/exact_filter.sv $root/rtl/core/exact_list.sv $root/rtl/core/exact_eval.sv"
+sources="$root/rtl/synth/ecp5_blackboxes.sv $root/rtl/bcw_pkg.sv $root/rtl/core/register_copy.sv $root/rtl/core/exact_multiply.sv $root/rtl/core/exact_filter.sv $root/rtl/core/exact_list.sv $root/rtl/core/exact_eval.sv"
 yosys -q -l "$build/synth.log" -p "read_slang --best-effort-hierarchy -I $root/rtl $sources --top exact_eval; \
   synth_ecp5 -top exact_eval -json $build/exact_eval.json; tee -o $build/synth_stat.txt stat"
 

@@ -565,7 +565,7 @@ module exact_eval
   logic [7:0] vertical_column_first;
 
   for (genvar column = 0; column < 8; column++) begin : g_vertical_select
-    exact_copy #(.WIDTH(1)) u_copy (
+    register_copy #(.WIDTH(1)) u_copy (
       .clk(clk),
       .d  (token[STAGE_VERTICAL-1].valid && token[STAGE_VERTICAL-1].output_row),
       .q  (vertical_column_first[column])

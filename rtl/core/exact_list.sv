@@ -48,31 +48,31 @@ module exact_list #(
     assign control = line[DELAY-1];
   end
 
-  // Copy the control once more, a copy per landing row and per group of
-  // row select columns. The list therefore reads one cycle after its
+  // Copy the control once more, a copy per landing row and per column of
+  // the row select. The list therefore reads one cycle after its
   // control inputs.
-  logic [7:0][3:0] row_slot;
-  logic [3:0][2:0] group_row;
+  logic [7:0][3:0]  row_slot;
+  logic [14:0][2:0] group_row;
   logic [1:0]      row_fraction;
   logic            row_valid;
 
   for (genvar row = 0; row < 8; row++) begin : g_slot_control
-    exact_copy #(.WIDTH(4)) u_copy (
+    register_copy #(.WIDTH(4)) u_copy (
       .clk(clk),
       .d  (control[8:5]),
       .q  (row_slot[row])
     );
   end
 
-  for (genvar group = 0; group < 4; group++) begin : g_select_control
-    exact_copy #(.WIDTH(3)) u_copy (
+  for (genvar position = 0; position < 15; position++) begin : g_select_control
+    register_copy #(.WIDTH(3)) u_copy (
       .clk(clk),
       .d  (control[4:2]),
-      .q  (group_row[group])
+      .q  (group_row[position])
     );
   end
 
-  exact_copy #(.WIDTH(3)) u_row_copy (
+  register_copy #(.WIDTH(3)) u_row_copy (
     .clk(clk),
     .d  ({control[CONTROL_BITS-1], control[1:0]}),
     .q  ({row_valid, row_fraction})
@@ -80,25 +80,28 @@ module exact_list #(
 
   // Landing queue in distributed RAM, one memory per response row. The
   // kept memory repeats columns 4 to 7, which the next step of the band
-  // reads two slots back as its first four raw columns.
-  logic [3:0]            landing_write;
+  // reads two slots back as its first four raw columns. Each row counts its
+  // own write slot, so that no one counter drives the write address of
+  // every memory.
+  logic [7:0][3:0]       landing_write;
   logic [7:0][10:0][9:0] landing_front;
   logic [7:0][3:0][9:0]  kept_front;
-
-  always_ff @(posedge clk) begin
-    if (rst) landing_write <= '0;
-    else if (response_valid) landing_write <= landing_write + 4'd1;
-  end
 
   for (genvar row = 0; row < 8; row++) begin : g_landing
     logic [10:0][9:0] landing [LANDING_DEPTH];
     logic [3:0][9:0]  kept [LANDING_DEPTH];
     logic [3:0]       kept_slot;
 
+    register_copy #(.WIDTH(4)) u_write (
+      .clk(clk),
+      .d  (rst ? 4'd0 : landing_write[row] + 4'(response_valid)),
+      .q  (landing_write[row])
+    );
+
     always_ff @(posedge clk) begin
       if (response_valid) begin
-        landing[landing_write] <= response_block[row];
-        kept[landing_write]    <= response_block[row][7:4];
+        landing[landing_write[row]] <= response_block[row];
+        kept[landing_write[row]]    <= response_block[row][7:4];
       end
     end
 
@@ -117,8 +120,8 @@ module exact_list #(
     for (int position = 0; position < 15; position++) begin
       logic [10:0][9:0] current_row;
       logic [3:0][9:0]  kept_row;
-      current_row = landing_front[group_row[position/4]];
-      kept_row    = kept_front[group_row[position/4]];
+      current_row = landing_front[group_row[position]];
+      kept_row    = kept_front[group_row[position]];
       if (position < 4) raw_row[position] <= kept_row[position];
       else raw_row[position] <= current_row[position-4];
     end

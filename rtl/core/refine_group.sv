@@ -462,26 +462,18 @@ module refine_group
   logic                   built_valid, built_buffer;
   logic [8:0]             built_tile;
   logic [31:0][17:0]      built_data;
-  logic [1:0][15:0][17:0] buffer_data;
   logic [15:0][17:0]      target;
-  logic [TARGET_LATENCY-1:0] target_list;
 
   assign target_tag = halves[HALF_TARGET];
 
-  for (genvar list = 0; list < 2; list++) begin : g_targets
-    target_buffer targets (
-      .clk, .rst,
-      .wr_valid(built_valid && built_buffer == 1'(list)), .wr_tile(built_tile),
-      .wr_data(built_data),
-      .rd_valid(target_tag.valid && !target_tag.build && target_tag.list == 1'(list)),
-      .rd_tile(target_tag.target_tile), .rd_tall(target_tag.tall), .rd_half(target_tag.half),
-      .rd_data(buffer_data[list])
-    );
-  end
-
-  always_ff @(posedge clk) target_list <= {target_list[TARGET_LATENCY-2:0], target_tag.list};
-
-  assign target = buffer_data[target_list[TARGET_LATENCY-1]];
+  target_buffer targets (
+    .clk, .rst,
+    .wr_valid(built_valid), .wr_list(built_buffer), .wr_tile(built_tile),
+    .wr_data(built_data),
+    .rd_valid(target_tag.valid && !target_tag.build), .rd_list(target_tag.list),
+    .rd_tile(target_tag.target_tile), .rd_tall(target_tag.tall), .rd_half(target_tag.half),
+    .rd_data(target)
+  );
 
   // Evaluate the candidates
   wire       lane_search = lane_tag.valid && !lane_tag.build;

@@ -5,10 +5,12 @@ module target_buffer (
   input  logic              rst,
 
   input  logic              wr_valid,
+  input  logic              wr_list,
   input  logic [8:0]        wr_tile,
   input  logic [31:0][17:0] wr_data,
 
   input  logic              rd_valid,
+  input  logic              rd_list,
   input  logic [8:0]        rd_tile,
   input  logic              rd_tall,
   input  logic              rd_half,
@@ -18,28 +20,29 @@ module target_buffer (
 
   // Register the write across the group boundary
   logic              write_valid;
-  logic [8:0]        write_tile;
+  logic [9:0]        write_address;
   logic [31:0][17:0] write_data;
 
   always_ff @(posedge clk) begin
     if (rst) write_valid <= 1'b0;
     else     write_valid <= wr_valid;
-    write_tile <= wr_tile;
-    write_data <= wr_data;
+    write_address <= {wr_list, wr_tile};
+    write_data    <= wr_data;
   end
 
   // Store two samples per word in sixteen memories
+  // Each memory holds both lists, the list in the top address bit.
   logic [15:0][35:0] read_word;
 
   for (genvar bank = 0; bank < 16; bank++) begin : g_bank
-    (* no_rw_check *) logic [35:0] memory [512];
+    (* no_rw_check *) logic [35:0] memory [1024];
 
     always_ff @(posedge clk) begin
-      if (write_valid) memory[write_tile] <= {write_data[2*bank + 1], write_data[2*bank]};
+      if (write_valid) memory[write_address] <= {write_data[2*bank + 1], write_data[2*bank]};
     end
 
     always_ff @(posedge clk) begin
-      if (rd_valid) read_word[bank] <= memory[rd_tile];
+      if (rd_valid) read_word[bank] <= memory[{rd_list, rd_tile}];
     end
   end
 

@@ -38,20 +38,25 @@ module window_store
 
   // Decode the row bank and address. A group row is the eight ring words of
   // one slot, one in each word bank, so all eight banks are written together.
-  logic [1:0][3:0]  write_enable;
-  logic [9:0]       write_address;
+  // One list is written at a time, and its number is the top address bit.
+  // Each row bank takes its own copy of the address.
+  logic [3:0]       write_enable;
+  logic [3:0][10:0] write_address;
   logic [7:0][29:0] write_word_data;
 
-  for (genvar list = 0; list < 2; list++) begin : g_write_enable
-    always_ff @(posedge clk)
-      for (int bank = 0; bank < 4; bank++)
-        write_enable[list][bank] <= write_valid[list] && !rst && write_row[1:0] == 2'(bank);
-  end
-
   always_ff @(posedge clk) begin
-    write_address   <= (10'(write_row[7:2]) << 4) + (10'(write_row[7:2]) << 1) + 10'(write_slot);
+    for (int bank = 0; bank < 4; bank++) begin
+      write_enable[bank]  <= write_valid != '0 && !rst && write_row[1:0] == 2'(bank);
+      write_address[bank] <= {write_valid[1],
+                              (10'(write_row[7:2]) << 4) + (10'(write_row[7:2]) << 1) + 10'(write_slot)};
+    end
     write_word_data <= write_data;
   end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst) assert (write_valid != 2'b11) else $error("window_store: both lists written in one cycle");
+`endif
 
   // Register the read request
   logic                read_valid1;
@@ -273,37 +278,35 @@ module window_store
       pad5[k] <= k < int'(left_pad7) || k > int'(right_keep7);
   end
 
-  // Bank memories
-  // Both lists share the address and the alignment, and only the words of
-  // the list read are taken past the memories.
-  logic [1:0][3:0][7:0][29:0] bank_data;
+  // Carry the list of each read to the bank addresses
+  logic [8:0] list_pipe;
 
-  for (genvar list = 0; list < 2; list++) begin : g_list
-    for (genvar b = 0; b < 4; b++) begin : g_row_bank
-      for (genvar j = 0; j < 8; j++) begin : g_word_bank
-        group_bank bank (
-          .clk,
-          .wr_enable(write_enable[list][b]), .wr_address(write_address),
-          .wr_data(write_word_data[j]),
-          .rd_address(bank_address[b][j]), .rd_data(bank_data[list][b][j])
-        );
-      end
+  always_ff @(posedge clk) list_pipe <= {list_pipe[7:0], rd_list};
+
+  // Bank memories
+  // Each bank holds both lists, with the list in the top address bit, so
+  // the list needs no select past the memories.
+  logic [3:0][7:0][29:0] bank_data;
+
+  for (genvar b = 0; b < 4; b++) begin : g_row_bank
+    for (genvar j = 0; j < 8; j++) begin : g_word_bank
+      group_bank bank (
+        .clk,
+        .wr_enable(write_enable[b]), .wr_address(write_address[b]),
+        .wr_data(write_word_data[j]),
+        .rd_address({list_pipe[8], bank_address[b][j]}), .rd_data(bank_data[b][j])
+      );
     end
   end
-
-  // Carry the list of each read to the memory outputs
-  logic [11:0] list_pipe;
-
-  always_ff @(posedge clk) list_pipe <= {list_pipe[10:0], rd_list};
 
   // Carry the controls past the memories
   logic [2:0]       read_valid_mem;
   logic [1:0]       row_phase_mem [3];
-  logic [1:0]       shift_six_mem [3];
+  logic [1:0]       shift_six_mem [2];
   logic             shift_one_mem [3];
   logic [1:0]       shift_two_mem [3];
   logic [10:0]      pad_mem [3];
-  logic [2:0]       edge_word_mem [3];
+  logic [2:0]       edge_word_mem [2];
   logic [1:0]       edge_sample_mem [3];
 
   always_ff @(posedge clk) begin
@@ -324,27 +327,40 @@ module window_store
     edge_word_mem[1]   <= edge_word_mem[0];
     edge_sample_mem[1] <= edge_sample_mem[0];
     row_phase_mem[2]   <= row_phase_mem[1];
-    shift_six_mem[2]   <= shift_six_mem[1];
     shift_one_mem[2]   <= shift_one_mem[1];
     shift_two_mem[2]   <= shift_two_mem[1];
     pad_mem[2]         <= pad_mem[1];
-    edge_word_mem[2]   <= edge_word_mem[1];
     edge_sample_mem[2] <= edge_sample_mem[1];
   end
 
   // Register the bank outputs
   logic [3:0][7:0][29:0] words;
 
-  always_ff @(posedge clk) words <= list_pipe[11] ? bank_data[1] : bank_data[0];
+  always_ff @(posedge clk) words <= bank_data;
+
+  // Copy the selects of each row bank
+  // Every row bank takes its own registers of the rotation and edge
+  // selects, because one register would drive hundreds of multiplexers
+  // across the alignment network.
+  logic [3:0][1:0]       shift_six_row;
+  logic [3:0][2:0]       edge_word_row;
+
+  for (genvar b = 0; b < 4; b++) begin : g_six_control
+    register_copy #(.WIDTH(5)) u_copy (
+      .clk(clk),
+      .d  ({shift_six_mem[1], edge_word_mem[1]}),
+      .q  ({shift_six_row[b], edge_word_row[b]})
+    );
+  end
 
   // Rotate by multiples of six slots and pick the edge word of each row
   logic                  valid_six;
   logic [3:0][15:0][9:0] by_six;
   logic [3:0][29:0]      edge_word;
-  logic [1:0]            edge_sample_six;
+  logic [3:0][1:0]       edge_sample_six;
   logic [1:0]            row_phase_six;
   logic                  shift_one_six;
-  logic [1:0]            shift_two_six;
+  logic [3:0][1:0]       shift_two_six;
   logic [10:0]           pad_six;
 
   always_ff @(posedge clk) begin
@@ -358,14 +374,14 @@ module window_store
       row_words = words[b];
       slot = words[b];
       for (int m = 0; m < 16; m++)
-        case (shift_six_mem[2])
+        case (shift_six_row[b])
           2'd0:    rotated[m] = slot[m];
           2'd1:    rotated[m] = slot[(m + 6) % 24];
           2'd2:    rotated[m] = slot[(m + 12) % 24];
           default: rotated[m] = slot[(m + 18) % 24];
         endcase
       by_six[b] <= rotated;
-      case (edge_word_mem[2])
+      case (edge_word_row[b])
         3'd0:    edge_word[b] <= row_words[0];
         3'd1:    edge_word[b] <= row_words[1];
         3'd2:    edge_word[b] <= row_words[2];
@@ -376,11 +392,17 @@ module window_store
         default: edge_word[b] <= row_words[7];
       endcase
     end
-    edge_sample_six <= edge_sample_mem[2];
     row_phase_six   <= row_phase_mem[2];
     shift_one_six   <= shift_one_mem[2];
-    shift_two_six   <= shift_two_mem[2];
     pad_six         <= pad_mem[2];
+  end
+
+  for (genvar b = 0; b < 4; b++) begin : g_two_control
+    register_copy #(.WIDTH(4)) u_copy (
+      .clk(clk),
+      .d  ({shift_two_mem[2], edge_sample_mem[2]}),
+      .q  ({shift_two_six[b], edge_sample_six[b]})
+    );
   end
 
   // Rotate by two or four slots and pick the edge sample
@@ -388,8 +410,8 @@ module window_store
   logic [3:0][11:0][9:0] by_two;
   logic [3:0][9:0]       edge_sample;
   logic [1:0]            row_phase_two;
-  logic                  shift_one_two;
-  logic [10:0]           pad_two;
+  logic [3:0]            shift_one_two;
+  logic [3:0][10:0]      pad_two;
 
   always_ff @(posedge clk) begin
     if (rst) valid_two <= 1'b0;
@@ -401,27 +423,33 @@ module window_store
       six_row   = by_six[b];
       edge_bits = edge_word[b];
       for (int m = 0; m < 12; m++)
-        case (shift_two_six)
+        case (shift_two_six[b])
           2'd0:    rotated[m] = six_row[m];
           2'd1:    rotated[m] = six_row[m + 2];
           default: rotated[m] = six_row[m + 4];
         endcase
       by_two[b] <= rotated;
-      case (edge_sample_six)
+      case (edge_sample_six[b])
         2'd0:    edge_sample[b] <= edge_bits[9:0];
         2'd1:    edge_sample[b] <= edge_bits[19:10];
         default: edge_sample[b] <= edge_bits[29:20];
       endcase
     end
     row_phase_two <= row_phase_six;
-    shift_one_two <= shift_one_six;
-    pad_two       <= pad_six;
+  end
+
+  for (genvar b = 0; b < 4; b++) begin : g_one_control
+    register_copy #(.WIDTH(12)) u_copy (
+      .clk(clk),
+      .d  ({shift_one_six, pad_six}),
+      .q  ({shift_one_two[b], pad_two[b]})
+    );
   end
 
   // Rotate by one slot and replace columns beyond the picture
   logic                  valid_one;
   logic [3:0][10:0][9:0] by_one;
-  logic [1:0]            row_phase_one;
+  logic [3:0][1:0]       row_phase_one;
 
   always_ff @(posedge clk) begin
     if (rst) valid_one <= 1'b0;
@@ -429,14 +457,23 @@ module window_store
     for (int b = 0; b < 4; b++) begin
       logic [11:0][9:0] two_row;
       logic [10:0][9:0] shifted;
+      logic [10:0] pad_row;
       two_row = by_two[b];
+      pad_row = pad_two[b];
       for (int k = 0; k < 11; k++)
-        if (pad_two[k])          shifted[k] = edge_sample[b];
-        else if (shift_one_two)  shifted[k] = two_row[k + 1];
-        else                     shifted[k] = two_row[k];
+        if (pad_row[k])            shifted[k] = edge_sample[b];
+        else if (shift_one_two[b]) shifted[k] = two_row[k + 1];
+        else                       shifted[k] = two_row[k];
       by_one[b] <= shifted;
     end
-    row_phase_one <= row_phase_two;
+  end
+
+  for (genvar r = 0; r < 4; r++) begin : g_row_control
+    register_copy #(.WIDTH(2)) u_copy (
+      .clk(clk),
+      .d  (row_phase_two),
+      .q  (row_phase_one[r])
+    );
   end
 
   // Rotate the rows into block order
@@ -444,7 +481,7 @@ module window_store
     if (rst) rd_resp_valid <= 1'b0;
     else     rd_resp_valid <= valid_one;
     for (int r = 0; r < 4; r++)
-      rd_block[r] <= by_one[2'(r + int'(row_phase_one))];
+      rd_block[r] <= by_one[2'(r + int'(row_phase_one[r]))];
   end
 
 endmodule

@@ -26,7 +26,7 @@ for unit in "${needed[@]}"; do
 done
 case "$units" in
   rtl) mapfile -t unit_sources < <(ls rtl/core/*.sv | grep -v -e '/core_' -e '/bcw_core.sv') ;;
-  mixed) mapfile -t unit_sources < <(ls rtl/core/group_pkg.sv rtl/core/exact_*.sv 2>/dev/null;
+  mixed) mapfile -t unit_sources < <(ls rtl/core/group_pkg.sv rtl/core/register_copy.sv rtl/core/exact_*.sv 2>/dev/null;
                                      echo tb/core/behavioural/refine_group.sv) ;;
   *) unit_sources=(tb/core/behavioural/refine_group.sv tb/core/behavioural/exact_eval.sv) ;;
 esac

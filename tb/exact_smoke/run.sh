@@ -10,7 +10,7 @@ mkdir -p "$build"
 echo "building exact_smoke from $rtl in $build"
 verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -O1 \
   -I"$rtl" --top-module exact_smoke -Mdir "$build" -o exact_smoke \
-  "$rtl/bcw_pkg.sv" "$rtl/core/exact_copy.sv" "$rtl/core/exact_multiply.sv" "$rtl/core/exact_filter.sv" "$rtl/core/exact_list.sv" \
+  "$rtl/bcw_pkg.sv" "$rtl/core/register_copy.sv" "$rtl/core/exact_multiply.sv" "$rtl/core/exact_filter.sv" "$rtl/core/exact_list.sv" \
   "$rtl/core/exact_eval.sv" "$root/tb/exact_smoke/exact_smoke.sv" > "$build/build.log" 2>&1 \
   || { tail -30 "$build/build.log"; exit 1; }
 

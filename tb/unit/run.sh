@@ -14,8 +14,8 @@ benches=("$@")
 sources_of() {
   case $1 in
     cost_section) echo rtl/core/exact_multiply.sv rtl/core/cost_section.sv ;;
-    window_store) echo rtl/bcw_pkg.sv rtl/core/group_bank.sv rtl/core/window_store.sv ;;
-    exact_eval) echo rtl/bcw_pkg.sv rtl/core/exact_*.sv ;;
+    window_store) echo rtl/bcw_pkg.sv rtl/core/register_copy.sv rtl/core/group_bank.sv rtl/core/window_store.sv ;;
+    exact_eval) echo rtl/bcw_pkg.sv rtl/core/register_copy.sv rtl/core/exact_*.sv ;;
     *) return 1 ;;
   esac
 }

@@ -105,7 +105,9 @@ class Bench {
     }
   }
 
-  // write one column group of every row into both lists at once
+  // write one column group of every row with the same samples into both
+  // lists, list 0 then list 1 in the next cycle, since the store takes one
+  // list per write
   void write_group_both(int group, int slot, bool with_reads, std::mt19937& random, int first_live, int last_live) {
     for (int row = 0; row < STORE_ROWS; ++row) {
       int samples[GROUP_COLUMNS];
@@ -113,9 +115,11 @@ class Bench {
         int column = GROUP_COLUMNS * group + s;
         samples[s] = column < picture_width ? picture_sample(0, row, column) : static_cast<int>(random() % 1024);
       }
-      write_row(3, row, slot, samples);
-      if (with_reads) read_random(random, first_live, last_live, "read during writes");
-      tick();
+      for (int list = 0; list < LISTS; ++list) {
+        write_row(1 << list, row, slot, samples);
+        if (with_reads) read_random(random, first_live, last_live, "read during writes");
+        tick();
+      }
     }
   }
 
@@ -309,7 +313,7 @@ int main(int argc, char** argv) {
     int passed_before = bench.passed, failed_before = bench.failed;
     bench.set_picture(1920, 0);
     load_window(bench, random, 0, 0);
-    // write groups 18..23 over groups 0..5 while groups 6..17 are read, the first three into both lists at once
+    // write groups 18..23 over groups 0..5 while groups 6..17 are read, the first three with the same samples in both lists
     for (int group = 18; group < 21; ++group) bench.write_group_both(group, group % 18, true, random, 144, 431);
     for (int group = 21; group < 24; ++group) bench.write_group(group, group % 18, true, random, 144, 431);
     bench.drain(20);

@@ -3,7 +3,7 @@
 // Each instance stays a separate register, so one copy can be placed next to
 // every group of loads. Flattened copies of the same signal would be merged.
 (* keep_hierarchy *)
-module exact_copy #(
+module register_copy #(
   parameter int WIDTH = 1
 ) (
   input  logic             clk,

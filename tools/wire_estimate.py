@@ -1,0 +1,96 @@
+#!/usr/bin/env python3
+# Wire estimate of a placement, by unit
+
+import argparse
+import collections
+import json
+import re
+import sys
+
+# units by the longest matching prefix of the driver's cell name
+UNITS = [
+    "core.refine.window", "core.refine.bilinear", "core.refine.g_section", "core.refine.builder",
+    "core.refine.targets", "core.refine", "core.exact", "core.engine", "core.receiver",
+    "core.ctu_buffer", "core.store", "core.index_decision", "core.records", "core.launcher",
+    "core.g_pages", "core", "receiver", "control", "transmitter",
+]
+
+
+def unit_of(name):
+    for unit in UNITS:
+        if name.startswith(unit):
+            return unit
+    return "other"
+
+
+def tree_length(points):
+    # Prim's spanning tree over the distinct tiles, rectilinear; it is at
+    # most 1.5 times the Steiner tree, and close to it for scattered loads
+    points = list(points)
+    if len(points) < 2:
+        return 0
+    best = {p: abs(p[0] - points[0][0]) + abs(p[1] - points[0][1]) for p in points[1:]}
+    total = 0
+    while best:
+        point = min(best, key=best.get)
+        total += best.pop(point)
+        for other in best:
+            distance = abs(other[0] - point[0]) + abs(other[1] - point[1])
+            if distance < best[other]:
+                best[other] = distance
+    return total
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Estimate the wire of each unit from a placement dump")
+    parser.add_argument("placement", help="placement.json written by flow/pre_route.py")
+    parser.add_argument("--top", type=int, default=15, help="longest nets to list")
+    args = parser.parse_args()
+
+    dump = json.load(open(args.placement))
+    if "nets" not in dump:
+        sys.exit("wire_estimate: the dump has no nets; it was written before flow/pre_route.py listed them")
+
+    # tile of every placed cell
+    tiles = {}
+    for name, cell in dump["cells"].items():
+        match = re.match(r"X(\d+)/Y(\d+)/", cell["bel"] or "")
+        if match:
+            tiles[name] = (int(match.group(1)), int(match.group(2)))
+
+    # sum each net's spanning tree, leaving out the global clock networks
+    wire = collections.Counter()
+    nets = collections.Counter()
+    long_nets = collections.Counter()
+    listed = []
+    unplaced = 0
+    for name, net in dump["nets"].items():
+        if name.startswith("$glbnet$"):
+            continue
+        ends = [net["driver"]] + net["users"] if net["driver"] else net["users"]
+        points = {tiles[cell] for cell in ends if cell in tiles}
+        unplaced += sum(1 for cell in ends if cell not in tiles)
+        if len(points) < 2:
+            continue
+        length = tree_length(points)
+        unit = unit_of(net["driver"] or name)
+        wire[unit] += length
+        nets[unit] += 1
+        if length > 100:
+            long_nets[unit] += 1
+        listed.append((length, len(points), name))
+
+    total = sum(wire.values())
+    if total == 0:
+        sys.exit("wire_estimate: no placed net found")
+    print(f"wire_estimate: {len(dump['nets'])} nets, {unplaced} unplaced ends, spanning trees {total} tiles")
+    print(f"{'unit':26} {'tiles':>9} {'share':>6} {'nets':>7} {'over 100':>8}")
+    for unit, length in wire.most_common():
+        print(f"{unit:26} {length:9d} {100 * length / total:5.1f}% {nets[unit]:7d} {long_nets[unit]:8d}")
+    print("longest nets (tiles, distinct tiles, name):")
+    for length, count, name in sorted(listed, reverse=True)[:args.top]:
+        print(f"  {length:6d} {count:6d} {name}")
+
+
+if __name__ == "__main__":
+    main()
