@@ -46,6 +46,13 @@ module target_buffer (
     end
   end
 
+`ifndef SYNTHESIS
+  // Check that a build and a search never meet on one page
+  always_ff @(posedge clk)
+    if (!rst) assert (!(write_valid && rd_valid && write_address[9:5] == {rd_list, rd_tile[8:5]}))
+      else $error("target_buffer: page %0d of list %0d read and written in one cycle", rd_tile[8:5], rd_list);
+`endif
+
   // Register the tile and reorder a tall tile
   // A tall tile is filtered transposed, so lane 8i + j takes sample 4j + i.
   // Half h of the tile holds filter rows 2h and 2h + 1.
