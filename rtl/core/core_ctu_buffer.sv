@@ -53,19 +53,16 @@ module core_ctu_buffer #(
       for (int k = 0; k < PORTS; k++) later[k] <= ($clog2(PORTS))'(k) > grant;
   end
 
-  // address the two blocks of the tile
-  logic       read_buffer;
-  logic [4:0] block_x;
-  logic [4:0] block_y;
-  logic       read_tall;
-  logic [3:0] second_pair;
-  logic [4:0] second_y;
-  logic       first_parity;
-  logic [9:0] first_address;
-  logic [9:0] second_address;
-  logic       address_parity;
-  logic [9:0] address_first;
-  logic [9:0] address_second;
+  // Register the granted request, because the arbiter, the bank address
+  // adder and the bank select do not fit one cycle ahead of the block RAM
+  // address. This adds a cycle to every read, which the requesters absorb
+  // by counting responses.
+  logic                     read_valid;
+  logic [$clog2(PORTS)-1:0] read_port;
+  logic                     read_buffer;
+  logic [4:0]               block_x;
+  logic [4:0]               block_y;
+  logic                     read_tall;
 
   // Copy the granted position out, because Icarus takes a variable index
   // only in the last packed dimension. Its low bits address samples within
@@ -75,23 +72,33 @@ module core_ctu_buffer #(
   logic [6:0] grant_y;
   /* verilator lint_on UNUSEDSIGNAL */
 
+  assign grant_x = req_x[grant];
+  assign grant_y = req_y[grant];
+
+  always_ff @(posedge clk) begin
+    if (rst) read_valid <= 1'b0;
+    else     read_valid <= grant_valid;
+    read_port   <= grant;
+    read_buffer <= req_buffer[grant];
+    block_x     <= grant_x[6:2];
+    block_y     <= grant_y[6:2];
+    read_tall   <= req_tall[grant];
+  end
+
+  // address the two blocks of the tile
+  logic [3:0] second_pair;
+  logic [4:0] second_y;
+  logic       read_parity;
+  logic [9:0] first_address;
+  logic [9:0] second_address;
+
   always_comb begin
-    grant_x        = req_x[grant];
-    grant_y        = req_y[grant];
-    read_buffer    = req_buffer[grant];
-    block_x        = grant_x[6:2];
-    block_y        = grant_y[6:2];
-    read_tall      = req_tall[grant];
     second_pair    = read_tall ? block_x[4:1] : 4'((block_x + 5'd1) >> 1);
     second_y       = read_tall ? block_y + 5'd1 : block_y;
-    first_parity   = block_x[0] ^ block_y[0];
+    read_parity    = block_x[0] ^ block_y[0];
     first_address  = {read_buffer, block_y, block_x[4:1]};
     second_address = {read_buffer, second_y, second_pair};
   end
-
-  assign address_parity = first_parity;
-  assign address_first  = first_address;
-  assign address_second = second_address;
 
   // address the write
   logic       write_parity;
@@ -113,7 +120,7 @@ module core_ctu_buffer #(
       always_comb begin
         write_enable = write_valid && write_y[1:0] == 2'(row);
         write_word   = (write_parity == 1'(parity)) ? write_data[3:0] : write_data[7:4];
-        read_address = (address_parity == 1'(parity)) ? address_first : address_second;
+        read_address = (read_parity == 1'(parity)) ? first_address : second_address;
       end
 
       always_ff @(posedge clk) begin
@@ -123,9 +130,8 @@ module core_ctu_buffer #(
     end
   end
 
-  // Register the addresses after the arbiter and the memory outputs before
-  // the tile mux, because the block RAM setup and clock-to-output delays
-  // leave too little of the cycle.
+  // Register the memory outputs before the tile mux, because the block RAM
+  // clock-to-output delay leaves too little of the cycle.
   logic [1:0][3:0][39:0]         read_register;
   logic [1:0]                    stage_valid;
   logic [1:0][$clog2(PORTS)-1:0] stage_port;
@@ -142,13 +148,13 @@ module core_ctu_buffer #(
       stage_valid <= '0;
       resp_valid  <= '0;
     end else begin
-      stage_valid <= {stage_valid[0], grant_valid};
+      stage_valid <= {stage_valid[0], read_valid};
       resp_valid  <= '0;
       if (stage_valid[1]) resp_valid[stage_port[1]] <= 1'b1;
     end
-    stage_port        <= {stage_port[0], grant};
+    stage_port        <= {stage_port[0], read_port};
     stage_tall_pipe   <= {stage_tall_pipe[0], read_tall};
-    stage_parity_pipe <= {stage_parity_pipe[0], first_parity};
+    stage_parity_pipe <= {stage_parity_pipe[0], read_parity};
     read_register     <= read_data;
   end
 

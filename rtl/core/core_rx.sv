@@ -67,6 +67,7 @@ module core_rx
   logic         in_packet;
   logic [3:0]   packet_type;
   logic [15:0]  word_count;
+  logic [15:0]  word_count_next;
   logic         dropped;
 
   // Take the second word of an entry alone in the next cycle when the pair
@@ -85,7 +86,18 @@ module core_rx
   wire ending  = lead_kind == RXQ_END;
   wire link_event = lead_kind == RXQ_EVENT;
   wire good    = lead_data[0];
-  wire first_word = payload && in_packet && word_count == 16'd0;
+
+  // Register the packet decodes that gate every entry, each a function of
+  // in_packet, packet_type, word_count and job_word, to keep them off the
+  // take path.
+  logic at_first;
+  logic at_later;
+  logic in_ctu;
+  logic in_group;
+  logic in_jobs;
+  logic jobs_last;
+
+  wire first_word = payload && at_first;
 
   // keep the picture
   logic [15:0] picture_width;
@@ -127,33 +139,41 @@ module core_rx
   logic [2:0]       block_word;
   logic [2:0]       second_word;
   logic             lead_sample;
-  logic [4:0][47:0] merged;
   logic [7:0]       window_row;
   logic [11:0]      ctu_index;
 
   // accept the current entry
   logic job_complete;
-  logic entry_gap;
+  logic event_staged;
+  logic first_stage;
 
-  assign job_complete = payload && in_packet && packet_type == PKT_JOBS && job_word == 2'd3;
-  assign entry_gap    = link_event || (ending && in_packet && packet_type == PKT_JOBS);
+  assign job_complete = payload && jobs_last;
 
-  logic lead_ready;
-  logic pair;
+  // Judge both words of the entry and select the lead's verdict last, which
+  // keeps second_pending near the end of the take path.
+  logic       lead_ready;
+  logic [1:0] word_ready;
+  logic       pair;
 
   always_comb begin
-    lead_ready = !rst && !store_busy && state == PARSE_PACKET;
-    if (job_complete && !push_ready) lead_ready = 1'b0;
-    if (entry_gap && !gap_ready) lead_ready = 1'b0;
+    for (int word = 0; word < 2; word++)
+      case (rxq_kind[word])
+        RXQ_HEADER:  word_ready[word] = 1'b1;
+        RXQ_PAYLOAD: word_ready[word] = !jobs_last || push_ready;
+        RXQ_END:     word_ready[word] = !in_jobs || gap_ready;
+        default:     word_ready[word] = gap_ready && event_staged;
+      endcase
+    lead_ready = !rst && !store_busy && state == PARSE_PACKET && !first_stage
+                 && (second_pending ? word_ready[1] : word_ready[0]);
   end
 
   // Pair two sample words unless they end two CTU writes, because the CTU
   // buffer takes one write of eight samples per cycle.
   always_comb begin
-    lead_sample = payload && in_packet && word_count != 16'd0;
+    lead_sample = payload && at_later;
     second_word = lead_sample ? (block_word == 3'd4 ? 3'd0 : block_word + 3'd1) : block_word;
-    pair = !second_pending && rxq_second && payload && in_packet && rxq_kind[1] == RXQ_PAYLOAD
-           && (packet_type == PKT_GROUP || (packet_type == PKT_CTU && !(lead_sample && block_word == 3'd3)));
+    pair = !second_pending && rxq_second && payload && rxq_kind[1] == RXQ_PAYLOAD
+           && (in_group || (in_ctu && !(lead_sample && block_word == 3'd3)));
   end
 
   assign rxq_ready = lead_ready && (second_pending || !rxq_second || pair);
@@ -161,9 +181,50 @@ module core_rx
   wire take        = rxq_valid && lead_ready;
   wire take_second = take && pair;
 
+  assign word_count_next = word_count + (take_second ? 16'd2 : 16'd1);
+
+  // tell whether the count wraps without waiting for the adder
+  wire count_wraps = take_second ? word_count == 16'hfffe : word_count == 16'hffff;
+
   always_ff @(posedge clk) begin
     if (rst)       second_pending <= 1'b0;
     else if (take) second_pending <= !second_pending && rxq_second && !pair;
+  end
+
+  // Copy the words in front of the parser into their block and job word
+  // positions whatever their kind and whether or not they are taken, which
+  // keeps the parse decisions out of these wide registers. A position is
+  // written again when its own word is taken and is read before any later
+  // word is due there, so the extra copies are harmless. The second word
+  // wins where both land.
+  always_ff @(posedge clk) begin
+    if (block_word != 3'd4) block[block_word[1:0]] <= lead_data;
+    if (second_word != 3'd4) block[second_word[1:0]] <= second_data;
+    if (job_word != 2'd3) job_words[job_word] <= lead_data;
+  end
+
+  // follow the packet boundaries as the parser below does
+  always_ff @(posedge clk) begin
+    if (rst || (take && ending && in_packet)
+        || (state != PARSE_PACKET && state != PARSE_CHECK && store_empty)) begin
+      at_first  <= 1'b0;
+      at_later  <= 1'b0;
+      in_ctu    <= 1'b0;
+      in_group  <= 1'b0;
+      in_jobs   <= 1'b0;
+      jobs_last <= 1'b0;
+    end else if (take && header) begin
+      at_first  <= 1'b1;
+      at_later  <= 1'b0;
+      in_ctu    <= lead_data[47:44] == PKT_CTU;
+      in_group  <= lead_data[47:44] == PKT_GROUP;
+      in_jobs   <= lead_data[47:44] == PKT_JOBS;
+      jobs_last <= 1'b0;
+    end else if (take && payload && in_packet) begin
+      at_first  <= count_wraps;
+      at_later  <= !count_wraps;
+      jobs_last <= in_jobs && job_word == 2'd2;
+    end
   end
 
   // decode a job
@@ -189,9 +250,14 @@ module core_rx
 
   assign push_valid = take && job_complete;
 
-  // Place a group one cycle after its header word, which is before its
-  // first window write. A new row starts at the slot after the last group.
+  // Pick a group's base slot in the cycle after its first word is acted on,
+  // place it in the next and clear its slot in the one after, all before
+  // its first window write. A new row starts at the slot after the last
+  // group.
+  logic            group_choosing;
+  logic [1:0]      group_new_row;
   logic            group_placing;
+  logic            group_placed;
   logic            group_done;
   logic [1:0][15:0] groups_received;
 
@@ -204,6 +270,21 @@ module core_rx
   always_ff @(posedge clk)
     for (int list = 0; list < 2; list++)
       ring_full[list] <= groups_received[list] - groups_freed[list] >= 16'(RING_SLOTS);
+
+  // Act on the first word of a CTU or group in the next cycle, with its
+  // credit check from the cycle it was taken, because the record and ring
+  // updates do not fit behind take. The parser takes nothing in that cycle,
+  // so every later word sees the updates.
+  logic        first_blocked;
+  logic [23:0] first_data;
+
+  always_ff @(posedge clk) begin
+    if (rst) first_stage <= 1'b0;
+    else     first_stage <= take && first_word && (in_ctu || in_group);
+    first_blocked <= in_ctu ? ctu[write_buffer].held : ring_full[lead_data[0]];
+    first_data    <= lead_data[23:0];
+  end
+
   logic [4:0]      header_base;
   logic [4:0] header_slot;
 
@@ -217,20 +298,40 @@ module core_rx
 
   // find job numbers skipped since the last one seen
   logic [15:0] event_host_last;
-  logic [15:0] event_received;
+
+  assign event_host_last = lead_data[23:8];
+
+  // Hold a link event for two cycles, registering first its numbers and
+  // then their compares, because the serial number compares and the covered
+  // update do not fit one cycle. The entry cannot change meanwhile, since
+  // the queue drops rxq_valid whenever it is reset, and covered changes only
+  // when an entry is taken.
+  logic        event_seen;
+  logic [15:0] event_last_held;
+  logic [15:0] event_received_held;
+  logic        event_covered;
   logic [15:0] event_start;
+  logic        event_gap;
+
+  assign event_covered = covered_valid && $signed(covered - event_received_held) > 0;
+
+  always_ff @(posedge clk) begin
+    event_seen          <= !rst && !board_rst && rxq_valid && link_event && !take;
+    event_staged        <= !rst && !board_rst && rxq_valid && link_event && !take && event_seen;
+    event_last_held     <= lead_data[23:8];
+    event_received_held <= lead_data[39:24];
+    event_start         <= event_covered ? covered : event_received_held;
+    event_gap           <= event_covered ? $signed(event_last_held - covered) > 0
+                                         : $signed(event_last_held - event_received_held) > 0;
+  end
 
   always_comb begin
-    event_host_last = lead_data[23:8];
-    event_received  = lead_data[39:24];
-    event_start     = event_received;
-    if (covered_valid && $signed(covered - event_received) > 0) event_start = covered;
     gap_valid = 1'b0;
     gap       = {covered + 16'd1, first_number - 16'd1, reset_seen};
     if (take && link_event) begin
       gap       = {event_start + 16'd1, event_host_last, reset_seen};
-      gap_valid = $signed(event_host_last - event_start) > 0;
-    end else if (take && ending && in_packet && packet_type == PKT_JOBS && good && packet_jobs != '0) begin
+      gap_valid = event_gap;
+    end else if (take && ending && in_jobs && good && packet_jobs != '0) begin
       gap_valid = covered_valid && $signed(first_number - covered - 16'd1) > 0;
     end
   end
@@ -248,19 +349,39 @@ module core_rx
   logic [11:0] quotient;
   logic        row_end;
 
+  // Work out the column bounds three cycles ahead of the check, from copies
+  // of the CTU origin and its right end. The CTU and the picture width were
+  // fixed long before its samples packet ended.
+  logic [15:0] origin;
+  logic [15:0] check_origin;
+  logic [15:0] check_end;
+  logic [15:0] width_last;
+  logic [15:0] check_left;
+  logic [15:0] check_right;
+  logic [15:0] check_centre;
+  logic [15:0] check_width;
+
+  assign origin = {1'b0, ctu[current_buffer].column, 7'd0};
+
+  always_ff @(posedge clk) begin
+    check_origin <= origin;
+    check_end    <= check_origin + 16'd199;
+    width_last   <= picture_width - 16'd1;
+    check_left   <= check_origin < 16'd72 ? 16'd0 : check_origin - 16'd72;
+    check_right  <= check_end > width_last ? width_last : check_end;
+    check_centre <= check_origin + 16'd56;
+    check_width  <= picture_width + 16'd23;
+    row_end      <= check_origin + 16'd128 >= picture_width;
+  end
+
   always_comb begin
-    logic [15:0] origin;
-    logic [15:0] right;
-    origin = {1'b0, ctu[current_buffer].column, 7'd0};
-    right  = origin + 16'd199 > picture_width - 16'd1 ? picture_width - 16'd1 : origin + 16'd199;
     case (check_phase)
-      3'd0:    divide_input = origin < 16'd72 ? 16'd0 : origin - 16'd72;
-      3'd1:    divide_input = right;
-      3'd2:    divide_input = origin + 16'd56;
-      default: divide_input = picture_width + 16'd23;
+      3'd0:    divide_input = check_left;
+      3'd1:    divide_input = check_right;
+      3'd2:    divide_input = check_centre;
+      default: divide_input = check_width;
     endcase
     quotient_next = divide_by_24(divide_register);
-    row_end  = origin + 16'd128 >= picture_width;
   end
 
   always_ff @(posedge clk) begin
@@ -269,39 +390,53 @@ module core_rx
   end
 
   logic [1:0][4:0] check_slot;
+  logic [4:0]      check_reduced;
   logic [1:0]      check_present;
   logic [1:0]      present;
   logic            present_valid;
+  logic [15:0]     slot_wanted;
 
+  // Pick each list's slot a cycle before its tag is compared, because the
+  // 18-way select and the compare do not fit one cycle. The check loop then
+  // sees each group a cycle late and takes the last one in its final step.
   // Icarus takes a variable index only in the last packed dimension, so
   // each list's ring is copied out before its slot is picked, and writes
   // below name the list or buffer by a constant.
-  always_comb begin
-    for (int list = 0; list < 2; list++) begin
+  for (genvar list = 0; list < 2; list++) begin : g_check
+    logic        slot_live;
+    logic [15:0] slot_found;
+
+    always_ff @(posedge clk) begin
       logic [17:0]       valid_row;
       logic [17:0][15:0] tag_row;
-      valid_row = slot_valid[list];
-      tag_row   = slot_tag[list];
-      check_present[list] = row_valid[list] && current_row[list] == ctu[current_buffer].row
-                            && valid_row[check_slot[list]]
-                            && tag_row[check_slot[list]] == {ctu[current_buffer].row, check_group};
+      valid_row  = slot_valid[list];
+      tag_row    = slot_tag[list];
+      slot_live  <= row_valid[list] && current_row[list] == ctu[current_buffer].row
+                    && valid_row[check_slot[list]];
+      slot_found <= tag_row[check_slot[list]];
     end
+
+    assign check_present[list] = slot_live && slot_found == slot_wanted;
   end
+
+  always_ff @(posedge clk) slot_wanted <= {ctu[current_buffer].row, check_group};
 
   // free the oldest CTU once its results are queued, over two cycles
   logic       free_ctu;
   logic       freeing;
-  logic [8:0] free_count;
+  logic [8:0] free_base;
+  logic [8:0] free_upto;
   logic [8:0] free_groups;
   logic [8:0] row_freed;
   logic [7:0] row_freed_row;
 
+  // Register the group bounds of the head CTU in every cycle but the second
+  // one of a freeing, and count its groups there, to keep the row compare
+  // and the subtraction apart.
   always_comb begin
-    logic [8:0] base;
     free_ctu = state != PARSE_DRAIN && !freeing && ctu[head_buffer].held && ctu[head_buffer].ended
                && ctu[head_buffer].checked && ctu[head_buffer].outstanding == '0;
-    base = ctu[head_buffer].row == row_freed_row ? row_freed : 9'd0;
-    free_groups = ctu[head_buffer].freed_upto > base ? ctu[head_buffer].freed_upto - base : 9'd0;
+    free_groups = free_upto > free_base ? free_upto - free_base : 9'd0;
   end
 
   // parse the packets
@@ -316,7 +451,9 @@ module core_rx
       packet_type    <= PKT_IDLE;
       dropped        <= 1'b0;
       group_list     <= 1'b0;
+      group_choosing <= 1'b0;
       group_placing  <= 1'b0;
+      group_placed   <= 1'b0;
       group_done     <= 1'b0;
       picture_width  <= 16'd0;
       low_delay      <= 1'b0;
@@ -350,6 +487,14 @@ module core_rx
       end
 
       // place a new group in its ring
+      // pick the base slot of the group's row
+      group_choosing <= 1'b0;
+      if (group_choosing) begin
+        group_placing <= 1'b1;
+        header_base   <= group_new_row[group_list] ? next_slot[group_list] : row_base[group_list];
+      end
+
+      group_placed <= group_placing;
       if (group_placing) begin
         group_placing <= 1'b0;
         group_slot    <= header_slot;
@@ -357,9 +502,55 @@ module core_rx
         current_row[group_list] <= group_row;
         last_group[group_list]  <= group_number;
         row_base[group_list]    <= header_base;
-        next_slot[group_list]   <= header_slot == 5'd17 ? 5'd0 : header_slot + 5'd1;
-        if (group_list) slot_valid[1][header_slot] <= 1'b0;
-        else            slot_valid[0][header_slot] <= 1'b0;
+      end
+
+      // clear the slot a cycle later, from the registered slot number
+      if (group_placed) begin
+        next_slot[group_list] <= group_slot == 5'd17 ? 5'd0 : group_slot + 5'd1;
+        if (group_list) slot_valid[1][group_slot] <= 1'b0;
+        else            slot_valid[0][group_slot] <= 1'b0;
+      end
+
+      // open a CTU record or take a group a cycle after the first word
+      if (first_stage && in_ctu) begin
+        if (first_blocked) dropped <= 1'b1;
+        else begin
+          ctu_record_t opened;
+          opened             = '0;
+          opened.held        = 1'b1;
+          opened.column      = first_data[7:0];
+          opened.row         = first_data[15:8];
+          opened.width       = picture_width;
+          opened.ring_offset = {{row_base[1], 4'd0} + {1'b0, row_base[1], 3'd0},
+                                {row_base[0], 4'd0} + {1'b0, row_base[0], 3'd0}};
+          ctu[write_buffer] <= opened;
+          if (write_buffer && ctu[0].held)  ctu[0].ended <= 1'b1;
+          if (!write_buffer && ctu[1].held) ctu[1].ended <= 1'b1;
+          current_buffer <= write_buffer;
+          write_buffer   <= !write_buffer;
+          have_current   <= 1'b1;
+        end
+      end
+
+      // Drop a group sent while 18 are held, because it would overwrite live data.
+      if (first_stage && in_group) begin
+        if (first_blocked) dropped <= 1'b1;
+        else begin
+          groups_received[first_data[0]] <= groups_received[first_data[0]] + 16'd1;
+          group_choosing <= 1'b1;
+          // A stream resuming mid-row sent no group below this one.
+          if (groups_received == '0) begin
+            row_freed     <= 9'(first_data[15:8]);
+            row_freed_row <= first_data[23:16];
+          end
+        end
+        group_list    <= first_data[0];
+        group_number  <= first_data[15:8];
+        group_row     <= first_data[23:16];
+        group_reduced <= mod18(first_data[15:8]);
+        for (int list = 0; list < 2; list++)
+          group_new_row[list] <= !row_valid[list] || first_data[23:16] != current_row[list]
+                                 || first_data[15:8] <= last_group[list];
       end
 
       // count the returned jobs
@@ -368,14 +559,17 @@ module core_rx
 
       // free a CTU and its groups
       freeing <= free_ctu;
-      if (free_ctu) free_count <= free_groups;
+      if (!freeing) begin
+        free_base <= ctu[head_buffer].row == row_freed_row ? row_freed : 9'd0;
+        free_upto <= ctu[head_buffer].freed_upto;
+      end
       if (freeing) begin
         if (head_buffer) ctu[1].held <= 1'b0;
         else             ctu[0].held <= 1'b0;
         head_buffer      <= !head_buffer;
         ctus_freed       <= ctus_freed + 16'd1;
-        groups_freed[0]  <= groups_freed[0] + 16'(free_count);
-        groups_freed[1]  <= groups_freed[1] + 16'(free_count);
+        groups_freed[0]  <= groups_freed[0] + 16'(free_groups);
+        groups_freed[1]  <= groups_freed[1] + 16'(free_groups);
         row_freed        <= ctu[head_buffer].row_end ? 9'd0 : ctu[head_buffer].freed_upto;
         row_freed_row    <= ctu[head_buffer].row;
       end
@@ -392,9 +586,7 @@ module core_rx
             block_word  <= '0;
             if (in_packet) abort <= 1'b1;
           end else if (payload && in_packet) begin
-            word_count <= word_count + (take_second ? 16'd2 : 16'd1);
-            if (lead_sample && block_word != 3'd4) block[block_word[1:0]] <= lead_data;
-            if (take_second && second_word != 3'd4) block[second_word[1:0]] <= second_data;
+            word_count <= word_count_next;
             if (take_second) block_word <= second_word == 3'd4 ? 3'd0 : second_word + 3'd1;
             else             block_word <= second_word;
             case (packet_type)
@@ -402,48 +594,8 @@ module core_rx
                 next_width     <= lead_data[15:0];
                 next_low_delay <= lead_data[32];
               end
-              PKT_CTU: if (first_word) begin
-                if (ctu[write_buffer].held) dropped <= 1'b1;
-                else begin
-                  ctu_record_t opened;
-                  opened             = '0;
-                  opened.held        = 1'b1;
-                  opened.column      = lead_data[7:0];
-                  opened.row         = lead_data[15:8];
-                  opened.width       = picture_width;
-                  opened.ring_offset = {{row_base[1], 4'd0} + {1'b0, row_base[1], 3'd0},
-                                        {row_base[0], 4'd0} + {1'b0, row_base[0], 3'd0}};
-                  ctu[write_buffer] <= opened;
-                  if (write_buffer && ctu[0].held)  ctu[0].ended <= 1'b1;
-                  if (!write_buffer && ctu[1].held) ctu[1].ended <= 1'b1;
-                  current_buffer <= write_buffer;
-                  write_buffer   <= !write_buffer;
-                  have_current   <= 1'b1;
-                end
-              end
-              // Drop a group sent while 18 are held, because it would overwrite live data.
-              PKT_GROUP: if (first_word) begin
-                if (ring_full[lead_data[0]]) dropped <= 1'b1;
-                else begin
-                  groups_received[lead_data[0]] <= groups_received[lead_data[0]] + 16'd1;
-                  group_placing <= 1'b1;
-                  // A stream resuming mid-row sent no group below this one.
-                  if (groups_received == '0) begin
-                    row_freed     <= 9'(lead_data[15:8]);
-                    row_freed_row <= lead_data[23:16];
-                  end
-                end
-                group_list    <= lead_data[0];
-                group_number  <= lead_data[15:8];
-                group_row     <= lead_data[23:16];
-                group_reduced <= mod18(lead_data[15:8]);
-                header_base   <= (!row_valid[lead_data[0]] || lead_data[23:16] != current_row[lead_data[0]]
-                                  || lead_data[15:8] <= last_group[lead_data[0]])
-                                 ? next_slot[lead_data[0]] : row_base[lead_data[0]];
-              end
               PKT_JOBS: begin
                 job_word <= job_word + 2'd1;
-                if (job_word != 2'd3) job_words[job_word] <= lead_data;
                 if (job_complete) begin
                   packet_jobs <= packet_jobs + 7'd1;
                   if (packet_jobs == '0) first_number <= push_job.number;
@@ -506,10 +658,17 @@ module core_rx
             3'd0, 3'd1: present_valid <= 1'b0;
             3'd2: check_group <= quotient[7:0];
             3'd3: begin
-              check_last <= quotient[7:0];
-              for (int list = 0; list < 2; list++) check_slot[list] <= ring_slot(row_base[list], check_group);
+              check_last    <= quotient[7:0];
+              check_reduced <= mod18(check_group);
             end
-            3'd4: check_freed <= quotient;
+            3'd4: begin
+              check_freed <= quotient;
+              for (int list = 0; list < 2; list++) begin
+                logic [5:0] sum;
+                sum = 6'(row_base[list]) + 6'(check_reduced);
+                check_slot[list] <= sum >= 6'd18 ? 5'(sum - 6'd18) : 5'(sum);
+              end
+            end
             3'd5: begin
               if (row_end || check_freed > quotient) check_freed <= quotient;
             end
@@ -526,12 +685,12 @@ module core_rx
               state <= PARSE_PACKET;
               if (current_buffer) begin
                 ctu[1].checked    <= 1'b1;
-                ctu[1].usable     <= check_ok && &present;
+                ctu[1].usable     <= check_ok && &present && &check_present;
                 ctu[1].freed_upto <= 9'(check_freed);
                 ctu[1].row_end    <= row_end;
               end else begin
                 ctu[0].checked    <= 1'b1;
-                ctu[0].usable     <= check_ok && &present;
+                ctu[0].usable     <= check_ok && &present && &check_present;
                 ctu[0].freed_upto <= 9'(check_freed);
                 ctu[0].row_end    <= row_end;
               end
@@ -548,6 +707,9 @@ module core_rx
             next_slot      <= '0;
             row_base       <= '0;
             slot_valid     <= '0;
+            group_choosing <= 1'b0;
+            group_placing  <= 1'b0;
+            group_placed   <= 1'b0;
             write_buffer   <= 1'b0;
             current_buffer <= 1'b0;
             have_current   <= 1'b0;
@@ -567,14 +729,64 @@ module core_rx
 
   // report a CTU or group sent without credit
   assign credit_violation = take && first_word
-      && ((packet_type == PKT_CTU && ctu[write_buffer].held)
-          || (packet_type == PKT_GROUP && ring_full[lead_data[0]]));
+      && ((in_ctu && ctu[write_buffer].held) || (in_group && ring_full[lead_data[0]]));
 
 `ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && state == PARSE_CHECK
+        && (check_left != (origin < 16'd72 ? 16'd0 : origin - 16'd72)
+            || check_right != (origin + 16'd199 > picture_width - 16'd1 ? picture_width - 16'd1 : origin + 16'd199)
+            || check_centre != origin + 16'd56 || check_width != picture_width + 16'd23
+            || row_end != (origin + 16'd128 >= picture_width)))
+      $error("core_rx: CTU column bounds out of date");
+
+  always_ff @(posedge clk)
+    if (!rst && state == PARSE_CHECK && check_phase == 3'd5
+        && (check_slot[0] != ring_slot(row_base[0], check_group) || check_slot[1] != ring_slot(row_base[1], check_group)))
+      $error("core_rx: first group slot out of date");
+
+  // Check the pipelined group check against every group tested in place.
+  logic direct_ok;
+
+  always_ff @(posedge clk) begin
+    logic [1:0] direct_present;
+    for (int list = 0; list < 2; list++) begin
+      logic [17:0]       valid_row;
+      logic [17:0][15:0] tag_row;
+      valid_row = slot_valid[list];
+      tag_row   = slot_tag[list];
+      direct_present[list] = row_valid[list] && current_row[list] == ctu[current_buffer].row
+                             && valid_row[check_slot[list]]
+                             && tag_row[check_slot[list]] == {ctu[current_buffer].row, check_group};
+    end
+    if (state == PARSE_CHECK && check_phase == 3'd5) direct_ok <= 1'b1;
+    if (state == PARSE_CHECK && check_phase == 3'd6) direct_ok <= direct_ok && &direct_present;
+    if (!rst && state == PARSE_CHECK && check_phase == 3'd7
+        && (check_ok && &present && &check_present) != direct_ok)
+      $error("core_rx: pipelined group check differs from the direct one");
+  end
+
   always_ff @(posedge clk)
     if (!rst && take && first_word && packet_type == PKT_GROUP
         && ring_full[lead_data[0]] != (groups_received[lead_data[0]] - groups_freed[lead_data[0]] >= 16'(RING_SLOTS)))
       $error("core_rx: ring credit flag out of date");
+
+  always_ff @(posedge clk)
+    if (!rst && (at_first != (in_packet && word_count == 16'd0) || at_later != (in_packet && word_count != 16'd0)
+                 || in_ctu != (in_packet && packet_type == PKT_CTU) || in_group != (in_packet && packet_type == PKT_GROUP)
+                 || in_jobs != (in_packet && packet_type == PKT_JOBS)
+                 || jobs_last != (in_packet && packet_type == PKT_JOBS && job_word == 2'd3)))
+      $error("core_rx: packet decode flags out of date");
+
+  always_ff @(posedge clk) begin
+    logic        covered_now;
+    logic [15:0] start_now;
+    covered_now = covered_valid && $signed(covered - lead_data[39:24]) > 0;
+    start_now   = covered_now ? covered : lead_data[39:24];
+    if (!rst && take && link_event
+        && (event_start != start_now || event_gap != $signed(event_host_last - start_now) > 0))
+      $error("core_rx: link event compare out of date");
+  end
 `endif
 
   // remember the numbers seen through a core reset
@@ -589,40 +801,54 @@ module core_rx
       covered <= gap_valid ? event_host_last : event_start;
       covered_valid <= 1'b1;
       reset_seen    <= 1'b0;
-    end else if (take && ending && in_packet && packet_type == PKT_JOBS && good && packet_jobs != '0) begin
+    end else if (take && ending && in_jobs && good && packet_jobs != '0) begin
       if (!covered_valid || $signed(last_number - covered) > 0) covered <= last_number;
       covered_valid <= 1'b1;
       reset_seen    <= 1'b0;
     end
   end
 
-  // Merge the words of this cycle with the block. A second word in position
-  // 0 starts the next block, so it stays out of the merged one.
-  always_comb begin
-    merged = {48'd0, block};
-    for (int k = 1; k < 5; k++)
-      if (take_second && second_word == 3'(k)) merged[k] = second_data;
-    for (int k = 0; k < 5; k++)
-      if (lead_sample && block_word == 3'(k)) merged[k] = lead_data;
+  // Stage each row and CTU write for a cycle, because the word count, drop
+  // and pair decisions leave no time for the sample select. The words of a
+  // write sit in the block register by then, except a fifth word, which is
+  // kept here, and the first word of a row. A word paired with the fifth
+  // starts the next row in the block, so the first word is copied out
+  // before the fifth is due.
+  logic [47:0] stage_last;
+  logic [47:0] stage_first;
+
+  always_ff @(posedge clk) begin
+    stage_last <= lead_sample && block_word == 3'd4 ? lead_data : second_data;
+    if (block_word != 3'd4) stage_first <= block[0];
   end
 
   // write a whole group row once its fifth word arrives
   logic       row_done;
+  logic       row_stage_write;
+  logic       row_stage_list;
+  logic [7:0] row_stage_row;
   logic       row_write;
   logic       row_list;
 
-  assign row_done = take && payload && in_packet && packet_type == PKT_GROUP
+  assign row_done = take && payload && in_group
                     && ((lead_sample && block_word == 3'd4) || (take_second && second_word == 3'd4));
 
   always_ff @(posedge clk) begin
-    if (rst) row_write <= 1'b0;
-    else     row_write <= row_done && !dropped && 9'(window_row) < 9'(WINDOW_ROWS);
-    row_list    <= group_list;
-    win_wr_row  <= window_row;
-    win_wr_slot <= group_slot;
-    win_wr_data <= merged;
+    if (rst) row_stage_write <= 1'b0;
+    else     row_stage_write <= row_done && !dropped && 9'(window_row) < 9'(WINDOW_ROWS);
+    row_stage_list <= group_list;
+    row_stage_row  <= window_row;
     if (row_done && 9'(window_row) < 9'(WINDOW_ROWS)) window_row <= window_row + 8'd1;
     if (take && header) window_row <= '0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) row_write <= 1'b0;
+    else     row_write <= row_stage_write;
+    row_list    <= row_stage_list;
+    win_wr_row  <= row_stage_row;
+    win_wr_slot <= group_slot;
+    win_wr_data <= {stage_last, block[3], block[2], block[1], stage_first};
   end
 
   always_comb begin
@@ -631,29 +857,77 @@ module core_rx
   end
 
   // write CTU rows, eight samples at a time
+  logic        ctu_stage_write;
+  logic [2:0]  ctu_stage_at;
+  logic        ctu_stage_buffer;
+
   always_ff @(posedge clk) begin
     logic       accept;
     logic [2:0] write_at;
-    logic       write;
-    accept   = take && payload && in_packet && packet_type == PKT_CTU && !dropped;
+    accept   = take && payload && in_ctu && !dropped;
     write_at = take_second && (second_word == 3'd1 || second_word == 3'd3 || second_word == 3'd4)
                ? second_word : block_word;
-    write    = accept && (write_at == 3'd1 || write_at == 3'd3 || write_at == 3'd4)
-               && (lead_sample || write_at == second_word && take_second);
+    if (rst) ctu_stage_write <= 1'b0;
+    else     ctu_stage_write <= accept && (write_at == 3'd1 || write_at == 3'd3 || write_at == 3'd4)
+                                && (lead_sample || write_at == second_word && take_second);
+    ctu_stage_at     <= write_at;
+    ctu_stage_buffer <= current_buffer;
+  end
+
+  always_ff @(posedge clk) begin
     ctu_write_valid <= 1'b0;
-    if (write) begin
+    if (ctu_stage_write) begin
       ctu_write_valid <= ctu_index < 12'd2048;
       ctu_index       <= ctu_index + 12'd1;
     end
     if (take && header) ctu_index <= '0;
-    ctu_write_buffer <= current_buffer;
+    ctu_write_buffer <= ctu_stage_buffer;
     ctu_write_y      <= ctu_index[10:4];
     ctu_write_x8     <= ctu_index[3:0];
-    case (write_at)
-      3'd1:    ctu_write_data <= {merged[1][31:0], merged[0]};
-      3'd3:    ctu_write_data <= {merged[3][15:0], merged[2], merged[1][47:32]};
-      default: ctu_write_data <= {merged[4], merged[3][47:16]};
+    case (ctu_stage_at)
+      3'd1:    ctu_write_data <= {block[1][31:0], block[0]};
+      3'd3:    ctu_write_data <= {block[3][15:0], block[2], block[1][47:32]};
+      default: ctu_write_data <= {stage_last, block[3][47:16]};
     endcase
   end
+
+`ifndef SYNTHESIS
+  // Check the staged writes against the words as they were taken. A second
+  // word in position 0 starts the next block and stays out.
+  logic [3:0][47:0] taken_block;
+  logic [4:0][47:0] arrived;
+  logic [4:0][47:0] arrived_stage;
+
+  always_ff @(posedge clk)
+    if (take && payload && in_packet) begin
+      if (lead_sample && block_word != 3'd4) taken_block[block_word[1:0]] <= lead_data;
+      if (take_second && second_word != 3'd4) taken_block[second_word[1:0]] <= second_data;
+    end
+
+  always_comb begin
+    arrived = {48'd0, taken_block};
+    for (int k = 1; k < 5; k++)
+      if (take_second && second_word == 3'(k)) arrived[k] = second_data;
+    for (int k = 0; k < 5; k++)
+      if (lead_sample && block_word == 3'(k)) arrived[k] = lead_data;
+  end
+
+  always_ff @(posedge clk) begin
+    logic [4:0][47:0] staged;
+    staged        = {stage_last, block[3], block[2], block[1], stage_first};
+    arrived_stage <= arrived;
+    if (!rst && row_stage_write && staged != arrived_stage)
+      $error("core_rx: staged row write differs from the words received");
+    staged[0] = block[0];
+    if (!rst && ctu_stage_write && (ctu_stage_at == 3'd1 ? staged[1:0] != arrived_stage[1:0]
+                                    : ctu_stage_at == 3'd3 ? staged[3:1] != arrived_stage[3:1]
+                                    : staged[4:3] != arrived_stage[4:3]))
+      $error("core_rx: staged CTU write differs from the words received");
+    if (!rst && ctu_stage_write && take && header)
+      $error("core_rx: CTU write staged across a packet header");
+    if (!rst && row_stage_write && (group_choosing || group_placing))
+      $error("core_rx: row written before its group was placed");
+  end
+`endif
 
 endmodule
