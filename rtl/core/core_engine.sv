@@ -53,23 +53,88 @@ module core_engine
   output logic [4:0]            context_free
 );
 
-  localparam int STAGES       = 9;
+  localparam int STAGES       = 10;
   localparam int OUTPUT_DEPTH = 16;
   localparam int SOURCES      = 6;
 
-  // Every context has at most one command, page request or exact evaluation
-  // outstanding, so 32-entry result queues can never overflow. The groups
-  // have no result backpressure, which is why these queues exist.
+  // Events not yet seen in a command queue's count when one is admitted:
+  // the one in the take stage, those in the STAGES stages, and the new one.
+  localparam int PENDING      = STAGES + 2;
 
-  // queue the results
-  logic [1:0]         step_direct;
-  logic               exact_direct;
-  logic [1:0]         queued_step_valid;
-  logic [1:0]         queued_step_pop;
-  step_result_t [1:0] queued_step;
-  logic               queued_exact_valid;
-  logic               queued_exact_pop;
-  exact_result_t      queued_exact;
+  // job fields read by the search stages
+  typedef struct packed {
+    mv_t        mvp0;
+    mv_t        mvp1;
+    logic [1:0] param_set;
+    logic       index_coded;
+  } job_search_t;
+
+  // job fields read when the commands are formed
+  typedef struct packed {
+    logic [15:0]        cu_x;
+    logic [15:0]        cu_y;
+    logic [3:0]         log2_width;
+    logic [3:0]         log2_height;
+    logic signed [15:0] window_top;
+    logic [1:0][8:0]    ring_offset;
+    logic               ctu_buffer;
+    logic [2:0]         size_log2;
+  } job_place_t;
+
+  // context fields read by the search stages, with the bits of the held
+  // vector and index and of the centre, kept from the pass's first lookup
+  typedef struct packed {
+    logic [4:0]  job_id;
+    logic [2:0]  index;
+    mv_t         mv0;
+    mv_t         mv1;
+    logic [2:0]  pass;
+    logic [1:0]  step;
+    logic [10:0] held_bits;
+    logic [7:0]  centre_x_bits;
+    logic [7:0]  centre_y_bits;
+  } context_search_t;
+
+  // context fields read only by the last stages
+  typedef struct packed {
+    mv_t        pass_start;
+    logic       moved_before;
+    logic [3:0] page;
+  } context_late_t;
+
+  // event and context fields carried down the pipeline
+  typedef struct packed {
+    event_kind_t kind;
+    logic        group;
+    logic [4:0]  context_id;
+    logic [4:0]  job_id;
+    logic [2:0]  index;
+    logic [3:0]  page;
+    logic [2:0]  pass;
+    logic [1:0]  step;
+    logic        moving;
+    logic [10:0] held_bits;
+    logic [7:0]  centre_x_bits;
+    logic [7:0]  centre_y_bits;
+    mv_t         centre;
+    mv_t         held;
+  } flow_t;
+
+  // Every context has at most one command, page request or exact evaluation
+  // outstanding, so 32-entry result queues can never overflow, and a result
+  // can wait in a table indexed by its context until its event reads it.
+  // The queues carry only the context and the kind. The groups have no
+  // result backpressure, which is why these queues exist.
+
+  // queue the result order
+  logic [1:0]      step_direct;
+  logic            exact_direct;
+  logic [1:0]      queued_step_valid;
+  logic [1:0]      queued_step_pop;
+  logic [1:0][5:0] queued_step;
+  logic            queued_exact_valid;
+  logic            queued_exact_pop;
+  logic [4:0]      queued_exact;
 
   logic [1:0]      step_space;
   logic            exact_space;
@@ -79,21 +144,21 @@ module core_engine
   /* verilator lint_on UNUSEDSIGNAL */
 
   for (genvar group = 0; group < 2; group++) begin : g_results
-    core_fifo #(.WIDTH($bits(step_result_t)), .DEPTH(32)) results (
+    core_fifo #(.WIDTH(6), .DEPTH(32)) results (
       .clk, .rst,
-      .in_valid(result_valid[group] && !step_direct[group]), .in_ready(step_space[group]), .in_data(result[group]),
+      .in_valid(result_valid[group] && !step_direct[group]), .in_ready(step_space[group]),
+      .in_data({result[group].kind == STEP_BUILD, result[group].context_id}),
       .out_valid(queued_step_valid[group]), .out_ready(queued_step_pop[group]), .out_data(queued_step[group]),
       .count(step_count[group])
     );
   end
 
-  core_fifo #(.WIDTH($bits(exact_result_t)), .DEPTH(32)) exact_results (
+  core_fifo #(.WIDTH(5), .DEPTH(32)) exact_results (
     .clk, .rst,
-    .in_valid(exact_result_valid && !exact_direct), .in_ready(exact_space), .in_data(exact_result),
+    .in_valid(exact_result_valid && !exact_direct), .in_ready(exact_space), .in_data(exact_result.context_id),
     .out_valid(queued_exact_valid), .out_ready(queued_exact_pop), .out_data(queued_exact),
     .count(exact_result_count)
   );
-
 
   // queue the commands
   logic [1:0]          cmd_push;
@@ -129,6 +194,7 @@ module core_engine
       assert (!(result_valid[0] && !step_space[0])) else $error("core_engine: group 0 result lost");
       assert (!(result_valid[1] && !step_space[1])) else $error("core_engine: group 1 result lost");
       assert (!(exact_result_valid && !exact_space)) else $error("core_engine: exact result lost");
+      assert (result_valid != 2'b11) else $error("core_engine: two step results in one cycle");
       assert (!(cmd_push[0] && !cmd_space[0])) else $error("core_engine: group 0 command lost");
       assert (!(cmd_push[1] && !cmd_space[1])) else $error("core_engine: group 1 command lost");
       assert (!(exact_push && !exact_cmd_space)) else $error("core_engine: exact command lost");
@@ -139,17 +205,16 @@ module core_engine
   // Hold the head of each result queue in a register next to the arbiter,
   // because the queue memories are too far away for the event mux. A result
   // that meets an empty queue and an empty register goes straight in.
+  logic [SOURCES-1:0] take;
   logic [1:0]         step_valid;
-  logic [1:0]         step_take;
-  step_result_t [1:0] step_head;
+  logic [1:0][5:0]    step_head;
   logic               exact_valid;
-  logic               exact_take;
-  exact_result_t      exact_head;
+  logic [4:0]         exact_head;
 
   assign step_direct      = result_valid & ~queued_step_valid & ~step_valid;
   assign exact_direct     = exact_result_valid && !queued_exact_valid && !exact_valid;
-  assign queued_step_pop  = queued_step_valid & (~step_valid | step_take);
-  assign queued_exact_pop = queued_exact_valid && (!exact_valid || exact_take);
+  assign queued_step_pop  = queued_step_valid & (~step_valid | take[1:0]);
+  assign queued_exact_pop = queued_exact_valid && (!exact_valid || take[2]);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -158,408 +223,694 @@ module core_engine
     end else begin
       for (int group = 0; group < 2; group++) begin
         if (queued_step_pop[group] || step_direct[group]) step_valid[group] <= 1'b1;
-        else if (step_take[group]) step_valid[group] <= 1'b0;
+        else if (take[group]) step_valid[group] <= 1'b0;
       end
       if (queued_exact_pop || exact_direct) exact_valid <= 1'b1;
-      else if (exact_take) exact_valid <= 1'b0;
+      else if (take[2]) exact_valid <= 1'b0;
     end
     for (int group = 0; group < 2; group++) begin
       if (queued_step_pop[group]) step_head[group] <= queued_step[group];
-      else if (step_direct[group]) step_head[group] <= result[group];
+      else if (step_direct[group]) step_head[group] <= {result[group].kind == STEP_BUILD, result[group].context_id};
     end
     if (queued_exact_pop) exact_head <= queued_exact;
-    else if (exact_direct) exact_head <= exact_result;
+    else if (exact_direct) exact_head <= exact_result.context_id;
+  end
+
+  // Take grants and new contexts into one-entry buffers, so that their
+  // ready signals come from registers and not from the arbiter. Ready is
+  // asserted only with valid, because the launcher counts its contexts on
+  // ready alone, and never in reset.
+  logic [1:0]      grant_held;
+  logic [1:0][4:0] grant_held_context;
+  logic [1:0][3:0] grant_held_page;
+  logic            new_held;
+  logic [4:0]      new_held_context;
+  logic [4:0]      new_held_job;
+  logic [2:0]      new_held_index;
+
+  assign grant_ready = {2{!rst}} & grant_valid & (~grant_held | take[4:3]);
+  assign new_ready   = !rst && new_valid && (!new_held || take[5]);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      grant_held <= '0;
+      new_held   <= 1'b0;
+    end else begin
+      for (int group = 0; group < 2; group++) begin
+        if (grant_valid[group] && grant_ready[group]) grant_held[group] <= 1'b1;
+        else if (take[3 + group]) grant_held[group] <= 1'b0;
+      end
+      if (new_valid && new_ready) new_held <= 1'b1;
+      else if (take[5]) new_held <= 1'b0;
+    end
+    for (int group = 0; group < 2; group++) begin
+      if (!grant_held[group] || take[3 + group]) begin
+        grant_held_context[group] <= grant_context[group];
+        grant_held_page[group]    <= grant_page[group];
+      end
+    end
+    if (!new_held || take[5]) begin
+      new_held_context <= new_context;
+      new_held_job     <= new_job;
+      new_held_index   <= new_index;
+    end
   end
 
   // Admit an event only while every command queue has room for the whole
   // pipeline. Page requests need no check, one per context at most.
   logic space;
 
-  always_ff @(posedge clk) begin
-    space <= cmd_count[0] < 5'(OUTPUT_DEPTH - STAGES - 2) && cmd_count[1] < 5'(OUTPUT_DEPTH - STAGES - 2)
-             && exact_count < 5'(OUTPUT_DEPTH - STAGES - 2);
-  end
+  assign space = cmd_count[0] <= 5'(OUTPUT_DEPTH - PENDING) && cmd_count[1] <= 5'(OUTPUT_DEPTH - PENDING)
+                 && exact_count <= 5'(OUTPUT_DEPTH - PENDING);
 
   // pick an event, round robin
-  logic [SOURCES-1:0] source_valid;
+  // A source being taken stays eligible only if its next entry will be in
+  // place by the following cycle.
+  logic [SOURCES-1:0] eligible;
   logic [SOURCES-1:0] later;
   logic [2:0]         source;
-  logic               source_found;
   logic               admit;
 
-  assign source_valid = {new_valid, grant_valid, exact_valid, step_valid};
+  assign eligible = {new_held && !take[5], grant_held & ~take[4:3], exact_valid && (!take[2] || queued_exact_valid),
+                     step_valid & (~take[1:0] | queued_step_valid)};
 
   // take the lowest source after the last one, else the lowest
   always_comb begin
     logic [SOURCES-1:0] pool;
-    pool         = (source_valid & later) != '0 ? source_valid & later : source_valid;
-    source       = '0;
+    pool   = (eligible & later) != '0 ? eligible & later : eligible;
+    source = '0;
     for (int k = SOURCES - 1; k >= 0; k--)
       if (pool[k]) source = 3'(k);
-    source_found = source_valid != '0;
   end
 
-  assign admit        = source_found && space;
-  assign step_take[0] = admit && source == 3'd0;
-  assign step_take[1] = admit && source == 3'd1;
-  assign exact_take   = admit && source == 3'd2;
-  assign grant_ready  = {admit && source == 3'd4, admit && source == 3'd3};
-  assign new_ready    = admit && source == 3'd5;
+  assign admit = eligible != '0 && space;
 
+  // register the choice, and take the entry in the next cycle
   always_ff @(posedge clk) begin
-    if (rst) later <= '1;
-    else if (admit)
-      for (int k = 0; k < SOURCES; k++) later[k] <= 3'(k) > source;
+    if (rst) begin
+      take  <= '0;
+      later <= '1;
+    end else begin
+      for (int k = 0; k < SOURCES; k++) take[k] <= admit && source == 3'(k);
+      if (admit)
+        for (int k = 0; k < SOURCES; k++) later[k] <= 3'(k) > source;
+    end
   end
 
   // form the event
-  event_t incoming;
+  flow_t incoming;
 
   always_comb begin
+    logic       which;
+    logic [5:0] head;
     incoming = '0;
-    case (source)
-      3'd0, 3'd1: begin
-        if (step_head[source[0]].kind == STEP_BUILD) incoming.kind = EVENT_BUILD;
-        else                                         incoming.kind = EVENT_STEP;
-        incoming.group       = source[0];
-        incoming.context_id  = step_head[source[0]].context_id;
-        incoming.centre_cost = step_head[source[0]].centre_cost;
-        incoming.cost        = step_head[source[0]].cost;
-      end
-      3'd2: begin
-        incoming.kind       = EVENT_EXACT;
-        incoming.context_id = exact_head.context_id;
-        incoming.cost[0]    = 32'(exact_head.sad);
-      end
-      3'd3, 3'd4: begin
-        incoming.kind       = EVENT_GRANT;
-        incoming.group      = source == 3'd4;
-        incoming.context_id = grant_context[source == 3'd4];
-        incoming.page       = grant_page[source == 3'd4];
-      end
-      default: begin
-        incoming.kind       = EVENT_NEW;
-        incoming.context_id = new_context;
-        incoming.job_id     = new_job;
-        incoming.index      = new_index;
-      end
-    endcase
+    which    = take[1] || take[4];
+    head     = step_head[which];
+    incoming.group = which;
+    if (take[0] || take[1]) begin
+      if (head[5]) incoming.kind = EVENT_BUILD;
+      else         incoming.kind = EVENT_STEP;
+      incoming.context_id = head[4:0];
+    end else if (take[2]) begin
+      incoming.kind       = EVENT_EXACT;
+      incoming.context_id = exact_head;
+    end else if (take[3] || take[4]) begin
+      incoming.kind       = EVENT_GRANT;
+      incoming.context_id = grant_held_context[which];
+      incoming.page       = grant_held_page[which];
+    end else begin
+      incoming.kind       = EVENT_NEW;
+      incoming.context_id = new_held_context;
+      incoming.job_id     = new_held_job;
+      incoming.index      = new_held_index;
+    end
   end
 
-  // keep the context and job tables
-  context_t  contexts [CONTEXTS];
-  job_info_t jobs [JOBS_IN_FLIGHT];
-  logic      context_write;
-  logic [4:0] context_write_id;
-  context_t  context_write_value;
+  // pages of a target, as a power of two
+  function automatic logic [2:0] target_size(input logic [3:0] log2_width, input logic [3:0] log2_height);
+    logic [3:0] samples_log2;
+    samples_log2 = log2_width + log2_height;
+    return samples_log2 > 4'd10 ? 3'(samples_log2 - 4'd10) : 3'd0;
+  endfunction
+
+  // keep the context and job tables, each split by the stage that reads it
+  context_search_t contexts [CONTEXTS];
+  context_late_t   contexts_late [CONTEXTS];
+  logic [33:0]     best_costs [CONTEXTS];
+  job_search_t     jobs [JOBS_IN_FLIGHT];
+  job_place_t      jobs_place [JOBS_IN_FLIGHT];
+  mv_t [1:0]       jobs_start [JOBS_IN_FLIGHT];
+
+  logic            context_write;
+  logic            late_write;
+  logic            best_write;
+  logic [4:0]      context_write_id;
+  context_search_t context_write_value;
+  context_late_t   late_write_value;
+  logic [33:0]     best_write_value;
+
+  job_search_t     job_write_search;
+  job_place_t      job_write_place;
+
+  always_comb begin
+    job_write_search.mvp0        = job_write_info.mvp0;
+    job_write_search.mvp1        = job_write_info.mvp1;
+    job_write_search.param_set   = job_write_info.param_set;
+    job_write_search.index_coded = 5'(job_write_info.log2_width) + 5'(job_write_info.log2_height) >= 5'd8;
+    job_write_place.cu_x         = job_write_info.cu_x;
+    job_write_place.cu_y         = job_write_info.cu_y;
+    job_write_place.log2_width   = job_write_info.log2_width;
+    job_write_place.log2_height  = job_write_info.log2_height;
+    job_write_place.window_top   = job_write_info.window_top;
+    job_write_place.ring_offset  = job_write_info.ring_offset;
+    job_write_place.ctu_buffer   = job_write_info.ctu_buffer;
+    job_write_place.size_log2    = target_size(job_write_info.log2_width, job_write_info.log2_height);
+  end
 
   always_ff @(posedge clk) begin
     if (context_write) contexts[context_write_id] <= context_write_value;
-    if (job_write) jobs[job_write_id] <= job_write_info;
+    if (late_write) contexts_late[context_write_id] <= late_write_value;
+    if (best_write) best_costs[context_write_id] <= best_write_value;
+    if (job_write) begin
+      jobs[job_write_id]       <= job_write_search;
+      jobs_place[job_write_id] <= job_write_place;
+      jobs_start[job_write_id] <= {job_write_info.mv1, job_write_info.mv0};
+    end
   end
 
-  // Pipeline registers carry whole records, and synthesis drops the fields
-  // that later stages do not read.
-  logic [STAGES:1] valid;
+  // Each stage register carries the whole flow record, and synthesis drops
+  // the fields that later stages do not read.
+  logic [STAGES-1:1] valid;
   /* verilator lint_off UNUSEDSIGNAL */
-  event_t          event1, event2, event3, event4, event5, event6, event7, event8, event9;
-  context_t        context2, context3, context4, context5, context6, context7, context8, context9;
-  job_info_t       job3, job4, job5, job6, job7, job8, job9;
+  flow_t flow1, flow2, flow3, flow4, flow5, flow6, flow7, flow8, flow9, flow10;
   /* verilator lint_on UNUSEDSIGNAL */
 
   always_ff @(posedge clk) begin
     if (rst) valid <= '0;
-    else valid <= {valid[STAGES-1:1], admit};
+    else valid <= {valid[STAGES-2:1], take != '0};
+  end
+
+  // Each table read has its own address register, because the stage
+  // registers also feed the pipeline's logic and would pull the table's
+  // cells together with it.
+  (* keep *) logic [4:0] context_address;
+  (* keep *) logic [4:0] search_address;
+  (* keep *) logic [4:0] place_address;
+  (* keep *) logic [4:0] start_address;
+
+  always_ff @(posedge clk) begin
+    context_address <= incoming.context_id;
+    place_address   <= flow8.job_id;
+    start_address   <= flow8.job_id;
   end
 
   // stage 1, read the context
   always_ff @(posedge clk) begin
-    event1 <= incoming;
-  end
-
-  context_t context_read;
-
-  always_comb begin
-    context_read = contexts[event1.context_id];
-    if (event1.kind == EVENT_NEW) begin
-      context_read        = '0;
-      context_read.job_id = event1.job_id;
-      context_read.index  = event1.index;
-    end
+    flow1 <= incoming;
   end
 
   always_ff @(posedge clk) begin
-    event2   <= event1;
-    context2 <= context_read;
-  end
-
-  // stage 2, read the job and form the candidates
-  job_info_t job_read;
-  context_t  context_start;
-
-  always_comb begin
-    job_read      = jobs[context2.job_id];
-    context_start = context2;
-    if (event2.kind == EVENT_NEW) begin
-      context_start.state      = CONTEXT_WAIT_PAGES;
-      context_start.mv0        = job_read.mv0;
-      context_start.mv1        = job_read.mv1;
-      context_start.pass_start = job_read.mv1;
-      context_start.pass       = 3'd1;
+    context_search_t entry;
+    flow_t           next;
+    // A new context takes its vectors in stage 9, and its bits are kept
+    // only from its first build, so only these fields start here.
+    entry = contexts[context_address];
+    if (flow1.kind == EVENT_NEW) begin
+      entry.job_id = flow1.job_id;
+      entry.index  = flow1.index;
+      entry.pass   = 3'd1;
+      entry.step   = 2'd0;
     end
+    next               = flow1;
+    next.job_id        = entry.job_id;
+    next.index         = entry.index;
+    next.pass          = entry.pass;
+    next.step          = entry.step;
+    next.held_bits     = entry.held_bits;
+    next.centre_x_bits = entry.centre_x_bits;
+    next.centre_y_bits = entry.centre_y_bits;
+    next.moving        = flow1.kind == EVENT_EXACT || entry.pass[0];
+    next.centre        = next.moving ? entry.mv1 : entry.mv0;
+    next.held          = next.moving ? entry.mv0 : entry.mv1;
+    flow2          <= next;
+    search_address <= entry.job_id;
   end
 
-  logic              moving3;
-  mv_t               centre3;
-  mv_t               held3;
-  mv_t [3:0]         candidate3;
-  mv_t               predictor_moving3;
-  mv_t               predictor_held3;
+  // stage 2, read the job and form the lookup operands
+  // A step looks up its four neighbours. A build or an exact evaluation
+  // looks up the centre and the held vector, whose bits a pass keeps. A new
+  // context looks up nothing and takes its vectors in stage 9.
+  logic             side3;
+  logic             index_coded3;
+  logic [3:0][15:0] operand3;
+  logic [3:0][15:0] predictor3;
+  (* keep *) logic [4:0][1:0] param_set3;
 
   always_ff @(posedge clk) begin
-    logic              moving;
-    mv_t               centre;
+    job_search_t        job;
+    logic               side;
     logic signed [15:0] step;
-    moving = event2.kind == EVENT_EXACT ? 1'b1 : context_start.pass[0];
-    centre = moving ? context_start.mv1 : context_start.mv0;
-    step   = 16'sd4 >>> context_start.step;
-    event3        <= event2;
-    context3      <= context_start;
-    job3          <= job_read;
-    moving3       <= moving;
-    centre3       <= centre;
-    held3         <= moving ? context_start.mv0 : context_start.mv1;
-    predictor_moving3 <= moving ? job_read.mvp1 : job_read.mvp0;
-    predictor_held3   <= moving ? job_read.mvp0 : job_read.mvp1;
-    candidate3[0] <= {centre.y, centre.x - step};
-    candidate3[1] <= {centre.y, centre.x + step};
-    candidate3[2] <= {centre.y - step, centre.x};
-    candidate3[3] <= {centre.y + step, centre.x};
+    mv_t                predictor_moving;
+    mv_t                predictor_held;
+    job              = jobs[search_address];
+    side             = flow2.kind == EVENT_STEP;
+    step             = side ? 16'sd4 >>> flow2.step : 16'sd0;
+    predictor_moving = flow2.moving ? job.mvp1 : job.mvp0;
+    predictor_held   = flow2.moving ? job.mvp0 : job.mvp1;
+    operand3[0]   <= flow2.centre.x - step;
+    operand3[1]   <= side ? flow2.centre.x + step : flow2.held.x;
+    operand3[2]   <= flow2.centre.y - step;
+    operand3[3]   <= side ? flow2.centre.y + step : flow2.held.y;
+    predictor3[0] <= predictor_moving.x;
+    predictor3[1] <= side ? predictor_moving.x : predictor_held.x;
+    predictor3[2] <= predictor_moving.y;
+    predictor3[3] <= side ? predictor_moving.y : predictor_held.y;
+    side3         <= side;
+    param_set3    <= {5{job.param_set}};
+    index_coded3  <= job.index_coded;
+    flow3         <= flow2;
   end
 
-  // stage 3, classify the vector differences
-  logic [3:0] class_left_x4, class_right_x4, class_centre_x4;
-  logic [3:0] class_up_y4, class_down_y4, class_centre_y4;
-  logic [3:0] class_held_x4, class_held_y4;
-  logic       moving4;
-  mv_t        centre4;
-  mv_t [3:0]  candidate4;
+  // MVD class of a - b as a one-hot mask, the same class as mvd_class gives
+  // Each class costs a gate on the lookup instead of a level of multiplexer.
+  function automatic logic [15:0] class_mask(input logic signed [15:0] a, input logic signed [15:0] b);
+    logic signed [16:0] forward;
+    logic signed [16:0] backward;
+    logic [16:0]        magnitude;
+    logic [15:0]        mask;
+    forward   = 17'(a) - 17'(b);
+    backward  = 17'(b) - 17'(a);
+    magnitude = forward[16] ? backward : forward;
+    mask[0]   = magnitude == '0;
+    for (int length = 1; length < 15; length++)
+      mask[length] = magnitude[length-1] && (magnitude >> length) == '0;
+    mask[15]  = magnitude[16:14] != '0;
+    return mask;
+  endfunction
 
-  always_ff @(posedge clk) begin
-    class_left_x4   <= mvd_class(candidate3[0].x, predictor_moving3.x);
-    class_right_x4  <= mvd_class(candidate3[1].x, predictor_moving3.x);
-    class_centre_x4 <= mvd_class(centre3.x, predictor_moving3.x);
-    class_up_y4     <= mvd_class(candidate3[2].y, predictor_moving3.y);
-    class_down_y4   <= mvd_class(candidate3[3].y, predictor_moving3.y);
-    class_centre_y4 <= mvd_class(centre3.y, predictor_moving3.y);
-    class_held_x4   <= mvd_class(held3.x, predictor_held3.x);
-    class_held_y4   <= mvd_class(held3.y, predictor_held3.y);
-    event4     <= event3;
-    context4   <= context3;
-    job4       <= job3;
-    moving4    <= moving3;
-    centre4    <= centre3;
-    candidate4 <= candidate3;
-  end
+  // stage 3, classify the vector differences and pick the job's set
+  logic [3:0][15:0] class4;
+  logic [15:0][7:0] mvd_bits4;
+  logic [7:0]       index_bits4;
+  logic [15:0]      lambda4;
+  logic             side4;
+  logic [3:0][15:0] operand4;
 
-  // stage 4, look up the bits in the job's set
-  logic [7:0]  left_x5, right_x5, centre_x5, up_y5, down_y5, centre_y5, held_x5, held_y5, index_bits5;
-  logic [15:0] lambda5;
-  logic        moving5;
-  mv_t         centre5;
-  mv_t [3:0]   candidate5;
-
+  // Each quarter of the bit table and the rest of the set have their own
+  // copy of the set number, which would otherwise fan out to every
+  // multiplexer of the four sets.
   always_ff @(posedge clk) begin
     param_set_t       table_set;
-    logic [15:0][7:0] mvd_bits;
+    logic [15:0][7:0] class_bits;
     logic [4:0][7:0]  idx_bits;
     // Copy the tables out, because Icarus takes no variable index after a member select.
-    table_set   = params[job4.param_set];
-    mvd_bits    = table_set.mvd_bits;
-    idx_bits    = table_set.idx_bits;
-    left_x5     <= mvd_bits[class_left_x4];
-    right_x5    <= mvd_bits[class_right_x4];
-    centre_x5   <= mvd_bits[class_centre_x4];
-    up_y5       <= mvd_bits[class_up_y4];
-    down_y5     <= mvd_bits[class_down_y4];
-    centre_y5   <= mvd_bits[class_centre_y4];
-    held_x5     <= mvd_bits[class_held_x4];
-    held_y5     <= mvd_bits[class_held_y4];
-    index_bits5 <= (32'(job4.log2_width) + 32'(job4.log2_height) >= 8) ? idx_bits[context4.index] : 8'd0;
-    lambda5     <= table_set.lambda;
-    event5      <= event4;
-    context5    <= context4;
-    job5        <= job4;
-    moving5     <= moving4;
-    centre5     <= centre4;
-    candidate5  <= candidate4;
+    for (int c = 0; c < 16; c++) begin
+      table_set     = params[param_set3[c / 4]];
+      class_bits    = table_set.mvd_bits;
+      mvd_bits4[c] <= class_bits[c];
+    end
+    table_set = params[param_set3[4]];
+    idx_bits  = table_set.idx_bits;
+    for (int k = 0; k < 4; k++) class4[k] <= class_mask(operand3[k], predictor3[k]);
+    index_bits4 <= index_coded3 ? idx_bits[flow3.index] : 8'd0;
+    lambda4     <= table_set.lambda;
+    side4       <= side3;
+    operand4    <= operand3;
+    flow4       <= flow3;
+  end
+
+  // stage 4, look up the bits
+  logic [3:0][7:0]  bits5;
+  logic [7:0]       index_bits5;
+  logic [15:0]      lambda5;
+  logic             side5;
+  logic [3:0][15:0] operand5;
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      logic [15:0] mask;
+      logic [7:0]  bits;
+      mask = class4[k];
+      bits = '0;
+      for (int c = 0; c < 16; c++) bits |= mask[c] ? mvd_bits4[c] : 8'd0;
+      bits5[k] <= bits;
+    end
+    index_bits5 <= index_bits4;
+    lambda5     <= lambda4;
+    side5       <= side4;
+    operand5    <= operand4;
+    flow5       <= flow4;
   end
 
   // stage 5, count the bits of each candidate
-  logic [4:0][10:0] bits6;
-  logic [15:0]      lambda6;
-  logic             moving6;
-  mv_t              centre6;
-  mv_t [3:0]        candidate6;
+  // A build or an exact evaluation puts the held vector and index in the
+  // first sum and the centre in the second, so the two rates add up to the
+  // centre's and the first sum is the held bits that the pass keeps.
+  logic [4:0][10:0] sum;
+  logic [10:0]      held_sum6;
+  logic [3:0][7:0]  bits6;
+  logic             side6;
+  logic [3:0][15:0] operand6;
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     logic [10:0] held_bits;
-    held_bits = 11'(held_x5) + 11'(held_y5) + 11'(index_bits5);
-    bits6[0]   <= held_bits + 11'(centre_x5) + 11'(centre_y5);
-    bits6[1]   <= held_bits + 11'(left_x5) + 11'(centre_y5);
-    bits6[2]   <= held_bits + 11'(right_x5) + 11'(centre_y5);
-    bits6[3]   <= held_bits + 11'(centre_x5) + 11'(up_y5);
-    bits6[4]   <= held_bits + 11'(centre_x5) + 11'(down_y5);
-    lambda6    <= lambda5;
-    event6     <= event5;
-    context6   <= context5;
-    job6       <= job5;
-    moving6    <= moving5;
-    centre6    <= centre5;
-    candidate6 <= candidate5;
+    logic [10:0] centre_x;
+    logic [10:0] centre_y;
+    held_bits = 11'(flow5.held_bits);
+    centre_x  = 11'(flow5.centre_x_bits);
+    centre_y  = 11'(flow5.centre_y_bits);
+    if (side5) begin
+      sum[0] = held_bits + centre_x + centre_y;
+      sum[1] = held_bits + 11'(bits5[0]) + centre_y;
+    end else begin
+      sum[0] = 11'(index_bits5) + 11'(bits5[1]) + 11'(bits5[3]);
+      sum[1] = 11'(bits5[0]) + 11'(bits5[2]);
+    end
+    sum[2] = held_bits + 11'(bits5[1]) + centre_y;
+    sum[3] = held_bits + centre_x + 11'(bits5[2]);
+    sum[4] = held_bits + centre_x + 11'(bits5[3]);
   end
 
-  // stage 6, scale the bits by lambda
+  always_ff @(posedge clk) begin
+    held_sum6 <= sum[0];
+    bits6     <= bits5;
+    side6     <= side5;
+    operand6  <= operand5;
+    flow6     <= flow5;
+  end
+
+  // stages 5 and 6, scale the bits by lambda
+  // The multipliers' input and output registers stand for the stage
+  // registers, so that no routing to or from the blocks shares a cycle
+  // with logic.
   logic [4:0][26:0] rate7;
-  logic             moving7;
-  mv_t              centre7;
-  mv_t [3:0]        candidate7;
+
+  for (genvar k = 0; k < 5; k++) begin : g_rates
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic signed [28:0] product;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    exact_multiply #(.A_BITS(17), .B_BITS(12)) multiplier (
+      .clk, .a(signed'({1'b0, lambda5})), .b(signed'({1'b0, sum[k]})), .product
+    );
+
+    assign rate7[k] = product[26:0];
+  end
+
+  // keep the costs by context
+  // The group answers both lists from one result register, so one table
+  // takes both result ports. Each quarter of it has its own copy of the
+  // read address, which would otherwise fan out to every cell of the table.
+  localparam int COST_SLICES = 4;
+  localparam int SLICE_BITS  = 160 / COST_SLICES;
+
+  logic [4:0]   cost_write_address;
+  logic [159:0] cost_write_value;
+  logic [159:0] step_costs;
+  logic [23:0]  exact_sads [CONTEXTS];
+
+  assign cost_write_address = result_valid[1] ? result[1].context_id : result[0].context_id;
+  assign cost_write_value   = result_valid[1] ? {result[1].centre_cost, result[1].cost}
+                                              : {result[0].centre_cost, result[0].cost};
+
+  for (genvar slice = 0; slice < COST_SLICES; slice++) begin : g_costs
+    logic [SLICE_BITS-1:0] costs [CONTEXTS];
+    (* keep *) logic [4:0] address;
+
+    always_ff @(posedge clk) begin
+      if (result_valid != '0) costs[cost_write_address] <= cost_write_value[slice*SLICE_BITS +: SLICE_BITS];
+      address <= flow5.context_id;
+    end
+
+    assign step_costs[slice*SLICE_BITS +: SLICE_BITS] = costs[address];
+  end
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 5; k++) rate7[k] <= 27'(lambda6) * 27'(bits6[k]);
-    event7     <= event6;
-    context7   <= context6;
-    job7       <= job6;
-    moving7    <= moving6;
-    centre7    <= centre6;
-    candidate7 <= candidate6;
+    if (exact_result_valid) exact_sads[exact_result.context_id] <= exact_result.sad;
+  end
+
+  // stage 6, read the costs
+  logic [4:0][31:0] cost7;
+  logic [23:0]      sad7;
+  logic [33:0]      best_cost7;
+  logic [3:0][7:0]  bits7;
+  logic             side7;
+  logic [3:0][15:0] operand7;
+
+  always_ff @(posedge clk) begin
+    flow_t next;
+    cost7      <= step_costs;
+    sad7       <= exact_sads[flow6.context_id];
+    best_cost7 <= best_costs[flow6.context_id];
+    next = flow6;
+    if (!side6) next.held_bits = held_sum6;
+    bits7    <= bits6;
+    side7    <= side6;
+    operand7 <= operand6;
+    flow7    <= next;
   end
 
   // stage 7, add the search and exact costs
   logic [4:0][33:0] cost8;
   logic [31:0]      exact_cost8;
-  logic             moving8;
-  mv_t              centre8;
-  mv_t [3:0]        candidate8;
+  logic [3:0][7:0]  bits8;
+  logic             side8;
+  logic [3:0][15:0] operand8;
+  context_late_t    late8;
 
   always_ff @(posedge clk) begin
-    logic             first_step;
-    logic [3:0][31:0] step_cost;
-    first_step = context7.pass == 3'd1 && context7.step == 2'd0;
-    step_cost  = event7.cost;
-    cost8[0] <= first_step ? 34'(event7.centre_cost) + 34'({rate7[0], 1'b0}) : context7.best_cost;
-    for (int k = 1; k < 5; k++) cost8[k] <= 34'(step_cost[k-1]) + 34'({rate7[k], 1'b0});
-    exact_cost8 <= 32'({event7.cost[0][27:0], 4'd0}) + 32'(rate7[0]);
-    event8     <= event7;
-    context8   <= context7;
-    job8       <= job7;
-    moving8    <= moving7;
-    centre8    <= centre7;
-    candidate8 <= candidate7;
+    logic first_step;
+    first_step = flow7.pass == 3'd1 && flow7.step == 2'd0;
+    cost8[0] <= first_step ? 34'(cost7[4]) + 34'({rate7[0], 1'b0}) : best_cost7;
+    for (int k = 1; k < 5; k++) cost8[k] <= 34'(cost7[k-1]) + 34'({rate7[k], 1'b0});
+    exact_cost8 <= {4'd0, sad7, 4'd0} + 32'(rate7[0]) + 32'(rate7[1]);
+    late8    <= contexts_late[flow7.context_id];
+    bits8    <= bits7;
+    side8    <= side7;
+    operand8 <= operand7;
+    flow8    <= flow7;
   end
 
-  // stage 8, choose strictly less in the order centre, left, right, up, down
-  mv_t         best9;
-  logic [33:0] best_cost9;
-  logic [31:0] exact_cost9;
-  logic        moving9;
+  // stage 8, compare the costs, and each candidate with the pass's start
+  logic [4:1]       wins9;
+  logic             same9;
+  logic [3:0]       same_side9;
+  logic [4:0][33:0] cost9;
+  logic [31:0]      exact_cost9;
+  logic [3:0][7:0]  bits9;
+  logic             side9;
+  logic [3:0][15:0] operand9;
+  context_late_t    late9;
 
   always_ff @(posedge clk) begin
-    logic [4:0] wins;
-    mv_t        choice;
-    logic [33:0] choice_cost;
-    for (int i = 0; i < 5; i++) begin
-      wins[i] = 1'b1;
+    logic [4:1] wins;
+    logic       same_x;
+    logic       same_y;
+    for (int i = 1; i < 5; i++) begin
+      wins[i] = side8;
       for (int j = 0; j < 5; j++) begin
         if (j < i && !(cost8[i] < cost8[j])) wins[i] = 1'b0;
         if (j > i && cost8[j] < cost8[i]) wins[i] = 1'b0;
       end
     end
-    choice      = centre8;
-    choice_cost = cost8[0];
-    for (int k = 1; k < 5; k++) begin
-      if (wins[k]) begin
-        choice      = candidate8[k-1];
-        choice_cost = cost8[k];
-      end
+    wins9  <= wins;
+    same_x = flow8.centre.x == late8.pass_start.x;
+    same_y = flow8.centre.y == late8.pass_start.y;
+    same9  <= same_x && same_y;
+    for (int k = 0; k < 2; k++) begin
+      same_side9[k]     <= operand8[k] == late8.pass_start.x && same_y;
+      same_side9[k + 2] <= operand8[k + 2] == late8.pass_start.y && same_x;
     end
-    best9       <= choice;
-    best_cost9  <= choice_cost;
+    cost9       <= cost8;
     exact_cost9 <= exact_cost8;
-    moving9     <= moving8;
-    event9      <= event8;
-    context9    <= context8;
-    job9        <= job8;
+    bits9       <= bits8;
+    side9       <= side8;
+    operand9    <= operand8;
+    late9       <= late8;
+    flow9       <= flow8;
   end
 
-  // stage 9, act on the event
-  step_cmd_t template;
-
-  always_comb begin
-    template             = '0;
-    template.context_id  = event9.context_id;
-    template.cu_x        = job9.cu_x;
-    template.cu_y        = job9.cu_y;
-    template.log2_width  = job9.log2_width;
-    template.log2_height = job9.log2_height;
-    template.window_top  = job9.window_top;
-    template.page        = context9.page;
-    template.build_page  = context9.page;
-    template.ctu_buffer  = job9.ctu_buffer;
-  end
-
-  function automatic step_cmd_t command(input step_cmd_t base, input logic [1:0] kind, input logic group,
-                                        input logic [8:0] ring_offset, input logic [2:0] index,
+  // stage 9, choose strictly less in the order centre, left, right, up, down,
+  // and form the commands
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic step_cmd_t command(input logic [4:0] context_id, input job_place_t job,
+                                        input logic [1:0] kind, input logic group, input logic [2:0] index,
                                         input mv_t centre, input logic [2:0] step_size,
                                         input logic with_centre, input logic [3:0] page);
-    step_cmd_t value;
-    value             = base;
+    step_cmd_t       value;
+    logic [1:0][8:0] ring_offset;
+    // Copy the offsets out, because Icarus takes no variable index after a member select.
+    ring_offset       = job.ring_offset;
+    value.context_id  = context_id;
     value.kind        = kind;
-    value.ring_offset = ring_offset;
+    value.cu_x        = job.cu_x;
+    value.cu_y        = job.cu_y;
+    value.log2_width  = job.log2_width;
+    value.log2_height = job.log2_height;
+    value.window_top  = job.window_top;
+    value.ring_offset = ring_offset[group];
     value.centre      = centre;
     value.step_size   = step_size;
     value.weight      = list_weight(group, index);
     value.with_centre = with_centre;
     value.page        = page;
     value.build_page  = page;
+    value.ctu_buffer  = job.ctu_buffer;
     return value;
   endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  // act now on the context, and register what leaves the engine
-  logic [1:0]       cmd_push_now;
-  step_cmd_t        cmd_next_now;
-  logic             exact_push_now;
-  exact_cmd_t       exact_next_now;
+  mv_t           best10;
+  logic [33:0]   best_cost10;
+  logic [31:0]   exact_cost10;
+  logic [7:0]    centre_x_bits10;
+  logic [7:0]    centre_y_bits10;
+  logic          moved10;
+  logic          stop10;
+  context_late_t late10;
+  step_cmd_t     command10;
+  /* verilator lint_off UNDRIVEN */
+  exact_cmd_t    exact_command10;
+  /* verilator lint_on UNDRIVEN */
+  logic          target10;
+  logic [2:0]    size_log2_10;
+  logic          new10;
+  logic          grant10;
+  logic          build10;
+  logic          step10;
+  logic          exact10;
+  logic          last_step10;
+
+  always_ff @(posedge clk) begin
+    job_place_t  job;
+    mv_t [1:0]   start;
+    flow_t       next;
+    mv_t         choice;
+    logic [33:0] choice_cost;
+    logic [7:0]  choice_x_bits;
+    logic [7:0]  choice_y_bits;
+    logic        same;
+    mv_t         mv0;
+    mv_t         mv1;
+    logic        target;
+    job           = jobs_place[place_address];
+    start         = jobs_start[start_address];
+    next          = flow9;
+    choice        = flow9.centre;
+    choice_cost   = cost9[0];
+    choice_x_bits = side9 ? flow9.centre_x_bits : bits9[0];
+    choice_y_bits = side9 ? flow9.centre_y_bits : bits9[2];
+    same          = same9;
+    for (int k = 1; k < 5; k++) begin
+      if (wins9[k]) begin
+        choice_cost = cost9[k];
+        same        = same_side9[k-1];
+      end
+    end
+    if (wins9[1]) begin
+      choice.x      = operand9[0];
+      choice_x_bits = bits9[0];
+    end
+    if (wins9[2]) begin
+      choice.x      = operand9[1];
+      choice_x_bits = bits9[1];
+    end
+    if (wins9[3]) begin
+      choice.y      = operand9[2];
+      choice_y_bits = bits9[2];
+    end
+    if (wins9[4]) begin
+      choice.y      = operand9[3];
+      choice_y_bits = bits9[3];
+    end
+    if (flow9.kind == EVENT_NEW) begin
+      choice    = start[1];
+      next.held = start[0];
+    end
+
+    // Form the commands without the step's choice, which stage 10 puts in.
+    // Outside a step the context's vectors do not change.
+    mv0 = flow9.moving ? next.held : (flow9.kind == EVENT_NEW ? start[1] : flow9.centre);
+    mv1 = flow9.moving ? (flow9.kind == EVENT_NEW ? start[1] : flow9.centre) : next.held;
+
+    // a build or search on the other group, or the step's next search on its own
+    target = flow9.kind == EVENT_STEP ? flow9.group : !flow9.group;
+    if (flow9.kind == EVENT_GRANT)
+      command10 <= command(flow9.context_id, job, STEP_BUILD, target, flow9.index,
+                           flow9.group ? mv0 : mv1, 3'd0, 1'b0, flow9.page);
+    else if (flow9.kind == EVENT_BUILD)
+      command10 <= command(flow9.context_id, job, STEP_SEARCH, target, flow9.index,
+                           flow9.group ? mv0 : mv1, 3'd4, flow9.pass == 3'd1, late9.page);
+    else
+      command10 <= command(flow9.context_id, job, STEP_SEARCH, target, flow9.index,
+                           flow9.centre, flow9.step == 2'd0 ? 3'd2 : 3'd1, 1'b0, late9.page);
+
+    exact_command10.context_id  <= flow9.context_id;
+    exact_command10.cu_x        <= job.cu_x;
+    exact_command10.cu_y        <= job.cu_y;
+    exact_command10.log2_width  <= job.log2_width;
+    exact_command10.log2_height <= job.log2_height;
+    exact_command10.window_top  <= job.window_top;
+    exact_command10.ring_offset <= job.ring_offset;
+    exact_command10.weight      <= bcw_weight(flow9.index);
+    exact_command10.ctu_buffer  <= job.ctu_buffer;
+
+    size_log2_10    <= job.size_log2;
+    best10          <= choice;
+    best_cost10     <= choice_cost;
+    centre_x_bits10 <= choice_x_bits;
+    centre_y_bits10 <= choice_y_bits;
+    moved10         <= !same;
+    stop10          <= flow9.pass == 3'd4 || (flow9.pass != 3'd1 && same && !late9.moved_before);
+    exact_cost10    <= exact_cost9;
+    late10          <= late9;
+    target10        <= target;
+    flow10          <= next;
+    last_step10     <= flow9.step == 2'd2;
+  end
+
+  // decode the event
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      new10   <= 1'b0;
+      grant10 <= 1'b0;
+      build10 <= 1'b0;
+      step10  <= 1'b0;
+      exact10 <= 1'b0;
+    end else begin
+      new10   <= valid[STAGES-1] && flow9.kind == EVENT_NEW;
+      grant10 <= valid[STAGES-1] && flow9.kind == EVENT_GRANT;
+      build10 <= valid[STAGES-1] && flow9.kind == EVENT_BUILD;
+      step10  <= valid[STAGES-1] && flow9.kind == EVENT_STEP;
+      exact10 <= valid[STAGES-1] && flow9.kind == EVENT_EXACT;
+    end
+  end
+
+  // stage 10, act on the event
+  // The commands go straight into their queues, and the rest of what leaves
+  // the engine is registered.
   logic [1:0]       page_request_valid_now;
   page_request_t    page_request_now;
   logic [1:0]       page_release_valid_now;
-  logic [3:0]       page_release_now;
-  logic [2:0]       page_release_size_log2_now;
   logic             outcome_valid_now;
   context_outcome_t outcome_now;
-  logic             context_free_valid_now;
-  logic [4:0]       context_free_now;
+  mv_t              mv0_now;
+  mv_t              mv1_now;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      cmd_push           <= '0;
-      exact_push         <= 1'b0;
       page_release_valid <= '0;
       outcome_valid      <= 1'b0;
       context_free_valid <= 1'b0;
     end else begin
-      cmd_push           <= cmd_push_now;
-      exact_push         <= exact_push_now;
       page_release_valid <= page_release_valid_now;
       outcome_valid      <= outcome_valid_now;
-      context_free_valid <= context_free_valid_now;
+      context_free_valid <= exact10;
     end
-    cmd_next               <= cmd_next_now;
-    exact_next             <= exact_next_now;
-    page_release           <= page_release_now;
-    page_release_size_log2 <= page_release_size_log2_now;
+    page_release           <= late10.page;
+    page_release_size_log2 <= size_log2_10;
     outcome                <= outcome_now;
-    context_free           <= context_free_now;
+    context_free           <= flow10.context_id;
   end
 
   // Grant pages in job order. Context numbers run round a ring in creation
@@ -567,12 +918,15 @@ module core_engine
   // after the next number to be handed out. One request per group is with
   // the allocator at a time, and a request waits here until then.
   logic [1:0][CONTEXTS-1:0] page_waiting;
-  logic [CONTEXTS-1:0][2:0] page_size;
+  logic [2:0]               page_size [CONTEXTS];
   logic [CONTEXTS-1:0]      ring_mask;
   logic [1:0]               page_outstanding;
   logic [1:0]               oldest_valid;
   logic [1:0][4:0]          oldest;
   logic [1:0]               page_issue;
+  logic [4:0]               issue_context;
+
+  assign issue_context = page_issue[0] ? oldest[0] : oldest[1];
 
   // number of the lowest set bit, from its one-hot mask
   function automatic logic [4:0] lowest_set(input logic [CONTEXTS-1:0] bits);
@@ -586,13 +940,33 @@ module core_engine
     return lowest_set;
   endfunction
 
-  always_comb begin
-    for (int group = 0; group < 2; group++) begin
-      logic [CONTEXTS-1:0] waiting;
-      waiting = page_waiting[group];
-      page_issue[group] = oldest_valid[group] && !page_outstanding[group] && waiting[oldest[group]];
+  // The oldest number lags the waiting bits by a cycle, and the only bit
+  // that can clear meanwhile is one just issued, which leaves its group
+  // outstanding. The issue therefore need not look up the waiting bit.
+  assign page_issue[0] = oldest_valid[0] && !page_outstanding[0];
+  assign page_issue[1] = oldest_valid[1] && !page_outstanding[1] && !page_issue[0];
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      logic [CONTEXTS-1:0] waiting0;
+      logic [CONTEXTS-1:0] waiting1;
+      waiting0 = page_waiting[0];
+      waiting1 = page_waiting[1];
+      assert (!(page_issue[0] && !waiting0[oldest[0]])) else $error("core_engine: group 0 page issued twice");
+      assert (!(page_issue[1] && !waiting1[oldest[1]])) else $error("core_engine: group 1 page issued twice");
     end
-    if (page_issue[0]) page_issue[1] = 1'b0;
+  end
+`endif
+
+  // take the engine's requests
+  logic [1:0]    request_valid;
+  page_request_t request;
+
+  always_ff @(posedge clk) begin
+    if (rst) request_valid <= '0;
+    else request_valid <= page_request_valid_now;
+    request <= page_request_now;
   end
 
   always_ff @(posedge clk) begin
@@ -626,138 +1000,118 @@ module core_engine
           page_outstanding[group] <= 1'b1;
         end
         if (grant_valid[group] && grant_ready[group]) page_outstanding[group] <= 1'b0;
-        if (page_request_valid_now[group]) begin
-          if (group == 0) page_waiting[0][page_request_now.context_id] <= 1'b1;
-          else            page_waiting[1][page_request_now.context_id] <= 1'b1;
+        if (request_valid[group]) begin
+          if (group == 0) page_waiting[0][request.context_id] <= 1'b1;
+          else            page_waiting[1][request.context_id] <= 1'b1;
         end
       end
     end
-    if (page_request_valid_now != '0) page_size[page_request_now.context_id] <= page_request_now.size_log2;
-    page_request.context_id <= page_issue[0] ? oldest[0] : oldest[1];
-    page_request.size_log2  <= page_size[page_issue[0] ? oldest[0] : oldest[1]];
+    if (request_valid != '0) page_size[request.context_id] <= request.size_log2;
+    page_request.context_id <= issue_context;
+    page_request.size_log2  <= page_size[issue_context];
   end
 
-  logic [2:0] size_log2;
-  mv_t        moved_vector;
-
+  // The choice is the centre except in a step, so these are the context's
+  // vectors after the event.
   always_comb begin
-    logic [3:0] samples_log2;
-    samples_log2 = job9.log2_width + job9.log2_height;
-    size_log2    = samples_log2 > 4'd10 ? 3'(samples_log2 - 4'd10) : 3'd0;
-    moved_vector = best9;
+    mv0_now = flow10.moving ? flow10.held : best10;
+    mv1_now = flow10.moving ? best10 : flow10.held;
+  end
+
+  // put in the step's choice
+  always_comb begin
+    cmd_next       = command10;
+    exact_next     = exact_command10;
+    exact_next.mv0 = mv0_now;
+    exact_next.mv1 = mv1_now;
+    if (step10) cmd_next.centre = best10;
   end
 
   always_comb begin
-    context_t        next;
+    context_search_t next;
+    context_late_t   next_late;
     logic            group;
-    logic            moved;
-    logic            stop;
-    logic [1:0][8:0] ring_offset;
 
-    next                   = context9;
-    group                  = event9.group;
-    ring_offset            = job9.ring_offset;
-    context_write          = 1'b0;
-    context_write_id       = event9.context_id;
-    cmd_push_now               = '0;
-    cmd_next_now               = '0;
-    exact_push_now             = 1'b0;
-    page_request_valid_now     = '0;
-    page_request_now           = {event9.context_id, size_log2};
-    page_release_valid_now     = '0;
-    page_release_now           = context9.page;
-    page_release_size_log2_now = size_log2;
-    outcome_valid_now          = 1'b0;
-    outcome_now                = '0;
-    context_free_valid_now     = 1'b0;
-    context_free_now           = event9.context_id;
-    moved                  = 1'b0;
-    stop                   = 1'b0;
+    next.job_id        = flow10.job_id;
+    next.index         = flow10.index;
+    next.mv0           = mv0_now;
+    next.mv1           = mv1_now;
+    next.pass          = flow10.pass;
+    next.step          = flow10.step;
+    next.held_bits     = flow10.held_bits;
+    next.centre_x_bits = centre_x_bits10;
+    next.centre_y_bits = centre_y_bits10;
+    next_late          = late10;
+    group              = flow10.group;
+    context_write      = 1'b0;
+    late_write         = 1'b0;
+    best_write         = 1'b0;
+    context_write_id   = flow10.context_id;
+    best_write_value   = best_cost10;
+    cmd_push           = '0;
+    exact_push         = 1'b0;
+    page_request_valid_now = '0;
+    page_request_now       = {flow10.context_id, size_log2_10};
+    page_release_valid_now = '0;
+    outcome_valid_now      = 1'b0;
+    outcome_now            = '0;
 
-    if (valid[STAGES]) begin
-      case (event9.kind)
+    // start the context and ask for a target in group 1
+    if (new10) begin
+      next_late.pass_start      = mv1_now;
+      next_late.moved_before    = 1'b0;
+      next_late.page            = 4'd0;
+      context_write             = 1'b1;
+      late_write                = 1'b1;
+      page_request_valid_now[1] = 1'b1;
+    end
 
-        // ask for a target in group 1
-        EVENT_NEW: begin
-          context_write         = 1'b1;
-          page_request_valid_now[1] = 1'b1;
+    // build the target with the other group
+    if (grant10) begin
+      next_late.page     = flow10.page;
+      late_write         = 1'b1;
+      cmd_push[target10] = 1'b1;
+    end
+
+    // start the pass on the target's group, and keep the held bits
+    if (build10) begin
+      next.step          = 2'd0;
+      context_write      = 1'b1;
+      cmd_push[target10] = 1'b1;
+    end
+
+    // take the step's decision
+    if (step10) begin
+      best_write    = 1'b1;
+      context_write = 1'b1;
+      if (!last_step10) begin
+        next.step          = flow10.step + 2'd1;
+        cmd_push[target10] = 1'b1;
+      end else begin
+        page_release_valid_now[group] = 1'b1;
+        if (stop10) begin
+          exact_push = 1'b1;
+        end else begin
+          next.pass                      = flow10.pass + 3'd1;
+          next_late.moved_before         = moved10;
+          next_late.pass_start           = flow10.held;
+          late_write                     = 1'b1;
+          page_request_valid_now[!group] = 1'b1;
         end
+      end
+    end
 
-        // build the target with the other group
-        EVENT_GRANT: begin
-          next.page          = event9.page;
-          next.state         = CONTEXT_BUILD;
-          context_write      = 1'b1;
-          cmd_push_now[!group]   = 1'b1;
-          cmd_next_now           = command(template, STEP_BUILD, !group, ring_offset[!group], context9.index,
-                                       group ? context9.mv0 : context9.mv1, 3'd0, 1'b0, event9.page);
-        end
-
-        // start the pass on the target's group
-        EVENT_BUILD: begin
-          next.step          = 2'd0;
-          next.state         = CONTEXT_SEARCH;
-          context_write      = 1'b1;
-          cmd_push_now[!group]   = 1'b1;
-          cmd_next_now           = command(template, STEP_SEARCH, !group, ring_offset[!group], context9.index,
-                                       group ? context9.mv0 : context9.mv1, 3'd4, context9.pass == 3'd1,
-                                       context9.page);
-        end
-
-        // take the step's decision
-        EVENT_STEP: begin
-          next.best_cost = best_cost9;
-          if (moving9) next.mv1 = moved_vector;
-          else next.mv0 = moved_vector;
-          context_write = 1'b1;
-          if (context9.step != 2'd2) begin
-            next.step        = context9.step + 2'd1;
-            cmd_push_now[group]  = 1'b1;
-            cmd_next_now         = command(template, STEP_SEARCH, group, ring_offset[group], context9.index,
-                                       moved_vector, context9.step == 2'd0 ? 3'd2 : 3'd1, 1'b0, context9.page);
-          end else begin
-            moved = moved_vector != context9.pass_start;
-            stop  = context9.pass == 3'd4 || (context9.pass != 3'd1 && !moved && !context9.moved_before);
-            page_release_valid_now[group] = 1'b1;
-            if (stop) begin
-              next.state = CONTEXT_EXACT;
-              exact_push_now = 1'b1;
-            end else begin
-              next.state        = CONTEXT_WAIT_PAGES;
-              next.pass         = context9.pass + 3'd1;
-              next.moved_before = moved;
-              next.pass_start   = moving9 ? next.mv0 : next.mv1;
-              page_request_valid_now[!group] = 1'b1;
-            end
-          end
-        end
-
-        // hand the exact cost to the index decision
-        default: begin
-          outcome_valid_now      = 1'b1;
-          outcome_now.job_id     = context9.job_id;
-          outcome_now.index      = context9.index;
-          outcome_now.cost       = exact_cost9;
-          outcome_now.mv0        = context9.mv0;
-          outcome_now.mv1        = context9.mv1;
-          context_free_valid_now = 1'b1;
-        end
-      endcase
+    // hand the exact cost to the index decision
+    if (exact10) begin
+      outcome_valid_now  = 1'b1;
+      outcome_now.job_id = flow10.job_id;
+      outcome_now.index  = flow10.index;
+      outcome_now.cost   = exact_cost10;
+      outcome_now.mv0    = mv0_now;
+      outcome_now.mv1    = mv1_now;
     end
     context_write_value = next;
-
-    // the exact command does not depend on the stop decision
-    exact_next_now.context_id  = event9.context_id;
-    exact_next_now.cu_x        = job9.cu_x;
-    exact_next_now.cu_y        = job9.cu_y;
-    exact_next_now.log2_width  = job9.log2_width;
-    exact_next_now.log2_height = job9.log2_height;
-    exact_next_now.window_top  = job9.window_top;
-    exact_next_now.ring_offset = job9.ring_offset;
-    exact_next_now.mv0         = moving9 ? context9.mv0 : moved_vector;
-    exact_next_now.mv1         = moving9 ? moved_vector : context9.mv1;
-    exact_next_now.weight      = bcw_weight(context9.index);
-    exact_next_now.ctu_buffer  = job9.ctu_buffer;
+    late_write_value    = next_late;
   end
 
 endmodule
