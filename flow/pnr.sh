@@ -9,15 +9,16 @@ out=${OUT:-build/pnr/seed$seed}
 mkdir -p "$out"
 [[ -f $netlist ]] || { echo "pnr: missing netlist $netlist" >&2; exit 1; }
 
-# place and route with every clock constrained by the LPF
+# Place and route with every clock constrained by the LPF. The floorplan
+# gives the block RAMs and multipliers their sites before placement.
 echo "pnr: seed $seed, log in $out/nextpnr.log"
 start=$(date +%s)
 export ROUTE_DUMP=$out/route.json
 export PLACE_DUMP=$out/placement.json
 nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
   --json "$netlist" --lpf constraints/bcw_top.lpf \
-  --placer "${PLACER:-static}" --router "${ROUTER:-router2}" --seed "$seed" \
-  --threads "${THREADS:-4}" \
+  --placer "${PLACER:-heap}" --placer-heap-beta 0.75 --pre-place flow/floorplan.py \
+  --router "${ROUTER:-router2}" --seed "$seed" --threads "${THREADS:-4}" \
   --report "$out/report.json" --placed-svg "$out/placed.svg" \
   --textcfg "$out/$top.config" --pre-route flow/pre_route.py --post-route flow/post_route.py \
   ${PNR_OPTIONS:-} > "$out/nextpnr.log" 2>&1

@@ -1,0 +1,98 @@
+# Block RAM and multiplier floorplan
+
+import re
+
+# The placer scatters the block RAMs of one memory over several block RAM
+# rows, so each memory's address and data nets cross the die. Every memory
+# is therefore given consecutive sites, the window store takes the middle
+# rows, next to the exact evaluator and the bilinear stage, and the target
+# buffers and CTU buffers the top row, next to the cost sections. The
+# receive queue takes the left end of the row beside the receive pins.
+RECEIVE_ROWS = [70]
+WINDOW_ROWS = [46, 70, 82]
+OTHER_ROWS = [22, 82]
+
+# The exact evaluator's multipliers take the multiplier row between the
+# window store's rows, and the cost sections the two rows above it.
+EXACT_DSP_ROWS = [58, 34]
+SECTION_DSP_ROWS = [34, 10]
+
+
+def natural_key(name):
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
+
+
+def site_position(bel):
+    match = re.match(r"X(\d+)/Y(\d+)/", bel)
+    return int(match.group(1)), int(match.group(2))
+
+
+# list the block RAM and multiplier sites by row, left to right
+sites = {"DP16KD": {}, "MULT18X18D": {}}
+for bel in ctx.getBels():
+    kind = ctx.getBelType(bel)
+    if kind in sites:
+        x, y = site_position(str(bel))
+        sites[kind].setdefault(y, []).append((x, str(bel)))
+for rows in sites.values():
+    for row in rows.values():
+        row.sort()
+if sorted(sites["DP16KD"]) != sorted(set(WINDOW_ROWS + OTHER_ROWS)):
+    raise SystemExit(f"floorplan: block RAM rows {sorted(sites['DP16KD'])} differ from the plan")
+if sorted(sites["MULT18X18D"]) != sorted(set(EXACT_DSP_ROWS + SECTION_DSP_ROWS)):
+    raise SystemExit(f"floorplan: multiplier rows {sorted(sites['MULT18X18D'])} differ from the plan")
+
+# group the block RAM cells by memory and list the multipliers
+memories = {}
+multipliers = []
+for item in ctx.cells:
+    cell = item.second
+    if cell.type in sites and "BEL" in cell.attrs:
+        raise SystemExit(f"floorplan: {cell.name} is already placed")
+    if cell.type == "DP16KD":
+        memories.setdefault(cell.name.rsplit(".", 2)[0], []).append(cell)
+    elif cell.type == "MULT18X18D":
+        multipliers.append(cell)
+
+window = sorted((name for name in memories if name.startswith("core.refine.window.")), key=natural_key)
+targets = sorted((name for name in memories if name.startswith("core.refine.targets.")), key=natural_key)
+receive = sorted((name for name in memories if name.startswith("receiver.")), key=natural_key)
+rest = sorted((name for name in memories if name not in window + targets + receive), key=natural_key)
+
+# hand out the sites, the cells of each group next to each other
+free = {kind: {row: list(sites[kind][row]) for row in sites[kind]} for kind in sites}
+
+
+def assign(kind, groups, rows):
+    count = 0
+    for name, cells in groups:
+        row = next((row for row in rows if len(free[kind][row]) >= len(cells)), None)
+        if row is None:
+            row = next((row for row in free[kind] if len(free[kind][row]) >= len(cells)), None)
+        if row is None:
+            raise SystemExit(f"floorplan: no room for {name}")
+        for cell in sorted(cells, key=lambda cell: natural_key(cell.name)):
+            _, bel = free[kind][row].pop(0)
+            cell.setAttr("BEL", bel)
+            count += 1
+    return count
+
+
+placed = assign("DP16KD", [(name, memories[name]) for name in receive], RECEIVE_ROWS)
+placed += assign("DP16KD", [(name, memories[name]) for name in window], WINDOW_ROWS)
+placed += assign("DP16KD", [(name, memories[name]) for name in targets], OTHER_ROWS)
+placed += assign("DP16KD", [(name, memories[name]) for name in rest], OTHER_ROWS)
+print(f"floorplan: {placed} block RAMs of {len(memories)} memories given sites, "
+      f"{len(window)} window banks in rows {WINDOW_ROWS}")
+
+# place the multipliers one by one in name order
+multipliers.sort(key=lambda cell: natural_key(cell.name))
+exact = [(cell.name, [cell]) for cell in multipliers if cell.name.startswith("core.exact.")]
+sections = [(cell.name, [cell]) for cell in multipliers if cell.name.startswith("core.refine.g_section")]
+others = [(cell.name, [cell]) for cell in multipliers
+          if not cell.name.startswith("core.exact.") and not cell.name.startswith("core.refine.g_section")]
+placed = assign("MULT18X18D", exact, EXACT_DSP_ROWS)
+placed += assign("MULT18X18D", sections, SECTION_DSP_ROWS)
+placed += assign("MULT18X18D", others, SECTION_DSP_ROWS[::-1])
+print(f"floorplan: {placed} multipliers given sites, {len(exact)} of the exact evaluator in rows "
+      f"{EXACT_DSP_ROWS}, {len(sections)} of the cost sections in rows {SECTION_DSP_ROWS}")
