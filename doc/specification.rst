@@ -305,7 +305,13 @@ network, and the list read is the top bit of every bank address. Eleven consecut
 ring words are a multiple of 8, so a read touches 4 row banks by at most 5
 word banks and no bank twice. One read port per bank is therefore enough.
 The block arrives 17 cycles after the request. An 8-row block for the exact
-evaluator is read as two such reads in consecutive cycles.
+evaluator is read as two such reads in consecutive cycles, and each 4-row
+half is passed on as it arrives. The evaluator lands each half in its own
+entry of a per-list landing queue of 8 blocks, 16 entries of 4 rows by 15
+samples (the 11 read and 4 kept from two blocks back) in distributed RAM.
+Until the halves were passed on separately, the group joined them into one
+880-bit block and each landing queue held 16 blocks of 8 rows, twice the
+distributed RAM.
 
 The window store was first built as one store per list, each with 8 row
 banks, an 8-row read and its own alignment network of about 12,900 LUTs,
@@ -729,14 +735,38 @@ on a board has not been run.
 Floorplan
 ---------
 
-The window store's 128 block RAMs fill most of the device's block RAM rows,
-so the refinement group and its alignment network sit in the middle of the
-die, with the exact evaluator, the CTU buffers and core control around
-them. The receive logic is placed near the left bank and the transmit logic
-near the right bank. The intent is not enforced by constraints. The
-whole design fills 85% of the logic cells, so its placement spreads every
-unit over most of the die, and the design has not routed
-(``runs/pnr-full-2.md``).
+The device has four block RAM rows (Y 22, 46, 70 and 82) and three
+multiplier rows (Y 10, 34 and 58), and the design uses 92% of the block
+RAMs and 91% of the multipliers, so these sites decide where most units
+sit. Left to itself, the placer scattered the block RAMs of one memory
+over several rows. ``flow/floorplan.py`` therefore gives every block RAM
+and multiplier its site before placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Contents
+   * - Multipliers, Y 10
+     - Cost sections 3 and 4, core control's multipliers
+   * - Block RAM, Y 22
+     - Target buffer, six CTU buffer memories
+   * - Multipliers, Y 34
+     - Cost sections 0 to 2, four of the exact evaluator's weighting multipliers
+   * - Block RAM, Y 46
+     - Window banks of row banks 0 and 1
+   * - Multipliers, Y 58
+     - Exact evaluator's filters and weighting
+   * - Block RAM, Y 70
+     - Receive queue at the left end, window banks
+   * - Block RAM, Y 82
+     - Remaining window banks, two CTU buffer memories, job store
+
+Each memory's block RAMs take consecutive sites in name order, and the
+rest of the logic is placed around them. The bilinear stage lies between
+the window store and the cost sections, and the exact evaluator between
+the window store's rows. The receive logic is placed near the left bank
+and the transmit logic near the right bank by the placer alone.
 
 Sizes and margins
 -----------------

@@ -247,7 +247,7 @@ module bcw_core
   logic [1:0][7:0]             ex_req_row;
   logic [1:0][8:0]             ex_req_ring_offset;
   logic [1:0]                  ex_resp_valid;
-  logic [1:0][7:0][10:0][9:0]  ex_resp_block;
+  logic [1:0][3:0][10:0][9:0]  ex_resp_block;
   logic                        port_busy;
 
   refine_group refine (

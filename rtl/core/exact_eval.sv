@@ -24,7 +24,7 @@ module exact_eval
   output logic [1:0][7:0]            win_req_row,
   output logic [1:0][8:0]            win_req_ring_offset,
   input  logic [1:0]                 win_resp_valid,
-  input  logic [1:0][7:0][10:0][9:0] win_resp_block,
+  input  logic [1:0][3:0][10:0][9:0] win_resp_block,
 
   // CTU buffer reads
   output logic                       o_req_valid,
@@ -39,7 +39,7 @@ module exact_eval
   output logic                       busy
 );
 
-  localparam int LANDING_DEPTH  = 16;
+  localparam int LANDING_DEPTH  = 8;
   localparam int COLUMN_DEPTH   = 8;
   localparam int ORIGINAL_TILES = 16;
 
@@ -351,8 +351,8 @@ module exact_eval
 
   logic [4:0]        rows_left;
   logic [3:0]        row;
-  logic [3:0]        column_slot;
-  logic [3:0]        step_slot;
+  logic [2:0]        column_slot;
+  logic [2:0]        step_slot;
   logic              step_first;
   logic              step_last;
   logic              step_band_last;
@@ -377,7 +377,7 @@ module exact_eval
 
   always_comb begin
     for (int list = 0; list < 2; list++)
-      waiting_next[list] = waiting_count[list] + 5'(win_resp_valid[list]) - (column_start ? 5'd2 : 5'd0);
+      waiting_next[list] = waiting_count[list] + 5'(win_resp_valid[list]) - (column_start ? 5'd4 : 5'd0);
   end
 
   always_ff @(posedge clk) begin
@@ -387,12 +387,12 @@ module exact_eval
         column_waiting[list] <= 1'b0;
       end else begin
         waiting_count[list]  <= waiting_next[list];
-        column_waiting[list] <= waiting_next[list] >= 5'd2;
+        column_waiting[list] <= waiting_next[list] >= 5'd4;
       end
     end
   end
 
-  // start a column when both of its reads have landed in both lists
+  // start a column when the four halves of its two reads have landed in both lists
   always_comb begin
     column_tiles = (next_column.tall && !next_column.narrow) ? 2'd2 : 2'd1;
     column_start = &column_waiting && step_ending
@@ -410,7 +410,7 @@ module exact_eval
       if (column_start) begin
         rows_left   <= next_column.prime ? 5'd0 : (next_column.tall ? 5'd16 : 5'd12);
         row         <= '0;
-        column_slot <= column_slot + 4'd2;
+        column_slot <= column_slot + 3'd2;
       end else if (rows_left != 5'd0) begin
         rows_left <= rows_left - 5'd1;
         row       <= row + 4'd1;
@@ -465,7 +465,7 @@ module exact_eval
   logic   last_output;
   logic   last_row;
   logic   second_read;
-  logic [3:0] issue_slot;
+  logic [2:0] issue_slot;
   logic [2:0] issue_row;
 
   // A step of 8 rows reads raw rows 8 to 14 from rows 1 to 7 of its second
@@ -476,7 +476,7 @@ module exact_eval
     last_output = step_tall ? (row == 4'd14) : (row == 4'd10);
     last_row    = step_tall ? (row == 4'd15) : (row == 4'd11);
     second_read = row[3];
-    issue_slot  = second_read ? step_slot + 4'd1 : step_slot;
+    issue_slot  = second_read ? step_slot + 3'd1 : step_slot;
     issue_row   = !second_read ? row[2:0] : 3'(row - (step_tall ? 4'd7 : 4'd3));
 
     issue.valid         = issue_valid;
@@ -515,7 +515,7 @@ module exact_eval
 
   logic [1:0][7:0][7:0][15:0] column_window;
   logic                       list_select_valid;
-  logic [3:0]                 list_select_slot;
+  logic [2:0]                 list_select_slot;
   logic [2:0]                 list_select_row;
   logic [1:0][1:0]            list_fraction_x;
 

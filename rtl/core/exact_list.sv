@@ -9,13 +9,13 @@ module exact_list #(
   input  logic                       clk,
   input  logic                       rst,
 
-  // window responses
+  // window responses, the two halves of a block in order
   input  logic                       response_valid,
-  input  logic [7:0][10:0][9:0]      response_block,
+  input  logic [3:0][10:0][9:0]      response_block,
 
   // row selection
   input  logic                       select_valid,
-  input  logic [3:0]                 select_slot,
+  input  logic [2:0]                 select_slot,
   input  logic [2:0]                 select_row,
   input  logic [1:0]                 fraction_x,
 
@@ -25,7 +25,7 @@ module exact_list #(
 
   localparam int FILTER_LATENCY = 5;
   localparam int LANDING_DEPTH  = 16;
-  localparam int CONTROL_BITS   = 10;
+  localparam int CONTROL_BITS   = 9;
 
   // Delay the control of the later list. Its landing queue holds every
   // block until the evaluator releases the slot, so only the control waits.
@@ -48,26 +48,28 @@ module exact_list #(
     assign control = line[DELAY-1];
   end
 
-  // Copy the control once more, a copy per landing row and per column of
-  // the row select. The list therefore reads one cycle after its
-  // control inputs.
-  logic [7:0][3:0]  row_slot;
-  logic [14:0][2:0] group_row;
-  logic [1:0]      row_fraction;
-  logic            row_valid;
+  // Copy the control once more, two copies per landing row and one per
+  // column of the row select. The list therefore reads one cycle after its
+  // control inputs. A landing entry is a half block, so a row's entry is
+  // its slot and the top bit of its row number.
+  logic [3:0][3:0]  landing_read;
+  logic [3:0][3:0]  kept_read;
+  logic [14:0][1:0] group_row;
+  logic [1:0]       row_fraction;
+  logic             row_valid;
 
-  for (genvar row = 0; row < 8; row++) begin : g_slot_control
-    register_copy #(.WIDTH(4)) u_copy (
+  for (genvar row = 0; row < 4; row++) begin : g_slot_control
+    register_copy #(.WIDTH(8)) u_copy (
       .clk(clk),
-      .d  (control[8:5]),
-      .q  (row_slot[row])
+      .d  ({control[7:5], control[4], control[7:5] - 3'd2, control[4]}),
+      .q  ({landing_read[row], kept_read[row]})
     );
   end
 
   for (genvar position = 0; position < 15; position++) begin : g_select_control
-    register_copy #(.WIDTH(3)) u_copy (
+    register_copy #(.WIDTH(2)) u_copy (
       .clk(clk),
-      .d  (control[4:2]),
+      .d  (control[3:2]),
       .q  (group_row[position])
     );
   end
@@ -78,19 +80,18 @@ module exact_list #(
     .q  ({row_valid, row_fraction})
   );
 
-  // Landing queue in distributed RAM, one memory per response row. The
-  // kept memory repeats columns 4 to 7, which the next step of the band
-  // reads two slots back as its first four raw columns. Each row counts its
-  // own write slot, so that no one counter drives the write address of
-  // every memory.
-  logic [7:0][3:0]       landing_write;
-  logic [7:0][10:0][9:0] landing_front;
-  logic [7:0][3:0][9:0]  kept_front;
+  // Landing queue in distributed RAM, one memory per row of a half block,
+  // sixteen half blocks deep. The kept memory repeats columns 4 to 7, which
+  // the next step of the band reads two slots back as its first four raw
+  // columns. Each row counts its own write entry, so that no one counter
+  // drives the write address of every memory.
+  logic [3:0][3:0]       landing_write;
+  logic [3:0][10:0][9:0] landing_front;
+  logic [3:0][3:0][9:0]  kept_front;
 
-  for (genvar row = 0; row < 8; row++) begin : g_landing
+  for (genvar row = 0; row < 4; row++) begin : g_landing
     logic [10:0][9:0] landing [LANDING_DEPTH];
     logic [3:0][9:0]  kept [LANDING_DEPTH];
-    logic [3:0]       kept_slot;
 
     register_copy #(.WIDTH(4)) u_write (
       .clk(clk),
@@ -105,9 +106,8 @@ module exact_list #(
       end
     end
 
-    assign kept_slot          = row_slot[row] - 4'd2;
-    assign landing_front[row] = landing[row_slot[row]];
-    assign kept_front[row]    = kept[kept_slot];
+    assign landing_front[row] = landing[landing_read[row]];
+    assign kept_front[row]    = kept[kept_read[row]];
   end
 
   // Select one raw row. Copy each row out first, because Icarus takes a

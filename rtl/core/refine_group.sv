@@ -35,7 +35,7 @@ module refine_group
   input  logic [1:0][7:0]            ex_req_row,
   input  logic [1:0][8:0]            ex_req_ring_offset,
   output logic [1:0]                 ex_resp_valid,
-  output logic [1:0][7:0][10:0][9:0] ex_resp_block,
+  output logic [1:0][3:0][10:0][9:0] ex_resp_block,
   output logic                       port_busy
 );
 
@@ -294,15 +294,15 @@ module refine_group
   slot_tag_t tags [1:STAGE_BLOCK+2];
   slot_tag_t block_tag;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [2:0] exact_tags [1:WINDOW_LATENCY];
+  logic [1:0] exact_tags [1:WINDOW_LATENCY];
 
   always_ff @(posedge clk) begin
     tags[1] <= rst ? '0 : issue_tag;
     for (int stage = 2; stage <= STAGE_BLOCK + 2; stage++)
       tags[stage] <= rst ? '0 : tags[stage-1];
-    exact_tags[1] <= rst ? 3'b000 : {read_list, exact_second, exact_read};
+    exact_tags[1] <= rst ? 2'b00 : {read_list, exact_read};
     for (int stage = 2; stage <= WINDOW_LATENCY; stage++)
-      exact_tags[stage] <= rst ? 3'b000 : exact_tags[stage-1];
+      exact_tags[stage] <= rst ? 2'b00 : exact_tags[stage-1];
   end
 
   // Window store
@@ -320,18 +320,12 @@ module refine_group
     .rd_resp_valid(block_valid), .rd_block(block)
   );
 
-  // Join the halves of an exact block
-  logic [3:0][10:0][9:0] exact_top;
+  // Pass each half of an exact block on as it arrives
+  wire exact_arrives = exact_tags[WINDOW_LATENCY][0] && block_valid;
 
-  always_ff @(posedge clk) begin
-    if (exact_tags[WINDOW_LATENCY][0] && !exact_tags[WINDOW_LATENCY][1]) exact_top <= block;
-  end
-
-  wire exact_arrives = exact_tags[WINDOW_LATENCY][1] && block_valid;
-
-  assign ex_resp_valid    = {2{exact_arrives}} & {exact_tags[WINDOW_LATENCY][2], !exact_tags[WINDOW_LATENCY][2]};
-  assign ex_resp_block[0] = {block, exact_top};
-  assign ex_resp_block[1] = {block, exact_top};
+  assign ex_resp_valid    = {2{exact_arrives}} & {exact_tags[WINDOW_LATENCY][1], !exact_tags[WINDOW_LATENCY][1]};
+  assign ex_resp_block[0] = block;
+  assign ex_resp_block[1] = block;
 
   // Assemble the filter frame
   // The last two reads are kept. A wide tile takes the four rows of its

@@ -37,7 +37,7 @@ module exact_smoke;
   logic [1:0][7:0]            win_req_row;
   logic [1:0][8:0]            win_req_ring_offset;
   logic [1:0]                 win_resp_valid;
-  logic [1:0][7:0][10:0][9:0] win_resp_block;
+  logic [1:0][3:0][10:0][9:0] win_resp_block;
   logic                       o_req_valid;
   logic                       o_req_ready;
   logic                       o_req_buffer;
@@ -163,13 +163,16 @@ module exact_smoke;
     o_req_ready <= 1'b1;
     if (ready_percent < 100) o_req_ready <= ($urandom % 100) < ready_percent;
 
-    // grant each window port at most once per interval
+    // Grant each window port at most once per interval, and never in two
+    // cycles running, because a block returns as two halves.
     for (int list = 0; list < 2; list++) begin
       int since;
+      int spacing;
+      spacing = interval < 2 ? 2 : interval;
       since = (win_req_valid[list] && win_req_ready[list]) ? 1 : since_grant[list] + 1;
-      if (since > interval) since = interval;
+      if (since > spacing) since = spacing;
       since_grant[list] <= since;
-      win_req_ready[list] <= since >= interval
+      win_req_ready[list] <= since >= spacing && !(win_req_valid[list] && win_req_ready[list])
                              && (ready_percent >= 100 || ($urandom % 100) < ready_percent);
     end
     if (busy) busy_cycles++;
@@ -177,8 +180,11 @@ module exact_smoke;
 
   always_comb begin
     for (int list = 0; list < 2; list++) begin
-      win_resp_valid[list] = window_line_valid[latency-1][list];
-      win_resp_block[list] = window_line_block[latency-1][list];
+      logic [7:0][10:0][9:0] first_block, second_block;
+      first_block  = window_line_block[latency-1][list];
+      second_block = window_line_block[latency][list];
+      win_resp_valid[list] = window_line_valid[latency-1][list] || window_line_valid[latency][list];
+      win_resp_block[list] = window_line_valid[latency-1][list] ? first_block[3:0] : second_block[7:4];
     end
     o_resp_valid = original_line_valid[latency-1];
     o_resp_data  = original_line_data[latency-1];

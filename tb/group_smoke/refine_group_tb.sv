@@ -41,7 +41,7 @@ module refine_group_tb;
   logic [1:0][7:0]            ex_req_row = '0;
   logic [1:0][8:0]            ex_req_ring_offset = '0;
   logic [1:0]                 ex_resp_valid;
-  logic [1:0][7:0][10:0][9:0] ex_resp_block;
+  logic [1:0][3:0][10:0][9:0] ex_resp_block;
   logic                       port_busy;
 
   refine_group dut (.*);
@@ -253,6 +253,8 @@ module refine_group_tb;
       end
   end
 
+  logic [1:0] exact_second_half = '0;
+
   always @(posedge clk) begin
     for (int list = 0; list < 2; list++) begin
       ex_req_ready_seen[list] = ex_req_valid[list] && ex_req_ready[list];
@@ -262,23 +264,31 @@ module refine_group_tb;
         request.row = int'(ex_req_row[list]);
         exact_requests[list].push_back(request);
       end
+      // check each half of a block, rows 0 to 3 and then rows 4 to 7
       if (!rst && ex_resp_valid[list]) begin
         exact_request_t request;
         int errors;
+        int first_row;
         errors = 0;
         if (exact_requests[list].size() == 0) begin
           $display("FAIL: unexpected exact block for list %0d", list);
           failed++;
         end else begin
-          request = exact_requests[list].pop_front();
-          blocks_checked++;
-          for (int r = 0; r < 8; r++)
+          request = exact_requests[list][0];
+          first_row = exact_second_half[list] ? 4 : 0;
+          if (exact_second_half[list]) begin
+            void'(exact_requests[list].pop_front());
+            blocks_checked++;
+          end
+          exact_second_half[list] = !exact_second_half[list];
+          for (int r = 0; r < 4; r++)
             for (int k = 0; k < 11; k++)
-              if (int'(ex_resp_block[list][r][k]) != sample(list, request.x + k, WINDOW_TOP + request.row + r))
+              if (int'(ex_resp_block[list][r][k])
+                  != sample(list, request.x + k, WINDOW_TOP + request.row + first_row + r))
                 errors++;
           if (errors != 0) begin
             $display("FAIL: list %0d exact block at x %0d row %0d, %0d errors", list, request.x,
-                     request.row, errors);
+                     request.row + first_row, errors);
             failed++;
           end else begin
             passed++;

@@ -142,9 +142,9 @@ class Bench {
       if (!window_queue[list].empty() && window_queue[list].front().due <= cycle) {
         const Response& response = window_queue[list].front();
         put_bits(top->win_resp_valid, list, 1, 1);
-        for (int r = 0; r < 8; ++r)
+        for (int r = 0; r < 4; ++r)
           for (int c = 0; c < 11; ++c)
-            put_bits(top->win_resp_block, ((list * 8 + r) * 11 + c) * 10, 10,
+            put_bits(top->win_resp_block, ((list * 4 + r) * 11 + c) * 10, 10,
                      static_cast<uint64_t>(window_sample(list, response.row + r, response.x + c)));
         window_queue[list].pop_front();
       }
@@ -193,8 +193,12 @@ class Bench {
           ++failed;
           std::printf("  FAIL list %d read with ring offset %d, expected %d\n", list, offset, setting.ring_offset[list]);
         }
+        // the block returns as two halves of four rows, in consecutive cycles
         response.due = cycle + latency();
-        if (!window_queue[list].empty()) response.due = std::max(response.due, window_queue[list].back().due);
+        if (!window_queue[list].empty()) response.due = std::max(response.due, window_queue[list].back().due + 1);
+        window_queue[list].push_back(response);
+        response.row += 4;
+        response.due += 1;
         window_queue[list].push_back(response);
         ++window_reads;
       }

@@ -17,7 +17,7 @@ module exact_eval
   output logic [1:0][7:0]              win_req_row,
   output logic [1:0][8:0]              win_req_ring_offset,
   input  logic [1:0]                   win_resp_valid,
-  input  logic [1:0][7:0][10:0][9:0]   win_resp_block,
+  input  logic [1:0][3:0][10:0][9:0]   win_resp_block,
   output logic                         o_req_valid,
   input  logic                         o_req_ready,
   output logic                         o_req_buffer,
@@ -37,6 +37,7 @@ module exact_eval
 
   typedef enum logic [2:0] {IDLE, WINDOW_REQUEST, WINDOW_RESPONSE, TILE_REQUEST, TILE_RESPONSE, DONE} state_t;
   state_t     state;
+  logic       half;
   exact_cmd_t current;
   int         list;
   int         block_row;
@@ -156,7 +157,10 @@ module exact_eval
 
   always_ff @(posedge clk) begin
     result_valid <= 1'b0;
-    if (rst) state <= IDLE;
+    if (rst) begin
+      state <= IDLE;
+      half  <= 1'b0;
+    end
     else begin
       case (state)
         IDLE: if (cmd_valid) begin
@@ -172,19 +176,23 @@ module exact_eval
         end
         WINDOW_REQUEST: if (win_req_ready[list]) state <= WINDOW_RESPONSE;
         WINDOW_RESPONSE: if (win_resp_valid[list]) begin
-          for (int r = 0; r < 8; r++)
+          for (int r = 0; r < 4; r++)
             for (int c = 0; c < 11; c++)
-              if (8 * block_row + r < AREA && 11 * block_column + c < AREA)
-                reference[list][8 * block_row + r][11 * block_column + c] = int'(win_resp_block[list][r][c]);
-          state <= WINDOW_REQUEST;
-          if (11 * (block_column + 1) < width() + 7) block_column <= block_column + 1;
-          else begin
-            block_column <= 0;
-            if (8 * (block_row + 1) < height() + 7) block_row <= block_row + 1;
+              if (8 * block_row + 4 * half + r < AREA && 11 * block_column + c < AREA)
+                reference[list][8 * block_row + 4 * half + r][11 * block_column + c]
+                  = int'(win_resp_block[list][r][c]);
+          half <= !half;
+          if (half) begin
+            state <= WINDOW_REQUEST;
+            if (11 * (block_column + 1) < width() + 7) block_column <= block_column + 1;
             else begin
-              block_row <= 0;
-              if (list == 0) list <= 1;
-              else state <= TILE_REQUEST;
+              block_column <= 0;
+              if (8 * (block_row + 1) < height() + 7) block_row <= block_row + 1;
+              else begin
+                block_row <= 0;
+                if (list == 0) list <= 1;
+                else state <= TILE_REQUEST;
+              end
             end
           end
         end

@@ -29,7 +29,7 @@ module refine_group
   input  logic [1:0][7:0]            ex_req_row,
   input  logic [1:0][8:0]            ex_req_ring_offset,
   output logic [1:0]                 ex_resp_valid,
-  output logic [1:0][7:0][10:0][9:0] ex_resp_block,
+  output logic [1:0][3:0][10:0][9:0] ex_resp_block,
   output logic                       port_busy
 );
 
@@ -217,19 +217,27 @@ module refine_group
     end
   end
 
-  // exact evaluator reads of both lists, two cycles
-  logic [1:0]                 ex_stage;
+  // Exact evaluator reads of both lists. A block returns as two halves in
+  // the second and third cycles after its request, so a list is not ready
+  // again in the cycle after a grant.
+  logic [1:0]                 ex_granted;
+  logic [1:0]                 ex_half2;
   logic [1:0][7:0][10:0][9:0] ex_block;
 
-  assign ex_req_ready = {2{!rst}};
+  assign ex_req_ready = {2{!rst}} & ~ex_granted;
   assign port_busy    = |ex_req_valid || state != IDLE;
 
   always_ff @(posedge clk) begin
-    ex_stage      <= rst ? 2'b00 : ex_req_valid;
-    ex_resp_valid <= ex_stage;
-    ex_resp_block <= ex_block;
+    ex_granted    <= rst ? 2'b00 : ex_req_valid & ex_req_ready;
+    ex_half2      <= rst ? 2'b00 : ex_granted;
+    ex_resp_valid <= rst ? 2'b00 : ex_granted | ex_half2;
+    for (int l = 0; l < 2; l++) begin
+      logic [7:0][10:0][9:0] held;
+      held = ex_block[l];
+      ex_resp_block[l] <= ex_granted[l] ? held[3:0] : held[7:4];
+    end
     for (int l = 0; l < 2; l++)
-      if (ex_req_valid[l])
+      if (ex_req_valid[l] && ex_req_ready[l])
         for (int r = 0; r < 8; r++)
           for (int c = 0; c < 11; c++)
             ex_block[l][r][c] <= int'(ex_req_row[l]) + r < WINDOW_ROWS
