@@ -48,21 +48,22 @@ module exact_list #(
     assign control = line[DELAY-1];
   end
 
-  // Copy the control once more, two copies per landing row and one per
-  // column of the row select. The list therefore reads one cycle after its
+  // Copy the control once more, three copies per landing row (two for the
+  // landing memory and one for the kept memory) and one per column of the
+  // row select. The list therefore reads one cycle after its
   // control inputs. A landing entry is a half block, so a row's entry is
   // its slot and the top bit of its row number.
-  logic [3:0][3:0]  landing_read;
+  logic [7:0][3:0]  landing_read;
   logic [3:0][3:0]  kept_read;
   logic [14:0][1:0] group_row;
   logic [1:0]       row_fraction;
   logic             row_valid;
 
   for (genvar row = 0; row < 4; row++) begin : g_slot_control
-    register_copy #(.WIDTH(8)) u_copy (
+    register_copy #(.WIDTH(12)) u_copy (
       .clk(clk),
-      .d  ({control[7:5], control[4], control[7:5] - 3'd2, control[4]}),
-      .q  ({landing_read[row], kept_read[row]})
+      .d  ({control[7:5], control[4], control[7:5], control[4], control[7:5] - 3'd2, control[4]}),
+      .q  ({landing_read[2*row + 1], landing_read[2*row], kept_read[row]})
     );
   end
 
@@ -90,8 +91,9 @@ module exact_list #(
   logic [3:0][3:0][9:0]  kept_front;
 
   for (genvar row = 0; row < 4; row++) begin : g_landing
-    logic [10:0][9:0] landing [LANDING_DEPTH];
-    logic [3:0][9:0]  kept [LANDING_DEPTH];
+    logic [5:0][9:0] landing_first [LANDING_DEPTH];
+    logic [4:0][9:0] landing_second [LANDING_DEPTH];
+    logic [3:0][9:0] kept [LANDING_DEPTH];
 
     register_copy #(.WIDTH(4)) u_write (
       .clk(clk),
@@ -99,14 +101,17 @@ module exact_list #(
       .q  (landing_write[row])
     );
 
+    // Keep columns 0 to 5 and 6 to 10 apart, each read through its own
+    // address copy
     always_ff @(posedge clk) begin
       if (response_valid) begin
-        landing[landing_write[row]] <= response_block[row];
-        kept[landing_write[row]]    <= response_block[row][7:4];
+        landing_first[landing_write[row]]  <= response_block[row][5:0];
+        landing_second[landing_write[row]] <= response_block[row][10:6];
+        kept[landing_write[row]]           <= response_block[row][7:4];
       end
     end
 
-    assign landing_front[row] = landing[landing_read[row]];
+    assign landing_front[row] = {landing_second[landing_read[2*row + 1]], landing_first[landing_read[2*row]]};
     assign kept_front[row]    = kept[kept_read[row]];
   end
 

@@ -449,7 +449,7 @@ module window_store
   // Rotate by one slot and replace columns beyond the picture
   logic                  valid_one;
   logic [3:0][10:0][9:0] by_one;
-  logic [3:0][1:0]       row_phase_one;
+  logic [7:0][1:0]       row_phase_one;
 
   always_ff @(posedge clk) begin
     if (rst) valid_one <= 1'b0;
@@ -468,20 +468,27 @@ module window_store
     end
   end
 
-  for (genvar r = 0; r < 4; r++) begin : g_row_control
+  for (genvar copy = 0; copy < 8; copy++) begin : g_row_control
     register_copy #(.WIDTH(2)) u_copy (
       .clk(clk),
       .d  (row_phase_two),
-      .q  (row_phase_one[r])
+      .q  (row_phase_one[copy])
     );
   end
 
-  // Rotate the rows into block order
+  // Rotate the rows into block order, each half row by its own select copy
   always_ff @(posedge clk) begin
     if (rst) rd_resp_valid <= 1'b0;
     else     rd_resp_valid <= valid_one;
-    for (int r = 0; r < 4; r++)
-      rd_block[r] <= by_one[2'(r + int'(row_phase_one[r]))];
+    for (int r = 0; r < 4; r++) begin
+      /* verilator lint_off UNUSEDSIGNAL */
+      // Each copy selects a whole row and keeps its half
+      logic [10:0][9:0] first_rows, second_rows;
+      /* verilator lint_on UNUSEDSIGNAL */
+      first_rows  = by_one[2'(r + int'(row_phase_one[2*r]))];
+      second_rows = by_one[2'(r + int'(row_phase_one[2*r + 1]))];
+      rd_block[r] <= {second_rows[10:6], first_rows[5:0]};
+    end
   end
 
 endmodule
