@@ -736,37 +736,50 @@ Floorplan
 ---------
 
 The device has four block RAM rows (Y 22, 46, 70 and 82) and three
-multiplier rows (Y 10, 34 and 58), and the design uses 92% of the block
-RAMs and 91% of the multipliers, so these sites decide where most units
-sit. Left to itself, the placer scattered the block RAMs of one memory
-over several rows. ``flow/floorplan.py`` therefore gives every block RAM
-and multiplier its site before placement:
+multiplier rows (Y 10, 34 and 58), each spanning the die, and the design
+uses 92% of the block RAMs and 91% of the multipliers, so these sites
+decide where most units sit. Left to itself, the placer scattered the block
+RAMs of one memory over several rows and each unit's multipliers over whole
+rows. ``flow/floorplan.py`` therefore gives every block RAM and multiplier
+its site before placement. Each memory's block RAMs take consecutive sites,
+the window store and the exact evaluator take the left part of the die,
+and the other memories and the cost sections the right part, so that no
+unit spans a whole row:
 
 .. list-table::
    :header-rows: 1
 
    * - Row
-     - Contents
+     - Left part
+     - Right part
    * - Multipliers, Y 10
-     - Cost sections 3 and 4, core control's multipliers
+     - Core control's multipliers
+     - Cost sections 3 and 4
    * - Block RAM, Y 22
-     - Target buffer, six CTU buffer memories
+     - Window row bank 0
+     - Target buffer
    * - Multipliers, Y 34
-     - Cost sections 0 to 2, four of the exact evaluator's weighting multipliers
+     - Exact evaluator's vertical filters, weighting and last horizontal filters
+     - Cost sections 1 and 2
    * - Block RAM, Y 46
-     - Window banks of row banks 0 and 1
+     - Window row bank 1
+     - Two CTU buffer memories, target buffer
    * - Multipliers, Y 58
-     - Exact evaluator's filters and weighting
+     - Exact evaluator's horizontal filters, 28 of 32 multipliers
+     - Cost sections 0 and 1
    * - Block RAM, Y 70
-     - Receive queue at the left end, window banks
+     - Receive queue, window row bank 2
+     - Job store
    * - Block RAM, Y 82
-     - Remaining window banks, two CTU buffer memories, job store
+     - Window row bank 3
+     - Six CTU buffer memories
 
-Each memory's block RAMs take consecutive sites in name order, and the
-rest of the logic is placed around them. The bilinear stage lies between
-the window store and the cost sections, and the exact evaluator between
-the window store's rows. The receive logic is placed near the left bank
-and the transmit logic near the right bank by the placer alone.
+The rest of the logic is placed around these sites by the placer, which
+puts the bilinear stage between the window store and the cost sections and
+the receive and transmit logic near their banks. An earlier plan put the
+window store in whole block RAM rows and each unit's multipliers in whole
+multiplier rows. Its long horizontal nets routed worse, and it is kept in
+the script as the plan ``rows`` (``runs/pnr-full-3.md``).
 
 Sizes and margins
 -----------------

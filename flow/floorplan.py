@@ -1,21 +1,35 @@
 # Block RAM and multiplier floorplan
 
+import os
 import re
 
 # The placer scatters the block RAMs of one memory over several block RAM
 # rows, so each memory's address and data nets cross the die. Every memory
-# is therefore given consecutive sites, the window store takes the middle
-# rows, next to the exact evaluator and the bilinear stage, and the target
-# buffers and CTU buffers the top row, next to the cost sections. The
-# receive queue takes the left end of the row beside the receive pins.
+# is therefore given consecutive sites, and the receive queue takes the left
+# end of the row beside the receive pins. Two plans are kept.
+#
+# columns: each row bank of the window store takes the left 32 sites of one
+# block RAM row and the exact evaluator's multipliers the left halves of the
+# two lower multiplier rows, so that both sit in the left half of the die.
+# The other memories and the cost sections take the right-hand sites, and
+# no unit spans a whole row.
+#
+# rows: the window store takes the middle block RAM rows, next to the exact
+# evaluator and the bilinear stage, and the target buffers and CTU buffers
+# the top row, next to the cost sections. The exact evaluator's multipliers
+# take the multiplier row between the window store's rows, and the cost
+# sections the two rows above it. Its long horizontal nets made it route
+# worse than the columns plan.
+PLAN = os.environ.get("FLOORPLAN", "columns")
+if PLAN not in ("rows", "columns"):
+    raise SystemExit(f"floorplan: unknown plan {PLAN}")
 RECEIVE_ROWS = [70]
 WINDOW_ROWS = [46, 70, 82]
-OTHER_ROWS = [22, 82]
-
-# The exact evaluator's multipliers take the multiplier row between the
-# window store's rows, and the cost sections the two rows above it.
+WINDOW_COLUMN_ROWS = [22, 46, 70, 82]
+OTHER_ROWS = [22, 82] if PLAN == "rows" else [22, 46, 82, 70]
 EXACT_DSP_ROWS = [58, 34]
-SECTION_DSP_ROWS = [34, 10]
+SECTION_DSP_ROWS = [34, 10] if PLAN == "rows" else [58, 34, 10]
+EXACT_PER_ROW = 52 if PLAN == "rows" else 28
 
 
 def natural_key(name):
@@ -63,27 +77,50 @@ rest = sorted((name for name in memories if name not in window + targets + recei
 free = {kind: {row: list(sites[kind][row]) for row in sites[kind]} for kind in sites}
 
 
-def assign(kind, groups, rows):
+def assign(kind, groups, rows, from_right=False, limit=None):
     count = 0
+    taken = {}
     for name, cells in groups:
-        row = next((row for row in rows if len(free[kind][row]) >= len(cells)), None)
-        if row is None:
-            row = next((row for row in free[kind] if len(free[kind][row]) >= len(cells)), None)
-        if row is None:
+        room = [row for row in rows if len(free[kind][row]) >= len(cells)
+                and (limit is None or taken.get(row, 0) + len(cells) <= limit)]
+        if not room:
+            room = [row for row in free[kind] if len(free[kind][row]) >= len(cells)]
+        if not room:
             raise SystemExit(f"floorplan: no room for {name}")
-        for cell in sorted(cells, key=lambda cell: natural_key(cell.name)):
-            _, bel = free[kind][row].pop(0)
+        row = room[0]
+        if from_right:
+            chosen = free[kind][row][-len(cells):]
+            del free[kind][row][-len(cells):]
+        else:
+            chosen = free[kind][row][:len(cells)]
+            del free[kind][row][:len(cells)]
+        for cell, (_, bel) in zip(sorted(cells, key=lambda cell: natural_key(cell.name)), chosen):
             cell.setAttr("BEL", bel)
-            count += 1
+        taken[row] = taken.get(row, 0) + len(cells)
+        count += len(cells)
     return count
 
 
+def row_bank(name):
+    match = re.search(r"g_row_bank\[(\d+)\]", name)
+    if not match:
+        raise SystemExit(f"floorplan: no row bank in {name}")
+    return int(match.group(1))
+
+
 placed = assign("DP16KD", [(name, memories[name]) for name in receive], RECEIVE_ROWS)
-placed += assign("DP16KD", [(name, memories[name]) for name in window], WINDOW_ROWS)
-placed += assign("DP16KD", [(name, memories[name]) for name in targets], OTHER_ROWS)
-placed += assign("DP16KD", [(name, memories[name]) for name in rest], OTHER_ROWS)
-print(f"floorplan: {placed} block RAMs of {len(memories)} memories given sites, "
-      f"{len(window)} window banks in rows {WINDOW_ROWS}")
+if PLAN == "rows":
+    placed += assign("DP16KD", [(name, memories[name]) for name in window], WINDOW_ROWS)
+    placed += assign("DP16KD", [(name, memories[name]) for name in targets], OTHER_ROWS)
+    placed += assign("DP16KD", [(name, memories[name]) for name in rest], OTHER_ROWS)
+else:
+    for bank in range(len(WINDOW_COLUMN_ROWS)):
+        placed += assign("DP16KD", [(name, memories[name]) for name in window if row_bank(name) == bank],
+                         [WINDOW_COLUMN_ROWS[bank]])
+    placed += assign("DP16KD", [(name, memories[name]) for name in targets], OTHER_ROWS, from_right=True)
+    placed += assign("DP16KD", [(name, memories[name]) for name in rest], OTHER_ROWS, from_right=True)
+print(f"floorplan: plan {PLAN}, {placed} block RAMs of {len(memories)} memories given sites, "
+      f"{len(window)} window banks")
 
 # place the multipliers one by one in name order
 multipliers.sort(key=lambda cell: natural_key(cell.name))
@@ -91,8 +128,8 @@ exact = [(cell.name, [cell]) for cell in multipliers if cell.name.startswith("co
 sections = [(cell.name, [cell]) for cell in multipliers if cell.name.startswith("core.refine.g_section")]
 others = [(cell.name, [cell]) for cell in multipliers
           if not cell.name.startswith("core.exact.") and not cell.name.startswith("core.refine.g_section")]
-placed = assign("MULT18X18D", exact, EXACT_DSP_ROWS)
-placed += assign("MULT18X18D", sections, SECTION_DSP_ROWS)
+placed = assign("MULT18X18D", exact, EXACT_DSP_ROWS, limit=EXACT_PER_ROW)
+placed += assign("MULT18X18D", sections, SECTION_DSP_ROWS, from_right=PLAN == "columns")
 placed += assign("MULT18X18D", others, SECTION_DSP_ROWS[::-1])
 print(f"floorplan: {placed} multipliers given sites, {len(exact)} of the exact evaluator in rows "
       f"{EXACT_DSP_ROWS}, {len(sections)} of the cost sections in rows {SECTION_DSP_ROWS}")
