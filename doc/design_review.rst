@@ -291,8 +291,11 @@ that shows the fix works.
      - Pages of a build and a search are disjoint and a build's writes land before its
        result, but no assertion checks either.
      - low
-     - Open. Assert no read and write of one page in one cycle.
-     - Group smoke bench, top-level ``page_contention`` case
+     - The target buffer asserts that no page of a list is read and written
+       in one cycle. A planted fault, a page allocator that never marks pages
+       used, made it fire in the core bench's ``page_contention`` case.
+     - Group smoke bench, core bench and top-level regression with the
+       assertion, which never fired
    * - S22
      - The assertion that no two half tiles meet in one cycle cannot fire, and a
        pass-1 centre on list 0 is dropped without a check.

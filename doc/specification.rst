@@ -981,9 +981,8 @@ Logic
 
 LUT counts below are LUT4 cells plus both halves of every carry cell and
 distributed RAM cell, as Yosys reports them after ``synth_ecp5 -nowidelut``
-with the hierarchy kept (``runs/synth-full-3.md``), before the cost lanes
-moved ``c * B`` into multiplier blocks (see below). The flattened design is
-3% smaller.
+with the hierarchy kept (``runs/synth-full-4.md``, netlist of commit
+de63d6d). The flattened design is 3% smaller.
 
 .. list-table::
    :header-rows: 1
@@ -993,14 +992,19 @@ moved ``c * B`` into multiplier blocks (see below). The flattened design is
      - Flip-flops
      - EBR
      - Multipliers
-   * - Cost sections, 5
-     - 9,285
-     - 8,190
+   * - Core control
+     - 12,277
+     - 8,459
+     - 5
+     - 6
+   * - Exact evaluator
+     - 11,008
+     - 11,407
      -
-     -
-   * - Window store, both lists
-     - 7,393
-     - 9,309
+     - 56
+   * - Window store
+     - 6,926
+     - 6,844
      - 128
      -
    * - Bilinear stage
@@ -1008,35 +1012,20 @@ moved ``c * B`` into multiplier blocks (see below). The flattened design is
      - 4,936
      -
      -
+   * - Cost sections, 5
+     - 4,755
+     - 6,230
+     -
+     - 80
    * - Target builder
-     - 2,603
+     - 2,612
      - 1,581
      -
      -
-   * - Target buffers
-     - 1,656
-     - 2,908
-     - 32
-     -
    * - Group sequencer
-     - 2,550
-     - 3,713
+     - 2,260
+     - 3,253
      -
-     -
-   * - Exact evaluator
-     - 12,513
-     - 11,358
-     -
-     - 56
-   * - Core control
-     - 14,647
-     - 10,091
-     - 5
-     - 6
-   * - CTU buffers
-     - 1,037
-     - 834
-     - 24
      -
    * - Link receive
      - 1,898
@@ -1044,34 +1033,39 @@ moved ``c * B`` into multiplier blocks (see below). The flattened design is
      - 3
      -
    * - Board control, link transmit, registers
-     - 1,868
+     - 1,867
      - 2,112
      -
      -
+   * - CTU buffers
+     - 1,040
+     - 848
+     - 24
+     -
+   * - Target buffers
+     - 828
+     - 1,455
+     - 32
+     -
    * - Total, hierarchy kept
-     - 61,716
-     - 56,904
+     - 51,737
+     - 48,997
      - 192
-     - 62
+     - 142
    * - Requirements' table
      - 50,700
      -
      - 144
      - 96
 
-Flattened, the whole design takes 59,897 LUTs (72% of 83,640), 51,183 flip-flops,
-192 block RAMs and 62 multipliers (``runs/synth-full-3.md``). After packing,
-nextpnr counts 70,763 logic cells (84%). This is 18% above the requirements'
-50,700 LUTs, which stays a listed miss, but the design fits the device. The
-requirements' table has 96 multipliers, and the design uses 62.
-
-The design above did not route at 85% of the logic cells
-(``runs/pnr-full-2.md``), so each cost lane now forms ``c * B`` in a
-multiplier block with registered inputs and output. That halves a section
-to 1,097 logic cells and brings the whole design to 55,669 LUTs (67%) and
-53,852 flip-flops, with 142 of the 156 multipliers, 46 more than the
-requirements' table (``runs/ooc-cost-section.md``). After packing, nextpnr
-counts 66,231 logic cells (79%), and the design still has not routed.
+Flattened, the current tree (commit 6101de8, with more select copies than
+the table's netlist) takes 50,482 LUTs with ``-nowidelut`` and 50,466 with
+the default options as CI runs them (``runs/ci-3.md``), within the
+requirements' 50,700 by under 1%. Each cost
+lane forms ``c * B`` in a multiplier block, which is why the design uses
+142 of the 156 multipliers, 46 more than the requirements' table
+(``runs/ooc-cost-section.md``). After packing, nextpnr counts 59,190 logic
+cells (71%), and the design places and routes (``runs/pnr-full-3.md``).
 
 The first build, with one group per list at full sample rate and an exact
 evaluator of 16 outputs per cycle per list, took 126,308 LUTs and could not

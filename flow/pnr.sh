@@ -11,6 +11,8 @@ mkdir -p "$out"
 
 # Place and route with every clock constrained by the LPF. The floorplan
 # gives the block RAMs and multipliers their sites before placement.
+# router1 is the default, because router2 never finished the whole design:
+# it comes within a few dozen overused wires and then diverges.
 echo "pnr: seed $seed, log in $out/nextpnr.log"
 start=$(date +%s)
 export ROUTE_DUMP=$out/route.json
@@ -18,7 +20,7 @@ export PLACE_DUMP=$out/placement.json
 nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
   --json "$netlist" --lpf constraints/bcw_top.lpf \
   --placer "${PLACER:-heap}" --placer-heap-beta 0.75 --pre-place flow/floorplan.py \
-  --router "${ROUTER:-router2}" --seed "$seed" --threads "${THREADS:-4}" \
+  --router "${ROUTER:-router1}" --seed "$seed" --threads "${THREADS:-4}" \
   --report "$out/report.json" --placed-svg "$out/placed.svg" \
   --textcfg "$out/$top.config" --pre-route flow/pre_route.py --post-route flow/post_route.py \
   ${PNR_OPTIONS:-} > "$out/nextpnr.log" 2>&1

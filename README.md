@@ -21,7 +21,8 @@ The design is described in these documents:
 ## Status
 
 Figures below come from the run records in `runs/`, made on the tree of
-commit 2e1f1b2 or its parents as each record says. Met means shown by a
+commit 6101de8 (the RTL of the current tree) or its parents as each record
+says. Met means shown by a
 run; open means missed, unchecked or not built, with the reason in the known
 issues.
 
@@ -34,11 +35,11 @@ issues.
 | Results within 500 µs of a CTU's last job | open | 1,056 µs random access 16 by 16, 1,855 µs low delay 16 by 16 (runs/rate-single-group.md) |
 | Flag, relock and resume within 2 ms after a link loss | met in short simulations, open at full load | Top-level scenarios `clock_stop`, `clock_stop_jobs`, `lost_jobs`, `crc_group`, `lost_status` meet 2 ms for the affected jobs; derived 2,046 µs for low delay at full load (specification, Relock time) |
 | Each domain reset alone, with an access in the first cycle after | met in simulation except as listed | Board bench (197 checks) and top-level scenarios `reset_receive`, `reset_transmit`, `reset_core` (their only errors are latency) |
-| 50,700 LUTs | open | 55,669 LUTs synthesized, 67% of the device and 110% of the target (runs/synth-full-3.md) |
-| Fit on the LFE5U-85F, every clock met | open | The design packs and places (79% of the logic cells) but has not routed; the placer estimates the core clock at 28 to 47 MHz against 120 MHz (runs/pnr-full-2.md); the board level with a core stand-in meets every clock on four seeds (runs/pnr-board-standin.md) |
-| Hold | open | Not analysed by nextpnr-ecp5; `tools/hold_check.py` reports unchecked |
+| 50,700 LUTs | met | 50,466 LUTs in CI's synthesis of c207e26 (runs/ci-3.md), 50,482 with `-nowidelut` (runs/synth-full-4.md) |
+| Fit on the LFE5U-85F, every clock met | fits, clocks open | Placed and routed on seed 2 at 71% of the logic cells (runs/pnr-full-3.md): core clock 50.7 MHz against 120 MHz and receive word clock 140.5 MHz against 150 MHz missed, transmit word clock 171.2 MHz and control clock 133.3 MHz met; the board level with a core stand-in meets every clock on four seeds (runs/pnr-board-standin.md) |
+| Hold | open | Not analysed by nextpnr-ecp5; `tools/hold_check.py` estimates no negative margin on the routed design but reports unchecked (runs/pnr-full-3.md) |
 | Every port with its pin and I/O standard | met | `tools/check_constraints.py` against the Trellis database; pins in doc/pins.rst |
-| Clock crossings listed, synchronized and bounded | met for the board level | `tools/cdc_check.py` and `tools/cdc_report.py` (runs/pnr-board-standin.md); not run on the whole design |
+| Clock crossings listed, synchronized and bounded | met for the board level | `tools/cdc_check.py` and `tools/cdc_report.py` (runs/pnr-board-standin.md); the checker cannot read the whole-design netlist with its hierarchy kept, so not run on the whole design |
 | Fallback image in the flash | built, not booted | `tools/flash_image.sh` and `tools/check_flash.py`; no hardware here |
 | Protocol models | partly met | `make model`: two Murphi models pass, six counterexamples became specification rules; the buffer ownership model still has two group pipelines (review row S17) |
 | 90% RTL line coverage | met | 96.2% of 3,095 lines over the top-level regression (runs/top-regression-2.md) |
@@ -59,7 +60,8 @@ if you want results to survive a fresh checkout.
 | `make refmodel-test` | Build the bit-exact model and run its unit tests | seconds |
 | `make cases` | Regenerate the short cases in `tests/cases/` with their expected results | 10 s |
 | `make synth`, `make pack` | Synthesize the whole design and pack it for the device | 15 min |
-| `make pnr SEED=n` | Place and route the whole design on one seed | about 40 min to place; routing has not finished (runs/pnr-full-2.md) |
+| `make pnr SEED=n` | Place and route the whole design on one seed, with the block RAM and multiplier floorplan and router1 | about 25 minutes to place and 40 to route (runs/pnr-full-3.md) |
+| `PLACE_FROM=DUMP PNR_OPTIONS="--pre-place flow/place_from.py" flow/pnr.sh SEED` | Route again on the placement dumped by an earlier run of the same netlist, for example with `ROUTER=router2` | routing time only |
 | `tb/group_smoke/run.sh [--seed N]` | Smoke benches of the window store, cost section and refinement group against behavioural models (not in CI) | 3 min |
 | `flow/ooc/ooc.sh UNIT`, `flow/ooc/unit.sh UNIT` | Time a group unit or a core control unit alone, out of context at 160 MHz | 2 to 40 min |
 | `flow/pnr_board.sh 1 2 3 4` | Place and route the board level with the core stand-in, four seeds side by side | 2 min |
@@ -87,35 +89,31 @@ Long cases for the rate runs are generated with
 ## Known issues
 
 Each entry is a missed target, a failing or unrun check, or a part not
-built, with its reason. Entries 1, 5 and 8 are also in
+built, with its reason. Entries 5 and 8 are also in
 `tests/known_misses.txt`, from which CI reports them as expected failures
 (XFAIL) while still running the checks; an entry that starts to pass there
 fails CI until it is removed.
 
-1. **The design is 10% above the LUT target.** Synthesis gives 55,669 LUTs
-   (carry cells counted twice) and 53,852 flip-flops, 67% and 64% of the
-   LFE5U-85F, against the requirements' 50,700 LUTs (runs/synth-full-3.md).
-   Core control (14,647) and the exact evaluator (12,513) are the largest
-   units, against the requirements' 2,600 for loop control and 9,000 for the
-   interpolators.
-2. **The whole design has not routed, and its timing is far from met.** It
-   packs into 79% of the logic cells and 64% of the flip-flops and places
-   on every attempt, but router2 stalled with tens of thousands of overused
-   wires on every run (runs/pnr-full-2.md). The placer estimates the core
-   clock at 28 to 47 MHz against 120 MHz, and the link's word clocks at 96
-   to 136 MHz against 150 MHz. Timed alone, the exact evaluator reaches
-   171.6 MHz and the refinement group 141.7 MHz, 11% short of the 160 MHz
-   out-of-context aim (runs/ooc-refine-group.md). Core control is slower:
-   core_engine 78.4 MHz, core_rx 84.4 MHz, the CTU buffer and job store
-   about 103 MHz and the page allocator 121.2 MHz
-   (runs/ooc-core-control.md). Moving c·B into multiplier
-   blocks cut the logic cells from 85% to 79% but did not make routing
-   converge. The placement spreads the window store along the top rows and
-   the group's other units across the middle and bottom, with core control
-   between them, and the most congested nets are the window store's
-   alignment selects. A floorplan that keeps the group together and
-   registered handshakes in core control are the next steps. Neither was
-   tried.
+1. **The whole design misses its core and receive clocks.** It places and
+   routes on seed 2 with the block RAM and multiplier floorplan and router1,
+   at 71% of the logic cells, 58% of the flip-flops, 92% of the block RAMs
+   and 91% of the multipliers (runs/pnr-full-3.md). The core clock reaches
+   50.7 MHz against 120 MHz. Its worst path is a chain of handshakes across
+   core control in one cycle, from the job store's block RAM through the
+   context engine's job table, the launcher and the record unit back to the
+   job store. Each core control unit alone reaches 124 to 165 MHz
+   (runs/ooc-core-control.md), so the paths between the units need
+   registers. The receive word clock reaches 140.5 MHz against 150 MHz in
+   the link parser, which met it at the board level. Only one seed was
+   routed, and router2 never finished the whole design (17 attempts): it
+   came within 23 overused wires and then diverged, so `flow/pnr.sh` uses
+   router1, which takes about 40 minutes after placement.
+2. **The whole-design crossing checks did not run.** `tools/cdc_check.py`
+   does not know the modules that synthesis now keeps whole (window banks,
+   cost sections, register copies), and a netlist flattened afterwards
+   contains cells it does not know either, so neither it nor the routed
+   crossing report ran on the whole design. The board-level checks pass
+   (runs/pnr-board-standin.md). `flow/release.sh` fails on this step.
 3. **Both required rates are missed by a factor of about four.** To fit the
    device, the core has one refinement group at half sample rate for both
    lists. It takes 8.09 M cycles per picture for random access with 16 by
@@ -168,17 +166,16 @@ fails CI until it is removed.
 11. **The routed crossing report fails its own model check** on three of
     four board-level seeds: its delay model of one reset synchronizer is
     0.27 ns below nextpnr's figure. Every crossing is within its bound
-    (runs/pnr-board-standin.md). The crossing checks were not run on the
-    whole design, which has not routed.
+    (runs/pnr-board-standin.md).
 12. **Block RAM and multipliers exceed the requirements' table.** 192 EBR
-    against 144, because the window store keeps 32 banks per list for its
-    single-cycle read and the target buffers have no line in the table
-    (specification, Block RAM). 142 multipliers against 96, because every
+    against 144, because the window store keeps 32 banks of four block RAMs
+    for its single-cycle read and the target buffers have no line in the
+    table (specification, Block RAM). 142 multipliers against 96, because every
     cost lane forms c·B in a multiplier block to save logic cells
     (runs/ooc-cost-section.md).
-13. **CI takes 23 to 29 minutes** (1,359 s and 1,718 s in runs/ci-2.md),
-    above the 20-minute aim, mostly for the whole-design synthesis (about
-    15 minutes).
+13. **CI takes 23 to 29 minutes** (1,359 s and 1,718 s in runs/ci-2.md,
+    1,418 s in runs/ci-3.md), above the 20-minute aim, mostly for the
+    whole-design synthesis (about 15 minutes).
 14. **The model has no second implementation.** It is checked by
     hand-computed values and targeted tests only.
 15. **One protocol-model counterexample has no directed testbench case.**
@@ -189,12 +186,11 @@ fails CI until it is removed.
     pipelines, while one group now takes both sides in turn, so its
     ownership and no-stall results do not cover the current design (review
     row S17).
-17. **Review findings of the single group are open.** Rows S15 to S18, S21
-    and S24 of doc/design_review.rst are open: exact reads add to the
-    group's cycles, builds wait for original tiles, the ownership model and
-    the decision loop figure are stale, page ownership inside the group has
-    no assertion, and the arbitration is tested only with light exact
-    traffic.
+17. **Review findings of the single group are open.** Rows S15 to S18 and
+    S24 of doc/design_review.rst are open: exact reads add to the group's
+    cycles, builds wait for original tiles, the ownership model and the
+    decision loop figure are stale, and the arbitration is tested only with
+    light exact traffic.
 18. **The behavioural stand-ins are not in CI.** `tb/core/run.sh
     --behavioural` and `--behavioural-group` pass on
     `picture_edges_rowchange` only, and `tb/group_smoke/run.sh` and
