@@ -25,6 +25,26 @@ COMBINATIONAL = {
 }
 CLOCK_CELLS = {"EHXPLLL", "ECLKSYNCB", "CLKDIVF", "DCCA", "DCSC", "ECLKBRIDGECS", "OSCG"}
 ARITHMETIC = {"MULT18X18D", "ALU54B"}
+ARITHMETIC_CONTROL = ("CLK", "CE", "RST")
+
+# Yosys leaves these when it flattens a module, to keep its attributes;
+# they have no connections.
+ANNOTATIONS = {"$scopeinfo"}
+
+
+def memory_width(cell, side):
+    """Data width of one port of a block RAM, from its binary or decimal parameter"""
+    value = str(cell["parameters"].get(f"DATA_WIDTH_{side}", "18")).strip()
+    return int(value, 2) if set(value) <= {"0", "1"} and len(value) > 2 else int(value)
+
+
+def registered_multiplier(cell):
+    """Clock port of a multiplier block that registers its inputs or output"""
+    clocks = {value.strip() for key, value in cell["parameters"].items()
+              if key.startswith("REG_") and key.endswith("_CLK") and value.strip() != "NONE"}
+    if len(clocks) > 1:
+        sys.exit(f"cdc_check: multiplier with registers on several clocks ({sorted(clocks)})")
+    return clocks.pop() if clocks else None
 
 
 def base_name(label):
@@ -206,6 +226,18 @@ def sequential_ports(netlist, domains, name, cell):
         for port in ("D0", "D1", "D2", "D3", "RST"):
             for bit in connections.get(port, []):
                 inputs.append((port, bit, domain, "data"))
+    elif kind == "DP16KD" and memory_width(cell, "A") == 36:
+        # At 36 bits the block RAM is one write port (A) and one read port
+        # (B), and both halves of the data in and out belong to them.
+        write_domain = domains.of(connections.get("CLKA", ["0"])[0])
+        read_domain = domains.of(connections.get("CLKB", ["0"])[0])
+        for port, bits in connections.items():
+            if port.startswith(("DIA", "DIB", "ADA", "CEA", "OCEA", "WEA", "CSA", "RSTA")):
+                inputs.extend((port, bit, write_domain, "data") for bit in bits)
+            if port.startswith(("ADB", "CEB", "OCEB", "WEB", "CSB", "RSTB")):
+                inputs.extend((port, bit, read_domain, "data") for bit in bits)
+            if port.startswith(("DOA", "DOB")):
+                outputs.extend((port, bit, read_domain) for bit in bits)
     elif kind == "DP16KD":
         for side in ("A", "B"):
             clock = connections.get(f"CLK{side}", ["0"])[0]
@@ -218,6 +250,17 @@ def sequential_ports(netlist, domains, name, cell):
                 if port.startswith("DO" + side):
                     for bit in bits:
                         outputs.append((port, bit, domain))
+    elif kind == "MULT18X18D" and registered_multiplier(cell):
+        # A multiplier block with its registers in use samples every operand
+        # and drives its product on the clock of those registers.
+        domain = domains.of(connections[registered_multiplier(cell)][0])
+        for port, bits in connections.items():
+            if cell.get("port_directions", {}).get(port) == "input" and not port.startswith(ARITHMETIC_CONTROL):
+                for bit in bits:
+                    inputs.append((port, bit, domain, "data"))
+            elif cell.get("port_directions", {}).get(port) == "output":
+                for bit in bits:
+                    outputs.append((port, bit, domain))
     elif kind == "TRELLIS_DPR16X4":
         domain = domains.of(connections["WCK"][0])
         for port in ("DI", "WAD", "WRE"):
@@ -283,7 +326,8 @@ class Cones:
             return [b for b in connections.get("RAD", [])]
         if kind in ARITHMETIC:
             return [b for p, bits in connections.items()
-                    if cell.get("port_directions", {}).get(p) == "input" for b in bits]
+                    if cell.get("port_directions", {}).get(p) == "input" and not p.startswith(ARITHMETIC_CONTROL)
+                    for b in bits]
         return None
 
     def source_of(self, bit):
@@ -434,6 +478,8 @@ def analyse(netlist):
 
     for name, cell in sorted(netlist.cells.items()):
         kind = cell["type"]
+        if kind in ANNOTATIONS and not cell["connections"]:
+            continue
         if kind not in COMBINATIONAL and kind not in CLOCK_CELLS and kind not in ARITHMETIC \
                 and kind not in ("TRELLIS_FF", "IDDRX2F", "ODDRX2F", "DP16KD", "TRELLIS_DPR16X4"):
             problems.append(f"unknown cell type {kind} ({name})")

@@ -39,7 +39,7 @@ issues.
 | Fit on the LFE5U-85F, every clock met | fits, clocks open | Placed and routed on seed 2 at 71% of the logic cells (runs/pnr-full-3.md): core clock 50.7 MHz against 120 MHz and receive word clock 140.5 MHz against 150 MHz missed, transmit word clock 171.2 MHz and control clock 133.3 MHz met; the board level with a core stand-in meets every clock on four seeds (runs/pnr-board-standin.md) |
 | Hold | open | Not analysed by nextpnr-ecp5; `tools/hold_check.py` estimates no negative margin on the routed design but reports unchecked (runs/pnr-full-3.md) |
 | Every port with its pin and I/O standard | met | `tools/check_constraints.py` against the Trellis database; pins in doc/pins.rst |
-| Clock crossings listed, synchronized and bounded | met for the board level | `tools/cdc_check.py` and `tools/cdc_report.py` (runs/pnr-board-standin.md); the checker cannot read the whole-design netlist with its hierarchy kept, so not run on the whole design |
+| Clock crossings listed, synchronized and bounded | met, with the report's own model check failing | `tools/cdc_check.py` passes on the whole design, and `tools/cdc_report.py` finds every crossing of the routed run within its bound but fails its delay-model check at one reset synchronizer (runs/pnr-full-3.md, runs/pnr-board-standin.md) |
 | Fallback image in the flash | built, not booted | `tools/flash_image.sh` and `tools/check_flash.py`; no hardware here |
 | Protocol models | partly met | `make model`: two Murphi models pass, six counterexamples became specification rules; the buffer ownership model still has two group pipelines (review row S17) |
 | 90% RTL line coverage | met | 96.2% of 3,095 lines over the top-level regression (runs/top-regression-2.md) |
@@ -108,12 +108,12 @@ fails CI until it is removed.
    routed, and router2 never finished the whole design (17 attempts): it
    came within 23 overused wires and then diverged, so `flow/pnr.sh` uses
    router1, which takes about 40 minutes after placement.
-2. **The whole-design crossing checks did not run.** `tools/cdc_check.py`
-   does not know the modules that synthesis now keeps whole (window banks,
-   cost sections, register copies), and a netlist flattened afterwards
-   contains cells it does not know either, so neither it nor the routed
-   crossing report ran on the whole design. The board-level checks pass
-   (runs/pnr-board-standin.md). `flow/release.sh` fails on this step.
+2. **The routed crossing report fails its own model check on the whole
+   design too.** `tools/cdc_check.py` passes on the whole design (flattened
+   after synthesis, as `flow/release.sh` now does), and every one of the 71
+   crossing groups of the routed run is within its bound, but the report's
+   delay model of one reset synchronizer is 0.24 ns below nextpnr's figure,
+   as at the board level (entry 11, runs/pnr-full-3.md).
 3. **Both required rates are missed by a factor of about four.** To fit the
    device, the core has one refinement group at half sample rate for both
    lists. It takes 8.09 M cycles per picture for random access with 16 by

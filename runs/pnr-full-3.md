@@ -94,6 +94,23 @@ In the core clock's slack histogram most endpoints have 0.9 to 8.6 ns of positiv
 
 `tools/hold_check.py` on the routed dump: 61,299 same-clock paths estimated, none below zero, the worst at 0.349 ns in every clock; 5,245 paths were undecided because the block RAM, PLL and multiplier cells have no minimum-delay model. As designed, the check reports UNCHECKED, because the timing database has no minimum-delay corner, and nextpnr-ecp5 has no hold analysis. The post-route dump reported 17 sinks without a traced route.
 
+## Clock crossings
+
+`tools/cdc_check.py` could not read the netlist at first: it does not know the modules that synthesis keeps whole as cells, and after a Yosys flatten (`setattr -mod -unset keep_hierarchy; flatten -noscopeinfo`) it still stopped on the `$scopeinfo` annotation cells that synthesis leaves, on the multiplier blocks, whose clock pins it followed as data, and on the receive queue's block RAMs, which Yosys now maps as 36-bit DP16KD with both data outputs on the read clock. The checker now skips annotation cells without connections, treats a multiplier block with registers as a register on their clock, and gives both outputs of a 36-bit block RAM to its read port. It then passes on the whole design:
+
+```
+cdc_check: passed, every crossing is synchronized or listed
+```
+
+Two planted faults were caught by the changed checker: a rate multiplier moved to the receive word clock (88 failing crossing inputs) and the receive queue's read port moved to the write clock (975). The sign-off self-test still passes. `flow/release.sh` now flattens the netlist before the check.
+
+`tools/cdc_report.py` on the routed run found 2,778 crossing inputs in 71 groups, every group within its bound, and failed only its own check of its delay model at one reset synchronizer, 1.23 ns against nextpnr's 1.47 ns, the same fault as at the board level (README known issues):
+
+```
+cdc_report: FAIL delay model below nextpnr's at control.rx_word_reset_sync.reset_TRELLIS_FF_Q: 1.23 against 1.47 ns
+cdc_report: FAILED, 1 problems
+```
+
 ## Picture
 
 ![Placement of netlist i, columns floorplan, seed 2](pictures/pnr-full-3.png)
@@ -110,7 +127,7 @@ Timing is far from closed. The core clock reaches 50.7 MHz against 120 MHz, limi
 
 ## Not checked
 
-- The crossing checks did not run on the whole design. `tools/cdc_check.py` stops on the netlist with its hierarchy kept, because it does not know the kept modules (cost sections, window banks, register copies) as cells, and a netlist flattened afterwards with Yosys gives it `$scopeinfo` cells it does not know either. The routed crossing report needs its output, so it did not run.
+- The crossing check passes only with the checker changes described under Clock crossings. Two planted faults exercised them, but the sign-off self-test has no case for them.
 - One seed routed per netlist, not the four seeds of one setting that the release needs, and router1 was not run on any other placement.
 - The repeat of run i, seed 2, in one step with `flow/pnr.sh 2` had not finished when this record was written.
 - The bitstream packed with ecppack (1.7 MB) but was not loaded onto a board, and no netlist simulation of the routed design was run.
