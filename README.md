@@ -30,9 +30,9 @@ issues.
 |---|---|---|
 | Search algorithm, bit-exact against the model | met in simulation | Core bench: every result of 20 runs (13 cases, 7 fault scenarios) matches; 24,420 jobs of 3 full 1080p cases match (runs/rate-single-group.md) |
 | Top-level testbench against the model, with skew, drift, stalls, errors and resets | partly met | 4 of 24 pass at the full link rate, the other 20 miss only the 500 µs limit (runs/top-regression-2.md) |
-| Random access at 1080p60 | open | 8.09 M cycles per picture against 2.0 M for 16 by 16 CUs, 404% (runs/rate-single-group.md) |
-| Low delay at 1080p30 | open | 14.1 M cycles per picture against 4.0 M for 16 by 16 CUs, 354% (runs/rate-single-group.md) |
-| Results within 500 µs of a CTU's last job | open | 1,056 µs random access 16 by 16, 1,855 µs low delay 16 by 16 (runs/rate-single-group.md) |
+| Random access at 1080p60 | open | 8.14 M cycles per picture against 2.0 M for 16 by 16 CUs, 407% (runs/rate-single-group.md, current tree) |
+| Low delay at 1080p30 | open | 14.2 M cycles per picture against 4.0 M for 16 by 16 CUs, 356% (runs/rate-single-group.md, current tree) |
+| Results within 500 µs of a CTU's last job | open | 1,069 µs random access 16 by 16, 1,876 µs low delay 16 by 16 (runs/rate-single-group.md, current tree) |
 | Flag, relock and resume within 2 ms after a link loss | met in short simulations, open at full load | Top-level scenarios `clock_stop`, `clock_stop_jobs`, `lost_jobs`, `crc_group`, `lost_status` meet 2 ms for the affected jobs; derived 2,046 µs for low delay at full load (specification, Relock time) |
 | Each domain reset alone, with an access in the first cycle after | met in simulation except as listed | Board bench (197 checks) and top-level scenarios `reset_receive`, `reset_transmit`, `reset_core` (their only errors are latency) |
 | 50,700 LUTs | met | 50,466 LUTs in CI's synthesis of c207e26 (runs/ci-3.md), 50,482 with `-nowidelut` (runs/synth-full-4.md) |
@@ -116,9 +116,9 @@ fails CI until it is removed.
    as at the board level (entry 11, runs/pnr-full-3.md).
 3. **Both required rates are missed by a factor of about four.** To fit the
    device, the core has one refinement group at half sample rate for both
-   lists. It takes 8.09 M cycles per picture for random access with 16 by
-   16 CUs and 8.57 M with 64 by 4 CUs against 2.0 M, and 14.1 M for low
-   delay against 4.0 M (runs/rate-single-group.md). The group gives exact
+   lists. On the current tree it takes 8.14 M cycles per picture for random
+   access with 16 by 16 CUs and 8.61 M with 64 by 4 CUs against 2.0 M, and
+   14.2 M for low delay against 4.0 M (runs/rate-single-group.md). The group gives exact
    reads the window port after every tile-walk read, which adds a few
    percent (review row S15). The earlier structure with one group per list
    at full rate was within 16% of the random-access rate but needed 171% of
@@ -128,13 +128,14 @@ fails CI until it is removed.
    unchecked and the release flow fails on it (doc/timing.rst, section
    Hold).
 5. **The 500 µs result limit is missed.** It follows from the rate. The
-   full-length runs wait up to 1,056 µs (random access) and 1,855 µs (low
-   delay) from a CTU's last job to its last result
+   full-length runs on the current tree wait up to 1,069 µs (random access)
+   and 1,876 µs (low delay) from a CTU's last job to its last result
    (runs/rate-single-group.md), and 20 of the 24 top-level runs fail on it
    (listed miss `latency-500us`; every other check in them passes). The
-   relock time derived from the same figures is 2,046 µs for low delay at
-   full load, 2% above the 2 ms limit (specification, Relock time); the
-   short top-level fault scenarios meet it.
+   relock time derived from the earlier run's figures is 2,046 µs for low
+   delay at full load, 2% above the 2 ms limit (specification, Relock
+   time), and was not derived again for the current tree; the short
+   top-level fault scenarios meet it.
 6. **The four-state run is short and the netlist smoke test has no result.**
    The Icarus run watches only the ports, for 30 µs after reset and with no
    link traffic, so unknown values inside the core are not checked. The

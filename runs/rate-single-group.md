@@ -26,6 +26,18 @@ core_bench: 8085791 cycles per picture (67.382 ms at 120 MHz)
 
 The random-access 16 by 16 case was run again on commit 2e1f1b2, after core control's timing changes and the multipliers in the cost lanes, which keep every latency. It gave the same 8,085,791 cycles per picture and 8,160 passed, 0 failed.
 
+## Current tree
+
+The three cases were run again on the RTL of commit 6101de8, after core control's registered handshakes, the smaller context engine and the halved exact landing queues:
+
+| Case | Cycles per picture | Load | Window port busy | Longest wait (µs) | Results |
+|---|---|---|---|---|---|
+| full_ra_1080p_16x16 | 8,136,843 | 407% | 81.0% | 1,069.2 | 8,160 passed, 0 failed |
+| full_ra_1080p_64x4 | 8,611,547 | 431% | 83.3% | 1,139.5 | 8,100 passed, 0 failed |
+| full_ld_1080p_16x16 | 14,239,858 | 356% | 80.8% | 1,875.6 | 8,160 passed, 0 failed |
+
+The changes cost 0.4% to 0.7% of the cycles and up to 21 µs of the longest wait, and every result still matches the model.
+
 ## Cause
 
 The structure was chosen to fit the device, and the rate was expected to fall by about four. The specification's throughput table gives 389% of the cycles for both random-access cases, from the group's 40 cycles per wide tile and context. The measured loads are 4% and 10% higher. The group hands the window port to the exact evaluator after each tile-walk read, so exact reads add to the group's cycles instead of filling its free slots, and 64 by 4 CUs have more exact reads per context than 16 by 16. The port is busy in only 81% to 84% of the cycles, because a quarter step spends two of its four cycles on repeats of the held frame.
