@@ -9,7 +9,8 @@ specification. Rows S5 to S13 come from the review of a core with two
 refinement groups at half sample rate, and rows S14 to S24 from the review
 of the single refinement group that replaced it. Those two reviews read the
 RTL, the specification and the benches, and ran the unit and smoke benches,
-but derived the load figures by reading, not by measurement. A row stays after its fix, together with the test or run
+but derived the load figures by reading, not by measurement. Rows S25 and
+S26 come from the first place and route of the whole design. A row stays after its fix, together with the test or run
 that shows the fix works.
 
 .. list-table::
@@ -315,3 +316,23 @@ that shows the fix works.
      - medium
      - Open. The group smoke bench needs a mode that saturates the exact ports.
      - Group smoke bench (``tb/group_smoke/run.sh``)
+   * - S25
+     - Core control hands work between its units in one cycle. The routed
+       design's worst core path runs from the job store's block RAM through
+       the context engine's job table, the launcher's context count and the
+       record unit's credit back to the job store's read address, 19.7 ns
+       against the 8.33 ns period, while every unit alone reaches 124 MHz or
+       more.
+     - high
+     - Open. Register the job store's read data and the handshakes between
+       the job store, launcher and record unit.
+     - Whole-design place and route (``runs/pnr-full-3.md``)
+   * - S26
+     - The window store's output stage and the exact evaluator's landing
+       queues meet in one block of the die, where router2 cannot clear the
+       last overused wires and diverges on every seed.
+     - medium
+     - Routed with router1 instead. Open for router2: spread the landing
+       queues, or register the response bus at the evaluator so the two can
+       be placed apart.
+     - Whole-design place and route (``runs/pnr-full-3.md``)

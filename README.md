@@ -187,11 +187,13 @@ fails CI until it is removed.
     pipelines, while one group now takes both sides in turn, so its
     ownership and no-stall results do not cover the current design (review
     row S17).
-17. **Review findings of the single group are open.** Rows S15 to S18 and
-    S24 of doc/design_review.rst are open: exact reads add to the group's
-    cycles, builds wait for original tiles, the ownership model and the
-    decision loop figure are stale, and the arbitration is tested only with
-    light exact traffic.
+17. **Review findings are open.** Rows S15 to S18 and S24 to S26 of
+    doc/design_review.rst are open: exact reads add to the group's cycles,
+    builds wait for original tiles, the ownership model and the decision
+    loop figure are stale, the arbitration is tested only with light exact
+    traffic, core control hands work between its units in one cycle (entry
+    1), and router2 cannot route the block where the window store's output
+    meets the exact landing queues.
 18. **The behavioural stand-ins are not in CI.** `tb/core/run.sh
     --behavioural` and `--behavioural-group` pass on
     `picture_edges_rowchange` only, and `tb/group_smoke/run.sh` and
