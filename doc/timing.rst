@@ -298,17 +298,18 @@ Running the checks
 ------------------
 
 Run the checks from the repository root after synthesis and after place and
-route. The routed dump comes from a hook script that nextpnr runs after
-routing.
+route. Synthesis keeps some modules whole, and the crossing check reads
+single cells, so flatten the netlist for it first. ``flow/pnr.sh`` writes
+the routed dump through a hook script that nextpnr runs after routing.
 
 .. code-block:: sh
 
-   python3 tools/cdc_check.py build/synth/bcw_top.json -D BCW_WINDOW_ROWS=208 \
+   yosys -q -p "read_json build/synth/bcw_top.json; hierarchy -top bcw_top
+       setattr -mod -unset keep_hierarchy; flatten -noscopeinfo
+       write_json build/synth/bcw_top_flat.json"
+   python3 tools/cdc_check.py build/synth/bcw_top_flat.json -D BCW_WINDOW_ROWS=208 \
        --json build/synth/crossings.json
-   ROUTE_DUMP=build/pnr/seed1/route.json nextpnr-ecp5 --85k --package CABGA756 \
-       --speed 8 --json build/synth/bcw_top.json --lpf constraints/bcw_top.lpf \
-       --seed 1 --report build/pnr/seed1/report.json \
-       --post-route flow/post_route.py > build/pnr/seed1/nextpnr.log 2>&1
+   flow/pnr.sh 1
    python3 tools/cdc_report.py build/synth/crossings.json build/pnr/seed1/route.json \
        build/pnr/seed1/report.json build/pnr/seed1/nextpnr.log
    python3 tools/hold_check.py build/pnr/seed1/route.json
