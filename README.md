@@ -20,9 +20,9 @@ The design is described in these documents:
 
 ## Status
 
-Figures below come from the run records in `runs/`, made on the tree of
-commit 6101de8 (the RTL of the current tree) or its parents as each record
-says. Met means shown by a
+Figures below come from the run records in `runs/`, made on the RTL of
+commit 6101de8, which the current tree still has, or on earlier trees as
+each record says. Met means shown by a
 run; open means missed, unchecked or not built, with the reason in the known
 issues.
 
