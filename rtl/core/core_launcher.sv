@@ -57,18 +57,31 @@ module core_launcher
   logic [5:0]                contexts_available;
 
   // check the job
-  stored_job_t job;
   /* verilator lint_off UNUSEDSIGNAL */
-  // Only the CTU position, width, validity and ring offsets matter here.
+  // Only some fields of the job and of the CTU record (position, width,
+  // validity and ring offsets) matter here.
+  stored_job_t job;
   ctu_record_t record;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [2:0]  context_count;
   logic        legal_shape;
   logic        in_window;
   logic        usable;
+  logic        job_ready;
 
-  assign job    = launch_job;
-  assign record = ctu[job.ctu_buffer];
+  // Hold the store's job for a cycle before deciding on it
+  // The decision starts from registers, because the store's block RAM
+  // output through the start decision back to the store's read address was
+  // the core clock's worst path. The hold is valid only when the store
+  // offered the job in the last cycle and nothing took it, so each job
+  // waits one cycle, and a flush, which drops launch_valid first, leaves no
+  // stale copy behind.
+  stored_job_t            held_job;
+  logic [SLOT_BITS-1:0]   held_slot;
+  logic                   held_valid;
+  logic                   held_legal;
+  logic                   held_inside;
+  logic [2:0]             held_count;
 
   function automatic logic list_inside(input logic [6:0] x, input logic [6:0] y, input mv_t mv,
                                        input logic [3:0] log2_width, input logic [3:0] log2_height);
@@ -84,15 +97,40 @@ module core_launcher
            && top >= -18'(VERTICAL_RANGE) && top + height <= 18'(128 + VERTICAL_RANGE);
   endfunction
 
+  always_ff @(posedge clk) begin
+    /* verilator lint_off UNUSEDSIGNAL */
+    stored_job_t offered;
+    /* verilator lint_on UNUSEDSIGNAL */
+    offered = launch_job;
+    if (rst) held_valid <= 1'b0;
+    else     held_valid <= launch_valid && !launch_take;
+    held_job    <= launch_job;
+    held_slot   <= launch_slot;
+    held_legal  <= offered.log2_width >= 4'd2 && offered.log2_width <= 4'd7 && offered.log2_height >= 4'd2
+                   && offered.log2_height <= 4'd7 && offered.log2_width + offered.log2_height >= 4'd6;
+    held_inside <= list_inside(offered.x, offered.y, offered.mv0, offered.log2_width, offered.log2_height)
+                   && list_inside(offered.x, offered.y, offered.mv1, offered.log2_width, offered.log2_height);
+    if (offered.log2_width + offered.log2_height < 4'd8) held_count <= 3'd1;
+    else if (offered.low_delay) held_count <= 3'd5;
+    else held_count <= 3'd3;
+  end
+
+`ifndef SYNTHESIS
+  // Check that a held job is the one the store still offers
+  always_ff @(posedge clk)
+    if (!rst && job_ready) assert (held_job == launch_job && held_slot == launch_slot)
+      else $error("core_launcher: held job %0d differs from the offered one", held_job.number);
+`endif
+
+  assign job_ready = held_valid && launch_valid;
+  assign job       = held_job;
+  assign record    = ctu[job.ctu_buffer];
+
   always_comb begin
-    legal_shape = job.log2_width >= 4'd2 && job.log2_width <= 4'd7 && job.log2_height >= 4'd2
-                  && job.log2_height <= 4'd7 && job.log2_width + job.log2_height >= 4'd6;
-    in_window      = list_inside(job.x, job.y, job.mv0, job.log2_width, job.log2_height)
-                  && list_inside(job.x, job.y, job.mv1, job.log2_width, job.log2_height);
-    usable      = !job.misplaced && record.held && record.usable;
-    if (job.log2_width + job.log2_height < 4'd8) context_count = 3'd1;
-    else if (job.low_delay) context_count = 3'd5;
-    else context_count = 3'd3;
+    legal_shape   = held_legal;
+    in_window     = held_inside;
+    usable        = !job.misplaced && record.held && record.usable;
+    context_count = held_count;
   end
 
   // hand out job and context identifiers
@@ -121,7 +159,7 @@ module core_launcher
   end
 
   assign all_jobs_free = jobs_busy == '0;
-  assign can_start = state == LAUNCH_IDLE && launch_valid && legal_shape && in_window && usable && core_enable
+  assign can_start = state == LAUNCH_IDLE && job_ready && legal_shape && in_window && usable && core_enable
                      && !param_pending[job.param_set] && free_job_found
                      && contexts_available >= 6'(context_count)
                      && (record.width == pic_width || all_jobs_free);
@@ -137,7 +175,7 @@ module core_launcher
     flag_result.result.status    = (!legal_shape || !in_window) ? 8'(1 << FLAG_OUT_OF_WINDOW)
                                                              : 8'(1 << FLAG_LINK_LOSS);
     flag_result.accounted        = 1'b1;
-    flag_result.slot             = launch_slot;
+    flag_result.slot             = held_slot;
     flag_result.ctu_buffer       = job.ctu_buffer;
   end
 
@@ -161,7 +199,7 @@ module core_launcher
     job_write_info.ctu_buffer  = job.ctu_buffer;
     meta_write_value.number     = job.number;
     meta_write_value.param_set  = job.param_set;
-    meta_write_value.slot       = launch_slot;
+    meta_write_value.slot       = held_slot;
     meta_write_value.ctu_buffer = job.ctu_buffer;
     meta_write_value.contexts   = context_count;
   end
@@ -195,7 +233,7 @@ module core_launcher
             next_index  <= '0;
             last_index  <= context_count - 3'd1;
             pic_width   <= record.width;
-          end else if (launch_valid && !(legal_shape && in_window && usable)) begin
+          end else if (job_ready && !(legal_shape && in_window && usable)) begin
             state <= LAUNCH_FLAG;
           end
         end
