@@ -324,8 +324,9 @@ that shows the fix works.
        against the 8.33 ns period, while every unit alone reaches 124 MHz or
        more.
      - high
-     - Open. Register the job store's read data and the handshakes between
-       the job store, launcher and record unit.
+     - Open. The launcher now decides on a registered copy of the store's
+       job (core bench, top-level regression), which breaks this loop; the
+       next routed run will show the next path between the units.
      - Whole-design place and route (``runs/pnr-full-3.md``)
    * - S26
      - The window store's output stage and the exact evaluator's landing

@@ -21,8 +21,10 @@ The design is described in these documents:
 ## Status
 
 Figures below come from the run records in `runs/`, made on the RTL of
-commit 6101de8, which the current tree still has, or on earlier trees as
-each record says. Met means shown by a
+commit 6101de8 or on earlier trees as each record says. The current tree
+differs from 6101de8 only in the launcher's start decision (commit
+37dca83), which was checked by the core bench, the top-level regression and
+CI but has not been placed and routed. Met means shown by a
 run; open means missed, unchecked or not built, with the reason in the known
 issues.
 
@@ -103,7 +105,8 @@ fails CI until it is removed.
    context engine's job table, the launcher and the record unit back to the
    job store. Each core control unit alone reaches 124 to 165 MHz
    (runs/ooc-core-control.md), so the paths between the units need
-   registers. The receive word clock reaches 140.5 MHz against 150 MHz in
+   registers. The launcher now decides on a registered copy of the store's
+   job, which cuts that loop, but the design has not been routed since. The receive word clock reaches 140.5 MHz against 150 MHz in
    the link parser, which met it at the board level. Only one seed was
    routed, and router2 never finished the whole design (17 attempts): it
    came within 23 overused wires and then diverged, so `flow/pnr.sh` uses
