@@ -36,6 +36,23 @@ The page allocator of each side searched for the lowest free block of the head r
 
 The remaining paths are control: chains of ready and valid decisions across several queues and arbiters in one cycle. Closing them needs registered handshakes (skid buffers on the event and result queues, and a registered grant in the page allocator and the CTU buffer) and splitting the parser's word decisions over two cycles. That was not done.
 
+## Registered handshakes
+
+The units were changed again after the whole design placed with the core clock estimated at 40 to 47 MHz (commits e0ec6db and 01455a5). Each was timed before and after with `flow/ooc/unit.sh UNIT 1`; the before runs repeated the figures above.
+
+| Unit | Logic cells | FFs | Fmax (MHz) | Worst path after |
+|---|---|---|---|---|
+| core_rx | 3,400 to 3,166 | 1,879 to 2,197 | 84.4 to 141.2 | the covered-serial compare at the end of a jobs packet |
+| core_ctu_buffer | 1,077 to 1,068 | 838 to 853 | 102.8 to 164.5 | registered block x, second-block adder, bank select, block RAM address |
+| core_job_store | 1,356 to 745 | 435 to 429 | 103.7 to 137.9 | check address, 512-entry distributed RAM read, check pending |
+| core_engine | 9,161 to 7,402 | 5,371 to 3,399 | 78.4 to 123.5 | cost compare of stage 8 |
+
+core_engine reached 124.0 and 131.2 MHz on seeds 2 and 3, with its worst paths in the oldest-waiting page search and the event arbitration. Over small late edits core_rx measured 118.7 to 141.2 MHz and the job store 137.9 to 157.1 MHz from run to run, so these figures carry several percent of placement noise.
+
+core_rx now registers its packet decodes and takes each word's verdict from registers, stages the CTU and window writes a cycle, and acts on the first word of a CTU or group one cycle after taking it. The CTU buffer registers its read grant. The job store registers its full, tail and push flags from the pointers' next values and keeps one pending bit per slot. core_engine keeps step costs and exact SADs in tables indexed by context, reads each table field in the stage that needs it, registers its event arbitration and splits compare and choice. Every flag computed a cycle ahead has a simulation check against the live value. The core bench passed 20 of 20 after each change, and the top-level regression had only the listed latency misses.
+
+Every unit now reaches the 120 MHz core clock alone, and only the CTU buffer reaches 160 MHz. In the routed whole design the core clock reaches 50.7 MHz, limited by a path through several of these units in one cycle (runs/pnr-full-3.md).
+
 ## Not checked
 
 One seed per unit. The units were timed alone, with their ports unconstrained. bcw_core as a whole was not run out of context.
