@@ -37,7 +37,7 @@ issues.
 | Results within 500 µs of a CTU's last job | open | 1,069 µs random access 16 by 16, 1,876 µs low delay 16 by 16 (runs/rate-single-group.md, current tree) |
 | Flag, relock and resume within 2 ms after a link loss | met in short simulations, open at full load | Top-level scenarios `clock_stop`, `clock_stop_jobs`, `lost_jobs`, `crc_group`, `lost_status` meet 2 ms for the affected jobs; derived 2,046 µs for low delay at full load (specification, Relock time) |
 | Each domain reset alone, with an access in the first cycle after | met in simulation except as listed | Board bench (197 checks) and top-level scenarios `reset_receive`, `reset_transmit`, `reset_core` (their only errors are latency) |
-| 50,700 LUTs | met | 50,466 LUTs in CI's synthesis of c207e26 (runs/ci-3.md), 50,482 with `-nowidelut` (runs/synth-full-4.md) |
+| 50,700 LUTs | met | 50,599 LUTs in CI's synthesis of 37dca83, 101 below the target (runs/ci-3.md); 50,482 with `-nowidelut` on 6101de8 (runs/synth-full-4.md) |
 | Fit on the LFE5U-85F, every clock met | fits, clocks open | Placed and routed on seed 2 at 71% of the logic cells (runs/pnr-full-3.md): core clock 50.7 MHz against 120 MHz and receive word clock 140.5 MHz against 150 MHz missed, transmit word clock 171.2 MHz and control clock 133.3 MHz met; the board level with a core stand-in meets every clock on four seeds (runs/pnr-board-standin.md) |
 | Hold | open | Not analysed by nextpnr-ecp5; `tools/hold_check.py` estimates no negative margin on the routed design but reports unchecked (runs/pnr-full-3.md) |
 | Every port with its pin and I/O standard | met | `tools/check_constraints.py` against the Trellis database; pins in doc/pins.rst |
@@ -178,7 +178,7 @@ fails CI until it is removed.
     cost lane forms c·B in a multiplier block to save logic cells
     (runs/ooc-cost-section.md).
 13. **CI takes 23 to 29 minutes** (1,359 s and 1,718 s in runs/ci-2.md,
-    1,418 s in runs/ci-3.md), above the 20-minute aim, mostly for the
+    1,418 s and 1,382 s in runs/ci-3.md), above the 20-minute aim, mostly for the
     whole-design synthesis (about 15 minutes).
 14. **The model has no second implementation.** It is checked by
     hand-computed values and targeted tests only.

@@ -30,6 +30,18 @@ ci: passed in 1418 s
 
 The LUT target is met in CI for the first time, and `lut-target` is no longer a listed miss. The margin is 234 LUTs.
 
+## Second run, commit 37dca83
+
+After the launcher's start decision was registered, `.ci/run` was run again the same way in a fresh clone of commit `37dca83`. It passed in 1,382 s with the same results, except that synthesis now gives 50,599 LUTs, 101 below the target:
+
+```
+LUTs incl. carry and RAM        50599  60.5%
+requirement LUT target          50700  met
+pack: passed
+5 passed, 0 failed
+ci: passed in 1382 s
+```
+
 ## Not run
 
 CI does not place or route the whole design, run the netlist smoke test, the group or exact smoke benches, or the Murphi models.
