@@ -59,7 +59,12 @@ router1 was then run on the placements of h, seed 2, and i, seed 2, taken from t
 | h, seed 2 | 2,889 s | 52.80, missed | 144.53, missed | 152.07, met | 129.58, met |
 | i, seed 2 | 2,206 s | 50.70, missed | 140.49, missed | 171.17, met | 133.33, met |
 
-Run i, seed 2, is the result of record, because netlist i is the RTL of the current tree (commit 6101de8, unchanged since). It took 2,519 s in all, with router1 started from the dumped placement. The same placement comes from the heap placer alone on the same netlist, seed and options, so `flow/pnr.sh` now runs router1 by default, and `flow/pnr.sh 2` on this netlist gives this run in one step. A second run of exactly that, from placement onwards, was started to confirm it (see Not checked).
+Run i, seed 2, is the result of record, because netlist i is the RTL of commit 6101de8. It took 2,519 s in all, with router1 started from the dumped placement. The heap placer gives the same placement on the same netlist, seed and options, so `flow/pnr.sh` now runs router1 by default. `flow/pnr.sh 2` on netlist i then placed and routed it in one step in 3,002 s (router1 1,897 s). Its placement matched the first run's at every placer iteration, but router1 took a slightly different course, so the figures differ a little:
+
+| Run | core_clk | rx_word_clk | tx_word_clk | control_clk |
+|---|---|---|---|---|
+| i, seed 2, router1 on the dumped placement | 50.70 | 140.49 | 171.17 | 133.33 |
+| i, seed 2, `flow/pnr.sh 2` in one step | 50.90 | 148.30 | 171.17 | 132.24 |
 
 ```
 resource          used  available
@@ -129,5 +134,4 @@ Timing is far from closed. The core clock reaches 50.7 MHz against 120 MHz, limi
 
 - The crossing check passes only with the checker changes described under Clock crossings. Two planted faults exercised them, but the sign-off self-test has no case for them.
 - One seed routed per netlist, not the four seeds of one setting that the release needs, and router1 was not run on any other placement.
-- The repeat of run i, seed 2, in one step with `flow/pnr.sh 2` had not finished when this record was written.
 - The bitstream packed with ecppack (1.7 MB) but was not loaded onto a board, and no netlist simulation of the routed design was run.
