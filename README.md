@@ -62,7 +62,7 @@ if you want results to survive a fresh checkout.
 | `make refmodel-test` | Build the bit-exact model and run its unit tests | seconds |
 | `make cases` | Regenerate the short cases in `tests/cases/` with their expected results | 10 s |
 | `make synth`, `make pack` | Synthesize the whole design and pack it for the device | 15 min |
-| `make pnr SEED=n` | Place and route the whole design on one seed, with the block RAM and multiplier floorplan and router1 | about 25 minutes to place and 40 to route (runs/pnr-full-3.md) |
+| `make pnr SEED=n` | Synthesize, then place and route the whole design on one seed, with the block RAM and multiplier floorplan and router1 | about 15 minutes of synthesis and 50 of place and route (runs/pnr-full-3.md) |
 | `PLACE_FROM=DUMP PNR_OPTIONS="--pre-place flow/place_from.py" flow/pnr.sh SEED` | Route again on the placement dumped by an earlier run of the same netlist, for example with `ROUTER=router2` | routing time only |
 | `tb/group_smoke/run.sh [--seed N]` | Smoke benches of the window store, cost section and refinement group against behavioural models (not in CI) | 3 min |
 | `flow/ooc/ooc.sh UNIT`, `flow/ooc/unit.sh UNIT` | Time a group unit or a core control unit alone, out of context at 160 MHz | 2 to 40 min |
