@@ -8,18 +8,15 @@ import re
 # is therefore given consecutive sites, and the receive queue takes the left
 # end of the row beside the receive pins. Two plans are kept.
 #
-# columns: each row bank of the window store takes the left 32 sites of one
-# block RAM row and the exact evaluator's multipliers the left halves of the
-# two lower multiplier rows, so that both sit in the left half of the die.
-# The other memories and the cost sections take the right-hand sites, and
-# no unit spans a whole row.
+# columns: each row bank of a window store takes the left 32 sites of one
+# block RAM row, so that the store sits in the left half of the die. The
+# other memories and the cost sections take the right-hand sites, and no
+# unit spans a whole row.
 #
-# rows: the window store takes the middle block RAM rows, next to the exact
-# evaluator and the bilinear stage, and the target buffers and CTU buffers
-# the top row, next to the cost sections. The exact evaluator's multipliers
-# take the multiplier row between the window store's rows, and the cost
-# sections the two rows above it. Its long horizontal nets made it route
-# worse than the columns plan.
+# rows: the window stores take the middle block RAM rows, next to the
+# bilinear stages, and the target buffers and CTU buffers the top row, next
+# to the cost sections, which take the two upper multiplier rows. Its long
+# horizontal nets made it route worse than the columns plan.
 PLAN = os.environ.get("FLOORPLAN", "columns")
 if PLAN not in ("rows", "columns"):
     raise SystemExit(f"floorplan: unknown plan {PLAN}")
@@ -27,9 +24,8 @@ RECEIVE_ROWS = [70]
 WINDOW_ROWS = [46, 70, 82]
 WINDOW_COLUMN_ROWS = [22, 46, 70, 82]
 OTHER_ROWS = [22, 82] if PLAN == "rows" else [22, 46, 82, 70]
-EXACT_DSP_ROWS = [58, 34]
+DSP_ROWS = [58, 34, 10]
 SECTION_DSP_ROWS = [34, 10] if PLAN == "rows" else [58, 34, 10]
-EXACT_PER_ROW = 52 if PLAN == "rows" else 28
 
 
 def natural_key(name):
@@ -53,7 +49,7 @@ for rows in sites.values():
         row.sort()
 if sorted(sites["DP16KD"]) != sorted(set(WINDOW_ROWS + OTHER_ROWS)):
     raise SystemExit(f"floorplan: block RAM rows {sorted(sites['DP16KD'])} differ from the plan")
-if sorted(sites["MULT18X18D"]) != sorted(set(EXACT_DSP_ROWS + SECTION_DSP_ROWS)):
+if sorted(sites["MULT18X18D"]) != sorted(DSP_ROWS):
     raise SystemExit(f"floorplan: multiplier rows {sorted(sites['MULT18X18D'])} differ from the plan")
 
 # group the block RAM cells by memory and list the multipliers
@@ -68,8 +64,8 @@ for item in ctx.cells:
     elif cell.type == "MULT18X18D":
         multipliers.append(cell)
 
-window = sorted((name for name in memories if name.startswith("core.refine.window.")), key=natural_key)
-targets = sorted((name for name in memories if name.startswith("core.refine.targets.")), key=natural_key)
+window = sorted((name for name in memories if re.match(r"core\.refine[01]\.window\.", name)), key=natural_key)
+targets = sorted((name for name in memories if re.match(r"core\.refine[01]\.targets\.", name)), key=natural_key)
 receive = sorted((name for name in memories if name.startswith("receiver.")), key=natural_key)
 rest = sorted((name for name in memories if name not in window + targets + receive), key=natural_key)
 
@@ -124,12 +120,9 @@ print(f"floorplan: plan {PLAN}, {placed} block RAMs of {len(memories)} memories 
 
 # place the multipliers one by one in name order
 multipliers.sort(key=lambda cell: natural_key(cell.name))
-exact = [(cell.name, [cell]) for cell in multipliers if cell.name.startswith("core.exact.")]
-sections = [(cell.name, [cell]) for cell in multipliers if cell.name.startswith("core.refine.g_section")]
-others = [(cell.name, [cell]) for cell in multipliers
-          if not cell.name.startswith("core.exact.") and not cell.name.startswith("core.refine.g_section")]
-placed = assign("MULT18X18D", exact, EXACT_DSP_ROWS, limit=EXACT_PER_ROW)
-placed += assign("MULT18X18D", sections, SECTION_DSP_ROWS, from_right=PLAN == "columns")
+sections = [(cell.name, [cell]) for cell in multipliers if re.match(r"core\.refine[01]\.g_section", cell.name)]
+others = [(cell.name, [cell]) for cell in multipliers if not re.match(r"core\.refine[01]\.g_section", cell.name)]
+placed = assign("MULT18X18D", sections, SECTION_DSP_ROWS, from_right=PLAN == "columns")
 placed += assign("MULT18X18D", others, SECTION_DSP_ROWS[::-1])
-print(f"floorplan: {placed} multipliers given sites, {len(exact)} of the exact evaluator in rows "
-      f"{EXACT_DSP_ROWS}, {len(sections)} of the cost sections in rows {SECTION_DSP_ROWS}")
+print(f"floorplan: {placed} multipliers given sites, {len(sections)} of the cost sections in rows "
+      f"{SECTION_DSP_ROWS}")

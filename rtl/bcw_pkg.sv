@@ -4,6 +4,10 @@
 `define BCW_WINDOW_ROWS 208
 `endif
 
+`ifndef BCW_SAMPLE_BITS
+`define BCW_SAMPLE_BITS 10
+`endif
+
 package bcw_pkg;
 
   // window geometry
@@ -16,6 +20,9 @@ package bcw_pkg;
   /* verilator lint_off UNUSEDPARAM */
   localparam int RING_WORDS    = RING_COLUMNS / 3;
   /* verilator lint_on UNUSEDPARAM */
+
+  // search sample width, 10 or 8
+  localparam int SAMPLE_BITS = `BCW_SAMPLE_BITS;
 
   // core sizes
   localparam int CONTEXTS_PER_GROUP = 16;
@@ -115,25 +122,6 @@ package bcw_pkg;
     logic [31:0] centre_cost;
     logic [3:0][31:0] cost;
   } step_result_t;
-
-  typedef struct packed {
-    logic [4:0]         context_id;
-    logic [15:0]        cu_x;
-    logic [15:0]        cu_y;
-    logic [3:0]         log2_width;
-    logic [3:0]         log2_height;
-    logic signed [15:0] window_top;
-    logic [1:0][8:0]    ring_offset;
-    mv_t                mv0;
-    mv_t                mv1;
-    logic signed [4:0]  weight;
-    logic               ctu_buffer;
-  } exact_cmd_t;
-
-  typedef struct packed {
-    logic [4:0]  context_id;
-    logic [23:0] sad;
-  } exact_result_t;
 
   // list 1 weight of each index
   function automatic logic signed [4:0] bcw_weight(input logic [2:0] index);

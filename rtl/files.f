@@ -29,10 +29,7 @@ rtl/core/core_records.sv
 rtl/core/core_rx.sv
 rtl/core/cost_section.sv
 rtl/core/register_copy.sv
-rtl/core/exact_eval.sv
-rtl/core/exact_filter.sv
-rtl/core/exact_list.sv
-rtl/core/exact_multiply.sv
+rtl/core/registered_multiply.sv
 rtl/core/group_bank.sv
 rtl/core/refine_group.sv
 rtl/core/target_buffer.sv

@@ -9,8 +9,10 @@ import sys
 
 # units by the longest matching prefix of the driver's cell name
 UNITS = [
-    "core.refine.window", "core.refine.bilinear", "core.refine.g_section", "core.refine.builder",
-    "core.refine.targets", "core.refine", "core.exact", "core.engine", "core.receiver",
+    "core.refine0.window", "core.refine0.bilinear", "core.refine0.g_section", "core.refine0.builder",
+    "core.refine0.targets", "core.refine0", "core.refine1.window", "core.refine1.bilinear",
+    "core.refine1.g_section", "core.refine1.builder", "core.refine1.targets", "core.refine1",
+    "core.engine", "core.receiver",
     "core.ctu_buffer", "core.store", "core.index_decision", "core.records", "core.launcher",
     "core.g_pages", "core", "receiver", "control", "transmitter",
 ]

@@ -32,6 +32,7 @@ module bcw_core
   output logic [31:0]   count_results_sent,
   output logic [31:0]   count_results_flagged,
   output logic [31:0]   count_port_busy,
+  output logic [31:0]   count_group_busy,
   output logic [31:0]   count_core_cycles,
   output logic          credit_violation
 );
@@ -151,11 +152,6 @@ module bcw_core
   step_cmd_t [1:0]    cmd;
   logic [1:0]         result_valid;
   step_result_t [1:0] result;
-  logic               exact_cmd_valid;
-  logic               exact_cmd_ready;
-  exact_cmd_t         exact_cmd;
-  logic               exact_result_valid;
-  exact_result_t      exact_result;
   logic [1:0]         page_request_valid;
   page_request_t      page_request;
   logic [1:0]         page_release_valid;
@@ -174,7 +170,6 @@ module bcw_core
     .job_write, .job_write_id, .job_write_info,
     .params,
     .cmd_valid, .cmd_ready, .cmd, .result_valid, .result,
-    .exact_cmd_valid, .exact_cmd_ready, .exact_cmd, .exact_result_valid, .exact_result,
     .page_request_valid, .page_request,
     .page_release_valid, .page_release, .page_release_size_log2,
     .grant_valid, .grant_ready, .grant_context, .grant_page,
@@ -221,14 +216,14 @@ module bcw_core
     .finish_valid, .finish_set, .sent_result, .sent_flagged
   );
 
-  // share the CTU buffers between the builder and the exact evaluator
-  logic [1:0]      o_req_valid;
-  logic [1:0]      o_req_ready;
-  logic [1:0]      o_req_buffer;
-  logic [1:0][6:0] o_req_x;
-  logic [1:0][6:0] o_req_y;
-  logic [1:0]      o_req_tall;
-  logic [1:0]      o_resp_valid;
+  // give each group's builder its own CTU buffer port
+  logic [1:0]       o_req_valid;
+  logic [1:0]       o_req_ready;
+  logic [1:0]       o_req_buffer;
+  logic [1:0][6:0]  o_req_x;
+  logic [1:0][6:0]  o_req_y;
+  logic [1:0]       o_req_tall;
+  logic [1:0]       o_resp_valid;
   logic [31:0][9:0] o_resp_data;
 
   core_ctu_buffer #(.PORTS(2)) ctu_buffer (
@@ -240,48 +235,81 @@ module bcw_core
     .resp_valid(o_resp_valid), .resp_data(o_resp_data)
   );
 
-  // connect the refinement group
-  logic [1:0]                  ex_req_valid;
-  logic [1:0]                  ex_req_ready;
-  logic signed [1:0][12:0]     ex_req_x;
-  logic [1:0][7:0]             ex_req_row;
-  logic [1:0][8:0]             ex_req_ring_offset;
-  logic [1:0]                  ex_resp_valid;
-  logic [1:0][3:0][10:0][9:0]  ex_resp_block;
-  logic                        port_busy;
+  // Delay list 1's window writes a cycle, because group 1 sits in the far
+  // half of the die. A column is read only after jobs that follow its data.
+  logic             list1_write_valid;
+  logic [7:0]       list1_write_row;
+  logic [4:0]       list1_write_slot;
+  logic [7:0][29:0] list1_write_data;
 
-  refine_group refine (
+  always_ff @(posedge clk) begin
+    if (rst) list1_write_valid <= 1'b0;
+    else list1_write_valid <= win_wr_valid[1];
+    list1_write_row  <= win_wr_row;
+    list1_write_slot <= win_wr_slot;
+    list1_write_data <= win_wr_data;
+  end
+
+  // connect the refinement groups
+  logic [1:0]              build_valid;
+  logic [1:0][8:0]         build_tile;
+  logic [1:0][31:0][17:0]  build_data;
+  logic [1:0]              target_valid;
+  logic [1:0][8:0]         target_tile;
+  logic [1:0][31:0][17:0]  target_data;
+  logic [1:0]              port_busy /* verilator public_flat_rd */;
+  logic [1:0]              group_busy /* verilator public_flat_rd */;
+
+  refine_group #(.LIST(0), .SAMPLE_BITS(SAMPLE_BITS)) refine0 (
     .clk, .rst, .pic_width,
-    .win_wr_valid, .win_wr_row, .win_wr_slot, .win_wr_data,
-    .cmd_valid, .cmd_ready, .cmd,
-    .result_valid, .result,
+    .win_wr_valid(win_wr_valid[0]), .win_wr_row, .win_wr_slot, .win_wr_data,
+    .cmd_valid(cmd_valid[0]), .cmd_ready(cmd_ready[0]), .cmd(cmd[0]),
+    .result_valid(result_valid[0]), .result(result[0]),
+    .build_valid(build_valid[0]), .build_tile(build_tile[0]), .build_data(build_data[0]),
+    .target_valid(target_valid[0]), .target_tile(target_tile[0]), .target_data(target_data[0]),
     .o_req_valid(o_req_valid[0]), .o_req_ready(o_req_ready[0]),
     .o_req_buffer(o_req_buffer[0]), .o_req_x(o_req_x[0]), .o_req_y(o_req_y[0]),
     .o_req_tall(o_req_tall[0]),
     .o_resp_valid(o_resp_valid[0]), .o_resp_data(o_resp_data),
-    .ex_req_valid, .ex_req_ready, .ex_req_x, .ex_req_row, .ex_req_ring_offset,
-    .ex_resp_valid, .ex_resp_block,
-    .port_busy
+    .port_busy(port_busy[0]), .group_busy(group_busy[0])
   );
 
-  // connect the exact evaluator
-  /* verilator lint_off UNUSEDSIGNAL */
-  // Not counted, the window port counter covers its reads.
-  logic exact_busy;
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  exact_eval exact (
+  refine_group #(.LIST(1), .SAMPLE_BITS(SAMPLE_BITS)) refine1 (
     .clk, .rst, .pic_width,
-    .cmd_valid(exact_cmd_valid), .cmd_ready(exact_cmd_ready), .cmd(exact_cmd),
-    .result_valid(exact_result_valid), .result(exact_result),
-    .win_req_valid(ex_req_valid), .win_req_ready(ex_req_ready), .win_req_x(ex_req_x),
-    .win_req_row(ex_req_row), .win_req_ring_offset(ex_req_ring_offset),
-    .win_resp_valid(ex_resp_valid), .win_resp_block(ex_resp_block),
-    .o_req_valid(o_req_valid[1]), .o_req_ready(o_req_ready[1]), .o_req_buffer(o_req_buffer[1]),
-    .o_req_x(o_req_x[1]), .o_req_y(o_req_y[1]), .o_req_tall(o_req_tall[1]),
+    .win_wr_valid(list1_write_valid), .win_wr_row(list1_write_row), .win_wr_slot(list1_write_slot),
+    .win_wr_data(list1_write_data),
+    .cmd_valid(cmd_valid[1]), .cmd_ready(cmd_ready[1]), .cmd(cmd[1]),
+    .result_valid(result_valid[1]), .result(result[1]),
+    .build_valid(build_valid[1]), .build_tile(build_tile[1]), .build_data(build_data[1]),
+    .target_valid(target_valid[1]), .target_tile(target_tile[1]), .target_data(target_data[1]),
+    .o_req_valid(o_req_valid[1]), .o_req_ready(o_req_ready[1]),
+    .o_req_buffer(o_req_buffer[1]), .o_req_x(o_req_x[1]), .o_req_y(o_req_y[1]),
+    .o_req_tall(o_req_tall[1]),
     .o_resp_valid(o_resp_valid[1]), .o_resp_data(o_resp_data),
-    .busy(exact_busy)
+    .port_busy(port_busy[1]), .group_busy(group_busy[1])
   );
+
+  // Carry each build to the other group's target buffer through a register
+  // at each end, because the groups sit in opposite halves of the die. A
+  // tile lands two cycles after build_valid, long before the build's result
+  // lets the engine issue a step that reads it.
+  logic [1:0]             build_sent_valid;
+  logic [1:0][8:0]        build_sent_tile;
+  logic [1:0][31:0][17:0] build_sent_data;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      build_sent_valid <= '0;
+      target_valid     <= '0;
+    end else begin
+      build_sent_valid <= build_valid;
+      target_valid     <= {build_sent_valid[0], build_sent_valid[1]};
+    end
+    build_sent_tile <= build_tile;
+    build_sent_data <= build_data;
+    target_tile     <= {build_sent_tile[0], build_sent_tile[1]};
+    target_data     <= {build_sent_data[0], build_sent_data[1]};
+  end
 
   // Counters and the epoch live on board_rst: a core reset starts a new
   // credit epoch and must not clear what the registers report.
@@ -292,12 +320,14 @@ module bcw_core
       count_results_sent    <= '0;
       count_results_flagged <= '0;
       count_port_busy       <= '0;
+      count_group_busy      <= '0;
     end else begin
       if (restart) epoch <= epoch + 8'd1;
       if (jobs_added) count_jobs_received <= count_jobs_received + 32'(jobs_added_count);
       if (sent_result) count_results_sent <= count_results_sent + 32'd1;
       if (sent_flagged) count_results_flagged <= count_results_flagged + 32'd1;
-      if (port_busy) count_port_busy <= count_port_busy + 32'd1;
+      if (port_busy != '0) count_port_busy <= count_port_busy + 32'd1;
+      if (group_busy != '0) count_group_busy <= count_group_busy + 32'd1;
     end
   end
 

@@ -28,13 +28,6 @@ module core_engine
   input  logic [1:0]            result_valid,
   input  step_result_t [1:0]    result,
 
-  // exact evaluator
-  output logic                  exact_cmd_valid,
-  input  logic                  exact_cmd_ready,
-  output exact_cmd_t            exact_cmd,
-  input  logic                  exact_result_valid,
-  input  exact_result_t         exact_result,
-
   // target pages
   output logic [1:0]            page_request_valid,
   output page_request_t         page_request,
@@ -55,7 +48,7 @@ module core_engine
 
   localparam int STAGES       = 10;
   localparam int OUTPUT_DEPTH = 16;
-  localparam int SOURCES      = 6;
+  localparam int SOURCES      = 5;
 
   // Events not yet seen in a command queue's count when one is admitted:
   // the one in the take stage, those in the STAGES stages, and the new one.
@@ -120,57 +113,49 @@ module core_engine
     mv_t         held;
   } flow_t;
 
-  // Every context has at most one command, page request or exact evaluation
-  // outstanding, so 32-entry result queues can never overflow, and a result
-  // can wait in a table indexed by its context until its event reads it.
-  // The queues carry only the context and the kind. The groups have no
-  // result backpressure, which is why these queues exist.
+  // Every context has at most one command or page request outstanding, so
+  // 32-entry result queues can never overflow, and a result can wait in a
+  // table indexed by its context until its event reads it. The queues carry
+  // only the context and the kind. The groups have no result backpressure,
+  // which is why these queues exist.
+
+  // register the results, which come from the far halves of the die
+  logic [1:0]         arrived;
+  step_result_t [1:0] arrival;
+
+  always_ff @(posedge clk) begin
+    if (rst) arrived <= '0;
+    else arrived <= result_valid;
+    arrival <= result;
+  end
 
   // queue the result order
   logic [1:0]      step_direct;
-  logic            exact_direct;
   logic [1:0]      queued_step_valid;
   logic [1:0]      queued_step_pop;
   logic [1:0][5:0] queued_step;
-  logic            queued_exact_valid;
-  logic            queued_exact_pop;
-  logic [4:0]      queued_exact;
-
   logic [1:0]      step_space;
-  logic            exact_space;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [1:0][5:0] step_count;
-  logic [5:0]      exact_result_count;
   /* verilator lint_on UNUSEDSIGNAL */
 
   for (genvar group = 0; group < 2; group++) begin : g_results
     core_fifo #(.WIDTH(6), .DEPTH(32)) results (
       .clk, .rst,
-      .in_valid(result_valid[group] && !step_direct[group]), .in_ready(step_space[group]),
-      .in_data({result[group].kind == STEP_BUILD, result[group].context_id}),
+      .in_valid(arrived[group] && !step_direct[group]), .in_ready(step_space[group]),
+      .in_data({arrival[group].kind == STEP_BUILD, arrival[group].context_id}),
       .out_valid(queued_step_valid[group]), .out_ready(queued_step_pop[group]), .out_data(queued_step[group]),
       .count(step_count[group])
     );
   end
 
-  core_fifo #(.WIDTH(5), .DEPTH(32)) exact_results (
-    .clk, .rst,
-    .in_valid(exact_result_valid && !exact_direct), .in_ready(exact_space), .in_data(exact_result.context_id),
-    .out_valid(queued_exact_valid), .out_ready(queued_exact_pop), .out_data(queued_exact),
-    .count(exact_result_count)
-  );
-
   // queue the commands
   logic [1:0]          cmd_push;
   step_cmd_t           cmd_next;
   logic [1:0][4:0]     cmd_count;
-  logic                exact_push;
-  exact_cmd_t          exact_next;
-  logic [4:0]          exact_count;
 
   // The admission check keeps room, so the command queues never refuse.
   logic [1:0] cmd_space;
-  logic       exact_cmd_space;
 
   for (genvar group = 0; group < 2; group++) begin : g_commands
     core_fifo #(.WIDTH($bits(step_cmd_t)), .DEPTH(OUTPUT_DEPTH)) commands (
@@ -181,23 +166,13 @@ module core_engine
     );
   end
 
-  core_fifo #(.WIDTH($bits(exact_cmd_t)), .DEPTH(OUTPUT_DEPTH)) exact_commands (
-    .clk, .rst,
-    .in_valid(exact_push), .in_ready(exact_cmd_space), .in_data(exact_next),
-    .out_valid(exact_cmd_valid), .out_ready(exact_cmd_ready), .out_data(exact_cmd),
-    .count(exact_count)
-  );
-
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!(result_valid[0] && !step_space[0])) else $error("core_engine: group 0 result lost");
-      assert (!(result_valid[1] && !step_space[1])) else $error("core_engine: group 1 result lost");
-      assert (!(exact_result_valid && !exact_space)) else $error("core_engine: exact result lost");
-      assert (result_valid != 2'b11) else $error("core_engine: two step results in one cycle");
+      assert (!(arrived[0] && !step_space[0])) else $error("core_engine: group 0 result lost");
+      assert (!(arrived[1] && !step_space[1])) else $error("core_engine: group 1 result lost");
       assert (!(cmd_push[0] && !cmd_space[0])) else $error("core_engine: group 0 command lost");
       assert (!(cmd_push[1] && !cmd_space[1])) else $error("core_engine: group 1 command lost");
-      assert (!(exact_push && !exact_cmd_space)) else $error("core_engine: exact command lost");
     end
   end
 `endif
@@ -208,32 +183,23 @@ module core_engine
   logic [SOURCES-1:0] take;
   logic [1:0]         step_valid;
   logic [1:0][5:0]    step_head;
-  logic               exact_valid;
-  logic [4:0]         exact_head;
 
-  assign step_direct      = result_valid & ~queued_step_valid & ~step_valid;
-  assign exact_direct     = exact_result_valid && !queued_exact_valid && !exact_valid;
-  assign queued_step_pop  = queued_step_valid & (~step_valid | take[1:0]);
-  assign queued_exact_pop = queued_exact_valid && (!exact_valid || take[2]);
+  assign step_direct     = arrived & ~queued_step_valid & ~step_valid;
+  assign queued_step_pop = queued_step_valid & (~step_valid | take[1:0]);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      step_valid  <= '0;
-      exact_valid <= 1'b0;
+      step_valid <= '0;
     end else begin
       for (int group = 0; group < 2; group++) begin
         if (queued_step_pop[group] || step_direct[group]) step_valid[group] <= 1'b1;
         else if (take[group]) step_valid[group] <= 1'b0;
       end
-      if (queued_exact_pop || exact_direct) exact_valid <= 1'b1;
-      else if (take[2]) exact_valid <= 1'b0;
     end
     for (int group = 0; group < 2; group++) begin
       if (queued_step_pop[group]) step_head[group] <= queued_step[group];
-      else if (step_direct[group]) step_head[group] <= {result[group].kind == STEP_BUILD, result[group].context_id};
+      else if (step_direct[group]) step_head[group] <= {arrival[group].kind == STEP_BUILD, arrival[group].context_id};
     end
-    if (queued_exact_pop) exact_head <= queued_exact;
-    else if (exact_direct) exact_head <= exact_result.context_id;
   end
 
   // Take grants and new contexts into one-entry buffers, so that their
@@ -248,8 +214,8 @@ module core_engine
   logic [4:0]      new_held_job;
   logic [2:0]      new_held_index;
 
-  assign grant_ready = {2{!rst}} & grant_valid & (~grant_held | take[4:3]);
-  assign new_ready   = !rst && new_valid && (!new_held || take[5]);
+  assign grant_ready = {2{!rst}} & grant_valid & (~grant_held | take[3:2]);
+  assign new_ready   = !rst && new_valid && (!new_held || take[4]);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -258,18 +224,18 @@ module core_engine
     end else begin
       for (int group = 0; group < 2; group++) begin
         if (grant_valid[group] && grant_ready[group]) grant_held[group] <= 1'b1;
-        else if (take[3 + group]) grant_held[group] <= 1'b0;
+        else if (take[2 + group]) grant_held[group] <= 1'b0;
       end
       if (new_valid && new_ready) new_held <= 1'b1;
-      else if (take[5]) new_held <= 1'b0;
+      else if (take[4]) new_held <= 1'b0;
     end
     for (int group = 0; group < 2; group++) begin
-      if (!grant_held[group] || take[3 + group]) begin
+      if (!grant_held[group] || take[2 + group]) begin
         grant_held_context[group] <= grant_context[group];
         grant_held_page[group]    <= grant_page[group];
       end
     end
-    if (!new_held || take[5]) begin
+    if (!new_held || take[4]) begin
       new_held_context <= new_context;
       new_held_job     <= new_job;
       new_held_index   <= new_index;
@@ -280,8 +246,7 @@ module core_engine
   // pipeline. Page requests need no check, one per context at most.
   logic space;
 
-  assign space = cmd_count[0] <= 5'(OUTPUT_DEPTH - PENDING) && cmd_count[1] <= 5'(OUTPUT_DEPTH - PENDING)
-                 && exact_count <= 5'(OUTPUT_DEPTH - PENDING);
+  assign space = cmd_count[0] <= 5'(OUTPUT_DEPTH - PENDING) && cmd_count[1] <= 5'(OUTPUT_DEPTH - PENDING);
 
   // pick an event, round robin
   // A source being taken stays eligible only if its next entry will be in
@@ -291,8 +256,7 @@ module core_engine
   logic [2:0]         source;
   logic               admit;
 
-  assign eligible = {new_held && !take[5], grant_held & ~take[4:3], exact_valid && (!take[2] || queued_exact_valid),
-                     step_valid & (~take[1:0] | queued_step_valid)};
+  assign eligible = {new_held && !take[4], grant_held & ~take[3:2], step_valid & (~take[1:0] | queued_step_valid)};
 
   // take the lowest source after the last one, else the lowest
   always_comb begin
@@ -324,17 +288,14 @@ module core_engine
     logic       which;
     logic [5:0] head;
     incoming = '0;
-    which    = take[1] || take[4];
+    which    = take[1] || take[3];
     head     = step_head[which];
     incoming.group = which;
     if (take[0] || take[1]) begin
       if (head[5]) incoming.kind = EVENT_BUILD;
       else         incoming.kind = EVENT_STEP;
       incoming.context_id = head[4:0];
-    end else if (take[2]) begin
-      incoming.kind       = EVENT_EXACT;
-      incoming.context_id = exact_head;
-    end else if (take[3] || take[4]) begin
+    end else if (take[2] || take[3]) begin
       incoming.kind       = EVENT_GRANT;
       incoming.context_id = grant_held_context[which];
       incoming.page       = grant_held_page[which];
@@ -449,7 +410,7 @@ module core_engine
     next.held_bits     = entry.held_bits;
     next.centre_x_bits = entry.centre_x_bits;
     next.centre_y_bits = entry.centre_y_bits;
-    next.moving        = flow1.kind == EVENT_EXACT || entry.pass[0];
+    next.moving        = entry.pass[0];
     next.centre        = next.moving ? entry.mv1 : entry.mv0;
     next.held          = next.moving ? entry.mv0 : entry.mv1;
     flow2          <= next;
@@ -457,9 +418,9 @@ module core_engine
   end
 
   // stage 2, read the job and form the lookup operands
-  // A step looks up its four neighbours. A build or an exact evaluation
-  // looks up the centre and the held vector, whose bits a pass keeps. A new
-  // context looks up nothing and takes its vectors in stage 9.
+  // A step looks up its four neighbours. A build looks up the centre and the
+  // held vector, whose bits a pass keeps. A new context looks up nothing and
+  // takes its vectors in stage 9.
   logic             side3;
   logic             index_coded3;
   logic [3:0][15:0] operand3;
@@ -563,9 +524,8 @@ module core_engine
   end
 
   // stage 5, count the bits of each candidate
-  // A build or an exact evaluation puts the held vector and index in the
-  // first sum and the centre in the second, so the two rates add up to the
-  // centre's and the first sum is the held bits that the pass keeps.
+  // A build puts the held vector and index in the first sum, which is the
+  // held bits that the pass keeps.
   logic [4:0][10:0] sum;
   logic [10:0]      held_sum6;
   logic [3:0][7:0]  bits6;
@@ -610,7 +570,7 @@ module core_engine
     logic signed [28:0] product;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    exact_multiply #(.A_BITS(17), .B_BITS(12)) multiplier (
+    registered_multiply #(.A_BITS(17), .B_BITS(12)) multiplier (
       .clk, .a(signed'({1'b0, lambda5})), .b(signed'({1'b0, sum[k]})), .product
     );
 
@@ -618,40 +578,40 @@ module core_engine
   end
 
   // keep the costs by context
-  // The group answers both lists from one result register, so one table
-  // takes both result ports. Each quarter of it has its own copy of the
-  // read address, which would otherwise fan out to every cell of the table.
+  // Each group writes its own table, group 0's without the centre cost.
+  // Each quarter of a table has its own copy of the read address, which
+  // would otherwise fan out to every cell of the table.
   localparam int COST_SLICES = 4;
-  localparam int SLICE_BITS  = 160 / COST_SLICES;
 
-  logic [4:0]   cost_write_address;
-  logic [159:0] cost_write_value;
-  logic [159:0] step_costs;
-  logic [23:0]  exact_sads [CONTEXTS];
+  logic [1:0][159:0] step_costs;
 
-  assign cost_write_address = result_valid[1] ? result[1].context_id : result[0].context_id;
-  assign cost_write_value   = result_valid[1] ? {result[1].centre_cost, result[1].cost}
-                                              : {result[0].centre_cost, result[0].cost};
+  for (genvar group = 0; group < 2; group++) begin : g_costs
+    localparam int TABLE_BITS = group == 0 ? 128 : 160;
+    localparam int SLICE_BITS = TABLE_BITS / COST_SLICES;
 
-  for (genvar slice = 0; slice < COST_SLICES; slice++) begin : g_costs
-    logic [SLICE_BITS-1:0] costs [CONTEXTS];
-    (* keep *) logic [4:0] address;
+    logic [TABLE_BITS-1:0] write_value;
 
-    always_ff @(posedge clk) begin
-      if (result_valid != '0) costs[cost_write_address] <= cost_write_value[slice*SLICE_BITS +: SLICE_BITS];
-      address <= flow5.context_id;
+    assign write_value = TABLE_BITS'({arrival[group].centre_cost, arrival[group].cost});
+
+    for (genvar slice = 0; slice < COST_SLICES; slice++) begin : g_slices
+      logic [SLICE_BITS-1:0] costs [CONTEXTS];
+      (* keep *) logic [4:0] address;
+
+      always_ff @(posedge clk) begin
+        if (arrived[group]) costs[arrival[group].context_id] <= write_value[slice*SLICE_BITS +: SLICE_BITS];
+        address <= flow5.context_id;
+      end
+
+      assign step_costs[group][slice*SLICE_BITS +: SLICE_BITS] = costs[address];
     end
 
-    assign step_costs[slice*SLICE_BITS +: SLICE_BITS] = costs[address];
-  end
-
-  always_ff @(posedge clk) begin
-    if (exact_result_valid) exact_sads[exact_result.context_id] <= exact_result.sad;
+    if (group == 0) begin : g_no_centre
+      assign step_costs[group][159:128] = '0;
+    end
   end
 
   // stage 6, read the costs
   logic [4:0][31:0] cost7;
-  logic [23:0]      sad7;
   logic [33:0]      best_cost7;
   logic [3:0][7:0]  bits7;
   logic             side7;
@@ -659,8 +619,7 @@ module core_engine
 
   always_ff @(posedge clk) begin
     flow_t next;
-    cost7      <= step_costs;
-    sad7       <= exact_sads[flow6.context_id];
+    cost7      <= step_costs[flow6.group];
     best_cost7 <= best_costs[flow6.context_id];
     next = flow6;
     if (!side6) next.held_bits = held_sum6;
@@ -670,9 +629,8 @@ module core_engine
     flow7    <= next;
   end
 
-  // stage 7, add the search and exact costs
+  // stage 7, add the rates
   logic [4:0][33:0] cost8;
-  logic [31:0]      exact_cost8;
   logic [3:0][7:0]  bits8;
   logic             side8;
   logic [3:0][15:0] operand8;
@@ -683,7 +641,6 @@ module core_engine
     first_step = flow7.pass == 3'd1 && flow7.step == 2'd0;
     cost8[0] <= first_step ? 34'(cost7[4]) + 34'({rate7[0], 1'b0}) : best_cost7;
     for (int k = 1; k < 5; k++) cost8[k] <= 34'(cost7[k-1]) + 34'({rate7[k], 1'b0});
-    exact_cost8 <= {4'd0, sad7, 4'd0} + 32'(rate7[0]) + 32'(rate7[1]);
     late8    <= contexts_late[flow7.context_id];
     bits8    <= bits7;
     side8    <= side7;
@@ -696,7 +653,6 @@ module core_engine
   logic             same9;
   logic [3:0]       same_side9;
   logic [4:0][33:0] cost9;
-  logic [31:0]      exact_cost9;
   logic [3:0][7:0]  bits9;
   logic             side9;
   logic [3:0][15:0] operand9;
@@ -722,7 +678,6 @@ module core_engine
       same_side9[k + 2] <= operand8[k + 2] == late8.pass_start.y && same_x;
     end
     cost9       <= cost8;
-    exact_cost9 <= exact_cost8;
     bits9       <= bits8;
     side9       <= side8;
     operand9    <= operand8;
@@ -762,23 +717,18 @@ module core_engine
 
   mv_t           best10;
   logic [33:0]   best_cost10;
-  logic [31:0]   exact_cost10;
   logic [7:0]    centre_x_bits10;
   logic [7:0]    centre_y_bits10;
   logic          moved10;
   logic          stop10;
   context_late_t late10;
   step_cmd_t     command10;
-  /* verilator lint_off UNDRIVEN */
-  exact_cmd_t    exact_command10;
-  /* verilator lint_on UNDRIVEN */
   logic          target10;
   logic [2:0]    size_log2_10;
   logic          new10;
   logic          grant10;
   logic          build10;
   logic          step10;
-  logic          exact10;
   logic          last_step10;
 
   always_ff @(posedge clk) begin
@@ -845,16 +795,6 @@ module core_engine
       command10 <= command(flow9.context_id, job, STEP_SEARCH, target, flow9.index,
                            flow9.centre, flow9.step == 2'd0 ? 3'd2 : 3'd1, 1'b0, late9.page);
 
-    exact_command10.context_id  <= flow9.context_id;
-    exact_command10.cu_x        <= job.cu_x;
-    exact_command10.cu_y        <= job.cu_y;
-    exact_command10.log2_width  <= job.log2_width;
-    exact_command10.log2_height <= job.log2_height;
-    exact_command10.window_top  <= job.window_top;
-    exact_command10.ring_offset <= job.ring_offset;
-    exact_command10.weight      <= bcw_weight(flow9.index);
-    exact_command10.ctu_buffer  <= job.ctu_buffer;
-
     size_log2_10    <= job.size_log2;
     best10          <= choice;
     best_cost10     <= choice_cost;
@@ -862,7 +802,6 @@ module core_engine
     centre_y_bits10 <= choice_y_bits;
     moved10         <= !same;
     stop10          <= flow9.pass == 3'd4 || (flow9.pass != 3'd1 && same && !late9.moved_before);
-    exact_cost10    <= exact_cost9;
     late10          <= late9;
     target10        <= target;
     flow10          <= next;
@@ -876,13 +815,11 @@ module core_engine
       grant10 <= 1'b0;
       build10 <= 1'b0;
       step10  <= 1'b0;
-      exact10 <= 1'b0;
     end else begin
       new10   <= valid[STAGES-1] && flow9.kind == EVENT_NEW;
       grant10 <= valid[STAGES-1] && flow9.kind == EVENT_GRANT;
       build10 <= valid[STAGES-1] && flow9.kind == EVENT_BUILD;
       step10  <= valid[STAGES-1] && flow9.kind == EVENT_STEP;
-      exact10 <= valid[STAGES-1] && flow9.kind == EVENT_EXACT;
     end
   end
 
@@ -905,7 +842,7 @@ module core_engine
     end else begin
       page_release_valid <= page_release_valid_now;
       outcome_valid      <= outcome_valid_now;
-      context_free_valid <= exact10;
+      context_free_valid <= outcome_valid_now;
     end
     page_release           <= late10.page;
     page_release_size_log2 <= size_log2_10;
@@ -1018,12 +955,17 @@ module core_engine
     mv1_now = flow10.moving ? best10 : flow10.held;
   end
 
+`ifndef SYNTHESIS
+  // A search cost always fits in 32 bits.
+  always_ff @(posedge clk) begin
+    if (!rst && step10 && last_step10 && stop10)
+      assert (best_cost10[33:32] == 2'b00) else $error("core_engine: context cost above 32 bits");
+  end
+`endif
+
   // put in the step's choice
   always_comb begin
-    cmd_next       = command10;
-    exact_next     = exact_command10;
-    exact_next.mv0 = mv0_now;
-    exact_next.mv1 = mv1_now;
+    cmd_next = command10;
     if (step10) cmd_next.centre = best10;
   end
 
@@ -1049,7 +991,6 @@ module core_engine
     context_write_id   = flow10.context_id;
     best_write_value   = best_cost10;
     cmd_push           = '0;
-    exact_push         = 1'b0;
     page_request_valid_now = '0;
     page_request_now       = {flow10.context_id, size_log2_10};
     page_release_valid_now = '0;
@@ -1080,7 +1021,8 @@ module core_engine
       cmd_push[target10] = 1'b1;
     end
 
-    // take the step's decision
+    // take the step's decision, and hand a finished context's best cost to
+    // the index decision
     if (step10) begin
       best_write    = 1'b1;
       context_write = 1'b1;
@@ -1090,7 +1032,12 @@ module core_engine
       end else begin
         page_release_valid_now[group] = 1'b1;
         if (stop10) begin
-          exact_push = 1'b1;
+          outcome_valid_now  = 1'b1;
+          outcome_now.job_id = flow10.job_id;
+          outcome_now.index  = flow10.index;
+          outcome_now.cost   = best_cost10[31:0];
+          outcome_now.mv0    = mv0_now;
+          outcome_now.mv1    = mv1_now;
         end else begin
           next.pass                      = flow10.pass + 3'd1;
           next_late.moved_before         = moved10;
@@ -1101,15 +1048,6 @@ module core_engine
       end
     end
 
-    // hand the exact cost to the index decision
-    if (exact10) begin
-      outcome_valid_now  = 1'b1;
-      outcome_now.job_id = flow10.job_id;
-      outcome_now.index  = flow10.index;
-      outcome_now.cost   = exact_cost10;
-      outcome_now.mv0    = mv0_now;
-      outcome_now.mv1    = mv1_now;
-    end
     context_write_value = next;
     late_write_value    = next_late;
   end

@@ -78,46 +78,12 @@ package core_pkg;
   } result_entry_t;
 
   // context engine events
-  typedef enum logic [2:0] {
-    EVENT_NEW   = 3'd0,
-    EVENT_GRANT = 3'd1,
-    EVENT_BUILD = 3'd2,
-    EVENT_STEP  = 3'd3,
-    EVENT_EXACT = 3'd4
-  } event_kind_t;
-
-  typedef struct packed {
-    event_kind_t      kind;
-    logic             group;
-    logic [4:0]       context_id;
-    logic [4:0]       job_id;
-    logic [2:0]       index;
-    logic [3:0]       page;
-    logic [31:0]      centre_cost;
-    logic [3:0][31:0] cost;
-  } event_t;
-
-  // context record
   typedef enum logic [1:0] {
-    CONTEXT_WAIT_PAGES = 2'd0,
-    CONTEXT_BUILD      = 2'd1,
-    CONTEXT_SEARCH     = 2'd2,
-    CONTEXT_EXACT      = 2'd3
-  } context_state_t;
-
-  typedef struct packed {
-    context_state_t state;
-    logic [4:0]     job_id;
-    logic [2:0]     index;
-    mv_t            mv0;
-    mv_t            mv1;
-    mv_t            pass_start;
-    logic [33:0]    best_cost;
-    logic [2:0]     pass;
-    logic [1:0]     step;
-    logic           moved_before;
-    logic [3:0]     page;
-  } context_t;
+    EVENT_NEW   = 2'd0,
+    EVENT_GRANT = 2'd1,
+    EVENT_BUILD = 2'd2,
+    EVENT_STEP  = 2'd3
+  } event_kind_t;
 
   // page requests and releases
   typedef struct packed {

@@ -54,7 +54,7 @@ module cost_section (
   logic signed [17:0] difference [LANES];
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    exact_multiply #(.A_BITS(5), .B_BITS(13)) multiplier (
+    registered_multiply #(.A_BITS(5), .B_BITS(13)) multiplier (
       .clk, .a(in_weight), .b(signed'({1'b0, in_pred[lane]})), .product(product[lane])
     );
   end

@@ -3,32 +3,22 @@
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
-# --behavioural replaces both datapath units with the bench models,
-# --behavioural-group only the refinement groups
+# --behavioural-group replaces the refinement groups with the bench model
+# (--behavioural is the same, since the groups are the only datapath units)
 units=rtl
 case "${1:-}" in
-  --behavioural) units=behavioural; shift ;;
-  --behavioural-group) units=mixed; shift ;;
+  --behavioural|--behavioural-group) units=behavioural; shift ;;
 esac
 
 # check the datapath units
 mapfile -t core_sources < <(ls rtl/core/core_*.sv | grep -v core_pkg.sv)
-case "$units" in
-  rtl) needed=(rtl/core/refine_group.sv rtl/core/exact_eval.sv) ;;
-  mixed) needed=(rtl/core/exact_eval.sv) ;;
-  *) needed=() ;;
-esac
-for unit in "${needed[@]}"; do
-  if [ ! -f "$unit" ]; then
-    echo "core test: $unit is missing (--behavioural runs the bench models instead)"
-    exit 1
-  fi
-done
+if [ "$units" = rtl ] && [ ! -f rtl/core/refine_group.sv ]; then
+  echo "core test: rtl/core/refine_group.sv is missing (--behavioural-group runs the bench model instead)"
+  exit 1
+fi
 case "$units" in
   rtl) mapfile -t unit_sources < <(ls rtl/core/*.sv | grep -v -e '/core_' -e '/bcw_core.sv') ;;
-  mixed) mapfile -t unit_sources < <(ls rtl/core/group_pkg.sv rtl/core/register_copy.sv rtl/core/exact_*.sv 2>/dev/null;
-                                     echo tb/core/behavioural/refine_group.sv) ;;
-  *) unit_sources=(rtl/core/exact_multiply.sv tb/core/behavioural/refine_group.sv tb/core/behavioural/exact_eval.sv) ;;
+  *) unit_sources=(rtl/core/registered_multiply.sv tb/core/behavioural/refine_group.sv) ;;
 esac
 
 # every case named, or every committed one and the fault scenarios

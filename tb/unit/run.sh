@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Unit testbenches of the cost section, window store and exact evaluator
+# Unit testbenches of the cost section and window store
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -8,14 +8,13 @@ build=$root/build/model/unit
 rows=${ROWS:-208}
 mkdir -p "$build"
 benches=("$@")
-(( ${#benches[@]} )) || benches=(cost_section window_store exact_eval)
+(( ${#benches[@]} )) || benches=(cost_section window_store)
 
 # list the RTL that each bench needs
 sources_of() {
   case $1 in
-    cost_section) echo rtl/core/exact_multiply.sv rtl/core/cost_section.sv ;;
+    cost_section) echo rtl/core/registered_multiply.sv rtl/core/cost_section.sv ;;
     window_store) echo rtl/bcw_pkg.sv rtl/core/register_copy.sv rtl/core/group_bank.sv rtl/core/window_store.sv ;;
-    exact_eval) echo rtl/bcw_pkg.sv rtl/core/register_copy.sv rtl/core/exact_*.sv ;;
     *) return 1 ;;
   esac
 }

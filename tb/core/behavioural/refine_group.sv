@@ -2,66 +2,70 @@
 
 module refine_group
   import bcw_pkg::*;
-(
-  input  logic                       clk,
-  input  logic                       rst,
-  input  logic [15:0]                pic_width,
-  input  logic [1:0]                 win_wr_valid,
-  input  logic [7:0]                 win_wr_row,
-  input  logic [4:0]                 win_wr_slot,
-  input  logic [7:0][29:0]           win_wr_data,
-  input  logic [1:0]                 cmd_valid,
-  output logic [1:0]                 cmd_ready,
-  input  step_cmd_t [1:0]            cmd,
-  output logic [1:0]                 result_valid,
-  output step_result_t [1:0]         result,
-  output logic                       o_req_valid,
-  input  logic                       o_req_ready,
-  output logic                       o_req_buffer,
-  output logic [6:0]                 o_req_x,
-  output logic [6:0]                 o_req_y,
-  output logic                       o_req_tall,
-  input  logic                       o_resp_valid,
-  input  logic [31:0][9:0]           o_resp_data,
-  input  logic [1:0]                 ex_req_valid,
-  output logic [1:0]                 ex_req_ready,
-  input  logic signed [1:0][12:0]    ex_req_x,
-  input  logic [1:0][7:0]            ex_req_row,
-  input  logic [1:0][8:0]            ex_req_ring_offset,
-  output logic [1:0]                 ex_resp_valid,
-  output logic [1:0][3:0][10:0][9:0] ex_resp_block,
-  output logic                       port_busy
+#(
+  parameter int LIST        = 0,
+  parameter int SAMPLE_BITS = 10
+) (
+  input  logic              clk,
+  input  logic              rst,
+  input  logic [15:0]       pic_width,
+  input  logic              win_wr_valid,
+  input  logic [7:0]        win_wr_row,
+  input  logic [4:0]        win_wr_slot,
+  input  logic [7:0][29:0]  win_wr_data,
+  input  logic              cmd_valid,
+  output logic              cmd_ready,
+  input  step_cmd_t         cmd,
+  output logic              result_valid,
+  output step_result_t      result,
+  output logic              build_valid,
+  output logic [8:0]        build_tile,
+  output logic [31:0][17:0] build_data,
+  input  logic              target_valid,
+  input  logic [8:0]        target_tile,
+  input  logic [31:0][17:0] target_data,
+  output logic              o_req_valid,
+  input  logic              o_req_ready,
+  output logic              o_req_buffer,
+  output logic [6:0]        o_req_x,
+  output logic [6:0]        o_req_y,
+  output logic              o_req_tall,
+  input  logic              o_resp_valid,
+  input  logic [31:0][9:0]  o_resp_data,
+  output logic              port_busy,
+  output logic              group_busy
 );
 
-  localparam int LATENCY = 20;
+  // The latencies stand for the RTL group's: the window store, bilinear
+  // stage and cost section from a step's last read to its result, and the
+  // builder from a read to its target tile.
+  localparam int RESULT_LATENCY = 35;
+  localparam int BUILD_LATENCY  = 24;
+  localparam int COMMAND_DEPTH  = 4;
+  localparam int ORIGINAL_DEPTH = 16;
+  localparam int ENTRIES        = 64;
+  localparam int SHIFT          = SAMPLE_BITS == 8 ? 2 : 0;
 
-  logic [29:0]        window [2][256][RING_WORDS];
-  logic signed [17:0] target [2][512][32];
+  logic [29:0]        window [256][RING_WORDS];
+  logic signed [17:0] target [512][32];
 
-  // windows of both lists
-  always_ff @(posedge clk) begin
-    for (int list = 0; list < 2; list++)
-      if (win_wr_valid[list])
-        for (int k = 0; k < 8; k++) window[list][win_wr_row][8 * int'(win_wr_slot) + k] <= win_wr_data[k];
-  end
-
-  // read one sample of a list's window
-  function automatic int sample(input int list, input int row, input int x, input int ring_offset);
-    int clamped;
-    int ring_column;
+  // read one sample of the window, at the search width
+  function automatic int sample(input int row, input int x, input int ring_offset);
+    int          clamped;
+    int          ring_column;
     logic [29:0] word;
     if (row < 0 || row >= WINDOW_ROWS) begin
-      $error("refine_group: list %0d window row %0d out of range", list, row);
+      $error("refine_group %0d: window row %0d out of range", LIST, row);
       return 0;
     end
     clamped = x < 0 ? 0 : (x > int'(pic_width) - 1 ? int'(pic_width) - 1 : x);
     ring_column = (clamped + ring_offset) % RING_COLUMNS;
-    word = window[list][row][ring_column / 3];
-    return int'(word[(ring_column % 3) * 10 +: 10]);
+    word = window[row][ring_column / 3];
+    return int'(word[(ring_column % 3) * 10 +: 10]) >> SHIFT;
   endfunction
 
-  function automatic int bilinear(input int list, input int x, input int y, input mv_t mv,
-                                  input int window_top, input int ring_offset);
+  function automatic int bilinear(input int x, input int y, input mv_t mv, input int window_top,
+                                  input int ring_offset);
     int px;
     int py;
     int fx;
@@ -72,14 +76,14 @@ module refine_group
     py = y + (int'(mv.y) >>> 2);
     fx = int'(mv.x) & 3;
     fy = int'(mv.y) & 3;
-    top    = (4 - fx) * sample(list, py - window_top, px, ring_offset)
-             + fx * sample(list, py - window_top, px + 1, ring_offset);
-    bottom = (4 - fx) * sample(list, py + 1 - window_top, px, ring_offset)
-             + fx * sample(list, py + 1 - window_top, px + 1, ring_offset);
+    top    = (4 - fx) * sample(py - window_top, px, ring_offset)
+             + fx * sample(py - window_top, px + 1, ring_offset);
+    bottom = (4 - fx) * sample(py + 1 - window_top, px, ring_offset)
+             + fx * sample(py + 1 - window_top, px + 1, ring_offset);
     return ((4 - fy) * top + fy * bottom + 2) >>> 2;
   endfunction
 
-  // position of sample k of tile t
+  // position of sample k of tile t, picture raster order within the tile
   function automatic void tile_position(input int log2_width, input int t, input int k,
                                         output int x, output int y);
     int width;
@@ -93,157 +97,247 @@ module refine_group
     end
   endfunction
 
-  // a search of list l reads target buffer l
-  function automatic longint distortion(input int list, input step_cmd_t command, input mv_t mv);
+  function automatic int tile_count(input step_cmd_t command);
+    return 1 << (int'(command.log2_width) + int'(command.log2_height) - 5);
+  endfunction
+
+  function automatic longint distortion(input step_cmd_t command, input mv_t mv);
     longint total;
-    int tiles;
-    int x;
-    int y;
-    int b;
+    int     x;
+    int     y;
     total = 0;
-    tiles = 1 << (int'(command.log2_width) + int'(command.log2_height) - 5);
-    for (int t = 0; t < tiles; t++) begin
+    for (int t = 0; t < tile_count(command); t++) begin
       for (int k = 0; k < 32; k++) begin
+        int b;
         int difference;
         tile_position(int'(command.log2_width), t, k, x, y);
-        b = bilinear(list, int'(command.cu_x) + x, int'(command.cu_y) + y, mv, int'(command.window_top),
+        b = bilinear(int'(command.cu_x) + x, int'(command.cu_y) + y, mv, int'(command.window_top),
                      int'(command.ring_offset));
-        difference = int'(target[list][int'(command.page) * 32 + t][k]) - int'(command.weight) * b;
+        difference = int'(target[int'(command.page) * 32 + t][k]) - int'(command.weight) * b;
         total += longint'(difference < 0 ? -difference : difference);
       end
     end
-    return total;
+    return total << SHIFT;
   endfunction
 
-  // one command at a time, from the two sides in turn
-  // Side l moves list l, and a build of list l writes target buffer 1 - l.
-  typedef enum logic [2:0] {IDLE, WAIT, BUILD_REQUEST, BUILD_RESPONSE, DONE} state_t;
-  state_t       state;
-  step_cmd_t    current;
-  logic         list, prefer_list;
-  step_result_t step_result;
-  int           countdown;
-  int           tile;
-  int           tiles;
+  // Commands wait in a ring until their results leave, in command order.
+  // Steps and builds are walked by their own sequencers.
+  step_cmd_t    commands [ENTRIES];
+  longint       ready_at [ENTRIES];
+  step_result_t results [ENTRIES];
+  int           head;
+  int           tail;
+  int           waiting;
+  int           steps [$];
+  int           builds [$];
+  longint       cycle;
 
-  wire take_list = cmd_valid[prefer_list] ? prefer_list : !prefer_list;
+  // step sequencer
+  logic step_active;
+  int   step_slot;
+  int   step_slots;
+  logic step_tall;
+  logic step_quarter;
 
-  assign cmd_ready   = {2{state == IDLE && !rst}} & {take_list, !take_list};
-  assign result[0]   = step_result;
-  assign result[1]   = step_result;
-  assign o_req_valid = state == BUILD_REQUEST;
-  assign o_req_buffer = current.ctu_buffer;
-  assign o_req_tall   = current.log2_width == 4'd2;
+  // build sequencer and its original tiles
+  int               build_next;
+  logic             build_primed;
+  int               request_build;
+  int               request_tile;
+  int               outstanding;
+  logic [31:0][9:0] originals [$];
+  longint           out_time [$];
+  int               out_tile [$];
+  logic [31:0][17:0] out_data [$];
 
-  always_comb begin
-    int x;
-    int y;
-    tile_position(int'(current.log2_width), tile, 0, x, y);
-    o_req_x = 7'((int'(current.cu_x) & 127) + x);
-    o_req_y = 7'((int'(current.cu_y) & 127) + y);
-  end
-
+  // The outputs that other units sample are registered, because the state
+  // here moves by blocking assignment.
   always_ff @(posedge clk) begin
-    result_valid <= '0;
+    logic      step_read;
+    logic      step_busy;
+    logic      build_read;
+    step_cmd_t command;
+
+    result_valid <= 1'b0;
+    build_valid  <= 1'b0;
+    port_busy    <= 1'b0;
+    group_busy   <= 1'b0;
+
+    if (win_wr_valid)
+      for (int k = 0; k < 8; k++) window[win_wr_row][8 * int'(win_wr_slot) + k] <= win_wr_data[k];
+    if (target_valid)
+      for (int k = 0; k < 32; k++) target[target_tile][k] <= target_data[k];
+
     if (rst) begin
-      state       <= IDLE;
-      prefer_list <= 1'b0;
+      head          = 0;
+      tail          = 0;
+      waiting       = 0;
+      step_active   = 1'b0;
+      build_next    = 0;
+      build_primed  = 1'b0;
+      request_build = 0;
+      request_tile  = 0;
+      outstanding   = 0;
+      cycle         = 0;
+      steps.delete();
+      builds.delete();
+      originals.delete();
+      out_time.delete();
+      out_tile.delete();
+      out_data.delete();
+      cmd_ready   <= 1'b0;
+      o_req_valid <= 1'b0;
     end else begin
-      case (state)
-        IDLE: if (cmd_valid[take_list]) begin
-          step_cmd_t command;
-          command = cmd[take_list];
-          if ($test$plusargs("trace"))
-            $display("%0t group %0d: context %0d %s centre %0d,%0d step %0d page %0d build page %0d", $time,
-                     take_list, command.context_id, command.kind == STEP_BUILD ? "build" : "search",
-                     command.centre.x, command.centre.y, command.step_size, command.page, command.build_page);
-          current     <= command;
-          list        <= take_list;
-          prefer_list <= !take_list;
-          tiles   = 1 << (int'(command.log2_width) + int'(command.log2_height) - 5);
-          tile    <= 0;
-          if (command.kind == STEP_SEARCH) begin
-            mv_t candidate [4];
-            int  step;
-            step = int'(command.step_size);
-            candidate[0] = '{x: command.centre.x - 16'(step), y: command.centre.y};
-            candidate[1] = '{x: command.centre.x + 16'(step), y: command.centre.y};
-            candidate[2] = '{x: command.centre.x, y: command.centre.y - 16'(step)};
-            candidate[3] = '{x: command.centre.x, y: command.centre.y + 16'(step)};
-            step_result.context_id <= command.context_id;
-            step_result.kind       <= command.kind;
-            for (int k = 0; k < 4; k++)
-              step_result.cost[k] <= 32'(distortion(int'(take_list), command, candidate[k]));
-            step_result.centre_cost <= (take_list && command.with_centre)
-                                       ? 32'(distortion(1, command, command.centre)) : 32'd0;
-            countdown <= tiles + LATENCY;
-            state     <= WAIT;
-          end else begin
-            step_result.context_id  <= command.context_id;
-            step_result.kind        <= command.kind;
-            step_result.cost        <= '0;
-            step_result.centre_cost <= '0;
-            state <= BUILD_REQUEST;
-          end
+      // take a command
+      if (cmd_valid && cmd_ready) begin
+        if ($test$plusargs("trace"))
+          $display("%0t group %0d: context %0d %s centre %0d,%0d step %0d page %0d build page %0d", $time,
+                   LIST, cmd.context_id, cmd.kind == STEP_BUILD ? "build" : "search",
+                   cmd.centre.x, cmd.centre.y, cmd.step_size, cmd.page, cmd.build_page);
+        commands[tail % ENTRIES] = cmd;
+        ready_at[tail % ENTRIES] = -1;
+        if (cmd.kind == STEP_BUILD) builds.push_back(tail);
+        else steps.push_back(tail);
+        tail    = tail + 1;
+        waiting = waiting + 1;
+        if (tail - head > ENTRIES) $error("refine_group %0d: command ring overflow", LIST);
+      end
+
+      // walk the step in hand, one slot a cycle
+      step_read = 1'b0;
+      step_busy = 1'b0;
+      if (!step_active && steps.size() > 0) begin
+        mv_t          candidate [4];
+        int           size;
+        step_result_t value;
+        command = commands[steps[0] % ENTRIES];
+        size = int'(command.step_size);
+        candidate[0] = '{x: command.centre.x - 16'(size), y: command.centre.y};
+        candidate[1] = '{x: command.centre.x + 16'(size), y: command.centre.y};
+        candidate[2] = '{x: command.centre.x, y: command.centre.y - 16'(size)};
+        candidate[3] = '{x: command.centre.x, y: command.centre.y + 16'(size)};
+        value.context_id = command.context_id;
+        value.kind       = command.kind;
+        for (int k = 0; k < 4; k++) value.cost[k] = 32'(distortion(command, candidate[k]));
+        value.centre_cost = (LIST == 1 && command.with_centre) ? 32'(distortion(command, command.centre)) : 32'd0;
+        results[steps[0] % ENTRIES] = value;
+        step_active  = 1'b1;
+        step_slot    = 0;
+        step_tall    = command.log2_width == 4'd2;
+        step_quarter = command.step_size == 3'd1;
+        step_slots   = tile_count(command) * (step_quarter ? 2 : 1) + (step_tall ? 1 : 0);
+        waiting      = waiting - 1;
+      end
+      if (step_active) begin
+        int tile_slot;
+        tile_slot = step_slot - (step_tall ? 1 : 0);
+        step_read = tile_slot < 0 || !step_quarter || tile_slot % 2 == 0;
+        step_busy = tile_slot >= 0;
+        if (step_slot + 1 == step_slots) begin
+          ready_at[steps[0] % ENTRIES] = cycle + RESULT_LATENCY;
+          void'(steps.pop_front());
+          step_active = 1'b0;
+        end else begin
+          step_slot = step_slot + 1;
         end
-        WAIT: begin
-          countdown <= countdown - 1;
-          if (countdown <= 1) state <= DONE;
-        end
-        BUILD_REQUEST: if (o_req_ready) state <= BUILD_RESPONSE;
-        BUILD_RESPONSE: if (o_resp_valid) begin
+      end
+
+      // read for a build in a slot that the steps leave free
+      build_read = 1'b0;
+      if (!step_read && builds.size() > 0) begin
+        logic tall;
+        command = commands[builds[0] % ENTRIES];
+        tall    = command.log2_width == 4'd2;
+        if (tall && !build_primed) begin
+          build_read   = 1'b1;
+          build_primed = 1'b1;
+          waiting      = waiting - 1;
+        end else if (originals.size() > 0) begin
+          logic [31:0][9:0]  original;
+          logic [31:0][17:0] values;
+          build_read = 1'b1;
+          if (build_next == 0 && !tall) waiting = waiting - 1;
+          original = originals.pop_front();
           for (int k = 0; k < 32; k++) begin
             int x;
             int y;
             int b;
-            tile_position(int'(current.log2_width), tile, k, x, y);
-            b = bilinear(int'(list), int'(current.cu_x) + x, int'(current.cu_y) + y, current.centre,
-                         int'(current.window_top), int'(current.ring_offset));
-            target[!list][int'(current.build_page) * 32 + tile][k]
-              <= 18'(32 * int'(o_resp_data[k]) - int'(current.weight) * b);
+            tile_position(int'(command.log2_width), build_next, k, x, y);
+            b = bilinear(int'(command.cu_x) + x, int'(command.cu_y) + y, command.centre,
+                         int'(command.window_top), int'(command.ring_offset));
+            values[k] = 18'(32 * (int'(original[k]) >> SHIFT) - int'(command.weight) * b);
           end
-          tiles = 1 << (int'(current.log2_width) + int'(current.log2_height) - 5);
-          if (tile + 1 == tiles) state <= DONE;
-          else begin
-            tile  <= tile + 1;
-            state <= BUILD_REQUEST;
+          out_time.push_back(cycle + BUILD_LATENCY);
+          out_tile.push_back(int'(command.build_page) * 32 + build_next);
+          out_data.push_back(values);
+          if (build_next + 1 == tile_count(command)) begin
+            ready_at[builds[0] % ENTRIES] = cycle + RESULT_LATENCY;
+            void'(builds.pop_front());
+            build_next    = 0;
+            build_primed  = 1'b0;
+            request_build = request_build - 1;
+          end else begin
+            build_next = build_next + 1;
           end
         end
-        default: begin
-          result_valid <= {list, !list};
-          state        <= IDLE;
+      end
+      port_busy  <= step_read || build_read;
+      group_busy <= step_busy;
+
+      // fetch original tiles ahead of the builds
+      if (o_req_valid && o_req_ready) begin
+        command = commands[builds[request_build] % ENTRIES];
+        outstanding = outstanding + 1;
+        if (request_tile + 1 == tile_count(command)) begin
+          request_build = request_build + 1;
+          request_tile  = 0;
+        end else begin
+          request_tile = request_tile + 1;
         end
-      endcase
+      end
+      if (o_resp_valid) begin
+        originals.push_back(o_resp_data);
+        outstanding = outstanding - 1;
+      end
+
+      // send the built tiles
+      if (out_time.size() > 0 && out_time[0] <= cycle) begin
+        build_valid <= 1'b1;
+        build_tile  <= 9'(out_tile.pop_front());
+        build_data  <= out_data.pop_front();
+        void'(out_time.pop_front());
+      end
+
+      // send the results in command order
+      if (head != tail && ready_at[head % ENTRIES] >= 0 && ready_at[head % ENTRIES] <= cycle) begin
+        result_valid <= 1'b1;
+        if (commands[head % ENTRIES].kind == STEP_BUILD) begin
+          result.context_id  <= commands[head % ENTRIES].context_id;
+          result.kind        <= STEP_BUILD;
+          result.cost        <= '0;
+          result.centre_cost <= '0;
+        end else begin
+          result <= results[head % ENTRIES];
+        end
+        head = head + 1;
+      end
+
+      // offer the next command and original request
+      cmd_ready   <= waiting < COMMAND_DEPTH;
+      o_req_valid <= 1'b0;
+      if (request_build < builds.size() && outstanding + originals.size() < ORIGINAL_DEPTH) begin
+        int x;
+        int y;
+        command = commands[builds[request_build] % ENTRIES];
+        tile_position(int'(command.log2_width), request_tile, 0, x, y);
+        o_req_valid  <= 1'b1;
+        o_req_buffer <= command.ctu_buffer;
+        o_req_x      <= 7'((int'(command.cu_x) & 127) + x);
+        o_req_y      <= 7'((int'(command.cu_y) & 127) + y);
+        o_req_tall   <= command.log2_width == 4'd2;
+      end
+      cycle = cycle + 1;
     end
-  end
-
-  // Exact evaluator reads of both lists. A block returns as two halves in
-  // the second and third cycles after its request, so a list is not ready
-  // again in the cycle after a grant.
-  logic [1:0]                 ex_granted;
-  logic [1:0]                 ex_half2;
-  logic [1:0][7:0][10:0][9:0] ex_block;
-
-  assign ex_req_ready = {2{!rst}} & ~ex_granted;
-  assign port_busy    = |ex_req_valid || state != IDLE;
-
-  always_ff @(posedge clk) begin
-    ex_granted    <= rst ? 2'b00 : ex_req_valid & ex_req_ready;
-    ex_half2      <= rst ? 2'b00 : ex_granted;
-    ex_resp_valid <= rst ? 2'b00 : ex_granted | ex_half2;
-    for (int l = 0; l < 2; l++) begin
-      logic [7:0][10:0][9:0] held;
-      held = ex_block[l];
-      ex_resp_block[l] <= ex_granted[l] ? held[3:0] : held[7:4];
-    end
-    for (int l = 0; l < 2; l++)
-      if (ex_req_valid[l] && ex_req_ready[l])
-        for (int r = 0; r < 8; r++)
-          for (int c = 0; c < 11; c++)
-            ex_block[l][r][c] <= int'(ex_req_row[l]) + r < WINDOW_ROWS
-                ? 10'(sample(l, int'(ex_req_row[l]) + r, int'($signed(ex_req_x[l])) + c,
-                             int'(ex_req_ring_offset[l])))
-                : 10'd0;
   end
 
 endmodule

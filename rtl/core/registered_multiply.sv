@@ -4,7 +4,7 @@
 // DSP block when synthesized. Routing to and from an unregistered
 // MULT18X18D took about 6 ns of the 6.25 ns period, so the registers are
 // set on the instance, which inference does not do.
-module exact_multiply #(
+module registered_multiply #(
   parameter int A_BITS = 11,
   parameter int B_BITS = 8
 ) (
