@@ -505,6 +505,12 @@ ignored.
      - RO
      - 0
      - Core cycles counted since the last core reset
+   * - 0x044
+     - ``GROUP_BUSY``
+     - RO
+     - 0
+     - Core cycles in which a tile entered the cost sections of either
+       group
    * - 0x050
      - ``LANE_DELAY``
      - RW

@@ -75,6 +75,7 @@ module bcw_top
   logic [31:0]  count_results_sent;
   logic [31:0]  count_results_flagged;
   logic [31:0]  count_port_busy;
+  logic [31:0]  count_group_busy;
   logic [31:0]  count_core_cycles;
   logic         core_credit_violation;
 
@@ -132,6 +133,7 @@ module bcw_top
     .core_enable         (core_enable),
     .count_jobs_received (count_jobs_received),
     .count_port_busy     (count_port_busy),
+    .count_group_busy    (count_group_busy),
     .count_core_cycles   (count_core_cycles),
     .core_credit_violation (core_credit_violation),
     .recq_valid          (recq_valid),
@@ -216,6 +218,7 @@ module bcw_top
     .count_results_sent    (count_results_sent),
     .count_results_flagged (count_results_flagged),
     .count_port_busy       (count_port_busy),
+    .count_group_busy      (count_group_busy),
     .count_core_cycles     (count_core_cycles),
     .credit_violation      (core_credit_violation)
   );

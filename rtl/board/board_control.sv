@@ -51,6 +51,7 @@ module board_control
   output logic         core_enable,
   input  logic [31:0]  count_jobs_received,
   input  logic [31:0]  count_port_busy,
+  input  logic [31:0]  count_group_busy,
   input  logic [31:0]  count_core_cycles,
   input  logic         core_credit_violation,
   input  logic         recq_valid,
@@ -161,7 +162,7 @@ module board_control
   logic             retrain_pending;
   logic [3:0]       commit_request;
   logic [3:0]       commits_pending;
-  logic [8:0][31:0] counters;
+  logic [9:0][31:0] counters;
   logic             link_status_sent;
   logic             flagged_result_sent;
   logic             control_core_enable;
@@ -424,12 +425,12 @@ module board_control
     .counters    ({tx_results_flagged, tx_results_sent})
   );
 
-  // Core counters. The core keeps its job and port counts through a core
-  // reset, and only the cycle count restarts with it.
-  logic [2:0][31:0] core_totals;
+  // Core counters. The core keeps its job, port and group counts through a
+  // core reset, and only the cycle count restarts with it.
+  logic [3:0][31:0] core_totals;
   logic             core_counters_timed_out;
 
-  counter_snapshot #(.COUNT(3), .ACCUMULATE(3'b000), .SURVIVE(3'b011)) core_counters (
+  counter_snapshot #(.COUNT(4), .ACCUMULATE(4'b0000), .SURVIVE(4'b1011)) core_counters (
     .control_clk (control_clk),
     .control_rst (control_rst),
     .hold        (hold[CORE]),
@@ -437,10 +438,10 @@ module board_control
     .timed_out   (core_counters_timed_out),
     .domain_clk  (core_clk),
     .domain_rst  (core_rst),
-    .counters    ({count_core_cycles, count_port_busy, count_jobs_received})
+    .counters    ({count_group_busy, count_core_cycles, count_port_busy, count_jobs_received})
   );
 
-  assign counters = {core_totals[2], core_totals[1], relocks, clock_losses, framing_losses,
+  assign counters = {core_totals[3], core_totals[2], core_totals[1], relocks, clock_losses, framing_losses,
                      crc_errors, tx_totals[1], tx_totals[0], core_totals[0]};
 
   // parameter commits

@@ -242,11 +242,24 @@ module core_engine
     end
   end
 
-  // Admit an event only while every command queue has room for the whole
-  // pipeline. Page requests need no check, one per context at most.
-  logic space;
+  // Admit an event only while the command queue that it may feed has room
+  // for the whole pipeline, so that a busy group holds back only its own
+  // work. A step result feeds its own group and a build result or a grant
+  // the other one. A result queue being taken may show a head of either
+  // kind next, so it needs room in both. Page requests need no check, one
+  // per context at most.
+  logic [1:0]         room;
+  logic [SOURCES-1:0] roomy;
 
-  assign space = cmd_count[0] <= 5'(OUTPUT_DEPTH - PENDING) && cmd_count[1] <= 5'(OUTPUT_DEPTH - PENDING);
+  assign room = {cmd_count[1] <= 5'(OUTPUT_DEPTH - PENDING), cmd_count[0] <= 5'(OUTPUT_DEPTH - PENDING)};
+
+  always_comb begin
+    for (int group = 0; group < 2; group++)
+      roomy[group] = take[group] ? room == 2'b11 : room[step_head[group][5] ? 1 - group : group];
+    roomy[2] = room[1];
+    roomy[3] = room[0];
+    roomy[4] = 1'b1;
+  end
 
   // pick an event, round robin
   // A source being taken stays eligible only if its next entry will be in
@@ -256,7 +269,7 @@ module core_engine
   logic [2:0]         source;
   logic               admit;
 
-  assign eligible = {new_held && !take[4], grant_held & ~take[3:2], step_valid & (~take[1:0] | queued_step_valid)};
+  assign eligible = roomy & {new_held && !take[4], grant_held & ~take[3:2], step_valid & (~take[1:0] | queued_step_valid)};
 
   // take the lowest source after the last one, else the lowest
   always_comb begin
@@ -267,7 +280,7 @@ module core_engine
       if (pool[k]) source = 3'(k);
   end
 
-  assign admit = eligible != '0 && space;
+  assign admit = eligible != '0;
 
   // register the choice, and take the entry in the next cycle
   always_ff @(posedge clk) begin

@@ -82,6 +82,7 @@ module board_tb;
   logic         core_enable;
   logic [31:0]  count_jobs_received;
   logic [31:0]  count_port_busy;
+  logic [31:0]  count_group_busy;
   logic [31:0]  count_core_cycles;
   logic         recq_valid;
   logic         recq_ready;
@@ -134,6 +135,7 @@ module board_tb;
     .core_enable         (core_enable),
     .count_jobs_received (count_jobs_received),
     .count_port_busy     (count_port_busy),
+    .count_group_busy    (count_group_busy),
     .count_core_cycles   (count_core_cycles),
     .recq_valid          (recq_valid),
     .recq_ready          (recq_ready),
@@ -240,6 +242,7 @@ module board_tb;
 
   assign count_jobs_received = jobs_counter;
   assign count_port_busy     = busy_counter;
+  assign count_group_busy    = busy_counter >> 1;
   assign count_core_cycles   = cycle_counter;
 
   // the core must stay disabled until all four sets have arrived again
@@ -705,6 +708,8 @@ module board_tb;
     check(value > first, "CORE_CYCLES advances");
     read_register(16'h03C, value);
     check(value > 32'd100, "PORT_BUSY advances");
+    read_register(16'h044, value);
+    check(value > 32'd50, "GROUP_BUSY advances");
   endtask
 
   task automatic scenario_transmit;

@@ -25,6 +25,7 @@ module bcw_core
   output logic [31:0]   count_results_sent,
   output logic [31:0]   count_results_flagged,
   output logic [31:0]   count_port_busy,
+  output logic [31:0]   count_group_busy,
   output logic [31:0]   count_core_cycles,
   output logic          credit_violation
 );
@@ -38,6 +39,7 @@ module bcw_core
   assign count_results_sent    = '0;
   assign count_results_flagged = '0;
   assign count_port_busy       = '0;
+  assign count_group_busy      = '0;
   assign credit_violation      = 1'b0;
 
   always_ff @(posedge clk) begin

@@ -16,6 +16,7 @@
 #include <vector>
 
 #include "Vbcw_core.h"
+#include "Vbcw_core___024root.h"
 #include "bcw_model.hpp"
 #include "verilated.h"
 
@@ -445,6 +446,10 @@ int main(int argc, char** argv) {
   int link_tokens = 0;
   size_t most_arrived = 0;
   uint64_t pairs_taken = 0;
+  uint64_t port_cycles[2] = {0, 0}, group_cycles[2] = {0, 0}, either_port = 0, either_group = 0;
+#ifdef BEHAVIOURAL_GROUP
+  uint64_t starved_cycles[2] = {0, 0};
+#endif
   while (results < expected.size() && cycle - start < limit) {
     // reset the core alone, which also empties the receive queue
     if (options.core_reset && !reset_done && cycle - start == options.core_reset) {
@@ -533,6 +538,21 @@ int main(int argc, char** argv) {
     if (taken && paired && partner.ctu_end >= 0) ctu_ended[partner.ctu_end] = cycle;
     if (taken && paired && partner.last_job >= 0) last_taken_job = partner.last_job;
     if (taken && paired) ++pairs_taken;
+
+    // count the busy cycles of each group up to the last result
+    if (results < expected.size()) {
+      int port = core->rootp->bcw_core__DOT__port_busy, group = core->rootp->bcw_core__DOT__group_busy;
+      for (int g = 0; g < 2; ++g) {
+        port_cycles[g] += port >> g & 1;
+        group_cycles[g] += group >> g & 1;
+      }
+      either_port += port != 0;
+      either_group += group != 0;
+#ifdef BEHAVIOURAL_GROUP
+      starved_cycles[0] += core->rootp->bcw_core__DOT__refine0__DOT__starved;
+      starved_cycles[1] += core->rootp->bcw_core__DOT__refine1__DOT__starved;
+#endif
+    }
     if (taken || record) last_progress = cycle;
     if (cycle - last_progress > 500000) {
       std::printf("core_bench: no progress for 500000 cycles\n");
@@ -652,6 +672,15 @@ int main(int argc, char** argv) {
               worst, worst / 120.0, worst_ctu);
   std::printf("core_bench: window ports busy in %.1f%% of the cycles\n",
               100.0 * core->count_port_busy / static_cast<double>(cycle));
+  double span = static_cast<double>(std::max<uint64_t>(1, last_result - start));
+  std::printf("core_bench: up to the last result, window port busy %.1f%% and %.1f%% (either %.1f%%), "
+              "group busy %.1f%% and %.1f%% (either %.1f%%)\n",
+              100.0 * port_cycles[0] / span, 100.0 * port_cycles[1] / span, 100.0 * either_port / span,
+              100.0 * group_cycles[0] / span, 100.0 * group_cycles[1] / span, 100.0 * either_group / span);
+#ifdef BEHAVIOURAL_GROUP
+  std::printf("core_bench: groups without a step in hand or waiting in %.1f%% and %.1f%% of the cycles\n",
+              100.0 * starved_cycles[0] / span, 100.0 * starved_cycles[1] / span);
+#endif
   std::printf("core_bench: %" PRIu64 " cycles per picture (%.3f ms at 120 MHz)\n", last_result - start,
               (last_result - start) / 120000.0);
   std::printf("%d passed, %d failed\n", passed, failed);

@@ -20,6 +20,8 @@ case "$units" in
   rtl) mapfile -t unit_sources < <(ls rtl/core/*.sv | grep -v -e '/core_' -e '/bcw_core.sv') ;;
   *) unit_sources=(rtl/core/registered_multiply.sv tb/core/behavioural/refine_group.sv) ;;
 esac
+bench_flags=""
+[ "$units" = behavioural ] && bench_flags="-DBEHAVIOURAL_GROUP"
 
 # every case named, or every committed one and the fault scenarios
 runs=("$@")
@@ -50,7 +52,7 @@ build_bench() {
   echo "core test: building the bench with $units units, window rows $rows"
   verilator --cc --exe --build -j 4 --assert -Wno-fatal -Wno-lint -Wno-style -DBCW_WINDOW_ROWS="$rows" \
     --top-module bcw_core -Mdir "$build" -o core_bench \
-    -CFLAGS "-O2 -std=c++17 -I$PWD/model" \
+    -CFLAGS "-O2 -std=c++17 -I$PWD/model $bench_flags" \
     rtl/bcw_pkg.sv rtl/core/core_pkg.sv "${core_sources[@]}" "${unit_sources[@]}" rtl/core/bcw_core.sv \
     tb/core/core_bench.cpp "$PWD/$build_root/model/libbcw_model.a" > "$build/build.log" 2>&1 || {
     tail -30 "$build/build.log"

@@ -132,6 +132,9 @@ module refine_group
   int           builds [$];
   longint       cycle;
 
+  // The bench counts the cycles in which a group has no step to walk.
+  logic starved /* verilator public_flat_rd */;
+
   // step sequencer
   logic step_active;
   int   step_slot;
@@ -282,6 +285,7 @@ module refine_group
         end
       end
       port_busy  <= step_read || build_read;
+      starved    <= !step_active && steps.size() == 0;
       group_busy <= step_busy;
 
       // fetch original tiles ahead of the builds
