@@ -246,15 +246,88 @@ int floor_shift(int64_t value, int shift) {
   return static_cast<int>(quotient);
 }
 
-int bilinear(const Plane& reference, int x, int y, Mv mv) {
+void check_sample_bits(int sample_bits) {
+  if (sample_bits != 8 && sample_bits != 10)
+    throw std::invalid_argument("sample bits must be 8 or 10, not " + std::to_string(sample_bits));
+}
+
+int search_sample(int sample, int sample_bits) { return sample_bits == 8 ? sample >> 2 : sample; }
+
+int bilinear(const Plane& reference, int x, int y, Mv mv, int sample_bits) {
   int column = x + floor_shift(mv.x, 2);
   int row = y + floor_shift(mv.y, 2);
   int fx = mv.x & 3;
   int fy = mv.y & 3;
-  int top = (4 - fx) * reference.at(column, row) + fx * reference.at(column + 1, row);
-  int bottom = (4 - fx) * reference.at(column, row + 1) + fx * reference.at(column + 1, row + 1);
+  auto sample = [&](int c, int r) { return search_sample(reference.at(c, r), sample_bits); };
+  int top = (4 - fx) * sample(column, row) + fx * sample(column + 1, row);
+  int bottom = (4 - fx) * sample(column, row + 1) + fx * sample(column + 1, row + 1);
   return ((4 - fy) * top + fy * bottom + 2) >> 2;
 }
+
+int mvd_class(int difference) {
+  int64_t magnitude = difference < 0 ? -int64_t{difference} : difference;
+  int length = 0;
+  while (magnitude) {
+    ++length;
+    magnitude >>= 1;
+  }
+  return std::min(length, 15);
+}
+
+int rate_bits(const ParamSet& params, const Job& job, Mv mv0, Mv mv1, int index) {
+  int bits = params.mvd_bits[mvd_class(mv0.x - job.mvp[0].x)] +
+             params.mvd_bits[mvd_class(mv0.y - job.mvp[0].y)] +
+             params.mvd_bits[mvd_class(mv1.x - job.mvp[1].x)] +
+             params.mvd_bits[mvd_class(mv1.y - job.mvp[1].y)];
+  if (carries_index(job)) bits += params.idx_bits[index];
+  return bits;
+}
+
+int64_t lane_cost(int target, int weight, int prediction) {
+  int64_t difference = int64_t{target} - int64_t{weight} * prediction;
+  return difference < 0 ? -difference : difference;
+}
+
+int target_value(int original, int weight, int prediction) { return 32 * original - weight * prediction; }
+
+int search_original(const Case& bcw_case, int x, int y) {
+  return search_sample(bcw_case.original.at(x, y), bcw_case.sample_bits);
+}
+
+int search_prediction(const Case& bcw_case, int list, int x, int y, Mv mv) {
+  return bilinear(bcw_case.reference[list], x, y, mv, bcw_case.sample_bits);
+}
+
+int64_t search_distortion(const Case& bcw_case, int x0, int y0, int width, int height, Mv mv0, Mv mv1,
+                          int weight) {
+  check_sample_bits(bcw_case.sample_bits);
+  int64_t sum = 0;
+  for (int j = 0; j < height; ++j) {
+    for (int i = 0; i < width; ++i) {
+      int x = x0 + i;
+      int y = y0 + j;
+      int target = target_value(search_original(bcw_case, x, y), 8 - weight, search_prediction(bcw_case, 0, x, y, mv0));
+      sum += lane_cost(target, weight, search_prediction(bcw_case, 1, x, y, mv1));
+    }
+  }
+  return sum;
+}
+
+// Scale an 8-bit distortion by 4, so that the rate term keeps its weight.
+int64_t search_cost(int64_t distortion, int lambda, int rate, int sample_bits) {
+  check_sample_bits(sample_bits);
+  int64_t scale = sample_bits == 8 ? 4 : 1;
+  return scale * distortion + 2 * int64_t{lambda} * rate;
+}
+
+int64_t job_cost(const Case& bcw_case, const Job& job, int index, Mv mv0, Mv mv1) {
+  const ParamSet& params = bcw_case.params[job.set];
+  int64_t distortion =
+      search_distortion(bcw_case, job.x, job.y, job.width(), job.height(), mv0, mv1, list1_weight(index));
+  return search_cost(distortion, params.lambda, rate_bits(params, job, mv0, mv1, index), bcw_case.sample_bits);
+}
+
+// eight-tap evaluation at 10 bits
 
 int eight_tap(const Plane& reference, int x, int y, Mv mv) {
   int column = x + floor_shift(mv.x, 2);
@@ -286,46 +359,6 @@ int weighted_sample(int prediction0, int prediction1, int weight) {
   return std::clamp(floor_shift(sum, 7), 0, 1023);
 }
 
-int mvd_class(int difference) {
-  int64_t magnitude = difference < 0 ? -int64_t{difference} : difference;
-  int length = 0;
-  while (magnitude) {
-    ++length;
-    magnitude >>= 1;
-  }
-  return std::min(length, 15);
-}
-
-int rate_bits(const ParamSet& params, const Job& job, Mv mv0, Mv mv1, int index) {
-  int bits = params.mvd_bits[mvd_class(mv0.x - job.mvp[0].x)] +
-             params.mvd_bits[mvd_class(mv0.y - job.mvp[0].y)] +
-             params.mvd_bits[mvd_class(mv1.x - job.mvp[1].x)] +
-             params.mvd_bits[mvd_class(mv1.y - job.mvp[1].y)];
-  if (carries_index(job)) bits += params.idx_bits[index];
-  return bits;
-}
-
-int64_t lane_cost(int target, int weight, int prediction) {
-  int64_t difference = int64_t{target} - int64_t{weight} * prediction;
-  return difference < 0 ? -difference : difference;
-}
-
-int target_value(int original, int weight, int prediction) { return 32 * original - weight * prediction; }
-
-int64_t search_distortion(const Case& bcw_case, int x0, int y0, int width, int height, Mv mv0, Mv mv1,
-                          int weight) {
-  int64_t sum = 0;
-  for (int j = 0; j < height; ++j) {
-    for (int i = 0; i < width; ++i) {
-      int x = x0 + i;
-      int y = y0 + j;
-      int target = target_value(bcw_case.original.at(x, y), 8 - weight, bilinear(bcw_case.reference[0], x, y, mv0));
-      sum += lane_cost(target, weight, bilinear(bcw_case.reference[1], x, y, mv1));
-    }
-  }
-  return sum;
-}
-
 uint32_t exact_sad(const Case& bcw_case, int x0, int y0, int width, int height, Mv mv0, Mv mv1,
                    int weight) {
   uint32_t sum = 0;
@@ -339,10 +372,6 @@ uint32_t exact_sad(const Case& bcw_case, int x0, int y0, int width, int height, 
     }
   }
   return sum;
-}
-
-int64_t search_cost(int64_t distortion, int lambda, int rate) {
-  return distortion + 2 * int64_t{lambda} * rate;
 }
 
 uint32_t exact_cost(uint32_t sad, int lambda, int rate) {
@@ -368,15 +397,7 @@ bool inside_window(const Case& bcw_case, const Job& job) {
 
 namespace {
 
-struct ContextOutcome {
-  Mv mv[2];
-  int passes = 0;
-  uint32_t sad = 0;
-  int rate = 0;
-  uint32_t je = 0;
-};
-
-ContextOutcome run_context(const Case& bcw_case, const Job& job, int index, Trace* trace) {
+ContextRecord run_context(const Case& bcw_case, const Job& job, int index, Trace* trace) {
   const ParamSet& params = bcw_case.params[job.set];
   int weight = list1_weight(index);
   Mv mv[2] = {job.mv[0], job.mv[1]};
@@ -385,10 +406,11 @@ ContextOutcome run_context(const Case& bcw_case, const Job& job, int index, Trac
   auto distortion = [&](Mv mv0, Mv mv1) {
     return search_distortion(bcw_case, job.x, job.y, job.width(), job.height(), mv0, mv1, weight);
   };
+  auto cost = [&](int64_t d, int rate) { return search_cost(d, params.lambda, rate, bcw_case.sample_bits); };
 
   // start from the job's own vectors
   int64_t start_d = distortion(mv[0], mv[1]);
-  int64_t best_js = search_cost(start_d, params.lambda, rate_bits(params, job, mv[0], mv[1], index));
+  int64_t best_js = cost(start_d, rate_bits(params, job, mv[0], mv[1], index));
 
   const Mv step_offsets[4] = {{-1, 0}, {1, 0}, {0, -1}, {0, 1}};
   bool previous_moved = true;
@@ -422,7 +444,7 @@ ContextOutcome run_context(const Case& bcw_case, const Job& job, int index, Trac
         pair[moving] = candidate;
         int64_t d = distortion(pair[0], pair[1]);
         int rate = rate_bits(params, job, pair[0], pair[1], index);
-        int64_t js = search_cost(d, params.lambda, rate);
+        int64_t js = cost(d, rate);
         record.candidate[k] = candidate;
         record.d[k] = d;
         record.rate[k] = rate;
@@ -447,32 +469,23 @@ ContextOutcome run_context(const Case& bcw_case, const Job& job, int index, Trac
     previous_moved = moved;
   }
 
-  // evaluate the final pair exactly
-  ContextOutcome outcome;
+  // keep the final pair and its best search cost
+  ContextRecord outcome;
+  outcome.index = index;
+  outcome.weight = weight;
+  outcome.passes = pass;
   outcome.mv[0] = mv[0];
   outcome.mv[1] = mv[1];
-  outcome.passes = pass;
-  outcome.sad = exact_sad(bcw_case, job.x, job.y, job.width(), job.height(), mv[0], mv[1], weight);
   outcome.rate = rate_bits(params, job, mv[0], mv[1], index);
-  outcome.je = exact_cost(outcome.sad, params.lambda, outcome.rate);
-  if (trace) {
-    ExactRecord record;
-    record.index = index;
-    record.weight = weight;
-    record.passes = pass;
-    record.mv[0] = mv[0];
-    record.mv[1] = mv[1];
-    record.sad = outcome.sad;
-    record.rate = outcome.rate;
-    record.je = outcome.je;
-    trace->exact.push_back(record);
-  }
+  outcome.js = best_js;
+  if (trace) trace->contexts.push_back(outcome);
   return outcome;
 }
 
 }  // namespace
 
 Result search(const Case& bcw_case, const Job& job, Trace* trace) {
+  check_sample_bits(bcw_case.sample_bits);
   Result result;
   result.number = job.number;
   result.set = job.set;
@@ -487,18 +500,21 @@ Result search(const Case& bcw_case, const Job& job, Trace* trace) {
     return result;
   }
 
-  // keep the lowest exact cost, lowest index on a tie
+  // keep the lowest search cost, lowest index on a tie
   bool first = true;
+  int64_t best_js = 0;
   for (int index : tested_indices(bcw_case, job)) {
-    ContextOutcome outcome = run_context(bcw_case, job, index, trace);
-    if (first || outcome.je < result.cost) {
+    ContextRecord outcome = run_context(bcw_case, job, index, trace);
+    if (first || outcome.js < best_js) {
+      best_js = outcome.js;
       result.index = index;
       result.mv[0] = outcome.mv[0];
       result.mv[1] = outcome.mv[1];
-      result.cost = outcome.je;
       first = false;
     }
   }
+  if (best_js < 0 || best_js >= int64_t{FLAGGED_COST}) throw std::logic_error("search cost outside 32 bits");
+  result.cost = static_cast<uint32_t>(best_js);
   return result;
 }
 
@@ -535,10 +551,10 @@ void print_trace(std::ostream& out, const Job& job, const Trace& trace) {
     out << "    chosen " << (step.chosen < 0 ? "centre" : names[step.chosen]) << " "
         << vector_text(step.best) << " Js " << step.best_js << "\n";
   }
-  for (const ExactRecord& exact : trace.exact)
-    out << "  exact index " << exact.index << " w " << exact.weight << " passes " << exact.passes
-        << " mv0 " << vector_text(exact.mv[0]) << " mv1 " << vector_text(exact.mv[1]) << " SAD "
-        << exact.sad << " bits " << exact.rate << " Je " << exact.je << "\n";
+  for (const ContextRecord& context : trace.contexts)
+    out << "  outcome index " << context.index << " w " << context.weight << " passes " << context.passes
+        << " mv0 " << vector_text(context.mv[0]) << " mv1 " << vector_text(context.mv[1]) << " bits "
+        << context.rate << " Js " << context.js << "\n";
 }
 
 // CRC-32, reflected 0x04C11DB7

@@ -67,6 +67,7 @@ struct Case {
   int height = 0;
   bool low_delay = false;
   int window_rows = 208;
+  int sample_bits = 10;
   Plane original;
   Plane reference[2];
   ParamSet params[4];
@@ -106,20 +107,20 @@ struct StepRecord {
   int64_t best_js = 0;
 };
 
-struct ExactRecord {
+// outcome of one context
+struct ContextRecord {
   int index = 0;
   int weight = 0;
   int passes = 0;
   Mv mv[2];
-  uint32_t sad = 0;
   int rate = 0;
-  uint32_t je = 0;
+  int64_t js = 0;
 };
 
 struct Trace {
   bool out_of_window = false;
   std::vector<StepRecord> steps;
-  std::vector<ExactRecord> exact;
+  std::vector<ContextRecord> contexts;
 };
 
 // case files
@@ -133,18 +134,26 @@ std::vector<int> tested_indices(const Case& bcw_case, const Job& job);
 
 // arithmetic of the search
 int floor_shift(int64_t value, int shift);
-int bilinear(const Plane& reference, int x, int y, Mv mv);
-int eight_tap(const Plane& reference, int x, int y, Mv mv);
-int weighted_sample(int prediction0, int prediction1, int weight);
+void check_sample_bits(int sample_bits);
+int search_sample(int sample, int sample_bits);
+int bilinear(const Plane& reference, int x, int y, Mv mv, int sample_bits = 10);
 int mvd_class(int difference);
 int rate_bits(const ParamSet& params, const Job& job, Mv mv0, Mv mv1, int index);
 int64_t lane_cost(int target, int weight, int prediction);
 int target_value(int original, int weight, int prediction);
+int search_original(const Case& bcw_case, int x, int y);
+int search_prediction(const Case& bcw_case, int list, int x, int y, Mv mv);
 int64_t search_distortion(const Case& bcw_case, int x0, int y0, int width, int height, Mv mv0, Mv mv1,
                           int weight);
+int64_t search_cost(int64_t distortion, int lambda, int rate, int sample_bits = 10);
+int64_t job_cost(const Case& bcw_case, const Job& job, int index, Mv mv0, Mv mv1);
+
+// Eight-tap evaluation at 10 bits, kept for the width study and the exact
+// evaluator's unit bench only. No search result depends on it.
+int eight_tap(const Plane& reference, int x, int y, Mv mv);
+int weighted_sample(int prediction0, int prediction1, int weight);
 uint32_t exact_sad(const Case& bcw_case, int x0, int y0, int width, int height, Mv mv0, Mv mv1,
                    int weight);
-int64_t search_cost(int64_t distortion, int lambda, int rate);
 uint32_t exact_cost(uint32_t sad, int lambda, int rate);
 
 // window check

@@ -172,8 +172,8 @@ int main() {
     flat.params[0].lambda = 0;
     Trace trace;
     search(flat, make_job(16, 16, 4, 4, {8, -4}, {-12, 4}), &trace);
-    check_equal(static_cast<int64_t>(trace.exact.size()), 3, "contexts");
-    for (const ExactRecord& exact : trace.exact) check_equal(exact.passes, 2, "still context stops after pass 2");
+    check_equal(static_cast<int64_t>(trace.contexts.size()), 3, "contexts");
+    for (const ContextRecord& context : trace.contexts) check_equal(context.passes, 2, "still context stops after pass 2");
     check_equal(static_cast<int64_t>(trace.steps.size()), 3 * 6, "steps of three still contexts");
 
     // one sample of motion on list 1 only
@@ -188,7 +188,7 @@ int main() {
     }
     trace = Trace();
     Result result = search(moving, make_job(16, 16, 4, 4), &trace);
-    for (const ExactRecord& exact : trace.exact) check_equal(exact.passes, 3, "list 1 moves in pass 1 only");
+    for (const ContextRecord& context : trace.contexts) check_equal(context.passes, 3, "list 1 moves in pass 1 only");
     check(result.mv[1] == Mv{4, 0}, "list 1 found at (4,0), got " + text(result.mv[1]));
     check(result.mv[0] == Mv{0, 0}, "list 0 stays at (0,0), got " + text(result.mv[0]));
 
@@ -204,7 +204,7 @@ int main() {
     }
     trace = Trace();
     search(far, make_job(32, 32, 4, 4), &trace);
-    check_equal(trace.exact[0].passes, 4, "context moving in every pass stops after pass 4");
+    check_equal(trace.contexts[0].passes, 4, "context moving in every pass stops after pass 4");
     check_equal(static_cast<int64_t>(trace.steps.size()), 3 * 12, "steps of three four-pass contexts");
   });
 
@@ -236,7 +236,7 @@ int main() {
     Case decision = make_case(64, 64, true, 700);
     for (int& bits : decision.params[0].idx_bits) bits = 2;
     Result result = search(decision, make_job(0, 0, 4, 4));
-    check_equal(result.index, 0, "lowest index on equal exact cost");
+    check_equal(result.index, 0, "lowest index on equal search cost");
     decision.params[0].idx_bits[2] = 1;
     decision.params[0].idx_bits[4] = 1;
     result = search(decision, make_job(0, 0, 4, 4));
@@ -251,27 +251,27 @@ int main() {
 
     Trace trace;
     search(low_delay, make_job(0, 0, 4, 4), &trace);
-    check_equal(static_cast<int64_t>(trace.exact.size()), 5, "low delay tests 5 indices");
+    check_equal(static_cast<int64_t>(trace.contexts.size()), 5, "low delay tests 5 indices");
     trace = Trace();
     search(random_access, make_job(0, 0, 4, 4), &trace);
-    check_equal(static_cast<int64_t>(trace.exact.size()), 3, "random access tests 3 indices");
+    check_equal(static_cast<int64_t>(trace.contexts.size()), 3, "random access tests 3 indices");
     trace = Trace();
     search(random_access, make_job(0, 0, 2, 6), &trace);
-    check_equal(static_cast<int64_t>(trace.exact.size()), 3, "4x64 tests 3 indices");
+    check_equal(static_cast<int64_t>(trace.contexts.size()), 3, "4x64 tests 3 indices");
 
     const int small_shapes[][2] = {{3, 3}, {3, 4}, {4, 3}, {2, 4}, {4, 2}, {2, 5}, {5, 2}};
     for (const auto& shape : small_shapes) {
       std::string name = std::to_string(1 << shape[0]) + "x" + std::to_string(1 << shape[1]);
       trace = Trace();
       Result result = search(low_delay, make_job(0, 0, shape[0], shape[1]), &trace);
-      check_equal(static_cast<int64_t>(trace.exact.size()), 1, name + " tests one index");
-      check_equal(trace.exact[0].index, 0, name + " tests index 0");
-      check_equal(trace.exact[0].rate, 4, name + " has no index bits");
+      check_equal(static_cast<int64_t>(trace.contexts.size()), 1, name + " tests one index");
+      check_equal(trace.contexts[0].index, 0, name + " tests index 0");
+      check_equal(trace.contexts[0].rate, 4, name + " has no index bits");
       check_equal(result.index, 0, name + " returns index 0");
     }
     trace = Trace();
     search(low_delay, make_job(0, 0, 4, 4), &trace);
-    check_equal(trace.exact[0].rate, 4 + 9, "16x16 pays its index bits");
+    check_equal(trace.contexts[0].rate, 4 + 9, "16x16 pays its index bits");
   });
 
   // window limits
@@ -400,6 +400,120 @@ int main() {
     check_equal(lane_cost(-40920, 10, 4092), 81840, "lowest target, w 10");
     check_equal(lane_cost(-40920, -2, 4092), 32736, "lowest target, w -2");
     check_equal(lane_cost(123, 5, 0), 123, "zero prediction");
+  });
+
+  // decision and returned cost
+  run_group("decision by the search cost", [] {
+    for (int bits : {10, 8}) {
+      Case bcw_case = make_case(96, 96, true, 0);
+      bcw_case.sample_bits = bits;
+      for (int y = 0; y < 96; ++y) {
+        for (int x = 0; x < 96; ++x) {
+          bcw_case.original.set(x, y, wave_texture(x, y));
+          bcw_case.reference[0].set(x, y, std::min(1023, wave_texture(x + 1, y) * 9 / 8));
+          bcw_case.reference[1].set(x, y, wave_texture(x, y + 2) * 7 / 8);
+        }
+      }
+      std::string width = std::to_string(bits) + " bits, ";
+      const Mv starts[][2] = {{{0, 0}, {0, 0}}, {{4, 0}, {0, 8}}, {{8, -4}, {-4, 4}}, {{-4, 4}, {4, -4}}};
+      for (const auto& start : starts) {
+        Job job = make_job(32, 32, 4, 4, start[0], start[1]);
+        Trace trace;
+        Result result = search(bcw_case, job, &trace);
+        check_equal(static_cast<int64_t>(trace.contexts.size()), 5, width + "five contexts");
+        int64_t lowest = trace.contexts[0].js;
+        int lowest_index = 0;
+        for (const ContextRecord& context : trace.contexts) {
+          if (context.js < lowest) {
+            lowest = context.js;
+            lowest_index = context.index;
+          }
+        }
+        std::string name = width + "start " + text(start[0]) + text(start[1]);
+        check_equal(result.index, lowest_index, name + " lowest Js wins, lowest index on a tie");
+        check_equal(result.cost, lowest, name + " returned cost is the best Js");
+        const ContextRecord& chosen = trace.contexts[result.index];
+        check(result.mv[0] == chosen.mv[0] && result.mv[1] == chosen.mv[1], name + " vectors of the chosen context");
+        check_equal(job_cost(bcw_case, job, result.index, result.mv[0], result.mv[1]), result.cost,
+                    name + " returned cost recomputed from the vectors");
+
+        // best Js of a context is its last step's
+        for (const ContextRecord& context : trace.contexts) {
+          const StepRecord* last = nullptr;
+          for (const StepRecord& step : trace.steps)
+            if (step.index == context.index) last = &step;
+          check(last && last->best_js == context.js, name + " index " + std::to_string(context.index) +
+                                                          " outcome is its last step's best Js");
+        }
+      }
+    }
+  });
+
+  // sample width
+  run_group("8-bit samples", [] {
+    check_equal(search_sample(1023, 8), 255, "top sample");
+    check_equal(search_sample(3, 8), 0, "low bits dropped");
+    check_equal(search_sample(517, 10), 517, "10 bits unchanged");
+
+    Plane reference(4, 4, 0);
+    reference.set(1, 1, 101);
+    reference.set(2, 1, 203);
+    reference.set(1, 2, 307);
+    reference.set(2, 2, 1009);
+    check_equal(bilinear(reference, 1, 1, {0, 0}, 8), 4 * 25, "integer phase");
+    check_equal(bilinear(reference, 1, 1, {1, 0}, 8), (3 * 25 + 50) * 4 / 4, "horizontal quarter");
+    check_equal(bilinear(reference, 1, 1, {2, 3}, 8), (1 * (2 * 25 + 2 * 50) + 3 * (2 * 76 + 2 * 252) + 2) >> 2,
+                "diagonal phase");
+    reference.set(0, 0, 1023);
+    check_equal(bilinear(reference, 0, 0, {-43, -37}, 8), 1020, "full scale");
+
+    // targets fit 16 bits signed at 8 bits
+    check_equal(target_value(0, 10, 1020), -10200, "lowest target");
+    check_equal(target_value(255, -2, 1020), 10200, "highest target");
+    check_equal(search_cost(100, 8, 3, 8), 4 * 100 + 2 * 8 * 3, "distortion scaled by 4");
+    check_equal(search_cost(100, 8, 3, 10), 100 + 2 * 8 * 3, "distortion unscaled at 10 bits");
+
+    // samples that are multiples of 4 cost alike at integer vectors
+    Case coarse = make_case(64, 64, true, 0);
+    for (int y = 0; y < 64; ++y) {
+      for (int x = 0; x < 64; ++x) {
+        coarse.original.set(x, y, 4 * (folded_texture(x, y) / 4));
+        coarse.reference[0].set(x, y, 4 * (folded_texture(x + 1, y) / 4));
+        coarse.reference[1].set(x, y, 4 * (folded_texture(x, y + 1) / 4));
+      }
+    }
+    Job job = make_job(16, 16, 4, 4, {4, 0}, {0, 4});
+    for (int index = 0; index < INDEX_COUNT; ++index) {
+      for (Mv mv1 : {Mv{0, 4}, Mv{-4, 8}, Mv{12, -4}}) {
+        coarse.sample_bits = 10;
+        int64_t wide = job_cost(coarse, job, index, {4, 0}, mv1);
+        coarse.sample_bits = 8;
+        int64_t narrow = job_cost(coarse, job, index, {4, 0}, mv1);
+        check_equal(narrow, wide, "index " + std::to_string(index) + " mv1 " + text(mv1));
+      }
+    }
+
+    // the width reaches every search function
+    coarse.sample_bits = 8;
+    check_equal(search_original(coarse, 5, 7), coarse.original.at(5, 7) >> 2, "original at 8 bits");
+    check_equal(search_prediction(coarse, 1, 20, 20, {0, 0}), 4 * (coarse.reference[1].at(20, 20) >> 2),
+                "prediction at 8 bits");
+    Trace trace;
+    Result result = search(coarse, job, &trace);
+    const StepRecord& first = trace.steps[0];
+    int64_t centre_d = search_distortion(coarse, 16, 16, 16, 16, {4, 0}, {0, 4}, list1_weight(0));
+    check_equal(first.centre_d, centre_d, "traced 8-bit centre distortion");
+    check_equal(first.centre_js, search_cost(centre_d, coarse.params[0].lambda, rate_bits(coarse.params[0], job, {4, 0}, {0, 4}, 0), 8),
+                "traced 8-bit centre cost");
+    check_equal(result.cost, job_cost(coarse, job, result.index, result.mv[0], result.mv[1]), "8-bit returned cost");
+
+    coarse.sample_bits = 9;
+    try {
+      search(coarse, job);
+      check(false, "9 bits rejected");
+    } catch (const std::invalid_argument&) {
+      check(true, "9 bits rejected");
+    }
   });
 
   // CRC-32
