@@ -58,6 +58,7 @@ struct Options {
   uint64_t commit_every = 0;
   bool verbose = false;
   bool line_rate = false;
+  int sample_bits = 10;
 };
 
 struct Expected {
@@ -343,6 +344,7 @@ Options parse(int argc, char** argv) {
     else if (arg == "--commit-every") options.commit_every = std::stoull(value());
     else if (arg == "--verbose") options.verbose = true;
     else if (arg == "--line-rate") options.line_rate = true;
+    else if (arg == "--sample-bits") options.sample_bits = std::stoi(value());
     else if (arg[0] == '+') continue;
     else if (options.case_path.empty()) options.case_path = arg;
     else {
@@ -351,10 +353,16 @@ Options parse(int argc, char** argv) {
     }
   }
   if (options.case_path.empty()) {
-    std::fprintf(stderr, "usage: core_bench CASE [--exp FILE] [--seed N] [--rx-stall PCT] [--rec-stall PCT] [--line-rate]\n");
+    std::fprintf(stderr, "usage: core_bench CASE [--exp FILE] [--seed N] [--rx-stall PCT] [--rec-stall PCT] [--line-rate] "
+                         "[--sample-bits 8|10]\n");
     std::exit(2);
   }
-  if (options.expected_path.empty()) {
+  if (options.sample_bits != 8 && options.sample_bits != 10) {
+    std::fprintf(stderr, "core_bench: --sample-bits takes 8 or 10\n");
+    std::exit(2);
+  }
+  // committed expected results are for 10 bits, so other widths run the model
+  if (options.expected_path.empty() && options.sample_bits == 10) {
     options.expected_path = options.case_path;
     size_t dot = options.expected_path.rfind(".case");
     if (dot != std::string::npos) options.expected_path.replace(dot, 5, ".exp");
@@ -371,7 +379,19 @@ int main(int argc, char** argv) {
   auto core = std::make_unique<Vbcw_core>(context.get());
 
   bcw::Case bcw_case = bcw::read_case(options.case_path);
-  std::map<int, Expected> expected = read_expected(options.expected_path);
+  bcw_case.sample_bits = options.sample_bits;
+  std::map<int, Expected> expected;
+  if (options.expected_path.empty()) {
+    std::printf("core_bench: expected results from the model at %d-bit samples\n", options.sample_bits);
+    for (const bcw::Job& job : bcw_case.jobs) {
+      bcw::Result result = bcw::search(bcw_case, job);
+      expected[job.number] = Expected{result.status, result.index,
+                                      {result.mv[0].x, result.mv[0].y, result.mv[1].x, result.mv[1].y},
+                                      result.set, result.cost};
+    }
+  } else {
+    expected = read_expected(options.expected_path);
+  }
   if (expected.size() != bcw_case.jobs.size()) {
     std::fprintf(stderr, "core_bench: %zu expected results for %zu jobs\n", expected.size(), bcw_case.jobs.size());
     return 2;

@@ -47,18 +47,20 @@ if [ ${#runs[@]} -eq 0 ]; then
   exit 1
 fi
 
-# CORE_BUILD moves the build folder
+# CORE_BUILD moves the build folder, SAMPLE_BITS picks the search width
 build_root=${CORE_BUILD:-build/core}
+sample_bits=${SAMPLE_BITS:-10}
 
 echo "core test: building the model library"
 make -s -C model BUILD="$PWD/$build_root/model" "$PWD/$build_root/model/libbcw_model.a"
 
 # build once per window height
 build_bench() {
-  local rows=$1 build=$build_root/$units-$1
+  local rows=$1 build=$build_root/$units-$1-$sample_bits
   mkdir -p "$build"
-  echo "core test: building the bench with $units units, window rows $rows"
+  echo "core test: building the bench with $units units, window rows $rows, $sample_bits-bit samples"
   verilator --cc --exe --build -j 4 --assert -Wno-fatal -Wno-lint -Wno-style -DBCW_WINDOW_ROWS="$rows" \
+    -DBCW_SAMPLE_BITS="$sample_bits" \
     --top-module bcw_core -Mdir "$build" -o core_bench \
     -CFLAGS "-O2 -std=c++17 -I$PWD/model" \
     rtl/bcw_pkg.sv rtl/core/core_pkg.sv "${core_sources[@]}" "${unit_sources[@]}" rtl/core/bcw_core.sv \
@@ -89,11 +91,11 @@ for run in "${runs[@]}"; do
     build_bench "$rows"
     built="$built $rows"
   fi
-  build=$build_root/$units-$rows
+  build=$build_root/$units-$rows-$sample_bits
   log="$build/$(basename "$case_file" .case)$(echo "$arguments" | tr -d ' -').log"
   echo "core test: $case_file $arguments"
   # shellcheck disable=SC2086
-  if "$build/core_bench" "$case_file" $arguments ${BENCH_ARGS:-} > "$log"; then
+  if "$build/core_bench" "$case_file" $arguments --sample-bits "$sample_bits" ${BENCH_ARGS:-} > "$log"; then
     passed=$((passed + 1))
   else
     failed=$((failed + 1))

@@ -35,18 +35,21 @@ else
   exit 2
 fi
 
-# window rows of the build follow the case
+# window rows of the build follow the case, SAMPLE_BITS picks the search width
 rows=${ROWS:-208}
 if [[ $build_only == 0 ]]; then
   rows=$(awk '$1 == "picture" { print $5 }' "$case_file")
   [[ $rows == 208 || $rows == 224 ]] || { echo "run.sh: no window rows in $case_file" >&2; exit 2; }
 fi
+sample_bits=${SAMPLE_BITS:-10}
+[[ $sample_bits == 10 || $sample_bits == 8 ]] || { echo "run.sh: SAMPLE_BITS must be 8 or 10" >&2; exit 2; }
 build=$root/build/tb/top/$variant-$rows
+[[ $sample_bits == 10 ]] || build+=-$sample_bits
 mkdir -p "$build"
 
 # build the model for scenarios that need other expected results
 model=$root/build/tb/model/bcw_model
-if [[ $test == param_commit || $build_only == 1 ]]; then
+if [[ $test == param_commit || $build_only == 1 || $sample_bits != 10 ]]; then
   make -s -C "$root/model" BUILD="$root/build/tb/model" "$model" >/dev/null
 fi
 
@@ -81,7 +84,7 @@ if [[ $stale == 1 ]]; then
   start=$(date +%s)
   verilator --binary --timing -j "${BUILD_JOBS:-4}" -O3 --top-module tb_top --Mdir "$build/obj" \
     -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-MULTITOP --timescale 1ps/1ps \
-    -I"$root/rtl" -DBCW_WINDOW_ROWS=$rows "${coverage_flags[@]}" ${VERILATOR_EXTRA:-} \
+    -I"$root/rtl" -DBCW_WINDOW_ROWS=$rows -DBCW_SAMPLE_BITS=$sample_bits "${coverage_flags[@]}" ${VERILATOR_EXTRA:-} \
     -CFLAGS "${CXX_OPT:--O2} -std=c++17 -I$root/tb/top" \
     $RTL_FILES $tb_files $cpp_files >"$build/build.log" 2>&1 || {
       tail -40 "$build/build.log"
@@ -99,8 +102,21 @@ flock -u 9
 [[ -f $case_file ]] || { echo "run.sh: missing case $case_file" >&2; exit 2; }
 label=$(basename "$case_file" .case)
 [[ $test == case ]] || label=$test
+[[ $sample_bits == 10 ]] || label+=-$sample_bits-bit
 work=$root/build/tb/top/runs/$label-$variant-$seed
 mkdir -p "$work"
+
+# Check a narrow build against the model's results at its width, because the
+# committed expected results are for 10-bit samples.
+if [[ $sample_bits != 10 ]]; then
+  narrow=$work/$(basename "$case_file")
+  sed "s#^samples \([^/]\)#samples $(dirname "$case_file")/\1#" "$case_file" >"$narrow"
+  "$model" --sample-bits "$sample_bits" run "$narrow" >"${narrow%.case}.exp"
+  printf '#!/bin/sh\nexec %s --sample-bits %s "$@"\n' "$model" "$sample_bits" >"$work/model.sh"
+  chmod +x "$work/model.sh"
+  case_file=$narrow
+  model=$work/model.sh
+fi
 rm -f "$work/coverage.dat"
 echo "run.sh: $test on $(basename "$case_file"), seed $seed"
 start=$(date +%s)
