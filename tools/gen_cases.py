@@ -486,6 +486,45 @@ def build_ramp(name, low_delay, seed):
     return case
 
 
+def build_textured_fade(name, low_delay, seed, width=384, height=256):
+    rng = random.Random(seed)
+    case = Case(name, "textured cross-fade whose share changes unevenly between the pictures",
+                width, height, low_delay)
+    first = random_layer(rng, width, height, 1, 3.0)
+    second = Layer(texture(rng, (-MARGIN, -MARGIN), width + 2 * MARGIN, height + 2 * MARGIN,
+                           rng.uniform(350, 650), 0.5, 2), first.velocity)
+    t0, t1 = reference_times(low_delay)
+
+    # Give each half of the picture its own share of the first source in the
+    # current picture and the two references. In low delay the left half is
+    # fitted by 10/8 of list 0 less 2/8 of list 1 (index 4), the right half
+    # the other way round (index 3). In random access they need w = 5 and 3.
+    if low_delay:
+        shares = ((0.75, 0.65, 0.25), (0.75, 0.25, 0.65))
+    else:
+        shares = ((0.7, 0.55, 0.8), (0.7, 0.8, 0.55))
+    middle = width / 2.0
+    blend = [smoothstep(min(1.0, max(0.0, (x - middle + 16) / 32.0))) for x in range(width)]
+
+    noise = noise_table(rng, 2.0)
+    planes = []
+    for picture, t in enumerate((0, t0, t1)):
+        left, right = shares[0][picture], shares[1][picture]
+        column_share = [left + (right - left) * b for b in blend]
+        rows = [[s * p + (1.0 - s) * q for s, p, q in zip(column_share, a, b)]
+                for a, b in zip(first.render(width, height, t), second.render(width, height, t))]
+        planes.append(quantize(rows, rng, noise, width))
+    case.planes = planes
+
+    case.params = [(0, 96, DEFAULT_MVD_BITS, DEFAULT_IDX_BITS), (2, 200, DEFAULT_MVD_BITS, DEFAULT_IDX_BITS)]
+    cus = random_layout(rng, width, height, 0.5, 256)
+    motion_jobs(case, rng, cus, [layer_motion(first, t0), layer_motion(first, t1)], [0, 2], 0.2)
+    case.checks.append(("unequal", 0.3))
+    if low_delay:
+        case.checks.append(("extrapolating", 0.2))
+    return case
+
+
 def build_window_edges(name, window_rows, seed):
     rng = random.Random(seed)
     width, height = 256, 256
@@ -698,11 +737,12 @@ def build_mixed(name, low_delay, seed):
     return case
 
 
-def build_full(name, low_delay, layout, seed, planes_seed, planes_cache):
+def build_full(name, low_delay, layout, seed, planes_seed, planes_cache, description=None):
     width, height = 1920, 1080
     rng = random.Random(seed)
     mode = "low delay" if low_delay else "random access"
-    case = Case(name, "1080p picture covered by " + layout + " CUs, " + mode, width, height, low_delay)
+    case = Case(name, description or "1080p picture covered by " + layout + " CUs, " + mode, width, height,
+                low_delay)
 
     # share the planes of one mode between its streams
     key = low_delay
@@ -745,7 +785,25 @@ SHORT_CASES = [
     ("mixed_random_ld", lambda seed: build_mixed("mixed_random_ld", True, seed)),
 ]
 
-LONG_LAYOUTS = ["16x16", "64x4", "8x8", "mixed"]
+STUDY_CASES = [
+    ("textured_fade_ld", lambda seed: build_textured_fade("textured_fade_ld", True, seed)),
+    ("textured_fade_ld_large", lambda seed: build_textured_fade("textured_fade_ld_large", True, seed, 768, 512)),
+    ("textured_fade_ra", lambda seed: build_textured_fade("textured_fade_ra", False, seed)),
+]
+
+RANDOM_ACCESS_LAYOUTS = ["16x16", "64x4", "4x64", "32x8", "8x8", "16x8", "128x128", "mixed"]
+LOW_DELAY_LAYOUTS = ["16x16", "64x4", "mixed"]
+
+# A random-access stream may carry one picture in 16 whose references all
+# precede it, and the host then names five indices with that picture's
+# low-delay flag. The core bench runs one picture per case, so this case is
+# that one picture: 16 by 16 CUs, the flag set and the references of a
+# low-delay picture. Its cycles per picture are read against the 2.0 M-cycle
+# budget of 1080p60; the excess is the slip it leaves, and the 15 three-index
+# pictures that follow (full_ra_1080p_16x16) each win back their own margin.
+FIVE_INDEX_CASE = "full_ra_1080p_five_index"
+FIVE_INDEX_DESCRIPTION = ("one picture in 16 of a random-access 1080p60 stream, references all before it, "
+                          "five indices named by the low-delay flag, 16 by 16 CUs")
 
 
 # Output
@@ -828,6 +886,11 @@ def summarize(case, results):
             summary += ", unequal weight wins {:.0%} of {} CUs with an index".format(share, capable)
             if share < threshold:
                 problems.append("unequal weights win only {:.0%}".format(share))
+        elif kind == "extrapolating":
+            share = sum(wins[3:]) / capable if capable else 0.0
+            summary += ", indices 3 and 4 win {:.0%}".format(share)
+            if share < threshold:
+                problems.append("indices 3 and 4 win only {:.0%}".format(share))
         elif kind == "start kept":
             for k, result in enumerate(results):
                 job = case.jobs[k]
@@ -842,6 +905,7 @@ def main():
     parser = argparse.ArgumentParser(description="Generate BCW test cases and their expected results.")
     parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"), help="folder for the short cases")
     parser.add_argument("--long", metavar="DIR", help="write the 1080p rate cases into DIR instead")
+    parser.add_argument("--study", metavar="DIR", help="write the width study's textured fades into DIR instead")
     parser.add_argument("--only", nargs="*", help="case names to generate")
     parser.add_argument("--seed", type=int, default=1, help="base seed")
     parser.add_argument("--model", default=os.path.join(ROOT, "build", "model", "bcw_model"),
@@ -855,18 +919,30 @@ def main():
 
     # short cases, or the long ones alone when a folder is given for them
     jobs = []
-    if not args.long:
+    if args.long and args.study:
+        print("gen_cases: give --long or --study, not both", file=sys.stderr)
+        return 1
+    if args.study:
+        for name, builder in STUDY_CASES:
+            jobs.append((name, args.study, builder))
+    elif args.long:
+        planes_cache = {}
+        planes_seeds = {mode: args.seed * 100003 + zlib.crc32(mode.encode()) for mode in ("ra", "ld")}
+        for low_delay, layouts in ((False, RANDOM_ACCESS_LAYOUTS), (True, LOW_DELAY_LAYOUTS)):
+            mode = "ld" if low_delay else "ra"
+            for layout in layouts:
+                name = "full_{}_1080p_{}".format(mode, layout)
+                jobs.append((name, args.long, functools.partial(build_full, name, low_delay, layout,
+                                                                planes_seed=planes_seeds[mode],
+                                                                planes_cache=planes_cache)))
+
+        # the five-index picture shares the low-delay planes
+        jobs.append((FIVE_INDEX_CASE, args.long, functools.partial(
+            build_full, FIVE_INDEX_CASE, True, "16x16", planes_seed=planes_seeds["ld"], planes_cache=planes_cache,
+            description=FIVE_INDEX_DESCRIPTION)))
+    else:
         for name, builder in SHORT_CASES:
             jobs.append((name, args.out, builder))
-    else:
-        planes_cache = {}
-        for low_delay in (False, True):
-            for layout in LONG_LAYOUTS:
-                mode = "ld" if low_delay else "ra"
-                name = "full_{}_1080p_{}".format(mode, layout)
-                planes_seed = args.seed * 100003 + zlib.crc32(mode.encode())
-                jobs.append((name, args.long, functools.partial(build_full, name, low_delay, layout,
-                                                                planes_seed=planes_seed, planes_cache=planes_cache)))
 
     unknown = set(args.only or []) - {name for name, _, _ in jobs}
     if unknown:
