@@ -4,7 +4,7 @@ BUILD ?= ../build/model
 CXX ?= g++
 CXXFLAGS ?= -O2 -std=c++17 -Wall -Wextra
 
-.PHONY: all test clean
+.PHONY: all test study clean
 
 all: $(BUILD)/bcw_model $(BUILD)/test_model $(BUILD)/libbcw_model.a
 
@@ -23,8 +23,14 @@ $(BUILD)/bcw_model: bcw_model_main.cpp $(BUILD)/libbcw_model.a
 $(BUILD)/test_model: test_model.cpp $(BUILD)/libbcw_model.a
 	$(CXX) $(CXXFLAGS) $< $(BUILD)/libbcw_model.a -o $@
 
+# width study, run by hand
+study: $(BUILD)/width_study
+
+$(BUILD)/width_study: width_study.cpp $(BUILD)/libbcw_model.a
+	$(CXX) $(CXXFLAGS) $< $(BUILD)/libbcw_model.a -o $@
+
 test: $(BUILD)/test_model
 	$(BUILD)/test_model
 
 clean:
-	rm -f $(BUILD)/bcw_model.o $(BUILD)/libbcw_model.a $(BUILD)/bcw_model $(BUILD)/test_model
+	rm -f $(BUILD)/bcw_model.o $(BUILD)/libbcw_model.a $(BUILD)/bcw_model $(BUILD)/test_model $(BUILD)/width_study
