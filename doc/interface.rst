@@ -263,8 +263,17 @@ Vectors and predictors are signed, in quarter samples. The CU lies inside the
 picture and inside the CTU named by the last CTU samples packet, its position
 is a multiple of 4, and its shape is one that VVC can bi-predict (not 4 by 4,
 4 by 8 or 8 by 4). Job numbers increase by one from job to job, modulo 65,536.
-The low-delay flag of the current picture start packet selects the indices
-that are tested.
+
+The host names each job's index set with the low-delay flag of the current
+picture start packet. With the flag set, jobs test indices 0 to 4, and with
+it clear, indices 0 to 2. A CU of fewer than 256 samples tests index 0 alone
+whatever the flag. You set the flag on low-delay pictures and clear it on
+random-access pictures, including those whose references all precede them,
+where the standard would also allow indices 3 and 4. A random-access picture
+sent with the flag set is searched correctly with five indices, but it needs
+more core cycles than a picture of a 1080p60 stream has. The board falls
+behind during that picture, and its results can miss the 500 µs limit. The
+Throughput section of the BCW search board specification gives the slip.
 
 Sending order and credits
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -344,6 +353,17 @@ host link.
      - Parameter set
    * - 19
      - Reserved, zero
+
+The cost of a searched job is the search cost ``Js`` of the returned index
+and vectors, as defined in the Search cost section of the BCW search board
+specification. It is
+32 times the SAD between the original and the weighted prediction, plus
+``2 * LAMBDA * Rb``, where ``Rb`` counts the bits of both vector differences
+and of the index. The same scale holds in an 8-bit build, whose SAD is that
+of the shortened samples multiplied by 4. The prediction is the search's
+two-tap bilinear one, not the standard's eight-tap filter, so the cost is not
+the one that the encoder computes on its final prediction. It is at most
+837,547,530 and never equals the flagged cost 0xFFFFFFFF.
 
 .. list-table:: Status flags
    :header-rows: 1

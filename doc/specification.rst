@@ -16,13 +16,14 @@ Search
 Notation
 ~~~~~~~~
 
-Samples are 10-bit luma. ``O(x, y)`` is the original picture and
-``R_l(x, y)`` the reference picture of list ``l``. Reference coordinates are
-clamped to the picture before use, so a read beyond an edge returns the
-nearest edge sample. Vectors are in quarter samples. For a vector ``v``, the
-integer part is ``v >> 2`` (rounding towards minus infinity) and the fraction
-``v & 3``. A CU has its top-left sample at ``(x0, y0)``, width ``W`` and height
-``H``.
+The host sends 10-bit luma. ``O(x, y)`` is the original picture and
+``R_l(x, y)`` the reference picture of list ``l``, both taken at the search
+width of `Sample width`_, which at 10 bits is the sample as sent. Reference
+coordinates are clamped to the picture before use, so a read beyond an edge
+returns the nearest edge sample. Vectors are in quarter samples. For a vector
+``v``, the integer part is ``v >> 2`` (rounding towards minus infinity) and
+the fraction ``v & 3``. A CU has its top-left sample at ``(x0, y0)``, width
+``W`` and height ``H``.
 
 Weight indices
 ~~~~~~~~~~~~~~
@@ -50,14 +51,17 @@ signal an index, so its job tests index 0 alone and the index costs no bits.
 Search prediction
 ~~~~~~~~~~~~~~~~~
 
-The search uses a two-tap bilinear prediction with two fraction bits. For CU
+The search predicts with two bilinear taps and two fraction bits. For CU
 sample ``(i, j)`` and vector ``v`` of list ``l``, with ``X = x0 + i + (vx >>
 2)``, ``Y = y0 + j + (vy >> 2)``, ``fx = vx & 3`` and ``fy = vy & 3``::
 
    h(r) = (4 - fx) * R_l(X, r) + fx * R_l(X + 1, r)
    B    = ((4 - fy) * h(Y) + fy * h(Y + 1) + 2) >> 2
 
-``B`` is an unsigned 12-bit value, four times a sample at integer positions.
+``B`` is four times a sample at integer positions, an unsigned 12-bit value
+at 10 bits and a 10-bit value at 8 bits. It is the only prediction in the
+design. The standard's eight-tap filter is used nowhere in the search, the
+decision or the result.
 
 Search cost
 ~~~~~~~~~~~
@@ -66,8 +70,9 @@ With weights ``c0 = 8 - w`` and ``c1 = w``, the distortion of a vector pair is::
 
    D = sum over the CU of | 32 * O - c0 * B0 - c1 * B1 |
 
-which is 32 times the sample-domain SAD of the weighted bilinear prediction.
-The rate ``Rb`` counts the bits of both vector differences and of the index::
+which is 32 times the SAD between the original and the weighted bilinear
+prediction. The rate ``Rb`` counts the bits of both vector differences and of
+the index::
 
    class(d) = 0 if d = 0, otherwise the bit length of |d|, at most 15
    bits(mv, mvp) = MVD_BITS[class(mvx - mvpx)] + MVD_BITS[class(mvy - mvpy)]
@@ -76,12 +81,13 @@ The rate ``Rb`` counts the bits of both vector differences and of the index::
 ``IDX_BITS[index]`` is zero for a CU of fewer than 256 samples. ``LAMBDA`` has
 four fraction bits, and the search cost is::
 
-   Js = D + 2 * LAMBDA * Rb
+   Js = D + 2 * LAMBDA * Rb          10-bit samples
+   Js = 4 * D + 2 * LAMBDA * Rb      8-bit samples
 
-The factor 2 puts the rate on the same scale as ``D``, since ``D`` is 32 times
-a SAD and ``LAMBDA`` is 16 times lambda. ``Js`` is twice the exact cost below
-with the bilinear prediction in place of the exact one, so both costs rank a
-pair of candidates alike unless their predictions differ.
+``LAMBDA`` is 16 times lambda, so ``Js`` is 32 times the familiar
+``SAD + lambda * R`` of the bilinear prediction. At 8 bits the SAD is that
+of the shortened samples, and the factor 4 restores the scale that the two
+dropped bits took from ``D``.
 
 Fixed-list target
 ~~~~~~~~~~~~~~~~~
@@ -91,8 +97,11 @@ CU sample the target::
 
    T = 32 * O - cf * Bf
 
-``T`` lies between -40,920 and 40,920 and is kept in 18 bits. A candidate's
-distortion is then the sum of ``|T - cm * Bm|``.
+A candidate's distortion is then the sum of ``|T - cm * Bm|``, which is
+exactly ``D``. No division or rounding is involved, so a cost computed
+against the target equals the cost computed from both predictions. ``T``
+lies between -40,920 and 40,920 at 10 bits and between -10,200 and 10,200 at
+8 bits, and the target buffers keep it in 18 bits at both widths.
 
 Contexts, passes and steps
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -110,44 +119,48 @@ only if its ``Js`` is strictly lower, so the centre is kept on a tie and the
 earlier candidate wins a tie between candidates. The best candidate becomes
 the centre of the next step.
 
-The centre's cost at the start of a pass is the best cost of the previous
-pass, because the target is exact. Pass 1 has no previous pass, and the cost
-of the job's own vectors is evaluated together with the first step's
-candidates.
+Each pass carries its best ``Js`` into the next pass as the cost of the
+centre, without evaluating the centre again. The carried value is exact. At
+the start of pass ``p + 1`` the centre is the pair that pass ``p`` ended on,
+and its cost against the new target, ``sum |T - cm * Bm|`` plus the rate
+term, equals the best ``Js`` of pass ``p`` for every weight, including -2
+and 10. Pass 1 has no previous pass, so the cost of the job's own vectors is
+evaluated together with the first step's candidates.
 
 A pass has moved when its final vector differs from its starting vector. The
 context ends after a pass that has not moved when the pass before it has not
-moved either, and in any case after pass 4.
+moved either, and in any case after pass 4. The context's outcome is its
+final vector pair and its best ``Js``, which is the ``Js`` of that pair.
 
-Exact evaluation and decision
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Decision
+~~~~~~~~
 
-When a context ends, its final vector pair is evaluated with the standard's
-eight-tap luma filter and weighted sample prediction (ITU-T H.266, sections
-on the luma sample interpolation and the weighted sample prediction
-processes) at 10 bits. With ``fL`` the filter of the fraction::
+The job's result is the context with the lowest best ``Js``, the lowest index
+on a tie. The result carries that index, the context's two final vectors and
+its ``Js`` as the cost. No second evaluation takes place.
 
-   fraction 0: 0,  0,   0, 64,  0,   0, 0,  0
-   fraction 1: -1, 4, -10, 58, 17,  -5, 1,  0
-   fraction 2: -1, 4, -11, 40, 40, -11, 4, -1
-   fraction 3: 0,  1,  -5, 17, 58, -10, 4, -1
+A searched job's ``Js`` fits in 32 bits. The distortion of a 128 by 128 CU
+is at most 16,384 times 40,920 (670,433,280) at 10 bits and 4 times 16,384
+times 10,200 (668,467,200) at 8 bits, and the rate term is at most
+2 * 65,535 * 1,275 (167,114,250). The returned cost of a searched job
+therefore never equals the flagged cost 0xFFFFFFFF.
 
-the prediction ``P`` of a list at sample ``(X, Y)`` with fractions
-``(fx, fy)`` is::
+Sample width
+~~~~~~~~~~~~
 
-   both zero:      P = R(X, Y) << 4
-   fy zero:        P = (sum_k fL[fx][k] * R(X + k - 3, Y)) >> 2
-   fx zero:        P = (sum_k fL[fy][k] * R(X, Y + k - 3)) >> 2
-   otherwise:      t(r) = (sum_k fL[fx][k] * R(X + k - 3, r)) >> 2
-                   P = (sum_k fL[fy][k] * t(Y + k - 3)) >> 6
+The sample width of the search is a build parameter, ``SAMPLE_BITS``, of 10
+or 8 bits. The host always sends 10-bit samples. An 8-bit build takes every
+original and reference sample as ``sample >> 2`` before any search
+arithmetic, so the window store keeps bits 9:2 of each sample. ``B`` is then
+10 bits wide, ``T`` fits 16 bits signed, and ``Js`` scales ``D`` by 4 as
+given under `Search cost`_. The steps, the carried centre cost, the tie rules
+and the decision are the same at both widths.
 
-with arithmetic shifts. The weighted prediction and the exact cost are::
-
-   Pw = clip(0, 1023, ((8 - w) * P0 + w * P1 + 64) >> 7)
-   Je = 16 * sum over the CU of | O - Pw | + LAMBDA * Rb
-
-The job's result is the context with the lowest ``Je``, the lowest index on a
-tie. The result carries that index, its two final vectors and its ``Je``.
+An 8-bit build returns the index, vectors and cost that the model computes
+at 8 bits, which are not always those of a 10-bit build. You select the
+model's width with ``bcw_model --sample-bits 8``, and the benches take the
+same option. The width study in ``runs/width-study.md`` compares the two
+widths on the generated cases.
 
 Window check
 ~~~~~~~~~~~~
@@ -161,10 +174,13 @@ the first release and 40 in the second, the block must satisfy::
    y0 + (vy >> 2)     >= cy - V         y0 + (vy >> 2) + H <= cy + 128 + V
 
 The range is checked before clamping to the picture. A list moves in at most
-two passes of at most 1.75 samples each, and the eight-tap filter reaches
-three samples before and four after, so every read of an accepted job lies
-within 7.5 samples of the range. The stored window adds 8 samples on every
-side.
+two passes, and a pass moves it by at most 7 quarter samples along an axis,
+so every candidate lies within 14 quarter samples of the start vector. Its
+integer part is then at most 4 samples from the start's integer part, and
+the bilinear prediction reads one sample beyond it to the right and below.
+Every sample that an accepted job's search uses therefore lies within 4
+samples of the range on the left and at the top, and within 5 on the right
+and at the bottom. The stored window adds 8 samples on every side.
 
 Targets
 -------
