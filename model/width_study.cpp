@@ -54,6 +54,10 @@ int above_one(const std::vector<double>& values) {
   return static_cast<int>(std::count_if(values.begin(), values.end(), [](double v) { return v > 1.0; }));
 }
 
+int below_one(const std::vector<double>& values) {
+  return static_cast<int>(std::count_if(values.begin(), values.end(), [](double v) { return v < 1.0; }));
+}
+
 // pick the index the eight-tap cost prefers, lowest index on a tie
 int exact_pick(const bcw::Case& bcw_case, const bcw::Job& job, const bcw::Trace& trace, uint32_t* best_cost,
                std::vector<uint32_t>& costs) {
@@ -115,10 +119,10 @@ Tally study(const std::string& path) {
 }
 
 void report(const std::string& name, const Tally& tally) {
-  std::printf("%-28s %6d %5d %6d %7.2f %7.2f %8.5f %8.5f %8.5f %5d %7.2f %7.2f %8.5f %8.5f\n", name.c_str(),
+  std::printf("%-28s %6d %5d %6d %7.2f %7.2f %8.5f %8.5f %8.5f %5d %6d %7.2f %7.2f %8.5f %8.5f\n", name.c_str(),
               tally.searched, tally.flagged, tally.choices, percent(tally.index_agree, tally.choices),
               percent(tally.result_agree, tally.searched), mean(tally.cost_ratio), quantile(tally.cost_ratio, 0.99),
-              quantile(tally.cost_ratio, 1.0), above_one(tally.cost_ratio),
+              quantile(tally.cost_ratio, 1.0), above_one(tally.cost_ratio), below_one(tally.cost_ratio),
               percent(tally.exact_agree[0], tally.choices), percent(tally.exact_agree[1], tally.choices),
               mean(tally.exact_loss[0]), mean(tally.exact_loss[1]));
   std::fflush(stdout);
@@ -131,8 +135,8 @@ int main(int argc, char** argv) {
     std::fprintf(stderr, "usage: width_study CASE...\n");
     return 2;
   }
-  std::printf("%-28s %6s %5s %6s %7s %7s %8s %8s %8s %5s %7s %7s %8s %8s\n", "case", "jobs", "flag", "choice",
-              "index%", "same%", "ratio", "ratio99", "ratiomax", "worse", "tap10%", "tap8%", "loss10", "loss8");
+  std::printf("%-28s %6s %5s %6s %7s %7s %8s %8s %8s %5s %6s %7s %7s %8s %8s\n", "case", "jobs", "flag", "choice",
+              "index%", "same%", "ratio", "ratio99", "ratiomax", "worse", "better", "tap10%", "tap8%", "loss10", "loss8");
   Tally total;
   try {
     for (int k = 1; k < argc; ++k) {
