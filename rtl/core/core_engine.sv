@@ -46,7 +46,7 @@ module core_engine
   output logic [4:0]            context_free
 );
 
-  localparam int STAGES       = 10;
+  localparam int STAGES       = 11;
   localparam int OUTPUT_DEPTH = 16;
   localparam int SOURCES      = 5;
 
@@ -376,7 +376,7 @@ module core_engine
   // the fields that later stages do not read.
   logic [STAGES-1:1] valid;
   /* verilator lint_off UNUSEDSIGNAL */
-  flow_t flow1, flow2, flow3, flow4, flow5, flow6, flow7, flow8, flow9, flow10;
+  flow_t flow1, flow2, flow3, flow4, flow5, flow6, flow7, flow8, flow9, flow10, flow11;
   /* verilator lint_on UNUSEDSIGNAL */
 
   always_ff @(posedge clk) begin
@@ -394,8 +394,8 @@ module core_engine
 
   always_ff @(posedge clk) begin
     context_address <= incoming.context_id;
-    place_address   <= flow8.job_id;
-    start_address   <= flow8.job_id;
+    place_address   <= flow9.job_id;
+    start_address   <= flow9.job_id;
   end
 
   // stage 1, read the context
@@ -406,7 +406,7 @@ module core_engine
   always_ff @(posedge clk) begin
     context_search_t entry;
     flow_t           next;
-    // A new context takes its vectors in stage 9, and its bits are kept
+    // A new context takes its vectors in stage 10, and its bits are kept
     // only from its first build, so only these fields start here.
     entry = contexts[context_address];
     if (flow1.kind == EVENT_NEW) begin
@@ -433,7 +433,7 @@ module core_engine
   // stage 2, read the job and form the lookup operands
   // A step looks up its four neighbours. A build looks up the centre and the
   // held vector, whose bits a pass keeps. A new context looks up nothing and
-  // takes its vectors in stage 9.
+  // takes its vectors in stage 10.
   logic             side3;
   logic             index_coded3;
   logic [3:0][15:0] operand3;
@@ -465,25 +465,26 @@ module core_engine
     flow3         <= flow2;
   end
 
-  // MVD class of a - b as a one-hot mask, the same class as mvd_class gives
-  // Each class costs a gate on the lookup instead of a level of multiplexer.
-  function automatic logic [15:0] class_mask(input logic signed [15:0] a, input logic signed [15:0] b);
-    logic signed [16:0] forward;
-    logic signed [16:0] backward;
-    logic [16:0]        magnitude;
-    logic [15:0]        mask;
-    forward   = 17'(a) - 17'(b);
-    backward  = 17'(b) - 17'(a);
-    magnitude = forward[16] ? backward : forward;
-    mask[0]   = magnitude == '0;
+  // MVD class of a difference, given both signs, as a one-hot mask, the
+  // same class as mvd_class gives. Each class costs a gate on the lookup
+  // instead of a level of multiplexer, and the sign picks between the masks
+  // of the two signs at the end, off the subtractors' path.
+  function automatic logic [15:0] magnitude_mask(input logic [16:0] magnitude);
+    logic [15:0] mask;
+    mask[0] = magnitude == '0;
     for (int length = 1; length < 15; length++)
       mask[length] = magnitude[length-1] && (magnitude >> length) == '0;
-    mask[15]  = magnitude[16:14] != '0;
+    mask[15] = magnitude[16:14] != '0;
     return mask;
   endfunction
 
-  // stage 3, classify the vector differences and pick the job's set
-  logic [3:0][15:0] class4;
+  function automatic logic [15:0] class_mask(input logic [16:0] forward, input logic [16:0] backward);
+    return forward[16] ? magnitude_mask(backward) : magnitude_mask(forward);
+  endfunction
+
+  // stage 3, subtract the predictors and pick the job's set
+  logic [3:0][16:0] forward4;
+  logic [3:0][16:0] backward4;
   logic [15:0][7:0] mvd_bits4;
   logic [7:0]       index_bits4;
   logic [15:0]      lambda4;
@@ -505,7 +506,10 @@ module core_engine
     end
     table_set = params[param_set3[4]];
     idx_bits  = table_set.idx_bits;
-    for (int k = 0; k < 4; k++) class4[k] <= class_mask(operand3[k], predictor3[k]);
+    for (int k = 0; k < 4; k++) begin
+      forward4[k]  <= 17'(signed'(operand3[k])) - 17'(signed'(predictor3[k]));
+      backward4[k] <= 17'(signed'(predictor3[k])) - 17'(signed'(operand3[k]));
+    end
     index_bits4 <= index_coded3 ? idx_bits[flow3.index] : 8'd0;
     lambda4     <= table_set.lambda;
     side4       <= side3;
@@ -513,22 +517,17 @@ module core_engine
     flow4       <= flow3;
   end
 
-  // stage 4, look up the bits
-  logic [3:0][7:0]  bits5;
+  // stage 4, classify the differences
+  logic [3:0][15:0] class5;
+  logic [15:0][7:0] mvd_bits5;
   logic [7:0]       index_bits5;
   logic [15:0]      lambda5;
   logic             side5;
   logic [3:0][15:0] operand5;
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 4; k++) begin
-      logic [15:0] mask;
-      logic [7:0]  bits;
-      mask = class4[k];
-      bits = '0;
-      for (int c = 0; c < 16; c++) bits |= mask[c] ? mvd_bits4[c] : 8'd0;
-      bits5[k] <= bits;
-    end
+    for (int k = 0; k < 4; k++) class5[k] <= class_mask(forward4[k], backward4[k]);
+    mvd_bits5   <= mvd_bits4;
     index_bits5 <= index_bits4;
     lambda5     <= lambda4;
     side5       <= side4;
@@ -536,47 +535,70 @@ module core_engine
     flow5       <= flow4;
   end
 
-  // stage 5, count the bits of each candidate
+  // stage 5, look up the bits
+  logic [3:0][7:0]  bits6;
+  logic [7:0]       index_bits6;
+  logic [15:0]      lambda6;
+  logic             side6;
+  logic [3:0][15:0] operand6;
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      logic [15:0] mask;
+      logic [7:0]  bits;
+      mask = class5[k];
+      bits = '0;
+      for (int c = 0; c < 16; c++) bits |= mask[c] ? mvd_bits5[c] : 8'd0;
+      bits6[k] <= bits;
+    end
+    index_bits6 <= index_bits5;
+    lambda6     <= lambda5;
+    side6       <= side5;
+    operand6    <= operand5;
+    flow6       <= flow5;
+  end
+
+  // stage 6, count the bits of each candidate
   // A build puts the held vector and index in the first sum, which is the
   // held bits that the pass keeps.
   logic [4:0][10:0] sum;
-  logic [10:0]      held_sum6;
-  logic [3:0][7:0]  bits6;
-  logic             side6;
-  logic [3:0][15:0] operand6;
+  logic [10:0]      held_sum7;
+  logic [3:0][7:0]  bits7;
+  logic             side7;
+  logic [3:0][15:0] operand7;
 
   always_comb begin
     logic [10:0] held_bits;
     logic [10:0] centre_x;
     logic [10:0] centre_y;
-    held_bits = 11'(flow5.held_bits);
-    centre_x  = 11'(flow5.centre_x_bits);
-    centre_y  = 11'(flow5.centre_y_bits);
-    if (side5) begin
+    held_bits = 11'(flow6.held_bits);
+    centre_x  = 11'(flow6.centre_x_bits);
+    centre_y  = 11'(flow6.centre_y_bits);
+    if (side6) begin
       sum[0] = held_bits + centre_x + centre_y;
-      sum[1] = held_bits + 11'(bits5[0]) + centre_y;
+      sum[1] = held_bits + 11'(bits6[0]) + centre_y;
     end else begin
-      sum[0] = 11'(index_bits5) + 11'(bits5[1]) + 11'(bits5[3]);
-      sum[1] = 11'(bits5[0]) + 11'(bits5[2]);
+      sum[0] = 11'(index_bits6) + 11'(bits6[1]) + 11'(bits6[3]);
+      sum[1] = 11'(bits6[0]) + 11'(bits6[2]);
     end
-    sum[2] = held_bits + 11'(bits5[1]) + centre_y;
-    sum[3] = held_bits + centre_x + 11'(bits5[2]);
-    sum[4] = held_bits + centre_x + 11'(bits5[3]);
+    sum[2] = held_bits + 11'(bits6[1]) + centre_y;
+    sum[3] = held_bits + centre_x + 11'(bits6[2]);
+    sum[4] = held_bits + centre_x + 11'(bits6[3]);
   end
 
   always_ff @(posedge clk) begin
-    held_sum6 <= sum[0];
-    bits6     <= bits5;
-    side6     <= side5;
-    operand6  <= operand5;
-    flow6     <= flow5;
+    held_sum7 <= sum[0];
+    bits7     <= bits6;
+    side7     <= side6;
+    operand7  <= operand6;
+    flow7     <= flow6;
   end
 
-  // stages 5 and 6, scale the bits by lambda
+  // stages 6 and 7, scale the bits by lambda
   // The multipliers' input and output registers stand for the stage
   // registers, so that no routing to or from the blocks shares a cycle
   // with logic.
-  logic [4:0][26:0] rate7;
+  logic [4:0][26:0] rate8;
 
   for (genvar k = 0; k < 5; k++) begin : g_rates
     /* verilator lint_off UNUSEDSIGNAL */
@@ -584,10 +606,10 @@ module core_engine
     /* verilator lint_on UNUSEDSIGNAL */
 
     registered_multiply #(.A_BITS(17), .B_BITS(12)) multiplier (
-      .clk, .a(signed'({1'b0, lambda5})), .b(signed'({1'b0, sum[k]})), .product
+      .clk, .a(signed'({1'b0, lambda6})), .b(signed'({1'b0, sum[k]})), .product
     );
 
-    assign rate7[k] = product[26:0];
+    assign rate8[k] = product[26:0];
   end
 
   // keep the costs by context
@@ -612,7 +634,7 @@ module core_engine
 
       always_ff @(posedge clk) begin
         if (arrived[group]) costs[arrival[group].context_id] <= write_value[slice*SLICE_BITS +: SLICE_BITS];
-        address <= flow5.context_id;
+        address <= flow6.context_id;
       end
 
       assign step_costs[group][slice*SLICE_BITS +: SLICE_BITS] = costs[address];
@@ -623,48 +645,26 @@ module core_engine
     end
   end
 
-  // stage 6, read the costs
-  logic [4:0][31:0] cost7;
-  logic [33:0]      best_cost7;
-  logic [3:0][7:0]  bits7;
-  logic             side7;
-  logic [3:0][15:0] operand7;
-
-  always_ff @(posedge clk) begin
-    flow_t next;
-    cost7      <= step_costs[flow6.group];
-    best_cost7 <= best_costs[flow6.context_id];
-    next = flow6;
-    if (!side6) next.held_bits = held_sum6;
-    bits7    <= bits6;
-    side7    <= side6;
-    operand7 <= operand6;
-    flow7    <= next;
-  end
-
-  // stage 7, add the rates
-  logic [4:0][33:0] cost8;
+  // stage 7, read the costs
+  logic [4:0][31:0] cost8;
+  logic [33:0]      best_cost8;
   logic [3:0][7:0]  bits8;
   logic             side8;
   logic [3:0][15:0] operand8;
-  context_late_t    late8;
 
   always_ff @(posedge clk) begin
-    logic first_step;
-    first_step = flow7.pass == 3'd1 && flow7.step == 2'd0;
-    cost8[0] <= first_step ? 34'(cost7[4]) + 34'({rate7[0], 1'b0}) : best_cost7;
-    for (int k = 1; k < 5; k++) cost8[k] <= 34'(cost7[k-1]) + 34'({rate7[k], 1'b0});
-    late8    <= contexts_late[flow7.context_id];
+    flow_t next;
+    cost8      <= step_costs[flow7.group];
+    best_cost8 <= best_costs[flow7.context_id];
+    next = flow7;
+    if (!side7) next.held_bits = held_sum7;
     bits8    <= bits7;
     side8    <= side7;
     operand8 <= operand7;
-    flow8    <= flow7;
+    flow8    <= next;
   end
 
-  // stage 8, compare the costs, and each candidate with the pass's start
-  logic [4:1]       wins9;
-  logic             same9;
-  logic [3:0]       same_side9;
+  // stage 8, add the rates
   logic [4:0][33:0] cost9;
   logic [3:0][7:0]  bits9;
   logic             side9;
@@ -672,33 +672,55 @@ module core_engine
   context_late_t    late9;
 
   always_ff @(posedge clk) begin
+    logic first_step;
+    first_step = flow8.pass == 3'd1 && flow8.step == 2'd0;
+    cost9[0] <= first_step ? 34'(cost8[4]) + 34'({rate8[0], 1'b0}) : best_cost8;
+    for (int k = 1; k < 5; k++) cost9[k] <= 34'(cost8[k-1]) + 34'({rate8[k], 1'b0});
+    late9    <= contexts_late[flow8.context_id];
+    bits9    <= bits8;
+    side9    <= side8;
+    operand9 <= operand8;
+    flow9    <= flow8;
+  end
+
+  // stage 9, compare the costs, and each candidate with the pass's start
+  logic [4:1]       wins10;
+  logic             same10;
+  logic [3:0]       same_side10;
+  logic [4:0][33:0] cost10;
+  logic [3:0][7:0]  bits10;
+  logic             side10;
+  logic [3:0][15:0] operand10;
+  context_late_t    late10;
+
+  always_ff @(posedge clk) begin
     logic [4:1] wins;
     logic       same_x;
     logic       same_y;
     for (int i = 1; i < 5; i++) begin
-      wins[i] = side8;
+      wins[i] = side9;
       for (int j = 0; j < 5; j++) begin
-        if (j < i && !(cost8[i] < cost8[j])) wins[i] = 1'b0;
-        if (j > i && cost8[j] < cost8[i]) wins[i] = 1'b0;
+        if (j < i && !(cost9[i] < cost9[j])) wins[i] = 1'b0;
+        if (j > i && cost9[j] < cost9[i]) wins[i] = 1'b0;
       end
     end
-    wins9  <= wins;
-    same_x = flow8.centre.x == late8.pass_start.x;
-    same_y = flow8.centre.y == late8.pass_start.y;
-    same9  <= same_x && same_y;
+    wins10  <= wins;
+    same_x = flow9.centre.x == late9.pass_start.x;
+    same_y = flow9.centre.y == late9.pass_start.y;
+    same10  <= same_x && same_y;
     for (int k = 0; k < 2; k++) begin
-      same_side9[k]     <= operand8[k] == late8.pass_start.x && same_y;
-      same_side9[k + 2] <= operand8[k + 2] == late8.pass_start.y && same_x;
+      same_side10[k]     <= operand9[k] == late9.pass_start.x && same_y;
+      same_side10[k + 2] <= operand9[k + 2] == late9.pass_start.y && same_x;
     end
-    cost9       <= cost8;
-    bits9       <= bits8;
-    side9       <= side8;
-    operand9    <= operand8;
-    late9       <= late8;
-    flow9       <= flow8;
+    cost10       <= cost9;
+    bits10       <= bits9;
+    side10       <= side9;
+    operand10    <= operand9;
+    late10       <= late9;
+    flow10       <= flow9;
   end
 
-  // stage 9, choose strictly less in the order centre, left, right, up, down,
+  // stage 10, choose strictly less in the order centre, left, right, up, down,
   // and form the commands
   /* verilator lint_off UNUSEDSIGNAL */
   function automatic step_cmd_t command(input logic [4:0] context_id, input job_place_t job,
@@ -728,21 +750,21 @@ module core_engine
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
-  mv_t           best10;
-  logic [33:0]   best_cost10;
-  logic [7:0]    centre_x_bits10;
-  logic [7:0]    centre_y_bits10;
-  logic          moved10;
-  logic          stop10;
-  context_late_t late10;
-  step_cmd_t     command10;
-  logic          target10;
-  logic [2:0]    size_log2_10;
-  logic          new10;
-  logic          grant10;
-  logic          build10;
-  logic          step10;
-  logic          last_step10;
+  mv_t           best11;
+  logic [33:0]   best_cost11;
+  logic [7:0]    centre_x_bits11;
+  logic [7:0]    centre_y_bits11;
+  logic          moved11;
+  logic          stop11;
+  context_late_t late11;
+  step_cmd_t     command11;
+  logic          target11;
+  logic [2:0]    size_log2_11;
+  logic          new11;
+  logic          grant11;
+  logic          build11;
+  logic          step11;
+  logic          last_step11;
 
   always_ff @(posedge clk) begin
     job_place_t  job;
@@ -758,85 +780,85 @@ module core_engine
     logic        target;
     job           = jobs_place[place_address];
     start         = jobs_start[start_address];
-    next          = flow9;
-    choice        = flow9.centre;
-    choice_cost   = cost9[0];
-    choice_x_bits = side9 ? flow9.centre_x_bits : bits9[0];
-    choice_y_bits = side9 ? flow9.centre_y_bits : bits9[2];
-    same          = same9;
+    next          = flow10;
+    choice        = flow10.centre;
+    choice_cost   = cost10[0];
+    choice_x_bits = side10 ? flow10.centre_x_bits : bits10[0];
+    choice_y_bits = side10 ? flow10.centre_y_bits : bits10[2];
+    same          = same10;
     for (int k = 1; k < 5; k++) begin
-      if (wins9[k]) begin
-        choice_cost = cost9[k];
-        same        = same_side9[k-1];
+      if (wins10[k]) begin
+        choice_cost = cost10[k];
+        same        = same_side10[k-1];
       end
     end
-    if (wins9[1]) begin
-      choice.x      = operand9[0];
-      choice_x_bits = bits9[0];
+    if (wins10[1]) begin
+      choice.x      = operand10[0];
+      choice_x_bits = bits10[0];
     end
-    if (wins9[2]) begin
-      choice.x      = operand9[1];
-      choice_x_bits = bits9[1];
+    if (wins10[2]) begin
+      choice.x      = operand10[1];
+      choice_x_bits = bits10[1];
     end
-    if (wins9[3]) begin
-      choice.y      = operand9[2];
-      choice_y_bits = bits9[2];
+    if (wins10[3]) begin
+      choice.y      = operand10[2];
+      choice_y_bits = bits10[2];
     end
-    if (wins9[4]) begin
-      choice.y      = operand9[3];
-      choice_y_bits = bits9[3];
+    if (wins10[4]) begin
+      choice.y      = operand10[3];
+      choice_y_bits = bits10[3];
     end
-    if (flow9.kind == EVENT_NEW) begin
+    if (flow10.kind == EVENT_NEW) begin
       choice    = start[1];
       next.held = start[0];
     end
 
-    // Form the commands without the step's choice, which stage 10 puts in.
+    // Form the commands without the step's choice, which stage 11 puts in.
     // Outside a step the context's vectors do not change.
-    mv0 = flow9.moving ? next.held : (flow9.kind == EVENT_NEW ? start[1] : flow9.centre);
-    mv1 = flow9.moving ? (flow9.kind == EVENT_NEW ? start[1] : flow9.centre) : next.held;
+    mv0 = flow10.moving ? next.held : (flow10.kind == EVENT_NEW ? start[1] : flow10.centre);
+    mv1 = flow10.moving ? (flow10.kind == EVENT_NEW ? start[1] : flow10.centre) : next.held;
 
     // a build or search on the other group, or the step's next search on its own
-    target = flow9.kind == EVENT_STEP ? flow9.group : !flow9.group;
-    if (flow9.kind == EVENT_GRANT)
-      command10 <= command(flow9.context_id, job, STEP_BUILD, target, flow9.index,
-                           flow9.group ? mv0 : mv1, 3'd0, 1'b0, flow9.page);
-    else if (flow9.kind == EVENT_BUILD)
-      command10 <= command(flow9.context_id, job, STEP_SEARCH, target, flow9.index,
-                           flow9.group ? mv0 : mv1, 3'd4, flow9.pass == 3'd1, late9.page);
+    target = flow10.kind == EVENT_STEP ? flow10.group : !flow10.group;
+    if (flow10.kind == EVENT_GRANT)
+      command11 <= command(flow10.context_id, job, STEP_BUILD, target, flow10.index,
+                           flow10.group ? mv0 : mv1, 3'd0, 1'b0, flow10.page);
+    else if (flow10.kind == EVENT_BUILD)
+      command11 <= command(flow10.context_id, job, STEP_SEARCH, target, flow10.index,
+                           flow10.group ? mv0 : mv1, 3'd4, flow10.pass == 3'd1, late10.page);
     else
-      command10 <= command(flow9.context_id, job, STEP_SEARCH, target, flow9.index,
-                           flow9.centre, flow9.step == 2'd0 ? 3'd2 : 3'd1, 1'b0, late9.page);
+      command11 <= command(flow10.context_id, job, STEP_SEARCH, target, flow10.index,
+                           flow10.centre, flow10.step == 2'd0 ? 3'd2 : 3'd1, 1'b0, late10.page);
 
-    size_log2_10    <= job.size_log2;
-    best10          <= choice;
-    best_cost10     <= choice_cost;
-    centre_x_bits10 <= choice_x_bits;
-    centre_y_bits10 <= choice_y_bits;
-    moved10         <= !same;
-    stop10          <= flow9.pass == 3'd4 || (flow9.pass != 3'd1 && same && !late9.moved_before);
-    late10          <= late9;
-    target10        <= target;
-    flow10          <= next;
-    last_step10     <= flow9.step == 2'd2;
+    size_log2_11    <= job.size_log2;
+    best11          <= choice;
+    best_cost11     <= choice_cost;
+    centre_x_bits11 <= choice_x_bits;
+    centre_y_bits11 <= choice_y_bits;
+    moved11         <= !same;
+    stop11          <= flow10.pass == 3'd4 || (flow10.pass != 3'd1 && same && !late10.moved_before);
+    late11          <= late10;
+    target11        <= target;
+    flow11          <= next;
+    last_step11     <= flow10.step == 2'd2;
   end
 
   // decode the event
   always_ff @(posedge clk) begin
     if (rst) begin
-      new10   <= 1'b0;
-      grant10 <= 1'b0;
-      build10 <= 1'b0;
-      step10  <= 1'b0;
+      new11   <= 1'b0;
+      grant11 <= 1'b0;
+      build11 <= 1'b0;
+      step11  <= 1'b0;
     end else begin
-      new10   <= valid[STAGES-1] && flow9.kind == EVENT_NEW;
-      grant10 <= valid[STAGES-1] && flow9.kind == EVENT_GRANT;
-      build10 <= valid[STAGES-1] && flow9.kind == EVENT_BUILD;
-      step10  <= valid[STAGES-1] && flow9.kind == EVENT_STEP;
+      new11   <= valid[STAGES-1] && flow10.kind == EVENT_NEW;
+      grant11 <= valid[STAGES-1] && flow10.kind == EVENT_GRANT;
+      build11 <= valid[STAGES-1] && flow10.kind == EVENT_BUILD;
+      step11  <= valid[STAGES-1] && flow10.kind == EVENT_STEP;
     end
   end
 
-  // stage 10, act on the event
+  // stage 11, act on the event
   // The commands go straight into their queues, and the rest of what leaves
   // the engine is registered.
   logic [1:0]       page_request_valid_now;
@@ -857,10 +879,10 @@ module core_engine
       outcome_valid      <= outcome_valid_now;
       context_free_valid <= outcome_valid_now;
     end
-    page_release           <= late10.page;
-    page_release_size_log2 <= size_log2_10;
+    page_release           <= late11.page;
+    page_release_size_log2 <= size_log2_11;
     outcome                <= outcome_now;
-    context_free           <= flow10.context_id;
+    context_free           <= flow11.context_id;
   end
 
   // Grant pages in job order. Context numbers run round a ring in creation
@@ -964,22 +986,22 @@ module core_engine
   // The choice is the centre except in a step, so these are the context's
   // vectors after the event.
   always_comb begin
-    mv0_now = flow10.moving ? flow10.held : best10;
-    mv1_now = flow10.moving ? best10 : flow10.held;
+    mv0_now = flow11.moving ? flow11.held : best11;
+    mv1_now = flow11.moving ? best11 : flow11.held;
   end
 
 `ifndef SYNTHESIS
   // A search cost always fits in 32 bits.
   always_ff @(posedge clk) begin
-    if (!rst && step10 && last_step10 && stop10)
-      assert (best_cost10[33:32] == 2'b00) else $error("core_engine: context cost above 32 bits");
+    if (!rst && step11 && last_step11 && stop11)
+      assert (best_cost11[33:32] == 2'b00) else $error("core_engine: context cost above 32 bits");
   end
 `endif
 
   // put in the step's choice
   always_comb begin
-    cmd_next = command10;
-    if (step10) cmd_next.centre = best10;
+    cmd_next = command11;
+    if (step11) cmd_next.centre = best11;
   end
 
   always_comb begin
@@ -987,31 +1009,31 @@ module core_engine
     context_late_t   next_late;
     logic            group;
 
-    next.job_id        = flow10.job_id;
-    next.index         = flow10.index;
+    next.job_id        = flow11.job_id;
+    next.index         = flow11.index;
     next.mv0           = mv0_now;
     next.mv1           = mv1_now;
-    next.pass          = flow10.pass;
-    next.step          = flow10.step;
-    next.held_bits     = flow10.held_bits;
-    next.centre_x_bits = centre_x_bits10;
-    next.centre_y_bits = centre_y_bits10;
-    next_late          = late10;
-    group              = flow10.group;
+    next.pass          = flow11.pass;
+    next.step          = flow11.step;
+    next.held_bits     = flow11.held_bits;
+    next.centre_x_bits = centre_x_bits11;
+    next.centre_y_bits = centre_y_bits11;
+    next_late          = late11;
+    group              = flow11.group;
     context_write      = 1'b0;
     late_write         = 1'b0;
     best_write         = 1'b0;
-    context_write_id   = flow10.context_id;
-    best_write_value   = best_cost10;
+    context_write_id   = flow11.context_id;
+    best_write_value   = best_cost11;
     cmd_push           = '0;
     page_request_valid_now = '0;
-    page_request_now       = {flow10.context_id, size_log2_10};
+    page_request_now       = {flow11.context_id, size_log2_11};
     page_release_valid_now = '0;
     outcome_valid_now      = 1'b0;
     outcome_now            = '0;
 
     // start the context and ask for a target in group 1
-    if (new10) begin
+    if (new11) begin
       next_late.pass_start      = mv1_now;
       next_late.moved_before    = 1'b0;
       next_late.page            = 4'd0;
@@ -1021,40 +1043,40 @@ module core_engine
     end
 
     // build the target with the other group
-    if (grant10) begin
-      next_late.page     = flow10.page;
+    if (grant11) begin
+      next_late.page     = flow11.page;
       late_write         = 1'b1;
-      cmd_push[target10] = 1'b1;
+      cmd_push[target11] = 1'b1;
     end
 
     // start the pass on the target's group, and keep the held bits
-    if (build10) begin
+    if (build11) begin
       next.step          = 2'd0;
       context_write      = 1'b1;
-      cmd_push[target10] = 1'b1;
+      cmd_push[target11] = 1'b1;
     end
 
     // take the step's decision, and hand a finished context's best cost to
     // the index decision
-    if (step10) begin
+    if (step11) begin
       best_write    = 1'b1;
       context_write = 1'b1;
-      if (!last_step10) begin
-        next.step          = flow10.step + 2'd1;
-        cmd_push[target10] = 1'b1;
+      if (!last_step11) begin
+        next.step          = flow11.step + 2'd1;
+        cmd_push[target11] = 1'b1;
       end else begin
         page_release_valid_now[group] = 1'b1;
-        if (stop10) begin
+        if (stop11) begin
           outcome_valid_now  = 1'b1;
-          outcome_now.job_id = flow10.job_id;
-          outcome_now.index  = flow10.index;
-          outcome_now.cost   = best_cost10[31:0];
+          outcome_now.job_id = flow11.job_id;
+          outcome_now.index  = flow11.index;
+          outcome_now.cost   = best_cost11[31:0];
           outcome_now.mv0    = mv0_now;
           outcome_now.mv1    = mv1_now;
         end else begin
-          next.pass                      = flow10.pass + 3'd1;
-          next_late.moved_before         = moved10;
-          next_late.pass_start           = flow10.held;
+          next.pass                      = flow11.pass + 3'd1;
+          next_late.moved_before         = moved11;
+          next_late.pass_start           = flow11.held;
           late_write                     = 1'b1;
           page_request_valid_now[!group] = 1'b1;
         end

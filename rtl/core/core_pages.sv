@@ -64,8 +64,22 @@ module core_pages
   // Find the lowest aligned free block
   // The search runs for every block size side by side, each as the lowest
   // set bit of its free starts, and the head's size picks one, which avoids
-  // a priority chain across the pages.
+  // a priority chain across the pages. The free starts and the answer are
+  // registered, which keeps the search out of the grant and queue
+  // handshakes.
   logic [TARGET_PAGES-1:0] used;
+  logic [TARGET_PAGES-1:0] free_starts [5];
+
+  always_ff @(posedge clk) begin
+    for (int size = 0; size < 5; size++)
+      for (int position = 0; position < TARGET_PAGES; position++) begin
+        logic [TARGET_PAGES-1:0] block;
+        block = TARGET_PAGES'(((32'd1 << (1 << size)) - 1) << position);
+        free_starts[size][position] <= position % (1 << size) == 0 && position + (1 << size) <= TARGET_PAGES
+                                       && (used & block) == '0;
+      end
+  end
+
   logic                    found;
   logic [3:0]              found_page;
   logic [TARGET_PAGES-1:0] found_bits;
@@ -77,12 +91,7 @@ module core_pages
     for (int size = 0; size < 5; size++) begin
       logic [TARGET_PAGES-1:0] starts, lowest, bits;
       logic [3:0]              page;
-      for (int position = 0; position < TARGET_PAGES; position++) begin
-        logic [TARGET_PAGES-1:0] block;
-        block = TARGET_PAGES'(((32'd1 << (1 << size)) - 1) << position);
-        starts[position] = position % (1 << size) == 0 && position + (1 << size) <= TARGET_PAGES
-                           && (used & block) == '0;
-      end
+      starts = free_starts[size];
       lowest = starts & (~starts + 1'b1);
       size_found[size] = starts != '0;
       for (int bit_index = 0; bit_index < 4; bit_index++) begin
@@ -101,7 +110,38 @@ module core_pages
     found_bits = size_bits[head.size_log2 <= 3'd4 ? head.size_log2 : 3'd0];
   end
 
-  assign head_take = head_valid && found && (!grant_valid || grant_ready);
+  // A registered answer holds while the head and the used pages stay put.
+  // Releases only free pages, so they leave a found block free, but a take
+  // needs fresh free starts and a fresh answer, and a new head a fresh
+  // answer.
+  logic                    fresh_starts;
+  logic                    searched;
+  logic                    found_held;
+  logic [3:0]              found_page_held;
+  logic [TARGET_PAGES-1:0] found_bits_held;
+
+  assign head_take = head_valid && searched && found_held && (!grant_valid || grant_ready);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fresh_starts <= 1'b0;
+      searched     <= 1'b0;
+    end else begin
+      fresh_starts <= !head_take;
+      searched     <= head_valid && fresh_starts && !head_take && !queued_pop && !request_direct;
+    end
+    found_held      <= found;
+    found_page_held <= found_page;
+    found_bits_held <= found_bits;
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (!rst && head_take)
+      assert ((used & found_bits_held) == '0 && $countones(found_bits_held) == 1 << head.size_log2)
+      else $error("core_pages: held block is not free at the head's size");
+  end
+`endif
 
   // release and grant pages
   logic [TARGET_PAGES-1:0] release_bits;
@@ -114,13 +154,13 @@ module core_pages
       used        <= '0;
       grant_valid <= 1'b0;
     end else begin
-      used <= (used & ~release_bits) | (head_take ? found_bits : '0);
+      used <= (used & ~release_bits) | (head_take ? found_bits_held : '0);
       if (head_take) grant_valid <= 1'b1;
       else if (grant_ready) grant_valid <= 1'b0;
     end
     if (head_take) begin
       grant_context <= head.context_id;
-      grant_page    <= found_page;
+      grant_page    <= found_page_held;
     end
   end
 
