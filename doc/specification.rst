@@ -281,22 +281,19 @@ The core runs in the 120 MHz core clock domain. It contains the units below.
        credits
      - CTU buffers, context and page tables
    * - Window store
-     - 1, holding both lists
-     - Ring of column groups per list, one 4-row by 11-column read per
-       cycle from either list
-     - 32 banks of 2,048 by 30 bits, both lists in each
+     - 2, one per list
+     - Ring of column groups of its list, one 8-row by 11-column read per
+       cycle
+     - Block RAM banks of its list
    * - Refinement group
-     - 1
-     - Moves either list: bilinear stage, cost sections, target builder
-     - One target buffer holding both lists, 16 pages per list
+     - 2, one per list
+     - Moves its list: window store, bilinear stage with output weighting,
+       cost sections, target builder with its own bilinear stage
+     - One target buffer of 16 pages
    * - Cost section
-     - 5
-     - 16 lanes of ``|T - c * B|`` summed per half tile and over the CU
-     - A multiplier per lane for ``c * B``
-   * - Exact evaluator
-     - 1, serving both lists
-     - Eight-tap prediction, BCW weighting and SAD of a final vector pair
-     - Multipliers for the large taps
+     - 4 in group 0, 5 in group 1
+     - 32 lanes of ``|T - c * B|`` summed per tile and over the CU
+     - None
 
 Window store
 ~~~~~~~~~~~~
@@ -365,27 +362,28 @@ at a multiple of that count. A 128 by 128 CU uses all 16.
 Groups, sections and contexts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Core control keeps two sides, group 0 and group 1. Group ``l`` is the side
-that moves list ``l``: it has its own command stream, page pool and target
-buffer. One refinement group serves both sides. It takes one command at a
-time, from the two streams in turn when both have one waiting, reads the
-window of the list that the command moves, and returns the result on that
-side's result stream. A build of list ``l`` writes the target buffer of the
-other side. The fifth cost section evaluates the pass-1 centre of a group 1
-step from the same block reads as the first step. A job runs one context
-per tested index. A context runs in this order:
+The core has two refinement groups. Group ``l`` moves list ``l``: it reads
+only the window of list ``l`` through its own read port, keeps its own
+target buffer and page pool, and has its own command and result streams
+from core control. A context therefore changes group at every pass. Group 1
+has five cost sections and group 0 four, because the fifth section
+evaluates the pass-1 centre from the integer step's reads and pass 1 always
+moves list 1. A build command given to group ``l`` reads list ``l``'s new
+prediction from its own window and writes ``T`` into the target buffer of
+group ``1 - l``. A job runs one context per tested index, and a context
+runs in this order:
 
 #. Pages for its pass-1 target are taken in group 1.
 #. Group 0 builds the target ``T = 32 * O - c0 * B0`` (list 0 held) into
    group 1's pages.
 #. Group 1 runs the three steps of pass 1 and returns the candidates'
-   distortions.
+   distortions, and its fifth section returns the centre's.
 #. Core control applies the rate term, picks the best candidate and applies
    the stop rule. If the context goes on, it releases the pass's pages at
    once, takes pages in the other group, and the group that just moved
    builds the next target there. The next pass runs on the other group.
-#. After the last pass the exact evaluator computes the exact SAD of the
-   final pair, and core control adds the rate term.
+#. When the context stops, its final vectors and its best search cost
+   ``Js`` go to the index decision in the same cycle as its last decision.
 
 A job is checked before any context starts. A start vector outside the
 window, or a CU shape that VVC cannot bi-predict, returns the job at once
@@ -394,23 +392,89 @@ parameter commit waits until no job that uses the set is in flight, and new
 jobs that name the set wait for the commit. A change of picture width waits
 until no job is in flight, because the groups take one width.
 
-When every context of a job has ended, the job's index decision is made and
-its result record is queued. Each side interleaves up to 16 contexts, so
-the one group can choose among 32. The group alone takes about 35 cycles
-from the last read of a step to its result, so the decision loop is longer
-than the 24 cycles first planned. Whether 32 contexts always cover it was
-not measured (review row S18).
+When every context of a job has ended, the index decision keeps the lowest
+``Js``, the lowest index on a tie, and queues the job's result record. Each
+group takes up to 16 contexts' targets at a time, and core control keeps 32
+contexts and 32 jobs in flight.
+
+Each group returns one result per command, in command order, and takes
+builds only in the window port's free cycles, so a build never delays its
+own group's steps. A built tile crosses to the other group through one
+register at each end (the groups sit in opposite halves of the die) and
+lands two cycles after the group presents it. The group reports the build
+done several cycles after its last tile, and core control issues the first
+step on that target only after the report, so no step reads a tile that
+has not landed.
+
+The decision loop runs from a step's last window read to the first read of
+the context's next step. The group takes about 35 cycles of it to its
+result and core control about 18: a register on the result, the result
+queue's head register, the event arbiter, the engine's 12 stages and the
+command queue. A step of a 16 by 16 CU lasts 8 or 16 cycles in a group, so about
+seven contexts with a step ready keep a group busy, and the 16 that a group
+can hold cover the loop. A 128 by 128 CU fills a whole target buffer, so
+each group then holds one target and shows the loop and its next target's
+build at every pass (see `Throughput`_).
+
+Core control hands work between its units only through registers, so that
+no handshake crosses two units in one cycle. The table lists the
+handshakes and the register on each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Signals
+     - Register
+   * - Launcher
+     - Context engine
+     - New context, valid and ready
+     - One-entry buffer in the engine, whose ready depends only on its
+       own state and the valid
+   * - Context engine
+     - Group ``l``
+     - Step or build command, valid and ready
+     - Valid and read pointer of the engine's command queue
+   * - Group ``l``
+     - Context engine
+     - Result, valid only
+     - Result register at the engine's input
+   * - Context engine
+     - Page allocator
+     - Page request and release, valid only
+     - Engine output registers
+   * - Page allocator
+     - Context engine
+     - Grant, valid and ready
+     - Grant register in the allocator, one-entry buffer in the engine
+   * - Context engine
+     - Index decision
+     - Context outcome, valid only
+     - Engine output register
+   * - Index decision
+     - Record unit and launcher
+     - Result and job release, valid only
+     - Index decision output registers
+
+The engine admits an event only while the command queue that the event can
+feed has room for the engine's whole pipeline, so the queues never refuse a
+command. A step result feeds its own group's queue and a build result or a
+grant the other group's, so a busy group holds back only its own work.
 
 A context releases its pass target at the decision, before it asks for
 pages in the other group. It therefore never holds pages in one group while
 it waits for pages in the other, which is what prevents the deadlock of two
 large CUs that each hold all pages of one group (see
-`Buffer ownership model`_). Pages are granted in job order in each group: a
-context never takes pages while a context of an older job waits for pages
-in that group, so a 128 by 128 CU is not starved by a stream of small ones.
+`Buffer ownership model`_). Pages are granted in job order in each group:
+the engine hands the allocator the oldest waiting context of the group, so
+a 128 by 128 CU is not starved by a stream of small ones. The oldest
+waiting context is found two cycles after it starts to wait.
 
-A page allocation uses only the pages that were free at the start of the
-cycle. Pages released by a decision become available one cycle later.
+The page allocator registers the free blocks of its oldest request's size
+and its answer, so pages that a decision releases can be granted three
+cycles after the release reaches the allocator, and grants of one group
+are at least three cycles apart.
 
 Link
 ----

@@ -46,13 +46,14 @@ module core_engine
   output logic [4:0]            context_free
 );
 
-  localparam int STAGES       = 11;
+  localparam int STAGES       = 12;
   localparam int OUTPUT_DEPTH = 16;
   localparam int SOURCES      = 5;
 
   // Events not yet seen in a command queue's count when one is admitted:
-  // the one in the take stage, those in the STAGES stages, and the new one.
-  localparam int PENDING      = STAGES + 2;
+  // the one in the take stage, those in the STAGES stages, the new one, and
+  // one more because the room flags lag the counts by a cycle.
+  localparam int PENDING      = STAGES + 3;
 
   // job fields read by the search stages
   typedef struct packed {
@@ -251,7 +252,20 @@ module core_engine
   logic [1:0]         room;
   logic [SOURCES-1:0] roomy;
 
-  assign room = {cmd_count[1] <= 5'(OUTPUT_DEPTH - PENDING), cmd_count[0] <= 5'(OUTPUT_DEPTH - PENDING)};
+  always_ff @(posedge clk) begin
+    if (rst) room <= '0;
+    else room <= {cmd_count[1] <= 5'(OUTPUT_DEPTH - PENDING), cmd_count[0] <= 5'(OUTPUT_DEPTH - PENDING)};
+  end
+
+`ifndef SYNTHESIS
+  // A queue can gain at most one command while its room flag is formed.
+  always_ff @(posedge clk) begin
+    if (!rst)
+      for (int group = 0; group < 2; group++)
+        assert (!room[group] || cmd_count[group] <= 5'(OUTPUT_DEPTH - PENDING + 1))
+        else $error("core_engine: room flag of group %0d behind its queue", group);
+  end
+`endif
 
   always_comb begin
     for (int group = 0; group < 2; group++)
@@ -328,7 +342,6 @@ module core_engine
   endfunction
 
   // keep the context and job tables, each split by the stage that reads it
-  context_search_t contexts [CONTEXTS];
   context_late_t   contexts_late [CONTEXTS];
   logic [33:0]     best_costs [CONTEXTS];
   job_search_t     jobs [JOBS_IN_FLIGHT];
@@ -362,7 +375,6 @@ module core_engine
   end
 
   always_ff @(posedge clk) begin
-    if (context_write) contexts[context_write_id] <= context_write_value;
     if (late_write) contexts_late[context_write_id] <= late_write_value;
     if (best_write) best_costs[context_write_id] <= best_write_value;
     if (job_write) begin
@@ -376,7 +388,7 @@ module core_engine
   // the fields that later stages do not read.
   logic [STAGES-1:1] valid;
   /* verilator lint_off UNUSEDSIGNAL */
-  flow_t flow1, flow2, flow3, flow4, flow5, flow6, flow7, flow8, flow9, flow10, flow11;
+  flow_t flow1, flow2, flow3, flow4, flow5, flow6, flow7, flow8, flow9, flow10, flow11, flow12;
   /* verilator lint_on UNUSEDSIGNAL */
 
   always_ff @(posedge clk) begin
@@ -387,18 +399,43 @@ module core_engine
   // Each table read has its own address register, because the stage
   // registers also feed the pipeline's logic and would pull the table's
   // cells together with it.
-  (* keep *) logic [4:0] context_address;
   (* keep *) logic [4:0] search_address;
   (* keep *) logic [4:0] place_address;
   (* keep *) logic [4:0] start_address;
 
   always_ff @(posedge clk) begin
-    context_address <= incoming.context_id;
-    place_address   <= flow9.job_id;
-    start_address   <= flow9.job_id;
+    place_address   <= flow10.job_id;
+    start_address   <= flow10.job_id;
   end
 
   // stage 1, read the context
+  // The context table is split in quarters, each with its own copy of the
+  // read address, because one address register cannot reach every cell of
+  // the table in a cycle.
+  localparam int CONTEXT_SLICES     = 4;
+  localparam int CONTEXT_SLICE_BITS = ($bits(context_search_t) + CONTEXT_SLICES - 1) / CONTEXT_SLICES;
+  localparam int CONTEXT_WORD_BITS  = CONTEXT_SLICES * CONTEXT_SLICE_BITS;
+
+  logic [CONTEXT_WORD_BITS-1:0] context_word;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [CONTEXT_WORD_BITS-1:0] context_read;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign context_word = CONTEXT_WORD_BITS'(context_write_value);
+
+  for (genvar slice = 0; slice < CONTEXT_SLICES; slice++) begin : g_contexts
+    logic [CONTEXT_SLICE_BITS-1:0] entries [CONTEXTS];
+    logic [4:0]                    address;
+
+    register_copy #(.WIDTH(5)) address_copy (.clk, .d(incoming.context_id), .q(address));
+
+    always_ff @(posedge clk) begin
+      if (context_write) entries[context_write_id] <= context_word[slice*CONTEXT_SLICE_BITS +: CONTEXT_SLICE_BITS];
+    end
+
+    assign context_read[slice*CONTEXT_SLICE_BITS +: CONTEXT_SLICE_BITS] = entries[address];
+  end
+
   always_ff @(posedge clk) begin
     flow1 <= incoming;
   end
@@ -406,9 +443,9 @@ module core_engine
   always_ff @(posedge clk) begin
     context_search_t entry;
     flow_t           next;
-    // A new context takes its vectors in stage 10, and its bits are kept
+    // A new context takes its vectors in stage 11, and its bits are kept
     // only from its first build, so only these fields start here.
-    entry = contexts[context_address];
+    entry = context_search_t'(context_read[$bits(context_search_t)-1:0]);
     if (flow1.kind == EVENT_NEW) begin
       entry.job_id = flow1.job_id;
       entry.index  = flow1.index;
@@ -433,7 +470,7 @@ module core_engine
   // stage 2, read the job and form the lookup operands
   // A step looks up its four neighbours. A build looks up the centre and the
   // held vector, whose bits a pass keeps. A new context looks up nothing and
-  // takes its vectors in stage 10.
+  // takes its vectors in stage 11.
   logic             side3;
   logic             index_coded3;
   logic [3:0][15:0] operand3;
@@ -562,7 +599,8 @@ module core_engine
   // A build puts the held vector and index in the first sum, which is the
   // held bits that the pass keeps.
   logic [4:0][10:0] sum;
-  logic [10:0]      held_sum7;
+  logic [4:0][10:0] sum7;
+  logic [15:0]      lambda7;
   logic [3:0][7:0]  bits7;
   logic             side7;
   logic [3:0][15:0] operand7;
@@ -587,18 +625,32 @@ module core_engine
   end
 
   always_ff @(posedge clk) begin
-    held_sum7 <= sum[0];
-    bits7     <= bits6;
-    side7     <= side6;
-    operand7  <= operand6;
-    flow7     <= flow6;
+    sum7     <= sum;
+    lambda7  <= lambda6;
+    bits7    <= bits6;
+    side7    <= side6;
+    operand7 <= operand6;
+    flow7    <= flow6;
   end
 
-  // stages 6 and 7, scale the bits by lambda
+  // stages 7 and 8, scale the bits by lambda
   // The multipliers' input and output registers stand for the stage
   // registers, so that no routing to or from the blocks shares a cycle
   // with logic.
-  logic [4:0][26:0] rate8;
+  logic [10:0]      held_sum8;
+  logic [3:0][7:0]  bits8;
+  logic             side8;
+  logic [3:0][15:0] operand8;
+
+  always_ff @(posedge clk) begin
+    held_sum8 <= sum7[0];
+    bits8     <= bits7;
+    side8     <= side7;
+    operand8  <= operand7;
+    flow8     <= flow7;
+  end
+
+  logic [4:0][26:0] rate9;
 
   for (genvar k = 0; k < 5; k++) begin : g_rates
     /* verilator lint_off UNUSEDSIGNAL */
@@ -606,10 +658,10 @@ module core_engine
     /* verilator lint_on UNUSEDSIGNAL */
 
     registered_multiply #(.A_BITS(17), .B_BITS(12)) multiplier (
-      .clk, .a(signed'({1'b0, lambda6})), .b(signed'({1'b0, sum[k]})), .product
+      .clk, .a(signed'({1'b0, lambda7})), .b(signed'({1'b0, sum7[k]})), .product
     );
 
-    assign rate8[k] = product[26:0];
+    assign rate9[k] = product[26:0];
   end
 
   // keep the costs by context
@@ -630,11 +682,12 @@ module core_engine
 
     for (genvar slice = 0; slice < COST_SLICES; slice++) begin : g_slices
       logic [SLICE_BITS-1:0] costs [CONTEXTS];
-      (* keep *) logic [4:0] address;
+      logic [4:0]            address;
+
+      register_copy #(.WIDTH(5)) address_copy (.clk, .d(flow7.context_id), .q(address));
 
       always_ff @(posedge clk) begin
         if (arrived[group]) costs[arrival[group].context_id] <= write_value[slice*SLICE_BITS +: SLICE_BITS];
-        address <= flow6.context_id;
       end
 
       assign step_costs[group][slice*SLICE_BITS +: SLICE_BITS] = costs[address];
@@ -645,48 +698,32 @@ module core_engine
     end
   end
 
-  // stage 7, read the costs
-  logic [4:0][31:0] cost8;
-  logic [33:0]      best_cost8;
-  logic [3:0][7:0]  bits8;
-  logic             side8;
-  logic [3:0][15:0] operand8;
+  // stage 8, read the costs
+  // Both groups' tables are registered and the group picked in stage 9,
+  // which keeps the select off the memory outputs.
+  logic [1:0][159:0] group_costs9;
+  logic [33:0]       best_cost9;
+  logic [4:0]        best_address;
 
-  always_ff @(posedge clk) begin
-    flow_t next;
-    cost8      <= step_costs[flow7.group];
-    best_cost8 <= best_costs[flow7.context_id];
-    next = flow7;
-    if (!side7) next.held_bits = held_sum7;
-    bits8    <= bits7;
-    side8    <= side7;
-    operand8 <= operand7;
-    flow8    <= next;
-  end
+  register_copy #(.WIDTH(5)) best_address_copy (.clk, .d(flow7.context_id), .q(best_address));
 
-  // stage 8, add the rates
-  logic [4:0][33:0] cost9;
   logic [3:0][7:0]  bits9;
   logic             side9;
   logic [3:0][15:0] operand9;
-  context_late_t    late9;
 
   always_ff @(posedge clk) begin
-    logic first_step;
-    first_step = flow8.pass == 3'd1 && flow8.step == 2'd0;
-    cost9[0] <= first_step ? 34'(cost8[4]) + 34'({rate8[0], 1'b0}) : best_cost8;
-    for (int k = 1; k < 5; k++) cost9[k] <= 34'(cost8[k-1]) + 34'({rate8[k], 1'b0});
-    late9    <= contexts_late[flow8.context_id];
+    flow_t next;
+    group_costs9 <= step_costs;
+    best_cost9   <= best_costs[best_address];
+    next = flow8;
+    if (!side8) next.held_bits = held_sum8;
     bits9    <= bits8;
     side9    <= side8;
     operand9 <= operand8;
-    flow9    <= flow8;
+    flow9    <= next;
   end
 
-  // stage 9, compare the costs, and each candidate with the pass's start
-  logic [4:1]       wins10;
-  logic             same10;
-  logic [3:0]       same_side10;
+  // stage 9, add the rates
   logic [4:0][33:0] cost10;
   logic [3:0][7:0]  bits10;
   logic             side10;
@@ -694,33 +731,53 @@ module core_engine
   context_late_t    late10;
 
   always_ff @(posedge clk) begin
-    logic [4:1] wins;
-    logic       same_x;
-    logic       same_y;
-    for (int i = 1; i < 5; i++) begin
-      wins[i] = side9;
-      for (int j = 0; j < 5; j++) begin
-        if (j < i && !(cost9[i] < cost9[j])) wins[i] = 1'b0;
-        if (j > i && cost9[j] < cost9[i]) wins[i] = 1'b0;
-      end
-    end
-    wins10  <= wins;
-    same_x = flow9.centre.x == late9.pass_start.x;
-    same_y = flow9.centre.y == late9.pass_start.y;
-    same10  <= same_x && same_y;
-    for (int k = 0; k < 2; k++) begin
-      same_side10[k]     <= operand9[k] == late9.pass_start.x && same_y;
-      same_side10[k + 2] <= operand9[k + 2] == late9.pass_start.y && same_x;
-    end
-    cost10       <= cost9;
-    bits10       <= bits9;
-    side10       <= side9;
-    operand10    <= operand9;
-    late10       <= late9;
-    flow10       <= flow9;
+    logic             first_step;
+    logic [4:0][31:0] cost9;
+    cost9      = group_costs9[flow9.group];
+    first_step = flow9.pass == 3'd1 && flow9.step == 2'd0;
+    cost10[0] <= first_step ? 34'(cost9[4]) + 34'({rate9[0], 1'b0}) : best_cost9;
+    for (int k = 1; k < 5; k++) cost10[k] <= 34'(cost9[k-1]) + 34'({rate9[k], 1'b0});
+    late10    <= contexts_late[flow9.context_id];
+    bits10    <= bits9;
+    side10    <= side9;
+    operand10 <= operand9;
+    flow10    <= flow9;
   end
 
-  // stage 10, choose strictly less in the order centre, left, right, up, down,
+  // stage 10, compare the costs, and each candidate with the pass's start
+  // The comparisons are registered, and stage 11 combines them into the
+  // winner.
+  logic [4:0][4:0]  less11;
+  logic             same11;
+  logic [3:0]       same_side11;
+  logic [4:0][33:0] cost11;
+  logic [3:0][7:0]  bits11;
+  logic             side11;
+  logic [3:0][15:0] operand11;
+  context_late_t    late11;
+
+  always_ff @(posedge clk) begin
+    logic same_x;
+    logic same_y;
+    for (int i = 0; i < 5; i++)
+      for (int j = 0; j < 5; j++)
+        less11[i][j] <= cost10[i] < cost10[j];
+    same_x = flow10.centre.x == late10.pass_start.x;
+    same_y = flow10.centre.y == late10.pass_start.y;
+    same11  <= same_x && same_y;
+    for (int k = 0; k < 2; k++) begin
+      same_side11[k]     <= operand10[k] == late10.pass_start.x && same_y;
+      same_side11[k + 2] <= operand10[k + 2] == late10.pass_start.y && same_x;
+    end
+    cost11       <= cost10;
+    bits11       <= bits10;
+    side11       <= side10;
+    operand11    <= operand10;
+    late11       <= late10;
+    flow11       <= flow10;
+  end
+
+  // stage 11, choose strictly less in the order centre, left, right, up, down,
   // and form the commands
   /* verilator lint_off UNUSEDSIGNAL */
   function automatic step_cmd_t command(input logic [4:0] context_id, input job_place_t job,
@@ -750,21 +807,35 @@ module core_engine
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
-  mv_t           best11;
-  logic [33:0]   best_cost11;
-  logic [7:0]    centre_x_bits11;
-  logic [7:0]    centre_y_bits11;
-  logic          moved11;
-  logic          stop11;
-  context_late_t late11;
-  step_cmd_t     command11;
-  logic          target11;
-  logic [2:0]    size_log2_11;
-  logic          new11;
-  logic          grant11;
-  logic          build11;
-  logic          step11;
-  logic          last_step11;
+  mv_t           best12;
+  logic [33:0]   best_cost12;
+  logic [7:0]    centre_x_bits12;
+  logic [7:0]    centre_y_bits12;
+  logic          moved12;
+  logic          stop12;
+  context_late_t late12;
+  step_cmd_t     command12;
+  logic          target12;
+  logic [2:0]    size_log2_12;
+  logic          new12;
+  logic          grant12;
+  logic          build12;
+  logic          step12;
+  logic          last_step12;
+
+  // A candidate wins when it is strictly less than every one before it in
+  // the order and no later one is strictly less than it.
+  logic [4:1] wins11;
+
+  always_comb begin
+    for (int i = 1; i < 5; i++) begin
+      wins11[i] = side11;
+      for (int j = 0; j < 5; j++) begin
+        if (j < i && !less11[i][j]) wins11[i] = 1'b0;
+        if (j > i && less11[j][i]) wins11[i] = 1'b0;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     job_place_t  job;
@@ -780,85 +851,74 @@ module core_engine
     logic        target;
     job           = jobs_place[place_address];
     start         = jobs_start[start_address];
-    next          = flow10;
-    choice        = flow10.centre;
-    choice_cost   = cost10[0];
-    choice_x_bits = side10 ? flow10.centre_x_bits : bits10[0];
-    choice_y_bits = side10 ? flow10.centre_y_bits : bits10[2];
-    same          = same10;
+    next          = flow11;
+    // At most one candidate wins, so the choice is an AND-OR of the
+    // candidates rather than a chain of selects.
+    choice_cost   = wins11 == '0 ? cost11[0] : '0;
+    same          = wins11 == '0 && same11;
     for (int k = 1; k < 5; k++) begin
-      if (wins10[k]) begin
-        choice_cost = cost10[k];
-        same        = same_side10[k-1];
-      end
+      choice_cost = choice_cost | (wins11[k] ? cost11[k] : '0);
+      same        = same | (wins11[k] && same_side11[k-1]);
     end
-    if (wins10[1]) begin
-      choice.x      = operand10[0];
-      choice_x_bits = bits10[0];
-    end
-    if (wins10[2]) begin
-      choice.x      = operand10[1];
-      choice_x_bits = bits10[1];
-    end
-    if (wins10[3]) begin
-      choice.y      = operand10[2];
-      choice_y_bits = bits10[2];
-    end
-    if (wins10[4]) begin
-      choice.y      = operand10[3];
-      choice_y_bits = bits10[3];
-    end
-    if (flow10.kind == EVENT_NEW) begin
+    choice.x      = (wins11[2:1] == '0 ? flow11.centre.x : '0) | (wins11[1] ? operand11[0] : '0)
+                    | (wins11[2] ? operand11[1] : '0);
+    choice.y      = (wins11[4:3] == '0 ? flow11.centre.y : '0) | (wins11[3] ? operand11[2] : '0)
+                    | (wins11[4] ? operand11[3] : '0);
+    choice_x_bits = (wins11[2:1] == '0 ? (side11 ? flow11.centre_x_bits : bits11[0]) : '0)
+                    | (wins11[1] ? bits11[0] : '0) | (wins11[2] ? bits11[1] : '0);
+    choice_y_bits = (wins11[4:3] == '0 ? (side11 ? flow11.centre_y_bits : bits11[2]) : '0)
+                    | (wins11[3] ? bits11[2] : '0) | (wins11[4] ? bits11[3] : '0);
+    if (flow11.kind == EVENT_NEW) begin
       choice    = start[1];
       next.held = start[0];
     end
 
-    // Form the commands without the step's choice, which stage 11 puts in.
+    // Form the commands without the step's choice, which stage 12 puts in.
     // Outside a step the context's vectors do not change.
-    mv0 = flow10.moving ? next.held : (flow10.kind == EVENT_NEW ? start[1] : flow10.centre);
-    mv1 = flow10.moving ? (flow10.kind == EVENT_NEW ? start[1] : flow10.centre) : next.held;
+    mv0 = flow11.moving ? next.held : (flow11.kind == EVENT_NEW ? start[1] : flow11.centre);
+    mv1 = flow11.moving ? (flow11.kind == EVENT_NEW ? start[1] : flow11.centre) : next.held;
 
     // a build or search on the other group, or the step's next search on its own
-    target = flow10.kind == EVENT_STEP ? flow10.group : !flow10.group;
-    if (flow10.kind == EVENT_GRANT)
-      command11 <= command(flow10.context_id, job, STEP_BUILD, target, flow10.index,
-                           flow10.group ? mv0 : mv1, 3'd0, 1'b0, flow10.page);
-    else if (flow10.kind == EVENT_BUILD)
-      command11 <= command(flow10.context_id, job, STEP_SEARCH, target, flow10.index,
-                           flow10.group ? mv0 : mv1, 3'd4, flow10.pass == 3'd1, late10.page);
+    target = flow11.kind == EVENT_STEP ? flow11.group : !flow11.group;
+    if (flow11.kind == EVENT_GRANT)
+      command12 <= command(flow11.context_id, job, STEP_BUILD, target, flow11.index,
+                           flow11.group ? mv0 : mv1, 3'd0, 1'b0, flow11.page);
+    else if (flow11.kind == EVENT_BUILD)
+      command12 <= command(flow11.context_id, job, STEP_SEARCH, target, flow11.index,
+                           flow11.group ? mv0 : mv1, 3'd4, flow11.pass == 3'd1, late11.page);
     else
-      command11 <= command(flow10.context_id, job, STEP_SEARCH, target, flow10.index,
-                           flow10.centre, flow10.step == 2'd0 ? 3'd2 : 3'd1, 1'b0, late10.page);
+      command12 <= command(flow11.context_id, job, STEP_SEARCH, target, flow11.index,
+                           flow11.centre, flow11.step == 2'd0 ? 3'd2 : 3'd1, 1'b0, late11.page);
 
-    size_log2_11    <= job.size_log2;
-    best11          <= choice;
-    best_cost11     <= choice_cost;
-    centre_x_bits11 <= choice_x_bits;
-    centre_y_bits11 <= choice_y_bits;
-    moved11         <= !same;
-    stop11          <= flow10.pass == 3'd4 || (flow10.pass != 3'd1 && same && !late10.moved_before);
-    late11          <= late10;
-    target11        <= target;
-    flow11          <= next;
-    last_step11     <= flow10.step == 2'd2;
+    size_log2_12    <= job.size_log2;
+    best12          <= choice;
+    best_cost12     <= choice_cost;
+    centre_x_bits12 <= choice_x_bits;
+    centre_y_bits12 <= choice_y_bits;
+    moved12         <= !same;
+    stop12          <= flow11.pass == 3'd4 || (flow11.pass != 3'd1 && same && !late11.moved_before);
+    late12          <= late11;
+    target12        <= target;
+    flow12          <= next;
+    last_step12     <= flow11.step == 2'd2;
   end
 
   // decode the event
   always_ff @(posedge clk) begin
     if (rst) begin
-      new11   <= 1'b0;
-      grant11 <= 1'b0;
-      build11 <= 1'b0;
-      step11  <= 1'b0;
+      new12   <= 1'b0;
+      grant12 <= 1'b0;
+      build12 <= 1'b0;
+      step12  <= 1'b0;
     end else begin
-      new11   <= valid[STAGES-1] && flow10.kind == EVENT_NEW;
-      grant11 <= valid[STAGES-1] && flow10.kind == EVENT_GRANT;
-      build11 <= valid[STAGES-1] && flow10.kind == EVENT_BUILD;
-      step11  <= valid[STAGES-1] && flow10.kind == EVENT_STEP;
+      new12   <= valid[STAGES-1] && flow11.kind == EVENT_NEW;
+      grant12 <= valid[STAGES-1] && flow11.kind == EVENT_GRANT;
+      build12 <= valid[STAGES-1] && flow11.kind == EVENT_BUILD;
+      step12  <= valid[STAGES-1] && flow11.kind == EVENT_STEP;
     end
   end
 
-  // stage 11, act on the event
+  // stage 12, act on the event
   // The commands go straight into their queues, and the rest of what leaves
   // the engine is registered.
   logic [1:0]       page_request_valid_now;
@@ -879,10 +939,10 @@ module core_engine
       outcome_valid      <= outcome_valid_now;
       context_free_valid <= outcome_valid_now;
     end
-    page_release           <= late11.page;
-    page_release_size_log2 <= size_log2_11;
+    page_release           <= late12.page;
+    page_release_size_log2 <= size_log2_12;
     outcome                <= outcome_now;
-    context_free           <= flow11.context_id;
+    context_free           <= flow12.context_id;
   end
 
   // Grant pages in job order. Context numbers run round a ring in creation
@@ -893,6 +953,10 @@ module core_engine
   logic [2:0]               page_size [CONTEXTS];
   logic [CONTEXTS-1:0]      ring_mask;
   logic [1:0]               page_outstanding;
+  logic [1:0][CONTEXTS-1:0] lowest_after;
+  logic [1:0][CONTEXTS-1:0] lowest_any;
+  logic [1:0]               some_after;
+  logic [1:0]               some_waiting;
   logic [1:0]               oldest_valid;
   logic [1:0][4:0]          oldest;
   logic [1:0]               page_issue;
@@ -901,9 +965,11 @@ module core_engine
   assign issue_context = page_issue[0] ? oldest[0] : oldest[1];
 
   // number of the lowest set bit, from its one-hot mask
-  function automatic logic [4:0] lowest_set(input logic [CONTEXTS-1:0] bits);
-    logic [CONTEXTS-1:0] lowest;
-    lowest = bits & (~bits + 1'b1);
+  function automatic logic [CONTEXTS-1:0] lowest_bit(input logic [CONTEXTS-1:0] bits);
+    return bits & (~bits + 1'b1);
+  endfunction
+
+  function automatic logic [4:0] lowest_set(input logic [CONTEXTS-1:0] lowest);
     for (int b = 0; b < 5; b++) begin
       logic [CONTEXTS-1:0] with_bit;
       for (int i = 0; i < CONTEXTS; i++) with_bit[i] = lowest[i] && ((i >> b) & 1) == 1;
@@ -912,9 +978,10 @@ module core_engine
     return lowest_set;
   endfunction
 
-  // The oldest number lags the waiting bits by a cycle, and the only bit
+  // The oldest number lags the waiting bits by two cycles, and the only bit
   // that can clear meanwhile is one just issued, which leaves its group
-  // outstanding. The issue therefore need not look up the waiting bit.
+  // outstanding for at least four cycles, until its grant. The issue
+  // therefore need not look up the waiting bit.
   assign page_issue[0] = oldest_valid[0] && !page_outstanding[0];
   assign page_issue[1] = oldest_valid[1] && !page_outstanding[1] && !page_issue[0];
 
@@ -946,6 +1013,7 @@ module core_engine
       page_waiting       <= '0;
       page_outstanding   <= '0;
       oldest_valid       <= '0;
+      some_waiting       <= '0;
       ring_mask          <= '1;
       page_request_valid <= '0;
     end else begin
@@ -953,12 +1021,17 @@ module core_engine
 
       // Find the oldest waiting context of each group. It is the lowest
       // waiting number at or after the ring start, or else the lowest one
-      // below it, and both searches run side by side to avoid a serial chain.
+      // below it. Both searches run side by side to avoid a serial chain,
+      // and their one-hot answers are registered before they are encoded.
       for (int group = 0; group < 2; group++) begin
         logic [CONTEXTS-1:0] after_start;
-        after_start          = page_waiting[group] & ring_mask;
-        oldest_valid[group] <= page_waiting[group] != '0;
-        oldest[group]       <= after_start != '0 ? lowest_set(after_start) : lowest_set(page_waiting[group]);
+        after_start           = page_waiting[group] & ring_mask;
+        lowest_after[group]  <= lowest_bit(after_start);
+        lowest_any[group]    <= lowest_bit(page_waiting[group]);
+        some_after[group]    <= after_start != '0;
+        some_waiting[group]  <= page_waiting[group] != '0;
+        oldest_valid[group]  <= some_waiting[group];
+        oldest[group]        <= lowest_set(some_after[group] ? lowest_after[group] : lowest_any[group]);
       end
 
       // hand the oldest to the allocator
@@ -986,22 +1059,22 @@ module core_engine
   // The choice is the centre except in a step, so these are the context's
   // vectors after the event.
   always_comb begin
-    mv0_now = flow11.moving ? flow11.held : best11;
-    mv1_now = flow11.moving ? best11 : flow11.held;
+    mv0_now = flow12.moving ? flow12.held : best12;
+    mv1_now = flow12.moving ? best12 : flow12.held;
   end
 
 `ifndef SYNTHESIS
   // A search cost always fits in 32 bits.
   always_ff @(posedge clk) begin
-    if (!rst && step11 && last_step11 && stop11)
-      assert (best_cost11[33:32] == 2'b00) else $error("core_engine: context cost above 32 bits");
+    if (!rst && step12 && last_step12 && stop12)
+      assert (best_cost12[33:32] == 2'b00) else $error("core_engine: context cost above 32 bits");
   end
 `endif
 
   // put in the step's choice
   always_comb begin
-    cmd_next = command11;
-    if (step11) cmd_next.centre = best11;
+    cmd_next = command12;
+    if (step12) cmd_next.centre = best12;
   end
 
   always_comb begin
@@ -1009,31 +1082,31 @@ module core_engine
     context_late_t   next_late;
     logic            group;
 
-    next.job_id        = flow11.job_id;
-    next.index         = flow11.index;
+    next.job_id        = flow12.job_id;
+    next.index         = flow12.index;
     next.mv0           = mv0_now;
     next.mv1           = mv1_now;
-    next.pass          = flow11.pass;
-    next.step          = flow11.step;
-    next.held_bits     = flow11.held_bits;
-    next.centre_x_bits = centre_x_bits11;
-    next.centre_y_bits = centre_y_bits11;
-    next_late          = late11;
-    group              = flow11.group;
+    next.pass          = flow12.pass;
+    next.step          = flow12.step;
+    next.held_bits     = flow12.held_bits;
+    next.centre_x_bits = centre_x_bits12;
+    next.centre_y_bits = centre_y_bits12;
+    next_late          = late12;
+    group              = flow12.group;
     context_write      = 1'b0;
     late_write         = 1'b0;
     best_write         = 1'b0;
-    context_write_id   = flow11.context_id;
-    best_write_value   = best_cost11;
+    context_write_id   = flow12.context_id;
+    best_write_value   = best_cost12;
     cmd_push           = '0;
     page_request_valid_now = '0;
-    page_request_now       = {flow11.context_id, size_log2_11};
+    page_request_now       = {flow12.context_id, size_log2_12};
     page_release_valid_now = '0;
     outcome_valid_now      = 1'b0;
     outcome_now            = '0;
 
     // start the context and ask for a target in group 1
-    if (new11) begin
+    if (new12) begin
       next_late.pass_start      = mv1_now;
       next_late.moved_before    = 1'b0;
       next_late.page            = 4'd0;
@@ -1043,40 +1116,40 @@ module core_engine
     end
 
     // build the target with the other group
-    if (grant11) begin
-      next_late.page     = flow11.page;
+    if (grant12) begin
+      next_late.page     = flow12.page;
       late_write         = 1'b1;
-      cmd_push[target11] = 1'b1;
+      cmd_push[target12] = 1'b1;
     end
 
     // start the pass on the target's group, and keep the held bits
-    if (build11) begin
+    if (build12) begin
       next.step          = 2'd0;
       context_write      = 1'b1;
-      cmd_push[target11] = 1'b1;
+      cmd_push[target12] = 1'b1;
     end
 
     // take the step's decision, and hand a finished context's best cost to
     // the index decision
-    if (step11) begin
+    if (step12) begin
       best_write    = 1'b1;
       context_write = 1'b1;
-      if (!last_step11) begin
-        next.step          = flow11.step + 2'd1;
-        cmd_push[target11] = 1'b1;
+      if (!last_step12) begin
+        next.step          = flow12.step + 2'd1;
+        cmd_push[target12] = 1'b1;
       end else begin
         page_release_valid_now[group] = 1'b1;
-        if (stop11) begin
+        if (stop12) begin
           outcome_valid_now  = 1'b1;
-          outcome_now.job_id = flow11.job_id;
-          outcome_now.index  = flow11.index;
-          outcome_now.cost   = best_cost11[31:0];
+          outcome_now.job_id = flow12.job_id;
+          outcome_now.index  = flow12.index;
+          outcome_now.cost   = best_cost12[31:0];
           outcome_now.mv0    = mv0_now;
           outcome_now.mv1    = mv1_now;
         end else begin
-          next.pass                      = flow11.pass + 3'd1;
-          next_late.moved_before         = moved11;
-          next_late.pass_start           = flow11.held;
+          next.pass                      = flow12.pass + 3'd1;
+          next_late.moved_before         = moved12;
+          next_late.pass_start           = flow12.held;
           late_write                     = 1'b1;
           page_request_valid_now[!group] = 1'b1;
         end

@@ -32,16 +32,21 @@ module core_index
   logic [JOBS_IN_FLIGHT-1:0][2:0] remaining;
 
   // read the job's tables
-  // A context that ends in the cycle after another of its job misses the
-  // first one's writes in these reads, so the match is found here and the
-  // first one's outcome is forwarded in the next stage.
+  // The best of a job is written two cycles after its read, so the two
+  // outcomes before an outcome may not be in what it reads. Whether they
+  // belong to the same job is found here, and their choices are forwarded
+  // in the next stage. The count is written a cycle after its read and is
+  // forwarded here.
   logic             read_valid;
   context_outcome_t read_outcome;
   job_meta_t        read_meta;
   best_t            read_best;
   logic             read_follows;
+  logic             read_follows_second;
   logic [2:0]       read_left;
   logic [2:0]       left_now;
+  logic             last_valid;
+  logic [4:0]       last_job;
 
   assign left_now = read_valid && read_outcome.job_id == outcome.job_id ? read_left - 3'd1
                                                                         : remaining[outcome.job_id];
@@ -49,48 +54,82 @@ module core_index
   always_ff @(posedge clk) begin
     if (rst) read_valid <= 1'b0;
     else read_valid <= outcome_valid;
-    read_outcome <= outcome;
-    read_meta    <= meta[outcome.job_id];
-    read_best    <= best[outcome.job_id];
-    read_follows <= read_valid && read_outcome.job_id == outcome.job_id;
-    read_left    <= left_now;
+    read_outcome        <= outcome;
+    read_meta           <= meta[outcome.job_id];
+    read_best           <= best[outcome.job_id];
+    read_follows        <= read_valid && read_outcome.job_id == outcome.job_id;
+    read_follows_second <= last_valid && last_job == outcome.job_id;
+    read_left           <= left_now;
   end
 
-  // compare and write back
-  logic  last_valid;
-  logic  [4:0] last_job;
-  best_t last_best;
+  // compare
+  // The previous outcome's choice is kept as its candidate, its held best
+  // and whether it won, and the one before as its choice. An outcome is
+  // compared with each of them and with the table side by side, so that no
+  // select sits in front of the comparators.
+  logic  last_wins;
+  best_t last_candidate;
+  best_t last_held;
+  logic  second_valid;
+  logic  [4:0] second_job;
+  best_t second_choice;
   best_t current_best;
-  best_t updated;
   logic  first;
   logic  last;
+  logic  wins;
+
+  function automatic logic better(input logic [34:0] candidate, input logic [34:0] held);
+    return candidate < held;
+  endfunction
 
   always_comb begin
-    current_best = read_follows ? last_best : read_best;
-    first        = read_left == read_meta.contexts;
-    last         = read_left == 3'd1;
-    updated      = current_best;
-    if (first || read_outcome.cost < current_best.cost
-        || (read_outcome.cost == current_best.cost && read_outcome.index < current_best.index))
-      updated = {read_outcome.cost, read_outcome.index, read_outcome.mv0, read_outcome.mv1};
-  end
-
-  always_ff @(posedge clk) begin
-    if (start_valid) meta[start_job] <= start_meta;
-    if (read_valid) best[read_outcome.job_id] <= updated;
+    logic [34:0] key;
+    logic        over_table;
+    logic        over_candidate;
+    logic        over_held;
+    logic        over_second;
+    key            = {read_outcome.cost, read_outcome.index};
+    over_table     = better(key, {read_best.cost, read_best.index});
+    over_candidate = better(key, {last_candidate.cost, last_candidate.index});
+    over_held      = better(key, {last_held.cost, last_held.index});
+    over_second    = better(key, {second_choice.cost, second_choice.index});
+    first          = read_left == read_meta.contexts;
+    last           = read_left == 3'd1;
+    if (read_follows) begin
+      wins         = first || (last_wins ? over_candidate : over_held);
+      current_best = last_wins ? last_candidate : last_held;
+    end else if (read_follows_second) begin
+      wins         = first || over_second;
+      current_best = second_choice;
+    end else begin
+      wins         = first || over_table;
+      current_best = read_best;
+    end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      remaining  <= '0;
-      last_valid <= 1'b0;
+      remaining    <= '0;
+      last_valid   <= 1'b0;
+      second_valid <= 1'b0;
     end else begin
       if (start_valid) remaining[start_job] <= start_meta.contexts;
       if (read_valid) remaining[read_outcome.job_id] <= read_left - 3'd1;
-      last_valid <= read_valid;
+      last_valid   <= read_valid;
+      second_valid <= last_valid;
     end
-    last_job  <= read_outcome.job_id;
-    last_best <= updated;
+    last_job       <= read_outcome.job_id;
+    last_wins      <= wins;
+    last_candidate <= {read_outcome.cost, read_outcome.index, read_outcome.mv0, read_outcome.mv1};
+    last_held      <= current_best;
+    second_job     <= last_job;
+    second_choice  <= last_wins ? last_candidate : last_held;
+  end
+
+  // write a winner
+  always_ff @(posedge clk) begin
+    if (start_valid) meta[start_job] <= start_meta;
+    if (last_valid && last_wins) best[last_job] <= last_candidate;
   end
 
 `ifndef SYNTHESIS
@@ -100,7 +139,8 @@ module core_index
   always_ff @(posedge clk) begin
     if (!rst && read_valid) begin
       assert (read_left == remaining[read_outcome.job_id]) else $error("core_index: stale count of job %0d", read_outcome.job_id);
-      assert (read_follows == (last_valid && last_job == read_outcome.job_id))
+      assert (read_follows == (last_valid && last_job == read_outcome.job_id)
+              && read_follows_second == (second_valid && second_job == read_outcome.job_id))
       else $error("core_index: forwarding of job %0d wrong", read_outcome.job_id);
     end
     if (!rst && start_valid)
@@ -109,26 +149,46 @@ module core_index
   end
 `endif
 
-  // emit the result of the job's last context
+  // emit the result of the job's last context, its choice made from the
+  // registers a cycle later
+  logic                 done;
+  logic [4:0]           done_job;
+  logic [15:0]          done_number;
+  logic [1:0]           done_set;
+  logic [SLOT_BITS-1:0] done_slot;
+  logic                 done_buffer;
+
   always_ff @(posedge clk) begin
+    if (rst) done <= 1'b0;
+    else done <= read_valid && last;
+    done_job    <= read_outcome.job_id;
+    done_number <= read_meta.number;
+    done_set    <= read_meta.param_set;
+    done_slot   <= read_meta.slot;
+    done_buffer <= read_meta.ctu_buffer;
+  end
+
+  always_ff @(posedge clk) begin
+    best_t chosen;
+    chosen = last_wins ? last_candidate : last_held;
     if (rst) begin
       result_valid   <= 1'b0;
       job_free_valid <= 1'b0;
     end else begin
-      result_valid   <= read_valid && last;
-      job_free_valid <= read_valid && last;
+      result_valid   <= done;
+      job_free_valid <= done;
     end
-    job_free                 <= read_outcome.job_id;
-    result.result.number     <= read_meta.number;
-    result.result.param_set  <= read_meta.param_set;
+    job_free                 <= done_job;
+    result.result.number     <= done_number;
+    result.result.param_set  <= done_set;
     result.result.status     <= 8'd0;
-    result.result.index      <= updated.index;
-    result.result.mv0        <= updated.mv0;
-    result.result.mv1        <= updated.mv1;
-    result.result.cost       <= updated.cost;
+    result.result.index      <= chosen.index;
+    result.result.mv0        <= chosen.mv0;
+    result.result.mv1        <= chosen.mv1;
+    result.result.cost       <= chosen.cost;
     result.accounted         <= 1'b1;
-    result.slot              <= read_meta.slot;
-    result.ctu_buffer        <= read_meta.ctu_buffer;
+    result.slot              <= done_slot;
+    result.ctu_buffer        <= done_buffer;
     result.searched          <= 1'b1;
   end
 

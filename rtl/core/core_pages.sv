@@ -62,63 +62,51 @@ module core_pages
   end
 
   // Find the lowest aligned free block
-  // The search runs for every block size side by side, each as the lowest
-  // set bit of its free starts, and the head's size picks one, which avoids
-  // a priority chain across the pages. The free starts and the answer are
-  // registered, which keeps the search out of the grant and queue
-  // handshakes.
+  // The free starts of the head's size are registered, and the lowest of
+  // them is found as an OR tree rather than a priority chain or a carry
+  // chain. Its page is registered too, which keeps the search out of the
+  // grant and queue handshakes.
   logic [TARGET_PAGES-1:0] used;
-  logic [TARGET_PAGES-1:0] free_starts [5];
+  logic [TARGET_PAGES-1:0] head_starts;
+
+  // pages of a block of 2^size pages at a page
+  function automatic logic [TARGET_PAGES-1:0] block_bits(input logic [3:0] page, input logic [2:0] size);
+    return TARGET_PAGES'(((32'd1 << (32'd1 << size)) - 1) << page);
+  endfunction
 
   always_ff @(posedge clk) begin
-    for (int size = 0; size < 5; size++)
-      for (int position = 0; position < TARGET_PAGES; position++) begin
-        logic [TARGET_PAGES-1:0] block;
-        block = TARGET_PAGES'(((32'd1 << (1 << size)) - 1) << position);
-        free_starts[size][position] <= position % (1 << size) == 0 && position + (1 << size) <= TARGET_PAGES
-                                       && (used & block) == '0;
-      end
+    for (int position = 0; position < TARGET_PAGES; position++) begin
+      logic [4:0] free;
+      for (int size = 0; size < 5; size++)
+        free[size] = position % (1 << size) == 0 && position + (1 << size) <= TARGET_PAGES
+                     && (used & block_bits(4'(position), 3'(size))) == '0;
+      head_starts[position] <= head.size_log2 <= 3'd4 && free[head.size_log2 <= 3'd4 ? head.size_log2 : 3'd0];
+    end
   end
 
+  logic [TARGET_PAGES-1:0] lowest;
   logic                    found;
   logic [3:0]              found_page;
-  logic [TARGET_PAGES-1:0] found_bits;
-  logic [4:0]              size_found;
-  logic [3:0]              size_page [5];
-  logic [TARGET_PAGES-1:0] size_bits [5];
 
   always_comb begin
-    for (int size = 0; size < 5; size++) begin
-      logic [TARGET_PAGES-1:0] starts, lowest, bits;
-      logic [3:0]              page;
-      starts = free_starts[size];
-      lowest = starts & (~starts + 1'b1);
-      size_found[size] = starts != '0;
-      for (int bit_index = 0; bit_index < 4; bit_index++) begin
-        logic [TARGET_PAGES-1:0] with_bit;
-        for (int position = 0; position < TARGET_PAGES; position++)
-          with_bit[position] = lowest[position] && ((position >> bit_index) & 1) == 1;
-        page[bit_index] = |with_bit;
-      end
+    for (int position = 0; position < TARGET_PAGES; position++)
+      lowest[position] = head_starts[position] && (head_starts & TARGET_PAGES'((32'd1 << position) - 1)) == '0;
+    found = head_starts != '0;
+    for (int bit_index = 0; bit_index < 4; bit_index++) begin
+      logic [TARGET_PAGES-1:0] with_bit;
       for (int position = 0; position < TARGET_PAGES; position++)
-        bits[position] = lowest[position & ~((1 << size) - 1)];
-      size_page[size] = page;
-      size_bits[size] = bits;
+        with_bit[position] = lowest[position] && ((position >> bit_index) & 1) == 1;
+      found_page[bit_index] = |with_bit;
     end
-    found      = head.size_log2 <= 3'd4 && size_found[head.size_log2];
-    found_page = size_page[head.size_log2 <= 3'd4 ? head.size_log2 : 3'd0];
-    found_bits = size_bits[head.size_log2 <= 3'd4 ? head.size_log2 : 3'd0];
   end
 
   // A registered answer holds while the head and the used pages stay put.
   // Releases only free pages, so they leave a found block free, but a take
-  // needs fresh free starts and a fresh answer, and a new head a fresh
-  // answer.
-  logic                    fresh_starts;
-  logic                    searched;
-  logic                    found_held;
-  logic [3:0]              found_page_held;
-  logic [TARGET_PAGES-1:0] found_bits_held;
+  // or a new head needs fresh starts and a fresh answer.
+  logic       fresh_starts;
+  logic       searched;
+  logic       found_held;
+  logic [3:0] found_page_held;
 
   assign head_take = head_valid && searched && found_held && (!grant_valid || grant_ready);
 
@@ -127,18 +115,22 @@ module core_pages
       fresh_starts <= 1'b0;
       searched     <= 1'b0;
     end else begin
-      fresh_starts <= !head_take;
+      fresh_starts <= !head_take && !queued_pop && !request_direct;
       searched     <= head_valid && fresh_starts && !head_take && !queued_pop && !request_direct;
     end
     found_held      <= found;
     found_page_held <= found_page;
-    found_bits_held <= found_bits;
   end
+
+  logic [TARGET_PAGES-1:0] taken_bits;
+
+  assign taken_bits = block_bits(found_page_held, head.size_log2);
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin
     if (!rst && head_take)
-      assert ((used & found_bits_held) == '0 && $countones(found_bits_held) == 1 << head.size_log2)
+      assert (head.size_log2 <= 3'd4 && (used & taken_bits) == '0
+              && found_page_held % (4'd1 << head.size_log2) == 4'd0)
       else $error("core_pages: held block is not free at the head's size");
   end
 `endif
@@ -154,7 +146,7 @@ module core_pages
       used        <= '0;
       grant_valid <= 1'b0;
     end else begin
-      used <= (used & ~release_bits) | (head_take ? found_bits_held : '0);
+      used <= (used & ~release_bits) | (head_take ? taken_bits : '0);
       if (head_take) grant_valid <= 1'b1;
       else if (grant_ready) grant_valid <= 1'b0;
     end

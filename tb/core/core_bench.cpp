@@ -450,7 +450,11 @@ int main(int argc, char** argv) {
   // run the stream
   std::deque<Entry> queue;
   uint64_t start = cycle, last_result = cycle;
-  uint64_t limit = options.max_cycles ? options.max_cycles : 1000000 + 2000ull * bcw_case.jobs.size();
+  // Allow each job 2,000 cycles and each sample 8, which is four times the
+  // 1080p60 budget of the largest CUs.
+  uint64_t samples = 0;
+  for (const bcw::Job& job : bcw_case.jobs) samples += static_cast<uint64_t>(job.width()) * job.height();
+  uint64_t limit = options.max_cycles ? options.max_cycles : 1000000 + 2000ull * bcw_case.jobs.size() + 8 * samples;
   size_t results = 0;
   int passed = 0, failed = 0, flagged = 0;
   bool presented = false;
