@@ -10,8 +10,10 @@ refinement groups at half sample rate, and rows S14 to S24 from the review
 of the single refinement group that replaced it. Those two reviews read the
 RTL, the specification and the benches, and ran the unit and smoke benches,
 but derived the load figures by reading, not by measurement. Rows S25 and
-S26 come from the first place and route of the whole design. A row stays after its fix, together with the test or run
-that shows the fix works.
+S26 come from the first place and route of the whole design. Rows C2 and
+C5 come from the review of the core with two full-rate groups and no exact
+evaluation, and carry the measured figures. A row stays after its fix,
+together with the test or run that shows the fix works.
 
 .. list-table::
    :header-rows: 1
@@ -248,10 +250,10 @@ that shows the fix works.
        not only in free slots, so exact reads add to the group cycles instead
        of overlapping them. 64 by 4 streams could reach 476% instead of 389%.
      - medium
-     - Open. Either serve exact reads only in free or repeat slots with an age limit,
-       or state the load as the sum.
-     - Full-length rate runs (8.57 M cycles per picture for 64 by 4 against 8.09 M for
-       16 by 16)
+     - Closed. The exact evaluator was removed, and each group now has its own
+       window port, whose free cycles take only builds.
+     - Full-length rate runs with the behavioural groups (1.70 M cycles per
+       picture for both 64 by 4 and 16 by 16, ``runs/rate-two-groups.md``)
    * - S16
      - A build starts fetching original tiles only when it becomes the current
        command, so each build waits four or more cycles (8 by 8 streams 156%
@@ -270,8 +272,12 @@ that shows the fix works.
        alone takes 35 cycles from the last read to its result, and one group
        now serves 32 contexts.
      - low
-     - Open. Restate the loop and the contexts needed to cover it.
-     - Top-level run counting idle group cycles while contexts wait
+     - Restated in the specification (Groups, sections and contexts): about
+       35 cycles in the group and 18 in core control, covered by 16 contexts
+       per group for 256-sample CUs. Each group again serves only its own
+       list.
+     - Full-length rate runs with the behavioural groups counting the cycles
+       in which a group has no step to walk (``runs/rate-two-groups.md``)
    * - S19
      - No assertion ties the tag pipeline's stage to the window store's 17-cycle
        latency, so a latency change would send blocks to the wrong slot without
@@ -314,8 +320,8 @@ that shows the fix works.
      - The arbitration between the tile walk and the two exact lists is tested only
        with light exact traffic.
      - medium
-     - Open. The group smoke bench needs a mode that saturates the exact ports.
-     - Group smoke bench (``tb/group_smoke/run.sh``)
+     - Closed. The exact evaluator and its window reads were removed.
+     - None needed
    * - S25
      - Core control hands work between its units in one cycle. The routed
        design's worst core path runs from the job store's block RAM through
@@ -325,15 +331,45 @@ that shows the fix works.
        more.
      - high
      - Open. The launcher now decides on a registered copy of the store's
-       job (core bench, top-level regression), which breaks this loop; the
-       next routed run will show the next path between the units.
+       job (core bench, top-level regression), which breaks this loop. The
+       context engine, page allocators and index decision now pass work to
+       each other and to the groups only through registers (specification,
+       Groups, sections and contexts); alone they reach 142.4, 180.6 and
+       198.7 MHz (``runs/ooc-core-control.md``). The next routed run will
+       show the next path between the units.
      - Whole-design place and route (``runs/pnr-full-3.md``)
    * - S26
      - The window store's output stage and the exact evaluator's landing
        queues meet in one block of the die, where router2 cannot clear the
        last overused wires and diverges on every seed.
      - medium
-     - Routed with router1 instead. Open for router2: spread the landing
-       queues, or register the response bus at the evaluator so the two can
-       be placed apart.
+     - Routed with router1 instead. The exact evaluator and its landing
+       queues were since removed, and router2 was not yet tried on the new
+       core.
      - Whole-design place and route (``runs/pnr-full-3.md``)
+   * - C2
+     - A 128 by 128 CU fills its group's target buffer, so the next target
+       waits for the pass's decision and is built while the group that needs
+       it idles. With two full-rate groups and the behavioural groups of the
+       core bench, a random-access 1080p60 stream of 128 by 128 CUs takes
+       2.36 M cycles per picture against 2.0 M (118%), with both groups
+       starved in 40% to 47% of the cycles.
+     - high
+     - Open. Pages released tile by tile behind the pass's last read, with
+       the next build trailing that read, are wanted. Core control cannot do
+       it alone, because the group's port table gives neither the position
+       of a step's target reads nor a hold on the other group's build, and
+       build tiles cross without backpressure. It needs a group change, for
+       example a build that trails the receiving group's target reads.
+     - Full-length rate run on 128 by 128 CUs (``runs/rate-two-groups.md``)
+   * - C5
+     - A random-access picture whose references all precede it may use five
+       indices, which needs 130% of the group cycles at 1080p60.
+     - medium
+     - The host names the index set, and random-access streams use indices 0
+       to 2. A five-index picture is searched correctly and measured 2.84 M
+       cycles against 2.0 M (142%), so the board falls 7.0 ms behind during
+       that picture and recovers over the next three (specification,
+       Throughput). Its longest wait from a CTU's last job stays 336 µs,
+       because credits hold the host back.
+     - Full-length run of the five-index picture (``runs/rate-two-groups.md``)

@@ -401,10 +401,10 @@ Each group returns one result per command, in command order, and takes
 builds only in the window port's free cycles, so a build never delays its
 own group's steps. A built tile crosses to the other group through one
 register at each end (the groups sit in opposite halves of the die) and
-lands two cycles after the group presents it. The group reports the build
-done several cycles after its last tile, and core control issues the first
-step on that target only after the report, so no step reads a tile that
-has not landed.
+lands two cycles after the group presents it. Core control issues the
+first step on that target only after the group reports the build done, and
+about 18 cycles of its own pipeline lie between the report and the step, so
+no step reads a tile that has not landed.
 
 The decision loop runs from a step's last window read to the first read of
 the context's next step. The group takes about 35 cycles of it to its
@@ -869,24 +869,24 @@ Throughput
 
 At 120 MHz a job has ``120e6 / jobs_per_second`` cycles. A random-access
 1080p60 stream of 256-sample CUs has 486,000 jobs per second, which gives
-246.9 cycles per job, and a low-delay 1080p30 stream 493.8. The worst case
-is four passes, so each list moves in two passes of three steps and each
-window serves two builds.
+246.9 cycles per job and 2.0 M cycles per picture, and a low-delay 1080p30
+stream 493.8 cycles per job and 4.0 M per picture. The worst case is four
+passes, so each list moves in two passes of three steps, and each group
+runs two of a context's passes and builds two of its targets.
 
-The refinement group spends two cycles per tile on an integer or half step
-and on a build, and four on a quarter step. A tile of a CU 8 or more wide
-takes two window reads in every step and build, and a CU of ``N`` tiles 4
-wide takes ``2N + 1``. An exact evaluation takes two port cycles per 8-row
-block. The group moves both lists, so per context, with ``N`` tiles of a
-wide CU and ``E`` exact blocks per list, it needs:
+A group spends one cycle per tile on an integer or half step and two on a
+quarter step, and its window port reads once per tile in every step and
+build. A walk of ``N`` tiles of a CU 4 wide takes ``N + 1`` reads. Builds
+take only the port cycles that the steps leave free, which include the
+second cycle of every quarter step, so they cost no group cycles. Per
+context and group, with ``N`` tiles of a wide CU, that is:
 
-* group cycles: ``2 * (2 * (2N + 2N + 4N) + 2 * 2N) = 40N``,
-* window port cycles: ``2 * (2 * 3 * 2N + 2 * 2N + 2E) = 32N + 4E``.
+* group cycles: ``2 * (N + N + 2N) = 8N``,
+* window port cycles: ``2 * 3N + 2N = 8N``.
 
-The exact evaluator's blocks per context and list are 12 for 16 by 16, 18
-for 64 by 4, 4 for 8 by 8 and 544 for 128 by 128 (see its record in
-``runs/``). The table gives the load at the required rates in the worst
-case of four passes.
+The table gives the load of each group and port at the required rates in
+the worst case of four passes. Both groups carry the same load in this
+case.
 
 .. list-table::
    :header-rows: 1
@@ -901,51 +901,67 @@ case of four passes.
    * - 16 by 16, random access 1080p60
      - 3
      - 246.9
-     - 960
-     - 389%
-     - 912
-     - 369%
-   * - 64 by 4, random access 1080p60
+     - 192
+     - 78%
+     - 192
+     - 78%
+   * - 64 by 4 and 32 by 8, random access 1080p60
      - 3
      - 246.9
-     - 960
-     - 389%
-     - 984
-     - 399%
+     - 192
+     - 78%
+     - 192
+     - 78%
+   * - 4 by 64, random access 1080p60
+     - 3
+     - 246.9
+     - 192
+     - 78%
+     - 216
+     - 87%
    * - 8 by 8, random access 1080p60
      - 1
      - 61.7
-     - 80
-     - 130%
-     - 80
-     - 130%
+     - 16
+     - 26%
+     - 16
+     - 26%
+   * - 16 by 8, random access 1080p60
+     - 1
+     - 123.5
+     - 32
+     - 26%
+     - 32
+     - 26%
    * - 128 by 128, random access 1080p60
      - 3
      - 15,802
-     - 61,440
-     - 389%
-     - 55,680
-     - 352%
-   * - 16 by 16, low delay 1080p30
+     - 12,288
+     - 78%
+     - 12,288
+     - 78%
+   * - 16 by 16 and 64 by 4, low delay 1080p30
      - 5
      - 493.8
-     - 1,600
-     - 324%
-     - 1,520
-     - 308%
-   * - 64 by 4, low delay 1080p30
+     - 320
+     - 65%
+     - 320
+     - 65%
+   * - 16 by 16, random access 1080p60, five indices
      - 5
-     - 493.8
-     - 1,600
-     - 324%
-     - 1,640
-     - 332%
+     - 246.9
+     - 320
+     - 130%
+     - 320
+     - 130%
 
-The group and the window port are both overbooked, the port slightly more
-for 64 by 4 CUs. A context that stops after two passes needs half the group
-cycles (194% for 16 by 16 in random access). The full-length runs measured
-the cycles per picture below, with the receive queue at line rate
-(``runs/rate-single-group.md``). Every result matched the model.
+Contexts stop after two or three passes more often than after four, and
+pass 1 always runs on group 1, so group 1 carries 11% to 13% more steps
+than group 0. The full-length runs with the behavioural groups of the core
+bench measured the figures below, with the receive queue at line rate
+(``runs/rate-two-groups.md``). Busy is the share of the picture budget in
+which group 0 and group 1 took a tile into their cost sections. Every
+result matched the model.
 
 .. list-table::
    :header-rows: 1
@@ -954,70 +970,87 @@ the cycles per picture below, with the receive queue at line rate
      - Cycles per picture
      - Budget
      - Load
-     - Window port busy
-   * - 16 by 16, random access 1080p60
-     - 8,085,791
+     - Group busy
+   * - 16 by 16, random access
+     - 1,700,785
      - 2,000,000
-     - 404%
-     - 81.5%
-   * - 64 by 4, random access 1080p60
-     - 8,574,775
+     - 85%
+     - 64% and 72%
+   * - 64 by 4, random access
+     - 1,700,749
      - 2,000,000
-     - 429%
-     - 83.7%
-   * - 16 by 16, low delay 1080p30
-     - 14,145,157
+     - 85%
+     - 64% and 72%
+   * - 4 by 64, random access
+     - 1,854,053
+     - 2,000,000
+     - 93%
+     - 62% and 71%
+   * - 32 by 8, random access
+     - 1,698,165
+     - 2,000,000
+     - 85%
+     - 64% and 72%
+   * - 8 by 8, random access
+     - 1,679,618
+     - 2,000,000
+     - 84%
+     - 23% and 25%
+   * - 16 by 8, random access
+     - 1,626,062
+     - 2,000,000
+     - 81%
+     - 22% and 24%
+   * - 128 by 128, random access
+     - 2,355,312
+     - 2,000,000
+     - 118%
+     - 63% and 71%
+   * - Mixed, random access
+     - 1,803,215
+     - 2,000,000
+     - 90%
+     - 53% and 60%
+   * - 16 by 16, low delay
+     - 2,838,470
      - 4,000,000
-     - 354%
-     - 81.3%
+     - 71%
+     - 57% and 63%
+   * - 64 by 4, low delay
+     - 2,842,722
+     - 4,000,000
+     - 71%
+     - 57% and 64%
+   * - Mixed, low delay
+     - 2,695,222
+     - 4,000,000
+     - 67%
+     - 46% and 53%
+   * - 16 by 16, random access, five indices
+     - 2,842,994
+     - 2,000,000
+     - 142%
+     - 113% and 126%
 
-The measured loads are a little above the table's, because exact reads
-take port cycles that the group could have used for the tile walk. Both
-rates are missed by a factor of about four, which is the price of fitting
-the device (see `Logic`_). The first build, with one group and one 8-row
-store per list, needed a quarter of these cycles and missed random access
-by 12% to 16% in the full-length runs, but it did not fit.
+Random-access pictures of small and medium CUs take about 1.6 M cycles on
+the link alone, which sets their rate. The 128 by 128 stream misses its
+rate by 18%. A 128 by 128 target fills a group's target buffer, so the next
+target can be built only after the pass that reads the buffer has decided,
+and the group that waits for it idles while the other group builds it in
+its free cycles. Releasing the pages tile by tile behind the pass's last
+read, with the next build trailing that read, would hide the build, but it
+needs the groups to take part and is not built (review row C2).
 
-Exact interpolator rate
-~~~~~~~~~~~~~~~~~~~~~~~
-
-The exact evaluator has 8 horizontal filters per list, 8 vertical filters
-shared by both lists and 8 weighting multipliers. A CU of ``W`` by ``H``
-needs ``W * (H + 7)`` horizontal outputs per list and ``W * H`` vertical
-outputs per list. The horizontal filters give 8 per cycle per list and the
-vertical filters 8 per cycle for both lists, so a 16 by 16 context needs 64
-cycles and a 64 by 4 context 88. The smoke bench measured the cycles per
-context below, with the window port granted every second cycle (see the
-evaluator's record in ``runs/``).
-
-.. list-table::
-   :header-rows: 1
-
-   * - CU
-     - Cycles per context
-     - Random access 1080p60
-     - Low delay 1080p30
-   * - 16 by 16
-     - 67.4
-     - 82%
-     - 68%
-   * - 64 by 4
-     - 98.4
-     - 120%
-     - 100%
-   * - 8 by 8
-     - 18.4
-     - 30%
-     -
-   * - 128 by 128
-     - 4,113
-     - 78%
-     -
-
-The evaluator misses the random-access rate of 64 by 4 CUs by 20%, but the
-refinement group needs four times the required cycles on the same stream,
-so the evaluator is not what sets the rate.
-
+A random-access picture whose references all precede it may use five
+indices, and the host then names them with the picture's low-delay flag.
+Such a picture needs 130% of the group cycles in the worst case and took
+2.84 M cycles, 142% of its budget, because group 1 then carries the larger
+share. The board falls 7.0 ms behind during that picture and makes it up
+over the next pictures, each of which leaves 0.30 M cycles (2.5 ms) of its
+budget free, so the stream is back on time after the third picture. The
+host is held back by credits meanwhile, so the wait from a CTU's last job
+to its last result stays 336 µs, but the encoder receives the picture's
+results up to 7.0 ms late.
 
 Block RAM
 ~~~~~~~~~
@@ -1218,11 +1251,12 @@ the time the core needs for one full CTU, the latency is at most ``2 * Wc -
 T`` plus the pipeline of the last context and the record's transmission
 (0.2 µs).
 
-The single group needs ``Wc`` of about 500 µs for a random-access CTU of 16
-by 16 CUs and about 870 µs for a low-delay one (cycles per picture over 135
-CTUs), so the latency is missed. The full-length runs measured the longest
-wait from a CTU's last job to its last result below
-(``runs/rate-single-group.md``).
+The limit of 500 µs therefore holds while ``Wc`` stays below about 297
+µs. A 1080p picture has 135 CTUs, and the measured pictures give an
+average ``Wc`` of 105 µs for random access with 16 by 16 CUs and 175 µs
+for low delay and for the five-index picture. The full-length runs
+measured the longest wait from a CTU's last job to its last result below
+(``runs/rate-two-groups.md``).
 
 .. list-table::
    :header-rows: 1
@@ -1230,15 +1264,29 @@ wait from a CTU's last job to its last result below
    * - CU stream
      - Longest wait
    * - 16 by 16, random access
-     - 1,056 µs
+     - 176 µs
    * - 64 by 4, random access
-     - 1,137 µs
+     - 174 µs
+   * - 4 by 64, random access
+     - 204 µs
+   * - 8 by 8, random access
+     - 78 µs
+   * - 128 by 128, random access
+     - 326 µs
+   * - Mixed, random access
+     - 264 µs
    * - 16 by 16, low delay
-     - 1,855 µs
+     - 335 µs
+   * - 64 by 4, low delay
+     - 340 µs
+   * - Mixed, low delay
+     - 412 µs
+   * - 16 by 16, random access, five indices
+     - 336 µs
 
-Every one of these is above the 500 µs limit, which is a listed miss. The
-limit needs the rate to be met first.
-
+Every one of these is below the 500 µs limit. The longest, 412 µs, is a
+low-delay CTU of large CUs, whose last jobs each hold five contexts of many
+tiles.
 
 Relock time
 ~~~~~~~~~~~
@@ -1259,19 +1307,19 @@ Relock time
    * - Framing regained, one marker interval
      - 27.3 µs
    * - Old CTUs drained, in parallel with the steps above
-     - up to the longest wait of `Result latency`_, 1,855 µs
+     - up to the longest wait of `Result latency`_, 412 µs
    * - Reload of the resumed CTU, 2 by 12 groups, samples and jobs (28,708
        words, or 30,628 for 224 rows)
      - 191 µs, or 204 µs
    * - Total to the first searched job
-     - 1,247 µs (random access), 2,046 µs (low delay)
+     - 603 µs, or 616 µs for 224 rows
 
-The total is the drain plus the reload, because the drain outlasts every
-other step. It is below 2 ms for random-access streams and 2% above it for
-low-delay streams of 16 by 16 CUs, which is a listed miss that follows from
-the rate. A status record lost on the result link adds one repeat interval
-of 54.6 µs. These figures are derived from the full-length runs and were
-not simulated as a relock.
+The steps before the reload take 269 µs at most, and the drain of the
+CTUs that the loss caught takes up to 412 µs at full load, so the drain
+sets the start of the reload. The total is the drain plus the reload, 603
+µs, well below 2 ms. A status record lost on the result link adds one
+repeat interval of 54.6 µs. These figures are derived from the full-length
+runs with the behavioural groups and were not simulated as a relock.
 
 Protocol models
 ---------------

@@ -1,0 +1,64 @@
+# Rate of two full-rate groups without the exact evaluator
+
+The core now has one refinement group per list at full rate, and no exact evaluator. These runs measure the rate that core control allows with the behavioural groups of the core bench (`tb/core/behavioural/refine_group.sv`), which have the full-rate occupancy of the plan: one cycle per tile for integer and half steps and builds, two for quarter steps, one more read per walk of 4-wide tiles, builds only in cycles that the steps leave free, and a result 35 cycles after a step's last read. The RTL groups were not in these runs.
+
+The long cases come from `python3 tools/gen_cases.py --long build/cases`, window rows 208, 10-bit samples, with the receive queue at line rate:
+
+```
+tb/core/run.sh --behavioural-group tests/cases/page_contention.case
+build/core/behavioural-208-10/core_bench build/cases/CASE.case --rx-stall 0 --rec-stall 0 --jobs-per-packet 64 --line-rate
+```
+
+## Results
+
+Commit 709b980. Group and port busy are the cycles in which each group's cost sections took a tile and each window port read, as a share of the picture budget (2.0 M cycles for random access at 1080p60, 4.0 M for low delay at 1080p30), group 0 and group 1. Starved is the share of the picture's cycles in which a group had no step in hand or waiting. The wait is the longest time from a CTU's end packet to its last result, against the 500 µs limit.
+
+| Case | Cycles per picture | Load | Group busy | Port busy | Starved | Longest wait (µs) | Results |
+|---|---|---|---|---|---|---|---|
+| full_ra_1080p_16x16 | 1,700,785 | 85.0% | 63.9% / 71.9% | 65.8% / 69.8% | 26.2% / 16.4% | 176.1 | 8,160 passed, 0 failed |
+| full_ra_1080p_64x4 | 1,700,749 | 85.0% | 63.8% / 71.9% | 65.8% / 69.9% | 26.3% / 16.3% | 173.7 | 8,100 passed, 0 failed |
+| full_ra_1080p_4x64 | 1,854,053 | 92.7% | 62.4% / 70.5% | 72.1% / 76.7% | 27.9% / 18.0% | 203.8 | 8,400 passed, 0 failed |
+| full_ra_1080p_32x8 | 1,698,165 | 84.9% | 64.4% / 72.0% | 66.2% / 70.1% | 25.5% / 16.0% | 177.8 | 8,100 passed, 0 failed |
+| full_ra_1080p_8x8 | 1,679,618 | 84.0% | 22.6% / 24.6% | 23.1% / 24.1% | 80.3% / 78.2% | 77.8 | 32,400 passed, 0 failed |
+| full_ra_1080p_16x8 | 1,626,062 | 81.3% | 21.7% / 23.8% | 22.3% / 23.3% | 75.1% / 72.4% | 43.9 | 16,200 passed, 0 failed |
+| full_ra_1080p_128x128 | 2,355,312 | 117.8% | 62.5% / 71.4% | 64.8% / 69.1% | 47.0% / 39.5% | 326.4 | 165 passed, 0 failed |
+| full_ra_1080p_mixed | 1,803,215 | 90.2% | 52.8% / 60.3% | 55.5% / 59.3% | 41.4% / 33.0% | 263.6 | 8,257 passed, 0 failed |
+| full_ld_1080p_16x16 | 2,838,470 | 71.0% | 56.6% / 63.1% | 58.2% / 61.5% | 21.6% / 12.0% | 335.1 | 8,160 passed, 0 failed |
+| full_ld_1080p_64x4 | 2,842,722 | 71.1% | 56.8% / 63.5% | 58.4% / 61.8% | 21.4% / 11.6% | 340.2 | 8,100 passed, 0 failed |
+| full_ld_1080p_mixed | 2,695,222 | 67.4% | 46.4% / 52.8% | 48.4% / 51.7% | 31.2% / 21.6% | 412.4 | 7,940 passed, 0 failed |
+| full_ra_1080p_five_index | 2,842,994 | 142.1% | 113.2% / 126.1% | 116.4% / 123.0% | 21.7% / 12.1% | 335.9 | 8,160 passed, 0 failed |
+
+Every result matched the model. Every stream but two meets its budget and every stream meets the 500 µs limit. The 128 by 128 stream misses random access by 18%, and the five-index picture takes 142% of a random-access picture's budget.
+
+```
+core_bench: longest wait from a CTU end to its last result 21132 cycles (176.1 us, CTU 89)
+core_bench: up to the last result, window port busy 77.4% and 82.1% (either 91.9%), group busy 75.1% and 84.5% (either 92.3%)
+core_bench: groups without a step in hand or waiting in 26.2% and 16.4% of the cycles
+core_bench: 1700785 cycles per picture (14.173 ms at 120 MHz)
+8160 passed, 0 failed
+```
+
+## Cause
+
+The random-access streams of small and medium CUs are set by the link, not by the core. A 1080p picture is about 1,997,000 link words, which take 1.60 M core cycles at 150 M words per second, and the pictures took 1.63 M to 1.70 M cycles with the groups starved for a sixth to a quarter of them. The 4-wide and mixed streams are a little slower but within budget.
+
+The low-delay streams and the five-index picture are set by group 1. Pass 1 always moves list 1, and a context that stops after its third pass has run two of its passes in group 1, so group 1 carries 11% to 13% more steps than group 0 and is busy in 89% of the cycles up to the last result. No ordering in core control can move that work, because the model fixes which list each pass moves.
+
+The 128 by 128 stream is set by core control's page hand-over, review row C2. A 128 by 128 target fills a group's whole target buffer, so a group can hold one at a time, and the next target can only be built once the pass that reads the buffer has made its decision. The build of 512 tiles then runs in the building group's free cycles, while the group that waits for it has nothing to step. Both groups were starved in 40% to 47% of the cycles, against 12% to 26% for small CUs, while their busy cycles per picture are the same as for 16 by 16 CUs.
+
+## Fix
+
+Core control first admitted an engine event only while both groups' command queues had room, so a busy group held back the other group's results. Each event now waits only for the queue that it feeds. Later changes for timing added three stages to the context engine, a register on the group results and a cycle to the page grants and the index decision. Neither moved the rate by more than about 1%:
+
+| Case | Commit 68a5d7b | Commit e993e50 | Commit 709b980 |
+|---|---|---|---|
+| full_ra_1080p_16x16 | 1,707,755 | 1,706,143 | 1,700,785 |
+| full_ra_1080p_64x4 | 1,704,466 | 1,701,303 | 1,700,749 |
+| full_ld_1080p_16x16 | 2,848,646 | 2,840,997 | 2,838,470 |
+| full_ra_1080p_128x128 | | 2,330,570 (commit 130260f) | 2,355,312 |
+
+The page hand-over of 128 by 128 CUs needs the release of pages tile by tile behind the last read of the pass, with the next build trailing that read. It is wanted, because the stream misses its rate, but it was not built. Core control cannot do it alone: the fixed port table of the refinement group gives neither the position of a step's target reads nor a hold on another group's build, and the build tiles cross between the groups without backpressure. It needs a group change, for example a build command that trails the target reads of the receiving group, and is listed in review row C2.
+
+## Not checked
+
+The RTL groups were not run, so these figures hold for the plan's occupancy only. The groups were run at 10-bit samples and 208 window rows only. The five-index stream is one picture, and its slip over the 15 pictures that follow is derived, not simulated (specification, Throughput).
