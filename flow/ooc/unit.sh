@@ -5,7 +5,7 @@ set -uo pipefail
 
 top=${1:?usage: unit.sh TOP [SEED]}
 seed=${2:-1}
-out=build/ooc-core/$top
+out=build/ooc-core/$top/seed-$seed
 mkdir -p "$out"
 
 # synthesize from the whole file list, keeping the hierarchy
