@@ -36,7 +36,13 @@ module core_fifo #(
 
   assign push       = in_valid && in_ready;
   assign pop        = out_valid && out_ready;
-  assign count_next = count + (ADDRESS_BITS + 1)'(push) - (ADDRESS_BITS + 1)'(pop);
+  // Form both neighbours of the count from the register and let push and
+  // pop only select, because the pop arrives late from the arbiters.
+  always_comb begin
+    if (push && !pop)      count_next = count + 1'b1;
+    else if (pop && !push) count_next = count - 1'b1;
+    else                   count_next = count;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -21,32 +21,43 @@ module core_ids #(
   if (IN_ORDER) begin : g_ring
     logic [COUNT-1:0] busy;
     logic [BITS-1:0]  pointer;
+    logic [BITS-1:0]  pointer_ahead;
 
+    // Register whether the identifier at the pointer is free, from the
+    // pointer as it will be, because the 32-way select took most of the
+    // cycle ahead of take. An identifier returned in this cycle is seen a
+    // cycle later.
     always_ff @(posedge clk) begin
       if (rst) begin
-        busy    <= '0;
-        pointer <= '0;
+        busy          <= '0;
+        pointer       <= '0;
+        pointer_ahead <= BITS'(1);
+        available     <= 1'b0;
       end else begin
         if (take) begin
           busy[pointer] <= 1'b1;
-          pointer       <= pointer + 1'b1;
+          pointer       <= pointer_ahead;
+          pointer_ahead <= pointer_ahead + 1'b1;
         end
         if (give_valid) busy[give_id] <= 1'b0;
+        available <= take ? !busy[pointer_ahead] : !busy[pointer];
       end
     end
 
-    assign available = !rst && !busy[pointer];
-    assign id        = pointer;
+    assign id = pointer;
 
 `ifndef SYNTHESIS
     always_ff @(posedge clk) begin
       if (!rst) assert (!give_valid || busy[give_id]) else $error("core_ids: identifier returned twice");
+      if (!rst && available && busy[pointer]) $error("core_ids: identifier %0d handed out while in use", pointer);
     end
 `endif
   end else begin : g_pool
 
     // Hand out never-used identifiers first, then returned ones in order, so
-    // that no reset loop is needed. The output is a register for timing.
+    // that no reset loop is needed. The output is a register for timing, and
+    // it is refilled in the cycle after a take, to keep take off the
+    // returned queue.
     logic [BITS:0] fresh;
     logic          returned_valid;
     logic          returned_pop;
@@ -64,12 +75,14 @@ module core_ids #(
       .count(returned_count)
     );
 
-    assign refill       = !available || take;
+    assign refill       = !available;
     assign returned_pop = refill && fresh == (BITS + 1)'(COUNT) && returned_valid;
 
     always_ff @(posedge clk) begin
       if (rst) begin
         fresh     <= '0;
+        available <= 1'b0;
+      end else if (take) begin
         available <= 1'b0;
       end else if (refill) begin
         if (fresh != (BITS + 1)'(COUNT)) begin

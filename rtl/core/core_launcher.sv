@@ -68,19 +68,28 @@ module core_launcher
   logic        in_window;
   logic        usable;
   logic        job_ready;
+  logic        take_now;
+  logic        can_start;
+  logic        all_jobs_free;
 
   // Hold the store's job for a cycle before deciding on it
   // The decision starts from registers, because the store's block RAM
   // output through the start decision back to the store's read address was
   // the core clock's worst path. The hold is valid only when the store
-  // offered the job in the last cycle and nothing took it, so each job
-  // waits one cycle, and a flush, which drops launch_valid first, leaves no
-  // stale copy behind.
+  // offered the job in the last cycle and nothing took it or decided to,
+  // and a flush, which drops launch_valid first, leaves no stale copy.
+  // The room and picture width checks are made here as well. Contexts and
+  // job numbers only return while a job waits, and a start is at least
+  // four cycles from the next decision, so a stale check only delays it.
   stored_job_t            held_job;
   logic [SLOT_BITS-1:0]   held_slot;
   logic                   held_valid;
   logic                   held_legal;
   logic                   held_inside;
+  logic                   held_usable;
+  logic                   held_room;
+  logic                   held_fits;
+  logic                   held_go;
   logic [2:0]             held_count;
 
   function automatic logic list_inside(input logic [6:0] x, input logic [6:0] y, input mv_t mv,
@@ -97,30 +106,44 @@ module core_launcher
            && top >= -18'(VERTICAL_RANGE) && top + height <= 18'(128 + VERTICAL_RANGE);
   endfunction
 
+  function automatic logic [2:0] contexts_of(input logic [3:0] log2_width, input logic [3:0] log2_height,
+                                             input logic low_delay);
+    if (log2_width + log2_height < 4'd8) return 3'd1;
+    else if (low_delay) return 3'd5;
+    else return 3'd3;
+  endfunction
+
   always_ff @(posedge clk) begin
     /* verilator lint_off UNUSEDSIGNAL */
     stored_job_t offered;
+    ctu_record_t offered_record;
     /* verilator lint_on UNUSEDSIGNAL */
-    offered = launch_job;
+    logic        legal;
+    logic        placed;
+    logic        fitting;
+    logic        room;
+    logic [2:0]  count;
+    offered        = launch_job;
+    offered_record = ctu[offered.ctu_buffer];
+    legal   = offered.log2_width >= 4'd2 && offered.log2_width <= 4'd7 && offered.log2_height >= 4'd2
+              && offered.log2_height <= 4'd7 && offered.log2_width + offered.log2_height >= 4'd6;
+    placed  = list_inside(offered.x, offered.y, offered.mv0, offered.log2_width, offered.log2_height)
+              && list_inside(offered.x, offered.y, offered.mv1, offered.log2_width, offered.log2_height);
+    fitting = !offered.misplaced && offered_record.held && offered_record.usable;
+    count   = contexts_of(offered.log2_width, offered.log2_height, offered.low_delay);
+    room    = contexts_available >= 6'(count);
     if (rst) held_valid <= 1'b0;
-    else     held_valid <= launch_valid && !launch_take;
+    else     held_valid <= launch_valid && !launch_take && !take_now;
     held_job    <= launch_job;
     held_slot   <= launch_slot;
-    held_legal  <= offered.log2_width >= 4'd2 && offered.log2_width <= 4'd7 && offered.log2_height >= 4'd2
-                   && offered.log2_height <= 4'd7 && offered.log2_width + offered.log2_height >= 4'd6;
-    held_inside <= list_inside(offered.x, offered.y, offered.mv0, offered.log2_width, offered.log2_height)
-                   && list_inside(offered.x, offered.y, offered.mv1, offered.log2_width, offered.log2_height);
-    if (offered.log2_width + offered.log2_height < 4'd8) held_count <= 3'd1;
-    else if (offered.low_delay) held_count <= 3'd5;
-    else held_count <= 3'd3;
+    held_legal  <= legal;
+    held_inside <= placed;
+    held_usable <= fitting;
+    held_room   <= room;
+    held_fits   <= offered_record.width == pic_width || all_jobs_free;
+    held_go     <= legal && placed && fitting && room && (offered_record.width == pic_width || all_jobs_free);
+    held_count  <= count;
   end
-
-`ifndef SYNTHESIS
-  // Check that a held job is the one the store still offers
-  always_ff @(posedge clk)
-    if (!rst && job_ready) assert (held_job == launch_job && held_slot == launch_slot)
-      else $error("core_launcher: held job %0d differs from the offered one", held_job.number);
-`endif
 
   assign job_ready = held_valid && launch_valid;
   assign job       = held_job;
@@ -129,9 +152,26 @@ module core_launcher
   always_comb begin
     legal_shape   = held_legal;
     in_window     = held_inside;
-    usable        = !job.misplaced && record.held && record.usable;
+    usable        = held_usable;
     context_count = held_count;
   end
+
+`ifndef SYNTHESIS
+  // Check that a held job is the one the store still offers, and its held
+  // checks against their live values
+  always_ff @(posedge clk) begin
+    if (!rst && job_ready) begin
+      assert (held_job == launch_job && held_slot == launch_slot)
+        else $error("core_launcher: held job %0d differs from the offered one", held_job.number);
+      assert (held_usable == (!job.misplaced && record.held && record.usable))
+        else $error("core_launcher: held CTU check of job %0d out of date", held_job.number);
+      assert (!held_room || contexts_available >= 6'(context_count))
+        else $error("core_launcher: held context room of job %0d out of date", held_job.number);
+      assert (!held_fits || record.width == pic_width || all_jobs_free)
+        else $error("core_launcher: held width check of job %0d out of date", held_job.number);
+    end
+  end
+`endif
 
   // hand out job and context identifiers
   logic [4:0] free_job;
@@ -139,8 +179,8 @@ module core_launcher
   logic [4:0] free_context;
   logic       free_context_found;
   logic [5:0] jobs_busy;
-  logic       all_jobs_free;
-  logic       can_start;
+  logic       issue_valid;
+  logic       issue_ready;
 
   core_ids #(.COUNT(JOBS_IN_FLIGHT)) job_ids (
     .clk, .rst, .take(can_start), .available(free_job_found), .id(free_job),
@@ -149,7 +189,7 @@ module core_launcher
 
   // Contexts are numbered in ring order, which the page grants follow.
   core_ids #(.COUNT(CONTEXTS), .IN_ORDER(1'b1)) context_ids (
-    .clk, .rst, .take(new_valid && new_ready), .available(free_context_found), .id(free_context),
+    .clk, .rst, .take(issue_valid && issue_ready), .available(free_context_found), .id(free_context),
     .give_valid(context_free_valid), .give_id(context_free)
   );
 
@@ -159,10 +199,8 @@ module core_launcher
   end
 
   assign all_jobs_free = jobs_busy == '0;
-  assign can_start = state == LAUNCH_IDLE && job_ready && legal_shape && in_window && usable && core_enable
-                     && !param_pending[job.param_set] && free_job_found
-                     && contexts_available >= 6'(context_count)
-                     && (record.width == pic_width || all_jobs_free);
+  assign can_start = state == LAUNCH_IDLE && job_ready && held_go && core_enable && !param_pending[job.param_set]
+                     && free_job_found;
 
   // form the flagged result
   always_comb begin
@@ -179,46 +217,101 @@ module core_launcher
     flag_result.ctu_buffer       = job.ctu_buffer;
   end
 
-  assign flag_valid  = state == LAUNCH_FLAG;
-  assign launch_take = can_start || (flag_valid && flag_ready);
+  assign flag_valid = state == LAUNCH_FLAG;
+  assign take_now   = can_start || (flag_valid && flag_ready);
 
-  // fill the job tables
-  always_comb begin
-    job_write_info             = '0;
-    job_write_info.cu_x        = {1'b0, record.column, job.x};
-    job_write_info.cu_y        = {1'b0, record.row, job.y};
-    job_write_info.log2_width  = job.log2_width;
-    job_write_info.log2_height = job.log2_height;
-    job_write_info.param_set   = job.param_set;
-    job_write_info.mv0         = job.mv0;
-    job_write_info.mv1         = job.mv1;
-    job_write_info.mvp0        = job.mvp0;
-    job_write_info.mvp1        = job.mvp1;
-    job_write_info.window_top  = 16'({record.row, 7'd0}) - 16'(WINDOW_ROWS / 2 - 64);
-    job_write_info.ring_offset = record.ring_offset;
-    job_write_info.ctu_buffer  = job.ctu_buffer;
-    meta_write_value.number     = job.number;
-    meta_write_value.param_set  = job.param_set;
-    meta_write_value.slot       = held_slot;
-    meta_write_value.ctu_buffer = job.ctu_buffer;
-    meta_write_value.contexts   = context_count;
+  // Take the job from the store a cycle after the decision, so that the
+  // store's read address starts from a register. The store offers the same
+  // job until then.
+  always_ff @(posedge clk) begin
+    if (rst) launch_take <= 1'b0;
+    else     launch_take <= take_now;
   end
 
-  assign job_write     = can_start;
-  assign job_write_id  = free_job;
-  assign meta_write    = can_start;
-  assign job_start     = can_start;
-  assign job_start_set = job.param_set;
+  // fill the job tables
+  // The table writes and the set count leave as registers, a cycle after
+  // the decision. The first context reaches the engine two cycles later
+  // still, and a set waiting to commit sees the registered start.
+  job_info_t start_info;
+  job_meta_t start_meta;
+
+  always_comb begin
+    start_info             = '0;
+    start_info.cu_x        = {1'b0, record.column, job.x};
+    start_info.cu_y        = {1'b0, record.row, job.y};
+    start_info.log2_width  = job.log2_width;
+    start_info.log2_height = job.log2_height;
+    start_info.param_set   = job.param_set;
+    start_info.mv0         = job.mv0;
+    start_info.mv1         = job.mv1;
+    start_info.mvp0        = job.mvp0;
+    start_info.mvp1        = job.mvp1;
+    start_info.window_top  = 16'({record.row, 7'd0}) - 16'(WINDOW_ROWS / 2 - 64);
+    start_info.ring_offset = record.ring_offset;
+    start_info.ctu_buffer  = job.ctu_buffer;
+    start_meta.number      = job.number;
+    start_meta.param_set   = job.param_set;
+    start_meta.slot        = held_slot;
+    start_meta.ctu_buffer  = job.ctu_buffer;
+    start_meta.contexts    = context_count;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      job_write  <= 1'b0;
+      meta_write <= 1'b0;
+      job_start  <= 1'b0;
+    end else begin
+      job_write  <= can_start;
+      meta_write <= can_start;
+      job_start  <= can_start;
+    end
+    job_write_id     <= free_job;
+    job_write_info   <= start_info;
+    meta_write_value <= start_meta;
+    job_start_set    <= job.param_set;
+  end
 
   // issue the contexts one per cycle
   logic [4:0] current_job;
   logic [2:0] next_index;
   logic [2:0] last_index;
 
-  assign new_valid   = state == LAUNCH_CONTEXTS && free_context_found;
-  assign new_context = free_context;
-  assign new_job     = current_job;
-  assign new_index   = next_index;
+  assign issue_valid = state == LAUNCH_CONTEXTS && free_context_found;
+
+  // Pass the contexts through a skid buffer, so that the engine's ready,
+  // which follows its event arbiter, ends at a register here and the issue
+  // side sees a registered ready.
+  logic       spare_valid;
+  logic [4:0] spare_context;
+  logic [4:0] spare_job;
+  logic [2:0] spare_index;
+
+  assign issue_ready = !spare_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      new_valid   <= 1'b0;
+      spare_valid <= 1'b0;
+    end else begin
+      if (!new_valid || new_ready) begin
+        new_valid   <= spare_valid || issue_valid;
+        spare_valid <= 1'b0;
+      end else if (issue_valid && issue_ready) begin
+        spare_valid <= 1'b1;
+      end
+    end
+    if (!new_valid || new_ready) begin
+      new_context <= spare_valid ? spare_context : free_context;
+      new_job     <= spare_valid ? spare_job : current_job;
+      new_index   <= spare_valid ? spare_index : next_index;
+    end
+    if (!spare_valid) begin
+      spare_context <= free_context;
+      spare_job     <= current_job;
+      spare_index   <= next_index;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -239,7 +332,7 @@ module core_launcher
         end
         LAUNCH_FLAG: if (flag_ready) state <= LAUNCH_IDLE;
         default: begin
-          if (new_ready) begin
+          if (issue_valid && issue_ready) begin
             next_index <= next_index + 3'd1;
             if (next_index == last_index) state <= LAUNCH_IDLE;
           end

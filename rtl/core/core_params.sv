@@ -36,20 +36,44 @@ module core_params
 
   param_set_t [3:0] waiting;
   logic [3:0][5:0]  in_flight;
+  logic [3:0]       idle;
 
   // count jobs in flight per set
+  // Register as well whether a set will have none, because the compare
+  // drove the enables of every parameter register behind it.
   always_ff @(posedge clk) begin
-    if (rst) in_flight <= '0;
-    else begin
-      for (int set = 0; set < 4; set++) begin
-        logic started;
-        logic finished;
-        started  = job_start && job_start_set == 2'(set);
-        finished = job_finish && job_finish_set == 2'(set);
-        if (started && !finished) in_flight[set] <= in_flight[set] + 1'b1;
-        else if (finished && !started) in_flight[set] <= in_flight[set] - 1'b1;
-      end
+    for (int set = 0; set < 4; set++) begin
+      logic       started;
+      logic       finished;
+      logic [5:0] count;
+      started  = job_start && job_start_set == 2'(set);
+      finished = job_finish && job_finish_set == 2'(set);
+      count    = in_flight[set];
+      if (started && !finished) count = count + 1'b1;
+      else if (finished && !started) count = count - 1'b1;
+      if (rst) count = '0;
+      in_flight[set] <= count;
+      idle[set]      <= count == '0;
     end
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    for (int set = 0; set < 4; set++)
+      if (!rst && idle[set] != (in_flight[set] == '0)) $error("core_params: idle flag of set %0d out of date", set);
+`endif
+
+  // Decide a commit a cycle before it is made, so that the enables of the
+  // parameter registers come straight from a flip-flop. The set stays
+  // pending until then, and the launcher reports a start a cycle after it
+  // decided on a set that was not pending, so a commit is not decided in
+  // the cycle of a start. A set written again meanwhile is committed anew.
+  logic [3:0] commit;
+
+  always_ff @(posedge clk) begin
+    for (int set = 0; set < 4; set++)
+      commit[set] <= !board_rst && pending[set] && !(param_valid && param_index == 2'(set))
+                     && (rst || (idle[set] && !(job_start && job_start_set == 2'(set))));
   end
 
   // Sets live on board_rst, because the control domain does not commit them
@@ -63,11 +87,11 @@ module core_params
       pending <= '0;
     end else begin
       for (int set = 0; set < 4; set++) begin
+        if (commit[set]) active[set] <= waiting[set];
         if (param_valid && param_index == 2'(set)) begin
           waiting[set] <= param_value;
           pending[set] <= 1'b1;
-        end else if (pending[set] && (rst || in_flight[set] == '0)) begin
-          active[set]  <= waiting[set];
+        end else if (commit[set]) begin
           pending[set] <= 1'b0;
         end
       end
