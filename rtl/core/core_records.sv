@@ -47,6 +47,9 @@ module core_records
 );
 
   // queue the searched results
+  logic          result_queued;
+  logic          result_pop;
+  result_entry_t result_queued_entry;
   logic          result_waiting;
   logic          result_take;
   result_entry_t result_head;
@@ -61,9 +64,23 @@ module core_records
   core_fifo #(.WIDTH($bits(result_entry_t)), .DEPTH(32)) searched_results (
     .clk, .rst,
     .in_valid(searched_valid), .in_ready(result_space), .in_data(searched),
-    .out_valid(result_waiting), .out_ready(result_take), .out_data(result_head),
+    .out_valid(result_queued), .out_ready(result_pop), .out_data(result_queued_entry),
     .count(result_count)
   );
+
+  // Move the oldest result into a head register ahead of its pick, because
+  // the queue's read pointer reaches every LUT RAM cell and its read left
+  // too little of the cycle for the record select. The register is filled
+  // only while empty, to keep the pick off its enables, so results leave at
+  // most every second cycle, far above the record link's rate.
+  assign result_pop = result_queued && !result_waiting;
+
+  always_ff @(posedge clk) begin
+    if (rst) result_waiting <= 1'b0;
+    else if (!result_waiting) result_waiting <= result_queued;
+    else if (result_take) result_waiting <= 1'b0;
+    if (!result_waiting) result_head <= result_queued_entry;
+  end
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin
@@ -71,17 +88,49 @@ module core_records
   end
 `endif
 
+  // Hold a flagged result and a discarded job in registers of their own,
+  // so that their ready signals leave from flip-flops. Each is taken from
+  // its register one cycle after it arrived at the earliest.
+  logic          flag_held;
+  result_entry_t flag_entry;
+  logic          flush_held;
+  /* verilator lint_off UNUSEDSIGNAL */
+  stored_job_t   flush_entry;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic          pick_flush;
+  logic          pick_flag;
+
+  assign flag_ready  = !rst && !flag_held;
+  assign flush_ready = !rst && !flush_held;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      flag_held  <= 1'b0;
+      flush_held <= 1'b0;
+    end else begin
+      if (flag_valid && flag_ready) flag_held <= 1'b1;
+      else if (pick_flag)           flag_held <= 1'b0;
+      if (flush_valid && flush_ready) flush_held <= 1'b1;
+      else if (pick_flush)            flush_held <= 1'b0;
+    end
+    if (!flag_held) flag_entry <= flag_result;
+    if (!flush_held) flush_entry <= flush_job;
+  end
+
   // queue the lost job numbers
-  logic     gap_waiting;
-  logic     gap_take;
-  job_gap_t gap_head;
-  logic     gap_active;
+  logic        gap_queued;
+  logic        gap_pop;
+  job_gap_t    gap_head;
+  logic        gap_waiting;
   logic [15:0] gap_number;
+  logic [15:0] gap_end;
+  logic        gap_last;
+  logic        gap_reset;
 
   core_fifo #(.WIDTH($bits(job_gap_t)), .DEPTH(4)) gaps (
     .clk, .rst,
     .in_valid(gap_valid), .in_ready(gap_ready), .in_data(gap),
-    .out_valid(gap_waiting), .out_ready(gap_take), .out_data(gap_head),
+    .out_valid(gap_queued), .out_ready(gap_pop), .out_data(gap_head),
     .count(gap_count)
   );
 
@@ -91,6 +140,8 @@ module core_records
   logic [9:0]  credit_age;
   logic        credit_due;
   logic        credit_changed;
+  logic        fresh_credit;
+  logic [143:0] credit_payload;
   logic        credit_sent_ever;
   logic        credit_hold;
   logic [7:0]  hold_epoch;
@@ -115,72 +166,124 @@ module core_records
   // While lost jobs are being reported, a credit record repeats the last
   // totals sent, so no credit frees a CTU ahead of those results. A new
   // epoch waits for them altogether.
-  assign gap_pending    = gap_waiting || gap_active;
-  assign credit_blocked = credit_hold || (gap_pending && (!credit_sent_ever || sent_epoch != epoch));
+  // Register whether the totals sent last belong to another epoch. The
+  // epoch only steps by one, so a step since the last cycle shows in its
+  // low bit, which is compared live instead.
+  logic epoch_stale;
+  logic epoch_low;
+
+  assign gap_pending    = gap_queued || gap_waiting;
+  assign credit_blocked = credit_hold || (gap_pending && (!credit_sent_ever || epoch_stale || epoch[0] != epoch_low));
 
   // choose the next record
   logic          load;
   logic          out_full;
   logic          pick_credit;
-  logic          pick_flush;
   logic          pick_gap;
-  logic          pick_flag;
   logic          pick_result;
   result_entry_t chosen;
 
   assign load        = !rst && (!out_full || recq_ready);
   assign pick_credit = load && !credit_blocked && (credit_due || (credit_changed
-                       && !flush_valid && !gap_pending && !flag_valid && !result_waiting));
-  assign pick_flush  = load && !pick_credit && flush_valid;
-  assign pick_gap    = load && !pick_credit && !pick_flush && gap_waiting;
-  assign pick_flag   = load && !pick_credit && !pick_flush && !pick_gap && flag_valid;
-  assign pick_result = load && !pick_credit && !pick_flush && !pick_gap && !pick_flag && result_waiting;
+                       && !flush_held && !gap_pending && !flag_held && !result_waiting));
+
+  // Any waiting record leaves only a due credit ahead of it, and a waiting
+  // gap also fixes the credit's block, so each pick is formed from
+  // registers beside the credit pick rather than behind it.
+  logic credit_urgent;
+  logic credit_urgent_gap;
+
+  assign credit_urgent     = credit_due && !credit_blocked;
+  assign credit_urgent_gap = credit_due && !credit_hold && credit_sent_ever && !epoch_stale && epoch[0] == epoch_low;
+  assign pick_flush  = load && flush_held && !credit_urgent;
+  assign pick_gap    = load && gap_waiting && !flush_held && !credit_urgent_gap;
+  assign pick_flag   = load && flag_held && !flush_held && !gap_waiting && !credit_urgent;
+  assign pick_result = load && result_waiting && !flush_held && !gap_waiting && !flag_held && !credit_urgent;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && (pick_flush != (load && !pick_credit && flush_held)
+                 || pick_gap != (load && !pick_credit && !pick_flush && gap_waiting)
+                 || pick_flag != (load && !pick_credit && !pick_flush && !pick_gap && flag_held)
+                 || pick_result != (load && !pick_credit && !pick_flush && !pick_gap && !pick_flag && result_waiting)))
+      $error("core_records: record pick differs from the priority order");
+`endif
 
   // Compare the totals one cycle late for timing. The flag is cleared when a
-  // record is taken, so an unchanged total is not sent twice.
+  // record is taken, and in the next cycle, while the totals sent are
+  // copied from the record, so an unchanged total is not sent twice.
   always_ff @(posedge clk) begin
-    if (rst || (pick_credit && !gap_pending)) credit_changed <= 1'b0;
+    if (rst || (pick_credit && !gap_pending) || fresh_credit) credit_changed <= 1'b0;
     else credit_changed <= !credit_sent_ever || sent_totals != {jobs_received, ctus_freed, groups_freed}
                            || sent_epoch != epoch;
   end
 
-  assign flush_ready = pick_flush;
-  assign flag_ready  = pick_flag;
   assign result_take = pick_result;
-  logic [15:0] gap_current;
 
-  assign gap_current = gap_active ? gap_number : gap_head.first;
-  assign gap_take    = pick_gap && gap_current == gap_head.last;
-
+  // Select the record by the waiting sources alone, in the order of the
+  // picks, so that the credit decision gates only the final load.
   always_comb begin
     chosen = '0;
     chosen.result.cost = 32'hFFFF_FFFF;
-    if (pick_flush) begin
-      chosen.result.number    = flush_job.number;
-      chosen.result.param_set = flush_job.param_set;
-      chosen.result.mv0       = flush_job.mv0;
-      chosen.result.mv1       = flush_job.mv1;
+    if (flush_held) begin
+      chosen.result.number    = flush_entry.number;
+      chosen.result.param_set = flush_entry.param_set;
+      chosen.result.mv0       = flush_entry.mv0;
+      chosen.result.mv1       = flush_entry.mv1;
       chosen.result.status    = 8'(1 << FLAG_CORE_RESET);
-    end else if (pick_gap) begin
-      chosen.result.number = gap_current;
-      chosen.result.status = gap_head.core_reset ? 8'(1 << FLAG_CORE_RESET) : 8'(1 << FLAG_LINK_LOSS);
-    end else if (pick_flag) begin
-      chosen = flag_result;
+    end else if (gap_waiting) begin
+      chosen.result.number = gap_number;
+      chosen.result.status = gap_reset ? 8'(1 << FLAG_CORE_RESET) : 8'(1 << FLAG_LINK_LOSS);
+    end else if (flag_held) begin
+      chosen = flag_entry;
     end else begin
       chosen = result_head;
     end
   end
 
-  // walk a gap one number at a time
   always_ff @(posedge clk) begin
-    if (rst) gap_active <= 1'b0;
-    else if (pick_gap) gap_active <= !gap_take;
-    if (pick_gap) gap_number <= gap_current + 16'd1;
+    epoch_low <= epoch[0];
+    if (pick_credit && !gap_pending) epoch_stale <= 1'b0;
+    else if (fresh_credit)           epoch_stale <= credit_payload[71:64] != epoch;
+    else                             epoch_stale <= sent_epoch != epoch;
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    logic [7:0] epoch_sent;
+    epoch_sent = fresh_credit ? credit_payload[71:64] : sent_epoch;
+    if (!rst && credit_sent_ever && (epoch_sent != epoch) && !(epoch_stale || epoch[0] != epoch_low))
+      $error("core_records: epoch flag out of date");
+  end
+`endif
+
+  // walk a gap one number at a time
+  // The oldest range is taken from its queue into registers before its
+  // numbers are picked, so that the compare with its last number starts
+  // from registers.
+  assign gap_pop  = gap_queued && !gap_waiting;
+  assign gap_last = gap_number == gap_end;
+
+  always_ff @(posedge clk) begin
+    if (rst) gap_waiting <= 1'b0;
+    else if (!gap_waiting) gap_waiting <= gap_queued;
+    else if (pick_gap && gap_last) gap_waiting <= 1'b0;
+    if (!gap_waiting) begin
+      gap_number <= gap_head.first;
+      gap_end    <= gap_head.last;
+      gap_reset  <= gap_head.core_reset;
+    end else if (pick_gap) begin
+      gap_number <= gap_number + 16'd1;
+    end
   end
 
   // hold the record for the queue
+  // A credit and a result payload are each loaded whenever a record is, and
+  // the record type picks one at the output, so that the credit decision
+  // does not select the payload register's input.
   logic          out_credit;
   result_entry_t out_entry;
+  logic [143:0]  entry_payload;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -203,30 +306,39 @@ module core_records
       out_credit <= pick_credit;
       out_entry  <= chosen;
     end
-    if (pick_credit && gap_pending) begin
-      recq_payload <= {72'd0, sent_epoch, sent_totals};
-    end else if (pick_credit) begin
-      sent_totals <= {jobs_received, ctus_freed, groups_freed};
-      sent_epoch  <= epoch;
-      recq_payload <= {72'd0, epoch, jobs_received, ctus_freed, groups_freed[1], groups_freed[0]};
-    end else if (load) begin
-      recq_payload <= result_payload(chosen.result);
+    // Copy the totals of a new credit from its record a cycle later, so that
+    // the pick does not enable these registers. Nothing reads them in that
+    // cycle, because a credit is due again only after a credit period.
+    fresh_credit <= pick_credit && !gap_pending;
+    if (fresh_credit) begin
+      sent_totals <= credit_payload[63:0];
+      sent_epoch  <= credit_payload[71:64];
+    end
+    if (load) begin
+      credit_payload <= gap_pending ? {72'd0, sent_epoch, sent_totals}
+                                    : {72'd0, epoch, jobs_received, ctus_freed, groups_freed[1], groups_freed[0]};
+      entry_payload  <= result_payload(chosen.result);
     end
   end
 
-  assign recq_valid = out_full;
+  assign recq_valid   = out_full;
+  assign recq_payload = out_credit ? credit_payload : entry_payload;
   assign recq_type  = out_credit ? REC_CREDIT : REC_RESULT;
 
   // account for results as they enter the queue
+  // The accounting leaves from registers, a cycle after the record was
+  // taken, so that the queue's ready ends here.
   wire handshake = recq_valid && recq_ready && !out_credit;
 
-  assign done_valid      = handshake && out_entry.accounted;
-  assign done_slot       = out_entry.slot;
-  assign returned_valid  = handshake && out_entry.accounted;
-  assign returned_buffer = out_entry.ctu_buffer;
-  assign finish_valid    = handshake && out_entry.searched;
-  assign finish_set      = out_entry.result.param_set;
-  assign sent_result     = handshake;
-  assign sent_flagged    = handshake && out_entry.result.status != 8'd0;
+  always_ff @(posedge clk) begin
+    done_valid      <= handshake && out_entry.accounted;
+    done_slot       <= out_entry.slot;
+    returned_valid  <= handshake && out_entry.accounted;
+    returned_buffer <= out_entry.ctu_buffer;
+    finish_valid    <= handshake && out_entry.searched;
+    finish_set      <= out_entry.result.param_set;
+    sent_result     <= handshake;
+    sent_flagged    <= handshake && out_entry.result.status != 8'd0;
+  end
 
 endmodule
