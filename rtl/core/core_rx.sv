@@ -146,6 +146,9 @@ module core_rx
   logic job_complete;
   logic event_staged;
   logic first_stage;
+  logic gap_open;
+  logic event_apply;
+  logic end_taken;
 
   assign job_complete = payload && jobs_last;
 
@@ -160,10 +163,10 @@ module core_rx
       case (rxq_kind[word])
         RXQ_HEADER:  word_ready[word] = 1'b1;
         RXQ_PAYLOAD: word_ready[word] = !jobs_last || push_ready;
-        RXQ_END:     word_ready[word] = !in_jobs || gap_ready;
-        default:     word_ready[word] = gap_ready && event_staged;
+        RXQ_END:     word_ready[word] = !in_jobs || (gap_open && !event_apply);
+        default:     word_ready[word] = gap_open && event_staged;
       endcase
-    lead_ready = !rst && !store_busy && state == PARSE_PACKET && !first_stage
+    lead_ready = !rst && !store_busy && state == PARSE_PACKET && !first_stage && !end_taken
                  && (second_pending ? word_ready[1] : word_ready[0]);
   end
 
@@ -325,15 +328,52 @@ module core_rx
                                          : $signed(event_last_held - event_received_held) > 0;
   end
 
-  always_comb begin
-    gap_valid = 1'b0;
-    gap       = {covered + 16'd1, first_number - 16'd1, reset_seen};
-    if (take && link_event) begin
-      gap       = {event_start + 16'd1, event_host_last, reset_seen};
-      gap_valid = event_gap;
-    end else if (take && ending && in_jobs && good && packet_jobs != '0) begin
-      gap_valid = covered_valid && $signed(first_number - covered - 16'd1) > 0;
-    end
+  // Act on the end of every packet a cycle after taking it, from registered
+  // copies of its verdict and word count compares, because the checks and
+  // record updates behind them did not fit behind take. The parser takes
+  // nothing in that cycle, so every later word sees the updates.
+  logic [3:0]  end_type;
+  logic        end_good;
+  logic        end_dropped;
+  logic        end_counted;
+  logic        end_ctu_full;
+  logic        end_group_full;
+
+  always_ff @(posedge clk) begin
+    if (rst) end_taken <= 1'b0;
+    else     end_taken <= take && ending && in_packet;
+    end_type       <= packet_type;
+    end_good       <= good;
+    end_dropped    <= dropped;
+    end_counted    <= word_count != '0;
+    end_ctu_full   <= word_count == 16'(CTU_WORDS + 1);
+    end_group_full <= word_count == 16'(5 * WINDOW_ROWS + 1);
+  end
+
+  // Act on the end of a jobs packet a cycle after taking it, from compares
+  // of registers made in that cycle, because the serial compares of the
+  // covered number did not fit behind take. No link event can be taken in
+  // that cycle, since an event waits two cycles in front of the parser.
+  logic end_stage;
+  logic end_later;
+  logic end_gap;
+
+  always_ff @(posedge clk) begin
+    if (rst) end_stage <= 1'b0;
+    else     end_stage <= take && ending && in_jobs && good && packet_jobs != '0;
+    end_later <= !covered_valid || $signed(last_number - covered) > 0;
+    end_gap   <= covered_valid && $signed(first_number - covered - 16'd1) > 0;
+  end
+
+  // Send a lost range from a register a cycle after its event or end stage.
+  // A new one waits until the queue's ready has seen every range sent.
+  assign gap_open = gap_ready && !gap_valid && !end_stage;
+
+  always_ff @(posedge clk) begin
+    if (rst) gap_valid <= 1'b0;
+    else     gap_valid <= (take && link_event && event_gap) || (end_stage && end_gap);
+    if (end_stage) gap <= {covered + 16'd1, first_number - 16'd1, reset_seen};
+    else           gap <= {event_start + 16'd1, event_host_last, reset_seen};
   end
 
   // CTU check: four divisions share one registered divider, then one group
@@ -421,23 +461,28 @@ module core_rx
 
   always_ff @(posedge clk) slot_wanted <= {ctu[current_buffer].row, check_group};
 
-  // free the oldest CTU once its results are queued, over two cycles
+  // free the oldest CTU once its results are queued, over three cycles
   logic       free_ctu;
   logic       freeing;
+  logic       freeing_late;
   logic [8:0] free_base;
   logic [8:0] free_upto;
   logic [8:0] free_groups;
+  logic [8:0] free_count;
   logic [8:0] row_freed;
   logic [7:0] row_freed_row;
 
   // Register the group bounds of the head CTU in every cycle but the second
-  // one of a freeing, and count its groups there, to keep the row compare
-  // and the subtraction apart.
+  // one of a freeing, count its groups in the second and add the count in
+  // the third, to keep the row compare, the subtraction and the totals
+  // apart.
   always_comb begin
-    free_ctu = state != PARSE_DRAIN && !freeing && ctu[head_buffer].held && ctu[head_buffer].ended
-               && ctu[head_buffer].checked && ctu[head_buffer].outstanding == '0;
+    free_ctu = state != PARSE_DRAIN && !freeing && !freeing_late && ctu[head_buffer].held
+               && ctu[head_buffer].ended && ctu[head_buffer].checked && ctu[head_buffer].outstanding == '0;
     free_groups = free_upto > free_base ? free_upto - free_base : 9'd0;
   end
+
+  always_ff @(posedge clk) free_count <= free_groups;
 
   // parse the packets
   always_ff @(posedge clk) begin
@@ -467,6 +512,7 @@ module core_rx
       head_buffer    <= 1'b0;
       ctu            <= '0;
       freeing        <= 1'b0;
+      freeing_late   <= 1'b0;
       groups_freed   <= '0;
       groups_received <= '0;
       ctus_freed     <= '0;
@@ -558,18 +604,19 @@ module core_rx
       if (returned_valid && returned_buffer)  ctu[1].outstanding <= ctu[1].outstanding - 9'd1;
 
       // free a CTU and its groups
-      freeing <= free_ctu;
+      freeing      <= free_ctu;
+      freeing_late <= freeing;
       if (!freeing) begin
         free_base <= ctu[head_buffer].row == row_freed_row ? row_freed : 9'd0;
         free_upto <= ctu[head_buffer].freed_upto;
       end
-      if (freeing) begin
+      if (freeing_late) begin
         if (head_buffer) ctu[1].held <= 1'b0;
         else             ctu[0].held <= 1'b0;
         head_buffer      <= !head_buffer;
         ctus_freed       <= ctus_freed + 16'd1;
-        groups_freed[0]  <= groups_freed[0] + 16'(free_groups);
-        groups_freed[1]  <= groups_freed[1] + 16'(free_groups);
+        groups_freed[0]  <= groups_freed[0] + 16'(free_count);
+        groups_freed[1]  <= groups_freed[1] + 16'(free_count);
         row_freed        <= ctu[head_buffer].row_end ? 9'd0 : ctu[head_buffer].freed_upto;
         row_freed_row    <= ctu[head_buffer].row;
       end
@@ -606,49 +653,50 @@ module core_rx
             endcase
           end else if (ending && in_packet) begin
             in_packet <= 1'b0;
-            case (packet_type)
-              PKT_PICTURE: if (good && word_count != '0) begin
-                picture_width <= next_width;
-                low_delay     <= next_low_delay;
-                row_valid     <= '0;
-              end
-              PKT_CTU: if (!dropped && word_count != '0) begin
-                if (good && word_count == 16'(CTU_WORDS + 1)) begin
-                  state       <= PARSE_CHECK;
-                  check_phase <= '0;
-                  check_ok    <= 1'b1;
-                end else if (current_buffer) begin
-                  ctu[1].checked <= 1'b1;
-                end else begin
-                  ctu[0].checked <= 1'b1;
-                end
-              end
-              PKT_GROUP: group_done <= good && !dropped && word_count == 16'(5 * WINDOW_ROWS + 1);
-              PKT_JOBS: begin
-                if (good) begin
-                  commit           <= 1'b1;
-                  jobs_added       <= 1'b1;
-                  jobs_added_count <= packet_jobs;
-                  jobs_received    <= jobs_received + 16'(packet_jobs);
-                  if (current_buffer)
-                    ctu[1].outstanding <= ctu[1].outstanding + 9'(packet_jobs)
-                        - 9'(returned_valid && returned_buffer == current_buffer);
-                  else
-                    ctu[0].outstanding <= ctu[0].outstanding + 9'(packet_jobs)
-                        - 9'(returned_valid && returned_buffer == current_buffer);
-                end else begin
-                  abort <= 1'b1;
-                end
-              end
-              PKT_CTU_END: begin
-                if (good && have_current && current_buffer)  ctu[1].ended <= 1'b1;
-                if (good && have_current && !current_buffer) ctu[0].ended <= 1'b1;
-              end
-              default: ;
-            endcase
           end else if (link_event) begin
             if (lead_data[7:0] == CAUSE_LINK_UP) state <= PARSE_DRAIN;
           end
+        end else if (end_taken) begin
+          case (end_type)
+            PKT_PICTURE: if (end_good && end_counted) begin
+              picture_width <= next_width;
+              low_delay     <= next_low_delay;
+              row_valid     <= '0;
+            end
+            PKT_CTU: if (!end_dropped && end_counted) begin
+              if (end_good && end_ctu_full) begin
+                state       <= PARSE_CHECK;
+                check_phase <= '0;
+                check_ok    <= 1'b1;
+              end else if (current_buffer) begin
+                ctu[1].checked <= 1'b1;
+              end else begin
+                ctu[0].checked <= 1'b1;
+              end
+            end
+            PKT_GROUP: group_done <= end_good && !end_dropped && end_group_full;
+            PKT_JOBS: begin
+              if (end_good) begin
+                commit           <= 1'b1;
+                jobs_added       <= 1'b1;
+                jobs_added_count <= packet_jobs;
+                jobs_received    <= jobs_received + 16'(packet_jobs);
+                if (current_buffer)
+                  ctu[1].outstanding <= ctu[1].outstanding + 9'(packet_jobs)
+                      - 9'(returned_valid && returned_buffer == current_buffer);
+                else
+                  ctu[0].outstanding <= ctu[0].outstanding + 9'(packet_jobs)
+                      - 9'(returned_valid && returned_buffer == current_buffer);
+              end else begin
+                abort <= 1'b1;
+              end
+            end
+            PKT_CTU_END: begin
+              if (end_good && have_current && current_buffer)  ctu[1].ended <= 1'b1;
+              if (end_good && have_current && !current_buffer) ctu[0].ended <= 1'b1;
+            end
+            default: ;
+          endcase
         end
 
         // check that every group the CTU needs arrived intact
@@ -789,6 +837,30 @@ module core_rx
   end
 `endif
 
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && end_stage
+        && (end_later != (!covered_valid || $signed(last_number - covered) > 0)
+            || end_gap != (covered_valid && $signed(first_number - covered - 16'd1) > 0)))
+      $error("core_rx: end-of-jobs compare out of date");
+`endif
+
+  // Move the covered number a cycle after taking a link event, from copies
+  // of its compares, to keep the take decision off the covered register.
+  // The end of a jobs packet waits for it, and the next event is taken two
+  // cycles later at the earliest.
+  logic [15:0] apply_start;
+  logic [15:0] apply_last;
+  logic        apply_gap;
+
+  always_ff @(posedge clk) begin
+    if (rst) event_apply <= 1'b0;
+    else     event_apply <= take && link_event;
+    apply_start <= event_start;
+    apply_last  <= event_host_last;
+    apply_gap   <= event_gap;
+  end
+
   // remember the numbers seen through a core reset
   always_ff @(posedge clk) begin
     if (board_rst) begin
@@ -797,12 +869,12 @@ module core_rx
       reset_seen    <= 1'b0;
     end else if (rst) begin
       reset_seen <= 1'b1;
-    end else if (take && link_event) begin
-      covered <= gap_valid ? event_host_last : event_start;
+    end else if (event_apply) begin
+      covered <= apply_gap ? apply_last : apply_start;
       covered_valid <= 1'b1;
       reset_seen    <= 1'b0;
-    end else if (take && ending && in_jobs && good && packet_jobs != '0) begin
-      if (!covered_valid || $signed(last_number - covered) > 0) covered <= last_number;
+    end else if (end_stage) begin
+      if (end_later) covered <= last_number;
       covered_valid <= 1'b1;
       reset_seen    <= 1'b0;
     end
