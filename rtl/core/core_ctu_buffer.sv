@@ -53,51 +53,48 @@ module core_ctu_buffer #(
       for (int k = 0; k < PORTS; k++) later[k] <= ($clog2(PORTS))'(k) > grant;
   end
 
-  // Register the granted request, because the arbiter, the bank address
-  // adder and the bank select do not fit one cycle ahead of the block RAM
-  // address. This adds a cycle to every read, which the requesters absorb
-  // by counting responses.
+  // address the two blocks of each request
+  // Each request's two block addresses are formed beside the arbiter and
+  // sorted by memory parity, so that only the grant select stands between
+  // the requester and the registered address.
+  logic [PORTS-1:0]           port_parity;
+  logic [PORTS-1:0][1:0][9:0] port_address;
+
+  always_comb begin
+    for (int k = 0; k < PORTS; k++) begin
+      logic [4:0] block_x;
+      logic [4:0] block_y;
+      logic [3:0] second_pair;
+      logic [4:0] second_y;
+      logic [9:0] first_address;
+      logic [9:0] second_address;
+      block_x        = req_x[k][6:2];
+      block_y        = req_y[k][6:2];
+      second_pair    = req_tall[k] ? block_x[4:1] : 4'((block_x + 5'd1) >> 1);
+      second_y       = req_tall[k] ? block_y + 5'd1 : block_y;
+      first_address  = {req_buffer[k], block_y, block_x[4:1]};
+      second_address = {req_buffer[k], second_y, second_pair};
+      port_parity[k]  = block_x[0] ^ block_y[0];
+      port_address[k] = port_parity[k] ? {first_address, second_address} : {second_address, first_address};
+    end
+  end
+
+  // Register the granted request, because the arbiter and the address
+  // select do not fit one cycle ahead of the block RAM address. This adds a
+  // cycle to every read, which the requesters absorb by counting responses.
   logic                     read_valid;
   logic [$clog2(PORTS)-1:0] read_port;
-  logic                     read_buffer;
-  logic [4:0]               block_x;
-  logic [4:0]               block_y;
   logic                     read_tall;
-
-  // Copy the granted position out, because Icarus takes a variable index
-  // only in the last packed dimension. Its low bits address samples within
-  // a block and are not needed here.
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [6:0] grant_x;
-  logic [6:0] grant_y;
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  assign grant_x = req_x[grant];
-  assign grant_y = req_y[grant];
+  logic                     read_parity;
+  logic [1:0][9:0]          parity_address;
 
   always_ff @(posedge clk) begin
     if (rst) read_valid <= 1'b0;
     else     read_valid <= grant_valid;
-    read_port   <= grant;
-    read_buffer <= req_buffer[grant];
-    block_x     <= grant_x[6:2];
-    block_y     <= grant_y[6:2];
-    read_tall   <= req_tall[grant];
-  end
-
-  // address the two blocks of the tile
-  logic [3:0] second_pair;
-  logic [4:0] second_y;
-  logic       read_parity;
-  logic [9:0] first_address;
-  logic [9:0] second_address;
-
-  always_comb begin
-    second_pair    = read_tall ? block_x[4:1] : 4'((block_x + 5'd1) >> 1);
-    second_y       = read_tall ? block_y + 5'd1 : block_y;
-    read_parity    = block_x[0] ^ block_y[0];
-    first_address  = {read_buffer, block_y, block_x[4:1]};
-    second_address = {read_buffer, second_y, second_pair};
+    read_port      <= grant;
+    read_tall      <= req_tall[grant];
+    read_parity    <= port_parity[grant];
+    parity_address <= port_address[grant];
   end
 
   // address the write
@@ -110,6 +107,14 @@ module core_ctu_buffer #(
   // store rows of blocks
   logic [1:0][3:0][39:0] read_data;
 
+  // Copy each memory's address out, because Icarus takes a variable index
+  // only in the last packed dimension.
+  logic [9:0] even_address;
+  logic [9:0] odd_address;
+
+  assign even_address = parity_address[0];
+  assign odd_address  = parity_address[1];
+
   for (genvar parity = 0; parity < 2; parity++) begin : g_parity
     for (genvar row = 0; row < 4; row++) begin : g_row
       logic [39:0] memory [1024];
@@ -120,7 +125,7 @@ module core_ctu_buffer #(
       always_comb begin
         write_enable = write_valid && write_y[1:0] == 2'(row);
         write_word   = (write_parity == 1'(parity)) ? write_data[3:0] : write_data[7:4];
-        read_address = (read_parity == 1'(parity)) ? first_address : second_address;
+        read_address = parity ? odd_address : even_address;
       end
 
       always_ff @(posedge clk) begin
@@ -135,13 +140,8 @@ module core_ctu_buffer #(
   logic [1:0][3:0][39:0]         read_register;
   logic [1:0]                    stage_valid;
   logic [1:0][$clog2(PORTS)-1:0] stage_port;
-  logic [1:0]                    stage_tall_pipe;
-  logic [1:0]                    stage_parity_pipe;
   logic                          stage_tall;
   logic                          stage_parity;
-
-  assign stage_tall   = stage_tall_pipe[1];
-  assign stage_parity = stage_parity_pipe[1];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -153,22 +153,33 @@ module core_ctu_buffer #(
       if (stage_valid[1]) resp_valid[stage_port[1]] <= 1'b1;
     end
     stage_port        <= {stage_port[0], read_port};
-    stage_tall_pipe   <= {stage_tall_pipe[0], read_tall};
-    stage_parity_pipe <= {stage_parity_pipe[0], read_parity};
+    stage_tall        <= read_tall;
+    stage_parity      <= read_parity;
     read_register     <= read_data;
   end
 
+  // Keep a copy of the tile shape for each group of four samples, because
+  // a single register drove all 320 select inputs of the tile mux.
+  logic [7:0] group_tall;
+  logic [7:0] group_parity;
+
+  for (genvar group = 0; group < 8; group++) begin : g_shape
+    register_copy #(.WIDTH(2)) shape (
+      .clk, .d({stage_tall, stage_parity}), .q({group_tall[group], group_parity[group]})
+    );
+  end
+
   // assemble the tile
-  logic [3:0][39:0] first_rows;
-  logic [3:0][39:0] second_rows;
   logic [31:0][9:0] tile;
 
   always_comb begin
-    first_rows  = read_register[stage_parity];
-    second_rows = read_register[!stage_parity];
     for (int k = 0; k < 32; k++) begin
-      logic [39:0] row;
-      if (stage_tall) begin
+      logic [3:0][39:0] first_rows;
+      logic [3:0][39:0] second_rows;
+      logic [39:0]      row;
+      first_rows  = read_register[group_parity[k / 4]];
+      second_rows = read_register[!group_parity[k / 4]];
+      if (group_tall[k / 4]) begin
         row     = (k < 16) ? first_rows[k / 4] : second_rows[(k - 16) / 4];
         tile[k] = row[(k % 4) * 10 +: 10];
       end else begin

@@ -28,7 +28,7 @@ case "$units" in
   rtl) mapfile -t unit_sources < <(ls rtl/core/*.sv | grep -v -e '/core_' -e '/bcw_core.sv') ;;
   mixed) mapfile -t unit_sources < <(ls rtl/core/group_pkg.sv rtl/core/register_copy.sv rtl/core/exact_*.sv 2>/dev/null;
                                      echo tb/core/behavioural/refine_group.sv) ;;
-  *) unit_sources=(rtl/core/exact_multiply.sv tb/core/behavioural/refine_group.sv tb/core/behavioural/exact_eval.sv) ;;
+  *) unit_sources=(rtl/core/register_copy.sv rtl/core/exact_multiply.sv tb/core/behavioural/refine_group.sv tb/core/behavioural/exact_eval.sv) ;;
 esac
 
 # every case named, or every committed one and the fault scenarios
