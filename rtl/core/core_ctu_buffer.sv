@@ -158,28 +158,35 @@ module core_ctu_buffer #(
     read_register     <= read_data;
   end
 
-  // Keep a copy of the tile shape for each group of four samples, because
-  // a single register drove all 320 select inputs of the tile mux.
-  logic [7:0] group_tall;
-  logic [7:0] group_parity;
+  // Keep a copy of the tile shape for each block row, because a single
+  // register drove all 320 select inputs of the tile mux. Copy r selects
+  // the memories of row r and the shape of samples 8r to 8r + 7.
+  logic [3:0] row_tall;
+  logic [3:0] row_parity;
 
-  for (genvar group = 0; group < 8; group++) begin : g_shape
+  for (genvar row = 0; row < 4; row++) begin : g_shape
     register_copy #(.WIDTH(2)) shape (
-      .clk, .d({stage_tall, stage_parity}), .q({group_tall[group], group_parity[group]})
+      .clk, .d({stage_tall, stage_parity}), .q({row_tall[row], row_parity[row]})
     );
   end
 
   // assemble the tile
+  logic [3:0][39:0] first_rows;
+  logic [3:0][39:0] second_rows;
   logic [31:0][9:0] tile;
 
   always_comb begin
+    for (int r = 0; r < 4; r++) begin
+      logic [3:0][39:0] first_memory;
+      logic [3:0][39:0] second_memory;
+      first_memory   = read_register[row_parity[r]];
+      second_memory  = read_register[!row_parity[r]];
+      first_rows[r]  = first_memory[r];
+      second_rows[r] = second_memory[r];
+    end
     for (int k = 0; k < 32; k++) begin
-      logic [3:0][39:0] first_rows;
-      logic [3:0][39:0] second_rows;
-      logic [39:0]      row;
-      first_rows  = read_register[group_parity[k / 4]];
-      second_rows = read_register[!group_parity[k / 4]];
-      if (group_tall[k / 4]) begin
+      logic [39:0] row;
+      if (row_tall[k / 8]) begin
         row     = (k < 16) ? first_rows[k / 4] : second_rows[(k - 16) / 4];
         tile[k] = row[(k % 4) * 10 +: 10];
       end else begin
