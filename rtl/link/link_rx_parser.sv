@@ -36,6 +36,15 @@ module link_rx_parser #(
   state_t      state;
   logic [15:0] remaining;
   logic [31:0] crc;
+  logic [31:0] crc_next;
+  logic [31:0] crc_shifted;
+  logic [31:0] crc_shifted_next;
+  logic [15:0] sequence_next;
+  logic [15:0] sequence_ahead;
+  logic        crc_step;
+  logic        crc_restart;
+  logic        sequence_step;
+  logic        sequence_restart;
   logic [3:0]  packet_type;
   logic [1:0]  record_word;
   logic [15:0] record_job;
@@ -56,6 +65,7 @@ module link_rx_parser #(
   logic        word_zero;
   logic        word_header_ok;
   logic [31:0] word_crc;
+  logic [31:0] word_crc_shifted;
   logic        word_flush;
   logic        word_link_up;
   logic        word_clock_lost;
@@ -103,6 +113,27 @@ module link_rx_parser #(
     return value;
   endfunction
 
+  // The state part of a word's data part, so that the state after the
+  // next word can be carried already advanced by one state step.
+  function automatic logic [32*48-1:0] shifted_masks();
+    logic [32*48-1:0] value;
+    for (int i = 0; i < 32; i++) begin
+      value[48*i +: 48] = '0;
+      for (int j = 0; j < 32; j++)
+        if (CRC_MASKS[80*i + j]) value[48*i +: 48] = value[48*i +: 48] ^ CRC_MASKS[80*j + 32 +: 48];
+    end
+    return value;
+  endfunction
+
+  localparam logic [32*48-1:0] SHIFTED_MASKS = shifted_masks();
+
+  function automatic logic [31:0] crc_shifted_part(input logic [47:0] data);
+    logic [31:0] value;
+    for (int i = 0; i < 32; i++)
+      value[i] = ^(data & SHIFTED_MASKS[48*i +: 48]);
+    return value;
+  endfunction
+
   // accept only the packet types and lengths of the interface
   function automatic logic header_ok(input logic [3:0] kind, input logic [11:0] reserved,
                                      input logic [15:0] length);
@@ -127,19 +158,79 @@ module link_rx_parser #(
   end
 
   // check the header ahead of the parser
+  // The CRC and sequence compares are made here as well, against the values
+  // that the parser is about to hold, because behind the registered word
+  // they left too little of the cycle for the drop and error decisions.
   always_ff @(posedge clk) begin
     word_valid      <= in_valid && !rst;
     word            <= in_word;
     word_zero       <= in_word == '0;
     word_header_ok  <= header_ok(in_word[47:44], in_word[43:32], in_word[15:0]);
     word_crc        <= crc_data_part(in_word);
+    word_crc_shifted <= crc_shifted_part(in_word);
     word_flush      <= flush && !rst;
     word_link_up    <= link_up && !rst;
     word_clock_lost <= clock_lost;
+    crc_good        <= in_word[47:32] == 16'd0
+                       && (state == PAYLOAD ? in_word[31:0] == ~(crc_shifted ^ word_crc) : in_word[31:0] == ~crc);
+    sequence_ok     <= in_word[31:16] == (sequence_restart ? 16'd0 : expected_sequence);
   end
 
-  assign crc_good    = word[47:32] == 16'd0 && word[31:0] == ~crc;
-  assign sequence_ok = word[31:16] == expected_sequence;
+  // The CRC compare is needed only in CHECK, which follows a payload word
+  // or a cycle in CHECK, and the sequence compare only in IDLE, which no
+  // accepted header precedes, so each compare takes only those cases.
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && ((state == CHECK && crc_good != (word[47:32] == 16'd0 && word[31:0] == ~crc))
+                 || (state == IDLE && sequence_ok != (word[31:16] == expected_sequence))
+                 || crc_shifted != crc_state_part(crc) || sequence_ahead != expected_sequence + 16'd1))
+      $error("link_rx_parser: early CRC or sequence compare out of date");
+`endif
+
+  // form the next CRC and sequence number
+  // The CRC is also kept advanced by one state step, and the sequence
+  // number plus one, so that the next values are selected rather than
+  // computed in front of the compares.
+  always_comb begin
+    crc_step         = 1'b0;
+    crc_restart      = rst || word_flush;
+    sequence_step    = 1'b0;
+    sequence_restart = rst || (word_link_up && !word_flush);
+    if (!rst && !word_flush && !word_link_up && word_valid) begin
+      case (state)
+        IDLE: if (!word_zero && word_header_ok && sequence_ok) begin
+          crc_step      = 1'b1;
+          sequence_step = 1'b1;
+        end
+        PAYLOAD: crc_step = 1'b1;
+        CHECK:   crc_restart = 1'b1;
+        default: ;
+      endcase
+    end
+
+    if (sequence_restart)   sequence_next = '0;
+    else if (sequence_step) sequence_next = sequence_ahead;
+    else                    sequence_next = expected_sequence;
+
+    if (crc_restart) begin
+      crc_next         = '1;
+      crc_shifted_next = crc_state_part('1);
+    end else if (crc_step) begin
+      crc_next         = crc_shifted ^ word_crc;
+      crc_shifted_next = crc_state_part(crc_shifted) ^ word_crc_shifted;
+    end else begin
+      crc_next         = crc;
+      crc_shifted_next = crc_shifted;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    crc               <= crc_next;
+    crc_shifted       <= crc_shifted_next;
+    expected_sequence <= sequence_next;
+    if (sequence_restart)   sequence_ahead <= 16'd1;
+    else if (sequence_step) sequence_ahead <= sequence_ahead + 16'd1;
+  end
 
   // parse and write
   always_ff @(posedge clk) begin
@@ -154,13 +245,11 @@ module link_rx_parser #(
     if (rst) begin
       state          <= IDLE;
       remaining      <= '0;
-      crc            <= '1;
       packet_type    <= '0;
       record_word    <= '0;
       record_job     <= '0;
       header_written <= 1'b0;
       dropping       <= 1'b0;
-      expected_sequence <= '0;
     end else if (word_flush) begin
       // close a packet cut short
       if (state != IDLE && state != HALTED && header_written) begin
@@ -168,11 +257,9 @@ module link_rx_parser #(
         parse_kind  <= RXQ_END;
       end
       state       <= IDLE;
-      crc         <= '1;
       raise_cause <= word_clock_lost ? CAUSE_CLOCK_LOST : CAUSE_FRAMING_LOST;
     end else if (word_link_up) begin
-      raise_cause       <= CAUSE_LINK_UP;
-      expected_sequence <= '0;
+      raise_cause <= CAUSE_LINK_UP;
     end else if (word_valid) begin
       case (state)
         IDLE: begin
@@ -183,12 +270,10 @@ module link_rx_parser #(
               raise_cause <= CAUSE_CRC_ERROR;
               state       <= HALTED;
             end else if (word_header_ok) begin
-              expected_sequence <= expected_sequence + 16'd1;
               parse_valid    <= room_data;
               parse_kind     <= RXQ_HEADER;
               header_written <= room_data;
               dropping       <= !room_data;
-              crc            <= crc_state_part(crc) ^ word_crc;
               packet_type    <= word[47:44];
               remaining      <= word[15:0];
               record_word    <= '0;
@@ -204,7 +289,6 @@ module link_rx_parser #(
           parse_valid <= room_data && !dropping;
           parse_kind  <= RXQ_PAYLOAD;
           dropping    <= dropping || !room_data;
-          crc         <= crc_state_part(crc) ^ word_crc;
           remaining   <= remaining - 16'd1;
           record_word <= record_word + 2'd1;
           if (record_word == 2'd0) record_job <= word[15:0];
@@ -216,7 +300,6 @@ module link_rx_parser #(
           parse_kind  <= RXQ_END;
           parse_good  <= crc_good && !dropping;
           job_intact  <= crc_good && !dropping && packet_type == PKT_JOBS;
-          crc         <= '1;
           state       <= IDLE;
 
           // drop every packet after a bad one until the next training
