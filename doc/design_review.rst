@@ -324,10 +324,12 @@ that shows the fix works.
        against the 8.33 ns period, while every unit alone reaches 124 MHz or
        more.
      - high
-     - Open. The launcher now decides on a registered copy of the store's
-       job (core bench, top-level regression), which breaks this loop; the
-       next routed run will show the next path between the units.
-     - Whole-design place and route (``runs/pnr-full-3.md``)
+     - Open. Every handshake between the core control units now leaves a
+       register, and each unit but core_rx reaches 160 MHz alone on two
+       seeds. core_rx reaches 120 to 129 MHz on its take decision. The
+       design has not been routed since.
+     - Out-of-context runs (``runs/ooc-core-control.md``), whole-design
+       place and route (``runs/pnr-full-3.md``)
    * - S26
      - The window store's output stage and the exact evaluator's landing
        queues meet in one block of the die, where router2 cannot clear the

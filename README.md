@@ -105,9 +105,12 @@ fails CI until it is removed.
    context engine's job table, the launcher and the record unit back to the
    job store. Each core control unit alone reaches 124 to 165 MHz
    (runs/ooc-core-control.md), so the paths between the units need
-   registers. The launcher now decides on a registered copy of the store's
-   job, which cuts that loop, but the design has not been routed since. The receive word clock reaches 140.5 MHz against 150 MHz in
-   the link parser, which met it at the board level. Only one seed was
+   registers. Every handshake between the units now leaves a register, and
+   each unit but core_rx reaches 160 MHz alone, but the design has not
+   been routed since. The receive word clock reaches 140.5 MHz against
+   150 MHz in the link parser, which met it at the board level. The
+   parser's CRC and sequence compares now start from registers
+   (runs/ooc-link-parser.md). Only one seed was
    routed, and router2 never finished the whole design (17 attempts): it
    came within 23 overused wires and then diverged, so `flow/pnr.sh` uses
    router1, which takes about 40 minutes after placement.

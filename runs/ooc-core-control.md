@@ -56,3 +56,125 @@ Every unit now reaches the 120 MHz core clock alone, and only the CTU buffer rea
 ## Not checked
 
 One seed per unit. The units were timed alone, with their ports unconstrained. bcw_core as a whole was not run out of context.
+
+## Handshakes registered between the units, 22 December 2026
+
+The routed whole design reached 50.7 MHz on the core clock (runs/pnr-full-3.md). Its worst path ran from the job store's block RAM through the launcher's start decision and the record unit back to the store's read address in one cycle, while each unit alone reached the 120 MHz core clock. Every handshake between the core control units now leaves a register on at least one side, so that no path crosses more than one unit's logic. Each unit was timed alone at 160 MHz before and after, on two seeds side by side:
+
+```
+flow/ooc/unit.sh UNIT 1
+flow/ooc/unit.sh UNIT 2
+```
+
+The script now keeps each seed in its own folder (`build/ooc-core/UNIT/seed-N`). The before runs are of commit 4465d8d.
+
+### Before
+
+| Unit | Logic cells | FFs | Fmax seed 1 (MHz) | Fmax seed 2 (MHz) | Worst path |
+|---|---|---|---|---|---|
+| core_rx | 3,166 | 2,197 | 141.2 | 136.2 | covered number, serial compare, covered register (seed 1), word count, end-of-packet decision, CTU check phase (seed 2) |
+| core_job_store | 745 | 429 | 137.9 | 149.0 | check address, 512-deep LUT RAM read of the pending bits (seed 1), tail, full compare, push_open (seed 2) |
+| core_launcher | 796 | 299 | 148.6 | 133.7 | held job, start decision, context and job count adders |
+| core_records | 1,290 | 302 | 128.7 | 117.6 | sent epoch compare, credit pick, result queue read select, payload register |
+| core_ctu_buffer | 1,068 | 853 | 164.5 | 147.4 | block position, second-block adder, parity select, block RAM address |
+| core_params | 138 | 1,500 | 162.4 | 153.5 | in-flight count compare into the enables of the set registers |
+| core_ids | 127 | 37 | 236.5 | 261.6 | returned queue read into the fresh count |
+| register_copy | 1 | 1 | | | no register-to-register path |
+
+### Cause and fix
+
+The job store registers its block RAM output once more, so `launch_job` and `flush_job` leave from flip-flops and a job is offered two cycles after its read. Its 512 pending bits sit in 32 LUT RAM banks of 16, each bank's bit at the checked slot is registered and the bank is picked a cycle later, and a check is used only when the slot has stayed for both cycles. The full flag compares the pointers' slots and wrap bits instead of subtracting them, and the tentative, tail and launch pointers keep registered successors.
+
+The launcher registers `launch_take`, a cycle after its decision, while the store still offers the job. Its held stage now also checks the CTU record, the context room and the picture width, which only frees can change while a job waits, and the decision is an AND of registers. The job table, meta and set count writes leave as registers a cycle after the decision, and contexts pass to the engine through a skid buffer, so the engine's `new_ready` ends at a register. The identifier pools register their availability and refill a cycle after a take. A job now takes at least four cycles from one start decision to the next, against two before.
+
+The record unit takes flagged results and discarded jobs into one-entry holding registers, so `flag_ready` and `flush_ready` are registers. The oldest searched result and the oldest lost range move into head registers before they are picked, each pick is formed beside the credit pick, and the credit and result payloads are loaded side by side and chosen by the record type at the output. The accounting (`done_*`, `returned_*`, `finish_*`, `sent_*`) leaves from registers a cycle after the record queue took the record. The totals of a credit are copied from its record a cycle later, and whether they belong to another epoch is registered, with the epoch's low bit compared live because the epoch steps by one.
+
+core_rx registers its lost-range output. It acts on the end of every packet a cycle after taking it, from registered copies of the verdict and the word count compares, and takes nothing in that cycle. The covered job number moves a cycle after a link event, and a CTU is freed over three cycles with its group count registered.
+
+The parameter sets decide a commit a cycle ahead, so the enables of the 1,500 set registers come from a flip-flop. A commit is not decided in a cycle in which the launcher reports a start of that set, because the start now arrives a cycle after the decision. The CTU buffer forms each request's two block addresses beside its arbiter, sorted by memory parity, so the block RAM addresses come straight from registers, and it keeps one copy of the tile shape per block row (`register_copy`). The FIFO of core control only selects between the two neighbours of its count.
+
+Every flag or copy computed a cycle ahead has a simulation check against its live value: the held CTU check, room and width of the launcher, the pending check, the pointer copies and the offered job of the store, the idle flags of the parameter sets, the epoch flag and the pick order of the record unit, the end-of-jobs compares of core_rx and the identifier ring's availability.
+
+### Port timing for bcw_core
+
+No port was added, removed or renamed, and bcw_core needs no change. These ports keep their meaning but change their timing:
+
+| Port | Unit | Now |
+|---|---|---|
+| `launch_job`, `flush_job` | core_job_store | from a register, two cycles after the read address |
+| `launch_valid` | core_job_store | drops in the cycle after a take, rises again two cycles later |
+| `launch_take` | core_launcher | a register, one cycle after the start or flag decision, while the store still offers the job |
+| `job_write`, `job_write_*`, `meta_write`, `meta_write_value`, `job_start`, `job_start_set` | core_launcher | registers, one cycle after the decision, at least one cycle before the job's first `new_valid` |
+| `new_valid`, `new_context`, `new_job`, `new_index` | core_launcher | skid buffer output registers, and `new_ready` may still depend on `new_valid` in the same cycle |
+| `flag_ready`, `flush_ready` | core_records | registers, independent of `recq_ready` |
+| `done_*`, `returned_*`, `finish_*`, `sent_result`, `sent_flagged` | core_records | registers, one cycle after the record queue's handshake |
+| `recq_payload` | core_records | a select of two registers by the registered record type |
+| `gap_valid`, `gap` | core_rx | registers, a cycle after a link event, two cycles after the end of a jobs packet |
+| `commit`, `abort`, `jobs_added`, `jobs_added_count` | core_rx | one cycle later than before |
+| `groups_freed`, `ctus_freed` | core_rx | one cycle later than before |
+| `pending`, `active` | core_params | a commit takes effect one cycle after it is decided |
+
+### After
+
+| Unit | Logic cells | FFs | Fmax seed 1 (MHz) | Fmax seed 2 (MHz) | Worst path |
+|---|---|---|---|---|---|
+| core_rx | 3,160 | 2,271 | 129.3 | 119.9 | second-word select, take, block word (seed 1), parser state, take, row write stage (seed 2) |
+| core_job_store | 798 | 670 | 172.8 | 166.2 | block RAM clock-to-output into the read register |
+| core_launcher | 818 | 564 | 177.5 | 206.4 | free job flag, start decision, context count adder (seed 1), job pool refill (seed 2) |
+| core_records | 1,360 | 749 | 162.5 | 187.9 | result queue LUT RAM read into the head register (seed 1), gap walk (seed 2) |
+| core_ctu_buffer | 1,182 | 868 | 179.8 | 172.1 | block RAM clock-to-output into the read register |
+| core_params | 178 | 1,508 | 161.4 | 208.0 | commit register into the set register enables (seed 1), in-flight count (seed 2) |
+| core_ids | 127 | 37 | 236.0 | 258.7 | returned queue pop into its count |
+| register_copy | 1 | 1 | | | no register-to-register path |
+
+```
+clock clk: 172.8 MHz against 160.0 MHz      core_job_store, seed 1
+clock clk: 162.5 MHz against 160.0 MHz      core_records, seed 1
+clock clk: 161.4 MHz against 160.0 MHz      core_params, seed 1
+clock clk: 119.9 MHz against 160.0 MHz      core_rx, seed 2
+```
+
+Six of the seven units with a clocked path now reach 160 MHz alone on both seeds, two of them with under 2% to spare (core_records and core_params on seed 1). core_rx does not. Its take decision selects the lead word of a queue entry by `second_pending`, judges it and fans out to the word count, the block registers and the write stages, about seven levels with routing. Closing it needs the word decisions moved a stage ahead of take, judging both words of the next queue entry in a register stage while still taking two words in a cycle. That was not done.
+
+### Tests and synthesis
+
+The core bench passed 20 of 20 runs (13 cases and 7 fault scenarios) with the RTL groups and exact evaluator (`tb/core/run.sh`, commit f2deb44) and with the behavioural groups (`tb/core/run.sh --behavioural-group`, on the tree before the CTU buffer's row selects were shared). The extra cycles of the registered handshakes cost little. Cycles per picture with the behavioural groups, before (commit 4465d8d) and after:
+
+| Run | Before | After | Change |
+|---|---|---|---|
+| crossfade_ld | 240,210 | 240,229 | +0.01% |
+| mixed_random_ra | 268,400 | 268,496 | +0.04% |
+| small_bcw_stream | 334,837 | 334,845 | +0.00% |
+| window_edges_224 | 354,410 | 354,745 | +0.09% |
+| picture_edges_rowchange, `--corrupt-jobs 0` | 244,723 | 246,480 | +0.72% |
+| picture_edges_rowchange, `--commit-every 997` | 261,667 | 266,053 | +1.68% |
+
+The other 14 runs changed by −0.20% to +0.19%.
+
+The top-level regression (`tb/top/run.sh ci`, commit f2deb44) passed 4 runs and failed 20, each only on the listed 500 µs latency miss, which `tools/known_miss.py latency-500us` accepted on its output (`XFAIL latency-500us`). The link bench and the board bench passed (runs/ooc-link-parser.md).
+
+Whole-design synthesis (`flow/synth.sh`, commit f2deb44) misses the requirements' LUT target. The registered handshakes, the advanced CRC of the receive parser and the CTU buffer's address forming add 532 LUTs to the 50,599 of commit 37dca83 (runs/ci-3.md):
+
+```
+LUTs incl. carry and RAM        51131  61.1%
+TRELLIS_FF                      49855  59.6%
+requirement LUT target          50700  NOT MET
+synth_summary: lut-target missed and not listed in tests/known_misses.txt
+```
+
+CI therefore fails its synthesis step on this tree alone.
+
+Each new check was seen to fail on a planted fault in a copy of the tree, and each fault was removed:
+
+| Check | Planted fault | Run | Result |
+|---|---|---|---|
+| store's pending check | check used after one cycle instead of two | core bench, small_bcw_stream | `core_job_store: pending check out of date`, run failed |
+| launcher's held CTU check | CTU record's usable bit left out of the held check | core bench, picture_edges_rowchange `--corrupt-group 4` | `core_launcher: held CTU check of job 0 out of date`, run failed |
+| core_rx end-of-jobs compares | covered compare reversed | core bench, small_bcw_stream | `core_rx: end-of-jobs compare out of date`, run failed |
+| parser's early compares | CRC compare case swapped | link bench | `link_rx_parser: early CRC or sequence compare out of date`, run failed |
+| launcher's held copy | take left out of the hold's valid | core bench, small_bcw_stream | passed, because the store drops `launch_valid` in the cycle after a take, which makes the term redundant |
+| record unit's epoch flag | flag held at zero | core bench, picture_edges_rowchange `--link-up 4` | passed, because no credit of an older epoch was waiting in that run |
+
+### Not checked
+
+The units were timed alone, with their ports unconstrained, so a path from another unit's register into a unit's logic is not timed. The registers at the boundaries only bound such a path to one unit's logic. The whole design was not placed and routed, so the gain on the core clock is not measured. core_engine, core_index and core_pages were not timed again. The record unit's epoch flag, the pointer copies, the idle flags and the identifier ring's check were not seen to fail on a planted fault. The behavioural core bench was not run again after the CTU buffer's row selects were shared, though the RTL core bench and the top-level regression were.
