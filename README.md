@@ -206,3 +206,9 @@ fails CI until it is removed.
     `tb/exact_smoke/run.sh` are run by hand. `tb/core/run.sh` builds part of
     its model library under the checkout when `CORE_BUILD` is an absolute
     path.
+19. **Whole-design synthesis is over the LUT target again.** The
+    registered handshakes of core control, the receive parser's advanced
+    CRC and the CTU buffer's address forming took it from 50,599 to 51,131
+    LUTs against the requirements' 50,700 (runs/ooc-core-control.md). The
+    miss is not listed in `tests/known_misses.txt`, so CI's synthesis step
+    fails on this tree.
