@@ -60,23 +60,25 @@ module core_ctu_buffer #(
   logic [PORTS-1:0]           port_parity;
   logic [PORTS-1:0][1:0][9:0] port_address;
 
-  always_comb begin
-    for (int k = 0; k < PORTS; k++) begin
-      logic [4:0] block_x;
-      logic [4:0] block_y;
-      logic [3:0] second_pair;
-      logic [4:0] second_y;
-      logic [9:0] first_address;
-      logic [9:0] second_address;
+  for (genvar k = 0; k < PORTS; k++) begin : g_port
+    logic [4:0] block_x;
+    logic [4:0] block_y;
+    logic [3:0] second_pair;
+    logic [4:0] second_y;
+    logic [9:0] first_address;
+    logic [9:0] second_address;
+
+    always_comb begin
       block_x        = req_x[k][6:2];
       block_y        = req_y[k][6:2];
       second_pair    = req_tall[k] ? block_x[4:1] : 4'((block_x + 5'd1) >> 1);
       second_y       = req_tall[k] ? block_y + 5'd1 : block_y;
       first_address  = {req_buffer[k], block_y, block_x[4:1]};
       second_address = {req_buffer[k], second_y, second_pair};
-      port_parity[k]  = block_x[0] ^ block_y[0];
-      port_address[k] = port_parity[k] ? {first_address, second_address} : {second_address, first_address};
     end
+
+    assign port_parity[k]  = block_x[0] ^ block_y[0];
+    assign port_address[k] = port_parity[k] ? {first_address, second_address} : {second_address, first_address};
   end
 
   // Register the granted request, because the arbiter and the address
