@@ -330,14 +330,14 @@ together with the test or run that shows the fix works.
        against the 8.33 ns period, while every unit alone reaches 124 MHz or
        more.
      - high
-     - Open. The launcher now decides on a registered copy of the store's
-       job (core bench, top-level regression), which breaks this loop. The
-       context engine, page allocators and index decision now pass work to
-       each other and to the groups only through registers (specification,
-       Groups, sections and contexts); alone they reach 142.4, 180.6 and
-       198.7 MHz (``runs/ooc-core-control.md``). The next routed run will
-       show the next path between the units.
-     - Whole-design place and route (``runs/pnr-full-3.md``)
+     - Open. Every handshake between the core control units now leaves a
+       register, and the groups' commands and results are registered at the
+       context engine. Alone, every unit but core_rx and core_engine
+       reaches 160 MHz; core_rx reaches 120 to 129 MHz on its take decision
+       and core_engine 142.4 MHz on its choice of the winning candidate. The
+       design has not been routed since.
+     - Out-of-context runs (``runs/ooc-core-control.md``), whole-design
+       place and route (``runs/pnr-full-3.md``)
    * - S26
      - The window store's output stage and the exact evaluator's landing
        queues meet in one block of the die, where router2 cannot clear the

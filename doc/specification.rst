@@ -410,11 +410,11 @@ The decision loop runs from a step's last window read to the first read of
 the context's next step. The group takes about 35 cycles of it to its
 result and core control about 18: a register on the result, the result
 queue's head register, the event arbiter, the engine's 12 stages and the
-command queue. A step of a 16 by 16 CU lasts 8 or 16 cycles in a group, so about
-seven contexts with a step ready keep a group busy, and the 16 that a group
-can hold cover the loop. A 128 by 128 CU fills a whole target buffer, so
-each group then holds one target and shows the loop and its next target's
-build at every pass (see `Throughput`_).
+command queue. A step of a 16 by 16 CU lasts 8 or 16 cycles in a group, so
+about seven contexts with a step ready keep a group busy, and the 16 that
+a group can hold cover the loop. A 128 by 128 CU fills a whole target
+buffer, so each group then holds one target and shows the loop and its
+next target's build at every pass (see `Throughput`_).
 
 Core control hands work between its units only through registers, so that
 no handshake crosses two units in one cycle. The table lists the

@@ -105,9 +105,12 @@ fails CI until it is removed.
    context engine's job table, the launcher and the record unit back to the
    job store. Each core control unit alone reaches 124 to 165 MHz
    (runs/ooc-core-control.md), so the paths between the units need
-   registers. The launcher now decides on a registered copy of the store's
-   job, which cuts that loop, but the design has not been routed since. The receive word clock reaches 140.5 MHz against 150 MHz in
-   the link parser, which met it at the board level. Only one seed was
+   registers. Every handshake between the units now leaves a register, and
+   each unit but core_rx reaches 160 MHz alone, but the design has not
+   been routed since. The receive word clock reaches 140.5 MHz against
+   150 MHz in the link parser, which met it at the board level. The
+   parser's CRC and sequence compares now start from registers
+   (runs/ooc-link-parser.md). Only one seed was
    routed, and router2 never finished the whole design (17 attempts): it
    came within 23 overused wires and then diverged, so `flow/pnr.sh` uses
    router1, which takes about 40 minutes after placement.
@@ -203,3 +206,9 @@ fails CI until it is removed.
     `tb/exact_smoke/run.sh` are run by hand. `tb/core/run.sh` builds part of
     its model library under the checkout when `CORE_BUILD` is an absolute
     path.
+19. **Whole-design synthesis is over the LUT target again.** The
+    registered handshakes of core control, the receive parser's advanced
+    CRC and the CTU buffer's address forming took it from 50,599 to 51,131
+    LUTs against the requirements' 50,700 (runs/ooc-core-control.md). The
+    miss is not listed in `tests/known_misses.txt`, so CI's synthesis step
+    fails on this tree.
