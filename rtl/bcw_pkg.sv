@@ -4,6 +4,10 @@
 `define BCW_WINDOW_ROWS 208
 `endif
 
+`ifndef BCW_SAMPLE_BITS
+`define BCW_SAMPLE_BITS 10
+`endif
+
 package bcw_pkg;
 
   // window geometry
@@ -16,6 +20,9 @@ package bcw_pkg;
   /* verilator lint_off UNUSEDPARAM */
   localparam int RING_WORDS    = RING_COLUMNS / 3;
   /* verilator lint_on UNUSEDPARAM */
+
+  // search sample width, 10 or 8
+  localparam int SAMPLE_BITS = `BCW_SAMPLE_BITS;
 
   // core sizes
   localparam int CONTEXTS_PER_GROUP = 16;

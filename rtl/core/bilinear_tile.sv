@@ -1,186 +1,213 @@
-// Bilinear candidate tiles
+// Weighted bilinear candidate tiles
 
-module bilinear_tile (
-  input  logic                  clk,
+(* keep_hierarchy *)
+module bilinear_tile
+  import group_pkg::*;
+#(
+  parameter int SAMPLE_BITS = 10,
+  localparam int SB = SAMPLE_BITS,
+  localparam int BB = SAMPLE_BITS + 2,
+  localparam int PB = SAMPLE_BITS + 7
+) (
+  input  logic                        clk,
 
-  input  logic [4:0][10:0][9:0] in_block,
-  input  logic [1:0]            in_phase_a_x,
-  input  logic [1:0]            in_phase_a_y,
-  input  logic [1:0]            in_phase_b_x,
-  input  logic [1:0]            in_phase_b_y,
-  input  logic                  in_pick_left,
-  input  logic                  in_pick_right,
-  input  logic                  in_pick_up,
-  input  logic                  in_pick_down,
+  input  logic [6:0][10:0][SB-1:0]    in_frame,
+  input  logic [1:0]                  in_phase_a_x,
+  input  logic [1:0]                  in_phase_a_y,
+  input  logic [1:0]                  in_phase_b_x,
+  input  logic [1:0]                  in_phase_b_y,
+  input  logic [3:0]                  in_picks,
+  input  weight_terms_t               in_terms,
 
-  output logic [15:0][11:0]     out_left,
-  output logic [15:0][11:0]     out_right,
-  output logic [15:0][11:0]     out_up,
-  output logic [15:0][11:0]     out_down,
-  output logic [15:0][11:0]     out_centre
+  output logic signed [31:0][PB-1:0]  out_left,
+  output logic signed [31:0][PB-1:0]  out_right,
+  output logic signed [31:0][PB-1:0]  out_up,
+  output logic signed [31:0][PB-1:0]  out_down,
+  output logic signed [31:0][PB-1:0]  out_centre
 );
 
-  // The block is the five frame rows of one half tile (two tile rows).
-  // Engine A filters block rows 1 to 3 over every column for the left and
-  // right candidates. Engine B filters rows 0 to 4 over columns 1 to 9 for
-  // the up, down and centre candidates. Each engine works at one phase pair,
-  // and the candidates are picked from its output grid by offset.
+  // Engine A filters frame rows 1 to 5 over every column into a 4 by 10
+  // grid for the left, right and centre candidates. Engine B filters rows 0
+  // to 6 over columns 1 to 9 into a 6 by 8 grid for up and down. Each engine
+  // works at one phase pair per cycle. Every grid point is weighted once,
+  // and the candidates are picked from the weighted grids by offset.
 
   // Two-tap filter
-  // (4 - f) * a + f * b is formed as one sum of two selected terms, with the
-  // pair sum a + b shared by every filter of the pair.
-  function automatic logic [13:0] two_tap(input logic [11:0] a, input logic [11:0] b,
-                                          input logic [12:0] pair_sum, input logic [1:0] phase);
-    logic [13:0] first_term, second_term;
-    first_term  = phase[1] ? 14'(b) << 1 : 14'(a) << 1;
-    second_term = phase[0] ? 14'(pair_sum) : 14'(a) << 1;
+  // (4 - f) * a + f * b is one sum of two selected terms, with the pair sum
+  // a + b shared by both engines.
+  function automatic logic [BB-1:0] two_tap(input logic [SB-1:0] a, input logic [SB-1:0] b,
+                                            input logic [SB:0] pair_sum, input logic [1:0] phase);
+    logic [BB-1:0] first_term, second_term;
+    first_term  = phase[1] ? BB'(b) << 1 : BB'(a) << 1;
+    second_term = phase[0] ? BB'(pair_sum) : BB'(a) << 1;
     return first_term + second_term;
   endfunction
 
-  // The stages below form their sums in generate loops and register them
-  // whole, because Icarus takes a variable index only in the last packed
-  // dimension.
+  // Vertical filter with rounding
+  // The rounding constant rides in a widened add, since the first term is
+  // even: (first | 1) + second + 1 gives first + second + 2 in one carry chain.
+  function automatic logic [BB-1:0] two_tap_round(input logic [BB-1:0] a, input logic [BB-1:0] b,
+                                                  input logic [BB:0] pair_sum, input logic [1:0] phase);
+    logic [BB:0]   first_half;
+    logic [BB+1:0] second_term;
+    /* verilator lint_off UNUSEDSIGNAL */
+    // The low bits only carry the rounding
+    logic [BB+2:0] sum;
+    /* verilator lint_on UNUSEDSIGNAL */
+    first_half  = phase[1] ? (BB+1)'(b) : (BB+1)'(a);
+    second_term = phase[0] ? (BB+2)'(pair_sum) : (BB+2)'(a) << 1;
+    sum = (BB+3)'({first_half, 2'b11}) + (BB+3)'({second_term, 1'b1});
+    return sum[BB+2:3];
+  endfunction
 
-  // Add the horizontal pairs
-  logic [4:0][10:0][9:0] raw;
-  logic [4:0][9:0][10:0] raw_sum, horizontal_pairs;
-  logic [1:0]            phase_a_x1, phase_a_y1, phase_b_x1, phase_b_y1;
-  logic [3:0]            picks1;
+  // Weight one grid point
+  function automatic logic signed [PB-1:0] weighted(input logic [BB-1:0] value, input weight_terms_t terms);
+    logic [PB-1:0] major, minor;
+    /* verilator lint_off UNUSEDSIGNAL */
+    // The low bit only carries the negation into the sum
+    logic [PB:0]   sum;
+    /* verilator lint_on UNUSEDSIGNAL */
+    case (terms.major)
+      2'd1:    major = PB'(value) << 2;
+      2'd2:    major = PB'(value) << 3;
+      default: major = '0;
+    endcase
+    minor = terms.minor_double ? PB'(value) << 1 : PB'(value);
+    if (!terms.minor_enable) minor = '0;
+    if (terms.minor_negate)  minor = ~minor;
+    sum = {major, 1'b1} + {minor, terms.minor_negate};
+    return signed'(sum[PB:1]);
+  endfunction
 
-  for (genvar r = 0; r < 5; r++) begin : g_pair_row
-    for (genvar c = 0; c < 10; c++) begin : g_pair
-      assign horizontal_pairs[r][c] = 11'(in_block[r][c]) + 11'(in_block[r][c+1]);
-    end
+  // Copy the controls per grid row
+  // Each phase and weight bit would otherwise drive several hundred loads
+  // spread over the stage, so every row of filters takes its own register.
+  logic [4:0][1:0]     phase_a_x1;
+  logic [6:0][1:0]     phase_b_x1;
+  logic [3:0][1:0]     phase_a_y3;
+  logic [5:0][1:0]     phase_b_y3;
+  logic [9:0][4:0]     terms4;
+  logic [3:0][3:0]     picks5;
+
+  logic [1:0] phase_a_y1, phase_b_y1, phase_a_y2, phase_b_y2;
+  logic [3:0] picks1, picks2, picks3, picks4;
+  weight_terms_t terms1, terms2, terms3;
+
+  for (genvar r = 0; r < 5; r++) begin : g_copy_a_x
+    register_copy #(.WIDTH(2)) copy (.clk, .d(in_phase_a_x), .q(phase_a_x1[r]));
+  end
+
+  for (genvar r = 0; r < 7; r++) begin : g_copy_b_x
+    register_copy #(.WIDTH(2)) copy (.clk, .d(in_phase_b_x), .q(phase_b_x1[r]));
   end
 
   always_ff @(posedge clk) begin
-    raw     <= in_block;
-    raw_sum <= horizontal_pairs;
-    phase_a_x1 <= in_phase_a_x;
     phase_a_y1 <= in_phase_a_y;
-    phase_b_x1 <= in_phase_b_x;
     phase_b_y1 <= in_phase_b_y;
-    picks1     <= {in_pick_down, in_pick_up, in_pick_right, in_pick_left};
+    phase_a_y2 <= phase_a_y1;
+    phase_b_y2 <= phase_b_y1;
+    picks1 <= in_picks;
+    picks2 <= picks1;
+    picks3 <= picks2;
+    picks4 <= picks3;
+    terms1 <= in_terms;
+    terms2 <= terms1;
+    terms3 <= terms2;
+  end
+
+  for (genvar r = 0; r < 4; r++) begin : g_copy_a_y
+    register_copy #(.WIDTH(2)) copy (.clk, .d(phase_a_y2), .q(phase_a_y3[r]));
+  end
+
+  for (genvar r = 0; r < 6; r++) begin : g_copy_b_y
+    register_copy #(.WIDTH(2)) copy (.clk, .d(phase_b_y2), .q(phase_b_y3[r]));
+  end
+
+  for (genvar r = 0; r < 10; r++) begin : g_copy_terms
+    register_copy #(.WIDTH(5)) copy (.clk, .d(terms3), .q(terms4[r]));
+  end
+
+  for (genvar r = 0; r < 4; r++) begin : g_copy_picks
+    register_copy #(.WIDTH(4)) copy (.clk, .d(picks4), .q(picks5[r]));
+  end
+
+  // Add the horizontal pairs
+  logic [6:0][10:0][SB-1:0] raw;
+  logic [6:0][9:0][SB:0]    pair_sum;
+
+  always_ff @(posedge clk) begin
+    raw <= in_frame;
+    for (int r = 0; r < 7; r++)
+      for (int c = 0; c < 10; c++)
+        pair_sum[r][c] <= (SB+1)'(in_frame[r][c]) + (SB+1)'(in_frame[r][c+1]);
   end
 
   // Filter horizontally
-  logic [2:0][9:0][11:0] across_a, filter_a;
-  logic [4:0][7:0][11:0] across_b, filter_b;
-  logic [1:0]            phase_a_y2, phase_b_y2;
-  logic [3:0]            picks2;
-
-  for (genvar r = 0; r < 3; r++) begin : g_across_a_row
-    for (genvar c = 0; c < 10; c++) begin : g_across_a
-      assign filter_a[r][c] = 12'(two_tap(12'(raw[r+1][c]), 12'(raw[r+1][c+1]),
-                                          13'(raw_sum[r+1][c]), phase_a_x1));
-    end
-  end
-
-  for (genvar r = 0; r < 5; r++) begin : g_across_b_row
-    for (genvar c = 0; c < 8; c++) begin : g_across_b
-      assign filter_b[r][c] = 12'(two_tap(12'(raw[r][c+1]), 12'(raw[r][c+2]),
-                                          13'(raw_sum[r][c+1]), phase_b_x1));
-    end
-  end
+  logic [4:0][9:0][BB-1:0] across_a;
+  logic [6:0][7:0][BB-1:0] across_b;
 
   always_ff @(posedge clk) begin
-    across_a   <= filter_a;
-    across_b   <= filter_b;
-    phase_a_y2 <= phase_a_y1;
-    phase_b_y2 <= phase_b_y1;
-    picks2     <= picks1;
+    for (int r = 0; r < 5; r++)
+      for (int c = 0; c < 10; c++)
+        across_a[r][c] <= two_tap(raw[r+1][c], raw[r+1][c+1], pair_sum[r+1][c], phase_a_x1[r]);
+    for (int r = 0; r < 7; r++)
+      for (int c = 0; c < 8; c++)
+        across_b[r][c] <= two_tap(raw[r][c+1], raw[r][c+2], pair_sum[r][c+1], phase_b_x1[r]);
   end
 
   // Add the vertical pairs
-  logic [2:0][9:0][11:0] across_a3;
-  logic [4:0][7:0][11:0] across_b3;
-  logic [1:0][9:0][12:0] down_sum_a, down_pair_a;
-  logic [3:0][7:0][12:0] down_sum_b, down_pair_b;
-  logic [1:0]            phase_a_y3, phase_b_y3;
-  logic [3:0]            picks3;
-
-  for (genvar r = 0; r < 2; r++) begin : g_down_a_row
-    for (genvar c = 0; c < 10; c++) begin : g_down_a
-      assign down_pair_a[r][c] = 13'(across_a[r][c]) + 13'(across_a[r+1][c]);
-    end
-  end
-
-  for (genvar r = 0; r < 4; r++) begin : g_down_b_row
-    for (genvar c = 0; c < 8; c++) begin : g_down_b
-      assign down_pair_b[r][c] = 13'(across_b[r][c]) + 13'(across_b[r+1][c]);
-    end
-  end
+  logic [4:0][9:0][BB-1:0] across_a3;
+  logic [6:0][7:0][BB-1:0] across_b3;
+  logic [3:0][9:0][BB:0]   down_a;
+  logic [5:0][7:0][BB:0]   down_b;
 
   always_ff @(posedge clk) begin
-    across_a3  <= across_a;
-    across_b3  <= across_b;
-    down_sum_a <= down_pair_a;
-    down_sum_b <= down_pair_b;
-    phase_a_y3 <= phase_a_y2;
-    phase_b_y3 <= phase_b_y2;
-    picks3     <= picks2;
+    across_a3 <= across_a;
+    across_b3 <= across_b;
+    for (int r = 0; r < 4; r++)
+      for (int c = 0; c < 10; c++)
+        down_a[r][c] <= (BB+1)'(across_a[r][c]) + (BB+1)'(across_a[r+1][c]);
+    for (int r = 0; r < 6; r++)
+      for (int c = 0; c < 8; c++)
+        down_b[r][c] <= (BB+1)'(across_b[r][c]) + (BB+1)'(across_b[r+1][c]);
   end
 
   // Filter vertically and round
-  // The rounding constant rides in a widened add, since the first term is
-  // even: (first | 1) + second + 1 gives first + second + 2 in one carry chain.
-  function automatic logic [11:0] two_tap_round(input logic [11:0] a, input logic [11:0] b,
-                                                input logic [12:0] pair_sum, input logic [1:0] phase);
-    logic [12:0] first_half;
-    logic [13:0] second_term;
-    /* verilator lint_off UNUSEDSIGNAL */
-    // The low bits only carry the rounding
-    logic [14:0] sum;
-    /* verilator lint_on UNUSEDSIGNAL */
-    first_half  = phase[1] ? 13'(b) : 13'(a);
-    second_term = phase[0] ? 14'(pair_sum) : 14'(a) << 1;
-    sum = 15'({first_half, 2'b11}) + 15'({second_term, 1'b1});
-    return sum[14:3];
-  endfunction
-
-  logic [1:0][9:0][11:0] grid_a, rounded_a;
-  logic [3:0][7:0][11:0] grid_b, rounded_b;
-  logic [3:0]            picks4;
-
-  for (genvar r = 0; r < 2; r++) begin : g_grid_a_row
-    for (genvar c = 0; c < 10; c++) begin : g_grid_a
-      assign rounded_a[r][c] = two_tap_round(across_a3[r][c], across_a3[r+1][c], down_sum_a[r][c],
-                                             phase_a_y3);
-    end
-  end
-
-  for (genvar r = 0; r < 4; r++) begin : g_grid_b_row
-    for (genvar c = 0; c < 8; c++) begin : g_grid_b
-      assign rounded_b[r][c] = two_tap_round(across_b3[r][c], across_b3[r+1][c], down_sum_b[r][c],
-                                             phase_b_y3);
-    end
-  end
+  logic [3:0][9:0][BB-1:0] grid_a;
+  logic [5:0][7:0][BB-1:0] grid_b;
 
   always_ff @(posedge clk) begin
-    grid_a <= rounded_a;
-    grid_b <= rounded_b;
-    picks4 <= picks3;
+    for (int r = 0; r < 4; r++)
+      for (int c = 0; c < 10; c++)
+        grid_a[r][c] <= two_tap_round(across_a3[r][c], across_a3[r+1][c], down_a[r][c], phase_a_y3[r]);
+    for (int r = 0; r < 6; r++)
+      for (int c = 0; c < 8; c++)
+        grid_b[r][c] <= two_tap_round(across_b3[r][c], across_b3[r+1][c], down_b[r][c], phase_b_y3[r]);
+  end
+
+  // Weight every grid point
+  logic signed [3:0][9:0][PB-1:0] product_a;
+  logic signed [5:0][7:0][PB-1:0] product_b;
+
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < 4; r++)
+      for (int c = 0; c < 10; c++)
+        product_a[r][c] <= weighted(grid_a[r][c], weight_terms_t'(terms4[r]));
+    for (int r = 0; r < 6; r++)
+      for (int c = 0; c < 8; c++)
+        product_b[r][c] <= weighted(grid_b[r][c], weight_terms_t'(terms4[4 + r]));
   end
 
   // Pick the candidate tiles
-  logic [15:0][11:0] left_tile, right_tile, up_tile, down_tile, centre_tile;
-
-  for (genvar i = 0; i < 2; i++) begin : g_pick_row
-    for (genvar j = 0; j < 8; j++) begin : g_pick
-      assign left_tile[8*i + j]   = picks4[0] ? grid_a[i][j + 1] : grid_a[i][j];
-      assign right_tile[8*i + j]  = picks4[1] ? grid_a[i][j + 2] : grid_a[i][j + 1];
-      assign up_tile[8*i + j]     = picks4[2] ? grid_b[i + 1][j] : grid_b[i][j];
-      assign down_tile[8*i + j]   = picks4[3] ? grid_b[i + 2][j] : grid_b[i + 1][j];
-      assign centre_tile[8*i + j] = grid_b[i + 1][j];
-    end
-  end
-
   always_ff @(posedge clk) begin
-    out_left   <= left_tile;
-    out_right  <= right_tile;
-    out_up     <= up_tile;
-    out_down   <= down_tile;
-    out_centre <= centre_tile;
+    for (int i = 0; i < 4; i++)
+      for (int j = 0; j < 8; j++) begin
+        out_left[8*i + j]   <= picks5[i][0] ? product_a[i][j + 1] : product_a[i][j];
+        out_right[8*i + j]  <= picks5[i][1] ? product_a[i][j + 2] : product_a[i][j + 1];
+        out_up[8*i + j]     <= picks5[i][2] ? product_b[i + 1][j] : product_b[i][j];
+        out_down[8*i + j]   <= picks5[i][3] ? product_b[i + 2][j] : product_b[i + 1][j];
+        out_centre[8*i + j] <= product_a[i][j + 1];
+      end
   end
 
 endmodule

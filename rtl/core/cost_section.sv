@@ -1,125 +1,123 @@
 // Cost section
 
-// Keep every section whole, because merging the weight registers of all
-// sections gives one net with thousands of loads across the die.
+// Keep every section whole, so that its input registers stay beside its
+// lanes and are not merged with the copies of the other sections.
 (* keep_hierarchy *)
-module cost_section (
-  input  logic                   clk,
-  input  logic                   rst,
+module cost_section #(
+  parameter int SAMPLE_BITS = 10,
+  localparam int TB = SAMPLE_BITS + 8,
+  localparam int PB = SAMPLE_BITS + 7
+) (
+  input  logic                        clk,
+  input  logic                        rst,
 
-  input  logic                   in_valid,
-  input  logic                   in_first,
-  input  logic                   in_last,
-  input  logic signed [4:0]      in_weight,
-  input  logic [15:0][17:0]      in_target,
-  input  logic [15:0][11:0]      in_pred,
+  input  logic                        in_valid,
+  input  logic                        in_first,
+  input  logic                        in_last,
+  input  logic signed [31:0][TB-1:0]  in_target,
+  input  logic signed [31:0][PB-1:0]  in_pred,
 
-  output logic                   out_valid,
-  output logic [31:0]            out_cost
+  output logic                        out_valid,
+  output logic [31:0]                 out_cost
 );
 
-  // Cycles from a half tile at the inputs to its CU total at the outputs
+  // Cycles from a tile at the inputs to its CU total at the outputs
   localparam int LATENCY = 9;
 
-  localparam int LANES = 16;
+  localparam int LANES = 32;
+
+  // T - c * B needs one bit more than T, which holds its sign
+  localparam int DB = TB + 1;
 
   // Register the control along the lanes and the tree
   logic [LATENCY-2:0] valid_pipe, first_pipe, last_pipe;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      valid_pipe <= '0;
-    end else begin
-      valid_pipe <= {valid_pipe[LATENCY-3:0], in_valid};
-    end
+    if (rst) valid_pipe <= '0;
+    else     valid_pipe <= {valid_pipe[LATENCY-3:0], in_valid};
     first_pipe <= {first_pipe[LATENCY-3:0], in_first};
     last_pipe  <= {last_pipe[LATENCY-3:0], in_last};
   end
 
   // Register the inputs at the section
-  // The target reaches every section of the group, so each section takes its
-  // own copy before the lanes.
-  logic [15:0][17:0] target_in;
-
-  always_ff @(posedge clk) target_in <= in_target;
-
-  // Form T - c*B in two stages
-  // Each lane has a multiplier block with registered inputs and output,
-  // which take the place of the input and product registers and fewer
-  // logic cells than shifted terms and adders. The weight lies within -2
-  // and 10 and B below 4,096, so the product fits 18 bits, and with the
-  // target within +-40,920 so does the difference.
-  logic signed [17:0] product [LANES];
-  logic signed [17:0] target_hold [LANES];
-  logic signed [17:0] difference [LANES];
-
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    exact_multiply #(.A_BITS(5), .B_BITS(13)) multiplier (
-      .clk, .a(in_weight), .b(signed'({1'b0, in_pred[lane]})), .product(product[lane])
-    );
-  end
+  logic signed [TB-1:0] target_in [LANES];
+  logic signed [PB-1:0] pred_in [LANES];
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      target_hold[lane] <= signed'(target_in[lane]);
-      difference[lane]  <= target_hold[lane] - product[lane];
+      target_in[lane] <= in_target[lane];
+      pred_in[lane]   <= in_pred[lane];
     end
+  end
+
+  // Subtract the weighted prediction
+  logic signed [DB-1:0] difference [LANES];
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++)
+      difference[lane] <= DB'(target_in[lane]) - DB'(pred_in[lane]);
   end
 
   // Take ones' complement magnitudes
   // The missing +1 of each negative lane is added back as a count of the
   // sign bits at the root of the tree.
-  logic [16:0] magnitude [LANES];
+  logic [DB-2:0]    magnitude [LANES];
   logic [LANES-1:0] negative;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      negative[lane]  = difference[lane][17];
-      magnitude[lane] = difference[lane][16:0] ^ {17{negative[lane]}};
+      negative[lane]  = difference[lane][DB-1];
+      magnitude[lane] = difference[lane][DB-2:0] ^ {(DB-1){negative[lane]}};
     end
   end
 
   // Add pairs of lanes
-  logic [17:0] level1 [8];
-  logic [1:0][3:0] sign_count1;
+  logic [DB-1:0]   level1 [16];
+  logic [3:0][3:0] sign_count1;
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 8; i++)
-      level1[i] <= 18'(magnitude[2*i]) + 18'(magnitude[2*i+1]);
-    for (int i = 0; i < 2; i++)
+    for (int i = 0; i < 16; i++)
+      level1[i] <= DB'(magnitude[2*i]) + DB'(magnitude[2*i+1]);
+    for (int i = 0; i < 4; i++)
       sign_count1[i] <= 4'($countones(negative[8*i +: 8]));
   end
 
   // Reduce the tree
-  logic [18:0] level2 [4];
-  logic [19:0] level3 [2];
-  logic [4:0]  sign_count2, sign_count3;
+  logic [DB:0]   level2 [8];
+  logic [DB+1:0] level3 [4];
+  logic [DB+2:0] level4 [2];
+  logic [DB+3:0] tile_sum;
+  logic [1:0][4:0] sign_count2;
+  logic [5:0]    sign_count3, sign_count4, sign_count5;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 8; i++)
+      level2[i] <= (DB+1)'(level1[2*i]) + (DB+1)'(level1[2*i+1]);
+    for (int i = 0; i < 2; i++)
+      sign_count2[i] <= 5'(sign_count1[2*i]) + 5'(sign_count1[2*i+1]);
+  end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 4; i++)
-      level2[i] <= 19'(level1[2*i]) + 19'(level1[2*i+1]);
-    sign_count2 <= 5'(sign_count1[0]) + 5'(sign_count1[1]);
+      level3[i] <= (DB+2)'(level2[2*i]) + (DB+2)'(level2[2*i+1]);
+    sign_count3 <= 6'(sign_count2[0]) + 6'(sign_count2[1]);
   end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 2; i++)
-      level3[i] <= 20'(level2[2*i]) + 20'(level2[2*i+1]);
-    sign_count3 <= sign_count2;
-  end
-
-  // Close the tile sum
-  logic [20:0] tile_sum;
-  logic [4:0]  sign_count4;
-  logic [20:0] tile_total;
-
-  always_ff @(posedge clk) begin
-    tile_sum    <= 21'(level3[0]) + 21'(level3[1]);
+      level4[i] <= (DB+3)'(level3[2*i]) + (DB+3)'(level3[2*i+1]);
     sign_count4 <= sign_count3;
   end
 
   always_ff @(posedge clk) begin
-    tile_total <= tile_sum + 21'(sign_count4);
+    tile_sum    <= (DB+4)'(level4[0]) + (DB+4)'(level4[1]);
+    sign_count5 <= sign_count4;
   end
+
+  // Close the tile sum
+  logic [DB+3:0] tile_total;
+
+  always_ff @(posedge clk) tile_total <= tile_sum + (DB+4)'(sign_count5);
 
   // Accumulate over the tiles of the CU
   logic [31:0] accumulator;

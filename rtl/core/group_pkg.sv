@@ -4,45 +4,37 @@ package group_pkg;
 
   // pipeline latencies in cycles
   localparam int WINDOW_LATENCY   = 17;
-  localparam int BILINEAR_LATENCY = 5;
-  localparam int COST_LATENCY     = 9;
+  localparam int BILINEAR_LATENCY = 6;
   localparam int TARGET_LATENCY   = 3;
-
-  // slot stage at which a block arrives, counted from its window request
-  localparam int STAGE_BLOCK = WINDOW_LATENCY;
-
-  // half-tile stages, counted from the cycle in which a half tile leaves
-  // the filter frame
-  localparam int HALF_LANES  = BILINEAR_LATENCY;
-  localparam int HALF_TARGET = HALF_LANES - TARGET_LATENCY;
-  localparam int HALF_RESULT = HALF_LANES + COST_LATENCY + 1;
+  localparam int COST_LATENCY     = 9;
 
   // credit of original tiles held for builds
   localparam int ORIGINAL_DEPTH = 16;
 
+  // commands accepted and not yet answered
+  localparam int RESULT_DEPTH = 16;
+
+  // Terms of c * B for the BCW weights
+  // Each product is major + minor or major - minor, with major 0, 4B or 8B
+  // and minor 0, B or 2B, so one adder forms it.
   typedef struct packed {
-    logic       valid;
-    logic       list;
-    logic       has_read;
-    logic       completes;
-    logic       repeats;
-    logic       half;
-    logic       pass;
-    logic       two_pass;
-    logic       build;
-    logic       tall;
-    logic       first;
-    logic       last;
-    logic       final_slot;
-    logic       with_centre;
-    logic [4:0] context_id;
-    logic signed [4:0] weight;
-    logic [8:0] target_tile;
-    logic [1:0] phase_a_x;
-    logic [1:0] phase_a_y;
-    logic [1:0] phase_b_x;
-    logic [1:0] phase_b_y;
-    logic [3:0] picks;
-  } slot_tag_t;
+    logic [1:0] major;
+    logic       minor_enable;
+    logic       minor_double;
+    logic       minor_negate;
+  } weight_terms_t;
+
+  function automatic weight_terms_t weight_terms(input logic signed [4:0] weight);
+    weight_terms_t terms;
+    terms = '{major: 2'd1, minor_enable: 1'b0, minor_double: 1'b0, minor_negate: 1'b0};
+    case (weight)
+      5'sd3:   terms = '{major: 2'd1, minor_enable: 1'b1, minor_double: 1'b0, minor_negate: 1'b1};
+      5'sd5:   terms = '{major: 2'd1, minor_enable: 1'b1, minor_double: 1'b0, minor_negate: 1'b0};
+      5'sd10:  terms = '{major: 2'd2, minor_enable: 1'b1, minor_double: 1'b1, minor_negate: 1'b0};
+      -5'sd2:  terms = '{major: 2'd0, minor_enable: 1'b1, minor_double: 1'b1, minor_negate: 1'b1};
+      default: ;
+    endcase
+    return terms;
+  endfunction
 
 endpackage

@@ -3,61 +3,77 @@
 module refine_group
   import bcw_pkg::*;
   import group_pkg::*;
-(
-  input  logic                       clk,
-  input  logic                       rst,
-  input  logic [15:0]                pic_width,
+#(
+  parameter int LIST        = 0,
+  parameter int SAMPLE_BITS = bcw_pkg::SAMPLE_BITS
+) (
+  input  logic                  clk,
+  input  logic                  rst,
+  input  logic [15:0]           pic_width,
 
-  input  logic [1:0]                 win_wr_valid,
-  input  logic [7:0]                 win_wr_row,
-  input  logic [4:0]                 win_wr_slot,
-  input  logic [7:0][29:0]           win_wr_data,
+  input  logic                  win_wr_valid,
+  input  logic [7:0]            win_wr_row,
+  input  logic [4:0]            win_wr_slot,
+  input  logic [7:0][29:0]      win_wr_data,
 
-  input  logic [1:0]                 cmd_valid,
-  output logic [1:0]                 cmd_ready,
-  input  step_cmd_t [1:0]            cmd,
+  input  logic                  cmd_valid,
+  output logic                  cmd_ready,
+  input  step_cmd_t             cmd,
 
-  output logic [1:0]                 result_valid,
-  output step_result_t [1:0]         result,
+  output logic                  result_valid,
+  output step_result_t          result,
 
-  output logic                       o_req_valid,
-  input  logic                       o_req_ready,
-  output logic                       o_req_buffer,
-  output logic [6:0]                 o_req_x,
-  output logic [6:0]                 o_req_y,
-  output logic                       o_req_tall,
-  input  logic                       o_resp_valid,
-  input  logic [31:0][9:0]           o_resp_data,
+  output logic                  build_valid,
+  output logic [8:0]            build_tile,
+  output logic [31:0][17:0]     build_data,
 
-  input  logic [1:0]                 ex_req_valid,
-  output logic [1:0]                 ex_req_ready,
-  input  logic signed [1:0][12:0]    ex_req_x,
-  input  logic [1:0][7:0]            ex_req_row,
-  input  logic [1:0][8:0]            ex_req_ring_offset,
-  output logic [1:0]                 ex_resp_valid,
-  output logic [1:0][3:0][10:0][9:0] ex_resp_block,
-  output logic                       port_busy
+  input  logic                  target_valid,
+  input  logic [8:0]            target_tile,
+  input  logic [31:0][17:0]     target_data,
+
+  output logic                  o_req_valid,
+  input  logic                  o_req_ready,
+  output logic                  o_req_buffer,
+  output logic [6:0]            o_req_x,
+  output logic [6:0]            o_req_y,
+  output logic                  o_req_tall,
+  input  logic                  o_resp_valid,
+  input  logic [31:0][9:0]      o_resp_data,
+
+  output logic                  port_busy,
+  output logic                  group_busy
 );
 
-  // Command as the sequencer walks it
+  localparam int  SB          = SAMPLE_BITS;
+  localparam int  PB          = SAMPLE_BITS + 7;
+  localparam int  TB          = SAMPLE_BITS + 8;
+  localparam bit  WITH_CENTRE = LIST == 1;
+  localparam int  SECTIONS    = WITH_CENTRE ? 5 : 4;
+
+  // stages of a step slot, counted from its issue
+  localparam int STAGE_BLOCK  = WINDOW_LATENCY + 1;
+  localparam int STAGE_FRAME  = STAGE_BLOCK + 1;
+  localparam int STAGE_LANES  = STAGE_FRAME + BILINEAR_LATENCY;
+  localparam int STAGE_TARGET = STAGE_LANES - TARGET_LATENCY;
+  localparam int STAGE_RESULT = STAGE_LANES + COST_LATENCY + 1;
+
+  // Command as a walk of tiles
   // Positions and phases are in the tile frame, which is the picture for
   // tiles 8 wide and the transposed picture for tiles 4 wide.
   typedef struct packed {
-    logic               list;
-    logic               build;
     logic               tall;
     logic               two_pass;
     logic               with_centre;
     logic [4:0]         context_id;
     logic signed [4:0]  weight;
+    weight_terms_t      terms;
     logic [4:0]         across_count;
     logic [9:0]         tile_count;
     logic [9:0]         last_tile;
-    logic signed [13:0] read_x;
+    logic signed [12:0] read_x;
     logic [7:0]         read_row;
     logic [8:0]         ring_offset;
     logic [3:0]         page;
-    logic [3:0]         build_page;
     logic               ctu_buffer;
     logic [6:0]         ctu_x;
     logic [6:0]         ctu_y;
@@ -66,39 +82,38 @@ module refine_group
     logic [3:0]         picks;
   } plan_t;
 
-  function automatic plan_t make_plan(input step_cmd_t command, input logic list);
+  function automatic plan_t make_plan(input step_cmd_t command);
     plan_t plan;
-    logic               tall;
+    logic               building, tall;
     logic signed [15:0] frame_x, frame_y;
-    logic signed [15:0] step;
+    logic signed [15:0] distance;
     logic signed [15:0] left, right, up, down;
 
-    tall = command.log2_width == 4'd2;
-    step = command.kind == STEP_BUILD ? 16'sd4 : 16'(command.step_size);
+    building = command.kind == STEP_BUILD;
+    tall  = command.log2_width == 4'd2;
+    distance  = building ? 16'sd4 : 16'(command.step_size);
     frame_x = tall ? command.centre.y : command.centre.x;
     frame_y = tall ? command.centre.x : command.centre.y;
-    left  = frame_x - step;
-    right = frame_x + step;
-    up    = frame_y - step;
-    down  = frame_y + step;
+    left  = frame_x - distance;
+    right = frame_x + distance;
+    up    = frame_y - distance;
+    down  = frame_y + distance;
 
-    plan.list         = list;
-    plan.build        = command.kind == STEP_BUILD;
     plan.tall         = tall;
-    plan.two_pass     = command.kind != STEP_BUILD && command.step_size == 3'd1;
-    plan.with_centre  = list && command.with_centre && command.kind != STEP_BUILD;
+    plan.two_pass     = !building && command.step_size == 3'd1;
+    plan.with_centre  = WITH_CENTRE && !building && command.with_centre && command.step_size == 3'd4;
     plan.context_id   = command.context_id;
     plan.weight       = command.weight;
+    plan.terms        = weight_terms(command.weight);
     plan.across_count = tall ? 5'd1 : 5'(16'd1 << (command.log2_width - 4'd3));
     plan.tile_count   = tall ? 10'(16'd1 << (command.log2_height - 4'd3))
                              : 10'(16'd1 << (command.log2_width + command.log2_height - 4'd5));
     plan.last_tile    = plan.tile_count - 10'd1;
-    plan.read_x       = 14'(signed'(command.cu_x) + (command.centre.x >>> 2) - 16'sd1);
+    plan.read_x       = 13'(signed'(command.cu_x) + (command.centre.x >>> 2) - 16'sd1);
     plan.read_row     = 8'(signed'(command.cu_y) + (command.centre.y >>> 2) - 16'sd1
                            - command.window_top);
     plan.ring_offset  = command.ring_offset;
-    plan.page         = command.page;
-    plan.build_page   = command.build_page;
+    plan.page         = building ? command.build_page : command.page;
     plan.ctu_buffer   = command.ctu_buffer;
     plan.ctu_x        = command.cu_x[6:0];
     plan.ctu_y        = command.cu_y[6:0];
@@ -115,372 +130,391 @@ module refine_group
     return plan;
   endfunction
 
-  // Hold the next command
-  // The start row is read from the pending command only, when it is loaded
-  /* verilator lint_off UNUSEDSIGNAL */
-  plan_t pending, current;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic  pending_valid, active;
-  logic  advance, last_slot;
+  // Take a command
+  // A command waits in one register and moves on to the step or the build
+  // walk as soon as that walk's next-command register is free, so a build
+  // never holds up the steps behind it for longer than one command.
+  step_cmd_t incoming;
+  logic      incoming_valid;
+  logic      step_pending_valid, build_pending_valid;
+  logic      room;
 
-  // Take the commands of both lists in turn
-  logic prefer_list;
-  wire  take_list = cmd_valid[prefer_list] ? prefer_list : !prefer_list;
-  wire  take      = !pending_valid && cmd_valid[take_list];
+  wire incoming_build = incoming.kind == STEP_BUILD;
+  wire dispatch_step  = incoming_valid && !incoming_build && !step_pending_valid;
+  wire dispatch_build = incoming_valid && incoming_build && !build_pending_valid;
+  wire dispatch       = dispatch_step || dispatch_build;
+  wire accept         = cmd_valid && cmd_ready;
 
-  assign cmd_ready = {2{!pending_valid}} & {take_list, !take_list};
+  assign cmd_ready = (!incoming_valid || dispatch) && room;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      pending_valid <= 1'b0;
-      prefer_list   <= 1'b0;
-    end else begin
-      if (take) begin
-        pending_valid <= 1'b1;
-        prefer_list   <= !take_list;
-      end else if (pending_valid && (!active || (advance && last_slot))) begin
-        pending_valid <= 1'b0;
-      end
+      incoming_valid <= 1'b0;
+    end else if (accept) begin
+      incoming_valid <= 1'b1;
+    end else if (dispatch) begin
+      incoming_valid <= 1'b0;
     end
-    if (take) pending <= make_plan(cmd[take_list], take_list);
+    if (accept) incoming <= cmd;
   end
 
-  // Walk the slots of the current command
-  // A tile takes two reads of four rows, and the second completes its
-  // filter frame. A tall command first reads one block more, because tile t
-  // is formed from rows 8t to 8t + 10. A quarter step repeats every tile
-  // with a second pass of two slots from the held frame.
-  logic [9:0] tile_index;
-  logic [4:0] tile_column;
-  logic [1:0] phase;
-  logic       primed;
-  logic       load_next;
+  // Walk the tiles of a step
+  // Every active cycle is a slot. A tall command first reads one block more,
+  // because tile t is formed from reads t and t + 1. A quarter step gives
+  // every tile a second slot without a read, which the builds may use.
+  /* verilator lint_off UNUSEDSIGNAL */
+  plan_t step_pending, step_plan;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic  step_active, step_primed, step_second;
+  logic [9:0] step_tile;
+  logic [4:0] step_column;
 
-  wire  priming     = current.tall && !primed;
-  wire  repeat_slot = phase[1];
-  wire  read_slot   = !repeat_slot;
-  wire  completes   = !priming && phase == 2'd1;
-  wire  tile_done   = !priming && (current.two_pass ? phase == 2'd3 : phase == 2'd1);
+  wire step_priming   = step_plan.tall && !step_primed;
+  wire step_read      = step_active && !step_second;
+  wire step_tile_done = !step_priming && (!step_plan.two_pass || step_second);
+  wire step_last_slot = step_active && step_tile_done && step_tile == step_plan.last_tile;
+  wire step_load      = step_pending_valid && (!step_active || step_last_slot);
 
-  assign last_slot = tile_done && tile_index == current.last_tile;
-  assign load_next = pending_valid && (!active || (advance && last_slot));
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      step_pending_valid <= 1'b0;
+      step_active        <= 1'b0;
+    end else begin
+      if (dispatch_step)  step_pending_valid <= 1'b1;
+      else if (step_load) step_pending_valid <= 1'b0;
+      if (step_load)           step_active <= 1'b1;
+      else if (step_last_slot) step_active <= 1'b0;
+    end
+    if (dispatch_step) step_pending <= make_plan(incoming);
 
-  // Wait for the original tile of a build
+    if (step_load) begin
+      step_plan   <= step_pending;
+      step_tile   <= '0;
+      step_column <= '0;
+      step_second <= 1'b0;
+      step_primed <= 1'b0;
+    end else if (step_active) begin
+      if (step_priming) begin
+        step_primed <= 1'b1;
+      end else if (step_plan.two_pass && !step_second) begin
+        step_second <= 1'b1;
+      end else begin
+        step_second <= 1'b0;
+        step_tile   <= step_tile + 10'd1;
+        if (!step_plan.tall)
+          step_column <= step_column == step_plan.across_count - 5'd1 ? 5'd0 : step_column + 5'd1;
+      end
+    end
+  end
+
+  // Address the step reads
+  // A wide tile reads 8 rows from one row above it, and the next tile row
+  // starts 4 rows lower. A tall walk reads 8 rows further each time.
+  logic signed [12:0] step_x;
+  logic [7:0]         step_row;
+
+  always_ff @(posedge clk) begin
+    if (step_load) begin
+      step_x   <= step_pending.read_x;
+      step_row <= step_pending.read_row;
+    end else if (step_read) begin
+      if (step_plan.tall) begin
+        step_row <= step_row + 8'd8;
+      end else if (step_column == step_plan.across_count - 5'd1) begin
+        step_x   <= step_plan.read_x;
+        step_row <= step_row + 8'd4;
+      end else begin
+        step_x   <= step_x + 13'sd8;
+      end
+    end
+  end
+
+  // Walk the tiles of a build
+  // A build reads only in slots that the steps leave free, and a tile's
+  // read waits until its original tile is in the queue, so the builder never
+  // waits inside its pipeline.
+  /* verilator lint_off UNUSEDSIGNAL */
+  plan_t build_pending, build_plan;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic  build_active, build_primed;
+  logic [9:0] build_index;
+  logic [4:0] build_column;
   logic [4:0] original_available;
-  wire  needs_original = current.build && !priming && phase == 2'd0;
-  wire  original_ready = original_available != 5'd0;
 
-  // Share the window port with the exact evaluator
-  // An exact block is read as two halves in consecutive cycles, and the
-  // request is taken with the second. The lists of the exact evaluator take
-  // turns.
-  logic prefer_exact, exact_second, exact_list, prefer_exact_list;
-  wire  exact_wants = |ex_req_valid;
-  wire  exact_pick  = ex_req_valid[prefer_exact_list] ? prefer_exact_list : !prefer_exact_list;
-  wire  want_read   = active && read_slot && (!needs_original || original_ready);
-  wire  seq_read    = want_read && !exact_second && (!exact_wants || !prefer_exact);
-  wire  exact_read  = exact_second || (exact_wants && !seq_read);
-  wire  read_list   = exact_second ? exact_list : exact_read ? exact_pick : current.list;
-
-  assign advance      = seq_read || (active && repeat_slot);
-  assign ex_req_ready = {2{exact_second}} & {exact_list, !exact_list};
-  assign port_busy    = seq_read || exact_read;
+  wire build_priming   = build_plan.tall && !build_primed;
+  wire build_read      = build_active && !step_read && (build_priming || original_available != 5'd0);
+  wire build_last_read = build_read && !build_priming && build_index == build_plan.last_tile;
+  wire build_load      = build_pending_valid && (!build_active || build_last_read);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      prefer_exact      <= 1'b0;
-      exact_second      <= 1'b0;
-      exact_list        <= 1'b0;
-      prefer_exact_list <= 1'b0;
+      build_pending_valid <= 1'b0;
+      build_active        <= 1'b0;
     end else begin
-      exact_second <= exact_read && !exact_second;
-      if (exact_read && !exact_second) exact_list <= exact_pick;
-      if (exact_second) begin
-        prefer_exact      <= 1'b0;
-        prefer_exact_list <= !exact_list;
-      end else if (seq_read && exact_wants) begin
-        prefer_exact <= 1'b1;
-      end
+      if (dispatch_build)  build_pending_valid <= 1'b1;
+      else if (build_load) build_pending_valid <= 1'b0;
+      if (build_load)           build_active <= 1'b1;
+      else if (build_last_read) build_active <= 1'b0;
     end
-  end
+    if (dispatch_build) build_pending <= make_plan(incoming);
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      active <= 1'b0;
-    end else if (load_next) begin
-      active <= 1'b1;
-    end else if (advance && last_slot) begin
-      active <= 1'b0;
-    end
-
-    if (load_next) begin
-      tile_index  <= '0;
-      tile_column <= '0;
-      phase       <= '0;
-      primed      <= 1'b0;
-      current     <= pending;
-    end else if (advance) begin
-      if (priming) begin
-        primed <= 1'b1;
-      end else if (tile_done) begin
-        phase      <= '0;
-        tile_index <= tile_index + 10'd1;
-        if (!current.tall)
-          tile_column <= tile_column == current.across_count - 5'd1 ? 5'd0 : tile_column + 5'd1;
+    if (build_load) begin
+      build_plan   <= build_pending;
+      build_index  <= '0;
+      build_column <= '0;
+      build_primed <= 1'b0;
+    end else if (build_read) begin
+      if (build_priming) begin
+        build_primed <= 1'b1;
       end else begin
-        phase <= phase + 2'd1;
+        build_index <= build_index + 10'd1;
+        if (!build_plan.tall)
+          build_column <= build_column == build_plan.across_count - 5'd1 ? 5'd0 : build_column + 5'd1;
       end
     end
   end
 
-  // Address the block of the slot
-  // The address is kept in registers and stepped with the counters, so the
-  // port select sees no adder. A wide tile reads its top rows and then the
-  // four below, and the next tile row starts at those.
-  logic signed [12:0] slot_x;
-  logic [7:0]         slot_row, slot_row_below;
+  logic signed [12:0] build_x;
+  logic [7:0]         build_row;
 
   always_ff @(posedge clk) begin
-    if (load_next) begin
-      slot_x         <= 13'(pending.read_x);
-      slot_row       <= pending.read_row;
-      slot_row_below <= pending.read_row + 8'd4;
-    end else if (seq_read) begin
-      if (current.tall || phase == 2'd0) begin
-        slot_row       <= slot_row_below;
-        slot_row_below <= slot_row_below + 8'd4;
-      end else if (tile_column == current.across_count - 5'd1) begin
-        slot_x <= 13'(current.read_x);
+    if (build_load) begin
+      build_x   <= build_pending.read_x;
+      build_row <= build_pending.read_row;
+    end else if (build_read) begin
+      if (build_plan.tall) begin
+        build_row <= build_row + 8'd8;
+      end else if (build_column == build_plan.across_count - 5'd1) begin
+        build_x   <= build_plan.read_x;
+        build_row <= build_row + 8'd4;
       end else begin
-        slot_x         <= slot_x + 13'sd8;
-        slot_row       <= slot_row - 8'd4;
-        slot_row_below <= slot_row;
+        build_x   <= build_x + 13'sd8;
       end
     end
   end
 
-  // Form the slot tag
-  slot_tag_t issue_tag;
-
-  always_comb begin
-    issue_tag = '0;
-    issue_tag.valid       = advance;
-    issue_tag.has_read    = seq_read;
-    issue_tag.completes   = completes;
-    issue_tag.repeats     = repeat_slot;
-    issue_tag.half        = phase[0];
-    issue_tag.pass        = repeat_slot;
-    issue_tag.two_pass    = current.two_pass;
-    issue_tag.build       = current.build;
-    issue_tag.tall        = current.tall;
-    issue_tag.first       = tile_index == 10'd0;
-    issue_tag.last        = tile_index == current.last_tile;
-    issue_tag.final_slot  = last_slot;
-    issue_tag.with_centre = current.with_centre;
-    issue_tag.list        = current.list;
-    issue_tag.context_id  = current.context_id;
-    issue_tag.weight      = current.weight;
-    issue_tag.target_tile = current.build ? {current.build_page, 5'd0} + 9'(tile_index)
-                                          : {current.page, 5'd0} + 9'(tile_index);
-    issue_tag.phase_a_x   = repeat_slot ? current.phase_right : current.phase_left;
-    issue_tag.phase_a_y   = current.phase_y;
-    issue_tag.phase_b_x   = current.phase_x;
-    issue_tag.phase_b_y   = repeat_slot ? current.phase_down : current.phase_up;
-    issue_tag.picks       = current.picks;
-  end
-
-  // Carry the slot tags to the frame
-  /* verilator lint_off UNUSEDSIGNAL */
-  slot_tag_t tags [1:STAGE_BLOCK+2];
-  slot_tag_t block_tag;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic [1:0] exact_tags [1:WINDOW_LATENCY];
+  // Request the window block
+  // Step reads come first, and a build takes the port when no step reads.
+  logic               read_valid;
+  logic signed [12:0] read_x;
+  logic [7:0]         read_row;
+  logic [8:0]         read_offset;
 
   always_ff @(posedge clk) begin
-    tags[1] <= rst ? '0 : issue_tag;
-    for (int stage = 2; stage <= STAGE_BLOCK + 2; stage++)
-      tags[stage] <= rst ? '0 : tags[stage-1];
-    exact_tags[1] <= rst ? 2'b00 : {read_list, exact_read};
-    for (int stage = 2; stage <= WINDOW_LATENCY; stage++)
-      exact_tags[stage] <= rst ? 2'b00 : exact_tags[stage-1];
+    if (rst) read_valid <= 1'b0;
+    else     read_valid <= step_read || build_read;
+    read_x      <= step_read ? step_x : build_x;
+    read_row    <= step_read ? step_row : build_row;
+    read_offset <= step_read ? step_plan.ring_offset : build_plan.ring_offset;
   end
 
-  // Window store
-  logic                  block_valid;
-  logic [3:0][10:0][9:0] block;
+  assign port_busy = read_valid;
 
-  window_store window (
+  logic                           block_valid;
+  logic [7:0][10:0][SB-1:0]       block;
+
+  window_store #(.SAMPLE_BITS(SAMPLE_BITS)) window (
     .clk, .rst, .pic_width,
     .wr_valid(win_wr_valid), .wr_row(win_wr_row), .wr_slot(win_wr_slot), .wr_data(win_wr_data),
-    .rd_valid(port_busy), .rd_list(read_list),
-    .rd_x(exact_read ? ex_req_x[read_list] : slot_x),
-    .rd_row(exact_read ? (exact_second ? ex_req_row[read_list] + 8'd4 : ex_req_row[read_list])
-                       : slot_row),
-    .rd_ring_offset(exact_read ? ex_req_ring_offset[read_list] : current.ring_offset),
+    .rd_valid(read_valid), .rd_x(read_x), .rd_row(read_row), .rd_ring_offset(read_offset),
     .rd_resp_valid(block_valid), .rd_block(block)
   );
 
-  // Pass each half of an exact block on as it arrives
-  wire exact_arrives = exact_tags[WINDOW_LATENCY][0] && block_valid;
+  // Form the slot tags
+  typedef struct packed {
+    logic              valid;
+    logic              read;
+    logic              tall;
+    logic              second;
+    logic              two_pass;
+    logic              first;
+    logic              last;
+    logic              final_slot;
+    logic              with_centre;
+    logic [4:0]        context_id;
+    weight_terms_t     terms;
+    logic [8:0]        target_tile;
+    logic [1:0]        phase_a_x;
+    logic [1:0]        phase_a_y;
+    logic [1:0]        phase_b_x;
+    logic [1:0]        phase_b_y;
+    logic [3:0]        picks;
+  } step_tag_t;
 
-  assign ex_resp_valid    = {2{exact_arrives}} & {exact_tags[WINDOW_LATENCY][1], !exact_tags[WINDOW_LATENCY][1]};
-  assign ex_resp_block[0] = block;
-  assign ex_resp_block[1] = block;
+  typedef struct packed {
+    logic              read;
+    logic              completes;
+    logic              tall;
+    logic              last;
+    logic [4:0]        context_id;
+    logic signed [4:0] weight;
+    logic [8:0]        tile;
+    logic [1:0]        phase_x;
+    logic [1:0]        phase_y;
+  } build_tag_t;
 
-  // Assemble the filter frame
-  // The last two reads are kept. A wide tile takes the four rows of its
-  // first read and rows 0 to 2 of the second. A tall tile takes eight rows
-  // from the two reads before and rows 0 to 2 of this one, transposed. The
-  // transposed frame is formed in generate loops, because Icarus takes a
-  // variable index only in the last packed dimension.
-  logic [7:0][10:0][9:0] previous;
-  logic [6:0][10:0][9:0] frame, wide_frame, tall_frame;
+  step_tag_t  step_issue;
+  build_tag_t build_issue;
 
-  assign block_tag = tags[STAGE_BLOCK];
+  always_comb begin
+    step_issue = '0;
+    step_issue.valid       = step_active && !step_priming;
+    step_issue.read        = step_read;
+    step_issue.tall        = step_plan.tall;
+    step_issue.second      = step_second;
+    step_issue.two_pass    = step_plan.two_pass;
+    step_issue.first       = step_tile == 10'd0;
+    step_issue.last        = step_tile == step_plan.last_tile;
+    step_issue.final_slot  = step_last_slot;
+    step_issue.with_centre = step_plan.with_centre;
+    step_issue.context_id  = step_plan.context_id;
+    step_issue.terms       = step_plan.terms;
+    step_issue.target_tile = {step_plan.page, 5'd0} + 9'(step_tile);
+    step_issue.phase_a_x   = step_second ? step_plan.phase_right : step_plan.phase_left;
+    step_issue.phase_a_y   = step_plan.phase_y;
+    step_issue.phase_b_x   = step_plan.phase_x;
+    step_issue.phase_b_y   = step_second ? step_plan.phase_down : step_plan.phase_up;
+    step_issue.picks       = step_plan.picks;
 
-  for (genvar r = 0; r < 7; r++) begin : g_wide_row
-    if (r < 4) begin : g_top
-      assign wide_frame[r] = previous[r + 4];
-    end else begin : g_bottom
-      assign wide_frame[r] = block[r - 4];
-    end
+    build_issue = '0;
+    build_issue.read       = build_read;
+    build_issue.completes  = !build_priming;
+    build_issue.tall       = build_plan.tall;
+    build_issue.last       = build_index == build_plan.last_tile;
+    build_issue.context_id = build_plan.context_id;
+    build_issue.weight     = build_plan.weight;
+    build_issue.tile       = {build_plan.page, 5'd0} + 9'(build_index);
+    build_issue.phase_x    = build_plan.phase_x;
+    build_issue.phase_y    = build_plan.phase_y;
   end
 
-  for (genvar r = 0; r < 7; r++) begin : g_tall_row
-    for (genvar c = 0; c < 11; c++) begin : g_tall
+  // Carry the tags down the pipeline
+  // Each stage reads only the fields it needs, and synthesis drops the rest.
+  /* verilator lint_off UNUSEDSIGNAL */
+  step_tag_t  step_tags [1:STAGE_RESULT];
+  build_tag_t build_tags [1:STAGE_FRAME];
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always_ff @(posedge clk) begin
+    step_tags[1]  <= rst ? '0 : step_issue;
+    build_tags[1] <= rst ? '0 : build_issue;
+    for (int stage = 2; stage <= STAGE_RESULT; stage++)
+      step_tags[stage] <= rst ? '0 : step_tags[stage-1];
+    for (int stage = 2; stage <= STAGE_FRAME; stage++)
+      build_tags[stage] <= rst ? '0 : build_tags[stage-1];
+  end
+
+  // Assemble the step frame
+  // A wide tile takes rows 0 to 6 of its read. A tall tile takes eight rows
+  // of the previous step read and rows 0 to 2 of this one, transposed.
+  /* verilator lint_off UNUSEDSIGNAL */
+  step_tag_t step_block_tag;
+  build_tag_t build_block_tag;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [7:0][6:0][SB-1:0]  step_previous;
+  logic [6:0][10:0][SB-1:0] step_frame, step_tall_frame, step_wide_frame;
+
+  assign step_block_tag  = step_tags[STAGE_BLOCK];
+  assign build_block_tag = build_tags[STAGE_BLOCK];
+
+  for (genvar r = 0; r < 7; r++) begin : g_step_frame_row
+    assign step_wide_frame[r] = block[r];
+    for (genvar c = 0; c < 11; c++) begin : g_step_frame
       if (c < 8) begin : g_previous
-        assign tall_frame[r][c] = previous[c][r];
+        assign step_tall_frame[r][c] = step_previous[c][r];
       end else begin : g_block
-        assign tall_frame[r][c] = block[c-8][r];
+        assign step_tall_frame[r][c] = block[c-8][r];
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (block_tag.has_read) previous <= {block, previous[7:4]};
-    if (block_tag.has_read && block_tag.completes) frame <= block_tag.tall ? tall_frame : wide_frame;
+    if (step_block_tag.read)
+      for (int r = 0; r < 8; r++) step_previous[r] <= block[r][6:0];
+    if (step_block_tag.read && step_block_tag.valid)
+      step_frame <= step_block_tag.tall ? step_tall_frame : step_wide_frame;
   end
 
-  // Send the half tiles
-  // A completing read sends its first half one cycle after the frame is
-  // written and its second half in the next cycle. The repeats of a quarter
-  // step follow the completing read at once, so they send in the two cycles
-  // after it, and no two half tiles meet.
-  slot_tag_t half_tag, first_tag, second_tag;
-  logic      half_valid;
+  // Assemble the build frame
+  // The build filters only the vector itself, rows 1 to 5 and columns 1 to
+  // 9 of the frame.
+  logic [7:1][5:1][SB-1:0]  build_previous;
+  logic [4:0][8:0][SB-1:0]  build_frame, build_tall_frame, build_wide_frame;
 
-  assign first_tag  = tags[STAGE_BLOCK+1];
-  assign second_tag = tags[STAGE_BLOCK+2];
-
-  always_comb begin
-    half_tag   = second_tag;
-    half_valid = 1'b0;
-    if (first_tag.valid && first_tag.completes) begin
-      half_tag      = first_tag;
-      half_tag.half = 1'b0;
-      half_valid    = 1'b1;
-    end else if (second_tag.valid && second_tag.completes) begin
-      half_tag.half = 1'b1;
-      half_valid    = 1'b1;
-    end else if (second_tag.valid && second_tag.repeats) begin
-      half_valid    = 1'b1;
+  for (genvar r = 0; r < 5; r++) begin : g_build_frame_row
+    for (genvar c = 0; c < 9; c++) begin : g_build_frame
+      assign build_wide_frame[r][c] = block[r+1][c+1];
+      if (c + 1 < 8) begin : g_previous
+        assign build_tall_frame[r][c] = build_previous[c+1][r+1];
+      end else begin : g_block
+        assign build_tall_frame[r][c] = block[c-7][r+1];
+      end
     end
-    half_tag.valid = half_valid;
-    half_tag.first = half_tag.first && !half_tag.half;
-    half_tag.last  = half_tag.last && half_tag.half;
-    half_tag.final_slot = half_tag.final_slot && half_tag.half;
+  end
+
+  always_ff @(posedge clk) begin
+    if (build_block_tag.read)
+      for (int r = 1; r < 8; r++) build_previous[r] <= block[r][5:1];
+    if (build_block_tag.read && build_block_tag.completes)
+      build_frame <= build_block_tag.tall ? build_tall_frame : build_wide_frame;
   end
 
 `ifndef SYNTHESIS
   // Check the slot timing
   // Every block must be one that a tag expects, so a change of the store's
-  // latency shows here. An exact request must hold still for both halves.
-  logic               exact_held_valid;
-  logic signed [12:0] exact_held_x;
-  logic [7:0]         exact_held_row;
-  logic [8:0]         exact_held_offset;
-
+  // latency shows here.
   always_ff @(posedge clk) begin
-    exact_held_valid  <= ex_req_valid[read_list];
-    exact_held_x      <= ex_req_x[read_list];
-    exact_held_row    <= ex_req_row[read_list];
-    exact_held_offset <= ex_req_ring_offset[read_list];
-
-    if (!rst && first_tag.valid && first_tag.completes
-        && second_tag.valid && (second_tag.completes || second_tag.repeats))
-      $error("refine_group: two half tiles in one cycle");
-    if (!rst && block_valid != (block_tag.has_read || exact_tags[WINDOW_LATENCY][0]))
+    if (!rst && block_valid != (step_block_tag.read || build_block_tag.read))
       $error("refine_group: window block without its tag");
-    if (!rst && block_tag.has_read && exact_tags[WINDOW_LATENCY][0])
+    if (!rst && step_block_tag.read && build_block_tag.read)
       $error("refine_group: window block with two tags");
-    if (!rst && exact_second && !(exact_held_valid && ex_req_valid[read_list] && exact_held_x == ex_req_x[read_list]
-                                  && exact_held_row == ex_req_row[read_list]
-                                  && exact_held_offset == ex_req_ring_offset[read_list]))
-      $error("refine_group: exact request changed between its halves");
-    if (!rst && take && !take_list && cmd[0].with_centre && cmd[0].kind != STEP_BUILD)
-      $error("refine_group: pass-1 centre asked on list 0");
   end
 `endif
 
+  // Filter and weight the candidates
   /* verilator lint_off UNUSEDSIGNAL */
-  slot_tag_t halves [1:HALF_RESULT];
-  slot_tag_t target_tag, lane_tag, result_tag;
+  step_tag_t frame_tag, target_tag, lane_tag, result_tag;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic signed [31:0][PB-1:0] pred_left, pred_right, pred_up, pred_down, pred_centre;
 
-  always_ff @(posedge clk) begin
-    halves[1] <= rst ? '0 : half_tag;
-    for (int stage = 2; stage <= HALF_RESULT; stage++)
-      halves[stage] <= rst ? '0 : halves[stage-1];
-  end
+  assign frame_tag = step_tags[STAGE_FRAME];
 
-  // Filter the candidates
-  logic [4:0][10:0][9:0] half_frame;
-  logic [15:0][11:0]     pred_left, pred_right, pred_up, pred_down, pred_centre;
-
-  assign half_frame = half_tag.half ? frame[6:2] : frame[4:0];
-
-  bilinear_tile bilinear (
+  bilinear_tile #(.SAMPLE_BITS(SAMPLE_BITS)) bilinear (
     .clk,
-    .in_block(half_frame),
-    .in_phase_a_x(half_tag.phase_a_x), .in_phase_a_y(half_tag.phase_a_y),
-    .in_phase_b_x(half_tag.phase_b_x), .in_phase_b_y(half_tag.phase_b_y),
-    .in_pick_left(half_tag.picks[0]), .in_pick_right(half_tag.picks[1]),
-    .in_pick_up(half_tag.picks[2]), .in_pick_down(half_tag.picks[3]),
+    .in_frame(step_frame),
+    .in_phase_a_x(frame_tag.phase_a_x), .in_phase_a_y(frame_tag.phase_a_y),
+    .in_phase_b_x(frame_tag.phase_b_x), .in_phase_b_y(frame_tag.phase_b_y),
+    .in_picks(frame_tag.picks), .in_terms(frame_tag.terms),
     .out_left(pred_left), .out_right(pred_right), .out_up(pred_up), .out_down(pred_down),
     .out_centre(pred_centre)
   );
 
-  // Read the target of the half tile
-  // Buffer l holds the targets of the steps that move list l, and a build
-  // of list l writes the buffer of the other list.
-  logic                   built_valid, built_buffer;
-  logic [8:0]             built_tile;
-  logic [31:0][17:0]      built_data;
-  logic [15:0][17:0]      target;
+  // Read the target of the tile
+  logic signed [31:0][TB-1:0] target;
 
-  assign target_tag = halves[HALF_TARGET];
+  assign target_tag = step_tags[STAGE_TARGET];
 
-  target_buffer targets (
+  target_buffer #(.SAMPLE_BITS(SAMPLE_BITS)) targets (
     .clk, .rst,
-    .wr_valid(built_valid), .wr_list(built_buffer), .wr_tile(built_tile),
-    .wr_data(built_data),
-    .rd_valid(target_tag.valid && !target_tag.build), .rd_list(target_tag.list),
-    .rd_tile(target_tag.target_tile), .rd_tall(target_tag.tall), .rd_half(target_tag.half),
+    .wr_valid(target_valid), .wr_tile(target_tile), .wr_data(target_data),
+    .rd_valid(target_tag.valid), .rd_tile(target_tag.target_tile),
     .rd_data(target)
   );
 
   // Evaluate the candidates
-  wire       lane_search = lane_tag.valid && !lane_tag.build;
-  wire       lane_late   = lane_tag.pass == lane_tag.two_pass;
-  // The centre section exists in group 1 only
+  // Sections 0 to 3 take left, right, up and down in the tile frame, and
+  // section 4 the centre. A quarter step feeds left and up in its first slot
+  // and right and down in its second.
+  wire lane_late = lane_tag.second == lane_tag.two_pass;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [4:0]        section_valid, section_first, section_last;
+  logic [4:0]                 section_valid;
+  logic [4:0]                 section_done;
+  logic [4:0][31:0]           section_cost;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [4:0]        section_done;
-  logic [4:0][31:0]  section_cost;
-  logic [15:0][11:0] section_pred [5];
+  logic signed [31:0][PB-1:0] section_pred [5];
 
-  assign lane_tag = halves[HALF_LANES];
+  assign lane_tag   = step_tags[STAGE_LANES];
+  assign group_busy = lane_tag.valid;
 
   always_comb begin
     section_pred[0] = pred_left;
@@ -488,77 +522,93 @@ module refine_group
     section_pred[2] = pred_up;
     section_pred[3] = pred_down;
     section_pred[4] = pred_centre;
-    section_valid[0] = lane_search && !lane_tag.pass;
-    section_valid[1] = lane_search && lane_late;
-    section_valid[2] = lane_search && !lane_tag.pass;
-    section_valid[3] = lane_search && lane_late;
-    section_valid[4] = lane_search && !lane_tag.pass && lane_tag.with_centre;
-    section_first = {5{lane_tag.first}};
-    section_last  = {5{lane_tag.last}};
+    section_valid[0] = lane_tag.valid && !lane_tag.second;
+    section_valid[1] = lane_tag.valid && lane_late;
+    section_valid[2] = lane_tag.valid && !lane_tag.second;
+    section_valid[3] = lane_tag.valid && lane_late;
+    section_valid[4] = lane_tag.valid && !lane_tag.second && lane_tag.with_centre;
   end
 
-  for (genvar section = 0; section < 5; section++) begin : g_section
-    cost_section cost (
+  for (genvar section = 0; section < SECTIONS; section++) begin : g_section
+    cost_section #(.SAMPLE_BITS(SAMPLE_BITS)) cost (
       .clk, .rst,
-      .in_valid(section_valid[section]), .in_first(section_first[section]),
-      .in_last(section_last[section]), .in_weight(lane_tag.weight),
+      .in_valid(section_valid[section]), .in_first(lane_tag.first), .in_last(lane_tag.last),
       .in_target(target), .in_pred(section_pred[section]),
       .out_valid(section_done[section]), .out_cost(section_cost[section])
     );
   end
 
-  // Build targets for the other group
-  // The original tiles are fetched ahead into a queue, and a build slot is
-  // issued only once its tile has arrived, so the builder never waits.
-  logic [319:0] original_queue [ORIGINAL_DEPTH];
-  logic [3:0]   queue_write, queue_read;
-  logic [4:0]   original_outstanding;
-  logic [9:0]   original_tile;
-  logic [4:0]   original_column;
-  logic [9:0]   original_row;
-  wire  build_half = lane_tag.valid && lane_tag.build;
-  wire  build_pop  = build_half && lane_tag.half;
+  if (!WITH_CENTRE) begin : g_no_centre
+    assign section_done[4] = 1'b0;
+    assign section_cost[4] = '0;
+  end
 
-  assign o_req_valid  = active && current.build && original_tile != current.tile_count
+  // Hold the section totals
+  // Sections that finish in the first slot of a quarter step are read from
+  // their hold registers one cycle later, together with the others. Costs of
+  // 8-bit samples are scaled by 4 to keep the weight of the rate term.
+  logic [4:0][31:0] held_cost;
+
+  always_ff @(posedge clk) begin
+    for (int section = 0; section < 5; section++)
+      if (section_done[section])
+        held_cost[section] <= SAMPLE_BITS == 8 ? section_cost[section] << 2 : section_cost[section];
+  end
+
+  assign result_tag = step_tags[STAGE_RESULT];
+
+  // Queue the original tiles of the builds
+  // Tiles are asked for ahead, up to the depth of the queue, and a build
+  // read is issued only once its tile has arrived.
+  logic [32*SB-1:0] original_queue [ORIGINAL_DEPTH];
+  logic [3:0]       queue_write, queue_read;
+  logic [4:0]       original_outstanding;
+  logic [9:0]       original_tile;
+  logic [4:0]       original_column;
+  logic [6:0]       original_row;
+  logic [31:0][SB-1:0] original_samples;
+  build_tag_t       builder_tag;
+
+  assign builder_tag = build_tags[STAGE_FRAME];
+  wire original_pop  = builder_tag.read && builder_tag.completes;
+
+  assign o_req_valid  = build_active && original_tile != build_plan.tile_count
                         && original_outstanding != 5'(ORIGINAL_DEPTH);
-  assign o_req_buffer = current.ctu_buffer;
-  assign o_req_tall   = current.tall;
+  assign o_req_buffer = build_plan.ctu_buffer;
+  assign o_req_tall   = build_plan.tall;
 
   always_comb begin
-    if (current.tall) begin
-      o_req_x = current.ctu_x;
-      o_req_y = current.ctu_y + 7'(original_tile) * 7'd8;
+    if (build_plan.tall) begin
+      o_req_x = build_plan.ctu_x;
+      o_req_y = build_plan.ctu_y + {original_tile[3:0], 3'd0};
     end else begin
-      o_req_x = current.ctu_x + 7'(original_column) * 7'd8;
-      o_req_y = current.ctu_y + 7'(original_row) * 7'd4;
+      o_req_x = build_plan.ctu_x + {original_column[3:0], 3'd0};
+      o_req_y = build_plan.ctu_y + {original_row[4:0], 2'd0};
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       original_outstanding <= '0;
-      original_available <= '0;
-      queue_write        <= '0;
-      queue_read         <= '0;
+      original_available   <= '0;
+      queue_write          <= '0;
+      queue_read           <= '0;
     end else begin
-      original_outstanding <= original_outstanding + 5'(o_req_valid && o_req_ready) - 5'(build_pop);
-      if (o_resp_valid) begin
-        queue_write      <= queue_write + 4'd1;
-      end
-      original_available <= original_available + 5'(o_resp_valid)
-                            - 5'(seq_read && needs_original);
-      if (build_pop) queue_read <= queue_read + 4'd1;
+      original_outstanding <= original_outstanding + 5'(o_req_valid && o_req_ready) - 5'(original_pop);
+      original_available   <= original_available + 5'(o_resp_valid) - 5'(build_read && !build_priming);
+      if (o_resp_valid) queue_write <= queue_write + 4'd1;
+      if (original_pop) queue_read <= queue_read + 4'd1;
     end
 
-    if (load_next) begin
+    if (build_load) begin
       original_tile   <= '0;
       original_column <= '0;
       original_row    <= '0;
     end else if (o_req_valid && o_req_ready) begin
       original_tile <= original_tile + 10'd1;
-      if (original_column == current.across_count - 5'd1) begin
+      if (original_column == build_plan.across_count - 5'd1) begin
         original_column <= '0;
-        original_row    <= original_row + 10'd1;
+        original_row    <= original_row + 7'd1;
       end else begin
         original_column <= original_column + 5'd1;
       end
@@ -566,50 +616,92 @@ module refine_group
   end
 
   always_ff @(posedge clk) begin
-    if (o_resp_valid) original_queue[queue_write] <= o_resp_data;
+    if (o_resp_valid)
+      for (int k = 0; k < 32; k++) original_queue[queue_write][SB*k +: SB] <= o_resp_data[k][9 -: SB];
   end
 
-  target_builder builder (
+  assign original_samples = original_queue[queue_read];
+
+  // Build targets for the other group
+  logic       built_last;
+  logic [4:0] built_context;
+
+  target_builder #(.SAMPLE_BITS(SAMPLE_BITS)) builder (
     .clk, .rst,
-    .in_valid(build_half), .in_half(lane_tag.half), .in_tall(lane_tag.tall),
-    .in_weight(lane_tag.weight), .in_tile(lane_tag.target_tile), .in_buffer(!lane_tag.list),
-    .in_pred(pred_centre), .in_original(original_queue[queue_read]),
-    .out_valid(built_valid), .out_tile(built_tile), .out_buffer(built_buffer),
-    .out_data(built_data)
+    .in_valid(original_pop), .in_last(builder_tag.last), .in_context(builder_tag.context_id),
+    .in_tall(builder_tag.tall), .in_tile(builder_tag.tile), .in_weight(builder_tag.weight),
+    .in_phase_x(builder_tag.phase_x), .in_phase_y(builder_tag.phase_y),
+    .in_frame(build_frame), .in_original(original_samples),
+    .out_valid(build_valid), .out_last(built_last), .out_context(built_context),
+    .out_tile(build_tile), .out_data(build_data)
   );
 
-  // Collect the results
-  // Sections that finish on the first pass of a quarter step are read from
-  // their hold registers later, together with the others.
-  logic [4:0][31:0] held_cost;
+  // Queue the results of both walks
+  // Results leave in command order. A step that finishes while an earlier
+  // build is still running waits in its queue, and the commands in flight
+  // are limited to the depth of the queues.
+  localparam int QB = $clog2(RESULT_DEPTH);
 
-  assign result_tag = halves[HALF_RESULT];
+  step_result_t step_results [RESULT_DEPTH];
+  logic [4:0]   build_results [RESULT_DEPTH];
+  logic         order [RESULT_DEPTH];
+  logic [QB:0]  step_write, step_take, build_write, build_take, order_write, order_take;
+  logic [QB:0]  outstanding;
+
+  wire step_finished  = result_tag.valid && result_tag.final_slot;
+  wire build_finished = build_valid && built_last;
+  wire order_ready    = order_write != order_take;
+  wire head_build     = order[order_take[QB-1:0]];
+  wire emit_step      = order_ready && !head_build && step_write != step_take;
+  wire emit_build     = order_ready && head_build && build_write != build_take;
+  wire emit           = emit_step || emit_build;
 
   always_ff @(posedge clk) begin
-    for (int section = 0; section < 5; section++)
-      if (section_done[section]) held_cost[section] <= section_cost[section];
+    step_result_t finished;
+    finished.context_id  = result_tag.context_id;
+    finished.kind        = STEP_SEARCH;
+    finished.centre_cost = result_tag.with_centre ? held_cost[4] : 32'd0;
+    if (result_tag.tall)
+      finished.cost = {held_cost[1], held_cost[0], held_cost[3], held_cost[2]};
+    else
+      finished.cost = {held_cost[3], held_cost[2], held_cost[1], held_cost[0]};
+    if (step_finished) step_results[step_write[QB-1:0]] <= finished;
+    if (build_finished) build_results[build_write[QB-1:0]] <= built_context;
+    if (accept) order[order_write[QB-1:0]] <= cmd.kind == STEP_BUILD;
   end
 
-  step_result_t step_result;
-
   always_ff @(posedge clk) begin
-    if (rst) result_valid <= '0;
-    else     result_valid <= {2{result_tag.valid && result_tag.final_slot}}
-                             & {result_tag.list, !result_tag.list};
-    step_result.context_id  <= result_tag.context_id;
-    step_result.kind        <= result_tag.build ? STEP_BUILD : STEP_SEARCH;
-    step_result.centre_cost <= '0;
-    step_result.cost        <= '0;
-    if (!result_tag.build) begin
-      step_result.centre_cost <= result_tag.with_centre ? held_cost[4] : 32'd0;
-      if (result_tag.tall)
-        step_result.cost <= {held_cost[1], held_cost[0], held_cost[3], held_cost[2]};
-      else
-        step_result.cost <= {held_cost[3], held_cost[2], held_cost[1], held_cost[0]};
+    if (rst) begin
+      step_write   <= '0;
+      step_take    <= '0;
+      build_write  <= '0;
+      build_take   <= '0;
+      order_write  <= '0;
+      order_take   <= '0;
+      outstanding  <= '0;
+      room         <= 1'b0;
+      result_valid <= 1'b0;
+    end else begin
+      logic [QB:0] outstanding_next;
+      outstanding_next = outstanding + (QB+1)'(accept) - (QB+1)'(emit);
+      outstanding  <= outstanding_next;
+      room         <= outstanding_next < (QB+1)'(RESULT_DEPTH);
+      if (step_finished)  step_write  <= step_write + 1'b1;
+      if (build_finished) build_write <= build_write + 1'b1;
+      if (accept)         order_write <= order_write + 1'b1;
+      if (emit_step)      step_take   <= step_take + 1'b1;
+      if (emit_build)     build_take  <= build_take + 1'b1;
+      if (emit)           order_take  <= order_take + 1'b1;
+      result_valid <= emit;
+    end
+
+    if (emit_build) begin
+      result            <= '0;
+      result.context_id <= build_results[build_take[QB-1:0]];
+      result.kind       <= STEP_BUILD;
+    end else begin
+      result <= step_results[step_take[QB-1:0]];
     end
   end
-
-  assign result[0] = step_result;
-  assign result[1] = step_result;
 
 endmodule

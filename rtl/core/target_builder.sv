@@ -1,148 +1,196 @@
 // Target builder
 
 (* keep_hierarchy *)
-module target_builder (
-  input  logic              clk,
-  input  logic              rst,
+module target_builder
+  import group_pkg::*;
+#(
+  parameter int SAMPLE_BITS = 10,
+  localparam int SB = SAMPLE_BITS,
+  localparam int BB = SAMPLE_BITS + 2,
+  localparam int PB = SAMPLE_BITS + 7,
+  localparam int TB = SAMPLE_BITS + 8
+) (
+  input  logic                      clk,
+  input  logic                      rst,
 
-  input  logic              in_valid,
-  input  logic              in_half,
-  input  logic              in_tall,
-  input  logic signed [4:0] in_weight,
-  input  logic [8:0]        in_tile,
-  input  logic              in_buffer,
-  input  logic [15:0][11:0] in_pred,
-  input  logic [31:0][9:0]  in_original,
+  input  logic                      in_valid,
+  input  logic                      in_last,
+  input  logic [4:0]                in_context,
+  input  logic                      in_tall,
+  input  logic [8:0]                in_tile,
+  input  logic signed [4:0]         in_weight,
+  input  logic [1:0]                in_phase_x,
+  input  logic [1:0]                in_phase_y,
+  input  logic [4:0][8:0][SB-1:0]   in_frame,
+  input  logic [31:0][SB-1:0]       in_original,
 
-  output logic              out_valid,
-  output logic [8:0]        out_tile,
-  output logic              out_buffer,
-  output logic [31:0][17:0] out_data
+  output logic                      out_valid,
+  output logic                      out_last,
+  output logic [4:0]                out_context,
+  output logic [8:0]                out_tile,
+  output logic [31:0][17:0]         out_data
 );
 
-  // Decode the weight as in the cost lanes
-  // The decode is registered with the inputs, because its outputs fan out to
-  // every lane of the builder, which is spread over many rows of the die.
-  logic [1:0] major_select, major_select_next;
-  logic       minor_enable, minor_double, minor_negate;
-  logic       minor_enable_next, minor_double_next, minor_negate_next;
+  // The frame is rows 1 to 5 and columns 1 to 9 of the step frame, so the
+  // prediction at the vector itself is filtered from it with no offset.
 
-  always_comb begin
-    major_select_next = 2'd1;
-    minor_enable_next = 1'b0;
-    minor_double_next = 1'b0;
-    minor_negate_next = 1'b0;
-    case (in_weight)
-      5'sd3:   begin major_select_next = 2'd1; minor_enable_next = 1'b1; end
-      5'sd4:   begin major_select_next = 2'd1; end
-      5'sd5:   begin major_select_next = 2'd1; minor_enable_next = 1'b1; minor_negate_next = 1'b1; end
-      5'sd10:  begin major_select_next = 2'd2; minor_enable_next = 1'b1; minor_double_next = 1'b1; minor_negate_next = 1'b1; end
-      -5'sd2:  begin major_select_next = 2'd0; minor_enable_next = 1'b1; minor_double_next = 1'b1; end
-      default: ;
+  function automatic logic [BB-1:0] two_tap(input logic [SB-1:0] a, input logic [SB-1:0] b,
+                                            input logic [SB:0] pair_sum, input logic [1:0] phase);
+    logic [BB-1:0] first_term, second_term;
+    first_term  = phase[1] ? BB'(b) << 1 : BB'(a) << 1;
+    second_term = phase[0] ? BB'(pair_sum) : BB'(a) << 1;
+    return first_term + second_term;
+  endfunction
+
+  function automatic logic [BB-1:0] two_tap_round(input logic [BB-1:0] a, input logic [BB-1:0] b,
+                                                  input logic [BB:0] pair_sum, input logic [1:0] phase);
+    logic [BB:0]   first_half;
+    logic [BB+1:0] second_term;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [BB+2:0] sum;
+    /* verilator lint_on UNUSEDSIGNAL */
+    first_half  = phase[1] ? (BB+1)'(b) : (BB+1)'(a);
+    second_term = phase[0] ? (BB+2)'(pair_sum) : (BB+2)'(a) << 1;
+    sum = (BB+3)'({first_half, 2'b11}) + (BB+3)'({second_term, 1'b1});
+    return sum[BB+2:3];
+  endfunction
+
+  function automatic logic signed [PB-1:0] weighted(input logic [BB-1:0] value, input weight_terms_t terms);
+    logic [PB-1:0] major, minor;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [PB:0]   sum;
+    /* verilator lint_on UNUSEDSIGNAL */
+    case (terms.major)
+      2'd1:    major = PB'(value) << 2;
+      2'd2:    major = PB'(value) << 3;
+      default: major = '0;
     endcase
+    minor = terms.minor_double ? PB'(value) << 1 : PB'(value);
+    if (!terms.minor_enable) minor = '0;
+    if (terms.minor_negate)  minor = ~minor;
+    sum = {major, 1'b1} + {minor, terms.minor_negate};
+    return signed'(sum[PB:1]);
+  endfunction
+
+  // Carry the tile controls along the stage
+  localparam int STAGES = 6;
+
+  logic [STAGES-1:0] valid_pipe, last_pipe;
+  logic [4:0]        context_pipe [STAGES];
+  logic [8:0]        tile_pipe [STAGES];
+
+  always_ff @(posedge clk) begin
+    if (rst) valid_pipe <= '0;
+    else     valid_pipe <= {valid_pipe[STAGES-2:0], in_valid};
+    last_pipe       <= {last_pipe[STAGES-2:0], in_last};
+    context_pipe[0] <= in_context;
+    tile_pipe[0]    <= in_tile;
+    for (int stage = 1; stage < STAGES; stage++) begin
+      context_pipe[stage] <= context_pipe[stage-1];
+      tile_pipe[stage]    <= tile_pipe[stage-1];
+    end
+  end
+
+  // Copy the phases and weight terms per row
+  logic [4:0][1:0] phase_x1;
+  logic [3:0][1:0] phase_y3;
+  logic [3:0][4:0] terms4;
+  logic [1:0]      phase_y1, phase_y2;
+  weight_terms_t   terms1, terms2, terms3;
+
+  for (genvar r = 0; r < 5; r++) begin : g_copy_x
+    register_copy #(.WIDTH(2)) copy (.clk, .d(in_phase_x), .q(phase_x1[r]));
   end
 
   always_ff @(posedge clk) begin
-    major_select <= major_select_next;
-    minor_enable <= minor_enable_next;
-    minor_double <= minor_double_next;
-    minor_negate <= minor_negate_next;
+    phase_y1 <= in_phase_y;
+    phase_y2 <= phase_y1;
+    terms1   <= weight_terms(in_weight);
+    terms2   <= terms1;
+    terms3   <= terms2;
   end
 
-  // Register the inputs at the builder
-  logic              valid_in, half_in, tall_in;
-  logic [8:0]        tile_in;
-  logic              buffer_in;
-  logic [15:0][11:0] pred_in;
-  logic [31:0][9:0]  original_in;
-
-  always_ff @(posedge clk) begin
-    if (rst) valid_in <= 1'b0;
-    else     valid_in <= in_valid;
-    half_in     <= in_half;
-    tall_in     <= in_tall;
-    tile_in     <= in_tile;
-    buffer_in   <= in_buffer;
-    pred_in     <= in_pred;
-    original_in <= in_original;
+  for (genvar r = 0; r < 4; r++) begin : g_copy_y
+    register_copy #(.WIDTH(2)) copy (.clk, .d(phase_y2), .q(phase_y3[r]));
+    register_copy #(.WIDTH(5)) copy_terms (.clk, .d(terms3), .q(terms4[r]));
   end
 
-  // Pick the original sample of each lane
-  // Lane 8i + j of half h is filter row 2h + i, column j. The filter frame
-  // is the picture for a wide tile and its transpose for a tall one, so the
-  // lane holds sample 16h + 8i + j or sample 4j + 2h + i.
-  logic [15:0][9:0] original;
+  // Put the original tile in frame order
+  // A tall tile is filtered transposed, so frame row i, column j holds
+  // picture sample 4j + i of the 4 by 8 tile.
+  logic [31:0][SB-1:0] original;
 
   always_comb begin
-    for (int i = 0; i < 2; i++)
+    for (int i = 0; i < 4; i++)
       for (int j = 0; j < 8; j++)
-        if (tall_in) original[8*i + j] = half_in ? original_in[4*j + i + 2] : original_in[4*j + i];
-        else         original[8*i + j] = half_in ? original_in[8*i + j + 16] : original_in[8*i + j];
+        original[8*i + j] = in_tall ? in_original[4*j + i] : in_original[8*i + j];
   end
 
-  // Subtract the major term from 32 * O
-  logic               valid1, half1, tall1;
-  logic [8:0]         tile1;
-  logic               buffer1;
-  logic signed [17:0] partial [16];
-  logic [11:0]        pred_hold [16];
-  logic               minor_enable1, minor_double1, minor_negate1;
+  // Add the horizontal pairs
+  logic [4:0][8:0][SB-1:0] raw;
+  logic [4:0][7:0][SB:0]   pair_sum;
+  logic [31:0][SB-1:0]     original1, original2, original3, original4;
 
   always_ff @(posedge clk) begin
-    if (rst) valid1 <= 1'b0;
-    else     valid1 <= valid_in;
-    half1 <= half_in;
-    tall1 <= tall_in;
-    tile1 <= tile_in;
-    buffer1 <= buffer_in;
-    for (int lane = 0; lane < 16; lane++) begin
-      logic [17:0] major;
-      case (major_select)
-        2'd1:    major = 18'(pred_in[lane]) << 2;
-        2'd2:    major = 18'(pred_in[lane]) << 3;
-        default: major = '0;
-      endcase
-      partial[lane]   <= signed'(18'(original[lane]) << 5) - signed'(major);
-      pred_hold[lane] <= pred_in[lane];
-    end
-    minor_enable1 <= minor_enable;
-    minor_double1 <= minor_double;
-    minor_negate1 <= minor_negate;
+    raw <= in_frame;
+    for (int r = 0; r < 5; r++)
+      for (int c = 0; c < 8; c++)
+        pair_sum[r][c] <= (SB+1)'(in_frame[r][c]) + (SB+1)'(in_frame[r][c+1]);
+    original1 <= original;
+    original2 <= original1;
+    original3 <= original2;
+    original4 <= original3;
   end
 
-  // Add the minor term
-  logic [15:0][17:0] target;
+  // Filter horizontally
+  logic [4:0][7:0][BB-1:0] across;
 
-  always_comb begin
-    for (int lane = 0; lane < 16; lane++) begin
-      logic [17:0] minor;
-      /* verilator lint_off UNUSEDSIGNAL */
-      // The low bit only carries the negation into the sum
-      logic [18:0] sum;
-      /* verilator lint_on UNUSEDSIGNAL */
-      minor = minor_double1 ? 18'(pred_hold[lane]) << 1 : 18'(pred_hold[lane]);
-      if (!minor_enable1) minor = '0;
-      if (minor_negate1)  minor = ~minor;
-      sum = {partial[lane], 1'b1} + {minor, minor_negate1};
-      target[lane] = sum[18:1];
-    end
-  end
-
-  // Put each half back in picture order
-  // The first half is kept in the tile register, and the tile leaves with
-  // its second half, which always follows in the next cycle.
   always_ff @(posedge clk) begin
-    if (rst) out_valid <= 1'b0;
-    else     out_valid <= valid1 && half1;
-    out_tile   <= tile1;
-    out_buffer <= buffer1;
-    if (valid1)
-      for (int i = 0; i < 2; i++)
-        for (int j = 0; j < 8; j++)
-          if (tall1 && half1)       out_data[4*j + i + 2] <= target[8*i + j];
-          else if (tall1)           out_data[4*j + i]     <= target[8*i + j];
-          else if (half1)           out_data[8*i + j + 16] <= target[8*i + j];
-          else                      out_data[8*i + j]     <= target[8*i + j];
+    for (int r = 0; r < 5; r++)
+      for (int c = 0; c < 8; c++)
+        across[r][c] <= two_tap(raw[r][c], raw[r][c+1], pair_sum[r][c], phase_x1[r]);
   end
+
+  // Add the vertical pairs
+  logic [4:0][7:0][BB-1:0] across3;
+  logic [3:0][7:0][BB:0]   down;
+
+  always_ff @(posedge clk) begin
+    across3 <= across;
+    for (int r = 0; r < 4; r++)
+      for (int c = 0; c < 8; c++)
+        down[r][c] <= (BB+1)'(across[r][c]) + (BB+1)'(across[r+1][c]);
+  end
+
+  // Filter vertically and round
+  logic [3:0][7:0][BB-1:0] grid;
+
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < 4; r++)
+      for (int c = 0; c < 8; c++)
+        grid[r][c] <= two_tap_round(across3[r][c], across3[r+1][c], down[r][c], phase_y3[r]);
+  end
+
+  // Weight the prediction
+  logic signed [31:0][PB-1:0] product;
+  logic [31:0][SB-1:0]        original5;
+
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < 4; r++)
+      for (int c = 0; c < 8; c++)
+        product[8*r + c] <= weighted(grid[r][c], weight_terms_t'(terms4[r]));
+    original5 <= original4;
+  end
+
+  // Subtract it from 32 * O
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 32; lane++)
+      out_data[lane] <= 18'(signed'(TB'({original5[lane], 5'd0})) - TB'(signed'(product[lane])));
+  end
+
+  assign out_valid   = valid_pipe[STAGES-1];
+  assign out_last    = last_pipe[STAGES-1];
+  assign out_context = context_pipe[STAGES-1];
+  assign out_tile    = tile_pipe[STAGES-1];
 
 endmodule

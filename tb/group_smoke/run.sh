@@ -2,6 +2,7 @@
 # Build and run the refinement group smoke benches in Verilator
 # Arguments: [--seed N] [bench ...]. SMOKE_BENCHES points at another folder
 # of bench sources, for planted faults, and SMOKE_BUILD moves the build.
+# LIST and SAMPLE_BITS set the group's parameters (default 1 and 10).
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -12,10 +13,12 @@ if [ "${1:-}" = "--seed" ]; then
 fi
 benches=("$@")
 if [ ${#benches[@]} -eq 0 ]; then
-  benches=(window_store_tb cost_section_tb refine_group_tb)
+  benches=(refine_group_tb)
 fi
 sources=${SMOKE_BENCHES:-tb/group_smoke}
-build_root=${SMOKE_BUILD:-build/group_smoke}
+list=${LIST:-1}
+sample_bits=${SAMPLE_BITS:-10}
+build_root=${SMOKE_BUILD:-build/group_smoke}/list$list-bits$sample_bits
 mapfile -t rtl < <(grep -v '^\s*#' tb/group_smoke/files.f | sed '/^\s*$/d')
 
 passed=0
@@ -25,9 +28,10 @@ for bench in "${benches[@]}"; do
   mkdir -p "$build"
 
   # build the bench
-  echo "group smoke: building $bench from $sources"
-  if ! verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -O1 -j 8 \
+  echo "group smoke: building $bench from $sources, list $list, $sample_bits-bit samples"
+  if ! verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -O1 -j 3 \
       --top-module "$bench" -Mdir "$build/obj" -o "$bench" \
+      -GLIST="$list" -GSAMPLE_BITS="$sample_bits" -DBCW_SAMPLE_BITS="$sample_bits" \
       "${rtl[@]}" "$sources/$bench.sv" > "$build/build.log" 2>&1; then
     tail -20 "$build/build.log"
     echo "group smoke: $bench does not build"
