@@ -17,6 +17,7 @@ module bilinear_tile
   input  logic [1:0]                  in_phase_b_x,
   input  logic [1:0]                  in_phase_b_y,
   input  logic [3:0]                  in_picks,
+  input  logic signed [4:0]           in_weight,
   input  weight_terms_t               in_terms,
 
   output logic signed [31:0][PB-1:0]  out_left,
@@ -30,7 +31,9 @@ module bilinear_tile
   // grid for the left, right and centre candidates. Engine B filters rows 0
   // to 6 over columns 1 to 9 into a 6 by 8 grid for up and down. Each engine
   // works at one phase pair per cycle. Every grid point is weighted once,
-  // and the candidates are picked from the weighted grids by offset.
+  // and the candidates are picked from the weighted grids by offset. The
+  // grid of engine A is weighted in multiplier blocks, which the device has
+  // to spare, and the grid of engine B by shifts and one add.
 
   // Two-tap filter
   // (4 - f) * a + f * b is one sum of two selected terms, with the pair sum
@@ -86,12 +89,13 @@ module bilinear_tile
   logic [6:0][1:0]     phase_b_x1;
   logic [3:0][1:0]     phase_a_y3;
   logic [5:0][1:0]     phase_b_y3;
-  logic [9:0][4:0]     terms4;
+  logic [9:4][4:0]     terms4;
   logic [3:0][3:0]     picks5;
 
   logic [1:0] phase_a_y1, phase_b_y1, phase_a_y2, phase_b_y2;
   logic [3:0] picks1, picks2, picks3, picks4;
   weight_terms_t terms1, terms2, terms3;
+  logic signed [4:0] weight1, weight2, weight3;
 
   for (genvar r = 0; r < 5; r++) begin : g_copy_a_x
     register_copy #(.WIDTH(2)) copy (.clk, .d(in_phase_a_x), .q(phase_a_x1[r]));
@@ -113,6 +117,9 @@ module bilinear_tile
     terms1 <= in_terms;
     terms2 <= terms1;
     terms3 <= terms2;
+    weight1 <= in_weight;
+    weight2 <= weight1;
+    weight3 <= weight2;
   end
 
   for (genvar r = 0; r < 4; r++) begin : g_copy_a_y
@@ -123,7 +130,7 @@ module bilinear_tile
     register_copy #(.WIDTH(2)) copy (.clk, .d(phase_b_y2), .q(phase_b_y3[r]));
   end
 
-  for (genvar r = 0; r < 10; r++) begin : g_copy_terms
+  for (genvar r = 4; r < 10; r++) begin : g_copy_terms
     register_copy #(.WIDTH(5)) copy (.clk, .d(terms3), .q(terms4[r]));
   end
 
@@ -172,41 +179,53 @@ module bilinear_tile
         down_b[r][c] <= (BB+1)'(across_b[r][c]) + (BB+1)'(across_b[r+1][c]);
   end
 
-  // Filter vertically and round
-  logic [3:0][9:0][BB-1:0] grid_a;
-  logic [5:0][7:0][BB-1:0] grid_b;
+  // Filter vertically, round and weight
+  // The multipliers register their inputs, so the rounded grid of engine A
+  // goes straight into them and leaves weighted in step with engine B.
+  logic [5:0][7:0][BB-1:0]        grid_b;
+  logic signed [3:0][9:0][PB-1:0] product_a;
+  logic signed [5:0][7:0][PB-1:0] product_b;
+
+  for (genvar r = 0; r < 4; r++) begin : g_weight_a_row
+    for (genvar c = 0; c < 10; c++) begin : g_weight_a
+      logic [BB-1:0]        rounded;
+      /* verilator lint_off UNUSEDSIGNAL */
+      // The top bit is the spare sign of the 18-bit product
+      logic signed [BB+5:0] product;
+      /* verilator lint_on UNUSEDSIGNAL */
+
+      assign rounded = two_tap_round(across_a3[r][c], across_a3[r+1][c], down_a[r][c], phase_a_y3[r]);
+
+      weight_multiply #(.A_BITS(5), .B_BITS(BB+1)) multiplier (
+        .clk, .a(weight3), .b(signed'({1'b0, rounded})), .product(product)
+      );
+
+      assign product_a[r][c] = PB'(product);
+    end
+  end
 
   always_ff @(posedge clk) begin
-    for (int r = 0; r < 4; r++)
-      for (int c = 0; c < 10; c++)
-        grid_a[r][c] <= two_tap_round(across_a3[r][c], across_a3[r+1][c], down_a[r][c], phase_a_y3[r]);
     for (int r = 0; r < 6; r++)
       for (int c = 0; c < 8; c++)
         grid_b[r][c] <= two_tap_round(across_b3[r][c], across_b3[r+1][c], down_b[r][c], phase_b_y3[r]);
   end
 
-  // Weight every grid point
-  logic signed [3:0][9:0][PB-1:0] product_a;
-  logic signed [5:0][7:0][PB-1:0] product_b;
-
   always_ff @(posedge clk) begin
-    for (int r = 0; r < 4; r++)
-      for (int c = 0; c < 10; c++)
-        product_a[r][c] <= weighted(grid_a[r][c], weight_terms_t'(terms4[r]));
     for (int r = 0; r < 6; r++)
       for (int c = 0; c < 8; c++)
         product_b[r][c] <= weighted(grid_b[r][c], weight_terms_t'(terms4[4 + r]));
   end
 
   // Pick the candidate tiles
-  always_ff @(posedge clk) begin
+  // The picks are left to the sections' input registers.
+  always_comb begin
     for (int i = 0; i < 4; i++)
       for (int j = 0; j < 8; j++) begin
-        out_left[8*i + j]   <= picks5[i][0] ? product_a[i][j + 1] : product_a[i][j];
-        out_right[8*i + j]  <= picks5[i][1] ? product_a[i][j + 2] : product_a[i][j + 1];
-        out_up[8*i + j]     <= picks5[i][2] ? product_b[i + 1][j] : product_b[i][j];
-        out_down[8*i + j]   <= picks5[i][3] ? product_b[i + 2][j] : product_b[i + 1][j];
-        out_centre[8*i + j] <= product_a[i][j + 1];
+        out_left[8*i + j]   = picks5[i][0] ? product_a[i][j + 1] : product_a[i][j];
+        out_right[8*i + j]  = picks5[i][1] ? product_a[i][j + 2] : product_a[i][j + 1];
+        out_up[8*i + j]     = picks5[i][2] ? product_b[i + 1][j] : product_b[i][j];
+        out_down[8*i + j]   = picks5[i][3] ? product_b[i + 2][j] : product_b[i + 1][j];
+        out_centre[8*i + j] = product_a[i][j + 1];
       end
   end
 

@@ -332,6 +332,7 @@ module refine_group
     logic              final_slot;
     logic              with_centre;
     logic [4:0]        context_id;
+    logic signed [4:0] weight;
     weight_terms_t     terms;
     logic [8:0]        target_tile;
     logic [1:0]        phase_a_x;
@@ -368,6 +369,7 @@ module refine_group
     step_issue.final_slot  = step_last_slot;
     step_issue.with_centre = step_plan.with_centre;
     step_issue.context_id  = step_plan.context_id;
+    step_issue.weight      = step_plan.weight;
     step_issue.terms       = step_plan.terms;
     step_issue.target_tile = {step_plan.page, 5'd0} + 9'(step_tile);
     step_issue.phase_a_x   = step_second ? step_plan.phase_right : step_plan.phase_left;
@@ -484,7 +486,7 @@ module refine_group
     .in_frame(step_frame),
     .in_phase_a_x(frame_tag.phase_a_x), .in_phase_a_y(frame_tag.phase_a_y),
     .in_phase_b_x(frame_tag.phase_b_x), .in_phase_b_y(frame_tag.phase_b_y),
-    .in_picks(frame_tag.picks), .in_terms(frame_tag.terms),
+    .in_picks(frame_tag.picks), .in_weight(frame_tag.weight), .in_terms(frame_tag.terms),
     .out_left(pred_left), .out_right(pred_right), .out_up(pred_up), .out_down(pred_down),
     .out_centre(pred_centre)
   );
@@ -569,8 +571,9 @@ module refine_group
   logic [31:0][SB-1:0] original_samples;
   build_tag_t       builder_tag;
 
+  logic original_pop;
+
   assign builder_tag = build_tags[STAGE_FRAME];
-  wire original_pop  = builder_tag.read && builder_tag.completes;
 
   assign o_req_valid  = build_active && original_tile != build_plan.tile_count
                         && original_outstanding != 5'(ORIGINAL_DEPTH);
@@ -628,10 +631,10 @@ module refine_group
 
   target_builder #(.SAMPLE_BITS(SAMPLE_BITS)) builder (
     .clk, .rst,
-    .in_valid(original_pop), .in_last(builder_tag.last), .in_context(builder_tag.context_id),
+    .in_valid(builder_tag.read && builder_tag.completes), .in_last(builder_tag.last), .in_context(builder_tag.context_id),
     .in_tall(builder_tag.tall), .in_tile(builder_tag.tile), .in_weight(builder_tag.weight),
     .in_phase_x(builder_tag.phase_x), .in_phase_y(builder_tag.phase_y),
-    .in_frame(build_frame), .in_original(original_samples),
+    .in_frame(build_frame), .original_take(original_pop), .original_in(original_samples),
     .out_valid(build_valid), .out_last(built_last), .out_context(built_context),
     .out_tile(build_tile), .out_data(build_data)
   );

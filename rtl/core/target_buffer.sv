@@ -16,17 +16,9 @@ module target_buffer #(
   output logic signed [31:0][TB-1:0]  rd_data
 );
 
-  // Register the write where it enters the group
-  logic              write_valid;
-  logic [8:0]        write_tile;
-  logic [31:0][17:0] write_data;
-
-  always_ff @(posedge clk) begin
-    if (rst) write_valid <= 1'b0;
-    else     write_valid <= wr_valid;
-    write_tile <= wr_tile;
-    write_data <= wr_data;
-  end
+  // The core registers the write on both sides of the link between groups,
+  // so it goes to the memories as it arrives.
+  wire write_valid = wr_valid && !rst;
 
   // Store two samples per word in sixteen memories
   // A target of 8-bit samples fits 16 bits, so only its low bits are kept.
@@ -36,7 +28,7 @@ module target_buffer #(
     (* no_rw_check *) logic [2*TB-1:0] memory [512];
 
     always_ff @(posedge clk) begin
-      if (write_valid) memory[write_tile] <= {write_data[2*bank + 1][TB-1:0], write_data[2*bank][TB-1:0]};
+      if (write_valid) memory[wr_tile] <= {wr_data[2*bank + 1][TB-1:0], wr_data[2*bank][TB-1:0]};
     end
 
     always_ff @(posedge clk) begin
@@ -47,19 +39,16 @@ module target_buffer #(
 `ifndef SYNTHESIS
   // Check that a build and a search never meet on one tile
   always_ff @(posedge clk)
-    if (!rst) assert (!(write_valid && rd_valid && write_tile == rd_tile))
+    if (!rst) assert (!(write_valid && rd_valid && wr_tile == rd_tile))
       else $error("target_buffer: tile %0d read and written in one cycle", rd_tile);
 `endif
 
-  // Register the tile twice on its way to the sections
-  logic [31:0][TB-1:0] tile_data;
-
+  // Register the tile on its way to the sections
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < 16; bank++) begin
-      tile_data[2*bank]     <= read_word[bank][TB-1:0];
-      tile_data[2*bank + 1] <= read_word[bank][2*TB-1:TB];
+      rd_data[2*bank]     <= read_word[bank][TB-1:0];
+      rd_data[2*bank + 1] <= read_word[bank][2*TB-1:TB];
     end
-    rd_data <= tile_data;
   end
 
 endmodule

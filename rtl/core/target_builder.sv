@@ -22,7 +22,8 @@ module target_builder
   input  logic [1:0]                in_phase_x,
   input  logic [1:0]                in_phase_y,
   input  logic [4:0][8:0][SB-1:0]   in_frame,
-  input  logic [31:0][SB-1:0]       in_original,
+  output logic                      original_take,
+  input  logic [31:0][SB-1:0]       original_in,
 
   output logic                      out_valid,
   output logic                      out_last,
@@ -55,22 +56,6 @@ module target_builder
     return sum[BB+2:3];
   endfunction
 
-  function automatic logic signed [PB-1:0] weighted(input logic [BB-1:0] value, input weight_terms_t terms);
-    logic [PB-1:0] major, minor;
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic [PB:0]   sum;
-    /* verilator lint_on UNUSEDSIGNAL */
-    case (terms.major)
-      2'd1:    major = PB'(value) << 2;
-      2'd2:    major = PB'(value) << 3;
-      default: major = '0;
-    endcase
-    minor = terms.minor_double ? PB'(value) << 1 : PB'(value);
-    if (!terms.minor_enable) minor = '0;
-    if (terms.minor_negate)  minor = ~minor;
-    sum = {major, 1'b1} + {minor, terms.minor_negate};
-    return signed'(sum[PB:1]);
-  endfunction
 
   // Carry the tile controls along the stage
   localparam int STAGES = 6;
@@ -91,12 +76,11 @@ module target_builder
     end
   end
 
-  // Copy the phases and weight terms per row
-  logic [4:0][1:0] phase_x1;
-  logic [3:0][1:0] phase_y3;
-  logic [3:0][4:0] terms4;
-  logic [1:0]      phase_y1, phase_y2;
-  weight_terms_t   terms1, terms2, terms3;
+  // Copy the phases per row
+  logic [4:0][1:0]   phase_x1;
+  logic [3:0][1:0]   phase_y3;
+  logic [1:0]        phase_y1, phase_y2;
+  logic signed [4:0] weight1, weight2, weight3;
 
   for (genvar r = 0; r < 5; r++) begin : g_copy_x
     register_copy #(.WIDTH(2)) copy (.clk, .d(in_phase_x), .q(phase_x1[r]));
@@ -105,41 +89,43 @@ module target_builder
   always_ff @(posedge clk) begin
     phase_y1 <= in_phase_y;
     phase_y2 <= phase_y1;
-    terms1   <= weight_terms(in_weight);
-    terms2   <= terms1;
-    terms3   <= terms2;
+    weight1  <= in_weight;
+    weight2  <= weight1;
+    weight3  <= weight2;
   end
 
   for (genvar r = 0; r < 4; r++) begin : g_copy_y
     register_copy #(.WIDTH(2)) copy (.clk, .d(phase_y2), .q(phase_y3[r]));
-    register_copy #(.WIDTH(5)) copy_terms (.clk, .d(terms3), .q(terms4[r]));
   end
+
+  // Take the original tile when the prediction is weighted
+  // The tile is read from the queue four cycles after the frame, which saves
+  // a delay line of 320 bits.
+  logic [3:0] tall_pipe;
+  logic [31:0][SB-1:0] original;
+
+  always_ff @(posedge clk) tall_pipe <= {tall_pipe[2:0], in_tall};
+
+  assign original_take = valid_pipe[3];
 
   // Put the original tile in frame order
   // A tall tile is filtered transposed, so frame row i, column j holds
   // picture sample 4j + i of the 4 by 8 tile.
-  logic [31:0][SB-1:0] original;
-
   always_comb begin
     for (int i = 0; i < 4; i++)
       for (int j = 0; j < 8; j++)
-        original[8*i + j] = in_tall ? in_original[4*j + i] : in_original[8*i + j];
+        original[8*i + j] = tall_pipe[3] ? original_in[4*j + i] : original_in[8*i + j];
   end
 
   // Add the horizontal pairs
   logic [4:0][8:0][SB-1:0] raw;
   logic [4:0][7:0][SB:0]   pair_sum;
-  logic [31:0][SB-1:0]     original1, original2, original3, original4;
 
   always_ff @(posedge clk) begin
     raw <= in_frame;
     for (int r = 0; r < 5; r++)
       for (int c = 0; c < 8; c++)
         pair_sum[r][c] <= (SB+1)'(in_frame[r][c]) + (SB+1)'(in_frame[r][c+1]);
-    original1 <= original;
-    original2 <= original1;
-    original3 <= original2;
-    original4 <= original3;
   end
 
   // Filter horizontally
@@ -162,24 +148,30 @@ module target_builder
         down[r][c] <= (BB+1)'(across[r][c]) + (BB+1)'(across[r+1][c]);
   end
 
-  // Filter vertically and round
-  logic [3:0][7:0][BB-1:0] grid;
-
-  always_ff @(posedge clk) begin
-    for (int r = 0; r < 4; r++)
-      for (int c = 0; c < 8; c++)
-        grid[r][c] <= two_tap_round(across3[r][c], across3[r+1][c], down[r][c], phase_y3[r]);
-  end
-
-  // Weight the prediction
+  // Filter vertically, round and weight
+  // The multipliers register their inputs, so the rounded grid goes
+  // straight into them.
   logic signed [31:0][PB-1:0] product;
   logic [31:0][SB-1:0]        original5;
 
-  always_ff @(posedge clk) begin
-    for (int r = 0; r < 4; r++)
-      for (int c = 0; c < 8; c++)
-        product[8*r + c] <= weighted(grid[r][c], weight_terms_t'(terms4[r]));
-    original5 <= original4;
+  always_ff @(posedge clk) original5 <= original;
+
+  for (genvar r = 0; r < 4; r++) begin : g_weight_row
+    for (genvar c = 0; c < 8; c++) begin : g_weight
+      logic [BB-1:0]        rounded;
+      /* verilator lint_off UNUSEDSIGNAL */
+      // The top bit is the spare sign of the 18-bit product
+      logic signed [BB+5:0] full_product;
+      /* verilator lint_on UNUSEDSIGNAL */
+
+      assign rounded = two_tap_round(across3[r][c], across3[r+1][c], down[r][c], phase_y3[r]);
+
+      weight_multiply #(.A_BITS(5), .B_BITS(BB+1)) multiplier (
+        .clk, .a(weight3), .b(signed'({1'b0, rounded})), .product(full_product)
+      );
+
+      assign product[8*r + c] = PB'(full_product);
+    end
   end
 
   // Subtract it from 32 * O
