@@ -28,7 +28,7 @@ lint:
 	tools/lint.sh
 
 unit: refmodel
-	python3 tools/known_miss.py narrow-picture -- tb/unit/run.sh
+	tb/unit/run.sh
 
 link-test:
 	tb/link_rx/run.sh

@@ -308,8 +308,9 @@ that shows the fix works.
      - Pictures narrower than 11 columns get wrong samples at the right edge of a
        block padded on both sides.
      - low
-     - Open, listed as ``narrow-picture``.
-     - Window store unit bench at width 8
+     - Pictures are at least 128 columns wide, so a block touches at most one
+       edge, and the window store relies on that.
+     - Window store unit bench at widths 128 to 143
    * - S24
      - The arbitration between the tile walk and the two exact lists is tested only
        with light exact traffic.

@@ -29,6 +29,7 @@ rtl/core/core_records.sv
 rtl/core/core_rx.sv
 rtl/core/cost_section.sv
 rtl/core/register_copy.sv
+rtl/core/slice_select.sv
 rtl/core/exact_eval.sv
 rtl/core/exact_filter.sv
 rtl/core/exact_list.sv

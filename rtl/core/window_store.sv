@@ -1,494 +1,481 @@
-// Reference window store
+// Reference window store of one list
 
 module window_store
   import bcw_pkg::*;
-(
-  input  logic                     clk,
-  input  logic                     rst,
-  input  logic [15:0]              pic_width,
+  import group_pkg::*;
+#(
+  parameter int SAMPLE_BITS = 10
+) (
+  input  logic                               clk,
+  input  logic                               rst,
+  input  logic [15:0]                        pic_width,
 
-  input  logic [1:0]               wr_valid,
-  input  logic [7:0]               wr_row,
-  input  logic [4:0]               wr_slot,
-  input  logic [7:0][29:0]         wr_data,
+  input  logic                               wr_valid,
+  input  logic [7:0]                         wr_row,
+  input  logic [4:0]                         wr_slot,
+  input  logic [7:0][29:0]                   wr_data,
 
-  input  logic                     rd_valid,
-  input  logic                     rd_list,
-  input  logic signed [12:0]       rd_x,
-  input  logic [7:0]               rd_row,
-  input  logic [8:0]               rd_ring_offset,
+  input  logic                               rd_valid,
+  input  logic signed [12:0]                 rd_x,
+  input  logic [7:0]                         rd_row,
+  input  logic [8:0]                         rd_ring_offset,
 
-  output logic                     rd_resp_valid,
-  output logic [3:0][10:0][9:0]    rd_block
+  output logic                               rd_resp_valid,
+  output logic [7:0][10:0][SAMPLE_BITS-1:0]  rd_block
 );
 
-  // Register the write request
-  logic [1:0]       write_valid;
+  localparam int SB         = SAMPLE_BITS;
+  localparam int SPARE_BITS = 36 - 3 * SB;
+
+  // Cycles from the read request to the bank address register, and from
+  // that register to the block
+  localparam int ADDRESS_STAGES = 9;
+  localparam int DATA_STAGES    = 7;
+
+  if (SB != 10 && SB != 8) begin : g_width_check
+    $error("window_store: SAMPLE_BITS must be 10 or 8");
+  end
+  if (WINDOW_ROWS % 8 != 0 || WINDOW_ROWS > 224) begin : g_rows_check
+    $error("window_store: WINDOW_ROWS must be a multiple of 8 up to 224");
+  end
+  if (WINDOW_LATENCY != ADDRESS_STAGES + DATA_STAGES) begin : g_latency_check
+    $error("window_store: WINDOW_LATENCY does not match the pipeline");
+  end
+
+  // Place a row and slot in a bank
+  // Slots 0 to 15 of bank row i sit at 16 * i + slot, and slots 16 and 17 in
+  // the top 64 words, so the address needs no adder. 28 bank rows of 224
+  // window rows reach word 503.
+  function automatic logic [8:0] bank_address(input logic [4:0] bank_row, input logic [4:0] slot);
+    return slot[4] ? {3'b111, bank_row, slot[0]} : {bank_row, slot[3:0]};
+  endfunction
+
+  // Register the picture's last column
+  logic signed [16:0] last_column, last_start;
+
+  always_ff @(posedge clk) begin
+    last_column <= 17'(pic_width) - 17'sd1;
+    last_start  <= 17'(pic_width) - 17'sd11;
+  end
+
+  // Find the right edge column within its group
+  // The last column sits at (pic_width - 1) mod 24 of its group, which is
+  // 8 * ((last >> 3) mod 3) + last[2:0]. The base-4 digits of last >> 3 sum
+  // to the same value mod 3.
+  logic [4:0] digit_sum;
+  logic [2:0] last_low;
+  logic [4:0] edge_position;
+
+  always_ff @(posedge clk) begin
+    logic [13:0] eighths;
+    eighths   = 14'(last_column[15:3]);
+    digit_sum <= 5'(eighths[1:0]) + 5'(eighths[3:2]) + 5'(eighths[5:4]) + 5'(eighths[7:6])
+               + 5'(eighths[9:8]) + 5'(eighths[11:10]) + 5'(eighths[13:12]);
+    last_low  <= last_column[2:0];
+    edge_position <= {2'(digit_sum % 5'd3), 3'b000} + 5'(last_low);
+  end
+
+  // Register the write
+  logic             write_valid;
   logic [7:0]       write_row;
   logic [4:0]       write_slot;
   logic [7:0][29:0] write_data;
 
   always_ff @(posedge clk) begin
-    if (rst) write_valid <= '0;
-    else     write_valid <= wr_valid;
-    write_row  <= wr_row;
-    write_slot <= wr_slot;
-    write_data <= wr_data;
+    write_valid <= wr_valid && !rst;
+    write_row   <= wr_row;
+    write_slot  <= wr_slot;
+    write_data  <= wr_data;
   end
 
-  // Decode the row bank and address. A group row is the eight ring words of
-  // one slot, one in each word bank, so all eight banks are written together.
-  // One list is written at a time, and its number is the top address bit.
-  // Each row bank takes its own copy of the address.
-  logic [3:0]       write_enable;
-  logic [3:0][10:0] write_address;
-  logic [7:0][29:0] write_word_data;
+  // Form the bank words
+  // Each word keeps its three samples in the low bits. The spare bits of
+  // word banks 0 and 1 carry the sample of the group's right edge column, so
+  // that a read at the right picture edge finds it without a select.
+  logic [23:0][9:0] write_samples;
+  logic [7:0][35:0] write_words;
+
+  assign write_samples = write_data;
 
   always_ff @(posedge clk) begin
-    for (int bank = 0; bank < 4; bank++) begin
-      write_enable[bank]  <= write_valid != '0 && !rst && write_row[1:0] == 2'(bank);
-      write_address[bank] <= {write_valid[1],
-                              (10'(write_row[7:2]) << 4) + (10'(write_row[7:2]) << 1) + 10'(write_slot)};
+    logic [SB-1:0]           right_sample;
+    logic [2*SPARE_BITS-1:0] edge_field;
+    right_sample = '0;
+    for (int q = 0; q < 24; q++)
+      if (edge_position == 5'(q)) right_sample = write_samples[q][9 -: SB];
+    edge_field = (2*SPARE_BITS)'(right_sample);
+    for (int j = 0; j < 8; j++) begin
+      logic [SPARE_BITS-1:0] spare;
+      spare = j < 2 ? edge_field[j * SPARE_BITS +: SPARE_BITS] : '0;
+      write_words[j] <= {spare, write_samples[3*j + 2][9 -: SB], write_samples[3*j + 1][9 -: SB],
+                         write_samples[3*j][9 -: SB]};
     end
-    write_word_data <= write_data;
+  end
+
+  // Decode the write address and enable into each row bank's copy
+  logic [7:0][8:0] write_address_row;
+  logic [7:0]      write_enable_row;
+
+  for (genvar b = 0; b < 8; b++) begin : g_write_copy
+    register_copy #(.WIDTH(10)) u_copy (
+      .clk(clk),
+      .d  ({write_valid && !rst && write_row[2:0] == 3'(b), bank_address(write_row[7:3], write_slot)}),
+      .q  ({write_enable_row[b], write_address_row[b]})
+    );
   end
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk)
-    if (!rst) assert (write_valid != 2'b11) else $error("window_store: both lists written in one cycle");
+    if (!rst && rd_valid)
+      assert (rd_ring_offset % 9'd24 == 9'd0)
+        else $error("window_store: ring offset %0d is not a multiple of 24", rd_ring_offset);
 `endif
 
   // Register the read request
-  logic                read_valid1;
-  logic signed [13:0]  read_x1;
-  logic [7:0]          read_row1;
-  logic [8:0]          read_offset1;
-  logic signed [16:0]  last_column, last_column_less10;
+  logic               request_valid;
+  logic signed [12:0] request_x;
+  logic [7:0]         request_row;
+  logic [9:0]         request_base;
 
   always_ff @(posedge clk) begin
-    if (rst) read_valid1 <= 1'b0;
-    else     read_valid1 <= rd_valid;
-    read_x1            <= 14'(rd_x);
-    read_row1          <= rd_row;
-    read_offset1       <= rd_ring_offset;
-    last_column        <= 17'(pic_width) - 17'sd1;
-    last_column_less10 <= 17'(pic_width) - 17'sd11;
+    request_valid <= rd_valid && !rst;
+    request_x     <= rd_x;
+    request_row   <= rd_row;
+    request_base  <= 10'(rd_ring_offset) + 10'd432;
   end
 
-  // Clamp the block to the picture
-  // A block left of column -10 or right of the last column reads the edge
-  // sample only, so its start is clamped to those limits first. Every
-  // comparison is made on the request itself to keep one carry chain per
+  // Clamp the block start to the picture
+  // A block that starts left of column -10 or right of the last column reads
+  // the edge sample only, so its start is moved to those limits.
+  logic               clamp_valid;
+  logic signed [13:0] clamp_start;
+  logic [7:0]         clamp_row;
+  logic [9:0]         clamp_base;
+
+  always_ff @(posedge clk) begin
+    logic below, above;
+    below = 17'(request_x) < -17'sd10;
+    above = 17'(request_x) > last_column;
+    clamp_valid <= request_valid && !rst;
+    clamp_start <= below ? -14'sd10 : above ? 14'(last_column) : 14'(request_x);
+    clamp_row   <= request_row;
+    clamp_base  <= request_base;
+  end
+
+  // Measure the edge columns and move the start into the ring
+  // The ring offset is a multiple of 24, so picture column 0 is sample 0 of
+  // word bank 0 in its slot. Adding 432 keeps the ring column positive.
+  logic        place_valid;
+  logic [7:0]  place_row;
+  logic        place_left, place_right;
+  logic [3:0]  place_pad, place_keep;
+  logic [12:0] place_value;
+
+  always_ff @(posedge clk) begin
+    place_valid <= clamp_valid && !rst;
+    place_row   <= clamp_row;
+    place_left  <= clamp_start < 0;
+    place_pad   <= 4'(-clamp_start);
+    place_right <= 17'(clamp_start) > last_start;
+    place_keep  <= last_column[3:0] - clamp_start[3:0];
+    place_value <= 13'(clamp_start + 14'(clamp_base));
+  end
+
+  // Reduce the ring column modulo 432
+  // 432 is 27 * 16, so the sixteens are taken modulo 27 by comparing with
+  // every multiple at once, then subtracting the largest one in the next
   // cycle.
-  logic                read_valid_clamp;
-  logic [7:0]          read_row_clamp;
-  logic [8:0]          read_offset_clamp;
-  logic signed [16:0]  start_clamp;
-  logic [3:0]          right_keep_clamp;
-
-  always_ff @(posedge clk) begin
-    logic [3:0]         room;
-    logic               below, above, wide;
-    below = 17'(read_x1) < -17'sd10;
-    above = 17'(read_x1) > last_column;
-    wide  = 17'(read_x1) < last_column_less10;
-    room  = last_column[3:0] - read_x1[3:0];
-    read_valid_clamp  <= read_valid1 && !rst;
-    read_row_clamp    <= read_row1;
-    read_offset_clamp <= read_offset1;
-    start_clamp       <= below ? -17'sd10 : above ? last_column : 17'(read_x1);
-    right_keep_clamp  <= below || wide ? 4'd10 : above ? 4'd0 : room;
-  end
-
-  // Measure the padding on each side
-  logic                read_valid2;
-  logic [7:0]          read_row2;
-  logic [12:0]         first_column2;
-  logic [8:0]          read_offset2;
-  logic [3:0]          left_pad2;
-  logic [3:0]          right_keep2;
-  logic                left_edge2;
-
-  always_ff @(posedge clk) begin
-    read_valid2   <= read_valid_clamp && !rst;
-    read_row2     <= read_row_clamp;
-    read_offset2  <= read_offset_clamp;
-    left_edge2    <= start_clamp < 0;
-    left_pad2     <= start_clamp < 0 ? -4'(start_clamp) : 4'd0;
-    right_keep2   <= right_keep_clamp;
-    first_column2 <= start_clamp < 0 ? 13'd0 : 13'(start_clamp);
-  end
-
-  // Map the first column into the ring
-  // The ring column is reduced modulo 432 and split into ring group and
-  // slot, each by comparing against every multiple at once and subtracting
-  // the largest one that fits in the next cycle.
   typedef struct packed {
-    logic        valid;
-    logic [7:0]  row;
-    logic [3:0]  left_pad;
-    logic [3:0]  right_keep;
-    logic        left_edge;
-    logic [12:0] value;
-    logic [4:0]  multiple;
-  } column_state_t;
+    logic       valid;
+    logic [7:0] row;
+    logic       left;
+    logic       right;
+    logic [3:0] pad;
+    logic [3:0] keep;
+    logic [8:0] sixteens;
+    logic [3:0] low;
+    logic [3:0] multiple;
+  } ring_state_t;
 
-  column_state_t column3, column4, column5, column6, column7;
-
-  always_ff @(posedge clk) begin
-    column3.valid      <= read_valid2 && !rst;
-    column3.row        <= read_row2;
-    column3.left_pad   <= left_pad2;
-    column3.right_keep <= right_keep2;
-    column3.left_edge  <= left_edge2;
-    column3.value      <= first_column2 + 13'(read_offset2);
-    column3.multiple   <= '0;
-  end
+  ring_state_t compare_state;
+  /* verilator lint_off UNUSEDSIGNAL */
+  ring_state_t reduce_state;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   always_ff @(posedge clk) begin
-    column_state_t next;
-    next = column3;
-    next.valid = column3.valid && !rst;
-    for (int k = 1; k <= 10; k++)
-      if (column3.value >= 13'(432 * k)) next.multiple = 5'(k);
-    column4 <= next;
-  end
-
-  always_ff @(posedge clk) begin
-    column_state_t next;
-    next = column4;
-    next.valid = column4.valid && !rst;
-    for (int k = 1; k <= 10; k++)
-      if (column4.multiple == 5'(k)) next.value = column4.value - 13'(432 * k);
+    ring_state_t next;
+    next.valid    = place_valid && !rst;
+    next.row      = place_row;
+    next.left     = place_left;
+    next.right    = place_right;
+    next.pad      = place_pad;
+    next.keep     = place_keep;
+    next.sixteens = place_value[12:4];
+    next.low      = place_value[3:0];
     next.multiple = '0;
-    column5 <= next;
+    for (int k = 1; k <= 11; k++)
+      if (place_value[12:4] >= 9'(27 * k)) next.multiple = 4'(k);
+    compare_state <= next;
   end
 
   always_ff @(posedge clk) begin
-    column_state_t next;
-    next = column5;
-    next.valid = column5.valid && !rst;
-    for (int k = 1; k <= 17; k++)
-      if (column5.value >= 13'(24 * k)) next.multiple = 5'(k);
-    column6 <= next;
+    ring_state_t next;
+    next = compare_state;
+    next.valid = compare_state.valid && !rst;
+    for (int k = 1; k <= 11; k++)
+      if (compare_state.multiple == 4'(k)) next.sixteens = compare_state.sixteens - 9'(27 * k);
+    reduce_state <= next;
   end
+
+  // Split the ring column into slot and rotation
+  // The ring column is 8 * eighths + low[2:0] with eighths below 54, so a
+  // lookup of the eighths gives the slot and the group's third.
+  logic       split_valid;
+  logic [7:0] split_row;
+  logic       split_left, split_right;
+  logic [3:0] split_pad, split_keep;
+  logic [4:0] split_slot;
+  logic [4:0] split_rotation;
 
   always_ff @(posedge clk) begin
-    column_state_t next;
-    next = column6;
-    next.valid = column6.valid && !rst;
-    for (int k = 1; k <= 17; k++)
-      if (column6.multiple == 5'(k)) next.value = column6.value - 13'(24 * k);
-    column7 <= next;
+    logic [5:0] eighths;
+    logic [4:0] slot;
+    logic [1:0] third;
+    eighths = {reduce_state.sixteens[4:0], reduce_state.low[3]};
+    slot  = '0;
+    third = '0;
+    for (int e = 0; e < 54; e++)
+      if (eighths == 6'(e)) begin
+        slot  = 5'(e / 3);
+        third = 2'(e % 3);
+      end
+    split_valid    <= reduce_state.valid && !rst;
+    split_row      <= reduce_state.row;
+    split_left     <= reduce_state.left;
+    split_right    <= reduce_state.right;
+    split_pad      <= reduce_state.pad;
+    split_keep     <= reduce_state.keep;
+    split_slot     <= slot;
+    split_rotation <= {third, reduce_state.low[2:0]};
   end
 
-  // Divide a slot number by a small constant
-  // The quotient and remainder are looked up, because a divider chains one
-  // carry chain per quotient bit.
-  function automatic logic [4:0] slot_quotient(input logic [4:0] slot, input int divisor);
-    logic [4:0] quotient;
-    quotient = '0;
-    for (int value = 0; value < 24; value++)
-      if (slot == 5'(value)) quotient = 5'(value / divisor);
-    return quotient;
-  endfunction
-
-  function automatic logic [4:0] slot_remainder(input logic [4:0] slot, input int divisor);
-    logic [4:0] remainder;
-    remainder = '0;
-    for (int value = 0; value < 24; value++)
-      if (slot == 5'(value)) remainder = 5'(value % divisor);
-    return remainder;
-  endfunction
-
-  function automatic logic [1:0] two_slot_shift(input logic [4:0] slot);
-    logic [1:0] shift;
-    shift = '0;
-    for (int value = 0; value < 24; value++)
-      if (slot == 5'(value)) shift = 2'((value % 6) / 2);
-    return shift;
-  endfunction
-
-  // Derive the rotation, the edge slot and the address terms
-  // The first ring word is 8 * group + slot / 3, so its word bank is slot / 3
-  // and its address part is the group.
-  logic       read_valid7;
-  logic [1:0] row_phase7;
-  logic [4:0] rotation7;
-  logic [4:0] edge_slot7;
-  logic [3:0] left_pad7, right_keep7;
-  logic [2:0] first_bank7;
-  logic [4:0] word_part7, word_next7;
-  logic [9:0] row_base7 [2];
+  // Derive the rotation steps and the clamped columns
+  // The rotation is 6 * six + 2 * two + one samples, and the block's first
+  // ring word lies in word bank rotation / 3. A right edge in the first slot
+  // makes word banks 0 to 3 read that slot.
+  logic        derive_valid;
+  logic [7:0]  derive_row;
+  logic [1:0]  derive_six, derive_two;
+  logic        derive_one;
+  logic [2:0]  derive_first_bank;
+  logic [4:0]  derive_slot, derive_next_slot;
+  logic        derive_left, derive_right_first;
+  logic [10:0] derive_clamped;
 
   always_ff @(posedge clk) begin
-    logic [4:0] slot_first, rotation;
-    logic [5:0] edge_sum;
-    slot_first = 5'(column7.value);
-    rotation   = slot_first >= 5'(column7.left_pad) ? slot_first - 5'(column7.left_pad)
-                                                    : slot_first + 5'd24 - 5'(column7.left_pad);
-    edge_sum   = 6'(rotation) + 6'(column7.left_edge ? column7.left_pad : column7.right_keep);
-
-    read_valid7  <= column7.valid && !rst;
-    row_phase7   <= column7.row[1:0];
-    rotation7    <= rotation;
-    edge_slot7   <= edge_sum >= 6'd24 ? 5'(edge_sum - 6'd24) : 5'(edge_sum);
-    left_pad7    <= column7.left_pad;
-    right_keep7  <= column7.right_keep;
-    first_bank7  <= 3'(slot_quotient(slot_first, 3));
-    word_part7   <= column7.multiple;
-    word_next7   <= column7.multiple == 5'd17 ? 5'd0 : column7.multiple + 5'd1;
-    row_base7[0] <= ((10'(column7.row[7:2]) << 4) + (10'(column7.row[7:2]) << 1));
-    row_base7[1] <= ((10'(column7.row[7:2]) << 4) + (10'(column7.row[7:2]) << 1)) + 10'd18;
+    derive_valid       <= split_valid && !rst;
+    derive_row         <= split_row;
+    derive_six         <= 2'(split_rotation / 5'd6);
+    derive_two         <= 2'((split_rotation % 5'd6) / 5'd2);
+    derive_one         <= split_rotation[0];
+    derive_first_bank  <= 3'(split_rotation / 5'd3);
+    derive_slot        <= split_slot;
+    derive_next_slot   <= split_slot == 5'd17 ? 5'd0 : split_slot + 5'd1;
+    derive_left        <= split_left;
+    derive_right_first <= split_right && 6'(split_rotation) + 6'(split_keep) < 6'd24;
+    for (int k = 0; k < 11; k++)
+      derive_clamped[k] <= (split_left && k < int'(split_pad)) || (split_right && k > int'(split_keep));
   end
 
-  // Form the bank addresses and the alignment controls
-  // Word bank j reads the ring word w with w mod 8 = j among the five words
-  // from the first one, and row bank b the row with row mod 4 = b among the
-  // four rows from the first one. The 24 samples of a row bank sit in slot
-  // (ring column mod 24), and the block is rotated out of them in three steps
-  // of 6, 2 and 1 slots. Columns outside the picture take the edge sample in
-  // the last step.
-  logic                 read_valid5;
-  logic [3:0][7:0][9:0] bank_address;
-  logic [1:0]           row_phase5;
-  logic [1:0]           shift_six5;
-  logic                 shift_one5;
-  logic [1:0]           shift_two5;
-  logic [10:0]          pad5;
-  logic [2:0]           edge_word5;
-  logic [1:0]           edge_sample5;
+  // Set the bank rows, bank slots and the two-sample step
+  // Bank row b reads window row row + ((b - row) mod 8). Each node of the
+  // two-sample step takes the edge sample where its column lies outside the
+  // picture, so clamping costs no select of its own.
+  logic             select_valid;
+  logic [7:0][4:0]  select_bank_row;
+  logic [7:0][4:0]  select_bank_slot;
+  logic [1:0]       select_six;
+  logic             select_one, select_left;
+  logic [11:0][1:0] select_two;
+  logic [2:0]       select_row_phase;
 
-  for (genvar b = 0; b < 4; b++) begin : g_address_row
+  always_ff @(posedge clk) begin
+    select_valid <= derive_valid && !rst;
+    for (int b = 0; b < 8; b++)
+      select_bank_row[b] <= derive_row[7:3] + 5'(b < int'(derive_row[2:0]));
+    for (int j = 0; j < 8; j++) begin
+      logic next;
+      next = j < int'(derive_first_bank) && !(j < 4 && derive_right_first);
+      select_bank_slot[j] <= next ? derive_next_slot : derive_slot;
+    end
+    for (int n = 0; n < 12; n++) begin
+      logic edge_node;
+      edge_node = derive_one ? n >= 1 && derive_clamped[n >= 1 ? n - 1 : 0] : n <= 10 && derive_clamped[n <= 10 ? n : 10];
+      select_two[n] <= edge_node ? 2'd3 : derive_two;
+    end
+    select_six       <= derive_six;
+    select_one       <= derive_one;
+    select_left      <= derive_left;
+    select_row_phase <= derive_row[2:0];
+  end
+
+  // Form each bank's read address
+  logic [7:0][7:0][8:0] read_address;
+
+  for (genvar b = 0; b < 8; b++) begin : g_address_row
     for (genvar j = 0; j < 8; j++) begin : g_address
-      assign bank_address[b][j] = row_base7[b < row_phase7 ? 1 : 0]
-                                + 10'(j < first_bank7 ? word_next7 : word_part7);
+      assign read_address[b][j] = bank_address(select_bank_row[b], select_bank_slot[j]);
     end
   end
 
-  always_ff @(posedge clk) begin
-    read_valid5  <= read_valid7 && !rst;
-    row_phase5   <= row_phase7;
-    shift_six5   <= 2'(slot_quotient(rotation7, 6));
-    shift_one5   <= rotation7[0];
-    edge_word5   <= 3'(slot_quotient(edge_slot7, 3));
-    edge_sample5 <= 2'(slot_remainder(edge_slot7, 3));
-    shift_two5   <= two_slot_shift(rotation7);
-    for (int k = 0; k < 11; k++)
-      pad5[k] <= k < int'(left_pad7) || k > int'(right_keep7);
-  end
-
-  // Carry the list of each read to the bank addresses
-  logic [8:0] list_pipe;
-
-  always_ff @(posedge clk) list_pipe <= {list_pipe[7:0], rd_list};
-
   // Bank memories
-  // Each bank holds both lists, with the list in the top address bit, so
-  // the list needs no select past the memories.
-  logic [3:0][7:0][29:0] bank_data;
+  logic [7:0][7:0][35:0] bank_data;
 
-  for (genvar b = 0; b < 4; b++) begin : g_row_bank
+  for (genvar b = 0; b < 8; b++) begin : g_row_bank
     for (genvar j = 0; j < 8; j++) begin : g_word_bank
       group_bank bank (
         .clk,
-        .wr_enable(write_enable[b]), .wr_address(write_address[b]),
-        .wr_data(write_word_data[j]),
-        .rd_address({list_pipe[8], bank_address[b][j]}), .rd_data(bank_data[b][j])
+        .wr_enable(write_enable_row[b]), .wr_address(write_address_row[b]), .wr_data(write_words[j]),
+        .rd_address(read_address[b][j]), .rd_data(bank_data[b][j])
       );
     end
   end
 
-  // Carry the controls past the memories
-  logic [2:0]       read_valid_mem;
-  logic [1:0]       row_phase_mem [3];
-  logic [1:0]       shift_six_mem [2];
-  logic             shift_one_mem [3];
-  logic [1:0]       shift_two_mem [3];
-  logic [10:0]      pad_mem [3];
-  logic [2:0]       edge_word_mem [2];
-  logic [1:0]       edge_sample_mem [3];
+  // Carry the data controls past the memories
+  // Each control leaves its delay line through a register copy beside its
+  // loads, timed for the stage that uses it.
+  localparam int SIX_DELAY = DATA_STAGES - 5;
+  localparam int TWO_DELAY = DATA_STAGES - 4;
+  localparam int ONE_DELAY = DATA_STAGES - 3;
+  localparam int ROW_DELAY = DATA_STAGES - 2;
+
+  logic [DATA_STAGES:0]         valid_line;
+  logic [SIX_DELAY-1:0][2:0]    six_line;
+  logic [TWO_DELAY-1:0][23:0]   two_line;
+  logic [ONE_DELAY-1:0]         one_line;
+  logic [ROW_DELAY-1:0][2:0]    row_line;
 
   always_ff @(posedge clk) begin
-    if (rst) read_valid_mem <= '0;
-    else     read_valid_mem <= {read_valid_mem[1:0], read_valid5};
-    row_phase_mem[0]   <= row_phase5;
-    shift_six_mem[0]   <= shift_six5;
-    shift_one_mem[0]   <= shift_one5;
-    shift_two_mem[0]   <= shift_two5;
-    pad_mem[0]         <= pad5;
-    edge_word_mem[0]   <= edge_word5;
-    edge_sample_mem[0] <= edge_sample5;
-    row_phase_mem[1]   <= row_phase_mem[0];
-    shift_six_mem[1]   <= shift_six_mem[0];
-    shift_one_mem[1]   <= shift_one_mem[0];
-    shift_two_mem[1]   <= shift_two_mem[0];
-    pad_mem[1]         <= pad_mem[0];
-    edge_word_mem[1]   <= edge_word_mem[0];
-    edge_sample_mem[1] <= edge_sample_mem[0];
-    row_phase_mem[2]   <= row_phase_mem[1];
-    shift_one_mem[2]   <= shift_one_mem[1];
-    shift_two_mem[2]   <= shift_two_mem[1];
-    pad_mem[2]         <= pad_mem[1];
-    edge_sample_mem[2] <= edge_sample_mem[1];
+    if (rst) valid_line <= '0;
+    else     valid_line <= {valid_line[DATA_STAGES-1:0], select_valid};
+    six_line <= {six_line[SIX_DELAY-2:0], select_left, select_six};
+    two_line <= {two_line[TWO_DELAY-2:0], select_two};
+    one_line <= {one_line[ONE_DELAY-2:0], select_one};
+    row_line <= {row_line[ROW_DELAY-2:0], select_row_phase};
   end
 
-  // Register the bank outputs
-  logic [3:0][7:0][29:0] words;
+  assign rd_resp_valid = valid_line[DATA_STAGES];
 
-  always_ff @(posedge clk) words <= bank_data;
+  // Split each row bank into 24 samples
+  logic [7:0][23:0][SB-1:0] ring;
+  logic [7:0][SB-1:0]       right_edge;
 
-  // Copy the selects of each row bank
-  // Every row bank takes its own registers of the rotation and edge
-  // selects, because one register would drive hundreds of multiplexers
-  // across the alignment network.
-  logic [3:0][1:0]       shift_six_row;
-  logic [3:0][2:0]       edge_word_row;
+  for (genvar b = 0; b < 8; b++) begin : g_ring_row
+    for (genvar q = 0; q < 24; q++) begin : g_ring
+      assign ring[b][q] = bank_data[b][q / 3][(q % 3) * SB +: SB];
+    end
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [2*SPARE_BITS-1:0] edge_field;
+    /* verilator lint_on UNUSEDSIGNAL */
+    assign edge_field    = {bank_data[b][1][35 -: SPARE_BITS], bank_data[b][0][35 -: SPARE_BITS]};
+    assign right_edge[b] = edge_field[SB-1:0];
+  end
 
-  for (genvar b = 0; b < 4; b++) begin : g_six_control
+  // Rotate each row bank by 0, 6, 12 or 18 samples and pick its edge sample
+  logic [7:0][15:0][SB-1:0] by_six;
+  logic [7:0][SB-1:0]       edge_sample;
+
+  for (genvar b = 0; b < 8; b++) begin : g_six_row
+    logic [1:0][1:0] six;
+    logic            left;
+
     register_copy #(.WIDTH(5)) u_copy (
       .clk(clk),
-      .d  ({shift_six_mem[1], edge_word_mem[1]}),
-      .q  ({shift_six_row[b], edge_word_row[b]})
+      .d  ({six_line[SIX_DELAY-1][1:0], six_line[SIX_DELAY-1]}),
+      .q  ({six[1], left, six[0]})
     );
-  end
 
-  // Rotate by multiples of six slots and pick the edge word of each row
-  logic                  valid_six;
-  logic [3:0][15:0][9:0] by_six;
-  logic [3:0][29:0]      edge_word;
-  logic [3:0][1:0]       edge_sample_six;
-  logic [1:0]            row_phase_six;
-  logic                  shift_one_six;
-  logic [3:0][1:0]       shift_two_six;
-  logic [10:0]           pad_six;
-
-  always_ff @(posedge clk) begin
-    if (rst) valid_six <= 1'b0;
-    else     valid_six <= read_valid_mem[2];
-    for (int b = 0; b < 4; b++) begin
-      // Copy each row to a local first, because Icarus takes a variable index only in the last packed dimension.
-      logic [7:0][29:0] row_words;
-      logic [23:0][9:0] slot;
-      logic [15:0][9:0] rotated;
-      row_words = words[b];
-      slot = words[b];
-      for (int m = 0; m < 16; m++)
-        case (shift_six_row[b])
-          2'd0:    rotated[m] = slot[m];
-          2'd1:    rotated[m] = slot[(m + 6) % 24];
-          2'd2:    rotated[m] = slot[(m + 12) % 24];
-          default: rotated[m] = slot[(m + 18) % 24];
-        endcase
-      by_six[b] <= rotated;
-      case (edge_word_row[b])
-        3'd0:    edge_word[b] <= row_words[0];
-        3'd1:    edge_word[b] <= row_words[1];
-        3'd2:    edge_word[b] <= row_words[2];
-        3'd3:    edge_word[b] <= row_words[3];
-        3'd4:    edge_word[b] <= row_words[4];
-        3'd5:    edge_word[b] <= row_words[5];
-        3'd6:    edge_word[b] <= row_words[6];
-        default: edge_word[b] <= row_words[7];
-      endcase
+    for (genvar i = 0; i < 16; i++) begin : g_node
+      logic [SB-1:0] node;
+      slice_select #(.WIDTH(SB)) u_select (
+        .d0(ring[b][i]), .d1(ring[b][(i + 6) % 24]), .d2(ring[b][(i + 12) % 24]), .d3(ring[b][(i + 18) % 24]),
+        .sel(six[i / 8]), .y(node)
+      );
+      always_ff @(posedge clk) by_six[b][i] <= node;
     end
-    row_phase_six   <= row_phase_mem[2];
-    shift_one_six   <= shift_one_mem[2];
-    pad_six         <= pad_mem[2];
+
+    always_ff @(posedge clk) edge_sample[b] <= left ? ring[b][0] : right_edge[b];
   end
 
-  for (genvar b = 0; b < 4; b++) begin : g_two_control
-    register_copy #(.WIDTH(4)) u_copy (
+  // Rotate by 0, 2 or 4 samples or take the edge sample
+  logic [7:0][11:0][SB-1:0] by_two;
+
+  for (genvar b = 0; b < 8; b++) begin : g_two_row
+    logic [11:0][1:0] two;
+
+    register_copy #(.WIDTH(24)) u_copy (
       .clk(clk),
-      .d  ({shift_two_mem[2], edge_sample_mem[2]}),
-      .q  ({shift_two_six[b], edge_sample_six[b]})
+      .d  (two_line[TWO_DELAY-1]),
+      .q  (two)
     );
-  end
 
-  // Rotate by two or four slots and pick the edge sample
-  logic                  valid_two;
-  logic [3:0][11:0][9:0] by_two;
-  logic [3:0][9:0]       edge_sample;
-  logic [1:0]            row_phase_two;
-  logic [3:0]            shift_one_two;
-  logic [3:0][10:0]      pad_two;
-
-  always_ff @(posedge clk) begin
-    if (rst) valid_two <= 1'b0;
-    else     valid_two <= valid_six;
-    for (int b = 0; b < 4; b++) begin
-      logic [15:0][9:0] six_row;
-      logic [11:0][9:0] rotated;
-      logic [29:0]      edge_bits;
-      six_row   = by_six[b];
-      edge_bits = edge_word[b];
-      for (int m = 0; m < 12; m++)
-        case (shift_two_six[b])
-          2'd0:    rotated[m] = six_row[m];
-          2'd1:    rotated[m] = six_row[m + 2];
-          default: rotated[m] = six_row[m + 4];
-        endcase
-      by_two[b] <= rotated;
-      case (edge_sample_six[b])
-        2'd0:    edge_sample[b] <= edge_bits[9:0];
-        2'd1:    edge_sample[b] <= edge_bits[19:10];
-        default: edge_sample[b] <= edge_bits[29:20];
-      endcase
+    for (genvar n = 0; n < 12; n++) begin : g_node
+      logic [SB-1:0] node;
+      slice_select #(.WIDTH(SB)) u_select (
+        .d0(by_six[b][n]), .d1(by_six[b][n + 2]), .d2(by_six[b][n + 4]), .d3(edge_sample[b]),
+        .sel(two[n]), .y(node)
+      );
+      always_ff @(posedge clk) by_two[b][n] <= node;
     end
-    row_phase_two <= row_phase_six;
   end
 
-  for (genvar b = 0; b < 4; b++) begin : g_one_control
-    register_copy #(.WIDTH(12)) u_copy (
+  // Rotate by one sample
+  logic [7:0][10:0][SB-1:0] by_one;
+
+  for (genvar b = 0; b < 8; b++) begin : g_one_row
+    logic one;
+
+    register_copy #(.WIDTH(1)) u_copy (
       .clk(clk),
-      .d  ({shift_one_six, pad_six}),
-      .q  ({shift_one_two[b], pad_two[b]})
+      .d  (one_line[ONE_DELAY-1]),
+      .q  (one)
     );
-  end
 
-  // Rotate by one slot and replace columns beyond the picture
-  logic                  valid_one;
-  logic [3:0][10:0][9:0] by_one;
-  logic [7:0][1:0]       row_phase_one;
-
-  always_ff @(posedge clk) begin
-    if (rst) valid_one <= 1'b0;
-    else     valid_one <= valid_two;
-    for (int b = 0; b < 4; b++) begin
-      logic [11:0][9:0] two_row;
-      logic [10:0][9:0] shifted;
-      logic [10:0] pad_row;
-      two_row = by_two[b];
-      pad_row = pad_two[b];
-      for (int k = 0; k < 11; k++)
-        if (pad_row[k])            shifted[k] = edge_sample[b];
-        else if (shift_one_two[b]) shifted[k] = two_row[k + 1];
-        else                       shifted[k] = two_row[k];
-      by_one[b] <= shifted;
+    for (genvar k = 0; k < 11; k++) begin : g_node
+      always_ff @(posedge clk) by_one[b][k] <= one ? by_two[b][k + 1] : by_two[b][k];
     end
   end
 
-  for (genvar copy = 0; copy < 8; copy++) begin : g_row_control
-    register_copy #(.WIDTH(2)) u_copy (
+  // Rotate the rows by 0, 2, 4 or 6 banks
+  logic [7:0][10:0][SB-1:0] by_rows;
+  logic [7:0]               odd_row;
+
+  for (genvar r = 0; r < 8; r++) begin : g_rows
+    logic [1:0][1:0] pair;
+
+    register_copy #(.WIDTH(5)) u_copy (
       .clk(clk),
-      .d  (row_phase_two),
-      .q  (row_phase_one[copy])
+      .d  ({row_line[ROW_DELAY-1][2:1], row_line[ROW_DELAY-1]}),
+      .q  ({pair[1], pair[0], odd_row[r]})
     );
+
+    for (genvar k = 0; k < 11; k++) begin : g_node
+      logic [SB-1:0] node;
+      slice_select #(.WIDTH(SB)) u_select (
+        .d0(by_one[r][k]), .d1(by_one[(r + 2) % 8][k]), .d2(by_one[(r + 4) % 8][k]), .d3(by_one[(r + 6) % 8][k]),
+        .sel(pair[k / 6]), .y(node)
+      );
+      always_ff @(posedge clk) by_rows[r][k] <= node;
+    end
   end
 
-  // Rotate the rows into block order, each half row by its own select copy
-  always_ff @(posedge clk) begin
-    if (rst) rd_resp_valid <= 1'b0;
-    else     rd_resp_valid <= valid_one;
-    for (int r = 0; r < 4; r++) begin
-      /* verilator lint_off UNUSEDSIGNAL */
-      // Each copy selects a whole row and keeps its half
-      logic [10:0][9:0] first_rows, second_rows;
-      /* verilator lint_on UNUSEDSIGNAL */
-      first_rows  = by_one[2'(r + int'(row_phase_one[2*r]))];
-      second_rows = by_one[2'(r + int'(row_phase_one[2*r + 1]))];
-      rd_block[r] <= {second_rows[10:6], first_rows[5:0]};
-    end
+  // Rotate the rows by one bank into block order
+  logic [7:0] odd_late;
+
+  always_ff @(posedge clk) odd_late <= odd_row;
+
+  for (genvar r = 0; r < 8; r++) begin : g_block
+    always_ff @(posedge clk) rd_block[r] <= odd_late[r] ? by_rows[(r + 1) % 8] : by_rows[r];
   end
 
 endmodule

@@ -83,3 +83,37 @@ module MULT18X18D #(
   output P4, output P3, output P2, output P1, output P0
 );
 endmodule
+
+(* blackbox *)
+module LUT4 #(parameter [15:0] INIT = 16'h0000) (input A, input B, input C, input D, output Z);
+endmodule
+
+(* blackbox *)
+module PFUMX (input ALUT, input BLUT, input C0, output Z);
+endmodule
+
+(* blackbox *)
+module DP16KD #(
+  parameter DATA_WIDTH_A = 18, parameter DATA_WIDTH_B = 18,
+  parameter REGMODE_A = "NOREG", parameter REGMODE_B = "NOREG",
+  parameter RESETMODE = "SYNC", parameter ASYNC_RESET_RELEASE = "SYNC",
+  parameter CSDECODE_A = "0b000", parameter CSDECODE_B = "0b000",
+  parameter WRITEMODE_A = "NORMAL", parameter WRITEMODE_B = "NORMAL",
+  parameter GSR = "ENABLED"
+) (
+  input DIA17, input DIA16, input DIA15, input DIA14, input DIA13, input DIA12, input DIA11, input DIA10, input DIA9,
+  input DIA8, input DIA7, input DIA6, input DIA5, input DIA4, input DIA3, input DIA2, input DIA1, input DIA0,
+  input ADA13, input ADA12, input ADA11, input ADA10, input ADA9, input ADA8, input ADA7, input ADA6, input ADA5,
+  input ADA4, input ADA3, input ADA2, input ADA1, input ADA0,
+  input CEA, input OCEA, input CLKA, input WEA, input RSTA, input CSA2, input CSA1, input CSA0,
+  output DOA17, output DOA16, output DOA15, output DOA14, output DOA13, output DOA12, output DOA11, output DOA10, output DOA9,
+  output DOA8, output DOA7, output DOA6, output DOA5, output DOA4, output DOA3, output DOA2, output DOA1, output DOA0,
+  input DIB17, input DIB16, input DIB15, input DIB14, input DIB13, input DIB12, input DIB11, input DIB10, input DIB9,
+  input DIB8, input DIB7, input DIB6, input DIB5, input DIB4, input DIB3, input DIB2, input DIB1, input DIB0,
+  input ADB13, input ADB12, input ADB11, input ADB10, input ADB9, input ADB8, input ADB7, input ADB6, input ADB5,
+  input ADB4, input ADB3, input ADB2, input ADB1, input ADB0,
+  input CEB, input OCEB, input CLKB, input WEB, input RSTB, input CSB2, input CSB1, input CSB0,
+  output DOB17, output DOB16, output DOB15, output DOB14, output DOB13, output DOB12, output DOB11, output DOB10, output DOB9,
+  output DOB8, output DOB7, output DOB6, output DOB5, output DOB4, output DOB3, output DOB2, output DOB1, output DOB0
+);
+endmodule

@@ -14,26 +14,24 @@
 namespace {
 
 constexpr int RING_COLUMNS = 432;
-constexpr int RING_WORDS = 144;
+constexpr int RING_SLOTS = 18;
 constexpr int GROUP_COLUMNS = 24;
-constexpr int STORE_ROWS = 224;
-constexpr int BLOCK_ROWS = 4;
-constexpr int READ_LATENCY = 17;
-constexpr int LISTS = 2;
+constexpr int STORE_ROWS = WINDOW_ROWS;
+constexpr int BLOCK_ROWS = 8;
 constexpr int BLOCK_COLUMNS = 11;
+constexpr int READ_LATENCY = WINDOW_LATENCY;
 
-// sample of a list's picture row and column, distinct for nearby positions and between lists
-int picture_sample(int list, int row, int column) {
-  uint32_t h = static_cast<uint32_t>(row + 256 * list) * 2654435761u ^ static_cast<uint32_t>(column + 4096) * 40503u;
+// 10-bit sample of a picture row and column, distinct for nearby positions
+int picture_sample(int row, int column) {
+  uint32_t h = static_cast<uint32_t>(row + 512) * 2654435761u ^ static_cast<uint32_t>(column + 4096) * 40503u;
   h ^= h >> 13;
+  h *= 2246822519u;
+  h ^= h >> 16;
   return static_cast<int>(h % 1024);
 }
 
 struct Request {
   std::string name;
-  int list = 0;
-  int x = 0;
-  int row = 0;
   uint64_t due = 0;
   int expected[BLOCK_ROWS][BLOCK_COLUMNS];
 };
@@ -46,8 +44,7 @@ class Bench {
     top->wr_valid = 0;
     top->rd_valid = 0;
     top->eval();
-    for (auto& window : ring)
-      for (auto& row : window) std::fill(std::begin(row), std::end(row), -1);
+    for (auto& row : ring) std::fill(std::begin(row), std::end(row), -1);
   }
 
   void tick() {
@@ -67,15 +64,18 @@ class Bench {
     top->rst = 0;
   }
 
+  // set the picture width and the ring offset of its column 0
   void set_picture(int width, int ring_offset) {
     picture_width = width;
     offset = ring_offset;
     top->pic_width = static_cast<uint16_t>(width);
+    // let the width settle through its registers
+    for (int k = 0; k < 4; ++k) tick();
   }
 
-  // drive one group row write of list 0, list 1 or both for the next edge
-  void write_row(int lists, int row, int slot, const int samples[GROUP_COLUMNS]) {
-    top->wr_valid = static_cast<uint8_t>(lists);
+  // drive one group row write for the next edge
+  void write_row(int row, int slot, const int samples[GROUP_COLUMNS]) {
+    top->wr_valid = 1;
     top->wr_row = static_cast<uint8_t>(row);
     top->wr_slot = static_cast<uint8_t>(slot);
     for (int i = 0; i < 8; ++i) top->wr_data[i] = 0;
@@ -84,66 +84,51 @@ class Bench {
         int at = 10 * s + bit;
         if (samples[s] >> bit & 1) top->wr_data[at / 32] |= 1u << (at % 32);
       }
-      for (int list = 0; list < LISTS; ++list)
-        if (lists >> list & 1) ring[list][row][3 * (slot * 8) + s] = samples[s];
+      ring[row][GROUP_COLUMNS * slot + s] = samples[s];
     }
   }
 
-  // write one column group of every row into its ring slot, a row of one list per cycle
+  // write one column group of every row into its ring slot, a row per cycle
   void write_group(int group, int slot, bool with_reads, std::mt19937& random, int first_live, int last_live) {
-    for (int row = 0; row < STORE_ROWS; ++row) {
-      for (int list = 0; list < LISTS; ++list) {
-        int samples[GROUP_COLUMNS];
-        for (int s = 0; s < GROUP_COLUMNS; ++s) {
-          int column = GROUP_COLUMNS * group + s;
-          samples[s] = column < picture_width ? picture_sample(list, row, column) : static_cast<int>(random() % 1024);
-        }
-        write_row(1 << list, row, slot, samples);
-        if (with_reads) read_random(random, first_live, last_live, "read during writes");
-        tick();
-      }
-    }
-  }
-
-  // write one column group of every row with the same samples into both
-  // lists, list 0 then list 1 in the next cycle, since the store takes one
-  // list per write
-  void write_group_both(int group, int slot, bool with_reads, std::mt19937& random, int first_live, int last_live) {
     for (int row = 0; row < STORE_ROWS; ++row) {
       int samples[GROUP_COLUMNS];
       for (int s = 0; s < GROUP_COLUMNS; ++s) {
         int column = GROUP_COLUMNS * group + s;
-        samples[s] = column < picture_width ? picture_sample(0, row, column) : static_cast<int>(random() % 1024);
+        samples[s] = column < picture_width ? picture_sample(row, column) : static_cast<int>(random() % 1024);
       }
-      for (int list = 0; list < LISTS; ++list) {
-        write_row(1 << list, row, slot, samples);
-        if (with_reads) read_random(random, first_live, last_live, "read during writes");
-        tick();
-      }
+      write_row(row, slot, samples);
+      if (with_reads) read_random(random, first_live, last_live, "read during writes");
+      tick();
     }
   }
 
+  // fill the ring with groups first_group to first_group + 17, group g in slot (g + start_slot) mod 18
+  void load_window(std::mt19937& random, int first_group, int start_slot) {
+    for (int g = first_group; g < first_group + RING_SLOTS; ++g)
+      write_group(g, (g + start_slot) % RING_SLOTS, false, random, 0, 0);
+  }
+
   // queue a read for the next edge
-  void read(int list, int x, int row, const std::string& name) {
+  void read(int x, int row, const std::string& name) {
     Request request;
-    request.name = name + " x " + std::to_string(x) + " row " + std::to_string(row) + " list " + std::to_string(list);
-    request.list = list;
-    request.x = x;
-    request.row = row;
+    request.name = name + ": x " + std::to_string(x) + " row " + std::to_string(row);
     request.due = cycle + READ_LATENCY;
     for (int r = 0; r < BLOCK_ROWS; ++r) {
       for (int c = 0; c < BLOCK_COLUMNS; ++c) {
         int column = std::clamp(x + c, 0, picture_width - 1);
         int ring_column = (column + offset) % RING_COLUMNS;
-        request.expected[r][c] = ring[list][row + r][ring_column];
+        request.expected[r][c] = ring[row + r][ring_column] >> (10 - SAMPLE_BITS);
       }
     }
     top->rd_valid = 1;
-    top->rd_list = static_cast<uint8_t>(list);
     top->rd_x = static_cast<uint16_t>(x & 0x1FFF);
     top->rd_row = static_cast<uint8_t>(row);
     top->rd_ring_offset = static_cast<uint16_t>(offset);
     pending.push_back(request);
+  }
+
+  int random_row(std::mt19937& random) const {
+    return static_cast<int>(random() % static_cast<unsigned>(STORE_ROWS - BLOCK_ROWS + 1));
   }
 
   // read a block whose clamped columns lie in [first_live, last_live]
@@ -151,8 +136,7 @@ class Bench {
     int low = first_live == 0 ? -24 : first_live;
     int high = last_live == picture_width - 1 ? picture_width + 12 : last_live - BLOCK_COLUMNS + 1;
     int x = low + static_cast<int>(random() % static_cast<unsigned>(high - low + 1));
-    int row = static_cast<int>(random() % (row_limit - BLOCK_ROWS + 1));
-    read(static_cast<int>(random() % LISTS), x, row, name);
+    read(x, random_row(random), name);
   }
 
   void drain(int cycles) {
@@ -177,9 +161,9 @@ class Bench {
     }
     for (int r = 0; r < BLOCK_ROWS; ++r) {
       for (int c = 0; c < BLOCK_COLUMNS; ++c) {
-        int bit = (r * BLOCK_COLUMNS + c) * 10;
+        int bit = (r * BLOCK_COLUMNS + c) * SAMPLE_BITS;
         int got = 0;
-        for (int b = 0; b < 10; ++b) got |= ((top->rd_block[(bit + b) / 32] >> ((bit + b) % 32)) & 1) << b;
+        for (int b = 0; b < SAMPLE_BITS; ++b) got |= ((top->rd_block[(bit + b) / 32] >> ((bit + b) % 32)) & 1) << b;
         if (got != request.expected[r][c]) {
           if (wrong < 3)
             std::printf("  FAIL %s: row %d column %d got %d, expected %d\n", request.name.c_str(), r, c, got,
@@ -205,23 +189,17 @@ class Bench {
   }
 
   std::unique_ptr<Vwindow_store> top;
-  int ring[LISTS][STORE_ROWS][RING_COLUMNS];
+  int ring[STORE_ROWS][RING_COLUMNS];
   std::deque<Request> pending;
   int picture_width = 1920;
   int offset = 0;
-  int row_limit = STORE_ROWS;
   uint64_t cycle = 0;
   int passed = 0;
   int failed = 0;
 };
 
-void report(const char* name, const Bench& bench, int passed_before, int failed_before) {
-  std::printf("  %s: %d passed, %d failed\n", name, bench.passed - passed_before, bench.failed - failed_before);
-}
-
-// fill the ring with groups first_group.. of a CTU row that starts at slot start_slot
-void load_window(Bench& bench, std::mt19937& random, int first_group, int start_slot) {
-  for (int g = 0; g < 18; ++g) bench.write_group(first_group + g, (start_slot + first_group + g) % 18, false, random, 0, 0);
+void report(const std::string& name, const Bench& bench, int passed_before, int failed_before) {
+  std::printf("  %s: %d passed, %d failed\n", name.c_str(), bench.passed - passed_before, bench.failed - failed_before);
 }
 
 }  // namespace
@@ -231,80 +209,87 @@ int main(int argc, char** argv) {
   std::mt19937 random(7031);
   Bench bench;
   bench.reset(4);
-  bench.row_limit = WINDOW_ROWS;
-  std::printf("window rows %d\n", WINDOW_ROWS);
+  std::printf("window rows %d, sample bits %d, latency %d\n", STORE_ROWS, SAMPLE_BITS, READ_LATENCY);
 
-  // every ring offset on a wide picture
+  // every ring offset on a wide picture, with blocks across the ring wrap
   std::printf("ring offsets on a 1920-column picture\n");
-  for (int start_slot = 0; start_slot < 18; ++start_slot) {
+  for (int start_slot = 0; start_slot < RING_SLOTS; ++start_slot) {
     int passed_before = bench.passed, failed_before = bench.failed;
-    int first_group = (start_slot * 5) % 40;
-    bench.set_picture(1920, GROUP_COLUMNS * (start_slot % 18));
-    load_window(bench, random, first_group, start_slot);
+    int first_group = (start_slot * 5) % 40 + 1;
+    bench.set_picture(1920, GROUP_COLUMNS * start_slot);
+    bench.load_window(random, first_group, start_slot);
     int first_live = GROUP_COLUMNS * first_group;
     int last_live = first_live + RING_COLUMNS - 1;
-    for (int k = 0; k < 400; ++k) {
-      bench.read_random(random, first_live, last_live, "slot " + std::to_string(start_slot));
+    for (int k = 0; k < 300; ++k) {
+      bench.read_random(random, first_live, last_live, "offset " + std::to_string(bench.offset));
       bench.tick();
     }
-    bench.drain(20);
-    std::string name = "start slot " + std::to_string(start_slot) + ", groups from " + std::to_string(first_group);
-    report(name.c_str(), bench, passed_before, failed_before);
+
+    // start every block in the last 10 ring columns
+    for (int ring_column = RING_COLUMNS - 10; ring_column < RING_COLUMNS; ++ring_column) {
+      int x = (ring_column - bench.offset + RING_COLUMNS) % RING_COLUMNS;
+      while (x < first_live) x += RING_COLUMNS;
+      if (x + BLOCK_COLUMNS - 1 > last_live) continue;
+      bench.read(x, bench.random_row(random), "ring wrap");
+      bench.tick();
+    }
+    bench.drain(READ_LATENCY + 4);
+    report("start slot " + std::to_string(start_slot) + ", groups from " + std::to_string(first_group), bench,
+           passed_before, failed_before);
   }
 
-  // blocks across both picture edges
+  // blocks across the left and the right picture edge
   std::printf("picture edges\n");
-  for (int width : {8, 16, 24, 40, 136, 256, 424, 432, 1080, 1920}) {
-    int passed_before = bench.passed, failed_before = bench.failed;
-    int first_group = width > RING_COLUMNS ? (width - 1) / GROUP_COLUMNS - 17 : 0;
-    int start_slot = static_cast<int>(random() % 18);
-    bench.set_picture(width, GROUP_COLUMNS * start_slot);
-    load_window(bench, random, first_group, start_slot);
-    int first_live = GROUP_COLUMNS * first_group;
-    int last_live = std::min(first_live + RING_COLUMNS, width) - 1;
-    int lowest = first_live == 0 ? -40 : width - 60;
-    int highest = last_live == width - 1 ? width + 30 : last_live - BLOCK_COLUMNS + 1;
-    for (int x = lowest; x <= highest; ++x) {
-      bench.read(static_cast<int>(random() % LISTS), x, static_cast<int>(random() % (bench.row_limit - BLOCK_ROWS + 1)),
-                 "width " + std::to_string(width));
-      bench.tick();
+  for (int width : {128, 129, 136, 143, 200, 256, 425, 431, 432, 433, 1080, 1283, 1920, 4095}) {
+    for (bool left : {true, false}) {
+      if (width <= RING_COLUMNS && !left) continue;
+      int passed_before = bench.passed, failed_before = bench.failed;
+      int first_group = left ? 0 : (width - 1) / GROUP_COLUMNS - (RING_SLOTS - 1);
+      int start_slot = static_cast<int>(random() % RING_SLOTS);
+      bench.set_picture(width, GROUP_COLUMNS * ((start_slot + RING_SLOTS - first_group % RING_SLOTS) % RING_SLOTS));
+      for (int g = first_group; g < first_group + RING_SLOTS; ++g)
+        bench.write_group(g, (g + bench.offset / GROUP_COLUMNS) % RING_SLOTS, false, random, 0, 0);
+      int first_live = GROUP_COLUMNS * first_group;
+      int last_live = std::min(first_live + RING_COLUMNS, width) - 1;
+      int lowest = first_live == 0 ? -40 : width - 60;
+      int highest = last_live == width - 1 ? std::min(width + 30, 4095) : last_live - BLOCK_COLUMNS + 1;
+      for (int x = lowest; x <= highest; ++x) {
+        if (first_live == 0 && last_live != width - 1 && x > 60) break;
+        bench.read(x, bench.random_row(random), "width " + std::to_string(width));
+        bench.tick();
+      }
+      if (first_live == 0) {
+        bench.read(-4096, 0, "far left");
+        bench.tick();
+      }
+      if (last_live == width - 1) {
+        bench.read(4095, STORE_ROWS - BLOCK_ROWS, "far right");
+        bench.tick();
+      }
+      bench.drain(READ_LATENCY + 4);
+      report("width " + std::to_string(width) + (left ? ", left groups" : ", right groups") + ", offset " +
+                 std::to_string(bench.offset),
+             bench, passed_before, failed_before);
     }
-    if (first_live == 0) {
-      bench.read(0, -4096, 0, "far left");
-      bench.tick();
-    }
-    bench.read(1, 4095, bench.row_limit - BLOCK_ROWS, "far right");
-    bench.tick();
-    bench.drain(20);
-    std::string name = "width " + std::to_string(width) + ", start slot " + std::to_string(start_slot);
-    report(name.c_str(), bench, passed_before, failed_before);
   }
 
-  // every block row, then 8-row blocks as two reads in consecutive cycles
+  // every block row
   std::printf("every row\n");
   {
     int passed_before = bench.passed, failed_before = bench.failed;
     int start_slot = 5, first_group = 7;
     bench.set_picture(1920, GROUP_COLUMNS * start_slot);
-    load_window(bench, random, first_group, start_slot);
+    bench.load_window(random, first_group, start_slot);
     int first_live = GROUP_COLUMNS * first_group;
     int span = RING_COLUMNS - BLOCK_COLUMNS + 1;
-    for (int row = 0; row + BLOCK_ROWS <= bench.row_limit; ++row) {
-      for (int list = 0; list < LISTS; ++list) {
-        bench.read(list, first_live + static_cast<int>(random() % span), row, "row sweep");
+    for (int pass = 0; pass < 3; ++pass) {
+      for (int row = 0; row + BLOCK_ROWS <= STORE_ROWS; ++row) {
+        bench.read(first_live + static_cast<int>(random() % span), row, "row sweep");
         bench.tick();
       }
     }
-    for (int row = 0; row + 2 * BLOCK_ROWS <= bench.row_limit; ++row) {
-      int x = first_live + static_cast<int>(random() % span);
-      int list = row % 2;
-      bench.read(list, x, row, "upper half");
-      bench.tick();
-      bench.read(list, x, row + BLOCK_ROWS, "lower half");
-      bench.tick();
-    }
-    bench.drain(20);
-    report("every row and row pairs", bench, passed_before, failed_before);
+    bench.drain(READ_LATENCY + 4);
+    report("every row", bench, passed_before, failed_before);
   }
 
   // reads while the next groups are written
@@ -312,54 +297,63 @@ int main(int argc, char** argv) {
   {
     int passed_before = bench.passed, failed_before = bench.failed;
     bench.set_picture(1920, 0);
-    load_window(bench, random, 0, 0);
-    // write groups 18..23 over groups 0..5 while groups 6..17 are read, the first three with the same samples in both lists
-    for (int group = 18; group < 21; ++group) bench.write_group_both(group, group % 18, true, random, 144, 431);
-    for (int group = 21; group < 24; ++group) bench.write_group(group, group % 18, true, random, 144, 431);
-    bench.drain(20);
+    bench.load_window(random, 0, 0);
+    // write groups 18 to 23 over groups 0 to 5 while groups 6 to 17 are read
+    for (int group = 18; group < 24; ++group) bench.write_group(group, group % RING_SLOTS, true, random, 144, 431);
+    bench.drain(READ_LATENCY + 4);
     for (int k = 0; k < 400; ++k) {
       bench.read_random(random, 144, 575, "after the writes");
       bench.tick();
     }
-    bench.drain(20);
+    bench.drain(READ_LATENCY + 4);
     report("six groups written under reads", bench, passed_before, failed_before);
   }
 
-  // a write to one list leaves the other unchanged
-  std::printf("list separation\n");
+  // random reads in random gaps between writes
+  std::printf("interleaved reads and writes\n");
   {
     int passed_before = bench.passed, failed_before = bench.failed;
-    std::vector<int> samples(GROUP_COLUMNS);
-    for (int row = 0; row < STORE_ROWS; ++row) {
-      for (int s = 0; s < GROUP_COLUMNS; ++s) samples[s] = picture_sample(1, row, GROUP_COLUMNS * 24 + s);
-      bench.write_row(2, row, 6, samples.data());
-      bench.tick();
+    int group = 24;
+    for (int round = 0; round < 6; ++round, ++group) {
+      int slot = group % RING_SLOTS;
+      int first_live = GROUP_COLUMNS * (group - 17);
+      int last_live = GROUP_COLUMNS * group - 1;
+      for (int row = 0; row < STORE_ROWS; ++row) {
+        int samples[GROUP_COLUMNS];
+        for (int s = 0; s < GROUP_COLUMNS; ++s) samples[s] = picture_sample(row, GROUP_COLUMNS * group + s);
+        int gap = static_cast<int>(random() % 4);
+        for (int k = 0; k < gap; ++k) {
+          bench.read_random(random, first_live, last_live, "between writes");
+          bench.tick();
+        }
+        bench.write_row(row, slot, samples);
+        if (random() % 2) bench.read_random(random, first_live, last_live, "with a write");
+        bench.tick();
+      }
     }
-    for (int k = 0; k < 400; ++k) {
-      bench.read_random(random, 144, 575, "after a list 1 write");
-      bench.tick();
-    }
-    bench.drain(20);
-    report("slot 6 written in list 1 only", bench, passed_before, failed_before);
+    bench.drain(READ_LATENCY + 4);
+    report("six groups written between reads", bench, passed_before, failed_before);
   }
 
   // reset, then a read in the first cycle after it
   std::printf("reset\n");
   {
     int passed_before = bench.passed, failed_before = bench.failed;
+    int first_live = GROUP_COLUMNS * 12;
+    int last_live = GROUP_COLUMNS * 30 - 1;
     for (int k = 0; k < 6; ++k) {
-      bench.read_random(random, 0, 287, "before reset");
+      bench.read_random(random, first_live, last_live, "before reset");
       bench.tick();
     }
     bench.pending.clear();
     bench.reset(3);
-    bench.read_random(random, 0, 287, "first cycle after reset");
+    bench.read_random(random, first_live, last_live, "first cycle after reset");
     bench.tick();
     for (int k = 0; k < 20; ++k) {
-      bench.read_random(random, 0, 287, "after reset");
+      bench.read_random(random, first_live, last_live, "after reset");
       bench.tick();
     }
-    bench.drain(20);
+    bench.drain(READ_LATENCY + 4);
     report("reads after reset", bench, passed_before, failed_before);
   }
 

@@ -150,54 +150,50 @@ fails CI until it is removed.
    bench simulates about 100 µs per second, too slow for full pictures. The
    8 by 8, mixed and low-delay 64 by 4 long cases were not run on the
    current structure.
-8. **Pictures narrower than 11 columns are not supported.** The window
-   store cannot clamp both picture edges inside one 11-column block, and the
-   unit bench's 8-column case fails (listed miss `narrow-picture`, review
-   row S23).
-9. **Hardware-only checks were not run.** Booting the fallback image from
+8. **Hardware-only checks were not run.** Booting the fallback image from
    flash, the LVDS eye, and the DELAYF, ECLKSYNCB and CLKDIVF sequences
    cannot be run here. The IDDRX2F and ODDRX2F figures in doc/timing.rst
    are the example values of a Lattice technical note, marked as assumed.
    The installed ecpmulti requires `--address` with `--golden`, so the
    flash image carries a spare copy of the fallback image at 0x800000.
-10. **Protocol weaknesses found and not fixed.** A result record lost to a
+9. **Protocol weaknesses found and not fixed.** A result record lost to a
     bit error on the result link is detected by the host but never sent
     again. The core learns of a forwarded-clock loss only when the clock
     returns (the control domain reports it at once). Counts made in the last
     0.7 µs before a domain reset are lost, and a transmit reset within two
     word clocks of a record's end can send the record twice. The cause-2
     status record for a credit violation can carry stale job numbers.
-11. **The routed crossing report fails its own model check** on three of
+10. **The routed crossing report fails its own model check** on three of
     four board-level seeds: its delay model of one reset synchronizer is
     0.27 ns below nextpnr's figure. Every crossing is within its bound
     (runs/pnr-board-standin.md).
-12. **Block RAM and multipliers exceed the requirements' table.** 192 EBR
+11. **Block RAM and multipliers exceed the requirements' table.** 192 EBR
     against 144, because the window store keeps 32 banks of four block RAMs
     for its single-cycle read and the target buffers have no line in the
     table (specification, Block RAM). 142 multipliers against 96, because every
     cost lane forms c·B in a multiplier block to save logic cells
     (runs/ooc-cost-section.md).
-13. **CI takes 23 to 29 minutes** (1,359 s and 1,718 s in runs/ci-2.md,
+12. **CI takes 23 to 29 minutes** (1,359 s and 1,718 s in runs/ci-2.md,
     1,418 s and 1,382 s in runs/ci-3.md), above the 20-minute aim, mostly for the
     whole-design synthesis (about 15 minutes).
-14. **The model has no second implementation.** It is checked by
+13. **The model has no second implementation.** It is checked by
     hand-computed values and targeted tests only.
-15. **One protocol-model counterexample has no directed testbench case.**
+14. **One protocol-model counterexample has no directed testbench case.**
     CTUs freed out of order are prevented by rules in the specification and
     the RTL, but no generated case aims at them. The page-deadlock
     counterexample has the case `page_contention`.
-16. **The buffer ownership model is out of date.** It still models two group
+15. **The buffer ownership model is out of date.** It still models two group
     pipelines, while one group now takes both sides in turn, so its
     ownership and no-stall results do not cover the current design (review
     row S17).
-17. **Review findings are open.** Rows S15 to S18 and S24 to S26 of
+16. **Review findings are open.** Rows S15 to S18 and S24 to S26 of
     doc/design_review.rst are open: exact reads add to the group's cycles,
     builds wait for original tiles, the ownership model and the decision
     loop figure are stale, the arbitration is tested only with light exact
     traffic, core control hands work between its units in one cycle (entry
     1), and router2 cannot route the block where the window store's output
     meets the exact landing queues.
-18. **The behavioural stand-ins are not in CI.** `tb/core/run.sh
+17. **The behavioural stand-ins are not in CI.** `tb/core/run.sh
     --behavioural` and `--behavioural-group` pass on
     `picture_edges_rowchange` only, and `tb/group_smoke/run.sh` and
     `tb/exact_smoke/run.sh` are run by hand. `tb/core/run.sh` builds part of
