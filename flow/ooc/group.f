@@ -1,6 +1,6 @@
 rtl/bcw_pkg.sv
 rtl/core/group_pkg.sv
-rtl/core/exact_multiply.sv
+rtl/core/weight_multiply.sv
 rtl/core/cost_section.sv
 rtl/core/register_copy.sv
 rtl/core/slice_select.sv
