@@ -16,38 +16,34 @@ module target_buffer #(
   output logic signed [31:0][TB-1:0]  rd_data
 );
 
-  // The core registers the write on both sides of the link between groups,
-  // so it goes to the memories as it arrives.
-  wire write_valid = wr_valid && !rst;
-
-  // Store two samples per word in sixteen memories
+  // Store two samples per word in sixteen block RAMs
   // A target of 8-bit samples fits 16 bits, so only its low bits are kept.
-  logic [15:0][2*TB-1:0] read_word;
+  // Each bank registers its read address and its output, so the tile leaves
+  // the block RAMs registered. The core registers the write on both sides of
+  // the link between groups, so it goes to the memories as it arrives.
+  logic [15:0][35:0] read_word;
 
   for (genvar bank = 0; bank < 16; bank++) begin : g_bank
-    (* no_rw_check *) logic [2*TB-1:0] memory [512];
-
-    always_ff @(posedge clk) begin
-      if (write_valid) memory[wr_tile] <= {wr_data[2*bank + 1][TB-1:0], wr_data[2*bank][TB-1:0]};
-    end
-
-    always_ff @(posedge clk) begin
-      if (rd_valid) read_word[bank] <= memory[rd_tile];
-    end
+    group_bank memory (
+      .clk,
+      .wr_enable(wr_valid && !rst), .wr_address(wr_tile),
+      .wr_data(36'({wr_data[2*bank + 1][TB-1:0], wr_data[2*bank][TB-1:0]})),
+      .rd_address(rd_tile), .rd_data(read_word[bank])
+    );
   end
 
 `ifndef SYNTHESIS
   // Check that a build and a search never meet on one tile
   always_ff @(posedge clk)
-    if (!rst) assert (!(write_valid && rd_valid && wr_tile == rd_tile))
+    if (!rst) assert (!(wr_valid && rd_valid && wr_tile == rd_tile))
       else $error("target_buffer: tile %0d read and written in one cycle", rd_tile);
 `endif
 
-  // Register the tile on its way to the sections
-  always_ff @(posedge clk) begin
+  // Unpack the samples
+  always_comb begin
     for (int bank = 0; bank < 16; bank++) begin
-      rd_data[2*bank]     <= read_word[bank][TB-1:0];
-      rd_data[2*bank + 1] <= read_word[bank][2*TB-1:TB];
+      rd_data[2*bank]     = read_word[bank][TB-1:0];
+      rd_data[2*bank + 1] = read_word[bank][2*TB-1:TB];
     end
   end
 
