@@ -410,8 +410,8 @@ module refine_group
   // A wide tile takes rows 0 to 6 of its read. A tall tile takes eight rows
   // of the previous step read and rows 0 to 2 of this one, transposed.
   /* verilator lint_off UNUSEDSIGNAL */
-  step_tag_t step_block_tag;
-  build_tag_t build_block_tag;
+  step_tag_t  step_block_tag, step_before_tag;
+  build_tag_t build_block_tag, build_before_tag;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [7:0][6:0][SB-1:0]  step_previous;
   logic [6:0][10:0][SB-1:0] step_frame, step_tall_frame, step_wide_frame;
@@ -430,11 +430,36 @@ module refine_group
     end
   end
 
+  // Copy the frame controls per row
+  // Each control bit would otherwise load about 1,300 flip-flops and
+  // selects, so every frame row takes its own copy one stage early.
+  logic [7:0] step_shift, step_capture, step_tall;
+  logic [7:1] build_shift, build_capture, build_tall;
+
+  assign step_before_tag  = step_tags[STAGE_BLOCK-1];
+  assign build_before_tag = build_tags[STAGE_BLOCK-1];
+
+  for (genvar r = 0; r < 8; r++) begin : g_step_copy
+    register_copy #(.WIDTH(3)) copy (
+      .clk,
+      .d({step_before_tag.read, step_before_tag.read && step_before_tag.valid, step_before_tag.tall}),
+      .q({step_shift[r], step_capture[r], step_tall[r]})
+    );
+  end
+
+  for (genvar r = 1; r < 8; r++) begin : g_build_copy
+    register_copy #(.WIDTH(3)) copy (
+      .clk,
+      .d({build_before_tag.read, build_before_tag.read && build_before_tag.completes, build_before_tag.tall}),
+      .q({build_shift[r], build_capture[r], build_tall[r]})
+    );
+  end
+
   always_ff @(posedge clk) begin
-    if (step_block_tag.read)
-      for (int r = 0; r < 8; r++) step_previous[r] <= block[r][6:0];
-    if (step_block_tag.read && step_block_tag.valid)
-      step_frame <= step_block_tag.tall ? step_tall_frame : step_wide_frame;
+    for (int r = 0; r < 8; r++)
+      if (step_shift[r]) step_previous[r] <= block[r][6:0];
+    for (int r = 0; r < 7; r++)
+      if (step_capture[r]) step_frame[r] <= step_tall[r] ? step_tall_frame[r] : step_wide_frame[r];
   end
 
   // Assemble the build frame
@@ -455,10 +480,10 @@ module refine_group
   end
 
   always_ff @(posedge clk) begin
-    if (build_block_tag.read)
-      for (int r = 1; r < 8; r++) build_previous[r] <= block[r][5:1];
-    if (build_block_tag.read && build_block_tag.completes)
-      build_frame <= build_block_tag.tall ? build_tall_frame : build_wide_frame;
+    for (int r = 1; r < 8; r++)
+      if (build_shift[r]) build_previous[r] <= block[r][5:1];
+    for (int r = 0; r < 5; r++)
+      if (build_capture[r + 1]) build_frame[r] <= build_tall[r + 1] ? build_tall_frame[r] : build_wide_frame[r];
   end
 
 `ifndef SYNTHESIS
