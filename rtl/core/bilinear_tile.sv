@@ -35,34 +35,6 @@ module bilinear_tile
   // grid of engine A is weighted in multiplier blocks, which the device has
   // to spare, and the grid of engine B by shifts and one add.
 
-  // Two-tap filter
-  // (4 - f) * a + f * b is one sum of two selected terms, with the pair sum
-  // a + b shared by both engines.
-  function automatic logic [BB-1:0] two_tap(input logic [SB-1:0] a, input logic [SB-1:0] b,
-                                            input logic [SB:0] pair_sum, input logic [1:0] phase);
-    logic [BB-1:0] first_term, second_term;
-    first_term  = phase[1] ? BB'(b) << 1 : BB'(a) << 1;
-    second_term = phase[0] ? BB'(pair_sum) : BB'(a) << 1;
-    return first_term + second_term;
-  endfunction
-
-  // Vertical filter with rounding
-  // The rounding constant rides in a widened add, since the first term is
-  // even: (first | 1) + second + 1 gives first + second + 2 in one carry chain.
-  function automatic logic [BB-1:0] two_tap_round(input logic [BB-1:0] a, input logic [BB-1:0] b,
-                                                  input logic [BB:0] pair_sum, input logic [1:0] phase);
-    logic [BB:0]   first_half;
-    logic [BB+1:0] second_term;
-    /* verilator lint_off UNUSEDSIGNAL */
-    // The low bits only carry the rounding
-    logic [BB+2:0] sum;
-    /* verilator lint_on UNUSEDSIGNAL */
-    first_half  = phase[1] ? (BB+1)'(b) : (BB+1)'(a);
-    second_term = phase[0] ? (BB+2)'(pair_sum) : (BB+2)'(a) << 1;
-    sum = (BB+3)'({first_half, 2'b11}) + (BB+3)'({second_term, 1'b1});
-    return sum[BB+2:3];
-  endfunction
-
   // Weight one grid point
   function automatic logic signed [PB-1:0] weighted(input logic [BB-1:0] value, input weight_terms_t terms);
     logic [PB-1:0] major, minor;
@@ -153,13 +125,30 @@ module bilinear_tile
   logic [4:0][9:0][BB-1:0] across_a;
   logic [6:0][7:0][BB-1:0] across_b;
 
-  always_ff @(posedge clk) begin
-    for (int r = 0; r < 5; r++)
-      for (int c = 0; c < 10; c++)
-        across_a[r][c] <= two_tap(raw[r+1][c], raw[r+1][c+1], pair_sum[r+1][c], phase_a_x1[r]);
-    for (int r = 0; r < 7; r++)
-      for (int c = 0; c < 8; c++)
-        across_b[r][c] <= two_tap(raw[r][c+1], raw[r][c+2], pair_sum[r][c+1], phase_b_x1[r]);
+  for (genvar r = 0; r < 5; r++) begin : g_across_a_row
+    for (genvar c = 0; c < 10; c++) begin : g_across_a
+      logic [BB-1:0] value;
+
+      two_tap #(.SB(SB)) filter (
+        .a(raw[r+1][c]), .b(raw[r+1][c+1]), .pair_sum(pair_sum[r+1][c]), .phase(phase_a_x1[r]),
+        .value(value)
+      );
+
+      always_ff @(posedge clk) across_a[r][c] <= value;
+    end
+  end
+
+  for (genvar r = 0; r < 7; r++) begin : g_across_b_row
+    for (genvar c = 0; c < 8; c++) begin : g_across_b
+      logic [BB-1:0] value;
+
+      two_tap #(.SB(SB)) filter (
+        .a(raw[r][c+1]), .b(raw[r][c+2]), .pair_sum(pair_sum[r][c+1]), .phase(phase_b_x1[r]),
+        .value(value)
+      );
+
+      always_ff @(posedge clk) across_b[r][c] <= value;
+    end
   end
 
   // Add the vertical pairs
@@ -194,7 +183,10 @@ module bilinear_tile
       logic signed [BB+5:0] product;
       /* verilator lint_on UNUSEDSIGNAL */
 
-      assign rounded = two_tap_round(across_a3[r][c], across_a3[r+1][c], down_a[r][c], phase_a_y3[r]);
+      two_tap_round #(.BB(BB)) filter (
+        .a(across_a3[r][c]), .b(across_a3[r+1][c]), .pair_sum(down_a[r][c]), .phase(phase_a_y3[r]),
+        .value(rounded)
+      );
 
       weight_multiply #(.A_BITS(5), .B_BITS(BB+1)) multiplier (
         .clk, .a(weight3), .b(signed'({1'b0, rounded})), .product(product)
@@ -204,10 +196,17 @@ module bilinear_tile
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int r = 0; r < 6; r++)
-      for (int c = 0; c < 8; c++)
-        grid_b[r][c] <= two_tap_round(across_b3[r][c], across_b3[r+1][c], down_b[r][c], phase_b_y3[r]);
+  for (genvar r = 0; r < 6; r++) begin : g_grid_b_row
+    for (genvar c = 0; c < 8; c++) begin : g_grid_b
+      logic [BB-1:0] value;
+
+      two_tap_round #(.BB(BB)) filter (
+        .a(across_b3[r][c]), .b(across_b3[r+1][c]), .pair_sum(down_b[r][c]), .phase(phase_b_y3[r]),
+        .value(value)
+      );
+
+      always_ff @(posedge clk) grid_b[r][c] <= value;
+    end
   end
 
   always_ff @(posedge clk) begin

@@ -67,17 +67,27 @@ module cost_section #(
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       negative[lane]  = difference[lane][DB-1];
-      magnitude[lane] = difference[lane][DB-2:0] ^ {(DB-1){negative[lane]}};
+      magnitude[lane] = lane % 2 == 0 ? difference[lane][DB-2:0] ^ {(DB-1){negative[lane]}} : '0;
     end
   end
 
   // Add pairs of lanes
+  // The second lane of a pair is inverted inside the carry chain. Its
+  // difference keeps the sign as the top bit, which the inversion clears.
   logic [DB-1:0]   level1 [16];
   logic [3:0][3:0] sign_count1;
 
+  for (genvar i = 0; i < 16; i++) begin : g_pair
+    logic [DB-1:0] sum;
+
+    invert_adder #(.WIDTH(DB)) adder (
+      .a(DB'(magnitude[2*i])), .b(difference[2*i+1]), .invert(negative[2*i+1]), .sum(sum)
+    );
+
+    always_ff @(posedge clk) level1[i] <= sum;
+  end
+
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 16; i++)
-      level1[i] <= DB'(magnitude[2*i]) + DB'(magnitude[2*i+1]);
     for (int i = 0; i < 4; i++)
       sign_count1[i] <= 4'($countones(negative[8*i +: 8]));
   end

@@ -35,28 +35,6 @@ module target_builder
   // The frame is rows 1 to 5 and columns 1 to 9 of the step frame, so the
   // prediction at the vector itself is filtered from it with no offset.
 
-  function automatic logic [BB-1:0] two_tap(input logic [SB-1:0] a, input logic [SB-1:0] b,
-                                            input logic [SB:0] pair_sum, input logic [1:0] phase);
-    logic [BB-1:0] first_term, second_term;
-    first_term  = phase[1] ? BB'(b) << 1 : BB'(a) << 1;
-    second_term = phase[0] ? BB'(pair_sum) : BB'(a) << 1;
-    return first_term + second_term;
-  endfunction
-
-  function automatic logic [BB-1:0] two_tap_round(input logic [BB-1:0] a, input logic [BB-1:0] b,
-                                                  input logic [BB:0] pair_sum, input logic [1:0] phase);
-    logic [BB:0]   first_half;
-    logic [BB+1:0] second_term;
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic [BB+2:0] sum;
-    /* verilator lint_on UNUSEDSIGNAL */
-    first_half  = phase[1] ? (BB+1)'(b) : (BB+1)'(a);
-    second_term = phase[0] ? (BB+2)'(pair_sum) : (BB+2)'(a) << 1;
-    sum = (BB+3)'({first_half, 2'b11}) + (BB+3)'({second_term, 1'b1});
-    return sum[BB+2:3];
-  endfunction
-
-
   // Carry the tile controls along the stage
   localparam int STAGES = 6;
 
@@ -131,10 +109,16 @@ module target_builder
   // Filter horizontally
   logic [4:0][7:0][BB-1:0] across;
 
-  always_ff @(posedge clk) begin
-    for (int r = 0; r < 5; r++)
-      for (int c = 0; c < 8; c++)
-        across[r][c] <= two_tap(raw[r][c], raw[r][c+1], pair_sum[r][c], phase_x1[r]);
+  for (genvar r = 0; r < 5; r++) begin : g_across_row
+    for (genvar c = 0; c < 8; c++) begin : g_across
+      logic [BB-1:0] value;
+
+      two_tap #(.SB(SB)) filter (
+        .a(raw[r][c]), .b(raw[r][c+1]), .pair_sum(pair_sum[r][c]), .phase(phase_x1[r]), .value(value)
+      );
+
+      always_ff @(posedge clk) across[r][c] <= value;
+    end
   end
 
   // Add the vertical pairs
@@ -164,7 +148,10 @@ module target_builder
       logic signed [BB+5:0] full_product;
       /* verilator lint_on UNUSEDSIGNAL */
 
-      assign rounded = two_tap_round(across3[r][c], across3[r+1][c], down[r][c], phase_y3[r]);
+      two_tap_round #(.BB(BB)) filter (
+        .a(across3[r][c]), .b(across3[r+1][c]), .pair_sum(down[r][c]), .phase(phase_y3[r]),
+        .value(rounded)
+      );
 
       weight_multiply #(.A_BITS(5), .B_BITS(BB+1)) multiplier (
         .clk, .a(weight3), .b(signed'({1'b0, rounded})), .product(full_product)

@@ -89,6 +89,18 @@ module LUT4 #(parameter [15:0] INIT = 16'h0000) (input A, input B, input C, inpu
 endmodule
 
 (* blackbox *)
+module CCU2C #(
+  parameter [15:0] INIT0 = 16'h0000,
+  parameter [15:0] INIT1 = 16'h0000,
+  parameter INJECT1_0 = "YES",
+  parameter INJECT1_1 = "YES"
+) (
+  input CIN, input A0, input B0, input C0, input D0, input A1, input B1, input C1, input D1,
+  output S0, output S1, output COUT
+);
+endmodule
+
+(* blackbox *)
 module PFUMX (input ALUT, input BLUT, input C0, output Z);
 endmodule
 
