@@ -16,24 +16,20 @@ module bilinear_tile
   input  logic [1:0]                  in_phase_a_y,
   input  logic [1:0]                  in_phase_b_x,
   input  logic [1:0]                  in_phase_b_y,
-  input  logic [3:0]                  in_picks,
   input  logic signed [4:0]           in_weight,
   input  weight_terms_t               in_terms,
 
-  output logic signed [31:0][PB-1:0]  out_left,
-  output logic signed [31:0][PB-1:0]  out_right,
-  output logic signed [31:0][PB-1:0]  out_up,
-  output logic signed [31:0][PB-1:0]  out_down,
-  output logic signed [31:0][PB-1:0]  out_centre
+  output logic signed [3:0][9:0][PB-1:0] out_grid_a,
+  output logic signed [5:0][7:0][PB-1:0] out_grid_b
 );
 
   // Engine A filters frame rows 1 to 5 over every column into a 4 by 10
   // grid for the left, right and centre candidates. Engine B filters rows 0
   // to 6 over columns 1 to 9 into a 6 by 8 grid for up and down. Each engine
   // works at one phase pair per cycle. Every grid point is weighted once,
-  // and the candidates are picked from the weighted grids by offset. The
-  // grid of engine A is weighted in multiplier blocks, which the device has
-  // to spare, and the grid of engine B by shifts and one add.
+  // and the sections pick their candidates from the weighted grids by
+  // offset. The grid of engine A is weighted in multiplier blocks, which the
+  // device has to spare, and the grid of engine B by shifts and one add.
 
   // Weight one grid point
   function automatic logic signed [PB-1:0] weighted(input logic [BB-1:0] value, input weight_terms_t terms);
@@ -62,10 +58,8 @@ module bilinear_tile
   logic [3:0][1:0]     phase_a_y3;
   logic [5:0][1:0]     phase_b_y3;
   logic [9:4][4:0]     terms4;
-  logic [3:0][3:0]     picks5;
 
   logic [1:0] phase_a_y1, phase_b_y1, phase_a_y2, phase_b_y2;
-  logic [3:0] picks1, picks2, picks3, picks4;
   weight_terms_t terms1, terms2, terms3;
   logic signed [4:0] weight1, weight2, weight3;
 
@@ -82,10 +76,6 @@ module bilinear_tile
     phase_b_y1 <= in_phase_b_y;
     phase_a_y2 <= phase_a_y1;
     phase_b_y2 <= phase_b_y1;
-    picks1 <= in_picks;
-    picks2 <= picks1;
-    picks3 <= picks2;
-    picks4 <= picks3;
     terms1 <= in_terms;
     terms2 <= terms1;
     terms3 <= terms2;
@@ -104,10 +94,6 @@ module bilinear_tile
 
   for (genvar r = 4; r < 10; r++) begin : g_copy_terms
     register_copy #(.WIDTH(5)) copy (.clk, .d(terms3), .q(terms4[r]));
-  end
-
-  for (genvar r = 0; r < 4; r++) begin : g_copy_picks
-    register_copy #(.WIDTH(4)) copy (.clk, .d(picks4), .q(picks5[r]));
   end
 
   // Add the horizontal pairs
@@ -215,17 +201,7 @@ module bilinear_tile
         product_b[r][c] <= weighted(grid_b[r][c], weight_terms_t'(terms4[4 + r]));
   end
 
-  // Pick the candidate tiles
-  // The picks are left to the sections' input registers.
-  always_comb begin
-    for (int i = 0; i < 4; i++)
-      for (int j = 0; j < 8; j++) begin
-        out_left[8*i + j]   = picks5[i][0] ? product_a[i][j + 1] : product_a[i][j];
-        out_right[8*i + j]  = picks5[i][1] ? product_a[i][j + 2] : product_a[i][j + 1];
-        out_up[8*i + j]     = picks5[i][2] ? product_b[i + 1][j] : product_b[i][j];
-        out_down[8*i + j]   = picks5[i][3] ? product_b[i + 2][j] : product_b[i + 1][j];
-        out_centre[8*i + j] = product_a[i][j + 1];
-      end
-  end
+  assign out_grid_a = product_a;
+  assign out_grid_b = product_b;
 
 endmodule

@@ -15,7 +15,9 @@ module cost_section #(
   input  logic                        in_first,
   input  logic                        in_last,
   input  logic signed [31:0][TB-1:0]  in_target,
-  input  logic signed [31:0][PB-1:0]  in_pred,
+  input  logic signed [31:0][PB-1:0]  in_pred0,
+  input  logic signed [31:0][PB-1:0]  in_pred1,
+  input  logic                        in_pick,
 
   output logic                        out_valid,
   output logic [31:0]                 out_cost
@@ -40,22 +42,43 @@ module cost_section #(
   end
 
   // Register the inputs at the section
+  // Each lane takes both predictions that its candidate may use, and the
+  // pick between them is made in the subtract's carry chain.
   logic signed [TB-1:0] target_in [LANES];
-  logic signed [PB-1:0] pred_in [LANES];
+  logic signed [PB-1:0] pred0_in [LANES];
+  logic signed [PB-1:0] pred1_in [LANES];
+  logic [3:0]           pick_in;
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
       target_in[lane] <= in_target[lane];
-      pred_in[lane]   <= in_pred[lane];
+      pred0_in[lane]  <= in_pred0[lane];
+      pred1_in[lane]  <= in_pred1[lane];
     end
   end
 
-  // Subtract the weighted prediction
+  for (genvar row = 0; row < 4; row++) begin : g_copy_pick
+    register_copy #(.WIDTH(1)) copy (.clk, .d(in_pick), .q(pick_in[row]));
+  end
+
+  // Subtract the target from the picked prediction
+  // The magnitude does not depend on the order, and c * B - T lets the
+  // target take the chain's inversion. The +1 of the negation enters through
+  // an extra low bit.
   logic signed [DB-1:0] difference [LANES];
 
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < LANES; lane++)
-      difference[lane] <= DB'(target_in[lane]) - DB'(pred_in[lane]);
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    /* verilator lint_off UNUSEDSIGNAL */
+    // The low bit only carries the +1 of the negation
+    logic [DB:0] sum;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    select_adder #(.WIDTH(DB+1), .NEGATE_A(1'b1)) subtract (
+      .a({DB'(target_in[lane]), 1'b0}), .b({DB'(pred1_in[lane]), 1'b1}), .d({DB'(pred0_in[lane]), 1'b1}),
+      .select(pick_in[lane / 8]), .sum(sum)
+    );
+
+    always_ff @(posedge clk) difference[lane] <= signed'(sum[DB:1]);
   end
 
   // Take ones' complement magnitudes

@@ -502,7 +502,8 @@ module refine_group
   /* verilator lint_off UNUSEDSIGNAL */
   step_tag_t frame_tag, target_tag, lane_tag, result_tag;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic signed [31:0][PB-1:0] pred_left, pred_right, pred_up, pred_down, pred_centre;
+  logic signed [3:0][9:0][PB-1:0] grid_a;
+  logic signed [5:0][7:0][PB-1:0] grid_b;
 
   assign frame_tag = step_tags[STAGE_FRAME];
 
@@ -511,9 +512,8 @@ module refine_group
     .in_frame(step_frame),
     .in_phase_a_x(frame_tag.phase_a_x), .in_phase_a_y(frame_tag.phase_a_y),
     .in_phase_b_x(frame_tag.phase_b_x), .in_phase_b_y(frame_tag.phase_b_y),
-    .in_picks(frame_tag.picks), .in_weight(frame_tag.weight), .in_terms(frame_tag.terms),
-    .out_left(pred_left), .out_right(pred_right), .out_up(pred_up), .out_down(pred_down),
-    .out_centre(pred_centre)
+    .in_weight(frame_tag.weight), .in_terms(frame_tag.terms),
+    .out_grid_a(grid_a), .out_grid_b(grid_b)
   );
 
   // Read the target of the tile
@@ -530,25 +530,36 @@ module refine_group
 
   // Evaluate the candidates
   // Sections 0 to 3 take left, right, up and down in the tile frame, and
-  // section 4 the centre. A quarter step feeds left and up in its first slot
-  // and right and down in its second.
+  // section 4 the centre. Each takes the two grid offsets that its
+  // candidate may use and the pick between them. A quarter step feeds left
+  // and up in its first slot and right and down in its second.
   wire lane_late = lane_tag.second == lane_tag.two_pass;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [4:0]                 section_valid;
+  logic [4:0]                 section_valid, section_pick;
   logic [4:0]                 section_done;
   logic [4:0][31:0]           section_cost;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic signed [31:0][PB-1:0] section_pred [5];
+  logic signed [31:0][PB-1:0] section_pred0 [5];
+  logic signed [31:0][PB-1:0] section_pred1 [5];
 
   assign lane_tag   = step_tags[STAGE_LANES];
   assign group_busy = lane_tag.valid;
 
   always_comb begin
-    section_pred[0] = pred_left;
-    section_pred[1] = pred_right;
-    section_pred[2] = pred_up;
-    section_pred[3] = pred_down;
-    section_pred[4] = pred_centre;
+    for (int i = 0; i < 4; i++)
+      for (int j = 0; j < 8; j++) begin
+        section_pred0[0][8*i + j] = grid_a[i][j];
+        section_pred1[0][8*i + j] = grid_a[i][j + 1];
+        section_pred0[1][8*i + j] = grid_a[i][j + 1];
+        section_pred1[1][8*i + j] = grid_a[i][j + 2];
+        section_pred0[2][8*i + j] = grid_b[i][j];
+        section_pred1[2][8*i + j] = grid_b[i + 1][j];
+        section_pred0[3][8*i + j] = grid_b[i + 1][j];
+        section_pred1[3][8*i + j] = grid_b[i + 2][j];
+        section_pred0[4][8*i + j] = grid_a[i][j + 1];
+        section_pred1[4][8*i + j] = grid_a[i][j + 1];
+      end
+    section_pick = {1'b0, lane_tag.picks};
     section_valid[0] = lane_tag.valid && !lane_tag.second;
     section_valid[1] = lane_tag.valid && lane_late;
     section_valid[2] = lane_tag.valid && !lane_tag.second;
@@ -560,7 +571,8 @@ module refine_group
     cost_section #(.SAMPLE_BITS(SAMPLE_BITS)) cost (
       .clk, .rst,
       .in_valid(section_valid[section]), .in_first(lane_tag.first), .in_last(lane_tag.last),
-      .in_target(target), .in_pred(section_pred[section]),
+      .in_target(target), .in_pred0(section_pred0[section]), .in_pred1(section_pred1[section]),
+      .in_pick(section_pick[section]),
       .out_valid(section_done[section]), .out_cost(section_cost[section])
     );
   end

@@ -1,12 +1,14 @@
 // Adder with a selected operand
 
-// The sum is a + (select ? b : d). Under synthesis the select is folded
-// into the carry chain's own LUT4, so it costs no LUT of its own. The
-// generate half of each CCU2C sees only inputs A and B, with C and D low,
-// where the LUT gives A, and A is the right generate whenever the two
-// operand bits are equal.
+// The sum is a + (select ? b : d), or ~a + (select ? b : d) with NEGATE_A.
+// Under synthesis the select is folded into the carry chain's own LUT4, so
+// it costs no LUT of its own. The generate half of each CCU2C sees only
+// inputs A and B, with C and D low, where the LUT gives the first operand
+// bit, and that is the right generate whenever the two operand bits are
+// equal.
 module select_adder #(
-  parameter int WIDTH = 12
+  parameter int WIDTH    = 12,
+  parameter bit NEGATE_A = 1'b0
 ) (
   input  logic [WIDTH-1:0] a,
   input  logic [WIDTH-1:0] b,
@@ -18,13 +20,14 @@ module select_adder #(
 `ifdef SYNTHESIS
   localparam int CELLS = (WIDTH + 1) / 2;
 
-  // Truth table of A ^ (C ? B : D), indexed by {D, C, B, A}
+  // Truth table of A ^ (C ? B : D), A inverted with NEGATE_A, indexed by
+  // {D, C, B, A}
   function automatic logic [15:0] table_init();
     logic [15:0] init;
     for (int index = 0; index < 16; index++) begin
       logic bit_a, bit_b, bit_c, bit_d;
       {bit_d, bit_c, bit_b, bit_a} = 4'(index);
-      init[index] = bit_a ^ (bit_c ? bit_b : bit_d);
+      init[index] = (bit_a ^ NEGATE_A) ^ (bit_c ? bit_b : bit_d);
     end
     return init;
   endfunction
@@ -52,7 +55,7 @@ module select_adder #(
     );
   end
 `else
-  assign sum = a + (select ? b : d);
+  assign sum = (NEGATE_A ? ~a : a) + (select ? b : d);
 `endif
 
 endmodule

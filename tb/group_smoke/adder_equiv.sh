@@ -11,22 +11,23 @@ mkdir -p "$build"
 
 passed=0
 failed=0
-for check in select_adder:12 select_adder:13 select_adder:15 invert_adder:18 invert_adder:19 invert_adder:20; do
-  module=${check%%:*}
-  width=${check##*:}
-  log=$build/$module-$width.log
+for check in select_adder:12:0 select_adder:13:0 select_adder:15:0 select_adder:19:1 select_adder:20:1 \
+             invert_adder:18: invert_adder:19: invert_adder:20:; do
+  IFS=: read -r module width negate <<< "$check"
+  parameters="-G WIDTH=$width${negate:+ -G NEGATE_A=$negate}"
+  log=$build/$module-$width${negate:+-$negate}.log
 
   # flatten the CCU2C chain into its simulation model and prove it on a miter
-  echo "adder equiv: $module, $width bits"
+  echo "adder equiv: $module, $width bits${negate:+, negate $negate}"
   yosys -l "$log" -q -p "
-    read_slang -G WIDTH=$width rtl/synth/ecp5_blackboxes.sv $sources/$module.sv --top $module
+    read_slang $parameters rtl/synth/ecp5_blackboxes.sv $sources/$module.sv --top $module
     rename $module gate
     read_verilog -overwrite +/ecp5/cells_sim.v
     hierarchy -top gate
     proc
     flatten -wb gate
     opt_clean
-    read_slang --no-synthesis-define -G WIDTH=$width $sources/$module.sv --top $module
+    read_slang --no-synthesis-define $parameters $sources/$module.sv --top $module
     rename $module gold
     miter -equiv -flatten -make_assert gold gate miter
     hierarchy -top miter
