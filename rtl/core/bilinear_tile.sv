@@ -32,23 +32,23 @@ module bilinear_tile
   // device has to spare, and the grid of engine B by shifts and one add.
 
   // Weight one grid point
-  function automatic logic signed [PB-1:0] weighted(input logic [BB-1:0] value, input weight_terms_t terms);
-    logic [PB-1:0] major, minor;
-    /* verilator lint_off UNUSEDSIGNAL */
-    // The low bit only carries the negation into the sum
-    logic [PB:0]   sum;
-    /* verilator lint_on UNUSEDSIGNAL */
+  // The product is major + minor or major - minor, with the minor term's
+  // inversion in the carry chain. Its +1 enters through an extra low bit,
+  // which carries only when the minor term is inverted.
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic [PB-1:0] major_term(input logic [BB-1:0] value, input weight_terms_t terms);
     case (terms.major)
-      2'd1:    major = PB'(value) << 2;
-      2'd2:    major = PB'(value) << 3;
-      default: major = '0;
+      2'd1:    return PB'(value) << 2;
+      2'd2:    return PB'(value) << 3;
+      default: return '0;
     endcase
-    minor = terms.minor_double ? PB'(value) << 1 : PB'(value);
-    if (!terms.minor_enable) minor = '0;
-    if (terms.minor_negate)  minor = ~minor;
-    sum = {major, 1'b1} + {minor, terms.minor_negate};
-    return signed'(sum[PB:1]);
   endfunction
+
+  function automatic logic [PB-1:0] minor_term(input logic [BB-1:0] value, input weight_terms_t terms);
+    if (!terms.minor_enable) return '0;
+    return terms.minor_double ? PB'(value) << 1 : PB'(value);
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // Copy the controls per grid row
   // Each phase and weight bit would otherwise drive several hundred loads
@@ -195,10 +195,22 @@ module bilinear_tile
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int r = 0; r < 6; r++)
-      for (int c = 0; c < 8; c++)
-        product_b[r][c] <= weighted(grid_b[r][c], weight_terms_t'(terms4[4 + r]));
+  for (genvar r = 0; r < 6; r++) begin : g_weight_b_row
+    for (genvar c = 0; c < 8; c++) begin : g_weight_b
+      /* verilator lint_off UNUSEDSIGNAL */
+      logic [PB:0] sum;
+      /* verilator lint_on UNUSEDSIGNAL */
+      weight_terms_t terms;
+
+      assign terms = weight_terms_t'(terms4[4 + r]);
+
+      invert_adder #(.WIDTH(PB+1)) adder (
+        .a({major_term(grid_b[r][c], terms), 1'b1}), .b({minor_term(grid_b[r][c], terms), 1'b0}),
+        .invert(terms.minor_negate), .sum(sum)
+      );
+
+      always_ff @(posedge clk) product_b[r][c] <= signed'(sum[PB:1]);
+    end
   end
 
   assign out_grid_a = product_a;

@@ -80,20 +80,10 @@ module target_builder
   // The tile is read from the queue four cycles after the frame, which saves
   // a delay line of 320 bits.
   logic [3:0] tall_pipe;
-  logic [31:0][SB-1:0] original;
 
   always_ff @(posedge clk) tall_pipe <= {tall_pipe[2:0], in_tall};
 
   assign original_take = valid_pipe[3];
-
-  // Put the original tile in frame order
-  // A tall tile is filtered transposed, so frame row i, column j holds
-  // picture sample 4j + i of the 4 by 8 tile.
-  always_comb begin
-    for (int i = 0; i < 4; i++)
-      for (int j = 0; j < 8; j++)
-        original[8*i + j] = tall_pipe[3] ? original_in[4*j + i] : original_in[8*i + j];
-  end
 
   // Add the horizontal pairs
   logic [4:0][8:0][SB-1:0] raw;
@@ -137,8 +127,13 @@ module target_builder
   // straight into them.
   logic signed [31:0][PB-1:0] product;
   logic [31:0][SB-1:0]        original5;
+  logic [3:0]                 tall5;
 
-  always_ff @(posedge clk) original5 <= original;
+  always_ff @(posedge clk) original5 <= original_in;
+
+  for (genvar row = 0; row < 4; row++) begin : g_copy_tall
+    register_copy #(.WIDTH(1)) copy (.clk, .d(tall_pipe[3]), .q(tall5[row]));
+  end
 
   for (genvar r = 0; r < 4; r++) begin : g_weight_row
     for (genvar c = 0; c < 8; c++) begin : g_weight
@@ -162,9 +157,24 @@ module target_builder
   end
 
   // Subtract it from 32 * O
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < 32; lane++)
-      out_data[lane] <= 18'(signed'(TB'({original5[lane], 5'd0})) - TB'(signed'(product[lane])));
+  // A tall tile is filtered transposed, so frame row i, column j takes
+  // picture sample 4j + i of the 4 by 8 original tile. The choice between
+  // the two orders and the negation of c * B sit in the carry chain, and
+  // the +1 of the negation enters through an extra low bit.
+  for (genvar i = 0; i < 4; i++) begin : g_target_row
+    for (genvar j = 0; j < 8; j++) begin : g_target
+      /* verilator lint_off UNUSEDSIGNAL */
+      logic [TB:0] sum;
+      /* verilator lint_on UNUSEDSIGNAL */
+
+      select_adder #(.WIDTH(TB+1), .NEGATE_A(1'b1)) subtract (
+        .a({TB'(signed'(product[8*i + j])), 1'b0}),
+        .b({TB'({original5[4*j + i], 5'd0}), 1'b1}), .d({TB'({original5[8*i + j], 5'd0}), 1'b1}),
+        .select(tall5[i]), .sum(sum)
+      );
+
+      always_ff @(posedge clk) out_data[8*i + j] <= 18'(signed'(sum[TB:1]));
+    end
   end
 
   assign out_valid   = valid_pipe[STAGES-1];
