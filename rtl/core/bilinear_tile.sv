@@ -12,12 +12,12 @@ module bilinear_tile
   input  logic                        clk,
 
   input  logic [6:0][10:0][SB-1:0]    in_frame,
-  input  logic [1:0]                  in_phase_a_x,
-  input  logic [1:0]                  in_phase_a_y,
-  input  logic [1:0]                  in_phase_b_x,
-  input  logic [1:0]                  in_phase_b_y,
-  input  logic signed [4:0]           in_weight,
-  input  weight_terms_t               in_terms,
+  input  logic [1:0]                  early_phase_a_x,
+  input  logic [1:0]                  early_phase_a_y,
+  input  logic [1:0]                  early_phase_b_x,
+  input  logic [1:0]                  early_phase_b_y,
+  input  logic signed [4:0]           early_weight,
+  input  weight_terms_t               early_terms,
 
   output logic signed [3:0][9:0][PB-1:0] out_grid_a,
   output logic signed [5:0][7:0][PB-1:0] out_grid_b
@@ -51,72 +51,66 @@ module bilinear_tile
   /* verilator lint_on UNUSEDSIGNAL */
 
   // Copy the controls per grid row
-  // Each phase and weight bit would otherwise drive several hundred loads
-  // spread over the stage, so every row of filters takes its own register.
-  logic [4:0][1:0]     phase_a_x1;
-  logic [6:0][1:0]     phase_b_x1;
-  logic [3:0][1:0]     phase_a_y3;
-  logic [5:0][1:0]     phase_b_y3;
-  logic [9:4][4:0]     terms4;
+  // The controls arrive one cycle ahead of the frame. Each phase and weight
+  // bit would otherwise drive several hundred loads spread over the stage,
+  // so every row of filters takes its own register.
+  logic [4:0][1:0]   phase_a_x0;
+  logic [6:0][1:0]   phase_b_x0;
+  logic [3:0][1:0]   phase_a_y1;
+  logic [5:0][1:0]   phase_b_y1;
+  logic [9:4][4:0]   terms2;
 
-  logic [1:0] phase_a_y1, phase_b_y1, phase_a_y2, phase_b_y2;
-  weight_terms_t terms1, terms2, terms3;
-  logic signed [4:0] weight1, weight2, weight3;
+  logic [1:0]        phase_a_y0, phase_b_y0;
+  weight_terms_t     terms0, terms1;
+  logic signed [4:0] weight0, weight1;
 
   for (genvar r = 0; r < 5; r++) begin : g_copy_a_x
-    register_copy #(.WIDTH(2)) copy (.clk, .d(in_phase_a_x), .q(phase_a_x1[r]));
+    register_copy #(.WIDTH(2)) copy (.clk, .d(early_phase_a_x), .q(phase_a_x0[r]));
   end
 
   for (genvar r = 0; r < 7; r++) begin : g_copy_b_x
-    register_copy #(.WIDTH(2)) copy (.clk, .d(in_phase_b_x), .q(phase_b_x1[r]));
+    register_copy #(.WIDTH(2)) copy (.clk, .d(early_phase_b_x), .q(phase_b_x0[r]));
   end
 
   always_ff @(posedge clk) begin
-    phase_a_y1 <= in_phase_a_y;
-    phase_b_y1 <= in_phase_b_y;
-    phase_a_y2 <= phase_a_y1;
-    phase_b_y2 <= phase_b_y1;
-    terms1 <= in_terms;
-    terms2 <= terms1;
-    terms3 <= terms2;
-    weight1 <= in_weight;
-    weight2 <= weight1;
-    weight3 <= weight2;
+    phase_a_y0 <= early_phase_a_y;
+    phase_b_y0 <= early_phase_b_y;
+    terms0     <= early_terms;
+    terms1     <= terms0;
+    weight0    <= early_weight;
+    weight1    <= weight0;
   end
 
   for (genvar r = 0; r < 4; r++) begin : g_copy_a_y
-    register_copy #(.WIDTH(2)) copy (.clk, .d(phase_a_y2), .q(phase_a_y3[r]));
+    register_copy #(.WIDTH(2)) copy (.clk, .d(phase_a_y0), .q(phase_a_y1[r]));
   end
 
   for (genvar r = 0; r < 6; r++) begin : g_copy_b_y
-    register_copy #(.WIDTH(2)) copy (.clk, .d(phase_b_y2), .q(phase_b_y3[r]));
+    register_copy #(.WIDTH(2)) copy (.clk, .d(phase_b_y0), .q(phase_b_y1[r]));
   end
 
   for (genvar r = 4; r < 10; r++) begin : g_copy_terms
-    register_copy #(.WIDTH(5)) copy (.clk, .d(terms3), .q(terms4[r]));
-  end
-
-  // Add the horizontal pairs
-  logic [6:0][10:0][SB-1:0] raw;
-  logic [6:0][9:0][SB:0]    pair_sum;
-
-  always_ff @(posedge clk) begin
-    raw <= in_frame;
-    for (int r = 0; r < 7; r++)
-      for (int c = 0; c < 10; c++)
-        pair_sum[r][c] <= (SB+1)'(in_frame[r][c]) + (SB+1)'(in_frame[r][c+1]);
+    register_copy #(.WIDTH(5)) copy (.clk, .d(terms1), .q(terms2[r]));
   end
 
   // Filter horizontally
+  // The pair sums and the filters form one stage of two carry chains.
+  logic [6:0][9:0][SB:0]   pair_sum;
   logic [4:0][9:0][BB-1:0] across_a;
   logic [6:0][7:0][BB-1:0] across_b;
+
+  always_comb begin
+    for (int r = 0; r < 7; r++)
+      for (int c = 0; c < 10; c++)
+        pair_sum[r][c] = (SB+1)'(in_frame[r][c]) + (SB+1)'(in_frame[r][c+1]);
+  end
 
   for (genvar r = 0; r < 5; r++) begin : g_across_a_row
     for (genvar c = 0; c < 10; c++) begin : g_across_a
       logic [BB-1:0] value;
 
       two_tap #(.SB(SB)) filter (
-        .a(raw[r+1][c]), .b(raw[r+1][c+1]), .pair_sum(pair_sum[r+1][c]), .phase(phase_a_x1[r]),
+        .a(in_frame[r+1][c]), .b(in_frame[r+1][c+1]), .pair_sum(pair_sum[r+1][c]), .phase(phase_a_x0[r]),
         .value(value)
       );
 
@@ -129,7 +123,7 @@ module bilinear_tile
       logic [BB-1:0] value;
 
       two_tap #(.SB(SB)) filter (
-        .a(raw[r][c+1]), .b(raw[r][c+2]), .pair_sum(pair_sum[r][c+1]), .phase(phase_b_x1[r]),
+        .a(in_frame[r][c+1]), .b(in_frame[r][c+2]), .pair_sum(pair_sum[r][c+1]), .phase(phase_b_x0[r]),
         .value(value)
       );
 
@@ -138,20 +132,16 @@ module bilinear_tile
   end
 
   // Add the vertical pairs
-  logic [4:0][9:0][BB-1:0] across_a3;
-  logic [6:0][7:0][BB-1:0] across_b3;
-  logic [3:0][9:0][BB:0]   down_a;
-  logic [5:0][7:0][BB:0]   down_b;
+  logic [3:0][9:0][BB:0] down_a;
+  logic [5:0][7:0][BB:0] down_b;
 
-  always_ff @(posedge clk) begin
-    across_a3 <= across_a;
-    across_b3 <= across_b;
+  always_comb begin
     for (int r = 0; r < 4; r++)
       for (int c = 0; c < 10; c++)
-        down_a[r][c] <= (BB+1)'(across_a[r][c]) + (BB+1)'(across_a[r+1][c]);
+        down_a[r][c] = (BB+1)'(across_a[r][c]) + (BB+1)'(across_a[r+1][c]);
     for (int r = 0; r < 6; r++)
       for (int c = 0; c < 8; c++)
-        down_b[r][c] <= (BB+1)'(across_b[r][c]) + (BB+1)'(across_b[r+1][c]);
+        down_b[r][c] = (BB+1)'(across_b[r][c]) + (BB+1)'(across_b[r+1][c]);
   end
 
   // Filter vertically, round and weight
@@ -170,12 +160,12 @@ module bilinear_tile
       /* verilator lint_on UNUSEDSIGNAL */
 
       two_tap_round #(.BB(BB)) filter (
-        .a(across_a3[r][c]), .b(across_a3[r+1][c]), .pair_sum(down_a[r][c]), .phase(phase_a_y3[r]),
+        .a(across_a[r][c]), .b(across_a[r+1][c]), .pair_sum(down_a[r][c]), .phase(phase_a_y1[r]),
         .value(rounded)
       );
 
       weight_multiply #(.A_BITS(5), .B_BITS(BB+1)) multiplier (
-        .clk, .a(weight3), .b(signed'({1'b0, rounded})), .product(product)
+        .clk, .a(weight1), .b(signed'({1'b0, rounded})), .product(product)
       );
 
       assign product_a[r][c] = PB'(product);
@@ -187,7 +177,7 @@ module bilinear_tile
       logic [BB-1:0] value;
 
       two_tap_round #(.BB(BB)) filter (
-        .a(across_b3[r][c]), .b(across_b3[r+1][c]), .pair_sum(down_b[r][c]), .phase(phase_b_y3[r]),
+        .a(across_b[r][c]), .b(across_b[r+1][c]), .pair_sum(down_b[r][c]), .phase(phase_b_y1[r]),
         .value(value)
       );
 
@@ -202,7 +192,7 @@ module bilinear_tile
       /* verilator lint_on UNUSEDSIGNAL */
       weight_terms_t terms;
 
-      assign terms = weight_terms_t'(terms4[4 + r]);
+      assign terms = weight_terms_t'(terms2[4 + r]);
 
       invert_adder #(.WIDTH(PB+1)) adder (
         .a({major_term(grid_b[r][c], terms), 1'b1}), .b({minor_term(grid_b[r][c], terms), 1'b0}),

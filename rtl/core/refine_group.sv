@@ -505,14 +505,15 @@ module refine_group
   logic signed [3:0][9:0][PB-1:0] grid_a;
   logic signed [5:0][7:0][PB-1:0] grid_b;
 
-  assign frame_tag = step_tags[STAGE_FRAME];
+  // The stage takes its controls one cycle ahead of the frame
+  assign frame_tag = step_tags[STAGE_FRAME-1];
 
   bilinear_tile #(.SAMPLE_BITS(SAMPLE_BITS)) bilinear (
     .clk,
     .in_frame(step_frame),
-    .in_phase_a_x(frame_tag.phase_a_x), .in_phase_a_y(frame_tag.phase_a_y),
-    .in_phase_b_x(frame_tag.phase_b_x), .in_phase_b_y(frame_tag.phase_b_y),
-    .in_weight(frame_tag.weight), .in_terms(frame_tag.terms),
+    .early_phase_a_x(frame_tag.phase_a_x), .early_phase_a_y(frame_tag.phase_a_y),
+    .early_phase_b_x(frame_tag.phase_b_x), .early_phase_b_y(frame_tag.phase_b_y),
+    .early_weight(frame_tag.weight), .early_terms(frame_tag.terms),
     .out_grid_a(grid_a), .out_grid_b(grid_b)
   );
 
@@ -606,11 +607,17 @@ module refine_group
   logic [4:0]       original_column;
   logic [6:0]       original_row;
   logic [31:0][SB-1:0] original_samples;
+  /* verilator lint_off UNUSEDSIGNAL */
   build_tag_t       builder_tag;
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  logic original_pop;
+  logic       original_pop;
+  /* verilator lint_off UNUSEDSIGNAL */
+  build_tag_t builder_early_tag;
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  assign builder_tag = build_tags[STAGE_FRAME];
+  assign builder_tag       = build_tags[STAGE_FRAME];
+  assign builder_early_tag = build_tags[STAGE_FRAME-1];
 
   assign o_req_valid  = build_active && original_tile != build_plan.tile_count
                         && original_outstanding != 5'(ORIGINAL_DEPTH);
@@ -669,8 +676,8 @@ module refine_group
   target_builder #(.SAMPLE_BITS(SAMPLE_BITS)) builder (
     .clk, .rst,
     .in_valid(builder_tag.read && builder_tag.completes), .in_last(builder_tag.last), .in_context(builder_tag.context_id),
-    .in_tall(builder_tag.tall), .in_tile(builder_tag.tile), .in_weight(builder_tag.weight),
-    .in_phase_x(builder_tag.phase_x), .in_phase_y(builder_tag.phase_y),
+    .in_tall(builder_tag.tall), .in_tile(builder_tag.tile), .early_weight(builder_early_tag.weight),
+    .early_phase_x(builder_early_tag.phase_x), .early_phase_y(builder_early_tag.phase_y),
     .in_frame(build_frame), .original_take(original_pop), .original_in(original_samples),
     .out_valid(build_valid), .out_last(built_last), .out_context(built_context),
     .out_tile(build_tile), .out_data(build_data)

@@ -18,9 +18,9 @@ module target_builder
   input  logic [4:0]                in_context,
   input  logic                      in_tall,
   input  logic [8:0]                in_tile,
-  input  logic signed [4:0]         in_weight,
-  input  logic [1:0]                in_phase_x,
-  input  logic [1:0]                in_phase_y,
+  input  logic signed [4:0]         early_weight,
+  input  logic [1:0]                early_phase_x,
+  input  logic [1:0]                early_phase_y,
   input  logic [4:0][8:0][SB-1:0]   in_frame,
   output logic                      original_take,
   input  logic [31:0][SB-1:0]       original_in,
@@ -36,7 +36,7 @@ module target_builder
   // prediction at the vector itself is filtered from it with no offset.
 
   // Carry the tile controls along the stage
-  localparam int STAGES = 6;
+  localparam int STAGES = 4;
 
   logic [STAGES-1:0] valid_pipe, last_pipe;
   logic [4:0]        context_pipe [STAGES];
@@ -55,56 +55,53 @@ module target_builder
   end
 
   // Copy the phases per row
-  logic [4:0][1:0]   phase_x1;
-  logic [3:0][1:0]   phase_y3;
-  logic [1:0]        phase_y1, phase_y2;
-  logic signed [4:0] weight1, weight2, weight3;
+  // The phases and the weight arrive one cycle ahead of the frame.
+  logic [4:0][1:0]   phase_x0;
+  logic [3:0][1:0]   phase_y1;
+  logic [1:0]        phase_y0;
+  logic signed [4:0] weight0, weight1;
 
   for (genvar r = 0; r < 5; r++) begin : g_copy_x
-    register_copy #(.WIDTH(2)) copy (.clk, .d(in_phase_x), .q(phase_x1[r]));
+    register_copy #(.WIDTH(2)) copy (.clk, .d(early_phase_x), .q(phase_x0[r]));
   end
 
   always_ff @(posedge clk) begin
-    phase_y1 <= in_phase_y;
-    phase_y2 <= phase_y1;
-    weight1  <= in_weight;
-    weight2  <= weight1;
-    weight3  <= weight2;
+    phase_y0 <= early_phase_y;
+    weight0  <= early_weight;
+    weight1  <= weight0;
   end
 
   for (genvar r = 0; r < 4; r++) begin : g_copy_y
-    register_copy #(.WIDTH(2)) copy (.clk, .d(phase_y2), .q(phase_y3[r]));
+    register_copy #(.WIDTH(2)) copy (.clk, .d(phase_y0), .q(phase_y1[r]));
   end
 
   // Take the original tile when the prediction is weighted
-  // The tile is read from the queue four cycles after the frame, which saves
+  // The tile is read from the queue two cycles after the frame, which saves
   // a delay line of 320 bits.
-  logic [3:0] tall_pipe;
+  logic [1:0] tall_pipe;
 
-  always_ff @(posedge clk) tall_pipe <= {tall_pipe[2:0], in_tall};
+  always_ff @(posedge clk) tall_pipe <= {tall_pipe[0], in_tall};
 
-  assign original_take = valid_pipe[3];
-
-  // Add the horizontal pairs
-  logic [4:0][8:0][SB-1:0] raw;
-  logic [4:0][7:0][SB:0]   pair_sum;
-
-  always_ff @(posedge clk) begin
-    raw <= in_frame;
-    for (int r = 0; r < 5; r++)
-      for (int c = 0; c < 8; c++)
-        pair_sum[r][c] <= (SB+1)'(in_frame[r][c]) + (SB+1)'(in_frame[r][c+1]);
-  end
+  assign original_take = valid_pipe[1];
 
   // Filter horizontally
+  // The pair sums and the filters form one stage of two carry chains.
+  logic [4:0][7:0][SB:0]   pair_sum;
   logic [4:0][7:0][BB-1:0] across;
+
+  always_comb begin
+    for (int r = 0; r < 5; r++)
+      for (int c = 0; c < 8; c++)
+        pair_sum[r][c] = (SB+1)'(in_frame[r][c]) + (SB+1)'(in_frame[r][c+1]);
+  end
 
   for (genvar r = 0; r < 5; r++) begin : g_across_row
     for (genvar c = 0; c < 8; c++) begin : g_across
       logic [BB-1:0] value;
 
       two_tap #(.SB(SB)) filter (
-        .a(raw[r][c]), .b(raw[r][c+1]), .pair_sum(pair_sum[r][c]), .phase(phase_x1[r]), .value(value)
+        .a(in_frame[r][c]), .b(in_frame[r][c+1]), .pair_sum(pair_sum[r][c]), .phase(phase_x0[r]),
+        .value(value)
       );
 
       always_ff @(posedge clk) across[r][c] <= value;
@@ -112,27 +109,25 @@ module target_builder
   end
 
   // Add the vertical pairs
-  logic [4:0][7:0][BB-1:0] across3;
-  logic [3:0][7:0][BB:0]   down;
+  logic [3:0][7:0][BB:0] down;
 
-  always_ff @(posedge clk) begin
-    across3 <= across;
+  always_comb begin
     for (int r = 0; r < 4; r++)
       for (int c = 0; c < 8; c++)
-        down[r][c] <= (BB+1)'(across[r][c]) + (BB+1)'(across[r+1][c]);
+        down[r][c] = (BB+1)'(across[r][c]) + (BB+1)'(across[r+1][c]);
   end
 
   // Filter vertically, round and weight
   // The multipliers register their inputs, so the rounded grid goes
   // straight into them.
   logic signed [31:0][PB-1:0] product;
-  logic [31:0][SB-1:0]        original5;
-  logic [3:0]                 tall5;
+  logic [31:0][SB-1:0]        original3;
+  logic [3:0]                 tall3;
 
-  always_ff @(posedge clk) original5 <= original_in;
+  always_ff @(posedge clk) original3 <= original_in;
 
   for (genvar row = 0; row < 4; row++) begin : g_copy_tall
-    register_copy #(.WIDTH(1)) copy (.clk, .d(tall_pipe[3]), .q(tall5[row]));
+    register_copy #(.WIDTH(1)) copy (.clk, .d(tall_pipe[1]), .q(tall3[row]));
   end
 
   for (genvar r = 0; r < 4; r++) begin : g_weight_row
@@ -144,12 +139,12 @@ module target_builder
       /* verilator lint_on UNUSEDSIGNAL */
 
       two_tap_round #(.BB(BB)) filter (
-        .a(across3[r][c]), .b(across3[r+1][c]), .pair_sum(down[r][c]), .phase(phase_y3[r]),
+        .a(across[r][c]), .b(across[r+1][c]), .pair_sum(down[r][c]), .phase(phase_y1[r]),
         .value(rounded)
       );
 
       weight_multiply #(.A_BITS(5), .B_BITS(BB+1)) multiplier (
-        .clk, .a(weight3), .b(signed'({1'b0, rounded})), .product(full_product)
+        .clk, .a(weight1), .b(signed'({1'b0, rounded})), .product(full_product)
       );
 
       assign product[8*r + c] = PB'(full_product);
@@ -169,8 +164,8 @@ module target_builder
 
       select_adder #(.WIDTH(TB+1), .NEGATE_A(1'b1)) subtract (
         .a({TB'(signed'(product[8*i + j])), 1'b0}),
-        .b({TB'({original5[4*j + i], 5'd0}), 1'b1}), .d({TB'({original5[8*i + j], 5'd0}), 1'b1}),
-        .select(tall5[i]), .sum(sum)
+        .b({TB'({original3[4*j + i], 5'd0}), 1'b1}), .d({TB'({original3[8*i + j], 5'd0}), 1'b1}),
+        .select(tall3[i]), .sum(sum)
       );
 
       always_ff @(posedge clk) out_data[8*i + j] <= 18'(signed'(sum[TB:1]));
