@@ -5,6 +5,9 @@
 (* keep_hierarchy *)
 module cost_section #(
   parameter int SAMPLE_BITS = 10,
+  parameter bit PICK_DOWN   = 1'b0,
+  localparam int ROWS    = PICK_DOWN ? 5 : 4,
+  localparam int COLUMNS = PICK_DOWN ? 8 : 9,
   localparam int TB = SAMPLE_BITS + 8,
   localparam int PB = SAMPLE_BITS + 7
 ) (
@@ -15,8 +18,7 @@ module cost_section #(
   input  logic                        in_first,
   input  logic                        in_last,
   input  logic signed [31:0][TB-1:0]  in_target,
-  input  logic signed [31:0][PB-1:0]  in_pred0,
-  input  logic signed [31:0][PB-1:0]  in_pred1,
+  input  logic signed [ROWS-1:0][COLUMNS-1:0][PB-1:0] in_grid,
   input  logic                        in_pick,
 
   output logic                        out_valid,
@@ -42,19 +44,17 @@ module cost_section #(
   end
 
   // Register the inputs at the section
-  // Each lane takes both predictions that its candidate may use, and the
-  // pick between them is made in the subtract's carry chain.
+  // The section takes the part of the weighted grid that its candidate may
+  // use, one column or one row more than the tile, and lane (i, j) picks
+  // between grid point (i, j) and the next one across or down.
   logic signed [TB-1:0] target_in [LANES];
-  logic signed [PB-1:0] pred0_in [LANES];
-  logic signed [PB-1:0] pred1_in [LANES];
+  logic signed [PB-1:0] grid_in [ROWS][COLUMNS];
   logic [3:0]           pick_in;
 
   always_ff @(posedge clk) begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      target_in[lane] <= in_target[lane];
-      pred0_in[lane]  <= in_pred0[lane];
-      pred1_in[lane]  <= in_pred1[lane];
-    end
+    for (int lane = 0; lane < LANES; lane++) target_in[lane] <= in_target[lane];
+    for (int row = 0; row < ROWS; row++)
+      for (int column = 0; column < COLUMNS; column++) grid_in[row][column] <= in_grid[row][column];
   end
 
   for (genvar row = 0; row < 4; row++) begin : g_copy_pick
@@ -73,9 +73,19 @@ module cost_section #(
     logic [DB:0] sum;
     /* verilator lint_on UNUSEDSIGNAL */
 
+    localparam int I = lane / 8;
+    localparam int J = lane % 8;
+    logic signed [PB-1:0] next;
+
+    if (PICK_DOWN) begin : g_down
+      assign next = grid_in[I + 1][J];
+    end else begin : g_across
+      assign next = grid_in[I][J + 1];
+    end
+
     select_adder #(.WIDTH(DB+1), .NEGATE_A(1'b1)) subtract (
-      .a({DB'(target_in[lane]), 1'b0}), .b({DB'(pred1_in[lane]), 1'b1}), .d({DB'(pred0_in[lane]), 1'b1}),
-      .select(pick_in[lane / 8]), .sum(sum)
+      .a({DB'(target_in[lane]), 1'b0}), .b({DB'(next), 1'b1}), .d({DB'(grid_in[I][J]), 1'b1}),
+      .select(pick_in[I]), .sum(sum)
     );
 
     always_ff @(posedge clk) difference[lane] <= signed'(sum[DB:1]);

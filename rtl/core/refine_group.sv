@@ -531,8 +531,8 @@ module refine_group
 
   // Evaluate the candidates
   // Sections 0 to 3 take left, right, up and down in the tile frame, and
-  // section 4 the centre. Each takes the two grid offsets that its
-  // candidate may use and the pick between them. A quarter step feeds left
+  // section 4 the centre. Each takes the part of a weighted grid that its
+  // candidate may use and the pick of the offset. A quarter step feeds left
   // and up in its first slot and right and down in its second.
   wire lane_late = lane_tag.second == lane_tag.two_pass;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -540,26 +540,23 @@ module refine_group
   logic [4:0]                 section_done;
   logic [4:0][31:0]           section_cost;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic signed [31:0][PB-1:0] section_pred0 [5];
-  logic signed [31:0][PB-1:0] section_pred1 [5];
+  logic signed [3:0][8:0][PB-1:0] across_grid [3];
+  logic signed [4:0][7:0][PB-1:0] down_grid [2];
 
   assign lane_tag   = step_tags[STAGE_LANES];
   assign group_busy = lane_tag.valid;
 
   always_comb begin
     for (int i = 0; i < 4; i++)
-      for (int j = 0; j < 8; j++) begin
-        section_pred0[0][8*i + j] = grid_a[i][j];
-        section_pred1[0][8*i + j] = grid_a[i][j + 1];
-        section_pred0[1][8*i + j] = grid_a[i][j + 1];
-        section_pred1[1][8*i + j] = grid_a[i][j + 2];
-        section_pred0[2][8*i + j] = grid_b[i][j];
-        section_pred1[2][8*i + j] = grid_b[i + 1][j];
-        section_pred0[3][8*i + j] = grid_b[i + 1][j];
-        section_pred1[3][8*i + j] = grid_b[i + 2][j];
-        section_pred0[4][8*i + j] = grid_a[i][j + 1];
-        section_pred1[4][8*i + j] = grid_a[i][j + 1];
+      for (int j = 0; j < 9; j++) begin
+        across_grid[0][i][j] = grid_a[i][j];
+        across_grid[1][i][j] = grid_a[i][j + 1];
+        across_grid[2][i][j] = grid_a[i][j + 1];
       end
+    for (int i = 0; i < 5; i++) begin
+      down_grid[0][i] = grid_b[i];
+      down_grid[1][i] = grid_b[i + 1];
+    end
     section_pick = {1'b0, lane_tag.picks};
     section_valid[0] = lane_tag.valid && !lane_tag.second;
     section_valid[1] = lane_tag.valid && lane_late;
@@ -569,13 +566,23 @@ module refine_group
   end
 
   for (genvar section = 0; section < SECTIONS; section++) begin : g_section
-    cost_section #(.SAMPLE_BITS(SAMPLE_BITS)) cost (
-      .clk, .rst,
-      .in_valid(section_valid[section]), .in_first(lane_tag.first), .in_last(lane_tag.last),
-      .in_target(target), .in_pred0(section_pred0[section]), .in_pred1(section_pred1[section]),
-      .in_pick(section_pick[section]),
-      .out_valid(section_done[section]), .out_cost(section_cost[section])
-    );
+    localparam bit DOWN = section == 2 || section == 3;
+
+    if (DOWN) begin : g_down
+      cost_section #(.SAMPLE_BITS(SAMPLE_BITS), .PICK_DOWN(1'b1)) cost (
+        .clk, .rst,
+        .in_valid(section_valid[section]), .in_first(lane_tag.first), .in_last(lane_tag.last),
+        .in_target(target), .in_grid(down_grid[section - 2]), .in_pick(section_pick[section]),
+        .out_valid(section_done[section]), .out_cost(section_cost[section])
+      );
+    end else begin : g_across
+      cost_section #(.SAMPLE_BITS(SAMPLE_BITS), .PICK_DOWN(1'b0)) cost (
+        .clk, .rst,
+        .in_valid(section_valid[section]), .in_first(lane_tag.first), .in_last(lane_tag.last),
+        .in_target(target), .in_grid(across_grid[section == 4 ? 2 : section]), .in_pick(section_pick[section]),
+        .out_valid(section_done[section]), .out_cost(section_cost[section])
+      );
+    end
   end
 
   if (!WITH_CENTRE) begin : g_no_centre
