@@ -313,6 +313,7 @@ module refine_group
   logic                           block_valid;
   logic [7:0][10:0][SB-1:0]       block;
 
+  (* keep_hierarchy *)
   window_store #(.SAMPLE_BITS(SAMPLE_BITS)) window (
     .clk, .rst, .pic_width,
     .wr_valid(win_wr_valid), .wr_row(win_wr_row), .wr_slot(win_wr_slot), .wr_data(win_wr_data),

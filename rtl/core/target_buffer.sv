@@ -1,5 +1,6 @@
 // Target buffer
 
+(* keep_hierarchy *)
 module target_buffer #(
   parameter int SAMPLE_BITS = 10,
   localparam int TB = SAMPLE_BITS + 8
