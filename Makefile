@@ -7,7 +7,7 @@ SEED ?= 1
 SEEDS ?= 1 2 3 4
 BUILD := build
 
-.PHONY: all test refmodel refmodel-test cases lint unit link-test board-test core-test \
+.PHONY: all test refmodel refmodel-test cases lint unit link-test board-test core-test group-smoke \
         top-test icarus-test signoff-selftest synth pack check-constraints mutants pnr release model clean
 
 all: test
@@ -38,6 +38,14 @@ board-test:
 
 core-test: refmodel
 	tb/core/run.sh
+
+# refinement group alone, both lists and both sample widths, outside CI
+group-smoke:
+	tb/group_smoke/adder_equiv.sh
+	LIST=1 SAMPLE_BITS=10 tb/group_smoke/run.sh --seed $(SEED)
+	LIST=0 SAMPLE_BITS=10 tb/group_smoke/run.sh --seed $(SEED)
+	LIST=1 SAMPLE_BITS=8 tb/group_smoke/run.sh --seed $(SEED)
+	LIST=0 SAMPLE_BITS=8 tb/group_smoke/run.sh --seed $(SEED)
 
 top-test: refmodel
 	python3 tools/known_miss.py latency-500us -- tb/top/run.sh ci
