@@ -85,19 +85,20 @@ module refine_group
   function automatic plan_t make_plan(input step_cmd_t command);
     plan_t plan;
     logic               building, tall;
-    logic signed [15:0] frame_x, frame_y;
-    logic signed [15:0] distance;
-    logic signed [15:0] left, right, up, down;
+    logic [1:0]         frame_x, frame_y;
+    logic [2:0]         distance;
+    logic [1:0]         left, right, up, down;
 
+    // Work on quarter-sample phases only
     building = command.kind == STEP_BUILD;
-    tall  = command.log2_width == 4'd2;
-    distance  = building ? 16'sd4 : 16'(command.step_size);
-    frame_x = tall ? command.centre.y : command.centre.x;
-    frame_y = tall ? command.centre.x : command.centre.y;
-    left  = frame_x - distance;
-    right = frame_x + distance;
-    up    = frame_y - distance;
-    down  = frame_y + distance;
+    tall     = command.log2_width == 4'd2;
+    distance = building ? 3'd4 : command.step_size;
+    frame_x  = tall ? command.centre.y[1:0] : command.centre.x[1:0];
+    frame_y  = tall ? command.centre.x[1:0] : command.centre.y[1:0];
+    left     = frame_x - distance[1:0];
+    right    = frame_x + distance[1:0];
+    up       = frame_y - distance[1:0];
+    down     = frame_y + distance[1:0];
 
     plan.tall         = tall;
     plan.two_pass     = !building && command.step_size == 3'd1;
@@ -117,16 +118,18 @@ module refine_group
     plan.ctu_buffer   = command.ctu_buffer;
     plan.ctu_x        = command.cu_x[6:0];
     plan.ctu_y        = command.cu_y[6:0];
-    plan.phase_left   = left[1:0];
-    plan.phase_right  = right[1:0];
-    plan.phase_up     = up[1:0];
-    plan.phase_down   = down[1:0];
-    plan.phase_x      = frame_x[1:0];
-    plan.phase_y      = frame_y[1:0];
-    plan.picks[0]     = (left >>> 2) == (frame_x >>> 2);
-    plan.picks[1]     = (right >>> 2) != (frame_x >>> 2);
-    plan.picks[2]     = (up >>> 2) == (frame_y >>> 2);
-    plan.picks[3]     = (down >>> 2) != (frame_y >>> 2);
+    // A candidate keeps the centre's sample when the step does not cross a
+    // multiple of four quarter samples, which the two low bits tell.
+    plan.phase_left   = left;
+    plan.phase_right  = right;
+    plan.phase_up     = up;
+    plan.phase_down   = down;
+    plan.phase_x      = frame_x;
+    plan.phase_y      = frame_y;
+    plan.picks[0]     = 3'(frame_x) >= distance;
+    plan.picks[1]     = 3'(frame_x) + distance >= 3'd4;
+    plan.picks[2]     = 3'(frame_y) >= distance;
+    plan.picks[3]     = 3'(frame_y) + distance >= 3'd4;
     return plan;
   endfunction
 
@@ -398,13 +401,22 @@ module refine_group
   build_tag_t build_tags [1:STAGE_FRAME];
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // Reset only the valid and read bits, to keep the reset's loads few
   always_ff @(posedge clk) begin
-    step_tags[1]  <= rst ? '0 : step_issue;
-    build_tags[1] <= rst ? '0 : build_issue;
+    step_tags[1]  <= step_issue;
+    build_tags[1] <= build_issue;
     for (int stage = 2; stage <= STAGE_RESULT; stage++)
-      step_tags[stage] <= rst ? '0 : step_tags[stage-1];
+      step_tags[stage] <= step_tags[stage-1];
     for (int stage = 2; stage <= STAGE_FRAME; stage++)
-      build_tags[stage] <= rst ? '0 : build_tags[stage-1];
+      build_tags[stage] <= build_tags[stage-1];
+    if (rst) begin
+      for (int stage = 1; stage <= STAGE_RESULT; stage++) begin
+        step_tags[stage].valid <= 1'b0;
+        step_tags[stage].read  <= 1'b0;
+      end
+      for (int stage = 1; stage <= STAGE_FRAME; stage++)
+        build_tags[stage].read <= 1'b0;
+    end
   end
 
   // Assemble the step frame
