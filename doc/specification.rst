@@ -265,10 +265,10 @@ The core runs in the 120 MHz core clock domain. It contains the units below.
        credits
      - CTU buffers, context and page tables
    * - Window store
-     - 1, holding both lists
-     - Ring of column groups per list, one 4-row by 11-column read per
-       cycle from either list
-     - 32 banks of 2,048 by 30 bits, both lists in each
+     - 2, one per list
+     - Ring of column groups of one list, one 8-row by 11-column read per
+       cycle
+     - 64 banks of 512 by 36 bits
    * - Refinement group
      - 1
      - Moves either list: bilinear stage, cost sections, target builder
@@ -285,38 +285,70 @@ The core runs in the 120 MHz core clock domain. It contains the units below.
 Window store
 ~~~~~~~~~~~~
 
-The window store holds one ring per list in 32 banks, 4 row banks by 8
-word banks. Each bank is a 2,048 by 30 memory of four block RAMs with one
-write port and one read port, and holds both lists, the list being the top
-address bit. One list is written per cycle.
-A word holds three samples (column ``3k`` in bits 9:0, ``3k+1`` in 19:10,
-``3k+2`` in 29:20). Picture column ``x`` lives at ring column ``rc = (x +
-ring_offset) mod 432`` and ring word ``w = rc / 3``. Word ``w`` of window row
-``i`` sits in row bank ``i mod 4`` and word bank ``w mod 8`` at address ``(i
-/ 4) * 18 + w / 8``. 224 rows use 1,008 of the 1,024 addresses, so the second
-release needs no more block RAM. A column group is exactly one ring word in
-each word bank. Until the banks held both lists, each list had its own 32
-banks of 1,024 words and a 1,920-bit list select followed the memories.
+Each refinement group has its own window store, which holds the ring of the
+list that the group moves. The ring sits in 64 block RAMs of 512 by 36 bits,
+8 row banks by 8 word banks. A word holds three samples in its low bits
+(column ``3k`` first), and with ``SAMPLE_BITS = 8`` each stored sample keeps
+bits 9:2 of the received one. Picture column ``x`` lives at ring column
+``rc = (x + ring_offset) mod 432`` and ring word ``w = rc / 3``. Word ``w``
+of window row ``i`` sits in row bank ``i mod 8`` and word bank ``w mod 8``,
+in slot ``s = w / 8`` of bank row ``r = i / 8``. Slots 0 to 15 are at address
+``16r + s`` and slots 16 and 17 at ``448 + 2r + s - 16``, so 224 rows (28 bank
+rows) use 504 of the 512 words and no address needs an adder. The 8 ring
+words of one slot and row are written in one cycle.
 
-One read per cycle returns rows ``i0`` to ``i0 + 3`` and picture columns
-``x0`` to ``x0 + 10`` of one list, each column clamped to the picture before
-the ring mapping. Both lists share the address logic and the alignment
-network, and the list read is the top bit of every bank address. Eleven consecutive columns span at most 5 ring words, and 144
-ring words are a multiple of 8, so a read touches 4 row banks by at most 5
-word banks and no bank twice. One read port per bank is therefore enough.
-The block arrives 17 cycles after the request. An 8-row block for the exact
-evaluator is read as two such reads in consecutive cycles, and each 4-row
-half is passed on as it arrives. The evaluator lands each half in its own
-entry of a per-list landing queue of 8 blocks, 16 entries of 4 rows by 15
-samples (the 11 read and 4 kept from two blocks back) in distributed RAM.
-Until the halves were passed on separately, the group joined them into one
-880-bit block and each landing queue held 16 blocks of 8 rows, twice the
-distributed RAM.
+.. list-table:: Window store ports
+   :header-rows: 1
 
-The window store was first built as one store per list, each with 8 row
-banks, an 8-row read and its own alignment network of about 12,900 LUTs,
-and with one refinement group per list. That design did not fit the device
-(see `Logic`_). The store now has one 4-row network for both lists.
+   * - Port
+     - Width
+     - Function
+   * - ``wr_valid``, ``wr_row``, ``wr_slot``, ``wr_data``
+     - 1, 8, 5, 8 by 30
+     - Write of the 8 ring words of one slot and window row
+   * - ``rd_valid``, ``rd_x``, ``rd_row``, ``rd_ring_offset``
+     - 1, 13 signed, 8, 9
+     - Read of rows ``rd_row`` to ``rd_row + 7`` and picture columns
+       ``rd_x`` to ``rd_x + 10``
+   * - ``rd_resp_valid``, ``rd_block``
+     - 1, 8 by 11 by ``SAMPLE_BITS``
+     - The block, ``WINDOW_LATENCY`` cycles after its request
+   * - ``pic_width``
+     - 16
+     - Picture width for the column clamp
+
+A read may be requested in every cycle. Each column is clamped to
+``[0, pic_width - 1]`` before the ring mapping. Eleven consecutive columns
+span at most 5 ring words, and the 144 ring words of a row are a multiple of
+8, so a read touches every row bank once and at most 5 word banks in each.
+The block arrives 16 cycles after the request (``WINDOW_LATENCY``). A read
+requested in the cycle of a write, or later, returns the written words.
+
+The 24 samples of each row bank are rotated into the block's 11 columns in
+three registered steps (by 0, 6, 12 or 18 samples, by 0, 2 or 4, by 0 or
+1), and the rows are then rotated into block order in two (by 0, 2, 4 or 6
+banks, by 0 or 1). A column outside the picture takes the edge sample in
+the second step. Pictures are at least 128 columns wide, so a block touches
+at most one edge. Two rules make the edge sample available without a select,
+and the store depends on both:
+
+* The ring offset is a multiple of 24, so picture column 0 is the first
+  sample of word bank 0 in its slot. The store asserts this in simulation.
+* When a row of a group is written, its sample at column
+  ``(pic_width - 1) mod 24`` is also written into the spare bits of word
+  banks 0 and 1, and a read at the right edge takes the edge sample from
+  there. ``pic_width`` must therefore not change between the write of a
+  group and its last read.
+
+A read and a write of the same bank address in one cycle return an undefined
+word. They never meet in use, because a group is written only into a free
+ring slot.
+
+The store that preceded it held both lists in 32 banks of 4 row banks by 8
+word banks and read 4 rows of either list per cycle, and the first
+full-rate store, which read 8 rows per list, spent about 12,900 LUTs per list
+on rotating three-sample words. The figures of the current store are in
+``runs/ooc-window-store.md``.
 
 Tiles, target buffers and pages
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -948,8 +980,8 @@ Block RAM
    * - User
      - Organisation
      - EBR
-   * - Window store
-     - 32 banks of 2,048 by 30, both lists
+   * - Window stores
+     - 64 banks of 512 by 36 per list
      - 128
    * - Target buffers
      - 16 banks of 1,024 by 36, 16 pages per list
@@ -967,12 +999,10 @@ Block RAM
      -
      - 192 of 208
 
-The total exceeds the requirements' 144 block RAMs by 48. A window bank
-holds 2,048 words of 30 bits, 1,024 per list, in four block RAMs of 2,048
-by 9, and 4 row banks by 8 word banks give the single-cycle 4 by 11 read
-without any bank read twice. Holding both lists in each memory halves the
-block RAM data pins that the fabric must reach, compared with a bank per
-list, at the same block RAM count. The requirements' table counted 108 for the windows
+The total exceeds the requirements' 144 block RAMs by 48. A window bank is
+one block RAM of 512 words of 36 bits, and 8 row banks by 8 word banks per
+list give the single-cycle 8 by 11 read without any bank read twice. The
+requirements' table counted 108 for the windows
 and has no line for the target buffers.
 
 
