@@ -342,26 +342,32 @@ module window_store
   end
 
   // Carry the data controls past the memories
-  // Each control leaves its delay line through a register copy beside its
-  // loads, timed for the stage that uses it.
-  localparam int SIX_DELAY = DATA_STAGES - 5;
-  localparam int TWO_DELAY = DATA_STAGES - 4;
-  localparam int ONE_DELAY = DATA_STAGES - 3;
-  localparam int ROW_DELAY = DATA_STAGES - 2;
+  // Each control runs down a delay line and leaves it through register
+  // copies beside its loads, timed for the stage that uses it. The wide
+  // steps take a copy per row and then one per node, so that no select
+  // register drives more than about twenty LUTs.
+  localparam int SIX_LINE = DATA_STAGES - 6;
+  localparam int TWO_LINE = DATA_STAGES - 4;
+  localparam int ONE_LINE = DATA_STAGES - 4;
+  localparam int ROW_LINE = DATA_STAGES - 3;
 
-  logic [DATA_STAGES:0]         valid_line;
-  logic [SIX_DELAY-1:0][2:0]    six_line;
-  logic [TWO_DELAY-1:0][23:0]   two_line;
-  logic [ONE_DELAY-1:0]         one_line;
-  logic [ROW_DELAY-1:0][2:0]    row_line;
+  logic [DATA_STAGES:0] valid_line;
+  logic [2:0]           six_line [SIX_LINE];
+  logic [23:0]          two_line [TWO_LINE];
+  logic                 one_line [ONE_LINE];
+  logic [2:0]           row_line [ROW_LINE];
 
   always_ff @(posedge clk) begin
     if (rst) valid_line <= '0;
     else     valid_line <= {valid_line[DATA_STAGES-1:0], select_valid};
-    six_line <= {six_line[SIX_DELAY-2:0], select_left, select_six};
-    two_line <= {two_line[TWO_DELAY-2:0], select_two};
-    one_line <= {one_line[ONE_DELAY-2:0], select_one};
-    row_line <= {row_line[ROW_DELAY-2:0], select_row_phase};
+    six_line[0] <= {select_left, select_six};
+    two_line[0] <= select_two;
+    one_line[0] <= select_one;
+    row_line[0] <= select_row_phase;
+    for (int i = 1; i < SIX_LINE; i++) six_line[i] <= six_line[i - 1];
+    for (int i = 1; i < TWO_LINE; i++) two_line[i] <= two_line[i - 1];
+    for (int i = 1; i < ONE_LINE; i++) one_line[i] <= one_line[i - 1];
+    for (int i = 1; i < ROW_LINE; i++) row_line[i] <= row_line[i - 1];
   end
 
   assign rd_resp_valid = valid_line[DATA_STAGES];
@@ -386,25 +392,33 @@ module window_store
   logic [7:0][SB-1:0]       edge_sample;
 
   for (genvar b = 0; b < 8; b++) begin : g_six_row
-    logic [1:0][1:0] six;
-    logic            left;
+    logic [1:0] six_row;
+    logic       left;
 
-    register_copy #(.WIDTH(5)) u_copy (
+    register_copy #(.WIDTH(3)) u_copy (
       .clk(clk),
-      .d  ({six_line[SIX_DELAY-1][1:0], six_line[SIX_DELAY-1]}),
-      .q  ({six[1], left, six[0]})
+      .d  (six_line[SIX_LINE-1]),
+      .q  ({left, six_row})
     );
 
     for (genvar i = 0; i < 16; i++) begin : g_node
+      logic [1:0]    six;
       logic [SB-1:0] node;
+
+      register_copy #(.WIDTH(2)) u_copy (.clk(clk), .d(six_row), .q(six));
+
       slice_select #(.WIDTH(SB)) u_select (
         .d0(ring[b][i]), .d1(ring[b][(i + 6) % 24]), .d2(ring[b][(i + 12) % 24]), .d3(ring[b][(i + 18) % 24]),
-        .sel(six[i / 8]), .y(node)
+        .sel(six), .y(node)
       );
       always_ff @(posedge clk) by_six[b][i] <= node;
     end
 
-    always_ff @(posedge clk) edge_sample[b] <= left ? ring[b][0] : right_edge[b];
+    // Hold the edge flag one more cycle to meet the samples
+    logic left_late;
+
+    always_ff @(posedge clk) left_late <= left;
+    always_ff @(posedge clk) edge_sample[b] <= left_late ? ring[b][0] : right_edge[b];
   end
 
   // Rotate by 0, 2 or 4 samples or take the edge sample
@@ -415,7 +429,7 @@ module window_store
 
     register_copy #(.WIDTH(24)) u_copy (
       .clk(clk),
-      .d  (two_line[TWO_DELAY-1]),
+      .d  (two_line[TWO_LINE-1]),
       .q  (two)
     );
 
@@ -433,49 +447,51 @@ module window_store
   logic [7:0][10:0][SB-1:0] by_one;
 
   for (genvar b = 0; b < 8; b++) begin : g_one_row
-    logic one;
+    logic one_row;
 
-    register_copy #(.WIDTH(1)) u_copy (
-      .clk(clk),
-      .d  (one_line[ONE_DELAY-1]),
-      .q  (one)
-    );
+    register_copy #(.WIDTH(1)) u_copy (.clk(clk), .d(one_line[ONE_LINE-1]), .q(one_row));
 
     for (genvar k = 0; k < 11; k++) begin : g_node
+      logic one;
+
+      register_copy #(.WIDTH(1)) u_copy (.clk(clk), .d(one_row), .q(one));
+
       always_ff @(posedge clk) by_one[b][k] <= one ? by_two[b][k + 1] : by_two[b][k];
     end
   end
 
   // Rotate the rows by 0, 2, 4 or 6 banks
   logic [7:0][10:0][SB-1:0] by_rows;
-  logic [7:0]               odd_row;
+  logic [7:0][10:0]         odd_row;
 
   for (genvar r = 0; r < 8; r++) begin : g_rows
-    logic [1:0][1:0] pair;
+    logic [2:0] phase_row;
 
-    register_copy #(.WIDTH(5)) u_copy (
-      .clk(clk),
-      .d  ({row_line[ROW_DELAY-1][2:1], row_line[ROW_DELAY-1]}),
-      .q  ({pair[1], pair[0], odd_row[r]})
-    );
+    register_copy #(.WIDTH(3)) u_copy (.clk(clk), .d(row_line[ROW_LINE-1]), .q(phase_row));
 
     for (genvar k = 0; k < 11; k++) begin : g_node
+      logic [1:0]    pair;
       logic [SB-1:0] node;
+
+      register_copy #(.WIDTH(3)) u_copy (.clk(clk), .d(phase_row), .q({pair, odd_row[r][k]}));
+
       slice_select #(.WIDTH(SB)) u_select (
         .d0(by_one[r][k]), .d1(by_one[(r + 2) % 8][k]), .d2(by_one[(r + 4) % 8][k]), .d3(by_one[(r + 6) % 8][k]),
-        .sel(pair[k / 6]), .y(node)
+        .sel(pair), .y(node)
       );
       always_ff @(posedge clk) by_rows[r][k] <= node;
     end
   end
 
   // Rotate the rows by one bank into block order
-  logic [7:0] odd_late;
+  logic [7:0][10:0] odd_late;
 
   always_ff @(posedge clk) odd_late <= odd_row;
 
   for (genvar r = 0; r < 8; r++) begin : g_block
-    always_ff @(posedge clk) rd_block[r] <= odd_late[r] ? by_rows[(r + 1) % 8] : by_rows[r];
+    for (genvar k = 0; k < 11; k++) begin : g_node
+      always_ff @(posedge clk) rd_block[r][k] <= odd_late[r][k] ? by_rows[(r + 1) % 8][k] : by_rows[r][k];
+    end
   end
 
 endmodule
