@@ -58,11 +58,11 @@ module bilinear_tile
   logic [6:0][1:0]   phase_b_x0;
   logic [3:0][1:0]   phase_a_y1;
   logic [5:0][1:0]   phase_b_y1;
-  logic [9:4][4:0]   terms2;
+  logic [9:4][4:0]   terms3;
 
   logic [1:0]        phase_a_y0, phase_b_y0;
-  weight_terms_t     terms0, terms1;
-  logic signed [4:0] weight0, weight1;
+  weight_terms_t     terms0, terms1, terms2;
+  logic signed [4:0] weight0, weight1, weight2;
 
   for (genvar r = 0; r < 5; r++) begin : g_copy_a_x
     register_copy #(.WIDTH(2)) copy (.clk, .d(early_phase_a_x), .q(phase_a_x0[r]));
@@ -77,8 +77,10 @@ module bilinear_tile
     phase_b_y0 <= early_phase_b_y;
     terms0     <= early_terms;
     terms1     <= terms0;
+    terms2     <= terms1;
     weight0    <= early_weight;
     weight1    <= weight0;
+    weight2    <= weight1;
   end
 
   for (genvar r = 0; r < 4; r++) begin : g_copy_a_y
@@ -90,7 +92,7 @@ module bilinear_tile
   end
 
   for (genvar r = 4; r < 10; r++) begin : g_copy_terms
-    register_copy #(.WIDTH(5)) copy (.clk, .d(terms1), .q(terms2[r]));
+    register_copy #(.WIDTH(5)) copy (.clk, .d(terms2), .q(terms3[r]));
   end
 
   // Filter horizontally
@@ -145,9 +147,12 @@ module bilinear_tile
   end
 
   // Filter vertically, round and weight
-  // The multipliers register their inputs, so the rounded grid of engine A
-  // goes straight into them and leaves weighted in step with engine B.
-  logic [5:0][7:0][BB-1:0]        grid_b;
+  // The rounded grid of engine A is registered before the multipliers,
+  // because the route to a multiplier block's input register left no time
+  // for the two carry chains in front of it. Engine B's grid waits one
+  // cycle to stay in step.
+  logic [3:0][9:0][BB-1:0]        grid_a;
+  logic [5:0][7:0][BB-1:0]        grid_b, grid_b_late;
   logic signed [3:0][9:0][PB-1:0] product_a;
   logic signed [5:0][7:0][PB-1:0] product_b;
 
@@ -164,8 +169,10 @@ module bilinear_tile
         .value(rounded)
       );
 
+      always_ff @(posedge clk) grid_a[r][c] <= rounded;
+
       weight_multiply #(.A_BITS(5), .B_BITS(BB+1)) multiplier (
-        .clk, .a(weight1), .b(signed'({1'b0, rounded})), .product(product)
+        .clk, .a(weight2), .b(signed'({1'b0, grid_a[r][c]})), .product(product)
       );
 
       assign product_a[r][c] = PB'(product);
@@ -181,7 +188,10 @@ module bilinear_tile
         .value(value)
       );
 
-      always_ff @(posedge clk) grid_b[r][c] <= value;
+      always_ff @(posedge clk) begin
+        grid_b[r][c]      <= value;
+        grid_b_late[r][c] <= grid_b[r][c];
+      end
     end
   end
 
@@ -192,10 +202,10 @@ module bilinear_tile
       /* verilator lint_on UNUSEDSIGNAL */
       weight_terms_t terms;
 
-      assign terms = weight_terms_t'(terms2[4 + r]);
+      assign terms = weight_terms_t'(terms3[4 + r]);
 
       invert_adder #(.WIDTH(PB+1)) adder (
-        .a({major_term(grid_b[r][c], terms), 1'b1}), .b({minor_term(grid_b[r][c], terms), 1'b0}),
+        .a({major_term(grid_b_late[r][c], terms), 1'b1}), .b({minor_term(grid_b_late[r][c], terms), 1'b0}),
         .invert(terms.minor_negate), .sum(sum)
       );
 

@@ -36,7 +36,7 @@ module target_builder
   // prediction at the vector itself is filtered from it with no offset.
 
   // Carry the tile controls along the stage
-  localparam int STAGES = 4;
+  localparam int STAGES = 5;
 
   logic [STAGES-1:0] valid_pipe, last_pipe;
   logic [4:0]        context_pipe [STAGES];
@@ -59,7 +59,7 @@ module target_builder
   logic [4:0][1:0]   phase_x0;
   logic [3:0][1:0]   phase_y1;
   logic [1:0]        phase_y0;
-  logic signed [4:0] weight0, weight1;
+  logic signed [4:0] weight0, weight1, weight2;
 
   for (genvar r = 0; r < 5; r++) begin : g_copy_x
     register_copy #(.WIDTH(2)) copy (.clk, .d(early_phase_x), .q(phase_x0[r]));
@@ -69,6 +69,7 @@ module target_builder
     phase_y0 <= early_phase_y;
     weight0  <= early_weight;
     weight1  <= weight0;
+    weight2  <= weight1;
   end
 
   for (genvar r = 0; r < 4; r++) begin : g_copy_y
@@ -76,13 +77,13 @@ module target_builder
   end
 
   // Take the original tile when the prediction is weighted
-  // The tile is read from the queue two cycles after the frame, which saves
-  // a delay line of 320 bits.
-  logic [1:0] tall_pipe;
+  // The tile is read from the queue three cycles after the frame, which
+  // saves a delay line of 320 bits.
+  logic [2:0] tall_pipe;
 
-  always_ff @(posedge clk) tall_pipe <= {tall_pipe[0], in_tall};
+  always_ff @(posedge clk) tall_pipe <= {tall_pipe[1:0], in_tall};
 
-  assign original_take = valid_pipe[1];
+  assign original_take = valid_pipe[2];
 
   // Filter horizontally
   // The pair sums and the filters form one stage of two carry chains.
@@ -118,16 +119,18 @@ module target_builder
   end
 
   // Filter vertically, round and weight
-  // The multipliers register their inputs, so the rounded grid goes
-  // straight into them.
+  // The rounded grid is registered before the multipliers, because the
+  // route to a multiplier block's input register left no time for the two
+  // carry chains in front of it.
   logic signed [31:0][PB-1:0] product;
-  logic [31:0][SB-1:0]        original3;
-  logic [3:0]                 tall3;
+  logic [3:0][7:0][BB-1:0]    grid;
+  logic [31:0][SB-1:0]        original4;
+  logic [3:0]                 tall4;
 
-  always_ff @(posedge clk) original3 <= original_in;
+  always_ff @(posedge clk) original4 <= original_in;
 
   for (genvar row = 0; row < 4; row++) begin : g_copy_tall
-    register_copy #(.WIDTH(1)) copy (.clk, .d(tall_pipe[1]), .q(tall3[row]));
+    register_copy #(.WIDTH(1)) copy (.clk, .d(tall_pipe[2]), .q(tall4[row]));
   end
 
   for (genvar r = 0; r < 4; r++) begin : g_weight_row
@@ -143,8 +146,10 @@ module target_builder
         .value(rounded)
       );
 
+      always_ff @(posedge clk) grid[r][c] <= rounded;
+
       weight_multiply #(.A_BITS(5), .B_BITS(BB+1)) multiplier (
-        .clk, .a(weight1), .b(signed'({1'b0, rounded})), .product(full_product)
+        .clk, .a(weight2), .b(signed'({1'b0, grid[r][c]})), .product(full_product)
       );
 
       assign product[8*r + c] = PB'(full_product);
@@ -164,8 +169,8 @@ module target_builder
 
       select_adder #(.WIDTH(TB+1), .NEGATE_A(1'b1)) subtract (
         .a({TB'(signed'(product[8*i + j])), 1'b0}),
-        .b({TB'({original3[4*j + i], 5'd0}), 1'b1}), .d({TB'({original3[8*i + j], 5'd0}), 1'b1}),
-        .select(tall3[i]), .sum(sum)
+        .b({TB'({original4[4*j + i], 5'd0}), 1'b1}), .d({TB'({original4[8*i + j], 5'd0}), 1'b1}),
+        .select(tall4[i]), .sum(sum)
       );
 
       always_ff @(posedge clk) out_data[8*i + j] <= 18'(signed'(sum[TB:1]));
