@@ -1,6 +1,6 @@
-// Refinement group smoke bench
+// Refinement group directed bench
 
-module refine_group_tb;
+module refine_group_directed_tb;
   import bcw_pkg::*;
 
   parameter int LIST        = 1;
@@ -439,14 +439,14 @@ module refine_group_tb;
   initial begin
     wait (cycle == CYCLE_LIMIT);
     $display("FAIL: no end after %0d cycles", cycle);
-    $fatal(1, "refine_group_tb: timeout");
+    $fatal(1, "refine_group_directed_tb: timeout");
   end
 
   initial begin
     longint start;
     repeat (4) @(negedge clk);
     rst = 1'b0;
-    $display("refine_group_tb: list %0d, %0d-bit samples, loading the window and the target buffer",
+    $display("refine_group_directed_tb: list %0d, %0d-bit samples, loading the window and the target buffer",
              LIST, SAMPLE_BITS);
     load();
 
@@ -455,7 +455,7 @@ module refine_group_tb;
       issue(number);
       if ($urandom_range(0, 7) == 0) repeat ($urandom_range(1, 30)) @(negedge clk);
       if ((number + 1) % 50 == 0)
-        $display("refine_group_tb: %0d commands issued, %0d passed, %0d failed", number + 1, passed, failed);
+        $display("refine_group_directed_tb: %0d commands issued, %0d passed, %0d failed", number + 1, passed, failed);
     end
 
     // Wait for the last results
@@ -469,12 +469,12 @@ module refine_group_tb;
                expected_targets.size());
       failed++;
     end
-    $display("refine_group_tb: %0d results and %0d target tiles checked, %0d searches read built targets",
+    $display("refine_group_directed_tb: %0d results and %0d target tiles checked, %0d searches read built targets",
              results_checked, tiles_checked, reads_of_built);
-    $display("refine_group_tb: port busy %0d and sections busy %0d of %0d cycles",
+    $display("refine_group_directed_tb: port busy %0d and sections busy %0d of %0d cycles",
              port_cycles, busy_cycles, cycle - start);
     $display("%0d passed, %0d failed", passed, failed);
-    if (failed != 0) $fatal(1, "refine_group_tb: %0d checks failed", failed);
+    if (failed != 0) $fatal(1, "refine_group_directed_tb: %0d checks failed", failed);
     $finish;
   end
 
