@@ -30,6 +30,11 @@ rtl/core/core_rx.sv
 rtl/core/cost_section.sv
 rtl/core/register_copy.sv
 rtl/core/registered_multiply.sv
+rtl/core/slice_select.sv
+rtl/core/select_adder.sv
+rtl/core/invert_adder.sv
+rtl/core/two_tap.sv
+rtl/core/weight_multiply.sv
 rtl/core/group_bank.sv
 rtl/core/refine_group.sv
 rtl/core/target_buffer.sv

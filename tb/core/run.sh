@@ -17,7 +17,7 @@ if [ "$units" = rtl ] && [ ! -f rtl/core/refine_group.sv ]; then
   exit 1
 fi
 case "$units" in
-  rtl) mapfile -t unit_sources < <(ls rtl/core/*.sv | grep -v -e '/core_' -e '/bcw_core.sv') ;;
+  rtl) mapfile -t unit_sources < <(echo rtl/core/group_pkg.sv; ls rtl/core/*.sv | grep -v -e '/core_' -e '/bcw_core.sv' -e '/group_pkg.sv') ;;
   *) unit_sources=(rtl/core/register_copy.sv rtl/core/registered_multiply.sv tb/core/behavioural/refine_group.sv) ;;
 esac
 bench_flags=""
