@@ -335,7 +335,8 @@ together with the test or run that shows the fix works.
        register, and the groups' commands and results are registered at the
        context engine. Alone, every unit but core_rx and core_engine
        reaches 160 MHz; core_rx reaches 120 to 129 MHz on its take decision
-       and core_engine 142.4 MHz on its choice of the winning candidate. The
+       and core_engine 146 to 149 MHz on its choice of the winning
+       candidate. The
        design has not been routed since.
      - Out-of-context runs (``runs/ooc-core-control.md``), whole-design
        place and route (``runs/pnr-full-3.md``)

@@ -87,6 +87,7 @@ module core_pages
   logic [TARGET_PAGES-1:0] lowest;
   logic                    found;
   logic [3:0]              found_page;
+  logic [TARGET_PAGES-1:0] found_bits;
 
   always_comb begin
     for (int position = 0; position < TARGET_PAGES; position++)
@@ -98,6 +99,11 @@ module core_pages
         with_bit[position] = lowest[position] && ((position >> bit_index) & 1) == 1;
       found_page[bit_index] = |with_bit;
     end
+    for (int position = 0; position < TARGET_PAGES; position++) begin
+      logic [4:0] in_block;
+      for (int size = 0; size < 5; size++) in_block[size] = lowest[position & ~((1 << size) - 1)];
+      found_bits[position] = in_block[head.size_log2 <= 3'd4 ? head.size_log2 : 3'd0];
+    end
   end
 
   // A registered answer holds while the head and the used pages stay put.
@@ -105,8 +111,9 @@ module core_pages
   // or a new head needs fresh starts and a fresh answer.
   logic       fresh_starts;
   logic       searched;
-  logic       found_held;
-  logic [3:0] found_page_held;
+  logic                    found_held;
+  logic [3:0]              found_page_held;
+  logic [TARGET_PAGES-1:0] taken_bits;
 
   assign head_take = head_valid && searched && found_held && (!grant_valid || grant_ready);
 
@@ -120,17 +127,14 @@ module core_pages
     end
     found_held      <= found;
     found_page_held <= found_page;
+    taken_bits      <= found_bits;
   end
-
-  logic [TARGET_PAGES-1:0] taken_bits;
-
-  assign taken_bits = block_bits(found_page_held, head.size_log2);
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin
     if (!rst && head_take)
       assert (head.size_log2 <= 3'd4 && (used & taken_bits) == '0
-              && found_page_held % (4'd1 << head.size_log2) == 4'd0)
+              && taken_bits == block_bits(found_page_held, head.size_log2))
       else $error("core_pages: held block is not free at the head's size");
   end
 `endif

@@ -181,25 +181,25 @@ The units were timed alone, with their ports unconstrained, so a path from anoth
 
 ## Two groups, 22 December 2026
 
-The exact evaluator was removed and the core now has two refinement groups, so the context engine lost its exact queues and events and gained a cost table per group. core_engine, core_pages and core_index were then timed again, alone, with `flow/ooc/unit.sh UNIT 1` at 160 MHz, changed until their paths stopped moving, and timed after each change. The before runs are on the tree with the evaluator just removed.
+The exact evaluator was removed and the core now has two refinement groups, so the context engine lost its exact queues and events and gained a cost table per group. core_engine, core_pages and core_index were then timed again, alone, with `flow/ooc/unit.sh UNIT 1` at 160 MHz, changed until their paths stopped moving, and timed after each change. The before runs are on the tree with the evaluator just removed, and the after runs on commit bfe24ae with the page allocator's last change, on seeds 1 and 2.
 
 | Unit | Logic cells | FFs | Fmax (MHz) | Worst path before | Worst path after |
 |---|---|---|---|---|---|
-| core_engine | 7,283 to 7,440 | 3,497 to 4,581 | 122.7 to 142.4 | stage 3: predictor subtract, magnitude select and MVD class mask | stage 11: registered comparisons, winner, AND-OR choice of the vector into `best12`, with 3.8 ns of routing on the winner's fan-out |
-| core_pages | 363 to 295 | 60 to 83 | 121.2 to 180.6 | lowest free block, grant ready and request queue pop into the head register | head size into the registered free starts |
-| core_index | 1,062 to 1,354 | 229 to 703 | 123.2 to 198.7 | read, compare and table write in one cycle | outcome register, 35-bit comparison, forwarding select into the win flag |
+| core_engine | 7,283 to 7,455 | 3,497 to 4,581 | 122.7 to 149.1 and 146.2 | stage 3: predictor subtract, magnitude select and MVD class mask | stage 11: registered comparisons, winner, AND-OR choice into `best12`, with 3.8 ns of routing on the winner's fan-out (seed 2); a context table quarter into the job table address (seed 1) |
+| core_pages | 363 to 292 | 60 to 99 | 121.2 to 177.8 and 162.3 | lowest free block, grant ready and request queue pop into the head register | head size into the registered free starts |
+| core_index | 1,062 to 1,354 | 229 to 703 | 123.2 to 198.7 and 182.2 | read, compare and table write in one cycle | outcome register, 35-bit comparison, forwarding select into the win flag |
 
 ```
-clock clk: 180.6 MHz against 160.0 MHz      core_pages
-clock clk: 198.7 MHz against 160.0 MHz      core_index
-clock clk: 142.4 MHz against 160.0 MHz      core_engine
+clock clk: 177.8 MHz against 160.0 MHz      core_pages, seed 1 (162.3 on seed 2)
+clock clk: 198.7 MHz against 160.0 MHz      core_index, seed 1 (182.2 on seed 2)
+clock clk: 149.1 MHz against 160.0 MHz      core_engine, seed 1 (146.2 on seed 2)
 ```
 
 ### Cause and fix
 
-Each unit handed a search, a table read or a comparison straight to a handshake or a table write in the same cycle. The page allocator now registers the free starts of its oldest request's size, finds the lowest with OR trees instead of a carry chain, and registers the page it found; a take or a new head waits for a fresh search, so grants are at least three cycles apart. The index decision reads its tables in one cycle and compares in the next, against the table and against the two previous outcomes side by side, and writes only a winner, a cycle later, so the comparison drives a few registers and not a 90-bit select and the table. The job's count and its match with the previous outcomes are taken a cycle ahead.
+Each unit handed a search, a table read or a comparison straight to a handshake or a table write in the same cycle. The page allocator now registers the free starts of its oldest request's size, finds the lowest with OR trees instead of a carry chain, and registers the page and the pages of the block it found; a take or a new head waits for a fresh search, so grants are at least three cycles apart. The index decision reads its tables in one cycle and compares in the next, against the table and against the two previous outcomes side by side, and writes only a winner, a cycle later, so the comparison drives a few registers and not a 90-bit select and the table. The job's count and its match with the previous outcomes are taken a cycle ahead.
 
-The context engine had several long paths in turn (122.7, 127.7, 133.9, 139.3, 138.4 and 142.4 MHz as each was cut). The predictor subtraction and the MVD class now take a stage each, and the engine has 12 stages instead of 10. The context table is split in quarters with their own address copies, the cost tables' and best-cost table's addresses are kept as separate register copies (`register_copy`, which synthesis cannot merge), both groups' cost reads are registered before the group select, the rate sums are registered before the multipliers, and the pairwise cost comparisons are registered before the winner is formed. The room flags of the command queues are registered, which costs one entry of headroom, and the oldest waiting context is found over two cycles.
+The context engine had several long paths in turn (122.7, 127.7, 133.9, 139.3, 138.4 and 142.4 MHz as each was cut on seed 1, then 149.1 on the merged tree). The predictor subtraction and the MVD class now take a stage each, and the engine has 12 stages instead of 10. The context table is split in quarters with their own address copies, the cost tables' and best-cost table's addresses are kept as separate register copies (`register_copy`, which synthesis cannot merge), both groups' cost reads are registered before the group select, the rate sums are registered before the multipliers, and the pairwise cost comparisons are registered before the winner is formed. The room flags of the command queues are registered, which costs one entry of headroom, and the oldest waiting context is found over two cycles.
 
 Every flag computed a cycle ahead has a simulation assertion against its live value: the engine's room flags, the page allocator's held block, and the index decision's count and forwarding matches. The core bench with behavioural groups passed 20 of 20 runs after each change, except once, when the index decision's check that no job starts while its contexts end compared both pipeline stages without their valid bits and stopped 12 of the 20 runs; the check was corrected, not the design.
 
@@ -213,4 +213,4 @@ Each new check was seen to fail on a planted fault in a copy of the tree, and ea
 
 ### Not checked
 
-core_engine still misses 160 MHz by 11%, on the fan-out of the winning candidate; registering the winner would add a 13th stage and needs deeper command queues. Seed 1 only. The units were timed alone, with their ports unconstrained, and bcw_core as a whole was not run out of context.
+core_engine still misses 160 MHz by 7% to 9%, on the fan-out of the winning candidate and on the context table read; registering the winner would add a 13th stage and needs deeper command queues. The units were timed alone, with their ports unconstrained, and bcw_core as a whole was not run out of context.
