@@ -252,8 +252,8 @@ together with the test or run that shows the fix works.
      - medium
      - Closed. The exact evaluator was removed, and each group now has its own
        window port, whose free cycles take only builds.
-     - Full-length rate runs with the behavioural groups (1.70 M cycles per
-       picture for both 64 by 4 and 16 by 16, ``runs/rate-two-groups.md``)
+     - Full-length rate runs (1.76 M cycles per picture for both 64 by 4 and
+       16 by 16, ``runs/rate-two-groups.md``)
    * - S16
      - A build starts fetching original tiles only when it becomes the current
        command, so each build waits four or more cycles (8 by 8 streams 156%
@@ -265,7 +265,8 @@ together with the test or run that shows the fix works.
      - The buffer ownership model still has two group pipelines, so its results no
        longer cover the single group that takes both sides in turn.
      - medium
-     - Open. The model needs one pipeline with round-robin between sides.
+     - Open. The core again has one group per list, as the model has, but
+       the model was not rerun for the new groups.
      - Buffer ownership model (not rerun)
    * - S18
      - The decision loop of about 24 cycles in the specification is stale. The group
@@ -352,10 +353,10 @@ together with the test or run that shows the fix works.
    * - C2
      - A 128 by 128 CU fills its group's target buffer, so the next target
        waits for the pass's decision and is built while the group that needs
-       it idles. With two full-rate groups and the behavioural groups of the
-       core bench, a random-access 1080p60 stream of 128 by 128 CUs takes
-       2.36 M cycles per picture against 2.0 M (118%), with both groups
-       starved in 40% to 47% of the cycles.
+       it idles. With two full-rate groups, a random-access 1080p60 stream of
+       128 by 128 CUs takes 2.39 M cycles per picture against 2.0 M (120%),
+       and with the behavioural groups both groups were starved in 40% to
+       47% of the cycles.
      - high
      - Open. Pages released tile by tile behind the pass's last read, with
        the next build trailing that read, are wanted. Core control cannot do
@@ -369,9 +370,9 @@ together with the test or run that shows the fix works.
        indices, which needs 130% of the group cycles at 1080p60.
      - medium
      - The host names the index set, and random-access streams use indices 0
-       to 2. A five-index picture is searched correctly and measured 2.84 M
-       cycles against 2.0 M (142%), so the board falls 7.0 ms behind during
-       that picture and recovers over the next three (specification,
-       Throughput). Its longest wait from a CTU's last job stays 336 µs,
+       to 2. A five-index picture is searched correctly and measured 2.99 M
+       cycles against 2.0 M (150%), so the board falls 8.3 ms behind during
+       that picture and recovers over the next five (specification,
+       Throughput). Its longest wait from a CTU's last job stays 357 µs,
        because credits hold the host back.
      - Full-length run of the five-index picture (``runs/rate-two-groups.md``)

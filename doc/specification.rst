@@ -989,11 +989,13 @@ case.
 
 Contexts stop after two or three passes more often than after four, and
 pass 1 always runs on group 1, so group 1 carries 11% to 13% more steps
-than group 0. The full-length runs with the behavioural groups of the core
-bench measured the figures below, with the receive queue at line rate
+than group 0. The full-length runs with the RTL groups measured the
+figures below, with the receive queue at line rate
 (``runs/rate-two-groups.md``). Busy is the share of the picture budget in
 which group 0 and group 1 took a tile into their cost sections. Every
-result matched the model.
+result matched the model. The behavioural groups of the core bench, which
+have the same occupancy and return results sooner, took up to 6% fewer
+cycles.
 
 .. list-table::
    :header-rows: 1
@@ -1004,69 +1006,69 @@ result matched the model.
      - Load
      - Group busy
    * - 16 by 16, random access
-     - 1,700,785
+     - 1,758,465
      - 2,000,000
-     - 85%
+     - 88%
      - 64% and 72%
    * - 64 by 4, random access
-     - 1,700,749
+     - 1,757,231
      - 2,000,000
-     - 85%
+     - 88%
      - 64% and 72%
    * - 4 by 64, random access
-     - 1,854,053
+     - 1,897,749
      - 2,000,000
-     - 93%
+     - 95%
      - 62% and 71%
    * - 32 by 8, random access
-     - 1,698,165
+     - 1,761,211
      - 2,000,000
-     - 85%
+     - 88%
      - 64% and 72%
    * - 8 by 8, random access
-     - 1,679,618
+     - 1,679,581
      - 2,000,000
      - 84%
      - 23% and 25%
    * - 16 by 8, random access
-     - 1,626,062
+     - 1,626,035
      - 2,000,000
      - 81%
      - 22% and 24%
    * - 128 by 128, random access
-     - 2,355,312
+     - 2,394,333
      - 2,000,000
-     - 118%
+     - 120%
      - 63% and 71%
    * - Mixed, random access
-     - 1,803,215
+     - 1,871,094
      - 2,000,000
-     - 90%
+     - 94%
      - 53% and 60%
    * - 16 by 16, low delay
-     - 2,838,470
+     - 2,979,760
      - 4,000,000
-     - 71%
+     - 74%
      - 57% and 63%
    * - 64 by 4, low delay
-     - 2,842,722
+     - 2,980,937
      - 4,000,000
-     - 71%
-     - 57% and 64%
+     - 75%
+     - 57% and 63%
    * - Mixed, low delay
-     - 2,695,222
+     - 2,867,609
      - 4,000,000
-     - 67%
-     - 46% and 53%
+     - 72%
+     - 47% and 53%
    * - 16 by 16, random access, five indices
-     - 2,842,994
+     - 2,990,923
      - 2,000,000
-     - 142%
+     - 150%
      - 113% and 126%
 
 Random-access pictures of small and medium CUs take about 1.6 M cycles on
 the link alone, which sets their rate. The 128 by 128 stream misses its
-rate by 18%. A 128 by 128 target fills a group's target buffer, so the next
+rate by 20%. A 128 by 128 target fills a group's target buffer, so the next
 target can be built only after the pass that reads the buffer has decided,
 and the group that waits for it idles while the other group builds it in
 its free cycles. Releasing the pages tile by tile behind the pass's last
@@ -1076,13 +1078,13 @@ needs the groups to take part and is not built (review row C2).
 A random-access picture whose references all precede it may use five
 indices, and the host then names them with the picture's low-delay flag.
 Such a picture needs 130% of the group cycles in the worst case and took
-2.84 M cycles, 142% of its budget, because group 1 then carries the larger
-share. The board falls 7.0 ms behind during that picture and makes it up
-over the next pictures, each of which leaves 0.30 M cycles (2.5 ms) of its
-budget free, so the stream is back on time after the third picture. The
+2.99 M cycles, 150% of its budget, because group 1 then carries the larger
+share. The board falls 8.3 ms behind during that picture and makes it up
+over the next pictures, each of which leaves 0.24 M cycles (2.0 ms) of its
+budget free, so the stream is back on time after the fifth picture. The
 host is held back by credits meanwhile, so the wait from a CTU's last job
-to its last result stays 336 µs, but the encoder receives the picture's
-results up to 7.0 ms late.
+to its last result stays 357 µs, but the encoder receives the picture's
+results up to 8.3 ms late.
 
 Block RAM
 ~~~~~~~~~
@@ -1283,7 +1285,7 @@ T`` plus the pipeline of the last context and the record's transmission
 
 The limit of 500 µs therefore holds while ``Wc`` stays below about 297
 µs. A 1080p picture has 135 CTUs, and the measured pictures give an
-average ``Wc`` of 105 µs for random access with 16 by 16 CUs and 175 µs
+average ``Wc`` of 109 µs for random access with 16 by 16 CUs and 184 µs
 for low delay and for the five-index picture. The full-length runs
 measured the longest wait from a CTU's last job to its last result below
 (``runs/rate-two-groups.md``).
@@ -1294,29 +1296,29 @@ measured the longest wait from a CTU's last job to its last result below
    * - CU stream
      - Longest wait
    * - 16 by 16, random access
-     - 176 µs
+     - 184 µs
    * - 64 by 4, random access
-     - 174 µs
+     - 183 µs
    * - 4 by 64, random access
-     - 204 µs
+     - 207 µs
    * - 8 by 8, random access
-     - 78 µs
+     - 74 µs
    * - 128 by 128, random access
-     - 326 µs
+     - 333 µs
    * - Mixed, random access
-     - 264 µs
+     - 286 µs
    * - 16 by 16, low delay
-     - 335 µs
+     - 360 µs
    * - 64 by 4, low delay
-     - 340 µs
+     - 369 µs
    * - Mixed, low delay
-     - 412 µs
+     - 448 µs
    * - 16 by 16, random access, five indices
-     - 336 µs
+     - 357 µs
 
-Every one of these is below the 500 µs limit. The longest, 412 µs, is a
-low-delay CTU of large CUs, whose last jobs each hold five contexts of many
-tiles.
+Every one of these is below the 500 µs limit. The longest, 448 µs, is in
+the low-delay stream of mixed CU sizes. The behavioural groups of the core
+bench gave waits up to 412 µs.
 
 Relock time
 ~~~~~~~~~~~
@@ -1337,19 +1339,19 @@ Relock time
    * - Framing regained, one marker interval
      - 27.3 µs
    * - Old CTUs drained, in parallel with the steps above
-     - up to the longest wait of `Result latency`_, 412 µs
+     - up to the longest wait of `Result latency`_, 448 µs
    * - Reload of the resumed CTU, 2 by 12 groups, samples and jobs (28,708
        words, or 30,628 for 224 rows)
      - 191 µs, or 204 µs
    * - Total to the first searched job
-     - 603 µs, or 616 µs for 224 rows
+     - 639 µs, or 652 µs for 224 rows
 
 The steps before the reload take 269 µs at most, and the drain of the
-CTUs that the loss caught takes up to 412 µs at full load, so the drain
-sets the start of the reload. The total is the drain plus the reload, 603
+CTUs that the loss caught takes up to 448 µs at full load, so the drain
+sets the start of the reload. The total is the drain plus the reload, 639
 µs, well below 2 ms. A status record lost on the result link adds one
 repeat interval of 54.6 µs. These figures are derived from the full-length
-runs with the behavioural groups and were not simulated as a relock.
+runs with the RTL groups and were not simulated as a relock.
 
 Protocol models
 ---------------

@@ -1,15 +1,44 @@
 # Rate of two full-rate groups without the exact evaluator
 
-The core now has one refinement group per list at full rate, and no exact evaluator. These runs measure the rate that core control allows with the behavioural groups of the core bench (`tb/core/behavioural/refine_group.sv`), which have the full-rate occupancy of the plan: one cycle per tile for integer and half steps and builds, two for quarter steps, one more read per walk of 4-wide tiles, builds only in cycles that the steps leave free, and a result 35 cycles after a step's last read. The RTL groups were not in these runs.
+The core now has one refinement group per list at full rate, and no exact evaluator. These runs measure the rate of the core, first with the behavioural groups of the core bench (`tb/core/behavioural/refine_group.sv`), which have the full-rate occupancy of the plan (one cycle per tile for integer and half steps and builds, two for quarter steps, one more read per walk of 4-wide tiles, builds only in cycles that the steps leave free, and a result 35 cycles after a step's last read), and then with the RTL groups once they were merged.
 
 The long cases come from `python3 tools/gen_cases.py --long build/cases`, window rows 208, 10-bit samples, with the receive queue at line rate:
 
 ```
-tb/core/run.sh --behavioural-group tests/cases/page_contention.case
-build/core/behavioural-208-10/core_bench build/cases/CASE.case --rx-stall 0 --rec-stall 0 --jobs-per-packet 64 --line-rate
+tb/core/run.sh [--behavioural-group] tests/cases/page_contention.case
+build/core/UNITS-208-10/core_bench build/cases/CASE.case --rx-stall 0 --rec-stall 0 --jobs-per-packet 64 --line-rate
 ```
 
-## Results
+## Results with the RTL groups
+
+Commit bfe24ae. Group and port busy are the cycles in which each group's cost sections took a tile and each window port read, as a share of the picture budget, group 0 and group 1. The wait is the longest time from a CTU's end packet to its last result.
+
+| Case | Cycles per picture | Load | Group busy | Port busy | Longest wait (µs) | Results |
+|---|---|---|---|---|---|---|
+| full_ra_1080p_16x16 | 1,758,465 | 87.9% | 63.8% / 71.8% | 65.9% / 69.8% | 184.4 | 8,160 passed, 0 failed |
+| full_ra_1080p_64x4 | 1,757,231 | 87.9% | 63.8% / 71.9% | 65.8% / 69.8% | 183.4 | 8,100 passed, 0 failed |
+| full_ra_1080p_4x64 | 1,897,749 | 94.9% | 62.3% / 70.5% | 72.1% / 76.7% | 207.4 | 8,400 passed, 0 failed |
+| full_ra_1080p_32x8 | 1,761,211 | 88.1% | 64.4% / 72.0% | 66.3% / 70.1% | 186.7 | 8,100 passed, 0 failed |
+| full_ra_1080p_8x8 | 1,679,581 | 84.0% | 22.6% / 24.6% | 23.1% / 24.1% | 74.3 | 32,400 passed, 0 failed |
+| full_ra_1080p_16x8 | 1,626,035 | 81.3% | 21.7% / 23.8% | 22.3% / 23.3% | 45.7 | 16,200 passed, 0 failed |
+| full_ra_1080p_128x128 | 2,394,333 | 119.7% | 62.6% / 71.4% | 64.8% / 69.2% | 333.0 | 165 passed, 0 failed |
+| full_ra_1080p_mixed | 1,871,094 | 93.6% | 52.9% / 60.3% | 55.6% / 59.3% | 286.3 | 8,257 passed, 0 failed |
+| full_ld_1080p_16x16 | 2,979,760 | 74.5% | 56.5% / 63.1% | 58.2% / 61.5% | 360.0 | 8,160 passed, 0 failed |
+| full_ld_1080p_64x4 | 2,980,937 | 74.5% | 56.8% / 63.4% | 58.4% / 61.8% | 369.3 | 8,100 passed, 0 failed |
+| full_ld_1080p_mixed | 2,867,609 | 71.7% | 46.5% / 52.8% | 48.5% / 51.7% | 447.9 | 7,940 passed, 0 failed |
+| full_ra_1080p_five_index | 2,990,923 | 149.5% | 113.2% / 126.2% | 116.5% / 122.9% | 356.7 | 8,160 passed, 0 failed |
+
+Every result matched the model. The groups were busy in the same cycles as the behavioural ones to within 0.2% of the budget, but each picture took up to 6% longer, because the RTL group returns its results later than the behavioural one, and the low-delay streams, whose group 1 is busiest, lost the most. The same two streams miss: 128 by 128 CUs at 120% and the five-index picture at 150%. Every wait is within 500 µs, the longest 448 µs.
+
+```
+core_bench: longest wait from a CTU end to its last result 22129 cycles (184.4 us, CTU 74)
+core_bench: window ports busy in 91.5% of the cycles
+core_bench: up to the last result, window port busy 74.9% and 79.4% (either 91.5%), group busy 72.6% and 81.7% (either 91.2%)
+core_bench: 1758465 cycles per picture (14.654 ms at 120 MHz)
+8160 passed, 0 failed
+```
+
+## Results with the behavioural groups
 
 Commit 709b980. Group and port busy are the cycles in which each group's cost sections took a tile and each window port read, as a share of the picture budget (2.0 M cycles for random access at 1080p60, 4.0 M for low delay at 1080p30), group 0 and group 1. Starved is the share of the picture's cycles in which a group had no step in hand or waiting. The wait is the longest time from a CTU's end packet to its last result, against the 500 µs limit.
 
@@ -40,7 +69,7 @@ core_bench: 1700785 cycles per picture (14.173 ms at 120 MHz)
 
 ## Cause
 
-The random-access streams of small and medium CUs are set by the link, not by the core. A 1080p picture is about 1,997,000 link words, which take 1.60 M core cycles at 150 M words per second, and the pictures took 1.63 M to 1.70 M cycles with the groups starved for a sixth to a quarter of them. The 4-wide and mixed streams are a little slower but within budget.
+The random-access streams of small and medium CUs are set by the link, not by the core. A 1080p picture is about 1,997,000 link words, which take 1.60 M core cycles at 150 M words per second, and the pictures took 1.63 M to 1.70 M cycles with the behavioural groups, starved for a sixth to a quarter of them, and up to 1.76 M with the RTL groups. The 4-wide and mixed streams are a little slower but within budget.
 
 The low-delay streams and the five-index picture are set by group 1. Pass 1 always moves list 1, and a context that stops after its third pass has run two of its passes in group 1, so group 1 carries 11% to 13% more steps than group 0 and is busy in 89% of the cycles up to the last result. No ordering in core control can move that work, because the model fixes which list each pass moves.
 
@@ -61,4 +90,4 @@ The page hand-over of 128 by 128 CUs needs the release of pages tile by tile beh
 
 ## Not checked
 
-The RTL groups were not run, so these figures hold for the plan's occupancy only. The groups were run at 10-bit samples and 208 window rows only. The five-index stream is one picture, and its slip over the 15 pictures that follow is derived, not simulated (specification, Throughput).
+The starved-cycle counts exist for the behavioural groups only. The RTL groups were run on commit bfe24ae, before the page allocator's last change, which keeps every cycle of the grants. Both were run at 10-bit samples and 208 window rows only. The five-index stream is one picture, and its slip over the 15 pictures that follow is derived, not simulated (specification, Throughput).
