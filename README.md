@@ -211,5 +211,9 @@ fails CI until it is removed.
     but with other vectors than the model's, all in CTU 2, the CTU after
     the two whose window data was lost. The result does not change with the
     stall settings or the seed, and the behavioural groups pass the same
-    runs, also when they read the window at a step's last slot. The cause
-    was not found.
+    runs, also when they read the window at a step's last slot. Traces of
+    both runs diverge first at group 0's build for the 64 by 32 CU at
+    (320, 0), tile 6, whose original tile is the same in both but whose
+    target differs: that tile reads list 0 at the picture's right edge
+    (width 384), so the RTL window store returned other samples there. The
+    cause inside the group was not found.
