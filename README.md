@@ -33,10 +33,10 @@ issues.
 | Requirement | State | Evidence |
 |---|---|---|
 | Search algorithm, bit-exact against the model | met in simulation | Core bench: every result of 20 runs (13 cases, 7 fault scenarios) matches; 24,420 jobs of 3 full 1080p cases match (runs/rate-single-group.md) |
-| Top-level testbench against the model, with skew, drift, stalls, errors and resets | partly met | 4 of 24 pass at the full link rate, the other 20 miss only the 500 µs limit (runs/top-regression-2.md) |
+| Top-level testbench against the model, with skew, drift, stalls, errors and resets | partly met | 22 of 24 pass at the full link rate, and the two window-edge cases miss only the 500 µs limit (runs/top-regression-3.md) |
 | Random access at 1080p60 | met at core level except 128 by 128 CUs | 1.63 M to 1.90 M cycles per picture against 2.0 M for 16 by 16, 64 by 4, 4 by 64, 32 by 8, 8 by 8, 16 by 8 and mixed CUs; 2.39 M (120%) for 128 by 128 CUs (runs/rate-two-groups.md) |
 | Low delay at 1080p30 | met at core level | 2.87 M to 2.98 M cycles per picture against 4.0 M for 16 by 16, 64 by 4 and mixed CUs (runs/rate-two-groups.md) |
-| Results within 500 µs of a CTU's last job | met at core level | At most 448 µs over twelve full-length streams (runs/rate-two-groups.md); the top-level runs were not repeated on this core |
+| Results within 500 µs of a CTU's last job | met for the required streams | At most 448 µs over twelve full-length core-level streams (runs/rate-two-groups.md); every top-level run but the two window-edge stress cases meets it (runs/top-regression-3.md) |
 | Flag, relock and resume within 2 ms after a link loss | met in short simulations, derived at full load | Top-level scenarios `clock_stop`, `clock_stop_jobs`, `lost_jobs`, `crc_group`, `lost_status` meet 2 ms for the affected jobs; derived 639 µs at full load (specification, Relock time) |
 | Each domain reset alone, with an access in the first cycle after | met in simulation except as listed | Board bench (197 checks) and top-level scenarios `reset_receive`, `reset_transmit`, `reset_core` (their only errors are latency) |
 | 50,700 LUTs | met | 50,599 LUTs in CI's synthesis of 37dca83, 101 below the target (runs/ci-3.md); 50,482 with `-nowidelut` on 6101de8 (runs/synth-full-4.md) |
@@ -135,11 +135,12 @@ fails CI until it is removed.
    delay data are not bounds, so `tools/hold_check.py` always reports
    unchecked and the release flow fails on it (doc/timing.rst, section
    Hold).
-5. **The 500 µs result limit is shown at core level only.** The
-   full-length core runs with two full-rate groups wait at most 448 µs from
-   a CTU's last job to its last result (runs/rate-two-groups.md). The
-   top-level runs, 20 of 24 of which missed the limit with the single group
-   (listed miss `latency-500us`), were not repeated on the new core.
+5. **Two stress cases miss the 500 µs result limit.** The full-length
+   core runs with two full-rate groups wait at most 448 µs from a CTU's
+   last job to its last result (runs/rate-two-groups.md), and 22 of the 24
+   top-level runs meet the limit. `window_edges` and `window_edges_224`,
+   which put several CTUs' worth of CUs into every CTU, wait up to 776 µs
+   and 996 µs (listed miss `latency-500us`, runs/top-regression-3.md).
 6. **The four-state run is short and the netlist smoke test has no result.**
    The Icarus run watches only the ports, for 30 µs after reset and with no
    link traffic, so unknown values inside the core are not checked. The
