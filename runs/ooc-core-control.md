@@ -213,4 +213,4 @@ Each new check was seen to fail on a planted fault in a copy of the tree, and ea
 
 ### Not checked
 
-core_engine still misses 160 MHz by 7% to 9%, on the fan-out of the winning candidate and on the context table read; registering the winner would add a 13th stage and needs deeper command queues. The units were timed alone, with their ports unconstrained, and bcw_core as a whole was not run out of context.
+core_engine still misses 160 MHz by 7% to 9%, on the fan-out of the winning candidate and on the context table read. Three register copies of the comparisons, one for each part of the choice, made it worse (121.4 and 120.8 MHz), because the copies kept all 25 comparisons of 34 bits where 10 are used, and were dropped; registering the winner would add a 13th stage and needs deeper command queues. The units were timed alone, with their ports unconstrained, and bcw_core as a whole was not run out of context.
