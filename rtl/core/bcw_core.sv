@@ -42,6 +42,7 @@ module bcw_core
   logic [7:0]        win_wr_row;
   logic [4:0]        win_wr_slot;
   logic [7:0][29:0]  win_wr_data;
+  logic [15:0]       win_wr_width;
   logic              ctu_write_valid;
   logic              ctu_write_buffer;
   logic [6:0]        ctu_write_y;
@@ -70,7 +71,7 @@ module bcw_core
   core_rx receiver (
     .clk, .rst, .board_rst,
     .rxq_valid, .rxq_ready, .rxq_kind, .rxq_data, .rxq_second,
-    .win_wr_valid, .win_wr_row, .win_wr_slot, .win_wr_data,
+    .win_wr_valid, .win_wr_row, .win_wr_slot, .win_wr_data, .win_wr_width,
     .ctu_write_valid, .ctu_write_buffer, .ctu_write_y, .ctu_write_x8, .ctu_write_data,
     .push_valid, .push_ready, .push_job, .commit, .abort, .store_busy, .store_empty,
     .ctu, .returned_valid, .returned_buffer,
@@ -241,6 +242,7 @@ module bcw_core
   logic [7:0]       list1_write_row;
   logic [4:0]       list1_write_slot;
   logic [7:0][29:0] list1_write_data;
+  logic [15:0]      list1_write_width;
 
   always_ff @(posedge clk) begin
     if (rst) list1_write_valid <= 1'b0;
@@ -248,6 +250,7 @@ module bcw_core
     list1_write_row  <= win_wr_row;
     list1_write_slot <= win_wr_slot;
     list1_write_data <= win_wr_data;
+    list1_write_width <= win_wr_width;
   end
 
   // connect the refinement groups
@@ -262,7 +265,7 @@ module bcw_core
 
   refine_group #(.LIST(0), .SAMPLE_BITS(SAMPLE_BITS)) refine0 (
     .clk, .rst, .pic_width,
-    .win_wr_valid(win_wr_valid[0]), .win_wr_row, .win_wr_slot, .win_wr_data,
+    .win_wr_valid(win_wr_valid[0]), .win_wr_row, .win_wr_slot, .win_wr_data, .win_wr_width,
     .cmd_valid(cmd_valid[0]), .cmd_ready(cmd_ready[0]), .cmd(cmd[0]),
     .result_valid(result_valid[0]), .result(result[0]),
     .build_valid(build_valid[0]), .build_tile(build_tile[0]), .build_data(build_data[0]),
@@ -277,7 +280,7 @@ module bcw_core
   refine_group #(.LIST(1), .SAMPLE_BITS(SAMPLE_BITS)) refine1 (
     .clk, .rst, .pic_width,
     .win_wr_valid(list1_write_valid), .win_wr_row(list1_write_row), .win_wr_slot(list1_write_slot),
-    .win_wr_data(list1_write_data),
+    .win_wr_data(list1_write_data), .win_wr_width(list1_write_width),
     .cmd_valid(cmd_valid[1]), .cmd_ready(cmd_ready[1]), .cmd(cmd[1]),
     .result_valid(result_valid[1]), .result(result[1]),
     .build_valid(build_valid[1]), .build_tile(build_tile[1]), .build_data(build_data[1]),

@@ -20,6 +20,7 @@ module core_rx
   output logic [7:0]          win_wr_row,
   output logic [4:0]          win_wr_slot,
   output logic [7:0][29:0]    win_wr_data,
+  output logic [15:0]         win_wr_width,
 
   // CTU sample writes
   output logic                ctu_write_valid,
@@ -101,6 +102,8 @@ module core_rx
 
   // keep the picture
   logic [15:0] picture_width;
+
+  assign win_wr_width = picture_width;
   logic        low_delay;
   logic [15:0] next_width;
   logic        next_low_delay;

@@ -15,6 +15,7 @@ module refine_group
   input  logic [7:0]            win_wr_row,
   input  logic [4:0]            win_wr_slot,
   input  logic [7:0][29:0]      win_wr_data,
+  input  logic [15:0]           win_wr_width,
 
   input  logic                  cmd_valid,
   output logic                  cmd_ready,
@@ -320,6 +321,7 @@ module refine_group
   window_store #(.SAMPLE_BITS(SAMPLE_BITS)) window (
     .clk, .rst, .pic_width,
     .wr_valid(win_wr_valid), .wr_row(win_wr_row), .wr_slot(win_wr_slot), .wr_data(win_wr_data),
+    .wr_width(win_wr_width),
     .rd_valid(read_valid), .rd_x(read_x), .rd_row(read_row), .rd_ring_offset(read_offset),
     .rd_resp_valid(block_valid), .rd_block(block)
   );

@@ -9,6 +9,7 @@ module window_store
   input  logic                               clk,
   input  logic                               rst,
   input  logic [15:0]                        pic_width,
+  input  logic [15:0]                        wr_width,
 
   input  logic                               wr_valid,
   input  logic [7:0]                         wr_row,
@@ -59,6 +60,8 @@ module window_store
   end
 
   // Find the right edge column within its group
+  // A group takes the edge column of the picture being received, which can
+  // differ from the width of the jobs being searched while a picture starts.
   // The last column sits at (pic_width - 1) mod 24 of its group, which is
   // 8 * ((last >> 3) mod 3) + last[2:0]. The base-4 digits of last >> 3 sum
   // to the same value mod 3.
@@ -66,12 +69,15 @@ module window_store
   logic [2:0] last_low;
   logic [4:0] edge_position;
 
+  logic [15:0] write_last;
+
   always_ff @(posedge clk) begin
     logic [13:0] eighths;
-    eighths   = 14'(last_column[15:3]);
+    write_last <= wr_width - 16'd1;
+    eighths   = 14'(write_last[15:3]);
     digit_sum <= 5'(eighths[1:0]) + 5'(eighths[3:2]) + 5'(eighths[5:4]) + 5'(eighths[7:6])
                + 5'(eighths[9:8]) + 5'(eighths[11:10]) + 5'(eighths[13:12]);
-    last_low  <= last_column[2:0];
+    last_low  <= write_last[2:0];
     edge_position <= {2'(digit_sum % 5'd3), 3'b000} + 5'(last_low);
   end
 

@@ -21,6 +21,7 @@ module refine_group_directed_tb;
   always #4 clk = ~clk;
 
   logic [15:0]       pic_width = 16'(WIDTH);
+  logic [15:0]       win_wr_width;
   logic              win_wr_valid = 1'b0;
   logic [7:0]        win_wr_row = '0;
   logic [4:0]        win_wr_slot = '0;
@@ -44,6 +45,8 @@ module refine_group_directed_tb;
   logic              o_resp_valid = 1'b0;
   logic [31:0][9:0]  o_resp_data = '0;
   logic              port_busy, group_busy;
+
+  assign win_wr_width = pic_width;
 
   refine_group #(.LIST(LIST), .SAMPLE_BITS(SAMPLE_BITS)) dut (.*);
 

@@ -8,6 +8,7 @@ module window_store_tb;
   always #4 clk = ~clk;
 
   logic [15:0]           pic_width = 16'd1920;
+  logic [15:0]           wr_width;
   logic [1:0]            wr_valid = '0;
   logic [7:0]            wr_row = '0;
   logic [4:0]            wr_slot = '0;
@@ -19,6 +20,8 @@ module window_store_tb;
   logic [8:0]            rd_ring_offset = '0;
   logic                  rd_resp_valid;
   logic [3:0][10:0][9:0] rd_block;
+
+  assign wr_width = pic_width;
 
   window_store dut (.*);
 

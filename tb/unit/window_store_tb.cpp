@@ -69,6 +69,7 @@ class Bench {
     picture_width = width;
     offset = ring_offset;
     top->pic_width = static_cast<uint16_t>(width);
+    top->wr_width = static_cast<uint16_t>(width);
     // let the width settle through its registers
     for (int k = 0; k < 4; ++k) tick();
   }

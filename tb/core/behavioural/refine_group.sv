@@ -13,6 +13,10 @@ module refine_group
   input  logic [7:0]        win_wr_row,
   input  logic [4:0]        win_wr_slot,
   input  logic [7:0][29:0]  win_wr_data,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [15:0]       win_wr_width,
+  /* verilator lint_on UNUSEDSIGNAL */
+
   input  logic              cmd_valid,
   output logic              cmd_ready,
   input  step_cmd_t         cmd,
