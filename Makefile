@@ -18,6 +18,7 @@ refmodel:
 
 refmodel-test: refmodel
 	$(BUILD)/model/test_model
+	$(BUILD)/model/test_carried_centre
 
 # regenerate the committed short cases and their expected results
 cases: refmodel

@@ -6,7 +6,7 @@ CXXFLAGS ?= -O2 -std=c++17 -Wall -Wextra
 
 .PHONY: all test clean
 
-all: $(BUILD)/bcw_model $(BUILD)/test_model $(BUILD)/libbcw_model.a
+all: $(BUILD)/bcw_model $(BUILD)/test_model $(BUILD)/test_carried_centre $(BUILD)/libbcw_model.a
 
 $(BUILD):
 	mkdir -p $@
@@ -23,8 +23,12 @@ $(BUILD)/bcw_model: bcw_model_main.cpp $(BUILD)/libbcw_model.a
 $(BUILD)/test_model: test_model.cpp $(BUILD)/libbcw_model.a
 	$(CXX) $(CXXFLAGS) $< $(BUILD)/libbcw_model.a -o $@
 
-test: $(BUILD)/test_model
+$(BUILD)/test_carried_centre: test_carried_centre.cpp $(BUILD)/libbcw_model.a
+	$(CXX) $(CXXFLAGS) $< $(BUILD)/libbcw_model.a -o $@
+
+test: $(BUILD)/test_model $(BUILD)/test_carried_centre
 	$(BUILD)/test_model
+	$(BUILD)/test_carried_centre
 
 clean:
-	rm -f $(BUILD)/bcw_model.o $(BUILD)/libbcw_model.a $(BUILD)/bcw_model $(BUILD)/test_model
+	rm -f $(BUILD)/bcw_model.o $(BUILD)/libbcw_model.a $(BUILD)/bcw_model $(BUILD)/test_model $(BUILD)/test_carried_centre
