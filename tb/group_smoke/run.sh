@@ -1,56 +1,79 @@
 #!/usr/bin/env bash
-# Build and run the refinement group smoke benches in Verilator
-# Arguments: [--seed N] [bench ...]. SMOKE_BENCHES points at another folder
-# of bench sources, for planted faults, and SMOKE_BUILD moves the build.
+# Refinement group smoke benches
+# Arguments: [--seed N] [--standin] [bench ...]. --standin builds against the
+# behavioural stand-ins in tb/group_smoke/standin instead of the RTL.
+# SMOKE_BENCHES points at another folder of bench sources, for planted
+# faults, SMOKE_FILES at another file list, and SMOKE_BUILD moves the build.
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
 seed=1
-if [ "${1:-}" = "--seed" ]; then
-  seed=$2
-  shift 2
-fi
+files=${SMOKE_FILES:-tb/group_smoke/files.f}
+label=${SMOKE_FILES:+$(basename "$files" .f)}
+label=${label:-rtl}
+while [ $# -gt 0 ]; do
+  case "$1" in
+    --seed) seed=$2; shift 2 ;;
+    --standin) files=tb/group_smoke/standin.f; label=standin; shift ;;
+    *) break ;;
+  esac
+done
 benches=("$@")
 if [ ${#benches[@]} -eq 0 ]; then
-  benches=(window_store_tb cost_section_tb refine_group_tb)
+  benches=(window_store_tb refine_group_tb cost_section_tb)
 fi
 sources=${SMOKE_BENCHES:-tb/group_smoke}
 build_root=${SMOKE_BUILD:-build/group_smoke}
-mapfile -t rtl < <(grep -v '^\s*#' tb/group_smoke/files.f | sed '/^\s*$/d')
+mapfile -t rtl < <(grep -v '^\s*#' "$files" | sed '/^\s*$/d')
+
+# sample widths and window rows of each bench
+configurations() {
+  case "$1" in
+    window_store_tb) echo "10:208 8:208 10:224 8:224" ;;
+    refine_group_tb) echo "10:208 8:208" ;;
+    *) echo "10:208" ;;
+  esac
+}
 
 passed=0
 failed=0
 for bench in "${benches[@]}"; do
-  build=$build_root/$bench
-  mkdir -p "$build"
+  for configuration in $(configurations "$bench"); do
+    bits=${configuration%%:*}
+    rows=${configuration##*:}
+    name="$bench, $bits-bit samples, $rows rows, $label"
+    build=$build_root/${bench}_${bits}_${rows}_$label
+    mkdir -p "$build"
 
-  # build the bench
-  echo "group smoke: building $bench from $sources"
-  if ! verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -O1 -j 8 \
-      --top-module "$bench" -Mdir "$build/obj" -o "$bench" \
-      "${rtl[@]}" "$sources/$bench.sv" > "$build/build.log" 2>&1; then
-    tail -20 "$build/build.log"
-    echo "group smoke: $bench does not build"
-    failed=$((failed + 1))
-    continue
-  fi
+    # build the bench
+    echo "group smoke: building $name"
+    if ! verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -O1 -j 3 \
+        --top-module "$bench" -Mdir "$build/obj" -o "$bench" \
+        -GSAMPLE_BITS="$bits" +define+BCW_SAMPLE_BITS="$bits" +define+BCW_WINDOW_ROWS="$rows" \
+        "${rtl[@]}" "$sources/$bench.sv" > "$build/build.log" 2>&1; then
+      tail -20 "$build/build.log"
+      echo "group smoke: $name does not build"
+      failed=$((failed + 1))
+      continue
+    fi
 
-  # run it and require the closing count with no failure
-  echo "group smoke: running $bench, seed $seed"
-  "$build/obj/$bench" +verilator+seed+"$seed" 2>&1 | tee "$build/run.log" \
-    | awk -v prefix="$bench: " 'index($0, prefix) == 1 || (/^FAIL/ && ++shown <= 5) || /%Error|%Fatal/'
-  status=${PIPESTATUS[0]}
-  if [ $status -ne 0 ]; then
-    echo "group smoke: $bench exited with status $status"
-    failed=$((failed + 1))
-  elif ! grep -Eq "^[1-9][0-9]* passed, 0 failed$" "$build/run.log"; then
-    echo "group smoke: $bench ended without a clean closing count"
-    failed=$((failed + 1))
-  else
-    grep -E "^[0-9]+ passed, [0-9]+ failed$" "$build/run.log"
-    passed=$((passed + 1))
-  fi
+    # run it and require the closing count with no failure
+    echo "group smoke: running $name, seed $seed"
+    "$build/obj/$bench" +verilator+seed+"$seed" 2>&1 | tee "$build/run.log" \
+      | awk -v prefix="$bench: " 'index($0, prefix) == 1 || (/^FAIL/ && ++shown <= 8) || /%Error|%Fatal/'
+    status=${PIPESTATUS[0]}
+    if [ "$status" -ne 0 ]; then
+      echo "group smoke: $name exited with status $status"
+      failed=$((failed + 1))
+    elif ! grep -Eq "^[1-9][0-9]* passed, 0 failed$" "$build/run.log"; then
+      echo "group smoke: $name ended without a clean closing count"
+      failed=$((failed + 1))
+    else
+      grep -E "^[0-9]+ passed, [0-9]+ failed$" "$build/run.log"
+      passed=$((passed + 1))
+    fi
+  done
 done
 
-echo "group smoke: $passed benches passed, $failed failed"
+echo "group smoke: $passed runs passed, $failed failed"
 [ "$failed" -eq 0 ]
