@@ -795,12 +795,13 @@ RANDOM_ACCESS_LAYOUTS = ["16x16", "64x4", "4x64", "32x8", "8x8", "16x8", "128x12
 LOW_DELAY_LAYOUTS = ["16x16", "64x4", "mixed"]
 
 # A random-access stream may carry one picture in 16 whose references all
-# precede it, and the host then names five indices with that picture's
+# precede it, and a host may name five indices for it with the picture's
 # low-delay flag. The core bench runs one picture per case, so this case is
-# that one picture: 16 by 16 CUs, the flag set and the references of a
+# that one picture, with 16 by 16 CUs, the flag set and the references of a
 # low-delay picture. Its cycles per picture are read against the 2.0 M-cycle
-# budget of 1080p60; the excess is the slip it leaves, and the 15 three-index
-# pictures that follow (full_ra_1080p_16x16) each win back their own margin.
+# budget of 1080p60. The excess is the slip it leaves, and each of the 15
+# three-index pictures that follow (full_ra_1080p_16x16) wins back its own
+# margin below the budget.
 FIVE_INDEX_CASE = "full_ra_1080p_five_index"
 FIVE_INDEX_DESCRIPTION = ("one picture in 16 of a random-access 1080p60 stream, references all before it, "
                           "five indices named by the low-delay flag, 16 by 16 CUs")
