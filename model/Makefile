@@ -4,7 +4,7 @@ BUILD ?= ../build/model
 CXX ?= g++
 CXXFLAGS ?= -O2 -std=c++17 -Wall -Wextra
 
-.PHONY: all test clean
+.PHONY: all test study clean
 
 all: $(BUILD)/bcw_model $(BUILD)/test_model $(BUILD)/test_carried_centre $(BUILD)/libbcw_model.a
 
@@ -26,9 +26,15 @@ $(BUILD)/test_model: test_model.cpp $(BUILD)/libbcw_model.a
 $(BUILD)/test_carried_centre: test_carried_centre.cpp $(BUILD)/libbcw_model.a
 	$(CXX) $(CXXFLAGS) $< $(BUILD)/libbcw_model.a -o $@
 
+# width study, run by hand
+study: $(BUILD)/width_study
+
+$(BUILD)/width_study: width_study.cpp $(BUILD)/libbcw_model.a
+	$(CXX) $(CXXFLAGS) $< $(BUILD)/libbcw_model.a -o $@
+
 test: $(BUILD)/test_model $(BUILD)/test_carried_centre
 	$(BUILD)/test_model
 	$(BUILD)/test_carried_centre
 
 clean:
-	rm -f $(BUILD)/bcw_model.o $(BUILD)/libbcw_model.a $(BUILD)/bcw_model $(BUILD)/test_model $(BUILD)/test_carried_centre
+	rm -f $(BUILD)/bcw_model.o $(BUILD)/libbcw_model.a $(BUILD)/bcw_model $(BUILD)/test_model $(BUILD)/test_carried_centre $(BUILD)/width_study
