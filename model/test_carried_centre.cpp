@@ -47,9 +47,6 @@ std::string text(Mv mv) { return "(" + std::to_string(mv.x) + "," + std::to_stri
 
 const int weights[INDEX_COUNT] = {4, 5, 3, 10, -2};
 
-// Run 10-bit samples only until the model takes a sample width.
-const int case_sample_bits = 10;
-
 int sample_at(const Plane& plane, int x, int y, int sample_bits) {
   int value = plane.at(x, y);
   return sample_bits == 8 ? value >> 2 : value;
@@ -93,10 +90,10 @@ int64_t fresh_distortion(const Case& bcw_case, const Job& job, int index, int he
     for (int i = 0; i < job.width(); ++i) {
       int x = job.x + i;
       int y = job.y + j;
-      int64_t target = 32 * int64_t{sample_at(bcw_case.original, x, y, case_sample_bits)} -
-                       int64_t{weight[held]} * prediction(bcw_case.reference[held], x, y, mv[held], case_sample_bits);
+      int64_t target = 32 * int64_t{sample_at(bcw_case.original, x, y, bcw_case.sample_bits)} -
+                       int64_t{weight[held]} * prediction(bcw_case.reference[held], x, y, mv[held], bcw_case.sample_bits);
       int64_t lane = target - int64_t{weight[moving]} * prediction(bcw_case.reference[moving], x, y, mv[moving],
-                                                                     case_sample_bits);
+                                                                     bcw_case.sample_bits);
       sum += lane < 0 ? -lane : lane;
     }
   }
@@ -105,7 +102,7 @@ int64_t fresh_distortion(const Case& bcw_case, const Job& job, int index, int he
 
 int64_t fresh_cost(const Case& bcw_case, const Job& job, int index, int held, const Mv mv[2]) {
   const ParamSet& params = bcw_case.params[job.set];
-  int scale = case_sample_bits == 8 ? 4 : 1;
+  int scale = bcw_case.sample_bits == 8 ? 4 : 1;
   return scale * fresh_distortion(bcw_case, job, index, held, mv) + 2 * int64_t{params.lambda} * rate_of(params, job, mv, index);
 }
 
@@ -141,11 +138,12 @@ void check_coverage(const Coverage& coverage, int low_delay_jobs, int lists) {
   check_equal(coverage.pass_one, low_delay_jobs * INDEX_COUNT, "pass 1 of every context checked");
 }
 
-Case make_case(int width, int height, int) {
+Case make_case(int width, int height, int sample_bits) {
   Case bcw_case;
   bcw_case.width = width;
   bcw_case.height = height;
   bcw_case.low_delay = true;
+  bcw_case.sample_bits = sample_bits;
   bcw_case.original = Plane(width, height);
   bcw_case.reference[0] = Plane(width, height);
   bcw_case.reference[1] = Plane(width, height);
@@ -243,7 +241,7 @@ void run_width(int sample_bits) {
 }  // namespace
 
 int main() {
-  for (int sample_bits : {10}) run_width(sample_bits);
+  for (int sample_bits : {10, 8}) run_width(sample_bits);
   std::cout << passed << " passed, " << failed << " failed\n";
   return failed == 0 && passed > 0 ? 0 : 1;
 }
