@@ -3,7 +3,8 @@
 # Arguments: [--seed N] [--standin] [bench ...]. --standin builds against the
 # behavioural stand-ins in tb/group_smoke/standin instead of the RTL.
 # SMOKE_BENCHES points at another folder of bench sources, for planted
-# faults, SMOKE_FILES at another file list, and SMOKE_BUILD moves the build.
+# faults, SMOKE_FILES at another file list, SMOKE_BUILD moves the build and
+# SMOKE_JOBS sets the compile jobs (default 3).
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -47,7 +48,7 @@ for bench in "${benches[@]}"; do
 
     # build the bench
     echo "group smoke: building $name"
-    if ! verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -O1 -j 3 \
+    if ! verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -O1 -j "${SMOKE_JOBS:-3}" \
         --top-module "$bench" -Mdir "$build/obj" -o "$bench" \
         -GSAMPLE_BITS="$bits" ${list:+-GLIST="$list"} +define+BCW_SAMPLE_BITS="$bits" +define+BCW_WINDOW_ROWS="$rows" \
         "${rtl[@]}" "$sources/$bench.sv" > "$build/build.log" 2>&1; then
