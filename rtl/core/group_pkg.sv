@@ -11,8 +11,10 @@ package group_pkg;
   // credit of original tiles held for builds
   localparam int ORIGINAL_DEPTH = 16;
 
-  // commands accepted and not yet answered
-  localparam int RESULT_DEPTH = 16;
+  // Commands accepted and not yet answered
+  // A step's result leaves about 34 cycles after its first read, so a
+  // stream of 8 by 8 steps, two cycles each, keeps about 17 in flight.
+  localparam int RESULT_DEPTH = 32;
 
   // Terms of c * B for the BCW weights
   // Each product is major + minor or major - minor, with major 0, 4B or 8B

@@ -178,6 +178,13 @@ module refine_group
   wire step_last_slot = step_active && step_tile_done && step_tile == step_plan.last_tile;
   wire step_load      = step_pending_valid && (!step_active || step_last_slot);
 
+  // Prime the next tall walk early
+  // The last slot of a quarter step reads nothing, so a waiting tall command
+  // takes its priming read there and starts with its first tile, which keeps
+  // the sections busy in every cycle of a stream of such commands.
+  wire step_prime_ahead = step_last_slot && step_second && step_pending_valid && step_pending.tall;
+  wire step_port        = step_read || step_prime_ahead;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       step_pending_valid <= 1'b0;
@@ -195,7 +202,7 @@ module refine_group
       step_tile   <= '0;
       step_column <= '0;
       step_second <= 1'b0;
-      step_primed <= 1'b0;
+      step_primed <= step_prime_ahead;
     end else if (step_active) begin
       if (step_priming) begin
         step_primed <= 1'b1;
@@ -219,7 +226,7 @@ module refine_group
   always_ff @(posedge clk) begin
     if (step_load) begin
       step_x   <= step_pending.read_x;
-      step_row <= step_pending.read_row;
+      step_row <= step_prime_ahead ? step_pending.read_row + 8'd8 : step_pending.read_row;
     end else if (step_read) begin
       if (step_plan.tall) begin
         step_row <= step_row + 8'd8;
@@ -245,7 +252,7 @@ module refine_group
   logic [4:0] original_available;
 
   wire build_priming   = build_plan.tall && !build_primed;
-  wire build_read      = build_active && !step_read && (build_priming || original_available != 5'd0);
+  wire build_read      = build_active && !step_port && (build_priming || original_available != 5'd0);
   wire build_last_read = build_read && !build_priming && build_index == build_plan.last_tile;
   wire build_load      = build_pending_valid && (!build_active || build_last_read);
 
@@ -305,10 +312,11 @@ module refine_group
 
   always_ff @(posedge clk) begin
     if (rst) read_valid <= 1'b0;
-    else     read_valid <= step_read || build_read;
-    read_x      <= step_read ? step_x : build_x;
-    read_row    <= step_read ? step_row : build_row;
-    read_offset <= step_read ? step_plan.ring_offset : build_plan.ring_offset;
+    else     read_valid <= step_port || build_read;
+    read_x      <= step_read ? step_x : step_prime_ahead ? step_pending.read_x : build_x;
+    read_row    <= step_read ? step_row : step_prime_ahead ? step_pending.read_row : build_row;
+    read_offset <= step_read ? step_plan.ring_offset
+                 : step_prime_ahead ? step_pending.ring_offset : build_plan.ring_offset;
   end
 
   assign port_busy = read_valid;
@@ -328,6 +336,7 @@ module refine_group
   typedef struct packed {
     logic              valid;
     logic              read;
+    logic              capture;
     logic              tall;
     logic              second;
     logic              two_pass;
@@ -364,7 +373,8 @@ module refine_group
   always_comb begin
     step_issue = '0;
     step_issue.valid       = step_active && !step_priming;
-    step_issue.read        = step_read;
+    step_issue.read        = step_port;
+    step_issue.capture     = step_read && !step_priming;
     step_issue.tall        = step_plan.tall;
     step_issue.second      = step_second;
     step_issue.two_pass    = step_plan.two_pass;
@@ -455,7 +465,7 @@ module refine_group
   for (genvar r = 0; r < 8; r++) begin : g_step_copy
     register_copy #(.WIDTH(3)) copy (
       .clk,
-      .d({step_before_tag.read, step_before_tag.read && step_before_tag.valid, step_before_tag.tall}),
+      .d({step_before_tag.read, step_before_tag.capture, step_before_tag.tall}),
       .q({step_shift[r], step_capture[r], step_tall[r]})
     );
   end
