@@ -193,6 +193,10 @@ Each 48-bit word is fed as six bytes, least significant byte first.
      - CTU end
      - One word: bits 7:0 CTU column, 15:8 CTU row, 31:16 number of jobs in
        the CTU
+   * - 0x6
+     - Replay request
+     - One word: bits 15:0 sequence number of the first result record to
+       send again, 47:16 zero
 
 Samples are packed as a bit stream of 10-bit values, the first sample in bits
 9:0 of the first word, 24 samples to five words. The last group of a packet is
@@ -259,6 +263,9 @@ Job record
      - 47:32
      - List 1 predictor y
 
+A picture must be at least 128 columns wide. A picture start packet with a
+width below 128 is refused as described under `Refused packets`_.
+
 Vectors and predictors are signed, in quarter samples. The CU lies inside the
 picture and inside the CTU named by the last CTU samples packet, its position
 is a multiple of 4, and its shape is one that VVC can bi-predict (not 4 by 4,
@@ -298,13 +305,49 @@ After a lost clock, lost framing or a bad CRC the board sends a link status
 record at once and drops every packet until the link has been trained again.
 It repeats the record with cause 5 (retrain request) every 8,192 transmit word
 clocks until training starts, so a lost status record is repaired. The host
-retrains on any status record other than cause 4. After training, the host
-sends markers and idle words only until the first credit record of the new
-epoch arrives. The new epoch's totals start at zero, its first column group
+retrains on any status record other than causes 4 and 7. After training, the
+host sends markers, idle words and replay requests only until the first
+credit record of the new epoch arrives. The new epoch's totals start at zero, its first column group
 of each list goes to slot 0, and the host resends the groups and the CTU that
 the next CTU needs, as at the start of a row. Jobs that were lost or whose data
 was lost come back flagged ``LINK_LOSS``, and a CTU cut short by the loss is
 freed only after those results.
+
+The board notices a stopped forwarded clock when no clock edge has been seen
+for 500 control cycles (10 µs). From then on it does not wait for the clock
+to return. Core control closes the packet that the loss left open and
+returns a ``LINK_LOSS`` result for every job up to the number in the latest
+marker that it has not received intact. These results follow within 2 ms of
+the loss even if the clock stays away. Jobs that you issued after that
+marker are returned after the first marker that follows training, because
+their numbers reach the board only then.
+
+Refused packets
+~~~~~~~~~~~~~~~
+
+Two packets are refused as protocol errors. The board drops the packet,
+sends a link status record, counts the refusal and asks for a retrain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Packet
+     - Status cause
+     - Counted in
+     - Then
+   * - Column group or CTU samples sent with no credit
+     - 2
+     - ``FRAMING_LOSSES``
+     - Later packets are taken until you retrain.
+   * - Picture start with a width below 128
+     - 6
+     - ``PICTURES_REFUSED``
+     - Every later packet is dropped until training, as after a CRC error.
+       The board keeps the previous picture's width and mode.
+
+After a refused picture start the jobs that you sent behind it come back
+``LINK_LOSS``. Once you have trained, send a picture start of an allowed
+width before the next CTU.
 
 Board-to-host link
 ------------------
@@ -329,7 +372,8 @@ host link.
    * - 4
      - Status flags
    * - 5
-     - Best BCW index, 0 to 4
+     - Bits 2:0 best BCW index (0 to 4), bits 5:4 parameter set, bits 7:6
+       and 3 zero
    * - 6-7
      - List 0 vector x
    * - 8-9
@@ -340,10 +384,8 @@ host link.
      - List 1 vector y
    * - 14-17
      - Cost
-   * - 18
-     - Parameter set
-   * - 19
-     - Reserved, zero
+   * - 18-19
+     - Result sequence number
 
 .. list-table:: Status flags
    :header-rows: 1
@@ -371,14 +413,27 @@ host link.
    * - Bytes
      - Field
    * - 2
-     - Cause: 1 forwarded clock lost, 2 framing lost, 3 CRC error, 4 link up,
-       5 retrain request
+     - Cause: 1 forwarded clock lost, 2 framing lost or a packet sent with no
+       credit, 3 CRC error, 4 link up, 5 retrain request, 6 picture start
+       refused, 7 replay request refused
    * - 3-4
      - Last job number received intact
    * - 5-6
      - Host's last issued job number from the latest marker
-   * - 7-19
+   * - 7-8
+     - Cause 7: the sequence number that the request named. Otherwise zero.
+   * - 9-10
+     - Cause 7: the oldest sequence number that the board still holds.
+       Otherwise zero.
+   * - 11-19
      - Reserved, zero
+
+Bytes 3 to 6 are the receiver's numbers when the cause was found. For
+cause 2 after a packet sent with no credit, and for cause 5, they are taken
+at most 1 µs before the record is requested. The receiver runs ahead of
+core control by up to the receive queue (1,024 link words, 6.8 µs at line
+rate), so bytes 3 and 4 can name a job sent after the refused packet, but
+never one sent after the record was requested.
 
 .. list-table:: Credit record, type 0x03
    :header-rows: 1
@@ -396,11 +451,74 @@ host link.
    * - 10
      - Credit epoch, incremented when the totals restart after a relock or a
        core reset
-   * - 11-19
+   * - 11-12
+     - Sequence number of the next new result record
+   * - 13-19
      - Reserved, zero
 
 A credit record is sent whenever a total changes and at least every 1,024
-core clock cycles.
+core clock cycles (8.5 µs), except while a replay runs (see below).
+
+Result sequence numbers and replay
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The transmitter numbers the result records in the order in which it first
+sends them, from 0 after the board reset, modulo 65,536. It keeps the 256
+most recent results in a replay buffer of two block RAMs. A credit record
+carries the number that the next new result will get, and it is sent only
+when every result numbered below it has been sent whole. When you receive a
+credit record, every result with a lower number that you have not received
+was therefore lost on the result link, and so was any number that a later
+result skips.
+
+To have lost results sent again, send a replay request packet (type 0x6)
+that names the first one. The board answers as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Request names
+     - Board's answer
+   * - One of the 256 most recent results
+     - Sends again, in order, every result from the named one to the newest,
+       each with its own number, then goes on with new records. Link status
+       records still go first. Queued result and credit records wait until
+       the replay has been sent.
+   * - The next new number
+     - Nothing. No result carries that number yet.
+   * - Any other number
+     - A link status record of cause 7 with the named and the oldest held
+       number. ``REPLAYS_REFUSED`` counts it. Nothing is sent again and no
+       retrain is needed.
+
+A request is honoured only while the named result is among the 256 most
+recent, that is before the board has numbered 256 later results. At the
+highest result rate, random access at 1080p60 with 8 by 8 CUs, the board
+returns 32,400 results per picture, 1.944 million per second, so 256 results
+take 131.7 µs. Your request can wait behind one packet already on the host
+link, at most a column group of 1,123 words (224 rows) or 7.5 µs, and it
+reaches the transmitter less than 0.5 µs after its CRC word. You must
+therefore send it within 123 µs of the first byte of the lost record. A
+credit record follows every result within 8.5 µs outside replays, so you
+find a loss in time even when no later result follows it. Results that
+follow a burst of flagged jobs can be numbered faster than this rate, up to
+one record every 24 word clocks (160 ns), so send the request as soon as you
+find the loss.
+
+A replay of 256 results takes 6,144 word clocks (41 µs), during which credit
+records wait, so credit records can be up to 50 µs apart during a replay. A
+request that arrives while a replay runs replaces it. Requests sent while
+the result link trains are kept and answered after training.
+
+The replay can send a result that you already have, because it sends every
+result from the named one on. You discard a result whose sequence number you
+have already received. This is the only case in which a result arrives
+twice. A result record counts as sent once its last byte has left the
+framer. A transmit reset that cuts a result record earlier sends that record
+again whole after training, with its own number. A record whose last byte
+left before the reset is not sent again, and if it was cut on the pins all
+the same, a replay request recovers it. A credit record cut by a transmit
+reset is not sent again, because the next credit record repeats its totals.
 
 SPI register bus
 ----------------
@@ -469,12 +587,12 @@ ignored.
      - ``RESULTS_SENT``
      - RO
      - 0
-     - Result records sent
+     - Result records sent whole for the first time, one per sequence number
    * - 0x028
      - ``RESULTS_FLAGGED``
      - RO
      - 0
-     - Result records with any status flag set
+     - As ``RESULTS_SENT``, for records with any status flag set
    * - 0x02C
      - ``CRC_ERRORS``
      - RO
@@ -505,6 +623,21 @@ ignored.
      - RO
      - 0
      - Core cycles counted since the last core reset
+   * - 0x044
+     - ``PICTURES_REFUSED``
+     - RO
+     - 0
+     - Picture start packets refused for a width below 128
+   * - 0x048
+     - ``RESULTS_RESENT``
+     - RO
+     - 0
+     - Result records sent again on a replay request
+   * - 0x04C
+     - ``REPLAYS_REFUSED``
+     - RO
+     - 0
+     - Replay requests refused with a status record of cause 7
    * - 0x050
      - ``LANE_DELAY``
      - RW
@@ -562,9 +695,35 @@ ignored.
      - 0x00000004
      - 7:0 bits for BCW index 4
 
-Counters are 32 bits, wrap, and are cleared only by the control domain's
-reset. Each counter read returns a value sampled in the core, receive or
-transmit domain less than 2 µs earlier.
+Counters are 32 bits and wrap. Each one is kept in the domain whose events
+it counts and is cleared only by the board reset, except ``CORE_CYCLES``.
+A count made before a domain reset therefore survives the reset, and the
+first sample after the domain's release shows it. A counter read returns a
+value sampled less than 2 µs earlier, or, while the counting domain is in
+reset or has no clock, the last value sampled before, which that domain
+cannot change meanwhile.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Counters
+     - Counted in
+     - Reset of that domain alone
+   * - ``JOBS_RECEIVED``, ``PORT_BUSY``
+     - Core
+     - Kept
+   * - ``CORE_CYCLES``
+     - Core
+     - Restarts from 0
+   * - ``RESULTS_SENT``, ``RESULTS_FLAGGED``, ``RESULTS_RESENT``,
+       ``REPLAYS_REFUSED``
+     - Transmit word
+     - Kept
+   * - ``CRC_ERRORS``, ``FRAMING_LOSSES``, ``CLOCK_LOSSES``, ``RELOCKS``,
+       ``PICTURES_REFUSED``
+     - Control, from receiver events
+     - Kept. An event that the receiver raised before its reset is still
+       counted.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -588,7 +747,30 @@ Where requests meet
      - Returned in completion order, not in job order.
    * - Column group or CTU sent with no credit
      - The packet is dropped, counted as a framing loss and reported with a
-       link status record of cause 2. The host must retrain.
+       link status record of cause 2, whose job numbers are at most 1 µs old
+       (see the link status record). The host must retrain.
+   * - Picture start with a width below 128
+     - The packet is dropped, counted in ``PICTURES_REFUSED`` and reported
+       with a link status record of cause 6. Every later packet is dropped
+       until training. The host must retrain.
+   * - Replay request while a replay runs
+     - The later request replaces the earlier one. The board goes on from
+       the result that the later request names.
+   * - Replay request for a result that is no longer held
+     - A link status record of cause 7, counted in ``REPLAYS_REFUSED``.
+       Nothing is sent again.
+   * - Replay request during a transmit reset
+     - Kept in the control domain and answered after the transmitter has
+       trained. A later request replaces it.
+   * - Transmit reset while a record is sent
+     - A result record whose last byte had not left is sent again whole
+       after training with its own sequence number, and no result record is
+       sent twice otherwise. A cut credit record is not sent again. A cut
+       status record is issued again.
+   * - Forwarded clock lost while a packet is open
+     - Core control closes the packet 10 µs after the last clock edge and
+       flags the jobs up to the latest marker's number at once. The packet's
+       end, seen when the clock returns, changes nothing.
    * - Reset of a domain during a packet or a transfer
      - See the specification's reset section. No port accepts a transfer
        while the logic behind it is in reset.

@@ -461,7 +461,32 @@ a row starts with a ring offset of ``24 * ((-G) mod 18)`` for a first group
 Results of a CTU are queued before the credit record that frees the CTU, and
 the record queue keeps its order. When you see a credit that frees a CTU,
 every result of that CTU has therefore been sent, and a result still
-missing was lost on the result link.
+missing was lost on the result link. You get it back with a replay request.
+
+Result replay
+~~~~~~~~~~~~~
+
+The transmitter takes each result record from the record queue, gives it
+the next 16-bit sequence number and writes it into the replay buffer, and
+sends results only from there. The buffer is two block RAMs of 512 words
+of 72 bits, so it holds 256 records of 144 bits, each in two words at the
+addresses given by the low 8 bits of its number. Three numbers are kept
+under the board reset alone: the next number to give, the next number to
+send and the first number never sent whole. The transmitter sends from the
+buffer while the second is behind the first, and takes a new record from
+the queue only when they are equal. A credit record taken from the queue
+gets the next number to give in bytes 11 and 12, so every result below it
+has been sent whole.
+
+A replay request travels from the parser through the receiver's event
+crossing to the control domain, which keeps the latest one and hands it to
+the transmit domain through a request and acknowledge toggle. There it sets
+the next number to send back to the named result when that result is still
+held, or queues a status record of cause 7 when it is not. A transmit reset
+leaves the three numbers as they are, so the result that it cut is the
+next one sent after training, and a result whose last byte was sent is not
+sent again. The deadline for a request is derived in the BCW search board
+interface document (Result sequence numbers and replay).
 
 Loss handling
 ~~~~~~~~~~~~~
@@ -473,6 +498,25 @@ host's last issued job number from the latest marker. While the receiver is
 down the board repeats the record with cause 5 (retrain request) every
 8,192 transmit word clocks (54.6 µs), so a status record lost on the
 result link does not leave the link down.
+
+The control domain notices a stopped forwarded clock after 500 control
+cycles (10 µs) without a clock edge. It reports the loss on the result link
+and tells core control at once, without waiting for the clock to return.
+Once core control has taken every entry that reached the receive queue
+before the loss, it closes the open packet as bad and handles the loss as
+a link event carrying the receiver's last intact job number and the
+latest marker's number. Every job up to that marker's number that was not
+received intact is then returned ``LINK_LOSS``, within 2 ms of the loss
+even if the clock stays away. When the clock returns, the receiver closes
+the same packet and reports the loss again, which changes nothing in core
+control.
+
+A picture start packet whose width is below 128 is refused. The parser
+checks the width when the packet's CRC is good, marks the packet bad so
+that core control keeps the previous picture, raises an event of cause 6
+and drops every packet until training, as it does after a CRC error. The
+control domain counts the event in ``PICTURES_REFUSED`` and sends a status
+record that asks you to retrain.
 
 When you receive the status record, stop sending packets, train for at
 least 2,048 words and send an alignment marker. The marker carries your
@@ -540,7 +584,11 @@ domain:
 The job accounting (which job numbers were accepted and not yet returned),
 the credit epoch counter, the counters, the parameter sets, the last job
 number seen and the record queue are reset only by the board reset, so they
-survive a core reset. A core reset also resets the receive domain, so the
+survive a core reset. Each counter is kept in the domain that counts it
+under the board reset alone, so no count is lost to a domain reset, and
+only ``CORE_CYCLES`` restarts with the core. The receiver's event crossing
+into the control domain is likewise cleared only with the board, so an
+event raised just before a receive reset is still counted and reported. A core reset also resets the receive domain, so the
 receive queue is emptied on both sides, and the first entry after it is a
 framing-loss event that closes any packet left open. Lane delays survive
 every domain reset and return to zero only with the board. A crossing into
@@ -560,12 +608,14 @@ the core or transmit domain that waits more than 1,024 control cycles (about
        flight come back ``LINK_LOSS`` after relock.
    * - Transmit
      - The record in progress is cut. The transmitter trains for 2,048 bytes
-       and then sends the cut record again whole. The record queue is reset
-       only with the board, so it keeps every record, and a status record in
-       flight is issued again.
-     - None are lost. A record cut within about two word clocks of its last
-       byte can arrive twice, so you drop a repeated result of a job that
-       has already returned.
+       and then sends a cut result record again whole from the replay
+       buffer. The record queue, the replay buffer and the sequence numbers
+       are reset only with the board, so no record is lost, and a status
+       record in flight is issued again. A cut credit record is repaired by
+       the next one.
+     - None are lost and none is sent twice. A result record whose last
+       byte left the framer before the reset counts as sent. If the reset
+       cut it on the pins all the same, your replay request recovers it.
    * - Core
      - Contexts, tables, CTU buffers and the window bookkeeping are cleared
        and the receive queue is emptied on both sides. The board requests a

@@ -39,9 +39,33 @@ samples wait for credit, which is the number sent in the epoch less the running 
 words are placed between packets. Samples that lie beyond the picture, which the board must never read, are sent as
 random values.
 
-On any link status record other than link up, the host cuts the packet in progress, trains again and waits as at
-power-up. It then resumes with the first CTU whose end it had not sent, sending that CTU's whole window as at a row
+On any link status record other than link up (cause 4) and a refused replay (cause 7), the host cuts the packet in
+progress, trains again and waits as at power-up. It then resumes with the first CTU whose end it had not sent, sending that CTU's whole window as at a row
 start, its samples and the jobs it had not issued. The packet sequence number restarts at 0 after each training.
+
+The host follows the result sequence numbers (bytes 18 and 19 of a result record). A result whose number it has
+already received is a duplicate, which it counts and discards before any check. A number that a later result skips,
+or that lies below the next-result number of a credit record and has not arrived, is missing. The host then sends a
+replay request naming the oldest missing number at the next packet boundary, while it is running or after link up
+while it waits for the new epoch, and asks again if numbers are still missing 100 us later. A credit that frees a CTU
+whose result is missing is accepted while a replay is outstanding, and the result must still arrive before the end.
+
+Scenarios drive the sequence numbers and replays through these members of `HostLink`, `ResultLink` and `Bench`.
+
+| Member | Use |
+|---|---|
+| `HostLink::replay_enabled` | Send replay requests for missing numbers (true) |
+| `HostLink::replay_delay` | Wait this long, in ps, after a number goes missing before the request (0) |
+| `HostLink::request_replay(first)` | Queue a request naming `first` for the next packet boundary |
+| `HostLink::replays_sent()` | Replay request packets sent |
+| `HostLink::last_replay_time()` | Time at which the last request packet ended on the wire, or -1 |
+| `ResultLink::corrupt_result` | Flip one bit in the payload of this result record (counted from 1 in arrival order), so that its CRC fails (0, none) |
+| `Bench::duplicate_results` | Results discarded as duplicates by their sequence number |
+| `Bench::missing_results` | Sequence numbers found missing, each counted once |
+| `Bench::refused_replays` | Status records of cause 7 seen |
+| `Bench::refusals_expected` | Status records of cause 7 that the scenario provokes; any other count fails the run (0) |
+| `Bench::next_sequence` | The next sequence number the host expects |
+| `Bench::records_by_sequence` | Every result record kept, by its sequence number, duplicates included |
 
 | Setting | Value |
 |---|---|
@@ -56,7 +80,8 @@ start, its samples and the jobs it had not issued. The packet sequence number re
 |---|---|
 | Result | An unflagged result equals the expected result of its job number exactly |
 | Flags | LINK_LOSS or CORE_RESET only on a job in flight during a fault, with index 0, cost 0xFFFFFFFF and the sent vectors, or zero vectors for a job that was never received |
-| Completeness | Every job comes back exactly once (results in the record queue at a transmit reset may be lost) |
+| Completeness | Every job comes back exactly once after duplicates are discarded by their sequence number |
+| Sequence | Result numbers start at 0, every number below a credit's next-result number arrives in the end, and a refused replay fails the run unless the scenario expects it |
 | Latency | 500 us from the CTU's last job, or 2 ms for a job caught by a fault |
 | Records | Good CRC, known type, reserved bytes zero, no stray bytes outside training |
 | Credits | Totals never go back or pass what was sent, a CTU is freed only after its results, records at most 10.5 us apart |
