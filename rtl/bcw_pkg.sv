@@ -28,6 +28,10 @@ package bcw_pkg;
   localparam logic [3:0] PKT_GROUP   = 4'h3;
   localparam logic [3:0] PKT_JOBS    = 4'h4;
   localparam logic [3:0] PKT_CTU_END = 4'h5;
+  localparam logic [3:0] PKT_REPLAY  = 4'h6;
+
+  // narrowest picture the window store can clamp at both edges
+  localparam int MIN_PICTURE_WIDTH = 128;
 
   localparam logic [31:0] MARKER_PATTERN = 32'h5A3C96E1;
 
@@ -43,6 +47,12 @@ package bcw_pkg;
   localparam logic [7:0] CAUSE_CRC_ERROR    = 8'd3;
   localparam logic [7:0] CAUSE_LINK_UP      = 8'd4;
   localparam logic [7:0] CAUSE_RETRAIN      = 8'd5;
+  localparam logic [7:0] CAUSE_PICTURE      = 8'd6;
+  localparam logic [7:0] CAUSE_REPLAY_LATE  = 8'd7;
+
+  // A replay request rides the event crossing to the control domain with
+  // this code, which no status record carries.
+  localparam logic [7:0] EVENT_REPLAY       = 8'd8;
 
   // result record types and status flags
   localparam logic [7:0] REC_RESULT = 8'h01;
@@ -166,19 +176,19 @@ package bcw_pkg;
     return j;
   endfunction
 
-  // result record payload, bytes 2 to 19 of the record
+  // Result record payload, bytes 2 to 19 of the record. The transmitter
+  // fills in the sequence number in bytes 18 and 19.
   function automatic logic [143:0] result_payload(input result_t r);
     logic [143:0] p;
     p = '0;
     p[15:0]    = r.number;
     p[23:16]   = r.status;
-    p[31:24]   = {5'd0, r.index};
+    p[31:24]   = {2'd0, r.param_set, 1'b0, r.index};
     p[47:32]   = r.mv0.x;
     p[63:48]   = r.mv0.y;
     p[79:64]   = r.mv1.x;
     p[95:80]   = r.mv1.y;
     p[127:96]  = r.cost;
-    p[135:128] = {6'd0, r.param_set};
     return p;
   endfunction
 

@@ -557,10 +557,10 @@ int main(int argc, char** argv) {
     last_result = cycle;
     auto s16 = [&](int at) { return static_cast<int>(static_cast<int16_t>(payload[at] | payload[at + 1] << 8)); };
     int number = payload[0] | payload[1] << 8;
-    int status = payload[2], index = payload[3];
+    int status = payload[2], index = payload[3] & 7;
     int mv[4] = {s16(4), s16(6), s16(8), s16(10)};
     uint32_t cost = payload[12] | payload[13] << 8 | payload[14] << 16 | static_cast<uint32_t>(payload[15]) << 24;
-    int set = payload[16];
+    int set = payload[3] >> 4 & 3;
     if (status) ++flagged;
     auto found = expected.find(number);
     if (found == expected.end()) {
