@@ -39,6 +39,8 @@ module link_rx_parser #(
   logic [3:0]  packet_type;
   logic [1:0]  record_word;
   logic [15:0] record_job;
+  logic        record_narrow;
+  logic        packet_replay;
   logic        header_written;
   logic [15:0] expected_sequence;
   logic        sequence_ok;
@@ -114,6 +116,7 @@ module link_rx_parser #(
       PKT_JOBS:    return length[15:9] == '0 && length[1:0] == '0 &&
                           (length[8] ? length[7:2] == '0 : length[7:2] != '0);
       PKT_CTU_END: return length == 16'd1;
+      PKT_REPLAY:  return length == 16'd1;
       default:     return 1'b0;
     endcase
   endfunction
@@ -158,6 +161,8 @@ module link_rx_parser #(
       packet_type    <= '0;
       record_word    <= '0;
       record_job     <= '0;
+      record_narrow  <= 1'b0;
+      packet_replay  <= 1'b0;
       header_written <= 1'b0;
       dropping       <= 1'b0;
       expected_sequence <= '0;
@@ -183,11 +188,14 @@ module link_rx_parser #(
               raise_cause <= CAUSE_CRC_ERROR;
               state       <= HALTED;
             end else if (word_header_ok) begin
+              // A replay request is for the transmitter alone, so it stays
+              // out of the receive queue and needs no room there.
               expected_sequence <= expected_sequence + 16'd1;
-              parse_valid    <= room_data;
+              parse_valid    <= room_data && word[47:44] != PKT_REPLAY;
               parse_kind     <= RXQ_HEADER;
-              header_written <= room_data;
-              dropping       <= !room_data;
+              header_written <= room_data && word[47:44] != PKT_REPLAY;
+              dropping       <= !room_data && word[47:44] != PKT_REPLAY;
+              packet_replay  <= word[47:44] == PKT_REPLAY;
               crc            <= crc_state_part(crc) ^ word_crc;
               packet_type    <= word[47:44];
               remaining      <= word[15:0];
@@ -201,28 +209,38 @@ module link_rx_parser #(
         end
 
         PAYLOAD: begin
-          parse_valid <= room_data && !dropping;
+          parse_valid <= room_data && !dropping && !packet_replay;
           parse_kind  <= RXQ_PAYLOAD;
-          dropping    <= dropping || !room_data;
+          dropping    <= dropping || (!room_data && !packet_replay);
           crc         <= crc_state_part(crc) ^ word_crc;
           remaining   <= remaining - 16'd1;
           record_word <= record_word + 2'd1;
-          if (record_word == 2'd0) record_job <= word[15:0];
+          if (record_word == 2'd0) begin
+            record_job    <= word[15:0];
+            record_narrow <= word[15:0] < 16'(MIN_PICTURE_WIDTH);
+          end
           if (remaining == 16'd1) state <= CHECK;
         end
 
         CHECK: begin
           parse_valid <= header_written;
           parse_kind  <= RXQ_END;
-          parse_good  <= crc_good && !dropping;
+          parse_good  <= crc_good && !dropping && !(packet_type == PKT_PICTURE && record_narrow);
           job_intact  <= crc_good && !dropping && packet_type == PKT_JOBS;
           crc         <= '1;
           state       <= IDLE;
 
-          // drop every packet after a bad one until the next training
+          // Drop every packet after a bad one until the next training. A
+          // picture too narrow for the window store is refused the same
+          // way, under its own cause, and core control keeps the old one.
           if (!crc_good || dropping) begin
             raise_cause <= CAUSE_CRC_ERROR;
             state       <= HALTED;
+          end else if (packet_type == PKT_PICTURE && record_narrow) begin
+            raise_cause <= CAUSE_PICTURE;
+            state       <= HALTED;
+          end else if (packet_replay) begin
+            raise_cause <= EVENT_REPLAY;
           end
         end
 
@@ -257,13 +275,19 @@ module link_rx_parser #(
         queue_data    <= {8'd0, event_pending_data};
         event_pending <= 1'b0;
       end
-      // the control side reports a clock loss itself
-      if (event_raised) begin
-        event_valid        <= event_cause != CAUSE_CLOCK_LOST;
-        event_data         <= {last_good_job, host_job, event_cause};
+      if (event_raised && event_cause != EVENT_REPLAY) begin
         event_pending      <= 1'b1;
         event_pending_data <= {last_good_job, host_job, event_cause};
       end
+    end
+
+    // Push an event raised just before a reset all the same, because the
+    // event crossing is cleared only with the board and the control domain
+    // counts it. The control side reports a clock loss itself, and a replay
+    // request carries its first sequence number in place of the host's job.
+    if (event_raised) begin
+      event_valid <= event_cause != CAUSE_CLOCK_LOST;
+      event_data  <= {last_good_job, event_cause == EVENT_REPLAY ? record_job : host_job, event_cause};
     end
   end
 
