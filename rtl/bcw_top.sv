@@ -56,6 +56,10 @@ module bcw_top
   logic [7:0]   rx_event_cause;
   logic [15:0]  rx_event_last_job;
   logic [15:0]  rx_event_host_job;
+  logic         rx_replay_valid;
+  logic [15:0]  rx_replay_first;
+  logic [15:0]  rx_last_job;
+  logic [15:0]  rx_host_job;
   logic             rx_delay_load;
   logic [3:0]       rx_delay_lane;
   logic [6:0]       rx_delay_value;
@@ -116,6 +120,10 @@ module bcw_top
     .rx_event_cause      (rx_event_cause),
     .rx_event_last_job   (rx_event_last_job),
     .rx_event_host_job   (rx_event_host_job),
+    .rx_replay_valid     (rx_replay_valid),
+    .rx_replay_first     (rx_replay_first),
+    .rx_last_job         (rx_last_job),
+    .rx_host_job         (rx_host_job),
     .rx_delay_load       (rx_delay_load),
     .rx_delay_lane       (rx_delay_lane),
     .rx_delay_value      (rx_delay_value),
@@ -147,11 +155,9 @@ module bcw_top
   assign spi_miso = spi_miso_enable ? spi_miso_bit : 1'bz;
   assign irq_n    = irq ? 1'b0 : 1'bz;
 
-  // receiver, with the job numbers and the snapshot time-out left open
-  // because the link events already carry them to the board side
+  // receiver, with the snapshot time-out left open because a stopped
+  // clock is already reported as a clock loss
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [15:0]      rx_last_job;
-  logic [15:0]      rx_host_job;
   logic             rx_snapshot_timed_out;
   /* verilator lint_on UNUSEDSIGNAL */
 
@@ -176,6 +182,8 @@ module bcw_top
     .event_cause        (rx_event_cause),
     .event_last_job     (rx_event_last_job),
     .event_host_job     (rx_event_host_job),
+    .replay_valid       (rx_replay_valid),
+    .replay_first       (rx_replay_first),
     .last_job           (rx_last_job),
     .host_job           (rx_host_job),
     .snapshot_timed_out (rx_snapshot_timed_out),

@@ -45,5 +45,6 @@ rtl/link/link_rx_lane.sv
 rtl/link/link_rx_parser.sv
 rtl/link/link_rx_train.sv
 rtl/link/link_tx.sv
+rtl/link/link_tx_replay.sv
 rtl/link/link_tx_phy.sv
 rtl/bcw_top.sv

@@ -33,6 +33,10 @@ module board_control
   input  logic [7:0]   rx_event_cause,
   input  logic [15:0]  rx_event_last_job,
   input  logic [15:0]  rx_event_host_job,
+  input  logic         rx_replay_valid,
+  input  logic [15:0]  rx_replay_first,
+  input  logic [15:0]  rx_last_job,
+  input  logic [15:0]  rx_host_job,
   output logic         rx_delay_load,
   output logic [3:0]   rx_delay_lane,
   output logic [6:0]   rx_delay_value,
@@ -161,7 +165,7 @@ module board_control
   logic             retrain_pending;
   logic [3:0]       commit_request;
   logic [3:0]       commits_pending;
-  logic [8:0][31:0] counters;
+  logic [11:0][31:0] counters;
   logic             link_status_sent;
   logic             flagged_result_sent;
   logic             control_core_enable;
@@ -238,20 +242,23 @@ module board_control
   logic [31:0] framing_losses;
   logic [31:0] clock_losses;
   logic [31:0] relocks;
+  logic [31:0] pictures_refused;
   logic        lost_since_up;
 
   assign rx_event_ready = 1'b1;
 
   always_ff @(posedge control_clk) begin
     if (control_rst) begin
-      crc_errors     <= '0;
-      framing_losses <= '0;
-      clock_losses   <= '0;
-      relocks        <= '0;
-      lost_since_up  <= 1'b0;
+      crc_errors       <= '0;
+      framing_losses   <= '0;
+      clock_losses     <= '0;
+      relocks          <= '0;
+      pictures_refused <= '0;
+      lost_since_up    <= 1'b0;
     end else if (rx_event_valid) begin
       case (rx_event_cause)
         CAUSE_CRC_ERROR:    crc_errors <= crc_errors + 32'd1;
+        CAUSE_PICTURE:      pictures_refused <= pictures_refused + 32'd1;
         CAUSE_FRAMING_LOST: begin
           framing_losses <= framing_losses + 32'd1;
           lost_since_up  <= 1'b1;
@@ -312,6 +319,8 @@ module board_control
     .event_cause             (rx_event_cause),
     .event_last_good_job     (rx_event_last_job),
     .event_host_last_job     (rx_event_host_job),
+    .snapshot_last_good_job  (rx_last_job),
+    .snapshot_host_last_job  (rx_host_job),
     .credit_violation        (credit_violation),
     .rx_aligned              (rx_status_sync[1]),
     .rx_framed               (rx_status_sync[2]),
@@ -364,13 +373,76 @@ module board_control
 
   assign recq_ready = queue_write_ready && !core_rst;
 
+  // Replay requests. The latest request waits here while the transmitter
+  // is held, and one cut off by a transmit reset is issued again.
+  logic        replay_pending;
+  logic        replay_in_flight;
+  logic [15:0] replay_number;
+  logic        replay_ready;
+  logic        replay_done;
+  logic        replay_issue;
+  logic        tx_replay_valid;
+  logic [15:0] tx_replay_first;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic        replay_response;
+  logic        replay_timed_out;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign replay_issue = replay_pending && replay_ready && !hold[TX];
+
+  always_ff @(posedge control_clk) begin
+    if (control_rst) begin
+      replay_pending   <= 1'b0;
+      replay_in_flight <= 1'b0;
+      replay_number    <= '0;
+    end else begin
+      if (replay_issue) begin
+        replay_pending   <= 1'b0;
+        replay_in_flight <= 1'b1;
+      end
+      if (replay_done)
+        replay_in_flight <= 1'b0;
+      if (hold[TX] && replay_in_flight) begin
+        replay_pending   <= 1'b1;
+        replay_in_flight <= 1'b0;
+      end
+      if (rx_replay_valid) begin
+        replay_pending <= 1'b1;
+        replay_number  <= rx_replay_first;
+      end
+    end
+  end
+
+  toggle_handshake #(
+    .REQUEST_WIDTH  (16),
+    .RESPONSE_WIDTH (1)
+  ) replay_crossing (
+    .source_clk                (control_clk),
+    .source_rst                (control_rst || hold[TX]),
+    .source_request            (replay_issue),
+    .source_request_data       (replay_number),
+    .source_ready              (replay_ready),
+    .source_done               (replay_done),
+    .source_response_data      (replay_response),
+    .source_timed_out          (replay_timed_out),
+    .destination_clk           (tx_word_clk),
+    .destination_rst           (tx_rst),
+    .destination_request       (tx_replay_valid),
+    .destination_request_data  (tx_replay_first),
+    .destination_response_data (1'b0)
+  );
+
   // framer
   logic result_sent;
   logic flagged_sent;
+  logic result_resent;
+  logic replay_refused;
 
   link_tx framer (
     .clk                  (tx_word_clk),
     .rst                  (tx_rst),
+    .board_rst            (tx_board_rst),
     .record_valid         (queue_valid),
     .record_ready         (queue_ready),
     .record_type          (queue_type),
@@ -382,10 +454,14 @@ module board_control
     .status_host_last_job (tx_status_host_last_job),
     .retrain              (tx_retrain),
     .repeat_retrain       (tx_repeat_retrain),
+    .replay_valid         (tx_replay_valid),
+    .replay_first         (tx_replay_first),
     .link_byte            (tx_link_byte),
     .link_up              (tx_up),
     .result_sent          (result_sent),
-    .flagged_sent         (flagged_sent)
+    .flagged_sent         (flagged_sent),
+    .result_resent        (result_resent),
+    .replay_refused       (replay_refused)
   );
 
   sync_pulse flagged_crossing (
@@ -397,23 +473,30 @@ module board_control
     .destination_pulse (flagged_result_sent)
   );
 
-  // transmit counters
+  // Transmit counters. They are cleared only with the board, so a count
+  // made just before a transmit reset shows in the first sample after it.
   logic [31:0]      tx_results_sent;
   logic [31:0]      tx_results_flagged;
-  logic [1:0][31:0] tx_totals;
+  logic [31:0]      tx_results_resent;
+  logic [31:0]      tx_replays_refused;
+  logic [3:0][31:0] tx_totals;
   logic             tx_counters_timed_out;
 
   always_ff @(posedge tx_word_clk) begin
-    if (tx_rst) begin
+    if (tx_board_rst) begin
       tx_results_sent    <= '0;
       tx_results_flagged <= '0;
+      tx_results_resent  <= '0;
+      tx_replays_refused <= '0;
     end else begin
       tx_results_sent    <= tx_results_sent + 32'(result_sent);
       tx_results_flagged <= tx_results_flagged + 32'(flagged_sent);
+      tx_results_resent  <= tx_results_resent + 32'(result_resent);
+      tx_replays_refused <= tx_replays_refused + 32'(replay_refused);
     end
   end
 
-  counter_snapshot #(.COUNT(2), .ACCUMULATE(2'b11)) tx_counters (
+  counter_snapshot #(.COUNT(4), .ACCUMULATE(4'b0000), .SURVIVE(4'b1111)) tx_counters (
     .control_clk (control_clk),
     .control_rst (control_rst),
     .hold        (hold[TX]),
@@ -421,7 +504,7 @@ module board_control
     .timed_out   (tx_counters_timed_out),
     .domain_clk  (tx_word_clk),
     .domain_rst  (tx_rst),
-    .counters    ({tx_results_flagged, tx_results_sent})
+    .counters    ({tx_replays_refused, tx_results_resent, tx_results_flagged, tx_results_sent})
   );
 
   // Core counters. The core keeps its job and port counts through a core
@@ -440,8 +523,8 @@ module board_control
     .counters    ({count_core_cycles, count_port_busy, count_jobs_received})
   );
 
-  assign counters = {core_totals[2], core_totals[1], relocks, clock_losses, framing_losses,
-                     crc_errors, tx_totals[1], tx_totals[0], core_totals[0]};
+  assign counters = {tx_totals[3], tx_totals[2], pictures_refused, core_totals[2], core_totals[1], relocks,
+                     clock_losses, framing_losses, crc_errors, tx_totals[1], tx_totals[0], core_totals[0]};
 
   // parameter commits
   // A set is gathered from the parameter RAM one word a cycle, then crosses

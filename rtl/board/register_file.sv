@@ -21,7 +21,7 @@ module register_file
   input  logic [2:0]  resets_in_progress,
   input  logic        retrain_pending,
   input  logic [3:0]  commits_pending,
-  input  logic [8:0][31:0] counters,
+  input  logic [11:0][31:0] counters,
 
   // receive lanes
   output logic        delay_load,
@@ -193,7 +193,7 @@ module register_file
     read_value = '0;
     if (read_word[13:5] == ADDRESS_PARAMETERS[13:5]) begin
       read_value = parameter_words[read_word[4:0]];
-    end else if (read_word >= ADDRESS_COUNTERS && read_word < ADDRESS_COUNTERS + 14'd9) begin
+    end else if (read_word >= ADDRESS_COUNTERS && read_word < ADDRESS_COUNTERS + 14'd12) begin
       read_value = counters[counter_index];
     end else if (read_word >= ADDRESS_LANE_MONITOR && read_word < ADDRESS_LANE_MONITOR + 14'd3) begin
       for (int lane = 0; lane < 4; lane++)

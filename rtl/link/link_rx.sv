@@ -34,6 +34,8 @@ module link_rx #(
   output logic [7:0]            event_cause,
   output logic [15:0]           event_last_job,
   output logic [15:0]           event_host_job,
+  output logic                  replay_valid,
+  output logic [15:0]           replay_first,
   output logic [15:0]           last_job,
   output logic [15:0]           host_job,
   output logic                  snapshot_timed_out,
@@ -200,13 +202,86 @@ module link_rx #(
   end
 
   // receive queue
+  logic                  fifo_valid;
+  logic                  fifo_ready;
+  logic [ENTRY_BITS-1:0] fifo_entry;
+
   async_fifo #(.WIDTH(ENTRY_BITS), .DEPTH_LOG2(ENTRY_DEPTH_LOG2)) queue (
     .write_clk(word_clk), .write_rst(word_rst),
     .write_valid(entry_valid), .write_ready(entry_ready),
     .write_data(entry), .write_level(queue_level),
     .read_clk(core_clk), .read_rst(queue_rst),
-    .read_valid(rxq_valid), .read_ready(rxq_ready), .read_data(rxq_entry)
+    .read_valid(fifo_valid), .read_ready(fifo_ready), .read_data(fifo_entry)
   );
+
+  // Tell core control of a lost clock from the control domain, because the
+  // receiver can report it only once the clock returns. The job numbers are
+  // the control side's latest copy of the receiver's.
+  logic        loss_request;
+  logic [31:0] loss_data;
+  logic        loss_ready;
+  logic        loss_waiting;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic        loss_done;
+  logic        loss_response;
+  logic        loss_timed_out;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always_ff @(posedge control_clk) begin
+    if (control_rst)                     loss_waiting <= 1'b0;
+    else if (control_clock_lost)         loss_waiting <= 1'b1;
+    else if (loss_ready)                 loss_waiting <= 1'b0;
+  end
+
+  toggle_handshake #(
+    .REQUEST_WIDTH(32), .RESPONSE_WIDTH(1)
+  ) loss_crossing (
+    .source_clk(control_clk), .source_rst(control_rst),
+    .source_request(loss_waiting), .source_request_data({last_job, host_job}),
+    .source_ready(loss_ready), .source_done(loss_done),
+    .source_response_data(loss_response), .source_timed_out(loss_timed_out),
+    .destination_clk(core_clk), .destination_rst(queue_rst),
+    .destination_request(loss_request), .destination_request_data(loss_data),
+    .destination_response_data(1'b0)
+  );
+
+  // Once the entries that arrived before the loss are taken, close any open
+  // packet with a bad end and follow it with a clock-loss event, as the
+  // receiver does when the clock returns. The receiver's own end and event
+  // then change nothing in core control.
+  typedef enum logic [1:0] {LOSS_IDLE, LOSS_WAIT, LOSS_END, LOSS_EVENT} loss_state_t;
+
+  loss_state_t           loss_state;
+  logic [31:0]           loss_jobs;
+  logic [ENTRY_BITS-1:0] loss_entry;
+
+  always_ff @(posedge core_clk) begin
+    if (queue_rst) begin
+      loss_state <= LOSS_IDLE;
+      loss_jobs  <= '0;
+    end else begin
+      if (loss_request) loss_jobs <= loss_data;
+      case (loss_state)
+        LOSS_IDLE:  if (loss_request) loss_state <= LOSS_WAIT;
+        LOSS_WAIT:  if (!fifo_valid) loss_state <= LOSS_END;
+        LOSS_END:   if (rxq_ready) loss_state <= LOSS_EVENT;
+        default:    if (rxq_ready) loss_state <= LOSS_IDLE;
+      endcase
+    end
+  end
+
+  always_comb begin
+    loss_entry = '0;
+    if (loss_state == LOSS_END)
+      loss_entry[49:0] = {bcw_pkg::RXQ_END, 48'd0};
+    else
+      loss_entry[49:0] = {bcw_pkg::RXQ_EVENT, 8'd0, loss_jobs, bcw_pkg::CAUSE_CLOCK_LOST};
+  end
+
+  assign rxq_valid  = loss_state == LOSS_END || loss_state == LOSS_EVENT || fifo_valid;
+  assign fifo_ready = rxq_ready && loss_state != LOSS_END && loss_state != LOSS_EVENT;
+  assign rxq_entry  = loss_state == LOSS_END || loss_state == LOSS_EVENT ? loss_entry : fifo_entry;
 
   // The parser keeps entries in reserve, so a refused write is a design error.
 `ifndef SYNTHESIS
@@ -217,7 +292,7 @@ module link_rx #(
   always @(posedge word_clk) begin
     if (!word_rst && entry_valid && !entry_ready)
       $error("link_rx: receive queue write refused");
-    if (!word_rst && word_event_push && !word_event_space)
+    if (!word_board_rst && word_event_push && !word_event_space)
       $warning("link_rx: event crossing full, event dropped");
   end
 `endif
@@ -230,12 +305,14 @@ module link_rx #(
 
   // events to the control domain
   // Events beyond eight waiting in the control crossing are lost there, and
-  // the receive queue still carries the latest one.
+  // the receive queue still carries the latest one. The crossing is cleared
+  // only with the board, so an event raised just before a receive reset is
+  // still counted.
   async_fifo #(.WIDTH(40), .DEPTH_LOG2(3)) event_queue (
-    .write_clk(word_clk), .write_rst(word_rst),
+    .write_clk(word_clk), .write_rst(word_board_rst),
     .write_valid(word_event_push), .write_ready(word_event_space),
     .write_data(word_event_record), .write_level(event_queue_level),
-    .read_clk(control_clk), .read_rst(control_rst),
+    .read_clk(control_clk), .read_rst(control_board_rst),
     .read_valid(control_event_valid), .read_ready(control_event_ready),
     .read_data(control_event_record)
   );
@@ -304,6 +381,7 @@ module link_rx #(
     .word_event_data(control_event_record),
     .event_valid(event_valid), .event_ready(event_ready), .event_cause(event_cause),
     .event_last_job(event_last_job), .event_host_job(event_host_job),
+    .replay_valid(replay_valid), .replay_first(replay_first),
     .rx_status(rx_status), .last_job(last_job), .host_job(host_job),
     .lane_offset(lane_offset), .lane_word_delay(lane_word_delay),
     .delay_load(delay_load), .delay_lane(delay_lane), .delay_value(delay_value),

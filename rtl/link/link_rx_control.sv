@@ -30,6 +30,8 @@ module link_rx_control #(
   output logic [7:0]             event_cause,
   output logic [15:0]            event_last_job,
   output logic [15:0]            event_host_job,
+  output logic                   replay_valid,
+  output logic [15:0]            replay_first,
   output logic [2:0]             rx_status,
   output logic [15:0]            last_job,
   output logic [15:0]            host_job,
@@ -121,8 +123,15 @@ module link_rx_control #(
     else if (event_ready)                 lost_pending <= 1'b0;
   end
 
-  assign event_valid      = lost_pending || word_event_valid;
-  assign word_event_ready = event_ready && !lost_pending;
+  // hand replay requests on at once, apart from the link events
+  logic word_replay;
+
+  assign word_replay  = word_event_valid && word_event_data[7:0] == bcw_pkg::EVENT_REPLAY;
+  assign replay_valid = word_replay;
+  assign replay_first = word_event_data[23:8];
+
+  assign event_valid      = lost_pending || (word_event_valid && !word_replay);
+  assign word_event_ready = word_replay || (event_ready && !lost_pending);
   assign event_cause      = lost_pending ? bcw_pkg::CAUSE_CLOCK_LOST : word_event_data[7:0];
   assign event_host_job   = lost_pending ? host_job : word_event_data[23:8];
   assign event_last_job   = lost_pending ? last_job : word_event_data[39:24];

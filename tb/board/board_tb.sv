@@ -64,6 +64,10 @@ module board_tb;
   logic [7:0]   rx_event_cause = '0;
   logic [15:0]  rx_event_last_job = '0;
   logic [15:0]  rx_event_host_job = '0;
+  logic         rx_replay_valid = 1'b0;
+  logic [15:0]  rx_replay_first = '0;
+  logic [15:0]  rx_last_job = '0;
+  logic [15:0]  rx_host_job = '0;
   logic         rx_delay_load;
   logic [3:0]   rx_delay_lane;
   logic [6:0]   rx_delay_value;
@@ -80,6 +84,7 @@ module board_tb;
   logic [1:0]   param_index;
   param_set_t   param_value;
   logic         core_enable;
+  logic         core_credit_violation = 1'b0;
   logic [31:0]  count_jobs_received;
   logic [31:0]  count_port_busy;
   logic [31:0]  count_core_cycles;
@@ -118,6 +123,10 @@ module board_tb;
     .rx_event_cause      (rx_event_cause),
     .rx_event_last_job   (rx_event_last_job),
     .rx_event_host_job   (rx_event_host_job),
+    .rx_replay_valid     (rx_replay_valid),
+    .rx_replay_first     (rx_replay_first),
+    .rx_last_job         (rx_last_job),
+    .rx_host_job         (rx_host_job),
     .rx_delay_load       (rx_delay_load),
     .rx_delay_lane       (rx_delay_lane),
     .rx_delay_value      (rx_delay_value),
@@ -135,6 +144,7 @@ module board_tb;
     .count_jobs_received (count_jobs_received),
     .count_port_busy     (count_port_busy),
     .count_core_cycles   (count_core_cycles),
+    .core_credit_violation (core_credit_violation),
     .recq_valid          (recq_valid),
     .recq_ready          (recq_ready),
     .recq_type           (recq_type),
@@ -425,6 +435,13 @@ module board_tb;
   } link_record_t;
 
   link_record_t records [$];
+  logic [15:0]  next_sequence = '0;
+  int           tx_sent_pulses = 0;
+  int           pulses_at_reset = -1;
+
+  always @(posedge tx_word_clk)
+    if (dut.result_sent) tx_sent_pulses++;
+  logic [31:0]  sent_before_replay = '0;
   int           record_scan = 0;
 
   function automatic logic [31:0] crc32(input logic [7:0] data [$]);
@@ -715,7 +732,7 @@ module board_tb;
     check(training_runs.size() >= 1 && training_runs[0] == 2048,
           $sformatf("first training run of 2,048 bytes (%0d)", training_runs.size() ? training_runs[0] : -1));
 
-    // results, one of them flagged
+    // results, one of them flagged, numbered from 0 after the board reset
     start = records.size();
     for (int number = 0; number < 6; number++)
       offered.push_back(result_record(100 + number, number == 3 ? 8'h02 : 8'h00));
@@ -725,14 +742,17 @@ module board_tb;
     for (int index = start; index < records.size(); index++) begin
       found = records[index];
       if (found.kind == REC_RESULT) begin
-        $display("  link: result %0d flags %02x", found.payload[15:0], found.payload[23:16]);
+        $display("  link: result %0d flags %02x sequence %0d", found.payload[15:0], found.payload[23:16],
+                 found.payload[143:128]);
         check(found.crc_good, "result record CRC");
-        check(found.payload == result_record(100 + results, results == 3 ? 8'h02 : 8'h00).payload,
+        check(found.payload[127:0] == result_record(100 + results, results == 3 ? 8'h02 : 8'h00).payload[127:0],
               $sformatf("result record %0d payload", results));
+        check(found.payload[143:128] == 16'(results), $sformatf("result record %0d sequence number", results));
         results++;
       end
     end
     check(results == 6, $sformatf("six result records sent (%0d)", results));
+    next_sequence = 16'(results);
     expect_register(16'h024, 32'd6, "RESULTS_SENT");
     expect_register(16'h028, 32'd1, "RESULTS_FLAGGED");
     expect_register(16'h014, 32'd2, "IRQ_STATUS flagged result");
@@ -912,12 +932,25 @@ module board_tb;
     logic [31:0] sent_before;
     $display("scenario: transmit domain reset");
     read_register(16'h024, sent_before);
+    next_sequence = 16'(sent_before);
     runs_before = training_runs.size();
     start = records.size();
-    for (int number = 0; number < 8; number++)
-      offered.push_back(result_record(400 + number, 8'h00));
-    #400000;
-    write_register(16'h00C, 32'h2);
+    pulses_at_reset = -1;
+    tx_sent_pulses = 0;
+
+    // Offer the results so that they leave while the reset request is
+    // written, which puts counts within one snapshot period of the reset.
+    fork
+      write_register(16'h00C, 32'h2);
+      begin
+        #4600000;
+        for (int number = 0; number < 8; number++)
+          offered.push_back(result_record(400 + number, 8'h00));
+        wait (dut.domain_reset[1]);
+        pulses_at_reset = tx_sent_pulses;
+      end
+    join
+    $display("  %0d of 8 results sent before the transmit reset", pulses_at_reset);
     wait_resets_done(polls);
     check(polls < 200, "transmit reset ends");
     expect_register(16'h000, 32'h42435701, "first access after the transmit reset");
@@ -926,19 +959,141 @@ module board_tb;
     check(training_runs.size() == runs_before + 1 && training_runs[$] == 2048,
           "transmitter trains 2,048 bytes after its reset");
 
-    // every queued record arrives whole, the cut one again
+    // every queued record arrives whole and once, the cut one again
     count = 0;
     for (int number = 0; number < 8; number++) begin
-      bit seen;
+      int seen;
       seen = 0;
       for (int index = start; index < records.size(); index++)
         if (records[index].crc_good && records[index].kind == REC_RESULT &&
-            records[index].payload == result_record(400 + number, 8'h00).payload)
-          seen = 1;
-      count += seen;
+            records[index].payload[127:0] == result_record(400 + number, 8'h00).payload[127:0]) begin
+          seen++;
+          check(records[index].payload[143:128] == next_sequence + 16'(number),
+                $sformatf("result %0d keeps sequence number %0d", 400 + number, next_sequence + 16'(number)));
+        end
+      check(seen <= 1, $sformatf("result %0d sent %0d times", 400 + number, seen));
+      count += seen != 0;
     end
     check(count == 8, $sformatf("all eight queued results sent after the reset (%0d)", count));
+    check(pulses_at_reset > 0 && pulses_at_reset < 8,
+          $sformatf("the reset came while results were sent (%0d before it)", pulses_at_reset));
     expect_register(16'h024, sent_before + 32'd8, "RESULTS_SENT counts each record once");
+    expect_register(16'h048, 32'd0, "RESULTS_RESENT after the transmit reset");
+    next_sequence = next_sequence + 16'd8;
+    sent_before_replay = sent_before + 32'd8;
+  endtask
+
+  task automatic replay_request(input logic [15:0] first);
+    @(posedge control_clk);
+    rx_replay_valid <= 1'b1;
+    rx_replay_first <= first;
+    @(posedge control_clk);
+    rx_replay_valid <= 1'b0;
+  endtask
+
+  task automatic scenario_replay;
+    int start;
+    int resent;
+    int refusals;
+    logic [15:0] first;
+    link_record_t found;
+    $display("scenario: result replay");
+
+    // results from the named one to the newest come again, with their numbers
+    start = records.size();
+    first = next_sequence - 16'd5;
+    replay_request(first);
+    wait_time(4);
+    scan_records();
+    resent = 0;
+    for (int index = start; index < records.size(); index++) begin
+      found = records[index];
+      if (found.kind == REC_RESULT) begin
+        check(found.crc_good && found.payload[143:128] == first + 16'(resent)
+              && found.payload[127:0] == result_record(403 + resent, 8'h00).payload[127:0],
+              $sformatf("replayed result %0d is number %0d", resent, first + 16'(resent)));
+        resent++;
+      end
+    end
+    check(resent == 5, $sformatf("five results sent again (%0d)", resent));
+    expect_register(16'h048, 32'd5, "RESULTS_RESENT");
+    expect_register(16'h024, sent_before_replay, "RESULTS_SENT unchanged by a replay");
+
+    // the next new number sends nothing
+    start = records.size();
+    replay_request(next_sequence);
+    wait_time(4);
+    scan_records();
+    check(records.size() == start, "a request for the next new number sends nothing");
+
+    // a number not held is refused with its own status record
+    start = records.size();
+    replay_request(next_sequence + 16'd300);
+    wait_time(4);
+    scan_records();
+    refusals = 0;
+    for (int index = start; index < records.size(); index++) begin
+      found = records[index];
+      if (found.kind == REC_STATUS && found.payload[7:0] == CAUSE_REPLAY_LATE) begin
+        refusals++;
+        check(found.crc_good && found.payload[55:40] == next_sequence + 16'd300 && found.payload[71:56] == 16'd0
+              && found.payload[143:72] == '0,
+              $sformatf("refusal names %0d and the oldest held %0d", found.payload[55:40], found.payload[71:56]));
+      end
+      check(found.kind != REC_RESULT, "nothing sent again on a refused request");
+    end
+    check(refusals == 1, $sformatf("one refusal record (%0d)", refusals));
+    expect_register(16'h04C, 32'd1, "REPLAYS_REFUSED");
+
+    // a credit record carries the next new number
+    start = records.size();
+    offered.push_back('{kind: REC_CREDIT, payload: 144'h0102});
+    wait_time(2);
+    scan_records();
+    for (int index = start; index < records.size(); index++)
+      if (records[index].kind == REC_CREDIT)
+        check(records[index].payload[87:72] == next_sequence && records[index].payload[15:0] == 16'h0102,
+              $sformatf("credit record names the next number %0d", records[index].payload[87:72]));
+  endtask
+
+  task automatic scenario_refusals;
+    int start;
+    int found_picture;
+    int found_violation;
+    $display("scenario: refused picture and credit violation");
+    start = records.size();
+    send_event(CAUSE_PICTURE, 16'h2001, 16'h2005);
+    wait_time(3);
+
+    // the receiver has moved on by the time core control finds the violation
+    rx_last_job = 16'h2101;
+    rx_host_job = 16'h2140;
+    wait_time(2);
+    @(posedge core_clk);
+    core_credit_violation <= 1'b1;
+    @(posedge core_clk);
+    core_credit_violation <= 1'b0;
+    wait_time(3);
+    scan_records();
+    found_picture = 0;
+    found_violation = 0;
+    for (int index = start; index < records.size(); index++) begin
+      if (records[index].kind != REC_STATUS) continue;
+      if (records[index].payload[7:0] == CAUSE_PICTURE) begin
+        found_picture++;
+        check(records[index].payload[39:8] == {16'h2005, 16'h2001}, "picture refusal carries its event's numbers");
+      end
+      if (records[index].payload[7:0] == CAUSE_FRAMING_LOST) begin
+        found_violation++;
+        check(records[index].payload[39:8] == {16'h2140, 16'h2101},
+              $sformatf("credit violation carries the receiver's numbers (%h)", records[index].payload[39:8]));
+      end
+    end
+    check(found_picture == 1, $sformatf("one status record of cause 6 (%0d)", found_picture));
+    check(found_violation == 1, $sformatf("one status record of cause 2 (%0d)", found_violation));
+    expect_register(16'h044, 32'd1, "PICTURES_REFUSED");
+    write_register(16'h014, 32'h1);
+    host_trains();
   endtask
 
   // release times of the receive resets: control, word, queue
@@ -1106,6 +1261,8 @@ module board_tb;
     scenario_retrain();
     scenario_core_reset();
     scenario_transmit_reset();
+    scenario_replay();
+    scenario_refusals();
     scenario_receive_reset();
     scenario_receive_clock_absent();
     scenario_core_clock_stop();

@@ -15,7 +15,7 @@ sources=(
   $rtl/board/board_pll.sv $rtl/board/spi_slave.sv $rtl/board/register_file.sv
   $rtl/board/reset_sequencer.sv $rtl/board/counter_snapshot.sv $rtl/board/link_status.sv
   $rtl/board/board_control.sv $rtl/board/fallback_top.sv
-  $rtl/link/link_tx.sv $rtl/link/link_tx_phy.sv
+  $rtl/link/link_tx.sv $rtl/link/link_tx_replay.sv $rtl/link/link_tx_phy.sv
   $rtl/sim/EHXPLLL.sv $rtl/sim/ECLKSYNCB.sv $rtl/sim/CLKDIVF.sv $rtl/sim/ODDRX2F.sv
   tb/board/board_tb.sv
 )

@@ -45,6 +45,8 @@ module link_rx_tb #(
   logic [15:0]           event_last_job;
   logic [15:0]           event_host_job;
   logic [15:0]           last_job;
+  logic                  replay_valid;
+  logic [15:0]           replay_first;
   logic [15:0]           host_job;
   logic                  snapshot_timed_out;
   logic [LANES-1:0][1:0] lane_offset;
@@ -68,7 +70,7 @@ module link_rx_tb #(
     .control_clk(control_clk), .control_rst(control_rst),
     .control_board_rst(control_board_rst), .rx_status(rx_status), .event_valid(event_valid), .event_ready(1'b1),
     .event_cause(event_cause), .event_last_job(event_last_job), .event_host_job(event_host_job),
-    .last_job(last_job), .host_job(host_job), .snapshot_timed_out(snapshot_timed_out),
+    .replay_valid(replay_valid), .replay_first(replay_first), .last_job(last_job), .host_job(host_job), .snapshot_timed_out(snapshot_timed_out),
     .lane_offset(lane_offset), .lane_word_delay(lane_word_delay), .lane_delay(lane_delay),
     .delay_load(delay_load), .delay_lane(delay_lane), .delay_value(delay_value),
     .delay_busy(delay_busy), .delay_timed_out(delay_timed_out)
@@ -136,6 +138,7 @@ module link_rx_tb #(
     bit          good;
     bit          jobs;
     logic [15:0] last_job;
+    logic [3:0]  packet;
   } send_t;
 
   typedef enum int {HOST_TRAINING, HOST_FRAMED} host_mode_t;
@@ -166,6 +169,8 @@ module link_rx_tb #(
   } expect_t;
 
   expect_t     expected [$];
+  logic [15:0] expected_replays [$];
+  logic [15:0] seen_replays [$];
   logic [39:0] expected_events [$];
   logic [39:0] expected_control [$];
   logic [39:0] seen_control [$];
@@ -221,7 +226,14 @@ module link_rx_tb #(
     end else if (pending.size() != 0) begin
       item = pending.pop_front();
       word = item.word;
-      if (receiver == RX_FRAMED) begin
+      if (receiver == RX_FRAMED && item.packet == PKT_REPLAY) begin
+        // a replay request goes to the control side alone
+        if (item.kind == SEND_CRC && item.good) expected_replays.push_back(item.last_job);
+        if (item.kind == SEND_CRC && !item.good) begin
+          expect_event(CAUSE_CRC_ERROR, 1'b1);
+          receiver = RX_HALTED;
+        end
+      end else if (receiver == RX_FRAMED) begin
         case (item.kind)
           SEND_HEADER: begin
             expect_entry(RXQ_HEADER, word);
@@ -230,12 +242,18 @@ module link_rx_tb #(
           SEND_PAYLOAD: expect_entry(RXQ_PAYLOAD, word);
           SEND_IDLE: ;
           default: begin
-            expect_entry(RXQ_END, {47'd0, item.good});
+            // a picture too narrow for the window store is refused
+            bit narrow;
+            narrow = item.good && item.packet == PKT_PICTURE && item.last_job < 16'd128;
+            expect_entry(RXQ_END, {47'd0, item.good && !narrow});
             in_packet = 1'b0;
             if (item.good && item.jobs) expected_last_good = item.last_job;
             // the receiver drops every packet after a bad one until training
             if (!item.good) begin
               expect_event(CAUSE_CRC_ERROR, 1'b1);
+              receiver = RX_HALTED;
+            end else if (narrow) begin
+              expect_event(CAUSE_PICTURE, 1'b1);
               receiver = RX_HALTED;
             end
           end
@@ -286,11 +304,11 @@ module link_rx_tb #(
     sequence_number++;
     crc = crc_link_word(32'hFFFFFFFF, header);
     foreach (payload[i]) crc = crc_link_word(crc, payload[i]);
-    last_in_packet = kind == PKT_JOBS ? payload[payload.size() - 4][15:0] : 16'd0;
-    if (corrupt) payload[1] = payload[1] ^ 48'h000100000000;
-    pending.push_back('{SEND_HEADER, header, 1'b0, 1'b0, 16'd0});
-    foreach (payload[i]) pending.push_back('{SEND_PAYLOAD, payload[i], 1'b0, 1'b0, 16'd0});
-    pending.push_back('{SEND_CRC, {16'd0, ~crc}, !corrupt, kind == PKT_JOBS, last_in_packet});
+    last_in_packet = kind == PKT_JOBS ? payload[payload.size() - 4][15:0] : payload[0][15:0];
+    if (corrupt) payload[payload.size() > 1 ? 1 : 0] = payload[payload.size() > 1 ? 1 : 0] ^ 48'h000100000000;
+    pending.push_back('{SEND_HEADER, header, 1'b0, 1'b0, 16'd0, kind});
+    foreach (payload[i]) pending.push_back('{SEND_PAYLOAD, payload[i], 1'b0, 1'b0, 16'd0, kind});
+    pending.push_back('{SEND_CRC, {16'd0, ~crc}, !corrupt, kind == PKT_JOBS, last_in_packet, kind});
   endtask
 
   function automatic logic [47:0] random_word();
@@ -317,7 +335,7 @@ module link_rx_tb #(
   endtask
 
   task automatic send_gap(input int words);
-    repeat (words) pending.push_back('{SEND_IDLE, 48'd0, 1'b0, 1'b0, 16'd0});
+    repeat (words) pending.push_back('{SEND_IDLE, 48'd0, 1'b0, 1'b0, 16'd0, PKT_IDLE});
   endtask
 
   task automatic wait_sent();
@@ -441,6 +459,12 @@ module link_rx_tb #(
   // control-domain events
   longint control_event_time [$];
 
+  always @(posedge control_clk)
+    if (replay_valid) begin
+      seen_replays.push_back(replay_first);
+      $display("[%0t ns] replay request from %0d", $time / 1000, replay_first);
+    end
+
   always @(posedge control_clk) begin
     if (!control_rst && event_valid) begin
       seen_control.push_back({event_last_job, event_host_job, event_cause});
@@ -469,6 +493,11 @@ module link_rx_tb #(
       foreach (seen_control[i]) $display("  seen %h", seen_control[i]);
       foreach (expected_control[i]) $display("  expected %h", expected_control[i]);
     end
+    check(seen_replays == expected_replays,
+          $sformatf("%s: replay requests (%0d seen, %0d expected)", what, seen_replays.size(),
+                    expected_replays.size()));
+    seen_replays.delete();
+    expected_replays.delete();
     errors_before = entry_errors;
     expected.delete();
     expected_events.delete();
@@ -656,20 +685,50 @@ module link_rx_tb #(
     wait_sent();
     finish_scenario("lost marker");
 
+    $display("-- replay requests and a picture narrower than 128 columns");
+    send_packet(PKT_REPLAY, '{48'h000000001234}, 1'b0);
+    send_jobs(2, 1'b0);
+    send_packet(PKT_PICTURE, '{48'h010438000080}, 1'b0);
+    send_packet(PKT_REPLAY, '{48'h00000000FFF0}, 1'b0);
+    send_packet(PKT_PICTURE, '{48'h01043800007F}, 1'b0);
+    send_jobs(2, 1'b0);
+    send_packet(PKT_REPLAY, '{48'h000000000007}, 1'b0);
+    wait_sent();
+    finish_scenario("refusals");
+
+    // The halted receiver stays framed until a marker is missing, so start
+    // training just before a marker is due, or the receiver misses it.
+    wait (since_marker == MARKER_GAP - 300);
+    retrain_host();
+    wait_framed("relock after a refused picture");
+    send_jobs(1, 1'b0);
+    send_packet(PKT_REPLAY, '{48'h000000000042}, 1'b1);
+    wait_sent();
+    finish_scenario("bad replay request");
+    wait (since_marker == MARKER_GAP - 300);
+    retrain_host();
+    wait_framed("relock after a bad replay request");
+
     $display("-- forwarded clock stopped for 30 us");
     wait (since_marker == 200);
     send_random(PKT_CTU, 3416, 1'b0);
     wait (since_marker == 1200);
     clock_running = 1'b0;
     stop_time = $time;
-    // the words still in flight may arrive, then the packet ends bad
-    for (int i = 0; i < 8 && expected.size() != 0; i++) begin
+    // The words still in flight may arrive before the packet ends bad. The
+    // control side closes the packet in the queue 10 us into the silence,
+    // and the words held in the stopped receiver follow when the clock
+    // returns, then the receiver's own end and event.
+    for (int i = 0; i < 24 && i < expected.size(); i++) begin
       expected[expected.size() - 1 - i].optional = 1'b1;
       expected[expected.size() - 1 - i].any_value = 1'b1;
     end
     expected.push_back('{RXQ_PAYLOAD, 48'd0, 1'b1, 1'b1, 1'b1});
     expect_entry(RXQ_END, 48'd0);
     expect_event(CAUSE_CLOCK_LOST, 1'b1);
+    expected.push_back('{RXQ_PAYLOAD, 48'd0, 1'b1, 1'b1, 1'b1});
+    expect_entry(RXQ_END, 48'd0);
+    expect_event(CAUSE_CLOCK_LOST, 1'b0);
     #(2_000_000);
     load_delay(2, 5);
     #(22_000_000);
@@ -680,6 +739,7 @@ module link_rx_tb #(
           $sformatf("clock loss reported %0d ns after the stop",
                     (control_event_time[$] - stop_time) / 1000));
     check(rx_status == 3'b000, $sformatf("status %b while the clock is stopped", rx_status));
+    check(expected_events.size() == 1, "clock loss in the queue while the clock is stopped");
     event_time = control_event_time[$];
     retrain_host();
     clock_running = 1'b1;
