@@ -4,6 +4,7 @@
 #include <cstdint>
 #include <deque>
 #include <map>
+#include <set>
 #include <string>
 #include <vector>
 
@@ -93,6 +94,13 @@ class HostLink {
   int credit_records() const { return credit_records_; }
   bool in_last_job_packet() const;
 
+  // result sequence numbers and replay requests
+  bool on_result_sequence(const Record& r);
+  void request_replay(uint16_t first);
+  int replays_sent() const { return replays_sent_; }
+  int64_t last_replay_time() const { return last_replay_time_; }
+  bool replay_outstanding() const { return !missing_.empty() || !explicit_requests_.empty(); }
+
   // scenario knobs
   bool hold = true;            // keep training until the board is set up
   int pace_percent = 100;      // share of link words that carry packets
@@ -104,6 +112,8 @@ class HostLink {
   int lost_jobs_target = -1;   // job packet index to drop
   bool drop_last_ctu_credit = false;
   int64_t credit_gap_limit = 0;
+  bool replay_enabled = true;  // request missing result numbers again
+  int64_t replay_delay = 0;    // wait before a request, in ps
 
  private:
   enum class Mode { Training, Waiting, Running };
@@ -120,6 +130,9 @@ class HostLink {
   void make_packet(int type, const std::vector<uint64_t>& payload);
   void resume(int64_t now, const Record& r);
   void check_freed_ctus(uint16_t total, int64_t now);
+  void sequence_seen(uint16_t next, int64_t now);
+  bool replay_due(int64_t now) const;
+  void make_replay_packet(int64_t now);
   uint64_t training_word() const;
   int group_low(int ctu_column) const;
   int group_high(int ctu_column) const;
@@ -174,6 +187,16 @@ class HostLink {
   int job_packets_ = 0;
   int64_t jobs_issued_ = 0;
   int last_issued_ = 0;
+
+  // result numbers received and missing, and the requests for them
+  std::vector<bool> received_ = std::vector<bool>(65536, false);
+  std::set<uint16_t> missing_;
+  std::deque<uint16_t> explicit_requests_;
+  int64_t replay_due_ = -1;
+  int64_t last_replay_time_ = -1;
+  int replays_sent_ = 0;
+  bool replay_in_packet_ = false;
+  uint16_t replay_first_ = 0;
 };
 
 // board-to-host receiver
@@ -187,6 +210,8 @@ class ResultLink {
   int trainings() const { return trainings_; }
   bool aligned() const { return aligned_; }
   int64_t last_training() const { return last_training_; }
+
+  int corrupt_result = 0;  // flip a bit of this result record, counted from 1
 
  private:
   void byte(int64_t now, uint8_t value);
@@ -202,6 +227,7 @@ class ResultLink {
   int records_ = 0, crc_errors_ = 0, junk_ = 0, trainings_ = 0;
   int pending_junk_ = 0;
   int64_t last_training_ = -1;
+  int result_records_ = 0;
 };
 
 // per-job bookkeeping
@@ -242,6 +268,14 @@ class Bench {
   bool drop_next_status = false;
   int64_t last_result_time = -1;
   bool verbose = false;
+
+  // result sequence numbers
+  int duplicate_results = 0;
+  int missing_results = 0;
+  int refused_replays = 0;
+  int refusals_expected = 0;
+  uint16_t next_sequence = 0;
+  std::map<int, std::vector<Record>> records_by_sequence;
 
   bool load(const std::string& case_path, const std::string& test, uint64_t seed);
   void fail(const char* format, ...);

@@ -15,6 +15,8 @@ constexpr int kRingSlots = 18;
 constexpr int kCtuBuffers = 2;
 constexpr int kJobsPerPacket = 64;
 constexpr int64_t kResumeLimit = 1000 * kMicrosecond;
+constexpr int64_t kReplayRepeat = 100 * kMicrosecond;
+constexpr int64_t kReplayCreditGap = 60 * kMicrosecond;
 const int kTrainingNibbles[16] = {0x0, 0xF, 0x0, 0xF, 0x0, 0xF, 0x0, 0xF, 0x0, 0xF, 0x0, 0xF, 0x1, 0x3, 0x7, 0xE};
 
 int floor_div(int a, int b) { return a >= 0 ? a / b : -((-a + b - 1) / b); }
@@ -257,6 +259,11 @@ bool HostLink::build_next_packet(int64_t now) {
 }
 
 void HostLink::finish_packet(int64_t now) {
+  if (packet_type_ == 0x6) {
+    replays_sent_++;
+    last_replay_time_ = now;
+    replay_in_packet_ = false;
+  }
   if (packet_type_ == 0x4) {
     for (int i : packet_jobs_) {
       JobState& s = bench_.jobs[size_t(i)];
@@ -306,7 +313,13 @@ uint64_t HostLink::next_word(int64_t now) {
   if (retrain_request_) {
     retrain_request_ = false;
     if (mode_ != Mode::Training) {
-      if (!packet_.empty()) {
+      if (!packet_.empty() && packet_type_ == 0x6) {
+        // ask again once the link is back
+        bench_.note("retrain cuts the replay request from %u short", replay_first_);
+        replay_in_packet_ = false;
+        replay_due_ = now;
+        packet_.clear();
+      } else if (!packet_.empty()) {
         bench_.note("retrain cuts a packet of type %d short", packet_type_);
         finish_packet(now);
         packet_.clear();
@@ -340,8 +353,13 @@ uint64_t HostLink::next_word(int64_t now) {
   // insert an alignment marker every 4,096 words
   if (framed_words_++ % kMarkerInterval == 0) return kMarker | (uint64_t(last_issued_ & 0xFFFF) << 32);
 
+  // A replay request goes out at the next packet boundary, also while the
+  // host waits for the new epoch once the link is up.
+  if (packet_.empty() && replay_due(now) && (mode_ == Mode::Running || (mode_ == Mode::Waiting && link_up_seen_)))
+    make_replay_packet(now);
+
   // send nothing else until link up and the first credit record of the next epoch
-  if (mode_ == Mode::Waiting) {
+  if (mode_ == Mode::Waiting && packet_.empty()) {
     if (waiting_since_ >= 0 && now - waiting_since_ > kResumeLimit) {
       bench_.fail("no link up and new credit epoch within %lld us of training (link up %d, epoch %d)",
                   (long long)(kResumeLimit / kMicrosecond), int(link_up_seen_), epoch_);
@@ -368,9 +386,76 @@ void HostLink::on_status(const Record& r) {
   if (cause == 4) {
     link_up_count_++;
     if (mode_ == Mode::Waiting) link_up_seen_ = true;
-  } else if (cause >= 1 && cause <= 5) {
+  } else if (cause == 7) {
+    // a refused replay needs no retrain, and its results are gone for good
+    bench_.note("replay from %u refused, oldest result held %u", r.u16(7), r.u16(9));
+    missing_.clear();
+    replay_due_ = -1;
+  } else if (cause >= 1 && cause <= 6) {
     retrain_request_ = true;
   }
+}
+
+// Note a result's sequence number, and report a duplicate to be discarded.
+bool HostLink::on_result_sequence(const Record& r) {
+  uint16_t number = uint16_t(r.u16(18));
+  bench_.records_by_sequence[number].push_back(r);
+  if (received_[number]) {
+    bench_.duplicate_results++;
+    bench_.note("result %u (job %u) is a duplicate, discarded", number, r.u16(2));
+    return true;
+  }
+  received_[number] = true;
+  if (missing_.erase(number) != 0) {
+    bench_.note("missing result %u (job %u) arrived again", number, r.u16(2));
+    if (missing_.empty()) replay_due_ = -1;
+  }
+  if (int16_t(uint16_t(number - bench_.next_sequence)) >= 0) sequence_seen(uint16_t(number + 1), r.time);
+  return false;
+}
+
+// Every number below next has been sent, so one not received is missing.
+void HostLink::sequence_seen(uint16_t next, int64_t now) {
+  while (int16_t(uint16_t(next - bench_.next_sequence)) > 0) {
+    uint16_t number = bench_.next_sequence;
+    if (!received_[number] && missing_.insert(number).second) {
+      bench_.missing_results++;
+      bench_.note("result %u is missing", number);
+      if (replay_due_ < 0) replay_due_ = now + replay_delay;
+    }
+    received_[uint16_t(number + 32768)] = false;
+    bench_.next_sequence = uint16_t(number + 1);
+  }
+}
+
+void HostLink::request_replay(uint16_t first) { explicit_requests_.push_back(first); }
+
+bool HostLink::replay_due(int64_t now) const {
+  if (!explicit_requests_.empty()) return true;
+  return replay_enabled && !missing_.empty() && replay_due_ >= 0 && now >= replay_due_;
+}
+
+// ask for the oldest missing number, and again later if some stay missing
+void HostLink::make_replay_packet(int64_t now) {
+  uint16_t first = 0;
+  if (!explicit_requests_.empty()) {
+    first = explicit_requests_.front();
+    explicit_requests_.pop_front();
+  } else {
+    uint16_t oldest = 0;
+    for (uint16_t number : missing_) {
+      uint16_t age = uint16_t(bench_.next_sequence - number);
+      if (age > oldest) {
+        oldest = age;
+        first = number;
+      }
+    }
+  }
+  make_packet(0x6, {uint64_t(first)});
+  replay_in_packet_ = true;
+  replay_first_ = first;
+  replay_due_ = missing_.empty() ? -1 : now + kReplayRepeat;
+  bench_.note("requesting results again from %u (%zu missing)", first, missing_.size());
 }
 
 // check that the results of freed CTUs came first
@@ -385,6 +470,8 @@ void HostLink::check_freed_ctus(uint16_t total, int64_t now) {
       bench_.fail("credit frees CTU %u of the epoch before its end was sent", k);
     for (size_t i = ctu.first_job; i < ctu.end_job; i++) {
       if (!bench_.jobs[i].results.empty()) continue;
+      // a result lost on the result link comes back on the replay
+      if (replay_outstanding() || replay_in_packet_) continue;
       if (bench_.result_loss_allowed(now)) {
         bench_.jobs[i].lost_on_result_link = true;
       } else {
@@ -399,9 +486,10 @@ void HostLink::on_credit(const Record& r) {
   int epoch = r.u8(10);
   uint16_t groups0 = uint16_t(r.u16(2)), groups1 = uint16_t(r.u16(4)), ctus = uint16_t(r.u16(6));
 
-  // records come at least every 1,024 core cycles
+  // Records come at least every 1,024 core cycles, except behind a replay.
+  bool after_replay = last_replay_time_ >= 0 && r.time - last_replay_time_ < kReplayCreditGap;
   if (credit_gap_limit > 0 && last_credit_time_ >= 0 && r.time - last_credit_time_ > credit_gap_limit &&
-      !bench_.fault_overlaps(last_credit_time_, r.time, 0))
+      !after_replay && !bench_.fault_overlaps(last_credit_time_, r.time, 0))
     bench_.fail("%.2f us between credit records", double(r.time - last_credit_time_) / kMicrosecond);
   last_credit_time_ = r.time;
 
@@ -414,6 +502,9 @@ void HostLink::on_credit(const Record& r) {
     bench_.credit_deadline = r.time + 9 * kMicrosecond;
     return;
   }
+
+  // every result numbered below the record's next number has been sent
+  sequence_seen(uint16_t(r.u16(11)), r.time);
   if (bench_.credit_deadline >= 0 && ctus != freed_ctus_) {
     if (r.time > bench_.credit_deadline)
       bench_.fail("the lost credit was repaired %.1f us late",

@@ -71,12 +71,20 @@ void ResultLink::byte(int64_t now, uint8_t value) {
     record_[record_length_++] = value;
     if (record_length_ < 24) return;
     record_length_ = 0;
+
+    // corrupt one result record on request, as a bit error on the lanes would
+    bool corrupted = false;
+    if (record_[1] == 0x01 && ++result_records_ == corrupt_result) {
+      record_[6] ^= 0x10;
+      corrupted = true;
+      bench_.note("corrupting result record %d (job %u)", result_records_, record_[2] | (record_[3] << 8));
+    }
     uint32_t crc = crc32(record_ + 1, 19);
     uint32_t sent = uint32_t(record_[20]) | (uint32_t(record_[21]) << 8) | (uint32_t(record_[22]) << 16) |
                     (uint32_t(record_[23]) << 24);
     if (crc != sent) {
       crc_errors_++;
-      bool expected = bench_.fault_overlaps(now - kMicrosecond, now, 0);
+      bool expected = corrupted || bench_.fault_overlaps(now - kMicrosecond, now, 0);
       if (expected)
         bench_.note("record with a bad CRC during a fault (type 0x%02x)", record_[1]);
       else
@@ -201,12 +209,8 @@ bool Bench::fault_overlaps(int64_t from, int64_t to, int64_t slack) const {
   return false;
 }
 
-// Results in the record queue at a transmit reset are lost by design.
-bool Bench::result_loss_allowed(int64_t now) const {
-  for (const FaultWindow& f : faults)
-    if (f.kind == Fault::ResetTransmit && f.start <= now) return true;
-  return false;
-}
+// Results are lost for good only when the board refused to send them again.
+bool Bench::result_loss_allowed(int64_t) const { return refused_replays > 0 && refusals_expected > 0; }
 
 // whether a job was sent while a fault of one kind was open
 bool Bench::issued_during(Fault kind, int64_t issued) const {
@@ -217,13 +221,16 @@ bool Bench::issued_during(Fault kind, int64_t issued) const {
 
 void Bench::on_record(const Record& r) {
   for (int i = 0; i < 24; i++) {
-    int first_reserved = r.type == 1 ? 19 : r.type == 2 ? 7 : 11;
+    int first_reserved = r.type == 1 ? 20 : r.type == 2 ? (r.u8(2) == 7 ? 11 : 7) : 13;
     if (i >= first_reserved && i < 20 && r.bytes[i] != 0) {
       fail("record type %d has reserved byte %d = 0x%02x", r.type, i, r.bytes[i]);
       break;
     }
   }
+  if (r.type == 1 && (r.u8(5) & 0xC8) != 0) fail("result record has byte 5 = 0x%02x", r.u8(5));
   if (r.type == 1) {
+    // discard a result already received, by its sequence number
+    if (host.on_result_sequence(r)) return;
     results_total++;
     last_result_time = r.time;
     auto found = job_by_number.find(int(r.u16(2)));
@@ -245,8 +252,9 @@ void Bench::on_record(const Record& r) {
     statuses.push_back(r);
     note("status record: cause %u, last good job %u, host last job %u at %.2f us", r.u8(2), r.u16(3), r.u16(5),
          us(r.time));
-    if (r.u8(2) < 1 || r.u8(2) > 5) fail("status record with cause %u", r.u8(2));
-    if (status_deadline >= 0 && r.u8(2) != 4) {
+    if (r.u8(2) < 1 || r.u8(2) > 7) fail("status record with cause %u", r.u8(2));
+    if (r.u8(2) == 7) refused_replays++;
+    if (status_deadline >= 0 && r.u8(2) != 4 && r.u8(2) != 7) {
       if (r.time > status_deadline) fail("status record %.1f us late", us(r.time - status_deadline));
       status_deadline = -1;
       if (drop_next_status) {
@@ -278,7 +286,7 @@ void Bench::check_result(size_t index, const Record& r) {
     return;
   }
 
-  int status = int(r.u8(4)), best = int(r.u8(5)), set = int(r.u8(18));
+  int status = int(r.u8(4)), best = int(r.u8(5) & 7), set = int(r.u8(5) >> 4 & 3);
   int mv[2][2] = {{s16(r.u16(6)), s16(r.u16(8))}, {s16(r.u16(10)), s16(r.u16(12))}};
   uint32_t cost = r.u32(14);
   bool flagged = (status & (kFlagLinkLoss | kFlagCoreReset)) != 0;
@@ -358,14 +366,20 @@ int Bench::finish(int64_t now) {
   int missing = 0, lost_results = 0;
   for (size_t i = 0; i < jobs.size(); i++) {
     if (!jobs[i].results.empty()) continue;
-    if (jobs[i].lost_on_result_link) {
+    if (jobs[i].lost_on_result_link || result_loss_allowed(now)) {
       lost_results++;
       continue;
     }
     if (missing++ < 10) fail("job %d never returned", test_case.jobs[i].number);
   }
   if (missing > 10) fail("%d jobs never returned", missing);
-  if (lost_results > 0) note("%d results lost in the record queue at the transmit reset", lost_results);
+  if (lost_results > 0) note("%d results lost for good after a refused replay", lost_results);
+  if (refused_replays != refusals_expected)
+    fail("%d replay requests refused, %d expected", refused_replays, refusals_expected);
+  if (host.replay_outstanding() && refusals_expected == 0) fail("result numbers still missing at the end");
+  if (duplicate_results > 0 || missing_results > 0 || host.replays_sent() > 0)
+    note("%d results missing, %d replay requests, %d duplicates discarded", missing_results, host.replays_sent(),
+         duplicate_results);
   if (status_deadline >= 0) fail("no status record after the link fault");
   if (repeat_deadline >= 0) fail("no repeated retrain request after the dropped status record");
   if (credit_deadline >= 0) fail("the dropped credit record was never repaired");
