@@ -466,27 +466,36 @@ missing was lost on the result link. You get it back with a replay request.
 Result replay
 ~~~~~~~~~~~~~
 
-The transmitter takes each result record from the record queue, gives it
-the next 16-bit sequence number and writes it into the replay buffer, and
-sends results only from there. The buffer is two block RAMs of 512 words
-of 72 bits, so it holds 256 records of 144 bits, each in two words at the
-addresses given by the low 8 bits of its number. Three numbers are kept
-under the board reset alone: the next number to give, the next number to
-send and the first number never sent whole. The transmitter sends from the
-buffer while the second is behind the first, and takes a new record from
-the queue only when they are equal. A credit record taken from the queue
-gets the next number to give in bytes 11 and 12, so every result below it
-has been sent whole.
+The transmitter writes each result record from the record queue into the
+replay buffer, gives it the next 16-bit sequence number as it leaves the
+queue, and sends results only from there. The buffer is two block RAMs of
+512 words of 72 bits, so it has 256 slots of 144 bits, each in two words at
+the addresses given by the low 8 bits of the number. A record is written in
+the two cycles before it leaves the queue, and a transmit reset between
+them leaves the oldest slot half written, so only the 255 most recent
+results are offered for a replay. Four numbers are kept under the board
+reset alone: the next number to give, the first number never sent whole,
+and the replay's next number and end. The transmitter sends new results in
+order from the buffer and takes a record from the queue only when every
+numbered result has been sent once. A replay resends its numbers in turn
+with the new records, so the record queue keeps draining and core control
+never waits on it for long, and a new result is not taken while it would
+overwrite a slot that the replay still has to send. A credit record is sent
+straight from the queue with the next number to give in bytes 11 and 12, so
+every result below it has been sent whole, and it leaves the queue after
+its last byte. Payload bytes go out through a nine-byte shift register that
+is loaded twice per record, from the buffer, the queue or the status
+fields.
 
 A replay request travels from the parser through the receiver's event
 crossing to the control domain, which keeps the latest one and hands it to
-the transmit domain through a request and acknowledge toggle. There it sets
-the next number to send back to the named result when that result is still
-held, or queues a status record of cause 7 when it is not. A transmit reset
-leaves the three numbers as they are, so the result that it cut is the
-next one sent after training, and a result whose last byte was sent is not
-sent again. The deadline for a request is derived in the BCW search board
-interface document (Result sequence numbers and replay).
+the transmit domain through a request and acknowledge toggle. There it
+starts a replay at the named result when that result is still held, or
+queues a status record of cause 7 when it is not. A transmit reset leaves
+the numbers as they are, so the result that it cut is sent again after
+training, and a result whose last byte was sent is not sent again. The
+deadline for a request is derived in the BCW search board interface
+document (Result sequence numbers and replay).
 
 Loss handling
 ~~~~~~~~~~~~~
@@ -608,11 +617,10 @@ the core or transmit domain that waits more than 1,024 control cycles (about
        flight come back ``LINK_LOSS`` after relock.
    * - Transmit
      - The record in progress is cut. The transmitter trains for 2,048 bytes
-       and then sends a cut result record again whole from the replay
+       and then sends a cut record again whole, a result from the replay
        buffer. The record queue, the replay buffer and the sequence numbers
        are reset only with the board, so no record is lost, and a status
-       record in flight is issued again. A cut credit record is repaired by
-       the next one.
+       record in flight is issued again.
      - None are lost and none is sent twice. A result record whose last
        byte left the framer before the reset counts as sent. If the reset
        cut it on the pins all the same, your replay request recovers it.
@@ -690,12 +698,13 @@ Clock crossings
      - As above
    * - Control
      - Transmit word
-     - Link status records, retrain
+     - Link status records, retrain, replay requests
      - Request and acknowledge toggle, data held until acknowledged
      - Data stable two transmit cycles before the toggle is sampled
    * - Control
      - Core
-     - Parameter sets, core enable
+     - Parameter sets, core enable, forwarded-clock loss with the
+       receiver's job numbers
      - Request and acknowledge toggle, one ``param_valid`` pulse per set
      - Data stable two core cycles before the pulse
    * - Core
@@ -710,8 +719,9 @@ Clock crossings
      - Timeout 20 µs when the receive clock is absent
    * - Receive word
      - Control
-     - Clock activity, link events
-     - Toggle into a two-flop synchronizer, event data held
+     - Clock activity, link events, replay requests
+     - Toggle into a two-flop synchronizer, asynchronous FIFO for the
+       events, cleared only with the board
      - Loss of the clock seen within 20 µs
    * - Transmit word
      - Control

@@ -225,8 +225,8 @@ The routed report then bounds the delay of each crossing after placement.
      - As above
    * - Receive word
      - Control
-     - Link events
-     - Asynchronous FIFO, Gray pointers
+     - Link events and replay requests
+     - Asynchronous FIFO, Gray pointers, cleared only with the board
      - As above
    * - Any
      - Any
@@ -236,7 +236,8 @@ The routed report then bounds the delay of each crossing after placement.
    * - Control, core, transmit word, receive word
      - Each other
      - Parameter commit, counter snapshots, status records, receive
-       snapshot
+       snapshot, replay requests (control to transmit word), clock loss
+       with its job numbers (control to core)
      - Request and acknowledge toggle (``toggle_handshake``), held data
        captured only under the handshake's own request
      - Toggle bits one destination period, held data two

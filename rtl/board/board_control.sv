@@ -344,25 +344,32 @@ module board_control
   // record queue, core to transmitter
   // The queue is cleared only by the board reset. A core or transmit reset
   // holds its own end still, so no pointer restarts on one side alone.
+  // Bytes 18 and 19 of a record are filled in by the transmitter, so the
+  // queue leaves them out.
   logic         queue_valid;
   logic         queue_ready;
   logic [7:0]   queue_type;
-  logic [143:0] queue_payload;
+  logic [127:0] queue_payload;
   logic         queue_write_ready;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [15:0]  unused_record_bytes;
+  assign unused_record_bytes = recq_payload[143:128];
+  /* verilator lint_on UNUSEDSIGNAL */
 
   /* verilator lint_off UNUSEDSIGNAL */
   logic [RECORD_QUEUE_DEPTH_LOG2:0] queue_level;
   /* verilator lint_on UNUSEDSIGNAL */
 
   async_fifo #(
-    .WIDTH      (152),
+    .WIDTH      (136),
     .DEPTH_LOG2 (RECORD_QUEUE_DEPTH_LOG2)
   ) record_queue (
     .write_clk   (core_clk),
     .write_rst   (core_board_rst),
     .write_valid (recq_valid && !core_rst),
     .write_ready (queue_write_ready),
-    .write_data  ({recq_type, recq_payload}),
+    .write_data  ({recq_type, recq_payload[127:0]}),
     .write_level (queue_level),
     .read_clk    (tx_word_clk),
     .read_rst    (tx_board_rst),

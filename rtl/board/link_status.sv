@@ -72,30 +72,42 @@ module link_status
     .out (tx_repeat_retrain)
   );
 
-  // Queue of records, the newest dropped when full. Each entry keeps the
-  // job numbers of its own cause, {retrain, cause, host job, last good job}.
-  logic [3:0][35:0] queue;
-  logic [2:0]       queue_count;
-  logic             push;
-  logic [35:0]      push_entry;
-  logic             pop;
-
-  // Keep a credit violation until it is queued, with the receiver's numbers
-  // of the moment it arrived. It is reported as a framing loss, because the
-  // host must retrain before it sends again.
-  logic        violation_pending;
-  logic [31:0] violation_jobs;
+  // Queue of causes, the newest dropped when full. A record carries the
+  // latest job numbers when it is issued: those of the last receiver event,
+  // or the receiver's own numbers from the moment a credit violation or a
+  // retrain request arrived, whichever came last.
+  logic [3:0][3:0] queue;
+  logic [2:0]      queue_count;
+  logic            push;
+  logic [3:0]      push_entry;
+  logic            pop;
+  logic [15:0]     last_good_job;
+  logic [15:0]     host_last_job;
 
   always_ff @(posedge control_clk) begin
     if (control_rst) begin
-      violation_pending <= 1'b0;
-      violation_jobs    <= '0;
-    end else if (credit_violation) begin
-      violation_pending <= 1'b1;
-      violation_jobs    <= {snapshot_host_last_job, snapshot_last_good_job};
-    end else if (!event_valid && queue_count != 3'd4) begin
-      violation_pending <= 1'b0;
+      last_good_job <= '0;
+      host_last_job <= '0;
+    end else if (event_valid) begin
+      last_good_job <= event_last_good_job;
+      host_last_job <= event_host_last_job;
+    end else if (credit_violation || retrain_request || rx_released) begin
+      last_good_job <= snapshot_last_good_job;
+      host_last_job <= snapshot_host_last_job;
     end
+  end
+
+  // Keep a credit violation until it is queued. It is reported as a framing
+  // loss, because the host must retrain before it sends again.
+  logic violation_pending;
+
+  always_ff @(posedge control_clk) begin
+    if (control_rst)
+      violation_pending <= 1'b0;
+    else if (credit_violation)
+      violation_pending <= 1'b1;
+    else if (!event_valid && queue_count != 3'd4)
+      violation_pending <= 1'b0;
   end
 
   // keep a register bus request until it is queued
@@ -112,15 +124,15 @@ module link_status
 
   always_comb begin
     push       = 1'b1;
-    push_entry = {1'b0, event_cause[2:0], event_host_last_job, event_last_good_job};
+    push_entry = {1'b0, event_cause[2:0]};
     if (event_valid)
-      push_entry = {1'b0, event_cause[2:0], event_host_last_job, event_last_good_job};
+      push_entry = {1'b0, event_cause[2:0]};
     else if (violation_pending)
-      push_entry = {1'b0, CAUSE_FRAMING_LOST[2:0], violation_jobs};
+      push_entry = {1'b0, CAUSE_FRAMING_LOST[2:0]};
     else if (retrain_asked)
-      push_entry = {1'b1, CAUSE_RETRAIN[2:0], snapshot_host_last_job, snapshot_last_good_job};
+      push_entry = {1'b1, CAUSE_RETRAIN[2:0]};
     else if (rx_released)
-      push_entry = {1'b0, CAUSE_RETRAIN[2:0], snapshot_host_last_job, snapshot_last_good_job};
+      push_entry = {1'b0, CAUSE_RETRAIN[2:0]};
     else
       push = 1'b0;
   end
@@ -131,7 +143,7 @@ module link_status
       queue_count <= '0;
     end else begin
       if (pop) begin
-        queue <= {36'd0, queue[3:1]};
+        queue <= {4'd0, queue[3:1]};
       end
       if (push && (queue_count != 3'd4 || pop))
         queue[pop ? queue_count - 3'd1 : queue_count] <= push_entry;
@@ -141,9 +153,9 @@ module link_status
 
   // One record is in flight at a time. It is issued again after a
   // transmit reset, because the reset may have cut it off.
-  logic        flight_valid;
-  logic        flight_issued;
-  logic [35:0] flight_entry;
+  logic       flight_valid;
+  logic       flight_issued;
+  logic [3:0] flight_entry;
   logic       issue;
   logic       ready;
   logic       sent;
@@ -170,8 +182,8 @@ module link_status
   end
 
   assign status_sent     = sent && flight_valid;
-  assign retrain_pending = retrain_asked || (flight_valid && flight_entry[35]) ||
-                           queue[0][35] || queue[1][35] || queue[2][35] || queue[3][35];
+  assign retrain_pending = retrain_asked || (flight_valid && flight_entry[3]) ||
+                           queue[0][3] || queue[1][3] || queue[2][3] || queue[3][3];
 
   // cross to the transmit domain
   logic        tx_request;
@@ -190,7 +202,7 @@ module link_status
     .source_clk                (control_clk),
     .source_rst                (control_rst || tx_hold),
     .source_request            (issue),
-    .source_request_data       (flight_entry),
+    .source_request_data       ({flight_entry, host_last_job, last_good_job}),
     .source_ready              (ready),
     .source_done               (taken),
     .source_response_data      (response),

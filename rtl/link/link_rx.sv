@@ -254,7 +254,7 @@ module link_rx #(
 
   loss_state_t           loss_state;
   logic [31:0]           loss_jobs;
-  logic [ENTRY_BITS-1:0] loss_entry;
+  logic                  injecting;
 
   always_ff @(posedge core_clk) begin
     if (queue_rst) begin
@@ -271,17 +271,26 @@ module link_rx #(
     end
   end
 
-  always_comb begin
-    loss_entry = '0;
-    if (loss_state == LOSS_END)
-      loss_entry[49:0] = {bcw_pkg::RXQ_END, 48'd0};
-    else
-      loss_entry[49:0] = {bcw_pkg::RXQ_EVENT, 8'd0, loss_jobs, bcw_pkg::CAUSE_CLOCK_LOST};
+  // Replace only the first word and the pairing flag, because core control
+  // reads nothing else of a one-word entry.
+  assign injecting = loss_state == LOSS_END || loss_state == LOSS_EVENT;
+
+  logic [49:0] loss_word;
+
+  assign loss_word = loss_state == LOSS_END ? {bcw_pkg::RXQ_END, 48'd0}
+                                            : {bcw_pkg::RXQ_EVENT, 8'd0, loss_jobs, bcw_pkg::CAUSE_CLOCK_LOST};
+
+  if (RXQ_WORDS == 2) begin : inject_pair
+    always_comb begin
+      rxq_entry = fifo_entry;
+      if (injecting) rxq_entry[50:0] = {1'b0, loss_word};
+    end
+  end else begin : inject_single
+    assign rxq_entry = injecting ? loss_word : fifo_entry;
   end
 
-  assign rxq_valid  = loss_state == LOSS_END || loss_state == LOSS_EVENT || fifo_valid;
-  assign fifo_ready = rxq_ready && loss_state != LOSS_END && loss_state != LOSS_EVENT;
-  assign rxq_entry  = loss_state == LOSS_END || loss_state == LOSS_EVENT ? loss_entry : fifo_entry;
+  assign rxq_valid  = injecting || fifo_valid;
+  assign fifo_ready = rxq_ready && !injecting;
 
   // The parser keeps entries in reserve, so a refused write is a design error.
 `ifndef SYNTHESIS

@@ -11,7 +11,7 @@ module link_tx
   input  logic         record_valid,
   output logic         record_ready,
   input  logic [7:0]   record_type,
-  input  logic [143:0] record_payload,
+  input  logic [127:0] record_payload,
 
   // link status record from the control domain
   input  logic         status_valid,
@@ -39,7 +39,11 @@ module link_tx
 
   localparam int TRAINING_BYTES  = 2048;
   localparam int REPEAT_INTERVAL = 8192;
-  localparam int REPLAY_RESULTS  = 256;
+
+  // A result is written in two cycles before it leaves the queue, and a
+  // reset between them leaves the oldest slot half written, so one slot of
+  // the 256 is never offered for a replay.
+  localparam int REPLAY_RESULTS  = 255;
 
   // one byte of the reflected CRC-32
   function automatic logic [31:0] crc_byte(input logic [31:0] crc, input logic [7:0] data);
@@ -61,150 +65,156 @@ module link_tx
     endcase
   endfunction
 
-  typedef enum logic [1:0] {TRAIN, IDLE, FETCH, RECORD} state_t;
+  typedef enum logic [1:0] {TRAIN, IDLE, WRITE, RECORD} state_t;
+  typedef enum logic [2:0] {SEND_STATUS, SEND_REPEAT, SEND_REFUSAL, SEND_CREDIT, SEND_FRESH, SEND_AGAIN} send_t;
 
   state_t       state;
+  send_t        sending;
   logic [10:0]  train_count;
   logic [4:0]   record_byte;
-  logic [151:0] record_shift;
+  logic [7:0]   type_byte;
   logic [31:0]  crc;
-  logic         sending_status;
-  logic         sending_result;
-  logic         sending_refusal;
   logic [15:0]  sending_number;
   logic         record_flagged;
   logic         retrain_pending;
   logic [12:0]  repeat_count;
   logic         repeat_due;
-  logic         fetch_second;
-  logic [71:0]  fetch_low;
   logic         record_end;
 
   // Sequence numbers and the replay buffer state live under the board reset
-  // alone, so that a transmit reset neither loses nor repeats a result.
+  // alone, so that a transmit reset neither loses nor repeats a result. New
+  // results are sent in order from fresh_number, and a replay resends from
+  // again_number up to again_end.
   logic [15:0]  next_number;
-  logic [15:0]  send_number;
   logic [15:0]  fresh_number;
-  logic [8:0]   held;
-  logic         writing;
-  logic         write_second;
-  logic [7:0]   write_slot;
-  logic [143:0] write_record;
+  logic [15:0]  again_number;
+  logic [15:0]  again_end;
+  logic [7:0]   held;
   logic         refusal_pending;
   logic         refusal_again;
-  logic [15:0]  refusal_first;
-  logic [15:0]  refusal_oldest;
+  logic         again_turn;
 
   logic         start_status;
   logic         start_repeat;
   logic         start_refusal;
-  logic         start_fetch;
-  logic         take_queued;
-  logic [15:0]  replay_distance;
-  logic         replay_held;
-  logic         first_send;
+  logic         start_again;
+  logic         start_fresh;
+  logic         start_queued;
+  logic         replaying;
+  logic         buffer_room;
 
-  // pick the next record in IDLE, status ahead of the replay buffer and the
-  // replay buffer ahead of the queue
+  // A new result overwrites the slot of the number 256 below it, so it may
+  // not be taken while a replay still has to send that slot.
+  logic [15:0] again_distance;
+
+  assign replaying      = again_number != again_end;
+  assign again_distance = next_number - again_number;
+  assign buffer_room    = !replaying || again_distance < 16'(REPLAY_RESULTS);
+
+  // Pick the next record in IDLE: status first, then the replay and the new
+  // records in turn, so that the record queue drains during a replay.
   always_comb begin
     logic idle_free;
+    logic new_free;
     idle_free     = !rst && state == IDLE && !retrain_pending && !retrain;
     start_status  = idle_free && status_valid && !status_done;
     start_repeat  = idle_free && !start_status && repeat_due;
     start_refusal = idle_free && !start_status && !repeat_due && refusal_pending;
-    start_fetch   = idle_free && !start_status && !repeat_due && !refusal_pending && !writing
-                    && send_number != next_number;
-    take_queued   = idle_free && !start_status && !repeat_due && !refusal_pending && !writing
-                    && send_number == next_number && record_valid;
+    new_free      = idle_free && !start_status && !repeat_due && !refusal_pending
+                    && (fresh_number != next_number || (record_valid && (buffer_room || record_type != REC_RESULT)));
+    start_again   = idle_free && !start_status && !repeat_due && !refusal_pending && replaying
+                    && (again_turn || !new_free);
+    start_fresh   = new_free && !start_again && fresh_number != next_number;
+    start_queued  = new_free && !start_again && fresh_number == next_number;
   end
 
-  // The queue entry leaves in the cycle the framer takes it, so a reset can
-  // never part the two.
-  assign record_ready = take_queued;
+  // A result leaves the queue once both halves are in the buffer, and a
+  // credit once it has been sent, so a reset never parts the queue and the
+  // framer. A cut credit is sent again, which its running totals allow.
+  assign record_end   = state == RECORD && record_byte == 5'd23;
+  assign record_ready = !rst && (state == WRITE || (record_end && sending == SEND_CREDIT));
 
-  // judge a replay request against the results held
-  assign replay_distance = next_number - replay_first;
-  assign replay_held     = replay_distance <= 16'(held);
+  // Take a replay request under its own strobe and judge it a cycle later.
+  logic        replay_judge;
+  logic [15:0] replay_target;
+  logic [15:0] replay_distance;
 
-  // A result is sent for the first time unless its number lies below the
-  // first one never sent, in serial number order. A request may skip
-  // numbers, which are then never counted as sent.
-  logic signed [15:0] fresh_distance;
+  always_ff @(posedge clk) begin
+    if (replay_valid) replay_target <= replay_first;
+    replay_judge <= replay_valid && !rst;
+  end
 
-  assign fresh_distance = sending_number - fresh_number;
-  assign first_send     = fresh_distance >= 0;
+  assign replay_distance = next_number - replay_target;
 
-  // buffer and numbers
+  // replay buffer, a result in two halves at the low bits of its number
+  logic        write_enable;
+  logic [8:0]  write_address;
+  logic [71:0] write_data;
   logic [8:0]  read_address;
   logic [71:0] read_data;
 
-  assign read_address = {state == FETCH ? sending_number[7:0] : send_number[7:0], state == FETCH};
+  assign write_enable  = !rst && ((start_queued && record_type == REC_RESULT) || state == WRITE);
+  assign write_address = {next_number[7:0], state == WRITE};
+  assign write_data    = state == WRITE ? {next_number, record_payload[127:72]} : record_payload[71:0];
+
+  // The second half is read from byte 9 on, so it shows from byte 11.
+  assign read_address  = state == RECORD ? {sending_number[7:0], record_byte >= 5'd9}
+                                         : {start_again ? again_number[7:0] : fresh_number[7:0], 1'b0};
 
   link_tx_replay buffer (
     .clk           (clk),
-    .write_enable  (writing),
-    .write_address ({write_slot, write_second}),
-    .write_data    (write_second ? write_record[143:72] : write_record[71:0]),
+    .write_enable  (write_enable),
+    .write_address (write_address),
+    .write_data    (write_data),
     .read_address  (read_address),
     .read_data     (read_data)
   );
 
-  // Number a result as it leaves the queue and write it in two halves. The
-  // write finishes even under a transmit reset, because the queue has
-  // already given the record up.
-  always_ff @(posedge clk) begin
-    if (board_rst) begin
-      next_number  <= '0;
-      held         <= '0;
-      writing      <= 1'b0;
-      write_second <= 1'b0;
-      write_slot   <= '0;
-      write_record <= '0;
-    end else begin
-      if (take_queued && record_type == REC_RESULT) begin
-        next_number  <= next_number + 16'd1;
-        held         <= held == 9'(REPLAY_RESULTS) ? held : held + 9'd1;
-        writing      <= 1'b1;
-        write_second <= 1'b0;
-        write_slot   <= next_number[7:0];
-        write_record <= {next_number, record_payload[127:0]};
-      end else if (writing) begin
-        write_second <= 1'b1;
-        if (write_second) writing <= 1'b0;
-      end
-    end
-  end
-
-  // follow what has been sent, and move back on a replay request
+  // Number a result as it leaves the queue, and follow what has been sent.
   always_ff @(posedge clk) begin
     replay_refused <= 1'b0;
     if (board_rst) begin
-      send_number     <= '0;
+      next_number     <= '0;
+      held            <= '0;
       fresh_number    <= '0;
+      again_number    <= '0;
+      again_end       <= '0;
+      again_turn      <= 1'b0;
       refusal_pending <= 1'b0;
       refusal_again   <= 1'b0;
-      refusal_first   <= '0;
-      refusal_oldest  <= '0;
     end else if (!rst) begin
-      if (record_end && sending_result) begin
-        if (send_number == sending_number) send_number <= sending_number + 16'd1;
-        if (first_send) fresh_number <= sending_number + 16'd1;
+      if (state == WRITE) begin
+        next_number <= next_number + 16'd1;
+        if (held != 8'(REPLAY_RESULTS)) held <= held + 8'd1;
       end
-      if (record_end && sending_refusal) begin
+
+      if (record_end && sending == SEND_FRESH) begin
+        fresh_number <= sending_number + 16'd1;
+        again_turn   <= 1'b1;
+      end
+      if (record_end && sending == SEND_AGAIN) begin
+        if (again_number == sending_number) again_number <= sending_number + 16'd1;
+        again_turn <= 1'b0;
+      end
+      if (record_end && sending == SEND_REFUSAL) begin
         refusal_again <= 1'b0;
         if (!refusal_again) refusal_pending <= 1'b0;
       end
 
-      // A later request replaces a replay in progress.
-      if (replay_valid) begin
-        if (replay_held) begin
-          send_number <= replay_first;
+      // A later request replaces a replay in progress. It resends up to the
+      // results sent so far, and the rest go out as new ones.
+      if (replay_judge) begin
+        if (replay_distance <= 16'(held)) begin
+          // At most the newest result waits for its first send, so a
+          // request names a result already sent unless it names that one
+          // or the next new number.
+          again_number <= replay_target;
+          again_end    <= replay_target == fresh_number || replay_target == next_number ? replay_target
+                                                                                          : fresh_number;
         end else begin
           replay_refused  <= 1'b1;
           refusal_pending <= 1'b1;
-          refusal_again   <= sending_refusal && state == RECORD && !record_end;
-          refusal_first   <= replay_first;
-          refusal_oldest  <= next_number - 16'(held);
+          refusal_again   <= sending == SEND_REFUSAL && state == RECORD && !record_end;
         end
       end
     end
@@ -222,7 +232,36 @@ module link_tx
     end
   end
 
-  assign record_end = state == RECORD && record_byte == 5'd23;
+  // Payload bytes leave through a nine-byte shift register, loaded with
+  // bytes 2 to 10 at byte 1 and with bytes 11 to 19 at byte 10. A result
+  // reads its halves from the buffer, a credit record has only bytes 2 to
+  // 10 of its own and takes the next result number in bytes 11 and 12.
+  logic [71:0] payload_shift;
+  logic [71:0] payload_low;
+  logic [71:0] payload_high;
+
+  always_comb begin
+    case (sending)
+      SEND_FRESH, SEND_AGAIN: begin
+        payload_low  = read_data;
+        payload_high = read_data;
+      end
+      SEND_CREDIT: begin
+        payload_low  = record_payload[71:0];
+        payload_high = {56'd0, next_number};
+      end
+      default: begin
+        payload_low  = {32'd0, status_host_last_job, status_last_good_job,
+                        sending == SEND_STATUS ? status_cause : sending == SEND_REPEAT ? CAUSE_RETRAIN
+                                                                                    : CAUSE_REPLAY_LATE};
+        payload_high = '0;
+      end
+    endcase
+  end
+
+  logic [7:0] body;
+
+  assign body = record_byte == 5'd1 ? type_byte : payload_shift[7:0];
 
   // frame the records
   always_ff @(posedge clk) begin
@@ -233,18 +272,15 @@ module link_tx
 
     if (rst) begin
       state           <= TRAIN;
+      sending         <= SEND_STATUS;
       train_count     <= '0;
       record_byte     <= '0;
-      record_shift    <= '0;
+      type_byte       <= '0;
+      payload_shift   <= '0;
       crc             <= '1;
-      sending_status  <= 1'b0;
-      sending_result  <= 1'b0;
-      sending_refusal <= 1'b0;
       sending_number  <= '0;
       record_flagged  <= 1'b0;
       retrain_pending <= 1'b0;
-      fetch_second    <= 1'b0;
-      fetch_low       <= '0;
       link_byte       <= '0;
       link_up         <= 1'b0;
     end else begin
@@ -262,67 +298,43 @@ module link_tx
         end
 
         IDLE: begin
-          link_byte       <= 8'h00;
-          crc             <= '1;
-          record_byte     <= 5'd1;
-          sending_status  <= start_status;
-          sending_result  <= 1'b0;
-          sending_refusal <= start_refusal;
-          record_flagged  <= 1'b0;
+          link_byte      <= 8'h00;
+          crc            <= '1;
+          record_byte    <= 5'd1;
+          sending_number <= start_again ? again_number : fresh_number;
 
           if (retrain_pending || retrain) begin
             state           <= TRAIN;
             train_count     <= '0;
             retrain_pending <= 1'b0;
             link_up         <= 1'b0;
-          end else if (start_status) begin
-            state        <= RECORD;
-            record_shift <= {104'd0, status_host_last_job, status_last_good_job, status_cause, REC_STATUS};
-            link_byte    <= 8'hA5;
-          end else if (start_repeat) begin
-            state        <= RECORD;
-            record_shift <= {104'd0, status_host_last_job, status_last_good_job, CAUSE_RETRAIN, REC_STATUS};
-            link_byte    <= 8'hA5;
-          end else if (start_refusal) begin
-            state        <= RECORD;
-            record_shift <= {72'd0, refusal_oldest, refusal_first, status_host_last_job, status_last_good_job,
-                             CAUSE_REPLAY_LATE, REC_STATUS};
-            link_byte    <= 8'hA5;
-          end else if (start_fetch) begin
-            state          <= FETCH;
-            fetch_second   <= 1'b0;
-            sending_number <= send_number;
-          end else if (take_queued && record_type != REC_RESULT) begin
-            // a credit record carries the number of the next new result
-            state        <= RECORD;
-            record_shift <= record_type == REC_CREDIT
-                            ? {record_payload[143:88], next_number, record_payload[71:0], record_type}
-                            : {record_payload, record_type};
-            link_byte    <= 8'hA5;
+          end else if (start_queued && record_type == REC_RESULT) begin
+            state <= WRITE;
+          end else if (start_status || start_repeat || start_refusal || start_again || start_fresh
+                       || start_queued) begin
+            state     <= RECORD;
+            link_byte <= 8'hA5;
+            sending   <= start_status ? SEND_STATUS : start_repeat ? SEND_REPEAT : start_refusal ? SEND_REFUSAL
+                         : start_again ? SEND_AGAIN : start_fresh ? SEND_FRESH : SEND_CREDIT;
+            type_byte <= start_again || start_fresh ? REC_RESULT : start_queued ? record_type : REC_STATUS;
           end
         end
 
-        // read a result's two halves from the replay buffer
-        FETCH: begin
-          fetch_second <= 1'b1;
-          fetch_low    <= read_data;
-          if (fetch_second) begin
-            state          <= RECORD;
-            record_shift   <= {read_data, fetch_low, REC_RESULT};
-            sending_result <= 1'b1;
-            record_flagged <= fetch_low[23:16] != 8'd0;
-            link_byte      <= 8'hA5;
-          end
-        end
+        // second half of a new result into the buffer
+        WRITE: state <= IDLE;
 
         default: begin
           record_byte <= record_byte + 5'd1;
+          if (record_byte == 5'd1) record_flagged <= read_data[23:16] != 8'd0;
+
+          if (record_byte == 5'd1)       payload_shift <= payload_low;
+          else if (record_byte == 5'd10) payload_shift <= payload_high;
+          else                           payload_shift <= payload_shift >> 8;
 
           // type and payload, then the CRC, low byte first
           if (record_byte <= 5'd19) begin
-            link_byte    <= record_shift[7:0];
-            record_shift <= record_shift >> 8;
-            crc          <= crc_byte(crc, record_shift[7:0]);
+            link_byte <= body;
+            crc       <= crc_byte(crc, body);
           end else begin
             link_byte <= ~crc[7:0];
             crc       <= {8'hFF, crc[31:8]};
@@ -331,12 +343,12 @@ module link_tx
           // A record counts as sent once its last byte has left here.
           if (record_end) begin
             state <= IDLE;
-            if (sending_status) status_done <= 1'b1;
-            if (sending_result && first_send) begin
+            if (sending == SEND_STATUS) status_done <= 1'b1;
+            if (sending == SEND_FRESH) begin
               result_sent  <= 1'b1;
               flagged_sent <= record_flagged;
             end
-            if (sending_result && !first_send)
+            if (sending == SEND_AGAIN)
               result_resent <= 1'b1;
           end
         end
