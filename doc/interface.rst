@@ -420,7 +420,12 @@ host link.
      - Last job number received intact
    * - 5-6
      - Host's last issued job number from the latest marker
-   * - 7-19
+   * - 7-8
+     - Cause 7: the sequence number that the request named. Otherwise zero.
+   * - 9-10
+     - Cause 7: the oldest sequence number that the board still holds.
+       Otherwise zero.
+   * - 11-19
      - Reserved, zero
 
 Bytes 3 to 6 are the receiver's numbers when the cause was found. For
@@ -458,7 +463,7 @@ Result sequence numbers and replay
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The transmitter numbers the result records in the order in which it first
-sends them, from 0 after the board reset, modulo 65,536. It keeps the 255
+sends them, from 0 after the board reset, modulo 65,536. It keeps the 256
 most recent results in a replay buffer of two block RAMs. A credit record
 carries the number that the next new result will get, and it is sent only
 when every result numbered below it has been sent whole. When you receive a
@@ -474,7 +479,7 @@ that names the first one. The board answers as follows.
 
    * - Request names
      - Board's answer
-   * - One of the 255 most recent results
+   * - One of the 256 most recent results
      - Sends again, in order, every result from the named one to the newest
        already sent, each with its own number. Link status records still go
        first, and the repeated results take turns with new records, so the
@@ -482,14 +487,15 @@ that names the first one. The board answers as follows.
    * - The next new number
      - Nothing. No result carries that number yet.
    * - Any other number
-     - A link status record of cause 7. ``REPLAYS_REFUSED`` counts it.
-       Nothing is sent again and no retrain is needed.
+     - A link status record of cause 7 with the named and the oldest held
+       number. ``REPLAYS_REFUSED`` counts it. Nothing is sent again and no
+       retrain is needed.
 
-A request is honoured only while the named result is among the 255 most
-recent, that is before the board has numbered 255 later results. At the
+A request is honoured only while the named result is among the 256 most
+recent, that is before the board has numbered 256 later results. At the
 highest result rate, random access at 1080p60 with 8 by 8 CUs, the board
-returns 32,400 results per picture, 1.944 million per second, so 255 results
-take 131.2 µs. Your request can wait behind one packet already on the host
+returns 32,400 results per picture, 1.944 million per second, so 256 results
+take 131.7 µs. Your request can wait behind one packet already on the host
 link, at most a column group of 1,123 words (224 rows) or 7.5 µs, and it
 reaches the transmitter less than 0.5 µs after its CRC word. You must
 therefore send it within 123 µs of the first byte of the lost record. A
@@ -499,7 +505,7 @@ follow a burst of flagged jobs can be numbered faster than this rate, up to
 one record every 24 word clocks (160 ns), so send the request as soon as you
 find the loss.
 
-A replay of 255 results takes 6,120 word clocks (41 µs) of the result link,
+A replay of 256 results takes 6,144 word clocks (41 µs) of the result link,
 which has about three times the bandwidth that new records need, so new
 results and credit records are delayed by at most one record each. A credit
 record still waits until every result below its number has been sent once.

@@ -469,11 +469,11 @@ Result replay
 The transmitter writes each result record from the record queue into the
 replay buffer, gives it the next 16-bit sequence number as it leaves the
 queue, and sends results only from there. The buffer is two block RAMs of
-512 words of 72 bits, so it has 256 slots of 144 bits, each in two words at
-the addresses given by the low 8 bits of the number. A record is written in
-the two cycles before it leaves the queue, and a transmit reset between
-them leaves the oldest slot half written, so only the 255 most recent
-results are offered for a replay. Four numbers are kept under the board
+512 words of 72 bits, so it holds 256 records of 144 bits, each in two
+words at the addresses given by the low 8 bits of the number. A record is
+written in the two cycles before it leaves the queue, and the second write
+and the queue's pop finish even under a transmit reset, so no slot is left
+half written. Four numbers are kept under the board
 reset alone: the next number to give, the first number never sent whole,
 and the replay's next number and end. The transmitter sends new results in
 order from the buffer and takes a record from the queue only when every

@@ -374,7 +374,7 @@ module board_control
     .read_clk    (tx_word_clk),
     .read_rst    (tx_board_rst),
     .read_valid  (queue_valid),
-    .read_ready  (queue_ready && !tx_rst),
+    .read_ready  (queue_ready),
     .read_data   ({queue_type, queue_payload})
   );
 

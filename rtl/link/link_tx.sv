@@ -40,10 +40,7 @@ module link_tx
   localparam int TRAINING_BYTES  = 2048;
   localparam int REPEAT_INTERVAL = 8192;
 
-  // A result is written in two cycles before it leaves the queue, and a
-  // reset between them leaves the oldest slot half written, so one slot of
-  // the 256 is never offered for a replay.
-  localparam int REPLAY_RESULTS  = 255;
+  localparam int REPLAY_RESULTS  = 256;
 
   // one byte of the reflected CRC-32
   function automatic logic [31:0] crc_byte(input logic [31:0] crc, input logic [7:0] data);
@@ -65,7 +62,7 @@ module link_tx
     endcase
   endfunction
 
-  typedef enum logic [1:0] {TRAIN, IDLE, WRITE, RECORD} state_t;
+  typedef enum logic [1:0] {TRAIN, IDLE, RECORD} state_t;
   typedef enum logic [2:0] {SEND_STATUS, SEND_REPEAT, SEND_REFUSAL, SEND_CREDIT, SEND_FRESH, SEND_AGAIN} send_t;
 
   state_t       state;
@@ -89,9 +86,12 @@ module link_tx
   logic [15:0]  fresh_number;
   logic [15:0]  again_number;
   logic [15:0]  again_end;
-  logic [7:0]   held;
+  logic [8:0]   held;
+  logic         write_second;
   logic         refusal_pending;
   logic         refusal_again;
+  logic [15:0]  refusal_first;
+  logic [15:0]  refusal_oldest;
   logic         again_turn;
 
   logic         start_status;
@@ -120,7 +120,7 @@ module link_tx
     start_status  = idle_free && status_valid && !status_done;
     start_repeat  = idle_free && !start_status && repeat_due;
     start_refusal = idle_free && !start_status && !repeat_due && refusal_pending;
-    new_free      = idle_free && !start_status && !repeat_due && !refusal_pending
+    new_free      = idle_free && !start_status && !repeat_due && !refusal_pending && !write_second
                     && (fresh_number != next_number || (record_valid && (buffer_room || record_type != REC_RESULT)));
     start_again   = idle_free && !start_status && !repeat_due && !refusal_pending && replaying
                     && (again_turn || !new_free);
@@ -128,11 +128,12 @@ module link_tx
     start_queued  = new_free && !start_again && fresh_number == next_number;
   end
 
-  // A result leaves the queue once both halves are in the buffer, and a
-  // credit once it has been sent, so a reset never parts the queue and the
-  // framer. A cut credit is sent again, which its running totals allow.
+  // A result leaves the queue as its second half is written, which finishes
+  // even under a transmit reset, so no slot is ever left half written. A
+  // credit leaves once it has been sent, so a cut one is sent again, which
+  // its running totals allow.
   assign record_end   = state == RECORD && record_byte == 5'd23;
-  assign record_ready = !rst && (state == WRITE || (record_end && sending == SEND_CREDIT));
+  assign record_ready = write_second || (!rst && record_end && sending == SEND_CREDIT);
 
   // Take a replay request under its own strobe and judge it a cycle later.
   logic        replay_judge;
@@ -153,9 +154,9 @@ module link_tx
   logic [8:0]  read_address;
   logic [71:0] read_data;
 
-  assign write_enable  = !rst && ((start_queued && record_type == REC_RESULT) || state == WRITE);
-  assign write_address = {next_number[7:0], state == WRITE};
-  assign write_data    = state == WRITE ? {next_number, record_payload[127:72]} : record_payload[71:0];
+  assign write_enable  = (start_queued && record_type == REC_RESULT) || write_second;
+  assign write_address = {next_number[7:0], write_second};
+  assign write_data    = write_second ? {next_number, record_payload[127:72]} : record_payload[71:0];
 
   // The second half is read from byte 9 on, so it shows from byte 11.
   assign read_address  = state == RECORD ? {sending_number[7:0], record_byte >= 5'd9}
@@ -170,24 +171,34 @@ module link_tx
     .read_data     (read_data)
   );
 
-  // Number a result as it leaves the queue, and follow what has been sent.
+  // Number a result as it leaves the queue.
+  always_ff @(posedge clk) begin
+    if (board_rst) begin
+      next_number  <= '0;
+      held         <= '0;
+      write_second <= 1'b0;
+    end else begin
+      write_second <= start_queued && record_type == REC_RESULT;
+      if (write_second) begin
+        next_number <= next_number + 16'd1;
+        if (held != 9'(REPLAY_RESULTS)) held <= held + 9'd1;
+      end
+    end
+  end
+
+  // follow what has been sent and answer replay requests
   always_ff @(posedge clk) begin
     replay_refused <= 1'b0;
     if (board_rst) begin
-      next_number     <= '0;
-      held            <= '0;
       fresh_number    <= '0;
       again_number    <= '0;
       again_end       <= '0;
       again_turn      <= 1'b0;
       refusal_pending <= 1'b0;
       refusal_again   <= 1'b0;
+      refusal_first   <= '0;
+      refusal_oldest  <= '0;
     end else if (!rst) begin
-      if (state == WRITE) begin
-        next_number <= next_number + 16'd1;
-        if (held != 8'(REPLAY_RESULTS)) held <= held + 8'd1;
-      end
-
       if (record_end && sending == SEND_FRESH) begin
         fresh_number <= sending_number + 16'd1;
         again_turn   <= 1'b1;
@@ -215,6 +226,8 @@ module link_tx
           replay_refused  <= 1'b1;
           refusal_pending <= 1'b1;
           refusal_again   <= sending == SEND_REFUSAL && state == RECORD && !record_end;
+          refusal_first   <= replay_target;
+          refusal_oldest  <= next_number - 16'(held);
         end
       end
     end
@@ -251,9 +264,10 @@ module link_tx
         payload_high = {56'd0, next_number};
       end
       default: begin
-        payload_low  = {32'd0, status_host_last_job, status_last_good_job,
+        payload_low  = {refusal_oldest, refusal_first, status_host_last_job, status_last_good_job,
                         sending == SEND_STATUS ? status_cause : sending == SEND_REPEAT ? CAUSE_RETRAIN
                                                                                     : CAUSE_REPLAY_LATE};
+        if (sending != SEND_REFUSAL) payload_low[71:40] = '0;
         payload_high = '0;
       end
     endcase
@@ -309,7 +323,7 @@ module link_tx
             retrain_pending <= 1'b0;
             link_up         <= 1'b0;
           end else if (start_queued && record_type == REC_RESULT) begin
-            state <= WRITE;
+            state <= IDLE;
           end else if (start_status || start_repeat || start_refusal || start_again || start_fresh
                        || start_queued) begin
             state     <= RECORD;
@@ -319,9 +333,6 @@ module link_tx
             type_byte <= start_again || start_fresh ? REC_RESULT : start_queued ? record_type : REC_STATUS;
           end
         end
-
-        // second half of a new result into the buffer
-        WRITE: state <= IDLE;
 
         default: begin
           record_byte <= record_byte + 5'd1;

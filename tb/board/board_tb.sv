@@ -1036,7 +1036,9 @@ module board_tb;
       found = records[index];
       if (found.kind == REC_STATUS && found.payload[7:0] == CAUSE_REPLAY_LATE) begin
         refusals++;
-        check(found.crc_good && found.payload[143:40] == '0, "refusal record with reserved bytes zero");
+        check(found.crc_good && found.payload[55:40] == next_sequence + 16'd300 && found.payload[71:56] == 16'd0
+              && found.payload[143:72] == '0,
+              $sformatf("refusal names %0d and the oldest held %0d", found.payload[55:40], found.payload[71:56]));
       end
       check(found.kind != REC_RESULT, "nothing sent again on a refused request");
     end
