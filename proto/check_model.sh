@@ -2,37 +2,46 @@
 # Murphi model check
 set -u
 
-if [ $# -ne 3 ] && [ $# -ne 5 ]; then
-  echo "usage: $0 MODEL.m BUILD_DIR DEADLOCK_MODE [CONSTANT=VALUE EXPECTED_TEXT]" >&2
-  echo "with a constant override the run must fail with EXPECTED_TEXT" >&2
+if [ $# -lt 3 ]; then
+  echo "usage: $0 MODEL.m BUILD_DIR DEADLOCK_MODE [CONSTANT=VALUE ...] [EXPECTED_TEXT]" >&2
+  echo "with EXPECTED_TEXT the run must fail with it, otherwise it must pass" >&2
   exit 2
 fi
 
 model=$1
 build=$2
 deadlock=$3
-override=${4:-}
-expected=${5:-}
+shift 3
+overrides=()
+expected=
+for argument in "$@"; do
+  if [[ $argument =~ ^[A-Z_0-9]+=[a-z0-9]+$ ]]; then
+    overrides+=("$argument")
+  else
+    expected=$argument
+  fi
+done
 threads=${THREADS:-4}
 limit=${TIME_LIMIT:-300}
 
+# name the run after its overrides, and refuse a constant that is not there
 name=$(basename "$model" .m)
 mkdir -p "$build"
-source="$build/$name.m"
-if [ -n "$override" ]; then
+for override in "${overrides[@]}"; do
   constant=${override%%=*}
-  value=${override#*=}
   name="$name-$(echo "$constant" | tr 'A-Z_' 'a-z-')"
-  source="$build/$name.m"
-  # flip exactly one constant, and refuse a name that is not there
   if ! grep -Eq "^  $constant: [a-z0-9]+;" "$model"; then
     echo "FAIL $name: constant $constant not found in $model"
     exit 1
   fi
-  sed -E "s/^  $constant: [a-z0-9]+;/  $constant: $value;/" "$model" > "$source"
-else
-  cp "$model" "$source"
-fi
+done
+
+# flip each overridden constant in a copy
+source="$build/$name.m"
+cp "$model" "$source"
+for override in "${overrides[@]}"; do
+  sed -i -E "s/^  ${override%%=*}: [a-z0-9]+;/  ${override%%=*}: ${override#*=};/" "$source"
+done
 
 echo "generating $name"
 rumur --threads "$threads" --deadlock-detection "$deadlock" --output "$build/$name.c" "$source" \
@@ -54,7 +63,7 @@ if [ "$status" -eq 124 ]; then
   exit 1
 fi
 
-if [ -z "$override" ]; then
+if [ -z "$expected" ]; then
   if [ "$status" -eq 0 ] && grep -q "No error found" "$build/$name.log" && [ -n "$states" ]; then
     echo "PASS $name: $states in ${seconds} s"
     exit 0

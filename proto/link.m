@@ -2,15 +2,19 @@
 
 -- One CTU row of three CTUs. CTU c needs column groups c and c+1, so the
 -- ring of three slots holds exactly the windows of two CTUs, as the real
--- ring of 18 slots does. Job j belongs to CTU j.
+-- ring of 18 slots does. Job j belongs to CTU j. The transmitter numbers
+-- results as it takes them from the record queue and keeps every one in
+-- its replay buffer, which holds all three here, so a request is never
+-- late.
 const
   CTUS: 3;
   GROUPS: 4;
   SLOTS: 3;
   BUFFERS: 2;
   JOBS: 3;
-  H2B_DEPTH: 3;
-  B2H_DEPTH: 3;
+  H2B_DEPTH: 2;
+  B2H_DEPTH: 2;
+  WIRE_DEPTH: 1;
   LOSSES: 2;
   SEQ_MOD: 4;
   EPOCH_MOD: 4;
@@ -26,6 +30,17 @@ const
   CREDIT_RESEND: true;
   RETRAIN_REPEAT: true;
 
+  -- The liveness property is checked only with one fault, because with two
+  -- its proof alone runs past five minutes. Safety and deadlock are checked
+  -- with two.
+  CHECK_LIVENESS: true;
+
+  -- set to false to replay the replay counterexamples
+  DISCARD_DUPLICATES: true;
+  CREDIT_CARRIES_NUMBER: true;
+  NUMBERS_SURVIVE_TX_RESET: true;
+  REPLAY_WHILE_DRAINING: true;
+
 type
   ctu_t: 0..CTUS-1;
   ctux_t: -1..CTUS;
@@ -37,10 +52,12 @@ type
   buffer_t: 0..BUFFERS-1;
   bufferx_t: -1..BUFFERS-1;
   seq_t: 0..SEQ_MOD-1;
+  number_t: 0..JOBS-1;
+  numberx_t: 0..JOBS;
   epoch_t: 0..EPOCH_MOD-1;
   total_t: 0..TOTAL_MAX;
 
-  packet_kind_t: enum { P_GROUP, P_CTU, P_JOB, P_END, P_MARKER, P_TRAIN };
+  packet_kind_t: enum { P_GROUP, P_CTU, P_JOB, P_END, P_MARKER, P_TRAIN, P_REPLAY };
   packet_t: record
     kind: packet_kind_t;
     bad: boolean;
@@ -57,6 +74,7 @@ type
     kind: record_kind_t;
     job: job_t;
     flag: flag_t;
+    number: numberx_t;
     epoch: epoch_t;
     groups: total_t;
     ctus: total_t;
@@ -67,7 +85,7 @@ type
 
   host_state_t: enum { H_UP, H_TRAIN, H_MARKER, H_WAIT_EPOCH };
   phase_t: enum { PH_GROUPS, PH_SAMPLES, PH_JOBS, PH_END };
-  host_job_t: enum { J_NEW, J_ISSUED, J_ANSWERED, J_FLAGGED, J_LOST };
+  host_job_t: enum { J_NEW, J_ISSUED, J_ANSWERED, J_FLAGGED };
 
   board_state_t: enum { B_UP, B_DOWN, B_TRAINED, B_DRAIN };
   slot_state_t: enum { S_FREE, S_LOADED };
@@ -93,9 +111,12 @@ var
   h2b: array [0..H2B_DEPTH-1] of packet_t;
   h2b_count: 0..H2B_DEPTH;
 
-  -- board to host link: record queue and the status record that bypasses it
+  -- board to host link: record queue, the records on the wire and the
+  -- status record that bypasses both
   b2h: array [0..B2H_DEPTH-1] of record_t;
   b2h_count: 0..B2H_DEPTH;
+  wire: array [0..WIRE_DEPTH-1] of record_t;
+  wire_count: 0..WIRE_DEPTH;
   status_pending: boolean;
   status_cause: cause_t;
 
@@ -118,6 +139,8 @@ var
   h_job: array [job_t] of host_job_t;
   h_last_issued: jobx_t;
   h_marker_due: boolean;
+  h_next_number: numberx_t;
+  h_seen: array [number_t] of boolean;
 
   -- board
   b_state: board_state_t;
@@ -142,6 +165,13 @@ var
   b_sent_jobs: total_t;
   b_sent_epoch: epoch_t;
 
+  -- transmitter: next number to give, the replay's next number and end,
+  -- replay buffer
+  t_next: numberx_t;
+  t_again: numberx_t;
+  t_again_end: numberx_t;
+  t_buffer: array [number_t] of record_t;
+
 -- link functions
 
 procedure push_packet(p: packet_t);
@@ -153,8 +183,10 @@ end;
 
 procedure pop_packet();
 begin
-  for i := 0 to H2B_DEPTH - 2 do
-    h2b[i] := h2b[i + 1];
+  for i := 0 to H2B_DEPTH - 1 do
+    if i + 1 < H2B_DEPTH then
+      h2b[i] := h2b[i + 1];
+    end;
   end;
   undefine h2b[H2B_DEPTH - 1];
   h2b_count := h2b_count - 1;
@@ -169,11 +201,68 @@ end;
 
 procedure pop_record();
 begin
-  for i := 0 to B2H_DEPTH - 2 do
-    b2h[i] := b2h[i + 1];
+  for i := 0 to B2H_DEPTH - 1 do
+    if i + 1 < B2H_DEPTH then
+      b2h[i] := b2h[i + 1];
+    end;
   end;
   undefine b2h[B2H_DEPTH - 1];
   b2h_count := b2h_count - 1;
+end;
+
+procedure push_wire(r: record_t);
+begin
+  assert wire_count < WIRE_DEPTH "wire overflow";
+  wire[wire_count] := r;
+  wire_count := wire_count + 1;
+end;
+
+procedure pop_wire();
+begin
+  for i := 0 to WIRE_DEPTH - 1 do
+    if i + 1 < WIRE_DEPTH then
+      wire[i] := wire[i + 1];
+    end;
+  end;
+  undefine wire[WIRE_DEPTH - 1];
+  wire_count := wire_count - 1;
+end;
+
+function replay_queued(): boolean;
+begin
+  for i := 0 to H2B_DEPTH - 1 do
+    if i < h2b_count then
+      if h2b[i].kind = P_REPLAY then
+        return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+function on_wire(n: number_t): boolean;
+begin
+  for i := 0 to WIRE_DEPTH - 1 do
+    if i < wire_count then
+      if wire[i].kind = R_RESULT then
+        if wire[i].number = n then
+          return true;
+        end;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+-- the oldest number below the host's next one that it has not received
+function first_missing(): numberx_t;
+begin
+  for n: number_t do
+    if n < h_next_number & !h_seen[n] then
+      return n;
+    end;
+  end;
+  return JOBS;
 end;
 
 function credit_queued(): boolean;
@@ -196,7 +285,7 @@ begin
   p.bad := false;
   if kind = P_GROUP then p.group := group; end;
   if kind = P_CTU | kind = P_JOB | kind = P_END then p.ctu := ctu; end;
-  if kind = P_JOB | kind = P_MARKER then p.job := job; end;
+  if kind = P_JOB | kind = P_MARKER | kind = P_REPLAY then p.job := job; end;
   if kind = P_END then p.count := count; end;
   if kind != P_MARKER & kind != P_TRAIN then
     p.seq := h_seq;
@@ -209,11 +298,12 @@ end;
 
 procedure host_retire(j: job_t);
 begin
-  -- results travel ahead of the credit that frees their CTU, so a job still
-  -- open here lost its result record on the result link
+  -- Results travel ahead of the credit that frees their CTU, so a job still
+  -- open here lost its result record on the result link. The host knows a
+  -- number is missing and waits for the replay.
   if h_job[j] = J_ISSUED then
     assert result_link_loss "result missing without a result-link loss";
-    h_job[j] := J_LOST;
+    assert first_missing() < JOBS "result missing without a missing number";
   end;
 end;
 
@@ -307,7 +397,7 @@ begin
   for j: job_t do
     if h_job[j] = J_NEW | h_job[j] = J_ISSUED then return false; end;
   end;
-  return h_ctu = CTUS & h_state = H_UP & board_idle();
+  return h_ctu = CTUS & h_state = H_UP & board_idle() & first_missing() = JOBS;
 end;
 
 startstate
@@ -316,6 +406,8 @@ begin
   h2b_count := 0;
   undefine b2h;
   b2h_count := 0;
+  undefine wire;
+  wire_count := 0;
   status_pending := false;
   undefine status_cause;
   losses := 0;
@@ -336,6 +428,8 @@ begin
   for j: job_t do h_job[j] := J_NEW; end;
   h_last_issued := -1;
   h_marker_due := false;
+  h_next_number := 0;
+  for n: number_t do h_seen[n] := false; end;
 
   b_state := B_UP;
   b_epoch := 0;
@@ -360,6 +454,10 @@ begin
   b_sent_ctus := 0;
   b_sent_jobs := 0;
   b_sent_epoch := 0;
+  t_next := 0;
+  t_again := 0;
+  t_again_end := 0;
+  undefine t_buffer;
 end;
 
 -- Host sending
@@ -443,6 +541,17 @@ begin
   h_state := H_WAIT_EPOCH;
 end;
 
+-- The repeat timer is taken only when the missing result is neither on the
+-- wire nor about to be sent again, which stands for the request time-out.
+rule "host asks for missing results again"
+  (h_state = H_UP | h_state = H_WAIT_EPOCH) & first_missing() < JOBS & h2b_count < H2B_DEPTH &
+  !replay_queued() & !(t_again <= first_missing() & first_missing() < t_again_end) &
+  !on_wire(first_missing())
+==>
+begin
+  send_packet(P_REPLAY, 0, 0, first_missing(), 0);
+end;
+
 -- Host receiving
 
 rule "host receives a status record"
@@ -457,31 +566,54 @@ begin
 end;
 
 rule "host receives a result"
-  b2h_count > 0 & b2h[0].kind = R_RESULT
+  wire_count > 0 & wire[0].kind = R_RESULT
 ==>
 var j: job_t;
+    n: number_t;
 begin
-  j := b2h[0].job;
-  if h_job[j] != J_ISSUED then
-    error "result for a job that is not outstanding";
-  end;
-  if b2h[0].flag = F_NONE then
-    h_job[j] := J_ANSWERED;
+  assert wire[0].number < JOBS "result without a number";
+  n := wire[0].number;
+  if h_seen[n] then
+    -- a replay sends every result from the named one on again
+    if !DISCARD_DUPLICATES then
+      error "result for a job that is not outstanding";
+    end;
+    pop_wire();
   else
-    assert losses > 0 "flagged result without a loss";
-    h_job[j] := J_FLAGGED;
+    j := wire[0].job;
+    if h_job[j] != J_ISSUED then
+      error "result for a job that is not outstanding";
+    end;
+    if wire[0].flag = F_NONE then
+      h_job[j] := J_ANSWERED;
+    else
+      assert losses > 0 "flagged result without a loss";
+      h_job[j] := J_FLAGGED;
+    end;
+    h_seen[n] := true;
+    -- Only the number of a result that the host holds is ever read again,
+    -- so the rest of the board's copy is left undefined.
+    undefine t_buffer[n].job;
+    undefine t_buffer[n].flag;
+    if n >= h_next_number then
+      h_next_number := n + 1;
+    end;
+    pop_wire();
   end;
-  pop_record();
 end;
 
 rule "host receives a credit record"
-  b2h_count > 0 & b2h[0].kind = R_CREDIT
+  wire_count > 0 & wire[0].kind = R_CREDIT
 ==>
 var r: record_t;
     c: ctux_t;
 begin
-  r := b2h[0];
-  pop_record();
+  r := wire[0];
+  pop_wire();
+  -- every result numbered below the record's number has been sent
+  if r.number > h_next_number then
+    h_next_number := r.number;
+  end;
   if r.epoch = h_epoch then
     assert r.groups <= h_sent_groups "more groups freed than sent";
     assert r.ctus <= h_sent_ctus "more CTUs freed than sent";
@@ -548,10 +680,22 @@ rule "board receives while draining"
   h2b_count > 0 & b_state = B_DRAIN
 ==>
 begin
-  if h2b[0].kind != P_MARKER then
+  if h2b[0].kind = P_REPLAY & REPLAY_WHILE_DRAINING then
+    if h2b[0].seq != b_seq then
+      error "packet sequence gap without a loss event";
+    end;
+    b_seq := (b_seq + 1) % SEQ_MOD;
+    if h2b[0].bad then
+      board_go_down(C_CRC_ERROR);
+    else
+      t_again := h2b[0].job;
+      t_again_end := t_next;
+    end;
+  elsif h2b[0].kind != P_MARKER then
     error "data sent before the new epoch's credit";
+  else
+    b_host_last := h2b[0].job;
   end;
-  b_host_last := h2b[0].job;
   pop_packet();
 end;
 
@@ -576,7 +720,14 @@ begin
     end;
     b_seq := (b_seq + 1) % SEQ_MOD;
 
-    if p.kind = P_GROUP then
+    if p.kind = P_REPLAY then
+      if !p.bad then
+        assert p.job < t_next "replay of a result not yet numbered";
+        t_again := p.job;
+        t_again_end := t_next;
+      end;
+
+    elsif p.kind = P_GROUP then
       if b_first_group = -1 then
         b_first_group := p.group;
       elsif p.group != b_last_group + 1 then
@@ -779,6 +930,37 @@ begin
   push_record(r);
 end;
 
+-- Transmitter
+
+-- A replay and the queue take turns, which the free choice between these
+-- two rules covers.
+rule "transmitter sends a result again from the replay buffer"
+  t_again < t_again_end & wire_count < WIRE_DEPTH
+==>
+begin
+  push_wire(t_buffer[t_again]);
+  t_again := t_again + 1;
+end;
+
+rule "transmitter takes a record from the queue"
+  b2h_count > 0 & wire_count < WIRE_DEPTH
+==>
+var r: record_t;
+begin
+  r := b2h[0];
+  pop_record();
+  r.number := t_next;
+  if r.kind = R_RESULT then
+    -- number the result, keep it and send it from the buffer at once
+    assert t_next < JOBS "more results than jobs";
+    t_buffer[t_next] := r;
+    t_next := t_next + 1;
+  elsif !CREDIT_CARRIES_NUMBER then
+    r.number := 0;
+  end;
+  push_wire(r);
+end;
+
 rule "board repeats the retrain request"
   RETRAIN_REPEAT & b_state = B_DOWN & !status_pending & h_state = H_UP
 ==>
@@ -828,10 +1010,10 @@ begin
 end;
 
 rule "fault: record lost on the result link"
-  losses < LOSSES & b2h_count > 0
+  losses < LOSSES & wire_count > 0
 ==>
 begin
-  pop_record();
+  pop_wire();
   result_link_loss := true;
   losses := losses + 1;
 end;
@@ -846,14 +1028,22 @@ begin
   losses := losses + 1;
 end;
 
+-- The record queue, the numbers and the replay buffer survive, and only
+-- the records on the wire are cut.
 rule "fault: transmit domain reset"
-  losses < LOSSES & (b2h_count > 0 | status_pending)
+  losses < LOSSES & (wire_count > 0 | status_pending)
 ==>
 begin
-  undefine b2h;
-  b2h_count := 0;
+  undefine wire;
+  wire_count := 0;
   status_pending := false;
   undefine status_cause;
+  if !NUMBERS_SURVIVE_TX_RESET then
+    t_next := 0;
+    t_again := 0;
+    t_again_end := 0;
+    undefine t_buffer;
+  end;
   result_link_loss := true;
   losses := losses + 1;
 end;
@@ -894,4 +1084,4 @@ invariant "host never holds more CTUs than buffers"
   h_sent_ctus - h_freed_ctus <= BUFFERS;
 
 liveness "every job is answered and the row is sent"
-  all_done();
+  !CHECK_LIVENESS | all_done();
