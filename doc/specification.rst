@@ -1259,21 +1259,30 @@ Protocol models
 Two Murphi models check the link protocol and the ownership of the core's
 buffers before the RTL. You run both with ``make model`` (outside CI). It
 installs ``rumur`` if it is missing, generates and compiles each verifier
-and fails on any error, deadlock or run longer than five minutes. ``make -C
+and fails on any error, deadlock or run longer than five minutes. The link
+model runs twice, once with two faults for safety and deadlock and once
+with one fault for liveness as well. ``make -C
 proto counterexamples`` takes each fix below out again and passes only if
 its counterexample comes back.
 
 Link protocol model
 ~~~~~~~~~~~~~~~~~~~
 
-The model has the host, the link in each direction and the board's job
-accounting, at the smallest size at which requests collide: one CTU row of
-3 CTUs in which CTU ``c`` needs groups ``c`` and ``c + 1``, a ring of 3 slots
-(exactly two CTUs' windows, as 18 slots are), 2 CTU buffers, 3 jobs, links 3
-messages deep and up to two faults. A fault is one of: a packet corrupted on
-the host link after its data were written, a lost forwarded clock (every
-word on the wire lost), a record lost on the result link, a lost status
-record, a transmit-domain reset and a core-domain reset. It checks:
+The model has the host, the link in each direction, the board's job
+accounting and the transmitter's result numbers and replay buffer, at the
+smallest size at which requests collide: one CTU row of 3 CTUs in which CTU
+``c`` needs groups ``c`` and ``c + 1``, a ring of 3 slots (exactly two CTUs'
+windows, as 18 slots are), 2 CTU buffers, 3 jobs, a host link and a record
+queue 2 messages deep, one record on the result wire and up to two faults.
+The transmitter numbers a result as it takes it from the record queue and
+keeps it, and the host discards a result whose number it holds, finds a
+missing number from a later result or a credit record's next number, and
+asks for it again, also while it waits for the new epoch. A fault is one
+of: a packet corrupted on the host link after its data were written, a lost
+forwarded clock (every word on the wire lost), a record lost on the result
+link, a lost status record, a transmit-domain reset (the records on the
+wire lost, the numbers and the buffer kept) and a core-domain reset. It
+checks:
 
 * ownership: no group is written into a slot in use and no CTU arrives
   without a free buffer,
@@ -1281,17 +1290,25 @@ record, a transmit-domain reset and a core-domain reset. It checks:
 * order: packet and job numbers have no gap without a loss, running totals
   never go back or exceed what was sent, and a credit never overtakes a
   result of the CTU it frees,
-* accounting: every issued job gets exactly one result, or is known lost
-  on the result link, and a flagged result follows a fault,
+* accounting: every issued job gets exactly one result after repeats are
+  discarded, a job still open when its CTU is freed has a missing number
+  that the host knows, and a flagged result follows a fault,
 * deadlock and liveness: from every state the row can be sent and every job
   answered.
 
 Any message that a state does not expect is an error. The model leaves out
 the second list (both behave alike), row changes, picture starts, the
-window check and all timing. The periodic credit record and the repeated
-status record fire only when they can change what the host knows, which
-stands for their timers. It explores 3,273,495 states in about a minute on
-four threads.
+window check and all timing. The replay buffer holds every result, so a
+late request, which depends on timing alone, is not modelled. A replay and
+the record queue take turns freely. The periodic credit record, the
+repeated status record and a repeated replay request fire only when they
+can change what the host knows, which stands for their timers.
+
+With two faults the model explores 16,585,423 states in 86 s on three
+threads. Its liveness proof at that size runs past five minutes, so
+liveness (every job answered and the row sent) is proved with one fault,
+973,849 states in 18 s. The queues were 3 deep before the result numbers
+were added. At 2 deep every earlier counterexample still comes back.
 
 Buffer ownership model
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1317,9 +1334,12 @@ Findings
 Each fix below is now part of this specification. The last column gives
 the directed case that each counterexample needs. The top-level testbench
 covers the cut CTU (``clock_stop_jobs``), the lost credit
-(``drop_credit``), the lost status record (``lost_status``) and the page
-deadlock (the case ``page_contention``). The case for CTUs freed out of
-order is not built yet and is in the README's known issues.
+(``drop_credit``), the lost status record (``lost_status``), the page
+deadlock (the case ``page_contention``), CTUs freed out of order (the case
+``ctu_order``), the repeated result (``result_replay``) and the numbers
+kept through a transmit reset (``reset_transmit_end``). The case for a
+replay request while the board drains is not built and is in the README's
+known issues.
 
 .. list-table::
    :header-rows: 1
@@ -1372,6 +1392,40 @@ order is not built yet and is in the README's known issues.
        content where every pass moves (start vectors one sample off on a
        brightness ramp). Every context must reach pass 4 and both results
        must return within the latency bound.
+   * - Repeated result
+     - The record of job 0 is lost and job 1's arrives. The host asks from
+       number 0, and the board sends 0 and 1 again, so job 1 is answered
+       twice.
+     - The host discards a result whose sequence number it already has.
+     - ``result_replay``: spoil one result record on the lanes. Its number
+       must be found missing and requested, the result must come back once,
+       and every repeat must be discarded.
+   * - Lost result before a credit
+     - After a clock loss the board flags job 0, which was never received,
+       and that result is lost on the result link. The new epoch's credit
+       frees the job's CTU, and no later result shows the host a gap.
+     - A credit record carries the next result number, and is sent only
+       when every lower number has been sent once.
+     - ``result_replay`` checks the request, and the board bench checks the
+       number in a credit record. A top-level case that loses the last
+       result before a credit is not built.
+   * - Numbers restarted by a transmit reset
+     - Job 0's result is numbered 0 and cut on the wire by a transmit
+       reset. The next credit names 0 as the next number, so the host
+       cannot tell that a result is missing.
+     - The numbers and the replay buffer are reset only with the board.
+     - ``reset_transmit_end``: aim transmit resets at the end of result
+       records. No result may arrive twice without a request, and every job
+       must come back once.
+   * - Replay request while draining
+     - After a clock loss the host trains and waits for the new epoch, a
+       flagged result is lost, and the host asks for it before the first
+       credit of the new epoch. A board that takes only markers then is
+       handed a packet it does not expect.
+     - The board takes replay requests in every framed state, and the host
+       may send them once link up has been reported.
+     - Not built: lose a flagged result during a relock and request it
+       before the new epoch's first credit.
 
 The writers of the models also had to decide the following, which this
 specification now states: a CRC error always causes a retrain, the
@@ -1380,4 +1434,8 @@ old CTU is held and every job up to the marker's number is returned, the
 host sends nothing but the marker between training and the new epoch's
 first credit, the slot of a group follows from its header and not from a
 count of received packets, the job accounting and the record queue survive
-a core reset, and results of a CTU precede the credit that frees it.
+a core reset, and results of a CTU precede the credit that frees it. The
+result numbers added that a result is numbered as it leaves the record
+queue, that a replay request names the first result to send again and the
+board sends every later one too, and that a replay takes turns with the
+queue instead of holding it.
