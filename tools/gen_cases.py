@@ -607,6 +607,29 @@ def build_page_contention(name, seed):
     return case
 
 
+def build_ctu_order(name, seed):
+    # A 128 by 128 CU whose contexts all run four passes fills CTU 0, and each
+    # later CTU of the row carries one 8 by 8 CU. CTU 1 finishes long before
+    # CTU 0, while the host holds 18 groups of each list and waits for a slot
+    # for CTU 2's last group, so a CTU freed out of order would hand it the
+    # slot of group 0, which CTU 0 still reads.
+    rng = random.Random(seed)
+    width, height = 512, 128
+    case = Case(name, "a four-pass 128 by 128 CU, then one 8 by 8 CU in each later CTU of the row",
+                width, height, False)
+    layer = random_layer(rng, width, height, 2, 3.0)
+    t0, t1 = reference_times(False)
+    noise = noise_table(rng, 2.0)
+    gains = ((0.9, 10.0), (1.0, 0.0), (0.7, 40.0))
+    case.planes = [quantize(scale(layer.render(width, height, t), gain, offset), rng, noise, width)
+                   for t, (gain, offset) in zip((0, t0, t1), gains)]
+    case.params = [(0, 100, DEFAULT_MVD_BITS, DEFAULT_IDX_BITS)]
+    cus = [(0, 0, 128, 128), (128 + 56, 64, 8, 8), (256 + 8, 8, 8, 8), (384 + 96, 112, 8, 8)]
+    motion_jobs(case, rng, cus, [layer_motion(layer, t0), layer_motion(layer, t1)], [0], error_chance=1.0)
+    case.checks.append(("four passes", 0))
+    return case
+
+
 def build_flat_zero_motion(name, seed):
     rng = random.Random(seed)
     width, height = 256, 128
@@ -741,6 +764,7 @@ SHORT_CASES = [
         True, seed)),
     ("flat_zero_motion", lambda seed: build_flat_zero_motion("flat_zero_motion", seed)),
     ("page_contention", lambda seed: build_page_contention("page_contention", seed)),
+    ("ctu_order", lambda seed: build_ctu_order("ctu_order", seed)),
     ("mixed_random_ra", lambda seed: build_mixed("mixed_random_ra", False, seed)),
     ("mixed_random_ld", lambda seed: build_mixed("mixed_random_ld", True, seed)),
 ]
@@ -800,7 +824,20 @@ def run_model(model, case_path):
     return results
 
 
-def summarize(case, results):
+def context_passes(model, case_path, number):
+    # highest pass of each index in the model's trace of one job
+    result = subprocess.run([model, "trace", case_path, str(number)], capture_output=True, text=True)
+    if result.returncode != 0:
+        raise RuntimeError("model trace failed on {}: {}".format(case_path, result.stderr.strip()))
+    passes = {}
+    for line in result.stdout.splitlines():
+        fields = line.split()
+        if len(fields) > 5 and fields[0] == "index" and fields[4] == "pass":
+            passes[int(fields[1])] = max(passes.get(int(fields[1]), 0), int(fields[5]))
+    return passes
+
+
+def summarize(case, results, model, case_path):
     # count wins per index and check the intent of the case
     wins = [0] * 5
     flagged = 0
@@ -828,6 +865,13 @@ def summarize(case, results):
             summary += ", unequal weight wins {:.0%} of {} CUs with an index".format(share, capable)
             if share < threshold:
                 problems.append("unequal weights win only {:.0%}".format(share))
+        elif kind == "four passes":
+            number = results[threshold][0]
+            passes = context_passes(model, case_path, number)
+            summary += ", job {} passes by index {}".format(
+                number, " ".join(str(passes[k]) for k in sorted(passes)))
+            if not passes or min(passes.values()) < 4:
+                problems.append("job {} has a context that stops before pass 4".format(number))
         elif kind == "start kept":
             for k, result in enumerate(results):
                 job = case.jobs[k]
@@ -884,7 +928,7 @@ def main():
         case = builder(seed)
         case_path = write_case(case, folder, seed)
         results = run_model(args.model, case_path)
-        summary, problems = summarize(case, results)
+        summary, problems = summarize(case, results, args.model, case_path)
         print("  {} ({:.1f} s)".format(summary, time.time() - start), flush=True)
         for problem in problems:
             print("  FAIL {}: {}".format(name, problem), flush=True)

@@ -111,7 +111,12 @@ class HostLink {
 
   struct EpochCtu {
     size_t first_job = 0, end_job = 0;
+    int column = 0, row = 0;
     bool ended = false;
+  };
+
+  struct SentGroup {
+    int row = 0, group = 0;
   };
 
   void plan_ctu_start();
@@ -120,6 +125,7 @@ class HostLink {
   void make_packet(int type, const std::vector<uint64_t>& payload);
   void resume(int64_t now, const Record& r);
   void check_freed_ctus(uint16_t total, int64_t now);
+  void check_slot_reuse(int list, int group);
   uint64_t training_word() const;
   int group_low(int ctu_column) const;
   int group_high(int ctu_column) const;
@@ -170,6 +176,7 @@ class HostLink {
   int credit_records_ = 0;
   int64_t last_credit_time_ = -1;
   std::vector<EpochCtu> epoch_ctus_;
+  std::vector<SentGroup> epoch_groups_[2];
 
   int job_packets_ = 0;
   int64_t jobs_issued_ = 0;

@@ -182,6 +182,8 @@ void tb_commit_times(long long start, long long end) {
 
 void tb_hold_traffic(int hold) { bench->host.hold = hold != 0; }
 
+void tb_verbose(int on) { bench->verbose = on != 0; }
+
 void tb_pace(int percent) { bench->host.pace_percent = std::clamp(percent, 1, 100); }
 
 void tb_fault_open(int kind, long long now) { bench->fault_open(tb::Fault(kind), now); }

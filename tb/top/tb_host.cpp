@@ -150,6 +150,7 @@ bool HostLink::build_next_packet(int64_t now) {
           bench_.status_deadline = now + 40 * kMicrosecond;
           bench_.note("corrupting list %d group %d of CTU row %d", list, group, ctu_row_);
         }
+        check_slot_reuse(list, group);
         group_sent_[list][size_t(group)] = now;
         next_group_[list]++;
         sent_groups_[list]++;
@@ -180,6 +181,8 @@ bool HostLink::build_next_packet(int64_t now) {
         EpochCtu record;
         record.first_job = job_cursor_;
         record.end_job = job_cursor_;
+        record.column = ctu_column_;
+        record.row = ctu_row_;
         epoch_ctus_.push_back(record);
         item_ = Item::Jobs;
         return true;
@@ -263,6 +266,9 @@ void HostLink::finish_packet(int64_t now) {
       if (s.issued < 0) s.issued = now;
     }
     if (!packet_jobs_.empty()) {
+      if (bench_.verbose)
+        bench_.note("jobs %d to %d issued at %.1f us", bench_.test_case.jobs[size_t(packet_jobs_.front())].number,
+                    bench_.test_case.jobs[size_t(packet_jobs_.back())].number, double(now) / kMicrosecond);
       last_issued_ = bench_.test_case.jobs[size_t(packet_jobs_.back())].number & 0xFFFF;
       jobs_issued_ += int64_t(packet_jobs_.size());
     }
@@ -290,6 +296,8 @@ void HostLink::resume(int64_t now, const Record& r) {
   if (sent_groups_[0] || sent_groups_[1] || sent_ctus_)
     bench_.fail("credit epoch %d starts with totals %u %u %u", epoch_, sent_groups_[0], sent_groups_[1], sent_ctus_);
   epoch_ctus_.clear();
+  epoch_groups_[0].clear();
+  epoch_groups_[1].clear();
   for (Fault kind : {Fault::LinkDown, Fault::CrcGroup, Fault::LostJobs}) bench_.fault_close(kind, now);
   if (item_ != Item::Picture && item_ != Item::Done) {
     next_group_[0] = next_group_[1] = group_low(ctu_column_);
@@ -371,6 +379,31 @@ void HostLink::on_status(const Record& r) {
   } else if (cause >= 1 && cause <= 5) {
     retrain_request_ = true;
   }
+}
+
+// A group takes the ring slot of the group sent 18 before it in the epoch. Fail when a CTU of the epoch that
+// still waits for a result reads that older group, whatever the credits said.
+void HostLink::check_slot_reuse(int list, int group) {
+  std::vector<SentGroup>& sent = epoch_groups_[list];
+  if (sent.size() >= size_t(kRingSlots)) {
+    const SentGroup& old = sent[sent.size() - size_t(kRingSlots)];
+    for (const EpochCtu& ctu : epoch_ctus_) {
+      if (ctu.row != old.row || old.group < group_low(ctu.column) || old.group > group_high(ctu.column)) continue;
+      if (!ctu.ended) {
+        bench_.fail("list %d group %d overwrites group %d in slot %zu while CTU (%d, %d) is still being sent", list,
+                    group, old.group, sent.size() % kRingSlots, ctu.column, ctu.row);
+        continue;
+      }
+      for (size_t i = ctu.first_job; i < ctu.end_job; i++) {
+        if (!bench_.jobs[i].results.empty() || bench_.jobs[i].lost) continue;
+        bench_.fail("list %d group %d overwrites group %d in slot %zu while CTU (%d, %d) still reads it for job %d",
+                    list, group, old.group, sent.size() % kRingSlots, ctu.column, ctu.row,
+                    bench_.test_case.jobs[i].number);
+        break;
+      }
+    }
+  }
+  sent.push_back({ctu_row_, group});
 }
 
 // check that the results of freed CTUs came first

@@ -238,7 +238,9 @@ void Bench::on_record(const Record& r) {
         break;
       }
     check_result(index, r);
-    if (verbose || results_total % std::max<size_t>(10, jobs.size() / 10) == 0)
+    if (verbose)
+      note("result of job %u at %.1f us, %d of %zu", r.u16(2), us(r.time), results_total, jobs.size());
+    else if (results_total % std::max<size_t>(10, jobs.size() / 10) == 0)
       note("%d of %zu results, %.1f us", results_total, jobs.size(), us(r.time));
   } else if (r.type == 2) {
     status_records++;

@@ -23,6 +23,7 @@ module tb_top;
   import "DPI-C" function void tb_commit_times(input longint start, input longint finish);
   import "DPI-C" function void tb_hold_traffic(input int hold);
   import "DPI-C" function void tb_pace(input int percent);
+  import "DPI-C" function void tb_verbose(input int on);
   import "DPI-C" function void tb_fault_open(input int kind, input longint now);
   import "DPI-C" function void tb_fault_close(input int kind, input longint now);
   import "DPI-C" function int tb_in_last_job_packet();
@@ -369,6 +370,7 @@ module tb_top;
       $finish;
     end
     tb_pace(pace);
+    tb_verbose(verbose);
     note($sformatf("test %s, seed %0d, host clock %0.1f ppm +- %0.1f, packets on %0d%% of link words", test_name,
                    seed, ppm_offset, ppm_wander, pace));
 
