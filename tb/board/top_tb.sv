@@ -57,10 +57,12 @@ module top_tb;
     .irq_n    (irq_n)
   );
 
-  // host: training, then a marker every 4,096 words and idle words between
+  // host: training, then a marker every 4,096 words, queued packets and idle words between
   bit clock_running = 1'b1;
   int training_words = 0;
   int since_marker = 0;
+  logic [47:0] packet_words [$];
+  int packet_sequence = 0;
 
   function automatic logic [47:0] next_word();
     logic [47:0] word;
@@ -70,13 +72,40 @@ module top_tb;
       since_marker = 0;
       return word;
     end
-    word = since_marker == 0 ? {HOST_JOB, MARKER_PATTERN} : 48'd0;
+    if (since_marker == 0) word = {HOST_JOB, MARKER_PATTERN};
+    else if (packet_words.size() > 0) word = packet_words.pop_front();
+    else word = 48'd0;
     since_marker = (since_marker + 1) % MARKER_GAP;
     return word;
   endfunction
 
   task automatic retrain_host();
+    packet_words = {};
+    packet_sequence = 0;
     training_words = 0;
+  endtask
+
+  // CRC-32 of the header and payload words, six bytes each, lowest first
+  function automatic logic [31:0] packet_crc(input logic [47:0] words [$]);
+    logic [31:0] crc;
+    crc = '1;
+    foreach (words[index])
+      for (int part = 0; part < 6; part++) begin
+        crc = crc ^ {24'd0, words[index][8 * part +: 8]};
+        for (int step = 0; step < 8; step++)
+          crc = crc[0] ? (crc >> 1) ^ 32'hEDB88320 : crc >> 1;
+      end
+    return ~crc;
+  endfunction
+
+  // queue a picture start packet behind the words already waiting
+  task automatic send_picture_start(input int width, input int height);
+    logic [47:0] words [$];
+    words.push_back({4'h1, 12'd0, 16'(packet_sequence), 16'd1});
+    words.push_back({8'd0, 7'd0, 1'b0, 16'(height), 16'(width)});
+    words.push_back({16'd0, packet_crc(words)});
+    packet_sequence++;
+    foreach (words[index]) packet_words.push_back(words[index]);
   endtask
 
   // serialize at 600 Mb/s, the clock edges in mid-bit
@@ -159,6 +188,57 @@ module top_tb;
     end while (value != wanted && polls < limit_us / 6);
   endtask
 
+  // Decode the result lanes into link bytes on the training sequence's last nibbles, and keep the cause of every
+  // status record whose CRC is good.
+  localparam logic [15:0] TRAINING_TAIL = 16'hE731;
+  logic [15:0] tx_history [2] = '{16'd0, 16'd0};
+  int          tx_bits = 0;
+  int          tx_phase = -1;
+  logic [7:0]  tx_record [24];
+  int          tx_record_length = 0;
+  logic [7:0]  status_causes [$];
+  int          bad_records = 0;
+
+  function automatic logic [31:0] record_crc(input logic [7:0] record [24]);
+    logic [31:0] crc;
+    crc = '1;
+    for (int index = 1; index < 20; index++) begin
+      crc = crc ^ {24'd0, record[index]};
+      for (int step = 0; step < 8; step++)
+        crc = crc[0] ? (crc >> 1) ^ 32'hEDB88320 : crc >> 1;
+    end
+    return ~crc;
+  endfunction
+
+  always @(posedge tx_clk or negedge tx_clk) begin
+    logic [7:0] value;
+    for (int lane = 0; lane < 2; lane++) tx_history[lane] = {tx_data[lane], tx_history[lane][15:1]};
+    tx_bits++;
+    if (tx_history[0] == TRAINING_TAIL && tx_history[1] == TRAINING_TAIL) begin
+      tx_phase = tx_bits % 4;
+      tx_record_length = 0;
+    end else if (tx_phase >= 0 && tx_bits % 4 == tx_phase) begin
+      value = {tx_history[1][15:12], tx_history[0][15:12]};
+      if (tx_record_length > 0 || value == 8'hA5) begin
+        tx_record[tx_record_length] = value;
+        tx_record_length++;
+        if (tx_record_length == 24) begin
+          tx_record_length = 0;
+          if (record_crc(tx_record) != {tx_record[23], tx_record[22], tx_record[21], tx_record[20]}) bad_records++;
+          else if (tx_record[1] == 8'h02) status_causes.push_back(tx_record[2]);
+        end
+      end
+    end
+  end
+
+  function automatic int causes_seen(input int first, input logic [7:0] cause);
+    int count;
+    count = 0;
+    for (int index = first; index < status_causes.size(); index++)
+      if (status_causes[index] == cause) count++;
+    return count;
+  endfunction
+
   int lane3_tap;
 
   always @(dut.receiver.lanes[3].input_delay.tap) lane3_tap = dut.receiver.lanes[3].input_delay.tap;
@@ -229,6 +309,66 @@ module top_tb;
     clock_running = 1'b1;
     wait_status(32'h1F, 400, value);
     check(value == 32'h1F, $sformatf("STATUS 0x%02x after the clock returns", value));
+
+    $display("-- picture start narrower than 128 columns");
+    begin
+      int first;
+      logic [31:0] refused;
+      logic [31:0] framing;
+      logic [31:0] crc_errors;
+      check(causes_seen(0, 8'd1) >= 1 && causes_seen(0, 8'd4) >= 1,
+            $sformatf("result link decoder saw the clock loss and link up records (%0d status records)",
+                      status_causes.size()));
+      write_register(16'h014, 32'h1);
+      read_register(16'h030, framing);
+      read_register(16'h02C, crc_errors);
+      first = status_causes.size();
+      send_picture_start(64, 128);
+      #20_000_000;
+      read_register(16'h044, refused);
+      check(refused == 32'd1, $sformatf("PICTURES_REFUSED reads %0d after a 64-column picture start", refused));
+      check(causes_seen(first, 8'd6) == 1,
+            $sformatf("one status record of cause 6 for the refused picture start (%0d)", causes_seen(first, 8'd6)));
+      read_register(16'h014, value);
+      check(value[0] == 1'b1, $sformatf("IRQ_STATUS 0x%0x shows the status record", value));
+      write_register(16'h014, 32'h1);
+
+      // packets after the refusal are dropped until training, so a second narrow one is not counted
+      first = status_causes.size();
+      send_picture_start(96, 128);
+      #20_000_000;
+      read_register(16'h044, refused);
+      check(refused == 32'd1, $sformatf("PICTURES_REFUSED reads %0d after a picture start before training", refused));
+      check(causes_seen(first, 8'd5) >= 1 && causes_seen(first, 8'd6) == 0,
+            $sformatf("retrain requests and no new cause 6 before training (%0d and %0d)", causes_seen(first, 8'd5),
+                      causes_seen(first, 8'd6)));
+      read_register(16'h030, value);
+      check(value == framing, $sformatf("FRAMING_LOSSES went from %0d to %0d, a refusal is no framing loss", framing,
+                                        value));
+
+      // after training, 128 columns are taken and 127 are refused
+      retrain_host();
+      wait_status(32'h1F, 400, value);
+      check(value == 32'h1F, $sformatf("STATUS 0x%02x after the retrain", value));
+      first = status_causes.size();
+      send_picture_start(128, 64);
+      #20_000_000;
+      read_register(16'h044, refused);
+      check(refused == 32'd1 && causes_seen(first, 8'd6) == 0,
+            $sformatf("a 128-column picture start is taken (PICTURES_REFUSED %0d, %0d records of cause 6)", refused,
+                      causes_seen(first, 8'd6)));
+      send_picture_start(127, 64);
+      #20_000_000;
+      read_register(16'h044, refused);
+      check(refused == 32'd2 && causes_seen(first, 8'd6) == 1,
+            $sformatf("a 127-column picture start is refused (PICTURES_REFUSED %0d, %0d records of cause 6)", refused,
+                      causes_seen(first, 8'd6)));
+
+      read_register(16'h02C, value);
+      check(value == crc_errors, $sformatf("CRC_ERRORS went from %0d to %0d, so every picture start had a good CRC",
+                                           crc_errors, value));
+      check(bad_records == 0, $sformatf("%0d result link records with a bad CRC", bad_records));
+    end
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
