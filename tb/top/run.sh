@@ -9,7 +9,17 @@ seed=${2:-1}
 variant=${COVERAGE:+coverage}
 variant=${variant:-plain}
 [[ -n ${NETLIST:-} ]] && variant=netlist
-scenarios="stalls crc_group lost_status lost_jobs clock_stop clock_stop_jobs drop_credit reset_receive reset_transmit reset_core param_commit"
+scenarios="stalls crc_group lost_status lost_jobs clock_stop clock_stop_jobs drop_credit reset_receive reset_transmit reset_core param_commit credit_violation clock_loss_held"
+
+# The link scenarios run on cases that meet the 500 us limit, and the credit violation on the case whose host
+# waits for a ring slot.
+scenario_case() {
+  case $1 in
+    credit_violation) echo ctu_order ;;
+    clock_loss_held) echo small_nobcw_stream ;;
+    *) echo mixed_random_ra ;;
+  esac
+}
 
 # the CI entry runs the whole regression
 if [[ $name == ci ]]; then
@@ -23,7 +33,7 @@ if [[ $name == --build-only ]]; then
   test=none
 elif [[ " $scenarios " == *" $name "* ]]; then
   test=$name
-  case_file=${SCENARIO_CASE:-$root/tests/cases/mixed_random_ra.case}
+  case_file=${SCENARIO_CASE:-$root/tests/cases/$(scenario_case "$name").case}
 elif [[ -f $name ]]; then
   test=case
   case_file=$(cd "$(dirname "$name")" && pwd)/$(basename "$name")
@@ -59,7 +69,8 @@ for file in $RTL_FILES; do
   [[ -f $file ]] || { echo "run.sh: missing RTL file $file" >&2; exit 2; }
 done
 tb_files="$root/tb/top/tb_top.sv"
-cpp_files="$root/tb/top/tb_case.cpp $root/tb/top/tb_host.cpp $root/tb/top/tb_result.cpp $root/tb/top/tb_dpi.cpp ${EXTRA_CPP:-}"
+cpp_files="$root/tb/top/tb_case.cpp $root/tb/top/tb_host.cpp $root/tb/top/tb_result.cpp $root/tb/top/tb_dpi.cpp"
+cpp_files+=" $root/tb/top/tb_scenarios.cpp ${EXTRA_CPP:-}"
 
 # rebuild when a source is newer than the binary, one build at a time
 binary=$build/obj/Vtb_top

@@ -92,6 +92,7 @@ class HostLink {
   int64_t jobs_issued() const { return jobs_issued_; }
   int credit_records() const { return credit_records_; }
   bool in_last_job_packet() const;
+  bool stop_clock_requested() const { return stop_clock_words_ == 0; }
 
   // scenario knobs
   bool hold = true;            // keep training until the board is set up
@@ -103,6 +104,8 @@ class HostLink {
   int crc_group_target = -1;   // job that reads the corrupted sample
   int lost_jobs_target = -1;   // job packet index to drop
   bool drop_last_ctu_credit = false;
+  bool credit_violation = false;  // send one column group past the 18-slot credit
+  bool hold_after_drop = false;   // after the dropped job packet send idle words and stop behind the next marker
   int64_t credit_gap_limit = 0;
 
  private:
@@ -178,6 +181,9 @@ class HostLink {
   std::vector<EpochCtu> epoch_ctus_;
   std::vector<SentGroup> epoch_groups_[2];
 
+  int stop_clock_words_ = -1;   // idle words still to send before the clock stop, -1 while none is due
+  bool held_for_marker_ = false;
+
   int job_packets_ = 0;
   int64_t jobs_issued_ = 0;
   int last_issued_ = 0;
@@ -249,6 +255,20 @@ class Bench {
   bool drop_next_status = false;
   int64_t last_result_time = -1;
   bool verbose = false;
+
+  // link scenarios
+  struct Marker {
+    int64_t time = 0;
+    int number = 0;
+  };
+  std::vector<Marker> markers;   // every alignment marker sent, with its job number
+  int64_t violation_start = -1;  // header of the column group sent past the credit
+  int violation_checks = 0;
+  int64_t clock_stop_time = -1, clock_restart_time = -1;
+  std::vector<size_t> held_loss_jobs;
+
+  void check_status_numbers(const Record& r);
+  void finish_scenario(int64_t now);
 
   bool load(const std::string& case_path, const std::string& test, uint64_t seed);
   void fail(const char* format, ...);

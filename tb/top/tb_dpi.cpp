@@ -133,6 +133,11 @@ int tb_init(const char* case_path, const char* test, int seed, const char* model
     bench->drop_next_status = name == "lost_status";
   } else if (name == "lost_jobs") {
     host.lost_jobs_target = 1;
+  } else if (name == "credit_violation") {
+    host.credit_violation = true;
+  } else if (name == "clock_loss_held") {
+    host.lost_jobs_target = 1;
+    host.hold_after_drop = true;
   } else if (name == "drop_credit") {
     host.drop_last_ctu_credit = true;
   } else if (name == "param_commit") {
@@ -192,6 +197,13 @@ void tb_fault_close(int kind, long long now) { bench->fault_close(tb::Fault(kind
 
 int tb_in_last_job_packet() { return bench->host.in_last_job_packet(); }
 
+int tb_stop_clock_request() { return bench->host.stop_clock_requested(); }
+
+void tb_clock_times(long long stop, long long restart) {
+  bench->clock_stop_time = stop;
+  bench->clock_restart_time = restart;
+}
+
 void tb_fail(const char* message) { bench->fail("%s", message); }
 
 void tb_note(const char* message) { bench->note("%s", message); }
@@ -212,7 +224,8 @@ void tb_check_counters(int jobs_received, int results_sent, int results_flagged,
          core_cycles);
   std::string name = b.test_name;
   bool link_fault = name == "clock_stop" || name == "clock_stop_jobs" || name == "reset_receive" ||
-                    name == "reset_core" || name == "crc_group" || name == "lost_status" || name == "lost_jobs";
+                    name == "reset_core" || name == "crc_group" || name == "lost_status" || name == "lost_jobs" ||
+                    name == "credit_violation" || name == "clock_loss_held";
   if (name != "reset_transmit" && results_sent != b.results_total)
     b.fail("RESULTS_SENT is %d, %d result records seen", results_sent, b.results_total);
   if (name != "reset_transmit" && results_flagged != with_flags)
@@ -222,9 +235,13 @@ void tb_check_counters(int jobs_received, int results_sent, int results_flagged,
   if (link_fault && jobs_received > int(b.jobs.size()))
     b.fail("JOBS_RECEIVED is %d, more than the %zu jobs sent", jobs_received, b.jobs.size());
   bool crc_fault = name == "crc_group" || name == "lost_status" || name == "lost_jobs";
-  if (crc_fault ? crc_errors != 1 : crc_errors != 0) b.fail("CRC_ERRORS is %d", crc_errors);
+  // The retrain cuts the group sent past the credit short, which the board may count as a CRC error.
+  if (name == "credit_violation" ? crc_errors > 1 : crc_fault ? crc_errors != 1 : crc_errors != 0)
+    b.fail("CRC_ERRORS is %d", crc_errors);
   if (!link_fault && framing_losses != 0) b.fail("FRAMING_LOSSES is %d", framing_losses);
-  bool clock_fault = name == "clock_stop" || name == "clock_stop_jobs";
+  if (name == "credit_violation" && framing_losses < 1)
+    b.fail("FRAMING_LOSSES is %d after a group sent past the credit", framing_losses);
+  bool clock_fault = name == "clock_stop" || name == "clock_stop_jobs" || name == "clock_loss_held";
   if (clock_fault && (clock_losses < 1 || relocks < 1))
     b.fail("clock stop left CLOCK_LOSSES %d and RELOCKS %d", clock_losses, relocks);
   if (!clock_fault && clock_losses != 0) b.fail("CLOCK_LOSSES is %d", clock_losses);

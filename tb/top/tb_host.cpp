@@ -118,7 +118,8 @@ bool HostLink::build_next_packet(int64_t now) {
           break;
         }
         int held = std::max(0, int(int16_t(sent_groups_[list] - freed_groups_[list])));
-        if (held >= kRingSlots) return false;
+        bool violate = credit_violation && held >= kRingSlots;
+        if (held >= kRingSlots && !violate) return false;
         int group = next_group_[list];
 
         // rows are clamped here, columns beyond the picture are don't-care
@@ -150,7 +151,15 @@ bool HostLink::build_next_packet(int64_t now) {
           bench_.status_deadline = now + 40 * kMicrosecond;
           bench_.note("corrupting list %d group %d of CTU row %d", list, group, ctu_row_);
         }
-        check_slot_reuse(list, group);
+        if (violate) {
+          // The board must drop this group, so it takes no slot and the slot check skips it.
+          credit_violation = false;
+          bench_.violation_start = now;
+          bench_.status_deadline = now + 40 * kMicrosecond;
+          bench_.note("sending list %d group %d with %d groups held, past the credit", list, group, held);
+        } else {
+          check_slot_reuse(list, group);
+        }
         group_sent_[list][size_t(group)] = now;
         next_group_[list]++;
         sent_groups_[list]++;
@@ -226,6 +235,8 @@ bool HostLink::build_next_packet(int64_t now) {
           bench_.status_deadline = now + 40 * kMicrosecond;
           bench_.note("dropping job packet with jobs %d to %d", c.jobs[size_t(indices.front())].number,
                       c.jobs[size_t(indices.back())].number);
+          held_for_marker_ = hold_after_drop;
+          if (held_for_marker_) return false;
           break;
         }
         return true;
@@ -309,6 +320,7 @@ void HostLink::resume(int64_t now, const Record& r) {
 
 uint64_t HostLink::next_word(int64_t now) {
   words_++;
+  if (stop_clock_words_ == 0) stop_clock_words_ = -1;
 
   // stop packets and retrain on a status record
   if (retrain_request_) {
@@ -346,7 +358,23 @@ uint64_t HostLink::next_word(int64_t now) {
   }
 
   // insert an alignment marker every 4,096 words
-  if (framed_words_++ % kMarkerInterval == 0) return kMarker | (uint64_t(last_issued_ & 0xFFFF) << 32);
+  if (framed_words_++ % kMarkerInterval == 0) {
+    bench_.markers.push_back({now, last_issued_ & 0xFFFF});
+    if (held_for_marker_ && mode_ == Mode::Running) {
+      // Idle words behind the marker carry it through the receive pipeline before the clock stops.
+      held_for_marker_ = false;
+      stop_clock_words_ = 32;
+      bench_.status_deadline = now + 20 * kMicrosecond;
+      bench_.note("marker with job %d sent after the dropped packet, stopping the clock", last_issued_ & 0xFFFF);
+    }
+    return kMarker | (uint64_t(last_issued_ & 0xFFFF) << 32);
+  }
+
+  // hold packets between a dropped job packet and the clock stop
+  if (held_for_marker_ || stop_clock_words_ > 0) {
+    if (stop_clock_words_ > 0) stop_clock_words_--;
+    return 0;
+  }
 
   // send nothing else until link up and the first credit record of the next epoch
   if (mode_ == Mode::Waiting) {

@@ -247,7 +247,8 @@ void Bench::on_record(const Record& r) {
     statuses.push_back(r);
     note("status record: cause %u, last good job %u, host last job %u at %.2f us", r.u8(2), r.u16(3), r.u16(5),
          us(r.time));
-    if (r.u8(2) < 1 || r.u8(2) > 5) fail("status record with cause %u", r.u8(2));
+    if (r.u8(2) < 1 || r.u8(2) > 7) fail("status record with cause %u", r.u8(2));
+    check_status_numbers(r);
     if (status_deadline >= 0 && r.u8(2) != 4) {
       if (r.time > status_deadline) fail("status record %.1f us late", us(r.time - status_deadline));
       status_deadline = -1;
@@ -371,6 +372,7 @@ int Bench::finish(int64_t now) {
   if (status_deadline >= 0) fail("no status record after the link fault");
   if (repeat_deadline >= 0) fail("no repeated retrain request after the dropped status record");
   if (credit_deadline >= 0) fail("the dropped credit record was never repaired");
+  finish_scenario(now);
   if (job_failures > 30) note("%d job checks failed in all, %d of them on latency", job_failures, latency_failures);
 
   // The lines above stop at 30, so report the other job checks that they hid.

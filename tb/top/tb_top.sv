@@ -27,6 +27,8 @@ module tb_top;
   import "DPI-C" function void tb_fault_open(input int kind, input longint now);
   import "DPI-C" function void tb_fault_close(input int kind, input longint now);
   import "DPI-C" function int tb_in_last_job_packet();
+  import "DPI-C" function int tb_stop_clock_request();
+  import "DPI-C" function void tb_clock_times(input longint stop, input longint restart);
   import "DPI-C" function void tb_fail(input string message);
   import "DPI-C" function void tb_note(input string message);
   import "DPI-C" function void tb_check_counters(input int jobs_received, input int results_sent,
@@ -108,6 +110,7 @@ module tb_top;
   logic [15:0] lane_history[12];
   bit clock_run = 1'b1;
   bit stop_in_jobs = 1'b0;
+  bit stop_on_request = 1'b0;
   bit clock_stopped = 1'b0;
   real host_time = 2000.0;
 
@@ -133,6 +136,10 @@ module tb_top;
       word = tb_host_word($time);
       if (stop_in_jobs && tb_in_last_job_packet()) begin
         stop_in_jobs = 1'b0;
+        clock_run = 1'b0;
+      end
+      if (stop_on_request && tb_stop_clock_request()) begin
+        stop_on_request = 1'b0;
         clock_run = 1'b0;
       end
       ppm = ppm_offset + ppm_wander * $sin(6.2831853 * host_time / wander_period);
@@ -289,6 +296,28 @@ module tb_top;
         clock_run = 1'b1;
         start = $time;
         note("forwarded clock restarted");
+        while (tb_link_up_count() == links && $time - start < 2000000000) #1000000;
+        if (tb_link_up_count() == links) tb_fail("no relock within 2 ms of the clock restart");
+        else note($sformatf("relocked %0.1f us after the clock restart", ($time - start) / 1.0e6));
+        tb_fault_close(FAULT_CLOCK_STOP, $time + 5000000);
+      end
+
+      // Keep the clock away longer than the 2 ms in which the jobs lost before it must come back flagged.
+      "clock_loss_held": begin
+        longint stop;
+        stop_on_request = 1'b1;
+        wait (!clock_run);
+        wait (clock_stopped);
+        links = tb_link_up_count();
+        stop = $time;
+        tb_fault_open(FAULT_CLOCK_STOP, $time);
+        tb_clock_times(stop, -1);
+        note("forwarded clock stopped behind the marker that follows the dropped job packet");
+        #2500000000;
+        clock_run = 1'b1;
+        start = $time;
+        tb_clock_times(stop, start);
+        note("forwarded clock restarted after 2,500 us");
         while (tb_link_up_count() == links && $time - start < 2000000000) #1000000;
         if (tb_link_up_count() == links) tb_fail("no relock within 2 ms of the clock restart");
         else note($sformatf("relocked %0.1f us after the clock restart", ($time - start) / 1.0e6));
