@@ -66,7 +66,8 @@ struct Record {
 };
 
 // fault and scenario bookkeeping shared by host and checker
-enum class Fault { None, CrcGroup, LostJobs, DropCredit, ClockStop, ResetReceive, ResetTransmit, ResetCore, ParamCommit, LinkDown };
+enum class Fault { None, CrcGroup, LostJobs, DropCredit, ClockStop, ResetReceive, ResetTransmit, ResetCore, ParamCommit, LinkDown,
+                   ResetTransmitAimed };
 
 struct FaultWindow {
   Fault kind = Fault::None;
@@ -201,8 +202,17 @@ class ResultLink {
   bool aligned() const { return aligned_; }
   int64_t last_training() const { return last_training_; }
 
+  // every result record seen from its type byte on, whole or cut
+  struct ResultStart {
+    int64_t time = 0;    // byte 0 on the receiver
+    int bytes = 0;       // bytes received before the record ended or training cut it
+    bool good = false;
+  };
+  std::vector<ResultStart> result_starts;
+
  private:
   void byte(int64_t now, uint8_t value);
+  void close_result_start(bool good);
 
   Bench& bench_;
   uint64_t history_[2] = {0, 0};
@@ -215,6 +225,8 @@ class ResultLink {
   int records_ = 0, crc_errors_ = 0, junk_ = 0, trainings_ = 0;
   int pending_junk_ = 0;
   int64_t last_training_ = -1;
+  int64_t record_start_ = -1;
+  bool result_open_ = false;
 };
 
 // per-job bookkeeping
@@ -265,10 +277,15 @@ class Bench {
   int64_t violation_start = -1;  // header of the column group sent past the credit
   int violation_checks = 0;
   int64_t clock_stop_time = -1, clock_restart_time = -1;
-  std::vector<size_t> held_loss_jobs;
+  struct AimedReset {
+    int index = 0;            // result record the reset was aimed at
+    int64_t sclk = 0, stop = 0;
+  };
+  std::vector<AimedReset> aimed_resets;
 
   void check_status_numbers(const Record& r);
   void finish_scenario(int64_t now);
+  void report_aimed_resets();
 
   bool load(const std::string& case_path, const std::string& test, uint64_t seed);
   void fail(const char* format, ...);

@@ -199,6 +199,19 @@ int tb_in_last_job_packet() { return bench->host.in_last_job_packet(); }
 
 int tb_stop_clock_request() { return bench->host.stop_clock_requested(); }
 
+int tb_result_start_count() { return int(bench->result_link.result_starts.size()); }
+
+long long tb_result_start_time(int index) { return bench->result_link.result_starts[size_t(index)].time; }
+
+int tb_result_start_bytes(int index) { return bench->result_link.result_starts[size_t(index)].bytes; }
+
+int tb_result_start_good(int index) {
+  const tb::ResultLink::ResultStart& start = bench->result_link.result_starts[size_t(index)];
+  return start.good && start.bytes == 24;
+}
+
+void tb_aimed_reset(int index, long long sclk, long long stop) { bench->aimed_resets.push_back({index, sclk, stop}); }
+
 void tb_clock_times(long long stop, long long restart) {
   bench->clock_stop_time = stop;
   bench->clock_restart_time = restart;
@@ -226,9 +239,10 @@ void tb_check_counters(int jobs_received, int results_sent, int results_flagged,
   bool link_fault = name == "clock_stop" || name == "clock_stop_jobs" || name == "reset_receive" ||
                     name == "reset_core" || name == "crc_group" || name == "lost_status" || name == "lost_jobs" ||
                     name == "credit_violation" || name == "clock_loss_held";
-  if (name != "reset_transmit" && results_sent != b.results_total)
+  bool transmit_reset = name == "reset_transmit" || name == "reset_transmit_end";
+  if (!transmit_reset && results_sent != b.results_total)
     b.fail("RESULTS_SENT is %d, %d result records seen", results_sent, b.results_total);
-  if (name != "reset_transmit" && results_flagged != with_flags)
+  if (!transmit_reset && results_flagged != with_flags)
     b.fail("RESULTS_FLAGGED is %d, %d flagged records seen", results_flagged, with_flags);
   if (!link_fault && jobs_received != delivered)
     b.fail("JOBS_RECEIVED is %d, %d jobs delivered", jobs_received, delivered);

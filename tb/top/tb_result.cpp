@@ -53,6 +53,7 @@ void ResultLink::bits(int64_t now, int lane_bits) {
       }
       aligned_ = true;
       last_training_ = now;
+      if (result_open_) close_result_start(false);
       record_length_ = 0;
       pending_junk_ = 0;
     } else if (phase_[0] >= 0 && phase_[1] >= 0 && matched[0] && matched[1]) {
@@ -66,14 +67,31 @@ void ResultLink::bits(int64_t now, int lane_bits) {
   byte(now, uint8_t(nibble_[0] | (nibble_[1] << 4)));
 }
 
+// A cut record ends in the zero bytes of the transmitter in reset, so its last nonzero byte bounds the cut.
+void ResultLink::close_result_start(bool good) {
+  result_open_ = false;
+  int bytes = record_length_ == 0 ? 24 : record_length_;
+  if (!good)
+    while (bytes > 2 && record_[bytes - 1] == 0) bytes--;
+  result_starts.back().bytes = bytes;
+  result_starts.back().good = good;
+}
+
 void ResultLink::byte(int64_t now, uint8_t value) {
   if (record_length_ > 0) {
     record_[record_length_++] = value;
+    if (record_length_ == 2 && value == 0x01) {
+      ResultStart start;
+      start.time = record_start_;
+      result_starts.push_back(start);
+      result_open_ = true;
+    }
     if (record_length_ < 24) return;
     record_length_ = 0;
     uint32_t crc = crc32(record_ + 1, 19);
     uint32_t sent = uint32_t(record_[20]) | (uint32_t(record_[21]) << 8) | (uint32_t(record_[22]) << 16) |
                     (uint32_t(record_[23]) << 24);
+    if (result_open_) close_result_start(crc == sent);
     if (crc != sent) {
       crc_errors_++;
       bool expected = bench_.fault_overlaps(now - kMicrosecond, now, 0);
@@ -98,6 +116,7 @@ void ResultLink::byte(int64_t now, uint8_t value) {
   if (value == 0xA5) {
     record_[0] = value;
     record_length_ = 1;
+    record_start_ = now;
     return;
   }
 

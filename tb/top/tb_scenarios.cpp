@@ -1,5 +1,6 @@
 // Link fault scenario checks
 #include <algorithm>
+#include <cmath>
 
 #include "tb_bench.hpp"
 
@@ -13,6 +14,7 @@ double us(int64_t ps) { return double(ps) / double(kMicrosecond); }
 constexpr int64_t kWireSlack = 500000;
 constexpr int64_t kNumberAge = 1 * kMicrosecond;
 constexpr int64_t kFlagLimit = 2000 * kMicrosecond;
+constexpr double kWordClock = 6666.667;
 
 }  // namespace
 
@@ -61,7 +63,47 @@ void Bench::check_status_numbers(const Record& r) {
          us(r.time - oldest));
 }
 
+// Place each aimed reset against the end of its record. The pause of the transmit clock follows the reset by a
+// fixed delay, so the distance from the record's last byte to the pause, in word clocks, orders the resets, and
+// the step from cut records to whole ones marks the record's end.
+void Bench::report_aimed_resets() {
+  double cut_latest = -1.0e9, whole_earliest = 1.0e9;
+  std::vector<double> distance(aimed_resets.size(), 0.0);
+  std::vector<bool> cut(aimed_resets.size(), false);
+  for (size_t k = 0; k < aimed_resets.size(); k++) {
+    const AimedReset& a = aimed_resets[k];
+    const ResultLink::ResultStart& start = result_link.result_starts[size_t(a.index)];
+    if (a.stop < 0) {
+      fail("aimed transmit reset %zu: no pause of the transmit clock", k);
+      continue;
+    }
+    int64_t last_byte = start.time + int64_t(23 * kWordClock);
+    distance[k] = double(a.stop - last_byte) / kWordClock;
+    cut[k] = !(start.good && start.bytes == 24);
+    if (cut[k]) cut_latest = std::max(cut_latest, distance[k]);
+    else whole_earliest = std::min(whole_earliest, distance[k]);
+  }
+  if (cut_latest < -1.0e8 || whole_earliest > 1.0e8) {
+    fail("aimed transmit resets did not straddle a record's end (%s)", cut_latest < -1.0e8 ? "no record was cut" :
+                                                                         "every record was cut");
+    return;
+  }
+  double end = (cut_latest + whole_earliest) / 2.0;
+  int near = 0;
+  for (size_t k = 0; k < aimed_resets.size(); k++) {
+    double from_end = distance[k] - end;
+    if (std::abs(from_end) <= 2.0) near++;
+    note("aimed reset %zu: record at %.3f us %s after %d bytes, reset %+.1f word clocks from its end", k,
+         us(result_link.result_starts[size_t(aimed_resets[k].index)].time), cut[k] ? "cut" : "whole",
+         result_link.result_starts[size_t(aimed_resets[k].index)].bytes, from_end);
+  }
+  note("%zu aimed transmit resets, %d within two word clocks of a result record's end", aimed_resets.size(), near);
+  if (near < 2) fail("only %d aimed transmit resets fell within two word clocks of a record's end", near);
+}
+
 void Bench::finish_scenario(int64_t now) {
+  if (test_name == "reset_transmit_end") report_aimed_resets();
+
   if (test_name == "credit_violation") {
     if (violation_start < 0) fail("no column group was sent past the credit");
     else if (violation_checks == 0) fail("no status record of cause 2 followed the group sent past the credit");

@@ -28,6 +28,11 @@ module tb_top;
   import "DPI-C" function void tb_fault_close(input int kind, input longint now);
   import "DPI-C" function int tb_in_last_job_packet();
   import "DPI-C" function int tb_stop_clock_request();
+  import "DPI-C" function int tb_result_start_count();
+  import "DPI-C" function longint tb_result_start_time(input int index);
+  import "DPI-C" function int tb_result_start_bytes(input int index);
+  import "DPI-C" function int tb_result_start_good(input int index);
+  import "DPI-C" function void tb_aimed_reset(input int index, input longint sclk, input longint stop);
   import "DPI-C" function void tb_clock_times(input longint stop, input longint restart);
   import "DPI-C" function void tb_fail(input string message);
   import "DPI-C" function void tb_note(input string message);
@@ -42,6 +47,7 @@ module tb_top;
   localparam int FAULT_RESET_TRANSMIT = 6;
   localparam int FAULT_RESET_CORE = 7;
   localparam int FAULT_PARAM_COMMIT = 8;
+  localparam int FAULT_RESET_TRANSMIT_AIMED = 10;
 
   // register addresses
   localparam logic [15:0] REG_ID = 16'h000;
@@ -168,7 +174,12 @@ module tb_top;
     last_data_change = $time;
   end
 
+  // last transmit clock edge before the first pause after an aimed reset
+  bit watch_clock_pause = 1'b0;
+  longint clock_pause_edge = -1;
+
   always @(posedge tx_clk or negedge tx_clk) begin
+    if (watch_clock_pause && clock_pause_edge < 0 && $time - last_clock_edge > 20000) clock_pause_edge = last_clock_edge;
     if ($time - last_data_change < 300 && tb_result_link_trainings() > 0) eye_violations++;
     last_clock_edge = $time;
     tb_tx_bits($time, int'(tx_data));
@@ -261,6 +272,71 @@ module tb_top;
     tb_fault_close(fault, $time + 5000000);
   endtask
 
+  // Transmit reset aimed at a record's end
+  // The write to DOMAIN_RESET is shifted up to its last bit. The last rising SCLK edge, on which the board takes
+  // the write, is then placed a set delay after the first byte of the next result record on the result lanes.
+  // Returns the index of that record, or -1 when none started within 100 us and the write was cut short.
+  task automatic aimed_transmit_reset(input longint delay, output int index);
+    logic [55:0] out_bits;
+    int starts;
+    longint began;
+    longint sclk;
+    logic [31:0] data;
+    int trainings;
+    while (spi_busy) #(spi_half);
+    spi_busy = 1'b1;
+    out_bits = {8'h02, REG_DOMAIN_RESET, 32'h2};
+    spi_cs_n = 1'b0;
+    for (int i = 55; i >= 1; i--) begin
+      spi_mosi = out_bits[i];
+      #(spi_half);
+      spi_sclk = 1'b1;
+      #(spi_half);
+      spi_sclk = 1'b0;
+    end
+    spi_mosi = out_bits[0];
+
+    // wait for a result record to start
+    starts = tb_result_start_count();
+    began = $time;
+    while (tb_result_start_count() == starts && $time - began < 100000000) #1000;
+    if (tb_result_start_count() == starts) begin
+      spi_cs_n = 1'b1;
+      spi_mosi = 1'b0;
+      #(2 * spi_half);
+      spi_busy = 1'b0;
+      index = -1;
+      return;
+    end
+    index = starts;
+    sclk = tb_result_start_time(index) + delay;
+    if (sclk > $time) #(sclk - $time);
+    sclk = $time;
+
+    // take the write and watch for the transmit clock pause
+    trainings = tb_result_link_trainings();
+    clock_pause_edge = -1;
+    watch_clock_pause = 1'b1;
+    tb_fault_open(FAULT_RESET_TRANSMIT_AIMED, $time);
+    spi_sclk = 1'b1;
+    #(spi_half);
+    spi_sclk = 1'b0;
+    #(spi_half);
+    spi_cs_n = 1'b1;
+    spi_mosi = 1'b0;
+    #(2 * spi_half);
+    spi_busy = 1'b0;
+
+    // wait for the reset to end and the result link to train
+    do spi_read(REG_DOMAIN_RESET, data); while (data[1]);
+    began = $time;
+    while (tb_result_link_trainings() == trainings && $time - began < 100000000) #1000000;
+    if (tb_result_link_trainings() == trainings) tb_fail("result link not trained within 100 us of a transmit reset");
+    watch_clock_pause = 1'b0;
+    tb_aimed_reset(index, sclk, clock_pause_edge);
+    tb_fault_close(FAULT_RESET_TRANSMIT_AIMED, $time);
+  endtask
+
   // scenario actions in mid-traffic
   task automatic run_scenario();
     logic [31:0] data;
@@ -322,6 +398,32 @@ module tb_top;
         if (tb_link_up_count() == links) tb_fail("no relock within 2 ms of the clock restart");
         else note($sformatf("relocked %0.1f us after the clock restart", ($time - start) / 1.0e6));
         tb_fault_close(FAULT_CLOCK_STOP, $time + 5000000);
+      end
+
+      // Calibrate the delay from the SCLK edge to the cut on one record, then step the reset one word clock later
+      // after a cut record and one earlier after a whole one, so that it dithers about the record's end.
+      "reset_transmit_end": begin
+        int index;
+        longint delay;
+        wait_jobs(16);
+        aimed_transmit_reset(0, index);
+        if (index < 0) begin
+          tb_fail("no result record to aim the calibrating transmit reset at");
+        end else begin
+          delay = longint'(24 - tb_result_start_bytes(index) - 3) * 6667;
+          note($sformatf("calibrating reset cut the record after %0d bytes, starting %0d ps after a record starts",
+                         tb_result_start_bytes(index), delay));
+          for (int attempt = 1; attempt <= 10; attempt++) begin
+            // let the record queue drain between resets
+            #(15000000 + $urandom_range(3000000, 0));
+            aimed_transmit_reset(delay < 0 ? 0 : delay, index);
+            if (index < 0) begin
+              tb_fail($sformatf("no result record to aim transmit reset %0d at", attempt));
+              break;
+            end
+            delay += tb_result_start_good(index) ? -6667 : 6667;
+          end
+        end
       end
 
       "reset_receive": begin
