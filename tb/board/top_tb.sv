@@ -63,10 +63,11 @@ module top_tb;
   int since_marker = 0;
   logic [47:0] packet_words [$];
   int packet_sequence = 0;
+  int train_length = TRAIN_WORDS;
 
   function automatic logic [47:0] next_word();
     logic [47:0] word;
-    if (training_words < TRAIN_WORDS) begin
+    if (training_words < train_length) begin
       word = {12{TRAINING[training_words % 16]}};
       training_words++;
       since_marker = 0;
@@ -346,9 +347,18 @@ module top_tb;
       check(value == framing, $sformatf("FRAMING_LOSSES went from %0d to %0d, a refusal is no framing loss", framing,
                                         value));
 
-      // after training, 128 columns are taken and 127 are refused
+      // After training, 128 columns are taken and 127 are refused. The receiver may stay framed until the next
+      // marker position, so the host trains for longer than a marker interval.
+      train_length = 3 * MARKER_GAP;
       retrain_host();
+      polls = 0;
+      do begin
+        read_register(16'h010, value);
+        polls++;
+      end while (value[3] && polls < 10);
+      check(!value[3], $sformatf("STATUS 0x%02x, framing lost while the host trains", value));
       wait_status(32'h1F, 400, value);
+      train_length = TRAIN_WORDS;
       check(value == 32'h1F, $sformatf("STATUS 0x%02x after the retrain", value));
       first = status_causes.size();
       send_picture_start(128, 64);
