@@ -116,6 +116,7 @@ void Bench::finish_scenario(int64_t now) {
       return;
     }
     int lost = 0, in_time = 0;
+    int64_t latest = -1;
     for (size_t i = 0; i < jobs.size(); i++) {
       if (!jobs[i].lost) continue;
       lost++;
@@ -124,13 +125,15 @@ void Bench::finish_scenario(int64_t now) {
       const Record& r = jobs[i].results.front();
       if ((r.u8(4) & 2) == 0) continue;
       int64_t restart = clock_restart_time >= 0 ? clock_restart_time : now;
+      latest = std::max(latest, r.time - clock_stop_time);
       if (r.time - clock_stop_time > kFlagLimit || r.time >= restart)
         fail_job("lost job %d flagged %.1f us after the clock stopped, %s the clock returned", number,
                  us(r.time - clock_stop_time), r.time >= restart ? "after" : "before");
       else
         in_time++;
     }
-    note("%d of %d lost jobs flagged within 2 ms of the clock stop and before the clock returned", in_time, lost);
+    note("%d of %d lost jobs flagged within 2 ms of the clock stop and before the clock returned, the last %.1f us "
+         "after the stop", in_time, lost, us(latest));
     if (lost == 0) fail("no job packet was dropped before the clock stop");
   }
 }
