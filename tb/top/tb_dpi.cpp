@@ -240,6 +240,10 @@ void tb_check_counters(int jobs_received, int results_sent, int results_flagged,
                     name == "reset_core" || name == "crc_group" || name == "lost_status" || name == "lost_jobs" ||
                     name == "credit_violation" || name == "clock_loss_held";
   bool transmit_reset = name == "reset_transmit" || name == "reset_transmit_end";
+  int returned = 0;
+  for (const tb::JobState& s : b.jobs) returned += !s.results.empty();
+  if (name == "reset_transmit_end" && results_sent != returned)
+    b.fail("RESULTS_SENT is %d after the aimed transmit resets, %d jobs returned", results_sent, returned);
   if (!transmit_reset && results_sent != b.results_total)
     b.fail("RESULTS_SENT is %d, %d result records seen", results_sent, b.results_total);
   if (!transmit_reset && results_flagged != with_flags)
