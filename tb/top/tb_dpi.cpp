@@ -268,5 +268,19 @@ void tb_check_counters(int jobs_received, int results_sent, int results_flagged,
     b.fail("PORT_BUSY %d against CORE_CYCLES %d", port_busy, core_cycles);
 }
 
+// refusals and replays counted by the board
+void tb_check_link_counters(int pictures_refused, int results_resent, int replays_refused) {
+  tb::Bench& b = *bench;
+  std::string name = b.test_name;
+  b.note("counters: pictures refused %d, results resent %d, replays refused %d", pictures_refused, results_resent,
+         replays_refused);
+  if (pictures_refused != 0) b.fail("PICTURES_REFUSED is %d", pictures_refused);
+  if (name == "result_replay" && results_resent < 1) b.fail("RESULTS_RESENT is %d after a replay", results_resent);
+  if (name == "replay_late" && results_resent != 0)
+    b.fail("RESULTS_RESENT is %d after a refused replay", results_resent);
+  bool refusal = name == "replay_late";
+  if (refusal ? replays_refused != 1 : replays_refused != 0) b.fail("REPLAYS_REFUSED is %d", replays_refused);
+}
+
 int tb_finish(long long now) { return bench->finish(now); }
 }

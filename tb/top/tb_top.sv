@@ -40,6 +40,8 @@ module tb_top;
                                                  input int results_flagged, input int crc_errors,
                                                  input int framing_losses, input int clock_losses, input int relocks,
                                                  input int port_busy, input int core_cycles);
+  import "DPI-C" function void tb_check_link_counters(input int pictures_refused, input int results_resent,
+                                                      input int replays_refused);
   import "DPI-C" function int tb_finish(input longint now);
 
   localparam int FAULT_CLOCK_STOP = 4;
@@ -559,6 +561,8 @@ module tb_top;
     for (int i = 0; i < 9; i++) spi_read(16'h020 + 16'(4 * i), counters[i]);
     tb_check_counters(counters[0], counters[1], counters[2], counters[3], counters[4], counters[5], counters[6],
                       counters[7], counters[8]);
+    for (int i = 0; i < 3; i++) spi_read(16'h044 + 16'(4 * i), counters[i]);
+    tb_check_link_counters(counters[0], counters[1], counters[2]);
     if (eye_violations > 0)
       tb_fail($sformatf("%0d transmit data edges within 300 ps of a clock edge", eye_violations));
 
