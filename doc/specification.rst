@@ -1308,8 +1308,9 @@ Each fix below is now part of this specification. The last column gives
 the directed case that each counterexample needs. The top-level testbench
 covers the cut CTU (``clock_stop_jobs``), the lost credit
 (``drop_credit``), the lost status record (``lost_status``) and the page
-deadlock (the case ``page_contention``). The case for CTUs freed out of
-order is not built yet and is in the README's known issues.
+deadlock (the case ``page_contention``). The case ``ctu_order`` aims at
+CTUs freed out of order, and the README's known issues say how far it
+reaches.
 
 .. list-table::
    :header-rows: 1

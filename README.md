@@ -182,10 +182,16 @@ fails CI until it is removed.
     whole-design synthesis (about 15 minutes).
 14. **The model has no second implementation.** It is checked by
     hand-computed values and targeted tests only.
-15. **One protocol-model counterexample has no directed testbench case.**
-    CTUs freed out of order are prevented by rules in the specification and
-    the RTL, but no generated case aims at them. The page-deadlock
-    counterexample has the case `page_contention`.
+15. **The CTU-order counterexample is reached only up to the credit wait.**
+    The case `ctu_order` puts a 128 by 128 CU whose three contexts all run
+    four passes in CTU 0 and one 8 by 8 CU in each later CTU of a
+    512-column row, so the host holds 18 groups of each list and waits for
+    a slot while CTU 0 runs, and the host model fails if a group takes the
+    slot of a group that an unfinished CTU still reads. The core returns
+    CTU 1's job only after the large job (875.4 µs against 875.1 µs), so
+    CTU 1 never finishes first, and a copy of the RTL that frees CTUs in
+    completion order passed the case unchanged (runs/link-scenarios.md).
+    The case also misses the 500 µs limit (entry 5).
 16. **The buffer ownership model is out of date.** It still models two group
     pipelines, while one group now takes both sides in turn, so its
     ownership and no-stall results do not cover the current design (review
