@@ -4,6 +4,7 @@
 #include <cstdint>
 #include <deque>
 #include <map>
+#include <set>
 #include <string>
 #include <vector>
 
@@ -95,6 +96,13 @@ class HostLink {
   bool in_last_job_packet() const;
   bool stop_clock_requested() const { return stop_clock_words_ == 0; }
 
+  // result sequence numbers and replay requests
+  bool on_result_sequence(const Record& r);
+  void request_replay(uint16_t first);
+  int replays_sent() const { return replays_sent_; }
+  int64_t last_replay_time() const { return last_replay_time_; }
+  bool replay_outstanding() const { return !missing_.empty() || !explicit_requests_.empty(); }
+
   // scenario knobs
   bool hold = true;            // keep training until the board is set up
   int pace_percent = 100;      // share of link words that carry packets
@@ -108,6 +116,8 @@ class HostLink {
   bool credit_violation = false;  // send one column group past the 18-slot credit
   bool hold_after_drop = false;   // after the dropped job packet send idle words and stop behind the next marker
   int64_t credit_gap_limit = 0;
+  bool replay_enabled = true;  // request missing result numbers again
+  int64_t replay_delay = 0;    // wait before a request, in ps
 
  private:
   enum class Mode { Training, Waiting, Running };
@@ -130,6 +140,9 @@ class HostLink {
   void resume(int64_t now, const Record& r);
   void check_freed_ctus(uint16_t total, int64_t now);
   void check_slot_reuse(int list, int group);
+  void sequence_seen(uint16_t next, int64_t now);
+  bool replay_due(int64_t now) const;
+  void make_replay_packet(int64_t now);
   uint64_t training_word() const;
   int group_low(int ctu_column) const;
   int group_high(int ctu_column) const;
@@ -188,6 +201,16 @@ class HostLink {
   int job_packets_ = 0;
   int64_t jobs_issued_ = 0;
   int last_issued_ = 0;
+
+  // result numbers received and missing, and the requests for them
+  std::vector<bool> received_ = std::vector<bool>(65536, false);
+  std::set<uint16_t> missing_;
+  std::deque<uint16_t> explicit_requests_;
+  int64_t replay_due_ = -1;
+  int64_t last_replay_time_ = -1;
+  int replays_sent_ = 0;
+  bool replay_in_packet_ = false;
+  uint16_t replay_first_ = 0;
 };
 
 // board-to-host receiver
@@ -209,6 +232,7 @@ class ResultLink {
     bool good = false;
   };
   std::vector<ResultStart> result_starts;
+  int corrupt_result = 0;  // flip a bit of this result record, counted from 1
 
  private:
   void byte(int64_t now, uint8_t value);
@@ -227,6 +251,7 @@ class ResultLink {
   int64_t last_training_ = -1;
   int64_t record_start_ = -1;
   bool result_open_ = false;
+  int result_records_ = 0;
 };
 
 // per-job bookkeeping
@@ -286,6 +311,13 @@ class Bench {
   void check_status_numbers(const Record& r);
   void finish_scenario(int64_t now);
   void report_aimed_resets();
+  // result sequence numbers
+  int duplicate_results = 0;
+  int missing_results = 0;
+  int refused_replays = 0;
+  int refusals_expected = 0;
+  uint16_t next_sequence = 0;
+  std::map<int, std::vector<Record>> records_by_sequence;
 
   bool load(const std::string& case_path, const std::string& test, uint64_t seed);
   void fail(const char* format, ...);
