@@ -233,6 +233,7 @@ class ResultLink {
   };
   std::vector<ResultStart> result_starts;
   int corrupt_result = 0;  // flip a bit of this result record, counted from 1
+  int corrupted_job = -1;  // job number of the record flipped
 
  private:
   void byte(int64_t now, uint8_t value);
@@ -309,8 +310,16 @@ class Bench {
   std::vector<AimedReset> aimed_resets;
 
   void check_status_numbers(const Record& r);
+  int late_request = -1;
+  int64_t late_request_time = -1;
+  int late_request_trainings = 0;
+  int refusal_checks = 0;
+
   void finish_scenario(int64_t now);
   void report_aimed_resets();
+  int first_missing_sequence() const;
+  bool late_replay(int64_t now);
+  void check_refusal(const Record& r);
   // result sequence numbers
   int duplicate_results = 0;
   int missing_results = 0;

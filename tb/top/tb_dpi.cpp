@@ -133,6 +133,12 @@ int tb_init(const char* case_path, const char* test, int seed, const char* model
     bench->drop_next_status = name == "lost_status";
   } else if (name == "lost_jobs") {
     host.lost_jobs_target = 1;
+  } else if (name == "result_replay") {
+    bench->result_link.corrupt_result = 40;
+  } else if (name == "replay_late") {
+    bench->result_link.corrupt_result = 20;
+    host.replay_enabled = false;
+    bench->refusals_expected = 1;
   } else if (name == "credit_violation") {
     host.credit_violation = true;
   } else if (name == "clock_loss_held") {
@@ -199,6 +205,8 @@ int tb_in_last_job_packet() { return bench->host.in_last_job_packet(); }
 
 int tb_stop_clock_request() { return bench->host.stop_clock_requested(); }
 
+int tb_late_replay(long long now) { return bench->late_replay(now); }
+
 int tb_result_start_count() { return int(bench->result_link.result_starts.size()); }
 
 long long tb_result_start_time(int index) { return bench->result_link.result_starts[size_t(index)].time; }
@@ -244,7 +252,9 @@ void tb_check_counters(int jobs_received, int results_sent, int results_flagged,
   for (const tb::JobState& s : b.jobs) returned += !s.results.empty();
   if (name == "reset_transmit_end" && results_sent != returned)
     b.fail("RESULTS_SENT is %d after the aimed transmit resets, %d jobs returned", results_sent, returned);
-  if (!transmit_reset && results_sent != b.results_total)
+  // the result lost after a refused replay was sent whole once
+  int unseen = name == "replay_late" ? 1 : 0;
+  if (!transmit_reset && results_sent != b.results_total + unseen)
     b.fail("RESULTS_SENT is %d, %d result records seen", results_sent, b.results_total);
   if (!transmit_reset && results_flagged != with_flags)
     b.fail("RESULTS_FLAGGED is %d, %d flagged records seen", results_flagged, with_flags);

@@ -95,6 +95,7 @@ void ResultLink::byte(int64_t now, uint8_t value) {
       record_[6] ^= 0x10;
       corrupted = true;
       bench_.note("corrupting result record %d (job %u)", result_records_, record_[2] | (record_[3] << 8));
+      corrupted_job = record_[2] | (record_[3] << 8);
     }
     uint32_t crc = crc32(record_ + 1, 19);
     uint32_t sent = uint32_t(record_[20]) | (uint32_t(record_[21]) << 8) | (uint32_t(record_[22]) << 16) |
@@ -380,11 +381,12 @@ void Bench::check_result(size_t index, const Record& r) {
 
 bool Bench::all_returned() const {
   for (const JobState& s : jobs)
-    if (s.results.empty()) return false;
+    if (s.results.empty() && !s.lost_on_result_link) return false;
   return true;
 }
 
 int Bench::finish(int64_t now) {
+  finish_scenario(now);
   int missing = 0, lost_results = 0;
   for (size_t i = 0; i < jobs.size(); i++) {
     if (!jobs[i].results.empty()) continue;
@@ -405,7 +407,6 @@ int Bench::finish(int64_t now) {
   if (status_deadline >= 0) fail("no status record after the link fault");
   if (repeat_deadline >= 0) fail("no repeated retrain request after the dropped status record");
   if (credit_deadline >= 0) fail("the dropped credit record was never repaired");
-  finish_scenario(now);
   if (job_failures > 30) note("%d job checks failed in all, %d of them on latency", job_failures, latency_failures);
 
   // The lines above stop at 30, so report the other job checks that they hid.

@@ -15,6 +15,7 @@ constexpr int64_t kWireSlack = 500000;
 constexpr int64_t kNumberAge = 1 * kMicrosecond;
 constexpr int64_t kFlagLimit = 2000 * kMicrosecond;
 constexpr double kWordClock = 6666.667;
+constexpr int64_t kRequestDeadline = 123 * kMicrosecond;
 
 }  // namespace
 
@@ -46,6 +47,7 @@ static int marker_by(const Bench& b, int64_t time) {
 // The cause-2 record of a group sent past the credit must carry numbers taken after the group's header was sent,
 // less the age that the interface allows, and never numbers from after the record arrived.
 void Bench::check_status_numbers(const Record& r) {
+  check_refusal(r);
   if (test_name != "credit_violation" || r.u8(2) != 2 || violation_start < 0 || violation_checks > 0) return;
   violation_checks++;
   int64_t oldest = violation_start - kNumberAge - kWireSlack;
@@ -101,8 +103,79 @@ void Bench::report_aimed_resets() {
   if (near < 2) fail("only %d aimed transmit resets fell within two word clocks of a record's end", near);
 }
 
+// smallest sequence number below the next expected one that never arrived, or -1
+int Bench::first_missing_sequence() const {
+  for (int n = 0; n < int(next_sequence); n++)
+    if (records_by_sequence.find(uint16_t(n)) == records_by_sequence.end()) return n;
+  return -1;
+}
+
+// Name the lost result once 300 later results have arrived, more than the 256 that the board holds.
+bool Bench::late_replay(int64_t now) {
+  int first = first_missing_sequence();
+  if (first < 0 || int(next_sequence) - first < 300) return false;
+  late_request = first;
+  late_request_time = now;
+  late_request_trainings = host.trainings();
+  note("asking for result %d at %.1f us, %d results after it", first, us(now), int(next_sequence) - first);
+  host.request_replay(uint16_t(first));
+  return true;
+}
+
+// A refused request names the requested number and the oldest one held, which is 256 below the board's next.
+void Bench::check_refusal(const Record& r) {
+  if (test_name != "replay_late" || r.u8(2) != 7) return;
+  refusal_checks++;
+  int named = int(r.u16(7)), oldest = int(r.u16(9));
+  int lag = int(uint16_t(uint16_t(next_sequence) - uint16_t(oldest)));
+  note("refused replay names result %d, oldest held %d, %d below the host's next number %d, %.1f us after the request",
+       named, oldest, lag, int(next_sequence), us(r.time - late_request_time));
+  if (late_request < 0 || named != late_request)
+    fail("refused replay names result %d, the request named %d", named, late_request);
+  if (lag > 256 || lag < 240) fail("refused replay gives oldest held result %d, %d below the next number", oldest, lag);
+  if (r.time - late_request_time > 20 * kMicrosecond)
+    fail("refused replay answered %.1f us after the request", us(r.time - late_request_time));
+
+  // the corrupted record's job is lost for good, so the run does not wait for it
+  auto lost = job_by_number.find(result_link.corrupted_job);
+  if (lost == job_by_number.end()) {
+    fail("no job for the corrupted result record");
+    return;
+  }
+  for (size_t index : lost->second)
+    if (jobs[index].results.empty()) jobs[index].lost_on_result_link = true;
+}
+
 void Bench::finish_scenario(int64_t now) {
-  if (test_name == "reset_transmit_end") report_aimed_resets();
+  if (test_name == "reset_transmit_end") {
+    report_aimed_resets();
+    if (duplicate_results > 0 && host.replays_sent() == 0)
+      fail("%d results arrived twice after the aimed transmit resets without a replay request", duplicate_results);
+  }
+
+  // a corrupted result comes back on a replay request, in time for its deadline
+  if (test_name == "result_replay") {
+    if (missing_results < 1) fail("the corrupted result was never found missing");
+    if (host.replays_sent() < 1) fail("no replay request was sent");
+    size_t corrupted = size_t(result_link.corrupt_result - 1);
+    if (host.replays_sent() == 1 && corrupted < result_link.result_starts.size()) {
+      int64_t wait = host.last_replay_time() - result_link.result_starts[corrupted].time;
+      note("replay request ended %.1f us after the corrupted record's first byte", us(wait));
+      if (wait > kRequestDeadline) fail("replay request %.1f us after the lost record, past the 123 us deadline", us(wait));
+    }
+  }
+
+  // a request after the deadline is refused, with no retrain and nothing sent again
+  if (test_name == "replay_late") {
+    if (late_request < 0) fail("no result went missing early enough to ask for it late");
+    else if (refusal_checks != 1) fail("%d refusals of the late replay request, expected 1", refusal_checks);
+    if (late_request >= 0 && host.trainings() != late_request_trainings)
+      fail("the host link trained again after the refused replay");
+    if (duplicate_results != 0) fail("%d results arrived twice after a refused replay", duplicate_results);
+    int unanswered = 0;
+    for (const JobState& job : jobs) unanswered += job.results.empty();
+    if (unanswered != 1) fail("%d jobs without a result after the refused replay, expected the lost one", unanswered);
+  }
 
   if (test_name == "credit_violation") {
     if (violation_start < 0) fail("no column group was sent past the credit");

@@ -28,6 +28,7 @@ module tb_top;
   import "DPI-C" function void tb_fault_close(input int kind, input longint now);
   import "DPI-C" function int tb_in_last_job_packet();
   import "DPI-C" function int tb_stop_clock_request();
+  import "DPI-C" function int tb_late_replay(input longint now);
   import "DPI-C" function int tb_result_start_count();
   import "DPI-C" function longint tb_result_start_time(input int index);
   import "DPI-C" function int tb_result_start_bytes(input int index);
@@ -426,6 +427,10 @@ module tb_top;
             delay += tb_result_start_good(index) ? -6667 : 6667;
           end
         end
+      end
+
+      "replay_late": begin
+        while (!tb_late_replay($time) && !tb_done()) #1000000;
       end
 
       "reset_receive": begin
