@@ -16,7 +16,7 @@ I/O primitive models in `rtl/sim/`. A case with 224 window rows is run on a buil
 ```
 tb/top/run.sh mixed_random_ra       # a case in tests/cases/
 tb/top/run.sh path/to/other.case    # any case file
-tb/top/run.sh clock_stop [SEED]     # a scenario, on tests/cases/mixed_random_ra.case
+tb/top/run.sh clock_stop [SEED]     # a scenario, on its own case (see Scenarios)
 tb/top/run.sh ci                    # every case and every scenario, as CI runs them
 tb/top/run_all.sh [PARALLEL]        # the same, with PARALLEL runs side by side (4)
 COVERAGE=1 tb/top/run_all.sh        # the same with line coverage of the RTL
@@ -66,6 +66,11 @@ Scenarios drive the sequence numbers and replays through these members of `HostL
 | `Bench::refusals_expected` | Status records of cause 7 that the scenario provokes; any other count fails the run (0) |
 | `Bench::next_sequence` | The next sequence number the host expects |
 | `Bench::records_by_sequence` | Every result record kept, by its sequence number, duplicates included |
+| `HostLink::credit_violation` | Send one column group past the 18-slot credit, once (false) |
+| `HostLink::hold_after_drop` | After the dropped job packet, send idle words until the next marker and then ask for the clock stop (false) |
+| `ResultLink::result_starts` | Every result record from its first byte, with the bytes received before it ended or training cut it and whether its CRC was good |
+| `ResultLink::corrupted_job` | Job number of the record that `corrupt_result` spoiled (-1) |
+| `Bench::markers` | Every alignment marker sent, with its time and job number |
 
 | Setting | Value |
 |---|---|
@@ -84,7 +89,7 @@ Scenarios drive the sequence numbers and replays through these members of `HostL
 | Sequence | Result numbers start at 0, every number below a credit's next-result number arrives in the end, and a refused replay fails the run unless the scenario expects it |
 | Latency | 500 us from the CTU's last job, or 2 ms for a job caught by a fault |
 | Records | Good CRC, known type, reserved bytes zero, no stray bytes outside training |
-| Credits | Totals never go back or pass what was sent, a CTU is freed only after its results, records at most 10.5 us apart |
+| Credits | Totals never go back or pass what was sent, a CTU is freed only after its results, records at most 10.5 us apart, and no group takes the ring slot of a group that an unfinished CTU still reads |
 | Result link timing | No data edge within 300 ps of a clock edge |
 | Registers | ID, IMAGE, STATUS, the interrupt and every counter against what the testbench counted |
 
@@ -101,6 +106,14 @@ Scenarios drive the sequence numbers and replays through these members of `HostL
 | `drop_credit` | The credit record that frees the last CTU is ignored | The totals repaired within 9 us |
 | `reset_receive`, `reset_transmit`, `reset_core` | DOMAIN_RESET of one domain in mid-traffic, with SPI reads across the release | Jobs caught by the reset flagged or exact, later jobs exact |
 | `param_commit` | The most used parameter set is rewritten and committed while its jobs run | Each job matches the old or the new set, the new one once it was sent after the commit |
+| `credit_violation` | On `ctu_order`, list 0's group 18 is sent while 18 groups are held | A cause-2 status record whose last good job and marker number are no older than the packets sent 1.5 us before the group's header, and a retrain |
+| `clock_loss_held` | The second job packet is dropped, the host sends idle words until the next marker carries its jobs, and the forwarded clock stops for 2.5 ms | Every dropped job LINK_LOSS within 2 ms of the stop and before the clock returns |
+| `reset_transmit_end` | Eleven transmit resets, each aimed at the end of a result record by the timing of the last SCLK edge of the DOMAIN_RESET write | At least two within two word clocks of a record's end, no result twice without a replay request, RESULTS_SENT one per job |
+| `result_replay` | The 40th result record is spoiled on the result lanes | Its number found missing, a replay request within 123 us of its first byte, the result back and RESULTS_RESENT counted |
+| `replay_late` | The 20th result record is spoiled and the host asks for it only after 300 later results | One cause-7 record within 20 us naming the request and an oldest held number 256 below the next, no retrain, REPLAYS_REFUSED 1, the job lost for good |
+
+The first eleven scenarios run on `mixed_random_ra`. `credit_violation` runs on `ctu_order`, whose host waits for a ring
+slot, and the other link scenarios on `small_nobcw_stream`, which meets the 500 us limit.
 
 ## Other runs
 
