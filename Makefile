@@ -40,7 +40,7 @@ core-test: refmodel
 	tb/core/run.sh
 
 top-test: refmodel
-	python3 tools/known_miss.py latency-500us -- tb/top/run.sh ci
+	python3 tools/known_miss.py latency-500us,transmit-reset-burst -- tb/top/run.sh ci
 
 icarus-test:
 	tb/icarus/run.sh

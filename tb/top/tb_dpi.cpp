@@ -247,10 +247,10 @@ void tb_check_counters(int jobs_received, int results_sent, int results_flagged,
   bool link_fault = name == "clock_stop" || name == "clock_stop_jobs" || name == "reset_receive" ||
                     name == "reset_core" || name == "crc_group" || name == "lost_status" || name == "lost_jobs" ||
                     name == "credit_violation" || name == "clock_loss_held";
-  bool transmit_reset = name == "reset_transmit" || name == "reset_transmit_end";
+  bool transmit_reset = name == "reset_transmit" || name == "reset_transmit_end" || name == "reset_transmit_burst";
   int returned = 0;
   for (const tb::JobState& s : b.jobs) returned += !s.results.empty();
-  if (name == "reset_transmit_end" && results_sent != returned)
+  if ((name == "reset_transmit_end" || name == "reset_transmit_burst") && results_sent != returned)
     b.fail("RESULTS_SENT is %d after the aimed transmit resets, %d jobs returned", results_sent, returned);
   // the result lost after a refused replay was sent whole once
   int unseen = name == "replay_late" ? 1 : 0;

@@ -429,6 +429,20 @@ module tb_top;
         end
       end
 
+      // Reset the transmit domain again as soon as each reset ends, so that results pile up in the record queue.
+      "reset_transmit_burst": begin
+        logic [31:0] data;
+        wait_jobs(16);
+        tb_fault_open(FAULT_RESET_TRANSMIT_AIMED, $time);
+        for (int burst = 1; burst <= 4; burst++) begin
+          note($sformatf("transmit reset %0d of 4", burst));
+          spi_write(REG_DOMAIN_RESET, 32'h2);
+          do spi_read(REG_DOMAIN_RESET, data); while (data[1]);
+          #($urandom_range(3000000, 0));
+        end
+        tb_fault_close(FAULT_RESET_TRANSMIT_AIMED, $time + 20000000);
+      end
+
       "replay_late": begin
         while (!tb_late_replay($time) && !tb_done()) #1000000;
       end

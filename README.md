@@ -91,7 +91,7 @@ Long cases for the rate runs are generated with
 ## Known issues
 
 Each entry is a missed target, a failing or unrun check, or a part not
-built, with its reason. Entries 5 and 8 are also in
+built, with its reason. Entries 5, 8 and 19 are also in
 `tests/known_misses.txt`, from which CI reports them as expected failures
 (XFAIL) while still running the checks; an entry that starts to pass there
 fails CI until it is removed.
@@ -209,3 +209,11 @@ fails CI until it is removed.
     `tb/exact_smoke/run.sh` are run by hand. `tb/core/run.sh` builds part of
     its model library under the checkout when `CORE_BUILD` is an absolute
     path.
+19. **Transmit resets in quick succession overflow the core's result
+    queue.** In the scenario `reset_transmit_burst`, four transmit resets
+    about 14 µs apart on `small_nobcw_stream` trip the result queue
+    overflow assertion in `core_records` at 333.2 µs and stop the run, on
+    the RTL both before and after the link fix. Resets 15 to 18 µs apart
+    after the link has trained again (`reset_transmit_end`) return every
+    result. The cause has not been looked for (listed miss
+    `transmit-reset-burst`, runs/link-scenarios.md).

@@ -93,6 +93,20 @@ The counterexample also needs CTU 1 to finish before CTU 0. The core returns CTU
 
 Each scenario check above failed on the old RTL. The slot check failed with the raised group limit, and the four-pass check of `tools/gen_cases.py` failed when it asked for five passes. The board bench's own record decoder was checked by the clock-loss and link-up records it must find before the picture test.
 
+## Transmit resets in quick succession
+
+The first version of `reset_transmit_end` waited 0 to 3 µs between resets. On the old RTL its third reset was followed
+by the result queue overflow assertion, so the wait became 15 to 18 µs. The scenario `reset_transmit_burst` keeps the
+short spacing, with four plain transmit resets each written 0 to 3 µs after the last one ended. It fails the same way
+on the fixed RTL, which is README known issue 19:
+
+```
+[tb] 280.8 us: transmit reset 1 of 4
+[tb] 322.0 us: transmit reset 4 of 4
+[333231667] %Error: core_records.sv:70: Assertion failed in tb_top.dut.core.records: core_records: result queue overflow
+FAIL reset_transmit_burst (3 s, log build/tb/top/runs/reset_transmit_burst-plain-1/sim.log)
+```
+
 ## Not run or not covered
 
-Only seed 1 was run for each scenario. The replay scenarios have no clean run on the old RTL, because the old record format defeats the new host model first. A request that arrives during a replay, and a replay request during a transmit reset, are not exercised. On the old RTL, aimed transmit resets about 3 µs apart once tripped the core's result queue overflow assertion, so the scenario now waits 15 to 18 µs between resets; the fixed RTL was not tried at the shorter spacing.
+Each scenario ran on seed 1 and on the seed that the regression gave it, and on no other. The replay scenarios have no clean run on the old RTL, because the old record format defeats the new host model first. A request that arrives during a replay, and a replay request during a transmit reset, are not exercised. The cause of the result queue overflow was not looked for.

@@ -111,6 +111,7 @@ Scenarios drive the sequence numbers and replays through these members of `HostL
 | `reset_transmit_end` | Eleven transmit resets, each aimed at the end of a result record by the timing of the last SCLK edge of the DOMAIN_RESET write | At least two within two word clocks of a record's end, no result twice without a replay request, RESULTS_SENT one per job |
 | `result_replay` | The 40th result record is spoiled on the result lanes | Its number found missing, a replay request within 123 us of its first byte, the result back and RESULTS_RESENT counted |
 | `replay_late` | The 20th result record is spoiled and the host asks for it only after 300 later results | One cause-7 record within 20 us naming the request and an oldest held number 256 below the next, no retrain, REPLAYS_REFUSED 1, the job lost for good |
+| `reset_transmit_burst` | Four transmit resets, each written about 1.5 us after the previous one has ended | Every job returned once, RESULTS_SENT one per job |
 
 The first eleven scenarios run on `mixed_random_ra`. `credit_violation` runs on `ctu_order`, whose host waits for a ring
 slot, and the other link scenarios on `small_nobcw_stream`, which meets the 500 us limit.
