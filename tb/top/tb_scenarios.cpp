@@ -10,7 +10,7 @@ namespace {
 
 double us(int64_t ps) { return double(ps) / double(kMicrosecond); }
 
-// Receive and parse latency allowed between a word on the wire and the receiver's numbers.
+// Allow 0.5 us for a word to cross the wire and the parser on top of the age that the interface allows.
 constexpr int64_t kWireSlack = 500000;
 constexpr int64_t kNumberAge = 1 * kMicrosecond;
 constexpr int64_t kFlagLimit = 2000 * kMicrosecond;
@@ -54,8 +54,8 @@ void Bench::check_status_numbers(const Record& r) {
   int good = job_position(*this, r.u16(3)), host_job = job_position(*this, r.u16(5));
   int good_low = issued_by(*this, oldest), good_high = issued_by(*this, r.time);
   int host_low = marker_by(*this, oldest), host_high = marker_by(*this, r.time);
-  note("cause-2 record %.2f us after the header of the group sent past the credit: last good job %u (allowed positions %d to %d, "
-       "got %d), host job %u (allowed %d to %d, got %d)",
+  note("cause-2 record %.2f us after the header of the group sent past the credit: last good job %u (allowed "
+       "positions %d to %d, got %d), host job %u (allowed %d to %d, got %d)",
        us(r.time - violation_start), r.u16(3), good_low, good_high, good, r.u16(5), host_low, host_high, host_job);
   if (good < good_low || good > good_high)
     fail("cause-2 status record names last good job %u, outside the jobs received %.1f us before it", r.u16(3),
@@ -161,7 +161,8 @@ void Bench::finish_scenario(int64_t now) {
     if (host.replays_sent() == 1 && corrupted < result_link.result_starts.size()) {
       int64_t wait = host.last_replay_time() - result_link.result_starts[corrupted].time;
       note("replay request ended %.1f us after the corrupted record's first byte", us(wait));
-      if (wait > kRequestDeadline) fail("replay request %.1f us after the lost record, past the 123 us deadline", us(wait));
+      if (wait > kRequestDeadline)
+        fail("replay request %.1f us after the lost record, past the 123 us deadline", us(wait));
     }
   }
 

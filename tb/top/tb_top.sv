@@ -182,7 +182,8 @@ module tb_top;
   longint clock_pause_edge = -1;
 
   always @(posedge tx_clk or negedge tx_clk) begin
-    if (watch_clock_pause && clock_pause_edge < 0 && $time - last_clock_edge > 20000) clock_pause_edge = last_clock_edge;
+    if (watch_clock_pause && clock_pause_edge < 0 && $time - last_clock_edge > 20000)
+      clock_pause_edge = last_clock_edge;
     if ($time - last_data_change < 300 && tb_result_link_trainings() > 0) eye_violations++;
     last_clock_edge = $time;
     tb_tx_bits($time, int'(tx_data));

@@ -31,7 +31,7 @@ issues.
 | Requirement | State | Evidence |
 |---|---|---|
 | Search algorithm, bit-exact against the model | met in simulation | Core bench: every result of 20 runs (13 cases, 7 fault scenarios) matches; 24,420 jobs of 3 full 1080p cases match (runs/rate-single-group.md) |
-| Top-level testbench against the model, with skew, drift, stalls, errors and resets | partly met | 9 of 30 pass at the full link rate, the other 21 miss only the 500 µs limit (runs/link-scenarios.md) |
+| Top-level testbench against the model, with skew, drift, stalls, errors and resets | partly met | 9 of 31 pass at the full link rate, 21 miss only the 500 µs limit and `reset_transmit_burst` overflows the result queue (runs/link-scenarios.md) |
 | Random access at 1080p60 | open | 8.14 M cycles per picture against 2.0 M for 16 by 16 CUs, 407% (runs/rate-single-group.md, current tree) |
 | Low delay at 1080p30 | open | 14.2 M cycles per picture against 4.0 M for 16 by 16 CUs, 356% (runs/rate-single-group.md, current tree) |
 | Results within 500 µs of a CTU's last job | open | 1,069 µs random access 16 by 16, 1,876 µs low delay 16 by 16 (runs/rate-single-group.md, current tree) |
@@ -133,7 +133,7 @@ fails CI until it is removed.
 5. **The 500 µs result limit is missed.** It follows from the rate. The
    full-length runs on the current tree wait up to 1,069 µs (random access)
    and 1,876 µs (low delay) from a CTU's last job to its last result
-   (runs/rate-single-group.md), and 21 of the 30 top-level runs fail on it
+   (runs/rate-single-group.md), and 21 of the 31 top-level runs fail on it
    (listed miss `latency-500us`; every other check in them passes). The
    relock time derived from the earlier run's figures is 2,046 µs for low
    delay at full load, 2% above the 2 ms limit (specification, Relock

@@ -56,18 +56,20 @@ After the fix:
 
 ## Regression
 
-The whole top-level regression was then run on the fixed RTL, three runs side by side, each test on its own seed as
-`run_all.sh` draws them, so every new scenario also ran on a second seed.
+The whole top-level regression was then run on the fixed RTL as CI runs it, three runs side by side, each test on its
+own seed as `run_all.sh` draws them, so every new scenario also ran on a second seed.
 
 ```
-PARALLEL=3 python3 tools/known_miss.py latency-500us -- tb/top/run.sh ci
-run_all.sh: 220 s of simulation
-9 passed, 21 failed
+PARALLEL=3 make top-test
+run_all.sh: 247 s of simulation
+9 passed, 22 failed
 XFAIL latency-500us: The one refinement group runs at half sample rate ...
+XFAIL transmit-reset-burst: Four transmit resets about 14 us apart on small 8 by 8 streams overflow ...
 ```
 
-The five new scenarios, `crc_group`, `lost_jobs`, `lost_status` and `small_nobcw_stream` pass. The other 21 runs,
-`ctu_order` among them, fail only on the listed 500 µs limit.
+The five link scenarios, `crc_group`, `lost_jobs`, `lost_status` and `small_nobcw_stream` pass. Of the other 22,
+`reset_transmit_burst` stops at the result queue overflow (below), and 21, `ctu_order` among them, fail only on the
+listed 500 µs limit.
 
 ## How the scenarios reach their conditions
 
@@ -91,7 +93,13 @@ The counterexample also needs CTU 1 to finish before CTU 0. The core returns CTU
 
 ## Checks seen to fail
 
-Each scenario check above failed on the old RTL. The slot check failed with the raised group limit, and the four-pass check of `tools/gen_cases.py` failed when it asked for five passes. The board bench's own record decoder was checked by the clock-loss and link-up records it must find before the picture test.
+Each scenario check above failed on the old RTL. The slot check failed with the raised group limit, and the four-pass check of `tools/gen_cases.py` failed when it asked for five passes. The board bench's own record decoder was checked by the clock-loss and link-up records it must find before the picture test. Three checks that the old RTL could not reach were planted in a copy of the testbench, run once and taken out:
+
+| Planted fault | Result |
+|---|---|
+| `reset_transmit_end` starts 20 word clocks past the cut and never steps | `ERROR: only 0 aimed transmit resets fell within two word clocks of a record's end` |
+| `result_replay` waits 200 µs before its request | `ERROR: replay request 200.4 us after the lost record, past the 123 us deadline` |
+| `replay_late` asks after 200 later results instead of 300 | The board sends 201 records again, and the run fails on `REPLAYS_REFUSED is 0`, `0 refusals of the late replay request, expected 1` and `200 results arrived twice after a refused replay` |
 
 ## Transmit resets in quick succession
 
