@@ -1335,11 +1335,12 @@ Each fix below is now part of this specification. The last column gives
 the directed case that each counterexample needs. The top-level testbench
 covers the cut CTU (``clock_stop_jobs``), the lost credit
 (``drop_credit``), the lost status record (``lost_status``), the page
-deadlock (the case ``page_contention``), CTUs freed out of order (the case
-``ctu_order``), the repeated result (``result_replay``) and the numbers
-kept through a transmit reset (``reset_transmit_end``). The case for a
-replay request while the board drains is not built and is in the README's
-known issues.
+deadlock (the case ``page_contention``), the repeated result
+(``result_replay``) and the numbers kept through a transmit reset
+(``reset_transmit_end``). The case ``ctu_order`` aims at CTUs freed out of
+order, and the README's known issues say how far it reaches. The case for
+a replay request while the board drains is not built and is in the
+README's known issues.
 
 .. list-table::
    :header-rows: 1

@@ -67,7 +67,8 @@ struct Record {
 };
 
 // fault and scenario bookkeeping shared by host and checker
-enum class Fault { None, CrcGroup, LostJobs, DropCredit, ClockStop, ResetReceive, ResetTransmit, ResetCore, ParamCommit, LinkDown };
+enum class Fault { None, CrcGroup, LostJobs, DropCredit, ClockStop, ResetReceive, ResetTransmit, ResetCore, ParamCommit, LinkDown,
+                   ResetTransmitAimed };
 
 struct FaultWindow {
   Fault kind = Fault::None;
@@ -93,6 +94,7 @@ class HostLink {
   int64_t jobs_issued() const { return jobs_issued_; }
   int credit_records() const { return credit_records_; }
   bool in_last_job_packet() const;
+  bool stop_clock_requested() const { return stop_clock_words_ == 0; }
 
   // result sequence numbers and replay requests
   bool on_result_sequence(const Record& r);
@@ -111,6 +113,8 @@ class HostLink {
   int crc_group_target = -1;   // job that reads the corrupted sample
   int lost_jobs_target = -1;   // job packet index to drop
   bool drop_last_ctu_credit = false;
+  bool credit_violation = false;  // send one column group past the 18-slot credit
+  bool hold_after_drop = false;   // after the dropped job packet send idle words and stop behind the next marker
   int64_t credit_gap_limit = 0;
   bool replay_enabled = true;  // request missing result numbers again
   int64_t replay_delay = 0;    // wait before a request, in ps
@@ -121,7 +125,12 @@ class HostLink {
 
   struct EpochCtu {
     size_t first_job = 0, end_job = 0;
+    int column = 0, row = 0;
     bool ended = false;
+  };
+
+  struct SentGroup {
+    int row = 0, group = 0;
   };
 
   void plan_ctu_start();
@@ -130,6 +139,7 @@ class HostLink {
   void make_packet(int type, const std::vector<uint64_t>& payload);
   void resume(int64_t now, const Record& r);
   void check_freed_ctus(uint16_t total, int64_t now);
+  void check_slot_reuse(int list, int group);
   void sequence_seen(uint16_t next, int64_t now);
   bool replay_due(int64_t now) const;
   void make_replay_packet(int64_t now);
@@ -183,6 +193,10 @@ class HostLink {
   int credit_records_ = 0;
   int64_t last_credit_time_ = -1;
   std::vector<EpochCtu> epoch_ctus_;
+  std::vector<SentGroup> epoch_groups_[2];
+
+  int stop_clock_words_ = -1;   // idle words still to send before the clock stop, -1 while none is due
+  bool held_for_marker_ = false;
 
   int job_packets_ = 0;
   int64_t jobs_issued_ = 0;
@@ -211,10 +225,19 @@ class ResultLink {
   bool aligned() const { return aligned_; }
   int64_t last_training() const { return last_training_; }
 
+  // every result record seen from its type byte on, whole or cut
+  struct ResultStart {
+    int64_t time = 0;    // byte 0 on the receiver
+    int bytes = 0;       // bytes received before the record ended or training cut it
+    bool good = false;
+  };
+  std::vector<ResultStart> result_starts;
   int corrupt_result = 0;  // flip a bit of this result record, counted from 1
+  int corrupted_job = -1;  // job number of the record flipped
 
  private:
   void byte(int64_t now, uint8_t value);
+  void close_result_start(bool good);
 
   Bench& bench_;
   uint64_t history_[2] = {0, 0};
@@ -227,6 +250,8 @@ class ResultLink {
   int records_ = 0, crc_errors_ = 0, junk_ = 0, trainings_ = 0;
   int pending_junk_ = 0;
   int64_t last_training_ = -1;
+  int64_t record_start_ = -1;
+  bool result_open_ = false;
   int result_records_ = 0;
 };
 
@@ -269,6 +294,32 @@ class Bench {
   int64_t last_result_time = -1;
   bool verbose = false;
 
+  // link scenarios
+  struct Marker {
+    int64_t time = 0;
+    int number = 0;
+  };
+  std::vector<Marker> markers;   // every alignment marker sent, with its job number
+  int64_t violation_start = -1;  // header of the column group sent past the credit
+  int violation_checks = 0;
+  int64_t clock_stop_time = -1, clock_restart_time = -1;
+  struct AimedReset {
+    int index = 0;            // result record the reset was aimed at
+    int64_t sclk = 0, stop = 0;
+  };
+  std::vector<AimedReset> aimed_resets;
+
+  void check_status_numbers(const Record& r);
+  int late_request = -1;
+  int64_t late_request_time = -1;
+  int late_request_trainings = 0;
+  int refusal_checks = 0;
+
+  void finish_scenario(int64_t now);
+  void report_aimed_resets();
+  int first_missing_sequence() const;
+  bool late_replay(int64_t now);
+  void check_refusal(const Record& r);
   // result sequence numbers
   int duplicate_results = 0;
   int missing_results = 0;

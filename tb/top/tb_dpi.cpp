@@ -133,6 +133,17 @@ int tb_init(const char* case_path, const char* test, int seed, const char* model
     bench->drop_next_status = name == "lost_status";
   } else if (name == "lost_jobs") {
     host.lost_jobs_target = 1;
+  } else if (name == "result_replay") {
+    bench->result_link.corrupt_result = 40;
+  } else if (name == "replay_late") {
+    bench->result_link.corrupt_result = 20;
+    host.replay_enabled = false;
+    bench->refusals_expected = 1;
+  } else if (name == "credit_violation") {
+    host.credit_violation = true;
+  } else if (name == "clock_loss_held") {
+    host.lost_jobs_target = 1;
+    host.hold_after_drop = true;
   } else if (name == "drop_credit") {
     host.drop_last_ctu_credit = true;
   } else if (name == "param_commit") {
@@ -182,6 +193,8 @@ void tb_commit_times(long long start, long long end) {
 
 void tb_hold_traffic(int hold) { bench->host.hold = hold != 0; }
 
+void tb_verbose(int on) { bench->verbose = on != 0; }
+
 void tb_pace(int percent) { bench->host.pace_percent = std::clamp(percent, 1, 100); }
 
 void tb_fault_open(int kind, long long now) { bench->fault_open(tb::Fault(kind), now); }
@@ -189,6 +202,28 @@ void tb_fault_open(int kind, long long now) { bench->fault_open(tb::Fault(kind),
 void tb_fault_close(int kind, long long now) { bench->fault_close(tb::Fault(kind), now); }
 
 int tb_in_last_job_packet() { return bench->host.in_last_job_packet(); }
+
+int tb_stop_clock_request() { return bench->host.stop_clock_requested(); }
+
+int tb_late_replay(long long now) { return bench->late_replay(now); }
+
+int tb_result_start_count() { return int(bench->result_link.result_starts.size()); }
+
+long long tb_result_start_time(int index) { return bench->result_link.result_starts[size_t(index)].time; }
+
+int tb_result_start_bytes(int index) { return bench->result_link.result_starts[size_t(index)].bytes; }
+
+int tb_result_start_good(int index) {
+  const tb::ResultLink::ResultStart& start = bench->result_link.result_starts[size_t(index)];
+  return start.good && start.bytes == 24;
+}
+
+void tb_aimed_reset(int index, long long sclk, long long stop) { bench->aimed_resets.push_back({index, sclk, stop}); }
+
+void tb_clock_times(long long stop, long long restart) {
+  bench->clock_stop_time = stop;
+  bench->clock_restart_time = restart;
+}
 
 void tb_fail(const char* message) { bench->fail("%s", message); }
 
@@ -210,25 +245,51 @@ void tb_check_counters(int jobs_received, int results_sent, int results_flagged,
          core_cycles);
   std::string name = b.test_name;
   bool link_fault = name == "clock_stop" || name == "clock_stop_jobs" || name == "reset_receive" ||
-                    name == "reset_core" || name == "crc_group" || name == "lost_status" || name == "lost_jobs";
-  if (name != "reset_transmit" && results_sent != b.results_total)
+                    name == "reset_core" || name == "crc_group" || name == "lost_status" || name == "lost_jobs" ||
+                    name == "credit_violation" || name == "clock_loss_held";
+  bool transmit_reset = name == "reset_transmit" || name == "reset_transmit_end" || name == "reset_transmit_burst";
+  int returned = 0;
+  for (const tb::JobState& s : b.jobs) returned += !s.results.empty();
+  if ((name == "reset_transmit_end" || name == "reset_transmit_burst") && results_sent != returned)
+    b.fail("RESULTS_SENT is %d after the aimed transmit resets, %d jobs returned", results_sent, returned);
+  // the result lost after a refused replay was sent whole once
+  int unseen = name == "replay_late" ? 1 : 0;
+  if (!transmit_reset && results_sent != b.results_total + unseen)
     b.fail("RESULTS_SENT is %d, %d result records seen", results_sent, b.results_total);
-  if (name != "reset_transmit" && results_flagged != with_flags)
+  if (!transmit_reset && results_flagged != with_flags)
     b.fail("RESULTS_FLAGGED is %d, %d flagged records seen", results_flagged, with_flags);
   if (!link_fault && jobs_received != delivered)
     b.fail("JOBS_RECEIVED is %d, %d jobs delivered", jobs_received, delivered);
   if (link_fault && jobs_received > int(b.jobs.size()))
     b.fail("JOBS_RECEIVED is %d, more than the %zu jobs sent", jobs_received, b.jobs.size());
   bool crc_fault = name == "crc_group" || name == "lost_status" || name == "lost_jobs";
-  if (crc_fault ? crc_errors != 1 : crc_errors != 0) b.fail("CRC_ERRORS is %d", crc_errors);
+  // The retrain cuts the group sent past the credit short, which the board may count as a CRC error.
+  if (name == "credit_violation" ? crc_errors > 1 : crc_fault ? crc_errors != 1 : crc_errors != 0)
+    b.fail("CRC_ERRORS is %d", crc_errors);
   if (!link_fault && framing_losses != 0) b.fail("FRAMING_LOSSES is %d", framing_losses);
-  bool clock_fault = name == "clock_stop" || name == "clock_stop_jobs";
+  if (name == "credit_violation" && framing_losses < 1)
+    b.fail("FRAMING_LOSSES is %d after a group sent past the credit", framing_losses);
+  bool clock_fault = name == "clock_stop" || name == "clock_stop_jobs" || name == "clock_loss_held";
   if (clock_fault && (clock_losses < 1 || relocks < 1))
     b.fail("clock stop left CLOCK_LOSSES %d and RELOCKS %d", clock_losses, relocks);
   if (!clock_fault && clock_losses != 0) b.fail("CLOCK_LOSSES is %d", clock_losses);
   // CORE_CYCLES restarts at a core reset, PORT_BUSY does not
   if (core_cycles <= 0 || port_busy <= 0 || (name != "reset_core" && port_busy > core_cycles))
     b.fail("PORT_BUSY %d against CORE_CYCLES %d", port_busy, core_cycles);
+}
+
+// refusals and replays counted by the board
+void tb_check_link_counters(int pictures_refused, int results_resent, int replays_refused) {
+  tb::Bench& b = *bench;
+  std::string name = b.test_name;
+  b.note("counters: pictures refused %d, results resent %d, replays refused %d", pictures_refused, results_resent,
+         replays_refused);
+  if (pictures_refused != 0) b.fail("PICTURES_REFUSED is %d", pictures_refused);
+  if (name == "result_replay" && results_resent < 1) b.fail("RESULTS_RESENT is %d after a replay", results_resent);
+  if (name == "replay_late" && results_resent != 0)
+    b.fail("RESULTS_RESENT is %d after a refused replay", results_resent);
+  bool refusal = name == "replay_late";
+  if (refusal ? replays_refused != 1 : replays_refused != 0) b.fail("REPLAYS_REFUSED is %d", replays_refused);
 }
 
 int tb_finish(long long now) { return bench->finish(now); }

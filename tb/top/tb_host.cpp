@@ -120,7 +120,8 @@ bool HostLink::build_next_packet(int64_t now) {
           break;
         }
         int held = std::max(0, int(int16_t(sent_groups_[list] - freed_groups_[list])));
-        if (held >= kRingSlots) return false;
+        bool violate = credit_violation && held >= kRingSlots;
+        if (held >= kRingSlots && !violate) return false;
         int group = next_group_[list];
 
         // rows are clamped here, columns beyond the picture are don't-care
@@ -152,6 +153,15 @@ bool HostLink::build_next_packet(int64_t now) {
           bench_.status_deadline = now + 40 * kMicrosecond;
           bench_.note("corrupting list %d group %d of CTU row %d", list, group, ctu_row_);
         }
+        if (violate) {
+          // The board must drop this group, so it takes no slot and the slot check skips it.
+          credit_violation = false;
+          bench_.violation_start = now;
+          bench_.status_deadline = now + 40 * kMicrosecond;
+          bench_.note("sending list %d group %d with %d groups held, past the credit", list, group, held);
+        } else {
+          check_slot_reuse(list, group);
+        }
         group_sent_[list][size_t(group)] = now;
         next_group_[list]++;
         sent_groups_[list]++;
@@ -182,6 +192,8 @@ bool HostLink::build_next_packet(int64_t now) {
         EpochCtu record;
         record.first_job = job_cursor_;
         record.end_job = job_cursor_;
+        record.column = ctu_column_;
+        record.row = ctu_row_;
         epoch_ctus_.push_back(record);
         item_ = Item::Jobs;
         return true;
@@ -225,6 +237,8 @@ bool HostLink::build_next_packet(int64_t now) {
           bench_.status_deadline = now + 40 * kMicrosecond;
           bench_.note("dropping job packet with jobs %d to %d", c.jobs[size_t(indices.front())].number,
                       c.jobs[size_t(indices.back())].number);
+          held_for_marker_ = hold_after_drop;
+          if (held_for_marker_) return false;
           break;
         }
         return true;
@@ -270,6 +284,9 @@ void HostLink::finish_packet(int64_t now) {
       if (s.issued < 0) s.issued = now;
     }
     if (!packet_jobs_.empty()) {
+      if (bench_.verbose)
+        bench_.note("jobs %d to %d issued at %.1f us", bench_.test_case.jobs[size_t(packet_jobs_.front())].number,
+                    bench_.test_case.jobs[size_t(packet_jobs_.back())].number, double(now) / kMicrosecond);
       last_issued_ = bench_.test_case.jobs[size_t(packet_jobs_.back())].number & 0xFFFF;
       jobs_issued_ += int64_t(packet_jobs_.size());
     }
@@ -297,6 +314,8 @@ void HostLink::resume(int64_t now, const Record& r) {
   if (sent_groups_[0] || sent_groups_[1] || sent_ctus_)
     bench_.fail("credit epoch %d starts with totals %u %u %u", epoch_, sent_groups_[0], sent_groups_[1], sent_ctus_);
   epoch_ctus_.clear();
+  epoch_groups_[0].clear();
+  epoch_groups_[1].clear();
   for (Fault kind : {Fault::LinkDown, Fault::CrcGroup, Fault::LostJobs}) bench_.fault_close(kind, now);
   if (item_ != Item::Picture && item_ != Item::Done) {
     next_group_[0] = next_group_[1] = group_low(ctu_column_);
@@ -308,6 +327,7 @@ void HostLink::resume(int64_t now, const Record& r) {
 
 uint64_t HostLink::next_word(int64_t now) {
   words_++;
+  if (stop_clock_words_ == 0) stop_clock_words_ = -1;
 
   // stop packets and retrain on a status record
   if (retrain_request_) {
@@ -351,7 +371,23 @@ uint64_t HostLink::next_word(int64_t now) {
   }
 
   // insert an alignment marker every 4,096 words
-  if (framed_words_++ % kMarkerInterval == 0) return kMarker | (uint64_t(last_issued_ & 0xFFFF) << 32);
+  if (framed_words_++ % kMarkerInterval == 0) {
+    bench_.markers.push_back({now, last_issued_ & 0xFFFF});
+    if (held_for_marker_ && mode_ == Mode::Running) {
+      // Idle words behind the marker carry it through the receive pipeline before the clock stops.
+      held_for_marker_ = false;
+      stop_clock_words_ = 32;
+      bench_.status_deadline = now + 20 * kMicrosecond;
+      bench_.note("marker with job %d sent after the dropped packet, stopping the clock", last_issued_ & 0xFFFF);
+    }
+    return kMarker | (uint64_t(last_issued_ & 0xFFFF) << 32);
+  }
+
+  // hold packets between a dropped job packet and the clock stop
+  if (held_for_marker_ || stop_clock_words_ > 0) {
+    if (stop_clock_words_ > 0) stop_clock_words_--;
+    return 0;
+  }
 
   // A replay request goes out at the next packet boundary, also while the
   // host waits for the new epoch once the link is up.
@@ -394,6 +430,31 @@ void HostLink::on_status(const Record& r) {
   } else if (cause >= 1 && cause <= 6) {
     retrain_request_ = true;
   }
+}
+
+// A group takes the ring slot of the group sent 18 before it in the epoch. Fail when a CTU of the epoch that
+// still waits for a result reads that older group, whatever the credits said.
+void HostLink::check_slot_reuse(int list, int group) {
+  std::vector<SentGroup>& sent = epoch_groups_[list];
+  if (sent.size() >= size_t(kRingSlots)) {
+    const SentGroup& old = sent[sent.size() - size_t(kRingSlots)];
+    for (const EpochCtu& ctu : epoch_ctus_) {
+      if (ctu.row != old.row || old.group < group_low(ctu.column) || old.group > group_high(ctu.column)) continue;
+      if (!ctu.ended) {
+        bench_.fail("list %d group %d overwrites group %d in slot %zu while CTU (%d, %d) is still being sent", list,
+                    group, old.group, sent.size() % kRingSlots, ctu.column, ctu.row);
+        continue;
+      }
+      for (size_t i = ctu.first_job; i < ctu.end_job; i++) {
+        if (!bench_.jobs[i].results.empty() || bench_.jobs[i].lost) continue;
+        bench_.fail("list %d group %d overwrites group %d in slot %zu while CTU (%d, %d) still reads it for job %d",
+                    list, group, old.group, sent.size() % kRingSlots, ctu.column, ctu.row,
+                    bench_.test_case.jobs[i].number);
+        break;
+      }
+    }
+  }
+  sent.push_back({ctu_row_, group});
 }
 
 // Note a result's sequence number, and report a duplicate to be discarded.

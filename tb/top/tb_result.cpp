@@ -53,6 +53,7 @@ void ResultLink::bits(int64_t now, int lane_bits) {
       }
       aligned_ = true;
       last_training_ = now;
+      if (result_open_) close_result_start(false);
       record_length_ = 0;
       pending_junk_ = 0;
     } else if (phase_[0] >= 0 && phase_[1] >= 0 && matched[0] && matched[1]) {
@@ -66,9 +67,25 @@ void ResultLink::bits(int64_t now, int lane_bits) {
   byte(now, uint8_t(nibble_[0] | (nibble_[1] << 4)));
 }
 
+// A cut record ends in the zero bytes of the transmitter in reset, so its last nonzero byte bounds the cut.
+void ResultLink::close_result_start(bool good) {
+  result_open_ = false;
+  int bytes = record_length_ == 0 ? 24 : record_length_;
+  if (!good)
+    while (bytes > 2 && record_[bytes - 1] == 0) bytes--;
+  result_starts.back().bytes = bytes;
+  result_starts.back().good = good;
+}
+
 void ResultLink::byte(int64_t now, uint8_t value) {
   if (record_length_ > 0) {
     record_[record_length_++] = value;
+    if (record_length_ == 2 && value == 0x01) {
+      ResultStart start;
+      start.time = record_start_;
+      result_starts.push_back(start);
+      result_open_ = true;
+    }
     if (record_length_ < 24) return;
     record_length_ = 0;
 
@@ -78,10 +95,12 @@ void ResultLink::byte(int64_t now, uint8_t value) {
       record_[6] ^= 0x10;
       corrupted = true;
       bench_.note("corrupting result record %d (job %u)", result_records_, record_[2] | (record_[3] << 8));
+      corrupted_job = record_[2] | (record_[3] << 8);
     }
     uint32_t crc = crc32(record_ + 1, 19);
     uint32_t sent = uint32_t(record_[20]) | (uint32_t(record_[21]) << 8) | (uint32_t(record_[22]) << 16) |
                     (uint32_t(record_[23]) << 24);
+    if (result_open_) close_result_start(crc == sent);
     if (crc != sent) {
       crc_errors_++;
       bool expected = corrupted || bench_.fault_overlaps(now - kMicrosecond, now, 0);
@@ -106,6 +125,7 @@ void ResultLink::byte(int64_t now, uint8_t value) {
   if (value == 0xA5) {
     record_[0] = value;
     record_length_ = 1;
+    record_start_ = now;
     return;
   }
 
@@ -245,7 +265,9 @@ void Bench::on_record(const Record& r) {
         break;
       }
     check_result(index, r);
-    if (verbose || results_total % std::max<size_t>(10, jobs.size() / 10) == 0)
+    if (verbose)
+      note("result of job %u at %.1f us, %d of %zu", r.u16(2), us(r.time), results_total, jobs.size());
+    else if (results_total % std::max<size_t>(10, jobs.size() / 10) == 0)
       note("%d of %zu results, %.1f us", results_total, jobs.size(), us(r.time));
   } else if (r.type == 2) {
     status_records++;
@@ -254,6 +276,7 @@ void Bench::on_record(const Record& r) {
          us(r.time));
     if (r.u8(2) < 1 || r.u8(2) > 7) fail("status record with cause %u", r.u8(2));
     if (r.u8(2) == 7) refused_replays++;
+    check_status_numbers(r);
     if (status_deadline >= 0 && r.u8(2) != 4 && r.u8(2) != 7) {
       if (r.time > status_deadline) fail("status record %.1f us late", us(r.time - status_deadline));
       status_deadline = -1;
@@ -358,11 +381,12 @@ void Bench::check_result(size_t index, const Record& r) {
 
 bool Bench::all_returned() const {
   for (const JobState& s : jobs)
-    if (s.results.empty()) return false;
+    if (s.results.empty() && !s.lost_on_result_link) return false;
   return true;
 }
 
 int Bench::finish(int64_t now) {
+  finish_scenario(now);
   int missing = 0, lost_results = 0;
   for (size_t i = 0; i < jobs.size(); i++) {
     if (!jobs[i].results.empty()) continue;

@@ -1,0 +1,215 @@
+// Link fault scenario checks
+#include <algorithm>
+#include <cmath>
+
+#include "tb_bench.hpp"
+
+namespace tb {
+
+namespace {
+
+double us(int64_t ps) { return double(ps) / double(kMicrosecond); }
+
+// Allow 0.5 us for a word to cross the wire and the parser on top of the age that the interface allows.
+constexpr int64_t kWireSlack = 500000;
+constexpr int64_t kNumberAge = 1 * kMicrosecond;
+constexpr int64_t kFlagLimit = 2000 * kMicrosecond;
+constexpr double kWordClock = 6666.667;
+constexpr int64_t kRequestDeadline = 123 * kMicrosecond;
+
+}  // namespace
+
+// position of a job number among the case's jobs, -1 for the number before the first
+static int job_position(const Bench& b, unsigned number) {
+  if (b.test_case.jobs.empty()) return -2;
+  int first = b.test_case.jobs.front().number;
+  int offset = int(uint16_t(number - unsigned(first)));
+  if (offset == 0xFFFF) return -1;
+  return offset < int(b.test_case.jobs.size()) ? offset : -2;
+}
+
+// last job whose packet had ended on the wire by a time
+static int issued_by(const Bench& b, int64_t time) {
+  int last = -1;
+  for (size_t i = 0; i < b.jobs.size(); i++)
+    if (b.jobs[i].issued >= 0 && b.jobs[i].issued <= time && !b.jobs[i].lost) last = int(i);
+  return last;
+}
+
+// job number of the latest marker sent by a time, as a position
+static int marker_by(const Bench& b, int64_t time) {
+  int last = -1;
+  for (const Bench::Marker& m : b.markers)
+    if (m.time <= time) last = job_position(b, unsigned(m.number));
+  return last;
+}
+
+// The cause-2 record of a group sent past the credit must carry numbers taken after the group's header was sent,
+// less the age that the interface allows, and never numbers from after the record arrived.
+void Bench::check_status_numbers(const Record& r) {
+  check_refusal(r);
+  if (test_name != "credit_violation" || r.u8(2) != 2 || violation_start < 0 || violation_checks > 0) return;
+  violation_checks++;
+  int64_t oldest = violation_start - kNumberAge - kWireSlack;
+  int good = job_position(*this, r.u16(3)), host_job = job_position(*this, r.u16(5));
+  int good_low = issued_by(*this, oldest), good_high = issued_by(*this, r.time);
+  int host_low = marker_by(*this, oldest), host_high = marker_by(*this, r.time);
+  note("cause-2 record %.2f us after the header of the group sent past the credit: last good job %u (allowed "
+       "positions %d to %d, got %d), host job %u (allowed %d to %d, got %d)",
+       us(r.time - violation_start), r.u16(3), good_low, good_high, good, r.u16(5), host_low, host_high, host_job);
+  if (good < good_low || good > good_high)
+    fail("cause-2 status record names last good job %u, outside the jobs received %.1f us before it", r.u16(3),
+         us(r.time - oldest));
+  if (host_job < host_low || host_job > host_high)
+    fail("cause-2 status record names host job %u, not the number of a marker sent %.1f us before it", r.u16(5),
+         us(r.time - oldest));
+}
+
+// Place each aimed reset against the end of its record. The pause of the transmit clock follows the reset by a
+// fixed delay, so the distance from the record's last byte to the pause, in word clocks, orders the resets, and
+// the step from cut records to whole ones marks the record's end.
+void Bench::report_aimed_resets() {
+  double cut_latest = -1.0e9, whole_earliest = 1.0e9;
+  std::vector<double> distance(aimed_resets.size(), 0.0);
+  std::vector<bool> cut(aimed_resets.size(), false);
+  for (size_t k = 0; k < aimed_resets.size(); k++) {
+    const AimedReset& a = aimed_resets[k];
+    const ResultLink::ResultStart& start = result_link.result_starts[size_t(a.index)];
+    if (a.stop < 0) {
+      fail("aimed transmit reset %zu: no pause of the transmit clock", k);
+      continue;
+    }
+    int64_t last_byte = start.time + int64_t(23 * kWordClock);
+    distance[k] = double(a.stop - last_byte) / kWordClock;
+    cut[k] = !(start.good && start.bytes == 24);
+    if (cut[k]) cut_latest = std::max(cut_latest, distance[k]);
+    else whole_earliest = std::min(whole_earliest, distance[k]);
+  }
+  if (cut_latest < -1.0e8 || whole_earliest > 1.0e8) {
+    fail("aimed transmit resets did not straddle a record's end (%s)", cut_latest < -1.0e8 ? "no record was cut" :
+                                                                         "every record was cut");
+    return;
+  }
+  double end = (cut_latest + whole_earliest) / 2.0;
+  int near = 0;
+  for (size_t k = 0; k < aimed_resets.size(); k++) {
+    double from_end = distance[k] - end;
+    if (std::abs(from_end) <= 2.0) near++;
+    note("aimed reset %zu: record at %.3f us %s after %d bytes, reset %+.1f word clocks from its end", k,
+         us(result_link.result_starts[size_t(aimed_resets[k].index)].time), cut[k] ? "cut" : "whole",
+         result_link.result_starts[size_t(aimed_resets[k].index)].bytes, from_end);
+  }
+  note("%zu aimed transmit resets, %d within two word clocks of a result record's end", aimed_resets.size(), near);
+  if (near < 2) fail("only %d aimed transmit resets fell within two word clocks of a record's end", near);
+}
+
+// smallest sequence number below the next expected one that never arrived, or -1
+int Bench::first_missing_sequence() const {
+  for (int n = 0; n < int(next_sequence); n++)
+    if (records_by_sequence.find(uint16_t(n)) == records_by_sequence.end()) return n;
+  return -1;
+}
+
+// Name the lost result once 300 later results have arrived, more than the 256 that the board holds.
+bool Bench::late_replay(int64_t now) {
+  int first = first_missing_sequence();
+  if (first < 0 || int(next_sequence) - first < 300) return false;
+  late_request = first;
+  late_request_time = now;
+  late_request_trainings = host.trainings();
+  note("asking for result %d at %.1f us, %d results after it", first, us(now), int(next_sequence) - first);
+  host.request_replay(uint16_t(first));
+  return true;
+}
+
+// A refused request names the requested number and the oldest one held, which is 256 below the board's next.
+void Bench::check_refusal(const Record& r) {
+  if (test_name != "replay_late" || r.u8(2) != 7) return;
+  refusal_checks++;
+  int named = int(r.u16(7)), oldest = int(r.u16(9));
+  int lag = int(uint16_t(uint16_t(next_sequence) - uint16_t(oldest)));
+  note("refused replay names result %d, oldest held %d, %d below the host's next number %d, %.1f us after the request",
+       named, oldest, lag, int(next_sequence), us(r.time - late_request_time));
+  if (late_request < 0 || named != late_request)
+    fail("refused replay names result %d, the request named %d", named, late_request);
+  if (lag > 256 || lag < 240) fail("refused replay gives oldest held result %d, %d below the next number", oldest, lag);
+  if (r.time - late_request_time > 20 * kMicrosecond)
+    fail("refused replay answered %.1f us after the request", us(r.time - late_request_time));
+
+  // the corrupted record's job is lost for good, so the run does not wait for it
+  auto lost = job_by_number.find(result_link.corrupted_job);
+  if (lost == job_by_number.end()) {
+    fail("no job for the corrupted result record");
+    return;
+  }
+  for (size_t index : lost->second)
+    if (jobs[index].results.empty()) jobs[index].lost_on_result_link = true;
+}
+
+void Bench::finish_scenario(int64_t now) {
+  if (test_name == "reset_transmit_end") {
+    report_aimed_resets();
+    if (duplicate_results > 0 && host.replays_sent() == 0)
+      fail("%d results arrived twice after the aimed transmit resets without a replay request", duplicate_results);
+  }
+
+  // a corrupted result comes back on a replay request, in time for its deadline
+  if (test_name == "result_replay") {
+    if (missing_results < 1) fail("the corrupted result was never found missing");
+    if (host.replays_sent() < 1) fail("no replay request was sent");
+    size_t corrupted = size_t(result_link.corrupt_result - 1);
+    if (host.replays_sent() == 1 && corrupted < result_link.result_starts.size()) {
+      int64_t wait = host.last_replay_time() - result_link.result_starts[corrupted].time;
+      note("replay request ended %.1f us after the corrupted record's first byte", us(wait));
+      if (wait > kRequestDeadline)
+        fail("replay request %.1f us after the lost record, past the 123 us deadline", us(wait));
+    }
+  }
+
+  // a request after the deadline is refused, with no retrain and nothing sent again
+  if (test_name == "replay_late") {
+    if (late_request < 0) fail("no result went missing early enough to ask for it late");
+    else if (refusal_checks != 1) fail("%d refusals of the late replay request, expected 1", refusal_checks);
+    if (late_request >= 0 && host.trainings() != late_request_trainings)
+      fail("the host link trained again after the refused replay");
+    if (duplicate_results != 0) fail("%d results arrived twice after a refused replay", duplicate_results);
+    int unanswered = 0;
+    for (const JobState& job : jobs) unanswered += job.results.empty();
+    if (unanswered != 1) fail("%d jobs without a result after the refused replay, expected the lost one", unanswered);
+  }
+
+  if (test_name == "credit_violation") {
+    if (violation_start < 0) fail("no column group was sent past the credit");
+    else if (violation_checks == 0) fail("no status record of cause 2 followed the group sent past the credit");
+  }
+
+  // jobs lost before the clock stop come back flagged within 2 ms, while the clock is still away
+  if (test_name == "clock_loss_held") {
+    if (clock_stop_time < 0) {
+      fail("the forwarded clock was never stopped behind the marker");
+      return;
+    }
+    int lost = 0, in_time = 0;
+    int64_t latest = -1;
+    for (size_t i = 0; i < jobs.size(); i++) {
+      if (!jobs[i].lost) continue;
+      lost++;
+      int number = test_case.jobs[i].number;
+      if (jobs[i].results.empty()) continue;
+      const Record& r = jobs[i].results.front();
+      if ((r.u8(4) & 2) == 0) continue;
+      int64_t restart = clock_restart_time >= 0 ? clock_restart_time : now;
+      latest = std::max(latest, r.time - clock_stop_time);
+      if (r.time - clock_stop_time > kFlagLimit || r.time >= restart)
+        fail_job("lost job %d flagged %.1f us after the clock stopped, %s the clock returned", number,
+                 us(r.time - clock_stop_time), r.time >= restart ? "after" : "before");
+      else
+        in_time++;
+    }
+    note("%d of %d lost jobs flagged within 2 ms of the clock stop and before the clock returned, the last %.1f us "
+         "after the stop", in_time, lost, us(latest));
+    if (lost == 0) fail("no job packet was dropped before the clock stop");
+  }
+}
+
+}  // namespace tb

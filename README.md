@@ -31,7 +31,7 @@ issues.
 | Requirement | State | Evidence |
 |---|---|---|
 | Search algorithm, bit-exact against the model | met in simulation | Core bench: every result of 20 runs (13 cases, 7 fault scenarios) matches; 24,420 jobs of 3 full 1080p cases match (runs/rate-single-group.md) |
-| Top-level testbench against the model, with skew, drift, stalls, errors and resets | partly met | 4 of 24 pass at the full link rate, the other 20 miss only the 500 µs limit (runs/top-regression-2.md) |
+| Top-level testbench against the model, with skew, drift, stalls, errors and resets | partly met | 9 of 31 pass at the full link rate, 21 miss only the 500 µs limit and `reset_transmit_burst` overflows the result queue (runs/link-scenarios.md) |
 | Random access at 1080p60 | open | 8.14 M cycles per picture against 2.0 M for 16 by 16 CUs, 407% (runs/rate-single-group.md, current tree) |
 | Low delay at 1080p30 | open | 14.2 M cycles per picture against 4.0 M for 16 by 16 CUs, 356% (runs/rate-single-group.md, current tree) |
 | Results within 500 µs of a CTU's last job | open | 1,069 µs random access 16 by 16, 1,876 µs low delay 16 by 16 (runs/rate-single-group.md, current tree) |
@@ -91,7 +91,7 @@ Long cases for the rate runs are generated with
 ## Known issues
 
 Each entry is a missed target, a failing or unrun check, or a part not
-built, with its reason. Entries 5 and 8 are also in
+built, with its reason. Entries 5, 8 and 19 are also in
 `tests/known_misses.txt`, from which CI reports them as expected failures
 (XFAIL) while still running the checks; an entry that starts to pass there
 fails CI until it is removed.
@@ -133,7 +133,7 @@ fails CI until it is removed.
 5. **The 500 µs result limit is missed.** It follows from the rate. The
    full-length runs on the current tree wait up to 1,069 µs (random access)
    and 1,876 µs (low delay) from a CTU's last job to its last result
-   (runs/rate-single-group.md), and 20 of the 24 top-level runs fail on it
+   (runs/rate-single-group.md), and 21 of the 31 top-level runs fail on it
    (listed miss `latency-500us`; every other check in them passes). The
    relock time derived from the earlier run's figures is 2,046 µs for low
    delay at full load, 2% above the 2 ms limit (specification, Relock
@@ -182,10 +182,16 @@ fails CI until it is removed.
     whole-design synthesis (about 15 minutes).
 14. **The model has no second implementation.** It is checked by
     hand-computed values and targeted tests only.
-15. **One protocol-model counterexample has no directed testbench case.**
-    CTUs freed out of order are prevented by rules in the specification and
-    the RTL, but no generated case aims at them. The page-deadlock
-    counterexample has the case `page_contention`.
+15. **The CTU-order counterexample is reached only up to the credit wait.**
+    The case `ctu_order` puts a 128 by 128 CU whose three contexts all run
+    four passes in CTU 0 and one 8 by 8 CU in each later CTU of a
+    512-column row, so the host holds 18 groups of each list and waits for
+    a slot while CTU 0 runs, and the host model fails if a group takes the
+    slot of a group that an unfinished CTU still reads. The core returns
+    CTU 1's job only after the large job (875.4 µs against 875.1 µs), so
+    CTU 1 never finishes first, and a copy of the RTL that frees CTUs in
+    completion order passed the case unchanged (runs/link-scenarios.md).
+    The case also misses the 500 µs limit (entry 5).
 16. **The buffer ownership model is out of date.** It still models two group
     pipelines, while one group now takes both sides in turn, so its
     ownership and no-stall results do not cover the current design (review
@@ -203,3 +209,11 @@ fails CI until it is removed.
     `tb/exact_smoke/run.sh` are run by hand. `tb/core/run.sh` builds part of
     its model library under the checkout when `CORE_BUILD` is an absolute
     path.
+19. **Transmit resets in quick succession overflow the core's result
+    queue.** In the scenario `reset_transmit_burst`, four transmit resets
+    about 14 µs apart on `small_nobcw_stream` trip the result queue
+    overflow assertion in `core_records` at 333.2 µs and stop the run, on
+    the RTL both before and after the link fix. Resets 15 to 18 µs apart
+    after the link has trained again (`reset_transmit_end`) return every
+    result. The cause has not been looked for (listed miss
+    `transmit-reset-burst`, runs/link-scenarios.md).
