@@ -328,9 +328,13 @@ module link_tx
                        || start_queued) begin
             state     <= RECORD;
             link_byte <= 8'hA5;
-            sending   <= start_status ? SEND_STATUS : start_repeat ? SEND_REPEAT : start_refusal ? SEND_REFUSAL
-                         : start_again ? SEND_AGAIN : start_fresh ? SEND_FRESH : SEND_CREDIT;
             type_byte <= start_again || start_fresh ? REC_RESULT : start_queued ? record_type : REC_STATUS;
+            if (start_status)       sending <= SEND_STATUS;
+            else if (start_repeat)  sending <= SEND_REPEAT;
+            else if (start_refusal) sending <= SEND_REFUSAL;
+            else if (start_again)   sending <= SEND_AGAIN;
+            else if (start_fresh)   sending <= SEND_FRESH;
+            else                    sending <= SEND_CREDIT;
           end
         end
 

@@ -35,7 +35,7 @@ issues.
 | Random access at 1080p60 | open | 8.14 M cycles per picture against 2.0 M for 16 by 16 CUs, 407% (runs/rate-single-group.md, current tree) |
 | Low delay at 1080p30 | open | 14.2 M cycles per picture against 4.0 M for 16 by 16 CUs, 356% (runs/rate-single-group.md, current tree) |
 | Results within 500 µs of a CTU's last job | open | 1,069 µs random access 16 by 16, 1,876 µs low delay 16 by 16 (runs/rate-single-group.md, current tree) |
-| Flag, relock and resume within 2 ms after a link loss | met in short simulations, open at full load | Top-level scenarios `clock_stop`, `clock_stop_jobs`, `lost_jobs`, `crc_group`, `lost_status` meet 2 ms for the affected jobs; derived 2,046 µs for low delay at full load (specification, Relock time) |
+| Flag, relock and resume within 2 ms after a link loss | met in short simulations, open at full load | Top-level scenarios `clock_stop`, `clock_stop_jobs`, `lost_jobs`, `crc_group`, `lost_status` meet 2 ms for the affected jobs, and `clock_loss_held` flags all 64 lost jobs within 21.5 µs with the clock still stopped; derived 2,046 µs for low delay at full load (specification, Relock time) |
 | Each domain reset alone, with an access in the first cycle after | met in simulation except as listed | Board bench (197 checks) and top-level scenarios `reset_receive`, `reset_transmit`, `reset_core` (their only errors are latency) |
 | 50,700 LUTs | met | 50,599 LUTs in CI's synthesis of 37dca83, 101 below the target (runs/ci-3.md); 50,482 with `-nowidelut` on 6101de8 (runs/synth-full-4.md) |
 | Fit on the LFE5U-85F, every clock met | fits, clocks open | Placed and routed on seed 2 at 71% of the logic cells (runs/pnr-full-3.md): core clock 50.7 MHz against 120 MHz and receive word clock 140.5 MHz against 150 MHz missed, transmit word clock 171.2 MHz and control clock 133.3 MHz met; the board level with a core stand-in meets every clock on four seeds (runs/pnr-board-standin.md) |
@@ -43,7 +43,7 @@ issues.
 | Every port with its pin and I/O standard | met | `tools/check_constraints.py` against the Trellis database; pins in doc/pins.rst |
 | Clock crossings listed, synchronized and bounded | met, with the report's own model check failing | `tools/cdc_check.py` passes on the whole design, and `tools/cdc_report.py` finds every crossing of the routed run within its bound but fails its delay-model check at one reset synchronizer (runs/pnr-full-3.md, runs/pnr-board-standin.md) |
 | Fallback image in the flash | built, not booted | `tools/flash_image.sh` and `tools/check_flash.py`; no hardware here |
-| Protocol models | partly met | `make model`: two Murphi models pass, six counterexamples became specification rules; the buffer ownership model still has two group pipelines (review row S17) |
+| Protocol models | partly met | `make model`: two Murphi models pass, the link model with result replay cut down to liveness with one fault (16,585,423 states with two faults in 86 s); ten counterexamples became specification rules; the buffer ownership model still has two group pipelines (review row S17) |
 | 90% RTL line coverage | met | 96.2% of 3,095 lines over the top-level regression (runs/top-regression-2.md) |
 | Four-state run after reset | met for the ports | Icarus run of the real top level: no unknown value on the control outputs over 30 µs after reset (`tb/icarus/run.sh`) |
 | Netlist smoke test | open | Too slow here (see the known issues) |
@@ -150,23 +150,24 @@ fails CI until it is removed.
    bench simulates about 100 µs per second, too slow for full pictures. The
    8 by 8, mixed and low-delay 64 by 4 long cases were not run on the
    current structure.
-8. **Pictures narrower than 11 columns are not supported.** The window
-   store cannot clamp both picture edges inside one 11-column block, and the
-   unit bench's 8-column case fails (listed miss `narrow-picture`, review
-   row S23).
+8. **The window store cannot clamp pictures narrower than 11 columns.** It
+   cannot clamp both picture edges inside one 11-column block, and the unit
+   bench's 8-column case fails (listed miss `narrow-picture`, review row
+   S23). The link refuses every picture narrower than 128 columns (status
+   cause 6, `PICTURES_REFUSED`), so no such picture reaches the store.
 9. **Hardware-only checks were not run.** Booting the fallback image from
    flash, the LVDS eye, and the DELAYF, ECLKSYNCB and CLKDIVF sequences
    cannot be run here. The IDDRX2F and ODDRX2F figures in doc/timing.rst
    are the example values of a Lattice technical note, marked as assumed.
    The installed ecpmulti requires `--address` with `--golden`, so the
    flash image carries a spare copy of the fallback image at 0x800000.
-10. **Protocol weaknesses found and not fixed.** A result record lost to a
-    bit error on the result link is detected by the host but never sent
-    again. The core learns of a forwarded-clock loss only when the clock
-    returns (the control domain reports it at once). Counts made in the last
-    0.7 µs before a domain reset are lost, and a transmit reset within two
-    word clocks of a record's end can send the record twice. The cause-2
-    status record for a credit violation can carry stale job numbers.
+10. **Some link losses stay unrecoverable by design.** A result whose
+    replay request comes after 256 later results is refused (status cause
+    7) and lost for good. After a forwarded-clock loss, the jobs that the
+    host issued after its last marker are flagged only after the relock,
+    because their numbers reach the board only in the marker that follows
+    training. The link model's counterexample for a replay request while
+    the board drains the old epoch has no directed top-level case.
 11. **The routed crossing report fails its own model check** on three of
     four board-level seeds: its delay model of one reset synchronizer is
     0.27 ns below nextpnr's figure. Every crossing is within its bound
@@ -215,5 +216,8 @@ fails CI until it is removed.
     overflow assertion in `core_records` at 333.2 µs and stop the run, on
     the RTL both before and after the link fix. Resets 15 to 18 µs apart
     after the link has trained again (`reset_transmit_end`) return every
-    result. The cause has not been looked for (listed miss
+    result. The record queue cannot drain while the transmitter is reset
+    and trains (about 37 µs each time), so the likely cause, not yet traced
+    in the core, is that core control keeps finishing jobs into its
+    32-entry result queue, which does not hold the engine back (listed miss
     `transmit-reset-burst`, runs/link-scenarios.md).
