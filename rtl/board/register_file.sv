@@ -93,9 +93,7 @@ module register_file
   logic [1:0]  irq_status;
   logic [1:0]  irq_enable;
   logic [1:0]  irq_clear;
-  logic [3:0]  counter_index;
   logic [3:0]  shown_lane;
-  logic [1:0]  monitor_index;
 
   assign irq_clear = (write_valid && write_word == ADDRESS_IRQ_STATUS) ? write_data[1:0] : 2'b00;
 
@@ -183,36 +181,53 @@ module register_file
   assign parameters_ready = !fill_active && !rst;
   assign parameter_data   = parameter_words[parameter_word];
 
-  // reads, held until the next read
+  // Reads, held until the next read. The first 32 words are selected by a
+  // tree of two-way multiplexers on the low address bits, because indexed
+  // reads of the counter array build wide shifters.
   logic [31:0] read_value;
+  logic [31:0][31:0] low_words;
+  logic [15:0][31:0] tree_1;
+  logic [7:0][31:0]  tree_2;
+  logic [3:0][31:0]  tree_3;
+  logic [1:0][31:0]  tree_4;
+  logic [31:0]       low_value;
 
-  assign counter_index = 4'(read_word - ADDRESS_COUNTERS);
-  assign monitor_index = 2'(read_word - ADDRESS_LANE_MONITOR);
+  always_comb begin
+    low_words = '0;
+    low_words[ADDRESS_ID]           = DESIGN_ID;
+    low_words[ADDRESS_IMAGE]        = {16'd0, RELEASE, 7'd0, FALLBACK};
+    low_words[ADDRESS_CONTROL]      = {29'd0, control[1], retrain_pending, control[0]};
+    low_words[ADDRESS_DOMAIN_RESET] = {29'd0, resets_in_progress};
+    low_words[ADDRESS_STATUS]       = {27'd0, status};
+    low_words[ADDRESS_IRQ_STATUS]   = {30'd0, irq_status};
+    low_words[ADDRESS_IRQ_ENABLE]   = {30'd0, irq_enable};
+    for (int index = 0; index < 12; index++)
+      low_words[int'(ADDRESS_COUNTERS) + index] = counters[index];
+    low_words[ADDRESS_LANE_DELAY]   = {14'd0, delay_timed_out, delay_busy, 4'd0, shown_lane, 1'b0,
+                                       lane_delay[shown_lane]};
+    for (int word = 0; word < 3; word++)
+      for (int lane = 0; lane < 4; lane++)
+        low_words[int'(ADDRESS_LANE_MONITOR) + word][8 * lane +: 4] = lane_monitor[4 * word + lane];
+
+    for (int index = 0; index < 16; index++)
+      tree_1[index] = read_word[0] ? low_words[2 * index + 1] : low_words[2 * index];
+    for (int index = 0; index < 8; index++)
+      tree_2[index] = read_word[1] ? tree_1[2 * index + 1] : tree_1[2 * index];
+    for (int index = 0; index < 4; index++)
+      tree_3[index] = read_word[2] ? tree_2[2 * index + 1] : tree_2[2 * index];
+    for (int index = 0; index < 2; index++)
+      tree_4[index] = read_word[3] ? tree_3[2 * index + 1] : tree_3[2 * index];
+    low_value = read_word[4] ? tree_4[1] : tree_4[0];
+  end
 
   always_comb begin
     read_value = '0;
-    if (read_word[13:5] == ADDRESS_PARAMETERS[13:5]) begin
+    if (read_word[13:5] == ADDRESS_PARAMETERS[13:5])
       read_value = parameter_words[read_word[4:0]];
-    end else if (read_word >= ADDRESS_COUNTERS && read_word < ADDRESS_COUNTERS + 14'd12) begin
-      read_value = counters[counter_index];
-    end else if (read_word >= ADDRESS_LANE_MONITOR && read_word < ADDRESS_LANE_MONITOR + 14'd3) begin
-      for (int lane = 0; lane < 4; lane++)
-        read_value[8 * lane +: 4] = lane_monitor[4 * int'(monitor_index) + lane];
-    end else begin
-      case (read_word)
-        ADDRESS_ID:           read_value = DESIGN_ID;
-        ADDRESS_IMAGE:        read_value = {16'd0, RELEASE, 7'd0, FALLBACK};
-        ADDRESS_CONTROL:      read_value = {29'd0, control[1], retrain_pending, control[0]};
-        ADDRESS_DOMAIN_RESET: read_value = {29'd0, resets_in_progress};
-        ADDRESS_STATUS:       read_value = {27'd0, status};
-        ADDRESS_IRQ_STATUS:   read_value = {30'd0, irq_status};
-        ADDRESS_IRQ_ENABLE:   read_value = {30'd0, irq_enable};
-        ADDRESS_PARAM_COMMIT: read_value = {28'd0, commits_pending};
-        ADDRESS_LANE_DELAY:   read_value = {14'd0, delay_timed_out, delay_busy, 4'd0, shown_lane,
-                                            1'b0, lane_delay[shown_lane]};
-        default: ;
-      endcase
-    end
+    else if (read_word == ADDRESS_PARAM_COMMIT)
+      read_value = {28'd0, commits_pending};
+    else if (read_word[13:5] == '0)
+      read_value = low_value;
   end
 
   always_ff @(posedge clk) begin
