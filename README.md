@@ -37,7 +37,7 @@ issues.
 | Results within 500 µs of a CTU's last job | open | 1,069 µs random access 16 by 16, 1,876 µs low delay 16 by 16 (runs/rate-single-group.md, current tree) |
 | Flag, relock and resume within 2 ms after a link loss | met in short simulations, open at full load | Top-level scenarios `clock_stop`, `clock_stop_jobs`, `lost_jobs`, `crc_group`, `lost_status` meet 2 ms for the affected jobs, and `clock_loss_held` flags all 64 lost jobs within 21.5 µs with the clock still stopped; derived 2,046 µs for low delay at full load (specification, Relock time) |
 | Each domain reset alone, with an access in the first cycle after | met in simulation except as listed | Board bench (197 checks) and top-level scenarios `reset_receive`, `reset_transmit`, `reset_core` (their only errors are latency) |
-| 50,700 LUTs | met | 50,599 LUTs in CI's synthesis of 37dca83, 101 below the target (runs/ci-3.md); 50,482 with `-nowidelut` on 6101de8 (runs/synth-full-4.md) |
+| 50,700 LUTs | open | 51,307 LUTs with the result replay and the link fixes, 607 above the target (runs/link-replay.md); 50,599 before them (runs/ci-3.md) |
 | Fit on the LFE5U-85F, every clock met | fits, clocks open | Placed and routed on seed 2 at 71% of the logic cells (runs/pnr-full-3.md): core clock 50.7 MHz against 120 MHz and receive word clock 140.5 MHz against 150 MHz missed, transmit word clock 171.2 MHz and control clock 133.3 MHz met; the board level with a core stand-in meets every clock on four seeds (runs/pnr-board-standin.md) |
 | Hold | open | Not analysed by nextpnr-ecp5; `tools/hold_check.py` estimates no negative margin on the routed design but reports unchecked (runs/pnr-full-3.md) |
 | Every port with its pin and I/O standard | met | `tools/check_constraints.py` against the Trellis database; pins in doc/pins.rst |
@@ -91,7 +91,7 @@ Long cases for the rate runs are generated with
 ## Known issues
 
 Each entry is a missed target, a failing or unrun check, or a part not
-built, with its reason. Entries 5, 8 and 19 are also in
+built, with its reason. Entries 5, 8, 19 and 20 are also in
 `tests/known_misses.txt`, from which CI reports them as expected failures
 (XFAIL) while still running the checks; an entry that starts to pass there
 fails CI until it is removed.
@@ -221,3 +221,10 @@ fails CI until it is removed.
     in the core, is that core control keeps finishing jobs into its
     32-entry result queue, which does not hold the engine back (listed miss
     `transmit-reset-burst`, runs/link-scenarios.md).
+20. **The LUT target is missed by 607.** The result replay (sequence
+    numbers, the buffer's write and read paths, the replay requests), the
+    clock-loss path into core control and the three new counters add about
+    700 LUTs, and the design had met 50,700 by 101. Whole-design synthesis
+    gives 51,307 LUTs and 194 block RAMs (listed miss `lut-target`,
+    runs/link-replay.md). The transmitter and status path were cut from
+    their first version, which gave 51,663.
