@@ -457,7 +457,7 @@ never one sent after the record was requested.
      - Reserved, zero
 
 A credit record is sent whenever a total changes and at least every 1,024
-core clock cycles (8.5 µs), except while a replay runs (see below).
+core clock cycles (8.5 µs).
 
 Result sequence numbers and replay
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -16,7 +16,6 @@ constexpr int kCtuBuffers = 2;
 constexpr int kJobsPerPacket = 64;
 constexpr int64_t kResumeLimit = 1000 * kMicrosecond;
 constexpr int64_t kReplayRepeat = 100 * kMicrosecond;
-constexpr int64_t kReplayCreditGap = 60 * kMicrosecond;
 const int kTrainingNibbles[16] = {0x0, 0xF, 0x0, 0xF, 0x0, 0xF, 0x0, 0xF, 0x0, 0xF, 0x0, 0xF, 0x1, 0x3, 0x7, 0xE};
 
 int floor_div(int a, int b) { return a >= 0 ? a / b : -((-a + b - 1) / b); }
@@ -547,10 +546,9 @@ void HostLink::on_credit(const Record& r) {
   int epoch = r.u8(10);
   uint16_t groups0 = uint16_t(r.u16(2)), groups1 = uint16_t(r.u16(4)), ctus = uint16_t(r.u16(6));
 
-  // Records come at least every 1,024 core cycles, except behind a replay.
-  bool after_replay = last_replay_time_ >= 0 && r.time - last_replay_time_ < kReplayCreditGap;
+  // records come at least every 1,024 core cycles, replays included
   if (credit_gap_limit > 0 && last_credit_time_ >= 0 && r.time - last_credit_time_ > credit_gap_limit &&
-      !after_replay && !bench_.fault_overlaps(last_credit_time_, r.time, 0))
+      !bench_.fault_overlaps(last_credit_time_, r.time, 0))
     bench_.fail("%.2f us between credit records", double(r.time - last_credit_time_) / kMicrosecond);
   last_credit_time_ = r.time;
 
