@@ -573,7 +573,41 @@ a row starts with a ring offset of ``24 * ((-G) mod 18)`` for a first group
 Results of a CTU are queued before the credit record that frees the CTU, and
 the record queue keeps its order. When you see a credit that frees a CTU,
 every result of that CTU has therefore been sent, and a result still
-missing was lost on the result link.
+missing was lost on the result link. You get it back with a replay request.
+
+Result replay
+~~~~~~~~~~~~~
+
+The transmitter writes each result record from the record queue into the
+replay buffer, gives it the next 16-bit sequence number as it leaves the
+queue, and sends results only from there. The buffer is two block RAMs of
+512 words of 72 bits, so it holds 256 records of 144 bits, each in two
+words at the addresses given by the low 8 bits of the number. A record is
+written in the two cycles before it leaves the queue, and the second write
+and the queue's pop finish even under a transmit reset, so no slot is left
+half written. Four numbers are kept under the board
+reset alone: the next number to give, the first number never sent whole,
+and the replay's next number and end. The transmitter sends new results in
+order from the buffer and takes a record from the queue only when every
+numbered result has been sent once. A replay resends its numbers in turn
+with the new records, so the record queue keeps draining and core control
+never waits on it for long, and a new result is not taken while it would
+overwrite a slot that the replay still has to send. A credit record is sent
+straight from the queue with the next number to give in bytes 11 and 12, so
+every result below it has been sent whole, and it leaves the queue after
+its last byte. Payload bytes go out through a nine-byte shift register that
+is loaded twice per record, from the buffer, the queue or the status
+fields.
+
+A replay request travels from the parser through the receiver's event
+crossing to the control domain, which keeps the latest one and hands it to
+the transmit domain through a request and acknowledge toggle. There it
+starts a replay at the named result when that result is still held, or
+queues a status record of cause 7 when it is not. A transmit reset leaves
+the numbers as they are, so the result that it cut is sent again after
+training, and a result whose last byte was sent is not sent again. The
+deadline for a request is derived in the BCW search board interface
+document (Result sequence numbers and replay).
 
 Loss handling
 ~~~~~~~~~~~~~
@@ -585,6 +619,25 @@ host's last issued job number from the latest marker. While the receiver is
 down the board repeats the record with cause 5 (retrain request) every
 8,192 transmit word clocks (54.6 µs), so a status record lost on the
 result link does not leave the link down.
+
+The control domain notices a stopped forwarded clock after 500 control
+cycles (10 µs) without a clock edge. It reports the loss on the result link
+and tells core control at once, without waiting for the clock to return.
+Once core control has taken every entry that reached the receive queue
+before the loss, it closes the open packet as bad and handles the loss as
+a link event carrying the receiver's last intact job number and the
+latest marker's number. Every job up to that marker's number that was not
+received intact is then returned ``LINK_LOSS``, within 2 ms of the loss
+even if the clock stays away. When the clock returns, the receiver closes
+the same packet and reports the loss again, which changes nothing in core
+control.
+
+A picture start packet whose width is below 128 is refused. The parser
+checks the width when the packet's CRC is good, marks the packet bad so
+that core control keeps the previous picture, raises an event of cause 6
+and drops every packet until training, as it does after a CRC error. The
+control domain counts the event in ``PICTURES_REFUSED`` and sends a status
+record that asks you to retrain.
 
 When you receive the status record, stop sending packets, train for at
 least 2,048 words and send an alignment marker. The marker carries your
@@ -652,7 +705,11 @@ domain:
 The job accounting (which job numbers were accepted and not yet returned),
 the credit epoch counter, the counters, the parameter sets, the last job
 number seen and the record queue are reset only by the board reset, so they
-survive a core reset. A core reset also resets the receive domain, so the
+survive a core reset. Each counter is kept in the domain that counts it
+under the board reset alone, so no count is lost to a domain reset, and
+only ``CORE_CYCLES`` restarts with the core. The receiver's event crossing
+into the control domain is likewise cleared only with the board, so an
+event raised just before a receive reset is still counted and reported. A core reset also resets the receive domain, so the
 receive queue is emptied on both sides, and the first entry after it is a
 framing-loss event that closes any packet left open. Lane delays survive
 every domain reset and return to zero only with the board. A crossing into
@@ -672,12 +729,13 @@ the core or transmit domain that waits more than 1,024 control cycles (about
        flight come back ``LINK_LOSS`` after relock.
    * - Transmit
      - The record in progress is cut. The transmitter trains for 2,048 bytes
-       and then sends the cut record again whole. The record queue is reset
-       only with the board, so it keeps every record, and a status record in
-       flight is issued again.
-     - None are lost. A record cut within about two word clocks of its last
-       byte can arrive twice, so you drop a repeated result of a job that
-       has already returned.
+       and then sends a cut record again whole, a result from the replay
+       buffer. The record queue, the replay buffer and the sequence numbers
+       are reset only with the board, so no record is lost, and a status
+       record in flight is issued again.
+     - None are lost and none is sent twice. A result record whose last
+       byte left the framer before the reset counts as sent. If the reset
+       cut it on the pins all the same, your replay request recovers it.
    * - Core
      - Contexts, tables, CTU buffers and the window bookkeeping are cleared
        and the receive queue is emptied on both sides. The board requests a
@@ -752,12 +810,13 @@ Clock crossings
      - As above
    * - Control
      - Transmit word
-     - Link status records, retrain
+     - Link status records, retrain, replay requests
      - Request and acknowledge toggle, data held until acknowledged
      - Data stable two transmit cycles before the toggle is sampled
    * - Control
      - Core
-     - Parameter sets, core enable
+     - Parameter sets, core enable, forwarded-clock loss with the
+       receiver's job numbers
      - Request and acknowledge toggle, one ``param_valid`` pulse per set
      - Data stable two core cycles before the pulse
    * - Core
@@ -772,8 +831,9 @@ Clock crossings
      - Timeout 20 µs when the receive clock is absent
    * - Receive word
      - Control
-     - Clock activity, link events
-     - Toggle into a two-flop synchronizer, event data held
+     - Clock activity, link events, replay requests
+     - Toggle into a two-flop synchronizer, asynchronous FIFO for the
+       events, cleared only with the board
      - Loss of the clock seen within 20 µs
    * - Transmit word
      - Control
@@ -1359,21 +1419,30 @@ Protocol models
 Two Murphi models check the link protocol and the ownership of the core's
 buffers before the RTL. You run both with ``make model`` (outside CI). It
 installs ``rumur`` if it is missing, generates and compiles each verifier
-and fails on any error, deadlock or run longer than five minutes. ``make -C
+and fails on any error, deadlock or run longer than five minutes. The link
+model runs twice, once with two faults for safety and deadlock and once
+with one fault for liveness as well. ``make -C
 proto counterexamples`` takes each fix below out again and passes only if
 its counterexample comes back.
 
 Link protocol model
 ~~~~~~~~~~~~~~~~~~~
 
-The model has the host, the link in each direction and the board's job
-accounting, at the smallest size at which requests collide: one CTU row of
-3 CTUs in which CTU ``c`` needs groups ``c`` and ``c + 1``, a ring of 3 slots
-(exactly two CTUs' windows, as 18 slots are), 2 CTU buffers, 3 jobs, links 3
-messages deep and up to two faults. A fault is one of: a packet corrupted on
-the host link after its data were written, a lost forwarded clock (every
-word on the wire lost), a record lost on the result link, a lost status
-record, a transmit-domain reset and a core-domain reset. It checks:
+The model has the host, the link in each direction, the board's job
+accounting and the transmitter's result numbers and replay buffer, at the
+smallest size at which requests collide: one CTU row of 3 CTUs in which CTU
+``c`` needs groups ``c`` and ``c + 1``, a ring of 3 slots (exactly two CTUs'
+windows, as 18 slots are), 2 CTU buffers, 3 jobs, a host link and a record
+queue 2 messages deep, one record on the result wire and up to two faults.
+The transmitter numbers a result as it takes it from the record queue and
+keeps it, and the host discards a result whose number it holds, finds a
+missing number from a later result or a credit record's next number, and
+asks for it again, also while it waits for the new epoch. A fault is one
+of: a packet corrupted on the host link after its data were written, a lost
+forwarded clock (every word on the wire lost), a record lost on the result
+link, a lost status record, a transmit-domain reset (the records on the
+wire lost, the numbers and the buffer kept) and a core-domain reset. It
+checks:
 
 * ownership: no group is written into a slot in use and no CTU arrives
   without a free buffer,
@@ -1381,17 +1450,25 @@ record, a transmit-domain reset and a core-domain reset. It checks:
 * order: packet and job numbers have no gap without a loss, running totals
   never go back or exceed what was sent, and a credit never overtakes a
   result of the CTU it frees,
-* accounting: every issued job gets exactly one result, or is known lost
-  on the result link, and a flagged result follows a fault,
+* accounting: every issued job gets exactly one result after repeats are
+  discarded, a job still open when its CTU is freed has a missing number
+  that the host knows, and a flagged result follows a fault,
 * deadlock and liveness: from every state the row can be sent and every job
   answered.
 
 Any message that a state does not expect is an error. The model leaves out
 the second list (both behave alike), row changes, picture starts, the
-window check and all timing. The periodic credit record and the repeated
-status record fire only when they can change what the host knows, which
-stands for their timers. It explores 3,273,495 states in about a minute on
-four threads.
+window check and all timing. The replay buffer holds every result, so a
+late request, which depends on timing alone, is not modelled. A replay and
+the record queue take turns freely. The periodic credit record, the
+repeated status record and a repeated replay request fire only when they
+can change what the host knows, which stands for their timers.
+
+With two faults the model explores 16,585,423 states in 86 s on three
+threads. Its liveness proof at that size runs past five minutes, so
+liveness (every job answered and the row sent) is proved with one fault,
+973,849 states in 18 s. The queues were 3 deep before the result numbers
+were added. At 2 deep every earlier counterexample still comes back.
 
 Buffer ownership model
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1417,9 +1494,13 @@ Findings
 Each fix below is now part of this specification. The last column gives
 the directed case that each counterexample needs. The top-level testbench
 covers the cut CTU (``clock_stop_jobs``), the lost credit
-(``drop_credit``), the lost status record (``lost_status``) and the page
-deadlock (the case ``page_contention``). The case for CTUs freed out of
-order is not built yet and is in the README's known issues.
+(``drop_credit``), the lost status record (``lost_status``), the page
+deadlock (the case ``page_contention``), the repeated result
+(``result_replay``) and the numbers kept through a transmit reset
+(``reset_transmit_end``). The case ``ctu_order`` aims at CTUs freed out of
+order, and the README's known issues say how far it reaches. The case for
+a replay request while the board drains is not built and is in the
+README's known issues.
 
 .. list-table::
    :header-rows: 1
@@ -1472,6 +1553,40 @@ order is not built yet and is in the README's known issues.
        content where every pass moves (start vectors one sample off on a
        brightness ramp). Every context must reach pass 4 and both results
        must return within the latency bound.
+   * - Repeated result
+     - The record of job 0 is lost and job 1's arrives. The host asks from
+       number 0, and the board sends 0 and 1 again, so job 1 is answered
+       twice.
+     - The host discards a result whose sequence number it already has.
+     - ``result_replay``: spoil one result record on the lanes. Its number
+       must be found missing and requested, the result must come back once,
+       and every repeat must be discarded.
+   * - Lost result before a credit
+     - After a clock loss the board flags job 0, which was never received,
+       and that result is lost on the result link. The new epoch's credit
+       frees the job's CTU, and no later result shows the host a gap.
+     - A credit record carries the next result number, and is sent only
+       when every lower number has been sent once.
+     - ``result_replay`` checks the request, and the board bench checks the
+       number in a credit record. A top-level case that loses the last
+       result before a credit is not built.
+   * - Numbers restarted by a transmit reset
+     - Job 0's result is numbered 0 and cut on the wire by a transmit
+       reset. The next credit names 0 as the next number, so the host
+       cannot tell that a result is missing.
+     - The numbers and the replay buffer are reset only with the board.
+     - ``reset_transmit_end``: aim transmit resets at the end of result
+       records. No result may arrive twice without a request, and every job
+       must come back once.
+   * - Replay request while draining
+     - After a clock loss the host trains and waits for the new epoch, a
+       flagged result is lost, and the host asks for it before the first
+       credit of the new epoch. A board that takes only markers then is
+       handed a packet it does not expect.
+     - The board takes replay requests in every framed state, and the host
+       may send them once link up has been reported.
+     - Not built: lose a flagged result during a relock and request it
+       before the new epoch's first credit.
 
 The writers of the models also had to decide the following, which this
 specification now states: a CRC error always causes a retrain, the
@@ -1480,4 +1595,8 @@ old CTU is held and every job up to the marker's number is returned, the
 host sends nothing but the marker between training and the new epoch's
 first credit, the slot of a group follows from its header and not from a
 count of received packets, the job accounting and the record queue survive
-a core reset, and results of a CTU precede the credit that frees it.
+a core reset, and results of a CTU precede the credit that frees it. The
+result numbers added that a result is numbered as it leaves the record
+queue, that a replay request names the first result to send again and the
+board sends every later one too, and that a replay takes turns with the
+queue instead of holding it.

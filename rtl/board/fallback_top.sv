@@ -108,6 +108,7 @@ module fallback_top
     .retrain_pending      (1'b0),
     .commits_pending      (4'd0),
     .counters             ('0),
+    .group_busy           ('0),
     .link_status_sent     (1'b0),
     .flagged_result_sent  (1'b0),
     .irq                  (irq),

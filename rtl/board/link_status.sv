@@ -11,6 +11,8 @@ module link_status
   input  logic [7:0]  event_cause,
   input  logic [15:0] event_last_good_job,
   input  logic [15:0] event_host_last_job,
+  input  logic [15:0] snapshot_last_good_job,
+  input  logic [15:0] snapshot_host_last_job,
   input  logic        credit_violation,
   input  logic        rx_aligned,
   input  logic        rx_framed,
@@ -35,20 +37,6 @@ module link_status
   output logic        tx_repeat_retrain
 );
 
-  // latest job numbers from the receiver
-  logic [15:0] last_good_job;
-  logic [15:0] host_last_job;
-
-  always_ff @(posedge control_clk) begin
-    if (control_rst) begin
-      last_good_job <= '0;
-      host_last_job <= '0;
-    end else if (event_valid) begin
-      last_good_job <= event_last_good_job;
-      host_last_job <= event_host_last_job;
-    end
-  end
-
   // The framer repeats the retrain request until the host starts training,
   // seen as aligned lanes without framing. The status is read only after a
   // guard time, so that it already shows the loss that set the request.
@@ -57,7 +45,7 @@ module link_status
   logic       retrain_set;
 
   assign retrain_set = (event_valid && (event_cause == CAUSE_CLOCK_LOST || event_cause == CAUSE_FRAMING_LOST ||
-                                        event_cause == CAUSE_CRC_ERROR))
+                                        event_cause == CAUSE_CRC_ERROR || event_cause == CAUSE_PICTURE))
                     || credit_violation || rx_released || retrain_request;
 
   always_ff @(posedge control_clk) begin
@@ -84,12 +72,30 @@ module link_status
     .out (tx_repeat_retrain)
   );
 
-  // queue of causes, the newest dropped when full
+  // Queue of causes, the newest dropped when full. A record carries the
+  // latest job numbers when it is issued: those of the last receiver event,
+  // or the receiver's own numbers from the moment a credit violation or a
+  // retrain request arrived, whichever came last.
   logic [3:0][3:0] queue;
   logic [2:0]      queue_count;
   logic            push;
   logic [3:0]      push_entry;
   logic            pop;
+  logic [15:0]     last_good_job;
+  logic [15:0]     host_last_job;
+
+  always_ff @(posedge control_clk) begin
+    if (control_rst) begin
+      last_good_job <= '0;
+      host_last_job <= '0;
+    end else if (event_valid) begin
+      last_good_job <= event_last_good_job;
+      host_last_job <= event_host_last_job;
+    end else if (credit_violation || retrain_request || rx_released) begin
+      last_good_job <= snapshot_last_good_job;
+      host_last_job <= snapshot_host_last_job;
+    end
+  end
 
   // Keep a credit violation until it is queued. It is reported as a framing
   // loss, because the host must retrain before it sends again.

@@ -4,6 +4,7 @@
 #include <cstdint>
 #include <deque>
 #include <map>
+#include <set>
 #include <string>
 #include <vector>
 
@@ -66,7 +67,8 @@ struct Record {
 };
 
 // fault and scenario bookkeeping shared by host and checker
-enum class Fault { None, CrcGroup, LostJobs, DropCredit, ClockStop, ResetReceive, ResetTransmit, ResetCore, ParamCommit, LinkDown };
+enum class Fault { None, CrcGroup, LostJobs, DropCredit, ClockStop, ResetReceive, ResetTransmit, ResetCore, ParamCommit, LinkDown,
+                   ResetTransmitAimed };
 
 struct FaultWindow {
   Fault kind = Fault::None;
@@ -92,6 +94,14 @@ class HostLink {
   int64_t jobs_issued() const { return jobs_issued_; }
   int credit_records() const { return credit_records_; }
   bool in_last_job_packet() const;
+  bool stop_clock_requested() const { return stop_clock_words_ == 0; }
+
+  // result sequence numbers and replay requests
+  bool on_result_sequence(const Record& r);
+  void request_replay(uint16_t first);
+  int replays_sent() const { return replays_sent_; }
+  int64_t last_replay_time() const { return last_replay_time_; }
+  bool replay_outstanding() const { return !missing_.empty() || !explicit_requests_.empty(); }
 
   // scenario knobs
   bool hold = true;            // keep training until the board is set up
@@ -103,7 +113,11 @@ class HostLink {
   int crc_group_target = -1;   // job that reads the corrupted sample
   int lost_jobs_target = -1;   // job packet index to drop
   bool drop_last_ctu_credit = false;
+  bool credit_violation = false;  // send one column group past the 18-slot credit
+  bool hold_after_drop = false;   // after the dropped job packet send idle words and stop behind the next marker
   int64_t credit_gap_limit = 0;
+  bool replay_enabled = true;  // request missing result numbers again
+  int64_t replay_delay = 0;    // wait before a request, in ps
 
  private:
   enum class Mode { Training, Waiting, Running };
@@ -111,7 +125,12 @@ class HostLink {
 
   struct EpochCtu {
     size_t first_job = 0, end_job = 0;
+    int column = 0, row = 0;
     bool ended = false;
+  };
+
+  struct SentGroup {
+    int row = 0, group = 0;
   };
 
   void plan_ctu_start();
@@ -120,6 +139,10 @@ class HostLink {
   void make_packet(int type, const std::vector<uint64_t>& payload);
   void resume(int64_t now, const Record& r);
   void check_freed_ctus(uint16_t total, int64_t now);
+  void check_slot_reuse(int list, int group);
+  void sequence_seen(uint16_t next, int64_t now);
+  bool replay_due(int64_t now) const;
+  void make_replay_packet(int64_t now);
   uint64_t training_word() const;
   int group_low(int ctu_column) const;
   int group_high(int ctu_column) const;
@@ -170,10 +193,24 @@ class HostLink {
   int credit_records_ = 0;
   int64_t last_credit_time_ = -1;
   std::vector<EpochCtu> epoch_ctus_;
+  std::vector<SentGroup> epoch_groups_[2];
+
+  int stop_clock_words_ = -1;   // idle words still to send before the clock stop, -1 while none is due
+  bool held_for_marker_ = false;
 
   int job_packets_ = 0;
   int64_t jobs_issued_ = 0;
   int last_issued_ = 0;
+
+  // result numbers received and missing, and the requests for them
+  std::vector<bool> received_ = std::vector<bool>(65536, false);
+  std::set<uint16_t> missing_;
+  std::deque<uint16_t> explicit_requests_;
+  int64_t replay_due_ = -1;
+  int64_t last_replay_time_ = -1;
+  int replays_sent_ = 0;
+  bool replay_in_packet_ = false;
+  uint16_t replay_first_ = 0;
 };
 
 // board-to-host receiver
@@ -188,8 +225,19 @@ class ResultLink {
   bool aligned() const { return aligned_; }
   int64_t last_training() const { return last_training_; }
 
+  // every result record seen from its type byte on, whole or cut
+  struct ResultStart {
+    int64_t time = 0;    // byte 0 on the receiver
+    int bytes = 0;       // bytes received before the record ended or training cut it
+    bool good = false;
+  };
+  std::vector<ResultStart> result_starts;
+  int corrupt_result = 0;  // flip a bit of this result record, counted from 1
+  int corrupted_job = -1;  // job number of the record flipped
+
  private:
   void byte(int64_t now, uint8_t value);
+  void close_result_start(bool good);
 
   Bench& bench_;
   uint64_t history_[2] = {0, 0};
@@ -202,6 +250,9 @@ class ResultLink {
   int records_ = 0, crc_errors_ = 0, junk_ = 0, trainings_ = 0;
   int pending_junk_ = 0;
   int64_t last_training_ = -1;
+  int64_t record_start_ = -1;
+  bool result_open_ = false;
+  int result_records_ = 0;
 };
 
 // per-job bookkeeping
@@ -242,6 +293,40 @@ class Bench {
   bool drop_next_status = false;
   int64_t last_result_time = -1;
   bool verbose = false;
+
+  // link scenarios
+  struct Marker {
+    int64_t time = 0;
+    int number = 0;
+  };
+  std::vector<Marker> markers;   // every alignment marker sent, with its job number
+  int64_t violation_start = -1;  // header of the column group sent past the credit
+  int violation_checks = 0;
+  int64_t clock_stop_time = -1, clock_restart_time = -1;
+  struct AimedReset {
+    int index = 0;            // result record the reset was aimed at
+    int64_t sclk = 0, stop = 0;
+  };
+  std::vector<AimedReset> aimed_resets;
+
+  void check_status_numbers(const Record& r);
+  int late_request = -1;
+  int64_t late_request_time = -1;
+  int late_request_trainings = 0;
+  int refusal_checks = 0;
+
+  void finish_scenario(int64_t now);
+  void report_aimed_resets();
+  int first_missing_sequence() const;
+  bool late_replay(int64_t now);
+  void check_refusal(const Record& r);
+  // result sequence numbers
+  int duplicate_results = 0;
+  int missing_results = 0;
+  int refused_replays = 0;
+  int refusals_expected = 0;
+  uint16_t next_sequence = 0;
+  std::map<int, std::vector<Record>> records_by_sequence;
 
   bool load(const std::string& case_path, const std::string& test, uint64_t seed);
   void fail(const char* format, ...);
