@@ -70,16 +70,21 @@ module core_rx
   logic [15:0]  word_count_next;
   logic         dropped;
 
-  // Take the second word of an entry alone in the next cycle when the pair
-  // cannot be parsed together. Only sample words of groups and CTUs pair up.
-  logic         second_pending;
-  logic [1:0]   lead_kind;
-  logic [47:0]  lead_data;
-  logic [47:0]  second_data;
+  // Hold the queue entry in front of the parser, which judges it from
+  // registers alone. When the two words of an entry cannot be parsed
+  // together, the lead word is taken alone and the second word moves into
+  // its place. Only sample words of groups and CTUs pair up.
+  logic             front_valid;
+  logic             front_two;
+  logic [1:0][1:0]  front_kind;
+  logic [1:0][47:0] front_data;
+  logic [1:0]       lead_kind;
+  logic [47:0]      lead_data;
+  logic [47:0]      second_data;
 
-  assign lead_kind   = second_pending ? rxq_kind[1] : rxq_kind[0];
-  assign lead_data   = second_pending ? rxq_data[1] : rxq_data[0];
-  assign second_data = rxq_data[1];
+  assign lead_kind   = front_kind[0];
+  assign lead_data   = front_data[0];
+  assign second_data = front_data[1];
 
   wire header  = lead_kind == RXQ_HEADER;
   wire payload = lead_kind == RXQ_PAYLOAD;
@@ -146,28 +151,30 @@ module core_rx
   logic job_complete;
   logic event_staged;
   logic first_stage;
-  logic gap_open;
   logic event_apply;
   logic end_taken;
 
   assign job_complete = payload && jobs_last;
 
-  // Judge both words of the entry and select the lead's verdict last, which
-  // keeps second_pending near the end of the take path.
-  logic       lead_ready;
-  logic [1:0] word_ready;
-  logic       pair;
+  // Decide a cycle ahead whether the parser is open to a word and whether
+  // an end or a link event may pass the lost-range queue, so that take
+  // waits only on the lead word's kind and the ready inputs.
+  logic parse_open;
+  logic end_idle;
+  logic event_idle;
+
+  logic lead_ready;
+  logic word_ready;
+  logic pair;
 
   always_comb begin
-    for (int word = 0; word < 2; word++)
-      case (rxq_kind[word])
-        RXQ_HEADER:  word_ready[word] = 1'b1;
-        RXQ_PAYLOAD: word_ready[word] = !jobs_last || push_ready;
-        RXQ_END:     word_ready[word] = !in_jobs || (gap_open && !event_apply);
-        default:     word_ready[word] = gap_open && event_staged;
-      endcase
-    lead_ready = !rst && !store_busy && state == PARSE_PACKET && !first_stage && !end_taken
-                 && (second_pending ? word_ready[1] : word_ready[0]);
+    case (lead_kind)
+      RXQ_HEADER:  word_ready = 1'b1;
+      RXQ_PAYLOAD: word_ready = !jobs_last || push_ready;
+      RXQ_END:     word_ready = !in_jobs || (gap_ready && end_idle);
+      default:     word_ready = gap_ready && event_idle;
+    endcase
+    lead_ready = !rst && !store_busy && parse_open && word_ready;
   end
 
   // Pair two sample words unless they end two CTU writes, because the CTU
@@ -175,23 +182,80 @@ module core_rx
   always_comb begin
     lead_sample = payload && at_later;
     second_word = lead_sample ? (block_word == 3'd4 ? 3'd0 : block_word + 3'd1) : block_word;
-    pair = !second_pending && rxq_second && payload && rxq_kind[1] == RXQ_PAYLOAD
+    pair = front_two && payload && front_kind[1] == RXQ_PAYLOAD
            && (in_group || (in_ctu && !(lead_sample && block_word == 3'd3)));
   end
 
-  assign rxq_ready = lead_ready && (second_pending || !rxq_second || pair);
-
-  wire take        = rxq_valid && lead_ready;
+  wire take        = front_valid && lead_ready;
   wire take_second = take && pair;
+  wire front_done  = take && (!front_two || pair);
 
-  assign word_count_next = word_count + (take_second ? 16'd2 : 16'd1);
+  assign rxq_ready = !rst && (!front_valid || front_done);
+
+  // load the next entry or move up its second word
+  always_ff @(posedge clk) begin
+    if (rst)            front_valid <= 1'b0;
+    else if (rxq_ready) front_valid <= rxq_valid;
+    if (rxq_ready) begin
+      front_two  <= rxq_second;
+      front_kind <= rxq_kind;
+      front_data <= rxq_data;
+    end else if (take) begin
+      front_two     <= 1'b0;
+      front_kind[0] <= front_kind[1];
+      front_data[0] <= front_data[1];
+    end
+  end
+
+  // count both ways and pick after take
+  logic [15:0] word_count_one;
+  logic [15:0] word_count_two;
+
+  assign word_count_one  = word_count + 16'd1;
+  assign word_count_two  = word_count + 16'd2;
+  assign word_count_next = take_second ? word_count_two : word_count_one;
 
   // tell whether the count wraps without waiting for the adder
   wire count_wraps = take_second ? word_count == 16'hfffe : word_count == 16'hffff;
 
+  // advance the block position
+  logic [2:0] block_word_next;
+  logic       at_later_next;
+
+  always_comb begin
+    block_word_next = block_word;
+    if (take && header)
+      block_word_next = '0;
+    else if (take && payload && in_packet)
+      block_word_next = !take_second ? second_word : second_word == 3'd4 ? 3'd0 : second_word + 3'd1;
+    at_later_next = at_later;
+    if (rst || (take && ending && in_packet)
+        || (state != PARSE_PACKET && state != PARSE_CHECK && store_empty))
+      at_later_next = 1'b0;
+    else if (take && header)
+      at_later_next = 1'b0;
+    else if (take && payload && in_packet)
+      at_later_next = !count_wraps;
+  end
+
+  always_ff @(posedge clk) block_word <= block_word_next;
+
+  // Decode the copy positions of the block a cycle ahead, because the
+  // block position would otherwise fan out to every block register. The
+  // second word's position assumes a sample lead, which differs only where
+  // nothing is taken into the block.
+  logic [3:0] lead_at;
+  logic [3:0] second_at;
+  logic       lead_fifth;
+
   always_ff @(posedge clk) begin
-    if (rst)       second_pending <= 1'b0;
-    else if (take) second_pending <= !second_pending && rxq_second && !pair;
+    logic [2:0] second_next;
+    second_next = !at_later_next ? block_word_next : block_word_next == 3'd4 ? 3'd0 : block_word_next + 3'd1;
+    for (int position = 0; position < 4; position++) begin
+      lead_at[position]   <= block_word_next == 3'(position);
+      second_at[position] <= second_next == 3'(position);
+    end
+    lead_fifth <= at_later_next && block_word_next == 3'd4;
   end
 
   // Copy the words in front of the parser into their block and job word
@@ -201,8 +265,10 @@ module core_rx
   // word is due there, so the extra copies are harmless. The second word
   // wins where both land.
   always_ff @(posedge clk) begin
-    if (block_word != 3'd4) block[block_word[1:0]] <= lead_data;
-    if (second_word != 3'd4) block[second_word[1:0]] <= second_data;
+    for (int position = 0; position < 4; position++) begin
+      if (lead_at[position])   block[position] <= lead_data;
+      if (second_at[position]) block[position] <= second_data;
+    end
     if (job_word != 2'd3) job_words[job_word] <= lead_data;
   end
 
@@ -319,8 +385,8 @@ module core_rx
   assign event_covered = covered_valid && $signed(covered - event_received_held) > 0;
 
   always_ff @(posedge clk) begin
-    event_seen          <= !rst && !board_rst && rxq_valid && link_event && !take;
-    event_staged        <= !rst && !board_rst && rxq_valid && link_event && !take && event_seen;
+    event_seen          <= !rst && !board_rst && front_valid && link_event && !take;
+    event_staged        <= !rst && !board_rst && front_valid && link_event && !take && event_seen;
     event_last_held     <= lead_data[23:8];
     event_received_held <= lead_data[39:24];
     event_start         <= event_covered ? covered : event_received_held;
@@ -367,8 +433,6 @@ module core_rx
 
   // Send a lost range from a register a cycle after its event or end stage.
   // A new one waits until the queue's ready has seen every range sent.
-  assign gap_open = gap_ready && !gap_valid && !end_stage;
-
   always_ff @(posedge clk) begin
     if (rst) gap_valid <= 1'b0;
     else     gap_valid <= (take && link_event && event_gap) || (end_stage && end_gap);
@@ -483,6 +547,40 @@ module core_rx
   end
 
   always_ff @(posedge clk) free_count <= free_groups;
+
+  // Form the parser's open flag and the lost-range flags from the next
+  // values of the registers they stand for.
+  always_ff @(posedge clk) begin
+    logic packet_next;
+    packet_next = rst
+        || (state == PARSE_PACKET && !(take && link_event && lead_data[7:0] == CAUSE_LINK_UP)
+            && !(end_taken && end_type == PKT_CTU && !end_dropped && end_counted && end_good && end_ctu_full))
+        || (state == PARSE_CHECK && check_phase == 3'd7)
+        || (state == PARSE_DRAIN && store_empty);
+    parse_open <= packet_next && !(take && ((first_word && (in_ctu || in_group)) || (ending && in_packet)));
+    end_idle   <= rst || (!(take && (link_event || (ending && in_jobs && good && packet_jobs != '0)))
+                          && !(end_stage && end_gap));
+    event_idle <= !rst && !board_rst && front_valid && link_event && !take && event_seen
+                  && !(end_stage && end_gap);
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && (parse_open != (state == PARSE_PACKET && !first_stage && !end_taken)
+                 || end_idle != (!gap_valid && !end_stage && !event_apply)
+                 || event_idle != (!gap_valid && !end_stage && event_staged)))
+      $error("core_rx: parser open or lost-range flag out of date");
+
+  always_ff @(posedge clk) begin
+    logic [2:0] second_live;
+    second_live = !at_later ? block_word : block_word == 3'd4 ? 3'd0 : block_word + 3'd1;
+    for (int position = 0; position < 4; position++)
+      if (!rst && (lead_at[position] != (block_word == 3'(position)) || second_at[position] != (second_live == 3'(position))))
+        $error("core_rx: block copy positions out of date");
+    if (!rst && lead_fifth != (at_later && block_word == 3'd4))
+      $error("core_rx: fifth word select out of date");
+  end
+`endif
 
   // parse the packets
   always_ff @(posedge clk) begin
@@ -630,12 +728,9 @@ module core_rx
             dropped     <= 1'b0;
             job_word    <= '0;
             packet_jobs <= '0;
-            block_word  <= '0;
             if (in_packet) abort <= 1'b1;
           end else if (payload && in_packet) begin
             word_count <= word_count_next;
-            if (take_second) block_word <= second_word == 3'd4 ? 3'd0 : second_word + 3'd1;
-            else             block_word <= second_word;
             case (packet_type)
               PKT_PICTURE: if (first_word) begin
                 next_width     <= lead_data[15:0];
@@ -890,8 +985,8 @@ module core_rx
   logic [47:0] stage_first;
 
   always_ff @(posedge clk) begin
-    stage_last <= lead_sample && block_word == 3'd4 ? lead_data : second_data;
-    if (block_word != 3'd4) stage_first <= block[0];
+    stage_last <= lead_fifth ? lead_data : second_data;
+    if (|lead_at) stage_first <= block[0];
   end
 
   // write a whole group row once its fifth word arrives
