@@ -101,6 +101,12 @@ module core_rx
   logic in_group;
   logic in_jobs;
   logic jobs_last;
+  logic at_first_next;
+  logic at_later_next;
+  logic in_ctu_next;
+  logic in_group_next;
+  logic in_jobs_next;
+  logic jobs_last_next;
 
   wire first_word = payload && at_first;
 
@@ -156,55 +162,49 @@ module core_rx
 
   assign job_complete = payload && jobs_last;
 
-  // Decide a cycle ahead whether the parser is open to a word and whether
-  // an end or a link event may pass the lost-range queue, so that take
-  // waits only on the lead word's kind and the ready inputs.
-  logic parse_open;
-  logic end_idle;
-  logic event_idle;
-
-  logic lead_ready;
-  logic word_ready;
+  // Judge the lead word a cycle ahead, from the next values of the front
+  // and the parser, so that take waits only on three verdicts and the ready
+  // inputs. A word goes freely, or waits for the job store, or for the
+  // lost-range queue. Pairing is judged likewise.
+  logic go_free;
+  logic go_push;
+  logic go_gap;
   logic pair;
+  logic ends_entry;
 
-  always_comb begin
-    case (lead_kind)
-      RXQ_HEADER:  word_ready = 1'b1;
-      RXQ_PAYLOAD: word_ready = !jobs_last || push_ready;
-      RXQ_END:     word_ready = !in_jobs || (gap_ready && end_idle);
-      default:     word_ready = gap_ready && event_idle;
-    endcase
-    lead_ready = !rst && !store_busy && parse_open && word_ready;
-  end
+  wire take        = !rst && !store_busy && (go_free || (go_push && push_ready) || (go_gap && gap_ready));
+  wire take_second = take && pair;
+  wire front_done  = take && ends_entry;
+
+  assign rxq_ready = !rst && (!front_valid || front_done);
 
   // Pair two sample words unless they end two CTU writes, because the CTU
   // buffer takes one write of eight samples per cycle.
   always_comb begin
     lead_sample = payload && at_later;
     second_word = lead_sample ? (block_word == 3'd4 ? 3'd0 : block_word + 3'd1) : block_word;
-    pair = front_two && payload && front_kind[1] == RXQ_PAYLOAD
-           && (in_group || (in_ctu && !(lead_sample && block_word == 3'd3)));
   end
 
-  wire take        = front_valid && lead_ready;
-  wire take_second = take && pair;
-  wire front_done  = take && (!front_two || pair);
-
-  assign rxq_ready = !rst && (!front_valid || front_done);
-
   // load the next entry or move up its second word
+  logic       front_valid_next;
+  logic       front_two_next;
+  logic [1:0] lead_kind_next;
+  logic [1:0] second_kind_next;
+
+  always_comb begin
+    front_valid_next = !rst && (rxq_ready ? rxq_valid : front_valid);
+    front_two_next   = rxq_ready ? rxq_second : !take && front_two;
+    lead_kind_next   = rxq_ready ? rxq_kind[0] : take ? front_kind[1] : front_kind[0];
+    second_kind_next = rxq_ready ? rxq_kind[1] : front_kind[1];
+  end
+
   always_ff @(posedge clk) begin
-    if (rst)            front_valid <= 1'b0;
-    else if (rxq_ready) front_valid <= rxq_valid;
-    if (rxq_ready) begin
-      front_two  <= rxq_second;
-      front_kind <= rxq_kind;
-      front_data <= rxq_data;
-    end else if (take) begin
-      front_two     <= 1'b0;
-      front_kind[0] <= front_kind[1];
-      front_data[0] <= front_data[1];
-    end
+    front_valid   <= front_valid_next;
+    front_two     <= front_two_next;
+    front_kind[0] <= lead_kind_next;
+    front_kind[1] <= second_kind_next;
+    if (rxq_ready)  front_data    <= rxq_data;
+    else if (take)  front_data[0] <= front_data[1];
   end
 
   // count both ways and pick after take
@@ -220,7 +220,6 @@ module core_rx
 
   // advance the block position
   logic [2:0] block_word_next;
-  logic       at_later_next;
 
   always_comb begin
     block_word_next = block_word;
@@ -228,14 +227,6 @@ module core_rx
       block_word_next = '0;
     else if (take && payload && in_packet)
       block_word_next = !take_second ? second_word : second_word == 3'd4 ? 3'd0 : second_word + 3'd1;
-    at_later_next = at_later;
-    if (rst || (take && ending && in_packet)
-        || (state != PARSE_PACKET && state != PARSE_CHECK && store_empty))
-      at_later_next = 1'b0;
-    else if (take && header)
-      at_later_next = 1'b0;
-    else if (take && payload && in_packet)
-      at_later_next = !count_wraps;
   end
 
   always_ff @(posedge clk) block_word <= block_word_next;
@@ -273,27 +264,42 @@ module core_rx
   end
 
   // follow the packet boundaries as the parser below does
-  always_ff @(posedge clk) begin
+  always_comb begin
+    at_first_next  = at_first;
+    at_later_next  = at_later;
+    in_ctu_next    = in_ctu;
+    in_group_next  = in_group;
+    in_jobs_next   = in_jobs;
+    jobs_last_next = jobs_last;
     if (rst || (take && ending && in_packet)
         || (state != PARSE_PACKET && state != PARSE_CHECK && store_empty)) begin
-      at_first  <= 1'b0;
-      at_later  <= 1'b0;
-      in_ctu    <= 1'b0;
-      in_group  <= 1'b0;
-      in_jobs   <= 1'b0;
-      jobs_last <= 1'b0;
+      at_first_next  = 1'b0;
+      at_later_next  = 1'b0;
+      in_ctu_next    = 1'b0;
+      in_group_next  = 1'b0;
+      in_jobs_next   = 1'b0;
+      jobs_last_next = 1'b0;
     end else if (take && header) begin
-      at_first  <= 1'b1;
-      at_later  <= 1'b0;
-      in_ctu    <= lead_data[47:44] == PKT_CTU;
-      in_group  <= lead_data[47:44] == PKT_GROUP;
-      in_jobs   <= lead_data[47:44] == PKT_JOBS;
-      jobs_last <= 1'b0;
+      at_first_next  = 1'b1;
+      at_later_next  = 1'b0;
+      in_ctu_next    = lead_data[47:44] == PKT_CTU;
+      in_group_next  = lead_data[47:44] == PKT_GROUP;
+      in_jobs_next   = lead_data[47:44] == PKT_JOBS;
+      jobs_last_next = 1'b0;
     end else if (take && payload && in_packet) begin
-      at_first  <= count_wraps;
-      at_later  <= !count_wraps;
-      jobs_last <= in_jobs && job_word == 2'd2;
+      at_first_next  = count_wraps;
+      at_later_next  = !count_wraps;
+      jobs_last_next = in_jobs && job_word == 2'd2;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    at_first  <= at_first_next;
+    at_later  <= at_later_next;
+    in_ctu    <= in_ctu_next;
+    in_group  <= in_group_next;
+    in_jobs   <= in_jobs_next;
+    jobs_last <= jobs_last_next;
   end
 
   // decode a job
@@ -443,6 +449,7 @@ module core_rx
   // CTU check: four divisions share one registered divider, then one group
   // per cycle
   logic [2:0]  check_phase;
+  logic        check_closing;
   logic [7:0]  check_group;
   logic [7:0]  check_last;
   logic        check_ok;
@@ -548,28 +555,49 @@ module core_rx
 
   always_ff @(posedge clk) free_count <= free_groups;
 
-  // Form the parser's open flag and the lost-range flags from the next
-  // values of the registers they stand for.
+  // Form the lead word's verdicts from the next values of the front, the
+  // parse state, the packet decodes and the lost-range queue's flags.
   always_ff @(posedge clk) begin
-    logic packet_next;
-    packet_next = rst
-        || (state == PARSE_PACKET && !(take && link_event && lead_data[7:0] == CAUSE_LINK_UP)
-            && !(end_taken && end_type == PKT_CTU && !end_dropped && end_counted && end_good && end_ctu_full))
-        || (state == PARSE_CHECK && check_phase == 3'd7)
-        || (state == PARSE_DRAIN && store_empty);
-    parse_open <= packet_next && !(take && ((first_word && (in_ctu || in_group)) || (ending && in_packet)));
-    end_idle   <= rst || (!(take && (link_event || (ending && in_jobs && good && packet_jobs != '0)))
-                          && !(end_stage && end_gap));
-    event_idle <= !rst && !board_rst && front_valid && link_event && !take && event_seen
-                  && !(end_stage && end_gap);
+    logic open_next;
+    logic end_idle_next;
+    logic event_idle_next;
+    logic pair_next;
+    open_next = front_valid_next && !(take && ((first_word && (in_ctu || in_group)) || (ending && in_packet)))
+        && (rst
+            || (state == PARSE_PACKET && !(take && link_event && lead_data[7:0] == CAUSE_LINK_UP)
+                && !(end_taken && end_type == PKT_CTU && !end_dropped && end_counted && end_good && end_ctu_full))
+            || (state == PARSE_CHECK && check_phase == 3'd7 && check_closing)
+            || (state == PARSE_DRAIN && store_empty));
+    end_idle_next = rst || (!(take && (link_event || (ending && in_jobs && good && packet_jobs != '0)))
+                            && !(end_stage && end_gap));
+    event_idle_next = !rst && !board_rst && front_valid && link_event && !take && event_seen
+                      && !(end_stage && end_gap);
+    go_free <= open_next && (lead_kind_next == RXQ_HEADER || (lead_kind_next == RXQ_PAYLOAD && !jobs_last_next)
+                             || (lead_kind_next == RXQ_END && !in_jobs_next));
+    go_push <= open_next && lead_kind_next == RXQ_PAYLOAD && jobs_last_next;
+    go_gap  <= open_next && ((lead_kind_next == RXQ_END && in_jobs_next && end_idle_next)
+                             || (lead_kind_next == RXQ_EVENT && event_idle_next));
+    pair_next = front_two_next && lead_kind_next == RXQ_PAYLOAD && second_kind_next == RXQ_PAYLOAD
+                && (in_group_next || (in_ctu_next && !(at_later_next && block_word_next == 3'd3)));
+    pair       <= pair_next;
+    ends_entry <= !front_two_next || pair_next;
   end
 
 `ifndef SYNTHESIS
-  always_ff @(posedge clk)
-    if (!rst && (parse_open != (state == PARSE_PACKET && !first_stage && !end_taken)
-                 || end_idle != (!gap_valid && !end_stage && !event_apply)
-                 || event_idle != (!gap_valid && !end_stage && event_staged)))
-      $error("core_rx: parser open or lost-range flag out of date");
+  always_ff @(posedge clk) begin
+    logic open_live;
+    logic pair_live;
+    open_live = front_valid && state == PARSE_PACKET && !first_stage && !end_taken;
+    pair_live = front_two && payload && front_kind[1] == RXQ_PAYLOAD
+                && (in_group || (in_ctu && !(at_later && block_word == 3'd3)));
+    if (!rst && (go_free != (open_live && (header || (payload && !jobs_last) || (ending && !in_jobs)))
+                 || go_push != (open_live && payload && jobs_last)
+                 || go_gap != (open_live && !gap_valid && !end_stage
+                               && ((ending && in_jobs && !event_apply) || (link_event && event_staged)))))
+      $error("core_rx: lead word verdict out of date");
+    if (!rst && (pair != pair_live || ends_entry != (!front_two || pair_live)))
+      $error("core_rx: pair verdict out of date");
+  end
 
   always_ff @(posedge clk) begin
     logic [2:0] second_live;
@@ -720,8 +748,8 @@ module core_rx
       end
 
       case (state)
-        PARSE_PACKET: if (take) begin
-          if (header) begin
+        PARSE_PACKET: begin
+          if (take && header) begin
             in_packet   <= 1'b1;
             packet_type <= lead_data[47:44];
             word_count  <= '0;
@@ -729,7 +757,7 @@ module core_rx
             job_word    <= '0;
             packet_jobs <= '0;
             if (in_packet) abort <= 1'b1;
-          end else if (payload && in_packet) begin
+          end else if (take && payload && in_packet) begin
             word_count <= word_count_next;
             case (packet_type)
               PKT_PICTURE: if (first_word) begin
@@ -746,52 +774,54 @@ module core_rx
               end
               default: ;
             endcase
-          end else if (ending && in_packet) begin
+          end else if (take && ending && in_packet) begin
             in_packet <= 1'b0;
-          end else if (link_event) begin
+          end else if (take && link_event) begin
             if (lead_data[7:0] == CAUSE_LINK_UP) state <= PARSE_DRAIN;
           end
-        end else if (end_taken) begin
-          case (end_type)
-            PKT_PICTURE: if (end_good && end_counted) begin
-              picture_width <= next_width;
-              low_delay     <= next_low_delay;
-              row_valid     <= '0;
-            end
-            PKT_CTU: if (!end_dropped && end_counted) begin
-              if (end_good && end_ctu_full) begin
-                state       <= PARSE_CHECK;
-                check_phase <= '0;
-                check_ok    <= 1'b1;
-              end else if (current_buffer) begin
-                ctu[1].checked <= 1'b1;
-              end else begin
-                ctu[0].checked <= 1'b1;
+          if (end_taken) begin
+            case (end_type)
+              PKT_PICTURE: if (end_good && end_counted) begin
+                picture_width <= next_width;
+                low_delay     <= next_low_delay;
+                row_valid     <= '0;
               end
-            end
-            PKT_GROUP: group_done <= end_good && !end_dropped && end_group_full;
-            PKT_JOBS: begin
-              if (end_good) begin
-                commit           <= 1'b1;
-                jobs_added       <= 1'b1;
-                jobs_added_count <= packet_jobs;
-                jobs_received    <= jobs_received + 16'(packet_jobs);
-                if (current_buffer)
-                  ctu[1].outstanding <= ctu[1].outstanding + 9'(packet_jobs)
-                      - 9'(returned_valid && returned_buffer == current_buffer);
-                else
-                  ctu[0].outstanding <= ctu[0].outstanding + 9'(packet_jobs)
-                      - 9'(returned_valid && returned_buffer == current_buffer);
-              end else begin
-                abort <= 1'b1;
+              PKT_CTU: if (!end_dropped && end_counted) begin
+                if (end_good && end_ctu_full) begin
+                  state         <= PARSE_CHECK;
+                  check_phase   <= '0;
+                  check_closing <= 1'b0;
+                  check_ok    <= 1'b1;
+                end else if (current_buffer) begin
+                  ctu[1].checked <= 1'b1;
+                end else begin
+                  ctu[0].checked <= 1'b1;
+                end
               end
-            end
-            PKT_CTU_END: begin
-              if (end_good && have_current && current_buffer)  ctu[1].ended <= 1'b1;
-              if (end_good && have_current && !current_buffer) ctu[0].ended <= 1'b1;
-            end
-            default: ;
-          endcase
+              PKT_GROUP: group_done <= end_good && !end_dropped && end_group_full;
+              PKT_JOBS: begin
+                if (end_good) begin
+                  commit           <= 1'b1;
+                  jobs_added       <= 1'b1;
+                  jobs_added_count <= packet_jobs;
+                  jobs_received    <= jobs_received + 16'(packet_jobs);
+                  if (current_buffer)
+                    ctu[1].outstanding <= ctu[1].outstanding + 9'(packet_jobs)
+                        - 9'(returned_valid && returned_buffer == current_buffer);
+                  else
+                    ctu[0].outstanding <= ctu[0].outstanding + 9'(packet_jobs)
+                        - 9'(returned_valid && returned_buffer == current_buffer);
+                end else begin
+                  abort <= 1'b1;
+                end
+              end
+              PKT_CTU_END: begin
+                if (end_good && have_current && current_buffer)  ctu[1].ended <= 1'b1;
+                if (end_good && have_current && !current_buffer) ctu[0].ended <= 1'b1;
+              end
+              default: ;
+            endcase
+          end
         end
 
         // check that every group the CTU needs arrived intact
@@ -824,16 +854,22 @@ module core_rx
                 check_slot[list] <= check_slot[list] == 5'd17 ? 5'd0 : check_slot[list] + 5'd1;
               if (check_group == check_last) check_phase <= 3'd7;
             end
-            default: begin
+            // Take the last group's verdict into check_ok a cycle before the
+            // record is written, to keep the tag compare off the CTU records.
+            default: if (!check_closing) begin
+              present       <= check_present;
+              check_ok      <= check_ok && &present;
+              check_closing <= 1'b1;
+            end else begin
               state <= PARSE_PACKET;
               if (current_buffer) begin
                 ctu[1].checked    <= 1'b1;
-                ctu[1].usable     <= check_ok && &present && &check_present;
+                ctu[1].usable     <= check_ok && &present;
                 ctu[1].freed_upto <= 9'(check_freed);
                 ctu[1].row_end    <= row_end;
               end else begin
                 ctu[0].checked    <= 1'b1;
-                ctu[0].usable     <= check_ok && &present && &check_present;
+                ctu[0].usable     <= check_ok && &present;
                 ctu[0].freed_upto <= 9'(check_freed);
                 ctu[0].row_end    <= row_end;
               end
@@ -904,8 +940,11 @@ module core_rx
     end
     if (state == PARSE_CHECK && check_phase == 3'd5) direct_ok <= 1'b1;
     if (state == PARSE_CHECK && check_phase == 3'd6) direct_ok <= direct_ok && &direct_present;
-    if (!rst && state == PARSE_CHECK && check_phase == 3'd7
+    if (!rst && state == PARSE_CHECK && check_phase == 3'd7 && !check_closing
         && (check_ok && &present && &check_present) != direct_ok)
+      $error("core_rx: pipelined group check differs from the direct one");
+    if (!rst && state == PARSE_CHECK && check_phase == 3'd7 && check_closing
+        && (check_ok && &present) != direct_ok)
       $error("core_rx: pipelined group check differs from the direct one");
   end
 
@@ -1025,7 +1064,8 @@ module core_rx
 
   // write CTU rows, eight samples at a time
   logic        ctu_stage_write;
-  logic [2:0]  ctu_stage_at;
+  logic        ctu_stage_low;
+  logic        ctu_stage_middle;
   logic        ctu_stage_buffer;
 
   always_ff @(posedge clk) begin
@@ -1037,7 +1077,8 @@ module core_rx
     if (rst) ctu_stage_write <= 1'b0;
     else     ctu_stage_write <= accept && (write_at == 3'd1 || write_at == 3'd3 || write_at == 3'd4)
                                 && (lead_sample || write_at == second_word && take_second);
-    ctu_stage_at     <= write_at;
+    ctu_stage_low    <= write_at == 3'd1;
+    ctu_stage_middle <= write_at == 3'd3;
     ctu_stage_buffer <= current_buffer;
   end
 
@@ -1051,11 +1092,9 @@ module core_rx
     ctu_write_buffer <= ctu_stage_buffer;
     ctu_write_y      <= ctu_index[10:4];
     ctu_write_x8     <= ctu_index[3:0];
-    case (ctu_stage_at)
-      3'd1:    ctu_write_data <= {block[1][31:0], block[0]};
-      3'd3:    ctu_write_data <= {block[3][15:0], block[2], block[1][47:32]};
-      default: ctu_write_data <= {stage_last, block[3][47:16]};
-    endcase
+    if (ctu_stage_low)         ctu_write_data <= {block[1][31:0], block[0]};
+    else if (ctu_stage_middle) ctu_write_data <= {block[3][15:0], block[2], block[1][47:32]};
+    else                       ctu_write_data <= {stage_last, block[3][47:16]};
   end
 
 `ifndef SYNTHESIS
@@ -1086,8 +1125,8 @@ module core_rx
     if (!rst && row_stage_write && staged != arrived_stage)
       $error("core_rx: staged row write differs from the words received");
     staged[0] = block[0];
-    if (!rst && ctu_stage_write && (ctu_stage_at == 3'd1 ? staged[1:0] != arrived_stage[1:0]
-                                    : ctu_stage_at == 3'd3 ? staged[3:1] != arrived_stage[3:1]
+    if (!rst && ctu_stage_write && (ctu_stage_low ? staged[1:0] != arrived_stage[1:0]
+                                    : ctu_stage_middle ? staged[3:1] != arrived_stage[3:1]
                                     : staged[4:3] != arrived_stage[4:3]))
       $error("core_rx: staged CTU write differs from the words received");
     if (!rst && ctu_stage_write && take && header)
