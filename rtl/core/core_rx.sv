@@ -101,12 +101,6 @@ module core_rx
   logic in_group;
   logic in_jobs;
   logic jobs_last;
-  logic at_first_next;
-  logic at_later_next;
-  logic in_ctu_next;
-  logic in_group_next;
-  logic in_jobs_next;
-  logic jobs_last_next;
 
   wire first_word = payload && at_first;
 
@@ -172,6 +166,31 @@ module core_rx
   logic pair;
   logic ends_entry;
 
+  // Work out every next value that a verdict needs both ways, as if the
+  // lead word were taken and as if it were not, and pick one with take.
+  // take settles last in the cycle, so this keeps it one level from each
+  // verdict register.
+  typedef struct packed {
+    logic       front_valid;
+    logic       front_two;
+    logic [1:0] lead_kind;
+    logic [1:0] second_kind;
+    logic [2:0] block_word;
+    logic       at_first;
+    logic       at_later;
+    logic       in_ctu;
+    logic       in_group;
+    logic       in_jobs;
+    logic       jobs_last;
+    logic       go_free;
+    logic       go_push;
+    logic       go_gap;
+    logic       pair;
+    logic       ends_entry;
+  } next_state_t;
+
+  next_state_t next_state;
+
   wire take        = !rst && !store_busy && (go_free || (go_push && push_ready) || (go_gap && gap_ready));
   wire take_second = take && pair;
   wire front_done  = take && ends_entry;
@@ -186,23 +205,11 @@ module core_rx
   end
 
   // load the next entry or move up its second word
-  logic       front_valid_next;
-  logic       front_two_next;
-  logic [1:0] lead_kind_next;
-  logic [1:0] second_kind_next;
-
-  always_comb begin
-    front_valid_next = !rst && (rxq_ready ? rxq_valid : front_valid);
-    front_two_next   = rxq_ready ? rxq_second : !take && front_two;
-    lead_kind_next   = rxq_ready ? rxq_kind[0] : take ? front_kind[1] : front_kind[0];
-    second_kind_next = rxq_ready ? rxq_kind[1] : front_kind[1];
-  end
-
   always_ff @(posedge clk) begin
-    front_valid   <= front_valid_next;
-    front_two     <= front_two_next;
-    front_kind[0] <= lead_kind_next;
-    front_kind[1] <= second_kind_next;
+    front_valid   <= next_state.front_valid;
+    front_two     <= next_state.front_two;
+    front_kind[0] <= next_state.lead_kind;
+    front_kind[1] <= next_state.second_kind;
     if (rxq_ready)  front_data    <= rxq_data;
     else if (take)  front_data[0] <= front_data[1];
   end
@@ -215,21 +222,7 @@ module core_rx
   assign word_count_two  = word_count + 16'd2;
   assign word_count_next = take_second ? word_count_two : word_count_one;
 
-  // tell whether the count wraps without waiting for the adder
-  wire count_wraps = take_second ? word_count == 16'hfffe : word_count == 16'hffff;
-
-  // advance the block position
-  logic [2:0] block_word_next;
-
-  always_comb begin
-    block_word_next = block_word;
-    if (take && header)
-      block_word_next = '0;
-    else if (take && payload && in_packet)
-      block_word_next = !take_second ? second_word : second_word == 3'd4 ? 3'd0 : second_word + 3'd1;
-  end
-
-  always_ff @(posedge clk) block_word <= block_word_next;
+  always_ff @(posedge clk) block_word <= next_state.block_word;
 
   // Decode the copy positions of the block a cycle ahead, because the
   // block position would otherwise fan out to every block register. The
@@ -241,12 +234,13 @@ module core_rx
 
   always_ff @(posedge clk) begin
     logic [2:0] second_next;
-    second_next = !at_later_next ? block_word_next : block_word_next == 3'd4 ? 3'd0 : block_word_next + 3'd1;
+    second_next = !next_state.at_later ? next_state.block_word
+                  : next_state.block_word == 3'd4 ? 3'd0 : next_state.block_word + 3'd1;
     for (int position = 0; position < 4; position++) begin
-      lead_at[position]   <= block_word_next == 3'(position);
+      lead_at[position]   <= next_state.block_word == 3'(position);
       second_at[position] <= second_next == 3'(position);
     end
-    lead_fifth <= at_later_next && block_word_next == 3'd4;
+    lead_fifth <= next_state.at_later && next_state.block_word == 3'd4;
   end
 
   // Copy the words in front of the parser into their block and job word
@@ -264,42 +258,13 @@ module core_rx
   end
 
   // follow the packet boundaries as the parser below does
-  always_comb begin
-    at_first_next  = at_first;
-    at_later_next  = at_later;
-    in_ctu_next    = in_ctu;
-    in_group_next  = in_group;
-    in_jobs_next   = in_jobs;
-    jobs_last_next = jobs_last;
-    if (rst || (take && ending && in_packet)
-        || (state != PARSE_PACKET && state != PARSE_CHECK && store_empty)) begin
-      at_first_next  = 1'b0;
-      at_later_next  = 1'b0;
-      in_ctu_next    = 1'b0;
-      in_group_next  = 1'b0;
-      in_jobs_next   = 1'b0;
-      jobs_last_next = 1'b0;
-    end else if (take && header) begin
-      at_first_next  = 1'b1;
-      at_later_next  = 1'b0;
-      in_ctu_next    = lead_data[47:44] == PKT_CTU;
-      in_group_next  = lead_data[47:44] == PKT_GROUP;
-      in_jobs_next   = lead_data[47:44] == PKT_JOBS;
-      jobs_last_next = 1'b0;
-    end else if (take && payload && in_packet) begin
-      at_first_next  = count_wraps;
-      at_later_next  = !count_wraps;
-      jobs_last_next = in_jobs && job_word == 2'd2;
-    end
-  end
-
   always_ff @(posedge clk) begin
-    at_first  <= at_first_next;
-    at_later  <= at_later_next;
-    in_ctu    <= in_ctu_next;
-    in_group  <= in_group_next;
-    in_jobs   <= in_jobs_next;
-    jobs_last <= jobs_last_next;
+    at_first  <= next_state.at_first;
+    at_later  <= next_state.at_later;
+    in_ctu    <= next_state.in_ctu;
+    in_group  <= next_state.in_group;
+    in_jobs   <= next_state.in_jobs;
+    jobs_last <= next_state.jobs_last;
   end
 
   // decode a job
@@ -324,6 +289,15 @@ module core_rx
   end
 
   assign push_valid = take && job_complete;
+
+  // Copy a job's number whenever its last word is in front, taken or not,
+  // to keep take off these registers. The word stays in front until it is
+  // taken, and the copies are read only after the packet's end.
+  always_ff @(posedge clk)
+    if (job_complete) begin
+      if (packet_jobs == '0) first_number <= push_job.number;
+      last_number <= push_job.number;
+    end
 
   // Pick a group's base slot in the cycle after its first word is acted on,
   // place it in the next and clear its slot in the one after, all before
@@ -376,28 +350,32 @@ module core_rx
 
   assign event_host_last = lead_data[23:8];
 
-  // Hold a link event for two cycles, registering first its numbers and
-  // then their compares, because the serial number compares and the covered
-  // update do not fit one cycle. The entry cannot change meanwhile, since
-  // the queue drops rxq_valid whenever it is reset, and covered changes only
-  // when an entry is taken.
+  // Hold a link event for three cycles, registering first its numbers,
+  // then their compares and then the choice between them, because the
+  // serial number compares and the covered update do not fit one cycle.
+  // The entry stays in front until it is taken, and covered changes only in
+  // the cycle after an entry is taken.
   logic        event_seen;
+  logic        event_compared;
   logic [15:0] event_last_held;
   logic [15:0] event_received_held;
   logic        event_covered;
+  logic        event_covered_gap;
+  logic        event_plain_gap;
   logic [15:0] event_start;
   logic        event_gap;
 
-  assign event_covered = covered_valid && $signed(covered - event_received_held) > 0;
-
   always_ff @(posedge clk) begin
     event_seen          <= !rst && !board_rst && front_valid && link_event && !take;
-    event_staged        <= !rst && !board_rst && front_valid && link_event && !take && event_seen;
+    event_compared      <= !rst && !board_rst && front_valid && link_event && !take && event_seen;
+    event_staged        <= !rst && !board_rst && front_valid && link_event && !take && event_compared;
     event_last_held     <= lead_data[23:8];
     event_received_held <= lead_data[39:24];
+    event_covered       <= covered_valid && $signed(covered - event_received_held) > 0;
+    event_covered_gap   <= $signed(event_last_held - covered) > 0;
+    event_plain_gap     <= $signed(event_last_held - event_received_held) > 0;
     event_start         <= event_covered ? covered : event_received_held;
-    event_gap           <= event_covered ? $signed(event_last_held - covered) > 0
-                                         : $signed(event_last_held - event_received_held) > 0;
+    event_gap           <= event_covered ? event_covered_gap : event_plain_gap;
   end
 
   // Act on the end of every packet a cycle after taking it, from registered
@@ -425,7 +403,7 @@ module core_rx
   // Act on the end of a jobs packet a cycle after taking it, from compares
   // of registers made in that cycle, because the serial compares of the
   // covered number did not fit behind take. No link event can be taken in
-  // that cycle, since an event waits two cycles in front of the parser.
+  // that cycle, since an event waits three cycles in front of the parser.
   logic end_stage;
   logic end_later;
   logic end_gap;
@@ -449,7 +427,7 @@ module core_rx
   // CTU check: four divisions share one registered divider, then one group
   // per cycle
   logic [2:0]  check_phase;
-  logic        check_closing;
+  logic        check_second;
   logic [7:0]  check_group;
   logic [7:0]  check_last;
   logic        check_ok;
@@ -501,6 +479,7 @@ module core_rx
   end
 
   logic [1:0][4:0] check_slot;
+  logic [1:0][17:0] check_select;
   logic [4:0]      check_reduced;
   logic [1:0]      check_present;
   logic [1:0]      present;
@@ -510,9 +489,10 @@ module core_rx
   // Pick each list's slot a cycle before its tag is compared, because the
   // 18-way select and the compare do not fit one cycle. The check loop then
   // sees each group a cycle late and takes the last one in its final step.
-  // Icarus takes a variable index only in the last packed dimension, so
-  // each list's ring is copied out before its slot is picked, and writes
-  // below name the list or buffer by a constant.
+  // The slot is picked by a one-hot copy of its number, which keeps the
+  // number's fan-out off the select. Icarus takes a variable index only in
+  // the last packed dimension, so each list's ring is copied out before its
+  // slot is picked, and writes below name the list or buffer by a constant.
   for (genvar list = 0; list < 2; list++) begin : g_check
     logic        slot_live;
     logic [15:0] slot_found;
@@ -520,11 +500,18 @@ module core_rx
     always_ff @(posedge clk) begin
       logic [17:0]       valid_row;
       logic [17:0][15:0] tag_row;
-      valid_row  = slot_valid[list];
-      tag_row    = slot_tag[list];
-      slot_live  <= row_valid[list] && current_row[list] == ctu[current_buffer].row
-                    && valid_row[check_slot[list]];
-      slot_found <= tag_row[check_slot[list]];
+      logic              live;
+      logic [15:0]       found;
+      valid_row = slot_valid[list];
+      tag_row   = slot_tag[list];
+      live      = 1'b0;
+      found     = '0;
+      for (int slot = 0; slot < 18; slot++) begin
+        live  = live || (check_select[list][slot] && valid_row[slot]);
+        found = found | ({16{check_select[list][slot]}} & tag_row[slot]);
+      end
+      slot_live  <= row_valid[list] && current_row[list] == ctu[current_buffer].row && live;
+      slot_found <= found;
     end
 
     assign check_present[list] = slot_live && slot_found == slot_wanted;
@@ -555,32 +542,96 @@ module core_rx
 
   always_ff @(posedge clk) free_count <= free_groups;
 
-  // Form the lead word's verdicts from the next values of the front, the
-  // parse state, the packet decodes and the lost-range queue's flags.
+  // Form the next values and the lead word's verdicts for each outcome of
+  // take, from the front, the parse state, the packet decodes and the
+  // lost-range queue's flags.
+  for (genvar taken = 0; taken < 2; taken++) begin : g_next
+    next_state_t way;
+
+    always_comb begin
+      logic taking;
+      logic taking_both;
+      logic loading;
+      logic wraps;
+      logic open_next;
+      logic end_idle_next;
+      logic event_idle_next;
+      taking      = taken != 0;
+      taking_both = taking && pair;
+      loading     = !rst && (!front_valid || (taking && ends_entry));
+      wraps       = taking_both ? word_count == 16'hfffe : word_count == 16'hffff;
+
+      // load or move up the front
+      way.front_valid = !rst && (loading ? rxq_valid : front_valid);
+      way.front_two   = loading ? rxq_second : !taking && front_two;
+      way.lead_kind   = loading ? rxq_kind[0] : taking ? front_kind[1] : front_kind[0];
+      way.second_kind = loading ? rxq_kind[1] : front_kind[1];
+
+      // advance the block position
+      way.block_word = block_word;
+      if (taking && header)
+        way.block_word = '0;
+      else if (taking && payload && in_packet)
+        way.block_word = !taking_both ? second_word : second_word == 3'd4 ? 3'd0 : second_word + 3'd1;
+
+      // follow the packet boundaries
+      way.at_first  = at_first;
+      way.at_later  = at_later;
+      way.in_ctu    = in_ctu;
+      way.in_group  = in_group;
+      way.in_jobs   = in_jobs;
+      way.jobs_last = jobs_last;
+      if (rst || (taking && ending && in_packet)
+          || (state != PARSE_PACKET && state != PARSE_CHECK && store_empty)) begin
+        way.at_first  = 1'b0;
+        way.at_later  = 1'b0;
+        way.in_ctu    = 1'b0;
+        way.in_group  = 1'b0;
+        way.in_jobs   = 1'b0;
+        way.jobs_last = 1'b0;
+      end else if (taking && header) begin
+        way.at_first  = 1'b1;
+        way.at_later  = 1'b0;
+        way.in_ctu    = lead_data[47:44] == PKT_CTU;
+        way.in_group  = lead_data[47:44] == PKT_GROUP;
+        way.in_jobs   = lead_data[47:44] == PKT_JOBS;
+        way.jobs_last = 1'b0;
+      end else if (taking && payload && in_packet) begin
+        way.at_first  = wraps;
+        way.at_later  = !wraps;
+        way.jobs_last = in_jobs && job_word == 2'd2;
+      end
+
+      // judge the next lead word
+      open_next = way.front_valid && !(taking && ((first_word && (in_ctu || in_group)) || (ending && in_packet)))
+          && (rst
+              || (state == PARSE_PACKET && !(taking && link_event && lead_data[7:0] == CAUSE_LINK_UP)
+                  && !(end_taken && end_type == PKT_CTU && !end_dropped && end_counted && end_good && end_ctu_full))
+              || (state == PARSE_CHECK && check_phase == 3'd7 && check_second)
+              || (state == PARSE_DRAIN && store_empty));
+      end_idle_next = rst || (!(taking && (link_event || (ending && in_jobs && good && packet_jobs != '0)))
+                              && !(end_stage && end_gap));
+      event_idle_next = !rst && !board_rst && front_valid && link_event && !taking && event_compared
+                        && !(end_stage && end_gap);
+      way.go_free = open_next && (way.lead_kind == RXQ_HEADER || (way.lead_kind == RXQ_PAYLOAD && !way.jobs_last)
+                                  || (way.lead_kind == RXQ_END && !way.in_jobs));
+      way.go_push = open_next && way.lead_kind == RXQ_PAYLOAD && way.jobs_last;
+      way.go_gap  = open_next && ((way.lead_kind == RXQ_END && way.in_jobs && end_idle_next)
+                                  || (way.lead_kind == RXQ_EVENT && event_idle_next));
+      way.pair = way.front_two && way.lead_kind == RXQ_PAYLOAD && way.second_kind == RXQ_PAYLOAD
+                 && (way.in_group || (way.in_ctu && !(way.at_later && way.block_word == 3'd3)));
+      way.ends_entry = !way.front_two || way.pair;
+    end
+  end
+
+  assign next_state = take ? g_next[1].way : g_next[0].way;
+
   always_ff @(posedge clk) begin
-    logic open_next;
-    logic end_idle_next;
-    logic event_idle_next;
-    logic pair_next;
-    open_next = front_valid_next && !(take && ((first_word && (in_ctu || in_group)) || (ending && in_packet)))
-        && (rst
-            || (state == PARSE_PACKET && !(take && link_event && lead_data[7:0] == CAUSE_LINK_UP)
-                && !(end_taken && end_type == PKT_CTU && !end_dropped && end_counted && end_good && end_ctu_full))
-            || (state == PARSE_CHECK && check_phase == 3'd7 && check_closing)
-            || (state == PARSE_DRAIN && store_empty));
-    end_idle_next = rst || (!(take && (link_event || (ending && in_jobs && good && packet_jobs != '0)))
-                            && !(end_stage && end_gap));
-    event_idle_next = !rst && !board_rst && front_valid && link_event && !take && event_seen
-                      && !(end_stage && end_gap);
-    go_free <= open_next && (lead_kind_next == RXQ_HEADER || (lead_kind_next == RXQ_PAYLOAD && !jobs_last_next)
-                             || (lead_kind_next == RXQ_END && !in_jobs_next));
-    go_push <= open_next && lead_kind_next == RXQ_PAYLOAD && jobs_last_next;
-    go_gap  <= open_next && ((lead_kind_next == RXQ_END && in_jobs_next && end_idle_next)
-                             || (lead_kind_next == RXQ_EVENT && event_idle_next));
-    pair_next = front_two_next && lead_kind_next == RXQ_PAYLOAD && second_kind_next == RXQ_PAYLOAD
-                && (in_group_next || (in_ctu_next && !(at_later_next && block_word_next == 3'd3)));
-    pair       <= pair_next;
-    ends_entry <= !front_two_next || pair_next;
+    go_free    <= next_state.go_free;
+    go_push    <= next_state.go_push;
+    go_gap     <= next_state.go_gap;
+    pair       <= next_state.pair;
+    ends_entry <= next_state.ends_entry;
   end
 
 `ifndef SYNTHESIS
@@ -608,6 +659,28 @@ module core_rx
     if (!rst && lead_fifth != (at_later && block_word == 3'd4))
       $error("core_rx: fifth word select out of date");
   end
+`endif
+
+  // Decode the ring slot of the group being received into one-hot write
+  // selects, a cycle behind the slot, to keep the slot number's fan-out off
+  // the tag registers. The slot is placed hundreds of cycles before the
+  // group ends.
+  logic [1:0][17:0] tag_write_at;
+
+  always_ff @(posedge clk)
+    for (int list = 0; list < 2; list++)
+      tag_write_at[list] <= group_list == 1'(list) ? 18'(1) << group_slot : '0;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && group_done && (group_list ? tag_write_at[1] : tag_write_at[0]) != 18'(1) << group_slot)
+      $error("core_rx: tag write select out of date");
+
+  always_ff @(posedge clk)
+    for (int list = 0; list < 2; list++)
+      if (!rst && state == PARSE_CHECK && (check_phase > 3'd5 || (check_phase == 3'd5 && check_second))
+          && check_select[list] != 18'(1) << check_slot[list])
+        $error("core_rx: one-hot check slot out of date");
 `endif
 
   // parse the packets
@@ -649,13 +722,15 @@ module core_rx
 
       // mark a group complete one cycle after its end
       group_done <= 1'b0;
-      if (group_done && group_list) begin
-        slot_valid[1][group_slot] <= 1'b1;
-        slot_tag[1][group_slot]   <= {group_row, group_number};
-      end
-      if (group_done && !group_list) begin
-        slot_valid[0][group_slot] <= 1'b1;
-        slot_tag[0][group_slot]   <= {group_row, group_number};
+      for (int slot = 0; slot < 18; slot++) begin
+        if (group_done && tag_write_at[1][slot]) begin
+          slot_valid[1][slot] <= 1'b1;
+          slot_tag[1][slot]   <= {group_row, group_number};
+        end
+        if (group_done && tag_write_at[0][slot]) begin
+          slot_valid[0][slot] <= 1'b1;
+          slot_tag[0][slot]   <= {group_row, group_number};
+        end
       end
 
       // place a new group in its ring
@@ -766,11 +841,7 @@ module core_rx
               end
               PKT_JOBS: begin
                 job_word <= job_word + 2'd1;
-                if (job_complete) begin
-                  packet_jobs <= packet_jobs + 7'd1;
-                  if (packet_jobs == '0) first_number <= push_job.number;
-                  last_number <= push_job.number;
-                end
+                if (job_complete) packet_jobs <= packet_jobs + 7'd1;
               end
               default: ;
             endcase
@@ -790,7 +861,7 @@ module core_rx
                 if (end_good && end_ctu_full) begin
                   state         <= PARSE_CHECK;
                   check_phase   <= '0;
-                  check_closing <= 1'b0;
+                  check_second <= 1'b0;
                   check_ok    <= 1'b1;
                 end else if (current_buffer) begin
                   ctu[1].checked <= 1'b1;
@@ -826,7 +897,7 @@ module core_rx
 
         // check that every group the CTU needs arrived intact
         PARSE_CHECK: begin
-          if (check_phase < 3'd6) check_phase <= check_phase + 3'd1;
+          if (check_phase < 3'd5 || (check_phase == 3'd5 && check_second)) check_phase <= check_phase + 3'd1;
           case (check_phase)
             3'd0, 3'd1: present_valid <= 1'b0;
             3'd2: check_group <= quotient[7:0];
@@ -842,24 +913,33 @@ module core_rx
                 check_slot[list] <= sum >= 6'd18 ? 5'(sum - 6'd18) : 5'(sum);
               end
             end
-            3'd5: begin
+            // Spend two cycles here, decoding the first slot in the first
+            // and reading it in the second, to keep the decode apart from
+            // the slot adder.
+            3'd5: if (!check_second) begin
               if (row_end || check_freed > quotient) check_freed <= quotient;
+              for (int list = 0; list < 2; list++) check_select[list] <= 18'(1) << check_slot[list];
+              check_second <= 1'b1;
+            end else begin
+              check_second <= 1'b0;
             end
             3'd6: begin
               present       <= check_present;
               present_valid <= 1'b1;
               if (present_valid) check_ok <= check_ok && &present;
               check_group <= check_group + 8'd1;
-              for (int list = 0; list < 2; list++)
-                check_slot[list] <= check_slot[list] == 5'd17 ? 5'd0 : check_slot[list] + 5'd1;
+              for (int list = 0; list < 2; list++) begin
+                check_slot[list]   <= check_slot[list] == 5'd17 ? 5'd0 : check_slot[list] + 5'd1;
+                check_select[list] <= {check_select[list][16:0], check_select[list][17]};
+              end
               if (check_group == check_last) check_phase <= 3'd7;
             end
             // Take the last group's verdict into check_ok a cycle before the
             // record is written, to keep the tag compare off the CTU records.
-            default: if (!check_closing) begin
+            default: if (!check_second) begin
               present       <= check_present;
               check_ok      <= check_ok && &present;
-              check_closing <= 1'b1;
+              check_second <= 1'b1;
             end else begin
               state <= PARSE_PACKET;
               if (current_buffer) begin
@@ -940,10 +1020,10 @@ module core_rx
     end
     if (state == PARSE_CHECK && check_phase == 3'd5) direct_ok <= 1'b1;
     if (state == PARSE_CHECK && check_phase == 3'd6) direct_ok <= direct_ok && &direct_present;
-    if (!rst && state == PARSE_CHECK && check_phase == 3'd7 && !check_closing
+    if (!rst && state == PARSE_CHECK && check_phase == 3'd7 && !check_second
         && (check_ok && &present && &check_present) != direct_ok)
       $error("core_rx: pipelined group check differs from the direct one");
-    if (!rst && state == PARSE_CHECK && check_phase == 3'd7 && check_closing
+    if (!rst && state == PARSE_CHECK && check_phase == 3'd7 && check_second
         && (check_ok && &present) != direct_ok)
       $error("core_rx: pipelined group check differs from the direct one");
   end
@@ -981,7 +1061,7 @@ module core_rx
 
   // Move the covered number a cycle after taking a link event, from copies
   // of its compares, to keep the take decision off the covered register.
-  // The end of a jobs packet waits for it, and the next event is taken two
+  // The end of a jobs packet waits for it, and the next event is taken three
   // cycles later at the earliest.
   logic [15:0] apply_start;
   logic [15:0] apply_last;
