@@ -928,10 +928,10 @@ module core_rx
               present_valid <= 1'b1;
               if (present_valid) check_ok <= check_ok && &present;
               check_group <= check_group + 8'd1;
-              for (int list = 0; list < 2; list++) begin
-                check_slot[list]   <= check_slot[list] == 5'd17 ? 5'd0 : check_slot[list] + 5'd1;
-                check_select[list] <= {check_select[list][16:0], check_select[list][17]};
-              end
+              for (int list = 0; list < 2; list++)
+                check_slot[list] <= check_slot[list] == 5'd17 ? 5'd0 : check_slot[list] + 5'd1;
+              check_select <= {check_select[1][16:0], check_select[1][17],
+                               check_select[0][16:0], check_select[0][17]};
               if (check_group == check_last) check_phase <= 3'd7;
             end
             // Take the last group's verdict into check_ok a cycle before the
