@@ -214,3 +214,105 @@ Each new check was seen to fail on a planted fault in a copy of the tree, and ea
 ### Not checked
 
 core_engine still misses 160 MHz by 7% to 9%, on the fan-out of the winning candidate and on the context table read; registering the winner would add a 13th stage and needs deeper command queues. The units were timed alone, with their ports unconstrained, and bcw_core as a whole was not run out of context.
+
+## Receive parser, 22 December 2026
+
+core_rx was the only core control unit below 160 MHz alone. It was timed with `flow/ooc/unit.sh core_rx SEED` on seeds 1, 2 and 3 side by side, before (commit 5b891fc) and after each change. On that tree it reached 129.3, 119.9 and 130.9 MHz.
+
+### Cause
+
+The parser took the lead word of a queue entry straight from the queue's outputs. Which word led depended on `second_pending`, so every decision started from a select of the live words. The verdict on that word (free, waiting for the job store, or waiting for the lost-range queue), the pairing of two sample words and take then ran in series, and take fanned out to the block position, the word count, the packet decodes, the write stages and the block registers' enables. The routes from the block position to the block registers alone took 2.4 to 2.8 ns.
+
+```
+second_pending -> in_jobs -> at_later (3 LUTs) -> 2.431 ns -> block_word     seed 1, 129.3 MHz
+state -> 2.325 ns -> store_busy -> first_stage -> take -> ... -> row_stage_write   seed 2, 119.9 MHz
+second_pending -> ... -> 2.802 ns -> block register enable                seed 3, 130.9 MHz
+```
+
+### Fix
+
+The queue entry is now loaded into a front register, and the parser works from that register alone. When the two words of an entry do not pair, the lead word is taken alone and the second word moves into its place, so the lead word is always in the same position and `second_pending` is gone. `rxq_ready` is high when the front register is empty or its entry is finished in this cycle, so an entry is still taken with both words in one cycle.
+
+The lead word's verdicts (`go_free`, `go_push`, `go_gap`), its pairing (`pair`) and whether take finishes the entry (`ends_entry`) are registered a cycle ahead. Every next value they need (front, block position, packet decodes, parser open, lost-range flags) is formed twice, as if the word were taken and as if not, and take picks one, so take is one level from each of these registers. Take itself is the three verdicts gated by `push_ready`, `gap_ready`, `store_busy` and reset.
+
+Several other paths then showed and were cut:
+
+- The block and CTU write selects come from one-hot registers decoded a cycle ahead, so the block position no longer fans out to the 192 block registers.
+- The end-of-packet actions no longer wait on take, since take and `end_taken` never meet.
+- The ring's tag writes use one-hot slot selects a cycle behind the slot number, and the CTU check reads the tags through a one-hot select that it decodes in a cycle of its own. The last group's tag compare is registered before the CTU record is written.
+- A job's number is copied whenever its last word is in front, taken or not.
+- A link event waits three cycles in front of the parser instead of two, so that its serial compares are registered before the choice between them.
+
+Each flag computed a cycle ahead has a simulation assertion against its live value: the verdicts, the pairing, the block copy and fifth-word selects, the tag write select, the CTU check's one-hot slot and the pipelined group check in both cycles of its last step.
+
+### Results
+
+| Step | Commit | Logic cells | FFs | Seed 1 (MHz) | Seed 2 (MHz) | Seed 3 (MHz) |
+|---|---|---|---|---|---|---|
+| before | 5b891fc | 3,160 | 2,271 | 129.3 | 119.9 | 130.9 |
+| front register, one-hot block copy selects | 842b3bb | 3,031 | 2,383 | 128.4 | 124.9 | 130.3 |
+| registered verdicts, CTU check closed a cycle later | 156ae03 | 3,020 | 2,385 | 145.7 | 144.4 | 145.8 |
+| next values both ways, one-hot ring selects, event compares | 235d7bc | 3,010 | 2,461 | 133.2 | 148.1 | 152.8 |
+
+| Seed | Worst path before | Worst path after (235d7bc) |
+|---|---|---|
+| 1 | second-word select, verdict, take, pair, block position | one-hot check select into the CTU check's 18-way tag select, with 4.1 ns of routing |
+| 2 | parse state, parser open, take, packet decodes, row write stage | held-group count compare of a stream resuming mid-row into the freed-row registers |
+| 3 | second-word select, verdict, take, block register enables | parse state through the next parser-open value into `go_gap`, with 2.8 ns of routing |
+
+```
+clock clk: 133.2 MHz against 160.0 MHz      core_rx, seed 1
+clock clk: 148.1 MHz against 160.0 MHz      core_rx, seed 2
+clock clk: 152.8 MHz against 160.0 MHz      core_rx, seed 3
+```
+
+core_rx still misses 160 MHz on every seed, by 4.5% to 16.8%. Take is no longer on the worst path of any seed. What remains is routing between registers that placement spreads across the unit: the tag registers of the two rings (576 flip-flops) and the front register's load enable, which reaches 98 flip-flops. The figures move by several percent from seed to seed and from one small change to the next. Commit 156ae03 had the best worst seed (144.4 MHz) and commit 235d7bc the best two seeds. Commit e3049f2 only rewrites the rotation of the one-hot check select with constant indices for Icarus, and its three runs repeat the figures of commit 235d7bc exactly.
+
+Two attempts were not kept. Decoding the CTU check's first slot directly behind the slot adder put the adder and the decode on one path (136.3 and 134.3 MHz on seeds 1 and 2). Two register copies of the check select, one for each half of the tags, gave 130.3 and 145.3 MHz on seeds 1 and 2, where the front register's load enable took 4.6 ns of routing.
+
+### Port timing for bcw_core
+
+No port was added, removed or renamed, and bcw_core needs no change. Every output keeps its timing relative to the words that the parser takes. `rxq_ready` now accepts an entry into the front register, a cycle before the parser acts on it, and does not depend on `rxq_valid`. A link event is taken three cycles after it reaches the parser, one cycle later than before, and the CTU check takes two cycles more.
+
+The behavioural core bench ran 0.57% fewer to 0.66% more cycles per picture than before, and the line-rate run 0.01% more:
+
+| Run | Before | After | Change |
+|---|---|---|---|
+| mixed_random_ra | 74,166 | 74,102 | −0.09% |
+| small_bcw_stream | 60,882 | 60,816 | −0.11% |
+| picture_edges_rowchange, `--corrupt-jobs 0` | 77,857 | 78,372 | +0.66% |
+| picture_edges_rowchange, `--corrupt-group 4` | 68,296 | 67,910 | −0.57% |
+| picture_edges_rowchange, `--line-rate --rx-stall 0 --rec-stall 0` | 81,365 | 81,376 | +0.01% |
+
+The other 15 runs changed by −0.45% to 0.00%.
+
+### Tests
+
+The behavioural core bench (`tb/core/run.sh --behavioural-group`) passed 20 of 20 runs on each of commits 842b3bb, 156ae03, 235d7bc and e3049f2. The first run of the block copy check stopped all 12 runs at time 0, before the first clock edge, because the check was not held off during reset; the check was corrected, not the design.
+
+The core bench with the RTL groups (`tb/core/run.sh`, commit e3049f2) passed 19 of 20 runs. picture_edges_rowchange with `--corrupt-group 4` failed 9 of 144 jobs on wrong vectors. The same scenario on commit 5b891fc fails with the same 9 lines, so the failure is not in core_rx:
+
+```
+FAIL job 101: got status 0 index 2 mv 21 -44 167 -68 cost 2382642 set 3 seen 1; expected status 0 index 2 mv 21 -44 163 -74 cost 2517722 set 3
+135 passed, 9 failed
+```
+
+The top-level regression (`PARALLEL=2 tb/top/run.sh ci`, commit e3049f2) passed 22 runs and failed 2 (window_edges and window_edges_224), each only on the listed 500 µs latency miss, and `tools/known_miss.py latency-500us` accepted its output (`XFAIL latency-500us`).
+
+The four-state run (`tb/icarus/run.sh`) does not compile on this tree or on commit 5b891fc, because Icarus stops at a syntax error in group_pkg.sv. core_rx alone compiles with `iverilog -g2012` after commit e3049f2, and Verilator's `-Wall` lint shows no warning in core_rx.
+
+Each new check was seen to fail on a planted fault in a copy of the tree, with the behavioural core bench on small_bcw_stream, and each fault was removed:
+
+| Check | Planted fault | Result |
+|---|---|---|
+| lead word verdicts | `go_push` formed from the current `jobs_last` instead of its next value | `core_rx: lead word verdict out of date`, run failed |
+| pairing verdict | pairing formed from the current `at_later` | passed, because `at_later` changes only on a packet's first payload word, where the block position is 0, so the fault is equivalent |
+| pairing verdict | pairing formed from the current `in_ctu` | `core_rx: pair verdict out of date`, run failed |
+| block copy positions | lead position decoded from the current block position | `core_rx: block copy positions out of date`, run failed |
+| tag write select | select held at zero | `core_rx: tag write select out of date`, run failed |
+| one-hot check slot | rotation left out | `core_rx: one-hot check slot out of date`, run failed |
+| group check in the last step | last group's verdict inverted in the first cycle | `core_rx: pipelined group check differs from the direct one`, run failed |
+
+### Not checked
+
+core_rx was timed alone, with its ports unconstrained, so the new path from the receive queue's outputs into the front register is not timed. The whole design was not synthesized, placed or routed, and the full-length line-rate runs were not repeated. The fifth-word select check and the `go_free`, `go_gap` and `ends_entry` parts of the verdict checks were not seen to fail on a planted fault.
