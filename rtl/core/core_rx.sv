@@ -71,16 +71,21 @@ module core_rx
   logic [15:0]  word_count_next;
   logic         dropped;
 
-  // Take the second word of an entry alone in the next cycle when the pair
-  // cannot be parsed together. Only sample words of groups and CTUs pair up.
-  logic         second_pending;
-  logic [1:0]   lead_kind;
-  logic [47:0]  lead_data;
-  logic [47:0]  second_data;
+  // Hold the queue entry in front of the parser, which judges it from
+  // registers alone. When the two words of an entry cannot be parsed
+  // together, the lead word is taken alone and the second word moves into
+  // its place. Only sample words of groups and CTUs pair up.
+  logic             front_valid;
+  logic             front_two;
+  logic [1:0][1:0]  front_kind;
+  logic [1:0][47:0] front_data;
+  logic [1:0]       lead_kind;
+  logic [47:0]      lead_data;
+  logic [47:0]      second_data;
 
-  assign lead_kind   = second_pending ? rxq_kind[1] : rxq_kind[0];
-  assign lead_data   = second_pending ? rxq_data[1] : rxq_data[0];
-  assign second_data = rxq_data[1];
+  assign lead_kind   = front_kind[0];
+  assign lead_data   = front_data[0];
+  assign second_data = front_data[1];
 
   wire header  = lead_kind == RXQ_HEADER;
   wire payload = lead_kind == RXQ_PAYLOAD;
@@ -149,52 +154,96 @@ module core_rx
   logic job_complete;
   logic event_staged;
   logic first_stage;
-  logic gap_open;
   logic event_apply;
   logic end_taken;
 
   assign job_complete = payload && jobs_last;
 
-  // Judge both words of the entry and select the lead's verdict last, which
-  // keeps second_pending near the end of the take path.
-  logic       lead_ready;
-  logic [1:0] word_ready;
-  logic       pair;
+  // Judge the lead word a cycle ahead, from the next values of the front
+  // and the parser, so that take waits only on three verdicts and the ready
+  // inputs. A word goes freely, or waits for the job store, or for the
+  // lost-range queue. Pairing is judged likewise.
+  logic go_free;
+  logic go_push;
+  logic go_gap;
+  logic pair;
+  logic ends_entry;
 
-  always_comb begin
-    for (int word = 0; word < 2; word++)
-      case (rxq_kind[word])
-        RXQ_HEADER:  word_ready[word] = 1'b1;
-        RXQ_PAYLOAD: word_ready[word] = !jobs_last || push_ready;
-        RXQ_END:     word_ready[word] = !in_jobs || (gap_open && !event_apply);
-        default:     word_ready[word] = gap_open && event_staged;
-      endcase
-    lead_ready = !rst && !store_busy && state == PARSE_PACKET && !first_stage && !end_taken
-                 && (second_pending ? word_ready[1] : word_ready[0]);
-  end
+  // Work out every next value that a verdict needs both ways, as if the
+  // lead word were taken and as if it were not, and pick one with take.
+  // take settles last in the cycle, so this keeps it one level from each
+  // verdict register.
+  typedef struct packed {
+    logic       front_valid;
+    logic       front_two;
+    logic [1:0] lead_kind;
+    logic [1:0] second_kind;
+    logic [2:0] block_word;
+    logic       at_first;
+    logic       at_later;
+    logic       in_ctu;
+    logic       in_group;
+    logic       in_jobs;
+    logic       jobs_last;
+    logic       go_free;
+    logic       go_push;
+    logic       go_gap;
+    logic       pair;
+    logic       ends_entry;
+  } next_state_t;
+
+  next_state_t next_state;
+
+  wire take        = !rst && !store_busy && (go_free || (go_push && push_ready) || (go_gap && gap_ready));
+  wire take_second = take && pair;
+  wire front_done  = take && ends_entry;
+
+  assign rxq_ready = !rst && (!front_valid || front_done);
 
   // Pair two sample words unless they end two CTU writes, because the CTU
   // buffer takes one write of eight samples per cycle.
   always_comb begin
     lead_sample = payload && at_later;
     second_word = lead_sample ? (block_word == 3'd4 ? 3'd0 : block_word + 3'd1) : block_word;
-    pair = !second_pending && rxq_second && payload && rxq_kind[1] == RXQ_PAYLOAD
-           && (in_group || (in_ctu && !(lead_sample && block_word == 3'd3)));
   end
 
-  assign rxq_ready = lead_ready && (second_pending || !rxq_second || pair);
+  // load the next entry or move up its second word
+  always_ff @(posedge clk) begin
+    front_valid   <= next_state.front_valid;
+    front_two     <= next_state.front_two;
+    front_kind[0] <= next_state.lead_kind;
+    front_kind[1] <= next_state.second_kind;
+    if (rxq_ready)  front_data    <= rxq_data;
+    else if (take)  front_data[0] <= front_data[1];
+  end
 
-  wire take        = rxq_valid && lead_ready;
-  wire take_second = take && pair;
+  // count both ways and pick after take
+  logic [15:0] word_count_one;
+  logic [15:0] word_count_two;
 
-  assign word_count_next = word_count + (take_second ? 16'd2 : 16'd1);
+  assign word_count_one  = word_count + 16'd1;
+  assign word_count_two  = word_count + 16'd2;
+  assign word_count_next = take_second ? word_count_two : word_count_one;
 
-  // tell whether the count wraps without waiting for the adder
-  wire count_wraps = take_second ? word_count == 16'hfffe : word_count == 16'hffff;
+  always_ff @(posedge clk) block_word <= next_state.block_word;
+
+  // Decode the copy positions of the block a cycle ahead, because the
+  // block position would otherwise fan out to every block register. The
+  // second word's position assumes a sample lead, which differs only where
+  // nothing is taken into the block.
+  logic [3:0] lead_at;
+  logic [3:0] second_at;
+  logic       lead_fifth;
 
   always_ff @(posedge clk) begin
-    if (rst)       second_pending <= 1'b0;
-    else if (take) second_pending <= !second_pending && rxq_second && !pair;
+    logic [2:0] second_next;
+    second_next = !next_state.at_later ? next_state.block_word
+                  : next_state.block_word == 3'd4 ? 3'd0 : next_state.block_word + 3'd1;
+    for (int position = 0; position < 4; position++) begin
+      lead_at[position]   <= next_state.block_word == 3'(position);
+      second_at[position] <= second_next == 3'(position);
+    end
+    lead_fifth <= next_state.at_later && next_state.block_word == 3'd4;
   end
 
   // Copy the words in front of the parser into their block and job word
@@ -204,33 +253,21 @@ module core_rx
   // word is due there, so the extra copies are harmless. The second word
   // wins where both land.
   always_ff @(posedge clk) begin
-    if (block_word != 3'd4) block[block_word[1:0]] <= lead_data;
-    if (second_word != 3'd4) block[second_word[1:0]] <= second_data;
+    for (int position = 0; position < 4; position++) begin
+      if (lead_at[position])   block[position] <= lead_data;
+      if (second_at[position]) block[position] <= second_data;
+    end
     if (job_word != 2'd3) job_words[job_word] <= lead_data;
   end
 
   // follow the packet boundaries as the parser below does
   always_ff @(posedge clk) begin
-    if (rst || (take && ending && in_packet)
-        || (state != PARSE_PACKET && state != PARSE_CHECK && store_empty)) begin
-      at_first  <= 1'b0;
-      at_later  <= 1'b0;
-      in_ctu    <= 1'b0;
-      in_group  <= 1'b0;
-      in_jobs   <= 1'b0;
-      jobs_last <= 1'b0;
-    end else if (take && header) begin
-      at_first  <= 1'b1;
-      at_later  <= 1'b0;
-      in_ctu    <= lead_data[47:44] == PKT_CTU;
-      in_group  <= lead_data[47:44] == PKT_GROUP;
-      in_jobs   <= lead_data[47:44] == PKT_JOBS;
-      jobs_last <= 1'b0;
-    end else if (take && payload && in_packet) begin
-      at_first  <= count_wraps;
-      at_later  <= !count_wraps;
-      jobs_last <= in_jobs && job_word == 2'd2;
-    end
+    at_first  <= next_state.at_first;
+    at_later  <= next_state.at_later;
+    in_ctu    <= next_state.in_ctu;
+    in_group  <= next_state.in_group;
+    in_jobs   <= next_state.in_jobs;
+    jobs_last <= next_state.jobs_last;
   end
 
   // decode a job
@@ -255,6 +292,15 @@ module core_rx
   end
 
   assign push_valid = take && job_complete;
+
+  // Copy a job's number whenever its last word is in front, taken or not,
+  // to keep take off these registers. The word stays in front until it is
+  // taken, and the copies are read only after the packet's end.
+  always_ff @(posedge clk)
+    if (job_complete) begin
+      if (packet_jobs == '0) first_number <= push_job.number;
+      last_number <= push_job.number;
+    end
 
   // Pick a group's base slot in the cycle after its first word is acted on,
   // place it in the next and clear its slot in the one after, all before
@@ -307,28 +353,32 @@ module core_rx
 
   assign event_host_last = lead_data[23:8];
 
-  // Hold a link event for two cycles, registering first its numbers and
-  // then their compares, because the serial number compares and the covered
-  // update do not fit one cycle. The entry cannot change meanwhile, since
-  // the queue drops rxq_valid whenever it is reset, and covered changes only
-  // when an entry is taken.
+  // Hold a link event for three cycles, registering first its numbers,
+  // then their compares and then the choice between them, because the
+  // serial number compares and the covered update do not fit one cycle.
+  // The entry stays in front until it is taken, and covered changes only in
+  // the cycle after an entry is taken.
   logic        event_seen;
+  logic        event_compared;
   logic [15:0] event_last_held;
   logic [15:0] event_received_held;
   logic        event_covered;
+  logic        event_covered_gap;
+  logic        event_plain_gap;
   logic [15:0] event_start;
   logic        event_gap;
 
-  assign event_covered = covered_valid && $signed(covered - event_received_held) > 0;
-
   always_ff @(posedge clk) begin
-    event_seen          <= !rst && !board_rst && rxq_valid && link_event && !take;
-    event_staged        <= !rst && !board_rst && rxq_valid && link_event && !take && event_seen;
+    event_seen          <= !rst && !board_rst && front_valid && link_event && !take;
+    event_compared      <= !rst && !board_rst && front_valid && link_event && !take && event_seen;
+    event_staged        <= !rst && !board_rst && front_valid && link_event && !take && event_compared;
     event_last_held     <= lead_data[23:8];
     event_received_held <= lead_data[39:24];
+    event_covered       <= covered_valid && $signed(covered - event_received_held) > 0;
+    event_covered_gap   <= $signed(event_last_held - covered) > 0;
+    event_plain_gap     <= $signed(event_last_held - event_received_held) > 0;
     event_start         <= event_covered ? covered : event_received_held;
-    event_gap           <= event_covered ? $signed(event_last_held - covered) > 0
-                                         : $signed(event_last_held - event_received_held) > 0;
+    event_gap           <= event_covered ? event_covered_gap : event_plain_gap;
   end
 
   // Act on the end of every packet a cycle after taking it, from registered
@@ -356,7 +406,7 @@ module core_rx
   // Act on the end of a jobs packet a cycle after taking it, from compares
   // of registers made in that cycle, because the serial compares of the
   // covered number did not fit behind take. No link event can be taken in
-  // that cycle, since an event waits two cycles in front of the parser.
+  // that cycle, since an event waits three cycles in front of the parser.
   logic end_stage;
   logic end_later;
   logic end_gap;
@@ -370,8 +420,6 @@ module core_rx
 
   // Send a lost range from a register a cycle after its event or end stage.
   // A new one waits until the queue's ready has seen every range sent.
-  assign gap_open = gap_ready && !gap_valid && !end_stage;
-
   always_ff @(posedge clk) begin
     if (rst) gap_valid <= 1'b0;
     else     gap_valid <= (take && link_event && event_gap) || (end_stage && end_gap);
@@ -382,6 +430,7 @@ module core_rx
   // CTU check: four divisions share one registered divider, then one group
   // per cycle
   logic [2:0]  check_phase;
+  logic        check_second;
   logic [7:0]  check_group;
   logic [7:0]  check_last;
   logic        check_ok;
@@ -433,6 +482,7 @@ module core_rx
   end
 
   logic [1:0][4:0] check_slot;
+  logic [1:0][17:0] check_select;
   logic [4:0]      check_reduced;
   logic [1:0]      check_present;
   logic [1:0]      present;
@@ -442,9 +492,10 @@ module core_rx
   // Pick each list's slot a cycle before its tag is compared, because the
   // 18-way select and the compare do not fit one cycle. The check loop then
   // sees each group a cycle late and takes the last one in its final step.
-  // Icarus takes a variable index only in the last packed dimension, so
-  // each list's ring is copied out before its slot is picked, and writes
-  // below name the list or buffer by a constant.
+  // The slot is picked by a one-hot copy of its number, which keeps the
+  // number's fan-out off the select. Icarus takes a variable index only in
+  // the last packed dimension, so each list's ring is copied out before its
+  // slot is picked, and writes below name the list or buffer by a constant.
   for (genvar list = 0; list < 2; list++) begin : g_check
     logic        slot_live;
     logic [15:0] slot_found;
@@ -452,11 +503,18 @@ module core_rx
     always_ff @(posedge clk) begin
       logic [17:0]       valid_row;
       logic [17:0][15:0] tag_row;
-      valid_row  = slot_valid[list];
-      tag_row    = slot_tag[list];
-      slot_live  <= row_valid[list] && current_row[list] == ctu[current_buffer].row
-                    && valid_row[check_slot[list]];
-      slot_found <= tag_row[check_slot[list]];
+      logic              live;
+      logic [15:0]       found;
+      valid_row = slot_valid[list];
+      tag_row   = slot_tag[list];
+      live      = 1'b0;
+      found     = '0;
+      for (int slot = 0; slot < 18; slot++) begin
+        live  = live || (check_select[list][slot] && valid_row[slot]);
+        found = found | ({16{check_select[list][slot]}} & tag_row[slot]);
+      end
+      slot_live  <= row_valid[list] && current_row[list] == ctu[current_buffer].row && live;
+      slot_found <= found;
     end
 
     assign check_present[list] = slot_live && slot_found == slot_wanted;
@@ -486,6 +544,147 @@ module core_rx
   end
 
   always_ff @(posedge clk) free_count <= free_groups;
+
+  // Form the next values and the lead word's verdicts for each outcome of
+  // take, from the front, the parse state, the packet decodes and the
+  // lost-range queue's flags.
+  for (genvar taken = 0; taken < 2; taken++) begin : g_next
+    next_state_t way;
+
+    always_comb begin
+      logic taking;
+      logic taking_both;
+      logic loading;
+      logic wraps;
+      logic open_next;
+      logic end_idle_next;
+      logic event_idle_next;
+      taking      = taken != 0;
+      taking_both = taking && pair;
+      loading     = !rst && (!front_valid || (taking && ends_entry));
+      wraps       = taking_both ? word_count == 16'hfffe : word_count == 16'hffff;
+
+      // load or move up the front
+      way.front_valid = !rst && (loading ? rxq_valid : front_valid);
+      way.front_two   = loading ? rxq_second : !taking && front_two;
+      way.lead_kind   = loading ? rxq_kind[0] : taking ? front_kind[1] : front_kind[0];
+      way.second_kind = loading ? rxq_kind[1] : front_kind[1];
+
+      // advance the block position
+      way.block_word = block_word;
+      if (taking && header)
+        way.block_word = '0;
+      else if (taking && payload && in_packet)
+        way.block_word = !taking_both ? second_word : second_word == 3'd4 ? 3'd0 : second_word + 3'd1;
+
+      // follow the packet boundaries
+      way.at_first  = at_first;
+      way.at_later  = at_later;
+      way.in_ctu    = in_ctu;
+      way.in_group  = in_group;
+      way.in_jobs   = in_jobs;
+      way.jobs_last = jobs_last;
+      if (rst || (taking && ending && in_packet)
+          || (state != PARSE_PACKET && state != PARSE_CHECK && store_empty)) begin
+        way.at_first  = 1'b0;
+        way.at_later  = 1'b0;
+        way.in_ctu    = 1'b0;
+        way.in_group  = 1'b0;
+        way.in_jobs   = 1'b0;
+        way.jobs_last = 1'b0;
+      end else if (taking && header) begin
+        way.at_first  = 1'b1;
+        way.at_later  = 1'b0;
+        way.in_ctu    = lead_data[47:44] == PKT_CTU;
+        way.in_group  = lead_data[47:44] == PKT_GROUP;
+        way.in_jobs   = lead_data[47:44] == PKT_JOBS;
+        way.jobs_last = 1'b0;
+      end else if (taking && payload && in_packet) begin
+        way.at_first  = wraps;
+        way.at_later  = !wraps;
+        way.jobs_last = in_jobs && job_word == 2'd2;
+      end
+
+      // judge the next lead word
+      open_next = way.front_valid && !(taking && ((first_word && (in_ctu || in_group)) || (ending && in_packet)))
+          && (rst
+              || (state == PARSE_PACKET && !(taking && link_event && lead_data[7:0] == CAUSE_LINK_UP)
+                  && !(end_taken && end_type == PKT_CTU && !end_dropped && end_counted && end_good && end_ctu_full))
+              || (state == PARSE_CHECK && check_phase == 3'd7 && check_second)
+              || (state == PARSE_DRAIN && store_empty));
+      end_idle_next = rst || (!(taking && (link_event || (ending && in_jobs && good && packet_jobs != '0)))
+                              && !(end_stage && end_gap));
+      event_idle_next = !rst && !board_rst && front_valid && link_event && !taking && event_compared
+                        && !(end_stage && end_gap);
+      way.go_free = open_next && (way.lead_kind == RXQ_HEADER || (way.lead_kind == RXQ_PAYLOAD && !way.jobs_last)
+                                  || (way.lead_kind == RXQ_END && !way.in_jobs));
+      way.go_push = open_next && way.lead_kind == RXQ_PAYLOAD && way.jobs_last;
+      way.go_gap  = open_next && ((way.lead_kind == RXQ_END && way.in_jobs && end_idle_next)
+                                  || (way.lead_kind == RXQ_EVENT && event_idle_next));
+      way.pair = way.front_two && way.lead_kind == RXQ_PAYLOAD && way.second_kind == RXQ_PAYLOAD
+                 && (way.in_group || (way.in_ctu && !(way.at_later && way.block_word == 3'd3)));
+      way.ends_entry = !way.front_two || way.pair;
+    end
+  end
+
+  assign next_state = take ? g_next[1].way : g_next[0].way;
+
+  always_ff @(posedge clk) begin
+    go_free    <= next_state.go_free;
+    go_push    <= next_state.go_push;
+    go_gap     <= next_state.go_gap;
+    pair       <= next_state.pair;
+    ends_entry <= next_state.ends_entry;
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    logic open_live;
+    logic pair_live;
+    open_live = front_valid && state == PARSE_PACKET && !first_stage && !end_taken;
+    pair_live = front_two && payload && front_kind[1] == RXQ_PAYLOAD
+                && (in_group || (in_ctu && !(at_later && block_word == 3'd3)));
+    if (!rst && (go_free != (open_live && (header || (payload && !jobs_last) || (ending && !in_jobs)))
+                 || go_push != (open_live && payload && jobs_last)
+                 || go_gap != (open_live && !gap_valid && !end_stage
+                               && ((ending && in_jobs && !event_apply) || (link_event && event_staged)))))
+      $error("core_rx: lead word verdict out of date");
+    if (!rst && (pair != pair_live || ends_entry != (!front_two || pair_live)))
+      $error("core_rx: pair verdict out of date");
+  end
+
+  always_ff @(posedge clk) begin
+    logic [2:0] second_live;
+    second_live = !at_later ? block_word : block_word == 3'd4 ? 3'd0 : block_word + 3'd1;
+    for (int position = 0; position < 4; position++)
+      if (!rst && (lead_at[position] != (block_word == 3'(position)) || second_at[position] != (second_live == 3'(position))))
+        $error("core_rx: block copy positions out of date");
+    if (!rst && lead_fifth != (at_later && block_word == 3'd4))
+      $error("core_rx: fifth word select out of date");
+  end
+`endif
+
+  // Decode the ring slot of the group being received into one-hot write
+  // selects, a cycle behind the slot, to keep the slot number's fan-out off
+  // the tag registers. The slot is placed hundreds of cycles before the
+  // group ends.
+  logic [1:0][17:0] tag_write_at;
+
+  always_ff @(posedge clk)
+    for (int list = 0; list < 2; list++)
+      tag_write_at[list] <= group_list == 1'(list) ? 18'(1) << group_slot : '0;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && group_done && (group_list ? tag_write_at[1] : tag_write_at[0]) != 18'(1) << group_slot)
+      $error("core_rx: tag write select out of date");
+
+  always_ff @(posedge clk)
+    for (int list = 0; list < 2; list++)
+      if (!rst && state == PARSE_CHECK && (check_phase > 3'd5 || (check_phase == 3'd5 && check_second))
+          && check_select[list] != 18'(1) << check_slot[list])
+        $error("core_rx: one-hot check slot out of date");
+`endif
 
   // parse the packets
   always_ff @(posedge clk) begin
@@ -526,13 +725,15 @@ module core_rx
 
       // mark a group complete one cycle after its end
       group_done <= 1'b0;
-      if (group_done && group_list) begin
-        slot_valid[1][group_slot] <= 1'b1;
-        slot_tag[1][group_slot]   <= {group_row, group_number};
-      end
-      if (group_done && !group_list) begin
-        slot_valid[0][group_slot] <= 1'b1;
-        slot_tag[0][group_slot]   <= {group_row, group_number};
+      for (int slot = 0; slot < 18; slot++) begin
+        if (group_done && tag_write_at[1][slot]) begin
+          slot_valid[1][slot] <= 1'b1;
+          slot_tag[1][slot]   <= {group_row, group_number};
+        end
+        if (group_done && tag_write_at[0][slot]) begin
+          slot_valid[0][slot] <= 1'b1;
+          slot_tag[0][slot]   <= {group_row, group_number};
+        end
       end
 
       // place a new group in its ring
@@ -625,20 +826,17 @@ module core_rx
       end
 
       case (state)
-        PARSE_PACKET: if (take) begin
-          if (header) begin
+        PARSE_PACKET: begin
+          if (take && header) begin
             in_packet   <= 1'b1;
             packet_type <= lead_data[47:44];
             word_count  <= '0;
             dropped     <= 1'b0;
             job_word    <= '0;
             packet_jobs <= '0;
-            block_word  <= '0;
             if (in_packet) abort <= 1'b1;
-          end else if (payload && in_packet) begin
+          end else if (take && payload && in_packet) begin
             word_count <= word_count_next;
-            if (take_second) block_word <= second_word == 3'd4 ? 3'd0 : second_word + 3'd1;
-            else             block_word <= second_word;
             case (packet_type)
               PKT_PICTURE: if (first_word) begin
                 next_width     <= lead_data[15:0];
@@ -646,65 +844,63 @@ module core_rx
               end
               PKT_JOBS: begin
                 job_word <= job_word + 2'd1;
-                if (job_complete) begin
-                  packet_jobs <= packet_jobs + 7'd1;
-                  if (packet_jobs == '0) first_number <= push_job.number;
-                  last_number <= push_job.number;
-                end
+                if (job_complete) packet_jobs <= packet_jobs + 7'd1;
               end
               default: ;
             endcase
-          end else if (ending && in_packet) begin
+          end else if (take && ending && in_packet) begin
             in_packet <= 1'b0;
-          end else if (link_event) begin
+          end else if (take && link_event) begin
             if (lead_data[7:0] == CAUSE_LINK_UP) state <= PARSE_DRAIN;
           end
-        end else if (end_taken) begin
-          case (end_type)
-            PKT_PICTURE: if (end_good && end_counted) begin
-              picture_width <= next_width;
-              low_delay     <= next_low_delay;
-              row_valid     <= '0;
-            end
-            PKT_CTU: if (!end_dropped && end_counted) begin
-              if (end_good && end_ctu_full) begin
-                state       <= PARSE_CHECK;
-                check_phase <= '0;
-                check_ok    <= 1'b1;
-              end else if (current_buffer) begin
-                ctu[1].checked <= 1'b1;
-              end else begin
-                ctu[0].checked <= 1'b1;
+          if (end_taken) begin
+            case (end_type)
+              PKT_PICTURE: if (end_good && end_counted) begin
+                picture_width <= next_width;
+                low_delay     <= next_low_delay;
+                row_valid     <= '0;
               end
-            end
-            PKT_GROUP: group_done <= end_good && !end_dropped && end_group_full;
-            PKT_JOBS: begin
-              if (end_good) begin
-                commit           <= 1'b1;
-                jobs_added       <= 1'b1;
-                jobs_added_count <= packet_jobs;
-                jobs_received    <= jobs_received + 16'(packet_jobs);
-                if (current_buffer)
-                  ctu[1].outstanding <= ctu[1].outstanding + 9'(packet_jobs)
-                      - 9'(returned_valid && returned_buffer == current_buffer);
-                else
-                  ctu[0].outstanding <= ctu[0].outstanding + 9'(packet_jobs)
-                      - 9'(returned_valid && returned_buffer == current_buffer);
-              end else begin
-                abort <= 1'b1;
+              PKT_CTU: if (!end_dropped && end_counted) begin
+                if (end_good && end_ctu_full) begin
+                  state         <= PARSE_CHECK;
+                  check_phase   <= '0;
+                  check_second <= 1'b0;
+                  check_ok    <= 1'b1;
+                end else if (current_buffer) begin
+                  ctu[1].checked <= 1'b1;
+                end else begin
+                  ctu[0].checked <= 1'b1;
+                end
               end
-            end
-            PKT_CTU_END: begin
-              if (end_good && have_current && current_buffer)  ctu[1].ended <= 1'b1;
-              if (end_good && have_current && !current_buffer) ctu[0].ended <= 1'b1;
-            end
-            default: ;
-          endcase
+              PKT_GROUP: group_done <= end_good && !end_dropped && end_group_full;
+              PKT_JOBS: begin
+                if (end_good) begin
+                  commit           <= 1'b1;
+                  jobs_added       <= 1'b1;
+                  jobs_added_count <= packet_jobs;
+                  jobs_received    <= jobs_received + 16'(packet_jobs);
+                  if (current_buffer)
+                    ctu[1].outstanding <= ctu[1].outstanding + 9'(packet_jobs)
+                        - 9'(returned_valid && returned_buffer == current_buffer);
+                  else
+                    ctu[0].outstanding <= ctu[0].outstanding + 9'(packet_jobs)
+                        - 9'(returned_valid && returned_buffer == current_buffer);
+                end else begin
+                  abort <= 1'b1;
+                end
+              end
+              PKT_CTU_END: begin
+                if (end_good && have_current && current_buffer)  ctu[1].ended <= 1'b1;
+                if (end_good && have_current && !current_buffer) ctu[0].ended <= 1'b1;
+              end
+              default: ;
+            endcase
+          end
         end
 
         // check that every group the CTU needs arrived intact
         PARSE_CHECK: begin
-          if (check_phase < 3'd6) check_phase <= check_phase + 3'd1;
+          if (check_phase < 3'd5 || (check_phase == 3'd5 && check_second)) check_phase <= check_phase + 3'd1;
           case (check_phase)
             3'd0, 3'd1: present_valid <= 1'b0;
             3'd2: check_group <= quotient[7:0];
@@ -720,8 +916,15 @@ module core_rx
                 check_slot[list] <= sum >= 6'd18 ? 5'(sum - 6'd18) : 5'(sum);
               end
             end
-            3'd5: begin
+            // Spend two cycles here, decoding the first slot in the first
+            // and reading it in the second, to keep the decode apart from
+            // the slot adder.
+            3'd5: if (!check_second) begin
               if (row_end || check_freed > quotient) check_freed <= quotient;
+              for (int list = 0; list < 2; list++) check_select[list] <= 18'(1) << check_slot[list];
+              check_second <= 1'b1;
+            end else begin
+              check_second <= 1'b0;
             end
             3'd6: begin
               present       <= check_present;
@@ -730,18 +933,26 @@ module core_rx
               check_group <= check_group + 8'd1;
               for (int list = 0; list < 2; list++)
                 check_slot[list] <= check_slot[list] == 5'd17 ? 5'd0 : check_slot[list] + 5'd1;
+              check_select <= {check_select[1][16:0], check_select[1][17],
+                               check_select[0][16:0], check_select[0][17]};
               if (check_group == check_last) check_phase <= 3'd7;
             end
-            default: begin
+            // Take the last group's verdict into check_ok a cycle before the
+            // record is written, to keep the tag compare off the CTU records.
+            default: if (!check_second) begin
+              present       <= check_present;
+              check_ok      <= check_ok && &present;
+              check_second <= 1'b1;
+            end else begin
               state <= PARSE_PACKET;
               if (current_buffer) begin
                 ctu[1].checked    <= 1'b1;
-                ctu[1].usable     <= check_ok && &present && &check_present;
+                ctu[1].usable     <= check_ok && &present;
                 ctu[1].freed_upto <= 9'(check_freed);
                 ctu[1].row_end    <= row_end;
               end else begin
                 ctu[0].checked    <= 1'b1;
-                ctu[0].usable     <= check_ok && &present && &check_present;
+                ctu[0].usable     <= check_ok && &present;
                 ctu[0].freed_upto <= 9'(check_freed);
                 ctu[0].row_end    <= row_end;
               end
@@ -812,8 +1023,11 @@ module core_rx
     end
     if (state == PARSE_CHECK && check_phase == 3'd5) direct_ok <= 1'b1;
     if (state == PARSE_CHECK && check_phase == 3'd6) direct_ok <= direct_ok && &direct_present;
-    if (!rst && state == PARSE_CHECK && check_phase == 3'd7
+    if (!rst && state == PARSE_CHECK && check_phase == 3'd7 && !check_second
         && (check_ok && &present && &check_present) != direct_ok)
+      $error("core_rx: pipelined group check differs from the direct one");
+    if (!rst && state == PARSE_CHECK && check_phase == 3'd7 && check_second
+        && (check_ok && &present) != direct_ok)
       $error("core_rx: pipelined group check differs from the direct one");
   end
 
@@ -850,7 +1064,7 @@ module core_rx
 
   // Move the covered number a cycle after taking a link event, from copies
   // of its compares, to keep the take decision off the covered register.
-  // The end of a jobs packet waits for it, and the next event is taken two
+  // The end of a jobs packet waits for it, and the next event is taken three
   // cycles later at the earliest.
   logic [15:0] apply_start;
   logic [15:0] apply_last;
@@ -893,8 +1107,8 @@ module core_rx
   logic [47:0] stage_first;
 
   always_ff @(posedge clk) begin
-    stage_last <= lead_sample && block_word == 3'd4 ? lead_data : second_data;
-    if (block_word != 3'd4) stage_first <= block[0];
+    stage_last <= lead_fifth ? lead_data : second_data;
+    if (|lead_at) stage_first <= block[0];
   end
 
   // write a whole group row once its fifth word arrives
@@ -933,7 +1147,8 @@ module core_rx
 
   // write CTU rows, eight samples at a time
   logic        ctu_stage_write;
-  logic [2:0]  ctu_stage_at;
+  logic        ctu_stage_low;
+  logic        ctu_stage_middle;
   logic        ctu_stage_buffer;
 
   always_ff @(posedge clk) begin
@@ -945,7 +1160,8 @@ module core_rx
     if (rst) ctu_stage_write <= 1'b0;
     else     ctu_stage_write <= accept && (write_at == 3'd1 || write_at == 3'd3 || write_at == 3'd4)
                                 && (lead_sample || write_at == second_word && take_second);
-    ctu_stage_at     <= write_at;
+    ctu_stage_low    <= write_at == 3'd1;
+    ctu_stage_middle <= write_at == 3'd3;
     ctu_stage_buffer <= current_buffer;
   end
 
@@ -959,11 +1175,9 @@ module core_rx
     ctu_write_buffer <= ctu_stage_buffer;
     ctu_write_y      <= ctu_index[10:4];
     ctu_write_x8     <= ctu_index[3:0];
-    case (ctu_stage_at)
-      3'd1:    ctu_write_data <= {block[1][31:0], block[0]};
-      3'd3:    ctu_write_data <= {block[3][15:0], block[2], block[1][47:32]};
-      default: ctu_write_data <= {stage_last, block[3][47:16]};
-    endcase
+    if (ctu_stage_low)         ctu_write_data <= {block[1][31:0], block[0]};
+    else if (ctu_stage_middle) ctu_write_data <= {block[3][15:0], block[2], block[1][47:32]};
+    else                       ctu_write_data <= {stage_last, block[3][47:16]};
   end
 
 `ifndef SYNTHESIS
@@ -994,8 +1208,8 @@ module core_rx
     if (!rst && row_stage_write && staged != arrived_stage)
       $error("core_rx: staged row write differs from the words received");
     staged[0] = block[0];
-    if (!rst && ctu_stage_write && (ctu_stage_at == 3'd1 ? staged[1:0] != arrived_stage[1:0]
-                                    : ctu_stage_at == 3'd3 ? staged[3:1] != arrived_stage[3:1]
+    if (!rst && ctu_stage_write && (ctu_stage_low ? staged[1:0] != arrived_stage[1:0]
+                                    : ctu_stage_middle ? staged[3:1] != arrived_stage[3:1]
                                     : staged[4:3] != arrived_stage[4:3]))
       $error("core_rx: staged CTU write differs from the words received");
     if (!rst && ctu_stage_write && take && header)
