@@ -91,6 +91,14 @@ The line is 80% of the logic cells, 66,912. At 8 bits the design is 15,835 logic
 
 The largest parts at 8 bits are the two window stores (15,568 LUTs), the two bilinear stages (15,120), the nine sections (13,905) and today's core control (12,277). The block RAMs come to 192 of 208, the multipliers to 150 of 156 and the flip-flops to about 65,200 of 83,640 at 8 bits (72,400 at 10 bits).
 
+## Checks
+
+The directed bench (`refine_group_directed_tb`) checks every cost, pass-1 centre and built tile of 300 random commands against the model's formulas, for both lists at both widths, with the builds looped back into the group's own target buffer. It passes all four runs on the final RTL.
+
+The independent two-group bench (`refine_group_tb`) was run at 10 bits on run c's RTL. It failed 684 of 8,966 checks, all on CUs 4 wide and on the rates below. The bench places lane k of a 4 by 8 tile at picture column k mod 4 and row k / 4, while the group orders a 4-wide tile's targets in its transposed tile frame (lane 8i + j is picture column i, row j), which is how it reads them. With that one function changed in a copy of the bench, the same run passed 8,960 checks and failed 6, all of them rates: streams of 8 by 8 steps took 1.18 cycles per tile, because 16 commands in flight were too few, and streams of 4 by 64 quarter steps took 17 cycles per command instead of 16, because of the priming read. Commit 47be53f holds 32 results and takes a waiting tall command's priming read in the quarter step's last free slot. It is not in run c, and its cost in LUTs was not measured.
+
+`tb/group_smoke/adder_equiv.sh` proves eight carry-chain adders (three widths of each select form, two of the negated select, three of the inversion) and was seen to fail on planted faults, a swapped select and a wrong generate half.
+
 ## Not checked
 
 - No routed timing of the whole group exists at either width. The Fmax figures are nextpnr's placement estimates, which for the bilinear stage alone were 134.5 MHz before routing and 160.2 MHz after.
