@@ -135,8 +135,8 @@ module refine_group
 
   // Take a command
   // A command waits in one register and moves on to the step or the build
-  // walk as soon as that walk's next-command register is free, so a build
-  // never holds up the steps behind it for longer than one command.
+  // walk when that walk's next-command register is free. Steps behind a
+  // build are held up only while two builds are already queued.
   step_cmd_t incoming;
   logic      incoming_valid;
   logic      step_pending_valid, build_pending_valid;
