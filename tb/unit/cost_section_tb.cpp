@@ -14,22 +14,29 @@
 namespace {
 
 constexpr int TILE_SAMPLES = 32;
-constexpr int LANES = 16;
+constexpr int LANES = 32;
+constexpr int GRID_ROWS = 4;
+constexpr int GRID_COLUMNS = 9;
+constexpr int PRODUCT_BITS = 17;
 constexpr int LATENCY = 9;
 constexpr int WEIGHTS[5] = {4, 5, 3, 10, -2};
 constexpr int TARGET_LIMIT = 40920;
 constexpr int PREDICTION_LIMIT = 4092;
 
+// A tile's predictions sit in a 4 by 9 grid, and lane (i, j) takes grid
+// point (i, j) or, when the tile picks, (i, j + 1).
 struct Tile {
   int target[TILE_SAMPLES];
-  int prediction[TILE_SAMPLES];
+  int grid[GRID_ROWS][GRID_COLUMNS];
+  bool pick = false;
+
+  int prediction(int sample) const { return grid[sample / 8][sample % 8 + (pick ? 1 : 0)]; }
 };
 
 struct Cu {
   std::string name;
   int weight = 4;
   std::vector<Tile> tiles;
-  bool single_half = false;
 };
 
 struct Expected {
@@ -74,21 +81,21 @@ class Bench {
     top->rst = 0;
   }
 
-  // number of half tiles that a CU sends
-  static size_t halves_of(const Cu& cu) { return cu.single_half ? 1 : 2 * cu.tiles.size(); }
-
-  // drive half tile index of a CU, tile rows 0 and 1 first, then rows 2 and 3
-  void drive_half(const Cu& cu, size_t index) {
-    const Tile& tile = cu.tiles[index / 2];
-    int first_sample = LANES * static_cast<int>(index % 2);
+  // drive tile index of a CU, with the grid weighted as the bilinear stage does
+  void drive_tile(const Cu& cu, size_t index) {
+    const Tile& tile = cu.tiles[index];
     top->in_valid = 1;
     top->in_first = index == 0;
-    top->in_last = index + 1 == halves_of(cu);
-    top->in_weight = static_cast<uint8_t>(cu.weight & 0x1F);
-    for (int lane = 0; lane < LANES; ++lane) {
-      put_field(top->in_target, lane * 18, 18, static_cast<uint32_t>(tile.target[first_sample + lane]) & 0x3FFFF);
-      put_field(top->in_pred, lane * 12, 12, static_cast<uint32_t>(tile.prediction[first_sample + lane]));
-    }
+    top->in_last = index + 1 == cu.tiles.size();
+    top->in_pick = tile.pick;
+    for (int lane = 0; lane < LANES; ++lane)
+      put_field(top->in_target, lane * 18, 18, static_cast<uint32_t>(tile.target[lane]) & 0x3FFFF);
+    for (int row = 0; row < GRID_ROWS; ++row)
+      for (int column = 0; column < GRID_COLUMNS; ++column) {
+        int product = cu.weight * tile.grid[row][column];
+        put_field(top->in_grid, (row * GRID_COLUMNS + column) * PRODUCT_BITS, PRODUCT_BITS,
+                  static_cast<uint32_t>(product) & ((1u << PRODUCT_BITS) - 1));
+      }
   }
 
   void idle() {
@@ -97,24 +104,19 @@ class Bench {
     top->in_last = 0;
   }
 
-  // send one CU, with random gaps between half tiles when asked
+  // send one CU, with random gaps between tiles when asked
   void send(const Cu& cu, std::mt19937& random, int gap_percent) {
     int64_t sum = 0;
-    size_t halves = halves_of(cu);
-    for (size_t k = 0; k < halves; ++k) {
-      const Tile& tile = cu.tiles[k / 2];
-      for (int lane = 0; lane < LANES; ++lane) {
-        int sample = LANES * static_cast<int>(k % 2) + lane;
-        sum += bcw::lane_cost(tile.target[sample], cu.weight, tile.prediction[sample]);
-      }
-    }
-    for (size_t k = 0; k < halves; ++k) {
+    for (const Tile& tile : cu.tiles)
+      for (int sample = 0; sample < TILE_SAMPLES; ++sample)
+        sum += bcw::lane_cost(tile.target[sample], cu.weight, tile.prediction(sample));
+    for (size_t k = 0; k < cu.tiles.size(); ++k) {
       while (gap_percent && static_cast<int>(random() % 100) < gap_percent) {
         idle();
         tick();
       }
-      drive_half(cu, k);
-      if (k + 1 == halves) expected.push_back({cu.name, sum, cycle + LATENCY});
+      drive_tile(cu, k);
+      if (k + 1 == cu.tiles.size()) expected.push_back({cu.name, sum, cycle + LATENCY});
       tick();
     }
     idle();
@@ -164,24 +166,21 @@ class Bench {
 
 Tile uniform_tile(int target, int prediction) {
   Tile tile;
-  for (int sample = 0; sample < TILE_SAMPLES; ++sample) {
-    tile.target[sample] = target;
-    tile.prediction[sample] = prediction;
-  }
+  for (int sample = 0; sample < TILE_SAMPLES; ++sample) tile.target[sample] = target;
+  for (auto& row : tile.grid)
+    for (int& point : row) point = prediction;
   return tile;
 }
 
 Tile random_tile(std::mt19937& random, bool extremes) {
   Tile tile;
-  for (int sample = 0; sample < TILE_SAMPLES; ++sample) {
-    if (extremes) {
-      tile.target[sample] = (random() & 1) ? TARGET_LIMIT : -TARGET_LIMIT;
-      tile.prediction[sample] = (random() & 1) ? PREDICTION_LIMIT : 0;
-    } else {
-      tile.target[sample] = static_cast<int>(random() % (2 * TARGET_LIMIT + 1)) - TARGET_LIMIT;
-      tile.prediction[sample] = static_cast<int>(random() % (PREDICTION_LIMIT + 1));
-    }
-  }
+  tile.pick = random() & 1;
+  for (int sample = 0; sample < TILE_SAMPLES; ++sample)
+    tile.target[sample] = extremes ? ((random() & 1) ? TARGET_LIMIT : -TARGET_LIMIT)
+                                   : static_cast<int>(random() % (2 * TARGET_LIMIT + 1)) - TARGET_LIMIT;
+  for (auto& row : tile.grid)
+    for (int& point : row)
+      point = extremes ? ((random() & 1) ? PREDICTION_LIMIT : 0) : static_cast<int>(random() % (PREDICTION_LIMIT + 1));
   return tile;
 }
 
@@ -215,12 +214,11 @@ int main(int argc, char** argv) {
       bench.send(cu, random, 0);
     }
 
-    // send one half tile with both flags set
+    // send one tile with both flags set
     for (int k = 0; k < 4; ++k) {
       Cu cu;
-      cu.name = "w " + std::to_string(weight) + " first and last half " + std::to_string(k);
+      cu.name = "w " + std::to_string(weight) + " first and last tile " + std::to_string(k);
       cu.weight = weight;
-      cu.single_half = true;
       cu.tiles.push_back(random_tile(random, true));
       bench.send(cu, random, 0);
     }
@@ -272,8 +270,8 @@ int main(int argc, char** argv) {
     cu.name = "aborted CU";
     cu.weight = 5;
     for (int t = 0; t < 16; ++t) cu.tiles.push_back(random_tile(random, false));
-    for (size_t half = 0; half < 16; ++half) {
-      bench.drive_half(cu, half);
+    for (size_t tile = 0; tile < 8; ++tile) {
+      bench.drive_tile(cu, tile);
       bench.tick();
     }
     bench.reset(2);

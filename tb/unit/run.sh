@@ -13,7 +13,7 @@ benches=("$@")
 # list the RTL that each bench needs
 sources_of() {
   case $1 in
-    cost_section) echo rtl/core/exact_multiply.sv rtl/core/cost_section.sv ;;
+    cost_section) echo rtl/core/register_copy.sv rtl/core/select_adder.sv rtl/core/invert_adder.sv rtl/core/cost_section.sv ;;
     window_store) echo rtl/bcw_pkg.sv rtl/core/group_pkg.sv rtl/core/register_copy.sv rtl/core/slice_select.sv \
                        rtl/core/group_bank.sv rtl/core/window_store.sv ;;
     exact_eval) echo rtl/bcw_pkg.sv rtl/core/register_copy.sv rtl/core/exact_*.sv ;;
