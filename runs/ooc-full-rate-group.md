@@ -42,7 +42,7 @@ Run c (commit db54c83), synthesized with `-nowidelut` and the hierarchy kept. Th
 | Target buffer | 500 | 1 | 500 | 1 | 144 | 144 |
 | Total | 28,200 | 32,507 | 23,800 | 27,883 | 30,802 | 27,088 |
 
-A section measures 1,707 LUTs at 10 bits and 1,545 at 8, against the plan's 1,800 and 1,500. The target buffer's logic is its 16 block RAM banks and their read address registers. The bilinear stage has 88 grid outputs (a 4 by 10 grid for left, right and centre, a 6 by 8 grid for up and down), more than the plan's 76, because the integer step needs both the wider A grid and the taller B grid. The sequencer's largest item is the step and build frames, whose wide or transposed capture is a 2-input select per sample (about 1,200 LUTs at 10 bits).
+A section measures 1,707 LUTs at 10 bits and 1,545 at 8, against the plan's 1,800 and 1,500. The target buffer's logic is its 16 block RAM banks and their read address registers. The bilinear stage has 106 horizontal filters and 88 weighted grid outputs (a 4 by 10 grid for left, right and centre, a 6 by 8 grid for up and down), against the plan's 93 and 76, because the integer step needs both the wider A grid and the taller B grid. The sequencer's largest item is the step and build frames, whose wide or transposed capture is a 2-input select per sample (about 1,200 LUTs at 10 bits).
 
 ## Device figures
 
