@@ -80,16 +80,16 @@ Before the multipliers took grid A and the builder, the early synthesis of the g
 
 ## Projection of the whole design
 
-The rest of the design is taken as measured in the run record Whole-design synthesis, both lists in each memory (section Breakdown), with the hierarchy kept: core control 12,277 LUTs, link receive 1,898, board control, link transmit and registers 1,867, and CTU buffers 1,040, 17,082 in all, with today's group and exact evaluator removed. Group 0 is group 1 less one section. Group logic cells use this run's packer ratio, and the rest uses the whole design's measured 1.1725 (59,190 logic cells for 50,482 LUTs of netlist i, in the run record Whole-design place and route, floorplanned).
+The groups are taken from a synthesis of the final RTL (commit bf60649, queues of 32 and early priming), both lists at both widths, with the same options as run c. The two groups measure 32,828 and 31,084 LUTs at 10 bits and 28,203 and 26,630 at 8 bits, about 300 above run c for group 1, all of it in the sequencer. The rest of the design is taken as measured in the run record Whole-design synthesis, both lists in each memory (section Breakdown), with the hierarchy kept: core control 12,277 LUTs, link receive 1,898, board control, link transmit and registers 1,867, and CTU buffers 1,040, 17,082 in all, with today's group and exact evaluator removed. Group logic cells use run c's packer ratio, and the rest uses the whole design's measured 1.1725 (59,190 logic cells for 50,482 LUTs of netlist i, in the run record Whole-design place and route, floorplanned).
 
 | Width | Group 1 | Group 0 | Rest | Total LUTs | Logic cells | Share of 83,640 |
 |---|---|---|---|---|---|---|
-| 10-bit | 32,507 | 30,800 | 17,082 | 80,389 | 91,971 | 110% |
-| 8-bit | 27,883 | 26,338 | 17,082 | 71,303 | 82,747 | 99% |
+| 10-bit | 32,828 | 31,084 | 17,082 | 80,994 | 92,658 | 111% |
+| 8-bit | 28,203 | 26,630 | 17,082 | 71,915 | 83,455 | 99.8% |
 
-The line is 80% of the logic cells, 66,912. At 8 bits the design is 15,835 logic cells over it, and at 10 bits 25,059 over it and beyond the device. If core control shrinks to the plan's 6,000 LUTs, the 8-bit total is 75,388 logic cells (90%), still 8,476 over the line, and the 10-bit total 84,611, still beyond the device. Neither width fits.
+The line is 80% of the logic cells, 66,912. At 8 bits the design is 16,543 logic cells over it, and at 10 bits 25,746 over it and beyond the device. If core control shrinks to the plan's 6,000 LUTs, the 8-bit total is 76,096 logic cells (91%), still 9,184 over the line, and the 10-bit total 85,299, still beyond the device. Neither width fits.
 
-The largest parts at 8 bits are the two window stores (15,568 LUTs), the two bilinear stages (15,120), the nine sections (13,905) and today's core control (12,277). The block RAMs come to 192 of 208, the multipliers to 150 of 156 and the flip-flops to about 65,200 of 83,640 at 8 bits (72,400 at 10 bits).
+The largest parts at 8 bits are the two window stores (15,569 LUTs), the two bilinear stages (15,120), the nine sections (13,905) and today's core control (12,277). The block RAMs come to 192 of 208, the multipliers to 150 of 156 and the flip-flops to about 65,200 of 83,640 at 8 bits (72,300 at 10 bits).
 
 ## Checks
 
@@ -105,6 +105,6 @@ On commit 47be53f the bench passes 8,202 checks and fails 734 at 10 bits, every 
 
 - No routed timing of the whole group exists at either width. The Fmax figures are nextpnr's placement estimates, which for the bilinear stage alone were 134.5 MHz before routing and 160.2 MHz after.
 - Seed 2 was placed but not routed at either width.
-- Group 0 was not synthesized, and its figure is group 1 less one section.
+- Group 0 and the final RTL were synthesized but not placed.
 - The carry-chain adders are proved against yosys's CCU2C simulation model, not against the silicon, and the smoke benches simulate their behavioural form.
 - The whole design does not build on this branch, because core control still instantiates the half-rate group.
