@@ -97,7 +97,7 @@ The directed bench (`refine_group_directed_tb`) checks every cost, pass-1 centre
 
 The independent two-group bench (`refine_group_tb`) was first run at 10 bits on run c's RTL. Apart from the CUs 4 wide (below), it found two rate losses: streams of 8 by 8 steps took 1.18 cycles per tile, because 16 commands in flight were too few, and streams of 4 by 64 quarter steps took 17 cycles per command instead of 16, because of the priming read. Commit 47be53f holds 32 results and takes a waiting tall command's priming read in the quarter step's last free slot. It is not in run c, and its cost in LUTs was not measured.
 
-On commit 47be53f the bench passes 8,202 checks and fails 734 at 10 bits, every failure on a CU 4 wide: its search costs (alone, in streams and among the random commands) and its built tiles. The bench places lane k of a 4 by 8 tile at picture column k mod 4 and row k / 4. The group orders a 4-wide tile's targets in its transposed tile frame, lane 8i + j being picture column i and row j, which is how its sections read them. With that one function changed in a copy of the bench, the same run passes all 8,936 checks, including every rate check (8 by 8 streams at 1.00 cycle per tile, 4 by 64 quarter-step streams with the sections busy in every cycle).
+On commit 47be53f the bench passes 8,202 checks and fails 734 at each width, every failure on a CU 4 wide: its search costs (alone, in streams and among the random commands) and its built tiles. The bench places lane k of a 4 by 8 tile at picture column k mod 4 and row k / 4. The group orders a 4-wide tile's targets in its transposed tile frame, lane 8i + j being picture column i and row j, which is how its sections read them. With that one function changed in a copy of the bench, the same runs pass all 8,936 checks at both widths, including every rate check (8 by 8 streams at 1.00 cycle per tile, 4 by 64 quarter-step streams with the sections busy in every cycle).
 
 `tb/group_smoke/adder_equiv.sh` proves eight carry-chain adders (three widths of each select form, two of the negated select, three of the inversion) and was seen to fail on planted faults, a swapped select and a wrong generate half.
 
