@@ -3,6 +3,7 @@ rtl/core/group_pkg.sv
 rtl/core/exact_multiply.sv
 rtl/core/cost_section.sv
 rtl/core/register_copy.sv
+rtl/core/slice_select.sv
 rtl/core/group_bank.sv
 rtl/core/window_store.sv
 rtl/core/bilinear_tile.sv

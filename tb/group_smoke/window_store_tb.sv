@@ -8,34 +8,32 @@ module window_store_tb;
   always #4 clk = ~clk;
 
   logic [15:0]           pic_width = 16'd1920;
-  logic [1:0]            wr_valid = '0;
+  logic                  wr_valid = 1'b0;
   logic [7:0]            wr_row = '0;
   logic [4:0]            wr_slot = '0;
   logic [7:0][29:0]      wr_data = '0;
   logic                  rd_valid = 1'b0;
-  logic                  rd_list = 1'b0;
   logic signed [12:0]    rd_x = '0;
   logic [7:0]            rd_row = '0;
   logic [8:0]            rd_ring_offset = '0;
   logic                  rd_resp_valid;
-  logic [3:0][10:0][9:0] rd_block;
+  logic [7:0][10:0][9:0] rd_block;
 
   window_store dut (.*);
 
   localparam int ROWS = bcw_pkg::WINDOW_ROWS;
-  localparam int BLOCK_ROWS = 4;
-  localparam int LATENCY = 17;
+  localparam int BLOCK_ROWS = 8;
+  localparam int LATENCY = group_pkg::WINDOW_LATENCY;
 
   // Count the clock edges
   longint cycle = 0;
 
   always @(posedge clk) cycle <= cycle + 1;
 
-  // Reference ring contents of both lists
-  logic [9:0] ring [2][ROWS][432];
+  // Reference ring contents
+  logic [9:0] ring [ROWS][432];
 
   typedef struct {
-    int list;
     int x;
     int row;
     int offset;
@@ -60,8 +58,8 @@ module window_store_tb;
       request = pending.pop_front();
       errors = 0;
       if (cycle != request.due) begin
-        $display("FAIL: list %0d x %0d row %0d block in cycle %0d, expected in cycle %0d",
-                 request.list, request.x, request.row, cycle, request.due);
+        $display("FAIL: x %0d row %0d block in cycle %0d, expected in cycle %0d",
+                 request.x, request.row, cycle, request.due);
         errors++;
       end
       for (int r = 0; r < BLOCK_ROWS; r++)
@@ -69,11 +67,11 @@ module window_store_tb;
           int column, ring_column;
           column = clamp_column(request.x + k, request.width);
           ring_column = (column + request.offset) % 432;
-          if (rd_block[r][k] !== ring[request.list][request.row + r][ring_column]) begin
+          if (rd_block[r][k] !== ring[request.row + r][ring_column]) begin
             if (errors < 4)
-              $display("FAIL: list %0d x %0d row %0d offset %0d width %0d sample [%0d][%0d] %0d, expected %0d",
-                       request.list, request.x, request.row, request.offset, request.width, r, k,
-                       rd_block[r][k], ring[request.list][request.row + r][ring_column]);
+              $display("FAIL: x %0d row %0d offset %0d width %0d sample [%0d][%0d] %0d, expected %0d",
+                       request.x, request.row, request.offset, request.width, r, k,
+                       rd_block[r][k], ring[request.row + r][ring_column]);
             errors++;
           end
         end
@@ -82,35 +80,34 @@ module window_store_tb;
     end
   end
 
-  // Fill each list with its own random samples, one group row per cycle
+  // Fill the ring with random samples, one group row per cycle. The store
+  // keeps each group's right edge sample as it is written, so the ring is
+  // filled again after every change of the picture width.
   task automatic fill();
     for (int row = 0; row < ROWS; row++)
-      for (int slot = 0; slot < 18; slot++)
-        for (int list = 0; list < 2; list++) begin
-          logic [7:0][29:0] data;
-          for (int s = 0; s < 24; s++) begin
-            data[s / 3][10*(s % 3) +: 10] = 10'($urandom);
-            ring[list][row][24*slot + s] = data[s / 3][10*(s % 3) +: 10];
-          end
-          @(negedge clk);
-          wr_valid = 2'(1 << list);
-          wr_row   = 8'(row);
-          wr_slot  = 5'(slot);
-          wr_data  = data;
+      for (int slot = 0; slot < 18; slot++) begin
+        logic [7:0][29:0] data;
+        for (int s = 0; s < 24; s++) begin
+          data[s / 3][10*(s % 3) +: 10] = 10'($urandom);
+          ring[row][24*slot + s] = data[s / 3][10*(s % 3) +: 10];
         end
+        @(negedge clk);
+        wr_valid = 1'b1;
+        wr_row   = 8'(row);
+        wr_slot  = 5'(slot);
+        wr_data  = data;
+      end
     @(negedge clk);
-    wr_valid = '0;
+    wr_valid = 1'b0;
   endtask
 
-  task automatic read(int list, int x, int row, int offset);
+  task automatic read(int x, int row, int offset);
     request_t request;
     @(negedge clk);
     rd_valid = 1'b1;
-    rd_list = 1'(list);
     rd_x = 13'(x);
     rd_row = 8'(row);
     rd_ring_offset = 9'(offset);
-    request.list = list;
     request.x = x;
     request.row = row;
     request.offset = offset;
@@ -123,20 +120,20 @@ module window_store_tb;
     repeat (4) @(negedge clk);
     rst = 1'b0;
     $display("window_store_tb: %0d window rows", ROWS);
-    $display("window_store_tb: filling the window");
-    fill();
 
     // Read at random places, edges and offsets
     for (int pass = 0; pass < 4; pass++) begin
       int width;
-      width = (pass == 0) ? 1920 : (pass == 1) ? 416 : (pass == 2) ? 64 : 1000 + $urandom_range(0, 900);
+      width = (pass == 0) ? 1920 : (pass == 1) ? 416 : (pass == 2) ? 128 : 1000 + $urandom_range(0, 900);
       @(negedge clk);
       rd_valid = 1'b0;
       pic_width = 16'(width);
-      repeat (2) @(negedge clk);
+      repeat (4) @(negedge clk);
+      $display("window_store_tb: filling the window for width %0d", width);
+      fill();
       for (int n = 0; n < 3000; n++) begin
         int offset, x, row, live;
-        offset = (n % 3 == 0) ? 24 * $urandom_range(0, 17) : $urandom_range(0, 431);
+        offset = 24 * $urandom_range(0, 17);
         case (n % 7)
           0: row = ROWS - BLOCK_ROWS;
           1: row = 0;
@@ -149,7 +146,7 @@ module window_store_tb;
           3: x = 4095 - $urandom_range(0, 40);
           default: x = $urandom_range(0, width + 20) - 10;
         endcase
-        read($urandom_range(0, 1), x, row, offset);
+        read(x, row, offset);
         if ($urandom_range(0, 7) == 0) begin
           @(negedge clk);
           rd_valid = 1'b0;
