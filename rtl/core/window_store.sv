@@ -30,7 +30,7 @@ module window_store
   // Cycles from the read request to the bank address register, and from
   // that register to the block
   localparam int ADDRESS_STAGES = 9;
-  localparam int DATA_STAGES    = 7;
+  localparam int DATA_STAGES    = 8;
 
   if (SB != 10 && SB != 8) begin : g_width_check
     $error("window_store: SAMPLE_BITS must be 10 or 8");
@@ -60,19 +60,39 @@ module window_store
 
   // Find the right edge column within its group
   // The last column sits at (pic_width - 1) mod 24 of its group, which is
-  // 8 * ((last >> 3) mod 3) + last[2:0]. The base-4 digits of last >> 3 sum
-  // to the same value mod 3.
-  logic [4:0] digit_sum;
-  logic [2:0] last_low;
-  logic [4:0] edge_position;
+  // 8 * ((last >> 3) mod 3) + last[2:0]. Every nibble of last >> 3 weighs 1
+  // mod 3, so the nibbles are reduced by lookup and then summed by lookup,
+  // each in its own cycle. The width is static, and a divider would build
+  // a long carry chain here.
+  function automatic logic [1:0] third_of(input logic [7:0] value);
+    logic [1:0] third;
+    third = '0;
+    for (int v = 0; v < 256; v++)
+      if (value == 8'(v)) third = 2'(v % 3);
+    return third;
+  endfunction
+
+  function automatic logic [1:0] sum_third(input logic [3:0][1:0] thirds);
+    logic [1:0] third;
+    third = '0;
+    for (int v = 0; v < 256; v++)
+      if (thirds == 8'(v)) third = 2'(((v & 3) + (v >> 2 & 3) + (v >> 4 & 3) + (v >> 6 & 3)) % 3);
+    return third;
+  endfunction
+
+  logic [3:0][1:0] nibble_third;
+  logic [2:0]      last_low, edge_low;
+  logic [1:0]      edge_third;
+  logic [4:0]      edge_position;
 
   always_ff @(posedge clk) begin
-    logic [13:0] eighths;
-    eighths   = 14'(last_column[15:3]);
-    digit_sum <= 5'(eighths[1:0]) + 5'(eighths[3:2]) + 5'(eighths[5:4]) + 5'(eighths[7:6])
-               + 5'(eighths[9:8]) + 5'(eighths[11:10]) + 5'(eighths[13:12]);
-    last_low  <= last_column[2:0];
-    edge_position <= {2'(digit_sum % 5'd3), 3'b000} + 5'(last_low);
+    logic [15:0] eighths;
+    eighths = 16'(last_column[15:3]);
+    for (int n = 0; n < 4; n++) nibble_third[n] <= third_of(8'(eighths[4*n +: 4]));
+    last_low      <= last_column[2:0];
+    edge_third    <= sum_third(nibble_third);
+    edge_low      <= last_low;
+    edge_position <= {edge_third, edge_low};
   end
 
   // Register the write
@@ -275,10 +295,13 @@ module window_store
   always_ff @(posedge clk) begin
     derive_valid       <= split_valid && !rst;
     derive_row         <= split_row;
-    derive_six         <= 2'(split_rotation / 5'd6);
-    derive_two         <= 2'((split_rotation % 5'd6) / 5'd2);
+    for (int r = 0; r < 24; r++)
+      if (split_rotation == 5'(r)) begin
+        derive_six        <= 2'(r / 6);
+        derive_two        <= 2'(r % 6 / 2);
+        derive_first_bank <= 3'(r / 3);
+      end
     derive_one         <= split_rotation[0];
-    derive_first_bank  <= 3'(split_rotation / 5'd3);
     derive_slot        <= split_slot;
     derive_next_slot   <= split_slot == 5'd17 ? 5'd0 : split_slot + 5'd1;
     derive_left        <= split_left;
