@@ -100,48 +100,80 @@ module window_store
   logic [7:0]       write_row;
   logic [4:0]       write_slot;
   logic [7:0][29:0] write_data;
+  logic [23:0]      edge_select;
 
   always_ff @(posedge clk) begin
     write_valid <= wr_valid && !rst;
     write_row   <= wr_row;
     write_slot  <= wr_slot;
     write_data  <= wr_data;
+    for (int q = 0; q < 24; q++) edge_select[q] <= edge_position == 5'(q);
+  end
+
+  // Pick the right edge column of the group in two cycles
+  // Each quarter of the group is reduced to one sample first, by the
+  // decoded edge position, and the four quarters are merged in the next
+  // cycle.
+  logic [23:0][9:0]        write_samples;
+  logic [3:0][SB-1:0]      quarter_sample;
+  logic                    pick_valid;
+  logic [7:0]              pick_row;
+  logic [4:0]              pick_slot;
+  logic [23:0][SB-1:0]     pick_samples;
+
+  assign write_samples = write_data;
+
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < 4; g++) begin
+      logic [SB-1:0] merged;
+      merged = '0;
+      for (int q = 6 * g; q < 6 * g + 6; q++)
+        merged |= edge_select[q] ? write_samples[q][9 -: SB] : '0;
+      quarter_sample[g] <= merged;
+    end
+    for (int q = 0; q < 24; q++) pick_samples[q] <= write_samples[q][9 -: SB];
+    pick_valid <= write_valid && !rst;
+    pick_row   <= write_row;
+    pick_slot  <= write_slot;
   end
 
   // Form the bank words
   // Each word keeps its three samples in the low bits. The spare bits of
   // word banks 0 and 1 carry the sample of the group's right edge column, so
   // that a read at the right picture edge finds it without a select.
-  logic [23:0][9:0] write_samples;
   logic [7:0][35:0] write_words;
-
-  assign write_samples = write_data;
 
   always_ff @(posedge clk) begin
     logic [SB-1:0]           right_sample;
     logic [2*SPARE_BITS-1:0] edge_field;
-    right_sample = '0;
-    for (int q = 0; q < 24; q++)
-      if (edge_position == 5'(q)) right_sample = write_samples[q][9 -: SB];
-    edge_field = (2*SPARE_BITS)'(right_sample);
+    right_sample = quarter_sample[0] | quarter_sample[1] | quarter_sample[2] | quarter_sample[3];
+    edge_field   = (2*SPARE_BITS)'(right_sample);
     for (int j = 0; j < 8; j++) begin
       logic [SPARE_BITS-1:0] spare;
       spare = j < 2 ? edge_field[j * SPARE_BITS +: SPARE_BITS] : '0;
-      write_words[j] <= {spare, write_samples[3*j + 2][9 -: SB], write_samples[3*j + 1][9 -: SB],
-                         write_samples[3*j][9 -: SB]};
+      write_words[j] <= {spare, pick_samples[3*j + 2], pick_samples[3*j + 1], pick_samples[3*j]};
     end
   end
 
-  // Decode the write address and enable into each row bank's copy
+  // Copy the write per row bank, then decode its address and enable there
+  // The copies take registers only, because a decoded net that reaches
+  // both block RAM rows leaves no time for its route.
   logic [7:0][8:0] write_address_row;
   logic [7:0]      write_enable_row;
 
   for (genvar b = 0; b < 8; b++) begin : g_write_copy
-    register_copy #(.WIDTH(10)) u_copy (
+    logic       valid;
+    logic [7:0] row;
+    logic [4:0] slot;
+
+    register_copy #(.WIDTH(14)) u_copy (
       .clk(clk),
-      .d  ({write_valid && !rst && write_row[2:0] == 3'(b), bank_address(write_row[7:3], write_slot)}),
-      .q  ({write_enable_row[b], write_address_row[b]})
+      .d  ({pick_valid, pick_row, pick_slot}),
+      .q  ({valid, row, slot})
     );
+
+    assign write_enable_row[b]  = valid && !rst && row[2:0] == 3'(b);
+    assign write_address_row[b] = bank_address(row[7:3], slot);
   end
 
 `ifndef SYNTHESIS
