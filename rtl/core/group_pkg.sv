@@ -3,7 +3,7 @@
 package group_pkg;
 
   // pipeline latencies in cycles
-  localparam int WINDOW_LATENCY   = 17;
+  localparam int WINDOW_LATENCY   = 18;
   localparam int BILINEAR_LATENCY = 5;
   localparam int COST_LATENCY     = 9;
   localparam int TARGET_LATENCY   = 3;

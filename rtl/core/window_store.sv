@@ -29,7 +29,7 @@ module window_store
 
   // Cycles from the read request to the bank address register, and from
   // that register to the block
-  localparam int ADDRESS_STAGES = 9;
+  localparam int ADDRESS_STAGES = 10;
   localparam int DATA_STAGES    = 8;
 
   if (SB != 10 && SB != 8) begin : g_width_check
@@ -156,20 +156,31 @@ module window_store
   end
 
   // Copy the write per row bank, then decode its address and enable there
-  // The copies take registers only, because a decoded net that reaches
-  // both block RAM rows leaves no time for its route.
-  logic [7:0][8:0] write_address_row;
-  logic [7:0]      write_enable_row;
+  // Every copy takes registers only and sits beside its row bank, because
+  // a net from one register to both block RAM rows took up to 8.5 ns to
+  // route.
+  logic             store_valid;
+  logic [7:0]       store_row;
+  logic [4:0]       store_slot;
+  logic [7:0][8:0]  write_address_row;
+  logic [7:0]       write_enable_row;
+  logic [7:0][7:0][35:0] write_words_row;
+
+  always_ff @(posedge clk) begin
+    store_valid <= pick_valid && !rst;
+    store_row   <= pick_row;
+    store_slot  <= pick_slot;
+  end
 
   for (genvar b = 0; b < 8; b++) begin : g_write_copy
     logic       valid;
     logic [7:0] row;
     logic [4:0] slot;
 
-    register_copy #(.WIDTH(14)) u_copy (
+    register_copy #(.WIDTH(14 + 8 * 36)) u_copy (
       .clk(clk),
-      .d  ({pick_valid, pick_row, pick_slot}),
-      .q  ({valid, row, slot})
+      .d  ({store_valid, store_row, store_slot, write_words}),
+      .q  ({valid, row, slot, write_words_row[b]})
     );
 
     assign write_enable_row[b]  = valid && !rst && row[2:0] == 3'(b);
@@ -374,12 +385,21 @@ module window_store
     select_row_phase <= derive_row[2:0];
   end
 
-  // Form each bank's read address
+  // Copy the bank selects beside each row bank, then form its addresses
   logic [7:0][7:0][8:0] read_address;
 
   for (genvar b = 0; b < 8; b++) begin : g_address_row
+    logic [4:0]      bank_row;
+    logic [7:0][4:0] bank_slot;
+
+    register_copy #(.WIDTH(45)) u_copy (
+      .clk(clk),
+      .d  ({select_bank_row[b], select_bank_slot}),
+      .q  ({bank_row, bank_slot})
+    );
+
     for (genvar j = 0; j < 8; j++) begin : g_address
-      assign read_address[b][j] = bank_address(select_bank_row[b], select_bank_slot[j]);
+      assign read_address[b][j] = bank_address(bank_row, bank_slot[j]);
     end
   end
 
@@ -390,7 +410,7 @@ module window_store
     for (genvar j = 0; j < 8; j++) begin : g_word_bank
       group_bank bank (
         .clk,
-        .wr_enable(write_enable_row[b]), .wr_address(write_address_row[b]), .wr_data(write_words[j]),
+        .wr_enable(write_enable_row[b]), .wr_address(write_address_row[b]), .wr_data(write_words_row[b][j]),
         .rd_address(read_address[b][j]), .rd_data(bank_data[b][j])
       );
     end
@@ -401,12 +421,14 @@ module window_store
   // copies beside its loads, timed for the stage that uses it. The wide
   // steps take a copy per row and then one per node, so that no select
   // register drives more than about twenty LUTs.
-  localparam int SIX_LINE = DATA_STAGES - 6;
-  localparam int TWO_LINE = DATA_STAGES - 4;
-  localparam int ONE_LINE = DATA_STAGES - 4;
-  localparam int ROW_LINE = DATA_STAGES - 3;
+  localparam int GAP      = ADDRESS_STAGES - 9;
+  localparam int SIX_LINE = DATA_STAGES - 6 + GAP;
+  localparam int TWO_LINE = DATA_STAGES - 4 + GAP;
+  localparam int ONE_LINE = DATA_STAGES - 4 + GAP;
+  localparam int ROW_LINE = DATA_STAGES - 3 + GAP;
+  localparam int VALID_LINE = DATA_STAGES + 1 + GAP;
 
-  logic [DATA_STAGES:0] valid_line;
+  logic [VALID_LINE-1:0] valid_line;
   logic [2:0]           six_line [SIX_LINE];
   logic [23:0]          two_line [TWO_LINE];
   logic                 one_line [ONE_LINE];
@@ -414,7 +436,7 @@ module window_store
 
   always_ff @(posedge clk) begin
     if (rst) valid_line <= '0;
-    else     valid_line <= {valid_line[DATA_STAGES-1:0], select_valid};
+    else     valid_line <= {valid_line[VALID_LINE-2:0], select_valid};
     six_line[0] <= {select_left, select_six};
     two_line[0] <= select_two;
     one_line[0] <= select_one;
@@ -425,7 +447,7 @@ module window_store
     for (int i = 1; i < ROW_LINE; i++) row_line[i] <= row_line[i - 1];
   end
 
-  assign rd_resp_valid = valid_line[DATA_STAGES];
+  assign rd_resp_valid = valid_line[VALID_LINE-1];
 
   // Split each row bank into 24 samples
   logic [7:0][23:0][SB-1:0] ring;
