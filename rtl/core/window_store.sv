@@ -143,7 +143,7 @@ module window_store
   // that a read at the right picture edge finds it without a select.
   logic [7:0][35:0] write_words;
 
-  always_comb begin
+  always_ff @(posedge clk) begin
     logic [SB-1:0]           right_sample;
     logic [2*SPARE_BITS-1:0] edge_field;
     right_sample = quarter_sample[0] | quarter_sample[1] | quarter_sample[2] | quarter_sample[3];
@@ -151,27 +151,25 @@ module window_store
     for (int j = 0; j < 8; j++) begin
       logic [SPARE_BITS-1:0] spare;
       spare = j < 2 ? edge_field[j * SPARE_BITS +: SPARE_BITS] : '0;
-      write_words[j] = {spare, pick_samples[3*j + 2], pick_samples[3*j + 1], pick_samples[3*j]};
+      write_words[j] <= {spare, pick_samples[3*j + 2], pick_samples[3*j + 1], pick_samples[3*j]};
     end
   end
 
-  // Copy the write per block RAM row, then per row bank, then decode its
-  // address and enable beside the row bank
-  // Every copy takes registers only, because a net from one register to
-  // both block RAM rows took up to 8.5 ns to route, and one to a row bank's
-  // copy up to 6.9 ns.
-  localparam int WRITE_BITS = 14 + 8 * 36;
-
-  logic [WRITE_BITS-1:0] write_store;
-  logic [1:0][WRITE_BITS-1:0] write_half;
+  // Copy the write per row bank, then decode its address and enable there
+  // Every copy takes registers only and sits beside its row bank, because
+  // a net from one register to both block RAM rows took up to 8.5 ns to
+  // route.
+  logic             store_valid;
+  logic [7:0]       store_row;
+  logic [4:0]       store_slot;
   logic [7:0][8:0]  write_address_row;
   logic [7:0]       write_enable_row;
   logic [7:0][7:0][35:0] write_words_row;
 
-  always_ff @(posedge clk) write_store <= {pick_valid && !rst, pick_row, pick_slot, write_words};
-
-  for (genvar h = 0; h < 2; h++) begin : g_write_half
-    register_copy #(.WIDTH(WRITE_BITS)) u_copy (.clk(clk), .d(write_store), .q(write_half[h]));
+  always_ff @(posedge clk) begin
+    store_valid <= pick_valid && !rst;
+    store_row   <= pick_row;
+    store_slot  <= pick_slot;
   end
 
   for (genvar b = 0; b < 8; b++) begin : g_write_copy
@@ -179,9 +177,9 @@ module window_store
     logic [7:0] row;
     logic [4:0] slot;
 
-    register_copy #(.WIDTH(WRITE_BITS)) u_copy (
+    register_copy #(.WIDTH(14 + 8 * 36)) u_copy (
       .clk(clk),
-      .d  (write_half[b / 4]),
+      .d  ({store_valid, store_row, store_slot, write_words}),
       .q  ({valid, row, slot, write_words_row[b]})
     );
 
