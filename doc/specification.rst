@@ -321,7 +321,7 @@ A read may be requested in every cycle. Each column is clamped to
 ``[0, pic_width - 1]`` before the ring mapping. Eleven consecutive columns
 span at most 5 ring words, and the 144 ring words of a row are a multiple of
 8, so a read touches every row bank once and at most 5 word banks in each.
-The block arrives 16 cycles after the request (``WINDOW_LATENCY``). A read
+The block arrives 18 cycles after the request (``WINDOW_LATENCY``). A read
 requested in the cycle of a write, or later, returns the written words.
 
 The 24 samples of each row bank are rotated into the block's 11 columns in

@@ -168,8 +168,8 @@ fails CI until it is removed.
     0.27 ns below nextpnr's figure. Every crossing is within its bound
     (runs/pnr-board-standin.md).
 11. **Block RAM and multipliers exceed the requirements' table.** 192 EBR
-    against 144, because the window store keeps 32 banks of four block RAMs
-    for its single-cycle read and the target buffers have no line in the
+    against 144, because each list's window store keeps 64 block RAMs for
+    its single-cycle 8-row read and the target buffers have no line in the
     table (specification, Block RAM). 142 multipliers against 96, because every
     cost lane forms c·B in a multiplier block to save logic cells
     (runs/ooc-cost-section.md).

@@ -64,3 +64,93 @@ A four-way select can be built from two LUT4 and the slice's PFUMX, which would 
 ## Not checked
 
 The write port was not timed against the receive queue, and only seed 1 was run. A picture narrower than 11 columns would need both edges in one block and is not supported.
+
+## One list with an 8-row read, 22 December 2026
+
+The revised core gives each refinement group its own store of one list, read as one 8-row by 11-column block per cycle, at 10 or 8 bits per sample (`SAMPLE_BITS`). The store was rebuilt for it. It keeps 64 block RAMs of 512 by 36 bits (8 row banks by 8 word banks), instantiated as DP16KD with the output register on and followed by a fabric register in each bank's own module. A read leaves each row bank's 24 samples through three registered steps (0, 6, 12 or 18 samples, then 0, 2 or 4, then 0 or 1) and the 8 rows through two (0, 2, 4 or 6 banks, then 0 or 1). Every four-way step is `slice_select`, two LUT4 and the slice's PFUMX, instantiated under synthesis. The read latency is 18 cycles.
+
+You can repeat a run with
+
+```
+DEFINES="-G SAMPLE_BITS=8" PLACER=static PNR_OPTIONS="--router router2 --pre-place flow/ooc/window_sites.py" \
+  flow/ooc/ooc.sh window_store SEED NAME
+```
+
+leaving `DEFINES` empty for 10 bits. `flow/ooc/window_sites.py` gives each row bank 8 consecutive block RAM sites, row banks 0 to 3 in block RAM row 70 and 4 to 7 in row 82. The figures are for 208 window rows. The unit bench checks both widths at 208 and 224 rows.
+
+### Cause and fix
+
+The first version's alignment cost 12,500 LUTs per list, and three parts of it went. A four-way select took three LUT4 with `-nowidelut` and four with wide LUTs; `slice_select` takes two and the PFUMX. The edge pick (1,443 LUTs) is gone: the ring offset is always a multiple of 24, so picture column 0 is the first sample of word bank 0, and the right edge sample of each group is picked once on the write side and stored in the spare bits of word banks 0 and 1. Clamping then takes the fourth input of the two-sample step, which a three-way select would leave empty. The bank address needs no adder, because slots 16 and 17 are kept in the top 64 words.
+
+Place and route was the harder part. The heap placer with router1 left 24,000 arcs unrouted after 25 minutes, and router2 stalled near 7,500 overused wires. The static placer routed the first netlist in 4 minutes but reached 88.3 MHz, with a row select register 10.5 ns of routing away from its 60 loads. Per-node select copies fixed that path and made routing slow again. router2's congestion map put the bank outputs, the bank internals and the write words on top, with the 64 block RAMs spread along whole rows. With `window_sites.py` the routes finished in 23 to 47 iterations. The remaining failures were each a long net or a divider:
+
+```
+digit_sum -> edge_position    (pic_width - 1) mod 24 built as a divider   103.4 MHz
+edge_position -> write_words   24-way pick of the right edge sample        135.3 MHz
+select_bank_slot -> address    6.7 to 9.4 ns of routing to 64 banks          99.3 MHz
+write_words -> DIB9            8.5 ns of routing to 64 banks                111.5 MHz
+write_words -> row bank copy   6.9 ns of routing                            138.0 MHz
+```
+
+The width arithmetic became lookups, the edge pick takes two cycles, and the bank selects and the write are copied beside each row bank. Those copies added one cycle to reads (17 to 18) and two to writes. The last line is still the worst path of the 10-bit seed-1 run. A further copy of the write per block RAM row added 600 registers, and routing then stood at about 3,000 overused wires after 11 router2 iterations at 10 bits, so it was withdrawn untimed.
+
+### Results
+
+Synthesis figures are LUT4 plus two per CCU2C, from `stat` after `synth_ecp5`. Logic cells (TRELLIS_COMB), flip-flops, EBR and Fmax are nextpnr's, at 160 MHz out of context with the static placer and router2. Steps 1 to 4 are the intermediate netlists named above; step 5 is the committed store.
+
+| Step | Bits | Seed | Logic cells | FFs | EBR | Fmax (MHz) | Worst path |
+|---|---|---|---|---|---|---|---|
+| 1, no sites, a select copy per row | 10 | 1 | 9,583 | 6,898 | 64 | 88.3 | row select copy to its PFUMX loads |
+| 2, sites given | 10 | 1 | 9,589 | 9,891 | 64 | 103.4 | picture width mod 24 |
+| 2 | 10 | 2 | 9,589 | 9,891 | 64 | 105.2 | picture width mod 24 |
+| 2 | 8 | 1 | 7,944 | 8,801 | 64 | 106.1 | picture width mod 24 |
+| 3, lookups | 10 | 1 | 9,783 | 9,896 | 64 | 98.2 | decoded write address to the copies |
+| 3 | 10 | 2 | 9,783 | 9,896 | 64 | 95.3 | edge pick on the write side |
+| 3 | 8 | 1 | 7,980 | 8,806 | 64 | 135.3 | edge pick on the write side |
+| 4, edge pick in two cycles | 10 | 1 | 9,562 | 10,246 | 64 | 111.5 | write words to a block RAM |
+| 4 | 10 | 2 | 9,562 | 10,246 | 64 | 99.3 | bank slot select to a bank address |
+| 4 | 8 | 2 | 7,903 | 9,100 | 64 | 136.1 | bank slot select to a bank address |
+| 5, copies per row bank | 10 | 1 | 9,582 | 12,956 | 64 | 138.0 | write words to a row bank copy, 6.85 ns of routing |
+| 5 | 10 | 2 | 9,582 | 12,956 | 64 | 161.2 | write words to a row bank copy, 5.81 ns |
+| 5 | 8 | 1 | 7,948 | 11,810 | 64 | 163.5 | write words to a row bank copy, 5.72 ns |
+| 5 | 8 | 2 | SEED2 |
+
+| Step 5 synthesis | LUTs, default | LUT4 and CCU2C | LUTs, `-nowidelut` | LUT4 and CCU2C | PFUMX | FFs |
+|---|---|---|---|---|---|---|
+| 10 bits | 9,448 | 9,178 and 135 | 9,467 | 9,193 and 137 | 3,170 | 12,956 |
+| 8 bits | 7,814 | 7,542 and 136 | 7,838 | 7,564 and 137 | 2,544 | 11,810 |
+
+The worst path of step 5 at 10 bits, seed 1, from nextpnr's report:
+
+```
+clk-to-q  0.40  0.40 Source write_words_TRELLIS_FF_Q_132.Q
+routing   6.85  7.25 Net write_words[111] (85,75) -> (...)
+setup     0.00  7.25 Source g_write_copy[0].u_copy.q_TRELLIS_FF_Q_110.M
+0.40 ns logic, 6.85 ns routing
+```
+
+nextpnr reports the worst path only. In that run fewer than 94 endpoints have negative slack (two histogram bins of fewer than 47 each, down to -605 ps), and in every step-5 run the worst path is this write broadcast, which one more register can take without changing the read latency. The step-5 runs meet 160 MHz on two of the three seeds that finished, with less than 3% margin, so closing at 160 MHz with margin is not yet reached.
+
+### LUT split
+
+Counted from the synthesis netlists (`synth_ecp5` default, LUT4 plus two per CCU2C) by the name of the net that each cell drives, with the edge sample select taken out of the word rotation.
+
+| Part | 10 bits | 8 bits |
+|---|---|---|
+| Word rotation, 0, 6, 12 or 18 samples | 2,560 | 2,048 |
+| Sample pick, 0, 2 or 4 and 0 or 1 samples | 2,800 | 2,240 |
+| Row rotation | 2,640 | 2,112 |
+| Edge clamp (edge sample select, write-side pick, clamp controls) | 399 | 351 |
+| Bank addresses and write words | 603 | 601 |
+| Request stages (clamp, ring column, slots, selects) | 446 | 462 |
+| Total | 9,448 | 7,814 |
+
+The sample pick includes the two-sample step's fourth input, which carries the edge sample at no extra LUT.
+
+### What it means
+
+The plan's budget was about 7,000 LUTs at 10 bits and 5,600 at 8. The store takes 9,448 and 7,814, 35% and 40% above it. The alignment network alone is 8,000 LUTs at 10 bits (6,400 at 8), 100 LUT4 per row and sample bit, and it cannot come much lower with LUT4 selects. Each of the 880 output bits chooses among 8 row banks by 24 ring positions, 192 sources, and a LUT4 makes one binary choice, so any select network needs at least 880 x log2(192), about 6,670 LUT4, at 10 bits and 5,340 at 8 before addresses and control. The projection of the whole design should carry the measured figures.
+
+### Not checked
+
+The store was timed alone, with its block RAMs given sites by `window_sites.py`; in the group the floorplan decides. Only 208 window rows were placed and routed. The write port was not timed against the receive queue. No hardware run checked the DP16KD output register in the 36-bit mode; nextpnr's timing and the simulation model assume it.
