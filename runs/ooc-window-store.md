@@ -113,7 +113,7 @@ Synthesis figures are LUT4 plus two per CCU2C, from `stat` after `synth_ecp5`. L
 | 5, copies per row bank | 10 | 1 | 9,582 | 12,956 | 64 | 138.0 | write words to a row bank copy, 6.85 ns of routing |
 | 5 | 10 | 2 | 9,582 | 12,956 | 64 | 161.2 | write words to a row bank copy, 5.81 ns |
 | 5 | 8 | 1 | 7,948 | 11,810 | 64 | 163.5 | write words to a row bank copy, 5.72 ns |
-| 5 | 8 | 2 | SEED2 |
+| 5 | 8 | 2 | not finished | | | | routing had not converged when this record was written |
 
 | Step 5 synthesis | LUTs, default | LUT4 and CCU2C | LUTs, `-nowidelut` | LUT4 and CCU2C | PFUMX | FFs |
 |---|---|---|---|---|---|---|
@@ -149,7 +149,7 @@ The sample pick includes the two-sample step's fourth input, which carries the e
 
 ### What it means
 
-The plan's budget was about 7,000 LUTs at 10 bits and 5,600 at 8. The store takes 9,448 and 7,814, 35% and 40% above it. The alignment network alone is 8,000 LUTs at 10 bits (6,400 at 8), 100 LUT4 per row and sample bit, and it cannot come much lower with LUT4 selects. Each of the 880 output bits chooses among 8 row banks by 24 ring positions, 192 sources, and a LUT4 makes one binary choice, so any select network needs at least 880 x log2(192), about 6,670 LUT4, at 10 bits and 5,340 at 8 before addresses and control. The projection of the whole design should carry the measured figures.
+The plan's budget was about 7,000 LUTs at 10 bits and 5,600 at 8. The store takes 9,448 and 7,814, 35% and 40% above it. The alignment network alone is 8,000 LUTs at 10 bits (6,400 at 8), 100 LUT4 per row and sample bit, and it cannot come much lower with LUT4 selects. Each of the 880 output bits chooses among 8 row banks by 24 ring positions, 192 sources. A LUT4 makes one binary choice, and a network of registered binary steps like this one passes every output bit through at least log2(192), about 7.6, of them, which is about 6,670 LUT4 at 10 bits and 5,340 at 8 before addresses and control. The projection of the whole design should carry the measured figures.
 
 ### Not checked
 
