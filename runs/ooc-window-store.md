@@ -113,7 +113,7 @@ Synthesis figures are LUT4 plus two per CCU2C, from `stat` after `synth_ecp5`. L
 | 5, copies per row bank | 10 | 1 | 9,582 | 12,956 | 64 | 138.0 | write words to a row bank copy, 6.85 ns of routing |
 | 5 | 10 | 2 | 9,582 | 12,956 | 64 | 161.2 | write words to a row bank copy, 5.81 ns |
 | 5 | 8 | 1 | 7,948 | 11,810 | 64 | 163.5 | write words to a row bank copy, 5.72 ns |
-| 5 | 8 | 2 | not finished | | | | routing had not converged when this record was written |
+| 5 | 8 | 2 | 7,948 | 11,810 | 64 | 168.1 | ring column to the modulo-27 compares |
 
 | Step 5 synthesis | LUTs, default | LUT4 and CCU2C | LUTs, `-nowidelut` | LUT4 and CCU2C | PFUMX | FFs |
 |---|---|---|---|---|---|---|
@@ -129,7 +129,7 @@ setup     0.00  7.25 Source g_write_copy[0].u_copy.q_TRELLIS_FF_Q_110.M
 0.40 ns logic, 6.85 ns routing
 ```
 
-nextpnr reports the worst path only. In that run fewer than 94 endpoints have negative slack (two histogram bins of fewer than 47 each, down to -605 ps), and in every step-5 run the worst path is this write broadcast, which one more register can take without changing the read latency. The step-5 runs meet 160 MHz on two of the three seeds that finished, with less than 3% margin, so closing at 160 MHz with margin is not yet reached.
+nextpnr reports the worst path only. In that run fewer than 94 endpoints have negative slack (two histogram bins of fewer than 47 each, down to -605 ps), and in three of the four step-5 runs the worst path is this write broadcast, which one more register can take without changing the read latency. The step-5 runs meet 160 MHz in three of four, at 161.2 to 168.1 MHz, and miss it at 10 bits on seed 1. The 10-bit store therefore meets 160 MHz on one of its two seeds with less than 1% margin, and closing with margin is not yet reached.
 
 ### LUT split
 
