@@ -1,11 +1,6 @@
 rtl/bcw_pkg.sv
 rtl/core/group_pkg.sv
-rtl/core/exact_multiply.sv
-rtl/core/cost_section.sv
 rtl/core/register_copy.sv
+rtl/core/slice_select.sv
 rtl/core/group_bank.sv
 rtl/core/window_store.sv
-rtl/core/bilinear_tile.sv
-rtl/core/target_buffer.sv
-rtl/core/target_builder.sv
-rtl/core/refine_group.sv

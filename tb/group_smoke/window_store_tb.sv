@@ -94,17 +94,22 @@ module window_store_tb;
     end
   end
 
-  // Write one column group row, recorded at the edge that the store takes it
-  task automatic write(int row, int slot);
+  // Write one column group row in the next cycle
+  task automatic drive_write(int row, int slot);
     logic [7:0][29:0] data;
-    for (int s = 0; s < 24; s++) data[s / 3][10 * (s % 3) +: 10] = 10'($urandom);
-    @(negedge clk);
+    for (int s = 0; s < 24; s++) begin
+      data[s / 3][10 * (s % 3) +: 10] = 10'($urandom);
+      ring[row][24 * slot + s] = data[s / 3][10 * (s % 3) +: 10];
+    end
     wr_valid = 1'b1;
     wr_row = 8'(row);
     wr_slot = 5'(slot);
     wr_data = data;
-    @(posedge clk);
-    for (int s = 0; s < 24; s++) ring[row][24 * slot + s] = data[s / 3][10 * (s % 3) +: 10];
+  endtask
+
+  task automatic write(int row, int slot);
+    @(negedge clk);
+    drive_write(row, slot);
   endtask
 
   task automatic fill();
@@ -115,9 +120,8 @@ module window_store_tb;
   endtask
 
   // Issue one read in the next cycle
-  task automatic read(int x, int row, int offset);
+  task automatic drive_read(int x, int row, int offset);
     request_t request;
-    @(negedge clk);
     rd_valid = 1'b1;
     rd_x = 13'(x);
     rd_row = 8'(row);
@@ -136,17 +140,47 @@ module window_store_tb;
     pending.push_back(request);
   endtask
 
+  task automatic read(int x, int row, int offset);
+    @(negedge clk);
+    drive_read(x, row, offset);
+  endtask
+
   task automatic idle(int cycles);
     @(negedge clk);
     rd_valid = 1'b0;
     repeat (cycles - 1) @(negedge clk);
   endtask
 
+  // Change the width and write the whole window again, because the store
+  // keeps each row's right-edge sample from the write.
+  bit filled = 1'b0;
+
   task automatic set_width(int width);
+    if (filled && int'(pic_width) == width) return;
+    filled = 1'b1;
     idle(LATENCY + 4);
     pic_width = 16'(width);
     @(negedge clk);
+    fill();
   endtask
+
+  // Write the slot that holds the right edge of row 0 in the cycle after a
+  // width change, then read that edge.
+  task automatic write_after_width_change(int width);
+    int offset;
+    idle(LATENCY + 4);
+    offset = 0;
+    for (int k = 0; k < 18; k++)
+      if ((width - 1 + 24 * k) % COLUMNS < 24) offset = 24 * k;
+    pic_width = 16'(width);
+    fill();
+    for (int x = width - 11; x <= width + 2; x++) read(x, 0, offset);
+  endtask
+
+  // Ring offsets are multiples of 24, as the link's slot order makes them.
+  function automatic int random_offset();
+    return 24 * $urandom_range(0, 17);
+  endfunction
 
   function automatic int random_row();
     case ($urandom_range(0, 5))
@@ -159,18 +193,16 @@ module window_store_tb;
   // Read at both edges, across the ring end and at random places
   task automatic read_edges(int width);
     set_width(width);
-    for (int x = -14; x <= 4; x++) read(x, random_row(), $urandom_range(0, COLUMNS - 1));
-    for (int x = width - 14; x <= width + 4; x++) read(x, random_row(), $urandom_range(0, COLUMNS - 1));
+    for (int x = -14; x <= 4; x++) read(x, random_row(), random_offset());
+    for (int x = width - 14; x <= width + 4; x++) read(x, random_row(), random_offset());
     for (int k = 0; k < 12; k++) begin
       read(-4096 + k, random_row(), 24 * $urandom_range(0, 17));
       read(4095 - k, random_row(), 24 * $urandom_range(0, 17));
     end
-    for (int k = 0; k < 40; k++) begin
-      int x;
-      x = $urandom_range(0, width - 11);
-      read(x, random_row(), (COLUMNS + COLUMNS - x % COLUMNS - $urandom_range(0, 10)) % COLUMNS);
-    end
-    for (int row = 0; row <= ROWS - 8; row++) read($urandom_range(0, width + 20) - 10, row, $urandom_range(0, COLUMNS - 1));
+    for (int slot = 0; slot < 18; slot++)
+      for (int x = COLUMNS - 24 * slot - 10; x < width - 10; x += COLUMNS)
+        if (x >= 0) read(x + $urandom_range(0, 9), random_row(), 24 * slot);
+    for (int row = 0; row <= ROWS - 8; row++) read($urandom_range(0, width + 20) - 10, row, random_offset());
   endtask
 
   task automatic read_random(int width, int count, bit gaps);
@@ -182,7 +214,7 @@ module window_store_tb;
         1: x = width - 20 + $urandom_range(0, 30);
         default: x = $urandom_range(0, width + 20) - 10;
       endcase
-      read(x, random_row(), n % 3 == 0 ? 24 * $urandom_range(0, 17) : $urandom_range(0, COLUMNS - 1));
+      read(x, random_row(), random_offset());
       if (gaps && $urandom_range(0, 5) == 0) idle($urandom_range(1, LATENCY + 3));
     end
   endtask
@@ -216,7 +248,7 @@ module window_store_tb;
       int x, offset, first, last;
       bit clear;
       x = $urandom_range(0, width + 20) - 10;
-      offset = $urandom_range(0, COLUMNS - 1);
+      offset = random_offset();
       clear = 1'b1;
       for (int c = 0; c < 11; c++) begin
         int slot;
@@ -230,12 +262,35 @@ module window_store_tb;
     end
   endtask
 
+  // Read a slot in the cycle that it is written and in the cycles after,
+  // with no earlier read in flight that could meet the write in a bank.
+  int fresh_blocks = 0;
+
+  task automatic read_after_write(int count);
+    for (int n = 0; n < count; n++) begin
+      int row, slot, offset, x, first_row;
+      idle(LATENCY + 4);
+      row = $urandom_range(0, ROWS - 1);
+      slot = $urandom_range(0, 17);
+      offset = random_offset();
+      x = (24 * slot - offset + 2 * COLUMNS) % COLUMNS + $urandom_range(0, 13);
+      first_row = clamp_column(row - $urandom_range(0, 7), ROWS - 7);
+      @(negedge clk);
+      drive_write(row, slot);
+      drive_read(x, first_row, offset);
+      @(negedge clk);
+      wr_valid = 1'b0;
+      drive_read(x, first_row, offset);
+      for (int k = 0; k < 2; k++) read(x, first_row, offset);
+      fresh_blocks += 4;
+    end
+    idle(LATENCY + 4);
+  endtask
+
   initial begin
     repeat (4) @(negedge clk);
     rst = 1'b0;
     $display("window_store_tb: %0d window rows, %0d-bit samples, latency %0d", ROWS, SAMPLE_BITS, LATENCY);
-    $display("window_store_tb: filling the window");
-    fill();
 
     for (int pass = 0; pass < 4; pass++) begin
       int width;
@@ -253,6 +308,7 @@ module window_store_tb;
       width = half == 0 ? 128 : 1920;
       write_low = half == 1;
       stop_writes = 1'b0;
+      set_width(width);
       fork
         write_stream();
         begin
@@ -264,14 +320,24 @@ module window_store_tb;
       $display("window_store_tb: width %0d reads beside writes, %0d passed, %0d failed", width, passed, failed);
     end
 
+    set_width(416);
+    read_after_write(300);
+    $display("window_store_tb: reads in and after the cycle of a write, %0d passed, %0d failed", passed, failed);
+
+    set_width(1920);
+    write_after_width_change(128);
+    write_after_width_change(1705);
+    idle(LATENCY + 4);
+    $display("window_store_tb: writes in the cycle after a width change, %0d passed, %0d failed", passed, failed);
+
     idle(LATENCY + 4);
     if (pending.size() != 0) begin
       $display("FAIL: %0d blocks missing", pending.size());
       failed += pending.size();
     end
-    $display("window_store_tb: %0d blocks, %0d at an edge, %0d across the ring end, %0d during writes",
-             blocks, edge_blocks, wrapped_blocks, concurrent_blocks);
-    if (blocks == 0 || edge_blocks == 0 || wrapped_blocks == 0 || concurrent_blocks == 0) begin
+    $display("window_store_tb: %0d blocks, %0d at an edge, %0d across the ring end, %0d during writes, %0d just written",
+             blocks, edge_blocks, wrapped_blocks, concurrent_blocks, fresh_blocks);
+    if (blocks == 0 || edge_blocks == 0 || wrapped_blocks == 0 || concurrent_blocks == 0 || fresh_blocks == 0) begin
       $display("FAIL: a read class was not covered");
       failed++;
     end
