@@ -1,148 +1,185 @@
 // Target builder
 
 (* keep_hierarchy *)
-module target_builder (
-  input  logic              clk,
-  input  logic              rst,
+module target_builder
+  import group_pkg::*;
+#(
+  parameter int SAMPLE_BITS = 10,
+  localparam int SB = SAMPLE_BITS,
+  localparam int BB = SAMPLE_BITS + 2,
+  localparam int PB = SAMPLE_BITS + 7,
+  localparam int TB = SAMPLE_BITS + 8
+) (
+  input  logic                      clk,
+  input  logic                      rst,
 
-  input  logic              in_valid,
-  input  logic              in_half,
-  input  logic              in_tall,
-  input  logic signed [4:0] in_weight,
-  input  logic [8:0]        in_tile,
-  input  logic              in_buffer,
-  input  logic [15:0][11:0] in_pred,
-  input  logic [31:0][9:0]  in_original,
+  input  logic                      in_valid,
+  input  logic                      in_last,
+  input  logic [4:0]                in_context,
+  input  logic                      in_tall,
+  input  logic [8:0]                in_tile,
+  input  logic signed [4:0]         early_weight,
+  input  logic [1:0]                early_phase_x,
+  input  logic [1:0]                early_phase_y,
+  input  logic [4:0][8:0][SB-1:0]   in_frame,
+  output logic                      original_take,
+  input  logic [31:0][SB-1:0]       original_in,
 
-  output logic              out_valid,
-  output logic [8:0]        out_tile,
-  output logic              out_buffer,
-  output logic [31:0][17:0] out_data
+  output logic                      out_valid,
+  output logic                      out_last,
+  output logic [4:0]                out_context,
+  output logic [8:0]                out_tile,
+  output logic [31:0][17:0]         out_data
 );
 
-  // Decode the weight as in the cost lanes
-  // The decode is registered with the inputs, because its outputs fan out to
-  // every lane of the builder, which is spread over many rows of the die.
-  logic [1:0] major_select, major_select_next;
-  logic       minor_enable, minor_double, minor_negate;
-  logic       minor_enable_next, minor_double_next, minor_negate_next;
+  // The frame is rows 1 to 5 and columns 1 to 9 of the step frame, so the
+  // prediction at the vector itself is filtered from it with no offset.
 
-  always_comb begin
-    major_select_next = 2'd1;
-    minor_enable_next = 1'b0;
-    minor_double_next = 1'b0;
-    minor_negate_next = 1'b0;
-    case (in_weight)
-      5'sd3:   begin major_select_next = 2'd1; minor_enable_next = 1'b1; end
-      5'sd4:   begin major_select_next = 2'd1; end
-      5'sd5:   begin major_select_next = 2'd1; minor_enable_next = 1'b1; minor_negate_next = 1'b1; end
-      5'sd10:  begin major_select_next = 2'd2; minor_enable_next = 1'b1; minor_double_next = 1'b1; minor_negate_next = 1'b1; end
-      -5'sd2:  begin major_select_next = 2'd0; minor_enable_next = 1'b1; minor_double_next = 1'b1; end
-      default: ;
-    endcase
-  end
+  // Carry the tile controls along the stage
+  localparam int STAGES = 5;
+
+  logic [STAGES-1:0] valid_pipe, last_pipe;
+  logic [4:0]        context_pipe [STAGES];
+  logic [8:0]        tile_pipe [STAGES];
 
   always_ff @(posedge clk) begin
-    major_select <= major_select_next;
-    minor_enable <= minor_enable_next;
-    minor_double <= minor_double_next;
-    minor_negate <= minor_negate_next;
-  end
-
-  // Register the inputs at the builder
-  logic              valid_in, half_in, tall_in;
-  logic [8:0]        tile_in;
-  logic              buffer_in;
-  logic [15:0][11:0] pred_in;
-  logic [31:0][9:0]  original_in;
-
-  always_ff @(posedge clk) begin
-    if (rst) valid_in <= 1'b0;
-    else     valid_in <= in_valid;
-    half_in     <= in_half;
-    tall_in     <= in_tall;
-    tile_in     <= in_tile;
-    buffer_in   <= in_buffer;
-    pred_in     <= in_pred;
-    original_in <= in_original;
-  end
-
-  // Pick the original sample of each lane
-  // Lane 8i + j of half h is filter row 2h + i, column j. The filter frame
-  // is the picture for a wide tile and its transpose for a tall one, so the
-  // lane holds sample 16h + 8i + j or sample 4j + 2h + i.
-  logic [15:0][9:0] original;
-
-  always_comb begin
-    for (int i = 0; i < 2; i++)
-      for (int j = 0; j < 8; j++)
-        if (tall_in) original[8*i + j] = half_in ? original_in[4*j + i + 2] : original_in[4*j + i];
-        else         original[8*i + j] = half_in ? original_in[8*i + j + 16] : original_in[8*i + j];
-  end
-
-  // Subtract the major term from 32 * O
-  logic               valid1, half1, tall1;
-  logic [8:0]         tile1;
-  logic               buffer1;
-  logic signed [17:0] partial [16];
-  logic [11:0]        pred_hold [16];
-  logic               minor_enable1, minor_double1, minor_negate1;
-
-  always_ff @(posedge clk) begin
-    if (rst) valid1 <= 1'b0;
-    else     valid1 <= valid_in;
-    half1 <= half_in;
-    tall1 <= tall_in;
-    tile1 <= tile_in;
-    buffer1 <= buffer_in;
-    for (int lane = 0; lane < 16; lane++) begin
-      logic [17:0] major;
-      case (major_select)
-        2'd1:    major = 18'(pred_in[lane]) << 2;
-        2'd2:    major = 18'(pred_in[lane]) << 3;
-        default: major = '0;
-      endcase
-      partial[lane]   <= signed'(18'(original[lane]) << 5) - signed'(major);
-      pred_hold[lane] <= pred_in[lane];
+    if (rst) valid_pipe <= '0;
+    else     valid_pipe <= {valid_pipe[STAGES-2:0], in_valid};
+    last_pipe       <= {last_pipe[STAGES-2:0], in_last};
+    context_pipe[0] <= in_context;
+    tile_pipe[0]    <= in_tile;
+    for (int stage = 1; stage < STAGES; stage++) begin
+      context_pipe[stage] <= context_pipe[stage-1];
+      tile_pipe[stage]    <= tile_pipe[stage-1];
     end
-    minor_enable1 <= minor_enable;
-    minor_double1 <= minor_double;
-    minor_negate1 <= minor_negate;
   end
 
-  // Add the minor term
-  logic [15:0][17:0] target;
+  // Copy the phases per row
+  // The phases and the weight arrive one cycle ahead of the frame.
+  logic [4:0][1:0]   phase_x0;
+  logic [3:0][1:0]   phase_y1;
+  logic [1:0]        phase_y0;
+  logic signed [4:0] weight0, weight1, weight2;
+
+  for (genvar r = 0; r < 5; r++) begin : g_copy_x
+    register_copy #(.WIDTH(2)) copy (.clk, .d(early_phase_x), .q(phase_x0[r]));
+  end
+
+  always_ff @(posedge clk) begin
+    phase_y0 <= early_phase_y;
+    weight0  <= early_weight;
+    weight1  <= weight0;
+    weight2  <= weight1;
+  end
+
+  for (genvar r = 0; r < 4; r++) begin : g_copy_y
+    register_copy #(.WIDTH(2)) copy (.clk, .d(phase_y0), .q(phase_y1[r]));
+  end
+
+  // Take the original tile when the prediction is weighted
+  // The tile is read from the queue three cycles after the frame, which
+  // saves a delay line of 320 bits.
+  logic [2:0] tall_pipe;
+
+  always_ff @(posedge clk) tall_pipe <= {tall_pipe[1:0], in_tall};
+
+  assign original_take = valid_pipe[2];
+
+  // Filter horizontally
+  // The pair sums and the filters form one stage of two carry chains.
+  logic [4:0][7:0][SB:0]   pair_sum;
+  logic [4:0][7:0][BB-1:0] across;
 
   always_comb begin
-    for (int lane = 0; lane < 16; lane++) begin
-      logic [17:0] minor;
+    for (int r = 0; r < 5; r++)
+      for (int c = 0; c < 8; c++)
+        pair_sum[r][c] = (SB+1)'(in_frame[r][c]) + (SB+1)'(in_frame[r][c+1]);
+  end
+
+  for (genvar r = 0; r < 5; r++) begin : g_across_row
+    for (genvar c = 0; c < 8; c++) begin : g_across
+      logic [BB-1:0] value;
+
+      two_tap #(.SB(SB)) filter (
+        .a(in_frame[r][c]), .b(in_frame[r][c+1]), .pair_sum(pair_sum[r][c]), .phase(phase_x0[r]),
+        .value(value)
+      );
+
+      always_ff @(posedge clk) across[r][c] <= value;
+    end
+  end
+
+  // Add the vertical pairs
+  logic [3:0][7:0][BB:0] down;
+
+  always_comb begin
+    for (int r = 0; r < 4; r++)
+      for (int c = 0; c < 8; c++)
+        down[r][c] = (BB+1)'(across[r][c]) + (BB+1)'(across[r+1][c]);
+  end
+
+  // Filter vertically, round and weight
+  // The rounded grid is registered before the multipliers, because the
+  // route to a multiplier block's input register left no time for the two
+  // carry chains in front of it.
+  logic signed [31:0][PB-1:0] product;
+  logic [3:0][7:0][BB-1:0]    grid;
+  logic [31:0][SB-1:0]        original4;
+  logic [3:0]                 tall4;
+
+  always_ff @(posedge clk) original4 <= original_in;
+
+  for (genvar row = 0; row < 4; row++) begin : g_copy_tall
+    register_copy #(.WIDTH(1)) copy (.clk, .d(tall_pipe[2]), .q(tall4[row]));
+  end
+
+  for (genvar r = 0; r < 4; r++) begin : g_weight_row
+    for (genvar c = 0; c < 8; c++) begin : g_weight
+      logic [BB-1:0]        rounded;
       /* verilator lint_off UNUSEDSIGNAL */
-      // The low bit only carries the negation into the sum
-      logic [18:0] sum;
+      // The top bit is the spare sign of the 18-bit product
+      logic signed [BB+5:0] full_product;
       /* verilator lint_on UNUSEDSIGNAL */
-      minor = minor_double1 ? 18'(pred_hold[lane]) << 1 : 18'(pred_hold[lane]);
-      if (!minor_enable1) minor = '0;
-      if (minor_negate1)  minor = ~minor;
-      sum = {partial[lane], 1'b1} + {minor, minor_negate1};
-      target[lane] = sum[18:1];
+
+      two_tap_round #(.BB(BB)) filter (
+        .a(across[r][c]), .b(across[r+1][c]), .pair_sum(down[r][c]), .phase(phase_y1[r]),
+        .value(rounded)
+      );
+
+      always_ff @(posedge clk) grid[r][c] <= rounded;
+
+      weight_multiply #(.A_BITS(5), .B_BITS(BB+1)) multiplier (
+        .clk, .a(weight2), .b(signed'({1'b0, grid[r][c]})), .product(full_product)
+      );
+
+      assign product[8*r + c] = PB'(full_product);
     end
   end
 
-  // Put each half back in picture order
-  // The first half is kept in the tile register, and the tile leaves with
-  // its second half, which always follows in the next cycle.
-  always_ff @(posedge clk) begin
-    if (rst) out_valid <= 1'b0;
-    else     out_valid <= valid1 && half1;
-    out_tile   <= tile1;
-    out_buffer <= buffer1;
-    if (valid1)
-      for (int i = 0; i < 2; i++)
-        for (int j = 0; j < 8; j++)
-          if (tall1 && half1)       out_data[4*j + i + 2] <= target[8*i + j];
-          else if (tall1)           out_data[4*j + i]     <= target[8*i + j];
-          else if (half1)           out_data[8*i + j + 16] <= target[8*i + j];
-          else                      out_data[8*i + j]     <= target[8*i + j];
+  // Subtract it from 32 * O
+  // A tall tile is filtered transposed, so frame row i, column j takes
+  // picture sample 4j + i of the 4 by 8 original tile. The choice between
+  // the two orders and the negation of c * B sit in the carry chain, and
+  // the +1 of the negation enters through an extra low bit.
+  for (genvar i = 0; i < 4; i++) begin : g_target_row
+    for (genvar j = 0; j < 8; j++) begin : g_target
+      /* verilator lint_off UNUSEDSIGNAL */
+      logic [TB:0] sum;
+      /* verilator lint_on UNUSEDSIGNAL */
+
+      select_adder #(.WIDTH(TB+1), .NEGATE_A(1'b1)) subtract (
+        .a({TB'(signed'(product[8*i + j])), 1'b0}),
+        .b({TB'({original4[4*j + i], 5'd0}), 1'b1}), .d({TB'({original4[8*i + j], 5'd0}), 1'b1}),
+        .select(tall4[i]), .sum(sum)
+      );
+
+      always_ff @(posedge clk) out_data[8*i + j] <= 18'(signed'(sum[TB:1]));
+    end
   end
+
+  assign out_valid   = valid_pipe[STAGES-1];
+  assign out_last    = last_pipe[STAGES-1];
+  assign out_context = context_pipe[STAGES-1];
+  assign out_tile    = tile_pipe[STAGES-1];
 
 endmodule

@@ -20,17 +20,18 @@ while [ $# -gt 0 ]; do
 done
 benches=("$@")
 if [ ${#benches[@]} -eq 0 ]; then
-  benches=(window_store_tb refine_group_tb cost_section_tb)
+  benches=(window_store_tb refine_group_tb refine_group_directed_tb)
 fi
 sources=${SMOKE_BENCHES:-tb/group_smoke}
 build_root=${SMOKE_BUILD:-build/group_smoke}
 mapfile -t rtl < <(grep -v '^\s*#' "$files" | sed '/^\s*$/d')
 
-# sample widths and window rows of each bench
+# sample widths, window rows and, for the directed bench, the list
 configurations() {
   case "$1" in
     window_store_tb) echo "10:208 8:208 10:224 8:224" ;;
     refine_group_tb) echo "10:208 8:208" ;;
+    refine_group_directed_tb) echo "10:208:1 10:208:0 8:208:1 8:208:0" ;;
     *) echo "10:208" ;;
   esac
 }
@@ -39,17 +40,16 @@ passed=0
 failed=0
 for bench in "${benches[@]}"; do
   for configuration in $(configurations "$bench"); do
-    bits=${configuration%%:*}
-    rows=${configuration##*:}
-    name="$bench, $bits-bit samples, $rows rows, $label"
-    build=$build_root/${bench}_${bits}_${rows}_$label
+    IFS=: read -r bits rows list <<< "$configuration"
+    name="$bench, $bits-bit samples, $rows rows${list:+, list $list}, $label"
+    build=$build_root/${bench}_${bits}_${rows}${list:+_list$list}_$label
     mkdir -p "$build"
 
     # build the bench
     echo "group smoke: building $name"
     if ! verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -O1 -j 3 \
         --top-module "$bench" -Mdir "$build/obj" -o "$bench" \
-        -GSAMPLE_BITS="$bits" +define+BCW_SAMPLE_BITS="$bits" +define+BCW_WINDOW_ROWS="$rows" \
+        -GSAMPLE_BITS="$bits" ${list:+-GLIST=$list} +define+BCW_SAMPLE_BITS="$bits" +define+BCW_WINDOW_ROWS="$rows" \
         "${rtl[@]}" "$sources/$bench.sv" > "$build/build.log" 2>&1; then
       tail -20 "$build/build.log"
       echo "group smoke: $name does not build"
