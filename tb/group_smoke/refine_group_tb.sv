@@ -74,6 +74,30 @@ module refine_group_tb;
 
   int passed = 0, failed = 0;
 
+  // Failures counted by command class, for the smallest failing case
+  int     class_failures [string];
+  string  class_example [string];
+
+  function automatic string command_class(int l, step_cmd_t command);
+    return $sformatf("group %0d %s %0dx%0d%s", l, command.kind == STEP_BUILD ? "build" : "search",
+                     1 << command.log2_width, 1 << command.log2_height,
+                     command.kind == STEP_BUILD ? "" : $sformatf(" step %0d", command.step_size));
+  endfunction
+
+  function automatic string command_text(step_cmd_t command);
+    return $sformatf("context %0d at (%0d,%0d) centre (%0d,%0d) weight %0d page %0d build page %0d buffer %0d",
+                     command.context_id, command.cu_x, command.cu_y, command.centre.x, command.centre.y,
+                     command.weight, command.page, command.build_page, command.ctu_buffer);
+  endfunction
+
+  function automatic void count_class(string name, string example);
+    if (!class_failures.exists(name)) begin
+      class_failures[name] = 0;
+      class_example[name] = example;
+    end
+    class_failures[name]++;
+  endfunction
+
   task automatic fail(string text);
     failed++;
     if (failed <= 40) $display("FAIL: %s", text);
@@ -103,7 +127,9 @@ module refine_group_tb;
     return ((4 - fy) * top + fy * bottom + 2) >>> 2;
   endfunction
 
-  // Tile sizes and the picture offset of a tile's lane, raster order in the tile
+  // Tile sizes and the picture offset of a tile's lane
+  // Lanes are in raster order of the tile frame, which for a 4-wide CU is
+  // the transposed picture, so lane 8 is the second column of a 4 by 8 tile.
   function automatic int tile_count(int log2_width, int log2_height);
     return log2_width == 2 ? (1 << log2_height) / 8 : (1 << (log2_width - 3)) * (1 << (log2_height - 2));
   endfunction
@@ -114,8 +140,8 @@ module refine_group_tb;
 
   function automatic void place(int log2_width, int tile, int lane, output int i, output int j);
     if (log2_width == 2) begin
-      i = lane % 4;
-      j = 8 * tile + lane / 4;
+      i = lane / 8;
+      j = 8 * tile + lane % 8;
     end else begin
       i = 8 * (tile % (1 << (log2_width - 3))) + lane % 8;
       j = 4 * (tile / (1 << (log2_width - 3))) + lane / 8;
@@ -154,6 +180,7 @@ module refine_group_tb;
 
   typedef struct {
     int                 tile;
+    string              name;
     logic signed [17:0] data [32];
   } built_t;
 
@@ -204,6 +231,7 @@ module refine_group_tb;
           end
           if (wrong) begin
             failed++;
+            count_class(command_class(l, entry.command), command_text(entry.command));
             if (failed <= 40) begin
               $display("FAIL: group %0d context %0d %s %0dx%0d at (%0d,%0d) centre (%0d,%0d) step %0d weight %0d page %0d",
                        l, entry.command.context_id, entry.command.kind == STEP_BUILD ? "build" : "search",
@@ -250,7 +278,10 @@ module refine_group_tb;
               errors++;
             end
           if (errors == 0) passed++;
-          else failed++;
+          else begin
+            failed++;
+            count_class(want.name, $sformatf("tile %0d", want.tile));
+          end
           tiles_checked[l]++;
           build_tiles_left[l][0]--;
           if (build_tiles_left[l][0] == 0) begin
@@ -541,6 +572,7 @@ module refine_group_tb;
       for (int t = 0; t < tiles; t++) begin
         built_t built;
         built.tile = 32 * int'(command.build_page) + t;
+        built.name = command_class(l, command);
         for (int lane = 0; lane < 32; lane++) begin
           int i, j, x, y;
           place(int'(command.log2_width), t, lane, i, j);
@@ -794,6 +826,8 @@ module refine_group_tb;
     if (results_checked[0] == 0 || results_checked[1] == 0 || tiles_checked[0] == 0 || tiles_checked[1] == 0
         || centres_checked == 0 || rate_checks == 0)
       fail("a class of check was never made");
+    foreach (class_failures[name])
+      $display("refine_group_tb: %0d failures in %s, first %s", class_failures[name], name, class_example[name]);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "refine_group_tb: %0d checks failed", failed);
     $finish;

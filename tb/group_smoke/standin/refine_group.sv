@@ -107,8 +107,8 @@ module refine_group
     int width;
     width = 1 << command.log2_width;
     if (width == 4) begin
-      i = lane % 4;
-      j = 8 * tile + lane / 4;
+      i = lane / 8;
+      j = 8 * tile + lane % 8;
     end else begin
       i = 8 * (tile % (width / 8)) + lane % 8;
       j = 4 * (tile / (width / 8)) + lane / 8;
@@ -225,7 +225,8 @@ module refine_group
           for (int lane = 0; lane < 32; lane++) begin
             int i, j;
             place(current.command, int'(slot.tile), lane, i, j);
-            build_data[lane] <= 18'(32 * (int'(original[lane]) >> SHIFT)
+            build_data[lane] <= 18'(32 * (int'(original[current.command.log2_width == 4'd2 ? 4 * (j % 8) + i
+                                                                                            : 8 * (j % 4) + i % 8]) >> SHIFT)
                                     - int'(current.command.weight)
                                       * bilinear(current.command, current.command.cu_x + i,
                                                  current.command.cu_y + j, current.command.centre.x,
