@@ -373,6 +373,8 @@ module refine_group_tb;
   longint port_cycles [2] = '{0, 0};
   bit     measuring [2] = '{1'b0, 1'b0};
   longint first_group [2], last_group [2], first_port [2], last_port [2];
+  longint group_log [2][$];
+  longint port_log [2][$];
 
   for (genvar l = 0; l < 2; l++) begin : g_busy
     always @(posedge clk) begin
@@ -381,6 +383,7 @@ module refine_group_tb;
         if (measuring[l]) begin
           if (first_group[l] < 0) first_group[l] = cycle;
           last_group[l] = cycle;
+          group_log[l].push_back(cycle);
         end
       end
       if (!rst && port_busy[l]) begin
@@ -388,6 +391,7 @@ module refine_group_tb;
         if (measuring[l]) begin
           if (first_port[l] < 0) first_port[l] = cycle;
           last_port[l] = cycle;
+          port_log[l].push_back(cycle);
         end
       end
     end
@@ -660,6 +664,25 @@ module refine_group_tb;
 
   // Back-to-back searches of one shape and step: the busier of the group
   // and the port must be busy in every cycle from its first use to its last.
+  // List the idle stretches of a busy log, as offsets from its first cycle
+  function automatic string gaps(longint log [$], int per_command);
+    string text;
+    int shown, total;
+    text = "";
+    shown = 0;
+    total = 0;
+    for (int k = 1; k < log.size(); k++)
+      if (log[k] - log[k - 1] > 1) begin
+        total++;
+        if (shown < 6) begin
+          text = {text, $sformatf(" %0d+%0d (command %0d)", log[k - 1] - log[0] + 1, log[k] - log[k - 1] - 1,
+                                  (log[k - 1] - log[0] + 1) / per_command)};
+          shown++;
+        end
+      end
+    return $sformatf("%0d idle stretches%s", total, text);
+  endfunction
+
   task automatic run_stream(int l, int lw, int lh, int step, int count);
     int tiles;
     longint group_want, port_want, group_span, port_span;
@@ -670,6 +693,8 @@ module refine_group_tb;
     first_port[l] = -1;
     last_group[l] = -1;
     last_port[l] = -1;
+    group_log[l].delete();
+    port_log[l].delete();
     measuring[l] = 1'b1;
     for (int n = 0; n < count; n++)
       issue(l, make_command(l, STEP_SEARCH, lw, lh, step, $urandom_range(0, 3), $urandom_range(0, 3), 0,
@@ -685,12 +710,16 @@ module refine_group_tb;
     if (first_group[l] < 0 || first_port[l] < 0
         || (group_want >= port_want && group_span != group_want)
         || (port_want >= group_want && port_span != port_want))
-      fail($sformatf("group %0d %s step %0d stream below full rate: group %0d cycles over %0d, port %0d over %0d",
-                     l, shape_name(lw, lh), step, group_want, group_span, port_want, port_span));
+      fail($sformatf("group %0d %s step %0d stream below full rate: group %0d cycles over %0d, port %0d over %0d; group %s; port %s",
+                     l, shape_name(lw, lh), step, group_want, group_span, port_want, port_span,
+                     gaps(group_log[l], step == 1 ? 2 * tiles : tiles), gaps(port_log[l], read_count(lw, lh))));
     else passed++;
   endtask
 
   task automatic run_streams(int l);
+    run_stream(l, 3, 3, 4, 2);
+    run_stream(l, 3, 3, 4, 3);
+    run_stream(l, 2, 4, 1, 2);
     for (int s = 0; s < SHAPES; s++) begin
       int lw, lh, tiles;
       lw = SHAPE[s][0];
@@ -746,6 +775,8 @@ module refine_group_tb;
     last_group[l] = -1;
     first_port[l] = -1;
     last_port[l] = -1;
+    group_log[l].delete();
+    port_log[l].delete();
     measuring[l] = 1'b1;
     for (int n = 0; n < count; n++) begin
       issue(l, make_command(l, STEP_SEARCH, 4, 4, 1, $urandom_range(0, 3), $urandom_range(0, 3), 0, 7));
@@ -775,17 +806,17 @@ module refine_group_tb;
   for (genvar l = 0; l < 2; l++) begin : g_drive
     initial begin
       wait (stage == 1);
-      run_alone(l, 1'b0);
+      if (!$test$plusargs("streams")) run_alone(l, 1'b0);
       stage_done[l] = 1;
       wait (stage == 2);
       run_alone(l, 1'b1);
       run_streams(l);
       stage_done[l] = 2;
       wait (stage == 3);
-      run_random(l, RANDOM_COMMANDS);
+      if (!$test$plusargs("streams")) run_random(l, RANDOM_COMMANDS);
       stage_done[l] = 3;
       wait (stage == 4);
-      run_quarter_builds(l);
+      if (!$test$plusargs("streams")) run_quarter_builds(l);
       stage_done[l] = 4;
     end
   end
