@@ -54,7 +54,7 @@ module refine_group_tb;
 
   for (genvar l = 0; l < 2; l++) begin : g_group
     refine_group #(.LIST(l)) dut (
-      .clk, .rst, .pic_width,
+      .clk, .rst, .pic_width, .win_wr_width(pic_width),
       .win_wr_valid(win_wr_valid[l]), .win_wr_row, .win_wr_slot, .win_wr_data(win_wr_data[l]),
       .cmd_valid(cmd_valid[l]), .cmd_ready(cmd_ready[l]), .cmd(cmd[l]),
       .result_valid(result_valid[l]), .result(result[l]),
@@ -73,6 +73,30 @@ module refine_group_tb;
   always @(posedge clk) cycle <= cycle + 1;
 
   int passed = 0, failed = 0;
+
+  // Failures counted by command class, for the smallest failing case
+  int     class_failures [string];
+  string  class_example [string];
+
+  function automatic string command_class(int l, step_cmd_t command);
+    return $sformatf("group %0d %s %0dx%0d%s", l, command.kind == STEP_BUILD ? "build" : "search",
+                     1 << command.log2_width, 1 << command.log2_height,
+                     command.kind == STEP_BUILD ? "" : $sformatf(" step %0d", command.step_size));
+  endfunction
+
+  function automatic string command_text(step_cmd_t command);
+    return $sformatf("context %0d at (%0d,%0d) centre (%0d,%0d) weight %0d page %0d build page %0d buffer %0d",
+                     command.context_id, command.cu_x, command.cu_y, command.centre.x, command.centre.y,
+                     command.weight, command.page, command.build_page, command.ctu_buffer);
+  endfunction
+
+  function automatic void count_class(string name, string example);
+    if (!class_failures.exists(name)) begin
+      class_failures[name] = 0;
+      class_example[name] = example;
+    end
+    class_failures[name]++;
+  endfunction
 
   task automatic fail(string text);
     failed++;
@@ -103,7 +127,9 @@ module refine_group_tb;
     return ((4 - fy) * top + fy * bottom + 2) >>> 2;
   endfunction
 
-  // Tile sizes and the picture offset of a tile's lane, raster order in the tile
+  // Tile sizes and the picture offset of a tile's lane
+  // Lanes are in raster order of the tile frame, which for a 4-wide CU is
+  // the transposed picture, so lane 8 is the second column of a 4 by 8 tile.
   function automatic int tile_count(int log2_width, int log2_height);
     return log2_width == 2 ? (1 << log2_height) / 8 : (1 << (log2_width - 3)) * (1 << (log2_height - 2));
   endfunction
@@ -114,8 +140,8 @@ module refine_group_tb;
 
   function automatic void place(int log2_width, int tile, int lane, output int i, output int j);
     if (log2_width == 2) begin
-      i = lane % 4;
-      j = 8 * tile + lane / 4;
+      i = lane / 8;
+      j = 8 * tile + lane % 8;
     end else begin
       i = 8 * (tile % (1 << (log2_width - 3))) + lane % 8;
       j = 4 * (tile / (1 << (log2_width - 3))) + lane / 8;
@@ -154,6 +180,7 @@ module refine_group_tb;
 
   typedef struct {
     int                 tile;
+    string              name;
     logic signed [17:0] data [32];
   } built_t;
 
@@ -204,6 +231,7 @@ module refine_group_tb;
           end
           if (wrong) begin
             failed++;
+            count_class(command_class(l, entry.command), command_text(entry.command));
             if (failed <= 40) begin
               $display("FAIL: group %0d context %0d %s %0dx%0d at (%0d,%0d) centre (%0d,%0d) step %0d weight %0d page %0d",
                        l, entry.command.context_id, entry.command.kind == STEP_BUILD ? "build" : "search",
@@ -250,7 +278,10 @@ module refine_group_tb;
               errors++;
             end
           if (errors == 0) passed++;
-          else failed++;
+          else begin
+            failed++;
+            count_class(want.name, $sformatf("tile %0d", want.tile));
+          end
           tiles_checked[l]++;
           build_tiles_left[l][0]--;
           if (build_tiles_left[l][0] == 0) begin
@@ -342,6 +373,8 @@ module refine_group_tb;
   longint port_cycles [2] = '{0, 0};
   bit     measuring [2] = '{1'b0, 1'b0};
   longint first_group [2], last_group [2], first_port [2], last_port [2];
+  longint group_log [2][$];
+  longint port_log [2][$];
 
   for (genvar l = 0; l < 2; l++) begin : g_busy
     always @(posedge clk) begin
@@ -350,6 +383,7 @@ module refine_group_tb;
         if (measuring[l]) begin
           if (first_group[l] < 0) first_group[l] = cycle;
           last_group[l] = cycle;
+          group_log[l].push_back(cycle);
         end
       end
       if (!rst && port_busy[l]) begin
@@ -357,6 +391,7 @@ module refine_group_tb;
         if (measuring[l]) begin
           if (first_port[l] < 0) first_port[l] = cycle;
           last_port[l] = cycle;
+          port_log[l].push_back(cycle);
         end
       end
     end
@@ -541,6 +576,7 @@ module refine_group_tb;
       for (int t = 0; t < tiles; t++) begin
         built_t built;
         built.tile = 32 * int'(command.build_page) + t;
+        built.name = command_class(l, command);
         for (int lane = 0; lane < 32; lane++) begin
           int i, j, x, y;
           place(int'(command.log2_width), t, lane, i, j);
@@ -628,6 +664,25 @@ module refine_group_tb;
 
   // Back-to-back searches of one shape and step: the busier of the group
   // and the port must be busy in every cycle from its first use to its last.
+  // List the idle stretches of a busy log, as offsets from its first cycle
+  function automatic string gaps(longint log [$], int per_command);
+    string text;
+    int shown, total;
+    text = "";
+    shown = 0;
+    total = 0;
+    for (int k = 1; k < log.size(); k++)
+      if (log[k] - log[k - 1] > 1) begin
+        total++;
+        if (shown < 6) begin
+          text = {text, $sformatf(" %0d+%0d (command %0d)", log[k - 1] - log[0] + 1, log[k] - log[k - 1] - 1,
+                                  (log[k - 1] - log[0] + 1) / per_command)};
+          shown++;
+        end
+      end
+    return $sformatf("%0d idle stretches%s", total, text);
+  endfunction
+
   task automatic run_stream(int l, int lw, int lh, int step, int count);
     int tiles;
     longint group_want, port_want, group_span, port_span;
@@ -638,6 +693,8 @@ module refine_group_tb;
     first_port[l] = -1;
     last_group[l] = -1;
     last_port[l] = -1;
+    group_log[l].delete();
+    port_log[l].delete();
     measuring[l] = 1'b1;
     for (int n = 0; n < count; n++)
       issue(l, make_command(l, STEP_SEARCH, lw, lh, step, $urandom_range(0, 3), $urandom_range(0, 3), 0,
@@ -653,12 +710,16 @@ module refine_group_tb;
     if (first_group[l] < 0 || first_port[l] < 0
         || (group_want >= port_want && group_span != group_want)
         || (port_want >= group_want && port_span != port_want))
-      fail($sformatf("group %0d %s step %0d stream below full rate: group %0d cycles over %0d, port %0d over %0d",
-                     l, shape_name(lw, lh), step, group_want, group_span, port_want, port_span));
+      fail($sformatf("group %0d %s step %0d stream below full rate: group %0d cycles over %0d, port %0d over %0d; group %s; port %s",
+                     l, shape_name(lw, lh), step, group_want, group_span, port_want, port_span,
+                     gaps(group_log[l], step == 1 ? 2 * tiles : tiles), gaps(port_log[l], read_count(lw, lh))));
     else passed++;
   endtask
 
   task automatic run_streams(int l);
+    run_stream(l, 3, 3, 4, 2);
+    run_stream(l, 3, 3, 4, 3);
+    run_stream(l, 2, 4, 1, 2);
     for (int s = 0; s < SHAPES; s++) begin
       int lw, lh, tiles;
       lw = SHAPE[s][0];
@@ -714,6 +775,8 @@ module refine_group_tb;
     last_group[l] = -1;
     first_port[l] = -1;
     last_port[l] = -1;
+    group_log[l].delete();
+    port_log[l].delete();
     measuring[l] = 1'b1;
     for (int n = 0; n < count; n++) begin
       issue(l, make_command(l, STEP_SEARCH, 4, 4, 1, $urandom_range(0, 3), $urandom_range(0, 3), 0, 7));
@@ -743,17 +806,17 @@ module refine_group_tb;
   for (genvar l = 0; l < 2; l++) begin : g_drive
     initial begin
       wait (stage == 1);
-      run_alone(l, 1'b0);
+      if (!$test$plusargs("streams")) run_alone(l, 1'b0);
       stage_done[l] = 1;
       wait (stage == 2);
       run_alone(l, 1'b1);
       run_streams(l);
       stage_done[l] = 2;
       wait (stage == 3);
-      run_random(l, RANDOM_COMMANDS);
+      if (!$test$plusargs("streams")) run_random(l, RANDOM_COMMANDS);
       stage_done[l] = 3;
       wait (stage == 4);
-      run_quarter_builds(l);
+      if (!$test$plusargs("streams")) run_quarter_builds(l);
       stage_done[l] = 4;
     end
   end
@@ -794,6 +857,8 @@ module refine_group_tb;
     if (results_checked[0] == 0 || results_checked[1] == 0 || tiles_checked[0] == 0 || tiles_checked[1] == 0
         || centres_checked == 0 || rate_checks == 0)
       fail("a class of check was never made");
+    foreach (class_failures[name])
+      $display("refine_group_tb: %0d failures in %s, first %s", class_failures[name], name, class_example[name]);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "refine_group_tb: %0d checks failed", failed);
     $finish;

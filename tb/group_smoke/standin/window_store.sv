@@ -14,6 +14,9 @@ module window_store
   input  logic [7:0]                             wr_row,
   input  logic [4:0]                             wr_slot,
   input  logic [7:0][29:0]                       wr_data,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [15:0]                            wr_width,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   input  logic                                   rd_valid,
   input  logic signed [12:0]                     rd_x,
