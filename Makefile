@@ -61,7 +61,10 @@ mutants:
 signoff-selftest:
 	python3 tools/signoff_selftest.py
 
-test: lint signoff-selftest refmodel-test unit link-test board-test core-test top-test icarus-test check-constraints pack mutants
+# Synthesis and packing take longest, so they are listed first and start
+# first under make -j.
+test: pack lint signoff-selftest refmodel-test unit link-test board-test core-test top-test icarus-test \
+      check-constraints mutants
 
 # full-size runs, outside CI
 pnr: synth
