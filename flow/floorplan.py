@@ -1,35 +1,18 @@
 # Block RAM and multiplier floorplan
 
-import os
 import re
 
-# The placer scatters the block RAMs of one memory over several block RAM
-# rows, so each memory's address and data nets cross the die. Every memory
-# is therefore given consecutive sites, and the receive queue takes the left
-# end of the row beside the receive pins. Two plans are kept.
-#
-# columns: each row bank of the window store takes the left 32 sites of one
-# block RAM row and the exact evaluator's multipliers the left halves of the
-# two lower multiplier rows, so that both sit in the left half of the die.
-# The other memories and the cost sections take the right-hand sites, and
-# no unit spans a whole row.
-#
-# rows: the window store takes the middle block RAM rows, next to the exact
-# evaluator and the bilinear stage, and the target buffers and CTU buffers
-# the top row, next to the cost sections. The exact evaluator's multipliers
-# take the multiplier row between the window store's rows, and the cost
-# sections the two rows above it. Its long horizontal nets made it route
-# worse than the columns plan.
-PLAN = os.environ.get("FLOORPLAN", "columns")
-if PLAN not in ("rows", "columns"):
-    raise SystemExit(f"floorplan: unknown plan {PLAN}")
+# Group 0 with its window store takes the left half of the die, near the
+# receive bank, and group 1 the right half, near the transmit bank. The
+# placer scatters the block RAMs of one memory bank set over every row, so
+# each store is given two row banks in each block RAM row of its own half,
+# from the outer edge inwards, and its target buffer the sites next to them.
+# The receive queue keeps the left end of the row beside the receive pins.
+# The other memories and the multipliers fill the middle.
 RECEIVE_ROWS = [70]
-WINDOW_ROWS = [46, 70, 82]
-WINDOW_COLUMN_ROWS = [22, 46, 70, 82]
-OTHER_ROWS = [22, 82] if PLAN == "rows" else [22, 46, 82, 70]
-EXACT_DSP_ROWS = [58, 34]
-SECTION_DSP_ROWS = [34, 10] if PLAN == "rows" else [58, 34, 10]
-EXACT_PER_ROW = 52 if PLAN == "rows" else 28
+BLOCK_RAM_ROWS = [22, 46, 70, 82]
+MULTIPLIER_ROWS = [34, 58, 10]
+ROW_BANKS_PER_ROW = 2
 
 
 def natural_key(name):
@@ -51,10 +34,20 @@ for bel in ctx.getBels():
 for rows in sites.values():
     for row in rows.values():
         row.sort()
-if sorted(sites["DP16KD"]) != sorted(set(WINDOW_ROWS + OTHER_ROWS)):
+if sorted(sites["DP16KD"]) != sorted(BLOCK_RAM_ROWS):
     raise SystemExit(f"floorplan: block RAM rows {sorted(sites['DP16KD'])} differ from the plan")
-if sorted(sites["MULT18X18D"]) != sorted(set(EXACT_DSP_ROWS + SECTION_DSP_ROWS)):
+if sorted(sites["MULT18X18D"]) != sorted(MULTIPLIER_ROWS):
     raise SystemExit(f"floorplan: multiplier rows {sorted(sites['MULT18X18D'])} differ from the plan")
+
+# split every row into halves at the middle of the die
+middle = sorted(x for row in sites["DP16KD"].values() for x, _ in row)
+middle = middle[len(middle) // 2]
+free = {}
+for kind in sites:
+    free[kind] = {}
+    for row, entries in sites[kind].items():
+        free[kind][(row, 0)] = [entry for entry in entries if entry[0] < middle]
+        free[kind][(row, 1)] = [entry for entry in entries if entry[0] >= middle][::-1]
 
 # group the block RAM cells by memory and list the multipliers
 memories = {}
@@ -68,35 +61,40 @@ for item in ctx.cells:
     elif cell.type == "MULT18X18D":
         multipliers.append(cell)
 
-window = sorted((name for name in memories if name.startswith("core.refine.window.")), key=natural_key)
-targets = sorted((name for name in memories if name.startswith("core.refine.targets.")), key=natural_key)
-receive = sorted((name for name in memories if name.startswith("receiver.")), key=natural_key)
-rest = sorted((name for name in memories if name not in window + targets + receive), key=natural_key)
 
-# hand out the sites, the cells of each group next to each other
-free = {kind: {row: list(sites[kind][row]) for row in sites[kind]} for kind in sites}
+def prefixed(prefix):
+    return sorted((name for name in memories if name.startswith(prefix)), key=natural_key)
 
 
-def assign(kind, groups, rows, from_right=False, limit=None):
+windows = [prefixed(f"core.refine{group}.window.") for group in range(2)]
+targets = [prefixed(f"core.refine{group}.targets.") for group in range(2)]
+receive = prefixed("receiver.")
+listed = set(receive).union(*windows, *targets)
+rest = sorted((name for name in memories if name not in listed), key=natural_key)
+for group in range(2):
+    if not windows[group]:
+        raise SystemExit(f"floorplan: no window banks found for group {group}")
+
+
+# Hand out sites from the outer end of a half, or from its middle end
+def assign(kind, names, groups, places, inner=False):
     count = 0
-    taken = {}
-    for name, cells in groups:
-        room = [row for row in rows if len(free[kind][row]) >= len(cells)
-                and (limit is None or taken.get(row, 0) + len(cells) <= limit)]
+    for name in names:
+        cells = groups[name]
+        room = [place for place in places if len(free[kind][place]) >= len(cells)]
         if not room:
-            room = [row for row in free[kind] if len(free[kind][row]) >= len(cells)]
+            room = [place for place in free[kind] if len(free[kind][place]) >= len(cells)]
         if not room:
             raise SystemExit(f"floorplan: no room for {name}")
-        row = room[0]
-        if from_right:
-            chosen = free[kind][row][-len(cells):]
-            del free[kind][row][-len(cells):]
+        place = room[0]
+        if inner:
+            chosen = free[kind][place][-len(cells):]
+            del free[kind][place][-len(cells):]
         else:
-            chosen = free[kind][row][:len(cells)]
-            del free[kind][row][:len(cells)]
+            chosen = free[kind][place][:len(cells)]
+            del free[kind][place][:len(cells)]
         for cell, (_, bel) in zip(sorted(cells, key=lambda cell: natural_key(cell.name)), chosen):
             cell.setAttr("BEL", bel)
-        taken[row] = taken.get(row, 0) + len(cells)
         count += len(cells)
     return count
 
@@ -108,28 +106,27 @@ def row_bank(name):
     return int(match.group(1))
 
 
-placed = assign("DP16KD", [(name, memories[name]) for name in receive], RECEIVE_ROWS)
-if PLAN == "rows":
-    placed += assign("DP16KD", [(name, memories[name]) for name in window], WINDOW_ROWS)
-    placed += assign("DP16KD", [(name, memories[name]) for name in targets], OTHER_ROWS)
-    placed += assign("DP16KD", [(name, memories[name]) for name in rest], OTHER_ROWS)
-else:
-    for bank in range(len(WINDOW_COLUMN_ROWS)):
-        placed += assign("DP16KD", [(name, memories[name]) for name in window if row_bank(name) == bank],
-                         [WINDOW_COLUMN_ROWS[bank]])
-    placed += assign("DP16KD", [(name, memories[name]) for name in targets], OTHER_ROWS, from_right=True)
-    placed += assign("DP16KD", [(name, memories[name]) for name in rest], OTHER_ROWS, from_right=True)
-print(f"floorplan: plan {PLAN}, {placed} block RAMs of {len(memories)} memories given sites, "
-      f"{len(window)} window banks")
+placed = assign("DP16KD", receive, memories, [(row, 0) for row in RECEIVE_ROWS])
+for group in range(2):
+    for name in windows[group]:
+        row = BLOCK_RAM_ROWS[row_bank(name) // ROW_BANKS_PER_ROW % len(BLOCK_RAM_ROWS)]
+        placed += assign("DP16KD", [name], memories, [(row, group)])
+    placed += assign("DP16KD", targets[group], memories, [(row, group) for row in BLOCK_RAM_ROWS])
+placed += assign("DP16KD", rest, memories, [(row, half) for row in BLOCK_RAM_ROWS for half in (1, 0)],
+                 inner=True)
+print(f"floorplan: {placed} block RAMs of {len(memories)} memories given sites, "
+      f"{len(windows[0])} and {len(windows[1])} window banks, middle at X {middle}")
 
-# place the multipliers one by one in name order
+# place each group's multipliers in its own half
 multipliers.sort(key=lambda cell: natural_key(cell.name))
-exact = [(cell.name, [cell]) for cell in multipliers if cell.name.startswith("core.exact.")]
-sections = [(cell.name, [cell]) for cell in multipliers if cell.name.startswith("core.refine.g_section")]
-others = [(cell.name, [cell]) for cell in multipliers
-          if not cell.name.startswith("core.exact.") and not cell.name.startswith("core.refine.g_section")]
-placed = assign("MULT18X18D", exact, EXACT_DSP_ROWS, limit=EXACT_PER_ROW)
-placed += assign("MULT18X18D", sections, SECTION_DSP_ROWS, from_right=PLAN == "columns")
-placed += assign("MULT18X18D", others, SECTION_DSP_ROWS[::-1])
-print(f"floorplan: {placed} multipliers given sites, {len(exact)} of the exact evaluator in rows "
-      f"{EXACT_DSP_ROWS}, {len(sections)} of the cost sections in rows {SECTION_DSP_ROWS}")
+by_group = [[cell for cell in multipliers if cell.name.startswith(f"core.refine{group}.")] for group in range(2)]
+others = [cell for cell in multipliers if cell not in by_group[0] and cell not in by_group[1]]
+placed = 0
+for group in range(2):
+    placed += assign("MULT18X18D", [cell.name for cell in by_group[group]],
+                     {cell.name: [cell] for cell in by_group[group]},
+                     [(row, group) for row in MULTIPLIER_ROWS], inner=True)
+placed += assign("MULT18X18D", [cell.name for cell in others], {cell.name: [cell] for cell in others},
+                 [(row, half) for row in MULTIPLIER_ROWS for half in (0, 1)], inner=True)
+print(f"floorplan: {placed} multipliers given sites, {len(by_group[0])} and {len(by_group[1])} "
+      f"in the groups' halves")

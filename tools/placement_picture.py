@@ -9,11 +9,14 @@ import zlib
 
 # colour by the longest matching prefix of the instance name
 COLOURS = [
-    ("core.refine.window", (120, 60, 200), "purple window store"),
-    ("core.refine.bilinear", (230, 100, 180), "pink bilinear stage"),
-    ("core.refine.g_section", (250, 200, 40), "yellow cost sections"),
-    ("core.refine", (160, 110, 40), "brown rest of the group"),
-    ("core.exact", (40, 190, 190), "cyan exact evaluator"),
+    ("core.refine0.window", (120, 60, 200), "purple window stores"),
+    ("core.refine1.window", (120, 60, 200), None),
+    ("core.refine0.bilinear", (230, 100, 180), "pink bilinear stages"),
+    ("core.refine1.bilinear", (230, 100, 180), None),
+    ("core.refine0.g_section", (250, 200, 40), "yellow cost sections"),
+    ("core.refine1.g_section", (250, 200, 40), None),
+    ("core.refine0", (160, 110, 40), "brown rest of the groups"),
+    ("core.refine1", (160, 110, 40), None),
     ("core", (240, 130, 30), "orange core control"),
     ("receiver", (220, 60, 50), "red receiver"),
     ("transmitter", (40, 120, 220), "blue transmitter"),
@@ -91,7 +94,7 @@ def main():
             for dx in range(SCALE):
                 pixels[y * SCALE + dy][x * SCALE + dx] = colour
     write_png(sys.argv[2], width, height, pixels)
-    legend = ", ".join(text for _, _, text in COLOURS)
+    legend = ", ".join(text for _, _, text in COLOURS if text)
     print(f"placement_picture: {len(tiles)} tiles, {width} by {height} pixels, {legend}, grey other")
 
 

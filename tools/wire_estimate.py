@@ -9,8 +9,10 @@ import sys
 
 # units by the longest matching prefix of the driver's cell name
 UNITS = [
-    "core.refine.window", "core.refine.bilinear", "core.refine.g_section", "core.refine.builder",
-    "core.refine.targets", "core.refine", "core.exact", "core.engine", "core.receiver",
+    f"core.refine{group}.{part}" for group in range(2)
+    for part in ("window", "bilinear", "g_section", "builder", "targets")
+] + [
+    "core.refine0", "core.refine1", "core.engine", "core.receiver",
     "core.ctu_buffer", "core.store", "core.index_decision", "core.records", "core.launcher",
     "core.g_pages", "core", "receiver", "control", "transmitter",
 ]
