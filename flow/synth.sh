@@ -4,6 +4,7 @@ set -euo pipefail
 
 top=${TOP:-bcw_top}
 rows=${ROWS:-208}
+bits=${SAMPLE_BITS:-8}
 out=${OUT:-build/synth}
 mkdir -p "$out"
 
@@ -15,9 +16,9 @@ done
 
 # Read with the hierarchy, so that synth_ecp5 flattens every module except
 # the keep_hierarchy ones and does not merge their register copies.
-echo "synth: $top, window rows $rows, ${#sources[@]} files"
+echo "synth: $top, window rows $rows, $bits-bit samples, ${#sources[@]} files"
 yosys -l "$out/synth.log" -q -p "
-  read_slang --best-effort-hierarchy --top $top -DBCW_WINDOW_ROWS=$rows rtl/synth/ecp5_blackboxes.sv ${sources[*]}
+  read_slang --best-effort-hierarchy --top $top -DBCW_WINDOW_ROWS=$rows -DBCW_SAMPLE_BITS=$bits rtl/synth/ecp5_blackboxes.sv ${sources[*]}
   synth_ecp5 -top $top ${SYNTH_OPTIONS:-} -json $out/$top.json
   tee -o $out/stat.txt stat
 "

@@ -22,7 +22,7 @@ package bcw_pkg;
   /* verilator lint_on UNUSEDPARAM */
 
   // search sample width, 10 or 8
-  localparam int SAMPLE_BITS = `BCW_SAMPLE_BITS;
+  localparam int SEARCH_SAMPLE_BITS = `BCW_SAMPLE_BITS;
 
   // core sizes
   localparam int CONTEXTS_PER_GROUP = 16;

@@ -33,16 +33,13 @@ rtl/core/register_copy.sv
 rtl/core/registered_multiply.sv
 rtl/core/slice_select.sv
 rtl/core/select_adder.sv
-rtl/core/invert_adder.sv
 rtl/core/two_tap.sv
+rtl/core/two_tap_round.sv
 rtl/core/weight_multiply.sv
 rtl/core/group_bank.sv
 rtl/core/refine_group.sv
-rtl/core/select_adder.sv
 rtl/core/target_buffer.sv
 rtl/core/target_builder.sv
-rtl/core/two_tap.sv
-rtl/core/weight_multiply.sv
 rtl/core/window_store.sv
 rtl/link/link_rx.sv
 rtl/link/link_rx_control.sv

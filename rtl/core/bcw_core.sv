@@ -263,7 +263,7 @@ module bcw_core
   logic [1:0]              port_busy /* verilator public_flat_rd */;
   logic [1:0]              group_busy /* verilator public_flat_rd */;
 
-  refine_group #(.LIST(0), .SAMPLE_BITS(SAMPLE_BITS)) refine0 (
+  refine_group #(.LIST(0), .SAMPLE_BITS(SEARCH_SAMPLE_BITS)) refine0 (
     .clk, .rst, .pic_width,
     .win_wr_valid(win_wr_valid[0]), .win_wr_row, .win_wr_slot, .win_wr_data, .win_wr_width,
     .cmd_valid(cmd_valid[0]), .cmd_ready(cmd_ready[0]), .cmd(cmd[0]),
@@ -277,7 +277,7 @@ module bcw_core
     .port_busy(port_busy[0]), .group_busy(group_busy[0])
   );
 
-  refine_group #(.LIST(1), .SAMPLE_BITS(SAMPLE_BITS)) refine1 (
+  refine_group #(.LIST(1), .SAMPLE_BITS(SEARCH_SAMPLE_BITS)) refine1 (
     .clk, .rst, .pic_width,
     .win_wr_valid(list1_write_valid), .win_wr_row(list1_write_row), .win_wr_slot(list1_write_slot),
     .win_wr_data(list1_write_data), .win_wr_width(list1_write_width),

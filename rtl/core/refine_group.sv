@@ -5,7 +5,7 @@ module refine_group
   import group_pkg::*;
 #(
   parameter int LIST        = 0,
-  parameter int SAMPLE_BITS = bcw_pkg::SAMPLE_BITS
+  parameter int SAMPLE_BITS = bcw_pkg::SEARCH_SAMPLE_BITS
 ) (
   input  logic                  clk,
   input  logic                  rst,

@@ -25,7 +25,7 @@ module target_buffer #(
   logic [15:0][35:0] read_word;
 
   for (genvar bank = 0; bank < 16; bank++) begin : g_bank
-    group_bank memory (
+    group_bank target_bank (
       .clk,
       .wr_enable(wr_valid && !rst), .wr_address(wr_tile),
       .wr_data(36'({wr_data[2*bank + 1][TB-1:0], wr_data[2*bank][TB-1:0]})),

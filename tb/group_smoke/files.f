@@ -4,6 +4,7 @@ rtl/core/weight_multiply.sv
 rtl/core/select_adder.sv
 rtl/core/invert_adder.sv
 rtl/core/two_tap.sv
+rtl/core/two_tap_round.sv
 rtl/core/cost_section.sv
 rtl/core/register_copy.sv
 rtl/core/slice_select.sv
