@@ -193,6 +193,7 @@ module register_file
   logic [3:0][31:0]  tree_3;
   logic [1:0][31:0]  tree_4;
   logic [31:0]       low_value;
+  logic [95:0]       monitor_bits;
 
   always_comb begin
     low_words = '0;
@@ -207,9 +208,11 @@ module register_file
       low_words[int'(ADDRESS_COUNTERS) + index] = counters[index];
     low_words[ADDRESS_LANE_DELAY]   = {14'd0, delay_timed_out, delay_busy, 4'd0, shown_lane, 1'b0,
                                        lane_delay[shown_lane]};
+    monitor_bits = '0;
+    for (int lane = 0; lane < 12; lane++)
+      monitor_bits[8 * lane +: 4] = lane_monitor[lane];
     for (int word = 0; word < 3; word++)
-      for (int lane = 0; lane < 4; lane++)
-        low_words[int'(ADDRESS_LANE_MONITOR) + word][8 * lane +: 4] = lane_monitor[4 * word + lane];
+      low_words[int'(ADDRESS_LANE_MONITOR) + word] = monitor_bits[32 * word +: 32];
     low_words[ADDRESS_GROUP_BUSY]   = group_busy;
 
     for (int index = 0; index < 16; index++)

@@ -28,12 +28,27 @@ package group_pkg;
 
   function automatic weight_terms_t weight_terms(input logic signed [4:0] weight);
     weight_terms_t terms;
-    terms = '{major: 2'd1, minor_enable: 1'b0, minor_double: 1'b0, minor_negate: 1'b0};
+    terms.major        = 2'd1;
+    terms.minor_enable = 1'b0;
+    terms.minor_double = 1'b0;
+    terms.minor_negate = 1'b0;
     case (weight)
-      5'sd3:   terms = '{major: 2'd1, minor_enable: 1'b1, minor_double: 1'b0, minor_negate: 1'b1};
-      5'sd5:   terms = '{major: 2'd1, minor_enable: 1'b1, minor_double: 1'b0, minor_negate: 1'b0};
-      5'sd10:  terms = '{major: 2'd2, minor_enable: 1'b1, minor_double: 1'b1, minor_negate: 1'b0};
-      -5'sd2:  terms = '{major: 2'd0, minor_enable: 1'b1, minor_double: 1'b1, minor_negate: 1'b1};
+      5'sd3: begin
+        terms.minor_enable = 1'b1;
+        terms.minor_negate = 1'b1;
+      end
+      5'sd5: terms.minor_enable = 1'b1;
+      5'sd10: begin
+        terms.major        = 2'd2;
+        terms.minor_enable = 1'b1;
+        terms.minor_double = 1'b1;
+      end
+      -5'sd2: begin
+        terms.major        = 2'd0;
+        terms.minor_enable = 1'b1;
+        terms.minor_double = 1'b1;
+        terms.minor_negate = 1'b1;
+      end
       default: ;
     endcase
     return terms;
