@@ -1,8 +1,8 @@
 // Window bank
 
 // One 512 by 36 block RAM with its own read address register. The read
-// takes three cycles past that register: the array, the block RAM's output
-// register and a fabric register beside it.
+// takes two cycles past that register, one for the array and one for the
+// output register.
 (* keep_hierarchy *)
 module group_bank (
   input  logic        clk,
@@ -68,23 +68,19 @@ module group_bank (
     .DOB1(read_word[19]), .DOB0(read_word[18])
   );
 
-  // Register the word in the fabric beside the block RAM, so that the
-  // alignment network's fan-out starts from a slice and not from the block
-  // RAM's own pins.
-  always_ff @(posedge clk) rd_data <= read_word;
+  assign rd_data = read_word;
 `else
-  // Model the block RAM, its output register and the fabric register
+  // Model the block RAM and its output register
   logic [35:0] memory [512];
-  logic [35:0] array_word, read_word;
+  logic [35:0] read_word;
 
   always_ff @(posedge clk) begin
     if (wr_enable) memory[wr_address] <= wr_data;
   end
 
   always_ff @(posedge clk) begin
-    array_word <= memory[read_address];
-    read_word  <= array_word;
-    rd_data    <= read_word;
+    read_word <= memory[read_address];
+    rd_data   <= read_word;
   end
 `endif
 

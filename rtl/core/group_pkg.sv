@@ -3,9 +3,9 @@
 package group_pkg;
 
   // pipeline latencies in cycles
-  localparam int WINDOW_LATENCY   = 18;
+  localparam int WINDOW_LATENCY   = 16;
   localparam int BILINEAR_LATENCY = 4;
-  localparam int TARGET_LATENCY   = 4;
+  localparam int TARGET_LATENCY   = 3;
   localparam int COST_LATENCY     = 9;
 
   // credit of original tiles held for builds

@@ -30,8 +30,8 @@ module window_store
 
   // Cycles from the read request to the bank address register, and from
   // that register to the block
-  localparam int ADDRESS_STAGES = 10;
-  localparam int DATA_STAGES    = 8;
+  localparam int ADDRESS_STAGES = 9;
+  localparam int DATA_STAGES    = 7;
 
   if (SB != 10 && SB != 8) begin : g_width_check
     $error("window_store: SAMPLE_BITS must be 10 or 8");
@@ -63,41 +63,22 @@ module window_store
   // A group takes the edge column of the picture being received, which can
   // differ from the width of the jobs being searched while a picture starts.
   // The last column sits at (pic_width - 1) mod 24 of its group, which is
-  // 8 * ((last >> 3) mod 3) + last[2:0]. Every nibble of last >> 3 weighs 1
-  // mod 3, so the nibbles are reduced by lookup and then summed by lookup,
-  // each in its own cycle. The width is static, and a divider would build
-  // a long carry chain here.
-  function automatic logic [1:0] third_of(input logic [7:0] value);
-    logic [1:0] third;
-    third = '0;
-    for (int v = 0; v < 256; v++)
-      if (value == 8'(v)) third = 2'(v % 3);
-    return third;
-  endfunction
+  // 8 * ((last >> 3) mod 3) + last[2:0]. The base-4 digits of last >> 3 sum
+  // to the same value mod 3.
+  logic [4:0] digit_sum;
+  logic [2:0] last_low;
+  logic [4:0] edge_position;
 
-  function automatic logic [1:0] sum_third(input logic [3:0][1:0] thirds);
-    logic [1:0] third;
-    third = '0;
-    for (int v = 0; v < 256; v++)
-      if (thirds == 8'(v)) third = 2'(((v & 3) + (v >> 2 & 3) + (v >> 4 & 3) + (v >> 6 & 3)) % 3);
-    return third;
-  endfunction
-
-  logic [3:0][1:0] nibble_third;
-  logic [2:0]      last_low, edge_low;
-  logic [1:0]      edge_third;
-  logic [4:0]      edge_position;
-  logic [15:0]     write_last;
+  logic [15:0] write_last;
 
   always_ff @(posedge clk) begin
-    logic [15:0] eighths;
+    logic [13:0] eighths;
     write_last <= wr_width - 16'd1;
-    eighths = 16'(write_last[15:3]);
-    for (int n = 0; n < 4; n++) nibble_third[n] <= third_of(8'(eighths[4*n +: 4]));
-    last_low      <= write_last[2:0];
-    edge_third    <= sum_third(nibble_third);
-    edge_low      <= last_low;
-    edge_position <= {edge_third, edge_low};
+    eighths   = 14'(write_last[15:3]);
+    digit_sum <= 5'(eighths[1:0]) + 5'(eighths[3:2]) + 5'(eighths[5:4]) + 5'(eighths[7:6])
+               + 5'(eighths[9:8]) + 5'(eighths[11:10]) + 5'(eighths[13:12]);
+    last_low  <= write_last[2:0];
+    edge_position <= {2'(digit_sum % 5'd3), 3'b000} + 5'(last_low);
   end
 
   // Register the write
@@ -105,91 +86,48 @@ module window_store
   logic [7:0]       write_row;
   logic [4:0]       write_slot;
   logic [7:0][29:0] write_data;
-  logic [23:0]      edge_select;
 
   always_ff @(posedge clk) begin
     write_valid <= wr_valid && !rst;
     write_row   <= wr_row;
     write_slot  <= wr_slot;
     write_data  <= wr_data;
-    for (int q = 0; q < 24; q++) edge_select[q] <= edge_position == 5'(q);
-  end
-
-  // Pick the right edge column of the group in two cycles
-  // Each quarter of the group is reduced to one sample first, by the
-  // decoded edge position, and the four quarters are merged in the next
-  // cycle.
-  logic [23:0][9:0]        write_samples;
-  logic [3:0][SB-1:0]      quarter_sample;
-  logic                    pick_valid;
-  logic [7:0]              pick_row;
-  logic [4:0]              pick_slot;
-  logic [23:0][SB-1:0]     pick_samples;
-
-  assign write_samples = write_data;
-
-  always_ff @(posedge clk) begin
-    for (int g = 0; g < 4; g++) begin
-      logic [SB-1:0] merged;
-      merged = '0;
-      for (int q = 6 * g; q < 6 * g + 6; q++)
-        merged |= edge_select[q] ? write_samples[q][9 -: SB] : '0;
-      quarter_sample[g] <= merged;
-    end
-    for (int q = 0; q < 24; q++) pick_samples[q] <= write_samples[q][9 -: SB];
-    pick_valid <= write_valid && !rst;
-    pick_row   <= write_row;
-    pick_slot  <= write_slot;
   end
 
   // Form the bank words
   // Each word keeps its three samples in the low bits. The spare bits of
   // word banks 0 and 1 carry the sample of the group's right edge column, so
   // that a read at the right picture edge finds it without a select.
+  logic [23:0][9:0] write_samples;
   logic [7:0][35:0] write_words;
+
+  assign write_samples = write_data;
 
   always_ff @(posedge clk) begin
     logic [SB-1:0]           right_sample;
     logic [2*SPARE_BITS-1:0] edge_field;
-    right_sample = quarter_sample[0] | quarter_sample[1] | quarter_sample[2] | quarter_sample[3];
-    edge_field   = (2*SPARE_BITS)'(right_sample);
+    right_sample = '0;
+    for (int q = 0; q < 24; q++)
+      if (edge_position == 5'(q)) right_sample = write_samples[q][9 -: SB];
+    edge_field = (2*SPARE_BITS)'(right_sample);
     for (int j = 0; j < 8; j++) begin
       logic [SPARE_BITS-1:0] spare;
       spare = j < 2 ? edge_field[j * SPARE_BITS +: SPARE_BITS] : '0;
-      write_words[j] <= {spare, pick_samples[3*j + 2], pick_samples[3*j + 1], pick_samples[3*j]};
+      write_words[j] <= {spare, write_samples[3*j + 2][9 -: SB], write_samples[3*j + 1][9 -: SB],
+                         write_samples[3*j][9 -: SB]};
     end
   end
 
-  // Copy the write per row bank, then decode its address and enable there
-  // Every copy takes registers only and sits beside its row bank, because
-  // a net from one register to both block RAM rows took up to 8.5 ns to
-  // route.
-  logic             store_valid;
-  logic [7:0]       store_row;
-  logic [4:0]       store_slot;
-  logic [7:0][8:0]  write_address_row;
-  logic [7:0]       write_enable_row;
-  logic [7:0][7:0][35:0] write_words_row;
-
-  always_ff @(posedge clk) begin
-    store_valid <= pick_valid && !rst;
-    store_row   <= pick_row;
-    store_slot  <= pick_slot;
-  end
+  // Decode the write address and enable into each row bank's copy
+  logic [7:0][8:0] write_address_row;
+  logic [7:0]      write_enable_row;
 
   for (genvar b = 0; b < 8; b++) begin : g_write_copy
-    logic       valid;
-    logic [7:0] row;
-    logic [4:0] slot;
-
-    register_copy #(.WIDTH(14 + 8 * 36)) u_copy (
+    register_copy #(.WIDTH(10)) u_copy (
       .clk(clk),
-      .d  ({store_valid, store_row, store_slot, write_words}),
-      .q  ({valid, row, slot, write_words_row[b]})
+      .d  ({write_valid && !rst && write_row[2:0] == 3'(b), bank_address(write_row[7:3], write_slot)}),
+      .q  ({write_enable_row[b], write_address_row[b]})
     );
-
-    assign write_enable_row[b]  = valid && !rst && row[2:0] == 3'(b);
-    assign write_address_row[b] = bank_address(row[7:3], slot);
   end
 
 `ifndef SYNTHESIS
@@ -343,13 +281,10 @@ module window_store
   always_ff @(posedge clk) begin
     derive_valid       <= split_valid && !rst;
     derive_row         <= split_row;
-    for (int r = 0; r < 24; r++)
-      if (split_rotation == 5'(r)) begin
-        derive_six        <= 2'(r / 6);
-        derive_two        <= 2'(r % 6 / 2);
-        derive_first_bank <= 3'(r / 3);
-      end
+    derive_six         <= 2'(split_rotation / 5'd6);
+    derive_two         <= 2'((split_rotation % 5'd6) / 5'd2);
     derive_one         <= split_rotation[0];
+    derive_first_bank  <= 3'(split_rotation / 5'd3);
     derive_slot        <= split_slot;
     derive_next_slot   <= split_slot == 5'd17 ? 5'd0 : split_slot + 5'd1;
     derive_left        <= split_left;
@@ -390,21 +325,12 @@ module window_store
     select_row_phase <= derive_row[2:0];
   end
 
-  // Copy the bank selects beside each row bank, then form its addresses
+  // Form each bank's read address
   logic [7:0][7:0][8:0] read_address;
 
   for (genvar b = 0; b < 8; b++) begin : g_address_row
-    logic [4:0]      bank_row;
-    logic [7:0][4:0] bank_slot;
-
-    register_copy #(.WIDTH(45)) u_copy (
-      .clk(clk),
-      .d  ({select_bank_row[b], select_bank_slot}),
-      .q  ({bank_row, bank_slot})
-    );
-
     for (genvar j = 0; j < 8; j++) begin : g_address
-      assign read_address[b][j] = bank_address(bank_row, bank_slot[j]);
+      assign read_address[b][j] = bank_address(select_bank_row[b], select_bank_slot[j]);
     end
   end
 
@@ -415,7 +341,7 @@ module window_store
     for (genvar j = 0; j < 8; j++) begin : g_word_bank
       group_bank bank (
         .clk,
-        .wr_enable(write_enable_row[b]), .wr_address(write_address_row[b]), .wr_data(write_words_row[b][j]),
+        .wr_enable(write_enable_row[b]), .wr_address(write_address_row[b]), .wr_data(write_words[j]),
         .rd_address(read_address[b][j]), .rd_data(bank_data[b][j])
       );
     end
@@ -426,14 +352,12 @@ module window_store
   // copies beside its loads, timed for the stage that uses it. The wide
   // steps take a copy per row and then one per node, so that no select
   // register drives more than about twenty LUTs.
-  localparam int GAP      = ADDRESS_STAGES - 9;
-  localparam int SIX_LINE = DATA_STAGES - 6 + GAP;
-  localparam int TWO_LINE = DATA_STAGES - 4 + GAP;
-  localparam int ONE_LINE = DATA_STAGES - 4 + GAP;
-  localparam int ROW_LINE = DATA_STAGES - 3 + GAP;
-  localparam int VALID_LINE = DATA_STAGES + 1 + GAP;
+  localparam int SIX_LINE = DATA_STAGES - 6;
+  localparam int TWO_LINE = DATA_STAGES - 4;
+  localparam int ONE_LINE = DATA_STAGES - 4;
+  localparam int ROW_LINE = DATA_STAGES - 3;
 
-  logic [VALID_LINE-1:0] valid_line;
+  logic [DATA_STAGES:0] valid_line;
   logic [2:0]           six_line [SIX_LINE];
   logic [23:0]          two_line [TWO_LINE];
   logic                 one_line [ONE_LINE];
@@ -441,7 +365,7 @@ module window_store
 
   always_ff @(posedge clk) begin
     if (rst) valid_line <= '0;
-    else     valid_line <= {valid_line[VALID_LINE-2:0], select_valid};
+    else     valid_line <= {valid_line[DATA_STAGES-1:0], select_valid};
     six_line[0] <= {select_left, select_six};
     two_line[0] <= select_two;
     one_line[0] <= select_one;
@@ -452,7 +376,7 @@ module window_store
     for (int i = 1; i < ROW_LINE; i++) row_line[i] <= row_line[i - 1];
   end
 
-  assign rd_resp_valid = valid_line[VALID_LINE-1];
+  assign rd_resp_valid = valid_line[DATA_STAGES];
 
   // Split each row bank into 24 samples
   logic [7:0][23:0][SB-1:0] ring;
