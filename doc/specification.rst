@@ -429,6 +429,16 @@ When every context of a job has ended, the index decision keeps the lowest
 group takes up to 16 contexts' targets at a time, and core control keeps 32
 contexts and 32 jobs in flight.
 
+The record unit keeps searched results in a result queue of 32 entries
+until the record queue takes them, and the index decision cannot be held
+back. The launcher therefore counts the results owed, which are the jobs
+started whose searched result has not yet left the result queue, and
+starts a job only while fewer than 32 are owed. A job counts from its start
+decision, and its result stops counting a cycle after it leaves the queue.
+While the record queue is held, for example during a transmit reset and
+training, the queue fills, the next job waits in the job store and no
+result is lost or reordered.
+
 Each group returns one result per command, in command order, and takes
 builds only in the window port's free cycles, so a build never delays its
 own group's steps. A built tile crosses to the other group through one
@@ -488,6 +498,10 @@ handshakes and the register on each.
      - Record unit and launcher
      - Result and job release, valid only
      - Index decision output registers
+   * - Record unit
+     - Launcher
+     - Result taken from the result queue, valid only
+     - Record unit output register
 
 The engine admits an event only while the command queue that the event can
 feed has room for the engine's whole pipeline, so the queues never refuse a
@@ -733,9 +747,11 @@ the core or transmit domain that waits more than 1,024 control cycles (about
        buffer. The record queue, the replay buffer and the sequence numbers
        are reset only with the board, so no record is lost, and a status
        record in flight is issued again.
-     - None are lost and none is sent twice. A result record whose last
-       byte left the framer before the reset counts as sent. If the reset
-       cut it on the pins all the same, your replay request recovers it.
+     - None are lost and none is sent twice. Jobs wait to start while 32
+       results are owed (see `Groups, sections and contexts`_). A result
+       record whose last byte left the framer before the reset counts as
+       sent. If the reset cut it on the pins all the same, your replay
+       request recovers it.
    * - Core
      - Contexts, tables, CTU buffers and the window bookkeeping are cleared
        and the receive queue is emptied on both sides. The board requests a

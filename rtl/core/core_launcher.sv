@@ -43,6 +43,7 @@ module core_launcher
   output logic                   flag_valid,
   input  logic                   flag_ready,
   output result_entry_t          flag_result,
+  input  logic                   result_left,
 
   output logic [15:0]            pic_width
 );
@@ -55,6 +56,8 @@ module core_launcher
 
   launch_state_t state;
   logic [5:0]                contexts_available;
+  logic [5:0]                results_owed;
+  logic                      results_room;
 
   // check the job
   /* verilator lint_off UNUSEDSIGNAL */
@@ -141,7 +144,8 @@ module core_launcher
     held_usable <= fitting;
     held_room   <= room;
     held_fits   <= offered_record.width == pic_width || all_jobs_free;
-    held_go     <= legal && placed && fitting && room && (offered_record.width == pic_width || all_jobs_free);
+    held_go     <= legal && placed && fitting && room && results_room
+                   && (offered_record.width == pic_width || all_jobs_free);
     held_count  <= count;
   end
 
@@ -340,6 +344,25 @@ module core_launcher
       endcase
     end
   end
+
+  // count the results that can still arrive
+  // A started job owes one searched result until it leaves the record
+  // unit's result queue, and a job starts only while fewer results are
+  // owed than the queue holds, so the index decision never meets a full
+  // queue. The count is read a cycle late through held_go, which is safe
+  // because starts are at least three cycles apart.
+  assign results_room = results_owed < 6'(RESULT_QUEUE_DEPTH);
+
+  always_ff @(posedge clk) begin
+    if (rst) results_owed <= '0;
+    else results_owed <= results_owed + 6'(can_start) - 6'(result_left);
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && can_start) assert (results_room) else $error("core_launcher: job %0d started with %0d results owed",
+                                                              job.number, results_owed);
+`endif
 
   always_ff @(posedge clk) begin
     if (rst) contexts_available <= 6'(CONTEXTS);

@@ -8,6 +8,7 @@ package core_pkg;
   localparam int SLOT_BITS      = 9;
   localparam int CONTEXTS       = 2 * CONTEXTS_PER_GROUP;
   localparam int JOBS_IN_FLIGHT = 32;
+  localparam int RESULT_QUEUE_DEPTH = 32;
   localparam int CREDIT_PERIOD  = 768;
   localparam int CTU_WORDS      = 3415;
 

@@ -43,7 +43,8 @@ module core_records
   output logic                 finish_valid,
   output logic [1:0]           finish_set,
   output logic                 sent_result,
-  output logic                 sent_flagged
+  output logic                 sent_flagged,
+  output logic                 result_left
 );
 
   // queue the searched results
@@ -56,12 +57,13 @@ module core_records
 
   logic       result_space;
   /* verilator lint_off UNUSEDSIGNAL */
-  // At most one result per job in flight, so the fill level is never needed.
+  // The launcher counts the results that can still arrive against the
+  // queue's depth, so the fill level is never needed here.
   logic [5:0] result_count;
   logic [2:0] gap_count;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  core_fifo #(.WIDTH($bits(result_entry_t)), .DEPTH(32)) searched_results (
+  core_fifo #(.WIDTH($bits(result_entry_t)), .DEPTH(RESULT_QUEUE_DEPTH)) searched_results (
     .clk, .rst,
     .in_valid(searched_valid), .in_ready(result_space), .in_data(searched),
     .out_valid(result_queued), .out_ready(result_pop), .out_data(result_queued_entry),
@@ -80,6 +82,12 @@ module core_records
     else if (!result_waiting) result_waiting <= result_queued;
     else if (result_take) result_waiting <= 1'b0;
     if (!result_waiting) result_head <= result_queued_entry;
+  end
+
+  // report each result that leaves the queue
+  always_ff @(posedge clk) begin
+    if (rst) result_left <= 1'b0;
+    else result_left <= result_pop;
   end
 
 `ifndef SYNTHESIS
