@@ -418,8 +418,8 @@ module tb_top;
           note($sformatf("calibrating reset cut the record after %0d bytes, starting %0d ps after a record starts",
                          tb_result_start_bytes(index), delay));
           for (int attempt = 1; attempt <= 10; attempt++) begin
-            // let the record queue drain between resets
-            #(15000000 + $urandom_range(3000000, 0));
+            // leave the queued results a short gap
+            #($urandom_range(3000000, 0));
             aimed_transmit_reset(delay < 0 ? 0 : delay, index);
             if (index < 0) begin
               tb_fail($sformatf("no result record to aim transmit reset %0d at", attempt));
