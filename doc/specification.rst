@@ -500,8 +500,9 @@ handshakes and the register on each.
      - Index decision output registers
    * - Record unit
      - Launcher
-     - Result taken from the result queue, valid only
-     - Record unit output register
+     - Result head full, whose rise marks a result taken from the result
+       queue
+     - Head register flag of the record unit
 
 The engine admits an event only while the command queue that the event can
 feed has room for the engine's whole pipeline, so the queues never refuse a

@@ -134,7 +134,7 @@ module bcw_core
   logic          flag_ready;
   result_entry_t flag_result;
   logic [15:0]   pic_width;
-  logic          result_left;
+  logic          result_waiting;
 
   core_launcher launcher (
     .clk, .rst, .core_enable,
@@ -144,7 +144,7 @@ module bcw_core
     .job_start, .job_start_set,
     .new_valid, .new_ready, .new_context, .new_job, .new_index,
     .context_free_valid, .context_free, .job_free_valid, .job_free,
-    .flag_valid, .flag_ready, .flag_result, .result_left,
+    .flag_valid, .flag_ready, .flag_result, .result_waiting,
     .pic_width
   );
 
@@ -215,7 +215,7 @@ module bcw_core
     .groups_freed, .ctus_freed, .jobs_received, .epoch,
     .recq_valid, .recq_ready, .recq_type, .recq_payload,
     .done_valid, .done_slot, .returned_valid, .returned_buffer,
-    .finish_valid, .finish_set, .sent_result, .sent_flagged, .result_left
+    .finish_valid, .finish_set, .sent_result, .sent_flagged, .result_waiting
   );
 
   // give each group's builder its own CTU buffer port

@@ -43,7 +43,7 @@ module core_launcher
   output logic                   flag_valid,
   input  logic                   flag_ready,
   output result_entry_t          flag_result,
-  input  logic                   result_left,
+  input  logic                   result_waiting,
 
   output logic [15:0]            pic_width
 );
@@ -350,12 +350,23 @@ module core_launcher
   // unit's result queue, and a job starts only while fewer results are
   // owed than the queue holds, so the index decision never meets a full
   // queue. The count is read a cycle late through held_go, which is safe
-  // because starts are at least three cycles apart.
+  // because starts are at least three cycles apart. A result leaves the
+  // queue in the cycle before the record unit's head register fills, and
+  // the register is empty for at least a cycle between two results.
+  logic waiting_seen;
+  logic result_left;
+
   assign results_room = results_owed < 6'(RESULT_QUEUE_DEPTH);
+  assign result_left  = result_waiting && !waiting_seen;
 
   always_ff @(posedge clk) begin
-    if (rst) results_owed <= '0;
-    else results_owed <= results_owed + 6'(can_start) - 6'(result_left);
+    if (rst) begin
+      waiting_seen <= 1'b0;
+      results_owed <= '0;
+    end else begin
+      waiting_seen <= result_waiting;
+      results_owed <= results_owed + 6'(can_start) - 6'(result_left);
+    end
   end
 
 `ifndef SYNTHESIS

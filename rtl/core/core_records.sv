@@ -44,14 +44,13 @@ module core_records
   output logic [1:0]           finish_set,
   output logic                 sent_result,
   output logic                 sent_flagged,
-  output logic                 result_left
+  output logic                 result_waiting
 );
 
   // queue the searched results
   logic          result_queued;
   logic          result_pop;
   result_entry_t result_queued_entry;
-  logic          result_waiting;
   logic          result_take;
   result_entry_t result_head;
 
@@ -74,7 +73,8 @@ module core_records
   // the queue's read pointer reaches every LUT RAM cell and its read left
   // too little of the cycle for the record select. The register is filled
   // only while empty, to keep the pick off its enables, so results leave at
-  // most every second cycle, far above the record link's rate.
+  // most every second cycle, far above the record link's rate. The launcher
+  // counts each rise of result_waiting as a result that left the queue.
   assign result_pop = result_queued && !result_waiting;
 
   always_ff @(posedge clk) begin
@@ -82,12 +82,6 @@ module core_records
     else if (!result_waiting) result_waiting <= result_queued;
     else if (result_take) result_waiting <= 1'b0;
     if (!result_waiting) result_head <= result_queued_entry;
-  end
-
-  // report each result that leaves the queue
-  always_ff @(posedge clk) begin
-    if (rst) result_left <= 1'b0;
-    else result_left <= result_pop;
   end
 
 `ifndef SYNTHESIS
