@@ -58,6 +58,7 @@ module core_launcher
   logic [5:0]                contexts_available;
   logic [5:0]                results_owed;
   logic                      results_room;
+  logic                      start_enabled;
 
   // check the job
   /* verilator lint_off UNUSEDSIGNAL */
@@ -144,8 +145,7 @@ module core_launcher
     held_usable <= fitting;
     held_room   <= room;
     held_fits   <= offered_record.width == pic_width || all_jobs_free;
-    held_go     <= legal && placed && fitting && room && results_room
-                   && (offered_record.width == pic_width || all_jobs_free);
+    held_go     <= legal && placed && fitting && room && (offered_record.width == pic_width || all_jobs_free);
     held_count  <= count;
   end
 
@@ -203,7 +203,7 @@ module core_launcher
   end
 
   assign all_jobs_free = jobs_busy == '0;
-  assign can_start = state == LAUNCH_IDLE && job_ready && held_go && core_enable && !param_pending[job.param_set]
+  assign can_start = state == LAUNCH_IDLE && job_ready && held_go && start_enabled && !param_pending[job.param_set]
                      && free_job_found;
 
   // form the flagged result
@@ -349,23 +349,27 @@ module core_launcher
   // A started job owes one searched result until it leaves the record
   // unit's result queue, and a job starts only while fewer results are
   // owed than the queue holds, so the index decision never meets a full
-  // queue. The count is read a cycle late through held_go, which is safe
-  // because starts are at least three cycles apart. A result leaves the
-  // queue in the cycle before the record unit's head register fills, and
-  // the register is empty for at least a cycle between two results.
+  // queue. A result leaves the queue in the cycle before the record unit's
+  // head register fills, and the register is empty for at least a cycle
+  // between two results.
   logic waiting_seen;
   logic result_left;
 
   assign results_room = results_owed < 6'(RESULT_QUEUE_DEPTH);
   assign result_left  = result_waiting && !waiting_seen;
 
+  // Fold the room into a registered copy of core_enable, so that the start
+  // decision keeps its inputs. The room is then a cycle old, which is safe
+  // because starts are at least three cycles apart.
   always_ff @(posedge clk) begin
     if (rst) begin
-      waiting_seen <= 1'b0;
-      results_owed <= '0;
+      waiting_seen  <= 1'b0;
+      results_owed  <= '0;
+      start_enabled <= 1'b0;
     end else begin
-      waiting_seen <= result_waiting;
-      results_owed <= results_owed + 6'(can_start) - 6'(result_left);
+      waiting_seen  <= result_waiting;
+      results_owed  <= results_owed + 6'(can_start) - 6'(result_left);
+      start_enabled <= core_enable && results_room;
     end
   end
 
