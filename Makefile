@@ -46,7 +46,7 @@ group-smoke:
 	tb/group_smoke/run.sh --seed $(SEED)
 
 top-test: refmodel
-	python3 tools/known_miss.py latency-500us,transmit-reset-burst -- tb/top/run.sh ci
+	python3 tools/known_miss.py latency-500us -- tb/top/run.sh ci
 
 icarus-test:
 	tb/icarus/run.sh

@@ -38,7 +38,7 @@ issues.
 | Low delay at 1080p30 | met at core level | 2.87 M to 2.98 M cycles per picture against 4.0 M for 16 by 16, 64 by 4 and mixed CUs (runs/rate-two-groups.md) |
 | Results within 500 µs of a CTU's last job | met for the required streams | At most 448 µs over twelve full-length core-level streams (runs/rate-two-groups.md); every top-level run but the two window-edge stress cases meets it (runs/top-regression-3.md) |
 | Flag, relock and resume within 2 ms after a link loss | met in short simulations, derived at full load | Top-level scenarios `clock_stop`, `clock_stop_jobs`, `lost_jobs`, `crc_group`, `lost_status` meet 2 ms for the affected jobs; derived 639 µs at full load (specification, Relock time) |
-| Each domain reset alone, with an access in the first cycle after | met in simulation except as listed | Board bench (197 checks) and top-level scenarios `reset_receive`, `reset_transmit`, `reset_core` (their only errors are latency) |
+| Each domain reset alone, with an access in the first cycle after | met in simulation except as listed | Board bench (197 checks) and top-level scenarios `reset_receive`, `reset_transmit`, `reset_core` (their only errors are latency); `reset_transmit_end` and `reset_transmit_burst` return every result, because no job starts while 32 results are owed (runs/result-backpressure.md) |
 | 50,700 LUTs | met | 50,599 LUTs in CI's synthesis of 37dca83, 101 below the target (runs/ci-3.md); 50,482 with `-nowidelut` on 6101de8 (runs/synth-full-4.md) |
 | Fit on the LFE5U-85F, every clock met | fits, clocks open | Placed and routed on seed 2 at 71% of the logic cells (runs/pnr-full-3.md): core clock 50.7 MHz against 120 MHz and receive word clock 140.5 MHz against 150 MHz missed, transmit word clock 171.2 MHz and control clock 133.3 MHz met; the board level with a core stand-in meets every clock on four seeds (runs/pnr-board-standin.md) |
 | Hold | open | Not analysed by nextpnr-ecp5; `tools/hold_check.py` estimates no negative margin on the routed design but reports unchecked (runs/pnr-full-3.md) |
