@@ -43,25 +43,26 @@ module core_records
   output logic                 finish_valid,
   output logic [1:0]           finish_set,
   output logic                 sent_result,
-  output logic                 sent_flagged
+  output logic                 sent_flagged,
+  output logic                 result_waiting
 );
 
   // queue the searched results
   logic          result_queued;
   logic          result_pop;
   result_entry_t result_queued_entry;
-  logic          result_waiting;
   logic          result_take;
   result_entry_t result_head;
 
   logic       result_space;
   /* verilator lint_off UNUSEDSIGNAL */
-  // At most one result per job in flight, so the fill level is never needed.
+  // The launcher counts the results that can still arrive against the
+  // queue's depth, so the fill level is never needed here.
   logic [5:0] result_count;
   logic [2:0] gap_count;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  core_fifo #(.WIDTH($bits(result_entry_t)), .DEPTH(32)) searched_results (
+  core_fifo #(.WIDTH($bits(result_entry_t)), .DEPTH(RESULT_QUEUE_DEPTH)) searched_results (
     .clk, .rst,
     .in_valid(searched_valid), .in_ready(result_space), .in_data(searched),
     .out_valid(result_queued), .out_ready(result_pop), .out_data(result_queued_entry),
@@ -72,7 +73,8 @@ module core_records
   // the queue's read pointer reaches every LUT RAM cell and its read left
   // too little of the cycle for the record select. The register is filled
   // only while empty, to keep the pick off its enables, so results leave at
-  // most every second cycle, far above the record link's rate.
+  // most every second cycle, far above the record link's rate. The launcher
+  // counts each rise of result_waiting as a result that left the queue.
   assign result_pop = result_queued && !result_waiting;
 
   always_ff @(posedge clk) begin
