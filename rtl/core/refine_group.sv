@@ -210,6 +210,14 @@ module refine_group
     end
   end
 
+`ifndef SYNTHESIS
+  // The core bench counts the cycles in which the group has no step to walk.
+  logic starved /* verilator public_flat_rd */;
+
+  always_ff @(posedge clk)
+    starved <= !step_active && !step_pending_valid && !(incoming_valid && !incoming_build);
+`endif
+
   // Address the step reads
   // A wide tile reads 8 rows from one row above it, and the next tile row
   // starts 4 rows lower. A tall walk reads 8 rows further each time.

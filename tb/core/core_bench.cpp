@@ -471,9 +471,7 @@ int main(int argc, char** argv) {
   size_t most_arrived = 0;
   uint64_t pairs_taken = 0;
   uint64_t port_cycles[2] = {0, 0}, group_cycles[2] = {0, 0}, either_port = 0, either_group = 0;
-#ifdef BEHAVIOURAL_GROUP
   uint64_t starved_cycles[2] = {0, 0};
-#endif
   while (results < expected.size() && cycle - start < limit) {
     // reset the core alone, which also empties the receive queue
     if (options.core_reset && !reset_done && cycle - start == options.core_reset) {
@@ -572,10 +570,8 @@ int main(int argc, char** argv) {
       }
       either_port += port != 0;
       either_group += group != 0;
-#ifdef BEHAVIOURAL_GROUP
       starved_cycles[0] += core->rootp->bcw_core__DOT__refine0__DOT__starved;
       starved_cycles[1] += core->rootp->bcw_core__DOT__refine1__DOT__starved;
-#endif
     }
     if (taken || record) last_progress = cycle;
     if (cycle - last_progress > 500000) {
@@ -701,10 +697,8 @@ int main(int argc, char** argv) {
               "group busy %.1f%% and %.1f%% (either %.1f%%)\n",
               100.0 * port_cycles[0] / span, 100.0 * port_cycles[1] / span, 100.0 * either_port / span,
               100.0 * group_cycles[0] / span, 100.0 * group_cycles[1] / span, 100.0 * either_group / span);
-#ifdef BEHAVIOURAL_GROUP
   std::printf("core_bench: groups without a step in hand or waiting in %.1f%% and %.1f%% of the cycles\n",
               100.0 * starved_cycles[0] / span, 100.0 * starved_cycles[1] / span);
-#endif
   std::printf("core_bench: %" PRIu64 " cycles per picture (%.3f ms at 120 MHz)\n", last_result - start,
               (last_result - start) / 120000.0);
   std::printf("%d passed, %d failed\n", passed, failed);
