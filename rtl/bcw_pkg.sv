@@ -114,6 +114,10 @@ package bcw_pkg;
     logic [3:0]         page;
     logic [3:0]         build_page;
     logic               ctu_buffer;
+    // hand-over of a whole target buffer
+    logic               last_read;
+    logic               trail;
+    logic [11:0]        trail_start;
   } step_cmd_t;
 
   typedef struct packed {

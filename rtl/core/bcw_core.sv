@@ -155,6 +155,7 @@ module bcw_core
   logic [1:0]         page_request_valid;
   page_request_t      page_request;
   logic [1:0]         page_release_valid;
+  logic [1:0]         page_trail_valid;
   logic [3:0]         page_release;
   logic [2:0]         page_release_size_log2;
   logic [1:0]         grant_valid;
@@ -171,7 +172,7 @@ module bcw_core
     .params,
     .cmd_valid, .cmd_ready, .cmd, .result_valid, .result,
     .page_request_valid, .page_request,
-    .page_release_valid, .page_release, .page_release_size_log2,
+    .page_release_valid, .page_release, .page_release_size_log2, .page_trail_valid,
     .grant_valid, .grant_ready, .grant_context, .grant_page,
     .outcome_valid, .outcome, .context_free_valid, .context_free
   );
@@ -181,7 +182,7 @@ module bcw_core
       .clk, .rst,
       .request_valid(page_request_valid[group]), .request(page_request),
       .release_valid(page_release_valid[group]), .release_page(page_release),
-      .release_size_log2(page_release_size_log2),
+      .release_size_log2(page_release_size_log2), .trail_valid(page_trail_valid[group]),
       .grant_valid(grant_valid[group]), .grant_ready(grant_ready[group]),
       .grant_context(grant_context[group]), .grant_page(grant_page[group])
     );
@@ -257,16 +258,19 @@ module bcw_core
   logic [1:0]              target_valid;
   logic [1:0][8:0]         target_tile;
   logic [1:0][31:0][17:0]  target_data;
+  logic [1:0][11:0]        passed_count;
+  logic [1:0][11:0]        passed_limit;
   logic [1:0]              port_busy /* verilator public_flat_rd */;
   logic [1:0]              group_busy /* verilator public_flat_rd */;
 
-  refine_group #(.LIST(0), .SAMPLE_BITS(SAMPLE_BITS)) refine0 (
+  refine_group #(.LIST(0), .SAMPLE_BITS(SAMPLE_BITS), .ORDER_CHECK(1'b1)) refine0 (
     .clk, .rst, .pic_width,
     .win_wr_valid(win_wr_valid[0]), .win_wr_row, .win_wr_slot, .win_wr_data,
     .cmd_valid(cmd_valid[0]), .cmd_ready(cmd_ready[0]), .cmd(cmd[0]),
     .result_valid(result_valid[0]), .result(result[0]),
     .build_valid(build_valid[0]), .build_tile(build_tile[0]), .build_data(build_data[0]),
     .target_valid(target_valid[0]), .target_tile(target_tile[0]), .target_data(target_data[0]),
+    .passed_count(passed_count[0]), .passed_limit(passed_limit[0]),
     .o_req_valid(o_req_valid[0]), .o_req_ready(o_req_ready[0]),
     .o_req_buffer(o_req_buffer[0]), .o_req_x(o_req_x[0]), .o_req_y(o_req_y[0]),
     .o_req_tall(o_req_tall[0]),
@@ -274,7 +278,7 @@ module bcw_core
     .port_busy(port_busy[0]), .group_busy(group_busy[0])
   );
 
-  refine_group #(.LIST(1), .SAMPLE_BITS(SAMPLE_BITS)) refine1 (
+  refine_group #(.LIST(1), .SAMPLE_BITS(SAMPLE_BITS), .ORDER_CHECK(1'b1)) refine1 (
     .clk, .rst, .pic_width,
     .win_wr_valid(list1_write_valid), .win_wr_row(list1_write_row), .win_wr_slot(list1_write_slot),
     .win_wr_data(list1_write_data),
@@ -282,6 +286,7 @@ module bcw_core
     .result_valid(result_valid[1]), .result(result[1]),
     .build_valid(build_valid[1]), .build_tile(build_tile[1]), .build_data(build_data[1]),
     .target_valid(target_valid[1]), .target_tile(target_tile[1]), .target_data(target_data[1]),
+    .passed_count(passed_count[1]), .passed_limit(passed_limit[1]),
     .o_req_valid(o_req_valid[1]), .o_req_ready(o_req_ready[1]),
     .o_req_buffer(o_req_buffer[1]), .o_req_x(o_req_x[1]), .o_req_y(o_req_y[1]),
     .o_req_tall(o_req_tall[1]),
@@ -309,6 +314,20 @@ module bcw_core
     build_sent_data <= build_data;
     target_tile     <= {build_sent_tile[0], build_sent_tile[1]};
     target_data     <= {build_sent_data[0], build_sent_data[1]};
+  end
+
+  // Carry each group's count of last-read tiles to the other group's
+  // trailing builds the same way
+  logic [1:0][11:0] passed_sent;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      passed_sent  <= '0;
+      passed_limit <= '0;
+    end else begin
+      passed_sent  <= passed_count;
+      passed_limit <= {passed_sent[0], passed_sent[1]};
+    end
   end
 
   // Counters and the epoch live on board_rst: a core reset starts a new

@@ -34,6 +34,7 @@ module core_engine
   output logic [1:0]            page_release_valid,
   output logic [3:0]            page_release,
   output logic [2:0]            page_release_size_log2,
+  output logic [1:0]            page_trail_valid,
   input  logic [1:0]            grant_valid,
   output logic [1:0]            grant_ready,
   input  logic [1:0][4:0]       grant_context,
@@ -783,7 +784,9 @@ module core_engine
   function automatic step_cmd_t command(input logic [4:0] context_id, input job_place_t job,
                                         input logic [1:0] kind, input logic group, input logic [2:0] index,
                                         input mv_t centre, input logic [2:0] step_size,
-                                        input logic with_centre, input logic [3:0] page);
+                                        input logic with_centre, input logic [3:0] page,
+                                        input logic last_read, input logic trail,
+                                        input logic [11:0] trail_start);
     step_cmd_t       value;
     logic [1:0][8:0] ring_offset;
     // Copy the offsets out, because Icarus takes no variable index after a member select.
@@ -803,6 +806,9 @@ module core_engine
     value.page        = page;
     value.build_page  = page;
     value.ctu_buffer  = job.ctu_buffer;
+    value.last_read   = last_read;
+    value.trail       = trail;
+    value.trail_start = trail_start;
     return value;
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
@@ -822,6 +828,17 @@ module core_engine
   logic          build12;
   logic          step12;
   logic          last_step12;
+  logic          last_read12;
+
+  // Hand whole target buffers over behind their last read
+  // The quarter step of a pass whose target fills the whole buffer is
+  // marked as its last read, and each group counts the tiles that such
+  // steps read. The engine keeps the count at which the group's latest
+  // marked step starts, and a build into that group's whole buffer trails
+  // it, so the allocator may grant the buffer as soon as the step is issued.
+  logic [1:0]       trail_known;
+  logic [1:0][11:0] trail_start;
+  logic [1:0][11:0] trail_issued;
 
   // A candidate wins when it is strictly less than every one before it in
   // the order and no later one is strictly less than it.
@@ -882,13 +899,17 @@ module core_engine
     target = flow11.kind == EVENT_STEP ? flow11.group : !flow11.group;
     if (flow11.kind == EVENT_GRANT)
       command12 <= command(flow11.context_id, job, STEP_BUILD, target, flow11.index,
-                           flow11.group ? mv0 : mv1, 3'd0, 1'b0, flow11.page);
+                           flow11.group ? mv0 : mv1, 3'd0, 1'b0, flow11.page, 1'b0,
+                           job.size_log2 == 3'd4 && trail_known[flow11.group], trail_start[flow11.group]);
     else if (flow11.kind == EVENT_BUILD)
       command12 <= command(flow11.context_id, job, STEP_SEARCH, target, flow11.index,
-                           flow11.group ? mv0 : mv1, 3'd4, flow11.pass == 3'd1, late11.page);
+                           flow11.group ? mv0 : mv1, 3'd4, flow11.pass == 3'd1, late11.page,
+                           1'b0, 1'b0, 12'd0);
     else
       command12 <= command(flow11.context_id, job, STEP_SEARCH, target, flow11.index,
-                           flow11.centre, flow11.step == 2'd0 ? 3'd2 : 3'd1, 1'b0, late11.page);
+                           flow11.centre, flow11.step == 2'd0 ? 3'd2 : 3'd1, 1'b0, late11.page,
+                           flow11.step == 2'd1 && job.size_log2 == 3'd4, 1'b0, 12'd0);
+    last_read12 <= flow11.step == 2'd1 && job.size_log2 == 3'd4;
 
     size_log2_12    <= job.size_log2;
     best12          <= choice;
@@ -929,13 +950,17 @@ module core_engine
   mv_t              mv0_now;
   mv_t              mv1_now;
 
+  logic [1:0] page_trail_valid_now;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       page_release_valid <= '0;
+      page_trail_valid   <= '0;
       outcome_valid      <= 1'b0;
       context_free_valid <= 1'b0;
     end else begin
       page_release_valid <= page_release_valid_now;
+      page_trail_valid   <= page_trail_valid_now;
       outcome_valid      <= outcome_valid_now;
       context_free_valid <= outcome_valid_now;
     end
@@ -1158,6 +1183,28 @@ module core_engine
 
     context_write_value = next;
     late_write_value    = next_late;
+  end
+
+  // mark the last read of a whole buffer
+  always_comb begin
+    page_trail_valid_now = '0;
+    if (step12 && !last_step12 && last_read12) page_trail_valid_now[target12] = 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      trail_known  <= '0;
+      trail_issued <= '0;
+    end else begin
+      for (int group = 0; group < 2; group++) begin
+        if (page_trail_valid_now[group]) begin
+          trail_known[group]  <= 1'b1;
+          trail_issued[group] <= trail_issued[group] + 12'd512;
+        end
+      end
+    end
+    for (int group = 0; group < 2; group++)
+      if (page_trail_valid_now[group]) trail_start[group] <= trail_issued[group];
   end
 
 endmodule

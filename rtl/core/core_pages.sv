@@ -13,6 +13,7 @@ module core_pages
   input  logic          release_valid,
   input  logic [3:0]    release_page,
   input  logic [2:0]    release_size_log2,
+  input  logic          trail_valid,
 
   output logic          grant_valid,
   input  logic          grant_ready,
@@ -115,7 +116,32 @@ module core_pages
   logic [3:0]              found_page_held;
   logic [TARGET_PAGES-1:0] taken_bits;
 
-  assign head_take = head_valid && searched && found_held && (!grant_valid || grant_ready);
+  // Hand a whole buffer over behind its last read
+  // Once the pass that holds the whole buffer has issued its last-reading
+  // step, the buffer goes to the next whole-buffer request, whose build
+  // trails that read tile by tile. The pass's own release then frees
+  // nothing and is dropped.
+  logic trailing;
+  logic handed;
+
+  wire trail_take    = trailing && head.size_log2 == 3'd4;
+  wire trail_taken   = head_take && !found_held;
+  wire whole_release = release_valid && release_size_log2 == 3'd4;
+  wire drop_release  = whole_release && (handed || trail_taken);
+
+  assign head_take = head_valid && searched && (found_held || trail_take) && (!grant_valid || grant_ready);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      trailing <= 1'b0;
+      handed   <= 1'b0;
+    end else begin
+      if (trail_valid) trailing <= 1'b1;
+      else if (trail_taken || whole_release) trailing <= 1'b0;
+      if (whole_release) handed <= 1'b0;
+      else if (trail_taken) handed <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -132,17 +158,21 @@ module core_pages
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin
-    if (!rst && head_take)
+    if (!rst && head_take && found_held)
       assert (head.size_log2 <= 3'd4 && (used & taken_bits) == '0
               && taken_bits == block_bits(found_page_held, head.size_log2))
       else $error("core_pages: held block is not free at the head's size");
+    if (!rst && trail_taken)
+      assert (used == '1) else $error("core_pages: whole buffer handed over while pages are free");
+    if (!rst && trail_valid)
+      assert (!trailing && !handed && used == '1) else $error("core_pages: last read marked on a buffer not held whole");
   end
 `endif
 
   // release and grant pages
   logic [TARGET_PAGES-1:0] release_bits;
 
-  assign release_bits = release_valid
+  assign release_bits = release_valid && !drop_release
       ? TARGET_PAGES'(((32'd1 << (32'd1 << release_size_log2)) - 1) << release_page) : '0;
 
   always_ff @(posedge clk) begin
@@ -150,13 +180,13 @@ module core_pages
       used        <= '0;
       grant_valid <= 1'b0;
     end else begin
-      used <= (used & ~release_bits) | (head_take ? taken_bits : '0);
+      used <= (used & ~release_bits) | (head_take && found_held ? taken_bits : '0);
       if (head_take) grant_valid <= 1'b1;
       else if (grant_ready) grant_valid <= 1'b0;
     end
     if (head_take) begin
       grant_context <= head.context_id;
-      grant_page    <= found_page_held;
+      grant_page    <= found_held ? found_page_held : 4'd0;
     end
   end
 

@@ -5,7 +5,8 @@ module refine_group
   import group_pkg::*;
 #(
   parameter int LIST        = 0,
-  parameter int SAMPLE_BITS = bcw_pkg::SAMPLE_BITS
+  parameter int SAMPLE_BITS = bcw_pkg::SAMPLE_BITS,
+  parameter bit ORDER_CHECK = 1'b0
 ) (
   input  logic                  clk,
   input  logic                  rst,
@@ -30,6 +31,9 @@ module refine_group
   input  logic                  target_valid,
   input  logic [8:0]            target_tile,
   input  logic [31:0][17:0]     target_data,
+
+  output logic [11:0]           passed_count,
+  input  logic [11:0]           passed_limit,
 
   output logic                  o_req_valid,
   input  logic                  o_req_ready,
@@ -80,6 +84,9 @@ module refine_group
     logic [1:0]         phase_left, phase_right, phase_up, phase_down;
     logic [1:0]         phase_x, phase_y;
     logic [3:0]         picks;
+    logic               last_read;
+    logic               trail;
+    logic [11:0]        trail_start;
   } plan_t;
 
   function automatic plan_t make_plan(input step_cmd_t command);
@@ -130,6 +137,9 @@ module refine_group
     plan.picks[1]     = 3'(frame_x) + distance >= 3'd4;
     plan.picks[2]     = 3'(frame_y) >= distance;
     plan.picks[3]     = 3'(frame_y) + distance >= 3'd4;
+    plan.last_read    = !building && command.last_read;
+    plan.trail        = building && command.trail;
+    plan.trail_start  = command.trail_start;
     return plan;
   endfunction
 
@@ -252,8 +262,10 @@ module refine_group
   logic [4:0] build_column;
   logic [4:0] original_available;
 
+  logic trail_clear;
+
   wire build_priming   = build_plan.tall && !build_primed;
-  wire build_read      = build_active && !step_read && (build_priming || original_available != 5'd0);
+  wire build_read      = build_active && !step_read && (build_priming || original_available != 5'd0 && trail_clear);
   wire build_last_read = build_read && !build_priming && build_index == build_plan.last_tile;
   wire build_load      = build_pending_valid && (!build_active || build_last_read);
 
@@ -284,6 +296,18 @@ module refine_group
       end
     end
   end
+
+  // Hold a trailing build behind the other group's last read
+  // The other group counts the tiles that its last-reading steps have read,
+  // and tile i of a build that trails a read starting at count s is written
+  // only once that count is past s + i. The distance is registered, so a
+  // read waits only on a compare, and it may lag the count by a cycle.
+  logic signed [12:0] trail_passed;
+
+  always_ff @(posedge clk)
+    trail_passed <= 13'(signed'(passed_limit - (build_load ? build_pending.trail_start : build_plan.trail_start)));
+
+  assign trail_clear = !build_plan.trail || trail_passed > signed'({3'd0, build_index});
 
   logic signed [12:0] build_x;
   logic [7:0]         build_row;
@@ -352,6 +376,7 @@ module refine_group
     logic [1:0]        phase_b_x;
     logic [1:0]        phase_b_y;
     logic [3:0]        picks;
+    logic              last_read;
   } step_tag_t;
 
   typedef struct packed {
@@ -389,6 +414,7 @@ module refine_group
     step_issue.phase_b_x   = step_plan.phase_x;
     step_issue.phase_b_y   = step_second ? step_plan.phase_down : step_plan.phase_up;
     step_issue.picks       = step_plan.picks;
+    step_issue.last_read   = step_plan.last_read;
 
     build_issue = '0;
     build_issue.read       = build_read;
@@ -549,6 +575,46 @@ module refine_group
     .rd_valid(target_tag.valid), .rd_tile(target_tag.target_tile),
     .rd_data(target)
   );
+
+  // Count the tiles that the last reads have passed
+  // A tile counts once its final slot has presented the read address, and
+  // the count reaches the other group two registers later, well before any
+  // build that it releases can land.
+  wire target_final = target_tag.valid && (!target_tag.two_pass || target_tag.second);
+
+  always_ff @(posedge clk) begin
+    if (rst) passed_count <= '0;
+    else if (target_final && target_tag.last_read) passed_count <= passed_count + 12'd1;
+  end
+
+`ifndef SYNTHESIS
+  // Check the order of builds and last reads
+  // Under core control every built tile is read by its pass's quarter step
+  // before the tile is built again, and every step reads built tiles only.
+  // A tile counts as read one cycle after its final address, when the
+  // memory has taken it.
+  if (ORDER_CHECK) begin : g_order_check
+    logic [511:0] built;
+    logic         read_done;
+    logic [8:0]   read_tile;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        built     <= '0;
+        read_done <= 1'b0;
+      end else begin
+        read_done <= target_final && target_tag.two_pass;
+        read_tile <= target_tag.target_tile;
+        if (target_valid && built[target_tile])
+          $error("refine_group %0d: tile %0d built again before its last read", LIST, target_tile);
+        if (target_tag.valid && !built[target_tag.target_tile])
+          $error("refine_group %0d: tile %0d read before it was built", LIST, target_tag.target_tile);
+        if (read_done) built[read_tile] <= 1'b0;
+        if (target_valid) built[target_tile] <= 1'b1;
+      end
+    end
+  end
+`endif
 
   // Evaluate the candidates
   // Sections 0 to 3 take left, right, up and down in the tile frame, and

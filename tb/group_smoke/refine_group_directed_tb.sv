@@ -36,6 +36,8 @@ module refine_group_directed_tb;
   logic              target_valid;
   logic [8:0]        target_tile;
   logic [31:0][17:0] target_data;
+  logic [11:0]       passed_count;
+  logic [11:0]       passed_limit = '0;
   logic              o_req_valid;
   logic              o_req_ready = 1'b0;
   logic              o_req_buffer;

@@ -4,7 +4,8 @@ module refine_group
   import bcw_pkg::*;
 #(
   parameter int LIST        = 0,
-  parameter int SAMPLE_BITS = 10
+  parameter int SAMPLE_BITS = 10,
+  parameter bit ORDER_CHECK = 1'b0
 ) (
   input  logic              clk,
   input  logic              rst,
@@ -24,6 +25,8 @@ module refine_group
   input  logic              target_valid,
   input  logic [8:0]        target_tile,
   input  logic [31:0][17:0] target_data,
+  output logic [11:0]       passed_count,
+  input  logic [11:0]       passed_limit,
   output logic              o_req_valid,
   input  logic              o_req_ready,
   output logic              o_req_buffer,
@@ -48,6 +51,7 @@ module refine_group
 
   logic [29:0]        window [256][RING_WORDS];
   logic signed [17:0] target [512][32];
+  logic               built [512];
 
   // read one sample of the window, at the search width
   function automatic int sample(input int row, input int x, input int ring_offset);
@@ -141,6 +145,9 @@ module refine_group
   int   step_slots;
   logic step_tall;
   logic step_quarter;
+  logic step_last_read;
+  int   step_first_tile;
+  int   passed;
 
   // build sequencer and its original tiles
   int               build_next;
@@ -171,6 +178,12 @@ module refine_group
     if (target_valid)
       for (int k = 0; k < 32; k++) target[target_tile][k] <= target_data[k];
 
+    // check that a tile is built again only after its last read
+    if (ORDER_CHECK && !rst && target_valid) begin
+      if (built[target_tile]) $error("refine_group %0d: tile %0d built again before its last read", LIST, target_tile);
+      built[target_tile] = 1'b1;
+    end
+
     if (rst) begin
       head          = 0;
       tail          = 0;
@@ -182,6 +195,8 @@ module refine_group
       request_tile  = 0;
       outstanding   = 0;
       cycle         = 0;
+      passed        = 0;
+      for (int t = 0; t < 512; t++) built[t] = 1'b0;
       steps.delete();
       builds.delete();
       originals.delete();
@@ -224,10 +239,16 @@ module refine_group
         for (int k = 0; k < 4; k++) value.cost[k] = 32'(distortion(command, candidate[k]));
         value.centre_cost = (LIST == 1 && command.with_centre) ? 32'(distortion(command, command.centre)) : 32'd0;
         results[steps[0] % ENTRIES] = value;
+        if (ORDER_CHECK)
+          for (int t = 0; t < tile_count(command); t++)
+            if (!built[int'(command.page) * 32 + t])
+              $error("refine_group %0d: tile %0d read before it was built", LIST, int'(command.page) * 32 + t);
         step_active  = 1'b1;
         step_slot    = 0;
         step_tall    = command.log2_width == 4'd2;
         step_quarter = command.step_size == 3'd1;
+        step_last_read  = command.last_read;
+        step_first_tile = int'(command.page) * 32;
         step_slots   = tile_count(command) * (step_quarter ? 2 : 1) + (step_tall ? 1 : 0);
         waiting      = waiting - 1;
       end
@@ -236,6 +257,13 @@ module refine_group
         tile_slot = step_slot - (step_tall ? 1 : 0);
         step_read = tile_slot < 0 || !step_quarter || tile_slot % 2 == 0;
         step_busy = tile_slot >= 0;
+
+        // Pass a tile at its final slot. The distortions were taken at the
+        // start, so a quarter step's tile is free for a build from here on.
+        if (tile_slot >= 0 && (!step_quarter || tile_slot % 2 == 1)) begin
+          if (step_last_read) passed = passed + 1;
+          if (step_quarter) built[step_first_tile + tile_slot / 2] = 1'b0;
+        end
         if (step_slot + 1 == step_slots) begin
           ready_at[steps[0] % ENTRIES] = cycle + RESULT_LATENCY;
           void'(steps.pop_front());
@@ -255,7 +283,8 @@ module refine_group
           build_read   = 1'b1;
           build_primed = 1'b1;
           waiting      = waiting - 1;
-        end else if (originals.size() > 0) begin
+        end else if (originals.size() > 0
+                     && (!command.trail || $signed(12'(passed_limit - command.trail_start)) > build_next)) begin
           logic [31:0][9:0]  original;
           logic [31:0][17:0] values;
           build_read = 1'b1;
@@ -284,7 +313,8 @@ module refine_group
           end
         end
       end
-      port_busy  <= step_read || build_read;
+      port_busy    <= step_read || build_read;
+      passed_count <= 12'(passed);
       starved    <= !step_active && steps.size() == 0;
       group_busy <= step_busy;
 
