@@ -778,23 +778,23 @@ module refine_group
   );
 
   // Queue the results of both walks
-  // Results leave in command order. A step that finishes while an earlier
-  // build is still running waits in its queue, and the commands in flight
-  // are limited to the depth of the queues.
+  // Steps and builds each leave in their own command order, and a step's
+  // result passes an earlier build's. A build that trails the other group's
+  // read can take a thousand cycles, and the steps behind it would
+  // otherwise hold this group's contexts for as long. A context has one
+  // command in flight, so core control needs no order between them. The
+  // commands in flight are limited to the depth of the queues.
   localparam int QB = $clog2(RESULT_DEPTH);
 
   step_result_t step_results [RESULT_DEPTH];
   logic [4:0]   build_results [RESULT_DEPTH];
-  logic         order [RESULT_DEPTH];
-  logic [QB:0]  step_write, step_take, build_write, build_take, order_write, order_take;
+  logic [QB:0]  step_write, step_take, build_write, build_take;
   logic [QB:0]  outstanding;
 
   wire step_finished  = result_tag.valid && result_tag.final_slot;
   wire build_finished = build_valid && built_last;
-  wire order_ready    = order_write != order_take;
-  wire head_build     = order[order_take[QB-1:0]];
-  wire emit_step      = order_ready && !head_build && step_write != step_take;
-  wire emit_build     = order_ready && head_build && build_write != build_take;
+  wire emit_step      = step_write != step_take;
+  wire emit_build     = !emit_step && build_write != build_take;
   wire emit           = emit_step || emit_build;
 
   always_ff @(posedge clk) begin
@@ -808,7 +808,6 @@ module refine_group
       finished.cost = {held_cost[3], held_cost[2], held_cost[1], held_cost[0]};
     if (step_finished) step_results[step_write[QB-1:0]] <= finished;
     if (build_finished) build_results[build_write[QB-1:0]] <= built_context;
-    if (accept) order[order_write[QB-1:0]] <= cmd.kind == STEP_BUILD;
   end
 
   always_ff @(posedge clk) begin
@@ -817,8 +816,6 @@ module refine_group
       step_take    <= '0;
       build_write  <= '0;
       build_take   <= '0;
-      order_write  <= '0;
-      order_take   <= '0;
       outstanding  <= '0;
       room         <= 1'b0;
       result_valid <= 1'b0;
@@ -829,10 +826,8 @@ module refine_group
       room         <= outstanding_next < (QB+1)'(RESULT_DEPTH);
       if (step_finished)  step_write  <= step_write + 1'b1;
       if (build_finished) build_write <= build_write + 1'b1;
-      if (accept)         order_write <= order_write + 1'b1;
       if (emit_step)      step_take   <= step_take + 1'b1;
       if (emit_build)     build_take  <= build_take + 1'b1;
-      if (emit)           order_take  <= order_take + 1'b1;
       result_valid <= emit;
     end
 

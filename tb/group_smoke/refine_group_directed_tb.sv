@@ -143,8 +143,15 @@ module refine_group_directed_tb;
         $display("FAIL: unexpected result");
         failed++;
       end else begin
+        // Steps and builds each keep their command order, and a step may
+        // pass a build.
         expected_t want;
-        want = expected_results.pop_front();
+        int        oldest;
+        oldest = 0;
+        while (oldest + 1 < expected_results.size() && expected_results[oldest].command.kind != result.kind)
+          oldest++;
+        want = expected_results[oldest];
+        expected_results.delete(oldest);
         results_checked++;
         if (result !== want.expected) begin
           $display("FAIL: context %0d kind %0d size %0dx%0d centre (%0d,%0d) step %0d weight %0d",

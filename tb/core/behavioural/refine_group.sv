@@ -124,7 +124,7 @@ module refine_group
     return total << SHIFT;
   endfunction
 
-  // Commands wait in a ring until their results leave, in command order.
+  // Commands wait in a ring until their results leave.
   // Steps and builds are walked by their own sequencers.
   step_cmd_t    commands [ENTRIES];
   longint       ready_at [ENTRIES];
@@ -342,18 +342,31 @@ module refine_group
         void'(out_time.pop_front());
       end
 
-      // send the results in command order
-      if (head != tail && ready_at[head % ENTRIES] >= 0 && ready_at[head % ENTRIES] <= cycle) begin
-        result_valid <= 1'b1;
-        if (commands[head % ENTRIES].kind == STEP_BUILD) begin
-          result.context_id  <= commands[head % ENTRIES].context_id;
-          result.kind        <= STEP_BUILD;
-          result.cost        <= '0;
-          result.centre_cost <= '0;
-        end else begin
-          result <= results[head % ENTRIES];
+      // Send the results, steps before builds, each kind in command order.
+      // Sent entries are marked -2 until the ring's head passes them.
+      begin
+        int chosen;
+        chosen = -1;
+        for (int entry = head; entry < tail && chosen < 0; entry++)
+          if (commands[entry % ENTRIES].kind != STEP_BUILD && ready_at[entry % ENTRIES] >= 0
+              && ready_at[entry % ENTRIES] <= cycle)
+            chosen = entry;
+        for (int entry = head; entry < tail && chosen < 0; entry++)
+          if (ready_at[entry % ENTRIES] >= 0 && ready_at[entry % ENTRIES] <= cycle)
+            chosen = entry;
+        if (chosen >= 0) begin
+          result_valid <= 1'b1;
+          if (commands[chosen % ENTRIES].kind == STEP_BUILD) begin
+            result.context_id  <= commands[chosen % ENTRIES].context_id;
+            result.kind        <= STEP_BUILD;
+            result.cost        <= '0;
+            result.centre_cost <= '0;
+          end else begin
+            result <= results[chosen % ENTRIES];
+          end
+          ready_at[chosen % ENTRIES] = -2;
         end
-        head = head + 1;
+        while (head != tail && ready_at[head % ENTRIES] == -2) head = head + 1;
       end
 
       // offer the next command and original request
