@@ -124,13 +124,15 @@ module refine_group
     return total << SHIFT;
   endfunction
 
-  // Commands wait in a ring until their results leave.
-  // Steps and builds are walked by their own sequencers.
+  // Commands hold an entry until their results leave. Steps and builds
+  // are walked by their own sequencers, and each kind's results leave in
+  // its command order.
   step_cmd_t    commands [ENTRIES];
   longint       ready_at [ENTRIES];
   step_result_t results [ENTRIES];
-  int           head;
-  int           tail;
+  logic         in_use [ENTRIES];
+  int           step_order [$];
+  int           build_order [$];
   int           waiting;
   int           steps [$];
   int           builds [$];
@@ -185,8 +187,9 @@ module refine_group
     end
 
     if (rst) begin
-      head          = 0;
-      tail          = 0;
+      for (int entry = 0; entry < ENTRIES; entry++) in_use[entry] = 1'b0;
+      step_order.delete();
+      build_order.delete();
       waiting       = 0;
       step_active   = 1'b0;
       build_next    = 0;
@@ -212,13 +215,24 @@ module refine_group
           $display("%0t group %0d: context %0d %s centre %0d,%0d step %0d page %0d build page %0d", $time,
                    LIST, cmd.context_id, cmd.kind == STEP_BUILD ? "build" : "search",
                    cmd.centre.x, cmd.centre.y, cmd.step_size, cmd.page, cmd.build_page);
-        commands[tail % ENTRIES] = cmd;
-        ready_at[tail % ENTRIES] = -1;
-        if (cmd.kind == STEP_BUILD) builds.push_back(tail);
-        else steps.push_back(tail);
-        tail    = tail + 1;
+        int entry;
+        entry = 0;
+        while (entry < ENTRIES && in_use[entry]) entry++;
+        if (entry == ENTRIES) begin
+          $error("refine_group %0d: no entry free for a command", LIST);
+          entry = 0;
+        end
+        in_use[entry]   = 1'b1;
+        commands[entry] = cmd;
+        ready_at[entry] = -1;
+        if (cmd.kind == STEP_BUILD) begin
+          builds.push_back(entry);
+          build_order.push_back(entry);
+        end else begin
+          steps.push_back(entry);
+          step_order.push_back(entry);
+        end
         waiting = waiting + 1;
-        if (tail - head > ENTRIES) $error("refine_group %0d: command ring overflow", LIST);
       end
 
       // walk the step in hand, one slot a cycle
@@ -228,7 +242,7 @@ module refine_group
         mv_t          candidate [4];
         int           size;
         step_result_t value;
-        command = commands[steps[0] % ENTRIES];
+        command = commands[steps[0]];
         size = int'(command.step_size);
         candidate[0] = '{x: command.centre.x - 16'(size), y: command.centre.y};
         candidate[1] = '{x: command.centre.x + 16'(size), y: command.centre.y};
@@ -238,7 +252,7 @@ module refine_group
         value.kind       = command.kind;
         for (int k = 0; k < 4; k++) value.cost[k] = 32'(distortion(command, candidate[k]));
         value.centre_cost = (LIST == 1 && command.with_centre) ? 32'(distortion(command, command.centre)) : 32'd0;
-        results[steps[0] % ENTRIES] = value;
+        results[steps[0]] = value;
         if (ORDER_CHECK)
           for (int t = 0; t < tile_count(command); t++)
             if (!built[int'(command.page) * 32 + t])
@@ -265,7 +279,7 @@ module refine_group
           if (step_quarter) built[step_first_tile + tile_slot / 2] = 1'b0;
         end
         if (step_slot + 1 == step_slots) begin
-          ready_at[steps[0] % ENTRIES] = cycle + RESULT_LATENCY;
+          ready_at[steps[0]] = cycle + RESULT_LATENCY;
           void'(steps.pop_front());
           step_active = 1'b0;
         end else begin
@@ -277,7 +291,7 @@ module refine_group
       build_read = 1'b0;
       if (!step_read && builds.size() > 0) begin
         logic tall;
-        command = commands[builds[0] % ENTRIES];
+        command = commands[builds[0]];
         tall    = command.log2_width == 4'd2;
         if (tall && !build_primed) begin
           build_read   = 1'b1;
@@ -303,7 +317,7 @@ module refine_group
           out_tile.push_back(int'(command.build_page) * 32 + build_next);
           out_data.push_back(values);
           if (build_next + 1 == tile_count(command)) begin
-            ready_at[builds[0] % ENTRIES] = cycle + RESULT_LATENCY;
+            ready_at[builds[0]] = cycle + RESULT_LATENCY;
             void'(builds.pop_front());
             build_next    = 0;
             build_primed  = 1'b0;
@@ -320,7 +334,7 @@ module refine_group
 
       // fetch original tiles ahead of the builds
       if (o_req_valid && o_req_ready) begin
-        command = commands[builds[request_build] % ENTRIES];
+        command = commands[builds[request_build]];
         outstanding = outstanding + 1;
         if (request_tile + 1 == tile_count(command)) begin
           request_build = request_build + 1;
@@ -342,31 +356,26 @@ module refine_group
         void'(out_time.pop_front());
       end
 
-      // Send the results, steps before builds, each kind in command order.
-      // Sent entries are marked -2 until the ring's head passes them.
+      // send the results, steps before builds
       begin
         int chosen;
         chosen = -1;
-        for (int entry = head; entry < tail && chosen < 0; entry++)
-          if (commands[entry % ENTRIES].kind != STEP_BUILD && ready_at[entry % ENTRIES] >= 0
-              && ready_at[entry % ENTRIES] <= cycle)
-            chosen = entry;
-        for (int entry = head; entry < tail && chosen < 0; entry++)
-          if (ready_at[entry % ENTRIES] >= 0 && ready_at[entry % ENTRIES] <= cycle)
-            chosen = entry;
+        if (step_order.size() > 0 && ready_at[step_order[0]] >= 0 && ready_at[step_order[0]] <= cycle)
+          chosen = step_order.pop_front();
+        else if (build_order.size() > 0 && ready_at[build_order[0]] >= 0 && ready_at[build_order[0]] <= cycle)
+          chosen = build_order.pop_front();
         if (chosen >= 0) begin
           result_valid <= 1'b1;
-          if (commands[chosen % ENTRIES].kind == STEP_BUILD) begin
-            result.context_id  <= commands[chosen % ENTRIES].context_id;
+          if (commands[chosen].kind == STEP_BUILD) begin
+            result.context_id  <= commands[chosen].context_id;
             result.kind        <= STEP_BUILD;
             result.cost        <= '0;
             result.centre_cost <= '0;
           end else begin
-            result <= results[chosen % ENTRIES];
+            result <= results[chosen];
           end
-          ready_at[chosen % ENTRIES] = -2;
+          in_use[chosen] = 1'b0;
         end
-        while (head != tail && ready_at[head % ENTRIES] == -2) head = head + 1;
       end
 
       // offer the next command and original request
@@ -375,7 +384,7 @@ module refine_group
       if (request_build < builds.size() && outstanding + originals.size() < ORIGINAL_DEPTH) begin
         int x;
         int y;
-        command = commands[builds[request_build] % ENTRIES];
+        command = commands[builds[request_build]];
         tile_position(int'(command.log2_width), request_tile, 0, x, y);
         o_req_valid  <= 1'b1;
         o_req_buffer <= command.ctu_buffer;
