@@ -211,11 +211,11 @@ module refine_group
     end else begin
       // take a command
       if (cmd_valid && cmd_ready) begin
+        int entry;
         if ($test$plusargs("trace"))
           $display("%0t group %0d: context %0d %s centre %0d,%0d step %0d page %0d build page %0d", $time,
                    LIST, cmd.context_id, cmd.kind == STEP_BUILD ? "build" : "search",
                    cmd.centre.x, cmd.centre.y, cmd.step_size, cmd.page, cmd.build_page);
-        int entry;
         entry = 0;
         while (entry < ENTRIES && in_use[entry]) entry++;
         if (entry == ENTRIES) begin
