@@ -18,6 +18,7 @@ refmodel:
 
 refmodel-test: refmodel
 	$(BUILD)/model/test_model
+	$(BUILD)/model/test_carried_centre
 
 # regenerate the committed short cases and their expected results
 cases: refmodel
@@ -42,10 +43,7 @@ core-test: refmodel
 # refinement group alone, both lists and both sample widths, outside CI
 group-smoke:
 	tb/group_smoke/adder_equiv.sh
-	LIST=1 SAMPLE_BITS=10 tb/group_smoke/run.sh --seed $(SEED)
-	LIST=0 SAMPLE_BITS=10 tb/group_smoke/run.sh --seed $(SEED)
-	LIST=1 SAMPLE_BITS=8 tb/group_smoke/run.sh --seed $(SEED)
-	LIST=0 SAMPLE_BITS=8 tb/group_smoke/run.sh --seed $(SEED)
+	tb/group_smoke/run.sh --seed $(SEED)
 
 top-test: refmodel
 	python3 tools/known_miss.py latency-500us -- tb/top/run.sh ci
