@@ -391,6 +391,15 @@ that one write path and one read path serve both. A CU of ``N`` tiles uses
 ``ceil(N / 32)`` consecutive pages, which is always a power of two, starting
 at a multiple of that count. A 128 by 128 CU uses all 16.
 
+A target that fills the whole buffer is handed over tile by tile. Core
+control marks the quarter step of its pass as the last read of the buffer,
+and once that step is issued, the page allocator may grant the whole buffer
+to the next request for a whole buffer. The build of that next target
+trails the marked step: tile ``i`` is built only after the marked step has
+read tile ``i``. The build that trails is always of another context,
+because a context's next target goes to the other group's buffer. Smaller
+targets are granted only on free pages.
+
 Groups, sections and contexts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -429,9 +438,13 @@ When every context of a job has ended, the index decision keeps the lowest
 group takes up to 16 contexts' targets at a time, and core control keeps 32
 contexts and 32 jobs in flight.
 
-Each group returns one result per command, in command order, and takes
-builds only in the window port's free cycles, so a build never delays its
-own group's steps. A built tile crosses to the other group through one
+Each group returns one result per command and takes builds only in the
+window port's free cycles, so a build never delays its own group's steps.
+Step results leave in command order and so do build results, but a step's
+result may leave before that of an earlier build. A build that trails a
+last read can take over a thousand cycles, and the steps behind it would
+otherwise wait as long. Core control needs no other order, because a
+context has one command in flight. A built tile crosses to the other group through one
 register at each end (the groups sit in opposite halves of the die) and
 lands two cycles after the group presents it. Core control issues the
 first step on that target only after the group reports the build done, and
@@ -507,6 +520,58 @@ The page allocator registers the free blocks of its oldest request's size
 and its answer, so pages that a decision releases can be granted three
 cycles after the release reaches the allocator, and grants of one group
 are at least three cycles apart.
+
+A whole buffer is handed over with the signals below. The engine marks the
+step and tells the allocator when it issues the step. While that mark
+stands and the oldest request of the group is for a whole buffer, the
+allocator grants the whole buffer at page 0 without waiting for a release,
+and it drops the release that the marked pass sends at its decision. Each
+group counts the tiles that its marked steps have read, and the engine
+keeps, for each group, the count at which the group's latest marked step
+starts (a multiple of 512). A build for a whole buffer carries that count
+of the receiving group, and the building group reads tile ``i`` of it from
+the window only while the receiving group's count, less the carried count,
+exceeds ``i`` as a 12-bit signed difference.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Direction at the group
+     - Width
+     - Meaning
+   * - ``cmd.last_read``
+     - in
+     - 1
+     - The step is the last read of a whole-buffer target (its pass's
+       quarter step)
+   * - ``cmd.trail``
+     - in
+     - 1
+     - The build fills the other group's whole buffer and trails its
+       latest marked step
+   * - ``cmd.trail_start``
+     - in
+     - 12
+     - The other group's count at the start of that step
+   * - ``passed_count``
+     - out
+     - 12
+     - Tiles read by the group's marked steps since reset, modulo 4,096,
+       counted at a tile's last target read
+   * - ``passed_limit``
+     - in
+     - 12
+     - The other group's ``passed_count``
+
+The count crosses between the groups through one register at each end,
+like the builds, and the building group registers the difference, so a
+trailing build sees a tile passed four cycles after its last target read.
+The built tile then lands more than 20 cycles after the build's window
+read, so a build never meets the read that it trails. In
+simulation, each group checks that a tile is built only after the quarter
+step of the pass that last used it has read it, and that every step reads
+built tiles only. The core bench runs these checks on every case.
 
 Link
 ----

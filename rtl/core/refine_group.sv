@@ -183,9 +183,12 @@ module refine_group
   logic [4:0] step_column;
 
   wire step_priming   = step_plan.tall && !step_primed;
-  wire step_read      = step_active && !step_second;
+  logic step_paused;
+
+  wire step_run       = step_active && !step_paused;
+  wire step_read      = step_run && !step_second;
   wire step_tile_done = !step_priming && (!step_plan.two_pass || step_second);
-  wire step_last_slot = step_active && step_tile_done && step_tile == step_plan.last_tile;
+  wire step_last_slot = step_run && step_tile_done && step_tile == step_plan.last_tile;
   wire step_load      = step_pending_valid && (!step_active || step_last_slot);
 
   // Prime the next tall walk early
@@ -213,7 +216,7 @@ module refine_group
       step_column <= '0;
       step_second <= 1'b0;
       step_primed <= step_prime_ahead;
-    end else if (step_active) begin
+    end else if (step_run) begin
       if (step_priming) begin
         step_primed <= 1'b1;
       end else if (step_plan.two_pass && !step_second) begin
@@ -316,6 +319,15 @@ module refine_group
 
   assign trail_clear = !build_plan.trail || trail_passed > signed'({3'd0, build_index});
 
+  // Let a whole-buffer build take the port from an integer or half step
+  // A group that has just finished a pass of a 128 by 128 CU would start the
+  // next context's steps at once, and the other group would idle until a
+  // quarter step here left slots for its next target. The step walk pauses
+  // instead while such a build can read, which costs this group up to 512
+  // cycles and saves the other group about a thousand.
+  assign step_paused = build_active && build_plan.last_tile == 10'd511 && !build_priming && trail_clear
+                       && original_available != 5'd0 && !step_plan.two_pass;
+
   logic signed [12:0] build_x;
   logic [7:0]         build_row;
 
@@ -405,7 +417,7 @@ module refine_group
 
   always_comb begin
     step_issue = '0;
-    step_issue.valid       = step_active && !step_priming;
+    step_issue.valid       = step_run && !step_priming;
     step_issue.read        = step_port;
     step_issue.capture     = step_read && !step_priming;
     step_issue.tall        = step_plan.tall;

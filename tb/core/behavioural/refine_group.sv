@@ -167,6 +167,7 @@ module refine_group
   always_ff @(posedge clk) begin
     logic      step_read;
     logic      step_busy;
+    logic      step_paused;
     logic      build_read;
     step_cmd_t command;
 
@@ -266,7 +267,14 @@ module refine_group
         step_slots   = tile_count(command) * (step_quarter ? 2 : 1) + (step_tall ? 1 : 0);
         waiting      = waiting - 1;
       end
-      if (step_active) begin
+      // A whole-buffer build that can read holds an integer or half step
+      step_paused = 1'b0;
+      if (step_active && !step_quarter && builds.size() > 0) begin
+        command = commands[builds[0]];
+        step_paused = tile_count(command) == 512 && originals.size() > 0
+                      && (!command.trail || $signed(12'(passed_limit - command.trail_start)) > build_next);
+      end
+      if (step_active && !step_paused) begin
         int tile_slot;
         tile_slot = step_slot - (step_tall ? 1 : 0);
         step_read = tile_slot < 0 || !step_quarter || tile_slot % 2 == 0;
