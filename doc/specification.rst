@@ -438,18 +438,25 @@ When every context of a job has ended, the index decision keeps the lowest
 group takes up to 16 contexts' targets at a time, and core control keeps 32
 contexts and 32 jobs in flight.
 
-Each group returns one result per command and takes builds only in the
-window port's free cycles, so a build never delays its own group's steps.
+Each group returns one result per command and takes builds in the window
+port's free cycles, so a build of a smaller target never delays its own
+group's steps. A build for a whole buffer takes every cycle in which it can
+read, and the group pauses an integer or half step meanwhile. A group that
+has just finished a pass of a 128 by 128 CU would otherwise start the next
+context at once, and the other group would idle until a quarter step left
+slots for its next target. The pause costs the building group up to 512
+cycles and saves the other group about a thousand.
+
 Step results leave in command order and so do build results, but a step's
 result may leave before that of an earlier build. A build that trails a
 last read can take over a thousand cycles, and the steps behind it would
 otherwise wait as long. Core control needs no other order, because a
-context has one command in flight. A built tile crosses to the other group through one
-register at each end (the groups sit in opposite halves of the die) and
-lands two cycles after the group presents it. Core control issues the
-first step on that target only after the group reports the build done, and
-about 18 cycles of its own pipeline lie between the report and the step, so
-no step reads a tile that has not landed.
+context has one command in flight. A built tile crosses to the other group
+through one register at each end (the groups sit in opposite halves of the
+die) and lands two cycles after the group presents it. Core control issues
+the first step on that target only after the group reports the build done,
+and about 18 cycles of its own pipeline lie between the report and the
+step, so no step reads a tile that has not landed.
 
 The decision loop runs from a step's last window read to the first read of
 the context's next step. The group takes about 35 cycles of it to its
@@ -458,8 +465,9 @@ queue's head register, the event arbiter, the engine's 12 stages and the
 command queue. A step of a 16 by 16 CU lasts 8 or 16 cycles in a group, so
 about seven contexts with a step ready keep a group busy, and the 16 that
 a group can hold cover the loop. A 128 by 128 CU fills a whole target
-buffer, so each group then holds one target and shows the loop and its
-next target's build at every pass (see `Throughput`_).
+buffer, so each group then holds one target and shows the loop at every
+step, and the next target's build trails the pass's last read (see
+`Tiles, target buffers and pages`_ and `Throughput`_).
 
 Core control hands work between its units only through registers, so that
 no handshake crosses two units in one cycle. The table lists the

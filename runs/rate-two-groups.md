@@ -91,3 +91,43 @@ The page hand-over of 128 by 128 CUs needs the release of pages tile by tile beh
 ## Not checked
 
 The starved-cycle counts exist for the behavioural groups only. The RTL groups were run on commit bfe24ae, before the page allocator's last change, which keeps every cycle of the grants. Both were run at 10-bit samples and 208 window rows only. The five-index stream is one picture, and its slip over the 15 pictures that follow is derived, not simulated (specification, Throughput).
+
+## Page hand-over of 128 by 128 CUs
+
+A 128 by 128 target now goes to the next context tile by tile. Core control marks the quarter step of a whole-buffer pass as its last read, and the page allocator grants the whole buffer to the next whole-buffer request as soon as that step is issued. The receiving group counts the tiles that its marked steps have read, the count crosses to the other group through a register at each end, and the trailing build writes tile `i` only once the count has passed it. Two more changes were needed before the hand-over paid, and both came from command and result traces of the long case.
+
+With results in command order, the hand-over alone made the stream slower, 2.65 M cycles. A trailing build lasts about as long as the quarter step it trails, and every step result behind it in the building group waited for it, so the two groups locked into opposite phases. Step results now leave as soon as they are ready, and build results leave in their own order. That brought the stream back to 2.38 M and took 16 by 16 CUs from 1.76 M to 1.68 M, since their steps no longer wait behind builds either.
+
+The groups then ran nearly in turn (either group busy in 91% of the cycles, both at once in 22%). A group that finished a pass started the next context's integer step at once, because that context's target had trailed the pass, and the target of the context that had just decided could only be built in that group's next quarter step, about 1,100 cycles later. An integer or half step now pauses while a whole-buffer build can read, so the build takes every cycle and finishes in about 512. This took the stream to 2.08 M. Pausing quarter steps too gave 2.09 M, and letting the build go first only at a step's start gave 2.38 M (the step command arrives about ten cycles ahead of the build), so neither was kept.
+
+```
+core_bench: longest wait from a CTU end to its last result 29533 cycles (246.1 us, CTU 44)
+core_bench: up to the last result, window port busy 62.2% and 66.5% (either 88.2%), group busy 60.1% and 68.6% (either 84.0%)
+core_bench: groups without a step in hand or waiting in 32.7% and 19.3% of the cycles
+core_bench: 2081550 cycles per picture (17.346 ms at 120 MHz)
+165 passed, 0 failed
+```
+
+Before is the tree of commit ef826c8 with commit 47be53f applied, which are the two trees that this branch merged, and after is commit 46304ea. Both have the starved-cycle count of the RTL groups. Busy and port figures are shares of the 2.0 M budget, group 0 and group 1, and starved is the share of the picture's cycles, as above.
+
+| Case | | Cycles per picture | Load | Group busy | Port busy | Starved | Longest wait (µs) | Results |
+|---|---|---|---|---|---|---|---|---|
+| full_ra_1080p_128x128 | before | 2,394,333 | 119.7% | 62.6% / 71.4% | 64.8% / 69.2% | 47.6% / 40.2% | 333.0 | 165 passed, 0 failed |
+| full_ra_1080p_128x128 | after | 2,081,550 | 104.1% | 62.6% / 71.4% | 64.7% / 69.2% | 32.7% / 19.3% | 246.1 | 165 passed, 0 failed |
+| full_ra_1080p_16x16 | before | 1,755,028 | 87.8% | 63.9% / 71.9% | 65.8% / 69.9% | 24.8% / 16.2% | 182.3 | 8,160 passed, 0 failed |
+| full_ra_1080p_16x16 | after | 1,678,555 | 83.9% | 63.9% / 71.8% | 65.9% / 69.8% | 21.7% / 12.9% | 168.0 | 8,160 passed, 0 failed |
+
+The steps on the way, in cycles per picture of the 128 by 128 case:
+
+| Change | Commit | Cycles per picture |
+|---|---|---|
+| None | before | 2,394,333 |
+| Hand-over, results in command order | 47c5317 | 2,651,429 |
+| Step results pass build results | 1f54dcc | 2,383,280 |
+| Integer and half steps pause for a whole-buffer build | 46304ea | 2,081,550 |
+
+The stream still misses its budget by 4%. The rest is set by how few contexts are in flight. The board holds two CTUs, so a 128 by 128 stream has at most two jobs (six contexts) in flight, and the next CTU's data arrives about 4,400 cycles after a job's result frees its buffer. Every context starts in group 1, and a job's last context runs alone, alternating between the groups with one of them idle. Job traces showed a job taking 20,000 to 30,000 cycles from its first context to its result. The host now waits for credit in 0.50 M cycles of the picture, against 0.81 M before.
+
+The group checks the order of builds and last reads in every core bench run: a target tile may be built only after the quarter step of the pass that last used it has read it, and a step may read only built tiles. Planted faults were seen to fail it on `tests/cases/page_contention.case`. With the hold removed from the build walk, group 1 reported tile 59 built again before its last read. With the half step marked as the last read instead of the quarter step, group 1 reported tile 0. Both faults were removed.
+
+The core bench passes every committed case and scenario with the behavioural groups (20 of 20). With the RTL groups it passes 19 of 20. The failing run is `--corrupt-group 4` with 135 passed and 9 failed, the same 9 jobs as on the tree before this change (see the README's known issues). Only the two long cases above were run again, at 10-bit samples and 208 window rows. The other long streams, and the low-delay streams in particular, were not, although the result order also changes them. The buffer-ownership model does not include the hand-over.
