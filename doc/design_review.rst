@@ -354,17 +354,21 @@ together with the test or run that shows the fix works.
      - A 128 by 128 CU fills its group's target buffer, so the next target
        waits for the pass's decision and is built while the group that needs
        it idles. With two full-rate groups, a random-access 1080p60 stream of
-       128 by 128 CUs takes 2.39 M cycles per picture against 2.0 M (120%),
-       and with the behavioural groups both groups were starved in 40% to
-       47% of the cycles.
+       128 by 128 CUs took 2.39 M cycles per picture against 2.0 M (120%),
+       with both groups starved in 40% to 48% of the cycles.
      - high
-     - Open. Pages released tile by tile behind the pass's last read, with
-       the next build trailing that read, are wanted. Core control cannot do
-       it alone, because the group's port table gives neither the position
-       of a step's target reads nor a hold on the other group's build, and
-       build tiles cross without backpressure. It needs a group change, for
-       example a build that trails the receiving group's target reads.
-     - Full-length rate run on 128 by 128 CUs (``runs/rate-two-groups.md``)
+     - Partly fixed. A whole buffer is handed over behind the quarter step
+       of the pass that holds it, and the next context's build trails that
+       step tile by tile, held by a count of the tiles it has read that
+       crosses between the groups. Step results may pass build results, and
+       an integer or half step pauses while a whole-buffer build can read.
+       The stream now takes 2.08 M cycles (104%) with the groups starved in
+       33% and 19%. The rest is set by the two CTUs in flight, which leave
+       too few contexts to keep both groups busy, and stays open.
+     - Full-length rate run on 128 by 128 CUs (``runs/rate-two-groups.md``,
+       section Page hand-over of 128 by 128 CUs), and the groups' simulation
+       check that a tile is built only after its last read, seen to fail on
+       two planted faults
    * - C5
      - A random-access picture whose references all precede it may use five
        indices, which needs 130% of the group cycles at 1080p60.

@@ -1109,9 +1109,9 @@ cycles.
      - 81%
      - 22% and 24%
    * - 128 by 128, random access
-     - 2,394,333
+     - 2,081,550
      - 2,000,000
-     - 120%
+     - 104%
      - 63% and 71%
    * - Mixed, random access
      - 1,871,094
@@ -1140,13 +1140,16 @@ cycles.
      - 113% and 126%
 
 Random-access pictures of small and medium CUs take about 1.6 M cycles on
-the link alone, which sets their rate. The 128 by 128 stream misses its
-rate by 20%. A 128 by 128 target fills a group's target buffer, so the next
-target can be built only after the pass that reads the buffer has decided,
-and the group that waits for it idles while the other group builds it in
-its free cycles. Releasing the pages tile by tile behind the pass's last
-read, with the next build trailing that read, would hide the build, but it
-needs the groups to take part and is not built (review row C2).
+the link alone, which sets their rate. The 128 by 128 row comes from a
+later run, with the whole buffer handed over behind the pass's last read
+and integer and half steps paused for whole-buffer builds
+(``runs/rate-two-groups.md``, section Page hand-over of 128 by 128 CUs). It
+took 2.39 M cycles (120%) before that change and still misses its rate by
+4%, because the board holds two CTUs and a stream of 128 by 128 CUs then
+has too few contexts in flight to keep both groups busy (review row C2).
+The same change lets step results pass build results, which took the
+16 by 16 stream from 1.76 M to 1.68 M cycles. The other rows were not
+measured again.
 
 A random-access picture whose references all precede it may use five
 indices, and the host then names them with the picture's low-delay flag.
@@ -1377,7 +1380,7 @@ measured the longest wait from a CTU's last job to its last result below
    * - 8 by 8, random access
      - 74 µs
    * - 128 by 128, random access
-     - 333 µs
+     - 246 µs
    * - Mixed, random access
      - 286 µs
    * - 16 by 16, low delay
@@ -1390,7 +1393,8 @@ measured the longest wait from a CTU's last job to its last result below
      - 357 µs
 
 Every one of these is below the 500 µs limit. The longest, 448 µs, is in
-the low-delay stream of mixed CU sizes. The behavioural groups of the core
+the low-delay stream of mixed CU sizes. The 128 by 128 row comes from the
+run with the page hand-over, and the stream waited up to 333 µs before it. The behavioural groups of the core
 bench gave waits up to 412 µs.
 
 Relock time
