@@ -1486,7 +1486,9 @@ owner reads it, that every read finds the data written for its CTU and its
 current pass, that a step follows its build, and that no state stalls. It
 explores 17,380 states in about 15 seconds. It models one window for both
 lists, a command as one read cycle, a pass as one command, and no faults
-(the link model covers them).
+(the link model covers them). It does not model the hand-over of a whole
+buffer behind its last read, whose order the groups check in simulation
+instead.
 
 Findings
 ~~~~~~~~
