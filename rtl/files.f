@@ -28,7 +28,6 @@ rtl/core/core_params.sv
 rtl/core/core_records.sv
 rtl/core/core_rx.sv
 rtl/core/cost_section.sv
-rtl/core/invert_adder.sv
 rtl/core/register_copy.sv
 rtl/core/registered_multiply.sv
 rtl/core/slice_select.sv
@@ -38,11 +37,8 @@ rtl/core/two_tap.sv
 rtl/core/weight_multiply.sv
 rtl/core/group_bank.sv
 rtl/core/refine_group.sv
-rtl/core/select_adder.sv
 rtl/core/target_buffer.sv
 rtl/core/target_builder.sv
-rtl/core/two_tap.sv
-rtl/core/weight_multiply.sv
 rtl/core/window_store.sv
 rtl/link/link_rx.sv
 rtl/link/link_rx_control.sv
