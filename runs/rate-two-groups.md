@@ -117,6 +117,17 @@ Before is the tree of commit ef826c8 with commit 47be53f applied, which are the 
 | full_ra_1080p_16x16 | before | 1,755,028 | 87.8% | 63.9% / 71.9% | 65.8% / 69.9% | 24.8% / 16.2% | 182.3 | 8,160 passed, 0 failed |
 | full_ra_1080p_16x16 | after | 1,678,555 | 83.9% | 63.9% / 71.8% | 65.9% / 69.8% | 21.7% / 12.9% | 168.0 | 8,160 passed, 0 failed |
 
+Three more long cases were run on the same two trees. Each gained from step results that pass build results, and the low-delay stream most, since its group 1 is the busiest:
+
+| Case | | Cycles per picture | Load | Group busy | Port busy | Starved | Longest wait (µs) | Results |
+|---|---|---|---|---|---|---|---|---|
+| full_ra_1080p_4x64 | before | 1,878,161 | 93.9% | 62.4% / 70.4% | 72.1% / 76.6% | 26.8% / 18.1% | 206.6 | 8,400 passed, 0 failed |
+| full_ra_1080p_4x64 | after | 1,785,364 | 89.3% | 62.4% / 70.4% | 72.1% / 76.7% | 23.1% / 14.1% | 192.6 | 8,400 passed, 0 failed |
+| full_ra_1080p_mixed | before | 1,876,862 | 93.8% | 52.8% / 60.3% | 55.6% / 59.3% | 41.8% / 33.9% | 290.6 | 8,257 passed, 0 failed |
+| full_ra_1080p_mixed | after | 1,845,949 | 92.3% | 52.9% / 60.4% | 55.6% / 59.3% | 40.4% / 32.1% | 232.0 | 8,257 passed, 0 failed |
+| full_ld_1080p_16x16 | before | 2,985,637 | 74.6% | 56.6% / 63.1% | 58.2% / 61.4% | 21.7% / 13.5% | 357.0 | 8,160 passed, 0 failed |
+| full_ld_1080p_16x16 | after | 2,784,125 | 69.6% | 56.6% / 63.1% | 58.2% / 61.5% | 16.3% / 7.9% | 328.4 | 8,160 passed, 0 failed |
+
 The steps on the way, in cycles per picture of the 128 by 128 case:
 
 | Change | Commit | Cycles per picture |
@@ -130,4 +141,6 @@ The stream still misses its budget by 4%. The rest is set by how few contexts ar
 
 The group checks the order of builds and last reads in every core bench run: a target tile may be built only after the quarter step of the pass that last used it has read it, and a step may read only built tiles. Planted faults were seen to fail it on `tests/cases/page_contention.case`. With the hold removed from the build walk, group 1 reported tile 59 built again before its last read. With the half step marked as the last read instead of the quarter step, group 1 reported tile 0. Both faults were removed.
 
-The core bench passes every committed case and scenario with the behavioural groups (20 of 20). With the RTL groups it passes 19 of 20. The failing run is `--corrupt-group 4` with 135 passed and 9 failed, the same 9 jobs as on the tree before this change (see the README's known issues). Only the two long cases above were run again, at 10-bit samples and 208 window rows. The other long streams, and the low-delay streams in particular, were not, although the result order also changes them. The buffer-ownership model does not include the hand-over.
+The core bench passes every committed case and scenario with the behavioural groups (20 of 20). With the RTL groups it passes 19 of 20. The failing run is `--corrupt-group 4` with 135 passed and 9 failed, the same 9 jobs as on the tree before this change (see the README's known issues). The page allocator and the context engine were timed alone again with `flow/ooc/unit.sh UNIT SEED` at 160 MHz. core_pages reached 177.6 MHz on seed 1 (177.8 before), its worst path now through the hand-over flag. core_engine reached 124.9 MHz on seed 1 and 146.2 MHz on seed 2 (149.1 and 146.2 before), both times on the known fan-out of the winning candidate into `centre_y_bits12`, with 4.6 ns of routing on seed 1, so the seed 1 figure is taken as placement. The refinement group, whose step walk now pauses on a compare of the build's registered distance, was not timed.
+
+Five of the long cases were run again, at 10-bit samples and 208 window rows. The 64 by 4, 32 by 8, 8 by 8, 16 by 8, low-delay 64 by 4 and mixed, and five-index streams were not, although the result order may change them too. The buffer-ownership model does not include the hand-over.
