@@ -1079,9 +1079,9 @@ cycles.
      - Load
      - Group busy
    * - 16 by 16, random access
-     - 1,758,465
+     - 1,678,555
      - 2,000,000
-     - 88%
+     - 84%
      - 64% and 72%
    * - 64 by 4, random access
      - 1,757,231
@@ -1089,10 +1089,10 @@ cycles.
      - 88%
      - 64% and 72%
    * - 4 by 64, random access
-     - 1,897,749
+     - 1,785,364
      - 2,000,000
-     - 95%
-     - 62% and 71%
+     - 89%
+     - 62% and 70%
    * - 32 by 8, random access
      - 1,761,211
      - 2,000,000
@@ -1114,14 +1114,14 @@ cycles.
      - 104%
      - 63% and 71%
    * - Mixed, random access
-     - 1,871,094
+     - 1,845,949
      - 2,000,000
-     - 94%
+     - 92%
      - 53% and 60%
    * - 16 by 16, low delay
-     - 2,979,760
+     - 2,784,125
      - 4,000,000
-     - 74%
+     - 70%
      - 57% and 63%
    * - 64 by 4, low delay
      - 2,980,937
@@ -1140,16 +1140,18 @@ cycles.
      - 113% and 126%
 
 Random-access pictures of small and medium CUs take about 1.6 M cycles on
-the link alone, which sets their rate. The 128 by 128 row comes from a
-later run, with the whole buffer handed over behind the pass's last read
-and integer and half steps paused for whole-buffer builds
-(``runs/rate-two-groups.md``, section Page hand-over of 128 by 128 CUs). It
-took 2.39 M cycles (120%) before that change and still misses its rate by
-4%, because the board holds two CTUs and a stream of 128 by 128 CUs then
-has too few contexts in flight to keep both groups busy (review row C2).
-The same change lets step results pass build results, which took the
-16 by 16 stream from 1.76 M to 1.68 M cycles. The other rows were not
-measured again.
+the link alone, which sets their rate. The rows of the random-access
+16 by 16, 4 by 64, 128 by 128 and mixed streams and of the low-delay
+16 by 16 stream come from a later run, with the whole buffer handed over
+behind the pass's last read, integer and half steps paused for
+whole-buffer builds, and step results that pass build results
+(``runs/rate-two-groups.md``, section Page hand-over of 128 by 128 CUs).
+The other rows were not measured again. The 128 by 128 stream took
+2.39 M cycles (120%) before that change and still misses its rate by 4%,
+because the board holds two CTUs and a stream of 128 by 128 CUs then has
+too few contexts in flight to keep both groups busy (review row C2). The
+other four streams gained 2% to 7%, because their steps no longer wait
+behind builds.
 
 A random-access picture whose references all precede it may use five
 indices, and the host then names them with the picture's low-delay flag.
@@ -1372,19 +1374,19 @@ measured the longest wait from a CTU's last job to its last result below
    * - CU stream
      - Longest wait
    * - 16 by 16, random access
-     - 184 µs
+     - 168 µs
    * - 64 by 4, random access
      - 183 µs
    * - 4 by 64, random access
-     - 207 µs
+     - 193 µs
    * - 8 by 8, random access
      - 74 µs
    * - 128 by 128, random access
      - 246 µs
    * - Mixed, random access
-     - 286 µs
+     - 232 µs
    * - 16 by 16, low delay
-     - 360 µs
+     - 328 µs
    * - 64 by 4, low delay
      - 369 µs
    * - Mixed, low delay
@@ -1393,9 +1395,12 @@ measured the longest wait from a CTU's last job to its last result below
      - 357 µs
 
 Every one of these is below the 500 µs limit. The longest, 448 µs, is in
-the low-delay stream of mixed CU sizes. The 128 by 128 row comes from the
-run with the page hand-over, and the stream waited up to 333 µs before it. The behavioural groups of the core
-bench gave waits up to 412 µs.
+the low-delay stream of mixed CU sizes. The rows of the random-access
+16 by 16, 4 by 64, 128 by 128 and mixed streams and of the low-delay
+16 by 16 stream come from the run with the page hand-over, and none of
+them waited longer than before it (the 128 by 128 stream waited up to
+333 µs before). The behavioural groups of the core bench gave waits up to
+412 µs.
 
 Relock time
 ~~~~~~~~~~~
