@@ -34,8 +34,8 @@ issues.
 |---|---|---|
 | Search algorithm, bit-exact against the model | met in simulation | Core bench: every result of 20 runs (13 cases, 7 fault scenarios) matches; 24,420 jobs of 3 full 1080p cases match (runs/rate-single-group.md) |
 | Top-level testbench against the model, with skew, drift, stalls, errors and resets | partly met | 22 of 24 pass at the full link rate, and the two window-edge cases miss only the 500 µs limit (runs/top-regression-3.md) |
-| Random access at 1080p60 | met at core level except 128 by 128 CUs | 1.63 M to 1.90 M cycles per picture against 2.0 M for 16 by 16, 64 by 4, 4 by 64, 32 by 8, 8 by 8, 16 by 8 and mixed CUs; 2.08 M (104%) for 128 by 128 CUs with the page hand-over (runs/rate-two-groups.md) |
-| Low delay at 1080p30 | met at core level | 2.87 M to 2.98 M cycles per picture against 4.0 M for 16 by 16, 64 by 4 and mixed CUs (runs/rate-two-groups.md) |
+| Random access at 1080p60 | met at core level except 128 by 128 CUs | 1.63 M to 1.85 M cycles per picture against 2.0 M for 16 by 16, 64 by 4, 4 by 64, 32 by 8, 8 by 8, 16 by 8 and mixed CUs; 2.08 M (104%) for 128 by 128 CUs with the page hand-over (runs/rate-two-groups.md) |
+| Low delay at 1080p30 | met at core level | 2.78 M to 2.98 M cycles per picture against 4.0 M for 16 by 16, 64 by 4 and mixed CUs (runs/rate-two-groups.md) |
 | Results within 500 µs of a CTU's last job | met for the required streams | At most 448 µs over twelve full-length core-level streams (runs/rate-two-groups.md); every top-level run but the two window-edge stress cases meets it (runs/top-regression-3.md) |
 | Flag, relock and resume within 2 ms after a link loss | met in short simulations, derived at full load | Top-level scenarios `clock_stop`, `clock_stop_jobs`, `lost_jobs`, `crc_group`, `lost_status` meet 2 ms for the affected jobs; derived 639 µs at full load (specification, Relock time) |
 | Each domain reset alone, with an access in the first cycle after | met in simulation except as listed | Board bench (197 checks) and top-level scenarios `reset_receive`, `reset_transmit`, `reset_core` (their only errors are latency) |
@@ -129,9 +129,10 @@ fails CI until it is removed.
    the stream from 2.39 M. The rest is set by the two CTUs in flight, which
    leave too few contexts to keep both groups busy (review row C2,
    runs/rate-two-groups.md, section Page hand-over of 128 by 128 CUs). The
-   other streams were measured before the change, which also lets a
-   group's step results pass its build results and took 16 by 16 CUs from
-   1.76 M to 1.68 M. A random-access picture with five indices
+   same change lets a group's step results pass its build results, which
+   took the 16 by 16, 4 by 64, mixed and low-delay 16 by 16 streams 2% to
+   7% faster, and the other streams were not measured again. A
+   random-access picture with five indices
    takes 2.99 M cycles (150%) and slips 8.3 ms, as the specification
    states (review row C5). Every other stream meets its rate at core level
    (runs/rate-two-groups.md).
