@@ -143,4 +143,6 @@ The group checks the order of builds and last reads in every core bench run: a t
 
 The core bench passes every committed case and scenario with the behavioural groups (20 of 20). With the RTL groups it passes 19 of 20. The failing run is `--corrupt-group 4` with 135 passed and 9 failed, the same 9 jobs as on the tree before this change (see the README's known issues). The page allocator and the context engine were timed alone again with `flow/ooc/unit.sh UNIT SEED` at 160 MHz. core_pages reached 177.6 MHz on seed 1 (177.8 before), its worst path now through the hand-over flag. core_engine reached 124.9 MHz on seed 1 and 146.2 MHz on seed 2 (149.1 and 146.2 before), both times on the known fan-out of the winning candidate into `centre_y_bits12`, with 4.6 ns of routing on seed 1, so the seed 1 figure is taken as placement. The refinement group, whose step walk now pauses on a compare of the build's registered distance, was not timed.
 
+The group benches were run at 10 bits only. The directed bench passed 5,986 checks for list 1 (list 0 and 8 bits were not run). The independent two-group bench gave 8,620 passed and 766 failed, against 8,202 and 734 on the datapath tree without this change. Both runs match up to their random-command stage, which issues commands as results return and so draws differently once step results pass build results. Every failure printed in either run is on a CU 4 wide, which the bench places in the wrong lane order (runs/ooc-full-rate-group.md), but the bench prints only its first 40 failures, so the rest were not told apart.
+
 Five of the long cases were run again, at 10-bit samples and 208 window rows. The 64 by 4, 32 by 8, 8 by 8, 16 by 8, low-delay 64 by 4 and mixed, and five-index streams were not, although the result order may change them too. The buffer-ownership model does not include the hand-over.
