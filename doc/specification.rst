@@ -391,6 +391,15 @@ that one write path and one read path serve both. A CU of ``N`` tiles uses
 ``ceil(N / 32)`` consecutive pages, which is always a power of two, starting
 at a multiple of that count. A 128 by 128 CU uses all 16.
 
+A target that fills the whole buffer is handed over tile by tile. Core
+control marks the quarter step of its pass as the last read of the buffer,
+and once that step is issued, the page allocator may grant the whole buffer
+to the next request for a whole buffer. The build of that next target
+trails the marked step: tile ``i`` is built only after the marked step has
+read tile ``i``. The build that trails is always of another context,
+because a context's next target goes to the other group's buffer. Smaller
+targets are granted only on free pages.
+
 Groups, sections and contexts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -439,14 +448,25 @@ While the record queue is held, for example during a transmit reset and
 training, the queue fills, the next job waits in the job store and no
 result is lost or reordered.
 
-Each group returns one result per command, in command order, and takes
-builds only in the window port's free cycles, so a build never delays its
-own group's steps. A built tile crosses to the other group through one
-register at each end (the groups sit in opposite halves of the die) and
-lands two cycles after the group presents it. Core control issues the
-first step on that target only after the group reports the build done, and
-about 18 cycles of its own pipeline lie between the report and the step, so
-no step reads a tile that has not landed.
+Each group returns one result per command and takes builds in the window
+port's free cycles, so a build of a smaller target never delays its own
+group's steps. A build for a whole buffer takes every cycle in which it can
+read, and the group pauses an integer or half step meanwhile. A group that
+has just finished a pass of a 128 by 128 CU would otherwise start the next
+context at once, and the other group would idle until a quarter step left
+slots for its next target. The pause costs the building group up to 512
+cycles and saves the other group about a thousand.
+
+Step results leave in command order and so do build results, but a step's
+result may leave before that of an earlier build. A build that trails a
+last read can take over a thousand cycles, and the steps behind it would
+otherwise wait as long. Core control needs no other order, because a
+context has one command in flight. A built tile crosses to the other group
+through one register at each end (the groups sit in opposite halves of the
+die) and lands two cycles after the group presents it. Core control issues
+the first step on that target only after the group reports the build done,
+and about 18 cycles of its own pipeline lie between the report and the
+step, so no step reads a tile that has not landed.
 
 The decision loop runs from a step's last window read to the first read of
 the context's next step. The group takes about 35 cycles of it to its
@@ -455,8 +475,9 @@ queue's head register, the event arbiter, the engine's 12 stages and the
 command queue. A step of a 16 by 16 CU lasts 8 or 16 cycles in a group, so
 about seven contexts with a step ready keep a group busy, and the 16 that
 a group can hold cover the loop. A 128 by 128 CU fills a whole target
-buffer, so each group then holds one target and shows the loop and its
-next target's build at every pass (see `Throughput`_).
+buffer, so each group then holds one target and shows the loop at every
+step, and the next target's build trails the pass's last read (see
+`Tiles, target buffers and pages`_ and `Throughput`_).
 
 Core control hands work between its units only through registers, so that
 no handshake crosses two units in one cycle. The table lists the
@@ -522,6 +543,58 @@ The page allocator registers the free blocks of its oldest request's size
 and its answer, so pages that a decision releases can be granted three
 cycles after the release reaches the allocator, and grants of one group
 are at least three cycles apart.
+
+A whole buffer is handed over with the signals below. The engine marks the
+step and tells the allocator when it issues the step. While that mark
+stands and the oldest request of the group is for a whole buffer, the
+allocator grants the whole buffer at page 0 without waiting for a release,
+and it drops the release that the marked pass sends at its decision. Each
+group counts the tiles that its marked steps have read, and the engine
+keeps, for each group, the count at which the group's latest marked step
+starts (a multiple of 512). A build for a whole buffer carries that count
+of the receiving group, and the building group reads tile ``i`` of it from
+the window only while the receiving group's count, less the carried count,
+exceeds ``i`` as a 12-bit signed difference.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Direction at the group
+     - Width
+     - Meaning
+   * - ``cmd.last_read``
+     - in
+     - 1
+     - The step is the last read of a whole-buffer target (its pass's
+       quarter step)
+   * - ``cmd.trail``
+     - in
+     - 1
+     - The build fills the other group's whole buffer and trails its
+       latest marked step
+   * - ``cmd.trail_start``
+     - in
+     - 12
+     - The other group's count at the start of that step
+   * - ``passed_count``
+     - out
+     - 12
+     - Tiles read by the group's marked steps since reset, modulo 4,096,
+       counted at a tile's last target read
+   * - ``passed_limit``
+     - in
+     - 12
+     - The other group's ``passed_count``
+
+The count crosses between the groups through one register at each end,
+like the builds, and the building group registers the difference, so a
+trailing build sees a tile passed four cycles after its last target read.
+The built tile then lands more than 20 cycles after the build's window
+read, so a build never meets the read that it trails. In
+simulation, each group checks that a tile is built only after the quarter
+step of the pass that last used it has read it, and that every step reads
+built tiles only. The core bench runs these checks on every case.
 
 Link
 ----
@@ -1083,9 +1156,9 @@ cycles.
      - Load
      - Group busy
    * - 16 by 16, random access
-     - 1,758,465
+     - 1,678,555
      - 2,000,000
-     - 88%
+     - 84%
      - 64% and 72%
    * - 64 by 4, random access
      - 1,757,231
@@ -1093,10 +1166,10 @@ cycles.
      - 88%
      - 64% and 72%
    * - 4 by 64, random access
-     - 1,897,749
+     - 1,785,364
      - 2,000,000
-     - 95%
-     - 62% and 71%
+     - 89%
+     - 62% and 70%
    * - 32 by 8, random access
      - 1,761,211
      - 2,000,000
@@ -1113,19 +1186,19 @@ cycles.
      - 81%
      - 22% and 24%
    * - 128 by 128, random access
-     - 2,394,333
+     - 2,081,550
      - 2,000,000
-     - 120%
+     - 104%
      - 63% and 71%
    * - Mixed, random access
-     - 1,871,094
+     - 1,845,949
      - 2,000,000
-     - 94%
+     - 92%
      - 53% and 60%
    * - 16 by 16, low delay
-     - 2,979,760
+     - 2,784,125
      - 4,000,000
-     - 74%
+     - 70%
      - 57% and 63%
    * - 64 by 4, low delay
      - 2,980,937
@@ -1144,13 +1217,18 @@ cycles.
      - 113% and 126%
 
 Random-access pictures of small and medium CUs take about 1.6 M cycles on
-the link alone, which sets their rate. The 128 by 128 stream misses its
-rate by 20%. A 128 by 128 target fills a group's target buffer, so the next
-target can be built only after the pass that reads the buffer has decided,
-and the group that waits for it idles while the other group builds it in
-its free cycles. Releasing the pages tile by tile behind the pass's last
-read, with the next build trailing that read, would hide the build, but it
-needs the groups to take part and is not built (review row C2).
+the link alone, which sets their rate. The rows of the random-access
+16 by 16, 4 by 64, 128 by 128 and mixed streams and of the low-delay
+16 by 16 stream come from a later run, with the whole buffer handed over
+behind the pass's last read, integer and half steps paused for
+whole-buffer builds, and step results that pass build results
+(``runs/rate-two-groups.md``, section Page hand-over of 128 by 128 CUs).
+The other rows were not measured again. The 128 by 128 stream took
+2.39 M cycles (120%) before that change and still misses its rate by 4%,
+because the board holds two CTUs and a stream of 128 by 128 CUs then has
+too few contexts in flight to keep both groups busy (review row C2). The
+other four streams gained 2% to 7%, because their steps no longer wait
+behind builds.
 
 A random-access picture whose references all precede it may use five
 indices, and the host then names them with the picture's low-delay flag.
@@ -1373,19 +1451,19 @@ measured the longest wait from a CTU's last job to its last result below
    * - CU stream
      - Longest wait
    * - 16 by 16, random access
-     - 184 µs
+     - 168 µs
    * - 64 by 4, random access
      - 183 µs
    * - 4 by 64, random access
-     - 207 µs
+     - 193 µs
    * - 8 by 8, random access
      - 74 µs
    * - 128 by 128, random access
-     - 333 µs
+     - 246 µs
    * - Mixed, random access
-     - 286 µs
+     - 232 µs
    * - 16 by 16, low delay
-     - 360 µs
+     - 328 µs
    * - 64 by 4, low delay
      - 369 µs
    * - Mixed, low delay
@@ -1394,8 +1472,12 @@ measured the longest wait from a CTU's last job to its last result below
      - 357 µs
 
 Every one of these is below the 500 µs limit. The longest, 448 µs, is in
-the low-delay stream of mixed CU sizes. The behavioural groups of the core
-bench gave waits up to 412 µs.
+the low-delay stream of mixed CU sizes. The rows of the random-access
+16 by 16, 4 by 64, 128 by 128 and mixed streams and of the low-delay
+16 by 16 stream come from the run with the page hand-over, and none of
+them waited longer than before it (the 128 by 128 stream waited up to
+333 µs before). The behavioural groups of the core bench gave waits up to
+412 µs.
 
 Relock time
 ~~~~~~~~~~~
@@ -1503,7 +1585,9 @@ owner reads it, that every read finds the data written for its CTU and its
 current pass, that a step follows its build, and that no state stalls. It
 explores 17,380 states in about 15 seconds. It models one window for both
 lists, a command as one read cycle, a pass as one command, and no faults
-(the link model covers them).
+(the link model covers them). It does not model the hand-over of a whole
+buffer behind its last read, whose order the groups check in simulation
+instead.
 
 Findings
 ~~~~~~~~

@@ -28,11 +28,11 @@ rtl/core/core_params.sv
 rtl/core/core_records.sv
 rtl/core/core_rx.sv
 rtl/core/cost_section.sv
-rtl/core/invert_adder.sv
 rtl/core/register_copy.sv
 rtl/core/registered_multiply.sv
 rtl/core/slice_select.sv
 rtl/core/select_adder.sv
+rtl/core/invert_adder.sv
 rtl/core/two_tap.sv
 rtl/core/two_tap_round.sv
 rtl/core/weight_multiply.sv

@@ -5,7 +5,8 @@ module refine_group
   import group_pkg::*;
 #(
   parameter int LIST        = 0,
-  parameter int SAMPLE_BITS = bcw_pkg::SEARCH_SAMPLE_BITS
+  parameter int SAMPLE_BITS = bcw_pkg::SEARCH_SAMPLE_BITS,
+  parameter bit ORDER_CHECK = 1'b0
 ) (
   input  logic                  clk,
   input  logic                  rst,
@@ -31,6 +32,9 @@ module refine_group
   input  logic                  target_valid,
   input  logic [8:0]            target_tile,
   input  logic [31:0][17:0]     target_data,
+
+  output logic [11:0]           passed_count,
+  input  logic [11:0]           passed_limit,
 
   output logic                  o_req_valid,
   input  logic                  o_req_ready,
@@ -81,6 +85,9 @@ module refine_group
     logic [1:0]         phase_left, phase_right, phase_up, phase_down;
     logic [1:0]         phase_x, phase_y;
     logic [3:0]         picks;
+    logic               last_read;
+    logic               trail;
+    logic [11:0]        trail_start;
   } plan_t;
 
   function automatic plan_t make_plan(input step_cmd_t command);
@@ -131,6 +138,9 @@ module refine_group
     plan.picks[1]     = 3'(frame_x) + distance >= 3'd4;
     plan.picks[2]     = 3'(frame_y) >= distance;
     plan.picks[3]     = 3'(frame_y) + distance >= 3'd4;
+    plan.last_read    = !building && command.last_read;
+    plan.trail        = building && command.trail;
+    plan.trail_start  = command.trail_start;
     return plan;
   endfunction
 
@@ -174,9 +184,12 @@ module refine_group
   logic [4:0] step_column;
 
   wire step_priming   = step_plan.tall && !step_primed;
-  wire step_read      = step_active && !step_second;
+  logic step_paused;
+
+  wire step_run       = step_active && !step_paused;
+  wire step_read      = step_run && !step_second;
   wire step_tile_done = !step_priming && (!step_plan.two_pass || step_second);
-  wire step_last_slot = step_active && step_tile_done && step_tile == step_plan.last_tile;
+  wire step_last_slot = step_run && step_tile_done && step_tile == step_plan.last_tile;
   wire step_load      = step_pending_valid && (!step_active || step_last_slot);
 
   // Prime the next tall walk early
@@ -204,7 +217,7 @@ module refine_group
       step_column <= '0;
       step_second <= 1'b0;
       step_primed <= step_prime_ahead;
-    end else if (step_active) begin
+    end else if (step_run) begin
       if (step_priming) begin
         step_primed <= 1'b1;
       end else if (step_plan.two_pass && !step_second) begin
@@ -217,6 +230,14 @@ module refine_group
       end
     end
   end
+
+`ifndef SYNTHESIS
+  // The core bench counts the cycles in which the group has no step to walk.
+  logic starved /* verilator public_flat_rd */;
+
+  always_ff @(posedge clk)
+    starved <= !step_active && !step_pending_valid && !(incoming_valid && !incoming_build);
+`endif
 
   // Address the step reads
   // A wide tile reads 8 rows from one row above it, and the next tile row
@@ -252,8 +273,10 @@ module refine_group
   logic [4:0] build_column;
   logic [4:0] original_available;
 
+  logic trail_clear;
+
   wire build_priming   = build_plan.tall && !build_primed;
-  wire build_read      = build_active && !step_port && (build_priming || original_available != 5'd0);
+  wire build_read      = build_active && !step_port && (build_priming || original_available != 5'd0 && trail_clear);
   wire build_last_read = build_read && !build_priming && build_index == build_plan.last_tile;
   wire build_load      = build_pending_valid && (!build_active || build_last_read);
 
@@ -284,6 +307,27 @@ module refine_group
       end
     end
   end
+
+  // Hold a trailing build behind the other group's last read
+  // The other group counts the tiles that its last-reading steps have read,
+  // and tile i of a build that trails a read starting at count s is written
+  // only once that count is past s + i. The distance is registered, so a
+  // read waits only on a compare, and it may lag the count by a cycle.
+  logic signed [12:0] trail_passed;
+
+  always_ff @(posedge clk)
+    trail_passed <= 13'(signed'(passed_limit - (build_load ? build_pending.trail_start : build_plan.trail_start)));
+
+  assign trail_clear = !build_plan.trail || trail_passed > signed'({3'd0, build_index});
+
+  // Let a whole-buffer build take the port from an integer or half step
+  // A group that has just finished a pass of a 128 by 128 CU would start the
+  // next context's steps at once, and the other group would idle until a
+  // quarter step here left slots for its next target. The step walk pauses
+  // instead while such a build can read, which costs this group up to 512
+  // cycles and saves the other group about a thousand.
+  assign step_paused = build_active && build_plan.last_tile == 10'd511 && !build_priming && trail_clear
+                       && original_available != 5'd0 && !step_plan.two_pass;
 
   logic signed [12:0] build_x;
   logic [7:0]         build_row;
@@ -355,6 +399,7 @@ module refine_group
     logic [1:0]        phase_b_x;
     logic [1:0]        phase_b_y;
     logic [3:0]        picks;
+    logic              last_read;
   } step_tag_t;
 
   typedef struct packed {
@@ -374,7 +419,7 @@ module refine_group
 
   always_comb begin
     step_issue = '0;
-    step_issue.valid       = step_active && !step_priming;
+    step_issue.valid       = step_run && !step_priming;
     step_issue.read        = step_port;
     step_issue.capture     = step_read && !step_priming;
     step_issue.tall        = step_plan.tall;
@@ -393,6 +438,7 @@ module refine_group
     step_issue.phase_b_x   = step_plan.phase_x;
     step_issue.phase_b_y   = step_second ? step_plan.phase_down : step_plan.phase_up;
     step_issue.picks       = step_plan.picks;
+    step_issue.last_read   = step_plan.last_read;
 
     build_issue = '0;
     build_issue.read       = build_read;
@@ -553,6 +599,46 @@ module refine_group
     .rd_valid(target_tag.valid), .rd_tile(target_tag.target_tile),
     .rd_data(target)
   );
+
+  // Count the tiles that the last reads have passed
+  // A tile counts once its final slot has presented the read address, and
+  // the count reaches the other group two registers later, well before any
+  // build that it releases can land.
+  wire target_final = target_tag.valid && (!target_tag.two_pass || target_tag.second);
+
+  always_ff @(posedge clk) begin
+    if (rst) passed_count <= '0;
+    else if (target_final && target_tag.last_read) passed_count <= passed_count + 12'd1;
+  end
+
+`ifndef SYNTHESIS
+  // Check the order of builds and last reads
+  // Under core control every built tile is read by its pass's quarter step
+  // before the tile is built again, and every step reads built tiles only.
+  // A tile counts as read one cycle after its final address, when the
+  // memory has taken it.
+  if (ORDER_CHECK) begin : g_order_check
+    logic [511:0] built;
+    logic         read_done;
+    logic [8:0]   read_tile;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        built     <= '0;
+        read_done <= 1'b0;
+      end else begin
+        read_done <= target_final && target_tag.two_pass;
+        read_tile <= target_tag.target_tile;
+        if (target_valid && built[target_tile])
+          $error("refine_group %0d: tile %0d built again before its last read", LIST, target_tile);
+        if (target_tag.valid && !built[target_tag.target_tile])
+          $error("refine_group %0d: tile %0d read before it was built", LIST, target_tag.target_tile);
+        if (read_done) built[read_tile] <= 1'b0;
+        if (target_valid) built[target_tile] <= 1'b1;
+      end
+    end
+  end
+`endif
 
   // Evaluate the candidates
   // Sections 0 to 3 take left, right, up and down in the tile frame, and
@@ -716,23 +802,23 @@ module refine_group
   );
 
   // Queue the results of both walks
-  // Results leave in command order. A step that finishes while an earlier
-  // build is still running waits in its queue, and the commands in flight
-  // are limited to the depth of the queues.
+  // Steps and builds each leave in their own command order, and a step's
+  // result passes an earlier build's. A build that trails the other group's
+  // read can take a thousand cycles, and the steps behind it would
+  // otherwise hold this group's contexts for as long. A context has one
+  // command in flight, so core control needs no order between them. The
+  // commands in flight are limited to the depth of the queues.
   localparam int QB = $clog2(RESULT_DEPTH);
 
   step_result_t step_results [RESULT_DEPTH];
   logic [4:0]   build_results [RESULT_DEPTH];
-  logic         order [RESULT_DEPTH];
-  logic [QB:0]  step_write, step_take, build_write, build_take, order_write, order_take;
+  logic [QB:0]  step_write, step_take, build_write, build_take;
   logic [QB:0]  outstanding;
 
   wire step_finished  = result_tag.valid && result_tag.final_slot;
   wire build_finished = build_valid && built_last;
-  wire order_ready    = order_write != order_take;
-  wire head_build     = order[order_take[QB-1:0]];
-  wire emit_step      = order_ready && !head_build && step_write != step_take;
-  wire emit_build     = order_ready && head_build && build_write != build_take;
+  wire emit_step      = step_write != step_take;
+  wire emit_build     = !emit_step && build_write != build_take;
   wire emit           = emit_step || emit_build;
 
   always_ff @(posedge clk) begin
@@ -746,7 +832,6 @@ module refine_group
       finished.cost = {held_cost[3], held_cost[2], held_cost[1], held_cost[0]};
     if (step_finished) step_results[step_write[QB-1:0]] <= finished;
     if (build_finished) build_results[build_write[QB-1:0]] <= built_context;
-    if (accept) order[order_write[QB-1:0]] <= cmd.kind == STEP_BUILD;
   end
 
   always_ff @(posedge clk) begin
@@ -755,8 +840,6 @@ module refine_group
       step_take    <= '0;
       build_write  <= '0;
       build_take   <= '0;
-      order_write  <= '0;
-      order_take   <= '0;
       outstanding  <= '0;
       room         <= 1'b0;
       result_valid <= 1'b0;
@@ -767,10 +850,8 @@ module refine_group
       room         <= outstanding_next < (QB+1)'(RESULT_DEPTH);
       if (step_finished)  step_write  <= step_write + 1'b1;
       if (build_finished) build_write <= build_write + 1'b1;
-      if (accept)         order_write <= order_write + 1'b1;
       if (emit_step)      step_take   <= step_take + 1'b1;
       if (emit_build)     build_take  <= build_take + 1'b1;
-      if (emit)           order_take  <= order_take + 1'b1;
       result_valid <= emit;
     end
 

@@ -60,6 +60,7 @@ module refine_group_tb;
       .result_valid(result_valid[l]), .result(result[l]),
       .build_valid(build_valid[l]), .build_tile(build_tile[l]), .build_data(build_data[l]),
       .target_valid(target_valid[l]), .target_tile(target_tile[l]), .target_data(target_data[l]),
+      .passed_count(), .passed_limit(12'd0),
       .o_req_valid(o_req_valid[l]), .o_req_ready(o_req_ready[l]), .o_req_buffer(o_req_buffer[l]),
       .o_req_x(o_req_x[l]), .o_req_y(o_req_y[l]), .o_req_tall(o_req_tall[l]),
       .o_resp_valid(o_resp_valid[l]), .o_resp_data(o_resp_data[l]),
@@ -208,11 +209,18 @@ module refine_group_tb;
         if (expected_results[l].size() == 0) begin
           fail($sformatf("group %0d result with no command in flight", l));
         end else begin
+          // Steps and builds each keep their command order, and a step may
+          // pass a build.
           expected_t entry;
           step_result_t got;
           bit wrong;
-          entry = expected_results[l].pop_front();
+          int oldest;
           got = result[l];
+          oldest = 0;
+          while (oldest + 1 < expected_results[l].size() && expected_results[l][oldest].command.kind != got.kind)
+            oldest++;
+          entry = expected_results[l][oldest];
+          expected_results[l].delete(oldest);
           results_checked[l]++;
           wrong = got.context_id != entry.want.context_id || got.kind != entry.want.kind;
           if (wrong)

@@ -4,7 +4,8 @@ module refine_group
   import bcw_pkg::*;
 #(
   parameter int LIST        = 0,
-  parameter int SAMPLE_BITS = 10
+  parameter int SAMPLE_BITS = 10,
+  parameter bit ORDER_CHECK = 1'b0
 ) (
   input  logic              clk,
   input  logic              rst,
@@ -28,6 +29,8 @@ module refine_group
   input  logic              target_valid,
   input  logic [8:0]        target_tile,
   input  logic [31:0][17:0] target_data,
+  output logic [11:0]       passed_count,
+  input  logic [11:0]       passed_limit,
   output logic              o_req_valid,
   input  logic              o_req_ready,
   output logic              o_req_buffer,
@@ -52,6 +55,7 @@ module refine_group
 
   logic [29:0]        window [256][RING_WORDS];
   logic signed [17:0] target [512][32];
+  logic               built [512];
 
   // read one sample of the window, at the search width
   function automatic int sample(input int row, input int x, input int ring_offset);
@@ -124,13 +128,15 @@ module refine_group
     return total << SHIFT;
   endfunction
 
-  // Commands wait in a ring until their results leave, in command order.
-  // Steps and builds are walked by their own sequencers.
+  // Commands hold an entry until their results leave. Steps and builds
+  // are walked by their own sequencers, and each kind's results leave in
+  // its command order.
   step_cmd_t    commands [ENTRIES];
   longint       ready_at [ENTRIES];
   step_result_t results [ENTRIES];
-  int           head;
-  int           tail;
+  logic         in_use [ENTRIES];
+  int           step_order [$];
+  int           build_order [$];
   int           waiting;
   int           steps [$];
   int           builds [$];
@@ -145,6 +151,9 @@ module refine_group
   int   step_slots;
   logic step_tall;
   logic step_quarter;
+  logic step_last_read;
+  int   step_first_tile;
+  int   passed;
 
   // build sequencer and its original tiles
   int               build_next;
@@ -162,6 +171,7 @@ module refine_group
   always_ff @(posedge clk) begin
     logic      step_read;
     logic      step_busy;
+    logic      step_paused;
     logic      build_read;
     step_cmd_t command;
 
@@ -175,9 +185,16 @@ module refine_group
     if (target_valid)
       for (int k = 0; k < 32; k++) target[target_tile][k] <= target_data[k];
 
+    // check that a tile is built again only after its last read
+    if (ORDER_CHECK && !rst && target_valid) begin
+      if (built[target_tile]) $error("refine_group %0d: tile %0d built again before its last read", LIST, target_tile);
+      built[target_tile] = 1'b1;
+    end
+
     if (rst) begin
-      head          = 0;
-      tail          = 0;
+      for (int entry = 0; entry < ENTRIES; entry++) in_use[entry] = 1'b0;
+      step_order.delete();
+      build_order.delete();
       waiting       = 0;
       step_active   = 1'b0;
       build_next    = 0;
@@ -186,6 +203,8 @@ module refine_group
       request_tile  = 0;
       outstanding   = 0;
       cycle         = 0;
+      passed        = 0;
+      for (int t = 0; t < 512; t++) built[t] = 1'b0;
       steps.delete();
       builds.delete();
       originals.delete();
@@ -197,17 +216,28 @@ module refine_group
     end else begin
       // take a command
       if (cmd_valid && cmd_ready) begin
+        int entry;
         if ($test$plusargs("trace"))
           $display("%0t group %0d: context %0d %s centre %0d,%0d step %0d page %0d build page %0d", $time,
                    LIST, cmd.context_id, cmd.kind == STEP_BUILD ? "build" : "search",
                    cmd.centre.x, cmd.centre.y, cmd.step_size, cmd.page, cmd.build_page);
-        commands[tail % ENTRIES] = cmd;
-        ready_at[tail % ENTRIES] = -1;
-        if (cmd.kind == STEP_BUILD) builds.push_back(tail);
-        else steps.push_back(tail);
-        tail    = tail + 1;
+        entry = 0;
+        while (entry < ENTRIES && in_use[entry]) entry++;
+        if (entry == ENTRIES) begin
+          $error("refine_group %0d: no entry free for a command", LIST);
+          entry = 0;
+        end
+        in_use[entry]   = 1'b1;
+        commands[entry] = cmd;
+        ready_at[entry] = -1;
+        if (cmd.kind == STEP_BUILD) begin
+          builds.push_back(entry);
+          build_order.push_back(entry);
+        end else begin
+          steps.push_back(entry);
+          step_order.push_back(entry);
+        end
         waiting = waiting + 1;
-        if (tail - head > ENTRIES) $error("refine_group %0d: command ring overflow", LIST);
       end
 
       // walk the step in hand, one slot a cycle
@@ -217,7 +247,7 @@ module refine_group
         mv_t          candidate [4];
         int           size;
         step_result_t value;
-        command = commands[steps[0] % ENTRIES];
+        command = commands[steps[0]];
         size = int'(command.step_size);
         candidate[0] = '{x: command.centre.x - 16'(size), y: command.centre.y};
         candidate[1] = '{x: command.centre.x + 16'(size), y: command.centre.y};
@@ -227,21 +257,41 @@ module refine_group
         value.kind       = command.kind;
         for (int k = 0; k < 4; k++) value.cost[k] = 32'(distortion(command, candidate[k]));
         value.centre_cost = (LIST == 1 && command.with_centre) ? 32'(distortion(command, command.centre)) : 32'd0;
-        results[steps[0] % ENTRIES] = value;
+        results[steps[0]] = value;
+        if (ORDER_CHECK)
+          for (int t = 0; t < tile_count(command); t++)
+            if (!built[int'(command.page) * 32 + t])
+              $error("refine_group %0d: tile %0d read before it was built", LIST, int'(command.page) * 32 + t);
         step_active  = 1'b1;
         step_slot    = 0;
         step_tall    = command.log2_width == 4'd2;
         step_quarter = command.step_size == 3'd1;
+        step_last_read  = command.last_read;
+        step_first_tile = int'(command.page) * 32;
         step_slots   = tile_count(command) * (step_quarter ? 2 : 1) + (step_tall ? 1 : 0);
         waiting      = waiting - 1;
       end
-      if (step_active) begin
+      // A whole-buffer build that can read holds an integer or half step
+      step_paused = 1'b0;
+      if (step_active && !step_quarter && builds.size() > 0) begin
+        command = commands[builds[0]];
+        step_paused = tile_count(command) == 512 && originals.size() > 0
+                      && (!command.trail || $signed(12'(passed_limit - command.trail_start)) > build_next);
+      end
+      if (step_active && !step_paused) begin
         int tile_slot;
         tile_slot = step_slot - (step_tall ? 1 : 0);
         step_read = tile_slot < 0 || !step_quarter || tile_slot % 2 == 0;
         step_busy = tile_slot >= 0;
+
+        // Pass a tile at its final slot. The distortions were taken at the
+        // start, so a quarter step's tile is free for a build from here on.
+        if (tile_slot >= 0 && (!step_quarter || tile_slot % 2 == 1)) begin
+          if (step_last_read) passed = passed + 1;
+          if (step_quarter) built[step_first_tile + tile_slot / 2] = 1'b0;
+        end
         if (step_slot + 1 == step_slots) begin
-          ready_at[steps[0] % ENTRIES] = cycle + RESULT_LATENCY;
+          ready_at[steps[0]] = cycle + RESULT_LATENCY;
           void'(steps.pop_front());
           step_active = 1'b0;
         end else begin
@@ -253,13 +303,14 @@ module refine_group
       build_read = 1'b0;
       if (!step_read && builds.size() > 0) begin
         logic tall;
-        command = commands[builds[0] % ENTRIES];
+        command = commands[builds[0]];
         tall    = command.log2_width == 4'd2;
         if (tall && !build_primed) begin
           build_read   = 1'b1;
           build_primed = 1'b1;
           waiting      = waiting - 1;
-        end else if (originals.size() > 0) begin
+        end else if (originals.size() > 0
+                     && (!command.trail || $signed(12'(passed_limit - command.trail_start)) > build_next)) begin
           logic [31:0][9:0]  original;
           logic [31:0][17:0] values;
           build_read = 1'b1;
@@ -278,7 +329,7 @@ module refine_group
           out_tile.push_back(int'(command.build_page) * 32 + build_next);
           out_data.push_back(values);
           if (build_next + 1 == tile_count(command)) begin
-            ready_at[builds[0] % ENTRIES] = cycle + RESULT_LATENCY;
+            ready_at[builds[0]] = cycle + RESULT_LATENCY;
             void'(builds.pop_front());
             build_next    = 0;
             build_primed  = 1'b0;
@@ -288,13 +339,14 @@ module refine_group
           end
         end
       end
-      port_busy  <= step_read || build_read;
+      port_busy    <= step_read || build_read;
+      passed_count <= 12'(passed);
       starved    <= !step_active && steps.size() == 0;
       group_busy <= step_busy;
 
       // fetch original tiles ahead of the builds
       if (o_req_valid && o_req_ready) begin
-        command = commands[builds[request_build] % ENTRIES];
+        command = commands[builds[request_build]];
         outstanding = outstanding + 1;
         if (request_tile + 1 == tile_count(command)) begin
           request_build = request_build + 1;
@@ -316,18 +368,26 @@ module refine_group
         void'(out_time.pop_front());
       end
 
-      // send the results in command order
-      if (head != tail && ready_at[head % ENTRIES] >= 0 && ready_at[head % ENTRIES] <= cycle) begin
-        result_valid <= 1'b1;
-        if (commands[head % ENTRIES].kind == STEP_BUILD) begin
-          result.context_id  <= commands[head % ENTRIES].context_id;
-          result.kind        <= STEP_BUILD;
-          result.cost        <= '0;
-          result.centre_cost <= '0;
-        end else begin
-          result <= results[head % ENTRIES];
+      // send the results, steps before builds
+      begin
+        int chosen;
+        chosen = -1;
+        if (step_order.size() > 0 && ready_at[step_order[0]] >= 0 && ready_at[step_order[0]] <= cycle)
+          chosen = step_order.pop_front();
+        else if (build_order.size() > 0 && ready_at[build_order[0]] >= 0 && ready_at[build_order[0]] <= cycle)
+          chosen = build_order.pop_front();
+        if (chosen >= 0) begin
+          result_valid <= 1'b1;
+          if (commands[chosen].kind == STEP_BUILD) begin
+            result.context_id  <= commands[chosen].context_id;
+            result.kind        <= STEP_BUILD;
+            result.cost        <= '0;
+            result.centre_cost <= '0;
+          end else begin
+            result <= results[chosen];
+          end
+          in_use[chosen] = 1'b0;
         end
-        head = head + 1;
       end
 
       // offer the next command and original request
@@ -336,7 +396,7 @@ module refine_group
       if (request_build < builds.size() && outstanding + originals.size() < ORIGINAL_DEPTH) begin
         int x;
         int y;
-        command = commands[builds[request_build] % ENTRIES];
+        command = commands[builds[request_build]];
         tile_position(int'(command.log2_width), request_tile, 0, x, y);
         o_req_valid  <= 1'b1;
         o_req_buffer <= command.ctu_buffer;

@@ -37,6 +37,11 @@ module refine_group
   input  logic [8:0]          target_tile,
   input  logic [31:0][17:0]   target_data,
 
+  output logic [11:0]         passed_count,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [11:0]         passed_limit,
+  /* verilator lint_on UNUSEDSIGNAL */
+
   output logic                o_req_valid,
   input  logic                o_req_ready,
   output logic                o_req_buffer,
@@ -175,6 +180,7 @@ module refine_group
     cycle <= cycle + 1;
     port_busy <= 1'b0;
     group_busy <= 1'b0;
+    passed_count <= '0;
     build_valid <= 1'b0;
     result_valid <= 1'b0;
 
