@@ -154,3 +154,7 @@ The plan's budget was about 7,000 LUTs at 10 bits and 5,600 at 8. The store take
 ### Not checked
 
 The store was timed alone, with its block RAMs given sites by `window_sites.py`; in the group the floorplan decides. Only 208 window rows were placed and routed. The write port was not timed against the receive queue. No hardware run checked the DP16KD output register in the 36-bit mode; nextpnr's timing and the simulation model assume it.
+
+### Integration
+
+The version timed above (commits 80a20f2 to 5ddebf5, with the fabric register after each bank and an 18-cycle read) was merged into the whole design and then taken out again. With it the core bench passed, but the top-level case `window_edges_224` returned 9 of its first 30 results with other vectors than the model's, while the same case with the store of commit 00b5fee, on the same tree, failed only on the 500 µs limit. The cause was not found. The design therefore carries the store of commit 00b5fee (16-cycle read, no fabric register after the banks), which the group benches, the core runs and the top-level regression were made on, with one change: the right edge column of a written group follows the width of the picture being received (`wr_width`), not that of the jobs being searched. The figures of this section belong to the version that was taken out, and the store in the design was not timed again after commit 00b5fee.
