@@ -434,7 +434,8 @@ until the record queue takes them, and the index decision cannot be held
 back. The launcher therefore counts the results owed, which are the jobs
 started whose searched result has not yet left the result queue, and
 starts a job only while fewer than 32 are owed. A job counts from its start
-decision, and its result stops counting a cycle after it leaves the queue.
+decision, and a result that leaves the queue makes room for a start three
+cycles later.
 While the record queue is held, for example during a transmit reset and
 training, the queue fills, the next job waits in the job store and no
 result is lost or reordered.

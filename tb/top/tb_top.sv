@@ -418,7 +418,7 @@ module tb_top;
           note($sformatf("calibrating reset cut the record after %0d bytes, starting %0d ps after a record starts",
                          tb_result_start_bytes(index), delay));
           for (int attempt = 1; attempt <= 10; attempt++) begin
-            // leave the queued results a short gap
+            // wait up to 3 us after training
             #($urandom_range(3000000, 0));
             aimed_transmit_reset(delay < 0 ? 0 : delay, index);
             if (index < 0) begin

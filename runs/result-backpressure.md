@@ -56,9 +56,31 @@ LUT4, and neither failing path passes through the changed logic. The earlier tre
 |---|---|---|
 | `tb/top/run.sh reset_transmit_end` | Result queue overflow at 299.1 µs | Pass, 11 aimed resets, 9 within two word clocks of a record's end, 384 results, none twice |
 | `tb/top/run.sh reset_transmit_burst` | Listed miss, overflow at 333.2 µs (runs/link-scenarios.md) | Pass, 384 results |
-| The same with the room check left out of the start | | `core_launcher: job 32 started with 32 results owed` at 285.7 µs, run failed |
+| `reset_transmit_burst` with the room left out of `start_enabled` | | `core_launcher: job 32 started with 32 results owed` at 285.7 µs, run failed |
+
+`tb/top/run.sh reset_transmit_end` passed on seeds 1 and 28 (9 and 10 of 11 resets within two word clocks of a record's
+end) and `reset_transmit_burst` on seeds 1 and 31. The regression and the core bench ran on commit c7851b4:
+
+```
+PARALLEL=3 BUILD_JOBS=3 make top-test
+run_all.sh: 161 s of simulation
+27 passed, 4 failed
+known_miss: 10 failure line(s) not covered by latency-500us, first: FAIL ctu_order (12 s, log build/tb/top/runs/ctu_order-plain-3/sim.log)
+
+tb/core/run.sh
+20 passed, 1 failed
+```
+
+The four failures are `window_edges` and `window_edges_224` on the listed 500 µs miss, and `ctu_order` and
+`credit_violation`, which runs on the `ctu_order` case. Both of these return every result with the model's index and
+vectors but about twice its cost (job 0 cost 6,207,237 against 3,173,132), because the case's expected results predate
+the current search cost. On commit 198aea6 the same two runs, on the same seeds, fail with the same error lines, so
+`make top-test` fails before and after the change. The one core bench failure is also `ctu_order` (0 of 4 jobs). Every
+other case and all seven fault scenarios pass, `--corrupt-group 4` among them.
 
 ## Not run or not covered
 
 The whole design was not synthesized, placed or routed with the change. The stall was seen only in the top-level
-scenarios with transmit resets, and rate runs at line rate were not repeated.
+scenarios with transmit resets, and rate runs at line rate were not repeated. core_launcher was timed on two seeds only.
+`tools/lint.sh` stops on four Verilator warnings in the window store, the refinement group and `two_tap.sv`, both
+before and after the change.
