@@ -51,9 +51,11 @@ def main():
         match = re.match(r"Extracted (\d+) AND gates", line)
         if match:
             and_gates = int(match.group(1))
-        # ABC's last step fails on a module with no logic (a kept register
-        # copy or block RAM bank), which leaves that module as it was.
-        if "Abc_FrameUpdateGia(): Transformation has failed" in line and and_gates == 0:
+        # ABC's last step fails on a module with no logic or a single gate
+        # (a kept register copy, block RAM bank or target buffer), which
+        # leaves that module as it was mapped.
+        if "Abc_FrameUpdateGia(): Transformation has failed" in line and and_gates is not None \
+                and and_gates <= 1:
             continue
         if re.search(r"(?i)\berror\b", line):
             bad.append(line)
