@@ -55,7 +55,7 @@ synth:
 	ROWS=$(ROWS) flow/synth.sh
 
 pack: synth
-	flow/pack.sh
+	python3 tools/known_miss.py pack-fit -- flow/pack.sh
 
 check-constraints:
 	python3 tools/check_constraints.py constraints/bcw_top.lpf
