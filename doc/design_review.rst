@@ -10,9 +10,10 @@ refinement groups at half sample rate, and rows S14 to S24 from the review
 of the single refinement group that replaced it. Those two reviews read the
 RTL, the specification and the benches, and ran the unit and smoke benches,
 but derived the load figures by reading, not by measurement. Rows S25 and
-S26 come from the first place and route of the whole design. Rows C2 and
+S26 come from the first place and route of the whole design. Rows C1 to
 C5 come from the review of the core with two full-rate groups and no exact
-evaluation, and carry the measured figures. A row stays after its fix,
+evaluation, and carry the measured figures. Rows that concern the exact
+evaluation stay, marked as superseded. A row stays after its fix,
 together with the test or run that shows the fix works.
 
 .. list-table::
@@ -63,6 +64,8 @@ together with the test or run that shows the fix works.
      - high
      - Sized for 16 outputs per cycle per list (73% busy in the worst
        case), with multipliers for the large taps.
+       Superseded: the exact evaluation was removed with the full-rate
+       core (rows C1 to C5).
      - Rate run on 64 by 4 CUs with the evaluator's busy fraction reported
    * - R5
      - A receive-only reset clears the FIFO write pointer while the read
@@ -112,6 +115,8 @@ together with the test or run that shows the fix works.
      - medium
      - The search cost's rate term is ``2 * LAMBDA * Rb`` on a distortion
        that is 32 times a SAD, so both costs rank a pair alike.
+       Superseded: the exact evaluation was removed with the full-rate
+       core (rows C1 to C5).
      - Model unit test of that pair of candidates
    * - R10
      - The bilinear stage needs 176 to 256 two-tap operations per cycle per
@@ -180,6 +185,8 @@ together with the test or run that shows the fix works.
        exact evaluator as written takes 18 reads per list for 64 by 4 CUs
        (99.6%). Open until it reaches the CU-block figure and the group
        reports its reads per CU.
+       Superseded: the exact evaluation was removed with the full-rate
+       core (rows C1 to C5).
      - Full-length rate runs on 16 by 16, 64 by 4 and 4 by 64 streams,
        reporting ``PORT_BUSY``
    * - S5
@@ -210,6 +217,8 @@ together with the test or run that shows the fix works.
        demand (146% for random-access 64 by 4 streams).
      - medium
      - None while the group sets the rate, which is slower still.
+       Superseded: the exact evaluation was removed with the full-rate
+       core (rows C1 to C5).
      - Exact evaluator smoke bench, cycles per command per shape
    * - S9
      - A half tile could be emitted after the window frame that it needs has been
@@ -252,6 +261,8 @@ together with the test or run that shows the fix works.
      - medium
      - Closed. The exact evaluator was removed, and each group now has its own
        window port, whose free cycles take only builds.
+       Superseded: the exact evaluation was removed with the full-rate
+       core (rows C1 to C5).
      - Full-length rate runs (1.76 M cycles per picture for both 64 by 4 and
        16 by 16, ``runs/rate-two-groups.md``)
    * - S16
@@ -294,6 +305,8 @@ together with the test or run that shows the fix works.
      - low
      - The group asserts that an exact request stays valid and unchanged
        across both halves.
+       Superseded: the exact evaluation was removed with the full-rate
+       core (rows C1 to C5).
      - Group smoke bench and core bench, with the assertion
    * - S21
      - Pages of a build and a search are disjoint and a build's writes land before its
@@ -323,6 +336,8 @@ together with the test or run that shows the fix works.
        with light exact traffic.
      - medium
      - Closed. The exact evaluator and its window reads were removed.
+       Superseded: the exact evaluation was removed with the full-rate
+       core (rows C1 to C5).
      - None needed
    * - S25
      - Core control hands work between its units in one cycle. The routed
@@ -349,7 +364,22 @@ together with the test or run that shows the fix works.
      - Routed with router1 instead. The exact evaluator and its landing
        queues were since removed, and router2 was not yet tried on the new
        core.
+       Superseded: the exact evaluation was removed with the full-rate
+       core (rows C1 to C5).
      - Whole-design place and route (``runs/pnr-full-3.md``)
+   * - C1
+     - Target builds did not fit the shared bilinear stage. A build needs 32
+       outputs of one phase, and every busy cycle already used 56, 76 or 64
+       of the stage's 80, so builds took idle cycles only: 10 cycles per
+       tile and context, 97% of the random-access 16 by 16 budget.
+     - high
+     - Each group's target builder has its own 32-output bilinear stage and
+       takes the window port's free cycles, which include every quarter
+       step's second cycle. With the RTL groups a random-access 16 by 16
+       stream takes 87.9% of the budget, with the groups busy 63.8% and
+       71.8% and the ports 65.9% and 69.8% of it.
+     - Full-length random-access runs on 16 by 16 and 64 by 4 streams
+       (``runs/rate-two-groups.md``)
    * - C2
      - A 128 by 128 CU fills its group's target buffer, so the next target
        waits for the pass's decision and is built while the group that needs
@@ -369,6 +399,33 @@ together with the test or run that shows the fix works.
        section Page hand-over of 128 by 128 CUs), and the groups' simulation
        check that a tile is built only after its last read, seen to fail on
        two planted faults
+   * - C3
+     - Dividing the target by the moving weight made a cost depend on the
+       pass's rounding. A uniform CU at index 1 (O = 101, B0 = 400, B1 =
+       404) carried 3,200 into pass 2 for a centre that costs 3,072, so a
+       vector 96 worse could win, and index 0 could be returned over a
+       cheaper index 1.
+     - medium
+     - No division. Each bilinear output is weighted once by the moving
+       list's weight and shared by the candidates of its phase, and the
+       cost definition is unchanged, so the carried centre cost is exact.
+     - Model test ``test_carried_centre`` (every weight, both lists, both
+       sample widths, the uniform case above and random content) and the
+       core bench's agreement job for job
+   * - C4
+     - The LUT figures of the bilinear stage and the cost section had no
+       basis. Derived from operator counts, the image needs about 64,700
+       LUTs at 10-bit samples and 56,200 at 8-bit, against about 57,000 at
+       80% of the logic cells.
+     - high
+     - Open. Neither width fits. One group 1 takes 32,507 LUTs at 10 bits
+       and 27,883 at 8 out of context, against the plan's 28,200 and
+       23,800, and the whole design 81,954 and 72,854 LUTs, which pack to
+       113% and 102% of the logic cells, so no placement exists. The
+       redesign that the plan asks for in this case was not made.
+     - Out-of-context runs of one group at both widths
+       (``runs/ooc-full-rate-group.md``), whole-design synthesis
+       (``runs/synth-full-5.md``) and place and route (``runs/pnr-full-4.md``)
    * - C5
      - A random-access picture whose references all precede it may use five
        indices, which needs 130% of the group cycles at 1080p60.

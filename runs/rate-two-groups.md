@@ -146,3 +146,16 @@ The core bench passes every committed case and scenario with the behavioural gro
 The group benches were run at 10 bits only. The directed bench passed 5,986 checks for list 1 (list 0 and 8 bits were not run). The independent two-group bench gave 8,620 passed and 766 failed, against 8,202 and 734 on the datapath tree without this change. Both runs match up to their random-command stage, which issues commands as results return and so draws differently once step results pass build results. Every failure printed in either run is on a CU 4 wide, which the bench places in the wrong lane order (runs/ooc-full-rate-group.md), but the bench prints only its first 40 failures, so the rest were not told apart.
 
 Five of the long cases were run again, at 10-bit samples and 208 window rows. The 64 by 4, 32 by 8, 8 by 8, 16 by 8, low-delay 64 by 4 and mixed, and five-index streams were not, although the result order may change them too. The buffer-ownership model does not include the hand-over.
+
+## Integrated tree
+
+Four of the long cases were run again on the RTL of commit 08b67f3, which carries every change of this landing (the page hand-over, the result backpressure, core_rx's front register, the link replay and the window store's receive width), with the same command at 10-bit samples and 208 window rows:
+
+| Case | Cycles per picture | Load | Group busy | Port busy | Starved | Longest wait (µs) | Results |
+|---|---|---|---|---|---|---|---|
+| full_ra_1080p_16x16 | 1,677,580 | 83.9% | 76.1% / 85.7% | 78.5% / 83.3% | 21.6% / 12.8% | 169.1 | 8,160 passed, 0 failed |
+| full_ra_1080p_4x64 | 1,783,465 | 89.2% | 69.9% / 79.0% | 80.9% / 86.0% | 23.0% / 14.0% | 193.0 | 8,400 passed, 0 failed |
+| full_ra_1080p_128x128 | 2,081,663 | 104.1% | 60.1% / 68.6% | 62.2% / 66.5% | 32.7% / 19.3% | 246.2 | 165 passed, 0 failed |
+| full_ld_1080p_16x16 | 2,784,131 | 69.6% | 81.3% / 90.6% | 83.6% / 88.3% | 16.3% / 7.9% | 328.4 | 8,160 passed, 0 failed |
+
+Busy figures here are shares of the cycles up to the last result, as the bench prints them, not of the picture budget as in the tables above. Every result matched the model, and the figures are those of the page hand-over section to within 0.1%. The other eight streams were not run on this tree.
