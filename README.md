@@ -20,36 +20,35 @@ The design is described in these documents:
 
 ## Status
 
-Figures below come from the run records in `runs/`, made on the RTL of
-commit 6101de8 or on earlier trees as each record says. The current tree
-differs from 6101de8 only in the launcher's start decision (commit
-37dca83), which was checked by the core bench, the top-level regression and
-CI but has not been placed and routed. The rows on rate, latency and
-relock come from the core with two full-rate groups and no exact
-evaluation (runs/rate-two-groups.md, commit bfe24ae). Met means shown by a
-run; open means missed, unchecked or not built, with the reason in the known
-issues.
+Figures below come from the run records in `runs/`. The core is the one
+of the full-rate revision: one refinement group per list at full sample
+rate, no exact evaluation, the decision and the returned cost by the search
+cost Js, and a sample width of 10 or 8 bits as a build parameter. Its RTL is
+that of commit 08b67f3, and every figure named "integrated" comes from it;
+rate figures of earlier trees say so. Met means shown by a run; open means
+missed, unchecked or not built, with the reason in the known issues.
 
 | Requirement | State | Evidence |
 |---|---|---|
-| Search algorithm, bit-exact against the model | met in simulation | Core bench: every result of 20 runs (13 cases, 7 fault scenarios) matches; 24,420 jobs of 3 full 1080p cases match (runs/rate-single-group.md) |
-| Top-level testbench against the model, with skew, drift, stalls, errors and resets | partly met | 22 of 24 pass at the full link rate, and the two window-edge cases miss only the 500 µs limit (runs/top-regression-3.md) |
-| Random access at 1080p60 | met at core level except 128 by 128 CUs | 1.63 M to 1.85 M cycles per picture against 2.0 M for 16 by 16, 64 by 4, 4 by 64, 32 by 8, 8 by 8, 16 by 8 and mixed CUs; 2.08 M (104%) for 128 by 128 CUs with the page hand-over (runs/rate-two-groups.md) |
-| Low delay at 1080p30 | met at core level | 2.78 M to 2.98 M cycles per picture against 4.0 M for 16 by 16, 64 by 4 and mixed CUs (runs/rate-two-groups.md) |
-| Results within 500 µs of a CTU's last job | met for the required streams | At most 448 µs over twelve full-length core-level streams (runs/rate-two-groups.md); every top-level run but the two window-edge stress cases meets it (runs/top-regression-3.md) |
-| Flag, relock and resume within 2 ms after a link loss | met in short simulations, derived at full load | Top-level scenarios `clock_stop`, `clock_stop_jobs`, `lost_jobs`, `crc_group`, `lost_status` meet 2 ms for the affected jobs; derived 639 µs at full load (specification, Relock time) |
-| Each domain reset alone, with an access in the first cycle after | met in simulation except as listed | Board bench (197 checks) and top-level scenarios `reset_receive`, `reset_transmit`, `reset_core` (their only errors are latency); `reset_transmit_end` and `reset_transmit_burst` return every result, because no job starts while 32 results are owed (runs/result-backpressure.md) |
-| 50,700 LUTs | met | 50,599 LUTs in CI's synthesis of 37dca83, 101 below the target (runs/ci-3.md); 50,482 with `-nowidelut` on 6101de8 (runs/synth-full-4.md) |
-| Fit on the LFE5U-85F, every clock met | fits, clocks open | Placed and routed on seed 2 at 71% of the logic cells (runs/pnr-full-3.md): core clock 50.7 MHz against 120 MHz and receive word clock 140.5 MHz against 150 MHz missed, transmit word clock 171.2 MHz and control clock 133.3 MHz met; the board level with a core stand-in meets every clock on four seeds (runs/pnr-board-standin.md) |
-| Hold | open | Not analysed by nextpnr-ecp5; `tools/hold_check.py` estimates no negative margin on the routed design but reports unchecked (runs/pnr-full-3.md) |
+| Search algorithm, bit-exact against the model | met in simulation | Core bench with the RTL groups: every result of 21 runs (14 cases, 7 fault scenarios) matches at 10-bit samples; four integrated full-length 1080p streams (24,885 jobs) match (runs/rate-two-groups.md) |
+| Top-level testbench against the model, with skew, drift, stalls, errors and resets | met except the listed latency miss | 29 of 31 integrated runs pass at the full link rate; `window_edges` and `window_edges_224` match the model and miss only the 500 µs limit (runs/top-regression-4.md) |
+| Random access at 1080p60 | met at core level except 128 by 128 CUs | Integrated: 1.68 M (16 by 16) and 1.78 M (4 by 64) cycles per picture against 2.0 M; 2.08 M (104%) for 128 by 128 CUs. 64 by 4, 32 by 8, 8 by 8, 16 by 8 and mixed streams took 1.63 M to 1.85 M on the trees before integration (runs/rate-two-groups.md) |
+| Low delay at 1080p30 | met at core level | Integrated: 2.78 M cycles per picture against 4.0 M for 16 by 16 CUs; 64 by 4 and mixed within budget before integration (runs/rate-two-groups.md) |
+| Results within 500 µs of a CTU's last job | met for the required streams | At most 328 µs over the integrated full-length streams and 448 µs over the earlier ones (runs/rate-two-groups.md); two stress cases miss it at the top level |
+| Flag, relock and resume within 2 ms after a link loss | met in simulation, derived at full load | Top-level scenarios `clock_stop`, `clock_stop_jobs`, `lost_jobs`, `crc_group`, `lost_status` and `clock_loss_held` (64 lost jobs flagged within 23 µs with the clock still stopped); relock derived at 639 µs at full load (specification, Relock time; runs/link-scenarios.md) |
+| Jobs flagged, never dropped, results recovered on the return link | met in simulation | Results are numbered and kept in a 256-entry replay buffer; scenarios `result_replay`, `replay_late`, `credit_violation`, `reset_transmit_end` and `reset_transmit_burst` pass (runs/link-replay.md, runs/link-scenarios.md, runs/result-backpressure.md) |
+| Each domain reset alone, with an access in the first cycle after | met in simulation | Board bench and top-level scenarios `reset_receive`, `reset_transmit`, `reset_core`, `reset_transmit_end`, `reset_transmit_burst` |
+| 50,700 LUTs | open | 72,854 LUTs at 8-bit and 81,954 at 10-bit samples (runs/synth-full-5.md) |
+| Fit on the LFE5U-85F, every clock met | open | The design packs to 85,260 logic cells at 8 bits (101.9%) and 94,486 at 10 bits (113%), and neither seed finds a legal placement (runs/pnr-full-4.md); the last routed design was the half-rate core (runs/pnr-full-3.md) |
+| Hold | open | Not analysed by nextpnr-ecp5, and no routed design |
 | Every port with its pin and I/O standard | met | `tools/check_constraints.py` against the Trellis database; pins in doc/pins.rst |
-| Clock crossings listed, synchronized and bounded | met, with the report's own model check failing | `tools/cdc_check.py` passes on the whole design, and `tools/cdc_report.py` finds every crossing of the routed run within its bound but fails its delay-model check at one reset synchronizer (runs/pnr-full-3.md, runs/pnr-board-standin.md) |
-| Fallback image in the flash | built, not booted | `tools/flash_image.sh` and `tools/check_flash.py`; no hardware here |
-| Protocol models | partly met | `make model`: two Murphi models pass, six counterexamples became specification rules; the buffer ownership model still has two group pipelines (review row S17) |
-| 90% RTL line coverage | met | 96.2% of 3,095 lines over the top-level regression (runs/top-regression-2.md) |
-| Four-state run after reset | met for the ports | Icarus run of the real top level: no unknown value on the control outputs over 30 µs after reset (`tb/icarus/run.sh`) |
-| Netlist smoke test | open | Too slow here (see the known issues) |
-| Second release, plus or minus 40 rows | built | Every bench also builds with 224 window rows; the `window_edges_224` case runs |
+| Clock crossings listed, synchronized and bounded | listed and synchronized; bounds open | `tools/cdc_check.py` passes on the integrated 8-bit netlist; the routed bounds need a routed design |
+| Fallback image in the flash | open | `tools/flash_image.sh` and `tools/check_flash.py` need the production bitstream, which needs a routed design |
+| Protocol models | partly met | `make model`: the link model with result replay passes (cut down, see the specification); the buffer ownership model still has the earlier group pipelines (review row S17) |
+| 90% RTL line coverage | met | 96.4% of 3,562 lines over the integrated top-level regression (runs/top-regression-4.md) |
+| Four-state run after reset | ICARUS_CELL | ICARUS_EVIDENCE |
+| Netlist smoke test | open | No netlist that fits |
+| Second release, plus or minus 40 rows | built | Every bench also builds with 224 window rows; `window_edges_224` runs at the top level and in the core bench |
 
 ## Building and testing
 
@@ -60,11 +59,11 @@ if you want results to survive a fresh checkout.
 
 | Command | What it does | Time |
 |---|---|---|
-| `make test` | Everything that CI runs (`.ci/run` calls it): lint, model tests, unit benches, link, board, core and top-level benches, the four-state run, the sign-off self-test, the constraint check, synthesis and packing, and the planted faults | 23 to 29 min (runs/ci-2.md) |
+| `make test` | Everything that CI runs (`.ci/run` calls it, with `make -j6`): lint, model tests, unit benches, link, board, core and top-level benches, the four-state run, the sign-off self-test, the constraint check, synthesis and packing at 8-bit samples, and the planted faults | CI_TIME |
 | `make refmodel-test` | Build the bit-exact model and run its unit tests | seconds |
 | `make cases` | Regenerate the short cases in `tests/cases/` with their expected results | 10 s |
-| `make synth`, `make pack` | Synthesize the whole design and pack it for the device | 15 min |
-| `make pnr SEED=n` | Synthesize, then place and route the whole design on one seed, with the block RAM and multiplier floorplan and router1 | about 15 minutes of synthesis and 50 of place and route (runs/pnr-full-3.md) |
+| `make synth`, `make pack` | Synthesize the whole design and pack it for the device, at 8-bit samples (`SAMPLE_BITS=10` for the other width) | 15 min |
+| `make pnr SEED=n` | Synthesize, then place and route the whole design on one seed, with the block RAM and multiplier floorplan and router1 | the two-group design stops in placement after about 3 minutes (runs/pnr-full-4.md) |
 | `PLACE_FROM=DUMP PNR_OPTIONS="--pre-place flow/place_from.py" flow/pnr.sh SEED` | Route again on the placement dumped by an earlier run of the same netlist, for example with `ROUTER=router2` | routing time only |
 | `tb/group_smoke/run.sh [--seed N] [--standin]` | Window store bench at both sample widths and window heights, two-group refinement bench at both sample widths, and the directed group bench at both lists and widths, all against behavioural references (not in CI); `--standin` runs the first two on behavioural stand-ins of the store and the group | about 60 min |
 | `flow/ooc/ooc.sh UNIT`, `flow/ooc/unit.sh UNIT` | Time a group unit or a core control unit alone, out of context at 160 MHz | 2 to 40 min |
@@ -93,133 +92,120 @@ Long cases for the rate runs are generated with
 ## Known issues
 
 Each entry is a missed target, a failing or unrun check, or a part not
-built, with its reason. Entries 5 and 8 are also in
-`tests/known_misses.txt`, from which CI reports them as expected failures
-(XFAIL) while still running the checks; an entry that starts to pass there
-fails CI until it is removed.
+built, with its reason. Entries 1, 2 and 5 are also in
+`tests/known_misses.txt` (`lut-target`, `pack-fit`, `latency-500us`), from
+which CI reports them as expected failures (XFAIL) while still running the
+checks; an entry that starts to pass there fails CI until it is removed.
 
-1. **The whole design misses its core and receive clocks.** It places and
-   routes on seed 2 with the block RAM and multiplier floorplan and router1,
-   at 71% of the logic cells, 58% of the flip-flops, 92% of the block RAMs
-   and 91% of the multipliers (runs/pnr-full-3.md). The core clock reaches
-   50.7 MHz against 120 MHz. Its worst path is a chain of handshakes across
-   core control in one cycle, from the job store's block RAM through the
-   context engine's job table, the launcher and the record unit back to the
-   job store. Each core control unit alone reaches 124 to 165 MHz
-   (runs/ooc-core-control.md), so the paths between the units need
-   registers. Every handshake between the units now leaves a register, and
-   each unit but core_rx reaches 160 MHz alone, but the design has not
-   been routed since. The receive word clock reaches 140.5 MHz against
-   150 MHz in the link parser, which met it at the board level. The
-   parser's CRC and sequence compares now start from registers
-   (runs/ooc-link-parser.md). Only one seed was
-   routed, and router2 never finished the whole design (17 attempts): it
-   came within 23 overused wires and then diverged, so `flow/pnr.sh` uses
-   router1, which takes about 40 minutes after placement.
-2. **The routed crossing report fails its own model check on the whole
-   design too.** `tools/cdc_check.py` passes on the whole design (flattened
-   after synthesis, as `flow/release.sh` now does), and every one of the 71
-   crossing groups of the routed run is within its bound, but the report's
-   delay model of one reset synchronizer is 0.24 ns below nextpnr's figure,
-   as at the board level (entry 11, runs/pnr-full-3.md).
-3. **Random access with 128 by 128 CUs misses its rate.** It takes
-   2.08 M cycles per picture against 2.0 M (104%). A 128 by 128 target
-   fills a group's target buffer, and the buffer is now handed to the next
-   context's build tile by tile behind the pass's last read, which took
-   the stream from 2.39 M. The rest is set by the two CTUs in flight, which
-   leave too few contexts to keep both groups busy (review row C2,
-   runs/rate-two-groups.md, section Page hand-over of 128 by 128 CUs). The
-   same change lets a group's step results pass its build results, which
-   took the 16 by 16, 4 by 64, mixed and low-delay 16 by 16 streams 2% to
-   7% faster, and the other streams were not measured again. A
-   random-access picture with five indices
-   takes 2.99 M cycles (150%) and slips 8.3 ms, as the specification
-   states (review row C5). Every other stream meets its rate at core level
-   (runs/rate-two-groups.md).
+1. **The full-rate design does not fit the device.** At 8-bit samples it
+   takes 72,854 LUTs and packs to 85,260 of the 83,640 logic cells
+   (101.9%); at 10 bits 81,954 LUTs and 94,486 cells (113%). The plan's
+   line for a design that routes with its clocks met is 80%, 66,912 cells
+   (runs/synth-full-5.md). One group alone is 15% above the plan's figures
+   at 10 bits and 17% at 8 (runs/ooc-full-rate-group.md): each window
+   store's select network needs at least about 6,700 LUTs at 10 bits by
+   its structure (runs/ooc-window-store.md), the bilinear stages and cost
+   sections are near their plan, and core control (about 12,000 LUTs) is
+   twice the plan's 6,000. The plan asks for a redesign of the group,
+   reviewed before the rest is built on it, when neither width fits; it
+   was not made. This is the second measured attempt at the full rate on
+   this device (the first, with the exact evaluator, took 126,308 LUTs,
+   runs/synth-full-2.md). The requirements' 50,700 LUTs is missed by 44%
+   at 8 bits, and the width is therefore not chosen yet: simulation runs
+   at 10 bits, synthesis and packing at 8.
+2. **There is no placed or routed design of this core.** Both seeds stop
+   in placement, because the netlist holds more logic cells than the
+   device (runs/pnr-full-4.md). So the clocks, hold, the routed crossing
+   bounds, the bitstream, the flash image and a placement picture are all
+   missing for this landing. The out-of-context figures are the only
+   timing: one group was placed at an estimated 65 to 83 MHz against its
+   160 MHz target and was not routed (runs/ooc-full-rate-group.md),
+   core_engine reaches 125 to 149 MHz, core_rx 133 to 153 MHz and
+   core_records 147 to 196 MHz on different seeds, the other core control
+   units 160 MHz or more (runs/ooc-core-control.md,
+   runs/result-backpressure.md), and the receive parser 170 to 175 MHz
+   against its 150 MHz clock (runs/ooc-link-parser.md).
+3. **Random access with 128 by 128 CUs misses its rate by 4%.** It takes
+   2.08 M cycles per picture against 2.0 M. A 128 by 128 target fills a
+   group's target buffer, and the buffer is now handed to the next
+   context's build behind the pass's last read, which took the stream from
+   2.39 M. The rest is set by the two CTUs in flight, which leave too few
+   contexts to keep both groups busy (review row C2, runs/rate-two-groups.md).
+   A random-access picture with five indices takes 2.99 M cycles (150%,
+   measured before the hand-over) and slips 8.3 ms, as the specification
+   states (review row C5).
 4. **Hold is not checked.** nextpnr-ecp5 has no hold analysis, and its
    delay data are not bounds, so `tools/hold_check.py` always reports
    unchecked and the release flow fails on it (doc/timing.rst, section
-   Hold).
-5. **Two stress cases miss the 500 µs result limit.** The full-length
-   core runs with two full-rate groups wait at most 448 µs from a CTU's
-   last job to its last result (runs/rate-two-groups.md), and 22 of the 24
-   top-level runs meet the limit. `window_edges` and `window_edges_224`,
-   which put several CTUs' worth of CUs into every CTU, wait up to 776 µs
-   and 996 µs (listed miss `latency-500us`, runs/top-regression-3.md).
+   Hold). There is no routed design to estimate it on.
+5. **Two stress cases miss the 500 µs result limit.** `window_edges` and
+   `window_edges_224`, which put several CTUs' worth of CUs into every CTU,
+   wait up to 633 µs and 737 µs at the top level (listed miss `latency-500us`,
+   runs/top-regression-4.md). Every full-length stream and every other
+   top-level run meets the limit.
 6. **The four-state run is short and the netlist smoke test has no result.**
-   The Icarus run watches only the ports, for 30 µs after reset and with no
-   link traffic, so unknown values inside the core are not checked. The
-   netlist smoke test built (about 40 minutes) for the earlier structure
-   but simulated at about 0.8 µs per second and reached link up without a
-   job, so it is not in CI and has no result.
-7. **Rates are shown at core level, not at the top level.** The full 1080p
-   runs drive the core bench at line rate (`--line-rate`); the top-level
-   bench simulates about 100 µs per second, too slow for full pictures. The
-   8 by 8, mixed and low-delay 64 by 4 long cases were not run on the
-   current structure.
+   The Icarus run watches only the ports, for 30 µs after reset and with
+   no link traffic, so unknown values inside the core are not checked. The
+   netlist smoke test needs a netlist that fits.
+7. **Rates are shown at core level, not at the top level, and not all on
+   the integrated tree.** The full 1080p runs drive the core bench at line
+   rate; the top-level bench is too slow for full pictures. Eight of the
+   twelve long streams were last run before the page hand-over and the
+   other changes of the integration, and none at 8-bit samples or 224
+   window rows.
 8. **Hardware-only checks were not run.** Booting the fallback image from
    flash, the LVDS eye, and the DELAYF, ECLKSYNCB and CLKDIVF sequences
    cannot be run here. The IDDRX2F and ODDRX2F figures in doc/timing.rst
    are the example values of a Lattice technical note, marked as assumed.
    The installed ecpmulti requires `--address` with `--golden`, so the
    flash image carries a spare copy of the fallback image at 0x800000.
-9. **Protocol weaknesses found and not fixed.** A result record lost to a
-    bit error on the result link is detected by the host but never sent
-    again. The core learns of a forwarded-clock loss only when the clock
-    returns (the control domain reports it at once). Counts made in the last
-    0.7 µs before a domain reset are lost, and a transmit reset within two
-    word clocks of a record's end can send the record twice. The cause-2
-    status record for a credit violation can carry stale job numbers.
-10. **The routed crossing report fails its own model check** on three of
-    four board-level seeds: its delay model of one reset synchronizer is
-    0.27 ns below nextpnr's figure. Every crossing is within its bound
-    (runs/pnr-board-standin.md).
-11. **Block RAM and multipliers exceed the requirements' table.** 192 EBR
+9. **Some link losses stay unrecoverable by design.** A result whose
+   replay request comes after 256 later results is refused (status cause
+   7) and lost for good. After a forwarded-clock loss, the jobs that the
+   host issued after its last marker are flagged only after the relock,
+   because their numbers reach the board only in the marker that follows
+   training. The link model's counterexample for a replay request while
+   the board drains the old epoch has no directed top-level case, and the
+   link model was cut down to finish within five minutes (specification,
+   Link protocol model).
+10. **Block RAM and multipliers exceed the requirements' table.** 194 EBR
     against 144, because each list's window store keeps 64 block RAMs for
-    its single-cycle 8-row read and the target buffers have no line in the
-    table (specification, Block RAM). 142 multipliers against 96, because every
-    cost lane forms c·B in a multiplier block to save logic cells
-    (runs/ooc-cost-section.md).
-12. **CI takes 23 to 29 minutes** (1,359 s and 1,718 s in runs/ci-2.md,
-    1,418 s and 1,382 s in runs/ci-3.md), above the 20-minute aim, mostly for the
-    whole-design synthesis (about 15 minutes).
-13. **The model has no second implementation.** It is checked by
-    hand-computed values and targeted tests only.
-14. **One protocol-model counterexample has no directed testbench case.**
-    CTUs freed out of order are prevented by rules in the specification and
-    the RTL, but no generated case aims at them. The page-deadlock
-    counterexample has the case `page_contention`.
-15. **The buffer ownership model is out of date.** It still models two group
-    pipelines, while one group now takes both sides in turn, so its
-    ownership and no-stall results do not cover the current design (review
-    row S17).
-16. **Review findings are open.** Rows S15 to S18 and S24 to S26 of
-    doc/design_review.rst are open: exact reads add to the group's cycles,
-    builds wait for original tiles, the ownership model and the decision
-    loop figure are stale, the arbitration is tested only with light exact
-    traffic, core control hands work between its units in one cycle (entry
-    1), and router2 cannot route the block where the window store's output
-    meets the exact landing queues.
-17. **The behavioural stand-ins are not in CI.** `tb/core/run.sh
-    --behavioural-group` passes every committed case and fault scenario,
-    and `tb/group_smoke/run.sh` is run by hand. `tb/core/run.sh` builds part of
-    its model library under the checkout when `CORE_BUILD` is an absolute
-    path.
-19. **Whole-design synthesis is over the LUT target again.** The
-    registered handshakes of core control, the receive parser's advanced
-    CRC and the CTU buffer's address forming took it from 50,599 to 51,131
-    LUTs against the requirements' 50,700 (runs/ooc-core-control.md). The
-    miss is not listed in `tests/known_misses.txt`, so CI's synthesis step
-    fails on this tree.
-20. **The core bench with the RTL groups fails one fault scenario.**
-    `tb/core/run.sh` passes 19 of its 20 runs. With `--corrupt-group 4`,
-    and likewise with groups 6 and 9, 9 of the 144 jobs come back searched
-    but with other vectors than the model's, all in CTU 2, the CTU after
-    the two whose window data was lost. The result does not change with the
-    stall settings or the seed, and the behavioural groups pass the same
-    runs, also when they read the window at a step's last slot. Traces of
-    both runs diverge first at group 0's build for the 64 by 32 CU at
-    (320, 0), tile 6, whose original tile is the same in both but whose
-    target differs: that tile reads list 0 at the picture's right edge
-    (width 384), so the RTL window store returned other samples there. The
-    cause inside the group was not found.
+    its single-cycle 8-row read, the target buffers have no line in the
+    table and the replay buffer takes two (specification, Block RAM). 150
+    multipliers against 96, because each group weights one bilinear grid
+    and its builder's outputs in multiplier blocks to save logic cells
+    (runs/ooc-full-rate-group.md).
+11. **CI may exceed its twenty-minute aim.** It runs the checks side by
+    side with `make -j6`; the last clean-checkout run took CI_TIME_ISSUE.
+12. **The model has no second implementation.** It is checked by
+    hand-computed values, targeted tests and the carried-centre test only.
+13. **The CTU-order counterexample is reached only in part.** The case
+    `ctu_order` makes the host wait for a ring slot, but the core always
+    returns the earlier CTU's last job first, so freeing out of order is
+    never exercised (runs/link-scenarios.md).
+14. **The buffer ownership model is out of date.** It still models the
+    earlier group pipelines and the exact evaluator, and not the page
+    hand-over, so its ownership and no-stall results do not cover the
+    current design (review row S17).
+15. **Review findings are open.** Rows C2 (partly), C4, S16 to S18, S25 and
+    S26 of doc/design_review.rst: the 128 by 128 rate, the fit, builds
+    waiting for original tiles, the stale ownership model and decision-loop
+    figure, the handshakes between core control units (not measured in a
+    routed design since the registers were added), and router2 on the
+    whole design.
+16. **The window store's final version is not integrated.** Its version
+    with a fabric register after each bank met 160 MHz on three of four
+    out-of-context runs, but with it the top-level case `window_edges_224`
+    returned wrong vectors, and the cause was not found, so the design
+    keeps the earlier store (runs/ooc-window-store.md, section
+    Integration). The independent window store bench fails 26 checks per
+    run where a row is written in the cycle right after a width change: a
+    written group takes its right edge column from the receive width 5
+    cycles later. core_rx writes no group that soon after a picture start,
+    but nothing asserts it (runs/group-bench-1.md).
+17. **The group benches and behavioural stand-ins are not in CI.**
+    `tb/group_smoke/run.sh` (about an hour) and `tb/core/run.sh
+    --behavioural-group` are run by hand. The independent group bench
+    fails on 4-wide CUs where it expects the target lanes in picture order
+    and the group keeps them in the transposed tile frame
+    (runs/group-bench-1.md).
