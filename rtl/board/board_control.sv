@@ -167,6 +167,7 @@ module board_control
   logic [3:0]       commit_request;
   logic [3:0]       commits_pending;
   logic [11:0][31:0] counters;
+  logic [3:0][31:0]  core_totals;
   logic             link_status_sent;
   logic             flagged_result_sent;
   logic             control_core_enable;
@@ -518,7 +519,6 @@ module board_control
 
   // Core counters. The core keeps its job, port and group counts through a
   // core reset, and only the cycle count restarts with it.
-  logic [3:0][31:0] core_totals;
   logic             core_counters_timed_out;
 
   counter_snapshot #(.COUNT(4), .ACCUMULATE(4'b0000), .SURVIVE(4'b1011)) core_counters (
