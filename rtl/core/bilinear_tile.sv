@@ -101,10 +101,10 @@ module bilinear_tile
   logic [4:0][9:0][BB-1:0] across_a;
   logic [6:0][7:0][BB-1:0] across_b;
 
-  always_comb begin
-    for (int r = 0; r < 7; r++)
-      for (int c = 0; c < 10; c++)
-        pair_sum[r][c] = (SB+1)'(in_frame[r][c]) + (SB+1)'(in_frame[r][c+1]);
+  for (genvar r = 0; r < 7; r++) begin : g_pair_row
+    for (genvar c = 0; c < 10; c++) begin : g_pair
+      assign pair_sum[r][c] = (SB+1)'(in_frame[r][c]) + (SB+1)'(in_frame[r][c+1]);
+    end
   end
 
   for (genvar r = 0; r < 5; r++) begin : g_across_a_row
@@ -137,13 +137,16 @@ module bilinear_tile
   logic [3:0][9:0][BB:0] down_a;
   logic [5:0][7:0][BB:0] down_b;
 
-  always_comb begin
-    for (int r = 0; r < 4; r++)
-      for (int c = 0; c < 10; c++)
-        down_a[r][c] = (BB+1)'(across_a[r][c]) + (BB+1)'(across_a[r+1][c]);
-    for (int r = 0; r < 6; r++)
-      for (int c = 0; c < 8; c++)
-        down_b[r][c] = (BB+1)'(across_b[r][c]) + (BB+1)'(across_b[r+1][c]);
+  for (genvar r = 0; r < 4; r++) begin : g_down_a_row
+    for (genvar c = 0; c < 10; c++) begin : g_down_a
+      assign down_a[r][c] = (BB+1)'(across_a[r][c]) + (BB+1)'(across_a[r+1][c]);
+    end
+  end
+
+  for (genvar r = 0; r < 6; r++) begin : g_down_b_row
+    for (genvar c = 0; c < 8; c++) begin : g_down_b
+      assign down_b[r][c] = (BB+1)'(across_b[r][c]) + (BB+1)'(across_b[r+1][c]);
+    end
   end
 
   // Filter vertically, round and weight
