@@ -90,10 +90,10 @@ module target_builder
   logic [4:0][7:0][SB:0]   pair_sum;
   logic [4:0][7:0][BB-1:0] across;
 
-  always_comb begin
-    for (int r = 0; r < 5; r++)
-      for (int c = 0; c < 8; c++)
-        pair_sum[r][c] = (SB+1)'(in_frame[r][c]) + (SB+1)'(in_frame[r][c+1]);
+  for (genvar r = 0; r < 5; r++) begin : g_pair_row
+    for (genvar c = 0; c < 8; c++) begin : g_pair
+      assign pair_sum[r][c] = (SB+1)'(in_frame[r][c]) + (SB+1)'(in_frame[r][c+1]);
+    end
   end
 
   for (genvar r = 0; r < 5; r++) begin : g_across_row
@@ -112,10 +112,10 @@ module target_builder
   // Add the vertical pairs
   logic [3:0][7:0][BB:0] down;
 
-  always_comb begin
-    for (int r = 0; r < 4; r++)
-      for (int c = 0; c < 8; c++)
-        down[r][c] = (BB+1)'(across[r][c]) + (BB+1)'(across[r+1][c]);
+  for (genvar r = 0; r < 4; r++) begin : g_down_row
+    for (genvar c = 0; c < 8; c++) begin : g_down
+      assign down[r][c] = (BB+1)'(across[r][c]) + (BB+1)'(across[r+1][c]);
+    end
   end
 
   // Filter vertically, round and weight
