@@ -53,8 +53,12 @@ module cost_section #(
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) target_in[lane] <= in_target[lane];
-    for (int row = 0; row < ROWS; row++)
-      for (int column = 0; column < COLUMNS; column++) grid_in[row][column] <= in_grid[row][column];
+  end
+
+  for (genvar row = 0; row < ROWS; row++) begin : g_grid_row
+    for (genvar column = 0; column < COLUMNS; column++) begin : g_grid
+      always_ff @(posedge clk) grid_in[row][column] <= in_grid[row][column];
+    end
   end
 
   for (genvar row = 0; row < 4; row++) begin : g_copy_pick
