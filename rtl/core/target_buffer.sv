@@ -41,11 +41,9 @@ module target_buffer #(
 `endif
 
   // Unpack the samples
-  always_comb begin
-    for (int bank = 0; bank < 16; bank++) begin
-      rd_data[2*bank]     = read_word[bank][TB-1:0];
-      rd_data[2*bank + 1] = read_word[bank][2*TB-1:TB];
-    end
+  for (genvar bank = 0; bank < 16; bank++) begin : g_unpack
+    assign rd_data[2*bank]     = read_word[bank][TB-1:0];
+    assign rd_data[2*bank + 1] = read_word[bank][2*TB-1:TB];
   end
 
 endmodule
