@@ -125,18 +125,25 @@ module window_store
   logic [7:0]              pick_row;
   logic [4:0]              pick_slot;
   logic [23:0][SB-1:0]     pick_samples;
+  logic [23:0][SB-1:0]     narrow_samples;
 
   assign write_samples = write_data;
+
+  // Narrow each sample by a constant index, because Icarus takes no part
+  // select after a variable index.
+  for (genvar q = 0; q < 24; q++) begin : g_narrow
+    assign narrow_samples[q] = write_samples[q][9 -: SB];
+  end
 
   always_ff @(posedge clk) begin
     for (int g = 0; g < 4; g++) begin
       logic [SB-1:0] merged;
       merged = '0;
       for (int q = 6 * g; q < 6 * g + 6; q++)
-        merged |= edge_select[q] ? write_samples[q][9 -: SB] : '0;
+        merged |= edge_select[q] ? narrow_samples[q] : '0;
       quarter_sample[g] <= merged;
     end
-    for (int q = 0; q < 24; q++) pick_samples[q] <= write_samples[q][9 -: SB];
+    for (int q = 0; q < 24; q++) pick_samples[q] <= narrow_samples[q];
     pick_valid <= write_valid && !rst;
     pick_row   <= write_row;
     pick_slot  <= write_slot;
