@@ -414,20 +414,32 @@ module refine_group
   /* verilator lint_on UNUSEDSIGNAL */
 
   // Reset only the valid and read bits, to keep the reset's loads few
+  // Each tag is cleared in a copy and stored whole, because Icarus takes no
+  // member select of an array element on the left.
   always_ff @(posedge clk) begin
-    step_tags[1]  <= step_issue;
-    build_tags[1] <= build_issue;
-    for (int stage = 2; stage <= STAGE_RESULT; stage++)
-      step_tags[stage] <= step_tags[stage-1];
-    for (int stage = 2; stage <= STAGE_FRAME; stage++)
-      build_tags[stage] <= build_tags[stage-1];
+    step_tag_t  step_tag;
+    build_tag_t build_tag;
+    step_tag  = step_issue;
+    build_tag = build_issue;
     if (rst) begin
-      for (int stage = 1; stage <= STAGE_RESULT; stage++) begin
-        step_tags[stage].valid <= 1'b0;
-        step_tags[stage].read  <= 1'b0;
+      step_tag.valid = 1'b0;
+      step_tag.read  = 1'b0;
+      build_tag.read = 1'b0;
+    end
+    step_tags[1]  <= step_tag;
+    build_tags[1] <= build_tag;
+    for (int stage = 2; stage <= STAGE_RESULT; stage++) begin
+      step_tag = step_tags[stage-1];
+      if (rst) begin
+        step_tag.valid = 1'b0;
+        step_tag.read  = 1'b0;
       end
-      for (int stage = 1; stage <= STAGE_FRAME; stage++)
-        build_tags[stage].read <= 1'b0;
+      step_tags[stage] <= step_tag;
+    end
+    for (int stage = 2; stage <= STAGE_FRAME; stage++) begin
+      build_tag = build_tags[stage-1];
+      if (rst) build_tag.read = 1'b0;
+      build_tags[stage] <= build_tag;
     end
   end
 
@@ -480,9 +492,12 @@ module refine_group
     );
   end
 
-  always_ff @(posedge clk) begin
-    for (int r = 0; r < 8; r++)
+  for (genvar r = 0; r < 8; r++) begin : g_step_previous
+    always_ff @(posedge clk)
       if (step_shift[r]) step_previous[r] <= block[r][6:0];
+  end
+
+  always_ff @(posedge clk) begin
     for (int r = 0; r < 7; r++)
       if (step_capture[r]) step_frame[r] <= step_tall[r] ? step_tall_frame[r] : step_wide_frame[r];
   end
@@ -504,9 +519,12 @@ module refine_group
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int r = 1; r < 8; r++)
+  for (genvar r = 1; r < 8; r++) begin : g_build_previous
+    always_ff @(posedge clk)
       if (build_shift[r]) build_previous[r] <= block[r][5:1];
+  end
+
+  always_ff @(posedge clk) begin
     for (int r = 0; r < 5; r++)
       if (build_capture[r + 1]) build_frame[r] <= build_tall[r + 1] ? build_tall_frame[r] : build_wide_frame[r];
   end
@@ -571,13 +589,15 @@ module refine_group
   assign lane_tag   = step_tags[STAGE_LANES];
   assign group_busy = lane_tag.valid;
 
+  for (genvar i = 0; i < 4; i++) begin : g_across_grid_row
+    for (genvar j = 0; j < 9; j++) begin : g_across_grid
+      assign across_grid[0][i][j] = grid_a[i][j];
+      assign across_grid[1][i][j] = grid_a[i][j + 1];
+      assign across_grid[2][i][j] = grid_a[i][j + 1];
+    end
+  end
+
   always_comb begin
-    for (int i = 0; i < 4; i++)
-      for (int j = 0; j < 9; j++) begin
-        across_grid[0][i][j] = grid_a[i][j];
-        across_grid[1][i][j] = grid_a[i][j + 1];
-        across_grid[2][i][j] = grid_a[i][j + 1];
-      end
     for (int i = 0; i < 5; i++) begin
       down_grid[0][i] = grid_b[i];
       down_grid[1][i] = grid_b[i + 1];
@@ -694,9 +714,16 @@ module refine_group
     end
   end
 
+  // Narrow the samples by constant indices, because Icarus takes no part
+  // select after a variable index.
+  logic [32*SB-1:0] original_word;
+
+  for (genvar k = 0; k < 32; k++) begin : g_original_word
+    assign original_word[SB*k +: SB] = o_resp_data[k][9 -: SB];
+  end
+
   always_ff @(posedge clk) begin
-    if (o_resp_valid)
-      for (int k = 0; k < 32; k++) original_queue[queue_write][SB*k +: SB] <= o_resp_data[k][9 -: SB];
+    if (o_resp_valid) original_queue[queue_write] <= original_word;
   end
 
   assign original_samples = original_queue[queue_read];
