@@ -267,9 +267,11 @@ module core_engine
   end
 `endif
 
+  // Name each group's head by a constant, because Icarus takes a variable
+  // index only in the last packed dimension.
   always_comb begin
-    for (int group = 0; group < 2; group++)
-      roomy[group] = take[group] ? room == 2'b11 : room[step_head[group][5] ? 1 - group : group];
+    roomy[0] = take[0] ? room == 2'b11 : room[step_head[0][5] ? 1 : 0];
+    roomy[1] = take[1] ? room == 2'b11 : room[step_head[1][5] ? 0 : 1];
     roomy[2] = room[1];
     roomy[3] = room[0];
     roomy[4] = 1'b1;
@@ -756,12 +758,15 @@ module core_engine
   logic [3:0][15:0] operand11;
   context_late_t    late11;
 
+  for (genvar i = 0; i < 5; i++) begin : g_less
+    always_ff @(posedge clk)
+      for (int j = 0; j < 5; j++)
+        less11[i][j] <= cost10[i] < cost10[j];
+  end
+
   always_ff @(posedge clk) begin
     logic same_x;
     logic same_y;
-    for (int i = 0; i < 5; i++)
-      for (int j = 0; j < 5; j++)
-        less11[i][j] <= cost10[i] < cost10[j];
     same_x = flow10.centre.x == late10.pass_start.x;
     same_y = flow10.centre.y == late10.pass_start.y;
     same11  <= same_x && same_y;
@@ -825,14 +830,19 @@ module core_engine
 
   // A candidate wins when it is strictly less than every one before it in
   // the order and no later one is strictly less than it.
-  logic [4:1] wins11;
+  // Read the comparisons flat, because Icarus takes a variable index only in
+  // the last packed dimension.
+  logic [4:1]  wins11;
+  logic [24:0] less_bits;
+
+  assign less_bits = less11;
 
   always_comb begin
     for (int i = 1; i < 5; i++) begin
       wins11[i] = side11;
       for (int j = 0; j < 5; j++) begin
-        if (j < i && !less11[i][j]) wins11[i] = 1'b0;
-        if (j > i && less11[j][i]) wins11[i] = 1'b0;
+        if (j < i && !less_bits[5*i + j]) wins11[i] = 1'b0;
+        if (j > i && less_bits[5*j + i]) wins11[i] = 1'b0;
       end
     end
   end
