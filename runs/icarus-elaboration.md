@@ -29,4 +29,4 @@ Synthesis with `SAMPLE_BITS=8` was run on commit `245f199` (the same RTL without
 | EBR | 194 | 194 |
 | MULT18X18D | 150 | 150 |
 
-Both synthesis runs fail `tools/synth_summary.py`. The LUT total misses the requirements' 50,700, and both logs hold the same two ABC messages ("Transformation has failed"). Neither was caused by these rewrites, and neither was investigated here. A formal equivalence proof of the rewritten modules against their earlier form was not completed, so the evidence for unchanged behaviour is the benches above and the identical register and block counts.
+Both synthesis runs fail `tools/synth_summary.py`. The LUT total misses the requirements' 50,700, and both logs hold 1,031 lines of the same ABC message ("Transformation has failed"). Neither was caused by these rewrites, and neither was investigated here. A formal equivalence proof of the rewritten modules against their earlier form was not completed, so the evidence for unchanged behaviour is the benches above and the identical register and block counts.
