@@ -18,7 +18,7 @@ PASS icarus_reset_x
 | `tb/unit/run.sh`, cost section and four window store builds | not run | 60,587 checks passed, 0 failed |
 | `tb/core/run.sh`, 14 cases and 7 scenarios with the RTL groups | not run | 21 passed, 0 failed |
 
-Synthesis with `SAMPLE_BITS=8` was run on commit `245f199` (the same RTL without these rewrites) and on this tree. Flip-flops, block RAMs and multipliers are identical. The LUT count differs by two, which comes from the different order in which the rewritten logic reaches ABC.
+Synthesis with `SAMPLE_BITS=8` was run on commit `245f199` (the same RTL without these rewrites) and on this tree. Flip-flops, block RAMs and multipliers are identical. The LUT total is two lower, with 22 more logic LUTs and 12 fewer carry cells. The cause of that small shift was not traced.
 
 | Synthesis figure | 245f199 | 90f8e0c |
 |---|---|---|
