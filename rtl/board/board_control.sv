@@ -167,7 +167,7 @@ module board_control
   logic [3:0]       commit_request;
   logic [3:0]       commits_pending;
   logic [11:0][31:0] counters;
-  logic [3:0][31:0] core_totals;
+  logic [3:0][31:0]  core_totals;
   logic             link_status_sent;
   logic             flagged_result_sent;
   logic             control_core_enable;

@@ -103,18 +103,25 @@ module window_store
 
   assign write_samples = write_data;
 
+  // Narrow each sample by a constant index, because Icarus takes no part
+  // select after a variable index.
+  logic [23:0][SB-1:0] narrow_samples;
+
+  for (genvar q = 0; q < 24; q++) begin : g_narrow
+    assign narrow_samples[q] = write_samples[q][9 -: SB];
+  end
+
   always_ff @(posedge clk) begin
     logic [SB-1:0]           right_sample;
     logic [2*SPARE_BITS-1:0] edge_field;
     right_sample = '0;
     for (int q = 0; q < 24; q++)
-      if (edge_position == 5'(q)) right_sample = write_samples[q][9 -: SB];
+      if (edge_position == 5'(q)) right_sample = narrow_samples[q];
     edge_field = (2*SPARE_BITS)'(right_sample);
     for (int j = 0; j < 8; j++) begin
       logic [SPARE_BITS-1:0] spare;
       spare = j < 2 ? edge_field[j * SPARE_BITS +: SPARE_BITS] : '0;
-      write_words[j] <= {spare, write_samples[3*j + 2][9 -: SB], write_samples[3*j + 1][9 -: SB],
-                         write_samples[3*j][9 -: SB]};
+      write_words[j] <= {spare, narrow_samples[3*j + 2], narrow_samples[3*j + 1], narrow_samples[3*j]};
     end
   end
 
