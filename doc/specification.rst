@@ -250,12 +250,11 @@ and a new row needs no preload. At a row change the last CTU of a row and
 the first CTU of the next each need at most 9 groups of a 1920-column
 picture, which again fills the ring exactly.
 
-The 8-sample margin is tight on the right and at the bottom. Two passes move
-a list by at most 14 quarter samples per axis, and the eight-tap filter
-reads 3 samples before and 4 after the integer position, so the last
-column that the exact evaluator fetches is exactly ``128c + 199`` (the tap
-there has weight 0 for fraction 1). On the left and at the top one sample
-is spare.
+Two passes move a list by at most 14 quarter samples per axis, and the
+bilinear prediction reads the integer position and the sample after it, so
+every read of an accepted job lies within 5 samples of the search range,
+and the 8-sample margin leaves 3 spare. The margin was sized for the
+eight-tap filter of the exact evaluation, which has been removed.
 
 A job whose start vectors fail the Window check is not searched and comes
 back flagged ``OUT_OF_WINDOW``, with the vectors as received. Every job
@@ -1000,49 +999,39 @@ Floorplan
 
 The device has four block RAM rows (Y 22, 46, 70 and 82) and three
 multiplier rows (Y 10, 34 and 58), each spanning the die, and the design
-uses 92% of the block RAMs and 91% of the multipliers, so these sites
+uses 93% of the block RAMs and 96% of the multipliers, so these sites
 decide where most units sit. Left to itself, the placer scattered the block
 RAMs of one memory over several rows and each unit's multipliers over whole
 rows. ``flow/floorplan.py`` therefore gives every block RAM and multiplier
-its site before placement. Each memory's block RAMs take consecutive sites,
-the window store and the exact evaluator take the left part of the die,
-and the other memories and the cost sections the right part, so that no
-unit spans a whole row:
+its site before placement. Group 0 takes the left half of the die, near the
+receive bank, and group 1 the right half, near the transmit bank:
 
 .. list-table::
    :header-rows: 1
 
-   * - Row
-     - Left part
-     - Right part
-   * - Multipliers, Y 10
-     - Core control's multipliers
-     - Cost sections 3 and 4
-   * - Block RAM, Y 22
-     - Window row bank 0
-     - Target buffer
-   * - Multipliers, Y 34
-     - Exact evaluator's vertical filters, weighting and last horizontal filters
-     - Cost sections 1 and 2
-   * - Block RAM, Y 46
-     - Window row bank 1
-     - Two CTU buffer memories, target buffer
-   * - Multipliers, Y 58
-     - Exact evaluator's horizontal filters, 28 of 32 multipliers
-     - Cost sections 0 and 1
-   * - Block RAM, Y 70
-     - Receive queue, window row bank 2
-     - Job store
-   * - Block RAM, Y 82
-     - Window row bank 3
-     - Six CTU buffer memories
+   * - Sites
+     - Left half
+     - Right half
+   * - Each block RAM row, from the outer edge
+     - Two row banks of group 0's window store (16 block RAMs)
+     - Two row banks of group 1's window store
+   * - Next free block RAM sites
+     - Group 0's target buffer
+     - Group 1's target buffer
+   * - Block RAM, Y 70, left end
+     - Receive queue, before the window banks
+     -
+   * - Remaining block RAM sites, from the middle
+     - CTU buffers, job store, replay buffer
+     - CTU buffers, job store, replay buffer
+   * - Multipliers, from the middle
+     - Group 0's bilinear weighting and builder
+     - Group 1's bilinear weighting and builder
 
-The rest of the logic is placed around these sites by the placer, which
-puts the bilinear stage between the window store and the cost sections and
-the receive and transmit logic near their banks. An earlier plan put the
-window store in whole block RAM rows and each unit's multipliers in whole
-multiplier rows. Its long horizontal nets routed worse, and it is kept in
-the script as the plan ``rows`` (``runs/pnr-full-3.md``).
+The rest of the logic is placed around these sites. The plan was run on
+the 8-bit netlist, which has more logic cells than the device, so its
+effect on wire length and timing is unknown (``runs/pnr-full-4.md``). The
+plans of the single-group core are described in ``runs/pnr-full-3.md``.
 
 Sizes and margins
 -----------------
@@ -1255,7 +1244,7 @@ Block RAM
      - 64 banks of 512 by 36 per list
      - 128
    * - Target buffers
-     - 16 banks of 1,024 by 36, 16 pages per list
+     - 16 banks of 512 by 36 per group, 16 pages of 32 tiles
      - 32
    * - CTU buffers
      - 2 buffers of 128 by 128 by 10 bits
@@ -1266,11 +1255,14 @@ Block RAM
    * - Receive queue
      - Asynchronous FIFO
      - 3
+   * - Result replay buffer
+     - 256 result records
+     - 2
    * - Total
      -
-     - 192 of 208
+     - 194 of 208
 
-The total exceeds the requirements' 144 block RAMs by 48. A window bank is
+The total exceeds the requirements' 144 block RAMs by 50. A window bank is
 one block RAM of 512 words of 36 bits, and 8 row banks by 8 word banks per
 list give the single-cycle 8 by 11 read without any bank read twice. The
 requirements' table counted 108 for the windows
@@ -1281,100 +1273,72 @@ Logic
 ~~~~~
 
 LUT counts below are LUT4 cells plus both halves of every carry cell and
-distributed RAM cell, as Yosys reports them after ``synth_ecp5 -nowidelut``
-with the hierarchy kept (``runs/synth-full-4.md``, netlist of commit
-de63d6d). The flattened design is 3% smaller.
+distributed RAM cell, as Yosys reports them after ``synth_ecp5`` with the
+window stores, bilinear stages, cost sections, builders and target buffers
+kept whole (``runs/synth-full-5.md``, RTL of commit 08b67f3). Logic cells
+are nextpnr's count after packing.
 
 .. list-table::
    :header-rows: 1
 
    * - Part
-     - LUTs
-     - Flip-flops
-     - EBR
-     - Multipliers
-   * - Core control
-     - 12,277
-     - 8,459
-     - 5
-     - 6
-   * - Exact evaluator
-     - 11,008
-     - 11,407
-     -
-     - 56
-   * - Window store
-     - 6,926
-     - 6,844
-     - 128
-     -
-   * - Bilinear stage
-     - 6,266
-     - 4,936
-     -
-     -
-   * - Cost sections, 5
-     - 4,755
-     - 6,230
-     -
-     - 80
-   * - Target builder
-     - 2,612
-     - 1,581
-     -
-     -
-   * - Group sequencer
-     - 2,260
-     - 3,253
-     -
-     -
-   * - Link receive
-     - 1,898
-     - 1,872
-     - 3
-     -
-   * - Board control, link transmit, registers
-     - 1,867
-     - 2,112
+     - LUTs, 8-bit samples
+     - LUTs, 10-bit samples
+     - Plan, 8-bit
+     - Plan, 10-bit
+   * - Window stores, 2
+     - 15,578
+     - 18,865
+     - 11,200
+     - 14,000
+   * - Bilinear stages, 2
+     - 15,120
+     - 17,864
+     - 12,000
+     - 14,400
+   * - Cost sections, 9
+     - 14,065
+     - 15,453
+     - 13,500
+     - 16,200
+   * - Target builders, 2
+     - 5,696
+     - 6,688
+     - 4,400
+     - 5,000
+   * - Group sequencers, core control, link, board
+     - 24,311
+     - 25,064
+     - 15,100
+     - 15,100
+   * - Total
+     - 72,854
+     - 81,954
+     - 56,200
+     - 64,700
+   * - Logic cells after packing
+     - 85,260 (101.9%)
+     - 94,486 (113.0%)
      -
      -
-   * - CTU buffers
-     - 1,040
-     - 848
-     - 24
-     -
-   * - Target buffers
-     - 828
-     - 1,455
-     - 32
-     -
-   * - Total, hierarchy kept
-     - 51,737
-     - 48,997
-     - 192
-     - 142
-   * - Requirements' table
-     - 50,700
-     -
-     - 144
-     - 96
 
-Flattened, the current tree (commit 6101de8, with more select copies than
-the table's netlist) takes 50,482 LUTs with ``-nowidelut`` and 50,466 with
-the default options as CI runs them (``runs/ci-3.md``), within the
-requirements' 50,700 by under 1%. Each cost
-lane forms ``c * B`` in a multiplier block, which is why the design uses
-142 of the 156 multipliers, 46 more than the requirements' table
-(``runs/ooc-cost-section.md``). After packing, nextpnr counts 59,190 logic
-cells (71%), and the design places and routes (``runs/pnr-full-3.md``).
+Neither width fits the device's 83,640 logic cells, let alone the 80%
+(66,912) at which a design is taken to route with its clocks met, so the
+design cannot be placed (``runs/pnr-full-4.md``). The window stores are the
+part furthest above the plan, because each of the 880 output bits of a
+10-bit read (704 at 8 bits) chooses among 8 row banks by 24 ring positions,
+and a network of LUT4 selects needs at least about 6,700 LUTs for that at
+10 bits and 5,300 at 8 (``runs/ooc-window-store.md``). Core control is
+about twice the plan's 6,000. The requirements' table gives 50,700 LUTs.
+The per-part sums of the table are a little above the totals, which count
+distributed RAM as two LUTs per cell.
 
-The first build, with one group per list at full sample rate and an exact
-evaluator of 16 outputs per cycle per list, took 126,308 LUTs and could not
-be placed (``runs/synth-full-2.md``). Halving the lanes, sharing one window
-store and one group between the lists, and halving the exact evaluator
-brought it to the figure above, at the cost of the rate (see
-`Throughput`_).
-
+The first build with one group per list at full sample rate, with an
+exact evaluator, took 126,308 LUTs (``runs/synth-full-2.md``). The single
+half-rate group that replaced it fitted at 50,482 LUTs and 71% of the logic
+cells and routed (``runs/synth-full-4.md``, ``runs/pnr-full-3.md``), but
+needed about four times the cycles of the required rates
+(``runs/rate-single-group.md``).
 
 Link bandwidth
 ~~~~~~~~~~~~~~
