@@ -327,13 +327,17 @@ words of one slot and row are written in one cycle.
      - The block, ``WINDOW_LATENCY`` cycles after its request
    * - ``pic_width``
      - 16
-     - Picture width for the column clamp
+     - Picture width of the jobs being searched, for the column clamp
+   * - ``wr_width``
+     - 16
+     - Picture width of the window being received, for the edge sample of
+       each written group
 
 A read may be requested in every cycle. Each column is clamped to
 ``[0, pic_width - 1]`` before the ring mapping. Eleven consecutive columns
 span at most 5 ring words, and the 144 ring words of a row are a multiple of
 8, so a read touches every row bank once and at most 5 word banks in each.
-The block arrives 18 cycles after the request (``WINDOW_LATENCY``). A read
+The block arrives 16 cycles after the request (``WINDOW_LATENCY``). A read
 requested in the cycle of a write, or later, returns the written words.
 
 The 24 samples of each row bank are rotated into the block's 11 columns in
@@ -347,10 +351,14 @@ and the store depends on both:
 * The ring offset is a multiple of 24, so picture column 0 is the first
   sample of word bank 0 in its slot. The store asserts this in simulation.
 * When a row of a group is written, its sample at column
-  ``(pic_width - 1) mod 24`` is also written into the spare bits of word
+  ``(wr_width - 1) mod 24`` is also written into the spare bits of word
   banks 0 and 1, and a read at the right edge takes the edge sample from
-  there. ``pic_width`` must therefore not change between the write of a
-  group and its last read.
+  there. ``wr_width`` is core_rx's width of the picture being received, so
+  the window of a new picture takes its own edge while the jobs of the old
+  one are still searched with ``pic_width``. A group written within 5
+  cycles of a change of ``wr_width`` takes the old edge column; core_rx
+  writes no group that soon after a picture start packet, but no assertion
+  checks it.
 
 A read and a write of the same bank address in one cycle return an undefined
 word. They never meet in use, because a group is written only into a free
