@@ -356,8 +356,9 @@ and the store depends on both:
   there. ``wr_width`` is core_rx's width of the picture being received, so
   the window of a new picture takes its own edge while the jobs of the old
   one are still searched with ``pic_width``. A group written within 5
-  cycles of a change of ``wr_width`` takes the old edge column; core_rx
-  writes no group that soon after a picture start packet, but no assertion
+  cycles of a change of ``wr_width`` takes the old edge column. A group's
+  first row follows the picture start packet by at least a packet header
+  and five link words, which should leave those cycles, but no assertion
   checks it.
 
 A read and a write of the same bank address in one cycle return an undefined
