@@ -46,7 +46,7 @@ missed, unchecked or not built, with the reason in the known issues.
 | Fallback image in the flash | open | `tools/flash_image.sh` and `tools/check_flash.py` need the production bitstream, which needs a routed design |
 | Protocol models | partly met | `make model`: the link model with result replay passes (cut down, see the specification); the buffer ownership model still has the earlier group pipelines (review row S17) |
 | 90% RTL line coverage | met | 96.4% of 3,562 lines over the integrated top-level regression (runs/top-regression-4.md) |
-| Four-state run after reset | ICARUS_CELL | ICARUS_EVIDENCE |
+| Four-state run after reset | met for the ports | Icarus run of the real top level: no unknown value on the control outputs over 30 µs after reset (`tb/icarus/run.sh`, runs/icarus-elaboration.md) |
 | Netlist smoke test | open | No netlist that fits |
 | Second release, plus or minus 40 rows | built | Every bench also builds with 224 window rows; `window_edges_224` runs at the top level and in the core bench |
 

@@ -30,3 +30,7 @@ Synthesis with `SAMPLE_BITS=8` was run on commit `245f199` (the same RTL without
 | MULT18X18D | 150 | 150 |
 
 Both synthesis runs fail `tools/synth_summary.py`. The LUT total misses the requirements' 50,700, and both logs hold 1,031 lines of the same ABC message ("Transformation has failed"). Neither was caused by these rewrites, and neither was investigated here. A formal equivalence proof of the rewritten modules against their earlier form was not completed, so the evidence for unchanged behaviour is the benches above and the identical register and block counts.
+
+## Integrated tree
+
+The window store of that commit is the version that was later taken out of the design (runs/ooc-window-store.md, section Integration). The store kept in the design got the same constant-index narrowing of its write samples, and on commit 12be9ea the four-state run passed again (`PASS icarus_reset_x`, 47,250 samples, 0 errors) and lint was clean.
