@@ -112,7 +112,10 @@ checks; an entry that starts to pass there fails CI until it is removed.
    this device (the first, with the exact evaluator, took 126,308 LUTs,
    runs/synth-full-2.md). The requirements' 50,700 LUTs is missed by 44%
    at 8 bits, and the width is therefore not chosen yet: simulation runs
-   at 10 bits, synthesis and packing at 8.
+   at 10 bits, synthesis and packing at 8. The model's width study found
+   that 8 bits return the 10-bit index on 98% to 100% of the fade and ramp
+   jobs and on 70% to 82% of the 1080p moving-texture jobs, at a mean cost
+   0.1% to 0.5% above the 10-bit result (runs/width-study.md).
 2. **There is no placed or routed design of this core.** Both seeds stop
    in placement, because the netlist holds more logic cells than the
    device (runs/pnr-full-4.md). So the clocks, hold, the routed crossing
