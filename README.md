@@ -59,7 +59,7 @@ if you want results to survive a fresh checkout.
 
 | Command | What it does | Time |
 |---|---|---|
-| `make test` | Everything that CI runs (`.ci/run` calls it, with `make -j6`): lint, model tests, unit benches, link, board, core and top-level benches, the four-state run, the sign-off self-test, the constraint check, synthesis and packing at 8-bit samples, and the planted faults | CI_TIME |
+| `make test` | Everything that CI runs (`.ci/run` calls it, with `make -j6`): lint, model tests, unit benches, link, board, core and top-level benches, the four-state run, the sign-off self-test, the constraint check, synthesis and packing at 8-bit samples, and the planted faults | 12 min in CI (runs/ci-4.md) |
 | `make refmodel-test` | Build the bit-exact model and run its unit tests | seconds |
 | `make cases` | Regenerate the short cases in `tests/cases/` with their expected results | 10 s |
 | `make synth`, `make pack` | Synthesize the whole design and pack it for the device, at 8-bit samples (`SAMPLE_BITS=10` for the other width) | 15 min |
@@ -178,8 +178,11 @@ checks; an entry that starts to pass there fails CI until it is removed.
     multipliers against 96, because each group weights one bilinear grid
     and its builder's outputs in multiplier blocks to save logic cells
     (runs/ooc-full-rate-group.md).
-11. **CI may exceed its twenty-minute aim.** It runs the checks side by
-    side with `make -j6`; the last clean-checkout run took CI_TIME_ISSUE.
+11. **CI leaves out the slow and 8-bit checks.** It runs the checks side
+    by side with `make -j6` in 12 minutes (runs/ci-4.md), but not the group
+    smoke benches, the behavioural stand-ins, the long rate cases or the
+    core bench at 8-bit samples, although synthesis and packing run at 8
+    bits.
 12. **The model has no second implementation.** It is checked by
     hand-computed values, targeted tests and the carried-centre test only.
 13. **The CTU-order counterexample is reached only in part.** The case
