@@ -7,7 +7,7 @@ SEED ?= 1
 SEEDS ?= 1 2 3 4
 BUILD := build
 
-.PHONY: all test refmodel refmodel-test cases lint unit link-test board-test core-test group-smoke \
+.PHONY: all test refmodel refmodel-test cases lint unit link-test board-test core-test core-test-8 group-smoke \
         top-test icarus-test signoff-selftest synth pack check-constraints mutants pnr release model clean
 
 all: test
@@ -40,6 +40,10 @@ board-test:
 core-test: refmodel
 	tb/core/run.sh
 
+# the synthesized width, against the model at 8 bits
+core-test-8: refmodel
+	SAMPLE_BITS=8 CORE_BUILD=build/core8 tb/core/run.sh
+
 # refinement group alone, both lists and both sample widths, outside CI
 group-smoke:
 	tb/group_smoke/adder_equiv.sh
@@ -69,7 +73,7 @@ signoff-selftest:
 
 # Synthesis and packing take longest, so they are listed first and start
 # first under make -j.
-test: pack lint signoff-selftest refmodel-test unit link-test board-test core-test top-test icarus-test \
+test: pack lint signoff-selftest refmodel-test unit link-test board-test core-test core-test-8 top-test icarus-test \
       check-constraints mutants
 
 # full-size runs, outside CI

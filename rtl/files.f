@@ -35,7 +35,6 @@ rtl/core/select_adder.sv
 rtl/core/invert_adder.sv
 rtl/core/two_tap.sv
 rtl/core/two_tap_round.sv
-rtl/core/weight_multiply.sv
 rtl/core/group_bank.sv
 rtl/core/refine_group.sv
 rtl/core/target_buffer.sv

@@ -1,6 +1,6 @@
 rtl/bcw_pkg.sv
 rtl/core/group_pkg.sv
-rtl/core/weight_multiply.sv
+rtl/core/registered_multiply.sv
 rtl/core/select_adder.sv
 rtl/core/invert_adder.sv
 rtl/core/two_tap.sv

@@ -174,7 +174,7 @@ module bilinear_tile
 
       always_ff @(posedge clk) grid_a[r][c] <= rounded;
 
-      weight_multiply #(.A_BITS(5), .B_BITS(BB+1)) multiplier (
+      registered_multiply #(.A_BITS(5), .B_BITS(BB+1)) multiplier (
         .clk, .a(weight2), .b(signed'({1'b0, grid_a[r][c]})), .product(product)
       );
 

@@ -148,7 +148,7 @@ module target_builder
 
       always_ff @(posedge clk) grid[r][c] <= rounded;
 
-      weight_multiply #(.A_BITS(5), .B_BITS(BB+1)) multiplier (
+      registered_multiply #(.A_BITS(5), .B_BITS(BB+1)) multiplier (
         .clk, .a(weight2), .b(signed'({1'b0, grid[r][c]})), .product(full_product)
       );
 

@@ -30,7 +30,7 @@ missed, unchecked or not built, with the reason in the known issues.
 
 | Requirement | State | Evidence |
 |---|---|---|
-| Search algorithm, bit-exact against the model | met in simulation | Core bench with the RTL groups: every result of 21 runs (14 cases, 7 fault scenarios) matches at 10-bit samples; four integrated full-length 1080p streams (24,885 jobs) match (runs/rate-two-groups.md) |
+| Search algorithm, bit-exact against the model | met in simulation | Core bench with the RTL groups: every result of 21 runs (14 cases, 7 fault scenarios) matches at 10-bit and at 8-bit samples; four integrated full-length 1080p streams (24,885 jobs) match (runs/rate-two-groups.md) |
 | Top-level testbench against the model, with skew, drift, stalls, errors and resets | met except the listed latency miss | 29 of 31 integrated runs pass at the full link rate; `window_edges` and `window_edges_224` match the model and miss only the 500 µs limit (runs/top-regression-4.md) |
 | Random access at 1080p60 | met at core level except 128 by 128 CUs | Integrated: 1.68 M (16 by 16) and 1.78 M (4 by 64) cycles per picture against 2.0 M; 2.08 M (104%) for 128 by 128 CUs. 64 by 4, 32 by 8, 8 by 8, 16 by 8 and mixed streams took 1.63 M to 1.85 M on the trees before integration (runs/rate-two-groups.md) |
 | Low delay at 1080p30 | met at core level | Integrated: 2.78 M cycles per picture against 4.0 M for 16 by 16 CUs; 64 by 4 and mixed within budget before integration (runs/rate-two-groups.md) |
@@ -178,11 +178,11 @@ checks; an entry that starts to pass there fails CI until it is removed.
     multipliers against 96, because each group weights one bilinear grid
     and its builder's outputs in multiplier blocks to save logic cells
     (runs/ooc-full-rate-group.md).
-11. **CI leaves out the slow and 8-bit checks.** It runs the checks side
-    by side with `make -j6` in 12 minutes (runs/ci-4.md), but not the group
-    smoke benches, the behavioural stand-ins, the long rate cases or the
-    core bench at 8-bit samples, although synthesis and packing run at 8
-    bits.
+11. **CI leaves out the slow checks.** It runs the checks side by side
+    with `make -j6` in 12 minutes (runs/ci-4.md), but not the group smoke
+    benches, the behavioural stand-ins or the long rate cases, and the
+    top-level regression only at 10-bit samples, while synthesis and
+    packing run at 8 bits (the core bench runs at both).
 12. **The model has no second implementation.** It is checked by
     hand-computed values, targeted tests and the carried-centre test only.
 13. **The CTU-order counterexample is reached only in part.** The case
