@@ -51,6 +51,18 @@ The groups' parts match the out-of-context figures of `runs/ooc-full-rate-group.
 
 At 8 bits the design would have to lose about 18,300 logic cells (21%) to reach the 80% line and 1,620 just to be placed. The largest parts are the two window stores, whose select network cannot go much below about 5,300 LUTs each at 8 bits (`runs/ooc-window-store.md`), the two bilinear stages, the nine cost sections and core control, which at about 12,000 LUTs is twice the plan's figure. The plan's review row C4 required a redesign of the group in this case, reviewed before the rest is built on it. That redesign was not made in this landing.
 
+## Synthesis options
+
+Two option sets were tried on the 8-bit netlist to see whether packing alone could bring it onto the device. Neither does:
+
+| Options | LUTs | Logic cells after packing |
+|---|---|---|
+| default | 72,854 | 85,260 |
+| `-nowidelut` | 72,608 | 85,016 |
+| `-noabc9` | 72,845 | 85,253 |
+
+The `-noabc9` run gives the same cells as the default to within the merge noise, and `-nowidelut` saves 244 cells, 0.3% of the device, against the 1,620 that placement needs.
+
 ## Not checked
 
 Only 208 window rows were synthesized. The hierarchy-kept breakdown was not run with `-noflatten`, so the rest of the design is one figure.
