@@ -53,15 +53,15 @@ At 8 bits the design would have to lose about 18,300 logic cells (21%) to reach 
 
 ## Synthesis options
 
-Two option sets were tried on the 8-bit netlist to see whether packing alone could bring it onto the device. Neither does:
+Two option sets were tried on the 8-bit netlist of commit 12be9ea (the RTL above with the Icarus rewrites, runs/icarus-elaboration.md) to see whether synthesis options alone could bring it onto the device. Neither does:
 
 | Options | LUTs | Logic cells after packing |
 |---|---|---|
-| default | 72,854 | 85,260 |
+| default, as in CI (runs/ci-4.md) | 72,845 | 85,253 |
 | `-nowidelut` | 72,608 | 85,016 |
 | `-noabc9` | 72,845 | 85,253 |
 
-The `-noabc9` run gives the same cells as the default to within the merge noise, and `-nowidelut` saves 244 cells, 0.3% of the device, against the 1,620 that placement needs.
+`-noabc9` gives the default's netlist to the cell, and `-nowidelut` saves 237 cells, 0.3% of the device, against the 1,613 that placement needs.
 
 ## Not checked
 
