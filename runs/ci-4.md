@@ -33,3 +33,12 @@ The packing step failed for the first time because `flow/pack.sh` now reads the 
 ## Not run
 
 CI does not place or route the whole design, run the netlist smoke test, the group smoke benches, the behavioural stand-ins, the core bench at 8-bit samples, the long rate cases or the Murphi models.
+
+## Second run, commit 77e4ec9
+
+After the core bench at 8-bit samples joined CI (target `core-test-8`, 21 runs against the model at 8 bits), `.ci/run` was run again the same way in a fresh clone of commit 77e4ec9, with nothing else running. It passed in 926 s (15.4 minutes), with the same results as above plus the 8-bit core bench's 21 passed, 0 failed, and all five planted faults caught.
+
+```
+XFAIL pack-fit: The two full-rate refinement groups pack into more logic cells than the device has ...
+ci: passed in 926 s
+```
