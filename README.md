@@ -179,9 +179,9 @@ checks; an entry that starts to pass there fails CI until it is removed.
     and its builder's outputs in multiplier blocks to save logic cells
     (runs/ooc-full-rate-group.md).
 11. **CI leaves out the slow checks.** It runs the checks side by side
-    with `make -j6` in 12 to 16 minutes (runs/ci-4.md), but not the group smoke
-    benches, the behavioural stand-ins or the long rate cases, and the
-    top-level regression only at 10-bit samples, while synthesis and
+    with `make -j6` in 12 to 16 minutes (runs/ci-4.md), but not the group
+    smoke benches, the behavioural stand-ins or the long rate cases, and
+    the top-level regression only at 10-bit samples, while synthesis and
     packing run at 8 bits (the core bench runs at both).
 12. **The model has no second implementation.** It is checked by
     hand-computed values, targeted tests and the carried-centre test only.
