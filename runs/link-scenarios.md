@@ -89,7 +89,7 @@ listed 500 µs limit.
 [tb] ERROR: list 0 group 18 overwrites group 0 in slot 0 while CTU (0, 0) still reads it for job 0
 ```
 
-The counterexample also needs CTU 1 to finish before CTU 0. The core returns CTU 1's job only after the large job (job 0 at 875.1 µs, job 1 at 875.4 µs, with job 1 issued at 371.4 µs), and the same held for 64 by 64, 128 by 64 and sixteen 32 by 32 CUs in CTU 0. A copy of `core_rx.sv` that frees whichever CTU is complete first gave the same results and passed every check but latency. The case therefore reaches the credit wait but not an out-of-order completion, as README known issue 15 says.
+The counterexample also needs CTU 1 to finish before CTU 0. The core returns CTU 1's job only after the large job (job 0 at 875.1 µs, job 1 at 875.4 µs, with job 1 issued at 371.4 µs), and the same held for 64 by 64, 128 by 64 and sixteen 32 by 32 CUs in CTU 0. A copy of `core_rx.sv` that frees whichever CTU is complete first gave the same results and passed every check but latency. The case therefore reaches the credit wait but not an out-of-order completion, as the README's known issue on the CTU-order counterexample says.
 
 ## Checks seen to fail
 
@@ -106,7 +106,7 @@ Each scenario check above failed on the old RTL. The slot check failed with the 
 The first version of `reset_transmit_end` waited 0 to 3 µs between resets. On the old RTL its third reset was followed
 by the result queue overflow assertion, so the wait became 15 to 18 µs. The scenario `reset_transmit_burst` keeps the
 short spacing, with four plain transmit resets each written 0 to 3 µs after the last one ended. It fails the same way
-on the fixed RTL, which is README known issue 19:
+on the fixed RTL of this record. The launcher's count of results owed later fixed it (runs/result-backpressure.md):
 
 ```
 [tb] 280.8 us: transmit reset 1 of 4
