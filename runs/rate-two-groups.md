@@ -159,3 +159,5 @@ Four of the long cases were run again on the RTL of commit 08b67f3, which carrie
 | full_ld_1080p_16x16 | 2,784,131 | 69.6% | 81.3% / 90.6% | 83.6% / 88.3% | 16.3% / 7.9% | 328.4 | 8,160 passed, 0 failed |
 
 Busy figures here are shares of the cycles up to the last result, as the bench prints them, not of the picture budget as in the tables above. Every result matched the model, and the figures are those of the page hand-over section to within 0.1%. The other eight streams were not run on this tree.
+
+The core bench's failing `--corrupt-group 4` run of the sections above came from the window store: it kept each group's right edge sample at the edge column of the searched jobs' width, which was stale while a new window arrived, so a build at the right picture edge read another sample. The store now takes that column from the width of the picture being received (commit 5d20106), and the core bench passes 21 of 21 runs at 10-bit and at 8-bit samples on the integrated tree.
