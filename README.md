@@ -23,9 +23,11 @@ The design is described in these documents:
 Figures below come from the run records in `runs/`. The core is the one
 of the full-rate revision: one refinement group per list at full sample
 rate, no exact evaluation, the decision and the returned cost by the search
-cost Js, and a sample width of 10 or 8 bits as a build parameter. Its RTL is
-that of commit 08b67f3, and every figure named "integrated" comes from it;
-rate figures of earlier trees say so. Met means shown by a run; open means
+cost Js, and a sample width of 10 or 8 bits as a build parameter. Every
+figure named "integrated" comes from the RTL of commit 08b67f3; the later
+commits rewrote loops that Icarus refused and merged a copied multiplier
+module, without changing the logic, and were checked by CI (runs/ci-4.md).
+Rate figures of earlier trees say so. Met means shown by a run; open means
 missed, unchecked or not built, with the reason in the known issues.
 
 | Requirement | State | Evidence |
