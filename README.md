@@ -26,7 +26,8 @@ rate, no exact evaluation, the decision and the returned cost by the search
 cost Js, and a sample width of 10 or 8 bits as a build parameter. Every
 figure named "integrated" comes from the RTL of commit 08b67f3; the later
 commits rewrote loops that Icarus refused and merged a copied multiplier
-module, without changing the logic, and were checked by CI (runs/ci-4.md).
+module, meant to keep the logic; CI's benches pass on them (runs/ci-4.md),
+but no equivalence proof was run (runs/icarus-elaboration.md).
 Rate figures of earlier trees say so. Met means shown by a run; open means
 missed, unchecked or not built, with the reason in the known issues.
 
