@@ -74,8 +74,9 @@ if you want results to survive a fresh checkout.
 | `make release` | Full-size runs: four seeds, crossing and hold checks, bitstream and flash image | hours |
 | `make model` | The two Murphi protocol models (installs rumur) | 2 min |
 
-Long cases for the rate runs are generated with
-`python3 tools/gen_cases.py --long build/cases` and run with
+Long cases for the rate runs are generated with `make refmodel` and then
+`python3 tools/gen_cases.py --long build/cases` (the generator takes the
+model from `build/model` as it finds it, so build it first), and run with
 `tb/core/run.sh build/cases/NAME.case`.
 
 ## Repository
