@@ -211,11 +211,15 @@ checks; an entry that starts to pass there fails CI until it is removed.
     Integration). The independent window store bench fails 26 checks per
     run where a row is written in the cycle right after a width change: a
     written group takes its right edge column from the receive width 5
-    cycles later. core_rx writes no group that soon after a picture start,
-    but nothing asserts it (runs/group-bench-1.md).
+    cycles later. core_rx should write no group that soon after a picture
+    start, but nothing asserts it (runs/group-bench-1.md).
 17. **The group benches and behavioural stand-ins are not in CI.**
     `tb/group_smoke/run.sh` (about an hour) and `tb/core/run.sh
     --behavioural-group` are run by hand. The independent group bench
     fails on 4-wide CUs where it expects the target lanes in picture order
     and the group keeps them in the transposed tile frame
     (runs/group-bench-1.md).
+18. **Two scripts use stale builds.** `tools/gen_cases.py` takes the model
+    binary in `build/model` as it finds it, and `tb/core/run.sh` runs the
+    bench binary of an earlier build when a new build fails. CI starts from
+    an empty build folder, so it is not affected.
