@@ -219,7 +219,8 @@ checks; an entry that starts to pass there fails CI until it is removed.
     fails on 4-wide CUs where it expects the target lanes in picture order
     and the group keeps them in the transposed tile frame
     (runs/group-bench-1.md).
-18. **Two scripts use stale builds.** `tools/gen_cases.py` takes the model
-    binary in `build/model` as it finds it, and `tb/core/run.sh` runs the
-    bench binary of an earlier build when a new build fails. CI starts from
-    an empty build folder, so it is not affected.
+18. **The case generator uses a stale model.** `tools/gen_cases.py` takes
+    the model binary in `build/model` as it finds it, so after a model
+    change its expected results follow the old model until `make refmodel`
+    runs (`make cases` does that first). CI starts from an empty build
+    folder, so it is not affected.
