@@ -431,9 +431,9 @@ together with the test or run that shows the fix works.
        indices, which needs 130% of the group cycles at 1080p60.
      - medium
      - The host names the index set, and random-access streams use indices 0
-       to 2. A five-index picture is searched correctly and measured 2.99 M
-       cycles against 2.0 M (150%), so the board falls 8.3 ms behind during
-       that picture and recovers over the next five (specification,
-       Throughput). Its longest wait from a CTU's last job stays 357 µs,
+       to 2. A five-index picture is searched correctly and measured 2.78 M
+       cycles against 2.0 M (139%), so the board falls 6.5 ms behind during
+       that picture and recovers over the next three (specification,
+       Throughput). Its longest wait from a CTU's last job stays 327 µs,
        because credits hold the host back.
      - Full-length run of the five-index picture (``runs/rate-two-groups.md``)

@@ -1139,9 +1139,11 @@ case.
 Contexts stop after two or three passes more often than after four, and
 pass 1 always runs on group 1, so group 1 carries 11% to 13% more steps
 than group 0. The full-length runs with the RTL groups measured the
-figures below, with the receive queue at line rate
-(``runs/rate-two-groups.md``). Busy is the share of the picture budget in
-which group 0 and group 1 took a tile into their cost sections. Every
+cycles below on the integrated tree, with the receive queue at line rate
+(``runs/rate-two-groups.md``, section Integrated tree). Busy is the share of
+the picture budget in which group 0 and group 1 took a tile into their cost
+sections, from the earlier runs of the same streams, which the later
+changes did not alter. Every
 result matched the model. The behavioural groups of the core bench, which
 have the same occupancy and return results sooner, took up to 6% fewer
 cycles.
@@ -1155,90 +1157,85 @@ cycles.
      - Load
      - Group busy
    * - 16 by 16, random access
-     - 1,678,555
+     - 1,677,580
      - 2,000,000
      - 84%
      - 64% and 72%
    * - 64 by 4, random access
-     - 1,757,231
+     - 1,677,053
      - 2,000,000
-     - 88%
+     - 84%
      - 64% and 72%
    * - 4 by 64, random access
-     - 1,785,364
+     - 1,783,465
      - 2,000,000
      - 89%
      - 62% and 70%
    * - 32 by 8, random access
-     - 1,761,211
+     - 1,675,974
      - 2,000,000
-     - 88%
+     - 84%
      - 64% and 72%
    * - 8 by 8, random access
-     - 1,679,581
+     - 1,679,516
      - 2,000,000
      - 84%
      - 23% and 25%
    * - 16 by 8, random access
-     - 1,626,035
+     - 1,625,924
      - 2,000,000
      - 81%
      - 22% and 24%
    * - 128 by 128, random access
-     - 2,081,550
+     - 2,081,663
      - 2,000,000
      - 104%
      - 63% and 71%
    * - Mixed, random access
-     - 1,845,949
+     - 1,847,835
      - 2,000,000
      - 92%
      - 53% and 60%
    * - 16 by 16, low delay
-     - 2,784,125
+     - 2,784,131
      - 4,000,000
      - 70%
      - 57% and 63%
    * - 64 by 4, low delay
-     - 2,980,937
+     - 2,784,681
      - 4,000,000
-     - 75%
+     - 70%
      - 57% and 63%
    * - Mixed, low delay
-     - 2,867,609
+     - 2,806,008
      - 4,000,000
-     - 72%
+     - 70%
      - 47% and 53%
    * - 16 by 16, random access, five indices
-     - 2,990,923
+     - 2,784,401
      - 2,000,000
-     - 150%
+     - 139%
      - 113% and 126%
 
 Random-access pictures of small and medium CUs take about 1.6 M cycles on
-the link alone, which sets their rate. The rows of the random-access
-16 by 16, 4 by 64, 128 by 128 and mixed streams and of the low-delay
-16 by 16 stream come from a later run, with the whole buffer handed over
-behind the pass's last read, integer and half steps paused for
-whole-buffer builds, and step results that pass build results
-(``runs/rate-two-groups.md``, section Page hand-over of 128 by 128 CUs).
-The other rows were not measured again. The 128 by 128 stream took
-2.39 M cycles (120%) before that change and still misses its rate by 4%,
-because the board holds two CTUs and a stream of 128 by 128 CUs then has
-too few contexts in flight to keep both groups busy (review row C2). The
-other four streams gained 2% to 7%, because their steps no longer wait
-behind builds.
+the link alone, which sets their rate. The 128 by 128 stream took 2.39 M
+cycles (120%) before the whole buffer was handed over behind the pass's
+last read, and still misses its rate by 4%, because the board holds two
+CTUs and a stream of 128 by 128 CUs then has too few contexts in flight to
+keep both groups busy (review row C2). Letting step results pass build
+results made the other streams 2% to 7% faster than in the first runs,
+because their steps no longer wait behind builds.
 
 A random-access picture whose references all precede it may use five
 indices, and the host then names them with the picture's low-delay flag.
 Such a picture needs 130% of the group cycles in the worst case and took
-2.99 M cycles, 150% of its budget, because group 1 then carries the larger
-share. The board falls 8.3 ms behind during that picture and makes it up
-over the next pictures, each of which leaves 0.24 M cycles (2.0 ms) of its
-budget free, so the stream is back on time after the fifth picture. The
+2.78 M cycles, 139% of its budget, because group 1 then carries the larger
+share. The board falls 6.5 ms behind during that picture and makes it up
+over the next pictures, each of which leaves 0.32 M cycles (2.7 ms) of its
+budget free, so the stream is back on time after the third picture. The
 host is held back by credits meanwhile, so the wait from a CTU's last job
-to its last result stays 357 µs, but the encoder receives the picture's
-results up to 8.3 ms late.
+to its last result stays 327 µs, but the encoder receives the picture's
+results up to 6.5 ms late.
 
 Block RAM
 ~~~~~~~~~

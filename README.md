@@ -33,11 +33,11 @@ missed, unchecked or not built, with the reason in the known issues.
 
 | Requirement | State | Evidence |
 |---|---|---|
-| Search algorithm, bit-exact against the model | met in simulation | Core bench with the RTL groups: every result of 21 runs (14 cases, 7 fault scenarios) matches at 10-bit and at 8-bit samples; four integrated full-length 1080p streams (24,885 jobs) match (runs/rate-two-groups.md) |
+| Search algorithm, bit-exact against the model | met in simulation | Core bench with the RTL groups: every result of 21 runs (14 cases, 7 fault scenarios) matches at 10-bit and at 8-bit samples; twelve integrated full-length 1080p streams (122,142 jobs) match (runs/rate-two-groups.md) |
 | Top-level testbench against the model, with skew, drift, stalls, errors and resets | met except the listed latency miss | 29 of 31 integrated runs pass at the full link rate; `window_edges` and `window_edges_224` match the model and miss only the 500 µs limit (runs/top-regression-4.md) |
-| Random access at 1080p60 | met at core level except 128 by 128 CUs | Integrated: 1.68 M (16 by 16) and 1.78 M (4 by 64) cycles per picture against 2.0 M; 2.08 M (104%) for 128 by 128 CUs. 64 by 4, 32 by 8, 8 by 8, 16 by 8 and mixed streams took 1.63 M to 1.85 M on the trees before integration (runs/rate-two-groups.md) |
-| Low delay at 1080p30 | met at core level | Integrated: 2.78 M cycles per picture against 4.0 M for 16 by 16 CUs; 64 by 4 and mixed within budget before integration (runs/rate-two-groups.md) |
-| Results within 500 µs of a CTU's last job | met for the required streams | At most 328 µs over the integrated full-length streams and 448 µs over the earlier ones (runs/rate-two-groups.md); two stress cases miss it at the top level |
+| Random access at 1080p60 | met at core level except 128 by 128 CUs | Integrated: 1.63 M to 1.85 M cycles per picture against 2.0 M for 16 by 16, 64 by 4, 4 by 64, 32 by 8, 8 by 8, 16 by 8 and mixed CUs; 2.08 M (104%) for 128 by 128 CUs (runs/rate-two-groups.md) |
+| Low delay at 1080p30 | met at core level | Integrated: 2.78 M to 2.81 M cycles per picture against 4.0 M for 16 by 16, 64 by 4 and mixed CUs (runs/rate-two-groups.md) |
+| Results within 500 µs of a CTU's last job | met for the required streams | At most 362 µs over the twelve integrated full-length streams (runs/rate-two-groups.md); two stress cases miss it at the top level |
 | Flag, relock and resume within 2 ms after a link loss | met in simulation, derived at full load | Top-level scenarios `clock_stop`, `clock_stop_jobs`, `lost_jobs`, `crc_group`, `lost_status` and `clock_loss_held` (64 lost jobs flagged within 23 µs with the clock still stopped); relock derived at 639 µs at full load (specification, Relock time; runs/link-scenarios.md) |
 | Jobs flagged, never dropped, results recovered on the return link | met in simulation | Results are numbered and kept in a 256-entry replay buffer; scenarios `result_replay`, `replay_late`, `credit_violation`, `reset_transmit_end` and `reset_transmit_burst` pass (runs/link-replay.md, runs/link-scenarios.md, runs/result-backpressure.md) |
 | Each domain reset alone, with an access in the first cycle after | met in simulation | Board bench and top-level scenarios `reset_receive`, `reset_transmit`, `reset_core`, `reset_transmit_end`, `reset_transmit_burst` |
@@ -138,9 +138,8 @@ checks; an entry that starts to pass there fails CI until it is removed.
    context's build behind the pass's last read, which took the stream from
    2.39 M. The rest is set by the two CTUs in flight, which leave too few
    contexts to keep both groups busy (review row C2, runs/rate-two-groups.md).
-   A random-access picture with five indices takes 2.99 M cycles (150%,
-   measured before the hand-over) and slips 8.3 ms, as the specification
-   states (review row C5).
+   A random-access picture with five indices takes 2.78 M cycles (139%)
+   and slips 6.5 ms, as the specification states (review row C5).
 4. **Hold is not checked.** nextpnr-ecp5 has no hold analysis, and its
    delay data are not bounds, so `tools/hold_check.py` always reports
    unchecked and the release flow fails on it (doc/timing.rst, section
@@ -154,12 +153,11 @@ checks; an entry that starts to pass there fails CI until it is removed.
    The Icarus run watches only the ports, for 30 µs after reset and with
    no link traffic, so unknown values inside the core are not checked. The
    netlist smoke test needs a netlist that fits.
-7. **Rates are shown at core level, not at the top level, and not all on
-   the integrated tree.** The full 1080p runs drive the core bench at line
-   rate; the top-level bench is too slow for full pictures. Eight of the
-   twelve long streams were last run before the page hand-over and the
-   other changes of the integration, and none at 8-bit samples or 224
-   window rows.
+7. **Rates are shown at core level, not at the top level.** The full
+   1080p runs drive the core bench at line rate; the top-level bench is
+   too slow for full pictures. None of the long streams ran at 8-bit
+   samples or 224 window rows, and the five-index stream is one picture,
+   whose slip over the following pictures is derived.
 8. **Hardware-only checks were not run.** Booting the fallback image from
    flash, the LVDS eye, and the DELAYF, ECLKSYNCB and CLKDIVF sequences
    cannot be run here. The IDDRX2F and ODDRX2F figures in doc/timing.rst

@@ -158,6 +158,19 @@ Four of the long cases were run again on the RTL of commit 08b67f3, which carrie
 | full_ra_1080p_128x128 | 2,081,663 | 104.1% | 60.1% / 68.6% | 62.2% / 66.5% | 32.7% / 19.3% | 246.2 | 165 passed, 0 failed |
 | full_ld_1080p_16x16 | 2,784,131 | 69.6% | 81.3% / 90.6% | 83.6% / 88.3% | 16.3% / 7.9% | 328.4 | 8,160 passed, 0 failed |
 
-Busy figures here are shares of the cycles up to the last result, as the bench prints them, not of the picture budget as in the tables above. Every result matched the model, and the figures are those of the page hand-over section to within 0.1%. The other eight streams were not run on this tree.
+The other eight streams were run afterwards with the bench binary of commit 77e4ec9 (the same logic with the Icarus rewrites), their cases written by a freshly built model:
+
+| Case | Cycles per picture | Load | Group busy | Port busy | Starved | Longest wait (µs) | Results |
+|---|---|---|---|---|---|---|---|
+| full_ra_1080p_64x4 | 1,677,053 | 83.9% | 76.1% / 85.7% | 78.5% / 83.3% | 21.7% / 12.7% | 169.9 | 8,100 passed, 0 failed |
+| full_ra_1080p_32x8 | 1,675,974 | 83.8% | 76.8% / 86.0% | 79.1% / 83.7% | 20.9% / 12.5% | 173.0 | 8,100 passed, 0 failed |
+| full_ra_1080p_8x8 | 1,679,516 | 84.0% | 26.9% / 29.3% | 27.5% / 28.7% | 60.9% / 58.2% | 72.5 | 32,400 passed, 0 failed |
+| full_ra_1080p_16x8 | 1,625,924 | 81.3% | 26.7% / 29.3% | 27.4% / 28.7% | 70.5% / 68.1% | 40.6 | 16,200 passed, 0 failed |
+| full_ra_1080p_mixed | 1,847,835 | 92.4% | 57.2% / 65.3% | 60.1% / 64.2% | 40.4% / 32.2% | 231.6 | 8,257 passed, 0 failed |
+| full_ld_1080p_64x4 | 2,784,681 | 69.6% | 81.6% / 91.1% | 84.0% / 88.7% | 16.0% / 7.4% | 329.8 | 8,100 passed, 0 failed |
+| full_ld_1080p_mixed | 2,806,008 | 70.2% | 66.2% / 75.3% | 69.1% / 73.7% | 32.0% / 23.0% | 361.9 | 7,940 passed, 0 failed |
+| full_ra_1080p_five_index | 2,784,401 | 139.2% | 81.3% / 90.6% | 83.6% / 88.3% | 16.3% / 7.9% | 326.7 | 8,160 passed, 0 failed |
+
+Busy figures here are shares of the cycles up to the last result, as the bench prints them, not of the picture budget as in the tables above. Every result matched the model. The streams measured in the page hand-over section repeat to within 0.1%; the others gained up to 7% over their first runs, as the step results now pass build results, and the five-index picture fell from 150% to 139% of its budget, a slip of 6.5 ms. A first try of these eight runs used cases whose expected results came from a model binary left from before the decision by Js, so every cost differed by the old scale while the indices and vectors matched; the cases were written again after `make refmodel`.
 
 The core bench's failing `--corrupt-group 4` run of the sections above came from the window store: it kept each group's right edge sample at the edge column of the searched jobs' width, which was stale while a new window arrived, so a build at the right picture edge read another sample. The store now takes that column from the width of the picture being received (commit 5d20106), and the core bench passes 21 of 21 runs at 10-bit and at 8-bit samples on the integrated tree.
