@@ -213,10 +213,11 @@ checks; an entry that starts to pass there fails CI until it is removed.
     start, but nothing asserts it (runs/group-bench-1.md).
 17. **The group benches and behavioural stand-ins are not in CI.**
     `tb/group_smoke/run.sh` (about an hour) and `tb/core/run.sh
-    --behavioural-group` are run by hand. The independent group bench
-    fails on 4-wide CUs where it expects the target lanes in picture order
-    and the group keeps them in the transposed tile frame
-    (runs/group-bench-1.md).
+    --behavioural-group` are run by hand. On commit 0dcc137 the
+    independent two-group bench passed 8,698 checks at each sample width,
+    its rate checks included (`tb/group_smoke/run.sh refine_group_tb`);
+    the window store bench and the directed group bench were not run on
+    the integrated tree (runs/group-bench-1.md has their earlier runs).
 18. **The case generator uses a stale model.** `tools/gen_cases.py` takes
     the model binary in `build/model` as it finds it, so after a model
     change its expected results follow the old model until `make refmodel`

@@ -34,3 +34,16 @@ The directed group bench was not run through the new runner. No fault was
 planted in the RTL; the planted faults (a wrong bilinear rounding and
 swapped left and right costs in the stand-in group, a wrong column clamp in
 the stand-in store) each failed their bench.
+
+## Integrated tree
+
+The two-group bench was run again on commit 0dcc137, which carries the group's later rate fixes (32 commands in flight, the priming read in a quarter step's last free slot), the page hand-over's ports and the window store that the design keeps:
+
+```
+SMOKE_JOBS=6 tb/group_smoke/run.sh refine_group_tb
+refine_group_tb: 492 pass-1 centres and 808 rate measurements checked
+8698 passed, 0 failed
+group smoke: 2 runs passed, 0 failed
+```
+
+Both sample widths passed every check, the rate checks of 8 by 8 and 4-wide streams included. The window store bench and the directed bench were not run on this tree.
