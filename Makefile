@@ -8,7 +8,7 @@ SEEDS ?= 1 2 3 4
 BUILD := build
 
 .PHONY: all test refmodel refmodel-test cases lint unit link-test board-test core-test core-test-8 group-smoke \
-        top-test icarus-test signoff-selftest synth pack check-constraints mutants pnr release model clean
+        top-test icarus-test signoff-selftest carry-trim-test synth pack check-constraints mutants pnr release model clean
 
 all: test
 
@@ -58,6 +58,10 @@ icarus-test:
 synth:
 	ROWS=$(ROWS) flow/synth.sh
 
+# carry chain rewrite for placement, proved on small chains
+carry-trim-test:
+	tb/carry_trim/run.sh
+
 pack: synth
 	python3 tools/known_miss.py pack-fit -- flow/pack.sh
 
@@ -73,7 +77,7 @@ signoff-selftest:
 
 # Synthesis and packing take longest, so they are listed first and start
 # first under make -j.
-test: pack lint signoff-selftest refmodel-test unit link-test board-test core-test core-test-8 top-test icarus-test \
+test: pack lint signoff-selftest carry-trim-test refmodel-test unit link-test board-test core-test core-test-8 top-test icarus-test \
       check-constraints mutants
 
 # full-size runs, outside CI

@@ -8,7 +8,7 @@ mkdir -p "$out"
 
 # pack only: checks cells, pins, I/O standards and banks without placing
 nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
-  --json "build/synth/$top.json" --lpf constraints/bcw_top.lpf \
+  --json "build/synth/$top.placed.json" --lpf constraints/bcw_top.lpf \
   --pack-only > "$out/nextpnr.log" 2>&1 || { tail -20 "$out/nextpnr.log"; echo "pack: failed" >&2; exit 1; }
 grep -A30 "Device utilisation" "$out/nextpnr.log" | grep -E "TRELLIS_(COMB|FF|IO)|DP16KD|MULT18X18D|EHXPLLL"
 

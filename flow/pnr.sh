@@ -4,7 +4,7 @@ set -uo pipefail
 
 seed=${1:?usage: pnr.sh SEED}
 top=${TOP:-bcw_top}
-netlist=${NETLIST:-build/synth/$top.json}
+netlist=${NETLIST:-build/synth/$top.placed.json}
 out=${OUT:-build/pnr/seed$seed}
 mkdir -p "$out"
 [[ -f $netlist ]] || { echo "pnr: missing netlist $netlist" >&2; exit 1; }

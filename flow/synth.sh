@@ -25,3 +25,7 @@ yosys -l "$out/synth.log" -q -p "
 
 # fail on a design that lost its logic
 python3 tools/synth_summary.py "$out/stat.txt" "$out/synth.log" | tee "$out/summary.txt"
+
+# Free the carry chain ends for placement. The other tools read the
+# netlist as Yosys wrote it, because the freed ends are left unconnected.
+python3 flow/carry_trim.py "$out/$top.json" "$out/$top.placed.json"
