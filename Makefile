@@ -63,7 +63,7 @@ carry-trim-test:
 	tb/carry_trim/run.sh
 
 pack: synth
-	python3 tools/known_miss.py pack-fit -- flow/pack.sh
+	flow/pack.sh
 
 check-constraints:
 	python3 tools/check_constraints.py constraints/bcw_top.lpf

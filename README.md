@@ -96,14 +96,17 @@ model from `build/model` as it finds it, so build it first), and run with
 ## Known issues
 
 Each entry is a missed target, a failing or unrun check, or a part not
-built, with its reason. Entries 1, 2 and 5 are also in
-`tests/known_misses.txt` (`lut-target`, `pack-fit`, `latency-500us`), from
+built, with its reason. Entries 1 and 5 are also in
+`tests/known_misses.txt` (`lut-target`, `latency-500us`), from
 which CI reports them as expected failures (XFAIL) while still running the
 checks; an entry that starts to pass there fails CI until it is removed.
 
-1. **The full-rate design does not fit the device.** At 8-bit samples it
-   takes 72,854 LUTs and packs to 85,260 of the 83,640 logic cells
-   (101.9%); at 10 bits 81,954 LUTs and 94,486 cells (113%). The plan's
+1. **The full-rate design does not fit the device's 80% line.** At 8-bit
+   samples it takes 72,854 LUTs and packed to 85,260 of the 83,640 logic
+   cells (101.9%); at 10 bits 81,954 LUTs and 94,486 cells (113%). With
+   the carry chain ends freed before placement the 8-bit netlist packs to
+   78,351 cells (93.7%, runs/carry-trim.md), so it is on the device but
+   11,439 cells above the line. The plan's
    line for a design that routes with its clocks met is 80%, 66,912 cells
    (runs/synth-full-5.md). One group alone is 15% above the plan's figures
    at 10 bits and 17% at 8 (runs/ooc-full-rate-group.md): each window
