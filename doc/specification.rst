@@ -156,6 +156,11 @@ arithmetic, so the window store keeps bits 9:2 of each sample. ``B`` is then
 given under `Search cost`_. The steps, the carried centre cost, the tie rules
 and the decision are the same at both widths.
 
+The image is built at 8 bits. A 10-bit build packs to more logic cells than
+the device has (87,696 of 83,640 with the carry chain ends freed,
+``runs/carry-trim.md``), so it cannot be placed, and the 10-bit width is
+kept for simulation only.
+
 An 8-bit build returns the index, vectors and cost that the model computes
 at 8 bits, which are not always those of a 10-bit build. You select the
 model's width with ``bcw_model --sample-bits 8``, and the benches take the

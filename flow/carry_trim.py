@@ -15,6 +15,9 @@ rewrites remove them without changing any value that a load sees:
   shift  A chain with a constant CIN and a dead top half (sum and COUT
          unread) moves every half up by one, and a new bottom half makes
          the constant carry. Each half keeps its own table and inputs.
+  absorb A chain with a constant CIN whose first half has constant C and D
+         inputs gets the carry out of that half as a table of A and B, and
+         the half's sum, when it is read, moves to a LUT4 of its own.
 
 A disconnected CIN reads the carry of whatever slice is placed below it,
 which a generating half ignores. Halves with INJECT1 set are left alone.
@@ -66,6 +69,42 @@ def lut4_always_zero(cell, half):
     return True
 
 
+def absorb_first_half(module, name, cell, carry_in, s0_unread):
+    """Make the first half give its carry out from A and B alone."""
+    if injected(cell, 0):
+        return False
+    pins = half_inputs(cell, 0)
+    if any(bit not in CONSTANTS for bit in pins[2:]):
+        return False
+    init = table(cell, 0)
+    high = int(pins[2]) << 2 | int(pins[3]) << 3
+    carry_table = 0
+    sum_table = 0
+    for low in range(4):
+        propagate = init >> (low | high) & 1
+        generate = init >> low & 1
+        carry_table |= (carry_in if propagate else generate) << low
+        sum_table |= (propagate ^ carry_in) << low
+
+    # read the sum from a LUT4 of its own
+    if not s0_unread:
+        module["cells"][f"{name}$carry_trim_sum"] = {
+            "hide_name": 1,
+            "type": "LUT4",
+            "parameters": {"INIT": format(sum_table, "016b")},
+            "attributes": {},
+            "port_directions": {"A": "input", "B": "input", "C": "input", "D": "input", "Z": "output"},
+            "connections": {"A": [pins[0]], "B": [pins[1]], "C": ["0"], "D": ["0"],
+                            "Z": cell["connections"]["S0"]},
+        }
+    set_table(cell, 0, carry_table)
+    cell["connections"]["C0"] = ["0"]
+    cell["connections"]["D0"] = ["1"]
+    cell["connections"]["S0"] = ["x"]
+    cell["connections"]["CIN"] = ["x"]
+    return True
+
+
 def trim_module(module):
     cells = module["cells"]
     users = defaultdict(int)
@@ -92,7 +131,7 @@ def trim_module(module):
             by_cin[bit] = name
     driven = {cell["connections"]["COUT"][0] for cell in carry.values()}
 
-    counts = {"chains": 0, "tail": 0, "head": 0, "shift": 0}
+    counts = {"chains": 0, "tail": 0, "head": 0, "shift": 0, "absorb": 0}
     for name, cell in sorted(carry.items()):
         cin = cell["connections"]["CIN"][0]
         if isinstance(cin, int) and cin in driven:
@@ -122,15 +161,19 @@ def trim_module(module):
             counts["head"] += 1
             continue
 
+        if cin not in CONSTANTS:
+            continue
+
         # move the halves up over a dead top half
+        # A carry read in mid-chain would change its bit when shifted.
         s1 = last["connections"]["S1"][0]
         top_dead = tail_dead and (not isinstance(s1, int) or users[s1] == 0)
-        if cin not in CONSTANTS or not top_dead:
-            continue
-        # a carry read in mid-chain would change its bit when shifted
-        if any(users[carry[n]["connections"]["COUT"][0]] != 1 for n in chain[:-1]):
-            continue
-        if any(injected(carry[n], h) for n in chain for h in (0, 1)):
+        shiftable = (top_dead
+                     and all(users[carry[n]["connections"]["COUT"][0]] == 1 for n in chain[:-1])
+                     and not any(injected(carry[n], h) for n in chain for h in (0, 1)))
+        if not shiftable:
+            if absorb_first_half(module, chain[0], first, int(cin), s0_unread):
+                counts["absorb"] += 1
             continue
         halves = []
         for n in chain:
@@ -172,7 +215,8 @@ def main():
     with open(args.output, "w") as handle:
         json.dump(design, handle)
     print(f"carry_trim: {total['chains']} chain definitions, {total['tail']} tails freed, "
-          f"{total['head']} generating heads freed, {total['shift']} chains shifted")
+          f"{total['head']} generating heads freed, {total['shift']} chains shifted, "
+          f"{total['absorb']} first halves absorbed")
 
 
 if __name__ == "__main__":

@@ -44,7 +44,7 @@ summary=$(python3 flow/carry_trim.py "$build/gold.json" "$build/gate.json") || {
 echo "$summary"
 
 # need every rewrite kind, or the proof below is vacuous for it
-for kind in "tails freed" "generating heads freed" "chains shifted"; do
+for kind in "tails freed" "generating heads freed" "chains shifted" "first halves absorbed"; do
   count=$(grep -o "[0-9]* $kind" <<< "$summary" | cut -d' ' -f1)
   if [[ -z $count || $count -eq 0 ]]; then
     echo "carry trim: FAIL no chain exercised '$kind'"
@@ -63,33 +63,41 @@ else
   failed=$((failed + 1))
 fi
 
-# plant a wrong generator constant and expect the proof to fail
-python3 - "$build/proof_gate.json" "$build/planted_gate.json" $top <<'PYTHON'
+# plant a wrong generator constant, then a wrong absorbed carry table, and
+# expect the proof to fail on each
+for plant in generator absorbed; do
+  python3 - "$build/proof_gate.json" "$build/planted_gate.json" $top $plant <<'PYTHON'
 import json
 import sys
 
 design = json.load(open(sys.argv[1]))
 module = design["modules"][sys.argv[3]]
 free = set(module["ports"]["free_carry"]["bits"])
-for cell in module["cells"].values():
-    if cell["type"] == "CCU2C" and cell["connections"]["CIN"][0] in free:
-        init = cell["parameters"]["INIT0"]
-        if init.strip() in ("0000000000000000", "0000000000000001"):
-            cell["parameters"]["INIT0"] = init[:-1] + ("1" if init.strip()[-1] == "0" else "0")
-            break
+sums = {name.split("$carry_trim_sum")[0] for name in module["cells"] if name.endswith("$carry_trim_sum")}
+for name, cell in module["cells"].items():
+    if cell["type"] != "CCU2C" or cell["connections"]["CIN"][0] not in free:
+        continue
+    init = cell["parameters"]["INIT0"].strip()
+    if sys.argv[4] == "generator" and init in ("0000000000000000", "0000000000000001"):
+        cell["parameters"]["INIT0"] = init[:-1] + ("1" if init[-1] == "0" else "0")
+        break
+    if sys.argv[4] == "absorbed" and name in sums:
+        cell["parameters"]["INIT0"] = init[:-2] + ("1" if init[-2] == "0" else "0") + init[-1]
+        break
 else:
-    sys.exit("carry trim: no generator half to plant a fault in")
+    sys.exit(f"carry trim: no {sys.argv[4]} half to plant a fault in")
 json.dump(design, open(sys.argv[2], "w"))
 PYTHON
-if [[ $? -ne 0 ]]; then
-  echo "carry trim: FAIL could not plant the fault"
-  failed=$((failed + 1))
-elif prove "$build/proof_gold.json" "$build/planted_gate.json" "$build/planted.log"; then
-  echo "carry trim: FAIL planted generator fault was proved equal"
-  failed=$((failed + 1))
-else
-  echo "carry trim: planted generator fault caught"
-fi
+  if [[ $? -ne 0 ]]; then
+    echo "carry trim: FAIL could not plant the $plant fault"
+    failed=$((failed + 1))
+  elif prove "$build/proof_gold.json" "$build/planted_gate.json" "$build/planted-$plant.log"; then
+    echo "carry trim: FAIL planted $plant fault was proved equal"
+    failed=$((failed + 1))
+  else
+    echo "carry trim: planted $plant fault caught"
+  fi
+done
 
 # pack both and expect fewer logic cells
 before=$(combs "$build/gold.json")

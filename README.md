@@ -105,8 +105,8 @@ checks; an entry that starts to pass there fails CI until it is removed.
    samples it takes 72,854 LUTs and packed to 85,260 of the 83,640 logic
    cells (101.9%); at 10 bits 81,954 LUTs and 94,486 cells (113%). With
    the carry chain ends freed before placement the 8-bit netlist packs to
-   78,351 cells (93.7%, runs/carry-trim.md), so it is on the device but
-   11,439 cells above the line. The plan's
+   77,775 cells (93.0%, runs/carry-trim.md), so it is on the device but
+   10,863 cells above the line. The plan's
    line for a design that routes with its clocks met is 80%, 66,912 cells
    (runs/synth-full-5.md). One group alone is 15% above the plan's figures
    at 10 bits and 17% at 8 (runs/ooc-full-rate-group.md): each window
