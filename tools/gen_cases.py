@@ -648,14 +648,17 @@ def build_page_contention(name, seed):
 
 def build_ctu_order(name, seed):
     # A 128 by 128 CU whose contexts all run four passes fills CTU 0, and each
-    # later CTU of the row carries one 8 by 8 CU. CTU 1 finishes long before
-    # CTU 0, while the host holds 18 groups of each list and waits for a slot
-    # for CTU 2's last group, so a CTU freed out of order would hand it the
-    # slot of group 0, which CTU 0 still reads.
+    # later CTU of the row carries one 8 by 8 CU. The host holds 18 groups of
+    # each list and waits for a slot for CTU 2's last group while CTU 0 runs.
+    # CTU 1's CU sits on a flat patch with zero vectors and predictors, so its
+    # context keeps the start and stops after pass 2, which it reaches while
+    # the large CU still runs. CTU 1 then finishes first, and a CTU freed out
+    # of order would hand the host the slot of group 0, which CTU 0 still
+    # reads.
     rng = random.Random(seed)
     width, height = 512, 128
-    case = Case(name, "a four-pass 128 by 128 CU, then one 8 by 8 CU in each later CTU of the row",
-                width, height, False)
+    case = Case(name, "a four-pass 128 by 128 CU, then one 8 by 8 CU in each later CTU of the row, "
+                "the first of them on a flat patch", width, height, False)
     layer = random_layer(rng, width, height, 2, 3.0)
     t0, t1 = reference_times(False)
     noise = noise_table(rng, 2.0)
@@ -665,7 +668,17 @@ def build_ctu_order(name, seed):
     case.params = [(0, 100, DEFAULT_MVD_BITS, DEFAULT_IDX_BITS)]
     cus = [(0, 0, 128, 128), (128 + 56, 64, 8, 8), (256 + 8, 8, 8, 8), (384 + 96, 112, 8, 8)]
     motion_jobs(case, rng, cus, [layer_motion(layer, t0), layer_motion(layer, t1)], [0], error_chance=1.0)
+
+    # flatten 16 samples around CTU 1's CU in every plane and start it at zero
+    x, y, cu_width, cu_height = cus[1]
+    for plane in case.planes:
+        for row in range(y - 16, y + cu_height + 16):
+            for column in range(x - 16, x + cu_width + 16):
+                plane[row * width + column] = 512
+    job_x, job_y, log2_width, log2_height, set_index = case.jobs[1][:5]
+    case.jobs[1] = (job_x, job_y, log2_width, log2_height, set_index, (0, 0), (0, 0), (0, 0), (0, 0))
     case.checks.append(("four passes", 0))
+    case.checks.append(("two passes", 1))
     return case
 
 
@@ -936,6 +949,13 @@ def summarize(case, results, model, case_path):
                 number, " ".join(str(passes[k]) for k in sorted(passes)))
             if not passes or min(passes.values()) < 4:
                 problems.append("job {} has a context that stops before pass 4".format(number))
+        elif kind == "two passes":
+            number = results[threshold][0]
+            passes = context_passes(model, case_path, number)
+            summary += ", job {} passes by index {}".format(
+                number, " ".join(str(passes[k]) for k in sorted(passes)))
+            if not passes or max(passes.values()) != 2:
+                problems.append("job {} does not stop after pass 2".format(number))
         elif kind == "start kept":
             for k, result in enumerate(results):
                 job = case.jobs[k]
