@@ -9,13 +9,14 @@ seed=${2:-1}
 variant=${COVERAGE:+coverage}
 variant=${variant:-plain}
 [[ -n ${NETLIST:-} ]] && variant=netlist
-scenarios="stalls crc_group lost_status lost_jobs clock_stop clock_stop_jobs drop_credit reset_receive reset_transmit reset_core param_commit credit_violation clock_loss_held reset_transmit_end result_replay replay_late reset_transmit_burst"
+scenarios="stalls crc_group lost_status lost_jobs clock_stop clock_stop_jobs drop_credit reset_receive reset_transmit reset_core param_commit credit_violation clock_loss_held reset_transmit_end result_replay replay_late reset_transmit_burst replay_draining ctu_overtake"
 
 # The link scenarios run on cases that meet the 500 us limit, and the credit violation on the case whose host
 # waits for a ring slot.
 scenario_case() {
   case $1 in
-    credit_violation) echo ctu_order ;;
+    credit_violation | ctu_overtake) echo ctu_order ;;
+    replay_draining) echo page_contention ;;
     clock_loss_held | reset_transmit_end | reset_transmit_burst | result_replay | replay_late) echo small_nobcw_stream ;;
     *) echo mixed_random_ra ;;
   esac

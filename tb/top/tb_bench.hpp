@@ -102,6 +102,16 @@ class HostLink {
   int replays_sent() const { return replays_sent_; }
   int64_t last_replay_time() const { return last_replay_time_; }
   bool replay_outstanding() const { return !missing_.empty() || !explicit_requests_.empty(); }
+  int64_t last_link_up_time() const { return link_up_time_; }
+  int64_t last_resume_time() const { return resume_time_; }
+
+  // CTUs finished and freed, and ring slots taken again
+  struct SlotReuse {
+    int list = 0, group = 0, old_row = 0, old_group = 0;
+    int64_t time = 0, waited_from = -1;
+  };
+  std::vector<SlotReuse> slot_reuses;
+  void report_ctu_order(bool require_overtake);
 
   // scenario knobs
   bool hold = true;            // keep training until the board is set up
@@ -127,6 +137,7 @@ class HostLink {
     size_t first_job = 0, end_job = 0;
     int column = 0, row = 0;
     bool ended = false;
+    int64_t sent = -1, waited_from = -1, freed = -1;
   };
 
   struct SentGroup {
@@ -139,7 +150,7 @@ class HostLink {
   void make_packet(int type, const std::vector<uint64_t>& payload);
   void resume(int64_t now, const Record& r);
   void check_freed_ctus(uint16_t total, int64_t now);
-  void check_slot_reuse(int list, int group);
+  void check_slot_reuse(int list, int group, int64_t now);
   void sequence_seen(uint16_t next, int64_t now);
   bool replay_due(int64_t now) const;
   void make_replay_packet(int64_t now);
@@ -164,6 +175,10 @@ class HostLink {
   int resumes_ = 0;
   int64_t framed_words_ = 0;
   int64_t waiting_since_ = 0;
+  int64_t link_up_time_ = -1;
+  int64_t resume_time_ = -1;
+  int64_t slot_wait_[2] = {-1, -1};
+  int64_t ctu_wait_ = -1;
   int idle_left_ = 0;
 
   // packet in flight
@@ -233,7 +248,10 @@ class ResultLink {
   };
   std::vector<ResultStart> result_starts;
   int corrupt_result = 0;  // flip a bit of this result record, counted from 1
+  bool corrupt_flagged = false;  // flip a bit of the next LINK_LOSS result record instead
   int corrupted_job = -1;  // job number of the record flipped
+  int corrupted_sequence = -1;
+  int64_t corrupted_time = -1;
 
  private:
   void byte(int64_t now, uint8_t value);

@@ -139,6 +139,8 @@ int tb_init(const char* case_path, const char* test, int seed, const char* model
     bench->result_link.corrupt_result = 20;
     host.replay_enabled = false;
     bench->refusals_expected = 1;
+  } else if (name == "replay_draining") {
+    bench->result_link.corrupt_flagged = true;
   } else if (name == "credit_violation") {
     host.credit_violation = true;
   } else if (name == "clock_loss_held") {
@@ -246,7 +248,7 @@ void tb_check_counters(int jobs_received, int results_sent, int results_flagged,
   std::string name = b.test_name;
   bool link_fault = name == "clock_stop" || name == "clock_stop_jobs" || name == "reset_receive" ||
                     name == "reset_core" || name == "crc_group" || name == "lost_status" || name == "lost_jobs" ||
-                    name == "credit_violation" || name == "clock_loss_held";
+                    name == "credit_violation" || name == "clock_loss_held" || name == "replay_draining";
   bool transmit_reset = name == "reset_transmit" || name == "reset_transmit_end" || name == "reset_transmit_burst";
   int returned = 0;
   for (const tb::JobState& s : b.jobs) returned += !s.results.empty();
@@ -269,7 +271,8 @@ void tb_check_counters(int jobs_received, int results_sent, int results_flagged,
   if (!link_fault && framing_losses != 0) b.fail("FRAMING_LOSSES is %d", framing_losses);
   if (name == "credit_violation" && framing_losses < 1)
     b.fail("FRAMING_LOSSES is %d after a group sent past the credit", framing_losses);
-  bool clock_fault = name == "clock_stop" || name == "clock_stop_jobs" || name == "clock_loss_held";
+  bool clock_fault = name == "clock_stop" || name == "clock_stop_jobs" || name == "clock_loss_held" ||
+                     name == "replay_draining";
   if (clock_fault && (clock_losses < 1 || relocks < 1))
     b.fail("clock stop left CLOCK_LOSSES %d and RELOCKS %d", clock_losses, relocks);
   if (!clock_fault && clock_losses != 0) b.fail("CLOCK_LOSSES is %d", clock_losses);
@@ -285,7 +288,8 @@ void tb_check_link_counters(int pictures_refused, int results_resent, int replay
   b.note("counters: pictures refused %d, results resent %d, replays refused %d", pictures_refused, results_resent,
          replays_refused);
   if (pictures_refused != 0) b.fail("PICTURES_REFUSED is %d", pictures_refused);
-  if (name == "result_replay" && results_resent < 1) b.fail("RESULTS_RESENT is %d after a replay", results_resent);
+  if ((name == "result_replay" || name == "replay_draining") && results_resent < 1)
+    b.fail("RESULTS_RESENT is %d after a replay", results_resent);
   if (name == "replay_late" && results_resent != 0)
     b.fail("RESULTS_RESENT is %d after a refused replay", results_resent);
   bool refusal = name == "replay_late";

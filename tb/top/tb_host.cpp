@@ -120,7 +120,10 @@ bool HostLink::build_next_packet(int64_t now) {
         }
         int held = std::max(0, int(int16_t(sent_groups_[list] - freed_groups_[list])));
         bool violate = credit_violation && held >= kRingSlots;
-        if (held >= kRingSlots && !violate) return false;
+        if (held >= kRingSlots && !violate) {
+          if (slot_wait_[list] < 0) slot_wait_[list] = now;
+          return false;
+        }
         int group = next_group_[list];
 
         // rows are clamped here, columns beyond the picture are don't-care
@@ -159,8 +162,9 @@ bool HostLink::build_next_packet(int64_t now) {
           bench_.status_deadline = now + 40 * kMicrosecond;
           bench_.note("sending list %d group %d with %d groups held, past the credit", list, group, held);
         } else {
-          check_slot_reuse(list, group);
+          check_slot_reuse(list, group, now);
         }
+        slot_wait_[list] = -1;
         group_sent_[list][size_t(group)] = now;
         next_group_[list]++;
         sent_groups_[list]++;
@@ -168,7 +172,10 @@ bool HostLink::build_next_packet(int64_t now) {
       }
 
       case Item::Ctu: {
-        if (std::max(0, int(int16_t(sent_ctus_ - freed_ctus_))) >= kCtuBuffers) return false;
+        if (std::max(0, int(int16_t(sent_ctus_ - freed_ctus_))) >= kCtuBuffers) {
+          if (ctu_wait_ < 0) ctu_wait_ = now;
+          return false;
+        }
         std::vector<uint64_t> payload;
         payload.push_back(uint64_t(ctu_column_) | (uint64_t(ctu_row_) << 8));
         std::vector<int> samples;
@@ -193,6 +200,9 @@ bool HostLink::build_next_packet(int64_t now) {
         record.end_job = job_cursor_;
         record.column = ctu_column_;
         record.row = ctu_row_;
+        record.sent = now;
+        record.waited_from = ctu_wait_;
+        ctu_wait_ = -1;
         epoch_ctus_.push_back(record);
         item_ = Item::Jobs;
         return true;
@@ -307,6 +317,8 @@ void HostLink::finish_packet(int64_t now) {
 void HostLink::resume(int64_t now, const Record& r) {
   mode_ = Mode::Running;
   resumes_++;
+  resume_time_ = now;
+  slot_wait_[0] = slot_wait_[1] = ctu_wait_ = -1;
   sent_groups_[0] = freed_groups_[0] = uint16_t(r.u16(2));
   sent_groups_[1] = freed_groups_[1] = uint16_t(r.u16(4));
   sent_ctus_ = freed_ctus_ = uint16_t(r.u16(6));
@@ -420,6 +432,7 @@ void HostLink::on_status(const Record& r) {
   int cause = r.u8(2);
   if (cause == 4) {
     link_up_count_++;
+    link_up_time_ = r.time;
     if (mode_ == Mode::Waiting) link_up_seen_ = true;
   } else if (cause == 7) {
     // a refused replay needs no retrain, and its results are gone for good
@@ -433,10 +446,11 @@ void HostLink::on_status(const Record& r) {
 
 // A group takes the ring slot of the group sent 18 before it in the epoch. Fail when a CTU of the epoch that
 // still waits for a result reads that older group, whatever the credits said.
-void HostLink::check_slot_reuse(int list, int group) {
+void HostLink::check_slot_reuse(int list, int group, int64_t now) {
   std::vector<SentGroup>& sent = epoch_groups_[list];
   if (sent.size() >= size_t(kRingSlots)) {
     const SentGroup& old = sent[sent.size() - size_t(kRingSlots)];
+    slot_reuses.push_back({list, group, old.row, old.group, now, slot_wait_[list]});
     for (const EpochCtu& ctu : epoch_ctus_) {
       if (ctu.row != old.row || old.group < group_low(ctu.column) || old.group > group_high(ctu.column)) continue;
       if (!ctu.ended) {
@@ -525,7 +539,8 @@ void HostLink::check_freed_ctus(uint16_t total, int64_t now) {
       bench_.fail("credit frees CTU %u of the epoch, only %zu were sent", k, epoch_ctus_.size());
       return;
     }
-    const EpochCtu& ctu = epoch_ctus_[k];
+    EpochCtu& ctu = epoch_ctus_[k];
+    ctu.freed = now;
     if (!ctu.ended && mode_ == Mode::Running)
       bench_.fail("credit frees CTU %u of the epoch before its end was sent", k);
     for (size_t i = ctu.first_job; i < ctu.end_job; i++) {
@@ -602,6 +617,83 @@ void HostLink::on_credit(const Record& r) {
 bool HostLink::in_last_job_packet() const {
   return mode_ == Mode::Running && packet_type_ == 0x4 && job_cursor_ == ctu_job_end_ && packet_.size() > 1 &&
          int64_t(packet_.size()) < packet_words_;
+}
+
+// Report the order in which the epoch's CTUs finished and were freed, and the ring slots that the host took again
+// once a CTU that a later one overtook was freed.
+void HostLink::report_ctu_order(bool require_overtake) {
+  auto us = [](int64_t ps) { return double(ps) / double(kMicrosecond); };
+  auto name = [](const EpochCtu& ctu) { return "(" + std::to_string(ctu.column) + ", " + std::to_string(ctu.row) + ")"; };
+
+  // a CTU finishes with its last result
+  std::vector<int64_t> finished(epoch_ctus_.size(), -1);
+  for (size_t k = 0; k < epoch_ctus_.size(); k++)
+    for (size_t i = epoch_ctus_[k].first_job; i < epoch_ctus_[k].end_job; i++) {
+      if (bench_.jobs[i].results.empty()) {
+        finished[k] = -1;
+        break;
+      }
+      finished[k] = std::max(finished[k], bench_.jobs[i].results.front().time);
+    }
+
+  // list both orders
+  std::vector<size_t> by_finish, by_free;
+  for (size_t k = 0; k < epoch_ctus_.size(); k++) {
+    if (finished[k] >= 0) by_finish.push_back(k);
+    if (epoch_ctus_[k].freed >= 0) by_free.push_back(k);
+  }
+  std::stable_sort(by_finish.begin(), by_finish.end(), [&](size_t a, size_t b) { return finished[a] < finished[b]; });
+  std::stable_sort(by_free.begin(), by_free.end(),
+                   [&](size_t a, size_t b) { return epoch_ctus_[a].freed < epoch_ctus_[b].freed; });
+  std::string finish_order, free_order;
+  for (size_t k : by_finish) finish_order += " " + std::to_string(k);
+  for (size_t k : by_free) free_order += " " + std::to_string(k);
+  bench_.note("CTUs of epoch %d finished in the order%s and were freed in the order%s", epoch_, finish_order.c_str(),
+              free_order.c_str());
+  for (size_t k = 0; k < epoch_ctus_.size(); k++) {
+    const EpochCtu& ctu = epoch_ctus_[k];
+    char waited[64] = "";
+    if (ctu.waited_from >= 0)
+      std::snprintf(waited, sizeof waited, " after waiting %.1f us for a CTU buffer", us(ctu.sent - ctu.waited_from));
+    bench_.note("CTU %zu %s: samples sent at %.1f us%s, last result at %.1f us, freed at %.1f us", k,
+                name(ctu).c_str(), us(ctu.sent), waited, us(finished[k]), us(ctu.freed));
+  }
+
+  // A CTU that finished before an earlier one must be freed after it, and the ring slots of the earlier CTU's
+  // groups must be taken again only after that.
+  int overtakes = 0;
+  for (size_t later = 1; later < epoch_ctus_.size(); later++) {
+    for (size_t earlier = 0; earlier < later; earlier++) {
+      if (finished[later] < 0 || finished[earlier] < 0 || finished[later] >= finished[earlier]) continue;
+      const EpochCtu& first = epoch_ctus_[earlier];
+      const EpochCtu& second = epoch_ctus_[later];
+      overtakes++;
+      bench_.note("CTU %zu %s finished %.1f us before CTU %zu %s and was freed %.1f us after its last result", later,
+                  name(second).c_str(), us(finished[earlier] - finished[later]), earlier, name(first).c_str(),
+                  us(second.freed - finished[later]));
+      if (second.freed < 0 || first.freed < 0 || second.freed < first.freed)
+        bench_.fail("CTU %zu was freed before CTU %zu, which it overtook", later, earlier);
+      int reused = 0;
+      for (const SlotReuse& reuse : slot_reuses) {
+        if (reuse.old_row != first.row || reuse.old_group < group_low(first.column) ||
+            reuse.old_group > group_high(first.column))
+          continue;
+        if (reuse.time < first.freed) continue;
+        if (reused++ > 0) continue;
+        char waited[64] = "";
+        if (reuse.waited_from >= 0)
+          std::snprintf(waited, sizeof waited, ", having waited %.1f us for it", us(reuse.time - reuse.waited_from));
+        bench_.note("list %d group %d took the ring slot of group %d at %.1f us, %.1f us after CTU %zu was freed%s",
+                    reuse.list, reuse.group, reuse.old_group, us(reuse.time), us(reuse.time - first.freed), earlier,
+                    waited);
+      }
+      bench_.note("%d ring slots of CTU %zu's groups taken again after it was freed", reused, earlier);
+      if (require_overtake && reused == 0)
+        bench_.fail("no ring slot of CTU %zu's groups was taken again after it was freed", earlier);
+    }
+  }
+  if (require_overtake && overtakes == 0)
+    bench_.fail("no CTU finished before an earlier one, so freeing in arrival order was not exercised");
 }
 
 }  // namespace tb

@@ -91,11 +91,18 @@ void ResultLink::byte(int64_t now, uint8_t value) {
 
     // corrupt one result record on request, as a bit error on the lanes would
     bool corrupted = false;
-    if (record_[1] == 0x01 && ++result_records_ == corrupt_result) {
+    bool result = record_[1] == 0x01;
+    if (result) result_records_++;
+    bool flagged = result && (record_[4] & 0x02) != 0;
+    if ((result && result_records_ == corrupt_result) || (corrupt_flagged && flagged)) {
+      corrupt_flagged = false;
       record_[6] ^= 0x10;
       corrupted = true;
-      bench_.note("corrupting result record %d (job %u)", result_records_, record_[2] | (record_[3] << 8));
       corrupted_job = record_[2] | (record_[3] << 8);
+      corrupted_sequence = record_[18] | (record_[19] << 8);
+      corrupted_time = record_start_;
+      bench_.note("corrupting result record %d (job %d, number %d%s) at %.1f us", result_records_, corrupted_job,
+                  corrupted_sequence, flagged ? ", LINK_LOSS" : "", us(now));
     }
     uint32_t crc = crc32(record_ + 1, 19);
     uint32_t sent = uint32_t(record_[20]) | (uint32_t(record_[21]) << 8) | (uint32_t(record_[22]) << 16) |

@@ -178,6 +178,41 @@ void Bench::finish_scenario(int64_t now) {
     if (unanswered != 1) fail("%d jobs without a result after the refused replay, expected the lost one", unanswered);
   }
 
+  // a flagged result lost while the board drains the old epoch comes back on a request sent before the new one
+  if (test_name == "replay_draining") {
+    int64_t link_up = host.last_link_up_time(), resumed = host.last_resume_time();
+    int64_t request = host.last_replay_time();
+    int number = result_link.corrupted_sequence;
+    if (clock_stop_time < 0) fail("the forwarded clock was never stopped");
+    if (result_link.corrupted_job < 0) {
+      fail("no LINK_LOSS result was spoiled on the result lanes");
+      return;
+    }
+    note("clock stopped at %.1f us, back at %.1f us, link up reported at %.1f us", us(clock_stop_time),
+         us(clock_restart_time), us(link_up));
+    note("LINK_LOSS result %d of job %d spoiled at %.1f us", number, result_link.corrupted_job,
+         us(result_link.corrupted_time));
+    note("replay request ended on the wire at %.1f us, new epoch's first credit at %.1f us (%.1f us later)",
+         us(request), us(resumed), us(resumed - request));
+    if (host.replays_sent() != 1) fail("%d replay requests sent, expected 1", host.replays_sent());
+    if (result_link.corrupted_time < clock_restart_time) fail("the spoiled result left before the clock returned");
+    if (resumed < 0) fail("no credit record of a new epoch arrived");
+    else if (request < 0 || request >= resumed) fail("the replay request did not leave before the new epoch's first credit");
+    if (request >= 0 && request < link_up) fail("the replay request left before link up was reported");
+    if (host.trainings() != 2) fail("the host link trained %d times, expected 2", host.trainings());
+    auto again = records_by_sequence.find(number);
+    if (again == records_by_sequence.end()) {
+      fail("result %d never came back", number);
+    } else {
+      const Record& r = again->second.front();
+      note("result %d (job %u, status 0x%02x) came back at %.1f us, %.1f us after the request", number, r.u16(2),
+           r.u8(4), us(r.time), us(r.time - request));
+      if ((r.u8(4) & 2) == 0) fail("result %d came back without LINK_LOSS", number);
+    }
+  }
+
+  if (test_name == "ctu_overtake") host.report_ctu_order(true);
+
   if (test_name == "credit_violation") {
     if (violation_start < 0) fail("no column group was sent past the credit");
     else if (violation_checks == 0) fail("no status record of cause 2 followed the group sent past the credit");

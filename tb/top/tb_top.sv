@@ -359,8 +359,11 @@ module tb_top;
         end
       end
 
-      "clock_stop", "clock_stop_jobs": begin
-        wait_jobs(third);
+      // The drain scenario stops the clock for 15 us, just past the 10 us in which the board notices, so that the
+      // relock ends while the large CU of the CTU before still runs and the drain lasts.
+      "clock_stop", "clock_stop_jobs", "replay_draining": begin
+        longint stop;
+        wait_jobs(test_name == "replay_draining" ? 1 : third);
         links = tb_link_up_count();
         if (test_name == "clock_stop") begin
           clock_run = 1'b0;
@@ -369,12 +372,16 @@ module tb_top;
           wait (!clock_run);
         end
         wait (clock_stopped);
+        stop = $time;
         tb_fault_open(FAULT_CLOCK_STOP, $time);
+        tb_clock_times(stop, -1);
         note($sformatf("forwarded clock stopped%s", test_name == "clock_stop" ? "" : " inside a CTU's last job packet"));
         if (test_name == "clock_stop") #100000000;
-        else #50000000;
+        else if (test_name == "clock_stop_jobs") #50000000;
+        else #15000000;
         clock_run = 1'b1;
         start = $time;
+        tb_clock_times(stop, start);
         note("forwarded clock restarted");
         while (tb_link_up_count() == links && $time - start < 2000000000) #1000000;
         if (tb_link_up_count() == links) tb_fail("no relock within 2 ms of the clock restart");
