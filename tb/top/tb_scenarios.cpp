@@ -1,6 +1,7 @@
 // Link fault scenario checks
 #include <algorithm>
 #include <cmath>
+#include <cstdlib>
 
 #include "tb_bench.hpp"
 
@@ -192,8 +193,8 @@ void Bench::finish_scenario(int64_t now) {
          us(clock_restart_time), us(link_up));
     note("LINK_LOSS result %d of job %d spoiled at %.1f us", number, result_link.corrupted_job,
          us(result_link.corrupted_time));
-    note("replay request ended on the wire at %.1f us, new epoch's first credit at %.1f us (%.1f us later)",
-         us(request), us(resumed), us(resumed - request));
+    note("replay request ended on the wire at %.1f us, %.1f us %s the new epoch's first credit at %.1f us",
+         us(request), us(std::abs(resumed - request)), request < resumed ? "before" : "after", us(resumed));
     if (host.replays_sent() != 1) fail("%d replay requests sent, expected 1", host.replays_sent());
     if (result_link.corrupted_time < clock_restart_time) fail("the spoiled result left before the clock returned");
     if (resumed < 0) fail("no credit record of a new epoch arrived");
