@@ -623,7 +623,9 @@ bool HostLink::in_last_job_packet() const {
 // once a CTU that a later one overtook was freed.
 void HostLink::report_ctu_order(bool require_overtake) {
   auto us = [](int64_t ps) { return double(ps) / double(kMicrosecond); };
-  auto name = [](const EpochCtu& ctu) { return "(" + std::to_string(ctu.column) + ", " + std::to_string(ctu.row) + ")"; };
+  auto name = [](const EpochCtu& ctu) {
+    return "(" + std::to_string(ctu.column) + ", " + std::to_string(ctu.row) + ")";
+  };
 
   // a CTU finishes with its last result
   std::vector<int64_t> finished(epoch_ctus_.size(), -1);

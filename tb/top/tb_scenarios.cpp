@@ -197,8 +197,11 @@ void Bench::finish_scenario(int64_t now) {
          us(request), us(std::abs(resumed - request)), request < resumed ? "before" : "after", us(resumed));
     if (host.replays_sent() != 1) fail("%d replay requests sent, expected 1", host.replays_sent());
     if (result_link.corrupted_time < clock_restart_time) fail("the spoiled result left before the clock returned");
-    if (resumed < 0) fail("no credit record of a new epoch arrived");
-    else if (request < 0 || request >= resumed) fail("the replay request did not leave before the new epoch's first credit");
+    if (link_up < clock_restart_time) fail("no link up was reported after the clock returned");
+    if (resumed < clock_restart_time)
+      fail("no credit record of a new epoch arrived after the clock returned");
+    else if (request < 0 || request >= resumed)
+      fail("the replay request did not leave before the new epoch's first credit");
     if (request >= 0 && request < link_up) fail("the replay request left before link up was reported");
     if (host.trainings() != 2) fail("the host link trained %d times, expected 2", host.trainings());
     auto again = records_by_sequence.find(number);
