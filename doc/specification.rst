@@ -659,6 +659,14 @@ later CTU of the row needs, and with the row's last CTU it frees every group
 of the row. Because slots are reused in ring order, freeing out of order
 would hand the host a credit for a slot that is still in use.
 
+A later CTU can finish first. Jobs start in arrival order, but a context
+waits for target pages at every pass, each group grants its pages to the
+oldest waiting context, and results are queued in the order in which jobs
+finish. A small job's context needs one page, which it gets whenever no
+older context waits in that group, and it stops after pass 2 when its
+vectors stay in place. An 8 by 8 job can therefore return its result while
+a four-pass 128 by 128 job of the CTU before is still running.
+
 Each list's groups take ring slots in sending order from the start of the
 epoch. The board computes a group's slot from the group number and CTU row
 in its header and the picture width, never from a count of received
@@ -1565,14 +1573,12 @@ Findings
 
 Each fix below is now part of this specification. The last column gives
 the directed case that each counterexample needs. The top-level testbench
-covers the cut CTU (``clock_stop_jobs``), the lost credit
-(``drop_credit``), the lost status record (``lost_status``), the page
-deadlock (the case ``page_contention``), the repeated result
-(``result_replay``) and the numbers kept through a transmit reset
-(``reset_transmit_end``). The case ``ctu_order`` aims at CTUs freed out of
-order, and the README's known issues say how far it reaches. The case for
-a replay request while the board drains is not built and is in the
-README's known issues.
+covers the cut CTU (``clock_stop_jobs``), CTUs freed out of order
+(``ctu_overtake``), the lost credit (``drop_credit``), the lost status
+record (``lost_status``), the page deadlock (the case
+``page_contention``), the repeated result (``result_replay``), the numbers
+kept through a transmit reset (``reset_transmit_end``) and a replay request
+while the board drains (``replay_draining``).
 
 .. list-table::
    :header-rows: 1
@@ -1595,10 +1601,11 @@ README's known issues.
      - CTU 1 finishes first and frees group 1, which CTU 0 still reads. The
        host's next group goes to the slot of group 0, which is in use.
      - CTUs are freed in arrival order.
-     - Put a 128 by 128 job whose contexts run four passes in one CTU and a
-       single 8 by 8 job in the next. Check that the CTU total does not
-       rise before the large job's result and that no window write hits a
-       slot of a held CTU.
+     - ``ctu_overtake``, on the case ``ctu_order``: a 128 by 128 job whose
+       contexts run four passes fills CTU 0, and CTU 1's single 8 by 8 job
+       stops after pass 2. CTU 1 must finish before CTU 0, the CTU total
+       must not rise before the large job's result, and the host must take
+       the slots of CTU 0's groups again only after CTU 0 is freed.
    * - Lost credit
      - The credit record that frees the last CTU is lost. The host waits
        for credit forever.
@@ -1657,8 +1664,12 @@ README's known issues.
        handed a packet it does not expect.
      - The board takes replay requests in every framed state, and the host
        may send them once link up has been reported.
-     - Not built: lose a flagged result during a relock and request it
-       before the new epoch's first credit.
+     - ``replay_draining``, on the case ``page_contention``: stop the
+       forwarded clock briefly inside CTU 1's last job packet while CTU 0's
+       128 by 128 job runs, and spoil the first ``LINK_LOSS`` result on the
+       result lanes. The request must end on the wire after link up and
+       before the new epoch's first credit, the result must come back once,
+       and the host must not train again.
 
 The writers of the models also had to decide the following, which this
 specification now states: a CRC error always causes a retrain, the

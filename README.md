@@ -39,7 +39,7 @@ missed, unchecked or not built, with the reason in the known issues.
 | Low delay at 1080p30 | met at core level | Integrated: 2.78 M to 2.81 M cycles per picture against 4.0 M for 16 by 16, 64 by 4 and mixed CUs (runs/rate-two-groups.md) |
 | Results within 500 µs of a CTU's last job | met for the required streams | At most 362 µs over the twelve integrated full-length streams (runs/rate-two-groups.md); two stress cases miss it at the top level |
 | Flag, relock and resume within 2 ms after a link loss | met in simulation, derived at full load | Top-level scenarios `clock_stop`, `clock_stop_jobs`, `lost_jobs`, `crc_group`, `lost_status` and `clock_loss_held` (64 lost jobs flagged within 23 µs with the clock still stopped); relock derived at 639 µs at full load (specification, Relock time; runs/link-scenarios.md) |
-| Jobs flagged, never dropped, results recovered on the return link | met in simulation | Results are numbered and kept in a 256-entry replay buffer; scenarios `result_replay`, `replay_late`, `credit_violation`, `reset_transmit_end` and `reset_transmit_burst` pass (runs/link-replay.md, runs/link-scenarios.md, runs/result-backpressure.md) |
+| Jobs flagged, never dropped, results recovered on the return link | met in simulation | Results are numbered and kept in a 256-entry replay buffer; scenarios `result_replay`, `replay_late`, `replay_draining`, `credit_violation`, `reset_transmit_end` and `reset_transmit_burst` pass (runs/link-replay.md, runs/link-scenarios.md, runs/result-backpressure.md, runs/link-directed-cases.md) |
 | Each domain reset alone, with an access in the first cycle after | met in simulation | Board bench and top-level scenarios `reset_receive`, `reset_transmit`, `reset_core`, `reset_transmit_end`, `reset_transmit_burst` |
 | 50,700 LUTs | open | 72,854 LUTs at 8-bit and 81,954 at 10-bit samples (runs/synth-full-5.md) |
 | Fit on the LFE5U-85F, every clock met | open | The design packs to 85,260 logic cells at 8 bits (101.9%) and 94,486 at 10 bits (113%), and neither seed finds a legal placement (runs/pnr-full-4.md); the last routed design was the half-rate core (runs/pnr-full-3.md) |
@@ -169,10 +169,8 @@ checks; an entry that starts to pass there fails CI until it is removed.
    7) and lost for good. After a forwarded-clock loss, the jobs that the
    host issued after its last marker are flagged only after the relock,
    because their numbers reach the board only in the marker that follows
-   training. The link model's counterexample for a replay request while
-   the board drains the old epoch has no directed top-level case, and the
-   link model was cut down to finish within five minutes (specification,
-   Link protocol model).
+   training. The link model was cut down to finish within five minutes
+   (specification, Link protocol model).
 10. **Block RAM and multipliers exceed the requirements' table.** 194 EBR
     against 144, because each list's window store keeps 64 block RAMs for
     its single-cycle 8-row read, the target buffers have no line in the
@@ -187,21 +185,17 @@ checks; an entry that starts to pass there fails CI until it is removed.
     packing run at 8 bits (the core bench runs at both).
 12. **The model has no second implementation.** It is checked by
     hand-computed values, targeted tests and the carried-centre test only.
-13. **The CTU-order counterexample is reached only in part.** The case
-    `ctu_order` makes the host wait for a ring slot, but the core always
-    returns the earlier CTU's last job first, so freeing out of order is
-    never exercised (runs/link-scenarios.md).
-14. **The buffer ownership model is out of date.** It still models the
+13. **The buffer ownership model is out of date.** It still models the
     earlier group pipelines and the exact evaluator, and not the page
     hand-over, so its ownership and no-stall results do not cover the
     current design (review row S17).
-15. **Review findings are open.** Rows C2 (partly), C4, S16 to S18, S25 and
+14. **Review findings are open.** Rows C2 (partly), C4, S16 to S18, S25 and
     S26 of doc/design_review.rst: the 128 by 128 rate, the fit, builds
     waiting for original tiles, the stale ownership model and decision-loop
     figure, the handshakes between core control units (not measured in a
     routed design since the registers were added), and router2 on the
     whole design.
-16. **The window store's final version is not integrated.** Its version
+15. **The window store's final version is not integrated.** Its version
     with a fabric register after each bank met 160 MHz on three of four
     out-of-context runs, but with it the top-level case `window_edges_224`
     returned wrong vectors, and the cause was not found, so the design
@@ -211,14 +205,14 @@ checks; an entry that starts to pass there fails CI until it is removed.
     written group takes its right edge column from the receive width 5
     cycles later. core_rx should write no group that soon after a picture
     start, but nothing asserts it (runs/group-bench-1.md).
-17. **The group benches and behavioural stand-ins are not in CI.**
+16. **The group benches and behavioural stand-ins are not in CI.**
     `tb/group_smoke/run.sh` (about an hour) and `tb/core/run.sh
     --behavioural-group` are run by hand. On commit 0dcc137 the
     independent two-group bench passed 8,698 checks at each sample width,
     its rate checks included (`tb/group_smoke/run.sh refine_group_tb`);
     the window store bench and the directed group bench were not run on
     the integrated tree (runs/group-bench-1.md has their earlier runs).
-18. **The case generator uses a stale model.** `tools/gen_cases.py` takes
+17. **The case generator uses a stale model.** `tools/gen_cases.py` takes
     the model binary in `build/model` as it finds it, so after a model
     change its expected results follow the old model until `make refmodel`
     runs (`make cases` does that first). CI starts from an empty build

@@ -69,7 +69,13 @@ Scenarios drive the sequence numbers and replays through these members of `HostL
 | `HostLink::credit_violation` | Send one column group past the 18-slot credit, once (false) |
 | `HostLink::hold_after_drop` | After the dropped job packet, send idle words until the next marker and then ask for the clock stop (false) |
 | `ResultLink::result_starts` | Every result record from its first byte, with the bytes received before it ended or training cut it and whether its CRC was good |
-| `ResultLink::corrupted_job` | Job number of the record that `corrupt_result` spoiled (-1) |
+| `ResultLink::corrupt_flagged` | Flip one bit in the payload of the next result record flagged `LINK_LOSS` instead (false) |
+| `ResultLink::corrupted_job` | Job number of the record that `corrupt_result` or `corrupt_flagged` spoiled (-1) |
+| `ResultLink::corrupted_sequence`, `ResultLink::corrupted_time` | Sequence number of that record and the time of its first byte (-1) |
+| `HostLink::last_link_up_time()` | Time at which the last link up record (cause 4) arrived, or -1 |
+| `HostLink::last_resume_time()` | Time at which the last first credit of a new epoch arrived, or -1 |
+| `HostLink::slot_reuses` | Every column group that took the ring slot of an earlier group of the epoch, with the earlier group and the time the host began to wait for the slot |
+| `HostLink::report_ctu_order(require)` | Print the order in which the epoch's CTUs finished and were freed and the slots taken again after an overtaken CTU was freed, and fail unless a CTU overtook another when `require` is set |
 | `Bench::markers` | Every alignment marker sent, with its time and job number |
 
 | Setting | Value |
@@ -112,9 +118,12 @@ Scenarios drive the sequence numbers and replays through these members of `HostL
 | `result_replay` | The 40th result record is spoiled on the result lanes | Its number found missing, a replay request within 123 us of its first byte, the result back and RESULTS_RESENT counted |
 | `replay_late` | The 20th result record is spoiled and the host asks for it only after 300 later results | One cause-7 record within 20 us naming the request and an oldest held number 256 below the next, no retrain, REPLAYS_REFUSED 1, the job lost for good |
 | `reset_transmit_burst` | Four transmit resets, each written about 1.5 us after the previous one has ended | Every job returned once, RESULTS_SENT one per job |
+| `replay_draining` | The forwarded clock stops for 15 us inside CTU 1's last job packet while CTU 0's 128 by 128 CU runs, and the first `LINK_LOSS` result after the clock returns is spoiled on the result lanes | One replay request, ended on the wire after link up and before the new epoch's first credit, the result back once with `LINK_LOSS`, no further training, RESULTS_RESENT counted |
+| `ctu_overtake` | CTU 1's 8 by 8 CU stops after pass 2 while CTU 0's four-pass 128 by 128 CU runs | CTU 1 finishes before CTU 0 and is freed after it, and the ring slots of CTU 0's groups are taken again only after CTU 0 is freed |
 
-The first eleven scenarios run on `mixed_random_ra`. `credit_violation` runs on `ctu_order`, whose host waits for a ring
-slot, and the other link scenarios on `small_nobcw_stream`, which meets the 500 us limit.
+The first eleven scenarios run on `mixed_random_ra`. `credit_violation` and `ctu_overtake` run on `ctu_order`, whose host
+waits for a ring slot, `replay_draining` on `page_contention`, whose large CU keeps the board draining well after the
+relock, and the other link scenarios on `small_nobcw_stream`, which meets the 500 us limit.
 
 ## Other runs
 
