@@ -16,7 +16,7 @@ make core-test
 ## Why ctu_order never overtook
 
 The case `ctu_order` puts a four-pass 128 by 128 CU in CTU 0 and one 8 by 8 CU in each later CTU, and CTU 1's result
-came 1.9 µs after CTU 0's. The RTL allows a later CTU to finish first, but only under two conditions.
+came 1.9 µs after CTU 0's. The RTL sets the order in three places.
 
 - `core_launcher` starts jobs in arrival order, as soon as contexts, a job number and result room are free, so CTU 1's
   job starts when it arrives.
@@ -80,8 +80,8 @@ came in one.
 PASS ctu_overtake
 ```
 
-The free order is the host's reading of the running totals, which name no CTU. The same figures came on seeds 1, 2, 4
-to 9 and 33.
+The free order is the host's reading of the running totals, which name no CTU. CTU 1 finished 26.0 µs before CTU 0 on
+seeds 1, 2, 4 to 9 and 33.
 
 ## Failing before the fix
 
@@ -128,7 +128,7 @@ The testbench's own checks were each planted once in a scratch copy of `tb/top` 
 
 | Run | Result |
 |---|---|
-| `PARALLEL=3 make top-test` | 31 of 33 pass in 136 s of simulation; `window_edges` and `window_edges_224` fail only the listed 500 µs limit (735.6 µs at most), so make passes through the listed miss |
+| `PARALLEL=3 make top-test`, commit 79b31ca | 31 of 33 pass in 171 s of simulation on the shared machine (136 s on 5d682b7). `window_edges` and `window_edges_224` fail only the listed 500 µs limit (736.7 µs at most), so make passes through the listed miss. The new scenarios take 11 and 12 s |
 | `make core-test`, `make core-test-8` | 21 of 21 runs at each width, every committed case, `ctu_order` included, and every fault scenario |
 | `tools/gen_cases.py` into an empty folder | all cases pass their checks, every file equal to the committed one |
 
