@@ -11,8 +11,8 @@ variant=${variant:-plain}
 [[ -n ${NETLIST:-} ]] && variant=netlist
 scenarios="stalls crc_group lost_status lost_jobs clock_stop clock_stop_jobs drop_credit reset_receive reset_transmit reset_core param_commit credit_violation clock_loss_held reset_transmit_end result_replay replay_late reset_transmit_burst replay_draining ctu_overtake"
 
-# The link scenarios run on cases that meet the 500 us limit, and the credit violation on the case whose host
-# waits for a ring slot.
+# The link scenarios run on cases that meet the 500 us limit, the credit violation and the overtake on the case whose
+# host waits for a ring slot, and the replay while draining on a case whose large CU outlasts the relock.
 scenario_case() {
   case $1 in
     credit_violation | ctu_overtake) echo ctu_order ;;
