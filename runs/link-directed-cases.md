@@ -128,7 +128,7 @@ The testbench's own checks were each planted once in a scratch copy of `tb/top` 
 
 | Run | Result |
 |---|---|
-| `PARALLEL=3 make top-test`, commit 79b31ca | 31 of 33 pass in 171 s of simulation on the shared machine (136 s on 5d682b7). `window_edges` and `window_edges_224` fail only the listed 500 µs limit (736.7 µs at most), so make passes through the listed miss. The new scenarios take 11 and 12 s |
+| `PARALLEL=3 make top-test`, commit 79b31ca | 31 of 33 pass in 171 s of simulation on a busier machine (136 s on 5d682b7). `window_edges` and `window_edges_224` fail only the listed 500 µs limit (736.7 µs at most), so make passes through the listed miss. The new scenarios take 11 and 12 s |
 | `make core-test`, `make core-test-8` | 21 of 21 runs at each width, every committed case, `ctu_order` included, and every fault scenario |
 | `tools/gen_cases.py` into an empty folder | all cases pass their checks, every file equal to the committed one |
 
