@@ -10,7 +10,10 @@ mkdir -p "$out"
 [[ -f $netlist ]] || { echo "pnr: missing netlist $netlist" >&2; exit 1; }
 
 # Place and route with every clock constrained by the LPF. The floorplan
-# gives the block RAMs and multipliers their sites before placement.
+# gives the block RAMs and multipliers their sites before placement. The
+# heap placer's density cap must stay above the design's logic cell share,
+# or its spreading never settles: at 0.75 a netlist with 93% of the logic
+# cells did not finish one placer iteration in an hour.
 # router1 is the default, because router2 never finished the whole design:
 # it comes within a few dozen overused wires and then diverges.
 echo "pnr: seed $seed, log in $out/nextpnr.log"
@@ -19,7 +22,7 @@ export ROUTE_DUMP=$out/route.json
 export PLACE_DUMP=$out/placement.json
 nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
   --json "$netlist" --lpf constraints/bcw_top.lpf \
-  --placer "${PLACER:-heap}" --placer-heap-beta 0.75 --pre-place flow/floorplan.py \
+  --placer "${PLACER:-heap}" --placer-heap-beta "${HEAP_BETA:-0.97}" --pre-place flow/floorplan.py \
   --router "${ROUTER:-router1}" --seed "$seed" --threads "${THREADS:-4}" \
   --report "$out/report.json" --placed-svg "$out/placed.svg" \
   --textcfg "$out/$top.config" --pre-route flow/pre_route.py --post-route flow/post_route.py \
