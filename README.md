@@ -34,7 +34,7 @@ missed, unchecked or not built, with the reason in the known issues.
 | Requirement | State | Evidence |
 |---|---|---|
 | Search algorithm, bit-exact against the model | met in simulation | Core bench with the RTL groups: every result of 21 runs (14 cases, 7 fault scenarios) matches at 10-bit and at 8-bit samples; twelve integrated full-length 1080p streams (122,142 jobs) match (runs/rate-two-groups.md) |
-| Top-level testbench against the model, with skew, drift, stalls, errors and resets | met except the listed latency miss | 29 of 31 integrated runs pass at the full link rate; `window_edges` and `window_edges_224` match the model and miss only the 500 µs limit (runs/top-regression-4.md) |
+| Top-level testbench against the model, with skew, drift, stalls, errors and resets | met except the listed latency miss | 31 of 33 runs pass at the full link rate, at 10-bit samples on 79b31ca (runs/link-directed-cases.md) and at the synthesized 8 bits on 81d16c2 (runs/top-regression-5.md); `window_edges` and `window_edges_224` match the model and miss only the 500 µs limit |
 | Random access at 1080p60 | met at core level except 128 by 128 CUs | Integrated: 1.63 M to 1.85 M cycles per picture against 2.0 M for 16 by 16, 64 by 4, 4 by 64, 32 by 8, 8 by 8, 16 by 8 and mixed CUs; 2.08 M (104%) for 128 by 128 CUs (runs/rate-two-groups.md) |
 | Low delay at 1080p30 | met at core level | Integrated: 2.78 M to 2.81 M cycles per picture against 4.0 M for 16 by 16, 64 by 4 and mixed CUs (runs/rate-two-groups.md) |
 | Results within 500 µs of a CTU's last job | met for the required streams | At most 362 µs over the twelve integrated full-length streams (runs/rate-two-groups.md); two stress cases miss it at the top level |
@@ -149,8 +149,9 @@ checks; an entry that starts to pass there fails CI until it is removed.
    Hold). There is no routed design to estimate it on.
 5. **Two stress cases miss the 500 µs result limit.** `window_edges` and
    `window_edges_224`, which put several CTUs' worth of CUs into every CTU,
-   wait up to 633 µs and 737 µs at the top level (listed miss `latency-500us`,
-   runs/top-regression-4.md). Every full-length stream and every other
+   wait up to 633 µs and 737 µs at the top level at either sample width
+   (listed miss `latency-500us`, runs/top-regression-4.md,
+   runs/top-regression-5.md). Every full-length stream and every other
    top-level run meets the limit.
 6. **The four-state run is short and the netlist smoke test has no result.**
    The Icarus run watches only the ports, for 30 µs after reset and with
@@ -185,7 +186,8 @@ checks; an entry that starts to pass there fails CI until it is removed.
     with `make -j6` in 12 to 16 minutes (runs/ci-4.md), but not the group
     smoke benches, the behavioural stand-ins or the long rate cases, and
     the top-level regression only at 10-bit samples, while synthesis and
-    packing run at 8 bits (the core bench runs at both).
+    packing run at 8 bits (the core bench runs at both). The 8-bit
+    top-level regression is run by hand (runs/top-regression-5.md).
 12. **The model has no second implementation.** It is checked by
     hand-computed values, targeted tests and the carried-centre test only.
 13. **The buffer ownership model is out of date.** It still models the
