@@ -47,6 +47,7 @@ struct Packet {
 struct Options {
   std::string case_path;
   std::string expected_path;
+  std::string trace_path;
   unsigned seed = 1;
   int rx_stall = 20;
   int rec_stall = 20;
@@ -346,6 +347,7 @@ Options parse(int argc, char** argv) {
     else if (arg == "--verbose") options.verbose = true;
     else if (arg == "--line-rate") options.line_rate = true;
     else if (arg == "--sample-bits") options.sample_bits = std::stoi(value());
+    else if (arg == "--trace") options.trace_path = value();
     else if (arg[0] == '+') continue;
     else if (options.case_path.empty()) options.case_path = arg;
     else {
@@ -355,7 +357,7 @@ Options parse(int argc, char** argv) {
   }
   if (options.case_path.empty()) {
     std::fprintf(stderr, "usage: core_bench CASE [--exp FILE] [--seed N] [--rx-stall PCT] [--rec-stall PCT] [--line-rate] "
-                         "[--sample-bits 8|10]\n");
+                         "[--sample-bits 8|10] [--trace FILE]\n");
     std::exit(2);
   }
   if (options.sample_bits != 8 && options.sample_bits != 10) {
@@ -402,6 +404,17 @@ int main(int argc, char** argv) {
   std::map<int, int> job_of;
   for (size_t j = 0; j < bcw_case.jobs.size(); ++j) job_of[bcw_case.jobs[j].number] = static_cast<int>(j);
   std::mt19937 random(options.seed);
+
+  // Write every taken entry and every record with its cycle, so that two
+  // versions of the RTL can be compared cycle by cycle.
+  FILE* trace = nullptr;
+  if (!options.trace_path.empty()) {
+    trace = std::fopen(options.trace_path.c_str(), "w");
+    if (!trace) {
+      std::fprintf(stderr, "core_bench: cannot write %s\n", options.trace_path.c_str());
+      return 2;
+    }
+  }
   std::uniform_int_distribution<int> percent(0, 99);
   std::printf("core_bench: %s, %dx%d, %s, %zu jobs, seed %u\n", options.case_path.c_str(), bcw_case.width,
               bcw_case.height, bcw_case.low_delay ? "low delay" : "random access", bcw_case.jobs.size(),
@@ -561,6 +574,14 @@ int main(int argc, char** argv) {
     if (taken && paired && partner.last_job >= 0) last_taken_job = partner.last_job;
     if (taken && paired) ++pairs_taken;
 
+    // trace the taken entry and the record
+    if (trace && taken) std::fprintf(trace, "%" PRIu64 " take %d\n", cycle, paired ? 2 : 1);
+    if (trace && record) {
+      std::fprintf(trace, "%" PRIu64 " record %d ", cycle, type);
+      for (int i = 17; i >= 0; --i) std::fprintf(trace, "%02x", payload[i]);
+      std::fprintf(trace, "\n");
+    }
+
     // count the busy cycles of each group up to the last result
     if (results < expected.size()) {
       int port = core->rootp->bcw_core__DOT__port_busy, group = core->rootp->bcw_core__DOT__group_busy;
@@ -702,6 +723,7 @@ int main(int argc, char** argv) {
   std::printf("core_bench: %" PRIu64 " cycles per picture (%.3f ms at 120 MHz)\n", last_result - start,
               (last_result - start) / 120000.0);
   std::printf("%d passed, %d failed\n", passed, failed);
+  if (trace) std::fclose(trace);
   core->final();
   return failed == 0 && passed > 0 ? 0 : 1;
 }

@@ -51,7 +51,7 @@ build_bench() {
   local rows=$1 build=$build_root/$units-$1-$sample_bits
   mkdir -p "$build"
   echo "core test: building the bench with $units units, window rows $rows, $sample_bits-bit samples"
-  verilator --cc --exe --build -j 4 --assert -Wno-fatal -Wno-lint -Wno-style -DBCW_WINDOW_ROWS="$rows" \
+  verilator --cc --exe --build -j "${BUILD_JOBS:-4}" --assert -Wno-fatal -Wno-lint -Wno-style -DBCW_WINDOW_ROWS="$rows" \
     -DBCW_SAMPLE_BITS="$sample_bits" \
     --top-module bcw_core -Mdir "$build" -o core_bench \
     -CFLAGS "-O2 -std=c++17 -I$PWD/model $bench_flags" \
@@ -85,9 +85,15 @@ for run in "${runs[@]}"; do
   fi
   build=$build_root/$units-$rows-$sample_bits
   log="$build/$(basename "$case_file" .case)$(echo "$arguments" | tr -d ' -').log"
+  # TRACE_DIR keeps a cycle trace of every run, named like its log
+  trace_arguments=()
+  if [ -n "${TRACE_DIR:-}" ]; then
+    mkdir -p "$TRACE_DIR"
+    trace_arguments=(--trace "$TRACE_DIR/$(basename "$log" .log).trace")
+  fi
   echo "core test: $case_file $arguments"
   # shellcheck disable=SC2086
-  if "$build/core_bench" "$case_file" $arguments --sample-bits "$sample_bits" ${BENCH_ARGS:-} > "$log"; then
+  if "$build/core_bench" "$case_file" $arguments --sample-bits "$sample_bits" "${trace_arguments[@]}" ${BENCH_ARGS:-} > "$log"; then
     passed=$((passed + 1))
   else
     failed=$((failed + 1))
