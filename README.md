@@ -41,8 +41,8 @@ missed, unchecked or not built, with the reason in the known issues.
 | Flag, relock and resume within 2 ms after a link loss | met in simulation, derived at full load | Top-level scenarios `clock_stop`, `clock_stop_jobs`, `lost_jobs`, `crc_group`, `lost_status` and `clock_loss_held` (64 lost jobs flagged within 23 µs with the clock still stopped); relock derived at 639 µs at full load (specification, Relock time; runs/link-scenarios.md) |
 | Jobs flagged, never dropped, results recovered on the return link | met in simulation | Results are numbered and kept in a 256-entry replay buffer; scenarios `result_replay`, `replay_late`, `replay_draining`, `credit_violation`, `reset_transmit_end` and `reset_transmit_burst` pass (runs/link-replay.md, runs/link-scenarios.md, runs/result-backpressure.md, runs/link-directed-cases.md) |
 | Each domain reset alone, with an access in the first cycle after | met in simulation | Board bench and top-level scenarios `reset_receive`, `reset_transmit`, `reset_core`, `reset_transmit_end`, `reset_transmit_burst` |
-| 50,700 LUTs | open | 72,854 LUTs at 8-bit and 81,954 at 10-bit samples (runs/synth-full-5.md) |
-| Fit on the LFE5U-85F, every clock met | open | The design packs to 85,260 logic cells at 8 bits (101.9%) and 94,486 at 10 bits (113%), and neither seed finds a legal placement (runs/pnr-full-4.md); the last routed design was the half-rate core (runs/pnr-full-3.md) |
+| 50,700 LUTs | open | 72,845 LUTs at 8-bit samples on 81d16c2 (runs/pnr-full-5.md) and 81,954 at 10 bits (runs/synth-full-5.md) |
+| Fit on the LFE5U-85F, every clock met | open | With the carry chain ends freed, the 8-bit netlist packs to 77,775 logic cells (93.0%) and the 10-bit one to 87,696 (104.8%, runs/carry-trim.md). None of five placer settings finished placing the 8-bit netlist in 2.4 hours (runs/pnr-full-5.md); the last routed design was the half-rate core (runs/pnr-full-3.md) |
 | Hold | open | Not analysed by nextpnr-ecp5, and no routed design |
 | Every port with its pin and I/O standard | met | `tools/check_constraints.py` against the Trellis database; pins in doc/pins.rst |
 | Clock crossings listed, synchronized and bounded | listed and synchronized; bounds open | `tools/cdc_check.py` passes on the integrated 8-bit netlist; the routed bounds need a routed design |
@@ -66,7 +66,7 @@ if you want results to survive a fresh checkout.
 | `make refmodel-test` | Build the bit-exact model and run its unit tests | seconds |
 | `make cases` | Regenerate the short cases in `tests/cases/` with their expected results | 10 s |
 | `make synth`, `make pack` | Synthesize the whole design and pack it for the device, at 8-bit samples (`SAMPLE_BITS=10` for the other width) | 15 min |
-| `make pnr SEED=n` | Synthesize, then place and route the whole design on one seed, with the block RAM and multiplier floorplan and router1 | the two-group design stops in placement after about 3 minutes (runs/pnr-full-4.md) |
+| `make pnr SEED=n` | Synthesize, then place and route the whole design on one seed, with the block RAM and multiplier floorplan and router1 | the two-group design does not finish placement (runs/pnr-full-5.md) |
 | `PLACE_FROM=DUMP PNR_OPTIONS="--pre-place flow/place_from.py" flow/pnr.sh SEED` | Route again on the placement dumped by an earlier run of the same netlist, for example with `ROUTER=router2` | routing time only |
 | `tb/group_smoke/run.sh [--seed N] [--standin]` | Window store bench at both sample widths and window heights, two-group refinement bench at both sample widths, and the directed group bench at both lists and widths, all against behavioural references (not in CI); `--standin` runs the first two on behavioural stand-ins of the store and the group | about 60 min |
 | `flow/ooc/ooc.sh UNIT`, `flow/ooc/unit.sh UNIT` | Time a group unit or a core control unit alone, out of context at 160 MHz | 2 to 40 min |
@@ -102,39 +102,45 @@ which CI reports them as expected failures (XFAIL) while still running the
 checks; an entry that starts to pass there fails CI until it is removed.
 
 1. **The full-rate design does not fit the device's 80% line.** At 8-bit
-   samples it takes 72,854 LUTs and packed to 85,260 of the 83,640 logic
-   cells (101.9%); at 10 bits 81,954 LUTs and 94,486 cells (113%). With
-   the carry chain ends freed before placement the 8-bit netlist packs to
-   77,775 cells (93.0%, runs/carry-trim.md), so it is on the device but
-   10,863 cells above the line. The plan's
-   line for a design that routes with its clocks met is 80%, 66,912 cells
-   (runs/synth-full-5.md). One group alone is 15% above the plan's figures
-   at 10 bits and 17% at 8 (runs/ooc-full-rate-group.md): each window
-   store's select network needs at least about 6,700 LUTs at 10 bits by
-   its structure (runs/ooc-window-store.md), the bilinear stages and cost
-   sections are near their plan, and core control (about 12,000 LUTs) is
-   twice the plan's 6,000. The plan asks for a redesign of the group,
-   reviewed before the rest is built on it, when neither width fits; it
-   was not made. This is the second measured attempt at the full rate on
-   this device (the first, with the exact evaluator, took 126,308 LUTs,
-   runs/synth-full-2.md). The requirements' 50,700 LUTs is missed by 44%
-   at 8 bits, and the width is therefore not chosen yet: simulation runs
-   at 10 bits, synthesis and packing at 8. The model's width study found
-   that 8 bits return the 10-bit index on 98% to 100% of the fade and ramp
-   jobs and on 70% to 82% of the 1080p moving-texture jobs, at a mean cost
-   0.1% to 0.5% above the 10-bit result (runs/width-study.md).
-2. **There is no placed or routed design of this core.** Both seeds stop
-   in placement, because the netlist holds more logic cells than the
-   device (runs/pnr-full-4.md). So the clocks, hold, the routed crossing
-   bounds, the bitstream, the flash image and a placement picture are all
-   missing for this landing. The out-of-context figures are the only
-   timing: one group was placed at an estimated 65 to 83 MHz against its
-   160 MHz target and was not routed (runs/ooc-full-rate-group.md),
-   core_engine reaches 125 to 149 MHz, core_rx 133 to 153 MHz and
-   core_records 147 to 196 MHz on different seeds, the other core control
-   units 160 MHz or more (runs/ooc-core-control.md,
-   runs/result-backpressure.md), and the receive parser 170 to 175 MHz
-   against its 150 MHz clock (runs/ooc-link-parser.md).
+   samples it takes 72,845 LUTs (runs/pnr-full-5.md) and, with the carry
+   chain ends freed before placement, packs to 77,775 of the 83,640 logic
+   cells (93.0%) and 71,397 flip-flops (85%). At 10 bits it takes 81,954
+   LUTs and packs to 87,696 cells (104.8%, runs/carry-trim.md), over the
+   device. The plan's line for a design that routes with its clocks met is
+   80%, 66,912 cells (runs/synth-full-5.md). Three measured attempts missed
+   it: the first full-rate core with the exact evaluator (126,308 LUTs,
+   runs/synth-full-2.md), the revised two-group core (85,260 cells,
+   runs/synth-full-5.md), and the same core with freed carry chain ends
+   (77,775 cells, runs/carry-trim.md). One group alone is 15% above the
+   plan's figures at 10 bits and 17% at 8 (runs/ooc-full-rate-group.md):
+   each window store's select network needs at least about 6,700 LUTs at
+   10 bits by its structure (runs/ooc-window-store.md), the bilinear
+   stages and cost sections are near their plan, and core control (about
+   12,000 LUTs) is twice the plan's 6,000. The plan asks for a redesign of
+   the group, reviewed before the rest is built on it, when neither width
+   fits; it was not made, and core control was not cut. The requirements'
+   50,700 LUTs is missed by 44%. The image is built at 8 bits, the only
+   width that is on the device (specification, Sample width). Simulation
+   runs at both widths. The model's width study found that 8 bits return
+   the 10-bit index on 98% to 100% of the fade and ramp jobs and on 70% to
+   82% of the 1080p moving-texture jobs, at a mean cost 0.1% to 0.5% above
+   the 10-bit result (runs/width-study.md).
+2. **There is no placed or routed design of this core.** On the 8-bit
+   netlist, the heap placer on two seeds and without control-set
+   awareness, the static placer and the annealer all stopped in
+   legalisation or in the initial placement, and none finished in 2.4
+   hours (runs/pnr-full-5.md). At 93% of the logic cells and 85% of the
+   flip-flops too few slices are left to legalise the last cells. So the
+   clocks, hold, the routed crossing bounds, the bitstream, the flash image
+   and a placement picture are all missing for this landing. The
+   out-of-context figures are the only timing: one group was placed at an
+   estimated 65 to 83 MHz against its 160 MHz target and was not routed
+   (runs/ooc-full-rate-group.md), core_engine reaches 125 to 149 MHz,
+   core_rx 133 to 153 MHz and core_records 147 to 196 MHz on different
+   seeds, the other core control units 160 MHz or more
+   (runs/ooc-core-control.md, runs/result-backpressure.md), and the receive
+   parser 170 to 175 MHz against its 150 MHz clock
+   (runs/ooc-link-parser.md).
 3. **Random access with 128 by 128 CUs misses its rate by 4%.** It takes
    2.08 M cycles per picture against 2.0 M. A 128 by 128 target fills a
    group's target buffer, and the buffer is now handed to the next

@@ -1,6 +1,6 @@
 # Place and route at 93% of the logic cells: no placer finished
 
-The 8-bit netlist of commit 81d16c2, with the carry chain ends freed (`flow/synth.sh`, runs/carry-trim.md), was given to nextpnr-ecp5 with the committed floorplan and every clock constrained. It is the first netlist of the two full-rate groups that is on the device:
+The 8-bit netlist of commit 81d16c2, with the carry chain ends freed (`flow/synth.sh`, runs/carry-trim.md), was given to nextpnr-ecp5 with the committed floorplan and every clock constrained. It is the first netlist of the two full-rate groups that is on the device. Synthesis (`make synth`, 13.5 minutes) reported 72,845 LUTs with carries and RAM (87.1%), 71,397 flip-flops, 194 block RAMs and 150 multipliers, and the placer packed it as follows:
 
 ```
 Info:           TRELLIS_FF:   71397/  83640    85%
