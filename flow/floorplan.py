@@ -112,6 +112,11 @@ for group in range(2):
         row = BLOCK_RAM_ROWS[row_bank(name) // ROW_BANKS_PER_ROW % len(BLOCK_RAM_ROWS)]
         placed += assign("DP16KD", [name], memories, [(row, group)])
     placed += assign("DP16KD", targets[group], memories, [(row, group) for row in BLOCK_RAM_ROWS])
+# A group's other memories (its step results) stay in its own half
+for group in range(2):
+    own = [name for name in rest if name.startswith(f"core.refine{group}.")]
+    placed += assign("DP16KD", own, memories, [(row, group) for row in BLOCK_RAM_ROWS], inner=True)
+rest = [name for name in rest if not name.startswith("core.refine")]
 placed += assign("DP16KD", rest, memories, [(row, half) for row in BLOCK_RAM_ROWS for half in (1, 0)],
                  inner=True)
 print(f"floorplan: {placed} block RAMs of {len(memories)} memories given sites, "

@@ -229,7 +229,7 @@ module bcw_core
   logic [1:0]       o_resp_valid;
   logic [31:0][9:0] o_resp_data;
 
-  core_ctu_buffer #(.PORTS(2)) ctu_buffer (
+  core_ctu_buffer #(.PORTS(2), .SAMPLE_BITS(SEARCH_SAMPLE_BITS)) ctu_buffer (
     .clk, .rst,
     .write_valid(ctu_write_valid), .write_buffer(ctu_write_buffer), .write_y(ctu_write_y),
     .write_x8(ctu_write_x8), .write_data(ctu_write_data),

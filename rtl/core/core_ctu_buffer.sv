@@ -1,7 +1,10 @@
 // CTU sample buffers
 
 module core_ctu_buffer #(
-  parameter int PORTS = 3
+  parameter int PORTS       = 3,
+  // Only the high SAMPLE_BITS of each 10-bit sample are kept, the bits that
+  // the search reads; the others come back as zeros.
+  parameter int SAMPLE_BITS = 10
 ) (
   input  logic                  clk,
   input  logic                  rst,
@@ -117,22 +120,33 @@ module core_ctu_buffer #(
   assign even_address = parity_address[0];
   assign odd_address  = parity_address[1];
 
+  // At 8-bit samples a row of four samples takes 32 bits, two block RAMs
+  // of 1,024 words where 40 bits take three.
+  localparam int SB = SAMPLE_BITS;
+
   for (genvar parity = 0; parity < 2; parity++) begin : g_parity
     for (genvar row = 0; row < 4; row++) begin : g_row
-      logic [39:0] memory [1024];
-      logic        write_enable;
-      logic [39:0] write_word;
-      logic [9:0]  read_address;
+      logic [4*SB-1:0] memory [1024];
+      logic            write_enable;
+      logic [39:0]     write_row;
+      logic [4*SB-1:0] write_word;
+      logic [9:0]      read_address;
+      logic [4*SB-1:0] stored;
 
       always_comb begin
         write_enable = write_valid && write_y[1:0] == 2'(row);
-        write_word   = (write_parity == 1'(parity)) ? write_data[3:0] : write_data[7:4];
+        write_row    = (write_parity == 1'(parity)) ? write_data[3:0] : write_data[7:4];
+        for (int s = 0; s < 4; s++) write_word[s*SB +: SB] = write_row[s*10 + 9 -: SB];
         read_address = parity ? odd_address : even_address;
       end
 
       always_ff @(posedge clk) begin
         if (write_enable) memory[write_address] <= write_word;
-        read_data[parity][row] <= memory[read_address];
+        stored <= memory[read_address];
+      end
+
+      for (genvar s = 0; s < 4; s++) begin : g_sample
+        assign read_data[parity][row][s*10 +: 10] = 10'(stored[s*SB +: SB]) << (10 - SB);
       end
     end
   end

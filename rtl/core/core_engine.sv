@@ -346,7 +346,9 @@ module core_engine
 
   // keep the context and job tables, each split by the stage that reads it
   context_late_t   contexts_late [CONTEXTS];
-  logic [33:0]     best_costs [CONTEXTS];
+  // The best costs are read only into stage 9's register, so they sit in
+  // block RAM like the step costs below.
+  (* ram_style = "block" *) logic [33:0] best_costs [CONTEXTS];
   job_search_t     jobs [JOBS_IN_FLIGHT];
   job_place_t      jobs_place [JOBS_IN_FLIGHT];
   mv_t [1:0]       jobs_start [JOBS_IN_FLIGHT];
@@ -668,33 +670,30 @@ module core_engine
   end
 
   // keep the costs by context
-  // Each group writes its own table, group 0's without the centre cost.
-  // Each quarter of a table has its own copy of the read address, which
-  // would otherwise fan out to every cell of the table.
-  localparam int COST_SLICES = 4;
-
+  // Each group writes its own table, group 0's without the centre cost. The
+  // tables are read only into the registers of stage 9, so they sit in
+  // block RAM: the read address register becomes the block RAM's address
+  // register, and synthesis adds the bypass that gives a read in the cycle
+  // after a write to the same context the new value, as the table in
+  // distributed RAM did. This frees the 144 distributed RAM blocks that the
+  // two tables took, with the slices beside them.
   logic [1:0][159:0] step_costs;
 
   for (genvar group = 0; group < 2; group++) begin : g_costs
     localparam int TABLE_BITS = group == 0 ? 128 : 160;
-    localparam int SLICE_BITS = TABLE_BITS / COST_SLICES;
 
+    (* ram_style = "block" *) logic [TABLE_BITS-1:0] costs [CONTEXTS];
+    logic [4:0]            address;
     logic [TABLE_BITS-1:0] write_value;
 
     assign write_value = TABLE_BITS'({arrival[group].centre_cost, arrival[group].cost});
 
-    for (genvar slice = 0; slice < COST_SLICES; slice++) begin : g_slices
-      logic [SLICE_BITS-1:0] costs [CONTEXTS];
-      logic [4:0]            address;
-
-      register_copy #(.WIDTH(5)) address_copy (.clk, .d(flow7.context_id), .q(address));
-
-      always_ff @(posedge clk) begin
-        if (arrived[group]) costs[arrival[group].context_id] <= write_value[slice*SLICE_BITS +: SLICE_BITS];
-      end
-
-      assign step_costs[group][slice*SLICE_BITS +: SLICE_BITS] = costs[address];
+    always_ff @(posedge clk) begin
+      address <= flow7.context_id;
+      if (arrived[group]) costs[arrival[group].context_id] <= write_value;
     end
+
+    assign step_costs[group][TABLE_BITS-1:0] = costs[address];
 
     if (group == 0) begin : g_no_centre
       assign step_costs[group][159:128] = '0;
@@ -708,7 +707,18 @@ module core_engine
   logic [33:0]       best_cost9;
   logic [4:0]        best_address;
 
-  register_copy #(.WIDTH(5)) best_address_copy (.clk, .d(flow7.context_id), .q(best_address));
+  always_ff @(posedge clk) best_address <= flow7.context_id;
+
+  // The registers of stage 9 sit in their own modules, so that synthesis
+  // cannot take them into the block RAMs as read registers: it then takes
+  // the address registers, and the block RAMs' slow output reaches these
+  // registers rather than the logic of stage 9.
+  logic [33:0] best_read;
+
+  assign best_read = best_costs[best_address];
+
+  register_copy #(.WIDTH(320)) costs_register (.clk, .d(step_costs), .q(group_costs9));
+  register_copy #(.WIDTH(34)) best_register (.clk, .d(best_read), .q(best_cost9));
 
   logic [3:0][7:0]  bits9;
   logic             side9;
@@ -716,8 +726,6 @@ module core_engine
 
   always_ff @(posedge clk) begin
     flow_t next;
-    group_costs9 <= step_costs;
-    best_cost9   <= best_costs[best_address];
     next = flow8;
     if (!side8) next.held_bits = held_sum8;
     bits9    <= bits8;

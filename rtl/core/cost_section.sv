@@ -1,7 +1,10 @@
 // Cost section
 
-// Keep every section whole, so that its input registers stay beside its
-// lanes and are not merged with the copies of the other sections.
+// The controls (in_valid, in_first, in_last, in_pick) are registered at the
+// section, and the data (in_target, in_grid) arrive one cycle after their
+// controls, already registered once for all the sections of a group. Keep
+// every section whole, so that its pick registers stay beside its lanes and
+// are not merged with the copies of the other sections.
 (* keep_hierarchy *)
 module cost_section #(
   parameter int SAMPLE_BITS = 10,
@@ -25,7 +28,7 @@ module cost_section #(
   output logic [31:0]                 out_cost
 );
 
-  // Cycles from a tile at the inputs to its CU total at the outputs
+  // Cycles from a tile's controls at the inputs to its CU total at the outputs
   localparam int LATENCY = 9;
 
   localparam int LANES = 32;
@@ -43,21 +46,24 @@ module cost_section #(
     last_pipe  <= {last_pipe[LATENCY-3:0], in_last};
   end
 
-  // Register the inputs at the section
-  // The section takes the part of the weighted grid that its candidate may
-  // use, one column or one row more than the tile, and lane (i, j) picks
-  // between grid point (i, j) and the next one across or down.
+  // Take the registered data and register the pick
+  // The target and the grid arrive one cycle after the controls, from
+  // registers that the sections of a group share, so that each section does
+  // not keep a copy of its own. The section takes the part of the weighted
+  // grid that its candidate may use, one column or one row more than the
+  // tile, and lane (i, j) picks between grid point (i, j) and the next one
+  // across or down.
   logic signed [TB-1:0] target_in [LANES];
   logic signed [PB-1:0] grid_in [ROWS][COLUMNS];
   logic [3:0]           pick_in;
 
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < LANES; lane++) target_in[lane] <= in_target[lane];
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) target_in[lane] = in_target[lane];
   end
 
   for (genvar row = 0; row < ROWS; row++) begin : g_grid_row
     for (genvar column = 0; column < COLUMNS; column++) begin : g_grid
-      always_ff @(posedge clk) grid_in[row][column] <= in_grid[row][column];
+      assign grid_in[row][column] = in_grid[row][column];
     end
   end
 

@@ -675,18 +675,32 @@ module refine_group
   assign lane_tag   = step_tags[STAGE_LANES];
   assign group_busy = lane_tag.valid;
 
+  // Register the target and the grids once for every section
+  // The sections take them one cycle after their controls. One shared
+  // register stage replaces a copy in each section, which kept about a
+  // thousand flip-flops per section.
+  logic signed [31:0][TB-1:0]     lane_target;
+  logic signed [3:0][9:0][PB-1:0] lane_grid_a;
+  logic signed [5:0][7:0][PB-1:0] lane_grid_b;
+
+  always_ff @(posedge clk) begin
+    lane_target <= target;
+    lane_grid_a <= grid_a;
+    lane_grid_b <= grid_b;
+  end
+
   for (genvar i = 0; i < 4; i++) begin : g_across_grid_row
     for (genvar j = 0; j < 9; j++) begin : g_across_grid
-      assign across_grid[0][i][j] = grid_a[i][j];
-      assign across_grid[1][i][j] = grid_a[i][j + 1];
-      assign across_grid[2][i][j] = grid_a[i][j + 1];
+      assign across_grid[0][i][j] = lane_grid_a[i][j];
+      assign across_grid[1][i][j] = lane_grid_a[i][j + 1];
+      assign across_grid[2][i][j] = lane_grid_a[i][j + 1];
     end
   end
 
   always_comb begin
     for (int i = 0; i < 5; i++) begin
-      down_grid[0][i] = grid_b[i];
-      down_grid[1][i] = grid_b[i + 1];
+      down_grid[0][i] = lane_grid_b[i];
+      down_grid[1][i] = lane_grid_b[i + 1];
     end
     section_pick = {1'b0, lane_tag.picks};
     section_valid[0] = lane_tag.valid && !lane_tag.second;
@@ -703,14 +717,14 @@ module refine_group
       cost_section #(.SAMPLE_BITS(SAMPLE_BITS), .PICK_DOWN(1'b1)) cost (
         .clk, .rst,
         .in_valid(section_valid[section]), .in_first(lane_tag.first), .in_last(lane_tag.last),
-        .in_target(target), .in_grid(down_grid[section - 2]), .in_pick(section_pick[section]),
+        .in_target(lane_target), .in_grid(down_grid[section - 2]), .in_pick(section_pick[section]),
         .out_valid(section_done[section]), .out_cost(section_cost[section])
       );
     end else begin : g_across
       cost_section #(.SAMPLE_BITS(SAMPLE_BITS), .PICK_DOWN(1'b0)) cost (
         .clk, .rst,
         .in_valid(section_valid[section]), .in_first(lane_tag.first), .in_last(lane_tag.last),
-        .in_target(target), .in_grid(across_grid[section == 4 ? 2 : section]), .in_pick(section_pick[section]),
+        .in_target(lane_target), .in_grid(across_grid[section == 4 ? 2 : section]), .in_pick(section_pick[section]),
         .out_valid(section_done[section]), .out_cost(section_cost[section])
       );
     end
@@ -837,7 +851,11 @@ module refine_group
   // commands in flight are limited to the depth of the queues.
   localparam int QB = $clog2(RESULT_DEPTH);
 
-  step_result_t step_results [RESULT_DEPTH];
+  // The step results are read only into the result register, so they sit
+  // in block RAM, and synthesis forms the bypass that gives a read in the
+  // cycle after a write to the same entry the new value. In distributed RAM
+  // they took 68 blocks in group 0 and 84 in group 1, with their slices.
+  (* ram_style = "block" *) step_result_t step_results [RESULT_DEPTH];
   logic [4:0]   build_results [RESULT_DEPTH];
   logic [QB:0]  step_write, step_take, build_write, build_take;
   logic [QB:0]  outstanding;

@@ -5,6 +5,7 @@
 #include <memory>
 #include <random>
 #include <string>
+#include <type_traits>
 #include <vector>
 
 #include "Vcost_section.h"
@@ -65,10 +66,17 @@ class Bench {
   }
 
   // advance one clock and collect the result of the edge
+  // The target and grid of a tile reach the section one cycle after its
+  // controls, so the data staged with the controls of this edge are put on
+  // the ports after it, and a filler pattern is staged in their place.
   void tick() {
     top->clk = 1;
     top->eval();
     if (top->out_valid) collect();
+    top->in_target = staged_target;
+    top->in_grid = staged_grid;
+    for (auto& word : staged_target.m_storage) word = 0xA5A5A5A5u;
+    for (auto& word : staged_grid.m_storage) word = 0x5A5A5A5Au;
     top->clk = 0;
     top->eval();
     ++cycle;
@@ -82,6 +90,8 @@ class Bench {
   }
 
   // drive tile index of a CU, with the grid weighted as the bilinear stage does
+  // The controls go to the ports now and the data to the stage for the next
+  // cycle.
   void drive_tile(const Cu& cu, size_t index) {
     const Tile& tile = cu.tiles[index];
     top->in_valid = 1;
@@ -89,11 +99,11 @@ class Bench {
     top->in_last = index + 1 == cu.tiles.size();
     top->in_pick = tile.pick;
     for (int lane = 0; lane < LANES; ++lane)
-      put_field(top->in_target, lane * 18, 18, static_cast<uint32_t>(tile.target[lane]) & 0x3FFFF);
+      put_field(staged_target, lane * 18, 18, static_cast<uint32_t>(tile.target[lane]) & 0x3FFFF);
     for (int row = 0; row < GRID_ROWS; ++row)
       for (int column = 0; column < GRID_COLUMNS; ++column) {
         int product = cu.weight * tile.grid[row][column];
-        put_field(top->in_grid, (row * GRID_COLUMNS + column) * PRODUCT_BITS, PRODUCT_BITS,
+        put_field(staged_grid, (row * GRID_COLUMNS + column) * PRODUCT_BITS, PRODUCT_BITS,
                   static_cast<uint32_t>(product) & ((1u << PRODUCT_BITS) - 1));
       }
   }
@@ -158,6 +168,8 @@ class Bench {
   }
 
   std::unique_ptr<Vcost_section> top;
+  std::remove_reference_t<decltype(Vcost_section::in_target)> staged_target;
+  std::remove_reference_t<decltype(Vcost_section::in_grid)> staged_grid;
   std::deque<Expected> expected;
   uint64_t cycle = 0;
   int passed = 0;
