@@ -497,10 +497,32 @@ module MULT18X18D (
   wire [17:0] a = {A17, A16, A15, A14, A13, A12, A11, A10, A9, A8, A7, A6, A5, A4, A3, A2, A1, A0};
   wire [17:0] b = {B17, B16, B15, B14, B13, B12, B11, B10, B9, B8, B7, B6, B5, B4, B3, B2, B1, B0};
 
+  // Input and output registers on CLK0, with CE0 and a synchronous RST0,
+  // as the design's registered multipliers set them
+  reg [17:0] a_register = 18'd0;
+  reg [17:0] b_register = 18'd0;
+  reg [35:0] p_register = 36'd0;
+
+  wire [17:0] a_used = REG_INPUTA_CLK == "CLK0" ? a_register : a;
+  wire [17:0] b_used = REG_INPUTB_CLK == "CLK0" ? b_register : b;
+
   // extend each operand by its sign input
-  wire signed [18:0] a_extended = {SIGNEDA & a[17], a};
-  wire signed [18:0] b_extended = {SIGNEDB & b[17], b};
-  wire signed [37:0] product = a_extended * b_extended;
+  wire signed [18:0] a_extended = {SIGNEDA & a_used[17], a_used};
+  wire signed [18:0] b_extended = {SIGNEDB & b_used[17], b_used};
+  wire signed [37:0] full_product = a_extended * b_extended;
+  wire [35:0] product = REG_OUTPUT_CLK == "CLK0" ? p_register : full_product[35:0];
+
+  always @(posedge CLK0) begin
+    if (RST0) begin
+      a_register <= 18'd0;
+      b_register <= 18'd0;
+      p_register <= 36'd0;
+    end else if (CE0) begin
+      a_register <= a;
+      b_register <= b;
+      p_register <= full_product[35:0];
+    end
+  end
 
   assign {P35, P34, P33, P32, P31, P30, P29, P28, P27, P26, P25, P24, P23, P22, P21, P20, P19, P18, P17, P16, P15, P14, P13, P12, P11, P10, P9, P8, P7, P6, P5, P4, P3, P2, P1, P0} = product[35:0];
   assign SIGNEDP = SIGNEDA | SIGNEDB;
@@ -561,10 +583,17 @@ module MULT18X18D (
   assign ROC16 = 1'b0;
   assign ROC17 = 1'b0;
 
-  // Only the unregistered multiplier that synth_ecp5 infers is modelled, so stop on any register setting.
+  // Only the unregistered multiplier that synth_ecp5 infers and the input
+  // and output registers on CLK0 with CE0 and RST0 are modelled, so stop on
+  // any other register setting.
   initial begin
-    if (REG_INPUTA_CLK != "NONE" || REG_INPUTB_CLK != "NONE" || REG_INPUTC_CLK != "NONE" || REG_PIPELINE_CLK != "NONE" || REG_OUTPUT_CLK != "NONE" || MULT_BYPASS != "DISABLED")
-      $fatal(1, "MULT18X18D %m: only the unregistered multiplier is modelled");
+    if ((REG_INPUTA_CLK != "NONE" && REG_INPUTA_CLK != "CLK0") || (REG_INPUTB_CLK != "NONE" && REG_INPUTB_CLK != "CLK0")
+        || (REG_OUTPUT_CLK != "NONE" && REG_OUTPUT_CLK != "CLK0") || REG_INPUTC_CLK != "NONE" || REG_PIPELINE_CLK != "NONE"
+        || MULT_BYPASS != "DISABLED" || RESETMODE != "SYNC"
+        || (REG_INPUTA_CLK == "CLK0" && (REG_INPUTA_CE != "CE0" || REG_INPUTA_RST != "RST0"))
+        || (REG_INPUTB_CLK == "CLK0" && (REG_INPUTB_CE != "CE0" || REG_INPUTB_RST != "RST0"))
+        || (REG_OUTPUT_CLK == "CLK0" && (REG_OUTPUT_CE != "CE0" || REG_OUTPUT_RST != "RST0")))
+      $fatal(1, "MULT18X18D %m: only unregistered multipliers and registers on CLK0, CE0 and RST0 are modelled");
   end
 
 endmodule
