@@ -151,7 +151,8 @@ Sample width
 The sample width of the search is a build parameter, ``SAMPLE_BITS``, of 10
 or 8 bits. The host always sends 10-bit samples. An 8-bit build takes every
 original and reference sample as ``sample >> 2`` before any search
-arithmetic, so the window store keeps bits 9:2 of each sample. ``B`` is then
+arithmetic, so the window store and the CTU buffer keep bits 9:2 of each
+sample. ``B`` is then
 10 bits wide, ``T`` fits 16 bits signed, and ``Js`` scales ``D`` by 4 as
 given under `Search cost`_. The steps, the carried centre cost, the tie rules
 and the decision are the same at both widths.
@@ -1266,8 +1267,9 @@ Block RAM
      - 16 banks of 512 by 36 per group, 16 pages of 32 tiles
      - 32
    * - CTU buffers
-     - 2 buffers of 128 by 128 by 10 bits
-     - 24
+     - 2 buffers of 128 by 128 samples, each kept to the search's sample
+       width
+     - 16 at 8 bits (24 at 10 bits)
    * - Job store
      - Jobs of the CTUs on the board
      - 5
@@ -1277,11 +1279,21 @@ Block RAM
    * - Result replay buffer
      - 256 result records
      - 2
+   * - Engine cost tables
+     - Step costs of 32 contexts, 128 and 160 bits per group, and best
+       costs, 34 bits
+     - 10
+   * - Step result queues
+     - 32 step results per group
+     - 10
    * - Total
      -
-     - 194 of 208
+     - 206 of 208 at 8 bits
 
-The total exceeds the requirements' 144 block RAMs by 50. A window bank is
+The total exceeds the requirements' 144 block RAMs by 62. The engine's cost
+tables and the step result queues were distributed RAM until the 93% netlist
+could not be placed; in block RAM they free 314 distributed RAM blocks and
+the slices beside them (``runs/fit-registers-and-ram.md``). A window bank is
 one block RAM of 512 words of 36 bits, and 8 row banks by 8 word banks per
 list give the single-cycle 8 by 11 read without any bank read twice. The
 requirements' table counted 108 for the windows

@@ -26,8 +26,12 @@ def site_position(bel):
 
 # list the block RAM and multiplier sites by row, left to right
 sites = {"DP16KD": {}, "MULT18X18D": {}}
+grid_x, grid_y = 0, 0
 for bel in ctx.getBels():
     kind = ctx.getBelType(bel)
+    if kind == "TRELLIS_COMB":
+        x, y = site_position(str(bel))
+        grid_x, grid_y = max(grid_x, x), max(grid_y, y)
     if kind in sites:
         x, y = site_position(str(bel))
         sites[kind].setdefault(y, []).append((x, str(bel)))
@@ -135,3 +139,21 @@ placed += assign("MULT18X18D", [cell.name for cell in others], {cell.name: [cell
                  [(row, half) for row in MULTIPLIER_ROWS for half in (0, 1)], inner=True)
 print(f"floorplan: {placed} multipliers given sites, {len(by_group[0])} and {len(by_group[1])} "
       f"in the groups' halves")
+
+# Keep each group's logic in its own half when FLOORPLAN_REGIONS is set.
+# The placement of netlist ad4c7ea without it mixed the two groups' cost
+# sections in the middle of the die, between both window stores.
+import os
+
+if os.environ.get("FLOORPLAN_REGIONS"):
+    width, height = grid_x, grid_y
+    ctx.createRectangularRegion("group0", 0, 0, middle - 1, height)
+    ctx.createRectangularRegion("group1", middle, 0, width, height)
+    constrained = [0, 0]
+    for item in ctx.cells:
+        cell = item.second
+        for group in range(2):
+            if cell.name.startswith(f"core.refine{group}.") and cell.type not in sites:
+                ctx.constrainCellToRegion(cell.name, f"group{group}")
+                constrained[group] += 1
+    print(f"floorplan: regions split at X {middle}, {constrained[0]} and {constrained[1]} cells constrained")

@@ -41,16 +41,16 @@ missed, unchecked or not built, with the reason in the known issues.
 | Flag, relock and resume within 2 ms after a link loss | met in simulation, derived at full load | Top-level scenarios `clock_stop`, `clock_stop_jobs`, `lost_jobs`, `crc_group`, `lost_status` and `clock_loss_held` (64 lost jobs flagged within 23 µs with the clock still stopped); relock derived at 639 µs at full load (specification, Relock time; runs/link-scenarios.md) |
 | Jobs flagged, never dropped, results recovered on the return link | met in simulation | Results are numbered and kept in a 256-entry replay buffer; scenarios `result_replay`, `replay_late`, `replay_draining`, `credit_violation`, `reset_transmit_end` and `reset_transmit_burst` pass (runs/link-replay.md, runs/link-scenarios.md, runs/result-backpressure.md, runs/link-directed-cases.md) |
 | Each domain reset alone, with an access in the first cycle after | met in simulation | Board bench and top-level scenarios `reset_receive`, `reset_transmit`, `reset_core`, `reset_transmit_end`, `reset_transmit_burst` |
-| 50,700 LUTs | open | 72,845 LUTs at 8-bit samples on 81d16c2 (runs/pnr-full-5.md) and 81,954 at 10 bits (runs/synth-full-5.md) |
-| Fit on the LFE5U-85F, every clock met | open | With the carry chain ends freed, the 8-bit netlist packs to 77,775 logic cells (93.0%) and the 10-bit one to 87,696 (104.8%, runs/carry-trim.md). None of five placer settings finished placing the 8-bit netlist in 2.4 hours (runs/pnr-full-5.md); the last routed design was the half-rate core (runs/pnr-full-3.md) |
+| 50,700 LUTs | open | 72,127 LUTs at 8-bit samples on ad4c7ea (runs/fit-registers-and-ram.md) and 81,954 at 10 bits on an earlier tree (runs/synth-full-5.md) |
+| Fit on the LFE5U-85F, every clock met | open | The 8-bit netlist of ad4c7ea packs to 75,799 logic cells (90.6%), 65,905 flip-flops (78%) and 206 of 208 block RAMs, and the heap and static placers place it in 30 to 46 minutes (runs/pnr-full-6.md). It does not route: router2 diverges at about 120,000 overused wires and router1 had over 230,000 arcs left after 73 minutes. Placement estimates are 58 to 62 MHz for the 120 MHz core clock and 63 to 104 MHz for the 150 MHz word clocks. The 10-bit netlist packs to 87,696 cells (104.8%, runs/carry-trim.md). The last routed design was the half-rate core (runs/pnr-full-3.md) |
 | Hold | open | Not analysed by nextpnr-ecp5, and no routed design |
 | Every port with its pin and I/O standard | met | `tools/check_constraints.py` against the Trellis database; pins in doc/pins.rst |
-| Clock crossings listed, synchronized and bounded | listed and synchronized; bounds open | `tools/cdc_check.py` passes on the integrated 8-bit netlist; the routed bounds need a routed design |
+| Clock crossings listed, synchronized and bounded | listed and synchronized; bounds open | `tools/cdc_check.py` passes on the 8-bit netlist of ad4c7ea; the routed bounds need a routed design |
 | Fallback image in the flash | open | `tools/flash_image.sh` and `tools/check_flash.py` need the production bitstream, which needs a routed design |
 | Protocol models | partly met | `make model`: the link model with result replay passes (cut down, see the specification); the buffer ownership model still has the earlier group pipelines (review row S17) |
 | 90% RTL line coverage | met | 96.4% of 3,562 lines over the integrated top-level regression (runs/top-regression-4.md) |
 | Four-state run after reset | met for the ports | Icarus run of the real top level: no unknown value on the control outputs over 30 µs after reset (`tb/icarus/run.sh`, runs/icarus-elaboration.md) |
-| Netlist smoke test | open | No netlist that fits |
+| Netlist smoke test | fails | `tb/netlist/run.sh` now runs; on the netlists of ad4c7ea and dc4d54a no credit record of the new epoch follows training, so no job is sent (runs/fit-registers-and-ram.md) |
 | Second release, plus or minus 40 rows | built | Every bench also builds with 224 window rows; `window_edges_224` runs at the top level and in the core bench |
 
 ## Building and testing
@@ -66,7 +66,7 @@ if you want results to survive a fresh checkout.
 | `make refmodel-test` | Build the bit-exact model and run its unit tests | seconds |
 | `make cases` | Regenerate the short cases in `tests/cases/` with their expected results | 10 s |
 | `make synth`, `make pack` | Synthesize the whole design and pack it for the device, at 8-bit samples (`SAMPLE_BITS=10` for the other width) | 15 min |
-| `make pnr SEED=n` | Synthesize, then place and route the whole design on one seed, with the block RAM and multiplier floorplan and router1 | the two-group design does not finish placement (runs/pnr-full-5.md) |
+| `make pnr SEED=n` | Synthesize, then place and route the whole design on one seed, with the block RAM and multiplier floorplan and router1 (`PLACER=static` for the static placer, `FLOORPLAN_REGIONS=1` to keep each group in its half) | placement about 40 minutes; routing did not finish (runs/pnr-full-6.md) |
 | `PLACE_FROM=DUMP PNR_OPTIONS="--pre-place flow/place_from.py" flow/pnr.sh SEED` | Route again on the placement dumped by an earlier run of the same netlist, for example with `ROUTER=router2` | routing time only |
 | `tb/group_smoke/run.sh [--seed N] [--standin]` | Window store bench at both sample widths and window heights, two-group refinement bench at both sample widths, and the directed group bench at both lists and widths, all against behavioural references (not in CI); `--standin` runs the first two on behavioural stand-ins of the store and the group | about 60 min |
 | `flow/ooc/ooc.sh UNIT`, `flow/ooc/unit.sh UNIT` | Time a group unit or a core control unit alone, out of context at 160 MHz | 2 to 40 min |
@@ -102,45 +102,57 @@ which CI reports them as expected failures (XFAIL) while still running the
 checks; an entry that starts to pass there fails CI until it is removed.
 
 1. **The full-rate design does not fit the device's 80% line.** At 8-bit
-   samples it takes 72,845 LUTs (runs/pnr-full-5.md) and, with the carry
-   chain ends freed before placement, packs to 77,775 of the 83,640 logic
-   cells (93.0%) and 71,397 flip-flops (85%). At 10 bits it takes 81,954
+   samples it takes 72,127 LUTs on ad4c7ea and packs to 75,799 of the
+   83,640 logic cells (90.6%) and 65,905 flip-flops (78%), after the cost
+   sections shared their input registers and four tables moved to block
+   RAM (runs/fit-registers-and-ram.md). At 10 bits it takes 81,954
    LUTs and packs to 87,696 cells (104.8%, runs/carry-trim.md), over the
    device. The plan's line for a design that routes with its clocks met is
    80%, 66,912 cells (runs/synth-full-5.md). Three measured attempts missed
    it: the first full-rate core with the exact evaluator (126,308 LUTs,
    runs/synth-full-2.md), the revised two-group core (85,260 cells,
    runs/synth-full-5.md), and the same core with freed carry chain ends
-   (77,775 cells, runs/carry-trim.md). One group alone is 15% above the
+   (77,775 cells, runs/carry-trim.md); the register and block RAM cuts
+   since then reached 75,799 cells. One group alone is 15% above the
    plan's figures at 10 bits and 17% at 8 (runs/ooc-full-rate-group.md):
    each window store's select network needs at least about 6,700 LUTs at
    10 bits by its structure (runs/ooc-window-store.md), the bilinear
    stages and cost sections are near their plan, and core control (about
    12,000 LUTs) is twice the plan's 6,000. The plan asks for a redesign of
    the group, reviewed before the rest is built on it, when neither width
-   fits; it was not made, and core control was not cut. The requirements'
-   50,700 LUTs is missed by 44%. The image is built at 8 bits, the only
+   fits; it was not made. Core control was cut only by the engine's two
+   cost tables in block RAM (engine 7,502 to 6,539 logic cells out of
+   context). The requirements' 50,700 LUTs is missed by 42%. The image is built at 8 bits, the only
    width that is on the device (specification, Sample width). Simulation
    runs at both widths. The model's width study found that 8 bits return
    the 10-bit index on 98% to 100% of the fade and ramp jobs and on 70% to
    82% of the 1080p moving-texture jobs, at a mean cost 0.1% to 0.5% above
    the 10-bit result (runs/width-study.md).
-2. **There is no placed or routed design of this core.** On the 8-bit
-   netlist, the heap placer on two seeds and without control-set
-   awareness, the static placer and the annealer all stopped in
-   legalisation or in the initial placement, and none finished in 2.4
-   hours (runs/pnr-full-5.md). At 93% of the logic cells and 85% of the
-   flip-flops too few slices are left to legalise the last cells. So the
-   clocks, hold, the routed crossing bounds, the bitstream, the flash image
-   and a placement picture are all missing for this landing. The
-   out-of-context figures are the only timing: one group was placed at an
-   estimated 65 to 83 MHz against its 160 MHz target and was not routed
-   (runs/ooc-full-rate-group.md), core_engine reaches 125 to 149 MHz,
-   core_rx 133 to 153 MHz and core_records 147 to 196 MHz on different
-   seeds, the other core control units 160 MHz or more
-   (runs/ooc-core-control.md, runs/result-backpressure.md), and the receive
-   parser 170 to 175 MHz against its 150 MHz clock
-   (runs/ooc-link-parser.md).
+2. **The core is placed but not routed, and its clocks are not met.** The
+   8-bit netlist of ad4c7ea is the first of this core that the placers
+   legalise: the heap and static placers (seed 1, each with and without
+   the group regions) placed it in 30 to 46 minutes, while the
+   heap placer on seed 2 stopped on a flip-flop with no legal site
+   (runs/pnr-full-6.md). Router2 diverged from about 112,000 overused
+   wires, and router1 still had over 230,000 arcs to route after 73
+   minutes, clearing about 7 a second, so no routing finished in this
+   landing. The placement estimates are 58 to 62 MHz for the 120 MHz core
+   clock, 63 to 99 MHz and 70 to 104 MHz for the 150 MHz receive and
+   transmit word clocks, and 61 to 75 MHz for the 50 MHz control clock,
+   the only one that the estimates meet. So
+   routed clocks, worst paths, hold, the routed crossing bounds, the
+   bitstream and the flash image are all missing. A placement picture is
+   in runs/pictures/pnr-full-6-heap1.png. The out-of-context figures are
+   the only other timing: one group was placed at an estimated 65 to 83
+   MHz against its 160 MHz target and was not routed
+   (runs/ooc-full-rate-group.md), core_engine reaches 143 MHz on ad4c7ea
+   (runs/fit-registers-and-ram.md), core_rx 133 to 153 MHz and
+   core_records 147 to 196 MHz on different seeds, the other core control
+   units 160 MHz or more (runs/ooc-core-control.md,
+   runs/result-backpressure.md), and the receive parser 170 to 175 MHz
+   against its 150 MHz clock (runs/ooc-link-parser.md). The groups were not
+   timed out of context after their cost sections began to share one input
+   register stage.
 3. **Random access with 128 by 128 CUs misses its rate by 4%.** It takes
    2.08 M cycles per picture against 2.0 M. A 128 by 128 target fills a
    group's target buffer, and the buffer is now handed to the next
@@ -159,10 +171,16 @@ checks; an entry that starts to pass there fails CI until it is removed.
    (listed miss `latency-500us`, runs/top-regression-4.md,
    runs/top-regression-5.md). Every full-length stream and every other
    top-level run meets the limit.
-6. **The four-state run is short and the netlist smoke test has no result.**
+6. **The four-state run is short and the netlist smoke test fails.**
    The Icarus run watches only the ports, for 30 µs after reset and with
    no link traffic, so unknown values inside the core are not checked. The
-   netlist smoke test needs a netlist that fits.
+   netlist smoke test (`tb/netlist/run.sh`) runs since its multiplier model
+   has the input and output registers, but on the 8-bit netlists of
+   ad4c7ea and dc4d54a alike no credit record of the new epoch follows
+   training, so the bench sends no job. The cause was not found, so the
+   synthesized netlist, and the block RAM read bypasses that synthesis
+   forms for the engine's cost tables and the step result queues, are not
+   checked by simulation (runs/fit-registers-and-ram.md).
 7. **Rates are shown at core level, not at the top level.** The full
    1080p runs drive the core bench at line rate; the top-level bench is
    too slow for full pictures. None of the long streams ran at 8-bit
@@ -181,10 +199,13 @@ checks; an entry that starts to pass there fails CI until it is removed.
    because their numbers reach the board only in the marker that follows
    training. The link model was cut down to finish within five minutes
    (specification, Link protocol model).
-10. **Block RAM and multipliers exceed the requirements' table.** 194 EBR
-    against 144, because each list's window store keeps 64 block RAMs for
-    its single-cycle 8-row read, the target buffers have no line in the
-    table and the replay buffer takes two (specification, Block RAM). 150
+10. **Block RAM and multipliers exceed the requirements' table.** 206 EBR
+    of the device's 208 against 144, because each list's window store
+    keeps 64 block RAMs for its single-cycle 8-row read, the target buffers
+    have no line in the table, the replay buffer takes two, and the
+    engine's cost tables and the step result queues moved from distributed
+    RAM to nineteen block RAMs to free slices (specification, Block RAM;
+    runs/fit-registers-and-ram.md). 150
     multipliers against 96, because each group weights one bilinear grid
     and its builder's outputs in multiplier blocks to save logic cells
     (runs/ooc-full-rate-group.md).
