@@ -7,7 +7,7 @@ SEED ?= 1
 SEEDS ?= 1 2 3 4
 BUILD := build
 
-.PHONY: all test refmodel refmodel-test cases lint unit link-test board-test core-test core-test-8 group-smoke \
+.PHONY: all test refmodel refmodel-test cases lint unit link-test board-test core-test core-test-8 group-smoke netlist-test \
         top-test icarus-test signoff-selftest carry-trim-test synth pack check-constraints mutants pnr release model clean
 
 all: test
@@ -48,6 +48,11 @@ core-test-8: refmodel
 group-smoke:
 	tb/group_smoke/adder_equiv.sh
 	tb/group_smoke/run.sh --seed $(SEED)
+
+# the synthesized core and the synthesized top level against the model, outside CI
+netlist-test:
+	tb/netlist/core.sh
+	tb/netlist/run.sh crossfade_ra
 
 top-test: refmodel
 	python3 tools/known_miss.py latency-500us -- tb/top/run.sh ci

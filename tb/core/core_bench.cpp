@@ -583,6 +583,9 @@ int main(int argc, char** argv) {
     }
 
     // count the busy cycles of each group up to the last result
+    // A synthesized netlist keeps none of these names, so its runs count
+    // no busy cycles.
+#ifndef NETLIST_CORE
     if (results < expected.size()) {
       int port = core->rootp->bcw_core__DOT__port_busy, group = core->rootp->bcw_core__DOT__group_busy;
       for (int g = 0; g < 2; ++g) {
@@ -594,6 +597,7 @@ int main(int argc, char** argv) {
       starved_cycles[0] += core->rootp->bcw_core__DOT__refine0__DOT__starved;
       starved_cycles[1] += core->rootp->bcw_core__DOT__refine1__DOT__starved;
     }
+#endif
     if (taken || record) last_progress = cycle;
     if (cycle - last_progress > 500000) {
       std::printf("core_bench: no progress for 500000 cycles\n");

@@ -34,13 +34,22 @@ fi
 # write the netlist as Verilog
 netlist=$build/bcw_top_netlist.v
 if [[ ! -f $netlist || $json -nt $netlist ]]; then
-  yosys -q -p "read_json $json; write_verilog -noattr $netlist" \
+  yosys -q -p "read_json $json; write_verilog -noattr $build/bcw_top_yosys.v" \
     || { echo "FAIL netlist (netlist writing)"; exit 1; }
+  # The cell library's DP16KD has no behaviour, so the block RAMs are
+  # renamed to the model in tb/netlist/dp16kd_sim.v, which starts empty:
+  # stop on any initial contents, then drop the INITVAL parameters.
+  if grep -qE "INITVAL_[0-9A-F]+\(320'h[0-9a-f]*[1-9a-f]" "$build/bcw_top_yosys.v"; then
+    echo "FAIL netlist: a block RAM has initial contents, which the model does not hold"
+    exit 1
+  fi
+  sed -e 's/\bDP16KD #(/BCW_DP16KD #(/' -e '/\.INITVAL_[0-9A-F]*(/d' "$build/bcw_top_yosys.v" > "$netlist"
 fi
 
 # primitives that the cell library leaves out
 models=$(ls "$root"/rtl/sim/*.sv | tr '\n' ' ')
 grep -q "MULT18X18D" "$netlist" && models+=" $root/tb/netlist/mult18x18d_sim.v"
+grep -q "BCW_DP16KD" "$netlist" && models+=" $root/tb/netlist/dp16kd_sim.v"
 grep -q '\$_TBUF_' "$netlist" && models+=" $(yosys-config --datdir)/simcells.v"
 
 # run the top-level testbench on the netlist
@@ -49,4 +58,6 @@ export VERILATOR_EXTRA="-I$cells -Wno-UNOPTFLAT -Wno-COMBDLY"
 
 # Compile the flat netlist model without optimization, because at -O2 its C++ takes hours to build.
 export CXX_OPT=${CXX_OPT:--O0}
-exec env COVERAGE= NETLIST=1 "$root/tb/top/run.sh" "$case_name"
+# The expected results follow the netlist's sample width, 8 bits as the
+# flow synthesizes it unless SAMPLE_BITS says otherwise.
+exec env COVERAGE= NETLIST=1 SAMPLE_BITS="${SAMPLE_BITS:-8}" "$root/tb/top/run.sh" "$case_name"

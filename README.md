@@ -42,7 +42,7 @@ missed, unchecked or not built, with the reason in the known issues.
 | Jobs flagged, never dropped, results recovered on the return link | met in simulation | Results are numbered and kept in a 256-entry replay buffer; scenarios `result_replay`, `replay_late`, `replay_draining`, `credit_violation`, `reset_transmit_end` and `reset_transmit_burst` pass (runs/link-replay.md, runs/link-scenarios.md, runs/result-backpressure.md, runs/link-directed-cases.md) |
 | Each domain reset alone, with an access in the first cycle after | met in simulation | Board bench and top-level scenarios `reset_receive`, `reset_transmit`, `reset_core`, `reset_transmit_end`, `reset_transmit_burst` |
 | 50,700 LUTs | open | 72,127 LUTs at 8-bit samples on ad4c7ea (runs/fit-registers-and-ram.md) and 81,954 at 10 bits on an earlier tree (runs/synth-full-5.md) |
-| Fit on the LFE5U-85F, every clock met | open | The 8-bit netlist of ad4c7ea packs to 75,799 logic cells (90.6%), 65,905 flip-flops (78%) and 206 of 208 block RAMs, and the heap and static placers place it in 30 to 46 minutes (runs/pnr-full-6.md). It does not route: router2 diverges at about 120,000 overused wires and router1 had over 230,000 arcs left after 73 minutes. Placement estimates are 58 to 62 MHz for the 120 MHz core clock and 63 to 104 MHz for the 150 MHz word clocks. The 10-bit netlist packs to 87,696 cells (104.8%, runs/carry-trim.md). The last routed design was the half-rate core (runs/pnr-full-3.md) |
+| Fit on the LFE5U-85F, every clock met | open | The 8-bit netlist of ad4c7ea packs to 75,799 logic cells (90.6%), 65,905 flip-flops (78%) and 206 of 208 block RAMs, and the heap and static placers place it in 30 to 46 minutes (runs/pnr-full-6.md). It does not route: router2 diverges at about 120,000 overused wires and router1 still had 207,000 arcs left after 2.9 hours, clearing about 4 a second. Placement estimates are 58 to 62 MHz for the 120 MHz core clock and 63 to 104 MHz for the 150 MHz word clocks. The 10-bit netlist packs to 87,696 cells (104.8%, runs/carry-trim.md). The last routed design was the half-rate core (runs/pnr-full-3.md) |
 | Hold | open | Not analysed by nextpnr-ecp5, and no routed design |
 | Every port with its pin and I/O standard | met | `tools/check_constraints.py` against the Trellis database; pins in doc/pins.rst |
 | Clock crossings listed, synchronized and bounded | listed and synchronized; bounds open | `tools/cdc_check.py` passes on the 8-bit netlist of ad4c7ea; the routed bounds need a routed design |
@@ -50,7 +50,7 @@ missed, unchecked or not built, with the reason in the known issues.
 | Protocol models | partly met | `make model`: the link model with result replay passes (cut down, see the specification); the buffer ownership model still has the earlier group pipelines (review row S17) |
 | 90% RTL line coverage | met | 96.4% of 3,562 lines over the integrated top-level regression (runs/top-regression-4.md) |
 | Four-state run after reset | met for the ports | Icarus run of the real top level: no unknown value on the control outputs over 30 µs after reset (`tb/icarus/run.sh`, runs/icarus-elaboration.md) |
-| Netlist smoke test | fails | `tb/netlist/run.sh` now runs; on the netlists of ad4c7ea and dc4d54a no credit record of the new epoch follows training, so no job is sent (runs/fit-registers-and-ram.md) |
+| Netlist smoke test | met for the cases run | With models of the registered multipliers and of the block RAM, which the cell library leaves without behaviour, the synthesized 8-bit netlist of ad4c7ea passes `crossfade_ra` at the top level (34 of 34 results) and the core netlist passes two core bench cases with the RTL's cycle counts (`make netlist-test`, runs/netlist-sim.md) |
 | Second release, plus or minus 40 rows | built | Every bench also builds with 224 window rows; `window_edges_224` runs at the top level and in the core bench |
 
 ## Building and testing
@@ -62,13 +62,14 @@ if you want results to survive a fresh checkout.
 
 | Command | What it does | Time |
 |---|---|---|
-| `make test` | Everything that CI runs (`.ci/run` calls it, with `make -j6`): lint, model tests, unit benches, link, board, core and top-level benches, the four-state run, the sign-off self-test, the constraint check, synthesis and packing at 8-bit samples, and the planted faults | 12 to 16 min in CI (runs/ci-4.md), 15 min on fb6cdde (runs/ci-5.md) |
+| `make test` | Everything that CI runs (`.ci/run` calls it, with `make -j6`): lint, model tests, unit benches, link, board, core and top-level benches, the four-state run, the sign-off self-test, the constraint check, synthesis and packing at 8-bit samples, and the planted faults | 12 to 16 min in CI (runs/ci-4.md), 15 min on fb6cdde (runs/ci-5.md), 6 to 7 min on the current tree (runs/ci-6.md) |
 | `make refmodel-test` | Build the bit-exact model and run its unit tests | seconds |
 | `make cases` | Regenerate the short cases in `tests/cases/` with their expected results | 10 s |
 | `make synth`, `make pack` | Synthesize the whole design and pack it for the device, at 8-bit samples (`SAMPLE_BITS=10` for the other width) | 15 min |
 | `make pnr SEED=n` | Synthesize, then place and route the whole design on one seed, with the block RAM and multiplier floorplan and router1 (`PLACER=static` for the static placer, `FLOORPLAN_REGIONS=1` to keep each group in its half) | placement about 40 minutes; routing did not finish (runs/pnr-full-6.md) |
 | `PLACE_FROM=DUMP PNR_OPTIONS="--pre-place flow/place_from.py" flow/pnr.sh SEED` | Route again on the placement dumped by an earlier run of the same netlist, for example with `ROUTER=router2` | routing time only |
 | `tb/group_smoke/run.sh [--seed N] [--standin]` | Window store bench at both sample widths and window heights, two-group refinement bench at both sample widths, and the directed group bench at both lists and widths, all against behavioural references (not in CI); `--standin` runs the first two on behavioural stand-ins of the store and the group | about 60 min |
+| `make netlist-test` | Synthesize the core alone and run the core bench on its netlist (`tb/netlist/core.sh`), then the top-level case `crossfade_ra` on the whole design's netlist (`tb/netlist/run.sh`), both at 8-bit samples against the model | about 15 minutes each |
 | `flow/ooc/ooc.sh UNIT`, `flow/ooc/unit.sh UNIT` | Time a group unit or a core control unit alone, out of context at 160 MHz | 2 to 40 min |
 | `flow/pnr_board.sh 1 2 3 4` | Place and route the board level with the core stand-in, four seeds side by side | 2 min |
 | `make release` | Full-size runs: four seeds, crossing and hold checks, bitstream and flash image | hours |
@@ -134,9 +135,8 @@ checks; an entry that starts to pass there fails CI until it is removed.
    the group regions) placed it in 30 to 46 minutes, while the
    heap placer on seed 2 stopped on a flip-flop with no legal site
    (runs/pnr-full-6.md). Router2 diverged from about 112,000 overused
-   wires, and router1 still had over 230,000 arcs to route after 73
-   minutes, clearing about 7 a second, so no routing finished in this
-   landing. The placement estimates are 58 to 62 MHz for the 120 MHz core
+   wires, and router1 still had 207,000 arcs to route after 2.9 hours,
+   clearing about 4 a second, so no routing finished in this landing. The placement estimates are 58 to 62 MHz for the 120 MHz core
    clock, 63 to 99 MHz and 70 to 104 MHz for the 150 MHz receive and
    transmit word clocks, and 61 to 75 MHz for the 50 MHz control clock,
    the only one that the estimates meet. So
@@ -171,16 +171,13 @@ checks; an entry that starts to pass there fails CI until it is removed.
    (listed miss `latency-500us`, runs/top-regression-4.md,
    runs/top-regression-5.md). Every full-length stream and every other
    top-level run meets the limit.
-6. **The four-state run is short and the netlist smoke test fails.**
-   The Icarus run watches only the ports, for 30 µs after reset and with
-   no link traffic, so unknown values inside the core are not checked. The
-   netlist smoke test (`tb/netlist/run.sh`) runs since its multiplier model
-   has the input and output registers, but on the 8-bit netlists of
-   ad4c7ea and dc4d54a alike no credit record of the new epoch follows
-   training, so the bench sends no job. The cause was not found, so the
-   synthesized netlist, and the block RAM read bypasses that synthesis
-   forms for the engine's cost tables and the step result queues, are not
-   checked by simulation (runs/fit-registers-and-ram.md).
+6. **The four-state run is short and the netlist runs are few.** The
+   Icarus run watches only the ports, for 30 µs after reset and with no
+   link traffic, so unknown values inside the core are not checked. The
+   synthesized netlist ran one top-level case and two core cases, at 8
+   bits and 208 window rows, on a block RAM model written for these runs
+   (runs/netlist-sim.md); the fault scenarios did not run on it, and the
+   netlist runs are not in CI (about 15 minutes each to build).
 7. **Rates are shown at core level, not at the top level.** The full
    1080p runs drive the core bench at line rate; the top-level bench is
    too slow for full pictures. None of the long streams ran at 8-bit
@@ -210,7 +207,7 @@ checks; an entry that starts to pass there fails CI until it is removed.
     and its builder's outputs in multiplier blocks to save logic cells
     (runs/ooc-full-rate-group.md).
 11. **CI leaves out the slow checks.** It runs the checks side by side
-    with `make -j6` in 12 to 16 minutes (runs/ci-4.md), but not the group
+    with `make -j6` in 6 to 16 minutes (runs/ci-4.md, runs/ci-6.md), but not the group
     smoke benches, the behavioural stand-ins or the long rate cases, and
     the top-level regression only at 10-bit samples, while synthesis and
     packing run at 8 bits (the core bench runs at both). The 8-bit

@@ -71,9 +71,9 @@ That flip-flop is on the receive word clock, beside the receive pins. The placer
 
 The directed group bench (`SMOKE_JOBS=2 tb/group_smoke/run.sh refine_group_directed_tb`), which checks every cost, pass-1 centre and built tile of 300 random commands against the model's formulas, passed all four runs (both lists at both widths, 5,986 checks) on ad4c7ea. The window store bench and the two-group bench were not run.
 
-## Netlist smoke test
+## Netlist simulation
 
-`tb/netlist/run.sh` runs the top-level bench on the synthesized netlist. It had never run to a result. Its multiplier model stopped at time zero on the registered multipliers, which it did not model. The model now has the input and output registers on CLK0 with CE0 and RST0 that `registered_multiply` sets, and stops on any other register setting. With it, the 8-bit netlist of ad4c7ea builds (471 s at -O0) and runs, and fails `crossfade_ra`: the result link trains, the first credit record arrives at 16.5 µs and the link up status record at 124.5 µs, but no credit record of the new epoch follows, so the bench never sends a job. The netlist of dc4d54a, synthesized from a worktree of that commit and run the same way, fails in the same way at the same times, so the failure is older than the block RAM tables. Its cause was not found. So the synthesized block RAM bypasses are not checked by any simulation.
+The netlist smoke test first stopped on the registered multipliers, and then failed after training on the netlists of ad4c7ea and dc4d54a alike. The cause was the cell library's block RAM, which has no behaviour. With a model of it, the core netlist of ad4c7ea passes the core bench on two cases with the RTL's cycle counts, which checks the synthesized block RAM bypasses (runs/netlist-sim.md).
 
 ## Not checked
 

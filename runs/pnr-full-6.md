@@ -23,8 +23,8 @@ OUT=build/pnr/static1 PLACER=static THREADS=3 flow/pnr.sh 1
 
 | Run | Placement | Placed wire length | Estimated Fmax after placement (core, receive word, transmit word, control) | Routing |
 |---|---|---|---|---|
-| heap1 | heap placer 1,064 s, then annealer refinement 1,306 s | 971,785 | 60.0, 63.3, 70.2, 63.6 MHz | router1: 232,848 arcs left after 590,000 iterations and 4,376 s, falling by about 7 arcs a second at the last report |
-| static1 | static placer (strict legalisation of 71,008 cells), then annealer refinement 1,305 s | 1,007,396 | 62.0, 76.2, 95.5, 61.2 MHz | router1: 245,277 arcs left after 389,000 iterations and 4,962 s |
+| heap1 | heap placer 1,064 s, then annealer refinement 1,306 s | 971,785 | 60.0, 63.3, 70.2, 63.6 MHz | router1: 232,848 arcs left after 4,376 s and 206,982 after 10,532 s (977,000 iterations), falling by about 4 arcs a second |
+| static1 | static placer (strict legalisation of 71,008 cells), then annealer refinement 1,305 s | 1,007,396 | 62.0, 76.2, 95.5, 61.2 MHz | router1: 245,277 arcs left after 4,962 s and 227,815 after 11,103 s (575,000 iterations) |
 | heap2 | heap placer, seed 2 | - | - | stopped at iteration 21 of the heap placer: no legal site for `control.commit_staging_TRELLIS_FF_Q_127` (a flip-flop) within 10,000 attempts |
 
 The clock targets are 120 MHz (core), 150 MHz (receive and transmit word) and 50 MHz (control). The estimates are nextpnr's placement-time figures; there is no routed path.
@@ -57,8 +57,8 @@ OUT=build/pnr/regions2 THREADS=3 FLOORPLAN_REGIONS=1 PLACER=static flow/pnr.sh 1
 
 | Run | Placement | Placed wire length | Estimated Fmax (core, receive word, transmit word, control) | Routing |
 |---|---|---|---|---|
-| regions2 | static placer, then annealer refinement 1,190 s | 1,014,826 | 60.8, 98.5, 103.5, 64.0 MHz | router1 started at about 20:50 |
-| regions1 | heap placer 1,438 s, then annealer refinement 1,323 s | 984,867 | 58.2, 71.5, 91.7, 74.6 MHz | router1 started at about 21:08 |
+| regions2 | static placer, then annealer refinement 1,190 s | 1,014,826 | 60.8, 98.5, 103.5, 64.0 MHz | router1: 235,325 arcs left after 5,604 s |
+| regions1 | heap placer 1,438 s, then annealer refinement 1,323 s | 984,867 | 58.2, 71.5, 91.7, 74.6 MHz | router1: 234,018 arcs left after 4,566 s |
 
 ![regions2 placement](pictures/pnr-full-6-regions2.png)
 
@@ -66,7 +66,7 @@ The regions keep each group in its half (regions2's picture), but the wire lengt
 
 ## Cause
 
-The design now legalises: the flip-flops, not the logic cells, were what the placers could not fit (runs/fit-registers-and-ram.md). It does not route, and its estimated clock rates are about half the targets. At 90% of the logic cells, with the window stores' select networks and the cost sections' lane adders spread over most of the die, router2's overuse does not converge and router1 clears arcs too slowly to finish within hours. The routed half-rate design of runs/pnr-full-3.md had 70.8% of the logic cells.
+The design now legalises: the flip-flops, not the logic cells, were what the placers could not fit (runs/fit-registers-and-ram.md). It does not route, and its estimated clock rates are about half the targets. At 90% of the logic cells, with the window stores' select networks and the cost sections' lane adders spread over most of the die, router2's overuse does not converge and router1 clears arcs too slowly to finish: at about 4 arcs a second, the 207,000 left on heap1 after nearly three hours would take another fourteen. The router1 runs were still going when this was written, at 22:25 UTC, and end with the session. The routed half-rate design of runs/pnr-full-3.md had 70.8% of the logic cells.
 
 ## Not checked
 
