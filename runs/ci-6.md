@@ -11,9 +11,9 @@ env -i PATH=$PATH HOME=/var/cache/ci-6b/home CI=true bash .ci/run
 |---|---|---|
 | 1197f7a | passed | 334 s |
 | dcce003 | passed | 392 s |
-| LAST_COMMIT | LAST_RESULT | LAST_TIME |
+| 8e1bf99 | passed | 463 s |
 
-Excerpts of the dcce003 run:
+Excerpts of the dcce003 run (8e1bf99 gave the same figures, with the netlist scripts added outside CI):
 
 ```
 carry trim: planted generator fault caught
@@ -33,6 +33,6 @@ XFAIL latency-500us: ...
 ci: passed in 392 s
 ```
 
-The core bench passed 21 of 21 runs at 10 bits and at 8 bits. The two top-level failures are the listed miss `latency-500us`. CI took about 6 minutes where it took 15 on fb6cdde (runs/ci-5.md); the log shows every stage, synthesis and packing included, and the cause of the difference was not looked into.
+The core bench passed 21 of 21 runs at 10 bits and at 8 bits. The two top-level failures are the listed miss `latency-500us`. CI took 6 to 8 minutes where it took 15 on fb6cdde (runs/ci-5.md); the log shows every stage, synthesis and packing included, and the cause of the difference was not looked into.
 
 Not in CI, as before: the 8-bit top-level regression, the group smoke benches, the long rate cases, the netlist benches (`tb/netlist/run.sh`, `tb/netlist/core.sh`) and place and route.
