@@ -1022,7 +1022,7 @@ Floorplan
 
 The device has four block RAM rows (Y 22, 46, 70 and 82) and three
 multiplier rows (Y 10, 34 and 58), each spanning the die, and the design
-uses 93% of the block RAMs and 96% of the multipliers, so these sites
+uses 99% of the block RAMs and 96% of the multipliers, so these sites
 decide where most units sit. Left to itself, the placer scattered the block
 RAMs of one memory over several rows and each unit's multipliers over whole
 rows. ``flow/floorplan.py`` therefore gives every block RAM and multiplier
@@ -1044,16 +1044,22 @@ receive bank, and group 1 the right half, near the transmit bank:
    * - Block RAM, Y 70, left end
      - Receive queue, before the window banks
      -
+   * - Next block RAM sites, from the middle
+     - Group 0's step result queue
+     - Group 1's step result queue
    * - Remaining block RAM sites, from the middle
-     - CTU buffers, job store, replay buffer
-     - CTU buffers, job store, replay buffer
+     - CTU buffers, job store, replay buffer, engine cost tables
+     - CTU buffers, job store, replay buffer, engine cost tables
    * - Multipliers, from the middle
      - Group 0's bilinear weighting and builder
      - Group 1's bilinear weighting and builder
 
-The rest of the logic is placed around these sites. The plan was run on
-the 8-bit netlist, which has more logic cells than the device, so its
-effect on wire length and timing is unknown (``runs/pnr-full-4.md``). The
+The rest of the logic is placed around these sites. With
+``FLOORPLAN_REGIONS=1`` the script also keeps every logic cell of each group
+in its half. The 8-bit netlist of ``runs/pnr-full-6.md`` was placed with and
+without the regions, with the same wire length within 4% and core clock
+estimates of 58 to 62 MHz; it was not routed, so the plan's effect on routed
+timing is unknown. The
 plans of the single-group core are described in ``runs/pnr-full-3.md``.
 
 Sizes and margins
