@@ -2,21 +2,31 @@
 
 // One 512 by 36 block RAM with its own read address register. The read
 // takes two cycles past that register, one for the array and one for the
-// output register.
+// output register. With READ_BITS = 18 the block RAM is read as 1,024 words
+// of 18 bits, and word 2k + h returns bits 18h + 17 to 18h of the word
+// written at k.
 (* keep_hierarchy *)
-module group_bank (
-  input  logic        clk,
+module group_bank #(
+  parameter int READ_BITS = 36
+) (
+  input  logic                                clk,
 
-  input  logic        wr_enable,
-  input  logic [8:0]  wr_address,
-  input  logic [35:0] wr_data,
+  input  logic                                wr_enable,
+  input  logic [8:0]                          wr_address,
+  input  logic [35:0]                         wr_data,
 
-  input  logic [8:0]  rd_address,
-  output logic [35:0] rd_data
+  input  logic [$clog2(18432 / READ_BITS)-1:0] rd_address,
+  output logic [READ_BITS-1:0]                rd_data
 );
 
+  localparam int ADDRESS_BITS = $clog2(18432 / READ_BITS);
+
+  if (READ_BITS != 36 && READ_BITS != 18) begin : g_width_check
+    $error("group_bank: READ_BITS must be 36 or 18");
+  end
+
   // Register the read address at the bank
-  logic [8:0] read_address;
+  logic [ADDRESS_BITS-1:0] read_address;
 
   always_ff @(posedge clk) read_address <= rd_address;
 
@@ -24,11 +34,16 @@ module group_bank (
   // Instantiate the block RAM, because yosys does not infer its output
   // register and a read without it leaves about 2 ns at 160 MHz. Reads and
   // writes of one address never meet in use, since a column group is
-  // written only into a free ring slot.
+  // written only into a free ring slot. An 18-bit read is the mixed-width
+  // pseudo dual port that yosys maps from PDPW16KD, with its word address on
+  // ADB13 to ADB4 and its data on DOB.
   logic [35:0] read_word;
+  logic [13:0] read_pins;
+
+  assign read_pins = 14'(read_address) << (READ_BITS == 36 ? 5 : 4);
 
   DP16KD #(
-    .DATA_WIDTH_A(36), .DATA_WIDTH_B(36),
+    .DATA_WIDTH_A(36), .DATA_WIDTH_B(READ_BITS),
     .REGMODE_A("OUTREG"), .REGMODE_B("OUTREG"),
     .RESETMODE("SYNC"), .ASYNC_RESET_RELEASE("SYNC"),
     .CSDECODE_A("0b000"), .CSDECODE_B("0b000"),
@@ -53,9 +68,9 @@ module group_bank (
     .DIB1(wr_data[19]), .DIB0(wr_data[18]),
     .CLKB(clk), .CEB(1'b1), .OCEB(1'b1), .WEB(1'b0), .RSTB(1'b0),
     .CSB2(1'b0), .CSB1(1'b0), .CSB0(1'b0),
-    .ADB13(read_address[8]), .ADB12(read_address[7]), .ADB11(read_address[6]), .ADB10(read_address[5]),
-    .ADB9(read_address[4]), .ADB8(read_address[3]), .ADB7(read_address[2]), .ADB6(read_address[1]),
-    .ADB5(read_address[0]), .ADB4(1'b0), .ADB3(1'b0), .ADB2(1'b0), .ADB1(1'b0), .ADB0(1'b0),
+    .ADB13(read_pins[13]), .ADB12(read_pins[12]), .ADB11(read_pins[11]), .ADB10(read_pins[10]),
+    .ADB9(read_pins[9]), .ADB8(read_pins[8]), .ADB7(read_pins[7]), .ADB6(read_pins[6]),
+    .ADB5(read_pins[5]), .ADB4(read_pins[4]), .ADB3(1'b0), .ADB2(1'b0), .ADB1(1'b0), .ADB0(1'b0),
     .DOA17(read_word[17]), .DOA16(read_word[16]), .DOA15(read_word[15]), .DOA14(read_word[14]),
     .DOA13(read_word[13]), .DOA12(read_word[12]), .DOA11(read_word[11]), .DOA10(read_word[10]),
     .DOA9(read_word[9]), .DOA8(read_word[8]), .DOA7(read_word[7]), .DOA6(read_word[6]),
@@ -68,20 +83,27 @@ module group_bank (
     .DOB1(read_word[19]), .DOB0(read_word[18])
   );
 
-  assign rd_data = read_word;
+  assign rd_data = read_word[35 -: READ_BITS];
 `else
   // Model the block RAM and its output register
-  logic [35:0] memory [512];
-  logic [35:0] read_word;
+  logic [35:0]          memory [512];
+  logic [READ_BITS-1:0] read_word;
 
   always_ff @(posedge clk) begin
     if (wr_enable) memory[wr_address] <= wr_data;
   end
 
-  always_ff @(posedge clk) begin
-    read_word <= memory[read_address];
-    rd_data   <= read_word;
+  if (READ_BITS == 36) begin : g_full_read
+    always_ff @(posedge clk) read_word <= memory[read_address];
+  end else begin : g_half_read
+    logic [35:0] word;
+
+    assign word = memory[read_address[ADDRESS_BITS-1:1]];
+
+    always_ff @(posedge clk) read_word <= read_address[0] ? word[35:18] : word[17:0];
   end
+
+  always_ff @(posedge clk) rd_data <= read_word;
 `endif
 
 endmodule

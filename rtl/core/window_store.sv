@@ -29,9 +29,11 @@ module window_store
   localparam int SPARE_BITS = 36 - 3 * SB;
 
   // Cycles from the read request to the bank address register, and from
-  // that register to the block
-  localparam int ADDRESS_STAGES = 9;
-  localparam int DATA_STAGES    = 7;
+  // that register to the block. The 8-bit layout rotates in two data stages
+  // instead of three and spends the cycle in its address pipeline.
+  localparam int ADDRESS_STAGES = SB == 8 ? 10 : 9;
+  localparam int DATA_STAGES    = SB == 8 ? 6 : 7;
+
 
   if (SB != 10 && SB != 8) begin : g_width_check
     $error("window_store: SAMPLE_BITS must be 10 or 8");
@@ -94,14 +96,11 @@ module window_store
     write_data  <= wr_data;
   end
 
-  // Form the bank words
-  // Each word keeps its three samples in the low bits. The spare bits of
-  // word banks 0 and 1 carry the sample of the group's right edge column, so
-  // that a read at the right picture edge finds it without a select.
+  // Take the received samples at the store's width
   logic [23:0][9:0] write_samples;
-  logic [7:0][35:0] write_words;
 
   assign write_samples = write_data;
+
 
   // Narrow each sample by a constant index, because Icarus takes no part
   // select after a variable index.
@@ -109,20 +108,6 @@ module window_store
 
   for (genvar q = 0; q < 24; q++) begin : g_narrow
     assign narrow_samples[q] = write_samples[q][9 -: SB];
-  end
-
-  always_ff @(posedge clk) begin
-    logic [SB-1:0]           right_sample;
-    logic [2*SPARE_BITS-1:0] edge_field;
-    right_sample = '0;
-    for (int q = 0; q < 24; q++)
-      if (edge_position == 5'(q)) right_sample = narrow_samples[q];
-    edge_field = (2*SPARE_BITS)'(right_sample);
-    for (int j = 0; j < 8; j++) begin
-      logic [SPARE_BITS-1:0] spare;
-      spare = j < 2 ? edge_field[j * SPARE_BITS +: SPARE_BITS] : '0;
-      write_words[j] <= {spare, narrow_samples[3*j + 2], narrow_samples[3*j + 1], narrow_samples[3*j]};
-    end
   end
 
   // Decode the write address and enable into each row bank's copy
@@ -144,6 +129,27 @@ module window_store
         else $error("window_store: ring offset %0d is not a multiple of 24", rd_ring_offset);
 `endif
 
+  // Hold the read request one cycle at 8 bits, whose data path is a stage
+  // shorter
+  logic               read_valid;
+  logic signed [12:0] read_x;
+  logic [7:0]         read_row;
+  logic [8:0]         read_ring_offset;
+
+  if (SB == 8) begin : g_read_hold
+    always_ff @(posedge clk) begin
+      read_valid       <= rd_valid && !rst;
+      read_x           <= rd_x;
+      read_row         <= rd_row;
+      read_ring_offset <= rd_ring_offset;
+    end
+  end else begin : g_read_direct
+    assign read_valid       = rd_valid;
+    assign read_x           = rd_x;
+    assign read_row         = rd_row;
+    assign read_ring_offset = rd_ring_offset;
+  end
+
   // Register the read request
   logic               request_valid;
   logic signed [12:0] request_x;
@@ -151,10 +157,10 @@ module window_store
   logic [9:0]         request_base;
 
   always_ff @(posedge clk) begin
-    request_valid <= rd_valid && !rst;
-    request_x     <= rd_x;
-    request_row   <= rd_row;
-    request_base  <= 10'(rd_ring_offset) + 10'd432;
+    request_valid <= read_valid && !rst;
+    request_x     <= read_x;
+    request_row   <= read_row;
+    request_base  <= 10'(read_ring_offset) + 10'd432;
   end
 
   // Clamp the block start to the picture
@@ -272,206 +278,419 @@ module window_store
     split_rotation <= {third, reduce_state.low[2:0]};
   end
 
-  // Derive the rotation steps and the clamped columns
-  // The rotation is 6 * six + 2 * two + one samples, and the block's first
-  // ring word lies in word bank rotation / 3. A right edge in the first slot
-  // makes word banks 0 to 3 read that slot.
-  logic        derive_valid;
-  logic [7:0]  derive_row;
-  logic [1:0]  derive_six, derive_two;
-  logic        derive_one;
-  logic [2:0]  derive_first_bank;
-  logic [4:0]  derive_slot, derive_next_slot;
-  logic        derive_left, derive_right_first;
-  logic [10:0] derive_clamped;
+  // Pick the sample of the group's right edge column
+  logic [SB-1:0] right_sample;
 
-  always_ff @(posedge clk) begin
-    derive_valid       <= split_valid && !rst;
-    derive_row         <= split_row;
-    derive_six         <= 2'(split_rotation / 5'd6);
-    derive_two         <= 2'((split_rotation % 5'd6) / 5'd2);
-    derive_one         <= split_rotation[0];
-    derive_first_bank  <= 3'(split_rotation / 5'd3);
-    derive_slot        <= split_slot;
-    derive_next_slot   <= split_slot == 5'd17 ? 5'd0 : split_slot + 5'd1;
-    derive_left        <= split_left;
-    derive_right_first <= split_right && 6'(split_rotation) + 6'(split_keep) < 6'd24;
-    for (int k = 0; k < 11; k++)
-      derive_clamped[k] <= (split_left && k < int'(split_pad)) || (split_right && k > int'(split_keep));
+  always_comb begin
+    right_sample = '0;
+    for (int q = 0; q < 24; q++)
+      if (edge_position == 5'(q)) right_sample = narrow_samples[q];
   end
 
-  // Set the bank rows, bank slots and the two-sample step
-  // Bank row b reads window row row + ((b - row) mod 8). Each node of the
-  // two-sample step takes the edge sample where its column lies outside the
-  // picture, so clamping costs no select of its own.
-  logic             select_valid;
-  logic [7:0][4:0]  select_bank_row;
-  logic [7:0][4:0]  select_bank_slot;
-  logic [1:0]       select_six;
-  logic             select_one, select_left;
-  logic [11:0][1:0] select_two;
-  logic [2:0]       select_row_phase;
+  // Carry the slot past the split
+  logic       derive_valid;
+  logic [7:0] derive_row;
+  logic [4:0] derive_slot, derive_next_slot;
+
+  always_ff @(posedge clk) begin
+    derive_valid     <= split_valid && !rst;
+    derive_row       <= split_row;
+    derive_slot      <= split_slot;
+    derive_next_slot <= split_slot == 5'd17 ? 5'd0 : split_slot + 5'd1;
+  end
+
+  // Set the bank rows
+  // Bank row b reads window row row + ((b - row) mod 8).
+  logic            select_valid;
+  logic [7:0][4:0] select_bank_row;
+  logic [2:0]      select_row_phase;
 
   always_ff @(posedge clk) begin
     select_valid <= derive_valid && !rst;
     for (int b = 0; b < 8; b++)
       select_bank_row[b] <= derive_row[7:3] + 5'(b < int'(derive_row[2:0]));
-    for (int j = 0; j < 8; j++) begin
-      logic next;
-      next = j < int'(derive_first_bank) && !(j < 4 && derive_right_first);
-      select_bank_slot[j] <= next ? derive_next_slot : derive_slot;
-    end
-    for (int n = 0; n < 12; n++) begin
-      logic edge_node;
-      edge_node = derive_one ? n >= 1 && derive_clamped[n >= 1 ? n - 1 : 0] : n <= 10 && derive_clamped[n <= 10 ? n : 10];
-      select_two[n] <= edge_node ? 2'd3 : derive_two;
-    end
-    select_six       <= derive_six;
-    select_one       <= derive_one;
-    select_left      <= derive_left;
     select_row_phase <= derive_row[2:0];
   end
 
-  // Form each bank's read address
-  logic [7:0][7:0][8:0] read_address;
+  // Rotate each row bank into the block's columns
+  logic [7:0][10:0][SB-1:0] aligned;
 
-  for (genvar b = 0; b < 8; b++) begin : g_address_row
-    for (genvar j = 0; j < 8; j++) begin : g_address
-      assign read_address[b][j] = bank_address(select_bank_row[b], select_bank_slot[j]);
+  if (SB == 10) begin : g_full_read
+    // Form the bank words
+    // Each word keeps its three samples in the low bits. The spare bits of
+    // word banks 0 and 1 carry the sample of the group's right edge column, so
+    // that a read at the right picture edge finds it without a select.
+    logic [7:0][35:0] write_words;
+
+    always_ff @(posedge clk) begin
+      logic [2*SPARE_BITS-1:0] edge_field;
+      edge_field = (2*SPARE_BITS)'(right_sample);
+      for (int j = 0; j < 8; j++) begin
+        logic [SPARE_BITS-1:0] spare;
+        spare = j < 2 ? edge_field[j * SPARE_BITS +: SPARE_BITS] : '0;
+        write_words[j] <= {spare, narrow_samples[3*j + 2], narrow_samples[3*j + 1], narrow_samples[3*j]};
+      end
     end
-  end
 
-  // Bank memories
-  logic [7:0][7:0][35:0] bank_data;
+    // Derive the rotation steps and the clamped columns
+    // The rotation is 6 * six + 2 * two + one samples, and the block's first
+    // ring word lies in word bank rotation / 3. A right edge in the first slot
+    // makes word banks 0 to 3 read that slot.
+    logic [1:0]  derive_six, derive_two;
+    logic        derive_one;
+    logic [2:0]  derive_first_bank;
+    logic        derive_left, derive_right_first;
+    logic [10:0] derive_clamped;
 
-  for (genvar b = 0; b < 8; b++) begin : g_row_bank
-    for (genvar j = 0; j < 8; j++) begin : g_word_bank
-      group_bank bank (
+    always_ff @(posedge clk) begin
+      derive_six         <= 2'(split_rotation / 5'd6);
+      derive_two         <= 2'((split_rotation % 5'd6) / 5'd2);
+      derive_one         <= split_rotation[0];
+      derive_first_bank  <= 3'(split_rotation / 5'd3);
+      derive_left        <= split_left;
+      derive_right_first <= split_right && 6'(split_rotation) + 6'(split_keep) < 6'd24;
+      for (int k = 0; k < 11; k++)
+        derive_clamped[k] <= (split_left && k < int'(split_pad)) || (split_right && k > int'(split_keep));
+    end
+
+    // Set the bank slots and the two-sample step
+    // Each node of the two-sample step takes the edge sample where its
+    // column lies outside the picture, so clamping costs no select of its own.
+    logic [7:0][4:0]  select_bank_slot;
+    logic [1:0]       select_six;
+    logic             select_one, select_left;
+    logic [11:0][1:0] select_two;
+
+    always_ff @(posedge clk) begin
+      for (int j = 0; j < 8; j++) begin
+        logic next;
+        next = j < int'(derive_first_bank) && !(j < 4 && derive_right_first);
+        select_bank_slot[j] <= next ? derive_next_slot : derive_slot;
+      end
+      for (int n = 0; n < 12; n++) begin
+        logic edge_node;
+        edge_node = derive_one ? n >= 1 && derive_clamped[n >= 1 ? n - 1 : 0] : n <= 10 && derive_clamped[n <= 10 ? n : 10];
+        select_two[n] <= edge_node ? 2'd3 : derive_two;
+      end
+      select_six       <= derive_six;
+      select_one       <= derive_one;
+      select_left      <= derive_left;
+    end
+
+    // Form each bank's read address
+    logic [7:0][7:0][8:0] read_address;
+
+    for (genvar b = 0; b < 8; b++) begin : g_address_row
+      for (genvar j = 0; j < 8; j++) begin : g_address
+        assign read_address[b][j] = bank_address(select_bank_row[b], select_bank_slot[j]);
+      end
+    end
+
+    // Bank memories
+    logic [7:0][7:0][35:0] bank_data;
+
+    for (genvar b = 0; b < 8; b++) begin : g_row_bank
+      for (genvar j = 0; j < 8; j++) begin : g_word_bank
+        group_bank bank (
+          .clk,
+          .wr_enable(write_enable_row[b]), .wr_address(write_address_row[b]), .wr_data(write_words[j]),
+          .rd_address(read_address[b][j]), .rd_data(bank_data[b][j])
+        );
+      end
+    end
+
+    // Carry the data controls past the memories
+    // Each control runs down a delay line and leaves it through register
+    // copies beside its loads, timed for the stage that uses it. The wide
+    // steps take a copy per row and then one per node, so that no select
+    // register drives more than about twenty LUTs.
+    localparam int SIX_LINE = DATA_STAGES - 6;
+    localparam int TWO_LINE = DATA_STAGES - 4;
+    localparam int ONE_LINE = DATA_STAGES - 4;
+
+    logic [2:0]  six_line [SIX_LINE];
+    logic [23:0] two_line [TWO_LINE];
+    logic        one_line [ONE_LINE];
+
+    always_ff @(posedge clk) begin
+      six_line[0] <= {select_left, select_six};
+      two_line[0] <= select_two;
+      one_line[0] <= select_one;
+      for (int i = 1; i < SIX_LINE; i++) six_line[i] <= six_line[i - 1];
+      for (int i = 1; i < TWO_LINE; i++) two_line[i] <= two_line[i - 1];
+      for (int i = 1; i < ONE_LINE; i++) one_line[i] <= one_line[i - 1];
+    end
+
+    // Split each row bank into 24 samples
+    logic [7:0][23:0][SB-1:0] ring;
+    logic [7:0][SB-1:0]       right_edge;
+
+    for (genvar b = 0; b < 8; b++) begin : g_ring_row
+      for (genvar q = 0; q < 24; q++) begin : g_ring
+        assign ring[b][q] = bank_data[b][q / 3][(q % 3) * SB +: SB];
+      end
+      /* verilator lint_off UNUSEDSIGNAL */
+      logic [2*SPARE_BITS-1:0] edge_field;
+      /* verilator lint_on UNUSEDSIGNAL */
+      assign edge_field    = {bank_data[b][1][35 -: SPARE_BITS], bank_data[b][0][35 -: SPARE_BITS]};
+      assign right_edge[b] = edge_field[SB-1:0];
+    end
+
+    // Rotate each row bank by 0, 6, 12 or 18 samples and pick its edge sample
+    logic [7:0][15:0][SB-1:0] by_six;
+    logic [7:0][SB-1:0]       edge_sample;
+
+    for (genvar b = 0; b < 8; b++) begin : g_six_row
+      logic [1:0] six_row;
+      logic       left;
+
+      register_copy #(.WIDTH(3)) u_copy (
+        .clk(clk),
+        .d  (six_line[SIX_LINE-1]),
+        .q  ({left, six_row})
+      );
+
+      for (genvar i = 0; i < 16; i++) begin : g_node
+        logic [1:0]    six;
+        logic [SB-1:0] node;
+
+        register_copy #(.WIDTH(2)) u_copy (.clk(clk), .d(six_row), .q(six));
+
+        slice_select #(.WIDTH(SB)) u_select (
+          .d0(ring[b][i]), .d1(ring[b][(i + 6) % 24]), .d2(ring[b][(i + 12) % 24]), .d3(ring[b][(i + 18) % 24]),
+          .sel(six), .y(node)
+        );
+        always_ff @(posedge clk) by_six[b][i] <= node;
+      end
+
+      // Hold the edge flag one more cycle to meet the samples
+      logic left_late;
+
+      always_ff @(posedge clk) left_late <= left;
+      always_ff @(posedge clk) edge_sample[b] <= left_late ? ring[b][0] : right_edge[b];
+    end
+
+    // Rotate by 0, 2 or 4 samples or take the edge sample
+    logic [7:0][11:0][SB-1:0] by_two;
+
+    for (genvar b = 0; b < 8; b++) begin : g_two_row
+      logic [11:0][1:0] two;
+
+      register_copy #(.WIDTH(24)) u_copy (
+        .clk(clk),
+        .d  (two_line[TWO_LINE-1]),
+        .q  (two)
+      );
+
+      for (genvar n = 0; n < 12; n++) begin : g_node
+        logic [SB-1:0] node;
+        slice_select #(.WIDTH(SB)) u_select (
+          .d0(by_six[b][n]), .d1(by_six[b][n + 2]), .d2(by_six[b][n + 4]), .d3(edge_sample[b]),
+          .sel(two[n]), .y(node)
+        );
+        always_ff @(posedge clk) by_two[b][n] <= node;
+      end
+    end
+
+    // Rotate by one sample
+    logic [7:0][10:0][SB-1:0] by_one;
+
+    for (genvar b = 0; b < 8; b++) begin : g_one_row
+      logic one_row;
+
+      register_copy #(.WIDTH(1)) u_copy (.clk(clk), .d(one_line[ONE_LINE-1]), .q(one_row));
+
+      for (genvar k = 0; k < 11; k++) begin : g_node
+        logic one;
+
+        register_copy #(.WIDTH(1)) u_copy (.clk(clk), .d(one_row), .q(one));
+
+        always_ff @(posedge clk) by_one[b][k] <= one ? by_two[b][k + 1] : by_two[b][k];
+      end
+    end
+
+    assign aligned = by_one;
+  end else begin : g_narrow_read
+    // Form the bank words
+    // Word bank j holds positions 2j and 2j + 1 of each half slot, one 18-bit
+    // word per half, and takes both halves of the slot in one 36-bit write.
+    // The edge bank takes the sample of the group's right edge column over
+    // the sample at its column 0.
+    logic [5:0][35:0] write_words;
+    logic [35:0]      write_edge_word;
+
+    always_ff @(posedge clk) begin
+      for (int j = 0; j < 6; j++)
+        write_words[j] <= {18'({narrow_samples[2*j + 13], narrow_samples[2*j + 12]}),
+                           18'({narrow_samples[2*j + 1], narrow_samples[2*j]})};
+      write_edge_word <= {18'(right_sample), 18'(narrow_samples[0])};
+    end
+
+    // Derive the rotation steps and the edge nodes
+    // The block starts at offset o = position mod 12 of the slot's upper
+    // half when position >= 12, else of its lower half. Stage A rotates by
+    // 4 * (o / 4) and stage B by o mod 4, and a clamped column k takes the
+    // edge sample at node k + o mod 4 of stage A. The edge bank is read in
+    // the slot of picture column 0 for a left edge and in the slot of the
+    // last column for a right one.
+    logic       derive_upper;
+    logic [2:0] derive_pairs;
+    logic [1:0] derive_fours, derive_ones;
+    logic       derive_right, derive_edge_next;
+    logic [4:0] derive_left_end, derive_right_end;
+
+    always_ff @(posedge clk) begin
+      logic [3:0] offset;
+      offset = split_rotation >= 5'd12 ? 4'(split_rotation - 5'd12) : 4'(split_rotation);
+      derive_upper     <= split_rotation >= 5'd12;
+      derive_pairs     <= offset[3:1];
+      derive_fours     <= offset[3:2];
+      derive_ones      <= offset[1:0];
+      derive_right     <= split_right;
+      derive_edge_next <= split_left || 6'(split_rotation) + 6'(split_keep) >= 6'd24;
+      derive_left_end  <= split_left ? 5'(split_pad) + 5'(offset[1:0]) : 5'd0;
+      derive_right_end <= split_right ? 5'(split_keep) + 5'(offset[1:0]) : 5'd31;
+    end
+
+    // Set the bank halves and both rotation steps
+    // Word banks below o / 2 read the next half, which is the upper half of
+    // the same slot or the lower half of the next one.
+    logic [5:0][4:0]  select_bank_slot;
+    logic [5:0]       select_bank_upper;
+    logic [4:0]       select_edge_slot;
+    logic             select_edge_upper;
+    logic [13:0][1:0] select_four;
+    logic [1:0]       select_one;
+
+    always_ff @(posedge clk) begin
+      for (int j = 0; j < 6; j++) begin
+        logic next;
+        next = j < int'(derive_pairs);
+        select_bank_slot[j]  <= next && derive_upper ? derive_next_slot : derive_slot;
+        select_bank_upper[j] <= derive_upper ^ next;
+      end
+      select_edge_slot  <= derive_edge_next ? derive_next_slot : derive_slot;
+      select_edge_upper <= derive_right;
+      for (int i = 0; i < 14; i++)
+        select_four[i] <= 5'(i) < derive_left_end || 5'(i) > derive_right_end ? 2'd3 : derive_fours;
+      select_one <= derive_ones;
+    end
+
+    // Form each bank's read address
+    logic [7:0][5:0][9:0] read_address;
+    logic [7:0][9:0]      edge_address;
+
+    for (genvar b = 0; b < 8; b++) begin : g_address_row
+      for (genvar j = 0; j < 6; j++) begin : g_address
+        assign read_address[b][j] = {bank_address(select_bank_row[b], select_bank_slot[j]), select_bank_upper[j]};
+      end
+      assign edge_address[b] = {bank_address(select_bank_row[b], select_edge_slot), select_edge_upper};
+    end
+
+    // Bank memories
+    logic [7:0][5:0][17:0] bank_data;
+    logic [7:0][17:0]      edge_data;
+
+    for (genvar b = 0; b < 8; b++) begin : g_row_bank
+      for (genvar j = 0; j < 6; j++) begin : g_word_bank
+        group_bank #(.READ_BITS(18)) bank (
+          .clk,
+          .wr_enable(write_enable_row[b]), .wr_address(write_address_row[b]), .wr_data(write_words[j]),
+          .rd_address(read_address[b][j]), .rd_data(bank_data[b][j])
+        );
+      end
+      group_bank #(.READ_BITS(18)) edge_bank (
         .clk,
-        .wr_enable(write_enable_row[b]), .wr_address(write_address_row[b]), .wr_data(write_words[j]),
-        .rd_address(read_address[b][j]), .rd_data(bank_data[b][j])
+        .wr_enable(write_enable_row[b]), .wr_address(write_address_row[b]), .wr_data(write_edge_word),
+        .rd_address(edge_address[b]), .rd_data(edge_data[b])
       );
     end
+
+    // Carry the data controls past the memories
+    // Stage A takes a copy per row bank, and stage B one per row bank and
+    // then one per node, so that no select register drives more than about
+    // twenty LUTs.
+    localparam int FOUR_LINE = DATA_STAGES - 4;
+    localparam int ONE_LINE  = DATA_STAGES - 4;
+
+    logic [27:0] four_line [FOUR_LINE];
+    logic [1:0]  one_line [ONE_LINE];
+
+    always_ff @(posedge clk) begin
+      four_line[0] <= select_four;
+      one_line[0]  <= select_one;
+      for (int i = 1; i < FOUR_LINE; i++) four_line[i] <= four_line[i - 1];
+      for (int i = 1; i < ONE_LINE; i++) one_line[i] <= one_line[i - 1];
+    end
+
+    // Split each row bank into a ring of 12 samples
+    logic [7:0][11:0][SB-1:0] ring;
+    logic [7:0][SB-1:0]       edge_sample;
+
+    for (genvar b = 0; b < 8; b++) begin : g_ring_row
+      for (genvar q = 0; q < 12; q++) begin : g_ring
+        assign ring[b][q] = bank_data[b][q / 2][(q % 2) * SB +: SB];
+      end
+      assign edge_sample[b] = edge_data[b][SB-1:0];
+    end
+
+    // Rotate each ring by 0, 4 or 8 samples or take the edge sample
+    logic [7:0][13:0][SB-1:0] by_four;
+
+    for (genvar b = 0; b < 8; b++) begin : g_four_row
+      logic [13:0][1:0] four;
+
+      register_copy #(.WIDTH(28)) u_copy (.clk(clk), .d(four_line[FOUR_LINE-1]), .q(four));
+
+      for (genvar i = 0; i < 14; i++) begin : g_node
+        logic [SB-1:0] node;
+        slice_select #(.WIDTH(SB)) u_select (
+          .d0(ring[b][i % 12]), .d1(ring[b][(i + 4) % 12]), .d2(ring[b][(i + 8) % 12]), .d3(edge_sample[b]),
+          .sel(four[i]), .y(node)
+        );
+        always_ff @(posedge clk) by_four[b][i] <= node;
+      end
+    end
+
+    // Rotate by 0 to 3 samples
+    logic [7:0][10:0][SB-1:0] by_one;
+
+    for (genvar b = 0; b < 8; b++) begin : g_one_row
+      logic [1:0] one_row;
+
+      register_copy #(.WIDTH(2)) u_copy (.clk(clk), .d(one_line[ONE_LINE-1]), .q(one_row));
+
+      for (genvar k = 0; k < 11; k++) begin : g_node
+        logic [1:0]    one;
+        logic [SB-1:0] node;
+
+        register_copy #(.WIDTH(2)) u_copy (.clk(clk), .d(one_row), .q(one));
+
+        slice_select #(.WIDTH(SB)) u_select (
+          .d0(by_four[b][k]), .d1(by_four[b][k + 1]), .d2(by_four[b][k + 2]), .d3(by_four[b][k + 3]),
+          .sel(one), .y(node)
+        );
+        always_ff @(posedge clk) by_one[b][k] <= node;
+      end
+    end
+
+    assign aligned = by_one;
   end
 
-  // Carry the data controls past the memories
-  // Each control runs down a delay line and leaves it through register
-  // copies beside its loads, timed for the stage that uses it. The wide
-  // steps take a copy per row and then one per node, so that no select
-  // register drives more than about twenty LUTs.
-  localparam int SIX_LINE = DATA_STAGES - 6;
-  localparam int TWO_LINE = DATA_STAGES - 4;
-  localparam int ONE_LINE = DATA_STAGES - 4;
+  // Carry the valid flag and the row phase past the memories
   localparam int ROW_LINE = DATA_STAGES - 3;
 
   logic [DATA_STAGES:0] valid_line;
-  logic [2:0]           six_line [SIX_LINE];
-  logic [23:0]          two_line [TWO_LINE];
-  logic                 one_line [ONE_LINE];
   logic [2:0]           row_line [ROW_LINE];
 
   always_ff @(posedge clk) begin
     if (rst) valid_line <= '0;
     else     valid_line <= {valid_line[DATA_STAGES-1:0], select_valid};
-    six_line[0] <= {select_left, select_six};
-    two_line[0] <= select_two;
-    one_line[0] <= select_one;
     row_line[0] <= select_row_phase;
-    for (int i = 1; i < SIX_LINE; i++) six_line[i] <= six_line[i - 1];
-    for (int i = 1; i < TWO_LINE; i++) two_line[i] <= two_line[i - 1];
-    for (int i = 1; i < ONE_LINE; i++) one_line[i] <= one_line[i - 1];
     for (int i = 1; i < ROW_LINE; i++) row_line[i] <= row_line[i - 1];
   end
 
   assign rd_resp_valid = valid_line[DATA_STAGES];
-
-  // Split each row bank into 24 samples
-  logic [7:0][23:0][SB-1:0] ring;
-  logic [7:0][SB-1:0]       right_edge;
-
-  for (genvar b = 0; b < 8; b++) begin : g_ring_row
-    for (genvar q = 0; q < 24; q++) begin : g_ring
-      assign ring[b][q] = bank_data[b][q / 3][(q % 3) * SB +: SB];
-    end
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic [2*SPARE_BITS-1:0] edge_field;
-    /* verilator lint_on UNUSEDSIGNAL */
-    assign edge_field    = {bank_data[b][1][35 -: SPARE_BITS], bank_data[b][0][35 -: SPARE_BITS]};
-    assign right_edge[b] = edge_field[SB-1:0];
-  end
-
-  // Rotate each row bank by 0, 6, 12 or 18 samples and pick its edge sample
-  logic [7:0][15:0][SB-1:0] by_six;
-  logic [7:0][SB-1:0]       edge_sample;
-
-  for (genvar b = 0; b < 8; b++) begin : g_six_row
-    logic [1:0] six_row;
-    logic       left;
-
-    register_copy #(.WIDTH(3)) u_copy (
-      .clk(clk),
-      .d  (six_line[SIX_LINE-1]),
-      .q  ({left, six_row})
-    );
-
-    for (genvar i = 0; i < 16; i++) begin : g_node
-      logic [1:0]    six;
-      logic [SB-1:0] node;
-
-      register_copy #(.WIDTH(2)) u_copy (.clk(clk), .d(six_row), .q(six));
-
-      slice_select #(.WIDTH(SB)) u_select (
-        .d0(ring[b][i]), .d1(ring[b][(i + 6) % 24]), .d2(ring[b][(i + 12) % 24]), .d3(ring[b][(i + 18) % 24]),
-        .sel(six), .y(node)
-      );
-      always_ff @(posedge clk) by_six[b][i] <= node;
-    end
-
-    // Hold the edge flag one more cycle to meet the samples
-    logic left_late;
-
-    always_ff @(posedge clk) left_late <= left;
-    always_ff @(posedge clk) edge_sample[b] <= left_late ? ring[b][0] : right_edge[b];
-  end
-
-  // Rotate by 0, 2 or 4 samples or take the edge sample
-  logic [7:0][11:0][SB-1:0] by_two;
-
-  for (genvar b = 0; b < 8; b++) begin : g_two_row
-    logic [11:0][1:0] two;
-
-    register_copy #(.WIDTH(24)) u_copy (
-      .clk(clk),
-      .d  (two_line[TWO_LINE-1]),
-      .q  (two)
-    );
-
-    for (genvar n = 0; n < 12; n++) begin : g_node
-      logic [SB-1:0] node;
-      slice_select #(.WIDTH(SB)) u_select (
-        .d0(by_six[b][n]), .d1(by_six[b][n + 2]), .d2(by_six[b][n + 4]), .d3(edge_sample[b]),
-        .sel(two[n]), .y(node)
-      );
-      always_ff @(posedge clk) by_two[b][n] <= node;
-    end
-  end
-
-  // Rotate by one sample
-  logic [7:0][10:0][SB-1:0] by_one;
-
-  for (genvar b = 0; b < 8; b++) begin : g_one_row
-    logic one_row;
-
-    register_copy #(.WIDTH(1)) u_copy (.clk(clk), .d(one_line[ONE_LINE-1]), .q(one_row));
-
-    for (genvar k = 0; k < 11; k++) begin : g_node
-      logic one;
-
-      register_copy #(.WIDTH(1)) u_copy (.clk(clk), .d(one_row), .q(one));
-
-      always_ff @(posedge clk) by_one[b][k] <= one ? by_two[b][k + 1] : by_two[b][k];
-    end
-  end
 
   // Rotate the rows by 0, 2, 4 or 6 banks
   logic [7:0][10:0][SB-1:0] by_rows;
@@ -489,7 +708,7 @@ module window_store
       register_copy #(.WIDTH(3)) u_copy (.clk(clk), .d(phase_row), .q({pair, odd_row[r][k]}));
 
       slice_select #(.WIDTH(SB)) u_select (
-        .d0(by_one[r][k]), .d1(by_one[(r + 2) % 8][k]), .d2(by_one[(r + 4) % 8][k]), .d3(by_one[(r + 6) % 8][k]),
+        .d0(aligned[r][k]), .d1(aligned[(r + 2) % 8][k]), .d2(aligned[(r + 4) % 8][k]), .d3(aligned[(r + 6) % 8][k]),
         .sel(pair), .y(node)
       );
       always_ff @(posedge clk) by_rows[r][k] <= node;

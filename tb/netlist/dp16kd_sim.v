@@ -4,9 +4,12 @@
 // netlist simulated on it reads zeros from every block RAM. The netlist
 // scripts rename the instances to BCW_DP16KD and simulate them on this
 // model. It models what the synthesized design uses: data widths 18 (both
-// ports read and write) and 36 (port A writes, port B reads), byte enables
-// on the low address bits, the chip-select decode, clock inversion, the
-// write modes, the output register and a synchronous reset of the outputs.
+// ports read and write), 36 (port A writes, port B reads) and 36 written on
+// port A with 18 read on port B, byte enables on the low address bits, the
+// chip-select decode, clock inversion, the write modes, the output register
+// and a synchronous reset of the outputs. An 18-bit read of word 2k + h
+// returns half h of the 36-bit word written at k, the half on DIA for h = 0
+// and the half on DIB for h = 1.
 // A read on one port in the cycle of a write on the other to the same
 // address returns the old word. Initial contents are zero; the scripts stop
 // on a netlist with any other INITVAL, and the model stops on any other
@@ -56,18 +59,19 @@ module BCW_DP16KD (
   initial begin
     for (i = 0; i < 1024; i = i + 1) words[i] = 18'd0;
     if ((DATA_WIDTH_A != 18 && DATA_WIDTH_A != 36) || (DATA_WIDTH_B != 18 && DATA_WIDTH_B != 36)
-        || (DATA_WIDTH_A == 36) != (DATA_WIDTH_B == 36))
+        || (DATA_WIDTH_B == 36 && DATA_WIDTH_A != 36))
       $fatal(1, "BCW_DP16KD %m: data widths %0d and %0d are not modelled", DATA_WIDTH_A, DATA_WIDTH_B);
   end
 
   reg [17:0] latch_a = 18'd0, latch_b = 18'd0, register_a = 18'd0, register_b = 18'd0;
   reg [35:0] wide_latch = 36'd0, wide_register = 36'd0;
-  wire wide = DATA_WIDTH_A == 36;
+  wire wide_a = DATA_WIDTH_A == 36;
+  wire wide_b = DATA_WIDTH_B == 36;
 
   // port A: reads and writes at width 18, writes only at width 36
   always @(posedge clock_a) begin
     if (selected_a) begin
-      if (wide) begin
+      if (wide_a) begin
         if (WEA) begin
           if (ada[0]) words[{ada[13:5], 1'b0}][8:0]  <= dia[8:0];
           if (ada[1]) words[{ada[13:5], 1'b0}][17:9] <= dia[17:9];
@@ -84,7 +88,7 @@ module BCW_DP16KD (
         else if (WRITEMODE_A == "WRITETHROUGH") latch_a <= dia;
       end
     end
-    if (!wide) begin
+    if (!wide_a) begin
       if (RSTA) register_a <= 18'd0;
       else if (OCEA) register_a <= latch_a;
     end
@@ -93,7 +97,7 @@ module BCW_DP16KD (
   // port B: reads and writes at width 18, reads both halves at width 36
   always @(posedge clock_b) begin
     if (selected_b) begin
-      if (wide) begin
+      if (wide_b) begin
         if (RSTB) wide_latch <= 36'd0;
         else wide_latch <= {words[{adb[13:5], 1'b1}], words[{adb[13:5], 1'b0}]};
       end else begin
@@ -106,7 +110,7 @@ module BCW_DP16KD (
         else if (WRITEMODE_B == "WRITETHROUGH") latch_b <= dib;
       end
     end
-    if (wide) begin
+    if (wide_b) begin
       if (RSTB) wide_register <= 36'd0;
       else if (OCEB) wide_register <= wide_latch;
     end else begin
@@ -115,10 +119,11 @@ module BCW_DP16KD (
     end
   end
 
-  // at width 36 port B's register and output mode serve both halves
+  // At width 36 port B's register and output mode serve both halves. A
+  // port A that only writes 36 bits beside an 18-bit read drives zeros.
   wire [35:0] wide_out = REGMODE_B == "OUTREG" ? wide_register : wide_latch;
-  wire [17:0] out_a = wide ? wide_out[17:0] : REGMODE_A == "OUTREG" ? register_a : latch_a;
-  wire [17:0] out_b = wide ? wide_out[35:18] : REGMODE_B == "OUTREG" ? register_b : latch_b;
+  wire [17:0] out_a = wide_b ? wide_out[17:0] : wide_a ? 18'd0 : REGMODE_A == "OUTREG" ? register_a : latch_a;
+  wire [17:0] out_b = wide_b ? wide_out[35:18] : REGMODE_B == "OUTREG" ? register_b : latch_b;
 
   assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9, DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = out_a;
   assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = out_b;

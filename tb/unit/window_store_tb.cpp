@@ -274,6 +274,36 @@ int main(int argc, char** argv) {
     }
   }
 
+  // the last column at every position of its group and every left pad, with the edge group in every ring slot
+  std::printf("edge positions\n");
+  for (int position = 0; position < GROUP_COLUMNS; ++position) {
+    int passed_before = bench.passed, failed_before = bench.failed;
+    int width = 1921 + position;
+    int first_group = (width - 1) / GROUP_COLUMNS - (RING_SLOTS - 1);
+    int start_slot = position % RING_SLOTS;
+    bench.set_picture(width, GROUP_COLUMNS * ((start_slot + RING_SLOTS - first_group % RING_SLOTS) % RING_SLOTS));
+    for (int g = first_group; g < first_group + RING_SLOTS; ++g)
+      bench.write_group(g, (g + bench.offset / GROUP_COLUMNS) % RING_SLOTS, false, random, 0, 0);
+    for (int x = width - 14; x <= width + 1; ++x) {
+      bench.read(x, bench.random_row(random), "right edge at " + std::to_string(position));
+      bench.tick();
+    }
+    bench.drain(READ_LATENCY + 4);
+    report("right edge at position " + std::to_string(position) + ", offset " + std::to_string(bench.offset), bench,
+           passed_before, failed_before);
+  }
+  for (int start_slot = 0; start_slot < RING_SLOTS; ++start_slot) {
+    int passed_before = bench.passed, failed_before = bench.failed;
+    bench.set_picture(1920, GROUP_COLUMNS * start_slot);
+    bench.load_window(random, 0, start_slot);
+    for (int x = -12; x <= 2; ++x) {
+      bench.read(x, bench.random_row(random), "left edge in slot " + std::to_string(start_slot));
+      bench.tick();
+    }
+    bench.drain(READ_LATENCY + 4);
+    report("left edge, offset " + std::to_string(bench.offset), bench, passed_before, failed_before);
+  }
+
   // every block row
   std::printf("every row\n");
   {
