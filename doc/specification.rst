@@ -289,7 +289,7 @@ The core runs in the 120 MHz core clock domain. It contains the units below.
      - 2, one per list
      - Ring of column groups of one list, one 8-row by 11-column read per
        cycle
-     - 64 banks of 512 by 36 bits
+     - 64 banks of 512 by 36 bits, 56 at 8-bit samples
    * - Refinement group
      - 2, one per list
      - Moves its list: window store, bilinear stage with output weighting,
@@ -304,16 +304,58 @@ Window store
 ~~~~~~~~~~~~
 
 Each refinement group has its own window store, which holds the ring of the
-list that the group moves. The ring sits in 64 block RAMs of 512 by 36 bits,
-8 row banks by 8 word banks. A word holds three samples in its low bits
-(column ``3k`` first), and with ``SAMPLE_BITS = 8`` each stored sample keeps
-bits 9:2 of the received one. Picture column ``x`` lives at ring column
-``rc = (x + ring_offset) mod 432`` and ring word ``w = rc / 3``. Word ``w``
-of window row ``i`` sits in row bank ``i mod 8`` and word bank ``w mod 8``,
-in slot ``s = w / 8`` of bank row ``r = i / 8``. Slots 0 to 15 are at address
-``16r + s`` and slots 16 and 17 at ``448 + 2r + s - 16``, so 224 rows (28 bank
-rows) use 504 of the 512 words and no address needs an adder. The 8 ring
-words of one slot and row are written in one cycle.
+list that the group moves. Picture column ``x`` lives at ring column
+``rc = (x + ring_offset) mod 432``, in slot ``s = rc / 24``. Window row ``i``
+sits in row bank ``i mod 8`` and bank row ``r = i / 8``, and every bank
+holds slot ``s`` of bank row ``r`` at one 36-bit word. Slots 0 to 15 are at
+address ``16r + s`` and slots 16 and 17 at ``448 + 2r + s - 16``, so 224
+rows (28 bank rows) use 504 of the 512 words and no address needs an adder.
+A slot of one row is written to every bank of its row bank in one cycle.
+With ``SAMPLE_BITS = 8`` each stored sample keeps bits 9:2 of the received
+one, and the store uses a narrower layout of its own:
+
+.. list-table:: Window store layouts
+   :header-rows: 1
+
+   * - Property
+     - 10-bit samples
+     - 8-bit samples
+   * - Block RAMs
+     - 64, 8 row banks by 8 word banks
+     - 56, 8 row banks by 6 word banks and an edge bank
+   * - Block RAM ports
+     - 36-bit write, 36-bit read
+     - 36-bit write, 18-bit read
+   * - Samples per read word
+     - 3, ring column ``3k`` in the low bits
+     - 2, ring column ``2k`` in bits 7:0
+   * - Word bank of ring column ``rc``
+     - ``(rc / 3) mod 8``
+     - ``(rc mod 12) / 2``
+   * - Read address
+     - Slot address, 9 bits
+     - Slot address and half, 10 bits
+   * - Column rotation steps
+     - By 0, 6, 12 or 18 samples, by 0, 2 or 4, by 0 or 1
+     - By 0, 4 or 8 samples, by 0 to 3
+   * - Block RAM output bits
+     - 2,304
+     - 936
+   * - Address and data pipeline stages
+     - 9 and 7
+     - 10 and 6
+
+At 8 bits a slot is read in two halves of 12 samples, the lower half
+(columns 0 to 11 of the group) and the upper half. Word bank ``j`` holds
+positions ``2j`` and ``2j + 1`` of each half in one 18-bit word. A slot is
+written as the 36-bit word {upper half word, lower half word} at the slot
+address, and the 18-bit read of word {slot address, ``h``} returns half
+``h``. This is the mixed-width pseudo dual port of the ECP5 block RAM, with
+the write on port A and the read on port B. A block that starts at offset
+``o`` of its half reads the next half in word banks ``j < o / 2``, which is
+the upper half of the same slot or the lower half of the next one, and its
+own half in the others. The 12 samples of a row bank form a ring that is
+rotated by ``o``.
 
 .. list-table:: Window store ports
    :header-rows: 1
@@ -323,7 +365,7 @@ words of one slot and row are written in one cycle.
      - Function
    * - ``wr_valid``, ``wr_row``, ``wr_slot``, ``wr_data``
      - 1, 8, 5, 8 by 30
-     - Write of the 8 ring words of one slot and window row
+     - Write of the 24 samples of one slot and window row
    * - ``rd_valid``, ``rd_x``, ``rd_row``, ``rd_ring_offset``
      - 1, 13 signed, 8, 9
      - Read of rows ``rd_row`` to ``rd_row + 7`` and picture columns
@@ -340,17 +382,18 @@ words of one slot and row are written in one cycle.
        each written group
 
 A read may be requested in every cycle. Each column is clamped to
-``[0, pic_width - 1]`` before the ring mapping. Eleven consecutive columns
-span at most 5 ring words, and the 144 ring words of a row are a multiple of
-8, so a read touches every row bank once and at most 5 word banks in each.
-The block arrives 16 cycles after the request (``WINDOW_LATENCY``). A read
-requested in the cycle of a write, or later, returns the written words.
+``[0, pic_width - 1]`` before the ring mapping. A read touches every row bank
+once and no bank twice, because its 11 columns span at most 5 consecutive
+ring words of the 8 word banks at 10 bits, and at most 6 of the 6 word banks
+at 8 bits. The block arrives 16 cycles after the request
+(``WINDOW_LATENCY``). A read requested in the cycle of a write, or later,
+returns the written words.
 
-The 24 samples of each row bank are rotated into the block's 11 columns in
-three registered steps (by 0, 6, 12 or 18 samples, by 0, 2 or 4, by 0 or
-1), and the rows are then rotated into block order in two (by 0, 2, 4 or 6
-banks, by 0 or 1). A column outside the picture takes the edge sample in
-the second step. Pictures are at least 128 columns wide, so a block touches
+The samples of each row bank are rotated into the block's 11 columns in the
+registered steps of the table, and the rows are then rotated into block
+order in two more (by 0, 2, 4 or 6 banks, by 0 or 1). A column outside the
+picture takes the edge sample in the second step at 10 bits and in the
+first at 8 bits. Pictures are at least 128 columns wide, so a block touches
 at most one edge. Two rules make the edge sample available without a select,
 and the store depends on both:
 
@@ -359,13 +402,20 @@ and the store depends on both:
 * When a row of a group is written, its sample at column
   ``(wr_width - 1) mod 24`` is also written into the spare bits of word
   banks 0 and 1, and a read at the right edge takes the edge sample from
-  there. ``wr_width`` is core_rx's width of the picture being received, so
-  the window of a new picture takes its own edge while the jobs of the old
-  one are still searched with ``pic_width``. A group written within 5
-  cycles of a change of ``wr_width`` takes the old edge column. A group's
-  first row follows the picture start packet by at least a packet header
-  and five link words, which should leave those cycles, but no assertion
-  checks it.
+  there. At 8 bits it is written into the upper half of the edge bank's
+  word, with the group's sample at column 0 in the lower half. A read at
+  the right edge reads the edge bank in the slot of the picture's last
+  column, upper half, and a read at the left edge in the slot of column 0,
+  lower half. The spare bits cannot serve at 8 bits, because a block whose
+  last column lies in the next half may read that half in fewer than four
+  word banks.
+
+``wr_width`` is core_rx's width of the picture being received, so the window
+of a new picture takes its own edge while the jobs of the old one are still
+searched with ``pic_width``. A group written within 5 cycles of a change of
+``wr_width`` takes the old edge column. A group's first row follows the
+picture start packet by at least a packet header and five link words, which
+should leave those cycles, but no assertion checks it.
 
 A read and a write of the same bank address in one cycle return an undefined
 word. They never meet in use, because a group is written only into a free
@@ -1036,7 +1086,8 @@ receive bank, and group 1 the right half, near the transmit bank:
      - Left half
      - Right half
    * - Each block RAM row, from the outer edge
-     - Two row banks of group 0's window store (16 block RAMs)
+     - Two row banks of group 0's window store (16 block RAMs, or 14 at
+       8-bit samples with each edge bank at the outer end of its row bank)
      - Two row banks of group 1's window store
    * - Next free block RAM sites
      - Group 0's target buffer
@@ -1267,8 +1318,9 @@ Block RAM
      - Organisation
      - EBR
    * - Window stores
-     - 64 banks of 512 by 36 per list
-     - 128
+     - 56 banks of 512 by 36 per list, read 18 bits wide (64 read 36 bits
+       wide at 10 bits)
+     - 112 at 8 bits (128 at 10 bits)
    * - Target buffers
      - 16 banks of 512 by 36 per group, 16 pages of 32 tiles
      - 32
@@ -1294,16 +1346,16 @@ Block RAM
      - 10
    * - Total
      -
-     - 206 of 208 at 8 bits
+     - 190 of 208 at 8 bits
 
-The total exceeds the requirements' 144 block RAMs by 62. The engine's cost
+The total exceeds the requirements' 144 block RAMs by 46. The engine's cost
 tables and the step result queues were distributed RAM until the 93% netlist
 could not be placed; in block RAM they free 314 distributed RAM blocks and
 the slices beside them (``runs/fit-registers-and-ram.md``). A window bank is
-one block RAM of 512 words of 36 bits, and 8 row banks by 8 word banks per
-list give the single-cycle 8 by 11 read without any bank read twice. The
-requirements' table counted 108 for the windows
-and has no line for the target buffers.
+one block RAM of 512 words of 36 bits. The 8 row banks by 8 word banks per
+list, or by 6 word banks and an edge bank at 8 bits, give the single-cycle
+8 by 11 read without any bank read twice. The requirements' table counted
+108 for the windows and has no line for the target buffers.
 
 
 Logic
@@ -1424,9 +1476,9 @@ of the raw 7.2 Gb/s) in the first release and 132.6 M words per second
 Core control must take these words at 120 MHz. One word per cycle is only
 120 M words per second, 105% and 110% of the load above, so the receive
 queue delivers up to two words per cycle. A column group row is 5 link
-words and 8 ring words, one per word bank, so the window write path writes a
-whole group row in one cycle. The CTU buffers must take at least 6 samples
-per cycle, which is the line rate.
+words and one word for every bank of a row bank, so the window write path
+writes a whole group row in one cycle. The CTU buffers must take at least 6
+samples per cycle, which is the line rate.
 
 Result latency
 ~~~~~~~~~~~~~~

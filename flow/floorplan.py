@@ -7,12 +7,15 @@ import re
 # placer scatters the block RAMs of one memory bank set over every row, so
 # each store is given two row banks in each block RAM row of its own half,
 # from the outer edge inwards, and its target buffer the sites next to them.
+# A row bank is 8 block RAMs at 10-bit samples, and 6 word banks with the
+# edge bank at their outer end at 8 bits.
 # The receive queue keeps the left end of the row beside the receive pins.
 # The other memories and the multipliers fill the middle.
 RECEIVE_ROWS = [70]
 BLOCK_RAM_ROWS = [22, 46, 70, 82]
 MULTIPLIER_ROWS = [34, 58, 10]
 ROW_BANKS_PER_ROW = 2
+WINDOW_BANKS = {64: "8 by 8", 56: "8 by 7"}
 
 
 def natural_key(name):
@@ -78,6 +81,9 @@ rest = sorted((name for name in memories if name not in listed), key=natural_key
 for group in range(2):
     if not windows[group]:
         raise SystemExit(f"floorplan: no window banks found for group {group}")
+    banks = sum(len(memories[name]) for name in windows[group])
+    if banks not in WINDOW_BANKS:
+        raise SystemExit(f"floorplan: group {group} has {banks} window banks, not 64 or 56")
 
 
 # Hand out sites from the outer end of a half, or from its middle end
@@ -124,7 +130,8 @@ rest = [name for name in rest if not name.startswith("core.refine")]
 placed += assign("DP16KD", rest, memories, [(row, half) for row in BLOCK_RAM_ROWS for half in (1, 0)],
                  inner=True)
 print(f"floorplan: {placed} block RAMs of {len(memories)} memories given sites, "
-      f"{len(windows[0])} and {len(windows[1])} window banks, middle at X {middle}")
+      f"{len(windows[0])} and {len(windows[1])} window banks "
+      f"({WINDOW_BANKS[len(windows[0])]} and {WINDOW_BANKS[len(windows[1])]}), middle at X {middle}")
 
 # place each group's multipliers in its own half
 multipliers.sort(key=lambda cell: natural_key(cell.name))
