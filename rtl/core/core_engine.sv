@@ -348,7 +348,7 @@ module core_engine
   context_late_t   contexts_late [CONTEXTS];
   // The best costs are read only into stage 9's register, so they sit in
   // block RAM like the step costs below.
-  (* ram_style = "block" *) logic [33:0] best_costs [CONTEXTS];
+  (* ram_style = "block", no_rw_check *) logic [33:0] best_costs [CONTEXTS];
   job_search_t     jobs [JOBS_IN_FLIGHT];
   job_place_t      jobs_place [JOBS_IN_FLIGHT];
   mv_t [1:0]       jobs_start [JOBS_IN_FLIGHT];
@@ -672,28 +672,35 @@ module core_engine
   // keep the costs by context
   // Each group writes its own table, group 0's without the centre cost. The
   // tables are read only into the registers of stage 9, so they sit in
-  // block RAM: the read address register becomes the block RAM's address
-  // register, and synthesis adds the bypass that gives a read in the cycle
-  // after a write to the same context the new value, as the table in
-  // distributed RAM did. This frees the 144 distributed RAM blocks that the
-  // two tables took, with the slices beside them.
+  // block RAM and are read in stage 8 with the old value on a collision.
+  // A context's result is written only while none of its events is in the
+  // pipeline, so a read never meets a write to its own context, and the
+  // tables need no bypass.
   logic [1:0][159:0] step_costs;
 
   for (genvar group = 0; group < 2; group++) begin : g_costs
     localparam int TABLE_BITS = group == 0 ? 128 : 160;
 
-    (* ram_style = "block" *) logic [TABLE_BITS-1:0] costs [CONTEXTS];
-    logic [4:0]            address;
+    (* ram_style = "block", no_rw_check *) logic [TABLE_BITS-1:0] costs [CONTEXTS];
     logic [TABLE_BITS-1:0] write_value;
+    logic [TABLE_BITS-1:0] read_value;
 
     assign write_value = TABLE_BITS'({arrival[group].centre_cost, arrival[group].cost});
 
     always_ff @(posedge clk) begin
-      address <= flow7.context_id;
       if (arrived[group]) costs[arrival[group].context_id] <= write_value;
+      read_value <= costs[flow7.context_id];
     end
 
-    assign step_costs[group][TABLE_BITS-1:0] = costs[address];
+`ifndef SYNTHESIS
+    always_ff @(posedge clk) begin
+      if (!rst)
+        assert (!(valid[7] && arrived[group] && arrival[group].context_id == flow7.context_id))
+        else $error("core_engine: group %0d cost read meets its write", group);
+    end
+`endif
+
+    assign step_costs[group][TABLE_BITS-1:0] = read_value;
 
     if (group == 0) begin : g_no_centre
       assign step_costs[group][159:128] = '0;
@@ -705,18 +712,22 @@ module core_engine
   // which keeps the select off the memory outputs.
   logic [1:0][159:0] group_costs9;
   logic [33:0]       best_cost9;
-  logic [4:0]        best_address;
+  logic [33:0]       best_read;
 
-  always_ff @(posedge clk) best_address <= flow7.context_id;
+  always_ff @(posedge clk) best_read <= best_costs[flow7.context_id];
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (!rst)
+      assert (!(valid[7] && best_write && context_write_id == flow7.context_id))
+      else $error("core_engine: best cost read meets its write");
+  end
+`endif
 
   // The registers of stage 9 sit in their own modules, so that synthesis
   // cannot take them into the block RAMs as read registers: it then takes
   // the address registers, and the block RAMs' slow output reaches these
   // registers rather than the logic of stage 9.
-  logic [33:0] best_read;
-
-  assign best_read = best_costs[best_address];
-
   register_copy #(.WIDTH(320)) costs_register (.clk, .d(step_costs), .q(group_costs9));
   register_copy #(.WIDTH(34)) best_register (.clk, .d(best_read), .q(best_cost9));
 
