@@ -1007,9 +1007,7 @@ module core_engine
   logic [2:0]               page_size [CONTEXTS];
   logic [CONTEXTS-1:0]      ring_mask;
   logic [1:0]               page_outstanding;
-  logic [1:0][CONTEXTS-1:0] lowest_after;
-  logic [1:0][CONTEXTS-1:0] lowest_any;
-  logic [1:0]               some_after;
+  logic [1:0][CONTEXTS-1:0] first_waiting;
   logic [1:0]               some_waiting;
   logic [1:0]               oldest_valid;
   logic [1:0][4:0]          oldest;
@@ -1018,11 +1016,18 @@ module core_engine
 
   assign issue_context = page_issue[0] ? oldest[0] : oldest[1];
 
-  // number of the lowest set bit, from its one-hot mask
-  function automatic logic [CONTEXTS-1:0] lowest_bit(input logic [CONTEXTS-1:0] bits);
-    return bits & (~bits + 1'b1);
+  // lowest set bit of the waiting bits at or after the ring start, else of
+  // all of them, one-hot
+  function automatic logic [CONTEXTS-1:0] ring_first(input logic [CONTEXTS-1:0] bits,
+                                                     input logic [CONTEXTS-1:0] start_mask);
+    logic [2*CONTEXTS-1:0] ring;
+    logic [2*CONTEXTS-1:0] first;
+    ring  = {bits, bits & start_mask};
+    first = ring & (~ring + 1'b1);
+    return first[CONTEXTS-1:0] | first[2*CONTEXTS-1:CONTEXTS];
   endfunction
 
+  // number of the lowest set bit, from its one-hot mask
   function automatic logic [4:0] lowest_set(input logic [CONTEXTS-1:0] lowest);
     for (int b = 0; b < 5; b++) begin
       logic [CONTEXTS-1:0] with_bit;
@@ -1075,17 +1080,13 @@ module core_engine
 
       // Find the oldest waiting context of each group. It is the lowest
       // waiting number at or after the ring start, or else the lowest one
-      // below it. Both searches run side by side to avoid a serial chain,
-      // and their one-hot answers are registered before they are encoded.
+      // below it. One search over the masked bits followed by all of them
+      // finds it, and its one-hot answer is registered before it is encoded.
       for (int group = 0; group < 2; group++) begin
-        logic [CONTEXTS-1:0] after_start;
-        after_start           = page_waiting[group] & ring_mask;
-        lowest_after[group]  <= lowest_bit(after_start);
-        lowest_any[group]    <= lowest_bit(page_waiting[group]);
-        some_after[group]    <= after_start != '0;
+        first_waiting[group] <= ring_first(page_waiting[group], ring_mask);
         some_waiting[group]  <= page_waiting[group] != '0;
         oldest_valid[group]  <= some_waiting[group];
-        oldest[group]        <= lowest_set(some_after[group] ? lowest_after[group] : lowest_any[group]);
+        oldest[group]        <= lowest_set(first_waiting[group]);
       end
 
       // hand the oldest to the allocator
