@@ -152,20 +152,47 @@ module core_engine
   end
 
   // queue the commands
+  // A queued command leaves out what its group can be given by wiring. The
+  // build page repeats the page, the kind is a search or a build, and a
+  // trail start is a multiple of 512. The middle runs from cu_x to
+  // with_centre.
+  typedef struct packed {
+    logic [4:0]   context_id;
+    logic         build;
+    logic [105:0] middle;
+    logic [3:0]   page;
+    logic [2:0]   flags;
+    logic [2:0]   trail_block;
+  } queued_cmd_t;
+
   logic [1:0]          cmd_push;
+  /* verilator lint_off UNUSEDSIGNAL */
   step_cmd_t           cmd_next;
+  /* verilator lint_on UNUSEDSIGNAL */
+  queued_cmd_t         cmd_queued;
   logic [1:0][4:0]     cmd_count;
+
+  assign cmd_queued = {cmd_next.context_id, cmd_next.kind[0], cmd_next.cu_x, cmd_next.cu_y, cmd_next.log2_width,
+                       cmd_next.log2_height, cmd_next.window_top, cmd_next.ring_offset, cmd_next.centre,
+                       cmd_next.step_size, cmd_next.weight, cmd_next.with_centre, cmd_next.page, cmd_next.ctu_buffer,
+                       cmd_next.last_read, cmd_next.trail, cmd_next.trail_start[11:9]};
 
   // The admission check keeps room, so the command queues never refuse.
   logic [1:0] cmd_space;
 
   for (genvar group = 0; group < 2; group++) begin : g_commands
-    core_fifo #(.WIDTH($bits(step_cmd_t)), .DEPTH(OUTPUT_DEPTH)) commands (
+    queued_cmd_t queued;
+
+    core_fifo #(.WIDTH($bits(queued_cmd_t)), .DEPTH(OUTPUT_DEPTH)) commands (
       .clk, .rst,
-      .in_valid(cmd_push[group]), .in_ready(cmd_space[group]), .in_data(cmd_next),
-      .out_valid(cmd_valid[group]), .out_ready(cmd_ready[group]), .out_data(cmd[group]),
+      .in_valid(cmd_push[group]), .in_ready(cmd_space[group]), .in_data(cmd_queued),
+      .out_valid(cmd_valid[group]), .out_ready(cmd_ready[group]), .out_data(queued),
       .count(cmd_count[group])
     );
+
+    // rebuild the command
+    assign cmd[group] = {queued.context_id, 1'b0, queued.build, queued.middle, queued.page, queued.page,
+                         queued.flags, queued.trail_block, 9'd0};
   end
 
 `ifndef SYNTHESIS
@@ -860,9 +887,10 @@ module core_engine
   // steps read. The engine keeps the count at which the group's latest
   // marked step starts, and a build into that group's whole buffer trails
   // it, so the allocator may grant the buffer as soon as the step is issued.
+  // Such a step reads 512 tiles, so only the counts' top three bits are kept.
   logic [1:0]       trail_known;
-  logic [1:0][11:0] trail_start;
-  logic [1:0][11:0] trail_issued;
+  logic [1:0][2:0]  trail_start;
+  logic [1:0][2:0]  trail_issued;
 
   // A candidate wins when it is strictly less than every one before it in
   // the order and no later one is strictly less than it.
@@ -929,7 +957,7 @@ module core_engine
     if (flow11.kind == EVENT_GRANT)
       command12 <= command(flow11.context_id, job, STEP_BUILD, target, flow11.index,
                            flow11.group ? mv0 : mv1, 3'd0, 1'b0, flow11.page, 1'b0,
-                           job.size_log2 == 3'd4 && trail_known[flow11.group], trail_start[flow11.group]);
+                           job.size_log2 == 3'd4 && trail_known[flow11.group], {trail_start[flow11.group], 9'd0});
     else if (flow11.kind == EVENT_BUILD)
       command12 <= command(flow11.context_id, job, STEP_SEARCH, target, flow11.index,
                            flow11.group ? mv0 : mv1, 3'd4, flow11.pass == 3'd1, late11.page,
@@ -1229,7 +1257,7 @@ module core_engine
       for (int group = 0; group < 2; group++) begin
         if (page_trail_valid_now[group]) begin
           trail_known[group]  <= 1'b1;
-          trail_issued[group] <= trail_issued[group] + 12'd512;
+          trail_issued[group] <= trail_issued[group] + 3'd1;
         end
       end
     end
