@@ -443,10 +443,16 @@ module core_engine
   // stage 1, read the context
   // The context table is split in quarters, each with its own copy of the
   // read address, because one address register cannot reach every cell of
-  // the table in a cycle.
-  localparam int CONTEXT_SLICES     = 4;
-  localparam int CONTEXT_SLICE_BITS = ($bits(context_search_t) + CONTEXT_SLICES - 1) / CONTEXT_SLICES;
-  localparam int CONTEXT_WORD_BITS  = CONTEXT_SLICES * CONTEXT_SLICE_BITS;
+  // the table in a cycle. The quarters are cut on the 4-bit columns of the
+  // distributed RAM, so no column is left part empty.
+  localparam int CONTEXT_SLICES    = 4;
+  localparam int CONTEXT_COLUMNS   = ($bits(context_search_t) + 3) / 4;
+  localparam int CONTEXT_WORD_BITS = 4 * CONTEXT_COLUMNS;
+
+  function automatic int slice_first(input int slice);
+    return 4 * (slice * (CONTEXT_COLUMNS / CONTEXT_SLICES)
+                + (slice < CONTEXT_COLUMNS % CONTEXT_SLICES ? slice : CONTEXT_COLUMNS % CONTEXT_SLICES));
+  endfunction
 
   logic [CONTEXT_WORD_BITS-1:0] context_word;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -456,16 +462,19 @@ module core_engine
   assign context_word = CONTEXT_WORD_BITS'(context_write_value);
 
   for (genvar slice = 0; slice < CONTEXT_SLICES; slice++) begin : g_contexts
-    logic [CONTEXT_SLICE_BITS-1:0] entries [CONTEXTS];
-    logic [4:0]                    address;
+    localparam int FIRST = slice_first(slice);
+    localparam int BITS  = slice_first(slice + 1) - FIRST;
+
+    logic [BITS-1:0] entries [CONTEXTS];
+    logic [4:0]      address;
 
     register_copy #(.WIDTH(5)) address_copy (.clk, .d(incoming.context_id), .q(address));
 
     always_ff @(posedge clk) begin
-      if (context_write) entries[context_write_id] <= context_word[slice*CONTEXT_SLICE_BITS +: CONTEXT_SLICE_BITS];
+      if (context_write) entries[context_write_id] <= context_word[FIRST +: BITS];
     end
 
-    assign context_read[slice*CONTEXT_SLICE_BITS +: CONTEXT_SLICE_BITS] = entries[address];
+    assign context_read[FIRST +: BITS] = entries[address];
   end
 
   always_ff @(posedge clk) begin
