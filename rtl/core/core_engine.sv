@@ -560,28 +560,23 @@ module core_engine
     return forward[16] ? magnitude_mask(backward) : magnitude_mask(forward);
   endfunction
 
-  // stage 3, subtract the predictors and pick the job's set
+  // The job's parameter set is read in the stage that uses it, and its
+  // number is carried down instead of its tables. A set is committed only
+  // while no job uses it, so its tables do not change under a job.
+
+  // stage 3, subtract the predictors
   logic [3:0][16:0] forward4;
   logic [3:0][16:0] backward4;
-  logic [15:0][7:0] mvd_bits4;
   logic [7:0]       index_bits4;
-  logic [15:0]      lambda4;
+  logic [1:0]       lambda_set4;
   logic             side4;
   logic [3:0][15:0] operand4;
+  (* keep *) logic [3:0][1:0] param_set4;
 
-  // Each quarter of the bit table and the rest of the set have their own
-  // copy of the set number, which would otherwise fan out to every
-  // multiplexer of the four sets.
   always_ff @(posedge clk) begin
-    param_set_t       table_set;
-    logic [15:0][7:0] class_bits;
-    logic [4:0][7:0]  idx_bits;
-    // Copy the tables out, because Icarus takes no variable index after a member select.
-    for (int c = 0; c < 16; c++) begin
-      table_set     = params[param_set3[c / 4]];
-      class_bits    = table_set.mvd_bits;
-      mvd_bits4[c] <= class_bits[c];
-    end
+    param_set_t      table_set;
+    logic [4:0][7:0] idx_bits;
+    // Copy the table out, because Icarus takes no variable index after a member select.
     table_set = params[param_set3[4]];
     idx_bits  = table_set.idx_bits;
     for (int k = 0; k < 4; k++) begin
@@ -589,25 +584,34 @@ module core_engine
       backward4[k] <= 17'(signed'(predictor3[k])) - 17'(signed'(operand3[k]));
     end
     index_bits4 <= index_coded3 ? idx_bits[flow3.index] : 8'd0;
-    lambda4     <= table_set.lambda;
+    lambda_set4 <= param_set3[4];
+    param_set4  <= param_set3[3:0];
     side4       <= side3;
     operand4    <= operand3;
     flow4       <= flow3;
   end
 
-  // stage 4, classify the differences
+  // stage 4, classify the differences and pick the job's bit table
   logic [3:0][15:0] class5;
   logic [15:0][7:0] mvd_bits5;
   logic [7:0]       index_bits5;
-  logic [15:0]      lambda5;
+  logic [1:0]       lambda_set5;
   logic             side5;
   logic [3:0][15:0] operand5;
 
+  // Each quarter of the bit table has its own copy of the set number, which
+  // would otherwise fan out to every multiplexer of the four sets.
   always_ff @(posedge clk) begin
+    param_set_t       table_set;
+    logic [15:0][7:0] class_bits;
+    for (int c = 0; c < 16; c++) begin
+      table_set     = params[param_set4[c / 4]];
+      class_bits    = table_set.mvd_bits;
+      mvd_bits5[c] <= class_bits[c];
+    end
     for (int k = 0; k < 4; k++) class5[k] <= class_mask(forward4[k], backward4[k]);
-    mvd_bits5   <= mvd_bits4;
     index_bits5 <= index_bits4;
-    lambda5     <= lambda4;
+    lambda_set5 <= lambda_set4;
     side5       <= side4;
     operand5    <= operand4;
     flow5       <= flow4;
@@ -616,7 +620,7 @@ module core_engine
   // stage 5, look up the bits
   logic [3:0][7:0]  bits6;
   logic [7:0]       index_bits6;
-  logic [15:0]      lambda6;
+  logic [1:0]       lambda_set6;
   logic             side6;
   logic [3:0][15:0] operand6;
 
@@ -630,7 +634,7 @@ module core_engine
       bits6[k] <= bits;
     end
     index_bits6 <= index_bits5;
-    lambda6     <= lambda5;
+    lambda_set6 <= lambda_set5;
     side6       <= side5;
     operand6    <= operand5;
     flow6       <= flow5;
@@ -666,8 +670,10 @@ module core_engine
   end
 
   always_ff @(posedge clk) begin
+    param_set_t table_set;
+    table_set = params[lambda_set6];
     sum7     <= sum;
-    lambda7  <= lambda6;
+    lambda7  <= table_set.lambda;
     bits7    <= bits6;
     side7    <= side6;
     operand7 <= operand6;
