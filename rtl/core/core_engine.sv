@@ -573,12 +573,14 @@ module core_engine
   logic [3:0][15:0] operand4;
   (* keep *) logic [3:0][1:0] param_set4;
 
+  logic [4:0][7:0] idx_bits;
+
+  slice_select #(.WIDTH(40)) index_table (
+    .d0(params[0].idx_bits), .d1(params[1].idx_bits), .d2(params[2].idx_bits), .d3(params[3].idx_bits),
+    .sel(param_set3[4]), .y(idx_bits)
+  );
+
   always_ff @(posedge clk) begin
-    param_set_t      table_set;
-    logic [4:0][7:0] idx_bits;
-    // Copy the table out, because Icarus takes no variable index after a member select.
-    table_set = params[param_set3[4]];
-    idx_bits  = table_set.idx_bits;
     for (int k = 0; k < 4; k++) begin
       forward4[k]  <= 17'(signed'(operand3[k])) - 17'(signed'(predictor3[k]));
       backward4[k] <= 17'(signed'(predictor3[k])) - 17'(signed'(operand3[k]));
@@ -601,14 +603,18 @@ module core_engine
 
   // Each quarter of the bit table has its own copy of the set number, which
   // would otherwise fan out to every multiplexer of the four sets.
+  logic [3:0][31:0] quarter_bits;
+
+  for (genvar quarter = 0; quarter < 4; quarter++) begin : g_bit_tables
+    slice_select #(.WIDTH(32)) select (
+      .d0(params[0].mvd_bits[4*quarter +: 4]), .d1(params[1].mvd_bits[4*quarter +: 4]),
+      .d2(params[2].mvd_bits[4*quarter +: 4]), .d3(params[3].mvd_bits[4*quarter +: 4]),
+      .sel(param_set4[quarter]), .y(quarter_bits[quarter])
+    );
+  end
+
   always_ff @(posedge clk) begin
-    param_set_t       table_set;
-    logic [15:0][7:0] class_bits;
-    for (int c = 0; c < 16; c++) begin
-      table_set     = params[param_set4[c / 4]];
-      class_bits    = table_set.mvd_bits;
-      mvd_bits5[c] <= class_bits[c];
-    end
+    mvd_bits5 <= quarter_bits;
     for (int k = 0; k < 4; k++) class5[k] <= class_mask(forward4[k], backward4[k]);
     index_bits5 <= index_bits4;
     lambda_set5 <= lambda_set4;
@@ -669,11 +675,16 @@ module core_engine
     sum[4] = held_bits + centre_x + 11'(bits6[3]);
   end
 
+  logic [15:0] lambda;
+
+  slice_select #(.WIDTH(16)) lambda_table (
+    .d0(params[0].lambda), .d1(params[1].lambda), .d2(params[2].lambda), .d3(params[3].lambda),
+    .sel(lambda_set6), .y(lambda)
+  );
+
   always_ff @(posedge clk) begin
-    param_set_t table_set;
-    table_set = params[lambda_set6];
     sum7     <= sum;
-    lambda7  <= table_set.lambda;
+    lambda7  <= lambda;
     bits7    <= bits6;
     side7    <= side6;
     operand7 <= operand6;
