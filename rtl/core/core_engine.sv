@@ -805,13 +805,25 @@ module core_engine
   logic [3:0][15:0] operand10;
   context_late_t    late10;
 
+  // The group's costs are picked inside each adder's carry chain. Candidate
+  // 0 is the centre, whose cost comes last in a result. A 32-bit cost plus
+  // a 28-bit rate always fits in 33 bits.
+  logic [4:0][32:0] cost_sum;
+
+  for (genvar k = 0; k < 5; k++) begin : g_costs_add
+    localparam int WORD = (k + 4) % 5;
+
+    select_adder #(.WIDTH(33)) adder (
+      .a(33'({rate9[k], 1'b0})), .b(33'(group_costs9[1][32*WORD +: 32])), .d(33'(group_costs9[0][32*WORD +: 32])),
+      .select(flow9.group), .sum(cost_sum[k])
+    );
+  end
+
   always_ff @(posedge clk) begin
-    logic             first_step;
-    logic [4:0][31:0] cost9;
-    cost9      = group_costs9[flow9.group];
+    logic first_step;
     first_step = flow9.pass == 3'd1 && flow9.step == 2'd0;
-    cost10[0] <= first_step ? 34'(cost9[4]) + 34'({rate9[0], 1'b0}) : best_cost9;
-    for (int k = 1; k < 5; k++) cost10[k] <= 34'(cost9[k-1]) + 34'({rate9[k], 1'b0});
+    cost10[0] <= first_step ? 34'(cost_sum[0]) : best_cost9;
+    for (int k = 1; k < 5; k++) cost10[k] <= 34'(cost_sum[k]);
     late10    <= contexts_late[flow9.context_id];
     bits10    <= bits9;
     side10    <= side9;
