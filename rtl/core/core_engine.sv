@@ -1082,16 +1082,15 @@ module core_engine
 
   assign issue_context = page_issue[0] ? oldest[0] : oldest[1];
 
-  // lowest set bit of the waiting bits at or after the ring start, else of
-  // all of them, one-hot
-  function automatic logic [CONTEXTS-1:0] ring_first(input logic [CONTEXTS-1:0] bits,
-                                                     input logic [CONTEXTS-1:0] start_mask);
-    logic [2*CONTEXTS-1:0] ring;
-    logic [2*CONTEXTS-1:0] first;
-    ring  = {bits, bits & start_mask};
-    first = ring & (~ring + 1'b1);
-    return first[CONTEXTS-1:0] | first[2*CONTEXTS-1:CONTEXTS];
-  endfunction
+  // Find the oldest waiting context of each group. It is the lowest waiting
+  // number at or after the ring start, or else the lowest one below it.
+  logic [1:0][CONTEXTS-1:0] ring_waiting;
+
+  for (genvar group = 0; group < 2; group++) begin : g_oldest
+    ring_first #(.WIDTH(CONTEXTS)) search (
+      .bits(page_waiting[group]), .start_mask(ring_mask), .first(ring_waiting[group])
+    );
+  end
 
   // number of the lowest set bit, from its one-hot mask
   function automatic logic [4:0] lowest_set(input logic [CONTEXTS-1:0] lowest);
@@ -1144,12 +1143,9 @@ module core_engine
     end else begin
       if (new_valid && new_ready) ring_mask <= {CONTEXTS{1'b1}} << 5'(new_context + 5'd1);
 
-      // Find the oldest waiting context of each group. It is the lowest
-      // waiting number at or after the ring start, or else the lowest one
-      // below it. One search over the masked bits followed by all of them
-      // finds it, and its one-hot answer is registered before it is encoded.
+      // register the oldest, one-hot, before it is encoded
       for (int group = 0; group < 2; group++) begin
-        first_waiting[group] <= ring_first(page_waiting[group], ring_mask);
+        first_waiting[group] <= ring_waiting[group];
         some_waiting[group]  <= page_waiting[group] != '0;
         oldest_valid[group]  <= some_waiting[group];
         oldest[group]        <= lowest_set(first_waiting[group]);
