@@ -152,20 +152,47 @@ module core_engine
   end
 
   // queue the commands
+  // A queued command leaves out what its group can be given by wiring. The
+  // build page repeats the page, the kind is a search or a build, and a
+  // trail start is a multiple of 512. The middle runs from cu_x to
+  // with_centre.
+  typedef struct packed {
+    logic [4:0]   context_id;
+    logic         build;
+    logic [105:0] middle;
+    logic [3:0]   page;
+    logic [2:0]   flags;
+    logic [2:0]   trail_block;
+  } queued_cmd_t;
+
   logic [1:0]          cmd_push;
+  /* verilator lint_off UNUSEDSIGNAL */
   step_cmd_t           cmd_next;
+  /* verilator lint_on UNUSEDSIGNAL */
+  queued_cmd_t         cmd_queued;
   logic [1:0][4:0]     cmd_count;
+
+  assign cmd_queued = {cmd_next.context_id, cmd_next.kind[0], cmd_next.cu_x, cmd_next.cu_y, cmd_next.log2_width,
+                       cmd_next.log2_height, cmd_next.window_top, cmd_next.ring_offset, cmd_next.centre,
+                       cmd_next.step_size, cmd_next.weight, cmd_next.with_centre, cmd_next.page, cmd_next.ctu_buffer,
+                       cmd_next.last_read, cmd_next.trail, cmd_next.trail_start[11:9]};
 
   // The admission check keeps room, so the command queues never refuse.
   logic [1:0] cmd_space;
 
   for (genvar group = 0; group < 2; group++) begin : g_commands
-    core_fifo #(.WIDTH($bits(step_cmd_t)), .DEPTH(OUTPUT_DEPTH)) commands (
+    queued_cmd_t queued;
+
+    core_fifo #(.WIDTH($bits(queued_cmd_t)), .DEPTH(OUTPUT_DEPTH)) commands (
       .clk, .rst,
-      .in_valid(cmd_push[group]), .in_ready(cmd_space[group]), .in_data(cmd_next),
-      .out_valid(cmd_valid[group]), .out_ready(cmd_ready[group]), .out_data(cmd[group]),
+      .in_valid(cmd_push[group]), .in_ready(cmd_space[group]), .in_data(cmd_queued),
+      .out_valid(cmd_valid[group]), .out_ready(cmd_ready[group]), .out_data(queued),
       .count(cmd_count[group])
     );
+
+    // rebuild the command
+    assign cmd[group] = {queued.context_id, 1'b0, queued.build, queued.middle, queued.page, queued.page,
+                         queued.flags, queued.trail_block, 9'd0};
   end
 
 `ifndef SYNTHESIS
@@ -348,7 +375,7 @@ module core_engine
   context_late_t   contexts_late [CONTEXTS];
   // The best costs are read only into stage 9's register, so they sit in
   // block RAM like the step costs below.
-  (* ram_style = "block" *) logic [33:0] best_costs [CONTEXTS];
+  (* ram_style = "block", no_rw_check *) logic [33:0] best_costs [CONTEXTS];
   job_search_t     jobs [JOBS_IN_FLIGHT];
   job_place_t      jobs_place [JOBS_IN_FLIGHT];
   mv_t [1:0]       jobs_start [JOBS_IN_FLIGHT];
@@ -416,10 +443,16 @@ module core_engine
   // stage 1, read the context
   // The context table is split in quarters, each with its own copy of the
   // read address, because one address register cannot reach every cell of
-  // the table in a cycle.
-  localparam int CONTEXT_SLICES     = 4;
-  localparam int CONTEXT_SLICE_BITS = ($bits(context_search_t) + CONTEXT_SLICES - 1) / CONTEXT_SLICES;
-  localparam int CONTEXT_WORD_BITS  = CONTEXT_SLICES * CONTEXT_SLICE_BITS;
+  // the table in a cycle. The quarters are cut on the 4-bit columns of the
+  // distributed RAM, so no column is left part empty.
+  localparam int CONTEXT_SLICES    = 4;
+  localparam int CONTEXT_COLUMNS   = ($bits(context_search_t) + 3) / 4;
+  localparam int CONTEXT_WORD_BITS = 4 * CONTEXT_COLUMNS;
+
+  function automatic int slice_first(input int slice);
+    return 4 * (slice * (CONTEXT_COLUMNS / CONTEXT_SLICES)
+                + (slice < CONTEXT_COLUMNS % CONTEXT_SLICES ? slice : CONTEXT_COLUMNS % CONTEXT_SLICES));
+  endfunction
 
   logic [CONTEXT_WORD_BITS-1:0] context_word;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -429,16 +462,19 @@ module core_engine
   assign context_word = CONTEXT_WORD_BITS'(context_write_value);
 
   for (genvar slice = 0; slice < CONTEXT_SLICES; slice++) begin : g_contexts
-    logic [CONTEXT_SLICE_BITS-1:0] entries [CONTEXTS];
-    logic [4:0]                    address;
+    localparam int FIRST = slice_first(slice);
+    localparam int BITS  = slice_first(slice + 1) - FIRST;
+
+    logic [BITS-1:0] entries [CONTEXTS];
+    logic [4:0]      address;
 
     register_copy #(.WIDTH(5)) address_copy (.clk, .d(incoming.context_id), .q(address));
 
     always_ff @(posedge clk) begin
-      if (context_write) entries[context_write_id] <= context_word[slice*CONTEXT_SLICE_BITS +: CONTEXT_SLICE_BITS];
+      if (context_write) entries[context_write_id] <= context_word[FIRST +: BITS];
     end
 
-    assign context_read[slice*CONTEXT_SLICE_BITS +: CONTEXT_SLICE_BITS] = entries[address];
+    assign context_read[FIRST +: BITS] = entries[address];
   end
 
   always_ff @(posedge clk) begin
@@ -524,54 +560,64 @@ module core_engine
     return forward[16] ? magnitude_mask(backward) : magnitude_mask(forward);
   endfunction
 
-  // stage 3, subtract the predictors and pick the job's set
+  // The job's parameter set is read in the stage that uses it, and its
+  // number is carried down instead of its tables. A set is committed only
+  // while no job uses it, so its tables do not change under a job.
+
+  // stage 3, subtract the predictors
   logic [3:0][16:0] forward4;
   logic [3:0][16:0] backward4;
-  logic [15:0][7:0] mvd_bits4;
   logic [7:0]       index_bits4;
-  logic [15:0]      lambda4;
+  logic [1:0]       lambda_set4;
   logic             side4;
   logic [3:0][15:0] operand4;
+  (* keep *) logic [3:0][1:0] param_set4;
 
-  // Each quarter of the bit table and the rest of the set have their own
-  // copy of the set number, which would otherwise fan out to every
-  // multiplexer of the four sets.
+  logic [4:0][7:0] idx_bits;
+
+  slice_select #(.WIDTH(40)) index_table (
+    .d0(params[0].idx_bits), .d1(params[1].idx_bits), .d2(params[2].idx_bits), .d3(params[3].idx_bits),
+    .sel(param_set3[4]), .y(idx_bits)
+  );
+
   always_ff @(posedge clk) begin
-    param_set_t       table_set;
-    logic [15:0][7:0] class_bits;
-    logic [4:0][7:0]  idx_bits;
-    // Copy the tables out, because Icarus takes no variable index after a member select.
-    for (int c = 0; c < 16; c++) begin
-      table_set     = params[param_set3[c / 4]];
-      class_bits    = table_set.mvd_bits;
-      mvd_bits4[c] <= class_bits[c];
-    end
-    table_set = params[param_set3[4]];
-    idx_bits  = table_set.idx_bits;
     for (int k = 0; k < 4; k++) begin
       forward4[k]  <= 17'(signed'(operand3[k])) - 17'(signed'(predictor3[k]));
       backward4[k] <= 17'(signed'(predictor3[k])) - 17'(signed'(operand3[k]));
     end
     index_bits4 <= index_coded3 ? idx_bits[flow3.index] : 8'd0;
-    lambda4     <= table_set.lambda;
+    lambda_set4 <= param_set3[4];
+    param_set4  <= param_set3[3:0];
     side4       <= side3;
     operand4    <= operand3;
     flow4       <= flow3;
   end
 
-  // stage 4, classify the differences
+  // stage 4, classify the differences and pick the job's bit table
   logic [3:0][15:0] class5;
   logic [15:0][7:0] mvd_bits5;
   logic [7:0]       index_bits5;
-  logic [15:0]      lambda5;
+  logic [1:0]       lambda_set5;
   logic             side5;
   logic [3:0][15:0] operand5;
 
+  // Each quarter of the bit table has its own copy of the set number, which
+  // would otherwise fan out to every multiplexer of the four sets.
+  logic [3:0][31:0] quarter_bits;
+
+  for (genvar quarter = 0; quarter < 4; quarter++) begin : g_bit_tables
+    slice_select #(.WIDTH(32)) select (
+      .d0(params[0].mvd_bits[4*quarter +: 4]), .d1(params[1].mvd_bits[4*quarter +: 4]),
+      .d2(params[2].mvd_bits[4*quarter +: 4]), .d3(params[3].mvd_bits[4*quarter +: 4]),
+      .sel(param_set4[quarter]), .y(quarter_bits[quarter])
+    );
+  end
+
   always_ff @(posedge clk) begin
+    mvd_bits5 <= quarter_bits;
     for (int k = 0; k < 4; k++) class5[k] <= class_mask(forward4[k], backward4[k]);
-    mvd_bits5   <= mvd_bits4;
     index_bits5 <= index_bits4;
-    lambda5     <= lambda4;
+    lambda_set5 <= lambda_set4;
     side5       <= side4;
     operand5    <= operand4;
     flow5       <= flow4;
@@ -580,7 +626,7 @@ module core_engine
   // stage 5, look up the bits
   logic [3:0][7:0]  bits6;
   logic [7:0]       index_bits6;
-  logic [15:0]      lambda6;
+  logic [1:0]       lambda_set6;
   logic             side6;
   logic [3:0][15:0] operand6;
 
@@ -594,7 +640,7 @@ module core_engine
       bits6[k] <= bits;
     end
     index_bits6 <= index_bits5;
-    lambda6     <= lambda5;
+    lambda_set6 <= lambda_set5;
     side6       <= side5;
     operand6    <= operand5;
     flow6       <= flow5;
@@ -629,9 +675,16 @@ module core_engine
     sum[4] = held_bits + centre_x + 11'(bits6[3]);
   end
 
+  logic [15:0] lambda;
+
+  slice_select #(.WIDTH(16)) lambda_table (
+    .d0(params[0].lambda), .d1(params[1].lambda), .d2(params[2].lambda), .d3(params[3].lambda),
+    .sel(lambda_set6), .y(lambda)
+  );
+
   always_ff @(posedge clk) begin
     sum7     <= sum;
-    lambda7  <= lambda6;
+    lambda7  <= lambda;
     bits7    <= bits6;
     side7    <= side6;
     operand7 <= operand6;
@@ -672,28 +725,35 @@ module core_engine
   // keep the costs by context
   // Each group writes its own table, group 0's without the centre cost. The
   // tables are read only into the registers of stage 9, so they sit in
-  // block RAM: the read address register becomes the block RAM's address
-  // register, and synthesis adds the bypass that gives a read in the cycle
-  // after a write to the same context the new value, as the table in
-  // distributed RAM did. This frees the 144 distributed RAM blocks that the
-  // two tables took, with the slices beside them.
+  // block RAM and are read in stage 8 with the old value on a collision.
+  // A context's result is written only while none of its events is in the
+  // pipeline, so a read never meets a write to its own context, and the
+  // tables need no bypass.
   logic [1:0][159:0] step_costs;
 
   for (genvar group = 0; group < 2; group++) begin : g_costs
     localparam int TABLE_BITS = group == 0 ? 128 : 160;
 
-    (* ram_style = "block" *) logic [TABLE_BITS-1:0] costs [CONTEXTS];
-    logic [4:0]            address;
+    (* ram_style = "block", no_rw_check *) logic [TABLE_BITS-1:0] costs [CONTEXTS];
     logic [TABLE_BITS-1:0] write_value;
+    logic [TABLE_BITS-1:0] read_value;
 
     assign write_value = TABLE_BITS'({arrival[group].centre_cost, arrival[group].cost});
 
     always_ff @(posedge clk) begin
-      address <= flow7.context_id;
       if (arrived[group]) costs[arrival[group].context_id] <= write_value;
+      read_value <= costs[flow7.context_id];
     end
 
-    assign step_costs[group][TABLE_BITS-1:0] = costs[address];
+`ifndef SYNTHESIS
+    always_ff @(posedge clk) begin
+      if (!rst)
+        assert (!(valid[7] && arrived[group] && arrival[group].context_id == flow7.context_id))
+        else $error("core_engine: group %0d cost read meets its write", group);
+    end
+`endif
+
+    assign step_costs[group][TABLE_BITS-1:0] = read_value;
 
     if (group == 0) begin : g_no_centre
       assign step_costs[group][159:128] = '0;
@@ -705,18 +765,22 @@ module core_engine
   // which keeps the select off the memory outputs.
   logic [1:0][159:0] group_costs9;
   logic [33:0]       best_cost9;
-  logic [4:0]        best_address;
+  logic [33:0]       best_read;
 
-  always_ff @(posedge clk) best_address <= flow7.context_id;
+  always_ff @(posedge clk) best_read <= best_costs[flow7.context_id];
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (!rst)
+      assert (!(valid[7] && best_write && context_write_id == flow7.context_id))
+      else $error("core_engine: best cost read meets its write");
+  end
+`endif
 
   // The registers of stage 9 sit in their own modules, so that synthesis
   // cannot take them into the block RAMs as read registers: it then takes
   // the address registers, and the block RAMs' slow output reaches these
   // registers rather than the logic of stage 9.
-  logic [33:0] best_read;
-
-  assign best_read = best_costs[best_address];
-
   register_copy #(.WIDTH(320)) costs_register (.clk, .d(step_costs), .q(group_costs9));
   register_copy #(.WIDTH(34)) best_register (.clk, .d(best_read), .q(best_cost9));
 
@@ -741,13 +805,25 @@ module core_engine
   logic [3:0][15:0] operand10;
   context_late_t    late10;
 
+  // The group's costs are picked inside each adder's carry chain. Candidate
+  // 0 is the centre, whose cost comes last in a result. A 32-bit cost plus
+  // a 28-bit rate always fits in 33 bits.
+  logic [4:0][32:0] cost_sum;
+
+  for (genvar k = 0; k < 5; k++) begin : g_costs_add
+    localparam int WORD = (k + 4) % 5;
+
+    select_adder #(.WIDTH(33)) adder (
+      .a(33'({rate9[k], 1'b0})), .b(33'(group_costs9[1][32*WORD +: 32])), .d(33'(group_costs9[0][32*WORD +: 32])),
+      .select(flow9.group), .sum(cost_sum[k])
+    );
+  end
+
   always_ff @(posedge clk) begin
-    logic             first_step;
-    logic [4:0][31:0] cost9;
-    cost9      = group_costs9[flow9.group];
+    logic first_step;
     first_step = flow9.pass == 3'd1 && flow9.step == 2'd0;
-    cost10[0] <= first_step ? 34'(cost9[4]) + 34'({rate9[0], 1'b0}) : best_cost9;
-    for (int k = 1; k < 5; k++) cost10[k] <= 34'(cost9[k-1]) + 34'({rate9[k], 1'b0});
+    cost10[0] <= first_step ? 34'(cost_sum[0]) : best_cost9;
+    for (int k = 1; k < 5; k++) cost10[k] <= 34'(cost_sum[k]);
     late10    <= contexts_late[flow9.context_id];
     bits10    <= bits9;
     side10    <= side9;
@@ -849,9 +925,10 @@ module core_engine
   // steps read. The engine keeps the count at which the group's latest
   // marked step starts, and a build into that group's whole buffer trails
   // it, so the allocator may grant the buffer as soon as the step is issued.
+  // Such a step reads 512 tiles, so only the counts' top three bits are kept.
   logic [1:0]       trail_known;
-  logic [1:0][11:0] trail_start;
-  logic [1:0][11:0] trail_issued;
+  logic [1:0][2:0]  trail_start;
+  logic [1:0][2:0]  trail_issued;
 
   // A candidate wins when it is strictly less than every one before it in
   // the order and no later one is strictly less than it.
@@ -918,7 +995,7 @@ module core_engine
     if (flow11.kind == EVENT_GRANT)
       command12 <= command(flow11.context_id, job, STEP_BUILD, target, flow11.index,
                            flow11.group ? mv0 : mv1, 3'd0, 1'b0, flow11.page, 1'b0,
-                           job.size_log2 == 3'd4 && trail_known[flow11.group], trail_start[flow11.group]);
+                           job.size_log2 == 3'd4 && trail_known[flow11.group], {trail_start[flow11.group], 9'd0});
     else if (flow11.kind == EVENT_BUILD)
       command12 <= command(flow11.context_id, job, STEP_SEARCH, target, flow11.index,
                            flow11.group ? mv0 : mv1, 3'd4, flow11.pass == 3'd1, late11.page,
@@ -996,9 +1073,7 @@ module core_engine
   logic [2:0]               page_size [CONTEXTS];
   logic [CONTEXTS-1:0]      ring_mask;
   logic [1:0]               page_outstanding;
-  logic [1:0][CONTEXTS-1:0] lowest_after;
-  logic [1:0][CONTEXTS-1:0] lowest_any;
-  logic [1:0]               some_after;
+  logic [1:0][CONTEXTS-1:0] first_waiting;
   logic [1:0]               some_waiting;
   logic [1:0]               oldest_valid;
   logic [1:0][4:0]          oldest;
@@ -1007,11 +1082,17 @@ module core_engine
 
   assign issue_context = page_issue[0] ? oldest[0] : oldest[1];
 
-  // number of the lowest set bit, from its one-hot mask
-  function automatic logic [CONTEXTS-1:0] lowest_bit(input logic [CONTEXTS-1:0] bits);
-    return bits & (~bits + 1'b1);
-  endfunction
+  // Find the oldest waiting context of each group. It is the lowest waiting
+  // number at or after the ring start, or else the lowest one below it.
+  logic [1:0][CONTEXTS-1:0] ring_waiting;
 
+  for (genvar group = 0; group < 2; group++) begin : g_oldest
+    ring_first #(.WIDTH(CONTEXTS)) search (
+      .bits(page_waiting[group]), .start_mask(ring_mask), .first(ring_waiting[group])
+    );
+  end
+
+  // number of the lowest set bit, from its one-hot mask
   function automatic logic [4:0] lowest_set(input logic [CONTEXTS-1:0] lowest);
     for (int b = 0; b < 5; b++) begin
       logic [CONTEXTS-1:0] with_bit;
@@ -1062,19 +1143,12 @@ module core_engine
     end else begin
       if (new_valid && new_ready) ring_mask <= {CONTEXTS{1'b1}} << 5'(new_context + 5'd1);
 
-      // Find the oldest waiting context of each group. It is the lowest
-      // waiting number at or after the ring start, or else the lowest one
-      // below it. Both searches run side by side to avoid a serial chain,
-      // and their one-hot answers are registered before they are encoded.
+      // register the oldest, one-hot, before it is encoded
       for (int group = 0; group < 2; group++) begin
-        logic [CONTEXTS-1:0] after_start;
-        after_start           = page_waiting[group] & ring_mask;
-        lowest_after[group]  <= lowest_bit(after_start);
-        lowest_any[group]    <= lowest_bit(page_waiting[group]);
-        some_after[group]    <= after_start != '0;
+        first_waiting[group] <= ring_waiting[group];
         some_waiting[group]  <= page_waiting[group] != '0;
         oldest_valid[group]  <= some_waiting[group];
-        oldest[group]        <= lowest_set(some_after[group] ? lowest_after[group] : lowest_any[group]);
+        oldest[group]        <= lowest_set(first_waiting[group]);
       end
 
       // hand the oldest to the allocator
@@ -1217,7 +1291,7 @@ module core_engine
       for (int group = 0; group < 2; group++) begin
         if (page_trail_valid_now[group]) begin
           trail_known[group]  <= 1'b1;
-          trail_issued[group] <= trail_issued[group] + 12'd512;
+          trail_issued[group] <= trail_issued[group] + 3'd1;
         end
       end
     end
