@@ -120,7 +120,6 @@ module core_rx
   logic [1:0][4:0]        row_base;
   logic [1:0][4:0]        next_slot;
   logic [1:0][17:0]       slot_valid;
-  logic [1:0][17:0][15:0] slot_tag;
   logic                   group_list;
   logic [4:0]             group_slot;
   logic [7:0]             group_number;
@@ -482,39 +481,39 @@ module core_rx
   end
 
   logic [1:0][4:0] check_slot;
-  logic [1:0][17:0] check_select;
   logic [4:0]      check_reduced;
   logic [1:0]      check_present;
   logic [1:0]      present;
   logic            present_valid;
   logic [15:0]     slot_wanted;
 
-  // Pick each list's slot a cycle before its tag is compared, because the
-  // 18-way select and the compare do not fit one cycle. The check loop then
-  // sees each group a cycle late and takes the last one in its final step.
-  // The slot is picked by a one-hot copy of its number, which keeps the
-  // number's fan-out off the select. Icarus takes a variable index only in
-  // the last packed dimension, so each list's ring is copied out before its
-  // slot is picked, and writes below name the list or buffer by a constant.
+  // Keep each list's group tags in LUT RAM, written a cycle after the
+  // group ends from registered copies of its list and slot. Pick each
+  // list's slot a cycle before its tag is compared, because the read and
+  // the compare do not fit one cycle. The check loop then sees each group a
+  // cycle late and takes the last one in its final step.
+  logic       tag_write_list;
+  logic [4:0] tag_write_slot;
+
+  always_ff @(posedge clk) begin
+    tag_write_list <= group_list;
+    tag_write_slot <= group_slot;
+  end
+
   for (genvar list = 0; list < 2; list++) begin : g_check
+    logic [15:0] slot_tag [32];
     logic        slot_live;
     logic [15:0] slot_found;
 
+    always_ff @(posedge clk)
+      if (!rst && group_done && tag_write_list == 1'(list))
+        slot_tag[tag_write_slot] <= {group_row, group_number};
+
     always_ff @(posedge clk) begin
-      logic [17:0]       valid_row;
-      logic [17:0][15:0] tag_row;
-      logic              live;
-      logic [15:0]       found;
-      valid_row = slot_valid[list];
-      tag_row   = slot_tag[list];
-      live      = 1'b0;
-      found     = '0;
-      for (int slot = 0; slot < 18; slot++) begin
-        live  = live || (check_select[list][slot] && valid_row[slot]);
-        found = found | ({16{check_select[list][slot]}} & tag_row[slot]);
-      end
-      slot_live  <= row_valid[list] && current_row[list] == ctu[current_buffer].row && live;
-      slot_found <= found;
+      logic [17:0] valid_row;
+      valid_row  = slot_valid[list];
+      slot_live  <= row_valid[list] && current_row[list] == ctu[current_buffer].row && valid_row[check_slot[list]];
+      slot_found <= slot_tag[check_slot[list]];
     end
 
     assign check_present[list] = slot_live && slot_found == slot_wanted;
@@ -678,12 +677,6 @@ module core_rx
   always_ff @(posedge clk)
     if (!rst && group_done && (group_list ? tag_write_at[1] : tag_write_at[0]) != 18'(1) << group_slot)
       $error("core_rx: tag write select out of date");
-
-  always_ff @(posedge clk)
-    for (int list = 0; list < 2; list++)
-      if (!rst && state == PARSE_CHECK && (check_phase > 3'd5 || (check_phase == 3'd5 && check_second))
-          && check_select[list] != 18'(1) << check_slot[list])
-        $error("core_rx: one-hot check slot out of date");
 `endif
 
   // parse the packets
@@ -726,14 +719,8 @@ module core_rx
       // mark a group complete one cycle after its end
       group_done <= 1'b0;
       for (int slot = 0; slot < 18; slot++) begin
-        if (group_done && tag_write_at[1][slot]) begin
-          slot_valid[1][slot] <= 1'b1;
-          slot_tag[1][slot]   <= {group_row, group_number};
-        end
-        if (group_done && tag_write_at[0][slot]) begin
-          slot_valid[0][slot] <= 1'b1;
-          slot_tag[0][slot]   <= {group_row, group_number};
-        end
+        if (group_done && tag_write_at[1][slot]) slot_valid[1][slot] <= 1'b1;
+        if (group_done && tag_write_at[0][slot]) slot_valid[0][slot] <= 1'b1;
       end
 
       // place a new group in its ring
@@ -916,12 +903,10 @@ module core_rx
                 check_slot[list] <= sum >= 6'd18 ? 5'(sum - 6'd18) : 5'(sum);
               end
             end
-            // Spend two cycles here, decoding the first slot in the first
-            // and reading it in the second, to keep the decode apart from
-            // the slot adder.
+            // Spend two cycles here, reading the first slot in the second,
+            // so that the slot adder does not feed the tag RAM address.
             3'd5: if (!check_second) begin
               if (row_end || check_freed > quotient) check_freed <= quotient;
-              for (int list = 0; list < 2; list++) check_select[list] <= 18'(1) << check_slot[list];
               check_second <= 1'b1;
             end else begin
               check_second <= 1'b0;
@@ -933,8 +918,6 @@ module core_rx
               check_group <= check_group + 8'd1;
               for (int list = 0; list < 2; list++)
                 check_slot[list] <= check_slot[list] == 5'd17 ? 5'd0 : check_slot[list] + 5'd1;
-              check_select <= {check_select[1][16:0], check_select[1][17],
-                               check_select[0][16:0], check_select[0][17]};
               if (check_group == check_last) check_phase <= 3'd7;
             end
             // Take the last group's verdict into check_ok a cycle before the
@@ -1012,15 +995,13 @@ module core_rx
 
   always_ff @(posedge clk) begin
     logic [1:0] direct_present;
-    for (int list = 0; list < 2; list++) begin
-      logic [17:0]       valid_row;
-      logic [17:0][15:0] tag_row;
-      valid_row = slot_valid[list];
-      tag_row   = slot_tag[list];
-      direct_present[list] = row_valid[list] && current_row[list] == ctu[current_buffer].row
-                             && valid_row[check_slot[list]]
-                             && tag_row[check_slot[list]] == {ctu[current_buffer].row, check_group};
-    end
+    logic [17:0] valid_row;
+    valid_row = slot_valid[0];
+    direct_present[0] = row_valid[0] && current_row[0] == ctu[current_buffer].row && valid_row[check_slot[0]]
+                        && g_check[0].slot_tag[check_slot[0]] == {ctu[current_buffer].row, check_group};
+    valid_row = slot_valid[1];
+    direct_present[1] = row_valid[1] && current_row[1] == ctu[current_buffer].row && valid_row[check_slot[1]]
+                        && g_check[1].slot_tag[check_slot[1]] == {ctu[current_buffer].row, check_group};
     if (state == PARSE_CHECK && check_phase == 3'd5) direct_ok <= 1'b1;
     if (state == PARSE_CHECK && check_phase == 3'd6) direct_ok <= direct_ok && &direct_present;
     if (!rst && state == PARSE_CHECK && check_phase == 3'd7 && !check_second
