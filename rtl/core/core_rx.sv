@@ -312,6 +312,12 @@ module core_rx
   logic            group_done;
   logic [1:0][15:0] groups_received;
 
+  // Keep one count of freed groups, because a freed CTU frees the same
+  // groups of both lists.
+  logic [15:0] freed_total;
+
+  assign groups_freed = {freed_total, freed_total};
+
   // Register whether each list holds all its ring slots. The flag lags the
   // counters by a cycle, which is safe because group packets start hundreds
   // of cycles apart and a freed group reaches the host only through a credit
@@ -320,7 +326,7 @@ module core_rx
 
   always_ff @(posedge clk)
     for (int list = 0; list < 2; list++)
-      ring_full[list] <= groups_received[list] - groups_freed[list] >= 16'(RING_SLOTS);
+      ring_full[list] <= groups_received[list] - freed_total >= 16'(RING_SLOTS);
 
   // Act on the first word of a CTU or group in the next cycle, with its
   // credit check from the cycle it was taken, because the record and ring
@@ -422,8 +428,9 @@ module core_rx
   always_ff @(posedge clk) begin
     if (rst) gap_valid <= 1'b0;
     else     gap_valid <= (take && link_event && event_gap) || (end_stage && end_gap);
-    if (end_stage) gap <= {covered + 16'd1, first_number - 16'd1, reset_seen};
-    else           gap <= {event_start + 16'd1, event_host_last, reset_seen};
+    gap.first      <= (end_stage ? covered : event_start) + 16'd1;
+    gap.last       <= end_stage ? first_number - 16'd1 : event_host_last;
+    gap.core_reset <= reset_seen;
   end
 
   // CTU check: four divisions share one registered divider, then one group
@@ -441,10 +448,11 @@ module core_rx
   logic        row_end;
 
   // Work out the column bounds three cycles ahead of the check, from copies
-  // of the CTU origin and its right end. The CTU and the picture width were
-  // fixed long before its samples packet ended.
+  // of the CTU column and its right end. The CTU and the picture width were
+  // fixed long before its samples packet ended. The origin is a multiple of
+  // 128, so each bound is formed from the column and a constant low part.
   logic [15:0] origin;
-  logic [15:0] check_origin;
+  logic [7:0]  check_column;
   logic [15:0] check_end;
   logic [15:0] width_last;
   logic [15:0] check_left;
@@ -455,14 +463,14 @@ module core_rx
   assign origin = {1'b0, ctu[current_buffer].column, 7'd0};
 
   always_ff @(posedge clk) begin
-    check_origin <= origin;
-    check_end    <= check_origin + 16'd199;
+    check_column <= ctu[current_buffer].column;
+    check_end    <= {9'(check_column) + 9'd1, 7'd71};
     width_last   <= picture_width - 16'd1;
-    check_left   <= check_origin < 16'd72 ? 16'd0 : check_origin - 16'd72;
+    check_left   <= check_column == '0 ? 16'd0 : {1'b0, check_column - 8'd1, 7'd56};
     check_right  <= check_end > width_last ? width_last : check_end;
-    check_centre <= check_origin + 16'd56;
+    check_centre <= {1'b0, check_column, 7'd56};
     check_width  <= picture_width + 16'd23;
-    row_end      <= check_origin + 16'd128 >= picture_width;
+    row_end      <= {9'(check_column) + 9'd1, 7'd0} >= picture_width;
   end
 
   always_comb begin
@@ -708,7 +716,7 @@ module core_rx
       ctu            <= '0;
       freeing        <= 1'b0;
       freeing_late   <= 1'b0;
-      groups_freed   <= '0;
+      freed_total    <= '0;
       groups_received <= '0;
       ctus_freed     <= '0;
       jobs_received  <= '0;
@@ -806,8 +814,7 @@ module core_rx
         else             ctu[0].held <= 1'b0;
         head_buffer      <= !head_buffer;
         ctus_freed       <= ctus_freed + 16'd1;
-        groups_freed[0]  <= groups_freed[0] + 16'(free_count);
-        groups_freed[1]  <= groups_freed[1] + 16'(free_count);
+        freed_total      <= freed_total + 16'(free_count);
         row_freed        <= ctu[head_buffer].row_end ? 9'd0 : ctu[head_buffer].freed_upto;
         row_freed_row    <= ctu[head_buffer].row;
       end
@@ -960,7 +967,7 @@ module core_rx
             have_current   <= 1'b0;
             head_buffer    <= 1'b0;
             ctu            <= '0;
-            groups_freed   <= '0;
+            freed_total    <= '0;
             groups_received <= '0;
             ctus_freed     <= '0;
             jobs_received  <= '0;
@@ -1014,7 +1021,7 @@ module core_rx
 
   always_ff @(posedge clk)
     if (!rst && take && first_word && packet_type == PKT_GROUP
-        && ring_full[lead_data[0]] != (groups_received[lead_data[0]] - groups_freed[lead_data[0]] >= 16'(RING_SLOTS)))
+        && ring_full[lead_data[0]] != (groups_received[lead_data[0]] - freed_total >= 16'(RING_SLOTS)))
       $error("core_rx: ring credit flag out of date");
 
   always_ff @(posedge clk)
