@@ -64,9 +64,8 @@ module core_index
 
   // compare
   // The previous outcome's choice is kept as its candidate, its held best
-  // and whether it won, and the one before as its choice. An outcome is
-  // compared with each of them and with the table side by side, so that no
-  // select sits in front of the comparators.
+  // and whether it won, and the one before as its choice. The best that an
+  // outcome meets is picked from them or the table, then compared once.
   logic  last_wins;
   best_t last_candidate;
   best_t last_held;
@@ -78,33 +77,13 @@ module core_index
   logic  last;
   logic  wins;
 
-  function automatic logic better(input logic [34:0] candidate, input logic [34:0] held);
-    return candidate < held;
-  endfunction
-
   always_comb begin
-    logic [34:0] key;
-    logic        over_table;
-    logic        over_candidate;
-    logic        over_held;
-    logic        over_second;
-    key            = {read_outcome.cost, read_outcome.index};
-    over_table     = better(key, {read_best.cost, read_best.index});
-    over_candidate = better(key, {last_candidate.cost, last_candidate.index});
-    over_held      = better(key, {last_held.cost, last_held.index});
-    over_second    = better(key, {second_choice.cost, second_choice.index});
-    first          = read_left == read_meta.contexts;
-    last           = read_left == 3'd1;
-    if (read_follows) begin
-      wins         = first || (last_wins ? over_candidate : over_held);
-      current_best = last_wins ? last_candidate : last_held;
-    end else if (read_follows_second) begin
-      wins         = first || over_second;
-      current_best = second_choice;
-    end else begin
-      wins         = first || over_table;
-      current_best = read_best;
-    end
+    first = read_left == read_meta.contexts;
+    last  = read_left == 3'd1;
+    if (read_follows)             current_best = last_wins ? last_candidate : last_held;
+    else if (read_follows_second) current_best = second_choice;
+    else                          current_best = read_best;
+    wins = first || {read_outcome.cost, read_outcome.index} < {current_best.cost, current_best.index};
   end
 
   always_ff @(posedge clk) begin
