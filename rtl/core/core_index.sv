@@ -27,16 +27,19 @@ module core_index
     mv_t         mv1;
   } best_t;
 
-  job_meta_t                      meta [JOBS_IN_FLIGHT];
-  best_t                          best [JOBS_IN_FLIGHT];
-  logic [JOBS_IN_FLIGHT-1:0][2:0] remaining;
+  job_meta_t                  meta [JOBS_IN_FLIGHT];
+  best_t                      best [JOBS_IN_FLIGHT];
+  logic [2:0]                 remaining [JOBS_IN_FLIGHT];
+  logic [JOBS_IN_FLIGHT-1:0]  fresh;
 
   // read the job's tables
   // The best of a job is written two cycles after its read, so the two
   // outcomes before an outcome may not be in what it reads. Whether they
   // belong to the same job is found here, and their choices are forwarded
   // in the next stage. The count is written a cycle after its read and is
-  // forwarded here.
+  // forwarded here. A job that no context has ended yet is marked fresh and
+  // takes its count from its meta entry, so that the count RAM has a single
+  // write port.
   logic             read_valid;
   context_outcome_t read_outcome;
   job_meta_t        read_meta;
@@ -48,8 +51,15 @@ module core_index
   logic             last_valid;
   logic [4:0]       last_job;
 
-  assign left_now = read_valid && read_outcome.job_id == outcome.job_id ? read_left - 3'd1
-                                                                        : remaining[outcome.job_id];
+  always_comb begin
+    /* verilator lint_off UNUSEDSIGNAL */
+    job_meta_t outcome_meta;
+    /* verilator lint_on UNUSEDSIGNAL */
+    outcome_meta = meta[outcome.job_id];
+    if (read_valid && read_outcome.job_id == outcome.job_id) left_now = read_left - 3'd1;
+    else if (fresh[outcome.job_id])                          left_now = outcome_meta.contexts;
+    else                                                     left_now = remaining[outcome.job_id];
+  end
 
   always_ff @(posedge clk) begin
     if (rst) read_valid <= 1'b0;
@@ -88,12 +98,12 @@ module core_index
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      remaining    <= '0;
+      fresh        <= '0;
       last_valid   <= 1'b0;
       second_valid <= 1'b0;
     end else begin
-      if (start_valid) remaining[start_job] <= start_meta.contexts;
-      if (read_valid) remaining[read_outcome.job_id] <= read_left - 3'd1;
+      if (start_valid) fresh[start_job] <= 1'b1;
+      if (read_valid) fresh[read_outcome.job_id] <= 1'b0;
       last_valid   <= read_valid;
       second_valid <= last_valid;
     end
@@ -108,6 +118,7 @@ module core_index
   // write a winner
   always_ff @(posedge clk) begin
     if (start_valid) meta[start_job] <= start_meta;
+    if (!rst && read_valid) remaining[read_outcome.job_id] <= read_left - 3'd1;
     if (last_valid && last_wins) best[last_job] <= last_candidate;
   end
 
@@ -117,7 +128,7 @@ module core_index
   // read of the same job.
   always_ff @(posedge clk) begin
     if (!rst && read_valid) begin
-      assert (read_left == remaining[read_outcome.job_id]) else $error("core_index: stale count of job %0d", read_outcome.job_id);
+      assert (read_left == (fresh[read_outcome.job_id] ? read_meta.contexts : remaining[read_outcome.job_id])) else $error("core_index: stale count of job %0d", read_outcome.job_id);
       assert (read_follows == (last_valid && last_job == read_outcome.job_id)
               && read_follows_second == (second_valid && second_job == read_outcome.job_id))
       else $error("core_index: forwarding of job %0d wrong", read_outcome.job_id);
