@@ -96,18 +96,18 @@ module core_launcher
   logic                   held_go;
   logic [2:0]             held_count;
 
-  function automatic logic list_inside(input logic [6:0] x, input logic [6:0] y, input mv_t mv,
-                                       input logic [3:0] log2_width, input logic [3:0] log2_height);
-    logic signed [17:0] left;
-    logic signed [17:0] top;
-    logic signed [17:0] width;
-    logic signed [17:0] height;
-    left   = 18'(signed'({1'b0, x})) + 18'(mv.x >>> 2);
-    top    = 18'(signed'({1'b0, y})) + 18'(mv.y >>> 2);
-    width  = 18'sd1 <<< log2_width;
-    height = 18'sd1 <<< log2_height;
-    return left >= -18'sd64 && left + width <= 18'sd192
-           && top >= -18'(VERTICAL_RANGE) && top + height <= 18'(128 + VERTICAL_RANGE);
+  // Test one axis of a vector against the window, from its whole samples
+  // and the block's near margin (position plus the room before it) and far
+  // margin (position plus size, less the room after it, less one). Any
+  // offset outside plus or minus 512 samples misses the window, so the sums
+  // take 11 bits.
+  function automatic logic axis_inside(input logic [13:0] samples, input logic [7:0] near_margin,
+                                       input logic [8:0] far_margin);
+    logic signed [10:0] near_sum;
+    logic signed [10:0] far_sum;
+    near_sum = 11'(signed'(samples[9:0])) + 11'(near_margin);
+    far_sum  = 11'(signed'(samples[9:0])) + 11'(signed'(far_margin));
+    return (samples[13:9] == '0 || samples[13:9] == '1) && near_sum >= 0 && far_sum < 0;
   endfunction
 
   function automatic logic [2:0] contexts_of(input logic [3:0] log2_width, input logic [3:0] log2_height,
@@ -123,6 +123,10 @@ module core_launcher
     ctu_record_t offered_record;
     /* verilator lint_on UNUSEDSIGNAL */
     logic        legal;
+    logic [7:0]  left;
+    logic [8:0]  right;
+    logic [7:0]  top;
+    logic [8:0]  bottom;
     logic        placed;
     logic        fitting;
     logic        room;
@@ -131,8 +135,12 @@ module core_launcher
     offered_record = ctu[offered.ctu_buffer];
     legal   = offered.log2_width >= 4'd2 && offered.log2_width <= 4'd7 && offered.log2_height >= 4'd2
               && offered.log2_height <= 4'd7 && offered.log2_width + offered.log2_height >= 4'd6;
-    placed  = list_inside(offered.x, offered.y, offered.mv0, offered.log2_width, offered.log2_height)
-              && list_inside(offered.x, offered.y, offered.mv1, offered.log2_width, offered.log2_height);
+    left    = {1'b0, offered.x} + 8'd64;
+    right   = 9'(offered.x) + (9'd1 << offered.log2_width) - 9'd193;
+    top     = 8'(offered.y) + 8'(VERTICAL_RANGE);
+    bottom  = 9'(offered.y) + (9'd1 << offered.log2_height) - 9'(129 + VERTICAL_RANGE);
+    placed  = axis_inside(offered.mv0.x[15:2], left, right) && axis_inside(offered.mv0.y[15:2], top, bottom)
+              && axis_inside(offered.mv1.x[15:2], left, right) && axis_inside(offered.mv1.y[15:2], top, bottom);
     fitting = !offered.misplaced && offered_record.held && offered_record.usable;
     count   = contexts_of(offered.log2_width, offered.log2_height, offered.low_delay);
     room    = contexts_available >= 6'(count);
