@@ -242,24 +242,31 @@ module core_job_store
   // Keep the bits in 32 banks of 16 in LUT RAM, register each bank's bit of
   // the checked slot and pick the bank in the next cycle, because the
   // 512-deep read did not fit one cycle. A check is thus used two cycles
-  // after its address was set.
+  // after its address was set. Four banks share a word of LUT RAM, so a
+  // write reads its word from a second copy and replaces its own bit.
   localparam int BANKS = JOB_SLOTS / 16;
 
   logic [BANKS-1:0]     bank_pending;
   logic [SLOT_BITS-5:0] check_bank;
 
-  for (genvar bank = 0; bank < BANKS; bank++) begin : g_pending
-    (* ram_style = "distributed" *) logic pending [16];
+  for (genvar word = 0; word < BANKS / 4; word++) begin : g_pending
+    (* ram_style = "distributed" *) logic [3:0] pending [16];
+    logic [3:0] merged;
 
     // Start with no slot pending so that a four-state simulation sees none
     // before the first push. The memory powers up as zero anyway.
     initial
-      for (int slot = 0; slot < 16; slot++) pending[slot] = 1'b0;
+      for (int slot = 0; slot < 16; slot++) pending[slot] = '0;
+
+    always_comb begin
+      merged = pending[pending_slot[3:0]];
+      merged[pending_slot[5:4]] = pending_value;
+    end
 
     always_ff @(posedge clk) begin
-      if (pending_write && pending_slot[SLOT_BITS-1:4] == (SLOT_BITS - 4)'(bank))
-        pending[pending_slot[3:0]] <= pending_value;
-      bank_pending[bank] <= pending[check_address[3:0]];
+      if (pending_write && pending_slot[SLOT_BITS-1:6] == (SLOT_BITS - 6)'(word))
+        pending[pending_slot[3:0]] <= merged;
+      bank_pending[4*word +: 4] <= pending[check_address[3:0]];
     end
   end
 
