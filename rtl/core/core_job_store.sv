@@ -36,7 +36,13 @@ module core_job_store
   // The pointers, the slot marks and the flush run on board_rst only, so that
   // a core reset leaves the accepted jobs known and each one is answered.
 
-  stored_job_t          storage [JOB_SLOTS];
+  // Let synthesis return any value for a read of the slot being written,
+  // which saves the write delay and bypass that would keep the old value.
+  // Such a read is never used. A launch read lies between the tail and the
+  // committed pointer, so it meets the tentative slot only at the committed
+  // pointer, whose slot is not offered, or when the store is full and takes
+  // no push. Nothing is pushed during a flush.
+  (* no_rw_check *) stored_job_t storage [JOB_SLOTS];
   logic [SLOT_BITS:0]   tentative;
   logic [SLOT_BITS:0]   tentative_ahead;
   logic [SLOT_BITS:0]   committed;
