@@ -170,10 +170,19 @@ module core_pages
 `endif
 
   // release and grant pages
+  logic [TARGET_PAGES-1:0] release_block;
   logic [TARGET_PAGES-1:0] release_bits;
 
-  assign release_bits = release_valid && !drop_release
-      ? TARGET_PAGES'(((32'd1 << (32'd1 << release_size_log2)) - 1) << release_page) : '0;
+  always_comb begin
+    case (release_size_log2)
+      3'd0:    release_block = TARGET_PAGES'(16'h0001);
+      3'd1:    release_block = TARGET_PAGES'(16'h0003);
+      3'd2:    release_block = TARGET_PAGES'(16'h000F);
+      3'd3:    release_block = TARGET_PAGES'(16'h00FF);
+      default: release_block = '1;
+    endcase
+    release_bits = release_valid && !drop_release ? release_block << release_page : '0;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
