@@ -48,9 +48,7 @@ module core_params
       logic [5:0] count;
       started  = job_start && job_start_set == 2'(set);
       finished = job_finish && job_finish_set == 2'(set);
-      count    = in_flight[set];
-      if (started && !finished) count = count + 1'b1;
-      else if (finished && !started) count = count - 1'b1;
+      count    = in_flight[set] + {{5{finished && !started}}, started != finished};
       if (rst) count = '0;
       in_flight[set] <= count;
       idle[set]      <= count == '0;
