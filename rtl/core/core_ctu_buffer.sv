@@ -124,9 +124,14 @@ module core_ctu_buffer #(
   // of 1,024 words where 40 bits take three.
   localparam int SB = SAMPLE_BITS;
 
+  // Let synthesis return any value for a read of a word being written,
+  // which saves the write delay and bypass that would keep the old value.
+  // A buffer is written only while its CTU record is newly opened and no
+  // job refers to it, and every read belongs to a build of a job that holds
+  // its buffer, so no read that is used meets a write.
   for (genvar parity = 0; parity < 2; parity++) begin : g_parity
     for (genvar row = 0; row < 4; row++) begin : g_row
-      logic [4*SB-1:0] memory [1024];
+      (* no_rw_check *) logic [4*SB-1:0] memory [1024];
       logic            write_enable;
       logic [39:0]     write_row;
       logic [4*SB-1:0] write_word;
