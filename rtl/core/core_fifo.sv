@@ -18,14 +18,14 @@ module core_fifo #(
   localparam int ADDRESS_BITS = $clog2(DEPTH);
 
   logic [WIDTH-1:0]      storage [DEPTH];
-  logic [ADDRESS_BITS:0] write_pointer;
-  logic [ADDRESS_BITS:0] read_pointer;
+  logic [ADDRESS_BITS-1:0] write_pointer;
+  logic [ADDRESS_BITS-1:0] read_pointer;
 
-  assign out_data  = storage[read_pointer[ADDRESS_BITS-1:0]];
+  assign out_data  = storage[read_pointer];
 
   // write the entry
   always_ff @(posedge clk) begin
-    if (in_valid && in_ready) storage[write_pointer[ADDRESS_BITS-1:0]] <= in_data;
+    if (in_valid && in_ready) storage[write_pointer] <= in_data;
   end
 
   // move the pointers
