@@ -207,7 +207,7 @@ module core_launcher
 
   always_ff @(posedge clk) begin
     if (rst) jobs_busy <= '0;
-    else jobs_busy <= jobs_busy + 6'(can_start) - 6'(job_free_valid);
+    else jobs_busy <= jobs_busy + {{5{job_free_valid && !can_start}}, can_start != job_free_valid};
   end
 
   assign all_jobs_free = jobs_busy == '0;
@@ -376,7 +376,7 @@ module core_launcher
       start_enabled <= 1'b0;
     end else begin
       waiting_seen  <= result_waiting;
-      results_owed  <= results_owed + 6'(can_start) - 6'(result_left);
+      results_owed  <= results_owed + {{5{result_left && !can_start}}, can_start != result_left};
       start_enabled <= core_enable && results_room;
     end
   end
