@@ -36,7 +36,13 @@ module core_job_store
   // The pointers, the slot marks and the flush run on board_rst only, so that
   // a core reset leaves the accepted jobs known and each one is answered.
 
-  stored_job_t          storage [JOB_SLOTS];
+  // Let synthesis return any value for a read of the slot being written,
+  // which saves the write delay and bypass that would keep the old value.
+  // Such a read is never used. A launch read lies between the tail and the
+  // committed pointer, so it meets the tentative slot only at the committed
+  // pointer, whose slot is not offered, or when the store is full and takes
+  // no push. Nothing is pushed during a flush.
+  (* no_rw_check *) stored_job_t storage [JOB_SLOTS];
   logic [SLOT_BITS:0]   tentative;
   logic [SLOT_BITS:0]   tentative_ahead;
   logic [SLOT_BITS:0]   committed;
@@ -242,24 +248,31 @@ module core_job_store
   // Keep the bits in 32 banks of 16 in LUT RAM, register each bank's bit of
   // the checked slot and pick the bank in the next cycle, because the
   // 512-deep read did not fit one cycle. A check is thus used two cycles
-  // after its address was set.
+  // after its address was set. Four banks share a word of LUT RAM, so a
+  // write reads its word from a second copy and replaces its own bit.
   localparam int BANKS = JOB_SLOTS / 16;
 
   logic [BANKS-1:0]     bank_pending;
   logic [SLOT_BITS-5:0] check_bank;
 
-  for (genvar bank = 0; bank < BANKS; bank++) begin : g_pending
-    (* ram_style = "distributed" *) logic pending [16];
+  for (genvar word = 0; word < BANKS / 4; word++) begin : g_pending
+    (* ram_style = "distributed" *) logic [3:0] pending [16];
+    logic [3:0] merged;
 
     // Start with no slot pending so that a four-state simulation sees none
     // before the first push. The memory powers up as zero anyway.
     initial
-      for (int slot = 0; slot < 16; slot++) pending[slot] = 1'b0;
+      for (int slot = 0; slot < 16; slot++) pending[slot] = '0;
+
+    always_comb begin
+      merged = pending[pending_slot[3:0]];
+      merged[pending_slot[5:4]] = pending_value;
+    end
 
     always_ff @(posedge clk) begin
-      if (pending_write && pending_slot[SLOT_BITS-1:4] == (SLOT_BITS - 4)'(bank))
-        pending[pending_slot[3:0]] <= pending_value;
-      bank_pending[bank] <= pending[check_address[3:0]];
+      if (pending_write && pending_slot[SLOT_BITS-1:6] == (SLOT_BITS - 6)'(word))
+        pending[pending_slot[3:0]] <= merged;
+      bank_pending[4*word +: 4] <= pending[check_address[3:0]];
     end
   end
 
