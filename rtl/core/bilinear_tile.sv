@@ -96,24 +96,15 @@ module bilinear_tile
   end
 
   // Filter horizontally
-  // The pair sums and the filters form one stage of two carry chains.
-  logic [6:0][9:0][SB:0]   pair_sum;
   logic [4:0][9:0][BB-1:0] across_a;
   logic [6:0][7:0][BB-1:0] across_b;
-
-  for (genvar r = 0; r < 7; r++) begin : g_pair_row
-    for (genvar c = 0; c < 10; c++) begin : g_pair
-      assign pair_sum[r][c] = (SB+1)'(in_frame[r][c]) + (SB+1)'(in_frame[r][c+1]);
-    end
-  end
 
   for (genvar r = 0; r < 5; r++) begin : g_across_a_row
     for (genvar c = 0; c < 10; c++) begin : g_across_a
       logic [BB-1:0] value;
 
       two_tap #(.SB(SB)) filter (
-        .a(in_frame[r+1][c]), .b(in_frame[r+1][c+1]), .pair_sum(pair_sum[r+1][c]), .phase(phase_a_x0[r]),
-        .value(value)
+        .a(in_frame[r+1][c]), .b(in_frame[r+1][c+1]), .phase(phase_a_x0[r]), .value(value)
       );
 
       always_ff @(posedge clk) across_a[r][c] <= value;
@@ -125,35 +116,18 @@ module bilinear_tile
       logic [BB-1:0] value;
 
       two_tap #(.SB(SB)) filter (
-        .a(in_frame[r][c+1]), .b(in_frame[r][c+2]), .pair_sum(pair_sum[r][c+1]), .phase(phase_b_x0[r]),
-        .value(value)
+        .a(in_frame[r][c+1]), .b(in_frame[r][c+2]), .phase(phase_b_x0[r]), .value(value)
       );
 
       always_ff @(posedge clk) across_b[r][c] <= value;
     end
   end
 
-  // Add the vertical pairs
-  logic [3:0][9:0][BB:0] down_a;
-  logic [5:0][7:0][BB:0] down_b;
-
-  for (genvar r = 0; r < 4; r++) begin : g_down_a_row
-    for (genvar c = 0; c < 10; c++) begin : g_down_a
-      assign down_a[r][c] = (BB+1)'(across_a[r][c]) + (BB+1)'(across_a[r+1][c]);
-    end
-  end
-
-  for (genvar r = 0; r < 6; r++) begin : g_down_b_row
-    for (genvar c = 0; c < 8; c++) begin : g_down_b
-      assign down_b[r][c] = (BB+1)'(across_b[r][c]) + (BB+1)'(across_b[r+1][c]);
-    end
-  end
-
   // Filter vertically, round and weight
-  // The rounded grid of engine A is registered before the multipliers,
-  // because the route to a multiplier block's input register left no time
-  // for the two carry chains in front of it. Engine B's grid waits one
-  // cycle to stay in step.
+  // Each filter is two carry chains. The rounded grid of engine A is
+  // registered before the multipliers, because the route to a multiplier
+  // block's input register left no time for the chains in front of it.
+  // Engine B's grid waits one cycle to stay in step.
   logic [3:0][9:0][BB-1:0]        grid_a;
   logic [5:0][7:0][BB-1:0]        grid_b, grid_b_late;
   logic signed [3:0][9:0][PB-1:0] product_a;
@@ -168,8 +142,7 @@ module bilinear_tile
       /* verilator lint_on UNUSEDSIGNAL */
 
       two_tap_round #(.BB(BB)) filter (
-        .a(across_a[r][c]), .b(across_a[r+1][c]), .pair_sum(down_a[r][c]), .phase(phase_a_y1[r]),
-        .value(rounded)
+        .a(across_a[r][c]), .b(across_a[r+1][c]), .phase(phase_a_y1[r]), .value(rounded)
       );
 
       always_ff @(posedge clk) grid_a[r][c] <= rounded;
@@ -187,8 +160,7 @@ module bilinear_tile
       logic [BB-1:0] value;
 
       two_tap_round #(.BB(BB)) filter (
-        .a(across_b[r][c]), .b(across_b[r+1][c]), .pair_sum(down_b[r][c]), .phase(phase_b_y1[r]),
-        .value(value)
+        .a(across_b[r][c]), .b(across_b[r+1][c]), .phase(phase_b_y1[r]), .value(value)
       );
 
       always_ff @(posedge clk) begin

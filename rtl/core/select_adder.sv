@@ -1,6 +1,7 @@
 // Adder with a selected operand
 
-// The sum is a + (select ? b : d), or ~a + (select ? b : d) with NEGATE_A.
+// The sum is a + (select ? b : d), or ~a + (select ? b : d) with NEGATE_A,
+// plus CARRY_IN.
 // Under synthesis the select is folded into the carry chain's own LUT4, so
 // it costs no LUT of its own. The generate half of each CCU2C sees only
 // inputs A and B, with C and D low, where the LUT gives the first operand
@@ -8,7 +9,8 @@
 // equal.
 module select_adder #(
   parameter int WIDTH    = 12,
-  parameter bit NEGATE_A = 1'b0
+  parameter bit NEGATE_A = 1'b0,
+  parameter bit CARRY_IN = 1'b0
 ) (
   input  logic [WIDTH-1:0] a,
   input  logic [WIDTH-1:0] b,
@@ -40,7 +42,7 @@ module select_adder #(
   assign a_wide   = (2*CELLS)'(a);
   assign b_wide   = (2*CELLS)'(b);
   assign d_wide   = (2*CELLS)'(d);
-  assign carry[0] = 1'b0;
+  assign carry[0] = CARRY_IN;
   assign sum      = sum_wide[WIDTH-1:0];
 
   for (genvar k = 0; k < CELLS; k++) begin : g_cell
@@ -55,7 +57,7 @@ module select_adder #(
     );
   end
 `else
-  assign sum = (NEGATE_A ? ~a : a) + (select ? b : d);
+  assign sum = (NEGATE_A ? ~a : a) + (select ? b : d) + WIDTH'(CARRY_IN);
 `endif
 
 endmodule

@@ -86,35 +86,17 @@ module target_builder
   assign original_take = valid_pipe[2];
 
   // Filter horizontally
-  // The pair sums and the filters form one stage of two carry chains.
-  logic [4:0][7:0][SB:0]   pair_sum;
   logic [4:0][7:0][BB-1:0] across;
-
-  for (genvar r = 0; r < 5; r++) begin : g_pair_row
-    for (genvar c = 0; c < 8; c++) begin : g_pair
-      assign pair_sum[r][c] = (SB+1)'(in_frame[r][c]) + (SB+1)'(in_frame[r][c+1]);
-    end
-  end
 
   for (genvar r = 0; r < 5; r++) begin : g_across_row
     for (genvar c = 0; c < 8; c++) begin : g_across
       logic [BB-1:0] value;
 
       two_tap #(.SB(SB)) filter (
-        .a(in_frame[r][c]), .b(in_frame[r][c+1]), .pair_sum(pair_sum[r][c]), .phase(phase_x0[r]),
-        .value(value)
+        .a(in_frame[r][c]), .b(in_frame[r][c+1]), .phase(phase_x0[r]), .value(value)
       );
 
       always_ff @(posedge clk) across[r][c] <= value;
-    end
-  end
-
-  // Add the vertical pairs
-  logic [3:0][7:0][BB:0] down;
-
-  for (genvar r = 0; r < 4; r++) begin : g_down_row
-    for (genvar c = 0; c < 8; c++) begin : g_down
-      assign down[r][c] = (BB+1)'(across[r][c]) + (BB+1)'(across[r+1][c]);
     end
   end
 
@@ -142,8 +124,7 @@ module target_builder
       /* verilator lint_on UNUSEDSIGNAL */
 
       two_tap_round #(.BB(BB)) filter (
-        .a(across[r][c]), .b(across[r+1][c]), .pair_sum(down[r][c]), .phase(phase_y1[r]),
-        .value(rounded)
+        .a(across[r][c]), .b(across[r+1][c]), .phase(phase_y1[r]), .value(rounded)
       );
 
       always_ff @(posedge clk) grid[r][c] <= rounded;

@@ -1,25 +1,32 @@
 // Two-tap bilinear filters
 
 // Horizontal filter
-// (4 - f) * a + f * b is one sum of two selected terms, with the pair sum
-// a + b shared by every filter of the pair. The second term's select sits
-// in the carry chain.
+// (4 - f) * a + f * b is formed as a + (f odd ? b : a), which is a + b or
+// 2a, plus 2 * (f > 1 ? b : a). Both selects sit in the carry chains, so the
+// filter takes no LUT outside them.
 module two_tap #(
   parameter int SB = 10
 ) (
   input  logic [SB-1:0] a,
   input  logic [SB-1:0] b,
-  input  logic [SB:0]   pair_sum,
   input  logic [1:0]    phase,
   output logic [SB+1:0] value
 );
 
-  logic [SB+1:0] first_term;
+  // Add the odd phase's pair
+  logic [SB:0] pair;
 
-  assign first_term = phase[1] ? (SB+2)'(b) << 1 : (SB+2)'(a) << 1;
-
-  select_adder #(.WIDTH(SB+2)) adder (
-    .a(first_term), .b((SB+2)'(pair_sum)), .d((SB+2)'(a) << 1), .select(phase[0]), .sum(value)
+  select_adder #(.WIDTH(SB+1)) pair_adder (
+    .a((SB+1)'(a)), .b((SB+1)'(b)), .d((SB+1)'(a)), .select(phase[0]), .sum(pair)
   );
+
+  // Add the doubled tap
+  // Bit 0 of the doubled tap is zero, so the low bit of the pair passes by
+  // the chain.
+  select_adder #(.WIDTH(SB+1)) adder (
+    .a((SB+1)'(pair[SB:1])), .b((SB+1)'(b)), .d((SB+1)'(a)), .select(phase[1]), .sum(value[SB+1:1])
+  );
+
+  assign value[0] = pair[0];
 
 endmodule
