@@ -67,7 +67,7 @@ module target_builder
 
   always_ff @(posedge clk) begin
     phase_y0 <= early_phase_y;
-    weight0  <= early_weight;
+    weight0  <= -early_weight;
     weight1  <= weight0;
     weight2  <= weight1;
   end
@@ -103,7 +103,8 @@ module target_builder
   // Filter vertically, round and weight
   // The rounded grid is registered before the multipliers, because the
   // route to a multiplier block's input register left no time for the two
-  // carry chains in front of it.
+  // carry chains in front of it. The multipliers take the negated weight,
+  // so that they give -c * B and the target needs no negation.
   logic signed [31:0][PB-1:0] product;
   logic [3:0][7:0][BB-1:0]    grid;
   logic [31:0][SB-1:0]        original4;
@@ -137,24 +138,23 @@ module target_builder
     end
   end
 
-  // Subtract it from 32 * O
+  // Add 32 * O
   // A tall tile is filtered transposed, so frame row i, column j takes
-  // picture sample 4j + i of the 4 by 8 original tile. The choice between
-  // the two orders and the negation of c * B sit in the carry chain, and
-  // the +1 of the negation enters through an extra low bit.
+  // picture sample 4j + i of the 4 by 8 original tile, and the choice
+  // between the two orders sits in the carry chain. The five low bits of
+  // 32 * O are zero, so the chain starts at bit 5. T lies within plus or
+  // minus 40,920 at 10 bits, so it fits TB bits.
   for (genvar i = 0; i < 4; i++) begin : g_target_row
     for (genvar j = 0; j < 8; j++) begin : g_target
-      /* verilator lint_off UNUSEDSIGNAL */
-      logic [TB:0] sum;
-      /* verilator lint_on UNUSEDSIGNAL */
+      logic [TB-6:0] high;
 
-      select_adder #(.WIDTH(TB+1), .NEGATE_A(1'b1)) subtract (
-        .a({TB'(signed'(product[8*i + j])), 1'b0}),
-        .b({TB'({original4[4*j + i], 5'd0}), 1'b1}), .d({TB'({original4[8*i + j], 5'd0}), 1'b1}),
-        .select(tall4[i]), .sum(sum)
+      select_adder #(.WIDTH(TB-5)) adder (
+        .a((TB-5)'(signed'(product[8*i + j][PB-1:5]))),
+        .b((TB-5)'(original4[4*j + i])), .d((TB-5)'(original4[8*i + j])),
+        .select(tall4[i]), .sum(high)
       );
 
-      always_ff @(posedge clk) out_data[8*i + j] <= 18'(signed'(sum[TB:1]));
+      always_ff @(posedge clk) out_data[8*i + j] <= 18'(signed'({high, product[8*i + j][4:0]}));
     end
   end
 
