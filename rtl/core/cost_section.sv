@@ -11,7 +11,7 @@ module cost_section #(
   parameter bit PICK_DOWN   = 1'b0,
   localparam int ROWS    = PICK_DOWN ? 5 : 4,
   localparam int COLUMNS = PICK_DOWN ? 8 : 9,
-  localparam int TB = SAMPLE_BITS + 8,
+  localparam int TB = SAMPLE_BITS + 7,
   localparam int PB = SAMPLE_BITS + 7
 ) (
   input  logic                        clk,
@@ -35,6 +35,9 @@ module cost_section #(
 
   // T - c * B needs one bit more than T, which holds its sign
   localparam int DB = TB + 1;
+
+  // Accumulate up to 512 tiles
+  localparam int AB = DB + 13;
 
   // Register the control along the lanes and the tree
   logic [LATENCY-2:0] valid_pipe, first_pipe, last_pipe;
@@ -173,12 +176,12 @@ module cost_section #(
   always_ff @(posedge clk) tile_total <= tile_sum + (DB+4)'(sign_count5);
 
   // Accumulate over the tiles of the CU
-  logic [31:0] accumulator;
+  logic [AB-1:0] accumulator;
 
   always_ff @(posedge clk) begin
     if (valid_pipe[LATENCY-2]) begin
-      if (first_pipe[LATENCY-2]) accumulator <= 32'(tile_total);
-      else                       accumulator <= accumulator + 32'(tile_total);
+      if (first_pipe[LATENCY-2]) accumulator <= AB'(tile_total);
+      else                       accumulator <= accumulator + AB'(tile_total);
     end
   end
 
@@ -187,6 +190,6 @@ module cost_section #(
     else     out_valid <= valid_pipe[LATENCY-2] && last_pipe[LATENCY-2];
   end
 
-  assign out_cost = accumulator;
+  assign out_cost = 32'(accumulator);
 
 endmodule

@@ -51,7 +51,7 @@ module refine_group
 
   localparam int  SB          = SAMPLE_BITS;
   localparam int  PB          = SAMPLE_BITS + 7;
-  localparam int  TB          = SAMPLE_BITS + 8;
+  localparam int  TB          = SAMPLE_BITS + 7;
   localparam bit  WITH_CENTRE = LIST == 1;
   localparam int  SECTIONS    = WITH_CENTRE ? 5 : 4;
 

@@ -3,7 +3,7 @@
 (* keep_hierarchy *)
 module target_buffer #(
   parameter int SAMPLE_BITS = 10,
-  localparam int TB = SAMPLE_BITS + 8
+  localparam int TB = SAMPLE_BITS + 7
 ) (
   input  logic                        clk,
   input  logic                        rst,
@@ -18,7 +18,7 @@ module target_buffer #(
 );
 
   // Store two samples per word in sixteen block RAMs
-  // A target of 8-bit samples fits 16 bits, so only its low bits are kept.
+  // A target fits TB bits, so only the low bits of the 18-bit word are kept.
   // Each bank registers its read address and its output, so the tile leaves
   // the block RAMs registered. The core registers the write on both sides of
   // the link between groups, so it goes to the memories as it arrives.

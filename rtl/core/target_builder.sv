@@ -8,7 +8,7 @@ module target_builder
   localparam int SB = SAMPLE_BITS,
   localparam int BB = SAMPLE_BITS + 2,
   localparam int PB = SAMPLE_BITS + 7,
-  localparam int TB = SAMPLE_BITS + 8
+  localparam int TB = SAMPLE_BITS + 7
 ) (
   input  logic                      clk,
   input  logic                      rst,

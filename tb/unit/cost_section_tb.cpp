@@ -19,6 +19,7 @@ constexpr int LANES = 32;
 constexpr int GRID_ROWS = 4;
 constexpr int GRID_COLUMNS = 9;
 constexpr int PRODUCT_BITS = 17;
+constexpr int TARGET_BITS = 17;
 constexpr int LATENCY = 9;
 constexpr int WEIGHTS[5] = {4, 5, 3, 10, -2};
 constexpr int TARGET_LIMIT = 40920;
@@ -99,7 +100,8 @@ class Bench {
     top->in_last = index + 1 == cu.tiles.size();
     top->in_pick = tile.pick;
     for (int lane = 0; lane < LANES; ++lane)
-      put_field(staged_target, lane * 18, 18, static_cast<uint32_t>(tile.target[lane]) & 0x3FFFF);
+      put_field(staged_target, lane * TARGET_BITS, TARGET_BITS,
+                static_cast<uint32_t>(tile.target[lane]) & ((1u << TARGET_BITS) - 1));
     for (int row = 0; row < GRID_ROWS; ++row)
       for (int column = 0; column < GRID_COLUMNS; ++column) {
         int product = cu.weight * tile.grid[row][column];
