@@ -533,11 +533,11 @@ module window_store
     // edge sample at node k + o mod 4 of stage A. The edge bank is read in
     // the slot of picture column 0 for a left edge and in the slot of the
     // last column for a right one.
-    logic       derive_upper;
-    logic [2:0] derive_pairs;
-    logic [1:0] derive_fours, derive_ones;
-    logic       derive_right, derive_edge_next;
-    logic [4:0] derive_left_end, derive_right_end;
+    logic        derive_upper;
+    logic [2:0]  derive_pairs;
+    logic [1:0]  derive_fours, derive_ones;
+    logic        derive_right, derive_edge_next;
+    logic [10:0] derive_clamped;
 
     always_ff @(posedge clk) begin
       logic [3:0] offset;
@@ -548,8 +548,8 @@ module window_store
       derive_ones      <= offset[1:0];
       derive_right     <= split_right;
       derive_edge_next <= split_left || 6'(split_rotation) + 6'(split_keep) >= 6'd24;
-      derive_left_end  <= split_left ? 5'(split_pad) + 5'(offset[1:0]) : 5'd0;
-      derive_right_end <= split_right ? 5'(split_keep) + 5'(offset[1:0]) : 5'd31;
+      for (int k = 0; k < 11; k++)
+        derive_clamped[k] <= (split_left && k < int'(split_pad)) || (split_right && k > int'(split_keep));
     end
 
     // Set the bank halves and both rotation steps
@@ -571,8 +571,13 @@ module window_store
       end
       select_edge_slot  <= derive_edge_next ? derive_next_slot : derive_slot;
       select_edge_upper <= derive_right;
-      for (int i = 0; i < 14; i++)
-        select_four[i] <= 5'(i) < derive_left_end || 5'(i) > derive_right_end ? 2'd3 : derive_fours;
+      for (int i = 0; i < 14; i++) begin
+        logic edge_node;
+        edge_node = 1'b0;
+        for (int m = 0; m < 4; m++)
+          if (derive_ones == 2'(m) && i >= m && i - m <= 10) edge_node = derive_clamped[i - m <= 10 ? i - m : 0];
+        select_four[i] <= edge_node ? 2'd3 : derive_fours;
+      end
       select_one <= derive_ones;
     end
 
