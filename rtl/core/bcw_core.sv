@@ -61,7 +61,7 @@ module bcw_core
   logic              gap_valid;
   logic              gap_ready;
   job_gap_t          gap;
-  logic [1:0][15:0]  groups_freed;
+  logic [15:0]       groups_freed;
   logic [15:0]       ctus_freed;
   logic [15:0]       jobs_received;
   logic              jobs_added;

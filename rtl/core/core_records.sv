@@ -24,7 +24,7 @@ module core_records
   /* verilator lint_on UNUSEDSIGNAL */
 
   // credit totals
-  input  logic [1:0][15:0]     groups_freed,
+  input  logic [15:0]          groups_freed,
   input  logic [15:0]          ctus_freed,
   input  logic [15:0]          jobs_received,
   input  logic [7:0]           epoch,
@@ -137,12 +137,13 @@ module core_records
   );
 
   // time the credit records
-  logic [63:0] sent_totals;
+  logic [47:0] sent_totals;
   logic [7:0]  sent_epoch;
   logic [9:0]  credit_age;
   logic        credit_due;
   logic        credit_changed;
   logic        fresh_credit;
+  logic [55:0] credit_totals;
   logic [143:0] credit_payload;
   logic        credit_sent_ever;
   logic        credit_hold;
@@ -313,15 +314,18 @@ module core_records
     // cycle, because a credit is due again only after a credit period.
     fresh_credit <= pick_credit && !gap_pending;
     if (fresh_credit) begin
-      sent_totals <= credit_payload[63:0];
-      sent_epoch  <= credit_payload[71:64];
+      sent_totals <= credit_totals[47:0];
+      sent_epoch  <= credit_totals[55:48];
     end
     if (load) begin
-      credit_payload <= gap_pending ? {72'd0, sent_epoch, sent_totals}
-                                    : {72'd0, epoch, jobs_received, ctus_freed, groups_freed[1], groups_freed[0]};
+      credit_totals  <= gap_pending ? {sent_epoch, sent_totals} : {epoch, jobs_received, ctus_freed, groups_freed};
       entry_payload  <= result_payload(chosen.result);
     end
   end
+
+  // Both lists free the same groups, so the count is held once and sent
+  // for each list.
+  assign credit_payload = {72'd0, credit_totals[55:16], credit_totals[15:0], credit_totals[15:0]};
 
   assign recq_valid   = out_full;
   assign recq_payload = out_credit ? credit_payload : entry_payload;

@@ -48,8 +48,8 @@ module core_rx
   input  logic                gap_ready,
   output job_gap_t            gap,
 
-  // credit totals
-  output logic [1:0][15:0]    groups_freed,
+  // credit totals, one count of freed groups for both lists
+  output logic [15:0]         groups_freed,
   output logic [15:0]         ctus_freed,
   output logic [15:0]         jobs_received,
   output logic                jobs_added,
@@ -311,12 +311,9 @@ module core_rx
   logic            group_placed;
   logic            group_done;
   logic [1:0][15:0] groups_received;
+  logic [15:0]      freed_total;
 
-  // Keep one count of freed groups, because a freed CTU frees the same
-  // groups of both lists.
-  logic [15:0] freed_total;
-
-  assign groups_freed = {freed_total, freed_total};
+  assign groups_freed = freed_total;
 
   // Register whether each list holds all its ring slots. The flag lags the
   // counters by a cycle, which is safe because group packets start hundreds
