@@ -12,7 +12,7 @@ The CTU buffer was synthesized with `-G SAMPLE_BITS=8` as well. Logic cells are 
 
 ## Cause and fix
 
-The largest single cost was in the receiver. Each list kept its 18 ring tags in flip-flops and read them through a one-hot AND-OR select of 16 bits, so the tags took 576 flip-flops and about 470 LUTs. They now sit in a 32-word LUT RAM per list, read by the check slot number. Both lists always free the same groups, so one freed count serves both outputs. The CTU check bounds are formed from the 8-bit column, because the origin is a multiple of 128.
+The largest single cost was in the receiver. Each list kept its 18 ring tags in flip-flops and read them through a one-hot AND-OR select of 16 bits, so the tags took 576 flip-flops and about 470 LUTs. They now sit in a 32-word LUT RAM per list, read by the check slot number. Both lists always free the same groups, so one freed count is kept, and the record unit holds and compares it once and sends it for each list. The CTU check bounds are formed from the 8-bit column, because the origin is a multiple of 128.
 
 Two block RAMs carried logic that no read needed. Yosys keeps the old value on a read of a word being written by delaying the write a cycle and bypassing it, which shows in the log as
 
@@ -28,17 +28,17 @@ The index decision kept its 32 context counts in flip-flops with two write ports
 
 | Unit | Logic cells | LUT4 | CCU2C | DPR16X4 | Flip-flops | DP16KD | MULT18X18D |
 |---|---|---|---|---|---|---|---|
-| core_rx | 2,948 to 2,421 | 2,394 to 1,805 | 277 to 260 | 0 to 16 | 2,461 to 1,832 | 0 | 1 |
+| core_rx | 2,948 to 2,433 | 2,394 to 1,817 | 277 to 260 | 0 to 16 | 2,461 to 1,832 | 0 | 1 |
 | core_index | 1,382 to 1,070 | 850 to 628 | 68 to 17 | 66 to 68 | 703 to 639 | 0 | 0 |
-| core_records | 1,331 to 1,336 | 801 to 806 | 28 | 79 | 749 to 747 | 0 | 0 |
+| core_records | 1,331 to 1,301 | 801 to 771 | 28 | 79 | 749 to 715 | 0 | 0 |
 | core_ctu_buffer | 989 to 704 | 953 to 668 | 18 | 0 | 708 to 558 | 16 | 0 |
 | core_job_store | 913 to 592 | 651 to 426 | 35 | 32 to 16 | 670 to 317 | 5 | 0 |
 | core_launcher | 727 to 619 | 399 to 403 | 152 to 96 | 4 | 572 to 570 | 0 | 0 |
 | core_pages, each of two | 372 to 346 | 312 to 292 | 18 to 15 | 4 | 101 to 99 | 0 | 0 |
 | core_params | 214 to 132 | 166 to 108 | 24 to 12 | 0 | 1,508 | 0 | 0 |
-| Total | 9,248 to 7,566 | | | | 7,573 to 6,369 | 21 | 1 |
+| Total | 9,248 to 7,543 | | | | 7,573 to 6,337 | 21 | 1 |
 
-The units alone lost 1,682 logic cells (18%) and 1,204 flip-flops. Constants and unused outputs that the whole design removes across the hierarchy are counted here, so the figures in the whole netlist will differ somewhat.
+The units alone lost 1,705 logic cells (18%) and 1,236 flip-flops. Constants and unused outputs that the whole design removes across the hierarchy are counted here, so the figures in the whole netlist will differ somewhat. Renaming one register of core_rx moved its count by about 100 LUTs, because the LUT mapping depends on the order of the netlist, so a change of a few dozen cells in one unit is within that noise.
 
 ## Checks
 
