@@ -12,7 +12,10 @@ RTL, the specification and the benches, and ran the unit and smoke benches,
 but derived the load figures by reading, not by measurement. Rows S25 and
 S26 come from the first place and route of the whole design. Rows C1 to
 C5 come from the review of the core with two full-rate groups and no exact
-evaluation, and carry the measured figures. Rows that concern the exact
+evaluation, and carry the measured figures. Rows W1 to W4 come from the
+review of the 8-bit window store layout (56 block RAMs, 18-bit reads and
+an edge bank per row bank), which read only the requirements, the plan and
+the specification's window store section. Rows that concern the exact
 evaluation stay, marked as superseded. A row stays after its fix,
 together with the test or run that shows the fix works.
 
@@ -442,3 +445,42 @@ together with the test or run that shows the fix works.
        Throughput). Its longest wait from a CTU's last job stays 327 µs,
        because credits hold the host back.
      - Full-length run of the five-index picture (``runs/rate-two-groups.md``)
+   * - W1
+     - A block near the right picture edge reads ring columns past the last
+       column, and these can lie in the slot that takes the next CTU row's
+       first group. With a 1920-column picture at ring offset 0, column 1919
+       is ring column 191, and a block at ``rd_x`` 1915 reads ring columns
+       up to 207 while slot 8 is written with the next row's columns 0 to
+       23. The specification said that reads and writes never meet.
+     - low
+     - The specification now says that they meet only on columns outside
+       the picture, whose words the edge sample replaces, and that the edge
+       sample's own word never meets a write at either width.
+     - Not by a directed case. The core bench cases with row changes and
+       edge vectors (``picture_edges_rowchange``, ``window_edges``) match
+       the model at both widths, but no assertion reports the meeting.
+   * - W2
+     - One ``pic_width`` serves every read while a group may hold jobs of
+       two pictures. After a change from 1920 to 192 columns, an old block
+       at ``rd_x`` 1915 needs the clamp at 1919 and a new block at 185 the
+       clamp at 191.
+     - low
+     - None needed. Core control holds a change of picture width until no
+       job is in flight (specification, Groups, sections and contexts).
+     - Not covered. No core bench case changes the picture width.
+   * - W3
+     - The units of the plan give 178 block RAMs at 8 bits, and the
+       specification states 190 of 208.
+     - low
+     - None needed. 190 is the count of the synthesized netlist, and the
+       plan's unit figures are estimates. The groups' step result queues
+       take 10 block RAMs that the plan does not list, and core control
+       takes 31 against the plan's 29.
+     - Whole-design synthesis (``runs/fit-cut-cells.md``)
+   * - W4
+     - The specification gave 936 block RAM read bits at 8 bits, which
+       assumes 9-bit reads of the edge banks, while they are read 18 bits
+       wide.
+     - low
+     - Corrected to 1,008 (56 banks of 18 bits).
+     - Specification, Window store

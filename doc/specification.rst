@@ -338,9 +338,9 @@ one, and the store uses a narrower layout of its own:
    * - Column rotation steps
      - By 0, 6, 12 or 18 samples, by 0, 2 or 4, by 0 or 1
      - By 0, 4 or 8 samples, by 0 to 3
-   * - Block RAM output bits
+   * - Block RAM read bits
      - 2,304
-     - 936
+     - 1,008
    * - Address and data pipeline stages
      - 9 and 7
      - 10 and 6
@@ -418,8 +418,16 @@ picture start packet by at least a packet header and five link words, which
 should leave those cycles, but no assertion checks it.
 
 A read and a write of the same bank address in one cycle return an undefined
-word. They never meet in use, because a group is written only into a free
-ring slot.
+word. They meet only on columns outside the picture, whose words the edge
+sample replaces. A group is written only into a free ring slot, so a column
+of the picture is never in a slot being written. A block near the right
+edge, however, reads ring columns past the last one, and these can lie in the
+slot that takes the next CTU row's first group (for example a 1920-column
+picture at ring offset 0, whose column 1919 is ring column 191, while slot 8
+is written with the next row's columns 0 to 23). At 10 bits the right edge
+sample comes from the slot of the last column, and at 8 bits from the edge
+bank, which is read only in the slots of column 0 and of the last column, so
+the edge sample never meets a write.
 
 The store that preceded it held both lists in 32 banks of 4 row banks by 8
 word banks and read 4 rows of either list per cycle, and the first
