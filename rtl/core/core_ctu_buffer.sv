@@ -150,6 +150,13 @@ module core_ctu_buffer #(
         stored <= memory[read_address];
       end
 
+`ifndef SYNTHESIS
+      // Check the rule that lets synthesis drop the read-write bypass
+      always_ff @(posedge clk)
+        if (!rst && read_valid && write_enable && read_address == write_address)
+          $error("core_ctu_buffer: read of word %0d while it is written", write_address);
+`endif
+
       for (genvar s = 0; s < 4; s++) begin : g_sample
         assign read_data[parity][row][s*10 +: 10] = 10'(stored[s*SB +: SB]) << (10 - SB);
       end
