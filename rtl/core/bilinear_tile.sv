@@ -179,8 +179,9 @@ module bilinear_tile
 
       assign terms = weight_terms_t'(terms3[4 + r]);
 
-      invert_adder #(.WIDTH(PB+1)) adder (
-        .a({major_term(grid_b_late[r][c], terms), 1'b1}), .b({minor_term(grid_b_late[r][c], terms), 1'b0}),
+      invert_adder #(.WIDTH(PB+1), .INVERT_LOW(1'b0)) adder (
+        .a({major_term(grid_b_late[r][c], terms), terms.minor_negate}),
+        .b({minor_term(grid_b_late[r][c], terms), terms.minor_negate}),
         .invert(terms.minor_negate), .sum(sum)
       );
 

@@ -105,8 +105,6 @@ module cost_section #(
   end
 
   // Take ones' complement magnitudes
-  // The missing +1 of each negative lane is added back as a count of the
-  // sign bits at the root of the tree.
   logic [DB-2:0]    magnitude [LANES];
   logic [LANES-1:0] negative;
 
@@ -120,70 +118,82 @@ module cost_section #(
   // Add pairs of lanes
   // The second lane of a pair is inverted inside the carry chain. Its
   // difference keeps the sign as the top bit, which the inversion clears.
+  // Both signs also enter an extra low bit, which carries one +1 when both
+  // lanes are negative. The +1 that a pair still lacks when either lane is
+  // negative is added back as a count at the root of the tree.
   logic [DB-1:0]   level1 [16];
-  logic [3:0][3:0] sign_count1;
+  logic [15:0]     short_pair;
+  logic [3:0][2:0] short_count1;
 
   for (genvar i = 0; i < 16; i++) begin : g_pair
-    logic [DB-1:0] sum;
+    /* verilator lint_off UNUSEDSIGNAL */
+    // The low bit only carries
+    logic [DB:0] sum;
+    /* verilator lint_on UNUSEDSIGNAL */
 
-    invert_adder #(.WIDTH(DB)) adder (
-      .a(DB'(magnitude[2*i])), .b(difference[2*i+1]), .invert(negative[2*i+1]), .sum(sum)
+    invert_adder #(.WIDTH(DB+1), .INVERT_LOW(1'b0)) adder (
+      .a({DB'(magnitude[2*i]), negative[2*i]}), .b({difference[2*i+1], negative[2*i+1]}),
+      .invert(negative[2*i+1]), .sum(sum)
     );
 
-    always_ff @(posedge clk) level1[i] <= sum;
+    assign short_pair[i] = negative[2*i] || negative[2*i+1];
+
+    always_ff @(posedge clk) level1[i] <= sum[DB:1];
   end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 4; i++)
-      sign_count1[i] <= 4'($countones(negative[8*i +: 8]));
+      short_count1[i] <= 3'($countones(short_pair[4*i +: 4]));
   end
 
   // Reduce the tree
-  logic [DB:0]   level2 [8];
-  logic [DB+1:0] level3 [4];
-  logic [DB+2:0] level4 [2];
-  logic [DB+3:0] tile_sum;
-  logic [1:0][4:0] sign_count2;
-  logic [5:0]    sign_count3, sign_count4, sign_count5;
+  logic [DB:0]     level2 [8];
+  logic [DB+1:0]   level3 [4];
+  logic [DB+2:0]   level4 [2];
+  logic [DB+3:0]   tile_sum;
+  logic [1:0][3:0] short_count2;
+  logic [4:0]      short_count3, short_count4, short_count5;
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 8; i++)
       level2[i] <= (DB+1)'(level1[2*i]) + (DB+1)'(level1[2*i+1]);
     for (int i = 0; i < 2; i++)
-      sign_count2[i] <= 5'(sign_count1[2*i]) + 5'(sign_count1[2*i+1]);
+      short_count2[i] <= 4'(short_count1[2*i]) + 4'(short_count1[2*i+1]);
   end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 4; i++)
       level3[i] <= (DB+2)'(level2[2*i]) + (DB+2)'(level2[2*i+1]);
-    sign_count3 <= 6'(sign_count2[0]) + 6'(sign_count2[1]);
+    short_count3 <= 5'(short_count2[0]) + 5'(short_count2[1]);
   end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 2; i++)
       level4[i] <= (DB+3)'(level3[2*i]) + (DB+3)'(level3[2*i+1]);
-    sign_count4 <= sign_count3;
+    short_count4 <= short_count3;
   end
 
   always_ff @(posedge clk) begin
-    tile_sum    <= (DB+4)'(level4[0]) + (DB+4)'(level4[1]);
-    sign_count5 <= sign_count4;
+    tile_sum     <= (DB+4)'(level4[0]) + (DB+4)'(level4[1]);
+    short_count5 <= short_count4;
   end
 
   // Close the tile sum
   logic [DB+3:0] tile_total;
 
-  always_ff @(posedge clk) tile_total <= tile_sum + (DB+4)'(sign_count5);
+  always_ff @(posedge clk) tile_total <= tile_sum + (DB+4)'(short_count5);
 
   // Accumulate over the tiles of the CU
-  logic [AB-1:0] accumulator;
+  // The first tile of a CU takes zero in place of the running total inside
+  // the carry chain.
+  logic [AB-1:0] accumulator, running_sum;
 
-  always_ff @(posedge clk) begin
-    if (valid_pipe[LATENCY-2]) begin
-      if (first_pipe[LATENCY-2]) accumulator <= AB'(tile_total);
-      else                       accumulator <= accumulator + AB'(tile_total);
-    end
-  end
+  select_adder #(.WIDTH(AB)) accumulate (
+    .a(AB'(tile_total)), .b('0), .d(accumulator), .select(first_pipe[LATENCY-2]), .sum(running_sum)
+  );
+
+  always_ff @(posedge clk)
+    if (valid_pipe[LATENCY-2]) accumulator <= running_sum;
 
   always_ff @(posedge clk) begin
     if (rst) out_valid <= 1'b0;
