@@ -543,10 +543,9 @@ module core_engine
     flow3         <= flow2;
   end
 
-  // MVD class of a difference, given both signs, as a one-hot mask, the
-  // same class as mvd_class gives. Each class costs a gate on the lookup
-  // instead of a level of multiplexer, and the sign picks between the masks
-  // of the two signs at the end, off the subtractors' path.
+  // MVD class of a magnitude as a one-hot mask, the same class as mvd_class
+  // gives. Each class costs a gate on the lookup instead of a level of
+  // multiplexer.
   function automatic logic [15:0] magnitude_mask(input logic [16:0] magnitude);
     logic [15:0] mask;
     mask[0] = magnitude == '0;
@@ -556,17 +555,12 @@ module core_engine
     return mask;
   endfunction
 
-  function automatic logic [15:0] class_mask(input logic [16:0] forward, input logic [16:0] backward);
-    return forward[16] ? magnitude_mask(backward) : magnitude_mask(forward);
-  endfunction
-
   // The job's parameter set is read in the stage that uses it, and its
   // number is carried down instead of its tables. A set is committed only
   // while no job uses it, so its tables do not change under a job.
 
   // stage 3, subtract the predictors
   logic [3:0][16:0] forward4;
-  logic [3:0][16:0] backward4;
   logic [7:0]       index_bits4;
   logic [1:0]       lambda_set4;
   logic             side4;
@@ -581,10 +575,7 @@ module core_engine
   );
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 4; k++) begin
-      forward4[k]  <= 17'(signed'(operand3[k])) - 17'(signed'(predictor3[k]));
-      backward4[k] <= 17'(signed'(predictor3[k])) - 17'(signed'(operand3[k]));
-    end
+    for (int k = 0; k < 4; k++) forward4[k] <= 17'(signed'(operand3[k])) - 17'(signed'(predictor3[k]));
     index_bits4 <= index_coded3 ? idx_bits[flow3.index] : 8'd0;
     lambda_set4 <= param_set3[4];
     param_set4  <= param_set3[3:0];
@@ -601,10 +592,18 @@ module core_engine
   logic             side5;
   logic [3:0][15:0] operand5;
 
-  // Each quarter of the bit table has its own copy of the set number, which
-  // would otherwise fan out to every multiplexer of the four sets.
+  logic [3:0][16:0] magnitude;
   logic [3:0][31:0] quarter_bits;
 
+  // take each difference's magnitude, inverting and adding its sign
+  for (genvar k = 0; k < 4; k++) begin : g_magnitudes
+    invert_adder #(.WIDTH(17)) adder (
+      .a(17'(forward4[k][16])), .b(forward4[k]), .invert(forward4[k][16]), .sum(magnitude[k])
+    );
+  end
+
+  // Each quarter of the bit table has its own copy of the set number, which
+  // would otherwise fan out to every multiplexer of the four sets.
   for (genvar quarter = 0; quarter < 4; quarter++) begin : g_bit_tables
     slice_select #(.WIDTH(32)) select (
       .d0(params[0].mvd_bits[4*quarter +: 4]), .d1(params[1].mvd_bits[4*quarter +: 4]),
@@ -615,7 +614,7 @@ module core_engine
 
   always_ff @(posedge clk) begin
     mvd_bits5 <= quarter_bits;
-    for (int k = 0; k < 4; k++) class5[k] <= class_mask(forward4[k], backward4[k]);
+    for (int k = 0; k < 4; k++) class5[k] <= magnitude_mask(magnitude[k]);
     index_bits5 <= index_bits4;
     lambda_set5 <= lambda_set4;
     side5       <= side4;

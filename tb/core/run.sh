@@ -18,8 +18,8 @@ if [ "$units" = rtl ] && [ ! -f rtl/core/refine_group.sv ]; then
 fi
 case "$units" in
   rtl) mapfile -t unit_sources < <(echo rtl/core/group_pkg.sv; ls rtl/core/*.sv | grep -v -e '/core_' -e '/bcw_core.sv' -e '/group_pkg.sv') ;;
-  *) unit_sources=(rtl/core/register_copy.sv rtl/core/registered_multiply.sv rtl/core/ring_first.sv rtl/core/select_adder.sv
-                   rtl/core/slice_select.sv tb/core/behavioural/refine_group.sv) ;;
+  *) unit_sources=(rtl/core/invert_adder.sv rtl/core/register_copy.sv rtl/core/registered_multiply.sv rtl/core/ring_first.sv
+                   rtl/core/select_adder.sv rtl/core/slice_select.sv tb/core/behavioural/refine_group.sv) ;;
 esac
 bench_flags=""
 [ "$units" = behavioural ] && bench_flags="-DBEHAVIOURAL_GROUP"
