@@ -543,16 +543,14 @@ module core_engine
     flow3         <= flow2;
   end
 
-  // MVD class of a magnitude as a one-hot mask, the same class as mvd_class
-  // gives. Each class costs a gate on the lookup instead of a level of
-  // multiplexer.
-  function automatic logic [15:0] magnitude_mask(input logic [16:0] magnitude);
-    logic [15:0] mask;
-    mask[0] = magnitude == '0;
-    for (int length = 1; length < 15; length++)
-      mask[length] = magnitude[length-1] && (magnitude >> length) == '0;
-    mask[15] = magnitude[16:14] != '0;
-    return mask;
+  // MVD class of a magnitude, as mvd_class gives it
+  function automatic logic [3:0] magnitude_class(input logic [16:0] magnitude);
+    logic [3:0] length;
+    length = 4'd0;
+    for (int bit_index = 0; bit_index < 15; bit_index++)
+      if (magnitude[bit_index]) length = 4'(bit_index + 1);
+    if (magnitude[16:15] != 2'b00) length = 4'd15;
+    return length;
   endfunction
 
   // The job's parameter set is read in the stage that uses it, and its
@@ -585,7 +583,7 @@ module core_engine
   end
 
   // stage 4, classify the differences and pick the job's bit table
-  logic [3:0][15:0] class5;
+  logic [3:0][3:0]  class5;
   logic [15:0][7:0] mvd_bits5;
   logic [7:0]       index_bits5;
   logic [1:0]       lambda_set5;
@@ -614,7 +612,7 @@ module core_engine
 
   always_ff @(posedge clk) begin
     mvd_bits5 <= quarter_bits;
-    for (int k = 0; k < 4; k++) class5[k] <= magnitude_mask(magnitude[k]);
+    for (int k = 0; k < 4; k++) class5[k] <= magnitude_class(magnitude[k]);
     index_bits5 <= index_bits4;
     lambda_set5 <= lambda_set4;
     side5       <= side4;
@@ -629,15 +627,27 @@ module core_engine
   logic             side6;
   logic [3:0][15:0] operand6;
 
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 4; k++) begin
-      logic [15:0] mask;
-      logic [7:0]  bits;
-      mask = class5[k];
-      bits = '0;
-      for (int c = 0; c < 16; c++) bits |= mask[c] ? mvd_bits5[c] : 8'd0;
-      bits6[k] <= bits;
+  // Look up each class in two levels of four-way selects, by its low and
+  // then its high bits.
+  logic [3:0][7:0] class_bits;
+
+  for (genvar k = 0; k < 4; k++) begin : g_lookups
+    logic [3:0][7:0] quarter;
+
+    for (genvar q = 0; q < 4; q++) begin : g_quarters
+      slice_select #(.WIDTH(8)) low (
+        .d0(mvd_bits5[4*q]), .d1(mvd_bits5[4*q + 1]), .d2(mvd_bits5[4*q + 2]), .d3(mvd_bits5[4*q + 3]),
+        .sel(class5[k][1:0]), .y(quarter[q])
+      );
     end
+
+    slice_select #(.WIDTH(8)) high (
+      .d0(quarter[0]), .d1(quarter[1]), .d2(quarter[2]), .d3(quarter[3]), .sel(class5[k][3:2]), .y(class_bits[k])
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    bits6       <= class_bits;
     index_bits6 <= index_bits5;
     lambda_set6 <= lambda_set5;
     side6       <= side5;
