@@ -518,26 +518,34 @@ module core_engine
   logic [3:0][15:0] predictor3;
   (* keep *) logic [4:0][1:0] param_set3;
 
+  logic        side2;
+  logic [15:0] step2;
+  logic [15:0] right2;
+  logic [15:0] down2;
+
+  assign side2 = flow2.kind == EVENT_STEP;
+  assign step2 = side2 ? 16'(16'sd4 >>> flow2.step) : 16'd0;
+
+  // add the step, or pass the held vector of a build, in the carry chain
+  select_adder #(.WIDTH(16)) right (.a(step2), .b(flow2.centre.x), .d(flow2.held.x), .select(side2), .sum(right2));
+  select_adder #(.WIDTH(16)) down (.a(step2), .b(flow2.centre.y), .d(flow2.held.y), .select(side2), .sum(down2));
+
   always_ff @(posedge clk) begin
-    job_search_t        job;
-    logic               side;
-    logic signed [15:0] step;
-    mv_t                predictor_moving;
-    mv_t                predictor_held;
+    job_search_t job;
+    mv_t         predictor_moving;
+    mv_t         predictor_held;
     job              = jobs[search_address];
-    side             = flow2.kind == EVENT_STEP;
-    step             = side ? 16'sd4 >>> flow2.step : 16'sd0;
     predictor_moving = flow2.moving ? job.mvp1 : job.mvp0;
     predictor_held   = flow2.moving ? job.mvp0 : job.mvp1;
-    operand3[0]   <= flow2.centre.x - step;
-    operand3[1]   <= side ? flow2.centre.x + step : flow2.held.x;
-    operand3[2]   <= flow2.centre.y - step;
-    operand3[3]   <= side ? flow2.centre.y + step : flow2.held.y;
+    operand3[0]   <= flow2.centre.x - step2;
+    operand3[1]   <= right2;
+    operand3[2]   <= flow2.centre.y - step2;
+    operand3[3]   <= down2;
     predictor3[0] <= predictor_moving.x;
-    predictor3[1] <= side ? predictor_moving.x : predictor_held.x;
+    predictor3[1] <= side2 ? predictor_moving.x : predictor_held.x;
     predictor3[2] <= predictor_moving.y;
-    predictor3[3] <= side ? predictor_moving.y : predictor_held.y;
-    side3         <= side;
+    predictor3[3] <= side2 ? predictor_moving.y : predictor_held.y;
+    side3         <= side2;
     param_set3    <= {5{job.param_set}};
     index_coded3  <= job.index_coded;
     flow3         <= flow2;
