@@ -518,46 +518,47 @@ module core_engine
   logic [3:0][15:0] predictor3;
   (* keep *) logic [4:0][1:0] param_set3;
 
+  logic        side2;
+  logic [15:0] step2;
+  logic [15:0] right2;
+  logic [15:0] down2;
+
+  assign side2 = flow2.kind == EVENT_STEP;
+  assign step2 = side2 ? 16'(16'sd4 >>> flow2.step) : 16'd0;
+
+  // add the step, or pass the held vector of a build, in the carry chain
+  select_adder #(.WIDTH(16)) right (.a(step2), .b(flow2.centre.x), .d(flow2.held.x), .select(side2), .sum(right2));
+  select_adder #(.WIDTH(16)) down (.a(step2), .b(flow2.centre.y), .d(flow2.held.y), .select(side2), .sum(down2));
+
   always_ff @(posedge clk) begin
-    job_search_t        job;
-    logic               side;
-    logic signed [15:0] step;
-    mv_t                predictor_moving;
-    mv_t                predictor_held;
+    job_search_t job;
+    mv_t         predictor_moving;
+    mv_t         predictor_held;
     job              = jobs[search_address];
-    side             = flow2.kind == EVENT_STEP;
-    step             = side ? 16'sd4 >>> flow2.step : 16'sd0;
     predictor_moving = flow2.moving ? job.mvp1 : job.mvp0;
     predictor_held   = flow2.moving ? job.mvp0 : job.mvp1;
-    operand3[0]   <= flow2.centre.x - step;
-    operand3[1]   <= side ? flow2.centre.x + step : flow2.held.x;
-    operand3[2]   <= flow2.centre.y - step;
-    operand3[3]   <= side ? flow2.centre.y + step : flow2.held.y;
+    operand3[0]   <= flow2.centre.x - step2;
+    operand3[1]   <= right2;
+    operand3[2]   <= flow2.centre.y - step2;
+    operand3[3]   <= down2;
     predictor3[0] <= predictor_moving.x;
-    predictor3[1] <= side ? predictor_moving.x : predictor_held.x;
+    predictor3[1] <= side2 ? predictor_moving.x : predictor_held.x;
     predictor3[2] <= predictor_moving.y;
-    predictor3[3] <= side ? predictor_moving.y : predictor_held.y;
-    side3         <= side;
+    predictor3[3] <= side2 ? predictor_moving.y : predictor_held.y;
+    side3         <= side2;
     param_set3    <= {5{job.param_set}};
     index_coded3  <= job.index_coded;
     flow3         <= flow2;
   end
 
-  // MVD class of a difference, given both signs, as a one-hot mask, the
-  // same class as mvd_class gives. Each class costs a gate on the lookup
-  // instead of a level of multiplexer, and the sign picks between the masks
-  // of the two signs at the end, off the subtractors' path.
-  function automatic logic [15:0] magnitude_mask(input logic [16:0] magnitude);
-    logic [15:0] mask;
-    mask[0] = magnitude == '0;
-    for (int length = 1; length < 15; length++)
-      mask[length] = magnitude[length-1] && (magnitude >> length) == '0;
-    mask[15] = magnitude[16:14] != '0;
-    return mask;
-  endfunction
-
-  function automatic logic [15:0] class_mask(input logic [16:0] forward, input logic [16:0] backward);
-    return forward[16] ? magnitude_mask(backward) : magnitude_mask(forward);
+  // MVD class of a magnitude, as mvd_class gives it
+  function automatic logic [3:0] magnitude_class(input logic [16:0] magnitude);
+    logic [3:0] length;
+    length = 4'd0;
+    for (int bit_index = 0; bit_index < 15; bit_index++)
+      if (magnitude[bit_index]) length = 4'(bit_index + 1);
+    if (magnitude[16:15] != 2'b00) length = 4'd15;
+    return length;
   endfunction
 
   // The job's parameter set is read in the stage that uses it, and its
@@ -566,7 +567,6 @@ module core_engine
 
   // stage 3, subtract the predictors
   logic [3:0][16:0] forward4;
-  logic [3:0][16:0] backward4;
   logic [7:0]       index_bits4;
   logic [1:0]       lambda_set4;
   logic             side4;
@@ -581,10 +581,7 @@ module core_engine
   );
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 4; k++) begin
-      forward4[k]  <= 17'(signed'(operand3[k])) - 17'(signed'(predictor3[k]));
-      backward4[k] <= 17'(signed'(predictor3[k])) - 17'(signed'(operand3[k]));
-    end
+    for (int k = 0; k < 4; k++) forward4[k] <= 17'(signed'(operand3[k])) - 17'(signed'(predictor3[k]));
     index_bits4 <= index_coded3 ? idx_bits[flow3.index] : 8'd0;
     lambda_set4 <= param_set3[4];
     param_set4  <= param_set3[3:0];
@@ -594,17 +591,25 @@ module core_engine
   end
 
   // stage 4, classify the differences and pick the job's bit table
-  logic [3:0][15:0] class5;
+  logic [3:0][3:0]  class5;
   logic [15:0][7:0] mvd_bits5;
   logic [7:0]       index_bits5;
   logic [1:0]       lambda_set5;
   logic             side5;
   logic [3:0][15:0] operand5;
 
-  // Each quarter of the bit table has its own copy of the set number, which
-  // would otherwise fan out to every multiplexer of the four sets.
+  logic [3:0][16:0] magnitude;
   logic [3:0][31:0] quarter_bits;
 
+  // take each difference's magnitude, inverting and adding its sign
+  for (genvar k = 0; k < 4; k++) begin : g_magnitudes
+    invert_adder #(.WIDTH(17)) adder (
+      .a(17'(forward4[k][16])), .b(forward4[k]), .invert(forward4[k][16]), .sum(magnitude[k])
+    );
+  end
+
+  // Each quarter of the bit table has its own copy of the set number, which
+  // would otherwise fan out to every multiplexer of the four sets.
   for (genvar quarter = 0; quarter < 4; quarter++) begin : g_bit_tables
     slice_select #(.WIDTH(32)) select (
       .d0(params[0].mvd_bits[4*quarter +: 4]), .d1(params[1].mvd_bits[4*quarter +: 4]),
@@ -615,7 +620,7 @@ module core_engine
 
   always_ff @(posedge clk) begin
     mvd_bits5 <= quarter_bits;
-    for (int k = 0; k < 4; k++) class5[k] <= class_mask(forward4[k], backward4[k]);
+    for (int k = 0; k < 4; k++) class5[k] <= magnitude_class(magnitude[k]);
     index_bits5 <= index_bits4;
     lambda_set5 <= lambda_set4;
     side5       <= side4;
@@ -630,15 +635,27 @@ module core_engine
   logic             side6;
   logic [3:0][15:0] operand6;
 
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 4; k++) begin
-      logic [15:0] mask;
-      logic [7:0]  bits;
-      mask = class5[k];
-      bits = '0;
-      for (int c = 0; c < 16; c++) bits |= mask[c] ? mvd_bits5[c] : 8'd0;
-      bits6[k] <= bits;
+  // Look up each class in two levels of four-way selects, by its low and
+  // then its high bits.
+  logic [3:0][7:0] class_bits;
+
+  for (genvar k = 0; k < 4; k++) begin : g_lookups
+    logic [3:0][7:0] quarter;
+
+    for (genvar q = 0; q < 4; q++) begin : g_quarters
+      slice_select #(.WIDTH(8)) low (
+        .d0(mvd_bits5[4*q]), .d1(mvd_bits5[4*q + 1]), .d2(mvd_bits5[4*q + 2]), .d3(mvd_bits5[4*q + 3]),
+        .sel(class5[k][1:0]), .y(quarter[q])
+      );
     end
+
+    slice_select #(.WIDTH(8)) high (
+      .d0(quarter[0]), .d1(quarter[1]), .d2(quarter[2]), .d3(quarter[3]), .sel(class5[k][3:2]), .y(class_bits[k])
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    bits6       <= class_bits;
     index_bits6 <= index_bits5;
     lambda_set6 <= lambda_set5;
     side6       <= side5;
