@@ -2,6 +2,7 @@
 
 module refine_group_directed_tb;
   import bcw_pkg::*;
+  import group_bench_pkg::*;
 
   parameter int LIST        = 1;
   parameter int SAMPLE_BITS = 10;
@@ -61,9 +62,10 @@ module refine_group_directed_tb;
   logic [9:0]  reference [HEIGHT][WIDTH];
   logic [9:0]  original [2][128][128];
   logic signed [17:0] targets [512][32];
+  int          held_weights [512];
 
   int passed = 0, failed = 0;
-  int results_checked = 0, tiles_checked = 0;
+  int results_checked = 0, tiles_checked = 0, rewrites = 0;
 
   function automatic int clamp(int value, int low, int high);
     return value < low ? low : value > high ? high : value;
@@ -182,7 +184,6 @@ module refine_group_directed_tb;
   logic              loop_valid [2] = '{1'b0, 1'b0};
   logic [8:0]        loop_tile [2];
   logic [31:0][17:0] loop_data [2];
-  bit                preloading = 1'b0;
 
   always @(posedge clk) begin
     loop_valid[0] <= !rst && build_valid;
@@ -221,13 +222,14 @@ module refine_group_directed_tb;
     end
   end
 
+  // The bench writes targets of its own only in cycles that the loop leaves free
   logic              preload_valid = 1'b0;
   logic [8:0]        preload_tile = '0;
   logic [31:0][17:0] preload_data = '0;
 
-  assign target_valid = preloading ? preload_valid : loop_valid[1];
-  assign target_tile  = preloading ? preload_tile : loop_tile[1];
-  assign target_data  = preloading ? preload_data : loop_data[1];
+  assign target_valid = preload_valid || loop_valid[1];
+  assign target_tile  = preload_valid ? preload_tile : loop_tile[1];
+  assign target_data  = preload_valid ? preload_data : loop_data[1];
 
   // Serve original tiles with a random delay
   typedef struct { int buffer; int x; int y; int tall; } original_request_t;
@@ -271,6 +273,27 @@ module refine_group_directed_tb;
     if (!rst && group_busy) busy_cycles++;
   end
 
+  // Write fresh targets of one held weight into tiles of the buffer
+  task automatic write_targets(int first_tile, int tiles, int held_weight);
+    for (int tile = first_tile; tile < first_tile + tiles; tile++) begin
+      if (held_weights[tile] == held_weight) continue;
+      @(negedge clk);
+      while (loop_valid[1]) begin
+        preload_valid = 1'b0;
+        @(negedge clk);
+      end
+      for (int lane = 0; lane < 32; lane++) begin
+        targets[tile][lane] = held_target(SAMPLE_BITS, held_weight);
+        preload_data[lane] = targets[tile][lane];
+      end
+      held_weights[tile] = held_weight;
+      preload_valid = 1'b1;
+      preload_tile = 9'(tile);
+    end
+    @(negedge clk);
+    preload_valid = 1'b0;
+  endtask
+
   // Load the window, the target buffer and the originals
   task automatic load;
     for (int y = 0; y < HEIGHT; y++)
@@ -298,22 +321,11 @@ module refine_group_directed_tb;
       end
     @(negedge clk);
     win_wr_valid = 1'b0;
-    preloading = 1'b1;
-    for (int tile = 0; tile < 512; tile++) begin
-      @(negedge clk);
-      for (int lane = 0; lane < 32; lane++) begin
-        int limit;
-        limit = SAMPLE_BITS == 8 ? 10200 : 40920;
-        targets[tile][lane] = 18'($urandom_range(0, 2 * limit) - limit);
-        preload_data[lane] = targets[tile][lane];
-      end
-      preload_valid = 1'b1;
-      preload_tile = 9'(tile);
-    end
-    @(negedge clk);
-    preload_valid = 1'b0;
+
+    // Give every page a held weight of its own
+    for (int tile = 0; tile < 512; tile++) held_weights[tile] = 0;
+    for (int page = 0; page < 16; page++) write_targets(32 * page, 32, pick_weight($urandom_range(0, 4)));
     repeat (2) @(negedge clk);
-    preloading = 1'b0;
   endtask
 
   // Pick a CU shape that a bi-predicted CU may have
@@ -350,6 +362,35 @@ module refine_group_directed_tb;
     return 1'b1;
   endfunction
 
+  // Pair a search with the targets that it reads
+  // A search takes the weight of its targets when they share one held
+  // weight. Otherwise its tiles are written again for its own weight once no
+  // command in flight uses the pages, and two more cycles let the last
+  // built tile leave the loop.
+  task automatic pair_targets(inout step_cmd_t command, input int tiles, input int pages);
+    int first_tile, held;
+    bit shared;
+    first_tile = 32 * int'(command.page);
+    held = 8 - int'(command.weight);
+    if (held_weights[first_tile] != held) begin
+      shared = 1'b1;
+      for (int t = 1; t < tiles; t++) shared &= held_weights[first_tile + t] == held_weights[first_tile];
+      if (shared) begin
+        command.weight = 5'(8 - held_weights[first_tile]);
+        return;
+      end
+    end
+    for (int t = 0; t < tiles; t++)
+      if (held_weights[first_tile + t] != held) begin
+        rewrites++;
+        @(negedge clk);
+        while (!pages_free(int'(command.page), pages, 1'b1)) @(negedge clk);
+        repeat (2) @(negedge clk);
+        write_targets(first_tile, tiles, held);
+        return;
+      end
+  endtask
+
   // Issue one command and record what it must produce
   task automatic issue(int number);
     step_cmd_t command;
@@ -384,6 +425,7 @@ module refine_group_directed_tb;
     command.ctu_buffer  = 1'($urandom_range(0, 1));
 
     // Wait for the pages
+    if (command.kind == STEP_SEARCH) pair_targets(command, tiles, pages);
     first_page = command.kind == STEP_BUILD ? int'(command.build_page) : int'(command.page);
     @(negedge clk);
     while (!pages_free(first_page, pages, command.kind == STEP_BUILD)) @(negedge clk);
@@ -431,6 +473,7 @@ module refine_group_directed_tb;
                                  - int'(command.weight) * bilinear(x, y, command.centre.x, command.centre.y));
           targets[built.tile][lane] = built.data[lane];
         end
+        held_weights[built.tile] = int'(command.weight);
         expected_targets.push_back(built);
       end
     end
@@ -481,8 +524,8 @@ module refine_group_directed_tb;
                expected_targets.size());
       failed++;
     end
-    $display("refine_group_directed_tb: %0d results and %0d target tiles checked, %0d searches read built targets",
-             results_checked, tiles_checked, reads_of_built);
+    $display("refine_group_directed_tb: %0d results and %0d target tiles checked, %0d searches read built targets, %0d rewrote their targets",
+             results_checked, tiles_checked, reads_of_built, rewrites);
     $display("refine_group_directed_tb: port busy %0d and sections busy %0d of %0d cycles",
              port_cycles, busy_cycles, cycle - start);
     $display("%0d passed, %0d failed", passed, failed);

@@ -6,6 +6,7 @@
 
 module refine_group_tb;
   import bcw_pkg::*;
+  import group_bench_pkg::*;
 
   parameter int SAMPLE_BITS = 10;
   parameter int RANDOM_COMMANDS = 240;
@@ -108,6 +109,7 @@ module refine_group_tb;
   logic [9:0]         reference [2][HEIGHT][WIDTH];
   logic [9:0]         original [2][128][128];
   logic signed [17:0] targets [2][512][32];
+  int                 held_weights [2][512];
 
   function automatic int clamp(int value, int low, int high);
     return value < low ? low : value > high ? high : value;
@@ -303,14 +305,13 @@ module refine_group_tb;
 
   // Carry each group's builds to the other group's target buffer
   // Two register stages stand for the floorplan's pipeline, so a tile lands
-  // two cycles after build_valid. The bench drives the ports itself while
-  // it preloads the buffers.
+  // two cycles after build_valid. The bench writes targets of its own only
+  // in cycles that the pipeline leaves free.
   logic [1:0]        hop_valid [2];
   logic [8:0]        hop_tile [2][2];
   logic [31:0][17:0] hop_data [2][2];
-  bit                preloading = 1'b0;
   logic [1:0]        preload_valid = '0;
-  logic [8:0]        preload_tile = '0;
+  logic [8:0]        preload_tile [2];
   logic [31:0][17:0] preload_data [2];
 
   always @(posedge clk) begin
@@ -325,9 +326,9 @@ module refine_group_tb;
   end
 
   for (genvar l = 0; l < 2; l++) begin : g_targets
-    assign target_valid[l] = preloading ? preload_valid[l] : hop_valid[1][1 - l];
-    assign target_tile[l]  = preloading ? preload_tile : hop_tile[1][1 - l];
-    assign target_data[l]  = preloading ? preload_data[l] : hop_data[1][1 - l];
+    assign target_valid[l] = preload_valid[l] || hop_valid[1][1 - l];
+    assign target_tile[l]  = preload_valid[l] ? preload_tile[l] : hop_tile[1][1 - l];
+    assign target_data[l]  = preload_valid[l] ? preload_data[l] : hop_data[1][1 - l];
   end
 
   // Serve original tiles in request order, a few cycles after each request
@@ -423,6 +424,27 @@ module refine_group_tb;
     end
   end
 
+  // Write fresh targets of one held weight into tiles of a buffer
+  task automatic write_targets(int buffer, int first_tile, int tiles, int held_weight);
+    for (int tile = first_tile; tile < first_tile + tiles; tile++) begin
+      if (held_weights[buffer][tile] == held_weight) continue;
+      @(negedge clk);
+      while (hop_valid[1][1 - buffer]) begin
+        preload_valid[buffer] = 1'b0;
+        @(negedge clk);
+      end
+      for (int lane = 0; lane < 32; lane++) begin
+        targets[buffer][tile][lane] = held_target(SAMPLE_BITS, held_weight);
+        preload_data[buffer][lane] = targets[buffer][tile][lane];
+      end
+      held_weights[buffer][tile] = held_weight;
+      preload_valid[buffer] = 1'b1;
+      preload_tile[buffer] = 9'(tile);
+    end
+    @(negedge clk);
+    preload_valid[buffer] = 1'b0;
+  endtask
+
   // Load both windows, both target buffers and the CTU buffers
   task automatic load();
     for (int l = 0; l < 2; l++)
@@ -455,22 +477,12 @@ module refine_group_tb;
     @(negedge clk);
     win_wr_valid = '0;
 
-    preloading = 1'b1;
-    for (int tile = 0; tile < 512; tile++) begin
-      @(negedge clk);
-      for (int b = 0; b < 2; b++)
-        for (int lane = 0; lane < 32; lane++) begin
-          targets[b][tile][lane] = SAMPLE_BITS == 8 ? 18'($urandom_range(0, 20400) - 10200)
-                                                    : 18'($urandom_range(0, 81840) - 40920);
-          preload_data[b][lane] = targets[b][tile][lane];
-        end
-      preload_valid = 2'b11;
-      preload_tile = 9'(tile);
+    // Give every page a held weight of its own
+    for (int b = 0; b < 2; b++) begin
+      for (int tile = 0; tile < 512; tile++) held_weights[b][tile] = 0;
+      for (int page = 0; page < 16; page++) write_targets(b, 32 * page, 32, pick_weight());
     end
-    @(negedge clk);
-    preload_valid = '0;
     repeat (4) @(negedge clk);
-    preloading = 1'b0;
   endtask
 
   function automatic int pick_weight();
@@ -532,6 +544,46 @@ module refine_group_tb;
     return 1'b1;
   endfunction
 
+  function automatic bit pages_idle(int buffer, int first_page, int pages);
+    for (int p = first_page; p < first_page + pages; p++)
+      if (writers[buffer][p] != 0 || readers[buffer][p] != 0) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Pair a search of group l with the targets that it reads
+  // A search takes the weight of its targets when they share one held
+  // weight. Otherwise its tiles are written again for its own weight once no
+  // command in flight uses the pages, and two more cycles let the last
+  // built tile leave the pipeline. New builds keep off the pages meanwhile.
+  int rewrites [2] = '{0, 0};
+
+  task automatic pair_targets(int l, inout step_cmd_t command, input int tiles, input int pages);
+    int first_tile, first_page, held;
+    bit shared;
+    first_page = int'(command.page);
+    first_tile = 32 * first_page;
+    held = 8 - int'(command.weight);
+    if (held_weights[l][first_tile] != held) begin
+      shared = 1'b1;
+      for (int t = 1; t < tiles; t++) shared &= held_weights[l][first_tile + t] == held_weights[l][first_tile];
+      if (shared) begin
+        command.weight = 5'(8 - held_weights[l][first_tile]);
+        return;
+      end
+    end
+    for (int t = 0; t < tiles; t++)
+      if (held_weights[l][first_tile + t] != held) begin
+        rewrites[l]++;
+        cmd_valid[l] = 1'b0;
+        for (int p = first_page; p < first_page + pages; p++) waiting_for[l][p] = 1'b1;
+        do @(negedge clk); while (!pages_idle(l, first_page, pages));
+        repeat (2) @(negedge clk);
+        write_targets(l, first_tile, tiles, held);
+        for (int p = first_page; p < first_page + pages; p++) waiting_for[l][p] = 1'b0;
+        return;
+      end
+  endtask
+
   // Offer one command on group l from a falling edge and return at the
   // falling edge after the group takes it, with cmd_valid still high so that
   // the next command can follow at once.
@@ -544,6 +596,7 @@ module refine_group_tb;
     tiles = tile_count(int'(command.log2_width), int'(command.log2_height));
     pages = (tiles + 31) / 32;
     buffer = build ? 1 - l : l;
+    if (!build) pair_targets(l, command, tiles, pages);
     first_page = build ? int'(command.build_page) : int'(command.page);
 
     // wait for the pages
@@ -595,6 +648,7 @@ module refine_group_tb;
                                    * bilinear(l, x, y, int'(command.centre.x), int'(command.centre.y)));
           targets[buffer][built.tile][lane] = built.data[lane];
         end
+        held_weights[buffer][built.tile] = int'(command.weight);
         offered_tiles[l].push_back(built);
       end
     end
@@ -861,7 +915,8 @@ module refine_group_tb;
       $display("refine_group_tb: group %0d, %0d results, %0d built tiles, %0d original tiles, %0d group and %0d port busy cycles",
                l, results_checked[l], tiles_checked[l], originals_served[l], group_cycles[l], port_cycles[l]);
     end
-    $display("refine_group_tb: %0d pass-1 centres and %0d rate measurements checked", centres_checked, rate_checks);
+    $display("refine_group_tb: %0d pass-1 centres and %0d rate measurements checked, %0d and %0d searches rewrote their targets",
+             centres_checked, rate_checks, rewrites[0], rewrites[1]);
     if (results_checked[0] == 0 || results_checked[1] == 0 || tiles_checked[0] == 0 || tiles_checked[1] == 0
         || centres_checked == 0 || rate_checks == 0)
       fail("a class of check was never made");

@@ -51,7 +51,7 @@ for bench in "${benches[@]}"; do
     if ! verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -O1 -j "${SMOKE_JOBS:-3}" \
         --top-module "$bench" -Mdir "$build/obj" -o "$bench" \
         -GSAMPLE_BITS="$bits" ${list:+-GLIST="$list"} +define+BCW_SAMPLE_BITS="$bits" +define+BCW_WINDOW_ROWS="$rows" \
-        "${rtl[@]}" "$sources/$bench.sv" > "$build/build.log" 2>&1; then
+        "${rtl[@]}" "$sources/group_bench_pkg.sv" "$sources/$bench.sv" > "$build/build.log" 2>&1; then
       tail -20 "$build/build.log"
       echo "group smoke: $name does not build"
       failed=$((failed + 1))

@@ -12,18 +12,23 @@
 #include "bcw_model.hpp"
 #include "verilated.h"
 
+#ifndef SAMPLE_BITS
+#define SAMPLE_BITS 10
+#endif
+
 namespace {
 
 constexpr int TILE_SAMPLES = 32;
 constexpr int LANES = 32;
 constexpr int GRID_ROWS = 4;
 constexpr int GRID_COLUMNS = 9;
-constexpr int PRODUCT_BITS = 17;
-constexpr int TARGET_BITS = 17;
+constexpr int PRODUCT_BITS = SAMPLE_BITS + 7;
+constexpr int TARGET_BITS = SAMPLE_BITS + 7;
 constexpr int LATENCY = 9;
 constexpr int WEIGHTS[5] = {4, 5, 3, 10, -2};
-constexpr int TARGET_LIMIT = 40920;
-constexpr int PREDICTION_LIMIT = 4092;
+constexpr int SAMPLE_LIMIT = (1 << SAMPLE_BITS) - 1;
+constexpr int PREDICTION_LIMIT = 4 * SAMPLE_LIMIT;
+constexpr int LANE_LIMIT = 10 * PREDICTION_LIMIT;
 
 // A tile's predictions sit in a 4 by 9 grid, and lane (i, j) takes grid
 // point (i, j) or, when the tile picks, (i, j + 1).
@@ -178,23 +183,33 @@ class Bench {
   int failed = 0;
 };
 
-Tile uniform_tile(int target, int prediction) {
+// Build the target of the held list for a moving list of the given weight
+// The held weight is 8 - weight, as in a context. Every value from 0 to
+// PREDICTION_LIMIT is the bilinear prediction of some phase.
+int held_target(int weight, int original, int prediction) { return bcw::target_value(original, 8 - weight, prediction); }
+
+Tile uniform_tile(int weight, int original, int held, int prediction) {
   Tile tile;
-  for (int sample = 0; sample < TILE_SAMPLES; ++sample) tile.target[sample] = target;
+  for (int sample = 0; sample < TILE_SAMPLES; ++sample) tile.target[sample] = held_target(weight, original, held);
   for (auto& row : tile.grid)
     for (int& point : row) point = prediction;
   return tile;
 }
 
-Tile random_tile(std::mt19937& random, bool extremes) {
+int draw(std::mt19937& random, int limit, bool extremes) {
+  if (extremes) return (random() & 1) ? limit : 0;
+  return static_cast<int>(random() % (limit + 1));
+}
+
+Tile random_tile(std::mt19937& random, int weight, bool extremes) {
   Tile tile;
   tile.pick = random() & 1;
-  for (int sample = 0; sample < TILE_SAMPLES; ++sample)
-    tile.target[sample] = extremes ? ((random() & 1) ? TARGET_LIMIT : -TARGET_LIMIT)
-                                   : static_cast<int>(random() % (2 * TARGET_LIMIT + 1)) - TARGET_LIMIT;
+  for (int sample = 0; sample < TILE_SAMPLES; ++sample) {
+    int original = draw(random, SAMPLE_LIMIT, extremes);
+    tile.target[sample] = held_target(weight, original, draw(random, PREDICTION_LIMIT, extremes));
+  }
   for (auto& row : tile.grid)
-    for (int& point : row)
-      point = extremes ? ((random() & 1) ? PREDICTION_LIMIT : 0) : static_cast<int>(random() % (PREDICTION_LIMIT + 1));
+    for (int& point : row) point = draw(random, PREDICTION_LIMIT, extremes);
   return tile;
 }
 
@@ -207,24 +222,27 @@ int main(int argc, char** argv) {
   bench.reset(4);
 
   // extreme tiles for every weight
-  std::printf("extreme targets and predictions\n");
-  const int corner_targets[2] = {TARGET_LIMIT, -TARGET_LIMIT};
+  std::printf("%d-bit samples, extreme targets and predictions\n", SAMPLE_BITS);
+  const int corner_originals[2] = {0, SAMPLE_LIMIT};
   const int corner_predictions[2] = {0, PREDICTION_LIMIT};
   for (int weight : WEIGHTS) {
-    for (int target : corner_targets) {
-      for (int prediction : corner_predictions) {
-        Cu cu;
-        cu.name = "w " + std::to_string(weight) + " T " + std::to_string(target) + " B " + std::to_string(prediction);
-        cu.weight = weight;
-        cu.tiles.push_back(uniform_tile(target, prediction));
-        bench.send(cu, random, 0);
+    for (int original : corner_originals) {
+      for (int held : corner_predictions) {
+        for (int prediction : corner_predictions) {
+          Cu cu;
+          cu.name = "w " + std::to_string(weight) + " O " + std::to_string(original) + " Bf " + std::to_string(held) +
+                    " Bm " + std::to_string(prediction);
+          cu.weight = weight;
+          cu.tiles.push_back(uniform_tile(weight, original, held, prediction));
+          bench.send(cu, random, 0);
+        }
       }
     }
     for (int k = 0; k < 8; ++k) {
       Cu cu;
       cu.name = "w " + std::to_string(weight) + " mixed extremes " + std::to_string(k);
       cu.weight = weight;
-      for (int t = 0; t < 4; ++t) cu.tiles.push_back(random_tile(random, true));
+      for (int t = 0; t < 4; ++t) cu.tiles.push_back(random_tile(random, weight, true));
       bench.send(cu, random, 0);
     }
 
@@ -233,7 +251,7 @@ int main(int argc, char** argv) {
       Cu cu;
       cu.name = "w " + std::to_string(weight) + " first and last tile " + std::to_string(k);
       cu.weight = weight;
-      cu.tiles.push_back(random_tile(random, true));
+      cu.tiles.push_back(random_tile(random, weight, true));
       bench.send(cu, random, 0);
     }
   }
@@ -241,17 +259,18 @@ int main(int argc, char** argv) {
   std::printf("  %d passed, %d failed\n", bench.passed, bench.failed);
 
   // largest CU at the largest lane cost
-  std::printf("128x128 CU at the largest lane cost\n");
+  // Both reach LANE_LIMIT in every lane, one from each side.
+  std::printf("128x128 CU at the largest lane cost, %d\n", LANE_LIMIT);
   int passed_before = bench.passed, failed_before = bench.failed;
   {
     Cu cu;
-    cu.name = "512 tiles of 81,840";
+    cu.name = "512 tiles, w 10";
     cu.weight = 10;
-    cu.tiles.assign(512, uniform_tile(-TARGET_LIMIT, PREDICTION_LIMIT));
+    cu.tiles.assign(512, uniform_tile(10, 0, 0, PREDICTION_LIMIT));
     bench.send(cu, random, 0);
     cu.name = "512 tiles, w -2";
     cu.weight = -2;
-    cu.tiles.assign(512, uniform_tile(-TARGET_LIMIT, 0));
+    cu.tiles.assign(512, uniform_tile(-2, SAMPLE_LIMIT, 0, PREDICTION_LIMIT));
     bench.send(cu, random, 0);
   }
   bench.drain(20);
@@ -268,7 +287,7 @@ int main(int argc, char** argv) {
     cu.weight = WEIGHTS[random() % 5];
     int count = tile_counts[random() % 9];
     if (count > 64 && random() % 4) count = tile_counts[random() % 5];
-    for (int t = 0; t < count; ++t) cu.tiles.push_back(random_tile(random, random() % 8 == 0));
+    for (int t = 0; t < count; ++t) cu.tiles.push_back(random_tile(random, cu.weight, random() % 8 == 0));
     bench.send(cu, random, k % 3 == 0 ? 30 : 0);
     if (k % 500 == 499) std::printf("  %d CUs sent\n", k + 1);
   }
@@ -283,7 +302,7 @@ int main(int argc, char** argv) {
     Cu cu;
     cu.name = "aborted CU";
     cu.weight = 5;
-    for (int t = 0; t < 16; ++t) cu.tiles.push_back(random_tile(random, false));
+    for (int t = 0; t < 16; ++t) cu.tiles.push_back(random_tile(random, cu.weight, false));
     for (size_t tile = 0; tile < 8; ++tile) {
       bench.drive_tile(cu, tile);
       bench.tick();

@@ -20,10 +20,11 @@ sources_of() {
   esac
 }
 
-# build variants of a bench: sample bits and window rows for the store, the rows alone otherwise
+# build variants of a bench: sample bits and window rows for the store, sample bits for the cost section
 variants_of() {
   case $1 in
     window_store) echo "10:208 10:224 8:208 8:224" ;;
+    cost_section) echo "10:$rows 8:$rows" ;;
     *) echo "10:$rows" ;;
   esac
 }
@@ -43,10 +44,10 @@ for bench in "${benches[@]}"; do
     variant_rows=${variant##*:}
     name=$bench
     [[ $bench == window_store ]] && name=${bench}_${bits}_${variant_rows}
+    [[ $bench == cost_section ]] && name=${bench}_${bits}
     echo "unit: building $name"
     log=$build/$name.build.log
-    overrides=()
-    [[ $bench == window_store ]] && overrides=(-GSAMPLE_BITS="$bits")
+    overrides=(-GSAMPLE_BITS="$bits")
 
     # a missing RTL file or a failed build counts as a failure
     missing=0
