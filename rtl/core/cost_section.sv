@@ -33,8 +33,13 @@ module cost_section #(
 
   localparam int LANES = 32;
 
-  // T - c * B needs one bit more than T, which holds its sign
-  localparam int DB = TB + 1;
+  // Keep the lane difference as wide as the target
+  // A context's two weights sum to 8 and B is at most 4 * (2^SAMPLE_BITS - 1),
+  // so c * B - T = cf * Bf + cm * Bm - 32 * O stays within 10 times that
+  // limit of zero (10,200 at 8 bits, 40,920 at 10 bits), the bound of T
+  // itself. A target built for another weight pair can overflow the lane,
+  // and the check below reports it in simulation.
+  localparam int DB = TB;
 
   // Accumulate up to 512 tiles
   localparam int AB = DB + 13;
@@ -102,6 +107,18 @@ module cost_section #(
     );
 
     always_ff @(posedge clk) difference[lane] <= signed'(sum[DB:1]);
+
+`ifndef SYNTHESIS
+    // Check that the difference fits the lane
+    logic signed [DB+1:0] product, exact;
+
+    assign product = pick_in[I] ? (DB+2)'(next) : (DB+2)'(grid_in[I][J]);
+    assign exact   = product - (DB+2)'(target_in[lane]);
+
+    always_ff @(posedge clk)
+      if (!rst && valid_pipe[0] && (exact < -(2 ** (DB - 1)) || exact >= 2 ** (DB - 1)))
+        $error("cost_section: lane %0d difference %0d does not fit %0d bits", lane, exact, DB);
+`endif
   end
 
   // Take ones' complement magnitudes

@@ -11,8 +11,9 @@ mkdir -p "$build"
 
 passed=0
 failed=0
-for check in select_adder:12:0 select_adder:13:0 select_adder:15:0 select_adder:19:1 select_adder:20:1 \
-             select_adder:33:0 invert_adder:18: invert_adder:19: invert_adder:20: ring_first:4: ring_first:32:; do
+for check in select_adder:12:0 select_adder:13:0 select_adder:15:0 select_adder:16:1 select_adder:18:1 \
+             select_adder:19:1 select_adder:20:1 select_adder:33:0 invert_adder:16: invert_adder:18: \
+             invert_adder:19: invert_adder:20: ring_first:4: ring_first:32:; do
   IFS=: read -r module width negate <<< "$check"
   parameters="-G WIDTH=$width${negate:+ -G NEGATE_A=$negate}"
   log=$build/$module-$width${negate:+-$negate}.log
