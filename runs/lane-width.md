@@ -10,16 +10,16 @@ The change was left out of the earlier datapath rework (run record "Refinement g
 
 ## Results
 
-Each section was synthesized alone at 8-bit samples with `synth_ecp5`. Logic cells are LUT4 plus two per CCU2C plus six per DPR16X4.
+Each section was synthesized alone at 8-bit samples with `synth_ecp5`. Logic cells are LUT4 plus two per CCU2C plus six per DPR16X4. For the packed estimate the netlist was rewritten by `flow/carry_trim.py`, and two cells were added for each chain end that was still connected, where nextpnr places a feed-in or feed-out cell.
 
-| Section | Version | Logic cells | LUT4 | CCU2C | DPR16X4 | FF | DP16KD | MULT18X18D |
-|---|---|---|---|---|---|---|---|---|
-| Across (`PICK_DOWN=0`) | before | 1,478 | 282 | 598 | 0 | 1,147 | 0 | 0 |
-| Across (`PICK_DOWN=0`) | after | 1,344 | 266 | 539 | 0 | 1,082 | 0 | 0 |
-| Down (`PICK_DOWN=1`) | before | 1,478 | 282 | 598 | 0 | 1,147 | 0 | 0 |
-| Down (`PICK_DOWN=1`) | after | 1,345 | 267 | 539 | 0 | 1,082 | 0 | 0 |
+| Section | Version | Logic cells | LUT4 | CCU2C | DPR16X4 | FF | DP16KD | MULT18X18D | Packed estimate |
+|---|---|---|---|---|---|---|---|---|---|
+| Across (`PICK_DOWN=0`) | before | 1,478 | 282 | 598 | 0 | 1,147 | 0 | 0 | 1,484 |
+| Across (`PICK_DOWN=0`) | after | 1,344 | 266 | 539 | 0 | 1,082 | 0 | 0 | 1,356 |
+| Down (`PICK_DOWN=1`) | before | 1,478 | 282 | 598 | 0 | 1,147 | 0 | 0 | 1,484 |
+| Down (`PICK_DOWN=1`) | after | 1,345 | 267 | 539 | 0 | 1,082 | 0 | 0 | 1,357 |
 
-The design has five across and four down sections, so it loses 1,202 logic cells and 585 flip-flops.
+The design has five across and four down sections, so it loses 1,202 logic cells (about 1,148 after packing) and 585 flip-flops. The packed saving is smaller because the accumulator chain is now 28 bits wide, with no spare top half, and keeps a feed-in, and more first halves of the chains move their sums to LUT4s of their own.
 
 ## Checks
 
@@ -65,4 +65,4 @@ The planted fault M4 of the unit bench is still caught, with 3,093 failed checks
 
 The window store bench, which now also compiles the group bench helpers, fails 26 checks per run at both widths and both window heights (18,426 passed at 208 rows and 18,484 at 224), all of them writes in the cycle after a width change. That is the known failure of the store, with the same counts as before.
 
-Packing was not estimated, and no whole group, whole-design synthesis or nextpnr run was made.
+No whole group, whole-design synthesis or nextpnr run was made.
