@@ -1,4 +1,4 @@
-// Group bench helpers
+// Group bench targets
 
 package group_bench_pkg;
 

@@ -63,6 +63,6 @@ The planted fault M4 of the unit bench is still caught, with 3,093 failed checks
 
 ## Failed and not checked
 
-The window store bench, which now also compiles the group bench helpers, fails 26 checks per run at both widths and both window heights (18,426 passed at 208 rows and 18,484 at 224), all of them writes in the cycle after a width change. That is the known failure of the store, with the same counts as before.
+The window store bench, which now also compiles the group bench package, fails 26 checks per run at both widths and both window heights (18,426 passed at 208 rows and 18,484 at 224), all of them writes in the cycle after a width change. That is the known failure of the store, with the same counts as before.
 
 No whole group, whole-design synthesis or nextpnr run was made.
