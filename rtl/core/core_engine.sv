@@ -76,6 +76,12 @@ module core_engine
     logic [2:0]         size_log2;
   } job_place_t;
 
+  // job fields read in stage 11, with the start vectors
+  typedef struct packed {
+    job_place_t place;
+    mv_t [1:0]  start;
+  } job_late_t;
+
   // context fields read by the search stages, with the bits of the held
   // vector and index and of the centre, kept from the pass's first lookup
   typedef struct packed {
@@ -372,13 +378,14 @@ module core_engine
   endfunction
 
   // keep the context and job tables, each split by the stage that reads it
-  context_late_t   contexts_late [CONTEXTS];
-  // The best costs are read only into stage 9's register, so they sit in
-  // block RAM like the step costs below.
-  (* ram_style = "block", no_rw_check *) logic [33:0] best_costs [CONTEXTS];
-  job_search_t     jobs [JOBS_IN_FLIGHT];
-  job_place_t      jobs_place [JOBS_IN_FLIGHT];
-  mv_t [1:0]       jobs_start [JOBS_IN_FLIGHT];
+  // Every table but the searched contexts is read only into a stage
+  // register, so they sit in block RAM and give the old value on a
+  // collision. The checks below show that no read meets a write to its own
+  // entry, so the tables need no bypass.
+  (* ram_style = "block", no_rw_check *) context_late_t contexts_late [CONTEXTS];
+  (* ram_style = "block", no_rw_check *) logic [33:0]   best_costs [CONTEXTS];
+  (* ram_style = "block", no_rw_check *) job_search_t   jobs [JOBS_IN_FLIGHT];
+  (* ram_style = "block", no_rw_check *) job_late_t     jobs_late [JOBS_IN_FLIGHT];
 
   logic            context_write;
   logic            late_write;
@@ -410,9 +417,8 @@ module core_engine
     if (late_write) contexts_late[context_write_id] <= late_write_value;
     if (best_write) best_costs[context_write_id] <= best_write_value;
     if (job_write) begin
-      jobs[job_write_id]       <= job_write_search;
-      jobs_place[job_write_id] <= job_write_place;
-      jobs_start[job_write_id] <= {job_write_info.mv1, job_write_info.mv0};
+      jobs[job_write_id]      <= job_write_search;
+      jobs_late[job_write_id] <= {job_write_place, job_write_info.mv1, job_write_info.mv0};
     end
   end
 
@@ -426,18 +432,6 @@ module core_engine
   always_ff @(posedge clk) begin
     if (rst) valid <= '0;
     else valid <= {valid[STAGES-2:1], take != '0};
-  end
-
-  // Each table read has its own address register, because the stage
-  // registers also feed the pipeline's logic and would pull the table's
-  // cells together with it.
-  (* keep *) logic [4:0] search_address;
-  (* keep *) logic [4:0] place_address;
-  (* keep *) logic [4:0] start_address;
-
-  always_ff @(posedge clk) begin
-    place_address   <= flow10.job_id;
-    start_address   <= flow10.job_id;
   end
 
   // stage 1, read the context
@@ -505,8 +499,19 @@ module core_engine
     next.centre        = next.moving ? entry.mv1 : entry.mv0;
     next.held          = next.moving ? entry.mv0 : entry.mv1;
     flow2          <= next;
-    search_address <= entry.job_id;
   end
+
+  // read the job of the event
+  /* verilator lint_off UNUSEDSIGNAL */
+  context_search_t stored_context;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [4:0]      search_job;
+  job_search_t     job2;
+
+  assign stored_context = context_search_t'(context_read[$bits(context_search_t)-1:0]);
+  assign search_job     = flow1.kind == EVENT_NEW ? flow1.job_id : stored_context.job_id;
+
+  always_ff @(posedge clk) job2 <= jobs[search_job];
 
   // stage 2, read the job and form the lookup operands
   // A step looks up its four neighbours. A build looks up the centre and the
@@ -534,7 +539,7 @@ module core_engine
     job_search_t job;
     mv_t         predictor_moving;
     mv_t         predictor_held;
-    job              = jobs[search_address];
+    job              = job2;
     predictor_moving = flow2.moving ? job.mvp1 : job.mvp0;
     predictor_held   = flow2.moving ? job.mvp0 : job.mvp1;
     operand3[0]   <= flow2.centre.x - step2;
@@ -859,6 +864,7 @@ module core_engine
   logic             side11;
   logic [3:0][15:0] operand11;
   context_late_t    late11;
+  job_late_t        late_job11;
 
   for (genvar i = 0; i < 5; i++) begin : g_less
     always_ff @(posedge clk)
@@ -881,8 +887,23 @@ module core_engine
     side11       <= side10;
     operand11    <= operand10;
     late11       <= late10;
+    late_job11   <= jobs_late[flow10.job_id];
     flow11       <= flow10;
   end
+
+`ifndef SYNTHESIS
+  // check the job and context reads against their writes
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(valid[1] && job_write && job_write_id == search_job))
+      else $error("core_engine: job read in stage 1 meets its write");
+      assert (!(valid[9] && late_write && context_write_id == flow9.context_id))
+      else $error("core_engine: late context read meets its write");
+      assert (!(valid[10] && job_write && job_write_id == flow10.job_id))
+      else $error("core_engine: job read in stage 10 meets its write");
+    end
+  end
+`endif
 
   // stage 11, choose strictly less in the order centre, left, right, up, down,
   // and form the commands
@@ -978,8 +999,8 @@ module core_engine
     mv_t         mv0;
     mv_t         mv1;
     logic        target;
-    job           = jobs_place[place_address];
-    start         = jobs_start[start_address];
+    job           = late_job11.place;
+    start         = late_job11.start;
     next          = flow11;
     // At most one candidate wins, so the choice is an AND-OR of the
     // candidates rather than a chain of selects.

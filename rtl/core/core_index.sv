@@ -28,7 +28,10 @@ module core_index
   } best_t;
 
   job_meta_t                  meta [JOBS_IN_FLIGHT];
-  best_t                      best [JOBS_IN_FLIGHT];
+  // The best table is read only into read_best, so it sits in block RAM.
+  // A read that meets a write to its own job is replaced by the forwarded
+  // choice in the next stage, so the collision needs no bypass.
+  (* ram_style = "block", no_rw_check *) best_t best [JOBS_IN_FLIGHT];
   logic [2:0]                 remaining [JOBS_IN_FLIGHT];
   logic [JOBS_IN_FLIGHT-1:0]  fresh;
 
