@@ -48,45 +48,65 @@ module core_records
 );
 
   // queue the searched results
-  logic          result_queued;
-  logic          result_pop;
-  result_entry_t result_queued_entry;
-  logic          result_take;
-  result_entry_t result_head;
+  // The queue is read only into the head register, so it sits in block RAM
+  // and gives the old value on a collision. A write meets the head's read
+  // of its own entry only while the queue is empty, and the head is then
+  // loaded again before it is taken, so the queue needs no bypass.
+  localparam int QUEUE_BITS = $clog2(RESULT_QUEUE_DEPTH);
 
-  logic       result_space;
+  (* ram_style = "block", no_rw_check *) result_entry_t result_queue [RESULT_QUEUE_DEPTH];
+  logic [QUEUE_BITS:0] result_write;
+  logic [QUEUE_BITS:0] result_read;
+  logic                result_space;
+  logic                result_push;
+  logic                result_queued;
+  logic                result_pop;
+  logic                result_take;
+  result_entry_t       result_head;
+
   /* verilator lint_off UNUSEDSIGNAL */
   // The launcher counts the results that can still arrive against the
-  // queue's depth, so the fill level is never needed here.
-  logic [5:0] result_count;
+  // queue's depth, so the fill level of the gaps is never needed here.
   logic [2:0] gap_count;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  core_fifo #(.WIDTH($bits(result_entry_t)), .DEPTH(RESULT_QUEUE_DEPTH)) searched_results (
-    .clk, .rst,
-    .in_valid(searched_valid), .in_ready(result_space), .in_data(searched),
-    .out_valid(result_queued), .out_ready(result_pop), .out_data(result_queued_entry),
-    .count(result_count)
-  );
+  // compare the pointers with their wrap bits
+  assign result_queued = result_write != result_read;
+  assign result_space  = result_write != {~result_read[QUEUE_BITS], result_read[QUEUE_BITS-1:0]};
+  assign result_push   = searched_valid && result_space;
+  assign result_pop    = result_queued && !result_waiting;
 
-  // Move the oldest result into a head register ahead of its pick, because
-  // the queue's read pointer reaches every LUT RAM cell and its read left
-  // too little of the cycle for the record select. The register is filled
-  // only while empty, to keep the pick off its enables, so results leave at
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      result_write <= '0;
+      result_read  <= '0;
+    end else begin
+      if (result_push) result_write <= result_write + 1'b1;
+      if (result_pop)  result_read  <= result_read + 1'b1;
+    end
+    if (result_push) result_queue[result_write[QUEUE_BITS-1:0]] <= searched;
+  end
+
+  // Move the oldest result into a head register ahead of its pick, to keep
+  // the queue's read off the record select. The register is filled only
+  // while empty, to keep the pick off its enables, so results leave at
   // most every second cycle, far above the record link's rate. The launcher
   // counts each rise of result_waiting as a result that left the queue.
-  assign result_pop = result_queued && !result_waiting;
-
   always_ff @(posedge clk) begin
     if (rst) result_waiting <= 1'b0;
     else if (!result_waiting) result_waiting <= result_queued;
     else if (result_take) result_waiting <= 1'b0;
-    if (!result_waiting) result_head <= result_queued_entry;
+    if (!result_waiting) result_head <= result_queue[result_read[QUEUE_BITS-1:0]];
   end
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin
-    if (!rst) assert (!searched_valid || result_space) else $error("core_records: result queue overflow");
+    if (!rst) begin
+      assert (!searched_valid || result_space) else $error("core_records: result queue overflow");
+      assert (!(result_push && !result_waiting && result_queued
+                && result_write[QUEUE_BITS-1:0] == result_read[QUEUE_BITS-1:0]))
+      else $error("core_records: head read meets the write of its own entry");
+    end
   end
 `endif
 
