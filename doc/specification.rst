@@ -1107,8 +1107,8 @@ receive bank, and group 1 the right half, near the transmit bank:
      - Group 0's step result queue
      - Group 1's step result queue
    * - Remaining block RAM sites, from the middle
-     - CTU buffers, job store, replay buffer, engine cost tables
-     - CTU buffers, job store, replay buffer, engine cost tables
+     - CTU buffers, job store, replay buffer, core control tables
+     - CTU buffers, job store, replay buffer, core control tables
    * - Multipliers, from the middle
      - Group 0's bilinear weighting and builder
      - Group 1's bilinear weighting and builder
@@ -1352,14 +1352,28 @@ Block RAM
    * - Step result queues
      - 32 step results per group
      - 10
+   * - Engine job and context tables
+     - Job fields of stage 2 (67 bits) and of stage 11 with the start
+       vectors (142 bits) for 32 jobs, late context fields (37 bits) for 32
+       contexts
+     - 8
+   * - Index decision
+     - Best choice of 32 jobs, 99 bits
+     - 3
+   * - Searched result queue
+     - 32 result entries of 137 bits
+     - 4
    * - Total
      -
-     - 190 of 208 at 8 bits
+     - 205 of 208 at 8 bits
 
-The total exceeds the requirements' 144 block RAMs by 46. The engine's cost
+The total exceeds the requirements' 144 block RAMs by 61. The engine's cost
 tables and the step result queues were distributed RAM until the 93% netlist
 could not be placed; in block RAM they free 314 distributed RAM blocks and
-the slices beside them (``runs/fit-registers-and-ram.md``). A window bank is
+the slices beside them (``runs/fit-registers-and-ram.md``). The engine's job
+and late context tables, the index decision's best table and the searched
+result queue followed, because each is read only into a register. Three
+block RAMs are left free (``runs/block-ram-tables.md``). A window bank is
 one block RAM of 512 words of 36 bits. The 8 row banks by 8 word banks per
 list, or by 6 word banks and an edge bank at 8 bits, give the single-cycle
 8 by 11 read without any bank read twice. The requirements' table counted
