@@ -421,19 +421,21 @@ together with the test or run that shows the fix works.
        LUTs at 10-bit samples and 56,200 at 8-bit, against about 57,000 at
        80% of the logic cells.
      - high
-     - Open. Neither width fits. One group 1 takes 32,507 LUTs at 10 bits
-       and 27,883 at 8 out of context, against the plan's 28,200 and
-       23,800, and the whole design 81,954 and 72,854 LUTs, which pack to
-       113% and 102% of the logic cells. The redesign that the plan asks
-       for in this case was not made. With freed carry chain ends, shared
-       cost section input registers and four tables in block RAM, the 8-bit
-       build takes 72,127 LUTs and packs to 90.6% of the logic cells; it is
-       placed, with placement estimates of about half the core and word
-       clocks, and not routed.
+     - Open. The redesign that the plan asks for when neither width fits
+       was made in every unit without changing the behaviour of any cycle,
+       the 8-bit window store's layout being reviewed (rows W1 to W4). The
+       8-bit build now takes 59,157 LUTs and packs to 73.2% of the logic
+       cells, within the 80% line, while the 10-bit build (81,954 LUTs on an
+       earlier tree) stays over the device. It is placed, with estimates of
+       55 to 77 MHz for the core clock, and does not route: router1 stalls
+       near half of its arcs on every netlist from 73% to 78% and router2
+       diverges.
      - Out-of-context runs of one group at both widths
        (``runs/ooc-full-rate-group.md``), whole-design synthesis
-       (``runs/synth-full-5.md``, ``runs/fit-registers-and-ram.md``) and
-       place and route (``runs/pnr-full-4.md``, ``runs/pnr-full-6.md``)
+       (``runs/synth-full-5.md``, ``runs/fit-registers-and-ram.md``,
+       ``runs/fit-cut-cells.md``) and place and route
+       (``runs/pnr-full-4.md``, ``runs/pnr-full-6.md``,
+       ``runs/pnr-full-7.md``)
    * - C5
      - A random-access picture whose references all precede it may use five
        indices, which needs 130% of the group cycles at 1080p60.

@@ -1117,8 +1117,10 @@ The rest of the logic is placed around these sites. With
 ``FLOORPLAN_REGIONS=1`` the script also keeps every logic cell of each group
 in its half. The 8-bit netlist of ``runs/pnr-full-6.md`` was placed with and
 without the regions, with the same wire length within 4% and core clock
-estimates of 58 to 62 MHz; it was not routed, so the plan's effect on routed
-timing is unknown. The
+estimates of 58 to 62 MHz. The smaller netlists of ``runs/pnr-full-7.md``
+(73% to 78% of the logic cells) were placed without the regions, with core
+clock estimates of 55 to 77 MHz. None was routed, so the plan's effect on
+routed timing is unknown. The
 plans of the single-group core are described in ``runs/pnr-full-3.md``.
 
 Sizes and margins

@@ -28,7 +28,10 @@ figure named "integrated" comes from the RTL of commit 08b67f3; the later
 commits rewrote loops that Icarus refused and merged a copied multiplier
 module, meant to keep the logic; CI's benches pass on them (runs/ci-4.md),
 but no equivalence proof was run (runs/icarus-elaboration.md).
-Rate figures of earlier trees say so. Met means shown by a run; open means
+Rate figures of earlier trees say so. The area cuts up to d9a48ba kept
+every cycle trace of the core bench's 21 runs byte-identical to that of
+1d5f082 at both widths (runs/fit-cut-cells.md); the long rate streams were
+not run again on them. Met means shown by a run; open means
 missed, unchecked or not built, with the reason in the known issues.
 
 | Requirement | State | Evidence |
@@ -41,8 +44,8 @@ missed, unchecked or not built, with the reason in the known issues.
 | Flag, relock and resume within 2 ms after a link loss | met in simulation, derived at full load | Top-level scenarios `clock_stop`, `clock_stop_jobs`, `lost_jobs`, `crc_group`, `lost_status` and `clock_loss_held` (64 lost jobs flagged within 23 µs with the clock still stopped); relock derived at 639 µs at full load (specification, Relock time; runs/link-scenarios.md) |
 | Jobs flagged, never dropped, results recovered on the return link | met in simulation | Results are numbered and kept in a 256-entry replay buffer; scenarios `result_replay`, `replay_late`, `replay_draining`, `credit_violation`, `reset_transmit_end` and `reset_transmit_burst` pass (runs/link-replay.md, runs/link-scenarios.md, runs/result-backpressure.md, runs/link-directed-cases.md) |
 | Each domain reset alone, with an access in the first cycle after | met in simulation | Board bench and top-level scenarios `reset_receive`, `reset_transmit`, `reset_core`, `reset_transmit_end`, `reset_transmit_burst` |
-| 50,700 LUTs | open | 72,127 LUTs at 8-bit samples on ad4c7ea (runs/fit-registers-and-ram.md) and 81,954 at 10 bits on an earlier tree (runs/synth-full-5.md) |
-| Fit on the LFE5U-85F, every clock met | open | The 8-bit netlist of ad4c7ea packs to 75,799 logic cells (90.6%), 65,905 flip-flops (78%) and 206 of 208 block RAMs, and the heap and static placers place it in 30 to 46 minutes (runs/pnr-full-6.md). It does not route: router2 diverges at about 120,000 overused wires and router1 still had 207,000 arcs left after 2.9 hours, clearing about 4 a second. Placement estimates are 58 to 62 MHz for the 120 MHz core clock and 63 to 104 MHz for the 150 MHz word clocks. The 10-bit netlist packs to 87,696 cells (104.8%, runs/carry-trim.md). The last routed design was the half-rate core (runs/pnr-full-3.md) |
+| 50,700 LUTs | open | 59,157 LUTs at 8-bit samples on d9a48ba (runs/fit-cut-cells.md) and 81,954 at 10 bits on an earlier tree (runs/synth-full-5.md) |
+| Fit on the LFE5U-85F, every clock met | open | The 8-bit netlist of d9a48ba packs to 61,183 logic cells (73.2%), 60,049 flip-flops (72%) and 205 of 208 block RAMs, and the static and heap placers place it in about 25 minutes (runs/fit-cut-cells.md, runs/pnr-full-7.md). It has not routed: after 30 minutes router1 had 188,000 to 208,000 of about 317,000 arcs left on every netlist from 73% to 78%, placer, seed and timing weight tried, clearing 10 to 20 a second after an hour, and router2 diverged from about 80,000 overused wires. Placement estimates are 55 to 77 MHz for the 120 MHz core clock and 75 to 137 MHz for the 150 MHz word clocks. The last routed design was the half-rate core (runs/pnr-full-3.md) |
 | Hold | open | Not analysed by nextpnr-ecp5, and no routed design |
 | Every port with its pin and I/O standard | met | `tools/check_constraints.py` against the Trellis database; pins in doc/pins.rst |
 | Clock crossings listed, synchronized and bounded | listed and synchronized; bounds open | `tools/cdc_check.py` passes on the 8-bit netlist of ad4c7ea; the routed bounds need a routed design |
@@ -50,7 +53,7 @@ missed, unchecked or not built, with the reason in the known issues.
 | Protocol models | partly met | `make model`: the link model with result replay passes (cut down, see the specification); the buffer ownership model still has the earlier group pipelines (review row S17) |
 | 90% RTL line coverage | met | 96.4% of 3,562 lines over the integrated top-level regression (runs/top-regression-4.md) |
 | Four-state run after reset | met for the ports | Icarus run of the real top level: no unknown value on the control outputs over 30 µs after reset (`tb/icarus/run.sh`, runs/icarus-elaboration.md) |
-| Netlist smoke test | met for the cases run | With models of the registered multipliers and of the block RAM, which the cell library leaves without behaviour, the synthesized 8-bit netlist of ad4c7ea passes `crossfade_ra` at the top level (34 of 34 results) and the core netlist passes two core bench cases with the RTL's cycle counts (`make netlist-test`, runs/netlist-sim.md) |
+| Netlist smoke test | met for the cases run | With models of the registered multipliers and of the block RAM (now with the 36-bit write beside an 18-bit read), which the cell library leaves without behaviour, the synthesized 8-bit netlist of 3157f55 passes `crossfade_ra` at the top level (34 of 34 results) and the core netlist of b528328 passes two core bench cases with the RTL's cycle counts (`make netlist-test`, runs/fit-cut-cells.md, runs/netlist-sim.md) |
 | Second release, plus or minus 40 rows | built | Every bench also builds with 224 window rows; `window_edges_224` runs at the top level and in the core bench |
 
 ## Building and testing
@@ -66,7 +69,7 @@ if you want results to survive a fresh checkout.
 | `make refmodel-test` | Build the bit-exact model and run its unit tests | seconds |
 | `make cases` | Regenerate the short cases in `tests/cases/` with their expected results | 10 s |
 | `make synth`, `make pack` | Synthesize the whole design and pack it for the device, at 8-bit samples (`SAMPLE_BITS=10` for the other width) | 15 min |
-| `make pnr SEED=n` | Synthesize, then place and route the whole design on one seed, with the block RAM and multiplier floorplan and router1 (`PLACER=static` for the static placer, `FLOORPLAN_REGIONS=1` to keep each group in its half) | placement about 40 minutes; routing did not finish (runs/pnr-full-6.md) |
+| `make pnr SEED=n` | Synthesize, then place and route the whole design on one seed, with the block RAM and multiplier floorplan and router1 (`PLACER=static` for the static placer, `FLOORPLAN_REGIONS=1` to keep each group in its half) | placement about 25 minutes at 73% of the logic cells; routing did not finish (runs/pnr-full-7.md) |
 | `PLACE_FROM=DUMP PNR_OPTIONS="--pre-place flow/place_from.py" flow/pnr.sh SEED` | Route again on the placement dumped by an earlier run of the same netlist, for example with `ROUTER=router2` | routing time only |
 | `tb/group_smoke/run.sh [--seed N] [--standin]` | Window store bench at both sample widths and window heights, two-group refinement bench at both sample widths, and the directed group bench at both lists and widths, all against behavioural references (not in CI); `--standin` runs the first two on behavioural stand-ins of the store and the group | about 60 min |
 | `make netlist-test` | Synthesize the core alone and run the core bench on its netlist (`tb/netlist/core.sh`), then the top-level case `crossfade_ra` on the whole design's netlist (`tb/netlist/run.sh`), both at 8-bit samples against the model | about 15 minutes each |
@@ -102,57 +105,54 @@ built, with its reason. Entries 1 and 5 are also in
 which CI reports them as expected failures (XFAIL) while still running the
 checks; an entry that starts to pass there fails CI until it is removed.
 
-1. **The full-rate design does not fit the device's 80% line.** At 8-bit
-   samples it takes 72,127 LUTs on ad4c7ea and packs to 75,799 of the
-   83,640 logic cells (90.6%) and 65,905 flip-flops (78%), after the cost
-   sections shared their input registers and four tables moved to block
-   RAM (runs/fit-registers-and-ram.md). At 10 bits it takes 81,954
-   LUTs and packs to 87,696 cells (104.8%, runs/carry-trim.md), over the
-   device. The plan's line for a design that routes with its clocks met is
-   80%, 66,912 cells (runs/synth-full-5.md). Three measured attempts missed
-   it: the first full-rate core with the exact evaluator (126,308 LUTs,
-   runs/synth-full-2.md), the revised two-group core (85,260 cells,
-   runs/synth-full-5.md), and the same core with freed carry chain ends
-   (77,775 cells, runs/carry-trim.md); the register and block RAM cuts
-   since then reached 75,799 cells. One group alone is 15% above the
-   plan's figures at 10 bits and 17% at 8 (runs/ooc-full-rate-group.md):
-   each window store's select network needs at least about 6,700 LUTs at
-   10 bits by its structure (runs/ooc-window-store.md), the bilinear
-   stages and cost sections are near their plan, and core control (about
-   12,000 LUTs) is twice the plan's 6,000. The plan asks for a redesign of
-   the group, reviewed before the rest is built on it, when neither width
-   fits; it was not made. Core control was cut only by the engine's two
-   cost tables in block RAM (engine 7,502 to 6,539 logic cells out of
-   context). The requirements' 50,700 LUTs is missed by 42%. The image is built at 8 bits, the only
-   width that is on the device (specification, Sample width). Simulation
-   runs at both widths. The model's width study found that 8 bits return
-   the 10-bit index on 98% to 100% of the fade and ramp jobs and on 70% to
-   82% of the 1080p moving-texture jobs, at a mean cost 0.1% to 0.5% above
-   the 10-bit result (runs/width-study.md).
+1. **The requirements' LUT figure is missed.** At 8-bit samples the design
+   takes 59,157 LUTs on d9a48ba against 50,700 (17% over) and packs to
+   61,183 of the 83,640 logic cells (73.2%) and 60,049 flip-flops (72%),
+   so it is now within the plan's 80% line. The cut from 75,799 cells came
+   from every unit with the behaviour of every cycle kept: the 8-bit
+   window store reads 12-sample halves through 18-bit block RAM ports, the
+   bilinear filters and target builders take their selects inside the
+   carry chains, the cost lanes are as wide as the target, and core control
+   dropped Yosys's read-write bypasses, narrowed its tables and moved five
+   of them into 15 of the block RAMs that the window stores freed
+   (runs/fit-cut-cells.md). At 10 bits the build was last synthesized on
+   an earlier tree, at 81,954 LUTs and 87,696 cells (104.8%,
+   runs/carry-trim.md), which is over the device, so the image is built at
+   8 bits (specification, Sample width). Simulation runs at both widths.
+   The model's width study found that 8 bits return the 10-bit index on
+   98% to 100% of the fade and ramp jobs and on 70% to 82% of the 1080p
+   moving-texture jobs, at a mean cost 0.1% to 0.5% above the 10-bit
+   result (runs/width-study.md). The 8-bit window store's 36-bit write
+   beside an 18-bit read follows the mapping that Yosys gives the block
+   RAM's mixed-width pseudo dual port. It was checked against the project's
+   own block RAM model only, since nothing here runs on silicon.
 2. **The core is placed but not routed, and its clocks are not met.** The
-   8-bit netlist of ad4c7ea is the first of this core that the placers
-   legalise: the heap and static placers (seed 1, each with and without
-   the group regions) placed it in 30 to 46 minutes, while the
-   heap placer on seed 2 stopped on a flip-flop with no legal site
-   (runs/pnr-full-6.md). Router2 diverged from about 112,000 overused
-   wires, and router1 still had 207,000 arcs to route after 2.9 hours,
-   clearing about 4 a second, so no routing finished in this landing. The placement estimates are 58 to 62 MHz for the 120 MHz core
-   clock, 63 to 99 MHz and 70 to 104 MHz for the 150 MHz receive and
-   transmit word clocks, and 61 to 75 MHz for the 50 MHz control clock,
-   the only one that the estimates meet. So
-   routed clocks, worst paths, hold, the routed crossing bounds, the
-   bitstream and the flash image are all missing. A placement picture is
-   in runs/pictures/pnr-full-6-heap1.png. The out-of-context figures are
-   the only other timing: one group was placed at an estimated 65 to 83
-   MHz against its 160 MHz target and was not routed
-   (runs/ooc-full-rate-group.md), core_engine reaches 143 MHz on ad4c7ea
-   (runs/fit-registers-and-ram.md), core_rx 133 to 153 MHz and
-   core_records 147 to 196 MHz on different seeds, the other core control
-   units 160 MHz or more (runs/ooc-core-control.md,
+   8-bit netlists of 10731fb to d9a48ba (78.0% down to 73.2% of the logic
+   cells) were placed by the static and heap placers in about 25 minutes,
+   on three seeds, with and without timing weights (runs/pnr-full-7.md).
+   None routed in this landing. Router1 clears arcs ten times faster than
+   at 90% in its first hour, but after 30 minutes every run still had
+   188,000 to 208,000 of about 317,000 arcs left and its rate fell to 10
+   to 20 arcs a second; the best run stopped gaining at about 142,600 left after 79 minutes.
+   Router2 went from 127,139 overused wires to 80,167 and then turned up.
+   The placer's density option changed nothing. The placement estimates
+   are 55 to 77 MHz for the 120 MHz core clock with timing weights, 106 to
+   137 MHz and 75 to 84 MHz for the 150 MHz receive and transmit word
+   clocks, and 84 to 106 MHz for the 50 MHz control clock, the only one
+   that the estimates meet. So routed clocks, worst paths, hold, the
+   routed crossing bounds, the bitstream and the flash image are all
+   missing. A placement picture is in runs/pictures/pnr-full-7-static1.png.
+   The out-of-context figures are the only other timing: core_engine
+   reaches 125 to 150 MHz over five seeds after its cuts
+   (runs/ooc-context-engine-area.md), core_rx 133 to 153 MHz and
+   core_records 147 to 196 MHz on different seeds before the cuts, the
+   other core control units 160 MHz or more (runs/ooc-core-control.md,
    runs/result-backpressure.md), and the receive parser 170 to 175 MHz
-   against its 150 MHz clock (runs/ooc-link-parser.md). The groups were not
-   timed out of context after their cost sections began to share one input
-   register stage.
+   against its 150 MHz clock (runs/ooc-link-parser.md). The core control
+   cuts put the block RAM's 4.26 ns clock-to-output in front of four more
+   engine and record unit paths (runs/block-ram-tables.md), which were
+   not timed. A group alone was last placed out of context before the
+   datapath cuts (65 to 83 MHz, runs/ooc-full-rate-group.md).
 3. **Random access with 128 by 128 CUs misses its rate by 4%.** It takes
    2.08 M cycles per picture against 2.0 M. A 128 by 128 target fills a
    group's target buffer, and the buffer is now handed to the next
@@ -196,13 +196,15 @@ checks; an entry that starts to pass there fails CI until it is removed.
    because their numbers reach the board only in the marker that follows
    training. The link model was cut down to finish within five minutes
    (specification, Link protocol model).
-10. **Block RAM and multipliers exceed the requirements' table.** 206 EBR
-    of the device's 208 against 144, because each list's window store
-    keeps 64 block RAMs for its single-cycle 8-row read, the target buffers
+10. **Block RAM and multipliers exceed the requirements' table.** 205 EBR
+    of the device's 208 against 144 at 8-bit samples, because each list's
+    window store keeps 56 block RAMs for its single-cycle 8-row read (64 at
+    10 bits, runs/fit-cut-cells.md), the target buffers
     have no line in the table, the replay buffer takes two, and the
     engine's cost tables and the step result queues moved from distributed
-    RAM to nineteen block RAMs to free slices (specification, Block RAM;
-    runs/fit-registers-and-ram.md). 150
+    RAM to nineteen block RAMs to free slices (runs/fit-registers-and-ram.md),
+    and five core control tables to fifteen more (specification, Block RAM;
+    runs/block-ram-tables.md). 150
     multipliers against 96, because each group weights one bilinear grid
     and its builder's outputs in multiplier blocks to save logic cells
     (runs/ooc-full-rate-group.md).
@@ -218,12 +220,15 @@ checks; an entry that starts to pass there fails CI until it is removed.
     earlier group pipelines and the exact evaluator, and not the page
     hand-over, so its ownership and no-stall results do not cover the
     current design (review row S17).
-14. **Review findings are open.** Rows C2 (partly), C4, S16 to S18, S25 and
-    S26 of doc/design_review.rst: the 128 by 128 rate, the fit, builds
-    waiting for original tiles, the stale ownership model and decision-loop
-    figure, the handshakes between core control units (not measured in a
-    routed design since the registers were added), and router2 on the
-    whole design.
+14. **Review findings are open.** Rows C2 (partly), C4, S16 to S18, S25,
+    S26, W1 and W2 of doc/design_review.rst: the 128 by 128 rate, the
+    routing of the whole design, builds waiting for original tiles, the
+    stale ownership model and decision-loop figure, the handshakes between
+    core control units (not measured in a routed design since the registers
+    were added), router2 on the whole design, and two window store cases
+    that no test reaches (a read that meets the next row's write on columns
+    outside the picture, and a change of picture width, which core control
+    drains first).
 15. **The window store's final version is not integrated.** Its version
     with a fabric register after each bank met 160 MHz on three of four
     out-of-context runs, but with it the top-level case `window_edges_224`
