@@ -65,7 +65,7 @@ if you want results to survive a fresh checkout.
 
 | Command | What it does | Time |
 |---|---|---|
-| `make test` | Everything that CI runs (`.ci/run` calls it, with `make -j6`): lint, model tests, unit benches, link, board, core and top-level benches, the four-state run, the sign-off self-test, the constraint check, synthesis and packing at 8-bit samples, and the planted faults | 12 to 16 min in CI (runs/ci-4.md), 15 min on fb6cdde (runs/ci-5.md), 6 to 8 min on the current tree (runs/ci-6.md) |
+| `make test` | Everything that CI runs (`.ci/run` calls it, with `make -j6`): lint, model tests, unit benches, link, board, core and top-level benches, the four-state run, the sign-off self-test, the constraint check, synthesis and packing at 8-bit samples, and the planted faults | 12 to 16 min in CI (runs/ci-4.md), 15 min on fb6cdde (runs/ci-5.md), 6 to 8 min on the current tree (runs/ci-6.md, runs/ci-7.md) |
 | `make refmodel-test` | Build the bit-exact model and run its unit tests | seconds |
 | `make cases` | Regenerate the short cases in `tests/cases/` with their expected results | 10 s |
 | `make synth`, `make pack` | Synthesize the whole design and pack it for the device, at 8-bit samples (`SAMPLE_BITS=10` for the other width) | 15 min |
@@ -151,8 +151,10 @@ checks; an entry that starts to pass there fails CI until it is removed.
    against its 150 MHz clock (runs/ooc-link-parser.md). The core control
    cuts put the block RAM's 4.26 ns clock-to-output in front of four more
    engine and record unit paths (runs/block-ram-tables.md), which were
-   not timed. A group alone was last placed out of context before the
-   datapath cuts (65 to 83 MHz, runs/ooc-full-rate-group.md).
+   not timed. Group 1 alone at 8 bits, after the cuts, packs to 27,717
+   logic cells and is placed out of context at an estimated 71.8 MHz
+   against its 160 MHz target (static placer, seed 1, runs/pnr-full-7.md);
+   it was not routed.
 3. **Random access with 128 by 128 CUs misses its rate by 4%.** It takes
    2.08 M cycles per picture against 2.0 M. A 128 by 128 target fills a
    group's target buffer, and the buffer is now handed to the next
@@ -209,7 +211,7 @@ checks; an entry that starts to pass there fails CI until it is removed.
     and its builder's outputs in multiplier blocks to save logic cells
     (runs/ooc-full-rate-group.md).
 11. **CI leaves out the slow checks.** It runs the checks side by side
-    with `make -j6` in 6 to 16 minutes (runs/ci-4.md, runs/ci-6.md), but not the group
+    with `make -j6` in 6 to 16 minutes (runs/ci-4.md, runs/ci-6.md, runs/ci-7.md), but not the group
     smoke benches, the behavioural stand-ins or the long rate cases, and
     the top-level regression only at 10-bit samples, while synthesis and
     packing run at 8 bits (the core bench runs at both). The 8-bit

@@ -67,6 +67,10 @@ Next steps: fewer flip-flops in the groups (pipeline stages and register copies 
 
 `tools/placement_picture.py build/pnr/i6-static1/placement.json`, colours as in run record "Place and route at 90% of the logic cells: placed, not routed": the window stores (purple) keep to the left and right edges beside their block RAM rows, the bilinear stages (pink) lie next to them, the cost sections (yellow) of both groups fill the middle, and core control (orange) the lower third.
 
+## One group out of context
+
+Group 1 (`refine_group`, `LIST=1`) at 8 bits on f340575 was synthesized and placed alone at 160 MHz as in run record "Full-rate refinement group, out of context" (`DEFINES="-DBCW_WINDOW_ROWS=208 -G LIST=1 -G SAMPLE_BITS=8" SYNTH_OPTIONS=-nowidelut PLACER=static PNR_OPTIONS="--router router2" flow/ooc/ooc.sh refine_group 1 NAME`). It packs to 27,717 logic cells, against 32,253 in that record's run c8-s1, and its placement estimate is 71.8 MHz (73.8 MHz before). Its routing did not finish before this landing.
+
 ## Crossing check
 
 `tools/cdc_check.py` passes on the flattened netlist of d9a48ba (every crossing synchronized or listed).
