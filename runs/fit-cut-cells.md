@@ -48,4 +48,4 @@ The requirements' 50,700 LUTs is still missed, by 17%. The plan's line of 80% of
 
 ## Checks
 
-The lint, the unit benches of the window store and cost section, the carry-chain adder proofs and the core bench (21 of 21 runs at each width, every trace byte-identical to 1d5f082) ran on the merged tree 3157f55, and CI passed from clean clones of b528328 in 358 s and of d9a48ba in 418 s. The directed group bench passed its 4 runs (both lists at both widths) on d9a48ba, and the two-group bench ran only on the branch that narrowed the lanes. The core alone, synthesized from b528328 (every cut but the lane width), ran the core bench on its netlist with the block RAM model, which now takes the 36-bit write beside the 18-bit read (`tb/netlist/core.sh`): `crossfade_ra` passed 34 of 34 results in 52,451 cycles per picture and `mixed_random_ra` 309 of 309 in 75,424, the RTL's counts. The whole-design netlist of 3157f55 passed the top-level case `crossfade_ra` at 8 bits (34 of 34 results, `tb/netlist/run.sh` with `NETLIST_JSON`). The core bench on d9a48ba gave 21 of 21 runs at each width with every trace byte-identical to 1d5f082; its netlist was not simulated. The 10-bit build was not synthesized.
+The lint, the unit benches of the window store and cost section, the carry-chain adder proofs and the core bench (21 of 21 runs at each width, every trace byte-identical to 1d5f082) ran on the merged tree 3157f55, and CI passed from clean clones of b528328 in 358 s and of d9a48ba in 418 s. The directed group bench passed its 4 runs (both lists at both widths) on d9a48ba, and the two-group bench ran only on the branch that narrowed the lanes. The core alone, synthesized from b528328 (every cut but the lane width), ran the core bench on its netlist with the block RAM model, which now takes the 36-bit write beside the 18-bit read (`tb/netlist/core.sh`): `crossfade_ra` passed 34 of 34 results in 52,451 cycles per picture and `mixed_random_ra` 309 of 309 in 75,424, the RTL's counts. The whole-design netlist of 3157f55 passed the top-level case `crossfade_ra` at 8 bits (34 of 34 results, `tb/netlist/run.sh` with `NETLIST_JSON`). The core bench on d9a48ba gave 21 of 21 runs at each width with every trace byte-identical to 1d5f082. On the RTL of d9a48ba the core netlist passed both core cases again with the same cycle counts, and the whole-design netlist passed `crossfade_ra` at the top level (34 of 34 results). The 10-bit build was not synthesized.
