@@ -425,8 +425,8 @@ together with the test or run that shows the fix works.
        was made in every unit without changing the behaviour of any cycle,
        the 8-bit window store's layout being reviewed (rows W1 to W4). The
        8-bit build now takes 59,157 LUTs and packs to 73.2% of the logic
-       cells, within the 80% line, while the 10-bit build (81,954 LUTs on an
-       earlier tree) stays over the device. It is placed, with estimates of
+       cells, within the 80% line, while the 10-bit build (69,916 LUTs and 86.2%
+       of the logic cells on 96bc4c0) needs 229 of the 208 block RAMs. It is placed, with estimates of
        55 to 77 MHz for the core clock, and does not route: router1 stalls
        near half of its arcs on every netlist from 73% to 78% and router2
        diverges.

@@ -30,21 +30,22 @@ module, meant to keep the logic; CI's benches pass on them (runs/ci-4.md),
 but no equivalence proof was run (runs/icarus-elaboration.md).
 Rate figures of earlier trees say so. The area cuts up to d9a48ba kept
 every cycle trace of the core bench's 21 runs byte-identical to that of
-1d5f082 at both widths (runs/fit-cut-cells.md); the long rate streams were
-not run again on them. Met means shown by a run; open means
+1d5f082 at both widths (runs/fit-cut-cells.md), and the twelve long rate
+streams on 96bc4c0 give traces identical to 1d5f082's at both widths
+(runs/rate-current-tree.md). Met means shown by a run; open means
 missed, unchecked or not built, with the reason in the known issues.
 
 | Requirement | State | Evidence |
 |---|---|---|
-| Search algorithm, bit-exact against the model | met in simulation | Core bench with the RTL groups: every result of 21 runs (14 cases, 7 fault scenarios) matches at 10-bit and at 8-bit samples; twelve integrated full-length 1080p streams (122,142 jobs) match (runs/rate-two-groups.md) |
+| Search algorithm, bit-exact against the model | met in simulation | Core bench with the RTL groups: every result of 21 runs (14 cases, 7 fault scenarios) matches at 10-bit and at 8-bit samples; twelve full-length 1080p streams (122,142 jobs) match on 96bc4c0 at 8-bit and at 10-bit samples (runs/rate-current-tree.md) |
 | Top-level testbench against the model, with skew, drift, stalls, errors and resets | met except the listed latency miss | 31 of 33 runs pass at the full link rate, at 10-bit samples on 79b31ca (runs/link-directed-cases.md) and at the synthesized 8 bits on 81d16c2 (runs/top-regression-5.md); `window_edges` and `window_edges_224` match the model and miss only the 500 µs limit |
-| Random access at 1080p60 | met at core level except 128 by 128 CUs | Integrated: 1.63 M to 1.85 M cycles per picture against 2.0 M for 16 by 16, 64 by 4, 4 by 64, 32 by 8, 8 by 8, 16 by 8 and mixed CUs; 2.08 M (104%) for 128 by 128 CUs (runs/rate-two-groups.md) |
-| Low delay at 1080p30 | met at core level | Integrated: 2.78 M to 2.81 M cycles per picture against 4.0 M for 16 by 16, 64 by 4 and mixed CUs (runs/rate-two-groups.md) |
-| Results within 500 µs of a CTU's last job | met for the required streams | At most 362 µs over the twelve integrated full-length streams (runs/rate-two-groups.md); two stress cases miss it at the top level |
+| Random access at 1080p60 | met at core level except 128 by 128 CUs | 96bc4c0 at 8-bit samples: 1.63 M to 1.85 M cycles per picture against 2.0 M for 16 by 16, 64 by 4, 4 by 64, 32 by 8, 8 by 8, 16 by 8 and mixed CUs; 2.08 M (104.1%) for 128 by 128 CUs, the same at 10 bits (runs/rate-current-tree.md) |
+| Low delay at 1080p30 | met at core level | 96bc4c0 at 8-bit samples: 2.77 M to 2.79 M cycles per picture against 4.0 M for 16 by 16, 64 by 4 and mixed CUs (runs/rate-current-tree.md) |
+| Results within 500 µs of a CTU's last job | met for the required streams | At most 378.8 µs over the twelve full-length streams at 8-bit samples and 361.9 µs at 10 bits on 96bc4c0 (runs/rate-current-tree.md); two stress cases miss it at the top level |
 | Flag, relock and resume within 2 ms after a link loss | met in simulation, derived at full load | Top-level scenarios `clock_stop`, `clock_stop_jobs`, `lost_jobs`, `crc_group`, `lost_status` and `clock_loss_held` (64 lost jobs flagged within 23 µs with the clock still stopped); relock derived at 639 µs at full load (specification, Relock time; runs/link-scenarios.md) |
 | Jobs flagged, never dropped, results recovered on the return link | met in simulation | Results are numbered and kept in a 256-entry replay buffer; scenarios `result_replay`, `replay_late`, `replay_draining`, `credit_violation`, `reset_transmit_end` and `reset_transmit_burst` pass (runs/link-replay.md, runs/link-scenarios.md, runs/result-backpressure.md, runs/link-directed-cases.md) |
 | Each domain reset alone, with an access in the first cycle after | met in simulation | Board bench and top-level scenarios `reset_receive`, `reset_transmit`, `reset_core`, `reset_transmit_end`, `reset_transmit_burst` |
-| 50,700 LUTs | open | 59,157 LUTs at 8-bit samples on d9a48ba (runs/fit-cut-cells.md) and 81,954 at 10 bits on an earlier tree (runs/synth-full-5.md) |
+| 50,700 LUTs | open | 59,157 LUTs at 8-bit samples on d9a48ba (runs/fit-cut-cells.md) and 69,916 at 10 bits on 96bc4c0, whose RTL is d9a48ba's (runs/synth-10bit-current.md) |
 | Fit on the LFE5U-85F, every clock met | open | The 8-bit netlist of d9a48ba packs to 61,183 logic cells (73.2%), 60,049 flip-flops (72%) and 205 of 208 block RAMs, and the static and heap placers place it in about 25 minutes (runs/fit-cut-cells.md, runs/pnr-full-7.md). It has not routed: after 30 minutes router1 had 188,000 to 208,000 of about 317,000 arcs left on every netlist from 73% to 78%, placer, seed and timing weight tried, clearing 10 to 20 a second after an hour, and router2 diverged from about 80,000 overused wires. Placement estimates are 55 to 77 MHz for the 120 MHz core clock and 75 to 137 MHz for the 150 MHz word clocks. The last routed design was the half-rate core (runs/pnr-full-3.md) |
 | Hold | open | Not analysed by nextpnr-ecp5, and no routed design |
 | Every port with its pin and I/O standard | met | `tools/check_constraints.py` against the Trellis database; pins in doc/pins.rst |
@@ -80,8 +81,12 @@ if you want results to survive a fresh checkout.
 
 Long cases for the rate runs are generated with `make refmodel` and then
 `python3 tools/gen_cases.py --long build/cases` (the generator takes the
-model from `build/model` as it finds it, so build it first), and run with
-`tb/core/run.sh build/cases/NAME.case`.
+model from `build/model` as it finds it, so build it first). Give the
+bench options of a rate run in the same quoted argument as the case,
+because the bench's defaults stall the queues:
+`tb/core/run.sh "build/cases/NAME.case --rx-stall 0 --rec-stall 0 --jobs-per-packet 64 --line-rate"`,
+with `SAMPLE_BITS=8 CORE_BUILD=build/core8` and `--sample-bits 8` for the
+8-bit bench (runs/rate-current-tree.md).
 
 ## Repository
 
@@ -115,9 +120,9 @@ checks; an entry that starts to pass there fails CI until it is removed.
    carry chains, the cost lanes are as wide as the target, and core control
    dropped Yosys's read-write bypasses, narrowed its tables and moved five
    of them into 15 of the block RAMs that the window stores freed
-   (runs/fit-cut-cells.md). At 10 bits the build was last synthesized on
-   an earlier tree, at 81,954 LUTs and 87,696 cells (104.8%,
-   runs/carry-trim.md), which is over the device, so the image is built at
+   (runs/fit-cut-cells.md). At 10 bits the same tree (96bc4c0)
+   takes 69,916 LUTs and packs to 72,076 cells (86.2%), but needs 229 of
+   the 208 block RAMs (runs/synth-10bit-current.md), so the image is built at
    8 bits (specification, Sample width). Simulation runs at both widths.
    The model's width study found that 8 bits return the 10-bit index on
    98% to 100% of the fade and ramp jobs and on 70% to 82% of the 1080p
@@ -182,9 +187,10 @@ checks; an entry that starts to pass there fails CI until it is removed.
    netlist runs are not in CI (about 15 minutes each to build).
 7. **Rates are shown at core level, not at the top level.** The full
    1080p runs drive the core bench at line rate; the top-level bench is
-   too slow for full pictures. None of the long streams ran at 8-bit
-   samples or 224 window rows, and the five-index stream is one picture,
-   whose slip over the following pictures is derived.
+   too slow for full pictures. The long streams ran at both sample widths
+   but only at 208 window rows, because the generator writes long cases at
+   that height alone, and the five-index stream is one picture, whose slip
+   over the following pictures is derived (runs/rate-current-tree.md).
 8. **Hardware-only checks were not run.** Booting the fallback image from
    flash, the LVDS eye, and the DELAYF, ECLKSYNCB and CLKDIVF sequences
    cannot be run here. The IDDRX2F and ODDRX2F figures in doc/timing.rst
