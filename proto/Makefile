@@ -2,6 +2,9 @@
 
 BUILD := $(abspath $(CURDIR)/../build/proto)
 CHECK := ./check_model.sh
+# A replay runs on one thread, which finds the shortest trace first, so that
+# a fix that guards two checks always names the same failure.
+REPLAY := THREADS=1 ./check_model.sh
 export THREADS ?= 4
 export TIME_LIMIT ?= 300
 
@@ -26,16 +29,18 @@ ownership: rumur
 
 # each fix taken out again must bring its counterexample back
 counterexamples: rumur
-	$(CHECK) link.m $(BUILD) stuck FREE_IN_ORDER=false "job reads a lost or reused group"
-	$(CHECK) link.m $(BUILD) stuck HOLD_CUT_CTU=false "result missing without a result-link loss"
-	$(CHECK) link.m $(BUILD) stuck CREDIT_RESEND=false "deadlock"
-	$(CHECK) link.m $(BUILD) stuck RETRAIN_REPEAT=false "deadlock"
-	$(CHECK) link.m $(BUILD) stuck DISCARD_DUPLICATES=false "result for a job that is not outstanding"
-	$(CHECK) link.m $(BUILD) stuck CREDIT_CARRIES_NUMBER=false "result missing without a missing number"
-	$(CHECK) link.m $(BUILD) stuck NUMBERS_SURVIVE_TX_RESET=false "result missing without a missing number"
-	$(CHECK) link.m $(BUILD) stuck REPLAY_WHILE_DRAINING=false "data sent before the new epoch's credit"
-	$(CHECK) ownership.m $(BUILD) stuttering RELEASE_AT_DECISION=false "deadlock"
-	$(CHECK) ownership.m $(BUILD) stuttering FREE_CTUS_IN_ORDER=false "column group written into a slot in use"
+	$(REPLAY) link.m $(BUILD) stuck FREE_IN_ORDER=false "job reads a lost or reused group"
+	$(REPLAY) link.m $(BUILD) stuck HOLD_CUT_CTU=false "result missing without a result-link loss"
+	$(REPLAY) link.m $(BUILD) stuck CREDIT_RESEND=false "deadlock"
+	$(REPLAY) link.m $(BUILD) stuck RETRAIN_REPEAT=false "deadlock"
+	$(REPLAY) link.m $(BUILD) stuck DISCARD_DUPLICATES=false "result for a job that is not outstanding"
+	$(REPLAY) link.m $(BUILD) stuck CREDIT_CARRIES_NUMBER=false "result missing without a missing number"
+	$(REPLAY) link.m $(BUILD) stuck NUMBERS_SURVIVE_TX_RESET=false "result missing without a missing number"
+	$(REPLAY) link.m $(BUILD) stuck REPLAY_WHILE_DRAINING=false "data sent before the new epoch's credit"
+	$(REPLAY) ownership.m $(BUILD) stuttering RELEASE_AT_DECISION=false "deadlock"
+	$(REPLAY) ownership.m $(BUILD) stuttering FREE_CTUS_IN_ORDER=false "column group written into a slot in use"
+	$(REPLAY) ownership.m $(BUILD) stuttering TRAIL_BUILDS=false "target tile built again before its last read"
+	$(REPLAY) ownership.m $(BUILD) stuttering HAND_OVER_WHOLE_ONLY=false "target tile built again before its last read"
 
 clean:
 	rm -rf $(BUILD)
