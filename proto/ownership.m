@@ -14,7 +14,7 @@ const
   CONTEXTS: 3;
   PAGES: 2;
   MAX_PASSES: 4;
-  -- tile counts wrap after four whole buffers, as the RTL's 12-bit counts do
+  -- tile counts wrap after four whole buffers, the RTL's 12-bit ones after eight
   COUNT_WRAP: 8;
 
   -- set to false to replay the page deadlock
