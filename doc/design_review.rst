@@ -279,9 +279,15 @@ together with the test or run that shows the fix works.
      - The buffer ownership model still has two group pipelines, so its results no
        longer cover the single group that takes both sides in turn.
      - medium
-     - Open. The core again has one group per list, as the model has, but
-       the model was not rerun for the new groups.
-     - Buffer ownership model (not rerun)
+     - Closed. The model now has the current core: one group per list with
+       its own window ring, pages, step walk and build walk, no exact
+       evaluation, and the hand-over of a whole target buffer behind its
+       marked last read. A new check requires that no target tile is built
+       again before its last read, and taking out the trailing build or the
+       whole-buffer-only grant brings that failure back.
+     - Buffer ownership model, 72,819 states in about 100 s with no error,
+       and both hand-over replays of ``make -C proto counterexamples``
+       (``runs/ownership-model-2.md``)
    * - S18
      - The decision loop of about 24 cycles in the specification is stale. The group
        alone takes 35 cycles from the last read to its result, and one group

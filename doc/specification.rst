@@ -1600,7 +1600,9 @@ and fails on any error, deadlock or run longer than five minutes. The link
 model runs twice, once with two faults for safety and deadlock and once
 with one fault for liveness as well. ``make -C
 proto counterexamples`` takes each fix below out again and passes only if
-its counterexample comes back.
+its counterexample comes back. It runs each replay on one thread, which
+finds the shortest trace first, so a fix that guards two checks always
+brings back the same failure.
 
 Link protocol model
 ~~~~~~~~~~~~~~~~~~~
@@ -1650,22 +1652,72 @@ were added. At 2 deep every earlier counterexample still comes back.
 Buffer ownership model
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The model steps the core cycle by cycle: the host's pacing, a one-entry
-receive queue, the link writer (two cycles per group or CTU), the slot,
-CTU-buffer, job, context and page tables, two group pipelines of two stages
-that overlap commands of different contexts, and the exact evaluator, which
-takes both window ports for its read. Decision outcomes and the scheduler's
-picks are free choices, the host sees credits in the cycle they are freed,
-and passes run up to four. CTU 0 carries two jobs and CTUs 1 and 2 one each.
-Each group has 2 pages, and jobs 0 and 2 are large CUs that need both pages
-of a group. It checks that no slot, CTU buffer or page is written while its
-owner reads it, that every read finds the data written for its CTU and its
-current pass, that a step follows its build, and that no state stalls. It
-explores 17,380 states in about 15 seconds. It models one window for both
-lists, a command as one read cycle, a pass as one command, and no faults
-(the link model covers them). It does not model the hand-over of a whole
-buffer behind its last read, whose order the groups check in simulation
-instead.
+The model steps the core cycle by cycle, at the smallest size at which the
+hand-over of a whole target buffer meets contention for pages. It has the
+host's pacing, a one-entry receive queue, the link writer (two cycles per
+column group or CTU), a ring of 3 slots per list, 2 CTU buffers, the job and
+context tables and the two refinement groups. Each group has its own
+list's window ring, a target buffer of 2 pages of one tile each, a page
+allocator that holds one request, a step walk and a build walk. CTU 0
+carries jobs 0 and 1, and CTUs 1 and 2 one job each. Every job runs one
+context. The targets of jobs 0 and 2 fill a whole buffer, and jobs 1 and 3
+need one page.
+
+A pass has two steps in the model. The first stands for the integer and
+half steps and reads the window and the target once per tile. The quarter
+step gives every tile a second slot that reads only the target, and that
+slot is the tile's last read. A build reads its own group's window and the
+CTU buffer in the slots that the step walk leaves free, and it pauses an
+integer or half step when it fills a whole buffer and can read. When the
+engine queues the quarter step of a whole-buffer target, it marks the step
+and tells the allocator. While the mark stands, the allocator hands the
+whole buffer to its request if that request is for a whole buffer, and it
+drops the release that the marked pass sends at its decision. Each group
+counts the tiles that its marked steps have read, modulo 8 (four whole
+buffers), and the build
+of a handed buffer writes tile ``i`` only once the receiving group's count,
+less the count at which the marked step started, exceeds ``i``. Decision
+outcomes and the command that each idle walk takes are free choices, so
+commands may be taken in any order, and passes run up to four. It checks:
+
+* ownership: no column group is written into a slot in use, no CTU arrives
+  without a free buffer, a build writes only pages that its context holds,
+  and no target tile is built again before its last read, which is the
+  check of the hand-over,
+* data: every window read finds the groups of its own CTU, every CTU buffer
+  read its own CTU, and every step reads tiles built for its own job and
+  current pass,
+* the allocator: a whole buffer is handed over only while every page is
+  held, a last read is marked only on a buffer that its context holds
+  whole, and the request that an allocator holds belongs to a context that
+  waits for that group,
+* deadlock and liveness: no state stalls, and from every state every job
+  finishes.
+
+Where the sections above leave a detail open, the model follows the RTL.
+The mark reaches the allocator when the engine queues the quarter step,
+which can be long before the group starts it. A whole-buffer build trails
+only once its receiving group has had a marked step since reset, because
+until then there is no count to trail. The allocator holds one request per
+group, so a context that starts to wait after a younger one has reached the
+allocator waits behind it.
+
+It explores 72,819 states in about 100 s on four threads, of which the
+states take 7 s and the liveness proof the rest.
+
+The latencies inside the groups and core control are left out. A build
+writes its tile in the cycle in which it reads the window, a count reaches
+the other group at once, and a decision takes effect in the next cycle.
+The first two come earlier than in the RTL, so the hand-over check is
+stricter than the design needs. Because the latencies are fixed, some
+orders are not reached, for example a hand-over behind a context's fourth
+pass, although a hand-over behind a pass that may stop is reached. The
+command queues are left out as well, so a step is never held behind two
+queued builds. At this size a group never has more than two builds in
+flight. With one context per job and two whole-buffer jobs, the two
+buffers are never handed over at once, which takes four whole-buffer
+contexts. The model has no faults (the
+link model covers them) and no row changes.
 
 Findings
 ~~~~~~~~
@@ -1731,6 +1783,27 @@ while the board drains (``replay_draining``).
        content where every pass moves (start vectors one sample off on a
        brightness ramp). Every context must reach pass 4 and both results
        must return within the latency bound.
+   * - Whole buffer built ahead of its last read
+     - Job 2's pass-1 target fills group 1's buffer. Once its quarter step
+       is queued, the buffer goes to job 0's pass-3 target, and group 0
+       builds that target at full rate. It writes tile 1 while job 2's
+       quarter step has read only the first half of that tile.
+     - The build of a handed-over buffer trails the marked step's tile
+       count.
+     - The groups' order check in the core bench, on every case. In
+       ``page_contention`` the three contexts of the 128 by 128 job take
+       each buffer from one another behind the marked reads.
+   * - Marked buffer handed to a smaller target
+     - Job 0's pass-1 target fills group 1's buffer, and job 1, whose CU
+       needs one page, holds group 1's request when job 0's quarter step is
+       marked. Given page 0, job 1's build, which does not trail, writes tile
+       0 in the cycle of job 0's last read of it.
+     - The allocator hands a marked buffer only to a request for a whole
+       buffer. Smaller targets wait for free pages.
+     - The groups' order check, on ``page_contention``, whose 16 by 16 CUs
+       ask for pages while the 128 by 128 job holds the buffers. Whether
+       one of them holds a group's request while a mark stands was not
+       measured.
    * - Repeated result
      - The record of job 0 is lost and job 1's arrives. The host asks from
        number 0, and the board sends 0 and 1 again, so job 1 is answered

@@ -50,7 +50,7 @@ missed, unchecked or not built, with the reason in the known issues.
 | Every port with its pin and I/O standard | met | `tools/check_constraints.py` against the Trellis database; pins in doc/pins.rst |
 | Clock crossings listed, synchronized and bounded | listed and synchronized; bounds open | `tools/cdc_check.py` passes on the 8-bit netlist of ad4c7ea; the routed bounds need a routed design |
 | Fallback image in the flash | open | `tools/flash_image.sh` and `tools/check_flash.py` need the production bitstream, which needs a routed design |
-| Protocol models | partly met | `make model`: the link model with result replay passes (cut down, see the specification); the buffer ownership model still has the earlier group pipelines (review row S17) |
+| Protocol models | met at reduced size | `make model`: the link model with result replay and the buffer ownership model of the current core, with its whole-buffer hand-over, both pass, cut down as the specification states; every recorded counterexample comes back when its fix is taken out (runs/ownership-model-2.md) |
 | 90% RTL line coverage | met | 96.4% of 3,562 lines over the integrated top-level regression (runs/top-regression-4.md) |
 | Four-state run after reset | met for the ports | Icarus run of the real top level: no unknown value on the control outputs over 30 µs after reset (`tb/icarus/run.sh`, runs/icarus-elaboration.md) |
 | Netlist smoke test | met for the cases run | With models of the registered multipliers and of the block RAM (now with the 36-bit write beside an 18-bit read), which the cell library leaves without behaviour, the synthesized 8-bit netlist of d9a48ba passes `crossfade_ra` at the top level (34 of 34 results) and its core netlist passes two core bench cases with the RTL's cycle counts (`make netlist-test`, runs/fit-cut-cells.md, runs/netlist-sim.md) |
@@ -76,7 +76,7 @@ if you want results to survive a fresh checkout.
 | `flow/ooc/ooc.sh UNIT`, `flow/ooc/unit.sh UNIT` | Time a group unit or a core control unit alone, out of context at 160 MHz | 2 to 40 min |
 | `flow/pnr_board.sh 1 2 3 4` | Place and route the board level with the core stand-in, four seeds side by side | 2 min |
 | `make release` | Full-size runs: four seeds, crossing and hold checks, bitstream and flash image | hours |
-| `make model` | The two Murphi protocol models (installs rumur) | 2 min |
+| `make model` | The two Murphi protocol models (installs rumur) | 3 min |
 
 Long cases for the rate runs are generated with `make refmodel` and then
 `python3 tools/gen_cases.py --long build/cases` (the generator takes the
@@ -218,14 +218,17 @@ checks; an entry that starts to pass there fails CI until it is removed.
     top-level regression is run by hand (runs/top-regression-5.md).
 12. **The model has no second implementation.** It is checked by
     hand-computed values, targeted tests and the carried-centre test only.
-13. **The buffer ownership model is out of date.** It still models the
-    earlier group pipelines and the exact evaluator, and not the page
-    hand-over, so its ownership and no-stall results do not cover the
-    current design (review row S17).
-14. **Review findings are open.** Rows C2 (partly), C4, S16 to S18, S25,
+13. **The buffer ownership model is cut down.** It has the current core,
+    with the whole-buffer hand-over, but at two pages of one tile per
+    group, one context per job and fixed latencies of a cycle, and without
+    the command queues. So it never hands both buffers over at once, never
+    holds a step behind two queued builds, and does not reach every order
+    that the RTL's longer latencies allow, such as a hand-over behind a
+    fourth pass (specification, Buffer ownership model).
+14. **Review findings are open.** Rows C2 (partly), C4, S16, S18, S25,
     S26, W1 and W2 of doc/design_review.rst: the 128 by 128 rate, the
     routing of the whole design, builds waiting for original tiles, the
-    stale ownership model and decision-loop figure, the handshakes between
+    decision-loop figure, the handshakes between
     core control units (not measured in a routed design since the registers
     were added), router2 on the whole design, and two window store cases
     that no test reaches (a read that meets the next row's write on columns
