@@ -1786,8 +1786,9 @@ while the board drains (``replay_draining``).
    * - Whole buffer built ahead of its last read
      - Job 2's pass-1 target fills group 1's buffer. Once its quarter step
        is queued, the buffer goes to job 0's pass-3 target, and group 0
-       builds that target at full rate. It writes tile 1 while job 2's
-       quarter step has read only the first half of that tile.
+       builds that target at a tile per cycle, twice the rate of the
+       quarter step's reads. It writes tile 0 in the cycle of the step's
+       last read of it, and with 512 tiles it would pass the read.
      - The build of a handed-over buffer trails the marked step's tile
        count.
      - The groups' order check in the core bench, on every case. In
