@@ -311,14 +311,23 @@ module refine_group
   // Hold a trailing build behind the other group's last read
   // The other group counts the tiles that its last-reading steps have read,
   // and tile i of a build that trails a read starting at count s is written
-  // only once that count is past s + i. The distance is registered, so a
-  // read waits only on a compare, and it may lag the count by a cycle.
-  logic signed [12:0] trail_passed;
+  // only once that count is past s + i. The compare is registered, so a
+  // read may lag the count by a cycle. Each next state of the build walk
+  // has its own compare, because the load and read decisions come late in
+  // the cycle and should only select a result.
+  logic signed [12:0] pending_passed, plan_passed;
+  logic [9:0] next_index;
+  logic       clear_load, clear_step, clear_hold;
+
+  assign pending_passed = 13'(signed'(passed_limit - build_pending.trail_start));
+  assign plan_passed    = 13'(signed'(passed_limit - build_plan.trail_start));
+  assign next_index     = build_index + 10'd1;
+  assign clear_load     = !build_pending.trail || pending_passed > 13'sd0;
+  assign clear_step     = !build_plan.trail || plan_passed > signed'({3'd0, next_index});
+  assign clear_hold     = !build_plan.trail || plan_passed > signed'({3'd0, build_index});
 
   always_ff @(posedge clk)
-    trail_passed <= 13'(signed'(passed_limit - (build_load ? build_pending.trail_start : build_plan.trail_start)));
-
-  assign trail_clear = !build_plan.trail || trail_passed > signed'({3'd0, build_index});
+    trail_clear <= build_load ? clear_load : build_read && !build_priming ? clear_step : clear_hold;
 
   // Let a whole-buffer build take the port from an integer or half step
   // A group that has just finished a pass of a 128 by 128 CU would start the
