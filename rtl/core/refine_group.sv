@@ -888,6 +888,16 @@ module refine_group
     if (build_finished) build_results[build_write[QB-1:0]] <= built_context;
   end
 
+  // Count both outcomes of the accept ahead of it
+  // The accept follows the ready that room drives, so it only selects.
+  logic [QB:0] outstanding_accepted, outstanding_kept;
+  logic        room_accepted, room_kept;
+
+  assign outstanding_accepted = outstanding + (QB+1)'(1) - (QB+1)'(emit);
+  assign outstanding_kept     = outstanding - (QB+1)'(emit);
+  assign room_accepted        = outstanding_accepted < (QB+1)'(RESULT_DEPTH);
+  assign room_kept            = outstanding_kept < (QB+1)'(RESULT_DEPTH);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       step_write   <= '0;
@@ -898,10 +908,8 @@ module refine_group
       room         <= 1'b0;
       result_valid <= 1'b0;
     end else begin
-      logic [QB:0] outstanding_next;
-      outstanding_next = outstanding + (QB+1)'(accept) - (QB+1)'(emit);
-      outstanding  <= outstanding_next;
-      room         <= outstanding_next < (QB+1)'(RESULT_DEPTH);
+      outstanding  <= accept ? outstanding_accepted : outstanding_kept;
+      room         <= accept ? room_accepted : room_kept;
       if (step_finished)  step_write  <= step_write + 1'b1;
       if (build_finished) build_write <= build_write + 1'b1;
       if (emit_step)      step_take   <= step_take + 1'b1;
