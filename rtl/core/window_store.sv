@@ -70,6 +70,15 @@ module window_store
   logic [4:0] digit_sum;
   logic [2:0] last_low;
   logic [4:0] edge_position;
+  logic [1:0] digit_remainder;
+
+  // Take the remainder from a table, because the remainder operator maps to
+  // a divider of several carry chains.
+  always_comb begin
+    digit_remainder = 2'd0;
+    for (int value = 0; value < 32; value++)
+      if (digit_sum == 5'(value)) digit_remainder = 2'(value % 3);
+  end
 
   logic [15:0] write_last;
 
@@ -80,7 +89,7 @@ module window_store
     digit_sum <= 5'(eighths[1:0]) + 5'(eighths[3:2]) + 5'(eighths[5:4]) + 5'(eighths[7:6])
                + 5'(eighths[9:8]) + 5'(eighths[11:10]) + 5'(eighths[13:12]);
     last_low  <= write_last[2:0];
-    edge_position <= {2'(digit_sum % 5'd3), 3'b000} + 5'(last_low);
+    edge_position <= {digit_remainder, last_low};
   end
 
   // Register the write
