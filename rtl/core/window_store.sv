@@ -312,6 +312,40 @@ module window_store
     select_row_phase <= derive_row[2:0];
   end
 
+`ifndef SYNTHESIS
+  // Find the words that give each read a sample
+  // Each layout passes on its select stage. Column k of the block leaves
+  // node k + one of the first rotation step, which takes the edge sample
+  // (select 3) or ring position base + node + NODE_STEP * select. Word
+  // CHECK_WORDS - 1 is the edge bank at 8 bits.
+  localparam int CHECK_WORDS  = SB == 8 ? 7 : 8;
+  localparam int RING_SAMPLES = SB == 8 ? 12 : 24;
+  localparam int NODE_STEP    = SB == 8 ? 4 : 2;
+  localparam int WORD_SAMPLES = SB == 8 ? 2 : 3;
+
+  logic [13:0][1:0]                 check_select;
+  logic [1:0]                       check_one;
+  logic [4:0]                       check_base;
+  logic [CHECK_WORDS-1:0]           check_edge_words;
+  logic [7:0][CHECK_WORDS-1:0][8:0] check_word;
+  logic                             check_left;
+  logic [CHECK_WORDS-1:0]           check_taken;
+  logic                             check_edge;
+
+  always_comb begin
+    check_taken = '0;
+    check_edge  = 1'b0;
+    for (int k = 0; k < 11; k++) begin
+      int node, position;
+      node     = k + int'(check_one);
+      position = (int'(check_base) + node + NODE_STEP * int'(check_select[node])) % RING_SAMPLES;
+      if (check_select[node] == 2'd3) check_edge = 1'b1;
+      else check_taken[position / WORD_SAMPLES] = 1'b1;
+    end
+    if (check_edge) check_taken = check_taken | check_edge_words;
+  end
+`endif
+
   // Rotate each row bank into the block's columns
   logic [7:0][10:0][SB-1:0] aligned;
 
@@ -385,6 +419,18 @@ module window_store
         assign read_address[b][j] = bank_address(select_bank_row[b], select_bank_slot[j]);
       end
     end
+
+`ifndef SYNTHESIS
+    // Pass the select stage to the check
+    // The edge sample comes from position 0 at the left edge and from the
+    // spare bits of word banks 0 and 1 at the right.
+    assign check_select     = {4'd0, select_two};
+    assign check_one        = {1'b0, select_one};
+    assign check_base       = 5'd6 * 5'(select_six);
+    assign check_edge_words = select_left ? 8'b01 : 8'b11;
+    assign check_left       = select_left;
+    assign check_word       = read_address;
+`endif
 
     // Bank memories
     logic [7:0][7:0][35:0] bank_data;
@@ -592,6 +638,24 @@ module window_store
       assign edge_address[b] = {bank_address(select_bank_row[b], select_edge_slot), select_edge_upper};
     end
 
+`ifndef SYNTHESIS
+    // Pass the select stage to the check
+    // An 18-bit read shares its word with the other half, which the same
+    // write fills, so the word address drops the half.
+    assign check_select     = select_four;
+    assign check_one        = select_one;
+    assign check_base       = '0;
+    assign check_edge_words = 7'b1000000;
+    assign check_left       = !select_edge_upper;
+
+    for (genvar b = 0; b < 8; b++) begin : g_check_row
+      for (genvar j = 0; j < 6; j++) begin : g_check_word
+        assign check_word[b][j] = read_address[b][j][9:1];
+      end
+      assign check_word[b][6] = edge_address[b][9:1];
+    end
+`endif
+
     // Bank memories
     logic [7:0][5:0][17:0] bank_data;
     logic [7:0][17:0]      edge_data;
@@ -681,6 +745,54 @@ module window_store
 
     assign aligned = by_one;
   end
+
+`ifndef SYNTHESIS
+  // Check reads that meet a write
+  // The probes follow the select stage by a cycle, as each bank's address
+  // register does, so a write of the same address in the probe's cycle
+  // lands at the edge at which the block RAM reads it. The word read is
+  // then undefined, and a read may meet a write only where the edge sample
+  // replaces every sample that it takes from the word. The word addresses
+  // are kept flat, because Icarus takes no variable index into the first
+  // of three packed dimensions. The benches read the counts.
+  logic                             probe_valid;
+  logic [CHECK_WORDS-1:0]           probe_taken;
+  logic [8*CHECK_WORDS-1:0][8:0]    probe_word;
+  logic                             probe_edge, probe_left;
+  logic [31:0] meetings       /* verilator public_flat_rd */;
+  logic [31:0] right_meetings /* verilator public_flat_rd */;
+  logic [31:0] left_meetings  /* verilator public_flat_rd */;
+
+  always_ff @(posedge clk) begin
+    probe_valid <= select_valid && !rst;
+    probe_taken <= check_taken;
+    probe_word  <= check_word;
+    probe_edge  <= check_edge;
+    probe_left  <= check_left;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      meetings       <= '0;
+      right_meetings <= '0;
+      left_meetings  <= '0;
+    end else if (probe_valid) begin
+      logic met;
+      met = 1'b0;
+      for (int bank = 0; bank < 8; bank++)
+        for (int word = 0; word < CHECK_WORDS; word++)
+          if (write_enable_row[bank] && write_address_row[bank] == probe_word[CHECK_WORDS * bank + word]) begin
+            met = 1'b1;
+            if (probe_taken[word])
+              $error("window_store: read takes a sample of word %0d, row bank %0d, address %0d in its write cycle",
+                     word, bank, probe_word[CHECK_WORDS * bank + word]);
+          end
+      if (met) meetings <= meetings + 32'd1;
+      if (met && probe_edge && !probe_left) right_meetings <= right_meetings + 32'd1;
+      if (met && probe_edge && probe_left) left_meetings <= left_meetings + 32'd1;
+    end
+  end
+`endif
 
   // Carry the valid flag and the row phase past the memories
   localparam int ROW_LINE = DATA_STAGES - 3;

@@ -10,6 +10,7 @@
 
 #include "Vwindow_store.h"
 #include "verilated.h"
+#include "verilated_syms.h"
 
 namespace {
 
@@ -179,6 +180,13 @@ class Bench {
     } else {
       ++passed;
     }
+  }
+
+  // read a count that the store keeps in simulation, or -1 if it has none
+  long long counter(const char* name) const {
+    const VerilatedScope* scope = Verilated::scopeFind("TOP.window_store");
+    const VerilatedVar* variable = scope ? scope->varFind(name) : nullptr;
+    return variable ? static_cast<long long>(*static_cast<const uint32_t*>(variable->datap())) : -1;
   }
 
   void missing() {
@@ -386,6 +394,39 @@ int main(int argc, char** argv) {
     }
     bench.drain(READ_LATENCY + 4);
     report("reads after reset", bench, passed_before, failed_before);
+  }
+
+  // Read blocks across a picture edge in every cycle while the ring slot
+  // next to the edge is written a row per cycle. Each read covers the row
+  // that reaches the block RAM in the same cycle as its own address, so the
+  // two meet on the words outside the picture, which the edge sample
+  // replaces. The slot after column 1919 takes the next row's first group,
+  // and the slot before column 0 a later group of the row.
+  std::printf("edge reads against a write\n");
+  for (bool left : {false, true}) {
+    int passed_before = bench.passed, failed_before = bench.failed;
+    int start_slot = left ? 9 : 0;
+    int written_slot = 8;
+    bench.set_picture(1920, GROUP_COLUMNS * start_slot);
+    bench.load_window(random, left ? 0 : 62, start_slot);
+    long long before = bench.counter(left ? "left_meetings" : "right_meetings");
+    for (int row = 0; row < STORE_ROWS; ++row) {
+      int samples[GROUP_COLUMNS];
+      for (int s = 0; s < GROUP_COLUMNS; ++s) samples[s] = picture_sample(row + 1024, s);
+      bench.write_row(row, written_slot, samples);
+      int x = left ? -11 + row % 14 : 1909 + row % 17;
+      bench.read(x, std::clamp(row + 3, 0, STORE_ROWS - BLOCK_ROWS), left ? "left edge" : "right edge");
+      bench.tick();
+    }
+    bench.drain(READ_LATENCY + 4);
+    long long met = bench.counter(left ? "left_meetings" : "right_meetings") - before;
+    std::printf("  %lld reads met the write\n", met);
+    if (met <= 0) {
+      std::printf("  FAIL no read met the write\n");
+      ++bench.failed;
+    }
+    report(left ? "left edge against the slot before column 0" : "right edge against the next row's first group",
+           bench, passed_before, failed_before);
   }
 
   bench.missing();
