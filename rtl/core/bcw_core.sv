@@ -298,6 +298,46 @@ module bcw_core
     .port_busy(port_busy[1]), .group_busy(group_busy[1])
   );
 
+`ifndef SYNTHESIS
+  // Check that the picture width holds while older work is in flight
+  // The groups clamp every read with one width, so pic_width must not change
+  // while a started job of another width awaits its index decision, or while
+  // a group owes a result. The core bench reads the count of changes.
+  logic [JOBS_IN_FLIGHT-1:0]       job_started;
+  logic [JOBS_IN_FLIGHT-1:0][15:0] job_width;
+  logic [1:0][7:0]                 commands_owed;
+  logic [15:0]                     width_before;
+  logic [31:0]                     width_changes /* verilator public_flat_rd */;
+
+  always_ff @(posedge clk) begin
+    width_before <= pic_width;
+    if (rst) begin
+      job_started   <= '0;
+      commands_owed <= '0;
+      width_changes <= '0;
+    end else begin
+      if (job_free_valid) job_started[job_free] <= 1'b0;
+      if (job_write) begin
+        job_started[job_write_id] <= 1'b1;
+        job_width[job_write_id]   <= pic_width;
+      end
+      for (int group = 0; group < 2; group++)
+        commands_owed[group] <= commands_owed[group] + 8'(cmd_valid[group] && cmd_ready[group])
+                                - 8'(result_valid[group]);
+      if (pic_width != width_before) width_changes <= width_changes + 32'd1;
+
+      for (int job = 0; job < JOBS_IN_FLIGHT; job++)
+        if (job_started[job] && job_width[job] != pic_width)
+          $error("bcw_core: picture width %0d while job id %0d of width %0d is in flight", pic_width, job,
+                 job_width[job]);
+      for (int group = 0; group < 2; group++)
+        if (pic_width != width_before && commands_owed[group] != '0)
+          $error("bcw_core: picture width changed from %0d to %0d while group %0d owes %0d results", width_before,
+                 pic_width, group, commands_owed[group]);
+    end
+  end
+`endif
+
   // Carry each build to the other group's target buffer through a register
   // at each end, because the groups sit in opposite halves of the die. A
   // tile lands two cycles after build_valid, long before the build's result

@@ -382,6 +382,14 @@ module core_launcher
   end
 
 `ifndef SYNTHESIS
+  // Count the cycles in which a job waits for a change of picture width
+  logic [31:0] width_waits /* verilator public_flat_rd */;
+
+  always_ff @(posedge clk) begin
+    if (rst) width_waits <= '0;
+    else if (job_ready && record.width != pic_width && !all_jobs_free) width_waits <= width_waits + 32'd1;
+  end
+
   always_ff @(posedge clk)
     if (!rst && can_start) assert (results_room) else $error("core_launcher: job %0d started with %0d results owed",
                                                               job.number, results_owed);
