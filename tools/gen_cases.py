@@ -405,15 +405,16 @@ def pull_inside(case, cu, vector):
     return (4 * (left - x) + (vx & 3), 4 * (top - y) + (vy & 3))
 
 
-def motion_jobs(case, rng, cus, motions, sets, error_chance=0.3):
+def host_vectors(case, rng, cu, motions, error_chance):
     # motions[list](x, y) gives the true vector of the list in samples
+    x, y, cu_width, cu_height = cu
+    centre = (x + cu_width / 2.0, y + cu_height / 2.0)
+    return [pull_inside(case, cu, host_vector(rng, motion(*centre), error_chance)) for motion in motions]
+
+
+def motion_jobs(case, rng, cus, motions, sets, error_chance=0.3):
     for cu in cus:
-        x, y, cu_width, cu_height = cu
-        centre = (x + cu_width / 2.0, y + cu_height / 2.0)
-        vectors = []
-        for motion in motions:
-            vector = host_vector(rng, motion(*centre), error_chance)
-            vectors.append(pull_inside(case, cu, vector))
+        vectors = host_vectors(case, rng, cu, motions, error_chance)
         case.add_job(cu, rng.choice(sets), vectors[0], vectors[1],
                      predictor(rng, vectors[0]), predictor(rng, vectors[1]))
 
@@ -584,8 +585,7 @@ def build_picture_edges(name, seed):
 
     for cu in random_layout(rng, width, height, 0.6):
         x, y, cu_width, cu_height = cu
-        vectors = [pull_inside(case, cu, host_vector(rng, motion(x + cu_width / 2, y + cu_height / 2), 0.2))
-                   for motion in motions]
+        vectors = host_vectors(case, rng, cu, motions, 0.2)
 
         # point edge CUs out of the picture
         at_left = x == 0
@@ -599,6 +599,79 @@ def build_picture_edges(name, seed):
                 vectors[list_index] = pull_inside(case, cu, (vx, vy))
         case.add_job(cu, rng.choice((0, 3)), vectors[0], vectors[1],
                      predictor(rng, vectors[0]), predictor(rng, vectors[1]))
+    return case
+
+
+def edge_reach_vector(rng, case, cu, width):
+    # point a CU past the right picture edge, by a few samples to a whole CU
+    x, y, cu_width, cu_height = cu
+    reach = rng.choice((2, 8, 17, 40))
+    vx = 4 * (width - x - cu_width + reach) + rng.choice((0, 1, 2, 3))
+    vy = 4 * rng.randint(-12, 12)
+    return pull_inside(case, cu, (vx, vy))
+
+
+def narrow_picture_layout():
+    # CTU 1 is 64 columns wide and ends at column 191
+    cus = [(0, 0, 64, 64), (64, 64, 32, 32)]
+    cus += [(128, 0, 32, 32), (128, 32, 32, 32), (128, 64, 32, 32), (128, 96, 32, 32)]
+    cus += [(160, y, 32, 16) for y in range(0, 128, 16)]
+    return cus
+
+
+def build_narrow_picture(name, seed):
+    # The first picture of a stream that goes on with right_edge_next_row,
+    # 192 columns wide before 1920. Its last CTU holds low-delay CUs against
+    # the right edge, whose contexts still run when the wide picture's first
+    # jobs arrive, so those jobs wait for the change of picture width.
+    rng = random.Random(seed)
+    width, height = 192, 128
+    case = Case(name, "192-column low-delay picture whose last CTU is busy at the right edge, "
+                "first of a stream that changes to 1920 columns", width, height, True)
+    layer = random_layer(rng, width, height, 1, 2.5)
+    case.planes = plain_planes(case, rng, layer)
+    case.params = [(0, 96, DEFAULT_MVD_BITS, DEFAULT_IDX_BITS)]
+    t0, t1 = reference_times(True)
+    motions = [layer_motion(layer, t0), layer_motion(layer, t1)]
+    for cu in narrow_picture_layout():
+        vectors = host_vectors(case, rng, cu, motions, 0.2)
+        if cu[0] >= 128:
+            vectors[rng.randrange(2)] = edge_reach_vector(rng, case, cu, width)
+        case.add_job(cu, 0, vectors[0], vectors[1], predictor(rng, vectors[0]), predictor(rng, vectors[1]))
+    return case
+
+
+def build_right_edge_next_row(name, seed):
+    # CTU 14 of a 1920-column picture fills its right half with CUs that
+    # point past column 1919, and they come first in its job order. CTU 13
+    # is covered by 32 by 32 CUs, so CTU 14's jobs start while CTU 13 still
+    # runs, and the host can write the next row's first group into the ring
+    # slot after the last column only once CTU 13 is freed. The other CTUs
+    # of the row carry one CU each. The job numbers follow those of
+    # narrow_picture.
+    rng = random.Random(seed)
+    width, height = 1920, 136
+    case = Case(name, "right-edge blocks of the last CTU of a 1920-column row, read while the next "
+                "row's first group is written", width, height, False)
+    case.first_number = len(narrow_picture_layout())
+    layer = random_layer(rng, width, height, 4, 2.5)
+    case.planes = plain_planes(case, rng, layer)
+    case.params = [(0, 96, DEFAULT_MVD_BITS, DEFAULT_IDX_BITS)]
+    t0, t1 = reference_times(False)
+    motions = [layer_motion(layer, t0), layer_motion(layer, t1)]
+
+    cus = [(128 * column + 32, 32, 32, 32) for column in range(14)]
+    cus += [(x, y, 16, 16) for y in range(0, 128, 16) for x in range(1792, 1920, 16)]
+    cus += [(0, 128, 16, 8), (1904, 128, 16, 8)]
+    for cu in ctu_sorted(cus, width):
+        x, y = cu[:2]
+        vectors = host_vectors(case, rng, cu, motions, 0.2)
+        if 1792 <= x and y < 128:
+            for list_index in (0, 1):
+                vectors[list_index] = edge_reach_vector(rng, case, cu, width)
+        elif x == 0 and y == 128:
+            vectors = [pull_inside(case, cu, (-4 * rng.choice((4, 17, 40)), 0)) for _ in range(2)]
+        case.add_job(cu, 0, vectors[0], vectors[1], predictor(rng, vectors[0]), predictor(rng, vectors[1]))
     return case
 
 
@@ -820,6 +893,8 @@ SHORT_CASES = [
     ("ctu_order", lambda seed: build_ctu_order("ctu_order", seed)),
     ("mixed_random_ra", lambda seed: build_mixed("mixed_random_ra", False, seed)),
     ("mixed_random_ld", lambda seed: build_mixed("mixed_random_ld", True, seed)),
+    ("narrow_picture", lambda seed: build_narrow_picture("narrow_picture", seed)),
+    ("right_edge_next_row", lambda seed: build_right_edge_next_row("right_edge_next_row", seed)),
 ]
 
 STUDY_CASES = [

@@ -19,6 +19,7 @@
 #include "Vbcw_core___024root.h"
 #include "bcw_model.hpp"
 #include "verilated.h"
+#include "verilated_syms.h"
 
 namespace {
 
@@ -45,7 +46,7 @@ struct Packet {
 };
 
 struct Options {
-  std::string case_path;
+  std::vector<std::string> case_paths;
   std::string expected_path;
   std::string trace_path;
   unsigned seed = 1;
@@ -60,6 +61,8 @@ struct Options {
   uint64_t commit_every = 0;
   bool verbose = false;
   bool line_rate = false;
+  bool want_right_meetings = false;
+  bool want_width_waits = false;
   int sample_bits = 10;
 };
 
@@ -85,23 +88,37 @@ std::vector<uint64_t> pack(const std::vector<int>& samples) {
   return words;
 }
 
+// one picture of the stream and its first CTU in the stream's count
+struct Picture {
+  const bcw::Case* source;
+  int columns;
+  int first_ctu;
+};
+
 class Host {
  public:
-  Host(const bcw::Case& bcw_case, const Options& options) : case_(bcw_case), options_(options) {
-    columns_ = (case_.width + 127) / 128;
-    ctus_ = columns_ * ((case_.height + 127) / 128);
-    ctu_jobs_.resize(ctus_);
-    int previous = -1;
-    for (size_t j = 0; j < case_.jobs.size(); ++j) {
-      int ctu = (case_.jobs[j].y >> 7) * columns_ + (case_.jobs[j].x >> 7);
-      if (ctu < previous) {
-        std::fprintf(stderr, "core_bench: jobs not in CTU raster order in %s\n", case_.path.c_str());
-        std::exit(2);
+  // The pictures follow each other in one stream, numbered on from CTU to
+  // CTU and from job to job.
+  Host(const std::vector<bcw::Case>& cases, const Options& options) : options_(options) {
+    for (const bcw::Case& bcw_case : cases) {
+      int columns = (bcw_case.width + 127) / 128;
+      pictures_.push_back({&bcw_case, columns, ctus_});
+      int previous = -1;
+      for (const bcw::Job& job : bcw_case.jobs) {
+        int ctu = (job.y >> 7) * columns + (job.x >> 7);
+        if (ctu < previous) {
+          std::fprintf(stderr, "core_bench: jobs not in CTU raster order in %s\n", bcw_case.path.c_str());
+          std::exit(2);
+        }
+        previous = ctu;
+        jobs_.push_back(&job);
+        job_ctus_.push_back(ctus_ + ctu);
       }
-      previous = ctu;
-      ctu_jobs_[ctu].push_back(static_cast<int>(j));
+      ctus_ += columns * ((bcw_case.height + 127) / 128);
     }
-    picture();
+    ctu_jobs_.resize(ctus_);
+    for (size_t j = 0; j < jobs_.size(); ++j) ctu_jobs_[job_ctus_[j]].push_back(static_cast<int>(j));
+    picture(0);
   }
 
   // move packets whose credit is available into the entry queue
@@ -115,6 +132,7 @@ class Host {
           restart();
           return;
         }
+        if (next_ctu_ > 0 && picture_of(next_ctu_ - 1) != picture_of(next_ctu_)) picture(next_ctu_);
         build_ctu(next_ctu_++);
       }
       const Packet& packet = pending_.front();
@@ -137,7 +155,7 @@ class Host {
     waiting_epoch_ = true;
     fresh_row_ = true;
     restart_ctu_ = next_ctu_;
-    picture();
+    picture(next_ctu_);
   }
 
   void credit(const uint8_t* payload) {
@@ -160,7 +178,7 @@ class Host {
   int last_issued() const { return last_issued_; }
   int credits() const { return credits_; }
   int restart_ctu() const { return restart_ctu_; }
-  int ctu_of(int job) const { return (case_.jobs[job].y >> 7) * columns_ + (case_.jobs[job].x >> 7); }
+  int ctu_of(int job) const { return job_ctus_[job]; }
   const std::vector<int>& lost_jobs() const { return lost_jobs_; }
   const std::vector<int>& broken_ctus() const { return broken_ctus_; }
   int held_groups(int list) const { return (sent_groups_[list] - freed_groups_[list]) & 0xFFFF; }
@@ -180,14 +198,25 @@ class Host {
     pending_.push_back(result);
   }
 
-  void picture() {
-    packet(1, {static_cast<uint64_t>(case_.width) | static_cast<uint64_t>(case_.height) << 16 |
-               static_cast<uint64_t>(case_.low_delay) << 32});
+  size_t picture_of(int ctu) const {
+    size_t p = 0;
+    while (p + 1 < pictures_.size() && pictures_[p + 1].first_ctu <= ctu) ++p;
+    return p;
+  }
+
+  // send the picture start of the picture that holds a CTU
+  void picture(int ctu) {
+    const bcw::Case& source = *pictures_[picture_of(ctu)].source;
+    packet(1, {static_cast<uint64_t>(source.width) | static_cast<uint64_t>(source.height) << 16 |
+               static_cast<uint64_t>(source.low_delay) << 32});
   }
 
   void build_ctu(int ctu) {
-    const int width = case_.width, rows = case_.window_rows;
-    int cx = ctu % columns_, cy = ctu / columns_;
+    const Picture& picture = pictures_[picture_of(ctu)];
+    const bcw::Case& source = *picture.source;
+    const int width = source.width, rows = source.window_rows, columns = picture.columns;
+    int local = ctu - picture.first_ctu;
+    int cx = local % columns, cy = local / columns;
     if (cx == 0 || fresh_row_) next_group_ = std::max(0, 128 * cx - 72) / 24;
     fresh_row_ = false;
 
@@ -198,7 +227,7 @@ class Host {
         std::vector<int> samples;
         for (int i = 0; i < rows; ++i) {
           int y = 128 * cy - rows / 2 + 64 + i;
-          for (int c = 0; c < 24; ++c) samples.push_back(case_.reference[list].at(24 * next_group_ + c, y));
+          for (int c = 0; c < 24; ++c) samples.push_back(source.reference[list].at(24 * next_group_ + c, y));
         }
         std::vector<uint64_t> payload{static_cast<uint64_t>(list) | static_cast<uint64_t>(next_group_) << 8 |
                                       static_cast<uint64_t>(cy) << 16};
@@ -207,9 +236,9 @@ class Host {
         if (bad) {
           payload[7] ^= 0x5;
           // every CTU of the row that reads this group loses its data
-          for (int c = 0; c < columns_; ++c)
+          for (int c = 0; c < columns; ++c)
             if (std::max(0, 128 * c - 72) / 24 <= next_group_ && next_group_ <= std::min(width - 1, 128 * c + 199) / 24)
-              broken_ctus_.push_back(cy * columns_ + c);
+              broken_ctus_.push_back(picture.first_ctu + cy * columns + c);
         }
         packet(3, payload, Packet::GROUP, list, bad);
       }
@@ -218,7 +247,7 @@ class Host {
     // CTU samples
     std::vector<int> samples;
     for (int y = 0; y < 128; ++y)
-      for (int x = 0; x < 128; ++x) samples.push_back(case_.original.at(128 * cx + x, 128 * cy + y));
+      for (int x = 0; x < 128; ++x) samples.push_back(source.original.at(128 * cx + x, 128 * cy + y));
     std::vector<uint64_t> payload{static_cast<uint64_t>(cx) | static_cast<uint64_t>(cy) << 8};
     for (uint64_t word : pack(samples)) payload.push_back(word);
     packet(2, payload, Packet::CTU);
@@ -243,7 +272,7 @@ class Host {
       numbers.clear();
     };
     for (int index : ctu_jobs_[ctu]) {
-      const bcw::Job& j = case_.jobs[index];
+      const bcw::Job& j = *jobs_[index];
       auto u16 = [](int value) { return static_cast<uint64_t>(value & 0xFFFF); };
       jobs.push_back(u16(j.number) | u16(j.x) << 16 | u16(j.y) << 32);
       jobs.push_back(u16(j.log2_width | j.log2_height << 4 | j.set << 8) | u16(j.mv[0].x) << 16 |
@@ -259,9 +288,10 @@ class Host {
     pending_.back().entries.back().ctu_end = ctu;
   }
 
-  const bcw::Case& case_;
   const Options& options_;
-  int columns_ = 0;
+  std::vector<Picture> pictures_;
+  std::vector<const bcw::Job*> jobs_;
+  std::vector<int> job_ctus_;
   int ctus_ = 0;
   std::vector<std::vector<int>> ctu_jobs_;
   std::deque<Packet> pending_;
@@ -346,29 +376,29 @@ Options parse(int argc, char** argv) {
     else if (arg == "--commit-every") options.commit_every = std::stoull(value());
     else if (arg == "--verbose") options.verbose = true;
     else if (arg == "--line-rate") options.line_rate = true;
+    else if (arg == "--want-right-meetings") options.want_right_meetings = true;
+    else if (arg == "--want-width-waits") options.want_width_waits = true;
     else if (arg == "--sample-bits") options.sample_bits = std::stoi(value());
     else if (arg == "--trace") options.trace_path = value();
     else if (arg[0] == '+') continue;
-    else if (options.case_path.empty()) options.case_path = arg;
-    else {
+    else if (arg[0] == '-') {
       std::fprintf(stderr, "core_bench: unexpected argument %s\n", arg.c_str());
       std::exit(2);
-    }
+    } else options.case_paths.push_back(arg);
   }
-  if (options.case_path.empty()) {
-    std::fprintf(stderr, "usage: core_bench CASE [--exp FILE] [--seed N] [--rx-stall PCT] [--rec-stall PCT] [--line-rate] "
-                         "[--sample-bits 8|10] [--trace FILE]\n");
+  if (options.case_paths.empty()) {
+    std::fprintf(stderr, "usage: core_bench CASE [CASE...] [--exp FILE] [--seed N] [--rx-stall PCT] [--rec-stall PCT] "
+                         "[--line-rate] [--sample-bits 8|10] [--trace FILE] [--want-right-meetings] "
+                         "[--want-width-waits]\n");
+    std::exit(2);
+  }
+  if (options.case_paths.size() > 1 && !options.expected_path.empty()) {
+    std::fprintf(stderr, "core_bench: --exp takes one case\n");
     std::exit(2);
   }
   if (options.sample_bits != 8 && options.sample_bits != 10) {
     std::fprintf(stderr, "core_bench: --sample-bits takes 8 or 10\n");
     std::exit(2);
-  }
-  // committed expected results are for 10 bits, so other widths run the model
-  if (options.expected_path.empty() && options.sample_bits == 10) {
-    options.expected_path = options.case_path;
-    size_t dot = options.expected_path.rfind(".case");
-    if (dot != std::string::npos) options.expected_path.replace(dot, 5, ".exp");
   }
   return options;
 }
@@ -381,28 +411,67 @@ int main(int argc, char** argv) {
   context->commandArgs(argc, argv);
   auto core = std::make_unique<Vbcw_core>(context.get());
 
-  bcw::Case bcw_case = bcw::read_case(options.case_path);
-  bcw_case.sample_bits = options.sample_bits;
+  // Committed expected results are for 10 bits, so other widths run the
+  // model. Pictures of one stream share the window height and the
+  // parameter sets, which the bench commits once.
+  std::vector<bcw::Case> cases;
+  std::vector<const bcw::Job*> jobs;
   std::map<int, Expected> expected;
-  if (options.expected_path.empty()) {
-    std::printf("core_bench: expected results from the model at %d-bit samples\n", options.sample_bits);
-    for (const bcw::Job& job : bcw_case.jobs) {
-      bcw::Result result = bcw::search(bcw_case, job);
-      expected[job.number] = Expected{result.status, result.index,
-                                      {result.mv[0].x, result.mv[0].y, result.mv[1].x, result.mv[1].y},
-                                      result.set, result.cost};
+  for (const std::string& path : options.case_paths) {
+    cases.push_back(bcw::read_case(path));
+    bcw::Case& bcw_case = cases.back();
+    bcw_case.sample_bits = options.sample_bits;
+    const bcw::Case& first = cases.front();
+    bool same_params = bcw_case.window_rows == first.window_rows;
+    for (int set = 0; set < 4; ++set) {
+      const bcw::ParamSet &a = bcw_case.params[set], &b = first.params[set];
+      same_params = same_params && a.lambda == b.lambda &&
+                    std::equal(a.mvd_bits, a.mvd_bits + bcw::CLASS_COUNT, b.mvd_bits) &&
+                    std::equal(a.idx_bits, a.idx_bits + bcw::INDEX_COUNT, b.idx_bits);
     }
-  } else {
-    expected = read_expected(options.expected_path);
+    if (!same_params) {
+      std::fprintf(stderr, "core_bench: %s differs from %s in window rows or parameter sets\n", path.c_str(),
+                   first.path.c_str());
+      return 2;
+    }
+    std::string expected_path = options.expected_path;
+    if (expected_path.empty() && options.sample_bits == 10) {
+      expected_path = path;
+      size_t dot = expected_path.rfind(".case");
+      if (dot != std::string::npos) expected_path.replace(dot, 5, ".exp");
+    }
+    std::map<int, Expected> picture_expected;
+    if (expected_path.empty()) {
+      std::printf("core_bench: expected results of %s from the model at %d-bit samples\n", path.c_str(),
+                  options.sample_bits);
+      for (const bcw::Job& job : bcw_case.jobs) {
+        bcw::Result result = bcw::search(bcw_case, job);
+        picture_expected[job.number] = Expected{result.status, result.index,
+                                                {result.mv[0].x, result.mv[0].y, result.mv[1].x, result.mv[1].y},
+                                                result.set, result.cost};
+      }
+    } else {
+      picture_expected = read_expected(expected_path);
+    }
+    if (picture_expected.size() != bcw_case.jobs.size()) {
+      std::fprintf(stderr, "core_bench: %zu expected results for %zu jobs in %s\n", picture_expected.size(),
+                   bcw_case.jobs.size(), path.c_str());
+      return 2;
+    }
+    for (const auto& [number, e] : picture_expected) {
+      if (!expected.emplace(number, e).second) {
+        std::fprintf(stderr, "core_bench: job %d appears twice in the stream\n", number);
+        return 2;
+      }
+    }
   }
-  if (expected.size() != bcw_case.jobs.size()) {
-    std::fprintf(stderr, "core_bench: %zu expected results for %zu jobs\n", expected.size(), bcw_case.jobs.size());
-    return 2;
-  }
-  Host host(bcw_case, options);
+  for (const bcw::Case& bcw_case : cases)
+    for (const bcw::Job& job : bcw_case.jobs) jobs.push_back(&job);
+  const bcw::Case& bcw_case = cases.front();
+  Host host(cases, options);
   if (options.link_up_ctu >= 0) host.link_up_before(options.link_up_ctu);
   std::map<int, int> job_of;
-  for (size_t j = 0; j < bcw_case.jobs.size(); ++j) job_of[bcw_case.jobs[j].number] = static_cast<int>(j);
+  for (size_t j = 0; j < jobs.size(); ++j) job_of[jobs[j]->number] = static_cast<int>(j);
   std::mt19937 random(options.seed);
 
   // Write every taken entry and every record with its cycle, so that two
@@ -416,9 +485,9 @@ int main(int argc, char** argv) {
     }
   }
   std::uniform_int_distribution<int> percent(0, 99);
-  std::printf("core_bench: %s, %dx%d, %s, %zu jobs, seed %u\n", options.case_path.c_str(), bcw_case.width,
-              bcw_case.height, bcw_case.low_delay ? "low delay" : "random access", bcw_case.jobs.size(),
-              options.seed);
+  for (const bcw::Case& picture : cases)
+    std::printf("core_bench: %s, %dx%d, %s, %zu jobs, seed %u\n", picture.path.c_str(), picture.width,
+                picture.height, picture.low_delay ? "low delay" : "random access", picture.jobs.size(), options.seed);
 
   uint64_t cycle = 0;
   auto tick = [&]() {
@@ -466,8 +535,8 @@ int main(int argc, char** argv) {
   // Allow each job 2,000 cycles and each sample 8, which is four times the
   // 1080p60 budget of the largest CUs.
   uint64_t samples = 0;
-  for (const bcw::Job& job : bcw_case.jobs) samples += static_cast<uint64_t>(job.width()) * job.height();
-  uint64_t limit = options.max_cycles ? options.max_cycles : 1000000 + 2000ull * bcw_case.jobs.size() + 8 * samples;
+  for (const bcw::Job* job : jobs) samples += static_cast<uint64_t>(job->width()) * job->height();
+  uint64_t limit = options.max_cycles ? options.max_cycles : 1000000 + 2000ull * jobs.size() + 8 * samples;
   size_t results = 0;
   int passed = 0, failed = 0, flagged = 0;
   bool presented = false;
@@ -634,7 +703,7 @@ int main(int argc, char** argv) {
       continue;
     }
     Expected e = found->second;
-    const bcw::Job& job = bcw_case.jobs[job_of[number]];
+    const bcw::Job& job = *jobs[job_of[number]];
     ctu_answered[host.ctu_of(job_of[number])] = cycle;
     int received[4] = {job.mv[0].x, job.mv[0].y, job.mv[1].x, job.mv[1].y};
     bool lost = std::count(host.lost_jobs().begin(), host.lost_jobs().end(), number) > 0;
@@ -726,6 +795,53 @@ int main(int argc, char** argv) {
               100.0 * starved_cycles[0] / span, 100.0 * starved_cycles[1] / span);
   std::printf("core_bench: %" PRIu64 " cycles per picture (%.3f ms at 120 MHz)\n", last_result - start,
               (last_result - start) / 120000.0);
+
+  // Report the window reads that met a write in their block RAM read cycle
+  // and the waits for a change of picture width, which the RTL counts in
+  // simulation only. A build without the counts fails a check that needs
+  // them.
+  auto counter = [&](const char* scope, const char* name) -> long long {
+    const VerilatedScope* found = context->scopeFind(scope);
+    const VerilatedVar* variable = found ? found->varFind(name) : nullptr;
+    return variable ? static_cast<long long>(*static_cast<const uint32_t*>(variable->datap())) : -1;
+  };
+  long long met[2], right[2], left[2];
+  for (int list = 0; list < 2; ++list) {
+    std::string store = "TOP.bcw_core.refine" + std::to_string(list) + ".window";
+    met[list] = counter(store.c_str(), "meetings");
+    right[list] = counter(store.c_str(), "right_meetings");
+    left[list] = counter(store.c_str(), "left_meetings");
+  }
+  if (std::min({met[0], met[1], right[0], right[1], left[0], left[1]}) >= 0) {
+    std::printf("core_bench: window reads that met a write, lists 0 and 1: %lld and %lld, %lld and %lld at the right "
+                "picture edge, %lld and %lld at the left\n",
+                met[0], met[1], right[0], right[1], left[0], left[1]);
+    if (options.want_right_meetings && right[0] + right[1] == 0) {
+      std::printf("FAIL no window read met a write at the right picture edge\n");
+      ++failed;
+    }
+  } else if (options.want_right_meetings) {
+    std::printf("FAIL this build does not count the window reads that meet a write\n");
+    ++failed;
+  }
+  long long changes = counter("TOP.bcw_core", "width_changes");
+  long long waits = counter("TOP.bcw_core.launcher", "width_waits");
+  if (changes >= 0 && waits >= 0) {
+    std::printf("core_bench: %lld picture width changes, jobs held %lld cycles for a change\n", changes, waits);
+    if (options.want_width_waits && waits == 0) {
+      std::printf("FAIL no job waited for a change of picture width\n");
+      ++failed;
+    }
+  } else if (options.want_width_waits) {
+    std::printf("FAIL this build does not count the waits for a change of picture width\n");
+    ++failed;
+  }
+
+  // an RTL check that reported and went on, under a raised error limit
+  if (context->errorCount() > 0) {
+    std::printf("FAIL %d errors reported by the RTL's checks\n", context->errorCount());
+    ++failed;
+  }
   std::printf("%d passed, %d failed\n", passed, failed);
   if (trace) std::fclose(trace);
   core->final();

@@ -28,6 +28,16 @@ bench_flags=""
 runs=("$@")
 if [ ${#runs[@]} -eq 0 ]; then
   mapfile -t runs < <(ls tests/cases/*.case 2>/dev/null)
+
+  # the right-edge case must show a read that meets the next row's write in the RTL store
+  for index in "${!runs[@]}"; do
+    [ "$units" = rtl ] && [ "${runs[$index]}" = tests/cases/right_edge_next_row.case ] &&
+      runs[index]+=" --want-right-meetings"
+  done
+
+  # two pictures of different widths in one stream, the second held back
+  runs+=("tests/cases/narrow_picture.case tests/cases/right_edge_next_row.case --want-width-waits")
+
   scenario_case=tests/cases/picture_edges_rowchange.case
   for arguments in "--corrupt-group 4" "--corrupt-jobs 0" "--core-reset 60000" "--link-up 4" \
                    "--commit-every 997" "--rx-stall 60 --rec-stall 60 --seed 7" \
@@ -85,7 +95,7 @@ for run in "${runs[@]}"; do
     built="$built $rows"
   fi
   build=$build_root/$units-$rows-$sample_bits
-  log="$build/$(basename "$case_file" .case)$(echo "$arguments" | tr -d ' -').log"
+  log="$build/$(basename "$case_file" .case)$(echo "$arguments" | sed 's#[^ ]*/##g; s/\.case//g' | tr -d ' -').log"
   # TRACE_DIR keeps a cycle trace of every run, named like its log
   trace_arguments=()
   if [ -n "${TRACE_DIR:-}" ]; then
