@@ -623,11 +623,14 @@ def build_narrow_picture(name, seed):
     # The first picture of a stream that goes on with right_edge_next_row,
     # 192 columns wide before 1920. Its last CTU holds low-delay CUs against
     # the right edge, whose contexts still run when the wide picture's first
-    # jobs arrive, so those jobs wait for the change of picture width.
+    # jobs arrive, so those jobs wait for the change of picture width. Its
+    # job numbers end at 65535, so that the wide picture's start at 0 and
+    # a board out of reset takes either picture alone.
     rng = random.Random(seed)
     width, height = 192, 128
     case = Case(name, "192-column low-delay picture whose last CTU is busy at the right edge, "
                 "first of a stream that changes to 1920 columns", width, height, True)
+    case.first_number = 65536 - len(narrow_picture_layout())
     layer = random_layer(rng, width, height, 1, 2.5)
     case.planes = plain_planes(case, rng, layer)
     case.params = [(0, 96, DEFAULT_MVD_BITS, DEFAULT_IDX_BITS)]
@@ -647,13 +650,11 @@ def build_right_edge_next_row(name, seed):
     # is covered by 32 by 32 CUs, so CTU 14's jobs start while CTU 13 still
     # runs, and the host can write the next row's first group into the ring
     # slot after the last column only once CTU 13 is freed. The other CTUs
-    # of the row carry one CU each. The job numbers follow those of
-    # narrow_picture.
+    # of the row carry one CU each.
     rng = random.Random(seed)
     width, height = 1920, 136
     case = Case(name, "right-edge blocks of the last CTU of a 1920-column row, read while the next "
                 "row's first group is written", width, height, False)
-    case.first_number = len(narrow_picture_layout())
     layer = random_layer(rng, width, height, 4, 2.5)
     case.planes = plain_planes(case, rng, layer)
     case.params = [(0, 96, DEFAULT_MVD_BITS, DEFAULT_IDX_BITS)]
