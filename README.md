@@ -37,12 +37,12 @@ missed, unchecked or not built, with the reason in the known issues.
 | Requirement | State | Evidence |
 |---|---|---|
 | Search algorithm, bit-exact against the model | met in simulation | Core bench with the RTL groups: every result of 21 runs (14 cases, 7 fault scenarios) matches at 10-bit and at 8-bit samples; twelve integrated full-length 1080p streams (122,142 jobs) match (runs/rate-two-groups.md) |
-| Top-level testbench against the model, with skew, drift, stalls, errors and resets | met except the listed latency miss | 31 of 33 runs pass at the full link rate, at 10-bit samples on 79b31ca (runs/link-directed-cases.md) and at the synthesized 8 bits on 81d16c2 (runs/top-regression-5.md); `window_edges` and `window_edges_224` match the model and miss only the 500 µs limit |
+| Top-level testbench against the model, with skew, drift, stalls, errors and resets | met except the listed latency miss and one seed of a clock loss | 31 of 33 runs pass at the full link rate, at 10-bit samples on 79b31ca (runs/link-directed-cases.md) and at the synthesized 8 bits on 81d16c2 (runs/top-regression-5.md); `window_edges` and `window_edges_224` match the model and miss only the 500 µs limit. With the two cases of runs/window-review-cases.md, 32 of 35 pass at 10 bits, and `clock_stop_jobs` fails at its new seed 22 (known issue 18) |
 | Random access at 1080p60 | met at core level except 128 by 128 CUs | Integrated: 1.63 M to 1.85 M cycles per picture against 2.0 M for 16 by 16, 64 by 4, 4 by 64, 32 by 8, 8 by 8, 16 by 8 and mixed CUs; 2.08 M (104%) for 128 by 128 CUs (runs/rate-two-groups.md) |
 | Low delay at 1080p30 | met at core level | Integrated: 2.78 M to 2.81 M cycles per picture against 4.0 M for 16 by 16, 64 by 4 and mixed CUs (runs/rate-two-groups.md) |
 | Results within 500 µs of a CTU's last job | met for the required streams | At most 362 µs over the twelve integrated full-length streams (runs/rate-two-groups.md); two stress cases miss it at the top level |
-| Flag, relock and resume within 2 ms after a link loss | met in simulation, derived at full load | Top-level scenarios `clock_stop`, `clock_stop_jobs`, `lost_jobs`, `crc_group`, `lost_status` and `clock_loss_held` (64 lost jobs flagged within 23 µs with the clock still stopped); relock derived at 639 µs at full load (specification, Relock time; runs/link-scenarios.md) |
-| Jobs flagged, never dropped, results recovered on the return link | met in simulation | Results are numbered and kept in a 256-entry replay buffer; scenarios `result_replay`, `replay_late`, `replay_draining`, `credit_violation`, `reset_transmit_end` and `reset_transmit_burst` pass (runs/link-replay.md, runs/link-scenarios.md, runs/result-backpressure.md, runs/link-directed-cases.md) |
+| Flag, relock and resume within 2 ms after a link loss | met in simulation, derived at full load, except one seed | Top-level scenarios `clock_stop`, `clock_stop_jobs` (except seed 22, known issue 18), `lost_jobs`, `crc_group`, `lost_status` and `clock_loss_held` (64 lost jobs flagged within 23 µs with the clock still stopped); relock derived at 639 µs at full load (specification, Relock time; runs/link-scenarios.md) |
+| Jobs flagged, never dropped, results recovered on the return link | open at one seed | `clock_stop_jobs` leaves 52 jobs unanswered at seed 22 (known issue 18). Results are numbered and kept in a 256-entry replay buffer; scenarios `result_replay`, `replay_late`, `replay_draining`, `credit_violation`, `reset_transmit_end` and `reset_transmit_burst` pass (runs/link-replay.md, runs/link-scenarios.md, runs/result-backpressure.md, runs/link-directed-cases.md) |
 | Each domain reset alone, with an access in the first cycle after | met in simulation | Board bench and top-level scenarios `reset_receive`, `reset_transmit`, `reset_core`, `reset_transmit_end`, `reset_transmit_burst` |
 | 50,700 LUTs | open | 59,157 LUTs at 8-bit samples on d9a48ba (runs/fit-cut-cells.md) and 81,954 at 10 bits on an earlier tree (runs/synth-full-5.md) |
 | Fit on the LFE5U-85F, every clock met | open | The 8-bit netlist of d9a48ba packs to 61,183 logic cells (73.2%), 60,049 flip-flops (72%) and 205 of 208 block RAMs, and the static and heap placers place it in about 25 minutes (runs/fit-cut-cells.md, runs/pnr-full-7.md). It has not routed: after 30 minutes router1 had 188,000 to 208,000 of about 317,000 arcs left on every netlist from 73% to 78%, placer, seed and timing weight tried, clearing 10 to 20 a second after an hour, and router2 diverged from about 80,000 overused wires. Placement estimates are 55 to 77 MHz for the 120 MHz core clock and 75 to 137 MHz for the 150 MHz word clocks. The last routed design was the half-rate core (runs/pnr-full-3.md) |
@@ -100,8 +100,9 @@ model from `build/model` as it finds it, so build it first), and run with
 ## Known issues
 
 Each entry is a missed target, a failing or unrun check, or a part not
-built, with its reason. Entries 1 and 5 are also in
-`tests/known_misses.txt` (`lut-target`, `latency-500us`), from
+built, with its reason. Entries 1, 5 and 18 are also in
+`tests/known_misses.txt` (`lut-target`, `latency-500us`,
+`clock-stop-jobs-lost`), from
 which CI reports them as expected failures (XFAIL) while still running the
 checks; an entry that starts to pass there fails CI until it is removed.
 
@@ -253,3 +254,12 @@ checks; an entry that starts to pass there fails CI until it is removed.
     change its expected results follow the old model until `make refmodel`
     runs (`make cases` does that first). CI starts from an empty build
     folder, so it is not affected.
+18. **A forwarded-clock loss can leave jobs unanswered.** The top-level
+    scenario `clock_stop_jobs` fails at seed 22, which the regression gives
+    it since `narrow_picture` and `right_edge_next_row` joined the case list
+    ahead of it. After the retraining cuts a job packet short, the relock
+    status names job 265 as the last good one while the board counted 214
+    jobs received, and jobs 214 to 265 are neither searched nor flagged, so
+    the host waits for them for good. The same seed fails on 249c1e6, and
+    seeds 1 to 8, 20, 21 and 23 to 27 pass. The cause is not yet found
+    (listed miss `clock-stop-jobs-lost`, runs/window-review-cases.md).
