@@ -458,9 +458,13 @@ together with the test or run that shows the fix works.
      - The specification now says that they meet only on columns outside
        the picture, whose words the edge sample replaces, and that the edge
        sample's own word never meets a write at either width.
-     - Not by a directed case. The core bench cases with row changes and
-       edge vectors (``picture_edges_rowchange``, ``window_edges``) match
-       the model at both widths, but no assertion reports the meeting.
+     - The store's simulation check that no read takes a sample from a word
+       written at its block RAM read edge, seen to fire on two planted
+       faults. Core bench case ``right_edge_next_row``, in which 5 reads at
+       10-bit samples and 6 at 8-bit meet the next row's first group and
+       every result matches the model, and the unit bench's edge reads,
+       which meet a write 158 to 203 times per build
+       (``runs/window-review-cases.md``)
    * - W2
      - One ``pic_width`` serves every read while a group may hold jobs of
        two pictures. After a change from 1920 to 192 columns, an old block
@@ -469,7 +473,13 @@ together with the test or run that shows the fix works.
      - low
      - None needed. Core control holds a change of picture width until no
        job is in flight (specification, Groups, sections and contexts).
-     - Not covered. No core bench case changes the picture width.
+     - The core's simulation check that ``pic_width`` holds while a job of
+       another width or a group's result is outstanding, seen to fire on a
+       planted fault. The core bench runs ``narrow_picture`` (192 columns)
+       and ``right_edge_next_row`` (1920 columns) as one stream, whose first
+       wide job waits 3,132 cycles, and every result matches the model at
+       both widths. The change from 1920 to 192 columns is not run
+       (``runs/window-review-cases.md``)
    * - W3
      - The units of the plan give 178 block RAMs at 8 bits, and the
        specification states 190 of 208.

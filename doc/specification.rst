@@ -427,7 +427,9 @@ picture at ring offset 0, whose column 1919 is ring column 191, while slot 8
 is written with the next row's columns 0 to 23). At 10 bits the right edge
 sample comes from the slot of the last column, and at 8 bits from the edge
 bank, which is read only in the slots of column 0 and of the last column, so
-the edge sample never meets a write.
+the edge sample never meets a write. In simulation the store reports a read
+that takes a sample from a word written at the clock edge at which the block
+RAM reads it, and counts the reads that meet a write at each picture edge.
 
 The store that preceded it held both lists in 32 banks of 4 row banks by 8
 word banks and read 4 rows of either list per cycle, and the first
@@ -503,7 +505,9 @@ window, or a CU shape that VVC cannot bi-predict, returns the job at once
 with ``OUT_OF_WINDOW``; this check comes before the check for lost data. A
 parameter commit waits until no job that uses the set is in flight, and new
 jobs that name the set wait for the commit. A change of picture width waits
-until no job is in flight, because the groups take one width.
+until no job is in flight, because the groups take one width. In simulation
+the core reports a change of ``pic_width`` while a started job of another
+width waits for its index decision or while a group owes a result.
 
 When every context of a job has ended, the index decision keeps the lowest
 ``Js``, the lowest index on a tie, and queues the job's result record. Each

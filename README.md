@@ -36,7 +36,7 @@ missed, unchecked or not built, with the reason in the known issues.
 
 | Requirement | State | Evidence |
 |---|---|---|
-| Search algorithm, bit-exact against the model | met in simulation | Core bench with the RTL groups: every result of 21 runs (14 cases, 7 fault scenarios) matches at 10-bit and at 8-bit samples; twelve integrated full-length 1080p streams (122,142 jobs) match (runs/rate-two-groups.md) |
+| Search algorithm, bit-exact against the model | met in simulation | Core bench with the RTL groups: every result of 24 runs (16 cases, 7 fault scenarios and a stream of two pictures of different widths) matches at 10-bit and at 8-bit samples (runs/window-review-cases.md); twelve integrated full-length 1080p streams (122,142 jobs) match (runs/rate-two-groups.md) |
 | Top-level testbench against the model, with skew, drift, stalls, errors and resets | met except the listed latency miss and one seed of a clock loss | 31 of 33 runs pass at the full link rate, at 10-bit samples on 79b31ca (runs/link-directed-cases.md) and at the synthesized 8 bits on 81d16c2 (runs/top-regression-5.md); `window_edges` and `window_edges_224` match the model and miss only the 500 µs limit. With the two cases of runs/window-review-cases.md, 32 of 35 pass at 10 bits, and `clock_stop_jobs` fails at its new seed 22 (known issue 18) |
 | Random access at 1080p60 | met at core level except 128 by 128 CUs | Integrated: 1.63 M to 1.85 M cycles per picture against 2.0 M for 16 by 16, 64 by 4, 4 by 64, 32 by 8, 8 by 8, 16 by 8 and mixed CUs; 2.08 M (104%) for 128 by 128 CUs (runs/rate-two-groups.md) |
 | Low delay at 1080p30 | met at core level | Integrated: 2.78 M to 2.81 M cycles per picture against 4.0 M for 16 by 16, 64 by 4 and mixed CUs (runs/rate-two-groups.md) |
@@ -223,15 +223,12 @@ checks; an entry that starts to pass there fails CI until it is removed.
     earlier group pipelines and the exact evaluator, and not the page
     hand-over, so its ownership and no-stall results do not cover the
     current design (review row S17).
-14. **Review findings are open.** Rows C2 (partly), C4, S16 to S18, S25,
-    S26, W1 and W2 of doc/design_review.rst: the 128 by 128 rate, the
-    routing of the whole design, builds waiting for original tiles, the
-    stale ownership model and decision-loop figure, the handshakes between
-    core control units (not measured in a routed design since the registers
-    were added), router2 on the whole design, and two window store cases
-    that no test reaches (a read that meets the next row's write on columns
-    outside the picture, and a change of picture width, which core control
-    drains first).
+14. **Review findings are open.** Rows C2 (partly), C4, S16 to S18, S25
+    and S26 of doc/design_review.rst: the 128 by 128 rate, the routing of
+    the whole design, builds waiting for original tiles, the stale
+    ownership model and decision-loop figure, the handshakes between core
+    control units (not measured in a routed design since the registers were
+    added) and router2 on the whole design.
 15. **The window store's final version is not integrated.** Its version
     with a fabric register after each bank met 160 MHz on three of four
     out-of-context runs, but with it the top-level case `window_edges_224`
