@@ -1,0 +1,56 @@
+# Refinement group routed out of context
+
+Group 1 (`refine_group`, `LIST=1`, five cost sections) at 8-bit samples had been placed alone but never routed: router2 stopped at 9,520 to 17,960 overused wires in every earlier run (run records "Full-rate refinement group, out of context" and "Place and route at 73% to 78% of the logic cells: placed, not routed"). With router1 instead it routes in 4 to 23 minutes. The routed critical paths then named three paths in the group's control, each fixed without changing any cycle, and the group now routes at 127.7 MHz on both seeds, against the 120 MHz core clock and the 160 MHz out-of-context target.
+
+```
+DEFINES="-DBCW_WINDOW_ROWS=208 -G LIST=1 -G SAMPLE_BITS=8" SYNTH_OPTIONS=-nowidelut PLACER=static \
+  PNR_OPTIONS="--router router1 --threads 2" flow/ooc/ooc.sh refine_group SEED NAME
+```
+
+The group packs to 27,717 to 27,749 logic cells, 21,895 to 21,906 flip-flops, 77 block RAMs and 72 multipliers in these runs.
+
+## Runs
+
+| Run | Commit | Seed | Estimate after placement (MHz) | Routed (MHz) | Router1 time |
+|---|---|---|---|---|---|
+| g1r1-s1 | 249c1e6 (RTL of d9a48ba) | 1 | 71.81 | 97.79 | 1,369 s |
+| g1r1-s2 | 249c1e6 | 2 | 114.97 | 113.42 | 415 s |
+| g1c-s1 | fca3f18 | 1 | 109.27 | 117.59 | 582 s |
+| g1c-s2 | fca3f18 | 2 | 89.44 | 116.01 | 259 s |
+| g1e-s2 | f7caf8d | 2 | 107.81 | 127.68 | 357 s |
+| g1e-s1 | f7caf8d | 1 | 117.98 | 127.75 | 850 s |
+
+The placement estimates are up to 26 MHz below the routed figure on seed 1 and differ by seed far more than the routed ones, so the estimates of the whole design (55 to 77 MHz for the core clock) say little about its routed rate.
+
+Runs of two intermediate trees were stopped while router1 worked on its last 100 to 200 arcs, because the later tree replaced them: g1t-s2 (the trail subtraction split alone, estimate 116.75 MHz, 202 arcs left after 1,027 s), g1d-s1 and g1d-s2 (fca3f18 with the accept change, estimates 103.42 and 98.38 MHz, 143 and 107 arcs left).
+
+## Worst paths and fixes
+
+On 249c1e6 both seeds failed on the same path of the group's sequencer: the trail compare of a build that trails the other group's last read (`trail_passed > build_index`, a 13-bit carry chain) fed `trail_clear`, then the step walk's port decision (`step_issue`, `step_prime_ahead`, `build_read`, `build_load`) and finally the subtraction that forms the next `trail_passed`, which took `build_load` as its late operand select:
+
+```
+clk-to-q  0.40  0.40 Source build_index_TRELLIS_FF_Q.Q
+...
+   logic  0.18  7.64 Source build_load_LUT4_Z.F
+ routing  1.28  8.93 Net build_load (30,30)
+   logic  0.18  9.10 Source build_read_LUT4_Z_C_LUT4_D_1_Z_LUT4_C.F
+ routing  0.60 10.23 Net build_x_TRELLIS_FF_Q_1_CE (23,35)        seed 1, 97.79 MHz
+```
+
+Commit fca3f18 registers `trail_clear` itself. Each next state of the build walk (loaded, advanced by a tile, held) has its own compare from this cycle's registers, and the late decisions only select one. This took seed 1 from 97.8 to 117.6 MHz. The next paths were the command accept, whose occupancy adder lay between `cmd_ready` and `room` (seed 2, 116.0 MHz), and the window store's edge group position, whose remainder by 3 Yosys had mapped to a divider of four carry chains (seed 1, 117.6 MHz). Commit e7cae1a counts both outcomes of the accept ahead of it, and f7caf8d takes the remainder from a 32-entry table, which is exact because the digit sum is 5 bits wide. On f7caf8d, seed 2 routes at 127.7 MHz and its worst path is the sequencer's port decision alone, eight LUT levels from `step_plan` to the clock enable of `build_x`:
+
+```
+clk-to-q  0.40  0.40 Source step_plan_TRELLIS_FF_Q_1.Q
+ routing  0.85  1.24 Net step_issue[41]
+...
+   logic  0.18  5.52 Source build_load_LUT4_Z.F
+ routing  1.60  7.12 Net build_active_LUT4_A_Z_LUT4_D_Z[2]
+   logic  0.18  7.30 Source build_x_TRELLIS_FF_Q_CE_LUT4_Z.F
+ routing  0.53  7.83 Net build_x_TRELLIS_FF_Q_CE
+```
+
+Every change keeps each cycle: the core bench's 21 runs give cycle traces byte-identical to those of 1d5f082 at 10-bit and at 8-bit samples after each commit, and the unit benches pass after the window store change. The whole design at f7caf8d takes 59,426 LUTs (269 more than d9a48ba, for the parallel compares) and 60,027 flip-flops.
+
+## Not met and not run
+
+The group does not reach the 160 MHz out-of-context target, which leaves a third of margin over the core clock for the whole device. To get there, the port decision must be split over two cycles, which changes the cycles and needs the rate runs again. Group 0, the 10-bit group and hold were not run or checked. Only seeds 1 and 2 were run, on a shared machine.
