@@ -432,16 +432,20 @@ together with the test or run that shows the fix works.
        the 8-bit window store's layout being reviewed (rows W1 to W4). The
        8-bit build now takes 59,157 LUTs and packs to 73.2% of the logic
        cells, within the 80% line, while the 10-bit build (69,916 LUTs and 86.2%
-       of the logic cells on 96bc4c0) needs 229 of the 208 block RAMs. It is placed, with estimates of
-       55 to 77 MHz for the core clock, and does not route: router1 stalls
-       near half of its arcs on every netlist from 73% to 78% and router2
-       diverges.
+       of the logic cells on 96bc4c0) needs 229 of the 208 block RAMs. It is
+       placed, with estimates of 46 to 80 MHz for the core clock, and does
+       not route after three approaches (cell cuts, placer and router
+       settings, compact window store plans): router1 still had 137,512 of
+       317,000 arcs left after 90 minutes on the best run and router2 turns
+       or stalls above 60,000 overused wires. Group 1 alone routes out of
+       context at 127.7 MHz on two seeds.
      - Out-of-context runs of one group at both widths
        (``runs/ooc-full-rate-group.md``), whole-design synthesis
        (``runs/synth-full-5.md``, ``runs/fit-registers-and-ram.md``,
        ``runs/fit-cut-cells.md``) and place and route
        (``runs/pnr-full-4.md``, ``runs/pnr-full-6.md``,
-       ``runs/pnr-full-7.md``)
+       ``runs/pnr-full-7.md``, ``runs/pnr-full-8.md``), group 1 routed out
+       of context (``runs/ooc-group-routed.md``)
    * - C5
      - A random-access picture whose references all precede it may use five
        indices, which needs 130% of the group cycles at 1080p60.

@@ -1124,7 +1124,16 @@ without the regions, with the same wire length within 4% and core clock
 estimates of 58 to 62 MHz. The smaller netlists of ``runs/pnr-full-7.md``
 (73% to 78% of the logic cells) were placed without the regions, with core
 clock estimates of 55 to 77 MHz. None was routed, so the plan's effect on
-routed timing is unknown. The
+routed timing is unknown.
+
+You can also keep each window store in two block RAM rows with
+``STORE_ROWS=70,82 EDGE_ROWS=46 RECEIVE_ROWS=46``, which puts the word
+banks of row banks 0 to 3 in Y 70 and 4 to 7 in Y 82 and the edge banks
+and receive queue in Y 46, and change the order in which the groups'
+multiplier rows are filled with ``MULTIPLIER_ORDER``. On one seed the
+compact stores gave 4% more placed wire length but the fastest router1
+progress of any run, and the whole design still did not route
+(``runs/pnr-full-8.md``), so the default plan is unchanged. The
 plans of the single-group core are described in ``runs/pnr-full-3.md``.
 
 Sizes and margins

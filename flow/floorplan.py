@@ -94,6 +94,15 @@ def assign(kind, names, groups, places, inner=False):
         room = [place for place in places if len(free[kind][place]) >= len(cells)]
         if not room:
             room = [place for place in free[kind] if len(free[kind][place]) >= len(cells)]
+        if not room and sum(len(sites) for sites in free[kind].values()) >= len(cells):
+            # split a memory over several rows only when no row has room for all of it
+            spill = [place for place in places if free[kind][place]] + list(free[kind])
+            for cell in sorted(cells, key=lambda cell: natural_key(cell.name)):
+                place = next(place for place in spill if free[kind][place])
+                _, bel = free[kind][place].pop(-1 if inner else 0)
+                cell.setAttr("BEL", bel)
+            count += len(cells)
+            continue
         if not room:
             raise SystemExit(f"floorplan: no room for {name}")
         place = room[0]
@@ -116,11 +125,29 @@ def row_bank(name):
     return int(match.group(1))
 
 
+# STORE_ROWS keeps each store's word banks in fewer block RAM rows, row
+# banks 0 to 3 in the first and 4 to 7 in the second, with the edge banks
+# in EDGE_ROWS, so that the row rotation gathers its inputs from two rows
+# instead of all four. RECEIVE_ROWS can then move the receive queue.
+import os
+
+if os.environ.get("RECEIVE_ROWS"):
+    RECEIVE_ROWS = [int(row) for row in os.environ["RECEIVE_ROWS"].split(",")]
+store_rows = [int(row) for row in os.environ.get("STORE_ROWS", "").split(",") if row]
+edge_rows = [int(row) for row in os.environ.get("EDGE_ROWS", "").split(",") if row]
+if store_rows and not edge_rows:
+    raise SystemExit("floorplan: STORE_ROWS needs EDGE_ROWS")
+
 placed = assign("DP16KD", receive, memories, [(row, 0) for row in RECEIVE_ROWS])
 for group in range(2):
     for name in windows[group]:
-        row = BLOCK_RAM_ROWS[row_bank(name) // ROW_BANKS_PER_ROW % len(BLOCK_RAM_ROWS)]
-        placed += assign("DP16KD", [name], memories, [(row, group)])
+        if not store_rows:
+            places = [(BLOCK_RAM_ROWS[row_bank(name) // ROW_BANKS_PER_ROW % len(BLOCK_RAM_ROWS)], group)]
+        elif any(".edge_bank" in cell.name for cell in memories[name]):
+            places = [(row, group) for row in edge_rows]
+        else:
+            places = [(store_rows[row_bank(name) * len(store_rows) // 8], group)]
+        placed += assign("DP16KD", [name], memories, places)
     placed += assign("DP16KD", targets[group], memories, [(row, group) for row in BLOCK_RAM_ROWS])
 # A group's other memories (its step results) stay in its own half
 for group in range(2):
@@ -137,6 +164,10 @@ print(f"floorplan: {placed} block RAMs of {len(memories)} memories given sites, 
 multipliers.sort(key=lambda cell: natural_key(cell.name))
 by_group = [[cell for cell in multipliers if cell.name.startswith(f"core.refine{group}.")] for group in range(2)]
 others = [cell for cell in multipliers if cell not in by_group[0] and cell not in by_group[1]]
+# MULTIPLIER_ORDER fills the groups' multiplier rows in another order
+multiplier_order = [int(row) for row in os.environ.get("MULTIPLIER_ORDER", "").split(",") if row]
+if multiplier_order:
+    MULTIPLIER_ROWS = multiplier_order
 placed = 0
 for group in range(2):
     placed += assign("MULT18X18D", [cell.name for cell in by_group[group]],
@@ -150,7 +181,6 @@ print(f"floorplan: {placed} multipliers given sites, {len(by_group[0])} and {len
 # Keep each group's logic in its own half when FLOORPLAN_REGIONS is set.
 # The placement of netlist ad4c7ea without it mixed the two groups' cost
 # sections in the middle of the die, between both window stores.
-import os
 
 if os.environ.get("FLOORPLAN_REGIONS"):
     width, height = grid_x, grid_y

@@ -46,7 +46,7 @@ missed, unchecked or not built, with the reason in the known issues.
 | Jobs flagged, never dropped, results recovered on the return link | open at one seed | `clock_stop_jobs` leaves 52 jobs unanswered at seed 22 (known issue 18). Results are numbered and kept in a 256-entry replay buffer; scenarios `result_replay`, `replay_late`, `replay_draining`, `credit_violation`, `reset_transmit_end` and `reset_transmit_burst` pass (runs/link-replay.md, runs/link-scenarios.md, runs/result-backpressure.md, runs/link-directed-cases.md) |
 | Each domain reset alone, with an access in the first cycle after | met in simulation | Board bench and top-level scenarios `reset_receive`, `reset_transmit`, `reset_core`, `reset_transmit_end`, `reset_transmit_burst` |
 | 50,700 LUTs | open | 59,157 LUTs at 8-bit samples on d9a48ba (runs/fit-cut-cells.md) and 69,916 at 10 bits on 96bc4c0, whose RTL is d9a48ba's (runs/synth-10bit-current.md) |
-| Fit on the LFE5U-85F, every clock met | open | The 8-bit netlist of d9a48ba packs to 61,183 logic cells (73.2%), 60,049 flip-flops (72%) and 205 of 208 block RAMs, and the static and heap placers place it in about 25 minutes (runs/fit-cut-cells.md, runs/pnr-full-7.md). It has not routed: after 30 minutes router1 had 188,000 to 208,000 of about 317,000 arcs left on every netlist from 73% to 78%, placer, seed and timing weight tried, clearing 10 to 20 a second after an hour, and router2 diverged from about 80,000 overused wires. Placement estimates are 55 to 77 MHz for the 120 MHz core clock and 75 to 137 MHz for the 150 MHz word clocks. The last routed design was the half-rate core (runs/pnr-full-3.md) |
+| Fit on the LFE5U-85F, every clock met | open | The 8-bit netlist of f7caf8d packs to 61,452 logic cells (73.5%), 60,027 flip-flops (72%) and 205 of 208 block RAMs, and is placed in 10 to 25 minutes, but the whole design has not routed after three approaches: cell cuts from 90.6% to 73.2%, placer and router settings, and compact window store plans. The best run, bot2-s1 on d9a48ba, still had 137,512 of 316,999 arcs left after 90 minutes of router1 (runs/pnr-full-7.md, runs/pnr-full-8.md). Placement estimates are 46 to 80 MHz for the 120 MHz core clock and 66 to 137 MHz for the 150 MHz word clocks. Group 1 alone routes out of context at 127.7 MHz on two seeds against its 160 MHz target (runs/ooc-group-routed.md). The last routed whole design was the half-rate core (runs/pnr-full-3.md) |
 | Hold | open | Not analysed by nextpnr-ecp5, and no routed design |
 | Every port with its pin and I/O standard | met | `tools/check_constraints.py` against the Trellis database; pins in doc/pins.rst |
 | Clock crossings listed, synchronized and bounded | listed and synchronized; bounds open | `tools/cdc_check.py` passes on the 8-bit netlist of ad4c7ea; the routed bounds need a routed design |
@@ -132,24 +132,31 @@ checks; an entry that starts to pass there fails CI until it is removed.
    beside an 18-bit read follows the mapping that Yosys gives the block
    RAM's mixed-width pseudo dual port. It was checked against the project's
    own block RAM model only, since nothing here runs on silicon.
-2. **The core is placed but not routed, and its clocks are not met.** The
-   8-bit netlists of 10731fb to d9a48ba (78.0% down to 73.2% of the logic
-   cells) were placed by the static and heap placers in about 25 minutes,
-   on three seeds, with and without timing weights (runs/pnr-full-7.md).
-   None routed in this landing. Router1 clears arcs ten times faster than
-   at 90% in its first hour, but after 30 minutes every run still had
-   188,000 to 208,000 of about 317,000 arcs left and its rate fell to 10
-   to 20 arcs a second; the best run stopped gaining at about 142,600 left after 79 minutes.
-   Router2 went from 127,139 overused wires to 80,167 and then turned up.
-   The placer's density option changed nothing. The placement estimates
-   are 55 to 77 MHz for the 120 MHz core clock with timing weights, 106 to
-   137 MHz and 75 to 84 MHz for the 150 MHz receive and transmit word
-   clocks, and 84 to 106 MHz for the 50 MHz control clock, the only one
-   that the estimates meet. So routed clocks, worst paths, hold, the
-   routed crossing bounds, the bitstream and the flash image are all
-   missing. A placement picture is in runs/pictures/pnr-full-7-static1.png.
-   The out-of-context figures are the only other timing: core_engine
-   reaches 125 to 150 MHz over five seeds after its cuts
+2. **The whole design is placed but not routed, and its clocks are not
+   met.** The 8-bit netlists of 10731fb to f7caf8d (78.0% down to 73.2%
+   of the logic cells) were placed by the static and heap placers on
+   several seeds, with and without timing weights, with compact window
+   store plans and with nextpnr's parallel refinement (runs/pnr-full-7.md,
+   runs/pnr-full-8.md). The placers spread the cells over 94% of the
+   slices. None routed. Router1 had 173,000 to 212,000 of about 317,000
+   arcs left after 30 minutes, and the best run (bot2-s1, window stores in
+   the two lower block RAM rows) 137,512 after 90 minutes, still clearing
+   about 8 arcs a second. Router2 turned at about 80,000 overused wires
+   with its default weights and slowed to under 600 an iteration at about
+   62,000 with the alternate ones. These three approaches (cell cuts,
+   placer and router settings, compact plans) have all missed, so the
+   routing of the full-rate design on this device is open with that
+   figure as its best, and routed clocks, worst paths, hold, the routed
+   crossing bounds, the bitstream and the flash image are all missing.
+   The placement estimates are 46 to 80 MHz for the 120 MHz core clock,
+   94 to 137 MHz and 66 to 89 MHz for the 150 MHz receive and transmit
+   word clocks, and 57 to 106 MHz for the 50 MHz control clock. They are
+   pessimistic: group 1 alone, estimated at 71.8 MHz on one seed, routed
+   at 97.8 MHz, and after three cycle-exact fixes to its control it routes
+   at 127.7 MHz on both seeds against its 160 MHz out-of-context target,
+   its worst path being the sequencer's single-cycle port decision
+   (runs/ooc-group-routed.md). The other out-of-context figures are
+   core_engine 125 to 150 MHz over five seeds after its cuts
    (runs/ooc-context-engine-area.md), core_rx 133 to 153 MHz and
    core_records 147 to 196 MHz on different seeds before the cuts, the
    other core control units 160 MHz or more (runs/ooc-core-control.md,
@@ -157,10 +164,7 @@ checks; an entry that starts to pass there fails CI until it is removed.
    against its 150 MHz clock (runs/ooc-link-parser.md). The core control
    cuts put the block RAM's 4.26 ns clock-to-output in front of four more
    engine and record unit paths (runs/block-ram-tables.md), which were
-   not timed. Group 1 alone at 8 bits, after the cuts, packs to 27,717
-   logic cells and is placed out of context at an estimated 71.8 MHz
-   against its 160 MHz target (static placer, seed 1, runs/pnr-full-7.md);
-   it was not routed.
+   not timed. A placement picture is in runs/pictures/pnr-full-8-compact.png.
 3. **Random access with 128 by 128 CUs misses its rate by 4%.** It takes
    2.08 M cycles per picture against 2.0 M. A 128 by 128 target fills a
    group's target buffer, and the buffer is now handed to the next
