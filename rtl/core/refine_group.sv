@@ -189,7 +189,8 @@ module refine_group
   wire step_run       = step_active && !step_paused;
   wire step_read      = step_run && !step_second;
   wire step_tile_done = !step_priming && (!step_plan.two_pass || step_second);
-  wire step_last_slot = step_run && step_tile_done && step_tile == step_plan.last_tile;
+  logic step_at_last;
+  wire step_last_slot = step_run && step_tile_done && step_at_last;
   wire step_load      = step_pending_valid && (!step_active || step_last_slot);
 
   // Prime the next tall walk early
@@ -210,6 +211,11 @@ module refine_group
       else if (step_last_slot) step_active <= 1'b0;
     end
     if (dispatch_step) step_pending <= make_plan(incoming);
+
+    // Keep the last-tile compare registered for the walk's next state
+    step_at_last <= step_load ? step_pending.last_tile == 10'd0
+                  : step_run && !step_priming && !(step_plan.two_pass && !step_second)
+                    ? step_tile + 10'd1 == step_plan.last_tile : step_at_last;
 
     if (step_load) begin
       step_plan   <= step_pending;
@@ -274,10 +280,11 @@ module refine_group
   logic [4:0] original_available;
 
   logic trail_clear;
+  logic build_at_last, build_whole, original_ready;
 
   wire build_priming   = build_plan.tall && !build_primed;
-  wire build_read      = build_active && !step_port && (build_priming || original_available != 5'd0 && trail_clear);
-  wire build_last_read = build_read && !build_priming && build_index == build_plan.last_tile;
+  wire build_read      = build_active && !step_port && (build_priming || original_ready && trail_clear);
+  wire build_last_read = build_read && !build_priming && build_at_last;
   wire build_load      = build_pending_valid && (!build_active || build_last_read);
 
   always_ff @(posedge clk) begin
@@ -291,6 +298,11 @@ module refine_group
       else if (build_last_read) build_active <= 1'b0;
     end
     if (dispatch_build) build_pending <= make_plan(incoming);
+
+    // Keep the plan compares registered for the walk's next state
+    build_at_last <= build_load ? build_pending.last_tile == 10'd0
+                   : build_read && !build_priming ? build_index + 10'd1 == build_plan.last_tile : build_at_last;
+    if (build_load) build_whole <= build_pending.last_tile == 10'd511;
 
     if (build_load) begin
       build_plan   <= build_pending;
@@ -335,8 +347,8 @@ module refine_group
   // quarter step here left slots for its next target. The step walk pauses
   // instead while such a build can read, which costs this group up to 512
   // cycles and saves the other group about a thousand.
-  assign step_paused = build_active && build_plan.last_tile == 10'd511 && !build_priming && trail_clear
-                       && original_available != 5'd0 && !step_plan.two_pass;
+  assign step_paused = build_active && build_whole && !build_priming && trail_clear
+                       && original_ready && !step_plan.two_pass;
 
   logic signed [12:0] build_x;
   logic [7:0]         build_row;
@@ -795,15 +807,23 @@ module refine_group
     end
   end
 
+  // Count the originals for both outcomes of the build read
+  logic [4:0] original_kept, original_taken;
+
+  assign original_kept  = original_available + 5'(o_resp_valid);
+  assign original_taken = original_kept - 5'd1;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       original_outstanding <= '0;
       original_available   <= '0;
+      original_ready       <= 1'b0;
       queue_write          <= '0;
       queue_read           <= '0;
     end else begin
       original_outstanding <= original_outstanding + 5'(o_req_valid && o_req_ready) - 5'(original_pop);
       original_available   <= original_available + 5'(o_resp_valid) - 5'(build_read && !build_priming);
+      original_ready       <= build_read && !build_priming ? original_taken != 5'd0 : original_kept != 5'd0;
       if (o_resp_valid) queue_write <= queue_write + 4'd1;
       if (original_pop) queue_read <= queue_read + 4'd1;
     end
@@ -888,15 +908,16 @@ module refine_group
     if (build_finished) build_results[build_write[QB-1:0]] <= built_context;
   end
 
-  // Count both outcomes of the accept ahead of it
-  // The accept follows the ready that room drives, so it only selects.
-  logic [QB:0] outstanding_accepted, outstanding_kept;
-  logic        room_accepted, room_kept;
+  // Count every outcome of the accept and the emit ahead of them
+  // Both come late in the cycle, so they only select a count.
+  logic [QB:0] outstanding_up, outstanding_down;
+  logic        room_up, room_same, room_down;
 
-  assign outstanding_accepted = outstanding + (QB+1)'(1) - (QB+1)'(emit);
-  assign outstanding_kept     = outstanding - (QB+1)'(emit);
-  assign room_accepted        = outstanding_accepted < (QB+1)'(RESULT_DEPTH);
-  assign room_kept            = outstanding_kept < (QB+1)'(RESULT_DEPTH);
+  assign outstanding_up   = outstanding + (QB+1)'(1);
+  assign outstanding_down = outstanding - (QB+1)'(1);
+  assign room_up          = outstanding_up < (QB+1)'(RESULT_DEPTH);
+  assign room_same        = outstanding < (QB+1)'(RESULT_DEPTH);
+  assign room_down        = outstanding_down < (QB+1)'(RESULT_DEPTH);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -908,8 +929,8 @@ module refine_group
       room         <= 1'b0;
       result_valid <= 1'b0;
     end else begin
-      outstanding  <= accept ? outstanding_accepted : outstanding_kept;
-      room         <= accept ? room_accepted : room_kept;
+      outstanding  <= accept == emit ? outstanding : accept ? outstanding_up : outstanding_down;
+      room         <= accept == emit ? room_same : accept ? room_up : room_down;
       if (step_finished)  step_write  <= step_write + 1'b1;
       if (build_finished) build_write <= build_write + 1'b1;
       if (emit_step)      step_take   <= step_take + 1'b1;
