@@ -169,7 +169,9 @@ module refine_group
     end else if (dispatch) begin
       incoming_valid <= 1'b0;
     end
-    if (accept) incoming <= cmd;
+    // Load the command whenever its register is free, so that the accept
+    // drives only the counts. Its contents count only with incoming_valid.
+    if (!incoming_valid || dispatch) incoming <= cmd;
   end
 
   // Walk the tiles of a step
