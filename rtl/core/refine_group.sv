@@ -893,8 +893,10 @@ module refine_group
 
   wire step_finished  = result_tag.valid && result_tag.final_slot;
   wire build_finished = build_valid && built_last;
-  wire emit_step      = step_write != step_take;
-  wire emit_build     = !emit_step && build_write != build_take;
+  logic step_waiting, build_waiting;
+
+  wire emit_step      = step_waiting;
+  wire emit_build     = !emit_step && build_waiting;
   wire emit           = emit_step || emit_build;
 
   always_ff @(posedge clk) begin
@@ -929,10 +931,17 @@ module refine_group
       build_take   <= '0;
       outstanding  <= '0;
       room         <= 1'b0;
+      step_waiting <= 1'b0;
+      build_waiting <= 1'b0;
       result_valid <= 1'b0;
     end else begin
       outstanding  <= accept == emit ? outstanding : accept ? outstanding_up : outstanding_down;
       room         <= accept == emit ? room_same : accept ? room_up : room_down;
+      // Compare the queue pointers for their next values
+      step_waiting  <= step_finished == emit_step ? step_waiting
+                     : step_finished ? step_write + (QB+1)'(1) != step_take : step_write != step_take + (QB+1)'(1);
+      build_waiting <= build_finished == emit_build ? build_waiting
+                     : build_finished ? build_write + (QB+1)'(1) != build_take : build_write != build_take + (QB+1)'(1);
       if (step_finished)  step_write  <= step_write + 1'b1;
       if (build_finished) build_write <= build_write + 1'b1;
       if (emit_step)      step_take   <= step_take + 1'b1;
