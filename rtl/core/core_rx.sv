@@ -360,6 +360,11 @@ module core_rx
   // serial number compares and the covered update do not fit one cycle.
   // The entry stays in front until it is taken, and covered changes only in
   // the cycle after an entry is taken.
+  // Once any jobs packet or event has set covered, the receiver's intact
+  // number is ignored. After a clock loss the receiver can finish a packet
+  // from words that the stopped clock held in its input stages, which this
+  // parser had already closed as bad, so its number can run ahead of the
+  // jobs that reached the job store.
   logic        event_seen;
   logic        event_compared;
   logic [15:0] event_last_held;
@@ -376,7 +381,7 @@ module core_rx
     event_staged        <= !rst && !board_rst && front_valid && link_event && !take && event_compared;
     event_last_held     <= lead_data[23:8];
     event_received_held <= lead_data[39:24];
-    event_covered       <= covered_valid && $signed(covered - event_received_held) > 0;
+    event_covered       <= covered_valid;
     event_covered_gap   <= $signed(event_last_held - covered) > 0;
     event_plain_gap     <= $signed(event_last_held - event_received_held) > 0;
     event_start         <= event_covered ? covered : event_received_held;
@@ -1031,7 +1036,7 @@ module core_rx
   always_ff @(posedge clk) begin
     logic        covered_now;
     logic [15:0] start_now;
-    covered_now = covered_valid && $signed(covered - lead_data[39:24]) > 0;
+    covered_now = covered_valid;
     start_now   = covered_now ? covered : lead_data[39:24];
     if (!rst && take && link_event
         && (event_start != start_now || event_gap != $signed(event_host_last - start_now) > 0))
