@@ -248,13 +248,19 @@ module link_rx #(
 
   // Once the entries that arrived before the loss are taken, close any open
   // packet with a bad end and follow it with a clock-loss event, as the
-  // receiver does when the clock returns. The receiver's own end and event
-  // then change nothing in core control.
-  typedef enum logic [1:0] {LOSS_IDLE, LOSS_WAIT, LOSS_END, LOSS_EVENT} loss_state_t;
+  // receiver does when the clock returns.
+  // Then drop every entry up to the receiver's next event. When the clock
+  // returns, the receiver first parses the words that the stopped clock left
+  // in its input stages, and it can finish a packet with a good end that core
+  // control must not take, such as the CTU end of a CTU whose jobs were cut.
+  typedef enum logic [2:0] {LOSS_IDLE, LOSS_WAIT, LOSS_END, LOSS_EVENT, LOSS_DROP} loss_state_t;
 
   loss_state_t           loss_state;
   logic [31:0]           loss_jobs;
   logic                  injecting;
+  logic                  event_first;
+  logic                  event_second;
+  logic                  dropping;
 
   always_ff @(posedge core_clk) begin
     if (queue_rst) begin
@@ -266,7 +272,11 @@ module link_rx #(
         LOSS_IDLE:  if (loss_request) loss_state <= LOSS_WAIT;
         LOSS_WAIT:  if (!fifo_valid) loss_state <= LOSS_END;
         LOSS_END:   if (rxq_ready) loss_state <= LOSS_EVENT;
-        default:    if (rxq_ready) loss_state <= LOSS_IDLE;
+        LOSS_EVENT: if (rxq_ready) loss_state <= LOSS_DROP;
+        default: begin
+          if (loss_request)                                  loss_state <= LOSS_END;
+          else if (fifo_valid && !dropping && fifo_ready)    loss_state <= LOSS_IDLE;
+        end
       endcase
     end
   end
@@ -280,17 +290,27 @@ module link_rx #(
   assign loss_word = loss_state == LOSS_END ? {bcw_pkg::RXQ_END, 48'd0}
                                             : {bcw_pkg::RXQ_EVENT, 8'd0, loss_jobs, bcw_pkg::CAUSE_CLOCK_LOST};
 
+  // find the receiver's event in either word of an entry
+  assign event_first = fifo_entry[49:48] == bcw_pkg::RXQ_EVENT;
+  assign dropping    = loss_state == LOSS_DROP && fifo_valid && !event_first && !event_second;
+
+  // An event that is the second word of a pair is passed alone, in the place
+  // of the first.
   if (RXQ_WORDS == 2) begin : inject_pair
+    assign event_second = fifo_entry[50] && fifo_entry[100:99] == bcw_pkg::RXQ_EVENT;
+
     always_comb begin
       rxq_entry = fifo_entry;
       if (injecting) rxq_entry[50:0] = {1'b0, loss_word};
+      else if (loss_state == LOSS_DROP && !event_first) rxq_entry[50:0] = {1'b0, fifo_entry[100:51]};
     end
   end else begin : inject_single
-    assign rxq_entry = injecting ? loss_word : fifo_entry;
+    assign event_second = 1'b0;
+    assign rxq_entry    = injecting ? loss_word : fifo_entry;
   end
 
-  assign rxq_valid  = injecting || fifo_valid;
-  assign fifo_ready = rxq_ready && !injecting;
+  assign rxq_valid  = injecting || (fifo_valid && !dropping);
+  assign fifo_ready = (rxq_ready && !injecting) || dropping;
 
   // The parser keeps entries in reserve, so a refused write is a design error.
 `ifndef SYNTHESIS

@@ -716,9 +716,9 @@ module link_rx_tb #(
     clock_running = 1'b0;
     stop_time = $time;
     // The words still in flight may arrive before the packet ends bad. The
-    // control side closes the packet in the queue 10 us into the silence,
-    // and the words held in the stopped receiver follow when the clock
-    // returns, then the receiver's own end and event.
+    // control side closes the packet in the queue 10 us into the silence.
+    // The words held in the stopped receiver and the receiver's own end are
+    // dropped when the clock returns, and only its event follows.
     for (int i = 0; i < 24 && i < expected.size(); i++) begin
       expected[expected.size() - 1 - i].optional = 1'b1;
       expected[expected.size() - 1 - i].any_value = 1'b1;
@@ -726,8 +726,6 @@ module link_rx_tb #(
     expected.push_back('{RXQ_PAYLOAD, 48'd0, 1'b1, 1'b1, 1'b1});
     expect_entry(RXQ_END, 48'd0);
     expect_event(CAUSE_CLOCK_LOST, 1'b1);
-    expected.push_back('{RXQ_PAYLOAD, 48'd0, 1'b1, 1'b1, 1'b1});
-    expect_entry(RXQ_END, 48'd0);
     expect_event(CAUSE_CLOCK_LOST, 1'b0);
     #(2_000_000);
     load_delay(2, 5);

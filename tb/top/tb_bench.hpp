@@ -125,6 +125,8 @@ class HostLink {
   bool drop_last_ctu_credit = false;
   bool credit_violation = false;  // send one column group past the 18-slot credit
   bool hold_after_drop = false;   // after the dropped job packet send idle words and stop behind the next marker
+  int stop_after_jobs = 0;   // stop the clock behind a CTU end past a third of the case whose last job packet has this many jobs
+  int stop_after_words = 0;  // idle words sent between that CTU end and the clock stop
   int64_t credit_gap_limit = 0;
   bool replay_enabled = true;  // request missing result numbers again
   int64_t replay_delay = 0;    // wait before a request, in ps
@@ -186,6 +188,7 @@ class HostLink {
   int packet_type_ = 0;
   int64_t packet_words_ = 0;
   std::vector<int> packet_jobs_;
+  std::vector<int> last_job_packet_;
   uint16_t seq_ = 0;
 
   // sending plan
@@ -321,6 +324,7 @@ class Bench {
   int64_t violation_start = -1;  // header of the column group sent past the credit
   int violation_checks = 0;
   int64_t clock_stop_time = -1, clock_restart_time = -1;
+  int held_first = -1, held_last = -1;  // jobs of the packet that ended on the wire just before the clock stop
   struct AimedReset {
     int index = 0;            // result record the reset was aimed at
     int64_t sclk = 0, stop = 0;

@@ -146,6 +146,13 @@ int tb_init(const char* case_path, const char* test, int seed, const char* model
   } else if (name == "clock_loss_held") {
     host.lost_jobs_target = 1;
     host.hold_after_drop = true;
+  } else if (name == "clock_stop_held") {
+    host.stop_after_jobs = 4;
+    // The receiver's input stages hold about 12 link words, and the loss reaches its parser about 6 word clocks
+    // after the clock returns, so only a CRC word sent 6 to 11 words before the stop is parsed then. With no idle
+    // words between packets, the CTU end's CRC word is 7 words and the job packet's 10 words before the stop.
+    host.stop_after_words = 7;
+    host.idle_percent = 0;
   } else if (name == "drop_credit") {
     host.drop_last_ctu_credit = true;
   } else if (name == "param_commit") {
@@ -248,7 +255,8 @@ void tb_check_counters(int jobs_received, int results_sent, int results_flagged,
   std::string name = b.test_name;
   bool link_fault = name == "clock_stop" || name == "clock_stop_jobs" || name == "reset_receive" ||
                     name == "reset_core" || name == "crc_group" || name == "lost_status" || name == "lost_jobs" ||
-                    name == "credit_violation" || name == "clock_loss_held" || name == "replay_draining";
+                    name == "credit_violation" || name == "clock_loss_held" || name == "replay_draining" ||
+                    name == "clock_stop_held";
   bool transmit_reset = name == "reset_transmit" || name == "reset_transmit_end" || name == "reset_transmit_burst";
   int returned = 0;
   for (const tb::JobState& s : b.jobs) returned += !s.results.empty();
@@ -272,7 +280,7 @@ void tb_check_counters(int jobs_received, int results_sent, int results_flagged,
   if (name == "credit_violation" && framing_losses < 1)
     b.fail("FRAMING_LOSSES is %d after a group sent past the credit", framing_losses);
   bool clock_fault = name == "clock_stop" || name == "clock_stop_jobs" || name == "clock_loss_held" ||
-                     name == "replay_draining";
+                     name == "replay_draining" || name == "clock_stop_held";
   if (clock_fault && (clock_losses < 1 || relocks < 1))
     b.fail("clock stop left CLOCK_LOSSES %d and RELOCKS %d", clock_losses, relocks);
   if (!clock_fault && clock_losses != 0) b.fail("CLOCK_LOSSES is %d", clock_losses);

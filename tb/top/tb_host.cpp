@@ -298,7 +298,19 @@ void HostLink::finish_packet(int64_t now) {
                     bench_.test_case.jobs[size_t(packet_jobs_.back())].number, double(now) / kMicrosecond);
       last_issued_ = bench_.test_case.jobs[size_t(packet_jobs_.back())].number & 0xFFFF;
       jobs_issued_ += int64_t(packet_jobs_.size());
+      last_job_packet_ = packet_jobs_;
     }
+  }
+
+  // stop the clock while a CTU end and the end of the job packet before it are still in the board's input stages
+  if (packet_type_ == 0x5 && stop_after_jobs > 0 && mode_ == Mode::Running &&
+      int(last_job_packet_.size()) >= stop_after_jobs && jobs_issued_ >= int64_t(bench_.jobs.size() / 3)) {
+    stop_after_jobs = 0;
+    stop_clock_words_ = stop_after_words;
+    bench_.held_first = bench_.test_case.jobs[size_t(last_job_packet_.front())].number;
+    bench_.held_last = bench_.test_case.jobs[size_t(last_job_packet_.back())].number;
+    bench_.note("jobs %d to %d and their CTU end sent, stopping the clock after %d idle words", bench_.held_first,
+                bench_.held_last, stop_after_words);
   }
   packet_jobs_.clear();
   idle_left_ = 0;

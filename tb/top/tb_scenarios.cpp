@@ -222,6 +222,32 @@ void Bench::finish_scenario(int64_t now) {
     else if (violation_checks == 0) fail("no status record of cause 2 followed the group sent past the credit");
   }
 
+  // The receiver finishes the held packet only when the clock returns, after core control has closed it, so its
+  // intact number runs ahead of the jobs that reached the core and every job of the packet comes back flagged.
+  if (test_name == "clock_stop_held") {
+    if (clock_stop_time < 0 || held_first < 0) {
+      fail("the forwarded clock was never stopped behind a job packet");
+      return;
+    }
+    int first = job_position(*this, unsigned(held_first)), last = job_position(*this, unsigned(held_last));
+    int after_restart = -2;
+    for (const Record& r : statuses)
+      if (clock_restart_time >= 0 && r.time > clock_restart_time) after_restart = job_position(*this, r.u16(3));
+    note("held packet: jobs %d to %d, last good job %d in the last status record", held_first, held_last,
+         after_restart >= 0 ? test_case.jobs[size_t(after_restart)].number : -1);
+    if (after_restart < last) fail("the receiver did not finish the held packet after the clock returned");
+    int flagged = 0;
+    for (int i = first; i >= 0 && i <= last; i++) {
+      const JobState& job = jobs[size_t(i)];
+      if (job.results.empty()) continue;
+      if ((job.results.front().u8(4) & 2) == 0)
+        fail_job("job %d of the held packet returned without LINK_LOSS", test_case.jobs[size_t(i)].number);
+      else
+        flagged++;
+    }
+    note("%d of %d jobs of the held packet returned LINK_LOSS", flagged, last - first + 1);
+  }
+
   // jobs lost before the clock stop come back flagged within 2 ms, while the clock is still away
   if (test_name == "clock_loss_held") {
     if (clock_stop_time < 0) {

@@ -389,8 +389,9 @@ module tb_top;
         tb_fault_close(FAULT_CLOCK_STOP, $time + 5000000);
       end
 
-      // Keep the clock away longer than the 2 ms in which the jobs lost before it must come back flagged.
-      "clock_loss_held": begin
+      // Keep the clock away longer than the 2 ms in which the jobs lost before it must come back flagged. The held
+      // packet's stop comes from the host, a few idle words behind the CRC word of a job packet.
+      "clock_loss_held", "clock_stop_held": begin
         longint stop;
         stop_on_request = 1'b1;
         wait (!clock_run);
@@ -399,12 +400,17 @@ module tb_top;
         stop = $time;
         tb_fault_open(FAULT_CLOCK_STOP, $time);
         tb_clock_times(stop, -1);
-        note("forwarded clock stopped behind the marker that follows the dropped job packet");
-        #2500000000;
+        if (test_name == "clock_loss_held") begin
+          note("forwarded clock stopped behind the marker that follows the dropped job packet");
+          #2500000000;
+        end else begin
+          note("forwarded clock stopped behind a job packet");
+          #50000000;
+        end
         clock_run = 1'b1;
         start = $time;
         tb_clock_times(stop, start);
-        note("forwarded clock restarted after 2,500 us");
+        note($sformatf("forwarded clock restarted after %0.0f us", (start - stop) / 1.0e6));
         while (tb_link_up_count() == links && $time - start < 2000000000) #1000000;
         if (tb_link_up_count() == links) tb_fail("no relock within 2 ms of the clock restart");
         else note($sformatf("relocked %0.1f us after the clock restart", ($time - start) / 1.0e6));

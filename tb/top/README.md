@@ -68,6 +68,8 @@ Scenarios drive the sequence numbers and replays through these members of `HostL
 | `Bench::records_by_sequence` | Every result record kept, by its sequence number, duplicates included |
 | `HostLink::credit_violation` | Send one column group past the 18-slot credit, once (false) |
 | `HostLink::hold_after_drop` | After the dropped job packet, send idle words until the next marker and then ask for the clock stop (false) |
+| `HostLink::stop_after_jobs`, `HostLink::stop_after_words` | Ask for the clock stop behind the first job packet of at least this many jobs once a third of the jobs are sent, after this many idle words (0, none) |
+| `Bench::held_first`, `Bench::held_last` | First and last job number of that packet (-1) |
 | `ResultLink::result_starts` | Every result record from its first byte, with the bytes received before it ended or training cut it and whether its CRC was good |
 | `ResultLink::corrupt_flagged` | Flip one bit in the payload of the next result record flagged `LINK_LOSS` instead (false) |
 | `ResultLink::corrupted_job` | Job number of the record that `corrupt_result` or `corrupt_flagged` spoiled (-1) |
@@ -109,6 +111,7 @@ Scenarios drive the sequence numbers and replays through these members of `HostL
 | `lost_jobs` | The second job packet is dropped, its sequence number and job numbers used up | A status record within 40 us, its jobs flagged LINK_LOSS with zero vectors |
 | `clock_stop` | The forwarded clock stops for 100 us | Link up within 2 ms of the restart, CLOCK_LOSSES and RELOCKS counted |
 | `clock_stop_jobs` | The forwarded clock stops for 50 us inside the last job packet of a CTU | The cut job's LINK_LOSS result before the credit that frees its CTU |
+| `clock_stop_held` | The forwarded clock stops for 50 us 8 idle words behind the CRC word of a job packet of at least 16 jobs, so that the packet's last words wait in the board's input stages | A status record after the restart names the packet's last job as received intact, and every job of the packet comes back LINK_LOSS |
 | `drop_credit` | The credit record that frees the last CTU is ignored | The totals repaired within 9 us |
 | `reset_receive`, `reset_transmit`, `reset_core` | DOMAIN_RESET of one domain in mid-traffic, with SPI reads across the release | Jobs caught by the reset flagged or exact, later jobs exact |
 | `param_commit` | The most used parameter set is rewritten and committed while its jobs run | Each job matches the old or the new set, the new one once it was sent after the commit |
@@ -121,7 +124,7 @@ Scenarios drive the sequence numbers and replays through these members of `HostL
 | `replay_draining` | The forwarded clock stops for 15 us inside CTU 1's last job packet while CTU 0's 128 by 128 CU runs, and the first `LINK_LOSS` result after the clock returns is spoiled on the result lanes | One replay request, ended on the wire after link up and before the new epoch's first credit, the result back once with `LINK_LOSS`, no further training, RESULTS_RESENT counted |
 | `ctu_overtake` | CTU 1's 8 by 8 CU stops after pass 2 while CTU 0's four-pass 128 by 128 CU runs | CTU 1 finishes before CTU 0 and is freed after it, and the ring slots of CTU 0's groups are taken again only after CTU 0 is freed |
 
-The first eleven scenarios run on `mixed_random_ra`. `credit_violation` and `ctu_overtake` run on `ctu_order`, whose host
+The first twelve scenarios of the table run on `mixed_random_ra`. `credit_violation` and `ctu_overtake` run on `ctu_order`, whose host
 waits for a ring slot, `replay_draining` on `page_contention`, whose large CU keeps the board draining well after the
 relock, and the other link scenarios on `small_nobcw_stream`, which meets the 500 us limit.
 
