@@ -31,6 +31,8 @@ ownership: rumur
 counterexamples: rumur
 	$(REPLAY) link.m $(BUILD) stuck FREE_IN_ORDER=false "job reads a lost or reused group"
 	$(REPLAY) link.m $(BUILD) stuck HOLD_CUT_CTU=false "result missing without a result-link loss"
+	$(REPLAY) link.m $(BUILD) stuck OWN_JOB_COUNT=false "result missing without a result-link loss"
+	$(REPLAY) link.m $(BUILD) stuck DROP_HELD_PACKETS=false "result missing without a result-link loss"
 	$(REPLAY) link.m $(BUILD) stuck CREDIT_RESEND=false "deadlock"
 	$(REPLAY) link.m $(BUILD) stuck RETRAIN_REPEAT=false "deadlock"
 	$(REPLAY) link.m $(BUILD) stuck DISCARD_DUPLICATES=false "result for a job that is not outstanding"

@@ -26,6 +26,10 @@ const
   -- set to false to replay the cut-CTU counterexample
   HOLD_CUT_CTU: true;
 
+  -- set to false to replay the held-packet counterexamples
+  OWN_JOB_COUNT: true;
+  DROP_HELD_PACKETS: true;
+
   -- set to false to replay the lost-credit and lost-status deadlocks
   CREDIT_RESEND: true;
   RETRAIN_REPEAT: true;
@@ -122,6 +126,12 @@ var
 
   losses: 0..LOSSES;
   result_link_loss: boolean;
+
+  -- packets whose last words the stopped clock held in the receiver's
+  -- input stages: a job, the CTU end, and the CTU that the loss cut
+  r_held_job: jobx_t;
+  r_held_end: boolean;
+  r_held_buffer: bufferx_t;
 
   -- host
   h_state: host_state_t;
@@ -412,6 +422,9 @@ begin
   undefine status_cause;
   losses := 0;
   result_link_loss := false;
+  r_held_job := -1;
+  r_held_end := false;
+  r_held_buffer := -1;
 
   h_state := H_UP;
   h_ctu := 0;
@@ -652,8 +665,26 @@ end;
 
 -- Board receiving
 
+-- The held words are parsed before any word sent after the clock returns.
+-- Core control closed the open packet at the loss, so it must neither take
+-- the receiver's intact number as its own count nor act on a later packet.
+rule "receiver finishes the held packets when the clock returns"
+  r_held_job != -1 | r_held_end
+==>
+begin
+  if r_held_job != -1 & !OWN_JOB_COUNT then
+    b_last_intact := r_held_job;
+  end;
+  if r_held_end & !DROP_HELD_PACKETS & r_held_buffer != -1 then
+    b_buffer[r_held_buffer].cut := false;
+  end;
+  r_held_job := -1;
+  r_held_end := false;
+  r_held_buffer := -1;
+end;
+
 rule "board drops traffic while down"
-  h2b_count > 0 & b_state = B_DOWN
+  h2b_count > 0 & b_state = B_DOWN & r_held_job = -1 & !r_held_end
 ==>
 begin
   if h2b[0].kind = P_TRAIN then
@@ -998,15 +1029,30 @@ begin
   losses := losses + 1;
 end;
 
-rule "fault: forwarded clock lost"
-  losses < LOSSES & b_state = B_UP
-==>
-begin
-  -- every word on the wire is lost with the clock
-  undefine h2b;
-  h2b_count := 0;
-  board_go_down(C_CLOCK_LOST);
-  losses := losses + 1;
+-- Every word on the wire is lost with the clock, except that the last
+-- words of the job packet at the head, of the CTU end behind it, or of the
+-- CTU end alone at the head can wait in the receiver's input stages.
+ruleset held: 0..3 do
+  rule "fault: forwarded clock lost"
+    losses < LOSSES & b_state = B_UP &
+    (held = 0 |
+     (held = 1 & h2b_count > 0 & h2b[0].kind = P_JOB & !h2b[0].bad) |
+     (held = 2 & h2b_count > 1 & h2b[0].kind = P_JOB & !h2b[0].bad & h2b[1].kind = P_END & !h2b[1].bad) |
+     (held = 3 & h2b_count > 0 & h2b[0].kind = P_END & !h2b[0].bad))
+  ==>
+  begin
+    if held = 1 | held = 2 then
+      r_held_job := h2b[0].job;
+    end;
+    if held >= 2 then
+      r_held_end := true;
+      r_held_buffer := b_open;
+    end;
+    undefine h2b;
+    h2b_count := 0;
+    board_go_down(C_CLOCK_LOST);
+    losses := losses + 1;
+  end;
 end;
 
 rule "fault: record lost on the result link"
