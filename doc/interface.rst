@@ -331,6 +331,15 @@ the loss even if the clock stays away. Jobs that you issued after that
 marker are returned after the first marker that follows training, because
 their numbers reach the board only then.
 
+A packet whose last words still wait in the board's input stages when the
+clock stops is lost as well, although it left you whole. The input stages
+hold about 12 link words (80 ns), so the jobs of a jobs packet whose CRC
+word you sent just before the stop can come back ``LINK_LOSS``. When the
+clock returns, the receiver can finish such a packet from the words that
+its input stages held and count its jobs as received intact, so bytes 3
+and 4 of the later link status records can name jobs that come back
+``LINK_LOSS``. The board drops the late packet, and the results decide.
+
 Refused packets
 ~~~~~~~~~~~~~~~
 
@@ -798,7 +807,12 @@ Where requests meet
    * - Forwarded clock lost while a packet is open
      - Core control closes the packet 10 µs after the last clock edge and
        flags the jobs up to the latest marker's number at once. The packet's
-       end, seen when the clock returns, changes nothing.
+       end, seen when the clock returns, changes nothing, even when the
+       receiver finishes the packet with a good CRC and counts its jobs in
+       the status records, and so does any later packet among the words
+       that the board's input stages held. Every job that core control did
+       not take intact comes back ``LINK_LOSS`` after the first marker that
+       follows training.
    * - Reset of a domain during a packet or a transfer
      - See the specification's reset section. No port accepts a transfer
        while the logic behind it is in reset.

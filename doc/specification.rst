@@ -801,9 +801,25 @@ before the loss, it closes the open packet as bad and handles the loss as
 a link event carrying the receiver's last intact job number and the
 latest marker's number. Every job up to that marker's number that was not
 received intact is then returned ``LINK_LOSS``, within 2 ms of the loss
-even if the clock stays away. When the clock returns, the receiver closes
-the same packet and reports the loss again, which changes nothing in core
-control.
+even if the clock stays away.
+
+When the clock returns, the receiver first parses the words that the
+stopped clock left in its input stages, about 12 link words in the
+top-level testbench, and it sees the loss only about 6 word clocks later.
+It can therefore finish a packet whose CRC word was among those words,
+with a good CRC. This can be the jobs packet that core control has already
+closed as bad, whose jobs the receiver then counts in its last intact job
+number, or the CTU end behind it. After the closing end and event, the
+receive queue drops every entry up to the receiver's own next event, so
+core control never acts on such a late packet. Core control also judges
+every link event against its own count of the jobs that it took intact,
+and it uses the receiver's number only for the first event after the
+board reset, before any jobs packet. The jobs of the late packet are
+returned ``LINK_LOSS`` after the first marker that follows training,
+although the status records name them as received intact, and their CTU
+stays held until those results, as every CTU that a loss cuts does. The
+receiver's own event then reports the loss again, which changes nothing in
+core control.
 
 A picture start packet whose width is below 128 is refused. The parser
 checks the width when the packet's CRC is good, marks the packet bad so
@@ -1622,7 +1638,9 @@ keeps it, and the host discards a result whose number it holds, finds a
 missing number from a later result or a credit record's next number, and
 asks for it again, also while it waits for the new epoch. A fault is one
 of: a packet corrupted on the host link after its data were written, a lost
-forwarded clock (every word on the wire lost), a record lost on the result
+forwarded clock (every word on the wire lost, except that the last words
+of a job packet, of the CTU end behind it or of a CTU end alone can be
+parsed by the receiver when the clock returns), a record lost on the result
 link, a lost status record, a transmit-domain reset (the records on the
 wire lost, the numbers and the buffer kept) and a core-domain reset. It
 checks:
@@ -1641,16 +1659,21 @@ checks:
 
 Any message that a state does not expect is an error. The model leaves out
 the second list (both behave alike), row changes, picture starts, the
-window check and all timing. The replay buffer holds every result, so a
-late request, which depends on timing alone, is not modelled. A replay and
-the record queue take turns freely. The periodic credit record, the
-repeated status record and a repeated replay request fire only when they
-can change what the host knows, which stands for their timers.
+window check and all timing. The receiver's intact number is kept apart
+from core control's count only for a packet held in the input stages, so
+the status record's numbers are not modelled. The first version of the
+model lost every word with the clock, so the receiver and core control
+always agreed, and it could not find the two held-packet faults below. The
+replay buffer holds every result, so a late request, which depends on
+timing alone, is not modelled. A replay and the record queue take turns
+freely. The periodic credit record, the repeated status record and a
+repeated replay request fire only when they can change what the host knows,
+which stands for their timers.
 
-With two faults the model explores 16,585,423 states in 86 s on three
+With two faults the model explores 17,334,866 states in 48 s on four
 threads. Its liveness proof at that size runs past five minutes, so
 liveness (every job answered and the row sent) is proved with one fault,
-973,849 states in 18 s. The queues were 3 deep before the result numbers
+1,022,189 states in 14 s. The queues were 3 deep before the result numbers
 were added. At 2 deep every earlier counterexample still comes back.
 
 Buffer ownership model
@@ -1728,7 +1751,8 @@ Findings
 
 Each fix below is now part of this specification. The last column gives
 the directed case that each counterexample needs. The top-level testbench
-covers the cut CTU (``clock_stop_jobs``), CTUs freed out of order
+covers the cut CTU (``clock_stop_jobs``), both held packets
+(``clock_stop_held``), CTUs freed out of order
 (``ctu_overtake``), the lost credit (``drop_credit``), the lost status
 record (``lost_status``), the page deadlock (the case
 ``page_contention``), the repeated result (``result_replay``), the numbers
@@ -1752,6 +1776,27 @@ while the board drains (``replay_draining``).
      - Stop the forwarded clock for 50 µs inside the last job packet of a
        CTU. Check that the ``LINK_LOSS`` result of that job (zero vectors)
        arrives before the credit record whose CTU total frees its CTU.
+   * - Held job packet counted by the receiver
+     - The clock stops while the last words of job 0's packet wait in the
+       receiver's input stages. Core control closes the packet at the loss.
+       When the clock returns, the receiver finishes it and counts job 0
+       intact, core control takes that number as its own at the next link
+       event, and job 0 is neither searched nor flagged.
+     - Core control counts only the jobs that it took intact and uses the
+       receiver's number only before its first jobs packet or event.
+     - ``clock_stop_held`` (below), whose held job packet must come back
+       ``LINK_LOSS`` although a status record after the restart names its
+       last job. ``clock_stop_jobs`` meets the same case at seed 22.
+   * - Held CTU end
+     - As above, and CTU 0's end follows job 0's packet in the input
+       stages. When the clock returns, core control takes the late CTU end
+       and frees CTU 0 before job 0's ``LINK_LOSS`` result.
+     - After the closing end and event, the receive queue drops every entry
+       up to the receiver's own next event.
+     - ``clock_stop_held``: stop the forwarded clock 7 idle words behind a
+       CTU end whose job packet holds at least 4 jobs, with no idle words
+       between packets, so that both CRC words are parsed after the
+       restart. ``clock_stop`` meets the same case at seed 9.
    * - CTUs freed out of order
      - CTU 1 finishes first and frees group 1, which CTU 0 still reads. The
        host's next group goes to the slot of group 0, which is in use.

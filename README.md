@@ -38,12 +38,12 @@ missed, unchecked or not built, with the reason in the known issues.
 | Requirement | State | Evidence |
 |---|---|---|
 | Search algorithm, bit-exact against the model | met in simulation | Core bench with the RTL groups: every result of 24 runs (16 cases, 7 fault scenarios and a stream of two pictures of different widths) matches at 10-bit and at 8-bit samples (runs/window-review-cases.md); twelve full-length 1080p streams (122,142 jobs) match on 96bc4c0 at 8-bit and at 10-bit samples (runs/rate-current-tree.md) |
-| Top-level testbench against the model, with skew, drift, stalls, errors and resets | met except the listed latency miss and one seed of a clock loss | 31 of 33 runs pass at the full link rate, at 10-bit samples on 79b31ca (runs/link-directed-cases.md) and at the synthesized 8 bits on 81d16c2 (runs/top-regression-5.md); `window_edges` and `window_edges_224` match the model and miss only the 500 µs limit. With the two cases of runs/window-review-cases.md, 32 of 35 pass at 10 bits, and `clock_stop_jobs` fails at its new seed 22 (known issue 18) |
+| Top-level testbench against the model, with skew, drift, stalls, errors and resets | met except the listed latency miss | 31 of 33 runs pass at the full link rate, at 10-bit samples on 79b31ca (runs/link-directed-cases.md) and at the synthesized 8 bits on 81d16c2 (runs/top-regression-5.md); `window_edges` and `window_edges_224` match the model and miss only the 500 µs limit. With the two cases of runs/window-review-cases.md and the scenario `clock_stop_held`, 34 of 36 pass at 10 bits on dc8027e, and the two that fail are the latency misses (runs/clock-stop-cut-packet.md) |
 | Random access at 1080p60 | met at core level except 128 by 128 CUs | 96bc4c0 at 8-bit samples: 1.63 M to 1.85 M cycles per picture against 2.0 M for 16 by 16, 64 by 4, 4 by 64, 32 by 8, 8 by 8, 16 by 8 and mixed CUs; 2.08 M (104.1%) for 128 by 128 CUs, the same at 10 bits (runs/rate-current-tree.md) |
 | Low delay at 1080p30 | met at core level | 96bc4c0 at 8-bit samples: 2.77 M to 2.79 M cycles per picture against 4.0 M for 16 by 16, 64 by 4 and mixed CUs (runs/rate-current-tree.md) |
 | Results within 500 µs of a CTU's last job | met for the required streams | At most 378.8 µs over the twelve full-length streams at 8-bit samples and 361.9 µs at 10 bits on 96bc4c0 (runs/rate-current-tree.md); two stress cases miss it at the top level |
-| Flag, relock and resume within 2 ms after a link loss | met in simulation, derived at full load, except one seed | Top-level scenarios `clock_stop`, `clock_stop_jobs` (except seed 22, known issue 18), `lost_jobs`, `crc_group`, `lost_status` and `clock_loss_held` (64 lost jobs flagged within 23 µs with the clock still stopped); relock derived at 639 µs at full load (specification, Relock time; runs/link-scenarios.md) |
-| Jobs flagged, never dropped, results recovered on the return link | open at one seed | `clock_stop_jobs` leaves 52 jobs unanswered at seed 22 (known issue 18). Results are numbered and kept in a 256-entry replay buffer; scenarios `result_replay`, `replay_late`, `replay_draining`, `credit_violation`, `reset_transmit_end` and `reset_transmit_burst` pass (runs/link-replay.md, runs/link-scenarios.md, runs/result-backpressure.md, runs/link-directed-cases.md) |
+| Flag, relock and resume within 2 ms after a link loss | met in simulation, derived at full load | Top-level scenarios `clock_stop`, `clock_stop_jobs`, `clock_stop_held`, `lost_jobs`, `crc_group`, `lost_status` and `clock_loss_held` pass at every seed from 1 to 40 on dc8027e, 280 runs, and in the 160 runs that stop the clock the new credit epoch follows within 86.1 µs of its return (runs/clock-stop-cut-packet.md); `clock_loss_held` flags its 64 lost jobs within 23 µs with the clock still stopped; relock derived at 639 µs at full load (specification, Relock time; runs/link-scenarios.md) |
+| Jobs flagged, never dropped, results recovered on the return link | met in simulation | In the seven link-loss scenarios at seeds 1 to 40, every job comes back searched or `LINK_LOSS`, the jobs of a packet that the receiver finishes from its input stages after the clock returns included (`clock_stop_held` at every seed, `clock_stop_jobs` at seed 22, runs/clock-stop-cut-packet.md). Results are numbered and kept in a 256-entry replay buffer; scenarios `result_replay`, `replay_late`, `replay_draining`, `credit_violation`, `reset_transmit_end` and `reset_transmit_burst` pass (runs/link-replay.md, runs/link-scenarios.md, runs/result-backpressure.md, runs/link-directed-cases.md) |
 | Each domain reset alone, with an access in the first cycle after | met in simulation | Board bench and top-level scenarios `reset_receive`, `reset_transmit`, `reset_core`, `reset_transmit_end`, `reset_transmit_burst` |
 | 50,700 LUTs | open | 59,157 LUTs at 8-bit samples on d9a48ba (runs/fit-cut-cells.md) and 69,916 at 10 bits on 96bc4c0, whose RTL is d9a48ba's (runs/synth-10bit-current.md) |
 | Fit on the LFE5U-85F, every clock met | open | The 8-bit netlist of d9a48ba packs to 61,183 logic cells (73.2%), 60,049 flip-flops (72%) and 205 of 208 block RAMs, and the static and heap placers place it in about 25 minutes (runs/fit-cut-cells.md, runs/pnr-full-7.md). It has not routed: after 30 minutes router1 had 188,000 to 208,000 of about 317,000 arcs left on every netlist from 73% to 78%, placer, seed and timing weight tried, clearing 10 to 20 a second after an hour, and router2 diverged from about 80,000 overused wires. Placement estimates are 55 to 77 MHz for the 120 MHz core clock and 75 to 137 MHz for the 150 MHz word clocks. The last routed design was the half-rate core (runs/pnr-full-3.md) |
@@ -51,7 +51,7 @@ missed, unchecked or not built, with the reason in the known issues.
 | Every port with its pin and I/O standard | met | `tools/check_constraints.py` against the Trellis database; pins in doc/pins.rst |
 | Clock crossings listed, synchronized and bounded | listed and synchronized; bounds open | `tools/cdc_check.py` passes on the 8-bit netlist of ad4c7ea; the routed bounds need a routed design |
 | Fallback image in the flash | open | `tools/flash_image.sh` and `tools/check_flash.py` need the production bitstream, which needs a routed design |
-| Protocol models | met at reduced size | `make model`: the link model with result replay and the buffer ownership model of the current core, with its whole-buffer hand-over, both pass, cut down as the specification states; every recorded counterexample comes back when its fix is taken out (runs/ownership-model-2.md) |
+| Protocol models | met at reduced size | `make model`: the link model with result replay and packets held in the receiver's input stages at a clock loss, and the buffer ownership model of the current core, with its whole-buffer hand-over, both pass, cut down as the specification states; every recorded counterexample comes back when its fix is taken out (runs/ownership-model-2.md, runs/clock-stop-cut-packet.md) |
 | 90% RTL line coverage | met | 96.4% of 3,562 lines over the integrated top-level regression (runs/top-regression-4.md) |
 | Four-state run after reset | met for the ports | Icarus run of the real top level: no unknown value on the control outputs over 30 µs after reset (`tb/icarus/run.sh`, runs/icarus-elaboration.md) |
 | Netlist smoke test | met for the cases run | With models of the registered multipliers and of the block RAM (now with the 36-bit write beside an 18-bit read), which the cell library leaves without behaviour, the synthesized 8-bit netlist of d9a48ba passes `crossfade_ra` at the top level (34 of 34 results) and its core netlist passes two core bench cases with the RTL's cycle counts (`make netlist-test`, runs/fit-cut-cells.md, runs/netlist-sim.md) |
@@ -105,9 +105,8 @@ with `SAMPLE_BITS=8 CORE_BUILD=build/core8` and `--sample-bits 8` for the
 ## Known issues
 
 Each entry is a missed target, a failing or unrun check, or a part not
-built, with its reason. Entries 1, 5 and 18 are also in
-`tests/known_misses.txt` (`lut-target`, `latency-500us`,
-`clock-stop-jobs-lost`), from
+built, with its reason. Entries 1 and 5 are also in
+`tests/known_misses.txt` (`lut-target`, `latency-500us`), from
 which CI reports them as expected failures (XFAIL) while still running the
 checks; an entry that starts to pass there fails CI until it is removed.
 
@@ -203,7 +202,15 @@ checks; an entry that starts to pass there fails CI until it is removed.
    7) and lost for good. After a forwarded-clock loss, the jobs that the
    host issued after its last marker are flagged only after the relock,
    because their numbers reach the board only in the marker that follows
-   training. The link model was cut down to finish within five minutes
+   training. A packet whose last words are still in the receiver's input
+   stages when the forwarded clock stops, about 12 link words, is lost
+   although the host sent it whole, and its jobs come back `LINK_LOSS`.
+   The interface does not ask the host to send a picture start again
+   after a relock, and the testbench's host does not, so a picture start
+   lost that way, or cut by any loss, would leave the board searching the
+   following jobs with the previous picture's width and mode. No run
+   reaches that case (runs/clock-stop-cut-packet.md).
+   The link model was cut down to finish within five minutes
    (specification, Link protocol model).
 10. **Block RAM and multipliers exceed the requirements' table.** 205 EBR
     of the device's 208 against 144 at 8-bit samples, because each list's
@@ -260,12 +267,3 @@ checks; an entry that starts to pass there fails CI until it is removed.
     change its expected results follow the old model until `make refmodel`
     runs (`make cases` does that first). CI starts from an empty build
     folder, so it is not affected.
-18. **A forwarded-clock loss can leave jobs unanswered.** The top-level
-    scenario `clock_stop_jobs` fails at seed 22, which the regression gives
-    it since `narrow_picture` and `right_edge_next_row` joined the case list
-    ahead of it. After the retraining cuts a job packet short, the relock
-    status names job 265 as the last good one while the board counted 214
-    jobs received, and jobs 214 to 265 are neither searched nor flagged, so
-    the host waits for them for good. The same seed fails on 249c1e6, and
-    seeds 1 to 8, 20, 21 and 23 to 27 pass. The cause is not yet found
-    (listed miss `clock-stop-jobs-lost`, runs/window-review-cases.md).

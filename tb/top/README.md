@@ -68,8 +68,8 @@ Scenarios drive the sequence numbers and replays through these members of `HostL
 | `Bench::records_by_sequence` | Every result record kept, by its sequence number, duplicates included |
 | `HostLink::credit_violation` | Send one column group past the 18-slot credit, once (false) |
 | `HostLink::hold_after_drop` | After the dropped job packet, send idle words until the next marker and then ask for the clock stop (false) |
-| `HostLink::stop_after_jobs`, `HostLink::stop_after_words` | Ask for the clock stop behind the first job packet of at least this many jobs once a third of the jobs are sent, after this many idle words (0, none) |
-| `Bench::held_first`, `Bench::held_last` | First and last job number of that packet (-1) |
+| `HostLink::stop_after_jobs`, `HostLink::stop_after_words` | Ask for the clock stop behind the first CTU end, once a third of the jobs are sent, whose job packet before it holds at least this many jobs, after this many idle words (0, none) |
+| `Bench::held_first`, `Bench::held_last` | First and last job number of that job packet (-1) |
 | `ResultLink::result_starts` | Every result record from its first byte, with the bytes received before it ended or training cut it and whether its CRC was good |
 | `ResultLink::corrupt_flagged` | Flip one bit in the payload of the next result record flagged `LINK_LOSS` instead (false) |
 | `ResultLink::corrupted_job` | Job number of the record that `corrupt_result` or `corrupt_flagged` spoiled (-1) |
@@ -111,7 +111,7 @@ Scenarios drive the sequence numbers and replays through these members of `HostL
 | `lost_jobs` | The second job packet is dropped, its sequence number and job numbers used up | A status record within 40 us, its jobs flagged LINK_LOSS with zero vectors |
 | `clock_stop` | The forwarded clock stops for 100 us | Link up within 2 ms of the restart, CLOCK_LOSSES and RELOCKS counted |
 | `clock_stop_jobs` | The forwarded clock stops for 50 us inside the last job packet of a CTU | The cut job's LINK_LOSS result before the credit that frees its CTU |
-| `clock_stop_held` | The forwarded clock stops for 50 us 8 idle words behind the CRC word of a job packet of at least 16 jobs, so that the packet's last words wait in the board's input stages | A status record after the restart names the packet's last job as received intact, and every job of the packet comes back LINK_LOSS |
+| `clock_stop_held` | With no idle words between packets, the forwarded clock stops for 50 us 7 idle words behind a CTU end whose job packet holds at least 4 jobs, so that the end of that job packet and the CTU end wait in the board's input stages | A status record after the restart names the job packet's last job as received intact, every job of that packet comes back LINK_LOSS, and the CTU is freed only after those results |
 | `drop_credit` | The credit record that frees the last CTU is ignored | The totals repaired within 9 us |
 | `reset_receive`, `reset_transmit`, `reset_core` | DOMAIN_RESET of one domain in mid-traffic, with SPI reads across the release | Jobs caught by the reset flagged or exact, later jobs exact |
 | `param_commit` | The most used parameter set is rewritten and committed while its jobs run | Each job matches the old or the new set, the new one once it was sent after the commit |
