@@ -38,7 +38,7 @@ missed, unchecked or not built, with the reason in the known issues.
 | Requirement | State | Evidence |
 |---|---|---|
 | Search algorithm, bit-exact against the model | met in simulation | Core bench with the RTL groups: every result of 24 runs (16 cases, 7 fault scenarios and a stream of two pictures of different widths) matches at 10-bit and at 8-bit samples (runs/window-review-cases.md); twelve full-length 1080p streams (122,142 jobs) match on 96bc4c0 at 8-bit and at 10-bit samples (runs/rate-current-tree.md) |
-| Top-level testbench against the model, with skew, drift, stalls, errors and resets | met except the listed latency miss | 31 of 33 runs pass at the full link rate, at 10-bit samples on 79b31ca (runs/link-directed-cases.md) and at the synthesized 8 bits on 81d16c2 (runs/top-regression-5.md); `window_edges` and `window_edges_224` match the model and miss only the 500 µs limit. With the two cases of runs/window-review-cases.md and the scenario `clock_stop_held`, 34 of 36 pass at 10 bits on dc8027e, and the two that fail are the latency misses (runs/clock-stop-cut-packet.md) |
+| Top-level testbench against the model, with skew, drift, stalls, errors and resets | met except the listed latency miss | 31 of 33 runs pass at the full link rate, at 10-bit samples on 79b31ca (runs/link-directed-cases.md) and at the synthesized 8 bits on 81d16c2 (runs/top-regression-5.md); `window_edges` and `window_edges_224` match the model and miss only the 500 µs limit. With the two cases of runs/window-review-cases.md and the scenario `clock_stop_held`, 34 of 36 pass on dc8027e at 10 and at 8 bits, and the two that fail are the latency misses (runs/clock-stop-cut-packet.md) |
 | Random access at 1080p60 | met at core level except 128 by 128 CUs | 96bc4c0 at 8-bit samples: 1.63 M to 1.85 M cycles per picture against 2.0 M for 16 by 16, 64 by 4, 4 by 64, 32 by 8, 8 by 8, 16 by 8 and mixed CUs; 2.08 M (104.1%) for 128 by 128 CUs, the same at 10 bits (runs/rate-current-tree.md) |
 | Low delay at 1080p30 | met at core level | 96bc4c0 at 8-bit samples: 2.77 M to 2.79 M cycles per picture against 4.0 M for 16 by 16, 64 by 4 and mixed CUs (runs/rate-current-tree.md) |
 | Results within 500 µs of a CTU's last job | met for the required streams | At most 378.8 µs over the twelve full-length streams at 8-bit samples and 361.9 µs at 10 bits on 96bc4c0 (runs/rate-current-tree.md); two stress cases miss it at the top level |

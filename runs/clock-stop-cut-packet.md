@@ -12,6 +12,7 @@ behind it. Two faults followed from that.
 tb/top/run.sh clock_stop_jobs 22
 tb/top/run.sh SCENARIO SEED                 # seeds 1 to 40 of seven scenarios, four runs side by side
 make top-test                               # the whole top-level regression at 10 bits, with the listed misses
+SAMPLE_BITS=8 tb/top/run_all.sh 4           # the same at 8 bits
 tb/link_rx/run.sh
 tb/board/run.sh
 make model
@@ -123,6 +124,7 @@ their recorded messages. The ownership replays were not run.
 | `clock_stop_held`, seeds 1 to 40 | 0 pass (27 leave jobs unanswered, 13 free the CTU early) | 27 pass (13 free the CTU early) | 40 pass |
 | `lost_jobs`, `crc_group`, `lost_status`, `clock_loss_held`, seeds 1 to 40 each | not run | not run | 160 pass |
 | Top-level regression, 10 bits | 32 of 35 (runs/window-review-cases.md) | not run | 34 of 36 pass, the two that fail are the listed latency misses |
+| Top-level regression, 8 bits | not run | not run | 34 of 36 pass, the same two fail on latency alone |
 | Link bench | not run | not run | 66 and 70 checks pass with one and two words per entry, 12 model checks |
 | Board bench | not run | not run | 241 and 24 checks pass |
 | Core bench, 24 runs per width | not run | 24 of 24 pass at each width, and the 21 traces that have a reference are byte-identical to it | no core change since 062b87e |
@@ -130,11 +132,12 @@ their recorded messages. The ownership replays were not run.
 The sweeps of the 5198875 and 062b87e columns ran the testbench of dc8027e on the older RTL. In the 160 sweep runs that
 stop the clock, link up is reported 42.0 µs after the clock returns and the new credit epoch follows within 86.1 µs. In
 the regression `clock_stop_jobs` ran at its seed 22 and `clock_stop_held` at 36. `window_edges` and `window_edges_224`
-returned all 128 results matching the model and failed only the 500 µs limit, the longest wait 736.6 µs.
+returned all 128 results matching the model and failed only the 500 µs limit, with longest waits of 633.0 µs and 736.6
+µs at either width.
 
 ## Not run or not covered
 
-- The 8-bit top-level regression, the coverage run, the netlist runs, the group smoke benches, synthesis and place and
+- The coverage run, the netlist runs, the group smoke benches, synthesis and place and
   route were not run. The changed `link_rx` logic was not timed. It adds a state and a mux in front of the receive
   queue's read, on the core clock.
 - `tools/lint.sh` was run at 208 and 224 rows with the default sample width only. The Icarus four-state run passes.
