@@ -435,10 +435,10 @@ together with the test or run that shows the fix works.
        of the logic cells on 96bc4c0) needs 229 of the 208 block RAMs. It is
        placed, with estimates of 46 to 80 MHz for the core clock, and does
        not route after three approaches (cell cuts, placer and router
-       settings, compact window store plans): router1 still had 137,512 of
-       317,000 arcs left after 90 minutes on the best run and router2 turns
+       settings, compact window store plans): router1 still had 120,467 of
+       317,000 arcs left after 174 minutes on the best run and router2 turns
        or stalls above 60,000 overused wires. Group 1 alone routes out of
-       context at 127.7 MHz on two seeds.
+       context at 146.3 and 156.5 MHz on two seeds of d0fcf7e.
      - Out-of-context runs of one group at both widths
        (``runs/ooc-full-rate-group.md``), whole-design synthesis
        (``runs/synth-full-5.md``, ``runs/fit-registers-and-ram.md``,

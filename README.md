@@ -46,7 +46,7 @@ missed, unchecked or not built, with the reason in the known issues.
 | Jobs flagged, never dropped, results recovered on the return link | met in simulation | In the seven link-loss scenarios at seeds 1 to 40, every job comes back searched or `LINK_LOSS`, the jobs of a packet that the receiver finishes from its input stages after the clock returns included (`clock_stop_held` at every seed, `clock_stop_jobs` at seed 22, runs/clock-stop-cut-packet.md). Results are numbered and kept in a 256-entry replay buffer; scenarios `result_replay`, `replay_late`, `replay_draining`, `credit_violation`, `reset_transmit_end` and `reset_transmit_burst` pass (runs/link-replay.md, runs/link-scenarios.md, runs/result-backpressure.md, runs/link-directed-cases.md) |
 | Each domain reset alone, with an access in the first cycle after | met in simulation | Board bench and top-level scenarios `reset_receive`, `reset_transmit`, `reset_core`, `reset_transmit_end`, `reset_transmit_burst` |
 | 50,700 LUTs | open | 59,157 LUTs at 8-bit samples on d9a48ba (runs/fit-cut-cells.md) and 69,916 at 10 bits on 96bc4c0, whose RTL is d9a48ba's (runs/synth-10bit-current.md) |
-| Fit on the LFE5U-85F, every clock met | open | The 8-bit netlist of f7caf8d packs to 61,452 logic cells (73.5%), 60,027 flip-flops (72%) and 205 of 208 block RAMs, and is placed in 10 to 25 minutes, but the whole design has not routed after three approaches: cell cuts from 90.6% to 73.2%, placer and router settings, and compact window store plans. The best run, bot2-s1 on d9a48ba, still had 137,512 of 316,999 arcs left after 90 minutes of router1 (runs/pnr-full-7.md, runs/pnr-full-8.md). Placement estimates are 46 to 80 MHz for the 120 MHz core clock and 66 to 137 MHz for the 150 MHz word clocks. Group 1 alone routes out of context at 127.7 MHz on two seeds against its 160 MHz target (runs/ooc-group-routed.md). The last routed whole design was the half-rate core (runs/pnr-full-3.md) |
+| Fit on the LFE5U-85F, every clock met | open | The 8-bit netlist of f7caf8d packs to 61,452 logic cells (73.5%), 60,027 flip-flops (72%) and 205 of 208 block RAMs, and is placed in 10 to 25 minutes, but the whole design has not routed after three approaches: cell cuts from 90.6% to 73.2%, placer and router settings, and compact window store plans. The best run, bot2-s1 on d9a48ba, still had 120,467 of 316,999 arcs left after 174 minutes of router1 (runs/pnr-full-7.md, runs/pnr-full-8.md). Placement estimates are 46 to 80 MHz for the 120 MHz core clock and 66 to 137 MHz for the 150 MHz word clocks. Group 1 alone routes out of context at 107.8 to 156.5 MHz over the seeds of its last three commits, 146.3 and 156.5 MHz on d0fcf7e, against its 160 MHz target (runs/ooc-group-routed.md). The last routed whole design was the half-rate core (runs/pnr-full-3.md) |
 | Hold | open | Not analysed by nextpnr-ecp5, and no routed design |
 | Every port with its pin and I/O standard | met | `tools/check_constraints.py` against the Trellis database; pins in doc/pins.rst |
 | Clock crossings listed, synchronized and bounded | listed and synchronized; bounds open | `tools/cdc_check.py` passes on the 8-bit netlist of ad4c7ea; the routed bounds need a routed design |
@@ -139,8 +139,8 @@ checks; an entry that starts to pass there fails CI until it is removed.
    runs/pnr-full-8.md). The placers spread the cells over 94% of the
    slices. None routed. Router1 had 173,000 to 212,000 of about 317,000
    arcs left after 30 minutes, and the best run (bot2-s1, window stores in
-   the two lower block RAM rows) 137,512 after 90 minutes, still clearing
-   about 8 arcs a second. Router2 turned at about 80,000 overused wires
+   the two lower block RAM rows) 120,467 after 174 minutes, clearing about
+   3 arcs a second. Router2 turned at about 80,000 overused wires
    with its default weights and slowed to under 600 an iteration at about
    62,000 with the alternate ones. These three approaches (cell cuts,
    placer and router settings, compact plans) have all missed, so the
@@ -151,9 +151,10 @@ checks; an entry that starts to pass there fails CI until it is removed.
    94 to 137 MHz and 66 to 89 MHz for the 150 MHz receive and transmit
    word clocks, and 57 to 106 MHz for the 50 MHz control clock. They are
    pessimistic: group 1 alone, estimated at 71.8 MHz on one seed, routed
-   at 97.8 MHz, and after three cycle-exact fixes to its control it routes
-   at 127.7 MHz on both seeds against its 160 MHz out-of-context target,
-   its worst path being the sequencer's single-cycle port decision
+   at 97.8 MHz, and after cycle-exact fixes to its control it routes at
+   146.3 and 156.5 MHz on two seeds of d0fcf7e against its 160 MHz
+   out-of-context target, its worst paths being the sequencer's
+   single-cycle port decision and the window read address reduction
    (runs/ooc-group-routed.md). The other out-of-context figures are
    core_engine 125 to 150 MHz over five seeds after its cuts
    (runs/ooc-context-engine-area.md), core_rx 133 to 153 MHz and

@@ -1,6 +1,6 @@
 # Refinement group routed out of context
 
-Group 1 (`refine_group`, `LIST=1`, five cost sections) at 8-bit samples had been placed alone but never routed: router2 stopped at 9,520 to 17,960 overused wires in every earlier run (run records "Full-rate refinement group, out of context" and "Place and route at 73% to 78% of the logic cells: placed, not routed"). With router1 instead it routes in 4 to 23 minutes. The routed critical paths then named three paths in the group's control, each fixed without changing any cycle, and the group now routes at 127.7 MHz on both seeds, against the 120 MHz core clock and the 160 MHz out-of-context target.
+Group 1 (`refine_group`, `LIST=1`, five cost sections) at 8-bit samples had been placed alone but never routed: router2 stopped at 9,520 to 17,960 overused wires in every earlier run (run records "Full-rate refinement group, out of context" and "Place and route at 73% to 78% of the logic cells: placed, not routed"). With router1 instead it routes in 4 to 23 minutes. The routed critical paths then named paths in the group's control, each fixed without changing any cycle, and on d0fcf7e the group routes at 146.3 and 156.5 MHz on seeds 1 and 3, against the 120 MHz core clock and the 160 MHz out-of-context target.
 
 ```
 DEFINES="-DBCW_WINDOW_ROWS=208 -G LIST=1 -G SAMPLE_BITS=8" SYNTH_OPTIONS=-nowidelut PLACER=static \
@@ -49,8 +49,12 @@ clk-to-q  0.40  0.40 Source step_plan_TRELLIS_FF_Q_1.Q
  routing  0.53  7.83 Net build_x_TRELLIS_FF_Q_CE
 ```
 
-Every change keeps each cycle: the core bench's 21 runs give cycle traces byte-identical to those of 1d5f082 at 10-bit and at 8-bit samples after each commit, and the unit benches pass after the window store change. The whole design at f7caf8d takes 59,426 LUTs (269 more than d9a48ba, for the parallel compares) and 60,027 flip-flops.
+Seed 1 routes at 127.75 MHz with its worst path from the result queue pointers through `emit` and the occupancy adder into `room` (7.83 ns).
+
+Three more commits followed, each keeping every cycle. df6dec1 registers the compares that the port decision waited on (a walk's tile against its last tile, a build's plan against a whole buffer, the count of originals against zero), each made for the walk's next state and selected late, and counts the occupancy for every outcome of both the accept and the emit. Seed 1 then failed at 107.8 MHz on the command accept, whose net drove the clock enables of the whole command register as well as the counts and took 3.10 ns of routing. e9dced7 loads the command register whenever it is free, which is safe because its contents count only with `incoming_valid`, so the accept drives only the counts. The result emit, a compare of the queue pointers, was then the worst path on two seeds (129 and 133 MHz), and d0fcf7e registers whether each result queue holds an entry, compared for the pointers' next values. On d0fcf7e seed 1 routes at 146.3 MHz, its worst path again the port decision (6.83 ns, seven LUT levels), and seed 3 at 156.5 MHz, its worst path the window store's read address reduction modulo 24 (6.39 ns).
+
+Every change keeps each cycle: the core bench's 21 runs give cycle traces byte-identical to those of 1d5f082 at 10-bit and at 8-bit samples after each commit (the three cases added since have no earlier trace and pass), the unit benches pass after the window store change, and the four-state run passes after e9dced7 and d0fcf7e. The whole design at f7caf8d takes 59,426 LUTs (269 more than d9a48ba, for the parallel compares) and 60,027 flip-flops. The synthesized core netlist of f7caf8d passes the core bench's two netlist cases (`tb/netlist/core.sh`: `crossfade_ra` 34 of 34, `mixed_random_ra` 309 of 309 in 75,424 cycles, the RTL's count).
 
 ## Not met and not run
 
-The group does not reach the 160 MHz out-of-context target, which leaves a third of margin over the core clock for the whole device. To get there, the port decision must be split over two cycles, which changes the cycles and needs the rate runs again. Group 0, the 10-bit group and hold were not run or checked. Only seeds 1 and 2 were run, on a shared machine.
+The group does not reach the 160 MHz out-of-context target on any seed, which would leave a third of margin over the core clock for the whole device. The port decision still takes seven LUT levels in one cycle, and splitting it over two cycles would change the cycles and need the rate runs again. The routed figure varies by up to 31 MHz between seeds of one netlist (df6dec1), so two or three seeds per commit do not bound it. The whole design was not synthesized again after f7caf8d, group 0, the 10-bit group and hold were not run or checked, and the runs shared the machine.
