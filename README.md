@@ -32,7 +32,11 @@ Rate figures of earlier trees say so. The area cuts up to d9a48ba kept
 every cycle trace of the core bench's 21 runs byte-identical to that of
 1d5f082 at both widths (runs/fit-cut-cells.md), and the twelve long rate
 streams on 96bc4c0 give traces identical to 1d5f082's at both widths
-(runs/rate-current-tree.md). Met means shown by a run; open means
+(runs/rate-current-tree.md). The group control fixes of fca3f18 to
+d0fcf7e and the link fixes merged in 130c746 keep the 21 short traces
+identical at both widths on 130c746 (runs/ooc-group-routed.md,
+runs/clock-stop-cut-packet.md); the long streams were not run again on
+them. Met means shown by a run; open means
 missed, unchecked or not built, with the reason in the known issues.
 
 | Requirement | State | Evidence |
@@ -45,8 +49,8 @@ missed, unchecked or not built, with the reason in the known issues.
 | Flag, relock and resume within 2 ms after a link loss | met in simulation, derived at full load | Top-level scenarios `clock_stop`, `clock_stop_jobs`, `clock_stop_held`, `lost_jobs`, `crc_group`, `lost_status` and `clock_loss_held` pass at every seed from 1 to 40 on dc8027e, 280 runs, and in the 160 runs that stop the clock the new credit epoch follows within 86.1 µs of its return (runs/clock-stop-cut-packet.md); `clock_loss_held` flags its 64 lost jobs within 23 µs with the clock still stopped; relock derived at 639 µs at full load (specification, Relock time; runs/link-scenarios.md) |
 | Jobs flagged, never dropped, results recovered on the return link | met in simulation | In the seven link-loss scenarios at seeds 1 to 40, every job comes back searched or `LINK_LOSS`, the jobs of a packet that the receiver finishes from its input stages after the clock returns included (`clock_stop_held` at every seed, `clock_stop_jobs` at seed 22, runs/clock-stop-cut-packet.md). Results are numbered and kept in a 256-entry replay buffer; scenarios `result_replay`, `replay_late`, `replay_draining`, `credit_violation`, `reset_transmit_end` and `reset_transmit_burst` pass (runs/link-replay.md, runs/link-scenarios.md, runs/result-backpressure.md, runs/link-directed-cases.md) |
 | Each domain reset alone, with an access in the first cycle after | met in simulation | Board bench and top-level scenarios `reset_receive`, `reset_transmit`, `reset_core`, `reset_transmit_end`, `reset_transmit_burst` |
-| 50,700 LUTs | open | 59,157 LUTs at 8-bit samples on d9a48ba (runs/fit-cut-cells.md) and 69,916 at 10 bits on 96bc4c0, whose RTL is d9a48ba's (runs/synth-10bit-current.md) |
-| Fit on the LFE5U-85F, every clock met | open | The 8-bit netlist of f7caf8d packs to 61,452 logic cells (73.5%), 60,027 flip-flops (72%) and 205 of 208 block RAMs, and is placed in 10 to 25 minutes, but the whole design has not routed after three approaches: cell cuts from 90.6% to 73.2%, placer and router settings, and compact window store plans. The best run, bot2-s1 on d9a48ba, still had 120,467 of 316,999 arcs left after 174 minutes of router1 (runs/pnr-full-7.md, runs/pnr-full-8.md). Placement estimates are 46 to 80 MHz for the 120 MHz core clock and 66 to 137 MHz for the 150 MHz word clocks. Group 1 alone routes out of context at 107.8 to 156.5 MHz over the seeds of its last three commits, 146.3 and 156.5 MHz on d0fcf7e, against its 160 MHz target (runs/ooc-group-routed.md). The last routed whole design was the half-rate core (runs/pnr-full-3.md) |
+| 50,700 LUTs | open | 59,542 LUTs at 8-bit samples on f79fbd0 (runs/ci-8.md), 59,157 on d9a48ba (runs/fit-cut-cells.md), and 69,916 at 10 bits on 96bc4c0, whose RTL is d9a48ba's (runs/synth-10bit-current.md) |
+| Fit on the LFE5U-85F, every clock met | open | The 8-bit netlist of f79fbd0 packs to 61,565 logic cells (73.6%), 60,040 flip-flops (72%) and 205 of 208 block RAMs (runs/ci-8.md). That of f7caf8d (61,452 cells) is placed in 10 to 25 minutes, but the whole design has not routed after three approaches: cell cuts from 90.6% to 73.2%, placer and router settings, and compact window store plans. The best run, bot2-s1 on d9a48ba, still had 120,467 of 316,999 arcs left after 174 minutes of router1 (runs/pnr-full-7.md, runs/pnr-full-8.md). Placement estimates are 46 to 80 MHz for the 120 MHz core clock and 66 to 137 MHz for the 150 MHz word clocks. Group 1 alone routes out of context at 107.8 to 156.5 MHz over the seeds of its last three commits, 146.3 and 156.5 MHz on d0fcf7e, against its 160 MHz target (runs/ooc-group-routed.md). The last routed whole design was the half-rate core (runs/pnr-full-3.md) |
 | Hold | open | Not analysed by nextpnr-ecp5, and no routed design |
 | Every port with its pin and I/O standard | met | `tools/check_constraints.py` against the Trellis database; pins in doc/pins.rst |
 | Clock crossings listed, synchronized and bounded | listed and synchronized; bounds open | `tools/cdc_check.py` passes on the 8-bit netlist of ad4c7ea; the routed bounds need a routed design |
@@ -54,7 +58,7 @@ missed, unchecked or not built, with the reason in the known issues.
 | Protocol models | met at reduced size | `make model`: the link model with result replay and packets held in the receiver's input stages at a clock loss, and the buffer ownership model of the current core, with its whole-buffer hand-over, both pass, cut down as the specification states; every recorded counterexample comes back when its fix is taken out (runs/ownership-model-2.md, runs/clock-stop-cut-packet.md) |
 | 90% RTL line coverage | met | 96.4% of 3,562 lines over the integrated top-level regression (runs/top-regression-4.md) |
 | Four-state run after reset | met for the ports | Icarus run of the real top level: no unknown value on the control outputs over 30 µs after reset (`tb/icarus/run.sh`, runs/icarus-elaboration.md) |
-| Netlist smoke test | met for the cases run | With models of the registered multipliers and of the block RAM (now with the 36-bit write beside an 18-bit read), which the cell library leaves without behaviour, the synthesized 8-bit netlist of d9a48ba passes `crossfade_ra` at the top level (34 of 34 results) and its core netlist passes two core bench cases with the RTL's cycle counts (`make netlist-test`, runs/fit-cut-cells.md, runs/netlist-sim.md) |
+| Netlist smoke test | met for the cases run | With models of the registered multipliers and of the block RAM (now with the 36-bit write beside an 18-bit read), which the cell library leaves without behaviour, the synthesized 8-bit netlist of d9a48ba passes `crossfade_ra` at the top level (34 of 34 results) and its core netlist, and that of f7caf8d, pass two core bench cases with the RTL's cycle counts (`make netlist-test`, runs/fit-cut-cells.md, runs/netlist-sim.md, runs/ooc-group-routed.md) |
 | Second release, plus or minus 40 rows | built | Every bench also builds with 224 window rows; `window_edges_224` runs at the top level and in the core bench |
 
 ## Building and testing
@@ -66,7 +70,7 @@ if you want results to survive a fresh checkout.
 
 | Command | What it does | Time |
 |---|---|---|
-| `make test` | Everything that CI runs (`.ci/run` calls it, with `make -j6`): lint, model tests, unit benches, link, board, core and top-level benches, the four-state run, the sign-off self-test, the constraint check, synthesis and packing at 8-bit samples, and the planted faults | 12 to 16 min in CI (runs/ci-4.md), 15 min on fb6cdde (runs/ci-5.md), 6 to 8 min on the current tree (runs/ci-6.md, runs/ci-7.md) |
+| `make test` | Everything that CI runs (`.ci/run` calls it, with `make -j6`): lint, model tests, unit benches, link, board, core and top-level benches, the four-state run, the sign-off self-test, the constraint check, synthesis and packing at 8-bit samples, and the planted faults | 12 to 16 min in CI (runs/ci-4.md), 15 min on fb6cdde (runs/ci-5.md), 6 to 8 min on the current tree (runs/ci-6.md, runs/ci-7.md, runs/ci-8.md) |
 | `make refmodel-test` | Build the bit-exact model and run its unit tests | seconds |
 | `make cases` | Regenerate the short cases in `tests/cases/` with their expected results | 10 s |
 | `make synth`, `make pack` | Synthesize the whole design and pack it for the device, at 8-bit samples (`SAMPLE_BITS=10` for the other width) | 15 min |
@@ -230,7 +234,7 @@ checks; an entry that starts to pass there fails CI until it is removed.
     and its builder's outputs in multiplier blocks to save logic cells
     (runs/ooc-full-rate-group.md).
 11. **CI leaves out the slow checks.** It runs the checks side by side
-    with `make -j6` in 6 to 16 minutes (runs/ci-4.md, runs/ci-6.md, runs/ci-7.md), but not the group
+    with `make -j6` in 6 to 16 minutes (runs/ci-4.md, runs/ci-6.md, runs/ci-7.md, runs/ci-8.md), but not the group
     smoke benches, the behavioural stand-ins or the long rate cases, and
     the top-level regression only at 10-bit samples, while synthesis and
     packing run at 8 bits (the core bench runs at both). The 8-bit
