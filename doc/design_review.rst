@@ -438,7 +438,7 @@ together with the test or run that shows the fix works.
        settings, compact window store plans): router1 still had 120,467 of
        317,000 arcs left after 174 minutes on the best run and router2 turns
        or stalls above 60,000 overused wires. Group 1 alone routes out of
-       context at 146.3 and 156.5 MHz on two seeds of d0fcf7e.
+       context at 140.5 to 156.5 MHz on three seeds of d0fcf7e.
      - Out-of-context runs of one group at both widths
        (``runs/ooc-full-rate-group.md``), whole-design synthesis
        (``runs/synth-full-5.md``, ``runs/fit-registers-and-ram.md``,

@@ -23,14 +23,14 @@ The floorplan puts each store's eight row banks two to a block RAM row, over all
 | bot2-s1 | d9a48ba | stores in Y 70 and 82, edge banks and receive queue in Y 46 | 852,863 | 66.9, 116.3, 76.3, 74.0 | 173,011, 152,168, 137,512 (120,467 at 174 min) |
 | bot3-s1 | d9a48ba | as bot2, multipliers from Y 58 | 867,060 | 70.5, 106.2, 79.3, 76.1 | 188,052 (176,939 at 49 min, stopped) |
 | top2-s1 | d9a48ba | stores in Y 22 and 46, edge banks in Y 70, multipliers from Y 10 | 918,522 | 53.7, 113.0, 73.1, 76.8 | 255,893 at 28 min, stopped |
-| f7-static1 | f7caf8d | default | 839,275 | 79.6, 123.4, 79.5, 96.5 | 212,020, 187,560, 174,426 |
-| f7-bot-s1 | f7caf8d | as bot2 | 860,387 | 69.9, 109.8, 75.4, 74.8 | 193,682, 162,570 |
-| f7-bot-s2 | f7caf8d | as bot2, seed 2 | 860,557 | 73.5, 113.0, 74.4, 70.4 | 183,319, 157,532 |
-| f7-heap1 | f7caf8d | default, heap placer | 802,834 | 54.6, 118.9, 87.7, 89.1 | 191,695, 161,951 |
+| f7-static1 | f7caf8d | default | 839,275 | 79.6, 123.4, 79.5, 96.5 | 212,020, 187,560, 174,426 (167,430 at 112 min, stopped) |
+| f7-bot-s1 | f7caf8d | as bot2 | 860,387 | 69.9, 109.8, 75.4, 74.8 | 193,682, 162,570, 147,245 |
+| f7-bot-s2 | f7caf8d | as bot2, seed 2 | 860,557 | 73.5, 113.0, 74.4, 70.4 | 183,319, 157,532, 142,153 |
+| f7-heap1 | f7caf8d | default, heap placer | 802,834 | 54.6, 118.9, 87.7, 89.1 | 191,695, 161,951 (151,268 at 77 min, stopped) |
 
 The first script sent the edge banks with their word banks, because it looked for the edge bank in the memory's name, which ends one level above it. The rows overflowed and 4 to 7 banks of each store were spilled into a third row, so top-s1, top-s3 and bot-s1 do not show the plan. bot2 and later runs place every word bank in its two rows and every edge bank in its own.
 
-With the stores in Y 70 and 82, the bilinear stages are drawn to the multiplier rows in the upper half and the core control to the middle (picture below), so the placed wire length grows by 2% to 4% over the default plan. Router1 nevertheless clears arcs faster on it: bot2-s1 stays about 25,000 arcs ahead of the replayed default placement at every half hour, and on f7caf8d both seeds of the compact plan lead the default static placement by 18,000 to 30,000 arcs at 30 minutes and 60 minutes, though the heap placer's default run is as far on at 60 minutes. At the end of this landing bot2-s1 had 120,467 arcs left after 174 minutes, clearing about 3 arcs a second, so it would need many more hours if it finishes at all. bot3, with the bilinear stages' multipliers moved next to the stores, routed no faster than the default plan. The gain of the compact plan is a few runs' worth and not understood, so the default plan was kept.
+With the stores in Y 70 and 82, the bilinear stages are drawn to the multiplier rows in the upper half and the core control to the middle (picture below), so the placed wire length grows by 2% to 4% over the default plan. Router1 nevertheless clears arcs faster on it: bot2-s1 stays about 25,000 arcs ahead of the replayed default placement at every half hour, and on f7caf8d both seeds of the compact plan lead the default static placement by 18,000 to 32,000 arcs at 30, 60 and 90 minutes, though the heap placer's default run is about as far on at 60 minutes. At the end of this landing bot2-s1 had 120,467 arcs left after 174 minutes, clearing about 3 arcs a second, so it would need many more hours if it finishes at all. bot3, with the bilinear stages' multipliers moved next to the stores, routed no faster than the default plan. The gain of the compact plan is a few runs' worth and not understood, so the default plan was kept.
 
 ## Router settings
 

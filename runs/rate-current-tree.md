@@ -145,3 +145,14 @@ Its Status section and the entry on core-level rates under Known issues still sa
 ## Not run or not checked
 
 Every stream ran at both widths. The streams were not run at 224 window rows, because the generator writes the long cases at 208 rows only, nor with the behavioural groups. The rates are still shown at core level only, and the five-index picture's slip over the pictures that follow it is still derived.
+
+## Tree of 130c746
+
+The group control fixes of fca3f18 to d0fcf7e and the clock-loss fixes merged in 130c746 were checked on the same 24 runs. The core benches built from 130c746 (RTL unchanged up to 0ed0cee) ran every stream at both widths with `--trace`, and each trace was compared with `cmp` against the trace of the same run on 96bc4c0 above:
+
+```
+full_ra_1080p_128x128 8: exit 0, 165 passed, 0 failed, trace identical
+full_ra_1080p_five_index 10: exit 0, 8160 passed, 0 failed, trace identical
+```
+
+All 24 runs pass with every result matching the model, and all 24 traces are byte-identical, so every figure of the tables above holds for 130c746.
