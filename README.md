@@ -115,9 +115,11 @@ which CI reports them as expected failures (XFAIL) while still running the
 checks; an entry that starts to pass there fails CI until it is removed.
 
 1. **The requirements' LUT figure is missed.** At 8-bit samples the design
-   takes 59,157 LUTs on d9a48ba against 50,700 (17% over) and packs to
-   61,183 of the 83,640 logic cells (73.2%) and 60,049 flip-flops (72%),
-   so it is now within the plan's 80% line. The cut from 75,799 cells came
+   takes 59,542 LUTs on f79fbd0 against 50,700 (17% over) and packs to
+   61,565 of the 83,640 logic cells (73.6%) and 60,040 flip-flops (72%,
+   runs/ci-8.md), so it is within the plan's 80% line. On d9a48ba it took
+   59,157 LUTs and 61,183 cells; the later group control fixes added the
+   difference. The cut from 75,799 cells came
    from every unit with the behaviour of every cycle kept: the 8-bit
    window store reads 12-sample halves through 18-bit block RAM ports, the
    bilinear filters and target builders take their selects inside the
@@ -168,15 +170,18 @@ checks; an entry that starts to pass there fails CI until it is removed.
    against its 150 MHz clock (runs/ooc-link-parser.md). The core control
    cuts put the block RAM's 4.26 ns clock-to-output in front of four more
    engine and record unit paths (runs/block-ram-tables.md), which were
-   not timed. A placement picture is in runs/pictures/pnr-full-8-compact.png.
+   not timed, and neither was the state that the clock-loss fix of
+   dc8027e adds in front of the receive queue (runs/clock-stop-cut-packet.md).
+   A placement picture is in runs/pictures/pnr-full-8-compact.png.
 3. **Random access with 128 by 128 CUs misses its rate by 4%.** It takes
-   2.08 M cycles per picture against 2.0 M. A 128 by 128 target fills a
+   2.08 M cycles per picture against 2.0 M at either sample width
+   (runs/rate-current-tree.md). A 128 by 128 target fills a
    group's target buffer, and the buffer is now handed to the next
    context's build behind the pass's last read, which took the stream from
    2.39 M. The rest is set by the two CTUs in flight, which leave too few
    contexts to keep both groups busy (review row C2, runs/rate-two-groups.md).
-   A random-access picture with five indices takes 2.78 M cycles (139%)
-   and slips 6.5 ms, as the specification states (review row C5).
+   A random-access picture with five indices takes 2.77 M cycles (138.6%)
+   at 8 bits and slips 6.4 ms, as the specification states (review row C5).
 4. **Hold is not checked.** nextpnr-ecp5 has no hold analysis, and its
    delay data are not bounds, so `tools/hold_check.py` always reports
    unchecked and the release flow fails on it (doc/timing.rst, section
@@ -192,7 +197,8 @@ checks; an entry that starts to pass there fails CI until it is removed.
    link traffic, so unknown values inside the core are not checked. The
    synthesized netlist ran one top-level case and two core cases, at 8
    bits and 208 window rows, on a block RAM model written for these runs
-   (runs/netlist-sim.md); the fault scenarios did not run on it, and the
+   (runs/netlist-sim.md), the core cases again on f7caf8d
+   (runs/ooc-group-routed.md) but not on the later commits; the fault scenarios did not run on it, and the
    netlist runs are not in CI (about 15 minutes each to build).
 7. **Rates are shown at core level, not at the top level.** The full
    1080p runs drive the core bench at line rate; the top-level bench is
