@@ -435,8 +435,8 @@ together with the test or run that shows the fix works.
        of the logic cells on 96bc4c0) needs 229 of the 208 block RAMs. It is
        placed, with estimates of 46 to 80 MHz for the core clock, and does
        not route after three approaches (cell cuts, placer and router
-       settings, compact window store plans): router1 still had 120,467 of
-       317,000 arcs left after 174 minutes on the best run and router2 turns
+       settings, compact window store plans): router1 still had 103,803 of
+       317,000 arcs left after 254 minutes on the best run and router2 turns
        or stalls above 60,000 overused wires. Group 1 alone routes out of
        context at 140.5 to 156.5 MHz on three seeds of d0fcf7e.
      - Out-of-context runs of one group at both widths

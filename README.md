@@ -50,7 +50,7 @@ missed, unchecked or not built, with the reason in the known issues.
 | Jobs flagged, never dropped, results recovered on the return link | met in simulation | In the seven link-loss scenarios at seeds 1 to 40, every job comes back searched or `LINK_LOSS`, the jobs of a packet that the receiver finishes from its input stages after the clock returns included (`clock_stop_held` at every seed, `clock_stop_jobs` at seed 22, runs/clock-stop-cut-packet.md). Results are numbered and kept in a 256-entry replay buffer; scenarios `result_replay`, `replay_late`, `replay_draining`, `credit_violation`, `reset_transmit_end` and `reset_transmit_burst` pass (runs/link-replay.md, runs/link-scenarios.md, runs/result-backpressure.md, runs/link-directed-cases.md) |
 | Each domain reset alone, with an access in the first cycle after | met in simulation | Board bench and top-level scenarios `reset_receive`, `reset_transmit`, `reset_core`, `reset_transmit_end`, `reset_transmit_burst` |
 | 50,700 LUTs | open | 59,542 LUTs at 8-bit samples on f79fbd0 (runs/ci-8.md), 59,157 on d9a48ba (runs/fit-cut-cells.md), and 69,916 at 10 bits on 96bc4c0, whose RTL is d9a48ba's (runs/synth-10bit-current.md) |
-| Fit on the LFE5U-85F, every clock met | open | The 8-bit netlist of f79fbd0 packs to 61,565 logic cells (73.6%), 60,040 flip-flops (72%) and 205 of 208 block RAMs (runs/ci-8.md). That of f7caf8d (61,452 cells) is placed in 10 to 25 minutes, but the whole design has not routed after three approaches: cell cuts from 90.6% to 73.2%, placer and router settings, and compact window store plans. The best run, bot2-s1 on d9a48ba, still had 120,467 of 316,999 arcs left after 174 minutes of router1 (runs/pnr-full-7.md, runs/pnr-full-8.md). Placement estimates are 46 to 80 MHz for the 120 MHz core clock and 66 to 137 MHz for the 150 MHz word clocks. Group 1 alone routes out of context at 107.8 to 156.5 MHz over the seeds of its last three commits, 140.5 to 156.5 MHz on three seeds of d0fcf7e, against its 160 MHz target (runs/ooc-group-routed.md). The last routed whole design was the half-rate core (runs/pnr-full-3.md) |
+| Fit on the LFE5U-85F, every clock met | open | The 8-bit netlist of f79fbd0 packs to 61,565 logic cells (73.6%), 60,040 flip-flops (72%) and 205 of 208 block RAMs (runs/ci-8.md). That of f7caf8d (61,452 cells) is placed in 10 to 25 minutes, but the whole design has not routed after three approaches: cell cuts from 90.6% to 73.2%, placer and router settings, and compact window store plans. The best run, bot2-s1 on d9a48ba, still had 103,803 of 316,999 arcs left after 254 minutes of router1 (runs/pnr-full-7.md, runs/pnr-full-8.md). Placement estimates are 46 to 80 MHz for the 120 MHz core clock and 66 to 137 MHz for the 150 MHz word clocks. Group 1 alone routes out of context at 107.8 to 156.5 MHz over the seeds of its last three commits, 140.5 to 156.5 MHz on three seeds of d0fcf7e, against its 160 MHz target (runs/ooc-group-routed.md). The last routed whole design was the half-rate core (runs/pnr-full-3.md) |
 | Hold | open | Not analysed by nextpnr-ecp5, and no routed design |
 | Every port with its pin and I/O standard | met | `tools/check_constraints.py` against the Trellis database; pins in doc/pins.rst |
 | Clock crossings listed, synchronized and bounded | listed and synchronized; bounds open | `tools/cdc_check.py` passes on the 8-bit netlist of ad4c7ea; the routed bounds need a routed design |
@@ -145,8 +145,8 @@ checks; an entry that starts to pass there fails CI until it is removed.
    runs/pnr-full-8.md). The placers spread the cells over 94% of the
    slices. None routed. Router1 had 173,000 to 212,000 of about 317,000
    arcs left after 30 minutes, and the best run (bot2-s1, window stores in
-   the two lower block RAM rows) 120,467 after 174 minutes, clearing about
-   3 arcs a second. Router2 turned at about 80,000 overused wires
+   the two lower block RAM rows) 103,803 after 254 minutes, clearing about
+   4 arcs a second. Router2 turned at about 80,000 overused wires
    with its default weights and slowed to under 600 an iteration at about
    62,000 with the alternate ones. These three approaches (cell cuts,
    placer and router settings, compact plans) have all missed, so the

@@ -1,6 +1,6 @@
 # Refinement group routed out of context
 
-Group 1 (`refine_group`, `LIST=1`, five cost sections) at 8-bit samples had been placed alone but never routed: router2 stopped at 9,520 to 17,960 overused wires in every earlier run (run records "Full-rate refinement group, out of context" and "Place and route at 73% to 78% of the logic cells: placed, not routed"). With router1 instead it routes in 4 to 23 minutes. The routed critical paths then named paths in the group's control, each fixed without changing any cycle, and on d0fcf7e the group routes at 140.5 to 156.5 MHz on seeds 1 to 3, against the 120 MHz core clock and the 160 MHz out-of-context target.
+Group 1 (`refine_group`, `LIST=1`, five cost sections) at 8-bit samples had been placed alone but never routed: router2 stopped at 9,520 to 17,960 overused wires in every earlier run (run records "Full-rate refinement group, out of context" and "Place and route at 73% to 78% of the logic cells: placed, not routed"). With router1 instead it routes in 4 to 27 minutes. The routed critical paths then named paths in the group's control, each fixed without changing any cycle, and on d0fcf7e the group routes at 140.5 to 156.5 MHz on seeds 1 to 3, against the 120 MHz core clock and the 160 MHz out-of-context target.
 
 ```
 DEFINES="-DBCW_WINDOW_ROWS=208 -G LIST=1 -G SAMPLE_BITS=8" SYNTH_OPTIONS=-nowidelut PLACER=static \
@@ -64,6 +64,15 @@ Three more commits followed, each keeping every cycle. df6dec1 registers the com
 
 Every change keeps each cycle: the core bench's 21 runs give cycle traces byte-identical to those of 1d5f082 at 10-bit and at 8-bit samples after each commit (the three cases added since have no earlier trace and pass), the unit benches pass after the window store change, and the four-state run passes after e9dced7 and d0fcf7e. The whole design at f7caf8d takes 59,426 LUTs (269 more than d9a48ba, for the parallel compares) and 60,027 flip-flops. The synthesized core netlist of f7caf8d passes the core bench's two netlist cases (`tb/netlist/core.sh`: `crossfade_ra` 34 of 34, `mixed_random_ra` 309 of 309 in 75,424 cycles, the RTL's count).
 
+## Group 0
+
+Group 0 (`LIST=0`, four cost sections) at d0fcf7e packs to 26,127 logic cells and 20,724 flip-flops. Seed 2 routes at 138.26 MHz in 648 s (estimate 109.87 MHz), with its worst path the same port decision, from `original_ready` through `build_load` and `build_read` to the clock enable of `build_row` (7.23 ns). Seed 1 (estimate 123.81 MHz) still had 78,320 arcs left after 2,990 s of router1 and had not finished when this landed.
+
+```
+DEFINES="-DBCW_WINDOW_ROWS=208 -G LIST=0 -G SAMPLE_BITS=8" SYNTH_OPTIONS=-nowidelut PLACER=static \
+  PNR_OPTIONS="--router router1 --threads 2" flow/ooc/ooc.sh refine_group SEED NAME
+```
+
 ## Not met and not run
 
-The group does not reach the 160 MHz out-of-context target on any seed, which would leave a third of margin over the core clock for the whole device. The port decision still takes seven LUT levels in one cycle, and splitting it over two cycles would change the cycles and need the rate runs again. The routed figure varies by up to 31 MHz between seeds of one netlist (df6dec1), so two or three seeds per commit do not bound it. The whole design was not synthesized again after f7caf8d, group 0, the 10-bit group and hold were not run or checked, and the runs shared the machine.
+The group does not reach the 160 MHz out-of-context target on any seed, which would leave a third of margin over the core clock for the whole device. The port decision still takes seven LUT levels in one cycle, and splitting it over two cycles would change the cycles and need the rate runs again. The routed figure varies by up to 31 MHz between seeds of one netlist (df6dec1), so two or three seeds per commit do not bound it. Group 0 was run on one tree and routed on one seed, the 10-bit group and hold were not run or checked, and the runs shared the machine. CI synthesizes the final tree (runs/ci-8.md), but its netlist was placed only as run final-heap1 of run record "Whole design: compact window stores, router settings and long router1 runs".
