@@ -244,7 +244,12 @@ module core_records
   assign result_take = pick_result;
 
   // Select the record by the waiting sources alone, in the order of the
-  // picks, so that the credit decision gates only the final load.
+  // picks, so that the credit decision gates only the final load. The
+  // searched result is left out here and kept apart below.
+  logic chosen_head;
+
+  assign chosen_head = !flush_held && !gap_waiting && !flag_held;
+
   always_comb begin
     chosen = '0;
     chosen.result.cost = 32'hFFFF_FFFF;
@@ -257,10 +262,8 @@ module core_records
     end else if (gap_waiting) begin
       chosen.result.number = gap_number;
       chosen.result.status = gap_reset ? 8'(1 << FLAG_CORE_RESET) : 8'(1 << FLAG_LINK_LOSS);
-    end else if (flag_held) begin
-      chosen = flag_entry;
     end else begin
-      chosen = result_head;
+      chosen = flag_entry;
     end
   end
 
@@ -303,10 +306,15 @@ module core_records
   // hold the record for the queue
   // A credit and a result payload are each loaded whenever a record is, and
   // the record type picks one at the output, so that the credit decision
-  // does not select the payload register's input.
+  // does not select the payload register's input. The searched result goes
+  // into a register of its own straight from the queue's block RAM, whose
+  // clock-to-output leaves no time for a select, and the source picks it
+  // at the output too.
   logic          out_credit;
+  logic          out_head;
   result_entry_t out_entry;
-  logic [143:0]  entry_payload;
+  result_entry_t out_other;
+  result_entry_t out_searched;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -326,8 +334,10 @@ module core_records
       if (pick_credit && !gap_pending) credit_sent_ever <= 1'b1;
     end
     if (load) begin
-      out_credit <= pick_credit;
-      out_entry  <= chosen;
+      out_credit   <= pick_credit;
+      out_head     <= chosen_head;
+      out_other    <= chosen;
+      out_searched <= result_head;
     end
     // Copy the totals of a new credit from its record a cycle later, so that
     // the pick does not enable these registers. Nothing reads them in that
@@ -337,18 +347,18 @@ module core_records
       sent_totals <= credit_totals[47:0];
       sent_epoch  <= credit_totals[55:48];
     end
-    if (load) begin
-      credit_totals  <= gap_pending ? {sent_epoch, sent_totals} : {epoch, jobs_received, ctus_freed, groups_freed};
-      entry_payload  <= result_payload(chosen.result);
-    end
+    if (load)
+      credit_totals <= gap_pending ? {sent_epoch, sent_totals} : {epoch, jobs_received, ctus_freed, groups_freed};
   end
+
+  assign out_entry = out_head ? out_searched : out_other;
 
   // Both lists free the same groups, so the count is held once and sent
   // for each list.
   assign credit_payload = {72'd0, credit_totals[55:16], credit_totals[15:0], credit_totals[15:0]};
 
   assign recq_valid   = out_full;
-  assign recq_payload = out_credit ? credit_payload : entry_payload;
+  assign recq_payload = out_credit ? credit_payload : result_payload(out_entry.result);
   assign recq_type  = out_credit ? REC_CREDIT : REC_RESULT;
 
   // account for results as they enter the queue
