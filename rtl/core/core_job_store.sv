@@ -66,6 +66,7 @@ module core_job_store
   // track the flush
   logic                 flush_pending;
   logic [SLOT_BITS:0]   flush_pointer;
+  logic                 flush_more;
   logic                 flush_read_early;
   logic                 flush_read_valid;
   logic                 flush_take;
@@ -193,7 +194,7 @@ module core_job_store
     full <= full_next;
     if (board_rst)  push_open <= !full_next;
     else if (rst)   push_open <= 1'b0;
-    else            push_open <= !full_next && !(flush_pending && flush_pointer != committed)
+    else            push_open <= !full_next && !(flush_pending && flush_more)
                                  && !done_valid && !flush_take;
   end
 
@@ -287,7 +288,7 @@ module core_job_store
     end else if (rst) begin
       check_address <= tail[SLOT_BITS-1:0];
       checked       <= check_address == tail[SLOT_BITS-1:0];
-    end else if (flush_pending && flush_pointer != committed) begin
+    end else if (flush_pending && flush_more) begin
       check_address <= flush_step ? flush_pointer[SLOT_BITS-1:0] + 1'b1 : flush_pointer[SLOT_BITS-1:0];
       checked       <= !flush_step;
     end else begin
@@ -347,10 +348,36 @@ module core_job_store
   // walk the accepted jobs after a core reset
   assign check_ready = checked && checked_before;
   assign flush_take  = flush_valid && flush_ready;
-  assign flush_valid = flush_pending && !rst && flush_read_valid && flush_pointer != committed && check_ready
+  assign flush_valid = flush_pending && !rst && flush_read_valid && flush_more && check_ready
                        && check_pending && !answer_valid;
 
   assign flush_step = flush_take || (flush_read_valid && check_ready && !check_pending && !answer_valid);
+
+  // Register whether the flush pointer trails the committed pointer, from
+  // both outcomes of a step compared beside it, to keep the compare off the
+  // flush decisions.
+  logic flush_more_if_step;
+  logic flush_more_if_stay;
+
+  always_comb begin
+    logic [SLOT_BITS:0] committed_after;
+    committed_after    = commit ? tentative : committed;
+    flush_more_if_step = flush_pointer + 1'b1 != committed_after;
+    flush_more_if_stay = flush_pointer != committed_after;
+  end
+
+  always_ff @(posedge clk) begin
+    if (board_rst)  flush_more <= 1'b0;
+    else if (rst)   flush_more <= tail != committed;
+    else            flush_more <= flush_pending && flush_more && flush_step ? flush_more_if_step
+                                                                            : flush_more_if_stay;
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (pointers_known && !board_rst && flush_more != (flush_pointer != committed))
+      $error("core_job_store: flush flag out of date");
+`endif
 
   always_ff @(posedge clk) begin
     if (board_rst) begin
@@ -366,7 +393,7 @@ module core_job_store
     end else if (flush_pending) begin
       flush_read_early <= 1'b1;
       flush_read_valid <= flush_read_early;
-      if (flush_pointer == committed) flush_pending <= 1'b0;
+      if (!flush_more) flush_pending <= 1'b0;
       else if (flush_step) begin
         flush_pointer    <= flush_pointer + 1'b1;
         flush_read_early <= 1'b0;
