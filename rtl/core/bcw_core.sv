@@ -166,6 +166,7 @@ module bcw_core
   logic [1:0][3:0]    grant_page;
   logic               outcome_valid;
   context_outcome_t   outcome;
+  logic [4:0]         next_outcome_job;
 
   core_engine engine (
     .clk, .rst,
@@ -176,7 +177,7 @@ module bcw_core
     .page_request_valid, .page_request,
     .page_release_valid, .page_release, .page_release_size_log2, .page_trail_valid,
     .grant_valid, .grant_ready, .grant_context, .grant_page,
-    .outcome_valid, .outcome, .context_free_valid, .context_free
+    .outcome_valid, .outcome, .next_outcome_job, .context_free_valid, .context_free
   );
 
   for (genvar group = 0; group < 2; group++) begin : g_pages
@@ -197,7 +198,7 @@ module bcw_core
   core_index index_decision (
     .clk, .rst,
     .start_valid(meta_write), .start_job(job_write_id), .start_meta(meta_write_value),
-    .outcome_valid, .outcome,
+    .outcome_valid, .outcome, .next_outcome_job,
     .result_valid(searched_valid), .result(searched),
     .job_free_valid, .job_free
   );

@@ -43,6 +43,7 @@ module core_engine
   // finished contexts
   output logic                  outcome_valid,
   output context_outcome_t      outcome,
+  output logic [4:0]            next_outcome_job,
   output logic                  context_free_valid,
   output logic [4:0]            context_free
 );
@@ -1102,6 +1103,10 @@ module core_engine
     outcome                <= outcome_now;
     context_free           <= flow12.context_id;
   end
+
+  // Name the job of the outcome that may leave in the next cycle, so that
+  // the index decision can read its table a cycle early.
+  assign next_outcome_job = flow12.job_id;
 
   // Grant pages in job order. Context numbers run round a ring in creation
   // order, so the oldest context waiting in a group is the first one at or
