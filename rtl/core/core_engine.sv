@@ -476,6 +476,11 @@ module core_engine
     flow1 <= incoming;
   end
 
+  // The context's vectors are registered as read, and stage 2 sorts them
+  // into the centre and the held vector, because the moving flag that picks
+  // them comes out of the table too late to reach 64 selects in stage 1.
+  mv_t [1:0] vectors2;
+
   always_ff @(posedge clk) begin
     context_search_t entry;
     flow_t           next;
@@ -497,9 +502,8 @@ module core_engine
     next.centre_x_bits = entry.centre_x_bits;
     next.centre_y_bits = entry.centre_y_bits;
     next.moving        = entry.pass[0];
-    next.centre        = next.moving ? entry.mv1 : entry.mv0;
-    next.held          = next.moving ? entry.mv0 : entry.mv1;
     flow2          <= next;
+    vectors2       <= {entry.mv1, entry.mv0};
   end
 
   // read the job of the event
@@ -528,13 +532,18 @@ module core_engine
   logic [15:0] step2;
   logic [15:0] right2;
   logic [15:0] down2;
+  mv_t         centre2;
+  mv_t         held2;
+
+  assign centre2 = flow2.moving ? vectors2[1] : vectors2[0];
+  assign held2   = flow2.moving ? vectors2[0] : vectors2[1];
 
   assign side2 = flow2.kind == EVENT_STEP;
   assign step2 = side2 ? 16'(16'sd4 >>> flow2.step) : 16'd0;
 
   // add the step, or pass the held vector of a build, in the carry chain
-  select_adder #(.WIDTH(16)) right (.a(step2), .b(flow2.centre.x), .d(flow2.held.x), .select(side2), .sum(right2));
-  select_adder #(.WIDTH(16)) down (.a(step2), .b(flow2.centre.y), .d(flow2.held.y), .select(side2), .sum(down2));
+  select_adder #(.WIDTH(16)) right (.a(step2), .b(centre2.x), .d(held2.x), .select(side2), .sum(right2));
+  select_adder #(.WIDTH(16)) down (.a(step2), .b(centre2.y), .d(held2.y), .select(side2), .sum(down2));
 
   always_ff @(posedge clk) begin
     job_search_t job;
@@ -543,9 +552,9 @@ module core_engine
     job              = job2;
     predictor_moving = flow2.moving ? job.mvp1 : job.mvp0;
     predictor_held   = flow2.moving ? job.mvp0 : job.mvp1;
-    operand3[0]   <= flow2.centre.x - step2;
+    operand3[0]   <= centre2.x - step2;
     operand3[1]   <= right2;
-    operand3[2]   <= flow2.centre.y - step2;
+    operand3[2]   <= centre2.y - step2;
     operand3[3]   <= down2;
     predictor3[0] <= predictor_moving.x;
     predictor3[1] <= side2 ? predictor_moving.x : predictor_held.x;
@@ -555,6 +564,8 @@ module core_engine
     param_set3    <= {5{job.param_set}};
     index_coded3  <= job.index_coded;
     flow3         <= flow2;
+    flow3.centre  <= centre2;
+    flow3.held    <= held2;
   end
 
   // MVD class of a magnitude, as mvd_class gives it
@@ -571,8 +582,10 @@ module core_engine
   // number is carried down instead of its tables. A set is committed only
   // while no job uses it, so its tables do not change under a job.
 
-  // stage 3, subtract the predictors
-  logic [3:0][16:0] forward4;
+  // stage 3, subtract the predictors and take the magnitudes
+  // Both differences are formed side by side and the sign of one picks the
+  // magnitude, so stage 4 starts its class from a register.
+  logic [3:0][16:0] magnitude4;
   logic [7:0]       index_bits4;
   logic [1:0]       lambda_set4;
   logic             side4;
@@ -587,7 +600,13 @@ module core_engine
   );
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 4; k++) forward4[k] <= 17'(signed'(operand3[k])) - 17'(signed'(predictor3[k]));
+    for (int k = 0; k < 4; k++) begin
+      logic [16:0] forward;
+      logic [16:0] backward;
+      forward       = 17'(signed'(operand3[k])) - 17'(signed'(predictor3[k]));
+      backward      = 17'(signed'(predictor3[k])) - 17'(signed'(operand3[k]));
+      magnitude4[k] <= forward[16] ? backward : forward;
+    end
     index_bits4 <= index_coded3 ? idx_bits[flow3.index] : 8'd0;
     lambda_set4 <= param_set3[4];
     param_set4  <= param_set3[3:0];
@@ -604,15 +623,7 @@ module core_engine
   logic             side5;
   logic [3:0][15:0] operand5;
 
-  logic [3:0][16:0] magnitude;
   logic [3:0][31:0] quarter_bits;
-
-  // take each difference's magnitude, inverting and adding its sign
-  for (genvar k = 0; k < 4; k++) begin : g_magnitudes
-    invert_adder #(.WIDTH(17)) adder (
-      .a(17'(forward4[k][16])), .b(forward4[k]), .invert(forward4[k][16]), .sum(magnitude[k])
-    );
-  end
 
   // Each quarter of the bit table has its own copy of the set number, which
   // would otherwise fan out to every multiplexer of the four sets.
@@ -626,7 +637,7 @@ module core_engine
 
   always_ff @(posedge clk) begin
     mvd_bits5 <= quarter_bits;
-    for (int k = 0; k < 4; k++) class5[k] <= magnitude_class(magnitude[k]);
+    for (int k = 0; k < 4; k++) class5[k] <= magnitude_class(magnitude4[k]);
     index_bits5 <= index_bits4;
     lambda_set5 <= lambda_set4;
     side5       <= side4;
@@ -821,33 +832,62 @@ module core_engine
     flow9    <= next;
   end
 
+  // Read the late context fields and the late job fields a stage before
+  // they are used, and register the block RAM outputs once more, because
+  // their clock-to-output leaves too little of the cycle for the compares
+  // and the command forming behind them.
+  context_late_t late9;
+  context_late_t late10;
+  job_late_t     late_job10;
+  job_late_t     late_job11;
+
+  always_ff @(posedge clk) begin
+    late9      <= contexts_late[flow8.context_id];
+    late_job10 <= jobs_late[flow9.job_id];
+  end
+
+  register_copy #(.WIDTH($bits(context_late_t))) late_register (.clk, .d(late9), .q(late10));
+  register_copy #(.WIDTH($bits(job_late_t))) late_job_register (.clk, .d(late_job10), .q(late_job11));
+
   // stage 9, add the rates
   logic [4:0][33:0] cost10;
   logic [3:0][7:0]  bits10;
   logic             side10;
   logic [3:0][15:0] operand10;
-  context_late_t    late10;
 
   // The group's costs are picked inside each adder's carry chain. Candidate
   // 0 is the centre, whose cost comes last in a result. A 32-bit cost plus
   // a 28-bit rate always fits in 33 bits.
   logic [4:0][32:0] cost_sum;
 
+  // Each adder takes its own copy of the group bit, which would otherwise
+  // reach 165 LUTs.
+  logic [4:0] group9;
+
+  register_copy #(.WIDTH(5)) group_copy (.clk, .d({5{flow8.group}}), .q(group9));
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && valid[9] && group9 != {5{flow9.group}}) $error("core_engine: group copies differ from stage 9");
+`endif
+
   for (genvar k = 0; k < 5; k++) begin : g_costs_add
     localparam int WORD = (k + 4) % 5;
 
     select_adder #(.WIDTH(33)) adder (
       .a(33'({rate9[k], 1'b0})), .b(33'(group_costs9[1][32*WORD +: 32])), .d(33'(group_costs9[0][32*WORD +: 32])),
-      .select(flow9.group), .sum(cost_sum[k])
+      .select(group9[k]), .sum(cost_sum[k])
     );
   end
 
+  logic [4:0][33:0] cost9;
+
+  always_comb begin
+    cost9[0] = flow9.pass == 3'd1 && flow9.step == 2'd0 ? 34'(cost_sum[0]) : best_cost9;
+    for (int k = 1; k < 5; k++) cost9[k] = 34'(cost_sum[k]);
+  end
+
   always_ff @(posedge clk) begin
-    logic first_step;
-    first_step = flow9.pass == 3'd1 && flow9.step == 2'd0;
-    cost10[0] <= first_step ? 34'(cost_sum[0]) : best_cost9;
-    for (int k = 1; k < 5; k++) cost10[k] <= 34'(cost_sum[k]);
-    late10    <= contexts_late[flow9.context_id];
     bits10    <= bits9;
     side10    <= side9;
     operand10 <= operand9;
@@ -856,8 +896,17 @@ module core_engine
 
   // stage 10, compare the costs, and each candidate with the pass's start
   // The comparisons are registered, and stage 11 combines them into the
-  // winner.
-  logic [4:0][4:0]  less11;
+  // winner. Only candidate i against an earlier candidate j is compared,
+  // and each comparison has its own copy of both costs, because every cost
+  // goes to four comparisons whose carry chains cannot all sit next to one
+  // register. The costs carried on to the choice are taken from these
+  // copies too. Each comparison is registered once for each part of the
+  // choice (the cost, the x side, the y side and the stop rule), so that
+  // each part forms its own winner and the winners' fan-out is split four
+  // ways.
+  localparam int CHOICE_PARTS = 4;
+
+  logic [CHOICE_PARTS-1:0][4:0][4:0] less11;
   logic             same11;
   logic [3:0]       same_side11;
   logic [4:0][33:0] cost11;
@@ -865,12 +914,33 @@ module core_engine
   logic             side11;
   logic [3:0][15:0] operand11;
   context_late_t    late11;
-  job_late_t        late_job11;
 
   for (genvar i = 0; i < 5; i++) begin : g_less
-    always_ff @(posedge clk)
-      for (int j = 0; j < 5; j++)
-        less11[i][j] <= cost10[i] < cost10[j];
+    for (genvar j = 0; j < 5; j++) begin : g_pair
+      if (j < i) begin : g_compare
+        logic [1:0][33:0] pair10;
+        logic             less10;
+
+        register_copy #(.WIDTH(68)) costs (.clk, .d({cost9[i], cost9[j]}), .q(pair10));
+
+        assign less10 = pair10[1] < pair10[0];
+
+        if (j == 0) begin : g_kept
+          assign cost10[i] = pair10[1];
+        end
+        if (i == 1 && j == 0) begin : g_kept_centre
+          assign cost10[0] = pair10[0];
+        end
+
+        for (genvar part = 0; part < CHOICE_PARTS; part++) begin : g_parts
+          register_copy #(.WIDTH(1)) less_register (.clk, .d(less10), .q(less11[part][i][j]));
+        end
+      end else begin : g_unused
+        for (genvar part = 0; part < CHOICE_PARTS; part++) begin : g_parts
+          assign less11[part][i][j] = 1'b0;
+        end
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -888,7 +958,6 @@ module core_engine
     side11       <= side10;
     operand11    <= operand10;
     late11       <= late10;
-    late_job11   <= jobs_late[flow10.job_id];
     flow11       <= flow10;
   end
 
@@ -898,10 +967,12 @@ module core_engine
     if (!rst) begin
       assert (!(valid[1] && job_write && job_write_id == search_job))
       else $error("core_engine: job read in stage 1 meets its write");
-      assert (!(valid[9] && late_write && context_write_id == flow9.context_id))
+      assert (!(valid[8] && late_write && context_write_id == flow8.context_id)
+              && !(valid[9] && late_write && context_write_id == flow9.context_id))
       else $error("core_engine: late context read meets its write");
-      assert (!(valid[10] && job_write && job_write_id == flow10.job_id))
-      else $error("core_engine: job read in stage 10 meets its write");
+      assert (!(valid[9] && job_write && job_write_id == flow9.job_id)
+              && !(valid[10] && job_write && job_write_id == flow10.job_id))
+      else $error("core_engine: job read in stages 9 and 10 meets its write");
     end
   end
 `endif
@@ -973,20 +1044,29 @@ module core_engine
   // the order and no later one is strictly less than it.
   // Read the comparisons flat, because Icarus takes a variable index only in
   // the last packed dimension.
-  logic [4:1]  wins11;
-  logic [24:0] less_bits;
-
-  assign less_bits = less11;
-
-  always_comb begin
+  function automatic logic [4:1] winners(input logic [24:0] less_bits, input logic side);
+    logic [4:1] wins;
     for (int i = 1; i < 5; i++) begin
-      wins11[i] = side11;
+      wins[i] = side;
       for (int j = 0; j < 5; j++) begin
-        if (j < i && !less_bits[5*i + j]) wins11[i] = 1'b0;
-        if (j > i && less_bits[5*j + i]) wins11[i] = 1'b0;
+        if (j < i && !less_bits[5*i + j]) wins[i] = 1'b0;
+        if (j > i && less_bits[5*j + i]) wins[i] = 1'b0;
       end
     end
-  end
+    return wins;
+  endfunction
+
+  logic [4:1] wins11;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [4:1] wins_x11;
+  logic [4:1] wins_y11;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [4:1] wins_stop11;
+
+  assign wins11      = winners(less11[0], side11);
+  assign wins_x11    = winners(less11[1], side11);
+  assign wins_y11    = winners(less11[2], side11);
+  assign wins_stop11 = winners(less11[3], side11);
 
   always_ff @(posedge clk) begin
     job_place_t  job;
@@ -1006,19 +1086,19 @@ module core_engine
     // At most one candidate wins, so the choice is an AND-OR of the
     // candidates rather than a chain of selects.
     choice_cost   = wins11 == '0 ? cost11[0] : '0;
-    same          = wins11 == '0 && same11;
+    same          = wins_stop11 == '0 && same11;
     for (int k = 1; k < 5; k++) begin
       choice_cost = choice_cost | (wins11[k] ? cost11[k] : '0);
-      same        = same | (wins11[k] && same_side11[k-1]);
+      same        = same | (wins_stop11[k] && same_side11[k-1]);
     end
-    choice.x      = (wins11[2:1] == '0 ? flow11.centre.x : '0) | (wins11[1] ? operand11[0] : '0)
-                    | (wins11[2] ? operand11[1] : '0);
-    choice.y      = (wins11[4:3] == '0 ? flow11.centre.y : '0) | (wins11[3] ? operand11[2] : '0)
-                    | (wins11[4] ? operand11[3] : '0);
-    choice_x_bits = (wins11[2:1] == '0 ? (side11 ? flow11.centre_x_bits : bits11[0]) : '0)
-                    | (wins11[1] ? bits11[0] : '0) | (wins11[2] ? bits11[1] : '0);
-    choice_y_bits = (wins11[4:3] == '0 ? (side11 ? flow11.centre_y_bits : bits11[2]) : '0)
-                    | (wins11[3] ? bits11[2] : '0) | (wins11[4] ? bits11[3] : '0);
+    choice.x      = (wins_x11[2:1] == '0 ? flow11.centre.x : '0) | (wins_x11[1] ? operand11[0] : '0)
+                    | (wins_x11[2] ? operand11[1] : '0);
+    choice.y      = (wins_y11[4:3] == '0 ? flow11.centre.y : '0) | (wins_y11[3] ? operand11[2] : '0)
+                    | (wins_y11[4] ? operand11[3] : '0);
+    choice_x_bits = (wins_x11[2:1] == '0 ? (side11 ? flow11.centre_x_bits : bits11[0]) : '0)
+                    | (wins_x11[1] ? bits11[0] : '0) | (wins_x11[2] ? bits11[1] : '0);
+    choice_y_bits = (wins_y11[4:3] == '0 ? (side11 ? flow11.centre_y_bits : bits11[2]) : '0)
+                    | (wins_y11[3] ? bits11[2] : '0) | (wins_y11[4] ? bits11[3] : '0);
     if (flow11.kind == EVENT_NEW) begin
       choice    = start[1];
       next.held = start[0];
@@ -1114,7 +1194,8 @@ module core_engine
   // the allocator at a time, and a request waits here until then.
   logic [1:0][CONTEXTS-1:0] page_waiting;
   logic [2:0]               page_size [CONTEXTS];
-  logic [CONTEXTS-1:0]      ring_mask;
+  logic [1:0][CONTEXTS-1:0] ring_mask;
+  logic [CONTEXTS-1:0]      ring_mask_next;
   logic [1:0]               page_outstanding;
   logic [1:0][CONTEXTS-1:0] first_waiting;
   logic [1:0]               some_waiting;
@@ -1127,11 +1208,20 @@ module core_engine
 
   // Find the oldest waiting context of each group. It is the lowest waiting
   // number at or after the ring start, or else the lowest one below it.
+  // Each group's search has its own copy of the ring mask.
   logic [1:0][CONTEXTS-1:0] ring_waiting;
 
+  always_comb begin
+    if (rst)                    ring_mask_next = '1;
+    else if (new_valid && new_ready) ring_mask_next = {CONTEXTS{1'b1}} << 5'(new_context + 5'd1);
+    else                        ring_mask_next = ring_mask[0];
+  end
+
   for (genvar group = 0; group < 2; group++) begin : g_oldest
+    register_copy #(.WIDTH(CONTEXTS)) mask_copy (.clk, .d(ring_mask_next), .q(ring_mask[group]));
+
     ring_first #(.WIDTH(CONTEXTS)) search (
-      .bits(page_waiting[group]), .start_mask(ring_mask), .first(ring_waiting[group])
+      .bits(page_waiting[group]), .start_mask(ring_mask[group]), .first(ring_waiting[group])
     );
   end
 
@@ -1181,10 +1271,8 @@ module core_engine
       page_outstanding   <= '0;
       oldest_valid       <= '0;
       some_waiting       <= '0;
-      ring_mask          <= '1;
       page_request_valid <= '0;
     end else begin
-      if (new_valid && new_ready) ring_mask <= {CONTEXTS{1'b1}} << 5'(new_context + 5'd1);
 
       // register the oldest, one-hot, before it is encoded
       for (int group = 0; group < 2; group++) begin
