@@ -65,6 +65,16 @@ module core_rx
   } parse_state_t;
 
   parse_state_t state;
+
+  // Keep copies of whether the parser drains after a relock, each for part
+  // of what the end of the drain clears, because that end reaches several
+  // hundred registers.
+  localparam int DRAIN_COPIES = 4;
+
+  logic                    drain_next;
+  logic [DRAIN_COPIES-1:0] draining;
+  logic [DRAIN_COPIES-1:0] drain_done;
+
   logic         in_packet;
   logic [3:0]   packet_type;
   logic [15:0]  word_count;
@@ -212,8 +222,41 @@ module core_rx
     front_two     <= next_state.front_two;
     front_kind[0] <= next_state.lead_kind;
     front_kind[1] <= next_state.second_kind;
-    if (rxq_ready)  front_data    <= rxq_data;
-    else if (take)  front_data[0] <= front_data[1];
+  end
+
+  // Load each data word of the front by its own copy of the verdicts, and
+  // so of take and ready, because one take could not reach all 96
+  // flip-flops in time.
+  logic [1:0] take_word;
+  logic [1:0] ready_word;
+
+  for (genvar word = 0; word < 2; word++) begin : g_front_words
+    logic        free_copy;
+    logic        push_copy;
+    logic        gap_copy;
+    logic        ends_copy;
+    logic        valid_copy;
+    logic [47:0] data;
+
+    register_copy #(.WIDTH(5)) verdicts (
+      .clk,
+      .d({next_state.go_free, next_state.go_push, next_state.go_gap, next_state.ends_entry, next_state.front_valid}),
+      .q({free_copy, push_copy, gap_copy, ends_copy, valid_copy})
+    );
+
+    assign take_word[word]  = !rst && !store_busy && (free_copy || (push_copy && push_ready) || (gap_copy && gap_ready));
+    assign ready_word[word] = !rst && (!valid_copy || (take_word[word] && ends_copy));
+
+    if (word == 0) begin : g_lead
+      always_ff @(posedge clk)
+        if (ready_word[word])     data <= rxq_data[0];
+        else if (take_word[word]) data <= front_data[1];
+    end else begin : g_second
+      always_ff @(posedge clk)
+        if (ready_word[word]) data <= rxq_data[1];
+    end
+
+    assign front_data[word] = data;
   end
 
   // count both ways and pick after take
@@ -319,24 +362,40 @@ module core_rx
   // counters by a cycle, which is safe because group packets start hundreds
   // of cycles apart and a freed group reaches the host only through a credit
   // record. An assertion below checks the flag wherever it is used.
-  logic [1:0] ring_full;
+  // The difference is kept in a count of its own, which steps with both
+  // counters, so that the flag is one compare from a register.
+  logic [1:0]       ring_full;
+  logic [1:0][15:0] groups_held;
 
   always_ff @(posedge clk)
     for (int list = 0; list < 2; list++)
-      ring_full[list] <= groups_received[list] - freed_total >= 16'(RING_SLOTS);
+      ring_full[list] <= groups_held[list] >= 16'(RING_SLOTS);
 
   // Act on the first word of a CTU or group in the next cycle, with its
   // credit check from the cycle it was taken, because the record and ring
   // updates do not fit behind take. The parser takes nothing in that cycle,
   // so every later word sees the updates.
+  // The record that a CTU's first word opens is decoded one-hot with the
+  // check, so that the record registers are one level from it, and so is
+  // the new row flag of a group.
   logic        first_blocked;
   logic [23:0] first_data;
+  logic [1:0]  ctu_opening;
+  logic [1:0]  other_row_ahead;
+  logic [1:0]  earlier_group_ahead;
 
   always_ff @(posedge clk) begin
     if (rst) first_stage <= 1'b0;
     else     first_stage <= take && first_word && (in_ctu || in_group);
     first_blocked <= in_ctu ? ctu[write_buffer].held : ring_full[lead_data[0]];
     first_data    <= lead_data[23:0];
+    if (rst) ctu_opening <= '0;
+    else     ctu_opening <= {2{take && first_word && in_ctu && !ctu[write_buffer].held}}
+                            & (write_buffer ? 2'b10 : 2'b01);
+    for (int list = 0; list < 2; list++) begin
+      other_row_ahead[list]     <= !row_valid[list] || lead_data[23:16] != current_row[list];
+      earlier_group_ahead[list] <= lead_data[15:8] <= last_group[list];
+    end
   end
 
   logic [4:0]      header_base;
@@ -349,6 +408,17 @@ module core_rx
     slot_sum    = 6'(header_base) + 6'(group_reduced);
     header_slot = slot_sum >= 6'd18 ? 5'(slot_sum - 6'd18) : 5'(slot_sum);
   end
+
+  // Serial number a is after b when their difference, taken as signed, is
+  // above zero. The difference's sign and an equality compare side by side
+  // give that without a zero test behind the subtraction.
+  function automatic logic serial_after(input logic [15:0] a, input logic [15:0] b);
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [15:0] difference;
+    /* verilator lint_on UNUSEDSIGNAL */
+    difference = a - b;
+    return !difference[15] && a != b;
+  endfunction
 
   // find job numbers skipped since the last one seen
   logic [15:0] event_host_last;
@@ -382,8 +452,8 @@ module core_rx
     event_last_held     <= lead_data[23:8];
     event_received_held <= lead_data[39:24];
     event_covered       <= covered_valid;
-    event_covered_gap   <= $signed(event_last_held - covered) > 0;
-    event_plain_gap     <= $signed(event_last_held - event_received_held) > 0;
+    event_covered_gap   <= serial_after(event_last_held, covered);
+    event_plain_gap     <= serial_after(event_last_held, event_received_held);
     event_start         <= event_covered ? covered : event_received_held;
     event_gap           <= event_covered ? event_covered_gap : event_plain_gap;
   end
@@ -397,6 +467,7 @@ module core_rx
   logic        end_dropped;
   logic        end_counted;
   logic        end_ctu_full;
+  logic        end_ctu_check;
   logic        end_group_full;
 
   always_ff @(posedge clk) begin
@@ -407,6 +478,7 @@ module core_rx
     end_dropped    <= dropped;
     end_counted    <= word_count != '0;
     end_ctu_full   <= word_count == 16'(CTU_WORDS + 1);
+    end_ctu_check  <= packet_type == PKT_CTU && !dropped && good && word_count == 16'(CTU_WORDS + 1);
     end_group_full <= word_count == 16'(5 * WINDOW_ROWS + 1);
   end
 
@@ -421,7 +493,7 @@ module core_rx
   always_ff @(posedge clk) begin
     if (rst) end_stage <= 1'b0;
     else     end_stage <= take && ending && in_jobs && good && packet_jobs != '0;
-    end_later <= !covered_valid || $signed(last_number - covered) > 0;
+    end_later <= !covered_valid || serial_after(last_number, covered);
     end_gap   <= covered_valid && $signed(first_number - covered - 16'd1) > 0;
   end
 
@@ -547,12 +619,65 @@ module core_rx
   // the third, to keep the row compare, the subtraction and the totals
   // apart.
   always_comb begin
-    free_ctu = state != PARSE_DRAIN && !freeing && !freeing_late && ctu[head_buffer].held
+    free_ctu = !draining[1] && !freeing && !freeing_late && ctu[head_buffer].held
                && ctu[head_buffer].ended && ctu[head_buffer].checked && ctu[head_buffer].outstanding == '0;
     free_groups = free_upto > free_base ? free_upto - free_base : 9'd0;
   end
 
   always_ff @(posedge clk) free_count <= free_groups;
+
+  // Register whether no group has been received, and whether the CTU check
+  // ends in this cycle, from the values that the parser is about to hold.
+  // A total of received groups can wrap to zero, so the flag follows the
+  // counts rather than the first group.
+  logic none_received;
+  logic check_exit;
+
+  always_ff @(posedge clk) begin
+    logic [1:0] received;
+    for (int list = 0; list < 2; list++)
+      received[list] = first_stage && in_group && !first_blocked && first_data[0] == 1'(list);
+    if (rst || drain_done[1])
+      none_received <= 1'b1;
+    else
+      none_received <= (received[0] ? groups_received[0] == 16'hffff : groups_received[0] == '0)
+                       && (received[1] ? groups_received[1] == 16'hffff : groups_received[1] == '0);
+    check_exit <= !rst && state == PARSE_CHECK && check_phase == 3'd7 && !check_second;
+  end
+
+  // Step the count of held groups with the received and freed totals. The
+  // change is formed a cycle ahead for both outcomes of a received group,
+  // so that each is one adder from registers.
+  logic [15:0] groups_releasing;
+  logic [1:0][15:0] groups_held_one;
+  logic [1:0][15:0] groups_held_none;
+
+  always_ff @(posedge clk) begin
+    logic [9:0] difference;
+    difference       = {1'b0, free_base} - {1'b0, free_upto};
+    groups_releasing <= !rst && freeing && free_upto > free_base ? 16'(signed'(difference)) : 16'd0;
+  end
+
+  for (genvar list = 0; list < 2; list++) begin : g_held
+    select_adder #(.WIDTH(16), .CARRY_IN(1'b1)) plus_one (
+      .a(groups_held[list]), .b(groups_releasing), .d(groups_releasing), .select(1'b1),
+      .sum(groups_held_one[list])
+    );
+    select_adder #(.WIDTH(16)) plus_none (
+      .a(groups_held[list]), .b(groups_releasing), .d(groups_releasing), .select(1'b1),
+      .sum(groups_held_none[list])
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    for (int list = 0; list < 2; list++) begin
+      logic received;
+      received = first_stage && in_group && !first_blocked && first_data[0] == 1'(list);
+      if (rst || drain_done[1]) groups_held[list] <= '0;
+      else if (received) groups_held[list] <= groups_held_one[list];
+      else               groups_held[list] <= groups_held_none[list];
+    end
+  end
 
   // Form the next values and the lead word's verdicts for each outcome of
   // take, from the front, the parse state, the packet decodes and the
@@ -594,7 +719,7 @@ module core_rx
       way.in_jobs   = in_jobs;
       way.jobs_last = jobs_last;
       if (rst || (taking && ending && in_packet)
-          || (state != PARSE_PACKET && state != PARSE_CHECK && store_empty)) begin
+          || drain_done[0]) begin
         way.at_first  = 1'b0;
         way.at_later  = 1'b0;
         way.in_ctu    = 1'b0;
@@ -618,9 +743,9 @@ module core_rx
       open_next = way.front_valid && !(taking && ((first_word && (in_ctu || in_group)) || (ending && in_packet)))
           && (rst
               || (state == PARSE_PACKET && !(taking && link_event && lead_data[7:0] == CAUSE_LINK_UP)
-                  && !(end_taken && end_type == PKT_CTU && !end_dropped && end_counted && end_good && end_ctu_full))
-              || (state == PARSE_CHECK && check_phase == 3'd7 && check_second)
-              || (state == PARSE_DRAIN && store_empty));
+                  && !(end_taken && end_ctu_check))
+              || check_exit
+              || drain_done[0]);
       end_idle_next = rst || (!(taking && (link_event || (ending && in_jobs && good && packet_jobs != '0)))
                               && !(end_stage && end_gap));
       event_idle_next = !rst && !board_rst && front_valid && link_event && !taking && event_compared
@@ -759,24 +884,23 @@ module core_rx
       end
 
       // open a CTU record or take a group a cycle after the first word
-      if (first_stage && in_ctu) begin
-        if (first_blocked) dropped <= 1'b1;
-        else begin
-          ctu_record_t opened;
-          opened             = '0;
-          opened.held        = 1'b1;
-          opened.column      = first_data[7:0];
-          opened.row         = first_data[15:8];
-          opened.width       = picture_width;
-          opened.ring_offset = {{row_base[1], 4'd0} + {1'b0, row_base[1], 3'd0},
-                                {row_base[0], 4'd0} + {1'b0, row_base[0], 3'd0}};
-          ctu[write_buffer] <= opened;
-          if (write_buffer && ctu[0].held)  ctu[0].ended <= 1'b1;
-          if (!write_buffer && ctu[1].held) ctu[1].ended <= 1'b1;
-          current_buffer <= write_buffer;
-          write_buffer   <= !write_buffer;
-          have_current   <= 1'b1;
-        end
+      if (first_stage && in_ctu && first_blocked) dropped <= 1'b1;
+      if (ctu_opening != '0) begin
+        ctu_record_t opened;
+        opened             = '0;
+        opened.held        = 1'b1;
+        opened.column      = first_data[7:0];
+        opened.row         = first_data[15:8];
+        opened.width       = picture_width;
+        opened.ring_offset = {{row_base[1], 4'd0} + {1'b0, row_base[1], 3'd0},
+                              {row_base[0], 4'd0} + {1'b0, row_base[0], 3'd0}};
+        if (ctu_opening[0]) ctu[0] <= opened;
+        if (ctu_opening[1]) ctu[1] <= opened;
+        if (ctu_opening[1] && ctu[0].held) ctu[0].ended <= 1'b1;
+        if (ctu_opening[0] && ctu[1].held) ctu[1].ended <= 1'b1;
+        current_buffer <= ctu_opening[1];
+        write_buffer   <= ctu_opening[0];
+        have_current   <= 1'b1;
       end
 
       // Drop a group sent while 18 are held, because it would overwrite live data.
@@ -786,7 +910,7 @@ module core_rx
           groups_received[first_data[0]] <= groups_received[first_data[0]] + 16'd1;
           group_choosing <= 1'b1;
           // A stream resuming mid-row sent no group below this one.
-          if (groups_received == '0) begin
+          if (none_received) begin
             row_freed     <= 9'(first_data[15:8]);
             row_freed_row <= first_data[23:16];
           end
@@ -795,9 +919,7 @@ module core_rx
         group_number  <= first_data[15:8];
         group_row     <= first_data[23:16];
         group_reduced <= mod18(first_data[15:8]);
-        for (int list = 0; list < 2; list++)
-          group_new_row[list] <= !row_valid[list] || first_data[23:16] != current_row[list]
-                                 || first_data[15:8] <= last_group[list];
+        group_new_row <= other_row_ahead | earlier_group_ahead;
       end
 
       // count the returned jobs
@@ -856,17 +978,9 @@ module core_rx
                 low_delay     <= next_low_delay;
                 row_valid     <= '0;
               end
-              PKT_CTU: if (!end_dropped && end_counted) begin
-                if (end_good && end_ctu_full) begin
-                  state         <= PARSE_CHECK;
-                  check_phase   <= '0;
-                  check_second <= 1'b0;
-                  check_ok    <= 1'b1;
-                end else if (current_buffer) begin
-                  ctu[1].checked <= 1'b1;
-                end else begin
-                  ctu[0].checked <= 1'b1;
-                end
+              PKT_CTU: if (!end_dropped && end_counted && !end_ctu_check) begin
+                if (current_buffer) ctu[1].checked <= 1'b1;
+                else                ctu[0].checked <= 1'b1;
               end
               PKT_GROUP: group_done <= end_good && !end_dropped && end_group_full;
               PKT_JOBS: begin
@@ -891,6 +1005,14 @@ module core_rx
               end
               default: ;
             endcase
+          end
+
+          // check a whole CTU that ended good
+          if (end_taken && end_ctu_check) begin
+            state        <= PARSE_CHECK;
+            check_phase  <= '0;
+            check_second <= 1'b0;
+            check_ok     <= 1'b1;
           end
         end
 
@@ -952,34 +1074,44 @@ module core_rx
           endcase
         end
 
-        // after a relock, finish the accepted jobs and start a new epoch
-        default: begin
-          if (store_empty) begin
-            state          <= PARSE_PACKET;
-            in_packet      <= 1'b0;
-            row_valid      <= '0;
-            next_slot      <= '0;
-            row_base       <= '0;
-            slot_valid     <= '0;
-            group_choosing <= 1'b0;
-            group_placing  <= 1'b0;
-            group_placed   <= 1'b0;
-            write_buffer   <= 1'b0;
-            current_buffer <= 1'b0;
-            have_current   <= 1'b0;
-            head_buffer    <= 1'b0;
-            ctu            <= '0;
-            freed_total    <= '0;
-            groups_received <= '0;
-            ctus_freed     <= '0;
-            jobs_received  <= '0;
-            row_freed      <= '0;
-            restart        <= 1'b1;
-          end
-        end
+        // drain below
+        default: ;
       endcase
+
+      // after a relock, finish the accepted jobs and start a new epoch
+      if (drain_done[2]) begin
+        write_buffer   <= 1'b0;
+        current_buffer <= 1'b0;
+        have_current   <= 1'b0;
+        head_buffer    <= 1'b0;
+        ctu            <= '0;
+      end
+      if (drain_done[3]) begin
+        state           <= PARSE_PACKET;
+        in_packet       <= 1'b0;
+        row_valid       <= '0;
+        next_slot       <= '0;
+        row_base        <= '0;
+        slot_valid      <= '0;
+        group_choosing  <= 1'b0;
+        group_placing   <= 1'b0;
+        group_placed    <= 1'b0;
+        freed_total     <= '0;
+        groups_received <= '0;
+        ctus_freed      <= '0;
+        jobs_received   <= '0;
+        row_freed       <= '0;
+        restart         <= 1'b1;
+      end
     end
   end
+
+  // The parser drains from a link-up event until the job store is empty.
+  assign drain_next = !rst && ((state == PARSE_PACKET && take && link_event && lead_data[7:0] == CAUSE_LINK_UP)
+                               || (state == PARSE_DRAIN && !store_empty));
+  assign drain_done = draining & {DRAIN_COPIES{store_empty}};
+
+  register_copy #(.WIDTH(DRAIN_COPIES)) drain_copies (.clk, .d({DRAIN_COPIES{drain_next}}), .q(draining));
 
   // report a CTU or group sent without credit
   assign credit_violation = take && first_word
@@ -1025,6 +1157,32 @@ module core_rx
     if (!rst && take && first_word && packet_type == PKT_GROUP
         && ring_full[lead_data[0]] != (groups_received[lead_data[0]] - freed_total >= 16'(RING_SLOTS)))
       $error("core_rx: ring credit flag out of date");
+
+  logic counts_known;
+
+  always_ff @(posedge clk) begin
+    counts_known <= !rst;
+    if (counts_known && !rst && (groups_held[0] != groups_received[0] - freed_total
+                                 || groups_held[1] != groups_received[1] - freed_total))
+      $error("core_rx: held group count out of date");
+    if (!rst && end_ctu_check != (end_type == PKT_CTU && !end_dropped && end_counted && end_good && end_ctu_full))
+      $error("core_rx: CTU end check out of date");
+    if (counts_known && !rst && none_received != (groups_received == '0))
+      $error("core_rx: no-group flag out of date");
+    if (counts_known && !rst && check_exit != (state == PARSE_CHECK && check_phase == 3'd7 && check_second))
+      $error("core_rx: check end flag out of date");
+    if (counts_known && draining != {DRAIN_COPIES{state == PARSE_DRAIN}})
+      $error("core_rx: drain copies out of date");
+    if (!rst && (take_word != {2{take}} || ready_word != {2{rxq_ready}}))
+      $error("core_rx: front word take or ready copies differ from take and ready");
+    if (!rst && ctu_opening != ((first_stage && in_ctu && !first_blocked) ? (write_buffer ? 2'b10 : 2'b01) : 2'b00))
+      $error("core_rx: CTU record opening out of date");
+    if (!rst && first_stage && in_group)
+      for (int list = 0; list < 2; list++)
+        if ((other_row_ahead[list] || earlier_group_ahead[list]) != (!row_valid[list] || first_data[23:16] != current_row[list]
+                                    || first_data[15:8] <= last_group[list]))
+          $error("core_rx: new row flag of list %0d out of date", list);
+  end
 
   always_ff @(posedge clk)
     if (!rst && (at_first != (in_packet && word_count == 16'd0) || at_later != (in_packet && word_count != 16'd0)
