@@ -51,6 +51,7 @@ module link_rx #(
 
   // The queue holds the same number of words either way.
   localparam int ENTRY_BITS        = 51 * RXQ_WORDS - 1;
+  localparam int STORED_BITS       = ENTRY_BITS + 2;
   localparam int ENTRY_DEPTH_LOG2  = QUEUE_DEPTH_LOG2 - (RXQ_WORDS - 1);
   localparam int QUEUE_DEPTH       = 1 << ENTRY_DEPTH_LOG2;
   localparam int SNAPSHOT_BITS     = 4 * LANES + 35;
@@ -201,18 +202,36 @@ module link_rx #(
     assign entry       = {queue_kind, queue_data};
   end
 
-  // receive queue
-  logic                  fifo_valid;
-  logic                  fifo_ready;
-  logic [ENTRY_BITS-1:0] fifo_entry;
+  // Mark the entries that hold a link event, in the first word or in
+  // either word, as they are written. The marks fill spare bits of the
+  // queue's block RAMs, and the clock-loss logic reads them instead of
+  // decoding the kinds behind the block RAM output.
+  logic [1:0] entry_event;
 
-  async_fifo #(.WIDTH(ENTRY_BITS), .DEPTH_LOG2(ENTRY_DEPTH_LOG2)) queue (
+  if (RXQ_WORDS == 2) begin : event_pair
+    assign entry_event[1] = entry[49:48] == bcw_pkg::RXQ_EVENT;
+    assign entry_event[0] = entry_event[1] || (entry[50] && entry[100:99] == bcw_pkg::RXQ_EVENT);
+  end else begin : event_single
+    assign entry_event = {2{entry[49:48] == bcw_pkg::RXQ_EVENT}};
+  end
+
+  // receive queue
+  logic                   fifo_valid;
+  logic                   fifo_ready;
+  logic [ENTRY_BITS-1:0]  fifo_entry;
+  logic [STORED_BITS-1:0] fifo_stored;
+  logic                   event_first;
+  logic                   event_held;
+
+  async_fifo #(.WIDTH(STORED_BITS), .DEPTH_LOG2(ENTRY_DEPTH_LOG2)) queue (
     .write_clk(word_clk), .write_rst(word_rst),
     .write_valid(entry_valid), .write_ready(entry_ready),
-    .write_data(entry), .write_level(queue_level),
+    .write_data({entry_event, entry}), .write_level(queue_level),
     .read_clk(core_clk), .read_rst(queue_rst),
-    .read_valid(fifo_valid), .read_ready(fifo_ready), .read_data(fifo_entry)
+    .read_valid(fifo_valid), .read_ready(fifo_ready), .read_data(fifo_stored)
   );
+
+  assign {event_first, event_held, fifo_entry} = fifo_stored;
 
   // Tell core control of a lost clock from the control domain, because the
   // receiver can report it only once the clock returns. The job numbers are
@@ -258,8 +277,6 @@ module link_rx #(
   loss_state_t           loss_state;
   logic [31:0]           loss_jobs;
   logic                  injecting;
-  logic                  event_first;
-  logic                  event_second;
   logic                  dropping;
 
   always_ff @(posedge core_clk) begin
@@ -274,8 +291,8 @@ module link_rx #(
         LOSS_END:   if (rxq_ready) loss_state <= LOSS_EVENT;
         LOSS_EVENT: if (rxq_ready) loss_state <= LOSS_DROP;
         default: begin
-          if (loss_request)                                  loss_state <= LOSS_END;
-          else if (fifo_valid && !dropping && fifo_ready)    loss_state <= LOSS_IDLE;
+          if (loss_request)                               loss_state <= LOSS_END;
+          else if (fifo_valid && event_held && rxq_ready) loss_state <= LOSS_IDLE;
         end
       endcase
     end
@@ -290,23 +307,19 @@ module link_rx #(
   assign loss_word = loss_state == LOSS_END ? {bcw_pkg::RXQ_END, 48'd0}
                                             : {bcw_pkg::RXQ_EVENT, 8'd0, loss_jobs, bcw_pkg::CAUSE_CLOCK_LOST};
 
-  // find the receiver's event in either word of an entry
-  assign event_first = fifo_entry[49:48] == bcw_pkg::RXQ_EVENT;
-  assign dropping    = loss_state == LOSS_DROP && fifo_valid && !event_first && !event_second;
+  // drop the entries that hold no event
+  assign dropping = loss_state == LOSS_DROP && fifo_valid && !event_held;
 
   // An event that is the second word of a pair is passed alone, in the place
   // of the first.
   if (RXQ_WORDS == 2) begin : inject_pair
-    assign event_second = fifo_entry[50] && fifo_entry[100:99] == bcw_pkg::RXQ_EVENT;
-
     always_comb begin
       rxq_entry = fifo_entry;
       if (injecting) rxq_entry[50:0] = {1'b0, loss_word};
       else if (loss_state == LOSS_DROP && !event_first) rxq_entry[50:0] = {1'b0, fifo_entry[100:51]};
     end
   end else begin : inject_single
-    assign event_second = 1'b0;
-    assign rxq_entry    = injecting ? loss_word : fifo_entry;
+    assign rxq_entry = injecting ? loss_word : fifo_entry;
   end
 
   assign rxq_valid  = injecting || (fifo_valid && !dropping);
@@ -317,6 +330,21 @@ module link_rx #(
   initial
     if (RXQ_WORDS != 1 && RXQ_WORDS != 2)
       $fatal(1, "link_rx: RXQ_WORDS must be 1 or 2");
+
+  // check the event marks against the kinds that they stand for
+  logic event_second_live;
+
+  if (RXQ_WORDS == 2) begin : second_live
+    assign event_second_live = fifo_entry[50] && fifo_entry[100:99] == bcw_pkg::RXQ_EVENT;
+  end else begin : single_live
+    assign event_second_live = 1'b0;
+  end
+
+  always @(posedge core_clk)
+    if (!queue_rst && fifo_valid
+        && (event_first != (fifo_entry[49:48] == bcw_pkg::RXQ_EVENT)
+            || event_held != (fifo_entry[49:48] == bcw_pkg::RXQ_EVENT || event_second_live)))
+      $error("link_rx: event marks of a queue entry differ from its kinds");
 
   always @(posedge word_clk) begin
     if (!word_rst && entry_valid && !entry_ready)
