@@ -5,9 +5,11 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${BUILD:-$root/build/rx}
 mkdir -p "$build"
 
-echo "link_rx: synthesis"
+# The top level builds the receiver with two words per queue entry.
+words=${RXQ_WORDS:-1}
+echo "link_rx: synthesis with $words word(s) per queue entry"
 yosys -q -l "$build/synth.log" -p "
-  read_slang -D SYNTHESIS --top link_rx_unit \
+  read_slang -D SYNTHESIS --top link_rx_unit -G RXQ_WORDS=$words \
     -v /usr/local/share/yosys/ecp5/cells_bb.v \
     $root/rtl/bcw_pkg.sv $root/rtl/common/sync_bit.sv $root/rtl/common/sync_pulse.sv \
     $root/rtl/common/toggle_handshake.sv $root/rtl/common/async_fifo.sv \
@@ -21,14 +23,16 @@ yosys -q -l "$build/synth.log" -p "
 grep -E 'LUT4|TRELLIS_FF|DP16KD|TRELLIS_DPR16X4|CCU2C|PFUMX|L6MUX21|IDDRX2F|DELAYF' "$build/synth_stat.txt"
 
 # Time the word clock at 200 MHz (150 MHz with a third of margin) and the
-# core and control sides at their own 120 and 50 MHz. The I/O primitives
-# need placed pins, so the receive pins are placed and the few harness pins
-# are left to the placer. This run is for the unit alone, not for sign-off.
-echo "link_rx: place and route"
+# core and control sides at their own 120 and 50 MHz, or the core side at
+# CORE_MHZ (160 for a third of margin). The I/O primitives need placed pins,
+# so the receive pins are placed and the few harness pins are left to the
+# placer. This run is for the unit alone, not for sign-off.
+core_mhz=${CORE_MHZ:-120}
+echo "link_rx: place and route, core clock at $core_mhz MHz"
 python3 "$root/tb/link_rx/pins_rx.py" "$build/link_rx.lpf"
 cat > "$build/link_rx_clocks.py" <<PY
 ctx.addClock("receiver.word_clk", 200)
-ctx.addClock("core_clk", 120)
+ctx.addClock("core_clk", $core_mhz)
 ctx.addClock("control_clk", 50)
 PY
 seed=${SEED:-1}
