@@ -218,8 +218,12 @@ module link_rx #(
   // receive queue
   logic                   fifo_valid;
   logic                   fifo_ready;
-  logic [ENTRY_BITS-1:0]  fifo_entry;
   logic [STORED_BITS-1:0] fifo_stored;
+  logic                   front_full;
+  logic                   front_valid;
+  logic                   front_take;
+  logic [STORED_BITS-1:0] front_stored;
+  logic [ENTRY_BITS-1:0]  front_entry;
   logic                   event_first;
   logic                   event_held;
 
@@ -231,7 +235,20 @@ module link_rx #(
     .read_valid(fifo_valid), .read_ready(fifo_ready), .read_data(fifo_stored)
   );
 
-  assign {event_first, event_held, fifo_entry} = fifo_stored;
+  // Register the block RAM output once more, in the fabric, before the
+  // clock-loss logic and core control read it. The block RAM's clock-to-output
+  // leaves no time for logic behind it at the core clock, so the entry takes
+  // a cycle longer to reach core control.
+  assign fifo_ready = !front_full || front_take;
+
+  always_ff @(posedge core_clk) begin
+    if (queue_rst)       front_full <= 1'b0;
+    else if (fifo_ready) front_full <= fifo_valid;
+    if (fifo_ready) front_stored <= fifo_stored;
+  end
+
+  assign front_valid = front_full && !queue_rst;
+  assign {event_first, event_held, front_entry} = front_stored;
 
   // Tell core control of a lost clock from the control domain, because the
   // receiver can report it only once the clock returns. The job numbers are
@@ -287,12 +304,12 @@ module link_rx #(
       if (loss_request) loss_jobs <= loss_data;
       case (loss_state)
         LOSS_IDLE:  if (loss_request) loss_state <= LOSS_WAIT;
-        LOSS_WAIT:  if (!fifo_valid) loss_state <= LOSS_END;
+        LOSS_WAIT:  if (!front_valid && !fifo_valid) loss_state <= LOSS_END;
         LOSS_END:   if (rxq_ready) loss_state <= LOSS_EVENT;
         LOSS_EVENT: if (rxq_ready) loss_state <= LOSS_DROP;
         default: begin
           if (loss_request)                               loss_state <= LOSS_END;
-          else if (fifo_valid && event_held && rxq_ready) loss_state <= LOSS_IDLE;
+          else if (front_valid && event_held && rxq_ready) loss_state <= LOSS_IDLE;
         end
       endcase
     end
@@ -308,22 +325,22 @@ module link_rx #(
                                             : {bcw_pkg::RXQ_EVENT, 8'd0, loss_jobs, bcw_pkg::CAUSE_CLOCK_LOST};
 
   // drop the entries that hold no event
-  assign dropping = loss_state == LOSS_DROP && fifo_valid && !event_held;
+  assign dropping = loss_state == LOSS_DROP && front_valid && !event_held;
 
   // An event that is the second word of a pair is passed alone, in the place
   // of the first.
   if (RXQ_WORDS == 2) begin : inject_pair
     always_comb begin
-      rxq_entry = fifo_entry;
+      rxq_entry = front_entry;
       if (injecting) rxq_entry[50:0] = {1'b0, loss_word};
-      else if (loss_state == LOSS_DROP && !event_first) rxq_entry[50:0] = {1'b0, fifo_entry[100:51]};
+      else if (loss_state == LOSS_DROP && !event_first) rxq_entry[50:0] = {1'b0, front_entry[100:51]};
     end
   end else begin : inject_single
-    assign rxq_entry = injecting ? loss_word : fifo_entry;
+    assign rxq_entry = injecting ? loss_word : front_entry;
   end
 
-  assign rxq_valid  = injecting || (fifo_valid && !dropping);
-  assign fifo_ready = (rxq_ready && !injecting) || dropping;
+  assign rxq_valid  = injecting || (front_valid && !dropping);
+  assign front_take = (rxq_ready && !injecting) || dropping;
 
   // The parser keeps entries in reserve, so a refused write is a design error.
 `ifndef SYNTHESIS
@@ -335,15 +352,15 @@ module link_rx #(
   logic event_second_live;
 
   if (RXQ_WORDS == 2) begin : second_live
-    assign event_second_live = fifo_entry[50] && fifo_entry[100:99] == bcw_pkg::RXQ_EVENT;
+    assign event_second_live = front_entry[50] && front_entry[100:99] == bcw_pkg::RXQ_EVENT;
   end else begin : single_live
     assign event_second_live = 1'b0;
   end
 
   always @(posedge core_clk)
-    if (!queue_rst && fifo_valid
-        && (event_first != (fifo_entry[49:48] == bcw_pkg::RXQ_EVENT)
-            || event_held != (fifo_entry[49:48] == bcw_pkg::RXQ_EVENT || event_second_live)))
+    if (!queue_rst && front_valid
+        && (event_first != (front_entry[49:48] == bcw_pkg::RXQ_EVENT)
+            || event_held != (front_entry[49:48] == bcw_pkg::RXQ_EVENT || event_second_live)))
       $error("link_rx: event marks of a queue entry differ from its kinds");
 
   always @(posedge word_clk) begin
