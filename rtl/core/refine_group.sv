@@ -174,6 +174,11 @@ module refine_group
     if (!incoming_valid || dispatch) incoming <= cmd;
   end
 
+  // Plan the waiting command for either walk
+  plan_t incoming_plan;
+
+  assign incoming_plan = make_plan(incoming);
+
   // Walk the tiles of a step
   // Every active cycle is a slot. A tall command first reads one block more,
   // because tile t is formed from reads t and t + 1. A quarter step gives
@@ -184,10 +189,9 @@ module refine_group
   logic  step_active, step_primed, step_second;
   logic [9:0] step_tile;
   logic [4:0] step_column;
+  logic       step_paused, step_prime_ready;
 
   wire step_priming   = step_plan.tall && !step_primed;
-  logic step_paused;
-
   wire step_run       = step_active && !step_paused;
   wire step_read      = step_run && !step_second;
   wire step_tile_done = !step_priming && (!step_plan.two_pass || step_second);
@@ -198,26 +202,30 @@ module refine_group
   // Prime the next tall walk early
   // The last slot of a quarter step reads nothing, so a waiting tall command
   // takes its priming read there and starts with its first tile, which keeps
-  // the sections busy in every cycle of a stream of such commands.
-  wire step_prime_ahead = step_last_slot && step_second && step_pending_valid && step_pending.tall;
-  wire step_port        = step_read || step_prime_ahead;
+  // the sections busy in every cycle of a stream of such commands. A second
+  // slot is never paused or priming, so the port decision needs only the
+  // registered flags.
+  wire step_prime_ahead = step_active && step_second && step_prime_ready;
+  wire step_port        = step_active && (step_second ? step_prime_ready : !step_paused);
+
+  // Form the walk's next state
+  logic step_pending_valid_next, step_at_last_next;
+
+  assign step_pending_valid_next = !rst && (dispatch_step || step_pending_valid && !step_load);
+  assign step_at_last_next = step_load ? step_pending.last_tile == 10'd0
+                           : step_run && step_tile_done ? step_tile + 10'd1 == step_plan.last_tile : step_at_last;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      step_pending_valid <= 1'b0;
-      step_active        <= 1'b0;
-    end else begin
-      if (dispatch_step)  step_pending_valid <= 1'b1;
-      else if (step_load) step_pending_valid <= 1'b0;
-      if (step_load)           step_active <= 1'b1;
-      else if (step_last_slot) step_active <= 1'b0;
-    end
-    if (dispatch_step) step_pending <= make_plan(incoming);
+    step_pending_valid <= step_pending_valid_next;
+    if (rst)                 step_active <= 1'b0;
+    else if (step_load)      step_active <= 1'b1;
+    else if (step_last_slot) step_active <= 1'b0;
+    if (dispatch_step) step_pending <= incoming_plan;
 
-    // Keep the last-tile compare registered for the walk's next state
-    step_at_last <= step_load ? step_pending.last_tile == 10'd0
-                  : step_run && !step_priming && !(step_plan.two_pass && !step_second)
-                    ? step_tile + 10'd1 == step_plan.last_tile : step_at_last;
+    // Keep the last-tile compare and the priming flag registered
+    step_at_last     <= step_at_last_next;
+    step_prime_ready <= step_at_last_next && step_pending_valid_next
+                        && (dispatch_step ? incoming_plan.tall : step_pending.tall);
 
     if (step_load) begin
       step_plan   <= step_pending;
@@ -280,14 +288,19 @@ module refine_group
   logic [9:0] build_index;
   logic [4:0] build_column;
   logic [4:0] original_available;
-
-  logic trail_clear;
-  logic build_at_last, build_whole, original_ready;
+  logic       build_at_last, build_whole;
+  logic       build_can_read, build_can_finish;
 
   wire build_priming   = build_plan.tall && !build_primed;
-  wire build_read      = build_active && !step_port && (build_priming || original_ready && trail_clear);
-  wire build_last_read = build_read && !build_priming && build_at_last;
+  wire build_read      = build_can_read && !step_port;
+  wire build_last_read = build_can_finish && !step_port;
   wire build_load      = build_pending_valid && (!build_active || build_last_read);
+
+  logic build_at_last_next, build_whole_next;
+
+  assign build_at_last_next = build_load ? build_pending.last_tile == 10'd0
+                            : build_read && !build_priming ? build_index + 10'd1 == build_plan.last_tile : build_at_last;
+  assign build_whole_next   = build_load ? build_pending.last_tile == 10'd511 : build_whole;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -299,12 +312,11 @@ module refine_group
       if (build_load)           build_active <= 1'b1;
       else if (build_last_read) build_active <= 1'b0;
     end
-    if (dispatch_build) build_pending <= make_plan(incoming);
+    if (dispatch_build) build_pending <= incoming_plan;
 
     // Keep the plan compares registered for the walk's next state
-    build_at_last <= build_load ? build_pending.last_tile == 10'd0
-                   : build_read && !build_priming ? build_index + 10'd1 == build_plan.last_tile : build_at_last;
-    if (build_load) build_whole <= build_pending.last_tile == 10'd511;
+    build_at_last <= build_at_last_next;
+    build_whole   <= build_whole_next;
 
     if (build_load) begin
       build_plan   <= build_pending;
@@ -339,18 +351,6 @@ module refine_group
   assign clear_load     = !build_pending.trail || pending_passed > 13'sd0;
   assign clear_step     = !build_plan.trail || plan_passed > signed'({3'd0, next_index});
   assign clear_hold     = !build_plan.trail || plan_passed > signed'({3'd0, build_index});
-
-  always_ff @(posedge clk)
-    trail_clear <= build_load ? clear_load : build_read && !build_priming ? clear_step : clear_hold;
-
-  // Let a whole-buffer build take the port from an integer or half step
-  // A group that has just finished a pass of a 128 by 128 CU would start the
-  // next context's steps at once, and the other group would idle until a
-  // quarter step here left slots for its next target. The step walk pauses
-  // instead while such a build can read, which costs this group up to 512
-  // cycles and saves the other group about a thousand.
-  assign step_paused = build_active && build_whole && !build_priming && trail_clear
-                       && original_ready && !step_plan.two_pass;
 
   logic signed [12:0] build_x;
   logic [7:0]         build_row;
@@ -819,13 +819,11 @@ module refine_group
     if (rst) begin
       original_outstanding <= '0;
       original_available   <= '0;
-      original_ready       <= 1'b0;
       queue_write          <= '0;
       queue_read           <= '0;
     end else begin
       original_outstanding <= original_outstanding + 5'(o_req_valid && o_req_ready) - 5'(original_pop);
-      original_available   <= original_available + 5'(o_resp_valid) - 5'(build_read && !build_priming);
-      original_ready       <= build_read && !build_priming ? original_taken != 5'd0 : original_kept != 5'd0;
+      original_available   <= build_read && !build_priming ? original_taken : original_kept;
       if (o_resp_valid) queue_write <= queue_write + 4'd1;
       if (original_pop) queue_read <= queue_read + 4'd1;
     end
@@ -844,6 +842,71 @@ module refine_group
       end
     end
   end
+
+  // Register the port conditions of the build
+  // The port decision would otherwise take the step walk's state, the
+  // build's originals and its trail in one cycle. Whether the build can read
+  // a tile is formed for each next state of its walk (loaded, after a
+  // priming read, after a tile read, held), and the decisions only select
+  // one. A tile can be read once its original is queued and its trail is
+  // clear.
+  logic original_load, tile_load, tile_primed, tile_advanced, tile_held;
+
+  assign original_load = build_active ? original_taken != 5'd0 : original_kept != 5'd0;
+  assign tile_load     = !build_pending.tall && original_load && clear_load;
+  assign tile_primed   = original_kept != 5'd0 && clear_hold;
+  assign tile_advanced = !build_at_last && original_taken != 5'd0 && clear_step;
+  assign tile_held     = build_active && !build_priming && original_kept != 5'd0 && clear_hold;
+
+  always_ff @(posedge clk) begin
+    logic tile_ready, priming;
+    tile_ready = build_load ? tile_load : !build_read ? tile_held : build_priming ? tile_primed : tile_advanced;
+    priming    = build_load ? build_pending.tall : !build_read && build_active && build_priming;
+    build_can_read   <= !rst && (tile_ready || priming);
+    build_can_finish <= !rst && tile_ready && build_at_last_next;
+
+    // Let a whole-buffer build take the port from an integer or half step
+    // A group that has just finished a pass of a 128 by 128 CU would start
+    // the next context's steps at once, and the other group would idle until
+    // a quarter step here left slots for its next target. The step walk
+    // pauses instead while such a build can read, which costs this group up
+    // to 512 cycles and saves the other group about a thousand.
+    step_paused <= !rst && tile_ready && build_whole_next
+                   && !(step_load ? step_pending.two_pass : step_plan.two_pass);
+  end
+
+`ifndef SYNTHESIS
+  // Check the registered conditions
+  // The reference keeps the original count and the trail compare as
+  // registers and forms the port decision from them in the same cycle.
+  logic original_ready, trail_clear;
+
+  always_ff @(posedge clk) begin
+    original_ready <= !rst && (build_read && !build_priming ? original_taken != 5'd0 : original_kept != 5'd0);
+    trail_clear    <= build_load ? clear_load : build_read && !build_priming ? clear_step : clear_hold;
+  end
+
+  logic reference_paused, reference_port, reference_read, reference_last_read;
+
+  always_comb begin
+    logic tile_ready, last_slot;
+    tile_ready          = build_active && !build_priming && original_ready && trail_clear;
+    reference_paused    = tile_ready && build_whole && !step_plan.two_pass;
+    last_slot           = step_active && !reference_paused && step_tile_done && step_at_last;
+    reference_port      = step_active && !reference_paused && !step_second
+                          || last_slot && step_second && step_pending_valid && step_pending.tall;
+    reference_read      = !reference_port && (build_active && build_priming || tile_ready);
+    reference_last_read = !reference_port && tile_ready && build_at_last;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && step_paused != reference_paused)
+      $error("refine_group %0d: registered pause %b, reference %b", LIST, step_paused, reference_paused);
+    if (!rst && {step_port, build_read, build_last_read} != {reference_port, reference_read, reference_last_read})
+      $error("refine_group %0d: port, build read and last read %b%b%b, reference %b%b%b", LIST,
+             step_port, build_read, build_last_read, reference_port, reference_read, reference_last_read);
+  end
+`endif
 
   // Narrow the samples by constant indices, because Icarus takes no part
   // select after a variable index.

@@ -212,7 +212,8 @@ module window_store
   // Reduce the ring column modulo 432
   // 432 is 27 * 16, so the sixteens are taken modulo 27 by comparing with
   // every multiple at once, then subtracting the largest one in the next
-  // cycle.
+  // cycle. The remainder is below 27, so the subtraction is done on the low
+  // five bits only, with the multiple taken modulo 32.
   typedef struct packed {
     logic       valid;
     logic [7:0] row;
@@ -220,7 +221,7 @@ module window_store
     logic       right;
     logic [3:0] pad;
     logic [3:0] keep;
-    logic [8:0] sixteens;
+    logic [4:0] sixteens;
     logic [3:0] low;
     logic [3:0] multiple;
   } ring_state_t;
@@ -238,7 +239,7 @@ module window_store
     next.right    = place_right;
     next.pad      = place_pad;
     next.keep     = place_keep;
-    next.sixteens = place_value[12:4];
+    next.sixteens = place_value[8:4];
     next.low      = place_value[3:0];
     next.multiple = '0;
     for (int k = 1; k <= 11; k++)
@@ -248,10 +249,13 @@ module window_store
 
   always_ff @(posedge clk) begin
     ring_state_t next;
-    next = compare_state;
-    next.valid = compare_state.valid && !rst;
+    logic [4:0]  removed;
+    removed = '0;
     for (int k = 1; k <= 11; k++)
-      if (compare_state.multiple == 4'(k)) next.sixteens = compare_state.sixteens - 9'(27 * k);
+      if (compare_state.multiple == 4'(k)) removed = 5'((27 * k) % 32);
+    next = compare_state;
+    next.valid    = compare_state.valid && !rst;
+    next.sixteens = compare_state.sixteens - removed;
     reduce_state <= next;
   end
 
@@ -269,7 +273,7 @@ module window_store
     logic [5:0] eighths;
     logic [4:0] slot;
     logic [1:0] third;
-    eighths = {reduce_state.sixteens[4:0], reduce_state.low[3]};
+    eighths = {reduce_state.sixteens, reduce_state.low[3]};
     slot  = '0;
     third = '0;
     for (int e = 0; e < 54; e++)
