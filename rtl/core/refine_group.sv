@@ -189,14 +189,14 @@ module refine_group
   logic  step_active, step_primed, step_second;
   logic [9:0] step_tile;
   logic [4:0] step_column;
-  logic       step_paused, step_prime_ready;
+  logic       step_paused, step_prime_ready, step_final;
 
   wire step_priming   = step_plan.tall && !step_primed;
   wire step_run       = step_active && !step_paused;
   wire step_read      = step_run && !step_second;
   wire step_tile_done = !step_priming && (!step_plan.two_pass || step_second);
   logic step_at_last;
-  wire step_last_slot = step_run && step_tile_done && step_at_last;
+  wire step_last_slot = step_final && !step_paused;
   wire step_load      = step_pending_valid && (!step_active || step_last_slot);
 
   // Prime the next tall walk early
@@ -209,21 +209,30 @@ module refine_group
   wire step_port        = step_active && (step_second ? step_prime_ready : !step_paused);
 
   // Form the walk's next state
-  logic step_pending_valid_next, step_at_last_next;
+  logic step_pending_valid_next, step_active_next, step_primed_next, step_second_next;
+  logic step_tall_next, step_two_pass_next, step_at_last_next;
 
   assign step_pending_valid_next = !rst && (dispatch_step || step_pending_valid && !step_load);
-  assign step_at_last_next = step_load ? step_pending.last_tile == 10'd0
-                           : step_run && step_tile_done ? step_tile + 10'd1 == step_plan.last_tile : step_at_last;
+  assign step_active_next        = !rst && (step_load || step_active && !step_last_slot);
+  assign step_primed_next        = step_load ? step_prime_ahead : step_primed || step_run && step_priming;
+  assign step_second_next        = step_load ? 1'b0
+                                 : step_run && !step_priming ? step_plan.two_pass && !step_second : step_second;
+  assign step_tall_next          = step_load ? step_pending.tall : step_plan.tall;
+  assign step_two_pass_next      = step_load ? step_pending.two_pass : step_plan.two_pass;
+  assign step_at_last_next       = step_load ? step_pending.last_tile == 10'd0
+                                 : step_run && step_tile_done ? step_tile + 10'd1 == step_plan.last_tile : step_at_last;
 
   always_ff @(posedge clk) begin
     step_pending_valid <= step_pending_valid_next;
-    if (rst)                 step_active <= 1'b0;
-    else if (step_load)      step_active <= 1'b1;
-    else if (step_last_slot) step_active <= 1'b0;
+    step_active        <= step_active_next;
+    step_primed        <= step_primed_next;
+    step_second        <= step_second_next;
     if (dispatch_step) step_pending <= incoming_plan;
 
-    // Keep the last-tile compare and the priming flag registered
+    // Keep the slot's last-tile, final-slot and priming flags registered
     step_at_last     <= step_at_last_next;
+    step_final       <= step_active_next && !(step_tall_next && !step_primed_next)
+                        && (!step_two_pass_next || step_second_next) && step_at_last_next;
     step_prime_ready <= step_at_last_next && step_pending_valid_next
                         && (dispatch_step ? incoming_plan.tall : step_pending.tall);
 
@@ -231,19 +240,10 @@ module refine_group
       step_plan   <= step_pending;
       step_tile   <= '0;
       step_column <= '0;
-      step_second <= 1'b0;
-      step_primed <= step_prime_ahead;
-    end else if (step_run) begin
-      if (step_priming) begin
-        step_primed <= 1'b1;
-      end else if (step_plan.two_pass && !step_second) begin
-        step_second <= 1'b1;
-      end else begin
-        step_second <= 1'b0;
-        step_tile   <= step_tile + 10'd1;
-        if (!step_plan.tall)
-          step_column <= step_column == step_plan.across_count - 5'd1 ? 5'd0 : step_column + 5'd1;
-      end
+    end else if (step_run && step_tile_done) begin
+      step_tile <= step_tile + 10'd1;
+      if (!step_plan.tall)
+        step_column <= step_column == step_plan.across_count - 5'd1 ? 5'd0 : step_column + 5'd1;
     end
   end
 
@@ -341,16 +341,36 @@ module refine_group
   // read may lag the count by a cycle. Each next state of the build walk
   // has its own compare, because the load and read decisions come late in
   // the cycle and should only select a result.
-  logic signed [12:0] pending_passed, plan_passed;
-  logic [9:0] next_index;
-  logic       clear_load, clear_step, clear_hold;
+  // Each compare of the distance d = passed_limit - trail_start, taken as
+  // a signed 12-bit value, with a tile count n of at most 512 is d >= 0 and
+  // d - n - 1 >= 0, and both are sign bits of one 12-bit subtraction. So
+  // the walk keeps trail_start + n + 1 for the index it holds and for the
+  // next one.
+  logic [11:0] pending_mark, hold_mark, step_mark;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [11:0] pending_distance, plan_distance, load_margin, hold_margin, step_margin;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        clear_load, clear_step, clear_hold;
 
-  assign pending_passed = 13'(signed'(passed_limit - build_pending.trail_start));
-  assign plan_passed    = 13'(signed'(passed_limit - build_plan.trail_start));
-  assign next_index     = build_index + 10'd1;
-  assign clear_load     = !build_pending.trail || pending_passed > 13'sd0;
-  assign clear_step     = !build_plan.trail || plan_passed > signed'({3'd0, next_index});
-  assign clear_hold     = !build_plan.trail || plan_passed > signed'({3'd0, build_index});
+  always_ff @(posedge clk) begin
+    if (dispatch_build) pending_mark <= incoming_plan.trail_start + 12'd1;
+    if (build_load) begin
+      hold_mark <= pending_mark;
+      step_mark <= pending_mark + 12'd1;
+    end else if (build_read && !build_priming) begin
+      hold_mark <= step_mark;
+      step_mark <= step_mark + 12'd1;
+    end
+  end
+
+  assign pending_distance = passed_limit - build_pending.trail_start;
+  assign plan_distance    = passed_limit - build_plan.trail_start;
+  assign load_margin      = passed_limit - pending_mark;
+  assign hold_margin      = passed_limit - hold_mark;
+  assign step_margin      = passed_limit - step_mark;
+  assign clear_load       = !build_pending.trail || !pending_distance[11] && !load_margin[11];
+  assign clear_step       = !build_plan.trail || !plan_distance[11] && !step_margin[11];
+  assign clear_hold       = !build_plan.trail || !plan_distance[11] && !hold_margin[11];
 
   logic signed [12:0] build_x;
   logic [7:0]         build_row;
@@ -878,33 +898,48 @@ module refine_group
 `ifndef SYNTHESIS
   // Check the registered conditions
   // The reference keeps the original count and the trail compare as
-  // registers and forms the port decision from them in the same cycle.
-  logic original_ready, trail_clear;
+  // registers, compares the trail by signed subtraction, and forms the
+  // slot and port decisions from them in the same cycle.
+  logic signed [12:0] pending_passed, plan_passed;
+  logic               reference_load, reference_step, reference_hold;
+  logic               original_ready, trail_clear;
+
+  assign pending_passed = 13'(signed'(passed_limit - build_pending.trail_start));
+  assign plan_passed    = 13'(signed'(passed_limit - build_plan.trail_start));
+  assign reference_load = !build_pending.trail || pending_passed > 13'sd0;
+  assign reference_step = !build_plan.trail || plan_passed > signed'({3'd0, build_index + 10'd1});
+  assign reference_hold = !build_plan.trail || plan_passed > signed'({3'd0, build_index});
 
   always_ff @(posedge clk) begin
     original_ready <= !rst && (build_read && !build_priming ? original_taken != 5'd0 : original_kept != 5'd0);
-    trail_clear    <= build_load ? clear_load : build_read && !build_priming ? clear_step : clear_hold;
+    trail_clear    <= build_load ? reference_load : build_read && !build_priming ? reference_step : reference_hold;
   end
 
-  logic reference_paused, reference_port, reference_read, reference_last_read;
+  logic reference_paused, reference_last_slot, reference_port, reference_read, reference_last_read;
 
   always_comb begin
-    logic tile_ready, last_slot;
+    logic tile_ready;
     tile_ready          = build_active && !build_priming && original_ready && trail_clear;
     reference_paused    = tile_ready && build_whole && !step_plan.two_pass;
-    last_slot           = step_active && !reference_paused && step_tile_done && step_at_last;
+    reference_last_slot = step_active && !reference_paused && step_tile_done && step_at_last;
     reference_port      = step_active && !reference_paused && !step_second
-                          || last_slot && step_second && step_pending_valid && step_pending.tall;
+                          || reference_last_slot && step_second && step_pending_valid && step_pending.tall;
     reference_read      = !reference_port && (build_active && build_priming || tile_ready);
     reference_last_read = !reference_port && tile_ready && build_at_last;
   end
 
   always_ff @(posedge clk) begin
-    if (!rst && step_paused != reference_paused)
-      $error("refine_group %0d: registered pause %b, reference %b", LIST, step_paused, reference_paused);
+    if (!rst && {step_paused, step_last_slot} != {reference_paused, reference_last_slot})
+      $error("refine_group %0d: pause and last slot %b%b, reference %b%b", LIST,
+             step_paused, step_last_slot, reference_paused, reference_last_slot);
     if (!rst && {step_port, build_read, build_last_read} != {reference_port, reference_read, reference_last_read})
       $error("refine_group %0d: port, build read and last read %b%b%b, reference %b%b%b", LIST,
              step_port, build_read, build_last_read, reference_port, reference_read, reference_last_read);
+    if (!rst && build_pending_valid && clear_load != reference_load)
+      $error("refine_group %0d: trail compare of the pending build %b, reference %b", LIST, clear_load, reference_load);
+    if (!rst && build_active && {clear_step, clear_hold} != {reference_step, reference_hold})
+      $error("refine_group %0d: trail compares %b%b, reference %b%b", LIST,
+             clear_step, clear_hold, reference_step, reference_hold);
   end
 `endif
 
