@@ -830,20 +830,29 @@ module refine_group
   end
 
   // Count the originals for both outcomes of the build read
+  // Whether none or one is queued is kept registered, so that the read
+  // conditions take no adder.
   logic [4:0] original_kept, original_taken;
+  logic       original_none, original_one, original_any_kept, original_any_taken;
 
-  assign original_kept  = original_available + 5'(o_resp_valid);
-  assign original_taken = original_kept - 5'd1;
+  assign original_kept      = original_available + 5'(o_resp_valid);
+  assign original_taken     = original_kept - 5'd1;
+  assign original_any_kept  = !original_none || o_resp_valid;
+  assign original_any_taken = o_resp_valid ? !original_none : !original_one;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       original_outstanding <= '0;
       original_available   <= '0;
+      original_none        <= 1'b1;
+      original_one         <= 1'b0;
       queue_write          <= '0;
       queue_read           <= '0;
     end else begin
       original_outstanding <= original_outstanding + 5'(o_req_valid && o_req_ready) - 5'(original_pop);
       original_available   <= build_read && !build_priming ? original_taken : original_kept;
+      original_none        <= build_read && !build_priming ? original_taken == 5'd0 : original_kept == 5'd0;
+      original_one         <= build_read && !build_priming ? original_taken == 5'd1 : original_kept == 5'd1;
       if (o_resp_valid) queue_write <= queue_write + 4'd1;
       if (original_pop) queue_read <= queue_read + 4'd1;
     end
@@ -872,11 +881,11 @@ module refine_group
   // clear.
   logic original_load, tile_load, tile_primed, tile_advanced, tile_held;
 
-  assign original_load = build_active ? original_taken != 5'd0 : original_kept != 5'd0;
+  assign original_load = build_active ? original_any_taken : original_any_kept;
   assign tile_load     = !build_pending.tall && original_load && clear_load;
-  assign tile_primed   = original_kept != 5'd0 && clear_hold;
-  assign tile_advanced = !build_at_last && original_taken != 5'd0 && clear_step;
-  assign tile_held     = build_active && !build_priming && original_kept != 5'd0 && clear_hold;
+  assign tile_primed   = original_any_kept && clear_hold;
+  assign tile_advanced = !build_at_last && original_any_taken && clear_step;
+  assign tile_held     = build_active && !build_priming && original_any_kept && clear_hold;
 
   always_ff @(posedge clk) begin
     logic tile_ready, priming;
