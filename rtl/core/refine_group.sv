@@ -1019,6 +1019,30 @@ module refine_group
     if (build_finished) build_results[build_write[QB-1:0]] <= built_context;
   end
 
+  // Compare the queue pointers for their next values
+  logic step_waiting_next, build_waiting_next;
+
+  assign step_waiting_next  = !rst && (step_finished == emit_step ? step_waiting
+                              : step_finished ? step_write + (QB+1)'(1) != step_take
+                              : step_write != step_take + (QB+1)'(1));
+  assign build_waiting_next = !rst && (build_finished == emit_build ? build_waiting
+                              : build_finished ? build_write + (QB+1)'(1) != build_take
+                              : build_write != build_take + (QB+1)'(1));
+
+  // Copy the emit beside the counts
+  // The queues sit by their block RAM and the counts by the command
+  // register, which can be half the device apart. The counts take the emit
+  // from a register of their own, loaded with the next state of the
+  // waiting flags, so that the long route lies between two registers.
+  logic count_emit;
+
+  register_copy #(.WIDTH(1)) emit_copy (.clk, .d(step_waiting_next || build_waiting_next), .q(count_emit));
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && count_emit != emit) $error("refine_group %0d: emit copy %b, emit %b", LIST, count_emit, emit);
+`endif
+
   // Count every outcome of the accept and the emit ahead of them
   // Both come late in the cycle, so they only select a count.
   logic [QB:0] outstanding_up, outstanding_down;
@@ -1038,23 +1062,18 @@ module refine_group
       build_take   <= '0;
       outstanding  <= '0;
       room         <= 1'b0;
-      step_waiting <= 1'b0;
-      build_waiting <= 1'b0;
       result_valid <= 1'b0;
     end else begin
-      outstanding  <= accept == emit ? outstanding : accept ? outstanding_up : outstanding_down;
-      room         <= accept == emit ? room_same : accept ? room_up : room_down;
-      // Compare the queue pointers for their next values
-      step_waiting  <= step_finished == emit_step ? step_waiting
-                     : step_finished ? step_write + (QB+1)'(1) != step_take : step_write != step_take + (QB+1)'(1);
-      build_waiting <= build_finished == emit_build ? build_waiting
-                     : build_finished ? build_write + (QB+1)'(1) != build_take : build_write != build_take + (QB+1)'(1);
+      outstanding  <= accept == count_emit ? outstanding : accept ? outstanding_up : outstanding_down;
+      room         <= accept == count_emit ? room_same : accept ? room_up : room_down;
       if (step_finished)  step_write  <= step_write + 1'b1;
       if (build_finished) build_write <= build_write + 1'b1;
       if (emit_step)      step_take   <= step_take + 1'b1;
       if (emit_build)     build_take  <= build_take + 1'b1;
       result_valid <= emit;
     end
+    step_waiting  <= step_waiting_next;
+    build_waiting <= build_waiting_next;
 
     if (emit_build) begin
       result            <= '0;
