@@ -72,7 +72,7 @@ module refine_group
     logic [4:0]         context_id;
     logic signed [4:0]  weight;
     weight_terms_t      terms;
-    logic [4:0]         across_count;
+    logic [4:0]         across_last;
     logic [9:0]         tile_count;
     logic [9:0]         last_tile;
     logic signed [12:0] read_x;
@@ -114,7 +114,7 @@ module refine_group
     plan.context_id   = command.context_id;
     plan.weight       = command.weight;
     plan.terms        = weight_terms(command.weight);
-    plan.across_count = tall ? 5'd1 : 5'(16'd1 << (command.log2_width - 4'd3));
+    plan.across_last  = tall ? 5'd0 : 5'((16'd1 << (command.log2_width - 4'd3)) - 16'd1);
     plan.tile_count   = tall ? 10'(16'd1 << (command.log2_height - 4'd3))
                              : 10'(16'd1 << (command.log2_width + command.log2_height - 4'd5));
     plan.last_tile    = plan.tile_count - 10'd1;
@@ -243,7 +243,7 @@ module refine_group
     end else if (step_run && step_tile_done) begin
       step_tile <= step_tile + 10'd1;
       if (!step_plan.tall)
-        step_column <= step_column == step_plan.across_count - 5'd1 ? 5'd0 : step_column + 5'd1;
+        step_column <= step_column == step_plan.across_last ? 5'd0 : step_column + 5'd1;
     end
   end
 
@@ -268,7 +268,7 @@ module refine_group
     end else if (step_read) begin
       if (step_plan.tall) begin
         step_row <= step_row + 8'd8;
-      end else if (step_column == step_plan.across_count - 5'd1) begin
+      end else if (step_column == step_plan.across_last) begin
         step_x   <= step_plan.read_x;
         step_row <= step_row + 8'd4;
       end else begin
@@ -329,7 +329,7 @@ module refine_group
       end else begin
         build_index <= build_index + 10'd1;
         if (!build_plan.tall)
-          build_column <= build_column == build_plan.across_count - 5'd1 ? 5'd0 : build_column + 5'd1;
+          build_column <= build_column == build_plan.across_last ? 5'd0 : build_column + 5'd1;
       end
     end
   end
@@ -382,7 +382,7 @@ module refine_group
     end else if (build_read) begin
       if (build_plan.tall) begin
         build_row <= build_row + 8'd8;
-      end else if (build_column == build_plan.across_count - 5'd1) begin
+      end else if (build_column == build_plan.across_last) begin
         build_x   <= build_plan.read_x;
         build_row <= build_row + 8'd4;
       end else begin
@@ -863,7 +863,7 @@ module refine_group
       original_row    <= '0;
     end else if (o_req_valid && o_req_ready) begin
       original_tile <= original_tile + 10'd1;
-      if (original_column == build_plan.across_count - 5'd1) begin
+      if (original_column == build_plan.across_last) begin
         original_column <= '0;
         original_row    <= original_row + 7'd1;
       end else begin
