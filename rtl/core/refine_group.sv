@@ -990,10 +990,9 @@ module refine_group
   localparam int QB = $clog2(RESULT_DEPTH);
 
   // The step results are read only into the result register, so they sit
-  // in block RAM, and synthesis forms the bypass that gives a read in the
-  // cycle after a write to the same entry the new value. In distributed RAM
-  // they took 68 blocks in group 0 and 84 in group 1, with their slices.
-  (* ram_style = "block" *) step_result_t step_results [RESULT_DEPTH];
+  // in block RAM. In distributed RAM they took 68 blocks in group 0 and 84
+  // in group 1, with their slices.
+  (* ram_style = "block", no_rw_check *) step_result_t step_results [RESULT_DEPTH];
   logic [4:0]   build_results [RESULT_DEPTH];
   logic [QB:0]  step_write, step_take, build_write, build_take;
   logic [QB:0]  outstanding;
@@ -1006,8 +1005,9 @@ module refine_group
   wire emit_build     = !emit_step && build_waiting;
   wire emit           = emit_step || emit_build;
 
-  always_ff @(posedge clk) begin
-    step_result_t finished;
+  step_result_t finished;
+
+  always_comb begin
     finished.context_id  = result_tag.context_id;
     finished.kind        = STEP_SEARCH;
     finished.centre_cost = result_tag.with_centre ? held_cost[4] : 32'd0;
@@ -1015,6 +1015,9 @@ module refine_group
       finished.cost = {held_cost[1], held_cost[0], held_cost[3], held_cost[2]};
     else
       finished.cost = {held_cost[3], held_cost[2], held_cost[1], held_cost[0]};
+  end
+
+  always_ff @(posedge clk) begin
     if (step_finished) step_results[step_write[QB-1:0]] <= finished;
     if (build_finished) build_results[build_write[QB-1:0]] <= built_context;
   end
@@ -1054,10 +1057,48 @@ module refine_group
   assign room_same        = outstanding < (QB+1)'(RESULT_DEPTH);
   assign room_down        = outstanding_down < (QB+1)'(RESULT_DEPTH);
 
+  // Read the step queue at the next take pointer
+  // The block RAM's output comes late in the cycle, so it meets one select
+  // in front of the result register. A result written in the cycle of the
+  // read passes around the block RAM, whose read of that word is undefined.
+  logic [QB:0]  step_take_next;
+  step_result_t queue_word, step_passed, result_other, result_next;
+  logic         step_bypass, take_read;
+
+  assign step_take_next = rst ? '0 : emit_step ? step_take + 1'b1 : step_take;
+
   always_ff @(posedge clk) begin
+    queue_word  <= step_results[step_take_next[QB-1:0]];
+    step_bypass <= step_finished && step_write[QB-1:0] == step_take_next[QB-1:0];
+    step_passed <= finished;
+  end
+
+  always_comb begin
+    result_other = step_passed;
+    if (emit_build) begin
+      result_other            = '0;
+      result_other.context_id = build_results[build_take[QB-1:0]];
+      result_other.kind       = STEP_BUILD;
+    end
+  end
+
+  assign take_read = !emit_build && !step_bypass;
+
+`ifdef SYNTHESIS
+  // Place the select in one LUT per bit, with the block RAM's output on an
+  // input of its own. Yosys had put that output two LUTs deep.
+  for (genvar i = 0; i < $bits(step_result_t); i++) begin : g_take
+    LUT4 #(.INIT(16'hCACA)) u_take (.A(result_other[i]), .B(queue_word[i]), .C(take_read), .D(1'b0), .Z(result_next[i]));
+  end
+`else
+  assign result_next = take_read ? queue_word : result_other;
+`endif
+
+  always_ff @(posedge clk) begin
+    result    <= result_next;
+    step_take <= step_take_next;
     if (rst) begin
       step_write   <= '0;
-      step_take    <= '0;
       build_write  <= '0;
       build_take   <= '0;
       outstanding  <= '0;
@@ -1068,20 +1109,28 @@ module refine_group
       room         <= accept == count_emit ? room_same : accept ? room_up : room_down;
       if (step_finished)  step_write  <= step_write + 1'b1;
       if (build_finished) build_write <= build_write + 1'b1;
-      if (emit_step)      step_take   <= step_take + 1'b1;
       if (emit_build)     build_take  <= build_take + 1'b1;
       result_valid <= emit;
     end
     step_waiting  <= step_waiting_next;
     build_waiting <= build_waiting_next;
-
-    if (emit_build) begin
-      result            <= '0;
-      result.context_id <= build_results[build_take[QB-1:0]];
-      result.kind       <= STEP_BUILD;
-    end else begin
-      result <= step_results[step_take[QB-1:0]];
-    end
   end
+
+`ifndef SYNTHESIS
+  // Check the result against a read of the queue in its own cycle
+  step_result_t reference_result;
+
+  always_ff @(posedge clk) begin
+    if (emit_build) begin
+      reference_result            <= '0;
+      reference_result.context_id <= build_results[build_take[QB-1:0]];
+      reference_result.kind       <= STEP_BUILD;
+    end else begin
+      reference_result <= step_results[step_take[QB-1:0]];
+    end
+    if (!rst && result_valid && result != reference_result)
+      $error("refine_group %0d: result %h, reference %h", LIST, result, reference_result);
+  end
+`endif
 
 endmodule
