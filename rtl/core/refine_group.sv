@@ -210,14 +210,13 @@ module refine_group
 
   // Form the walk's next state
   logic step_pending_valid_next, step_active_next, step_primed_next, step_second_next;
-  logic step_tall_next, step_two_pass_next, step_at_last_next;
+  logic step_two_pass_next, step_at_last_next;
 
   assign step_pending_valid_next = !rst && (dispatch_step || step_pending_valid && !step_load);
   assign step_active_next        = !rst && (step_load || step_active && !step_last_slot);
   assign step_primed_next        = step_load ? step_prime_ahead : step_primed || step_run && step_priming;
   assign step_second_next        = step_load ? 1'b0
                                  : step_run && !step_priming ? step_plan.two_pass && !step_second : step_second;
-  assign step_tall_next          = step_load ? step_pending.tall : step_plan.tall;
   assign step_two_pass_next      = step_load ? step_pending.two_pass : step_plan.two_pass;
   assign step_at_last_next       = step_load ? step_pending.last_tile == 10'd0
                                  : step_run && step_tile_done ? step_tile + 10'd1 == step_plan.last_tile : step_at_last;
@@ -230,9 +229,15 @@ module refine_group
     if (dispatch_step) step_pending <= incoming_plan;
 
     // Keep the slot's last-tile, final-slot and priming flags registered
+    // The final-slot flag is formed for each outcome of the slot (loaded,
+    // held, priming, first of two, tile done) and selected late.
     step_at_last     <= step_at_last_next;
-    step_final       <= step_active_next && !(step_tall_next && !step_primed_next)
-                        && (!step_two_pass_next || step_second_next) && step_at_last_next;
+    step_final       <= !rst && (step_load ? !(step_pending.tall && !step_prime_ahead) && !step_pending.two_pass
+                                                 && step_pending.last_tile == 10'd0
+                                 : !step_run ? step_final
+                                 : step_priming ? !step_plan.two_pass && step_at_last
+                                 : step_plan.two_pass && !step_second ? step_at_last
+                                 : !step_at_last && !step_plan.two_pass && step_tile + 10'd1 == step_plan.last_tile);
     step_prime_ready <= step_at_last_next && step_pending_valid_next
                         && (dispatch_step ? incoming_plan.tall : step_pending.tall);
 
@@ -901,7 +906,7 @@ module refine_group
     // pauses instead while such a build can read, which costs this group up
     // to 512 cycles and saves the other group about a thousand.
     step_paused <= !rst && tile_ready && build_whole_next
-                   && !(step_load ? step_pending.two_pass : step_plan.two_pass);
+                   && !step_two_pass_next;
   end
 
 `ifndef SYNTHESIS
@@ -938,6 +943,8 @@ module refine_group
   end
 
   always_ff @(posedge clk) begin
+    if (!rst && step_final != (step_active && step_tile_done && step_at_last))
+      $error("refine_group %0d: registered final slot %b", LIST, step_final);
     if (!rst && {step_paused, step_last_slot} != {reference_paused, reference_last_slot})
       $error("refine_group %0d: pause and last slot %b%b, reference %b%b", LIST,
              step_paused, step_last_slot, reference_paused, reference_last_slot);
@@ -1022,15 +1029,27 @@ module refine_group
     if (build_finished) build_results[build_write[QB-1:0]] <= built_context;
   end
 
-  // Compare the queue pointers for their next values
-  logic step_waiting_next, build_waiting_next;
+  // Track whether each result queue holds one entry
+  // A queue that takes a result is not empty next, and one that gives a
+  // result is empty next only if it held one, so the waiting flags take no
+  // pointer compare. The queues hold at most RESULT_DEPTH entries.
+  logic step_waiting_next, build_waiting_next, step_single, build_single;
 
-  assign step_waiting_next  = !rst && (step_finished == emit_step ? step_waiting
-                              : step_finished ? step_write + (QB+1)'(1) != step_take
-                              : step_write != step_take + (QB+1)'(1));
-  assign build_waiting_next = !rst && (build_finished == emit_build ? build_waiting
-                              : build_finished ? build_write + (QB+1)'(1) != build_take
-                              : build_write != build_take + (QB+1)'(1));
+  assign step_waiting_next  = !rst && (step_finished == emit_step ? step_waiting : step_finished || !step_single);
+  assign build_waiting_next = !rst && (build_finished == emit_build ? build_waiting : build_finished || !build_single);
+
+  always_ff @(posedge clk) begin
+    step_single  <= step_finished == emit_step ? step_single
+                  : step_finished ? !step_waiting : step_write == step_take + (QB+1)'(2);
+    build_single <= build_finished == emit_build ? build_single
+                  : build_finished ? !build_waiting : build_write == build_take + (QB+1)'(2);
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && {step_waiting, build_waiting} != {step_write != step_take, build_write != build_take})
+      $error("refine_group %0d: waiting flags %b%b against the pointers", LIST, step_waiting, build_waiting);
+`endif
 
   // Copy the emit beside the counts
   // The queues sit by their block RAM and the counts by the command
