@@ -151,9 +151,8 @@ module refine_group
   step_cmd_t incoming;
   logic      incoming_valid;
   logic      step_pending_valid, build_pending_valid;
-  logic      room;
+  logic      room, incoming_build;
 
-  wire incoming_build = incoming.kind == STEP_BUILD;
   wire dispatch_step  = incoming_valid && !incoming_build && !step_pending_valid;
   wire dispatch_build = incoming_valid && incoming_build && !build_pending_valid;
   wire dispatch       = dispatch_step || dispatch_build;
@@ -171,7 +170,12 @@ module refine_group
     end
     // Load the command whenever its register is free, so that the accept
     // drives only the counts. Its contents count only with incoming_valid.
-    if (!incoming_valid || dispatch) incoming <= cmd;
+    // The kind is decoded as the command is loaded, to keep the decode off
+    // the path from the dispatch to the ready.
+    if (!incoming_valid || dispatch) begin
+      incoming       <= cmd;
+      incoming_build <= cmd.kind == STEP_BUILD;
+    end
   end
 
   // Plan the waiting command for either walk
