@@ -72,7 +72,7 @@ module refine_group
     logic [4:0]         context_id;
     logic signed [4:0]  weight;
     weight_terms_t      terms;
-    logic [4:0]         across_count;
+    logic [4:0]         across_last;
     logic [9:0]         tile_count;
     logic [9:0]         last_tile;
     logic signed [12:0] read_x;
@@ -114,7 +114,7 @@ module refine_group
     plan.context_id   = command.context_id;
     plan.weight       = command.weight;
     plan.terms        = weight_terms(command.weight);
-    plan.across_count = tall ? 5'd1 : 5'(16'd1 << (command.log2_width - 4'd3));
+    plan.across_last  = tall ? 5'd0 : 5'((16'd1 << (command.log2_width - 4'd3)) - 16'd1);
     plan.tile_count   = tall ? 10'(16'd1 << (command.log2_height - 4'd3))
                              : 10'(16'd1 << (command.log2_width + command.log2_height - 4'd5));
     plan.last_tile    = plan.tile_count - 10'd1;
@@ -151,9 +151,8 @@ module refine_group
   step_cmd_t incoming;
   logic      incoming_valid;
   logic      step_pending_valid, build_pending_valid;
-  logic      room;
+  logic      room, incoming_build;
 
-  wire incoming_build = incoming.kind == STEP_BUILD;
   wire dispatch_step  = incoming_valid && !incoming_build && !step_pending_valid;
   wire dispatch_build = incoming_valid && incoming_build && !build_pending_valid;
   wire dispatch       = dispatch_step || dispatch_build;
@@ -171,8 +170,18 @@ module refine_group
     end
     // Load the command whenever its register is free, so that the accept
     // drives only the counts. Its contents count only with incoming_valid.
-    if (!incoming_valid || dispatch) incoming <= cmd;
+    // The kind is decoded as the command is loaded, to keep the decode off
+    // the path from the dispatch to the ready.
+    if (!incoming_valid || dispatch) begin
+      incoming       <= cmd;
+      incoming_build <= cmd.kind == STEP_BUILD;
+    end
   end
+
+  // Plan the waiting command for either walk
+  plan_t incoming_plan;
+
+  assign incoming_plan = make_plan(incoming);
 
   // Walk the tiles of a step
   // Every active cycle is a slot. A tall command first reads one block more,
@@ -184,58 +193,66 @@ module refine_group
   logic  step_active, step_primed, step_second;
   logic [9:0] step_tile;
   logic [4:0] step_column;
+  logic       step_paused, step_prime_ready, step_final;
 
   wire step_priming   = step_plan.tall && !step_primed;
-  logic step_paused;
-
   wire step_run       = step_active && !step_paused;
   wire step_read      = step_run && !step_second;
   wire step_tile_done = !step_priming && (!step_plan.two_pass || step_second);
   logic step_at_last;
-  wire step_last_slot = step_run && step_tile_done && step_at_last;
+  wire step_last_slot = step_final && !step_paused;
   wire step_load      = step_pending_valid && (!step_active || step_last_slot);
 
   // Prime the next tall walk early
   // The last slot of a quarter step reads nothing, so a waiting tall command
   // takes its priming read there and starts with its first tile, which keeps
-  // the sections busy in every cycle of a stream of such commands.
-  wire step_prime_ahead = step_last_slot && step_second && step_pending_valid && step_pending.tall;
-  wire step_port        = step_read || step_prime_ahead;
+  // the sections busy in every cycle of a stream of such commands. A second
+  // slot is never paused or priming, so the port decision needs only the
+  // registered flags.
+  wire step_prime_ahead = step_active && step_second && step_prime_ready;
+  wire step_port        = step_active && (step_second ? step_prime_ready : !step_paused);
+
+  // Form the walk's next state
+  logic step_pending_valid_next, step_active_next, step_primed_next, step_second_next;
+  logic step_two_pass_next, step_at_last_next;
+
+  assign step_pending_valid_next = !rst && (dispatch_step || step_pending_valid && !step_load);
+  assign step_active_next        = !rst && (step_load || step_active && !step_last_slot);
+  assign step_primed_next        = step_load ? step_prime_ahead : step_primed || step_run && step_priming;
+  assign step_second_next        = step_load ? 1'b0
+                                 : step_run && !step_priming ? step_plan.two_pass && !step_second : step_second;
+  assign step_two_pass_next      = step_load ? step_pending.two_pass : step_plan.two_pass;
+  assign step_at_last_next       = step_load ? step_pending.last_tile == 10'd0
+                                 : step_run && step_tile_done ? step_tile + 10'd1 == step_plan.last_tile : step_at_last;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      step_pending_valid <= 1'b0;
-      step_active        <= 1'b0;
-    end else begin
-      if (dispatch_step)  step_pending_valid <= 1'b1;
-      else if (step_load) step_pending_valid <= 1'b0;
-      if (step_load)           step_active <= 1'b1;
-      else if (step_last_slot) step_active <= 1'b0;
-    end
-    if (dispatch_step) step_pending <= make_plan(incoming);
+    step_pending_valid <= step_pending_valid_next;
+    step_active        <= step_active_next;
+    step_primed        <= step_primed_next;
+    step_second        <= step_second_next;
+    if (dispatch_step) step_pending <= incoming_plan;
 
-    // Keep the last-tile compare registered for the walk's next state
-    step_at_last <= step_load ? step_pending.last_tile == 10'd0
-                  : step_run && !step_priming && !(step_plan.two_pass && !step_second)
-                    ? step_tile + 10'd1 == step_plan.last_tile : step_at_last;
+    // Keep the slot's last-tile, final-slot and priming flags registered
+    // The final-slot flag is formed for each outcome of the slot (loaded,
+    // held, priming, first of two, tile done) and selected late.
+    step_at_last     <= step_at_last_next;
+    step_final       <= !rst && (step_load ? !(step_pending.tall && !step_prime_ahead) && !step_pending.two_pass
+                                                 && step_pending.last_tile == 10'd0
+                                 : !step_run ? step_final
+                                 : step_priming ? !step_plan.two_pass && step_at_last
+                                 : step_plan.two_pass && !step_second ? step_at_last
+                                 : !step_at_last && !step_plan.two_pass && step_tile + 10'd1 == step_plan.last_tile);
+    step_prime_ready <= step_at_last_next && step_pending_valid_next
+                        && (dispatch_step ? incoming_plan.tall : step_pending.tall);
 
     if (step_load) begin
       step_plan   <= step_pending;
       step_tile   <= '0;
       step_column <= '0;
-      step_second <= 1'b0;
-      step_primed <= step_prime_ahead;
-    end else if (step_run) begin
-      if (step_priming) begin
-        step_primed <= 1'b1;
-      end else if (step_plan.two_pass && !step_second) begin
-        step_second <= 1'b1;
-      end else begin
-        step_second <= 1'b0;
-        step_tile   <= step_tile + 10'd1;
-        if (!step_plan.tall)
-          step_column <= step_column == step_plan.across_count - 5'd1 ? 5'd0 : step_column + 5'd1;
-      end
+    end else if (step_run && step_tile_done) begin
+      step_tile <= step_tile + 10'd1;
+      if (!step_plan.tall)
+        step_column <= step_column == step_plan.across_last ? 5'd0 : step_column + 5'd1;
     end
   end
 
@@ -260,7 +277,7 @@ module refine_group
     end else if (step_read) begin
       if (step_plan.tall) begin
         step_row <= step_row + 8'd8;
-      end else if (step_column == step_plan.across_count - 5'd1) begin
+      end else if (step_column == step_plan.across_last) begin
         step_x   <= step_plan.read_x;
         step_row <= step_row + 8'd4;
       end else begin
@@ -280,14 +297,19 @@ module refine_group
   logic [9:0] build_index;
   logic [4:0] build_column;
   logic [4:0] original_available;
-
-  logic trail_clear;
-  logic build_at_last, build_whole, original_ready;
+  logic       build_at_last, build_whole;
+  logic       build_can_read, build_can_finish;
 
   wire build_priming   = build_plan.tall && !build_primed;
-  wire build_read      = build_active && !step_port && (build_priming || original_ready && trail_clear);
-  wire build_last_read = build_read && !build_priming && build_at_last;
+  wire build_read      = build_can_read && !step_port;
+  wire build_last_read = build_can_finish && !step_port;
   wire build_load      = build_pending_valid && (!build_active || build_last_read);
+
+  logic build_at_last_next, build_whole_next;
+
+  assign build_at_last_next = build_load ? build_pending.last_tile == 10'd0
+                            : build_read && !build_priming ? build_index + 10'd1 == build_plan.last_tile : build_at_last;
+  assign build_whole_next   = build_load ? build_pending.last_tile == 10'd511 : build_whole;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -299,12 +321,11 @@ module refine_group
       if (build_load)           build_active <= 1'b1;
       else if (build_last_read) build_active <= 1'b0;
     end
-    if (dispatch_build) build_pending <= make_plan(incoming);
+    if (dispatch_build) build_pending <= incoming_plan;
 
     // Keep the plan compares registered for the walk's next state
-    build_at_last <= build_load ? build_pending.last_tile == 10'd0
-                   : build_read && !build_priming ? build_index + 10'd1 == build_plan.last_tile : build_at_last;
-    if (build_load) build_whole <= build_pending.last_tile == 10'd511;
+    build_at_last <= build_at_last_next;
+    build_whole   <= build_whole_next;
 
     if (build_load) begin
       build_plan   <= build_pending;
@@ -317,7 +338,7 @@ module refine_group
       end else begin
         build_index <= build_index + 10'd1;
         if (!build_plan.tall)
-          build_column <= build_column == build_plan.across_count - 5'd1 ? 5'd0 : build_column + 5'd1;
+          build_column <= build_column == build_plan.across_last ? 5'd0 : build_column + 5'd1;
       end
     end
   end
@@ -329,28 +350,36 @@ module refine_group
   // read may lag the count by a cycle. Each next state of the build walk
   // has its own compare, because the load and read decisions come late in
   // the cycle and should only select a result.
-  logic signed [12:0] pending_passed, plan_passed;
-  logic [9:0] next_index;
-  logic       clear_load, clear_step, clear_hold;
+  // Each compare of the distance d = passed_limit - trail_start, taken as
+  // a signed 12-bit value, with a tile count n of at most 512 is d >= 0 and
+  // d - n - 1 >= 0, and both are sign bits of one 12-bit subtraction. So
+  // the walk keeps trail_start + n + 1 for the index it holds and for the
+  // next one.
+  logic [11:0] pending_mark, hold_mark, step_mark;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [11:0] pending_distance, plan_distance, load_margin, hold_margin, step_margin;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        clear_load, clear_step, clear_hold;
 
-  assign pending_passed = 13'(signed'(passed_limit - build_pending.trail_start));
-  assign plan_passed    = 13'(signed'(passed_limit - build_plan.trail_start));
-  assign next_index     = build_index + 10'd1;
-  assign clear_load     = !build_pending.trail || pending_passed > 13'sd0;
-  assign clear_step     = !build_plan.trail || plan_passed > signed'({3'd0, next_index});
-  assign clear_hold     = !build_plan.trail || plan_passed > signed'({3'd0, build_index});
+  always_ff @(posedge clk) begin
+    if (dispatch_build) pending_mark <= incoming_plan.trail_start + 12'd1;
+    if (build_load) begin
+      hold_mark <= pending_mark;
+      step_mark <= pending_mark + 12'd1;
+    end else if (build_read && !build_priming) begin
+      hold_mark <= step_mark;
+      step_mark <= step_mark + 12'd1;
+    end
+  end
 
-  always_ff @(posedge clk)
-    trail_clear <= build_load ? clear_load : build_read && !build_priming ? clear_step : clear_hold;
-
-  // Let a whole-buffer build take the port from an integer or half step
-  // A group that has just finished a pass of a 128 by 128 CU would start the
-  // next context's steps at once, and the other group would idle until a
-  // quarter step here left slots for its next target. The step walk pauses
-  // instead while such a build can read, which costs this group up to 512
-  // cycles and saves the other group about a thousand.
-  assign step_paused = build_active && build_whole && !build_priming && trail_clear
-                       && original_ready && !step_plan.two_pass;
+  assign pending_distance = passed_limit - build_pending.trail_start;
+  assign plan_distance    = passed_limit - build_plan.trail_start;
+  assign load_margin      = passed_limit - pending_mark;
+  assign hold_margin      = passed_limit - hold_mark;
+  assign step_margin      = passed_limit - step_mark;
+  assign clear_load       = !build_pending.trail || !pending_distance[11] && !load_margin[11];
+  assign clear_step       = !build_plan.trail || !plan_distance[11] && !step_margin[11];
+  assign clear_hold       = !build_plan.trail || !plan_distance[11] && !hold_margin[11];
 
   logic signed [12:0] build_x;
   logic [7:0]         build_row;
@@ -362,7 +391,7 @@ module refine_group
     end else if (build_read) begin
       if (build_plan.tall) begin
         build_row <= build_row + 8'd8;
-      end else if (build_column == build_plan.across_count - 5'd1) begin
+      end else if (build_column == build_plan.across_last) begin
         build_x   <= build_plan.read_x;
         build_row <= build_row + 8'd4;
       end else begin
@@ -810,22 +839,29 @@ module refine_group
   end
 
   // Count the originals for both outcomes of the build read
+  // Whether none or one is queued is kept registered, so that the read
+  // conditions take no adder.
   logic [4:0] original_kept, original_taken;
+  logic       original_none, original_one, original_any_kept, original_any_taken;
 
-  assign original_kept  = original_available + 5'(o_resp_valid);
-  assign original_taken = original_kept - 5'd1;
+  assign original_kept      = original_available + 5'(o_resp_valid);
+  assign original_taken     = original_kept - 5'd1;
+  assign original_any_kept  = !original_none || o_resp_valid;
+  assign original_any_taken = o_resp_valid ? !original_none : !original_one;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       original_outstanding <= '0;
       original_available   <= '0;
-      original_ready       <= 1'b0;
+      original_none        <= 1'b1;
+      original_one         <= 1'b0;
       queue_write          <= '0;
       queue_read           <= '0;
     end else begin
       original_outstanding <= original_outstanding + 5'(o_req_valid && o_req_ready) - 5'(original_pop);
-      original_available   <= original_available + 5'(o_resp_valid) - 5'(build_read && !build_priming);
-      original_ready       <= build_read && !build_priming ? original_taken != 5'd0 : original_kept != 5'd0;
+      original_available   <= build_read && !build_priming ? original_taken : original_kept;
+      original_none        <= build_read && !build_priming ? original_taken == 5'd0 : original_kept == 5'd0;
+      original_one         <= build_read && !build_priming ? original_taken == 5'd1 : original_kept == 5'd1;
       if (o_resp_valid) queue_write <= queue_write + 4'd1;
       if (original_pop) queue_read <= queue_read + 4'd1;
     end
@@ -836,7 +872,7 @@ module refine_group
       original_row    <= '0;
     end else if (o_req_valid && o_req_ready) begin
       original_tile <= original_tile + 10'd1;
-      if (original_column == build_plan.across_count - 5'd1) begin
+      if (original_column == build_plan.across_last) begin
         original_column <= '0;
         original_row    <= original_row + 7'd1;
       end else begin
@@ -844,6 +880,88 @@ module refine_group
       end
     end
   end
+
+  // Register the port conditions of the build
+  // The port decision would otherwise take the step walk's state, the
+  // build's originals and its trail in one cycle. Whether the build can read
+  // a tile is formed for each next state of its walk (loaded, after a
+  // priming read, after a tile read, held), and the decisions only select
+  // one. A tile can be read once its original is queued and its trail is
+  // clear.
+  logic original_load, tile_load, tile_primed, tile_advanced, tile_held;
+
+  assign original_load = build_active ? original_any_taken : original_any_kept;
+  assign tile_load     = !build_pending.tall && original_load && clear_load;
+  assign tile_primed   = original_any_kept && clear_hold;
+  assign tile_advanced = !build_at_last && original_any_taken && clear_step;
+  assign tile_held     = build_active && !build_priming && original_any_kept && clear_hold;
+
+  always_ff @(posedge clk) begin
+    logic tile_ready, priming;
+    tile_ready = build_load ? tile_load : !build_read ? tile_held : build_priming ? tile_primed : tile_advanced;
+    priming    = build_load ? build_pending.tall : !build_read && build_active && build_priming;
+    build_can_read   <= !rst && (tile_ready || priming);
+    build_can_finish <= !rst && tile_ready && build_at_last_next;
+
+    // Let a whole-buffer build take the port from an integer or half step
+    // A group that has just finished a pass of a 128 by 128 CU would start
+    // the next context's steps at once, and the other group would idle until
+    // a quarter step here left slots for its next target. The step walk
+    // pauses instead while such a build can read, which costs this group up
+    // to 512 cycles and saves the other group about a thousand.
+    step_paused <= !rst && tile_ready && build_whole_next
+                   && !step_two_pass_next;
+  end
+
+`ifndef SYNTHESIS
+  // Check the registered conditions
+  // The reference keeps the original count and the trail compare as
+  // registers, compares the trail by signed subtraction, and forms the
+  // slot and port decisions from them in the same cycle.
+  logic signed [12:0] pending_passed, plan_passed;
+  logic               reference_load, reference_step, reference_hold;
+  logic               original_ready, trail_clear;
+
+  assign pending_passed = 13'(signed'(passed_limit - build_pending.trail_start));
+  assign plan_passed    = 13'(signed'(passed_limit - build_plan.trail_start));
+  assign reference_load = !build_pending.trail || pending_passed > 13'sd0;
+  assign reference_step = !build_plan.trail || plan_passed > signed'({3'd0, build_index + 10'd1});
+  assign reference_hold = !build_plan.trail || plan_passed > signed'({3'd0, build_index});
+
+  always_ff @(posedge clk) begin
+    original_ready <= !rst && (build_read && !build_priming ? original_taken != 5'd0 : original_kept != 5'd0);
+    trail_clear    <= build_load ? reference_load : build_read && !build_priming ? reference_step : reference_hold;
+  end
+
+  logic reference_paused, reference_last_slot, reference_port, reference_read, reference_last_read;
+
+  always_comb begin
+    logic tile_ready;
+    tile_ready          = build_active && !build_priming && original_ready && trail_clear;
+    reference_paused    = tile_ready && build_whole && !step_plan.two_pass;
+    reference_last_slot = step_active && !reference_paused && step_tile_done && step_at_last;
+    reference_port      = step_active && !reference_paused && !step_second
+                          || reference_last_slot && step_second && step_pending_valid && step_pending.tall;
+    reference_read      = !reference_port && (build_active && build_priming || tile_ready);
+    reference_last_read = !reference_port && tile_ready && build_at_last;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && step_final != (step_active && step_tile_done && step_at_last))
+      $error("refine_group %0d: registered final slot %b", LIST, step_final);
+    if (!rst && {step_paused, step_last_slot} != {reference_paused, reference_last_slot})
+      $error("refine_group %0d: pause and last slot %b%b, reference %b%b", LIST,
+             step_paused, step_last_slot, reference_paused, reference_last_slot);
+    if (!rst && {step_port, build_read, build_last_read} != {reference_port, reference_read, reference_last_read})
+      $error("refine_group %0d: port, build read and last read %b%b%b, reference %b%b%b", LIST,
+             step_port, build_read, build_last_read, reference_port, reference_read, reference_last_read);
+    if (!rst && build_pending_valid && clear_load != reference_load)
+      $error("refine_group %0d: trail compare of the pending build %b, reference %b", LIST, clear_load, reference_load);
+    if (!rst && build_active && {clear_step, clear_hold} != {reference_step, reference_hold})
+      $error("refine_group %0d: trail compares %b%b, reference %b%b", LIST,
+             clear_step, clear_hold, reference_step, reference_hold);
+  end
+`endif
 
   // Narrow the samples by constant indices, because Icarus takes no part
   // select after a variable index.
@@ -883,10 +1001,9 @@ module refine_group
   localparam int QB = $clog2(RESULT_DEPTH);
 
   // The step results are read only into the result register, so they sit
-  // in block RAM, and synthesis forms the bypass that gives a read in the
-  // cycle after a write to the same entry the new value. In distributed RAM
-  // they took 68 blocks in group 0 and 84 in group 1, with their slices.
-  (* ram_style = "block" *) step_result_t step_results [RESULT_DEPTH];
+  // in block RAM. In distributed RAM they took 68 blocks in group 0 and 84
+  // in group 1, with their slices.
+  (* ram_style = "block", no_rw_check *) step_result_t step_results [RESULT_DEPTH];
   logic [4:0]   build_results [RESULT_DEPTH];
   logic [QB:0]  step_write, step_take, build_write, build_take;
   logic [QB:0]  outstanding;
@@ -899,8 +1016,9 @@ module refine_group
   wire emit_build     = !emit_step && build_waiting;
   wire emit           = emit_step || emit_build;
 
-  always_ff @(posedge clk) begin
-    step_result_t finished;
+  step_result_t finished;
+
+  always_comb begin
     finished.context_id  = result_tag.context_id;
     finished.kind        = STEP_SEARCH;
     finished.centre_cost = result_tag.with_centre ? held_cost[4] : 32'd0;
@@ -908,9 +1026,48 @@ module refine_group
       finished.cost = {held_cost[1], held_cost[0], held_cost[3], held_cost[2]};
     else
       finished.cost = {held_cost[3], held_cost[2], held_cost[1], held_cost[0]};
+  end
+
+  always_ff @(posedge clk) begin
     if (step_finished) step_results[step_write[QB-1:0]] <= finished;
     if (build_finished) build_results[build_write[QB-1:0]] <= built_context;
   end
+
+  // Track whether each result queue holds one entry
+  // A queue that takes a result is not empty next, and one that gives a
+  // result is empty next only if it held one, so the waiting flags take no
+  // pointer compare. The queues hold at most RESULT_DEPTH entries.
+  logic step_waiting_next, build_waiting_next, step_single, build_single;
+
+  assign step_waiting_next  = !rst && (step_finished == emit_step ? step_waiting : step_finished || !step_single);
+  assign build_waiting_next = !rst && (build_finished == emit_build ? build_waiting : build_finished || !build_single);
+
+  always_ff @(posedge clk) begin
+    step_single  <= step_finished == emit_step ? step_single
+                  : step_finished ? !step_waiting : step_write == step_take + (QB+1)'(2);
+    build_single <= build_finished == emit_build ? build_single
+                  : build_finished ? !build_waiting : build_write == build_take + (QB+1)'(2);
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && {step_waiting, build_waiting} != {step_write != step_take, build_write != build_take})
+      $error("refine_group %0d: waiting flags %b%b against the pointers", LIST, step_waiting, build_waiting);
+`endif
+
+  // Copy the emit beside the counts
+  // The queues sit by their block RAM and the counts by the command
+  // register, which can be half the device apart. The counts take the emit
+  // from a register of their own, loaded with the next state of the
+  // waiting flags, so that the long route lies between two registers.
+  logic count_emit;
+
+  register_copy #(.WIDTH(1)) emit_copy (.clk, .d(step_waiting_next || build_waiting_next), .q(count_emit));
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && count_emit != emit) $error("refine_group %0d: emit copy %b, emit %b", LIST, count_emit, emit);
+`endif
 
   // Count every outcome of the accept and the emit ahead of them
   // Both come late in the cycle, so they only select a count.
@@ -923,39 +1080,80 @@ module refine_group
   assign room_same        = outstanding < (QB+1)'(RESULT_DEPTH);
   assign room_down        = outstanding_down < (QB+1)'(RESULT_DEPTH);
 
+  // Read the step queue at the next take pointer
+  // The block RAM's output comes late in the cycle, so it meets one select
+  // in front of the result register. A result written in the cycle of the
+  // read passes around the block RAM, whose read of that word is undefined.
+  logic [QB:0]  step_take_next;
+  step_result_t queue_word, step_passed, result_other, result_next;
+  logic         step_bypass, take_read;
+
+  assign step_take_next = rst ? '0 : emit_step ? step_take + 1'b1 : step_take;
+
   always_ff @(posedge clk) begin
+    queue_word  <= step_results[step_take_next[QB-1:0]];
+    step_bypass <= step_finished && step_write[QB-1:0] == step_take_next[QB-1:0];
+    step_passed <= finished;
+  end
+
+  always_comb begin
+    result_other = step_passed;
+    if (emit_build) begin
+      result_other            = '0;
+      result_other.context_id = build_results[build_take[QB-1:0]];
+      result_other.kind       = STEP_BUILD;
+    end
+  end
+
+  assign take_read = !emit_build && !step_bypass;
+
+`ifdef SYNTHESIS
+  // Place the select in one LUT per bit, with the block RAM's output on an
+  // input of its own. Yosys had put that output two LUTs deep.
+  for (genvar i = 0; i < $bits(step_result_t); i++) begin : g_take
+    LUT4 #(.INIT(16'hCACA)) u_take (.A(result_other[i]), .B(queue_word[i]), .C(take_read), .D(1'b0), .Z(result_next[i]));
+  end
+`else
+  assign result_next = take_read ? queue_word : result_other;
+`endif
+
+  always_ff @(posedge clk) begin
+    result    <= result_next;
+    step_take <= step_take_next;
     if (rst) begin
       step_write   <= '0;
-      step_take    <= '0;
       build_write  <= '0;
       build_take   <= '0;
       outstanding  <= '0;
       room         <= 1'b0;
-      step_waiting <= 1'b0;
-      build_waiting <= 1'b0;
       result_valid <= 1'b0;
     end else begin
-      outstanding  <= accept == emit ? outstanding : accept ? outstanding_up : outstanding_down;
-      room         <= accept == emit ? room_same : accept ? room_up : room_down;
-      // Compare the queue pointers for their next values
-      step_waiting  <= step_finished == emit_step ? step_waiting
-                     : step_finished ? step_write + (QB+1)'(1) != step_take : step_write != step_take + (QB+1)'(1);
-      build_waiting <= build_finished == emit_build ? build_waiting
-                     : build_finished ? build_write + (QB+1)'(1) != build_take : build_write != build_take + (QB+1)'(1);
+      outstanding  <= accept == count_emit ? outstanding : accept ? outstanding_up : outstanding_down;
+      room         <= accept == count_emit ? room_same : accept ? room_up : room_down;
       if (step_finished)  step_write  <= step_write + 1'b1;
       if (build_finished) build_write <= build_write + 1'b1;
-      if (emit_step)      step_take   <= step_take + 1'b1;
       if (emit_build)     build_take  <= build_take + 1'b1;
       result_valid <= emit;
     end
-
-    if (emit_build) begin
-      result            <= '0;
-      result.context_id <= build_results[build_take[QB-1:0]];
-      result.kind       <= STEP_BUILD;
-    end else begin
-      result <= step_results[step_take[QB-1:0]];
-    end
+    step_waiting  <= step_waiting_next;
+    build_waiting <= build_waiting_next;
   end
+
+`ifndef SYNTHESIS
+  // Check the result against a read of the queue in its own cycle
+  step_result_t reference_result;
+
+  always_ff @(posedge clk) begin
+    if (emit_build) begin
+      reference_result            <= '0;
+      reference_result.context_id <= build_results[build_take[QB-1:0]];
+      reference_result.kind       <= STEP_BUILD;
+    end else begin
+      reference_result <= step_results[step_take[QB-1:0]];
+    end
+    if (!rst && result_valid && result != reference_result)
+      $error("refine_group %0d: result %h, reference %h", LIST, result, reference_result);
+  end
+`endif
 
 endmodule
