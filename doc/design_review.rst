@@ -359,12 +359,13 @@ together with the test or run that shows the fix works.
      - Open. Every handshake between the core control units now leaves a
        register, and the groups' commands and results are registered at the
        context engine. Alone, every unit but core_rx and core_engine
-       reaches 160 MHz; core_rx reaches 120 to 129 MHz on its take decision
-       and core_engine 146 to 149 MHz on its choice of the winning
-       candidate. The
-       design has not been routed since.
-     - Out-of-context runs (``runs/ooc-core-control.md``), whole-design
-       place and route (``runs/pnr-full-3.md``)
+       reaches 160 MHz on three seeds; core_rx reaches 146 to 162 MHz and
+       core_engine 148 to 155 MHz, on routes between register copies. The
+       receive queue's core side reaches 181 to 191 MHz. The design has
+       not been routed since.
+     - Out-of-context runs (``runs/ooc-core-control.md``,
+       ``runs/ooc-core-control-2.md``, ``runs/receive-queue-read.md``),
+       whole-design place and route (``runs/pnr-full-3.md``)
    * - S26
      - The window store's output stage and the exact evaluator's landing
        queues meet in one block of the die, where router2 cannot clear the
@@ -434,18 +435,20 @@ together with the test or run that shows the fix works.
        cells, within the 80% line, while the 10-bit build (69,916 LUTs and 86.2%
        of the logic cells on 96bc4c0) needs 229 of the 208 block RAMs. It is
        placed, with estimates of 46 to 80 MHz for the core clock, and does
-       not route after three approaches (cell cuts, placer and router
-       settings, compact window store plans): router1 still had 103,803 of
-       317,000 arcs left after 254 minutes on the best run and router2 turns
-       or stalls above 60,000 overused wires. Group 1 alone routes out of
-       context at 140.5 to 156.5 MHz on three seeds of d0fcf7e.
+       not route after four approaches (cell cuts, placer and router
+       settings, compact window store plans, reset nets on globals):
+       router1 still had 103,803 of 317,000 arcs left after 254 minutes on
+       the best run and router2 turns or stalls above 60,000 overused
+       wires. Out of context the groups route at 122 to 155 MHz on the
+       seeds of the current tree, against 160 MHz.
      - Out-of-context runs of one group at both widths
        (``runs/ooc-full-rate-group.md``), whole-design synthesis
        (``runs/synth-full-5.md``, ``runs/fit-registers-and-ram.md``,
        ``runs/fit-cut-cells.md``) and place and route
        (``runs/pnr-full-4.md``, ``runs/pnr-full-6.md``,
-       ``runs/pnr-full-7.md``, ``runs/pnr-full-8.md``), group 1 routed out
-       of context (``runs/ooc-group-routed.md``)
+       ``runs/pnr-full-7.md``, ``runs/pnr-full-8.md``,
+       ``runs/pnr-full-9.md``), the groups routed out of context
+       (``runs/ooc-group-routed.md``, ``runs/ooc-group-160.md``)
    * - C5
      - A random-access picture whose references all precede it may use five
        indices, which needs 130% of the group cycles at 1080p60.

@@ -36,21 +36,25 @@ streams on 96bc4c0 give traces identical to 1d5f082's at both widths
 d0fcf7e and the link fixes merged in 130c746 keep the 21 short traces
 identical at both widths on 130c746 (runs/ooc-group-routed.md,
 runs/clock-stop-cut-packet.md), and so do the twelve long streams
-(runs/rate-current-tree.md, section Tree of 130c746). Met means shown by a run; open means
+(runs/rate-current-tree.md, section Tree of 130c746). The timing changes
+merged in 09985f7 (group sequencer, core control and the receive queue's
+read) keep all 24 short traces identical to those of 350a17d at both widths
+(runs/ci-9.md); the long streams ran on the first of the group changes
+only (runs/ooc-group-160.md). Met means shown by a run; open means
 missed, unchecked or not built, with the reason in the known issues.
 
 | Requirement | State | Evidence |
 |---|---|---|
 | Search algorithm, bit-exact against the model | met in simulation | Core bench with the RTL groups: every result of 24 runs (16 cases, 7 fault scenarios and a stream of two pictures of different widths) matches at 10-bit and at 8-bit samples (runs/window-review-cases.md); twelve full-length 1080p streams (122,142 jobs) match on 96bc4c0 at 8-bit and at 10-bit samples (runs/rate-current-tree.md) |
-| Top-level testbench against the model, with skew, drift, stalls, errors and resets | met except the listed latency miss | 31 of 33 runs pass at the full link rate, at 10-bit samples on 79b31ca (runs/link-directed-cases.md) and at the synthesized 8 bits on 81d16c2 (runs/top-regression-5.md); `window_edges` and `window_edges_224` match the model and miss only the 500 µs limit. With the two cases of runs/window-review-cases.md and the scenario `clock_stop_held`, 34 of 36 pass on dc8027e at 10 and at 8 bits, and the two that fail are the latency misses (runs/clock-stop-cut-packet.md) |
+| Top-level testbench against the model, with skew, drift, stalls, errors and resets | met except the listed latency miss | 31 of 33 runs pass at the full link rate, at 10-bit samples on 79b31ca (runs/link-directed-cases.md) and at the synthesized 8 bits on 81d16c2 (runs/top-regression-5.md); `window_edges` and `window_edges_224` match the model and miss only the 500 µs limit. With the two cases of runs/window-review-cases.md and the scenario `clock_stop_held`, 34 of 36 pass on dc8027e at 10 and at 8 bits, and the two that fail are the latency misses (runs/clock-stop-cut-packet.md). With the receive queue's registered read (8b0eee2) the same 34 of 36 pass at both widths and the seven link-loss scenarios pass at seeds 1 to 10 (runs/receive-queue-read.md); CI passes the 10-bit regression on 09985f7 (runs/ci-9.md) |
 | Random access at 1080p60 | met at core level except 128 by 128 CUs | 96bc4c0 at 8-bit samples: 1.63 M to 1.85 M cycles per picture against 2.0 M for 16 by 16, 64 by 4, 4 by 64, 32 by 8, 8 by 8, 16 by 8 and mixed CUs; 2.08 M (104.1%) for 128 by 128 CUs, the same at 10 bits (runs/rate-current-tree.md) |
 | Low delay at 1080p30 | met at core level | 96bc4c0 at 8-bit samples: 2.77 M to 2.79 M cycles per picture against 4.0 M for 16 by 16, 64 by 4 and mixed CUs (runs/rate-current-tree.md) |
 | Results within 500 µs of a CTU's last job | met for the required streams | At most 378.8 µs over the twelve full-length streams at 8-bit samples and 361.9 µs at 10 bits on 96bc4c0 (runs/rate-current-tree.md); two stress cases miss it at the top level |
 | Flag, relock and resume within 2 ms after a link loss | met in simulation, derived at full load | Top-level scenarios `clock_stop`, `clock_stop_jobs`, `clock_stop_held`, `lost_jobs`, `crc_group`, `lost_status` and `clock_loss_held` pass at every seed from 1 to 40 on dc8027e, 280 runs, and in the 160 runs that stop the clock the new credit epoch follows within 86.1 µs of its return (runs/clock-stop-cut-packet.md); `clock_loss_held` flags its 64 lost jobs within 23 µs with the clock still stopped; relock derived at 639 µs at full load (specification, Relock time; runs/link-scenarios.md) |
 | Jobs flagged, never dropped, results recovered on the return link | met in simulation | In the seven link-loss scenarios at seeds 1 to 40, every job comes back searched or `LINK_LOSS`, the jobs of a packet that the receiver finishes from its input stages after the clock returns included (`clock_stop_held` at every seed, `clock_stop_jobs` at seed 22, runs/clock-stop-cut-packet.md). Results are numbered and kept in a 256-entry replay buffer; scenarios `result_replay`, `replay_late`, `replay_draining`, `credit_violation`, `reset_transmit_end` and `reset_transmit_burst` pass (runs/link-replay.md, runs/link-scenarios.md, runs/result-backpressure.md, runs/link-directed-cases.md) |
 | Each domain reset alone, with an access in the first cycle after | met in simulation | Board bench and top-level scenarios `reset_receive`, `reset_transmit`, `reset_core`, `reset_transmit_end`, `reset_transmit_burst` |
-| 50,700 LUTs | open | 59,542 LUTs at 8-bit samples on f79fbd0 (runs/ci-8.md), 59,157 on d9a48ba (runs/fit-cut-cells.md), and 69,916 at 10 bits on 96bc4c0, whose RTL is d9a48ba's (runs/synth-10bit-current.md) |
-| Fit on the LFE5U-85F, every clock met | open | The 8-bit netlist of f79fbd0 packs to 61,565 logic cells (73.6%), 60,040 flip-flops (72%) and 205 of 208 block RAMs (runs/ci-8.md). That of f7caf8d (61,452 cells) is placed in 10 to 25 minutes, but the whole design has not routed after three approaches: cell cuts from 90.6% to 73.2%, placer and router settings, and compact window store plans. The best run, bot2-s1 on d9a48ba, still had 103,803 of 316,999 arcs left after 254 minutes of router1 (runs/pnr-full-7.md, runs/pnr-full-8.md). Placement estimates are 46 to 80 MHz for the 120 MHz core clock and 66 to 137 MHz for the 150 MHz word clocks. Group 1 alone routes out of context at 107.8 to 156.5 MHz over the seeds of its last three commits, 140.5 to 156.5 MHz on three seeds of d0fcf7e, against its 160 MHz target (runs/ooc-group-routed.md). The last routed whole design was the half-rate core (runs/pnr-full-3.md) |
+| 50,700 LUTs | open | 60,231 LUTs at 8-bit samples on 09985f7 (runs/ci-9.md), 59,542 on f79fbd0 (runs/ci-8.md), 59,157 on d9a48ba (runs/fit-cut-cells.md), and 69,916 at 10 bits on 96bc4c0, whose RTL is d9a48ba's (runs/synth-10bit-current.md) |
+| Fit on the LFE5U-85F, every clock met | open | The 8-bit netlist of 09985f7 packs to 62,256 logic cells (74.4%), 61,312 flip-flops (73%) and 205 of 208 block RAMs (runs/ci-9.md). The whole design places in 10 to 25 minutes but has not routed after four approaches: cell cuts from 90.6% to 73.2%, placer and router settings, compact window store plans, and the largest reset nets on global networks. The best run, bot2-s1 on d9a48ba, still had 103,803 of 316,999 arcs left after 254 minutes of router1 (runs/pnr-full-7.md, runs/pnr-full-8.md, runs/pnr-full-9.md). Placement estimates are 46 to 80 MHz for the 120 MHz core clock and 66 to 137 MHz for the 150 MHz word clocks. Out of context at 160 MHz on 09985f7's RTL, group 0 routes at 154.7 and 138.6 MHz and group 1 at 152.3 and 122.3 MHz (runs/ooc-group-160.md); core_index, core_records, core_job_store and the other core control units pass on three seeds, core_engine reaches 148.3 to 154.6 MHz and core_rx 146.1 to 162.2 MHz (runs/ooc-core-control-2.md, runs/receive-queue-read.md), and the receive queue's core side 181.3 to 190.5 MHz. The last routed whole design was the half-rate core (runs/pnr-full-3.md) |
 | Hold | open | Not analysed by nextpnr-ecp5, and no routed design |
 | Every port with its pin and I/O standard | met | `tools/check_constraints.py` against the Trellis database; pins in doc/pins.rst |
 | Clock crossings listed, synchronized and bounded | listed and synchronized; bounds open | `tools/cdc_check.py` passes on the 8-bit netlist of ad4c7ea; the routed bounds need a routed design |
@@ -115,11 +119,11 @@ which CI reports them as expected failures (XFAIL) while still running the
 checks; an entry that starts to pass there fails CI until it is removed.
 
 1. **The requirements' LUT figure is missed.** At 8-bit samples the design
-   takes 59,542 LUTs on f79fbd0 against 50,700 (17% over) and packs to
-   61,565 of the 83,640 logic cells (73.6%) and 60,040 flip-flops (72%,
-   runs/ci-8.md), so it is within the plan's 80% line. On d9a48ba it took
-   59,157 LUTs and 61,183 cells; the later group control fixes added the
-   difference. The cut from 75,799 cells came
+   takes 60,231 LUTs on 09985f7 against 50,700 (19% over) and packs to
+   62,256 of the 83,640 logic cells (74.4%) and 61,312 flip-flops (73%,
+   runs/ci-9.md), so it is within the plan's 80% line. On d9a48ba it took
+   59,157 LUTs and 61,183 cells; the group control fixes and the timing
+   changes of core control and the receive queue added the difference. The cut from 75,799 cells came
    from every unit with the behaviour of every cycle kept: the 8-bit
    window store reads 12-sample halves through 18-bit block RAM ports, the
    bilinear filters and target builders take their selects inside the
@@ -138,7 +142,7 @@ checks; an entry that starts to pass there fails CI until it is removed.
    RAM's mixed-width pseudo dual port. It was checked against the project's
    own block RAM model only, since nothing here runs on silicon.
 2. **The whole design is placed but not routed, and its clocks are not
-   met.** The 8-bit netlists of 10731fb to f7caf8d (78.0% down to 73.2%
+   met.** The 8-bit netlists of 10731fb to f79fbd0 (78.0% down to 73.2%
    of the logic cells) were placed by the static and heap placers on
    several seeds, with and without timing weights, with compact window
    store plans and with nextpnr's parallel refinement (runs/pnr-full-7.md,
@@ -148,31 +152,37 @@ checks; an entry that starts to pass there fails CI until it is removed.
    the two lower block RAM rows) 103,803 after 254 minutes, clearing about
    4 arcs a second. Router2 turned at about 80,000 overused wires
    with its default weights and slowed to under 600 an iteration at about
-   62,000 with the alternate ones. These three approaches (cell cuts,
-   placer and router settings, compact plans) have all missed, so the
-   routing of the full-rate design on this device is open with that
-   figure as its best, and routed clocks, worst paths, hold, the routed
-   crossing bounds, the bitstream and the flash image are all missing.
-   The placement estimates are 46 to 80 MHz for the 120 MHz core clock,
-   94 to 137 MHz and 66 to 89 MHz for the 150 MHz receive and transmit
-   word clocks, and 57 to 106 MHz for the 50 MHz control clock. They are
-   pessimistic: group 1 alone, estimated at 71.8 MHz on one seed, routed
-   at 97.8 MHz, and after cycle-exact fixes to its control it routes at
-   140.5 to 156.5 MHz on three seeds of d0fcf7e against its 160 MHz
-   out-of-context target, its worst paths being the sequencer's
-   single-cycle port decision and the window read address reduction
-   (runs/ooc-group-routed.md). The other out-of-context figures are
-   core_engine 125 to 150 MHz over five seeds after its cuts
-   (runs/ooc-context-engine-area.md), core_rx 133 to 153 MHz and
-   core_records 147 to 196 MHz on different seeds before the cuts, the
-   other core control units 160 MHz or more (runs/ooc-core-control.md,
-   runs/result-backpressure.md), and the receive parser 170 to 175 MHz
-   against its 150 MHz clock (runs/ooc-link-parser.md). The core control
-   cuts put the block RAM's 4.26 ns clock-to-output in front of four more
-   engine and record unit paths (runs/block-ram-tables.md), which were
-   not timed, and neither was the state that the clock-loss fix of
-   dc8027e adds in front of the receive queue (runs/clock-stop-cut-packet.md).
-   A placement picture is in runs/pictures/pnr-full-8-compact.png.
+   62,000 with the alternate ones. A fourth approach put the three largest
+   reset nets (4,064 flip-flop resets) on global networks
+   (`flow/global_resets.sh`): router1 then stays 4% to 6% ahead of its
+   control, 142,076 against 149,515 arcs left after an hour, but clears
+   arcs at the same falling rate (runs/pnr-full-9.md). The congestion maps
+   put the demand on the span-2 and span-6 wires (109% to 120% of their
+   number at 90% of the cells), driven by the groups' data buses, chiefly
+   the window stores' row outputs. These four approaches have all missed,
+   so the routing of the full-rate design on this device is open with
+   bot2-s1's figure as its best, and routed clocks, worst paths, hold, the
+   routed crossing bounds, the bitstream and the flash image are all
+   missing. The placement estimates are 46 to 80 MHz for the 120 MHz core
+   clock, 94 to 137 MHz and 66 to 89 MHz for the 150 MHz receive and
+   transmit word clocks, and 57 to 106 MHz for the 50 MHz control clock.
+   They are pessimistic by up to 40 MHz against the routed figures of the
+   units alone. Out of context at 160 MHz, a third above the core clock,
+   the group misses on most seeds: on 09985f7's RTL group 0 routes at
+   154.7 and 138.6 MHz and group 1 at 152.3 and 122.3 MHz, with a third
+   group 1 seed unfinished (runs/ooc-group-160.md). Its seven-level port
+   decision and the window ring reduction are gone, and the worst paths
+   are now long routes between the command register, the result queues
+   and the window read address, which move by up to 40 MHz between seeds.
+   core_engine reaches 148.3 to 154.6 MHz and core_rx 146.1 to 162.2 MHz
+   on three seeds, and every other core control unit passes 160 MHz on
+   three seeds (runs/ooc-core-control-2.md, runs/receive-queue-read.md).
+   The receive queue's core side routes at 181.3 to 190.5 MHz after its
+   block RAM output was registered, but the receiver's word clock part
+   reaches 160.1 to 172.6 MHz against the 200 MHz that leaves a third over
+   its 150 MHz clock, and paths between units are not timed out of
+   context. A placement picture is in
+   runs/pictures/pnr-full-9-global-resets.png.
 3. **Random access with 128 by 128 CUs misses its rate by 4%.** It takes
    2.08 M cycles per picture against 2.0 M at either sample width
    (runs/rate-current-tree.md). A 128 by 128 target fills a

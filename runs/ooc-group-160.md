@@ -54,6 +54,20 @@ with `LIST=0` for group 0. Each run was made from a `git archive` of its commit,
 
 The d0fcf7e rows are those of the earlier record. On d0fcf7e, group 0 seed 1 still had 78,320 arcs left after 2,990 s.
 
+## Without the step queue read change
+
+Because group 0 failed on the next take pointer of 5e2db8b, that commit was reverted on top of 8172aef (branch `group-timing-r`, commit 95f2e6e, not merged) and both groups were run again. Its core bench traces are identical to 350a17d at both widths.
+
+| Run | Tree | Seed | Estimate (MHz) | Routed (MHz) |
+|---|---|---|---|---|
+| gr1-s1 | 95f2e6e | 1 | 88.72 | 113.12 |
+| gr1-s2 | 95f2e6e | 2 | 92.28 | 119.76 |
+| gr1-s3 | 95f2e6e | 3 | 131.04 | 154.73 |
+| gr0-s1 | 95f2e6e | 1 | 142.33 | 165.29 |
+| gr0-s2 | 95f2e6e | 2 | 114.40 | 101,825 arcs left after 848 s, stopped at landing |
+
+Group 0 seed 1 passes without the change and group 1 seeds 1 and 2 fall further, so neither tree is better on every seed. The routed rate of this group moves by up to 40 MHz between seeds of one netlist, which three seeds do not bound. The merged tree keeps 5e2db8b.
+
 ## Worst paths
 
 Before, group 1 seed 2 (d0fcf7e):
