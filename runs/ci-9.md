@@ -28,3 +28,5 @@ ci: passed in 368 s
 The figures are those of 09985f7. Against f79fbd0 (run record "CI from a clean clone with the group control fixes and the clock-loss fix") the design takes 689 LUTs, 691 logic cells and 1,272 flip-flops more, for the registered flags, comparison copies and the receive queue's front register.
 
 Besides CI, the core bench ran on 09985f7 in the main checkout: 24 of 24 runs pass at 10 and at 8 bits, and all 48 cycle traces are byte-identical to those of 350a17d.
+
+`tb/netlist/core.sh` synthesized the core of 09985f7 alone and ran the core bench on its netlist: `crossfade_ra` passed 34 of 34 results in 52,451 cycles per picture and `mixed_random_ra` 309 of 309 in 75,424, the RTL's counts. The whole-design netlist was not simulated.

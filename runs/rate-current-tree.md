@@ -156,3 +156,14 @@ full_ra_1080p_five_index 10: exit 0, 8160 passed, 0 failed, trace identical
 ```
 
 All 24 runs pass with every result matching the model, and all 24 traces are byte-identical, so every figure of the tables above holds for 130c746.
+
+## Tree of 09985f7
+
+The timing changes merged in 09985f7 (group sequencer, core control, and the receive queue's read, which the core bench does not include) were checked the same way. The core benches built from 09985f7 ran the 24 streams, five side by side, and each trace was compared with the trace of the same run on 96bc4c0:
+
+```
+full_ra_1080p_8x8 8: exit 0, 32400 passed, 0 failed, trace identical
+full_ra_1080p_128x128 10: exit 0, 165 passed, 0 failed, trace identical
+```
+
+All 24 runs pass and all 24 traces are byte-identical, so every figure of the tables above holds for 09985f7 at the core level. The receive queue's added cycle of latency is outside the core bench and is not in these figures.
