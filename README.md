@@ -63,7 +63,7 @@ missed, unchecked or not built, with the reason in the known issues.
 | Protocol models | met at reduced size | `make model`: the link model with result replay and packets held in the receiver's input stages at a clock loss, and the buffer ownership model of the current core, with its whole-buffer hand-over, both pass, cut down as the specification states; every recorded counterexample comes back when its fix is taken out (runs/ownership-model-2.md, runs/clock-stop-cut-packet.md) |
 | 90% RTL line coverage | met | 96.4% of 3,562 lines over the integrated top-level regression (runs/top-regression-4.md) |
 | Four-state run after reset | met for the ports | Icarus run of the real top level: no unknown value on the control outputs over 30 µs after reset (`tb/icarus/run.sh`, runs/icarus-elaboration.md) |
-| Netlist smoke test | met for the cases run | With models of the registered multipliers and of the block RAM (now with the 36-bit write beside an 18-bit read), which the cell library leaves without behaviour, the synthesized 8-bit netlist of d9a48ba passes `crossfade_ra` at the top level (34 of 34 results) and its core netlist, and that of f7caf8d, pass two core bench cases with the RTL's cycle counts (`make netlist-test`, runs/fit-cut-cells.md, runs/netlist-sim.md, runs/ooc-group-routed.md). On 09985f7 the core netlist passes both core bench cases with the RTL's cycle counts, 52,451 and 75,424 cycles per picture (`tb/netlist/core.sh`); the whole-design netlist was not simulated on it |
+| Netlist smoke test | met for the cases run | With models of the registered multipliers and of the block RAM (now with the 36-bit write beside an 18-bit read), which the cell library leaves without behaviour, the synthesized 8-bit netlist of d9a48ba passes `crossfade_ra` at the top level (34 of 34 results) and its core netlist, and that of f7caf8d, pass two core bench cases with the RTL's cycle counts (`make netlist-test`, runs/fit-cut-cells.md, runs/netlist-sim.md, runs/ooc-group-routed.md). On 09985f7 the core netlist passes both core bench cases with the RTL's cycle counts, 52,451 and 75,424 cycles per picture (`tb/netlist/core.sh`), and the whole-design netlist passes `crossfade_ra` at the top level (34 of 34 results, runs/ci-9.md) |
 | Second release, plus or minus 40 rows | built | Every bench also builds with 224 window rows; `window_edges_224` runs at the top level and in the core bench |
 
 ## Building and testing
@@ -209,7 +209,8 @@ checks; an entry that starts to pass there fails CI until it is removed.
    synthesized netlist ran one top-level case and two core cases, at 8
    bits and 208 window rows, on a block RAM model written for these runs
    (runs/netlist-sim.md), the core cases again on f7caf8d
-   (runs/ooc-group-routed.md) and on 09985f7 (runs/ci-9.md), but the whole-design netlist not since d9a48ba; the fault scenarios did not run on it, and the
+   (runs/ooc-group-routed.md) and on 09985f7, where the whole-design netlist also passed its case
+   again (runs/ci-9.md); the fault scenarios did not run on it, and the
    netlist runs are not in CI (about 15 minutes each to build).
 7. **Rates are shown at core level, not at the top level.** The full
    1080p runs drive the core bench at line rate; the top-level bench is

@@ -29,4 +29,4 @@ The figures are those of 09985f7. Against f79fbd0 (run record "CI from a clean c
 
 Besides CI, the core bench ran on 09985f7 in the main checkout: 24 of 24 runs pass at 10 and at 8 bits, and all 48 cycle traces are byte-identical to those of 350a17d.
 
-`tb/netlist/core.sh` synthesized the core of 09985f7 alone and ran the core bench on its netlist: `crossfade_ra` passed 34 of 34 results in 52,451 cycles per picture and `mixed_random_ra` 309 of 309 in 75,424, the RTL's counts. The whole-design netlist was not simulated.
+`tb/netlist/core.sh` synthesized the core of 09985f7 alone and ran the core bench on its netlist: `crossfade_ra` passed 34 of 34 results in 52,451 cycles per picture and `mixed_random_ra` 309 of 309 in 75,424, the RTL's counts. `NETLIST_JSON=/tmp/ci-9b/build/synth/bcw_top.json tb/netlist/run.sh crossfade_ra` then ran the top-level case on the whole-design netlist that CI synthesized: 34 of 34 results match the model (`PASS crossfade_ra-8-bit`, 688 us of simulated time).
