@@ -42,6 +42,12 @@ The congestion maps of the earlier router2 run at 90% of the cells (run record "
 
 `tools/placement_picture.py build/pnr/glb-glb/placement.json`, colours as in the earlier records.
 
+## Final tree
+
+The committed configuration (`make pnr`: heap placer, seed 1, default plan, no reset globals) ran once more on the netlist of 09985f7 that CI synthesized, to give the timing changes' placement estimates (run final9-heap1, `NETLIST=... OUT=build/pnr/final9-heap1 THREADS=2 flow/pnr.sh 1`). It placed at 838,421 with estimates of 76.80 MHz for the core clock, 87.32 and 70.83 MHz for the receive and transmit word clocks and 74.09 MHz for the control clock, against 66.9, 105.4, 70.5 and 97.1 MHz for f79fbd0. Router1 had 175,951 of 321,392 arcs left after 30 minutes and 145,381 after 61 minutes, when it was stopped to land this work.
+
+![final9-heap1 placement](pictures/pnr-full-9-final-heap1.png)
+
 ## Not checked
 
 The reset paths through the DCCAs were timed by nextpnr only in the placement estimate. The constant nets were not moved. No run routed, so there are still no routed clocks, worst paths, hold estimate, routed crossing bounds or bitstream.
