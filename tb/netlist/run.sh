@@ -1,11 +1,11 @@
 #!/usr/bin/env bash
 # Smoke test of the synthesized netlist
-# usage: tb/netlist/run.sh [CASE]
+# usage: tb/netlist/run.sh [CASE_OR_SCENARIO] [SEED]
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 case_name=${1:-crossfade_ra}
-[[ -f $case_name ]] || case_name=$root/tests/cases/$case_name.case
+seed=${2:-1}
 build=$root/build/tb/netlist
 cells=$(yosys-config --datdir)/ecp5
 mkdir -p "$build"
@@ -60,4 +60,4 @@ export VERILATOR_EXTRA="-I$cells -Wno-UNOPTFLAT -Wno-COMBDLY"
 export CXX_OPT=${CXX_OPT:--O0}
 # The expected results follow the netlist's sample width, 8 bits as the
 # flow synthesizes it unless SAMPLE_BITS says otherwise.
-exec env COVERAGE= NETLIST=1 SAMPLE_BITS="${SAMPLE_BITS:-8}" "$root/tb/top/run.sh" "$case_name"
+exec env COVERAGE= NETLIST=1 SAMPLE_BITS="${SAMPLE_BITS:-8}" "$root/tb/top/run.sh" "$case_name" "$seed"
