@@ -18,11 +18,14 @@ yosys -q -l "$out/synth.log" -p "
 " > /dev/null || { echo "unit: synthesis of $top failed, see $out/synth.log"; exit 1; }
 
 # place and route at 160 MHz, a third above the core clock
+# The detailed report gives the arrival time at every register input, not
+# only on the worst path.
 echo "unit: placing and routing $top, seed $seed"
 status=0
 nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --freq 160 \
   --placer heap --router router2 --seed "$seed" \
-  --json "$out/$top.json" --report "$out/report.json" --log "$out/pnr.log" --quiet || status=$?
+  --json "$out/$top.json" --report "$out/report.json" --detailed-timing-report \
+  --log "$out/pnr.log" --quiet || status=$?
 
 python3 flow/ooc/figures.py "$out" | tee "$out/figures.txt"
 exit "$status"
