@@ -18,12 +18,15 @@ yosys -q -l "$out/synth.log" -p "
 " > /dev/null || { echo "unit: synthesis of $top failed, see $out/synth.log"; exit 1; }
 
 # place and route at 160 MHz, a third above the core clock
+# router1 is the router of the whole-design flow. router2 clears the
+# overused wires of a dense unit by detouring its critical nets, and gave
+# figures up to 30 MHz below router1 on the same placements.
 # The detailed report gives the arrival time at every register input, not
 # only on the worst path.
 echo "unit: placing and routing $top, seed $seed"
 status=0
 nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --freq 160 \
-  --placer heap --router router2 --seed "$seed" \
+  --placer heap --router "${ROUTER:-router1}" --seed "$seed" \
   --json "$out/$top.json" --report "$out/report.json" --detailed-timing-report \
   --log "$out/pnr.log" --quiet || status=$?
 

@@ -163,3 +163,20 @@ streams were not rerun, because no cycle changed. The measured changes were time
 simulation checks, and are not in the tree. The units were timed alone with their ports unconstrained, as in the
 earlier passes. The whole design was not synthesized, placed or routed. The committed script still routes with
 router2, so by its own figures the engine and the receive unit still miss 160 MHz.
+
+## Script routed with router1
+
+`flow/ooc/unit.sh` now routes with router1, the router of the whole-design flow (`ROUTER=router2` gives the
+earlier figures). The committed command on d805d1a's RTL then gives the router1 figures above to the last digit:
+
+| Unit | Seeds 1 to 3 (MHz) |
+|---|---|
+| core_engine | 174.22, 166.61, 172.18 |
+| core_rx | 176.24, 180.67, 177.02 |
+
+```
+Info: Max frequency for clock 'clk': 166.61 MHz (PASS at 160.00 MHz)      core_engine, seed 2
+```
+
+So every core control unit meets 160 MHz out of context on three seeds with the flow's router. The routes
+between the units are not timed out of context.
