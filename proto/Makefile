@@ -24,8 +24,13 @@ link: rumur
 	$(CHECK) link.m $(BUILD) stuck CHECK_LIVENESS=false
 	$(CHECK) link.m $(BUILD) stuck LOSSES=1
 
+# Both hand-overs at once and a hand-over behind a fourth pass with the
+# host sending at once, the host's pacing at one context per job, and a
+# step behind two queued builds with three pages.
 ownership: rumur
 	$(CHECK) ownership.m $(BUILD) stuttering
+	$(CHECK) ownership.m $(BUILD) stuttering HOST_PACING=true CONTEXTS=3 WHOLE_CONTEXTS=1 ORIGINAL_WAIT=0
+	$(CHECK) ownership.m $(BUILD) stuttering PAGES=3 WHOLE_JOBS=1 PART_CONTEXTS=2 WHOLE_CONTEXTS=1 MAX_PASSES=2
 
 # each fix taken out again must bring its counterexample back
 counterexamples: rumur
@@ -39,10 +44,10 @@ counterexamples: rumur
 	$(REPLAY) link.m $(BUILD) stuck CREDIT_CARRIES_NUMBER=false "result missing without a missing number"
 	$(REPLAY) link.m $(BUILD) stuck NUMBERS_SURVIVE_TX_RESET=false "result missing without a missing number"
 	$(REPLAY) link.m $(BUILD) stuck REPLAY_WHILE_DRAINING=false "data sent before the new epoch's credit"
-	$(REPLAY) ownership.m $(BUILD) stuttering RELEASE_AT_DECISION=false "deadlock"
-	$(REPLAY) ownership.m $(BUILD) stuttering FREE_CTUS_IN_ORDER=false "column group written into a slot in use"
+	$(REPLAY) ownership.m $(BUILD) stuttering RELEASE_AT_DECISION=false WHOLE_CONTEXTS=1 CONTEXTS=3 "deadlock"
+	$(REPLAY) ownership.m $(BUILD) stuttering FREE_CTUS_IN_ORDER=false "window read of a slot that does not hold its group"
 	$(REPLAY) ownership.m $(BUILD) stuttering TRAIL_BUILDS=false "target tile built again before its last read"
-	$(REPLAY) ownership.m $(BUILD) stuttering HAND_OVER_WHOLE_ONLY=false "target tile built again before its last read"
+	$(REPLAY) ownership.m $(BUILD) stuttering HAND_OVER_WHOLE_ONLY=false "a context holds pages in one group except while its new target is built"
 
 clean:
 	rm -rf $(BUILD)

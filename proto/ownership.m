@@ -2,20 +2,30 @@
 
 -- Three CTUs. CTU c needs column groups c and c+1 of each list, so the three
 -- ring slots of a list hold the windows of exactly two CTUs. CTU 0 carries
--- jobs 0 and 1, CTU 1 job 2 and CTU 2 job 3. Each group has two pages of one
--- tile. Jobs 0 and 2 are large CUs whose target fills a group's whole
--- buffer, and jobs 1 and 3 need one page.
+-- jobs 0 and 1, CTU 1 job 2 and CTU 2 job 3. Each group has PAGES pages of
+-- one tile. The first WHOLE_JOBS of jobs 2 and 0 are large CUs whose target
+-- fills a group's whole buffer, and the others need one page.
 const
   CTUS: 3;
   GROUPS_SENT: 4;
   SLOTS: 3;
   BUFFERS: 2;
   JOBS: 4;
-  CONTEXTS: 3;
+  CONTEXTS: 4;
   PAGES: 2;
+  WHOLE_JOBS: 2;
+  -- contexts of a whole-buffer job and of a one-page job of CTU 0
+  WHOLE_CONTEXTS: 2;
+  PART_CONTEXTS: 1;
   MAX_PASSES: 4;
   -- tile counts wrap after four whole buffers, the RTL's 12-bit ones after eight
-  COUNT_WRAP: 8;
+  COUNT_WRAP: 4 * PAGES;
+  QUEUE_DEPTH: CONTEXTS;
+  -- the host may hold back a packet
+  HOST_PACING: false;
+  -- cycles that a build may wait for its first original tile
+  ORIGINAL_WAIT: 2;
+  CHECK_LIVENESS: true;
 
   -- set to false to replay the page deadlock
   RELEASE_AT_DECISION: true;
@@ -35,7 +45,7 @@ type
   jobx_t: -1..JOBS-1;
   ctx_t: 0..CONTEXTS-1;
   ctxx_t: -1..CONTEXTS-1;
-  pick_t: -2..CONTEXTS-1;
+  index_t: 0..1;
   list_t: 0..1;
   page_t: 0..PAGES-1;
   slot_t: 0..SLOTS-1;
@@ -44,8 +54,12 @@ type
   pass_t: 0..MAX_PASSES;
   step_t: 0..1;
   tally_t: 0..COUNT_WRAP-1;
-  mark_t: 0..COUNT_WRAP/PAGES-1;
+  mark_t: 0..3;
   count_t: 0..7;
+  depth_t: 0..QUEUE_DEPTH;
+  position_t: 0..QUEUE_DEPTH-1;
+  -- results of group 0 and 1, grants of group 0 and 1, new contexts
+  source_t: 0..4;
 
   packet_kind_t: enum { P_GROUP, P_CTU, P_JOB, P_END };
   packet_t: record
@@ -70,12 +84,15 @@ type
 
   job_state_t: enum { J_NONE, J_WAITING, J_RUNNING, J_DONE };
 
-  -- step 0 stands for the integer and half steps, step 1 for the quarter step
-  ctx_state_t: enum { X_FREE, X_WAIT_PAGES, X_BUILD_READY, X_BUILDING,
-                      X_STEP_READY, X_STEPPING };
+  -- Step 0 stands for the integer and half steps, step 1 for the quarter
+  -- step. A context has one event at the engine or one command in the
+  -- groups at a time, and its state names which.
+  ctx_state_t: enum { X_FREE, X_NEW, X_WAIT_PAGES, X_GRANTED, X_BUILD, X_BUILT,
+                      X_STEP, X_STEPPED };
   ctx_entry_t: record
     state: ctx_state_t;
     job: job_t;
+    index: index_t;
     pass: pass_t;
     step: step_t;
     stay: boolean;
@@ -87,8 +104,24 @@ type
 
   -- a built tile waits here for its pass's last read
   target_entry_t: record
-    job: jobx_t;
+    ctx: ctxx_t;
     pass: pass_t;
+  end;
+
+  queue_t: record
+    entry: array [position_t] of ctxx_t;
+    count: depth_t;
+  end;
+
+  -- what the registered units of a group see at the start of a cycle
+  start_t: record
+    oldest: ctxx_t;
+    incoming: ctxx_t;
+    step_pending: ctxx_t;
+    build_pending: ctxx_t;
+    commands: depth_t;
+    granted: ctxx_t;
+    results: depth_t;
   end;
 
   step_walk_t: record
@@ -102,6 +135,7 @@ type
     tile: page_t;
     trail: boolean;
     start: tally_t;
+    waited: 0..ORIGINAL_WAIT;
   end;
 
 var
@@ -127,9 +161,10 @@ var
   slot: array [list_t] of array [slot_t] of slot_entry_t;
   buffer: array [buffer_t] of buffer_entry_t;
   job: array [job_t] of job_state_t;
+  job_left: array [job_t] of 0..2;
   job_buffer: array [job_t] of buffer_t;
   ctx: array [ctx_t] of ctx_entry_t;
-  page: array [list_t] of array [page_t] of jobx_t;
+  page: array [list_t] of array [page_t] of ctxx_t;
   freed_groups: count_t;
   freed_ctus: count_t;
 
@@ -138,9 +173,17 @@ var
   trail_issued: array [list_t] of mark_t;
   trail_start: array [list_t] of tally_t;
   request: array [list_t] of ctxx_t;
+  granted: array [list_t] of ctxx_t;
   trailing: array [list_t] of boolean;
   handed: array [list_t] of boolean;
   passed: array [list_t] of tally_t;
+
+  -- engine queues and the groups' command and result paths
+  commands: array [list_t] of queue_t;
+  results: array [list_t] of queue_t;
+  incoming: array [list_t] of ctxx_t;
+  step_pending: array [list_t] of ctxx_t;
+  build_pending: array [list_t] of ctxx_t;
 
   -- groups
   target: array [list_t] of array [page_t] of target_entry_t;
@@ -149,14 +192,21 @@ var
 
 -- geometry
 
-function need(j: job_t): count_t;
-begin
-  if j % 2 = 0 then return PAGES; else return 1; end;
-end;
-
 function whole(j: job_t): boolean;
 begin
-  return need(j) = PAGES;
+  return (j = 2 & WHOLE_JOBS >= 1) | (j = 0 & WHOLE_JOBS >= 2);
+end;
+
+function need(j: job_t): count_t;
+begin
+  if whole(j) then return PAGES; else return 1; end;
+end;
+
+function contexts_of(j: job_t): count_t;
+begin
+  if whole(j) then return WHOLE_CONTEXTS; end;
+  if j <= 1 then return PART_CONTEXTS; end;
+  return 1;
 end;
 
 -- pass p moves list p % 2 (pass 1 list 1), so its target sits in that group
@@ -168,6 +218,30 @@ end;
 function ctu_of(j: job_t): ctu_t;
 begin
   if j <= 1 then return 0; else return j - 1; end;
+end;
+
+-- contexts are started in job order, and in index order within a job
+function older(k: ctx_t; m: ctx_t): boolean;
+begin
+  return ctx[k].job < ctx[m].job | (ctx[k].job = ctx[m].job & ctx[k].index < ctx[m].index);
+end;
+
+-- queues
+
+procedure push(var queue: queue_t; k: ctx_t);
+begin
+  assert queue.count < QUEUE_DEPTH "queue overflow";
+  queue.entry[queue.count] := k;
+  queue.count := queue.count + 1;
+end;
+
+procedure pop(var queue: queue_t);
+begin
+  for n: position_t do
+    if n < QUEUE_DEPTH - 1 then queue.entry[n] := queue.entry[n + 1]; end;
+  end;
+  queue.entry[QUEUE_DEPTH - 1] := -1;
+  queue.count := queue.count - 1;
 end;
 
 -- reads
@@ -191,8 +265,27 @@ end;
 
 procedure check_target(l: list_t; k: ctx_t; q: page_t);
 begin
-  assert target[l][q].job = ctx[k].job "step reads a tile not built for its job";
+  assert target[l][q].ctx = k "step reads a tile not built for its context";
   assert target[l][q].pass = ctx[k].pass "step reads a tile built for another pass";
+end;
+
+-- Context k still reads page q of group l if a step of its pass is owed,
+-- queued or running and has not yet made its last read of that page.
+function reads_later(k: ctx_t; l: list_t; q: page_t): boolean;
+var owed: boolean;
+begin
+  switch ctx[k].state
+  case X_BUILT, X_STEP:
+    owed := true;
+  case X_STEPPED:
+    owed := ctx[k].step = 0;
+  else
+    owed := false;
+  end;
+  if !owed | target_list(ctx[k].pass) != l then return false; end;
+  if q < ctx[k].page | q >= ctx[k].page + need(ctx[k].job) then return false; end;
+  if ctx[k].state != X_STEP | ctx[k].step = 0 | step_walk[l].ctx != k then return true; end;
+  return step_walk[l].tile <= q - ctx[k].page;
 end;
 
 -- page bookkeeping
@@ -207,70 +300,35 @@ begin
   return n;
 end;
 
-function holds_whole(l: list_t; j: job_t): boolean;
+function held_pages(l: list_t; k: ctx_t): count_t;
+var n: count_t;
 begin
+  n := 0;
   for q: page_t do
-    if page[l][q] != j then return false; end;
+    if page[l][q] = k then n := n + 1; end;
   end;
-  return true;
+  return n;
 end;
 
-procedure release_pages(l: list_t; j: job_t);
+procedure release_pages(l: list_t; k: ctx_t);
 begin
+  assert held_pages(l, k) = need(ctx[k].job) "pages released that their context does not hold";
   for q: page_t do
-    if page[l][q] = j then page[l][q] := -1; end;
+    if page[l][q] = k then page[l][q] := -1; end;
   end;
 end;
 
 -- A whole buffer handed over behind its last read already belongs to the
 -- next context, so the marked pass's release is dropped.
-procedure release_target(l: list_t; j: job_t);
+procedure release_target(l: list_t; k: ctx_t);
 begin
-  if whole(j) then
-    if !handed[l] then release_pages(l, j); end;
+  if whole(ctx[k].job) then
+    if !handed[l] then release_pages(l, k); end;
     handed[l] := false;
     trailing[l] := false;
   else
-    release_pages(l, j);
+    release_pages(l, k);
   end;
-end;
-
--- readiness, from the state at the start of a cycle
-
-function ready(k: ctx_t; l: list_t; build: boolean): boolean;
-begin
-  if build then
-    if ctx[k].state = X_BUILD_READY then return target_list(ctx[k].pass) != l; end;
-  elsif ctx[k].state = X_STEP_READY then
-    return target_list(ctx[k].pass) = l;
-  end;
-  return false;
-end;
-
--- An idle walk takes a ready command whenever there is one. A pick of
--- context 0 also stands for taking nothing, which keeps the rule count down.
-function walk_pick(pick: ctx_t; l: list_t; build: boolean): pick_t;
-var idle: boolean;
-begin
-  if build then idle := build_walk[l].ctx = -1; else idle := step_walk[l].ctx = -1; end;
-  if idle then
-    for k: ctx_t do
-      if ready(k, l, build) then
-        if ready(pick, l, build) then return pick; else return -2; end;
-      end;
-    end;
-  end;
-  if pick = 0 then return -1; else return -2; end;
-end;
-
--- the quarter step in group l reads the last slot of its last tile
-function quarter_ends(l: list_t): boolean;
-var k: ctxx_t;
-begin
-  k := step_walk[l].ctx;
-  if k = -1 then return false; end;
-  if ctx[k].step = 0 | !step_walk[l].second then return false; end;
-  return step_walk[l].tile = need(ctx[k].job) - 1;
 end;
 
 -- tile t of a trailing build waits until the other group's count, less the
@@ -283,22 +341,74 @@ begin
   return distance < COUNT_WRAP / 2 & distance > build_walk[l].tile;
 end;
 
-function oldest_waiting(l: list_t): ctxx_t;
-var oldest: ctxx_t;
+-- the oldest new context, or else the oldest context waiting for group l
+-- that the allocator does not hold
+function oldest(new: boolean; l: list_t): ctxx_t;
+var found: ctxx_t;
+    candidate: boolean;
 begin
-  oldest := -1;
+  found := -1;
   for k: ctx_t do
-    if ctx[k].state = X_WAIT_PAGES & k != request[l] then
-      if target_list(ctx[k].pass) = l then
-        if oldest = -1 then
-          oldest := k;
-        elsif ctx[k].job < ctx[oldest].job then
-          oldest := k;
-        end;
+    if new then
+      candidate := ctx[k].state = X_NEW;
+    else
+      candidate := ctx[k].state = X_WAIT_PAGES & k != request[l] & target_list(ctx[k].pass) = l;
+    end;
+    if candidate then
+      if found = -1 then
+        found := k;
+      elsif older(k, found) then
+        found := k;
       end;
     end;
   end;
-  return oldest;
+  return found;
+end;
+
+-- the engine takes one event a cycle, from any source with one waiting
+function source_ready(s: source_t): boolean;
+begin
+  switch s
+  case 0, 1:
+    return results[s].count > 0;
+  case 2, 3:
+    return granted[s - 2] != -1;
+  else
+    return oldest(true, 0) != -1;
+  end;
+end;
+
+function engine_pick(s: source_t): boolean;
+begin
+  if source_ready(s) then return true; end;
+  if s != 0 then return false; end;
+  for n: source_t do
+    if source_ready(n) then return false; end;
+  end;
+  return true;
+end;
+
+-- an outcome matters only for a decision that may go on
+function decides(s: source_t): boolean;
+var k: ctx_t;
+begin
+  if s > 1 | !source_ready(s) then return false; end;
+  k := results[s].entry[0];
+  return ctx[k].state = X_STEPPED & ctx[k].step = 1 & ctx[k].pass < MAX_PASSES;
+end;
+
+-- a build waits for its first original only while it could read
+function may_wait(l: list_t): boolean;
+begin
+  return build_walk[l].ctx != -1 & build_walk[l].tile = 0 & build_walk[l].waited < ORIGINAL_WAIT;
+end;
+
+function host_can_send(): boolean;
+begin
+  if rxq.valid | h_ctu = CTUS then return false; end;
+  if h_next = P_GROUP then return h_sent_groups[h_list] - freed_groups < SLOTS; end;
+  if h_next = P_CTU then return h_sent_ctus - freed_ctus < BUFFERS; end;
+  return true;
 end;
 
 function all_done(): boolean;
@@ -342,6 +452,7 @@ begin
   undefine slot;
   undefine buffer;
   for b: buffer_t do buffer[b].state := B_FREE; end;
+  undefine job_left;
   for j: job_t do job[j] := J_NONE; end;
   undefine job_buffer;
   undefine ctx;
@@ -359,14 +470,24 @@ begin
     for s: slot_t do slot[l][s].state := S_FREE; end;
     for q: page_t do
       page[l][q] := -1;
-      target[l][q].job := -1;
+      target[l][q].ctx := -1;
     end;
     trail_known[l] := false;
     trail_issued[l] := 0;
     request[l] := -1;
+    granted[l] := -1;
     trailing[l] := false;
     handed[l] := false;
     passed[l] := 0;
+    for n: position_t do
+      commands[l].entry[n] := -1;
+      results[l].entry[n] := -1;
+    end;
+    commands[l].count := 0;
+    results[l].count := 0;
+    incoming[l] := -1;
+    step_pending[l] := -1;
+    build_pending[l] := -1;
     step_walk[l].ctx := -1;
     build_walk[l].ctx := -1;
   end;
@@ -377,29 +498,27 @@ begin
   reset_all();
 end;
 
--- One clock cycle. The choices are the host's pacing, the command that each
--- idle walk takes, and each pass's outcome.
-ruleset send: boolean; step0: ctx_t; step1: ctx_t; build0: ctx_t; build1: ctx_t;
-        moved0: boolean; moved1: boolean do
+-- One clock cycle. The choices are the host's pacing, the event that the
+-- engine takes, a pass's outcome, and whether each build still waits for
+-- its first original tile.
+ruleset send: boolean; source: source_t; moved: boolean; wait0: boolean; wait1: boolean do
 rule "clock"
-  (!moved0 | quarter_ends(0)) & (!moved1 | quarter_ends(1)) &
-  walk_pick(step0, 0, false) != -2 & walk_pick(step1, 1, false) != -2 &
-  walk_pick(build0, 0, true) != -2 & walk_pick(build1, 1, true) != -2 &
+  (send = host_can_send() | HOST_PACING & !send) & engine_pick(source) & (!moved | decides(source)) &
+  (!wait0 | may_wait(0)) & (!wait1 | may_wait(1)) &
   !all_done()
 ==>
 var count: array [list_t] of tally_t;
-    step_picks: array [list_t] of ctxx_t;
-    build_picks: array [list_t] of ctxx_t;
-    outcome: array [list_t] of boolean;
-    finished: array [list_t] of ctxx_t;
+    waiting: array [list_t] of boolean;
     read_last: array [list_t] of array [page_t] of boolean;
     step_port: array [list_t] of boolean;
-    waiting_at_start: array [list_t] of ctxx_t;
+    at_start: array [list_t] of start_t;
+    dispatched: boolean;
+    can_read: boolean;
     paused: boolean;
-    moved: boolean;
     stop: boolean;
     k: ctxx_t;
     m: ctxx_t;
+    g: list_t;
     j: job_t;
     b: bufferx_t;
     s: slot_t;
@@ -407,35 +526,38 @@ var count: array [list_t] of tally_t;
     q: page_t;
     c: ctu_t;
     first_job: jobx_t;
-    free_ctx: ctxx_t;
-    allowed: boolean;
+    free_count: count_t;
     freed_any: boolean;
 begin
-  step_picks[0] := walk_pick(step0, 0, false);
-  step_picks[1] := walk_pick(step1, 1, false);
-  build_picks[0] := walk_pick(build0, 0, true);
-  build_picks[1] := walk_pick(build1, 1, true);
-  outcome[0] := moved0;
-  outcome[1] := moved1;
+  waiting[0] := wait0;
+  waiting[1] := wait1;
 
   -- keep what the registered units see at the start of the cycle
   for l: list_t do
     count[l] := passed[l];
-    waiting_at_start[l] := oldest_waiting(l);
-    finished[l] := -1;
+    at_start[l].oldest := oldest(false, l);
+    at_start[l].incoming := incoming[l];
+    at_start[l].step_pending := step_pending[l];
+    at_start[l].build_pending := build_pending[l];
+    at_start[l].commands := commands[l].count;
+    at_start[l].granted := granted[l];
+    at_start[l].results := results[l].count;
     for t: page_t do read_last[l][t] := false; end;
   end;
 
   -- grant the request that each allocator holds
   -- Pages freed in this cycle are granted from the next, because the
-  -- allocator registers its free blocks.
+  -- allocator registers its free blocks. A grant waits while the engine
+  -- still holds the last one.
   for l: list_t do
     m := request[l];
-    if m != -1 then
+    if m != -1 & granted[l] = -1 then
       if free_pages(l) < need(ctx[m].job) &
          !(trailing[l] & (whole(ctx[m].job) | !HAND_OVER_WHOLE_ONLY)) then
         m := -1;
       end;
+    else
+      m := -1;
     end;
     if m != -1 then
       j := ctx[m].job;
@@ -445,22 +567,21 @@ begin
           if page[l][PAGES - 1 - t] = -1 then q := PAGES - 1 - t; end;
         end;
         for t: page_t do
-          if t < need(j) then page[l][q + t] := j; end;
+          if t < need(j) then page[l][q + t] := m; end;
         end;
       else
         -- hand the buffer over behind the marked read, at page 0
         assert free_pages(l) = 0 "whole buffer handed over while pages are free";
         q := 0;
         for t: page_t do
-          if t < need(j) then page[l][t] := j; end;
+          if t < need(j) then page[l][t] := m; end;
         end;
         handed[l] := true;
         trailing[l] := false;
       end;
       ctx[m].page := q;
-      ctx[m].trail := TRAIL_BUILDS & whole(j) & trail_known[l];
-      if ctx[m].trail then ctx[m].trail_start := trail_start[l]; end;
-      ctx[m].state := X_BUILD_READY;
+      ctx[m].state := X_GRANTED;
+      granted[l] := m;
       request[l] := -1;
     end;
   end;
@@ -468,7 +589,7 @@ begin
   -- walk the steps
   -- Integer and half steps read the window and the target once per tile. A
   -- quarter step gives each tile a second slot that reads only the target,
-  -- and that slot is the tile's last read.
+  -- and that slot is the tile's last read. A finished step queues its result.
   for l: list_t do
     step_port[l] := false;
     k := step_walk[l].ctx;
@@ -476,7 +597,8 @@ begin
       j := ctx[k].job;
       paused := false;
       if ctx[k].step = 0 & build_walk[l].ctx != -1 then
-        paused := whole(ctx[build_walk[l].ctx].job) & trail_clear(l, count[1 - l]);
+        paused := whole(ctx[build_walk[l].ctx].job) & trail_clear(l, count[1 - l]) &
+                  !(waiting[l] & may_wait(l));
       end;
       if !paused then
         q := ctx[k].page + step_walk[l].tile;
@@ -494,9 +616,10 @@ begin
           end;
           step_walk[l].second := false;
           if step_walk[l].tile = need(j) - 1 then
-            finished[l] := k;
             undefine step_walk[l];
             step_walk[l].ctx := -1;
+            ctx[k].state := X_STEPPED;
+            push(results[l], k);
           else
             step_walk[l].tile := step_walk[l].tile + 1;
           end;
@@ -511,25 +634,35 @@ begin
   for l: list_t do
     k := build_walk[l].ctx;
     if k != -1 then
-      if !step_port[l] & trail_clear(l, count[1 - l]) then
+      can_read := !step_port[l] & trail_clear(l, count[1 - l]) & !(waiting[l] & may_wait(l));
+      if waiting[l] & may_wait(l) then build_walk[l].waited := build_walk[l].waited + 1; end;
+      if can_read then
         j := ctx[k].job;
         p := ctx[k].pass;
         check_window(l, ctu_of(j));
         check_ctu_buffer(j);
         q := ctx[k].page + build_walk[l].tile;
-        assert page[1 - l][q] = j "build writes a page that its context does not hold";
-        assert target[1 - l][q].job = -1 "target tile built again before its last read";
-        target[1 - l][q].job := j;
+        assert page[1 - l][q] = k "build writes a page that its context does not hold";
+        assert target[1 - l][q].ctx = -1 "target tile built again before its last read";
+        -- a last read in this cycle still counts, as the RTL's memory
+        -- returns an undefined word when a read meets a write
+        for n: ctx_t do
+          if n != k then
+            assert !read_last[1 - l][q] & !reads_later(n, 1 - l, q)
+                   "build writes a page that a queued or running step still reads";
+          end;
+        end;
+        target[1 - l][q].ctx := k;
         target[1 - l][q].pass := p;
         if build_walk[l].tile = need(j) - 1 then
           undefine build_walk[l];
           build_walk[l].ctx := -1;
           if ctx[k].holding_old then
-            release_target(l, j);
+            release_target(l, k);
             ctx[k].holding_old := false;
           end;
-          ctx[k].step := 0;
-          ctx[k].state := X_STEP_READY;
+          ctx[k].state := X_BUILT;
+          push(results[l], k);
         else
           build_walk[l].tile := build_walk[l].tile + 1;
         end;
@@ -542,43 +675,98 @@ begin
     for t: page_t do
       if read_last[l][t] then
         undefine target[l][t];
-        target[l][t].job := -1;
+        target[l][t].ctx := -1;
       end;
     end;
   end;
 
-  -- decide on the finished steps
+  -- load the idle walks from their pending registers
   for l: list_t do
-    k := finished[l];
+    k := at_start[l].step_pending;
+    if k != -1 & step_walk[l].ctx = -1 then
+      step_walk[l].ctx := k;
+      step_walk[l].tile := 0;
+      step_walk[l].second := false;
+      step_pending[l] := -1;
+    end;
+    k := at_start[l].build_pending;
+    if k != -1 & build_walk[l].ctx = -1 then
+      build_walk[l].ctx := k;
+      build_walk[l].tile := 0;
+      build_walk[l].waited := 0;
+      build_walk[l].trail := ctx[k].trail;
+      if ctx[k].trail then build_walk[l].start := ctx[k].trail_start; end;
+      build_pending[l] := -1;
+    end;
+  end;
+
+  -- move the command register on to the step or build register, and take
+  -- the next command from the engine's queue
+  for l: list_t do
+    dispatched := false;
+    k := at_start[l].incoming;
     if k != -1 then
+      if ctx[k].state = X_STEP & at_start[l].step_pending = -1 then
+        step_pending[l] := k;
+        dispatched := true;
+      elsif ctx[k].state = X_BUILD & at_start[l].build_pending = -1 then
+        build_pending[l] := k;
+        dispatched := true;
+      end;
+      if dispatched then incoming[l] := -1; end;
+    end;
+    if (k = -1 | dispatched) & at_start[l].commands > 0 then
+      incoming[l] := commands[l].entry[0];
+      pop(commands[l]);
+    end;
+  end;
+
+  -- take one event into the engine and act on it
+  if source <= 1 then
+    if at_start[source].results > 0 then
+      g := source;
+      k := results[g].entry[0];
+      pop(results[g]);
       j := ctx[k].job;
       p := ctx[k].pass;
-      if ctx[k].step = 0 then
+      if ctx[k].state = X_BUILT then
+        -- start the pass on the target's group
+        ctx[k].step := 0;
+        ctx[k].state := X_STEP;
+        push(commands[target_list(p)], k);
+      elsif ctx[k].step = 0 then
         -- queue the quarter step, marked as the last read of a whole buffer
         ctx[k].step := 1;
-        ctx[k].state := X_STEP_READY;
+        ctx[k].state := X_STEP;
+        push(commands[g], k);
         if whole(j) then
-          assert !trailing[l] & !handed[l] & holds_whole(l, j) "last read marked on a buffer not held whole";
-          trailing[l] := true;
-          trail_known[l] := true;
-          trail_start[l] := trail_issued[l] * PAGES;
-          trail_issued[l] := (trail_issued[l] + 1) % (COUNT_WRAP / PAGES);
+          assert !trailing[g] & !handed[g] & held_pages(g, k) = PAGES "last read marked on a buffer not held whole";
+          trailing[g] := true;
+          trail_known[g] := true;
+          trail_start[g] := trail_issued[g] * PAGES;
+          trail_issued[g] := (trail_issued[g] + 1) % 4;
         end;
       else
-        moved := outcome[l];
         stop := (!moved & ctx[k].stay) | p = MAX_PASSES;
         if stop then
-          release_target(l, j);
-          job[j] := J_DONE;
-          b := job_buffer[j];
-          buffer[b].outstanding := buffer[b].outstanding - 1;
-          undefine job_buffer[j];
+          release_target(g, k);
+          for l: list_t do
+            assert held_pages(l, k) = 0 "context ends holding pages";
+          end;
+          job_left[j] := job_left[j] - 1;
+          if job_left[j] = 0 then
+            job[j] := J_DONE;
+            b := job_buffer[j];
+            buffer[b].outstanding := buffer[b].outstanding - 1;
+            undefine job_buffer[j];
+            undefine job_left[j];
+          end;
           undefine ctx[k];
           ctx[k].state := X_FREE;
         else
           ctx[k].stay := !moved;
           if RELEASE_AT_DECISION then
-            release_target(l, j);
+            release_target(g, k);
           else
             ctx[k].holding_old := true;
           end;
@@ -589,6 +777,19 @@ begin
         end;
       end;
     end;
+  elsif source <= 3 then
+    -- build the granted target with the other group
+    g := source - 2;
+    k := at_start[g].granted;
+    ctx[k].trail := TRAIL_BUILDS & whole(ctx[k].job) & trail_known[g];
+    if ctx[k].trail then ctx[k].trail_start := trail_start[g]; end;
+    ctx[k].state := X_BUILD;
+    push(commands[1 - g], k);
+    granted[g] := -1;
+  else
+    -- start the context and ask for a target in group 1
+    k := oldest(true, 0);
+    ctx[k].state := X_WAIT_PAGES;
   end;
 
   -- free CTUs in arrival order with the groups no held or later CTU needs
@@ -599,11 +800,11 @@ begin
       if buffer[n].state = B_CLOSED & buffer[n].outstanding = 0 &
          (!FREE_CTUS_IN_ORDER | !older_buffer_held(n)) then
         c := buffer[n].ctu;
-        for g := c to c + 1 do
-          if g = c | c = CTUS - 1 then
-            s := g % SLOTS;
+        for w := c to c + 1 do
+          if w = c | c = CTUS - 1 then
+            s := w % SLOTS;
             for l: list_t do
-              assert slot[l][s].state = S_LOADED & slot[l][s].group = g "freeing a slot that holds another group";
+              assert slot[l][s].state = S_LOADED & slot[l][s].group = w "freeing a slot that holds another group";
               undefine slot[l][s];
               slot[l][s].state := S_FREE;
             end;
@@ -618,48 +819,39 @@ begin
     end;
   end;
 
-  -- load the idle walks
-  for l: list_t do
-    k := step_picks[l];
-    if k != -1 then
-      step_walk[l].ctx := k;
-      step_walk[l].tile := 0;
-      step_walk[l].second := false;
-      ctx[k].state := X_STEPPING;
-    end;
-    k := build_picks[l];
-    if k != -1 then
-      build_walk[l].ctx := k;
-      build_walk[l].tile := 0;
-      build_walk[l].trail := ctx[k].trail;
-      if ctx[k].trail then build_walk[l].start := ctx[k].trail_start; end;
-      undefine ctx[k].trail;
-      undefine ctx[k].trail_start;
-      ctx[k].state := X_BUILDING;
-    end;
-  end;
-
   -- hand each idle allocator the oldest context waiting for its group
   for l: list_t do
-    if request[l] = -1 then request[l] := waiting_at_start[l]; end;
+    if request[l] = -1 then request[l] := at_start[l].oldest; end;
   end;
 
-  -- start a context for the oldest waiting job
+  -- start the contexts of the oldest waiting job once there are enough
   first_job := -1;
   for jj: job_t do
     if first_job = -1 & job[jj] = J_WAITING then first_job := jj; end;
   end;
-  free_ctx := -1;
-  for n: ctx_t do
-    if free_ctx = -1 & ctx[n].state = X_FREE then free_ctx := n; end;
-  end;
-  if first_job != -1 & free_ctx != -1 then
-    ctx[free_ctx].state := X_WAIT_PAGES;
-    ctx[free_ctx].job := first_job;
-    ctx[free_ctx].pass := 1;
-    ctx[free_ctx].stay := false;
-    ctx[free_ctx].holding_old := false;
-    job[first_job] := J_RUNNING;
+  if first_job != -1 then
+    free_count := 0;
+    for n: ctx_t do
+      if ctx[n].state = X_FREE then free_count := free_count + 1; end;
+    end;
+    if free_count >= contexts_of(first_job) then
+      job_left[first_job] := contexts_of(first_job);
+      job[first_job] := J_RUNNING;
+      for i: index_t do
+        if i < contexts_of(first_job) then
+          m := -1;
+          for n: ctx_t do
+            if m = -1 & ctx[n].state = X_FREE then m := n; end;
+          end;
+          ctx[m].state := X_NEW;
+          ctx[m].job := first_job;
+          ctx[m].index := i;
+          ctx[m].pass := 1;
+          ctx[m].stay := false;
+          ctx[m].holding_old := false;
+        end;
+      end;
+    end;
   end;
 
   -- the link writer finishes a two-cycle write or takes the next packet
@@ -713,50 +905,42 @@ begin
 
   -- the host offers its next packet when its credits allow
   -- A CTU's new groups of list 0 go first, then those of list 1.
-  if send & !rxq.valid & h_ctu < CTUS then
-    allowed := true;
+  if send then
+    rxq.valid := true;
+    rxq.kind := h_next;
     if h_next = P_GROUP then
-      allowed := h_sent_groups[h_list] - freed_groups < SLOTS;
-    elsif h_next = P_CTU then
-      allowed := h_sent_ctus - freed_ctus < BUFFERS;
-    end;
-    if allowed then
-      rxq.valid := true;
-      rxq.kind := h_next;
-      if h_next = P_GROUP then
-        rxq.list := h_list;
-        if h_group_high[h_list] < h_ctu then
-          rxq.id := h_ctu;
-        else
-          rxq.id := h_group_high[h_list] + 1;
-        end;
-        h_group_high[h_list] := rxq.id;
-        h_sent_groups[h_list] := h_sent_groups[h_list] + 1;
-        if rxq.id = h_ctu + 1 then
-          if h_list = 0 then
-            h_list := 1;
-          else
-            h_list := 0;
-            h_next := P_CTU;
-          end;
-        end;
-      elsif h_next = P_CTU then
+      rxq.list := h_list;
+      if h_group_high[h_list] < h_ctu then
         rxq.id := h_ctu;
-        h_sent_ctus := h_sent_ctus + 1;
-        h_next := P_JOB;
-      elsif h_next = P_JOB then
-        rxq.id := h_job;
-        h_job := h_job + 1;
-        if h_job = JOBS then
-          h_next := P_END;
-        elsif ctu_of(h_job) != h_ctu then
-          h_next := P_END;
-        end;
       else
-        rxq.id := h_ctu;
-        h_ctu := h_ctu + 1;
-        h_next := P_GROUP;
+        rxq.id := h_group_high[h_list] + 1;
       end;
+      h_group_high[h_list] := rxq.id;
+      h_sent_groups[h_list] := h_sent_groups[h_list] + 1;
+      if rxq.id = h_ctu + 1 then
+        if h_list = 0 then
+          h_list := 1;
+        else
+          h_list := 0;
+          h_next := P_CTU;
+        end;
+      end;
+    elsif h_next = P_CTU then
+      rxq.id := h_ctu;
+      h_sent_ctus := h_sent_ctus + 1;
+      h_next := P_JOB;
+    elsif h_next = P_JOB then
+      rxq.id := h_job;
+      h_job := h_job + 1;
+      if h_job = JOBS then
+        h_next := P_END;
+      elsif ctu_of(h_job) != h_ctu then
+        h_next := P_END;
+      end;
+    else
+      rxq.id := h_ctu;
+      h_ctu := h_ctu + 1;
+      h_next := P_GROUP;
     end;
   end;
 end;
@@ -769,24 +953,24 @@ begin
   reset_all();
 end;
 
-invariant "a page has one owner and a held page belongs to a live context"
+invariant "a held page belongs to a live context"
   forall l: list_t do forall q: page_t do
-    page[l][q] = -1 |
-    exists k: ctx_t do ctx[k].state != X_FREE & ctx[k].job = page[l][q] end
+    page[l][q] = -1 | ctx[page[l][q]].state != X_FREE
   end end;
 
 invariant "a tile waiting for its last read belongs to a live context"
   forall l: list_t do forall q: page_t do
-    target[l][q].job = -1 |
-    exists k: ctx_t do ctx[k].state != X_FREE & ctx[k].job = target[l][q].job end
+    target[l][q].ctx = -1 | ctx[target[l][q].ctx].state != X_FREE
   end end;
 
 invariant "a context holds pages in one group except while its new target is built"
   forall k: ctx_t do
-    ctx[k].state = X_FREE |
-    !(exists q: page_t do page[0][q] = ctx[k].job end &
-      exists q: page_t do page[1][q] = ctx[k].job end) |
-    ctx[k].holding_old
+    ctx[k].state = X_FREE | held_pages(0, k) = 0 | held_pages(1, k) = 0 | ctx[k].holding_old
+  end;
+
+invariant "a context that waits for pages holds none in that group"
+  forall k: ctx_t do
+    ctx[k].state != X_WAIT_PAGES | held_pages(target_list(ctx[k].pass), k) = 0
   end;
 
 invariant "an allocator holds a request only of a context that waits for its group"
@@ -795,9 +979,16 @@ invariant "an allocator holds a request only of a context that waits for its gro
     (ctx[request[l]].state = X_WAIT_PAGES & target_list(ctx[request[l]].pass) = l)
   end;
 
+invariant "a command in a group belongs to a context with a command in flight"
+  forall l: list_t do
+    (incoming[l] = -1 | ctx[incoming[l]].state = X_STEP | ctx[incoming[l]].state = X_BUILD) &
+    (step_pending[l] = -1 | ctx[step_pending[l]].state = X_STEP) &
+    (build_pending[l] = -1 | ctx[build_pending[l]].state = X_BUILD)
+  end;
+
 invariant "credits never exceed the tables"
   h_sent_groups[0] - freed_groups <= SLOTS & h_sent_groups[1] - freed_groups <= SLOTS &
   h_sent_ctus - freed_ctus <= BUFFERS;
 
 liveness "every job finishes"
-  all_done();
+  !CHECK_LIVENESS | all_done();
