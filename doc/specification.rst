@@ -1692,16 +1692,28 @@ were added. At 2 deep every earlier counterexample still comes back.
 Buffer ownership model
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The model steps the core cycle by cycle, at the smallest size at which the
-hand-over of a whole target buffer meets contention for pages. It has the
-host's pacing, a one-entry receive queue, the link writer (two cycles per
-column group or CTU), a ring of 3 slots per list, 2 CTU buffers, the job and
-context tables and the two refinement groups. Each group has its own
-list's window ring, a target buffer of 2 pages of one tile each, a page
-allocator that holds one request, a step walk and a build walk. CTU 0
-carries jobs 0 and 1, and CTUs 1 and 2 one job each. Every job runs one
-context. The targets of jobs 0 and 2 fill a whole buffer, and jobs 1 and 3
-need one page.
+The model steps the core cycle by cycle, at the smallest sizes at which the
+hand-over of a whole target buffer meets contention for pages and queued
+commands. It has the host's pacing, a one-entry receive queue, the link
+writer (two cycles per column group or CTU), a ring of 3 slots per list, 2
+CTU buffers, the job and context tables, the context engine and the two
+refinement groups. CTU 0 carries jobs 0 and 1, and CTUs 1 and 2 one job
+each. The launcher starts all contexts of the oldest waiting job once
+enough context entries are free.
+
+Each group has its own list's window ring, a target buffer of one-tile
+pages, a page allocator that holds one request and one grant, and the
+command path of the RTL: the engine's command queue, the group's command
+register, one pending register each for steps and builds, a step walk and
+a build walk. A command moves on one register per cycle, and a build
+command in the command register holds the commands behind it while the
+build register is full. Step and build results leave each group in one
+queue, in the order in which they finish. The engine takes one event per
+cycle, from either group's result queue, either allocator's grant or the
+launcher, and any source with an event waiting may be taken. This gives
+each event a variable delay, while results of one group keep their order
+as in the RTL. A build's first window read may also wait up to two cycles
+for its original tile.
 
 A pass has two steps in the model. The first stands for the integer and
 half steps and reads the window and the target once per tile. The quarter
@@ -1713,24 +1725,66 @@ engine queues the quarter step of a whole-buffer target, it marks the step
 and tells the allocator. While the mark stands, the allocator hands the
 whole buffer to its request if that request is for a whole buffer, and it
 drops the release that the marked pass sends at its decision. Each group
-counts the tiles that its marked steps have read, modulo 8 (four whole
-buffers), and the build
-of a handed buffer writes tile ``i`` only once the receiving group's count,
-less the count at which the marked step started, exceeds ``i``. Decision
-outcomes and the command that each idle walk takes are free choices, so
-commands may be taken in any order, and passes run up to four. It checks:
+counts the tiles that its marked steps have read, modulo four whole
+buffers, and the build of a handed buffer writes tile ``i`` only once the
+receiving group's count, less the count at which the marked step started,
+exceeds ``i``. Decision outcomes are free choices, and passes run up to
+four.
+
+``make model`` runs the model in the three shapes below. The first is the
+model's own constants, and the others change them on the command line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Shape
+     - Pages per group
+     - Jobs and contexts
+     - Host
+     - Passes
+     - Orders that it reaches
+   * - Hand-over
+     - 2
+     - Jobs 0 and 2 fill a buffer and run two contexts each, jobs 1 and 3
+       need one page and run one, 4 context entries
+     - sends whenever its credits allow
+     - 4
+     - Both buffers handed over at once, a hand-over behind a fourth pass
+   * - Pacing
+     - 2
+     - As above with one context per job, 3 context entries, no waits for
+       originals
+     - may hold back any packet
+     - 4
+     - A hand-over behind a fourth pass
+   * - Queues
+     - 3
+     - Job 2 fills a buffer, jobs 0 and 1 run two contexts and job 3 one,
+       4 context entries
+     - sends whenever its credits allow
+     - 2
+     - A step held behind two queued builds
+
+It checks:
 
 * ownership: no column group is written into a slot in use, no CTU arrives
   without a free buffer, a build writes only pages that its context holds,
-  and no target tile is built again before its last read, which is the
-  check of the hand-over,
+  no target tile is built again before its last read, and no build writes
+  a page that a queued or running step still reads, a last read in the
+  same cycle included,
+* pages: every page held is released exactly once, because a release must
+  free exactly the pages its context holds and a context that ends holds
+  none, a context waiting for pages holds none in that group, and a context
+  holds pages in one group except while its new target is built,
 * data: every window read finds the groups of its own CTU, every CTU buffer
-  read its own CTU, and every step reads tiles built for its own job and
-  current pass,
+  read its own CTU, and every step reads tiles built for its own context
+  and current pass,
 * the allocator: a whole buffer is handed over only while every page is
   held, a last read is marked only on a buffer that its context holds
   whole, and the request that an allocator holds belongs to a context that
   waits for that group,
+* the command path: every command in a group belongs to a context with a
+  command of that kind in flight, and no queue overflows,
 * deadlock and liveness: no state stalls, and from every state every job
   finishes.
 
@@ -1742,22 +1796,20 @@ until then there is no count to trail. The allocator holds one request per
 group, so a context that starts to wait after a younger one has reached the
 allocator waits behind it.
 
-It explores 72,819 states in about 100 s on four threads, of which the
-states take 7 s and the liveness proof the rest.
+The three shapes take 308,944, 171,049 and 20,303 states, and 44 s, 67 s
+and 3 s on one thread with the liveness proof.
 
-The latencies inside the groups and core control are left out. A build
-writes its tile in the cycle in which it reads the window, a count reaches
-the other group at once, and a decision takes effect in the next cycle.
-The first two come earlier than in the RTL, so the hand-over check is
-stricter than the design needs. Because the latencies are fixed, some
-orders are not reached, for example a hand-over behind a context's fourth
-pass, although a hand-over behind a pass that may stop is reached. The
-command queues are left out as well, so a step is never held behind two
-queued builds. At this size a group never has more than two builds in
-flight. With one context per job and two whole-buffer jobs, the two
-buffers are never handed over at once, which takes four whole-buffer
-contexts. The model has no faults (the
-link model covers them) and no row changes.
+Some latencies stay fixed and shorter than in the RTL. A build writes its
+tile in the cycle in which it reads the window, a count reaches the other
+group after one cycle, and a release or mark reaches the allocator at
+once. These make the hand-over check stricter than the design needs. The
+engine's pipeline and its admission check on the command queues are left
+out, and a queue is as deep as there are contexts, so it never fills. The
+integer and half steps are one step. No shape has both four whole-buffer
+contexts and three pages, and only the pacing shape lets the host hold
+back packets, because each of these at once takes the run past five
+minutes. The model has no faults (the link model covers them) and no row
+changes.
 
 Findings
 ~~~~~~~~
