@@ -129,5 +129,5 @@ fills. The integer and half steps are one step. No shape has four
 whole-buffer contexts together with three pages, and only one shape has
 the host's pacing. Original waits are only at a build's first tile.
 Faults and row changes are left out as before. No RTL changed, so no
-bench, lint or unit run was made. The reach rows of the earlier record
+core bench or unit run was made, and `tools/lint.sh` passes. The reach rows of the earlier record
 were not measured again.
