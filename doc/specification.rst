@@ -412,10 +412,22 @@ and the store depends on both:
 
 ``wr_width`` is core_rx's width of the picture being received, so the window
 of a new picture takes its own edge while the jobs of the old one are still
-searched with ``pic_width``. A group written within 5 cycles of a change of
-``wr_width`` takes the old edge column. A group's first row follows the
-picture start packet by at least a packet header and five link words, which
-should leave those cycles, but no assertion checks it.
+searched with ``pic_width``. The store works out the edge column from
+``wr_width`` in three registered steps (the last column, the sum of its
+base-4 digits, the position in the group) and picks the edge sample in the
+cycle after ``wr_valid``. A write must therefore come at least 2 cycles
+after the first cycle of a new ``wr_width`` (``WIDTH_SETTLE``). A write in
+the cycle of the change or in the next one would keep the previous width's
+edge column, and the store reports it in simulation.
+
+core_rx leaves 6 cycles. It takes the new width in the cycle after it takes
+the end of the picture start packet (cycle ``c``). The earliest group
+header is taken in cycle ``c``, and the group's first word, paired with the
+first sample word, in ``c + 1``. The parser takes nothing in ``c + 2``,
+while the group's slot is placed, and the other four sample words of the
+row pair up in ``c + 3`` and ``c + 4``. The row is staged for two cycles, so
+its write comes in ``c + 6``. List 1's write and width pass one more
+register together, which keeps the same distance.
 
 A read and a write of the same bank address in one cycle return an undefined
 word. They meet only on columns outside the picture, whose words the edge

@@ -92,6 +92,28 @@ module window_store
     edge_position <= {digit_remainder, last_low};
   end
 
+`ifndef SYNTHESIS
+  // Check the settling of the receive width
+  // The edge position takes three registers from wr_width and is used in
+  // the cycle after the write, so a write sooner than WIDTH_SETTLE cycles
+  // after a change of wr_width keeps the previous width's edge column.
+  localparam int WIDTH_SETTLE = 2;
+
+  logic [15:0] width_seen;
+  logic [3:0]  width_age;
+
+  always_ff @(posedge clk) begin
+    width_seen <= wr_width;
+    if (rst)                          width_age <= 4'd15;
+    else if (wr_width != width_seen)  width_age <= 4'd1;
+    else if (width_age != 4'd15)      width_age <= width_age + 4'd1;
+    if (!rst && wr_valid)
+      assert (wr_width == width_seen && int'(width_age) >= WIDTH_SETTLE)
+        else $error("window_store: row %0d, slot %0d written %0d cycles after the receive width changed to %0d",
+                    wr_row, wr_slot, wr_width != width_seen ? 0 : int'(width_age), wr_width);
+  end
+`endif
+
   // Register the write
   logic             write_valid;
   logic [7:0]       write_row;

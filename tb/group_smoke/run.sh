@@ -73,6 +73,21 @@ for bench in "${benches[@]}"; do
       grep -E "^[0-9]+ passed, [0-9]+ failed$" "$build/run.log"
       passed=$((passed + 1))
     fi
+
+    # write too soon after a width change, which the store's check must stop
+    if [ "$bench" = window_store_tb ] && [ "$label" = rtl ]; then
+      echo "group smoke: running $name, early write"
+      "$build/obj/$bench" +verilator+seed+"$seed" +early_write > "$build/early.log" 2>&1
+      status=$?
+      if [ "$status" -ne 0 ] && grep -q "cycles after the receive width changed" "$build/early.log"; then
+        grep -m1 "cycles after the receive width changed" "$build/early.log"
+        passed=$((passed + 1))
+      else
+        tail -5 "$build/early.log"
+        echo "group smoke: $name, early write not reported (exit $status)"
+        failed=$((failed + 1))
+      fi
+    fi
   done
 done
 

@@ -164,19 +164,21 @@ module window_store_tb;
     filled = 1'b1;
     idle(LATENCY + 4);
     pic_width = 16'(width);
-    @(negedge clk);
+    repeat (dut.WIDTH_SETTLE - 1) @(negedge clk);
     fill();
   endtask
 
-  // Write the slot that holds the right edge of row 0 in the cycle after a
-  // width change, then read that edge.
-  task automatic write_after_width_change(int width);
+  // Write the slot that holds the right edge of row 0 in the first cycle
+  // that the store's rule allows after a width change, or a cycle sooner,
+  // then read that edge.
+  task automatic write_after_width_change(int width, bit early);
     int offset;
     idle(LATENCY + 4);
     offset = 0;
     for (int k = 0; k < 18; k++)
       if ((width - 1 + 24 * k) % COLUMNS < 24) offset = 24 * k;
     pic_width = 16'(width);
+    repeat (dut.WIDTH_SETTLE - 1 - int'(early)) @(negedge clk);
     fill();
     for (int x = width - 11; x <= width + 2; x++) read(x, 0, offset);
   endtask
@@ -296,6 +298,16 @@ module window_store_tb;
     rst = 1'b0;
     $display("window_store_tb: %0d window rows, %0d-bit samples, latency %0d", ROWS, SAMPLE_BITS, LATENCY);
 
+    // Write a cycle sooner than the rule allows, which the store must report
+    if ($test$plusargs("early_write")) begin
+      $display("window_store_tb: writing %0d cycles after a width change", dut.WIDTH_SETTLE - 1);
+      set_width(1920);
+      write_after_width_change(128, 1'b1);
+      idle(LATENCY + 4);
+      $display("FAIL: the store did not report the early write");
+      $fatal(1, "window_store_tb: early write not reported");
+    end
+
     for (int pass = 0; pass < 4; pass++) begin
       int width;
       width = pass == 0 ? 1920 : pass == 1 ? 128 : pass == 2 ? 416 : 1000 + $urandom_range(0, 900);
@@ -329,10 +341,11 @@ module window_store_tb;
     $display("window_store_tb: reads in and after the cycle of a write, %0d passed, %0d failed", passed, failed);
 
     set_width(1920);
-    write_after_width_change(128);
-    write_after_width_change(1705);
+    write_after_width_change(128, 1'b0);
+    write_after_width_change(1705, 1'b0);
     idle(LATENCY + 4);
-    $display("window_store_tb: writes in the cycle after a width change, %0d passed, %0d failed", passed, failed);
+    $display("window_store_tb: writes %0d cycles after a width change, %0d passed, %0d failed", dut.WIDTH_SETTLE,
+             passed, failed);
 
     idle(LATENCY + 4);
     if (pending.size() != 0) begin

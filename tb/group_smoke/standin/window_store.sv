@@ -26,6 +26,10 @@ module window_store
   output logic [7:0][10:0][SAMPLE_BITS-1:0]      rd_block
 );
 
+  // The stand-in reads its clamp at the read, so a write may follow a
+  // width change at once.
+  localparam int WIDTH_SETTLE = 1;
+
   logic [9:0] ring [WINDOW_ROWS][RING_COLUMNS];
 
   logic                                   valid_line [WINDOW_LATENCY];
