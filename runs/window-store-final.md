@@ -47,7 +47,7 @@ receive width, the 8-bit layout with its 18-bit reads and edge bank, the read-wr
 table. The fabric register is a parameter of `group_bank` (`FABRIC_REGISTER`), on for the window banks only, so the
 target buffer keeps its 3-cycle read and `TARGET_LATENCY` is unchanged. Each row bank takes its own copy of the bank
 selects and of the write words, address and enable. The right edge sample is picked from a position decoded to one of
-24, a quarter of the group per sample in one cycle and the merge in the next. Reads take 18 cycles at both widths
+24, each quarter of the group reduced to one sample in one cycle and the four merged in the next. Reads take 18 cycles at both widths
 (address and data stages 10 and 8 at 10 bits, 11 and 7 at 8 bits), and a write reaches the block RAMs 4 cycles after
 `wr_valid` instead of 2. The read-write check follows the select stage by two cycles instead of one.
 
@@ -60,9 +60,9 @@ selects and of the write words, address and enable. The right edge sample is pic
 | Reads that met a write in `right_edge_next_row`, right edge, 10 / 8 bits | 2 and 3 / 2 and 4 | 3 and 8 / 2 and 7 |
 | Unit benches | 61,936 window store checks | 68,142 checks (cost section included) |
 | Window store bench, 4 builds | 18,452 and 18,510 checks pass, early write stopped in every build | the same |
-| Top-level `window_edges_224`, 10 bits | not run | all 128 results match, longest wait 788.2 µs (736.6 µs before) |
-| Top-level `window_edges`, 10 bits | not run | all 128 results match, longest wait 640.9 µs (633.0 µs before) |
-| `make top-test`, 10 bits | not run | 34 of 36, the listed latency misses only |
+| Top-level `window_edges_224`, 10 bits | all 128 results match, longest wait 736.6 µs, as before | all 128 results match, longest wait 788.2 µs (736.6 µs before) |
+| Top-level `window_edges`, 10 bits | all 128 results match, longest wait 633.0 µs, as before | all 128 results match, longest wait 640.9 µs (633.0 µs before) |
+| `make top-test`, 10 bits | 34 of 36, the listed latency misses only, no store check fired | 34 of 36, the listed latency misses only |
 | Long streams, both widths | not needed, cycle-exact | 122,142 results of 122,142 match at each width |
 | Lint | passes | passes |
 
@@ -148,9 +148,8 @@ route, and it costs one more cycle of write only. It was not tried.
 
 ## Not run or not checked
 
-- The top-level regression ran at 10 bits on the final version only. On the current store with the assertion it was
-  not run, and the 8-bit top-level regression was not run on either. The core bench (both widths) and the store's
-  check cover the rule there, and core_rx's 6 cycles are derived, not measured.
+- The top-level regression ran at 10 bits only, on both stores. The 8-bit top-level regression was not run, and
+  core_rx's 6 cycles are derived, not measured. The core bench at both widths never fired the check.
 - The original failure of the final version was not reproduced, so its cause is not shown. The tree before 245f199
   was not run.
 - The two-group and directed group benches of `tb/group_smoke` were not run, only the window store bench.
