@@ -36,14 +36,6 @@ module async_fifo #(
   logic                fetch;
   logic                read_full;
 
-  function automatic logic [DEPTH_LOG2:0] gray_to_binary(input logic [DEPTH_LOG2:0] gray);
-    logic [DEPTH_LOG2:0] binary;
-    binary[DEPTH_LOG2] = gray[DEPTH_LOG2];
-    for (int i = DEPTH_LOG2 - 1; i >= 0; i--)
-      binary[i] = binary[i + 1] ^ gray[i];
-    return binary;
-  endfunction
-
   // write pointer
   always_ff @(posedge write_clk) begin
     if (write_rst) begin
@@ -65,9 +57,16 @@ module async_fifo #(
     .clk(write_clk), .rst(write_rst), .in(read_gray), .out(read_gray_synced)
   );
 
+  // convert the reader's pointer
+  logic [DEPTH_LOG2:0] read_binary_next;
+
+  async_fifo_binary #(.WIDTH(DEPTH_LOG2 + 1)) read_pointer_binary (
+    .gray(read_gray_synced), .binary(read_binary_next)
+  );
+
   always_ff @(posedge write_clk) begin
     if (write_rst) read_binary_synced <= '0;
-    else           read_binary_synced <= gray_to_binary(read_gray_synced);
+    else           read_binary_synced <= read_binary_next;
   end
 
   // The level lags the reader, so it never shows fewer entries than are held.
@@ -104,4 +103,23 @@ module async_fifo #(
 
   // The reset arrives without waiting for the clock, so hide the output at once.
   assign read_valid = read_full && !read_rst;
+endmodule
+
+// Gray to binary conversion
+// Synthesis maps this alone, so that each bit is a parity tree of the bits
+// above it. Inside the FIFO it chains the bits through each other.
+/* verilator lint_off DECLFILENAME */
+(* keep_hierarchy *)
+module async_fifo_binary #(
+  parameter int WIDTH = 5
+) (
+  /* verilator lint_on DECLFILENAME */
+  input  logic [WIDTH-1:0] gray,
+  output logic [WIDTH-1:0] binary
+);
+
+  always_comb
+    for (int i = 0; i < WIDTH; i++)
+      binary[i] = ^(gray >> i);
+
 endmodule

@@ -78,8 +78,9 @@ module link_rx #(
   logic                   lane_advance;
   logic                   lane_capture;
   logic [LANES-1:0]       lane_locked;
-  logic [LANES-1:0]       lane_mark_near;
+  logic [LANES-1:0]       lane_mark_next;
   logic [4*LANES-1:0]     lane_word;
+  logic [4*LANES-1:0]     lane_word_next;
   logic [LANES-1:0][1:0]  word_lane_offset;
   logic [LANES-1:0][1:0]  word_lane_delay;
   logic                   aligned;
@@ -89,6 +90,7 @@ module link_rx #(
   logic                   framed;
   logic                   framed_valid;
   logic [47:0]            framed_word;
+  logic [47:0]            framed_word_next;
   logic                   flush;
   logic                   flush_clock_lost;
   logic                   link_up;
@@ -146,16 +148,17 @@ module link_rx #(
     link_rx_lane alignment (
       .clk(word_clk), .rst(word_rst),
       .raw(raw[lane]), .search(lane_search), .advance(lane_advance), .capture(lane_capture),
-      .locked(lane_locked[lane]), .mark_near(lane_mark_near[lane]),
-      .nibble(lane_word[4*lane +: 4]), .offset(word_lane_offset[lane]),
+      .locked(lane_locked[lane]), .mark_next(lane_mark_next[lane]),
+      .nibble(lane_word[4*lane +: 4]), .nibble_next(lane_word_next[4*lane +: 4]),
+      .offset(word_lane_offset[lane]),
       .word_delay(word_lane_delay[lane])
     );
   end
 
   link_rx_train #(.LANES(LANES)) train (
     .clk(word_clk), .rst(word_rst),
-    .retrain(retrain), .lane_locked(lane_locked), .lane_mark_near(lane_mark_near),
-    .word(lane_word),
+    .retrain(retrain), .lane_locked(lane_locked), .lane_mark_next(lane_mark_next),
+    .word(lane_word), .word_next(lane_word_next),
     .lane_search(lane_search), .lane_advance(lane_advance), .lane_capture(lane_capture),
     .aligned(aligned), .uniform(uniform)
   );
@@ -163,16 +166,17 @@ module link_rx #(
   // framing and packets
   link_rx_framer framer (
     .clk(word_clk), .rst(word_rst), .board_rst(word_board_rst),
-    .aligned(aligned), .uniform(uniform), .word(lane_word),
+    .aligned(aligned), .uniform(uniform), .word(lane_word), .word_next(lane_word_next),
     .header_error(header_error), .clock_lost(word_clock_lost),
     .retrain(retrain), .framed(framed), .out_valid(framed_valid), .out_word(framed_word),
+    .out_word_next(framed_word_next),
     .flush(flush), .flush_clock_lost(flush_clock_lost), .link_up(link_up),
     .host_job(word_host_job)
   );
 
   link_rx_parser #(.LEVEL_BITS(ENTRY_DEPTH_LOG2 + 1), .DEPTH(QUEUE_DEPTH)) parser (
     .clk(word_clk), .rst(word_rst), .board_rst(word_board_rst),
-    .in_valid(framed_valid), .in_word(framed_word), .flush(flush),
+    .in_valid(framed_valid), .in_word(framed_word), .in_word_next(framed_word_next), .flush(flush),
     .link_up(link_up), .clock_lost(flush_clock_lost), .host_job(word_host_job),
     .header_error(header_error),
     .queue_valid(queue_valid), .queue_kind(queue_kind), .queue_data(queue_data),
@@ -495,12 +499,15 @@ module link_rx_delay #(
 
   state_t                state;
   logic [3:0]            phase;
+  logic                  phase_last;
   logic                  waiting;
   logic [3:0]            waiting_lane;
   logic [6:0]            waiting_value;
-  logic [3:0]            lane;
+  logic [LANES-1:0]      lane_select;
+  logic                  working;
   logic [6:0]            target;
   logic [6:0]            current;
+  logic                  at_target;
   logic [LANES-1:0][6:0] tap;
 
   // keep a request that arrives during the reset load
@@ -518,6 +525,11 @@ module link_rx_delay #(
     end
   end
 
+  // Compare the tap with its target a cycle ahead. The tap changes only at
+  // the end of a phase, and the compare is read only at the end of the next
+  // one, so the registered result is always up to date when it is read.
+  always_ff @(posedge clk) at_target <= current == target;
+
   // A reset pulls every LOADN low, which returns each tap to DEL_VALUE (0),
   // so the taps and their copies here agree from the start. A lane then
   // moves one step per MOVE pulse, with DIRECTION settled a phase before
@@ -528,15 +540,17 @@ module link_rx_delay #(
     if (rst) begin
       state       <= LOAD;
       phase       <= '0;
-      lane        <= '0;
+      phase_last  <= PHASE_CYCLES == 1;
+      lane_select <= '0;
+      working     <= 1'b0;
       target      <= '0;
       current     <= '0;
-      tap         <= '0;
       direction   <= 1'b0;
       done_toggle <= 1'b0;
       loadn       <= '0;
     end else begin
-      phase <= phase + 4'd1;
+      phase      <= phase + 4'd1;
+      phase_last <= phase == 4'(PHASE_CYCLES - 2);
       case (state)
         LOAD: begin
           loadn <= '0;
@@ -545,33 +559,37 @@ module link_rx_delay #(
 
         IDLE: begin
           if (waiting) begin
-            lane    <= waiting_lane;
-            target  <= waiting_value;
-            current <= tap[waiting_lane];
-            state   <= SELECT;
+            lane_select <= LANES'(1) << waiting_lane;
+            working     <= 1'b1;
+            target      <= waiting_value;
+            current     <= tap[waiting_lane];
+            state       <= SELECT;
           end
         end
 
         SELECT: begin
-          direction <= target < current;
-          phase     <= '0;
-          state     <= LOW;
+          direction  <= target < current;
+          phase      <= '0;
+          phase_last <= PHASE_CYCLES == 1;
+          state      <= LOW;
         end
 
         HIGH: begin
-          move[lane] <= 1'b1;
-          if (phase == 4'(PHASE_CYCLES - 1)) begin
-            phase <= '0;
-            state <= LOW;
+          move <= lane_select;
+          if (phase_last) begin
+            phase      <= '0;
+            phase_last <= PHASE_CYCLES == 1;
+            state      <= LOW;
           end
         end
 
         default: begin
-          if (phase == 4'(PHASE_CYCLES - 1)) begin
-            phase <= '0;
-            if (current == target) begin
+          if (phase_last) begin
+            phase      <= '0;
+            phase_last <= PHASE_CYCLES == 1;
+            if (at_target) begin
               state       <= IDLE;
-              tap[lane]   <= current;
+              working     <= 1'b0;
               done_toggle <= !done_toggle;
             end else begin
               state   <= HIGH;
@@ -582,5 +600,21 @@ module link_rx_delay #(
       endcase
     end
   end
+
+  // Copy the moving lane's tap in every cycle of its move. IDLE alone reads
+  // the copies, and the move ends with the tap at its target, so every copy
+  // that IDLE reads is the one that the move left.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < LANES; i++)
+      if (rst)                           tap[i] <= '0;
+      else if (working && lane_select[i]) tap[i] <= current;
+  end
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (!rst && state == LOW && phase_last
+        && (at_target != (current == target) || phase != 4'(PHASE_CYCLES - 1)))
+      $error("link_rx_delay: early tap compare or phase flag out of date");
+`endif
 
 endmodule

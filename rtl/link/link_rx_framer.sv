@@ -1,5 +1,6 @@
 // Receive marker framing
 
+(* keep_hierarchy *)
 module link_rx_framer (
   input  logic        clk,
   input  logic        rst,
@@ -8,6 +9,7 @@ module link_rx_framer (
   input  logic        aligned,
   input  logic        uniform,
   input  logic [47:0] word,
+  input  logic [47:0] word_next,
   input  logic        header_error,
   input  logic        clock_lost,
 
@@ -15,6 +17,7 @@ module link_rx_framer (
   output logic        framed,
   output logic        out_valid,
   output logic [47:0] out_word,
+  output logic [47:0] out_word_next,
   output logic        flush,
   output logic        flush_clock_lost,
   output logic        link_up,
@@ -25,18 +28,28 @@ module link_rx_framer (
 
   state_t      state;
   logic [11:0] position;
+  logic        position_zero;
   logic [47:0] word_late;
   logic        is_marker;
+  logic [7:0]  marker_nibbles;
 
   // match the lateness of the uniform flag
+  // The marker is matched nibble by nibble from the lanes' next nibbles,
+  // which equal the nibbles while the lanes are aligned, the only time the
+  // match is read.
   always_ff @(posedge clk) begin
     word_late <= word;
-    is_marker <= word[31:0] == bcw_pkg::MARKER_PATTERN;
+    for (int lane = 0; lane < 8; lane++)
+      marker_nibbles[lane] <= word_next[4*lane +: 4] == bcw_pkg::MARKER_PATTERN[4*lane +: 4];
+    is_marker <= &marker_nibbles;
   end
+
+  assign out_word_next = word_late;
 
   // Framing is declared at the second marker 4,096 words after the first, and
   // the words between the two are dropped. A missing marker, a header that
-  // cannot be parsed or a lost clock sends the lanes back to training.
+  // cannot be parsed or a lost clock sends the lanes back to training. The
+  // marker position is flagged a cycle ahead (position_zero).
   always_ff @(posedge clk) begin
     retrain          <= 1'b0;
     out_valid        <= 1'b0;
@@ -47,21 +60,25 @@ module link_rx_framer (
     if (board_rst)
       host_job <= 16'hFFFF;
     if (rst) begin
-      state    <= HUNT;
-      position <= '0;
+      state         <= HUNT;
+      position      <= '0;
+      position_zero <= 1'b1;
     end else if (clock_lost || (header_error && state == FRAMED)) begin
       state   <= HUNT;
       retrain <= 1'b1;
       flush   <= 1'b1;
     end else begin
-      position <= position + 12'd1;
+      position      <= position + 12'd1;
+      position_zero <= &position;
       case (state)
         HUNT: begin
           if (!aligned) begin
-            position <= '0;
+            position      <= '0;
+            position_zero <= 1'b1;
           end else if (is_marker) begin
-            state    <= CHECK;
-            position <= 12'd1;
+            state         <= CHECK;
+            position      <= 12'd1;
+            position_zero <= 1'b0;
           end else if (!uniform) begin
             retrain <= 1'b1;
           end
@@ -70,7 +87,7 @@ module link_rx_framer (
         CHECK: begin
           if (!aligned) begin
             state <= HUNT;
-          end else if (position == '0) begin
+          end else if (position_zero) begin
             if (is_marker) begin
               state    <= FRAMED;
               link_up  <= 1'b1;
@@ -83,7 +100,7 @@ module link_rx_framer (
         end
 
         default: begin
-          if (position == '0) begin
+          if (position_zero) begin
             if (is_marker) begin
               host_job <= word_late[47:32];
             end else begin
@@ -100,5 +117,18 @@ module link_rx_framer (
   end
 
   assign framed = state == FRAMED;
+
+`ifndef SYNTHESIS
+  logic is_marker_live;
+
+  always_ff @(posedge clk) is_marker_live <= word[31:0] == bcw_pkg::MARKER_PATTERN;
+
+  always @(posedge clk) begin
+    if (!rst && position_zero != (position == '0))
+      $error("link_rx_framer: marker position flag out of date");
+    if (!rst && (aligned || state == FRAMED) && is_marker != is_marker_live)
+      $error("link_rx_framer: early marker match differs from the live one where it is read");
+  end
+`endif
 
 endmodule

@@ -10,8 +10,9 @@ module link_rx_lane (
   input  logic       capture,
 
   output logic       locked,
-  output logic       mark_near,
+  output logic       mark_next,
   output logic [3:0] nibble,
+  output logic [3:0] nibble_next,
   output logic [1:0] offset,
   output logic [1:0] word_delay
 );
@@ -73,15 +74,33 @@ module link_rx_lane (
     tap3 <= tap2;
   end
 
-  // Find the mark nibble in the delay line. The result is a cycle old when
-  // it is used, which is harmless because every lane is a cycle old.
+  // Find the mark nibble in the delay line. The position is a cycle old when
+  // it is used, which is harmless because every lane is a cycle old. The
+  // flag that training combines over the lanes is found a cycle earlier
+  // still, from the nibble entering the delay line, so that the lanes' flags
+  // can be gathered through a register.
   always_ff @(posedge clk) begin
-    mark_near <= aligned == MARK_NIBBLE || tap1 == MARK_NIBBLE ||
-                 tap2 == MARK_NIBBLE || tap3 == MARK_NIBBLE;
+    mark_next <= window[{1'b0, offset} +: 4] == MARK_NIBBLE || aligned == MARK_NIBBLE ||
+                 tap1 == MARK_NIBBLE || tap2 == MARK_NIBBLE;
     mark_position <= aligned == MARK_NIBBLE ? 2'd0 :
                      tap1    == MARK_NIBBLE ? 2'd1 :
                      tap2    == MARK_NIBBLE ? 2'd2 : 2'd3;
   end
+
+`ifndef SYNTHESIS
+  logic mark_near;
+  logic mark_next_late;
+
+  always_ff @(posedge clk) begin
+    mark_near      <= aligned == MARK_NIBBLE || tap1 == MARK_NIBBLE ||
+                      tap2 == MARK_NIBBLE || tap3 == MARK_NIBBLE;
+    mark_next_late <= mark_next;
+  end
+
+  always @(posedge clk)
+    if (!rst && mark_next_late != mark_near)
+      $error("link_rx_lane: early mark flag out of date");
+`endif
 
   // delay so that the mark nibble leaves with the other lanes
   always_ff @(posedge clk) begin
@@ -97,6 +116,19 @@ module link_rx_lane (
       2'd1:    nibble <= tap1;
       2'd2:    nibble <= tap2;
       default: nibble <= tap3;
+    endcase
+  end
+
+  // Form the next nibble as well, from the delay line one step earlier, so
+  // that the checks made across the lanes can start a cycle ahead. It
+  // equals the nibble of the next cycle while the word delay holds, which
+  // it does from a capture until the next search.
+  always_ff @(posedge clk) begin
+    case (word_delay)
+      2'd0:    nibble_next <= window[{1'b0, offset} +: 4];
+      2'd1:    nibble_next <= aligned;
+      2'd2:    nibble_next <= tap1;
+      default: nibble_next <= tap2;
     endcase
   end
 

@@ -1,5 +1,6 @@
 // Receive packet parser
 
+(* keep_hierarchy *)
 module link_rx_parser #(
   parameter int LEVEL_BITS = 11,
   parameter int DEPTH      = 1024
@@ -11,6 +12,7 @@ module link_rx_parser #(
   // framed words
   input  logic                  in_valid,
   input  logic [47:0]           in_word,
+  input  logic [47:0]           in_word_next,
   input  logic                  flush,
   input  logic                  link_up,
   input  logic                  clock_lost,
@@ -63,11 +65,21 @@ module link_rx_parser #(
   logic        event_pending;
   logic [39:0] event_pending_data;
   logic        word_valid;
+  logic        word_live;
+  logic        word_restart;
   logic [47:0] word;
   logic        word_zero;
   logic        word_header_ok;
   logic [31:0] word_crc;
   logic [31:0] word_crc_shifted;
+  logic [2:0][31:0] next_crc;
+  logic [2:0][31:0] next_crc_shifted;
+  logic [31:0] crc_check;
+  logic        high_zero;
+  logic        middle_zero;
+  logic        low_zero;
+  logic        in_payload;
+  logic        in_check;
   logic        word_flush;
   logic        word_link_up;
   logic        word_clock_lost;
@@ -100,13 +112,16 @@ module link_rx_parser #(
 
   localparam logic [32*80-1:0] CRC_MASKS = crc_masks();
 
-  // The data part is formed a cycle ahead, in the header check stage.
+  // The data part is formed a cycle ahead, in the header check stage, and
+  // a third of it from each third of the word a cycle before that.
+`ifndef SYNTHESIS
   function automatic logic [31:0] crc_data_part(input logic [47:0] data);
     logic [31:0] value;
     for (int i = 0; i < 32; i++)
       value[i] = ^(data & CRC_MASKS[80*i + 32 +: 48]);
     return value;
   endfunction
+`endif
 
   function automatic logic [31:0] crc_state_part(input logic [31:0] state_in);
     logic [31:0] value;
@@ -129,14 +144,17 @@ module link_rx_parser #(
 
   localparam logic [32*48-1:0] SHIFTED_MASKS = shifted_masks();
 
+`ifndef SYNTHESIS
   function automatic logic [31:0] crc_shifted_part(input logic [47:0] data);
     logic [31:0] value;
     for (int i = 0; i < 32; i++)
       value[i] = ^(data & SHIFTED_MASKS[48*i +: 48]);
     return value;
   endfunction
+`endif
 
   // accept only the packet types and lengths of the interface
+`ifndef SYNTHESIS
   function automatic logic header_ok(input logic [3:0] kind, input logic [11:0] reserved,
                                      input logic [15:0] length);
     if (reserved != '0) return 1'b0;
@@ -151,65 +169,171 @@ module link_rx_parser #(
       default:     return 1'b0;
     endcase
   endfunction
+`endif
+
+  // The length and reserved checks are made from the framer's next word, so
+  // only the choice by packet type is left for the header check stage.
+  typedef struct packed {
+    logic reserved_zero;
+    logic one;
+    logic ctu;
+    logic group;
+    logic jobs;
+  } length_checks_t;
+
+  function automatic length_checks_t length_checks(input logic [11:0] reserved, input logic [15:0] length);
+    length_checks_t value;
+    value.reserved_zero = reserved == '0;
+    value.one           = length == 16'd1;
+    value.ctu           = length == 16'd3416;
+    value.group         = length == 16'(1 + 5 * WINDOW_ROWS);
+    value.jobs          = length[15:9] == '0 && length[1:0] == '0 &&
+                          (length[8] ? length[7:2] == '0 : length[7:2] != '0);
+    return value;
+  endfunction
+
+  function automatic logic header_checked(input logic [3:0] kind, input length_checks_t checks);
+    if (!checks.reserved_zero) return 1'b0;
+    case (kind)
+      PKT_PICTURE, PKT_CTU_END, PKT_REPLAY: return checks.one;
+      PKT_CTU:     return checks.ctu;
+      PKT_GROUP:   return checks.group;
+      PKT_JOBS:    return checks.jobs;
+      default:     return 1'b0;
+    endcase
+  endfunction
+
+  length_checks_t next_checks;
 
   // Keep ten entries free for END and EVENT writes, so that a packet cut
   // short by a full queue can still be closed. The level seen here lags the
-  // writes by up to five cycles, with the word pairing.
+  // writes by up to five cycles, with the word pairing. The limits are
+  // compared bit by bit from the top, because a carry chain here follows the
+  // level's own subtraction.
+  function automatic logic at_most(input logic [LEVEL_BITS-1:0] level, input logic [LEVEL_BITS-1:0] limit);
+    logic below;
+    logic equal;
+    below = 1'b0;
+    equal = 1'b1;
+    for (int i = LEVEL_BITS - 1; i >= 0; i--) begin
+      below = below || (equal && !level[i] && limit[i]);
+      equal = equal && level[i] == limit[i];
+    end
+    return below || equal;
+  endfunction
+
   always_ff @(posedge clk) begin
-    room_data    <= queue_level <= LEVEL_BITS'(DEPTH - 10);
-    room_control <= queue_level <= LEVEL_BITS'(DEPTH - 4);
+    room_data    <= at_most(queue_level, LEVEL_BITS'(DEPTH - 10));
+    room_control <= at_most(queue_level, LEVEL_BITS'(DEPTH - 4));
   end
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (at_most(queue_level, LEVEL_BITS'(DEPTH - 10)) != (queue_level <= LEVEL_BITS'(DEPTH - 10))
+        || at_most(queue_level, LEVEL_BITS'(DEPTH - 4)) != (queue_level <= LEVEL_BITS'(DEPTH - 4)))
+      $error("link_rx_parser: queue room compare wrong");
+`endif
+
+  // start the CRC parts from the framer's next word
+  // The framer's output register only delays its word, so each third of
+  // the data parts and the zero test of the CRC word's upper half are
+  // formed from the word a cycle before it reaches the parser.
+  logic [2:0][31:0] data_thirds;
+  logic [2:0][31:0] shifted_thirds;
+
+  link_rx_crc_thirds #(.CRC_MASKS(CRC_MASKS), .SHIFTED_MASKS(SHIFTED_MASKS)) thirds (
+    .word(in_word_next), .data_thirds(data_thirds), .shifted_thirds(shifted_thirds)
+  );
+
+  always_ff @(posedge clk) begin
+    next_crc         <= data_thirds;
+    next_crc_shifted <= shifted_thirds;
+    high_zero   <= in_word_next[47:32] == 16'd0;
+    middle_zero <= in_word_next[31:16] == 16'd0;
+    low_zero    <= in_word_next[15:0] == 16'd0;
+    next_checks <= length_checks(in_word_next[43:32], in_word_next[15:0]);
+    crc_check <= in_word_next[31:0] ^ ~(next_crc[0] ^ next_crc[1] ^ next_crc[2]);
+  end
+
+  // compare the CRC word
+  // In PAYLOAD the next word must be the inverted CRC after the current one,
+  // and in CHECK the inverted CRC itself.
+  logic payload_match;
+  logic check_match;
+
+  link_rx_equal #(.WIDTH(32)) payload_compare (.a(crc_check), .b(crc_shifted), .equal(payload_match));
+  link_rx_equal #(.WIDTH(32)) check_compare (.a(in_word[31:0]), .b(~crc), .equal(check_match));
 
   // check the header ahead of the parser
   // The CRC and sequence compares are made here as well, against the values
   // that the parser is about to hold, because behind the registered word
   // they left too little of the cycle for the drop and error decisions.
+  // In PAYLOAD the word must equal the inverted CRC after the word before
+  // it, which is crc_shifted ^ word_crc, so the word is folded with the
+  // inverted data part a cycle early (crc_check) and only crc_shifted is
+  // left to compare.
   always_ff @(posedge clk) begin
     word_valid      <= in_valid && !rst;
+    word_live       <= in_valid && !rst && !flush && !link_up;
+    word_restart    <= link_up && !flush && !rst;
     word            <= in_word;
-    word_zero       <= in_word == '0;
-    word_header_ok  <= header_ok(in_word[47:44], in_word[43:32], in_word[15:0]);
-    word_crc        <= crc_data_part(in_word);
-    word_crc_shifted <= crc_shifted_part(in_word);
+    word_zero       <= high_zero && middle_zero && low_zero;
+    word_header_ok  <= header_checked(in_word[47:44], next_checks);
+    word_crc        <= next_crc[0] ^ next_crc[1] ^ next_crc[2];
+    word_crc_shifted <= next_crc_shifted[0] ^ next_crc_shifted[1] ^ next_crc_shifted[2];
     word_flush      <= flush && !rst;
     word_link_up    <= link_up && !rst;
     word_clock_lost <= clock_lost;
-    crc_good        <= in_word[47:32] == 16'd0
-                       && (state == PAYLOAD ? in_word[31:0] == ~(crc_shifted ^ word_crc) : in_word[31:0] == ~crc);
-    sequence_ok     <= in_word[31:16] == (sequence_restart ? 16'd0 : expected_sequence);
+    crc_good        <= high_zero && (in_payload ? payload_match : check_match);
+    sequence_ok     <= word_restart ? middle_zero : in_word[31:16] == expected_sequence;
   end
 
   // The CRC compare is needed only in CHECK, which follows a payload word
   // or a cycle in CHECK, and the sequence compare only in IDLE, which no
-  // accepted header precedes, so each compare takes only those cases.
+  // accepted header precedes, so each compare takes only those cases. The
+  // sequence compare also leaves out the parser reset, because a word that
+  // follows a reset cycle is never parsed.
 `ifndef SYNTHESIS
   always_ff @(posedge clk)
     if (!rst && ((state == CHECK && crc_good != (word[47:32] == 16'd0 && word[31:0] == ~crc))
-                 || (state == IDLE && sequence_ok != (word[31:16] == expected_sequence))
+                 || (state == IDLE && word_live && sequence_ok != (word[31:16] == expected_sequence))
                  || crc_shifted != crc_state_part(crc) || sequence_ahead != expected_sequence + 16'd1))
       $error("link_rx_parser: early CRC or sequence compare out of date");
+
+  logic [47:0] in_word_late;
+
+  always_ff @(posedge clk) in_word_late <= in_word_next;
+
+  always_ff @(posedge clk)
+    if (!rst && (in_word != in_word_late || high_zero != (in_word[47:32] == 16'd0)
+                 || middle_zero != (in_word[31:16] == 16'd0) || low_zero != (in_word[15:0] == 16'd0)
+                 || in_payload != (state == PAYLOAD) || in_check != (state == CHECK)
+                 || word_header_ok != header_ok(word[47:44], word[43:32], word[15:0])
+                 || crc_check != (in_word[31:0] ^ ~word_crc)
+                 || (word_valid && (word_crc != crc_data_part(word)
+                                    || word_crc_shifted != crc_shifted_part(word)))
+                 || word_live != (word_valid && !word_flush && !word_link_up)
+                 || word_restart != (word_link_up && !word_flush)))
+      $error("link_rx_parser: early CRC parts or word flags out of date");
 `endif
+
+  // advance the CRC by the state part of one word
+  logic [31:0] crc_advanced;
+
+  link_rx_crc_advance #(.CRC_MASKS(CRC_MASKS)) advance (
+    .crc(crc_shifted), .data_part(word_crc_shifted), .advanced(crc_advanced)
+  );
 
   // form the next CRC and sequence number
   // The CRC is also kept advanced by one state step, and the sequence
   // number plus one, so that the next values are selected rather than
   // computed in front of the compares.
   always_comb begin
-    crc_step         = 1'b0;
-    crc_restart      = rst || word_flush;
-    sequence_step    = 1'b0;
-    sequence_restart = rst || (word_link_up && !word_flush);
-    if (!rst && !word_flush && !word_link_up && word_valid) begin
-      case (state)
-        IDLE: if (!word_zero && word_header_ok && sequence_ok) begin
-          crc_step      = 1'b1;
-          sequence_step = 1'b1;
-        end
-        PAYLOAD: crc_step = 1'b1;
-        CHECK:   crc_restart = 1'b1;
-        default: ;
-      endcase
-    end
+    // a good header is never zero
+    sequence_restart = rst || word_restart;
+    sequence_step    = !rst && word_live && state == IDLE && word_header_ok && sequence_ok;
+    crc_step         = sequence_step || (!rst && word_live && in_payload);
+    crc_restart      = rst || word_flush || (word_live && in_check);
 
     if (sequence_restart)   sequence_next = '0;
     else if (sequence_step) sequence_next = sequence_ahead;
@@ -220,7 +344,7 @@ module link_rx_parser #(
       crc_shifted_next = crc_state_part('1);
     end else if (crc_step) begin
       crc_next         = crc_shifted ^ word_crc;
-      crc_shifted_next = crc_state_part(crc_shifted) ^ word_crc_shifted;
+      crc_shifted_next = crc_advanced;
     end else begin
       crc_next         = crc;
       crc_shifted_next = crc_shifted;
@@ -247,6 +371,8 @@ module link_rx_parser #(
     raise_cause  <= 8'd0;
     if (rst) begin
       state          <= IDLE;
+      in_payload     <= 1'b0;
+      in_check       <= 1'b0;
       remaining      <= '0;
       packet_type    <= '0;
       record_word    <= '0;
@@ -262,6 +388,8 @@ module link_rx_parser #(
         parse_kind  <= RXQ_END;
       end
       state       <= IDLE;
+      in_payload  <= 1'b0;
+      in_check    <= 1'b0;
       raise_cause <= word_clock_lost ? CAUSE_CLOCK_LOST : CAUSE_FRAMING_LOST;
     end else if (word_link_up) begin
       raise_cause <= CAUSE_LINK_UP;
@@ -286,6 +414,7 @@ module link_rx_parser #(
               remaining      <= word[15:0];
               record_word    <= '0;
               state          <= PAYLOAD;
+              in_payload     <= 1'b1;
             end else begin
               header_error <= 1'b1;
               state        <= HALTED;
@@ -303,7 +432,11 @@ module link_rx_parser #(
             record_job    <= word[15:0];
             record_narrow <= word[15:0] < 16'(MIN_PICTURE_WIDTH);
           end
-          if (remaining == 16'd1) state <= CHECK;
+          if (remaining == 16'd1) begin
+            state      <= CHECK;
+            in_payload <= 1'b0;
+            in_check   <= 1'b1;
+          end
         end
 
         CHECK: begin
@@ -312,6 +445,7 @@ module link_rx_parser #(
           parse_good  <= crc_good && !dropping && !(packet_type == PKT_PICTURE && record_narrow);
           job_intact  <= crc_good && !dropping && packet_type == PKT_JOBS;
           state       <= IDLE;
+          in_check    <= 1'b0;
 
           // Drop every packet after a bad one until the next training. A
           // picture too narrow for the window store is refused the same
@@ -373,5 +507,68 @@ module link_rx_parser #(
       event_data  <= {last_good_job, event_cause == EVENT_REPLAY ? record_job : host_job, event_cause};
     end
   end
+
+endmodule
+
+// CRC parts of each third of a word
+// Synthesis maps these parities alone, so that each is a tree of two LUT
+// levels. Inside the parser it chains them through each other, down to the
+// depth of the parser's deepest logic.
+/* verilator lint_off DECLFILENAME */
+(* keep_hierarchy *)
+module link_rx_crc_thirds #(
+  parameter logic [32*80-1:0] CRC_MASKS     = '0,
+  parameter logic [32*48-1:0] SHIFTED_MASKS = '0
+) (
+  /* verilator lint_on DECLFILENAME */
+  input  logic [47:0]       word,
+  output logic [2:0][31:0]  data_thirds,
+  output logic [2:0][31:0]  shifted_thirds
+);
+
+  always_comb
+    for (int third = 0; third < 3; third++)
+      for (int i = 0; i < 32; i++) begin
+        data_thirds[third][i]    = ^(word[16*third +: 16] & CRC_MASKS[80*i + 32 + 16*third +: 16]);
+        shifted_thirds[third][i] = ^(word[16*third +: 16] & SHIFTED_MASKS[48*i + 16*third +: 16]);
+      end
+
+endmodule
+
+// Equality compare
+// Mapped alone, the compare is a tree of three LUT levels. Inside the
+// parser it is merged with the choice between the CRC compares into wide
+// multiplexers.
+/* verilator lint_off DECLFILENAME */
+(* keep_hierarchy *)
+module link_rx_equal #(
+  parameter int WIDTH = 32
+) (
+  /* verilator lint_on DECLFILENAME */
+  input  logic [WIDTH-1:0] a,
+  input  logic [WIDTH-1:0] b,
+  output logic             equal
+);
+
+  assign equal = a == b;
+
+endmodule
+
+// CRC state step
+// Mapped alone for the same reason as the thirds, in three LUT levels.
+/* verilator lint_off DECLFILENAME */
+(* keep_hierarchy *)
+module link_rx_crc_advance #(
+  parameter logic [32*80-1:0] CRC_MASKS = '0
+) (
+  /* verilator lint_on DECLFILENAME */
+  input  logic [31:0] crc,
+  input  logic [31:0] data_part,
+  output logic [31:0] advanced
+);
+
+  always_comb
+    for (int i = 0; i < 32; i++)
+      advanced[i] = ^(crc & CRC_MASKS[80*i +: 32]) ^ data_part[i];
 
 endmodule

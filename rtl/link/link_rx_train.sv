@@ -1,5 +1,6 @@
 // Receive lane training
 
+(* keep_hierarchy *)
 module link_rx_train #(
   parameter int LANES = 12
 ) (
@@ -8,8 +9,9 @@ module link_rx_train #(
 
   input  logic               retrain,
   input  logic [LANES-1:0]   lane_locked,
-  input  logic [LANES-1:0]   lane_mark_near,
+  input  logic [LANES-1:0]   lane_mark_next,
   input  logic [4*LANES-1:0] word,
+  input  logic [4*LANES-1:0] word_next,
 
   output logic               lane_search,
   output logic               lane_advance,
@@ -21,24 +23,41 @@ module link_rx_train #(
   typedef enum logic [1:0] {SEARCH, DESKEW, VERIFY, ALIGNED} state_t;
 
   state_t     state;
-  logic       same;
-  logic [LANES-1:1] differs;
+  logic [LANES-1:1] neighbours_equal;
+  logic       first_mark;
   logic [4:0] dwell;
   logic [8:0] timer;
   logic [1:0] marks;
   logic       is_mark;
+  logic       marks_near;
+  logic       locked;
+  logic       settled;
 
   // every lane carries the same training nibble, a cycle late
-  for (genvar lane = 1; lane < LANES; lane++) begin : compare
-    assign differs[lane] = word[4*lane +: 4] != word[3:0];
+  // Each lane is compared with its neighbour from the lanes' next nibbles,
+  // and the flags are combined a cycle later. The next nibbles equal the
+  // nibbles whenever the result is read, which is only once the word delays
+  // have held for five words (see the check below).
+  always_ff @(posedge clk) begin
+    for (int lane = 1; lane < LANES; lane++)
+      neighbours_equal[lane] <= word_next[4*lane +: 4] == word_next[4*(lane-1) +: 4];
+    first_mark <= word_next[3:0] == 4'hE;
   end
-
-  assign same = ~|differs;
 
   always_ff @(posedge clk) begin
-    uniform <= same;
-    is_mark <= same && word[3:0] == 4'hE;
+    uniform <= &neighbours_equal;
+    is_mark <= &neighbours_equal && first_mark;
   end
+
+  // Gather the lane locks through a register, because the lanes sit far
+  // apart along the pins. Search therefore ends a word after the last lane
+  // locks, and a lane that locks ignores the advance steps meanwhile.
+  always_ff @(posedge clk) locked <= &lane_locked;
+
+  // Skip the words still in the delay lines, which is a timer above 4,
+  // flagged a cycle ahead. VERIFY starts with the timer at 0 and leaves
+  // before it wraps, so the flag is exact there, where alone it is read.
+  always_ff @(posedge clk) settled <= |timer[8:2] && !lane_capture;
 
   // Lanes stay in search for 32 words at each bit offset, which holds a
   // whole 16-nibble period. The timeouts restart a search that cannot end.
@@ -57,7 +76,7 @@ module link_rx_train #(
       case (state)
         SEARCH: begin
           lane_advance <= dwell == 5'd31;
-          if (&lane_locked) begin
+          if (locked) begin
             state <= DESKEW;
             timer <= '0;
           end else if (&timer) begin
@@ -77,8 +96,7 @@ module link_rx_train #(
         end
 
         VERIFY: begin
-          // skip the words still in the delay lines
-          if (timer > 9'd4) begin
+          if (settled) begin
             if (!uniform || timer[6]) begin
               state       <= SEARCH;
               timer       <= '0;
@@ -97,7 +115,37 @@ module link_rx_train #(
 
   assign aligned = state == ALIGNED;
 
-  // Capture in the cycle that sees every mark, since the marks move on.
-  assign lane_capture = state == DESKEW && &lane_mark_near && !rst && !retrain;
+`ifndef SYNTHESIS
+  logic [LANES-1:1] differs;
+  logic             uniform_live;
+  logic             is_mark_live;
+
+  for (genvar lane = 1; lane < LANES; lane++) begin : compare
+    assign differs[lane] = word[4*lane +: 4] != word[3:0];
+  end
+
+  always_ff @(posedge clk) begin
+    uniform_live <= ~|differs;
+    is_mark_live <= ~|differs && word[3:0] == 4'hE;
+  end
+
+  always @(posedge clk)
+    if (!rst && state == VERIFY && settled != (timer > 9'd4))
+      $error("link_rx_train: early timer flag out of date");
+
+  always @(posedge clk)
+    if (!rst && ((state == VERIFY && settled) || state == ALIGNED)
+        && (uniform != uniform_live || is_mark != is_mark_live))
+      $error("link_rx_train: early lane compare differs from the live one where it is read");
+`endif
+
+  // Capture in the cycle that sees every mark, since the marks move on. The
+  // lanes flag their marks a cycle ahead, so that the flags from lanes far
+  // apart meet in a register.
+  always_ff @(posedge clk) marks_near <= &lane_mark_next;
+
+  // Leave the reset out, because it overrides the capture wherever the
+  // capture is used.
+  assign lane_capture = state == DESKEW && marks_near && !retrain;
 
 endmodule

@@ -5,11 +5,13 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${BUILD:-$root/build/rx}
 mkdir -p "$build"
 
-# The top level builds the receiver with two words per queue entry.
+# The top level builds the receiver with two words per queue entry. The
+# hierarchy is read as the whole-design synthesis reads it, so that the
+# keep_hierarchy modules are mapped on their own there and here alike.
 words=${RXQ_WORDS:-1}
 echo "link_rx: synthesis with $words word(s) per queue entry"
 yosys -q -l "$build/synth.log" -p "
-  read_slang -D SYNTHESIS --top link_rx_unit -G RXQ_WORDS=$words \
+  read_slang -D SYNTHESIS --best-effort-hierarchy --top link_rx_unit -G RXQ_WORDS=$words \
     -v /usr/local/share/yosys/ecp5/cells_bb.v \
     $root/rtl/bcw_pkg.sv $root/rtl/common/sync_bit.sv $root/rtl/common/sync_pulse.sv \
     $root/rtl/common/toggle_handshake.sv $root/rtl/common/async_fifo.sv \
@@ -35,10 +37,13 @@ ctx.addClock("receiver.word_clk", 200)
 ctx.addClock("core_clk", $core_mhz)
 ctx.addClock("control_clk", 50)
 PY
+# The report also gives the arrival time at every register input, so that
+# the paths behind the worst one can be read as well.
 seed=${SEED:-1}
 status=0
 nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json "$build/link_rx.json" \
   --lpf "$build/link_rx.lpf" --lpf-allow-unconstrained --pre-pack "$build/link_rx_clocks.py" \
-  --seed "$seed" --report "$build/pnr_report.json" -l "$build/pnr.log" -q || status=$?
+  --seed "$seed" --report "$build/pnr_report.json" --detailed-timing-report \
+  -l "$build/pnr.log" -q || status=$?
 grep -E 'Total LUT4s|Total DFFs|DP16KD|Max frequency' "$build/pnr.log" | tail -6
 exit $status
