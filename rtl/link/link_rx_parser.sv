@@ -526,12 +526,12 @@ module link_rx_crc_thirds #(
   output logic [2:0][31:0]  shifted_thirds
 );
 
-  always_comb
-    for (int third = 0; third < 3; third++)
-      for (int i = 0; i < 32; i++) begin
-        data_thirds[third][i]    = ^(word[16*third +: 16] & CRC_MASKS[80*i + 32 + 16*third +: 16]);
-        shifted_thirds[third][i] = ^(word[16*third +: 16] & SHIFTED_MASKS[48*i + 16*third +: 16]);
-      end
+  for (genvar third = 0; third < 3; third++) begin : thirds
+    for (genvar i = 0; i < 32; i++) begin : parities
+      assign data_thirds[third][i]    = ^(word[16*third +: 16] & CRC_MASKS[80*i + 32 + 16*third +: 16]);
+      assign shifted_thirds[third][i] = ^(word[16*third +: 16] & SHIFTED_MASKS[48*i + 16*third +: 16]);
+    end
+  end
 
 endmodule
 

@@ -117,6 +117,12 @@ synthesis merges, so seed 3's worst path starts at a reset flip-flop placed 27 r
 | `tb/top/run.sh SCENARIO SEED`, seeds 1 to 3 of `clock_stop`, `clock_stop_jobs`, `clock_stop_held`, `lost_jobs`, `crc_group`, `lost_status` and `clock_loss_held` | 21 of 21 passed |
 | Core bench, 24 runs per width | 24 passed at 10 and at 8 bits, and every trace is byte-identical to that of 350a17d |
 | `tools/lint.sh` | passed |
+| `tb/icarus/run.sh` | failed to compile at first: Icarus refused the CRC thirds written as loops over a packed array, so they are now generate loops. PASS after that, no unknown control output |
+| `tb/top/run.sh SCENARIO SEED`, seeds 4 to 10 of the same seven scenarios | 49 of 49 passed |
+
+The top-level regression, the link-loss runs and the core bench ran on the tree before the generate loops. After them
+the link bench, the Icarus run, `tools/lint.sh` and seed 2 of the receiver (207.77 MHz, 2,843 LUT4, the same as
+before) were repeated, and `clock_stop_held` and `crc_group` at seed 1 passed on the final tree.
 
 Each new simulation check was seen to fail once, in the link bench with two words per entry, on a copy of the RTL
 with one fault planted:
@@ -138,12 +144,12 @@ in CHECK. That case is covered only by the state machine's code, in which the fl
 
 ## Not run or not checked
 
-The receive path keeps its latency and the words held at a clock loss, so the interface and the specification need
-no change, and `make model` was not run. The top-level regression ran at 10 bits only, and the link-loss scenarios at
-seeds 1 to 3, as a change that keeps the latency allows. The Icarus run, the netlist runs and the coverage run were
-not made. The harness times the receiver with its ports unconstrained, so paths into core control and the control
-domain are not timed, and the placement of the lanes' pins is the harness's own. The whole design was not
-synthesized, placed or routed, so the receiver's 235 extra LUT4 are not yet in the whole-design totals.
+The receive path keeps its latency and the words held at a clock loss, so the interface and the specification need no
+change, and `make model` was not run. The top-level regression ran at 10 bits only, and the link-loss scenarios ran at
+seeds 1 to 10. The netlist runs and the coverage run were not made. The harness times the receiver with its ports
+unconstrained, so paths into core control and the control domain are not timed, and the placement of the lanes' pins
+is the harness's own. The whole design was not synthesized, placed or routed, so the receiver's 235 extra LUT4 are not
+yet in the whole-design totals.
 
 ## Transmitter
 
