@@ -46,19 +46,18 @@ def main():
     # catch elaboration problems that still give a netlist
     log = open(log_path).read()
     bad = []
-    and_gates = None
+    previous = ""
     for line in log.splitlines():
-        match = re.match(r"Extracted (\d+) AND gates", line)
-        if match:
-            and_gates = int(match.group(1))
-        # ABC's last step fails on a module with no logic or a single gate
-        # (a kept register copy, block RAM bank or target buffer), which
-        # leaves that module as it was mapped.
-        if "Abc_FrameUpdateGia(): Transformation has failed" in line and and_gates is not None \
-                and and_gates <= 1:
+        # ABC's &mfs step fails on a module without boxes (no flip-flop,
+        # carry or RAM inside, as in a kept register copy or a kept
+        # combinational helper), and the module keeps the mapping of &if.
+        if "Abc_FrameUpdateGia(): Transformation has failed" in line \
+                and "Timing manager is given but there is no GIA of boxes" in previous:
+            previous = line
             continue
         if re.search(r"(?i)\berror\b", line):
             bad.append(line)
+        previous = line
     if bad:
         print("\n".join(bad[:10]))
         sys.exit("synth_summary: errors in the synthesis log")
