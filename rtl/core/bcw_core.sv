@@ -339,6 +339,39 @@ module bcw_core
   end
 `endif
 
+`ifndef SYNTHESIS
+  // Name the command, result and job events for the core bench's timeline
+  logic [1:0]      seen_cmd      /* verilator public_flat_rd */;
+  logic [1:0][4:0] seen_context  /* verilator public_flat_rd */;
+  logic [1:0][4:0] seen_kind     /* verilator public_flat_rd */;
+  logic [1:0]      seen_result   /* verilator public_flat_rd */;
+  logic [1:0][4:0] seen_answer   /* verilator public_flat_rd */;
+  logic            seen_start    /* verilator public_flat_rd */;
+  logic [15:0]     seen_number   /* verilator public_flat_rd */;
+  logic [4:0]      seen_start_id /* verilator public_flat_rd */;
+  logic            seen_outcome  /* verilator public_flat_rd */;
+  logic [4:0]      seen_job      /* verilator public_flat_rd */;
+  logic            seen_new      /* verilator public_flat_rd */;
+  logic [9:0]      seen_new_pair /* verilator public_flat_rd */;
+
+  always_comb begin
+    for (int group = 0; group < 2; group++) begin
+      seen_cmd[group]     = cmd_valid[group] && cmd_ready[group];
+      seen_context[group] = cmd[group].context_id;
+      seen_kind[group]    = {cmd[group].trail, cmd[group].kind == STEP_BUILD, cmd[group].step_size};
+      seen_result[group]  = result_valid[group];
+      seen_answer[group]  = result[group].context_id;
+    end
+    seen_start    = meta_write;
+    seen_number   = meta_write_value.number;
+    seen_start_id = job_write_id;
+    seen_outcome  = outcome_valid;
+    seen_job      = outcome.job_id;
+    seen_new      = new_valid && new_ready;
+    seen_new_pair = {new_job, new_context};
+  end
+`endif
+
   // Carry each build to the other group's target buffer through a register
   // at each end, because the groups sit in opposite halves of the die. A
   // tile lands two cycles after build_valid, long before the build's result

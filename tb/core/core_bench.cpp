@@ -49,6 +49,7 @@ struct Options {
   std::vector<std::string> case_paths;
   std::string expected_path;
   std::string trace_path;
+  std::string timeline_path;
   unsigned seed = 1;
   int rx_stall = 20;
   int rec_stall = 20;
@@ -380,6 +381,7 @@ Options parse(int argc, char** argv) {
     else if (arg == "--want-width-waits") options.want_width_waits = true;
     else if (arg == "--sample-bits") options.sample_bits = std::stoi(value());
     else if (arg == "--trace") options.trace_path = value();
+    else if (arg == "--timeline") options.timeline_path = value();
     else if (arg[0] == '+') continue;
     else if (arg[0] == '-') {
       std::fprintf(stderr, "core_bench: unexpected argument %s\n", arg.c_str());
@@ -388,7 +390,7 @@ Options parse(int argc, char** argv) {
   }
   if (options.case_paths.empty()) {
     std::fprintf(stderr, "usage: core_bench CASE [CASE...] [--exp FILE] [--seed N] [--rx-stall PCT] [--rec-stall PCT] "
-                         "[--line-rate] [--sample-bits 8|10] [--trace FILE] [--want-right-meetings] "
+                         "[--line-rate] [--sample-bits 8|10] [--trace FILE] [--timeline FILE] [--want-right-meetings] "
                          "[--want-width-waits]\n");
     std::exit(2);
   }
@@ -402,6 +404,29 @@ Options parse(int argc, char** argv) {
   }
   return options;
 }
+
+#ifndef NETLIST_CORE
+// Write the events of the cycle that the coming clock edge ends
+void write_events(FILE* timeline, const Vbcw_core___024root* root, uint64_t cycle) {
+  int commands = root->bcw_core__DOT__seen_cmd, contexts = root->bcw_core__DOT__seen_context;
+  int kinds = root->bcw_core__DOT__seen_kind, results = root->bcw_core__DOT__seen_result;
+  int answers = root->bcw_core__DOT__seen_answer;
+  for (int g = 0; g < 2; ++g) {
+    if (commands >> g & 1)
+      std::fprintf(timeline, "%" PRIu64 " cmd %d %d %d %d %d\n", cycle, g, contexts >> (5 * g) & 31,
+                   kinds >> (5 * g + 3) & 1, kinds >> (5 * g + 4) & 1, kinds >> (5 * g) & 7);
+    if (results >> g & 1) std::fprintf(timeline, "%" PRIu64 " result %d %d\n", cycle, g, answers >> (5 * g) & 31);
+  }
+  if (root->bcw_core__DOT__seen_start)
+    std::fprintf(timeline, "%" PRIu64 " start %d %d\n", cycle, root->bcw_core__DOT__seen_start_id,
+                 root->bcw_core__DOT__seen_number);
+  if (root->bcw_core__DOT__seen_new)
+    std::fprintf(timeline, "%" PRIu64 " context %d %d\n", cycle, root->bcw_core__DOT__seen_new_pair & 31,
+                 root->bcw_core__DOT__seen_new_pair >> 5);
+  if (root->bcw_core__DOT__seen_outcome)
+    std::fprintf(timeline, "%" PRIu64 " outcome %d\n", cycle, root->bcw_core__DOT__seen_job);
+}
+#endif
 
 }  // namespace
 
@@ -484,6 +509,22 @@ int main(int argc, char** argv) {
       return 2;
     }
   }
+
+  // Write the commands, results, job starts and ends, credits and busy
+  // spans with their cycles, for tb/core/timeline.py to sort out.
+  FILE* timeline = nullptr;
+  if (!options.timeline_path.empty()) {
+#ifdef NETLIST_CORE
+    std::fprintf(stderr, "core_bench: a netlist keeps no names for --timeline\n");
+    return 2;
+#else
+    timeline = std::fopen(options.timeline_path.c_str(), "w");
+    if (!timeline) {
+      std::fprintf(stderr, "core_bench: cannot write %s\n", options.timeline_path.c_str());
+      return 2;
+    }
+#endif
+  }
   std::uniform_int_distribution<int> percent(0, 99);
   for (const bcw::Case& picture : cases)
     std::printf("core_bench: %s, %dx%d, %s, %zu jobs, seed %u\n", picture.path.c_str(), picture.width,
@@ -554,6 +595,7 @@ int main(int argc, char** argv) {
   uint64_t pairs_taken = 0;
   uint64_t port_cycles[2] = {0, 0}, group_cycles[2] = {0, 0}, either_port = 0, either_group = 0;
   uint64_t starved_cycles[2] = {0, 0};
+  int timeline_state = -1, timeline_freed = 0;
   while (results < expected.size() && cycle - start < limit) {
     // reset the core alone, which also empties the receive queue
     if (options.core_reset && !reset_done && cycle - start == options.core_reset) {
@@ -629,15 +671,22 @@ int main(int argc, char** argv) {
     bool taken = presented && core->rxq_ready;
     if (taken) ++words_taken;
     else if (presented) ++words_refused;
-    else if (source.empty() && queue.empty() && !host.done()) ++host_waiting;
+    bool host_blocked = !presented && source.empty() && queue.empty() && !host.done();
+    if (host_blocked) ++host_waiting;
     bool record = core->recq_valid && core->recq_ready;
     uint8_t payload[18];
     for (int i = 0; i < 18; ++i) payload[i] = core->recq_payload[i / 4] >> (8 * (i % 4)) & 0xFF;
     int type = core->recq_type;
+#ifndef NETLIST_CORE
+    if (timeline) write_events(timeline, core->rootp, cycle + 1);
+#endif
     core->clk = 1;
     core->eval();
     ++cycle;
     if (taken && current.ctu_end >= 0) ctu_ended[current.ctu_end] = cycle;
+    if (timeline && taken && current.ctu_end >= 0) std::fprintf(timeline, "%" PRIu64 " end %d\n", cycle, current.ctu_end);
+    if (timeline && taken && paired && partner.ctu_end >= 0)
+      std::fprintf(timeline, "%" PRIu64 " end %d\n", cycle, partner.ctu_end);
     if (taken && current.last_job >= 0) last_taken_job = current.last_job;
     if (taken && paired && partner.ctu_end >= 0) ctu_ended[partner.ctu_end] = cycle;
     if (taken && paired && partner.last_job >= 0) last_taken_job = partner.last_job;
@@ -665,6 +714,13 @@ int main(int argc, char** argv) {
       either_group += group != 0;
       starved_cycles[0] += core->rootp->bcw_core__DOT__refine0__DOT__starved;
       starved_cycles[1] += core->rootp->bcw_core__DOT__refine1__DOT__starved;
+      if (timeline) {
+        int state = group | core->rootp->bcw_core__DOT__refine0__DOT__starved << 2 |
+                    core->rootp->bcw_core__DOT__refine1__DOT__starved << 3;
+        state |= host_blocked << 4;
+        if (state != timeline_state) std::fprintf(timeline, "%" PRIu64 " state %d\n", cycle, state);
+        timeline_state = state;
+      }
     }
 #endif
     if (taken || record) last_progress = cycle;
@@ -677,6 +733,9 @@ int main(int argc, char** argv) {
 
     // check one record
     if (type == REC_CREDIT) {
+      int freed = payload[4] | payload[5] << 8;
+      if (timeline && freed != timeline_freed) std::fprintf(timeline, "%" PRIu64 " freed %d\n", cycle, freed);
+      timeline_freed = freed;
       host.credit(payload);
       credit_gap = std::max(credit_gap, cycle - last_credit);
       last_credit = cycle;
@@ -844,6 +903,7 @@ int main(int argc, char** argv) {
   }
   std::printf("%d passed, %d failed\n", passed, failed);
   if (trace) std::fclose(trace);
+  if (timeline) std::fclose(timeline);
   core->final();
   return failed == 0 && passed > 0 ? 0 : 1;
 }
