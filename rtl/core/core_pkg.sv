@@ -42,6 +42,9 @@ package core_pkg;
     logic [1:0][8:0]   ring_offset;
     logic [8:0]        freed_upto;
     logic              row_end;
+    logic [8:0]        early_upto;
+    logic              early_known;
+    logic              early_done;
   } ctu_record_t;
 
   // job as seen by the context engine

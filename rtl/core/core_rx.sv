@@ -547,12 +547,74 @@ module core_rx
     row_end      <= {9'(check_column) + 9'd1, 7'd0} >= picture_width;
   end
 
+  // Find the leftmost column that the jobs of a CTU can read
+  // A job reads at most 5 columns left of the whole-sample part of either
+  // start vector, and 8 are taken. The bound covers every job pushed since
+  // the last CTU end, flagged ones too, and restarts when it is taken. It is
+  // kept relative to the CTU, with each vector held to 9 bits, because a
+  // vector that reaches further is outside the window, and its job is never
+  // searched. Each compare and sum has a stage of its own, and the running
+  // minimum compares against a register that the job before may still
+  // change a cycle later, which is safe because a job takes two cycles.
+  logic [5:0]         reach_valid;
+  logic [3:0][6:0]    reach_x;
+  logic signed [13:0] reach_mv0;
+  logic signed [13:0] reach_mv1;
+  logic signed [8:0]  reach_near0;
+  logic signed [8:0]  reach_near1;
+  logic               reach_less;
+  logic signed [8:0]  reach_kept0;
+  logic signed [8:0]  reach_kept1;
+  logic signed [8:0]  reach_min;
+  logic signed [9:0]  reach_offset;
+  logic               reach_lower;
+  logic signed [9:0]  reach_lower_offset;
+  logic signed [9:0]  early_offset;
+  logic signed [16:0] early_sum;
+  logic [15:0]        early_left;
+  logic               early_take;
+  logic               early_buffer;
+
+  function automatic logic signed [8:0] near(input logic signed [13:0] value);
+    if (value < -14'sd256)     return -9'sd256;
+    else if (value > 14'sd255) return 9'sd255;
+    else                       return 9'(value);
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (rst) reach_valid <= '0;
+    else     reach_valid <= {reach_valid[4:0], push_valid};
+    reach_x            <= {reach_x[2:0], push_job.x};
+    reach_mv0          <= push_job.mv0.x[15:2];
+    reach_mv1          <= push_job.mv1.x[15:2];
+    reach_near0        <= near(reach_mv0);
+    reach_near1        <= near(reach_mv1);
+    reach_less         <= reach_near0 < reach_near1;
+    reach_kept0        <= reach_near0;
+    reach_kept1        <= reach_near1;
+    reach_min          <= reach_less ? reach_kept0 : reach_kept1;
+    reach_offset       <= 10'(signed'({1'b0, reach_x[3]})) + 10'(reach_min) - 10'sd8;
+    reach_lower        <= reach_offset < early_offset;
+    reach_lower_offset <= reach_offset;
+    if (rst || early_take)                     early_offset <= 10'sd511;
+    else if (reach_valid[5] && reach_lower) early_offset <= reach_lower_offset;
+
+    // place the bound at the ended CTU's column
+    early_sum  <= 17'(signed'({1'b0, ctu[early_buffer].column, 7'd0})) + 17'(early_offset);
+    early_left <= early_sum < 0 ? 16'd0 : 16'(early_sum);
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && push_valid && reach_valid[0]) $error("core_rx: jobs pushed in two cycles in a row");
+`endif
+
   always_comb begin
     case (check_phase)
       3'd0:    divide_input = check_left;
       3'd1:    divide_input = check_right;
       3'd2:    divide_input = check_centre;
-      default: divide_input = check_width;
+      default: divide_input = state == PARSE_CHECK ? check_width : early_left;
     endcase
     quotient_next = divide_by_24(divide_register);
   end
@@ -617,14 +679,40 @@ module core_rx
   // Register the group bounds of the head CTU in every cycle but the second
   // one of a freeing, count its groups in the second and add the count in
   // the third, to keep the row compare, the subtraction and the totals
-  // apart.
+  // apart. The oldest CTU first frees the groups left of its jobs' reads,
+  // once that bound is known, and the rest with the CTU. Slots are reused
+  // in ring order, so only the oldest CTU frees early.
+  logic free_early;
+  logic freeing_early;
+
   always_comb begin
+    free_early = ctu[head_buffer].outstanding != '0 && ctu[head_buffer].early_known && !ctu[head_buffer].early_done;
     free_ctu = !draining[1] && !freeing && !freeing_late && ctu[head_buffer].held
-               && ctu[head_buffer].ended && ctu[head_buffer].checked && ctu[head_buffer].outstanding == '0;
+               && ctu[head_buffer].ended && ctu[head_buffer].checked
+               && (ctu[head_buffer].outstanding == '0 || free_early);
     free_groups = free_upto > free_base ? free_upto - free_base : 9'd0;
   end
 
   always_ff @(posedge clk) free_count <= free_groups;
+
+  // Divide a CTU's read bound into a group once it has ended and been checked
+  // The divider is shared with the check, and the bound is taken only after
+  // thirteen cycles without a job, a check or a CTU end, which cover the
+  // bound's nine stages and the divider's two. The bound is placed at the
+  // column of the CTU that ended last, so a CTU end restarts the count too.
+  // A record opened meanwhile in the same buffer drops the bound.
+  logic       early_pending;
+  logic [3:0] early_quiet;
+
+  assign early_take = early_pending && early_quiet == 4'd13 && ctu[early_buffer].held && ctu[early_buffer].checked;
+
+  always_ff @(posedge clk) begin
+    if (rst || push_valid || state == PARSE_CHECK || (end_taken && end_type == PKT_CTU_END)) early_quiet <= '0;
+    else if (early_quiet != 4'd13) early_quiet <= early_quiet + 4'd1;
+    if (rst || early_take || ctu_opening[early_buffer]) early_pending <= 1'b0;
+    else if (end_taken && end_type == PKT_CTU_END && end_good && have_current) early_pending <= 1'b1;
+    if (end_taken && end_type == PKT_CTU_END) early_buffer <= current_buffer;
+  end
 
   // Register whether no group has been received, and whether the CTU check
   // ends in this cycle, from the values that the parser is about to hold.
@@ -930,10 +1018,30 @@ module core_rx
       freeing      <= free_ctu;
       freeing_late <= freeing;
       if (!freeing) begin
-        free_base <= ctu[head_buffer].row == row_freed_row ? row_freed : 9'd0;
-        free_upto <= ctu[head_buffer].freed_upto;
+        free_base     <= ctu[head_buffer].row == row_freed_row ? row_freed : 9'd0;
+        free_upto     <= free_early ? ctu[head_buffer].early_upto : ctu[head_buffer].freed_upto;
+        freeing_early <= free_early;
       end
-      if (freeing_late) begin
+
+      // record the first group that the CTU's jobs read, at most its first kept one
+      if (early_take) begin
+        if (early_buffer) begin
+          ctu[1].early_upto  <= quotient < 12'(ctu[1].freed_upto) ? 9'(quotient) : ctu[1].freed_upto;
+          ctu[1].early_known <= 1'b1;
+        end else begin
+          ctu[0].early_upto  <= quotient < 12'(ctu[0].freed_upto) ? 9'(quotient) : ctu[0].freed_upto;
+          ctu[0].early_known <= 1'b1;
+        end
+      end
+
+      if (freeing_late && freeing_early) begin
+        if (head_buffer) ctu[1].early_done <= 1'b1;
+        else             ctu[0].early_done <= 1'b1;
+        freed_total   <= freed_total + 16'(free_count);
+        row_freed     <= free_upto > free_base ? free_upto : free_base;
+        row_freed_row <= ctu[head_buffer].row;
+      end
+      if (freeing_late && !freeing_early) begin
         if (head_buffer) ctu[1].held <= 1'b0;
         else             ctu[0].held <= 1'b0;
         head_buffer      <= !head_buffer;

@@ -1,6 +1,7 @@
 // Core testbench
 
 #include <algorithm>
+#include <array>
 #include <cinttypes>
 #include <cstdio>
 #include <cstdlib>
@@ -13,6 +14,7 @@
 #include <set>
 #include <sstream>
 #include <string>
+#include <utility>
 #include <vector>
 
 #include "Vbcw_core.h"
@@ -41,6 +43,7 @@ struct Entry {
 struct Packet {
   enum Need { NONE, GROUP, CTU } need = NONE;
   int list = 0;
+  int picture = 0, row = 0, group = 0;
   std::vector<Entry> entries;
   std::vector<int> jobs;
 };
@@ -139,10 +142,14 @@ class Host {
       const Packet& packet = pending_.front();
       if (packet.need == Packet::GROUP && held_groups(packet.list) >= 18) return;
       if (packet.need == Packet::CTU && held_ctus() >= 2) return;
-      if (packet.need == Packet::GROUP) ++sent_groups_[packet.list];
+      if (packet.need == Packet::GROUP) {
+        ++sent_groups_[packet.list];
+        sent_order_[packet.list].push_back({packet.picture, packet.row, packet.group});
+      }
       if (packet.need == Packet::CTU) ++sent_ctus_;
       for (int number : packet.jobs) {
         issued_.insert(number);
+        outstanding_.insert(number);
         last_issued_ = number;
       }
       for (const Entry& entry : packet.entries) queue.push_back(entry);
@@ -165,15 +172,30 @@ class Host {
     if (waiting_epoch_) {
       waiting_epoch_ = false;
       sent_groups_[0] = sent_groups_[1] = sent_ctus_ = 0;
+      freed_groups_[0] = freed_groups_[1] = 0;
+      outstanding_.clear();
+      sent_order_[0].clear();
+      sent_order_[1].clear();
     }
     epoch_ = epoch;
-    freed_groups_[0] = payload[0] | payload[1] << 8;
-    freed_groups_[1] = payload[2] | payload[3] << 8;
+    for (int list = 0; list < 2; ++list) {
+      int total = payload[2 * list] | payload[2 * list + 1] << 8;
+      for (int n = (total - freed_groups_[list]) & 0xFFFF; n > 0 && !sent_order_[list].empty(); --n) {
+        freed_now_.push_back(sent_order_[list].front());
+        sent_order_[list].pop_front();
+      }
+      freed_groups_[list] = total;
+    }
     freed_ctus_ = payload[4] | payload[5] << 8;
     ++credits_;
   }
 
   void link_up_before(int ctu) { link_up_ctu_ = ctu; }
+  void answered(int number) { outstanding_.erase(number); }
+  const std::set<int>& outstanding() const { return outstanding_; }
+  // groups freed by the last credit record, as picture, CTU row and group
+  std::vector<std::array<int, 3>> take_freed() { return std::exchange(freed_now_, {}); }
+  size_t picture_index(int ctu) const { return picture_of(ctu); }
   bool done() const { return next_ctu_ >= ctus_ && pending_.empty(); }
   bool issued(int number) const { return issued_.count(number) > 0; }
   int last_issued() const { return last_issued_; }
@@ -242,6 +264,9 @@ class Host {
               broken_ctus_.push_back(picture.first_ctu + cy * columns + c);
         }
         packet(3, payload, Packet::GROUP, list, bad);
+        pending_.back().picture = static_cast<int>(picture_of(ctu));
+        pending_.back().row = cy;
+        pending_.back().group = next_group_;
       }
     }
 
@@ -314,6 +339,9 @@ class Host {
   std::vector<int> lost_jobs_;
   std::vector<int> broken_ctus_;
   std::set<int> issued_;
+  std::set<int> outstanding_;
+  std::deque<std::array<int, 3>> sent_order_[2];
+  std::vector<std::array<int, 3>> freed_now_;
   int last_issued_ = -1;
 };
 
@@ -596,6 +624,7 @@ int main(int argc, char** argv) {
   uint64_t port_cycles[2] = {0, 0}, group_cycles[2] = {0, 0}, either_port = 0, either_group = 0;
   uint64_t starved_cycles[2] = {0, 0};
   int timeline_state = -1, timeline_freed = 0;
+  uint64_t groups_checked = 0, groups_early = 0;
   while (results < expected.size() && cycle - start < limit) {
     // reset the core alone, which also empties the receive queue
     if (options.core_reset && !reset_done && cycle - start == options.core_reset) {
@@ -737,6 +766,25 @@ int main(int argc, char** argv) {
       if (timeline && freed != timeline_freed) std::fprintf(timeline, "%" PRIu64 " freed %d\n", cycle, freed);
       timeline_freed = freed;
       host.credit(payload);
+
+      // A freed group may take the next group's data at once, so no job
+      // still owed may read it. A job reads at most 5 columns left of the
+      // whole-sample part of either start vector.
+      for (const auto& [picture, row, group] : host.take_freed()) {
+        ++groups_checked;
+        for (int number : host.outstanding()) {
+          int index = job_of[number];
+          const bcw::Job& job = *jobs[index];
+          if (static_cast<int>(host.picture_index(host.ctu_of(index))) != picture || job.y >> 7 != row) continue;
+          int reach = std::max(0, job.x + std::min(job.mv[0].x >> 2, job.mv[1].x >> 2) - 5);
+          if (reach < 24 * (group + 1)) {
+            std::printf("FAIL group %d of CTU row %d freed at cycle %" PRIu64 " while job %d can read column %d\n",
+                        group, row, cycle - start, number, reach);
+            ++failed;
+            ++groups_early;
+          }
+        }
+      }
       credit_gap = std::max(credit_gap, cycle - last_credit);
       last_credit = cycle;
       continue;
@@ -748,6 +796,7 @@ int main(int argc, char** argv) {
     }
     ++results;
     last_result = cycle;
+    host.answered(payload[0] | payload[1] << 8);
     auto s16 = [&](int at) { return static_cast<int>(static_cast<int16_t>(payload[at] | payload[at + 1] << 8)); };
     int number = payload[0] | payload[1] << 8;
     int status = payload[2], index = payload[3] & 7;
@@ -824,6 +873,9 @@ int main(int argc, char** argv) {
       ++failed;
     }
   }
+
+  std::printf("core_bench: %" PRIu64 " column groups freed, %" PRIu64 " times while a job owed could read one\n",
+              groups_checked, groups_early);
 
   // credit records at least every 1,024 cycles while the queue is free
   std::printf("core_bench: longest gap between credit records %" PRIu64 " cycles\n", credit_gap);
