@@ -903,14 +903,16 @@ module refine_group
     build_can_read   <= !rst && (tile_ready || priming);
     build_can_finish <= !rst && tile_ready && build_at_last_next;
 
-    // Let a whole-buffer build take the port from an integer or half step
+    // Let a whole-buffer build take group 0's port from an integer or half step
     // A group that has just finished a pass of a 128 by 128 CU would start
     // the next context's steps at once, and the other group would idle until
-    // a quarter step here left slots for its next target. The step walk
-    // pauses instead while such a build can read, which costs this group up
-    // to 512 cycles and saves the other group about a thousand.
+    // a quarter step here left slots for its next target. Group 0's step walk
+    // pauses instead while such a build can read, which costs it up to 512
+    // cycles and saves group 1 about a thousand. Group 1 runs pass 1 of every
+    // context and is the busier group, so it does not pause, and its builds
+    // take the free slots of its quarter steps.
     step_paused <= !rst && tile_ready && build_whole_next
-                   && !step_two_pass_next;
+                   && !step_two_pass_next && LIST == 0;
   end
 
 `ifndef SYNTHESIS
@@ -938,7 +940,7 @@ module refine_group
   always_comb begin
     logic tile_ready;
     tile_ready          = build_active && !build_priming && original_ready && trail_clear;
-    reference_paused    = tile_ready && build_whole && !step_plan.two_pass;
+    reference_paused    = tile_ready && build_whole && !step_plan.two_pass && LIST == 0;
     reference_last_slot = step_active && !reference_paused && step_tile_done && step_at_last;
     reference_port      = step_active && !reference_paused && !step_second
                           || reference_last_slot && step_second && step_pending_valid && step_pending.tall;
