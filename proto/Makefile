@@ -30,6 +30,7 @@ ownership: rumur
 # each fix taken out again must bring its counterexample back
 counterexamples: rumur
 	$(REPLAY) link.m $(BUILD) stuck FREE_IN_ORDER=false "job reads a lost or reused group"
+	$(REPLAY) link.m $(BUILD) stuck EARLY_FREE_OLDEST=false "job reads a lost or reused group"
 	$(REPLAY) link.m $(BUILD) stuck HOLD_CUT_CTU=false "result missing without a result-link loss"
 	$(REPLAY) link.m $(BUILD) stuck OWN_JOB_COUNT=false "result missing without a result-link loss"
 	$(REPLAY) link.m $(BUILD) stuck DROP_HELD_PACKETS=false "result missing without a result-link loss"

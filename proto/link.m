@@ -2,7 +2,8 @@
 
 -- One CTU row of three CTUs. CTU c needs column groups c and c+1, so the
 -- ring of three slots holds exactly the windows of two CTUs, as the real
--- ring of 18 slots does. Job j belongs to CTU j. The transmitter numbers
+-- ring of 18 slots does. Job j belongs to CTU j. Job 1 reads only group 2,
+-- so CTU 1 may free group 1 early. The transmitter numbers
 -- results as it takes them from the record queue and keeps every one in
 -- its replay buffer, which holds all three here, so a request is never
 -- late.
@@ -22,6 +23,10 @@ const
 
   -- set to false to replay the out-of-order freeing counterexample
   FREE_IN_ORDER: true;
+
+  -- set to false to replay the counterexample of a group freed early by a
+  -- CTU that is not the oldest
+  EARLY_FREE_OLDEST: true;
 
   -- set to false to replay the cut-CTU counterexample
   HOLD_CUT_CTU: true;
@@ -107,6 +112,7 @@ type
     ctu: ctu_t;
     valid: boolean;
     cut: boolean;
+    early: boolean;
     jobs: 0..1;
   end;
 
@@ -328,6 +334,14 @@ begin
   end;
 end;
 
+procedure board_release_slot(s: slot_t);
+begin
+  b_slot[s].state := S_FREE;
+  undefine b_slot[s].group;
+  undefine b_slot[s].valid;
+  b_freed_groups := b_freed_groups + 1;
+end;
+
 procedure board_go_down(cause: cause_t);
 begin
   if b_open != -1 then
@@ -362,6 +376,12 @@ begin
     end;
   end;
   return false;
+end;
+
+-- whether a job reads the left one of its CTU's two groups
+function reads_left(j: job_t): boolean;
+begin
+  return j != 1;
 end;
 
 function buffer_done(b: buffer_t): boolean;
@@ -792,6 +812,7 @@ begin
       b_buffer[b].ctu := p.ctu;
       b_buffer[b].valid := !p.bad;
       b_buffer[b].cut := false;
+      b_buffer[b].early := false;
       b_buffer[b].jobs := 0;
       b_open := b;
 
@@ -849,7 +870,7 @@ ruleset j: job_t do
       -- data check: the job reads the CTU and groups written for it
       assert b_buffer[b_job_buffer[j]].ctu = j & b_buffer[b_job_buffer[j]].valid
              "job reads another CTU's samples";
-      assert group_loaded(j) & group_loaded(j + 1) "job reads a lost or reused group";
+      assert (!reads_left(j) | group_loaded(j)) & group_loaded(j + 1) "job reads a lost or reused group";
     end;
     undefine r;
     r.kind := R_RESULT;
@@ -896,6 +917,21 @@ begin
 end;
 
 ruleset b: buffer_t do
+  rule "board frees a CTU's unread group early"
+    b_buffer[b].state = C_CLOSED & !b_buffer[b].cut & !b_buffer[b].early &
+    !reads_left(b_buffer[b].ctu) & (!EARLY_FREE_OLDEST | !older_held(b))
+  ==>
+  begin
+    for s: slot_t do
+      if b_slot[s].state = S_LOADED then
+        if b_slot[s].group = b_buffer[b].ctu then
+          board_release_slot(s);
+        end;
+      end;
+    end;
+    b_buffer[b].early := true;
+  end;
+
   rule "board frees a CTU"
     b_buffer[b].state = C_CLOSED & buffer_done(b) &
     (!FREE_IN_ORDER | !older_held(b)) &
@@ -908,10 +944,7 @@ ruleset b: buffer_t do
     for s: slot_t do
       if b_slot[s].state = S_LOADED then
         if b_slot[s].group = c | (c = CTUS - 1 & b_slot[s].group = c + 1) then
-          b_slot[s].state := S_FREE;
-          undefine b_slot[s].group;
-          undefine b_slot[s].valid;
-          b_freed_groups := b_freed_groups + 1;
+          board_release_slot(s);
         end;
       end;
     end;
