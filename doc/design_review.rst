@@ -397,18 +397,25 @@ together with the test or run that shows the fix works.
        128 by 128 CUs took 2.39 M cycles per picture against 2.0 M (120%),
        with both groups starved in 40% to 48% of the cycles.
      - high
-     - Partly fixed. A whole buffer is handed over behind the quarter step
-       of the pass that holds it, and the next context's build trails that
-       step tile by tile, held by a count of the tiles it has read that
-       crosses between the groups. Step results may pass build results, and
-       an integer or half step pauses while a whole-buffer build can read.
-       The stream now takes 2.08 M cycles (104%) with the groups starved in
-       33% and 19%. The rest is set by the two CTUs in flight, which leave
-       too few contexts to keep both groups busy, and stays open.
-     - Full-length rate run on 128 by 128 CUs (``runs/rate-two-groups.md``,
-       section Page hand-over of 128 by 128 CUs), and the groups' simulation
-       check that a tile is built only after its last read, seen to fail on
-       two planted faults
+     - Fixed for streams whose vectors stay near the CU. A whole buffer is
+       handed over behind the quarter step of the pass that holds it, and
+       the next context's build trails that step tile by tile, held by a
+       count of the tiles it has read that crosses between the groups. Step
+       results may pass build results, and group 0 pauses an integer or
+       half step while a whole-buffer build can read. That gave 2.08 M
+       cycles (104%), set by the two CTUs on the board: the next CTU's last
+       column groups followed the oldest CTU's results by about 10,000
+       cycles. The oldest CTU now frees the groups left of every read of its
+       jobs as soon as it has ended, and group 1 no longer pauses. The
+       stream takes 1.97 M cycles (98.4%) at either sample width. A stream
+       of 128 by 128 CUs whose vectors point far left frees nothing early,
+       and without the early release the same stream took 2.12 M cycles
+       with group 1 not pausing, so such a stream would still miss.
+     - Full-length rate runs on all twelve streams at both sample widths
+       (``runs/rate-128-cus.md``), the groups' simulation check that a tile
+       is built only after its last read, seen to fail on two planted
+       faults, and the core bench's check of every freed group against the
+       jobs still owed, seen to fail on a planted fault
    * - C3
      - Dividing the target by the moving weight made a cost depend on the
        pass's rounding. A uniform CU at index 1 (O = 101, B0 = 400, B1 =

@@ -527,12 +527,14 @@ result is lost or reordered.
 
 Each group returns one result per command and takes builds in the window
 port's free cycles, so a build of a smaller target never delays its own
-group's steps. A build for a whole buffer takes every cycle in which it can
-read, and the group pauses an integer or half step meanwhile. A group that
-has just finished a pass of a 128 by 128 CU would otherwise start the next
-context at once, and the other group would idle until a quarter step left
-slots for its next target. The pause costs the building group up to 512
-cycles and saves the other group about a thousand.
+group's steps. In group 0 a build for a whole buffer takes every cycle in
+which it can read, and the group pauses an integer or half step meanwhile.
+Group 0 would otherwise start the next context's pass at once after a pass
+of a 128 by 128 CU, and group 1 would idle until a quarter step of group 0
+left slots for its next target. The pause costs group 0 up to 512 cycles
+and saves group 1 about a thousand. Group 1 does not pause, because it runs
+pass 1 of every context and is the busier group, so its whole-buffer builds
+take the free slots of its quarter steps.
 
 Step results leave in command order and so do build results, but a step's
 result may leave before that of an earlier build. A build that trails a
@@ -730,6 +732,25 @@ CTU finishes first. With a CTU it frees the groups of each list that no
 later CTU of the row needs, and with the row's last CTU it frees every group
 of the row. Because slots are reused in ring order, freeing out of order
 would hand the host a credit for a slot that is still in use.
+
+Some of those groups are freed before the CTU's results. A list moves by at
+most 14 quarter samples from its start vector, and every window read of a
+step or build starts one column left of the whole-sample part of its
+centre, so no read of a job lies more than 5 columns left of
+``x + (vx >> 2)`` for either start vector ``vx``, with ``x`` the CU's picture
+column. Core control takes the lowest ``x + (vx >> 2) - 8`` over both lists
+and every job received since the previous CTU end, flagged jobs included,
+and divides it by 24 once the CTU end has arrived and the CTU has been
+checked. It holds each ``vx >> 2`` to the range -256 to 255 first, which
+changes only jobs outside the window, since those are never searched. When that CTU is the oldest one held, the groups of the row below
+that group number, and below the first group of the next CTU, are freed at
+once, and the rest with the CTU. A stream of 128 by 128 CUs whose vectors
+stay within a few samples frees two or three groups of each list this way
+before its results, which lets the next CTU's window follow while the
+oldest CTU is still searched. A CTU whose end was lost, or whose buffer is
+opened again before its bound is taken, frees all its groups with the CTU.
+At every credit record the core bench checks that no freed group reaches
+column ``x + (vx >> 2) - 5`` of a job still owed in its CTU row.
 
 A later CTU can finish first. Jobs start in arrival order, but a context
 waits for target pages at every pass, each group grants its pages to the
@@ -1253,11 +1274,11 @@ case.
 Contexts stop after two or three passes more often than after four, and
 pass 1 always runs on group 1, so group 1 carries 11% to 13% more steps
 than group 0. The full-length runs with the RTL groups measured the
-cycles below on the integrated tree, with the receive queue at line rate
-(``runs/rate-two-groups.md``, section Integrated tree). Busy is the share of
-the picture budget in which group 0 and group 1 took a tile into their cost
-sections, from the earlier runs of the same streams, which the later
-changes did not alter. Every
+cycles below at 10-bit samples, with the receive queue at line rate and
+the early release of column groups (``runs/rate-128-cus.md``). Busy is the
+share of the picture budget in which group 0 and group 1 took a tile into
+their cost sections, from the earlier runs of the same streams
+(``runs/rate-two-groups.md``), which the later changes did not alter. Every
 result matched the model. The behavioural groups of the core bench, which
 have the same occupancy and return results sooner, took up to 6% fewer
 cycles.
@@ -1271,24 +1292,24 @@ cycles.
      - Load
      - Group busy
    * - 16 by 16, random access
-     - 1,677,580
+     - 1,648,807
      - 2,000,000
-     - 84%
+     - 82%
      - 64% and 72%
    * - 64 by 4, random access
-     - 1,677,053
+     - 1,647,210
      - 2,000,000
-     - 84%
+     - 82%
      - 64% and 72%
    * - 4 by 64, random access
-     - 1,783,465
+     - 1,776,916
      - 2,000,000
      - 89%
      - 62% and 70%
    * - 32 by 8, random access
-     - 1,675,974
+     - 1,647,588
      - 2,000,000
-     - 84%
+     - 82%
      - 64% and 72%
    * - 8 by 8, random access
      - 1,679,516
@@ -1301,32 +1322,32 @@ cycles.
      - 81%
      - 22% and 24%
    * - 128 by 128, random access
-     - 2,081,663
+     - 1,967,075
      - 2,000,000
-     - 104%
+     - 98%
      - 63% and 71%
    * - Mixed, random access
-     - 1,847,835
+     - 1,824,251
      - 2,000,000
-     - 92%
+     - 91%
      - 53% and 60%
    * - 16 by 16, low delay
-     - 2,784,131
+     - 2,779,125
      - 4,000,000
-     - 70%
+     - 69%
      - 57% and 63%
    * - 64 by 4, low delay
-     - 2,784,681
+     - 2,781,344
      - 4,000,000
      - 70%
      - 57% and 63%
    * - Mixed, low delay
-     - 2,806,008
+     - 2,798,492
      - 4,000,000
      - 70%
      - 47% and 53%
    * - 16 by 16, random access, five indices
-     - 2,784,401
+     - 2,779,395
      - 2,000,000
      - 139%
      - 113% and 126%
@@ -1334,11 +1355,19 @@ cycles.
 Random-access pictures of small and medium CUs take about 1.6 M cycles on
 the link alone, which sets their rate. The 128 by 128 stream took 2.39 M
 cycles (120%) before the whole buffer was handed over behind the pass's
-last read, and still misses its rate by 4%, because the board holds two
-CTUs and a stream of 128 by 128 CUs then has too few contexts in flight to
-keep both groups busy (review row C2). Letting step results pass build
-results made the other streams 2% to 7% faster than in the first runs,
-because their steps no longer wait behind builds.
+last read, and 2.08 M (104%) after it. The rest came from the two CTUs on
+the board. The ring holds the windows of two CTUs, so the next CTU's last
+column groups could only follow the results of the oldest one, and after
+each freed CTU the link spent about 10,000 cycles on them and on the CTU's
+samples while the one CTU left had too few contexts to keep both groups
+busy. The early release of the groups that no job of the oldest CTU reads
+(see `Credits and sending order`_) cut that to about 7,700 cycles, and
+group 1, the busier group, no longer pauses its steps for whole-buffer
+builds. The stream now takes 1.97 M cycles (98.4%) at either sample width
+(review row C2). Letting step results pass build results made the other
+streams 2% to 7% faster than in the first runs, because their steps no
+longer wait behind builds, and the early release took another 0.4% to 2%
+from the random-access streams whose host waits for credit.
 
 A random-access picture whose references all precede it may use five
 indices, and the host then names them with the picture's low-delay flag.
@@ -1348,7 +1377,7 @@ share. The board falls 6.5 ms behind during that picture and makes it up
 over the next pictures, each of which leaves 0.32 M cycles (2.7 ms) of its
 budget free, so the stream is back on time after the third picture. The
 host is held back by credits meanwhile, so the wait from a CTU's last job
-to its last result stays 327 µs, but the encoder receives the picture's
+to its last result stays 337 µs, but the encoder receives the picture's
 results up to 6.5 ms late.
 
 Block RAM
@@ -1542,19 +1571,22 @@ Result latency
 
 Credits allow two CTUs on the board. When the last job of CTU ``c + 1``
 arrives, the core still holds at most the rest of CTU ``c`` and all of
-``c + 1``. CTU ``c + 1``'s new data were sent only after CTU ``c - 1`` had
-been freed, and at line rate they take at least ``T = (10 * 1,043 + 3,418 +
-258) / 150 = 94 µs``, during which the core works on CTU ``c``. With ``Wc``
-the time the core needs for one full CTU, the latency is at most ``2 * Wc -
-T`` plus the pipeline of the last context and the record's transmission
-(0.2 µs).
+``c + 1``. CTU ``c + 1``'s samples were sent only after CTU ``c - 1`` had
+been freed, and some of its column groups too, unless the early release
+let them through (see `Credits and sending order`_). At line rate the
+samples alone take at least ``T = (3,418 + 258) / 150 = 25 µs``, during
+which the core works on CTU ``c``, and ten groups more take ``T = (10 *
+1,043 + 3,418 + 258) / 150 = 94 µs``. With ``Wc`` the time the core needs
+for one full CTU, the latency is at most ``2 * Wc - T`` plus the pipeline
+of the last context and the record's transmission (0.2 µs).
 
-The limit of 500 µs therefore holds while ``Wc`` stays below about 297
-µs. A 1080p picture has 135 CTUs, and the measured pictures give an
-average ``Wc`` of 109 µs for random access with 16 by 16 CUs and 184 µs
-for low delay and for the five-index picture. The full-length runs
-measured the longest wait from a CTU's last job to its last result below
-(``runs/rate-two-groups.md``).
+The limit of 500 µs therefore holds while ``Wc`` stays below about 262
+µs, or 297 µs where the groups are not released early. A 1080p picture has
+135 CTUs, and the measured pictures give an average ``Wc`` of 109 µs for
+random access with 16 by 16 CUs and 184 µs for low delay and for the
+five-index picture. The full-length runs measured the longest wait from a
+CTU's last job to its last result below at 10-bit samples
+(``runs/rate-128-cus.md``).
 
 .. list-table::
    :header-rows: 1
@@ -1562,33 +1594,31 @@ measured the longest wait from a CTU's last job to its last result below
    * - CU stream
      - Longest wait
    * - 16 by 16, random access
-     - 168 µs
+     - 182 µs
    * - 64 by 4, random access
-     - 183 µs
+     - 186 µs
    * - 4 by 64, random access
-     - 193 µs
+     - 210 µs
    * - 8 by 8, random access
-     - 74 µs
+     - 73 µs
    * - 128 by 128, random access
-     - 246 µs
+     - 260 µs
    * - Mixed, random access
-     - 232 µs
+     - 316 µs
    * - 16 by 16, low delay
-     - 328 µs
+     - 335 µs
    * - 64 by 4, low delay
-     - 369 µs
+     - 341 µs
    * - Mixed, low delay
-     - 448 µs
+     - 397 µs
    * - 16 by 16, random access, five indices
-     - 357 µs
+     - 337 µs
 
-Every one of these is below the 500 µs limit. The longest, 448 µs, is in
-the low-delay stream of mixed CU sizes. The rows of the random-access
-16 by 16, 4 by 64, 128 by 128 and mixed streams and of the low-delay
-16 by 16 stream come from the run with the page hand-over, and none of
-them waited longer than before it (the 128 by 128 stream waited up to
-333 µs before). The behavioural groups of the core bench gave waits up to
-412 µs.
+Every one of these is below the 500 µs limit. The longest, 397 µs, is in
+the low-delay stream of mixed CU sizes, and 386 µs at 8-bit samples. The
+early release of column groups lets the next CTU in sooner, so every wait
+but those of the 8 by 8 and 16 by 8 streams grew, by up to 84 µs (the
+random-access mixed stream, from 232 µs).
 
 Relock time
 ~~~~~~~~~~~
@@ -1609,16 +1639,16 @@ Relock time
    * - Framing regained, one marker interval
      - 27.3 µs
    * - Old CTUs drained, in parallel with the steps above
-     - up to the longest wait of `Result latency`_, 448 µs
+     - up to the longest wait of `Result latency`_, 397 µs
    * - Reload of the resumed CTU, 2 by 12 groups, samples and jobs (28,708
        words, or 30,628 for 224 rows)
      - 191 µs, or 204 µs
    * - Total to the first searched job
-     - 639 µs, or 652 µs for 224 rows
+     - 588 µs, or 601 µs for 224 rows
 
 The steps before the reload take 269 µs at most, and the drain of the
-CTUs that the loss caught takes up to 448 µs at full load, so the drain
-sets the start of the reload. The total is the drain plus the reload, 639
+CTUs that the loss caught takes up to 397 µs at full load, so the drain
+sets the start of the reload. The total is the drain plus the reload, 588
 µs, well below 2 ms. A status record lost on the result link adds one
 repeat interval of 54.6 µs. These figures are derived from the full-length
 runs with the RTL groups and were not simulated as a relock.
@@ -1643,8 +1673,10 @@ Link protocol model
 The model has the host, the link in each direction, the board's job
 accounting and the transmitter's result numbers and replay buffer, at the
 smallest size at which requests collide: one CTU row of 3 CTUs in which CTU
-``c`` needs groups ``c`` and ``c + 1``, a ring of 3 slots (exactly two CTUs'
-windows, as 18 slots are), 2 CTU buffers, 3 jobs, a host link and a record
+``c`` needs groups ``c`` and ``c + 1`` (job 1 reads only group 2, so CTU 1
+frees group 1 early once it has ended and is the oldest CTU held), a ring
+of 3 slots (exactly two CTUs' windows, as 18 slots are), 2 CTU buffers, 3
+jobs, a host link and a record
 queue 2 messages deep, one record on the result wire and up to two faults.
 The transmitter numbers a result as it takes it from the record queue and
 keeps it, and the host discards a result whose number it holds, finds a
@@ -1819,6 +1851,13 @@ while the board drains (``replay_draining``).
        stops after pass 2. CTU 1 must finish before CTU 0, the CTU total
        must not rise before the large job's result, and the host must take
        the slots of CTU 0's groups again only after CTU 0 is freed.
+   * - Group freed early by a younger CTU
+     - CTU 1 has ended and frees group 1, which its job does not read, while
+       CTU 0 is still held. The host's next group goes to the slot of group
+       0, which CTU 0's job still reads.
+     - Only the oldest CTU held frees groups early.
+     - No top-level case. The core bench checks at every credit record that
+       no freed group can be read by a job still owed.
    * - Lost credit
      - The credit record that frees the last CTU is lost. The host waits
        for credit forever.

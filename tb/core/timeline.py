@@ -42,6 +42,7 @@ def main():
     parser = argparse.ArgumentParser(description="Sort the cycles of a core bench timeline")
     parser.add_argument("timeline")
     parser.add_argument("case")
+    parser.add_argument("--until-ctu", type=int, help="also count the commands in hand up to this CTU's end")
     arguments = parser.parse_args()
     job_ctu = read_jobs(arguments.case)
 
@@ -56,6 +57,21 @@ def main():
     context_start, context_passes = {}, collections.Counter()
     freed = 0
     last_outcome = 0
+    in_hand = [{}, {}]
+    hand_since = 0
+    hands = [collections.Counter(), collections.Counter()]
+    hands_until = None
+
+    def hold(until):
+        nonlocal hand_since
+        for group in range(2):
+            kinds = set(in_hand[group].values())
+            if "step" in kinds:
+                name = "step and build" if "build" in kinds else "step"
+            else:
+                name = "build" if kinds else "none"
+            hands[group][name] += until - hand_since
+        hand_since = until
 
     def account(until):
         nonlocal state_since
@@ -74,6 +90,9 @@ def main():
             state = values[0]
         elif kind == "end":
             ctu_end[values[0]] = cycle
+            if values[0] == arguments.until_ctu:
+                hold(cycle)
+                hands_until = [collections.Counter(counter) for counter in hands]
         elif kind == "freed":
             for ctu in range(freed, values[0]):
                 ctu_freed[ctu] = cycle
@@ -89,8 +108,13 @@ def main():
             context_start[(job_of_id[job], context)] = cycle
         elif kind == "cmd":
             group, context, build, trail, size = values
+            hold(cycle)
+            in_hand[group][context] = "build" if build else "step"
             if not build and size == 4:
                 context_passes[(job_of_context[context], context)] += 1
+        elif kind == "result":
+            hold(cycle)
+            in_hand[values[0]].pop(values[1], None)
         elif kind == "outcome":
             account(cycle)
             in_flight -= 1
@@ -98,6 +122,7 @@ def main():
             job_done[number] = cycle
             last_outcome = cycle
     account(last_outcome)
+    hold(last_outcome)
     total = sum(accounts.values())
 
     # cycles by group activity and credit wait
@@ -140,6 +165,18 @@ def main():
     print("last outcome to CTU freed:     %s" % spread(done_to_freed))
     print("CTU freed to end of CTU + 2:   %s" % spread(freed_to_next))
     print("CTU end to next CTU end:       %s" % spread(end_to_end))
+
+    # commands in hand
+    for title, counts in (("up to the last outcome", hands), ("up to CTU %s's end" % arguments.until_ctu, hands_until)):
+        if counts is None:
+            continue
+        print()
+        print("Group commands in hand, %s" % title)
+        for group in range(2):
+            cycles = sum(counts[group].values())
+            print("group %d: %s" % (group, ", ".join("%s %d (%.1f%%)" % (name, counts[group][name],
+                                                                         100.0 * counts[group][name] / cycles)
+                                                  for name in ("step", "step and build", "build", "none"))))
 
     # contexts
     passes = collections.Counter(context_passes.values())
