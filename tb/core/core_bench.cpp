@@ -1,6 +1,7 @@
 // Core testbench
 
 #include <algorithm>
+#include <array>
 #include <cinttypes>
 #include <cstdio>
 #include <cstdlib>
@@ -13,6 +14,7 @@
 #include <set>
 #include <sstream>
 #include <string>
+#include <utility>
 #include <vector>
 
 #include "Vbcw_core.h"
@@ -41,6 +43,7 @@ struct Entry {
 struct Packet {
   enum Need { NONE, GROUP, CTU } need = NONE;
   int list = 0;
+  int picture = 0, row = 0, group = 0;
   std::vector<Entry> entries;
   std::vector<int> jobs;
 };
@@ -49,6 +52,7 @@ struct Options {
   std::vector<std::string> case_paths;
   std::string expected_path;
   std::string trace_path;
+  std::string timeline_path;
   unsigned seed = 1;
   int rx_stall = 20;
   int rec_stall = 20;
@@ -138,10 +142,14 @@ class Host {
       const Packet& packet = pending_.front();
       if (packet.need == Packet::GROUP && held_groups(packet.list) >= 18) return;
       if (packet.need == Packet::CTU && held_ctus() >= 2) return;
-      if (packet.need == Packet::GROUP) ++sent_groups_[packet.list];
+      if (packet.need == Packet::GROUP) {
+        ++sent_groups_[packet.list];
+        sent_order_[packet.list].push_back({packet.picture, packet.row, packet.group});
+      }
       if (packet.need == Packet::CTU) ++sent_ctus_;
       for (int number : packet.jobs) {
         issued_.insert(number);
+        outstanding_.insert(number);
         last_issued_ = number;
       }
       for (const Entry& entry : packet.entries) queue.push_back(entry);
@@ -164,15 +172,30 @@ class Host {
     if (waiting_epoch_) {
       waiting_epoch_ = false;
       sent_groups_[0] = sent_groups_[1] = sent_ctus_ = 0;
+      freed_groups_[0] = freed_groups_[1] = 0;
+      outstanding_.clear();
+      sent_order_[0].clear();
+      sent_order_[1].clear();
     }
     epoch_ = epoch;
-    freed_groups_[0] = payload[0] | payload[1] << 8;
-    freed_groups_[1] = payload[2] | payload[3] << 8;
+    for (int list = 0; list < 2; ++list) {
+      int total = payload[2 * list] | payload[2 * list + 1] << 8;
+      for (int n = (total - freed_groups_[list]) & 0xFFFF; n > 0 && !sent_order_[list].empty(); --n) {
+        freed_now_.push_back(sent_order_[list].front());
+        sent_order_[list].pop_front();
+      }
+      freed_groups_[list] = total;
+    }
     freed_ctus_ = payload[4] | payload[5] << 8;
     ++credits_;
   }
 
   void link_up_before(int ctu) { link_up_ctu_ = ctu; }
+  void answered(int number) { outstanding_.erase(number); }
+  const std::set<int>& outstanding() const { return outstanding_; }
+  // groups freed by the last credit record, as picture, CTU row and group
+  std::vector<std::array<int, 3>> take_freed() { return std::exchange(freed_now_, {}); }
+  size_t picture_index(int ctu) const { return picture_of(ctu); }
   bool done() const { return next_ctu_ >= ctus_ && pending_.empty(); }
   bool issued(int number) const { return issued_.count(number) > 0; }
   int last_issued() const { return last_issued_; }
@@ -241,6 +264,9 @@ class Host {
               broken_ctus_.push_back(picture.first_ctu + cy * columns + c);
         }
         packet(3, payload, Packet::GROUP, list, bad);
+        pending_.back().picture = static_cast<int>(picture_of(ctu));
+        pending_.back().row = cy;
+        pending_.back().group = next_group_;
       }
     }
 
@@ -313,6 +339,9 @@ class Host {
   std::vector<int> lost_jobs_;
   std::vector<int> broken_ctus_;
   std::set<int> issued_;
+  std::set<int> outstanding_;
+  std::deque<std::array<int, 3>> sent_order_[2];
+  std::vector<std::array<int, 3>> freed_now_;
   int last_issued_ = -1;
 };
 
@@ -380,6 +409,7 @@ Options parse(int argc, char** argv) {
     else if (arg == "--want-width-waits") options.want_width_waits = true;
     else if (arg == "--sample-bits") options.sample_bits = std::stoi(value());
     else if (arg == "--trace") options.trace_path = value();
+    else if (arg == "--timeline") options.timeline_path = value();
     else if (arg[0] == '+') continue;
     else if (arg[0] == '-') {
       std::fprintf(stderr, "core_bench: unexpected argument %s\n", arg.c_str());
@@ -388,7 +418,7 @@ Options parse(int argc, char** argv) {
   }
   if (options.case_paths.empty()) {
     std::fprintf(stderr, "usage: core_bench CASE [CASE...] [--exp FILE] [--seed N] [--rx-stall PCT] [--rec-stall PCT] "
-                         "[--line-rate] [--sample-bits 8|10] [--trace FILE] [--want-right-meetings] "
+                         "[--line-rate] [--sample-bits 8|10] [--trace FILE] [--timeline FILE] [--want-right-meetings] "
                          "[--want-width-waits]\n");
     std::exit(2);
   }
@@ -402,6 +432,29 @@ Options parse(int argc, char** argv) {
   }
   return options;
 }
+
+#ifndef NETLIST_CORE
+// Write the events of the cycle that the coming clock edge ends
+void write_events(FILE* timeline, const Vbcw_core___024root* root, uint64_t cycle) {
+  int commands = root->bcw_core__DOT__seen_cmd, contexts = root->bcw_core__DOT__seen_context;
+  int kinds = root->bcw_core__DOT__seen_kind, results = root->bcw_core__DOT__seen_result;
+  int answers = root->bcw_core__DOT__seen_answer;
+  for (int g = 0; g < 2; ++g) {
+    if (commands >> g & 1)
+      std::fprintf(timeline, "%" PRIu64 " cmd %d %d %d %d %d\n", cycle, g, contexts >> (5 * g) & 31,
+                   kinds >> (5 * g + 3) & 1, kinds >> (5 * g + 4) & 1, kinds >> (5 * g) & 7);
+    if (results >> g & 1) std::fprintf(timeline, "%" PRIu64 " result %d %d\n", cycle, g, answers >> (5 * g) & 31);
+  }
+  if (root->bcw_core__DOT__seen_start)
+    std::fprintf(timeline, "%" PRIu64 " start %d %d\n", cycle, root->bcw_core__DOT__seen_start_id,
+                 root->bcw_core__DOT__seen_number);
+  if (root->bcw_core__DOT__seen_new)
+    std::fprintf(timeline, "%" PRIu64 " context %d %d\n", cycle, root->bcw_core__DOT__seen_new_pair & 31,
+                 root->bcw_core__DOT__seen_new_pair >> 5);
+  if (root->bcw_core__DOT__seen_outcome)
+    std::fprintf(timeline, "%" PRIu64 " outcome %d\n", cycle, root->bcw_core__DOT__seen_job);
+}
+#endif
 
 }  // namespace
 
@@ -484,6 +537,22 @@ int main(int argc, char** argv) {
       return 2;
     }
   }
+
+  // Write the commands, results, job starts and ends, credits and busy
+  // spans with their cycles, for tb/core/timeline.py to sort out.
+  FILE* timeline = nullptr;
+  if (!options.timeline_path.empty()) {
+#ifdef NETLIST_CORE
+    std::fprintf(stderr, "core_bench: a netlist keeps no names for --timeline\n");
+    return 2;
+#else
+    timeline = std::fopen(options.timeline_path.c_str(), "w");
+    if (!timeline) {
+      std::fprintf(stderr, "core_bench: cannot write %s\n", options.timeline_path.c_str());
+      return 2;
+    }
+#endif
+  }
   std::uniform_int_distribution<int> percent(0, 99);
   for (const bcw::Case& picture : cases)
     std::printf("core_bench: %s, %dx%d, %s, %zu jobs, seed %u\n", picture.path.c_str(), picture.width,
@@ -554,6 +623,8 @@ int main(int argc, char** argv) {
   uint64_t pairs_taken = 0;
   uint64_t port_cycles[2] = {0, 0}, group_cycles[2] = {0, 0}, either_port = 0, either_group = 0;
   uint64_t starved_cycles[2] = {0, 0};
+  int timeline_state = -1, timeline_freed = 0;
+  uint64_t groups_checked = 0, groups_early = 0;
   while (results < expected.size() && cycle - start < limit) {
     // reset the core alone, which also empties the receive queue
     if (options.core_reset && !reset_done && cycle - start == options.core_reset) {
@@ -629,15 +700,22 @@ int main(int argc, char** argv) {
     bool taken = presented && core->rxq_ready;
     if (taken) ++words_taken;
     else if (presented) ++words_refused;
-    else if (source.empty() && queue.empty() && !host.done()) ++host_waiting;
+    bool host_blocked = !presented && source.empty() && queue.empty() && !host.done();
+    if (host_blocked) ++host_waiting;
     bool record = core->recq_valid && core->recq_ready;
     uint8_t payload[18];
     for (int i = 0; i < 18; ++i) payload[i] = core->recq_payload[i / 4] >> (8 * (i % 4)) & 0xFF;
     int type = core->recq_type;
+#ifndef NETLIST_CORE
+    if (timeline) write_events(timeline, core->rootp, cycle + 1);
+#endif
     core->clk = 1;
     core->eval();
     ++cycle;
     if (taken && current.ctu_end >= 0) ctu_ended[current.ctu_end] = cycle;
+    if (timeline && taken && current.ctu_end >= 0) std::fprintf(timeline, "%" PRIu64 " end %d\n", cycle, current.ctu_end);
+    if (timeline && taken && paired && partner.ctu_end >= 0)
+      std::fprintf(timeline, "%" PRIu64 " end %d\n", cycle, partner.ctu_end);
     if (taken && current.last_job >= 0) last_taken_job = current.last_job;
     if (taken && paired && partner.ctu_end >= 0) ctu_ended[partner.ctu_end] = cycle;
     if (taken && paired && partner.last_job >= 0) last_taken_job = partner.last_job;
@@ -665,6 +743,13 @@ int main(int argc, char** argv) {
       either_group += group != 0;
       starved_cycles[0] += core->rootp->bcw_core__DOT__refine0__DOT__starved;
       starved_cycles[1] += core->rootp->bcw_core__DOT__refine1__DOT__starved;
+      if (timeline) {
+        int state = group | core->rootp->bcw_core__DOT__refine0__DOT__starved << 2 |
+                    core->rootp->bcw_core__DOT__refine1__DOT__starved << 3;
+        state |= host_blocked << 4;
+        if (state != timeline_state) std::fprintf(timeline, "%" PRIu64 " state %d\n", cycle, state);
+        timeline_state = state;
+      }
     }
 #endif
     if (taken || record) last_progress = cycle;
@@ -677,7 +762,29 @@ int main(int argc, char** argv) {
 
     // check one record
     if (type == REC_CREDIT) {
+      int freed = payload[4] | payload[5] << 8;
+      if (timeline && freed != timeline_freed) std::fprintf(timeline, "%" PRIu64 " freed %d\n", cycle, freed);
+      timeline_freed = freed;
       host.credit(payload);
+
+      // A freed group may take the next group's data at once, so no job
+      // still owed may read it. A job reads at most 5 columns left of the
+      // whole-sample part of either start vector.
+      for (const auto& [picture, row, group] : host.take_freed()) {
+        ++groups_checked;
+        for (int number : host.outstanding()) {
+          int index = job_of[number];
+          const bcw::Job& job = *jobs[index];
+          if (static_cast<int>(host.picture_index(host.ctu_of(index))) != picture || job.y >> 7 != row) continue;
+          int reach = std::max(0, job.x + std::min(job.mv[0].x >> 2, job.mv[1].x >> 2) - 5);
+          if (reach < 24 * (group + 1)) {
+            std::printf("FAIL group %d of CTU row %d freed at cycle %" PRIu64 " while job %d can read column %d\n",
+                        group, row, cycle - start, number, reach);
+            ++failed;
+            ++groups_early;
+          }
+        }
+      }
       credit_gap = std::max(credit_gap, cycle - last_credit);
       last_credit = cycle;
       continue;
@@ -689,6 +796,7 @@ int main(int argc, char** argv) {
     }
     ++results;
     last_result = cycle;
+    host.answered(payload[0] | payload[1] << 8);
     auto s16 = [&](int at) { return static_cast<int>(static_cast<int16_t>(payload[at] | payload[at + 1] << 8)); };
     int number = payload[0] | payload[1] << 8;
     int status = payload[2], index = payload[3] & 7;
@@ -765,6 +873,9 @@ int main(int argc, char** argv) {
       ++failed;
     }
   }
+
+  std::printf("core_bench: %" PRIu64 " column groups freed, %" PRIu64 " times while a job owed could read one\n",
+              groups_checked, groups_early);
 
   // credit records at least every 1,024 cycles while the queue is free
   std::printf("core_bench: longest gap between credit records %" PRIu64 " cycles\n", credit_gap);
@@ -844,6 +955,7 @@ int main(int argc, char** argv) {
   }
   std::printf("%d passed, %d failed\n", passed, failed);
   if (trace) std::fclose(trace);
+  if (timeline) std::fclose(timeline);
   core->final();
   return failed == 0 && passed > 0 ? 0 : 1;
 }
