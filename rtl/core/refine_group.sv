@@ -144,6 +144,17 @@ module refine_group
     return plan;
   endfunction
 
+`ifndef SYNTHESIS
+  // Check the registered copies from the end of the first reset, including
+  // the first cycle of a later one, which still shows the last state.
+  logic checked;
+
+  initial checked = 1'b0;
+
+  always_ff @(posedge clk)
+    if (!rst) checked <= 1'b1;
+`endif
+
   // Take a command
   // A command waits in one register and moves on to the step or the build
   // walk when that walk's next-command register is free. Steps behind a
@@ -157,8 +168,6 @@ module refine_group
   wire dispatch_build = incoming_valid && incoming_build && !build_pending_valid;
   wire dispatch       = dispatch_step || dispatch_build;
   wire accept         = cmd_valid && cmd_ready;
-
-  assign cmd_ready = (!incoming_valid || dispatch) && room;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -311,13 +320,15 @@ module refine_group
                             : build_read && !build_priming ? build_index + 10'd1 == build_plan.last_tile : build_at_last;
   assign build_whole_next   = build_load ? build_pending.last_tile == 10'd511 : build_whole;
 
+  logic build_pending_valid_next;
+
+  assign build_pending_valid_next = !rst && (dispatch_build || build_pending_valid && !build_load);
+
   always_ff @(posedge clk) begin
+    build_pending_valid <= build_pending_valid_next;
     if (rst) begin
-      build_pending_valid <= 1'b0;
-      build_active        <= 1'b0;
+      build_active <= 1'b0;
     end else begin
-      if (dispatch_build)  build_pending_valid <= 1'b1;
-      else if (build_load) build_pending_valid <= 1'b0;
       if (build_load)           build_active <= 1'b1;
       else if (build_last_read) build_active <= 1'b0;
     end
@@ -823,8 +834,6 @@ module refine_group
   assign builder_tag       = build_tags[STAGE_FRAME];
   assign builder_early_tag = build_tags[STAGE_FRAME-1];
 
-  assign o_req_valid  = build_active && original_tile != build_plan.tile_count
-                        && original_outstanding != 5'(ORIGINAL_DEPTH);
   assign o_req_buffer = build_plan.ctu_buffer;
   assign o_req_tall   = build_plan.tall;
 
@@ -880,6 +889,32 @@ module refine_group
       end
     end
   end
+
+  // Register the request for the next original
+  // A request is made while the build has tiles left to ask for and the
+  // queue has credit. Both are formed for each outcome of this cycle's
+  // request, load and last read, so that the request is a register and its
+  // counters take it through one LUT.
+  logic request_more, request_credit;
+  wire  request_fire = o_req_valid && o_req_ready;
+
+  assign request_more   = build_load ? build_pending.tile_count != 10'd0
+                        : build_active && !build_last_read
+                          && (request_fire ? original_tile + 10'd1 != build_plan.tile_count
+                                           : original_tile != build_plan.tile_count);
+  assign request_credit = rst || (request_fire == original_pop ? original_outstanding != 5'(ORIGINAL_DEPTH)
+                                  : request_fire ? original_outstanding != 5'(ORIGINAL_DEPTH - 1)
+                                  : original_outstanding != 5'(ORIGINAL_DEPTH + 1));
+
+  always_ff @(posedge clk)
+    o_req_valid <= !rst && request_more && request_credit;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (checked && o_req_valid != (build_active && original_tile != build_plan.tile_count
+                                   && original_outstanding != 5'(ORIGINAL_DEPTH)))
+      $error("refine_group %0d: registered request %b", LIST, o_req_valid);
+`endif
 
   // Register the port conditions of the build
   // The port decision would otherwise take the step walk's state, the
@@ -1080,41 +1115,137 @@ module refine_group
   assign room_same        = outstanding < (QB+1)'(RESULT_DEPTH);
   assign room_down        = outstanding_down < (QB+1)'(RESULT_DEPTH);
 
+  // Register the ready
+  // The command register is free next cycle when it is empty then or its
+  // command moves on to a walk. That is formed for a command accepted now
+  // and for the one held, so that the accept is one LUT from registers and
+  // the dispatch is off its path.
+  logic room_next, free_accepted, free_held, ready_next;
+
+  assign room_next     = accept == count_emit ? room_same : accept ? room_up : room_down;
+  assign free_accepted = cmd.kind == STEP_BUILD ? !build_pending_valid_next : !step_pending_valid_next;
+  assign free_held     = !incoming_valid || dispatch
+                         || (incoming_build ? !build_pending_valid_next : !step_pending_valid_next);
+  assign ready_next    = !rst && room_next && (accept ? free_accepted : free_held);
+
+  always_ff @(posedge clk)
+    cmd_ready <= ready_next;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (checked && cmd_ready != ((!incoming_valid || dispatch) && room))
+      $error("refine_group %0d: registered ready %b, reference %b", LIST, cmd_ready, (!incoming_valid || dispatch) && room);
+`endif
+
   // Read the step queue at the next take pointer
   // The block RAM's output comes late in the cycle, so it meets one select
   // in front of the result register. A result written in the cycle of the
   // read passes around the block RAM, whose read of that word is undefined.
   logic [QB:0]  step_take_next;
   step_result_t queue_word, step_passed, result_other, result_next;
-  logic         step_bypass, take_read;
 
   assign step_take_next = rst ? '0 : emit_step ? step_take + 1'b1 : step_take;
 
+  // Address the block RAM from copies beside it
+  // The take pointer, its successor and the waiting flag are copied for the
+  // address alone, so that only registers cross the group to the block RAM
+  // and the address takes one LUT there.
+  logic [QB-1:0] address_take, address_take_up, step_address;
+  logic [QB-1:0] step_take_up_next;
+  logic          address_waiting;
+
+  assign step_take_up_next = rst ? QB'(1) : emit_step ? step_take[QB-1:0] + QB'(2) : step_take[QB-1:0] + QB'(1);
+
+  register_copy #(.WIDTH(2*QB+1)) address_copy (
+    .clk, .d({step_take_next[QB-1:0], step_take_up_next, step_waiting_next}),
+    .q({address_take, address_take_up, address_waiting})
+  );
+
+  assign step_address = rst ? '0 : address_waiting ? address_take_up : address_take;
+
   always_ff @(posedge clk) begin
-    queue_word  <= step_results[step_take_next[QB-1:0]];
-    step_bypass <= step_finished && step_write[QB-1:0] == step_take_next[QB-1:0];
+    queue_word  <= step_results[step_address];
     step_passed <= finished;
   end
 
-  always_comb begin
-    result_other = step_passed;
-    if (emit_build) begin
-      result_other            = '0;
-      result_other.context_id = build_results[build_take[QB-1:0]];
-      result_other.kind       = STEP_BUILD;
-    end
+  // Decide the select a cycle ahead
+  // Whether the result comes from the block RAM and whether it is a build
+  // are registered from the waiting flags' next state, one copy per word of
+  // the result, so that the flags' route from the queues ends in registers
+  // beside the result. A build's context is read ahead with a bypass for a
+  // build finished in the cycle of the read.
+  localparam int RESULT_WORDS = ($bits(step_result_t) + 31) / 32;
+
+  logic [QB-1:0]           build_take_next;
+  logic [4:0]              other_context;
+  logic                    emit_build_next, take_read_next;
+  logic [RESULT_WORDS-1:0] take_read, take_build;
+
+  assign emit_build_next = !step_waiting_next && build_waiting_next;
+  assign take_read_next  = !emit_build_next && !(step_finished && step_write[QB-1:0] == step_take_next[QB-1:0]);
+  assign build_take_next = emit_build ? build_take[QB-1:0] + 1'b1 : build_take[QB-1:0];
+
+  always_ff @(posedge clk) begin
+    if (!emit_build_next)
+      other_context <= finished.context_id;
+    else if (build_finished && build_write[QB-1:0] == build_take_next)
+      other_context <= built_context;
+    else
+      other_context <= build_results[build_take_next];
   end
 
-  assign take_read = !emit_build && !step_bypass;
+  for (genvar w = 0; w < RESULT_WORDS; w++) begin : g_select_copy
+    register_copy #(.WIDTH(2)) copy (.clk, .d({take_read_next, emit_build_next}), .q({take_read[w], take_build[w]}));
+  end
+
+  always_comb begin
+    result_other            = step_passed;
+    result_other.context_id = other_context;
+    if (take_build[RESULT_WORDS-1]) result_other.kind = STEP_BUILD;
+    for (int i = 0; i < $bits(step_result_t) - 7; i++)
+      if (take_build[i / 32]) result_other[i] = 1'b0;
+  end
 
 `ifdef SYNTHESIS
   // Place the select in one LUT per bit, with the block RAM's output on an
-  // input of its own. Yosys had put that output two LUTs deep.
+  // input of its own. Yosys had put that output two LUTs deep. Outside the
+  // context the LUT also clears the bit of a build result.
+  localparam step_result_t BUILD_WORD = '{context_id: 5'd0, kind: STEP_BUILD, centre_cost: 32'd0, cost: '0};
+
   for (genvar i = 0; i < $bits(step_result_t); i++) begin : g_take
-    LUT4 #(.INIT(16'hCACA)) u_take (.A(result_other[i]), .B(queue_word[i]), .C(take_read), .D(1'b0), .Z(result_next[i]));
+    if (i >= $bits(step_result_t) - 5) begin : g_context
+      LUT4 #(.INIT(16'hCACA)) u_take (
+        .A(other_context[i - ($bits(step_result_t) - 5)]), .B(queue_word[i]), .C(take_read[i / 32]), .D(1'b0),
+        .Z(result_next[i])
+      );
+    end else begin : g_other
+      LUT4 #(.INIT(BUILD_WORD[i] ? 16'hCFCA : 16'hC0CA)) u_take (
+        .A(step_passed[i]), .B(queue_word[i]), .C(take_read[i / 32]), .D(take_build[i / 32]),
+        .Z(result_next[i])
+      );
+    end
   end
 `else
-  assign result_next = take_read ? queue_word : result_other;
+  always_comb
+    for (int i = 0; i < $bits(step_result_t); i++)
+      result_next[i] = take_read[i / 32] ? queue_word[i] : result_other[i];
+
+  // Check the copies against the selects formed in their own cycle
+  logic       step_bypass;
+  logic [4:0] reference_context;
+
+  assign reference_context = emit_build ? build_results[build_take[QB-1:0]] : step_passed.context_id;
+
+  always_ff @(posedge clk) begin
+    step_bypass <= step_finished && step_write[QB-1:0] == step_take_next[QB-1:0];
+    if (checked && step_address != step_take_next[QB-1:0])
+      $error("refine_group %0d: queue address %0d, take pointer %0d", LIST, step_address, step_take_next[QB-1:0]);
+    if (checked && (take_read != {RESULT_WORDS{!emit_build && !step_bypass}} || take_build != {RESULT_WORDS{emit_build}}))
+      $error("refine_group %0d: result selects %b %b, emit of a build %b, bypass %b", LIST,
+             take_read, take_build, emit_build, step_bypass);
+    if (checked && other_context != reference_context)
+      $error("refine_group %0d: result context %0d, reference %0d", LIST, other_context, reference_context);
+  end
 `endif
 
   always_ff @(posedge clk) begin
@@ -1129,7 +1260,7 @@ module refine_group
       result_valid <= 1'b0;
     end else begin
       outstanding  <= accept == count_emit ? outstanding : accept ? outstanding_up : outstanding_down;
-      room         <= accept == count_emit ? room_same : accept ? room_up : room_down;
+      room         <= room_next;
       if (step_finished)  step_write  <= step_write + 1'b1;
       if (build_finished) build_write <= build_write + 1'b1;
       if (emit_build)     build_take  <= build_take + 1'b1;
