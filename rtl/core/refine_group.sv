@@ -931,12 +931,30 @@ module refine_group
   assign tile_advanced = !build_at_last && original_any_taken && clear_step;
   assign tile_held     = build_active && !build_priming && original_any_kept && clear_hold;
 
+  // Form the conditions with the port taken by a step and with it free
+  // The step port comes from the step walk's registers, which the placer
+  // may put far from the build's, so it only selects between the two.
+  logic load_busy, load_free;
+  logic ready_busy, ready_free, priming_busy, priming_free;
+  logic at_last_busy, at_last_free, whole_busy, whole_free;
+
+  assign load_busy    = build_pending_valid && !build_active;
+  assign load_free    = build_pending_valid && (!build_active || build_can_finish);
+  assign ready_busy   = load_busy ? tile_load : tile_held;
+  assign ready_free   = load_free ? tile_load : !build_can_read ? tile_held
+                      : build_priming ? tile_primed : tile_advanced;
+  assign priming_busy = load_busy ? build_pending.tall : build_active && build_priming;
+  assign priming_free = load_free ? build_pending.tall : !build_can_read && build_active && build_priming;
+  assign at_last_busy = load_busy ? build_pending.last_tile == 10'd0 : build_at_last;
+  assign at_last_free = load_free ? build_pending.last_tile == 10'd0
+                      : build_can_read && !build_priming ? build_index + 10'd1 == build_plan.last_tile
+                      : build_at_last;
+  assign whole_busy   = load_busy ? build_pending.last_tile == 10'd511 : build_whole;
+  assign whole_free   = load_free ? build_pending.last_tile == 10'd511 : build_whole;
+
   always_ff @(posedge clk) begin
-    logic tile_ready, priming;
-    tile_ready = build_load ? tile_load : !build_read ? tile_held : build_priming ? tile_primed : tile_advanced;
-    priming    = build_load ? build_pending.tall : !build_read && build_active && build_priming;
-    build_can_read   <= !rst && (tile_ready || priming);
-    build_can_finish <= !rst && tile_ready && build_at_last_next;
+    build_can_read   <= !rst && (step_port ? ready_busy || priming_busy : ready_free || priming_free);
+    build_can_finish <= !rst && (step_port ? ready_busy && at_last_busy : ready_free && at_last_free);
 
     // Let a whole-buffer build take the port from an integer or half step
     // A group that has just finished a pass of a 128 by 128 CU would start
@@ -944,7 +962,7 @@ module refine_group
     // a quarter step here left slots for its next target. The step walk
     // pauses instead while such a build can read, which costs this group up
     // to 512 cycles and saves the other group about a thousand.
-    step_paused <= !rst && tile_ready && build_whole_next
+    step_paused <= !rst && (step_port ? ready_busy && whole_busy : ready_free && whole_free)
                    && !step_two_pass_next;
   end
 
