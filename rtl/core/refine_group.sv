@@ -55,6 +55,18 @@ module refine_group
   localparam bit  WITH_CENTRE = LIST == 1;
   localparam int  SECTIONS    = WITH_CENTRE ? 5 : 4;
 
+  // Contents of the LUTs placed by hand
+  // Under synthesis they are LUT4 instances, so that a late select stays
+  // the last input of its path. Simulation evaluates the same contents.
+  localparam logic [15:0] LUT_SELECT = 16'hCACA;  // C ? B : A
+  localparam logic [15:0] LUT_LOAD   = 16'h22A2;  // A && (!B || C && !D)
+
+`ifndef SYNTHESIS
+  function automatic logic lut(input logic [15:0] init, input logic a, input logic b, input logic c, input logic d);
+    return init[{d, c, b, a}];
+  endfunction
+`endif
+
   // stages of a step slot, counted from its issue
   localparam int STAGE_BLOCK  = WINDOW_LATENCY + 1;
   localparam int STAGE_FRAME  = STAGE_BLOCK + 1;
@@ -279,21 +291,53 @@ module refine_group
   logic signed [12:0] step_x;
   logic [7:0]         step_row;
 
-  always_ff @(posedge clk) begin
-    if (step_load) begin
-      step_x   <= step_pending.read_x;
-      step_row <= step_prime_ahead ? step_pending.read_row + 8'd8 : step_pending.read_row;
-    end else if (step_read) begin
+  // Select the step address last by a copy of the step load
+  // The address registers sit by the window store, far from the step walk,
+  // so the load is formed again beside them and meets one LUT per bit.
+  logic signed [12:0] step_x_kept;
+  logic [7:0]         step_row_loaded, step_row_kept;
+  logic [20:0]        step_address_loaded, step_address_kept, step_address_next;
+  logic               step_load_copy;
+
+  always_comb begin
+    step_row_loaded = step_prime_ahead ? step_pending.read_row + 8'd8 : step_pending.read_row;
+    step_x_kept     = step_x;
+    step_row_kept   = step_row;
+    if (step_read) begin
       if (step_plan.tall) begin
-        step_row <= step_row + 8'd8;
+        step_row_kept = step_row + 8'd8;
       end else if (step_column == step_plan.across_last) begin
-        step_x   <= step_plan.read_x;
-        step_row <= step_row + 8'd4;
+        step_x_kept   = step_plan.read_x;
+        step_row_kept = step_row + 8'd4;
       end else begin
-        step_x   <= step_x + 13'sd8;
+        step_x_kept   = step_x + 13'sd8;
       end
     end
   end
+
+  assign step_address_loaded = {step_pending.read_x, step_row_loaded};
+  assign step_address_kept   = {step_x_kept, step_row_kept};
+
+`ifdef SYNTHESIS
+  LUT4 #(.INIT(LUT_LOAD)) u_step_load (
+    .A(step_pending_valid), .B(step_active), .C(step_final), .D(step_paused), .Z(step_load_copy)
+  );
+
+  for (genvar i = 0; i < 21; i++) begin : g_step_address
+    LUT4 #(.INIT(LUT_SELECT)) u_select (
+      .A(step_address_kept[i]), .B(step_address_loaded[i]), .C(step_load_copy), .D(1'b0), .Z(step_address_next[i])
+    );
+  end
+`else
+  assign step_load_copy = lut(LUT_LOAD, step_pending_valid, step_active, step_final, step_paused);
+
+  for (genvar i = 0; i < 21; i++) begin : g_step_address
+    assign step_address_next[i] = lut(LUT_SELECT, step_address_kept[i], step_address_loaded[i], step_load_copy, 1'b0);
+  end
+`endif
+
+  always_ff @(posedge clk)
+    {step_x, step_row} <= step_address_next;
 
   // Walk the tiles of a build
   // A build reads only in slots that the steps leave free, and a tile's
@@ -395,21 +439,56 @@ module refine_group
   logic signed [12:0] build_x;
   logic [7:0]         build_row;
 
-  always_ff @(posedge clk) begin
-    if (build_load) begin
-      build_x   <= build_pending.read_x;
-      build_row <= build_pending.read_row;
-    end else if (build_read) begin
+  // Select the build address last by a copy of the build load
+  logic signed [12:0] build_x_kept;
+  logic [7:0]         build_row_kept;
+  logic [20:0]        build_address_loaded, build_address_kept, build_address_next;
+  logic               build_load_copy;
+
+  always_comb begin
+    build_x_kept   = build_x;
+    build_row_kept = build_row;
+    if (build_read) begin
       if (build_plan.tall) begin
-        build_row <= build_row + 8'd8;
+        build_row_kept = build_row + 8'd8;
       end else if (build_column == build_plan.across_last) begin
-        build_x   <= build_plan.read_x;
-        build_row <= build_row + 8'd4;
+        build_x_kept   = build_plan.read_x;
+        build_row_kept = build_row + 8'd4;
       end else begin
-        build_x   <= build_x + 13'sd8;
+        build_x_kept   = build_x + 13'sd8;
       end
     end
   end
+
+  assign build_address_loaded = {build_pending.read_x, build_pending.read_row};
+  assign build_address_kept   = {build_x_kept, build_row_kept};
+
+`ifdef SYNTHESIS
+  LUT4 #(.INIT(LUT_LOAD)) u_build_load (
+    .A(build_pending_valid), .B(build_active), .C(build_can_finish), .D(step_port), .Z(build_load_copy)
+  );
+
+  for (genvar i = 0; i < 21; i++) begin : g_build_address
+    LUT4 #(.INIT(LUT_SELECT)) u_select (
+      .A(build_address_kept[i]), .B(build_address_loaded[i]), .C(build_load_copy), .D(1'b0), .Z(build_address_next[i])
+    );
+  end
+`else
+  assign build_load_copy = lut(LUT_LOAD, build_pending_valid, build_active, build_can_finish, step_port);
+
+  for (genvar i = 0; i < 21; i++) begin : g_build_address
+    assign build_address_next[i] = lut(LUT_SELECT, build_address_kept[i], build_address_loaded[i], build_load_copy, 1'b0);
+  end
+`endif
+
+  always_ff @(posedge clk)
+    {build_x, build_row} <= build_address_next;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (checked && {step_load_copy, build_load_copy} != {step_load, build_load})
+      $error("refine_group %0d: load copies %b%b, loads %b%b", LIST, step_load_copy, build_load_copy, step_load, build_load);
+`endif
 
   // Request the window block
   // Step reads come first, and a build takes the port when no step reads.
@@ -1160,7 +1239,7 @@ module refine_group
   // in front of the result register. A result written in the cycle of the
   // read passes around the block RAM, whose read of that word is undefined.
   logic [QB:0]  step_take_next;
-  step_result_t queue_word, step_passed, result_other, result_next;
+  step_result_t queue_word, step_passed, result_next;
 
   assign step_take_next = rst ? '0 : emit_step ? step_take + 1'b1 : step_take;
 
@@ -1190,69 +1269,57 @@ module refine_group
   // Whether the result comes from the block RAM and whether it is a build
   // are registered from the waiting flags' next state, one copy per word of
   // the result, so that the flags' route from the queues ends in registers
-  // beside the result. A build's context is read ahead with a bypass for a
-  // build finished in the cycle of the read.
+  // beside the result.
   localparam int RESULT_WORDS = ($bits(step_result_t) + 31) / 32;
 
-  logic [QB-1:0]           build_take_next;
+  // A build result is zero but for its context and kind
+  localparam step_result_t BUILD_WORD     = '{context_id: 5'd0, kind: STEP_BUILD, centre_cost: 32'd0, cost: '0};
+  localparam logic [15:0]  LUT_TAKE_CLEAR = 16'hC0CA;  // C ? B : !D && A
+  localparam logic [15:0]  LUT_TAKE_SET   = 16'hCFCA;  // C ? B : D || A
+
   logic [4:0]              other_context;
   logic                    emit_build_next, take_read_next;
   logic [RESULT_WORDS-1:0] take_read, take_build;
 
   assign emit_build_next = !step_waiting_next && build_waiting_next;
   assign take_read_next  = !emit_build_next && !(step_finished && step_write[QB-1:0] == step_take_next[QB-1:0]);
-  assign build_take_next = emit_build ? build_take[QB-1:0] + 1'b1 : build_take[QB-1:0];
-
-  always_ff @(posedge clk) begin
-    if (!emit_build_next)
-      other_context <= finished.context_id;
-    else if (build_finished && build_write[QB-1:0] == build_take_next)
-      other_context <= built_context;
-    else
-      other_context <= build_results[build_take_next];
-  end
 
   for (genvar w = 0; w < RESULT_WORDS; w++) begin : g_select_copy
     register_copy #(.WIDTH(2)) copy (.clk, .d({take_read_next, emit_build_next}), .q({take_read[w], take_build[w]}));
   end
 
-  always_comb begin
-    result_other            = step_passed;
-    result_other.context_id = other_context;
-    if (take_build[RESULT_WORDS-1]) result_other.kind = STEP_BUILD;
-    for (int i = 0; i < $bits(step_result_t) - 7; i++)
-      if (take_build[i / 32]) result_other[i] = 1'b0;
-  end
+  assign other_context = take_build[RESULT_WORDS-1] ? build_results[build_take[QB-1:0]] : step_passed.context_id;
 
 `ifdef SYNTHESIS
   // Place the select in one LUT per bit, with the block RAM's output on an
-  // input of its own. Yosys had put that output two LUTs deep. Outside the
-  // context the LUT also clears the bit of a build result.
-  localparam step_result_t BUILD_WORD = '{context_id: 5'd0, kind: STEP_BUILD, centre_cost: 32'd0, cost: '0};
-
+  // input of its own. Yosys had put that output two LUTs deep. Below the
+  // context the LUT also forms the constant bits of a build result.
   for (genvar i = 0; i < $bits(step_result_t); i++) begin : g_take
     if (i >= $bits(step_result_t) - 5) begin : g_context
-      LUT4 #(.INIT(16'hCACA)) u_take (
+      LUT4 #(.INIT(LUT_SELECT)) u_take (
         .A(other_context[i - ($bits(step_result_t) - 5)]), .B(queue_word[i]), .C(take_read[i / 32]), .D(1'b0),
         .Z(result_next[i])
       );
     end else begin : g_other
-      LUT4 #(.INIT(BUILD_WORD[i] ? 16'hCFCA : 16'hC0CA)) u_take (
+      LUT4 #(.INIT(BUILD_WORD[i] ? LUT_TAKE_SET : LUT_TAKE_CLEAR)) u_take (
         .A(step_passed[i]), .B(queue_word[i]), .C(take_read[i / 32]), .D(take_build[i / 32]),
         .Z(result_next[i])
       );
     end
   end
 `else
-  always_comb
-    for (int i = 0; i < $bits(step_result_t); i++)
-      result_next[i] = take_read[i / 32] ? queue_word[i] : result_other[i];
+  for (genvar i = 0; i < $bits(step_result_t); i++) begin : g_take
+    if (i >= $bits(step_result_t) - 5) begin : g_context
+      assign result_next[i] = lut(LUT_SELECT, other_context[i - ($bits(step_result_t) - 5)], queue_word[i],
+                                  take_read[i / 32], 1'b0);
+    end else begin : g_other
+      assign result_next[i] = lut(BUILD_WORD[i] ? LUT_TAKE_SET : LUT_TAKE_CLEAR, step_passed[i], queue_word[i],
+                                  take_read[i / 32], take_build[i / 32]);
+    end
+  end
 
   // Check the copies against the selects formed in their own cycle
-  logic       step_bypass;
-  logic [4:0] reference_context;
-
-  assign reference_context = emit_build ? build_results[build_take[QB-1:0]] : step_passed.context_id;
+  logic step_bypass;
 
   always_ff @(posedge clk) begin
     step_bypass <= step_finished && step_write[QB-1:0] == step_take_next[QB-1:0];
@@ -1261,8 +1328,6 @@ module refine_group
     if (checked && (take_read != {RESULT_WORDS{!emit_build && !step_bypass}} || take_build != {RESULT_WORDS{emit_build}}))
       $error("refine_group %0d: result selects %b %b, emit of a build %b, bypass %b", LIST,
              take_read, take_build, emit_build, step_bypass);
-    if (checked && other_context != reference_context)
-      $error("refine_group %0d: result context %0d, reference %0d", LIST, other_context, reference_context);
   end
 `endif
 
