@@ -32,6 +32,7 @@ rtl/core/register_copy.sv
 rtl/core/registered_multiply.sv
 rtl/core/ring_first.sv
 rtl/core/slice_select.sv
+rtl/core/late_select.sv
 rtl/core/select_adder.sv
 rtl/core/invert_adder.sv
 rtl/core/two_tap.sv

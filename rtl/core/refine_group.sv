@@ -60,6 +60,9 @@ module refine_group
   // the last input of its path. Simulation evaluates the same contents.
   localparam logic [15:0] LUT_SELECT = 16'hCACA;  // C ? B : A
   localparam logic [15:0] LUT_LOAD   = 16'h22A2;  // A && (!B || C && !D)
+  localparam logic [15:0] LUT_STEP   = 16'h0202;  // A && !B && !C
+  localparam logic [15:0] LUT_PRIME  = 16'h8080;  // A && B && C
+  localparam logic [15:0] LUT_BUILD  = 16'h2222;  // A && !B
 
 `ifndef SYNTHESIS
   function automatic logic lut(input logic [15:0] init, input logic a, input logic b, input logic c, input logic d);
@@ -291,50 +294,47 @@ module refine_group
   logic signed [12:0] step_x;
   logic [7:0]         step_row;
 
-  // Select the step address last by a copy of the step load
+  // Select the step address last by copies of the load and the read
   // The address registers sit by the window store, far from the step walk,
-  // so the load is formed again beside them and meets one LUT per bit.
-  logic signed [12:0] step_x_kept;
-  logic [7:0]         step_row_loaded, step_row_kept;
-  logic [20:0]        step_address_loaded, step_address_kept, step_address_next;
-  logic               step_load_copy;
+  // so the load and the read are formed again beside them and each meets
+  // one LUT per bit.
+  logic signed [12:0] step_x_advanced;
+  logic [7:0]         step_row_loaded, step_row_advanced;
+  logic [20:0]        step_address_kept, step_address_next;
+  logic               step_load_copy, step_read_copy;
 
   always_comb begin
-    step_row_loaded = step_prime_ahead ? step_pending.read_row + 8'd8 : step_pending.read_row;
-    step_x_kept     = step_x;
-    step_row_kept   = step_row;
-    if (step_read) begin
-      if (step_plan.tall) begin
-        step_row_kept = step_row + 8'd8;
-      end else if (step_column == step_plan.across_last) begin
-        step_x_kept   = step_plan.read_x;
-        step_row_kept = step_row + 8'd4;
-      end else begin
-        step_x_kept   = step_x + 13'sd8;
-      end
+    step_row_loaded   = step_prime_ahead ? step_pending.read_row + 8'd8 : step_pending.read_row;
+    step_x_advanced   = step_x;
+    step_row_advanced = step_row;
+    if (step_plan.tall) begin
+      step_row_advanced = step_row + 8'd8;
+    end else if (step_column == step_plan.across_last) begin
+      step_x_advanced   = step_plan.read_x;
+      step_row_advanced = step_row + 8'd4;
+    end else begin
+      step_x_advanced   = step_x + 13'sd8;
     end
   end
-
-  assign step_address_loaded = {step_pending.read_x, step_row_loaded};
-  assign step_address_kept   = {step_x_kept, step_row_kept};
 
 `ifdef SYNTHESIS
   LUT4 #(.INIT(LUT_LOAD)) u_step_load (
     .A(step_pending_valid), .B(step_active), .C(step_final), .D(step_paused), .Z(step_load_copy)
   );
-
-  for (genvar i = 0; i < 21; i++) begin : g_step_address
-    LUT4 #(.INIT(LUT_SELECT)) u_select (
-      .A(step_address_kept[i]), .B(step_address_loaded[i]), .C(step_load_copy), .D(1'b0), .Z(step_address_next[i])
-    );
-  end
+  LUT4 #(.INIT(LUT_STEP)) u_step_read (
+    .A(step_active), .B(step_paused), .C(step_second), .D(1'b0), .Z(step_read_copy)
+  );
 `else
   assign step_load_copy = lut(LUT_LOAD, step_pending_valid, step_active, step_final, step_paused);
-
-  for (genvar i = 0; i < 21; i++) begin : g_step_address
-    assign step_address_next[i] = lut(LUT_SELECT, step_address_kept[i], step_address_loaded[i], step_load_copy, 1'b0);
-  end
+  assign step_read_copy = lut(LUT_STEP, step_active, step_paused, step_second, 1'b0);
 `endif
+
+  late_select #(.WIDTH(21)) step_keep (
+    .sel(step_read_copy), .d0({step_x, step_row}), .d1({step_x_advanced, step_row_advanced}), .y(step_address_kept)
+  );
+  late_select #(.WIDTH(21)) step_start (
+    .sel(step_load_copy), .d0(step_address_kept), .d1({step_pending.read_x, step_row_loaded}), .y(step_address_next)
+  );
 
   always_ff @(posedge clk)
     {step_x, step_row} <= step_address_next;
@@ -439,55 +439,55 @@ module refine_group
   logic signed [12:0] build_x;
   logic [7:0]         build_row;
 
-  // Select the build address last by a copy of the build load
-  logic signed [12:0] build_x_kept;
-  logic [7:0]         build_row_kept;
-  logic [20:0]        build_address_loaded, build_address_kept, build_address_next;
-  logic               build_load_copy;
+  // Select the build address last by copies of the load and the read
+  logic signed [12:0] build_x_advanced;
+  logic [7:0]         build_row_advanced;
+  logic [20:0]        build_address_kept, build_address_next;
+  logic               build_load_copy, build_read_copy;
 
   always_comb begin
-    build_x_kept   = build_x;
-    build_row_kept = build_row;
-    if (build_read) begin
-      if (build_plan.tall) begin
-        build_row_kept = build_row + 8'd8;
-      end else if (build_column == build_plan.across_last) begin
-        build_x_kept   = build_plan.read_x;
-        build_row_kept = build_row + 8'd4;
-      end else begin
-        build_x_kept   = build_x + 13'sd8;
-      end
+    build_x_advanced   = build_x;
+    build_row_advanced = build_row;
+    if (build_plan.tall) begin
+      build_row_advanced = build_row + 8'd8;
+    end else if (build_column == build_plan.across_last) begin
+      build_x_advanced   = build_plan.read_x;
+      build_row_advanced = build_row + 8'd4;
+    end else begin
+      build_x_advanced   = build_x + 13'sd8;
     end
   end
-
-  assign build_address_loaded = {build_pending.read_x, build_pending.read_row};
-  assign build_address_kept   = {build_x_kept, build_row_kept};
 
 `ifdef SYNTHESIS
   LUT4 #(.INIT(LUT_LOAD)) u_build_load (
     .A(build_pending_valid), .B(build_active), .C(build_can_finish), .D(step_port), .Z(build_load_copy)
   );
-
-  for (genvar i = 0; i < 21; i++) begin : g_build_address
-    LUT4 #(.INIT(LUT_SELECT)) u_select (
-      .A(build_address_kept[i]), .B(build_address_loaded[i]), .C(build_load_copy), .D(1'b0), .Z(build_address_next[i])
-    );
-  end
+  LUT4 #(.INIT(LUT_BUILD)) u_build_read (
+    .A(build_can_read), .B(step_port), .C(1'b0), .D(1'b0), .Z(build_read_copy)
+  );
 `else
   assign build_load_copy = lut(LUT_LOAD, build_pending_valid, build_active, build_can_finish, step_port);
-
-  for (genvar i = 0; i < 21; i++) begin : g_build_address
-    assign build_address_next[i] = lut(LUT_SELECT, build_address_kept[i], build_address_loaded[i], build_load_copy, 1'b0);
-  end
+  assign build_read_copy = lut(LUT_BUILD, build_can_read, step_port, 1'b0, 1'b0);
 `endif
+
+  late_select #(.WIDTH(21)) build_keep (
+    .sel(build_read_copy), .d0({build_x, build_row}), .d1({build_x_advanced, build_row_advanced}),
+    .y(build_address_kept)
+  );
+  late_select #(.WIDTH(21)) build_start (
+    .sel(build_load_copy), .d0(build_address_kept), .d1({build_pending.read_x, build_pending.read_row}),
+    .y(build_address_next)
+  );
 
   always_ff @(posedge clk)
     {build_x, build_row} <= build_address_next;
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk)
-    if (checked && {step_load_copy, build_load_copy} != {step_load, build_load})
-      $error("refine_group %0d: load copies %b%b, loads %b%b", LIST, step_load_copy, build_load_copy, step_load, build_load);
+    if (checked && {step_load_copy, step_read_copy, build_load_copy, build_read_copy}
+                   != {step_load, step_read, build_load, build_read})
+      $error("refine_group %0d: load and read copies %b%b%b%b, reference %b%b%b%b", LIST,
+             step_load_copy, step_read_copy, build_load_copy, build_read_copy, step_load, step_read, build_load, build_read);
 `endif
 
   // Request the window block
@@ -497,13 +497,34 @@ module refine_group
   logic [7:0]         read_row;
   logic [8:0]         read_offset;
 
+  // Select the read address by the copies beside it
+  logic [29:0] read_other, read_next;
+  logic        prime_copy;
+
+`ifdef SYNTHESIS
+  LUT4 #(.INIT(LUT_PRIME)) u_prime (
+    .A(step_active), .B(step_second), .C(step_prime_ready), .D(1'b0), .Z(prime_copy)
+  );
+`else
+  assign prime_copy = lut(LUT_PRIME, step_active, step_second, step_prime_ready, 1'b0);
+
+  always_ff @(posedge clk)
+    if (checked && prime_copy != step_prime_ahead)
+      $error("refine_group %0d: priming copy %b, reference %b", LIST, prime_copy, step_prime_ahead);
+`endif
+
+  late_select #(.WIDTH(30)) read_build (
+    .sel(prime_copy), .d0({build_x, build_row, build_plan.ring_offset}),
+    .d1({step_pending.read_x, step_pending.read_row, step_pending.ring_offset}), .y(read_other)
+  );
+  late_select #(.WIDTH(30)) read_step (
+    .sel(step_read_copy), .d0(read_other), .d1({step_x, step_row, step_plan.ring_offset}), .y(read_next)
+  );
+
   always_ff @(posedge clk) begin
     if (rst) read_valid <= 1'b0;
     else     read_valid <= step_port || build_read;
-    read_x      <= step_read ? step_x : step_prime_ahead ? step_pending.read_x : build_x;
-    read_row    <= step_read ? step_row : step_prime_ahead ? step_pending.read_row : build_row;
-    read_offset <= step_read ? step_plan.ring_offset
-                 : step_prime_ahead ? step_pending.ring_offset : build_plan.ring_offset;
+    {read_x, read_row, read_offset} <= read_next;
   end
 
   assign port_busy = read_valid;
@@ -1110,7 +1131,7 @@ module refine_group
   assign original_samples = original_queue[queue_read];
 
   // Build targets for the other group
-  logic       built_last;
+  logic       built_last, built_done;
   logic [4:0] built_context;
 
   target_builder #(.SAMPLE_BITS(SAMPLE_BITS)) builder (
@@ -1119,7 +1140,7 @@ module refine_group
     .in_tall(builder_tag.tall), .in_tile(builder_tag.tile), .early_weight(builder_early_tag.weight),
     .early_phase_x(builder_early_tag.phase_x), .early_phase_y(builder_early_tag.phase_y),
     .in_frame(build_frame), .original_take(original_pop), .original_in(original_samples),
-    .out_valid(build_valid), .out_last(built_last), .out_context(built_context),
+    .out_valid(build_valid), .out_last(built_last), .out_done(built_done), .out_context(built_context),
     .out_tile(build_tile), .out_data(build_data)
   );
 
@@ -1140,9 +1161,28 @@ module refine_group
   logic [QB:0]  step_write, step_take, build_write, build_take;
   logic [QB:0]  outstanding;
 
-  wire step_finished  = result_tag.valid && result_tag.final_slot;
-  wire build_finished = build_valid && built_last;
   logic step_waiting, build_waiting;
+
+  // Register the finish of a step and of a build
+  // Both are formed a stage early, so that the queues' flags and pointers
+  // take only registers and can sit together.
+  /* verilator lint_off UNUSEDSIGNAL */
+  step_tag_t result_before_tag;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic      step_finished, build_finished;
+
+  assign result_before_tag = step_tags[STAGE_RESULT-1];
+  assign build_finished    = built_done;
+
+  always_ff @(posedge clk)
+    step_finished <= !rst && result_before_tag.valid && result_before_tag.final_slot;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (checked && {step_finished, build_finished}
+                   != {result_tag.valid && result_tag.final_slot, build_valid && built_last})
+      $error("refine_group %0d: registered finishes %b%b", LIST, step_finished, build_finished);
+`endif
 
   wire emit_step      = step_waiting;
   wire emit_build     = !emit_step && build_waiting;

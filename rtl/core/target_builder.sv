@@ -27,6 +27,7 @@ module target_builder
 
   output logic                      out_valid,
   output logic                      out_last,
+  output logic                      out_done,
   output logic [4:0]                out_context,
   output logic [8:0]                out_tile,
   output logic [31:0][17:0]         out_data
@@ -157,6 +158,9 @@ module target_builder
       always_ff @(posedge clk) out_data[8*i + j] <= 18'(signed'({high, product[8*i + j][4:0]}));
     end
   end
+
+  // Flag the last tile of a build in a register of its own
+  always_ff @(posedge clk) out_done <= !rst && valid_pipe[STAGES-2] && last_pipe[STAGES-2];
 
   assign out_valid   = valid_pipe[STAGES-1];
   assign out_last    = last_pipe[STAGES-1];
