@@ -170,6 +170,20 @@ module refine_group
     if (!rst) checked <= 1'b1;
 `endif
 
+  // Advance a walk's read address by one read
+  // A wide tile reads 8 rows from one row above it, and the next tile row
+  // starts 4 rows lower. A tall walk reads 8 rows further each time.
+  function automatic logic [20:0] advanced_address(input logic signed [12:0] x, input logic [7:0] row,
+                                                   input logic tall, input logic last_column,
+                                                   input logic signed [12:0] start_x);
+    if (tall)
+      return {x, row + 8'd8};
+    else if (last_column)
+      return {start_x, row + 8'd4};
+    else
+      return {x + 13'sd8, row};
+  endfunction
+
   // Take a command
   // A command waits in one register and moves on to the step or the build
   // walk when that walk's next-command register is free. Steps behind a
@@ -289,8 +303,6 @@ module refine_group
 `endif
 
   // Address the step reads
-  // A wide tile reads 8 rows from one row above it, and the next tile row
-  // starts 4 rows lower. A tall walk reads 8 rows further each time.
   logic signed [12:0] step_x;
   logic [7:0]         step_row;
 
@@ -303,19 +315,9 @@ module refine_group
   logic [20:0]        step_address_kept, step_address_next;
   logic               step_load_copy, step_read_copy;
 
-  always_comb begin
-    step_row_loaded   = step_prime_ahead ? step_pending.read_row + 8'd8 : step_pending.read_row;
-    step_x_advanced   = step_x;
-    step_row_advanced = step_row;
-    if (step_plan.tall) begin
-      step_row_advanced = step_row + 8'd8;
-    end else if (step_column == step_plan.across_last) begin
-      step_x_advanced   = step_plan.read_x;
-      step_row_advanced = step_row + 8'd4;
-    end else begin
-      step_x_advanced   = step_x + 13'sd8;
-    end
-  end
+  assign step_row_loaded = step_prime_ahead ? step_pending.read_row + 8'd8 : step_pending.read_row;
+  assign {step_x_advanced, step_row_advanced} = advanced_address(step_x, step_row, step_plan.tall,
+                                                                   step_column == step_plan.across_last, step_plan.read_x);
 
 `ifdef SYNTHESIS
   LUT4 #(.INIT(LUT_LOAD)) u_step_load (
@@ -445,18 +447,9 @@ module refine_group
   logic [20:0]        build_address_kept, build_address_next;
   logic               build_load_copy, build_read_copy;
 
-  always_comb begin
-    build_x_advanced   = build_x;
-    build_row_advanced = build_row;
-    if (build_plan.tall) begin
-      build_row_advanced = build_row + 8'd8;
-    end else if (build_column == build_plan.across_last) begin
-      build_x_advanced   = build_plan.read_x;
-      build_row_advanced = build_row + 8'd4;
-    end else begin
-      build_x_advanced   = build_x + 13'sd8;
-    end
-  end
+  assign {build_x_advanced, build_row_advanced} = advanced_address(build_x, build_row, build_plan.tall,
+                                                                     build_column == build_plan.across_last,
+                                                                     build_plan.read_x);
 
 `ifdef SYNTHESIS
   LUT4 #(.INIT(LUT_LOAD)) u_build_load (
@@ -1321,8 +1314,31 @@ module refine_group
   logic                    emit_build_next, take_read_next;
   logic [RESULT_WORDS-1:0] take_read, take_build;
 
+  // Keep the step queue's pointer distance and whether it is 0 or 1
+  // A result written where the next take reads is passed around the block
+  // RAM. The flags give that compare from registers, so the select's copies
+  // take no adder or pointer compare.
+  logic [QB-1:0] step_distance, step_distance_next;
+  logic          step_distance_0, step_distance_1, bypass_next;
+
+  assign step_distance_next = rst ? '0 : step_distance + QB'(step_finished) - QB'(emit_step);
+  assign bypass_next        = step_finished && (rst ? step_write[QB-1:0] == '0
+                                                 : emit_step ? step_distance_1 : step_distance_0);
+
+  always_ff @(posedge clk) begin
+    step_distance   <= step_distance_next;
+    step_distance_0 <= step_distance_next == QB'(0);
+    step_distance_1 <= step_distance_next == QB'(1);
+  end
+
   assign emit_build_next = !step_waiting_next && build_waiting_next;
-  assign take_read_next  = !emit_build_next && !(step_finished && step_write[QB-1:0] == step_take_next[QB-1:0]);
+  assign take_read_next  = !emit_build_next && !bypass_next;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (checked && bypass_next != (step_finished && step_write[QB-1:0] == step_take_next[QB-1:0]))
+      $error("refine_group %0d: bypass from the distance %b", LIST, bypass_next);
+`endif
 
   for (genvar w = 0; w < RESULT_WORDS; w++) begin : g_select_copy
     register_copy #(.WIDTH(2)) copy (.clk, .d({take_read_next, emit_build_next}), .q({take_read[w], take_build[w]}));
