@@ -231,6 +231,7 @@ module refine_group
   logic  step_active, step_primed, step_second;
   logic [9:0] step_tile;
   logic [4:0] step_column;
+  logic       step_column_last;
   logic       step_paused, step_prime_ready, step_final;
 
   wire step_priming   = step_plan.tall && !step_primed;
@@ -284,13 +285,17 @@ module refine_group
                         && (dispatch_step ? incoming_plan.tall : step_pending.tall);
 
     if (step_load) begin
-      step_plan   <= step_pending;
-      step_tile   <= '0;
-      step_column <= '0;
+      step_plan        <= step_pending;
+      step_tile        <= '0;
+      step_column      <= '0;
+      step_column_last <= step_pending.across_last == 5'd0;
     end else if (step_run && step_tile_done) begin
       step_tile <= step_tile + 10'd1;
-      if (!step_plan.tall)
-        step_column <= step_column == step_plan.across_last ? 5'd0 : step_column + 5'd1;
+      if (!step_plan.tall) begin
+        step_column      <= step_column_last ? 5'd0 : step_column + 5'd1;
+        step_column_last <= step_column_last ? step_plan.across_last == 5'd0
+                                             : step_column + 5'd1 == step_plan.across_last;
+      end
     end
   end
 
@@ -317,7 +322,7 @@ module refine_group
 
   assign step_row_loaded = step_prime_ahead ? step_pending.read_row + 8'd8 : step_pending.read_row;
   assign {step_x_advanced, step_row_advanced} = advanced_address(step_x, step_row, step_plan.tall,
-                                                                   step_column == step_plan.across_last, step_plan.read_x);
+                                                                   step_column_last, step_plan.read_x);
 
 `ifdef SYNTHESIS
   LUT4 #(.INIT(LUT_LOAD)) u_step_load (
@@ -351,6 +356,7 @@ module refine_group
   logic  build_active, build_primed;
   logic [9:0] build_index;
   logic [4:0] build_column;
+  logic       build_column_last;
   logic [4:0] original_available;
   logic       build_at_last, build_whole;
   logic       build_can_read, build_can_finish;
@@ -385,17 +391,21 @@ module refine_group
     build_whole   <= build_whole_next;
 
     if (build_load) begin
-      build_plan   <= build_pending;
-      build_index  <= '0;
-      build_column <= '0;
-      build_primed <= 1'b0;
+      build_plan        <= build_pending;
+      build_index       <= '0;
+      build_column      <= '0;
+      build_column_last <= build_pending.across_last == 5'd0;
+      build_primed      <= 1'b0;
     end else if (build_read) begin
       if (build_priming) begin
         build_primed <= 1'b1;
       end else begin
         build_index <= build_index + 10'd1;
-        if (!build_plan.tall)
-          build_column <= build_column == build_plan.across_last ? 5'd0 : build_column + 5'd1;
+        if (!build_plan.tall) begin
+          build_column      <= build_column_last ? 5'd0 : build_column + 5'd1;
+          build_column_last <= build_column_last ? build_plan.across_last == 5'd0
+                                                 : build_column + 5'd1 == build_plan.across_last;
+        end
       end
     end
   end
@@ -448,7 +458,7 @@ module refine_group
   logic               build_load_copy, build_read_copy;
 
   assign {build_x_advanced, build_row_advanced} = advanced_address(build_x, build_row, build_plan.tall,
-                                                                     build_column == build_plan.across_last,
+                                                                     build_column_last,
                                                                      build_plan.read_x);
 
 `ifdef SYNTHESIS
@@ -476,11 +486,15 @@ module refine_group
     {build_x, build_row} <= build_address_next;
 
 `ifndef SYNTHESIS
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
+    if (checked && (step_active && step_column_last != (step_column == step_plan.across_last)
+                    || build_active && build_column_last != (build_column == build_plan.across_last)))
+      $error("refine_group %0d: last column flags %b%b", LIST, step_column_last, build_column_last);
     if (checked && {step_load_copy, step_read_copy, build_load_copy, build_read_copy}
                    != {step_load, step_read, build_load, build_read})
       $error("refine_group %0d: load and read copies %b%b%b%b, reference %b%b%b%b", LIST,
              step_load_copy, step_read_copy, build_load_copy, build_read_copy, step_load, step_read, build_load, build_read);
+  end
 `endif
 
   // Request the window block
