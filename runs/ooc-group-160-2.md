@@ -117,7 +117,7 @@ clk-to-q  0.40  0.40 Source step_active_TRELLIS_FF_Q.Q
 
 ## Checks
 
-After each commit up to 4df1201 the core bench ran all 24 runs at 8-bit samples, and on e21fad0 and b845a1d at 10-bit and at 8-bit samples, each with `TRACE_DIR`. Every run passed, and every trace was byte-identical to that of 350a17d, 24 of 24 at each width on the final tree. 9a85556 was not benched alone. Its changes are in 4df1201, whose 8-bit traces are identical. Lint passes on every commit.
+After each commit up to 4df1201 the core bench ran all 24 runs at 8-bit samples, and on e21fad0 and b845a1d at 10-bit and at 8-bit samples, each with `TRACE_DIR`. Every run passed, and every trace was byte-identical to that of 350a17d, 24 of 24 at each width on the final tree. 9a85556 was not benched alone. Its changes are in 4df1201, whose 8-bit traces are identical. Lint passes on every commit, and the unit benches pass on the final tree (68,142 checks).
 
 ## Not met and not run
 
@@ -133,8 +133,7 @@ Fixes found but not made in the time, each cycle-exact:
 Not run or not checked:
 
 - Group 0 seed 1 of the final tree was stopped (106,352 arcs left after 877 s). Group 0 seed 3 was started last and stopped after 27 s of router1 (118,952 arcs left) to land this record, so group 0 has one routed seed on the final tree.
-- The checks that compare each new register or copy with the expression it replaces were not seen to fail on a planted fault. They ran without firing through the 48 core bench runs of each tree benched.
-- The unit benches (`tb/unit/run.sh`) were not run. This change touches neither the window store nor the cost section, which are all that they cover.
+- Of the checks that compare each new register or copy with the expression it replaces, only the result select check was seen to fail on a planted fault. With the bypass left out of the copied select, `crossfade_ra` at 8 bits stopped at `refine_group 1: result selects 111111 000000, emit of a build 0, bypass 1`. The other checks were not tried on a fault.
 - The long rate streams were not run. Every change keeps each cycle, and the 24 short traces at each width are byte-identical.
 - The 10-bit group, the 224-row group, hold, the group smoke benches, the netlist runs and the whole design were not run. The LUT4 instances of `late_select` and of the copies are checked in simulation only through the same contents, not on a synthesized netlist.
 - The runs shared the machine with other work, so the router times are not comparable between runs.
