@@ -55,6 +55,21 @@ module refine_group
   localparam bit  WITH_CENTRE = LIST == 1;
   localparam int  SECTIONS    = WITH_CENTRE ? 5 : 4;
 
+  // Contents of the LUTs placed by hand
+  // Under synthesis they are LUT4 instances, so that a late select stays
+  // the last input of its path. Simulation evaluates the same contents.
+  localparam logic [15:0] LUT_SELECT = 16'hCACA;  // C ? B : A
+  localparam logic [15:0] LUT_LOAD   = 16'h22A2;  // A && (!B || C && !D)
+  localparam logic [15:0] LUT_STEP   = 16'h0202;  // A && !B && !C
+  localparam logic [15:0] LUT_PRIME  = 16'h8080;  // A && B && C
+  localparam logic [15:0] LUT_BUILD  = 16'h2222;  // A && !B
+
+`ifndef SYNTHESIS
+  function automatic logic lut(input logic [15:0] init, input logic a, input logic b, input logic c, input logic d);
+    return init[{d, c, b, a}];
+  endfunction
+`endif
+
   // stages of a step slot, counted from its issue
   localparam int STAGE_BLOCK  = WINDOW_LATENCY + 1;
   localparam int STAGE_FRAME  = STAGE_BLOCK + 1;
@@ -144,6 +159,31 @@ module refine_group
     return plan;
   endfunction
 
+`ifndef SYNTHESIS
+  // Check the registered copies from the end of the first reset, including
+  // the first cycle of a later one, which still shows the last state.
+  logic checked;
+
+  initial checked = 1'b0;
+
+  always_ff @(posedge clk)
+    if (!rst) checked <= 1'b1;
+`endif
+
+  // Advance a walk's read address by one read
+  // A wide tile reads 8 rows from one row above it, and the next tile row
+  // starts 4 rows lower. A tall walk reads 8 rows further each time.
+  function automatic logic [20:0] advanced_address(input logic signed [12:0] x, input logic [7:0] row,
+                                                   input logic tall, input logic last_column,
+                                                   input logic signed [12:0] start_x);
+    if (tall)
+      return {x, row + 8'd8};
+    else if (last_column)
+      return {start_x, row + 8'd4};
+    else
+      return {x + 13'sd8, row};
+  endfunction
+
   // Take a command
   // A command waits in one register and moves on to the step or the build
   // walk when that walk's next-command register is free. Steps behind a
@@ -157,8 +197,6 @@ module refine_group
   wire dispatch_build = incoming_valid && incoming_build && !build_pending_valid;
   wire dispatch       = dispatch_step || dispatch_build;
   wire accept         = cmd_valid && cmd_ready;
-
-  assign cmd_ready = (!incoming_valid || dispatch) && room;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -193,6 +231,7 @@ module refine_group
   logic  step_active, step_primed, step_second;
   logic [9:0] step_tile;
   logic [4:0] step_column;
+  logic       step_column_last;
   logic       step_paused, step_prime_ready, step_final;
 
   wire step_priming   = step_plan.tall && !step_primed;
@@ -246,13 +285,17 @@ module refine_group
                         && (dispatch_step ? incoming_plan.tall : step_pending.tall);
 
     if (step_load) begin
-      step_plan   <= step_pending;
-      step_tile   <= '0;
-      step_column <= '0;
+      step_plan        <= step_pending;
+      step_tile        <= '0;
+      step_column      <= '0;
+      step_column_last <= step_pending.across_last == 5'd0;
     end else if (step_run && step_tile_done) begin
       step_tile <= step_tile + 10'd1;
-      if (!step_plan.tall)
-        step_column <= step_column == step_plan.across_last ? 5'd0 : step_column + 5'd1;
+      if (!step_plan.tall) begin
+        step_column      <= step_column_last ? 5'd0 : step_column + 5'd1;
+        step_column_last <= step_column_last ? step_plan.across_last == 5'd0
+                                             : step_column + 5'd1 == step_plan.across_last;
+      end
     end
   end
 
@@ -265,26 +308,43 @@ module refine_group
 `endif
 
   // Address the step reads
-  // A wide tile reads 8 rows from one row above it, and the next tile row
-  // starts 4 rows lower. A tall walk reads 8 rows further each time.
   logic signed [12:0] step_x;
   logic [7:0]         step_row;
 
-  always_ff @(posedge clk) begin
-    if (step_load) begin
-      step_x   <= step_pending.read_x;
-      step_row <= step_prime_ahead ? step_pending.read_row + 8'd8 : step_pending.read_row;
-    end else if (step_read) begin
-      if (step_plan.tall) begin
-        step_row <= step_row + 8'd8;
-      end else if (step_column == step_plan.across_last) begin
-        step_x   <= step_plan.read_x;
-        step_row <= step_row + 8'd4;
-      end else begin
-        step_x   <= step_x + 13'sd8;
-      end
-    end
-  end
+  // Select the step address last by copies of the load and the read
+  // The address registers sit by the window store, far from the step walk,
+  // so the load and the read are formed again beside them and each meets
+  // one LUT per bit.
+  logic signed [12:0] step_x_advanced;
+  logic [7:0]         step_row_loaded, step_row_advanced;
+  logic [20:0]        step_address_kept, step_address_next;
+  logic               step_load_copy, step_read_copy;
+
+  assign step_row_loaded = step_prime_ahead ? step_pending.read_row + 8'd8 : step_pending.read_row;
+  assign {step_x_advanced, step_row_advanced} = advanced_address(step_x, step_row, step_plan.tall,
+                                                                   step_column_last, step_plan.read_x);
+
+`ifdef SYNTHESIS
+  LUT4 #(.INIT(LUT_LOAD)) u_step_load (
+    .A(step_pending_valid), .B(step_active), .C(step_final), .D(step_paused), .Z(step_load_copy)
+  );
+  LUT4 #(.INIT(LUT_STEP)) u_step_read (
+    .A(step_active), .B(step_paused), .C(step_second), .D(1'b0), .Z(step_read_copy)
+  );
+`else
+  assign step_load_copy = lut(LUT_LOAD, step_pending_valid, step_active, step_final, step_paused);
+  assign step_read_copy = lut(LUT_STEP, step_active, step_paused, step_second, 1'b0);
+`endif
+
+  late_select #(.WIDTH(21)) step_keep (
+    .sel(step_read_copy), .d0({step_x, step_row}), .d1({step_x_advanced, step_row_advanced}), .y(step_address_kept)
+  );
+  late_select #(.WIDTH(21)) step_start (
+    .sel(step_load_copy), .d0(step_address_kept), .d1({step_pending.read_x, step_row_loaded}), .y(step_address_next)
+  );
+
+  always_ff @(posedge clk)
+    {step_x, step_row} <= step_address_next;
 
   // Walk the tiles of a build
   // A build reads only in slots that the steps leave free, and a tile's
@@ -296,6 +356,7 @@ module refine_group
   logic  build_active, build_primed;
   logic [9:0] build_index;
   logic [4:0] build_column;
+  logic       build_column_last;
   logic [4:0] original_available;
   logic       build_at_last, build_whole;
   logic       build_can_read, build_can_finish;
@@ -311,13 +372,15 @@ module refine_group
                             : build_read && !build_priming ? build_index + 10'd1 == build_plan.last_tile : build_at_last;
   assign build_whole_next   = build_load ? build_pending.last_tile == 10'd511 : build_whole;
 
+  logic build_pending_valid_next;
+
+  assign build_pending_valid_next = !rst && (dispatch_build || build_pending_valid && !build_load);
+
   always_ff @(posedge clk) begin
+    build_pending_valid <= build_pending_valid_next;
     if (rst) begin
-      build_pending_valid <= 1'b0;
-      build_active        <= 1'b0;
+      build_active <= 1'b0;
     end else begin
-      if (dispatch_build)  build_pending_valid <= 1'b1;
-      else if (build_load) build_pending_valid <= 1'b0;
       if (build_load)           build_active <= 1'b1;
       else if (build_last_read) build_active <= 1'b0;
     end
@@ -328,17 +391,21 @@ module refine_group
     build_whole   <= build_whole_next;
 
     if (build_load) begin
-      build_plan   <= build_pending;
-      build_index  <= '0;
-      build_column <= '0;
-      build_primed <= 1'b0;
+      build_plan        <= build_pending;
+      build_index       <= '0;
+      build_column      <= '0;
+      build_column_last <= build_pending.across_last == 5'd0;
+      build_primed      <= 1'b0;
     end else if (build_read) begin
       if (build_priming) begin
         build_primed <= 1'b1;
       end else begin
         build_index <= build_index + 10'd1;
-        if (!build_plan.tall)
-          build_column <= build_column == build_plan.across_last ? 5'd0 : build_column + 5'd1;
+        if (!build_plan.tall) begin
+          build_column      <= build_column_last ? 5'd0 : build_column + 5'd1;
+          build_column_last <= build_column_last ? build_plan.across_last == 5'd0
+                                                 : build_column + 5'd1 == build_plan.across_last;
+        end
       end
     end
   end
@@ -384,21 +451,51 @@ module refine_group
   logic signed [12:0] build_x;
   logic [7:0]         build_row;
 
+  // Select the build address last by copies of the load and the read
+  logic signed [12:0] build_x_advanced;
+  logic [7:0]         build_row_advanced;
+  logic [20:0]        build_address_kept, build_address_next;
+  logic               build_load_copy, build_read_copy;
+
+  assign {build_x_advanced, build_row_advanced} = advanced_address(build_x, build_row, build_plan.tall,
+                                                                     build_column_last,
+                                                                     build_plan.read_x);
+
+`ifdef SYNTHESIS
+  LUT4 #(.INIT(LUT_LOAD)) u_build_load (
+    .A(build_pending_valid), .B(build_active), .C(build_can_finish), .D(step_port), .Z(build_load_copy)
+  );
+  LUT4 #(.INIT(LUT_BUILD)) u_build_read (
+    .A(build_can_read), .B(step_port), .C(1'b0), .D(1'b0), .Z(build_read_copy)
+  );
+`else
+  assign build_load_copy = lut(LUT_LOAD, build_pending_valid, build_active, build_can_finish, step_port);
+  assign build_read_copy = lut(LUT_BUILD, build_can_read, step_port, 1'b0, 1'b0);
+`endif
+
+  late_select #(.WIDTH(21)) build_keep (
+    .sel(build_read_copy), .d0({build_x, build_row}), .d1({build_x_advanced, build_row_advanced}),
+    .y(build_address_kept)
+  );
+  late_select #(.WIDTH(21)) build_start (
+    .sel(build_load_copy), .d0(build_address_kept), .d1({build_pending.read_x, build_pending.read_row}),
+    .y(build_address_next)
+  );
+
+  always_ff @(posedge clk)
+    {build_x, build_row} <= build_address_next;
+
+`ifndef SYNTHESIS
   always_ff @(posedge clk) begin
-    if (build_load) begin
-      build_x   <= build_pending.read_x;
-      build_row <= build_pending.read_row;
-    end else if (build_read) begin
-      if (build_plan.tall) begin
-        build_row <= build_row + 8'd8;
-      end else if (build_column == build_plan.across_last) begin
-        build_x   <= build_plan.read_x;
-        build_row <= build_row + 8'd4;
-      end else begin
-        build_x   <= build_x + 13'sd8;
-      end
-    end
+    if (checked && (step_active && step_column_last != (step_column == step_plan.across_last)
+                    || build_active && build_column_last != (build_column == build_plan.across_last)))
+      $error("refine_group %0d: last column flags %b%b", LIST, step_column_last, build_column_last);
+    if (checked && {step_load_copy, step_read_copy, build_load_copy, build_read_copy}
+                   != {step_load, step_read, build_load, build_read})
+      $error("refine_group %0d: load and read copies %b%b%b%b, reference %b%b%b%b", LIST,
+             step_load_copy, step_read_copy, build_load_copy, build_read_copy, step_load, step_read, build_load, build_read);
   end
+`endif
 
   // Request the window block
   // Step reads come first, and a build takes the port when no step reads.
@@ -407,13 +504,34 @@ module refine_group
   logic [7:0]         read_row;
   logic [8:0]         read_offset;
 
+  // Select the read address by the copies beside it
+  logic [29:0] read_other, read_next;
+  logic        prime_copy;
+
+`ifdef SYNTHESIS
+  LUT4 #(.INIT(LUT_PRIME)) u_prime (
+    .A(step_active), .B(step_second), .C(step_prime_ready), .D(1'b0), .Z(prime_copy)
+  );
+`else
+  assign prime_copy = lut(LUT_PRIME, step_active, step_second, step_prime_ready, 1'b0);
+
+  always_ff @(posedge clk)
+    if (checked && prime_copy != step_prime_ahead)
+      $error("refine_group %0d: priming copy %b, reference %b", LIST, prime_copy, step_prime_ahead);
+`endif
+
+  late_select #(.WIDTH(30)) read_build (
+    .sel(prime_copy), .d0({build_x, build_row, build_plan.ring_offset}),
+    .d1({step_pending.read_x, step_pending.read_row, step_pending.ring_offset}), .y(read_other)
+  );
+  late_select #(.WIDTH(30)) read_step (
+    .sel(step_read_copy), .d0(read_other), .d1({step_x, step_row, step_plan.ring_offset}), .y(read_next)
+  );
+
   always_ff @(posedge clk) begin
     if (rst) read_valid <= 1'b0;
     else     read_valid <= step_port || build_read;
-    read_x      <= step_read ? step_x : step_prime_ahead ? step_pending.read_x : build_x;
-    read_row    <= step_read ? step_row : step_prime_ahead ? step_pending.read_row : build_row;
-    read_offset <= step_read ? step_plan.ring_offset
-                 : step_prime_ahead ? step_pending.ring_offset : build_plan.ring_offset;
+    {read_x, read_row, read_offset} <= read_next;
   end
 
   assign port_busy = read_valid;
@@ -823,8 +941,6 @@ module refine_group
   assign builder_tag       = build_tags[STAGE_FRAME];
   assign builder_early_tag = build_tags[STAGE_FRAME-1];
 
-  assign o_req_valid  = build_active && original_tile != build_plan.tile_count
-                        && original_outstanding != 5'(ORIGINAL_DEPTH);
   assign o_req_buffer = build_plan.ctu_buffer;
   assign o_req_tall   = build_plan.tall;
 
@@ -881,6 +997,32 @@ module refine_group
     end
   end
 
+  // Register the request for the next original
+  // A request is made while the build has tiles left to ask for and the
+  // queue has credit. Both are formed for each outcome of this cycle's
+  // request, load and last read, so that the request is a register and its
+  // counters take it through one LUT.
+  logic request_more, request_credit;
+  wire  request_fire = o_req_valid && o_req_ready;
+
+  assign request_more   = build_load ? build_pending.tile_count != 10'd0
+                        : build_active && !build_last_read
+                          && (request_fire ? original_tile + 10'd1 != build_plan.tile_count
+                                           : original_tile != build_plan.tile_count);
+  assign request_credit = rst || (request_fire == original_pop ? original_outstanding != 5'(ORIGINAL_DEPTH)
+                                  : request_fire ? original_outstanding != 5'(ORIGINAL_DEPTH - 1)
+                                  : original_outstanding != 5'(ORIGINAL_DEPTH + 1));
+
+  always_ff @(posedge clk)
+    o_req_valid <= !rst && request_more && request_credit;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (checked && o_req_valid != (build_active && original_tile != build_plan.tile_count
+                                   && original_outstanding != 5'(ORIGINAL_DEPTH)))
+      $error("refine_group %0d: registered request %b", LIST, o_req_valid);
+`endif
+
   // Register the port conditions of the build
   // The port decision would otherwise take the step walk's state, the
   // build's originals and its trail in one cycle. Whether the build can read
@@ -896,12 +1038,30 @@ module refine_group
   assign tile_advanced = !build_at_last && original_any_taken && clear_step;
   assign tile_held     = build_active && !build_priming && original_any_kept && clear_hold;
 
+  // Form the conditions with the port taken by a step and with it free
+  // The step port comes from the step walk's registers, which the placer
+  // may put far from the build's, so it only selects between the two.
+  logic load_busy, load_free;
+  logic ready_busy, ready_free, priming_busy, priming_free;
+  logic at_last_busy, at_last_free, whole_busy, whole_free;
+
+  assign load_busy    = build_pending_valid && !build_active;
+  assign load_free    = build_pending_valid && (!build_active || build_can_finish);
+  assign ready_busy   = load_busy ? tile_load : tile_held;
+  assign ready_free   = load_free ? tile_load : !build_can_read ? tile_held
+                      : build_priming ? tile_primed : tile_advanced;
+  assign priming_busy = load_busy ? build_pending.tall : build_active && build_priming;
+  assign priming_free = load_free ? build_pending.tall : !build_can_read && build_active && build_priming;
+  assign at_last_busy = load_busy ? build_pending.last_tile == 10'd0 : build_at_last;
+  assign at_last_free = load_free ? build_pending.last_tile == 10'd0
+                      : build_can_read && !build_priming ? build_index + 10'd1 == build_plan.last_tile
+                      : build_at_last;
+  assign whole_busy   = load_busy ? build_pending.last_tile == 10'd511 : build_whole;
+  assign whole_free   = load_free ? build_pending.last_tile == 10'd511 : build_whole;
+
   always_ff @(posedge clk) begin
-    logic tile_ready, priming;
-    tile_ready = build_load ? tile_load : !build_read ? tile_held : build_priming ? tile_primed : tile_advanced;
-    priming    = build_load ? build_pending.tall : !build_read && build_active && build_priming;
-    build_can_read   <= !rst && (tile_ready || priming);
-    build_can_finish <= !rst && tile_ready && build_at_last_next;
+    build_can_read   <= !rst && (step_port ? ready_busy || priming_busy : ready_free || priming_free);
+    build_can_finish <= !rst && (step_port ? ready_busy && at_last_busy : ready_free && at_last_free);
 
     // Let a whole-buffer build take group 0's port from an integer or half step
     // A group that has just finished a pass of a 128 by 128 CU would start
@@ -911,7 +1071,7 @@ module refine_group
     // cycles and saves group 1 about a thousand. Group 1 runs pass 1 of every
     // context and is the busier group, so it does not pause, and its builds
     // take the free slots of its quarter steps.
-    step_paused <= !rst && tile_ready && build_whole_next
+    step_paused <= !rst && (step_port ? ready_busy && whole_busy : ready_free && whole_free)
                    && !step_two_pass_next && LIST == 0;
   end
 
@@ -980,7 +1140,7 @@ module refine_group
   assign original_samples = original_queue[queue_read];
 
   // Build targets for the other group
-  logic       built_last;
+  logic       built_last, built_done;
   logic [4:0] built_context;
 
   target_builder #(.SAMPLE_BITS(SAMPLE_BITS)) builder (
@@ -989,7 +1149,7 @@ module refine_group
     .in_tall(builder_tag.tall), .in_tile(builder_tag.tile), .early_weight(builder_early_tag.weight),
     .early_phase_x(builder_early_tag.phase_x), .early_phase_y(builder_early_tag.phase_y),
     .in_frame(build_frame), .original_take(original_pop), .original_in(original_samples),
-    .out_valid(build_valid), .out_last(built_last), .out_context(built_context),
+    .out_valid(build_valid), .out_last(built_last), .out_done(built_done), .out_context(built_context),
     .out_tile(build_tile), .out_data(build_data)
   );
 
@@ -1010,9 +1170,28 @@ module refine_group
   logic [QB:0]  step_write, step_take, build_write, build_take;
   logic [QB:0]  outstanding;
 
-  wire step_finished  = result_tag.valid && result_tag.final_slot;
-  wire build_finished = build_valid && built_last;
   logic step_waiting, build_waiting;
+
+  // Register the finish of a step and of a build
+  // Both are formed a stage early, so that the queues' flags and pointers
+  // take only registers and can sit together.
+  /* verilator lint_off UNUSEDSIGNAL */
+  step_tag_t result_before_tag;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic      step_finished, build_finished;
+
+  assign result_before_tag = step_tags[STAGE_RESULT-1];
+  assign build_finished    = built_done;
+
+  always_ff @(posedge clk)
+    step_finished <= !rst && result_before_tag.valid && result_before_tag.final_slot;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (checked && {step_finished, build_finished}
+                   != {result_tag.valid && result_tag.final_slot, build_valid && built_last})
+      $error("refine_group %0d: registered finishes %b%b", LIST, step_finished, build_finished);
+`endif
 
   wire emit_step      = step_waiting;
   wire emit_build     = !emit_step && build_waiting;
@@ -1082,41 +1261,146 @@ module refine_group
   assign room_same        = outstanding < (QB+1)'(RESULT_DEPTH);
   assign room_down        = outstanding_down < (QB+1)'(RESULT_DEPTH);
 
+  // Register the ready
+  // The command register is free next cycle when it is empty then or its
+  // command moves on to a walk. That is formed for a command accepted now
+  // and for the one held, so that the accept is one LUT from registers and
+  // the dispatch is off its path.
+  logic room_next, free_accepted, free_held, ready_next;
+
+  assign room_next     = accept == count_emit ? room_same : accept ? room_up : room_down;
+  assign free_accepted = cmd.kind == STEP_BUILD ? !build_pending_valid_next : !step_pending_valid_next;
+  assign free_held     = !incoming_valid || dispatch
+                         || (incoming_build ? !build_pending_valid_next : !step_pending_valid_next);
+  assign ready_next    = !rst && room_next && (accept ? free_accepted : free_held);
+
+  always_ff @(posedge clk)
+    cmd_ready <= ready_next;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (checked && cmd_ready != ((!incoming_valid || dispatch) && room))
+      $error("refine_group %0d: registered ready %b, reference %b", LIST, cmd_ready, (!incoming_valid || dispatch) && room);
+`endif
+
   // Read the step queue at the next take pointer
   // The block RAM's output comes late in the cycle, so it meets one select
   // in front of the result register. A result written in the cycle of the
   // read passes around the block RAM, whose read of that word is undefined.
   logic [QB:0]  step_take_next;
-  step_result_t queue_word, step_passed, result_other, result_next;
-  logic         step_bypass, take_read;
+  step_result_t queue_word, step_passed, result_next;
 
   assign step_take_next = rst ? '0 : emit_step ? step_take + 1'b1 : step_take;
 
+  // Address the block RAM from copies beside it
+  // The take pointer, its successor and the waiting flag are copied for the
+  // address alone, so that only registers cross the group to the block RAM
+  // and the address takes one LUT there.
+  logic [QB-1:0] address_take, address_take_up, step_address;
+  logic [QB-1:0] step_take_up_next;
+  logic          address_waiting;
+
+  assign step_take_up_next = rst ? QB'(1) : emit_step ? step_take[QB-1:0] + QB'(2) : step_take[QB-1:0] + QB'(1);
+
+  register_copy #(.WIDTH(2*QB+1)) address_copy (
+    .clk, .d({step_take_next[QB-1:0], step_take_up_next, step_waiting_next}),
+    .q({address_take, address_take_up, address_waiting})
+  );
+
+  assign step_address = rst ? '0 : address_waiting ? address_take_up : address_take;
+
   always_ff @(posedge clk) begin
-    queue_word  <= step_results[step_take_next[QB-1:0]];
-    step_bypass <= step_finished && step_write[QB-1:0] == step_take_next[QB-1:0];
+    queue_word  <= step_results[step_address];
     step_passed <= finished;
   end
 
-  always_comb begin
-    result_other = step_passed;
-    if (emit_build) begin
-      result_other            = '0;
-      result_other.context_id = build_results[build_take[QB-1:0]];
-      result_other.kind       = STEP_BUILD;
-    end
+  // Decide the select a cycle ahead
+  // Whether the result comes from the block RAM and whether it is a build
+  // are registered from the waiting flags' next state, one copy per word of
+  // the result, so that the flags' route from the queues ends in registers
+  // beside the result.
+  localparam int RESULT_WORDS = ($bits(step_result_t) + 31) / 32;
+
+  // A build result is zero but for its context and kind
+  localparam step_result_t BUILD_WORD     = '{context_id: 5'd0, kind: STEP_BUILD, centre_cost: 32'd0, cost: '0};
+  localparam logic [15:0]  LUT_TAKE_CLEAR = 16'hC0CA;  // C ? B : !D && A
+  localparam logic [15:0]  LUT_TAKE_SET   = 16'hCFCA;  // C ? B : D || A
+
+  logic [4:0]              other_context;
+  logic                    emit_build_next, take_read_next;
+  logic [RESULT_WORDS-1:0] take_read, take_build;
+
+  // Keep the step queue's pointer distance and whether it is 0 or 1
+  // A result written where the next take reads is passed around the block
+  // RAM. The flags give that compare from registers, so the select's copies
+  // take no adder or pointer compare.
+  logic [QB-1:0] step_distance, step_distance_next;
+  logic          step_distance_0, step_distance_1, bypass_next;
+
+  assign step_distance_next = rst ? '0 : step_distance + QB'(step_finished) - QB'(emit_step);
+  assign bypass_next        = step_finished && (rst ? step_write[QB-1:0] == '0
+                                                 : emit_step ? step_distance_1 : step_distance_0);
+
+  always_ff @(posedge clk) begin
+    step_distance   <= step_distance_next;
+    step_distance_0 <= step_distance_next == QB'(0);
+    step_distance_1 <= step_distance_next == QB'(1);
   end
 
-  assign take_read = !emit_build && !step_bypass;
+  assign emit_build_next = !step_waiting_next && build_waiting_next;
+  assign take_read_next  = !emit_build_next && !bypass_next;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (checked && bypass_next != (step_finished && step_write[QB-1:0] == step_take_next[QB-1:0]))
+      $error("refine_group %0d: bypass from the distance %b", LIST, bypass_next);
+`endif
+
+  for (genvar w = 0; w < RESULT_WORDS; w++) begin : g_select_copy
+    register_copy #(.WIDTH(2)) copy (.clk, .d({take_read_next, emit_build_next}), .q({take_read[w], take_build[w]}));
+  end
+
+  assign other_context = take_build[RESULT_WORDS-1] ? build_results[build_take[QB-1:0]] : step_passed.context_id;
 
 `ifdef SYNTHESIS
   // Place the select in one LUT per bit, with the block RAM's output on an
-  // input of its own. Yosys had put that output two LUTs deep.
+  // input of its own. Yosys had put that output two LUTs deep. Below the
+  // context the LUT also forms the constant bits of a build result.
   for (genvar i = 0; i < $bits(step_result_t); i++) begin : g_take
-    LUT4 #(.INIT(16'hCACA)) u_take (.A(result_other[i]), .B(queue_word[i]), .C(take_read), .D(1'b0), .Z(result_next[i]));
+    if (i >= $bits(step_result_t) - 5) begin : g_context
+      LUT4 #(.INIT(LUT_SELECT)) u_take (
+        .A(other_context[i - ($bits(step_result_t) - 5)]), .B(queue_word[i]), .C(take_read[i / 32]), .D(1'b0),
+        .Z(result_next[i])
+      );
+    end else begin : g_other
+      LUT4 #(.INIT(BUILD_WORD[i] ? LUT_TAKE_SET : LUT_TAKE_CLEAR)) u_take (
+        .A(step_passed[i]), .B(queue_word[i]), .C(take_read[i / 32]), .D(take_build[i / 32]),
+        .Z(result_next[i])
+      );
+    end
   end
 `else
-  assign result_next = take_read ? queue_word : result_other;
+  for (genvar i = 0; i < $bits(step_result_t); i++) begin : g_take
+    if (i >= $bits(step_result_t) - 5) begin : g_context
+      assign result_next[i] = lut(LUT_SELECT, other_context[i - ($bits(step_result_t) - 5)], queue_word[i],
+                                  take_read[i / 32], 1'b0);
+    end else begin : g_other
+      assign result_next[i] = lut(BUILD_WORD[i] ? LUT_TAKE_SET : LUT_TAKE_CLEAR, step_passed[i], queue_word[i],
+                                  take_read[i / 32], take_build[i / 32]);
+    end
+  end
+
+  // Check the copies against the selects formed in their own cycle
+  logic step_bypass;
+
+  always_ff @(posedge clk) begin
+    step_bypass <= step_finished && step_write[QB-1:0] == step_take_next[QB-1:0];
+    if (checked && step_address != step_take_next[QB-1:0])
+      $error("refine_group %0d: queue address %0d, take pointer %0d", LIST, step_address, step_take_next[QB-1:0]);
+    if (checked && (take_read != {RESULT_WORDS{!emit_build && !step_bypass}} || take_build != {RESULT_WORDS{emit_build}}))
+      $error("refine_group %0d: result selects %b %b, emit of a build %b, bypass %b", LIST,
+             take_read, take_build, emit_build, step_bypass);
+  end
 `endif
 
   always_ff @(posedge clk) begin
@@ -1131,7 +1415,7 @@ module refine_group
       result_valid <= 1'b0;
     end else begin
       outstanding  <= accept == count_emit ? outstanding : accept ? outstanding_up : outstanding_down;
-      room         <= accept == count_emit ? room_same : accept ? room_up : room_down;
+      room         <= room_next;
       if (step_finished)  step_write  <= step_write + 1'b1;
       if (build_finished) build_write <= build_write + 1'b1;
       if (emit_build)     build_take  <= build_take + 1'b1;
