@@ -167,3 +167,28 @@ full_ra_1080p_128x128 10: exit 0, 165 passed, 0 failed, trace identical
 ```
 
 All 24 runs pass and all 24 traces are byte-identical, so every figure of the tables above holds for 09985f7 at the core level. The receive queue's added cycle of latency is outside the core bench and is not in these figures.
+
+## Tree of 54b26a7
+
+The merged tree of 54b26a7 carries the early release of column groups and group 1's whole-buffer builds in its quarter steps' free slots (run record "Random access with 128 by 128 CUs within its rate"), the second pass over the group sequencer's timing, which keeps every cycle, and the receiver's word clock changes, which the core bench does not contain. Its 24 short core bench traces at each width are byte-identical to those of the rate change's branch, so the timing pass kept its cycles on top of it. The twelve long streams ran again at both widths with the benches of 54b26a7 (`tb/core/run.sh` builds, then each stream with `--rx-stall 0 --rec-stall 0 --jobs-per-packet 64 --line-rate`, four side by side). The figures in brackets are those of 96bc4c0 and 09985f7, whose traces were identical.
+
+| Stream | Budget (M) | 8-bit cycles (before) | 8-bit longest wait (µs) | 10-bit cycles (before) | 10-bit longest wait (µs) | Results |
+|---|---|---|---|---|---|---|
+| full_ld_1080p_16x16 | 4.0 | 2,768,289 (2,773,295) | 335.3 | 2,779,125 (2,784,131) | 335.2 | 8,160 and 8,160 passed, all match |
+| full_ld_1080p_64x4 | 4.0 | 2,765,927 (2,769,264) | 337.7 | 2,781,344 (2,784,681) | 341.0 | 8,100 and 8,100 passed, all match |
+| full_ld_1080p_mixed | 4.0 | 2,782,059 (2,794,116) | 385.7 | 2,798,492 (2,806,008) | 396.6 | 7,940 and 7,940 passed, all match |
+| full_ra_1080p_128x128 | 2.0 | 1,967,917 (2,082,804) | 260.0 | 1,967,075 (2,081,663) | 260.0 | 165 and 165 passed, all match |
+| full_ra_1080p_16x16 | 2.0 | 1,631,047 (1,663,093) | 178.9 | 1,648,807 (1,677,580) | 181.6 | 8,160 and 8,160 passed, all match |
+| full_ra_1080p_16x8 | 2.0 | 1,625,925 (1,625,925) | 40.7 | 1,625,924 (1,625,924) | 40.6 | 16,200 and 16,200 passed, all match |
+| full_ra_1080p_32x8 | 2.0 | 1,626,612 (1,658,165) | 182.0 | 1,647,588 (1,675,974) | 183.8 | 8,100 and 8,100 passed, all match |
+| full_ra_1080p_4x64 | 2.0 | 1,755,708 (1,767,182) | 205.2 | 1,776,916 (1,783,465) | 209.8 | 8,400 and 8,400 passed, all match |
+| full_ra_1080p_64x4 | 2.0 | 1,628,320 (1,659,704) | 182.7 | 1,647,210 (1,677,053) | 186.1 | 8,100 and 8,100 passed, all match |
+| full_ra_1080p_8x8 | 2.0 | 1,679,523 (1,679,523) | 72.8 | 1,679,516 (1,679,516) | 72.5 | 32,400 and 32,400 passed, all match |
+| full_ra_1080p_five_index | 2.0 | 2,766,087 (2,771,093) | 339.1 | 2,779,395 (2,784,401) | 336.6 | 8,160 and 8,160 passed, all match |
+| full_ra_1080p_mixed | 2.0 | 1,815,740 (1,849,468) | 306.7 | 1,824,251 (1,847,835) | 316.0 | 8,257 and 8,257 passed, all match |
+
+Every result of the 24 runs matches the model. Every random-access stream but the five-index picture is within 2.0 M cycles, 128 by 128 CUs at 1,967,917 (98.4%), and every low-delay stream within 4.0 M. The five-index picture takes 138% of a random-access budget and slips, as the specification states. The longest wait is 396.6 µs (low delay, mixed CUs, 10 bits), against 385.7 µs at 8 bits, so every stream meets the 500 µs limit. Against 09985f7 the longest waits grew on most streams, on the 128 by 128 stream from 246.2 to 260.0 µs.
+
+```
+core_bench: 1967917 cycles per picture (16.399 ms at 120 MHz)
+```
