@@ -467,6 +467,34 @@ together with the test or run that shows the fix works.
        Throughput). Its longest wait from a CTU's last job stays 327 µs,
        because credits hold the host back.
      - Full-length run of the five-index picture (``runs/rate-two-groups.md``)
+   * - C6
+     - The early release of column groups frees the group of a row's last
+       column while the row's last CTU still reads it. In a 1920 by 136
+       picture, CTU 14 of row 0 holds one 16 by 16 job at column 1904 with
+       both start vectors at 96 quarter samples, so its bound is column 1920
+       and groups 71 to 79 are freed at its end, 1,104 cycles before its
+       result, while every read of the job clamps to column 1919 in group
+       79. Only the two-CTU credit limit kept the host from writing that
+       slot, and the benches' checks used the unclamped column.
+     - high
+     - The last CTU of a row keeps the row's last group until its results.
+       The benches' checks hold the reach to the picture's last column
+       (specification, Credits and sending order).
+     - Core bench case ``edge_clamp_release``, whose freed-group check fails
+       on the earlier RTL (group 79 freed while job 14 reads column 1919)
+       and passes with the fix (``runs/rate-128-cus.md``)
+   * - C7
+     - The interface gave the early release's rule without the limits that
+       the board applies (each vector held to 9 bits, nothing at or beyond
+       the next CTU's first group, the last group of a row kept), so a
+       checker written from it would flag correct credits, for example CTU
+       5 with one 8 by 8 job at column 640 and a vector of 600 quarter
+       samples, where the interface frees up to group 31 and the board up
+       to group 28.
+     - low
+     - The interface says only that groups no read reaches may be freed
+       early, in sending order, and the specification keeps the rule.
+     - None, a document change
    * - W1
      - A block near the right picture edge reads ring columns past the last
        column, and these can lie in the slot that takes the next CTU row's

@@ -309,13 +309,10 @@ every group of the row is freed with the row's last CTU.
 
 Some of these groups can be freed before the CTU's results, so a credit for
 groups is no sign that a CTU's results have been sent. Once a CTU's end
-packet has arrived and the CTU is the oldest one held, the board frees the
-groups that lie wholly left of column ``x + (vx >> 2) - 8`` for every job
-of the CTU and for both lists, with ``x`` the CU's picture column and
-``vx`` the start vector's horizontal part in quarter samples, because no
-read of those jobs reaches them. Groups are still freed in the order in
-which they were sent, and the totals only grow, so you need not tell an
-early credit from another.
+packet has arrived and the CTU is the oldest one held, the board may free
+groups that no read of the CTU's jobs reaches. Groups are still freed in
+the order in which they were sent, and the totals only grow, so you need
+not tell an early credit from another, nor predict one.
 
 Loss and relock
 ~~~~~~~~~~~~~~~

@@ -754,15 +754,20 @@ column. Core control takes the lowest ``x + (vx >> 2) - 8`` over both lists
 and every job received since the previous CTU end, flagged jobs included,
 and divides it by 24 once the CTU end has arrived and the CTU has been
 checked. It holds each ``vx >> 2`` to the range -256 to 255 first, which
-changes only jobs outside the window, since those are never searched. When that CTU is the oldest one held, the groups of the row below
-that group number, and below the first group of the next CTU, are freed at
-once, and the rest with the CTU. A stream of 128 by 128 CUs whose vectors
+changes only jobs outside the window, since those are never searched.
+When that CTU is the oldest one held, the groups of the row below that
+group number, and below the first group of the next CTU, are freed at
+once, and the rest with the CTU. A read right of the picture takes its last
+column, so the last CTU of a row keeps the row's last group until its
+results, wherever its bound lies. A stream of 128 by 128 CUs whose vectors
 stay within a few samples frees two or three groups of each list this way
 before its results, which lets the next CTU's window follow while the
 oldest CTU is still searched. A CTU whose end was lost, or whose buffer is
 opened again before its bound is taken, frees all its groups with the CTU.
 At every credit record the core bench checks that no freed group reaches
-column ``x + (vx >> 2) - 5`` of a job still owed in its CTU row.
+column ``x + (vx >> 2) - 5``, held to the picture's last column, of a job
+still owed in its CTU row. The case ``edge_clamp_release`` has a job whose
+every read clamps to column 1919 of a 1920-column picture.
 
 A later CTU can finish first. Jobs start in arrival order, but a context
 waits for target pages at every pass, each group grants its pages to the

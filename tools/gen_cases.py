@@ -676,6 +676,27 @@ def build_right_edge_next_row(name, seed):
     return case
 
 
+def build_edge_clamp_release(name, seed):
+    # The last CTU of row 0 holds one CU whose vectors point past column
+    # 1919, so every read of it clamps to the last column. The bound of the
+    # early release lies right of the picture there, and the group of the
+    # last column must still be kept until the CU's result.
+    rng = random.Random(seed)
+    width, height = 1920, 136
+    case = Case(name, "last CTU of row 0 with one job whose reads all clamp to column 1919", width, height, False)
+    layer = random_layer(rng, width, height, 4, 2.5)
+    case.planes = plain_planes(case, rng, layer)
+    case.params = [(0, 96, DEFAULT_MVD_BITS, DEFAULT_IDX_BITS)]
+
+    cus = [(128 * column + 32, 32, 16, 16) for column in range(14)]
+    cus += [(1904, 0, 16, 16)]
+    cus += [(128 * column + 32, 128, 8, 8) for column in range(4)]
+    for cu in ctu_sorted(cus, width):
+        vector = (96, 0) if cu[0] == 1904 else (0, 0)
+        case.add_job(cu, 0, vector, vector, vector, vector)
+    return case
+
+
 def quadrant_layout(width, height, shapes):
     # each 64x64 quadrant of each CTU is tiled with the next shape of the list
     cus = []
@@ -896,6 +917,7 @@ SHORT_CASES = [
     ("mixed_random_ld", lambda seed: build_mixed("mixed_random_ld", True, seed)),
     ("narrow_picture", lambda seed: build_narrow_picture("narrow_picture", seed)),
     ("right_edge_next_row", lambda seed: build_right_edge_next_row("right_edge_next_row", seed)),
+    ("edge_clamp_release", lambda seed: build_edge_clamp_release("edge_clamp_release", seed)),
 ]
 
 STUDY_CASES = [

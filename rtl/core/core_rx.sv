@@ -604,6 +604,13 @@ module core_rx
     early_left <= early_sum < 0 ? 16'd0 : 16'(early_sum);
   end
 
+  // Limit each CTU's early release
+  logic [1:0][8:0] early_limit;
+
+  for (genvar b = 0; b < 2; b++) begin : g_early_limit
+    assign early_limit[b] = ctu[b].freed_upto - 9'(ctu[b].row_end);
+  end
+
 `ifndef SYNTHESIS
   always_ff @(posedge clk)
     if (!rst && push_valid && reach_valid[0]) $error("core_rx: jobs pushed in two cycles in a row");
@@ -1024,12 +1031,14 @@ module core_rx
       end
 
       // record the first group that the CTU's jobs read, at most its first kept one
+      // A read right of the picture takes its last column, so a CTU at the
+      // end of its row keeps the last group until its results.
       if (early_take) begin
         if (early_buffer) begin
-          ctu[1].early_upto  <= quotient < 12'(ctu[1].freed_upto) ? 9'(quotient) : ctu[1].freed_upto;
+          ctu[1].early_upto  <= quotient < 12'(early_limit[1]) ? 9'(quotient) : early_limit[1];
           ctu[1].early_known <= 1'b1;
         end else begin
-          ctu[0].early_upto  <= quotient < 12'(ctu[0].freed_upto) ? 9'(quotient) : ctu[0].freed_upto;
+          ctu[0].early_upto  <= quotient < 12'(early_limit[0]) ? 9'(quotient) : early_limit[0];
           ctu[0].early_known <= 1'b1;
         end
       end

@@ -196,6 +196,7 @@ class Host {
   // groups freed by the last credit record, as picture, CTU row and group
   std::vector<std::array<int, 3>> take_freed() { return std::exchange(freed_now_, {}); }
   size_t picture_index(int ctu) const { return picture_of(ctu); }
+  int picture_width(size_t picture) const { return pictures_[picture].source->width; }
   bool done() const { return next_ctu_ >= ctus_ && pending_.empty(); }
   bool issued(int number) const { return issued_.count(number) > 0; }
   int last_issued() const { return last_issued_; }
@@ -769,14 +770,16 @@ int main(int argc, char** argv) {
 
       // A freed group may take the next group's data at once, so no job
       // still owed may read it. A job reads at most 5 columns left of the
-      // whole-sample part of either start vector.
+      // whole-sample part of either start vector, and a read right of the
+      // picture takes its last column.
       for (const auto& [picture, row, group] : host.take_freed()) {
         ++groups_checked;
         for (int number : host.outstanding()) {
           int index = job_of[number];
           const bcw::Job& job = *jobs[index];
           if (static_cast<int>(host.picture_index(host.ctu_of(index))) != picture || job.y >> 7 != row) continue;
-          int reach = std::max(0, job.x + std::min(job.mv[0].x >> 2, job.mv[1].x >> 2) - 5);
+          int reach = std::min(host.picture_width(static_cast<size_t>(picture)) - 1,
+                               std::max(0, job.x + std::min(job.mv[0].x >> 2, job.mv[1].x >> 2) - 5));
           if (reach < 24 * (group + 1)) {
             std::printf("FAIL group %d of CTU row %d freed at cycle %" PRIu64 " while job %d can read column %d\n",
                         group, row, cycle - start, number, reach);

@@ -458,8 +458,8 @@ void HostLink::on_status(const Record& r) {
 
 // A group takes the ring slot of the group sent 18 before it in the epoch. Fail when a CTU of the epoch that
 // still waits for a result reads that older group, whatever the credits said. A job reads no column more than
-// 5 left of the whole-sample part of either start vector, and the board may free the groups left of that
-// before the CTU's results.
+// 5 left of the whole-sample part of either start vector, a read right of the picture takes its last column, and the
+// board may free the groups left of that before the CTU's results.
 void HostLink::check_slot_reuse(int list, int group, int64_t now) {
   std::vector<SentGroup>& sent = epoch_groups_[list];
   if (sent.size() >= size_t(kRingSlots)) {
@@ -475,7 +475,8 @@ void HostLink::check_slot_reuse(int list, int group, int64_t now) {
       for (size_t i = ctu.first_job; i < ctu.end_job; i++) {
         if (!bench_.jobs[i].results.empty() || bench_.jobs[i].lost) continue;
         const auto& job = bench_.test_case.jobs[i];
-        if (std::max(0, job.x + (std::min(job.mv[0][0], job.mv[1][0]) >> 2) - 5) >= 24 * (old.group + 1)) continue;
+        int reach = std::min(bench_.test_case.width - 1, std::max(0, job.x + (std::min(job.mv[0][0], job.mv[1][0]) >> 2) - 5));
+        if (reach >= 24 * (old.group + 1)) continue;
         bench_.fail("list %d group %d overwrites group %d in slot %zu while CTU (%d, %d) still reads it for job %d",
                     list, group, old.group, sent.size() % kRingSlots, ctu.column, ctu.row,
                     bench_.test_case.jobs[i].number);

@@ -244,3 +244,16 @@ core level. The early release depends on the vectors: a 128 by 128 stream whose 
 early, and no such stream was run. The buffer ownership model does not include the early release. The refinement
 group was not timed again, and neither were the group benches, the netlist runs or the top-level regression at 8
 bits. core_rx was timed on seed 1 only, and misses its figure.
+
+## Review of the early release
+
+The early release changes the architecture, so it was reviewed by working concrete cases through the requirements and the changed specification and interface alone. The review found two faults (review rows C6 and C7) and found the 5-column bound, the ordering across CTU rows, pictures, losses and resets, the host's reading of credits and the relock derivation of 588 µs sound.
+
+C6: every window column is clamped to the picture before the ring mapping, so a job whose reads start right of the picture reads the last column. For the last CTU of a row the group cap is every group of the row, and the bound could pass the last group. In `edge_clamp_release` (a 1920 by 136 picture, CTU 14 of row 0 holding one 16 by 16 job at column 1904 with both start vectors at 96 quarter samples) the bound is column 1920, and groups 71 to 79 were freed at the CTU's end, 1,104 cycles before job 14's result, while every read of the job takes column 1919 of group 79. Only the two-CTU credit limit kept the host from the slot. The benches' checks used the unclamped reach, 1923, so neither saw it. Both checks now hold the reach to the picture's last column, and the case was added to the generator. On the RTL of 54b26a7 the core bench then fails it:
+
+```
+FAIL group 79 of CTU row 0 freed at cycle 156112 while job 14 can read column 1919
+19 passed, 2 failed
+```
+
+core_rx now caps a row-end CTU's early release one group below its full release, so the row's last group waits for the results, and the case passes (19 passed, 0 failed). C7: the interface gave the rule without the board's limits, so it now says only that groups no read reaches may be freed early, in sending order, and the specification keeps the rule.
