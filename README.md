@@ -41,17 +41,23 @@ merged in 09985f7 (group sequencer, core control and the receive queue's
 read) keep all 24 short traces identical to those of 350a17d at both widths
 (runs/ci-9.md), and the twelve long streams give traces identical to
 96bc4c0's at both widths on 09985f7 (runs/rate-current-tree.md, section
-Tree of 09985f7). Met means shown by a run; open means
+Tree of 09985f7). The early release of column group credits and
+group 1's whole-buffer builds in its quarter steps' free slots, merged in
+b78592e, change cycles. On 54b26a7, which adds the group sequencer's
+second timing pass on top, every core bench run passes at both widths with
+traces identical to those of the rate change alone, and the twelve long
+streams match the model at both widths (runs/rate-current-tree.md, section
+Tree of 54b26a7). Met means shown by a run; open means
 missed, unchecked or not built, with the reason in the known issues.
 
 | Requirement | State | Evidence |
 |---|---|---|
 | Search algorithm, bit-exact against the model | met in simulation | Core bench with the RTL groups: every result of 24 runs (16 cases, 7 fault scenarios and a stream of two pictures of different widths) matches at 10-bit and at 8-bit samples (runs/window-review-cases.md); twelve full-length 1080p streams (122,142 jobs) match on 96bc4c0 at 8-bit and at 10-bit samples (runs/rate-current-tree.md) |
 | Top-level testbench against the model, with skew, drift, stalls, errors and resets | met except the listed latency miss | 31 of 33 runs pass at the full link rate, at 10-bit samples on 79b31ca (runs/link-directed-cases.md) and at the synthesized 8 bits on 81d16c2 (runs/top-regression-5.md); `window_edges` and `window_edges_224` match the model and miss only the 500 µs limit. With the two cases of runs/window-review-cases.md and the scenario `clock_stop_held`, 34 of 36 pass on dc8027e at 10 and at 8 bits, and the two that fail are the latency misses (runs/clock-stop-cut-packet.md). With the receive queue's registered read (8b0eee2) the same 34 of 36 pass at both widths and the seven link-loss scenarios pass at seeds 1 to 10 (runs/receive-queue-read.md); CI passes the 10-bit regression on 09985f7 (runs/ci-9.md) |
-| Random access at 1080p60 | met at core level except 128 by 128 CUs | 96bc4c0 at 8-bit samples: 1.63 M to 1.85 M cycles per picture against 2.0 M for 16 by 16, 64 by 4, 4 by 64, 32 by 8, 8 by 8, 16 by 8 and mixed CUs; 2.08 M (104.1%) for 128 by 128 CUs, the same at 10 bits (runs/rate-current-tree.md) |
-| Low delay at 1080p30 | met at core level | 96bc4c0 at 8-bit samples: 2.77 M to 2.79 M cycles per picture against 4.0 M for 16 by 16, 64 by 4 and mixed CUs (runs/rate-current-tree.md) |
-| Results within 500 µs of a CTU's last job | met for the required streams | At most 378.8 µs over the twelve full-length streams at 8-bit samples and 361.9 µs at 10 bits on 96bc4c0 (runs/rate-current-tree.md); two stress cases miss it at the top level |
-| Flag, relock and resume within 2 ms after a link loss | met in simulation, derived at full load | Top-level scenarios `clock_stop`, `clock_stop_jobs`, `clock_stop_held`, `lost_jobs`, `crc_group`, `lost_status` and `clock_loss_held` pass at every seed from 1 to 40 on dc8027e, 280 runs, and in the 160 runs that stop the clock the new credit epoch follows within 86.1 µs of its return (runs/clock-stop-cut-packet.md); `clock_loss_held` flags its 64 lost jobs within 23 µs with the clock still stopped; relock derived at 639 µs at full load (specification, Relock time; runs/link-scenarios.md) |
+| Random access at 1080p60 | met at core level | 54b26a7 at 8-bit samples: 1.63 M to 1.82 M cycles per picture against 2.0 M for 16 by 16, 64 by 4, 4 by 64, 32 by 8, 8 by 8, 16 by 8 and mixed CUs, and 1.97 M (98.4%) for 128 by 128 CUs, from 2.08 M before the early credits; the 10-bit figures are within 1.3% of these (runs/rate-current-tree.md, runs/rate-128-cus.md). The 128 by 128 figure holds for vectors near the CU, as in the generated stream (known issue 3) |
+| Low delay at 1080p30 | met at core level | 54b26a7 at 8-bit samples: 2.77 M to 2.78 M cycles per picture against 4.0 M for 16 by 16, 64 by 4 and mixed CUs, 2.78 M to 2.80 M at 10 bits (runs/rate-current-tree.md) |
+| Results within 500 µs of a CTU's last job | met for the required streams | At most 385.7 µs over the twelve full-length streams at 8-bit samples and 396.6 µs at 10 bits on 54b26a7 (runs/rate-current-tree.md); two stress cases miss it at the top level |
+| Flag, relock and resume within 2 ms after a link loss | met in simulation, derived at full load | Top-level scenarios `clock_stop`, `clock_stop_jobs`, `clock_stop_held`, `lost_jobs`, `crc_group`, `lost_status` and `clock_loss_held` pass at every seed from 1 to 40 on dc8027e, 280 runs, and in the 160 runs that stop the clock the new credit epoch follows within 86.1 µs of its return (runs/clock-stop-cut-packet.md); `clock_loss_held` flags its 64 lost jobs within 23 µs with the clock still stopped; relock derived at 588 µs at full load with the early credits (specification, Relock time; runs/rate-128-cus.md) |
 | Jobs flagged, never dropped, results recovered on the return link | met in simulation | In the seven link-loss scenarios at seeds 1 to 40, every job comes back searched or `LINK_LOSS`, the jobs of a packet that the receiver finishes from its input stages after the clock returns included (`clock_stop_held` at every seed, `clock_stop_jobs` at seed 22, runs/clock-stop-cut-packet.md). Results are numbered and kept in a 256-entry replay buffer; scenarios `result_replay`, `replay_late`, `replay_draining`, `credit_violation`, `reset_transmit_end` and `reset_transmit_burst` pass (runs/link-replay.md, runs/link-scenarios.md, runs/result-backpressure.md, runs/link-directed-cases.md) |
 | Each domain reset alone, with an access in the first cycle after | met in simulation | Board bench and top-level scenarios `reset_receive`, `reset_transmit`, `reset_core`, `reset_transmit_end`, `reset_transmit_burst` |
 | 50,700 LUTs | open | 60,231 LUTs at 8-bit samples on 09985f7 (runs/ci-9.md), 59,542 on f79fbd0 (runs/ci-8.md), 59,157 on d9a48ba (runs/fit-cut-cells.md), and 69,916 at 10 bits on 96bc4c0, whose RTL is d9a48ba's (runs/synth-10bit-current.md) |
@@ -60,10 +66,10 @@ missed, unchecked or not built, with the reason in the known issues.
 | Every port with its pin and I/O standard | met | `tools/check_constraints.py` against the Trellis database; pins in doc/pins.rst |
 | Clock crossings listed, synchronized and bounded | listed and synchronized; bounds open | `tools/cdc_check.py` passes on the 8-bit netlist of ad4c7ea; the routed bounds need a routed design |
 | Fallback image in the flash | open | `tools/flash_image.sh` and `tools/check_flash.py` need the production bitstream, which needs a routed design |
-| Protocol models | met at reduced size | `make model`: the link model with result replay and packets held in the receiver's input stages at a clock loss, and the buffer ownership model of the current core, with its whole-buffer hand-over, both pass, cut down as the specification states; every recorded counterexample comes back when its fix is taken out (runs/ownership-model-2.md, runs/clock-stop-cut-packet.md) |
+| Protocol models | met at reduced size | `make model`: the link model with result replay and packets held in the receiver's input stages at a clock loss, the early release of column groups, and the buffer ownership model of the current core in three shapes, with the groups' command path and two contexts per whole-buffer job, all pass, cut down as the specification states; every recorded counterexample comes back when its fix is taken out (runs/ownership-model-3.md, runs/rate-128-cus.md, runs/clock-stop-cut-packet.md) |
 | 90% RTL line coverage | met | 96.4% of 3,562 lines over the integrated top-level regression (runs/top-regression-4.md) |
 | Four-state run after reset | met for the ports | Icarus run of the real top level: no unknown value on the control outputs over 30 µs after reset (`tb/icarus/run.sh`, runs/icarus-elaboration.md) |
-| Netlist smoke test | met for the cases run | With models of the registered multipliers and of the block RAM (now with the 36-bit write beside an 18-bit read), which the cell library leaves without behaviour, the synthesized 8-bit netlist of d9a48ba passes `crossfade_ra` at the top level (34 of 34 results) and its core netlist, and that of f7caf8d, pass two core bench cases with the RTL's cycle counts (`make netlist-test`, runs/fit-cut-cells.md, runs/netlist-sim.md, runs/ooc-group-routed.md). On 09985f7 the core netlist passes both core bench cases with the RTL's cycle counts, 52,451 and 75,424 cycles per picture (`tb/netlist/core.sh`), and the whole-design netlist passes `crossfade_ra` at the top level (34 of 34 results, runs/ci-9.md) |
+| Netlist smoke test | met for the cases run | With models of the registered multipliers and of the block RAM (now with the 36-bit write beside an 18-bit read), which the cell library leaves without behaviour, the synthesized 8-bit netlist of d9a48ba passes `crossfade_ra` at the top level (34 of 34 results) and its core netlist, and that of f7caf8d, pass two core bench cases with the RTL's cycle counts (`make netlist-test`, runs/fit-cut-cells.md, runs/netlist-sim.md, runs/ooc-group-routed.md). On 09985f7 the core netlist passes both core bench cases with the RTL's cycle counts, 52,451 and 75,424 cycles per picture (`tb/netlist/core.sh`), and the whole-design netlist passes `crossfade_ra` at the top level (34 of 34 results, runs/ci-9.md) and the scenarios `clock_stop_held`, `clock_stop_jobs`, `lost_jobs`, `crc_group` and `reset_core` with every counter equal to the RTL's (runs/netlist-scenarios.md) |
 | Second release, plus or minus 40 rows | built | Every bench also builds with 224 window rows; `window_edges_224` runs at the top level and in the core bench |
 
 ## Building and testing
@@ -184,15 +190,17 @@ checks; an entry that starts to pass there fails CI until it is removed.
    its 150 MHz clock, and paths between units are not timed out of
    context. A placement picture is in
    runs/pictures/pnr-full-9-global-resets.png.
-3. **Random access with 128 by 128 CUs misses its rate by 4%.** It takes
-   2.08 M cycles per picture against 2.0 M at either sample width
-   (runs/rate-current-tree.md). A 128 by 128 target fills a
-   group's target buffer, and the buffer is now handed to the next
-   context's build behind the pass's last read, which took the stream from
-   2.39 M. The rest is set by the two CTUs in flight, which leave too few
-   contexts to keep both groups busy (review row C2, runs/rate-two-groups.md).
-   A random-access picture with five indices takes 2.77 M cycles (138.6%)
-   at 8 bits and slips 6.4 ms, as the specification states (review row C5).
+3. **The 128 by 128 rate depends on the vectors, and five-index pictures
+   slip.** With the early release of column group credits, the 128 by 128
+   stream takes 1.97 M cycles per picture (98.4%) at either sample width,
+   from 2.08 M (runs/rate-128-cus.md, runs/rate-current-tree.md). The
+   oldest CTU frees the groups left of every read of its jobs, so a stream
+   whose vectors point far to the left frees nothing early. Without the
+   early release the generated stream took 2.12 M cycles, so such a stream
+   would still miss, and none was run (review row C2). The waits of the
+   long streams grew with the change, to 396.6 µs at most. A random-access
+   picture with five indices takes 2.77 M cycles (138%) and slips, as the
+   specification states (review row C5).
 4. **Hold is not checked.** nextpnr-ecp5 has no hold analysis, and its
    delay data are not bounds, so `tools/hold_check.py` always reports
    unchecked and the release flow fails on it (doc/timing.rst, section
@@ -210,8 +218,10 @@ checks; an entry that starts to pass there fails CI until it is removed.
    bits and 208 window rows, on a block RAM model written for these runs
    (runs/netlist-sim.md), the core cases again on f7caf8d
    (runs/ooc-group-routed.md) and on 09985f7, where the whole-design netlist also passed its case
-   again (runs/ci-9.md); the fault scenarios did not run on it, and the
-   netlist runs are not in CI (about 15 minutes each to build).
+   again (runs/ci-9.md) and five link-loss and reset scenarios
+   (runs/netlist-scenarios.md). The other scenarios, the 10-bit width and
+   the netlist of the later trees were not run, and the netlist runs are
+   not in CI (about 15 minutes each to build).
 7. **Rates are shown at core level, not at the top level.** The full
    1080p runs drive the core bench at line rate; the top-level bench is
    too slow for full pictures. The long streams ran at both sample widths
@@ -259,36 +269,52 @@ checks; an entry that starts to pass there fails CI until it is removed.
     top-level regression is run by hand (runs/top-regression-5.md).
 12. **The model has no second implementation.** It is checked by
     hand-computed values, targeted tests and the carried-centre test only.
-13. **The buffer ownership model is cut down.** It has the current core,
-    with the whole-buffer hand-over, but at two pages of one tile per
-    group, one context per job and fixed latencies of a cycle, and without
-    the command queues. So it never hands both buffers over at once, never
-    holds a step behind two queued builds, and does not reach every order
-    that the RTL's longer latencies allow, such as a hand-over behind a
-    fourth pass (specification, Buffer ownership model).
-14. **Review findings are open.** Rows C2 (partly), C4, S16, S18, S25
-    and S26 of doc/design_review.rst: the 128 by 128 rate, the routing of
-    the whole design, builds waiting for original tiles, the decision-loop
-    figure, the handshakes between core control units (not measured in a
-    routed design since the registers were added) and router2 on the whole
-    design.
+13. **The buffer ownership model is cut down.** It has the current core
+    with the whole-buffer hand-over, the groups' command path, one engine
+    event a cycle from any source, two contexts per whole-buffer job and
+    waits for original tiles. All of that at once did not finish in the
+    five minutes of a run, so `make model` runs it in three shapes
+    (runs/ownership-model-3.md). Together they reach both buffers handed
+    over at once, a hand-over behind a fourth pass and a step held behind
+    two queued builds, but no one shape reaches all three. Only one shape
+    paces the host, and only the queues shape has three pages, and it stops
+    at two passes. The engine's pipeline, the allocator's grant spacing and
+    full command queues are left out (specification, Buffer ownership
+    model).
+14. **Review findings are open.** Rows C2 (for streams whose vectors
+    point far left), C4, S16, S18, S25 and S26 of doc/design_review.rst:
+    the 128 by 128 rate of such streams, the routing of the whole design,
+    builds waiting for original tiles, the decision-loop figure, the
+    handshakes between core control units (not measured in a routed design
+    since the registers were added) and router2 on the whole design. The
+    review of the early release of column groups found rows C6 and C7,
+    both fixed, C6 with the core bench case `edge_clamp_release`
+    (runs/rate-128-cus.md).
 15. **The window store's final version is not integrated.** Its version
-    with a fabric register after each bank met 160 MHz on three of four
-    out-of-context runs, but with it the top-level case `window_edges_224`
-    returned wrong vectors, and the cause was not found, so the design
-    keeps the earlier store (runs/ooc-window-store.md, section
-    Integration). The independent window store bench fails 26 checks per
-    run where a row is written in the cycle right after a width change: a
-    written group takes its right edge column from the receive width 5
-    cycles later. core_rx should write no group that soon after a picture
-    start, but nothing asserts it (runs/group-bench-1.md).
+    with a fabric register after each bank, an 18-cycle read, was ported
+    onto the current store (branch `window-final-store`, commit 02350e3)
+    and now matches the model everywhere it ran: the core bench at both
+    widths, `make top-test` (34 of 36, the latency misses only) and the
+    24 long streams. The `window_edges_224` failure recorded for it before
+    did not come back on any tree tried, so its cause stays unknown
+    (runs/window-store-final.md). It is held back because it costs 0.52%
+    to 0.56% on the 128 by 128 stream and 3,924 flip-flops per group, and
+    its group timing was mixed (135.8 and 158.6 MHz on two seeds). The
+    store in the design now states and asserts that a write follows a
+    change of the receive width by at least two cycles (specification,
+    Window store). core_rx's earliest write after a change comes six cycles
+    later by its code, which was read and not measured, and the assertion
+    never fired in the core bench, the top-level regression or the unit
+    benches.
 16. **The group benches and behavioural stand-ins are not in CI.**
     `tb/group_smoke/run.sh` (about an hour) and `tb/core/run.sh
     --behavioural-group` are run by hand. On commit 0dcc137 the
     independent two-group bench passed 8,698 checks at each sample width,
-    its rate checks included (`tb/group_smoke/run.sh refine_group_tb`);
-    the window store bench and the directed group bench were not run on
-    the integrated tree (runs/group-bench-1.md has their earlier runs).
+    its rate checks included (`tb/group_smoke/run.sh refine_group_tb`).
+    The window store bench passes on the store with the width rule, with
+    its directed early write firing the check (runs/window-store-final.md).
+    The directed group bench and the two-group bench were not run on the
+    current tree (runs/group-bench-1.md has their earlier runs).
 17. **The case generator uses a stale model.** `tools/gen_cases.py` takes
     the model binary in `build/model` as it finds it, so after a model
     change its expected results follow the old model until `make refmodel`
