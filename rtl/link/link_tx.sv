@@ -62,30 +62,41 @@ module link_tx
     endcase
   endfunction
 
-  typedef enum logic [1:0] {TRAIN, IDLE, RECORD} state_t;
+  typedef enum logic [1:0] {IDLE = 2'b00, TRAIN = 2'b01, RECORD = 2'b10} state_t;
   typedef enum logic [2:0] {SEND_STATUS, SEND_REPEAT, SEND_REFUSAL, SEND_CREDIT, SEND_FRESH, SEND_AGAIN} send_t;
 
   state_t       state;
+  logic         training;
+  logic         recording;
   send_t        sending;
   logic [10:0]  train_count;
   logic [4:0]   record_byte;
-  logic [7:0]   type_byte;
   logic [31:0]  crc;
   logic [15:0]  sending_number;
+  logic [15:0]  sending_after;
   logic         record_flagged;
   logic         retrain_pending;
   logic [12:0]  repeat_count;
   logic         repeat_due;
   logic         record_end;
+  logic         read_second;
+  logic         byte_one;
+  logic         byte_ten;
+  logic         check_bytes;
 
   // Sequence numbers and the replay buffer state live under the board reset
   // alone, so that a transmit reset neither loses nor repeats a result. New
   // results are sent in order from fresh_number, and a replay resends from
-  // again_number up to again_end.
+  // again_number up to again_last.
   logic [15:0]  next_number;
+  logic [15:0]  next_after;
+  logic [15:0]  oldest;
+  logic [15:0]  oldest_after;
+  logic         held_near_full;
   logic [15:0]  fresh_number;
+  logic [15:0]  fresh_before;
   logic [15:0]  again_number;
-  logic [15:0]  again_end;
+  logic [15:0]  again_last;
   logic [8:0]   held;
   logic         write_second;
   logic         refusal_pending;
@@ -94,58 +105,127 @@ module link_tx
   logic [15:0]  refusal_oldest;
   logic         again_turn;
 
+  // Flags kept beside the numbers, so that the pick reads no comparator.
+  // fresh_waiting is fresh_number != next_number, replaying is
+  // again_number != again_last + 1, and again_distance holds the low bits
+  // of next_number - again_number, which stays below 258 during a replay.
+  logic         fresh_waiting;
+  logic         replaying;
+  logic [8:0]   again_distance;
+  logic         again_current;
+  logic         again_final;
+
   logic         start_status;
   logic         start_repeat;
   logic         start_refusal;
   logic         start_again;
   logic         start_fresh;
   logic         start_queued;
-  logic         replaying;
-  logic         buffer_room;
+  logic         buffer_full;
 
   // A new result overwrites the slot of the number 256 below it, so it may
   // not be taken while a replay still has to send that slot.
-  logic [15:0] again_distance;
-
-  assign replaying      = again_number != again_end;
-  assign again_distance = next_number - again_number;
-  assign buffer_room    = !replaying || again_distance < 16'(REPLAY_RESULTS);
+  assign buffer_full = replaying && again_distance[8];
 
   // Pick the next record in IDLE: status first, then the replay and the new
   // records in turn, so that the record queue drains during a replay.
-  always_comb begin
-    logic idle_free;
-    logic new_free;
-    idle_free     = !rst && state == IDLE && !retrain_pending && !retrain;
-    start_status  = idle_free && status_valid && !status_done;
-    start_repeat  = idle_free && !start_status && repeat_due;
-    start_refusal = idle_free && !start_status && !repeat_due && refusal_pending;
-    new_free      = idle_free && !start_status && !repeat_due && !refusal_pending && !write_second
-                    && (fresh_number != next_number || (record_valid && (buffer_room || record_type != REC_RESULT)));
-    start_again   = idle_free && !start_status && !repeat_due && !refusal_pending && replaying
-                    && (again_turn || !new_free);
-    start_fresh   = new_free && !start_again && fresh_number != next_number;
-    start_queued  = new_free && !start_again && fresh_number == next_number;
-  end
+  logic       take_result;
+  logic [2:0] next_sending;
+  logic       recording_next;
+
+  link_tx_pick pick (
+    .rst             (rst),
+    .idle            (state == IDLE),
+    .retrain_pending (retrain_pending),
+    .retrain         (retrain),
+    .status_valid    (status_valid),
+    .status_done     (status_done),
+    .repeat_due      (repeat_due),
+    .refusal_pending (refusal_pending),
+    .write_second    (write_second),
+    .fresh_waiting   (fresh_waiting),
+    .replaying       (replaying),
+    .buffer_full     (buffer_full),
+    .again_turn      (again_turn),
+    .record_valid    (record_valid),
+    .record_type     (record_type),
+    .recording       (recording),
+    .record_end      (record_end),
+    .next_sending    (next_sending),
+    .start_status    (start_status),
+    .start_repeat    (start_repeat),
+    .start_refusal   (start_refusal),
+    .start_again     (start_again),
+    .start_fresh     (start_fresh),
+    .start_queued    (start_queued),
+    .take_result     (take_result),
+    .recording_next  (recording_next)
+  );
 
   // A result leaves the queue as its second half is written, which finishes
   // even under a transmit reset, so no slot is ever left half written. A
   // credit leaves once it has been sent, so a cut one is sent again, which
   // its running totals allow.
-  assign record_end   = state == RECORD && record_byte == 5'd23;
   assign record_ready = write_second || (!rst && record_end && sending == SEND_CREDIT);
 
-  // Take a replay request under its own strobe and judge it a cycle later.
-  logic        replay_judge;
-  logic [15:0] replay_target;
-  logic [15:0] replay_distance;
-
+  // flag the bytes of a record a cycle ahead
   always_ff @(posedge clk) begin
-    if (replay_valid) replay_target <= replay_first;
-    replay_judge <= replay_valid && !rst;
+    byte_one    <= state == IDLE;
+    read_second <= state == RECORD && record_byte == 5'd7;
+    byte_ten    <= state == RECORD && record_byte == 5'd9;
+    check_bytes <= state == RECORD && record_byte >= 5'd19;
+    record_end  <= !rst && state == RECORD && record_byte == 5'd22;
   end
 
-  assign replay_distance = next_number - replay_target;
+  // Take a replay request under its own strobe and judge it a cycle later.
+  // A request is held when it lies between the oldest held number and the
+  // next number, counted around the 16-bit circle. Both ends are compared as
+  // the request arrives, once as they stand and once as a result numbered in
+  // the same cycle moves them, which is the only change that the verdict
+  // can see. The same holds for the compares that end a replay.
+  logic        replay_judge;
+  logic [15:0] replay_target;
+  logic [15:0] target_before;
+  logic [8:0]  judge_distance;
+  logic        judge_held;
+  logic        judge_held_after;
+  logic        judge_is_next;
+  logic        judge_is_after;
+  logic        judge_is_fresh;
+  logic        judge_after_write;
+  logic        judge_after_fresh;
+  logic        replay_accept;
+  logic        replay_ends;
+
+  function automatic logic circle_within(input logic [15:0] value, input logic [15:0] low,
+                                         input logic [15:0] high);
+    return low <= high ? value >= low && value <= high : value >= low || value <= high;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (replay_valid) begin
+      replay_target    <= replay_first;
+      target_before    <= replay_first - 16'd1;
+      judge_distance   <= next_number[8:0] - replay_first[8:0];
+      judge_held       <= circle_within(replay_first, oldest, next_number);
+      judge_held_after <= circle_within(replay_first, oldest_after, next_after);
+      judge_is_next    <= replay_first == next_number;
+      judge_is_after   <= replay_first == next_after;
+      judge_is_fresh   <= replay_first == fresh_number;
+    end
+    replay_judge      <= replay_valid && !rst;
+    judge_after_write <= write_second;
+    judge_after_fresh <= !rst && record_end && sending == SEND_FRESH;
+  end
+
+  assign replay_accept = judge_after_write ? judge_held_after : judge_held;
+
+  // At most the newest result waits for its first send, so a request names
+  // a result already sent unless it names that one or the next new number.
+  // A new result's record that ended as the request arrived leaves the next
+  // number as the newest one sent.
+  assign replay_ends = (judge_after_fresh ? judge_is_next : judge_is_fresh)
+                       || (judge_after_write ? judge_is_after : judge_is_next);
 
   // replay buffer, a result in two halves at the low bits of its number
   logic        write_enable;
@@ -154,13 +234,37 @@ module link_tx
   logic [8:0]  read_address;
   logic [71:0] read_data;
 
-  assign write_enable  = (start_queued && record_type == REC_RESULT) || write_second;
-  assign write_address = {next_number[7:0], write_second};
-  assign write_data    = write_second ? {next_number, record_payload[127:72]} : record_payload[71:0];
+  // A new result's first half follows the queue head until the result is
+  // taken, and its record reads the half from here, because the record can
+  // start before the buffer could return it.
+  logic [71:0] fresh_first;
 
-  // The second half is read from byte 9 on, so it shows from byte 11.
-  assign read_address  = state == RECORD ? {sending_number[7:0], record_byte >= 5'd9}
-                                         : {start_again ? again_number[7:0] : fresh_number[7:0], 1'b0};
+  always_ff @(posedge clk) begin
+    if (!fresh_waiting) fresh_first <= record_payload[71:0];
+  end
+
+  // The second half is written from the queue as the queue pops it, and the
+  // first half from fresh_first a cycle later, so that no write waits on the
+  // pick. Both writes finish under a transmit reset.
+  logic write_first;
+
+  always_ff @(posedge clk) write_first <= write_second;
+
+  assign write_enable  = write_second || write_first;
+  assign write_address = write_second ? {next_number[7:0], 1'b1} : {fresh_number[7:0], 1'b0};
+  assign write_data    = write_second ? {next_number, record_payload[127:72]} : fresh_first;
+
+  // The buffer reads the first half of the next replayed result in every
+  // cycle but one, at again_number as it will stand in the next cycle, so
+  // that the half shows at byte 1 of a replayed record. The second half is
+  // read at byte 8 and shows at byte 10.
+  logic       again_step;
+  logic [7:0] again_following;
+
+  assign again_step      = record_end && sending == SEND_AGAIN && again_current;
+  assign again_following = replay_judge && replay_accept ? replay_target[7:0]
+                           : again_step ? sending_after[7:0] : again_number[7:0];
+  assign read_address    = read_second ? {sending_number[7:0], 1'b1} : {again_following, 1'b0};
 
   link_tx_replay buffer (
     .clk           (clk),
@@ -175,12 +279,20 @@ module link_tx
   always_ff @(posedge clk) begin
     if (board_rst) begin
       next_number  <= '0;
+      next_after   <= 16'd1;
+      oldest         <= '0;
+      oldest_after   <= '0;
+      held_near_full <= 1'b0;
       held         <= '0;
       write_second <= 1'b0;
     end else begin
-      write_second <= start_queued && record_type == REC_RESULT;
+      write_second <= take_result;
       if (write_second) begin
-        next_number <= next_number + 16'd1;
+        next_number <= next_after;
+        next_after  <= next_after + 16'd1;
+        oldest         <= oldest_after;
+        oldest_after   <= oldest_after + 16'(held_near_full);
+        held_near_full <= held >= 9'd254;
         if (held != 9'(REPLAY_RESULTS)) held <= held + 9'd1;
       end
     end
@@ -189,45 +301,67 @@ module link_tx
   // follow what has been sent and answer replay requests
   always_ff @(posedge clk) begin
     replay_refused <= 1'b0;
+    sending_after  <= sending_number + 16'd1;
+    again_current  <= replay_judge && replay_accept ? replay_target == sending_number
+                                                    : again_number == sending_number;
+    again_final    <= replay_judge && replay_accept ? (replay_ends ? sending_number == target_before
+                                                                   : sending_number == fresh_before)
+                                                    : sending_number == again_last;
     if (board_rst) begin
       fresh_number    <= '0;
+      fresh_before    <= '1;
       again_number    <= '0;
-      again_end       <= '0;
+      again_last      <= '1;
       again_turn      <= 1'b0;
       refusal_pending <= 1'b0;
       refusal_again   <= 1'b0;
       refusal_first   <= '0;
       refusal_oldest  <= '0;
-    end else if (!rst) begin
-      if (record_end && sending == SEND_FRESH) begin
-        fresh_number <= sending_number + 16'd1;
-        again_turn   <= 1'b1;
-      end
-      if (record_end && sending == SEND_AGAIN) begin
-        if (again_number == sending_number) again_number <= sending_number + 16'd1;
-        again_turn <= 1'b0;
-      end
-      if (record_end && sending == SEND_REFUSAL) begin
-        refusal_again <= 1'b0;
-        if (!refusal_again) refusal_pending <= 1'b0;
+      fresh_waiting   <= 1'b0;
+      replaying       <= 1'b0;
+      again_distance  <= '0;
+    end else begin
+      // The second write finishes under a transmit reset, and so does its count.
+      if (write_second) begin
+        fresh_waiting  <= 1'b1;
+        again_distance <= again_distance + 9'd1;
       end
 
-      // A later request replaces a replay in progress. It resends up to the
-      // results sent so far, and the rest go out as new ones.
-      if (replay_judge) begin
-        if (replay_distance <= 16'(held)) begin
-          // At most the newest result waits for its first send, so a
-          // request names a result already sent unless it names that one
-          // or the next new number.
-          again_number <= replay_target;
-          again_end    <= replay_target == fresh_number || replay_target == next_number ? replay_target
-                                                                                          : fresh_number;
-        end else begin
-          replay_refused  <= 1'b1;
-          refusal_pending <= 1'b1;
-          refusal_again   <= sending == SEND_REFUSAL && state == RECORD && !record_end;
-          refusal_first   <= replay_target;
-          refusal_oldest  <= next_number - 16'(held);
+      if (!rst) begin
+        if (record_end && sending == SEND_FRESH) begin
+          fresh_number  <= sending_after;
+          fresh_before  <= sending_number;
+          fresh_waiting <= 1'b0;
+          again_turn    <= 1'b1;
+        end
+        if (record_end && sending == SEND_AGAIN) begin
+          if (again_current) begin
+            again_number   <= sending_after;
+            replaying      <= !again_final;
+            again_distance <= again_distance - 9'd1;
+          end
+          again_turn <= 1'b0;
+        end
+        if (record_end && sending == SEND_REFUSAL) begin
+          refusal_again <= 1'b0;
+          if (!refusal_again) refusal_pending <= 1'b0;
+        end
+
+        // A later request replaces a replay in progress. It resends up to the
+        // results sent so far, and the rest go out as new ones.
+        if (replay_judge) begin
+          if (replay_accept) begin
+            again_number   <= replay_target;
+            again_last     <= replay_ends ? target_before : fresh_before;
+            replaying      <= !replay_ends;
+            again_distance <= judge_distance + 9'(judge_after_write || write_second);
+          end else begin
+            replay_refused  <= 1'b1;
+            refusal_pending <= 1'b1;
+            refusal_again   <= sending == SEND_REFUSAL && state == RECORD && !record_end;
+            refusal_first   <= replay_target;
+            refusal_oldest  <= oldest;
+          end
         end
       end
     end
@@ -255,7 +389,11 @@ module link_tx
 
   always_comb begin
     case (sending)
-      SEND_FRESH, SEND_AGAIN: begin
+      SEND_FRESH: begin
+        payload_low  = fresh_first;
+        payload_high = read_data;
+      end
+      SEND_AGAIN: begin
         payload_low  = read_data;
         payload_high = read_data;
       end
@@ -273,9 +411,30 @@ module link_tx
     endcase
   end
 
+  // A credit record leaves the queue only after its last byte, so the queue
+  // still shows its type at byte 1.
+  logic [7:0] type_byte;
   logic [7:0] body;
 
-  assign body = record_byte == 5'd1 ? type_byte : payload_shift[7:0];
+  assign type_byte = sending == SEND_FRESH || sending == SEND_AGAIN ? REC_RESULT
+                     : sending == SEND_CREDIT ? record_type : REC_STATUS;
+  assign body      = byte_one ? type_byte : payload_shift[7:0];
+
+  // Byte 0 of a record is set at the output in the record's first cycle, so
+  // that a record start has no path into the byte register.
+  logic [7:0] frame_byte;
+
+  assign link_byte = frame_byte | (recording && byte_one ? 8'hA5 : 8'h00);
+
+  // Keep a flag per state, so that a record start reaches the state in one
+  // step. A start is picked only in IDLE, out of reset and without a retrain.
+  assign state = state_t'({recording, training});
+
+  always_ff @(posedge clk) begin
+    training  <= rst || (training && train_count != 11'(TRAINING_BYTES - 1))
+                 || (state == IDLE && (retrain_pending || retrain));
+    recording <= recording_next;
+  end
 
   // frame the records
   always_ff @(posedge clk) begin
@@ -285,17 +444,15 @@ module link_tx
     result_resent <= 1'b0;
 
     if (rst) begin
-      state           <= TRAIN;
       sending         <= SEND_STATUS;
       train_count     <= '0;
       record_byte     <= '0;
-      type_byte       <= '0;
       payload_shift   <= '0;
       crc             <= '1;
       sending_number  <= '0;
       record_flagged  <= 1'b0;
       retrain_pending <= 1'b0;
-      link_byte       <= '0;
+      frame_byte      <= '0;
       link_up         <= 1'b0;
     end else begin
       if (retrain)
@@ -303,61 +460,46 @@ module link_tx
 
       case (state)
         TRAIN: begin
-          link_byte   <= {2{training_nibble(train_count[3:0])}};
+          frame_byte  <= {2{training_nibble(train_count[3:0])}};
           train_count <= train_count + 11'd1;
-          if (train_count == 11'(TRAINING_BYTES - 1)) begin
-            state   <= IDLE;
+          if (train_count == 11'(TRAINING_BYTES - 1))
             link_up <= 1'b1;
-          end
         end
 
         IDLE: begin
-          link_byte      <= 8'h00;
+          frame_byte     <= 8'h00;
           crc            <= '1;
           record_byte    <= 5'd1;
-          sending_number <= start_again ? again_number : fresh_number;
+          sending_number <= again_number;
+          sending        <= send_t'(next_sending);
 
           if (retrain_pending || retrain) begin
-            state           <= TRAIN;
             train_count     <= '0;
             retrain_pending <= 1'b0;
             link_up         <= 1'b0;
-          end else if (start_queued && record_type == REC_RESULT) begin
-            state <= IDLE;
-          end else if (start_status || start_repeat || start_refusal || start_again || start_fresh
-                       || start_queued) begin
-            state     <= RECORD;
-            link_byte <= 8'hA5;
-            type_byte <= start_again || start_fresh ? REC_RESULT : start_queued ? record_type : REC_STATUS;
-            if (start_status)       sending <= SEND_STATUS;
-            else if (start_repeat)  sending <= SEND_REPEAT;
-            else if (start_refusal) sending <= SEND_REFUSAL;
-            else if (start_again)   sending <= SEND_AGAIN;
-            else if (start_fresh)   sending <= SEND_FRESH;
-            else                    sending <= SEND_CREDIT;
           end
         end
 
         default: begin
           record_byte <= record_byte + 5'd1;
-          if (record_byte == 5'd1) record_flagged <= read_data[23:16] != 8'd0;
+          if (byte_one && sending == SEND_FRESH) sending_number <= fresh_number;
+          if (byte_one) record_flagged <= fresh_first[23:16] != 8'd0;
 
-          if (record_byte == 5'd1)       payload_shift <= payload_low;
-          else if (record_byte == 5'd10) payload_shift <= payload_high;
+          if (byte_one)      payload_shift <= payload_low;
+          else if (byte_ten) payload_shift <= payload_high;
           else                           payload_shift <= payload_shift >> 8;
 
           // type and payload, then the CRC, low byte first
-          if (record_byte <= 5'd19) begin
-            link_byte <= body;
+          if (!check_bytes) begin
+            frame_byte <= body;
             crc       <= crc_byte(crc, body);
           end else begin
-            link_byte <= ~crc[7:0];
+            frame_byte <= ~crc[7:0];
             crc       <= {8'hFF, crc[31:8]};
           end
 
           // A record counts as sent once its last byte has left here.
           if (record_end) begin
-            state <= IDLE;
             if (sending == SEND_STATUS) status_done <= 1'b1;
             if (sending == SEND_FRESH) begin
               result_sent  <= 1'b1;
@@ -369,6 +511,129 @@ module link_tx
         end
       endcase
     end
+  end
+
+`ifndef SYNTHESIS
+  logic [15:0] live_distance;
+  logic        live_replaying;
+
+  assign live_distance  = next_number - again_number;
+  assign live_replaying = again_number != again_last + 16'd1;
+
+  always @(posedge clk) begin
+    if (!board_rst && (fresh_waiting != (fresh_number != next_number) || replaying != live_replaying
+                       || again_distance != live_distance[8:0] || oldest != next_number - 16'(held)
+                       || oldest_after != next_after - (held[8] ? 16'd256 : 16'(held) + 16'd1)
+                       || held_near_full != (held >= 9'd255)
+                       || buffer_full != (live_replaying && live_distance >= 16'd256)))
+      $error("link_tx: number flags out of date");
+    if (!rst && (record_end != (state == RECORD && record_byte == 5'd23)
+                 || (state == RECORD && (byte_one != (record_byte == 5'd1) || read_second != (record_byte == 5'd8)
+                                         || byte_ten != (record_byte == 5'd10)
+                                         || check_bytes != (record_byte >= 5'd20)))))
+      $error("link_tx: early byte flags out of date");
+    if (!rst && state == IDLE && (start_status || start_repeat || start_refusal || start_again || start_fresh
+                                  || start_queued)
+        && send_t'(next_sending) != (start_status ? SEND_STATUS : start_repeat ? SEND_REPEAT : start_refusal ? SEND_REFUSAL
+                            : start_again ? SEND_AGAIN : start_fresh ? SEND_FRESH : SEND_CREDIT))
+      $error("link_tx: record name differs from the pick");
+    if (!rst && record_end && sending == SEND_AGAIN
+        && (again_current != (again_number == sending_number) || again_final != (sending_number == again_last)
+            || sending_after != sending_number + 16'd1))
+      $error("link_tx: replay step flags out of date");
+    if (!rst && replay_judge && (replay_accept != (next_number - replay_target <= 16'(held))
+                                 || replay_ends != (replay_target == fresh_number || replay_target == next_number)))
+      $error("link_tx: early replay verdict differs from the live one");
+  end
+
+  // check each half against the buffer where it is read
+  logic [7:0] sent_slot;
+
+  assign sent_slot = record_byte == 5'd1 && sending == SEND_FRESH ? fresh_number[7:0] : sending_number[7:0];
+
+  always @(posedge clk) begin
+    if (!rst && state == RECORD && (sending == SEND_FRESH || sending == SEND_AGAIN)
+        && ((record_byte == 5'd1 && payload_low != buffer.memory[{sent_slot, 1'b0}])
+            || (record_byte == 5'd10 && payload_high != buffer.memory[{sent_slot, 1'b1}])))
+      $error("link_tx: record half differs from the buffer");
+  end
+`endif
+
+endmodule
+
+// Record pick of the framer
+// Synthesis maps this alone, so that the pick is as shallow as its own
+// inputs allow and shares no terms with the state decode around it.
+/* verilator lint_off DECLFILENAME */
+(* keep_hierarchy *)
+module link_tx_pick
+  import bcw_pkg::*;
+(
+  /* verilator lint_on DECLFILENAME */
+  input  logic       rst,
+  input  logic       idle,
+  input  logic       retrain_pending,
+  input  logic       retrain,
+  input  logic       status_valid,
+  input  logic       status_done,
+  input  logic       repeat_due,
+  input  logic       refusal_pending,
+  input  logic       write_second,
+  input  logic       fresh_waiting,
+  input  logic       replaying,
+  input  logic       buffer_full,
+  input  logic       again_turn,
+  input  logic       record_valid,
+  input  logic [7:0] record_type,
+  input  logic       recording,
+  input  logic       record_end,
+  output logic [2:0] next_sending,
+  output logic       start_status,
+  output logic       start_repeat,
+  output logic       start_refusal,
+  output logic       start_again,
+  output logic       start_fresh,
+  output logic       start_queued,
+  output logic       take_result,
+  output logic       recording_next
+);
+
+  logic record_result;
+  logic new_record;
+
+  assign record_result = record_type == REC_RESULT;
+  assign new_record    = !write_second && (fresh_waiting || (record_valid && (!buffer_full || !record_result)));
+
+  // Name the record that a start in this cycle would send, in the codes of
+  // the framer's send_t. The name is read only during a record, so the
+  // framer takes it in every IDLE cycle.
+  always_comb begin
+    if (status_valid && !status_done)                  next_sending = 3'd0;
+    else if (repeat_due)                               next_sending = 3'd1;
+    else if (refusal_pending)                          next_sending = 3'd2;
+    else if (replaying && (again_turn || !new_record)) next_sending = 3'd5;
+    else if (fresh_waiting)                            next_sending = 3'd4;
+    else                                               next_sending = 3'd3;
+  end
+
+  always_comb begin
+    logic idle_free;
+    logic record_free;
+    logic new_free;
+    logic record_start;
+    idle_free     = !rst && idle && !retrain_pending && !retrain;
+    start_status  = idle_free && status_valid && !status_done;
+    start_repeat  = idle_free && !start_status && repeat_due;
+    start_refusal = idle_free && !start_status && !repeat_due && refusal_pending;
+    record_free   = idle_free && !start_status && !repeat_due && !refusal_pending;
+    new_free      = record_free && new_record;
+    start_again   = record_free && replaying && (again_turn || !new_free);
+    start_fresh   = new_free && !start_again && fresh_waiting;
+    start_queued  = new_free && !start_again && !fresh_waiting;
+    take_result   = start_queued && record_result;
+    record_start  = start_status || start_repeat || start_refusal || start_again || start_fresh
+                    || (start_queued && !record_result);
+    recording_next = record_start || (recording && !record_end && !rst);
   end
 
 endmodule

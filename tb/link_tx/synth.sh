@@ -7,7 +7,7 @@ mkdir -p "$build"
 
 echo "link_tx: synthesis"
 yosys -q -l "$build/synth.log" -p "
-  read_slang -D SYNTHESIS --best-effort-hierarchy --top link_tx_unit \
+  read_slang -D SYNTHESIS --best-effort-hierarchy --top link_tx_unit $root/rtl/synth/ecp5_blackboxes.sv \
     $root/rtl/bcw_pkg.sv $root/rtl/common/sync_bit.sv $root/rtl/common/async_fifo.sv \
     $root/rtl/common/reset_sync.sv $root/rtl/link/link_tx_replay.sv $root/rtl/link/link_tx.sv \
     $root/tb/link_tx/link_tx_unit.sv
