@@ -772,10 +772,15 @@ replay buffer, gives it the next 16-bit sequence number as it leaves the
 queue, and sends results only from there. The buffer is two block RAMs of
 512 words of 72 bits, so it holds 256 records of 144 bits, each in two
 words at the addresses given by the low 8 bits of the number. A record is
-written in the two cycles before it leaves the queue, and the second write
-and the queue's pop finish even under a transmit reset, so no slot is left
-half written. Four numbers are kept under the board
-reset alone: the next number to give, the first number never sent whole,
+taken from the queue in two cycles. Its second half is written as the queue
+pops it and its first half from a register one cycle later, and both writes
+and the pop finish even under a transmit reset, so no slot is left half
+written. The buffer is read through the block RAMs' output registers, two
+cycles after the address. It reads the first half of the next replayed
+result in every cycle that does not read a second half, and the first send
+of a new result takes its first half from the register, so every record
+keeps the byte timing of a single-cycle read. Four numbers are kept under
+the board reset alone: the next number to give, the first number never sent whole,
 and the replay's next number and end. The transmitter sends new results in
 order from the buffer and takes a record from the queue only when every
 numbered result has been sent once. A replay resends its numbers in turn
