@@ -257,3 +257,18 @@ FAIL group 79 of CTU row 0 freed at cycle 156112 while job 14 can read column 19
 ```
 
 core_rx now caps a row-end CTU's early release one group below its full release, so the row's last group waits for the results, and the case passes (19 passed, 0 failed). C7: the interface gave the rule without the board's limits, so it now says only that groups no read reaches may be freed early, in sending order, and the specification keeps the rule.
+
+## Later runs
+
+core_rx of 4ed97d7, with the row-end cap, was timed alone at 160 MHz on three seeds with router1, which
+`flow/ooc/unit.sh` has used since the core control timing merge (the 140.5 MHz above came from router2). It packs to
+2,789 logic cells and 2,080 flip-flops and meets 160 MHz on every seed.
+
+| Tree | Router | Seed 1 (MHz) | Seed 2 (MHz) | Seed 3 (MHz) |
+|---|---|---|---|---|
+| 69a6978 | router2 | 140.5 | not run | not run |
+| 4ed97d7 | router1 | 169.12 | 165.15 | 166.42 |
+
+The 8-bit top-level regression (`SAMPLE_BITS=8 PARALLEL=3 tb/top/run.sh ci`) ran on 54b26a7 and passed 34 of 36 runs.
+The two that failed are the listed latency misses `window_edges` and `window_edges_224`, which returned every result
+matching the model and failed only the 500 µs limit ("38 job checks failed, 38 on latency" in each).
