@@ -271,4 +271,4 @@ core_rx of 4ed97d7, with the row-end cap, was timed alone at 160 MHz on three se
 
 The 8-bit top-level regression (`SAMPLE_BITS=8 PARALLEL=3 tb/top/run.sh ci`) ran on 54b26a7 and passed 34 of 36 runs.
 The two that failed are the listed latency misses `window_edges` and `window_edges_224`, which returned every result
-matching the model and failed only the 500 µs limit ("38 job checks failed, 38 on latency" in each).
+matching the model and failed only the 500 µs limit (bench summary "38 job checks failed, 38 on latency").
