@@ -1322,7 +1322,7 @@ module refine_group
   localparam int RESULT_WORDS = ($bits(step_result_t) + 31) / 32;
 
   // A build result is zero but for its context and kind
-  localparam step_result_t BUILD_WORD     = '{context_id: 5'd0, kind: STEP_BUILD, centre_cost: 32'd0, cost: '0};
+  localparam step_result_t BUILD_WORD     = {5'd0, STEP_BUILD, 32'd0, 128'd0};
   localparam logic [15:0]  LUT_TAKE_CLEAR = 16'hC0CA;  // C ? B : !D && A
   localparam logic [15:0]  LUT_TAKE_SET   = 16'hCFCA;  // C ? B : D || A
 
