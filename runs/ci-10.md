@@ -1,0 +1,49 @@
+# CI from a clean clone with the rate and link clock changes
+
+`.ci/run` ran on fresh clones with an empty HOME and no build folder, as in the earlier CI records:
+
+```
+git clone /work/main /tmp/ci-12
+env -i PATH=$PATH HOME=/tmp/ci-home12 CI=true bash .ci/run
+```
+
+| Commit | Result | Time | Cause |
+|---|---|---|---|
+| a120a65 | failed | | `tools/synth_summary.py` refused seven new ABC messages "Transformation has failed" |
+| f767db7 | failed | 461 s | Icarus could not parse `rtl/core/refine_group.sv` |
+| 250ca6a | passed | 629 s | |
+
+## The two failures
+
+The receiver's word clock change of a120a65 keeps some combinational helpers as modules of their own, and ABC prints "Transformation has failed" for each, right after "Timing manager is given but there is no GIA of boxes". The summary check failed on any ABC error line, which is what it should do for an unknown one. It now lets that message pass only when the line before it is the boxes notice, and fails on a copy of the log with the notice line taken out. The run on a120a65 synthesized 60,260 LUTs and 61,635 flip-flops before it stopped.
+
+The group sequencer's second timing pass (merged in 54b26a7) formed the build result word with a named assignment pattern in a local parameter, which Icarus 13 does not parse:
+
+```
+/tmp/ci-11/rtl/core/refine_group.sv:1325: syntax error
+/tmp/ci-11/rtl/core/refine_group.sv:1325: error: Invalid module item.
+FAIL icarus_reset_x (compile)
+```
+
+So the four-state run failed on every commit from 54b26a7 to f767db7, and `make -j6` stopped the rest of that CI run. The word is now a concatenation of the same fields in the same order, which Verilator and Yosys read as before, and `tb/icarus/run.sh` passes again (47,250 samples, no unknown control output).
+
+## Passing run
+
+On 250ca6a every planted fault (M1 to M5) and both planted carry-trim faults were caught, the lint and the sign-off self-test passed, the core bench passed 25 of 25 runs at 10 and at 8 bits (`edge_clamp_release` included), and the two listed misses were reported as expected failures.
+
+```
+LUTs incl. carry and RAM        61338  73.3%
+TRELLIS_FF                      62095  74.2%
+EBR (DP16KD + PDPW16KD)           205  98.6%
+MULT18X18D                        150  96.2%
+Info: 	        TRELLIS_COMB:   63391/  83640    75%
+35 passed, 2 failed                        (top level, the two listed latency misses)
+XFAIL latency-500us: These cases put 32 jobs of random shapes, ...
+ci: passed in 629 s
+```
+
+Against 09985f7 (run record "CI from a clean clone with the timing changes") the design takes 1,107 LUTs, 1,135 logic cells and 783 flip-flops more. The early release of column groups, the receiver's and the transmitter's word clock changes and the group sequencer's second pass added them. The top-level regression has one run more than before, `edge_clamp_release`.
+
+## Not run
+
+CI runs the top-level regression at 10-bit samples only. The group smoke benches, the long rate streams and the netlist runs are not part of it.
