@@ -192,3 +192,20 @@ Every result of the 24 runs matches the model. Every random-access stream but th
 ```
 core_bench: 1967917 cycles per picture (16.399 ms at 120 MHz)
 ```
+
+## Tree of 250ca6a
+
+The tree of 250ca6a adds the row-end cap of the early release (review row C6), the transmitter's word clock change,
+which the core bench does not contain, and the Icarus fix of the group's build result word. The long cases were
+written again by a model built from this tree, and the twelve streams ran with the commands above, three side by side
+under `nice -n 10`. Each of the 24 runs gives the cycles per picture and the longest wait of the table for 54b26a7,
+to the cycle, and every result matches the model. For example:
+
+```
+core_bench: 1967917 cycles per picture (16.399 ms at 120 MHz)                     128 by 128, 8 bits
+core_bench: longest wait from a CTU end to its last result 47596 cycles (396.6 us, CTU 51)   low delay, mixed, 10 bits
+7940 passed, 0 failed
+```
+
+The streams have no job whose reads reach right of the picture, so the row-end cap does not change them. Cycle traces
+were not compared, because those of 54b26a7 were not kept.
