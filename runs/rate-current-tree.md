@@ -207,5 +207,5 @@ core_bench: longest wait from a CTU end to its last result 47596 cycles (396.6 u
 7940 passed, 0 failed
 ```
 
-The streams have no job whose reads reach right of the picture, so the row-end cap does not change them. Cycle traces
-were not compared, because those of 54b26a7 were not kept.
+The row-end cap therefore changed no cycle count of these streams. Cycle traces were not compared, because those of
+54b26a7 were not kept.
