@@ -193,6 +193,19 @@ module tb_top;
   bit spi_busy = 1'b0;
   longint spi_last_end = 0;
 
+  // check the master's own clock phases
+  // The board sees an SCLK edge only when each phase lasts 2 control periods, so a shorter phase would drop a bit of
+  // the transfer and blame the board for the master's fault.
+  localparam longint SPI_MIN_PHASE = 40000;
+  longint spi_sclk_edge = 0;
+
+  always @(spi_sclk) begin
+    if (!spi_cs_n && $time - spi_sclk_edge < SPI_MIN_PHASE)
+      tb_fail($sformatf("SPI clock %0s for only %0d ps before the edge at %0.3f us", spi_sclk ? "low" : "high",
+                        $time - spi_sclk_edge, $realtime / 1.0e6));
+    spi_sclk_edge = $time;
+  end
+
   task automatic spi_transfer(input logic [7:0] command, input logic [15:0] address, input logic [31:0] data,
                               output logic [31:0] read_data);
     logic [55:0] out_bits;

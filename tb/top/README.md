@@ -99,6 +99,7 @@ Scenarios drive the sequence numbers and replays through these members of `HostL
 | Records | Good CRC, known type, reserved bytes zero, no stray bytes outside training |
 | Credits | Totals never go back or pass what was sent, a CTU is freed only after its results, records at most 10.5 us apart, and no group takes the ring slot of a group that an unfinished CTU still reads |
 | Result link timing | No data edge within 300 ps of a clock edge |
+| SPI clock | Every high and low phase of `spi_sclk` from the testbench's own master lasts at least 40 ns while `spi_cs_n` is low |
 | Registers | ID, IMAGE, STATUS, the interrupt and every counter against what the testbench counted |
 
 ## Scenarios
