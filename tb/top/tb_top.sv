@@ -291,7 +291,9 @@ module tb_top;
 
   // Transmit reset aimed at a record's end
   // The write to DOMAIN_RESET is shifted up to its last bit. The last rising SCLK edge, on which the board takes
-  // the write, is then placed a set delay after the first byte of the next result record on the result lanes.
+  // the write, is then placed a set delay after the first byte of the next result record on the result lanes. A
+  // record that would bring that edge less than half an SPI period after the falling one is passed over, because
+  // the board misses a shorter low phase and the write with it.
   // Returns the index of that record, or -1 when none started within 100 us and the write was cut short.
   task automatic aimed_transmit_reset(input longint delay, output int index);
     logic [55:0] out_bits;
@@ -313,19 +315,23 @@ module tb_top;
     end
     spi_mosi = out_bits[0];
 
-    // wait for a result record to start
+    // wait for a result record to start late enough
     starts = tb_result_start_count();
     began = $time;
-    while (tb_result_start_count() == starts && $time - began < 100000000) #1000;
-    if (tb_result_start_count() == starts) begin
+    index = -1;
+    while (index < 0 && $time - began < 100000000) begin
+      #1000;
+      for (int next = starts; next < tb_result_start_count(); next++)
+        if (index < 0 && tb_result_start_time(next) + delay >= began + spi_half) index = next;
+      starts = tb_result_start_count();
+    end
+    if (index < 0) begin
       spi_cs_n = 1'b1;
       spi_mosi = 1'b0;
       #(2 * spi_half);
       spi_busy = 1'b0;
-      index = -1;
       return;
     end
-    index = starts;
     sclk = tb_result_start_time(index) + delay;
     if (sclk > $time) #(sclk - $time);
     sclk = $time;

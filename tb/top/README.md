@@ -118,7 +118,7 @@ Scenarios drive the sequence numbers and replays through these members of `HostL
 | `param_commit` | The most used parameter set is rewritten and committed while its jobs run | Each job matches the old or the new set, the new one once it was sent after the commit |
 | `credit_violation` | On `ctu_order`, list 0's group 18 is sent while 18 groups are held | A cause-2 status record whose last good job and marker number are no older than the packets sent 1.5 us before the group's header, and a retrain |
 | `clock_loss_held` | The second job packet is dropped, the host sends idle words until the next marker carries its jobs, and the forwarded clock stops for 2.5 ms | Every dropped job LINK_LOSS within 2 ms of the stop and before the clock returns |
-| `reset_transmit_end` | Eleven transmit resets, each aimed at the end of a result record by the timing of the last SCLK edge of the DOMAIN_RESET write | At least two within two word clocks of a record's end, no result twice without a replay request, RESULTS_SENT one per job |
+| `reset_transmit_end` | Eleven transmit resets, each aimed at the end of a result record by the timing of the last SCLK edge of the DOMAIN_RESET write. A record that starts too soon to keep that edge's low phase at half an SPI period is passed over for the next one | At least two within two word clocks of a record's end, no result twice without a replay request, RESULTS_SENT one per job |
 | `result_replay` | The 40th result record is spoiled on the result lanes | Its number found missing, a replay request within 123 us of its first byte, the result back and RESULTS_RESENT counted |
 | `replay_late` | The 20th result record is spoiled and the host asks for it only after 300 later results | One cause-7 record within 20 us naming the request and an oldest held number 256 below the next, no retrain, REPLAYS_REFUSED 1, the job lost for good |
 | `reset_transmit_burst` | Four transmit resets, each written about 1.5 us after the previous one has ended | Every job returned once, RESULTS_SENT one per job |
