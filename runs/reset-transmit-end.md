@@ -16,7 +16,7 @@ The fault was in the testbench, not in the board or the specification. The scena
 to its last bit, waits with `spi_sclk` low for the next result record to start, and raises the last SCLK edge a set
 delay after that record's first byte. The wait began at the falling edge of the bit before. When a record started
 within a few nanoseconds of that edge and the delay was 0, the last SCLK low phase was far shorter than the 40 ns
-(two control periods) that the timing document's SPI register bus budget requires. The SPI slave's synchronizers
+(two control periods) that the SPI register bus budget requires (Timing budgets and sign-off, SPI register bus). The SPI slave's synchronizers
 never saw SCLK low, so they saw no rising edge, and the write was lost when `spi_cs_n` went high. No transmit reset
 followed, so the bench waited in vain for the result link to train and then ran out of records to aim at.
 
