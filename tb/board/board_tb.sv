@@ -1061,6 +1061,160 @@ module board_tb;
               $sformatf("credit record names the next number %0d", records[index].payload[87:72]));
   endtask
 
+  // Requests that meet the overwrite of their slot. The transmit word clock
+  // counts cycles, and each attempt keeps the cycle in which the new result
+  // reached an idle transmitter (its take) and the cycle of the verdict.
+  logic [127:0] offered_result [int];
+  int           tx_cycle = 0;
+  bit           overwrite_watch = 1'b0;
+  logic [15:0]  overwrite_target;
+  int           arrival_cycle;
+  bit           arrival_idle;
+  int           verdict_cycle;
+  bit           verdict_take;
+  bit           verdict_pop;
+
+  always @(posedge tx_word_clk) begin
+    tx_cycle++;
+    if (overwrite_watch && dut.queue_valid && arrival_cycle < 0) begin
+      arrival_cycle = tx_cycle;
+      arrival_idle  = dut.framer.state == 2'b00 && !dut.framer.fresh_waiting && !dut.framer.write_second
+                      && !dut.framer.refusal_pending && !dut.framer.repeat_due
+                      && !(dut.framer.status_valid && !dut.framer.status_done);
+    end
+    if (overwrite_watch && dut.framer.replay_judge && dut.framer.replay_target == overwrite_target
+        && verdict_cycle < 0) begin
+      verdict_cycle = tx_cycle;
+      verdict_take  = dut.framer.take_result;
+      verdict_pop   = dut.framer.write_second;
+    end
+  end
+
+  // name the offered result whose half a record carries
+  function automatic string half_owner(input logic [71:0] half, input bit second);
+    foreach (offered_result[number])
+      if ((second ? offered_result[number][127:72] == half[55:0] : offered_result[number][71:0] == half))
+        return $sformatf("result %0d", number);
+    return "no offered result";
+  endfunction
+
+  task automatic offer_numbered(input int tag);
+    record_t record;
+    record = result_record(tag, 8'h00);
+    offered_result[int'(next_sequence)] = record.payload[127:0];
+    offered.push_back(record);
+    next_sequence = next_sequence + 16'd1;
+  endtask
+
+  task automatic scenario_replay_overwrite;
+    localparam int ATTEMPTS = 60;
+    int          start;
+    int          offset;
+    int          refusals;
+    int          resent;
+    int          refusals_total;
+    int          shift;
+    string       seen;
+    int          hits [int];
+    logic [15:0] oldest;
+    logic [15:0] number;
+    logic [31:0] refused_before;
+    link_record_t found;
+    $display("scenario: replay request as its slot is overwritten");
+    read_register(16'h04C, refused_before);
+    scan_records();
+    start = records.size();
+
+    // fill the replay buffer
+    for (int index = 0; index < 260; index++)
+      offer_numbered(2000 + index);
+    wait_time(60);
+    check(dut.framer.held == 9'd256 && dut.framer.next_number == next_sequence,
+          $sformatf("replay buffer full after 260 results (held %0d, next number %0d)",
+                    dut.framer.held, dut.framer.next_number));
+
+    // Name the oldest held result while one new result arrives, the arrival
+    // moved from 25 ns before the request to 34 ns after it in steps of 1 ns.
+    refusals_total = 0;
+    for (int attempt = 0; attempt < ATTEMPTS; attempt++) begin
+      scan_records();
+      start = records.size();
+      oldest = next_sequence - 16'd256;
+      overwrite_target = oldest;
+      arrival_cycle = -1;
+      arrival_idle = 1'b0;
+      verdict_cycle = -1;
+      verdict_take = 1'b0;
+      verdict_pop = 1'b0;
+      overwrite_watch = 1'b1;
+      shift = 1000 * attempt - 25000;
+      fork
+        begin
+          if (shift < 0) #(-shift);
+          replay_request(oldest);
+        end
+        begin
+          if (shift > 0) #(shift);
+          offer_numbered(2260 + attempt);
+        end
+      join
+      wait_time(3);
+
+      // stop an honoured replay with a request for the next new number
+      replay_request(next_sequence);
+      wait_time(2);
+      overwrite_watch = 1'b0;
+      scan_records();
+
+      offset = verdict_cycle - arrival_cycle;
+      if (arrival_idle) hits[offset]++;
+      seen = "";
+      if (verdict_take) seen = ", take in the verdict cycle";
+      if (verdict_pop)  seen = ", pop in the verdict cycle";
+      if (!arrival_idle) seen = {seen, ", transmitter busy at the arrival"};
+      $display("  try %0d: verdict %0d cycles after the take%s", attempt, offset, seen);
+
+      // every result record carries the result of its own number
+      refusals = 0;
+      resent = 0;
+      for (int index = start; index < records.size(); index++) begin
+        found = records[index];
+        if (found.kind == REC_RESULT && found.crc_good) begin
+          number = found.payload[143:128];
+          check(offered_result.exists(int'(number)) && found.payload[127:0] == offered_result[int'(number)],
+                $sformatf("try %0d: result record numbered %0d carries the first half of %s and the second half of %s",
+                          attempt, number, half_owner(found.payload[71:0], 1'b0),
+                          half_owner(found.payload[143:72], 1'b1)));
+          if (number == oldest) resent++;
+        end
+        if (found.kind == REC_STATUS && found.payload[7:0] == CAUSE_REPLAY_LATE) begin
+          refusals++;
+          check(found.payload[55:40] == oldest && found.payload[71:56] == oldest + 16'd1,
+                $sformatf("try %0d: refusal names %0d and the oldest held %0d, expected %0d and %0d", attempt,
+                          found.payload[55:40], found.payload[71:56], oldest, oldest + 16'd1));
+        end
+      end
+      refusals_total += refusals;
+
+      // Honour the request before the new result leaves the record queue and
+      // refuse it from the cycle in which it leaves.
+      check(refusals + resent == 1, $sformatf("try %0d: %0d refusals and %0d sends of result %0d", attempt,
+                                              refusals, resent, oldest));
+      if (arrival_idle && offset <= 0)
+        check(resent == 1, $sformatf("try %0d: request judged %0d cycles after the take not honoured", attempt,
+                                     offset));
+      if (arrival_idle && offset >= 1)
+        check(refusals == 1, $sformatf("try %0d: request judged %0d cycles after the take not refused", attempt,
+                                       offset));
+    end
+
+    // the sweep must reach the take and the pop of the new result
+    check(hits.exists(0) && hits.exists(1),
+          $sformatf("verdicts in the take cycle (%0d) and in the pop cycle (%0d)",
+                    hits.exists(0) ? hits[0] : 0, hits.exists(1) ? hits[1] : 0));
+    expect_register(16'h04C, refused_before + 32'(refusals_total), "REPLAYS_REFUSED after the overwrite tries");
+  endtask
+
   task automatic scenario_refusals;
     int start;
     int found_picture;
@@ -1267,6 +1421,7 @@ module board_tb;
     scenario_core_reset();
     scenario_transmit_reset();
     scenario_replay();
+    scenario_replay_overwrite();
     scenario_refusals();
     scenario_receive_reset();
     scenario_receive_clock_absent();
