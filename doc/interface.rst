@@ -541,6 +541,17 @@ follow a burst of flagged jobs can be numbered faster than this rate, up to
 one record every 24 word clocks (160 ns), so send the request as soon as you
 find the loss.
 
+The transmitter judges a request in one word clock cycle, and it numbers a
+result in the cycle in which that result leaves the record queue. Once 256
+results are held, that result takes the slot of the oldest one. A request
+for the oldest held result that is judged in that same cycle is therefore
+refused and counted in ``REPLAYS_REFUSED``, and its status record gives the
+number after the named one as the oldest held. A
+request judged in an earlier cycle is honoured, and a result that would
+leave the queue in the cycle of the verdict waits until the replay has sent
+the named result again. A refusal judged in any cycle in which a result
+leaves the queue gives the oldest number held after that cycle.
+
 A replay of 256 results takes 6,144 word clocks (41 µs) of the result link,
 which has about three times the bandwidth that new records need, so new
 results and credit records are delayed by at most one record each. A credit
@@ -804,6 +815,11 @@ Where requests meet
    * - Replay request for a result that is no longer held
      - A link status record of cause 7, counted in ``REPLAYS_REFUSED``.
        Nothing is sent again.
+   * - Replay request for the oldest held result while a new result takes
+       its slot
+     - Refused when the verdict falls in the cycle in which the new result
+       leaves the record queue, honoured when it falls earlier (see Result
+       sequence numbers and replay).
    * - Replay request during a transmit reset
      - Kept in the control domain and answered after the transmitter has
        trained. A later request replaces it.

@@ -823,7 +823,15 @@ A replay request travels from the parser through the receiver's event
 crossing to the control domain, which keeps the latest one and hands it to
 the transmit domain through a request and acknowledge toggle. There it
 starts a replay at the named result when that result is still held, or
-queues a status record of cause 7 when it is not. A transmit reset leaves
+queues a status record of cause 7 when it is not. The request is judged a
+cycle after it arrives, against the oldest and next numbers as they stand in
+the verdict cycle. When a result leaves the queue in that cycle and the
+buffer is full, the result overwrites the oldest slot, so the verdict uses
+the oldest number that the pop leaves, and a refusal names that number as
+the oldest held. When the pick would take a result from the queue in the
+cycle of a verdict for the oldest held result, the take waits, as it does
+for a replay that still has to send the slot, so an honoured request never
+meets the overwrite of its slot. A transmit reset leaves
 the numbers as they are, so the result that it cut is sent again after
 training, and a result whose last byte was sent is not sent again. The
 deadline for a request is derived in the BCW search board interface

@@ -127,6 +127,15 @@ module link_tx
   // not be taken while a replay still has to send that slot.
   assign buffer_full = replaying && again_distance[8];
 
+  // A request for the oldest held result judged in the cycle in which a new
+  // result would be taken keeps its slot, so the new result waits as it
+  // does for a replay in progress.
+  logic replay_judge;
+  logic judge_oldest;
+  logic oldest_claimed;
+
+  assign oldest_claimed = replay_judge && judge_oldest;
+
   // Pick the next record in IDLE: status first, then the replay and the new
   // records in turn, so that the record queue drains during a replay.
   logic       take_result;
@@ -145,7 +154,7 @@ module link_tx
     .write_second    (write_second),
     .fresh_waiting   (fresh_waiting),
     .replaying       (replaying),
-    .buffer_full     (buffer_full),
+    .buffer_full     (buffer_full || oldest_claimed),
     .again_turn      (again_turn),
     .record_valid    (record_valid),
     .record_type     (record_type),
@@ -183,7 +192,10 @@ module link_tx
   // the request arrives, once as they stand and once as a result numbered in
   // the same cycle moves them, which is the only change that the verdict
   // can see. The same holds for the compares that end a replay.
-  logic        replay_judge;
+  //
+  // A result numbered in the verdict cycle itself overwrites the oldest slot
+  // when the buffer is full, so the verdict then takes the oldest number
+  // that the result leaves and the next number as it stands.
   logic [15:0] replay_target;
   logic [15:0] target_before;
   logic [8:0]  judge_distance;
@@ -208,7 +220,8 @@ module link_tx
       target_before    <= replay_first - 16'd1;
       judge_distance   <= next_number[8:0] - replay_first[8:0];
       judge_held       <= circle_within(replay_first, oldest, next_number);
-      judge_held_after <= circle_within(replay_first, oldest_after, next_after);
+      judge_held_after <= circle_within(replay_first, oldest_after, write_second ? next_after : next_number);
+      judge_oldest     <= replay_first == oldest && held[8];
       judge_is_next    <= replay_first == next_number;
       judge_is_after   <= replay_first == next_after;
       judge_is_fresh   <= replay_first == fresh_number;
@@ -218,7 +231,7 @@ module link_tx
     judge_after_fresh <= !rst && record_end && sending == SEND_FRESH;
   end
 
-  assign replay_accept = judge_after_write ? judge_held_after : judge_held;
+  assign replay_accept = judge_after_write || write_second ? judge_held_after : judge_held;
 
   // At most the newest result waits for its first send, so a request names
   // a result already sent unless it names that one or the next new number.
@@ -360,7 +373,7 @@ module link_tx
             refusal_pending <= 1'b1;
             refusal_again   <= sending == SEND_REFUSAL && state == RECORD && !record_end;
             refusal_first   <= replay_target;
-            refusal_oldest  <= oldest;
+            refusal_oldest  <= write_second ? oldest_after : oldest;
           end
         end
       end
@@ -541,9 +554,12 @@ module link_tx
         && (again_current != (again_number == sending_number) || again_final != (sending_number == again_last)
             || sending_after != sending_number + 16'd1))
       $error("link_tx: replay step flags out of date");
-    if (!rst && replay_judge && (replay_accept != (next_number - replay_target <= 16'(held))
+    if (!rst && replay_judge && (replay_accept != (next_number - replay_target
+                                                   <= 16'(held) - 16'(write_second && held[8]))
                                  || replay_ends != (replay_target == fresh_number || replay_target == next_number)))
       $error("link_tx: early replay verdict differs from the live one");
+    if (!rst && take_result && replay_judge && replay_accept && held[8] && replay_target == oldest)
+      $error("link_tx: new result taken into the slot of an accepted replay");
   end
 
   // check each half against the buffer where it is read
