@@ -44,6 +44,13 @@ ci: passed in 629 s
 
 Against 09985f7 (run record "CI from a clean clone with the timing changes") the design takes 1,107 LUTs, 1,135 logic cells and 783 flip-flops more. The early release of column groups, the receiver's and the transmitter's word clock changes and the group sequencer's second pass added them. The top-level regression has one run more than before, `edge_clamp_release`.
 
+## Besides CI
+
+On the RTL of 250ca6a, in the main checkout:
+
+- The 8-bit top-level regression (`SAMPLE_BITS=8 PARALLEL=3 tb/top/run.sh ci`) passed 35 of 37 runs. `window_edges` and `window_edges_224` returned all 128 results matching the model and failed only the 500 µs limit, at up to 640.8 and 743.8 µs ("38 job checks failed in all, 38 of them on latency").
+- `NETLIST_JSON=/tmp/ci-12/build/synth/bcw_top.json tb/netlist/run.sh crossfade_ra` ran the top-level case on the whole-design netlist that CI synthesized: 34 of 34 results match the model (`PASS crossfade_ra-8-bit`, 692 us of simulated time).
+
 ## Not run
 
-CI runs the top-level regression at 10-bit samples only. The group smoke benches, the long rate streams and the netlist runs are not part of it.
+CI runs the top-level regression at 10-bit samples only. The group smoke benches, the long rate streams and the netlist runs are not part of it. The netlist scenarios and the core netlist runs were not repeated on 250ca6a.
