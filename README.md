@@ -58,9 +58,9 @@ missed, unchecked or not built, with the reason in the known issues.
 | Low delay at 1080p30 | met at core level | 54b26a7 at 8-bit samples: 2.77 M to 2.78 M cycles per picture against 4.0 M for 16 by 16, 64 by 4 and mixed CUs, 2.78 M to 2.80 M at 10 bits (runs/rate-current-tree.md) |
 | Results within 500 µs of a CTU's last job | met for the required streams | At most 385.7 µs over the twelve full-length streams at 8-bit samples and 396.6 µs at 10 bits on 54b26a7 (runs/rate-current-tree.md); two stress cases miss it at the top level |
 | Flag, relock and resume within 2 ms after a link loss | met in simulation, derived at full load | Top-level scenarios `clock_stop`, `clock_stop_jobs`, `clock_stop_held`, `lost_jobs`, `crc_group`, `lost_status` and `clock_loss_held` pass at every seed from 1 to 40 on dc8027e, 280 runs, and in the 160 runs that stop the clock the new credit epoch follows within 86.1 µs of its return (runs/clock-stop-cut-packet.md); `clock_loss_held` flags its 64 lost jobs within 23 µs with the clock still stopped; relock derived at 588 µs at full load with the early credits (specification, Relock time; runs/rate-128-cus.md) |
-| Jobs flagged, never dropped, results recovered on the return link | met in simulation | In the seven link-loss scenarios at seeds 1 to 40, every job comes back searched or `LINK_LOSS`, the jobs of a packet that the receiver finishes from its input stages after the clock returns included (`clock_stop_held` at every seed, `clock_stop_jobs` at seed 22, runs/clock-stop-cut-packet.md). Results are numbered and kept in a 256-entry replay buffer; scenarios `result_replay`, `replay_late`, `replay_draining`, `credit_violation`, `reset_transmit_end` and `reset_transmit_burst` pass (runs/link-replay.md, runs/link-scenarios.md, runs/result-backpressure.md, runs/link-directed-cases.md) |
+| Jobs flagged, never dropped, results recovered on the return link | met in simulation | In the seven link-loss scenarios at seeds 1 to 40, every job comes back searched or `LINK_LOSS`, the jobs of a packet that the receiver finishes from its input stages after the clock returns included (`clock_stop_held` at every seed, `clock_stop_jobs` at seed 22, runs/clock-stop-cut-packet.md). Results are numbered and kept in a 256-entry replay buffer; scenarios `result_replay`, `replay_late`, `replay_draining`, `credit_violation`, `reset_transmit_end` and `reset_transmit_burst` pass (runs/link-replay.md, runs/link-scenarios.md, runs/result-backpressure.md, runs/link-directed-cases.md); a request for the oldest held result in the cycles in which a new result takes its slot is refused or honoured as the interface states, shown by a board bench sweep that fails 36 checks on the earlier RTL (runs/replay-overwrite.md) |
 | Each domain reset alone, with an access in the first cycle after | met in simulation | Board bench and top-level scenarios `reset_receive`, `reset_transmit`, `reset_core`, `reset_transmit_end`, `reset_transmit_burst`. On 33d598e the first three and `reset_transmit_burst` pass at seeds 1 to 5 and `reset_transmit_end` at seeds 1 to 20, after a fix of the testbench's aim (runs/reset-transmit-end.md) |
-| 50,700 LUTs | open | 60,231 LUTs at 8-bit samples on 09985f7 (runs/ci-9.md), 59,542 on f79fbd0 (runs/ci-8.md), 59,157 on d9a48ba (runs/fit-cut-cells.md), and 69,916 at 10 bits on 96bc4c0, whose RTL is d9a48ba's (runs/synth-10bit-current.md) |
+| 50,700 LUTs | open | 61,338 LUTs at 8-bit samples on 250ca6a (runs/ci-10.md), 60,231 on 09985f7 (runs/ci-9.md), 59,157 on d9a48ba (runs/fit-cut-cells.md), and 69,916 at 10 bits on 96bc4c0, whose RTL is d9a48ba's (runs/synth-10bit-current.md) |
 | Fit on the LFE5U-85F, every clock met | open | The 8-bit netlist of 09985f7 packs to 62,256 logic cells (74.4%), 61,312 flip-flops (73%) and 205 of 208 block RAMs (runs/ci-9.md). The whole design places in 10 to 25 minutes but has not routed after four approaches: cell cuts from 90.6% to 73.2%, placer and router settings, compact window store plans, and the largest reset nets on global networks. The best run, bot2-s1 on d9a48ba, still had 103,803 of 316,999 arcs left after 254 minutes of router1 (runs/pnr-full-7.md, runs/pnr-full-8.md, runs/pnr-full-9.md). Placement estimates are 46 to 80 MHz for the 120 MHz core clock and 66 to 137 MHz for the 150 MHz word clocks. Out of context at 160 MHz on 09985f7's RTL, group 0 routes at 154.7 and 138.6 MHz and group 1 at 152.3 and 122.3 MHz (runs/ooc-group-160.md); core_index, core_records, core_job_store and the other core control units pass on three seeds, core_engine reaches 148.3 to 154.6 MHz and core_rx 146.1 to 162.2 MHz (runs/ooc-core-control-2.md, runs/receive-queue-read.md), and the receive queue's core side 181.3 to 190.5 MHz. The last routed whole design was the half-rate core (runs/pnr-full-3.md) |
 | Hold | open | Not analysed by nextpnr-ecp5, and no routed design |
 | Every port with its pin and I/O standard | met | `tools/check_constraints.py` against the Trellis database; pins in doc/pins.rst |
@@ -126,11 +126,12 @@ which CI reports them as expected failures (XFAIL) while still running the
 checks; an entry that starts to pass there fails CI until it is removed.
 
 1. **The requirements' LUT figure is missed.** At 8-bit samples the design
-   takes 60,231 LUTs on 09985f7 against 50,700 (19% over) and packs to
-   62,256 of the 83,640 logic cells (74.4%) and 61,312 flip-flops (73%,
-   runs/ci-9.md), so it is within the plan's 80% line. On d9a48ba it took
-   59,157 LUTs and 61,183 cells; the group control fixes and the timing
-   changes of core control and the receive queue added the difference. The cut from 75,799 cells came
+   takes 61,338 LUTs on 250ca6a against 50,700 (21% over) and packs to
+   63,391 of the 83,640 logic cells (75.8%) and 62,095 flip-flops (74.2%,
+   runs/ci-10.md), so it is within the plan's 80% line. On d9a48ba it took
+   59,157 LUTs and 61,183 cells; the group control fixes, the timing
+   changes of the group, core control and both link word clocks, and the
+   early release of column groups added the difference. The cut from 75,799 cells came
    from every unit with the behaviour of every cycle kept: the 8-bit
    window store reads 12-sample halves through 18-bit block RAM ports, the
    bilinear filters and target builders take their selects inside the
@@ -207,8 +208,9 @@ checks; an entry that starts to pass there fails CI until it is removed.
    Hold). There is no routed design to estimate it on.
 5. **Two stress cases miss the 500 µs result limit.** `window_edges` and
    `window_edges_224`, which put several CTUs' worth of CUs into every CTU,
-   wait up to 633 µs and 737 µs at the top level at either sample width
-   (listed miss `latency-500us`, runs/top-regression-4.md,
+   wait up to 640.8 µs and 743.8 µs at the top level at either sample
+   width on 250ca6a, from 633 µs and 737 µs before the early release of
+   column groups (listed miss `latency-500us`, runs/ci-10.md,
    runs/top-regression-5.md). Every full-length stream and every other
    top-level run meets the limit.
 6. **The four-state run is short and the netlist runs are few.** The
@@ -219,8 +221,10 @@ checks; an entry that starts to pass there fails CI until it is removed.
    (runs/netlist-sim.md), the core cases again on f7caf8d
    (runs/ooc-group-routed.md) and on 09985f7, where the whole-design netlist also passed its case
    again (runs/ci-9.md) and five link-loss and reset scenarios
-   (runs/netlist-scenarios.md). The other scenarios, the 10-bit width and
-   the netlist of the later trees were not run, and the netlist runs are
+   (runs/netlist-scenarios.md). On 250ca6a the whole-design netlist passed
+   `crossfade_ra` once more (runs/ci-10.md). The other scenarios, the
+   10-bit width and the core netlist and scenarios of the later trees were
+   not run, and the netlist runs are
    not in CI (about 15 minutes each to build).
 7. **Rates are shown at core level, not at the top level.** The full
    1080p runs drive the core bench at line rate; the top-level bench is
@@ -248,7 +252,13 @@ checks; an entry that starts to pass there fails CI until it is removed.
    following jobs with the previous picture's width and mode. No run
    reaches that case (runs/clock-stop-cut-packet.md).
    The link model was cut down to finish within five minutes
-   (specification, Link protocol model).
+   (specification, Link protocol model). The refusal of a replay request
+   whose result is overwritten in the cycle of its verdict is reached only
+   in the board bench, with the transmitter idle, since the top-level bench
+   cannot aim a request at a cycle (runs/replay-overwrite.md). The board's
+   SPI slave drops a write without a sign when a clock phase is shorter
+   than the 40 ns of the SPI budget; the testbench's master now checks its
+   own phases (runs/reset-transmit-end.md).
 10. **Block RAM and multipliers exceed the requirements' table.** 205 EBR
     of the device's 208 against 144 at 8-bit samples, because each list's
     window store keeps 56 block RAMs for its single-cycle 8-row read (64 at
@@ -262,11 +272,12 @@ checks; an entry that starts to pass there fails CI until it is removed.
     and its builder's outputs in multiplier blocks to save logic cells
     (runs/ooc-full-rate-group.md).
 11. **CI leaves out the slow checks.** It runs the checks side by side
-    with `make -j6` in 6 to 16 minutes (runs/ci-4.md, runs/ci-6.md, runs/ci-7.md, runs/ci-8.md), but not the group
+    with `make -j6` in 6 to 16 minutes (runs/ci-4.md, runs/ci-8.md, runs/ci-10.md), but not the group
     smoke benches, the behavioural stand-ins or the long rate cases, and
     the top-level regression only at 10-bit samples, while synthesis and
     packing run at 8 bits (the core bench runs at both). The 8-bit
-    top-level regression is run by hand (runs/top-regression-5.md).
+    top-level regression is run by hand, last on 250ca6a (35 of 37, the
+    latency misses only, runs/ci-10.md).
 12. **The model has no second implementation.** It is checked by
     hand-computed values, targeted tests and the carried-centre test only.
 13. **The buffer ownership model is cut down.** It has the current core
