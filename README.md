@@ -92,7 +92,7 @@ if you want results to survive a fresh checkout.
 | `flow/ooc/ooc.sh UNIT`, `flow/ooc/unit.sh UNIT` | Time a group unit or a core control unit alone, out of context at 160 MHz | 2 to 40 min |
 | `flow/pnr_board.sh 1 2 3 4` | Place and route the board level with the core stand-in, four seeds side by side | 2 min |
 | `make release` | Full-size runs: four seeds, crossing and hold checks, bitstream and flash image | hours |
-| `make model` | The two Murphi protocol models (installs rumur) | 3 min |
+| `make model` | The two Murphi protocol models (installs rumur) | 6 min (runs/ci-10.md) |
 
 Long cases for the rate runs are generated with `make refmodel` and then
 `python3 tools/gen_cases.py --long build/cases` (the generator takes the

@@ -51,6 +51,17 @@ On the RTL of 250ca6a, in the main checkout:
 - The 8-bit top-level regression (`SAMPLE_BITS=8 PARALLEL=3 tb/top/run.sh ci`) passed 35 of 37 runs. `window_edges` and `window_edges_224` returned all 128 results matching the model and failed only the 500 µs limit, at up to 640.8 and 743.8 µs ("38 job checks failed in all, 38 of them on latency").
 - CI's 10-bit regression on 250ca6a gave the same longest waits in its two latency misses, 640.8 and 743.8 µs.
 - `NETLIST_JSON=/tmp/ci-12/build/synth/bcw_top.json tb/netlist/run.sh crossfade_ra` ran the top-level case on the whole-design netlist that CI synthesized: 34 of 34 results match the model (`PASS crossfade_ra-8-bit`, 692 us of simulated time).
+- `make model` passed in 5 min 33 s on the tree of 33ce4e5, whose protocol models are those of 4ed97d7:
+
+```
+PASS link-check-liveness: 44362216 states, 165422450 rules fired in 159 s
+PASS link-losses: 2448247 states, 8680998 rules fired in 43 s
+PASS ownership: 308944 states, 400900 rules fired in 31 s
+PASS ownership-host-pacing-contexts-whole-contexts-original-wait: 171049 states, 266725 rules fired in 60 s
+PASS ownership-pages-whole-jobs-part-contexts-whole-contexts-max-passes: 20303 states, 30061 rules fired in 2 s
+```
+
+  The liveness run took 159 s of its 300 s limit here, against 294 s in the run of run record "Random access with 128 by 128 CUs within its rate", so its time depends on the machine's load.
 
 ## Not run
 
