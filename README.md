@@ -20,34 +20,25 @@ The design is described in these documents:
 
 ## Status
 
-Figures below come from the run records in `runs/`. The core is the one
-of the full-rate revision: one refinement group per list at full sample
-rate, no exact evaluation, the decision and the returned cost by the search
-cost Js, and a sample width of 10 or 8 bits as a build parameter. Every
-figure named "integrated" comes from the RTL of commit 08b67f3; the later
-commits rewrote loops that Icarus refused and merged a copied multiplier
-module, meant to keep the logic; CI's benches pass on them (runs/ci-4.md),
-but no equivalence proof was run (runs/icarus-elaboration.md).
-Rate figures of earlier trees say so. The area cuts up to d9a48ba kept
-every cycle trace of the core bench's 21 runs byte-identical to that of
-1d5f082 at both widths (runs/fit-cut-cells.md), and the twelve long rate
-streams on 96bc4c0 give traces identical to 1d5f082's at both widths
-(runs/rate-current-tree.md). The group control fixes of fca3f18 to
-d0fcf7e and the link fixes merged in 130c746 keep the 21 short traces
-identical at both widths on 130c746 (runs/ooc-group-routed.md,
-runs/clock-stop-cut-packet.md), and so do the twelve long streams
-(runs/rate-current-tree.md, section Tree of 130c746). The timing changes
-merged in 09985f7 (group sequencer, core control and the receive queue's
-read) keep all 24 short traces identical to those of 350a17d at both widths
-(runs/ci-9.md), and the twelve long streams give traces identical to
-96bc4c0's at both widths on 09985f7 (runs/rate-current-tree.md, section
-Tree of 09985f7). The early release of column group credits and
-group 1's whole-buffer builds in its quarter steps' free slots, merged in
-b78592e, change cycles. On 54b26a7, which adds the group sequencer's
-second timing pass on top, every core bench run passes at both widths with
-traces identical to those of the rate change alone, and the twelve long
-streams match the model at both widths (runs/rate-current-tree.md, section
-Tree of 54b26a7). Met means shown by a run; open means
+Figures below come from the run records in `runs/`, and the current
+ones from the RTL of 250ca6a unless a row names another commit. The later
+commits change the transmitter's replay verdict and the testbench, and
+their runs are named in the rows that they touch. The core is the one of
+the full-rate revision: one refinement group per list at full sample
+rate, no exact evaluation, the decision and the returned cost by the
+search cost Js, and a sample width of 10 or 8 bits as a build parameter.
+Every figure named "integrated" comes from the RTL of commit 08b67f3; the
+later commits rewrote loops that Icarus refused and merged a copied
+multiplier module, meant to keep the logic; CI's benches pass on them
+(runs/ci-4.md), but no equivalence proof was run
+(runs/icarus-elaboration.md). The area cuts and timing changes up to
+09985f7 kept every cycle trace of the core bench byte-identical at both
+widths (runs/fit-cut-cells.md, runs/ci-9.md, runs/rate-current-tree.md).
+The early release of column group credits and group 1's whole-buffer
+builds in its quarter steps' free slots, merged in b78592e, change
+cycles. On 250ca6a every core bench run passes at both widths and the
+twelve long streams match the model at both widths with the cycle counts
+of 54b26a7 (runs/rate-current-tree.md, section Tree of 250ca6a). Met means shown by a run; open means
 missed, unchecked or not built, with the reason in the known issues.
 
 | Requirement | State | Evidence |
