@@ -51,6 +51,7 @@ On the RTL of 250ca6a, in the main checkout:
 - The 8-bit top-level regression (`SAMPLE_BITS=8 PARALLEL=3 tb/top/run.sh ci`) passed 35 of 37 runs. `window_edges` and `window_edges_224` returned all 128 results matching the model and failed only the 500 µs limit, at up to 640.8 and 743.8 µs ("38 job checks failed in all, 38 of them on latency").
 - CI's 10-bit regression on 250ca6a gave the same longest waits in its two latency misses, 640.8 and 743.8 µs.
 - `NETLIST_JSON=/tmp/ci-12/build/synth/bcw_top.json tb/netlist/run.sh crossfade_ra` ran the top-level case on the whole-design netlist that CI synthesized: 34 of 34 results match the model (`PASS crossfade_ra-8-bit`, 692 us of simulated time).
+- `tools/cdc_check.py` passed on CI's netlist of 250ca6a, flattened as `flow/release.sh` does (`cdc_check: 2227 crossing inputs in 84 groups`, `cdc_check: passed, every crossing is synchronized or listed`).
 - `make model` passed in 5 min 33 s on the tree of 33ce4e5, whose protocol models are those of 4ed97d7:
 
 ```
