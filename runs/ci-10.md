@@ -52,6 +52,7 @@ On the RTL of 250ca6a, in the main checkout:
 - CI's 10-bit regression on 250ca6a gave the same longest waits in its two latency misses, 640.8 and 743.8 µs.
 - `NETLIST_JSON=/tmp/ci-12/build/synth/bcw_top.json tb/netlist/run.sh crossfade_ra` ran the top-level case on the whole-design netlist that CI synthesized: 34 of 34 results match the model (`PASS crossfade_ra-8-bit`, 692 us of simulated time).
 - `tools/cdc_check.py` passed on CI's netlist of 250ca6a, flattened as `flow/release.sh` does (`cdc_check: 2227 crossing inputs in 84 groups`, `cdc_check: passed, every crossing is synchronized or listed`).
+- `tb/group_smoke/run.sh` passed all 14 runs on a clean clone of d1281f0, whose RTL is that of 250ca6a with the transmitter's replay change, in 24 minutes: the window store bench at both widths and both window heights (18,452 checks at 208 rows, 18,510 at 224), each with its directed early write firing the store's width check as intended, the two-group bench at both widths (9,238 checks each) and the directed group bench for both lists at both widths (2,830 checks each).
 - `make model` passed in 5 min 33 s on the tree of 33ce4e5, whose protocol models are those of 4ed97d7:
 
 ```
