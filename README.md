@@ -52,10 +52,10 @@ missed, unchecked or not built, with the reason in the known issues.
 | Jobs flagged, never dropped, results recovered on the return link | met in simulation | In the seven link-loss scenarios at seeds 1 to 40, every job comes back searched or `LINK_LOSS`, the jobs of a packet that the receiver finishes from its input stages after the clock returns included (`clock_stop_held` at every seed, `clock_stop_jobs` at seed 22, runs/clock-stop-cut-packet.md). Results are numbered and kept in a 256-entry replay buffer; scenarios `result_replay`, `replay_late`, `replay_draining`, `credit_violation`, `reset_transmit_end` and `reset_transmit_burst` pass (runs/link-replay.md, runs/link-scenarios.md, runs/result-backpressure.md, runs/link-directed-cases.md); a request for the oldest held result in the cycles in which a new result takes its slot is refused or honoured as the interface states, shown by a board bench sweep that fails 36 checks on the earlier RTL (runs/replay-overwrite.md) |
 | Each domain reset alone, with an access in the first cycle after | met in simulation | Board bench and top-level scenarios `reset_receive`, `reset_transmit`, `reset_core`, `reset_transmit_end`, `reset_transmit_burst`. On 33d598e the first three and `reset_transmit_burst` pass at seeds 1 to 5 and `reset_transmit_end` at seeds 1 to 20, after a fix of the testbench's aim (runs/reset-transmit-end.md) |
 | 50,700 LUTs | open | 61,338 LUTs at 8-bit samples on 250ca6a (runs/ci-10.md), 60,231 on 09985f7 (runs/ci-9.md), 59,157 on d9a48ba (runs/fit-cut-cells.md), and 69,916 at 10 bits on 96bc4c0, whose RTL is d9a48ba's (runs/synth-10bit-current.md) |
-| Fit on the LFE5U-85F, every clock met | open | The 8-bit netlist of 09985f7 packs to 62,256 logic cells (74.4%), 61,312 flip-flops (73%) and 205 of 208 block RAMs (runs/ci-9.md). The whole design places in 10 to 25 minutes but has not routed after four approaches: cell cuts from 90.6% to 73.2%, placer and router settings, compact window store plans, and the largest reset nets on global networks. The best run, bot2-s1 on d9a48ba, still had 103,803 of 316,999 arcs left after 254 minutes of router1 (runs/pnr-full-7.md, runs/pnr-full-8.md, runs/pnr-full-9.md). Placement estimates are 46 to 80 MHz for the 120 MHz core clock and 66 to 137 MHz for the 150 MHz word clocks. Out of context at 160 MHz on 09985f7's RTL, group 0 routes at 154.7 and 138.6 MHz and group 1 at 152.3 and 122.3 MHz (runs/ooc-group-160.md); core_index, core_records, core_job_store and the other core control units pass on three seeds, core_engine reaches 148.3 to 154.6 MHz and core_rx 146.1 to 162.2 MHz (runs/ooc-core-control-2.md, runs/receive-queue-read.md), and the receive queue's core side 181.3 to 190.5 MHz. The last routed whole design was the half-rate core (runs/pnr-full-3.md) |
+| Fit on the LFE5U-85F, every clock met | open | The 8-bit netlist of 250ca6a packs to 63,391 logic cells (75.8%), 62,095 flip-flops (74.2%), 205 of 208 block RAMs and 150 of 156 multipliers (runs/ci-10.md). The whole design places in 10 to 31 minutes but has not routed after five approaches: cell cuts from 90.6% to 73.2%, placer and router settings, compact window store plans, the largest reset nets on global networks, and mapping without wide LUTs. The best run, bot2-s1 on d9a48ba, still had 103,803 of 316,999 arcs left after 254 minutes of router1 (runs/pnr-full-7.md to runs/pnr-full-10.md). Placement estimates on 250ca6a are 74.7 and 77.9 MHz for the 120 MHz core clock, 77 to 104 MHz for the 150 MHz word clocks and 76 to 80 MHz for the 50 MHz control clock (runs/pnr-full-10.md). Out of context at 160 MHz, a third above the core clock, on the RTL of 250ca6a group 0 routes at 135.4, 165.2 and 165.7 MHz and group 1 at 165.5 and 150.2 MHz on seeds 1 to 3, with group 1 seed 3 unrouted (runs/ooc-group-160-3.md); every core control unit meets 160 MHz on three seeds with router1, core_rx of 4ed97d7 at 165.2 to 169.1 MHz (runs/ooc-core-control-3.md, runs/rate-128-cus.md). Against 200 MHz, a third above their 150 MHz clocks, the receiver's word clock part routes at 205.6 to 233.6 MHz (runs/receive-word-clock-200.md) and the transmitter's at 181.9 to 188.6 MHz (runs/replay-overwrite.md). The last routed whole design was the half-rate core (runs/pnr-full-3.md) |
 | Hold | open | Not analysed by nextpnr-ecp5, and no routed design |
 | Every port with its pin and I/O standard | met | `tools/check_constraints.py` against the Trellis database; pins in doc/pins.rst |
-| Clock crossings listed, synchronized and bounded | listed and synchronized; bounds open | `tools/cdc_check.py` passes on the 8-bit netlist of ad4c7ea; the routed bounds need a routed design |
+| Clock crossings listed, synchronized and bounded | listed and synchronized; bounds open | `tools/cdc_check.py` passes on the 8-bit netlist of 250ca6a (runs/ci-10.md); the routed bounds need a routed design |
 | Fallback image in the flash | open | `tools/flash_image.sh` and `tools/check_flash.py` need the production bitstream, which needs a routed design |
 | Protocol models | met at reduced size | `make model`: the link model with result replay and packets held in the receiver's input stages at a clock loss, the early release of column groups, and the buffer ownership model of the current core in three shapes, with the groups' command path and two contexts per whole-buffer job, all pass, cut down as the specification states; every recorded counterexample comes back when its fix is taken out (runs/ownership-model-3.md, runs/rate-128-cus.md, runs/clock-stop-cut-packet.md) |
 | 90% RTL line coverage | met | 96.4% of 3,562 lines over the integrated top-level regression (runs/top-regression-4.md) |
@@ -72,13 +72,13 @@ if you want results to survive a fresh checkout.
 
 | Command | What it does | Time |
 |---|---|---|
-| `make test` | Everything that CI runs (`.ci/run` calls it, with `make -j6`): lint, model tests, unit benches, link, board, core and top-level benches, the four-state run, the sign-off self-test, the constraint check, synthesis and packing at 8-bit samples, and the planted faults | 12 to 16 min in CI (runs/ci-4.md), 15 min on fb6cdde (runs/ci-5.md), 6 to 8 min on the current tree (runs/ci-6.md, runs/ci-7.md, runs/ci-8.md) |
+| `make test` | Everything that CI runs (`.ci/run` calls it, with `make -j6`): lint, model tests, unit benches, link, board, core and top-level benches, the four-state run, the sign-off self-test, the constraint check, synthesis and packing at 8-bit samples, and the planted faults | 6 to 16 min in CI, 10.5 min on 250ca6a (runs/ci-4.md, runs/ci-8.md, runs/ci-10.md) |
 | `make refmodel-test` | Build the bit-exact model and run its unit tests | seconds |
 | `make cases` | Regenerate the short cases in `tests/cases/` with their expected results | 10 s |
 | `make synth`, `make pack` | Synthesize the whole design and pack it for the device, at 8-bit samples (`SAMPLE_BITS=10` for the other width) | 15 min |
-| `make pnr SEED=n` | Synthesize, then place and route the whole design on one seed, with the block RAM and multiplier floorplan and router1 (`PLACER=static` for the static placer, `FLOORPLAN_REGIONS=1` to keep each group in its half) | placement about 25 minutes at 73% of the logic cells; routing did not finish (runs/pnr-full-7.md) |
+| `make pnr SEED=n` | Synthesize, then place and route the whole design on one seed, with the block RAM and multiplier floorplan and router1 (`PLACER=static` for the static placer, `FLOORPLAN_REGIONS=1` to keep each group in its half) | synthesis about 18 minutes, placement about 31 minutes at 75.8% of the logic cells; routing did not finish (runs/pnr-full-10.md) |
 | `PLACE_FROM=DUMP PNR_OPTIONS="--pre-place flow/place_from.py" flow/pnr.sh SEED` | Route again on the placement dumped by an earlier run of the same netlist, for example with `ROUTER=router2` | routing time only |
-| `tb/group_smoke/run.sh [--seed N] [--standin]` | Window store bench at both sample widths and window heights, two-group refinement bench at both sample widths, and the directed group bench at both lists and widths, all against behavioural references (not in CI); `--standin` runs the first two on behavioural stand-ins of the store and the group | about 60 min |
+| `tb/group_smoke/run.sh [--seed N] [--standin]` | Window store bench at both sample widths and window heights, two-group refinement bench at both sample widths, and the directed group bench at both lists and widths, all against behavioural references (not in CI); `--standin` runs the first two on behavioural stand-ins of the store and the group | about 25 min (runs/ci-10.md) |
 | `make netlist-test` | Synthesize the core alone and run the core bench on its netlist (`tb/netlist/core.sh`), then the top-level case `crossfade_ra` on the whole design's netlist (`tb/netlist/run.sh`), both at 8-bit samples against the model | about 15 minutes each |
 | `flow/ooc/ooc.sh UNIT`, `flow/ooc/unit.sh UNIT` | Time a group unit or a core control unit alone, out of context at 160 MHz | 2 to 40 min |
 | `flow/pnr_board.sh 1 2 3 4` | Place and route the board level with the core stand-in, four seeds side by side | 2 min |
@@ -141,47 +141,51 @@ checks; an entry that starts to pass there fails CI until it is removed.
    RAM's mixed-width pseudo dual port. It was checked against the project's
    own block RAM model only, since nothing here runs on silicon.
 2. **The whole design is placed but not routed, and its clocks are not
-   met.** The 8-bit netlists of 10731fb to f79fbd0 (78.0% down to 73.2%
-   of the logic cells) were placed by the static and heap placers on
-   several seeds, with and without timing weights, with compact window
-   store plans and with nextpnr's parallel refinement (runs/pnr-full-7.md,
-   runs/pnr-full-8.md). The placers spread the cells over 94% of the
-   slices. None routed. Router1 had 173,000 to 212,000 of about 317,000
-   arcs left after 30 minutes, and the best run (bot2-s1, window stores in
-   the two lower block RAM rows) 103,803 after 254 minutes, clearing about
-   4 arcs a second. Router2 turned at about 80,000 overused wires
-   with its default weights and slowed to under 600 an iteration at about
-   62,000 with the alternate ones. A fourth approach put the three largest
-   reset nets (4,064 flip-flop resets) on global networks
-   (`flow/global_resets.sh`): router1 then stays 4% to 6% ahead of its
-   control, 142,076 against 149,515 arcs left after an hour, but clears
-   arcs at the same falling rate (runs/pnr-full-9.md). The congestion maps
-   put the demand on the span-2 and span-6 wires (109% to 120% of their
-   number at 90% of the cells), driven by the groups' data buses, chiefly
-   the window stores' row outputs. These four approaches have all missed,
-   so the routing of the full-rate design on this device is open with
-   bot2-s1's figure as its best, and routed clocks, worst paths, hold, the
-   routed crossing bounds, the bitstream and the flash image are all
-   missing. The placement estimates are 46 to 80 MHz for the 120 MHz core
-   clock, 94 to 137 MHz and 66 to 89 MHz for the 150 MHz receive and
-   transmit word clocks, and 57 to 106 MHz for the 50 MHz control clock.
-   They are pessimistic by up to 40 MHz against the routed figures of the
-   units alone. Out of context at 160 MHz, a third above the core clock,
-   the group misses on most seeds: on 09985f7's RTL group 0 routes at
-   154.7 and 138.6 MHz and group 1 at 152.3 and 122.3 MHz, with a third
-   group 1 seed unfinished (runs/ooc-group-160.md). Its seven-level port
-   decision and the window ring reduction are gone, and the worst paths
-   are now long routes between the command register, the result queues
-   and the window read address, which move by up to 40 MHz between seeds.
-   core_engine reaches 148.3 to 154.6 MHz and core_rx 146.1 to 162.2 MHz
-   on three seeds, and every other core control unit passes 160 MHz on
-   three seeds (runs/ooc-core-control-2.md, runs/receive-queue-read.md).
-   The receive queue's core side routes at 181.3 to 190.5 MHz after its
-   block RAM output was registered, but the receiver's word clock part
-   reaches 160.1 to 172.6 MHz against the 200 MHz that leaves a third over
-   its 150 MHz clock, and paths between units are not timed out of
-   context. A placement picture is in
-   runs/pictures/pnr-full-9-global-resets.png.
+   met.** The 8-bit netlists of 10731fb to 250ca6a (78.0% down to 73.2%
+   of the logic cells, 75.8% now) were placed by the static and heap
+   placers on several seeds, with and without timing weights, with compact
+   window store plans and with nextpnr's parallel refinement
+   (runs/pnr-full-7.md, runs/pnr-full-8.md). The placers spread the cells
+   over 94% of the slices. None routed. Router1 had 173,000 to 212,000 of
+   about 317,000 arcs left after 30 minutes, and the best run (bot2-s1,
+   window stores in the two lower block RAM rows) 103,803 after 254
+   minutes, clearing about 4 arcs a second. Router2 turned at about 80,000
+   overused wires with its default weights and slowed to under 600 an
+   iteration at about 62,000 with the alternate ones. A fourth approach
+   put the three largest reset nets (4,064 flip-flop resets) on global
+   networks (`flow/global_resets.sh`): router1 then stays 4% to 6% ahead
+   of its control but clears arcs at the same falling rate
+   (runs/pnr-full-9.md). A fifth mapped the design without wide LUTs, as
+   the groups are mapped when they route alone: 781 LUTs and 4% of the
+   placed wire fewer, but router1 clears arcs no faster
+   (runs/pnr-full-10.md). The congestion maps put the demand on the span-2
+   and span-6 wires (109% to 120% of their number at 90% of the cells),
+   driven by the groups' data buses, chiefly the window stores' row
+   outputs. These five approaches have all missed, so the routing of the
+   full-rate design on this device is open with bot2-s1's figure as its
+   best, and routed clocks, worst paths, hold, the routed crossing bounds,
+   the bitstream and the flash image are all missing. The placement
+   estimates are 46 to 80 MHz for the 120 MHz core clock, 77 to 137 MHz
+   for the 150 MHz receive and transmit word clocks, and 57 to 106 MHz for
+   the 50 MHz control clock. They are pessimistic by up to 40 MHz against
+   the routed figures of the units alone. Out of context at 160 MHz, a
+   third above the core clock, the group misses on some seeds and its
+   routing does not always finish: on 250ca6a's RTL group 0 routes at
+   135.4, 165.2 and 165.7 MHz and group 1 at 165.5 and 150.2 MHz, with a
+   third group 1 seed unrouted (runs/ooc-group-160-3.md). The worst paths
+   of the seeds that miss are single long routes, from the step frame to
+   the bilinear stage and from a bank select register to a window read
+   address, which move with the placement. Every core control unit meets
+   160 MHz on three seeds with router1 (runs/ooc-core-control-3.md,
+   runs/rate-128-cus.md). Against the 200 MHz that leaves a third over
+   their 150 MHz clocks, the receiver's word clock part routes at 205.6 to
+   233.6 MHz (runs/receive-word-clock-200.md), and the transmitter's at
+   181.9 to 188.6 MHz, which meets 150 MHz with 21% to spare but misses
+   200 MHz on every seed; its worst paths are the replay distance count
+   and a status payload select (runs/transmit-word-clock-200.md,
+   runs/replay-overwrite.md). Paths between units are not timed out of
+   context. A placement picture of the current tree is in
+   runs/pictures/pnr-full-10-heap1.png.
 3. **The 128 by 128 rate depends on the vectors, and five-index pictures
    slip.** With the early release of column group credits, the 128 by 128
    stream takes 1.97 M cycles per picture (98.4%) at either sample width,
@@ -309,14 +313,13 @@ checks; an entry that starts to pass there fails CI until it is removed.
     never fired in the core bench, the top-level regression or the unit
     benches.
 16. **The group benches and behavioural stand-ins are not in CI.**
-    `tb/group_smoke/run.sh` (about an hour) and `tb/core/run.sh
-    --behavioural-group` are run by hand. On commit 0dcc137 the
-    independent two-group bench passed 8,698 checks at each sample width,
-    its rate checks included (`tb/group_smoke/run.sh refine_group_tb`).
-    The window store bench passes on the store with the width rule, with
-    its directed early write firing the check (runs/window-store-final.md).
-    The directed group bench and the two-group bench were not run on the
-    current tree (runs/group-bench-1.md has their earlier runs).
+    `tb/group_smoke/run.sh` (about 25 minutes) and `tb/core/run.sh
+    --behavioural-group` are run by hand. On d1281f0 every group smoke run
+    passed: the window store bench at both widths and heights, with its
+    directed early write firing the width check, the two-group bench
+    (9,238 checks at each width) and the directed group bench for both
+    lists at both widths (runs/ci-10.md). The behavioural stand-ins were
+    not run on the current tree.
 17. **The case generator uses a stale model.** `tools/gen_cases.py` takes
     the model binary in `build/model` as it finds it, so after a model
     change its expected results follow the old model until `make refmodel`
