@@ -16,6 +16,7 @@ rtl/common/sync_pulse.sv
 rtl/common/toggle_handshake.sv
 rtl/core/bcw_core.sv
 rtl/core/bilinear_tile.sv
+rtl/core/capture_copy.sv
 rtl/core/core_ctu_buffer.sv
 rtl/core/core_engine.sv
 rtl/core/core_fifo.sv

@@ -11,7 +11,8 @@ module bilinear_tile
 ) (
   input  logic                        clk,
 
-  input  logic [6:0][10:0][SB-1:0]    in_frame,
+  input  logic [5:1][10:0][SB-1:0]    in_frame_a,
+  input  logic [6:0][8:0][SB-1:0]     in_frame_b,
   input  logic [1:0]                  early_phase_a_x,
   input  logic [1:0]                  early_phase_a_y,
   input  logic [1:0]                  early_phase_b_x,
@@ -26,6 +27,7 @@ module bilinear_tile
   // Engine A filters frame rows 1 to 5 over every column into a 4 by 10
   // grid for the left, right and centre candidates. Engine B filters rows 0
   // to 6 over columns 1 to 9 into a 6 by 8 grid for up and down. Each engine
+  // takes its own copy of the frame rows and columns that it reads, and each
   // works at one phase pair per cycle. Every grid point is weighted once,
   // and the sections pick their candidates from the weighted grids by
   // offset. The grid of engine A is weighted in multiplier blocks, which the
@@ -104,7 +106,7 @@ module bilinear_tile
       logic [BB-1:0] value;
 
       two_tap #(.SB(SB)) filter (
-        .a(in_frame[r+1][c]), .b(in_frame[r+1][c+1]), .phase(phase_a_x0[r]), .value(value)
+        .a(in_frame_a[r+1][c]), .b(in_frame_a[r+1][c+1]), .phase(phase_a_x0[r]), .value(value)
       );
 
       always_ff @(posedge clk) across_a[r][c] <= value;
@@ -116,7 +118,7 @@ module bilinear_tile
       logic [BB-1:0] value;
 
       two_tap #(.SB(SB)) filter (
-        .a(in_frame[r][c+1]), .b(in_frame[r][c+2]), .phase(phase_b_x0[r]), .value(value)
+        .a(in_frame_b[r][c]), .b(in_frame_b[r][c+1]), .phase(phase_b_x0[r]), .value(value)
       );
 
       always_ff @(posedge clk) across_b[r][c] <= value;

@@ -667,7 +667,7 @@ module refine_group
   build_tag_t build_block_tag, build_before_tag;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [7:0][6:0][SB-1:0]  step_previous;
-  logic [6:0][10:0][SB-1:0] step_frame, step_tall_frame, step_wide_frame;
+  logic [6:0][10:0][SB-1:0] step_frame_next, step_tall_frame, step_wide_frame;
 
   assign step_block_tag  = step_tags[STAGE_BLOCK];
   assign build_block_tag = build_tags[STAGE_BLOCK];
@@ -686,18 +686,26 @@ module refine_group
   // Copy the frame controls per row
   // Each control bit would otherwise load about 1,300 flip-flops and
   // selects, so every frame row takes its own copy one stage early.
-  logic [7:0] step_shift, step_capture, step_tall;
+  logic [7:0] step_shift;
+  logic [6:0] step_tall, capture_b;
+  logic [5:1] capture_a;
   logic [7:1] build_shift, build_capture, build_tall;
 
   assign step_before_tag  = step_tags[STAGE_BLOCK-1];
   assign build_before_tag = build_tags[STAGE_BLOCK-1];
 
   for (genvar r = 0; r < 8; r++) begin : g_step_copy
-    register_copy #(.WIDTH(3)) copy (
-      .clk,
-      .d({step_before_tag.read, step_before_tag.capture, step_before_tag.tall}),
-      .q({step_shift[r], step_capture[r], step_tall[r]})
+    register_copy #(.WIDTH(1)) copy (.clk, .d(step_before_tag.read), .q(step_shift[r]));
+  end
+
+  for (genvar r = 0; r < 7; r++) begin : g_frame_copy
+    register_copy #(.WIDTH(2)) copy (
+      .clk, .d({step_before_tag.capture, step_before_tag.tall}), .q({capture_b[r], step_tall[r]})
     );
+  end
+
+  for (genvar r = 1; r < 6; r++) begin : g_capture_a_copy
+    register_copy #(.WIDTH(1)) copy (.clk, .d(step_before_tag.capture), .q(capture_a[r]));
   end
 
   for (genvar r = 1; r < 8; r++) begin : g_build_copy
@@ -713,10 +721,46 @@ module refine_group
       if (step_shift[r]) step_previous[r] <= block[r][6:0];
   end
 
-  always_ff @(posedge clk) begin
-    for (int r = 0; r < 7; r++)
-      if (step_capture[r]) step_frame[r] <= step_tall[r] ? step_tall_frame[r] : step_wide_frame[r];
+  // Capture the frame once per row of each engine
+  // Engine A reads rows 1 to 5 of the frame and engine B columns 1 to 9.
+  // A copy per row of filters can be placed beside those filters, whose
+  // first two carry chains follow the frame's route in the same cycle. The
+  // tall select is shared, because its cycle from the window block has time
+  // for the route to the copies.
+  logic [5:1][10:0][SB-1:0] step_frame_a;
+  logic [6:0][8:0][SB-1:0]  step_frame_b;
+
+  for (genvar r = 0; r < 7; r++) begin : g_step_frame_next
+    assign step_frame_next[r] = step_tall[r] ? step_tall_frame[r] : step_wide_frame[r];
   end
+
+  for (genvar r = 1; r < 6; r++) begin : g_step_frame_a
+    capture_copy #(.WIDTH(11*SB)) copy (.clk, .load(capture_a[r]), .d(step_frame_next[r]), .q(step_frame_a[r]));
+  end
+
+  for (genvar r = 0; r < 7; r++) begin : g_step_frame_b
+    capture_copy #(.WIDTH(9*SB)) copy (.clk, .load(capture_b[r]), .d(step_frame_next[r][9:1]), .q(step_frame_b[r]));
+  end
+
+`ifndef SYNTHESIS
+  // Check the frame copies
+  // Each copy must hold its part of the frame that one register would hold.
+  logic [6:0][10:0][SB-1:0] step_frame;
+
+  always_ff @(posedge clk) begin
+    if (step_block_tag.capture)
+      step_frame <= step_block_tag.tall ? step_tall_frame : step_wide_frame;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int r = 1; r < 6; r++)
+      if (!rst && step_frame_a[r] !== step_frame[r])
+        $error("refine_group %0d: engine A copy of frame row %0d differs", LIST, r);
+    for (int r = 0; r < 7; r++)
+      if (!rst && step_frame_b[r] !== step_frame[r][9:1])
+        $error("refine_group %0d: engine B copy of frame row %0d differs", LIST, r);
+  end
+`endif
 
   // Assemble the build frame
   // The build filters only the vector itself, rows 1 to 5 and columns 1 to
@@ -769,7 +813,7 @@ module refine_group
 
   bilinear_tile #(.SAMPLE_BITS(SAMPLE_BITS)) bilinear (
     .clk,
-    .in_frame(step_frame),
+    .in_frame_a(step_frame_a), .in_frame_b(step_frame_b),
     .early_phase_a_x(frame_tag.phase_a_x), .early_phase_a_y(frame_tag.phase_a_y),
     .early_phase_b_x(frame_tag.phase_b_x), .early_phase_b_y(frame_tag.phase_b_y),
     .early_weight(frame_tag.weight), .early_terms(frame_tag.terms),
