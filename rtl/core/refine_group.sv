@@ -752,11 +752,15 @@ module refine_group
       step_frame <= step_block_tag.tall ? step_tall_frame : step_wide_frame;
   end
 
-  always_ff @(posedge clk) begin
-    for (int r = 1; r < 6; r++)
+  // Icarus takes a part select of a frame row only at a constant row
+  for (genvar r = 1; r < 6; r++) begin : g_frame_a_check
+    always_ff @(posedge clk)
       if (!rst && step_frame_a[r] !== step_frame[r])
         $error("refine_group %0d: engine A copy of frame row %0d differs", LIST, r);
-    for (int r = 0; r < 7; r++)
+  end
+
+  for (genvar r = 0; r < 7; r++) begin : g_frame_b_check
+    always_ff @(posedge clk)
       if (!rst && step_frame_b[r] !== step_frame[r][9:1])
         $error("refine_group %0d: engine B copy of frame row %0d differs", LIST, r);
   end
