@@ -8,6 +8,7 @@ rtl/core/two_tap_round.sv
 rtl/core/cost_section.sv
 rtl/core/register_copy.sv
 rtl/core/capture_copy.sv
+rtl/core/result_select.sv
 rtl/core/slice_select.sv
 rtl/core/late_select.sv
 rtl/core/group_bank.sv

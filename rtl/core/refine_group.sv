@@ -1375,7 +1375,6 @@ module refine_group
   localparam logic [15:0]  LUT_TAKE_SET   = 16'hCFCA;  // C ? B : D || A
 
   logic [4:0]              other_context;
-  logic                    emit_build_next, take_read_next;
   logic [RESULT_WORDS-1:0] take_read, take_build;
 
   // Keep the step queue's pointer distance and whether it is 0 or 1
@@ -1395,17 +1394,25 @@ module refine_group
     step_distance_1 <= step_distance_next == QB'(1);
   end
 
-  assign emit_build_next = !step_waiting_next && build_waiting_next;
-  assign take_read_next  = !emit_build_next && !bypass_next;
-
 `ifndef SYNTHESIS
   always_ff @(posedge clk)
     if (checked && bypass_next != (step_finished && step_write[QB-1:0] == step_take_next[QB-1:0]))
       $error("refine_group %0d: bypass from the distance %b", LIST, bypass_next);
 `endif
 
+  // Form each word's select beside it
+  // Every copy forms the flags' next state again from the flags themselves,
+  // so that only registers cross the group to the copies.
+  logic write_zero;
+
+  assign write_zero = step_write[QB-1:0] == '0;
+
   for (genvar w = 0; w < RESULT_WORDS; w++) begin : g_select_copy
-    register_copy #(.WIDTH(2)) copy (.clk, .d({take_read_next, emit_build_next}), .q({take_read[w], take_build[w]}));
+    result_select copy (
+      .clk, .rst, .step_finished, .build_finished, .step_waiting, .build_waiting, .step_single, .build_single,
+      .distance_0(step_distance_0), .distance_1(step_distance_1), .write_zero,
+      .take_read(take_read[w]), .take_build(take_build[w])
+    );
   end
 
   assign other_context = take_build[RESULT_WORDS-1] ? build_results[build_take[QB-1:0]] : step_passed.context_id;
