@@ -132,7 +132,9 @@ module refine_group
     plan.across_last  = tall ? 5'd0 : 5'((16'd1 << (command.log2_width - 4'd3)) - 16'd1);
     plan.tile_count   = tall ? 10'(16'd1 << (command.log2_height - 4'd3))
                              : 10'(16'd1 << (command.log2_width + command.log2_height - 4'd5));
-    plan.last_tile    = plan.tile_count - 10'd1;
+    // The count is a power of two, so the last tile is a mask without an adder
+    plan.last_tile    = tall ? 10'(~(16'hFFFF << (command.log2_height - 4'd3)))
+                             : 10'(~(16'hFFFF << (command.log2_width + command.log2_height - 4'd5)));
     plan.read_x       = 13'(signed'(command.cu_x) + (command.centre.x >>> 2) - 16'sd1);
     plan.read_row     = 8'(signed'(command.cu_y) + (command.centre.y >>> 2) - 16'sd1
                            - command.window_top);
@@ -1170,6 +1172,8 @@ module refine_group
     if (!rst && build_active && {clear_step, clear_hold} != {reference_step, reference_hold})
       $error("refine_group %0d: trail compares %b%b, reference %b%b", LIST,
              clear_step, clear_hold, reference_step, reference_hold);
+    if (!rst && incoming_valid && incoming_plan.last_tile != incoming_plan.tile_count - 10'd1)
+      $error("refine_group %0d: last tile %0d of %0d tiles", LIST, incoming_plan.last_tile, incoming_plan.tile_count);
   end
 `endif
 
