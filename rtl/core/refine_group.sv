@@ -231,7 +231,7 @@ module refine_group
   plan_t step_pending, step_plan;
   /* verilator lint_on UNUSEDSIGNAL */
   logic  step_active, step_primed, step_second;
-  logic [9:0] step_tile;
+  logic [9:0] step_tile, step_left;
   logic [4:0] step_column;
   logic       step_column_last;
   logic       step_paused, step_prime_ready, step_final;
@@ -264,7 +264,7 @@ module refine_group
                                  : step_run && !step_priming ? step_plan.two_pass && !step_second : step_second;
   assign step_two_pass_next      = step_load ? step_pending.two_pass : step_plan.two_pass;
   assign step_at_last_next       = step_load ? step_pending.last_tile == 10'd0
-                                 : step_run && step_tile_done ? step_tile + 10'd1 == step_plan.last_tile : step_at_last;
+                                 : step_run && step_tile_done ? step_left == 10'd1 : step_at_last;
 
   always_ff @(posedge clk) begin
     step_pending_valid <= step_pending_valid_next;
@@ -282,17 +282,20 @@ module refine_group
                                  : !step_run ? step_final
                                  : step_priming ? !step_plan.two_pass && step_at_last
                                  : step_plan.two_pass && !step_second ? step_at_last
-                                 : !step_at_last && !step_plan.two_pass && step_tile + 10'd1 == step_plan.last_tile);
+                                 : !step_at_last && !step_plan.two_pass && step_left == 10'd1);
     step_prime_ready <= step_at_last_next && step_pending_valid_next
                         && (dispatch_step ? incoming_plan.tall : step_pending.tall);
 
+    // Count the tiles left as well, so the last-tile flags take no adder
     if (step_load) begin
       step_plan        <= step_pending;
       step_tile        <= '0;
+      step_left        <= step_pending.last_tile;
       step_column      <= '0;
       step_column_last <= step_pending.across_last == 5'd0;
     end else if (step_run && step_tile_done) begin
       step_tile <= step_tile + 10'd1;
+      step_left <= step_left - 10'd1;
       if (!step_plan.tall) begin
         step_column      <= step_column_last ? 5'd0 : step_column + 5'd1;
         step_column_last <= step_column_last ? step_plan.across_last == 5'd0
@@ -1172,6 +1175,10 @@ module refine_group
     if (!rst && build_active && {clear_step, clear_hold} != {reference_step, reference_hold})
       $error("refine_group %0d: trail compares %b%b, reference %b%b", LIST,
              clear_step, clear_hold, reference_step, reference_hold);
+    if (!rst && step_active && (step_left != step_plan.last_tile - step_tile
+                                || step_at_last != (step_tile == step_plan.last_tile)))
+      $error("refine_group %0d: tiles left %0d and last-tile flag %b at tile %0d of %0d", LIST,
+             step_left, step_at_last, step_tile, step_plan.last_tile);
     if (!rst && incoming_valid && incoming_plan.last_tile != incoming_plan.tile_count - 10'd1)
       $error("refine_group %0d: last tile %0d of %0d tiles", LIST, incoming_plan.last_tile, incoming_plan.tile_count);
   end
