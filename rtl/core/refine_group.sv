@@ -1325,13 +1325,28 @@ module refine_group
   // command moves on to a walk. That is formed for a command accepted now
   // and for the one held, so that the accept is one LUT from registers and
   // the dispatch is off its path.
-  logic room_next, free_accepted, free_held, ready_next;
+  logic room_next, ready_next;
 
-  assign room_next     = accept == count_emit ? room_same : accept ? room_up : room_down;
-  assign free_accepted = cmd.kind == STEP_BUILD ? !build_pending_valid_next : !step_pending_valid_next;
-  assign free_held     = !incoming_valid || dispatch
-                         || (incoming_build ? !build_pending_valid_next : !step_pending_valid_next);
-  assign ready_next    = !rst && room_next && (accept ? free_accepted : free_held);
+  assign room_next = accept == count_emit ? room_same : accept ? room_up : room_down;
+
+  // Form the ready with the step port taken and with it free
+  // The port decides the build load beside the build walk, which the placer
+  // may put far from the step walk and the command register, so the port
+  // only selects between the two, in a LUT of its own.
+  logic pending_port_taken, pending_port_free, ready_port_taken, ready_port_free;
+
+  assign pending_port_taken = !rst && (dispatch_build || build_pending_valid && build_active);
+  assign pending_port_free  = !rst && (dispatch_build || build_pending_valid && build_active && !build_can_finish);
+  assign ready_port_taken   = !rst && room_next
+                              && (accept ? (cmd.kind == STEP_BUILD ? !pending_port_taken : !step_pending_valid_next)
+                                  : !incoming_valid || dispatch
+                                    || (incoming_build ? !pending_port_taken : !step_pending_valid_next));
+  assign ready_port_free    = !rst && room_next
+                              && (accept ? (cmd.kind == STEP_BUILD ? !pending_port_free : !step_pending_valid_next)
+                                  : !incoming_valid || dispatch
+                                    || (incoming_build ? !pending_port_free : !step_pending_valid_next));
+
+  late_select #(.WIDTH(1)) ready_select (.sel(step_port), .d0(ready_port_free), .d1(ready_port_taken), .y(ready_next));
 
   always_ff @(posedge clk)
     cmd_ready <= ready_next;
