@@ -16,6 +16,7 @@ rtl/common/sync_pulse.sv
 rtl/common/toggle_handshake.sv
 rtl/core/bcw_core.sv
 rtl/core/bilinear_tile.sv
+rtl/core/capture_copy.sv
 rtl/core/core_ctu_buffer.sv
 rtl/core/core_engine.sv
 rtl/core/core_fifo.sv
@@ -29,6 +30,7 @@ rtl/core/core_records.sv
 rtl/core/core_rx.sv
 rtl/core/cost_section.sv
 rtl/core/register_copy.sv
+rtl/core/result_select.sv
 rtl/core/registered_multiply.sv
 rtl/core/ring_first.sv
 rtl/core/slice_select.sv

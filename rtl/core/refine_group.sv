@@ -132,7 +132,9 @@ module refine_group
     plan.across_last  = tall ? 5'd0 : 5'((16'd1 << (command.log2_width - 4'd3)) - 16'd1);
     plan.tile_count   = tall ? 10'(16'd1 << (command.log2_height - 4'd3))
                              : 10'(16'd1 << (command.log2_width + command.log2_height - 4'd5));
-    plan.last_tile    = plan.tile_count - 10'd1;
+    // The count is a power of two, so the last tile is a mask without an adder
+    plan.last_tile    = tall ? 10'(~(16'hFFFF << (command.log2_height - 4'd3)))
+                             : 10'(~(16'hFFFF << (command.log2_width + command.log2_height - 4'd5)));
     plan.read_x       = 13'(signed'(command.cu_x) + (command.centre.x >>> 2) - 16'sd1);
     plan.read_row     = 8'(signed'(command.cu_y) + (command.centre.y >>> 2) - 16'sd1
                            - command.window_top);
@@ -229,7 +231,7 @@ module refine_group
   plan_t step_pending, step_plan;
   /* verilator lint_on UNUSEDSIGNAL */
   logic  step_active, step_primed, step_second;
-  logic [9:0] step_tile;
+  logic [9:0] step_tile, step_left;
   logic [4:0] step_column;
   logic       step_column_last;
   logic       step_paused, step_prime_ready, step_final;
@@ -262,7 +264,7 @@ module refine_group
                                  : step_run && !step_priming ? step_plan.two_pass && !step_second : step_second;
   assign step_two_pass_next      = step_load ? step_pending.two_pass : step_plan.two_pass;
   assign step_at_last_next       = step_load ? step_pending.last_tile == 10'd0
-                                 : step_run && step_tile_done ? step_tile + 10'd1 == step_plan.last_tile : step_at_last;
+                                 : step_run && step_tile_done ? step_left == 10'd1 : step_at_last;
 
   always_ff @(posedge clk) begin
     step_pending_valid <= step_pending_valid_next;
@@ -280,17 +282,20 @@ module refine_group
                                  : !step_run ? step_final
                                  : step_priming ? !step_plan.two_pass && step_at_last
                                  : step_plan.two_pass && !step_second ? step_at_last
-                                 : !step_at_last && !step_plan.two_pass && step_tile + 10'd1 == step_plan.last_tile);
+                                 : !step_at_last && !step_plan.two_pass && step_left == 10'd1);
     step_prime_ready <= step_at_last_next && step_pending_valid_next
                         && (dispatch_step ? incoming_plan.tall : step_pending.tall);
 
+    // Count the tiles left as well, so the last-tile flags take no adder
     if (step_load) begin
       step_plan        <= step_pending;
       step_tile        <= '0;
+      step_left        <= step_pending.last_tile;
       step_column      <= '0;
       step_column_last <= step_pending.across_last == 5'd0;
     end else if (step_run && step_tile_done) begin
       step_tile <= step_tile + 10'd1;
+      step_left <= step_left - 10'd1;
       if (!step_plan.tall) begin
         step_column      <= step_column_last ? 5'd0 : step_column + 5'd1;
         step_column_last <= step_column_last ? step_plan.across_last == 5'd0
@@ -667,7 +672,7 @@ module refine_group
   build_tag_t build_block_tag, build_before_tag;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [7:0][6:0][SB-1:0]  step_previous;
-  logic [6:0][10:0][SB-1:0] step_frame, step_tall_frame, step_wide_frame;
+  logic [6:0][10:0][SB-1:0] step_frame_next, step_tall_frame, step_wide_frame;
 
   assign step_block_tag  = step_tags[STAGE_BLOCK];
   assign build_block_tag = build_tags[STAGE_BLOCK];
@@ -686,18 +691,26 @@ module refine_group
   // Copy the frame controls per row
   // Each control bit would otherwise load about 1,300 flip-flops and
   // selects, so every frame row takes its own copy one stage early.
-  logic [7:0] step_shift, step_capture, step_tall;
+  logic [7:0] step_shift;
+  logic [6:0] step_tall, capture_b;
+  logic [5:1] capture_a;
   logic [7:1] build_shift, build_capture, build_tall;
 
   assign step_before_tag  = step_tags[STAGE_BLOCK-1];
   assign build_before_tag = build_tags[STAGE_BLOCK-1];
 
   for (genvar r = 0; r < 8; r++) begin : g_step_copy
-    register_copy #(.WIDTH(3)) copy (
-      .clk,
-      .d({step_before_tag.read, step_before_tag.capture, step_before_tag.tall}),
-      .q({step_shift[r], step_capture[r], step_tall[r]})
+    register_copy #(.WIDTH(1)) copy (.clk, .d(step_before_tag.read), .q(step_shift[r]));
+  end
+
+  for (genvar r = 0; r < 7; r++) begin : g_frame_copy
+    register_copy #(.WIDTH(2)) copy (
+      .clk, .d({step_before_tag.capture, step_before_tag.tall}), .q({capture_b[r], step_tall[r]})
     );
+  end
+
+  for (genvar r = 1; r < 6; r++) begin : g_capture_a_copy
+    register_copy #(.WIDTH(1)) copy (.clk, .d(step_before_tag.capture), .q(capture_a[r]));
   end
 
   for (genvar r = 1; r < 8; r++) begin : g_build_copy
@@ -713,10 +726,50 @@ module refine_group
       if (step_shift[r]) step_previous[r] <= block[r][6:0];
   end
 
-  always_ff @(posedge clk) begin
-    for (int r = 0; r < 7; r++)
-      if (step_capture[r]) step_frame[r] <= step_tall[r] ? step_tall_frame[r] : step_wide_frame[r];
+  // Capture the frame once per row of each engine
+  // Engine A reads rows 1 to 5 of the frame and engine B columns 1 to 9.
+  // A copy per row of filters can be placed beside those filters, whose
+  // first two carry chains follow the frame's route in the same cycle. The
+  // tall select is shared, because its cycle from the window block has time
+  // for the route to the copies.
+  logic [5:1][10:0][SB-1:0] step_frame_a;
+  logic [6:0][8:0][SB-1:0]  step_frame_b;
+
+  for (genvar r = 0; r < 7; r++) begin : g_step_frame_next
+    assign step_frame_next[r] = step_tall[r] ? step_tall_frame[r] : step_wide_frame[r];
   end
+
+  for (genvar r = 1; r < 6; r++) begin : g_step_frame_a
+    capture_copy #(.WIDTH(11*SB)) copy (.clk, .load(capture_a[r]), .d(step_frame_next[r]), .q(step_frame_a[r]));
+  end
+
+  for (genvar r = 0; r < 7; r++) begin : g_step_frame_b
+    capture_copy #(.WIDTH(9*SB)) copy (.clk, .load(capture_b[r]), .d(step_frame_next[r][9:1]), .q(step_frame_b[r]));
+  end
+
+`ifndef SYNTHESIS
+  // Check the frame copies
+  // Each copy must hold its part of the frame that one register would hold.
+  logic [6:0][10:0][SB-1:0] step_frame;
+
+  always_ff @(posedge clk) begin
+    if (step_block_tag.capture)
+      step_frame <= step_block_tag.tall ? step_tall_frame : step_wide_frame;
+  end
+
+  // Icarus takes a part select of a frame row only at a constant row
+  for (genvar r = 1; r < 6; r++) begin : g_frame_a_check
+    always_ff @(posedge clk)
+      if (!rst && step_frame_a[r] !== step_frame[r])
+        $error("refine_group %0d: engine A copy of frame row %0d differs", LIST, r);
+  end
+
+  for (genvar r = 0; r < 7; r++) begin : g_frame_b_check
+    always_ff @(posedge clk)
+      if (!rst && step_frame_b[r] !== step_frame[r][9:1])
+        $error("refine_group %0d: engine B copy of frame row %0d differs", LIST, r);
+  end
+`endif
 
   // Assemble the build frame
   // The build filters only the vector itself, rows 1 to 5 and columns 1 to
@@ -769,7 +822,7 @@ module refine_group
 
   bilinear_tile #(.SAMPLE_BITS(SAMPLE_BITS)) bilinear (
     .clk,
-    .in_frame(step_frame),
+    .in_frame_a(step_frame_a), .in_frame_b(step_frame_b),
     .early_phase_a_x(frame_tag.phase_a_x), .early_phase_a_y(frame_tag.phase_a_y),
     .early_phase_b_x(frame_tag.phase_b_x), .early_phase_b_y(frame_tag.phase_b_y),
     .early_weight(frame_tag.weight), .early_terms(frame_tag.terms),
@@ -1122,6 +1175,12 @@ module refine_group
     if (!rst && build_active && {clear_step, clear_hold} != {reference_step, reference_hold})
       $error("refine_group %0d: trail compares %b%b, reference %b%b", LIST,
              clear_step, clear_hold, reference_step, reference_hold);
+    if (!rst && step_active && (step_left != step_plan.last_tile - step_tile
+                                || step_at_last != (step_tile == step_plan.last_tile)))
+      $error("refine_group %0d: tiles left %0d and last-tile flag %b at tile %0d of %0d", LIST,
+             step_left, step_at_last, step_tile, step_plan.last_tile);
+    if (!rst && incoming_valid && incoming_plan.last_tile != incoming_plan.tile_count - 10'd1)
+      $error("refine_group %0d: last tile %0d of %0d tiles", LIST, incoming_plan.last_tile, incoming_plan.tile_count);
   end
 `endif
 
@@ -1266,13 +1325,28 @@ module refine_group
   // command moves on to a walk. That is formed for a command accepted now
   // and for the one held, so that the accept is one LUT from registers and
   // the dispatch is off its path.
-  logic room_next, free_accepted, free_held, ready_next;
+  logic room_next, ready_next;
 
-  assign room_next     = accept == count_emit ? room_same : accept ? room_up : room_down;
-  assign free_accepted = cmd.kind == STEP_BUILD ? !build_pending_valid_next : !step_pending_valid_next;
-  assign free_held     = !incoming_valid || dispatch
-                         || (incoming_build ? !build_pending_valid_next : !step_pending_valid_next);
-  assign ready_next    = !rst && room_next && (accept ? free_accepted : free_held);
+  assign room_next = accept == count_emit ? room_same : accept ? room_up : room_down;
+
+  // Form the ready with the step port taken and with it free
+  // The port decides the build load beside the build walk, which the placer
+  // may put far from the step walk and the command register, so the port
+  // only selects between the two, in a LUT of its own.
+  logic pending_port_taken, pending_port_free, ready_port_taken, ready_port_free;
+
+  assign pending_port_taken = !rst && (dispatch_build || build_pending_valid && build_active);
+  assign pending_port_free  = !rst && (dispatch_build || build_pending_valid && build_active && !build_can_finish);
+  assign ready_port_taken   = !rst && room_next
+                              && (accept ? (cmd.kind == STEP_BUILD ? !pending_port_taken : !step_pending_valid_next)
+                                  : !incoming_valid || dispatch
+                                    || (incoming_build ? !pending_port_taken : !step_pending_valid_next));
+  assign ready_port_free    = !rst && room_next
+                              && (accept ? (cmd.kind == STEP_BUILD ? !pending_port_free : !step_pending_valid_next)
+                                  : !incoming_valid || dispatch
+                                    || (incoming_build ? !pending_port_free : !step_pending_valid_next));
+
+  late_select #(.WIDTH(1)) ready_select (.sel(step_port), .d0(ready_port_free), .d1(ready_port_taken), .y(ready_next));
 
   always_ff @(posedge clk)
     cmd_ready <= ready_next;
@@ -1327,7 +1401,6 @@ module refine_group
   localparam logic [15:0]  LUT_TAKE_SET   = 16'hCFCA;  // C ? B : D || A
 
   logic [4:0]              other_context;
-  logic                    emit_build_next, take_read_next;
   logic [RESULT_WORDS-1:0] take_read, take_build;
 
   // Keep the step queue's pointer distance and whether it is 0 or 1
@@ -1347,17 +1420,25 @@ module refine_group
     step_distance_1 <= step_distance_next == QB'(1);
   end
 
-  assign emit_build_next = !step_waiting_next && build_waiting_next;
-  assign take_read_next  = !emit_build_next && !bypass_next;
-
 `ifndef SYNTHESIS
   always_ff @(posedge clk)
     if (checked && bypass_next != (step_finished && step_write[QB-1:0] == step_take_next[QB-1:0]))
       $error("refine_group %0d: bypass from the distance %b", LIST, bypass_next);
 `endif
 
+  // Form each word's select beside it
+  // Every copy forms the flags' next state again from the flags themselves,
+  // so that only registers cross the group to the copies.
+  logic write_zero;
+
+  assign write_zero = step_write[QB-1:0] == '0;
+
   for (genvar w = 0; w < RESULT_WORDS; w++) begin : g_select_copy
-    register_copy #(.WIDTH(2)) copy (.clk, .d({take_read_next, emit_build_next}), .q({take_read[w], take_build[w]}));
+    result_select copy (
+      .clk, .rst, .step_finished, .build_finished, .step_waiting, .build_waiting, .step_single, .build_single,
+      .distance_0(step_distance_0), .distance_1(step_distance_1), .write_zero,
+      .take_read(take_read[w]), .take_build(take_build[w])
+    );
   end
 
   assign other_context = take_build[RESULT_WORDS-1] ? build_results[build_take[QB-1:0]] : step_passed.context_id;
