@@ -21,9 +21,9 @@ The design is described in these documents:
 ## Status
 
 Figures below come from the run records in `runs/`, and the current
-ones from the RTL of 250ca6a unless a row names another commit. The later
-commits change the transmitter's replay verdict and the testbench, and
-their runs are named in the rows that they touch. The core is the one of
+ones from 987af70 or from 250ca6a, whose core differs from it only in
+the group's third timing round, which keeps every cycle. CI passed on
+both (runs/ci-10.md). The core is the one of
 the full-rate revision: one refinement group per list at full sample
 rate, no exact evaluation, the decision and the returned cost by the
 search cost Js, and a sample width of 10 or 8 bits as a build parameter.
@@ -36,23 +36,24 @@ multiplier module, meant to keep the logic; CI's benches pass on them
 widths (runs/fit-cut-cells.md, runs/ci-9.md, runs/rate-current-tree.md).
 The early release of column group credits and group 1's whole-buffer
 builds in its quarter steps' free slots, merged in b78592e, change
-cycles. On 250ca6a every core bench run passes at both widths and the
-twelve long streams match the model at both widths with the cycle counts
-of 54b26a7 (runs/rate-current-tree.md, section Tree of 250ca6a). Met means shown by a run; open means
+cycles. On 250ca6a and 987af70 every core bench run passes at both
+widths and the twelve long streams match the model at both widths with
+the cycle counts of 54b26a7 (runs/rate-current-tree.md, sections Tree of
+250ca6a and Tree of 987af70). Met means shown by a run; open means
 missed, unchecked or not built, with the reason in the known issues.
 
 | Requirement | State | Evidence |
 |---|---|---|
 | Search algorithm, bit-exact against the model | met in simulation | Core bench with the RTL groups: every result of 25 runs (17 cases, 7 fault scenarios and a stream of two pictures of different widths) matches at 10-bit and at 8-bit samples on 4ed97d7 (runs/rate-128-cus.md, section Review of the early release); the twelve full-length 1080p streams (122,142 jobs) match at both widths on 54b26a7 (runs/rate-current-tree.md) |
-| Top-level testbench against the model, with skew, drift, stalls, errors and resets | met except the listed latency miss | 31 of 33 runs pass at the full link rate, at 10-bit samples on 79b31ca (runs/link-directed-cases.md) and at the synthesized 8 bits on 81d16c2 (runs/top-regression-5.md); `window_edges` and `window_edges_224` match the model and miss only the 500 µs limit. With the two cases of runs/window-review-cases.md and the scenario `clock_stop_held`, 34 of 36 pass on dc8027e at 10 and at 8 bits, and the two that fail are the latency misses (runs/clock-stop-cut-packet.md). With the receive queue's registered read (8b0eee2) the same 34 of 36 pass at both widths and the seven link-loss scenarios pass at seeds 1 to 10 (runs/receive-queue-read.md); CI passes the 10-bit regression on 250ca6a with 35 of 37 runs, `edge_clamp_release` added, and the same two latency misses (runs/ci-10.md) |
+| Top-level testbench against the model, with skew, drift, stalls, errors and resets | met except the listed latency miss | 31 of 33 runs pass at the full link rate, at 10-bit samples on 79b31ca (runs/link-directed-cases.md) and at the synthesized 8 bits on 81d16c2 (runs/top-regression-5.md); `window_edges` and `window_edges_224` match the model and miss only the 500 µs limit. With the two cases of runs/window-review-cases.md and the scenario `clock_stop_held`, 34 of 36 pass on dc8027e at 10 and at 8 bits, and the two that fail are the latency misses (runs/clock-stop-cut-packet.md). With the receive queue's registered read (8b0eee2) the same 34 of 36 pass at both widths and the seven link-loss scenarios pass at seeds 1 to 10 (runs/receive-queue-read.md); CI passes the 10-bit regression on 250ca6a and 987af70 with 35 of 37 runs, `edge_clamp_release` added, and the same two latency misses (runs/ci-10.md) |
 | Random access at 1080p60 | met at core level | 54b26a7 and 250ca6a at 8-bit samples: 1.63 M to 1.82 M cycles per picture against 2.0 M for 16 by 16, 64 by 4, 4 by 64, 32 by 8, 8 by 8, 16 by 8 and mixed CUs, and 1.97 M (98.4%) for 128 by 128 CUs, from 2.08 M before the early credits; the 10-bit figures are within 1.3% of these (runs/rate-current-tree.md, runs/rate-128-cus.md). The 128 by 128 figure holds for vectors near the CU, as in the generated stream (known issue 3) |
 | Low delay at 1080p30 | met at core level | 54b26a7 and 250ca6a at 8-bit samples: 2.77 M to 2.78 M cycles per picture against 4.0 M for 16 by 16, 64 by 4 and mixed CUs, 2.78 M to 2.80 M at 10 bits (runs/rate-current-tree.md) |
 | Results within 500 µs of a CTU's last job | met for the required streams | At most 385.7 µs over the twelve full-length streams at 8-bit samples and 396.6 µs at 10 bits on 54b26a7 and 250ca6a (runs/rate-current-tree.md); two stress cases miss it at the top level |
 | Flag, relock and resume within 2 ms after a link loss | met in simulation, derived at full load | Top-level scenarios `clock_stop`, `clock_stop_jobs`, `clock_stop_held`, `lost_jobs`, `crc_group`, `lost_status` and `clock_loss_held` pass at every seed from 1 to 40 on dc8027e, 280 runs, and in the 160 runs that stop the clock the new credit epoch follows within 86.1 µs of its return (runs/clock-stop-cut-packet.md); `clock_loss_held` flags its 64 lost jobs within 23 µs with the clock still stopped; relock derived at 588 µs at full load with the early credits (specification, Relock time; runs/rate-128-cus.md) |
 | Jobs flagged, never dropped, results recovered on the return link | met in simulation | In the seven link-loss scenarios at seeds 1 to 40, every job comes back searched or `LINK_LOSS`, the jobs of a packet that the receiver finishes from its input stages after the clock returns included (`clock_stop_held` at every seed, `clock_stop_jobs` at seed 22, runs/clock-stop-cut-packet.md). Results are numbered and kept in a 256-entry replay buffer; scenarios `result_replay`, `replay_late`, `replay_draining`, `credit_violation`, `reset_transmit_end` and `reset_transmit_burst` pass (runs/link-replay.md, runs/link-scenarios.md, runs/result-backpressure.md, runs/link-directed-cases.md); a request for the oldest held result in the cycles in which a new result takes its slot is refused or honoured as the interface states, shown by a board bench sweep that fails 36 checks on the earlier RTL (runs/replay-overwrite.md) |
 | Each domain reset alone, with an access in the first cycle after | met in simulation | Board bench and top-level scenarios `reset_receive`, `reset_transmit`, `reset_core`, `reset_transmit_end`, `reset_transmit_burst`. On 33d598e the first three and `reset_transmit_burst` pass at seeds 1 to 5 and `reset_transmit_end` at seeds 1 to 20, after a fix of the testbench's aim (runs/reset-transmit-end.md) |
-| 50,700 LUTs | open | 61,338 LUTs at 8-bit samples on 250ca6a (runs/ci-10.md), 60,231 on 09985f7 (runs/ci-9.md), 59,157 on d9a48ba (runs/fit-cut-cells.md), and 69,916 at 10 bits on 96bc4c0, whose RTL is d9a48ba's (runs/synth-10bit-current.md) |
-| Fit on the LFE5U-85F, every clock met | open | The 8-bit netlist of 250ca6a packs to 63,391 logic cells (75.8%), 62,095 flip-flops (74.2%), 205 of 208 block RAMs and 150 of 156 multipliers (runs/ci-10.md). The whole design places in 10 to 31 minutes but has not routed after five approaches: cell cuts from 90.6% to 73.2%, placer and router settings, compact window store plans, the largest reset nets on global networks, and mapping without wide LUTs. The best run, bot2-s1 on d9a48ba, still had 103,803 of 316,999 arcs left after 254 minutes of router1 (runs/pnr-full-7.md to runs/pnr-full-10.md). Placement estimates on 250ca6a are 74.7 and 77.9 MHz for the 120 MHz core clock, 77 to 104 MHz for the 150 MHz word clocks and 76 to 80 MHz for the 50 MHz control clock (runs/pnr-full-10.md). Out of context at 160 MHz, a third above the core clock, on the RTL of 250ca6a group 0 routes at 135.4, 165.2 and 165.7 MHz and group 1 at 165.5 and 150.2 MHz on seeds 1 to 3, with group 1 seed 3 unrouted (runs/ooc-group-160-3.md); every core control unit meets 160 MHz on three seeds with router1, core_rx of 4ed97d7 at 165.2 to 169.1 MHz (runs/ooc-core-control-3.md, runs/rate-128-cus.md). Against 200 MHz, a third above their 150 MHz clocks, the receiver's word clock part routes at 205.6 to 233.6 MHz (runs/receive-word-clock-200.md) and the transmitter's at 181.9 to 188.6 MHz (runs/replay-overwrite.md). The last routed whole design was the half-rate core (runs/pnr-full-3.md) |
+| 50,700 LUTs | open | 61,424 LUTs at 8-bit samples on 987af70 and 61,338 on 250ca6a (runs/ci-10.md), 60,231 on 09985f7 (runs/ci-9.md), 59,157 on d9a48ba (runs/fit-cut-cells.md), and 69,916 at 10 bits on 96bc4c0, whose RTL is d9a48ba's (runs/synth-10bit-current.md) |
+| Fit on the LFE5U-85F, every clock met | open | The 8-bit netlist of 987af70 packs to 63,478 logic cells (75.9%), 62,746 flip-flops (75.0%), 205 of 208 block RAMs and 150 of 156 multipliers (runs/ci-10.md). The whole design places in 10 to 31 minutes but has not routed after five approaches: cell cuts from 90.6% to 73.2%, placer and router settings, compact window store plans, the largest reset nets on global networks, and mapping without wide LUTs. The best run, bot2-s1 on d9a48ba, still had 103,803 of 316,999 arcs left after 254 minutes of router1 (runs/pnr-full-7.md to runs/pnr-full-10.md). Placement estimates on 250ca6a are 74.7 and 77.9 MHz for the 120 MHz core clock, 77 to 104 MHz for the 150 MHz word clocks and 76 to 80 MHz for the 50 MHz control clock (runs/pnr-full-10.md). Out of context at 160 MHz, a third above the core clock, after the group's third timing round (79e95ff), group 1 routes at 170.7, 154.9 and 154.1 MHz on seeds 1 to 3 and group 0 at 149.2 MHz on seed 2; before it, on the RTL of 250ca6a, group 0 routed at 135.4, 165.2 and 165.7 MHz and group 1 at 165.5 and 150.2 MHz, with its seed 3 unrouted (runs/ooc-group-160-3.md); every core control unit meets 160 MHz on three seeds with router1, core_rx of 4ed97d7 at 165.2 to 169.1 MHz (runs/ooc-core-control-3.md, runs/rate-128-cus.md). Against 200 MHz, a third above their 150 MHz clocks, the receiver's word clock part routes at 205.6 to 233.6 MHz (runs/receive-word-clock-200.md) and the transmitter's at 181.9 to 188.6 MHz (runs/replay-overwrite.md). The last routed whole design was the half-rate core (runs/pnr-full-3.md) |
 | Hold | open | Not analysed by nextpnr-ecp5, and no routed design |
 | Every port with its pin and I/O standard | met | `tools/check_constraints.py` against the Trellis database; pins in doc/pins.rst |
 | Clock crossings listed, synchronized and bounded | listed and synchronized; bounds open | `tools/cdc_check.py` passes on the 8-bit netlist of 250ca6a (runs/ci-10.md); the routed bounds need a routed design |
@@ -117,8 +118,8 @@ which CI reports them as expected failures (XFAIL) while still running the
 checks; an entry that starts to pass there fails CI until it is removed.
 
 1. **The requirements' LUT figure is missed.** At 8-bit samples the design
-   takes 61,338 LUTs on 250ca6a against 50,700 (21% over) and packs to
-   63,391 of the 83,640 logic cells (75.8%) and 62,095 flip-flops (74.2%,
+   takes 61,424 LUTs on 987af70 against 50,700 (21% over) and packs to
+   63,478 of the 83,640 logic cells (75.9%) and 62,746 flip-flops (75.0%,
    runs/ci-10.md), so it is within the plan's 80% line. On d9a48ba it took
    59,157 LUTs and 61,183 cells; the group control fixes, the timing
    changes of the group, core control and both link word clocks, and the
@@ -169,13 +170,14 @@ checks; an entry that starts to pass there fails CI until it is removed.
    for the 150 MHz receive and transmit word clocks, and 57 to 106 MHz for
    the 50 MHz control clock. They are pessimistic by up to 40 MHz against
    the routed figures of the units alone. Out of context at 160 MHz, a
-   third above the core clock, the group misses on some seeds and its
-   routing does not always finish: on 250ca6a's RTL group 0 routes at
-   135.4, 165.2 and 165.7 MHz and group 1 at 165.5 and 150.2 MHz, with a
-   third group 1 seed unrouted (runs/ooc-group-160-3.md). The worst paths
-   of the seeds that miss are single long routes, from the step frame to
-   the bilinear stage and from a bank select register to a window read
-   address, which move with the placement. Every core control unit meets
+   third above the core clock, the group misses on most seeds after three
+   timing rounds: on 79e95ff's RTL group 1 routes at 170.7, 154.9 and
+   154.1 MHz on seeds 1 to 3 and group 0 at 149.2 MHz on seed 2, against
+   165.5, 150.2 (seed 3 unrouted) and 165.2 MHz on 250ca6a's
+   (runs/ooc-group-160-3.md). Each round removed the worst paths it was
+   given, and the placement then put another long route in front of one
+   to six LUTs, so the figures move by up to 30 MHz between seeds of one
+   netlist. The frame copies of that round add 315 flip-flops per group. Every core control unit meets
    160 MHz on three seeds with router1 (runs/ooc-core-control-3.md,
    runs/rate-128-cus.md). Against the 200 MHz that leaves a third over
    their 150 MHz clocks, the receiver's word clock part routes at 205.6 to

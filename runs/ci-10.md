@@ -12,6 +12,7 @@ env -i PATH=$PATH HOME=/tmp/ci-home12 CI=true bash .ci/run
 | a120a65 | failed | | `tools/synth_summary.py` refused seven new ABC messages "Transformation has failed" |
 | f767db7 | failed | 461 s | Icarus could not parse `rtl/core/refine_group.sv` |
 | 250ca6a | passed | 629 s | |
+| 987af70 | passed | 654 s | |
 
 ## The two failures
 
@@ -43,6 +44,19 @@ ci: passed in 629 s
 ```
 
 Against 09985f7 (run record "CI from a clean clone with the timing changes") the design takes 1,107 LUTs, 1,135 logic cells and 783 flip-flops more. The early release of column groups, the receiver's and the transmitter's word clock changes and the group sequencer's second pass added them. The top-level regression has one run more than before, `edge_clamp_release`.
+
+## After the group's third timing round
+
+987af70 adds the group's third timing round at 160 MHz, the replay overwrite rule and the testbench's SPI phase check. CI passed on it in 654 s with every planted fault caught, the board bench's replay sweep included, the core bench at 25 of 25 runs at both widths, the four-state run and 35 of 37 top-level runs, the two listed latency misses failing only their limit.
+
+```
+LUTs incl. carry and RAM        61424  73.4%
+TRELLIS_FF                      62746  75.0%
+Info: 	        TRELLIS_COMB:   63478/  83640    75%
+ci: passed in 654 s
+```
+
+The step frame copies of the group's round add 651 flip-flops over 250ca6a, and the design takes 86 LUTs and 87 logic cells more.
 
 ## Besides CI
 

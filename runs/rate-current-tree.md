@@ -209,3 +209,10 @@ core_bench: longest wait from a CTU end to its last result 47596 cycles (396.6 u
 
 The row-end cap therefore changed no cycle count of these streams. Cycle traces were not compared, because those of
 54b26a7 were not kept.
+
+## Tree of 987af70
+
+987af70 adds the group's third timing round (run record "Refinement group at 160 MHz out of context, third round"),
+which keeps every cycle. The benches were built again from it and the twelve streams ran on the same cases at both
+widths. In all 24 runs the cycles per picture, the longest wait and the pass count are those of 250ca6a, and every
+result matches the model.
