@@ -177,8 +177,10 @@ checks; an entry that starts to pass there fails CI until it is removed.
    (runs/ooc-group-160-3.md). Each round removed the worst paths it was
    given, and the placement then put another long route in front of one
    to six LUTs, so the figures move by up to 30 MHz between seeds of one
-   netlist. The frame copies of that round add 315 flip-flops per group. Every core control unit meets
-   160 MHz on three seeds with router1 (runs/ooc-core-control-3.md,
+   netlist. The frame copies of that round add 315 flip-flops per group,
+   and the whole design was not placed again after it. Every core control
+   unit meets 160 MHz on three seeds with router1
+   (runs/ooc-core-control-3.md,
    runs/rate-128-cus.md). Against the 200 MHz that leaves a third over
    their 150 MHz clocks, the receiver's word clock part routes at 205.6 to
    233.6 MHz (runs/receive-word-clock-200.md), and the transmitter's at
@@ -186,7 +188,7 @@ checks; an entry that starts to pass there fails CI until it is removed.
    200 MHz on every seed; its worst paths are the replay distance count
    and a status payload select (runs/transmit-word-clock-200.md,
    runs/replay-overwrite.md). Paths between units are not timed out of
-   context. A placement picture of the current tree is in
+   context. A placement picture of the netlist of 250ca6a is in
    runs/pictures/pnr-full-10-heap1.png.
 3. **The 128 by 128 rate depends on the vectors, and five-index pictures
    slip.** With the early release of column group credits, the 128 by 128
