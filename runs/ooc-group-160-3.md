@@ -198,3 +198,23 @@ Not run or not checked:
 - The 10-bit group, the 224-row group, hold, the netlist runs and the whole design were not run. The long rate
   streams were not run, because every change keeps each cycle and the 50 short traces are identical.
 - The runs shared the machine with other work, so the router times are not comparable between runs.
+
+## Group 0 seeds 1 and 3 on the merged tree
+
+After the round was merged (987af70, whose group RTL is that of 79e95ff), group 0 ran on seeds 1 and 3 with the
+command above, `LIST=0`, two side by side.
+
+| Group | Seed | Estimate (MHz) | Routed (MHz) | Router1 time | Before, f767db7 (MHz) | Worst path |
+|---|---|---|---|---|---|---|
+| 0 | 1 | 120.06 | 146.31 | 786 s | 135.43 | `step_waiting` through the step queue's next distance, a carry chain and two LUTs into `step_distance`, 1.82 ns logic and 5.02 ns routing |
+| 0 | 3 | 131.15 | 164.88 | 771 s | 165.73 | the command ready's late select into `cmd_ready` |
+
+```
+ERROR: Max frequency for clock 'clk': 146.31 MHz (FAIL at 160.00 MHz)      m987-g0-s1
+Info: Max frequency for clock 'clk': 164.88 MHz (PASS at 160.00 MHz)       m987-g0-s3
+```
+
+On the merged tree group 0 thus routes at 146.31, 149.23 and 164.88 MHz on seeds 1 to 3 and group 1 at 170.71,
+154.94 and 154.06 MHz, so two of the six runs meet 160 MHz, against three of five routed runs before the round.
+Every run of the round routed within 27 minutes, where seed 1 of each group had taken 58 to 83 minutes and group 1
+seed 3 had not finished.
