@@ -50,7 +50,7 @@ def main():
     for line in log.splitlines():
         # ABC's &mfs step fails on a module without boxes (no flip-flop,
         # carry or RAM inside, as in a kept register copy or a kept
-        # combinational helper), and the module keeps the mapping of &if.
+        # combinational block), and the module keeps the mapping of &if.
         if "Abc_FrameUpdateGia(): Transformation has failed" in line \
                 and "Timing manager is given but there is no GIA of boxes" in previous:
             previous = line

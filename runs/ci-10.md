@@ -16,7 +16,7 @@ env -i PATH=$PATH HOME=/tmp/ci-home12 CI=true bash .ci/run
 
 ## The two failures
 
-The receiver's word clock change of a120a65 keeps some combinational helpers as modules of their own, and ABC prints "Transformation has failed" for each, right after "Timing manager is given but there is no GIA of boxes". The summary check failed on any ABC error line, which is what it should do for an unknown one. It now lets that message pass only when the line before it is the boxes notice, and fails on a copy of the log with the notice line taken out. The run on a120a65 synthesized 60,260 LUTs and 61,635 flip-flops before it stopped.
+The receiver's word clock change of a120a65 keeps some small combinational blocks as modules of their own, and ABC prints "Transformation has failed" for each, right after "Timing manager is given but there is no GIA of boxes". The summary check failed on any ABC error line, which is what it should do for an unknown one. It now lets that message pass only when the line before it is the boxes notice, and fails on a copy of the log with the notice line taken out. The run on a120a65 synthesized 60,260 LUTs and 61,635 flip-flops before it stopped.
 
 The group sequencer's second timing pass (merged in 54b26a7) formed the build result word with a named assignment pattern in a local parameter, which Icarus 13 does not parse:
 
