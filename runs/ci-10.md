@@ -13,6 +13,7 @@ env -i PATH=$PATH HOME=/tmp/ci-home12 CI=true bash .ci/run
 | f767db7 | failed | 461 s | Icarus could not parse `rtl/core/refine_group.sv` |
 | 250ca6a | passed | 629 s | |
 | 987af70 | passed | 654 s | |
+| 6ea4490 | passed | 645 s | documents, run records and the listed LUT miss's text since 987af70 |
 
 ## The two failures
 
