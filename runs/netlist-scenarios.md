@@ -27,3 +27,20 @@ Every result matched the model, and every counter that the testbench prints, the
 ## Not run
 
 The other link scenarios, the 10-bit width and the 224-row build did not run on the netlist. The netlist model has no delays, so it says nothing about timing.
+
+## Tree of 987af70
+
+The same five scenarios and the case `crossfade_ra` ran on the 8-bit netlist that CI synthesized from a clean clone
+of 6ea4490 (RTL of 987af70), and the scenarios again on the RTL at 8-bit samples. Every run passed, and in each
+scenario the testbench's counter lines are the same on the netlist and on the RTL, for example:
+
+```
+[tb] counters: jobs 260, results 309, flagged 49, CRC errors 0, framing 0, clock 1, relocks 1, port busy 50905, core cycles 132677
+PASS clock_stop_held-8-bit (410 s)
+PASS crossfade_ra-8-bit (252 s)
+```
+
+`tb/netlist/core.sh` synthesized the core of the same tree alone and ran the core bench on its netlist. Both cases
+passed with the RTL bench's cycle counts, 52,982 cycles per picture for `crossfade_ra` (34 of 34) and 78,281 for
+`mixed_random_ra` (309 of 309). Both figures grew from 52,451 and 75,424 on 09985f7 with the early release of column
+groups.
