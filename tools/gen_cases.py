@@ -178,22 +178,36 @@ class Layer:
         return self.velocity
 
 
+def add_sprites(rng, layer, width, height, sprites, speed, pan=0):
+    for _ in range(sprites):
+        radius = (rng.uniform(12, 60), rng.uniform(10, 48))
+        centre = (rng.uniform(0, width), rng.uniform(0, height))
+        sprite_velocity = (pan + rng.uniform(-speed, speed), rng.uniform(-speed / 2, speed / 2))
+
+        # give the sprite its own texture, just larger than its reach
+        reach = pan + 3 * speed + 8
+        origin = (int(centre[0] - radius[0] - reach), int(centre[1] - radius[1] - reach))
+        size = (int(2 * (radius[0] + reach)) + 4, int(2 * (radius[1] + reach)) + 4)
+        sprite_raster = texture(rng, origin, size[0], size[1], rng.uniform(300, 720), rng.uniform(0.5, 1.3), 3)
+        layer.sprites.append(Sprite(sprite_raster, centre, radius, sprite_velocity, rng.random() < 0.6))
+
+
 def random_layer(rng, width, height, sprites, speed):
     raster = texture(rng, (-MARGIN, -MARGIN), width + 2 * MARGIN, height + 2 * MARGIN, 512,
                      rng.uniform(0.7, 1.2), 6)
     velocity = (rng.uniform(-speed, speed), rng.uniform(-speed / 2, speed / 2))
     layer = Layer(raster, velocity)
-    for _ in range(sprites):
-        radius = (rng.uniform(12, 60), rng.uniform(10, 48))
-        centre = (rng.uniform(0, width), rng.uniform(0, height))
-        sprite_velocity = (rng.uniform(-speed, speed), rng.uniform(-speed / 2, speed / 2))
+    add_sprites(rng, layer, width, height, sprites, speed)
+    return layer
 
-        # give the sprite its own texture, just larger than its reach
-        reach = 3 * speed + 8
-        origin = (int(centre[0] - radius[0] - reach), int(centre[1] - radius[1] - reach))
-        size = (int(2 * (radius[0] + reach)) + 4, int(2 * (radius[1] + reach)) + 4)
-        sprite_raster = texture(rng, origin, size[0], size[1], rng.uniform(300, 720), rng.uniform(0.5, 1.3), 3)
-        layer.sprites.append(Sprite(sprite_raster, centre, radius, sprite_velocity, rng.random() < 0.6))
+
+def pan_layer(rng, width, height, sprites, pan, speed):
+    # background panning right by pan samples a picture, sprites drifting about the pan
+    margin = MARGIN + int(math.ceil(pan))
+    raster = texture(rng, (-margin, -MARGIN), width + 2 * margin, height + 2 * MARGIN, 512,
+                     rng.uniform(0.7, 1.2), 6)
+    layer = Layer(raster, (pan, rng.uniform(-speed / 8, speed / 8)))
+    add_sprites(rng, layer, width, height, sprites, speed, pan)
     return layer
 
 
@@ -894,6 +908,24 @@ def build_full(name, low_delay, layout, seed, planes_seed, planes_cache, descrip
     return case
 
 
+def build_pan(name, pan, reach, seed):
+    width, height = 1920, 1080
+    rng = random.Random(seed)
+    description = "1080p picture covered by 128x128 CUs, random access, scene panning right {} samples a picture"
+    case = Case(name, description.format(pan), width, height, False)
+    layer = pan_layer(rng, width, height, 12, pan, 4.0)
+    case.planes = plain_planes(case, rng, layer)
+    cus = uniform_layout(width, height, CTU, CTU)
+    case.params = [(0, 120, DEFAULT_MVD_BITS, DEFAULT_IDX_BITS), (1, 200, DEFAULT_MVD_BITS, DEFAULT_IDX_BITS)]
+    t0, t1 = reference_times(False)
+    motion_jobs(case, rng, cus, [layer_motion(layer, t0), layer_motion(layer, t1)], [0, 1])
+
+    # every job must be searched, and the full CTUs must reach left on average
+    case.expect_flagged = {k: False for k in range(len(case.jobs))}
+    case.checks.append(("left reach", reach))
+    return case
+
+
 SHORT_CASES = [
     ("crossfade_ra", lambda seed: build_crossfade("crossfade_ra", False, seed)),
     ("crossfade_ld", lambda seed: build_crossfade("crossfade_ld", True, seed)),
@@ -940,6 +972,17 @@ LOW_DELAY_LAYOUTS = ["16x16", "64x4", "mixed"]
 FIVE_INDEX_CASE = "full_ra_1080p_five_index"
 FIVE_INDEX_DESCRIPTION = ("one picture in 16 of a random-access 1080p60 stream, references all before it, "
                           "five indices named by the low-delay flag, 16 by 16 CUs")
+
+
+# Under a steady pan to the right, list 0 points left by the pan and list 1,
+# whose reference follows the picture, right by as much. The window check
+# allows a 128 by 128 CU at most 64 samples to the left, and the early
+# release of column groups takes the lowest read of either list, so the full
+# pan frees no group of a CTU before its results.
+PAN_CASES = [
+    ("full_ra_1080p_128x128_left", 63.75, 60),
+    ("full_ra_1080p_128x128_left_half", 31.75, 28),
+]
 
 
 # Output
@@ -1054,6 +1097,18 @@ def summarize(case, results, model, case_path):
                 number, " ".join(str(passes[k]) for k in sorted(passes)))
             if not passes or max(passes.values()) != 2:
                 problems.append("job {} does not stop after pass 2".format(number))
+        elif kind == "left reach":
+            # lowest whole-sample column of either start vector, relative to the CTU, for each full CTU
+            lowest = {}
+            for job in case.jobs:
+                x, y, log2_width, log2_height, _, mv0, mv1, _, _ = job
+                if log2_width == 7 and log2_height == 7:
+                    lowest[(x, y)] = min(mv0[0] >> 2, mv1[0] >> 2)
+            values = sorted(lowest.values())
+            summary += ", full CTUs reach {} to {} samples left, mean {:.1f}".format(
+                -values[-1], -values[0], -sum(values) / len(values)) if values else ", no full CTU"
+            if not values or -sum(values) / len(values) < threshold:
+                problems.append("full CTUs reach less than {} samples left on average".format(threshold))
         elif kind == "start kept":
             for k, result in enumerate(results):
                 job = case.jobs[k]
@@ -1103,6 +1158,10 @@ def main():
         jobs.append((FIVE_INDEX_CASE, args.long, functools.partial(
             build_full, FIVE_INDEX_CASE, True, "16x16", planes_seed=planes_seeds["ld"], planes_cache=planes_cache,
             description=FIVE_INDEX_DESCRIPTION)))
+
+        # the panning streams have planes of their own
+        for name, pan, reach in PAN_CASES:
+            jobs.append((name, args.long, functools.partial(build_pan, name, pan, reach)))
     else:
         for name, builder in SHORT_CASES:
             jobs.append((name, args.out, builder))
