@@ -410,12 +410,17 @@ together with the test or run that shows the fix works.
        stream takes 1.97 M cycles (98.4%) at either sample width. A stream
        of 128 by 128 CUs whose vectors point far left frees nothing early,
        and without the early release the same stream took 2.12 M cycles
-       with group 1 not pausing, so such a stream would still miss.
+       with group 1 not pausing. A stream panning right by 63.75 samples a
+       picture, with list 0 at the window's left limit, takes 2.14 M cycles
+       (107.1%), and one at half that pan 2.08 M. A release bound for each
+       list took them to 2.03 M and 2.01 M in a trial that is not in the
+       RTL.
      - Full-length rate runs on all twelve streams at both sample widths
        (``runs/rate-128-cus.md``), the groups' simulation check that a tile
        is built only after its last read, seen to fail on two planted
        faults, and the core bench's check of every freed group against the
-       jobs still owed, seen to fail on a planted fault
+       jobs still owed, seen to fail on a planted fault, and the panning
+       streams at both widths (``runs/rate-128-left.md``)
    * - C3
      - Dividing the target by the moving weight made a cost depend on the
        pass's rounding. A uniform CU at index 1 (O = 101, B0 = 400, B1 =

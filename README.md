@@ -46,7 +46,7 @@ missed, unchecked or not built, with the reason in the known issues.
 |---|---|---|
 | Search algorithm, bit-exact against the model | met in simulation | Core bench with the RTL groups: every result of 25 runs (17 cases, 7 fault scenarios and a stream of two pictures of different widths) matches at 10-bit and at 8-bit samples on 4ed97d7 (runs/rate-128-cus.md, section Review of the early release); the twelve full-length 1080p streams (122,142 jobs) match at both widths on 54b26a7 (runs/rate-current-tree.md) |
 | Top-level testbench against the model, with skew, drift, stalls, errors and resets | met except the listed latency miss | 31 of 33 runs pass at the full link rate, at 10-bit samples on 79b31ca (runs/link-directed-cases.md) and at the synthesized 8 bits on 81d16c2 (runs/top-regression-5.md); `window_edges` and `window_edges_224` match the model and miss only the 500 µs limit. With the two cases of runs/window-review-cases.md and the scenario `clock_stop_held`, 34 of 36 pass on dc8027e at 10 and at 8 bits, and the two that fail are the latency misses (runs/clock-stop-cut-packet.md). With the receive queue's registered read (8b0eee2) the same 34 of 36 pass at both widths and the seven link-loss scenarios pass at seeds 1 to 10 (runs/receive-queue-read.md); CI passes the 10-bit regression on 250ca6a and 987af70 with 35 of 37 runs, `edge_clamp_release` added, and the same two latency misses (runs/ci-10.md) |
-| Random access at 1080p60 | met at core level | 54b26a7 and 250ca6a at 8-bit samples: 1.63 M to 1.82 M cycles per picture against 2.0 M for 16 by 16, 64 by 4, 4 by 64, 32 by 8, 8 by 8, 16 by 8 and mixed CUs, and 1.97 M (98.4%) for 128 by 128 CUs, from 2.08 M before the early credits; the 10-bit figures are within 1.3% of these (runs/rate-current-tree.md, runs/rate-128-cus.md). The 128 by 128 figure holds for vectors near the CU, as in the generated stream (known issue 3) |
+| Random access at 1080p60 | met at core level, except 128 by 128 CUs under a fast pan | 54b26a7 and 250ca6a at 8-bit samples: 1.63 M to 1.82 M cycles per picture against 2.0 M for 16 by 16, 64 by 4, 4 by 64, 32 by 8, 8 by 8, 16 by 8 and mixed CUs, and 1.97 M (98.4%) for 128 by 128 CUs, from 2.08 M before the early credits; the 10-bit figures are within 1.3% of these (runs/rate-current-tree.md, runs/rate-128-cus.md). The 128 by 128 figure holds for vectors near the CU. Under a pan that puts list 0 at the window's left limit, 128 by 128 CUs take 2.14 M (107.1%) on 76cefde, and under half that pan 2.08 M (runs/rate-128-left.md, known issue 3) |
 | Low delay at 1080p30 | met at core level | 54b26a7 and 250ca6a at 8-bit samples: 2.77 M to 2.78 M cycles per picture against 4.0 M for 16 by 16, 64 by 4 and mixed CUs, 2.78 M to 2.80 M at 10 bits (runs/rate-current-tree.md) |
 | Results within 500 µs of a CTU's last job | met for the required streams | At most 385.7 µs over the twelve full-length streams at 8-bit samples and 396.6 µs at 10 bits on 54b26a7 and 250ca6a (runs/rate-current-tree.md); two stress cases miss it at the top level |
 | Flag, relock and resume within 2 ms after a link loss | met in simulation, derived at full load | Top-level scenarios `clock_stop`, `clock_stop_jobs`, `clock_stop_held`, `lost_jobs`, `crc_group`, `lost_status` and `clock_loss_held` pass at every seed from 1 to 40 on dc8027e, 280 runs, and in the 160 runs that stop the clock the new credit epoch follows within 86.1 µs of its return (runs/clock-stop-cut-packet.md); `clock_loss_held` flags its 64 lost jobs within 23 µs with the clock still stopped; relock derived at 588 µs at full load with the early credits (specification, Relock time; runs/rate-128-cus.md) |
@@ -195,9 +195,14 @@ checks; an entry that starts to pass there fails CI until it is removed.
    stream takes 1.97 M cycles per picture (98.4%) at either sample width,
    from 2.08 M (runs/rate-128-cus.md, runs/rate-current-tree.md). The
    oldest CTU frees the groups left of every read of its jobs, so a stream
-   whose vectors point far to the left frees nothing early. Without the
-   early release the generated stream took 2.12 M cycles, so such a stream
-   would still miss, and none was run (review row C2). The waits of the
+   whose vectors point far to the left frees nothing early. A stream
+   panning right by 63.75 samples a picture, with list 0 at the window's
+   left limit, takes 2.14 M cycles (107.1%) at 8 bits and 107.0% at 10,
+   and one panning half as fast 2.08 M (104.2%), with every result
+   matching and waits of at most 254.2 µs (runs/rate-128-left.md). A
+   trial with a release bound for each list, and a host that sends each
+   list's groups as its own credit allows, took them to 2.03 M and 2.01 M.
+   It is not in the RTL (review row C2). The waits of the
    long streams grew with the change, to 396.6 µs at most. A random-access
    picture with five indices takes 2.77 M cycles (138%) and slips, as the
    specification states (review row C5).
