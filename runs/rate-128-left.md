@@ -22,7 +22,7 @@ the same CU.
 picture with a small vertical drift, and twelve sprites move with it at up to 4 samples more or less. In a
 three-index picture one reference follows the picture, so under a pan list 0 points left by the pan and list 1
 right by as much. The release bound takes the lower of the two lists, so list 0 alone decides it. A stream in
-which both lists point far left would free nothing either and would run the same way on this RTL; it was not
+which both lists point far left would free nothing either and would run the same way on this RTL. It was not
 generated, because a pan cannot produce it in a three-index picture.
 
 | Case | Pan (samples a picture) | List 0 start vectors, full CTUs | Groups of each list freed early |
@@ -33,11 +33,11 @@ generated, because a pan cannot produce it in a three-index picture.
 
 In the full pan, 112 of the 120 full CTUs have their list 0 vector at exactly -256 quarter samples and 8 at -252,
 because the host's one-sample errors to the left are pulled back inside the window and those to the right are
-kept. The early counts follow the
-specification's rule from the case files over the 126 CTUs that are not the last of a row. Every job of both cases
-is searched, and the generator checks that no job is flagged and that the full CTUs reach at least 60 (or 28)
-samples left on average. Both checks were seen to fail on planted faults in copies of the generator: with the
-full pan set to 40.75 samples, and with the host vectors no longer pulled inside the window.
+kept. The early counts follow the specification's rule from the case files over the 126 CTUs that are not the
+last of a row. Every job of both cases is searched, and the generator checks that no job is flagged and that the
+full CTUs reach at least 60 (or 28) samples left on average. Both checks were seen to fail on planted faults in
+copies of the generator: with the full pan set to 40.75 samples, and with the host vectors no longer pulled
+inside the window.
 
 ```
   FAIL full_ra_1080p_128x128_left: full CTUs reach less than 60 samples left on average
