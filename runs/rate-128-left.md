@@ -91,8 +91,9 @@ At 10-bit samples:
 | full_ra_1080p_128x128_left | 2,140,391 | 107.0% | 64.9% / 67.8% | 65.6% / 67.1% | 29.8% / 32.0% | 254.2 | 165 passed, 0 failed |
 
 All six runs ended with exit 0, every result matched the model, and the bench's check of freed groups against the
-jobs still owed counted no fault in any of them. The full pan takes 17.86 ms per picture against 16.67 ms, so the board falls
-1.19 ms behind with every such picture and the host is held back by credits. The wait is met in every run.
+jobs still owed counted no fault in any of them. The full pan takes 17.86 ms per picture against 16.67 ms, so the
+board falls 1.19 ms behind with every such picture and the host is held back by credits. The wait is met in every
+run.
 
 ```
 core_bench: 1422 column groups freed, 0 times while a job owed could read one
@@ -132,17 +133,17 @@ contexts overlap matters as much as their number. The full pan differs by 2,378 
 
 ## Proposed fix
 
-Give each list its own release bound. A list's window is read only by the group that moves it, for its steps and
-for the targets that it builds for the other group, always around that list's own vectors, so the 5-column rule
-holds for each list alone. Under a pan list 1 points right, and its bound passes the first group of the next
-CTU, so every list 1 group that the CTU alone holds can leave early. For the fix to pay, the host must also send a list's groups while the
-other list waits for credit. The credit record already has a total for each list, though the board sends the same
-total in both, and the interface fixes the sending order only within a list. The bench's host, however, sends the
-groups of both lists in one queue.
+Give each list its own release bound. A list's window is read only by the group that moves it, for its steps and for
+the targets that it builds for the other group, always around that list's own vectors, so the 5-column rule holds
+for each list alone. Under a pan list 1 points right, and its bound passes the first group of the next CTU, so every
+list 1 group that the CTU alone holds can leave early. For the fix to pay, the host must also send a list's groups
+while the other list waits for credit. The credit record already has a total for each list, though the board sends
+the same total in both, and the interface fixes the sending order only within a list. The bench's host, however,
+sends the groups of both lists in one queue.
 
-The trial was made on a copy of 76cefde, not on this branch. `core_rx` kept a second reach pipeline and divider for list
-1, freed and counted each list's groups on its own, and `core_records` sent the two totals in the two fields that
-the credit record already has. The core bench's host let a group of one list pass a group of the other that was
+The trial was made on a copy of 76cefde, not on this branch. `core_rx` kept a second reach pipeline and divider for
+list 1, freed and counted each list's groups on its own, and `core_records` sent the two totals in the two fields
+that the credit record already has. The core bench's host let a group of one list pass a group of the other that was
 waiting for credit, and its freed-group check used each list's own vector. On the 8-bit bench all 25 committed core
 bench runs passed with no fault counted by that check, and so did the three streams:
 
@@ -168,9 +169,10 @@ help, but the window store already uses 504 of its 512 words per bank at 224 row
 
 ## Not run or not checked
 
-The trials ran at 8-bit samples only and were not timed. The per-list change was not run at the top level, in
-the link model or in the Murphi models, and its second divider was never placed. The half pan was not run without
-the early release. The streams ran at 208 window rows only, and the rates are shown at core level only. No stream whose
-lists both point far left was generated. Such a stream arises from a pan in a low-delay or five-index picture,
-whose references both precede it, and the per-list bound would free nothing there. No low-delay stream of 128 by
-128 CUs exists, and its budget is 4.0 M cycles. The new cases were not added to any make target or CI job, like the other long cases.
+The trials ran at 8-bit samples only and were not timed. The per-list change was not run at the top level, in the
+link model or in the Murphi models, and its second divider was never placed. The half pan was not run without the
+early release. The streams ran at 208 window rows only, and the rates are shown at core level only. No stream whose
+lists both point far left was generated. Such a stream arises from a pan in a low-delay or five-index picture, whose
+references both precede it, and the per-list bound would free nothing there. No low-delay stream of 128 by 128 CUs
+exists, and its budget is 4.0 M cycles. The new cases were not added to any make target or CI job, like the other
+long cases.
