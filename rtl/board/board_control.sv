@@ -139,6 +139,7 @@ module board_control
   logic        write_valid;
   logic [13:0] write_word;
   logic [31:0] write_data;
+  logic        spi_error;
 
   spi_slave spi (
     .clk             (control_clk),
@@ -153,7 +154,8 @@ module board_control
     .read_data       (read_data),
     .write_valid     (write_valid),
     .write_word      (write_word),
-    .write_data      (write_data)
+    .write_data      (write_data),
+    .transfer_error  (spi_error)
   );
 
   logic [4:0]       status;
@@ -185,6 +187,7 @@ module board_control
     .write_valid          (write_valid),
     .write_word           (write_word),
     .write_data           (write_data),
+    .spi_error            (spi_error),
     .status               (status),
     .delay_load           (rx_delay_load),
     .delay_lane           (rx_delay_lane),

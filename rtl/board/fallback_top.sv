@@ -53,6 +53,7 @@ module fallback_top
   logic        write_valid;
   logic [13:0] write_word;
   logic [31:0] write_data;
+  logic        spi_error;
   logic        spi_miso_bit;
   logic        spi_miso_enable;
   logic        irq;
@@ -70,7 +71,8 @@ module fallback_top
     .read_data       (read_data),
     .write_valid     (write_valid),
     .write_word      (write_word),
-    .write_data      (write_data)
+    .write_data      (write_data),
+    .transfer_error  (spi_error)
   );
 
   /* verilator lint_off UNUSEDSIGNAL */
@@ -86,7 +88,8 @@ module fallback_top
   /* verilator lint_on UNUSEDSIGNAL */
 
   // Only the IMAGE register differs from the production image. Status bits
-  // other than the PLL lock, every counter and the lane registers read zero.
+  // other than the PLL lock, the lane registers and every counter except
+  // SPI_ERRORS read zero.
   register_file #(.FALLBACK(1'b1)) registers (
     .clk                  (control_clk),
     .rst                  (control_rst),
@@ -96,6 +99,7 @@ module fallback_top
     .write_valid          (write_valid),
     .write_word           (write_word),
     .write_data           (write_data),
+    .spi_error            (spi_error),
     .status               ({4'd0, !control_rst}),
     .delay_load           (delay_load),
     .delay_lane           (delay_lane),

@@ -15,6 +15,7 @@ module register_file
   input  logic        write_valid,
   input  logic [13:0] write_word,
   input  logic [31:0] write_data,
+  input  logic        spi_error,
 
   // status and counters
   input  logic [4:0]  status,
@@ -65,6 +66,7 @@ module register_file
   localparam logic [13:0] ADDRESS_LANE_DELAY   = 14'h014;
   localparam logic [13:0] ADDRESS_LANE_MONITOR = 14'h015;
   localparam logic [13:0] ADDRESS_GROUP_BUSY   = 14'h018;
+  localparam logic [13:0] ADDRESS_SPI_ERRORS   = 14'h019;
   localparam logic [13:0] ADDRESS_PARAM_COMMIT = 14'h03C;
   localparam logic [13:0] ADDRESS_PARAMETERS   = 14'h040;
 
@@ -146,6 +148,16 @@ module register_file
   assign irq         = |(irq_status & (irq_enable | {1'b0, control[1]}));
   assign core_enable = control[0];
 
+  // count transfers that the bus could not take whole
+  logic [31:0] spi_errors;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      spi_errors <= '0;
+    else if (spi_error)
+      spi_errors <= spi_errors + 32'd1;
+  end
+
   // Parameter sets live in a small RAM, which has no reset, so the reset
   // values are written into it during the first 32 cycles after reset.
   logic [31:0] parameter_words [32];
@@ -214,6 +226,7 @@ module register_file
     for (int word = 0; word < 3; word++)
       low_words[int'(ADDRESS_LANE_MONITOR) + word] = monitor_bits[32 * word +: 32];
     low_words[ADDRESS_GROUP_BUSY]   = group_busy;
+    low_words[ADDRESS_SPI_ERRORS]   = spi_errors;
 
     for (int index = 0; index < 16; index++)
       tree_1[index] = read_word[0] ? low_words[2 * index + 1] : low_words[2 * index];

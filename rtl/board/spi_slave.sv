@@ -16,7 +16,9 @@ module spi_slave (
 
   output logic        write_valid,
   output logic [13:0] write_word,
-  output logic [31:0] write_data
+  output logic [31:0] write_data,
+
+  output logic        transfer_error
 );
 
   localparam logic [7:0] COMMAND_WRITE = 8'h02;
@@ -50,23 +52,38 @@ module spi_slave (
   logic [30:0] shift_out;
   logic [31:0] load_data;
   logic        is_read;
+  logic        command_known;
+  logic        overrun;
 
   assign shift_next = {shift_in, mosi_synced};
   assign load_data  = (is_read && shift_next[1:0] == 2'b00) ? read_data : 32'd0;
 
   always_ff @(posedge clk) begin
-    read_valid  <= 1'b0;
-    write_valid <= 1'b0;
+    read_valid     <= 1'b0;
+    write_valid    <= 1'b0;
+    transfer_error <= 1'b0;
 
     if (rst || !selected) begin
-      bit_count <= '0;
-      shift_in  <= '0;
-      shift_out <= '0;
-      is_read   <= 1'b0;
-      spi_miso  <= 1'b0;
-    end else if (sclk_rise && bit_count != 6'd56) begin
+      // Flag a transfer that ends with any other length than 56 bits or with
+      // an unknown command. The first deselected cycle still holds its count.
+      transfer_error <= !rst && bit_count != 6'd0 && (bit_count != 6'd56 || overrun || !command_known);
+
+      bit_count     <= '0;
+      shift_in      <= '0;
+      shift_out     <= '0;
+      is_read       <= 1'b0;
+      command_known <= 1'b0;
+      overrun       <= 1'b0;
+      spi_miso      <= 1'b0;
+    end else if (sclk_rise && bit_count == 6'd56) begin
+      overrun <= 1'b1;
+    end else if (sclk_rise) begin
       shift_in  <= shift_next[54:0];
       bit_count <= bit_count + 6'd1;
+
+      // check the command
+      if (bit_count == 6'd7)
+        command_known <= shift_next[7:0] == COMMAND_READ || shift_next[7:0] == COMMAND_WRITE;
 
       // Fetch the register once address bit 2 is in, two SCLK periods
       // before the first data bit must be on the pin.

@@ -495,23 +495,64 @@ module board_tb;
 
   localparam int SPI_HALF = 50000;
 
+  // A phase under 2 control periods can hide an edge from the board, so
+  // only a transfer that means to lose an edge may make one.
+  localparam int SPI_MIN_PHASE = 40000;
+  localparam int SPI_SHORT_HIGH = 10000;
+
+  bit  short_phase_allowed = 1'b0;
+  int  short_phases = 0;
+  time spi_sclk_edge = 0;
+
+  always @(spi_sclk) begin
+    if ((!spi_cs_n || !fallback_cs_n) && $time - spi_sclk_edge < SPI_MIN_PHASE) begin
+      short_phases++;
+      check(short_phase_allowed, $sformatf("SPI clock %0s for only %0d ps before the edge at %0t ps",
+                                           spi_sclk ? "low" : "high", $time - spi_sclk_edge, $time));
+    end
+    spi_sclk_edge = $time;
+  end
+
+  // transfers that each image should count in SPI_ERRORS
+  int spi_errors_expected [2] = '{0, 0};
+
+  // Shift out a frame of any length. The SCLK high phase of bit short_high
+  // falls between two control clock edges, so the board misses that edge.
   task automatic spi_transfer(input logic [7:0] command, input logic [15:0] address,
                               input logic [31:0] data, output logic [31:0] read_data,
-                              input int bits = 56);
+                              input int bits = 56, input int short_high = -1);
     logic [55:0] frame;
+    int          seen;
     frame     = {command, address, data};
     read_data = '0;
+
+    // note the outcome that the board should see
+    seen = (short_high >= 0 && short_high > 55 - bits) ? bits - 1 : bits;
+    if (seen > 0 && (seen != 56 || !(command inside {8'h02, 8'h03})))
+      spi_errors_expected[to_fallback]++;
+
     if (to_fallback) fallback_cs_n = 1'b0;
     else             spi_cs_n = 1'b0;
     #SPI_HALF;
     for (int index = 55; index > 55 - bits; index--) begin
-      spi_mosi = frame[index];
+      spi_mosi = index >= 0 ? frame[index] : 1'b0;
       #SPI_HALF;
-      spi_sclk = 1'b1;
-      if (index < 32)
-        read_data = {read_data[30:0], to_fallback ? fallback_miso : spi_miso};
-      #SPI_HALF;
-      spi_sclk = 1'b0;
+      if (short_high >= 0 && index == short_high) begin
+        short_phase_allowed = 1'b1;
+        @(posedge control_clk);
+        #1000;
+        spi_sclk = 1'b1;
+        #SPI_SHORT_HIGH;
+        spi_sclk = 1'b0;
+        #SPI_HALF;
+        short_phase_allowed = 1'b0;
+      end else begin
+        spi_sclk = 1'b1;
+        if (index < 32)
+          read_data = {read_data[30:0], to_fallback ? fallback_miso : spi_miso};
+        #SPI_HALF;
+        spi_sclk = 1'b0;
+      end
     end
     #SPI_HALF;
     spi_cs_n      = 1'b1;
@@ -569,7 +610,8 @@ module board_tb;
     expect_register(16'h050, 32'h00000000, "LANE_DELAY");
     for (int index = 0; index < 3; index++)
       expect_register(16'(16'h054 + 4 * index), 32'h00000000, $sformatf("LANE_MONITOR%0d", index));
-    expect_register(16'h064, 32'h0, "unused 0x064");
+    expect_register(16'h064, 32'h0, "SPI_ERRORS");
+    expect_register(16'h068, 32'h0, "unused 0x068");
     for (int set = 0; set < 4; set++)
       for (int field = 0; field < 7; field++)
         expect_register(16'(16'h100 + 32 * set + 4 * field), PARAMETER_RESETS[field],
@@ -637,6 +679,43 @@ module board_tb;
       spi_transfer(8'h02, 16'h018, 32'h00000003, ignored, 55);
     end
     expect_register(16'h018, 32'h0, "write of 55 bits ignored");
+  endtask
+
+  task automatic scenario_spi_errors;
+    logic [31:0] count;
+    logic [31:0] ignored;
+    $display("scenario: SPI transfers not taken whole");
+    read_register(16'h064, count);
+    check(count == 32'(spi_errors_expected[0]), $sformatf("SPI_ERRORS counts the write of 55 bits (%0d)", count));
+
+    // good transfers add none
+    write_register(16'h018, 32'h0);
+    expect_register(16'h000, 32'h42435701, "ID");
+    expect_register(16'h064, count, "SPI_ERRORS after good reads and writes");
+
+    // a read cut short
+    spi_transfer(8'h03, 16'h000, 32'd0, ignored, 30);
+    expect_register(16'h064, count + 1, "SPI_ERRORS after a read of 30 bits");
+
+    // a write whose SCLK high phase at data bit 10 is too short to be seen
+    spi_transfer(8'h02, 16'h018, 32'h00000003, ignored, 56, 10);
+    expect_register(16'h018, 32'h0, "write with a missed edge ignored");
+    expect_register(16'h064, count + 2, "SPI_ERRORS after a missed edge");
+
+    // too many clocks
+    spi_transfer(8'h03, 16'h000, 32'd0, ignored, 60);
+    expect_register(16'h064, count + 3, "SPI_ERRORS after a read of 60 bits");
+
+    // unknown command
+    spi_transfer(8'h05, 16'h018, 32'h00000003, ignored);
+    expect_register(16'h018, 32'h0, "unknown command changes nothing");
+    expect_register(16'h064, count + 4, "SPI_ERRORS after command 0x05");
+
+    // chip select without a clock, and a write to the counter
+    spi_transfer(8'h02, 16'h018, 32'h00000003, ignored, 0);
+    write_register(16'h064, 32'h0);
+    expect_register(16'h064, count + 4, "SPI_ERRORS after a select without clock and a write to it");
+    check(short_phases == 1, $sformatf("one short SCLK phase, the deliberate one (%0d)", short_phases));
   endtask
 
   task automatic scenario_lane_registers;
@@ -1387,6 +1466,12 @@ module board_tb;
     expect_register(16'h004, IMAGE_VALUE | 32'h1, "fallback IMAGE");
     expect_register(16'h010, 32'h00000001, "fallback STATUS");
     expect_register(16'h020, 32'h00000000, "fallback JOBS_RECEIVED");
+    expect_register(16'h064, 32'h00000000, "fallback SPI_ERRORS");
+    begin
+      logic [31:0] ignored;
+      spi_transfer(8'h03, 16'h000, 32'd0, ignored, 12);
+    end
+    expect_register(16'h064, 32'h00000001, "fallback SPI_ERRORS after a read of 12 bits");
     write_register(16'h108, 32'h12345678);
     expect_register(16'h108, 32'h12345678, "fallback parameter word");
     check(fallback.spi_miso_enable === 1'b0, "fallback MISO released between transfers");
@@ -1412,6 +1497,7 @@ module board_tb;
     scenario_reset_values();
     scenario_status();
     scenario_access_types();
+    scenario_spi_errors();
     scenario_lane_registers();
     scenario_commit();
     scenario_counters();
@@ -1427,6 +1513,9 @@ module board_tb;
     scenario_receive_clock_absent();
     scenario_core_clock_stop();
     scenario_fallback();
+
+    // count over the whole run
+    expect_register(16'h064, 32'(spi_errors_expected[0]), "SPI_ERRORS over the whole run");
 
     scan_records();
     for (int index = 0; index < records.size(); index++)

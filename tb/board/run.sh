@@ -20,8 +20,11 @@ sources=(
   tb/board/board_tb.sv
 )
 
+# Keep each process in one C++ function. Verilator 5.046 otherwise splits the
+# long main initial block away from the join state of its fork, and the C++
+# does not compile.
 echo "board-test: building in $out"
-verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DBCW_WINDOW_ROWS="$rows" \
+verilator --binary --timing --output-split-cfuncs 0 -Wno-fatal -Wno-lint -Wno-style -DBCW_WINDOW_ROWS="$rows" \
   --top-module board_tb -Mdir "$out" -o board_tb "${sources[@]}" > "$out/build.log" 2>&1 \
   || { tail -30 "$out/build.log"; echo "board-test: build failed" >&2; exit 1; }
 
