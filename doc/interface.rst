@@ -581,6 +581,13 @@ during the last 32 bits. Registers are 32 bits wide, addresses are multiples
 of four, reads of unused addresses return zero and writes to them are
 ignored.
 
+The board takes a transfer whole only when it sees exactly 56 rising edges of
+``spi_sclk`` with a known command. It needs each SCLK phase to last at least
+40 ns (Timing budgets and sign-off, SPI register bus), and a shorter phase can
+hide an edge. ``SPI_ERRORS`` counts every transfer that ends after 1 to 55 or
+more than 56 rising edges, or with a command other than 0x02 and 0x03, so you
+can see when a transfer was lost. A select with no clock edge is not counted.
+
 .. list-table::
    :header-rows: 1
 
@@ -710,6 +717,12 @@ ignored.
      - 0
      - Core cycles in which a tile entered the cost sections of either
        group
+   * - 0x064
+     - ``SPI_ERRORS``
+     - RO
+     - 0
+     - SPI transfers not taken whole, counted when ``spi_cs_n`` rises, in
+       the fallback image too
    * - 0x0F0
      - ``PARAM_COMMIT``
      - W1S
@@ -780,6 +793,9 @@ cannot change meanwhile.
      - Control, from receiver events
      - Kept. An event that the receiver raised before its reset is still
        counted.
+   * - ``SPI_ERRORS``
+     - Control, from the SPI slave
+     - The control domain is reset only with the board.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -840,4 +856,10 @@ Where requests meet
      - See the specification's reset section. No port accepts a transfer
        while the logic behind it is in reset.
    * - SPI transfer cut short by ``spi_cs_n``
-     - A write with fewer than 56 bits is ignored. A read has no side effect.
+     - A write with fewer than 56 bits is ignored, and a read has no other
+       side effect. Either one is counted in ``SPI_ERRORS`` when ``spi_cs_n``
+       rises.
+   * - SPI transfer with more than 56 bits or an unknown command
+     - A write takes effect with its first 56 bits and the later bits are
+       ignored. A command other than 0x02 and 0x03 changes no register.
+       Either one is counted in ``SPI_ERRORS``.

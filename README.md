@@ -253,9 +253,12 @@ checks; an entry that starts to pass there fails CI until it is removed.
    whose result is overwritten in the cycle of its verdict is reached only
    in the board bench, with the transmitter idle, since the top-level bench
    cannot aim a request at a cycle (runs/replay-overwrite.md). The board's
-   SPI slave drops a write without a sign when a clock phase is shorter
-   than the 40 ns of the SPI budget; the testbench's master now checks its
-   own phases (runs/reset-transmit-end.md).
+   SPI slave still drops a write when a clock phase is shorter than the
+   40 ns of the SPI budget. It counts such a transfer in `SPI_ERRORS`, with
+   those of the wrong length or command, but the controller must read the
+   counter to learn of the loss and send the write again
+   (runs/spi-errors.md). The testbench's master checks its own phases
+   (runs/reset-transmit-end.md).
 10. **Block RAM and multipliers exceed the requirements' table.** 205 EBR
     of the device's 208 against 144 at 8-bit samples, because each list's
     window store keeps 56 block RAMs for its single-cycle 8-row read (64 at
