@@ -62,6 +62,7 @@ module tb_top;
   localparam logic [15:0] REG_IRQ_ENABLE = 16'h018;
   localparam logic [15:0] REG_JOBS_RECEIVED = 16'h020;
   localparam logic [15:0] REG_CORE_CYCLES = 16'h040;
+  localparam logic [15:0] REG_SPI_ERRORS = 16'h064;
   localparam logic [15:0] REG_PARAM_COMMIT = 16'h0F0;
 
   // board pins
@@ -192,6 +193,7 @@ module tb_top;
   // SPI master, mode 0, most significant bit first
   bit spi_busy = 1'b0;
   longint spi_last_end = 0;
+  int spi_cut_transfers = 0;
 
   // check the master's own clock phases
   // The board sees an SCLK edge only when each phase lasts 2 control periods, so a shorter phase would drop a bit of
@@ -326,6 +328,7 @@ module tb_top;
       starts = tb_result_start_count();
     end
     if (index < 0) begin
+      spi_cut_transfers++;
       spi_cs_n = 1'b1;
       spi_mosi = 1'b0;
       #(2 * spi_half);
@@ -615,6 +618,10 @@ module tb_top;
                       counters[7], counters[8]);
     for (int i = 0; i < 3; i++) spi_read(16'h044 + 16'(4 * i), counters[i]);
     tb_check_link_counters(counters[0], counters[1], counters[2]);
+    spi_read(REG_SPI_ERRORS, data);
+    note($sformatf("SPI_ERRORS %0d, transfers cut short by the master %0d", data, spi_cut_transfers));
+    if (data !== 32'(spi_cut_transfers))
+      tb_fail($sformatf("SPI_ERRORS reads %0d, but the master cut %0d transfers short", data, spi_cut_transfers));
     if (eye_violations > 0)
       tb_fail($sformatf("%0d transmit data edges within 300 ps of a clock edge", eye_violations));
 
