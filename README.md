@@ -262,8 +262,10 @@ checks; an entry that starts to pass there fails CI until it is removed.
    40 ns of the SPI budget. It counts such a transfer in `SPI_ERRORS`, with
    those of the wrong length or command, but the controller must read the
    counter to learn of the loss and send the write again
-   (runs/spi-errors.md). The testbench's master checks its own phases
-   (runs/reset-transmit-end.md).
+   (runs/spi-errors.md). A transfer of the right length with a wrongly
+   sampled data bit is not seen, because the bus has no check word, so a
+   corrupted address can write another register unnoticed. The
+   testbench's master checks its own phases (runs/reset-transmit-end.md).
 10. **Block RAM and multipliers exceed the requirements' table.** 205 EBR
     of the device's 208 against 144 at 8-bit samples, because each list's
     window store keeps 56 block RAMs for its single-cycle 8-row read (64 at
