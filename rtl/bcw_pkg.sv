@@ -66,6 +66,15 @@ package bcw_pkg;
   localparam logic [7:0] REC_STATUS = 8'h02;
   localparam logic [7:0] REC_CREDIT = 8'h03;
 
+  // one byte of the result link's reflected CRC-32
+  function automatic logic [31:0] crc_byte(input logic [31:0] crc, input logic [7:0] data);
+    logic [31:0] value;
+    value = crc ^ {24'd0, data};
+    for (int bit_index = 0; bit_index < 8; bit_index++)
+      value = value[0] ? (value >> 1) ^ 32'hEDB88320 : value >> 1;
+    return value;
+  endfunction
+
   localparam int FLAG_OUT_OF_WINDOW = 0;
   localparam int FLAG_LINK_LOSS     = 1;
   localparam int FLAG_CORE_RESET    = 2;

@@ -42,15 +42,6 @@ module link_tx
 
   localparam int REPLAY_RESULTS  = 256;
 
-  // one byte of the reflected CRC-32
-  function automatic logic [31:0] crc_byte(input logic [31:0] crc, input logic [7:0] data);
-    logic [31:0] value;
-    value = crc ^ {24'd0, data};
-    for (int bit_index = 0; bit_index < 8; bit_index++)
-      value = value[0] ? (value >> 1) ^ 32'hEDB88320 : value >> 1;
-    return value;
-  endfunction
-
   // training nibbles, sent on both lanes
   function automatic logic [3:0] training_nibble(input logic [3:0] position);
     case (position)
@@ -68,7 +59,7 @@ module link_tx
   state_t       state;
   logic         training;
   logic         recording;
-  send_t        sending;
+  logic [5:0]   kind;              // one flag per send_t code
   logic [10:0]  train_count;
   logic [4:0]   record_byte;
   logic [31:0]  crc;
@@ -83,6 +74,7 @@ module link_tx
   logic         byte_one;
   logic         byte_ten;
   logic         check_bytes;
+  logic         again_end;
 
   // Sequence numbers and the replay buffer state live under the board reset
   // alone, so that a transmit reset neither loses nor repeats a result. New
@@ -121,30 +113,19 @@ module link_tx
   logic         start_again;
   logic         start_fresh;
   logic         start_queued;
-  logic         buffer_full;
 
-  // A new result overwrites the slot of the number 256 below it, so it may
-  // not be taken while a replay still has to send that slot.
-  assign buffer_full = replaying && again_distance[8];
-
-  // A request for the oldest held result judged in the cycle in which a new
-  // result would be taken keeps its slot, so the new result waits as it
-  // does for a replay in progress.
   logic replay_judge;
   logic judge_oldest;
-  logic oldest_claimed;
-
-  assign oldest_claimed = replay_judge && judge_oldest;
 
   // Pick the next record in IDLE: status first, then the replay and the new
   // records in turn, so that the record queue drains during a replay.
   logic       take_result;
-  logic [2:0] next_sending;
+  logic [5:0] next_kind;
   logic       recording_next;
 
   link_tx_pick pick (
     .rst             (rst),
-    .idle            (state == IDLE),
+    .training        (training),
     .retrain_pending (retrain_pending),
     .retrain         (retrain),
     .status_valid    (status_valid),
@@ -154,13 +135,15 @@ module link_tx
     .write_second    (write_second),
     .fresh_waiting   (fresh_waiting),
     .replaying       (replaying),
-    .buffer_full     (buffer_full || oldest_claimed),
+    .distance_high   (again_distance[8]),
+    .replay_judge    (replay_judge),
+    .judge_oldest    (judge_oldest),
     .again_turn      (again_turn),
     .record_valid    (record_valid),
     .record_type     (record_type),
     .recording       (recording),
     .record_end      (record_end),
-    .next_sending    (next_sending),
+    .next_kind       (next_kind),
     .start_status    (start_status),
     .start_repeat    (start_repeat),
     .start_refusal   (start_refusal),
@@ -175,7 +158,7 @@ module link_tx
   // even under a transmit reset, so no slot is ever left half written. A
   // credit leaves once it has been sent, so a cut one is sent again, which
   // its running totals allow.
-  assign record_ready = write_second || (!rst && record_end && sending == SEND_CREDIT);
+  assign record_ready = write_second || (!rst && record_end && kind[SEND_CREDIT]);
 
   // flag the bytes of a record a cycle ahead
   always_ff @(posedge clk) begin
@@ -184,14 +167,17 @@ module link_tx
     byte_ten    <= state == RECORD && record_byte == 5'd9;
     check_bytes <= state == RECORD && record_byte >= 5'd19;
     record_end  <= !rst && state == RECORD && record_byte == 5'd22;
+    again_end   <= !rst && state == RECORD && record_byte == 5'd22 && kind[SEND_AGAIN];
   end
 
   // Take a replay request under its own strobe and judge it a cycle later.
   // A request is held when it lies between the oldest held number and the
-  // next number, counted around the 16-bit circle. Both ends are compared as
-  // the request arrives, once as they stand and once as a result numbered in
-  // the same cycle moves them, which is the only change that the verdict
-  // can see. The same holds for the compares that end a replay.
+  // next number, counted around the 16-bit circle. The verdict is formed as
+  // the request arrives, once for a verdict cycle in which no result is
+  // numbered and once for one in which a result is numbered, and the verdict
+  // cycle picks one of the two. Results are never numbered in two
+  // consecutive cycles, so only one of the two cycles can move the numbers.
+  // The same holds for the compares that end a replay.
   //
   // A result numbered in the verdict cycle itself overwrites the oldest slot
   // when the buffer is full, so the verdict then takes the oldest number
@@ -199,8 +185,11 @@ module link_tx
   logic [15:0] replay_target;
   logic [15:0] target_before;
   logic [8:0]  judge_distance;
-  logic        judge_held;
-  logic        judge_held_after;
+  logic        held_now;
+  logic        held_written;
+  logic        held_writing;
+  logic        accept_still;
+  logic        accept_moved;
   logic        judge_is_next;
   logic        judge_is_after;
   logic        judge_is_fresh;
@@ -209,29 +198,58 @@ module link_tx
   logic        replay_accept;
   logic        replay_ends;
 
-  function automatic logic circle_within(input logic [15:0] value, input logic [15:0] low,
-                                         input logic [15:0] high);
-    return low <= high ? value >= low && value <= high : value >= low || value <= high;
-  endfunction
+  // Compare each pair once and keep the results apart, so that the three
+  // ranges share them and each range is one LUT of three results.
+  (* keep *) logic below_oldest;
+  (* keep *) logic below_oldest_after;
+  (* keep *) logic above_next;
+  (* keep *) logic above_next_after;
+  (* keep *) logic wrap_now;
+  (* keep *) logic wrap_written;
+  (* keep *) logic wrap_writing;
+
+  assign below_oldest       = replay_first < oldest;
+  assign below_oldest_after = replay_first < oldest_after;
+  assign above_next         = next_number < replay_first;
+  assign above_next_after   = next_after < replay_first;
+  assign wrap_now           = next_number < oldest;
+  assign wrap_written       = next_after < oldest_after;
+  assign wrap_writing       = next_number < oldest_after;
+
+  assign held_now     = wrap_now ? !below_oldest || !above_next : !below_oldest && !above_next;
+  assign held_written = wrap_written ? !below_oldest_after || !above_next_after
+                                     : !below_oldest_after && !above_next_after;
+  assign held_writing = wrap_writing ? !below_oldest_after || !above_next : !below_oldest_after && !above_next;
 
   always_ff @(posedge clk) begin
     if (replay_valid) begin
-      replay_target    <= replay_first;
-      target_before    <= replay_first - 16'd1;
-      judge_distance   <= next_number[8:0] - replay_first[8:0];
-      judge_held       <= circle_within(replay_first, oldest, next_number);
-      judge_held_after <= circle_within(replay_first, oldest_after, write_second ? next_after : next_number);
-      judge_oldest     <= replay_first == oldest && held[8];
-      judge_is_next    <= replay_first == next_number;
-      judge_is_after   <= replay_first == next_after;
-      judge_is_fresh   <= replay_first == fresh_number;
+      replay_target  <= replay_first;
+      target_before  <= replay_first - 16'd1;
+      judge_distance <= (write_second ? next_after[8:0] : next_number[8:0]) - replay_first[8:0];
+      judge_oldest   <= replay_first == oldest && held[8];
+      judge_is_next  <= replay_first == next_number;
+      judge_is_after <= replay_first == next_after;
+      judge_is_fresh <= replay_first == fresh_number;
     end
     replay_judge      <= replay_valid && !rst;
     judge_after_write <= write_second;
-    judge_after_fresh <= !rst && record_end && sending == SEND_FRESH;
+    judge_after_fresh <= !rst && record_end && kind[SEND_FRESH];
   end
 
-  assign replay_accept = judge_after_write || write_second ? judge_held_after : judge_held;
+  // Clear the two verdicts through the flip-flops' reset, so that each is
+  // one slice behind the compares.
+  always_ff @(posedge clk) begin
+    if (!replay_valid || rst) begin
+      accept_still <= 1'b0;
+      accept_moved <= 1'b0;
+    end else begin
+      accept_still <= write_second ? held_written : held_now;
+      accept_moved <= write_second ? held_written : held_writing;
+    end
+  end
+
+  // accepted request, only in its verdict cycle
+  assign replay_accept = write_second ? accept_moved : accept_still;
 
   // At most the newest result waits for its first send, so a request names
   // a result already sent unless it names that one or the next new number.
@@ -274,8 +292,8 @@ module link_tx
   logic       again_step;
   logic [7:0] again_following;
 
-  assign again_step      = record_end && sending == SEND_AGAIN && again_current;
-  assign again_following = replay_judge && replay_accept ? replay_target[7:0]
+  assign again_step      = again_end && again_current;
+  assign again_following = replay_accept ? replay_target[7:0]
                            : again_step ? sending_after[7:0] : again_number[7:0];
   assign read_address    = read_second ? {sending_number[7:0], 1'b1} : {again_following, 1'b0};
 
@@ -311,15 +329,65 @@ module link_tx
     end
   end
 
+  // Step the replay distance in plain logic instead of carry chains, because
+  // synthesis otherwise merges the steps and the verdict's load into one
+  // adder whose operand waits on the verdict.
+  function automatic logic [8:0] step(input logic [8:0] value, input logic down);
+    logic carry;
+    carry = 1'b1;
+    for (int bit_index = 0; bit_index < 9; bit_index++) begin
+      step[bit_index] = value[bit_index] ^ carry;
+      carry           = carry && (value[bit_index] ^ down);
+    end
+  endfunction
+
+  logic [8:0] distance_up;
+  logic [8:0] distance_down;
+  logic [8:0] judge_distance_up;
+
+  assign distance_up       = step(again_distance, 1'b0);
+  assign distance_down     = step(again_distance, 1'b1);
+  assign judge_distance_up = step(judge_distance, 1'b0);
+
+  // The distance follows a numbered result even under a transmit reset.
+  always_ff @(posedge clk) begin
+    if (board_rst)                   again_distance <= '0;
+    else if (!rst && replay_accept)  again_distance <= write_second ? judge_distance_up : judge_distance;
+    else if (!rst && again_step)     again_distance <= distance_down;
+    else if (write_second)           again_distance <= distance_up;
+  end
+
+  // again_current and again_final are read only at the end of a replayed
+  // record, whose sending_number has stood since the record began, so they
+  // are formed from compares registered a cycle ahead. A verdict takes the
+  // compares made as its request arrived, the cycle after a verdict keeps
+  // the verdict's value, and any other cycle takes the compares of the
+  // cycle before. Elsewhere the two flags may be out of date.
+  logic again_is_sending;
+  logic last_is_sending;
+  logic fresh_before_is_sending;
+  logic judge_is_sending;
+  logic judge_follows_sending;
+  logic verdict_taken;
+
+  always_ff @(posedge clk) begin
+    again_is_sending        <= again_number == sending_number;
+    last_is_sending         <= again_last == sending_number;
+    fresh_before_is_sending <= fresh_before == sending_number;
+    verdict_taken           <= replay_accept;
+    if (replay_valid) begin
+      judge_is_sending      <= replay_first == sending_number;
+      judge_follows_sending <= replay_first == sending_after;
+    end
+  end
+
   // follow what has been sent and answer replay requests
   always_ff @(posedge clk) begin
     replay_refused <= 1'b0;
     sending_after  <= sending_number + 16'd1;
-    again_current  <= replay_judge && replay_accept ? replay_target == sending_number
-                                                    : again_number == sending_number;
-    again_final    <= replay_judge && replay_accept ? (replay_ends ? sending_number == target_before
-                                                                   : sending_number == fresh_before)
-                                                    : sending_number == again_last;
+    again_current  <= replay_accept ? judge_is_sending : verdict_taken ? again_current : again_is_sending;
+    again_final    <= replay_accept ? (replay_ends ? judge_follows_sending : fresh_before_is_sending)
+                                    : verdict_taken ? again_final : last_is_sending;
     if (board_rst) begin
       fresh_number    <= '0;
       fresh_before    <= '1;
@@ -332,49 +400,41 @@ module link_tx
       refusal_oldest  <= '0;
       fresh_waiting   <= 1'b0;
       replaying       <= 1'b0;
-      again_distance  <= '0;
     end else begin
-      // The second write finishes under a transmit reset, and so does its count.
-      if (write_second) begin
-        fresh_waiting  <= 1'b1;
-        again_distance <= again_distance + 9'd1;
-      end
+      // The second write finishes under a transmit reset.
+      if (write_second) fresh_waiting <= 1'b1;
 
       if (!rst) begin
-        if (record_end && sending == SEND_FRESH) begin
+        if (record_end && kind[SEND_FRESH]) begin
           fresh_number  <= sending_after;
           fresh_before  <= sending_number;
           fresh_waiting <= 1'b0;
           again_turn    <= 1'b1;
         end
-        if (record_end && sending == SEND_AGAIN) begin
+        if (record_end && kind[SEND_AGAIN]) begin
           if (again_current) begin
             again_number   <= sending_after;
             replaying      <= !again_final;
-            again_distance <= again_distance - 9'd1;
           end
           again_turn <= 1'b0;
         end
-        if (record_end && sending == SEND_REFUSAL) begin
+        if (record_end && kind[SEND_REFUSAL]) begin
           refusal_again <= 1'b0;
           if (!refusal_again) refusal_pending <= 1'b0;
         end
 
         // A later request replaces a replay in progress. It resends up to the
         // results sent so far, and the rest go out as new ones.
-        if (replay_judge) begin
-          if (replay_accept) begin
-            again_number   <= replay_target;
-            again_last     <= replay_ends ? target_before : fresh_before;
-            replaying      <= !replay_ends;
-            again_distance <= judge_distance + 9'(judge_after_write || write_second);
-          end else begin
-            replay_refused  <= 1'b1;
-            refusal_pending <= 1'b1;
-            refusal_again   <= sending == SEND_REFUSAL && state == RECORD && !record_end;
-            refusal_first   <= replay_target;
-            refusal_oldest  <= write_second ? oldest_after : oldest;
-          end
+        if (replay_accept) begin
+          again_number   <= replay_target;
+          again_last     <= replay_ends ? target_before : fresh_before;
+          replaying      <= !replay_ends;
+        end else if (replay_judge) begin
+          replay_refused  <= 1'b1;
+          refusal_pending <= 1'b1;
+          refusal_again   <= kind[SEND_REFUSAL] && state == RECORD && !record_end;
+          refusal_first   <= replay_target;
+          refusal_oldest  <= write_second ? oldest_after : oldest;
         end
       end
     end
@@ -400,38 +460,55 @@ module link_tx
   logic [71:0] payload_low;
   logic [71:0] payload_high;
 
-  always_comb begin
-    case (sending)
-      SEND_FRESH: begin
-        payload_low  = fresh_first;
-        payload_high = read_data;
-      end
-      SEND_AGAIN: begin
-        payload_low  = read_data;
-        payload_high = read_data;
-      end
-      SEND_CREDIT: begin
-        payload_low  = record_payload[71:0];
-        payload_high = {56'd0, next_number};
-      end
-      default: begin
-        payload_low  = {refusal_oldest, refusal_first, status_host_last_job, status_last_good_job,
-                        sending == SEND_STATUS ? status_cause : sending == SEND_REPEAT ? CAUSE_RETRAIN
-                                                                                    : CAUSE_REPLAY_LATE};
-        if (sending != SEND_REFUSAL) payload_low[71:40] = '0;
-        payload_high = '0;
-      end
-    endcase
-  end
+  // Select the sources by the record's kind flags, which are one-hot, so
+  // that each payload bit is one OR of a few gated sources.
+  logic        status_kind;
+  logic        result_kind;
+  logic [7:0]  status_code;
+  logic [71:0] status_payload;
+
+  assign status_kind = kind[SEND_STATUS] || kind[SEND_REPEAT] || kind[SEND_REFUSAL];
+  assign result_kind = kind[SEND_FRESH] || kind[SEND_AGAIN];
+  assign status_code = ({8{kind[SEND_STATUS]}} & status_cause) | ({8{kind[SEND_REPEAT]}} & CAUSE_RETRAIN)
+                       | ({8{kind[SEND_REFUSAL]}} & CAUSE_REPLAY_LATE);
+
+  assign status_payload = {{32{kind[SEND_REFUSAL]}} & {refusal_oldest, refusal_first},
+                           {32{status_kind}} & {status_host_last_job, status_last_good_job}, status_code};
+
+  assign payload_low  = ({72{kind[SEND_FRESH]}} & fresh_first) | ({72{kind[SEND_AGAIN]}} & read_data)
+                        | ({72{kind[SEND_CREDIT]}} & record_payload[71:0]) | status_payload;
+  assign payload_high = ({72{result_kind}} & read_data) | ({72{kind[SEND_CREDIT]}} & {56'd0, next_number});
 
   // A credit record leaves the queue only after its last byte, so the queue
-  // still shows its type at byte 1.
-  logic [7:0] type_byte;
-  logic [7:0] body;
+  // still shows its type at byte 1, and its CRC over the type byte is formed
+  // from the queue head a cycle ahead. The other kinds have a fixed type.
+  logic [7:0]  type_byte;
+  logic [31:0] credit_crc;
+  logic [7:0]  body;
+  logic [31:0] crc_next;
 
-  assign type_byte = sending == SEND_FRESH || sending == SEND_AGAIN ? REC_RESULT
-                     : sending == SEND_CREDIT ? record_type : REC_STATUS;
+  always_ff @(posedge clk) credit_crc <= crc_byte('1, record_type);
+
+  assign type_byte = kind[SEND_CREDIT] ? record_type : result_kind ? REC_RESULT : REC_STATUS;
   assign body      = byte_one ? type_byte : payload_shift[7:0];
+
+  // The CRC starts from all ones in reset and IDLE and holds while training.
+  always_ff @(posedge clk) begin
+    if (rst || state == IDLE) crc <= '1;
+    else if (state != TRAIN)  crc <= crc_next;
+  end
+
+  link_tx_crc crc_step (
+    .check_bytes (check_bytes),
+    .byte_one    (byte_one),
+    .credit      (kind[SEND_CREDIT]),
+    .fresh       (kind[SEND_FRESH]),
+    .again       (kind[SEND_AGAIN]),
+    .credit_crc  (credit_crc),
+    .crc         (crc),
+    .data        (payload_shift[7:0]),
+    .crc_next    (crc_next)
+  );
 
   // Byte 0 of a record is set at the output in the record's first cycle, so
   // that a record start has no path into the byte register.
@@ -457,11 +534,10 @@ module link_tx
     result_resent <= 1'b0;
 
     if (rst) begin
-      sending         <= SEND_STATUS;
+      kind            <= 6'(1 << SEND_STATUS);
       train_count     <= '0;
       record_byte     <= '0;
       payload_shift   <= '0;
-      crc             <= '1;
       sending_number  <= '0;
       record_flagged  <= 1'b0;
       retrain_pending <= 1'b0;
@@ -481,10 +557,9 @@ module link_tx
 
         IDLE: begin
           frame_byte     <= 8'h00;
-          crc            <= '1;
           record_byte    <= 5'd1;
           sending_number <= again_number;
-          sending        <= send_t'(next_sending);
+          kind           <= next_kind;
 
           if (retrain_pending || retrain) begin
             train_count     <= '0;
@@ -495,7 +570,7 @@ module link_tx
 
         default: begin
           record_byte <= record_byte + 5'd1;
-          if (byte_one && sending == SEND_FRESH) sending_number <= fresh_number;
+          if (byte_one && kind[SEND_FRESH]) sending_number <= fresh_number;
           if (byte_one) record_flagged <= fresh_first[23:16] != 8'd0;
 
           if (byte_one)      payload_shift <= payload_low;
@@ -503,22 +578,16 @@ module link_tx
           else                           payload_shift <= payload_shift >> 8;
 
           // type and payload, then the CRC, low byte first
-          if (!check_bytes) begin
-            frame_byte <= body;
-            crc       <= crc_byte(crc, body);
-          end else begin
-            frame_byte <= ~crc[7:0];
-            crc       <= {8'hFF, crc[31:8]};
-          end
+          frame_byte <= check_bytes ? ~crc[7:0] : body;
 
           // A record counts as sent once its last byte has left here.
           if (record_end) begin
-            if (sending == SEND_STATUS) status_done <= 1'b1;
-            if (sending == SEND_FRESH) begin
+            if (kind[SEND_STATUS]) status_done <= 1'b1;
+            if (kind[SEND_FRESH]) begin
               result_sent  <= 1'b1;
               flagged_sent <= record_flagged;
             end
-            if (sending == SEND_AGAIN)
+            if (kind[SEND_AGAIN])
               result_resent <= 1'b1;
           end
         end
@@ -538,37 +607,45 @@ module link_tx
                        || again_distance != live_distance[8:0] || oldest != next_number - 16'(held)
                        || oldest_after != next_after - (held[8] ? 16'd256 : 16'(held) + 16'd1)
                        || held_near_full != (held >= 9'd255)
-                       || buffer_full != (live_replaying && live_distance >= 16'd256)))
+                       || (replaying && again_distance[8]) != (live_replaying && live_distance >= 16'd256)))
       $error("link_tx: number flags out of date");
     if (!rst && (record_end != (state == RECORD && record_byte == 5'd23)
                  || (state == RECORD && (byte_one != (record_byte == 5'd1) || read_second != (record_byte == 5'd8)
                                          || byte_ten != (record_byte == 5'd10)
-                                         || check_bytes != (record_byte >= 5'd20)))))
+                                         || check_bytes != (record_byte >= 5'd20)))
+                 || again_end != (record_end && kind[SEND_AGAIN])))
       $error("link_tx: early byte flags out of date");
     if (!rst && state == IDLE && (start_status || start_repeat || start_refusal || start_again || start_fresh
                                   || start_queued)
-        && send_t'(next_sending) != (start_status ? SEND_STATUS : start_repeat ? SEND_REPEAT : start_refusal ? SEND_REFUSAL
-                            : start_again ? SEND_AGAIN : start_fresh ? SEND_FRESH : SEND_CREDIT))
+        && next_kind != {start_again, start_fresh, start_queued, start_refusal, start_repeat, start_status})
       $error("link_tx: record name differs from the pick");
-    if (!rst && record_end && sending == SEND_AGAIN
+    if (!rst && !$onehot(kind))
+      $error("link_tx: record kind not one-hot");
+    if (!rst && state == RECORD && byte_one && kind[SEND_CREDIT] && credit_crc != crc_byte('1, record_type))
+      $error("link_tx: type byte CRC out of date");
+    if (!rst && record_end && kind[SEND_AGAIN]
         && (again_current != (again_number == sending_number) || again_final != (sending_number == again_last)
             || sending_after != sending_number + 16'd1))
       $error("link_tx: replay step flags out of date");
+    if (!rst && replay_accept && !replay_judge)
+      $error("link_tx: replay accepted outside a verdict");
+    if (write_second && judge_after_write)
+      $error("link_tx: results numbered in consecutive cycles");
     if (!rst && replay_judge && (replay_accept != (next_number - replay_target
                                                    <= 16'(held) - 16'(write_second && held[8]))
                                  || replay_ends != (replay_target == fresh_number || replay_target == next_number)))
       $error("link_tx: early replay verdict differs from the live one");
-    if (!rst && take_result && replay_judge && replay_accept && held[8] && replay_target == oldest)
+    if (!rst && take_result && replay_accept && held[8] && replay_target == oldest)
       $error("link_tx: new result taken into the slot of an accepted replay");
   end
 
   // check each half against the buffer where it is read
   logic [7:0] sent_slot;
 
-  assign sent_slot = record_byte == 5'd1 && sending == SEND_FRESH ? fresh_number[7:0] : sending_number[7:0];
+  assign sent_slot = record_byte == 5'd1 && kind[SEND_FRESH] ? fresh_number[7:0] : sending_number[7:0];
 
   always @(posedge clk) begin
-    if (!rst && state == RECORD && (sending == SEND_FRESH || sending == SEND_AGAIN)
+    if (!rst && state == RECORD && result_kind
         && ((record_byte == 5'd1 && payload_low != buffer.memory[{sent_slot, 1'b0}])
             || (record_byte == 5'd10 && payload_high != buffer.memory[{sent_slot, 1'b1}])))
       $error("link_tx: record half differs from the buffer");
@@ -587,7 +664,7 @@ module link_tx_pick
 (
   /* verilator lint_on DECLFILENAME */
   input  logic       rst,
-  input  logic       idle,
+  input  logic       training,
   input  logic       retrain_pending,
   input  logic       retrain,
   input  logic       status_valid,
@@ -597,13 +674,15 @@ module link_tx_pick
   input  logic       write_second,
   input  logic       fresh_waiting,
   input  logic       replaying,
-  input  logic       buffer_full,
+  input  logic       distance_high,
+  input  logic       replay_judge,
+  input  logic       judge_oldest,
   input  logic       again_turn,
   input  logic       record_valid,
   input  logic [7:0] record_type,
   input  logic       recording,
   input  logic       record_end,
-  output logic [2:0] next_sending,
+  output logic [5:0] next_kind,
   output logic       start_status,
   output logic       start_repeat,
   output logic       start_refusal,
@@ -615,21 +694,31 @@ module link_tx_pick
 );
 
   logic record_result;
+  logic slot_busy;
   logic new_record;
 
+  // A new result overwrites the slot of the number 256 below it, so it may
+  // not be taken while a replay still has to send that slot. A request for
+  // the oldest held result judged in the cycle in which a new result would
+  // be taken keeps its slot too, so the new result waits as it does for a
+  // replay in progress.
   assign record_result = record_type == REC_RESULT;
-  assign new_record    = !write_second && (fresh_waiting || (record_valid && (!buffer_full || !record_result)));
+  assign slot_busy     = (replaying && distance_high) || (replay_judge && judge_oldest);
+  assign new_record    = !write_second && (fresh_waiting || (record_valid && (!slot_busy || !record_result)));
 
-  // Name the record that a start in this cycle would send, in the codes of
-  // the framer's send_t. The name is read only during a record, so the
-  // framer takes it in every IDLE cycle.
+  // Name the record that a start in this cycle would send, one flag per
+  // code of the framer's send_t. The name is read only during a record, so
+  // the framer takes it in every IDLE cycle.
   always_comb begin
-    if (status_valid && !status_done)                  next_sending = 3'd0;
-    else if (repeat_due)                               next_sending = 3'd1;
-    else if (refusal_pending)                          next_sending = 3'd2;
-    else if (replaying && (again_turn || !new_record)) next_sending = 3'd5;
-    else if (fresh_waiting)                            next_sending = 3'd4;
-    else                                               next_sending = 3'd3;
+    logic status_first;
+    logic record_first;
+    logic again_first;
+    status_first = status_valid && !status_done;
+    record_first = !status_first && !repeat_due && !refusal_pending;
+    again_first  = record_first && replaying && (again_turn || !new_record);
+    next_kind    = {again_first, record_first && !again_first && fresh_waiting,
+                    record_first && !again_first && !fresh_waiting, !status_first && !repeat_due && refusal_pending,
+                    !status_first && repeat_due, status_first};
   end
 
   always_comb begin
@@ -637,7 +726,7 @@ module link_tx_pick
     logic record_free;
     logic new_free;
     logic record_start;
-    idle_free     = !rst && idle && !retrain_pending && !retrain;
+    idle_free     = !rst && !recording && !training && !retrain_pending && !retrain;
     start_status  = idle_free && status_valid && !status_done;
     start_repeat  = idle_free && !start_status && repeat_due;
     start_refusal = idle_free && !start_status && !repeat_due && refusal_pending;
@@ -651,5 +740,37 @@ module link_tx_pick
                     || (start_queued && !record_result);
     recording_next = record_start || (recording && !record_end && !rst);
   end
+
+endmodule
+
+// CRC step of the framer
+// Synthesis maps this alone, so that area recovery around it cannot stretch
+// the XOR trees to the depth of the framer's deepest cone.
+/* verilator lint_off DECLFILENAME */
+(* keep_hierarchy *)
+module link_tx_crc
+  import bcw_pkg::*;
+(
+  /* verilator lint_on DECLFILENAME */
+  input  logic        check_bytes,
+  input  logic        byte_one,
+  input  logic        credit,
+  input  logic        fresh,
+  input  logic        again,
+  input  logic [31:0] credit_crc,
+  input  logic [31:0] crc,
+  input  logic [7:0]  data,
+  output logic [31:0] crc_next
+);
+
+  localparam logic [31:0] CRC_RESULT = crc_byte('1, REC_RESULT);
+  localparam logic [31:0] CRC_STATUS = crc_byte('1, REC_STATUS);
+
+  logic [31:0] type_crc;
+
+  // Start from the type byte's CRC at byte 1, then take the payload, then
+  // shift the CRC out low byte first.
+  assign type_crc = credit ? credit_crc : fresh || again ? CRC_RESULT : CRC_STATUS;
+  assign crc_next = check_bytes ? {8'hFF, crc[31:8]} : byte_one ? type_crc : crc_byte(crc, data);
 
 endmodule
