@@ -62,6 +62,7 @@ def main():
 
     # sum each net's spanning tree, leaving out the global clock networks
     wire = collections.Counter()
+    bounds = collections.Counter()
     nets = collections.Counter()
     long_nets = collections.Counter()
     listed = []
@@ -77,6 +78,8 @@ def main():
         length = tree_length(points)
         unit = unit_of(net["driver"] or name)
         wire[unit] += length
+        bounds[unit] += (max(x for x, _ in points) - min(x for x, _ in points)
+                         + max(y for _, y in points) - min(y for _, y in points))
         nets[unit] += 1
         if length > 100:
             long_nets[unit] += 1
@@ -85,10 +88,21 @@ def main():
     total = sum(wire.values())
     if total == 0:
         sys.exit("wire_estimate: no placed net found")
-    print(f"wire_estimate: {len(dump['nets'])} nets, {unplaced} unplaced ends, spanning trees {total} tiles")
-    print(f"{'unit':26} {'tiles':>9} {'share':>6} {'nets':>7} {'over 100':>8}")
+    print(f"wire_estimate: {len(dump['nets'])} nets, {unplaced} unplaced ends, spanning trees {total} tiles, "
+          f"bounding boxes {sum(bounds.values())} tiles")
+    print(f"{'unit':26} {'tiles':>9} {'share':>6} {'boxes':>9} {'nets':>7} {'over 100':>8}")
     for unit, length in wire.most_common():
-        print(f"{unit:26} {length:9d} {100 * length / total:5.1f}% {nets[unit]:7d} {long_nets[unit]:8d}")
+        print(f"{unit:26} {length:9d} {100 * length / total:5.1f}% {bounds[unit]:9d} {nets[unit]:7d} "
+              f"{long_nets[unit]:8d}")
+
+    # each group against the rest, by the driver of each net
+    print(f"{'driven by':26} {'tiles':>9} {'share':>6} {'boxes':>9}")
+    for group in ("core.refine0", "core.refine1", None):
+        units = [unit for unit in wire if (unit.startswith(group) if group else
+                                           not unit.startswith("core.refine"))]
+        length = sum(wire[unit] for unit in units)
+        print(f"{group or 'rest of the design':26} {length:9d} {100 * length / total:5.1f}% "
+              f"{sum(bounds[unit] for unit in units):9d}")
     print("longest nets (tiles, distinct tiles, name):")
     for length, count, name in sorted(listed, reverse=True)[:args.top]:
         print(f"  {length:6d} {count:6d} {name}")
