@@ -168,13 +168,26 @@ others = [cell for cell in multipliers if cell not in by_group[0] and cell not i
 multiplier_order = [int(row) for row in os.environ.get("MULTIPLIER_ORDER", "").split(",") if row]
 if multiplier_order:
     MULTIPLIER_ROWS = multiplier_order
+# Core control's multipliers take the middle of the lowest multiplier row
+# first, next to core control in the lower third. Placed after the groups
+# they got the top row's last sites, and the engine's rate nets crossed
+# the die.
 placed = 0
+if os.environ.get("CONTROL_MULTIPLIERS_LAST"):
+    control_places = [(row, half) for row in MULTIPLIER_ROWS for half in (0, 1)]
+else:
+    lowest = max(MULTIPLIER_ROWS)
+    control_places = [(lowest, half) for half in (0, 1)]
+    for cell in others:
+        place = max(control_places, key=lambda place: len(free["MULT18X18D"][place]))
+        placed += assign("MULT18X18D", [cell.name], {cell.name: [cell]}, [place], inner=True)
+    others = []
 for group in range(2):
     placed += assign("MULT18X18D", [cell.name for cell in by_group[group]],
                      {cell.name: [cell] for cell in by_group[group]},
                      [(row, group) for row in MULTIPLIER_ROWS], inner=True)
 placed += assign("MULT18X18D", [cell.name for cell in others], {cell.name: [cell] for cell in others},
-                 [(row, half) for row in MULTIPLIER_ROWS for half in (0, 1)], inner=True)
+                 control_places, inner=True)
 print(f"floorplan: {placed} multipliers given sites, {len(by_group[0])} and {len(by_group[1])} "
       f"in the groups' halves")
 
