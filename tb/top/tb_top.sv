@@ -619,7 +619,7 @@ module tb_top;
     for (int i = 0; i < 3; i++) spi_read(16'h044 + 16'(4 * i), counters[i]);
     tb_check_link_counters(counters[0], counters[1], counters[2]);
     spi_read(REG_SPI_ERRORS, data);
-    note($sformatf("SPI_ERRORS %0d, transfers cut short by the master %0d", data, spi_cut_transfers));
+    note($sformatf("SPI error count %0d, transfers cut short by the master %0d", data, spi_cut_transfers));
     if (data !== 32'(spi_cut_transfers))
       tb_fail($sformatf("SPI_ERRORS reads %0d, but the master cut %0d transfers short", data, spi_cut_transfers));
     if (eye_violations > 0)
