@@ -38,5 +38,7 @@ ci: passed in 528 s
 The 8-bit netlist of f204768 takes 61,460 LUTs and packs to 63,513 logic cells (75.9%) and 62,810 flip-flops,
 36 LUTs and 64 flip-flops more than 987af70: the SPI error count and the transmitter's second timing round. The
 top-level regression at 10-bit samples passes 35 of 37 runs, and the two failures are the listed latency misses.
-The 8-bit top-level regression, the group smoke benches, the netlist runs and `make model` were not run on this
-tree.
+The 8-bit top-level regression (`SAMPLE_BITS=8 PARALLEL=3 tb/top/run.sh ci`, 373 s) passes 35 of 37 runs on
+the same RTL (d25d150), and the two failures are the latency misses, whose longest waits are still 640.8 µs
+(`window_edges`) and 743.8 µs (`window_edges_224`). The group smoke benches, the netlist runs and `make model`
+were not run on this tree.
