@@ -44,3 +44,17 @@ PASS crossfade_ra-8-bit (252 s)
 passed with the RTL bench's cycle counts, 52,982 cycles per picture for `crossfade_ra` (34 of 34) and 78,281 for
 `mixed_random_ra` (309 of 309). Both figures grew from 52,451 and 75,424 on 09985f7 with the early release of column
 groups.
+
+## Tree of f204768
+
+The case `crossfade_ra` ran on the 8-bit whole-design netlist that CI synthesized from a clean clone of f204768,
+which adds the SPI error count and the transmitter's second timing round to 987af70:
+
+```
+NETLIST_JSON=/tmp/ci-12/build/synth/bcw_top.json tb/netlist/run.sh crossfade_ra 1
+[tb] counters: jobs 34, results 34, flagged 0, CRC errors 0, framing 0, clock 0, relocks 0, port busy 33915, core cycles 80146
+PASS crossfade_ra-8-bit (367 s)
+```
+
+It passed, with 34 of 34 results matching the model and the bench's own check of `SPI_ERRORS` at zero. The five
+link-loss and reset scenarios and the core netlist were not run on this tree.
