@@ -53,7 +53,7 @@ missed, unchecked or not built, with the reason in the known issues.
 | Jobs flagged, never dropped, results recovered on the return link | met in simulation | In the seven link-loss scenarios at seeds 1 to 40, every job comes back searched or `LINK_LOSS`, the jobs of a packet that the receiver finishes from its input stages after the clock returns included (`clock_stop_held` at every seed, `clock_stop_jobs` at seed 22, runs/clock-stop-cut-packet.md). Results are numbered and kept in a 256-entry replay buffer; scenarios `result_replay`, `replay_late`, `replay_draining`, `credit_violation`, `reset_transmit_end` and `reset_transmit_burst` pass (runs/link-replay.md, runs/link-scenarios.md, runs/result-backpressure.md, runs/link-directed-cases.md); a request for the oldest held result in the cycles in which a new result takes its slot is refused or honoured as the interface states, shown by a board bench sweep that fails 36 checks on the earlier RTL (runs/replay-overwrite.md) |
 | Each domain reset alone, with an access in the first cycle after | met in simulation | Board bench and top-level scenarios `reset_receive`, `reset_transmit`, `reset_core`, `reset_transmit_end`, `reset_transmit_burst`. On 33d598e the first three and `reset_transmit_burst` pass at seeds 1 to 5 and `reset_transmit_end` at seeds 1 to 20, after a fix of the testbench's aim (runs/reset-transmit-end.md) |
 | 50,700 LUTs | open | 61,424 LUTs at 8-bit samples on 987af70 and 61,338 on 250ca6a (runs/ci-10.md), 60,231 on 09985f7 (runs/ci-9.md), 59,157 on d9a48ba (runs/fit-cut-cells.md), and 69,916 at 10 bits on 96bc4c0, whose RTL is d9a48ba's (runs/synth-10bit-current.md) |
-| Fit on the LFE5U-85F, every clock met | open | The 8-bit netlist of 987af70 packs to 63,478 logic cells (75.9%), 62,746 flip-flops (75.0%), 205 of 208 block RAMs and 150 of 156 multipliers (runs/ci-10.md). The whole design places in 10 to 31 minutes but has not routed after five approaches: cell cuts from 90.6% to 73.2%, placer and router settings, compact window store plans, the largest reset nets on global networks, and mapping without wide LUTs. The best run, bot2-s1 on d9a48ba, still had 103,803 of 316,999 arcs left after 254 minutes of router1 (runs/pnr-full-7.md to runs/pnr-full-10.md). Placement estimates on 250ca6a are 74.7 and 77.9 MHz for the 120 MHz core clock, 77 to 104 MHz for the 150 MHz word clocks and 76 to 80 MHz for the 50 MHz control clock (runs/pnr-full-10.md). Out of context at 160 MHz, a third above the core clock, after the group's third timing round (79e95ff), group 1 routes at 170.7, 154.9 and 154.1 MHz on seeds 1 to 3 and group 0 at 146.3, 149.2 and 164.9 MHz; before it, on the RTL of 250ca6a, group 0 routed at 135.4, 165.2 and 165.7 MHz and group 1 at 165.5 and 150.2 MHz, with its seed 3 unrouted (runs/ooc-group-160-3.md); every core control unit meets 160 MHz on three seeds with router1, core_rx of 4ed97d7 at 165.2 to 169.1 MHz (runs/ooc-core-control-3.md, runs/rate-128-cus.md). Against 200 MHz, a third above their 150 MHz clocks, the receiver's word clock part routes at 205.6 to 233.6 MHz (runs/receive-word-clock-200.md) and the transmitter's at 197.0 to 221.5 MHz on seeds 1 to 6, five of them meeting it (runs/transmit-word-clock-200-2.md). The last routed whole design was the half-rate core (runs/pnr-full-3.md) |
+| Fit on the LFE5U-85F, every clock met | open | The 8-bit netlist of f204768 packs to 63,513 logic cells (75.9%), 62,810 flip-flops (75.1%), 205 of 208 block RAMs and 150 of 156 multipliers (runs/ci-11.md). The whole design places in 10 to 31 minutes but has not routed after six approaches: cell cuts from 90.6% to 73.2%, placer and router settings, compact window store plans, the largest reset nets on global networks, mapping without wide LUTs, and core control's multipliers placed beside core control, which cut the placed wire by 5.2%. The best run, bot2-s1 on d9a48ba, still had 103,803 of 316,999 arcs left after 254 minutes of router1 (runs/pnr-full-7.md to runs/pnr-full-11.md). The placed design asks for 1.44 to 1.52 times the wire of the last design that routed, while each group alone routes within 15 minutes in its half of the die, even at the whole design's cell density (runs/pnr-full-11.md). Placement estimates on 05e5f3d with the committed floorplan are 81.0 MHz for the 120 MHz core clock, 95.0 and 89.8 MHz for the 150 MHz word clocks and 66.7 MHz for the 50 MHz control clock (runs/pnr-full-11.md). Out of context at 160 MHz, a third above the core clock, after the group's third timing round (79e95ff), group 1 routes at 170.7, 154.9 and 154.1 MHz on seeds 1 to 3 and group 0 at 146.3, 149.2 and 164.9 MHz; before it, on the RTL of 250ca6a, group 0 routed at 135.4, 165.2 and 165.7 MHz and group 1 at 165.5 and 150.2 MHz, with its seed 3 unrouted (runs/ooc-group-160-3.md); every core control unit meets 160 MHz on three seeds with router1, core_rx of 4ed97d7 at 165.2 to 169.1 MHz (runs/ooc-core-control-3.md, runs/rate-128-cus.md). Against 200 MHz, a third above their 150 MHz clocks, the receiver's word clock part routes at 205.6 to 233.6 MHz (runs/receive-word-clock-200.md) and the transmitter's at 197.0 to 221.5 MHz on seeds 1 to 6, five of them meeting it (runs/transmit-word-clock-200-2.md). The last routed whole design was the half-rate core (runs/pnr-full-3.md) |
 | Hold | open | Not analysed by nextpnr-ecp5, and no routed design |
 | Every port with its pin and I/O standard | met | `tools/check_constraints.py` against the Trellis database; pins in doc/pins.rst |
 | Clock crossings listed, synchronized and bounded | listed and synchronized; bounds open | `tools/cdc_check.py` passes on the 8-bit netlist of 250ca6a (runs/ci-10.md); the routed bounds need a routed design |
@@ -164,7 +164,21 @@ checks; an entry that starts to pass there fails CI until it is removed.
    (runs/pnr-full-10.md). The congestion maps put the demand on the span-2
    and span-6 wires (109% to 120% of their number at 90% of the cells),
    driven by the groups' data buses, chiefly the window stores' row
-   outputs. These five approaches have all missed, so the routing of the
+   outputs. A sixth approach moved core control's six multipliers from
+   the top row, where the floorplan left them after the groups, to the
+   middle of the lowest multiplier row beside core control: the placed
+   wire falls by 5.2% and router1 has 12.5% fewer arcs left after 30
+   minutes, but it still slows to a few arcs a second after an hour
+   (runs/pnr-full-11.md). The same record measures the cause. The placed
+   design asks for 821,000 to 867,000 tiles of wire against 570,000 for
+   the half-rate core that routed, at 7% more logic cells. Each group
+   alone routes in its half of the die within 15 minutes, at 65% and at
+   75% of that half's logic cells, so what the device cannot carry is the
+   rest of the design's 250,000 to 300,000 tiles of wire on top of the
+   groups'. Routing therefore needs a design change that takes about a
+   third of the wire out, in core control's crossings and tables and in
+   the groups' window stores, and no tool setting is left to try. These
+   six approaches have all missed, so the routing of the
    full-rate design on this device is open with bot2-s1's figure as its
    best, and routed clocks, worst paths, hold, the routed crossing bounds,
    the bitstream and the flash image are all missing. The placement
@@ -190,8 +204,9 @@ checks; an entry that starts to pass there fails CI until it is removed.
    its worst paths are the replay request's range compares and the
    record queue's fetch, and equivalent netlists move by up to 20 MHz
    (runs/transmit-word-clock-200-2.md). Paths between units are not
-   timed out of context. A placement picture of the netlist of 250ca6a is in
-   runs/pictures/pnr-full-10-heap1.png.
+   timed out of context. A placement picture of the netlist of 05e5f3d
+   with the committed floorplan is in
+   runs/pictures/pnr-full-11-control-multipliers.png.
 3. **The 128 by 128 rate depends on the vectors, and five-index pictures
    slip.** With the early release of column group credits, the 128 by 128
    stream takes 1.97 M cycles per picture (98.4%) at either sample width,
