@@ -35,6 +35,7 @@ rtl/core/registered_multiply.sv
 rtl/core/ring_first.sv
 rtl/core/slice_select.sv
 rtl/core/late_select.sv
+rtl/core/lut_cell.sv
 rtl/core/select_adder.sv
 rtl/core/invert_adder.sv
 rtl/core/two_tap.sv

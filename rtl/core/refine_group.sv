@@ -1312,39 +1312,133 @@ module refine_group
   // Count every outcome of the accept and the emit ahead of them
   // Both come late in the cycle, so they only select a count.
   logic [QB:0] outstanding_up, outstanding_down;
-  logic        room_up, room_same, room_down;
 
   assign outstanding_up   = outstanding + (QB+1)'(1);
   assign outstanding_down = outstanding - (QB+1)'(1);
-  assign room_up          = outstanding_up < (QB+1)'(RESULT_DEPTH);
-  assign room_same        = outstanding < (QB+1)'(RESULT_DEPTH);
-  assign room_down        = outstanding_down < (QB+1)'(RESULT_DEPTH);
 
-  // Register the ready
-  // The command register is free next cycle when it is empty then or its
-  // command moves on to a walk. That is formed for a command accepted now
-  // and for the one held, so that the accept is one LUT from registers and
-  // the dispatch is off its path.
-  logic room_next, ready_next;
+  // Keep the room after each outcome registered
+  // The count next cycle is the count now plus one, less one or the same,
+  // so the room flags one step further are compared now and the outcome
+  // selects them.
+  logic room_up, room_same, room_down;
+  logic room_up_2, room_down_2;
+
+  assign room_up_2   = outstanding + (QB+1)'(2) < (QB+1)'(RESULT_DEPTH);
+  assign room_down_2 = outstanding - (QB+1)'(2) < (QB+1)'(RESULT_DEPTH);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      room_up   <= 1'b1;
+      room_same <= 1'b1;
+      room_down <= 1'b0;
+    end else if (accept == count_emit) begin
+      room_up   <= room_up;
+      room_same <= room_same;
+      room_down <= room_down;
+    end else if (accept) begin
+      room_up   <= room_up_2;
+      room_same <= room_up;
+      room_down <= room_same;
+    end else begin
+      room_up   <= room_same;
+      room_same <= room_down;
+      room_down <= room_down_2;
+    end
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (checked && {room_up, room_same, room_down} != {outstanding_up < (QB+1)'(RESULT_DEPTH),
+                                                     outstanding < (QB+1)'(RESULT_DEPTH),
+                                                     outstanding_down < (QB+1)'(RESULT_DEPTH)})
+      $error("refine_group %0d: room flags %b%b%b for %0d results outstanding", LIST,
+             room_up, room_same, room_down, outstanding);
+`endif
+
+  logic room_next;
 
   assign room_next = accept == count_emit ? room_same : accept ? room_up : room_down;
 
-  // Form the ready with the step port taken and with it free
-  // The port decides the build load beside the build walk, which the placer
-  // may put far from the step walk and the command register, so the port
-  // only selects between the two, in a LUT of its own.
-  logic pending_port_taken, pending_port_free, ready_port_taken, ready_port_free;
+  // Register the ready
+  // The command register is free next cycle when it is empty then or its
+  // command moves on to a walk. A held command that is not dispatched now
+  // enters no walk's next-command register, so that side needs no dispatch.
+  // Only a command accepted now can meet one dispatched now, in the next
+  // register of its own kind. Each side is formed with the step port taken
+  // and with it free, and the accept and then the port select last. The
+  // LUTs are placed by hand, so that no register is more than five LUTs from
+  // the ready and the dispatch is taken once.
+  localparam logic [15:0] LUT_STEP_HOLDS  = 16'h8808;  // A && B && !(C && !D)
+  localparam logic [15:0] LUT_BUILD_HOLDS = 16'h0808;  // A && B && !C
+  localparam logic [15:0] LUT_ROOM        = 16'h5140;  // !A && (B ? C : D)
+  localparam logic [15:0] LUT_HELD_BUSY   = 16'h5DDD;  // !A || B && !(C && D)
+  localparam logic [15:0] LUT_HELD_FREE   = 16'h5D5D;  // !A || B && !C
+  localparam logic [15:0] LUT_HELD        = 16'h888A;  // A && (B || !C && !D)
+  localparam logic [15:0] LUT_BUILD_BUSY  = 16'h07F7;  // !(A && B && !C || C && D)
+  localparam logic [15:0] LUT_BUILD_FREE  = 16'h00F7;  // !(A && B && !C || D)
+  localparam logic [15:0] LUT_STEP_NEXT   = 16'h00FD;  // !(A && !B && !C || D)
+  localparam logic [15:0] LUT_ACCEPTED    = 16'hAC00;  // D && (C ? A : B)
+  localparam logic [15:0] LUT_ACCEPT      = 16'hCAAA;  // C && D ? B : A
 
-  assign pending_port_taken = !rst && (dispatch_build || build_pending_valid && build_active);
-  assign pending_port_free  = !rst && (dispatch_build || build_pending_valid && build_active && !build_can_finish);
-  assign ready_port_taken   = !rst && room_next
-                              && (accept ? (cmd.kind == STEP_BUILD ? !pending_port_taken : !step_pending_valid_next)
-                                  : !incoming_valid || dispatch
-                                    || (incoming_build ? !pending_port_taken : !step_pending_valid_next));
-  assign ready_port_free    = !rst && room_next
-                              && (accept ? (cmd.kind == STEP_BUILD ? !pending_port_free : !step_pending_valid_next)
-                                  : !incoming_valid || dispatch
-                                    || (incoming_build ? !pending_port_free : !step_pending_valid_next));
+  logic step_holds, build_holds_free, room_held, room_accepted, command_build;
+  logic held_base_busy, held_base_free, held_busy, held_free;
+  logic build_next_busy, build_next_free, step_next_open, accepted_busy, accepted_free;
+  logic ready_port_taken, ready_port_free, ready_next;
+
+  assign command_build = cmd.kind == STEP_BUILD;
+
+  // Take the walks' next-command registers as they stand
+  lut_cell #(.INIT(LUT_STEP_HOLDS)) u_step_holds (
+    .a(step_pending_valid), .b(step_active), .c(step_final), .d(step_paused), .z(step_holds)
+  );
+  lut_cell #(.INIT(LUT_BUILD_HOLDS)) u_build_holds (
+    .a(build_pending_valid), .b(build_active), .c(build_can_finish), .d(1'b0), .z(build_holds_free)
+  );
+  lut_cell #(.INIT(LUT_ROOM)) u_room_held (
+    .a(rst), .b(count_emit), .c(room_down), .d(room_same), .z(room_held)
+  );
+  lut_cell #(.INIT(LUT_ROOM)) u_room_accepted (
+    .a(rst), .b(count_emit), .c(room_same), .d(room_up), .z(room_accepted)
+  );
+
+  // Keep the held command or free its register
+  lut_cell #(.INIT(LUT_HELD_BUSY)) u_held_base_busy (
+    .a(incoming_valid), .b(incoming_build), .c(build_pending_valid), .d(build_active), .z(held_base_busy)
+  );
+  lut_cell #(.INIT(LUT_HELD_FREE)) u_held_base_free (
+    .a(incoming_valid), .b(incoming_build), .c(build_holds_free), .d(1'b0), .z(held_base_free)
+  );
+  lut_cell #(.INIT(LUT_HELD)) u_held_busy (
+    .a(room_held), .b(held_base_busy), .c(incoming_build), .d(step_holds), .z(held_busy)
+  );
+  lut_cell #(.INIT(LUT_HELD)) u_held_free (
+    .a(room_held), .b(held_base_free), .c(incoming_build), .d(step_holds), .z(held_free)
+  );
+
+  // Find the next register of an accepted command's kind open
+  lut_cell #(.INIT(LUT_BUILD_BUSY)) u_build_next_busy (
+    .a(incoming_valid), .b(incoming_build), .c(build_pending_valid), .d(build_active), .z(build_next_busy)
+  );
+  lut_cell #(.INIT(LUT_BUILD_FREE)) u_build_next_free (
+    .a(incoming_valid), .b(incoming_build), .c(build_pending_valid), .d(build_holds_free), .z(build_next_free)
+  );
+  lut_cell #(.INIT(LUT_STEP_NEXT)) u_step_next (
+    .a(incoming_valid), .b(incoming_build), .c(step_pending_valid), .d(step_holds), .z(step_next_open)
+  );
+  lut_cell #(.INIT(LUT_ACCEPTED)) u_accepted_busy (
+    .a(build_next_busy), .b(step_next_open), .c(command_build), .d(room_accepted), .z(accepted_busy)
+  );
+  lut_cell #(.INIT(LUT_ACCEPTED)) u_accepted_free (
+    .a(build_next_free), .b(step_next_open), .c(command_build), .d(room_accepted), .z(accepted_free)
+  );
+
+  // Select by the accept and then by the step port
+  lut_cell #(.INIT(LUT_ACCEPT)) u_ready_busy (
+    .a(held_busy), .b(accepted_busy), .c(cmd_valid), .d(cmd_ready), .z(ready_port_taken)
+  );
+  lut_cell #(.INIT(LUT_ACCEPT)) u_ready_free (
+    .a(held_free), .b(accepted_free), .c(cmd_valid), .d(cmd_ready), .z(ready_port_free)
+  );
 
   late_select #(.WIDTH(1)) ready_select (.sel(step_port), .d0(ready_port_free), .d1(ready_port_taken), .y(ready_next));
 

@@ -11,6 +11,7 @@ rtl/core/capture_copy.sv
 rtl/core/result_select.sv
 rtl/core/slice_select.sv
 rtl/core/late_select.sv
+rtl/core/lut_cell.sv
 rtl/core/group_bank.sv
 rtl/core/window_store.sv
 rtl/core/bilinear_tile.sv
