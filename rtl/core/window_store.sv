@@ -322,29 +322,31 @@ module window_store
       if (edge_position == 5'(q)) right_sample = narrow_samples[q];
   end
 
-  // Carry the slot past the split
-  logic       derive_valid;
-  logic [7:0] derive_row;
-  logic [4:0] derive_slot, derive_next_slot;
+  // Set the bank rows
+  // Bank row b reads window row row + ((b - row) mod 8). The rows and slots
+  // of the banks are set a stage before the select stage, which holds a
+  // copy of them beside each bank. One register had driven the addresses of
+  // banks 50 to 75 columns apart.
+  logic            derive_valid;
+  logic [2:0]      derive_row_phase;
+  logic [7:0][4:0] derive_bank_row;
+  logic [4:0]      split_next_slot;
+
+  assign split_next_slot = split_slot == 5'd17 ? 5'd0 : split_slot + 5'd1;
 
   always_ff @(posedge clk) begin
     derive_valid     <= split_valid && !rst;
-    derive_row       <= split_row;
-    derive_slot      <= split_slot;
-    derive_next_slot <= split_slot == 5'd17 ? 5'd0 : split_slot + 5'd1;
+    derive_row_phase <= split_row[2:0];
+    for (int b = 0; b < 8; b++)
+      derive_bank_row[b] <= split_row[7:3] + 5'(b < int'(split_row[2:0]));
   end
 
-  // Set the bank rows
-  // Bank row b reads window row row + ((b - row) mod 8).
-  logic            select_valid;
-  logic [7:0][4:0] select_bank_row;
-  logic [2:0]      select_row_phase;
+  logic       select_valid;
+  logic [2:0] select_row_phase;
 
   always_ff @(posedge clk) begin
-    select_valid <= derive_valid && !rst;
-    for (int b = 0; b < 8; b++)
-      select_bank_row[b] <= derive_row[7:3] + 5'(b < int'(derive_row[2:0]));
-    select_row_phase <= derive_row[2:0];
+    select_valid     <= derive_valid && !rst;
+    select_row_phase <= derive_row_phase;
   end
 
 `ifndef SYNTHESIS
@@ -405,19 +407,23 @@ module window_store
     // The rotation is 6 * six + 2 * two + one samples, and the block's first
     // ring word lies in word bank rotation / 3. A right edge in the first slot
     // makes word banks 0 to 3 read that slot.
-    logic [1:0]  derive_six, derive_two;
-    logic        derive_one;
-    logic [2:0]  derive_first_bank;
-    logic        derive_left, derive_right_first;
-    logic [10:0] derive_clamped;
+    logic [1:0]      derive_six, derive_two;
+    logic            derive_one;
+    logic            derive_left;
+    logic [10:0]     derive_clamped;
+    logic [7:0][4:0] derive_bank_slot;
 
     always_ff @(posedge clk) begin
       derive_six         <= 2'(split_rotation / 5'd6);
       derive_two         <= 2'((split_rotation % 5'd6) / 5'd2);
       derive_one         <= split_rotation[0];
-      derive_first_bank  <= 3'(split_rotation / 5'd3);
       derive_left        <= split_left;
-      derive_right_first <= split_right && 6'(split_rotation) + 6'(split_keep) < 6'd24;
+      for (int j = 0; j < 8; j++) begin
+        logic next, right_first;
+        right_first = split_right && 6'(split_rotation) + 6'(split_keep) < 6'd24;
+        next        = j < int'(3'(split_rotation / 5'd3)) && !(j < 4 && right_first);
+        derive_bank_slot[j] <= next ? split_next_slot : split_slot;
+      end
       for (int k = 0; k < 11; k++)
         derive_clamped[k] <= (split_left && k < int'(split_pad)) || (split_right && k > int'(split_keep));
     end
@@ -425,17 +431,11 @@ module window_store
     // Set the bank slots and the two-sample step
     // Each node of the two-sample step takes the edge sample where its
     // column lies outside the picture, so clamping costs no select of its own.
-    logic [7:0][4:0]  select_bank_slot;
     logic [1:0]       select_six;
     logic             select_one, select_left;
     logic [11:0][1:0] select_two;
 
     always_ff @(posedge clk) begin
-      for (int j = 0; j < 8; j++) begin
-        logic next;
-        next = j < int'(derive_first_bank) && !(j < 4 && derive_right_first);
-        select_bank_slot[j] <= next ? derive_next_slot : derive_slot;
-      end
       for (int n = 0; n < 12; n++) begin
         logic edge_node;
         edge_node = derive_one ? n >= 1 && derive_clamped[n >= 1 ? n - 1 : 0] : n <= 10 && derive_clamped[n <= 10 ? n : 10];
@@ -446,12 +446,17 @@ module window_store
       select_left      <= derive_left;
     end
 
-    // Form each bank's read address
+    // Form each bank's read address from its own copy of the selects
     logic [7:0][7:0][8:0] read_address;
 
     for (genvar b = 0; b < 8; b++) begin : g_address_row
       for (genvar j = 0; j < 8; j++) begin : g_address
-        assign read_address[b][j] = bank_address(select_bank_row[b], select_bank_slot[j]);
+        logic [4:0] bank_row, bank_slot;
+
+        register_copy #(.WIDTH(10)) u_copy (
+          .clk(clk), .d({derive_bank_row[b], derive_bank_slot[j]}), .q({bank_row, bank_slot})
+        );
+        assign read_address[b][j] = bank_address(bank_row, bank_slot);
       end
     end
 
@@ -614,21 +619,27 @@ module window_store
     // edge sample at node k + o mod 4 of stage A. The edge bank is read in
     // the slot of picture column 0 for a left edge and in the slot of the
     // last column for a right one.
-    logic        derive_upper;
-    logic [2:0]  derive_pairs;
-    logic [1:0]  derive_fours, derive_ones;
-    logic        derive_right, derive_edge_next;
-    logic [10:0] derive_clamped;
+    logic [1:0]      derive_fours, derive_ones;
+    logic            derive_right;
+    logic [10:0]     derive_clamped;
+    logic [5:0][4:0] derive_bank_slot;
+    logic [5:0]      derive_bank_upper;
+    logic [4:0]      derive_edge_slot;
 
     always_ff @(posedge clk) begin
       logic [3:0] offset;
       offset = split_rotation >= 5'd12 ? 4'(split_rotation - 5'd12) : 4'(split_rotation);
-      derive_upper     <= split_rotation >= 5'd12;
-      derive_pairs     <= offset[3:1];
       derive_fours     <= offset[3:2];
       derive_ones      <= offset[1:0];
       derive_right     <= split_right;
-      derive_edge_next <= split_left || 6'(split_rotation) + 6'(split_keep) >= 6'd24;
+      for (int j = 0; j < 6; j++) begin
+        logic upper, next;
+        upper = split_rotation >= 5'd12;
+        next  = j < int'(offset[3:1]);
+        derive_bank_slot[j]  <= next && upper ? split_next_slot : split_slot;
+        derive_bank_upper[j] <= upper ^ next;
+      end
+      derive_edge_slot <= split_left || 6'(split_rotation) + 6'(split_keep) >= 6'd24 ? split_next_slot : split_slot;
       for (int k = 0; k < 11; k++)
         derive_clamped[k] <= (split_left && k < int'(split_pad)) || (split_right && k > int'(split_keep));
     end
@@ -636,22 +647,10 @@ module window_store
     // Set the bank halves and both rotation steps
     // Word banks below o / 2 read the next half, which is the upper half of
     // the same slot or the lower half of the next one.
-    logic [5:0][4:0]  select_bank_slot;
-    logic [5:0]       select_bank_upper;
-    logic [4:0]       select_edge_slot;
-    logic             select_edge_upper;
     logic [13:0][1:0] select_four;
     logic [1:0]       select_one;
 
     always_ff @(posedge clk) begin
-      for (int j = 0; j < 6; j++) begin
-        logic next;
-        next = j < int'(derive_pairs);
-        select_bank_slot[j]  <= next && derive_upper ? derive_next_slot : derive_slot;
-        select_bank_upper[j] <= derive_upper ^ next;
-      end
-      select_edge_slot  <= derive_edge_next ? derive_next_slot : derive_slot;
-      select_edge_upper <= derive_right;
       for (int i = 0; i < 14; i++) begin
         logic edge_node;
         edge_node = 1'b0;
@@ -662,15 +661,29 @@ module window_store
       select_one <= derive_ones;
     end
 
-    // Form each bank's read address
+    // Form each bank's read address from its own copy of the selects
     logic [7:0][5:0][9:0] read_address;
     logic [7:0][9:0]      edge_address;
+    logic [7:0]           edge_upper;
 
     for (genvar b = 0; b < 8; b++) begin : g_address_row
       for (genvar j = 0; j < 6; j++) begin : g_address
-        assign read_address[b][j] = {bank_address(select_bank_row[b], select_bank_slot[j]), select_bank_upper[j]};
+        logic [4:0] bank_row, bank_slot;
+        logic       bank_upper;
+
+        register_copy #(.WIDTH(11)) u_copy (
+          .clk(clk), .d({derive_bank_row[b], derive_bank_slot[j], derive_bank_upper[j]}),
+          .q({bank_row, bank_slot, bank_upper})
+        );
+        assign read_address[b][j] = {bank_address(bank_row, bank_slot), bank_upper};
       end
-      assign edge_address[b] = {bank_address(select_bank_row[b], select_edge_slot), select_edge_upper};
+
+      logic [4:0] edge_row, edge_slot;
+
+      register_copy #(.WIDTH(11)) u_edge_copy (
+        .clk(clk), .d({derive_bank_row[b], derive_edge_slot, derive_right}), .q({edge_row, edge_slot, edge_upper[b]})
+      );
+      assign edge_address[b] = {bank_address(edge_row, edge_slot), edge_upper[b]};
     end
 
 `ifndef SYNTHESIS
@@ -681,7 +694,7 @@ module window_store
     assign check_one        = select_one;
     assign check_base       = '0;
     assign check_edge_words = 7'b1000000;
-    assign check_left       = !select_edge_upper;
+    assign check_left       = !edge_upper[0];
 
     for (genvar b = 0; b < 8; b++) begin : g_check_row
       for (genvar j = 0; j < 6; j++) begin : g_check_word
