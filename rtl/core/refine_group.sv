@@ -365,6 +365,8 @@ module refine_group
   logic [4:0] original_available;
   logic       build_at_last, build_whole;
   logic       build_can_read, build_can_finish;
+  logic [9:0] build_left;
+  logic       build_left_one;
 
   wire build_priming   = build_plan.tall && !build_primed;
   wire build_read      = build_can_read && !step_port;
@@ -374,7 +376,7 @@ module refine_group
   logic build_at_last_next, build_whole_next;
 
   assign build_at_last_next = build_load ? build_pending.last_tile == 10'd0
-                            : build_read && !build_priming ? build_index + 10'd1 == build_plan.last_tile : build_at_last;
+                            : build_read && !build_priming ? build_left_one : build_at_last;
   assign build_whole_next   = build_load ? build_pending.last_tile == 10'd511 : build_whole;
 
   logic build_pending_valid_next;
@@ -395,9 +397,13 @@ module refine_group
     build_at_last <= build_at_last_next;
     build_whole   <= build_whole_next;
 
+    // Count the tiles left and flag the one before the last, so the
+    // last-tile flags take no adder
     if (build_load) begin
       build_plan        <= build_pending;
       build_index       <= '0;
+      build_left        <= build_pending.last_tile;
+      build_left_one    <= build_pending.last_tile == 10'd1;
       build_column      <= '0;
       build_column_last <= build_pending.across_last == 5'd0;
       build_primed      <= 1'b0;
@@ -405,7 +411,9 @@ module refine_group
       if (build_priming) begin
         build_primed <= 1'b1;
       end else begin
-        build_index <= build_index + 10'd1;
+        build_index    <= build_index + 10'd1;
+        build_left     <= build_left - 10'd1;
+        build_left_one <= build_left == 10'd2;
         if (!build_plan.tall) begin
           build_column      <= build_column_last ? 5'd0 : build_column + 5'd1;
           build_column_last <= build_column_last ? build_plan.across_last == 5'd0
@@ -1107,7 +1115,7 @@ module refine_group
   assign priming_free = load_free ? build_pending.tall : !build_can_read && build_active && build_priming;
   assign at_last_busy = load_busy ? build_pending.last_tile == 10'd0 : build_at_last;
   assign at_last_free = load_free ? build_pending.last_tile == 10'd0
-                      : build_can_read && !build_priming ? build_index + 10'd1 == build_plan.last_tile
+                      : build_can_read && !build_priming ? build_left_one
                       : build_at_last;
   assign whole_busy   = load_busy ? build_pending.last_tile == 10'd511 : build_whole;
   assign whole_free   = load_free ? build_pending.last_tile == 10'd511 : build_whole;
@@ -1179,6 +1187,10 @@ module refine_group
                                 || step_at_last != (step_tile == step_plan.last_tile)))
       $error("refine_group %0d: tiles left %0d and last-tile flag %b at tile %0d of %0d", LIST,
              step_left, step_at_last, step_tile, step_plan.last_tile);
+    if (!rst && build_active && (build_left != build_plan.last_tile - build_index
+                                 || build_left_one != (build_index + 10'd1 == build_plan.last_tile)))
+      $error("refine_group %0d: build tiles left %0d and flag %b at tile %0d of %0d", LIST,
+             build_left, build_left_one, build_index, build_plan.last_tile);
     if (!rst && incoming_valid && incoming_plan.last_tile != incoming_plan.tile_count - 10'd1)
       $error("refine_group %0d: last tile %0d of %0d tiles", LIST, incoming_plan.last_tile, incoming_plan.tile_count);
   end
