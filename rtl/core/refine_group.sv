@@ -1484,14 +1484,25 @@ module refine_group
   // successor, and the queue flags, so that only registers cross the group
   // to the block RAM. The next waiting flag then picks the pointer of the
   // take two cycles ahead.
-  logic [QB-1:0] address_base, address_base_up, step_address;
-  logic [QB-1:0] base_next;
-  logic          address_finished, address_waiting, address_single, address_waiting_next;
+  logic [QB-1:0]      address_base, address_base_up, step_address;
+  logic [3:0][QB-1:0] take_ahead;
+  logic [QB-1:0]      base_next, base_up_next;
+  logic [1:0]         takes;
+  logic               address_finished, address_waiting, address_single, address_waiting_next;
 
-  assign base_next = rst ? '0 : step_take[QB-1:0] + QB'(emit_step) + QB'(step_waiting_next);
+  // Select the pointers by the takes of this cycle and the next
+  // The sums are formed from the take pointer alone, so that the waiting
+  // flag's next state meets only the select.
+  for (genvar k = 0; k < 4; k++) begin : g_take_ahead
+    assign take_ahead[k] = step_take[QB-1:0] + QB'(k);
+  end
+
+  assign takes        = 2'(emit_step) + 2'(step_waiting_next);
+  assign base_next    = rst ? '0 : take_ahead[takes];
+  assign base_up_next = rst ? QB'(1) : take_ahead[takes + 2'd1];
 
   register_copy #(.WIDTH(2*QB+3)) address_copy (
-    .clk, .d({base_next, base_next + QB'(1), step_finished_next, step_waiting_next, step_single_next}),
+    .clk, .d({base_next, base_up_next, step_finished_next, step_waiting_next, step_single_next}),
     .q({address_base, address_base_up, address_finished, address_waiting, address_single})
   );
 
