@@ -31,6 +31,7 @@ rtl/core/core_rx.sv
 rtl/core/cost_section.sv
 rtl/core/register_copy.sv
 rtl/core/result_select.sv
+rtl/core/emit_copy.sv
 rtl/core/registered_multiply.sv
 rtl/core/ring_first.sv
 rtl/core/slice_select.sv

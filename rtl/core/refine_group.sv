@@ -1316,11 +1316,15 @@ module refine_group
   // Copy the emit beside the counts
   // The queues sit by their block RAM and the counts by the command
   // register, which can be half the device apart. The counts take the emit
-  // from a register of their own, loaded with the next state of the
-  // waiting flags, so that the long route lies between two registers.
+  // from a register of their own, which forms the waiting flags' next state
+  // again from the flags, so that the builder's finish crosses the group
+  // once, into that register.
   logic count_emit;
 
-  register_copy #(.WIDTH(1)) emit_copy (.clk, .d(step_waiting_next || build_waiting_next), .q(count_emit));
+  emit_copy count_copy (
+    .clk, .rst, .step_finished, .build_finished, .step_waiting, .build_waiting, .step_single, .build_single,
+    .emit(count_emit)
+  );
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk)

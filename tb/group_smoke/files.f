@@ -9,6 +9,7 @@ rtl/core/cost_section.sv
 rtl/core/register_copy.sv
 rtl/core/capture_copy.sv
 rtl/core/result_select.sv
+rtl/core/emit_copy.sv
 rtl/core/slice_select.sv
 rtl/core/late_select.sv
 rtl/core/lut_cell.sv
