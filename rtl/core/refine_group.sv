@@ -1254,12 +1254,8 @@ module refine_group
   assign result_before_tag = step_tags[STAGE_RESULT-1];
   assign build_finished    = built_done;
 
-  logic step_finished_next;
-
-  assign step_finished_next = !rst && result_before_tag.valid && result_before_tag.final_slot;
-
   always_ff @(posedge clk)
-    step_finished <= step_finished_next;
+    step_finished <= !rst && result_before_tag.valid && result_before_tag.final_slot;
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk)
@@ -1293,16 +1289,14 @@ module refine_group
   // A queue that takes a result is not empty next, and one that gives a
   // result is empty next only if it held one, so the waiting flags take no
   // pointer compare. The queues hold at most RESULT_DEPTH entries.
-  logic step_waiting_next, build_waiting_next, step_single, build_single, step_single_next;
+  logic step_waiting_next, build_waiting_next, step_single, build_single;
 
   assign step_waiting_next  = !rst && (step_finished == emit_step ? step_waiting : step_finished || !step_single);
   assign build_waiting_next = !rst && (build_finished == emit_build ? build_waiting : build_finished || !build_single);
 
-  assign step_single_next = step_finished == emit_step ? step_single
-                          : step_finished ? !step_waiting : step_write == step_take + (QB+1)'(2);
-
   always_ff @(posedge clk) begin
-    step_single  <= step_single_next;
+    step_single  <= step_finished == emit_step ? step_single
+                  : step_finished ? !step_waiting : step_write == step_take + (QB+1)'(2);
     build_single <= build_finished == emit_build ? build_single
                   : build_finished ? !build_waiting : build_write == build_take + (QB+1)'(2);
   end
@@ -1473,52 +1467,35 @@ module refine_group
       $error("refine_group %0d: registered ready %b, reference %b", LIST, cmd_ready, (!incoming_valid || dispatch) && room);
 `endif
 
-  // Read the step queue two cycles ahead of the result
-  // The block RAM's output is registered beside it, because its 4.26 ns
-  // clock-to-output left no time for a route to the result. The read is
-  // issued a cycle earlier to keep the result's cycle, so a result written
-  // in either of the two cycles before the take passes around the block RAM.
+  // Read the step queue at the next take pointer
+  // The block RAM's output comes late in the cycle, so it meets one select
+  // in front of the result register. A result written in the cycle of the
+  // read passes around the block RAM, whose read of that word is undefined.
   logic [QB:0]  step_take_next;
-  step_result_t queue_out, queue_word, step_passed, step_passed_before, result_next;
+  step_result_t queue_word, step_passed, result_next;
 
   assign step_take_next = rst ? '0 : emit_step ? step_take + 1'b1 : step_take;
 
   // Address the block RAM from copies beside it
-  // The copies hold the take pointer after this cycle's emit and its
-  // successor, and the queue flags, so that only registers cross the group
-  // to the block RAM. The next waiting flag then picks the pointer of the
-  // take two cycles ahead.
-  logic [QB-1:0]      address_base, address_base_up, step_address;
-  logic [3:0][QB-1:0] take_ahead;
-  logic [QB-1:0]      base_next, base_up_next;
-  logic [1:0]         takes;
-  logic               address_finished, address_waiting, address_single, address_waiting_next;
+  // The take pointer, its successor and the waiting flag are copied for the
+  // address alone, so that only registers cross the group to the block RAM
+  // and the address takes one LUT there.
+  logic [QB-1:0] address_take, address_take_up, step_address;
+  logic [QB-1:0] step_take_up_next;
+  logic          address_waiting;
 
-  // Select the pointers by the takes of this cycle and the next
-  // The sums are formed from the take pointer alone, so that the waiting
-  // flag's next state meets only the select.
-  for (genvar k = 0; k < 4; k++) begin : g_take_ahead
-    assign take_ahead[k] = step_take[QB-1:0] + QB'(k);
-  end
+  assign step_take_up_next = rst ? QB'(1) : emit_step ? step_take[QB-1:0] + QB'(2) : step_take[QB-1:0] + QB'(1);
 
-  assign takes        = 2'(emit_step) + 2'(step_waiting_next);
-  assign base_next    = rst ? '0 : take_ahead[takes];
-  assign base_up_next = rst ? QB'(1) : take_ahead[takes + 2'd1];
-
-  register_copy #(.WIDTH(2*QB+3)) address_copy (
-    .clk, .d({base_next, base_up_next, step_finished_next, step_waiting_next, step_single_next}),
-    .q({address_base, address_base_up, address_finished, address_waiting, address_single})
+  register_copy #(.WIDTH(2*QB+1)) address_copy (
+    .clk, .d({step_take_next[QB-1:0], step_take_up_next, step_waiting_next}),
+    .q({address_take, address_take_up, address_waiting})
   );
 
-  assign address_waiting_next = !rst && (address_finished == address_waiting ? address_waiting
-                                                                              : address_finished || !address_single);
-  assign step_address         = rst ? '0 : address_waiting_next ? address_base_up : address_base;
+  assign step_address = rst ? '0 : address_waiting ? address_take_up : address_take;
 
   always_ff @(posedge clk) begin
-    queue_out          <= step_results[step_address];
-    queue_word         <= queue_out;
-    step_passed        <= finished;
-    step_passed_before <= step_passed;
+    queue_word  <= step_results[step_address];
+    step_passed <= finished;
   end
 
   // Decide the select a cycle ahead
@@ -1534,68 +1511,47 @@ module refine_group
   localparam logic [15:0]  LUT_TAKE_SET   = 16'hCFCA;  // C ? B : D || A
 
   logic [4:0]              other_context;
-  logic [RESULT_WORDS-1:0] take_read, take_build, take_latest;
+  logic [RESULT_WORDS-1:0] take_read, take_build;
 
-  // Keep the step queue's pointer distance and whether it is 0, 1 or 2
-  // A result written where a take reads in the next two cycles is passed
-  // around the block RAM. The flags give those compares from registers, so
-  // the select's copies take no adder or pointer compare.
+  // Keep the step queue's pointer distance and whether it is 0 or 1
+  // A result written where the next take reads is passed around the block
+  // RAM. The flags give that compare from registers, so the select's copies
+  // take no adder or pointer compare.
   logic [QB-1:0] step_distance, step_distance_next;
-  logic          step_distance_0, step_distance_1, step_distance_2, bypass_next;
-  logic          finished_before, rst_before, write_zero_before, bypass_before_next;
-  logic          write_zero;
-
-  assign write_zero         = step_write[QB-1:0] == '0;
+  logic          step_distance_0, step_distance_1, bypass_next;
 
   assign step_distance_next = rst ? '0 : step_distance + QB'(step_finished) - QB'(emit_step);
   assign bypass_next        = step_finished && (rst ? step_write[QB-1:0] == '0
                                                  : emit_step ? step_distance_1 : step_distance_0);
-  assign bypass_before_next = finished_before && (rst || rst_before ? write_zero_before
-                                                  : emit_step ? step_distance_2 : step_distance_1);
 
   always_ff @(posedge clk) begin
-    step_distance     <= step_distance_next;
-    step_distance_0   <= step_distance_next == QB'(0);
-    step_distance_1   <= step_distance_next == QB'(1);
-    step_distance_2   <= step_distance_next == QB'(2);
-    finished_before   <= step_finished;
-    rst_before        <= rst;
-    write_zero_before <= write_zero;
+    step_distance   <= step_distance_next;
+    step_distance_0 <= step_distance_next == QB'(0);
+    step_distance_1 <= step_distance_next == QB'(1);
   end
 
 `ifndef SYNTHESIS
-  logic [QB-1:0] write_before;
-
-  always_ff @(posedge clk) begin
-    write_before <= step_write[QB-1:0];
+  always_ff @(posedge clk)
     if (checked && bypass_next != (step_finished && step_write[QB-1:0] == step_take_next[QB-1:0]))
       $error("refine_group %0d: bypass from the distance %b", LIST, bypass_next);
-    if (checked && bypass_before_next != (finished_before && write_before == step_take_next[QB-1:0]))
-      $error("refine_group %0d: bypass of the write before from the distance %b", LIST, bypass_before_next);
-  end
 `endif
 
   // Form each word's select beside it
   // Every copy forms the flags' next state again from the flags themselves,
   // so that only registers cross the group to the copies.
+  logic write_zero;
+
+  assign write_zero = step_write[QB-1:0] == '0;
+
   for (genvar w = 0; w < RESULT_WORDS; w++) begin : g_select_copy
     result_select copy (
       .clk, .rst, .step_finished, .build_finished, .step_waiting, .build_waiting, .step_single, .build_single,
-      .distance_0(step_distance_0), .distance_1(step_distance_1), .distance_2(step_distance_2), .write_zero,
-      .finished_before, .rst_before, .write_zero_before,
-      .take_read(take_read[w]), .take_build(take_build[w]), .take_latest(take_latest[w])
+      .distance_0(step_distance_0), .distance_1(step_distance_1), .write_zero,
+      .take_read(take_read[w]), .take_build(take_build[w])
     );
   end
 
-  // Pick the passed result of the latest write or the one before
-  step_result_t step_bypass_word;
-
-  for (genvar i = 0; i < $bits(step_result_t); i++) begin : g_passed
-    assign step_bypass_word[i] = take_latest[i / 32] ? step_passed[i] : step_passed_before[i];
-  end
-
-  assign other_context = take_build[RESULT_WORDS-1] ? build_results[build_take[QB-1:0]]
-                                                    : step_bypass_word.context_id;
+  assign other_context = take_build[RESULT_WORDS-1] ? build_results[build_take[QB-1:0]] : step_passed.context_id;
 
 `ifdef SYNTHESIS
   // Place the select in one LUT per bit, with the block RAM's output on an
@@ -1609,7 +1565,7 @@ module refine_group
       );
     end else begin : g_other
       LUT4 #(.INIT(BUILD_WORD[i] ? LUT_TAKE_SET : LUT_TAKE_CLEAR)) u_take (
-        .A(step_bypass_word[i]), .B(queue_word[i]), .C(take_read[i / 32]), .D(take_build[i / 32]),
+        .A(step_passed[i]), .B(queue_word[i]), .C(take_read[i / 32]), .D(take_build[i / 32]),
         .Z(result_next[i])
       );
     end
@@ -1620,30 +1576,21 @@ module refine_group
       assign result_next[i] = lut(LUT_SELECT, other_context[i - ($bits(step_result_t) - 5)], queue_word[i],
                                   take_read[i / 32], 1'b0);
     end else begin : g_other
-      assign result_next[i] = lut(BUILD_WORD[i] ? LUT_TAKE_SET : LUT_TAKE_CLEAR, step_bypass_word[i], queue_word[i],
+      assign result_next[i] = lut(BUILD_WORD[i] ? LUT_TAKE_SET : LUT_TAKE_CLEAR, step_passed[i], queue_word[i],
                                   take_read[i / 32], take_build[i / 32]);
     end
   end
 
   // Check the copies against the selects formed in their own cycle
-  // The block RAM address is checked against the take pointer two cycles
-  // later, unless a reset came between.
-  logic              step_bypass, step_bypass_before;
-  logic [1:0][QB-1:0] address_line;
-  logic [1:0]         reset_line;
+  logic step_bypass;
 
   always_ff @(posedge clk) begin
-    step_bypass        <= step_finished && step_write[QB-1:0] == step_take_next[QB-1:0];
-    step_bypass_before <= finished_before && write_before == step_take_next[QB-1:0];
-    address_line       <= {address_line[0], step_address};
-    reset_line         <= {reset_line[0], rst};
-    if (checked && reset_line == '0 && address_line[1] != step_take[QB-1:0])
-      $error("refine_group %0d: queue address %0d two cycles ahead, take pointer %0d", LIST, address_line[1],
-             step_take[QB-1:0]);
-    if (checked && (take_read != {RESULT_WORDS{!emit_build && !step_bypass && !step_bypass_before}}
-                    || take_build != {RESULT_WORDS{emit_build}} || take_latest != {RESULT_WORDS{step_bypass}}))
-      $error("refine_group %0d: result selects %b %b %b, emit of a build %b, bypass %b, bypass before %b", LIST,
-             take_read, take_build, take_latest, emit_build, step_bypass, step_bypass_before);
+    step_bypass <= step_finished && step_write[QB-1:0] == step_take_next[QB-1:0];
+    if (checked && step_address != step_take_next[QB-1:0])
+      $error("refine_group %0d: queue address %0d, take pointer %0d", LIST, step_address, step_take_next[QB-1:0]);
+    if (checked && (take_read != {RESULT_WORDS{!emit_build && !step_bypass}} || take_build != {RESULT_WORDS{emit_build}}))
+      $error("refine_group %0d: result selects %b %b, emit of a build %b, bypass %b", LIST,
+             take_read, take_build, emit_build, step_bypass);
   end
 `endif
 

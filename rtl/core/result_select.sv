@@ -16,17 +16,12 @@ module result_select (
   input  logic build_single,
   input  logic distance_0,
   input  logic distance_1,
-  input  logic distance_2,
   input  logic write_zero,
-  input  logic finished_before,
-  input  logic rst_before,
-  input  logic write_zero_before,
   output logic take_read,
-  output logic take_build,
-  output logic take_latest
+  output logic take_build
 );
 
-  logic emit_build, step_waiting_next, build_waiting_next, emit_build_next, bypass_next, bypass_before_next;
+  logic emit_build, step_waiting_next, build_waiting_next, emit_build_next, bypass_next;
 
   // Form the waiting flags of the next cycle
   assign emit_build         = !step_waiting && build_waiting;
@@ -34,17 +29,12 @@ module result_select (
   assign build_waiting_next = !rst && (build_finished == emit_build ? build_waiting : build_finished || !build_single);
 
   // Select the next result's source
-  // The block RAM read misses a result written in either of the two cycles
-  // before the take, which then passes around it.
-  assign emit_build_next    = !step_waiting_next && build_waiting_next;
-  assign bypass_next        = step_finished && (rst ? write_zero : step_waiting ? distance_1 : distance_0);
-  assign bypass_before_next = finished_before && (rst || rst_before ? write_zero_before
-                                                  : step_waiting ? distance_2 : distance_1);
+  assign emit_build_next = !step_waiting_next && build_waiting_next;
+  assign bypass_next     = step_finished && (rst ? write_zero : step_waiting ? distance_1 : distance_0);
 
   always_ff @(posedge clk) begin
-    take_read   <= !emit_build_next && !bypass_next && !bypass_before_next;
-    take_build  <= emit_build_next;
-    take_latest <= bypass_next;
+    take_read  <= !emit_build_next && !bypass_next;
+    take_build <= emit_build_next;
   end
 
 endmodule
