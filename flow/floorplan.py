@@ -149,7 +149,7 @@ for group in range(2):
             places = [(store_rows[row_bank(name) * len(store_rows) // 8], group)]
         placed += assign("DP16KD", [name], memories, places)
     placed += assign("DP16KD", targets[group], memories, [(row, group) for row in BLOCK_RAM_ROWS])
-# A group's other memories (its step results) stay in its own half
+# Any other memory of a group stays in its own half
 for group in range(2):
     own = [name for name in rest if name.startswith(f"core.refine{group}.")]
     placed += assign("DP16KD", own, memories, [(row, group) for row in BLOCK_RAM_ROWS], inner=True)

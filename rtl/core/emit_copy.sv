@@ -11,7 +11,6 @@ module emit_copy (
   input  logic build_finished,
   input  logic step_waiting,
   input  logic build_waiting,
-  input  logic step_single,
   input  logic build_single,
   output logic emit
 );
@@ -19,7 +18,7 @@ module emit_copy (
   logic emit_build, step_waiting_next, build_waiting_next;
 
   assign emit_build         = !step_waiting && build_waiting;
-  assign step_waiting_next  = !rst && (step_finished == step_waiting ? step_waiting : step_finished || !step_single);
+  assign step_waiting_next  = !rst && step_finished;
   assign build_waiting_next = !rst && (build_finished == emit_build ? build_waiting : build_finished || !build_single);
 
   always_ff @(posedge clk)

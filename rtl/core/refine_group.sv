@@ -58,11 +58,10 @@ module refine_group
   // Contents of the LUTs placed by hand
   // Under synthesis they are LUT4 instances, so that a late select stays
   // the last input of its path. Simulation evaluates the same contents.
-  localparam logic [15:0] LUT_SELECT = 16'hCACA;  // C ? B : A
-  localparam logic [15:0] LUT_LOAD   = 16'h22A2;  // A && (!B || C && !D)
-  localparam logic [15:0] LUT_STEP   = 16'h0202;  // A && !B && !C
-  localparam logic [15:0] LUT_PRIME  = 16'h8080;  // A && B && C
-  localparam logic [15:0] LUT_BUILD  = 16'h2222;  // A && !B
+  localparam logic [15:0] LUT_LOAD  = 16'h22A2;  // A && (!B || C && !D)
+  localparam logic [15:0] LUT_STEP  = 16'h0202;  // A && !B && !C
+  localparam logic [15:0] LUT_PRIME = 16'h8080;  // A && B && C
+  localparam logic [15:0] LUT_BUILD = 16'h2222;  // A && !B
 
 `ifndef SYNTHESIS
   function automatic logic lut(input logic [15:0] init, input logic a, input logic b, input logic c, input logic d);
@@ -1233,12 +1232,8 @@ module refine_group
   // commands in flight are limited to the depth of the queues.
   localparam int QB = $clog2(RESULT_DEPTH);
 
-  // The step results are read only into the result register, so they sit
-  // in block RAM. In distributed RAM they took 68 blocks in group 0 and 84
-  // in group 1, with their slices.
-  (* ram_style = "block", no_rw_check *) step_result_t step_results [RESULT_DEPTH];
   logic [4:0]   build_results [RESULT_DEPTH];
-  logic [QB:0]  step_write, step_take, build_write, build_take;
+  logic [QB:0]  build_write, build_take;
   logic [QB:0]  outstanding;
 
   logic step_waiting, build_waiting;
@@ -1281,30 +1276,33 @@ module refine_group
   end
 
   always_ff @(posedge clk) begin
-    if (step_finished) step_results[step_write[QB-1:0]] <= finished;
     if (build_finished) build_results[build_write[QB-1:0]] <= built_context;
   end
 
-  // Track whether each result queue holds one entry
-  // A queue that takes a result is not empty next, and one that gives a
-  // result is empty next only if it held one, so the waiting flags take no
-  // pointer compare. The queues hold at most RESULT_DEPTH entries.
-  logic step_waiting_next, build_waiting_next, step_single, build_single;
+  // Hold a step result for one cycle only
+  // A step result is emitted in the cycle after it finishes, because the
+  // step emit takes priority and the result port has no back-pressure. A
+  // step result therefore never waits, and it needs a register, not a queue.
+  logic step_waiting_next;
 
-  assign step_waiting_next  = !rst && (step_finished == emit_step ? step_waiting : step_finished || !step_single);
+  assign step_waiting_next = !rst && step_finished;
+
+  // Track whether the build queue holds one entry
+  // A queue that takes a result is not empty next, and one that gives a
+  // result is empty next only if it held one, so the waiting flag takes no
+  // pointer compare. The queue holds at most RESULT_DEPTH entries.
+  logic build_waiting_next, build_single;
+
   assign build_waiting_next = !rst && (build_finished == emit_build ? build_waiting : build_finished || !build_single);
 
-  always_ff @(posedge clk) begin
-    step_single  <= step_finished == emit_step ? step_single
-                  : step_finished ? !step_waiting : step_write == step_take + (QB+1)'(2);
+  always_ff @(posedge clk)
     build_single <= build_finished == emit_build ? build_single
                   : build_finished ? !build_waiting : build_write == build_take + (QB+1)'(2);
-  end
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk)
-    if (!rst && {step_waiting, build_waiting} != {step_write != step_take, build_write != build_take})
-      $error("refine_group %0d: waiting flags %b%b against the pointers", LIST, step_waiting, build_waiting);
+    if (!rst && build_waiting != (build_write != build_take))
+      $error("refine_group %0d: build waiting flag %b against the pointers", LIST, build_waiting);
 `endif
 
   // Copy the emit beside the counts
@@ -1316,7 +1314,7 @@ module refine_group
   logic count_emit;
 
   emit_copy count_copy (
-    .clk, .rst, .step_finished, .build_finished, .step_waiting, .build_waiting, .step_single, .build_single,
+    .clk, .rst, .step_finished, .build_finished, .step_waiting, .build_waiting, .build_single,
     .emit(count_emit)
   );
 
@@ -1467,138 +1465,54 @@ module refine_group
       $error("refine_group %0d: registered ready %b, reference %b", LIST, cmd_ready, (!incoming_valid || dispatch) && room);
 `endif
 
-  // Read the step queue at the next take pointer
-  // The block RAM's output comes late in the cycle, so it meets one select
-  // in front of the result register. A result written in the cycle of the
-  // read passes around the block RAM, whose read of that word is undefined.
-  logic [QB:0]  step_take_next;
-  step_result_t queue_word, step_passed, result_next;
+  // Register the finished step result for its emit
+  step_result_t step_passed, result_next;
 
-  assign step_take_next = rst ? '0 : emit_step ? step_take + 1'b1 : step_take;
-
-  // Address the block RAM from copies beside it
-  // The take pointer, its successor and the waiting flag are copied for the
-  // address alone, so that only registers cross the group to the block RAM
-  // and the address takes one LUT there.
-  logic [QB-1:0] address_take, address_take_up, step_address;
-  logic [QB-1:0] step_take_up_next;
-  logic          address_waiting;
-
-  assign step_take_up_next = rst ? QB'(1) : emit_step ? step_take[QB-1:0] + QB'(2) : step_take[QB-1:0] + QB'(1);
-
-  register_copy #(.WIDTH(2*QB+1)) address_copy (
-    .clk, .d({step_take_next[QB-1:0], step_take_up_next, step_waiting_next}),
-    .q({address_take, address_take_up, address_waiting})
-  );
-
-  assign step_address = rst ? '0 : address_waiting ? address_take_up : address_take;
-
-  always_ff @(posedge clk) begin
-    queue_word  <= step_results[step_address];
+  always_ff @(posedge clk)
     step_passed <= finished;
-  end
 
   // Decide the select a cycle ahead
-  // Whether the result comes from the block RAM and whether it is a build
-  // are registered from the waiting flags' next state, one copy per word of
-  // the result, so that the flags' route from the queues ends in registers
-  // beside the result.
+  // Whether the result is a build is registered from the waiting flags'
+  // next state, one copy per word of the result, so that the flags' route
+  // from the queues ends in registers beside the result.
   localparam int RESULT_WORDS = ($bits(step_result_t) + 31) / 32;
 
   // A build result is zero but for its context and kind
-  localparam step_result_t BUILD_WORD     = {5'd0, STEP_BUILD, 32'd0, 128'd0};
-  localparam logic [15:0]  LUT_TAKE_CLEAR = 16'hC0CA;  // C ? B : !D && A
-  localparam logic [15:0]  LUT_TAKE_SET   = 16'hCFCA;  // C ? B : D || A
+  localparam step_result_t BUILD_WORD = {5'd0, STEP_BUILD, 32'd0, 128'd0};
 
-  logic [4:0]              other_context;
-  logic [RESULT_WORDS-1:0] take_read, take_build;
-
-  // Keep the step queue's pointer distance and whether it is 0 or 1
-  // A result written where the next take reads is passed around the block
-  // RAM. The flags give that compare from registers, so the select's copies
-  // take no adder or pointer compare.
-  logic [QB-1:0] step_distance, step_distance_next;
-  logic          step_distance_0, step_distance_1, bypass_next;
-
-  assign step_distance_next = rst ? '0 : step_distance + QB'(step_finished) - QB'(emit_step);
-  assign bypass_next        = step_finished && (rst ? step_write[QB-1:0] == '0
-                                                 : emit_step ? step_distance_1 : step_distance_0);
-
-  always_ff @(posedge clk) begin
-    step_distance   <= step_distance_next;
-    step_distance_0 <= step_distance_next == QB'(0);
-    step_distance_1 <= step_distance_next == QB'(1);
-  end
-
-`ifndef SYNTHESIS
-  always_ff @(posedge clk)
-    if (checked && bypass_next != (step_finished && step_write[QB-1:0] == step_take_next[QB-1:0]))
-      $error("refine_group %0d: bypass from the distance %b", LIST, bypass_next);
-`endif
+  logic [RESULT_WORDS-1:0] take_build;
+  logic [4:0]              build_context;
 
   // Form each word's select beside it
   // Every copy forms the flags' next state again from the flags themselves,
   // so that only registers cross the group to the copies.
-  logic write_zero;
-
-  assign write_zero = step_write[QB-1:0] == '0;
-
   for (genvar w = 0; w < RESULT_WORDS; w++) begin : g_select_copy
     result_select copy (
-      .clk, .rst, .step_finished, .build_finished, .step_waiting, .build_waiting, .step_single, .build_single,
-      .distance_0(step_distance_0), .distance_1(step_distance_1), .write_zero,
-      .take_read(take_read[w]), .take_build(take_build[w])
+      .clk, .rst, .step_finished, .build_finished, .step_waiting, .build_waiting, .build_single,
+      .take_build(take_build[w])
     );
   end
 
-  assign other_context = take_build[RESULT_WORDS-1] ? build_results[build_take[QB-1:0]] : step_passed.context_id;
+  assign build_context = build_results[build_take[QB-1:0]];
 
-`ifdef SYNTHESIS
-  // Place the select in one LUT per bit, with the block RAM's output on an
-  // input of its own. Yosys had put that output two LUTs deep. Below the
-  // context the LUT also forms the constant bits of a build result.
+  // Select a build result or the passed step result
   for (genvar i = 0; i < $bits(step_result_t); i++) begin : g_take
     if (i >= $bits(step_result_t) - 5) begin : g_context
-      LUT4 #(.INIT(LUT_SELECT)) u_take (
-        .A(other_context[i - ($bits(step_result_t) - 5)]), .B(queue_word[i]), .C(take_read[i / 32]), .D(1'b0),
-        .Z(result_next[i])
-      );
+      assign result_next[i] = take_build[i / 32] ? build_context[i - ($bits(step_result_t) - 5)] : step_passed[i];
     end else begin : g_other
-      LUT4 #(.INIT(BUILD_WORD[i] ? LUT_TAKE_SET : LUT_TAKE_CLEAR)) u_take (
-        .A(step_passed[i]), .B(queue_word[i]), .C(take_read[i / 32]), .D(take_build[i / 32]),
-        .Z(result_next[i])
-      );
-    end
-  end
-`else
-  for (genvar i = 0; i < $bits(step_result_t); i++) begin : g_take
-    if (i >= $bits(step_result_t) - 5) begin : g_context
-      assign result_next[i] = lut(LUT_SELECT, other_context[i - ($bits(step_result_t) - 5)], queue_word[i],
-                                  take_read[i / 32], 1'b0);
-    end else begin : g_other
-      assign result_next[i] = lut(BUILD_WORD[i] ? LUT_TAKE_SET : LUT_TAKE_CLEAR, step_passed[i], queue_word[i],
-                                  take_read[i / 32], take_build[i / 32]);
+      assign result_next[i] = take_build[i / 32] ? BUILD_WORD[i] : step_passed[i];
     end
   end
 
-  // Check the copies against the selects formed in their own cycle
-  logic step_bypass;
-
-  always_ff @(posedge clk) begin
-    step_bypass <= step_finished && step_write[QB-1:0] == step_take_next[QB-1:0];
-    if (checked && step_address != step_take_next[QB-1:0])
-      $error("refine_group %0d: queue address %0d, take pointer %0d", LIST, step_address, step_take_next[QB-1:0]);
-    if (checked && (take_read != {RESULT_WORDS{!emit_build && !step_bypass}} || take_build != {RESULT_WORDS{emit_build}}))
-      $error("refine_group %0d: result selects %b %b, emit of a build %b, bypass %b", LIST,
-             take_read, take_build, emit_build, step_bypass);
-  end
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (checked && take_build != {RESULT_WORDS{emit_build}})
+      $error("refine_group %0d: build selects %b, emit of a build %b", LIST, take_build, emit_build);
 `endif
 
   always_ff @(posedge clk) begin
-    result    <= result_next;
-    step_take <= step_take_next;
+    result <= result_next;
     if (rst) begin
-      step_write   <= '0;
       build_write  <= '0;
       build_take   <= '0;
       outstanding  <= '0;
@@ -1607,7 +1521,6 @@ module refine_group
     end else begin
       outstanding  <= accept == count_emit ? outstanding : accept ? outstanding_up : outstanding_down;
       room         <= room_next;
-      if (step_finished)  step_write  <= step_write + 1'b1;
       if (build_finished) build_write <= build_write + 1'b1;
       if (emit_build)     build_take  <= build_take + 1'b1;
       result_valid <= emit;
@@ -1617,16 +1530,40 @@ module refine_group
   end
 
 `ifndef SYNTHESIS
-  // Check the result against a read of the queue in its own cycle
+  // Check every step result against a queue of its own
+  // The queue is written at each finish and read at each step emit, so any
+  // step result that waits shows as more than one entry, or as an emit with
+  // none written in the cycle before.
+  step_result_t reference_steps [RESULT_DEPTH];
   step_result_t reference_result;
+  logic [QB:0]  reference_write, reference_take;
+  logic         finished_before;
 
+  always_ff @(posedge clk) begin
+    finished_before <= !rst && step_finished;
+    if (rst) begin
+      reference_write <= '0;
+      reference_take  <= '0;
+    end else begin
+      if (step_finished) begin
+        reference_steps[reference_write[QB-1:0]] <= finished;
+        reference_write                          <= reference_write + 1'b1;
+      end
+      if (emit_step) reference_take <= reference_take + 1'b1;
+    end
+    if (checked && !rst && (reference_write - reference_take > (QB+1)'(1) || emit_step != finished_before))
+      $error("refine_group %0d: step result waits, %0d held, emit %b, finished the cycle before %b", LIST,
+             reference_write - reference_take, emit_step, finished_before);
+  end
+
+  // Check the result against a read of the queues in its own cycle
   always_ff @(posedge clk) begin
     if (emit_build) begin
       reference_result            <= '0;
       reference_result.context_id <= build_results[build_take[QB-1:0]];
       reference_result.kind       <= STEP_BUILD;
     end else begin
-      reference_result <= step_results[step_take[QB-1:0]];
+      reference_result <= reference_steps[reference_take[QB-1:0]];
     end
     if (!rst && result_valid && result != reference_result)
       $error("refine_group %0d: result %h, reference %h", LIST, result, reference_result);
