@@ -1155,7 +1155,7 @@ Floorplan
 
 The device has four block RAM rows (Y 22, 46, 70 and 82) and three
 multiplier rows (Y 10, 34 and 58), each spanning the die, and the design
-uses 99% of the block RAMs and 96% of the multipliers, so these sites
+uses 94% of the block RAMs and 96% of the multipliers, so these sites
 decide where most units sit. Left to itself, the placer scattered the block
 RAMs of one memory over several rows and each unit's multipliers over whole
 rows. ``flow/floorplan.py`` therefore gives every block RAM and multiplier
@@ -1178,9 +1178,6 @@ receive bank, and group 1 the right half, near the transmit bank:
    * - Block RAM, Y 70, left end
      - Receive queue, before the window banks
      -
-   * - Next block RAM sites, from the middle
-     - Group 0's step result queue
-     - Group 1's step result queue
    * - Remaining block RAM sites, from the middle
      - CTU buffers, job store, replay buffer, core control tables
      - CTU buffers, job store, replay buffer, core control tables
@@ -1443,9 +1440,6 @@ Block RAM
      - Step costs of 32 contexts, 128 and 160 bits per group, and best
        costs, 34 bits
      - 10
-   * - Step result queues
-     - 32 step results per group
-     - 10
    * - Engine job and context tables
      - Job fields of stage 2 (67 bits) and of stage 11 with the start
        vectors (142 bits) for 32 jobs, late context fields (37 bits) for 32
@@ -1459,15 +1453,19 @@ Block RAM
      - 4
    * - Total
      -
-     - 205 of 208 at 8 bits
+     - 195 of 208 at 8 bits
 
-The total exceeds the requirements' 144 block RAMs by 61. The engine's cost
-tables and the step result queues were distributed RAM until the 93% netlist
-could not be placed; in block RAM they free 314 distributed RAM blocks and
-the slices beside them (``runs/fit-registers-and-ram.md``). The engine's job
-and late context tables, the index decision's best table and the searched
-result queue followed, because each is read only into a register. Three
-block RAMs are left free (``runs/block-ram-tables.md``). A window bank is
+The total exceeds the requirements' 144 block RAMs by 51. The engine's cost
+tables and the groups' step result queues were distributed RAM until the 93%
+netlist could not be placed; in block RAM they freed 314 distributed RAM
+blocks and the slices beside them (``runs/fit-registers-and-ram.md``). The
+engine's job and late context tables, the index decision's best table and
+the searched result queue followed, because each is read only into a
+register (``runs/block-ram-tables.md``). The step result queues were later
+removed, which left 13 block RAMs free. A group emits each step result in
+the cycle after it finishes, because the step emit has priority over a
+build's and the result port has no back-pressure, so a step result never
+waits and one register holds it (``runs/ooc-group-160-5.md``). A window bank is
 one block RAM of 512 words of 36 bits. The 8 row banks by 8 word banks per
 list, or by 6 word banks and an edge bank at 8 bits, give the single-cycle
 8 by 11 read without any bank read twice. The requirements' table counted

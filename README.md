@@ -53,7 +53,7 @@ missed, unchecked or not built, with the reason in the known issues.
 | Jobs flagged, never dropped, results recovered on the return link | met in simulation | In the seven link-loss scenarios at seeds 1 to 40, every job comes back searched or `LINK_LOSS`, the jobs of a packet that the receiver finishes from its input stages after the clock returns included (`clock_stop_held` at every seed, `clock_stop_jobs` at seed 22, runs/clock-stop-cut-packet.md). Results are numbered and kept in a 256-entry replay buffer; scenarios `result_replay`, `replay_late`, `replay_draining`, `credit_violation`, `reset_transmit_end` and `reset_transmit_burst` pass (runs/link-replay.md, runs/link-scenarios.md, runs/result-backpressure.md, runs/link-directed-cases.md); a request for the oldest held result in the cycles in which a new result takes its slot is refused or honoured as the interface states, shown by a board bench sweep that fails 36 checks on the earlier RTL (runs/replay-overwrite.md) |
 | Each domain reset alone, with an access in the first cycle after | met in simulation | Board bench and top-level scenarios `reset_receive`, `reset_transmit`, `reset_core`, `reset_transmit_end`, `reset_transmit_burst`. On 33d598e the first three and `reset_transmit_burst` pass at seeds 1 to 5 and `reset_transmit_end` at seeds 1 to 20, after a fix of the testbench's aim (runs/reset-transmit-end.md) |
 | 50,700 LUTs | open | 61,424 LUTs at 8-bit samples on 987af70 and 61,338 on 250ca6a (runs/ci-10.md), 60,231 on 09985f7 (runs/ci-9.md), 59,157 on d9a48ba (runs/fit-cut-cells.md), and 69,916 at 10 bits on 96bc4c0, whose RTL is d9a48ba's (runs/synth-10bit-current.md) |
-| Fit on the LFE5U-85F, every clock met | open | The 8-bit netlist of 987af70 packs to 63,478 logic cells (75.9%), 62,746 flip-flops (75.0%), 205 of 208 block RAMs and 150 of 156 multipliers (runs/ci-10.md). The whole design places in 10 to 31 minutes but has not routed after five approaches: cell cuts from 90.6% to 73.2%, placer and router settings, compact window store plans, the largest reset nets on global networks, and mapping without wide LUTs. The best run, bot2-s1 on d9a48ba, still had 103,803 of 316,999 arcs left after 254 minutes of router1 (runs/pnr-full-7.md to runs/pnr-full-10.md). Placement estimates on 250ca6a are 74.7 and 77.9 MHz for the 120 MHz core clock, 77 to 104 MHz for the 150 MHz word clocks and 76 to 80 MHz for the 50 MHz control clock (runs/pnr-full-10.md). Out of context at 160 MHz, a third above the core clock, after the group's fourth timing round (1aa4c97), group 1 routes at 172.1, 157.2 and 171.9 MHz on seeds 1 to 3 and group 0 at 170.5 and 166.4 MHz on seeds 1 and 2, with seed 3 not routed in the time; after the third round (79e95ff), group 1 routed at 170.7, 154.9 and 154.1 MHz and group 0 at 146.3, 149.2 and 164.9 MHz (runs/ooc-group-160-4.md, runs/ooc-group-160-3.md); every core control unit meets 160 MHz on three seeds with router1, core_rx of 4ed97d7 at 165.2 to 169.1 MHz (runs/ooc-core-control-3.md, runs/rate-128-cus.md). Against 200 MHz, a third above their 150 MHz clocks, the receiver's word clock part routes at 205.6 to 233.6 MHz (runs/receive-word-clock-200.md) and the transmitter's at 181.9 to 188.6 MHz (runs/replay-overwrite.md). The last routed whole design was the half-rate core (runs/pnr-full-3.md) |
+| Fit on the LFE5U-85F, every clock met | open | The 8-bit netlist of 987af70 packs to 63,478 logic cells (75.9%), 62,746 flip-flops (75.0%), 205 of 208 block RAMs and 150 of 156 multipliers (runs/ci-10.md). The whole design places in 10 to 31 minutes but has not routed after five approaches: cell cuts from 90.6% to 73.2%, placer and router settings, compact window store plans, the largest reset nets on global networks, and mapping without wide LUTs. The best run, bot2-s1 on d9a48ba, still had 103,803 of 316,999 arcs left after 254 minutes of router1 (runs/pnr-full-7.md to runs/pnr-full-10.md). Placement estimates on 250ca6a are 74.7 and 77.9 MHz for the 120 MHz core clock, 77 to 104 MHz for the 150 MHz word clocks and 76 to 80 MHz for the 50 MHz control clock (runs/pnr-full-10.md). Without the step result queues (8a4d63e) the 8-bit design packs to 63,077 logic cells (75.4%), 63,857 flip-flops and 195 of 208 block RAMs (runs/ooc-group-160-5.md). Out of context at 160 MHz, a third above the core clock, after the group's fifth timing round (8a4d63e), group 1 routes at 180.1, 165.8 and 154.8 MHz on seeds 1 to 3 and group 0 at 160.4, 170.0 and 172.0 MHz; after the fourth (1aa4c97), group 1 routed at 172.1, 157.2 and 171.9 MHz and group 0 at 170.5 and 166.4 MHz on seeds 1 and 2, with seed 3 not routed in the time; after the third (79e95ff), group 1 routed at 170.7, 154.9 and 154.1 MHz and group 0 at 146.3, 149.2 and 164.9 MHz (runs/ooc-group-160-5.md, runs/ooc-group-160-4.md, runs/ooc-group-160-3.md); every core control unit meets 160 MHz on three seeds with router1, core_rx of 4ed97d7 at 165.2 to 169.1 MHz (runs/ooc-core-control-3.md, runs/rate-128-cus.md). Against 200 MHz, a third above their 150 MHz clocks, the receiver's word clock part routes at 205.6 to 233.6 MHz (runs/receive-word-clock-200.md) and the transmitter's at 181.9 to 188.6 MHz (runs/replay-overwrite.md). The last routed whole design was the half-rate core (runs/pnr-full-3.md) |
 | Hold | open | Not analysed by nextpnr-ecp5, and no routed design |
 | Every port with its pin and I/O standard | met | `tools/check_constraints.py` against the Trellis database; pins in doc/pins.rst |
 | Clock crossings listed, synchronized and bounded | listed and synchronized; bounds open | `tools/cdc_check.py` passes on the 8-bit netlist of 250ca6a (runs/ci-10.md); the routed bounds need a routed design |
@@ -170,12 +170,14 @@ checks; an entry that starts to pass there fails CI until it is removed.
    for the 150 MHz receive and transmit word clocks, and 57 to 106 MHz for
    the 50 MHz control clock. They are pessimistic by up to 40 MHz against
    the routed figures of the units alone. Out of context at 160 MHz, a
-   third above the core clock, the group still misses after four timing
-   rounds: on 1aa4c97's RTL group 1 routes at 172.1, 157.2 and 171.9 MHz
-   on seeds 1 to 3 and group 0 at 170.5 and 166.4 MHz on seeds 1 and 2,
-   while group 0 seed 3 did not finish routing in the time, against 170.7, 154.9
-   and 154.1, and 146.3, 149.2 and 164.9 MHz on 79e95ff's
-   (runs/ooc-group-160-4.md). Each round removed the worst paths it was
+   third above the core clock, the group still misses after five timing
+   rounds: on 8a4d63e's RTL, without the step result queue, group 1 routes
+   at 180.1, 165.8 and 154.8 MHz on seeds 1 to 3 and group 0 at 160.4,
+   170.0 and 172.0 MHz, every run within 17 minutes of router1
+   (runs/ooc-group-160-5.md), against 172.1, 157.2 and 171.9 MHz and 170.5
+   and 166.4 MHz with group 0 seed 3 not routed on 1aa4c97's
+   (runs/ooc-group-160-4.md), and 170.7, 154.9 and 154.1, and 146.3, 149.2
+   and 164.9 MHz on 79e95ff's. Each round removed the worst paths it was
    given, and the placement then put another long route in front of one
    to six LUTs, so the figures move by up to 30 MHz between seeds of one
    netlist. The frame copies of the third round add 315 flip-flops per
@@ -258,15 +260,16 @@ checks; an entry that starts to pass there fails CI until it is removed.
    SPI slave drops a write without a sign when a clock phase is shorter
    than the 40 ns of the SPI budget; the testbench's master now checks its
    own phases (runs/reset-transmit-end.md).
-10. **Block RAM and multipliers exceed the requirements' table.** 205 EBR
+10. **Block RAM and multipliers exceed the requirements' table.** 195 EBR
     of the device's 208 against 144 at 8-bit samples, because each list's
     window store keeps 56 block RAMs for its single-cycle 8-row read (64 at
     10 bits, runs/fit-cut-cells.md), the target buffers
     have no line in the table, the replay buffer takes two, and the
-    engine's cost tables and the step result queues moved from distributed
-    RAM to nineteen block RAMs to free slices (runs/fit-registers-and-ram.md),
-    and five core control tables to fifteen more (specification, Block RAM;
-    runs/block-ram-tables.md). 150
+    engine's cost tables moved from distributed RAM to block RAM to free
+    slices (runs/fit-registers-and-ram.md), and five core control tables to
+    fifteen more (specification, Block RAM; runs/block-ram-tables.md). The
+    groups' step result queues, ten block RAMs, were removed because a step
+    result never waits (runs/ooc-group-160-5.md). 150
     multipliers against 96, because each group weights one bilinear grid
     and its builder's outputs in multiplier blocks to save logic cells
     (runs/ooc-full-rate-group.md).
