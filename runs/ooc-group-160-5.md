@@ -131,6 +131,16 @@ and the group smoke benches pass (14 runs, `tb/group_smoke/run.sh`). The core be
 at 8-bit samples with `TRACE_DIR`, from a copy of the tree, on 6719c84 and on 8a4d63e. Every run passed, and all 50
 traces of each commit were byte-identical to those of 76cefde made in the fourth round.
 
+The netlist of the packed whole design passes `crossfade_ra` at the top level (`tb/netlist/run.sh`, 34 of 34
+results), with every counter equal to the RTL's run of the same case at 8 bits. The core netlist, synthesized alone
+by `tb/netlist/core.sh`, passes both core bench cases with the cycle counts of 987af70's netlist:
+
+```
+[tb] counters: jobs 34, results 34, flagged 0, CRC errors 0, framing 0, clock 0, relocks 0, port busy 33915, core cycles 80146
+core_bench: 52982 cycles per picture (0.442 ms at 120 MHz)                crossfade_ra, 34 passed
+core_bench: 78281 cycles per picture (0.652 ms at 120 MHz)                mixed_random_ra, 309 passed
+```
+
 ## Not met and not run
 
 The 160 MHz target is not met on the final tree, because group 1 seed 3 misses by 5.23 MHz. Group 0 seed 1 passes
@@ -147,8 +157,8 @@ Found but not made:
 
 Not run or not checked:
 
-- The 10-bit group, the 224-row group, hold, the netlist runs and the whole design's placement and routing were not
-  run. The whole design was synthesized and packed only.
+- The 10-bit group, the 224-row group, hold, the netlist's fault scenarios and the whole design's placement and
+  routing were not run. The whole design was synthesized and packed only.
 - The long rate streams were not run, because the change keeps every valid output in every cycle and the 50 short
   traces are identical.
 - The result register now holds the last step result in cycles without a valid result, where it held the block
