@@ -31,10 +31,12 @@ rtl/core/core_rx.sv
 rtl/core/cost_section.sv
 rtl/core/register_copy.sv
 rtl/core/result_select.sv
+rtl/core/emit_copy.sv
 rtl/core/registered_multiply.sv
 rtl/core/ring_first.sv
 rtl/core/slice_select.sv
 rtl/core/late_select.sv
+rtl/core/lut_cell.sv
 rtl/core/select_adder.sv
 rtl/core/invert_adder.sv
 rtl/core/two_tap.sv
