@@ -11,6 +11,7 @@ env -i PATH=$PATH HOME=/tmp/ci-home12 CI=true bash .ci/run
 |---|---|---|---|
 | a24304e | failed | 496 s | the known-miss check read the new SPI error note in `window_edges_224`'s log as an unlisted failure |
 | f204768 | passed | 528 s | |
+| 1e64216 | passed | 641 s | the group's fourth and fifth timing rounds merged |
 
 The top-level bench now reads `SPI_ERRORS` at the end of every run and notes its value. `tools/known_miss.py`
 takes every line with `ERROR` in the log of a failing run as a failure line, and in the two listed latency misses
@@ -42,3 +43,21 @@ The 8-bit top-level regression (`SAMPLE_BITS=8 PARALLEL=3 tb/top/run.sh ci`, 373
 the same RTL (d25d150), and the two failures are the latency misses, whose longest waits are still 640.8 µs
 (`window_edges`) and 743.8 µs (`window_edges_224`). The group smoke benches, the netlist runs and `make model`
 were not run on this tree.
+
+## Tree of 1e64216
+
+CI passed again after the group's fourth and fifth timing rounds were merged, which remove the step result queues'
+ten block RAMs:
+
+```
+LUTs incl. carry and RAM        61010  72.9%
+TRELLIS_FF                      63921  76.4%
+EBR (DP16KD + PDPW16KD)           195  93.8%
+MULT18X18D                        150  96.2%
+Info: 	        TRELLIS_COMB:   63064/  83640    75%
+ci: passed in 641 s
+```
+
+The netlist takes 450 LUTs fewer and 1,111 flip-flops more than f204768's, and packs to 63,064 logic cells (75.4%).
+The extra flip-flops are the fourth round's copies of the window banks' selects (about 600 per group), less the
+queue logic that the fifth round took out.

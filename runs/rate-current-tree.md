@@ -216,3 +216,12 @@ The row-end cap therefore changed no cycle count of these streams. Cycle traces 
 which keeps every cycle. The benches were built again from it and the twelve streams ran on the same cases at both
 widths. In all 24 runs the cycles per picture, the longest wait and the pass count are those of 250ca6a, and every
 result matches the model.
+
+## Tree of 1e64216
+
+The twelve long streams ran again at both widths on 1e64216, which adds the group's fourth and fifth timing rounds
+(the step result queue without its block RAM), the transmitter's second timing round and the SPI error count. The
+cases were those generated for the earlier trees, and the command that of the section above. All 24 runs match the
+model in every result and take exactly the cycles per picture of 54b26a7, from 1,625,924 (16 by 8, 10 bits) to
+2,798,492 (low delay, mixed, 10 bits), 1,967,917 for 128 by 128 at 8 bits. The longest-wait line of every run is the
+same as on 987af70, 396.6 µs at most.
