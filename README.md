@@ -21,9 +21,9 @@ The design is described in these documents:
 ## Status
 
 Figures below come from the run records in `runs/`, and the current
-ones from 987af70 or from 250ca6a, whose core differs from it only in
-the group's third timing round, which keeps every cycle. CI passed on
-both (runs/ci-10.md). The core is the one of
+ones from 1e64216 or from the earlier commits named with each figure,
+whose core differs from 1e64216 only in changes that keep every cycle.
+CI passed on 1e64216 and f204768 (runs/ci-11.md). The core is the one of
 the full-rate revision: one refinement group per list at full sample
 rate, no exact evaluation, the decision and the returned cost by the
 search cost Js, and a sample width of 10 or 8 bits as a build parameter.
@@ -36,10 +36,10 @@ multiplier module, meant to keep the logic; CI's benches pass on them
 widths (runs/fit-cut-cells.md, runs/ci-9.md, runs/rate-current-tree.md).
 The early release of column group credits and group 1's whole-buffer
 builds in its quarter steps' free slots, merged in b78592e, change
-cycles. On 250ca6a and 987af70 every core bench run passes at both
-widths and the twelve long streams match the model at both widths with
-the cycle counts of 54b26a7 (runs/rate-current-tree.md, sections Tree of
-250ca6a and Tree of 987af70). Met means shown by a run; open means
+cycles. On 250ca6a, 987af70 and 1e64216 every core bench run passes at
+both widths and the twelve long streams match the model at both widths
+with the cycle counts of 54b26a7 (runs/rate-current-tree.md, sections
+Tree of 250ca6a, Tree of 987af70 and Tree of 1e64216). Met means shown by a run; open means
 missed, unchecked or not built, with the reason in the known issues.
 
 | Requirement | State | Evidence |
@@ -52,8 +52,8 @@ missed, unchecked or not built, with the reason in the known issues.
 | Flag, relock and resume within 2 ms after a link loss | met in simulation, derived at full load | Top-level scenarios `clock_stop`, `clock_stop_jobs`, `clock_stop_held`, `lost_jobs`, `crc_group`, `lost_status` and `clock_loss_held` pass at every seed from 1 to 40 on dc8027e, 280 runs, and in the 160 runs that stop the clock the new credit epoch follows within 86.1 µs of its return (runs/clock-stop-cut-packet.md); `clock_loss_held` flags its 64 lost jobs within 23 µs with the clock still stopped; relock derived at 588 µs at full load with the early credits (specification, Relock time; runs/rate-128-cus.md) |
 | Jobs flagged, never dropped, results recovered on the return link | met in simulation | In the seven link-loss scenarios at seeds 1 to 40, every job comes back searched or `LINK_LOSS`, the jobs of a packet that the receiver finishes from its input stages after the clock returns included (`clock_stop_held` at every seed, `clock_stop_jobs` at seed 22, runs/clock-stop-cut-packet.md). Results are numbered and kept in a 256-entry replay buffer; scenarios `result_replay`, `replay_late`, `replay_draining`, `credit_violation`, `reset_transmit_end` and `reset_transmit_burst` pass (runs/link-replay.md, runs/link-scenarios.md, runs/result-backpressure.md, runs/link-directed-cases.md); a request for the oldest held result in the cycles in which a new result takes its slot is refused or honoured as the interface states, shown by a board bench sweep that fails 36 checks on the earlier RTL (runs/replay-overwrite.md) |
 | Each domain reset alone, with an access in the first cycle after | met in simulation | Board bench and top-level scenarios `reset_receive`, `reset_transmit`, `reset_core`, `reset_transmit_end`, `reset_transmit_burst`. On 33d598e the first three and `reset_transmit_burst` pass at seeds 1 to 5 and `reset_transmit_end` at seeds 1 to 20, after a fix of the testbench's aim (runs/reset-transmit-end.md) |
-| 50,700 LUTs | open | 61,424 LUTs at 8-bit samples on 987af70 and 61,338 on 250ca6a (runs/ci-10.md), 60,231 on 09985f7 (runs/ci-9.md), 59,157 on d9a48ba (runs/fit-cut-cells.md), and 69,916 at 10 bits on 96bc4c0, whose RTL is d9a48ba's (runs/synth-10bit-current.md) |
-| Fit on the LFE5U-85F, every clock met | open | The 8-bit netlist of f204768 packs to 63,513 logic cells (75.9%), 62,810 flip-flops (75.1%), 205 of 208 block RAMs and 150 of 156 multipliers (runs/ci-11.md). The whole design places in 10 to 31 minutes but has not routed after six approaches: cell cuts from 90.6% to 73.2%, placer and router settings, compact window store plans, the largest reset nets on global networks, mapping without wide LUTs, and core control's multipliers placed beside core control, which cut the placed wire by 5.2%. The best run, bot2-s1 on d9a48ba, still had 103,803 of 316,999 arcs left after 254 minutes of router1 (runs/pnr-full-7.md to runs/pnr-full-11.md). The placed design asks for 1.44 to 1.52 times the wire of the last design that routed, while each group alone routes within 15 minutes in its half of the die, even at the whole design's cell density (runs/pnr-full-11.md). Placement estimates on 05e5f3d with the committed floorplan are 81.0 MHz for the 120 MHz core clock, 95.0 and 89.8 MHz for the 150 MHz word clocks and 66.7 MHz for the 50 MHz control clock (runs/pnr-full-11.md). Without the step result queues (8a4d63e) the 8-bit design packs to 63,077 logic cells (75.4%), 63,857 flip-flops and 195 of 208 block RAMs (runs/ooc-group-160-5.md). Out of context at 160 MHz, a third above the core clock, after the group's fifth timing round (8a4d63e), group 1 routes at 180.1, 165.8 and 154.8 MHz on seeds 1 to 3 and group 0 at 160.4, 170.0 and 172.0 MHz; after the fourth (1aa4c97), group 1 routed at 172.1, 157.2 and 171.9 MHz and group 0 at 170.5 and 166.4 MHz on seeds 1 and 2, with seed 3 not routed in the time; after the third (79e95ff), group 1 routed at 170.7, 154.9 and 154.1 MHz and group 0 at 146.3, 149.2 and 164.9 MHz (runs/ooc-group-160-5.md, runs/ooc-group-160-4.md, runs/ooc-group-160-3.md); every core control unit meets 160 MHz on three seeds with router1, core_rx of 4ed97d7 at 165.2 to 169.1 MHz (runs/ooc-core-control-3.md, runs/rate-128-cus.md). Against 200 MHz, a third above their 150 MHz clocks, the receiver's word clock part routes at 205.6 to 233.6 MHz (runs/receive-word-clock-200.md) and the transmitter's at 197.0 to 221.5 MHz on seeds 1 to 6, five of them meeting it (runs/transmit-word-clock-200-2.md). The last routed whole design was the half-rate core (runs/pnr-full-3.md) |
+| 50,700 LUTs | open | 61,010 LUTs at 8-bit samples on 1e64216 and 61,460 on f204768 (runs/ci-11.md), 61,424 on 987af70 and 61,338 on 250ca6a (runs/ci-10.md), 60,231 on 09985f7 (runs/ci-9.md), 59,157 on d9a48ba (runs/fit-cut-cells.md), and 69,916 at 10 bits on 96bc4c0, whose RTL is d9a48ba's (runs/synth-10bit-current.md) |
+| Fit on the LFE5U-85F, every clock met | open | The 8-bit netlist of 1e64216 packs to 63,064 logic cells (75.4%), 63,921 flip-flops (76.4%), 195 of 208 block RAMs and 150 of 156 multipliers (runs/ci-11.md). The whole design places in 10 to 31 minutes but has not routed after six approaches: cell cuts from 90.6% to 73.2%, placer and router settings, compact window store plans, the largest reset nets on global networks, mapping without wide LUTs, and core control's multipliers placed beside core control, which cut the placed wire by 5.2%. The best run, bot2-s1 on d9a48ba, still had 103,803 of 316,999 arcs left after 254 minutes of router1 (runs/pnr-full-7.md to runs/pnr-full-11.md). The placed design asks for 1.44 to 1.52 times the wire of the last design that routed, while each group alone routes within 15 minutes in its half of the die, even at the whole design's cell density (runs/pnr-full-11.md). Placement estimates on 05e5f3d with the committed floorplan are 81.0 MHz for the 120 MHz core clock, 95.0 and 89.8 MHz for the 150 MHz word clocks and 66.7 MHz for the 50 MHz control clock (runs/pnr-full-11.md). Without the step result queues (8a4d63e) the 8-bit design packs to 63,077 logic cells (75.4%), 63,857 flip-flops and 195 of 208 block RAMs (runs/ooc-group-160-5.md). Out of context at 160 MHz, a third above the core clock, after the group's fifth timing round (8a4d63e), group 1 routes at 180.1, 165.8 and 154.8 MHz on seeds 1 to 3 and group 0 at 160.4, 170.0 and 172.0 MHz; after the fourth (1aa4c97), group 1 routed at 172.1, 157.2 and 171.9 MHz and group 0 at 170.5 and 166.4 MHz on seeds 1 and 2, with seed 3 not routed in the time; after the third (79e95ff), group 1 routed at 170.7, 154.9 and 154.1 MHz and group 0 at 146.3, 149.2 and 164.9 MHz (runs/ooc-group-160-5.md, runs/ooc-group-160-4.md, runs/ooc-group-160-3.md); every core control unit meets 160 MHz on three seeds with router1, core_rx of 4ed97d7 at 165.2 to 169.1 MHz (runs/ooc-core-control-3.md, runs/rate-128-cus.md). Against 200 MHz, a third above their 150 MHz clocks, the receiver's word clock part routes at 205.6 to 233.6 MHz (runs/receive-word-clock-200.md) and the transmitter's at 197.0 to 221.5 MHz on seeds 1 to 6, five of them meeting it (runs/transmit-word-clock-200-2.md). The last routed whole design was the half-rate core (runs/pnr-full-3.md) |
 | Hold | open | Not analysed by nextpnr-ecp5, and no routed design |
 | Every port with its pin and I/O standard | met | `tools/check_constraints.py` against the Trellis database; pins in doc/pins.rst |
 | Clock crossings listed, synchronized and bounded | listed and synchronized; bounds open | `tools/cdc_check.py` passes on the 8-bit netlist of 250ca6a (runs/ci-10.md); the routed bounds need a routed design |
@@ -61,7 +61,7 @@ missed, unchecked or not built, with the reason in the known issues.
 | Protocol models | met at reduced size | `make model`: the link model with result replay and packets held in the receiver's input stages at a clock loss, the early release of column groups, and the buffer ownership model of the current core in three shapes, with the groups' command path and two contexts per whole-buffer job, all pass, cut down as the specification states; every recorded counterexample comes back when its fix is taken out (runs/ownership-model-3.md, runs/rate-128-cus.md, runs/clock-stop-cut-packet.md); `make model` passes again on 33ce4e5 in 5.5 minutes (runs/ci-10.md) |
 | 90% RTL line coverage | met | 96.4% of 3,562 lines over the integrated top-level regression (runs/top-regression-4.md) |
 | Four-state run after reset | met for the ports | Icarus run of the real top level: no unknown value on the control outputs over 30 µs after reset (`tb/icarus/run.sh`, runs/icarus-elaboration.md) |
-| Netlist smoke test | met for the cases run | With models of the registered multipliers and of the block RAM (now with the 36-bit write beside an 18-bit read), which the cell library leaves without behaviour, the synthesized 8-bit netlist of d9a48ba passes `crossfade_ra` at the top level (34 of 34 results) and its core netlist, and that of f7caf8d, pass two core bench cases with the RTL's cycle counts (`make netlist-test`, runs/fit-cut-cells.md, runs/netlist-sim.md, runs/ooc-group-routed.md). On 09985f7 the core netlist passes both core bench cases with the RTL's cycle counts, 52,451 and 75,424 cycles per picture (`tb/netlist/core.sh`), and the whole-design netlist passes `crossfade_ra` at the top level (34 of 34 results, runs/ci-9.md) and the scenarios `clock_stop_held`, `clock_stop_jobs`, `lost_jobs`, `crc_group` and `reset_core` with every counter equal to the RTL's (runs/netlist-scenarios.md). On 987af70 the whole-design netlist passes `crossfade_ra` and the same five scenarios with every counter equal to the RTL's, and the core netlist both core bench cases with the RTL's cycle counts (runs/netlist-scenarios.md, section Tree of 987af70). On 8a4d63e, without the step result queues, the whole-design netlist passes `crossfade_ra` with every counter equal to the RTL's, and the core netlist both core bench cases with 987af70's cycle counts (runs/ooc-group-160-5.md) |
+| Netlist smoke test | met for the cases run | With models of the registered multipliers and of the block RAM (now with the 36-bit write beside an 18-bit read), which the cell library leaves without behaviour, the synthesized 8-bit netlist of d9a48ba passes `crossfade_ra` at the top level (34 of 34 results) and its core netlist, and that of f7caf8d, pass two core bench cases with the RTL's cycle counts (`make netlist-test`, runs/fit-cut-cells.md, runs/netlist-sim.md, runs/ooc-group-routed.md). On 09985f7 the core netlist passes both core bench cases with the RTL's cycle counts, 52,451 and 75,424 cycles per picture (`tb/netlist/core.sh`), and the whole-design netlist passes `crossfade_ra` at the top level (34 of 34 results, runs/ci-9.md) and the scenarios `clock_stop_held`, `clock_stop_jobs`, `lost_jobs`, `crc_group` and `reset_core` with every counter equal to the RTL's (runs/netlist-scenarios.md). On 987af70 the whole-design netlist passes `crossfade_ra` and the same five scenarios with every counter equal to the RTL's, and the core netlist both core bench cases with the RTL's cycle counts (runs/netlist-scenarios.md, section Tree of 987af70). On 8a4d63e, without the step result queues, the whole-design netlist passes `crossfade_ra` with every counter equal to the RTL's, and the core netlist both core bench cases with 987af70's cycle counts (runs/ooc-group-160-5.md); on f204768, with the SPI error count and the transmitter's second timing round, the whole-design netlist passes `crossfade_ra` (runs/netlist-scenarios.md, section Tree of f204768) |
 | Second release, plus or minus 40 rows | built | Every bench also builds with 224 window rows; `window_edges_224` runs at the top level and in the core bench |
 
 ## Building and testing
@@ -120,9 +120,9 @@ which CI reports them as expected failures (XFAIL) while still running the
 checks; an entry that starts to pass there fails CI until it is removed.
 
 1. **The requirements' LUT figure is missed.** At 8-bit samples the design
-   takes 61,424 LUTs on 987af70 against 50,700 (21% over) and packs to
-   63,478 of the 83,640 logic cells (75.9%) and 62,746 flip-flops (75.0%,
-   runs/ci-10.md), so it is within the plan's 80% line. On d9a48ba it took
+   takes 61,010 LUTs on 1e64216 against 50,700 (20% over) and packs to
+   63,064 of the 83,640 logic cells (75.4%) and 63,921 flip-flops (76.4%,
+   runs/ci-11.md), so it is within the plan's 80% line. On d9a48ba it took
    59,157 LUTs and 61,183 cells; the group control fixes, the timing
    changes of the group, core control and both link word clocks, and the
    early release of column groups added the difference. The cut from 75,799 cells came
@@ -246,7 +246,9 @@ checks; an entry that starts to pass there fails CI until it is removed.
    (runs/netlist-sim.md), the core cases again on f7caf8d
    (runs/ooc-group-routed.md) and on 09985f7, where the whole-design netlist also passed its case
    again (runs/ci-9.md) and five link-loss and reset scenarios
-   (runs/netlist-scenarios.md), all of which passed again on 987af70. The
+   (runs/netlist-scenarios.md), all of which passed again on 987af70. On
+   8a4d63e and f204768 only `crossfade_ra` and, on 8a4d63e, the core cases
+   ran, and 1e64216, which joins both, was not run on a netlist. The
    other scenarios and the 10-bit width were not run on a netlist, and the netlist runs are
    not in CI (about 15 minutes each to build).
 7. **Rates are shown at core level, not at the top level.** The full
@@ -301,12 +303,12 @@ checks; an entry that starts to pass there fails CI until it is removed.
     and its builder's outputs in multiplier blocks to save logic cells
     (runs/ooc-full-rate-group.md).
 11. **CI leaves out the slow checks.** It runs the checks side by side
-    with `make -j6` in 6 to 16 minutes (runs/ci-4.md, runs/ci-8.md, runs/ci-10.md), but not the group
+    with `make -j6` in 6 to 16 minutes (runs/ci-4.md, runs/ci-8.md, runs/ci-10.md, runs/ci-11.md), but not the group
     smoke benches, the behavioural stand-ins or the long rate cases, and
     the top-level regression only at 10-bit samples, while synthesis and
     packing run at 8 bits (the core bench runs at both). The 8-bit
-    top-level regression is run by hand, last on 250ca6a (35 of 37, the
-    latency misses only, runs/ci-10.md).
+    top-level regression is run by hand, last on d25d150 (35 of 37, the
+    latency misses only, runs/ci-11.md).
 12. **The model has no second implementation.** It is checked by
     hand-computed values, targeted tests and the carried-centre test only.
 13. **The buffer ownership model is cut down.** It has the current core
