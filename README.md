@@ -145,7 +145,7 @@ checks; an entry that starts to pass there fails CI until it is removed.
    own block RAM model only, since nothing here runs on silicon.
 2. **The whole design is placed but not routed, and its clocks are not
    met.** The 8-bit netlists of 10731fb to 250ca6a (78.0% down to 73.2%
-   of the logic cells, 75.8% now) were placed by the static and heap
+   of the logic cells, 75.4% on 1e64216) were placed by the static and heap
    placers on several seeds, with and without timing weights, with compact
    window store plans and with nextpnr's parallel refinement
    (runs/pnr-full-7.md, runs/pnr-full-8.md). The placers spread the cells
