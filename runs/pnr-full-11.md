@@ -120,14 +120,19 @@ NETLIST=build/glb-m05/glb.json OUT=build/pnr/NAME STORE_ROWS=70,82 EDGE_ROWS=46 
   THREADS=2 flow/pnr.sh 1
 ```
 
-Router1 arcs left (runs still going when this was written are marked at their last line):
+Router1 arcs left:
 
-| Run | Arcs | 30 min | 60 min | 90 min | 120 min | 180 min | 240 min | At the stop |
-|---|---|---|---|---|---|---|---|---|
-| m05-heap1, committed configuration before a24304e | 328,206 | 230,963 | 183,021 |  |  |  |  | 175,938 at 69 min |
-| m05-ctlmul, committed configuration (a24304e) | 328,180 | 202,108 | 166,409 | 163,285 |  |  |  | 156,688 at 117 min |
-| m05-combined, compact stores, reset globals, static placer, old multiplier order | 325,621 | 192,898 | 174,103 | 162,665 | 156,776 |  |  | 149,501 at 149 min |
-| m05-comb-ctlmul, as m05-combined with the new multiplier order | 325,550 | 201,744 | 182,067 |  |  |  |  | 168,716 at 90 min |
+| Run | Arcs | 30 min | 60 min | 90 min | 120 min | 150 min | Last line |
+|---|---|---|---|---|---|---|---|
+| m05-heap1, committed configuration before a24304e | 328,206 | 230,963 | 183,021 |  |  |  | 175,938 at 69 min, then stopped |
+| m05-ctlmul, committed configuration (a24304e) | 328,180 | 202,108 | 166,409 | 163,285 | 156,688 |  | 148,230 at 137 min |
+| m05-combined, compact stores, reset globals, static placer, old multiplier order | 325,621 | 192,898 | 174,103 | 162,665 | 156,776 | 149,059 | 146,312 at 164 min |
+| m05-comb-ctlmul, as m05-combined with the new multiplier order | 325,550 | 201,744 | 182,067 | 168,716 |  |  | 166,319 at 106 min |
+
+The last three were still routing when the machine stopped, which ended every run, so none of them finished or
+failed. Their logs went with the machine. The figures above were read from them while they ran. From 90 to 137
+minutes m05-ctlmul cleared 15,055 arcs (about 320 a minute), and from 120 to 164 minutes m05-combined cleared 10,464
+(about 240 a minute). At those rates the arcs left would take another 8 to 10 hours, if the rates held.
 
 ![m05-ctlmul placement](pictures/pnr-full-11-control-multipliers.png)
 
