@@ -33,7 +33,6 @@ module async_fifo #(
   logic [DEPTH_LOG2:0] read_binary;
   logic [DEPTH_LOG2:0] read_gray;
   logic [DEPTH_LOG2:0] write_gray_synced;
-  logic                fetch;
   logic                read_full;
 
   // write pointer
@@ -78,7 +77,27 @@ module async_fifo #(
     .clk(read_clk), .rst(read_rst), .in(write_gray), .out(write_gray_synced)
   );
 
-  assign fetch = (read_gray != write_gray_synced) && (!read_full || read_ready);
+  // Form the fetch once for the pointers and once for each group of
+  // GROUP_BITS output bits, every copy in a module of its own so that
+  // synthesis keeps the copies apart. A single fetch would drive every
+  // enable of a wide word through one long net.
+  localparam int GROUP_BITS = 34;
+  localparam int GROUPS     = (WIDTH + GROUP_BITS - 1) / GROUP_BITS;
+
+  logic              fetch;
+  logic [GROUPS-1:0] fetch_data;
+
+  async_fifo_fetch #(.WIDTH(DEPTH_LOG2 + 1)) pointer_fetch (
+    .read_gray(read_gray), .write_gray_synced(write_gray_synced),
+    .read_full(read_full), .read_ready(read_ready), .fetch(fetch)
+  );
+
+  for (genvar group = 0; group < GROUPS; group++) begin : data_groups
+    async_fifo_fetch #(.WIDTH(DEPTH_LOG2 + 1)) data_fetch (
+      .read_gray(read_gray), .write_gray_synced(write_gray_synced),
+      .read_full(read_full), .read_ready(read_ready), .fetch(fetch_data[group])
+    );
+  end
 
   always_ff @(posedge read_clk) begin
     if (read_rst) begin
@@ -91,8 +110,13 @@ module async_fifo #(
   end
 
   // output register
+  logic [WIDTH-1:0] read_word;
+
+  assign read_word = memory[read_binary[DEPTH_LOG2-1:0]];
+
   always_ff @(posedge read_clk) begin
-    if (fetch) read_data <= memory[read_binary[DEPTH_LOG2-1:0]];
+    for (int bit_index = 0; bit_index < WIDTH; bit_index++)
+      if (fetch_data[bit_index / GROUP_BITS]) read_data[bit_index] <= read_word[bit_index];
   end
 
   always_ff @(posedge read_clk) begin
@@ -121,5 +145,25 @@ module async_fifo_binary #(
   always_comb
     for (int i = 0; i < WIDTH; i++)
       binary[i] = ^(gray >> i);
+
+endmodule
+
+// Read fetch of the FIFO
+// Synthesis maps this alone, so that the Gray compare and the fetch stay
+// two LUTs deep wherever the FIFO is placed.
+/* verilator lint_off DECLFILENAME */
+(* keep_hierarchy *)
+module async_fifo_fetch #(
+  parameter int WIDTH = 5
+) (
+  /* verilator lint_on DECLFILENAME */
+  input  logic [WIDTH-1:0] read_gray,
+  input  logic [WIDTH-1:0] write_gray_synced,
+  input  logic             read_full,
+  input  logic             read_ready,
+  output logic             fetch
+);
+
+  assign fetch = (read_gray != write_gray_synced) && (!read_full || read_ready);
 
 endmodule

@@ -188,8 +188,9 @@ module link_tx
   logic        held_now;
   logic        held_written;
   logic        held_writing;
-  logic        accept_still;
-  logic        accept_moved;
+  logic        accept_now;
+  logic        accept_written;
+  logic        accept_writing;
   logic        judge_is_next;
   logic        judge_is_after;
   logic        judge_is_fresh;
@@ -236,20 +237,28 @@ module link_tx
     judge_after_fresh <= !rst && record_end && kind[SEND_FRESH];
   end
 
-  // Clear the two verdicts through the flip-flops' reset, so that each is
-  // one slice behind the compares.
+  // Register each range on its own and clear it through the flip-flop's
+  // reset in the cycles that cannot use it, so that each verdict is one LUT
+  // behind the compares. A result numbered as the request arrives picks
+  // accept_written, and one numbered in the verdict cycle accept_writing,
+  // which leaves no mux by write_second in front of the registers.
   always_ff @(posedge clk) begin
-    if (!replay_valid || rst) begin
-      accept_still <= 1'b0;
-      accept_moved <= 1'b0;
-    end else begin
-      accept_still <= write_second ? held_written : held_now;
-      accept_moved <= write_second ? held_written : held_writing;
-    end
+    if (!replay_valid || rst || write_second) accept_now <= 1'b0;
+    else                                      accept_now <= held_now;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!replay_valid || rst || !write_second) accept_written <= 1'b0;
+    else                                       accept_written <= held_written;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!replay_valid || rst) accept_writing <= 1'b0;
+    else                      accept_writing <= held_writing;
   end
 
   // accepted request, only in its verdict cycle
-  assign replay_accept = write_second ? accept_moved : accept_still;
+  assign replay_accept = write_second ? accept_writing : accept_now || accept_written;
 
   // At most the newest result waits for its first send, so a request names
   // a result already sent unless it names that one or the next new number.
