@@ -60,6 +60,8 @@ module link_tx
   logic         training;
   logic         recording;
   logic [5:0]   kind;              // one flag per send_t code
+  logic         status_kind;       // status, repeat or refusal
+  logic         result_kind;       // fresh or again
   logic [10:0]  train_count;
   logic [4:0]   record_byte;
   logic [31:0]  crc;
@@ -75,6 +77,7 @@ module link_tx
   logic         byte_ten;
   logic         check_bytes;
   logic         again_end;
+  logic         credit_end;
 
   // Sequence numbers and the replay buffer state live under the board reset
   // alone, so that a transmit reset neither loses nor repeats a result. New
@@ -121,6 +124,8 @@ module link_tx
   // records in turn, so that the record queue drains during a replay.
   logic       take_result;
   logic [5:0] next_kind;
+  logic       next_status;
+  logic       next_result;
   logic       recording_next;
 
   link_tx_pick pick (
@@ -144,6 +149,8 @@ module link_tx
     .recording       (recording),
     .record_end      (record_end),
     .next_kind       (next_kind),
+    .next_status     (next_status),
+    .next_result     (next_result),
     .start_status    (start_status),
     .start_repeat    (start_repeat),
     .start_refusal   (start_refusal),
@@ -158,7 +165,7 @@ module link_tx
   // even under a transmit reset, so no slot is ever left half written. A
   // credit leaves once it has been sent, so a cut one is sent again, which
   // its running totals allow.
-  assign record_ready = write_second || (!rst && record_end && kind[SEND_CREDIT]);
+  assign record_ready = write_second || (!rst && credit_end);
 
   // flag the bytes of a record a cycle ahead
   always_ff @(posedge clk) begin
@@ -168,6 +175,7 @@ module link_tx
     check_bytes <= state == RECORD && record_byte >= 5'd19;
     record_end  <= !rst && state == RECORD && record_byte == 5'd22;
     again_end   <= !rst && state == RECORD && record_byte == 5'd22 && kind[SEND_AGAIN];
+    credit_end  <= !rst && state == RECORD && record_byte == 5'd22 && kind[SEND_CREDIT];
   end
 
   // Take a replay request under its own strobe and judge it a cycle later.
@@ -338,33 +346,19 @@ module link_tx
     end
   end
 
-  // Step the replay distance in plain logic instead of carry chains, because
-  // synthesis otherwise merges the steps and the verdict's load into one
-  // adder whose operand waits on the verdict.
-  function automatic logic [8:0] step(input logic [8:0] value, input logic down);
-    logic carry;
-    carry = 1'b1;
-    for (int bit_index = 0; bit_index < 9; bit_index++) begin
-      step[bit_index] = value[bit_index] ^ carry;
-      carry           = carry && (value[bit_index] ^ down);
-    end
-  endfunction
-
-  logic [8:0] distance_up;
-  logic [8:0] distance_down;
-  logic [8:0] judge_distance_up;
-
-  assign distance_up       = step(again_distance, 1'b0);
-  assign distance_down     = step(again_distance, 1'b1);
-  assign judge_distance_up = step(judge_distance, 1'b0);
-
-  // The distance follows a numbered result even under a transmit reset.
-  always_ff @(posedge clk) begin
-    if (board_rst)                   again_distance <= '0;
-    else if (!rst && replay_accept)  again_distance <= write_second ? judge_distance_up : judge_distance;
-    else if (!rst && again_step)     again_distance <= distance_down;
-    else if (write_second)           again_distance <= distance_up;
-  end
+  link_tx_distance distance (
+    .clk            (clk),
+    .rst            (rst),
+    .board_rst      (board_rst),
+    .write_second   (write_second),
+    .accept_now     (accept_now),
+    .accept_written (accept_written),
+    .accept_writing (accept_writing),
+    .again_end      (again_end),
+    .again_current  (again_current),
+    .judge_distance (judge_distance),
+    .again_distance (again_distance)
+  );
 
   // again_current and again_final are read only at the end of a replayed
   // record, whose sending_number has stood since the record began, so they
@@ -420,7 +414,7 @@ module link_tx
           fresh_waiting <= 1'b0;
           again_turn    <= 1'b1;
         end
-        if (record_end && kind[SEND_AGAIN]) begin
+        if (again_end) begin
           if (again_current) begin
             again_number   <= sending_after;
             replaying      <= !again_final;
@@ -449,10 +443,21 @@ module link_tx
     end
   end
 
-  // time the repeated retrain request from the last status record
+  // Time the repeated retrain request from the last status record. The
+  // timer restarts at one in the first cycle of a status or repeat record,
+  // a cycle after the record's start, so that the restart reads registers
+  // instead of the pick. repeat_due may stay set in that cycle, in which the
+  // pick does not read it.
+  logic repeat_restart;
+
+  assign repeat_restart = state == RECORD && byte_one && (kind[SEND_STATUS] || kind[SEND_REPEAT]);
+
   always_ff @(posedge clk) begin
-    if (rst || !repeat_retrain || start_status || start_repeat) begin
+    if (rst || !repeat_retrain) begin
       repeat_count <= '0;
+      repeat_due   <= 1'b0;
+    end else if (repeat_restart) begin
+      repeat_count <= 13'd1;
       repeat_due   <= 1'b0;
     end else begin
       repeat_count <= repeat_count + 13'd1;
@@ -466,27 +471,29 @@ module link_tx
   // reads its halves from the buffer, a credit record has only bytes 2 to
   // 10 of its own and takes the next result number in bytes 11 and 12.
   logic [71:0] payload_shift;
-  logic [71:0] payload_low;
-  logic [71:0] payload_high;
 
   // Select the sources by the record's kind flags, which are one-hot, so
   // that each payload bit is one OR of a few gated sources.
-  logic        status_kind;
-  logic        result_kind;
   logic [7:0]  status_code;
   logic [71:0] status_payload;
 
-  assign status_kind = kind[SEND_STATUS] || kind[SEND_REPEAT] || kind[SEND_REFUSAL];
-  assign result_kind = kind[SEND_FRESH] || kind[SEND_AGAIN];
   assign status_code = ({8{kind[SEND_STATUS]}} & status_cause) | ({8{kind[SEND_REPEAT]}} & CAUSE_RETRAIN)
                        | ({8{kind[SEND_REFUSAL]}} & CAUSE_REPLAY_LATE);
 
   assign status_payload = {{32{kind[SEND_REFUSAL]}} & {refusal_oldest, refusal_first},
                            {32{status_kind}} & {status_host_last_job, status_last_good_job}, status_code};
 
-  assign payload_low  = ({72{kind[SEND_FRESH]}} & fresh_first) | ({72{kind[SEND_AGAIN]}} & read_data)
-                        | ({72{kind[SEND_CREDIT]}} & record_payload[71:0]) | status_payload;
-  assign payload_high = ({72{result_kind}} & read_data) | ({72{kind[SEND_CREDIT]}} & {56'd0, next_number});
+  // Gather every source but the buffer ahead, so that the buffer's output
+  // reaches the shift register through one LUT.
+  (* keep *) logic        buffer_take;
+  (* keep *) logic [71:0] payload_other;
+  logic [71:0] payload_next;
+
+  assign buffer_take   = (byte_one && kind[SEND_AGAIN]) || (byte_ten && result_kind);
+  assign payload_other = byte_one ? ({72{kind[SEND_FRESH]}} & fresh_first)
+                                    | ({72{kind[SEND_CREDIT]}} & record_payload[71:0]) | status_payload
+                       : byte_ten ? {56'd0, {16{kind[SEND_CREDIT]}} & next_number} : payload_shift >> 8;
+  assign payload_next  = payload_other | ({72{buffer_take}} & read_data);
 
   // A credit record leaves the queue only after its last byte, so the queue
   // still shows its type at byte 1, and its CRC over the type byte is formed
@@ -544,6 +551,8 @@ module link_tx
 
     if (rst) begin
       kind            <= 6'(1 << SEND_STATUS);
+      status_kind     <= 1'b1;
+      result_kind     <= 1'b0;
       train_count     <= '0;
       record_byte     <= '0;
       payload_shift   <= '0;
@@ -569,6 +578,8 @@ module link_tx
           record_byte    <= 5'd1;
           sending_number <= again_number;
           kind           <= next_kind;
+          status_kind    <= next_status;
+          result_kind    <= next_result;
 
           if (retrain_pending || retrain) begin
             train_count     <= '0;
@@ -582,9 +593,7 @@ module link_tx
           if (byte_one && kind[SEND_FRESH]) sending_number <= fresh_number;
           if (byte_one) record_flagged <= fresh_first[23:16] != 8'd0;
 
-          if (byte_one)      payload_shift <= payload_low;
-          else if (byte_ten) payload_shift <= payload_high;
-          else                           payload_shift <= payload_shift >> 8;
+          payload_shift <= payload_next;
 
           // type and payload, then the CRC, low byte first
           frame_byte <= check_bytes ? ~crc[7:0] : body;
@@ -622,13 +631,15 @@ module link_tx
                  || (state == RECORD && (byte_one != (record_byte == 5'd1) || read_second != (record_byte == 5'd8)
                                          || byte_ten != (record_byte == 5'd10)
                                          || check_bytes != (record_byte >= 5'd20)))
-                 || again_end != (record_end && kind[SEND_AGAIN])))
+                 || again_end != (record_end && kind[SEND_AGAIN])
+                 || credit_end != (record_end && kind[SEND_CREDIT])))
       $error("link_tx: early byte flags out of date");
     if (!rst && state == IDLE && (start_status || start_repeat || start_refusal || start_again || start_fresh
                                   || start_queued)
         && next_kind != {start_again, start_fresh, start_queued, start_refusal, start_repeat, start_status})
       $error("link_tx: record name differs from the pick");
-    if (!rst && !$onehot(kind))
+    if (!rst && (!$onehot(kind) || status_kind != (kind[SEND_STATUS] || kind[SEND_REPEAT] || kind[SEND_REFUSAL])
+                 || result_kind != (kind[SEND_FRESH] || kind[SEND_AGAIN])))
       $error("link_tx: record kind not one-hot");
     if (!rst && state == RECORD && byte_one && kind[SEND_CREDIT] && credit_crc != crc_byte('1, record_type))
       $error("link_tx: type byte CRC out of date");
@@ -655,11 +666,62 @@ module link_tx
 
   always @(posedge clk) begin
     if (!rst && state == RECORD && result_kind
-        && ((record_byte == 5'd1 && payload_low != buffer.memory[{sent_slot, 1'b0}])
-            || (record_byte == 5'd10 && payload_high != buffer.memory[{sent_slot, 1'b1}])))
+        && ((record_byte == 5'd1 && payload_next != buffer.memory[{sent_slot, 1'b0}])
+            || (record_byte == 5'd10 && payload_next != buffer.memory[{sent_slot, 1'b1}])))
       $error("link_tx: record half differs from the buffer");
   end
 `endif
+
+endmodule
+
+// Replay distance of the framer
+// Synthesis maps this alone, so that the verdict and the step reach the
+// distance's enables through two LUTs whatever the depth around it.
+/* verilator lint_off DECLFILENAME */
+(* keep_hierarchy *)
+module link_tx_distance (
+  /* verilator lint_on DECLFILENAME */
+  input  logic       clk,
+  input  logic       rst,
+  input  logic       board_rst,
+  input  logic       write_second,
+  input  logic       accept_now,
+  input  logic       accept_written,
+  input  logic       accept_writing,
+  input  logic       again_end,
+  input  logic       again_current,
+  input  logic [8:0] judge_distance,
+  output logic [8:0] again_distance
+);
+
+  // Step the distance in plain logic instead of carry chains, because
+  // synthesis otherwise merges the steps and the verdict's load into one
+  // adder whose operand waits on the verdict.
+  function automatic logic [8:0] step(input logic [8:0] value, input logic down);
+    logic carry;
+    carry = 1'b1;
+    for (int bit_index = 0; bit_index < 9; bit_index++) begin
+      step[bit_index] = value[bit_index] ^ carry;
+      carry           = carry && (value[bit_index] ^ down);
+    end
+  endfunction
+
+  logic load;
+  logic fall;
+
+  // The verdict as the framer forms it, and a step down at the end of a
+  // replayed record that moved the replay. A step down never meets a
+  // numbered result, which the pick ensures.
+  assign load = !rst && (write_second ? accept_writing : accept_now || accept_written);
+  assign fall = !rst && again_end && again_current;
+
+  // The distance follows a numbered result even under a transmit reset.
+  always_ff @(posedge clk) begin
+    if (board_rst)         again_distance <= '0;
+    else if (load)         again_distance <= write_second ? step(judge_distance, 1'b0) : judge_distance;
+    else if (fall)         again_distance <= step(again_distance, 1'b1);
+    else if (write_second) again_distance <= step(again_distance, 1'b0);
+  end
 
 endmodule
 
@@ -692,6 +754,8 @@ module link_tx_pick
   input  logic       recording,
   input  logic       record_end,
   output logic [5:0] next_kind,
+  output logic       next_status,
+  output logic       next_result,
   output logic       start_status,
   output logic       start_repeat,
   output logic       start_refusal,
@@ -728,6 +792,8 @@ module link_tx_pick
     next_kind    = {again_first, record_first && !again_first && fresh_waiting,
                     record_first && !again_first && !fresh_waiting, !status_first && !repeat_due && refusal_pending,
                     !status_first && repeat_due, status_first};
+    next_status  = !record_first;
+    next_result  = again_first || (record_first && fresh_waiting);
   end
 
   always_comb begin
