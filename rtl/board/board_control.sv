@@ -354,6 +354,7 @@ module board_control
   // queue leaves them out.
   logic         queue_valid;
   logic         queue_ready;
+  logic         queue_result;
   logic [7:0]   queue_type;
   logic [127:0] queue_payload;
   logic         queue_write_ready;
@@ -367,21 +368,22 @@ module board_control
   logic [RECORD_QUEUE_DEPTH_LOG2:0] queue_level;
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // Compare the type here, so that the transmitter's pick reads one flag.
   async_fifo #(
-    .WIDTH      (136),
+    .WIDTH      (137),
     .DEPTH_LOG2 (RECORD_QUEUE_DEPTH_LOG2)
   ) record_queue (
     .write_clk   (core_clk),
     .write_rst   (core_board_rst),
     .write_valid (recq_valid && !core_rst),
     .write_ready (queue_write_ready),
-    .write_data  ({recq_type, recq_payload[127:0]}),
+    .write_data  ({recq_type == REC_RESULT, recq_type, recq_payload[127:0]}),
     .write_level (queue_level),
     .read_clk    (tx_word_clk),
     .read_rst    (tx_board_rst),
     .read_valid  (queue_valid),
     .read_ready  (queue_ready),
-    .read_data   ({queue_type, queue_payload})
+    .read_data   ({queue_result, queue_type, queue_payload})
   );
 
   assign recq_ready = queue_write_ready && !core_rst;
@@ -458,6 +460,7 @@ module board_control
     .board_rst            (tx_board_rst),
     .record_valid         (queue_valid),
     .record_ready         (queue_ready),
+    .record_result        (queue_result),
     .record_type          (queue_type),
     .record_payload       (queue_payload),
     .status_valid         (tx_status_valid),

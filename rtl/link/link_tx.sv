@@ -7,9 +7,11 @@ module link_tx
   input  logic         rst,
   input  logic         board_rst,
 
-  // queued records from the core
+  // queued records from the core, with the head's type compared on the
+  // core side (record_result is record_type == REC_RESULT)
   input  logic         record_valid,
   output logic         record_ready,
+  input  logic         record_result,
   input  logic [7:0]   record_type,
   input  logic [127:0] record_payload,
 
@@ -145,7 +147,7 @@ module link_tx
     .judge_oldest    (judge_oldest),
     .again_turn      (again_turn),
     .record_valid    (record_valid),
-    .record_type     (record_type),
+    .record_result   (record_result),
     .recording       (recording),
     .record_end      (record_end),
     .next_kind       (next_kind),
@@ -638,6 +640,8 @@ module link_tx
                                   || start_queued)
         && next_kind != {start_again, start_fresh, start_queued, start_refusal, start_repeat, start_status})
       $error("link_tx: record name differs from the pick");
+    if (record_valid && record_result != (record_type == REC_RESULT))
+      $error("link_tx: result flag differs from the record type");
     if (!rst && (!$onehot(kind) || status_kind != (kind[SEND_STATUS] || kind[SEND_REPEAT] || kind[SEND_REFUSAL])
                  || result_kind != (kind[SEND_FRESH] || kind[SEND_AGAIN])))
       $error("link_tx: record kind not one-hot");
@@ -750,7 +754,7 @@ module link_tx_pick
   input  logic       judge_oldest,
   input  logic       again_turn,
   input  logic       record_valid,
-  input  logic [7:0] record_type,
+  input  logic       record_result,
   input  logic       recording,
   input  logic       record_end,
   output logic [5:0] next_kind,
@@ -766,7 +770,6 @@ module link_tx_pick
   output logic       recording_next
 );
 
-  logic record_result;
   logic slot_busy;
   logic new_record;
 
@@ -775,7 +778,6 @@ module link_tx_pick
   // the oldest held result judged in the cycle in which a new result would
   // be taken keeps its slot too, so the new result waits as it does for a
   // replay in progress.
-  assign record_result = record_type == REC_RESULT;
   assign slot_busy     = (replaying && distance_high) || (replay_judge && judge_oldest);
   assign new_record    = !write_second && (fresh_waiting || (record_valid && (!slot_busy || !record_result)));
 

@@ -44,6 +44,7 @@ module compare_tb;
 
   outputs_t transmitter_out;
   outputs_t reference_out;
+  logic     transmitter_result;
 
   // every output but the queue head, for the mismatch report
   function automatic logic [8:0] flags(input outputs_t value);
@@ -54,15 +55,16 @@ module compare_tb;
   // The core side resets with the board, a core clock later.
   always @(posedge core_clk) core_rst <= board_rst;
 
-  // Write both record queues alike from the core side.
+  // Write both record queues alike from the core side. The transmitter's
+  // queue carries the result flag that the board forms as well.
   /* verilator lint_off PINCONNECTEMPTY */
-  async_fifo #(.WIDTH(136), .DEPTH_LOG2(4)) queue (
+  async_fifo #(.WIDTH(137), .DEPTH_LOG2(4)) queue (
     .write_clk(core_clk), .write_rst(core_rst),
     .write_valid(write_valid), .write_ready(transmitter_out.write_ready),
-    .write_data(write_data), .write_level(),
+    .write_data({write_data[135:128] == REC_RESULT, write_data}), .write_level(),
     .read_clk(clk), .read_rst(board_rst),
     .read_valid(transmitter_out.record_valid), .read_ready(transmitter_out.record_ready),
-    .read_data({transmitter_out.record_type, transmitter_out.record_payload})
+    .read_data({transmitter_result, transmitter_out.record_type, transmitter_out.record_payload})
   );
 
   async_fifo_reference #(.WIDTH(136), .DEPTH_LOG2(4)) queue_reference (
@@ -78,6 +80,7 @@ module compare_tb;
   link_tx transmitter (
     .clk(clk), .rst(rst), .board_rst(board_rst),
     .record_valid(transmitter_out.record_valid), .record_ready(transmitter_out.record_ready),
+    .record_result(transmitter_result),
     .record_type(transmitter_out.record_type), .record_payload(transmitter_out.record_payload),
     .status_valid(status_valid), .status_done(transmitter_out.status_done),
     .status_cause(status_cause), .status_last_good_job(status_last_good_job),

@@ -1,6 +1,8 @@
 // Link transmitter timing harness
 
-module link_tx_unit (
+module link_tx_unit
+  import bcw_pkg::*;
+(
   input  logic tx_word_clk,
   input  logic core_clk,
   input  logic reset_pin,
@@ -16,6 +18,7 @@ module link_tx_unit (
   logic [55:0]  settings;
   logic         queue_valid;
   logic         queue_ready;
+  logic         queue_result;
   logic [7:0]   queue_type;
   logic [127:0] queue_payload;
   logic         status_done;
@@ -41,18 +44,18 @@ module link_tx_unit (
   always_ff @(posedge tx_word_clk) settings <= {settings[54:0], setting_pin};
 
   // record queue, as the board builds it
-  async_fifo #(.WIDTH(136), .DEPTH_LOG2(4)) record_queue (
+  async_fifo #(.WIDTH(137), .DEPTH_LOG2(4)) record_queue (
     .write_clk(core_clk), .write_rst(core_rst),
     .write_valid(records[135]), .write_ready(write_ready),
-    .write_data(records), .write_level(write_level),
+    .write_data({records[135:128] == REC_RESULT, records}), .write_level(write_level),
     .read_clk(tx_word_clk), .read_rst(word_board_rst),
     .read_valid(queue_valid), .read_ready(queue_ready),
-    .read_data({queue_type, queue_payload})
+    .read_data({queue_result, queue_type, queue_payload})
   );
 
   link_tx transmitter (
     .clk(tx_word_clk), .rst(word_rst), .board_rst(word_board_rst),
-    .record_valid(queue_valid), .record_ready(queue_ready),
+    .record_valid(queue_valid), .record_ready(queue_ready), .record_result(queue_result),
     .record_type(queue_type), .record_payload(queue_payload),
     .status_valid(settings[0]), .status_done(status_done),
     .status_cause(settings[8:1]), .status_last_good_job(settings[24:9]),
