@@ -81,7 +81,7 @@ module async_fifo #(
   // GROUP_BITS output bits, every copy in a module of its own so that
   // synthesis keeps the copies apart. A single fetch would drive every
   // enable of a wide word through one long net.
-  localparam int GROUP_BITS = 34;
+  localparam int GROUP_BITS = 35;
   localparam int GROUPS     = (WIDTH + GROUP_BITS - 1) / GROUP_BITS;
 
   logic              fetch;
