@@ -371,7 +371,8 @@ module board_control
   // Compare the type here, so that the transmitter's pick reads one flag.
   async_fifo #(
     .WIDTH      (137),
-    .DEPTH_LOG2 (RECORD_QUEUE_DEPTH_LOG2)
+    .DEPTH_LOG2 (RECORD_QUEUE_DEPTH_LOG2),
+    .GROUP_BITS (35)
   ) record_queue (
     .write_clk   (core_clk),
     .write_rst   (core_board_rst),

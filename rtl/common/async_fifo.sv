@@ -3,7 +3,8 @@
 module async_fifo #(
   parameter int WIDTH      = 8,
   parameter int DEPTH_LOG2 = 4,
-  parameter int STAGES     = 2
+  parameter int STAGES     = 2,
+  parameter int GROUP_BITS = WIDTH
 ) (
   // write side
   input  logic                  write_clk,
@@ -77,26 +78,45 @@ module async_fifo #(
     .clk(read_clk), .rst(read_rst), .in(write_gray), .out(write_gray_synced)
   );
 
-  // Form the fetch once for the pointers and once for each group of
-  // GROUP_BITS output bits, every copy in a module of its own so that
-  // synthesis keeps the copies apart. A single fetch would drive every
-  // enable of a wide word through one long net.
-  localparam int GROUP_BITS = 35;
-  localparam int GROUPS     = (WIDTH + GROUP_BITS - 1) / GROUP_BITS;
+  // A wide queue in LUT RAM may set GROUP_BITS below WIDTH. The fetch is
+  // then formed in modules of its own, once for the pointers and once for
+  // each group of output bits, so that its Gray compare stays two LUTs deep
+  // and no copy drives more than GROUP_BITS enables. A queue in block RAM
+  // keeps the single fetch, so that the block RAM takes the output register.
+  localparam int GROUPS = (WIDTH + GROUP_BITS - 1) / GROUP_BITS;
 
-  logic              fetch;
-  logic [GROUPS-1:0] fetch_data;
+  logic fetch;
 
-  async_fifo_fetch #(.WIDTH(DEPTH_LOG2 + 1)) pointer_fetch (
-    .read_gray(read_gray), .write_gray_synced(write_gray_synced),
-    .read_full(read_full), .read_ready(read_ready), .fetch(fetch)
-  );
+  if (GROUPS == 1) begin : whole_word
+    assign fetch = (read_gray != write_gray_synced) && (!read_full || read_ready);
 
-  for (genvar group = 0; group < GROUPS; group++) begin : data_groups
-    async_fifo_fetch #(.WIDTH(DEPTH_LOG2 + 1)) data_fetch (
+    // output register
+    always_ff @(posedge read_clk) begin
+      if (fetch) read_data <= memory[read_binary[DEPTH_LOG2-1:0]];
+    end
+  end else begin : word_groups
+    logic [GROUPS-1:0] fetch_data;
+    logic [WIDTH-1:0]  read_word;
+
+    async_fifo_fetch #(.WIDTH(DEPTH_LOG2 + 1)) pointer_fetch (
       .read_gray(read_gray), .write_gray_synced(write_gray_synced),
-      .read_full(read_full), .read_ready(read_ready), .fetch(fetch_data[group])
+      .read_full(read_full), .read_ready(read_ready), .fetch(fetch)
     );
+
+    for (genvar group = 0; group < GROUPS; group++) begin : copies
+      async_fifo_fetch #(.WIDTH(DEPTH_LOG2 + 1)) data_fetch (
+        .read_gray(read_gray), .write_gray_synced(write_gray_synced),
+        .read_full(read_full), .read_ready(read_ready), .fetch(fetch_data[group])
+      );
+    end
+
+    // output register, each group under its own fetch
+    assign read_word = memory[read_binary[DEPTH_LOG2-1:0]];
+
+    always_ff @(posedge read_clk) begin
+      for (int bit_index = 0; bit_index < WIDTH; bit_index++)
+        if (fetch_data[bit_index / GROUP_BITS]) read_data[bit_index] <= read_word[bit_index];
+    end
   end
 
   always_ff @(posedge read_clk) begin
@@ -107,16 +127,6 @@ module async_fifo #(
       read_binary <= read_binary + 1'b1;
       read_gray   <= (read_binary + 1'b1) ^ ((read_binary + 1'b1) >> 1);
     end
-  end
-
-  // output register
-  logic [WIDTH-1:0] read_word;
-
-  assign read_word = memory[read_binary[DEPTH_LOG2-1:0]];
-
-  always_ff @(posedge read_clk) begin
-    for (int bit_index = 0; bit_index < WIDTH; bit_index++)
-      if (fetch_data[bit_index / GROUP_BITS]) read_data[bit_index] <= read_word[bit_index];
   end
 
   always_ff @(posedge read_clk) begin

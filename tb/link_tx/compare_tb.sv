@@ -58,7 +58,7 @@ module compare_tb;
   // Write both record queues alike from the core side. The transmitter's
   // queue carries the result flag that the board forms as well.
   /* verilator lint_off PINCONNECTEMPTY */
-  async_fifo #(.WIDTH(137), .DEPTH_LOG2(4)) queue (
+  async_fifo #(.WIDTH(137), .DEPTH_LOG2(4), .GROUP_BITS(35)) queue (
     .write_clk(core_clk), .write_rst(core_rst),
     .write_valid(write_valid), .write_ready(transmitter_out.write_ready),
     .write_data({write_data[135:128] == REC_RESULT, write_data}), .write_level(),

@@ -44,7 +44,7 @@ module link_tx_unit
   always_ff @(posedge tx_word_clk) settings <= {settings[54:0], setting_pin};
 
   // record queue, as the board builds it
-  async_fifo #(.WIDTH(137), .DEPTH_LOG2(4)) record_queue (
+  async_fifo #(.WIDTH(137), .DEPTH_LOG2(4), .GROUP_BITS(35)) record_queue (
     .write_clk(core_clk), .write_rst(core_rst),
     .write_valid(records[135]), .write_ready(write_ready),
     .write_data({records[135:128] == REC_RESULT, records}), .write_level(write_level),
