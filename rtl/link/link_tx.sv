@@ -308,13 +308,20 @@ module link_tx
   // cycle but one, at again_number as it will stand in the next cycle, so
   // that the half shows at byte 1 of a replayed record. The second half is
   // read at byte 8 and shows at byte 10.
-  logic       again_step;
-  logic [7:0] again_following;
-
-  assign again_step      = again_end && again_current;
-  assign again_following = replay_accept ? replay_target[7:0]
-                           : again_step ? sending_after[7:0] : again_number[7:0];
-  assign read_address    = read_second ? {sending_number[7:0], 1'b1} : {again_following, 1'b0};
+  link_tx_address address (
+    .read_second    (read_second),
+    .write_second   (write_second),
+    .accept_now     (accept_now),
+    .accept_written (accept_written),
+    .accept_writing (accept_writing),
+    .again_end      (again_end),
+    .again_current  (again_current),
+    .replay_target  (replay_target[7:0]),
+    .sending_after  (sending_after[7:0]),
+    .again_number   (again_number[7:0]),
+    .sending_number (sending_number[7:0]),
+    .read_address   (read_address)
+  );
 
   link_tx_replay buffer (
     .clk           (clk),
@@ -675,6 +682,39 @@ module link_tx
       $error("link_tx: record half differs from the buffer");
   end
 `endif
+
+endmodule
+
+// Read address of the replay buffer
+// Synthesis maps this alone, so that the verdict reaches the block RAM's
+// address through two LUTs whatever the depth around it.
+/* verilator lint_off DECLFILENAME */
+(* keep_hierarchy *)
+module link_tx_address (
+  /* verilator lint_on DECLFILENAME */
+  input  logic       read_second,
+  input  logic       write_second,
+  input  logic       accept_now,
+  input  logic       accept_written,
+  input  logic       accept_writing,
+  input  logic       again_end,
+  input  logic       again_current,
+  input  logic [7:0] replay_target,
+  input  logic [7:0] sending_after,
+  input  logic [7:0] again_number,
+  input  logic [7:0] sending_number,
+  output logic [8:0] read_address
+);
+
+  logic       replay_accept;
+  logic [7:0] again_following;
+
+  // Form the verdict as the framer does, then the number that the replay
+  // will stand at in the next cycle.
+  assign replay_accept   = write_second ? accept_writing : accept_now || accept_written;
+  assign again_following = replay_accept ? replay_target
+                           : again_end && again_current ? sending_after : again_number;
+  assign read_address    = read_second ? {sending_number, 1'b1} : {again_following, 1'b0};
 
 endmodule
 
