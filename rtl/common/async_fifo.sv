@@ -159,8 +159,8 @@ module async_fifo_binary #(
 endmodule
 
 // Read fetch of the FIFO
-// Synthesis maps this alone, so that the Gray compare and the fetch stay
-// two LUTs deep wherever the FIFO is placed.
+// Synthesis maps this alone, so that the Gray compare and the fetch keep
+// their depth whatever logic surrounds the FIFO.
 /* verilator lint_off DECLFILENAME */
 (* keep_hierarchy *)
 module async_fifo_fetch #(
