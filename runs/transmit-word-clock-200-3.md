@@ -53,9 +53,9 @@ RECORD. The result flag is formed where the core writes the queue, in the core c
 137 bits wide and uses one more LUT RAM (35). A new check ties the flag to the type at the queue head.
 
 The fetch copies are limited to the record queue because they need an enable per group on the output register, and
-a block RAM takes the output register only under a single enable. Applied to every queue (a85dbb0), they turned the
-receive queue's three block RAMs into LUT RAM: the whole design's 8-bit synthesis in `make test` took 65,630 LUTs and
-192 block RAMs against 61,010 and 195. With `GROUP_BITS` it takes 61,110 LUTs, 63,926 flip-flops and 195 block RAMs,
+a block RAM takes the output register only under a single enable. Applied to every queue (cfc3b72 to a85dbb0), they
+turned the receive queue's three block RAMs into LUT RAM: the whole design's 8-bit synthesis in `make test` on 2dc70fc
+took 65,630 LUTs and 192 block RAMs against 61,010 and 195. With `GROUP_BITS` it takes 61,110 LUTs, 63,926 flip-flops and 195 block RAMs,
 and packs to 63,164 logic cells (75.5%).
 
 ## Results
