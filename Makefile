@@ -8,7 +8,7 @@ SEEDS ?= 1 2 3 4
 BUILD := build
 
 .PHONY: all test refmodel refmodel-test cases lint unit link-test board-test core-test core-test-8 group-smoke netlist-test \
-        top-test icarus-test signoff-selftest carry-trim-test synth pack check-constraints mutants pnr release model clean
+        top-test icarus-test signoff-selftest carry-trim-test synth pack crossings check-constraints mutants pnr release model clean
 
 all: test
 
@@ -70,6 +70,10 @@ carry-trim-test:
 pack: synth
 	flow/pack.sh
 
+# every clock crossing of the synthesized design
+crossings: synth
+	ROWS=$(ROWS) flow/crossings.sh
+
 check-constraints:
 	python3 tools/check_constraints.py constraints/bcw_top.lpf
 
@@ -82,7 +86,7 @@ signoff-selftest:
 
 # Synthesis and packing take longest, so they are listed first and start
 # first under make -j.
-test: pack lint signoff-selftest carry-trim-test refmodel-test unit link-test board-test core-test core-test-8 top-test icarus-test \
+test: pack crossings lint signoff-selftest carry-trim-test refmodel-test unit link-test board-test core-test core-test-8 top-test icarus-test \
       check-constraints mutants
 
 # full-size runs, outside CI

@@ -11,12 +11,9 @@ mkdir -p "$log"
 # synthesize once, from a clean build of the netlist
 ROWS=${ROWS:-208} flow/synth.sh || { echo "release: synthesis failed" >&2; exit 1; }
 
-# Check every clock crossing in the netlist. The checker reads single
-# cells, so the modules that synthesis kept whole are flattened first.
-yosys -q -p "read_json build/synth/bcw_top.json; hierarchy -top bcw_top; setattr -mod -unset keep_hierarchy; setattr -unset keep_hierarchy *
-  flatten -noscopeinfo; write_json build/synth/bcw_top_flat.json" || { echo "release: flattening failed" >&2; exit 1; }
-python3 tools/cdc_check.py build/synth/bcw_top_flat.json -D BCW_WINDOW_ROWS=${ROWS:-208} --json build/synth/crossings.json \
-  > "$log/cdc-check.txt" 2>&1 || { echo "release: crossing check failed, see $log/cdc-check.txt"; failed_cdc=1; }
+# check every clock crossing in the netlist
+ROWS=${ROWS:-208} flow/crossings.sh > "$log/cdc-check.txt" 2>&1 ||
+  { echo "release: crossing check failed, see $log/cdc-check.txt"; failed_cdc=1; }
 
 # place and route every seed side by side
 for seed in "${seeds[@]}"; do

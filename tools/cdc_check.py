@@ -642,8 +642,13 @@ def classify(netlist, cones, domains, cell, bit, crossing, sources, first_stages
     if None not in holders and len(holders) == 1:
         handshake = holders.pop()
         crossing["method"] = f"held by handshake {handshake}"
+        # A synchronous reset that the request drives clears the register in
+        # every other cycle, so it guards the capture as an enable does.
+        guard_ports = ["CE", "DI"]
+        if cell["type"] == "TRELLIS_FF" and cell["parameters"].get("SRMODE", "LSR_OVER_CE").strip() != "ASYNC":
+            guard_ports.append("LSR")
         guards = set()
-        for port in ("CE", "DI"):
+        for port in guard_ports:
             for guard_bit in cell["connections"].get(port, []):
                 if isinstance(guard_bit, str):
                     continue

@@ -61,6 +61,12 @@ module selftest_top (
   always_ff @(posedge clk_b)
     if (request_b) captured <= request_data_b;
 
+  // a capture cleared through its reset in every cycle without the request
+  logic cleared;
+  always_ff @(posedge clk_b)
+    if (!request_b) cleared <= 1'b0;
+    else            cleared <= ^request_data_b;
+
 `ifdef BAD_MISSING
   // a register sampling the other clock directly
   always_ff @(posedge clk_b) extra <= count[3];
@@ -69,6 +75,14 @@ module selftest_top (
   logic [7:0] bus;
   always_ff @(posedge clk_b) if (level_b) bus <= count;
   assign extra = ^bus;
+`elsif BAD_UNGUARDED
+  // held data captured in every cycle
+  always_ff @(posedge clk_b) extra <= ^request_data_b;
+`elsif BAD_RESET
+  // held data cleared through a reset that is not the handshake's
+  always_ff @(posedge clk_b)
+    if (!level_b) extra <= 1'b0;
+    else          extra <= ^request_data_b;
 `elsif BAD_LOGIC
   // logic in front of a synchronizer
   sync_bit logic_sync (.clk(clk_b), .rst(rst_b), .in(count[1] & count[2]), .out(extra));
@@ -82,7 +96,7 @@ module selftest_top (
 `endif
 
   always_ff @(posedge clk_b)
-    dout <= ^data ^ level_b ^ ^captured ^ valid ^ extra;
+    dout <= ^data ^ level_b ^ ^captured ^ cleared ^ valid ^ extra;
 endmodule
 """
 
@@ -101,6 +115,8 @@ CASES = [
     ("good", None, 0),
     ("missing_synchronizer", "BAD_MISSING", 1),
     ("bus_without_handshake", "BAD_BUS", 1),
+    ("held_data_unguarded", "BAD_UNGUARDED", 1),
+    ("held_data_other_reset", "BAD_RESET", 1),
     ("logic_before_synchronizer", "BAD_LOGIC", 1),
     ("binary_count_synchronizer", "BAD_BINARY", 1),
 ]

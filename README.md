@@ -53,10 +53,10 @@ missed, unchecked or not built, with the reason in the known issues.
 | Jobs flagged, never dropped, results recovered on the return link | met in simulation | In the seven link-loss scenarios at seeds 1 to 40, every job comes back searched or `LINK_LOSS`, the jobs of a packet that the receiver finishes from its input stages after the clock returns included (`clock_stop_held` at every seed, `clock_stop_jobs` at seed 22, runs/clock-stop-cut-packet.md). Results are numbered and kept in a 256-entry replay buffer; scenarios `result_replay`, `replay_late`, `replay_draining`, `credit_violation`, `reset_transmit_end` and `reset_transmit_burst` pass (runs/link-replay.md, runs/link-scenarios.md, runs/result-backpressure.md, runs/link-directed-cases.md); a request for the oldest held result in the cycles in which a new result takes its slot is refused or honoured as the interface states, shown by a board bench sweep that fails 36 checks on the earlier RTL (runs/replay-overwrite.md) |
 | Each domain reset alone, with an access in the first cycle after | met in simulation | Board bench and top-level scenarios `reset_receive`, `reset_transmit`, `reset_core`, `reset_transmit_end`, `reset_transmit_burst`. On 33d598e the first three and `reset_transmit_burst` pass at seeds 1 to 5 and `reset_transmit_end` at seeds 1 to 20, after a fix of the testbench's aim (runs/reset-transmit-end.md) |
 | 50,700 LUTs | open | 61,010 LUTs at 8-bit samples on 1e64216 and 61,460 on f204768 (runs/ci-11.md), 61,424 on 987af70 and 61,338 on 250ca6a (runs/ci-10.md), 60,231 on 09985f7 (runs/ci-9.md), 59,157 on d9a48ba (runs/fit-cut-cells.md), and 69,916 at 10 bits on 96bc4c0, whose RTL is d9a48ba's (runs/synth-10bit-current.md) |
-| Fit on the LFE5U-85F, every clock met | open | The 8-bit netlist of 1e64216 packs to 63,064 logic cells (75.4%), 63,921 flip-flops (76.4%), 195 of 208 block RAMs and 150 of 156 multipliers (runs/ci-11.md). The whole design places in 10 to 31 minutes but has not routed after six approaches: cell cuts from 90.6% to 73.2%, placer and router settings, compact window store plans, the largest reset nets on global networks, mapping without wide LUTs, and core control's multipliers placed beside core control, which cut the placed wire by 5.2%. The best run, bot2-s1 on d9a48ba, still had 103,803 of 316,999 arcs left after 254 minutes of router1 (runs/pnr-full-7.md to runs/pnr-full-11.md). The placed design asks for 1.44 to 1.52 times the wire of the last design that routed, while each group alone routes within 15 minutes in its half of the die, even at the whole design's cell density (runs/pnr-full-11.md). Placement estimates on 05e5f3d with the committed floorplan are 81.0 MHz for the 120 MHz core clock, 95.0 and 89.8 MHz for the 150 MHz word clocks and 66.7 MHz for the 50 MHz control clock (runs/pnr-full-11.md). Without the step result queues (8a4d63e) the 8-bit design packs to 63,077 logic cells (75.4%), 63,857 flip-flops and 195 of 208 block RAMs (runs/ooc-group-160-5.md). Out of context at 160 MHz, a third above the core clock, after the group's fifth timing round (8a4d63e), group 1 routes at 180.1, 165.8 and 154.8 MHz on seeds 1 to 3 and group 0 at 160.4, 170.0 and 172.0 MHz; after the fourth (1aa4c97), group 1 routed at 172.1, 157.2 and 171.9 MHz and group 0 at 170.5 and 166.4 MHz on seeds 1 and 2, with seed 3 not routed in the time; after the third (79e95ff), group 1 routed at 170.7, 154.9 and 154.1 MHz and group 0 at 146.3, 149.2 and 164.9 MHz (runs/ooc-group-160-5.md, runs/ooc-group-160-4.md, runs/ooc-group-160-3.md); every core control unit meets 160 MHz on three seeds with router1, core_rx of 4ed97d7 at 165.2 to 169.1 MHz (runs/ooc-core-control-3.md, runs/rate-128-cus.md). Against 200 MHz, a third above their 150 MHz clocks, the receiver's word clock part routes at 205.6 to 233.6 MHz (runs/receive-word-clock-200.md) and the transmitter's at 197.0 to 221.5 MHz on seeds 1 to 6, five of them meeting it (runs/transmit-word-clock-200-2.md). The last routed whole design was the half-rate core (runs/pnr-full-3.md) |
+| Fit on the LFE5U-85F, every clock met | open | The 8-bit netlist of 1e64216 packs to 63,064 logic cells (75.4%), 63,921 flip-flops (76.4%), 195 of 208 block RAMs and 150 of 156 multipliers (runs/ci-11.md). The whole design places in 10 to 31 minutes but has not routed after six approaches: cell cuts from 90.6% to 73.2%, placer and router settings, compact window store plans, the largest reset nets on global networks, mapping without wide LUTs, and core control's multipliers placed beside core control, which cut the placed wire by 5.2%. The best run, bot2-s1 on d9a48ba, still had 103,803 of 316,999 arcs left after 254 minutes of router1 (runs/pnr-full-7.md to runs/pnr-full-11.md). The placed design asks for 1.44 to 1.52 times the wire of the last design that routed, while each group alone routes within 15 minutes in its half of the die, even at the whole design's cell density (runs/pnr-full-11.md). Placement estimates on 05e5f3d with the committed floorplan are 81.0 MHz for the 120 MHz core clock, 95.0 and 89.8 MHz for the 150 MHz word clocks and 66.7 MHz for the 50 MHz control clock (runs/pnr-full-11.md). Without the step result queues (8a4d63e) the 8-bit design packs to 63,077 logic cells (75.4%), 63,857 flip-flops and 195 of 208 block RAMs (runs/ooc-group-160-5.md). Out of context at 160 MHz, a third above the core clock, after the group's fifth timing round (8a4d63e), group 1 routes at 180.1, 165.8 and 154.8 MHz on seeds 1 to 3 and group 0 at 160.4, 170.0 and 172.0 MHz; after the fourth (1aa4c97), group 1 routed at 172.1, 157.2 and 171.9 MHz and group 0 at 170.5 and 166.4 MHz on seeds 1 and 2, with seed 3 not routed in the time; after the third (79e95ff), group 1 routed at 170.7, 154.9 and 154.1 MHz and group 0 at 146.3, 149.2 and 164.9 MHz (runs/ooc-group-160-5.md, runs/ooc-group-160-4.md, runs/ooc-group-160-3.md); every core control unit meets 160 MHz on three seeds with router1, core_rx of 4ed97d7 at 165.2 to 169.1 MHz (runs/ooc-core-control-3.md, runs/rate-128-cus.md). Against 200 MHz, a third above their 150 MHz clocks, the receiver's word clock part routes at 205.6 to 233.6 MHz (runs/receive-word-clock-200.md) and the transmitter's at 211.3 to 234.3 MHz on seeds 1 to 6 of 6e3e9a5, all six meeting it (runs/transmit-word-clock-200-3.md). The last routed whole design was the half-rate core (runs/pnr-full-3.md) |
 | Hold | open | Not analysed by nextpnr-ecp5, and no routed design |
 | Every port with its pin and I/O standard | met | `tools/check_constraints.py` against the Trellis database; pins in doc/pins.rst |
-| Clock crossings listed, synchronized and bounded | listed and synchronized; bounds open | `tools/cdc_check.py` passes on the 8-bit netlist of 250ca6a (runs/ci-10.md); the routed bounds need a routed design |
+| Clock crossings listed, synchronized and bounded | listed and synchronized; bounds open | `tools/cdc_check.py` passes on the 8-bit netlists of 1e64216 and be4cf63 after it learned that a synchronous reset driven by a handshake's request guards a capture, as the transmitter's verdict registers use it; before that it failed on both, and `make test` now runs it (runs/crossing-reset-guard.md); the routed bounds need a routed design |
 | Fallback image in the flash | open | `tools/flash_image.sh` and `tools/check_flash.py` need the production bitstream, which needs a routed design |
 | Protocol models | met at reduced size | `make model`: the link model with result replay and packets held in the receiver's input stages at a clock loss, the early release of column groups, and the buffer ownership model of the current core in three shapes, with the groups' command path and two contexts per whole-buffer job, all pass, cut down as the specification states; every recorded counterexample comes back when its fix is taken out (runs/ownership-model-3.md, runs/rate-128-cus.md, runs/clock-stop-cut-packet.md); `make model` passes again on 33ce4e5 in 5.5 minutes (runs/ci-10.md) |
 | 90% RTL line coverage | met | 96.4% of 3,562 lines over the integrated top-level regression (runs/top-regression-4.md) |
@@ -73,7 +73,7 @@ if you want results to survive a fresh checkout.
 
 | Command | What it does | Time |
 |---|---|---|
-| `make test` | Everything that CI runs (`.ci/run` calls it, with `make -j6`): lint, model tests, unit benches, link, board, core and top-level benches, the four-state run, the sign-off self-test, the constraint check, synthesis and packing at 8-bit samples, and the planted faults | 6 to 16 min in CI, 10.5 min on 250ca6a (runs/ci-4.md, runs/ci-8.md, runs/ci-10.md) |
+| `make test` | Everything that CI runs (`.ci/run` calls it, with `make -j6`): lint, model tests, unit benches, link, board, core and top-level benches, the four-state run, the sign-off self-test, the constraint check, synthesis, the crossing check and packing at 8-bit samples, and the planted faults | 6 to 16 min in CI, 10.5 min on 250ca6a (runs/ci-4.md, runs/ci-8.md, runs/ci-10.md) |
 | `make refmodel-test` | Build the bit-exact model and run its unit tests | seconds |
 | `make cases` | Regenerate the short cases in `tests/cases/` with their expected results | 10 s |
 | `make synth`, `make pack` | Synthesize the whole design and pack it for the device, at 8-bit samples (`SAMPLE_BITS=10` for the other width) | 15 min |
@@ -83,7 +83,7 @@ if you want results to survive a fresh checkout.
 | `make netlist-test` | Synthesize the core alone and run the core bench on its netlist (`tb/netlist/core.sh`), then the top-level case `crossfade_ra` on the whole design's netlist (`tb/netlist/run.sh`), both at 8-bit samples against the model | about 15 minutes each |
 | `flow/ooc/ooc.sh UNIT`, `flow/ooc/unit.sh UNIT` | Time a group unit or a core control unit alone, out of context at 160 MHz | 2 to 40 min |
 | `SEED=n tb/link_tx/synth.sh` | Time the link transmitter alone, out of context at 200 MHz | 30 s |
-| `tb/link_tx/compare.sh COMMIT [SEED] [CYCLES]` | Run the transmitter cycle by cycle against its RTL at an earlier commit, comparing every output | 15 s for 2 M cycles |
+| `tb/link_tx/compare.sh COMMIT [SEED] [CYCLES]` | Run the transmitter and its record queue cycle by cycle against their RTL at an earlier commit, comparing every output | about 20 s for 2 M cycles, build included |
 | `flow/pnr_board.sh 1 2 3 4` | Place and route the board level with the core stand-in, four seeds side by side | 2 min |
 | `make release` | Full-size runs: four seeds, crossing and hold checks, bitstream and flash image | hours |
 | `make model` | The two Murphi protocol models (installs rumur) | 6 min (runs/ci-10.md) |
@@ -204,10 +204,11 @@ checks; an entry that starts to pass there fails CI until it is removed.
    runs/rate-128-cus.md). Against the 200 MHz that leaves a third over
    their 150 MHz clocks, the receiver's word clock part routes at 205.6 to
    233.6 MHz (runs/receive-word-clock-200.md), and the transmitter's at
-   197.0 to 221.5 MHz on seeds 1 to 6, which misses 200 MHz on seed 4;
-   its worst paths are the replay request's range compares and the
-   record queue's fetch, and equivalent netlists move by up to 20 MHz
-   (runs/transmit-word-clock-200-2.md). Paths between units are not
+   211.3 to 234.3 MHz on seeds 1 to 6 of 6e3e9a5 and 217.1 to 239.8 MHz
+   on seeds 7 to 12, so every seed meets 200 MHz. Its worst paths are now
+   the CRC step, the pick and the record queue's fetch, and equivalent
+   netlists still move by up to 20 MHz
+   (runs/transmit-word-clock-200-3.md). Paths between units are not
    timed out of context. A placement picture of the netlist of 05e5f3d
    with the committed floorplan is in
    runs/pictures/pnr-full-11-control-multipliers.png.
