@@ -14,6 +14,9 @@ mkdir -p "$out"
 # heap placer's density cap must stay above the design's logic cell share,
 # or its spreading never settles: at 0.75 a netlist with 93% of the logic
 # cells did not finish one placer iteration in an hour.
+# The heap placer's limit of tries per cell is lifted. nextpnr squares the
+# cell count in a 32-bit int, which wraps above 46,340 cells and leaves the
+# limit at 10,000, too few to legalise 1e64216 (runs/pnr-full-12.md).
 # router1 is the default, because router2 never finished the whole design:
 # it comes within a few dozen overused wires and then diverges.
 echo "pnr: seed $seed, log in $out/nextpnr.log"
@@ -22,7 +25,8 @@ export ROUTE_DUMP=$out/route.json
 export PLACE_DUMP=$out/placement.json
 nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
   --json "$netlist" --lpf constraints/bcw_top.lpf \
-  --placer "${PLACER:-heap}" --placer-heap-beta "${HEAP_BETA:-0.97}" --pre-place flow/floorplan.py \
+  --placer "${PLACER:-heap}" --placer-heap-beta "${HEAP_BETA:-0.97}" \
+  --placer-heap-cell-placement-timeout 0 --pre-place flow/floorplan.py \
   --router "${ROUTER:-router1}" --seed "$seed" --threads "${THREADS:-4}" \
   --report "$out/report.json" --placed-svg "$out/placed.svg" \
   --textcfg "$out/$top.config" --pre-route flow/pre_route.py --post-route flow/post_route.py \
