@@ -8,7 +8,7 @@ SEEDS ?= 1 2 3 4
 BUILD := build
 
 .PHONY: all test refmodel refmodel-test cases lint unit link-test board-test core-test core-test-8 group-smoke netlist-test \
-        top-test icarus-test signoff-selftest carry-trim-test synth pack crossings check-constraints mutants pnr release model clean
+        top-test icarus-test signoff-selftest carry-trim-test synth pack crossings check-constraints mutants pnr release model model-full clean
 
 all: test
 
@@ -99,6 +99,10 @@ release:
 # protocol models, outside CI
 model:
 	$(MAKE) -C proto
+
+# the ownership model with every part at once, about 45 minutes on four threads
+model-full:
+	$(MAKE) -C proto ownership-full
 
 clean:
 	rm -rf $(BUILD)/*

@@ -1825,6 +1825,11 @@ model's own constants, and the others change them on the command line.
      - 2
      - A step held behind two queued builds
 
+``make model-full`` runs the hand-over shape with the host's pacing, so
+every part is in at once. Since a pacing host may also send whenever its
+credits allow, it contains every run of the hand-over shape. It takes about
+45 minutes on four threads, past the five minutes of ``make model``.
+
 It checks:
 
 * ownership: no column group is written into a slot in use, no CTU arrives

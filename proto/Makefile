@@ -8,7 +8,7 @@ REPLAY := THREADS=1 ./check_model.sh
 export THREADS ?= 4
 export TIME_LIMIT ?= 300
 
-.PHONY: model rumur link ownership counterexamples clean
+.PHONY: model rumur link ownership ownership-full counterexamples clean
 
 model: link ownership
 
@@ -31,6 +31,11 @@ ownership: rumur
 	$(CHECK) ownership.m $(BUILD) stuttering
 	$(CHECK) ownership.m $(BUILD) stuttering HOST_PACING=true CONTEXTS=3 WHOLE_CONTEXTS=1 ORIGINAL_WAIT=0
 	$(CHECK) ownership.m $(BUILD) stuttering PAGES=3 WHOLE_JOBS=1 PART_CONTEXTS=2 WHOLE_CONTEXTS=1 MAX_PASSES=2
+
+# Every part at once, the host's pacing with the hand-over shape. It runs
+# past the five minutes of make model, so it has a target of its own.
+ownership-full: rumur
+	TIME_LIMIT=7200 $(CHECK) ownership.m $(BUILD) stuttering HOST_PACING=true
 
 # each fix taken out again must bring its counterexample back
 counterexamples: rumur

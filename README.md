@@ -87,6 +87,7 @@ if you want results to survive a fresh checkout.
 | `flow/pnr_board.sh 1 2 3 4` | Place and route the board level with the core stand-in, four seeds side by side | 2 min |
 | `make release` | Full-size runs: four seeds, crossing and hold checks, bitstream and flash image | hours |
 | `make model` | The two Murphi protocol models (installs rumur) | 6 min (runs/ci-10.md) |
+| `make model-full` | The buffer ownership model with every part at once, outside the five-minute limit of `make model` | 44 min on four threads (runs/ownership-model-full.md) |
 
 Long cases for the rate runs are generated with `make refmodel` and then
 `python3 tools/gen_cases.py --long build/cases` (the generator takes the
@@ -328,13 +329,16 @@ checks; an entry that starts to pass there fails CI until it is removed.
 13. **The buffer ownership model is cut down.** It has the current core
     with the whole-buffer hand-over, the groups' command path, one engine
     event a cycle from any source, two contexts per whole-buffer job and
-    waits for original tiles. All of that at once did not finish in the
+    waits for original tiles. All of that at once does not finish in the
     five minutes of a run, so `make model` runs it in three shapes
     (runs/ownership-model-3.md). Together they reach both buffers handed
     over at once, a hand-over behind a fourth pass and a step held behind
-    two queued builds, but no one shape reaches all three. Only one shape
-    paces the host, and only the queues shape has three pages, and it stops
-    at two passes. The engine's pipeline, the allocator's grant spacing and
+    two queued builds, but no one shape reaches all three. With every part
+    at once and the host's pacing on, `make model-full` passes on 6,658,079
+    states in 44 minutes on four threads (runs/ownership-model-full.md).
+    It contains the hand-over shape's runs, but with two pages it cannot
+    hold a step behind two builds. Only the queues shape has three pages,
+    and it stops at two passes. The engine's pipeline, the allocator's grant spacing and
     full command queues are left out (specification, Buffer ownership
     model).
 14. **Review findings are open.** Rows C2 (for streams whose vectors
