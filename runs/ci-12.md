@@ -10,7 +10,7 @@ env -i PATH=$PATH HOME=/tmp/ci-homeN CI=true bash .ci/run
 | Commit | Result | Time | Change |
 |---|---|---|---|
 | be4cf63 | passed | 545 s | the transmitter's third timing round merged |
-FINAL_CI_ROW
+| 730f832 | passed | 447 s | the crossing check runs in `make test`; the flow lifts the heap placer's limit of tries; `make model-full` |
 
 ## Tree of be4cf63
 
@@ -58,4 +58,20 @@ tb/core/run.sh --behavioural-group
 
 The second is the core bench with the behavioural stand-in of the groups, at 10-bit samples.
 
-FINAL_SECTION
+## Tree of 730f832
+
+CI now runs the crossing check on the whole design after synthesis, and it passes:
+
+```
+crossings: flattening build/synth/bcw_top.json
+cdc_check: 2232 crossing inputs in 88 groups
+cdc_check: passed, every crossing is synchronized or listed
+LUTs incl. carry and RAM        61110  73.1%
+TRELLIS_COMB:   63164/  83640    75%
+35 passed, 2 failed
+ci: passed in 447 s
+```
+
+The RTL is that of be4cf63, so the synthesis figures are the same. The sign-off self-test passes with its two new
+bad cases, and the five planted faults are caught. The 8-bit top-level regression, the netlist runs and the group
+benches were not run again on this commit, since its RTL is that of be4cf63 and 3ce7c31.
