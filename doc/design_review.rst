@@ -287,7 +287,11 @@ together with the test or run that shows the fix works.
        whole-buffer-only grant brings that failure back.
      - Buffer ownership model, 72,819 states in about 100 s with no error,
        and both hand-over replays of ``make -C proto counterexamples``
-       (``runs/ownership-model-2.md``)
+       (``runs/ownership-model-2.md``). With the command path, variable
+       delays and two contexts per whole-buffer job, the three shapes of
+       ``make model`` (``runs/ownership-model-3.md``) and, with every part
+       at once, ``make model-full``, 6,658,079 states with no error
+       (``runs/ownership-model-full.md``)
    * - S18
      - The decision loop of about 24 cycles in the specification is stale. The group
        alone takes 35 cycles from the last read to its result, and one group
