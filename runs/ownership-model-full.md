@@ -30,6 +30,12 @@ The run record "Buffer ownership model with the command path and variable delays
 after 883 s on one thread without a verdict. This run finds 6.66 M states in all. The cause of the difference was
 not looked into.
 
-`make model-full` (`make -C proto ownership-full`) runs this shape with a limit of two hours. It stays out of
+`make model-full` (`make -C proto ownership-full`) runs this shape with a limit of two hours. Run again through
+that target on 4 threads, it gave the same figures:
+
+```
+PASS ownership-host-pacing: 6658079 states, 12291140 rules fired in 2626 s
+```
+It stays out of
 `make model`, whose runs must finish within five minutes (specification, Protocol models). The step held behind two
 queued builds needs three pages, so this shape does not reach it, and the queues shape still stands for it.

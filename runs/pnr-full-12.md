@@ -109,13 +109,15 @@ control green.
 
 Router1 on final12-static1 (`tools/route_progress.py build/pnr/final12-static1/nextpnr.log`):
 
-| Run | Arcs | 30 min | 60 min | 90 min | Last line |
-|---|---|---|---|---|---|
-| final12-static1 | 327,267 | 209,724 | 189,512 | 183,728 | 179,040 at 100 min |
-| final12-heap1-t0 | 327,286 |  |  |  | 273,880 at 6 min |
+| Run | Arcs | 30 min | 60 min | 90 min | 120 min | 150 min | Last line |
+|---|---|---|---|---|---|---|---|
+| final12-static1 | 327,267 | 209,724 | 189,512 | 183,728 | 176,252 | 171,739 | 169,626 at 170 min |
+| final12-heap1-t0 | 327,286 | 206,068 | 173,511 |  |  |  | 158,422 at 76 min |
 
-Both runs were still routing when this was written. Against the runs of 05e5f3d in the earlier record (166,409 and
-174,103 arcs left after 60 minutes), the static placement of 1e64216 has 9% to 14% more arcs left.
+Both runs were still routing when this was written, and neither had finished when the work stopped. The heap
+placement clears arcs faster: after 60 minutes it has 8.4% fewer left than the static one, and 4.3% more than
+m05-ctlmul on 05e5f3d in the earlier record (166,409). The static placement of 1e64216 has 9% to 14% more arcs left
+after 60 minutes than the runs of 05e5f3d.
 
 ## Placer default
 
