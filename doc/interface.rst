@@ -115,8 +115,9 @@ its received nibbles alternate between 0 and F, and word-aligned when the
 nibble ``E`` is found. Lanes are deskewed so that ``E`` arrives on all 12 lanes
 in the same link word. The receiver tolerates up to three link words of skew
 between lanes. The host trains after power-up and whenever the board asks for
-it with a link status record, for at least 2,048 link words, and then sends an
-alignment marker followed by framed traffic.
+it with a link status record, for at least 2,048 link words. It then sends an
+alignment marker, and after it only markers and idle words until the first
+credit record of a new epoch arrives, at power-up (epoch 1) as after a loss.
 
 Alignment markers
 ~~~~~~~~~~~~~~~~~
@@ -191,8 +192,8 @@ Each 48-bit word is fed as six bytes, least significant byte first.
      - 1 to 64 job records of four words each
    * - 0x5
      - CTU end
-     - One word: bits 7:0 CTU column, 15:8 CTU row, 31:16 number of jobs in
-       the CTU
+     - One word: bits 7:0 CTU column, 15:8 CTU row, 31:16 number of jobs sent
+       for the CTU in this epoch, which the board does not check
    * - 0x6
      - Replay request
      - One word: bits 15:0 sequence number of the first result record to
@@ -270,6 +271,8 @@ Vectors and predictors are signed, in quarter samples. The CU lies inside the
 picture and inside the CTU named by the last CTU samples packet, its position
 is a multiple of 4, and its shape is one that VVC can bi-predict (not 4 by 4,
 4 by 8 or 8 by 4). Job numbers increase by one from job to job, modulo 65,536.
+After the board reset the first job is number 0, and markers before it name
+0xFFFF.
 
 The host names each job's index set with the low-delay flag of the current
 picture start packet. With the flag set, jobs test indices 0 to 4, and with
@@ -321,9 +324,10 @@ After a lost clock, lost framing or a bad CRC the board sends a link status
 record at once and drops every packet until the link has been trained again.
 It repeats the record with cause 5 (retrain request) every 8,192 transmit word
 clocks until training starts, so a lost status record is repaired. The host
-retrains on any status record other than causes 4 and 7. After training, the
-host sends markers, idle words and replay requests only until the first
-credit record of the new epoch arrives. The new epoch's totals start at zero, its first column group
+retrains on any status record other than causes 4 and 7. A status record that
+arrives while you train needs no new training. Once the link status record of
+cause 4 has arrived, you can also send replay requests while you wait for the
+new epoch. The new epoch's totals start at zero, its first column group
 of each list goes to slot 0, and the host resends the groups and the CTU that
 the next CTU needs, as at the start of a row. Jobs that were lost or whose data
 was lost come back flagged ``LINK_LOSS``, and a CTU cut short by the loss is
@@ -336,7 +340,9 @@ returns a ``LINK_LOSS`` result for every job up to the number in the latest
 marker that it has not received intact. These results follow within 2 ms of
 the loss even if the clock stays away. Jobs that you issued after that
 marker are returned after the first marker that follows training, because
-their numbers reach the board only then.
+their numbers reach the board only then. A board, receive or core reset taken
+while the forwarded clock is absent reports no clock loss until the clock has
+returned and stopped again.
 
 A packet whose last words still wait in the board's input stages when the
 clock stops is lost as well, although it left you whole. The input stages
@@ -379,9 +385,11 @@ Board-to-host link
 
 The board sends 600 Mb/s on each of two lanes with a forwarded 300 MHz clock.
 Lane 0 carries bits 3:0 and lane 1 bits 7:4 of an 8-bit link byte, one byte
-per 150 MHz word clock, first bit lowest. After its reset and on a retrain
-request from the host the transmitter sends the training sequence for 2,048
-bytes. Then it sends records, with zero bytes between them.
+per 150 MHz word clock, first bit lowest. After its reset, and after the
+status record that a retrain request through ``CONTROL`` causes, the
+transmitter sends the host link's training sequence (Training), the same
+nibble on both lanes, for 2,048 bytes. Then it sends records, with zero bytes
+between them.
 
 A record is 24 bytes. Byte 0 is 0xA5, byte 1 the record type, bytes 2 to 19
 the payload and bytes 20 to 23 the CRC-32 of bytes 1 to 19, computed as on the
@@ -469,7 +477,10 @@ cause 2 after a packet sent with no credit, and for cause 5, they are taken
 at most 1 µs before the record is requested. The receiver runs ahead of
 core control by up to the receive queue (1,024 link words, 6.8 µs at line
 rate), so bytes 3 and 4 can name a job sent after the refused packet, but
-never one sent after the record was requested.
+never one sent after the record was requested. In the record of cause 5 that
+a receive or core reset causes, bytes 3 to 6 are undefined. A repeated record
+of cause 5 carries the numbers of the status record before it, or zeros if
+none was sent since the last board or transmit reset.
 
 .. list-table:: Credit record, type 0x03
    :header-rows: 1
@@ -493,7 +504,8 @@ never one sent after the record was requested.
      - Reserved, zero
 
 A credit record is sent whenever a total changes and at least every 1,024
-core clock cycles (8.5 µs).
+core clock cycles (8.5 µs), from the first link up after a board reset. After
+power-up, records of epoch 0 with zero totals are also sent before it.
 
 Result sequence numbers and replay
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -577,15 +589,16 @@ The board controller is the SPI master, in mode 0, most significant bit
 first, at 10 MHz or less. A transfer is an 8-bit command, a 16-bit byte
 address and 32 bits of data, with ``spi_cs_n`` held low throughout. Command
 0x02 writes, command 0x03 reads, and the read data are driven on ``spi_miso``
-during the last 32 bits. Registers are 32 bits wide, addresses are multiples
-of four, reads of unused addresses return zero and writes to them are
-ignored.
+during the last 32 bits. Registers are 32 bits wide and addresses are
+multiples of four. Reads of unused addresses and of bits outside the listed
+fields return zero, and writes to them are ignored.
 
-The board takes a transfer whole only when it sees exactly 56 rising edges of
-``spi_sclk`` with a known command. It needs each SCLK phase to last at least
-40 ns (Timing budgets and sign-off, SPI register bus), and a shorter phase can
-hide an edge. ``SPI_ERRORS`` counts every transfer that ends after 1 to 55 or
-more than 56 rising edges, or with a command other than 0x02 and 0x03, so you
+The board takes a read whole only with exactly 56 rising edges of
+``spi_sclk`` and a write with 56 or more, with a known command. It needs
+each SCLK phase to last at least 40 ns (Timing budgets and sign-off, SPI
+register bus), and a shorter phase can hide an edge. ``SPI_ERRORS`` counts
+every transfer that ends after 1 to 55 or more than 56 rising edges, or with
+a command other than 0x02 and 0x03, so you
 can see when a transfer was lost. A select with no clock edge is not counted.
 
 .. list-table::
@@ -611,9 +624,10 @@ can see when a transfer was lost. A select with no clock edge is not counted.
      - ``CONTROL``
      - RW
      - 0x00000001
-     - 0 core enable, 1 request retrain (reads 1 while a retrain is
-       pending), 2 interrupt on link status (either this bit or
-       ``IRQ_ENABLE`` bit 0 enables it)
+     - 0 core enable (while clear, no job starts, and jobs received
+       meanwhile wait and are searched once it is set), 1 request retrain
+       (reads 1 while a retrain is pending), 2 interrupt on link status
+       (either this bit or ``IRQ_ENABLE`` bit 0 enables it)
    * - 0x00C
      - ``DOMAIN_RESET``
      - W1S
@@ -669,7 +683,8 @@ can see when a transfer was lost. A select with no clock edge is not counted.
      - ``RELOCKS``
      - RO
      - 0
-     - Completed relocks
+     - Relocks completed after a clock loss, a framing loss or a CRC error,
+       not after a domain reset or a retrain request
    * - 0x03C
      - ``PORT_BUSY``
      - RO
@@ -721,13 +736,14 @@ can see when a transfer was lost. A select with no clock edge is not counted.
      - ``SPI_ERRORS``
      - RO
      - 0
-     - SPI transfers not taken whole, counted when ``spi_cs_n`` rises, in
-       the fallback image too
+     - SPI transfers with a wrong length or command, counted when
+       ``spi_cs_n`` rises, in the fallback image too
    * - 0x0F0
      - ``PARAM_COMMIT``
      - W1S
      - 0
-     - Bit ``s`` copies parameter set ``s`` to the core
+     - Bit ``s`` copies parameter set ``s`` to the core. It reads 1 from the
+       write, or from a core reset, until the core has received the set.
    * - 0x100 + 0x20s
      - ``LAMBDA``
      - RW
