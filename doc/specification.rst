@@ -702,7 +702,10 @@ missing marker at its position is a framing loss. A loss of the forwarded
 clock, a framing loss or a CRC error returns the receiver to the first
 stage.
 
-Packets are parsed by ``LENGTH`` and checked by their CRC word. Data are
+Packets are parsed by ``LENGTH`` and checked by their CRC word. A header
+whose ``TYPE`` is unknown, whose ``LENGTH`` does not fit its ``TYPE`` or whose
+reserved bits are not zero is a framing loss (cause 2), because the packet
+boundaries are lost. Data are
 written into the window and CTU buffers as they arrive, before the CRC is
 known, so a packet whose CRC fails leaves invalid data behind. The packet
 sequence number restarts at 0 with the first packet after each training,
@@ -711,8 +714,10 @@ After a CRC error the board drops every packet until the next training,
 and its status record asks you to retrain. The bad packet's header may be
 the part that was hit, so neither the next packet boundary nor the slot or
 CTU buffer that the header named can be trusted. For the same reason a
-group whose number is not the next one expected for its list, or whose slot
-is still held, is not written and is handled as a CRC error.
+group whose number is not the next one expected for its list is not written
+and is handled as a CRC error. A group whose slot is still held is not
+written either, and is refused as a packet sent with no credit (BCW search
+board interface, Refused packets).
 
 The receive queue hands headers, payload words, packet ends (good or bad)
 and link events to core control. The queue must deliver at least 1.25 link
@@ -938,7 +943,7 @@ domain:
    run the edge clock again, so the word clock starts in step with the
    gearing.
 #. After 32 control cycles, release the resets. Each side leaves reset
-   synchronously to its own clock, within two of its cycles.
+   synchronously to its own clock, within three of its cycles.
 #. After 16 more control cycles, release the hold, but only for sides that
    have reported leaving reset. A side whose clock is absent stays held,
    and ``DOMAIN_RESET`` shows its reset as in progress until the clock
@@ -1096,7 +1101,7 @@ Clock crossings
      - Every domain
      - Reset
      - Asynchronous assert, synchronous release
-     - Release within two cycles of each domain's clock
+     - Release within three cycles of each domain's clock
 
 The routed delays of every crossing are checked against this table at each
 release.
@@ -1147,8 +1152,10 @@ bytes). The jump to the fallback image is in the last page of the flash.
 ``--flashsize 128``. The installed ``ecpmulti`` also wants an address for
 every further input, so a spare copy of the fallback image sits at
 0x800000. The fallback image contains the register bus, reports itself in
-bit 0 of ``IMAGE`` and leaves the links idle. A boot from the fallback image
-on a board has not been run.
+bit 0 of ``IMAGE`` and leaves the links idle. Its registers are those of the
+production image, except that status bits other than the PLL lock, the lane
+delays and monitors, and every counter except ``SPI_ERRORS`` read 0. A boot
+from the fallback image on a board has not been run.
 
 Floorplan
 ---------
