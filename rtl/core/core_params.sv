@@ -74,8 +74,9 @@ module core_params
                      && (rst || (idle[set] && !(job_start && job_start_set == 2'(set))));
   end
 
-  // Sets live on board_rst, because the control domain does not commit them
-  // again after a core reset. A commit waits until no job uses the set.
+  // Sets live on board_rst. After a core reset the control domain commits
+  // all four again and keeps the core disabled until they have arrived. A
+  // commit waits until no job uses the set.
   always_ff @(posedge clk) begin
     if (board_rst) begin
       for (int set = 0; set < 4; set++) begin
