@@ -51,8 +51,11 @@ module link_rx_train #(
 
   // Gather the lane locks through a register, because the lanes sit far
   // apart along the pins. Search therefore ends a word after the last lane
-  // locks, and a lane that locks ignores the advance steps meanwhile.
-  always_ff @(posedge clk) locked <= &lane_locked;
+  // locks, and a lane that locks ignores the advance steps meanwhile. The
+  // lanes clear their locks a cycle after the search pulse, so the register
+  // is cleared by the pulse and not read in its cycle, or a search would end
+  // on the locks from before it.
+  always_ff @(posedge clk) locked <= &lane_locked && !lane_search;
 
   // Skip the words still in the delay lines, which is a timer above 4,
   // flagged a cycle ahead. VERIFY starts with the timer at 0 and leaves
@@ -76,7 +79,7 @@ module link_rx_train #(
       case (state)
         SEARCH: begin
           lane_advance <= dwell == 5'd31;
-          if (locked) begin
+          if (locked && !lane_search) begin
             state <= DESKEW;
             timer <= '0;
           end else if (&timer) begin
@@ -137,6 +140,20 @@ module link_rx_train #(
     if (!rst && ((state == VERIFY && settled) || state == ALIGNED)
         && (uniform != uniform_live || is_mark != is_mark_live))
       $error("link_rx_train: early lane compare differs from the live one where it is read");
+
+  // check that search ends only on locks taken after its pulse
+  logic   locks_cleared;
+  state_t state_previous;
+
+  always_ff @(posedge clk) begin
+    state_previous <= state;
+    if (rst || lane_search) locks_cleared <= 1'b0;
+    else if (~|lane_locked) locks_cleared <= 1'b1;
+  end
+
+  always @(posedge clk)
+    if (!rst && state == DESKEW && state_previous == SEARCH && !locks_cleared)
+      $error("link_rx_train: search ended on lane locks from before its pulse");
 `endif
 
   // Capture in the cycle that sees every mark, since the marks move on. The
