@@ -96,6 +96,7 @@ module link_rx #(
   logic                   link_up;
   logic [15:0]            word_host_job;
   logic                   header_error;
+  logic                   halt;
   logic                   word_clock_lost;
 
   logic                   queue_valid;
@@ -167,7 +168,7 @@ module link_rx #(
   link_rx_framer framer (
     .clk(word_clk), .rst(word_rst), .board_rst(word_board_rst),
     .aligned(aligned), .uniform(uniform), .word(lane_word), .word_next(lane_word_next),
-    .header_error(header_error), .clock_lost(word_clock_lost),
+    .header_error(header_error), .halt(halt), .clock_lost(word_clock_lost),
     .retrain(retrain), .framed(framed), .out_valid(framed_valid), .out_word(framed_word),
     .out_word_next(framed_word_next),
     .flush(flush), .flush_clock_lost(flush_clock_lost), .link_up(link_up),
@@ -178,7 +179,7 @@ module link_rx #(
     .clk(word_clk), .rst(word_rst), .board_rst(word_board_rst),
     .in_valid(framed_valid), .in_word(framed_word), .in_word_next(framed_word_next), .flush(flush),
     .link_up(link_up), .clock_lost(flush_clock_lost), .host_job(word_host_job),
-    .header_error(header_error),
+    .header_error(header_error), .halt(halt),
     .queue_valid(queue_valid), .queue_kind(queue_kind), .queue_data(queue_data),
     .queue_level(queue_level),
     .event_valid(word_event_push), .event_data(word_event_record),

@@ -11,6 +11,7 @@ module link_rx_framer (
   input  logic [47:0] word,
   input  logic [47:0] word_next,
   input  logic        header_error,
+  input  logic        halt,
   input  logic        clock_lost,
 
   output logic        retrain,
@@ -32,6 +33,7 @@ module link_rx_framer (
   logic [47:0] word_late;
   logic        is_marker;
   logic [7:0]  marker_nibbles;
+  logic        lanes_ready;
 
   // match the lateness of the uniform flag
   // The marker is matched nibble by nibble from the lanes' next nibbles,
@@ -46,10 +48,18 @@ module link_rx_framer (
 
   assign out_word_next = word_late;
 
+  // The lanes still show aligned in the cycle after a retrain.
+  assign lanes_ready = aligned && !retrain;
+
   // Framing is declared at the second marker 4,096 words after the first, and
-  // the words between the two are dropped. A missing marker, a header that
-  // cannot be parsed or a lost clock sends the lanes back to training. The
-  // marker position is flagged a cycle ahead (position_zero).
+  // the words between the two are dropped. Before framing, a word that is
+  // neither uniform nor a marker, or a missing second marker, is a framing
+  // loss, and so is a missing marker, a header that cannot be parsed or a
+  // lost clock once framed. Each loss sends the lanes back to training with a
+  // flush, which raises the event that asks the host to retrain. A packet
+  // that the parser halts on has raised its own event, so the lanes go back
+  // to training without a flush. The marker position is flagged a cycle
+  // ahead (position_zero).
   always_ff @(posedge clk) begin
     retrain          <= 1'b0;
     out_valid        <= 1'b0;
@@ -67,12 +77,15 @@ module link_rx_framer (
       state   <= HUNT;
       retrain <= 1'b1;
       flush   <= 1'b1;
+    end else if (halt && state == FRAMED) begin
+      state   <= HUNT;
+      retrain <= 1'b1;
     end else begin
       position      <= position + 12'd1;
       position_zero <= &position;
       case (state)
         HUNT: begin
-          if (!aligned) begin
+          if (!lanes_ready) begin
             position      <= '0;
             position_zero <= 1'b1;
           end else if (is_marker) begin
@@ -81,11 +94,12 @@ module link_rx_framer (
             position_zero <= 1'b0;
           end else if (!uniform) begin
             retrain <= 1'b1;
+            flush   <= 1'b1;
           end
         end
 
         CHECK: begin
-          if (!aligned) begin
+          if (!lanes_ready) begin
             state <= HUNT;
           end else if (position_zero) begin
             if (is_marker) begin
@@ -95,6 +109,7 @@ module link_rx_framer (
             end else begin
               state   <= HUNT;
               retrain <= 1'b1;
+              flush   <= 1'b1;
             end
           end
         end

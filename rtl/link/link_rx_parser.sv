@@ -18,6 +18,7 @@ module link_rx_parser #(
   input  logic                  clock_lost,
   input  logic [15:0]           host_job,
   output logic                  header_error,
+  output logic                  halt,
 
   // receive queue writes
   output logic                  queue_valid,
@@ -368,6 +369,7 @@ module link_rx_parser #(
     if (board_rst)       last_good_job <= 16'hFFFF;
     else if (job_intact) last_good_job <= record_job;
     header_error <= 1'b0;
+    halt         <= 1'b0;
     raise_cause  <= 8'd0;
     if (rst) begin
       state          <= IDLE;
@@ -393,6 +395,7 @@ module link_rx_parser #(
       raise_cause <= word_clock_lost ? CAUSE_CLOCK_LOST : CAUSE_FRAMING_LOST;
     end else if (word_link_up) begin
       raise_cause <= CAUSE_LINK_UP;
+      state       <= IDLE;
     end else if (word_valid) begin
       case (state)
         IDLE: begin
@@ -401,6 +404,7 @@ module link_rx_parser #(
             // it is reported and handled as a CRC error.
             if (word_header_ok && !sequence_ok) begin
               raise_cause <= CAUSE_CRC_ERROR;
+              halt        <= 1'b1;
               state       <= HALTED;
             end else if (word_header_ok) begin
               // A replay request is for the transmitter alone, so it stays
@@ -447,14 +451,18 @@ module link_rx_parser #(
           state       <= IDLE;
           in_check    <= 1'b0;
 
-          // Drop every packet after a bad one until the next training. A
-          // picture too narrow for the window store is refused the same
-          // way, under its own cause, and core control keeps the old one.
+          // Drop every packet after a bad one until the next training, and
+          // have the framer send the lanes back to training at once, so that
+          // the host's training is never parsed. A picture too narrow for
+          // the window store is refused the same way, under its own cause,
+          // and core control keeps the old one.
           if (!crc_good || dropping) begin
             raise_cause <= CAUSE_CRC_ERROR;
+            halt        <= 1'b1;
             state       <= HALTED;
           end else if (packet_type == PKT_PICTURE && record_narrow) begin
             raise_cause <= CAUSE_PICTURE;
+            halt        <= 1'b1;
             state       <= HALTED;
           end else if (packet_replay) begin
             raise_cause <= EVENT_REPLAY;

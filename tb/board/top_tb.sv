@@ -333,6 +333,8 @@ module top_tb;
       read_register(16'h014, value);
       check(value[0] == 1'b1, $sformatf("IRQ_STATUS 0x%0x shows the status record", value));
       write_register(16'h014, 32'h1);
+      read_register(16'h010, value);
+      check(value[3:2] == 2'b00, $sformatf("STATUS 0x%02x, lanes back in training before the host trains", value));
 
       // packets after the refusal are dropped until training, so a second narrow one is not counted
       first = status_causes.size();
@@ -347,18 +349,9 @@ module top_tb;
       check(value == framing, $sformatf("FRAMING_LOSSES went from %0d to %0d, a refusal is no framing loss", framing,
                                         value));
 
-      // After training, 128 columns are taken and 127 are refused. The receiver may stay framed until the next
-      // marker position, so the host trains for longer than a marker interval.
-      train_length = 3 * MARKER_GAP;
+      // after training, 128 columns are taken and 127 are refused
       retrain_host();
-      polls = 0;
-      do begin
-        read_register(16'h010, value);
-        polls++;
-      end while (value[3] && polls < 10);
-      check(!value[3], $sformatf("STATUS 0x%02x, framing lost while the host trains", value));
       wait_status(32'h1F, 400, value);
-      train_length = TRAIN_WORDS;
       check(value == 32'h1F, $sformatf("STATUS 0x%02x after the retrain", value));
       first = status_causes.size();
       send_picture_start(128, 64);

@@ -142,7 +142,7 @@ module link_rx_tb #(
   } send_t;
 
   typedef enum int {HOST_TRAINING, HOST_FRAMED} host_mode_t;
-  typedef enum int {RX_HUNT, RX_CHECK, RX_FRAMED, RX_HALTED, RX_LOST} receiver_t;
+  typedef enum int {RX_HUNT, RX_CHECK, RX_FRAMED, RX_LOST} receiver_t;
 
   send_t       pending [$];
   host_mode_t  host_mode = HOST_TRAINING;
@@ -150,6 +150,7 @@ module link_rx_tb #(
   int          training_words = 0;
   int          since_marker = 0;
   bit          drop_marker = 1'b0;
+  bit          spoil_marker = 1'b0;
   bit          clock_running = 1'b1;
   bit          in_packet = 1'b0;
   logic [15:0] sequence_number = '0;
@@ -206,7 +207,16 @@ module link_rx_tb #(
       if (drop_marker) begin
         drop_marker = 1'b0;
         word        = '0;
-        if (receiver == RX_FRAMED || receiver == RX_HALTED) begin
+        if (receiver == RX_FRAMED) begin
+          if (in_packet) expect_entry(RXQ_END, 48'd0);
+          expect_event(CAUSE_FRAMING_LOST, 1'b1);
+        end
+        receiver = RX_LOST;
+      end else if (spoil_marker) begin
+        // one bit wrong, so that the word is neither a marker nor uniform
+        spoil_marker = 1'b0;
+        word         = {issued_job, MARKER_PATTERN ^ 32'h0000_0100};
+        if (receiver != RX_LOST) begin
           if (in_packet && receiver == RX_FRAMED) expect_entry(RXQ_END, 48'd0);
           expect_event(CAUSE_FRAMING_LOST, 1'b1);
         end
@@ -219,7 +229,7 @@ module link_rx_tb #(
           receiver            = RX_FRAMED;
           expected_marker_job = issued_job;
           expect_event(CAUSE_LINK_UP, 1'b1);
-        end else if (receiver == RX_FRAMED || receiver == RX_HALTED) begin
+        end else if (receiver == RX_FRAMED) begin
           expected_marker_job = issued_job;
         end
       end
@@ -231,7 +241,7 @@ module link_rx_tb #(
         if (item.kind == SEND_CRC && item.good) expected_replays.push_back(item.last_job);
         if (item.kind == SEND_CRC && !item.good) begin
           expect_event(CAUSE_CRC_ERROR, 1'b1);
-          receiver = RX_HALTED;
+          receiver = RX_LOST;
         end
       end else if (receiver == RX_FRAMED) begin
         case (item.kind)
@@ -248,13 +258,13 @@ module link_rx_tb #(
             expect_entry(RXQ_END, {47'd0, item.good && !narrow});
             in_packet = 1'b0;
             if (item.good && item.jobs) expected_last_good = item.last_job;
-            // the receiver drops every packet after a bad one until training
+            // the receiver drops framing at a bad packet and waits for training
             if (!item.good) begin
               expect_event(CAUSE_CRC_ERROR, 1'b1);
-              receiver = RX_HALTED;
+              receiver = RX_LOST;
             end else if (narrow) begin
               expect_event(CAUSE_PICTURE, 1'b1);
-              receiver = RX_HALTED;
+              receiver = RX_LOST;
             end
           end
         endcase
@@ -348,7 +358,6 @@ module link_rx_tb #(
     in_packet       = 1'b0;
     training_words  = 0;
     sequence_number = '0;
-    if (receiver == RX_HALTED) expect_event(CAUSE_FRAMING_LOST, 1'b1);
     host_mode      = HOST_TRAINING;
     receiver       = RX_LOST;
   endtask
@@ -638,6 +647,7 @@ module link_rx_tb #(
     wait_sent();
     finish_scenario("CRC error");
     check(last_job == issued_job - 16'd2, $sformatf("last intact job %h skips the bad packet", last_job));
+    check(rx_status == 3'b001, $sformatf("status %b, lanes back in training before the host trains", rx_status));
     retrain_host();
     wait_framed("relock after CRC error");
 
@@ -664,13 +674,15 @@ module link_rx_tb #(
       foreach (payload[i]) expected.push_back('{RXQ_PAYLOAD, payload[i], 1'b1, 1'b0, 1'b0});
       expect_entry(RXQ_END, 48'd0);
       expect_event(CAUSE_CRC_ERROR, 1'b1);
-      receiver = RX_HALTED;
+      receiver = RX_LOST;
     end
     stall_core = 1'b0;
     #(4000 * UNIT);
     send_jobs(4, 1'b0);
     wait_sent();
     finish_scenario("overflow");
+    retrain_host();
+    wait_framed("relock after overflow");
 
     $display("-- lost marker inside a packet");
     wait (since_marker == 2000);
@@ -685,6 +697,21 @@ module link_rx_tb #(
     wait_sent();
     finish_scenario("lost marker");
 
+    $display("-- marker with a bit error before framing");
+    drop_marker = 1'b1;
+    wait (receiver == RX_LOST);
+    retrain_host();
+    spoil_marker = 1'b1;
+    wait (!spoil_marker);
+    finish_scenario("bit error in the first marker");
+    retrain_host();
+    wait (receiver == RX_CHECK);
+    spoil_marker = 1'b1;
+    wait (!spoil_marker);
+    finish_scenario("bit error in the second marker");
+    retrain_host();
+    wait_framed("relock after marker bit errors");
+
     $display("-- replay requests and a picture narrower than 128 columns");
     send_packet(PKT_REPLAY, '{48'h000000001234}, 1'b0);
     send_jobs(2, 1'b0);
@@ -696,16 +723,12 @@ module link_rx_tb #(
     wait_sent();
     finish_scenario("refusals");
 
-    // The halted receiver stays framed until a marker is missing, so start
-    // training just before a marker is due, or the receiver misses it.
-    wait (since_marker == MARKER_GAP - 300);
     retrain_host();
     wait_framed("relock after a refused picture");
     send_jobs(1, 1'b0);
     send_packet(PKT_REPLAY, '{48'h000000000042}, 1'b1);
     wait_sent();
     finish_scenario("bad replay request");
-    wait (since_marker == MARKER_GAP - 300);
     retrain_host();
     wait_framed("relock after a bad replay request");
 
