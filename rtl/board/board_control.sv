@@ -280,6 +280,10 @@ module board_control
         end
         default: ;
       endcase
+
+      // count the relock after a CRC error or a refused picture as well
+      if (rx_event_cause == CAUSE_CRC_ERROR || rx_event_cause == CAUSE_PICTURE)
+        lost_since_up <= 1'b1;
     end
   end
 

@@ -37,38 +37,34 @@ module link_status
   output logic        tx_repeat_retrain
 );
 
-  // The framer repeats the retrain request until the host starts training,
-  // seen as aligned lanes without framing. The status is read only after a
-  // guard time, so that it already shows the loss that set the request.
-  logic       retrain_wanted;
-  logic [8:0] retrain_guard;
-  logic       retrain_set;
+  // The framer repeats the retrain request from a loss until link up. The
+  // repeat is held while the lanes are aligned without framing, because the
+  // host has then trained, and a repeat that reached it before link up would
+  // make it train again and miss the second marker.
+  logic retrain_wanted;
+  logic repeat_wanted;
+  logic retrain_set;
 
   assign retrain_set = (event_valid && (event_cause == CAUSE_CLOCK_LOST || event_cause == CAUSE_FRAMING_LOST ||
                                         event_cause == CAUSE_CRC_ERROR || event_cause == CAUSE_PICTURE))
                     || credit_violation || rx_released || retrain_request;
 
   always_ff @(posedge control_clk) begin
-    if (control_rst) begin
+    if (control_rst || retrain_set)
       retrain_wanted <= 1'b1;
-      retrain_guard  <= '0;
-    end else if (retrain_set) begin
-      retrain_wanted <= 1'b1;
-      retrain_guard  <= '0;
-    end else if (event_valid && event_cause == CAUSE_LINK_UP) begin
+    else if (event_valid && event_cause == CAUSE_LINK_UP)
       retrain_wanted <= 1'b0;
-    end else if (retrain_wanted) begin
-      if (!(&retrain_guard))
-        retrain_guard <= retrain_guard + 1'b1;
-      else if (rx_aligned && !rx_framed)
-        retrain_wanted <= 1'b0;
-    end
+  end
+
+  always_ff @(posedge control_clk) begin
+    if (control_rst) repeat_wanted <= 1'b1;
+    else             repeat_wanted <= retrain_wanted && !(rx_aligned && !rx_framed);
   end
 
   sync_bit repeat_sync (
     .clk (tx_clk),
     .rst (tx_rst),
-    .in  (retrain_wanted),
+    .in  (repeat_wanted),
     .out (tx_repeat_retrain)
   );
 
