@@ -136,7 +136,9 @@ receiver before packets are parsed, so a packet may span a marker.
      - The host's last issued job number
 
 The receiver declares the framing lost when a marker is missing at its
-position, and regains it after two markers 4,096 words apart.
+position, and regains it after two markers 4,096 words apart. Until it has
+regained it, a word that is neither a marker nor the same nibble on every lane
+(as training and idle words are) also loses the framing.
 
 Packets
 ~~~~~~~
@@ -320,14 +322,24 @@ Loss and relock
 After a lost clock, lost framing or a bad CRC the board sends a link status
 record at once and drops every packet until the link has been trained again.
 It repeats the record with cause 5 (retrain request) every 8,192 transmit word
-clocks until training starts, so a lost status record is repaired. The host
-retrains on any status record other than causes 4 and 7. After training, the
+clocks until link up, except while your training holds its lanes aligned, so a
+lost status record is repaired. The host retrains on any status record other
+than causes 4 and 7. After training, the
 host sends markers, idle words and replay requests only until the first
 credit record of the new epoch arrives. The new epoch's totals start at zero, its first column group
 of each list goes to slot 0, and the host resends the groups and the CTU that
 the next CTU needs, as at the start of a row. Jobs that were lost or whose data
 was lost come back flagged ``LINK_LOSS``, and a CTU cut short by the loss is
 freed only after those results.
+
+A retrain request through ``CONTROL`` and a packet sent with no credit leave
+the receiver framed, so your training ends the framing. The board reports that
+with a status record of cause 2, counted in ``FRAMING_LOSSES``, or of cause 3,
+counted in ``CRC_ERRORS``, when the training ends a packet that you cut short,
+and the relock that follows is counted in ``RELOCKS``. After a retrain request
+this record waits behind the result link's 2,048 bytes of training, so it
+reaches you about when your own training ends. If it arrives after your
+marker, the training that it asks for costs the framing once more (cause 2).
 
 The board notices a stopped forwarded clock when no clock edge has been seen
 for 500 control cycles (10 µs). From then on it does not wait for the clock

@@ -696,11 +696,20 @@ Receive
 The receiver brings up the host link in three stages. It first aligns each
 lane to the bit (the nibbles alternate between 0 and F) and to the nibble
 (``E`` found), then deskews the 12 lanes by up to three link words so that
-``E`` arrives on all lanes in one word. It then waits for an alignment
-marker. It is framed after two markers 4,096 words apart, and from then on a
-missing marker at its position is a framing loss. A loss of the forwarded
-clock, a framing loss or a CRC error returns the receiver to the first
-stage.
+``E`` arrives on all lanes in one word. Every lane searches its bit offset
+again each time the first stage starts, and the stage ends only when all 12
+lanes have locked anew. The receiver then waits for an alignment marker. It
+is framed after two markers 4,096 words apart. Until then a word that is
+neither a marker nor the same nibble on every lane (as training and idle
+words are) is a framing loss, and so is a second marker missing at its
+position. Once framed, a missing marker at its position is a framing loss.
+A loss of the forwarded clock, a framing loss, a CRC error or a refused
+picture start returns the receiver to the first stage. A CRC error and a
+refused picture start do so at once, without waiting for a marker, so your
+training is never parsed as packets. A retrain request through ``CONTROL``
+and a packet sent with no credit leave the receiver framed until your
+training reaches it, as the BCW search board interface document describes
+(Loss and relock).
 
 Packets are parsed by ``LENGTH`` and checked by their CRC word. Data are
 written into the window and CTU buffers as they arrive, before the CRC is
@@ -843,10 +852,13 @@ Loss handling
 When the board loses the forwarded clock, loses framing or sees a CRC
 error, it sends a link status record at once, ahead of any queued record.
 The record gives the cause, the last job number received intact and the
-host's last issued job number from the latest marker. While the receiver is
-down the board repeats the record with cause 5 (retrain request) every
-8,192 transmit word clocks (54.6 µs), so a status record lost on the
-result link does not leave the link down.
+host's last issued job number from the latest marker. Until link up the
+board repeats the record with cause 5 (retrain request) every 8,192
+transmit word clocks (54.6 µs) after the last status record, so a status
+record lost on the result link does not leave the link down. The repeat is
+held, and its interval restarts, while the lanes are aligned without
+framing, because you have then trained, and a repeat that reached you
+between your first marker and link up would make you train again.
 
 The control domain notices a stopped forwarded clock after 500 control
 cycles (10 µs) without a clock edge. It reports the loss on the result link
