@@ -921,6 +921,24 @@ module board_tb;
               $sformatf("repeats %0d bytes apart", repeats[1] - repeats[0]));
       end
     end
+
+    // the repeat holds while the lanes are aligned and comes back when they drop without link up
+    begin
+      int count_before;
+      bit seen;
+      rx_status = 3'b011;
+      wait_time(2);
+      scan_records();
+      count_before = records.size();
+      wait_time(70);
+      retrain_record_since(count_before, seen);
+      check(!seen, "no retrain request while the lanes are aligned");
+      rx_status = 3'b001;
+      count_before = records.size();
+      wait_time(70);
+      retrain_record_since(count_before, seen);
+      check(seen, "retrain request again once the lanes drop without link up");
+    end
     host_trains();
     begin
       int count_before;
