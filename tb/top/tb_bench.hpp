@@ -68,7 +68,7 @@ struct Record {
 
 // fault and scenario bookkeeping shared by host and checker
 enum class Fault { None, CrcGroup, LostJobs, DropCredit, ClockStop, ResetReceive, ResetTransmit, ResetCore, ParamCommit, LinkDown,
-                   ResetTransmitAimed };
+                   ResetTransmitAimed, RetrainRequest, BoardReset, CrcJobs, MarkerLost };
 
 struct FaultWindow {
   Fault kind = Fault::None;
@@ -104,6 +104,7 @@ class HostLink {
   bool replay_outstanding() const { return !missing_.empty() || !explicit_requests_.empty(); }
   int64_t last_link_up_time() const { return link_up_time_; }
   int64_t last_resume_time() const { return resume_time_; }
+  int64_t last_training_end() const { return trained_time_; }
 
   // CTUs finished and freed, and ring slots taken again
   struct SlotReuse {
@@ -130,6 +131,13 @@ class HostLink {
   int64_t credit_gap_limit = 0;
   bool replay_enabled = true;  // request missing result numbers again
   int64_t replay_delay = 0;    // wait before a request, in ps
+  bool retrain_restarts = false;   // a status record during training restarts the 2,048-word count
+  bool corrupt_jobs_crc = false;   // flip a CRC bit of a jobs packet after the first result
+  int corrupt_before_marker = 0;   // link words from that CRC word to the next marker, 0 for any
+  bool skip_marker = false;        // leave out the first marker after the first result
+  int spoil_marker = 0;            // flip a low bit of this marker after the training that follows the skip
+  int64_t status_wait_limit = 0;   // longest wait after training for link up or a status record, 0 for none
+  bool count_epoch_jobs = false;   // check the jobs total of each credit record against the jobs sent
 
  private:
   enum class Mode { Training, Waiting, Running };
@@ -179,9 +187,16 @@ class HostLink {
   int64_t waiting_since_ = 0;
   int64_t link_up_time_ = -1;
   int64_t resume_time_ = -1;
+  int64_t trained_time_ = -1;
+  int64_t status_wait_from_ = -1;
+  int markers_since_training_ = 0;
+  bool marker_skipped_ = false;
+  int64_t epoch_jobs_sent_ = 0;
+  bool epoch_jobs_reported_ = false;
   int64_t slot_wait_[2] = {-1, -1};
   int64_t ctu_wait_ = -1;
   int idle_left_ = 0;
+  int lead_idle_ = 0;
 
   // packet in flight
   std::deque<uint64_t> packet_;
@@ -297,6 +312,7 @@ class Bench {
   ResultLink result_link{*this};
   std::string test_name;
   int failures = 0;
+  int printed_failures = 0;
   int job_failures = 0;
   int latency_failures = 0;
   int warnings = 0;
@@ -324,6 +340,12 @@ class Bench {
   int64_t violation_start = -1;  // header of the column group sent past the credit
   int violation_checks = 0;
   int64_t clock_stop_time = -1, clock_restart_time = -1;
+  int64_t link_fault_time = -1;  // corrupted packet, left-out marker or retrain request
+  int64_t board_reset_start = -1, board_reset_release = -1;
+  bool first_result_checked = false;
+  int early_records[4] = {0, 0, 0, 0};  // by type, after the board reset and before the host trained
+  void restart_stream(uint64_t seed);
+  bool check_after_board_reset(const Record& r);
   int held_first = -1, held_last = -1;  // jobs of the packet that ended on the wire just before the clock stop
   struct AimedReset {
     int index = 0;            // result record the reset was aimed at

@@ -153,6 +153,18 @@ int tb_init(const char* case_path, const char* test, int seed, const char* model
     // words between packets, the CTU end's CRC word is 7 words and the job packet's 10 words before the stop.
     host.stop_after_words = 7;
     host.idle_percent = 0;
+  } else if (name == "reset_receive_clock_away" || name == "clock_watch_reset" || name == "reset_board_clock_stopped" ||
+             name == "clock_watch_board") {
+    host.retrain_restarts = true;
+    host.count_epoch_jobs = true;
+  } else if (name == "relock_crc_error" || name == "relock_marker_error" || name == "relock_retrain_request") {
+    host.retrain_restarts = true;
+    host.count_epoch_jobs = true;
+    host.status_wait_limit = 100 * tb::kMicrosecond;
+    host.corrupt_jobs_crc = name == "relock_crc_error";
+    host.corrupt_before_marker = name == "relock_crc_error" ? 700 : 0;
+    host.skip_marker = name == "relock_marker_error";
+    host.spoil_marker = name == "relock_marker_error" ? 2 : 0;
   } else if (name == "drop_credit") {
     host.drop_last_ctu_credit = true;
   } else if (name == "param_commit") {
@@ -234,6 +246,21 @@ void tb_clock_times(long long stop, long long restart) {
   bench->clock_restart_time = restart;
 }
 
+int tb_host_finished() { return bench->host.finished(); }
+
+int tb_resumes() { return bench->host.resumes(); }
+
+long long tb_link_fault_time() { return bench->link_fault_time; }
+
+void tb_set_link_fault_time(long long now) { bench->link_fault_time = now; }
+
+void tb_board_reset(long long start, long long release) {
+  bench->board_reset_start = start;
+  bench->board_reset_release = release;
+}
+
+void tb_restart_stream(int seed) { bench->restart_stream(uint64_t(seed)); }
+
 void tb_fail(const char* message) { bench->fail("%s", message); }
 
 void tb_note(const char* message) { bench->note("%s", message); }
@@ -256,7 +283,9 @@ void tb_check_counters(int jobs_received, int results_sent, int results_flagged,
   bool link_fault = name == "clock_stop" || name == "clock_stop_jobs" || name == "reset_receive" ||
                     name == "reset_core" || name == "crc_group" || name == "lost_status" || name == "lost_jobs" ||
                     name == "credit_violation" || name == "clock_loss_held" || name == "replay_draining" ||
-                    name == "clock_stop_held";
+                    name == "clock_stop_held" || name == "reset_receive_clock_away" || name == "clock_watch_reset" ||
+                    name == "clock_watch_board" || name == "relock_crc_error" || name == "relock_marker_error" ||
+                    name == "relock_retrain_request";
   bool transmit_reset = name == "reset_transmit" || name == "reset_transmit_end" || name == "reset_transmit_burst";
   int returned = 0;
   for (const tb::JobState& s : b.jobs) returned += !s.results.empty();
@@ -273,16 +302,29 @@ void tb_check_counters(int jobs_received, int results_sent, int results_flagged,
   if (link_fault && jobs_received > int(b.jobs.size()))
     b.fail("JOBS_RECEIVED is %d, more than the %zu jobs sent", jobs_received, b.jobs.size());
   bool crc_fault = name == "crc_group" || name == "lost_status" || name == "lost_jobs";
-  // The retrain cuts the group sent past the credit short, which the board may count as a CRC error.
-  if (name == "credit_violation" ? crc_errors > 1 : crc_fault ? crc_errors != 1 : crc_errors != 0)
+  crc_fault = crc_fault || name == "relock_crc_error";
+  // The retrain cuts the group sent past the credit short, which the board may count as a CRC error. What a
+  // retrain request counts when the host's training meets a framed receiver is left open.
+  if (name == "relock_retrain_request") {
+  } else if (name == "credit_violation" ? crc_errors > 1 : crc_fault ? crc_errors != 1 : crc_errors != 0) {
     b.fail("CRC_ERRORS is %d", crc_errors);
+  }
   if (!link_fault && framing_losses != 0) b.fail("FRAMING_LOSSES is %d", framing_losses);
+
+  // a CRC error returns the receiver to lane alignment, so the host's training is never parsed
+  if (name == "relock_crc_error" && framing_losses != 0)
+    b.fail("FRAMING_LOSSES is %d after a CRC error", framing_losses);
+  if (name == "relock_marker_error" && framing_losses < 1)
+    b.fail("FRAMING_LOSSES is %d after a marker left out", framing_losses);
   if (name == "credit_violation" && framing_losses < 1)
     b.fail("FRAMING_LOSSES is %d after a group sent past the credit", framing_losses);
   bool clock_fault = name == "clock_stop" || name == "clock_stop_jobs" || name == "clock_loss_held" ||
-                     name == "replay_draining" || name == "clock_stop_held";
+                     name == "replay_draining" || name == "clock_stop_held" || name == "reset_receive_clock_away" ||
+                     name == "clock_watch_reset" || name == "clock_watch_board";
   if (clock_fault && (clock_losses < 1 || relocks < 1))
     b.fail("clock stop left CLOCK_LOSSES %d and RELOCKS %d", clock_losses, relocks);
+  if ((name == "clock_watch_reset" || name == "clock_watch_board") && clock_losses != 1)
+    b.fail("CLOCK_LOSSES is %d for one loss of the forwarded clock", clock_losses);
   if (!clock_fault && clock_losses != 0) b.fail("CLOCK_LOSSES is %d", clock_losses);
   // CORE_CYCLES restarts at a core reset, PORT_BUSY does not
   if (core_cycles <= 0 || port_busy <= 0 || (name != "reset_core" && port_busy > core_cycles))

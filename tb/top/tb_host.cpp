@@ -232,6 +232,22 @@ bool HostLink::build_next_packet(int64_t now) {
         epoch_ctus_.back().end_job = job_cursor_;
         make_packet(0x4, payload);
         packet_jobs_ = indices;
+
+        // Spoil the CRC word of a jobs packet once a result has come back. Idle words ahead of the packet place
+        // its CRC word a set distance before a marker, and so the marker's position in the host's training.
+        if (corrupt_jobs_crc && bench_.results_total > 0) {
+          corrupt_jobs_crc = false;
+          int64_t to_marker = kMarkerInterval - (framed_words_ + packet_words_ - 2) % kMarkerInterval;
+          if (corrupt_before_marker > 0)
+            lead_idle_ = int((to_marker - corrupt_before_marker + kMarkerInterval) % kMarkerInterval);
+          int bit = int(random() % 32);
+          packet_.back() ^= 1ull << bit;
+          bench_.fault_open(Fault::CrcJobs, now);
+          bench_.link_fault_time = now;
+          bench_.status_deadline = now + 40 * kMicrosecond;
+          bench_.note("flipping bit %d of the CRC word of the packet of jobs %d to %d, sent after %d idle words",
+                      bit, c.jobs[size_t(indices.front())].number, c.jobs[size_t(indices.back())].number, lead_idle_);
+        }
         if (job_packets_++ == lost_jobs_target) {
           // drop the packet: its sequence number and job numbers are used up
           for (int i : indices) {
@@ -293,6 +309,7 @@ void HostLink::finish_packet(int64_t now) {
       if (s.issued < 0) s.issued = now;
     }
     if (!packet_jobs_.empty()) {
+      epoch_jobs_sent_ += int64_t(packet_jobs_.size());
       if (bench_.verbose)
         bench_.note("jobs %d to %d issued at %.1f us", bench_.test_case.jobs[size_t(packet_jobs_.front())].number,
                     bench_.test_case.jobs[size_t(packet_jobs_.back())].number, double(now) / kMicrosecond);
@@ -336,10 +353,15 @@ void HostLink::resume(int64_t now, const Record& r) {
   sent_ctus_ = freed_ctus_ = uint16_t(r.u16(6));
   if (sent_groups_[0] || sent_groups_[1] || sent_ctus_)
     bench_.fail("credit epoch %d starts with totals %u %u %u", epoch_, sent_groups_[0], sent_groups_[1], sent_ctus_);
+  if (count_epoch_jobs && r.u16(8) != 0)
+    bench_.fail("credit epoch %d starts with %u jobs received, none sent in it", epoch_, r.u16(8));
+  epoch_jobs_sent_ = 0;
+  epoch_jobs_reported_ = false;
   epoch_ctus_.clear();
   epoch_groups_[0].clear();
   epoch_groups_[1].clear();
-  for (Fault kind : {Fault::LinkDown, Fault::CrcGroup, Fault::LostJobs}) bench_.fault_close(kind, now);
+  for (Fault kind : {Fault::LinkDown, Fault::CrcGroup, Fault::LostJobs, Fault::CrcJobs, Fault::MarkerLost})
+    bench_.fault_close(kind, now);
   if (item_ != Item::Picture && item_ != Item::Done) {
     next_group_[0] = next_group_[1] = group_low(ctu_column_);
     for (int list = 0; list < 2; list++) std::fill(group_sent_[list].begin(), group_sent_[list].end(), -1);
@@ -363,15 +385,21 @@ uint64_t HostLink::next_word(int64_t now) {
         replay_due_ = now;
         packet_.clear();
       } else if (!packet_.empty()) {
-        bench_.note("retrain cuts a packet of type %d short", packet_type_);
+        bench_.note("retrain cuts a packet of type %d short, %lld words before a marker", packet_type_,
+                    (long long)(kMarkerInterval - framed_words_ % kMarkerInterval));
         finish_packet(now);
         packet_.clear();
       }
       if (mode_ == Mode::Running) bench_.fault_open(Fault::LinkDown, now);
+      lead_idle_ = 0;
       mode_ = Mode::Training;
       train_words_ = 0;
       train_phase_ = 0;
       trainings_++;
+    } else if (retrain_restarts) {
+      // count the 2,048 words again from the next 16-word boundary of the sequence
+      train_words_ = train_phase_ == 0 ? 0 : train_phase_ - 16;
+      bench_.note("status record during training, training 2,048 words from the next boundary");
     }
   }
 
@@ -388,13 +416,45 @@ uint64_t HostLink::next_word(int64_t now) {
       new_epoch_seen_ = false;
       reference_epoch_ = epoch_;
       waiting_since_ = now;
+      trained_time_ = now;
+      status_wait_from_ = now;
+      markers_since_training_ = 0;
       bench_.note("training done after %lld words, markers follow", (long long)train_words_);
     }
     return word;
   }
 
+  // A receiver that is down after the host's training must report it, so the host never waits for nothing.
+  if (mode_ == Mode::Waiting && status_wait_limit > 0 && status_wait_from_ >= 0 && !link_up_seen_ &&
+      now - status_wait_from_ > status_wait_limit) {
+    bench_.fail("no link up and no status record within %.0f us of the end of training at %.1f us, although "
+                "framing takes two markers 27.3 us apart and a receiver that is down repeats cause 5 every 54.6 us",
+                double(status_wait_limit) / kMicrosecond, double(status_wait_from_) / kMicrosecond);
+    status_wait_from_ = -1;
+  }
+
+  // leave one marker out once a result has come back, sending the next packet word in its place
+  bool marker_due = framed_words_++ % kMarkerInterval == 0;
+  if (marker_due && skip_marker && mode_ == Mode::Running && bench_.results_total > 0) {
+    skip_marker = false;
+    marker_due = false;
+    marker_skipped_ = true;
+    bench_.fault_open(Fault::MarkerLost, now);
+    bench_.link_fault_time = now;
+    bench_.status_deadline = now + 40 * kMicrosecond;
+    bench_.note("leaving out the marker with job %d", last_issued_ & 0xFFFF);
+  }
+
   // insert an alignment marker every 4,096 words
-  if (framed_words_++ % kMarkerInterval == 0) {
+  if (marker_due) {
+    markers_since_training_++;
+    uint64_t pattern = kMarker;
+    if (marker_skipped_ && spoil_marker > 0 && markers_since_training_ == spoil_marker) {
+      int bit = int(random() % 32);
+      pattern ^= 1ull << bit;
+      spoil_marker = 0;
+      bench_.note("flipping bit %d of marker %d after training", bit, markers_since_training_);
+    }
     bench_.markers.push_back({now, last_issued_ & 0xFFFF});
     if (held_for_marker_ && mode_ == Mode::Running) {
       // Idle words behind the marker carry it through the receive pipeline before the clock stops.
@@ -403,7 +463,7 @@ uint64_t HostLink::next_word(int64_t now) {
       bench_.status_deadline = now + 20 * kMicrosecond;
       bench_.note("marker with job %d sent after the dropped packet, stopping the clock", last_issued_ & 0xFFFF);
     }
-    return kMarker | (uint64_t(last_issued_ & 0xFFFF) << 32);
+    return pattern | (uint64_t(last_issued_ & 0xFFFF) << 32);
   }
 
   // hold packets between a dropped job packet and the clock stop
@@ -433,6 +493,10 @@ uint64_t HostLink::next_word(int64_t now) {
       return 0;
     }
     if (!build_next_packet(now) || packet_.empty()) return 0;
+  }
+  if (lead_idle_ > 0) {
+    lead_idle_--;
+    return 0;
   }
   uint64_t word = packet_.front();
   packet_.pop_front();
@@ -617,6 +681,13 @@ void HostLink::on_credit(const Record& r) {
     return;
   }
   if (epoch != accounting_epoch_) return;
+
+  // the jobs total counts only jobs received in this epoch
+  if (count_epoch_jobs && !epoch_jobs_reported_ && int16_t(uint16_t(epoch_jobs_sent_) - r.u16(8)) < 0) {
+    epoch_jobs_reported_ = true;
+    bench_.fail("credit record of epoch %d counts %u jobs received, %lld sent in the epoch", epoch, r.u16(8),
+                (long long)epoch_jobs_sent_);
+  }
 
   // a total may never pass what was sent
   if (int16_t(sent_groups_[0] - groups0) < 0 || int16_t(sent_groups_[1] - groups1) < 0 ||

@@ -178,7 +178,7 @@ bool Bench::load(const std::string& case_path, const std::string& test, uint64_t
 
 void Bench::fail(const char* format, ...) {
   failures++;
-  if (failures > 200) return;
+  if (++printed_failures > 200) return;
   va_list args;
   va_start(args, format);
   std::printf("[tb] ERROR: ");
@@ -247,6 +247,7 @@ bool Bench::issued_during(Fault kind, int64_t issued) const {
 }
 
 void Bench::on_record(const Record& r) {
+  if (!check_after_board_reset(r)) return;
   for (int i = 0; i < 24; i++) {
     int first_reserved = r.type == 1 ? 20 : r.type == 2 ? (r.u8(2) == 7 ? 11 : 7) : 13;
     if (i >= first_reserved && i < 20 && r.bytes[i] != 0) {
@@ -262,7 +263,7 @@ void Bench::on_record(const Record& r) {
     last_result_time = r.time;
     auto found = job_by_number.find(int(r.u16(2)));
     if (found == job_by_number.end()) {
-      fail("result for unknown job %u", r.u16(2));
+      fail_job("result for unknown job %u", r.u16(2));
       return;
     }
     size_t index = found->second.front();

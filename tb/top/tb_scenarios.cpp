@@ -2,6 +2,7 @@
 #include <algorithm>
 #include <cmath>
 #include <cstdlib>
+#include <new>
 
 #include "tb_bench.hpp"
 
@@ -147,7 +148,82 @@ void Bench::check_refusal(const Record& r) {
     if (jobs[index].results.empty()) jobs[index].lost_on_result_link = true;
 }
 
+// Restart the host from job 0 behind a board reset, keeping its settings. Nothing of the earlier stream is
+// owed any more, so its jobs and result numbers are forgotten.
+void Bench::restart_stream(uint64_t seed) {
+  HostLink settings(host);
+  host.~HostLink();
+  new (&host) HostLink(*this);
+  host.pace_percent = settings.pace_percent;
+  host.idle_percent = settings.idle_percent;
+  host.idle_max = settings.idle_max;
+  host.credit_gap_limit = settings.credit_gap_limit;
+  host.retrain_restarts = settings.retrain_restarts;
+  host.status_wait_limit = settings.status_wait_limit;
+  host.count_epoch_jobs = settings.count_epoch_jobs;
+  host.start(seed);
+
+  jobs.assign(test_case.jobs.size(), JobState());
+  markers.clear();
+  records_by_sequence.clear();
+  next_sequence = 0;
+  results_total = flagged_results = duplicate_results = missing_results = 0;
+  last_result_time = status_deadline = credit_deadline = repeat_deadline = -1;
+  first_result_checked = false;
+  note("host restarted from job %d", test_case.jobs.empty() ? 0 : test_case.jobs.front().number);
+}
+
+// After a board reset and until the host has trained, only status records of causes 1 and 5 and credit records
+// at zero may come. The first result after it carries number 0. Returns false for a record that the host must not
+// see.
+bool Bench::check_after_board_reset(const Record& r) {
+  if (board_reset_release < 0 || r.time < board_reset_release) return true;
+  double after = us(r.time - board_reset_release);
+  if (host.last_training_end() < 0) {
+    if (r.type == 2 && r.u8(2) != 1 && r.u8(2) != 5) {
+      fail("status record of cause %u (last good job %u, host job %u) %.1f us after the board reset, before the "
+           "host trained", r.u8(2), r.u16(3), r.u16(5), after);
+    } else if (r.type == 3 && (r.u16(2) || r.u16(4) || r.u16(6) || r.u16(8) || r.u16(11))) {
+      if (early_records[3]++ == 0)
+        fail("credit record %.1f us after the board reset with totals %u %u %u, %u jobs and next result %u", after,
+             r.u16(2), r.u16(4), r.u16(6), r.u16(8), r.u16(11));
+      return false;
+    } else if (r.type == 1) {
+      if (early_records[1]++ == 0)
+        fail("result of job %u, number %u, %.1f us after the board reset, before the host trained", r.u16(2),
+             r.u16(18), after);
+      return false;
+    }
+    return true;
+  }
+  if (r.type == 1 && !first_result_checked) {
+    first_result_checked = true;
+    if (r.u16(18) != 0) fail("first result after the board reset has number %u, not 0", r.u16(18));
+  }
+  return true;
+}
+
 void Bench::finish_scenario(int64_t now) {
+  if (early_records[1] > 1 || early_records[3] > 1)
+    fail("%d results and %d credit records not at zero came after the board reset before the host trained",
+         early_records[1], early_records[3]);
+
+  // One loss of the forwarded clock gives one cause-1 record, also across a reset taken while it is away. After
+  // a board reset only the later stop counts.
+  if (test_name == "clock_watch_reset" || test_name == "clock_watch_board") {
+    bool board = test_name == "clock_watch_board";
+    int losses = 0, early = 0;
+    for (const Record& r : statuses) {
+      if (r.u8(2) != 1 || (board && r.time < board_reset_release)) continue;
+      losses++;
+      if (r.time < clock_stop_time) early++;
+      note("cause-1 record at %.1f us", us(r.time));
+    }
+    if (losses != 1) fail("%d status records of cause 1 for one loss of the forwarded clock", losses);
+    if (board && early > 0)
+      fail("%d status records of cause 1 after the board reset, before the forwarded clock stopped again", early);
+  }
+
   if (test_name == "reset_transmit_end") {
     report_aimed_resets();
     if (duplicate_results > 0 && host.replays_sent() == 0)

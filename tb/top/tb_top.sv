@@ -35,6 +35,12 @@ module tb_top;
   import "DPI-C" function int tb_result_start_good(input int index);
   import "DPI-C" function void tb_aimed_reset(input int index, input longint sclk, input longint stop);
   import "DPI-C" function void tb_clock_times(input longint stop, input longint restart);
+  import "DPI-C" function int tb_host_finished();
+  import "DPI-C" function int tb_resumes();
+  import "DPI-C" function longint tb_link_fault_time();
+  import "DPI-C" function void tb_set_link_fault_time(input longint now);
+  import "DPI-C" function void tb_board_reset(input longint start, input longint release_time);
+  import "DPI-C" function void tb_restart_stream(input int seed);
   import "DPI-C" function void tb_fail(input string message);
   import "DPI-C" function void tb_note(input string message);
   import "DPI-C" function void tb_check_counters(input int jobs_received, input int results_sent,
@@ -51,6 +57,8 @@ module tb_top;
   localparam int FAULT_RESET_CORE = 7;
   localparam int FAULT_PARAM_COMMIT = 8;
   localparam int FAULT_RESET_TRANSMIT_AIMED = 10;
+  localparam int FAULT_RETRAIN_REQUEST = 11;
+  localparam int FAULT_BOARD_RESET = 12;
 
   // register addresses
   localparam logic [15:0] REG_ID = 16'h000;
@@ -61,6 +69,7 @@ module tb_top;
   localparam logic [15:0] REG_IRQ_STATUS = 16'h014;
   localparam logic [15:0] REG_IRQ_ENABLE = 16'h018;
   localparam logic [15:0] REG_JOBS_RECEIVED = 16'h020;
+  localparam logic [15:0] REG_CLOCK_LOSSES = 16'h034;
   localparam logic [15:0] REG_CORE_CYCLES = 16'h040;
   localparam logic [15:0] REG_SPI_ERRORS = 16'h064;
   localparam logic [15:0] REG_PARAM_COMMIT = 16'h0F0;
@@ -363,6 +372,105 @@ module tb_top;
     tb_fault_close(FAULT_RESET_TRANSMIT_AIMED, $time);
   endtask
 
+  // board controller setup
+  task automatic board_setup();
+    longint write_value;
+    int release_number;
+    expect_register(REG_ID, 32'hFFFFFFFF, 32'h42435701);
+    release_number = tb_window_rows() == 224 ? 2 : 1;
+    expect_register(REG_IMAGE, 32'h0000FF01, release_number << 8);
+    expect_register(REG_STATUS, 32'h1, 32'h1);
+    for (int i = 0; i < tb_setup_count(); i++) begin
+      write_value = tb_setup_write(i);
+      spi_write(write_value[47:32], write_value[31:0]);
+    end
+    spi_write(REG_PARAM_COMMIT, 32'hF);
+    spi_write(REG_IRQ_ENABLE, 32'h3);
+    spi_write(REG_CONTROL, 32'h5);
+    note($sformatf("%0d parameter registers written and committed", tb_setup_count()));
+    tb_hold_traffic(0);
+  endtask
+
+  // stop and restart the forwarded clock between host words
+  task automatic stop_clock(output longint stop);
+    clock_run = 1'b0;
+    wait (clock_stopped);
+    stop = $time;
+    tb_fault_open(FAULT_CLOCK_STOP, $time);
+    tb_clock_times(stop, -1);
+  endtask
+
+  task automatic restart_clock(input longint stop, output longint start);
+    clock_run = 1'b1;
+    start = $time;
+    tb_clock_times(stop, start);
+    note("forwarded clock restarted");
+  endtask
+
+  // Wait up to 2 ms from a link fault for link up and the first credit of a new epoch.
+  task automatic wait_relock(input longint start, input int links, input int resumes, input string fault);
+    logic [31:0] data;
+    string missing;
+    while ((tb_link_up_count() == links || tb_resumes() == resumes) && $time - start < 2000000000) #1000000;
+    if (tb_link_up_count() != links && tb_resumes() != resumes) begin
+      note($sformatf("link up and a new credit epoch %0.1f us after %s", ($time - start) / 1.0e6, fault));
+      return;
+    end
+    spi_read(REG_STATUS, data);
+    missing = tb_link_up_count() == links ? "link up" : "new credit epoch";
+    tb_fail($sformatf("no %s within 2 ms of %s (STATUS 0x%02x)", missing, fault, data[4:0]));
+  endtask
+
+  // After a board reset and until the host has trained, every counter but CORE_CYCLES and every lane monitor
+  // reads 0.
+  task automatic expect_counters_clear();
+    logic [31:0] data;
+    for (logic [15:0] address = 16'h020; address <= 16'h064; address += 16'h4) begin
+      if (address == REG_CORE_CYCLES || address == 16'h050) continue;
+      spi_read(address, data);
+      if (data == 0) continue;
+      if (address >= 16'h054 && address <= 16'h05C)
+        tb_fail($sformatf("LANE_MONITOR at 0x%03x reads 0x%08x after the board reset, before the host trained",
+                          address, data));
+      else
+        tb_fail($sformatf("counter 0x%03x reads %0d after the board reset, before the host trained", address, data));
+    end
+  endtask
+
+  // Board reset with the forwarded clock stopped
+  // The host restarts its stream from job 0 behind the reset. The controller sets the board up again while the
+  // clock is still away and reads every counter first.
+  task automatic board_reset_clock_away(input longint stop, input longint away);
+    longint start;
+    longint release_time;
+    start = $time;
+    tb_fault_open(FAULT_BOARD_RESET, $time);
+    note("board reset asserted with the forwarded clock stopped");
+    rst_n = 1'b0;
+    #2000000;
+    release_time = $time;
+    tb_board_reset(start, release_time);
+    tb_restart_stream(seed + 1000);
+    rst_n = 1'b1;
+    note("board reset released, the host starts again from job 0");
+    fork
+      begin
+        #(start + away - $time);
+        clock_run = 1'b1;
+        tb_clock_times(stop, $time);
+        tb_fault_close(FAULT_BOARD_RESET, $time);
+        note("forwarded clock restarted");
+      end
+    join_none
+    #20000000;
+    expect_counters_clear();
+    board_setup();
+    wait (clock_run);
+  endtask
+
+  // The link and reset scenarios below keep the run going until their own checks end.
+  bit scenario_open = 1'b0;
+
   // scenario actions in mid-traffic
   task automatic run_scenario();
     logic [31:0] data;
@@ -488,6 +596,100 @@ module tb_top;
         domain_reset(0, FAULT_RESET_RECEIVE);
       end
 
+      // Receive reset 25 us into a stop of the forwarded clock, which returns 30 us after the write. The first
+      // scenario stops the clock once the whole stream is sent and two results are back, the second in mid-stream.
+      "reset_receive_clock_away", "clock_watch_reset": begin
+        longint stop;
+        int resumes;
+        scenario_open = 1'b1;
+        if (test_name == "reset_receive_clock_away") begin
+          while (!(tb_host_finished() && tb_results() >= 2) && !tb_done()) #100000;
+        end else begin
+          wait_jobs(third);
+        end
+        links = tb_link_up_count();
+        resumes = tb_resumes();
+        stop_clock(stop);
+        note($sformatf("forwarded clock stopped with %0d results back", tb_results()));
+        #25000000;
+        tb_fault_open(FAULT_RESET_RECEIVE, $time);
+        note("resetting the receive domain with the forwarded clock away");
+        spi_write(REG_DOMAIN_RESET, 32'h1);
+        #30000000;
+
+        // the receive side stays held in reset while its clock is away
+        spi_read(REG_DOMAIN_RESET, data);
+        if (!data[0]) tb_fail("DOMAIN_RESET shows the receive reset ended while the forwarded clock is away");
+        spi_read(REG_CLOCK_LOSSES, data);
+        note($sformatf("CLOCK_LOSSES reads %0d before the clock returns", data));
+        if (test_name == "clock_watch_reset" && data != 1)
+          tb_fail($sformatf("CLOCK_LOSSES reads %0d for one loss of the forwarded clock, before it returned", data));
+        restart_clock(stop, start);
+        wait_relock(start, links, resumes, "the clock restart");
+        spi_read(REG_DOMAIN_RESET, data);
+        if (data[0]) tb_fail("DOMAIN_RESET still shows the receive reset after the relock");
+        tb_fault_close(FAULT_RESET_RECEIVE, $time + 5000000);
+        tb_fault_close(FAULT_CLOCK_STOP, $time + 5000000);
+      end
+
+      // The host reboots: its clock stops in mid-stream, rst_n is pulled low 1 to 30 us later, and the clock
+      // returns 150 us after that. The clock watch scenario resets 15 us into the stop, after the loss was
+      // reported, and stops the clock once more in the new stream.
+      "reset_board_clock_stopped", "clock_watch_board": begin
+        longint stop;
+        int resumes;
+        scenario_open = 1'b1;
+        wait_jobs(third);
+        stop_clock(stop);
+        note("forwarded clock stopped, the host reboots");
+        if (test_name == "clock_watch_board") #15000000;
+        else #(longint'($urandom_range(30, 1)) * 1000000);
+        tb_fault_close(FAULT_CLOCK_STOP, $time);
+        board_reset_clock_away(stop, 150000000);
+        if (test_name == "clock_watch_board") begin
+          third = longint'(tb_job_count() / 3);
+          wait_jobs(third);
+          links = tb_link_up_count();
+          resumes = tb_resumes();
+          stop_clock(stop);
+          note("forwarded clock stopped again in the new stream");
+          #50000000;
+          restart_clock(stop, start);
+          wait_relock(start, links, resumes, "the clock restart");
+          tb_fault_close(FAULT_CLOCK_STOP, $time + 5000000);
+        end
+      end
+
+      // The host spoils a jobs packet's CRC or leaves a marker out and follows the status records.
+      "relock_crc_error", "relock_marker_error": begin
+        int resumes;
+        string fault;
+        scenario_open = 1'b1;
+        fault = "the missing marker";
+        if (test_name == "relock_crc_error") fault = "the CRC error";
+        while (tb_link_fault_time() < 0 && !tb_done()) #1000000;
+        links = tb_link_up_count();
+        resumes = tb_resumes();
+        if (tb_link_fault_time() < 0) tb_fail("the host link fault was never made");
+        else wait_relock(tb_link_fault_time(), links, resumes, fault);
+      end
+
+      // retrain request through CONTROL in mid-stream
+      "relock_retrain_request": begin
+        int resumes;
+        scenario_open = 1'b1;
+        while (!tb_host_finished() && !tb_done()) #100000;
+        links = tb_link_up_count();
+        resumes = tb_resumes();
+        tb_fault_open(FAULT_RETRAIN_REQUEST, $time);
+        note("requesting a retrain through CONTROL");
+        spi_write(REG_CONTROL, 32'h7);
+        start = $time;
+        tb_set_link_fault_time(start);
+        wait_relock(start, links, resumes, "the retrain request");
+        tb_fault_close(FAULT_RETRAIN_REQUEST, $time + 5000000);
+      end
+
       "reset_transmit": begin
         wait_jobs(third);
         domain_reset(1, FAULT_RESET_TRANSMIT);
@@ -516,16 +718,15 @@ module tb_top;
 
       default: ;
     endcase
+    scenario_open = 1'b0;
   endtask
 
   // main sequence
   initial begin : main
     logic [31:0] data;
     logic [31:0] counters[9];
-    longint write_value;
     longint limit;
     int failures;
-    int release_number;
     int pace;
     logic [95:0] progress;
     longint progress_time;
@@ -548,6 +749,14 @@ module tb_top;
       fraction_skew[lane] = 60 * $urandom_range(3, 0);
       lane_history[lane] = '0;
     end
+
+    // The CRC scenario runs without lane skew, where a retrain in the middle of the host's training can align
+    // the lanes on a misread training sequence.
+    if (test_name == "relock_crc_error")
+      for (int lane = 0; lane < 12; lane++) begin
+        whole_skew[lane] = 0;
+        fraction_skew[lane] = 0;
+      end
     ppm_offset = real'($urandom_range(160, 0)) - 80.0;
     ppm_wander = 20.0;
     wander_period = 200.0e6 + real'($urandom_range(200, 0)) * 1.0e6;
@@ -569,19 +778,7 @@ module tb_top;
 
     // board controller setup
     #20000000;
-    expect_register(REG_ID, 32'hFFFFFFFF, 32'h42435701);
-    release_number = tb_window_rows() == 224 ? 2 : 1;
-    expect_register(REG_IMAGE, 32'h0000FF01, release_number << 8);
-    expect_register(REG_STATUS, 32'h1, 32'h1);
-    for (int i = 0; i < tb_setup_count(); i++) begin
-      write_value = tb_setup_write(i);
-      spi_write(write_value[47:32], write_value[31:0]);
-    end
-    spi_write(REG_PARAM_COMMIT, 32'hF);
-    spi_write(REG_IRQ_ENABLE, 32'h3);
-    spi_write(REG_CONTROL, 32'h5);
-    note($sformatf("%0d parameter registers written and committed", tb_setup_count()));
-    tb_hold_traffic(0);
+    board_setup();
 
     fork
       run_scenario();
@@ -592,7 +789,7 @@ module tb_top;
     limit = timeout_us * 1000000;
     progress = {tb_jobs_issued(), 32'(tb_results())};
     progress_time = $time;
-    while (!tb_done() && $time < limit && $time - progress_time < 3000000000) begin
+    while ((!tb_done() || scenario_open) && $time < limit && $time - progress_time < 3000000000) begin
       #1000000;
       if ($time % 200000000 < 1000000)
         note($sformatf("%0d of %0d jobs sent, %0d results", tb_jobs_issued(), tb_job_count(), tb_results()));
@@ -601,6 +798,7 @@ module tb_top;
         progress_time = $time;
       end
     end
+    if (scenario_open) tb_fail("stopped before the scenario's own checks had ended");
     if (!tb_done()) tb_fail($sformatf("stopped at %0.1f us with %0d of %0d jobs sent and %0d results", $realtime / 1.0e6,
                                       tb_jobs_issued(), tb_job_count(), tb_results()));
     #20000000;

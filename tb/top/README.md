@@ -42,6 +42,9 @@ random values.
 On any link status record other than link up (cause 4) and a refused replay (cause 7), the host cuts the packet in
 progress, trains again and waits as at power-up. It then resumes with the first CTU whose end it had not sent, sending that CTU's whole window as at a row
 start, its samples and the jobs it had not issued. The packet sequence number restarts at 0 after each training.
+A record that arrives while the host trains changes nothing, unless `HostLink::retrain_restarts` is set. The host
+then trains for 2,048 words again, counted from the next 16-word boundary of its sequence, as the interface asks of a
+host that retrains on every status record.
 
 The host follows the result sequence numbers (bytes 18 and 19 of a result record). A result whose number it has
 already received is a duplicate, which it counts and discards before any check. A number that a later result skips,
@@ -79,6 +82,13 @@ Scenarios drive the sequence numbers and replays through these members of `HostL
 | `HostLink::slot_reuses` | Every column group that took the ring slot of an earlier group of the epoch, with the earlier group and the time the host began to wait for the slot |
 | `HostLink::report_ctu_order(require)` | Print the order in which the epoch's CTUs finished and were freed and the slots taken again after an overtaken CTU was freed, and fail unless a CTU overtook another when `require` is set |
 | `Bench::markers` | Every alignment marker sent, with its time and job number |
+| `HostLink::retrain_restarts` | Train 2,048 words again on a status record that arrives during training (false) |
+| `HostLink::count_epoch_jobs` | Fail when a credit record counts more jobs received than the host sent in its epoch, or a new epoch starts above 0 (false) |
+| `HostLink::status_wait_limit` | Fail when link up and every status record stay away this long, in ps, after the host's training (0, none) |
+| `HostLink::last_training_end()` | Time at which the host's last training ended, or -1 |
+| `HostLink::corrupt_jobs_crc` | Flip one bit in bits 31:0 of the CRC word of the first jobs packet after the first result, once (false) |
+| `HostLink::corrupt_before_marker` | Send idle words ahead of that packet so that its CRC word leaves this many link words before a marker (0, no aim) |
+| `Bench::link_fault_time` | Time of the corrupted jobs packet or the retrain request, -1 before it |
 
 | Setting | Value |
 |---|---|
@@ -124,10 +134,14 @@ Scenarios drive the sequence numbers and replays through these members of `HostL
 | `reset_transmit_burst` | Four transmit resets, each written about 1.5 us after the previous one has ended | Every job returned once, RESULTS_SENT one per job |
 | `replay_draining` | The forwarded clock stops for 15 us inside CTU 1's last job packet while CTU 0's 128 by 128 CU runs, and the first `LINK_LOSS` result after the clock returns is spoiled on the result lanes | One replay request, ended on the wire after link up and before the new epoch's first credit, the result back once with `LINK_LOSS`, no further training, RESULTS_RESENT counted |
 | `ctu_overtake` | CTU 1's 8 by 8 CU stops after pass 2 while CTU 0's four-pass 128 by 128 CU runs | CTU 1 finishes before CTU 0 and is freed after it, and the ring slots of CTU 0's groups are taken again only after CTU 0 is freed |
+| `reset_receive_clock_away` | Once every job is sent and two results are back, the forwarded clock stops. 25 us later DOMAIN_RESET bit 0 is written, and the clock returns 30 us after the write | DOMAIN_RESET shows the receive reset in progress until the clock returns, link up and a new credit epoch within 2 ms of the return, every job returned once, searched or flagged, the new epoch's credit records counting only the jobs sent in it, and a CTU freed only after its results |
+| `relock_crc_error` | With no lane skew, one bit in bits 31:0 of the CRC word of the first jobs packet after the first result is flipped. The CRC word leaves 700 link words before a marker, so that the marker falls about 4.2 us into the host's training. The host trains again on every status record | Link up and a new credit epoch within 2 ms of the packet, link up or a status record within 100 us of the end of every training, every job returned once, CRC_ERRORS 1 and FRAMING_LOSSES 0 |
 
 The first twelve scenarios of the table run on `mixed_random_ra`. `credit_violation` and `ctu_overtake` run on `ctu_order`, whose host
 waits for a ring slot, `replay_draining` on `page_contention`, whose large CU keeps the board draining well after the
-relock, and the other link scenarios on `small_nobcw_stream`, which meets the 500 us limit.
+relock, `reset_receive_clock_away` on `crossfade_ra`, whose host has sent every job while results are still owed,
+`relock_crc_error` on `mixed_random_ra`, and the other link scenarios on `small_nobcw_stream`, which meets the 500 us
+limit.
 
 ## Other runs
 
