@@ -674,7 +674,8 @@ module tb_top;
         else wait_relock(tb_link_fault_time(), links, resumes, fault);
       end
 
-      // retrain request through CONTROL in mid-stream
+      // Request a retrain through CONTROL once every job is sent, so that the host is between packets when it
+      // trains and its training reaches a framed receiver as packet headers.
       "relock_retrain_request": begin
         int resumes;
         scenario_open = 1'b1;

@@ -88,7 +88,9 @@ Scenarios drive the sequence numbers and replays through these members of `HostL
 | `HostLink::last_training_end()` | Time at which the host's last training ended, or -1 |
 | `HostLink::corrupt_jobs_crc` | Flip one bit in bits 31:0 of the CRC word of the first jobs packet after the first result, once (false) |
 | `HostLink::corrupt_before_marker` | Send idle words ahead of that packet so that its CRC word leaves this many link words before a marker (0, no aim) |
-| `Bench::link_fault_time` | Time of the corrupted jobs packet or the retrain request, -1 before it |
+| `HostLink::skip_marker` | Leave out the first marker after the first result, sending the next word of the stream in its place, once (false) |
+| `HostLink::spoil_marker` | Flip one bit in bits 31:0 of this marker, counted from 1 after the training that follows the left-out marker (0, none) |
+| `Bench::link_fault_time` | Time of the corrupted jobs packet, the left-out marker or the retrain request, -1 before it |
 
 | Setting | Value |
 |---|---|
@@ -136,11 +138,13 @@ Scenarios drive the sequence numbers and replays through these members of `HostL
 | `ctu_overtake` | CTU 1's 8 by 8 CU stops after pass 2 while CTU 0's four-pass 128 by 128 CU runs | CTU 1 finishes before CTU 0 and is freed after it, and the ring slots of CTU 0's groups are taken again only after CTU 0 is freed |
 | `reset_receive_clock_away` | Once every job is sent and two results are back, the forwarded clock stops. 25 us later DOMAIN_RESET bit 0 is written, and the clock returns 30 us after the write | DOMAIN_RESET shows the receive reset in progress until the clock returns, link up and a new credit epoch within 2 ms of the return, every job returned once, searched or flagged, the new epoch's credit records counting only the jobs sent in it, and a CTU freed only after its results |
 | `relock_crc_error` | With no lane skew, one bit in bits 31:0 of the CRC word of the first jobs packet after the first result is flipped. The CRC word leaves 700 link words before a marker, so that the marker falls about 4.2 us into the host's training. The host trains again on every status record | Link up and a new credit epoch within 2 ms of the packet, link up or a status record within 100 us of the end of every training, every job returned once, CRC_ERRORS 1 and FRAMING_LOSSES 0 |
+| `relock_marker_error` | After the first result the host leaves one marker out. Its second marker after the training that follows has one bit wrong in bits 31:0, and every later marker is good | Link up and a new credit epoch within 2 ms of the left-out marker, link up or a status record within 100 us of the end of every training, every job returned once, CRC_ERRORS 0 and FRAMING_LOSSES at least 1 |
+| `relock_retrain_request` | Once the host has sent every job, with results still owed, CONTROL bit 1 is written, so the host's training meets a framed receiver between packets | Link up and a new credit epoch within 2 ms of the write, link up or a status record within 100 us of the end of every training, every job returned once |
 
 The first twelve scenarios of the table run on `mixed_random_ra`. `credit_violation` and `ctu_overtake` run on `ctu_order`, whose host
 waits for a ring slot, `replay_draining` on `page_contention`, whose large CU keeps the board draining well after the
 relock, `reset_receive_clock_away` on `crossfade_ra`, whose host has sent every job while results are still owed,
-`relock_crc_error` on `mixed_random_ra`, and the other link scenarios on `small_nobcw_stream`, which meets the 500 us
+the three `relock_` scenarios on `mixed_random_ra`, and the other link scenarios on `small_nobcw_stream`, which meets the 500 us
 limit.
 
 ## Other runs
