@@ -1753,7 +1753,9 @@ replay buffer holds every result, so a late request, which depends on
 timing alone, is not modelled. A replay and the record queue take turns
 freely. The periodic credit record, the repeated status record and a
 repeated replay request fire only when they can change what the host knows,
-which stands for their timers.
+which stands for their timers. No fault hits the training or a marker, so
+the framing losses that the receiver reports before link up, and the
+retraining that they ask for, are not modelled.
 
 With two faults the model explores 17,334,866 states in 48 s on four
 threads. Its liveness proof at that size runs past five minutes, so

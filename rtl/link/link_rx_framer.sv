@@ -48,7 +48,7 @@ module link_rx_framer (
 
   assign out_word_next = word_late;
 
-  // The lanes still show aligned in the cycle after a retrain.
+  // ignore the aligned flag in the cycle after a retrain, which still shows it
   assign lanes_ready = aligned && !retrain;
 
   // Framing is declared at the second marker 4,096 words after the first, and
