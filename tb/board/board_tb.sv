@@ -905,6 +905,10 @@ module board_tb;
     check(status_at >= 0, "status record sent");
     check(results_before < 12, $sformatf("status record ahead of queued results (%0d before it)", results_before));
 
+    // clear the first record's interrupt, which the repeats must set again
+    write_register(16'h014, 32'h1);
+    expect_register(16'h014, 32'd0, "IRQ_STATUS cleared before the first repeat");
+
     // retrain requests repeat every 8,192 bytes until the host trains
     wait_time(120);
     scan_records();
@@ -921,6 +925,7 @@ module board_tb;
               $sformatf("repeats %0d bytes apart", repeats[1] - repeats[0]));
       end
     end
+    expect_register(16'h014, 32'd1, "IRQ_STATUS set by the repeated retrain requests");
     host_trains();
     begin
       int count_before;
@@ -1111,6 +1116,8 @@ module board_tb;
     check(records.size() == start, "a request for the next new number sends nothing");
 
     // a number not held is refused with its own status record
+    write_register(16'h014, 32'h3);
+    expect_register(16'h014, 32'd0, "IRQ_STATUS clear before the refused request");
     start = records.size();
     replay_request(next_sequence + 16'd300);
     wait_time(4);
@@ -1128,6 +1135,7 @@ module board_tb;
     end
     check(refusals == 1, $sformatf("one refusal record (%0d)", refusals));
     expect_register(16'h04C, 32'd1, "REPLAYS_REFUSED");
+    expect_register(16'h014, 32'd1, "IRQ_STATUS set by the refusal record");
 
     // a credit record carries the next new number
     start = records.size();
@@ -1298,6 +1306,8 @@ module board_tb;
     int start;
     int found_picture;
     int found_violation;
+    logic [31:0] framing_before;
+    bit met;
     $display("scenario: refused picture and credit violation");
     start = records.size();
     send_event(CAUSE_PICTURE, 16'h2001, 16'h2005);
@@ -1306,6 +1316,7 @@ module board_tb;
     // the receiver has moved on by the time core control finds the violation
     rx_last_job = 16'h2101;
     rx_host_job = 16'h2140;
+    read_register(16'h030, framing_before);
     wait_time(2);
     @(posedge core_clk);
     core_credit_violation <= 1'b1;
@@ -1330,6 +1341,37 @@ module board_tb;
     check(found_picture == 1, $sformatf("one status record of cause 6 (%0d)", found_picture));
     check(found_violation == 1, $sformatf("one status record of cause 2 (%0d)", found_violation));
     expect_register(16'h044, 32'd1, "PICTURES_REFUSED");
+    expect_register(16'h030, framing_before + 32'd1, "FRAMING_LOSSES counts the credit violation");
+
+    // A receiver framing loss in the control cycle that takes a violation
+    // is counted as well, so both events add one.
+    read_register(16'h030, framing_before);
+    met = 1'b0;
+    fork
+      begin
+        @(posedge core_clk);
+        core_credit_violation <= 1'b1;
+        @(posedge core_clk);
+        core_credit_violation <= 1'b0;
+      end
+      begin
+        for (int cycle = 0; cycle < 1000 && !met; cycle++) begin
+          @(negedge control_clk);
+          met = dut.credit_violation;
+        end
+        if (met) begin
+          rx_event_valid    = 1'b1;
+          rx_event_cause    = CAUSE_FRAMING_LOST;
+          rx_event_last_job = 16'h2101;
+          rx_event_host_job = 16'h2140;
+          @(negedge control_clk);
+          rx_event_valid = 1'b0;
+        end
+      end
+    join
+    check(met, "receiver framing loss raised in the cycle of the credit violation");
+    wait_time(3);
+    expect_register(16'h030, framing_before + 32'd2, "FRAMING_LOSSES counts a violation and a framing loss in one cycle");
     write_register(16'h014, 32'h1);
     host_trains();
   endtask
