@@ -256,7 +256,6 @@ module board_control
   always_ff @(posedge control_clk) begin
     if (control_rst) begin
       crc_errors       <= '0;
-      framing_losses   <= '0;
       clock_losses     <= '0;
       relocks          <= '0;
       pictures_refused <= '0;
@@ -265,10 +264,7 @@ module board_control
       case (rx_event_cause)
         CAUSE_CRC_ERROR:    crc_errors <= crc_errors + 32'd1;
         CAUSE_PICTURE:      pictures_refused <= pictures_refused + 32'd1;
-        CAUSE_FRAMING_LOST: begin
-          framing_losses <= framing_losses + 32'd1;
-          lost_since_up  <= 1'b1;
-        end
+        CAUSE_FRAMING_LOST: lost_since_up <= 1'b1;
         CAUSE_CLOCK_LOST: begin
           clock_losses  <= clock_losses + 32'd1;
           lost_since_up <= 1'b1;
@@ -307,6 +303,16 @@ module board_control
     .destination_rst   (control_rst),
     .destination_pulse (credit_violation)
   );
+
+  // Count a packet sent with no credit as a framing loss. It can meet a
+  // receiver event in one cycle, so both are added.
+  always_ff @(posedge control_clk) begin
+    if (control_rst)
+      framing_losses <= '0;
+    else
+      framing_losses <= framing_losses + 32'(rx_event_valid && rx_event_cause == CAUSE_FRAMING_LOST)
+                        + 32'(credit_violation);
+  end
 
   // link status records
   logic        tx_status_valid;
