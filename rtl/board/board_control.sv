@@ -339,7 +339,6 @@ module board_control
     .rx_released             (released[RX] && started),
     .retrain_request         (retrain_request),
     .retrain_pending         (retrain_pending),
-    .status_sent             (link_status_sent),
     .tx_timed_out            (status_timed_out),
     .tx_hold                 (hold[TX]),
     .tx_clk                  (tx_word_clk),
@@ -460,6 +459,7 @@ module board_control
   logic flagged_sent;
   logic result_resent;
   logic replay_refused;
+  logic status_sent;
 
   link_tx framer (
     .clk                  (tx_word_clk),
@@ -484,7 +484,19 @@ module board_control
     .result_sent          (result_sent),
     .flagged_sent         (flagged_sent),
     .result_resent        (result_resent),
-    .replay_refused       (replay_refused)
+    .replay_refused       (replay_refused),
+    .status_sent          (status_sent)
+  );
+
+  // The framer reports every status record that it sends, because it makes
+  // the repeats and the refusals itself.
+  sync_pulse status_crossing (
+    .source_clk        (tx_word_clk),
+    .source_rst        (tx_rst),
+    .source_pulse      (status_sent),
+    .destination_clk   (control_clk),
+    .destination_rst   (control_rst || hold[TX]),
+    .destination_pulse (link_status_sent)
   );
 
   sync_pulse flagged_crossing (

@@ -21,7 +21,6 @@ module link_status
   // register bus
   input  logic        retrain_request,
   output logic        retrain_pending,
-  output logic        status_sent,
   output logic        tx_timed_out,
 
   // transmit domain
@@ -181,7 +180,6 @@ module link_status
     end
   end
 
-  assign status_sent     = sent && flight_valid;
   assign retrain_pending = retrain_asked || (flight_valid && flight_entry[3]) ||
                            queue[0][3] || queue[1][3] || queue[2][3] || queue[3][3];
 

@@ -36,7 +36,10 @@ module link_tx
   output logic         result_sent,
   output logic         flagged_sent,
   output logic         result_resent,
-  output logic         replay_refused
+  output logic         replay_refused,
+
+  // every status record sent, the repeats and refusals included
+  output logic         status_sent
 );
 
   localparam int TRAINING_BYTES  = 2048;
@@ -554,6 +557,7 @@ module link_tx
   // frame the records
   always_ff @(posedge clk) begin
     status_done   <= 1'b0;
+    status_sent   <= 1'b0;
     result_sent   <= 1'b0;
     flagged_sent  <= 1'b0;
     result_resent <= 1'b0;
@@ -610,6 +614,7 @@ module link_tx
           // A record counts as sent once its last byte has left here.
           if (record_end) begin
             if (kind[SEND_STATUS]) status_done <= 1'b1;
+            status_sent <= status_kind;
             if (kind[SEND_FRESH]) begin
               result_sent  <= 1'b1;
               flagged_sent <= record_flagged;

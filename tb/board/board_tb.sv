@@ -811,6 +811,7 @@ module board_tb;
   task automatic scenario_transmit;
     int start;
     int results;
+    logic [31:0] value;
     link_record_t found;
     $display("scenario: transmit byte stream");
     check(training_runs.size() >= 1 && training_runs[0] == 2048,
@@ -839,7 +840,11 @@ module board_tb;
     next_sequence = 16'(results);
     expect_register(16'h024, 32'd6, "RESULTS_SENT");
     expect_register(16'h028, 32'd1, "RESULTS_FLAGGED");
-    expect_register(16'h014, 32'd2, "IRQ_STATUS flagged result");
+
+    // Bit 0 may be set as well, by the retrain requests that repeat until
+    // the host first trains.
+    read_register(16'h014, value);
+    check(value[1] === 1'b1, $sformatf("IRQ_STATUS flagged result (0x%08x)", value));
     check(irq === 1'b0, "no interrupt while disabled");
     write_register(16'h018, 32'h2);
     wait_time(1);
@@ -847,7 +852,8 @@ module board_tb;
     write_register(16'h014, 32'h2);
     wait_time(1);
     check(irq === 1'b0, "interrupt cleared by W1C");
-    expect_register(16'h014, 32'd0, "IRQ_STATUS cleared");
+    read_register(16'h014, value);
+    check(value[1] === 1'b0, $sformatf("IRQ_STATUS flagged result cleared (0x%08x)", value));
     write_register(16'h018, 32'h0);
   endtask
 

@@ -28,6 +28,7 @@ module link_tx_unit
   logic         flagged_sent;
   logic         result_resent;
   logic         replay_refused;
+  logic         status_sent;
   logic [15:0]  word_sample;
 
   /* verilator lint_off UNUSEDSIGNAL */
@@ -64,13 +65,13 @@ module link_tx_unit
     .replay_valid(settings[43]), .replay_first({settings[55:44], settings[3:0]}),
     .link_byte(link_byte), .link_up(link_up), .result_sent(result_sent),
     .flagged_sent(flagged_sent), .result_resent(result_resent),
-    .replay_refused(replay_refused)
+    .replay_refused(replay_refused), .status_sent(status_sent)
   );
 
   // fold the outputs into one register and pin
   always_ff @(posedge tx_word_clk) begin
     word_sample <= {status_done, link_up, result_sent, flagged_sent, result_resent, replay_refused,
-                    link_byte, 2'd0} ^ {word_sample[14:0], 1'b0};
+                    link_byte, status_sent, 1'b0} ^ {word_sample[14:0], 1'b0};
     word_pin    <= ^word_sample;
   end
 
