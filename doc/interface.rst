@@ -629,7 +629,7 @@ can see when a transfer was lost. A select with no clock edge is not counted.
      - ``IRQ_STATUS``
      - W1C
      - 0
-     - 0 link status record sent, 1 flagged result sent
+     - 0 link status record of any cause sent, 1 flagged result sent
    * - 0x018
      - ``IRQ_ENABLE``
      - RW
@@ -659,7 +659,7 @@ can see when a transfer was lost. A select with no clock edge is not counted.
      - ``FRAMING_LOSSES``
      - RO
      - 0
-     - Framing losses
+     - Framing losses and packets sent with no credit
    * - 0x034
      - ``CLOCK_LOSSES``
      - RO
@@ -790,7 +790,8 @@ cannot change meanwhile.
      - Kept
    * - ``CRC_ERRORS``, ``FRAMING_LOSSES``, ``CLOCK_LOSSES``, ``RELOCKS``,
        ``PICTURES_REFUSED``
-     - Control, from receiver events
+     - Control, from receiver events, and from core control's credit
+       violations for ``FRAMING_LOSSES``
      - Kept. An event that the receiver raised before its reset is still
        counted.
    * - ``SPI_ERRORS``

@@ -1083,8 +1083,8 @@ Clock crossings
      - Loss of the clock seen within 20 µs
    * - Transmit word
      - Control
-     - Transmitter up, counters
-     - Two-flop synchronizer, snapshot handshake
+     - Transmitter up, status record and flagged result sent, counters
+     - Two-flop synchronizer, toggle pulse, snapshot handshake
      - Value at most 2 µs old
    * - SPI pins
      - Control
