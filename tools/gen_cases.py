@@ -791,6 +791,48 @@ def build_ctu_order(name, seed):
     return case
 
 
+# Two pictures of one stream, the second searched with five indices
+
+
+def build_picture_switch_ra(name, seed):
+    rng = random.Random(seed)
+    width, height = 256, 128
+    case = Case(name, "first picture of a two-picture stream, random access, four 64 by 64 CUs per CTU",
+                width, height, False)
+    layer = random_layer(rng, width, height, 2, 3.0)
+    case.planes = plain_planes(case, rng, layer)
+    case.params = [(0, 96, DEFAULT_MVD_BITS, DEFAULT_IDX_BITS)]
+    t0, t1 = reference_times(False)
+    cus = uniform_layout(width, height, 64, 64)
+    motion_jobs(case, rng, cus, [layer_motion(layer, t0), layer_motion(layer, t1)], [0], 0.3)
+    return case
+
+
+def build_picture_switch_ld(name, seed):
+    # The references are independent noise and the original is 10/8 of
+    # list 1 less 2/8 of list 0, rounded, so index 3 at the zero start
+    # vectors wins every job, and a search with the three random-access
+    # indices cannot return it.
+    rng = random.Random(seed)
+    width, height = 256, 128
+    case = Case(name, "second picture of a two-picture stream, low delay, noise references and an original "
+                "of 5/4 of list 1 less 1/4 of list 0, four 16 by 16 CUs per CTU at zero vectors",
+                width, height, True)
+    count = width * height
+    reference0 = array.array("H", (rng.randint(300, 700) for _ in range(count)))
+    reference1 = array.array("H", (rng.randint(300, 700) for _ in range(count)))
+    original = array.array("H", (int(math.floor(1.25 * q - 0.25 * p + 0.5)) for p, q in zip(reference0, reference1)))
+    case.planes = [original, reference0, reference1]
+    case.params = [(0, 96, DEFAULT_MVD_BITS, DEFAULT_IDX_BITS)]
+    for ctu_x, ctu_y in ctu_origins(width, height):
+        for x, y in sorted(rng.sample([(column, row) for row in range(0, CTU, 16) for column in range(0, CTU, 16)],
+                                      4), key=lambda place: (place[1], place[0])):
+            case.add_job((ctu_x + x, ctu_y + y, 16, 16), 0, (0, 0), (0, 0), (0, 0), (0, 0))
+    case.checks.append(("start kept", 0))
+    case.checks.append(("index", 3))
+    return case
+
+
 def build_flat_zero_motion(name, seed):
     rng = random.Random(seed)
     width, height = 256, 128
@@ -950,6 +992,8 @@ SHORT_CASES = [
     ("narrow_picture", lambda seed: build_narrow_picture("narrow_picture", seed)),
     ("right_edge_next_row", lambda seed: build_right_edge_next_row("right_edge_next_row", seed)),
     ("edge_clamp_release", lambda seed: build_edge_clamp_release("edge_clamp_release", seed)),
+    ("picture_switch_ra", lambda seed: build_picture_switch_ra("picture_switch_ra", seed)),
+    ("picture_switch_ld", lambda seed: build_picture_switch_ld("picture_switch_ld", seed)),
 ]
 
 STUDY_CASES = [
@@ -1109,6 +1153,11 @@ def summarize(case, results, model, case_path):
                 -values[-1], -values[0], -sum(values) / len(values)) if values else ", no full CTU"
             if not values or -sum(values) / len(values) < threshold:
                 problems.append("full CTUs reach less than {} samples left on average".format(threshold))
+        elif kind == "index":
+            for result in results:
+                if result[1] != 0 or result[2] != threshold:
+                    problems.append("job {} returned status {} index {}, not index {}".format(
+                        result[0], result[1], result[2], threshold))
         elif kind == "start kept":
             for k, result in enumerate(results):
                 job = case.jobs[k]

@@ -10,6 +10,7 @@ variant=${COVERAGE:+coverage}
 variant=${variant:-plain}
 [[ -n ${NETLIST:-} ]] && variant=netlist
 scenarios="stalls crc_group lost_status lost_jobs clock_stop clock_stop_jobs drop_credit reset_receive reset_transmit reset_core param_commit credit_violation clock_loss_held reset_transmit_end result_replay replay_late reset_transmit_burst replay_draining ctu_overtake clock_stop_held"
+scenarios+=" picture_start_crc"
 
 # The link scenarios run on cases that meet the 500 us limit, the credit violation and the overtake on the case whose
 # host waits for a ring slot, and the replay while draining on a case whose large CU outlasts the relock.
@@ -18,7 +19,15 @@ scenario_case() {
     credit_violation | ctu_overtake) echo ctu_order ;;
     replay_draining) echo page_contention ;;
     clock_loss_held | reset_transmit_end | reset_transmit_burst | result_replay | replay_late) echo small_nobcw_stream ;;
+    picture_start_crc) echo picture_switch_ra ;;
     *) echo mixed_random_ra ;;
+  esac
+}
+
+# A scenario of two pictures sends the second one's case after its own.
+scenario_next_case() {
+  case $1 in
+    picture_start_crc) echo picture_switch_ld ;;
   esac
 }
 
@@ -128,6 +137,21 @@ if [[ $sample_bits != 10 ]]; then
   chmod +x "$work/model.sh"
   case_file=$narrow
   model=$work/model.sh
+fi
+
+# narrow the second picture's case as the first
+next_case=""
+[[ $test == case ]] || next_case=$(scenario_next_case "$test")
+if [[ -n $next_case ]]; then
+  next_case=$root/tests/cases/$next_case.case
+  [[ -f $next_case ]] || { echo "run.sh: missing case $next_case" >&2; exit 2; }
+  if [[ $sample_bits != 10 ]]; then
+    narrow=$work/$(basename "$next_case")
+    sed "s#^samples \([^/]\)#samples $(dirname "$next_case")/\1#" "$next_case" >"$narrow"
+    "$root/build/tb/model/bcw_model" --sample-bits "$sample_bits" run "$narrow" >"${narrow%.case}.exp"
+    next_case=$narrow
+  fi
+  PLUSARGS="${PLUSARGS:-} +next_case=$next_case"
 fi
 rm -f "$work/coverage.dat"
 echo "run.sh: $test on $(basename "$case_file"), seed $seed"

@@ -131,6 +131,10 @@ class HostLink {
   bool replay_enabled = true;  // request missing result numbers again
   int64_t replay_delay = 0;    // wait before a request, in ps
 
+  // picture start and link reporting scenarios
+  int bad_picture_start = -1;     // picture start packet, counted from 0, whose CRC word gets one bit flipped
+  int64_t spoiled_time = -1;      // header of the spoiled picture start on the wire
+
  private:
   enum class Mode { Training, Waiting, Running };
   enum class Item { Picture, Group, Ctu, Jobs, End, Done };
@@ -180,6 +184,7 @@ class HostLink {
   int64_t link_up_time_ = -1;
   int64_t resume_time_ = -1;
   int64_t slot_wait_[2] = {-1, -1};
+  int picture_starts_ = 0;
   int64_t ctu_wait_ = -1;
   int idle_left_ = 0;
 
@@ -282,6 +287,7 @@ struct JobState {
   int64_t ctu_last_issued = -1;
   int64_t data_first_sent = -1;
   bool lost = false;           // descriptor dropped by the host
+  bool flag_allowed = false;   // may come back LINK_LOSS although no fault overlaps it
   bool lost_on_result_link = false;
   std::vector<Record> results;
 };
@@ -351,6 +357,23 @@ class Bench {
   std::map<int, std::vector<Record>> records_by_sequence;
 
   bool load(const std::string& case_path, const std::string& test, uint64_t seed);
+
+  // pictures sent after the case's own, with the same size, window and parameter sets
+  struct LaterPicture {
+    std::string name;
+    int low_delay = 0;
+    size_t first_job = 0;
+    std::vector<uint16_t> planes[3];
+  };
+  std::vector<LaterPicture> later_pictures;
+  size_t pictures_started = 0;
+  bool flag_later_pictures = false;
+  bool add_picture(const std::string& case_path);
+  bool next_picture();
+
+  // picture start and link reporting scenarios
+  void setup_report_scenario(const std::string& name);
+  void finish_report_scenario(int64_t now);
   void fail(const char* format, ...);
   void fail_job(const char* format, ...);
   void note(const char* format, ...);

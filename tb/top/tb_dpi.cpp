@@ -114,6 +114,7 @@ int tb_init(const char* case_path, const char* test, int seed, const char* model
 
   // scenario settings
   host.credit_gap_limit = 10500000;
+  bench->setup_report_scenario(name);
   if (name == "stalls") {
     host.stall_percent = 4;
     host.stall_max_words = 3000;
@@ -258,6 +259,9 @@ void tb_check_counters(int jobs_received, int results_sent, int results_flagged,
                     name == "credit_violation" || name == "clock_loss_held" || name == "replay_draining" ||
                     name == "clock_stop_held";
   bool transmit_reset = name == "reset_transmit" || name == "reset_transmit_end" || name == "reset_transmit_burst";
+
+  // A bad picture start leaves jobs unreceived, and the host's training can then meet a framed receiver.
+  link_fault = link_fault || name == "picture_start_crc";
   int returned = 0;
   for (const tb::JobState& s : b.jobs) returned += !s.results.empty();
   if ((name == "reset_transmit_end" || name == "reset_transmit_burst") && results_sent != returned)
@@ -273,6 +277,9 @@ void tb_check_counters(int jobs_received, int results_sent, int results_flagged,
   if (link_fault && jobs_received > int(b.jobs.size()))
     b.fail("JOBS_RECEIVED is %d, more than the %zu jobs sent", jobs_received, b.jobs.size());
   bool crc_fault = name == "crc_group" || name == "lost_status" || name == "lost_jobs";
+
+  // one packet of each of these scenarios fails its CRC or is handled as if it did
+  crc_fault = crc_fault || name == "picture_start_crc";
   // The retrain cuts the group sent past the credit short, which the board may count as a CRC error.
   if (name == "credit_violation" ? crc_errors > 1 : crc_fault ? crc_errors != 1 : crc_errors != 0)
     b.fail("CRC_ERRORS is %d", crc_errors);

@@ -107,6 +107,15 @@ bool HostLink::build_next_packet(int64_t now) {
         uint64_t word = uint64_t(c.width & 0xFFFF) | (uint64_t(c.height & 0xFFFF) << 16) |
                         (uint64_t(c.low_delay & 1) << 32);
         make_packet(0x1, {word});
+        if (picture_starts_++ == bad_picture_start) {
+          int bit = int(random() % 32);
+          packet_.back() ^= 1ull << bit;
+          spoiled_time = now;
+          bench_.fault_open(Fault::CrcGroup, now);
+          bench_.status_deadline = now + 40 * kMicrosecond;
+          bench_.note("flipping bit %d of the CRC word of picture start %d (%s)", bit, picture_starts_ - 1,
+                      c.low_delay ? "low delay" : "random access");
+        }
         plan_ctu_start();
         return true;
       }
@@ -265,7 +274,10 @@ bool HostLink::build_next_packet(int64_t now) {
           ctu_column_ = 0;
           ctu_row_++;
         }
-        if (ctu_row_ >= c.ctu_rows()) {
+        if (ctu_row_ >= c.ctu_rows() && bench_.next_picture()) {
+          ctu_row_ = 0;
+          item_ = Item::Picture;
+        } else if (ctu_row_ >= c.ctu_rows()) {
           item_ = Item::Done;
           if (job_cursor_ != c.jobs.size()) bench_.fail("case jobs are not in CTU raster order");
         } else {

@@ -320,7 +320,7 @@ void Bench::check_result(size_t index, const Record& r) {
   int mv[2][2] = {{s16(r.u16(6)), s16(r.u16(8))}, {s16(r.u16(10)), s16(r.u16(12))}};
   uint32_t cost = r.u32(14);
   bool flagged = (status & (kFlagLinkLoss | kFlagCoreReset)) != 0;
-  bool affected = state.lost ||
+  bool affected = state.lost || state.flag_allowed ||
                   fault_overlaps(state.data_first_sent >= 0 ? state.data_first_sent : state.issued, r.time,
                                  20 * kMicrosecond);
   if (flagged) flagged_results++;
@@ -394,6 +394,7 @@ bool Bench::all_returned() const {
 
 int Bench::finish(int64_t now) {
   finish_scenario(now);
+  finish_report_scenario(now);
   int missing = 0, lost_results = 0;
   for (size_t i = 0; i < jobs.size(); i++) {
     if (!jobs[i].results.empty()) continue;

@@ -277,4 +277,135 @@ void Bench::finish_scenario(int64_t now) {
   }
 }
 
+// Picture start and link reporting scenarios
+
+// Read a picture to send after the case's own. It must share the case's size, window rows and parameter sets. Its
+// jobs are numbered on from the case's last job, since the board takes job numbers as one stream.
+bool Bench::add_picture(const std::string& case_path) {
+  Case later;
+  std::string error;
+  if (!read_case(case_path, later, error)) {
+    fail("%s", error.c_str());
+    return false;
+  }
+  std::string expected_path = case_path.substr(0, case_path.rfind(".case")) + ".exp";
+  if (!read_expected(expected_path, later.expected, error)) {
+    fail("%s", error.c_str());
+    return false;
+  }
+  if (later.expected.size() != later.jobs.size()) {
+    fail("%zu jobs but %zu expected results in %s", later.jobs.size(), later.expected.size(), case_path.c_str());
+    return false;
+  }
+  bool same = later.width == test_case.width && later.height == test_case.height &&
+              later.window_rows == test_case.window_rows;
+  for (int set = 0; set < 4; set++)
+    same = same && param_registers(later.params[set]) == param_registers(test_case.params[set]);
+  if (!same) {
+    fail("%s differs from %s in size, window rows or parameter sets", later.name.c_str(), test_case.name.c_str());
+    return false;
+  }
+  if (later.jobs.empty() || test_case.jobs.empty()) {
+    fail("%s or %s has no jobs", later.name.c_str(), test_case.name.c_str());
+    return false;
+  }
+
+  // append its jobs and keep its planes and mode for the host
+  LaterPicture picture;
+  picture.name = later.name;
+  picture.low_delay = later.low_delay;
+  picture.first_job = test_case.jobs.size();
+  for (int p = 0; p < 3; p++) picture.planes[p] = std::move(later.planes[p]);
+  for (size_t i = 0; i < later.jobs.size(); i++) {
+    if (later.expected[i].number != later.jobs[i].number) {
+      fail("expected result %zu of %s is for job %d, not %d", i, later.name.c_str(), later.expected[i].number,
+           later.jobs[i].number);
+      return false;
+    }
+    int number = (test_case.jobs.back().number + 1) & 0xFFFF;
+    later.jobs[i].number = later.expected[i].number = number;
+    job_by_number[number].push_back(test_case.jobs.size());
+    test_case.jobs.push_back(later.jobs[i]);
+    test_case.expected.push_back(later.expected[i]);
+    JobState state;
+    state.flag_allowed = flag_later_pictures;
+    jobs.push_back(state);
+  }
+  note("then case %s: %dx%d, %s, %zu jobs numbered from %d", later.name.c_str(), later.width, later.height,
+       later.low_delay ? "low delay" : "random access", later.jobs.size(), test_case.jobs[picture.first_job].number);
+  later_pictures.push_back(std::move(picture));
+  return true;
+}
+
+// Give the host the next picture's samples and mode, false when none is left.
+bool Bench::next_picture() {
+  if (pictures_started >= later_pictures.size()) return false;
+  const LaterPicture& picture = later_pictures[pictures_started++];
+  for (int p = 0; p < 3; p++) test_case.planes[p] = picture.planes[p];
+  test_case.low_delay = picture.low_delay;
+  note("moving on to %s, %s", picture.name.c_str(), picture.low_delay ? "low delay" : "random access");
+  return true;
+}
+
+void Bench::setup_report_scenario(const std::string& name) {
+  if (name == "picture_start_crc") {
+    // The second picture's jobs may come back LINK_LOSS, as a board that takes no CTU of a new epoch before its
+    // picture start would return them, but never searched with the first picture's mode.
+    host.bad_picture_start = 1;
+    flag_later_pictures = true;
+  }
+}
+
+void Bench::finish_report_scenario(int64_t) {
+  const std::string& name = test_name;
+  if (name != "picture_start_crc") return;
+
+  // the first status record after the spoiled picture start
+  const Record* first = nullptr;
+  for (const Record& r : statuses)
+    if (host.spoiled_time >= 0 && r.time > host.spoiled_time && r.u8(2) != 4 && r.u8(2) != 7) {
+      first = &r;
+      break;
+    }
+
+  if (name == "picture_start_crc") {
+    if (host.spoiled_time < 0 || later_pictures.empty()) {
+      fail("the second picture's start was never sent");
+      return;
+    }
+    if (!first) fail("no status record followed the picture start with the bad CRC");
+    else if (first->u8(2) != 3) fail("the picture start with the bad CRC drew a status record of cause %u, not 3", first->u8(2));
+    else note("cause-3 record %.2f us after the bad picture start", us(first->time - host.spoiled_time));
+    if (host.trainings() < 2) fail("the host was never asked to retrain after the bad picture start");
+
+    // the second picture comes back as the model gives it or flagged
+    int exact = 0, flagged = 0, other = 0;
+    for (size_t i = later_pictures.front().first_job; i < jobs.size(); i++) {
+      if (jobs[i].results.empty()) continue;
+      const Record& r = jobs[i].results.front();
+      const Expected& e = test_case.expected[i];
+      if (r.u8(4) & 0x06) {
+        flagged++;
+        continue;
+      }
+      bool same = r.u8(4) == unsigned(e.status) && int(r.u8(5) & 7) == e.index && r.u32(14) == e.cost &&
+                  int(int16_t(r.u16(6))) == e.mv[0][0] && int(int16_t(r.u16(8))) == e.mv[0][1] &&
+                  int(int16_t(r.u16(10))) == e.mv[1][0] && int(int16_t(r.u16(12))) == e.mv[1][1];
+      same ? exact++ : other++;
+    }
+    note("%s: %d jobs as the model gives them, %d flagged, %d searched otherwise", later_pictures.front().name.c_str(),
+         exact, flagged, other);
+    if (other > 0)
+      fail("%d jobs of %s returned unflagged with results the model does not give, searched with another picture's "
+           "parameters", other, later_pictures.front().name.c_str());
+  }
+}
+
 }  // namespace tb
+
+using tb::bench;
+
+extern "C" {
+
+int tb_add_picture(const char* path) { return bench->add_picture(path) ? 0 : 1; }
+}

@@ -45,6 +45,9 @@ module tb_top;
                                                       input int replays_refused);
   import "DPI-C" function int tb_finish(input longint now);
 
+  // picture start and link reporting scenarios
+  import "DPI-C" function int tb_add_picture(input string path);
+
   localparam int FAULT_CLOCK_STOP = 4;
   localparam int FAULT_RESET_RECEIVE = 5;
   localparam int FAULT_RESET_TRANSMIT = 6;
@@ -99,6 +102,7 @@ module tb_top;
   string case_path = "";
   string model_path = "";
   string work_folder = ".";
+  string next_case = "";
   int seed = 1;
   longint timeout_us = 20000;
   longint spi_half = 50000;
@@ -534,6 +538,7 @@ module tb_top;
     void'($value$plusargs("case=%s", case_path));
     void'($value$plusargs("model=%s", model_path));
     void'($value$plusargs("work=%s", work_folder));
+    void'($value$plusargs("next_case=%s", next_case));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("timeout_us=%d", timeout_us));
     void'($value$plusargs("spi_half_ps=%d", spi_half));
@@ -553,6 +558,11 @@ module tb_top;
     wander_period = 200.0e6 + real'($urandom_range(200, 0)) * 1.0e6;
 
     if (tb_init(case_path, test_name, seed, model_path, work_folder) != 0) begin
+      void'(tb_finish($time));
+      $display("FAIL %s", test_name);
+      $finish;
+    end
+    if (next_case != "" && tb_add_picture(next_case) != 0) begin
       void'(tb_finish($time));
       $display("FAIL %s", test_name);
       $finish;

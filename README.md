@@ -291,9 +291,12 @@ checks; an entry that starts to pass there fails CI until it is removed.
    although the host sent it whole, and its jobs come back `LINK_LOSS`.
    The interface does not ask the host to send a picture start again
    after a relock, and the testbench's host does not, so a picture start
-   lost that way, or cut by any loss, would leave the board searching the
-   following jobs with the previous picture's width and mode. No run
-   reaches that case (runs/clock-stop-cut-packet.md).
+   lost that way, or cut by any loss, leaves the board searching the
+   following jobs with the previous picture's width and mode. The
+   top-level scenario `picture_start_crc` loses a low-delay picture's
+   start to a CRC error after a random-access picture and fails at both
+   sample widths, every job of the second picture searched with the
+   first picture's mode (runs/picture-start-and-link-report-tests.md).
    The link model was cut down to finish within five minutes
    (specification, Link protocol model). The refusal of a replay request
    whose result is overwritten in the cycle of its verdict is reached only

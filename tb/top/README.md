@@ -43,6 +43,10 @@ On any link status record other than link up (cause 4) and a refused replay (cau
 progress, trains again and waits as at power-up. It then resumes with the first CTU whose end it had not sent, sending that CTU's whole window as at a row
 start, its samples and the jobs it had not issued. The packet sequence number restarts at 0 after each training.
 
+A scenario can send a second case's picture after its case's own, with the same size, window rows and parameter sets.
+The host sends a picture start before each picture, and numbers the second case's jobs on from the first case's last
+job.
+
 The host follows the result sequence numbers (bytes 18 and 19 of a result record). A result whose number it has
 already received is a duplicate, which it counts and discards before any check. A number that a later result skips,
 or that lies below the next-result number of a credit record and has not arrived, is missing. The host then sends a
@@ -79,6 +83,10 @@ Scenarios drive the sequence numbers and replays through these members of `HostL
 | `HostLink::slot_reuses` | Every column group that took the ring slot of an earlier group of the epoch, with the earlier group and the time the host began to wait for the slot |
 | `HostLink::report_ctu_order(require)` | Print the order in which the epoch's CTUs finished and were freed and the slots taken again after an overtaken CTU was freed, and fail unless a CTU overtook another when `require` is set |
 | `Bench::markers` | Every alignment marker sent, with its time and job number |
+| `Bench::add_picture(path)`, `Bench::later_pictures` | Send the picture of another case after the case's own |
+| `Bench::flag_later_pictures` | Let the later pictures' jobs come back `LINK_LOSS` with no fault (false) |
+| `HostLink::bad_picture_start` | Flip one bit of the CRC word of this picture start packet, counted from 0 (-1, none) |
+| `HostLink::spoiled_time` | Time of the spoiled picture start (-1) |
 
 | Setting | Value |
 |---|---|
@@ -124,10 +132,12 @@ Scenarios drive the sequence numbers and replays through these members of `HostL
 | `reset_transmit_burst` | Four transmit resets, each written about 1.5 us after the previous one has ended | Every job returned once, RESULTS_SENT one per job |
 | `replay_draining` | The forwarded clock stops for 15 us inside CTU 1's last job packet while CTU 0's 128 by 128 CU runs, and the first `LINK_LOSS` result after the clock returns is spoiled on the result lanes | One replay request, ended on the wire after link up and before the new epoch's first credit, the result back once with `LINK_LOSS`, no further training, RESULTS_RESENT counted |
 | `ctu_overtake` | CTU 1's 8 by 8 CU stops after pass 2 while CTU 0's four-pass 128 by 128 CU runs | CTU 1 finishes before CTU 0 and is freed after it, and the ring slots of CTU 0's groups are taken again only after CTU 0 is freed |
+| `picture_start_crc` | `picture_switch_ld`, low delay, follows `picture_switch_ra`, random access. The second picture start goes out with one bit of its CRC word flipped, and the host retrains and resumes with that picture's first CTU as the interface says | A cause-3 status record, a retrain, and every job of the second picture as the model gives it or flagged `LINK_LOSS`, none searched with the first picture's mode |
 
-The first twelve scenarios of the table run on `mixed_random_ra`. `credit_violation` and `ctu_overtake` run on `ctu_order`, whose host
-waits for a ring slot, `replay_draining` on `page_contention`, whose large CU keeps the board draining well after the
-relock, and the other link scenarios on `small_nobcw_stream`, which meets the 500 us limit.
+The first twelve scenarios of the table run on `mixed_random_ra`. `credit_violation` and `ctu_overtake` run on
+`ctu_order`, whose host waits for a ring slot, `replay_draining` on `page_contention`, whose large CU keeps the board
+draining well after the relock, `picture_start_crc` on the short `picture_switch_ra`, and the other link scenarios on
+`small_nobcw_stream`, which meets the 500 us limit.
 
 ## Other runs
 

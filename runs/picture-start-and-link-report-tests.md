@@ -1,0 +1,39 @@
+# Tests of a lost picture start and of the link's reporting
+
+These tests were written from the interface and the specification, and each fails on abf5f10. They give the mends
+their failing case. The times are the wall-clock seconds that the run scripts print.
+
+## Picture start lost to a CRC error
+
+The top-level scenario `picture_start_crc` sends `picture_switch_ra`, a 256 by 128 random-access picture with four
+64 by 64 CUs per CTU, and then `picture_switch_ld`, a 256 by 128 low-delay picture whose references are independent
+noise and whose original is 5/4 of list 1 less 1/4 of list 0. Its jobs, four 16 by 16 CUs per CTU at zero vectors,
+win index 3 in the model at both sample widths, which a random-access search cannot return. The second picture
+start goes out with one bit of its CRC word flipped, drawn from the seed. The host retrains on the cause-3 record
+and resumes with the second picture's first CTU, its window, samples and jobs, as the interface's resume rule says.
+Each job of the second picture must come back as the model gives it or flagged `LINK_LOSS`.
+
+On abf5f10 the cause-3 record comes 0.40 µs after the bad picture start's header, and all eight jobs of the second
+picture come back unflagged with index 1 and moved vectors, searched with the first picture's random-access mode:
+
+```
+[tb] ERROR: job 8: got status 0 index 1 mv (-6,-2) (0,0) cost 559214 set 0, expected status 0 index 3 mv (0,0) (0,0) cost 3632 set 0
+[tb] picture_switch_ld: 0 jobs as the model gives them, 0 flagged, 8 searched otherwise
+[tb] ERROR: 8 jobs of picture_switch_ld returned unflagged with results the model does not give, searched with another picture's parameters
+```
+
+At 8-bit samples job 8 returns cost 559,732 against the model's 13,824 at index 3. The host also trains twice,
+because its first training meets a receiver that is still framed and draws a cause-2 record. The scenario asks
+for at least one retrain and does not count the others.
+
+| Run | Seed | Result | Jobs of the second picture exact, flagged, wrong | Time |
+|---|---|---|---|---|
+| `tb/top/run.sh picture_start_crc 1` | 1 | FAIL | 0, 0, 8 | 6 s |
+| `tb/top/run.sh picture_start_crc 2` | 2 | FAIL | 0, 0, 8 | 6 s |
+| `SAMPLE_BITS=8 tb/top/run.sh picture_start_crc 1` | 1 | FAIL | 0, 0, 8 | 6 s |
+| `SAMPLE_BITS=8 tb/top/run.sh picture_start_crc 2` | 2 | FAIL | 0, 0, 8 | 5 s |
+
+Both cases pass alone at both widths, so the second picture is searched as the model gives it when its own picture
+start arrives. With a host changed by hand to send the picture start again after the relock, which the resume rule
+does not ask for, the scenario passes with all eight jobs exact. That change is not committed. The flagged outcome
+was not reached, because no RTL returns these jobs `LINK_LOSS` yet.
