@@ -133,7 +133,12 @@ class HostLink {
 
   // picture start and link reporting scenarios
   int bad_picture_start = -1;     // picture start packet, counted from 0, whose CRC word gets one bit flipped
-  int64_t spoiled_time = -1;      // header of the spoiled picture start on the wire
+  int misnumbered_group = -1;     // column group packet, counted from 1, sent numbered one above the next expected
+  bool hold_retraining = false;   // keep a requested retraining waiting
+  bool send_while_held = false;   // go on sending packets while it waits, not only markers and idle words
+  bool retraining_held() const { return retrain_request_ && hold_retraining && mode_ == Mode::Running; }
+  int64_t spoiled_time = -1;      // header of the spoiled picture start or the misnumbered group on the wire
+  int first_dropped_job = -1;     // first job sent behind the misnumbered group, as a position
 
  private:
   enum class Mode { Training, Waiting, Running };
@@ -185,6 +190,8 @@ class HostLink {
   int64_t resume_time_ = -1;
   int64_t slot_wait_[2] = {-1, -1};
   int picture_starts_ = 0;
+  int group_packets_ = 0;
+  bool dropped_until_training_ = false;
   int64_t ctu_wait_ = -1;
   int idle_left_ = 0;
 

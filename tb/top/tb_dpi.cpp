@@ -260,8 +260,11 @@ void tb_check_counters(int jobs_received, int results_sent, int results_flagged,
                     name == "clock_stop_held";
   bool transmit_reset = name == "reset_transmit" || name == "reset_transmit_end" || name == "reset_transmit_burst";
 
-  // A bad picture start leaves jobs unreceived, and the host's training can then meet a framed receiver.
-  link_fault = link_fault || name == "picture_start_crc";
+  // A bad picture start or a misnumbered group leaves jobs unreceived, and the host's training can then meet a framed
+  // receiver.
+  link_fault = link_fault || name == "picture_start_crc" || name == "group_order";
+  if (name == "group_order" && jobs_received != delivered)
+    b.fail("JOBS_RECEIVED is %d after the misnumbered group, %d jobs delivered", jobs_received, delivered);
   int returned = 0;
   for (const tb::JobState& s : b.jobs) returned += !s.results.empty();
   if ((name == "reset_transmit_end" || name == "reset_transmit_burst") && results_sent != returned)
@@ -279,7 +282,7 @@ void tb_check_counters(int jobs_received, int results_sent, int results_flagged,
   bool crc_fault = name == "crc_group" || name == "lost_status" || name == "lost_jobs";
 
   // one packet of each of these scenarios fails its CRC or is handled as if it did
-  crc_fault = crc_fault || name == "picture_start_crc";
+  crc_fault = crc_fault || name == "picture_start_crc" || name == "group_order";
   // The retrain cuts the group sent past the credit short, which the board may count as a CRC error.
   if (name == "credit_violation" ? crc_errors > 1 : crc_fault ? crc_errors != 1 : crc_errors != 0)
     b.fail("CRC_ERRORS is %d", crc_errors);

@@ -149,6 +149,16 @@ bool HostLink::build_next_packet(int64_t now) {
           }
         }
         pack_samples(samples, payload);
+
+        // number the group one above the next expected, under a good CRC
+        if (++group_packets_ == misnumbered_group) {
+          payload[0] += uint64_t(1) << 8;
+          spoiled_time = now;
+          dropped_until_training_ = true;
+          bench_.fault_open(Fault::CrcGroup, now);
+          bench_.status_deadline = now + 40 * kMicrosecond;
+          bench_.note("sending list %d group %d of CTU row %d numbered %d", list, group, ctu_row_, group + 1);
+        }
         make_packet(0x3, payload);
 
         // corrupt one sample after the CRC so that the board sees a CRC error
@@ -241,6 +251,12 @@ bool HostLink::build_next_packet(int64_t now) {
         epoch_ctus_.back().end_job = job_cursor_;
         make_packet(0x4, payload);
         packet_jobs_ = indices;
+
+        // the board drops the jobs sent between a misnumbered group and training
+        if (dropped_until_training_) {
+          for (int i : indices) bench_.jobs[size_t(i)].lost = true;
+          if (first_dropped_job < 0) first_dropped_job = indices.front();
+        }
         if (job_packets_++ == lost_jobs_target) {
           // drop the packet: its sequence number and job numbers are used up
           for (int i : indices) {
@@ -269,6 +285,13 @@ bool HostLink::build_next_packet(int64_t now) {
         for (size_t i = ctu_job_first_; i < ctu_job_end_; i++) last = std::max(last, bench_.jobs[i].issued);
         for (size_t i = ctu_job_first_; i < ctu_job_end_; i++) bench_.jobs[i].ctu_last_issued = last;
         if (!epoch_ctus_.empty()) epoch_ctus_.back().ended = true;
+        if (dropped_until_training_ && send_while_held) {
+          // count on the board's drops only up to this CTU end
+          hold_retraining = false;
+          dropped_until_training_ = false;
+          bench_.note("CTU end sent behind the misnumbered group, %s", retrain_request_ ? "retraining" :
+                                                                      "no retraining asked for");
+        }
         ctu_column_++;
         if (ctu_column_ >= c.ctu_columns()) {
           ctu_column_ = 0;
@@ -364,8 +387,9 @@ uint64_t HostLink::next_word(int64_t now) {
   words_++;
   if (stop_clock_words_ == 0) stop_clock_words_ = -1;
 
-  // stop packets and retrain on a status record
-  if (retrain_request_) {
+  // stop packets and retrain on a status record, unless the retraining is held
+  bool held = retraining_held();
+  if (retrain_request_ && !held) {
     retrain_request_ = false;
     if (mode_ != Mode::Training) {
       if (!packet_.empty() && packet_type_ == 0x6) {
@@ -384,6 +408,7 @@ uint64_t HostLink::next_word(int64_t now) {
       train_words_ = 0;
       train_phase_ = 0;
       trainings_++;
+      dropped_until_training_ = false;
     }
   }
 
@@ -417,6 +442,9 @@ uint64_t HostLink::next_word(int64_t now) {
     }
     return kMarker | (uint64_t(last_issued_ & 0xFFFF) << 32);
   }
+
+  // send only markers and idle words while a held retraining waits
+  if (held && !send_while_held && packet_.empty()) return 0;
 
   // hold packets between a dropped job packet and the clock stop
   if (held_for_marker_ || stop_clock_words_ > 0) {

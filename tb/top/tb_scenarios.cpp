@@ -353,14 +353,19 @@ void Bench::setup_report_scenario(const std::string& name) {
     // picture start would return them, but never searched with the first picture's mode.
     host.bad_picture_start = 1;
     flag_later_pictures = true;
+  } else if (name == "group_order") {
+    // Go on sending up to the CTU end, so that there are packets for the board to drop.
+    host.misnumbered_group = 4;
+    host.hold_retraining = true;
+    host.send_while_held = true;
   }
 }
 
 void Bench::finish_report_scenario(int64_t) {
   const std::string& name = test_name;
-  if (name != "picture_start_crc") return;
+  if (name != "picture_start_crc" && name != "group_order") return;
 
-  // the first status record after the spoiled picture start
+  // the first status record after the spoiled packet
   const Record* first = nullptr;
   for (const Record& r : statuses)
     if (host.spoiled_time >= 0 && r.time > host.spoiled_time && r.u8(2) != 4 && r.u8(2) != 7) {
@@ -398,6 +403,30 @@ void Bench::finish_report_scenario(int64_t) {
     if (other > 0)
       fail("%d jobs of %s returned unflagged with results the model does not give, searched with another picture's "
            "parameters", other, later_pictures.front().name.c_str());
+  }
+
+  if (name == "group_order") {
+    if (host.spoiled_time < 0) {
+      fail("the misnumbered column group was never sent");
+      return;
+    }
+    if (host.first_dropped_job < 0) fail("no job was sent behind the misnumbered group before training");
+    if (!first) fail("no status record followed the misnumbered group");
+    else if (first->u8(2) != 3) fail("the misnumbered group drew a status record of cause %u, not 3", first->u8(2));
+    else note("cause-3 record %.2f us after the misnumbered group", us(first->time - host.spoiled_time));
+
+    // every status record up to the next link up names no job sent behind the group as received
+    for (const Record& r : statuses) {
+      if (r.time <= host.spoiled_time) continue;
+      if (r.u8(2) == 4) break;
+      int good = job_position(*this, r.u16(3));
+      note("status record of cause %u at %.2f us names job %u as the last received intact", r.u8(2), us(r.time),
+           r.u16(3));
+      if (host.first_dropped_job >= 0 && good >= host.first_dropped_job)
+        fail("status record of cause %u names job %u as received, sent behind the misnumbered group", r.u8(2),
+             r.u16(3));
+    }
+    if (host.trainings() < 2) fail("the host was never asked to retrain after the misnumbered group");
   }
 }
 

@@ -37,3 +37,32 @@ Both cases pass alone at both widths, so the second picture is searched as the m
 start arrives. With a host changed by hand to send the picture start again after the relock, which the resume rule
 does not ask for, the scenario passes with all eight jobs exact. That change is not committed. The flagged outcome
 was not reached, because no RTL returns these jobs `LINK_LOSS` yet.
+
+## Column group out of order
+
+The top-level scenario `group_order` runs `picture_switch_ra` and sends the fourth column group packet, list 0
+group 3, numbered 4 under a good CRC. The specification's Receive section handles such a group as a CRC error. The
+host holds its retraining and sends on up to the CTU end, so that the board has packets to drop, and then retrains.
+The jobs sent behind the group must come back `LINK_LOSS` with zero vectors, `JOBS_RECEIVED` must leave them out,
+and no status record may name them as received. A cause-3 record must follow within 40 µs and `CRC_ERRORS` must
+read 1.
+
+On abf5f10 no status record follows, the host is never asked to retrain, and the board takes the later packets. All
+eight jobs come back `LINK_LOSS` with their vectors as received, those of CTU 1 too, and no job is searched:
+
+```
+[tb] ERROR: lost job 0 returned nonzero vectors
+[tb] ERROR: JOBS_RECEIVED is 8 after the misnumbered group, 4 jobs delivered
+[tb] ERROR: CRC_ERRORS is 0
+[tb] ERROR: PORT_BUSY 0 against CORE_CYCLES 49119
+[tb] ERROR: no status record followed the misnumbered group
+[tb] ERROR: the host was never asked to retrain after the misnumbered group
+[tb] ERROR: no status record after the link fault
+```
+
+| Run | Seed | Result | Time |
+|---|---|---|---|
+| `tb/top/run.sh group_order 1` | 1 | FAIL | 3 s |
+| `tb/top/run.sh group_order 2` | 2 | FAIL | 3 s |
+
+The case passes alone, so the failure comes from the misnumbered group.

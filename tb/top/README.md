@@ -86,7 +86,9 @@ Scenarios drive the sequence numbers and replays through these members of `HostL
 | `Bench::add_picture(path)`, `Bench::later_pictures` | Send the picture of another case after the case's own |
 | `Bench::flag_later_pictures` | Let the later pictures' jobs come back `LINK_LOSS` with no fault (false) |
 | `HostLink::bad_picture_start` | Flip one bit of the CRC word of this picture start packet, counted from 0 (-1, none) |
-| `HostLink::spoiled_time` | Time of the spoiled picture start (-1) |
+| `HostLink::misnumbered_group` | Number this column group packet, counted from 1, one above the next expected, under a good CRC (-1, none) |
+| `HostLink::hold_retraining`, `HostLink::send_while_held` | Keep a retraining that a status record asked for waiting, and send only markers and idle words meanwhile, or packets as well (false, false). With a misnumbered group, the hold ends at the next CTU end |
+| `HostLink::spoiled_time`, `HostLink::first_dropped_job` | Time of the spoiled picture start or the misnumbered group, and the first job sent behind that group (-1) |
 
 | Setting | Value |
 |---|---|
@@ -133,11 +135,12 @@ Scenarios drive the sequence numbers and replays through these members of `HostL
 | `replay_draining` | The forwarded clock stops for 15 us inside CTU 1's last job packet while CTU 0's 128 by 128 CU runs, and the first `LINK_LOSS` result after the clock returns is spoiled on the result lanes | One replay request, ended on the wire after link up and before the new epoch's first credit, the result back once with `LINK_LOSS`, no further training, RESULTS_RESENT counted |
 | `ctu_overtake` | CTU 1's 8 by 8 CU stops after pass 2 while CTU 0's four-pass 128 by 128 CU runs | CTU 1 finishes before CTU 0 and is freed after it, and the ring slots of CTU 0's groups are taken again only after CTU 0 is freed |
 | `picture_start_crc` | `picture_switch_ld`, low delay, follows `picture_switch_ra`, random access. The second picture start goes out with one bit of its CRC word flipped, and the host retrains and resumes with that picture's first CTU as the interface says | A cause-3 status record, a retrain, and every job of the second picture as the model gives it or flagged `LINK_LOSS`, none searched with the first picture's mode |
+| `group_order` | The fourth column group goes out numbered one above the next expected, under a good CRC. The host holds its retraining and sends on up to the CTU end | A cause-3 status record within 40 us, `CRC_ERRORS` 1, the jobs sent behind the group never received (`LINK_LOSS` with zero vectors, left out of `JOBS_RECEIVED` and of the status records' last good job), a retrain and every job answered once |
 
 The first twelve scenarios of the table run on `mixed_random_ra`. `credit_violation` and `ctu_overtake` run on
 `ctu_order`, whose host waits for a ring slot, `replay_draining` on `page_contention`, whose large CU keeps the board
-draining well after the relock, `picture_start_crc` on the short `picture_switch_ra`, and the other link scenarios on
-`small_nobcw_stream`, which meets the 500 us limit.
+draining well after the relock, `picture_start_crc` and `group_order` on the short `picture_switch_ra`, and the other
+link scenarios on `small_nobcw_stream`, which meets the 500 us limit.
 
 ## Other runs
 
