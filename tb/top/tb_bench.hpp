@@ -379,8 +379,12 @@ class Bench {
   bool next_picture();
 
   // picture start and link reporting scenarios
+  bool scenario_busy = false;  // the scenario still acts after the last result
+  int register_checks = 0;     // register reads that the scenario timed against a record
   void setup_report_scenario(const std::string& name);
   void finish_report_scenario(int64_t now);
+  int64_t status_time(int cause, int index) const;
+  int status_count(int cause) const;
   void fail(const char* format, ...);
   void fail_job(const char* format, ...);
   void note(const char* format, ...);

@@ -166,7 +166,7 @@ long long tb_host_word(long long now) { return (long long)bench->host.next_word(
 
 void tb_tx_bits(long long now, int bits) { bench->result_link.bits(now, bits); }
 
-int tb_done() { return bench->host.finished() && bench->all_returned(); }
+int tb_done() { return bench->host.finished() && bench->all_returned() && !bench->scenario_busy; }
 
 int tb_all_returned() { return bench->all_returned(); }
 
@@ -262,7 +262,7 @@ void tb_check_counters(int jobs_received, int results_sent, int results_flagged,
 
   // A bad picture start or a misnumbered group leaves jobs unreceived, and the host's training can then meet a framed
   // receiver.
-  link_fault = link_fault || name == "picture_start_crc" || name == "group_order";
+  link_fault = link_fault || name == "picture_start_crc" || name == "group_order" || name == "status_interrupt";
   if (name == "group_order" && jobs_received != delivered)
     b.fail("JOBS_RECEIVED is %d after the misnumbered group, %d jobs delivered", jobs_received, delivered);
   int returned = 0;
@@ -291,6 +291,7 @@ void tb_check_counters(int jobs_received, int results_sent, int results_flagged,
     b.fail("FRAMING_LOSSES is %d after a group sent past the credit", framing_losses);
   bool clock_fault = name == "clock_stop" || name == "clock_stop_jobs" || name == "clock_loss_held" ||
                      name == "replay_draining" || name == "clock_stop_held";
+  clock_fault = clock_fault || name == "status_interrupt";
   if (clock_fault && (clock_losses < 1 || relocks < 1))
     b.fail("clock stop left CLOCK_LOSSES %d and RELOCKS %d", clock_losses, relocks);
   if (!clock_fault && clock_losses != 0) b.fail("CLOCK_LOSSES is %d", clock_losses);
@@ -308,9 +309,9 @@ void tb_check_link_counters(int pictures_refused, int results_resent, int replay
   if (pictures_refused != 0) b.fail("PICTURES_REFUSED is %d", pictures_refused);
   if ((name == "result_replay" || name == "replay_draining") && results_resent < 1)
     b.fail("RESULTS_RESENT is %d after a replay", results_resent);
-  if (name == "replay_late" && results_resent != 0)
+  if ((name == "replay_late" || name == "status_interrupt") && results_resent != 0)
     b.fail("RESULTS_RESENT is %d after a refused replay", results_resent);
-  bool refusal = name == "replay_late";
+  bool refusal = name == "replay_late" || name == "status_interrupt";
   if (refusal ? replays_refused != 1 : replays_refused != 0) b.fail("REPLAYS_REFUSED is %d", replays_refused);
 }
 

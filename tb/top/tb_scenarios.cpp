@@ -358,12 +358,33 @@ void Bench::setup_report_scenario(const std::string& name) {
     host.misnumbered_group = 4;
     host.hold_retraining = true;
     host.send_while_held = true;
+  } else if (name == "status_interrupt") {
+    refusals_expected = 1;
+    scenario_busy = true;
   }
+}
+
+// time of a status record of one cause, counted from 0, or from the last one when index is negative; -1 if none
+int64_t Bench::status_time(int cause, int index) const {
+  int seen = 0;
+  int64_t last = -1;
+  for (const Record& r : statuses) {
+    if (int(r.u8(2)) != cause) continue;
+    if (seen++ == index) return r.time;
+    last = r.time;
+  }
+  return index < 0 ? last : -1;
+}
+
+int Bench::status_count(int cause) const {
+  int count = 0;
+  for (const Record& r : statuses) count += int(r.u8(2)) == cause;
+  return count;
 }
 
 void Bench::finish_report_scenario(int64_t) {
   const std::string& name = test_name;
-  if (name != "picture_start_crc" && name != "group_order") return;
+  if (name != "picture_start_crc" && name != "group_order" && name != "status_interrupt") return;
 
   // the first status record after the spoiled packet
   const Record* first = nullptr;
@@ -428,6 +449,9 @@ void Bench::finish_report_scenario(int64_t) {
     }
     if (host.trainings() < 2) fail("the host was never asked to retrain after the misnumbered group");
   }
+
+  if (name == "status_interrupt" && register_checks != 3)
+    fail("%d of the 3 IRQ_STATUS checks ran", register_checks);
 }
 
 }  // namespace tb
@@ -437,4 +461,23 @@ using tb::bench;
 extern "C" {
 
 int tb_add_picture(const char* path) { return bench->add_picture(path) ? 0 : 1; }
+
+int tb_stream_done() { return bench->host.finished() && bench->all_returned(); }
+
+int tb_status_total(int cause) { return bench->status_count(cause); }
+
+long long tb_status_time(int cause, int index) { return bench->status_time(cause, index); }
+
+// ask for a result number this far above the next new one
+void tb_request_replay_ahead(int ahead) {
+  uint16_t first = uint16_t(bench->next_sequence + ahead);
+  bench->note("asking for result %u, %d above the next new number", first, ahead);
+  bench->host.request_replay(first);
+}
+
+void tb_register_checked() { bench->register_checks++; }
+
+void tb_scenario_done() { bench->scenario_busy = false; }
+
+int tb_resumes() { return bench->host.resumes(); }
 }

@@ -47,6 +47,13 @@ module tb_top;
 
   // picture start and link reporting scenarios
   import "DPI-C" function int tb_add_picture(input string path);
+  import "DPI-C" function int tb_stream_done();
+  import "DPI-C" function int tb_status_total(input int cause);
+  import "DPI-C" function longint tb_status_time(input int cause, input int index);
+  import "DPI-C" function void tb_request_replay_ahead(input int ahead);
+  import "DPI-C" function void tb_register_checked();
+  import "DPI-C" function void tb_scenario_done();
+  import "DPI-C" function int tb_resumes();
 
   localparam int FAULT_CLOCK_STOP = 4;
   localparam int FAULT_RESET_RECEIVE = 5;
@@ -522,6 +529,84 @@ module tb_top;
     endcase
   endtask
 
+  // Picture start and link reporting scenarios
+
+  // wait for the next status record of a cause, up to a limit in ps; its time, or -1
+  task automatic wait_status(input int cause, input longint limit, output longint time_seen);
+    int count;
+    longint start;
+    count = tb_status_total(cause);
+    start = $time;
+    while (tb_status_total(cause) == count && $time - start < limit) #100000;
+    time_seen = tb_status_total(cause) > count ? tb_status_time(cause, count) : -1;
+  endtask
+
+  // read IRQ_STATUS 3 us after a status record and expect bit 0
+  task automatic expect_link_interrupt(input longint record_time, input string record);
+    logic [31:0] data;
+    if (record_time + 3000000 > $time) #(record_time + 3000000 - $time);
+    spi_read(REG_IRQ_STATUS, data);
+    tb_register_checked();
+    note($sformatf("IRQ_STATUS reads 0x%08x 3 us after %0s", data, record));
+    if (!data[0]) tb_fail($sformatf("IRQ_STATUS reads 0x%08x 3 us after %0s, bit 0 clear", data, record));
+  endtask
+
+  // clear IRQ_STATUS and see it clear
+  task automatic clear_interrupts(input string coming);
+    logic [31:0] data;
+    spi_write(REG_IRQ_STATUS, 32'h3);
+    spi_read(REG_IRQ_STATUS, data);
+    if (data[0]) tb_fail($sformatf("IRQ_STATUS reads 0x%08x after it was cleared, before %0s", data, coming));
+  endtask
+
+  task automatic run_report_scenario();
+    logic [31:0] data;
+    longint seen;
+    int links;
+    int resumes;
+    case (test_name)
+      // A refused replay request, then the repeats of the retrain request while the forwarded clock is away.
+      "status_interrupt": begin
+        longint stop;
+        while (!tb_stream_done()) #1000000;
+        #5000000;
+        clear_interrupts("the replay request");
+        tb_request_replay_ahead(9);
+        wait_status(7, 20000000, seen);
+        if (seen < 0) tb_fail("no status record of cause 7 within 20 us of the replay request");
+        else expect_link_interrupt(seen, "the cause-7 record");
+
+        links = tb_link_up_count();
+        resumes = tb_resumes();
+        clock_run = 1'b0;
+        wait (clock_stopped);
+        stop = $time;
+        tb_fault_open(FAULT_CLOCK_STOP, $time);
+        tb_clock_times(stop, -1);
+        note("forwarded clock stopped");
+        wait_status(1, 40000000, seen);
+        if (seen < 0) tb_fail("no status record of cause 1 within 40 us of the clock stop");
+        else expect_link_interrupt(seen, "the cause-1 record");
+        clear_interrupts("the repeat of the retrain request");
+        wait_status(5, 80000000, seen);
+        if (seen < 0) tb_fail("no repeated status record of cause 5 within 80 us");
+        else expect_link_interrupt(seen, "a repeated cause-5 record");
+        clock_run = 1'b1;
+        tb_clock_times(stop, $time);
+        note("forwarded clock restarted");
+
+        // let the link come back before the final checks
+        seen = $time;
+        while ((tb_link_up_count() == links || tb_resumes() == resumes) && $time - seen < 2000000000) #1000000;
+        if (tb_resumes() == resumes) tb_fail("no new credit epoch within 2 ms of the clock restart");
+        tb_fault_close(FAULT_CLOCK_STOP, $time + 5000000);
+        tb_scenario_done();
+      end
+
+      default: ;
+    endcase
+  endtask
+
   // main sequence
   initial begin : main
     logic [31:0] data;
@@ -595,6 +680,7 @@ module tb_top;
 
     fork
       run_scenario();
+      run_report_scenario();
     join_none
 
     // wait for every result

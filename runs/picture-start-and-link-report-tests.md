@@ -66,3 +66,31 @@ eight jobs come back `LINK_LOSS` with their vectors as received, those of CTU 1 
 | `tb/top/run.sh group_order 2` | 2 | FAIL | 3 s |
 
 The case passes alone, so the failure comes from the misnumbered group.
+
+## Interrupt for status records that the transmitter makes itself
+
+The top-level scenario `status_interrupt` runs `picture_switch_ra`. After the last result it writes 3 to
+`IRQ_STATUS`, reads it clear and sends a replay request naming the number 9 above the next new one, which the
+interface refuses with a cause-7 record. It reads `IRQ_STATUS` 3 µs after that record. It then clears the register
+again, stops the forwarded clock and reads `IRQ_STATUS` 3 µs after the cause-1 record, clears it, and reads it
+3 µs after the repeated cause-5 record that follows 54.6 µs later. Every one of these is a link status record, so
+bit 0 must be set at each read. The clock then returns and the link relocks.
+
+On abf5f10 the cause-1 record sets bit 0, and the cause-7 record and the repeated cause-5 record do not:
+
+```
+[tb] 525.4 us: IRQ_STATUS reads 0x00000000 3 us after the cause-7 record
+[tb] ERROR: IRQ_STATUS reads 0x00000000 3 us after the cause-7 record, bit 0 clear
+[tb] 544.5 us: IRQ_STATUS reads 0x00000001 3 us after the cause-1 record
+[tb] 599.1 us: IRQ_STATUS reads 0x00000000 3 us after a repeated cause-5 record
+[tb] ERROR: IRQ_STATUS reads 0x00000000 3 us after a repeated cause-5 record, bit 0 clear
+```
+
+| Run | Seed | Result | Time |
+|---|---|---|---|
+| `tb/top/run.sh status_interrupt 1` | 1 | FAIL | 5 s |
+| `tb/top/run.sh status_interrupt 2` | 2 | FAIL | 5 s |
+
+The repeat is made with the clock stopped rather than after a CRC error, so that the host's training does not meet a
+receiver that is still framed. `REPLAYS_REFUSED` reads 1, `RESULTS_RESENT` 0 and `CLOCK_LOSSES` 1, as the scenario
+expects.

@@ -89,6 +89,9 @@ Scenarios drive the sequence numbers and replays through these members of `HostL
 | `HostLink::misnumbered_group` | Number this column group packet, counted from 1, one above the next expected, under a good CRC (-1, none) |
 | `HostLink::hold_retraining`, `HostLink::send_while_held` | Keep a retraining that a status record asked for waiting, and send only markers and idle words meanwhile, or packets as well (false, false). With a misnumbered group, the hold ends at the next CTU end |
 | `HostLink::spoiled_time`, `HostLink::first_dropped_job` | Time of the spoiled picture start or the misnumbered group, and the first job sent behind that group (-1) |
+| `Bench::scenario_busy` | Keep the run going after the last result until the scenario has ended (false) |
+| `Bench::status_time(cause, index)`, `Bench::status_count(cause)` | Time and count of the status records of a cause |
+| `Bench::register_checks` | Register reads that the scenario timed against a record |
 
 | Setting | Value |
 |---|---|
@@ -136,11 +139,12 @@ Scenarios drive the sequence numbers and replays through these members of `HostL
 | `ctu_overtake` | CTU 1's 8 by 8 CU stops after pass 2 while CTU 0's four-pass 128 by 128 CU runs | CTU 1 finishes before CTU 0 and is freed after it, and the ring slots of CTU 0's groups are taken again only after CTU 0 is freed |
 | `picture_start_crc` | `picture_switch_ld`, low delay, follows `picture_switch_ra`, random access. The second picture start goes out with one bit of its CRC word flipped, and the host retrains and resumes with that picture's first CTU as the interface says | A cause-3 status record, a retrain, and every job of the second picture as the model gives it or flagged `LINK_LOSS`, none searched with the first picture's mode |
 | `group_order` | The fourth column group goes out numbered one above the next expected, under a good CRC. The host holds its retraining and sends on up to the CTU end | A cause-3 status record within 40 us, `CRC_ERRORS` 1, the jobs sent behind the group never received (`LINK_LOSS` with zero vectors, left out of `JOBS_RECEIVED` and of the status records' last good job), a retrain and every job answered once |
+| `status_interrupt` | After the last result, `IRQ_STATUS` is cleared and a replay request names the number 9 above the next new one. `IRQ_STATUS` is cleared again, and the forwarded clock stops until the board repeats its retrain request | `IRQ_STATUS` bit 0 set 3 us after the cause-7 record, the cause-1 record and the repeated cause-5 record, and clear after each clearing write |
 
 The first twelve scenarios of the table run on `mixed_random_ra`. `credit_violation` and `ctu_overtake` run on
 `ctu_order`, whose host waits for a ring slot, `replay_draining` on `page_contention`, whose large CU keeps the board
-draining well after the relock, `picture_start_crc` and `group_order` on the short `picture_switch_ra`, and the other
-link scenarios on `small_nobcw_stream`, which meets the 500 us limit.
+draining well after the relock, `picture_start_crc`, `group_order` and `status_interrupt` on the short
+`picture_switch_ra`, and the other link scenarios on `small_nobcw_stream`, which meets the 500 us limit.
 
 ## Other runs
 
