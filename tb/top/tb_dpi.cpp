@@ -261,8 +261,9 @@ void tb_check_counters(int jobs_received, int results_sent, int results_flagged,
   bool transmit_reset = name == "reset_transmit" || name == "reset_transmit_end" || name == "reset_transmit_burst";
 
   // A bad picture start or a misnumbered group leaves jobs unreceived, and the host's training can then meet a framed
-  // receiver.
-  link_fault = link_fault || name == "picture_start_crc" || name == "group_order" || name == "status_interrupt";
+  // receiver. A column group past the credit counts as a framing loss.
+  link_fault = link_fault || name == "picture_start_crc" || name == "group_order" || name == "status_interrupt" ||
+               name == "credit_violation_held";
   if (name == "group_order" && jobs_received != delivered)
     b.fail("JOBS_RECEIVED is %d after the misnumbered group, %d jobs delivered", jobs_received, delivered);
   int returned = 0;
@@ -283,11 +284,12 @@ void tb_check_counters(int jobs_received, int results_sent, int results_flagged,
 
   // one packet of each of these scenarios fails its CRC or is handled as if it did
   crc_fault = crc_fault || name == "picture_start_crc" || name == "group_order";
+  bool held_violation = name == "credit_violation_held";
   // The retrain cuts the group sent past the credit short, which the board may count as a CRC error.
-  if (name == "credit_violation" ? crc_errors > 1 : crc_fault ? crc_errors != 1 : crc_errors != 0)
+  if (name == "credit_violation" || held_violation ? crc_errors > 1 : crc_fault ? crc_errors != 1 : crc_errors != 0)
     b.fail("CRC_ERRORS is %d", crc_errors);
   if (!link_fault && framing_losses != 0) b.fail("FRAMING_LOSSES is %d", framing_losses);
-  if (name == "credit_violation" && framing_losses < 1)
+  if ((name == "credit_violation" || held_violation) && framing_losses < 1)
     b.fail("FRAMING_LOSSES is %d after a group sent past the credit", framing_losses);
   bool clock_fault = name == "clock_stop" || name == "clock_stop_jobs" || name == "clock_loss_held" ||
                      name == "replay_draining" || name == "clock_stop_held";

@@ -361,6 +361,9 @@ void Bench::setup_report_scenario(const std::string& name) {
   } else if (name == "status_interrupt") {
     refusals_expected = 1;
     scenario_busy = true;
+  } else if (name == "credit_violation_held") {
+    host.credit_violation = true;
+    host.hold_retraining = true;
   }
 }
 
@@ -384,7 +387,9 @@ int Bench::status_count(int cause) const {
 
 void Bench::finish_report_scenario(int64_t) {
   const std::string& name = test_name;
-  if (name != "picture_start_crc" && name != "group_order" && name != "status_interrupt") return;
+  if (name != "picture_start_crc" && name != "group_order" && name != "status_interrupt" &&
+      name != "credit_violation_held")
+    return;
 
   // the first status record after the spoiled packet
   const Record* first = nullptr;
@@ -452,6 +457,12 @@ void Bench::finish_report_scenario(int64_t) {
 
   if (name == "status_interrupt" && register_checks != 3)
     fail("%d of the 3 IRQ_STATUS checks ran", register_checks);
+
+  if (name == "credit_violation_held") {
+    if (violation_start < 0) fail("no column group was sent past the credit");
+    else if (status_count(2) == 0) fail("no status record of cause 2 followed the group sent past the credit");
+    if (register_checks != 1) fail("FRAMING_LOSSES was not read after the cause-2 record");
+  }
 }
 
 }  // namespace tb
@@ -467,6 +478,11 @@ int tb_stream_done() { return bench->host.finished() && bench->all_returned(); }
 int tb_status_total(int cause) { return bench->status_count(cause); }
 
 long long tb_status_time(int cause, int index) { return bench->status_time(cause, index); }
+
+void tb_hold_retraining(int on) {
+  bench->host.hold_retraining = on != 0;
+  bench->note("retraining %s", on ? "held" : "released");
+}
 
 // ask for a result number this far above the next new one
 void tb_request_replay_ahead(int ahead) {

@@ -50,6 +50,7 @@ module tb_top;
   import "DPI-C" function int tb_stream_done();
   import "DPI-C" function int tb_status_total(input int cause);
   import "DPI-C" function longint tb_status_time(input int cause, input int index);
+  import "DPI-C" function void tb_hold_retraining(input int on);
   import "DPI-C" function void tb_request_replay_ahead(input int ahead);
   import "DPI-C" function void tb_register_checked();
   import "DPI-C" function void tb_scenario_done();
@@ -71,6 +72,7 @@ module tb_top;
   localparam logic [15:0] REG_IRQ_STATUS = 16'h014;
   localparam logic [15:0] REG_IRQ_ENABLE = 16'h018;
   localparam logic [15:0] REG_JOBS_RECEIVED = 16'h020;
+  localparam logic [15:0] REG_FRAMING_LOSSES = 16'h030;
   localparam logic [15:0] REG_CORE_CYCLES = 16'h040;
   localparam logic [15:0] REG_SPI_ERRORS = 16'h064;
   localparam logic [15:0] REG_PARAM_COMMIT = 16'h0F0;
@@ -601,6 +603,22 @@ module tb_top;
         if (tb_resumes() == resumes) tb_fail("no new credit epoch within 2 ms of the clock restart");
         tb_fault_close(FAULT_CLOCK_STOP, $time + 5000000);
         tb_scenario_done();
+      end
+
+      // The host holds its retraining after the cause-2 record and reads FRAMING_LOSSES 4 us after it.
+      "credit_violation_held": begin
+        wait_status(2, 64'd20000000000, seen);
+        if (seen < 0) begin
+          tb_fail("no status record of cause 2");
+        end else begin
+          if (seen + 4000000 > $time) #(seen + 4000000 - $time);
+          spi_read(REG_FRAMING_LOSSES, data);
+          tb_register_checked();
+          note($sformatf("FRAMING_LOSSES reads %0d 4 us after the cause-2 record", data));
+          if (data != 1)
+            tb_fail($sformatf("FRAMING_LOSSES reads %0d 4 us after the cause-2 record, expected 1", data));
+        end
+        tb_hold_retraining(0);
       end
 
       default: ;

@@ -94,3 +94,28 @@ On abf5f10 the cause-1 record sets bit 0, and the cause-7 record and the repeate
 The repeat is made with the clock stopped rather than after a CRC error, so that the host's training does not meet a
 receiver that is still framed. `REPLAYS_REFUSED` reads 1, `RESULTS_RESENT` 0 and `CLOCK_LOSSES` 1, as the scenario
 expects.
+
+## Packet sent with no credit, counted while the host holds its retraining
+
+The top-level scenario `credit_violation_held` runs `ctu_order` as `credit_violation` does: list 0's group 18 goes
+out while 18 groups are held. The host then holds its retraining and sends only markers and idle words, and the
+controller reads `FRAMING_LOSSES` 4 µs after the cause-2 record. The interface (Refused packets) counts such a packet
+in `FRAMING_LOSSES`, so the read must give 1. The host retrains after the read.
+
+On abf5f10 the count is 0. It reaches 1 only after the host's training, which meets a receiver that is still framed
+and draws a second cause-2 record:
+
+```
+[tb] status record: cause 2, last good job 1, host last job 1 at 393.48 us
+[tb] 403.2 us: FRAMING_LOSSES reads 0 4 us after the cause-2 record
+[tb] ERROR: FRAMING_LOSSES reads 0 4 us after the cause-2 record, expected 1
+[tb] status record: cause 2, last good job 1, host last job 1 at 403.66 us
+```
+
+| Run | Seed | Result | Time |
+|---|---|---|---|
+| `tb/top/run.sh credit_violation_held 1` | 1 | FAIL | 6 s |
+| `tb/top/run.sh credit_violation_held 2` | 2 | FAIL | 6 s |
+
+The group goes out when the host first finds no slot, and its cause-2 record arrives 269 µs after link up on both
+seeds. The count does not depend on that time or on the picture's mode.

@@ -140,11 +140,12 @@ Scenarios drive the sequence numbers and replays through these members of `HostL
 | `picture_start_crc` | `picture_switch_ld`, low delay, follows `picture_switch_ra`, random access. The second picture start goes out with one bit of its CRC word flipped, and the host retrains and resumes with that picture's first CTU as the interface says | A cause-3 status record, a retrain, and every job of the second picture as the model gives it or flagged `LINK_LOSS`, none searched with the first picture's mode |
 | `group_order` | The fourth column group goes out numbered one above the next expected, under a good CRC. The host holds its retraining and sends on up to the CTU end | A cause-3 status record within 40 us, `CRC_ERRORS` 1, the jobs sent behind the group never received (`LINK_LOSS` with zero vectors, left out of `JOBS_RECEIVED` and of the status records' last good job), a retrain and every job answered once |
 | `status_interrupt` | After the last result, `IRQ_STATUS` is cleared and a replay request names the number 9 above the next new one. `IRQ_STATUS` is cleared again, and the forwarded clock stops until the board repeats its retrain request | `IRQ_STATUS` bit 0 set 3 us after the cause-7 record, the cause-1 record and the repeated cause-5 record, and clear after each clearing write |
+| `credit_violation_held` | As `credit_violation`, and the host holds its retraining, sending only markers and idle words, until it has read `FRAMING_LOSSES` 4 us after the cause-2 record | `FRAMING_LOSSES` 1 at that read, and a retrain |
 
-The first twelve scenarios of the table run on `mixed_random_ra`. `credit_violation` and `ctu_overtake` run on
-`ctu_order`, whose host waits for a ring slot, `replay_draining` on `page_contention`, whose large CU keeps the board
-draining well after the relock, `picture_start_crc`, `group_order` and `status_interrupt` on the short
-`picture_switch_ra`, and the other link scenarios on `small_nobcw_stream`, which meets the 500 us limit.
+The first twelve scenarios of the table run on `mixed_random_ra`. `credit_violation`, `credit_violation_held` and
+`ctu_overtake` run on `ctu_order`, whose host waits for a ring slot, `replay_draining` on `page_contention`, whose large
+CU keeps the board draining well after the relock, `picture_start_crc`, `group_order` and `status_interrupt` on the
+short `picture_switch_ra`, and the other link scenarios on `small_nobcw_stream`, which meets the 500 us limit.
 
 ## Other runs
 
