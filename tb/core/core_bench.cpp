@@ -37,6 +37,7 @@ struct Entry {
   uint64_t data;
   int ctu_end = -1;
   int last_job = -1;
+  bool aimed = false;
 };
 
 // one packet and the credit it needs
@@ -67,6 +68,7 @@ struct Options {
   bool line_rate = false;
   bool want_right_meetings = false;
   bool want_width_waits = false;
+  bool aim_restart_credit = false;
   int sample_bits = 10;
 };
 
@@ -129,7 +131,7 @@ class Host {
   void feed(std::deque<Entry>& queue) {
     while (!waiting_epoch_ && queue.size() < 64) {
       if (pending_.empty()) {
-        if (next_ctu_ >= ctus_) return;
+        if (next_ctu_ >= ctus_ || next_ctu_ == pause_ctu_) return;
         if (next_ctu_ == link_up_ctu_) {
           link_up_ctu_ = -1;
           queue.push_back({RXQ_EVENT, 4});
@@ -191,6 +193,11 @@ class Host {
   }
 
   void link_up_before(int ctu) { link_up_ctu_ = ctu; }
+  // hold the stream before a CTU, for a restart aimed from outside
+  void pause_before(int ctu) { pause_ctu_ = ctu; }
+  bool paused() const { return pending_.empty() && !waiting_epoch_ && next_ctu_ == pause_ctu_; }
+  int next_ctu() const { return next_ctu_; }
+  int ctus() const { return ctus_; }
   void answered(int number) { outstanding_.erase(number); }
   const std::set<int>& outstanding() const { return outstanding_; }
   // groups freed by the last credit record, as picture, CTU row and group
@@ -328,6 +335,7 @@ class Host {
   bool waiting_epoch_ = false;
   int restart_ctu_ = -1;
   int link_up_ctu_ = -1;
+  int pause_ctu_ = -1;
   int epoch_ = -1;
   int sequence_ = 0;
   int group_packets_ = 0;
@@ -408,6 +416,7 @@ Options parse(int argc, char** argv) {
     else if (arg == "--line-rate") options.line_rate = true;
     else if (arg == "--want-right-meetings") options.want_right_meetings = true;
     else if (arg == "--want-width-waits") options.want_width_waits = true;
+    else if (arg == "--aim-restart-credit") options.aim_restart_credit = true;
     else if (arg == "--sample-bits") options.sample_bits = std::stoi(value());
     else if (arg == "--trace") options.trace_path = value();
     else if (arg == "--timeline") options.timeline_path = value();
@@ -420,7 +429,7 @@ Options parse(int argc, char** argv) {
   if (options.case_paths.empty()) {
     std::fprintf(stderr, "usage: core_bench CASE [CASE...] [--exp FILE] [--seed N] [--rx-stall PCT] [--rec-stall PCT] "
                          "[--line-rate] [--sample-bits 8|10] [--trace FILE] [--timeline FILE] [--want-right-meetings] "
-                         "[--want-width-waits]\n");
+                         "[--want-width-waits] [--aim-restart-credit]\n");
     std::exit(2);
   }
   if (options.case_paths.size() > 1 && !options.expected_path.empty()) {
@@ -626,7 +635,37 @@ int main(int argc, char** argv) {
   uint64_t starved_cycles[2] = {0, 0};
   int timeline_state = -1, timeline_freed = 0;
   uint64_t groups_checked = 0, groups_early = 0;
-  while (results < expected.size() && cycle - start < limit) {
+  int last_epoch = -1;
+  int last_totals[4] = {0, 0, 0, 0};
+
+  // Aimed restarts
+  // Before each CTU after the first, once the stream has drained, the
+  // record queue's output is held with a record waiting for 1,100 cycles,
+  // so that a credit record falls due behind it. A link up then starts a
+  // new epoch, and the output is released one cycle later after each link
+  // up than after the one before, which walks the pick of the waiting
+  // credit record across the cycles of the restart.
+  enum class Aim { Off, Drain, Hold, Event, Release, Epoch };
+  Aim aim = options.aim_restart_credit ? Aim::Drain : Aim::Off;
+  int aim_trials = 0, aim_epoch = -1;
+  uint64_t aim_held = 0, aim_taken = 0, aim_released = 0;
+  if (options.aim_restart_credit) host.pause_before(1);
+  while ((results < expected.size() || aim != Aim::Off) && cycle - start < limit) {
+    // hold the record queue once the stream has drained, then send the link up
+    if (aim == Aim::Drain && host.paused() && queue.empty() && !presented && host.outstanding().empty() &&
+        host.held_ctus() == 0) {
+      aim = Aim::Hold;
+      aim_held = 0;
+      aim_epoch = last_epoch;
+    }
+    if (aim == Aim::Hold && aim_held >= 1100) {
+      queue.push_back({RXQ_EVENT, 4 | static_cast<uint64_t>(host.last_issued() & 0xFFFF) << 8 |
+                                      static_cast<uint64_t>(last_taken_job & 0xFFFF) << 24});
+      queue.back().aimed = true;
+      host.restart();
+      aim = Aim::Event;
+    }
+
     // reset the core alone, which also empties the receive queue
     if (options.core_reset && !reset_done && cycle - start == options.core_reset) {
       reset_done = true;
@@ -695,6 +734,15 @@ int main(int argc, char** argv) {
     core->rxq_data = words;
     core->rxq_second = paired;
     core->recq_ready = percent(random) >= options.rec_stall;
+    bool aim_holding = aim == Aim::Release && cycle - aim_taken < static_cast<uint64_t>(aim_trials);
+    if (aim == Aim::Hold || aim == Aim::Event || aim_holding)
+      core->recq_ready = 0;
+    else if (aim == Aim::Release || aim == Aim::Epoch)
+      core->recq_ready = 1;
+    if (aim == Aim::Release && core->recq_ready) {
+      aim = Aim::Epoch;
+      aim_released = cycle;
+    }
 
     core->clk = 0;
     core->eval();
@@ -721,6 +769,16 @@ int main(int argc, char** argv) {
     if (taken && paired && partner.ctu_end >= 0) ctu_ended[partner.ctu_end] = cycle;
     if (taken && paired && partner.last_job >= 0) last_taken_job = partner.last_job;
     if (taken && paired) ++pairs_taken;
+    if (aim == Aim::Hold && core->recq_valid) ++aim_held;
+    if (aim == Aim::Event && taken && (current.aimed || (paired && partner.aimed))) {
+      aim = Aim::Release;
+      aim_taken = cycle;
+    }
+    if (aim == Aim::Epoch && cycle - aim_released > 20000) {
+      std::printf("FAIL no credit record of a new epoch within 20000 cycles of aimed link up %d\n", aim_trials);
+      ++failed;
+      aim = Aim::Off;
+    }
 
     // trace the taken entry and the record
     if (trace && taken) std::fprintf(trace, "%" PRIu64 " take %d\n", cycle, paired ? 2 : 1);
@@ -767,6 +825,34 @@ int main(int argc, char** argv) {
       if (timeline && freed != timeline_freed) std::fprintf(timeline, "%" PRIu64 " freed %d\n", cycle, freed);
       timeline_freed = freed;
       host.credit(payload);
+
+      // totals only grow within an epoch, so a record whose totals restart carries the next epoch
+      int epoch = payload[8];
+      int totals[4];
+      bool back = false;
+      for (int k = 0; k < 4; ++k) {
+        totals[k] = payload[2 * k] | payload[2 * k + 1] << 8;
+        back = back || (epoch == last_epoch && static_cast<int16_t>(totals[k] - last_totals[k]) < 0);
+      }
+      if (back) {
+        std::printf("FAIL credit record at cycle %" PRIu64 " goes back within epoch %d from totals %d %d %d %d "
+                    "to %d %d %d %d\n", cycle - start, epoch, last_totals[0], last_totals[1], last_totals[2],
+                    last_totals[3], totals[0], totals[1], totals[2], totals[3]);
+        ++failed;
+      }
+      last_epoch = epoch;
+      std::copy(totals, totals + 4, last_totals);
+
+      // an aimed restart ends with the new epoch's first record
+      if (aim == Aim::Epoch && epoch != aim_epoch) {
+        std::printf("core_bench: aimed link up %d taken at cycle %" PRIu64 ", record queue released %" PRIu64
+                    " cycles later, epoch %d from cycle %" PRIu64 "\n", aim_trials, aim_taken - start,
+                    aim_released - aim_taken, epoch, cycle - start);
+        ++aim_trials;
+        bool more = host.next_ctu() + 1 < host.ctus();
+        host.pause_before(more ? host.next_ctu() + 1 : -1);
+        aim = more ? Aim::Drain : Aim::Off;
+      }
 
       // A freed group may take the next group's data at once, so no job
       // still owed may read it. A job reads at most 5 columns left of the
@@ -879,6 +965,14 @@ int main(int argc, char** argv) {
 
   std::printf("core_bench: %" PRIu64 " column groups freed, %" PRIu64 " times while a job owed could read one\n",
               groups_checked, groups_early);
+  if (options.aim_restart_credit) {
+    std::printf("core_bench: %d aimed link ups, the record queue released 0 to %d cycles after each\n", aim_trials,
+                aim_trials - 1);
+    if (aim_trials + 1 < host.ctus()) {
+      std::printf("FAIL %d aimed link ups of %d\n", aim_trials, host.ctus() - 1);
+      ++failed;
+    }
+  }
 
   // credit records at least every 1,024 cycles while the queue is free
   std::printf("core_bench: longest gap between credit records %" PRIu64 " cycles\n", credit_gap);

@@ -38,6 +38,9 @@ if [ ${#runs[@]} -eq 0 ]; then
   # two pictures of different widths in one stream, the second held back
   runs+=("tests/cases/narrow_picture.case tests/cases/right_edge_next_row.case --want-width-waits")
 
+  # a link up before every CTU, the record queue released a cycle later each time
+  runs+=("tests/cases/right_edge_next_row.case --aim-restart-credit")
+
   scenario_case=tests/cases/picture_edges_rowchange.case
   for arguments in "--corrupt-group 4" "--corrupt-jobs 0" "--core-reset 60000" "--link-up 4" \
                    "--commit-every 997" "--rx-stall 60 --rec-stall 60 --seed 7" \

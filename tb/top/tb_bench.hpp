@@ -218,6 +218,7 @@ class HostLink {
   uint16_t sent_ctus_ = 0;
   uint16_t freed_groups_[2] = {0, 0};
   uint16_t freed_ctus_ = 0;
+  uint16_t received_jobs_ = 0;
   int epoch_ = -1;
   int accounting_epoch_ = -1;
   int credit_records_ = 0;

@@ -369,6 +369,7 @@ void HostLink::resume(int64_t now, const Record& r) {
   sent_groups_[0] = freed_groups_[0] = uint16_t(r.u16(2));
   sent_groups_[1] = freed_groups_[1] = uint16_t(r.u16(4));
   sent_ctus_ = freed_ctus_ = uint16_t(r.u16(6));
+  received_jobs_ = uint16_t(r.u16(8));
   if (sent_groups_[0] || sent_groups_[1] || sent_ctus_)
     bench_.fail("credit epoch %d starts with totals %u %u %u", epoch_, sent_groups_[0], sent_groups_[1], sent_ctus_);
   epoch_ctus_.clear();
@@ -658,10 +659,16 @@ void HostLink::on_credit(const Record& r) {
   }
   if (epoch != accounting_epoch_) return;
 
-  // a total may never pass what was sent
-  if (int16_t(sent_groups_[0] - groups0) < 0 || int16_t(sent_groups_[1] - groups1) < 0 ||
-      int16_t(sent_ctus_ - ctus) < 0 || int16_t(groups0 - freed_groups_[0]) < 0 ||
-      int16_t(groups1 - freed_groups_[1]) < 0 || int16_t(ctus - freed_ctus_) < 0)
+  // Totals only grow within an epoch, so a record whose totals restart must carry the next epoch. A total may
+  // never pass what was sent either.
+  uint16_t jobs = uint16_t(r.u16(8));
+  if (int16_t(groups0 - freed_groups_[0]) < 0 || int16_t(groups1 - freed_groups_[1]) < 0 ||
+      int16_t(ctus - freed_ctus_) < 0 || int16_t(jobs - received_jobs_) < 0)
+    bench_.fail("credit record of epoch %d goes back from totals %u %u %u %u to %u %u %u %u, though totals only grow "
+                "within an epoch", epoch, freed_groups_[0], freed_groups_[1], freed_ctus_, received_jobs_, groups0,
+                groups1, ctus, jobs);
+  else if (int16_t(sent_groups_[0] - groups0) < 0 || int16_t(sent_groups_[1] - groups1) < 0 ||
+           int16_t(sent_ctus_ - ctus) < 0)
     bench_.fail("credit totals %u %u %u against sent %u %u %u and freed %u %u %u", groups0, groups1, ctus,
                 sent_groups_[0], sent_groups_[1], sent_ctus_, freed_groups_[0], freed_groups_[1], freed_ctus_);
   else
@@ -669,6 +676,7 @@ void HostLink::on_credit(const Record& r) {
   freed_groups_[0] = groups0;
   freed_groups_[1] = groups1;
   freed_ctus_ = ctus;
+  received_jobs_ = jobs;
 }
 
 bool HostLink::in_last_job_packet() const {

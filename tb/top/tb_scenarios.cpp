@@ -405,7 +405,8 @@ void Bench::finish_report_scenario(int64_t) {
       return;
     }
     if (!first) fail("no status record followed the picture start with the bad CRC");
-    else if (first->u8(2) != 3) fail("the picture start with the bad CRC drew a status record of cause %u, not 3", first->u8(2));
+    else if (first->u8(2) != 3)
+      fail("the picture start with the bad CRC drew a status record of cause %u, not 3", first->u8(2));
     else note("cause-3 record %.2f us after the bad picture start", us(first->time - host.spoiled_time));
     if (host.trainings() < 2) fail("the host was never asked to retrain after the bad picture start");
 

@@ -1,7 +1,7 @@
 # Tests of a lost picture start and of the link's reporting
 
-These tests were written from the interface and the specification, and each fails on abf5f10. They give the mends
-their failing case. The times are the wall-clock seconds that the run scripts print.
+These tests were written from the interface and the specification, and each fails on the RTL of abf5f10. They give
+the mends their failing case. The times are the wall-clock seconds that the run scripts print.
 
 ## Picture start lost to a CRC error
 
@@ -13,7 +13,7 @@ start goes out with one bit of its CRC word flipped, drawn from the seed. The ho
 and resumes with the second picture's first CTU, its window, samples and jobs, as the interface's resume rule says.
 Each job of the second picture must come back as the model gives it or flagged `LINK_LOSS`.
 
-On abf5f10 the cause-3 record comes 0.40 µs after the bad picture start's header, and all eight jobs of the second
+On the RTL of abf5f10 the cause-3 record comes 0.40 µs after the bad picture start's header, and all eight jobs of the second
 picture come back unflagged with index 1 and moved vectors, searched with the first picture's random-access mode:
 
 ```
@@ -47,7 +47,7 @@ The jobs sent behind the group must come back `LINK_LOSS` with zero vectors, `JO
 and no status record may name them as received. A cause-3 record must follow within 40 µs and `CRC_ERRORS` must
 read 1.
 
-On abf5f10 no status record follows, the host is never asked to retrain, and the board takes the later packets. All
+On the RTL of abf5f10 no status record follows, the host is never asked to retrain, and the board takes the later packets. All
 eight jobs come back `LINK_LOSS` with their vectors as received, those of CTU 1 too, and no job is searched:
 
 ```
@@ -76,7 +76,7 @@ again, stops the forwarded clock and reads `IRQ_STATUS` 3 µs after the cause-1 
 3 µs after the repeated cause-5 record that follows 54.6 µs later. Every one of these is a link status record, so
 bit 0 must be set at each read. The clock then returns and the link relocks.
 
-On abf5f10 the cause-1 record sets bit 0, and the cause-7 record and the repeated cause-5 record do not:
+On the RTL of abf5f10 the cause-1 record sets bit 0, and the cause-7 record and the repeated cause-5 record do not:
 
 ```
 [tb] 525.4 us: IRQ_STATUS reads 0x00000000 3 us after the cause-7 record
@@ -102,7 +102,7 @@ out while 18 groups are held. The host then holds its retraining and sends only 
 controller reads `FRAMING_LOSSES` 4 µs after the cause-2 record. The interface (Refused packets) counts such a packet
 in `FRAMING_LOSSES`, so the read must give 1. The host retrains after the read.
 
-On abf5f10 the count is 0. It reaches 1 only after the host's training, which meets a receiver that is still framed
+On the RTL of abf5f10 the count is 0. It reaches 1 only after the host's training, which meets a receiver that is still framed
 and draws a second cause-2 record:
 
 ```
@@ -119,3 +119,38 @@ and draws a second cause-2 record:
 
 The group goes out when the host first finds no slot, and its cause-2 record arrives 269 µs after link up on both
 seeds. The count does not depend on that time or on the picture's mode.
+
+## Credit record with restarted totals and the old epoch
+
+The interface's credit record takes a new epoch number whenever its totals restart, and its totals only grow within
+an epoch. The core bench now checks that rule on every credit record of every run, and `tb/core/run.sh` adds a run
+of `right_edge_next_row`, 30 CTUs, with `--aim-restart-credit`. Before each CTU after the first, once the stream has
+drained, the bench holds the record queue's output with a record waiting for 1,100 cycles, so that a credit record
+falls due behind it. It then sends a link up, which starts a new epoch, and releases the output 0 cycles after the
+link up is taken before CTU 1, 1 cycle after it before CTU 2, and so on up to 28 cycles, so the pick of the waiting
+record walks across the restart. The top-level Credits check now names the same rule when a record goes back, and
+it tracks the jobs total too. A record whose totals were zeroed by hand in the bench, in a run not committed, drew:
+
+```
+[tb] ERROR: credit record of epoch 1 goes back from totals 0 0 0 8 to 0 0 0 0, though totals only grow within an epoch
+```
+
+On the RTL of abf5f10 the link up before CTU 6, with the output released 5 cycles after it, gives a record of the old epoch with
+its totals at zero, and the new epoch's first record follows 3 cycles later. The other 28 offsets pass:
+
+```
+FAIL credit record at cycle 138571 goes back within epoch 5 from totals 6 6 1 1 to 0 0 0 0
+core_bench: aimed link up 5 taken at cycle 138564, record queue released 5 cycles later, epoch 6 from cycle 138574
+core_bench: 29 aimed link ups, the record queue released 0 to 28 cycles after each
+80 passed, 1 failed
+```
+
+| Run | Width | Seed | Result | Time |
+|---|---|---|---|---|
+| `tb/core/run.sh "tests/cases/right_edge_next_row.case --aim-restart-credit"` | 10 bits | 1 | FAIL at offset 5 | 14 s |
+| the same with `--seed 2` | 10 bits | 2 | FAIL at offset 5 (cycle 138729) | 14 s |
+| `SAMPLE_BITS=8 CORE_BUILD=build/core8 tb/core/run.sh` with the same run | 8 bits | 1 | FAIL at offset 5 | 14 s |
+| the same with `--seed 2` | 8 bits | 2 | FAIL at offset 5 (cycle 138729) | 14 s |
+
+The times are those of the bench binary alone, without the build. Every other core bench run of `tb/core/run.sh`
+passes the new check at both widths, 27 of 28 runs each. No top-level run reached such a record.

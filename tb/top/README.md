@@ -110,7 +110,7 @@ Scenarios drive the sequence numbers and replays through these members of `HostL
 | Sequence | Result numbers start at 0, every number below a credit's next-result number arrives in the end, and a refused replay fails the run unless the scenario expects it |
 | Latency | 500 us from the CTU's last job, or 2 ms for a job caught by a fault |
 | Records | Good CRC, known type, reserved bytes zero, no stray bytes outside training |
-| Credits | Totals never go back or pass what was sent, a CTU is freed only after its results, records at most 10.5 us apart, and no group takes the ring slot of a group that an unfinished CTU still reads |
+| Credits | Totals never go back within an epoch, so a record whose totals restart carries the next epoch, and never pass what was sent. A CTU is freed only after its results, records come at most 10.5 us apart, and no group takes the ring slot of a group that an unfinished CTU still reads |
 | Result link timing | No data edge within 300 ps of a clock edge |
 | SPI clock | Every high and low phase of `spi_sclk` from the testbench's own master lasts at least 40 ns while `spi_cs_n` is low |
 | Registers | ID, IMAGE, STATUS, the interrupt and every counter against what the testbench counted |
