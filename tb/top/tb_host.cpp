@@ -107,6 +107,15 @@ bool HostLink::build_next_packet(int64_t now) {
         uint64_t word = uint64_t(c.width & 0xFFFF) | (uint64_t(c.height & 0xFFFF) << 16) |
                         (uint64_t(c.low_delay & 1) << 32);
         make_packet(0x1, {word});
+        if (picture_starts_++ == bad_picture_start) {
+          int bit = int(random() % 32);
+          packet_.back() ^= 1ull << bit;
+          spoiled_time = now;
+          bench_.fault_open(Fault::CrcGroup, now);
+          bench_.status_deadline = now + 40 * kMicrosecond;
+          bench_.note("flipping bit %d of the CRC word of picture start %d (%s)", bit, picture_starts_ - 1,
+                      c.low_delay ? "low delay" : "random access");
+        }
         plan_ctu_start();
         return true;
       }
@@ -140,6 +149,16 @@ bool HostLink::build_next_packet(int64_t now) {
           }
         }
         pack_samples(samples, payload);
+
+        // number the group one above the next expected, under a good CRC
+        if (++group_packets_ == misnumbered_group) {
+          payload[0] += uint64_t(1) << 8;
+          spoiled_time = now;
+          dropped_until_training_ = true;
+          bench_.fault_open(Fault::CrcGroup, now);
+          bench_.status_deadline = now + 40 * kMicrosecond;
+          bench_.note("sending list %d group %d of CTU row %d numbered %d", list, group, ctu_row_, group + 1);
+        }
         make_packet(0x3, payload);
 
         // corrupt one sample after the CRC so that the board sees a CRC error
@@ -232,6 +251,12 @@ bool HostLink::build_next_packet(int64_t now) {
         epoch_ctus_.back().end_job = job_cursor_;
         make_packet(0x4, payload);
         packet_jobs_ = indices;
+
+        // the board drops the jobs sent between a misnumbered group and training
+        if (dropped_until_training_) {
+          for (int i : indices) bench_.jobs[size_t(i)].lost = true;
+          if (first_dropped_job < 0) first_dropped_job = indices.front();
+        }
         if (job_packets_++ == lost_jobs_target) {
           // drop the packet: its sequence number and job numbers are used up
           for (int i : indices) {
@@ -260,12 +285,22 @@ bool HostLink::build_next_packet(int64_t now) {
         for (size_t i = ctu_job_first_; i < ctu_job_end_; i++) last = std::max(last, bench_.jobs[i].issued);
         for (size_t i = ctu_job_first_; i < ctu_job_end_; i++) bench_.jobs[i].ctu_last_issued = last;
         if (!epoch_ctus_.empty()) epoch_ctus_.back().ended = true;
+        if (dropped_until_training_ && send_while_held) {
+          // count on the board's drops only up to this CTU end
+          hold_retraining = false;
+          dropped_until_training_ = false;
+          bench_.note("CTU end sent behind the misnumbered group, %s", retrain_request_ ? "retraining" :
+                                                                      "no retraining asked for");
+        }
         ctu_column_++;
         if (ctu_column_ >= c.ctu_columns()) {
           ctu_column_ = 0;
           ctu_row_++;
         }
-        if (ctu_row_ >= c.ctu_rows()) {
+        if (ctu_row_ >= c.ctu_rows() && bench_.next_picture()) {
+          ctu_row_ = 0;
+          item_ = Item::Picture;
+        } else if (ctu_row_ >= c.ctu_rows()) {
           item_ = Item::Done;
           if (job_cursor_ != c.jobs.size()) bench_.fail("case jobs are not in CTU raster order");
         } else {
@@ -334,6 +369,7 @@ void HostLink::resume(int64_t now, const Record& r) {
   sent_groups_[0] = freed_groups_[0] = uint16_t(r.u16(2));
   sent_groups_[1] = freed_groups_[1] = uint16_t(r.u16(4));
   sent_ctus_ = freed_ctus_ = uint16_t(r.u16(6));
+  received_jobs_ = uint16_t(r.u16(8));
   if (sent_groups_[0] || sent_groups_[1] || sent_ctus_)
     bench_.fail("credit epoch %d starts with totals %u %u %u", epoch_, sent_groups_[0], sent_groups_[1], sent_ctus_);
   epoch_ctus_.clear();
@@ -352,8 +388,9 @@ uint64_t HostLink::next_word(int64_t now) {
   words_++;
   if (stop_clock_words_ == 0) stop_clock_words_ = -1;
 
-  // stop packets and retrain on a status record
-  if (retrain_request_) {
+  // stop packets and retrain on a status record, unless the retraining is held
+  bool held = retraining_held();
+  if (retrain_request_ && !held) {
     retrain_request_ = false;
     if (mode_ != Mode::Training) {
       if (!packet_.empty() && packet_type_ == 0x6) {
@@ -372,6 +409,7 @@ uint64_t HostLink::next_word(int64_t now) {
       train_words_ = 0;
       train_phase_ = 0;
       trainings_++;
+      dropped_until_training_ = false;
     }
   }
 
@@ -405,6 +443,9 @@ uint64_t HostLink::next_word(int64_t now) {
     }
     return kMarker | (uint64_t(last_issued_ & 0xFFFF) << 32);
   }
+
+  // send only markers and idle words while a held retraining waits
+  if (held && !send_while_held && packet_.empty()) return 0;
 
   // hold packets between a dropped job packet and the clock stop
   if (held_for_marker_ || stop_clock_words_ > 0) {
@@ -618,10 +659,16 @@ void HostLink::on_credit(const Record& r) {
   }
   if (epoch != accounting_epoch_) return;
 
-  // a total may never pass what was sent
-  if (int16_t(sent_groups_[0] - groups0) < 0 || int16_t(sent_groups_[1] - groups1) < 0 ||
-      int16_t(sent_ctus_ - ctus) < 0 || int16_t(groups0 - freed_groups_[0]) < 0 ||
-      int16_t(groups1 - freed_groups_[1]) < 0 || int16_t(ctus - freed_ctus_) < 0)
+  // Totals only grow within an epoch, so a record whose totals restart must carry the next epoch. A total may
+  // never pass what was sent either.
+  uint16_t jobs = uint16_t(r.u16(8));
+  if (int16_t(groups0 - freed_groups_[0]) < 0 || int16_t(groups1 - freed_groups_[1]) < 0 ||
+      int16_t(ctus - freed_ctus_) < 0 || int16_t(jobs - received_jobs_) < 0)
+    bench_.fail("credit record of epoch %d goes back from totals %u %u %u %u to %u %u %u %u, though totals only grow "
+                "within an epoch", epoch, freed_groups_[0], freed_groups_[1], freed_ctus_, received_jobs_, groups0,
+                groups1, ctus, jobs);
+  else if (int16_t(sent_groups_[0] - groups0) < 0 || int16_t(sent_groups_[1] - groups1) < 0 ||
+           int16_t(sent_ctus_ - ctus) < 0)
     bench_.fail("credit totals %u %u %u against sent %u %u %u and freed %u %u %u", groups0, groups1, ctus,
                 sent_groups_[0], sent_groups_[1], sent_ctus_, freed_groups_[0], freed_groups_[1], freed_ctus_);
   else
@@ -629,6 +676,7 @@ void HostLink::on_credit(const Record& r) {
   freed_groups_[0] = groups0;
   freed_groups_[1] = groups1;
   freed_ctus_ = ctus;
+  received_jobs_ = jobs;
 }
 
 bool HostLink::in_last_job_packet() const {
