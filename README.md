@@ -386,14 +386,11 @@ checks; an entry that starts to pass there fails CI until it is removed.
     change its expected results follow the old model until `make refmodel`
     runs (`make cases` does that first). CI starts from an empty build
     folder, so it is not affected.
-18. **The link breaks four of the interface's reporting rules.** A column
+18. **The link breaks two of the interface's reporting rules.** A column
     group numbered one above the next expected is taken, with no status
     record and no count in `CRC_ERRORS` (top-level scenario
-    `group_order`). A refused replay request and the repeated retrain
-    request leave `IRQ_STATUS` bit 0 clear (`status_interrupt`). A column
-    group sent with no credit is not yet counted in `FRAMING_LOSSES` 4 µs
-    after its cause-2 record (`credit_violation_held`). A credit record
-    can carry the old epoch with its totals restarted at zero, which the
-    core bench's run of `right_edge_next_row` with `--aim-restart-credit`
-    reaches at both sample widths. Each of these tests fails on the RTL of
-    abf5f10 (runs/picture-start-and-link-report-tests.md).
+    `group_order`). A credit record can carry the old epoch with its
+    totals restarted at zero, which the core bench's run of
+    `right_edge_next_row` with `--aim-restart-credit` reaches at both
+    sample widths. Each of these tests fails on the RTL of abf5f10
+    (runs/picture-start-and-link-report-tests.md).
