@@ -256,7 +256,6 @@ module board_control
   always_ff @(posedge control_clk) begin
     if (control_rst) begin
       crc_errors       <= '0;
-      framing_losses   <= '0;
       clock_losses     <= '0;
       relocks          <= '0;
       pictures_refused <= '0;
@@ -265,10 +264,7 @@ module board_control
       case (rx_event_cause)
         CAUSE_CRC_ERROR:    crc_errors <= crc_errors + 32'd1;
         CAUSE_PICTURE:      pictures_refused <= pictures_refused + 32'd1;
-        CAUSE_FRAMING_LOST: begin
-          framing_losses <= framing_losses + 32'd1;
-          lost_since_up  <= 1'b1;
-        end
+        CAUSE_FRAMING_LOST: lost_since_up <= 1'b1;
         CAUSE_CLOCK_LOST: begin
           clock_losses  <= clock_losses + 32'd1;
           lost_since_up <= 1'b1;
@@ -312,6 +308,16 @@ module board_control
     .destination_pulse (credit_violation)
   );
 
+  // Count a packet sent with no credit as a framing loss. It can meet a
+  // receiver event in one cycle, so both are added.
+  always_ff @(posedge control_clk) begin
+    if (control_rst)
+      framing_losses <= '0;
+    else
+      framing_losses <= framing_losses + 32'(rx_event_valid && rx_event_cause == CAUSE_FRAMING_LOST)
+                        + 32'(credit_violation);
+  end
+
   // link status records
   logic        tx_status_valid;
   logic        tx_status_done;
@@ -337,7 +343,6 @@ module board_control
     .rx_released             (released[RX] && started),
     .retrain_request         (retrain_request),
     .retrain_pending         (retrain_pending),
-    .status_sent             (link_status_sent),
     .tx_timed_out            (status_timed_out),
     .tx_hold                 (hold[TX]),
     .tx_clk                  (tx_word_clk),
@@ -458,6 +463,7 @@ module board_control
   logic flagged_sent;
   logic result_resent;
   logic replay_refused;
+  logic status_sent;
 
   link_tx framer (
     .clk                  (tx_word_clk),
@@ -482,7 +488,19 @@ module board_control
     .result_sent          (result_sent),
     .flagged_sent         (flagged_sent),
     .result_resent        (result_resent),
-    .replay_refused       (replay_refused)
+    .replay_refused       (replay_refused),
+    .status_sent          (status_sent)
+  );
+
+  // The framer reports every status record that it sends, because it makes
+  // the repeats and the refusals itself.
+  sync_pulse status_crossing (
+    .source_clk        (tx_word_clk),
+    .source_rst        (tx_rst),
+    .source_pulse      (status_sent),
+    .destination_clk   (control_clk),
+    .destination_rst   (control_rst || hold[TX]),
+    .destination_pulse (link_status_sent)
   );
 
   sync_pulse flagged_crossing (

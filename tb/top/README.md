@@ -46,6 +46,10 @@ A record that arrives while the host trains changes nothing, unless `HostLink::r
 then trains for 2,048 words again, counted from the next 16-word boundary of its sequence, as the interface asks of a
 host that retrains on every status record.
 
+A scenario can send a second case's picture after its case's own, with the same size, window rows and parameter sets.
+The host sends a picture start before each picture, and numbers the second case's jobs on from the first case's last
+job.
+
 The host follows the result sequence numbers (bytes 18 and 19 of a result record). A result whose number it has
 already received is a duplicate, which it counts and discards before any check. A number that a later result skips,
 or that lies below the next-result number of a credit record and has not arrived, is missing. The host then sends a
@@ -91,6 +95,15 @@ Scenarios drive the sequence numbers and replays through these members of `HostL
 | `HostLink::skip_marker` | Leave out the first marker after the first result, sending the next word of the stream in its place, once (false) |
 | `HostLink::spoil_marker` | Flip one bit in bits 31:0 of this marker, counted from 1 after the training that follows the left-out marker (0, none) |
 | `Bench::link_fault_time` | Time of the corrupted jobs packet, the left-out marker or the retrain request, -1 before it |
+| `Bench::add_picture(path)`, `Bench::later_pictures` | Send the picture of another case after the case's own |
+| `Bench::flag_later_pictures` | Let the later pictures' jobs come back `LINK_LOSS` with no fault (false) |
+| `HostLink::bad_picture_start` | Flip one bit of the CRC word of this picture start packet, counted from 0 (-1, none) |
+| `HostLink::misnumbered_group` | Number this column group packet, counted from 1, one above the next expected, under a good CRC (-1, none) |
+| `HostLink::hold_retraining`, `HostLink::send_while_held` | Keep a retraining that a status record asked for waiting, and send only markers and idle words meanwhile, or packets as well (false, false). With a misnumbered group, the hold ends at the next CTU end |
+| `HostLink::spoiled_time`, `HostLink::first_dropped_job` | Time of the spoiled picture start or the misnumbered group, and the first job sent behind that group (-1) |
+| `Bench::scenario_busy` | Keep the run going after the last result until the scenario has ended (false) |
+| `Bench::status_time(cause, index)`, `Bench::status_count(cause)` | Time and count of the status records of a cause |
+| `Bench::register_checks` | Register reads that the scenario timed against a record |
 
 | Setting | Value |
 |---|---|
@@ -109,7 +122,7 @@ Scenarios drive the sequence numbers and replays through these members of `HostL
 | Sequence | Result numbers start at 0, every number below a credit's next-result number arrives in the end, and a refused replay fails the run unless the scenario expects it |
 | Latency | 500 us from the CTU's last job, or 2 ms for a job caught by a fault |
 | Records | Good CRC, known type, reserved bytes zero, no stray bytes outside training |
-| Credits | Totals never go back or pass what was sent, a CTU is freed only after its results, records at most 10.5 us apart, and no group takes the ring slot of a group that an unfinished CTU still reads |
+| Credits | Totals never go back within an epoch, so a record whose totals restart carries the next epoch, and never pass what was sent. A CTU is freed only after its results, records come at most 10.5 us apart, and no group takes the ring slot of a group that an unfinished CTU still reads |
 | Result link timing | No data edge within 300 ps of a clock edge |
 | SPI clock | Every high and low phase of `spi_sclk` from the testbench's own master lasts at least 40 ns while `spi_cs_n` is low |
 | Registers | ID, IMAGE, STATUS, the interrupt and every counter against what the testbench counted |
@@ -140,12 +153,17 @@ Scenarios drive the sequence numbers and replays through these members of `HostL
 | `relock_crc_error` | With no lane skew, one bit in bits 31:0 of the CRC word of the first jobs packet after the first result is flipped. The CRC word leaves 700 link words before a marker, so that the marker falls about 4.2 us into the host's training. The host trains again on every status record | Link up and a new credit epoch within 2 ms of the packet, link up or a status record within 100 us of the end of every training, every job returned once, CRC_ERRORS 1 and FRAMING_LOSSES 0 |
 | `relock_marker_error` | After the first result the host leaves one marker out. Its second marker after the training that follows has one bit wrong in bits 31:0, and every later marker is good | Link up and a new credit epoch within 2 ms of the left-out marker, link up or a status record within 100 us of the end of every training, every job returned once, CRC_ERRORS 0 and FRAMING_LOSSES at least 1 |
 | `relock_retrain_request` | Once the host has sent every job, with results still owed, CONTROL bit 1 is written, so the host's training meets a framed receiver between packets | Link up and a new credit epoch within 2 ms of the write, link up or a status record within 100 us of the end of every training, every job returned once |
+| `picture_start_crc` | `picture_switch_ld`, low delay, follows `picture_switch_ra`, random access. The second picture start goes out with one bit of its CRC word flipped, and the host retrains and resumes with that picture's first CTU as the interface says | A cause-3 status record, a retrain, and every job of the second picture as the model gives it or flagged `LINK_LOSS`, none searched with the first picture's mode |
+| `group_order` | The fourth column group goes out numbered one above the next expected, under a good CRC. The host holds its retraining and sends on up to the CTU end | A cause-3 status record within 40 us, `CRC_ERRORS` 1, the jobs sent behind the group never received (`LINK_LOSS` with zero vectors, left out of `JOBS_RECEIVED` and of the status records' last good job), a retrain and every job answered once |
+| `status_interrupt` | After the last result, `IRQ_STATUS` is cleared and a replay request names the number 9 above the next new one. `IRQ_STATUS` is cleared again, and the forwarded clock stops until the board repeats its retrain request | `IRQ_STATUS` bit 0 set 3 us after the cause-7 record, the cause-1 record and the repeated cause-5 record, and clear after each clearing write |
+| `credit_violation_held` | As `credit_violation`, and the host holds its retraining, sending only markers and idle words, until it has read `FRAMING_LOSSES` 4 us after the cause-2 record | `FRAMING_LOSSES` 1 at that read, and a retrain |
 
-The first twelve scenarios of the table run on `mixed_random_ra`. `credit_violation` and `ctu_overtake` run on `ctu_order`, whose host
-waits for a ring slot, `replay_draining` on `page_contention`, whose large CU keeps the board draining well after the
-relock, `reset_receive_clock_away` on `crossfade_ra`, whose host has sent every job while results are still owed,
-the three `relock_` scenarios on `mixed_random_ra`, and the other link scenarios on `small_nobcw_stream`, which meets the 500 us
-limit.
+The first twelve scenarios of the table run on `mixed_random_ra`. `credit_violation`, `credit_violation_held` and
+`ctu_overtake` run on `ctu_order`, whose host waits for a ring slot, `replay_draining` on `page_contention`, whose large
+CU keeps the board draining well after the relock, `reset_receive_clock_away` on `crossfade_ra`, whose host has sent
+every job while results are still owed, the three `relock_` scenarios on `mixed_random_ra`, `picture_start_crc`,
+`group_order` and `status_interrupt` on the short `picture_switch_ra`, and the other link scenarios on
+`small_nobcw_stream`, which meets the 500 us limit.
 
 ## Other runs
 
