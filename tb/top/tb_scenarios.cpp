@@ -572,5 +572,4 @@ void tb_register_checked() { bench->register_checks++; }
 
 void tb_scenario_done() { bench->scenario_busy = false; }
 
-int tb_resumes() { return bench->host.resumes(); }
 }

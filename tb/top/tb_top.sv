@@ -60,7 +60,6 @@ module tb_top;
   import "DPI-C" function void tb_request_replay_ahead(input int ahead);
   import "DPI-C" function void tb_register_checked();
   import "DPI-C" function void tb_scenario_done();
-  import "DPI-C" function int tb_resumes();
 
   localparam int FAULT_CLOCK_STOP = 4;
   localparam int FAULT_RESET_RECEIVE = 5;
