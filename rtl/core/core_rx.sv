@@ -914,7 +914,6 @@ module core_rx
     commit          <= 1'b0;
     abort           <= 1'b0;
     jobs_added      <= 1'b0;
-    restart         <= 1'b0;
     if (rst) begin
       state          <= PARSE_PACKET;
       in_packet      <= 1'b0;
@@ -1218,7 +1217,6 @@ module core_rx
         ctus_freed      <= '0;
         jobs_received   <= '0;
         row_freed       <= '0;
-        restart         <= 1'b1;
       end
     end
   end
@@ -1229,6 +1227,10 @@ module core_rx
   assign drain_done = draining & {DRAIN_COPIES{store_empty}};
 
   register_copy #(.WIDTH(DRAIN_COPIES)) drain_copies (.clk, .d({DRAIN_COPIES{drain_next}}), .q(draining));
+
+  // Step the epoch at the edge that clears the totals, so that no credit
+  // record carries the cleared totals with the old epoch.
+  assign restart = !rst && drain_done[3];
 
   // report a CTU or group sent without credit
   assign credit_violation = take && first_word
