@@ -324,8 +324,11 @@ clocks until training starts, so a lost status record is repaired. The host
 retrains on any status record other than causes 4 and 7. After training, the
 host sends markers, idle words and replay requests only until the first
 credit record of the new epoch arrives. The new epoch's totals start at zero, its first column group
-of each list goes to slot 0, and the host resends the groups and the CTU that
-the next CTU needs, as at the start of a row. Jobs that were lost or whose data
+of each list goes to slot 0, and the host sends the picture start of the
+next CTU's picture again, then the groups and the CTU that the next CTU
+needs, as at the start of a row. The board keeps no picture start from one
+epoch to the next, so the jobs of a CTU sent in an epoch before that
+epoch's first picture start come back ``LINK_LOSS``. Jobs that were lost or whose data
 was lost come back flagged ``LINK_LOSS``, and a CTU cut short by the loss is
 freed only after those results.
 

@@ -904,6 +904,9 @@ The board then returns a result for every job you issued:
      - ``LINK_LOSS``, zero vectors
    * - Discarded by a core reset
      - ``CORE_RESET``, vectors as received
+   * - Received intact, in a CTU whose samples arrived before the epoch's
+       first picture start
+     - ``LINK_LOSS``, vectors as received
 
 A CTU that a loss cuts short stays held until the jobs that the first
 marker after training reports missing have been returned, so the credit
@@ -915,10 +918,19 @@ Relock and resume
 After training the board waits until it holds no CTU of the old epoch and
 has returned every job up to the marker's job number. It then starts a new
 credit epoch: every slot and both CTU buffers are free, the totals restart
-from 0 and the epoch number in the credit records goes up by one. The first
-credit record of the new epoch is your signal to resume. You resume with the
-first CTU whose CTU end you had not sent, and you send its whole window as at
-a row start, then its samples and the jobs that you had not issued.
+from 0 and the epoch number in the credit records goes up by one in the
+same cycle, so no credit record carries the new totals with the old number.
+The first credit record of the new epoch is your signal to resume. You
+resume with the first CTU whose CTU end you had not sent. You send the
+picture start of its picture, its whole window as at a row start, then its
+samples and the jobs that you had not issued.
+
+Core control forgets the picture start when a new epoch starts and on a
+core reset, because the one it holds may belong to another picture than
+the CTU that you resume with, for example when the loss cut the picture
+start that you sent last. A CTU whose samples arrive in an epoch before any
+picture start of that epoch is held and freed as usual, but its jobs are not
+searched. They come back ``LINK_LOSS`` with their vectors as received.
 
 The relock time is derived under `Relock time`_.
 
@@ -1668,8 +1680,8 @@ Relock time
      - 27.3 µs
    * - Old CTUs drained, in parallel with the steps above
      - up to the longest wait of `Result latency`_, 397 µs
-   * - Reload of the resumed CTU, 2 by 12 groups, samples and jobs (28,708
-       words, or 30,628 for 224 rows)
+   * - Reload of the resumed CTU, picture start, 2 by 12 groups, samples
+       and jobs (28,711 words, or 30,631 for 224 rows)
      - 191 µs, or 204 µs
    * - Total to the first searched job
      - 588 µs, or 601 µs for 224 rows

@@ -116,10 +116,13 @@ module core_rx
   wire first_word = payload && at_first;
 
   // keep the picture
+  // A picture start counts only in the epoch that it arrived in, because
+  // after a loss the host may resume in another picture.
   logic [15:0] picture_width;
 
   assign win_wr_width = picture_width;
   logic        low_delay;
+  logic        picture_known;
   logic [15:0] next_width;
   logic        next_low_delay;
 
@@ -926,6 +929,7 @@ module core_rx
       group_done     <= 1'b0;
       picture_width  <= 16'd0;
       low_delay      <= 1'b0;
+      picture_known  <= 1'b0;
       row_valid      <= '0;
       next_slot      <= '0;
       row_base       <= '0;
@@ -1092,6 +1096,7 @@ module core_rx
               PKT_PICTURE: if (end_good && end_counted) begin
                 picture_width <= next_width;
                 low_delay     <= next_low_delay;
+                picture_known <= 1'b1;
                 row_valid     <= '0;
               end
               PKT_CTU: if (!end_dropped && end_counted && !end_ctu_check) begin
@@ -1177,12 +1182,12 @@ module core_rx
               state <= PARSE_PACKET;
               if (current_buffer) begin
                 ctu[1].checked    <= 1'b1;
-                ctu[1].usable     <= check_ok && &present;
+                ctu[1].usable     <= check_ok && &present && picture_known;
                 ctu[1].freed_upto <= 9'(check_freed);
                 ctu[1].row_end    <= row_end;
               end else begin
                 ctu[0].checked    <= 1'b1;
-                ctu[0].usable     <= check_ok && &present;
+                ctu[0].usable     <= check_ok && &present && picture_known;
                 ctu[0].freed_upto <= 9'(check_freed);
                 ctu[0].row_end    <= row_end;
               end
@@ -1205,6 +1210,7 @@ module core_rx
       if (drain_done[3]) begin
         state           <= PARSE_PACKET;
         in_packet       <= 1'b0;
+        picture_known   <= 1'b0;
         row_valid       <= '0;
         next_slot       <= '0;
         row_base        <= '0;

@@ -194,6 +194,7 @@ class HostLink {
   // sending plan
   bool plan_done_ = false;
   Item item_ = Item::Picture;
+  bool picture_again_ = false;
   int ctu_column_ = 0, ctu_row_ = 0;
   int next_group_[2] = {0, 0};
   std::vector<int64_t> group_sent_[2];

@@ -101,12 +101,19 @@ void HostLink::make_packet(int type, const std::vector<uint64_t>& payload) {
 // choose the next packet, false when the plan waits for credit or has ended
 bool HostLink::build_next_packet(int64_t now) {
   const Case& c = bench_.test_case;
+  uint64_t picture_word = uint64_t(c.width & 0xFFFF) | (uint64_t(c.height & 0xFFFF) << 16) |
+                          (uint64_t(c.low_delay & 1) << 32);
+
+  // send the picture start again after a relock, ahead of the resumed CTU's window
+  if (picture_again_) {
+    picture_again_ = false;
+    make_packet(0x1, {picture_word});
+    return true;
+  }
   while (true) {
     switch (item_) {
       case Item::Picture: {
-        uint64_t word = uint64_t(c.width & 0xFFFF) | (uint64_t(c.height & 0xFFFF) << 16) |
-                        (uint64_t(c.low_delay & 1) << 32);
-        make_packet(0x1, {word});
+        make_packet(0x1, {picture_word});
         plan_ctu_start();
         return true;
       }
@@ -325,7 +332,8 @@ void HostLink::finish_packet(int64_t now) {
     idle_left_ += 1 + int(random() % uint32_t(idle_max));
 }
 
-// Resume after a relock with the first CTU whose end was not sent, its whole window sent as at a row start.
+// Resume after a relock with the first CTU whose end was not sent: its picture start, its whole window sent as at a
+// row start, its samples and the jobs not yet issued.
 void HostLink::resume(int64_t now, const Record& r) {
   mode_ = Mode::Running;
   resumes_++;
@@ -344,6 +352,7 @@ void HostLink::resume(int64_t now, const Record& r) {
     next_group_[0] = next_group_[1] = group_low(ctu_column_);
     for (int list = 0; list < 2; list++) std::fill(group_sent_[list].begin(), group_sent_[list].end(), -1);
     item_ = Item::Group;
+    picture_again_ = true;
   }
   bench_.note("epoch %d: resuming at CTU (%d, %d) from group %d", epoch_, ctu_column_, ctu_row_, next_group_[0]);
 }

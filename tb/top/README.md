@@ -40,8 +40,8 @@ words are placed between packets. Samples that lie beyond the picture, which the
 random values.
 
 On any link status record other than link up (cause 4) and a refused replay (cause 7), the host cuts the packet in
-progress, trains again and waits as at power-up. It then resumes with the first CTU whose end it had not sent, sending that CTU's whole window as at a row
-start, its samples and the jobs it had not issued. The packet sequence number restarts at 0 after each training.
+progress, trains again and waits as at power-up. It then resumes with the first CTU whose end it had not sent, sending the picture start again, that CTU's whole
+window as at a row start, its samples and the jobs it had not issued. The packet sequence number restarts at 0 after each training.
 
 The host follows the result sequence numbers (bytes 18 and 19 of a result record). A result whose number it has
 already received is a duplicate, which it counts and discards before any check. A number that a later result skips,
