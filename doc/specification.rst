@@ -714,6 +714,15 @@ CTU buffer that the header named can be trusted. For the same reason a
 group whose number is not the next one expected for its list, or whose slot
 is still held, is not written and is handled as a CRC error.
 
+The next group expected for a list is the one after the list's last group
+when the CTU row is the same, and group 0 when the row changes or a picture
+start has arrived since the list's last group. The first group of each list
+after training may have any number, because you resume with the window of a
+CTU that can lie in mid-row (see `Relock and resume`_). The parser judges
+the order at the group's first payload word. It writes none of the payload
+into the receive queue and ends the packet as bad, as it does for a packet
+that found the queue full, so core control never places the group.
+
 The receive queue hands headers, payload words, packet ends (good or bad)
 and link events to core control. The queue must deliver at least 1.25 link
 words per core cycle, which is the line rate of 150 M words per second at

@@ -317,6 +317,26 @@ module link_rx_parser #(
       $error("link_rx_parser: early CRC parts or word flags out of date");
 `endif
 
+  // Judge the order of a column group from the framer's word, a cycle
+  // before the parser takes it as the group's first payload word. After
+  // training a list may start with any group, because you resume with the
+  // window of a CTU in mid-row. Then each group must follow the list's last
+  // one in its CTU row, and a new row or picture starts at group 0.
+  logic            group_first;
+  logic            group_refused;
+  logic [1:0]      list_started;
+  logic [1:0]      list_in_row;
+  logic [1:0][7:0] list_row;
+  logic [1:0][7:0] list_next_group;
+
+  always_ff @(posedge clk) begin
+    logic list;
+    list = in_word[0];
+    group_refused <= list_started[list]
+                     && (list_in_row[list] && in_word[23:16] == list_row[list] ? in_word[15:8] != list_next_group[list]
+                                                                                : in_word[15:8] != 8'd0);
+  end
+
   // advance the CRC by the state part of one word
   logic [31:0] crc_advanced;
 
@@ -381,6 +401,9 @@ module link_rx_parser #(
       packet_replay  <= 1'b0;
       header_written <= 1'b0;
       dropping       <= 1'b0;
+      group_first    <= 1'b0;
+      list_started   <= '0;
+      list_in_row    <= '0;
     end else if (word_flush) begin
       // close a packet cut short
       if (state != IDLE && state != HALTED && header_written) begin
@@ -392,7 +415,9 @@ module link_rx_parser #(
       in_check    <= 1'b0;
       raise_cause <= word_clock_lost ? CAUSE_CLOCK_LOST : CAUSE_FRAMING_LOST;
     end else if (word_link_up) begin
-      raise_cause <= CAUSE_LINK_UP;
+      raise_cause  <= CAUSE_LINK_UP;
+      list_started <= '0;
+      list_in_row  <= '0;
     end else if (word_valid) begin
       case (state)
         IDLE: begin
@@ -411,6 +436,7 @@ module link_rx_parser #(
               dropping       <= !room_data && word[47:44] != PKT_REPLAY;
               packet_replay  <= word[47:44] == PKT_REPLAY;
               packet_type    <= word[47:44];
+              group_first    <= word[47:44] == PKT_GROUP;
               remaining      <= word[15:0];
               record_word    <= '0;
               state          <= PAYLOAD;
@@ -423,9 +449,18 @@ module link_rx_parser #(
         end
 
         PAYLOAD: begin
-          parse_valid <= room_data && !dropping && !packet_replay;
+          // A group out of order is not written and fails at its end like a
+          // packet that found no room, so that core control never places it.
+          parse_valid <= room_data && !dropping && !packet_replay && !(group_first && group_refused);
           parse_kind  <= RXQ_PAYLOAD;
-          dropping    <= dropping || (!room_data && !packet_replay);
+          dropping    <= dropping || (!room_data && !packet_replay) || (group_first && group_refused);
+          group_first <= 1'b0;
+          if (group_first && !group_refused) begin
+            list_started[word[0]]    <= 1'b1;
+            list_in_row[word[0]]     <= 1'b1;
+            list_row[word[0]]        <= word[23:16];
+            list_next_group[word[0]] <= word[15:8] + 8'd1;
+          end
           remaining   <= remaining - 16'd1;
           record_word <= record_word + 2'd1;
           if (record_word == 2'd0) begin
@@ -456,6 +491,8 @@ module link_rx_parser #(
           end else if (packet_type == PKT_PICTURE && record_narrow) begin
             raise_cause <= CAUSE_PICTURE;
             state       <= HALTED;
+          end else if (packet_type == PKT_PICTURE) begin
+            list_in_row <= '0;
           end else if (packet_replay) begin
             raise_cause <= EVENT_REPLAY;
           end

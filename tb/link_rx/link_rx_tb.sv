@@ -321,6 +321,27 @@ module link_rx_tb #(
     send_packet(kind, payload, corrupt);
   endtask
 
+  // A refused group keeps its header in the queue and writes none of its
+  // payload, and its end is bad.
+  task automatic send_group(input bit list, input logic [7:0] group, input logic [7:0] row, input bit refused);
+    logic [47:0] payload [$];
+    logic [47:0] header;
+    logic [31:0] crc;
+    payload.push_back({24'd0, row, group, 7'd0, list});
+    for (int i = 0; i < 5 * WINDOW_ROWS; i++) payload.push_back(random_word());
+    if (!refused) begin
+      send_packet(PKT_GROUP, payload, 1'b0);
+      return;
+    end
+    header = {PKT_GROUP, 12'd0, sequence_number, 16'(payload.size())};
+    sequence_number++;
+    crc = crc_link_word(32'hFFFFFFFF, header);
+    foreach (payload[i]) crc = crc_link_word(crc, payload[i]);
+    pending.push_back('{SEND_HEADER, header, 1'b0, 1'b0, 16'd0, PKT_GROUP});
+    foreach (payload[i]) pending.push_back('{SEND_IDLE, payload[i], 1'b0, 1'b0, 16'd0, PKT_GROUP});
+    pending.push_back('{SEND_CRC, {16'd0, ~crc}, 1'b0, 1'b0, 16'd0, PKT_GROUP});
+  endtask
+
   task automatic send_jobs(input int records, input bit corrupt);
     logic [47:0] payload [$];
     for (int r = 0; r < records; r++) begin
@@ -640,6 +661,39 @@ module link_rx_tb #(
     check(last_job == issued_job - 16'd2, $sformatf("last intact job %h skips the bad packet", last_job));
     retrain_host();
     wait_framed("relock after CRC error");
+
+    // A one-word queue drains about 3 entries for every 4 link words, so
+    // each group is followed by a gap that lets the queue empty.
+    $display("-- column groups out of order");
+    send_packet(PKT_PICTURE, '{48'h010438000080}, 1'b0);
+    send_group(1'b0, 8'd0, 8'd0, 1'b0);
+    send_gap(400);
+    send_group(1'b0, 8'd1, 8'd0, 1'b0);
+    send_gap(400);
+    send_group(1'b1, 8'd5, 8'd0, 1'b0);
+    send_gap(400);
+    send_group(1'b0, 8'd0, 8'd1, 1'b0);
+    send_gap(400);
+    send_group(1'b1, 8'd6, 8'd0, 1'b0);
+    send_gap(400);
+    send_jobs(1, 1'b0);
+    send_group(1'b0, 8'd3, 8'd1, 1'b1);
+    send_jobs(2, 1'b0);
+    wait_sent();
+    finish_scenario("group skipped in its row");
+    check(last_job == issued_job - 16'd2, $sformatf("last intact job %h is the one sent before the refused group", last_job));
+    wait (since_marker == MARKER_GAP - 300);
+    retrain_host();
+    wait_framed("relock after a group out of order");
+    send_group(1'b0, 8'd7, 8'd2, 1'b0);
+    send_gap(400);
+    send_packet(PKT_PICTURE, '{48'h010438000080}, 1'b0);
+    send_group(1'b0, 8'd1, 8'd0, 1'b1);
+    wait_sent();
+    finish_scenario("picture start not followed by group 0");
+    wait (since_marker == MARKER_GAP - 300);
+    retrain_host();
+    wait_framed("relock after a group out of order");
 
     $display("-- lane delay load during traffic");
     send_mix(2);
