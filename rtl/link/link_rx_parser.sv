@@ -337,6 +337,21 @@ module link_rx_parser #(
                                                                                 : in_word[15:8] != 8'd0);
   end
 
+  // follow the groups of each list
+  always_ff @(posedge clk) begin
+    if (rst || word_link_up) begin
+      list_started <= '0;
+      list_in_row  <= '0;
+    end else if (word_live && in_payload && group_first && !group_refused) begin
+      list_started[word[0]]    <= 1'b1;
+      list_in_row[word[0]]     <= 1'b1;
+      list_row[word[0]]        <= word[23:16];
+      list_next_group[word[0]] <= word[15:8] + 8'd1;
+    end else if (word_live && in_check && packet_type == PKT_PICTURE && crc_good && !dropping && !record_narrow) begin
+      list_in_row <= '0;
+    end
+  end
+
   // advance the CRC by the state part of one word
   logic [31:0] crc_advanced;
 
@@ -402,8 +417,6 @@ module link_rx_parser #(
       header_written <= 1'b0;
       dropping       <= 1'b0;
       group_first    <= 1'b0;
-      list_started   <= '0;
-      list_in_row    <= '0;
     end else if (word_flush) begin
       // close a packet cut short
       if (state != IDLE && state != HALTED && header_written) begin
@@ -415,9 +428,7 @@ module link_rx_parser #(
       in_check    <= 1'b0;
       raise_cause <= word_clock_lost ? CAUSE_CLOCK_LOST : CAUSE_FRAMING_LOST;
     end else if (word_link_up) begin
-      raise_cause  <= CAUSE_LINK_UP;
-      list_started <= '0;
-      list_in_row  <= '0;
+      raise_cause <= CAUSE_LINK_UP;
     end else if (word_valid) begin
       case (state)
         IDLE: begin
@@ -455,12 +466,6 @@ module link_rx_parser #(
           parse_kind  <= RXQ_PAYLOAD;
           dropping    <= dropping || (!room_data && !packet_replay) || (group_first && group_refused);
           group_first <= 1'b0;
-          if (group_first && !group_refused) begin
-            list_started[word[0]]    <= 1'b1;
-            list_in_row[word[0]]     <= 1'b1;
-            list_row[word[0]]        <= word[23:16];
-            list_next_group[word[0]] <= word[15:8] + 8'd1;
-          end
           remaining   <= remaining - 16'd1;
           record_word <= record_word + 2'd1;
           if (record_word == 2'd0) begin
@@ -491,8 +496,6 @@ module link_rx_parser #(
           end else if (packet_type == PKT_PICTURE && record_narrow) begin
             raise_cause <= CAUSE_PICTURE;
             state       <= HALTED;
-          end else if (packet_type == PKT_PICTURE) begin
-            list_in_row <= '0;
           end else if (packet_replay) begin
             raise_cause <= EVENT_REPLAY;
           end
