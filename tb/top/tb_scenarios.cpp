@@ -277,4 +277,224 @@ void Bench::finish_scenario(int64_t now) {
   }
 }
 
+// Picture start and link reporting scenarios
+
+// Read a picture to send after the case's own. It must share the case's size, window rows and parameter sets. Its
+// jobs are numbered on from the case's last job, since the board takes job numbers as one stream.
+bool Bench::add_picture(const std::string& case_path) {
+  Case later;
+  std::string error;
+  if (!read_case(case_path, later, error)) {
+    fail("%s", error.c_str());
+    return false;
+  }
+  std::string expected_path = case_path.substr(0, case_path.rfind(".case")) + ".exp";
+  if (!read_expected(expected_path, later.expected, error)) {
+    fail("%s", error.c_str());
+    return false;
+  }
+  if (later.expected.size() != later.jobs.size()) {
+    fail("%zu jobs but %zu expected results in %s", later.jobs.size(), later.expected.size(), case_path.c_str());
+    return false;
+  }
+  bool same = later.width == test_case.width && later.height == test_case.height &&
+              later.window_rows == test_case.window_rows;
+  for (int set = 0; set < 4; set++)
+    same = same && param_registers(later.params[set]) == param_registers(test_case.params[set]);
+  if (!same) {
+    fail("%s differs from %s in size, window rows or parameter sets", later.name.c_str(), test_case.name.c_str());
+    return false;
+  }
+  if (later.jobs.empty() || test_case.jobs.empty()) {
+    fail("%s or %s has no jobs", later.name.c_str(), test_case.name.c_str());
+    return false;
+  }
+
+  // append its jobs and keep its planes and mode for the host
+  LaterPicture picture;
+  picture.name = later.name;
+  picture.low_delay = later.low_delay;
+  picture.first_job = test_case.jobs.size();
+  for (int p = 0; p < 3; p++) picture.planes[p] = std::move(later.planes[p]);
+  for (size_t i = 0; i < later.jobs.size(); i++) {
+    if (later.expected[i].number != later.jobs[i].number) {
+      fail("expected result %zu of %s is for job %d, not %d", i, later.name.c_str(), later.expected[i].number,
+           later.jobs[i].number);
+      return false;
+    }
+    int number = (test_case.jobs.back().number + 1) & 0xFFFF;
+    later.jobs[i].number = later.expected[i].number = number;
+    job_by_number[number].push_back(test_case.jobs.size());
+    test_case.jobs.push_back(later.jobs[i]);
+    test_case.expected.push_back(later.expected[i]);
+    JobState state;
+    state.flag_allowed = flag_later_pictures;
+    jobs.push_back(state);
+  }
+  note("then case %s: %dx%d, %s, %zu jobs numbered from %d", later.name.c_str(), later.width, later.height,
+       later.low_delay ? "low delay" : "random access", later.jobs.size(), test_case.jobs[picture.first_job].number);
+  later_pictures.push_back(std::move(picture));
+  return true;
+}
+
+// Give the host the next picture's samples and mode, false when none is left.
+bool Bench::next_picture() {
+  if (pictures_started >= later_pictures.size()) return false;
+  const LaterPicture& picture = later_pictures[pictures_started++];
+  for (int p = 0; p < 3; p++) test_case.planes[p] = picture.planes[p];
+  test_case.low_delay = picture.low_delay;
+  note("moving on to %s, %s", picture.name.c_str(), picture.low_delay ? "low delay" : "random access");
+  return true;
+}
+
+void Bench::setup_report_scenario(const std::string& name) {
+  if (name == "picture_start_crc") {
+    // The second picture's jobs may come back LINK_LOSS, as a board that takes no CTU of a new epoch before its
+    // picture start would return them, but never searched with the first picture's mode.
+    host.bad_picture_start = 1;
+    flag_later_pictures = true;
+  } else if (name == "group_order") {
+    // Go on sending up to the CTU end, so that there are packets for the board to drop.
+    host.misnumbered_group = 4;
+    host.hold_retraining = true;
+    host.send_while_held = true;
+  } else if (name == "status_interrupt") {
+    refusals_expected = 1;
+    scenario_busy = true;
+  } else if (name == "credit_violation_held") {
+    host.credit_violation = true;
+    host.hold_retraining = true;
+  }
+}
+
+// time of a status record of one cause, counted from 0, or from the last one when index is negative; -1 if none
+int64_t Bench::status_time(int cause, int index) const {
+  int seen = 0;
+  int64_t last = -1;
+  for (const Record& r : statuses) {
+    if (int(r.u8(2)) != cause) continue;
+    if (seen++ == index) return r.time;
+    last = r.time;
+  }
+  return index < 0 ? last : -1;
+}
+
+int Bench::status_count(int cause) const {
+  int count = 0;
+  for (const Record& r : statuses) count += int(r.u8(2)) == cause;
+  return count;
+}
+
+void Bench::finish_report_scenario(int64_t) {
+  const std::string& name = test_name;
+  if (name != "picture_start_crc" && name != "group_order" && name != "status_interrupt" &&
+      name != "credit_violation_held")
+    return;
+
+  // the first status record after the spoiled packet
+  const Record* first = nullptr;
+  for (const Record& r : statuses)
+    if (host.spoiled_time >= 0 && r.time > host.spoiled_time && r.u8(2) != 4 && r.u8(2) != 7) {
+      first = &r;
+      break;
+    }
+
+  if (name == "picture_start_crc") {
+    if (host.spoiled_time < 0 || later_pictures.empty()) {
+      fail("the second picture's start was never sent");
+      return;
+    }
+    if (!first) fail("no status record followed the picture start with the bad CRC");
+    else if (first->u8(2) != 3)
+      fail("the picture start with the bad CRC drew a status record of cause %u, not 3", first->u8(2));
+    else note("cause-3 record %.2f us after the bad picture start", us(first->time - host.spoiled_time));
+    if (host.trainings() < 2) fail("the host was never asked to retrain after the bad picture start");
+
+    // the second picture comes back as the model gives it or flagged
+    int exact = 0, flagged = 0, other = 0;
+    for (size_t i = later_pictures.front().first_job; i < jobs.size(); i++) {
+      if (jobs[i].results.empty()) continue;
+      const Record& r = jobs[i].results.front();
+      const Expected& e = test_case.expected[i];
+      if (r.u8(4) & 0x06) {
+        flagged++;
+        continue;
+      }
+      bool same = r.u8(4) == unsigned(e.status) && int(r.u8(5) & 7) == e.index && r.u32(14) == e.cost &&
+                  int(int16_t(r.u16(6))) == e.mv[0][0] && int(int16_t(r.u16(8))) == e.mv[0][1] &&
+                  int(int16_t(r.u16(10))) == e.mv[1][0] && int(int16_t(r.u16(12))) == e.mv[1][1];
+      same ? exact++ : other++;
+    }
+    note("%s: %d jobs as the model gives them, %d flagged, %d searched otherwise", later_pictures.front().name.c_str(),
+         exact, flagged, other);
+    if (other > 0)
+      fail("%d jobs of %s returned unflagged with results the model does not give, searched with another picture's "
+           "parameters", other, later_pictures.front().name.c_str());
+  }
+
+  if (name == "group_order") {
+    if (host.spoiled_time < 0) {
+      fail("the misnumbered column group was never sent");
+      return;
+    }
+    if (host.first_dropped_job < 0) fail("no job was sent behind the misnumbered group before training");
+    if (!first) fail("no status record followed the misnumbered group");
+    else if (first->u8(2) != 3) fail("the misnumbered group drew a status record of cause %u, not 3", first->u8(2));
+    else note("cause-3 record %.2f us after the misnumbered group", us(first->time - host.spoiled_time));
+
+    // every status record up to the next link up names no job sent behind the group as received
+    for (const Record& r : statuses) {
+      if (r.time <= host.spoiled_time) continue;
+      if (r.u8(2) == 4) break;
+      int good = job_position(*this, r.u16(3));
+      note("status record of cause %u at %.2f us names job %u as the last received intact", r.u8(2), us(r.time),
+           r.u16(3));
+      if (host.first_dropped_job >= 0 && good >= host.first_dropped_job)
+        fail("status record of cause %u names job %u as received, sent behind the misnumbered group", r.u8(2),
+             r.u16(3));
+    }
+    if (host.trainings() < 2) fail("the host was never asked to retrain after the misnumbered group");
+  }
+
+  if (name == "status_interrupt" && register_checks != 3)
+    fail("%d of the 3 IRQ_STATUS checks ran", register_checks);
+
+  if (name == "credit_violation_held") {
+    if (violation_start < 0) fail("no column group was sent past the credit");
+    else if (status_count(2) == 0) fail("no status record of cause 2 followed the group sent past the credit");
+    if (register_checks != 1) fail("FRAMING_LOSSES was not read after the cause-2 record");
+  }
+}
+
 }  // namespace tb
+
+using tb::bench;
+
+extern "C" {
+
+int tb_add_picture(const char* path) { return bench->add_picture(path) ? 0 : 1; }
+
+int tb_stream_done() { return bench->host.finished() && bench->all_returned(); }
+
+int tb_status_total(int cause) { return bench->status_count(cause); }
+
+long long tb_status_time(int cause, int index) { return bench->status_time(cause, index); }
+
+void tb_hold_retraining(int on) {
+  bench->host.hold_retraining = on != 0;
+  bench->note("retraining %s", on ? "held" : "released");
+}
+
+// ask for a result number this far above the next new one
+void tb_request_replay_ahead(int ahead) {
+  uint16_t first = uint16_t(bench->next_sequence + ahead);
+  bench->note("asking for result %u, %d above the next new number", first, ahead);
+  bench->host.request_replay(first);
+}
+
+void tb_register_checked() { bench->register_checks++; }
+
+void tb_scenario_done() { bench->scenario_busy = false; }
+
+int tb_resumes() { return bench->host.resumes(); }
+}

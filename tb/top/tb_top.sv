@@ -45,6 +45,17 @@ module tb_top;
                                                       input int replays_refused);
   import "DPI-C" function int tb_finish(input longint now);
 
+  // picture start and link reporting scenarios
+  import "DPI-C" function int tb_add_picture(input string path);
+  import "DPI-C" function int tb_stream_done();
+  import "DPI-C" function int tb_status_total(input int cause);
+  import "DPI-C" function longint tb_status_time(input int cause, input int index);
+  import "DPI-C" function void tb_hold_retraining(input int on);
+  import "DPI-C" function void tb_request_replay_ahead(input int ahead);
+  import "DPI-C" function void tb_register_checked();
+  import "DPI-C" function void tb_scenario_done();
+  import "DPI-C" function int tb_resumes();
+
   localparam int FAULT_CLOCK_STOP = 4;
   localparam int FAULT_RESET_RECEIVE = 5;
   localparam int FAULT_RESET_TRANSMIT = 6;
@@ -61,6 +72,7 @@ module tb_top;
   localparam logic [15:0] REG_IRQ_STATUS = 16'h014;
   localparam logic [15:0] REG_IRQ_ENABLE = 16'h018;
   localparam logic [15:0] REG_JOBS_RECEIVED = 16'h020;
+  localparam logic [15:0] REG_FRAMING_LOSSES = 16'h030;
   localparam logic [15:0] REG_CORE_CYCLES = 16'h040;
   localparam logic [15:0] REG_SPI_ERRORS = 16'h064;
   localparam logic [15:0] REG_PARAM_COMMIT = 16'h0F0;
@@ -99,6 +111,7 @@ module tb_top;
   string case_path = "";
   string model_path = "";
   string work_folder = ".";
+  string next_case = "";
   int seed = 1;
   longint timeout_us = 20000;
   longint spi_half = 50000;
@@ -518,6 +531,100 @@ module tb_top;
     endcase
   endtask
 
+  // Picture start and link reporting scenarios
+
+  // wait for the next status record of a cause, up to a limit in ps; its time, or -1
+  task automatic wait_status(input int cause, input longint limit, output longint time_seen);
+    int count;
+    longint start;
+    count = tb_status_total(cause);
+    start = $time;
+    while (tb_status_total(cause) == count && $time - start < limit) #100000;
+    time_seen = tb_status_total(cause) > count ? tb_status_time(cause, count) : -1;
+  endtask
+
+  // read IRQ_STATUS 3 us after a status record and expect bit 0
+  task automatic expect_link_interrupt(input longint record_time, input string record);
+    logic [31:0] data;
+    if (record_time + 3000000 > $time) #(record_time + 3000000 - $time);
+    spi_read(REG_IRQ_STATUS, data);
+    tb_register_checked();
+    note($sformatf("IRQ_STATUS reads 0x%08x 3 us after %0s", data, record));
+    if (!data[0]) tb_fail($sformatf("IRQ_STATUS reads 0x%08x 3 us after %0s, bit 0 clear", data, record));
+  endtask
+
+  // clear IRQ_STATUS and see it clear
+  task automatic clear_interrupts(input string coming);
+    logic [31:0] data;
+    spi_write(REG_IRQ_STATUS, 32'h3);
+    spi_read(REG_IRQ_STATUS, data);
+    if (data[0]) tb_fail($sformatf("IRQ_STATUS reads 0x%08x after it was cleared, before %0s", data, coming));
+  endtask
+
+  task automatic run_report_scenario();
+    logic [31:0] data;
+    longint seen;
+    int links;
+    int resumes;
+    case (test_name)
+      // A refused replay request, then the repeats of the retrain request while the forwarded clock is away.
+      "status_interrupt": begin
+        longint stop;
+        while (!tb_stream_done()) #1000000;
+        #5000000;
+        clear_interrupts("the replay request");
+        tb_request_replay_ahead(9);
+        wait_status(7, 20000000, seen);
+        if (seen < 0) tb_fail("no status record of cause 7 within 20 us of the replay request");
+        else expect_link_interrupt(seen, "the cause-7 record");
+
+        links = tb_link_up_count();
+        resumes = tb_resumes();
+        clock_run = 1'b0;
+        wait (clock_stopped);
+        stop = $time;
+        tb_fault_open(FAULT_CLOCK_STOP, $time);
+        tb_clock_times(stop, -1);
+        note("forwarded clock stopped");
+        wait_status(1, 40000000, seen);
+        if (seen < 0) tb_fail("no status record of cause 1 within 40 us of the clock stop");
+        else expect_link_interrupt(seen, "the cause-1 record");
+        clear_interrupts("the repeat of the retrain request");
+        wait_status(5, 80000000, seen);
+        if (seen < 0) tb_fail("no repeated status record of cause 5 within 80 us");
+        else expect_link_interrupt(seen, "a repeated cause-5 record");
+        clock_run = 1'b1;
+        tb_clock_times(stop, $time);
+        note("forwarded clock restarted");
+
+        // let the link come back before the final checks
+        seen = $time;
+        while ((tb_link_up_count() == links || tb_resumes() == resumes) && $time - seen < 2000000000) #1000000;
+        if (tb_resumes() == resumes) tb_fail("no new credit epoch within 2 ms of the clock restart");
+        tb_fault_close(FAULT_CLOCK_STOP, $time + 5000000);
+        tb_scenario_done();
+      end
+
+      // The host holds its retraining after the cause-2 record and reads FRAMING_LOSSES 4 us after it.
+      "credit_violation_held": begin
+        wait_status(2, 64'd20000000000, seen);
+        if (seen < 0) begin
+          tb_fail("no status record of cause 2");
+        end else begin
+          if (seen + 4000000 > $time) #(seen + 4000000 - $time);
+          spi_read(REG_FRAMING_LOSSES, data);
+          tb_register_checked();
+          note($sformatf("FRAMING_LOSSES reads %0d 4 us after the cause-2 record", data));
+          if (data != 1)
+            tb_fail($sformatf("FRAMING_LOSSES reads %0d 4 us after the cause-2 record, expected 1", data));
+        end
+        tb_hold_retraining(0);
+      end
+
+      default: ;
+    endcase
+  endtask
+
   // main sequence
   initial begin : main
     logic [31:0] data;
@@ -534,6 +641,7 @@ module tb_top;
     void'($value$plusargs("case=%s", case_path));
     void'($value$plusargs("model=%s", model_path));
     void'($value$plusargs("work=%s", work_folder));
+    void'($value$plusargs("next_case=%s", next_case));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("timeout_us=%d", timeout_us));
     void'($value$plusargs("spi_half_ps=%d", spi_half));
@@ -553,6 +661,11 @@ module tb_top;
     wander_period = 200.0e6 + real'($urandom_range(200, 0)) * 1.0e6;
 
     if (tb_init(case_path, test_name, seed, model_path, work_folder) != 0) begin
+      void'(tb_finish($time));
+      $display("FAIL %s", test_name);
+      $finish;
+    end
+    if (next_case != "" && tb_add_picture(next_case) != 0) begin
       void'(tb_finish($time));
       $display("FAIL %s", test_name);
       $finish;
@@ -585,6 +698,7 @@ module tb_top;
 
     fork
       run_scenario();
+      run_report_scenario();
     join_none
 
     // wait for every result
