@@ -10,7 +10,7 @@ variant=${COVERAGE:+coverage}
 variant=${variant:-plain}
 [[ -n ${NETLIST:-} ]] && variant=netlist
 scenarios="stalls crc_group lost_status lost_jobs clock_stop clock_stop_jobs drop_credit reset_receive reset_transmit reset_core param_commit credit_violation clock_loss_held reset_transmit_end result_replay replay_late reset_transmit_burst replay_draining ctu_overtake clock_stop_held"
-scenarios+=" picture_start_crc group_order status_interrupt credit_violation_held"
+scenarios+=" picture_start_crc picture_start_missed group_order status_interrupt credit_violation_held"
 
 # The link scenarios run on cases that meet the 500 us limit, the credit violation and the overtake on the case whose
 # host waits for a ring slot, and the replay while draining on a case whose large CU outlasts the relock.
@@ -19,7 +19,7 @@ scenario_case() {
     credit_violation | ctu_overtake) echo ctu_order ;;
     replay_draining) echo page_contention ;;
     clock_loss_held | reset_transmit_end | reset_transmit_burst | result_replay | replay_late) echo small_nobcw_stream ;;
-    picture_start_crc | group_order | status_interrupt) echo picture_switch_ra ;;
+    picture_start_crc | picture_start_missed | group_order | status_interrupt) echo picture_switch_ra ;;
     credit_violation_held) echo ctu_order ;;
     *) echo mixed_random_ra ;;
   esac
@@ -28,7 +28,7 @@ scenario_case() {
 # A scenario of two pictures sends the second one's case after its own.
 scenario_next_case() {
   case $1 in
-    picture_start_crc) echo picture_switch_ld ;;
+    picture_start_crc | picture_start_missed) echo picture_switch_ld ;;
   esac
 }
 

@@ -133,6 +133,7 @@ class HostLink {
 
   // picture start and link reporting scenarios
   int bad_picture_start = -1;     // picture start packet, counted from 0, whose CRC word gets one bit flipped
+  bool resume_picture = true;     // send the picture start again when resuming after a relock
   int misnumbered_group = -1;     // column group packet, counted from 1, sent numbered one above the next expected
   bool hold_retraining = false;   // keep a requested retraining waiting
   bool send_while_held = false;   // go on sending packets while it waits, not only markers and idle words

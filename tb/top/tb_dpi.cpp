@@ -262,7 +262,8 @@ void tb_check_counters(int jobs_received, int results_sent, int results_flagged,
 
   // A bad picture start or a misnumbered group leaves jobs unreceived, and the host's training can then meet a framed
   // receiver. A column group past the credit counts as a framing loss.
-  link_fault = link_fault || name == "picture_start_crc" || name == "group_order" || name == "status_interrupt" ||
+  link_fault = link_fault || name == "picture_start_crc" || name == "picture_start_missed" || name == "group_order" ||
+               name == "status_interrupt" ||
                name == "credit_violation_held";
   if (name == "group_order" && jobs_received != delivered)
     b.fail("JOBS_RECEIVED is %d after the misnumbered group, %d jobs delivered", jobs_received, delivered);
@@ -283,7 +284,7 @@ void tb_check_counters(int jobs_received, int results_sent, int results_flagged,
   bool crc_fault = name == "crc_group" || name == "lost_status" || name == "lost_jobs";
 
   // one packet of each of these scenarios fails its CRC or is handled as if it did
-  crc_fault = crc_fault || name == "picture_start_crc" || name == "group_order";
+  crc_fault = crc_fault || name == "picture_start_crc" || name == "picture_start_missed" || name == "group_order";
   bool held_violation = name == "credit_violation_held";
   // The retrain cuts the group sent past the credit short, which the board may count as a CRC error.
   if (name == "credit_violation" || held_violation ? crc_errors > 1 : crc_fault ? crc_errors != 1 : crc_errors != 0)

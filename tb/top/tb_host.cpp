@@ -388,7 +388,7 @@ void HostLink::resume(int64_t now, const Record& r) {
     next_group_[0] = next_group_[1] = group_low(ctu_column_);
     for (int list = 0; list < 2; list++) std::fill(group_sent_[list].begin(), group_sent_[list].end(), -1);
     item_ = Item::Group;
-    picture_again_ = true;
+    picture_again_ = resume_picture;
   }
   bench_.note("epoch %d: resuming at CTU (%d, %d) from group %d", epoch_, ctu_column_, ctu_row_, next_group_[0]);
 }

@@ -348,10 +348,11 @@ bool Bench::next_picture() {
 }
 
 void Bench::setup_report_scenario(const std::string& name) {
-  if (name == "picture_start_crc") {
+  if (name == "picture_start_crc" || name == "picture_start_missed") {
     // The second picture's jobs may come back LINK_LOSS, as a board that takes no CTU of a new epoch before its
     // picture start would return them, but never searched with the first picture's mode.
     host.bad_picture_start = 1;
+    host.resume_picture = name == "picture_start_crc";
     flag_later_pictures = true;
   } else if (name == "group_order") {
     // Go on sending up to the CTU end, so that there are packets for the board to drop.
@@ -387,8 +388,8 @@ int Bench::status_count(int cause) const {
 
 void Bench::finish_report_scenario(int64_t) {
   const std::string& name = test_name;
-  if (name != "picture_start_crc" && name != "group_order" && name != "status_interrupt" &&
-      name != "credit_violation_held")
+  if (name != "picture_start_crc" && name != "picture_start_missed" && name != "group_order" &&
+      name != "status_interrupt" && name != "credit_violation_held")
     return;
 
   // the first status record after the spoiled packet
@@ -399,7 +400,7 @@ void Bench::finish_report_scenario(int64_t) {
       break;
     }
 
-  if (name == "picture_start_crc") {
+  if (name == "picture_start_crc" || name == "picture_start_missed") {
     if (host.spoiled_time < 0 || later_pictures.empty()) {
       fail("the second picture's start was never sent");
       return;
@@ -430,6 +431,16 @@ void Bench::finish_report_scenario(int64_t) {
     if (other > 0)
       fail("%d jobs of %s returned unflagged with results the model does not give, searched with another picture's "
            "parameters", other, later_pictures.front().name.c_str());
+
+    // A host that sends the picture start again gets every job searched, and one that does not gets every job
+    // flagged, because the board keeps no picture start into a new epoch.
+    int sent = int(jobs.size() - later_pictures.front().first_job);
+    if (host.resume_picture && exact != sent)
+      fail("%d of the %d jobs of %s searched as the model gives them after the picture start was sent again", exact,
+           sent, later_pictures.front().name.c_str());
+    if (!host.resume_picture && flagged != sent)
+      fail("%d of the %d jobs of %s flagged after a resume without the picture start", flagged, sent,
+           later_pictures.front().name.c_str());
   }
 
   if (name == "group_order") {

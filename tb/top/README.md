@@ -70,6 +70,7 @@ Scenarios drive the sequence numbers and replays through these members of `HostL
 | `Bench::refusals_expected` | Status records of cause 7 that the scenario provokes; any other count fails the run (0) |
 | `Bench::next_sequence` | The next sequence number the host expects |
 | `Bench::records_by_sequence` | Every result record kept, by its sequence number, duplicates included |
+| `HostLink::resume_picture` | Send the picture start again when resuming after a relock (true) |
 | `HostLink::credit_violation` | Send one column group past the 18-slot credit, once (false) |
 | `HostLink::hold_after_drop` | After the dropped job packet, send idle words until the next marker and then ask for the clock stop (false) |
 | `HostLink::stop_after_jobs`, `HostLink::stop_after_words` | Ask for the clock stop behind the first CTU end, once a third of the jobs are sent, whose job packet before it holds at least this many jobs, after this many idle words (0, none) |
@@ -137,15 +138,16 @@ Scenarios drive the sequence numbers and replays through these members of `HostL
 | `reset_transmit_burst` | Four transmit resets, each written about 1.5 us after the previous one has ended | Every job returned once, RESULTS_SENT one per job |
 | `replay_draining` | The forwarded clock stops for 15 us inside CTU 1's last job packet while CTU 0's 128 by 128 CU runs, and the first `LINK_LOSS` result after the clock returns is spoiled on the result lanes | One replay request, ended on the wire after link up and before the new epoch's first credit, the result back once with `LINK_LOSS`, no further training, RESULTS_RESENT counted |
 | `ctu_overtake` | CTU 1's 8 by 8 CU stops after pass 2 while CTU 0's four-pass 128 by 128 CU runs | CTU 1 finishes before CTU 0 and is freed after it, and the ring slots of CTU 0's groups are taken again only after CTU 0 is freed |
-| `picture_start_crc` | `picture_switch_ld`, low delay, follows `picture_switch_ra`, random access. The second picture start goes out with one bit of its CRC word flipped, and the host retrains and resumes with that picture's first CTU as the interface says | A cause-3 status record, a retrain, and every job of the second picture as the model gives it or flagged `LINK_LOSS`, none searched with the first picture's mode |
+| `picture_start_crc` | `picture_switch_ld`, low delay, follows `picture_switch_ra`, random access. The second picture start goes out with one bit of its CRC word flipped, and the host retrains and resumes with that picture's start and first CTU as the interface says | A cause-3 status record, a retrain, and every job of the second picture as the model gives it |
+| `picture_start_missed` | As `picture_start_crc`, but the host resumes without the picture start | Every job of the second picture flagged `LINK_LOSS`, none searched with the first picture's mode |
 | `group_order` | The fourth column group goes out numbered one above the next expected, under a good CRC. The host holds its retraining and sends on up to the CTU end | A cause-3 status record within 40 us, `CRC_ERRORS` 1, the jobs sent behind the group never received (`LINK_LOSS` with zero vectors, left out of `JOBS_RECEIVED` and of the status records' last good job), a retrain and every job answered once |
 | `status_interrupt` | After the last result, `IRQ_STATUS` is cleared and a replay request names the number 9 above the next new one. `IRQ_STATUS` is cleared again, and the forwarded clock stops until the board repeats its retrain request | `IRQ_STATUS` bit 0 set 3 us after the cause-7 record, the cause-1 record and the repeated cause-5 record, and clear after each clearing write |
 | `credit_violation_held` | As `credit_violation`, and the host holds its retraining, sending only markers and idle words, until it has read `FRAMING_LOSSES` 4 us after the cause-2 record | `FRAMING_LOSSES` 1 at that read, and a retrain |
 
 The first twelve scenarios of the table run on `mixed_random_ra`. `credit_violation`, `credit_violation_held` and
 `ctu_overtake` run on `ctu_order`, whose host waits for a ring slot, `replay_draining` on `page_contention`, whose large
-CU keeps the board draining well after the relock, `picture_start_crc`, `group_order` and `status_interrupt` on the
-short `picture_switch_ra`, and the other link scenarios on `small_nobcw_stream`, which meets the 500 us limit.
+CU keeps the board draining well after the relock, `picture_start_crc`, `picture_start_missed`, `group_order` and
+`status_interrupt` on the short `picture_switch_ra`, and the other link scenarios on `small_nobcw_stream`, which meets the 500 us limit.
 
 ## Other runs
 
