@@ -296,8 +296,8 @@ The board keeps each list's groups in a ring of 18 slots of 24 columns. Group
 of groups of that list received in the current credit epoch before the row's
 group 0, so the last groups of one row and the first groups of the next never
 share a slot. The host sends a row's groups in increasing order from group 0.
-After training, the first group of each list may be any group, because you
-resume with the window of a CTU that can lie in mid-row. The board handles
+After training, the first group of each list may have any number, because
+you resume with the window of a CTU that can lie in mid-row. The board handles
 a group out of this order as a CRC error (status cause 3, counted in
 ``CRC_ERRORS``) and writes none of it.
 Columns of a row's last group beyond the picture's right edge are don't-care.

@@ -939,7 +939,7 @@ core reset, because the one it holds may belong to another picture than
 the CTU that you resume with, for example when the loss cut the picture
 start that you sent last. A CTU whose samples arrive in an epoch before any
 picture start of that epoch is held and freed as usual, but its jobs are not
-searched. They come back ``LINK_LOSS`` with their vectors as received.
+searched (see the table under `Loss handling`_).
 
 The relock time is derived under `Relock time`_.
 

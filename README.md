@@ -289,14 +289,6 @@ checks; an entry that starts to pass there fails CI until it is removed.
    training. A packet whose last words are still in the receiver's input
    stages when the forwarded clock stops, about 12 link words, is lost
    although the host sent it whole, and its jobs come back `LINK_LOSS`.
-   The interface does not ask the host to send a picture start again
-   after a relock, and the testbench's host does not, so a picture start
-   lost that way, or cut by any loss, leaves the board searching the
-   following jobs with the previous picture's width and mode. The
-   top-level scenario `picture_start_crc` loses a low-delay picture's
-   start to a CRC error after a random-access picture and fails at both
-   sample widths, every job of the second picture searched with the
-   first picture's mode (runs/picture-start-and-link-report-tests.md).
    The link model was cut down to finish within five minutes
    (specification, Link protocol model). The refusal of a replay request
    whose result is overwritten in the cycle of its verdict is reached only
@@ -386,14 +378,9 @@ checks; an entry that starts to pass there fails CI until it is removed.
     change its expected results follow the old model until `make refmodel`
     runs (`make cases` does that first). CI starts from an empty build
     folder, so it is not affected.
-18. **The link breaks four of the interface's reporting rules.** A column
-    group numbered one above the next expected is taken, with no status
-    record and no count in `CRC_ERRORS` (top-level scenario
-    `group_order`). A refused replay request and the repeated retrain
-    request leave `IRQ_STATUS` bit 0 clear (`status_interrupt`). A column
-    group sent with no credit is not yet counted in `FRAMING_LOSSES` 4 µs
-    after its cause-2 record (`credit_violation_held`). A credit record
-    can carry the old epoch with its totals restarted at zero, which the
-    core bench's run of `right_edge_next_row` with `--aim-restart-credit`
-    reaches at both sample widths. Each of these tests fails on the RTL of
-    abf5f10 (runs/picture-start-and-link-report-tests.md).
+18. **The link breaks two of the interface's reporting rules.** A refused
+    replay request and the repeated retrain request leave `IRQ_STATUS` bit
+    0 clear (top-level scenario `status_interrupt`). A column group sent
+    with no credit is not yet counted in `FRAMING_LOSSES` 4 µs after its
+    cause-2 record (`credit_violation_held`). Both tests fail on the RTL
+    of abf5f10 (runs/picture-start-and-link-report-tests.md).
