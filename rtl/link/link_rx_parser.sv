@@ -319,9 +319,9 @@ module link_rx_parser #(
 
   // Judge the order of a column group from the framer's word, a cycle
   // before the parser takes it as the group's first payload word. After
-  // training a list may start with any group, because you resume with the
-  // window of a CTU in mid-row. Then each group must follow the list's last
-  // one in its CTU row, and a new row or picture starts at group 0.
+  // training a list may start with any group, because the host resumes with
+  // the window of a CTU in mid-row. Then each group must follow the list's
+  // last one in its CTU row, and a new row or picture starts at group 0.
   logic            group_first;
   logic            group_refused;
   logic [1:0]      list_started;
