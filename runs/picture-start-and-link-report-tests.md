@@ -154,3 +154,11 @@ core_bench: 29 aimed link ups, the record queue released 0 to 28 cycles after ea
 
 The times are those of the bench binary alone, without the build. Every other core bench run of `tb/core/run.sh`
 passes the new check at both widths, 27 of 28 runs each. No top-level run reached such a record.
+
+## Regression
+
+`tb/top/run_all.sh 2` on b52973d at 10-bit samples: 37 passed and 6 failed in 189 s of simulation (4 min 31 s with
+the build). The failures are the latency misses of `window_edges` and `window_edges_224`, with no other error line,
+and the four scenarios above, at the regression's seeds 40 to 43 with the failure lines shown for them. Every earlier
+scenario passes with the changed bench, and so do the two new cases alone. The 8-bit top-level regression was not
+run. `tb/core/run.sh` passes 27 of 28 runs at each width, the aimed restart run failing.
