@@ -301,6 +301,10 @@ The board keeps each list's groups in a ring of 18 slots of 24 columns. Group
 of groups of that list received in the current credit epoch before the row's
 group 0, so the last groups of one row and the first groups of the next never
 share a slot. The host sends a row's groups in increasing order from group 0.
+After training, the first group of each list may have any number, because
+you resume with the window of a CTU that can lie in mid-row. The board handles
+a group out of this order as a CRC error (status cause 3, counted in
+``CRC_ERRORS``) and writes none of it.
 Columns of a row's last group beyond the picture's right edge are don't-care.
 
 The host may send a column group of a list only while fewer than 18 groups of
@@ -331,8 +335,11 @@ than causes 4 and 7. A status record that arrives while you train needs no new
 training. Once the link status record of cause 4 has arrived, you can also
 send replay requests while you wait for the new epoch. The new epoch's totals
 start at zero, its first column group
-of each list goes to slot 0, and the host resends the groups and the CTU that
-the next CTU needs, as at the start of a row. Jobs that were lost or whose data
+of each list goes to slot 0, and the host sends the picture start of the
+next CTU's picture again, then the groups and the CTU that the next CTU
+needs, as at the start of a row. The board keeps no picture start from one
+epoch to the next, so the jobs of a CTU sent in an epoch before that
+epoch's first picture start come back ``LINK_LOSS``. Jobs that were lost or whose data
 was lost come back flagged ``LINK_LOSS``, and a CTU cut short by the loss is
 freed only after those results.
 

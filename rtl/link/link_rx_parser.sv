@@ -318,6 +318,41 @@ module link_rx_parser #(
       $error("link_rx_parser: early CRC parts or word flags out of date");
 `endif
 
+  // Judge the order of a column group from the framer's word, a cycle
+  // before the parser takes it as the group's first payload word. After
+  // training a list may start with any group, because the host resumes with
+  // the window of a CTU in mid-row. Then each group must follow the list's
+  // last one in its CTU row, and a new row or picture starts at group 0.
+  logic            group_first;
+  logic            group_refused;
+  logic [1:0]      list_started;
+  logic [1:0]      list_in_row;
+  logic [1:0][7:0] list_row;
+  logic [1:0][7:0] list_next_group;
+
+  always_ff @(posedge clk) begin
+    logic list;
+    list = in_word[0];
+    group_refused <= list_started[list]
+                     && (list_in_row[list] && in_word[23:16] == list_row[list] ? in_word[15:8] != list_next_group[list]
+                                                                                : in_word[15:8] != 8'd0);
+  end
+
+  // follow the groups of each list
+  always_ff @(posedge clk) begin
+    if (rst || word_link_up) begin
+      list_started <= '0;
+      list_in_row  <= '0;
+    end else if (word_live && in_payload && group_first && !group_refused) begin
+      list_started[word[0]]    <= 1'b1;
+      list_in_row[word[0]]     <= 1'b1;
+      list_row[word[0]]        <= word[23:16];
+      list_next_group[word[0]] <= word[15:8] + 8'd1;
+    end else if (word_live && in_check && packet_type == PKT_PICTURE && crc_good && !dropping && !record_narrow) begin
+      list_in_row <= '0;
+    end
+  end
+
   // advance the CRC by the state part of one word
   logic [31:0] crc_advanced;
 
@@ -383,6 +418,7 @@ module link_rx_parser #(
       packet_replay  <= 1'b0;
       header_written <= 1'b0;
       dropping       <= 1'b0;
+      group_first    <= 1'b0;
     end else if (word_flush) begin
       // close a packet cut short
       if (state != IDLE && state != HALTED && header_written) begin
@@ -415,6 +451,7 @@ module link_rx_parser #(
               dropping       <= !room_data && word[47:44] != PKT_REPLAY;
               packet_replay  <= word[47:44] == PKT_REPLAY;
               packet_type    <= word[47:44];
+              group_first    <= word[47:44] == PKT_GROUP;
               remaining      <= word[15:0];
               record_word    <= '0;
               state          <= PAYLOAD;
@@ -427,9 +464,12 @@ module link_rx_parser #(
         end
 
         PAYLOAD: begin
-          parse_valid <= room_data && !dropping && !packet_replay;
+          // A group out of order is not written and fails at its end like a
+          // packet that found no room, so that core control never places it.
+          parse_valid <= room_data && !dropping && !packet_replay && !(group_first && group_refused);
           parse_kind  <= RXQ_PAYLOAD;
-          dropping    <= dropping || (!room_data && !packet_replay);
+          dropping    <= dropping || (!room_data && !packet_replay) || (group_first && group_refused);
+          group_first <= 1'b0;
           remaining   <= remaining - 16'd1;
           record_word <= record_word + 2'd1;
           if (record_word == 2'd0) begin

@@ -40,8 +40,8 @@ words are placed between packets. Samples that lie beyond the picture, which the
 random values.
 
 On any link status record other than link up (cause 4) and a refused replay (cause 7), the host cuts the packet in
-progress, trains again and waits as at power-up. It then resumes with the first CTU whose end it had not sent, sending that CTU's whole window as at a row
-start, its samples and the jobs it had not issued. The packet sequence number restarts at 0 after each training.
+progress, trains again and waits as at power-up. It then resumes with the first CTU whose end it had not sent, sending the picture start again, that CTU's whole
+window as at a row start, its samples and the jobs it had not issued. The packet sequence number restarts at 0 after each training.
 A record that arrives while the host trains changes nothing, unless `HostLink::retrain_restarts` is set. The host
 then trains for 2,048 words again, counted from the next 16-word boundary of its sequence, as the interface asks of a
 host that retrains on every status record.
@@ -73,6 +73,7 @@ Scenarios drive the sequence numbers and replays through these members of `HostL
 | `Bench::refusals_expected` | Status records of cause 7 that the scenario provokes; any other count fails the run (0) |
 | `Bench::next_sequence` | The next sequence number the host expects |
 | `Bench::records_by_sequence` | Every result record kept, by its sequence number, duplicates included |
+| `HostLink::resume_picture` | Send the picture start again when resuming after a relock (true) |
 | `HostLink::credit_violation` | Send one column group past the 18-slot credit, once (false) |
 | `HostLink::hold_after_drop` | After the dropped job packet, send idle words until the next marker and then ask for the clock stop (false) |
 | `HostLink::stop_after_jobs`, `HostLink::stop_after_words` | Ask for the clock stop behind the first CTU end, once a third of the jobs are sent, whose job packet before it holds at least this many jobs, after this many idle words (0, none) |
@@ -153,7 +154,8 @@ Scenarios drive the sequence numbers and replays through these members of `HostL
 | `relock_crc_error` | With no lane skew, one bit in bits 31:0 of the CRC word of the first jobs packet after the first result is flipped. The CRC word leaves 700 link words before a marker, so that the marker falls about 4.2 us into the host's training. The host trains again on every status record | Link up and a new credit epoch within 2 ms of the packet, link up or a status record within 100 us of the end of every training, every job returned once, CRC_ERRORS 1 and FRAMING_LOSSES 0 |
 | `relock_marker_error` | After the first result the host leaves one marker out. Its second marker after the training that follows has one bit wrong in bits 31:0, and every later marker is good | Link up and a new credit epoch within 2 ms of the left-out marker, link up or a status record within 100 us of the end of every training, every job returned once, CRC_ERRORS 0 and FRAMING_LOSSES at least 1 |
 | `relock_retrain_request` | Once the host has sent every job, with results still owed, CONTROL bit 1 is written, so the host's training meets a framed receiver between packets | Link up and a new credit epoch within 2 ms of the write, link up or a status record within 100 us of the end of every training, every job returned once |
-| `picture_start_crc` | `picture_switch_ld`, low delay, follows `picture_switch_ra`, random access. The second picture start goes out with one bit of its CRC word flipped, and the host retrains and resumes with that picture's first CTU as the interface says | A cause-3 status record, a retrain, and every job of the second picture as the model gives it or flagged `LINK_LOSS`, none searched with the first picture's mode |
+| `picture_start_crc` | `picture_switch_ld`, low delay, follows `picture_switch_ra`, random access. The second picture start goes out with one bit of its CRC word flipped, and the host retrains and resumes with that picture's start and first CTU as the interface says | A cause-3 status record, a retrain, and every job of the second picture as the model gives it |
+| `picture_start_missed` | As `picture_start_crc`, but the host resumes without the picture start | Every job of the second picture flagged `LINK_LOSS`, none searched with the first picture's mode |
 | `group_order` | The fourth column group goes out numbered one above the next expected, under a good CRC. The host holds its retraining and sends on up to the CTU end | A cause-3 status record within 40 us, `CRC_ERRORS` 1, the jobs sent behind the group never received (`LINK_LOSS` with zero vectors, left out of `JOBS_RECEIVED` and of the status records' last good job), a retrain and every job answered once |
 | `status_interrupt` | After the last result, `IRQ_STATUS` is cleared and a replay request names the number 9 above the next new one. `IRQ_STATUS` is cleared again, and the forwarded clock stops until the board repeats its retrain request | `IRQ_STATUS` bit 0 set 3 us after the cause-7 record, the cause-1 record and the repeated cause-5 record, and clear after each clearing write |
 | `credit_violation_held` | As `credit_violation`, and the host holds its retraining, sending only markers and idle words, until it has read `FRAMING_LOSSES` 4 us after the cause-2 record | `FRAMING_LOSSES` 1 at that read, and a retrain |
@@ -162,8 +164,8 @@ The first twelve scenarios of the table run on `mixed_random_ra`. `credit_violat
 `ctu_overtake` run on `ctu_order`, whose host waits for a ring slot, `replay_draining` on `page_contention`, whose large
 CU keeps the board draining well after the relock, `reset_receive_clock_away` on `crossfade_ra`, whose host has sent
 every job while results are still owed, the three `relock_` scenarios on `mixed_random_ra`, `picture_start_crc`,
-`group_order` and `status_interrupt` on the short `picture_switch_ra`, and the other link scenarios on
-`small_nobcw_stream`, which meets the 500 us limit.
+`picture_start_missed`, `group_order` and `status_interrupt` on the short `picture_switch_ra`, and the other link
+scenarios on `small_nobcw_stream`, which meets the 500 us limit.
 
 ## Other runs
 
