@@ -10,6 +10,7 @@ rtl/board/register_file.sv
 rtl/board/reset_sequencer.sv
 rtl/board/spi_slave.sv
 rtl/common/async_fifo.sv
+rtl/common/domain_reset_sync.sv
 rtl/common/reset_sync.sv
 rtl/common/sync_bit.sv
 rtl/common/sync_pulse.sv

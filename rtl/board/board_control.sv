@@ -76,6 +76,7 @@ module board_control
   // domain resets
   logic       control_rst;
   logic [2:0] domain_reset;
+  logic [2:0] close;
   logic [2:0] hold;
   logic [2:0] resets_in_progress;
   logic [2:0] released;
@@ -94,6 +95,7 @@ module board_control
     .request          (reset_request),
     .running          (running),
     .domain_reset     (domain_reset),
+    .close            (close),
     .hold             (hold),
     .in_progress      (resets_in_progress),
     .released         (released),
@@ -106,18 +108,26 @@ module board_control
   assign reset_request = register_reset_request | timeout_reset_request
                        | {2'b00, register_reset_request[CORE] | timeout_reset_request[CORE]};
 
-  // Both ends of a crossing leave reset from one control register, each
-  // through the synchronizer of its own clock.
-  reset_sync rx_word_reset_sync  (.clk(rx_word_clk), .async_reset(board_reset || domain_reset[RX]),   .reset(rx_word_rst));
-  reset_sync rx_queue_reset_sync (.clk(core_clk),    .async_reset(board_reset || domain_reset[RX]),   .reset(rx_queue_rst));
-  reset_sync tx_reset_sync       (.clk(tx_word_clk), .async_reset(board_reset || domain_reset[TX]),   .reset(tx_rst));
-  reset_sync core_reset_sync     (.clk(core_clk),    .async_reset(board_reset || domain_reset[CORE]), .reset(core_rst));
-  reset_sync core_board_sync     (.clk(core_clk),    .async_reset(board_reset),                       .reset(core_board_rst));
-  reset_sync tx_board_sync       (.clk(tx_word_clk), .async_reset(board_reset),                       .reset(tx_board_rst));
-  reset_sync rx_word_board_sync  (.clk(rx_word_clk), .async_reset(board_reset),                       .reset(rx_word_board_rst));
+  // Both ends of a receive crossing leave reset from one control register,
+  // each through the synchronizer of its own clock. The transmit and core
+  // domain resets are asserted on their own clocks, so that handshakes out
+  // of the domain read them as registers of that clock.
+  reset_sync rx_word_reset_sync  (.clk(rx_word_clk), .async_reset(board_reset || domain_reset[RX]), .reset(rx_word_rst));
+  reset_sync rx_queue_reset_sync (.clk(core_clk),    .async_reset(board_reset || domain_reset[RX]), .reset(rx_queue_rst));
+  reset_sync core_board_sync     (.clk(core_clk),    .async_reset(board_reset),                     .reset(core_board_rst));
+  reset_sync tx_board_sync       (.clk(tx_word_clk), .async_reset(board_reset),                     .reset(tx_board_rst));
+  reset_sync rx_word_board_sync  (.clk(rx_word_clk), .async_reset(board_reset),                     .reset(rx_word_board_rst));
+
+  domain_reset_sync core_reset_sync (.clk(core_clk),    .board_rst(core_board_rst), .request(domain_reset[CORE]), .reset(core_rst));
+  domain_reset_sync tx_reset_sync   (.clk(tx_word_clk), .board_rst(tx_board_rst),   .request(domain_reset[TX]),   .reset(tx_rst));
 
   assign rx_control_rst       = control_rst || domain_reset[RX];
   assign rx_control_board_rst = control_rst;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [2:0] unused_close;
+  assign unused_close = close;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // report each domain out of reset, one synchronizer per reset
   logic rx_word_in_reset;
@@ -671,5 +681,17 @@ module board_control
   logic unused_response;
   assign unused_response = commit_response;
   /* verilator lint_on UNUSEDSIGNAL */
+
+`ifndef SYNTHESIS
+  // The transmit reset is asserted on the word clock, so it must have
+  // arrived before the sequencer stops that clock.
+  logic tx_clock_stop_previous;
+
+  always_ff @(posedge control_clk) tx_clock_stop_previous <= tx_clock_stop;
+
+  always @(posedge control_clk)
+    if (tx_clock_stop && !tx_clock_stop_previous && !tx_rst)
+      $error("board_control: transmit word clock stopped before the transmit reset arrived");
+`endif
 
 endmodule

@@ -8,8 +8,11 @@ module reset_sync #(
   output logic reset
 );
 
-  // assert at once, release on the clock
-  (* async_reg = "true" *) logic [STAGES-1:0] chain;
+  // Assert at once, release on the clock. The chain starts set, as the
+  // device configures it.
+  /* verilator lint_off PROCASSINIT */
+  (* async_reg = "true" *) logic [STAGES-1:0] chain = '1;
+  /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clk or posedge async_reset) begin
     if (async_reset) chain <= '1;

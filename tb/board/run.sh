@@ -10,7 +10,7 @@ rtl=${RTL:-rtl}
 
 sources=(
   $rtl/bcw_pkg.sv
-  $rtl/common/sync_bit.sv $rtl/common/sync_pulse.sv $rtl/common/reset_sync.sv
+  $rtl/common/sync_bit.sv $rtl/common/sync_pulse.sv $rtl/common/reset_sync.sv $rtl/common/domain_reset_sync.sv
   $rtl/common/toggle_handshake.sv $rtl/common/async_fifo.sv
   $rtl/board/board_pll.sv $rtl/board/spi_slave.sv $rtl/board/register_file.sv
   $rtl/board/reset_sequencer.sv $rtl/board/counter_snapshot.sv $rtl/board/link_status.sv
