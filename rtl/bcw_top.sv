@@ -47,6 +47,7 @@ module bcw_top
 
   logic         rx_word_rst;
   logic         rx_word_board_rst;
+  logic         rx_word_hold;
   logic         rx_queue_rst;
   logic         rx_control_rst;
   logic         rx_control_board_rst;
@@ -112,6 +113,7 @@ module bcw_top
     .irq                 (irq),
     .rx_word_rst         (rx_word_rst),
     .rx_word_board_rst   (rx_word_board_rst),
+    .rx_word_hold        (rx_word_hold),
     .rx_queue_rst        (rx_queue_rst),
     .rx_control_rst      (rx_control_rst),
     .rx_control_board_rst(rx_control_board_rst),
@@ -170,6 +172,7 @@ module bcw_top
     .word_clk           (rx_word_clk),
     .word_rst           (rx_word_rst),
     .word_board_rst     (rx_word_board_rst),
+    .word_hold          (rx_word_hold),
     .core_clk           (core_clk),
     .queue_rst          (rx_queue_rst),
     .rxq_valid          (rxq_valid),

@@ -24,6 +24,7 @@ module board_control
   // receiver
   output logic         rx_word_rst,
   output logic         rx_word_board_rst,
+  output logic         rx_word_hold,
   output logic         rx_queue_rst,
   output logic         rx_control_rst,
   output logic         rx_control_board_rst,
@@ -108,39 +109,49 @@ module board_control
   assign reset_request = register_reset_request | timeout_reset_request
                        | {2'b00, register_reset_request[CORE] | timeout_reset_request[CORE]};
 
-  // Both ends of a receive crossing leave reset from one control register,
-  // each through the synchronizer of its own clock. The transmit and core
+  // The receive word domain takes its reset asynchronously, because its
+  // clock may be absent, and so does every domain with the board. The other
   // domain resets are asserted on their own clocks, so that handshakes out
   // of the domain read them as registers of that clock.
-  reset_sync rx_word_reset_sync  (.clk(rx_word_clk), .async_reset(board_reset || domain_reset[RX]), .reset(rx_word_rst));
-  reset_sync rx_queue_reset_sync (.clk(core_clk),    .async_reset(board_reset || domain_reset[RX]), .reset(rx_queue_rst));
-  reset_sync core_board_sync     (.clk(core_clk),    .async_reset(board_reset),                     .reset(core_board_rst));
-  reset_sync tx_board_sync       (.clk(tx_word_clk), .async_reset(board_reset),                     .reset(tx_board_rst));
-  reset_sync rx_word_board_sync  (.clk(rx_word_clk), .async_reset(board_reset),                     .reset(rx_word_board_rst));
+  logic rx_word_in_reset;
+  logic rx_word_board_in_reset;
+  logic tx_in_reset;
+  logic core_in_reset;
+
+  reset_sync rx_word_reset_sync (.clk(rx_word_clk), .async_reset(board_reset || domain_reset[RX]), .reset(rx_word_rst));
+  reset_sync rx_word_board_sync (.clk(rx_word_clk), .async_reset(board_reset),                     .reset(rx_word_board_rst));
+  reset_sync core_board_sync    (.clk(core_clk),    .async_reset(board_reset),                     .reset(core_board_rst));
+  reset_sync tx_board_sync      (.clk(tx_word_clk), .async_reset(board_reset),                     .reset(tx_board_rst));
 
   domain_reset_sync core_reset_sync (.clk(core_clk),    .board_rst(core_board_rst), .request(domain_reset[CORE]), .reset(core_rst));
   domain_reset_sync tx_reset_sync   (.clk(tx_word_clk), .board_rst(tx_board_rst),   .request(domain_reset[TX]),   .reset(tx_rst));
 
-  assign rx_control_rst       = control_rst || domain_reset[RX];
-  assign rx_control_board_rst = control_rst;
+  // Close every far side of the receive word domain before its reset and
+  // keep it closed until the word side has reported leaving reset: the
+  // receive queue's read side and the word side's own writes into storage
+  // that its reset does not clear from the close, and the snapshot, clock
+  // loss and clock watch on the control side from the hold. The event
+  // queue's read side and the lane delay crossing are cleared only with the
+  // board, so they wait for the word side's board reset alone.
+  domain_reset_sync rx_queue_reset_sync (.clk(core_clk), .board_rst(core_board_rst), .request(close[RX]), .reset(rx_queue_rst));
+
+  sync_bit #(.RESET_VALUE(1'b1)) rx_word_hold_sync (.clk(rx_word_clk), .rst(rx_word_board_rst), .in(close[RX]), .out(rx_word_hold));
+
+  assign rx_control_rst       = control_rst || hold[RX];
+  assign rx_control_board_rst = control_rst || rx_word_board_in_reset;
 
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [2:0] unused_close;
-  assign unused_close = close;
+  logic [1:0] unused_close;
+  assign unused_close = close[CORE:TX];
   /* verilator lint_on UNUSEDSIGNAL */
 
   // report each domain out of reset, one synchronizer per reset
-  logic rx_word_in_reset;
-  logic rx_queue_in_reset;
-  logic tx_in_reset;
-  logic core_in_reset;
+  sync_bit #(.RESET_VALUE(1'b1)) rx_word_running_sync  (.clk(control_clk), .rst(control_rst), .in(rx_word_rst),       .out(rx_word_in_reset));
+  sync_bit #(.RESET_VALUE(1'b1)) rx_board_running_sync (.clk(control_clk), .rst(control_rst), .in(rx_word_board_rst), .out(rx_word_board_in_reset));
+  sync_bit #(.RESET_VALUE(1'b1)) tx_running_sync       (.clk(control_clk), .rst(control_rst), .in(tx_rst),            .out(tx_in_reset));
+  sync_bit #(.RESET_VALUE(1'b1)) core_running_sync     (.clk(control_clk), .rst(control_rst), .in(core_rst),          .out(core_in_reset));
 
-  sync_bit #(.RESET_VALUE(1'b1)) rx_word_running_sync  (.clk(control_clk), .rst(control_rst), .in(rx_word_rst),  .out(rx_word_in_reset));
-  sync_bit #(.RESET_VALUE(1'b1)) rx_queue_running_sync (.clk(control_clk), .rst(control_rst), .in(rx_queue_rst), .out(rx_queue_in_reset));
-  sync_bit #(.RESET_VALUE(1'b1)) tx_running_sync       (.clk(control_clk), .rst(control_rst), .in(tx_rst),       .out(tx_in_reset));
-  sync_bit #(.RESET_VALUE(1'b1)) core_running_sync     (.clk(control_clk), .rst(control_rst), .in(core_rst),     .out(core_in_reset));
-
-  assign running = {!core_in_reset, !tx_in_reset, !rx_word_in_reset && !rx_queue_in_reset};
+  assign running = {!core_in_reset, !tx_in_reset, !rx_word_in_reset};
 
   // register bus
   logic        read_valid;

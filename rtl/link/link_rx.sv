@@ -12,10 +12,12 @@ module link_rx #(
   input  logic                  rx_clk,
   input  logic [LANES-1:0]      rx_data,
 
-  // receive word domain, with the domain reset and the board reset
+  // receive word domain, with the domain reset, the board reset and the
+  // domain's hold, which is seen before the domain reset asserts
   output logic                  word_clk,
   input  logic                  word_rst,
   input  logic                  word_board_rst,
+  input  logic                  word_hold,
 
   // receive queue, core domain
   input  logic                  core_clk,
@@ -165,7 +167,7 @@ module link_rx #(
 
   // framing and packets
   link_rx_framer framer (
-    .clk(word_clk), .rst(word_rst), .board_rst(word_board_rst),
+    .clk(word_clk), .rst(word_rst), .board_rst(word_board_rst), .hold(word_hold),
     .aligned(aligned), .uniform(uniform), .word(lane_word), .word_next(lane_word_next),
     .header_error(header_error), .clock_lost(word_clock_lost),
     .retrain(retrain), .framed(framed), .out_valid(framed_valid), .out_word(framed_word),
@@ -175,7 +177,7 @@ module link_rx #(
   );
 
   link_rx_parser #(.LEVEL_BITS(ENTRY_DEPTH_LOG2 + 1), .DEPTH(QUEUE_DEPTH)) parser (
-    .clk(word_clk), .rst(word_rst), .board_rst(word_board_rst),
+    .clk(word_clk), .rst(word_rst), .board_rst(word_board_rst), .hold(word_hold),
     .in_valid(framed_valid), .in_word(framed_word), .in_word_next(framed_word_next), .flush(flush),
     .link_up(link_up), .clock_lost(flush_clock_lost), .host_job(word_host_job),
     .header_error(header_error),
@@ -367,12 +369,40 @@ module link_rx #(
             || event_held != (front_entry[49:48] == bcw_pkg::RXQ_EVENT || event_second_live)))
       $error("link_rx: event marks of a queue entry differ from its kinds");
 
+  // While the domain is held the read side is in reset, and its pointer's
+  // return to 0 can show the word side a full queue until its own reset.
   always @(posedge word_clk) begin
-    if (!word_rst && entry_valid && !entry_ready)
+    if (!word_rst && !word_hold && entry_valid && !entry_ready)
       $error("link_rx: receive queue write refused");
     if (!word_board_rst && word_event_push && !word_event_space)
       $warning("link_rx: event crossing full, event dropped");
   end
+
+  // A receive reset alone finds every far side of the word domain closed:
+  // the queue's read side and the control side in reset, and the word
+  // side's own hold seen, unless its clock is stopped. Each far side leaves
+  // reset only after the word side has.
+  logic    word_clock_started;
+  realtime word_edge_time;
+
+  always @(posedge word_clk) begin
+    word_clock_started <= 1'b1;
+    word_edge_time     <= $realtime;
+  end
+
+  always @(posedge word_rst)
+    if (!word_board_rst && (!queue_rst || !control_rst
+                            || (!word_hold && word_clock_started && $realtime - word_edge_time < 20ns)))
+      $error("link_rx: receive reset asserted before its far sides were held");
+
+  always @(negedge queue_rst)
+    if (word_rst) $error("link_rx: queue read side released before the word side");
+
+  always @(negedge control_rst)
+    if (word_rst) $error("link_rx: control side released before the word side");
+
+  always @(negedge control_board_rst)
+    if (word_board_rst) $error("link_rx: event queue read side released before the word side's board reset");
 `endif
 
   // Leave these outputs open. The delay limit flag is not needed because
@@ -384,11 +414,13 @@ module link_rx #(
   // events to the control domain
   // Events beyond eight waiting in the control crossing are lost there, and
   // the receive queue still carries the latest one. The crossing is cleared
-  // only with the board, so an event raised just before a receive reset is
-  // still counted.
+  // only with the board, so an event raised before a receive reset is still
+  // counted. It takes nothing while the domain is held, which covers the
+  // assertion of the receive reset, so that reset cannot write part of an
+  // event.
   async_fifo #(.WIDTH(40), .DEPTH_LOG2(3)) event_queue (
     .write_clk(word_clk), .write_rst(word_board_rst),
-    .write_valid(word_event_push), .write_ready(word_event_space),
+    .write_valid(word_event_push && !word_hold), .write_ready(word_event_space),
     .write_data(word_event_record), .write_level(event_queue_level),
     .read_clk(control_clk), .read_rst(control_board_rst),
     .read_valid(control_event_valid), .read_ready(control_event_ready),

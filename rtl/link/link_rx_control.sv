@@ -78,15 +78,23 @@ module link_rx_control #(
   // watch the word clock
   sync_bit activity_sync (.clk(clk), .rst(rst), .in(activity), .out(activity_seen));
 
+  // Count a change as an edge only between two samples of the input, so
+  // that the synchronizer's reset value against a stopped counter is not
+  // taken for one.
+  logic [1:0] activity_samples;
+
   always_ff @(posedge clk) begin
     if (rst) begin
+      activity_samples      <= '0;
       activity_previous     <= 1'b0;
       silence               <= TIMER_BITS'(CLOCK_TIMEOUT);
       clock_active_previous <= 1'b0;
     end else begin
+      if (activity_samples != 2'd3)
+        activity_samples <= activity_samples + 2'd1;
       activity_previous     <= activity_seen;
       clock_active_previous <= clock_active;
-      if (activity_seen != activity_previous)
+      if (activity_seen != activity_previous && activity_samples == 2'd3)
         silence <= '0;
       else if (silence != TIMER_BITS'(CLOCK_TIMEOUT))
         silence <= silence + 1'b1;

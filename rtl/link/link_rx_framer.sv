@@ -5,6 +5,7 @@ module link_rx_framer (
   input  logic        clk,
   input  logic        rst,
   input  logic        board_rst,
+  input  logic        hold,
 
   input  logic        aligned,
   input  logic        uniform,
@@ -57,8 +58,6 @@ module link_rx_framer (
     flush_clock_lost <= clock_lost && !rst;
     link_up          <= 1'b0;
     out_word         <= word_late;
-    if (board_rst)
-      host_job <= 16'hFFFF;
     if (rst) begin
       state         <= HUNT;
       position      <= '0;
@@ -89,9 +88,8 @@ module link_rx_framer (
             state <= HUNT;
           end else if (position_zero) begin
             if (is_marker) begin
-              state    <= FRAMED;
-              link_up  <= 1'b1;
-              host_job <= word_late[47:32];
+              state   <= FRAMED;
+              link_up <= 1'b1;
             end else begin
               state   <= HUNT;
               retrain <= 1'b1;
@@ -101,9 +99,7 @@ module link_rx_framer (
 
         default: begin
           if (position_zero) begin
-            if (is_marker) begin
-              host_job <= word_late[47:32];
-            end else begin
+            if (!is_marker) begin
               state   <= HUNT;
               retrain <= 1'b1;
               flush   <= 1'b1;
@@ -117,6 +113,19 @@ module link_rx_framer (
   end
 
   assign framed = state == FRAMED;
+
+  // The host's job number survives a receive reset, so it is loaded apart
+  // from that reset and never while the domain is held, which it is before
+  // the reset arrives.
+  logic host_load;
+
+  assign host_load = !hold && !clock_lost && position_zero && is_marker
+                  && ((state == CHECK && aligned) || (state == FRAMED && !header_error));
+
+  always_ff @(posedge clk) begin
+    if (board_rst)      host_job <= 16'hFFFF;
+    else if (host_load) host_job <= word_late[47:32];
+  end
 
 `ifndef SYNTHESIS
   logic is_marker_live;

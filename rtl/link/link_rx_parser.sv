@@ -8,6 +8,7 @@ module link_rx_parser #(
   input  logic                  clk,
   input  logic                  rst,
   input  logic                  board_rst,
+  input  logic                  hold,
 
   // framed words
   input  logic                  in_valid,
@@ -365,8 +366,9 @@ module link_rx_parser #(
     parse_data   <= word;
     parse_good   <= 1'b0;
     job_intact   <= 1'b0;
-    if (board_rst)       last_good_job <= 16'hFFFF;
-    else if (job_intact) last_good_job <= record_job;
+    // keep the number, which a receive reset does not clear, still while held
+    if (board_rst)                last_good_job <= 16'hFFFF;
+    else if (job_intact && !hold) last_good_job <= record_job;
     header_error <= 1'b0;
     raise_cause  <= 8'd0;
     if (rst) begin

@@ -55,6 +55,7 @@ module board_tb;
   // receiver stand-in
   logic         rx_word_rst;
   logic         rx_word_board_rst;
+  logic         rx_word_hold;
   logic         rx_queue_rst;
   logic         rx_control_rst;
   logic         rx_control_board_rst;
@@ -115,6 +116,7 @@ module board_tb;
     .irq                 (irq),
     .rx_word_rst         (rx_word_rst),
     .rx_word_board_rst   (rx_word_board_rst),
+    .rx_word_hold        (rx_word_hold),
     .rx_queue_rst        (rx_queue_rst),
     .rx_control_rst      (rx_control_rst),
     .rx_control_board_rst(rx_control_board_rst),
@@ -1364,8 +1366,8 @@ module board_tb;
     wait_time(20);
     read_register(16'h00C, value);
     check(value[0] === 1'b1, "receive reset in progress while its clock is stopped");
-    check(rx_word_rst === 1'b1 && rx_control_rst === 1'b0,
-          "word end held in reset, control end released to watch for the clock");
+    check(rx_word_rst === 1'b1 && rx_control_rst === 1'b1 && rx_queue_rst === 1'b1,
+          "word end and its far sides held in reset while its clock is stopped");
     expect_register(16'h000, 32'h42435701, "register bus answers without the receive clock");
     rx_clock_running = 1'b1;
     wait_resets_done(polls);
@@ -1399,12 +1401,10 @@ module board_tb;
     wait_resets_done(polls);
     check(polls < 200, "receive reset ends");
     check(!rx_word_rst && !rx_queue_rst && !rx_control_rst, "receive ends released");
-    check(rx_release_time[0] > 0 && rx_release_time[1] - rx_release_time[0] < 50000
-          && rx_release_time[1] - rx_release_time[0] > -50000
-          && rx_release_time[2] - rx_release_time[0] < 50000
-          && rx_release_time[2] - rx_release_time[0] > -50000,
-          $sformatf("receive ends released together (word %0d ps, queue %0d ps from control)",
-                    rx_release_time[1] - rx_release_time[0], rx_release_time[2] - rx_release_time[0]));
+    check(rx_release_time[1] > 0 && rx_release_time[0] > rx_release_time[1]
+          && rx_release_time[2] > rx_release_time[1] && rx_release_time[0] - rx_release_time[1] < 1000000,
+          $sformatf("control and queue ends released after the word end (%0d ps, %0d ps)",
+                    rx_release_time[0] - rx_release_time[1], rx_release_time[2] - rx_release_time[1]));
     check(!rx_word_board_rst && !rx_control_board_rst, "receive board resets untouched");
     expect_register(16'h000, 32'h42435701, "first access after the receive reset");
     wait_time(4);

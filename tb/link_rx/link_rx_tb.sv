@@ -59,12 +59,20 @@ module link_rx_tb #(
   logic                  delay_timed_out;
   logic                  reset_request = 1'b1;
   logic                  board_request = 1'b1;
+  logic                  hold_request = 1'b1;
+  logic                  close = 1'b1;
+  logic [2:0]            hold_delay = '1;
+  logic                  hold;
   logic                  word_board_rst;
+  logic                  word_hold;
+  logic                  core_board_rst;
+  logic                  control_chain;
+  logic                  word_board_in_reset;
   logic                  control_board_rst;
 
   link_rx #(.RXQ_WORDS(RXQ_WORDS)) dut (
     .rx_clk(rx_clk), .rx_data(rx_data),
-    .word_clk(word_clk), .word_rst(word_rst), .word_board_rst(word_board_rst),
+    .word_clk(word_clk), .word_rst(word_rst), .word_board_rst(word_board_rst), .word_hold(word_hold),
     .core_clk(core_clk), .queue_rst(queue_rst),
     .rxq_valid(rxq_valid), .rxq_ready(rxq_ready), .rxq_entry(rxq_entry),
     .control_clk(control_clk), .control_rst(control_rst),
@@ -76,15 +84,44 @@ module link_rx_tb #(
     .delay_busy(delay_busy), .delay_timed_out(delay_timed_out)
   );
 
-  // one domain reset for all three sides, as the sequencer gives it, and
-  // the board reset
+  // Resets as the sequencer gives them: the close, a control register,
+  // first closes the queue's read side and the word side's outputs, the hold
+  // then closes the control side, and only then does the domain reset reach
+  // the word side. Both are released once the word side has left reset. The
+  // board reset asserts everything at once.
+  always @(posedge control_clk) begin
+    close      <= hold_request;
+    hold_delay <= {hold_delay[1:0], hold_request};
+  end
+
+  assign hold = close && hold_delay[2];
+
   reset_sync word_reset (.clk(word_clk), .async_reset(reset_request || board_request), .reset(word_rst));
-  reset_sync queue_reset (.clk(core_clk), .async_reset(reset_request || board_request), .reset(queue_rst));
-  reset_sync control_reset (.clk(control_clk), .async_reset(reset_request || board_request),
-                            .reset(control_rst));
   reset_sync word_board_reset (.clk(word_clk), .async_reset(board_request), .reset(word_board_rst));
-  reset_sync control_board_reset (.clk(control_clk), .async_reset(board_request),
-                                  .reset(control_board_rst));
+  reset_sync core_board_reset (.clk(core_clk), .async_reset(board_request), .reset(core_board_rst));
+  reset_sync control_reset (.clk(control_clk), .async_reset(board_request), .reset(control_chain));
+
+  domain_reset_sync queue_reset (.clk(core_clk), .board_rst(core_board_rst), .request(close), .reset(queue_rst));
+  sync_bit #(.RESET_VALUE(1'b1)) word_hold_sync (.clk(word_clk), .rst(word_board_rst), .in(close), .out(word_hold));
+  sync_bit #(.RESET_VALUE(1'b1)) word_board_seen (.clk(control_clk), .rst(control_chain), .in(word_board_rst),
+                                                   .out(word_board_in_reset));
+
+  assign control_rst       = control_chain || hold;
+  assign control_board_rst = control_chain || word_board_in_reset;
+
+  task automatic receive_reset_assert();
+    hold_request = 1'b1;
+    repeat (5) @(posedge control_clk);
+    reset_request = 1'b1;
+  endtask
+
+  task automatic receive_reset_release();
+    reset_request = 1'b0;
+    board_request = 1'b0;
+    wait (!word_rst);
+    repeat (3) @(posedge control_clk);
+    hold_request = 1'b0;
+  endtask
 
   always #(CONTROL_HALF) control_clk = ~control_clk;
   always #(CORE_HALF) core_clk = ~core_clk;
@@ -612,8 +649,7 @@ module link_rx_tb #(
     $display("-- training and link up");
     expect_event(CAUSE_FRAMING_LOST, 1'b0);
     #(100 * UNIT);
-    reset_request = 1'b0;
-    board_request = 1'b0;
+    receive_reset_release();
     retrain_host();
     wait (first_seen);
     check(first_kind == RXQ_EVENT && first_data[39:0] == {16'hFFFF, 16'hFFFF, CAUSE_FRAMING_LOST},
@@ -774,7 +810,7 @@ module link_rx_tb #(
     wait (pending.size() < 2000);
     stall_core = 1'b1;
     #(20 * UNIT);
-    reset_request = 1'b1;
+    receive_reset_assert();
     #(200 * UNIT);
     expected.delete();
     expected_events.delete();
@@ -782,7 +818,7 @@ module link_rx_tb #(
     retrain_host();
     expect_event(CAUSE_FRAMING_LOST, 1'b0);
     stall_core = 1'b0;
-    reset_request = 1'b0;
+    receive_reset_release();
     wait (!queue_rst);
     @(posedge core_clk);
     check(!rxq_valid, "queue empty in the first cycle after reset");
@@ -806,12 +842,13 @@ module link_rx_tb #(
     #(100 * UNIT);
     check(delay_busy, "delay load busy before the board reset");
     board_request = 1'b1;
+    hold_request  = 1'b1;
     #(200 * UNIT);
     retrain_host();
     expected_last_good  = 16'hFFFF;
     expected_marker_job = 16'hFFFF;
     expect_event(CAUSE_FRAMING_LOST, 1'b0);
-    board_request = 1'b0;
+    receive_reset_release();
     #(400 * UNIT);
     wait (first_seen);
     check(first_kind == RXQ_EVENT && first_data[39:0] == {16'hFFFF, 16'hFFFF, CAUSE_FRAMING_LOST},

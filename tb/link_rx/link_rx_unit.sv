@@ -16,6 +16,7 @@ module link_rx_unit #(
   logic        word_clk;
   logic        word_rst;
   logic        word_board_rst;
+  logic        word_hold;
   logic        queue_rst;
   logic        control_rst;
   logic        control_board_rst;
@@ -44,13 +45,14 @@ module link_rx_unit #(
   reset_sync control_reset (.clk(control_clk), .async_reset(reset_pin), .reset(control_rst));
   reset_sync word_board_reset (.clk(word_clk), .async_reset(reset_pin), .reset(word_board_rst));
   reset_sync control_board_reset (.clk(control_clk), .async_reset(reset_pin), .reset(control_board_rst));
+  sync_bit #(.RESET_VALUE(1'b1)) word_hold_sync (.clk(word_clk), .rst(word_board_rst), .in(control_rst), .out(word_hold));
 
   // feed the delay settings from one pin
   always_ff @(posedge control_clk) settings <= {settings[10:0], setting_pin};
 
   link_rx #(.RXQ_WORDS(RXQ_WORDS)) receiver (
     .rx_clk(rx_clk), .rx_data(rx_data),
-    .word_clk(word_clk), .word_rst(word_rst), .word_board_rst(word_board_rst),
+    .word_clk(word_clk), .word_rst(word_rst), .word_board_rst(word_board_rst), .word_hold(word_hold),
     .core_clk(core_clk), .queue_rst(queue_rst),
     .rxq_valid(rxq_valid), .rxq_ready(rxq_ready), .rxq_entry(rxq_entry),
     .control_clk(control_clk), .control_rst(control_rst), .control_board_rst(control_board_rst),
