@@ -719,7 +719,8 @@ can see when a transfer was lost. A select with no clock edge is not counted.
        is ignored while bit 16 reads 1 and for lanes above 11. Reads show
        the lane of the last load and its delay, which takes the new value
        when bit 16 clears. Delays are kept through domain resets and
-       return to 0 on the board reset.
+       return to 0 on the board reset, after which bit 16 reads 1 until the
+       forwarded clock has run.
    * - 0x054 + 4r
      - ``LANE_MONITOR``
      - RO

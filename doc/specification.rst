@@ -936,20 +936,47 @@ domain's reset with it. ``DOMAIN_RESET`` resets the receive, transmit or
 core domain alone. Each domain reset runs this sequence in the control
 domain:
 
-#. Hold the domain's ports (and the far side of each of its crossings) not
-   ready, and assert the domain's reset and the resets of both sides of its
-   crossings, asynchronously.
+#. Assert the transmit or core domain's reset. For the receive domain,
+   close the far sides of its word domain instead: the receive queue's read
+   side goes into reset, and the word side stops writing into the event
+   crossing and into the job numbers that survive its reset.
+#. Two control cycles later, hold the domain's ports and the control side
+   of each of its crossings not ready, in reset.
+#. Two control cycles later, assert the receive word domain's reset.
 #. For the transmit domain, stop the edge clock, restart its divider and
    run the edge clock again, so the word clock starts in step with the
    gearing.
-#. After 32 control cycles, release the resets. Each side leaves reset
-   synchronously to its own clock, within three of its cycles.
-#. After 16 more control cycles, release the hold, but only for sides that
-   have reported leaving reset. A side whose clock is absent stays held,
-   and ``DOMAIN_RESET`` shows its reset as in progress until the clock
-   returns.
+#. After 32 control cycles, release the reset of each domain that has
+   reported it. Each side leaves reset synchronously to its own clock,
+   within three of its cycles.
+#. After 16 more control cycles, release the hold and the close, but only
+   for domains that have reported leaving reset. A domain whose clock is
+   absent stays held, with its reset asserted until its clock returns to
+   take it, and ``DOMAIN_RESET`` shows its reset as in progress until then.
 #. For the core domain, copy all four parameter sets to the core again
    before the first job is accepted.
+
+The order keeps every handshake that leaves a domain closed by a register
+of its reading clock when a reset arrives, because a reset asserted at a
+time unrelated to that clock would reach such logic untimed. The transmit
+and core resets, and the reset of the receive queue's read side, pass a
+two-flop synchronizer into a register of their own clock
+(``domain_reset_sync``), so they are asserted and released on that clock
+and every path from them is timed like any other path of the clock. They
+arrive within four of their clock's cycles (33 ns at the core clock), before
+the control side's toggle of any request and acknowledge handshake, which
+the hold resets 40 ns after the request, can reach them. The control side is
+in reset before the domain side's acknowledge toggle, reset with the domain,
+can reach it in turn. The receive word domain takes its reset
+asynchronously, because the forwarded clock may be absent. The close has
+then passed its synchronizer into the word clock, within 20 ns of the 80 ns
+before the reset, and the hold has reached the control side, so the reset
+meets no far side that is still live. Only the word side's own registers
+and the receive queue's write side and memory take its edge, and the
+queue's read side leaves reset after the word side, so no entry written
+under that edge is read. The testbenches check this order at every receive
+reset. The board reset asserts every reset at once, and nothing outlives it
+except the lane delay lines, which it loads with 0.
 
 The job accounting (which job numbers were accepted and not yet returned),
 the credit epoch counter, the counters, the parameter sets, the last job
@@ -958,12 +985,25 @@ survive a core reset. Each counter is kept in the domain that counts it
 under the board reset alone, so no count is lost to a domain reset, and
 only ``CORE_CYCLES`` restarts with the core. The receiver's event crossing
 into the control domain is likewise cleared only with the board, so an
-event raised just before a receive reset is still counted and reported. A core reset also resets the receive domain, so the
-receive queue is emptied on both sides, and the first entry after it is a
-framing-loss event that closes any packet left open. Lane delays survive
-every domain reset and return to zero only with the board. A crossing into
-the core or transmit domain that waits more than 1,024 control cycles (about
-20 µs) resets that domain automatically.
+event raised before a receive reset's close is still counted and reported.
+A core reset also resets the receive domain, so the receive queue is
+emptied on both sides, and the first entry after it is a framing-loss event
+that closes any packet left open. Lane delays survive every domain reset
+and return to zero only with the board. A crossing into the core or
+transmit domain that waits more than 1,024 control cycles (about 20 µs)
+resets that domain automatically.
+
+The far sides of the receive word domain (the receive queue's read side,
+the snapshot and clock-loss crossings and the clock watch) leave reset only
+after the word side has reported leaving its own, after a receive or core
+reset as after the board reset. While the forwarded clock is absent the
+word side keeps its old state, so nothing of it is read meanwhile. After the
+board reset, the event crossing's read side and the control side of the
+lane delay crossing likewise wait until the word side has left its board
+reset, and a lane delay load shows as in progress until then. The clock
+watch counts an edge only between two samples taken after its own reset, so
+a reset taken with the clock absent reports no clock loss until the clock
+has returned and stopped again.
 
 .. list-table::
    :header-rows: 1
@@ -1099,9 +1139,34 @@ Clock crossings
        is valid 40 ns before the next one
    * - ``rst_n``, PLL lock
      - Every domain
-     - Reset
-     - Asynchronous assert, synchronous release
+     - Board reset
+     - Asynchronous assert, release through a three-stage reset
+       synchronizer
      - Release within three cycles of each domain's clock
+   * - Control
+     - Core, transmit word
+     - Core and transmit domain resets, reset of the receive queue's read
+       side
+     - Two-flop synchronizer into a reset register of the destination
+       clock
+     - Asserted and released within four destination cycles
+   * - Control
+     - Receive word
+     - Receive domain reset
+     - Asynchronous assert after the close, release through a three-stage
+       reset synchronizer
+     - Close seen at least 60 ns before the reset
+   * - Control
+     - Receive word
+     - Close of the receive word domain
+     - Two-flop synchronizer
+     - One word period
+   * - Receive word, transmit word, core
+     - Control
+     - Reports of each reset, and of the receive word domain's board
+       reset
+     - Two-flop synchronizer
+     - One control period
 
 The routed delays of every crossing are checked against this table at each
 release.

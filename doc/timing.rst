@@ -191,8 +191,9 @@ Reset pin
 ~~~~~~~~~
 
 ``rst_n`` is asynchronous. It is combined with the PLL lock and asserts the
-reset of every domain through a three-stage reset synchronizer, and each
-domain leaves reset on the third edge of its own clock. The board
+board reset of every domain through a three-stage reset synchronizer, and
+each domain leaves it on the third edge of its own clock. The transmit and
+core domain resets follow on their next clock edge. The board
 controller must hold ``rst_n`` low for at least 1 µs (*assumed*), far above
 the 567 ps minimum reset pulse of a slice register in the timing database.
 A shorter glitch is not filtered.
@@ -277,11 +278,29 @@ The routed report then bounds the delay of each crossing after placement.
      - ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``
      - ``sync_bit`` two-flop synchronizers
      - 20 ns
-   * - ``rst_n``, PLL lock, domain resets
+   * - ``rst_n``, PLL lock
      - Every domain
-     - Reset
+     - Board reset
      - Asynchronous assertion, release through ``reset_sync``
      - One period of the receiving clock
+   * - Control
+     - Receive word
+     - Receive domain reset
+     - Asynchronous assertion after the close, release through
+       ``reset_sync``
+     - One word period
+   * - Control
+     - Core, transmit word, receive word
+     - Core and transmit domain resets, reset of the receive queue's read
+       side, close of the receive word domain
+     - ``sync_bit`` two-flop synchronizers, into a reset register
+       (``domain_reset_sync``) for the resets
+     - One destination period
+   * - Receive word, transmit word, core
+     - Control
+     - Reset reports
+     - ``sync_bit`` two-flop synchronizers
+     - One control period
 
 The named exceptions (board status bits and the receive and transmit
 gearing resets) are listed in ``tools/cdc_rules.py`` with the registers they

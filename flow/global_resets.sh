@@ -5,7 +5,7 @@ set -euo pipefail
 
 netlist=${1:?usage: global_resets.sh NETLIST OUT [NETS]}
 out=${2:?usage: global_resets.sh NETLIST OUT [NETS]}
-nets=${3:-core_rst,core_board_rst,rx_control_board_rst}
+nets=${3:-core_rst,core_board_rst,control.control_rst}
 work=$(dirname "$out")
 mkdir -p "$work"
 
