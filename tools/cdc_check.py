@@ -2,6 +2,8 @@
 # Structural clock crossing check on the synthesized netlist
 
 import argparse
+import collections
+import itertools
 import json
 import os
 import re
@@ -545,7 +547,7 @@ def analyse(netlist):
     problems += domains.problems
     if cones.unknown:
         problems.append(f"unknown source cell types {sorted(cones.unknown)}")
-    return crossings, problems, domains
+    return crossings, problems, domains, cones
 
 
 def io_cell_name(netlist, cell):
@@ -677,8 +679,451 @@ def second_stage_only(netlist, cell):
         load["connections"]["CLK"] == cell["connections"]["CLK"]
 
 
+# reset ports of the cells that have one
+RESET_PORTS = {
+    "TRELLIS_FF": ("LSR",),
+    "DP16KD": ("RSTA", "RSTB"),
+    "IDDRX2F": ("RST",),
+    "ODDRX2F": ("RST",),
+    "MULT18X18D": ("RST0", "RST1", "RST2", "RST3"),
+    "ALU54B": ("RST0", "RST1", "RST2", "RST3"),
+}
+MEMORY_PORT_KINDS = {
+    "WRE": "write enable", "WAD": "write address", "DI": "write data", "WE": "write enable",
+    "CE": "clock enable", "OCE": "output enable", "CS": "chip select", "AD": "address",
+}
+AUTOMATIC_NAME = re.compile(r"\$|_(LUT4|LUT2|PFUMX|L6MUX21|CCU2C|TRELLIS_FF|TRELLIS_DPR16X4|DP16KD|MULT18X18D)_|\.\d+\.\d+_")
+
+
+def lut_output(cell, values):
+    """Output of a LUT4 for inputs of 0, 1 or None (unknown), None if it depends on an unknown"""
+    text = str(cell["parameters"]["INIT"]).strip()
+    table = int(text, 2) if set(text) <= {"0", "1"} and len(text) == 16 else int(text)
+    unknown = [index for index, value in enumerate(values) if value is None]
+    outputs = set()
+    for combination in itertools.product((0, 1), repeat=len(unknown)):
+        filled = list(values)
+        for index, value in zip(unknown, combination):
+            filled[index] = value
+        outputs.add((table >> sum(value << index for index, value in enumerate(filled))) & 1)
+    return outputs.pop() if len(outputs) == 1 else None
+
+
+def inverted(cell, mux, value):
+    return 1 - value if value is not None and cell["parameters"].get(mux, "").strip() == "INV" else value
+
+
+class Evaluation:
+    """Constant values that fixed bits force through the logic behind other bits"""
+
+    def __init__(self, netlist, cones, fixed, within):
+        self.netlist = netlist
+        self.cones = cones
+        self.values = dict(fixed)
+        self.within = within
+
+    def inputs(self, bit):
+        driver = self.netlist.driver.get(bit)
+        if driver is None or driver[0] != "cell":
+            return []
+        cell = self.netlist.cells[driver[1]]
+        if cell["type"] == "TRELLIS_FF":
+            return cell["connections"].get("LSR", [])
+        return self.cones.inputs_of(bit) or []
+
+    def compute(self, bit):
+        driver = self.netlist.driver.get(bit)
+        if driver is None or driver[0] != "cell":
+            return None
+        cell = self.netlist.cells[driver[1]]
+        connections = cell["connections"]
+
+        def get(port):
+            return self.value_now(connections.get(port, ["0"])[0])
+
+        kind = cell["type"]
+        if kind == "LUT4":
+            return lut_output(cell, [get(port) for port in ("A", "B", "C", "D")])
+        if kind in ("PFUMX", "L6MUX21"):
+            select, high, low = (("C0", "ALUT", "BLUT") if kind == "PFUMX" else ("SD", "D1", "D0"))
+            choice = get(select)
+            if choice is not None:
+                return get(high) if choice else get(low)
+            return get(high) if get(high) is not None and get(high) == get(low) else None
+        if kind == "TRELLIS_FF" and cell["parameters"].get("SRMODE", "").strip() == "ASYNC":
+            # an asynchronous reset forces the output at once
+            if inverted(cell, "LSRMUX", get("LSR")) == 1:
+                return 1 if cell["parameters"].get("REGSET", "RESET").strip() == "SET" else 0
+        return None
+
+    def value_now(self, bit):
+        if isinstance(bit, str):
+            return int(bit) if bit in ("0", "1") else None
+        return self.values.get(bit)
+
+    def value(self, bit):
+        if isinstance(bit, str) or bit in self.values or not self.within(bit):
+            return self.value_now(bit)
+        stack = [bit]
+        pending = {bit}
+        while stack:
+            current = stack[-1]
+            waiting = [b for b in self.inputs(current) if not isinstance(b, str) and b not in self.values
+                       and b not in pending and self.within(b)]
+            if waiting:
+                stack.extend(waiting)
+                pending.update(waiting)
+                continue
+            stack.pop()
+            pending.discard(current)
+            self.values[current] = self.compute(current)
+        return self.values[bit]
+
+
+class Reset:
+    """An asynchronously asserted reset and the logic that its assertion reaches"""
+
+    def __init__(self, netlist, cones, name, clock, source_bit, flops):
+        self.netlist = netlist
+        self.cones = cones
+        self.name = name
+        self.clock = clock
+        self.source_bit = source_bit
+        self.flops = set(flops)
+        self.asserted_by = sorted(source_label(netlist, bit) for bit in source_bits(netlist, cones, source_bit))
+        seeds = {}
+        for flop in flops:
+            cell = netlist.cells[flop]
+            seeds[cell["connections"]["Q"][0]] = 1 if cell["parameters"].get("REGSET", "").strip() == "SET" else 0
+        self.seeds = seeds
+
+        # every bit that the assertion reaches through logic, and where it stops
+        self.parent = {}
+        self.endpoints = []
+        queue = collections.deque(seeds)
+        reached = set(seeds)
+        while queue:
+            bit = queue.popleft()
+            for cell_name, port in netlist.sinks.get(bit, []):
+                cell = netlist.cells[cell_name]
+                self.endpoints.append((cell_name, port, bit))
+                for output in self.passes_to(cell, port):
+                    if not isinstance(output, str) and output not in reached:
+                        reached.add(output)
+                        self.parent[output] = bit
+                        queue.append(output)
+        for name_, port in netlist.ports.items():
+            if port["direction"] == "output":
+                for bit in port["bits"]:
+                    if bit in reached:
+                        self.endpoints.append((None, name_, bit))
+        self.reached = reached
+        self.forced = Evaluation(netlist, cones, seeds, reached.__contains__)
+        self.pure_cache = {bit: True for bit in seeds}
+
+    def passes_to(self, cell, port):
+        """Outputs that a cell input drives without a clock"""
+        kind = cell["type"]
+        connections = cell["connections"]
+        if kind in COMBINATIONAL:
+            if port in COMBINATIONAL[kind][0]:
+                return [bit for output in COMBINATIONAL[kind][1] for bit in connections.get(output, [])]
+            return []
+        if kind == "TRELLIS_DPR16X4" and port == "RAD":
+            return connections.get("DO", [])
+        if kind in ARITHMETIC and not (kind == "MULT18X18D" and registered_multiplier(cell)) \
+                and not port.startswith(ARITHMETIC_CONTROL):
+            return [bit for output, bits in connections.items()
+                    if cell.get("port_directions", {}).get(output) == "output" for bit in bits]
+        if kind == "TRELLIS_FF" and port == "LSR" and cell["parameters"].get("SRMODE", "").strip() == "ASYNC":
+            return connections.get("Q", [])
+        return []
+
+    def pure(self, bit):
+        """True when a bit depends on nothing but this reset"""
+        if bit in self.pure_cache:
+            return self.pure_cache[bit]
+        result = True
+        stack = [bit]
+        seen = set()
+        while stack:
+            current = stack.pop()
+            if current in seen or isinstance(current, str):
+                continue
+            seen.add(current)
+            if self.pure_cache.get(current) is True:
+                continue
+            if current not in self.reached:
+                result = False
+                break
+            stack.extend(self.forced.inputs(current))
+        self.pure_cache[bit] = result
+        return result
+
+    def takes(self, cell_name):
+        """True when the assertion forces a flip-flop's next state, through its
+        reset or through logic in front of its data"""
+        if cell_name in self.flops:
+            return True
+        cell = self.netlist.cells[cell_name]
+        connections = cell["connections"]
+        value = self.forced.value
+        if inverted(cell, "LSRMUX", value(connections.get("LSR", ["0"])[0])) == 1:
+            return True
+        enable = 1 if cell["parameters"].get("CEMUX", "").strip() == "1" or "CE" not in connections \
+            else inverted(cell, "CEMUX", value(connections["CE"][0]))
+        return enable == 1 and value(connections["DI"][0]) is not None
+
+    def path(self, bit, endpoint):
+        """Named signals from the reset to an endpoint, the reset under its
+        name nearest the endpoint"""
+        chain = [bit]
+        while chain[-1] in self.parent:
+            chain.append(self.parent[chain[-1]])
+        chain.reverse()
+
+        def shared(label):
+            depth = 0
+            for first, second in zip(label.split("."), endpoint.split(".")):
+                if first != second:
+                    break
+                depth += 1
+            return -depth, len(label)
+
+        register = self.netlist.name(chain[0])
+        local = min((label for label in self.netlist.labels(chain[0]) if not AUTOMATIC_NAME.search(label)),
+                    key=shared, default=register)
+        labels = [register if local == register else f"{register} as {local}"]
+        for step in chain[1:]:
+            names = [label for label in self.netlist.labels(step) if not AUTOMATIC_NAME.search(label)]
+            if names and names[0] != labels[-1]:
+                labels.append(names[0])
+        return labels + [endpoint]
+
+
+def find_resets(netlist, domains, cones):
+    """Group the flip-flops that another domain presets or clears asynchronously
+    by their reset input and clock, one group for each reset synchronizer"""
+    groups = {}
+    for name, cell in sorted(netlist.cells.items()):
+        if cell["type"] != "TRELLIS_FF" or cell["parameters"].get("SRMODE", "").strip() != "ASYNC":
+            continue
+        source_bit = cell["connections"]["LSR"][0]
+        if isinstance(source_bit, str):
+            continue
+        clock = domains.of(cell["connections"]["CLK"][0])
+        if any(not domains.related(domain, clock) for domain in cones.domains_behind(source_bit)):
+            groups.setdefault((source_bit, clock), []).append(name)
+    resets = []
+    for (source_bit, clock), flops in sorted(groups.items(), key=lambda item: sorted(item[1])[0]):
+        instances = collections.Counter(netlist.instance(netlist.cells[flop]["connections"]["Q"][0]) for flop in flops)
+        name = instances.most_common(1)[0][0] or base_name(netlist.name(netlist.cells[flops[0]]["connections"]["Q"][0]))
+        resets.append(Reset(netlist, cones, name, clock, source_bit, flops))
+    return resets
+
+
+def asserts(netlist, cones, first, second):
+    """True when every assertion of the first reset asserts the second one too"""
+    if first is second:
+        return True
+    sources = sorted(source_bits(netlist, cones, first.source_bit) | source_bits(netlist, cones, second.source_bit))
+    if len(sources) > 12:
+        return False
+    for combination in itertools.product((0, 1), repeat=len(sources)):
+        fixed = dict(zip(sources, combination))
+        evaluation = Evaluation(netlist, cones, fixed, lambda bit: bit not in fixed)
+        if evaluation.value(first.source_bit) == 1 and evaluation.value(second.source_bit) != 1:
+            return False
+    return True
+
+
+def source_label(netlist, bit):
+    driver = netlist.driver.get(bit)
+    if driver is None:
+        return netlist.name(bit)
+    if driver[0] == "port":
+        return f"pin {port_bit_name(netlist, driver[1], driver[2])}"
+    if netlist.cells[driver[1]]["type"] != "TRELLIS_FF":
+        return f"{driver[1]}.{driver[2]}"
+    return netlist.name(bit)
+
+
+def source_bits(netlist, cones, bit):
+    """Register outputs, pins and clock cells behind a bit"""
+    found = set()
+    stack = [bit]
+    seen = set()
+    while stack:
+        current = stack.pop()
+        if current in seen or isinstance(current, str):
+            continue
+        seen.add(current)
+        inputs = cones.inputs_of(current)
+        if inputs is None:
+            found.add(current)
+        else:
+            stack.extend(inputs)
+    return found
+
+
+def trace_resets(netlist, domains, cones):
+    """Check every endpoint that each reset's assertion reaches"""
+    resets = find_resets(netlist, domains, cones)
+
+    # the flip-flops that each reset forces
+    taken = {}
+    for index, reset in enumerate(resets):
+        for cell_name, port, _ in reset.endpoints:
+            if cell_name is not None and netlist.cells[cell_name]["type"] == "TRELLIS_FF" \
+                    and reset.takes(cell_name):
+                taken.setdefault(cell_name, set()).add(index)
+    implied = {(first, second): asserts(netlist, cones, resets[first], resets[second])
+               for first in range(len(resets)) for second in range(len(resets))}
+
+    def inside(index, cell_name):
+        return any(implied[(index, other)] for other in taken.get(cell_name, ()))
+
+    def names(indices):
+        return ", ".join(sorted(resets[other].name for other in indices))
+
+    findings = []
+    summaries = []
+    for index, reset in enumerate(resets):
+        counts = collections.Counter()
+        seen = set()
+        for cell_name, port, bit in reset.endpoints:
+            if (cell_name, port, bit) in seen:
+                continue
+            seen.add((cell_name, port, bit))
+            verdict, violation = reset_endpoint(netlist, cones, reset, index, cell_name, port, bit,
+                                                taken, inside, names)
+            counts[verdict] += 1
+            if violation is None:
+                continue
+            if cell_name is None:
+                endpoint, kind = f"pin {port}", "output"
+            elif netlist.cells[cell_name]["type"] == "TRELLIS_FF":
+                endpoint = netlist.name(netlist.cells[cell_name]["connections"]["Q"][0])
+                kind = {"DI": "data", "CE": "clock enable", "LSR": "reset"}[port]
+            else:
+                endpoint = cell_name
+                kind = MEMORY_PORT_KINDS.get(re.sub(r"[AB]?\d*$", "", port), port)
+            findings.append({
+                "reset": reset.name, "clock": reset.clock, "asserted_by": reset.asserted_by,
+                "cell": cell_name, "port": port, "endpoint": endpoint, "kind": kind,
+                "to": endpoint_clock(netlist, domains, cell_name, port),
+                "violation": violation, "path": reset.path(bit, f"{endpoint} {port}"),
+            })
+        summaries.append({"reset": reset.name, "clock": reset.clock, "asserted_by": reset.asserted_by,
+                          "counts": dict(counts)})
+    return findings, summaries
+
+
+def endpoint_clock(netlist, domains, cell_name, port):
+    if cell_name is None:
+        return "pin"
+    cell = netlist.cells[cell_name]
+    clocks = ["CLK", "WCK", "SCLK", "CLK0"]
+    if cell["type"] == "DP16KD":
+        clocks.insert(0, "CLK" + re.sub(r"\d+$", "", port)[-1])
+    for clock in clocks:
+        if clock in cell["connections"]:
+            return domains.of(cell["connections"][clock][0])
+    return "none"
+
+
+def reset_endpoint(netlist, cones, reset, index, cell_name, port, bit, taken, inside, names):
+    """Verdict on one input that a reset's assertion reaches, and the fault if any"""
+    if cell_name is None:
+        return "violation", "output pin driven from the reset"
+    cell = netlist.cells[cell_name]
+    kind = cell["type"]
+    if kind != "TRELLIS_FF" and (reset.passes_to(cell, port)
+                                 or (kind in COMBINATIONAL and port in COMBINATIONAL[kind][0])):
+        return "logic", None
+    if kind != "TRELLIS_FF" and port in RESET_PORTS.get(kind, ()):
+        return "inside", None
+
+    if kind == "TRELLIS_FF":
+        if port not in ("DI", "CE", "LSR"):
+            return "violation", f"flip-flop {port} input"
+        if cell_name in reset.flops:
+            return "inside", None
+        # Yosys names some registers after the net they feed, so only a
+        # register of the elaborated design counts as a synchronizer stage.
+        register = netlist.name(cell["connections"]["Q"][0])
+        synchronizer = port == "DI" and base_name(register) in netlist.registers and \
+            cdc_rules.SYNCHRONIZER_SOURCES.get(netlist.file_of(netlist.instance(cell["connections"]["Q"][0]))) \
+            == "two-flop synchronizer"
+        if synchronizer and reset.pure(bit):
+            if not second_stage_only(netlist, cell):
+                return "violation", "first synchronizer stage drives more than its second stage"
+            return "synchronizer", None
+        if inside(index, cell_name):
+            return "inside", None
+        if synchronizer:
+            return "violation", "logic between the reset and the synchronizer"
+        if taken.get(cell_name):
+            return "violation", f"register of another reset ({names(taken[cell_name])})"
+        return "unreset", None
+
+    # A RAM has no reset of its own. Its port is judged by the registers
+    # behind its address, because they decide which entries a reset discards.
+    if kind in ("TRELLIS_DPR16X4", "DP16KD"):
+        if kind == "TRELLIS_DPR16X4":
+            address_ports = ["WAD"]
+        else:
+            side = re.sub(r"\d+$", "", port)[-1]
+            address_ports = [name for name in cell["connections"] if re.fullmatch(f"AD{side}\\d+", name)]
+        registers = set()
+        for address_port in address_ports:
+            for address_bit in cell["connections"].get(address_port, []):
+                for source in source_bits(netlist, cones, address_bit):
+                    driver = netlist.driver.get(source)
+                    if driver and driver[0] == "cell" and netlist.cells[driver[1]]["type"] == "TRELLIS_FF" \
+                            and driver[1] not in reset.flops:
+                        registers.add(driver[1])
+        others = set().union(*(taken[register] for register in registers
+                               if taken.get(register) and not inside(index, register)))
+        if others:
+            return "violation", f"RAM port whose address registers take another reset ({names(others)})"
+        return ("inside" if any(taken.get(register) for register in registers) else "unreset"), None
+
+    return "violation", f"{kind} input outside the reset"
+
+
+RESET_RULES = """\
+Reset assertions are traced as well. A reset is the group of flip-flops of one
+clock that one signal presets or clears asynchronously, where that signal comes
+from another clock domain or a pin (a reset_sync chain preset by a control
+register or by the board reset). Its assertion, and all logic derived from it
+without a clock, may reach only these inputs:
+
+  inside the reset  a flip-flop whose next state the assertion forces, through
+                    LSR or through the logic in front of DI with CE held on, or
+                    that a reset asserted with every assertion of this one
+                    forces (a domain reset's chain is also preset by the board
+                    reset, so the board reset stays inside every domain reset)
+  synchronizer      the first stage of sync_bit, with nothing but the reset's
+                    own logic in front of it
+  RAM port          a port whose address registers are inside the reset
+
+A flip-flop that only another reset forces fails, and so does a RAM port with
+such a register behind its address or any other input (an output pin, I/O
+logic or a delay control). The trace stops at every clocked input
+except the asynchronous LSR, which passes the assertion on at once. A register
+that takes the reset synchronously may take it one cycle late, but it holds
+its reset value from the following edge, so its output is a signal of its own
+clock and not derived from the reset. Flip-flops and RAM ports that no reset
+forces hold data that a register with a reset qualifies. They are counted as
+unreset and not reported. Only the netlist's structure counts, so a reset that
+the sequencer always asserts together with another is not inside the other.
+"""
+
+
 def main():
-    parser = argparse.ArgumentParser(description="structural clock crossing check")
+    parser = argparse.ArgumentParser(description="structural clock crossing and reset assertion check",
+                                     epilog=RESET_RULES, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("netlist", help="Yosys JSON netlist after synth_ecp5")
     parser.add_argument("--top", help="top module (default: the one marked top)")
     parser.add_argument("--json", help="write the crossing list here for the routed report")
@@ -690,7 +1135,8 @@ def main():
     netlist = Netlist(args.netlist, args.top)
     with tempfile.TemporaryDirectory() as work:
         netlist.add_hierarchy(elaborate(args.files, netlist.top, args.defines, work))
-    crossings, problems, domains = analyse(netlist)
+    crossings, problems, domains, cones = analyse(netlist)
+    findings, summaries = trace_resets(netlist, domains, cones)
 
     # list crossings grouped by method and instance
     groups = {}
@@ -710,9 +1156,32 @@ def main():
             for crossing in groups[key][:2]:
                 print(f"{'':55s}from {', '.join(crossing['sources'][:4])}")
 
+    # list each reset, then the inputs that its assertion reaches outside it
+    groups = {}
+    for finding in findings:
+        key = (finding["reset"], finding["to"], base_name(re.sub(r"(\.\d+)+$", "", finding["endpoint"])),
+               finding["kind"], finding["violation"])
+        groups.setdefault(key, []).append(finding)
+    print(f"cdc_check: {len(summaries)} asynchronously asserted resets, "
+          f"{len(findings)} inputs outside their resets in {len(groups)} groups")
+    print(f"{'reset':32s} {'clock':16s} {'inside':>6s} {'sync':>4s} {'unreset':>7s} {'outside':>7s}  asserted by")
+    for summary in summaries:
+        counts = summary["counts"]
+        print(f"{summary['reset'][:32]:32s} {summary['clock'][:16]:16s} {counts.get('inside', 0):6d} "
+              f"{counts.get('synchronizer', 0):4d} {counts.get('unreset', 0):7d} {counts.get('violation', 0):7d}  "
+              f"{', '.join(summary['asserted_by'])}")
+    if groups:
+        print(f"{'reset':29s} {'to':19s} {'bits':>4s}  destination / fault")
+    for key in sorted(groups):
+        reset, target, endpoint, kind, violation = key
+        print(f"{reset[:29]:29s} {target[:19]:19s} {len(groups[key]):4d}  FAIL {endpoint}")
+        print(f"{'':55s}reset assertion into {kind}: {violation}")
+        print(f"{'':55s}path {' -> '.join(groups[key][0]['path'])}")
+
     if args.json:
         with open(args.json, "w") as handle:
-            json.dump({"crossings": crossings, "related": domains.parent}, handle, indent=1)
+            json.dump({"crossings": crossings, "related": domains.parent,
+                       "resets": summaries, "reset_findings": findings}, handle, indent=1)
 
     violations = [c for c in crossings if "violation" in c]
     for problem in problems:
@@ -721,11 +1190,11 @@ def main():
     for exception in cdc_rules.EXCEPTIONS:
         if exception["name"] not in used:
             print(f"cdc_check: warning: listed crossing '{exception['name']}' matched nothing")
-    if violations or problems:
+    if violations or problems or findings:
         print(f"cdc_check: FAILED, {len(violations)} crossing inputs without a recognized method, "
-              f"{len(problems)} netlist problems")
+              f"{len(findings)} reset inputs outside their resets, {len(problems)} netlist problems")
         return 1
-    print("cdc_check: passed, every crossing is synchronized or listed")
+    print("cdc_check: passed, every crossing is synchronized or listed and every reset stays in its domain")
     return 0
 
 
