@@ -30,6 +30,8 @@ module selftest_top (
   logic [7:0] captured;
   logic       extra;
   logic       din_a;
+  logic       write_enable;
+  logic       local_a;
 
   reset_sync reset_a (.clk(clk_a), .async_reset(!rst_n), .reset(rst_a));
   reset_sync reset_b (.clk(clk_b), .async_reset(!rst_n), .reset(rst_b));
@@ -42,9 +44,49 @@ module selftest_top (
     level_a <= count[7];
   end
 
+  // a domain reset of clk_a, asserted from a clk_b register
+  logic       request_reset_b;
+  logic       domain_rst_a;
+  logic       domain_seen_b;
+  logic [3:0] domain_count;
+  logic [7:0] domain_data;
+
+  always_ff @(posedge clk_b)
+    if (rst_b) request_reset_b <= 1'b0;
+    else       request_reset_b <= level_b;
+
+  reset_sync domain_reset_a (.clk(clk_a), .async_reset(request_reset_b), .reset(domain_rst_a));
+  sync_bit domain_sync (.clk(clk_b), .rst(rst_b), .in(domain_rst_a), .out(domain_seen_b));
+
+  always_ff @(posedge clk_a) begin
+    if (domain_rst_a) domain_count <= '0;
+    else              domain_count <= domain_count + 4'd1;
+    if (!domain_rst_a) domain_data <= count ^ {4'd0, domain_count};
+  end
+
+`ifdef BAD_RESET_WRITE
+  // the domain reset closes a queue whose write side only the board reset resets
+  assign write_enable = !domain_rst_a;
+`else
+  assign write_enable = 1'b1;
+`endif
+
+`ifdef BAD_RESET_TABLE
+  // a table written outside the domain reset at an address counted under the board reset
+  logic [7:0] table_memory [16];
+  logic [7:0] table_word;
+  always_ff @(posedge clk_a) begin
+    if (!domain_rst_a) table_memory[count[3:0]] <= domain_data;
+    table_word <= table_memory[count[7:4]];
+  end
+  assign local_a = ^table_word;
+`else
+  assign local_a = 1'b0;
+`endif
+
   async_fifo #(.WIDTH(8), .DEPTH_LOG2(3)) queue (
-    .write_clk(clk_a), .write_rst(rst_a), .write_valid(1'b1), .write_ready(),
-    .write_data(count), .write_level(),
+    .write_clk(clk_a), .write_rst(rst_a), .write_valid(write_enable), .write_ready(),
+    .write_data(domain_data ^ {7'd0, local_a}), .write_level(),
     .read_clk(clk_b), .read_rst(rst_b), .read_valid(valid), .read_ready(1'b1), .read_data(data)
   );
 
@@ -96,7 +138,7 @@ module selftest_top (
 `endif
 
   always_ff @(posedge clk_b)
-    dout <= ^data ^ level_b ^ ^captured ^ cleared ^ valid ^ extra;
+    dout <= ^data ^ level_b ^ ^captured ^ cleared ^ valid ^ extra ^ domain_seen_b;
 endmodule
 """
 
@@ -110,15 +152,17 @@ LOCATE COMP "din" SITE "A5";
 LOCATE COMP "dout" SITE "D7";
 """
 
-# case, define, expected verdict of the structural check
+# case, define, expected verdict of the structural check, a line its log must hold
 CASES = [
-    ("good", None, 0),
-    ("missing_synchronizer", "BAD_MISSING", 1),
-    ("bus_without_handshake", "BAD_BUS", 1),
-    ("held_data_unguarded", "BAD_UNGUARDED", 1),
-    ("held_data_other_reset", "BAD_RESET", 1),
-    ("logic_before_synchronizer", "BAD_LOGIC", 1),
-    ("binary_count_synchronizer", "BAD_BINARY", 1),
+    ("good", None, 0, "every reset stays in its domain"),
+    ("missing_synchronizer", "BAD_MISSING", 1, None),
+    ("bus_without_handshake", "BAD_BUS", 1, None),
+    ("held_data_unguarded", "BAD_UNGUARDED", 1, None),
+    ("held_data_other_reset", "BAD_RESET", 1, None),
+    ("logic_before_synchronizer", "BAD_LOGIC", 1, None),
+    ("binary_count_synchronizer", "BAD_BINARY", 1, None),
+    ("reset_closes_queue_write", "BAD_RESET_WRITE", 1, "reset assertion into write enable"),
+    ("reset_closes_table_write", "BAD_RESET_TABLE", 1, "reset assertion into write enable"),
 ]
 
 
@@ -142,7 +186,7 @@ def main():
     failures = []
 
     # structural check on every case
-    for case, define, expected in CASES:
+    for case, define, expected, wanted in CASES:
         folder = os.path.join(WORK, case)
         os.makedirs(folder, exist_ok=True)
         netlist = os.path.join(folder, "selftest_top.json")
@@ -163,6 +207,9 @@ def main():
         print(f"selftest: cdc_check on {case}: {verdict} (expected {'pass' if expected == 0 else 'fail'})")
         if (status == 0) != (expected == 0):
             failures.append(f"{case}: cdc_check exit {status}, expected {expected}")
+            print(tail(os.path.join(folder, "cdc_check.log")))
+        elif wanted and wanted not in open(os.path.join(folder, "cdc_check.log")).read():
+            failures.append(f"{case}: cdc_check log lacks '{wanted}'")
             print(tail(os.path.join(folder, "cdc_check.log")))
 
     # place and route the good case for the routed checks
