@@ -1101,6 +1101,56 @@ Clock crossings
 The routed delays of every crossing are checked against this table at each
 release.
 
+Every domain reset, and the board reset, is asserted through the
+asynchronous preset of ``reset_sync``, so its rising edge bears no relation
+to the clock of any register that reads it. Only its release is synchronous.
+The assertion, and any logic that combines it without a register, may
+therefore reach only the registers inside that reset and the first stage of
+a synchronizer. A handshake that leaves a domain must be closed by a signal
+of the reading clock before the reset arrives, or it must read a register
+that takes the reset, which is a synchronously asserted copy.
+``tools/cdc_check.py`` follows each reset from its ``reset_sync`` chain
+through the logic to the first clocked inputs and judges each input as the
+table shows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input reached by the assertion
+     - Verdict
+   * - Flip-flop whose next state the assertion forces, through its reset
+       input or through the logic in front of its data with its enable held on
+     - Inside the reset
+   * - Flip-flop forced by a reset that every assertion of this one also
+       asserts (a domain reset's chain is also preset by the board reset, so
+       the board reset may reach the registers of every domain reset)
+     - Inside the reset
+   * - First stage of ``sync_bit``, with only the reset's own logic in front
+     - Synchronizer
+   * - RAM port whose address registers are inside the reset
+     - Inside the reset
+   * - Flip-flop that only another reset forces, or a RAM port with such a
+       register behind its address
+     - Fault
+   * - Flip-flop or RAM port that no reset forces
+     - Not reported
+   * - Output pin, I/O logic or delay control
+     - Fault
+
+The trace stops at every register, except that a register which the reset
+clears asynchronously passes the assertion on at once. A register that takes
+the reset synchronously may see the asserting edge in its setup window and
+take the reset one cycle late, but from the following edge on it holds its
+reset value, because the reset is then steady. Its output changes only on its
+own clock, so it is not treated as derived from the reset, and this is what
+makes a synchronously asserted copy a legal qualifier. The exposure that
+remains is one register resolving within one period of its clock, which
+every register that takes the reset synchronously already has. Registers
+without a reset hold data that a register with a reset qualifies, so they
+are counted but not reported. The check reads structure only. A reset that
+the sequencer asserts together with another (a core reset also requests a
+receive reset) is therefore not inside the other.
+
 Pins and banks
 --------------
 

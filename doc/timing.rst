@@ -325,10 +325,12 @@ the routed dump through a hook script that nextpnr runs after routing.
    * - ``cdc_check.py``
      - Every crossing input is a synchronizer first stage, FIFO memory
        data, handshake-held data under its own request, or a listed
-       exception
+       exception, and every reset assertion stays inside its reset
+       (specification, Clock crossings)
      - Any other crossing, logic in front of a synchronizer, a first stage
        that drives more than its second stage, a multi-bit synchronizer
-       without Gray-coded sources, an unknown cell or an undriven clock
+       without Gray-coded sources, a reset assertion that reaches a register
+       or RAM port of another reset, an unknown cell or an undriven clock
    * - ``cdc_report.py``
      - Every crossing has a routed path within its bound, every clock pair
        that nextpnr reports ends at a listed crossing, and nextpnr's delay
