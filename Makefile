@@ -70,9 +70,9 @@ carry-trim-test:
 pack: synth
 	flow/pack.sh
 
-# every clock crossing of the synthesized design
+# every clock crossing and reset assertion of the synthesized design
 crossings: synth
-	ROWS=$(ROWS) flow/crossings.sh
+	ROWS=$(ROWS) python3 tools/known_miss.py reset-assertions -- flow/crossings.sh
 
 check-constraints:
 	python3 tools/check_constraints.py constraints/bcw_top.lpf

@@ -1138,6 +1138,12 @@ def main():
     crossings, problems, domains, cones = analyse(netlist)
     findings, summaries = trace_resets(netlist, domains, cones)
 
+    # Write the list before the report, so that no failure line precedes a crash.
+    if args.json:
+        with open(args.json, "w") as handle:
+            json.dump({"crossings": crossings, "related": domains.parent,
+                       "resets": summaries, "reset_findings": findings}, handle, indent=1)
+
     # list crossings grouped by method and instance
     groups = {}
     for crossing in crossings:
@@ -1177,11 +1183,6 @@ def main():
         print(f"{reset[:29]:29s} {target[:19]:19s} {len(groups[key]):4d}  FAIL {endpoint}")
         print(f"{'':55s}reset assertion into {kind}: {violation}")
         print(f"{'':55s}path {' -> '.join(groups[key][0]['path'])}")
-
-    if args.json:
-        with open(args.json, "w") as handle:
-            json.dump({"crossings": crossings, "related": domains.parent,
-                       "resets": summaries, "reset_findings": findings}, handle, indent=1)
 
     violations = [c for c in crossings if "violation" in c]
     for problem in problems:
