@@ -681,7 +681,6 @@ def second_stage_only(netlist, cell):
 
 # reset ports of the cells that have one
 RESET_PORTS = {
-    "TRELLIS_FF": ("LSR",),
     "DP16KD": ("RSTA", "RSTB"),
     "IDDRX2F": ("RST",),
     "ODDRX2F": ("RST",),
@@ -785,7 +784,6 @@ class Reset:
 
     def __init__(self, netlist, cones, name, clock, source_bit, flops):
         self.netlist = netlist
-        self.cones = cones
         self.name = name
         self.clock = clock
         self.source_bit = source_bit
@@ -1041,7 +1039,7 @@ def reset_endpoint(netlist, cones, reset, index, cell_name, port, bit, taken, in
     if kind != "TRELLIS_FF" and (reset.passes_to(cell, port)
                                  or (kind in COMBINATIONAL and port in COMBINATIONAL[kind][0])):
         return "logic", None
-    if kind != "TRELLIS_FF" and port in RESET_PORTS.get(kind, ()):
+    if port in RESET_PORTS.get(kind, ()):
         return "inside", None
 
     if kind == "TRELLIS_FF":
