@@ -956,11 +956,9 @@ domain:
 #. For the core domain, copy all four parameter sets to the core again
    before the first job is accepted.
 
-The order keeps every handshake that leaves a domain closed by a register
-of its reading clock when a reset arrives, because a reset asserted at a
-time unrelated to that clock would reach such logic untimed. The transmit
-and core resets, and the reset of the receive queue's read side, pass a
-two-flop synchronizer into a register of their own clock
+The order meets the rule for reset assertions under `Clock crossings`_. The
+transmit and core resets, and the reset of the receive queue's read side,
+pass a two-flop synchronizer into a register of their own clock
 (``domain_reset_sync``), so they are asserted and released on that clock
 and every path from them is timed like any other path of the clock. They
 arrive within four of their clock's cycles (33 ns at the core clock), before
@@ -1171,14 +1169,16 @@ Clock crossings
 The routed delays of every crossing are checked against this table at each
 release.
 
-Every domain reset, and the board reset, is asserted through the
-asynchronous preset of ``reset_sync``, so its rising edge bears no relation
-to the clock of any register that reads it. Only its release is synchronous.
-The assertion, and any logic that combines it without a register, may
-therefore reach only the registers inside that reset and the first stage of
-a synchronizer. A handshake that leaves a domain must be closed by a signal
-of the reading clock before the reset arrives, or it must read a register
-that takes the reset, which is a synchronously asserted copy.
+The board reset and the receive word domain's reset are asserted through
+the asynchronous preset of ``reset_sync``, so their rising edge bears no
+relation to the clock of any register that reads them. Only their release
+is synchronous. The assertion, and any logic that combines it without a
+register, may therefore reach only the registers inside that reset and the
+first stage of a synchronizer. A handshake that leaves a domain must be
+closed by a signal of the reading clock before the reset arrives, or it must
+read a register that takes the reset, which is a synchronously asserted
+copy. The transmit and core domain resets and the reset of the receive
+queue's read side are such copies (`Resets`_).
 ``tools/cdc_check.py`` follows each reset from its ``reset_sync`` chain
 through the logic to the first clocked inputs and judges each input as the
 table shows.
