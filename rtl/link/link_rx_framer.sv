@@ -123,8 +123,10 @@ module link_rx_framer (
                   && ((state == CHECK && aligned) || (state == FRAMED && !header_error));
 
   always_ff @(posedge clk) begin
-    if (board_rst)      host_job <= 16'hFFFF;
-    else if (host_load) host_job <= word_late[47:32];
+    if (board_rst)
+      host_job <= 16'hFFFF;
+    else if (host_load)
+      host_job <= word_late[47:32];
   end
 
 `ifndef SYNTHESIS
