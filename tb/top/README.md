@@ -91,6 +91,8 @@ Scenarios drive the sequence numbers and replays through these members of `HostL
 | `HostLink::skip_marker` | Leave out the first marker after the first result, sending the next word of the stream in its place, once (false) |
 | `HostLink::spoil_marker` | Flip one bit in bits 31:0 of this marker, counted from 1 after the training that follows the left-out marker (0, none) |
 | `Bench::link_fault_time` | Time of the corrupted jobs packet, the left-out marker or the retrain request, -1 before it |
+| `Bench::restart_stream(seed)` | Start the host again from job 0 with its settings, as after a reboot, and forget the jobs and result numbers of the earlier stream |
+| `Bench::board_reset_release` | Time at which a board reset in mid-run ended, or -1. Until the host's next training ends, only status records of causes 1 and 5 and credit records at zero may arrive, and the first result after it must carry number 0 |
 
 | Setting | Value |
 |---|---|
@@ -137,6 +139,9 @@ Scenarios drive the sequence numbers and replays through these members of `HostL
 | `replay_draining` | The forwarded clock stops for 15 us inside CTU 1's last job packet while CTU 0's 128 by 128 CU runs, and the first `LINK_LOSS` result after the clock returns is spoiled on the result lanes | One replay request, ended on the wire after link up and before the new epoch's first credit, the result back once with `LINK_LOSS`, no further training, RESULTS_RESENT counted |
 | `ctu_overtake` | CTU 1's 8 by 8 CU stops after pass 2 while CTU 0's four-pass 128 by 128 CU runs | CTU 1 finishes before CTU 0 and is freed after it, and the ring slots of CTU 0's groups are taken again only after CTU 0 is freed |
 | `reset_receive_clock_away` | Once every job is sent and two results are back, the forwarded clock stops. 25 us later DOMAIN_RESET bit 0 is written, and the clock returns 30 us after the write | DOMAIN_RESET shows the receive reset in progress until the clock returns, link up and a new credit epoch within 2 ms of the return, every job returned once, searched or flagged, the new epoch's credit records counting only the jobs sent in it, and a CTU freed only after its results |
+| `reset_board_clock_stopped` | In mid-stream the forwarded clock stops, and 1 to 30 us later rst_n is low for 2 us. The clock returns 150 us after the reset, and the host starts a new stream from job 0 | Until the host has trained, only status records of causes 1 and 5, credit records at zero, every counter but CORE_CYCLES and every lane monitor at 0. The first result numbered 0, and the new stream as in a run without faults |
+| `clock_watch_reset` | In mid-stream the forwarded clock stops, DOMAIN_RESET bit 0 is written 25 us later, and the clock returns 30 us after the write | As `reset_receive_clock_away`, and one cause-1 record and CLOCK_LOSSES 1 for the one loss, read before the clock returns and at the end |
+| `clock_watch_board` | As `reset_board_clock_stopped`, with rst_n low 15 us into the stop, after the loss was reported. Later in the new stream the clock stops again for 50 us | As `reset_board_clock_stopped`, no cause-1 record between the board reset and the second stop, and one cause-1 record and CLOCK_LOSSES 1 for the second stop |
 | `relock_crc_error` | With no lane skew, one bit in bits 31:0 of the CRC word of the first jobs packet after the first result is flipped. The CRC word leaves 700 link words before a marker, so that the marker falls about 4.2 us into the host's training. The host trains again on every status record | Link up and a new credit epoch within 2 ms of the packet, link up or a status record within 100 us of the end of every training, every job returned once, CRC_ERRORS 1 and FRAMING_LOSSES 0 |
 | `relock_marker_error` | After the first result the host leaves one marker out. Its second marker after the training that follows has one bit wrong in bits 31:0, and every later marker is good | Link up and a new credit epoch within 2 ms of the left-out marker, link up or a status record within 100 us of the end of every training, every job returned once, CRC_ERRORS 0 and FRAMING_LOSSES at least 1 |
 | `relock_retrain_request` | Once the host has sent every job, with results still owed, CONTROL bit 1 is written, so the host's training meets a framed receiver between packets | Link up and a new credit epoch within 2 ms of the write, link up or a status record within 100 us of the end of every training, every job returned once |
@@ -144,8 +149,8 @@ Scenarios drive the sequence numbers and replays through these members of `HostL
 The first twelve scenarios of the table run on `mixed_random_ra`. `credit_violation` and `ctu_overtake` run on `ctu_order`, whose host
 waits for a ring slot, `replay_draining` on `page_contention`, whose large CU keeps the board draining well after the
 relock, `reset_receive_clock_away` on `crossfade_ra`, whose host has sent every job while results are still owed,
-the three `relock_` scenarios on `mixed_random_ra`, and the other link scenarios on `small_nobcw_stream`, which meets the 500 us
-limit.
+the other five receive reset and relock scenarios on `mixed_random_ra`, and the other link scenarios on
+`small_nobcw_stream`, which meets the 500 us limit.
 
 ## Other runs
 
