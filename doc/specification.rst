@@ -973,7 +973,8 @@ meets no far side that is still live. Only the word side's own registers
 and the receive queue's write side and memory take its edge, and the
 queue's read side leaves reset after the word side, so no entry written
 under that edge is read. The testbenches check this order at every receive
-reset. The board reset asserts every reset at once, and nothing outlives it
+reset. The board reset asserts every domain's board reset at once and the
+transmit and core resets at their next clock edge, and nothing outlives it
 except the lane delay lines, which it loads with 0.
 
 The job accounting (which job numbers were accepted and not yet returned),
