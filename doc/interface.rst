@@ -137,7 +137,9 @@ receiver before packets are parsed, so a packet may span a marker.
      - The host's last issued job number
 
 The receiver declares the framing lost when a marker is missing at its
-position, and regains it after two markers 4,096 words apart.
+position, and regains it after two markers 4,096 words apart. Until it has
+regained it, a word that is neither a marker nor the same nibble on every lane
+(as training and idle words are) also loses the framing.
 
 Packets
 ~~~~~~~
@@ -323,15 +325,25 @@ Loss and relock
 After a lost clock, lost framing or a bad CRC the board sends a link status
 record at once and drops every packet until the link has been trained again.
 It repeats the record with cause 5 (retrain request) every 8,192 transmit word
-clocks until training starts, so a lost status record is repaired. The host
-retrains on any status record other than causes 4 and 7. A status record that
-arrives while you train needs no new training. Once the link status record of
-cause 4 has arrived, you can also send replay requests while you wait for the
-new epoch. The new epoch's totals start at zero, its first column group
+clocks until link up, except while your training holds its lanes aligned, so a
+lost status record is repaired. The host retrains on any status record other
+than causes 4 and 7. A status record that arrives while you train needs no new
+training. Once the link status record of cause 4 has arrived, you can also
+send replay requests while you wait for the new epoch. The new epoch's totals
+start at zero, its first column group
 of each list goes to slot 0, and the host resends the groups and the CTU that
 the next CTU needs, as at the start of a row. Jobs that were lost or whose data
 was lost come back flagged ``LINK_LOSS``, and a CTU cut short by the loss is
 freed only after those results.
+
+A retrain request through ``CONTROL`` and a packet sent with no credit leave
+the receiver framed, so your training ends the framing. The board reports that
+with a status record of cause 2, counted in ``FRAMING_LOSSES``, or of cause 3,
+counted in ``CRC_ERRORS``, when the training ends a packet that you cut short,
+and the relock that follows is counted in ``RELOCKS``. After a retrain request
+this record waits behind the result link's 2,048 bytes of training, so it
+reaches you about when your own training ends. If it arrives after your
+marker, the training that it asks for costs the framing once more (cause 2).
 
 The board notices a stopped forwarded clock when no clock edge has been seen
 for 500 control cycles (10 µs). From then on it does not wait for the clock
@@ -643,7 +655,7 @@ can see when a transfer was lost. A select with no clock edge is not counted.
      - ``IRQ_STATUS``
      - W1C
      - 0
-     - 0 link status record sent, 1 flagged result sent
+     - 0 link status record of any cause sent, 1 flagged result sent
    * - 0x018
      - ``IRQ_ENABLE``
      - RW
@@ -673,7 +685,7 @@ can see when a transfer was lost. A select with no clock edge is not counted.
      - ``FRAMING_LOSSES``
      - RO
      - 0
-     - Framing losses
+     - Framing losses and packets sent with no credit
    * - 0x034
      - ``CLOCK_LOSSES``
      - RO
@@ -807,7 +819,8 @@ cannot change meanwhile.
      - Kept
    * - ``CRC_ERRORS``, ``FRAMING_LOSSES``, ``CLOCK_LOSSES``, ``RELOCKS``,
        ``PICTURES_REFUSED``
-     - Control, from receiver events
+     - Control, from receiver events, and from core control's credit
+       violations for ``FRAMING_LOSSES``
      - Kept. An event that the receiver raised before its reset is still
        counted.
    * - ``SPI_ERRORS``

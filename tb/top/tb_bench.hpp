@@ -139,6 +139,15 @@ class HostLink {
   int64_t status_wait_limit = 0;   // longest wait after training for link up or a status record, 0 for none
   bool count_epoch_jobs = false;   // check the jobs total of each credit record against the jobs sent
 
+  // picture start and link reporting scenarios
+  int bad_picture_start = -1;     // picture start packet, counted from 0, whose CRC word gets one bit flipped
+  int misnumbered_group = -1;     // column group packet, counted from 1, sent numbered one above the next expected
+  bool hold_retraining = false;   // keep a requested retraining waiting
+  bool send_while_held = false;   // go on sending packets while it waits, not only markers and idle words
+  bool retraining_held() const { return retrain_request_ && hold_retraining && mode_ == Mode::Running; }
+  int64_t spoiled_time = -1;      // header of the spoiled picture start or the misnumbered group on the wire
+  int first_dropped_job = -1;     // first job sent behind the misnumbered group, as a position
+
  private:
   enum class Mode { Training, Waiting, Running };
   enum class Item { Picture, Group, Ctu, Jobs, End, Done };
@@ -194,6 +203,9 @@ class HostLink {
   int64_t epoch_jobs_sent_ = 0;
   bool epoch_jobs_reported_ = false;
   int64_t slot_wait_[2] = {-1, -1};
+  int picture_starts_ = 0;
+  int group_packets_ = 0;
+  bool dropped_until_training_ = false;
   int64_t ctu_wait_ = -1;
   int idle_left_ = 0;
   int lead_idle_ = 0;
@@ -221,6 +233,7 @@ class HostLink {
   uint16_t sent_ctus_ = 0;
   uint16_t freed_groups_[2] = {0, 0};
   uint16_t freed_ctus_ = 0;
+  uint16_t received_jobs_ = 0;
   int epoch_ = -1;
   int accounting_epoch_ = -1;
   int credit_records_ = 0;
@@ -297,6 +310,7 @@ struct JobState {
   int64_t ctu_last_issued = -1;
   int64_t data_first_sent = -1;
   bool lost = false;           // descriptor dropped by the host
+  bool flag_allowed = false;   // may come back LINK_LOSS although no fault overlaps it
   bool lost_on_result_link = false;
   std::vector<Record> results;
 };
@@ -373,6 +387,27 @@ class Bench {
   std::map<int, std::vector<Record>> records_by_sequence;
 
   bool load(const std::string& case_path, const std::string& test, uint64_t seed);
+
+  // pictures sent after the case's own, with the same size, window and parameter sets
+  struct LaterPicture {
+    std::string name;
+    int low_delay = 0;
+    size_t first_job = 0;
+    std::vector<uint16_t> planes[3];
+  };
+  std::vector<LaterPicture> later_pictures;
+  size_t pictures_started = 0;
+  bool flag_later_pictures = false;
+  bool add_picture(const std::string& case_path);
+  bool next_picture();
+
+  // picture start and link reporting scenarios
+  bool scenario_busy = false;  // the scenario still acts after the last result
+  int register_checks = 0;     // register reads that the scenario timed against a record
+  void setup_report_scenario(const std::string& name);
+  void finish_report_scenario(int64_t now);
+  int64_t status_time(int cause, int index) const;
+  int status_count(int cause) const;
   void fail(const char* format, ...);
   void fail_job(const char* format, ...);
   void note(const char* format, ...);

@@ -114,6 +114,7 @@ int tb_init(const char* case_path, const char* test, int seed, const char* model
 
   // scenario settings
   host.credit_gap_limit = 10500000;
+  bench->setup_report_scenario(name);
   if (name == "stalls") {
     host.stall_percent = 4;
     host.stall_max_words = 3000;
@@ -177,7 +178,7 @@ long long tb_host_word(long long now) { return (long long)bench->host.next_word(
 
 void tb_tx_bits(long long now, int bits) { bench->result_link.bits(now, bits); }
 
-int tb_done() { return bench->host.finished() && bench->all_returned(); }
+int tb_done() { return bench->host.finished() && bench->all_returned() && !bench->scenario_busy; }
 
 int tb_all_returned() { return bench->all_returned(); }
 
@@ -287,6 +288,13 @@ void tb_check_counters(int jobs_received, int results_sent, int results_flagged,
                     name == "clock_watch_board" || name == "relock_crc_error" || name == "relock_marker_error" ||
                     name == "relock_retrain_request";
   bool transmit_reset = name == "reset_transmit" || name == "reset_transmit_end" || name == "reset_transmit_burst";
+
+  // A bad picture start or a misnumbered group leaves jobs unreceived, and the host's training can then meet a framed
+  // receiver. A column group past the credit counts as a framing loss.
+  link_fault = link_fault || name == "picture_start_crc" || name == "group_order" || name == "status_interrupt" ||
+               name == "credit_violation_held";
+  if (name == "group_order" && jobs_received != delivered)
+    b.fail("JOBS_RECEIVED is %d after the misnumbered group, %d jobs delivered", jobs_received, delivered);
   int returned = 0;
   for (const tb::JobState& s : b.jobs) returned += !s.results.empty();
   if ((name == "reset_transmit_end" || name == "reset_transmit_burst") && results_sent != returned)
@@ -302,11 +310,14 @@ void tb_check_counters(int jobs_received, int results_sent, int results_flagged,
   if (link_fault && jobs_received > int(b.jobs.size()))
     b.fail("JOBS_RECEIVED is %d, more than the %zu jobs sent", jobs_received, b.jobs.size());
   bool crc_fault = name == "crc_group" || name == "lost_status" || name == "lost_jobs";
-  crc_fault = crc_fault || name == "relock_crc_error";
+
+  // one packet of each of these scenarios fails its CRC or is handled as if it did
+  crc_fault = crc_fault || name == "relock_crc_error" || name == "picture_start_crc" || name == "group_order";
+  bool held_violation = name == "credit_violation_held";
   // The retrain cuts the group sent past the credit short, which the board may count as a CRC error. What a
   // retrain request counts when the host's training meets a framed receiver is left open.
   if (name == "relock_retrain_request") {
-  } else if (name == "credit_violation" ? crc_errors > 1 : crc_fault ? crc_errors != 1 : crc_errors != 0) {
+  } else if (name == "credit_violation" || held_violation ? crc_errors > 1 : crc_fault ? crc_errors != 1 : crc_errors != 0) {
     b.fail("CRC_ERRORS is %d", crc_errors);
   }
   if (!link_fault && framing_losses != 0) b.fail("FRAMING_LOSSES is %d", framing_losses);
@@ -316,11 +327,12 @@ void tb_check_counters(int jobs_received, int results_sent, int results_flagged,
     b.fail("FRAMING_LOSSES is %d after a CRC error", framing_losses);
   if (name == "relock_marker_error" && framing_losses < 1)
     b.fail("FRAMING_LOSSES is %d after a marker left out", framing_losses);
-  if (name == "credit_violation" && framing_losses < 1)
+  if ((name == "credit_violation" || held_violation) && framing_losses < 1)
     b.fail("FRAMING_LOSSES is %d after a group sent past the credit", framing_losses);
   bool clock_fault = name == "clock_stop" || name == "clock_stop_jobs" || name == "clock_loss_held" ||
                      name == "replay_draining" || name == "clock_stop_held" || name == "reset_receive_clock_away" ||
                      name == "clock_watch_reset" || name == "clock_watch_board";
+  clock_fault = clock_fault || name == "status_interrupt";
   if (clock_fault && (clock_losses < 1 || relocks < 1))
     b.fail("clock stop left CLOCK_LOSSES %d and RELOCKS %d", clock_losses, relocks);
   if ((name == "clock_watch_reset" || name == "clock_watch_board") && clock_losses != 1)
@@ -340,9 +352,9 @@ void tb_check_link_counters(int pictures_refused, int results_resent, int replay
   if (pictures_refused != 0) b.fail("PICTURES_REFUSED is %d", pictures_refused);
   if ((name == "result_replay" || name == "replay_draining") && results_resent < 1)
     b.fail("RESULTS_RESENT is %d after a replay", results_resent);
-  if (name == "replay_late" && results_resent != 0)
+  if ((name == "replay_late" || name == "status_interrupt") && results_resent != 0)
     b.fail("RESULTS_RESENT is %d after a refused replay", results_resent);
-  bool refusal = name == "replay_late";
+  bool refusal = name == "replay_late" || name == "status_interrupt";
   if (refusal ? replays_refused != 1 : replays_refused != 0) b.fail("REPLAYS_REFUSED is %d", replays_refused);
 }
 
