@@ -948,7 +948,8 @@ domain's reset with it. ``DOMAIN_RESET`` resets the receive, transmit or
 core domain alone. Each domain reset runs this sequence in the control
 domain:
 
-#. Assert the transmit or core domain's reset. For the receive domain,
+#. Assert the transmit or core domain's reset, and put the control side's
+   receivers of pulses from the domain in reset. For the receive domain,
    close the far sides of its word domain instead: the receive queue's read
    side goes into reset, and the word side stops writing into the event
    crossing and into the job numbers that survive its reset.
@@ -975,9 +976,10 @@ pass a two-flop synchronizer into a register of their own clock
 and every path from them is timed like any other path of the clock. They
 arrive within four of their clock's cycles (33 ns at the core clock), before
 the control side's toggle of any request and acknowledge handshake, which
-the hold resets 40 ns after the request, can reach them. The control side is
-in reset before the domain side's acknowledge toggle, reset with the domain,
-can reach it in turn. The receive word domain takes its reset
+the hold resets 40 ns after the request, can reach them. The control side's
+receivers of pulses from the domain are reset with the request, and its
+handshake sources are in reset before an acknowledge toggle that the
+domain's reset returns to 0 can pass their synchronizer. The receive word domain takes its reset
 asynchronously, because the forwarded clock may be absent. The close has
 then passed its synchronizer into the word clock, within 20 ns of the 80 ns
 before the reset, and the hold has reached the control side, so the reset

@@ -126,6 +126,11 @@ module board_control
   domain_reset_sync core_reset_sync (.clk(core_clk),    .board_rst(core_board_rst), .request(domain_reset[CORE]), .reset(core_rst));
   domain_reset_sync tx_reset_sync   (.clk(tx_word_clk), .board_rst(tx_board_rst),   .request(domain_reset[TX]),   .reset(tx_rst));
 
+  // The transmit reset comes with the close, which resets the control side's
+  // receivers of pulses from the transmit domain, and the hold, which resets
+  // the control side's handshake sources, follows two cycles later, so that
+  // neither side of a crossing sees the other's toggle return to 0.
+
   // Close every far side of the receive word domain before its reset and
   // keep it closed until the word side has reported leaving reset: the
   // receive queue's read side and the word side's own writes into storage
@@ -141,8 +146,8 @@ module board_control
   assign rx_control_board_rst = control_rst || rx_word_board_in_reset;
 
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [1:0] unused_close;
-  assign unused_close = close[CORE:TX];
+  logic unused_close;
+  assign unused_close = close[CORE];
   /* verilator lint_on UNUSEDSIGNAL */
 
   // report each domain out of reset, one synchronizer per reset
@@ -366,6 +371,7 @@ module board_control
     .retrain_pending         (retrain_pending),
     .tx_timed_out            (status_timed_out),
     .tx_hold                 (hold[TX]),
+    .tx_close                (close[TX]),
     .tx_clk                  (tx_word_clk),
     .tx_rst                  (tx_rst),
     .tx_status_valid         (tx_status_valid),
@@ -520,7 +526,7 @@ module board_control
     .source_rst        (tx_rst),
     .source_pulse      (status_sent),
     .destination_clk   (control_clk),
-    .destination_rst   (control_rst || hold[TX]),
+    .destination_rst   (control_rst || close[TX]),
     .destination_pulse (link_status_sent)
   );
 
@@ -529,7 +535,7 @@ module board_control
     .source_rst        (tx_rst),
     .source_pulse      (flagged_sent),
     .destination_clk   (control_clk),
-    .destination_rst   (control_rst || hold[TX]),
+    .destination_rst   (control_rst || close[TX]),
     .destination_pulse (flagged_result_sent)
   );
 

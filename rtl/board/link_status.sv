@@ -23,8 +23,10 @@ module link_status
   output logic        retrain_pending,
   output logic        tx_timed_out,
 
-  // transmit domain
+  // transmit domain, with the close of a transmit reset and its hold, which
+  // follows two control cycles later
   input  logic        tx_hold,
+  input  logic        tx_close,
   input  logic        tx_clk,
   input  logic        tx_rst,
   output logic        tx_status_valid,
@@ -240,7 +242,7 @@ module link_status
     .source_rst        (tx_rst),
     .source_pulse      (tx_sent),
     .destination_clk   (control_clk),
-    .destination_rst   (control_rst || tx_hold),
+    .destination_rst   (control_rst || tx_close),
     .destination_pulse (sent)
   );
 
