@@ -42,6 +42,12 @@ queue's read side and the lane delay crossing's control side wait for the word s
 released. The clock watch counts an edge only between two samples taken after its own reset, and the transmit divider
 runs through the board reset, so that the transmit reset takes effect there.
 
+On the transmit side the close also resets the control side's receivers of the sent, status and flagged pulses,
+because the transmit reset returns their source toggle to 0 three word cycles (20 ns) after its request, and with the
+receivers reset by the hold, 40 ns after the request, only the path delay into the reset's synchronizer kept that
+toggle from passing as a pulse. The hold still resets the control side's handshake sources, so that the domain side
+is in reset before their toggle returns to 0.
+
 The order is checked in simulation: `link_rx` fails when a receive reset asserts while the queue's read side, the
 control side or (with the word clock running) the word side's close is still open, and when a far side leaves reset
 before the word side, and `board_control` fails when the transmit word clock stops before the transmit reset has
@@ -77,15 +83,25 @@ The receiver runs used `RXQ_WORDS=2 CORE_MHZ=160 tb/link_rx/synth.sh`. Its worst
 CRC compare on both trees, except on seed 1 (the word reset's release into a lane's delay register) and seed 2 (the
 write pointer into the queue's block RAM address) of b6e0895, so the new close and load logic is on no worst path.
 
-On the mended RTL the existing scenarios `reset_receive`, `reset_transmit`, `reset_core`, `reset_transmit_end`,
+On the mended RTL of b6e0895 the existing scenarios `reset_receive`, `reset_transmit`, `reset_core`, `reset_transmit_end`,
 `reset_transmit_burst`, `clock_stop`, `clock_stop_held` and `clock_loss_held` pass at seeds 1, 2 and 3, the board bench
 (882 and 24 checks), the receiver bench (66 and 70 checks), the unit benches, the four-state run and lint pass, and
-`make crossings` passes:
+`make crossings` passes. The regression on 7c18eaf gave 39 passed, 5 failed: the two latency misses and the three
+relock scenarios, whose mend was not merged yet.
 
 ```
 cdc_check: 5 asynchronously asserted resets, 0 inputs outside their resets in 0 groups
 cdc_check: passed, every crossing is synchronized or listed and every reset stays in its domain
 ```
+
+The branch then took in main's relock and link reporting mends, which also change the receiver's framer and
+`link_status`. On 4d2a0d7, which holds them and the pulse receivers' reset by the close, the four receive-reset
+scenarios pass at seeds 1 and 2, the eight older reset and clock-stop scenarios at seed 1, the board bench (891 and
+24 checks), the receiver bench (75 and 79 checks), the unit benches (68,142 checks), the four-state run, the sign-off
+self-test and lint. The whole top-level regression (`tb/top/run_all.sh 2`) gives 46 passed, 4 failed: `window_edges` and `window_edges_224` miss only the
+500 us limit (listed miss `latency-500us`), and `picture_start_crc` and `group_order` fail as README known issues 9
+and 18 state for main. `make crossings` passes with 2,228 crossing inputs in 90 groups and 5 asynchronously asserted
+resets, none reaching outside, and the design packs to 61,061 LUTs, 63,116 logic cells and 63,935 flip-flops.
 
 ## Unchecked
 
@@ -96,5 +112,12 @@ derived from the clock periods and two synchronizer stages, not measured on rout
 has no routed netlist. A board reset taken while the core or transmit clock is stopped would take those domains as
 having entered reset from the reset values of their report synchronizers, and as running from a stale reset
 register, not from the domains themselves. The PLL drives both clocks whenever the board reset is released, so no run
-reaches that case. The netlist simulations and the 10-bit
-regression were not run.
+reaches that case.
+
+On abf5f10 the check reaches the framer's host job number from the receive word reset (16 data inputs) but judges it
+an unreset register, because synthesis folds its board reset into the data logic, so the check would not report that
+path if it came back. On the mended RTL the register takes the board reset through its reset input and the word
+reset no longer reaches it.
+
+The netlist simulations and the 10-bit regression were not run. The receiver was timed out of context on b6e0895
+only, before the relock mend changed its framer, and the merged tree was not synthesized out of context.
