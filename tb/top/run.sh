@@ -9,20 +9,27 @@ seed=${2:-1}
 variant=${COVERAGE:+coverage}
 variant=${variant:-plain}
 [[ -n ${NETLIST:-} ]] && variant=netlist
-scenarios="stalls crc_group lost_status lost_jobs clock_stop clock_stop_jobs drop_credit reset_receive reset_transmit reset_core param_commit credit_violation clock_loss_held reset_transmit_end result_replay replay_late reset_transmit_burst replay_draining ctu_overtake clock_stop_held reset_receive_clock_away reset_board_clock_stopped clock_watch_reset clock_watch_board relock_crc_error relock_marker_error relock_retrain_request"
+scenarios="stalls crc_group lost_status lost_jobs clock_stop clock_stop_jobs drop_credit reset_receive reset_transmit reset_core param_commit credit_violation clock_loss_held reset_transmit_end result_replay replay_late reset_transmit_burst replay_draining ctu_overtake clock_stop_held reset_receive_clock_away reset_board_clock_stopped clock_watch_reset clock_watch_board relock_crc_error relock_marker_error relock_retrain_request reset_board_power_up"
 
 # The link scenarios run on cases that meet the 500 us limit, the credit violation and the overtake on the case whose
 # host waits for a ring slot, the replay while draining on a case whose large CU outlasts the relock, and the receive
-# reset with the clock away on a short case whose host has sent every job while results are still owed.
+# reset with the clock away and the power-up reset on a short case whose host has sent every job while results are
+# still owed and whose setup ends early.
 scenario_case() {
   case $1 in
     credit_violation | ctu_overtake) echo ctu_order ;;
     replay_draining) echo page_contention ;;
-    reset_receive_clock_away) echo crossfade_ra ;;
+    reset_receive_clock_away | reset_board_power_up) echo crossfade_ra ;;
     clock_loss_held | reset_transmit_end | reset_transmit_burst | result_replay | replay_late) echo small_nobcw_stream ;;
     *) echo mixed_random_ra ;;
   esac
 }
+
+# The power-up scenario starts every register and memory at all ones. The design's own simulation checks fire twice
+# on that state before its resets take hold, so the run stops at the third error instead of the first.
+if [[ $name == reset_board_power_up ]]; then
+  PLUSARGS="+verilator+rand+reset+1 +verilator+error+limit+3 ${PLUSARGS:-}"
+fi
 
 # the CI entry runs the whole regression
 if [[ $name == ci ]]; then

@@ -587,6 +587,17 @@ module tb_top;
         tb_fault_close(FAULT_RESET_TRANSMIT_AIMED, $time + 20000000);
       end
 
+      // The host's clock stays idle from power-up until 200 us after the reset.
+      "reset_board_power_up": begin
+        scenario_open = 1'b1;
+        wait (clock_stopped);
+        expect_counters_clear();
+        if ($time < 202000000) #(202000000 - $time);
+        restart_clock(0, start);
+        while (tb_link_up_count() == 0 && $time - start < 2000000000) #1000000;
+        if (tb_link_up_count() == 0) tb_fail("no link up within 2 ms of the host's first clock");
+      end
+
       "replay_late": begin
         while (!tb_late_replay($time) && !tb_done()) #1000000;
       end
@@ -772,10 +783,12 @@ module tb_top;
     note($sformatf("test %s, seed %0d, host clock %0.1f ppm +- %0.1f, packets on %0d%% of link words", test_name,
                    seed, ppm_offset, ppm_wander, pace));
 
-    // power-up reset
+    // power-up reset, with the host's clock idle in the power-up scenario
+    if (test_name == "reset_board_power_up") clock_run = 1'b0;
     #2000000;
     rst_n = 1'b1;
     note("board reset released");
+    if (test_name == "reset_board_power_up") tb_board_reset(0, $time);
 
     // board controller setup
     #20000000;

@@ -140,6 +140,7 @@ Scenarios drive the sequence numbers and replays through these members of `HostL
 | `ctu_overtake` | CTU 1's 8 by 8 CU stops after pass 2 while CTU 0's four-pass 128 by 128 CU runs | CTU 1 finishes before CTU 0 and is freed after it, and the ring slots of CTU 0's groups are taken again only after CTU 0 is freed |
 | `reset_receive_clock_away` | Once every job is sent and two results are back, the forwarded clock stops. 25 us later DOMAIN_RESET bit 0 is written, and the clock returns 30 us after the write | DOMAIN_RESET shows the receive reset in progress until the clock returns, link up and a new credit epoch within 2 ms of the return, every job returned once, searched or flagged, the new epoch's credit records counting only the jobs sent in it, and a CTU freed only after its results |
 | `reset_board_clock_stopped` | In mid-stream the forwarded clock stops, and 1 to 30 us later rst_n is low for 2 us. The clock returns 150 us after the reset, and the host starts a new stream from job 0 | Until the host has trained, only status records of causes 1 and 5, credit records at zero, every counter but CORE_CYCLES and every lane monitor at 0. The first result numbered 0, and the new stream as in a run without faults |
+| `reset_board_power_up` | Every register and memory starts at all ones, and the host's forwarded clock stays idle from power-up until 200 us after the power-up reset | As `reset_board_clock_stopped`, for the whole run |
 | `clock_watch_reset` | In mid-stream the forwarded clock stops, DOMAIN_RESET bit 0 is written 25 us later, and the clock returns 30 us after the write | As `reset_receive_clock_away`, and one cause-1 record and CLOCK_LOSSES 1 for the one loss, read before the clock returns and at the end |
 | `clock_watch_board` | As `reset_board_clock_stopped`, with rst_n low 15 us into the stop, after the loss was reported. Later in the new stream the clock stops again for 50 us | As `reset_board_clock_stopped`, no cause-1 record between the board reset and the second stop, and one cause-1 record and CLOCK_LOSSES 1 for the second stop |
 | `relock_crc_error` | With no lane skew, one bit in bits 31:0 of the CRC word of the first jobs packet after the first result is flipped. The CRC word leaves 700 link words before a marker, so that the marker falls about 4.2 us into the host's training. The host trains again on every status record | Link up and a new credit epoch within 2 ms of the packet, link up or a status record within 100 us of the end of every training, every job returned once, CRC_ERRORS 1 and FRAMING_LOSSES 0 |
@@ -148,9 +149,13 @@ Scenarios drive the sequence numbers and replays through these members of `HostL
 
 The first twelve scenarios of the table run on `mixed_random_ra`. `credit_violation` and `ctu_overtake` run on `ctu_order`, whose host
 waits for a ring slot, `replay_draining` on `page_contention`, whose large CU keeps the board draining well after the
-relock, `reset_receive_clock_away` on `crossfade_ra`, whose host has sent every job while results are still owed,
-the other five receive reset and relock scenarios on `mixed_random_ra`, and the other link scenarios on
-`small_nobcw_stream`, which meets the 500 us limit.
+relock, `reset_receive_clock_away` and `reset_board_power_up` on `crossfade_ra`, whose host has sent every job while
+results are still owed and whose setup ends early, the other receive reset and relock scenarios on
+`mixed_random_ra`, and the other link scenarios on `small_nobcw_stream`, which meets the 500 us limit.
+`reset_board_power_up` runs with `+verilator+rand+reset+1` and stops at the third error instead of the first,
+because two of the design's own simulation checks fire on the all-ones state before its resets take hold. Random
+initial values (`+verilator+rand+reset+2`) are not used, because the design's checks of duplicated registers that
+are never reset then fire in every cycle.
 
 ## Other runs
 
