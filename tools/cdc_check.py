@@ -780,19 +780,22 @@ class Evaluation:
 
 
 class Reset:
-    """An asynchronously asserted reset and the logic that its assertion reaches"""
+    """A reset and the logic that its assertion reaches"""
 
-    def __init__(self, netlist, cones, name, clock, source_bit, flops):
+    def __init__(self, netlist, cones, name, clock, source_bit, flops, synchronous=False):
         self.netlist = netlist
         self.name = name
         self.clock = clock
         self.source_bit = source_bit
         self.flops = set(flops)
-        self.asserted_by = sorted(source_label(netlist, bit) for bit in source_bits(netlist, cones, source_bit))
+        self.synchronous = synchronous
+        self.asserted_by = [] if synchronous else \
+            sorted(source_label(netlist, bit) for bit in source_bits(netlist, cones, source_bit))
         seeds = {}
         for flop in flops:
             cell = netlist.cells[flop]
-            seeds[cell["connections"]["Q"][0]] = 1 if cell["parameters"].get("REGSET", "").strip() == "SET" else 0
+            asserted = synchronous or cell["parameters"].get("REGSET", "").strip() == "SET"
+            seeds[cell["connections"]["Q"][0]] = 1 if asserted else 0
         self.seeds = seeds
 
         # every bit that the assertion reaches through logic, and where it stops
@@ -858,19 +861,20 @@ class Reset:
         self.pure_cache[bit] = result
         return result
 
-    def takes(self, cell_name):
-        """True when the assertion forces a flip-flop's next state, through its
-        reset or through logic in front of its data"""
-        if cell_name in self.flops:
-            return True
+    def next_value(self, cell_name):
+        """Next state that the assertion forces on a flip-flop, through its
+        reset or through logic in front of its data, or None"""
         cell = self.netlist.cells[cell_name]
         connections = cell["connections"]
         value = self.forced.value
         if inverted(cell, "LSRMUX", value(connections.get("LSR", ["0"])[0])) == 1:
-            return True
+            return 1 if cell["parameters"].get("REGSET", "").strip() == "SET" else 0
         enable = 1 if cell["parameters"].get("CEMUX", "").strip() == "1" or "CE" not in connections \
             else inverted(cell, "CEMUX", value(connections["CE"][0]))
-        return enable == 1 and value(connections["DI"][0]) is not None
+        return value(connections["DI"][0]) if enable == 1 else None
+
+    def takes(self, cell_name):
+        return cell_name in self.flops or self.next_value(cell_name) is not None
 
     def path(self, bit, endpoint):
         """Named signals from the reset to an endpoint, the reset under its
@@ -917,13 +921,30 @@ def find_resets(netlist, domains, cones):
         instances = collections.Counter(netlist.instance(netlist.cells[flop]["connections"]["Q"][0]) for flop in flops)
         name = instances.most_common(1)[0][0] or base_name(netlist.name(netlist.cells[flops[0]]["connections"]["Q"][0]))
         resets.append(Reset(netlist, cones, name, clock, source_bit, flops))
+
+    # Resets asserted on their own clock are not traced, but the registers
+    # that they force belong to them.
+    registers = {}
+    for name, cell in sorted(netlist.cells.items()):
+        if cell["type"] == "TRELLIS_FF":
+            instance = netlist.instance(cell["connections"]["Q"][0])
+            if netlist.file_of(instance) == cdc_rules.SYNCHRONOUS_RESET_SOURCE:
+                registers.setdefault(instance, []).append(name)
+    for instance, flops in sorted(registers.items()):
+        clock = domains.of(netlist.cells[flops[0]]["connections"]["CLK"][0])
+        resets.append(Reset(netlist, cones, instance, clock, None, flops, synchronous=True))
     return resets
 
 
 def asserts(netlist, cones, first, second):
-    """True when every assertion of the first reset asserts the second one too"""
+    """True when every assertion of the first reset asserts the second one
+    too, at once or, for a reset register, at the next edge"""
     if first is second:
         return True
+    if first.synchronous:
+        return False
+    if second.synchronous:
+        return all(first.next_value(flop) == 1 for flop in second.flops)
     sources = sorted(source_bits(netlist, cones, first.source_bit) | source_bits(netlist, cones, second.source_bit))
     if len(sources) > 12:
         return False
@@ -987,6 +1008,8 @@ def trace_resets(netlist, domains, cones):
     findings = []
     summaries = []
     for index, reset in enumerate(resets):
+        if reset.synchronous:
+            continue
         counts = collections.Counter()
         seen = set()
         for cell_name, port, bit in reset.endpoints:
@@ -1099,9 +1122,10 @@ without a clock, may reach only these inputs:
 
   inside the reset  a flip-flop whose next state the assertion forces, through
                     LSR or through the logic in front of DI with CE held on, or
-                    that a reset asserted with every assertion of this one
-                    forces (a domain reset's chain is also preset by the board
-                    reset, so the board reset stays inside every domain reset)
+                    that a reset asserted with every assertion of this one, at
+                    once or at the next edge, forces (the board reset presets
+                    every reset_sync chain and sets every domain_reset_sync
+                    register, so it stays inside every domain reset)
   synchronizer      the first stage of sync_bit, with nothing but the reset's
                     own logic in front of it
   RAM port          a port whose address registers are inside the reset
@@ -1114,7 +1138,9 @@ that takes the reset synchronously may take it one cycle late, but it holds
 its reset value from the following edge, so its output is a signal of its own
 clock and not derived from the reset. Flip-flops and RAM ports that no reset
 forces hold data that a register with a reset qualifies. They are counted as
-unreset and not reported. Only the netlist's structure counts, so a reset that
+unreset and not reported. A reset that domain_reset_sync asserts on its own
+clock is a register of that clock and is not traced, but the flip-flops that
+it forces belong to it. Only the netlist's structure counts, so a reset that
 the sequencer always asserts together with another is not inside the other.
 """
 

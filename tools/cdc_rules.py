@@ -9,6 +9,9 @@ SYNCHRONIZER_SOURCES = {
     "rtl/common/reset_sync.sv": "reset synchronizer",
 }
 
+# module whose register asserts and releases a domain reset on its own clock
+SYNCHRONOUS_RESET_SOURCE = "rtl/common/domain_reset_sync.sv"
+
 # Gray-coded pointer registers of the asynchronous FIFO
 FIFO_SOURCE = "rtl/common/async_fifo.sv"
 GRAY_REGISTERS = ("read_gray", "write_gray")
