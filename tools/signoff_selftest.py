@@ -8,7 +8,7 @@ import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 WORK = os.path.join(ROOT, "build", "signoff", "selftest")
-COMMON = ["rtl/common/sync_bit.sv", "rtl/common/reset_sync.sv",
+COMMON = ["rtl/common/sync_bit.sv", "rtl/common/reset_sync.sv", "rtl/common/domain_reset_sync.sv",
           "rtl/common/async_fifo.sv", "rtl/common/toggle_handshake.sv"]
 
 DESIGN = """\
@@ -58,11 +58,27 @@ module selftest_top (
   reset_sync domain_reset_a (.clk(clk_a), .async_reset(request_reset_b), .reset(domain_rst_a));
   sync_bit domain_sync (.clk(clk_b), .rst(rst_b), .in(domain_rst_a), .out(domain_seen_b));
 
+  // a domain reset of clk_a asserted on its own clock
+  logic       sync_rst_a;
+  logic       sync_enable;
+  logic [3:0] sync_count;
+
+  domain_reset_sync sync_domain_a (.clk(clk_a), .board_rst(rst_a), .request(request_reset_b), .reset(sync_rst_a));
+
   always_ff @(posedge clk_a) begin
     if (domain_rst_a) domain_count <= '0;
     else              domain_count <= domain_count + 4'd1;
-    if (!domain_rst_a) domain_data <= count ^ {4'd0, domain_count};
+    if (!domain_rst_a) domain_data <= count ^ {sync_count, domain_count};
+    if (sync_rst_a)       sync_count <= '0;
+    else if (sync_enable) sync_count <= sync_count + 4'd1;
   end
+
+`ifdef BAD_RESET_SYNC_DOMAIN
+  // the asynchronous domain reset closes a count that only the synchronous one resets
+  assign sync_enable = !domain_rst_a;
+`else
+  assign sync_enable = !rst_a;
+`endif
 
 `ifdef BAD_RESET_WRITE
   // the domain reset closes a queue whose write side only the board reset resets
@@ -163,6 +179,7 @@ CASES = [
     ("binary_count_synchronizer", "BAD_BINARY", 1, None),
     ("reset_closes_queue_write", "BAD_RESET_WRITE", 1, "reset assertion into write enable"),
     ("reset_closes_table_write", "BAD_RESET_TABLE", 1, "reset assertion into write enable"),
+    ("reset_closes_synchronous_domain", "BAD_RESET_SYNC_DOMAIN", 1, "register of another reset (sync_domain_a)"),
 ]
 
 
