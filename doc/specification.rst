@@ -1171,17 +1171,18 @@ Clock crossings
 The routed delays of every crossing are checked against this table at each
 release.
 
-Every domain reset, and the board reset, is asserted through the
-asynchronous preset of ``reset_sync``, so its rising edge bears no relation
-to the clock of any register that reads it. Only its release is synchronous.
-The assertion, and any logic that combines it without a register, may
-therefore reach only the registers inside that reset and the first stage of
-a synchronizer. A handshake that leaves a domain must be closed by a signal
-of the reading clock before the reset arrives, or it must read a register
-that takes the reset, which is a synchronously asserted copy.
-``tools/cdc_check.py`` follows each reset from its ``reset_sync`` chain
-through the logic to the first clocked inputs and judges each input as the
-table shows.
+The board reset, in every domain, and the receive word domain's reset are
+asserted through the asynchronous preset of ``reset_sync``, so their rising
+edge bears no relation to the clock of any register that reads them. Only
+their release is synchronous. Such an assertion, and any logic that combines
+it without a register, may reach only the registers inside that reset and
+the first stage of a synchronizer. ``tools/cdc_check.py`` follows every
+reset that another clock domain or a pin presets or clears asynchronously,
+from its chain through the logic to the first clocked inputs, and judges
+each input as the table shows. A reset that ``domain_reset_sync`` asserts on
+its own clock is a register of that clock, timed and checked for crossings
+like any other, so it is not followed, but the registers that it forces
+belong to it.
 
 .. list-table::
    :header-rows: 1
@@ -1192,8 +1193,9 @@ table shows.
        input or through the logic in front of its data with its enable held on
      - Inside the reset
    * - Flip-flop forced by a reset that every assertion of this one also
-       asserts (a domain reset's chain is also preset by the board reset, so
-       the board reset may reach the registers of every domain reset)
+       asserts, at once or at the next edge (the board reset presets every
+       ``reset_sync`` chain and sets every ``domain_reset_sync`` register, so
+       it may reach the registers of every domain reset)
      - Inside the reset
    * - First stage of ``sync_bit``, with only the reset's own logic in front
      - Synchronizer
