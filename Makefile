@@ -72,7 +72,7 @@ pack: synth
 
 # every clock crossing and reset assertion of the synthesized design
 crossings: synth
-	ROWS=$(ROWS) python3 tools/known_miss.py reset-assertions -- flow/crossings.sh
+	ROWS=$(ROWS) flow/crossings.sh
 
 check-constraints:
 	python3 tools/check_constraints.py constraints/bcw_top.lpf
