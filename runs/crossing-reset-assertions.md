@@ -158,20 +158,53 @@ control.tx_reset_sync         tx_word_clk            1  FAIL control.record_queu
 control.tx_reset_sync         tx_word_clk            5  FAIL control.record_queue.read_gray
 ```
 
-`make test` reports them as the listed miss `reset-assertions` until the RTL is mended. `flow/release.sh` runs the
-check without the list and fails on them.
+Until the mend below was merged, `make test` reported them as the listed miss `reset-assertions`.
+
+## On the mended RTL
+
+The mend of 461fbe4 asserts the core and transmit resets and the receive queue's read-side reset on their own clocks,
+through a two-flop synchronizer into a register (`domain_reset_sync`), and closes the far sides of the receive word
+domain before its reset, which stays asynchronous because the forwarded clock may be absent. With the check of
+39a09cd, `make crossings` on its netlist passed, and `known_miss.py` then failed with
+`known_miss: reset-assertions listed as failing but the test passed: update tests/known_misses.txt`, so the listed
+miss was dropped.
+
+That run counted every register of the core and transmit resets as unreset, because those resets are no longer
+traced, so a `reset_sync` reset that gated one of them would have passed. The check now takes the register of
+`domain_reset_sync` as a reset of its own clock: it is not traced, but the flip-flops that it forces belong to it, and
+an asynchronous reset that sets the register (the board reset, through `board_rst`) stays inside it. A self-test case
+that gates such a register with a `reset_sync` reset fails with the change and passed without it.
+
+```
+cdc_check: 2227 crossing inputs in 89 groups
+cdc_check: 5 asynchronously asserted resets, 0 inputs outside their resets in 0 groups
+reset                            clock            inside sync unreset outside  asserted by
+control.control_reset_sync       control_clk        2533    0     108       0  pin rst_n, pll.pll.LOCK
+control.core_board_sync          core_clk           1804    0     312       0  pin rst_n, pll.pll.LOCK
+control.tx_board_sync            tx_word_clk         344    0       1       0  pin rst_n, pll.pll.LOCK
+control.rx_word_board_sync       rx_word_clk         235    1       2       0  pin rst_n, pll.pll.LOCK
+control.rx_word_reset_sync       rx_word_clk         570    1      89       0  control.sequencer.domain_reset[0], pin rst_n, pll.pll.LOCK
+cdc_check: passed, every crossing is synchronized or listed and every reset stays in its domain
+```
+
+| RTL | Check | Crossing inputs | Resets traced | Inputs outside their resets | Board reset inside, core / transmit |
+|---|---|---|---|---|---|
+| abf5f10 | e3cec40 | 2,232 in 88 groups | 8 | 1,148 in 67 groups | 1,798 / 341 |
+| 461fbe4 | 39a09cd | 2,227 in 89 groups | 5 | 0 | 1,779 / 340 |
+| 461fbe4 | 7ff1cb3 | 2,227 in 89 groups | 5 | 0 | 1,804 / 344 |
 
 ## Self-test
 
 The sign-off self-test's good design gains a domain reset of `clk_a` preset from a `clk_b` register, taken by its own
-counter and by a `sync_bit` on `clk_b`, and a data register held by it, which counts as unreset. Each reset case must
-also print its finding.
+counter and by a `sync_bit` on `clk_b`, a data register held by it, which counts as unreset, and a `domain_reset_sync`
+reset of `clk_a` whose count the board reset enables. Each reset case must also print its finding.
 
 | Case | Design | Verdict |
 |---|---|---|
-| good | domain reset inside its counter, through a synchronizer, holding a data register | passes: 6 inputs inside, 1 synchronizer, 8 unreset |
+| good | domain reset inside its counter, through a synchronizer, holding a data register | passes: 6 inputs inside, 1 synchronizer, 8 unreset; `reset_a` 67 inside |
 | reset_closes_queue_write | the domain reset gates the FIFO's `write_valid`, whose write side only `reset_a` resets | fails, `FAIL queue.memory` (write enable), `FAIL queue.write_binary`, `FAIL queue.write_gray` |
 | reset_closes_table_write | the domain reset gates a LUT RAM's write enable, addressed by a count under `reset_a` | fails, `FAIL table_memory` (write enable) |
+| reset_closes_synchronous_domain | the domain reset gates a count that only a `domain_reset_sync` reset resets | fails, `FAIL sync_count` (clock enable, register of another reset `sync_domain_a`); passed before the check knew `domain_reset_sync` |
 
 The six earlier bad cases keep their verdicts, and the routed report passes on the good case. A first version of the good
 design preset the domain reset from `rst_n` and the `clk_b` register together, and `tools/cdc_report.py` then failed
@@ -195,4 +228,7 @@ from the passing one by that fault alone.
 - Forcing is found by constant propagation through LUTs and multiplexers. Carry chains and multipliers pass the
   reset on but are not evaluated, so a register reset through a carry chain counts as unreset.
 - The check does not compare the two ends of a handshake, and does not know the sequencer's rules.
-- Only the 8-bit netlist at 208 window rows was run. The routed delays of the reset paths need a routed design.
+- A reset asserted on its own clock is recognized only as the register of `domain_reset_sync`. A register reset by any
+  other register counts as unreset.
+- Only the 8-bit netlists at 208 window rows were run. The routed delays of the reset paths need a routed design, and
+  `make test` as a whole was not run.
