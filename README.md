@@ -58,7 +58,7 @@ missed, unchecked or not built, with the reason in the known issues.
 | Fit on the LFE5U-85F, every clock met | open | The 8-bit netlist of be4cf63 packs to 63,164 logic cells (75.5%), 63,926 flip-flops (76.4%), 195 of 208 block RAMs and 150 of 156 multipliers (runs/ci-12.md), that of 1e64216 to 63,064 logic cells (runs/ci-11.md). The whole design places in 10 to 53 minutes but has not routed after six approaches: cell cuts from 90.6% to 73.2%, placer and router settings, compact window store plans, the largest reset nets on global networks, mapping without wide LUTs, and core control's multipliers placed beside core control, which cut the placed wire by 5.2%. The best run, bot2-s1 on d9a48ba, still had 103,803 of 316,999 arcs left after 254 minutes of router1 (runs/pnr-full-7.md to runs/pnr-full-11.md). On 1e64216 the heap placer needs nextpnr's limit of tries per cell lifted, which the flow now does, and then places with 841,691 tiles of wire against 926,197 for the static placer; router1 had 173,511 of 327,286 arcs left after 60 minutes on the heap placement and 189,512 on the static one, and neither run finished (runs/pnr-full-12.md). The placed design asks for 1.44 to 1.52 times the wire of the last design that routed, while each group alone routes within 15 minutes in its half of the die, even at the whole design's cell density (runs/pnr-full-11.md). Placement estimates on 1e64216 with the committed floorplan are 62.5 MHz (heap) and 80.1 MHz (static) for the 120 MHz core clock, 107.7 and 102.0 MHz (heap) and 132.4 and 117.9 MHz (static) for the 150 MHz receive and transmit word clocks and 69.3 and 69.5 MHz for the 50 MHz control clock (runs/pnr-full-12.md). Without the step result queues (8a4d63e) the 8-bit design packs to 63,077 logic cells (75.4%), 63,857 flip-flops and 195 of 208 block RAMs (runs/ooc-group-160-5.md). Out of context at 160 MHz, a third above the core clock, after the group's fifth timing round (8a4d63e; a sixth was not merged, runs/ooc-group-160-6.md), group 1 routes at 180.1, 165.8 and 154.8 MHz on seeds 1 to 3 and group 0 at 160.4, 170.0 and 172.0 MHz; after the fourth (1aa4c97), group 1 routed at 172.1, 157.2 and 171.9 MHz and group 0 at 170.5 and 166.4 MHz on seeds 1 and 2, with seed 3 not routed in the time; after the third (79e95ff), group 1 routed at 170.7, 154.9 and 154.1 MHz and group 0 at 146.3, 149.2 and 164.9 MHz (runs/ooc-group-160-5.md, runs/ooc-group-160-4.md, runs/ooc-group-160-3.md); every core control unit meets 160 MHz on three seeds with router1, core_rx of 4ed97d7 at 165.2 to 169.1 MHz (runs/ooc-core-control-3.md, runs/rate-128-cus.md). Against 200 MHz, a third above their 150 MHz clocks, the receiver's word clock part routes at 205.6 to 233.6 MHz (runs/receive-word-clock-200.md) and the transmitter's at 211.3 to 234.3 MHz on seeds 1 to 6 of 6e3e9a5, all six meeting it (runs/transmit-word-clock-200-3.md). The last routed whole design was the half-rate core (runs/pnr-full-3.md) |
 | Hold | open | Not analysed by nextpnr-ecp5, and no routed design |
 | Every port with its pin and I/O standard | met | `tools/check_constraints.py` against the Trellis database; pins in doc/pins.rst |
-| Clock crossings listed, synchronized and bounded | listed and synchronized, reset assertions inside their resets; bounds open | `tools/cdc_check.py` finds every crossing of the 8-bit netlist of 7c18eaf synchronized or listed and, tracing reset assertions, every asynchronously asserted reset inside its own resets, as on 461fbe4; on abf5f10, before the core and transmit resets were asserted on their clocks, it found 1,148 inputs where the core, transmit and receive queue resets reached registers and RAM ports that only another reset clears (runs/crossing-reset-assertions.md, runs/receive-reset-order.md, runs/crossing-reset-guard.md); the routed bounds need a routed design |
+| Clock crossings listed, synchronized and bounded | listed and synchronized, reset assertions inside their resets; bounds open | `tools/cdc_check.py` finds every crossing of the 8-bit netlist of 7c18eaf synchronized or listed and, tracing reset assertions, every asynchronously asserted reset inside its own resets, as on 461fbe4; on abf5f10, before the core and transmit resets were asserted on their clocks, it found 1,148 inputs where the core, transmit and receive queue resets reached registers and RAM ports that only another reset clears (runs/crossing-reset-assertions.md, runs/crossing-reset-guard.md); the routed bounds need a routed design |
 | Fallback image in the flash | open | `tools/flash_image.sh` and `tools/check_flash.py` need the production bitstream, which needs a routed design |
 | Protocol models | met at reduced size | `make model`: the link model with result replay and packets held in the receiver's input stages at a clock loss, the early release of column groups, and the buffer ownership model of the current core in three shapes, with the groups' command path and two contexts per whole-buffer job, all pass, cut down as the specification states; every recorded counterexample comes back when its fix is taken out (runs/ownership-model-3.md, runs/rate-128-cus.md, runs/clock-stop-cut-packet.md); `make model` passes again on 33ce4e5 in 5.5 minutes (runs/ci-10.md) |
 | 90% RTL line coverage | met | 96.4% of 3,562 lines over the integrated top-level regression (runs/top-regression-4.md) |
