@@ -192,6 +192,9 @@ cdc_check: passed, every crossing is synchronized or listed and every reset stay
 | abf5f10 | e3cec40 | 2,232 in 88 groups | 8 | 1,148 in 67 groups | 1,798 / 341 |
 | 461fbe4 | 39a09cd | 2,227 in 89 groups | 5 | 0 | 1,779 / 340 |
 | 461fbe4 | 7ff1cb3 | 2,227 in 89 groups | 5 | 0 | 1,804 / 344 |
+| 7c18eaf | 7ff1cb3 | 2,227 in 89 groups | 5 | 0 | 1,804 / 344 |
+
+The later receiver commits up to 7c18eaf, merged as well, give the same figures.
 
 ## Self-test
 
