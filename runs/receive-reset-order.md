@@ -76,6 +76,7 @@ merged tests with the bench of 7c18eaf, on the RTL of abf5f10 (before) and of 7c
 | `reset_board_clock_stopped`, seeds 1 and 2 | fail (status record of cause 4 and result of job 99 before the host trained, `JOBS_RECEIVED` 318) | pass |
 | `clock_watch_reset`, seeds 1 and 2 | fail (`CLOCK_LOSSES` 2 for one loss, job 99 returned twice) | pass |
 | `clock_watch_board`, seeds 1 and 2 | fail (as `reset_board_clock_stopped`) | pass |
+| `reset_board_power_up`, seeds 1 and 2 | fail (status records of cause 7 before the host trained) | pass, and at seed 3 (on 95f41a5) |
 | Receiver alone, word clock at 200 MHz, seeds 1 to 3 | 219.49, 211.64, 210.88 MHz | 214.64, 209.29, 205.89 MHz |
 | Receiver alone, core side at 160 MHz, seeds 1 to 3 | 188.89, 193.80, 185.80 MHz | 190.80, 187.30, 188.47 MHz |
 
@@ -113,6 +114,12 @@ has no routed netlist. A board reset taken while the core or transmit clock is s
 having entered reset from the reset values of their report synchronizers, and as running from a stale reset
 register, not from the domains themselves. The PLL drives both clocks whenever the board reset is released, so no run
 reaches that case.
+
+The check stops at every register that takes the reset and does not report registers without one, but the parser's
+event push is such a register and is the write enable of the event queue, which only the board reset clears. A copy
+of b4c8d97 without the close on the event queue's write and on the last intact job number passes the check just as
+the mended RTL does (5 asynchronously asserted resets, 0 inputs outside), so the check does not hold the close in
+place. Only the order that `link_rx` checks in simulation and the code itself do.
 
 On abf5f10 the check reaches the framer's host job number from the receive word reset (16 data inputs) but judges it
 an unreset register, because synthesis folds its board reset into the data logic, so the check would not report that
