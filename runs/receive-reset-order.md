@@ -101,7 +101,8 @@ scenarios pass at seeds 1 and 2, the eight older reset and clock-stop scenarios 
 24 checks), the receiver bench (75 and 79 checks), the unit benches (68,142 checks), the four-state run, the sign-off
 self-test and lint. The whole top-level regression (`tb/top/run_all.sh 2`) gives 46 passed, 4 failed: `window_edges` and `window_edges_224` miss only the
 500 us limit (listed miss `latency-500us`), and `picture_start_crc` and `group_order` fail as README known issues 9
-and 18 state for main. `make crossings` passes with 2,228 crossing inputs in 90 groups and 5 asynchronously asserted
+and 18 state for main. With `reset_board_power_up` added, the regression on 22bd1fc gives 47 passed and the
+same 4 failed. `make crossings` passes with 2,228 crossing inputs in 90 groups and 5 asynchronously asserted
 resets, none reaching outside, and the design packs to 61,061 LUTs, 63,116 logic cells and 63,935 flip-flops.
 
 ## Unchecked
