@@ -70,7 +70,7 @@ carry-trim-test:
 pack: synth
 	flow/pack.sh
 
-# every clock crossing of the synthesized design
+# every clock crossing and reset assertion of the synthesized design
 crossings: synth
 	ROWS=$(ROWS) flow/crossings.sh
 

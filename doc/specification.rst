@@ -969,20 +969,48 @@ domain's reset with it. ``DOMAIN_RESET`` resets the receive, transmit or
 core domain alone. Each domain reset runs this sequence in the control
 domain:
 
-#. Hold the domain's ports (and the far side of each of its crossings) not
-   ready, and assert the domain's reset and the resets of both sides of its
-   crossings, asynchronously.
+#. Assert the transmit or core domain's reset, and put the control side's
+   receivers of pulses from the domain in reset. For the receive domain,
+   close the far sides of its word domain instead: the receive queue's read
+   side goes into reset, and the word side stops writing into the event
+   crossing and into the job numbers that survive its reset.
+#. Two control cycles later, hold the domain's ports and the control side
+   of each of its crossings not ready, in reset.
+#. Two control cycles later, assert the receive word domain's reset.
 #. For the transmit domain, stop the edge clock, restart its divider and
    run the edge clock again, so the word clock starts in step with the
    gearing.
-#. After 32 control cycles, release the resets. Each side leaves reset
-   synchronously to its own clock, within three of its cycles.
-#. After 16 more control cycles, release the hold, but only for sides that
-   have reported leaving reset. A side whose clock is absent stays held,
-   and ``DOMAIN_RESET`` shows its reset as in progress until the clock
-   returns.
+#. After 32 control cycles, release the reset of each domain that has
+   reported it. Each side leaves reset synchronously to its own clock,
+   within three of its cycles.
+#. After 16 more control cycles, release the hold and the close, but only
+   for domains that have reported leaving reset. A domain whose clock is
+   absent stays held, with its reset asserted until its clock returns to
+   take it, and ``DOMAIN_RESET`` shows its reset as in progress until then.
 #. For the core domain, copy all four parameter sets to the core again
    before the first job is accepted.
+
+The order meets the rule for reset assertions under `Clock crossings`_. The
+transmit and core resets, and the reset of the receive queue's read side,
+pass a two-flop synchronizer into a register of their own clock
+(``domain_reset_sync``), so they are asserted and released on that clock
+and every path from them is timed like any other path of the clock. They
+arrive within four of their clock's cycles (33 ns at the core clock), before
+the control side's toggle of any request and acknowledge handshake, which
+the hold resets 40 ns after the request, can reach them. The control side's
+receivers of pulses from the domain are reset with the request, and its
+handshake sources are in reset before an acknowledge toggle that the
+domain's reset returns to 0 can pass their synchronizer. The receive word domain takes its reset
+asynchronously, because the forwarded clock may be absent. The close has
+then passed its synchronizer into the word clock, within 20 ns of the 80 ns
+before the reset, and the hold has reached the control side, so the reset
+meets no far side that is still live. Only the word side's own registers
+and the receive queue's write side and memory take its edge, and the
+queue's read side leaves reset after the word side, so no entry written
+under that edge is read. The testbenches check this order at every receive
+reset. The board reset asserts every domain's board reset at once and the
+transmit and core resets at their next clock edge, and nothing outlives it
+except the lane delay lines, which it loads with 0.
 
 The job accounting (which job numbers were accepted and not yet returned),
 the credit epoch counter, the counters, the parameter sets, the last job
@@ -991,12 +1019,25 @@ survive a core reset. Each counter is kept in the domain that counts it
 under the board reset alone, so no count is lost to a domain reset, and
 only ``CORE_CYCLES`` restarts with the core. The receiver's event crossing
 into the control domain is likewise cleared only with the board, so an
-event raised just before a receive reset is still counted and reported. A core reset also resets the receive domain, so the
-receive queue is emptied on both sides, and the first entry after it is a
-framing-loss event that closes any packet left open. Lane delays survive
-every domain reset and return to zero only with the board. A crossing into
-the core or transmit domain that waits more than 1,024 control cycles (about
-20 µs) resets that domain automatically.
+event raised before a receive reset's close is still counted and reported.
+A core reset also resets the receive domain, so the receive queue is
+emptied on both sides, and the first entry after it is a framing-loss event
+that closes any packet left open. Lane delays survive every domain reset
+and return to zero only with the board. A crossing into the core or
+transmit domain that waits more than 1,024 control cycles (about 20 µs)
+resets that domain automatically.
+
+The far sides of the receive word domain (the receive queue's read side,
+the snapshot and clock-loss crossings and the clock watch) leave reset only
+after the word side has reported leaving its own, after a receive or core
+reset as after the board reset. While the forwarded clock is absent the
+word side keeps its old state, so nothing of it is read meanwhile. After the
+board reset, the event crossing's read side and the control side of the
+lane delay crossing likewise wait until the word side has left its board
+reset, and a lane delay load shows as in progress until then. The clock
+watch counts an edge only between two samples taken after its own reset, so
+a reset taken with the clock absent reports no clock loss until the clock
+has returned and stopped again.
 
 .. list-table::
    :header-rows: 1
@@ -1132,12 +1173,93 @@ Clock crossings
        is valid 40 ns before the next one
    * - ``rst_n``, PLL lock
      - Every domain
-     - Reset
-     - Asynchronous assert, synchronous release
+     - Board reset
+     - Asynchronous assert, release through a three-stage reset
+       synchronizer
      - Release within three cycles of each domain's clock
+   * - Control
+     - Core, transmit word
+     - Core and transmit domain resets, reset of the receive queue's read
+       side
+     - Two-flop synchronizer into a reset register of the destination
+       clock
+     - Asserted and released within four destination cycles
+   * - Control
+     - Receive word
+     - Receive domain reset
+     - Asynchronous assert after the close, release through a three-stage
+       reset synchronizer
+     - Close seen at least 60 ns before the reset
+   * - Control
+     - Receive word
+     - Close of the receive word domain
+     - Two-flop synchronizer
+     - One word period
+   * - Receive word, transmit word, core
+     - Control
+     - Reports of each reset, and of the receive word domain's board
+       reset
+     - Two-flop synchronizer
+     - One control period
 
 The routed delays of every crossing are checked against this table at each
 release.
+
+The board reset, in every domain, and the receive word domain's reset are
+asserted through the asynchronous preset of ``reset_sync``, so their rising
+edge bears no relation to the clock of any register that reads them. Only
+their release is synchronous. Such an assertion, and any logic that combines
+it without a register, may therefore reach only the registers inside that
+reset and the first stage of a synchronizer. A handshake that leaves a
+domain must be closed by a signal of the reading clock before the reset
+arrives, or it must read a register that takes the reset, which is a
+synchronously asserted copy. The transmit and core domain resets and the
+reset of the receive queue's read side are such copies (`Resets`_).
+``tools/cdc_check.py`` follows every reset that another clock domain or a
+pin presets or clears asynchronously, from its chain through the logic to
+the first clocked inputs, and judges each input as the table shows. A reset
+that ``domain_reset_sync`` asserts on its own clock is a register of that
+clock, timed and checked for crossings like any other, so it is not
+followed, but the registers that it forces belong to it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input reached by the assertion
+     - Verdict
+   * - Flip-flop whose next state the assertion forces, through its reset
+       input or through the logic in front of its data with its enable held on
+     - Inside the reset
+   * - Flip-flop forced by a reset that every assertion of this one also
+       asserts, at once or at the next edge (the board reset presets every
+       ``reset_sync`` chain and sets every ``domain_reset_sync`` register, so
+       it may reach the registers of every domain reset)
+     - Inside the reset
+   * - First stage of ``sync_bit``, with only the reset's own logic in front
+     - Synchronizer
+   * - RAM port whose address registers are inside the reset
+     - Inside the reset
+   * - Flip-flop that only another reset forces, or a RAM port with such a
+       register behind its address
+     - Fault
+   * - Flip-flop or RAM port that no reset forces
+     - Not reported
+   * - Output pin, I/O logic or delay control
+     - Fault
+
+The trace stops at every register, except that a register which the reset
+clears asynchronously passes the assertion on at once. A register that takes
+the reset synchronously may see the asserting edge in its setup window and
+take the reset one cycle late, but from the following edge on it holds its
+reset value, because the reset is then steady. Its output changes only on its
+own clock, so it is not treated as derived from the reset, and this is what
+makes a synchronously asserted copy a legal qualifier. The exposure that
+remains is one register resolving within one period of its clock, which
+every register that takes the reset synchronously already has. Registers
+without a reset hold data that a register with a reset qualifies, so they
+are counted but not reported. The check reads structure only. A reset that
+the sequencer asserts together with another (a core reset also requests a
+receive reset) is therefore not inside the other.
 
 Pins and banks
 --------------

@@ -24,6 +24,7 @@ module board_control
   // receiver
   output logic         rx_word_rst,
   output logic         rx_word_board_rst,
+  output logic         rx_word_hold,
   output logic         rx_queue_rst,
   output logic         rx_control_rst,
   output logic         rx_control_board_rst,
@@ -76,6 +77,7 @@ module board_control
   // domain resets
   logic       control_rst;
   logic [2:0] domain_reset;
+  logic [2:0] close;
   logic [2:0] hold;
   logic [2:0] resets_in_progress;
   logic [2:0] released;
@@ -94,6 +96,7 @@ module board_control
     .request          (reset_request),
     .running          (running),
     .domain_reset     (domain_reset),
+    .close            (close),
     .hold             (hold),
     .in_progress      (resets_in_progress),
     .released         (released),
@@ -106,31 +109,54 @@ module board_control
   assign reset_request = register_reset_request | timeout_reset_request
                        | {2'b00, register_reset_request[CORE] | timeout_reset_request[CORE]};
 
-  // Both ends of a crossing leave reset from one control register, each
-  // through the synchronizer of its own clock.
-  reset_sync rx_word_reset_sync  (.clk(rx_word_clk), .async_reset(board_reset || domain_reset[RX]),   .reset(rx_word_rst));
-  reset_sync rx_queue_reset_sync (.clk(core_clk),    .async_reset(board_reset || domain_reset[RX]),   .reset(rx_queue_rst));
-  reset_sync tx_reset_sync       (.clk(tx_word_clk), .async_reset(board_reset || domain_reset[TX]),   .reset(tx_rst));
-  reset_sync core_reset_sync     (.clk(core_clk),    .async_reset(board_reset || domain_reset[CORE]), .reset(core_rst));
-  reset_sync core_board_sync     (.clk(core_clk),    .async_reset(board_reset),                       .reset(core_board_rst));
-  reset_sync tx_board_sync       (.clk(tx_word_clk), .async_reset(board_reset),                       .reset(tx_board_rst));
-  reset_sync rx_word_board_sync  (.clk(rx_word_clk), .async_reset(board_reset),                       .reset(rx_word_board_rst));
-
-  assign rx_control_rst       = control_rst || domain_reset[RX];
-  assign rx_control_board_rst = control_rst;
-
-  // report each domain out of reset, one synchronizer per reset
+  // The receive word domain takes its reset asynchronously, because its
+  // clock may be absent, and so does every domain with the board. The other
+  // domain resets are asserted on their own clocks, so that handshakes out
+  // of the domain read them as registers of that clock.
   logic rx_word_in_reset;
-  logic rx_queue_in_reset;
+  logic rx_word_board_in_reset;
   logic tx_in_reset;
   logic core_in_reset;
 
-  sync_bit #(.RESET_VALUE(1'b1)) rx_word_running_sync  (.clk(control_clk), .rst(control_rst), .in(rx_word_rst),  .out(rx_word_in_reset));
-  sync_bit #(.RESET_VALUE(1'b1)) rx_queue_running_sync (.clk(control_clk), .rst(control_rst), .in(rx_queue_rst), .out(rx_queue_in_reset));
-  sync_bit #(.RESET_VALUE(1'b1)) tx_running_sync       (.clk(control_clk), .rst(control_rst), .in(tx_rst),       .out(tx_in_reset));
-  sync_bit #(.RESET_VALUE(1'b1)) core_running_sync     (.clk(control_clk), .rst(control_rst), .in(core_rst),     .out(core_in_reset));
+  reset_sync rx_word_reset_sync (.clk(rx_word_clk), .async_reset(board_reset || domain_reset[RX]), .reset(rx_word_rst));
+  reset_sync rx_word_board_sync (.clk(rx_word_clk), .async_reset(board_reset),                     .reset(rx_word_board_rst));
+  reset_sync core_board_sync    (.clk(core_clk),    .async_reset(board_reset),                     .reset(core_board_rst));
+  reset_sync tx_board_sync      (.clk(tx_word_clk), .async_reset(board_reset),                     .reset(tx_board_rst));
 
-  assign running = {!core_in_reset, !tx_in_reset, !rx_word_in_reset && !rx_queue_in_reset};
+  domain_reset_sync core_reset_sync (.clk(core_clk),    .board_rst(core_board_rst), .request(domain_reset[CORE]), .reset(core_rst));
+  domain_reset_sync tx_reset_sync   (.clk(tx_word_clk), .board_rst(tx_board_rst),   .request(domain_reset[TX]),   .reset(tx_rst));
+
+  // The transmit reset comes with the close, which resets the control side's
+  // receivers of pulses from the transmit domain, and the hold, which resets
+  // the control side's handshake sources, follows two cycles later, so that
+  // neither side of a crossing sees the other's toggle return to 0.
+
+  // Close every far side of the receive word domain before its reset and
+  // keep it closed until the word side has reported leaving reset: the
+  // receive queue's read side and the word side's own writes into storage
+  // that its reset does not clear from the close, and the snapshot, clock
+  // loss and clock watch on the control side from the hold. The event
+  // queue's read side and the lane delay crossing are cleared only with the
+  // board, so they wait for the word side's board reset alone.
+  domain_reset_sync rx_queue_reset_sync (.clk(core_clk), .board_rst(core_board_rst), .request(close[RX]), .reset(rx_queue_rst));
+
+  sync_bit #(.RESET_VALUE(1'b1)) rx_word_hold_sync (.clk(rx_word_clk), .rst(rx_word_board_rst), .in(close[RX]), .out(rx_word_hold));
+
+  assign rx_control_rst       = control_rst || hold[RX];
+  assign rx_control_board_rst = control_rst || rx_word_board_in_reset;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic unused_close;
+  assign unused_close = close[CORE];
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // report each domain out of reset, one synchronizer per reset
+  sync_bit #(.RESET_VALUE(1'b1)) rx_word_running_sync  (.clk(control_clk), .rst(control_rst), .in(rx_word_rst),       .out(rx_word_in_reset));
+  sync_bit #(.RESET_VALUE(1'b1)) rx_board_running_sync (.clk(control_clk), .rst(control_rst), .in(rx_word_board_rst), .out(rx_word_board_in_reset));
+  sync_bit #(.RESET_VALUE(1'b1)) tx_running_sync       (.clk(control_clk), .rst(control_rst), .in(tx_rst),            .out(tx_in_reset));
+  sync_bit #(.RESET_VALUE(1'b1)) core_running_sync     (.clk(control_clk), .rst(control_rst), .in(core_rst),          .out(core_in_reset));
+
+  assign running = {!core_in_reset, !tx_in_reset, !rx_word_in_reset};
 
   // register bus
   logic        read_valid;
@@ -345,6 +371,7 @@ module board_control
     .retrain_pending         (retrain_pending),
     .tx_timed_out            (status_timed_out),
     .tx_hold                 (hold[TX]),
+    .tx_close                (close[TX]),
     .tx_clk                  (tx_word_clk),
     .tx_rst                  (tx_rst),
     .tx_status_valid         (tx_status_valid),
@@ -499,7 +526,7 @@ module board_control
     .source_rst        (tx_rst),
     .source_pulse      (status_sent),
     .destination_clk   (control_clk),
-    .destination_rst   (control_rst || hold[TX]),
+    .destination_rst   (control_rst || close[TX]),
     .destination_pulse (link_status_sent)
   );
 
@@ -508,7 +535,7 @@ module board_control
     .source_rst        (tx_rst),
     .source_pulse      (flagged_sent),
     .destination_clk   (control_clk),
-    .destination_rst   (control_rst || hold[TX]),
+    .destination_rst   (control_rst || close[TX]),
     .destination_pulse (flagged_result_sent)
   );
 
@@ -693,5 +720,17 @@ module board_control
   logic unused_response;
   assign unused_response = commit_response;
   /* verilator lint_on UNUSEDSIGNAL */
+
+`ifndef SYNTHESIS
+  // The transmit reset is asserted on the word clock, so it must have
+  // arrived before the sequencer stops that clock.
+  logic tx_clock_stop_previous;
+
+  always_ff @(posedge control_clk) tx_clock_stop_previous <= tx_clock_stop;
+
+  always @(posedge control_clk)
+    if (tx_clock_stop && !tx_clock_stop_previous && !tx_rst)
+      $error("board_control: transmit word clock stopped before the transmit reset arrived");
+`endif
 
 endmodule
