@@ -315,22 +315,25 @@ void tb_check_counters(int jobs_received, int results_sent, int results_flagged,
   // one packet of each of these scenarios fails its CRC or is handled as if it did
   crc_fault = crc_fault || name == "relock_crc_error" || name == "picture_start_crc" || name == "picture_start_missed" ||
               name == "group_order";
-  bool held_violation = name == "credit_violation_held";
-  // The retrain cuts the group sent past the credit short, which the board may count as a CRC error. What a
-  // retrain request counts when the host's training meets a framed receiver is left open.
-  if (name == "relock_retrain_request") {
-  } else if (name == "credit_violation" || held_violation ? crc_errors > 1 : crc_fault ? crc_errors != 1 : crc_errors != 0) {
-    b.fail("CRC_ERRORS is %d", crc_errors);
-  }
+  bool violation = name == "credit_violation" || name == "credit_violation_held";
+  if (crc_fault ? crc_errors != 1 : crc_errors != 0) b.fail("CRC_ERRORS is %d", crc_errors);
   if (!link_fault && framing_losses != 0) b.fail("FRAMING_LOSSES is %d", framing_losses);
 
-  // a CRC error returns the receiver to lane alignment, so the host's training is never parsed
-  if (name == "relock_crc_error" && framing_losses != 0)
-    b.fail("FRAMING_LOSSES is %d after a CRC error", framing_losses);
+  // A CRC error, a retrain request and a group sent past the credit return the receiver to lane alignment at once,
+  // so the host's training is never parsed, and the group counts once as a framing loss.
+  if ((name == "relock_crc_error" || name == "relock_retrain_request") && framing_losses != 0)
+    b.fail("FRAMING_LOSSES is %d after %s", framing_losses,
+           name == "relock_crc_error" ? "a CRC error" : "a retrain request");
   if (name == "relock_marker_error" && framing_losses < 1)
     b.fail("FRAMING_LOSSES is %d after a marker left out", framing_losses);
-  if ((name == "credit_violation" || held_violation) && framing_losses < 1)
-    b.fail("FRAMING_LOSSES is %d after a group sent past the credit", framing_losses);
+  if (violation && framing_losses != 1)
+    b.fail("FRAMING_LOSSES is %d after one group sent past the credit", framing_losses);
+
+  // one relock after each of these faults, none after a retrain request
+  bool one_relock = violation || name == "relock_crc_error" || name == "relock_marker_error" ||
+                    name == "crc_group" || name == "lost_status";
+  if (one_relock && relocks != 1) b.fail("RELOCKS is %d after one link fault", relocks);
+  if (name == "relock_retrain_request" && relocks != 0) b.fail("RELOCKS is %d after a retrain request", relocks);
   bool clock_fault = name == "clock_stop" || name == "clock_stop_jobs" || name == "clock_loss_held" ||
                      name == "replay_draining" || name == "clock_stop_held" || name == "reset_receive_clock_away" ||
                      name == "clock_watch_reset" || name == "clock_watch_board";
