@@ -52,6 +52,7 @@ module bcw_top
   logic         rx_control_rst;
   logic         rx_control_board_rst;
   logic [2:0]   rx_status;
+  logic         rx_halt_request;
   logic         rx_event_valid;
   logic         rx_event_ready;
   logic [7:0]   rx_event_cause;
@@ -118,6 +119,7 @@ module bcw_top
     .rx_control_rst      (rx_control_rst),
     .rx_control_board_rst(rx_control_board_rst),
     .rx_status           (rx_status),
+    .rx_halt_request     (rx_halt_request),
     .rx_event_valid      (rx_event_valid),
     .rx_event_ready      (rx_event_ready),
     .rx_event_cause      (rx_event_cause),
@@ -182,6 +184,7 @@ module bcw_top
     .control_rst        (rx_control_rst),
     .control_board_rst  (rx_control_board_rst),
     .rx_status          (rx_status),
+    .halt_request       (rx_halt_request),
     .event_valid        (rx_event_valid),
     .event_ready        (rx_event_ready),
     .event_cause        (rx_event_cause),

@@ -29,6 +29,7 @@ module board_control
   output logic         rx_control_rst,
   output logic         rx_control_board_rst,
   input  logic [2:0]   rx_status,
+  output logic         rx_halt_request,
   input  logic         rx_event_valid,
   output logic         rx_event_ready,
   input  logic [7:0]   rx_event_cause,
@@ -276,6 +277,7 @@ module board_control
   logic [31:0] relocks;
   logic [31:0] pictures_refused;
   logic        lost_since_up;
+  logic        credit_violation;
 
   assign rx_event_ready = 1'b1;
 
@@ -286,25 +288,29 @@ module board_control
       relocks          <= '0;
       pictures_refused <= '0;
       lost_since_up    <= 1'b0;
-    end else if (rx_event_valid) begin
-      case (rx_event_cause)
-        CAUSE_CRC_ERROR:    crc_errors <= crc_errors + 32'd1;
-        CAUSE_PICTURE:      pictures_refused <= pictures_refused + 32'd1;
-        CAUSE_FRAMING_LOST: lost_since_up <= 1'b1;
-        CAUSE_CLOCK_LOST: begin
-          clock_losses  <= clock_losses + 32'd1;
-          lost_since_up <= 1'b1;
-        end
-        CAUSE_LINK_UP: begin
-          if (lost_since_up)
-            relocks <= relocks + 32'd1;
-          lost_since_up <= 1'b0;
-        end
-        default: ;
-      endcase
+    end else begin
+      if (rx_event_valid) begin
+        case (rx_event_cause)
+          CAUSE_CRC_ERROR:    crc_errors <= crc_errors + 32'd1;
+          CAUSE_PICTURE:      pictures_refused <= pictures_refused + 32'd1;
+          CAUSE_FRAMING_LOST: lost_since_up <= 1'b1;
+          CAUSE_CLOCK_LOST: begin
+            clock_losses  <= clock_losses + 32'd1;
+            lost_since_up <= 1'b1;
+          end
+          CAUSE_LINK_UP: begin
+            if (lost_since_up)
+              relocks <= relocks + 32'd1;
+            lost_since_up <= 1'b0;
+          end
+          default: ;
+        endcase
+      end
 
-      // count the relock after a CRC error or a refused picture as well
-      if (rx_event_cause == CAUSE_CRC_ERROR || rx_event_cause == CAUSE_PICTURE)
+      // count the relock after a CRC error, a refused picture or a packet
+      // sent with no credit as well
+      if ((rx_event_valid && (rx_event_cause == CAUSE_CRC_ERROR || rx_event_cause == CAUSE_PICTURE))
+          || credit_violation)
         lost_since_up <= 1'b1;
     end
   end
@@ -323,8 +329,6 @@ module board_control
 
   // Cross the core's credit violations on the board reset only, because a
   // core reset clearing a set toggle would raise a false one.
-  logic credit_violation;
-
   sync_pulse violation_crossing (
     .source_clk        (core_clk),
     .source_rst        (core_board_rst),
@@ -333,6 +337,11 @@ module board_control
     .destination_rst   (control_rst),
     .destination_pulse (credit_violation)
   );
+
+  // Take the receive lanes back to training after a retrain request or a
+  // packet sent with no credit, as the receiver does itself after a CRC
+  // error, so that the host's training never meets a framed receiver.
+  assign rx_halt_request = retrain_request || credit_violation;
 
   // Count a packet sent with no credit as a framing loss. It can meet a
   // receiver event in one cycle, so both are added.

@@ -31,6 +31,7 @@ module link_rx #(
   input  logic                  control_rst,
   input  logic                  control_board_rst,
   output logic [2:0]            rx_status,
+  input  logic                  halt_request,
   output logic                  event_valid,
   input  logic                  event_ready,
   output logic [7:0]            event_cause,
@@ -100,6 +101,8 @@ module link_rx #(
   logic                   header_error;
   logic                   halt;
   logic                   word_clock_lost;
+  logic                   word_halt;
+  logic                   flush_quiet;
 
   logic                   queue_valid;
   logic [1:0]             queue_kind;
@@ -170,17 +173,17 @@ module link_rx #(
   link_rx_framer framer (
     .clk(word_clk), .rst(word_rst), .board_rst(word_board_rst), .hold(word_hold),
     .aligned(aligned), .uniform(uniform), .word(lane_word), .word_next(lane_word_next),
-    .header_error(header_error), .halt(halt), .clock_lost(word_clock_lost),
+    .header_error(header_error), .halt(halt), .control_halt(word_halt), .clock_lost(word_clock_lost),
     .retrain(retrain), .framed(framed), .out_valid(framed_valid), .out_word(framed_word),
     .out_word_next(framed_word_next),
-    .flush(flush), .flush_clock_lost(flush_clock_lost), .link_up(link_up),
+    .flush(flush), .flush_clock_lost(flush_clock_lost), .flush_quiet(flush_quiet), .link_up(link_up),
     .host_job(word_host_job)
   );
 
   link_rx_parser #(.LEVEL_BITS(ENTRY_DEPTH_LOG2 + 1), .DEPTH(QUEUE_DEPTH)) parser (
     .clk(word_clk), .rst(word_rst), .board_rst(word_board_rst), .hold(word_hold),
     .in_valid(framed_valid), .in_word(framed_word), .in_word_next(framed_word_next), .flush(flush),
-    .link_up(link_up), .clock_lost(flush_clock_lost), .host_job(word_host_job),
+    .link_up(link_up), .clock_lost(flush_clock_lost), .quiet(flush_quiet), .host_job(word_host_job),
     .header_error(header_error), .halt(halt),
     .queue_valid(queue_valid), .queue_kind(queue_kind), .queue_data(queue_data),
     .queue_level(queue_level),
@@ -404,6 +407,23 @@ module link_rx #(
 
   always @(negedge control_board_rst)
     if (word_board_rst) $error("link_rx: event queue read side released before the word side's board reset");
+
+  // A halt request reaches the word side within a few of its cycles once the
+  // clock runs, long before the lanes can align on new training, so it never
+  // meets lanes that aligned after the request left.
+  realtime halt_sent_time;
+  realtime aligned_time;
+  logic    aligned_previous;
+
+  always @(posedge control_clk)
+    if (!control_rst && halt_waiting && halt_ready) halt_sent_time <= $realtime;
+
+  always @(posedge word_clk) begin
+    aligned_previous <= aligned;
+    if (aligned && !aligned_previous) aligned_time <= $realtime;
+    if (!word_rst && word_halt && aligned && aligned_time > halt_sent_time)
+      $error("link_rx: halt request reached lanes that aligned after it was sent");
+  end
 `endif
 
   // Leave these outputs open. The delay limit flag is not needed because
@@ -438,6 +458,38 @@ module link_rx #(
     .source_clk(control_clk), .source_rst(control_rst), .source_pulse(control_clock_lost),
     .destination_clk(word_clk), .destination_rst(word_rst),
     .destination_pulse(word_clock_lost)
+  );
+
+  // Send a retrain request or a packet sent with no credit to the framer,
+  // which takes the lanes back to training. The request waits while the word
+  // clock is absent, so a second one is kept here instead of toggling it
+  // back. The hold clears both, so no request crosses a receive reset.
+  logic halt_waiting;
+  logic halt_ready;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic halt_done;
+  logic halt_response;
+  logic halt_timed_out;
+  logic halt_seen_data;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always_ff @(posedge control_clk) begin
+    if (control_rst)       halt_waiting <= 1'b0;
+    else if (halt_request) halt_waiting <= 1'b1;
+    else if (halt_ready)   halt_waiting <= 1'b0;
+  end
+
+  toggle_handshake #(
+    .REQUEST_WIDTH(1), .RESPONSE_WIDTH(1)
+  ) halt_crossing (
+    .source_clk(control_clk), .source_rst(control_rst),
+    .source_request(halt_waiting), .source_request_data(1'b0),
+    .source_ready(halt_ready), .source_done(halt_done),
+    .source_response_data(halt_response), .source_timed_out(halt_timed_out),
+    .destination_clk(word_clk), .destination_rst(word_rst),
+    .destination_request(word_halt), .destination_request_data(halt_seen_data),
+    .destination_response_data(1'b0)
   );
 
   // Gather the snapshot a cycle early, so that the lanes, framer and parser

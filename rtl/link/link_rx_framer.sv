@@ -13,6 +13,7 @@ module link_rx_framer (
   input  logic [47:0] word_next,
   input  logic        header_error,
   input  logic        halt,
+  input  logic        control_halt,
   input  logic        clock_lost,
 
   output logic        retrain,
@@ -22,6 +23,7 @@ module link_rx_framer (
   output logic [47:0] out_word_next,
   output logic        flush,
   output logic        flush_clock_lost,
+  output logic        flush_quiet,
   output logic        link_up,
   output logic [15:0] host_job
 );
@@ -59,13 +61,18 @@ module link_rx_framer (
   // lost clock once framed. Each loss sends the lanes back to training with a
   // flush, which raises the event that asks the host to retrain. A packet
   // that the parser halts on has raised its own event, so the lanes go back
-  // to training without a flush. The marker position is flagged a cycle
-  // ahead (position_zero).
+  // to training without a flush. A halt from the control domain (a retrain
+  // request or a packet sent with no credit) has its status record there, so
+  // its flush closes the open packet without an event. That halt is ignored
+  // while the lanes wait for a marker, since the host trains then anyway,
+  // and while the domain is held for its reset. The marker position is
+  // flagged a cycle ahead (position_zero).
   always_ff @(posedge clk) begin
     retrain          <= 1'b0;
     out_valid        <= 1'b0;
     flush            <= 1'b0;
     flush_clock_lost <= clock_lost && !rst;
+    flush_quiet      <= 1'b0;
     link_up          <= 1'b0;
     out_word         <= word_late;
     if (rst) begin
@@ -79,6 +86,11 @@ module link_rx_framer (
     end else if (halt && state == FRAMED) begin
       state   <= HUNT;
       retrain <= 1'b1;
+    end else if (control_halt && !hold && state != HUNT) begin
+      state       <= HUNT;
+      retrain     <= 1'b1;
+      flush       <= 1'b1;
+      flush_quiet <= 1'b1;
     end else begin
       position      <= position + 12'd1;
       position_zero <= &position;

@@ -17,6 +17,7 @@ module link_rx_parser #(
   input  logic                  flush,
   input  logic                  link_up,
   input  logic                  clock_lost,
+  input  logic                  quiet,
   input  logic [15:0]           host_job,
   output logic                  header_error,
   output logic                  halt,
@@ -85,6 +86,7 @@ module link_rx_parser #(
   logic        word_flush;
   logic        word_link_up;
   logic        word_clock_lost;
+  logic        word_quiet;
   logic        parse_valid;
   logic [1:0]  parse_kind;
   logic [47:0] parse_data;
@@ -286,6 +288,7 @@ module link_rx_parser #(
     word_flush      <= flush && !rst;
     word_link_up    <= link_up && !rst;
     word_clock_lost <= clock_lost;
+    word_quiet      <= quiet;
     crc_good        <= high_zero && (in_payload ? payload_match : check_match);
     sequence_ok     <= word_restart ? middle_zero : in_word[31:16] == expected_sequence;
   end
@@ -422,7 +425,7 @@ module link_rx_parser #(
       dropping       <= 1'b0;
       group_first    <= 1'b0;
     end else if (word_flush) begin
-      // close a packet cut short
+      // close a packet cut short, and raise no event for a quiet flush
       if (state != IDLE && state != HALTED && header_written) begin
         parse_valid <= 1'b1;
         parse_kind  <= RXQ_END;
@@ -430,7 +433,7 @@ module link_rx_parser #(
       state       <= IDLE;
       in_payload  <= 1'b0;
       in_check    <= 1'b0;
-      raise_cause <= word_clock_lost ? CAUSE_CLOCK_LOST : CAUSE_FRAMING_LOST;
+      raise_cause <= word_quiet ? 8'd0 : word_clock_lost ? CAUSE_CLOCK_LOST : CAUSE_FRAMING_LOST;
     end else if (word_link_up) begin
       raise_cause <= CAUSE_LINK_UP;
       state       <= IDLE;

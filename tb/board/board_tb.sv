@@ -60,6 +60,7 @@ module board_tb;
   logic         rx_control_rst;
   logic         rx_control_board_rst;
   logic [2:0]   rx_status = 3'b000;
+  logic         rx_halt_request;
   logic         rx_event_valid = 1'b0;
   logic         rx_event_ready;
   logic [7:0]   rx_event_cause = '0;
@@ -121,6 +122,7 @@ module board_tb;
     .rx_control_rst      (rx_control_rst),
     .rx_control_board_rst(rx_control_board_rst),
     .rx_status           (rx_status),
+    .rx_halt_request     (rx_halt_request),
     .rx_event_valid      (rx_event_valid),
     .rx_event_ready      (rx_event_ready),
     .rx_event_cause      (rx_event_cause),
@@ -967,14 +969,22 @@ module board_tb;
     write_register(16'h014, 32'h1);
   endtask
 
+  // halt requests to the receiver, one per retrain request or credit violation
+  int halt_requests = 0;
+
+  always @(posedge control_clk)
+    if (rx_halt_request) halt_requests++;
+
   task automatic scenario_retrain;
     int runs_before;
     int start;
+    int halts_before;
     logic [31:0] value;
     bit seen;
     $display("scenario: retrain request");
     runs_before = training_runs.size();
     start = records.size();
+    halts_before = halt_requests;
     write_register(16'h008, 32'h3);
     read_register(16'h008, value);
     wait_time(30);
@@ -987,6 +997,8 @@ module board_tb;
     check(training_runs.size() == runs_before + 1 && training_runs[$] == 2048,
           "transmitter trains 2,048 bytes after the request");
     expect_register(16'h008, 32'h1, "CONTROL retrain bit clears");
+    check(halt_requests == halts_before + 1,
+          $sformatf("one halt request to the receiver for the retrain request (%0d)", halt_requests - halts_before));
     write_register(16'h014, 32'h1);
     host_trains();
   endtask
@@ -1333,6 +1345,7 @@ module board_tb;
     int found_picture;
     int found_violation;
     logic [31:0] framing_before;
+    int halts_before;
     bit met;
     $display("scenario: refused picture and credit violation");
     start = records.size();
@@ -1343,6 +1356,7 @@ module board_tb;
     rx_last_job = 16'h2101;
     rx_host_job = 16'h2140;
     read_register(16'h030, framing_before);
+    halts_before = halt_requests;
     wait_time(2);
     @(posedge core_clk);
     core_credit_violation <= 1'b1;
@@ -1368,6 +1382,8 @@ module board_tb;
     check(found_violation == 1, $sformatf("one status record of cause 2 (%0d)", found_violation));
     expect_register(16'h044, 32'd1, "PICTURES_REFUSED");
     expect_register(16'h030, framing_before + 32'd1, "FRAMING_LOSSES counts the credit violation");
+    check(halt_requests == halts_before + 1,
+          $sformatf("one halt request to the receiver for the credit violation (%0d)", halt_requests - halts_before));
 
     // A receiver framing loss in the control cycle that takes a violation
     // is counted as well, so both events add one.

@@ -56,7 +56,7 @@ module link_rx_unit #(
     .core_clk(core_clk), .queue_rst(queue_rst),
     .rxq_valid(rxq_valid), .rxq_ready(rxq_ready), .rxq_entry(rxq_entry),
     .control_clk(control_clk), .control_rst(control_rst), .control_board_rst(control_board_rst),
-    .rx_status(rx_status), .event_valid(event_valid), .event_ready(settings[11]),
+    .rx_status(rx_status), .halt_request(settings[3]), .event_valid(event_valid), .event_ready(settings[11]),
     .event_cause(event_cause), .event_last_job(event_last_job), .event_host_job(event_host_job),
     .last_job(last_job), .host_job(host_job), .snapshot_timed_out(snapshot_timed_out),
     .lane_offset(lane_offset), .lane_word_delay(lane_word_delay), .lane_delay(lane_delay),
