@@ -410,19 +410,23 @@ module link_rx #(
 
   // A halt request reaches the word side within a few of its cycles once the
   // clock runs, long before the lanes can align on new training, so it never
-  // meets lanes that aligned after the request left.
+  // meets lanes that aligned after it was made. The time kept is that of the
+  // latest request that the crossing carries.
+  realtime halt_asked_time;
   realtime halt_sent_time;
   realtime aligned_time;
   logic    aligned_previous;
 
-  always @(posedge control_clk)
-    if (!control_rst && halt_waiting && halt_ready) halt_sent_time <= $realtime;
+  always @(posedge control_clk) begin
+    if (halt_request)                halt_asked_time <= $realtime;
+    if (halt_waiting && halt_ready) halt_sent_time  <= halt_asked_time;
+  end
 
   always @(posedge word_clk) begin
     aligned_previous <= aligned;
     if (aligned && !aligned_previous) aligned_time <= $realtime;
-    if (!word_rst && word_halt && aligned && aligned_time > halt_sent_time)
-      $error("link_rx: halt request reached lanes that aligned after it was sent");
+    if (!word_rst && !word_hold && word_halt && aligned && aligned_time > halt_sent_time)
+      $error("link_rx: halt request reached lanes that aligned after it was made");
   end
 `endif
 

@@ -40,6 +40,7 @@ module link_rx_tb #(
   logic                  control_clk = 1'b0;
   logic                  control_rst;
   logic [2:0]            rx_status;
+  logic                  halt_request = 1'b0;
   logic                  event_valid;
   logic [7:0]            event_cause;
   logic [15:0]           event_last_job;
@@ -76,7 +77,8 @@ module link_rx_tb #(
     .core_clk(core_clk), .queue_rst(queue_rst),
     .rxq_valid(rxq_valid), .rxq_ready(rxq_ready), .rxq_entry(rxq_entry),
     .control_clk(control_clk), .control_rst(control_rst),
-    .control_board_rst(control_board_rst), .rx_status(rx_status), .event_valid(event_valid), .event_ready(1'b1),
+    .control_board_rst(control_board_rst), .rx_status(rx_status), .halt_request(halt_request),
+    .event_valid(event_valid), .event_ready(1'b1),
     .event_cause(event_cause), .event_last_job(event_last_job), .event_host_job(event_host_job),
     .replay_valid(replay_valid), .replay_first(replay_first), .last_job(last_job), .host_job(host_job), .snapshot_timed_out(snapshot_timed_out),
     .lane_offset(lane_offset), .lane_word_delay(lane_word_delay), .lane_delay(lane_delay),
@@ -420,6 +422,12 @@ module link_rx_tb #(
     receiver       = RX_LOST;
   endtask
 
+  // one control cycle of a retrain request or a credit violation
+  task automatic pulse_halt();
+    @(posedge control_clk) halt_request <= 1'b1;
+    @(posedge control_clk) halt_request <= 1'b0;
+  endtask
+
   task automatic wait_framed(input string what);
     longint limit;
     limit = words_sent + 3 * MARKER_GAP;
@@ -741,6 +749,31 @@ module link_rx_tb #(
     retrain_host();
     wait_framed("relock after a group out of order");
 
+    // The words in flight may still arrive, then the packet ends bad, and
+    // no event follows, because the control side reports the halt itself.
+    $display("-- halt request from the control domain in mid-packet");
+    wait (since_marker == 200);
+    send_random(PKT_CTU, 3416, 1'b0);
+    wait (pending.size() < 2000);
+    pulse_halt();
+    receiver = RX_LOST;
+    for (int i = 0; i < 40 && i < expected.size(); i++) begin
+      expected[expected.size() - 1 - i].optional = 1'b1;
+      expected[expected.size() - 1 - i].any_value = 1'b1;
+    end
+    expected.push_back('{RXQ_PAYLOAD, 48'd0, 1'b1, 1'b1, 1'b1});
+    expect_entry(RXQ_END, 48'd0);
+    in_packet = 1'b0;
+    #(400 * UNIT);
+    check(rx_status == 3'b001, $sformatf("status %b, lanes back in training after a halt request", rx_status));
+    wait_sent();
+    finish_scenario("halt request");
+    pulse_halt();
+    #(400 * UNIT);
+    check(rx_status == 3'b001, $sformatf("status %b, a halt request ignored while the lanes train", rx_status));
+    retrain_host();
+    wait_framed("relock after a halt request");
+
     $display("-- lane delay load during traffic");
     send_mix(2);
     -> delay_test;
@@ -842,6 +875,9 @@ module link_rx_tb #(
     expect_event(CAUSE_CLOCK_LOST, 1'b0);
     #(2_000_000);
     load_delay(2, 5);
+    // Two halt requests while the clock is away end nothing new when it returns.
+    pulse_halt();
+    pulse_halt();
     #(22_000_000);
     check(delay_busy && delay_timed_out, "delay load waits and times out without the word clock");
     check(taps_are(5, 3), "no tap moves without the word clock");
