@@ -343,14 +343,13 @@ epoch's first picture start come back ``LINK_LOSS``. Jobs that were lost or whos
 was lost come back flagged ``LINK_LOSS``, and a CTU cut short by the loss is
 freed only after those results.
 
-A retrain request through ``CONTROL`` and a packet sent with no credit leave
-the receiver framed, so your training ends the framing. The board reports that
-with a status record of cause 2, counted in ``FRAMING_LOSSES``, or of cause 3,
-counted in ``CRC_ERRORS``, when the training ends a packet that you cut short,
-and the relock that follows is counted in ``RELOCKS``. After a retrain request
-this record waits behind the result link's 2,048 bytes of training, so it
-reaches you about when your own training ends. If it arrives after your
-marker, the training that it asks for costs the framing once more (cause 2).
+A retrain request through ``CONTROL`` also sends the receiver back to
+training at once, and so does a packet sent with no credit once core control
+reads it (see Refused packets). Neither draws a status record besides its own
+(cause 5 or cause 2), so your training is never parsed as packets. The packet
+that the receiver is taking then is dropped, and so is every later one until
+you have trained. A request that reaches the receiver while it is down and
+has not yet seen your first marker changes nothing.
 
 The board notices a stopped forwarded clock when no clock edge has been seen
 for 500 control cycles (10 µs). From then on it does not wait for the clock
@@ -388,12 +387,14 @@ sends a link status record, counts the refusal and asks for a retrain.
    * - Column group or CTU samples sent with no credit
      - 2
      - ``FRAMING_LOSSES``
-     - Later packets are taken until you retrain.
+     - The receiver goes back to training when core control reads the
+       packet, which can be up to 1,024 link words after it arrived. Packets
+       that arrived before then are taken, and the rest are dropped until
+       training.
    * - Picture start with a width below 128
      - 6
      - ``PICTURES_REFUSED``
      - Every later packet is dropped until training, as after a CRC error.
-       The board keeps the previous picture's width and mode.
 
 After a refused picture start the jobs that you sent behind it come back
 ``LINK_LOSS``. Once you have trained, send a picture start of an allowed
@@ -687,12 +688,12 @@ can see when a transfer was lost. A select with no clock edge is not counted.
      - ``CRC_ERRORS``
      - RO
      - 0
-     - Packets dropped for a bad CRC
+     - Packets that the receiver handled as CRC errors (status cause 3)
    * - 0x030
      - ``FRAMING_LOSSES``
      - RO
      - 0
-     - Framing losses and packets sent with no credit
+     - Framing losses and packets sent with no credit, one count each
    * - 0x034
      - ``CLOCK_LOSSES``
      - RO
@@ -702,8 +703,9 @@ can see when a transfer was lost. A select with no clock edge is not counted.
      - ``RELOCKS``
      - RO
      - 0
-     - Relocks completed after a clock loss, a framing loss or a CRC error,
-       not after a domain reset or a retrain request
+     - Relocks completed after a clock loss, a framing loss, a packet sent
+       with no credit, a CRC error or a refused picture start, not after a
+       domain reset or a retrain request
    * - 0x03C
      - ``PORT_BUSY``
      - RO
@@ -827,7 +829,7 @@ cannot change meanwhile.
    * - ``CRC_ERRORS``, ``FRAMING_LOSSES``, ``CLOCK_LOSSES``, ``RELOCKS``,
        ``PICTURES_REFUSED``
      - Control, from receiver events, and from core control's credit
-       violations for ``FRAMING_LOSSES``
+       violations for ``FRAMING_LOSSES`` and ``RELOCKS``
      - Kept. An event that the receiver raised before its reset is still
        counted.
    * - ``SPI_ERRORS``
@@ -857,7 +859,8 @@ Where requests meet
    * - Column group or CTU sent with no credit
      - The packet is dropped, counted as a framing loss and reported with a
        link status record of cause 2, whose job numbers are at most 1 µs old
-       (see the link status record). The host must retrain.
+       (see the link status record). The receiver goes back to training and
+       the host must retrain.
    * - Picture start with a width below 128
      - The packet is dropped, counted in ``PICTURES_REFUSED`` and reported
        with a link status record of cause 6. Every later packet is dropped

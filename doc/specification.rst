@@ -703,13 +703,25 @@ is framed after two markers 4,096 words apart. Until then a word that is
 neither a marker nor the same nibble on every lane (as training and idle
 words are) is a framing loss, and so is a second marker missing at its
 position. Once framed, a missing marker at its position is a framing loss.
-A loss of the forwarded clock, a framing loss, a CRC error or a refused
-picture start returns the receiver to the first stage. A CRC error and a
-refused picture start do so at once, without waiting for a marker, so your
-training is never parsed as packets. A retrain request through ``CONTROL``
-and a packet sent with no credit leave the receiver framed until your
-training reaches it, as the BCW search board interface document describes
-(Loss and relock).
+A loss of the forwarded clock, a framing loss, a CRC error, a refused
+picture start, a retrain request through ``CONTROL`` or a packet sent with no
+credit returns the receiver to the first stage. All but the first two do so
+at once, without waiting for a marker, so your training is never parsed as
+packets.
+
+The retrain request and the packet sent with no credit are found outside
+the receive word domain, and the control domain sends their status record.
+It hands each to the framer through a request and acknowledge toggle
+(`Clock crossings`_), and the framer closes the packet in progress as bad
+and raises no event. A request that reaches the framer before your first
+marker after a loss changes nothing. The toggle's control side is one of the
+far sides of the word domain (`Resets`_), so no request outlives a receive
+reset, and the framer ignores the halt while the domain is held, because the
+hold returns that side's toggle to 0 and the word side can take the change
+for a request. A request made while the forwarded clock is absent waits in the
+toggle and reaches the framer within four word clocks of the clock's return,
+long before the lanes can align on new training, so it cannot end a framing
+that began after it. The testbenches check this at every request.
 
 Packets are parsed by ``LENGTH`` and checked by their CRC word. A header
 whose ``TYPE`` is unknown, whose ``LENGTH`` does not fit its ``TYPE`` or whose
@@ -1028,16 +1040,16 @@ transmit domain that waits more than 1,024 control cycles (about 20 µs)
 resets that domain automatically.
 
 The far sides of the receive word domain (the receive queue's read side,
-the snapshot and clock-loss crossings and the clock watch) leave reset only
-after the word side has reported leaving its own, after a receive or core
-reset as after the board reset. While the forwarded clock is absent the
-word side keeps its old state, so nothing of it is read meanwhile. After the
-board reset, the event crossing's read side and the control side of the
-lane delay crossing likewise wait until the word side has left its board
-reset, and a lane delay load shows as in progress until then. The clock
-watch counts an edge only between two samples taken after its own reset, so
-a reset taken with the clock absent reports no clock loss until the clock
-has returned and stopped again.
+the snapshot, clock-loss and halt crossings and the clock watch) leave
+reset only after the word side has reported leaving its own, after a
+receive or core reset as after the board reset. While the forwarded clock
+is absent the word side keeps its old state, so nothing of it is read
+meanwhile. After the board reset, the event crossing's read side and the
+control side of the lane delay crossing likewise wait until the word side
+has left its board reset, and a lane delay load shows as in progress until
+then. The clock watch counts an edge only between two samples taken after
+its own reset, so a reset taken with the clock absent reports no clock loss
+until the clock has returned and stopped again.
 
 .. list-table::
    :header-rows: 1
@@ -1151,9 +1163,16 @@ Clock crossings
      - Value at most 2 µs old when read
    * - Control
      - Receive word
-     - Lane delays, retrain
+     - Lane delays
      - Request and acknowledge toggle with a timeout
      - Timeout 20 µs when the receive clock is absent
+   * - Control
+     - Receive word
+     - Forwarded-clock loss, halt after a retrain request or a packet sent
+       with no credit
+     - Toggle pulse for the loss, request and acknowledge toggle for the
+       halt, control sides reset by the hold
+     - Seen within four word clocks of the clock's return
    * - Receive word
      - Control
      - Clock activity, link events, replay requests

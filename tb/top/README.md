@@ -135,8 +135,8 @@ Scenarios drive the sequence numbers and replays through these members of `HostL
 | Scenario | What happens | What must follow |
 |---|---|---|
 | `stalls` | Long idle stretches on the host link and two 30 us stops of the core through CONTROL | Every result exact |
-| `crc_group` | One sample of a list 0 column group is corrupted after its CRC was computed | A status record within 40 us, a retrain, and a job that reads the sample flagged if it was sent before the resume |
-| `lost_status` | As `crc_group`, and the status record is dropped | A retrain request within 60 us of the dropped record |
+| `crc_group` | One sample of a list 0 column group is corrupted after its CRC was computed | A status record within 40 us, a retrain, a job that reads the sample flagged if it was sent before the resume, and RELOCKS 1 |
+| `lost_status` | As `crc_group`, and the status record is dropped | A retrain request within 60 us of the dropped record, and RELOCKS 1 |
 | `lost_jobs` | The second job packet is dropped, its sequence number and job numbers used up | A status record within 40 us, its jobs flagged LINK_LOSS with zero vectors |
 | `clock_stop` | The forwarded clock stops for 100 us | Link up within 2 ms of the restart, CLOCK_LOSSES and RELOCKS counted |
 | `clock_stop_jobs` | The forwarded clock stops for 50 us inside the last job packet of a CTU | The cut job's LINK_LOSS result before the credit that frees its CTU |
@@ -144,7 +144,7 @@ Scenarios drive the sequence numbers and replays through these members of `HostL
 | `drop_credit` | The credit record that frees the last CTU is ignored | The totals repaired within 9 us |
 | `reset_receive`, `reset_transmit`, `reset_core` | DOMAIN_RESET of one domain in mid-traffic, with SPI reads across the release | Jobs caught by the reset flagged or exact, later jobs exact |
 | `param_commit` | The most used parameter set is rewritten and committed while its jobs run | Each job matches the old or the new set, the new one once it was sent after the commit |
-| `credit_violation` | On `ctu_order`, list 0's group 18 is sent while 18 groups are held | A cause-2 status record whose last good job and marker number are no older than the packets sent 1.5 us before the group's header, and a retrain |
+| `credit_violation` | On `ctu_order`, list 0's group 18 is sent while 18 groups are held | A cause-2 status record whose last good job and marker number are no older than the packets sent 1.5 us before the group's header, a retrain, FRAMING_LOSSES 1, CRC_ERRORS 0 and RELOCKS 1 |
 | `clock_loss_held` | The second job packet is dropped, the host sends idle words until the next marker carries its jobs, and the forwarded clock stops for 2.5 ms | Every dropped job LINK_LOSS within 2 ms of the stop and before the clock returns |
 | `reset_transmit_end` | Eleven transmit resets, each aimed at the end of a result record by the timing of the last SCLK edge of the DOMAIN_RESET write. A record that starts too soon to keep that edge's low phase at half an SPI period is passed over for the next one | At least two within two word clocks of a record's end, no result twice without a replay request, RESULTS_SENT one per job |
 | `result_replay` | The 40th result record is spoiled on the result lanes | Its number found missing, a replay request within 123 us of its first byte, the result back and RESULTS_RESENT counted |
@@ -157,14 +157,14 @@ Scenarios drive the sequence numbers and replays through these members of `HostL
 | `reset_board_power_up` | Every register and memory starts at all ones, and the host's forwarded clock stays idle from power-up until 200 us after the power-up reset | As `reset_board_clock_stopped`, for the whole run |
 | `clock_watch_reset` | In mid-stream the forwarded clock stops, DOMAIN_RESET bit 0 is written 25 us later, and the clock returns 30 us after the write | As `reset_receive_clock_away`, and one cause-1 record and CLOCK_LOSSES 1 for the one loss, read before the clock returns and at the end |
 | `clock_watch_board` | As `reset_board_clock_stopped`, with rst_n low 15 us into the stop, after the loss was reported. Later in the new stream the clock stops again for 50 us | As `reset_board_clock_stopped`, no cause-1 record between the board reset and the second stop, and one cause-1 record and CLOCK_LOSSES 1 for the second stop |
-| `relock_crc_error` | With no lane skew, one bit in bits 31:0 of the CRC word of the first jobs packet after the first result is flipped. The CRC word leaves 700 link words before a marker, so that the marker falls about 4.2 us into the host's training. The host trains again on every status record | Link up and a new credit epoch within 2 ms of the packet, link up or a status record within 100 us of the end of every training, every job returned once, CRC_ERRORS 1 and FRAMING_LOSSES 0 |
-| `relock_marker_error` | After the first result the host leaves one marker out. Its second marker after the training that follows has one bit wrong in bits 31:0, and every later marker is good | Link up and a new credit epoch within 2 ms of the left-out marker, link up or a status record within 100 us of the end of every training, every job returned once, CRC_ERRORS 0 and FRAMING_LOSSES at least 1 |
-| `relock_retrain_request` | Once the host has sent every job, with results still owed, CONTROL bit 1 is written, so the host's training meets a framed receiver between packets | Link up and a new credit epoch within 2 ms of the write, link up or a status record within 100 us of the end of every training, every job returned once |
+| `relock_crc_error` | With no lane skew, one bit in bits 31:0 of the CRC word of the first jobs packet after the first result is flipped. The CRC word leaves 700 link words before a marker, so that the marker falls about 4.2 us into the host's training. The host trains again on every status record | Link up and a new credit epoch within 2 ms of the packet, link up or a status record within 100 us of the end of every training, every job returned once, CRC_ERRORS 1, FRAMING_LOSSES 0 and RELOCKS 1 |
+| `relock_marker_error` | After the first result the host leaves one marker out. Its second marker after the training that follows has one bit wrong in bits 31:0, and every later marker is good | Link up and a new credit epoch within 2 ms of the left-out marker, link up or a status record within 100 us of the end of every training, every job returned once, CRC_ERRORS 0, FRAMING_LOSSES at least 1 and RELOCKS 1 |
+| `relock_retrain_request` | Once the host has sent every job, with results still owed, CONTROL bit 1 is written, so the host's training meets a framed receiver between packets | Link up and a new credit epoch within 2 ms of the write, link up or a status record within 100 us of the end of every training, every job returned once, CRC_ERRORS, FRAMING_LOSSES and RELOCKS 0 |
 | `picture_start_crc` | `picture_switch_ld`, low delay, follows `picture_switch_ra`, random access. The second picture start goes out with one bit of its CRC word flipped, and the host retrains and resumes with that picture's start and first CTU as the interface says | A cause-3 status record, a retrain, and every job of the second picture as the model gives it |
 | `picture_start_missed` | As `picture_start_crc`, but the host resumes without the picture start | Every job of the second picture flagged `LINK_LOSS`, none searched with the first picture's mode |
 | `group_order` | The fourth column group goes out numbered one above the next expected, under a good CRC. The host holds its retraining and sends on up to the CTU end | A cause-3 status record within 40 us, `CRC_ERRORS` 1, the jobs sent behind the group never received (`LINK_LOSS` with zero vectors, left out of `JOBS_RECEIVED` and of the status records' last good job), a retrain and every job answered once |
 | `status_interrupt` | After the last result, `IRQ_STATUS` is cleared and a replay request names the number 9 above the next new one. `IRQ_STATUS` is cleared again, and the forwarded clock stops until the board repeats its retrain request | `IRQ_STATUS` bit 0 set 3 us after the cause-7 record, the cause-1 record and the repeated cause-5 record, and clear after each clearing write |
-| `credit_violation_held` | As `credit_violation`, and the host holds its retraining, sending only markers and idle words, until it has read `FRAMING_LOSSES` 4 us after the cause-2 record | `FRAMING_LOSSES` 1 at that read, and a retrain |
+| `credit_violation_held` | As `credit_violation`, and the host holds its retraining, sending only markers and idle words, until it has read `FRAMING_LOSSES` 4 us after the cause-2 record | `FRAMING_LOSSES` 1 at that read and at the end, CRC_ERRORS 0, RELOCKS 1, and a retrain |
 
 The first twelve scenarios of the table run on `mixed_random_ra`. `credit_violation`, `credit_violation_held` and
 `ctu_overtake` run on `ctu_order`, whose host waits for a ring slot, `replay_draining` on `page_contention`, whose large
