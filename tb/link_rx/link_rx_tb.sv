@@ -422,6 +422,17 @@ module link_rx_tb #(
     receiver       = RX_LOST;
   endtask
 
+  // let the last words expected and any words after them arrive or not,
+  // then a bad end
+  function automatic void expect_cut_packet(input int in_flight);
+    for (int i = 0; i < in_flight && i < expected.size(); i++) begin
+      expected[expected.size() - 1 - i].optional = 1'b1;
+      expected[expected.size() - 1 - i].any_value = 1'b1;
+    end
+    expected.push_back('{RXQ_PAYLOAD, 48'd0, 1'b1, 1'b1, 1'b1});
+    expect_entry(RXQ_END, 48'd0);
+  endfunction
+
   // one control cycle of a retrain request or a credit violation
   task automatic pulse_halt();
     @(posedge control_clk) halt_request <= 1'b1;
@@ -757,12 +768,7 @@ module link_rx_tb #(
     wait (pending.size() < 2000);
     pulse_halt();
     receiver = RX_LOST;
-    for (int i = 0; i < 40 && i < expected.size(); i++) begin
-      expected[expected.size() - 1 - i].optional = 1'b1;
-      expected[expected.size() - 1 - i].any_value = 1'b1;
-    end
-    expected.push_back('{RXQ_PAYLOAD, 48'd0, 1'b1, 1'b1, 1'b1});
-    expect_entry(RXQ_END, 48'd0);
+    expect_cut_packet(40);
     in_packet = 1'b0;
     #(400 * UNIT);
     check(rx_status == 3'b001, $sformatf("status %b, lanes back in training after a halt request", rx_status));
@@ -865,12 +871,7 @@ module link_rx_tb #(
     // control side closes the packet in the queue 10 us into the silence.
     // The words held in the stopped receiver and the receiver's own end are
     // dropped when the clock returns, and only its event follows.
-    for (int i = 0; i < 24 && i < expected.size(); i++) begin
-      expected[expected.size() - 1 - i].optional = 1'b1;
-      expected[expected.size() - 1 - i].any_value = 1'b1;
-    end
-    expected.push_back('{RXQ_PAYLOAD, 48'd0, 1'b1, 1'b1, 1'b1});
-    expect_entry(RXQ_END, 48'd0);
+    expect_cut_packet(24);
     expect_event(CAUSE_CLOCK_LOST, 1'b1);
     expect_event(CAUSE_CLOCK_LOST, 1'b0);
     #(2_000_000);
