@@ -719,7 +719,7 @@ far sides of the word domain (`Resets`_), so no request outlives a receive
 reset, and the framer ignores the halt while the domain is held, because the
 hold returns that side's toggle to 0 and the word side can take the change
 for a request. A request made while the forwarded clock is absent waits in the
-toggle and reaches the framer within four word clocks of the clock's return,
+toggle and reaches the framer within five word clocks of the clock's return,
 long before the lanes can align on new training, so it cannot end a framing
 that began after it. The testbenches check this at every request.
 
@@ -1172,7 +1172,7 @@ Clock crossings
        with no credit
      - Toggle pulse for the loss, request and acknowledge toggle for the
        halt, control sides reset by the hold
-     - Seen within four word clocks of the clock's return
+     - Seen within five word clocks of the clock's return
    * - Receive word
      - Control
      - Clock activity, link events, replay requests

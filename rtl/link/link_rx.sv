@@ -102,6 +102,7 @@ module link_rx #(
   logic                   halt;
   logic                   word_clock_lost;
   logic                   word_halt;
+  logic                   framer_halt;
   logic                   flush_quiet;
 
   logic                   queue_valid;
@@ -173,7 +174,7 @@ module link_rx #(
   link_rx_framer framer (
     .clk(word_clk), .rst(word_rst), .board_rst(word_board_rst), .hold(word_hold),
     .aligned(aligned), .uniform(uniform), .word(lane_word), .word_next(lane_word_next),
-    .header_error(header_error), .halt(halt), .control_halt(word_halt), .clock_lost(word_clock_lost),
+    .header_error(header_error), .halt(halt), .control_halt(framer_halt), .clock_lost(word_clock_lost),
     .retrain(retrain), .framed(framed), .out_valid(framed_valid), .out_word(framed_word),
     .out_word_next(framed_word_next),
     .flush(flush), .flush_clock_lost(flush_clock_lost), .flush_quiet(flush_quiet), .link_up(link_up),
@@ -425,7 +426,7 @@ module link_rx #(
   always @(posedge word_clk) begin
     aligned_previous <= aligned;
     if (aligned && !aligned_previous) aligned_time <= $realtime;
-    if (!word_rst && !word_hold && word_halt && aligned && aligned_time > halt_sent_time)
+    if (!word_rst && !word_hold && framer_halt && aligned && aligned_time > halt_sent_time)
       $error("link_rx: halt request reached lanes that aligned after it was made");
   end
 `endif
@@ -495,6 +496,10 @@ module link_rx #(
     .destination_request(word_halt), .destination_request_data(halt_seen_data),
     .destination_response_data(1'b0)
   );
+
+  // Register the request once more, so that the framer reads it from a flop
+  // and not behind the word reset's gate.
+  always_ff @(posedge word_clk) framer_halt <= word_halt;
 
   // Gather the snapshot a cycle early, so that the lanes, framer and parser
   // need not sit next to the crossing.
