@@ -705,23 +705,23 @@ words are) is a framing loss, and so is a second marker missing at its
 position. Once framed, a missing marker at its position is a framing loss.
 A loss of the forwarded clock, a framing loss, a CRC error, a refused
 picture start, a retrain request through ``CONTROL`` or a packet sent with no
-credit returns the receiver to the first stage. All but the first two do so
-at once, without waiting for a marker, so your training is never parsed as
+credit returns the receiver to the first stage. The last four do so at
+once, without waiting for a marker, so your training is never parsed as
 packets.
 
-The retrain request and the packet sent with no credit are found outside
-the receive word domain, and the control domain sends their status record.
-It hands each to the framer through a request and acknowledge toggle
+The retrain request and the packet sent with no credit are found outside the
+receive word domain, and the control domain sends their status record. It
+hands each to the framer through a request and acknowledge toggle
 (`Clock crossings`_), and the framer closes the packet in progress as bad
-and raises no event. A request that reaches the framer before your first
-marker after a loss changes nothing. The toggle's control side is one of the
-far sides of the word domain (`Resets`_), so no request outlives a receive
-reset, and the framer ignores the halt while the domain is held, because the
-hold returns that side's toggle to 0 and the word side can take the change
-for a request. A request made while the forwarded clock is absent waits in the
-toggle and reaches the framer within five word clocks of the clock's return,
-long before the lanes can align on new training, so it cannot end a framing
-that began after it. The testbenches check this at every request.
+and raises no event. A request that reaches the framer while it hunts for your first
+marker changes nothing. The toggle's control side is one of the far sides of
+the word domain (`Resets`_), so no request outlives a receive reset, and the
+framer ignores the halt while the domain is held, because the hold returns
+that side's toggle to 0 and the word side can take the change for a request.
+A request made while the forwarded clock is absent waits in the toggle and
+reaches the framer within five word clocks of the clock's return, long
+before the lanes can align on new training, so it cannot end a framing that
+began after it. The testbenches check this at every request.
 
 Packets are parsed by ``LENGTH`` and checked by their CRC word. A header
 whose ``TYPE`` is unknown, whose ``LENGTH`` does not fit its ``TYPE`` or whose
