@@ -238,7 +238,8 @@ The routed report then bounds the delay of each crossing after placement.
      - Each other
      - Parameter commit, counter snapshots, status records, receive
        snapshot, replay requests (control to transmit word), clock loss
-       with its job numbers (control to core)
+       with its job numbers (control to core), halt after a retrain request
+       or a packet sent with no credit (control to receive word)
      - Request and acknowledge toggle (``toggle_handshake``), held data
        captured only under the handshake's own request
      - Toggle bits one destination period, held data two
