@@ -387,8 +387,8 @@ sends a link status record, counts the refusal and asks for a retrain.
    * - Column group or CTU samples sent with no credit
      - 2
      - ``FRAMING_LOSSES``
-     - The receiver goes back to training when core control reads the
-       packet, which can be up to 1,024 link words after it arrived. Packets
+     - The receiver goes back to training only when core control reads the
+       packet from the receive queue, which holds 1,024 link words. Packets
        that arrived before then are taken, and the rest are dropped until
        training.
    * - Picture start with a width below 128
