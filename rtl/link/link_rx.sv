@@ -101,6 +101,8 @@ module link_rx #(
   logic                   header_error;
   logic                   halt;
   logic                   word_clock_lost;
+  logic                   halt_waiting;
+  logic                   halt_ready;
   logic                   word_halt;
   logic                   framer_halt;
   logic                   flush_quiet;
@@ -469,9 +471,6 @@ module link_rx #(
   // which takes the lanes back to training. The request waits while the word
   // clock is absent, so a second one is kept here instead of toggling it
   // back. The hold clears both, so no request crosses a receive reset.
-  logic halt_waiting;
-  logic halt_ready;
-
   /* verilator lint_off UNUSEDSIGNAL */
   logic halt_done;
   logic halt_response;
