@@ -69,7 +69,9 @@ passes 90 and 94 checks, among them a halt in mid-packet (the packet ends bad, n
 the lanes train and while the clock is away, and the board bench (`make board-test`) passes 893 and 24 checks. Its new
 check of one halt per credit violation fails on a copy whose `rx_halt_request` leaves the violation out
 (`FAIL: one halt request to the receiver for the credit violation (0)`, 892 passed, 1 failed). `make unit` passes
-68,142 checks and `make lint` passes.
+68,142 checks and `make lint` passes. 450fe1a only moves two declarations ahead of the simulation check that reads
+them. On it `make lint`, the receiver bench (90 and 94 checks), the four-state run (`make icarus-test`, 0 errors) and
+`relock_retrain_request` and `credit_violation` at seed 3 pass.
 
 ## Size and timing
 
