@@ -159,7 +159,7 @@ Scenarios drive the sequence numbers and replays through these members of `HostL
 | `clock_watch_board` | As `reset_board_clock_stopped`, with rst_n low 15 us into the stop, after the loss was reported. Later in the new stream the clock stops again for 50 us | As `reset_board_clock_stopped`, no cause-1 record between the board reset and the second stop, and one cause-1 record and CLOCK_LOSSES 1 for the second stop |
 | `relock_crc_error` | With no lane skew, one bit in bits 31:0 of the CRC word of the first jobs packet after the first result is flipped. The CRC word leaves 700 link words before a marker, so that the marker falls about 4.2 us into the host's training. The host trains again on every status record | Link up and a new credit epoch within 2 ms of the packet, link up or a status record within 100 us of the end of every training, every job returned once, CRC_ERRORS 1, FRAMING_LOSSES 0 and RELOCKS 1 |
 | `relock_marker_error` | After the first result the host leaves one marker out. Its second marker after the training that follows has one bit wrong in bits 31:0, and every later marker is good | Link up and a new credit epoch within 2 ms of the left-out marker, link up or a status record within 100 us of the end of every training, every job returned once, CRC_ERRORS 0, FRAMING_LOSSES at least 1 and RELOCKS 1 |
-| `relock_retrain_request` | Once the host has sent every job, with results still owed, CONTROL bit 1 is written, so the host's training meets a framed receiver between packets | Link up and a new credit epoch within 2 ms of the write, link up or a status record within 100 us of the end of every training, every job returned once, CRC_ERRORS, FRAMING_LOSSES and RELOCKS 0 |
+| `relock_retrain_request` | Once the host has sent every job, with results still owed, CONTROL bit 1 is written while the receiver is framed between packets, and the host trains at once on the cause-5 record | Link up and a new credit epoch within 2 ms of the write, link up or a status record within 100 us of the end of every training, every job returned once, CRC_ERRORS, FRAMING_LOSSES and RELOCKS 0 |
 | `picture_start_crc` | `picture_switch_ld`, low delay, follows `picture_switch_ra`, random access. The second picture start goes out with one bit of its CRC word flipped, and the host retrains and resumes with that picture's start and first CTU as the interface says | A cause-3 status record, a retrain, and every job of the second picture as the model gives it |
 | `picture_start_missed` | As `picture_start_crc`, but the host resumes without the picture start | Every job of the second picture flagged `LINK_LOSS`, none searched with the first picture's mode |
 | `group_order` | The fourth column group goes out numbered one above the next expected, under a good CRC. The host holds its retraining and sends on up to the CTU end | A cause-3 status record within 40 us, `CRC_ERRORS` 1, the jobs sent behind the group never received (`LINK_LOSS` with zero vectors, left out of `JOBS_RECEIVED` and of the status records' last good job), a retrain and every job answered once |
