@@ -499,8 +499,9 @@ core control by up to the receive queue (1,024 link words, 6.8 µs at line
 rate), so bytes 3 and 4 can name a job sent after the refused packet, but
 never one sent after the record was requested. In the record of cause 5 that
 a receive or core reset causes, bytes 3 to 6 are undefined. A repeated record
-of cause 5 carries the numbers of the status record before it, or zeros if
-none was sent since the last board or transmit reset.
+of cause 5 and a record of cause 7 carry the numbers of the status record
+before them, or zeros if none was sent since the last board or transmit
+reset.
 
 .. list-table:: Credit record, type 0x03
    :header-rows: 1
@@ -524,7 +525,8 @@ none was sent since the last board or transmit reset.
      - Reserved, zero
 
 A credit record is sent whenever a total changes and at least every 1,024
-core clock cycles (8.5 µs), from the first link up after a board reset. After
+core clock cycles (8.5 µs), from the first link up after a board reset,
+except from a core reset until the first record of the new epoch. After
 power-up, records of epoch 0 with zero totals are also sent before it.
 
 Result sequence numbers and replay

@@ -923,8 +923,9 @@ record that asks you to retrain.
 
 When you receive the status record, stop sending packets, train for at
 least 2,048 words and send an alignment marker. The marker carries your
-last issued job number. Send nothing else until a credit record of the next
-epoch arrives.
+last issued job number. Send only markers and idle words, and replay
+requests once the link up record has arrived, until a credit record of the
+next epoch arrives.
 
 The board then returns a result for every job you issued:
 
