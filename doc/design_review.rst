@@ -15,7 +15,10 @@ C5 come from the review of the core with two full-rate groups and no exact
 evaluation, and carry the measured figures. Rows W1 to W4 come from the
 review of the 8-bit window store layout (56 block RAMs, 18-bit reads and
 an edge bank per row bank), which read only the requirements, the plan and
-the specification's window store section. Rows that concern the exact
+the specification's window store section. Rows L1 to L12 are faults of
+the link's loss, relock and reset handling, each shown by a case run on the
+RTL of abf5f10. The reset order that mends L1 to L4 changes the reset plan
+and has had no separate review. Rows that concern the exact
 evaluation stay, marked as superseded. A row stays after its fix,
 together with the test or run that shows the fix works.
 
@@ -553,3 +556,102 @@ together with the test or run that shows the fix works.
      - low
      - Corrected to 1,008 (56 banks of 18 bits).
      - Specification, Window store
+   * - L1
+     - The forwarded clock stops, a receive reset is written 25 µs later
+       and the clock returns after 30 µs more. The receive queue's read side
+       leaves reset on its own and reads old entries again: the new epoch's
+       credit records count 12 jobs for 6 sent, and job 0 comes back twice.
+     - high
+     - The receive word domain's far sides are closed before its reset and
+       held until it reports leaving it (specification, Resets).
+     - Top-level scenario ``reset_receive_clock_away``, failing on abf5f10
+       (``runs/receive-reset-order.md``)
+   * - L2
+     - A board reset with the host's clock stopped sends a link up record
+       of the earlier stream from the event queue, and from an all-ones
+       power-up state status records with old job numbers.
+     - high
+     - As L1, for the event queue, the snapshot and the lane delay
+       handshakes after the board reset.
+     - Top-level scenarios ``reset_board_clock_stopped`` and
+       ``reset_board_power_up``, failing on abf5f10
+   * - L3
+     - After a reset taken with the clock away, the clock watch takes its
+       frozen input for an edge and reports a second clock loss.
+     - medium
+     - The watch counts an edge only between two samples taken after its
+       own reset.
+     - Top-level scenarios ``clock_watch_reset`` and ``clock_watch_board``,
+       failing on abf5f10
+   * - L4
+     - A core reset asserted through a reset synchronizer's preset gates the
+       record queue's write enable at a time unrelated to the core clock, so
+       a record can be written in part or counted as taken when it was not.
+       The transmit and receive queue resets do the same to the queue's read
+       side and to ``core_rx``.
+     - high
+     - The transmit, core and receive queue resets are asserted on their own
+       clocks. The receive word reset follows the close and the hold.
+     - ``tools/cdc_check.py`` traces reset assertions: 1,148 inputs outside
+       their resets on abf5f10, none on 5f2d952, and three planted faults in
+       its self-test (``runs/crossing-reset-assertions.md``)
+   * - L5
+     - After a CRC error the receiver stays framed, parses the host's
+       training as packets, loses framing and restarts lane training on a
+       stale lock, and the link stays down with no status record.
+     - high
+     - A CRC error sends the lanes back to training at once, a lane search
+       ends only on fresh locks, and every framing loss before link up is
+       reported.
+     - Top-level scenario ``relock_crc_error``, failing on abf5f10
+       (``runs/relock-link-faults.md``)
+   * - L6
+     - The second marker after training has one bit wrong. The framer goes
+       back to lane training with no status record, and the link stays down.
+     - high
+     - As L5, and the retrain request repeats until link up.
+     - Top-level scenario ``relock_marker_error``, failing on abf5f10
+   * - L7
+     - A retrain request through ``CONTROL``, or a packet sent with no
+       credit, leaves the receiver framed, so the host's training draws a
+       second status record and a second count.
+     - medium
+     - Both send the receiver back to training through a request and
+       acknowledge crossing into the receive word domain.
+     - Top-level scenarios ``relock_retrain_request``, ``credit_violation``
+       and ``credit_violation_held`` with their counts, failing on f6a9130
+       (``runs/relock-control-halt.md``)
+   * - L8
+     - A picture start lost to a CRC error leaves the next picture's jobs
+       searched with the previous picture's mode, unflagged.
+     - high
+     - The board keeps no picture start from one epoch to the next, the jobs
+       of a CTU sent before the epoch's picture start come back
+       ``LINK_LOSS``, and the host sends the picture start again on resume.
+     - Top-level scenarios ``picture_start_missed`` and
+       ``picture_start_crc``, failing on abf5f10 (``runs/picture-start-epoch.md``)
+   * - L9
+     - A column group numbered one above the next expected is taken with no
+       status record.
+     - medium
+     - The parser handles it as a CRC error.
+     - Top-level scenario ``group_order``, failing on abf5f10
+   * - L10
+     - A refused replay request and the repeated retrain request leave
+       ``IRQ_STATUS`` bit 0 clear.
+     - low
+     - The transmitter's pulse at the end of every status record sets it.
+     - Top-level scenario ``status_interrupt`` and board bench checks,
+       failing on abf5f10 (``runs/link-status-reporting.md``)
+   * - L11
+     - A packet sent with no credit is not counted in ``FRAMING_LOSSES``.
+     - low
+     - Core control's credit violation is counted there.
+     - Top-level scenario ``credit_violation_held``, failing on abf5f10
+   * - L12
+     - A credit record picked in the cycle between the totals' restart and
+       the epoch's step carries the old epoch with zero totals.
+     - low
+     - The epoch steps in the cycle that clears the totals.
+     - Core bench run ``--aim-restart-credit`` at both widths, failing on
+       abf5f10 (``runs/picture-start-and-link-report-tests.md``)
