@@ -53,7 +53,7 @@ core_bench: aimed link up 5 taken at cycle 138564, record queue released 5 cycle
 | Receiver bench, new group order checks (one and two words per entry) | 7 checks fail in each | 75 and 79 pass, 0 fail |
 | Core bench, every run, 10 and 8 bits | 25 pass | 28 pass (3 new); the 25 earlier cycle traces byte-identical |
 | Top-level `crc_group`, `lost_status`, `lost_jobs`, `clock_stop`, `clock_stop_jobs`, `credit_violation`, `ctu_overtake`, `replay_draining`, `crossfade_ra`, `mixed_random_ra`, seed 1, 10 bits | | all pass |
-| Top-level regression, 10 bits (`tb/top/run_all.sh 2`, 4e47f0a) | | 40 of 44 pass. The latency misses `window_edges` (640.9 µs) and `window_edges_224` (743.8 µs) and the two open reporting faults of known issue 18 (`status_interrupt`, `credit_violation_held`) fail |
+| Top-level regression, 10 bits (`tb/top/run_all.sh 2`, 4e47f0a) | | 40 of 44 pass. The latency misses `window_edges` (640.9 µs) and `window_edges_224` (743.8 µs) and the two reporting faults still open on that branch (`status_interrupt`, `credit_violation_held`), mended on another branch, fail |
 | Synthesis, 8 bits (`flow/synth.sh`) | 61,110 LUTs, 63,926 FF (be4cf63) | 61,101 LUTs, 63,964 FF (2d2daa5) |
 | core_rx alone at 160 MHz, seeds 1 to 3 (`flow/ooc/unit.sh core_rx`) | 169.1, 165.2, 166.4 MHz, 2,789 cells | 166.2, 164.9, 175.5 MHz, 2,809 cells |
 | Receiver alone, word clock at 200 MHz, seeds 1 to 3 (`RXQ_WORDS=2 CORE_MHZ=160 tb/link_rx/synth.sh`) | 219.5, 211.6, 210.9 MHz, 2,843 LUT4, 2,790 FF | 207.7, 219.2, 210.9 MHz, 2,897 LUT4, 2,828 FF |
