@@ -11,6 +11,7 @@ env -i PATH=$PATH HOME=/tmp/ci-homeN CI=true bash .ci/run
 |---|---|---|---|
 | f6a9130 | passed | 433 s | the relock, link reporting, picture start, group order, credit epoch and reset order mends, the crossing check's reset trace and 13 new top-level scenarios |
 | 5f2d952 | passed | 430 s | the receiver's halt after a retrain request or a packet sent with no credit |
+| 20a6ce7 | passed | 616 s | documents, design review rows and run records only; a seed sweep ran beside it |
 
 ## Tree of 5f2d952
 
@@ -48,6 +49,14 @@ relock_crc_error         jobs 181, results 309, flagged 128, CRC errors 1, frami
 reset_receive_clock_away jobs 33, results 34, flagged 1, CRC errors 0, framing 0, clock 1, relocks 1, port busy 15706, core cycles 63480
 picture_start_missed     jobs 16, results 16, flagged 8, CRC errors 1, framing 0, clock 0, relocks 1, port busy 25523, core cycles 93125
 ```
+
+## Seed sweep of the new scenarios
+
+On 20a6ce7 at 10-bit samples, `reset_receive_clock_away`, `reset_board_clock_stopped`, `clock_watch_reset`,
+`clock_watch_board`, `relock_crc_error`, `relock_marker_error`, `relock_retrain_request`, `reset_board_power_up`,
+`picture_start_crc`, `picture_start_missed`, `group_order`, `status_interrupt`, `credit_violation_held` and
+`credit_violation` each ran at seeds 3 to 12 (`tb/top/run.sh NAME SEED`, five side by side): 140 of 140 runs pass.
+Seeds 1 and 2 ran in the regressions and on the branches of each mend.
 
 Not run on these commits: place and route, `make model` (the protocol models and the bit-exact model are
 unchanged since abf5f10), the group smoke benches and line coverage.
