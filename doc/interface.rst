@@ -137,9 +137,10 @@ receiver before packets are parsed, so a packet may span a marker.
      - The host's last issued job number
 
 The receiver declares the framing lost when a marker is missing at its
-position, and regains it after two markers 4,096 words apart. Until it has
-regained it, a word that is neither a marker nor the same nibble on every lane
-(as training and idle words are) also loses the framing.
+position, and regains it after two markers 4,096 words apart. Before the
+first of these markers, a word that is neither a marker nor the same nibble
+on every lane (as training and idle words are) also loses the framing. The
+words between the two markers are ignored.
 
 Packets
 ~~~~~~~
@@ -527,7 +528,7 @@ reset.
 A credit record is sent whenever a total changes and at least every 1,024
 core clock cycles (8.5 µs), from the first link up after a board reset,
 except from a core reset until the first record of the new epoch. After
-power-up, records of epoch 0 with zero totals are also sent before it.
+power-up, records of epoch 0 with zero totals may also be sent before it.
 
 Result sequence numbers and replay
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -699,10 +699,11 @@ lane to the bit (the nibbles alternate between 0 and F) and to the nibble
 ``E`` arrives on all lanes in one word. Every lane searches its bit offset
 again each time the first stage starts, and the stage ends only when all 12
 lanes have locked anew. The receiver then waits for an alignment marker. It
-is framed after two markers 4,096 words apart. Until then a word that is
-neither a marker nor the same nibble on every lane (as training and idle
-words are) is a framing loss, and so is a second marker missing at its
-position. Once framed, a missing marker at its position is a framing loss.
+is framed after two markers 4,096 words apart. Before the first marker a
+word that is neither a marker nor the same nibble on every lane (as training
+and idle words are) is a framing loss. The words between the two markers are
+ignored, and a second marker missing at its position is a framing loss. Once
+framed, a missing marker at its position is a framing loss.
 A loss of the forwarded clock, a framing loss, a CRC error, a refused
 picture start, a retrain request through ``CONTROL`` or a packet sent with no
 credit returns the receiver to the first stage. The last four do so at

@@ -251,9 +251,10 @@ checks; an entry that starts to pass there fails CI until it is removed.
    Hold). There is no routed design to estimate it on.
 5. **Two stress cases miss the 500 µs result limit.** `window_edges` and
    `window_edges_224`, which put several CTUs' worth of CUs into every CTU,
-   wait up to 640.8 µs and 743.8 µs at the top level at either sample
-   width on 250ca6a, from 633 µs and 737 µs before the early release of
-   column groups (listed miss `latency-500us`, runs/ci-10.md,
+   wait up to 640.9 µs and 743.8 µs at the top level, at 8-bit samples on
+   5f2d952 (runs/ci-13.md) and at 10 bits on 4e47f0a
+   (runs/picture-start-epoch.md), from 633 µs and 737 µs before the early
+   release of column groups (listed miss `latency-500us`,
    runs/top-regression-5.md). Every full-length stream and every other
    top-level run meets the limit.
 6. **The four-state run is short and the netlist runs are few.** The
