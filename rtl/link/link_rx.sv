@@ -62,6 +62,8 @@ module link_rx #(
   logic                   edge_clk;
   logic                   eclk_stop;
   logic                   divider_reset;
+  logic                   gearing_wait;
+  logic                   word_gearing_wait;
   logic [LANES-1:0]       delayed;
   logic [LANES-1:0]       delay_loadn;
   logic [LANES-1:0]       delay_move;
@@ -164,9 +166,17 @@ module link_rx #(
     );
   end
 
+  // Keep the lanes in search until the gearing has restarted. The reset
+  // value keeps them there from the word side's reset, before the control
+  // side has left its own.
+  sync_bit #(.RESET_VALUE(1'b1)) gearing_wait_sync (
+    .clk(word_clk), .rst(word_rst), .in(gearing_wait), .out(word_gearing_wait)
+  );
+
   link_rx_train #(.LANES(LANES)) train (
     .clk(word_clk), .rst(word_rst),
-    .retrain(retrain), .lane_locked(lane_locked), .lane_mark_next(lane_mark_next),
+    .retrain(retrain), .gearing_wait(word_gearing_wait),
+    .lane_locked(lane_locked), .lane_mark_next(lane_mark_next),
     .word(lane_word), .word_next(lane_word_next),
     .lane_search(lane_search), .lane_advance(lane_advance), .lane_capture(lane_capture),
     .aligned(aligned), .uniform(uniform)
@@ -431,6 +441,17 @@ module link_rx #(
     if (!word_rst && !word_hold && framer_halt && aligned && aligned_time > halt_sent_time)
       $error("link_rx: halt request reached lanes that aligned after it was made");
   end
+
+  // A gearing restart moves every word boundary, so lanes that aligned
+  // before it must not stay aligned after it. The alignment's time is read
+  // from its second cycle, once it has been stored.
+  realtime restart_end_time;
+
+  always @(negedge eclk_stop) restart_end_time <= $realtime;
+
+  always @(posedge word_clk)
+    if (!word_rst && aligned && aligned_previous && aligned_time < restart_end_time)
+      $error("link_rx: lanes aligned before a gearing restart are still aligned after it");
 `endif
 
   // Leave these outputs open. The delay limit flag is not needed because
@@ -559,7 +580,7 @@ module link_rx #(
     .delay_busy(delay_busy), .delay_timed_out(delay_timed_out), .lane_delay(lane_delay),
     .delay_request(control_delay_request), .delay_request_data(control_delay_data),
     .delay_ready(control_delay_ready), .delay_request_timed_out(control_delay_timed_out),
-    .eclk_stop(eclk_stop), .divider_reset(divider_reset)
+    .eclk_stop(eclk_stop), .divider_reset(divider_reset), .gearing_wait(gearing_wait)
   );
 
 endmodule

@@ -52,7 +52,8 @@ module link_rx_control #(
 
   // edge clock start
   output logic                   eclk_stop,
-  output logic                   divider_reset
+  output logic                   divider_reset,
+  output logic                   gearing_wait
 );
 
   localparam int TIMER_BITS = $clog2(CLOCK_TIMEOUT + 1);
@@ -73,7 +74,7 @@ module link_rx_control #(
   logic [3:0]                  delay_target_lane;
   logic [6:0]                  delay_target;
   logic [DELAY_TIMER_BITS-1:0] delay_timer;
-  logic [4:0]                  start_step;
+  logic [5:0]                  start_step;
 
   // watch the word clock
   sync_bit activity_sync (.clk(clk), .rst(rst), .in(activity), .out(activity_seen));
@@ -192,18 +193,24 @@ module link_rx_control #(
 
   // Restart the edge clock divider whenever the forwarded clock appears:
   // stop the edge clock, reset the divider, release it, then restart.
+  // The restart moves every lane's word boundary, so the lanes wait in
+  // search from this side's reset or the clock's loss until 32 cycles after
+  // the edge clock runs again. The wait is a level, because the word clock
+  // is stopped for most of the restart and would miss a pulse.
   always_ff @(posedge clk) begin
     if (rst) begin
       start_step    <= '0;
       eclk_stop     <= 1'b0;
       divider_reset <= 1'b0;
+      gearing_wait  <= 1'b1;
     end else begin
       if (clock_active && !clock_active_previous)
-        start_step <= 5'd1;
+        start_step <= 6'd1;
       else if (start_step != '0)
-        start_step <= start_step + 5'd1;
-      eclk_stop     <= start_step != '0;
-      divider_reset <= start_step >= 5'd8 && start_step < 5'd16;
+        start_step <= start_step + 6'd1;
+      eclk_stop     <= start_step != '0 && !start_step[5];
+      divider_reset <= start_step >= 6'd8 && start_step < 6'd16;
+      gearing_wait  <= !clock_active_previous || start_step != '0;
     end
   end
 

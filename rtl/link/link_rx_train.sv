@@ -8,6 +8,7 @@ module link_rx_train #(
   input  logic               rst,
 
   input  logic               retrain,
+  input  logic               gearing_wait,
   input  logic [LANES-1:0]   lane_locked,
   input  logic [LANES-1:0]   lane_mark_next,
   input  logic [4*LANES-1:0] word,
@@ -64,10 +65,11 @@ module link_rx_train #(
 
   // Lanes stay in search for 32 words at each bit offset, which holds a
   // whole 16-nibble period. The timeouts restart a search that cannot end.
+  // The gearing wait starts the search as a retrain does, in every cycle.
   always_ff @(posedge clk) begin
     lane_search  <= 1'b0;
     lane_advance <= 1'b0;
-    if (rst || retrain) begin
+    if (rst || retrain || gearing_wait) begin
       state       <= SEARCH;
       dwell       <= '0;
       timer       <= '0;
@@ -161,8 +163,9 @@ module link_rx_train #(
   // apart meet in a register.
   always_ff @(posedge clk) marks_near <= &lane_mark_next;
 
-  // Leave the reset out, because it overrides the capture wherever the
-  // capture is used.
+  // Leave the reset and the gearing wait out. The reset overrides the
+  // capture wherever the capture is used, and the wait's search pulse
+  // clears the lanes' word delays a cycle later.
   assign lane_capture = state == DESKEW && marks_near && !retrain;
 
 endmodule
