@@ -709,6 +709,21 @@ credit returns the receiver to the first stage. The last four do so at
 once, without waiting for a marker, so your training is never parsed as
 packets.
 
+The control domain restarts the receive gearing whenever it sees the
+forwarded clock appear, after its own reset or after a loss of the clock.
+It stops the edge clock for 31 control cycles and keeps the ``CLKDIVF``
+divider in reset for 8 of them. The restart moves every lane's word
+boundary, so a gearing wait keeps the lanes in the first stage from that
+reset or loss until 32 control cycles after the edge clock runs again. The
+wait is a level, because the word clock is stopped during the restart and
+would miss a pulse, and it crosses into the word domain through a two-flop
+synchronizer. The synchronizer's reset value keeps the lanes waiting as
+well, since the word side leaves a reset before the control side does. No
+alignment taken on the old gearing is therefore used, and your training is
+ignored until the wait ends, with no framing loss reported for it. The
+receiver checks in simulation that no lanes aligned before a restart are
+still aligned after it.
+
 The retrain request and the packet sent with no credit are found outside the
 receive word domain, and the control domain sends their status record. It
 hands each to the framer through a request and acknowledge toggle
@@ -1169,10 +1184,11 @@ Clock crossings
      - Timeout 20 µs when the receive clock is absent
    * - Control
      - Receive word
-     - Forwarded-clock loss, halt after a retrain request or a packet sent
-       with no credit
-     - Toggle pulse for the loss, request and acknowledge toggle for the
-       halt, control sides reset by the hold
+     - Forwarded-clock loss, gearing wait, halt after a retrain request or
+       a packet sent with no credit
+     - Toggle pulse for the loss, two-flop synchronizer for the wait,
+       request and acknowledge toggle for the halt, control sides reset by
+       the hold
      - Seen within five word clocks of the clock's return
    * - Receive word
      - Control

@@ -245,7 +245,7 @@ The routed report then bounds the delay of each crossing after placement.
      - Toggle bits one destination period, held data two
    * - Control
      - Core, receive word
-     - Core enable, clock loss
+     - Core enable, clock loss, receive gearing wait
      - Two-flop synchronizer, toggle pulse
      - One destination period
    * - Receive and transmit word
