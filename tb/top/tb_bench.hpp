@@ -363,6 +363,14 @@ class Bench {
   void restart_stream(uint64_t seed);
   bool check_after_board_reset(const Record& r);
   int held_first = -1, held_last = -1;  // jobs of the packet that ended on the wire just before the clock stop
+  struct TrainingReset {
+    int64_t start = 0, release = 0, training_start = 0;
+    int64_t link_up = -1;
+    int framing_losses = -1;  // read after the relock
+    int trainings = 0;        // host trainings up to the next reset
+  };
+  std::vector<TrainingReset> training_resets;  // board resets with the forwarded clock running
+  void report_training_resets(int64_t now);
   struct AimedReset {
     int index = 0;            // result record the reset was aimed at
     int64_t sclk = 0, stop = 0;

@@ -155,7 +155,7 @@ int tb_init(const char* case_path, const char* test, int seed, const char* model
     host.stop_after_words = 7;
     host.idle_percent = 0;
   } else if (name == "reset_receive_clock_away" || name == "clock_watch_reset" || name == "reset_board_clock_stopped" ||
-             name == "clock_watch_board") {
+             name == "clock_watch_board" || name == "reset_board_training") {
     host.retrain_restarts = true;
     host.count_epoch_jobs = true;
   } else if (name == "relock_crc_error" || name == "relock_marker_error" || name == "relock_retrain_request") {
@@ -261,6 +261,22 @@ void tb_board_reset(long long start, long long release) {
 }
 
 void tb_restart_stream(int seed) { bench->restart_stream(uint64_t(seed)); }
+
+// close the record of the earlier reset with the trainings of its stream
+void tb_training_reset(long long start, long long release, long long training_start) {
+  if (!bench->training_resets.empty()) bench->training_resets.back().trainings = bench->host.trainings();
+  tb::Bench::TrainingReset reset;
+  reset.start = start;
+  reset.release = release;
+  reset.training_start = training_start;
+  bench->training_resets.push_back(reset);
+}
+
+void tb_training_relocked(int framing_losses) {
+  tb::Bench::TrainingReset& reset = bench->training_resets.back();
+  reset.framing_losses = framing_losses;
+  reset.link_up = bench->host.last_link_up_time();
+}
 
 void tb_fail(const char* message) { bench->fail("%s", message); }
 

@@ -41,6 +41,9 @@ module tb_top;
   import "DPI-C" function void tb_set_link_fault_time(input longint now);
   import "DPI-C" function void tb_board_reset(input longint start, input longint release_time);
   import "DPI-C" function void tb_restart_stream(input int seed);
+  import "DPI-C" function void tb_training_reset(input longint start, input longint release_time,
+                                                 input longint training_start);
+  import "DPI-C" function void tb_training_relocked(input int framing_losses);
   import "DPI-C" function void tb_fail(input string message);
   import "DPI-C" function void tb_note(input string message);
   import "DPI-C" function void tb_check_counters(input int jobs_received, input int results_sent,
@@ -124,6 +127,16 @@ module tb_top;
   longint timeout_us = 20000;
   longint spi_half = 50000;
   bit verbose = 1'b0;
+
+  // Board resets of the training scenario
+  // At 25 ppm the forwarded clock slips three edge clock periods against the board's clocks in 400 us, so a gearing
+  // restart that follows a reset starts the word clock an odd number of edge clock periods from the one before it
+  // and moves every lane's word boundary by two bits. The training start steps by one link word.
+  localparam int TRAINING_RESETS = 16;
+  localparam longint TRAINING_SPACING = 400000000;
+  localparam longint TRAINING_STEP = 6667;
+  localparam real TRAINING_PPM = 25.0;
+  longint power_up_release = 0;
 
   // board oscillator
   always #20000 osc_25m = ~osc_25m;
@@ -480,6 +493,63 @@ module tb_top;
     wait (clock_run);
   endtask
 
+  // Board reset with the forwarded clock running
+  // The host goes on with its stream through the reset and starts again from job 0 a set delay after rst_n rises,
+  // training at once. The controller sets the board up again while the host trains.
+  task automatic board_reset_clock_running(input int index, input longint training_delay,
+                                          output longint release_time);
+    longint start;
+    start = $time;
+    tb_fault_open(FAULT_BOARD_RESET, $time);
+    note($sformatf("board reset %0d asserted with the forwarded clock running, %0d jobs sent", index,
+                   tb_jobs_issued()));
+    rst_n = 1'b0;
+    zero_lane_offsets(index % 2 == 1);
+    #2000000;
+    rst_n = 1'b1;
+    release_time = $time;
+    tb_board_reset(start, release_time);
+    if (training_delay > 0) #(training_delay);
+    tb_training_reset(start, release_time, $time);
+    tb_restart_stream(seed + 1000 * (index + 1));
+    note($sformatf("board reset %0d released, the host trains from job 0 %0d ps later", index, training_delay));
+    #20000000;
+    board_setup();
+  endtask
+
+  // lane bit offsets from LANE_MONITOR
+  int lane_offsets[12];
+
+  task automatic read_lane_offsets();
+    logic [31:0] data;
+    string offsets;
+    offsets = "";
+    for (int r = 0; r < 3; r++) begin
+      spi_read(16'h054 + 16'(4 * r), data);
+      for (int k = 0; k < 4; k++) begin
+        lane_offsets[4 * r + k] = int'(data[8 * k +: 2]);
+        offsets = {offsets, $sformatf(" %0d", data[8 * k +: 2])};
+      end
+    end
+    note($sformatf("lane bit offsets%s", offsets));
+  endtask
+
+  // Delay each lane by whole bits so that it needs bit offset 0 on the present gearing. Every lane then locks
+  // within one training sequence of the word side leaving reset, early enough to align before the gearing restart.
+  // The new skew stays within three bits of the seed's and between 0 and 10 bits, so that it does not walk from
+  // reset to reset. With same_skew every lane takes lane 0's skew and the lanes arrive in step.
+  int seed_skew[12];
+
+  task automatic zero_lane_offsets(input bit same_skew);
+    int lowest;
+    for (int lane = 0; lane < 12; lane++) begin
+      lowest = seed_skew[lane] < 2 ? 0 : seed_skew[lane] > 9 ? 7 : seed_skew[lane] - 2;
+      whole_skew[lane] = lowest + (((whole_skew[lane] - lane_offsets[lane] - lowest) % 4) + 4) % 4;
+    end
+    if (same_skew)
+      for (int lane = 1; lane < 12; lane++) whole_skew[lane] = whole_skew[0];
+  endtask
+
   // The link and reset scenarios below keep the run going until their own checks end.
   bit scenario_open = 1'b0;
 
@@ -608,6 +678,36 @@ module tb_top;
         restart_clock(0, start);
         while (tb_link_up_count() == 0 && $time - start < 2000000000) #1000000;
         if (tb_link_up_count() == 0) tb_fail("no link up within 2 ms of the host's first clock");
+      end
+
+      // Board resets in mid-stream with the forwarded clock running, one every 400 us from the power-up release.
+      // The host's training start moves one link word further behind the release at each reset, so that the time
+      // at which the lanes align moves across the gearing restart. The lanes keep the seed's skews at even resets
+      // and take one skew for all at odd ones.
+      "reset_board_training": begin
+        longint release_time;
+        longint slot;
+        scenario_open = 1'b1;
+        while ((tb_link_up_count() == 0 || tb_resumes() == 0) && !tb_done()) #1000000;
+        read_lane_offsets();
+        for (int index = 0; index < TRAINING_RESETS; index++) begin
+          slot = power_up_release + longint'(index + 1) * TRAINING_SPACING - 2000000;
+          if ($time > slot) begin
+            tb_fail($sformatf("board reset %0d missed its slot at %0.1f us, the relock before it ended at %0.1f us",
+                              index, slot / 1.0e6, $realtime / 1.0e6));
+            break;
+          end
+          #(slot - $time);
+          if (tb_resumes() == 0 || tb_host_finished())
+            tb_fail($sformatf("board reset %0d taken while the host sent no traffic", index));
+          board_reset_clock_running(index, longint'(index) * TRAINING_STEP, release_time);
+          wait_relock(release_time, 0, 0, "the board reset");
+          spi_read(REG_FRAMING_LOSSES, data);
+          note($sformatf("FRAMING_LOSSES reads %0d after board reset %0d", data, index));
+          tb_training_relocked(int'(data));
+          read_lane_offsets();
+          tb_fault_close(FAULT_BOARD_RESET, $time + 5000000);
+        end
       end
 
       "replay_late": begin
@@ -880,6 +980,13 @@ module tb_top;
     ppm_wander = 20.0;
     wander_period = 200.0e6 + real'($urandom_range(200, 0)) * 1.0e6;
 
+    // The training scenario needs a steady slip of the forwarded clock, fast or slow by the seed.
+    if (test_name == "reset_board_training") begin
+      ppm_offset = seed % 2 == 1 ? TRAINING_PPM : -TRAINING_PPM;
+      ppm_wander = 0.0;
+      seed_skew = whole_skew;
+    end
+
     if (tb_init(case_path, test_name, seed, model_path, work_folder) != 0) begin
       void'(tb_finish($time));
       $display("FAIL %s", test_name);
@@ -899,6 +1006,7 @@ module tb_top;
     if (test_name == "reset_board_power_up") clock_run = 1'b0;
     #2000000;
     rst_n = 1'b1;
+    power_up_release = $time;
     note("board reset released");
     if (test_name == "reset_board_power_up") tb_board_reset(0, $time);
 

@@ -98,6 +98,7 @@ Scenarios drive the sequence numbers and replays through these members of `HostL
 | `Bench::link_fault_time` | Time of the corrupted jobs packet, the left-out marker or the retrain request, -1 before it |
 | `Bench::restart_stream(seed)` | Start the host again from job 0 with its settings, as after a reboot, and forget the jobs and result numbers of the earlier stream |
 | `Bench::board_reset_release` | Time at which a board reset in mid-run ended, or -1. Until the host's next training ends, only status records of causes 1 and 5 and credit records at zero may arrive, and the first result after it must carry number 0 |
+| `Bench::training_resets` | Every board reset of `reset_board_training`, with its release, the host's training start, the link up time, FRAMING_LOSSES read after the relock and the host's trainings up to the next reset |
 | `Bench::add_picture(path)`, `Bench::later_pictures` | Send the picture of another case after the case's own |
 | `Bench::flag_later_pictures` | Let the later pictures' jobs come back `LINK_LOSS` with no fault (false) |
 | `HostLink::bad_picture_start` | Flip one bit of the CRC word of this picture start packet, counted from 0 (-1, none) |
@@ -111,7 +112,7 @@ Scenarios drive the sequence numbers and replays through these members of `HostL
 | Setting | Value |
 |---|---|
 | Lane skew | 0 to 10 bit times, plus 0, 60, 120 or 180 ps, drawn from the seed |
-| Forwarded clock | 300 MHz, offset up to 80 ppm from nominal, plus a 20 ppm sine wander with a 200 to 400 us period |
+| Forwarded clock | 300 MHz, offset up to 80 ppm from nominal, plus a 20 ppm sine wander with a 200 to 400 us period (25 ppm fast at odd seeds and slow at even ones, without wander, in `reset_board_training`) |
 | Board oscillator | 25 MHz exactly |
 | SPI clock | 10 MHz |
 
@@ -165,6 +166,7 @@ Scenarios drive the sequence numbers and replays through these members of `HostL
 | `group_order` | The fourth column group goes out numbered one above the next expected, under a good CRC. The host holds its retraining and sends on up to the CTU end | A cause-3 status record within 40 us, `CRC_ERRORS` 1, the jobs sent behind the group never received (`LINK_LOSS` with zero vectors, left out of `JOBS_RECEIVED` and of the status records' last good job), a retrain and every job answered once |
 | `status_interrupt` | After the last result, `IRQ_STATUS` is cleared and a replay request names the number 9 above the next new one. `IRQ_STATUS` is cleared again, and the forwarded clock stops until the board repeats its retrain request | `IRQ_STATUS` bit 0 set 3 us after the cause-7 record, the cause-1 record and the repeated cause-5 record, and clear after each clearing write |
 | `credit_violation_held` | As `credit_violation`, and the host holds its retraining, sending only markers and idle words, until it has read `FRAMING_LOSSES` 4 us after the cause-2 record | `FRAMING_LOSSES` 1 at that read and at the end, CRC_ERRORS 0, RELOCKS 1, and a retrain |
+| `reset_board_training` | With the forwarded clock running, rst_n is low for 2 us in mid-stream every 400 us from the power-up release, 16 times. The host goes on sending through the reset and starts again from job 0 as rst_n rises, training from 0 to 15 link words later, one word more at each reset. Before each reset every lane is delayed by whole bits so that it needs bit offset 0 by its LANE_MONITOR byte, at every second reset with one skew for all lanes | After every reset link up on the host's first training, no cause-2 record and FRAMING_LOSSES 0 after the relock. At the end FRAMING_LOSSES 0 and the last stream as in a run without faults |
 
 The first twelve scenarios of the table run on `mixed_random_ra`. `credit_violation`, `credit_violation_held` and
 `ctu_overtake` run on `ctu_order`, whose host waits for a ring slot, `replay_draining` on `page_contention`, whose large
@@ -172,6 +174,10 @@ CU keeps the board draining well after the relock, `reset_receive_clock_away` an
 `crossfade_ra`, whose host has sent every job while results are still owed and whose setup ends early, the other
 receive reset and relock scenarios on `mixed_random_ra`, `picture_start_crc`, `picture_start_missed`, `group_order` and
 `status_interrupt` on the short `picture_switch_ra`, and the other link scenarios on `small_nobcw_stream`, which meets the 500 us limit.
+`reset_board_training` runs on `mixed_random_ra`, whose host is still sending its window when each reset comes. With
+every lane at bit offset 0 the lanes can align before the receive gearing restarts after the reset, and the clock's
+slip of three edge clock periods between resets makes every such restart move each lane's word boundary by two bits.
+The run prints one line per reset and reports a failure for every reset that lost the framing.
 `reset_board_power_up` runs with `+verilator+rand+reset+1` and stops at the third error instead of the first,
 because two of the design's own simulation checks fire on the all-ones state before its resets take hold. Random
 initial values (`+verilator+rand+reset+2`) are not used, because the design's checks of duplicated registers that
