@@ -86,11 +86,27 @@ first word clock after every gearing restart. It shows that the scenario passes 
 | `crossfade_ra` | 10 and 8 bits | 1 | pass | 6, 5 s | not run |
 | `reset_board_clock_stopped` | 10 bits | 1 | pass | 13 s | not run |
 
+## With the gearing wait
+
+On 4cee78d, which keeps the lanes in search until 32 control cycles after each gearing restart, the scenario passes
+at seeds 1 to 3 at both widths, three runs side by side. Every reset reads FRAMING_LOSSES 0 after its relock, and link
+up follows 203.3 to 210.3 µs after the release at seed 1 (10 bits).
+
+| Run | Width | Seeds | 4cee78d | Time |
+|---|---|---|---|---|
+| `reset_board_training` | 10 bits | 1, 2, 3 | pass, 0 of 16 resets lose the framing | 63, 66, 66 s |
+| `reset_board_training` | 8 bits | 1, 2, 3 | pass, 0 of 16 resets lose the framing | 63, 68, 61 s |
+
+```
+[tb] 802.0 us: board reset 1 released, the host trains from job 0 6667 ps later
+[tb] 1012.3 us: link up and a new credit epoch 210.3 us after the board reset
+[tb] 1018.0 us: FRAMING_LOSSES reads 0 after board reset 1
+PASS reset_board_training (63 s)
+```
+
 ## Unchecked
 
-The mend of the receiver was not available, so the scenario was not run on it. The whole top-level regression,
-coverage and the netlist run were not run. Until the mend lands, `make top-test` fails on this scenario, and it is
-not in the known-issues list. The sweep never puts the restart in the middle of the lane search, because every lane
+The whole top-level regression, coverage and the netlist run were not run with this scenario here. The sweep never puts the restart in the middle of the lane search, because every lane
 needs bit offset 0; the power-up restart and the other reset scenarios cover that order. The case of a receive reset
 taken while the host trains, which follows the same order, has no scenario of its own. With the seeds' own lane skews
 the lanes never aligned before the restart on 9956101, so the scenario relies on the lane delays that it sets, and
