@@ -833,6 +833,42 @@ def build_picture_switch_ld(name, seed):
     return case
 
 
+# A stream that resumes after a loss with picture_switch_ld but without its
+# picture start. The picture ahead of it, searched before the loss, is
+# narrower or wider than the resumed one, and the picture after it has job
+# numbers that follow on, so the core bench takes the three as one stream.
+
+
+def build_resume_before(name, width, seed):
+    rng = random.Random(seed)
+    height = 128
+    case = Case(name, "{}-column random-access picture searched before a loss, ahead of a stream that resumes "
+                "without the next picture start, four 64 by 64 CUs per CTU".format(width), width, height, False)
+    layer = random_layer(rng, width, height, 2, 3.0)
+    case.planes = plain_planes(case, rng, layer)
+    case.params = [(0, 96, DEFAULT_MVD_BITS, DEFAULT_IDX_BITS)]
+    t0, t1 = reference_times(False)
+    cus = uniform_layout(width, height, 64, 64)
+    case.first_number = 65536 - len(cus)
+    motion_jobs(case, rng, cus, [layer_motion(layer, t0), layer_motion(layer, t1)], [0], 0.3)
+    return case
+
+
+def build_resume_after(name, seed):
+    rng = random.Random(seed)
+    width, height = 256, 128
+    case = Case(name, "random-access picture sent with its picture start after a resumed low-delay picture, "
+                "four 64 by 64 CUs per CTU, job numbers from 8", width, height, False)
+    case.first_number = 8
+    layer = random_layer(rng, width, height, 2, 3.0)
+    case.planes = plain_planes(case, rng, layer)
+    case.params = [(0, 96, DEFAULT_MVD_BITS, DEFAULT_IDX_BITS)]
+    t0, t1 = reference_times(False)
+    motion_jobs(case, rng, uniform_layout(width, height, 64, 64), [layer_motion(layer, t0), layer_motion(layer, t1)],
+                [0], 0.3)
+    return case
+
+
 def build_flat_zero_motion(name, seed):
     rng = random.Random(seed)
     width, height = 256, 128
@@ -994,6 +1030,9 @@ SHORT_CASES = [
     ("edge_clamp_release", lambda seed: build_edge_clamp_release("edge_clamp_release", seed)),
     ("picture_switch_ra", lambda seed: build_picture_switch_ra("picture_switch_ra", seed)),
     ("picture_switch_ld", lambda seed: build_picture_switch_ld("picture_switch_ld", seed)),
+    ("resume_before_narrow", lambda seed: build_resume_before("resume_before_narrow", 128, seed)),
+    ("resume_before_wide", lambda seed: build_resume_before("resume_before_wide", 640, seed)),
+    ("resume_after", lambda seed: build_resume_after("resume_after", seed)),
 ]
 
 STUDY_CASES = [

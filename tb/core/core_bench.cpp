@@ -69,6 +69,9 @@ struct Options {
   bool want_right_meetings = false;
   bool want_width_waits = false;
   bool aim_restart_credit = false;
+  bool resume_without_picture = false;
+  int window_before_picture = 0;
+  bool want_all_freed = false;
   int sample_bits = 10;
 };
 
@@ -134,11 +137,13 @@ class Host {
         if (next_ctu_ >= ctus_ || next_ctu_ == pause_ctu_) return;
         if (next_ctu_ == link_up_ctu_) {
           link_up_ctu_ = -1;
-          queue.push_back({RXQ_EVENT, 4});
+          uint64_t last = static_cast<uint64_t>(last_issued_ & 0xFFFF);
+          queue.push_back({RXQ_EVENT, 4 | last << 8 | last << 24});
           restart();
           return;
         }
-        if (next_ctu_ > 0 && picture_of(next_ctu_ - 1) != picture_of(next_ctu_)) picture(next_ctu_);
+        if (next_ctu_ > 0 && picture_of(next_ctu_ - 1) != picture_of(next_ctu_) && next_ctu_ != unannounced_from_)
+          announce(next_ctu_);
         build_ctu(next_ctu_++);
       }
       const Packet& packet = pending_.front();
@@ -149,6 +154,7 @@ class Host {
         sent_order_[packet.list].push_back({packet.picture, packet.row, packet.group});
       }
       if (packet.need == Packet::CTU) ++sent_ctus_;
+      if (packet.entries.back().ctu_end >= 0) ++ended_ctus_;
       for (int number : packet.jobs) {
         issued_.insert(number);
         outstanding_.insert(number);
@@ -160,36 +166,68 @@ class Host {
   }
 
   // start again at the next CTU once the board shows a new credit epoch
+  // Without the picture start, the CTUs up to the next picture start come
+  // back LINK_LOSS.
   void restart() {
     pending_.clear();
     waiting_epoch_ = true;
     fresh_row_ = true;
     restart_ctu_ = next_ctu_;
-    picture(next_ctu_);
+    window_first_ = options_.window_before_picture > 0;
+    if (!options_.resume_without_picture) {
+      announce(next_ctu_);
+      return;
+    }
+    unannounced_from_ = next_ctu_;
+    for (int ctu = next_ctu_; ctu < ctus_ && picture_of(ctu) == picture_of(next_ctu_); ++ctu) {
+      broken_ctus_.push_back(ctu);
+      unannounced_.insert(ctu);
+    }
   }
 
-  void credit(const uint8_t* payload) {
+  // take a credit record and return how many groups it frees that were never sent
+  int credit(const uint8_t* payload) {
     int epoch = payload[8];
-    if (waiting_epoch_ && epoch == epoch_) return;
+    if (waiting_epoch_ && epoch == epoch_) return 0;
     if (waiting_epoch_) {
       waiting_epoch_ = false;
-      sent_groups_[0] = sent_groups_[1] = sent_ctus_ = 0;
+      epoch_first_ctu_ = restart_ctu_;
+      sent_groups_[0] = sent_groups_[1] = sent_ctus_ = ended_ctus_ = 0;
       freed_groups_[0] = freed_groups_[1] = 0;
       outstanding_.clear();
       sent_order_[0].clear();
       sent_order_[1].clear();
     }
     epoch_ = epoch;
+    int unsent = 0;
     for (int list = 0; list < 2; ++list) {
       int total = payload[2 * list] | payload[2 * list + 1] << 8;
-      for (int n = (total - freed_groups_[list]) & 0xFFFF; n > 0 && !sent_order_[list].empty(); --n) {
+      int n = (total - freed_groups_[list]) & 0xFFFF;
+      for (; n > 0 && !sent_order_[list].empty(); --n) {
         freed_now_.push_back(sent_order_[list].front());
         sent_order_[list].pop_front();
       }
+      unsent += n;
       freed_groups_[list] = total;
     }
     freed_ctus_ = payload[4] | payload[5] << 8;
     ++credits_;
+    return unsent;
+  }
+
+  // A CTU needs every group of its window until it is freed, unless it is
+  // never searched. The oldest one held can free groups early once its end
+  // has been sent, and the jobs owed are checked for those.
+  int later_reader(int picture, int row, int group) const {
+    int first = epoch_first_ctu_ + freed_ctus_ + (ended_ctus_ > freed_ctus_ ? 1 : 0);
+    for (int ctu = first; ctu < ctus_; ++ctu) {
+      const Picture& holder = pictures_[picture_of(ctu)];
+      int local = ctu - holder.first_ctu, cx = local % holder.columns, cy = local / holder.columns;
+      if (static_cast<int>(picture_of(ctu)) != picture || cy != row || unannounced_.count(ctu)) continue;
+      int width = holder.source->width;
+      if (std::max(0, 128 * cx - 72) / 24 <= group && group <= std::min(width - 1, 128 * cx + 199) / 24) return ctu;
+    }
+    return -1;
   }
 
   void link_up_before(int ctu) { link_up_ctu_ = ctu; }
@@ -205,6 +243,9 @@ class Host {
   size_t picture_index(int ctu) const { return picture_of(ctu); }
   int picture_width(size_t picture) const { return pictures_[picture].source->width; }
   bool done() const { return next_ctu_ >= ctus_ && pending_.empty(); }
+  bool all_freed() const {
+    return done() && !waiting_epoch_ && held_groups(0) == 0 && held_groups(1) == 0 && held_ctus() == 0;
+  }
   bool issued(int number) const { return issued_.count(number) > 0; }
   int last_issued() const { return last_issued_; }
   int credits() const { return credits_; }
@@ -242,10 +283,50 @@ class Host {
                static_cast<uint64_t>(source.low_delay) << 32});
   }
 
+  // payload of one column group of a list in the CTU row of a CTU
+  std::vector<uint64_t> group_payload(int ctu, int number, int list) const {
+    const Picture& picture = pictures_[picture_of(ctu)];
+    const bcw::Case& source = *picture.source;
+    const int rows = source.window_rows, cy = (ctu - picture.first_ctu) / picture.columns;
+    std::vector<int> samples;
+    for (int i = 0; i < rows; ++i) {
+      int y = 128 * cy - rows / 2 + 64 + i;
+      for (int c = 0; c < 24; ++c) samples.push_back(source.reference[list].at(24 * number + c, y));
+    }
+    std::vector<uint64_t> payload{static_cast<uint64_t>(list) | static_cast<uint64_t>(number) << 8 |
+                                  static_cast<uint64_t>(cy) << 16};
+    for (uint64_t word : pack(samples)) payload.push_back(word);
+    return payload;
+  }
+
+  // Send up to a given number of groups of a CTU's window at a row start
+  // and then its picture start, so that no CTU reads these groups. They
+  // carry no picture for the checks.
+  void window_then_picture(int ctu) {
+    const Picture& holder = pictures_[picture_of(ctu)];
+    int cx = (ctu - holder.first_ctu) % holder.columns;
+    int first = std::max(0, 128 * cx - 72) / 24;
+    int last = std::min({holder.source->width - 1, 128 * cx + 199, 24 * (first + options_.window_before_picture) - 1}) / 24;
+    for (int number = first; number <= last; ++number)
+      for (int list = 0; list < 2; ++list) {
+        packet(3, group_payload(ctu, number, list), Packet::GROUP, list);
+        pending_.back().picture = -1;
+      }
+    picture(ctu);
+    fresh_row_ = true;
+  }
+
+  // the epoch's first picture start, behind a window that no CTU reads if asked
+  void announce(int ctu) {
+    if (window_first_) window_then_picture(ctu);
+    else picture(ctu);
+    window_first_ = false;
+  }
+
   void build_ctu(int ctu) {
     const Picture& picture = pictures_[picture_of(ctu)];
     const bcw::Case& source = *picture.source;
-    const int width = source.width, rows = source.window_rows, columns = picture.columns;
+    const int width = source.width, columns = picture.columns;
     int local = ctu - picture.first_ctu;
     int cx = local % columns, cy = local / columns;
     if (cx == 0 || fresh_row_) next_group_ = std::max(0, 128 * cx - 72) / 24;
@@ -255,14 +336,7 @@ class Host {
     int last = std::min(width - 1, 128 * cx + 199) / 24;
     for (; next_group_ <= last; ++next_group_) {
       for (int list = 0; list < 2; ++list) {
-        std::vector<int> samples;
-        for (int i = 0; i < rows; ++i) {
-          int y = 128 * cy - rows / 2 + 64 + i;
-          for (int c = 0; c < 24; ++c) samples.push_back(source.reference[list].at(24 * next_group_ + c, y));
-        }
-        std::vector<uint64_t> payload{static_cast<uint64_t>(list) | static_cast<uint64_t>(next_group_) << 8 |
-                                      static_cast<uint64_t>(cy) << 16};
-        for (uint64_t word : pack(samples)) payload.push_back(word);
+        std::vector<uint64_t> payload = group_payload(ctu, next_group_, list);
         bool bad = group_packets_++ == options_.corrupt_group;
         if (bad) {
           payload[7] ^= 0x5;
@@ -334,6 +408,10 @@ class Host {
   bool fresh_row_ = true;
   bool waiting_epoch_ = false;
   int restart_ctu_ = -1;
+  int epoch_first_ctu_ = 0;
+  int unannounced_from_ = -1;
+  std::set<int> unannounced_;
+  bool window_first_ = false;
   int link_up_ctu_ = -1;
   int pause_ctu_ = -1;
   int epoch_ = -1;
@@ -343,6 +421,7 @@ class Host {
   int sent_groups_[2] = {0, 0};
   int freed_groups_[2] = {0, 0};
   int sent_ctus_ = 0;
+  int ended_ctus_ = 0;
   int freed_ctus_ = 0;
   int credits_ = 0;
   std::vector<int> lost_jobs_;
@@ -417,6 +496,9 @@ Options parse(int argc, char** argv) {
     else if (arg == "--want-right-meetings") options.want_right_meetings = true;
     else if (arg == "--want-width-waits") options.want_width_waits = true;
     else if (arg == "--aim-restart-credit") options.aim_restart_credit = true;
+    else if (arg == "--resume-without-picture") options.resume_without_picture = true;
+    else if (arg == "--window-before-picture") options.window_before_picture = std::stoi(value());
+    else if (arg == "--want-all-freed") options.want_all_freed = true;
     else if (arg == "--sample-bits") options.sample_bits = std::stoi(value());
     else if (arg == "--trace") options.trace_path = value();
     else if (arg == "--timeline") options.timeline_path = value();
@@ -429,7 +511,8 @@ Options parse(int argc, char** argv) {
   if (options.case_paths.empty()) {
     std::fprintf(stderr, "usage: core_bench CASE [CASE...] [--exp FILE] [--seed N] [--rx-stall PCT] [--rec-stall PCT] "
                          "[--line-rate] [--sample-bits 8|10] [--trace FILE] [--timeline FILE] [--want-right-meetings] "
-                         "[--want-width-waits] [--aim-restart-credit]\n");
+                         "[--want-width-waits] [--aim-restart-credit] [--resume-without-picture] [--window-before-picture GROUPS] "
+                         "[--want-all-freed]\n");
     std::exit(2);
   }
   if (options.case_paths.size() > 1 && !options.expected_path.empty()) {
@@ -650,7 +733,9 @@ int main(int argc, char** argv) {
   int aim_trials = 0, aim_epoch = -1;
   uint64_t aim_held = 0, aim_taken = 0, aim_released = 0;
   if (options.aim_restart_credit) host.pause_before(1);
-  while ((results < expected.size() || aim != Aim::Off) && cycle - start < limit) {
+  bool freed_seen = false;
+  while ((results < expected.size() || aim != Aim::Off || (options.want_all_freed && !freed_seen)) &&
+         cycle - start < limit) {
     // hold the record queue once the stream has drained, then send the link up
     if (aim == Aim::Drain && host.paused() && queue.empty() && !presented && host.outstanding().empty() &&
         host.held_ctus() == 0) {
@@ -824,7 +909,18 @@ int main(int argc, char** argv) {
       int freed = payload[4] | payload[5] << 8;
       if (timeline && freed != timeline_freed) std::fprintf(timeline, "%" PRIu64 " freed %d\n", cycle, freed);
       timeline_freed = freed;
-      host.credit(payload);
+      int unsent = host.credit(payload);
+      if (unsent > 0) {
+        std::printf("FAIL credit record at cycle %" PRIu64 " frees %d groups that were never sent, totals %d %d\n",
+                    cycle - start, unsent, payload[0] | payload[1] << 8, payload[2] | payload[3] << 8);
+        ++failed;
+      }
+      if (options.want_all_freed && !freed_seen && results == expected.size() && host.all_freed()) {
+        freed_seen = true;
+        std::printf("core_bench: every group and CTU sent in the epoch freed at cycle %" PRIu64 ", totals %d %d %d\n",
+                    cycle - start, payload[0] | payload[1] << 8, payload[2] | payload[3] << 8,
+                    payload[4] | payload[5] << 8);
+      }
 
       // totals only grow within an epoch, so a record whose totals restart carries the next epoch
       int epoch = payload[8];
@@ -860,6 +956,13 @@ int main(int argc, char** argv) {
       // picture takes its last column.
       for (const auto& [picture, row, group] : host.take_freed()) {
         ++groups_checked;
+        int reader = host.later_reader(picture, row, group);
+        if (reader >= 0) {
+          std::printf("FAIL group %d of CTU row %d of picture %d freed at cycle %" PRIu64 " while CTU %d needs it\n",
+                      group, row, picture, cycle - start, reader);
+          ++failed;
+          ++groups_early;
+        }
         for (int number : host.outstanding()) {
           int index = job_of[number];
           const bcw::Job& job = *jobs[index];
@@ -963,8 +1066,13 @@ int main(int argc, char** argv) {
     }
   }
 
-  std::printf("core_bench: %" PRIu64 " column groups freed, %" PRIu64 " times while a job owed could read one\n",
-              groups_checked, groups_early);
+  std::printf("core_bench: %" PRIu64 " column groups freed, %" PRIu64 " times while a job owed or a later CTU "
+              "could read one\n", groups_checked, groups_early);
+  if (options.want_all_freed && !freed_seen) {
+    std::printf("FAIL groups still held at the end, %d of list 0 and %d of list 1, and %d CTUs\n", host.held_groups(0),
+                host.held_groups(1), host.held_ctus());
+    ++failed;
+  }
   if (options.aim_restart_credit) {
     std::printf("core_bench: %d aimed link ups, the record queue released 0 to %d cycles after each\n", aim_trials,
                 aim_trials - 1);

@@ -41,6 +41,14 @@ if [ ${#runs[@]} -eq 0 ]; then
   # a link up before every CTU, the record queue released a cycle later each time
   runs+=("tests/cases/right_edge_next_row.case --aim-restart-credit")
 
+  # a resume without the picture start, after a narrower and a wider picture,
+  # and a window sent ahead of the epoch's picture start with or without it
+  resumed="tests/cases/picture_switch_ld.case tests/cases/resume_after.case --want-all-freed"
+  runs+=("tests/cases/resume_before_narrow.case $resumed --link-up 1 --resume-without-picture")
+  runs+=("tests/cases/resume_before_wide.case $resumed --link-up 5 --resume-without-picture")
+  runs+=("tests/cases/resume_before_narrow.case $resumed --link-up 1 --window-before-picture 9")
+  runs+=("tests/cases/resume_before_narrow.case $resumed --link-up 1 --resume-without-picture --window-before-picture 9")
+
   scenario_case=tests/cases/picture_edges_rowchange.case
   for arguments in "--corrupt-group 4" "--corrupt-jobs 0" "--core-reset 60000" "--link-up 4" \
                    "--commit-every 997" "--rx-stall 60 --rec-stall 60 --seed 7" \
