@@ -695,9 +695,33 @@ module core_rx
   logic free_early;
   logic freeing_early;
 
+  // Free the groups received before the epoch's picture start by count
+  // A CTU taken before the epoch's first picture start is never searched,
+  // and that picture start begins a new row, so no later read needs a group
+  // received before it. Such a CTU frees, with no early release, every
+  // group received before its samples packet. The groups received after the
+  // last such CTU are freed once none is held, ahead of any CTU taken after
+  // the picture start. Both counts take the smaller of the two lists'
+  // totals, because the freed total is shared.
+  logic [15:0] received_least;
+  logic [15:0] claimed_total;
+  logic [4:0]  unclaimed_groups;
+  logic [1:0]  before_picture;
+  logic        leftover_pending;
+  logic [4:0]  leftover_groups;
+  logic        free_leftover;
+  logic        freeing_leftover;
+
+  always_ff @(posedge clk) begin
+    received_least   <= $signed(groups_received[0] - groups_received[1]) < 16'sd0 ? groups_received[0]
+                                                                                 : groups_received[1];
+    unclaimed_groups <= 5'(received_least - claimed_total);
+  end
+
   always_comb begin
     free_early = ctu[head_buffer].outstanding != '0 && ctu[head_buffer].early_known && !ctu[head_buffer].early_done;
-    free_ctu = !draining[1] && !freeing && !freeing_late && ctu[head_buffer].held
+    free_leftover = leftover_pending && !(ctu[head_buffer].held && before_picture[head_buffer]);
+    free_ctu = !draining[1] && !freeing && !freeing_late && !free_leftover && ctu[head_buffer].held
                && ctu[head_buffer].ended && ctu[head_buffer].checked
                && (ctu[head_buffer].outstanding == '0 || free_early);
     free_groups = free_upto > free_base ? free_upto - free_base : 9'd0;
@@ -947,6 +971,9 @@ module core_rx
       jobs_received  <= '0;
       row_freed      <= '0;
       row_freed_row  <= '0;
+      claimed_total    <= '0;
+      before_picture   <= '0;
+      leftover_pending <= 1'b0;
     end else begin
 
       // mark a group complete one cycle after its end
@@ -992,8 +1019,14 @@ module core_rx
         opened.width       = picture_width;
         opened.ring_offset = {{row_base[1], 4'd0} + {1'b0, row_base[1], 3'd0},
                               {row_base[0], 4'd0} + {1'b0, row_base[0], 3'd0}};
+        opened.freed_upto  = picture_known ? 9'd0 : 9'(unclaimed_groups);
+        opened.row_end     = !picture_known;
+        opened.early_done  = !picture_known;
         if (ctu_opening[0]) ctu[0] <= opened;
         if (ctu_opening[1]) ctu[1] <= opened;
+        if (ctu_opening[0]) before_picture[0] <= !picture_known;
+        if (ctu_opening[1]) before_picture[1] <= !picture_known;
+        if (!picture_known) claimed_total <= received_least;
         if (ctu_opening[1] && ctu[0].held) ctu[0].ended <= 1'b1;
         if (ctu_opening[0] && ctu[1].held) ctu[1].ended <= 1'b1;
         current_buffer <= ctu_opening[1];
@@ -1007,8 +1040,9 @@ module core_rx
         else begin
           groups_received[first_data[0]] <= groups_received[first_data[0]] + 16'd1;
           group_choosing <= 1'b1;
-          // A stream resuming mid-row sent no group below this one.
-          if (none_received) begin
+          // A stream resuming mid-row sent no group below this one. Groups
+          // received before the epoch's picture start are freed by count.
+          if (none_received && picture_known) begin
             row_freed     <= 9'(first_data[15:8]);
             row_freed_row <= first_data[23:16];
           end
@@ -1025,12 +1059,14 @@ module core_rx
       if (returned_valid && returned_buffer)  ctu[1].outstanding <= ctu[1].outstanding - 9'd1;
 
       // free a CTU and its groups
-      freeing      <= free_ctu;
+      freeing      <= free_ctu || (free_leftover && !draining[1] && !freeing && !freeing_late);
       freeing_late <= freeing;
       if (!freeing) begin
         free_base     <= ctu[head_buffer].row == row_freed_row ? row_freed : 9'd0;
-        free_upto     <= free_early ? ctu[head_buffer].early_upto : ctu[head_buffer].freed_upto;
-        freeing_early <= free_early;
+        free_upto     <= free_leftover ? 9'(leftover_groups)
+                         : free_early ? ctu[head_buffer].early_upto : ctu[head_buffer].freed_upto;
+        freeing_early    <= free_early;
+        freeing_leftover <= free_leftover;
       end
 
       // record the first group that the CTU's jobs read, at most its first kept one
@@ -1046,14 +1082,18 @@ module core_rx
         end
       end
 
-      if (freeing_late && freeing_early) begin
+      if (freeing_late && freeing_leftover) begin
+        freed_total      <= freed_total + 16'(free_count);
+        leftover_pending <= 1'b0;
+      end
+      if (freeing_late && freeing_early && !freeing_leftover) begin
         if (head_buffer) ctu[1].early_done <= 1'b1;
         else             ctu[0].early_done <= 1'b1;
         freed_total   <= freed_total + 16'(free_count);
         row_freed     <= free_upto > free_base ? free_upto : free_base;
         row_freed_row <= ctu[head_buffer].row;
       end
-      if (freeing_late && !freeing_early) begin
+      if (freeing_late && !freeing_early && !freeing_leftover) begin
         if (head_buffer) ctu[1].held <= 1'b0;
         else             ctu[0].held <= 1'b0;
         head_buffer      <= !head_buffer;
@@ -1098,6 +1138,10 @@ module core_rx
                 low_delay     <= next_low_delay;
                 picture_known <= 1'b1;
                 row_valid     <= '0;
+                if (!picture_known) begin
+                  leftover_groups  <= unclaimed_groups;
+                  leftover_pending <= unclaimed_groups != '0;
+                end
               end
               PKT_CTU: if (!end_dropped && end_counted && !end_ctu_check) begin
                 if (current_buffer) ctu[1].checked <= 1'b1;
@@ -1183,13 +1227,17 @@ module core_rx
               if (current_buffer) begin
                 ctu[1].checked    <= 1'b1;
                 ctu[1].usable     <= check_ok && &present && picture_known;
-                ctu[1].freed_upto <= 9'(check_freed);
-                ctu[1].row_end    <= row_end;
+                if (picture_known) begin
+                  ctu[1].freed_upto <= 9'(check_freed);
+                  ctu[1].row_end    <= row_end;
+                end
               end else begin
                 ctu[0].checked    <= 1'b1;
                 ctu[0].usable     <= check_ok && &present && picture_known;
-                ctu[0].freed_upto <= 9'(check_freed);
-                ctu[0].row_end    <= row_end;
+                if (picture_known) begin
+                  ctu[0].freed_upto <= 9'(check_freed);
+                  ctu[0].row_end    <= row_end;
+                end
               end
             end
           endcase
@@ -1206,6 +1254,7 @@ module core_rx
         have_current   <= 1'b0;
         head_buffer    <= 1'b0;
         ctu            <= '0;
+        before_picture <= '0;
       end
       if (drain_done[3]) begin
         state           <= PARSE_PACKET;
@@ -1223,6 +1272,8 @@ module core_rx
         ctus_freed      <= '0;
         jobs_received   <= '0;
         row_freed       <= '0;
+        claimed_total   <= '0;
+        leftover_pending <= 1'b0;
       end
     end
   end
@@ -1294,6 +1345,10 @@ module core_rx
       $error("core_rx: CTU end check out of date");
     if (counts_known && !rst && none_received != (groups_received == '0))
       $error("core_rx: no-group flag out of date");
+    for (int list = 0; list < 2; list++)
+      if (counts_known && !rst && $signed(groups_received[list] - freed_total) < 16'sd0)
+        $error("core_rx: freed total %0d above the %0d groups received in list %0d", freed_total,
+               groups_received[list], list);
     if (counts_known && !rst && check_exit != (state == PARSE_CHECK && check_phase == 3'd7 && check_second))
       $error("core_rx: check end flag out of date");
     if (counts_known && draining != {DRAIN_COPIES{state == PARSE_DRAIN}})
@@ -1307,6 +1362,17 @@ module core_rx
         if ((other_row_ahead[list] || earlier_group_ahead[list]) != (!row_valid[list] || first_data[23:16] != current_row[list]
                                     || first_data[15:8] <= last_group[list]))
           $error("core_rx: new row flag of list %0d out of date", list);
+  end
+
+  // check the counts before the picture start
+  always_ff @(posedge clk) begin
+    logic [15:0] least;
+    least = $signed(groups_received[0] - groups_received[1]) < 16'sd0 ? groups_received[0] : groups_received[1];
+    if (!rst && ctu_opening != '0 && !picture_known
+        && (least - claimed_total > 16'(RING_SLOTS) || 16'(unclaimed_groups) != least - claimed_total))
+      $error("core_rx: count of the groups before the picture start out of date");
+    if (!rst && freeing && freeing_leftover && free_base != '0)
+      $error("core_rx: groups before the picture start freed from a row base");
   end
 
   always_ff @(posedge clk)
