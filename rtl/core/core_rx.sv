@@ -703,8 +703,10 @@ module core_rx
   // last such CTU are freed once none is held, ahead of any CTU taken after
   // the picture start. Both counts take the smaller of the two lists'
   // totals, because the freed total is shared.
-  logic [15:0] received_least;
-  logic [15:0] claimed_total;
+  // Keep only the low bits of the counts, because no list's total is more
+  // than 18 groups ahead of the freed total, so each difference fits.
+  logic [4:0]  received_least;
+  logic [4:0]  claimed_total;
   logic [4:0]  unclaimed_groups;
   logic [1:0]  before_picture;
   logic        leftover_pending;
@@ -713,9 +715,9 @@ module core_rx
   logic        freeing_leftover;
 
   always_ff @(posedge clk) begin
-    received_least   <= $signed(groups_received[0] - groups_received[1]) < 16'sd0 ? groups_received[0]
-                                                                                 : groups_received[1];
-    unclaimed_groups <= 5'(received_least - claimed_total);
+    received_least   <= $signed(groups_received[0][5:0] - groups_received[1][5:0]) < 6'sd0 ? groups_received[0][4:0]
+                                                                                         : groups_received[1][4:0];
+    unclaimed_groups <= received_least - claimed_total;
   end
 
   always_comb begin
@@ -1364,12 +1366,16 @@ module core_rx
           $error("core_rx: new row flag of list %0d out of date", list);
   end
 
-  // check the counts before the picture start
+  // check the counts before the picture start against whole totals
+  logic [15:0] claimed_whole;
+
   always_ff @(posedge clk) begin
     logic [15:0] least;
     least = $signed(groups_received[0] - groups_received[1]) < 16'sd0 ? groups_received[0] : groups_received[1];
+    if (rst || drain_done[3])                      claimed_whole <= '0;
+    else if (ctu_opening != '0 && !picture_known) claimed_whole <= least;
     if (!rst && ctu_opening != '0 && !picture_known
-        && (least - claimed_total > 16'(RING_SLOTS) || 16'(unclaimed_groups) != least - claimed_total))
+        && (least - claimed_whole > 16'(RING_SLOTS) || 16'(unclaimed_groups) != least - claimed_whole))
       $error("core_rx: count of the groups before the picture start out of date");
     if (!rst && freeing && freeing_leftover && free_base != '0)
       $error("core_rx: groups before the picture start freed from a row base");
