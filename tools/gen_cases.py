@@ -794,11 +794,12 @@ def build_ctu_order(name, seed):
 # Two pictures of one stream, the second searched with five indices
 
 
-def build_picture_switch_ra(name, seed):
+def plain_random_access(name, description, width, seed, first_number=0):
+    # one random-access row of four 64 by 64 CUs per CTU over a moving layer
     rng = random.Random(seed)
-    width, height = 256, 128
-    case = Case(name, "first picture of a two-picture stream, random access, four 64 by 64 CUs per CTU",
-                width, height, False)
+    height = 128
+    case = Case(name, description, width, height, False)
+    case.first_number = first_number
     layer = random_layer(rng, width, height, 2, 3.0)
     case.planes = plain_planes(case, rng, layer)
     case.params = [(0, 96, DEFAULT_MVD_BITS, DEFAULT_IDX_BITS)]
@@ -806,6 +807,11 @@ def build_picture_switch_ra(name, seed):
     cus = uniform_layout(width, height, 64, 64)
     motion_jobs(case, rng, cus, [layer_motion(layer, t0), layer_motion(layer, t1)], [0], 0.3)
     return case
+
+
+def build_picture_switch_ra(name, seed):
+    return plain_random_access(name, "first picture of a two-picture stream, random access, four 64 by 64 CUs per CTU",
+                               256, seed)
 
 
 def build_picture_switch_ld(name, seed):
@@ -840,33 +846,16 @@ def build_picture_switch_ld(name, seed):
 
 
 def build_resume_before(name, width, seed):
-    rng = random.Random(seed)
-    height = 128
-    case = Case(name, "{}-column random-access picture searched before a loss, ahead of a stream that resumes "
-                "without the next picture start, four 64 by 64 CUs per CTU".format(width), width, height, False)
-    layer = random_layer(rng, width, height, 2, 3.0)
-    case.planes = plain_planes(case, rng, layer)
-    case.params = [(0, 96, DEFAULT_MVD_BITS, DEFAULT_IDX_BITS)]
-    t0, t1 = reference_times(False)
-    cus = uniform_layout(width, height, 64, 64)
-    case.first_number = 65536 - len(cus)
-    motion_jobs(case, rng, cus, [layer_motion(layer, t0), layer_motion(layer, t1)], [0], 0.3)
-    return case
+    # the job numbers end at 65535
+    description = ("{}-column random-access picture searched before a loss, ahead of a stream that resumes "
+                   "without the next picture start, four 64 by 64 CUs per CTU".format(width))
+    return plain_random_access(name, description, width, seed, 65536 - 4 * (width // 128))
 
 
 def build_resume_after(name, seed):
-    rng = random.Random(seed)
-    width, height = 256, 128
-    case = Case(name, "random-access picture sent with its picture start after a resumed low-delay picture, "
-                "four 64 by 64 CUs per CTU, job numbers from 8", width, height, False)
-    case.first_number = 8
-    layer = random_layer(rng, width, height, 2, 3.0)
-    case.planes = plain_planes(case, rng, layer)
-    case.params = [(0, 96, DEFAULT_MVD_BITS, DEFAULT_IDX_BITS)]
-    t0, t1 = reference_times(False)
-    motion_jobs(case, rng, uniform_layout(width, height, 64, 64), [layer_motion(layer, t0), layer_motion(layer, t1)],
-                [0], 0.3)
-    return case
+    description = ("random-access picture sent with its picture start after a resumed low-delay picture, "
+                   "four 64 by 64 CUs per CTU, job numbers from 8")
+    return plain_random_access(name, description, 256, seed, 8)
 
 
 def build_flat_zero_motion(name, seed):
