@@ -17,8 +17,8 @@ review of the 8-bit window store layout (56 block RAMs, 18-bit reads and
 an edge bank per row bank), which read only the requirements, the plan and
 the specification's window store section. Rows L1 to L12 are faults of
 the link's loss, relock and reset handling, each shown by a case run on the
-RTL of abf5f10. The reset order that mends L1 to L4 changes the reset plan
-and has had no separate review. Rows that concern the exact
+RTL of abf5f10, and row L13 is one shown on 9956101. The reset order that
+mends L1 to L4 changes the reset plan and has had no separate review. Rows that concern the exact
 evaluation stay, marked as superseded. A row stays after its fix,
 together with the test or run that shows the fix works.
 
@@ -655,3 +655,17 @@ together with the test or run that shows the fix works.
      - The epoch steps in the cycle that clears the totals.
      - Core bench run ``--aim-restart-credit`` at both widths, failing on
        abf5f10 (``runs/picture-start-and-link-report-tests.md``)
+   * - L13
+     - The host resumes a 256-column picture without its picture start
+       after a 128-column one. Its CTUs free their groups by the old width,
+       so a credit covers a group of list 1 that was never sent and frees
+       the next picture's first group of list 0 before its CTU. After a
+       640-column picture six groups of each list stay held for the rest of
+       the epoch.
+     - high
+     - A CTU taken before the epoch's picture start frees by count every
+       group received before its samples, and the groups received after
+       the last such CTU are freed once none is held.
+     - Core bench runs ``--resume-without-picture`` after
+       ``resume_before_narrow`` and ``resume_before_wide``, failing on
+       9956101 (``runs/picture-start-credits.md``)

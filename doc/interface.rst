@@ -339,9 +339,13 @@ of each list goes to slot 0, and the host sends the picture start of the
 next CTU's picture again, then the groups and the CTU that the next CTU
 needs, as at the start of a row. The board keeps no picture start from one
 epoch to the next, so the jobs of a CTU sent in an epoch before that
-epoch's first picture start come back ``LINK_LOSS``. Jobs that were lost or whose data
-was lost come back flagged ``LINK_LOSS``, and a CTU cut short by the loss is
-freed only after those results.
+epoch's first picture start come back ``LINK_LOSS``. When such a CTU is
+freed, the group totals cover every group that you sent in the epoch before
+its CTU samples, and the groups that you sent after the last such CTU and
+before the picture start are freed as soon as no such CTU is held. The
+picture start then begins a new row with all 18 slots of each list. Jobs
+that were lost or whose data was lost come back flagged ``LINK_LOSS``, and a
+CTU cut short by the loss is freed only after those results.
 
 A retrain request through ``CONTROL`` also sends the receiver back to
 training at once, and so does a packet sent with no credit once core control

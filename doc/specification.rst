@@ -968,8 +968,21 @@ Core control forgets the picture start when a new epoch starts and on a
 core reset, because the one it holds may belong to another picture than
 the CTU that you resume with, for example when the loss cut the picture
 start that you sent last. A CTU whose samples arrive in an epoch before any
-picture start of that epoch is held and freed as usual, but its jobs are not
-searched (see the table under `Loss handling`_).
+picture start of that epoch is held and freed in arrival order, but its jobs
+are not searched (see the table under `Loss handling`_). Its groups are
+freed by count, because the window rule would take an earlier picture's
+width. No read needs them, and the picture start that must come before the
+next searched CTU begins a new row, which the receiver's order check starts
+at group 0. When the CTU is freed, with no early release, the freed total
+becomes the number of groups received in the epoch before its samples
+packet. That number is the smaller of the two lists' received totals,
+because one freed total serves both lists, so a list that received more
+keeps the surplus held until the epoch ends. Groups received after the last
+such CTU and before the picture start are freed as soon as no such CTU is
+held, ahead of every CTU that follows the picture start, so the next
+picture has all 18 slots of each list. The samples of these groups are
+written with the width that core control still holds, and no search reads
+them.
 
 The relock time is derived under `Relock time`_.
 
