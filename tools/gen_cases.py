@@ -794,11 +794,12 @@ def build_ctu_order(name, seed):
 # Two pictures of one stream, the second searched with five indices
 
 
-def build_picture_switch_ra(name, seed):
+def plain_random_access(name, description, width, seed, first_number=0):
+    # one random-access row of four 64 by 64 CUs per CTU over a moving layer
     rng = random.Random(seed)
-    width, height = 256, 128
-    case = Case(name, "first picture of a two-picture stream, random access, four 64 by 64 CUs per CTU",
-                width, height, False)
+    height = 128
+    case = Case(name, description, width, height, False)
+    case.first_number = first_number
     layer = random_layer(rng, width, height, 2, 3.0)
     case.planes = plain_planes(case, rng, layer)
     case.params = [(0, 96, DEFAULT_MVD_BITS, DEFAULT_IDX_BITS)]
@@ -806,6 +807,11 @@ def build_picture_switch_ra(name, seed):
     cus = uniform_layout(width, height, 64, 64)
     motion_jobs(case, rng, cus, [layer_motion(layer, t0), layer_motion(layer, t1)], [0], 0.3)
     return case
+
+
+def build_picture_switch_ra(name, seed):
+    return plain_random_access(name, "first picture of a two-picture stream, random access, four 64 by 64 CUs per CTU",
+                               256, seed)
 
 
 def build_picture_switch_ld(name, seed):
@@ -831,6 +837,25 @@ def build_picture_switch_ld(name, seed):
     case.checks.append(("start kept", 0))
     case.checks.append(("index", 3))
     return case
+
+
+# A stream that resumes after a loss with picture_switch_ld but without its
+# picture start. The picture ahead of it, searched before the loss, is
+# narrower or wider than the resumed one, and the picture after it has job
+# numbers that follow on, so the core bench takes the three as one stream.
+
+
+def build_resume_before(name, width, seed):
+    # the job numbers end at 65535
+    description = ("{}-column random-access picture searched before a loss, ahead of a stream that resumes "
+                   "without the next picture start, four 64 by 64 CUs per CTU".format(width))
+    return plain_random_access(name, description, width, seed, 65536 - 4 * (width // 128))
+
+
+def build_resume_after(name, seed):
+    description = ("random-access picture sent with its picture start after a resumed low-delay picture, "
+                   "four 64 by 64 CUs per CTU, job numbers from 8")
+    return plain_random_access(name, description, 256, seed, 8)
 
 
 def build_flat_zero_motion(name, seed):
@@ -994,6 +1019,9 @@ SHORT_CASES = [
     ("edge_clamp_release", lambda seed: build_edge_clamp_release("edge_clamp_release", seed)),
     ("picture_switch_ra", lambda seed: build_picture_switch_ra("picture_switch_ra", seed)),
     ("picture_switch_ld", lambda seed: build_picture_switch_ld("picture_switch_ld", seed)),
+    ("resume_before_narrow", lambda seed: build_resume_before("resume_before_narrow", 128, seed)),
+    ("resume_before_wide", lambda seed: build_resume_before("resume_before_wide", 640, seed)),
+    ("resume_after", lambda seed: build_resume_after("resume_after", seed)),
 ]
 
 STUDY_CASES = [
