@@ -794,11 +794,11 @@ def build_ctu_order(name, seed):
 # Two pictures of one stream, the second searched with five indices
 
 
-def build_picture_switch_ra(name, seed):
+def build_picture_switch_ra(name, seed, width=256, height=128,
+                            description="first picture of a two-picture stream, random access, four 64 by 64 CUs "
+                                        "per CTU"):
     rng = random.Random(seed)
-    width, height = 256, 128
-    case = Case(name, "first picture of a two-picture stream, random access, four 64 by 64 CUs per CTU",
-                width, height, False)
+    case = Case(name, description, width, height, False)
     layer = random_layer(rng, width, height, 2, 3.0)
     case.planes = plain_planes(case, rng, layer)
     case.params = [(0, 96, DEFAULT_MVD_BITS, DEFAULT_IDX_BITS)]
@@ -994,6 +994,15 @@ SHORT_CASES = [
     ("edge_clamp_release", lambda seed: build_edge_clamp_release("edge_clamp_release", seed)),
     ("picture_switch_ra", lambda seed: build_picture_switch_ra("picture_switch_ra", seed)),
     ("picture_switch_ld", lambda seed: build_picture_switch_ld("picture_switch_ld", seed)),
+    ("picture_switch_ra_128", lambda seed: build_picture_switch_ra(
+        "picture_switch_ra_128", seed, 128, 128, "one-CTU picture ahead of picture_switch_ld, random access, four "
+        "64 by 64 CUs")),
+    ("picture_switch_ra_384", lambda seed: build_picture_switch_ra(
+        "picture_switch_ra_384", seed, 384, 128, "three-CTU picture ahead of picture_switch_ld, random access, four "
+        "64 by 64 CUs per CTU")),
+    ("picture_switch_ra_640", lambda seed: build_picture_switch_ra(
+        "picture_switch_ra_640", seed, 640, 256, "two rows of five CTUs around picture_switch_ld, random access, "
+        "four 64 by 64 CUs per CTU")),
 ]
 
 STUDY_CASES = [

@@ -11,6 +11,7 @@ variant=${variant:-plain}
 [[ -n ${NETLIST:-} ]] && variant=netlist
 scenarios="stalls crc_group lost_status lost_jobs clock_stop clock_stop_jobs drop_credit reset_receive reset_transmit reset_core param_commit credit_violation clock_loss_held reset_transmit_end result_replay replay_late reset_transmit_burst replay_draining ctu_overtake clock_stop_held reset_receive_clock_away reset_board_clock_stopped clock_watch_reset clock_watch_board relock_crc_error relock_marker_error relock_retrain_request reset_board_power_up"
 scenarios+=" picture_start_crc picture_start_missed group_order status_interrupt credit_violation_held"
+scenarios+=" resume_without_picture_narrow resume_without_picture_wide resume_without_picture_long picture_switch_long"
 
 # The link scenarios run on cases that meet the 500 us limit, the credit violation and the overtake on the case whose
 # host waits for a ring slot, the replay while draining on a case whose large CU outlasts the relock, and the receive
@@ -24,14 +25,19 @@ scenario_case() {
     clock_loss_held | reset_transmit_end | reset_transmit_burst | result_replay | replay_late) echo small_nobcw_stream ;;
     picture_start_crc | picture_start_missed | group_order | status_interrupt) echo picture_switch_ra ;;
     credit_violation_held) echo ctu_order ;;
+    resume_without_picture_narrow) echo picture_switch_ra_128 ;;
+    resume_without_picture_wide) echo picture_switch_ra_384 ;;
+    resume_without_picture_long | picture_switch_long) echo picture_switch_ra_640 ;;
     *) echo mixed_random_ra ;;
   esac
 }
 
-# A scenario of two pictures sends the second one's case after its own.
+# A scenario of several pictures sends the later ones' cases after its own, in this order.
 scenario_next_case() {
   case $1 in
     picture_start_crc | picture_start_missed) echo picture_switch_ld ;;
+    resume_without_picture_narrow | resume_without_picture_wide) echo picture_switch_ld picture_switch_ra ;;
+    resume_without_picture_long | picture_switch_long) echo picture_switch_ld picture_switch_ra_640 picture_switch_ra_640 ;;
   esac
 }
 
@@ -149,19 +155,23 @@ if [[ $sample_bits != 10 ]]; then
   model=$work/model.sh
 fi
 
-# narrow the second picture's case as the first
-next_case=""
-[[ $test == case ]] || next_case=$(scenario_next_case "$test")
-if [[ -n $next_case ]]; then
-  next_case=$root/tests/cases/$next_case.case
-  [[ -f $next_case ]] || { echo "run.sh: missing case $next_case" >&2; exit 2; }
-  if [[ $sample_bits != 10 ]]; then
-    narrow=$work/$(basename "$next_case")
-    sed "s#^samples \([^/]\)#samples $(dirname "$next_case")/\1#" "$next_case" >"$narrow"
-    "$root/build/tb/model/bcw_model" --sample-bits "$sample_bits" run "$narrow" >"${narrow%.case}.exp"
-    next_case=$narrow
-  fi
-  PLUSARGS="${PLUSARGS:-} +next_case=$next_case"
+# narrow the later pictures' cases as the first
+later_cases=()
+[[ $test == case ]] || later_cases=($(scenario_next_case "$test"))
+if (( ${#later_cases[@]} )); then
+  next_cases=()
+  for next_case in "${later_cases[@]}"; do
+    next_case=$root/tests/cases/$next_case.case
+    [[ -f $next_case ]] || { echo "run.sh: missing case $next_case" >&2; exit 2; }
+    if [[ $sample_bits != 10 ]]; then
+      narrow=$work/$(basename "$next_case")
+      sed "s#^samples \([^/]\)#samples $(dirname "$next_case")/\1#" "$next_case" >"$narrow"
+      "$root/build/tb/model/bcw_model" --sample-bits "$sample_bits" run "$narrow" >"${narrow%.case}.exp"
+      next_case=$narrow
+    fi
+    next_cases+=("$next_case")
+  done
+  PLUSARGS="${PLUSARGS:-} +next_case=$(IFS=,; echo "${next_cases[*]}")"
 fi
 rm -f "$work/coverage.dat"
 echo "run.sh: $test on $(basename "$case_file"), seed $seed"

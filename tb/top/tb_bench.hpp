@@ -108,7 +108,7 @@ class HostLink {
 
   // CTUs finished and freed, and ring slots taken again
   struct SlotReuse {
-    int list = 0, group = 0, old_row = 0, old_group = 0;
+    int list = 0, group = 0, old_picture = 0, old_row = 0, old_group = 0;
     int64_t time = 0, waited_from = -1;
   };
   std::vector<SlotReuse> slot_reuses;
@@ -138,10 +138,13 @@ class HostLink {
   int spoil_marker = 0;            // flip a low bit of this marker after the training that follows the skip
   int64_t status_wait_limit = 0;   // longest wait after training for link up or a status record, 0 for none
   bool count_epoch_jobs = false;   // check the jobs total of each credit record against the jobs sent
+  bool check_credits = false;      // check each freed group against the CTUs that need it, and the totals at the end
+  void check_final_credits();
 
   // picture start and link reporting scenarios
   int bad_picture_start = -1;     // picture start packet, counted from 0, whose CRC word gets one bit flipped
   bool resume_picture = true;     // send the picture start again when resuming after a relock
+  int bare_resumes = 0;           // resumes after a relock, from the first, that leave the picture start out
   int misnumbered_group = -1;     // column group packet, counted from 1, sent numbered one above the next expected
   bool hold_retraining = false;   // keep a requested retraining waiting
   bool send_while_held = false;   // go on sending packets while it waits, not only markers and idle words
@@ -155,13 +158,13 @@ class HostLink {
 
   struct EpochCtu {
     size_t first_job = 0, end_job = 0;
-    int column = 0, row = 0;
+    int picture = 0, width = 0, column = 0, row = 0;
     bool ended = false;
     int64_t sent = -1, waited_from = -1, freed = -1;
   };
 
   struct SentGroup {
-    int row = 0, group = 0;
+    int picture = 0, width = 0, row = 0, group = 0;
   };
 
   void plan_ctu_start();
@@ -171,12 +174,15 @@ class HostLink {
   void resume(int64_t now, const Record& r);
   void check_freed_ctus(uint16_t total, int64_t now);
   void check_slot_reuse(int list, int group, int64_t now);
+  void check_group_credits(const uint16_t totals[2], uint16_t ctus, int64_t now);
+  int last_reader(const SentGroup& group, int& column) const;
   void sequence_seen(uint16_t next, int64_t now);
   bool replay_due(int64_t now) const;
   void make_replay_packet(int64_t now);
   uint64_t training_word() const;
   int group_low(int ctu_column) const;
   int group_high(int ctu_column) const;
+  int group_high(int ctu_column, int width) const;
 
   Bench& bench_;
   uint64_t rng_ = 1;
@@ -205,6 +211,8 @@ class HostLink {
   bool epoch_jobs_reported_ = false;
   int64_t slot_wait_[2] = {-1, -1};
   int picture_starts_ = 0;
+  bool epoch_picture_sent_ = false;
+  bool held_reported_[2] = {false, false};
   int group_packets_ = 0;
   bool dropped_until_training_ = false;
   int64_t ctu_wait_ = -1;
@@ -314,6 +322,7 @@ struct JobState {
   bool lost = false;           // descriptor dropped by the host
   bool flag_allowed = false;   // may come back LINK_LOSS although no fault overlaps it
   bool lost_on_result_link = false;
+  bool before_picture = false; // sent in its epoch before any picture start of that epoch
   std::vector<Record> results;
 };
 
@@ -390,10 +399,10 @@ class Bench {
 
   bool load(const std::string& case_path, const std::string& test, uint64_t seed);
 
-  // pictures sent after the case's own, with the same size, window and parameter sets
+  // pictures sent after the case's own, with the same window and parameter sets
   struct LaterPicture {
     std::string name;
-    int low_delay = 0;
+    int width = 0, height = 0, low_delay = 0;
     size_t first_job = 0;
     std::vector<uint16_t> planes[3];
   };
@@ -402,6 +411,10 @@ class Bench {
   bool flag_later_pictures = false;
   bool add_picture(const std::string& case_path);
   bool next_picture();
+  size_t picture_end_job() const;
+  std::string picture_name(size_t picture) const;
+  std::vector<int64_t> picture_start_times;  // first picture start of each picture on the wire, the case's own first
+  void report_stream_times();
 
   // picture start and link reporting scenarios
   bool scenario_busy = false;  // the scenario still acts after the last result

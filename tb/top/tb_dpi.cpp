@@ -217,6 +217,11 @@ void tb_hold_traffic(int hold) { bench->host.hold = hold != 0; }
 
 void tb_verbose(int on) { bench->verbose = on != 0; }
 
+void tb_check_credits() {
+  bench->host.check_credits = true;
+  bench->note("checking every freed group against the CTUs that need it");
+}
+
 void tb_pace(int percent) { bench->host.pace_percent = std::clamp(percent, 1, 100); }
 
 void tb_fault_open(int kind, long long now) { bench->fault_open(tb::Fault(kind), now); }
@@ -291,9 +296,10 @@ void tb_check_counters(int jobs_received, int results_sent, int results_flagged,
 
   // A bad picture start or a misnumbered group leaves jobs unreceived, and the host's training can then meet a framed
   // receiver. A column group past the credit counts as a framing loss.
+  bool bare_resume = name == "resume_without_picture_narrow" || name == "resume_without_picture_wide" ||
+                     name == "resume_without_picture_long";
   link_fault = link_fault || name == "picture_start_crc" || name == "picture_start_missed" || name == "group_order" ||
-               name == "status_interrupt" ||
-               name == "credit_violation_held";
+               name == "status_interrupt" || name == "credit_violation_held" || bare_resume;
   if (name == "group_order" && jobs_received != delivered)
     b.fail("JOBS_RECEIVED is %d after the misnumbered group, %d jobs delivered", jobs_received, delivered);
   int returned = 0;
@@ -314,7 +320,7 @@ void tb_check_counters(int jobs_received, int results_sent, int results_flagged,
 
   // one packet of each of these scenarios fails its CRC or is handled as if it did
   crc_fault = crc_fault || name == "relock_crc_error" || name == "picture_start_crc" || name == "picture_start_missed" ||
-              name == "group_order";
+              name == "group_order" || bare_resume;
   bool violation = name == "credit_violation" || name == "credit_violation_held";
   if (crc_fault ? crc_errors != 1 : crc_errors != 0) b.fail("CRC_ERRORS is %d", crc_errors);
   if (!link_fault && framing_losses != 0) b.fail("FRAMING_LOSSES is %d", framing_losses);

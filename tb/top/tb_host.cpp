@@ -56,8 +56,10 @@ void HostLink::start(uint64_t seed) {
 
 int HostLink::group_low(int ctu_column) const { return std::max(0, floor_div(128 * ctu_column - 72, 24)); }
 
-int HostLink::group_high(int ctu_column) const {
-  return std::min(bench_.test_case.groups() - 1, (128 * ctu_column + 199) / 24);
+int HostLink::group_high(int ctu_column) const { return group_high(ctu_column, bench_.test_case.width); }
+
+int HostLink::group_high(int ctu_column, int width) const {
+  return std::min((width + 23) / 24 - 1, (128 * ctu_column + 199) / 24);
 }
 
 uint64_t HostLink::training_word() const {
@@ -72,11 +74,12 @@ void HostLink::plan_ctu_start() {
   const Case& c = bench_.test_case;
   if (ctu_column_ == 0) {
     next_group_[0] = next_group_[1] = 0;
-    for (int list = 0; list < 2; list++) std::fill(group_sent_[list].begin(), group_sent_[list].end(), -1);
+    for (int list = 0; list < 2; list++) group_sent_[list].assign(size_t(c.groups()), -1);
   }
   ctu_job_first_ = job_cursor_;
   ctu_job_end_ = job_cursor_;
-  while (ctu_job_end_ < c.jobs.size()) {
+  size_t picture_end = bench_.picture_end_job();
+  while (ctu_job_end_ < picture_end) {
     const Job& j = c.jobs[ctu_job_end_];
     if ((j.x >> 7) != ctu_column_ || (j.y >> 7) != ctu_row_) break;
     ctu_job_end_++;
@@ -107,6 +110,7 @@ bool HostLink::build_next_packet(int64_t now) {
   // send the picture start again after a relock, ahead of the resumed CTU's window
   if (picture_again_) {
     picture_again_ = false;
+    epoch_picture_sent_ = true;
     make_packet(0x1, {picture_word});
     return true;
   }
@@ -114,6 +118,8 @@ bool HostLink::build_next_packet(int64_t now) {
     switch (item_) {
       case Item::Picture: {
         make_packet(0x1, {picture_word});
+        epoch_picture_sent_ = true;
+        if (bench_.picture_start_times.size() <= bench_.pictures_started) bench_.picture_start_times.push_back(now);
         if (picture_starts_++ == bad_picture_start) {
           int bit = int(random() % 32);
           packet_.back() ^= 1ull << bit;
@@ -224,6 +230,8 @@ bool HostLink::build_next_packet(int64_t now) {
         EpochCtu record;
         record.first_job = job_cursor_;
         record.end_job = job_cursor_;
+        record.picture = int(bench_.pictures_started);
+        record.width = c.width;
         record.column = ctu_column_;
         record.row = ctu_row_;
         record.sent = now;
@@ -253,6 +261,9 @@ bool HostLink::build_next_packet(int64_t now) {
           payload.push_back(u16(j.mvp[0][1]) | (u16(j.mvp[1][0]) << 16) | (u16(j.mvp[1][1]) << 32));
           indices.push_back(int(i));
           bench_.jobs[i].data_first_sent = ctu_data_first_;
+
+          // the board searches no job of a CTU sent in an epoch before that epoch's picture start
+          if (!epoch_picture_sent_) bench_.jobs[i].before_picture = bench_.jobs[i].flag_allowed = true;
         }
         job_cursor_ += count;
         epoch_ctus_.back().end_job = job_cursor_;
@@ -410,8 +421,11 @@ void HostLink::resume(int64_t now, const Record& r) {
     next_group_[0] = next_group_[1] = group_low(ctu_column_);
     for (int list = 0; list < 2; list++) std::fill(group_sent_[list].begin(), group_sent_[list].end(), -1);
     item_ = Item::Group;
-    picture_again_ = resume_picture;
+    // the first resume is the one at power-up
+    picture_again_ = resume_picture && resumes_ - 1 > bare_resumes;
   }
+  epoch_picture_sent_ = false;
+  held_reported_[0] = held_reported_[1] = false;
   bench_.note("epoch %d: resuming at CTU (%d, %d) from group %d", epoch_, ctu_column_, ctu_row_, next_group_[0]);
 }
 
@@ -578,9 +592,11 @@ void HostLink::check_slot_reuse(int list, int group, int64_t now) {
   std::vector<SentGroup>& sent = epoch_groups_[list];
   if (sent.size() >= size_t(kRingSlots)) {
     const SentGroup& old = sent[sent.size() - size_t(kRingSlots)];
-    slot_reuses.push_back({list, group, old.row, old.group, now, slot_wait_[list]});
+    slot_reuses.push_back({list, group, old.picture, old.row, old.group, now, slot_wait_[list]});
     for (const EpochCtu& ctu : epoch_ctus_) {
-      if (ctu.row != old.row || old.group < group_low(ctu.column) || old.group > group_high(ctu.column)) continue;
+      if (ctu.picture != old.picture || ctu.row != old.row || old.group < group_low(ctu.column) ||
+          old.group > group_high(ctu.column, ctu.width))
+        continue;
       if (!ctu.ended) {
         bench_.fail("list %d group %d overwrites group %d in slot %zu while CTU (%d, %d) is still being sent", list,
                     group, old.group, sent.size() % kRingSlots, ctu.column, ctu.row);
@@ -589,7 +605,7 @@ void HostLink::check_slot_reuse(int list, int group, int64_t now) {
       for (size_t i = ctu.first_job; i < ctu.end_job; i++) {
         if (!bench_.jobs[i].results.empty() || bench_.jobs[i].lost) continue;
         const auto& job = bench_.test_case.jobs[i];
-        int reach = std::min(bench_.test_case.width - 1, std::max(0, job.x + (std::min(job.mv[0][0], job.mv[1][0]) >> 2) - 5));
+        int reach = std::min(ctu.width - 1, std::max(0, job.x + (std::min(job.mv[0][0], job.mv[1][0]) >> 2) - 5));
         if (reach >= 24 * (old.group + 1)) continue;
         bench_.fail("list %d group %d overwrites group %d in slot %zu while CTU (%d, %d) still reads it for job %d",
                     list, group, old.group, sent.size() % kRingSlots, ctu.column, ctu.row,
@@ -598,7 +614,104 @@ void HostLink::check_slot_reuse(int list, int group, int64_t now) {
       }
     }
   }
-  sent.push_back({ctu_row_, group});
+  sent.push_back({int(bench_.pictures_started), bench_.test_case.width, ctu_row_, group});
+}
+
+// Find the last CTU of a group's row that needs the group. Returns its place among the epoch's CTUs, or -1 when it
+// has not been sent, and its column.
+int HostLink::last_reader(const SentGroup& group, int& column) const {
+  column = -1;
+  for (int c = 0; c < (group.width + 127) / 128; c++)
+    if (group_low(c) <= group.group && group.group <= group_high(c, group.width)) column = c;
+  for (size_t k = 0; k < epoch_ctus_.size(); k++) {
+    const EpochCtu& ctu = epoch_ctus_[k];
+    if (ctu.picture == group.picture && ctu.row == group.row && ctu.column == column) return int(k);
+  }
+  return -1;
+}
+
+// Groups are freed in the order sent. A group may be freed once the last CTU of its row that needs it has ended
+// and is the oldest CTU held, and ahead of that CTU's results only left of every read of its jobs still owed. It
+// must be freed with that CTU, which the record after the one that freed the CTU shows.
+void HostLink::check_group_credits(const uint16_t totals[2], uint16_t ctus, int64_t now) {
+  auto us = [](int64_t ps) { return double(ps) / double(kMicrosecond); };
+  const Case& c = bench_.test_case;
+  for (int list = 0; list < 2; list++) {
+    const std::vector<SentGroup>& sent = epoch_groups_[list];
+
+    // check each group that this record frees
+    for (size_t k = freed_groups_[list]; k < std::min<size_t>(totals[list], sent.size()); k++) {
+      const SentGroup& group = sent[k];
+      int column = -1;
+      int reader = last_reader(group, column);
+      char name[96];
+      std::snprintf(name, sizeof name, "list %d group %d of CTU row %d of %s", list, group.group, group.row,
+                    bench_.picture_name(size_t(group.picture)).c_str());
+      if (reader < 0) {
+        bench_.fail("credit at %.1f us frees %s before CTU (%d, %d), the last that needs it, was sent in epoch %d",
+                    us(now), name, column, group.row, epoch_);
+        break;
+      }
+      const EpochCtu& ctu = epoch_ctus_[size_t(reader)];
+      if (!ctu.ended) {
+        bench_.fail("credit at %.1f us frees %s before the end of CTU (%d, %d), the last that needs it, was sent",
+                    us(now), name, column, group.row);
+        break;
+      }
+      if (int(ctus) < reader) {
+        bench_.fail("credit at %.1f us frees %s while CTU %d of epoch %d is held ahead of CTU %d (%d, %d), the last "
+                    "that needs it", us(now), name, int(ctus), epoch_, reader, column, group.row);
+        break;
+      }
+      if (int(ctus) > reader || replay_outstanding() || replay_in_packet_) continue;
+      bool read = false;
+      for (size_t i = ctu.first_job; i < ctu.end_job && !read; i++) {
+        const JobState& state = bench_.jobs[i];
+        if (!state.results.empty() || state.lost || (c.expected[i].status & 1)) continue;
+        const Job& job = c.jobs[i];
+        int reach = std::min(ctu.width - 1, std::max(0, job.x + (std::min(job.mv[0][0], job.mv[1][0]) >> 2) - 5));
+        if (reach >= 24 * (group.group + 1)) continue;
+        bench_.fail("credit at %.1f us frees %s ahead of CTU (%d, %d), while job %d, still owed, reads column %d",
+                    us(now), name, column, group.row, job.number, reach);
+        read = true;
+      }
+      if (read) break;
+    }
+
+    // Find the groups whose last CTU the previous record freed. Groups of later CTUs are sent later, so they
+    // make a leading run of the list's groups.
+    size_t owed = 0;
+    for (size_t k = 0; k < sent.size(); k++) {
+      int column = -1;
+      int reader = last_reader(sent[k], column);
+      if (reader >= 0 && reader < int(freed_ctus_)) owed = k + 1;
+    }
+    if (totals[list] < owed && !held_reported_[list]) {
+      held_reported_[list] = true;
+      const SentGroup& group = sent[totals[list]];
+      int column = -1;
+      last_reader(group, column);
+      bench_.fail("credit at %.1f us frees %u groups of list %d, but %zu must be free: list %d group %d of CTU row %d "
+                  "of %s is still held, though CTU (%d, %d), the last that needs it, was freed before", us(now),
+                  totals[list], list, owed, list, group.group, group.row,
+                  bench_.picture_name(size_t(group.picture)).c_str(), column, group.row);
+    }
+  }
+}
+
+// At the end of the stream every group and CTU sent in the epoch has been freed.
+void HostLink::check_final_credits() {
+  if (!check_credits) return;
+  bench_.note("epoch %d ends with totals %u %u %u, %u %u %u sent in it", epoch_, freed_groups_[0], freed_groups_[1],
+              freed_ctus_, sent_groups_[0], sent_groups_[1], sent_ctus_);
+  if (mode_ != Mode::Running) {
+    bench_.fail("the stream ended while the host link was not running, so its credits were not checked");
+    return;
+  }
+  if (freed_groups_[0] != sent_groups_[0] || freed_groups_[1] != sent_groups_[1] || freed_ctus_ != sent_ctus_)
+    bench_.fail("at the end of the stream the totals of epoch %d read %u %u %u, but %u %u %u were sent in it",
+                epoch_, freed_groups_[0], freed_groups_[1], freed_ctus_, sent_groups_[0], sent_groups_[1],
+                sent_ctus_);
 }
 
 // Note a result's sequence number, and report a duplicate to be discarded.
@@ -753,6 +866,10 @@ void HostLink::on_credit(const Record& r) {
                 sent_groups_[0], sent_groups_[1], sent_ctus_, freed_groups_[0], freed_groups_[1], freed_ctus_);
   else
     check_freed_ctus(ctus, r.time);
+  if (check_credits && mode_ == Mode::Running && !retrain_request_) {
+    const uint16_t totals[2] = {groups0, groups1};
+    check_group_credits(totals, ctus, r.time);
+  }
   freed_groups_[0] = groups0;
   freed_groups_[1] = groups1;
   freed_ctus_ = ctus;
@@ -822,8 +939,8 @@ void HostLink::report_ctu_order(bool require_overtake) {
         bench_.fail("CTU %zu was freed before CTU %zu, which it overtook", later, earlier);
       int reused = 0;
       for (const SlotReuse& reuse : slot_reuses) {
-        if (reuse.old_row != first.row || reuse.old_group < group_low(first.column) ||
-            reuse.old_group > group_high(first.column))
+        if (reuse.old_picture != first.picture || reuse.old_row != first.row ||
+            reuse.old_group < group_low(first.column) || reuse.old_group > group_high(first.column, first.width))
           continue;
         if (reuse.time < first.freed) continue;
         if (reused++ > 0) continue;

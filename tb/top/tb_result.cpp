@@ -325,6 +325,9 @@ void Bench::check_result(size_t index, const Record& r) {
                   fault_overlaps(state.data_first_sent >= 0 ? state.data_first_sent : state.issued, r.time,
                                  20 * kMicrosecond);
   if (flagged) flagged_results++;
+  if (state.before_picture && (status & kFlagLinkLoss) == 0)
+    fail_job("job %d, sent in its epoch before any picture start of that epoch, returned with status 0x%02x, not "
+             "LINK_LOSS", job.number, status);
 
   // arrival time against the CTU's last job
   int64_t reference = state.ctu_last_issued >= 0 ? state.ctu_last_issued : state.issued;
@@ -396,6 +399,7 @@ bool Bench::all_returned() const {
 int Bench::finish(int64_t now) {
   finish_scenario(now);
   finish_report_scenario(now);
+  host.check_final_credits();
   int missing = 0, lost_results = 0;
   for (size_t i = 0; i < jobs.size(); i++) {
     if (!jobs[i].results.empty()) continue;

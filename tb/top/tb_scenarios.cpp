@@ -355,8 +355,8 @@ void Bench::finish_scenario(int64_t now) {
 
 // Picture start and link reporting scenarios
 
-// Read a picture to send after the case's own. It must share the case's size, window rows and parameter sets. Its
-// jobs are numbered on from the case's last job, since the board takes job numbers as one stream.
+// Read a picture to send after the case's own. It must share the case's window rows and parameter sets. Its jobs
+// are numbered on from the case's last job, since the board takes job numbers as one stream.
 bool Bench::add_picture(const std::string& case_path) {
   Case later;
   std::string error;
@@ -373,12 +373,11 @@ bool Bench::add_picture(const std::string& case_path) {
     fail("%zu jobs but %zu expected results in %s", later.jobs.size(), later.expected.size(), case_path.c_str());
     return false;
   }
-  bool same = later.width == test_case.width && later.height == test_case.height &&
-              later.window_rows == test_case.window_rows;
+  bool same = later.window_rows == test_case.window_rows;
   for (int set = 0; set < 4; set++)
     same = same && param_registers(later.params[set]) == param_registers(test_case.params[set]);
   if (!same) {
-    fail("%s differs from %s in size, window rows or parameter sets", later.name.c_str(), test_case.name.c_str());
+    fail("%s differs from %s in window rows or parameter sets", later.name.c_str(), test_case.name.c_str());
     return false;
   }
   if (later.jobs.empty() || test_case.jobs.empty()) {
@@ -389,6 +388,8 @@ bool Bench::add_picture(const std::string& case_path) {
   // append its jobs and keep its planes and mode for the host
   LaterPicture picture;
   picture.name = later.name;
+  picture.width = later.width;
+  picture.height = later.height;
   picture.low_delay = later.low_delay;
   picture.first_job = test_case.jobs.size();
   for (int p = 0; p < 3; p++) picture.planes[p] = std::move(later.planes[p]);
@@ -413,14 +414,67 @@ bool Bench::add_picture(const std::string& case_path) {
   return true;
 }
 
-// Give the host the next picture's samples and mode, false when none is left.
+// Give the host the next picture's samples, size and mode, false when none is left.
 bool Bench::next_picture() {
   if (pictures_started >= later_pictures.size()) return false;
   const LaterPicture& picture = later_pictures[pictures_started++];
   for (int p = 0; p < 3; p++) test_case.planes[p] = picture.planes[p];
+  test_case.width = picture.width;
+  test_case.height = picture.height;
   test_case.low_delay = picture.low_delay;
-  note("moving on to %s, %s", picture.name.c_str(), picture.low_delay ? "low delay" : "random access");
+  note("moving on to %s, %dx%d, %s", picture.name.c_str(), picture.width, picture.height,
+       picture.low_delay ? "low delay" : "random access");
   return true;
+}
+
+// first job of the picture after the one being sent
+size_t Bench::picture_end_job() const {
+  return pictures_started < later_pictures.size() ? later_pictures[pictures_started].first_job : jobs.size();
+}
+
+// the case's own picture is 0, and later ones count on from it
+std::string Bench::picture_name(size_t picture) const {
+  std::string name = picture == 0 ? test_case.name : later_pictures[picture - 1].name;
+  return "picture " + std::to_string(picture) + " (" + name + ")";
+}
+
+// Print when each picture's start went out and its last result came back, and the whole stream's time.
+void Bench::report_stream_times() {
+  for (size_t picture = 0; picture < picture_start_times.size(); picture++) {
+    size_t first = picture == 0 ? 0 : later_pictures[picture - 1].first_job;
+    size_t end = picture < later_pictures.size() ? later_pictures[picture].first_job : jobs.size();
+    int64_t last = -1;
+    for (size_t i = first; i < end; i++)
+      if (!jobs[i].results.empty()) last = std::max(last, jobs[i].results.front().time);
+    note("%s: picture start sent at %.1f us, last result at %.1f us, %.1f us", picture_name(picture).c_str(),
+         us(picture_start_times[picture]), us(last), us(last - picture_start_times[picture]));
+  }
+  if (!picture_start_times.empty())
+    note("stream time %.1f us, from the first picture start to the last result", us(last_result_time -
+                                                                                    picture_start_times.front()));
+}
+
+static bool resumes_without_picture(const std::string& name) {
+  return name == "resume_without_picture_narrow" || name == "resume_without_picture_wide" ||
+         name == "resume_without_picture_long";
+}
+
+// count the results of a run of jobs as the model gives them, flagged and otherwise
+static void count_results(const Bench& b, size_t first, size_t end, int& exact, int& flagged, int& other) {
+  exact = flagged = other = 0;
+  for (size_t i = first; i < end; i++) {
+    if (b.jobs[i].results.empty()) continue;
+    const Record& r = b.jobs[i].results.front();
+    const Expected& e = b.test_case.expected[i];
+    if (r.u8(4) & 0x06) {
+      flagged++;
+      continue;
+    }
+    bool same = r.u8(4) == unsigned(e.status) && int(r.u8(5) & 7) == e.index && r.u32(14) == e.cost &&
+                int(int16_t(r.u16(6))) == e.mv[0][0] && int(int16_t(r.u16(8))) == e.mv[0][1] &&
+                int(int16_t(r.u16(10))) == e.mv[1][0] && int(int16_t(r.u16(12))) == e.mv[1][1];
+    same ? exact++ : other++;
+  }
 }
 
 void Bench::setup_report_scenario(const std::string& name) {
@@ -441,6 +495,14 @@ void Bench::setup_report_scenario(const std::string& name) {
   } else if (name == "credit_violation_held") {
     host.credit_violation = true;
     host.hold_retraining = true;
+  } else if (resumes_without_picture(name)) {
+    // The host resumes without the second picture's start once. It sends the start on a later resume, because a
+    // board may also refuse such a CTU and ask for a retrain.
+    host.bad_picture_start = 1;
+    host.bare_resumes = 1;
+    host.check_credits = true;
+  } else if (name == "picture_switch_long") {
+    host.check_credits = true;
   }
 }
 
@@ -465,7 +527,8 @@ int Bench::status_count(int cause) const {
 void Bench::finish_report_scenario(int64_t) {
   const std::string& name = test_name;
   if (name != "picture_start_crc" && name != "picture_start_missed" && name != "group_order" &&
-      name != "status_interrupt" && name != "credit_violation_held")
+      name != "status_interrupt" && name != "credit_violation_held" && !resumes_without_picture(name) &&
+      name != "picture_switch_long")
     return;
 
   // the first status record after the spoiled packet
@@ -476,7 +539,7 @@ void Bench::finish_report_scenario(int64_t) {
       break;
     }
 
-  if (name == "picture_start_crc" || name == "picture_start_missed") {
+  if (name == "picture_start_crc" || name == "picture_start_missed" || resumes_without_picture(name)) {
     if (host.spoiled_time < 0 || later_pictures.empty()) {
       fail("the second picture's start was never sent");
       return;
@@ -486,22 +549,12 @@ void Bench::finish_report_scenario(int64_t) {
       fail("the picture start with the bad CRC drew a status record of cause %u, not 3", first->u8(2));
     else note("cause-3 record %.2f us after the bad picture start", us(first->time - host.spoiled_time));
     if (host.trainings() < 2) fail("the host was never asked to retrain after the bad picture start");
+  }
 
+  if (name == "picture_start_crc" || name == "picture_start_missed") {
     // the second picture comes back as the model gives it or flagged
     int exact = 0, flagged = 0, other = 0;
-    for (size_t i = later_pictures.front().first_job; i < jobs.size(); i++) {
-      if (jobs[i].results.empty()) continue;
-      const Record& r = jobs[i].results.front();
-      const Expected& e = test_case.expected[i];
-      if (r.u8(4) & 0x06) {
-        flagged++;
-        continue;
-      }
-      bool same = r.u8(4) == unsigned(e.status) && int(r.u8(5) & 7) == e.index && r.u32(14) == e.cost &&
-                  int(int16_t(r.u16(6))) == e.mv[0][0] && int(int16_t(r.u16(8))) == e.mv[0][1] &&
-                  int(int16_t(r.u16(10))) == e.mv[1][0] && int(int16_t(r.u16(12))) == e.mv[1][1];
-      same ? exact++ : other++;
-    }
+    count_results(*this, later_pictures.front().first_job, jobs.size(), exact, flagged, other);
     note("%s: %d jobs as the model gives them, %d flagged, %d searched otherwise", later_pictures.front().name.c_str(),
          exact, flagged, other);
     if (other > 0)
@@ -518,6 +571,33 @@ void Bench::finish_report_scenario(int64_t) {
       fail("%d of the %d jobs of %s flagged after a resume without the picture start", flagged, sent,
            later_pictures.front().name.c_str());
   }
+
+  // The second picture's jobs sent in the new epoch before a picture start come back LINK_LOSS, which each
+  // result's own check enforces, and every later picture as the model gives it.
+  if (resumes_without_picture(name) && later_pictures.size() >= 2) {
+    size_t start = later_pictures[0].first_job, end = later_pictures[1].first_job;
+    int early = 0, flagged = 0;
+    for (size_t i = start; i < end; i++) {
+      if (!jobs[i].before_picture) continue;
+      early++;
+      flagged += !jobs[i].results.empty() && (jobs[i].results.front().u8(4) & 0x02);
+    }
+    note("%s: %d of its %zu jobs sent in the new epoch before any picture start, %d of them back LINK_LOSS",
+         later_pictures[0].name.c_str(), early, end - start, flagged);
+    if (early == 0) fail("no job of %s was sent in the new epoch before a picture start", later_pictures[0].name.c_str());
+    for (size_t picture = 2; picture <= later_pictures.size(); picture++) {
+      size_t begin = later_pictures[picture - 1].first_job;
+      size_t stop = picture < later_pictures.size() ? later_pictures[picture].first_job : jobs.size();
+      int exact = 0, other = 0;
+      count_results(*this, begin, stop, exact, flagged, other);
+      note("%s: %d of %zu jobs as the model gives them, %d flagged, %d searched otherwise",
+           picture_name(picture).c_str(), exact, stop - begin, flagged, other);
+      if (exact != int(stop - begin))
+        fail("%d of the %zu jobs of %s as the model gives them, after its own picture start in the same epoch", exact,
+             stop - begin, picture_name(picture).c_str());
+    }
+  }
+  if (resumes_without_picture(name) || name == "picture_switch_long") report_stream_times();
 
   if (name == "group_order") {
     if (host.spoiled_time < 0) {
@@ -559,7 +639,17 @@ using tb::bench;
 
 extern "C" {
 
-int tb_add_picture(const char* path) { return bench->add_picture(path) ? 0 : 1; }
+// add the pictures of a comma-separated list of cases
+int tb_add_picture(const char* paths) {
+  std::string list = paths;
+  size_t start = 0;
+  while (start <= list.size()) {
+    size_t comma = std::min(list.find(',', start), list.size());
+    if (!bench->add_picture(list.substr(start, comma - start))) return 1;
+    start = comma + 1;
+  }
+  return 0;
+}
 
 int tb_stream_done() { return bench->host.finished() && bench->all_returned(); }
 

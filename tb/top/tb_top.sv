@@ -24,6 +24,7 @@ module tb_top;
   import "DPI-C" function void tb_hold_traffic(input int hold);
   import "DPI-C" function void tb_pace(input int percent);
   import "DPI-C" function void tb_verbose(input int on);
+  import "DPI-C" function void tb_check_credits();
   import "DPI-C" function void tb_fault_open(input int kind, input longint now);
   import "DPI-C" function void tb_fault_close(input int kind, input longint now);
   import "DPI-C" function int tb_in_last_job_packet();
@@ -892,6 +893,7 @@ module tb_top;
     end
     tb_pace(pace);
     tb_verbose(verbose);
+    if ($test$plusargs("check_credits")) tb_check_credits();
     note($sformatf("test %s, seed %0d, host clock %0.1f ppm +- %0.1f, packets on %0d%% of link words", test_name,
                    seed, ppm_offset, ppm_wander, pace));
 

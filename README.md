@@ -117,8 +117,9 @@ with `SAMPLE_BITS=8 CORE_BUILD=build/core8` and `--sample-bits 8` for the
 ## Known issues
 
 Each entry is a missed target, a failing or unrun check, or a part not
-built, with its reason. Entries 1 and 5 are also in
-`tests/known_misses.txt` (`lut-target`, `latency-500us`), from
+built, with its reason. Entries 1, 5 and 19 are also in
+`tests/known_misses.txt` (`lut-target`, `latency-500us`,
+`picture-start-credits`), from
 which CI reports them as expected failures (XFAIL) while still running the
 checks; an entry that starts to pass there fails CI until it is removed.
 
@@ -401,13 +402,23 @@ checks; an entry that starts to pass there fails CI until it is removed.
     before your first marker after training changes nothing, so its status
     record can cost one more training and one framing loss; no top-level
     run makes such a request while the forwarded clock is away or a reset
-    is in progress (runs/relock-control-halt.md). A host that resumes
-    without the picture start gets that CTU's jobs flagged, but the CTU's
-    early group release is worked out with the previous picture's width,
-    and no test covers its credits (runs/picture-start-epoch.md). The
-    power-up scenario starts from all-ones register values, because with
+    is in progress (runs/relock-control-halt.md). The power-up scenario
+    starts from all-ones register values, because with
     random values the design's own checks of duplicated registers that
     are never reset fire in every cycle (runs/link-reset-relock-scenarios.md).
     Out of context at 200 MHz, the receiver's word clock part routes at
     200.8 to 210.6 MHz on seeds 1 to 3 of 8bec2a3, less margin than the
     205.9 to 214.6 MHz of b6e0895 (runs/relock-control-halt.md).
+19. **A CTU sent before its epoch's picture start takes the previous
+    picture's width for its groups.** Core control forgets the picture
+    start at a new epoch but keeps the picture width, so a CTU whose
+    samples arrive before the epoch's first picture start is checked,
+    placed and freed as a CTU of the picture before the loss. Its jobs come
+    back `LINK_LOSS` as the interface states, but its groups are freed too
+    early or never. After a narrower picture the board credits a group that
+    was never sent and frees a later picture's group before the CTU that
+    reads it. After a wider one six groups of each list stay held for the
+    rest of the epoch, and two 640 by 256 pictures then take 3.49 ms
+    instead of 2.34 ms. `resume_without_picture_narrow`,
+    `resume_without_picture_wide` and `resume_without_picture_long` fail on
+    it at both widths on 9956101 (runs/picture-start-credit-tests.md).

@@ -46,9 +46,9 @@ A record that arrives while the host trains changes nothing, unless `HostLink::r
 then trains for 2,048 words again, counted from the next 16-word boundary of its sequence, as the interface asks of a
 host that retrains on every status record.
 
-A scenario can send a second case's picture after its case's own, with the same size, window rows and parameter sets.
-The host sends a picture start before each picture, and numbers the second case's jobs on from the first case's last
-job.
+A scenario can send the pictures of other cases after its case's own, each at its own size, with the same window rows
+and parameter sets. The host sends a picture start before each picture, and numbers each later case's jobs on from
+the last job before it.
 
 The host follows the result sequence numbers (bytes 18 and 19 of a result record). A result whose number it has
 already received is a duplicate, which it counts and discards before any check. A number that a later result skips,
@@ -74,6 +74,8 @@ Scenarios drive the sequence numbers and replays through these members of `HostL
 | `Bench::next_sequence` | The next sequence number the host expects |
 | `Bench::records_by_sequence` | Every result record kept, by its sequence number, duplicates included |
 | `HostLink::resume_picture` | Send the picture start again when resuming after a relock (true) |
+| `HostLink::bare_resumes` | Leave the picture start out of this many resumes after a relock, counted from the first, and send it on later ones (0) |
+| `HostLink::check_credits` | Check every group that a credit record frees against the CTUs that need it, and the totals at the end of the stream (false). `PLUSARGS=+check_credits` turns it on for any case or scenario |
 | `HostLink::credit_violation` | Send one column group past the 18-slot credit, once (false) |
 | `HostLink::hold_after_drop` | After the dropped job packet, send idle words until the next marker and then ask for the clock stop (false) |
 | `HostLink::stop_after_jobs`, `HostLink::stop_after_words` | Ask for the clock stop behind the first CTU end, once a third of the jobs are sent, whose job packet before it holds at least this many jobs, after this many idle words (0, none) |
@@ -99,6 +101,7 @@ Scenarios drive the sequence numbers and replays through these members of `HostL
 | `Bench::restart_stream(seed)` | Start the host again from job 0 with its settings, as after a reboot, and forget the jobs and result numbers of the earlier stream |
 | `Bench::board_reset_release` | Time at which a board reset in mid-run ended, or -1. Until the host's next training ends, only status records of causes 1 and 5 and credit records at zero may arrive, and the first result after it must carry number 0 |
 | `Bench::add_picture(path)`, `Bench::later_pictures` | Send the picture of another case after the case's own |
+| `Bench::report_stream_times()` | Print when each picture's start went out and its last result came back, and the time from the first picture start to the last result |
 | `Bench::flag_later_pictures` | Let the later pictures' jobs come back `LINK_LOSS` with no fault (false) |
 | `HostLink::bad_picture_start` | Flip one bit of the CRC word of this picture start packet, counted from 0 (-1, none) |
 | `HostLink::misnumbered_group` | Number this column group packet, counted from 1, one above the next expected, under a good CRC (-1, none) |
@@ -120,12 +123,13 @@ Scenarios drive the sequence numbers and replays through these members of `HostL
 | Check | Rule |
 |---|---|
 | Result | An unflagged result equals the expected result of its job number exactly |
-| Flags | LINK_LOSS or CORE_RESET only on a job in flight during a fault, with index 0, cost 0xFFFFFFFF and the sent vectors, or zero vectors for a job that was never received |
+| Flags | LINK_LOSS or CORE_RESET only on a job in flight during a fault, with index 0, cost 0xFFFFFFFF and the sent vectors, or zero vectors for a job that was never received. A job sent in an epoch before any picture start of that epoch comes back LINK_LOSS |
 | Completeness | Every job comes back exactly once after duplicates are discarded by their sequence number |
 | Sequence | Result numbers start at 0, every number below a credit's next-result number arrives in the end, and a refused replay fails the run unless the scenario expects it |
 | Latency | 500 us from the CTU's last job, or 2 ms for a job caught by a fault |
 | Records | Good CRC, known type, reserved bytes zero, no stray bytes outside training |
 | Credits | Totals never go back within an epoch, so a record whose totals restart carries the next epoch, and never pass what was sent. A CTU is freed only after its results, records come at most 10.5 us apart, and no group takes the ring slot of a group that an unfinished CTU still reads |
+| Group credits (with `check_credits`) | Each group is freed only once the last CTU of its row that needs it has ended and no CTU before that one is held, and ahead of that CTU's results only if no job of it still owed reads the group. The record after the one that frees that CTU frees the group. At the end of the stream the totals equal the groups and CTUs sent in the epoch. The check runs while the host link runs and no status record waits |
 | Result link timing | No data edge within 300 ps of a clock edge |
 | SPI clock | Every high and low phase of `spi_sclk` from the testbench's own master lasts at least 40 ns while `spi_cs_n` is low |
 | Registers | ID, IMAGE, STATUS, the interrupt and every counter against what the testbench counted |
@@ -165,13 +169,19 @@ Scenarios drive the sequence numbers and replays through these members of `HostL
 | `group_order` | The fourth column group goes out numbered one above the next expected, under a good CRC. The host holds its retraining and sends on up to the CTU end | A cause-3 status record within 40 us, `CRC_ERRORS` 1, the jobs sent behind the group never received (`LINK_LOSS` with zero vectors, left out of `JOBS_RECEIVED` and of the status records' last good job), a retrain and every job answered once |
 | `status_interrupt` | After the last result, `IRQ_STATUS` is cleared and a replay request names the number 9 above the next new one. `IRQ_STATUS` is cleared again, and the forwarded clock stops until the board repeats its retrain request | `IRQ_STATUS` bit 0 set 3 us after the cause-7 record, the cause-1 record and the repeated cause-5 record, and clear after each clearing write |
 | `credit_violation_held` | As `credit_violation`, and the host holds its retraining, sending only markers and idle words, until it has read `FRAMING_LOSSES` 4 us after the cause-2 record | `FRAMING_LOSSES` 1 at that read and at the end, CRC_ERRORS 0, RELOCKS 1, and a retrain |
+| `resume_without_picture_narrow` | `picture_switch_ra_128`, one CTU, then `picture_switch_ld`, 256 by 128, whose picture start goes out with one bit of its CRC word flipped, then `picture_switch_ra`. The host retrains and resumes with the low-delay picture's first CTU without its picture start, then its second CTU, then the last picture with its own start. The group credits are checked | A cause-3 status record, the low-delay picture's jobs `LINK_LOSS`, every job of the last picture as the model gives it, and the group credits |
+| `resume_without_picture_wide` | As `resume_without_picture_narrow`, with the three-CTU `picture_switch_ra_384` first | As `resume_without_picture_narrow` |
+| `resume_without_picture_long` | As `resume_without_picture_narrow`, with `picture_switch_ra_640`, two rows of five CTUs, first and twice more after the low-delay picture, all in the epoch of the resume. The stream time is printed | As `resume_without_picture_narrow`, for both later pictures |
+| `picture_switch_long` | The pictures of `resume_without_picture_long` with no fault, for its stream time | Every result exact, and the group credits |
 
 The first twelve scenarios of the table run on `mixed_random_ra`. `credit_violation`, `credit_violation_held` and
 `ctu_overtake` run on `ctu_order`, whose host waits for a ring slot, `replay_draining` on `page_contention`, whose large
 CU keeps the board draining well after the relock, `reset_receive_clock_away` and `reset_board_power_up` on
 `crossfade_ra`, whose host has sent every job while results are still owed and whose setup ends early, the other
 receive reset and relock scenarios on `mixed_random_ra`, `picture_start_crc`, `picture_start_missed`, `group_order` and
-`status_interrupt` on the short `picture_switch_ra`, and the other link scenarios on `small_nobcw_stream`, which meets the 500 us limit.
+`status_interrupt` on the short `picture_switch_ra`, the scenarios of a resume without the picture start and
+`picture_switch_long` on the first picture named for them, and the other link scenarios on `small_nobcw_stream`,
+which meets the 500 us limit.
 `reset_board_power_up` runs with `+verilator+rand+reset+1` and stops at the third error instead of the first,
 because two of the design's own simulation checks fire on the all-ones state before its resets take hold. Random
 initial values (`+verilator+rand+reset+2`) are not used, because the design's checks of duplicated registers that
