@@ -794,10 +794,9 @@ def build_ctu_order(name, seed):
 # Two pictures of one stream, the second searched with five indices
 
 
-def plain_random_access(name, description, width, seed, first_number=0):
+def plain_random_access(name, description, width, seed, first_number=0, height=128):
     # one random-access row of four 64 by 64 CUs per CTU over a moving layer
     rng = random.Random(seed)
-    height = 128
     case = Case(name, description, width, height, False)
     case.first_number = first_number
     layer = random_layer(rng, width, height, 2, 3.0)
@@ -1022,6 +1021,15 @@ SHORT_CASES = [
     ("resume_before_narrow", lambda seed: build_resume_before("resume_before_narrow", 128, seed)),
     ("resume_before_wide", lambda seed: build_resume_before("resume_before_wide", 640, seed)),
     ("resume_after", lambda seed: build_resume_after("resume_after", seed)),
+    ("picture_switch_ra_128", lambda seed: plain_random_access(
+        "picture_switch_ra_128", "one-CTU picture ahead of picture_switch_ld, random access, four 64 by 64 CUs",
+        128, seed)),
+    ("picture_switch_ra_384", lambda seed: plain_random_access(
+        "picture_switch_ra_384", "three-CTU picture ahead of picture_switch_ld, random access, four 64 by 64 CUs "
+        "per CTU", 384, seed)),
+    ("picture_switch_ra_640", lambda seed: plain_random_access(
+        "picture_switch_ra_640", "two rows of five CTUs around picture_switch_ld, random access, four 64 by 64 CUs "
+        "per CTU", 640, seed, height=256)),
 ]
 
 STUDY_CASES = [

@@ -50,11 +50,13 @@ def main():
                 failures.append(f"unreadable log {match.group(1)}")
     unexplained = [l for l in failures if not any(entries[n][0].search(l) for n in names)]
     seen = {n for n in names if any(entries[n][0].search(l) for l in failures)}
-    if status == 0 and not seen:
-        print(f"known_miss: {','.join(names)} listed as failing but the test passed: update {LIST}")
-        sys.exit(1)
     if unexplained:
         print(f"known_miss: {len(unexplained)} failure line(s) not covered by {','.join(names)}, first: {unexplained[0]}")
+        sys.exit(1)
+    # a listed miss that no longer shows must come off the list
+    stale = [n for n in names if n not in seen]
+    if stale:
+        print(f"known_miss: {','.join(stale)} listed as failing but no failure line shows it: update {LIST}")
         sys.exit(1)
     if status != 0 and not failures:
         print(f"known_miss: the test failed with status {status} and no failure line")
