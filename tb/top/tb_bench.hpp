@@ -159,12 +159,14 @@ class HostLink {
   struct EpochCtu {
     size_t first_job = 0, end_job = 0;
     int picture = 0, width = 0, column = 0, row = 0;
-    bool ended = false;
+    bool ended = false, before_picture = false;
     int64_t sent = -1, waited_from = -1, freed = -1;
   };
 
   struct SentGroup {
     int picture = 0, width = 0, row = 0, group = 0;
+    bool before_picture = false;
+    size_t ctus_before = 0;
   };
 
   void plan_ctu_start();
@@ -176,6 +178,7 @@ class HostLink {
   void check_slot_reuse(int list, int group, int64_t now);
   void check_group_credits(const uint16_t totals[2], uint16_t ctus, int64_t now);
   int last_reader(const SentGroup& group, int& column) const;
+  int prestart_freer(const SentGroup& group) const;
   void sequence_seen(uint16_t next, int64_t now);
   bool replay_due(int64_t now) const;
   void make_replay_packet(int64_t now);

@@ -235,6 +235,7 @@ bool HostLink::build_next_packet(int64_t now) {
         record.column = ctu_column_;
         record.row = ctu_row_;
         record.sent = now;
+        record.before_picture = !epoch_picture_sent_;
         record.waited_from = ctu_wait_;
         ctu_wait_ = -1;
         epoch_ctus_.push_back(record);
@@ -614,7 +615,8 @@ void HostLink::check_slot_reuse(int list, int group, int64_t now) {
       }
     }
   }
-  sent.push_back({int(bench_.pictures_started), bench_.test_case.width, ctu_row_, group});
+  sent.push_back({int(bench_.pictures_started), bench_.test_case.width, ctu_row_, group, !epoch_picture_sent_,
+                  epoch_ctus_.size()});
 }
 
 // Find the last CTU of a group's row that needs the group. Returns its place among the epoch's CTUs, or -1 when it
@@ -628,6 +630,19 @@ int HostLink::last_reader(const SentGroup& group, int& column) const {
     if (ctu.picture == group.picture && ctu.row == group.row && ctu.column == column) return int(k);
   }
   return -1;
+}
+
+// A group sent before the epoch's picture start is read by no search. It is freed with the first CTU sent after it
+// when that CTU also came before the picture start, and otherwise once the picture start has been sent and every
+// such CTU has been freed. Returns the count of CTUs that must have been freed, or -1 while the picture start is
+// still to come.
+int HostLink::prestart_freer(const SentGroup& group) const {
+  if (group.ctus_before < epoch_ctus_.size() && epoch_ctus_[group.ctus_before].before_picture)
+    return int(group.ctus_before) + 1;
+  if (!epoch_picture_sent_) return -1;
+  int count = 0;
+  for (const EpochCtu& ctu : epoch_ctus_) count += ctu.before_picture;
+  return count;
 }
 
 // Groups are freed in the order sent. A group may be freed once the last CTU of its row that needs it has ended
@@ -647,6 +662,15 @@ void HostLink::check_group_credits(const uint16_t totals[2], uint16_t ctus, int6
       char name[96];
       std::snprintf(name, sizeof name, "list %d group %d of CTU row %d of %s", list, group.group, group.row,
                     bench_.picture_name(size_t(group.picture)).c_str());
+      if (group.before_picture) {
+        int freer = prestart_freer(group);
+        if (freer < 0 || int(ctus) < freer) {
+          bench_.fail("credit at %.1f us frees %s, sent before the epoch's picture start, with %u CTUs freed "
+                      "where %d must be", us(now), name, ctus, freer);
+          break;
+        }
+        continue;
+      }
       if (reader < 0) {
         bench_.fail("credit at %.1f us frees %s before CTU (%d, %d), the last that needs it, was sent in epoch %d",
                     us(now), name, column, group.row, epoch_);
@@ -683,7 +707,7 @@ void HostLink::check_group_credits(const uint16_t totals[2], uint16_t ctus, int6
     size_t owed = 0;
     for (size_t k = 0; k < sent.size(); k++) {
       int column = -1;
-      int reader = last_reader(sent[k], column);
+      int reader = sent[k].before_picture ? prestart_freer(sent[k]) - 1 : last_reader(sent[k], column);
       if (reader >= 0 && reader < int(freed_ctus_)) owed = k + 1;
     }
     if (totals[list] < owed && !held_reported_[list]) {
@@ -691,6 +715,12 @@ void HostLink::check_group_credits(const uint16_t totals[2], uint16_t ctus, int6
       const SentGroup& group = sent[totals[list]];
       int column = -1;
       last_reader(group, column);
+      if (group.before_picture) {
+        bench_.fail("credit at %.1f us frees %u groups of list %d, but %zu must be free: list %d group %d, sent before "
+                    "the epoch's picture start, is still held after the CTUs that free it", us(now), totals[list],
+                    list, owed, list, group.group);
+        continue;
+      }
       bench_.fail("credit at %.1f us frees %u groups of list %d, but %zu must be free: list %d group %d of CTU row %d "
                   "of %s is still held, though CTU (%d, %d), the last that needs it, was freed before", us(now),
                   totals[list], list, owed, list, group.group, group.row,

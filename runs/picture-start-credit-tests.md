@@ -88,10 +88,11 @@ pictures, which run with 12 free slots of each list instead of 18.
 |---|---|---|---|---|
 | `picture_switch_long`, stream | 3,644.7 µs | 3,649.8 µs | 3,647.3 µs | 3,653.9 µs |
 | `resume_without_picture_long`, stream | 4,929.5 µs | 4,933.4 µs | 4,895.4 µs | 4,901.7 µs |
+| `resume_without_picture_long`, stream, mended tree | 3,797.3 µs | 3,787.5 µs | 3,769.5 µs | 3,775.9 µs |
 | `picture_switch_long`, two 640 by 256 pictures | 2,344.2 µs | 2,340.4 µs | 2,343.8 µs | 2,344.1 µs |
 | `resume_without_picture_long`, two 640 by 256 pictures | 3,491.1 µs | 3,486.2 µs | 3,469.8 µs | 3,469.9 µs |
 
-The last two rows run from the third picture's start to the fourth picture's last result. The report's 4.8 ms and
+On the mended tree the stream with the fault takes 125 to 153 µs longer than without it, about the relock. The last two rows run from the third picture's start to the fourth picture's last result. The report's 4.8 ms and
 7.9 ms came from another stream and are not reproduced.
 
 ## The check on other runs
@@ -129,9 +130,46 @@ are the latency misses of `window_edges` and `window_edges_224` and the three ne
 `tools/known_miss.py latency-500us,picture-start-credits` accepts the 10-bit output, and `tests/known_misses.txt`
 lists the new scenarios until the mend. The three new cases pass the core bench at both widths.
 
+## With the mend
+
+The mend of core control frees the groups of a CTU taken before the epoch's picture start by count, as the interface
+now states (Loss and relock): when such a CTU is freed, the totals cover every group sent in the epoch before its
+CTU samples, and groups sent after the last such CTU are freed once the picture start has been sent and no such CTU
+is held. The check above took every group as read by the last CTU of its row that needs it, so on the mended tree
+(d36bbe8) all three scenarios still failed at 10 and 8 bits, seeds 1 and 2, at B's first CTU:
+
+```
+[tb] ERROR: credit at 512.5 us frees list 0 group 2 of CTU row 0 of picture 1 (picture_switch_ld) before CTU (1, 0), the last that needs it, was sent in epoch 2
+```
+
+No search reads B's groups, so the check was brought to the documented rule for groups sent before the epoch's
+picture start, and its other rules were kept. With it, the three scenarios still fail on the RTL of 9956101
+(seed 1, 10 bits), now on the held groups and the end totals:
+
+```
+[tb] ERROR: credit at 518.3 us frees 6 groups of list 0, but 9 must be free: list 0 group 6, sent before the epoch's picture start, is still held after the CTUs that free it
+[tb] ERROR: credit at 563.2 us frees list 0 group 9 of CTU row 0 of picture 1 (picture_switch_ld), sent before the epoch's picture start, with 1 CTUs freed where 2 must be
+[tb] ERROR: at the end of the stream the totals of epoch 2 read 16 16 4, but 22 22 4 were sent in it
+```
+
+The first two lines are from `resume_without_picture_narrow` and the third from `resume_without_picture_wide`.
+`resume_without_picture_long` ends at 113 113 22 of 119 119 22 sent. On the mended tree with the brought check
+(the commit after d36bbe8) the four scenarios pass at seeds 1 and 2 at 10 bits, and `picture_start_missed`,
+`picture_start_crc`, `crossfade_ra`, `relock_crc_error`, `crc_group` and `clock_stop` pass at seed 1 with
+`PLUSARGS=+check_credits`.
+
+| Scenario, 10 bits | 9956101 | Mended tree | Time |
+|---|---|---|---|
+| `resume_without_picture_narrow` | fail | pass, seeds 1 and 2 | 8, 7 s |
+| `resume_without_picture_wide` | fail | pass, seeds 1 and 2 | 9, 9 s |
+| `resume_without_picture_long` | fail | pass, seeds 1 and 2 | 32, 32 s |
+| `picture_switch_long` | pass | pass, seeds 1 and 2 | 31, 31 s |
+
+At 8 bits the four pass at seeds 1 and 2 as well (8 to 32 s).
+
 ## Unchecked
 
-The mend was not run. The host counts a group as sent when its header goes out, so a total that covers a group still
+The host counts a group as sent when its header goes out, so a total that covers a group still
 on the wire passes. The read rule uses the interface's bound of 5 columns, not the board's own, and the freeing of a
 group with its CTU is allowed one record late. The check runs only while the host link runs, so the credits of an
 old epoch after a loss are not checked, and it is off in the scenarios that this record does not name. A picture start

@@ -130,7 +130,7 @@ Scenarios drive the sequence numbers and replays through these members of `HostL
 | Latency | 500 us from the CTU's last job, or 2 ms for a job caught by a fault |
 | Records | Good CRC, known type, reserved bytes zero, no stray bytes outside training |
 | Credits | Totals never go back within an epoch, so a record whose totals restart carries the next epoch, and never pass what was sent. A CTU is freed only after its results, records come at most 10.5 us apart, and no group takes the ring slot of a group that an unfinished CTU still reads |
-| Group credits (with `check_credits`) | Each group is freed only once the last CTU of its row that needs it has ended and no CTU before that one is held, and ahead of that CTU's results only if no job of it still owed reads the group. The record after the one that frees that CTU frees the group. At the end of the stream the totals equal the groups and CTUs sent in the epoch. The check runs while the host link runs and no status record waits |
+| Group credits (with `check_credits`) | Each group is freed only once the last CTU of its row that needs it has ended and no CTU before that one is held, and ahead of that CTU's results only if no job of it still owed reads the group. The record after the one that frees that CTU frees the group. A group sent in the epoch before its picture start is freed with the first CTU sent after it, when that CTU also came before the picture start, and otherwise once the picture start has been sent and every such CTU has been freed. At the end of the stream the totals equal the groups and CTUs sent in the epoch. The check runs while the host link runs and no status record waits |
 | Result link timing | No data edge within 300 ps of a clock edge |
 | SPI clock | Every high and low phase of `spi_sclk` from the testbench's own master lasts at least 40 ns while `spi_cs_n` is low |
 | Registers | ID, IMAGE, STATUS, the interrupt and every counter against what the testbench counted |
