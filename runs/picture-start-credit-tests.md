@@ -92,7 +92,7 @@ pictures, which run with 12 free slots of each list instead of 18.
 | `picture_switch_long`, two 640 by 256 pictures | 2,344.2 µs | 2,340.4 µs | 2,343.8 µs | 2,344.1 µs |
 | `resume_without_picture_long`, two 640 by 256 pictures | 3,491.1 µs | 3,486.2 µs | 3,469.8 µs | 3,469.9 µs |
 
-On the mended tree the stream with the fault takes 125 to 153 µs longer than without it, about the relock. The last two rows run from the third picture's start to the fourth picture's last result. The report's 4.8 ms and
+On the mended tree the stream with the fault takes 122 to 153 µs longer than without it, about the relock. The last two rows run from the third picture's start to the fourth picture's last result. The report's 4.8 ms and
 7.9 ms came from another stream and are not reproduced.
 
 ## The check on other runs
