@@ -298,10 +298,10 @@ groups that overlap picture columns ``128c - 72`` to ``128c + 199``. The first
 CTU of a row starts a new set of groups.
 
 The board keeps each list's groups in a ring of 18 slots of 24 columns. Group
-``G`` of a CTU row goes to slot ``(S + G) mod 18``, where ``S`` is the number
-of groups of that list received in the current credit epoch before the row's
-group 0, so the last groups of one row and the first groups of the next never
-share a slot. The host sends a row's groups in increasing order from group 0.
+``G`` of a CTU row goes to slot ``(S + G) mod 18``, where ``S`` is 0 for the
+first row of the credit epoch and, for every later row, the slot after the
+previous row's last group of that list, so the last groups of one row and the
+first groups of the next never share a slot. The host sends a row's groups in increasing order from group 0.
 After training, the first group of each list may have any number, because
 you resume with the window of a CTU that can lie in mid-row. The board handles
 a group out of this order as a CRC error (status cause 3, counted in
@@ -335,8 +335,8 @@ lost status record is repaired. The host retrains on any status record other
 than causes 4 and 7. A status record that arrives while you train needs no new
 training. Once the link status record of cause 4 has arrived, you can also
 send replay requests while you wait for the new epoch. The new epoch's totals
-start at zero, its first column group
-of each list goes to slot 0, and the host sends the picture start of the
+start at zero, its first row's group ``G`` of each list goes to slot
+``G mod 18``, and the host sends the picture start of the
 next CTU's picture again, then the groups and the CTU that the next CTU
 needs, as at the start of a row. The board keeps no picture start from one
 epoch to the next, so the jobs of a CTU sent in an epoch before that

@@ -832,9 +832,9 @@ Each list's groups take ring slots in sending order from the start of the
 epoch. The board computes a group's slot from the group number and CTU row
 in its header and the picture width, never from a count of received
 packets, so a lost group does not move the groups after it. In a new epoch
-the first group sent takes slot 0, so a stream that resumes in the middle of
-a row starts with a ring offset of ``24 * ((-G) mod 18)`` for a first group
-``G``.
+the first row's base slot is 0, so a stream that resumes in the middle of a
+row with a first group ``G`` puts it in slot ``G mod 18``, with a ring offset
+of 0, and leaves the slots before it empty until the ring wraps.
 
 Results of a CTU are queued before the credit record that frees the CTU, and
 the record queue keeps its order. When you see a credit that frees a CTU,
