@@ -17,7 +17,7 @@ review of the 8-bit window store layout (56 block RAMs, 18-bit reads and
 an edge bank per row bank), which read only the requirements, the plan and
 the specification's window store section. Rows L1 to L12 are faults of
 the link's loss, relock and reset handling, each shown by a case run on the
-RTL of abf5f10, and row L13 is one shown on 9956101. The reset order that
+RTL of abf5f10, and rows L13 and L14 are ones shown on 9956101. The reset order that
 mends L1 to L4 changes the reset plan and has had no separate review. Rows that concern the exact
 evaluation stay, marked as superseded. A row stays after its fix,
 together with the test or run that shows the fix works.
@@ -667,5 +667,20 @@ together with the test or run that shows the fix works.
        group received before its samples, and the groups received after
        the last such CTU are freed once none is held.
      - Core bench runs ``--resume-without-picture`` after
-       ``resume_before_narrow`` and ``resume_before_wide``, failing on
-       9956101 (``runs/picture-start-credits.md``)
+       ``resume_before_narrow`` and ``resume_before_wide``, and top-level
+       scenarios ``resume_without_picture_narrow``,
+       ``resume_without_picture_wide`` and ``resume_without_picture_long``,
+       all failing on 9956101 (``runs/picture-start-credits.md``,
+       ``runs/picture-start-credit-tests.md``)
+   * - L14
+     - After a board reset with the forwarded clock running, the lanes
+       align on the host's training before the control side restarts the
+       receive gearing. The restart moves every word boundary by two bits,
+       the host's first marker is misread and the link comes up only after
+       a second training, with one framing loss counted.
+     - medium
+     - The lanes stay in search from the control side's reset or a clock
+       loss until 32 control cycles after the gearing restart.
+     - Top-level scenario ``reset_board_training`` at seeds 1 to 3 and both
+       widths, failing on 9956101 (``runs/reset-training-phases.md``,
+       ``runs/gearing-restart-alignment.md``)
