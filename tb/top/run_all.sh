@@ -14,9 +14,15 @@ results=$root/build/tb/top/regression-$variant
 rm -rf "$results"
 mkdir -p "$results"
 
+# Leave out the cases that only continue a core bench stream. Their jobs are
+# numbered on from an earlier picture, and after the board reset the first
+# job must be number 0.
+stream_tails=" resume_after "
+
 tests=()
 for file in "$root"/tests/cases/*.case; do
-  [[ -e $file ]] && tests+=("$(basename "$file" .case)")
+  case_name=$(basename "$file" .case)
+  [[ -e $file && $stream_tails != *" $case_name "* ]] && tests+=("$case_name")
 done
 if [[ ${#tests[@]} == 0 ]]; then
   echo "run_all.sh: no cases in tests/cases"

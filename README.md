@@ -412,3 +412,22 @@ checks; an entry that starts to pass there fails CI until it is removed.
     (runs/gearing-restart-alignment.md). It routed at 200.8 to 210.6 MHz on
     seeds 1 to 3 of 8bec2a3, less margin than the 205.9 to 214.6 MHz of
     b6e0895 (runs/relock-control-halt.md).
+    The gearing wait's 32 control cycles after the restart are a margin,
+    not a figure taken from the restart of the device's edge clock and
+    divider. A lane capture in the wait's first cycle is cleared by the
+    search pulse a cycle later, which rests on an argument and no check.
+    `reset_board_training` reaches the fault only through the lane delays
+    that it sets and a steady host clock, so its seeds differ only in word
+    skew and traffic, and no scenario takes a receive reset while the host
+    trains (runs/reset-training-phases.md). No run reaches a CTU taken
+    before the epoch's picture start that is still held when the groups
+    sent after it are counted at the picture start, and none sends the
+    lists different numbers of groups, whose surplus stays held until the
+    epoch ends. A host that starts a picture before the last CTU of a row,
+    or sends groups that no CTU follows after the picture start, leaves
+    groups held until the epoch ends, which the sending order forbids
+    (runs/picture-start-credits.md). The testbench's credit check takes a
+    group as sent when its header goes out, allows a group to be freed one
+    record after its CTU, uses the interface's 5-column read bound and runs
+    only while the host link runs, in the scenarios that turn it on
+    (runs/picture-start-credit-tests.md).
