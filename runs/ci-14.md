@@ -1,0 +1,46 @@
+# CI from a clean clone with the gearing wait and the resume credits
+
+`.ci/run` ran on a fresh clone with an empty HOME and no build folder:
+
+```
+git clone /work/main /tmp/ci-14
+env -i PATH=$PATH HOME=/tmp/ci-home14 CI=true bash .ci/run
+```
+
+| Commit | Result | Time | Change |
+|---|---|---|---|
+| bd0400e | passed | 760 s | the gearing wait, the credits of a CTU taken before the epoch's picture start, the scenarios `reset_board_training`, `resume_without_picture_narrow`, `resume_without_picture_wide`, `resume_without_picture_long` and `picture_switch_long`, four core bench streams, and `known_miss.py` failing on any listed miss that no longer shows |
+
+The run shared the machine with two top-level netlist runs and a helper's synthesis, so its time is longer than
+that of ci-13's runs.
+
+## Tree of bd0400e
+
+```
+LUTs incl. carry and RAM        61182  73.1%
+TRELLIS_FF                      64011  76.5%
+Info: 	              DP16KD:     195/    208    93%
+Info: 	          MULT18X18D:     150/    156    96%
+Info: 	        TRELLIS_COMB:   63237/  83640    75%
+cdc_check: 2231 crossing inputs in 93 groups
+cdc_check: 5 asynchronously asserted resets, 0 inputs outside their resets in 0 groups
+cdc_check: passed, every crossing is synchronized or listed and every reset stays in its domain
+FAIL window_edges_224 (17 s, log /tmp/ci-14/build/tb/top/runs/window_edges_224-plain-24/sim.log)
+FAIL window_edges (26 s, log /tmp/ci-14/build/tb/top/runs/window_edges-plain-23/sim.log)
+60 passed, 2 failed
+ci: passed in 760 s
+```
+
+Against 5f2d952 the design takes 80 fewer LUTs, 28 more flip-flops and 80 fewer logic cells. The gearing wait adds
+four flip-flops and one crossing (runs/gearing-restart-alignment.md), and the count-based freeing adds 24
+flip-flops in core control (runs/picture-start-credits.md). The core bench passes its 38 runs at each width, the
+five planted faults of `tests/mutants.tsv` are caught, and the 10-bit top-level regression passes 60 of 62 runs.
+The two failures are the listed latency misses, with longest waits of 640.9 µs (`window_edges`) and 743.8 µs
+(`window_edges_224`).
+
+## Beside CI
+
+On the working tree of d36bbe8, whose RTL is that of bd0400e, the top-level regression ran before `resume_after`
+was left out of it. At 10 bits and at 8 bits it passed 60 of 63 runs. The failures were the two latency misses and
+`resume_after`, a core bench stream's last picture whose jobs start at number 8, so the board flags jobs 0 to 7 at
+link up as the interface states. At 8 bits the longest waits were 640.7 µs and 743.8 µs.
