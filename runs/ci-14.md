@@ -44,3 +44,11 @@ On the working tree of d36bbe8, whose RTL is that of bd0400e, the top-level regr
 was left out of it. At 10 bits and at 8 bits it passed 60 of 63 runs. The failures were the two latency misses and
 `resume_after`, a core bench stream's last picture whose jobs start at number 8, so the board flags jobs 0 to 7 at
 link up as the interface states. At 8 bits the longest waits were 640.7 µs and 743.8 µs.
+
+A seed sweep on d734c24's RTL (that of bd0400e) at 10 bits, five runs side by side, passed 52 of 52:
+`resume_without_picture_narrow` and `resume_without_picture_wide` at seeds 3 to 12, `resume_without_picture_long`
+and `reset_board_training` at seeds 3 to 6, and `reset_board_power_up`, `reset_receive`, `clock_stop` and
+`picture_start_missed` at seeds 3 to 6.
+
+The whole-design netlist of that RTL (`tb/netlist/run.sh NAME 1`, 8-bit samples) passes
+`resume_without_picture_narrow` in 435 s, with the credit check on.
