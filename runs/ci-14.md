@@ -51,4 +51,4 @@ and `reset_board_training` at seeds 3 to 6, and `reset_board_power_up`, `reset_r
 `picture_start_missed` at seeds 3 to 6.
 
 The whole-design netlist of that RTL (`tb/netlist/run.sh NAME 1`, 8-bit samples) passes
-`resume_without_picture_narrow` in 435 s, with the credit check on.
+`resume_without_picture_narrow` in 435 s, with the credit check on and the same status records, times and counters as the 8-bit RTL run at seed 1 (jobs 20, results 20, flagged 8, CRC errors 1, relocks 1, core cycles 120,696).
