@@ -52,3 +52,5 @@ and `reset_board_training` at seeds 3 to 6, and `reset_board_power_up`, `reset_r
 
 The whole-design netlist of that RTL (`tb/netlist/run.sh NAME 1`, 8-bit samples) passes
 `resume_without_picture_narrow` in 435 s, with the credit check on and the same status records, times and counters as the 8-bit RTL run at seed 1 (jobs 20, results 20, flagged 8, CRC errors 1, relocks 1, core cycles 120,696).
+It also passes `reset_board_training` in 2,127 s. Every reset reads FRAMING_LOSSES 0, and the link ups, status
+records and counters equal those of the 8-bit RTL run at seed 1 (jobs 309, results 309, core cycles 115,857).
