@@ -13,6 +13,7 @@ module link_rx_tb #(
   localparam int CORE_HALF   = 4167;
   localparam int TRAIN_WORDS = 2100;
   localparam int MARKER_GAP  = 4096;
+  localparam int END_LENGTHS [2] = '{1, 4};
 
   localparam logic [3:0] TRAINING [16] = '{4'h0, 4'hF, 4'h0, 4'hF, 4'h0, 4'hF, 4'h0, 4'hF,
                                            4'h0, 4'hF, 4'h0, 4'hF, 4'h1, 4'h3, 4'h7, 4'hE};
@@ -713,6 +714,30 @@ module link_rx_tb #(
     wait_sent();
     finish_scenario("packets");
     check(last_job == issued_job, $sformatf("last intact job %h is the last issued", last_job));
+
+    // A marker just before the CRC word keeps the parser in CHECK for a
+    // cycle, and one just before the last payload word holds the CRC there.
+    $display("-- markers before the last words of a packet");
+    foreach (END_LENGTHS[i]) begin
+      for (int before_last = 0; before_last < 2; before_last++) begin
+        wait_sent();
+        wait (since_marker == MARKER_GAP - END_LENGTHS[i] - 1 + before_last);
+        if (END_LENGTHS[i] == 1) send_random(PKT_CTU_END, 1, 1'b0);
+        else send_jobs(END_LENGTHS[i] / 4, 1'b0);
+      end
+    end
+    wait_sent();
+    finish_scenario("markers before the last words");
+
+    for (int before_last = 0; before_last < 2; before_last++) begin
+      wait (since_marker == MARKER_GAP - 5 + before_last);
+      send_jobs(1, 1'b1);
+      wait_sent();
+      finish_scenario(before_last == 0 ? "CRC error with a marker before the CRC word"
+                                      : "CRC error with a marker before the last payload word");
+      retrain_host();
+      wait_framed("relock after a CRC error beside a marker");
+    end
 
     $display("-- CRC error in a job packet");
     send_jobs(3, 1'b0);
