@@ -40,8 +40,6 @@ module link_rx_parser #(
 
   state_t      state;
   logic [15:0] remaining;
-  logic [31:0] crc;
-  logic [31:0] crc_next;
   logic [31:0] crc_shifted;
   logic [31:0] crc_shifted_next;
   logic [15:0] sequence_next;
@@ -73,11 +71,14 @@ module link_rx_parser #(
   logic [47:0] word;
   logic        word_zero;
   logic        word_header_ok;
-  logic [31:0] word_crc;
   logic [31:0] word_crc_shifted;
   logic [2:0][31:0] next_crc;
   logic [2:0][31:0] next_crc_shifted;
   logic [31:0] crc_check;
+  logic [31:0] crc_check_next;
+  logic        crc_match;
+  logic        payload_last;
+  logic        word_length_one;
   logic        high_zero;
   logic        middle_zero;
   logic        low_zero;
@@ -256,26 +257,34 @@ module link_rx_parser #(
     middle_zero <= in_word_next[31:16] == 16'd0;
     low_zero    <= in_word_next[15:0] == 16'd0;
     next_checks <= length_checks(in_word_next[43:32], in_word_next[15:0]);
-    crc_check <= in_word_next[31:0] ^ ~(next_crc[0] ^ next_crc[1] ^ next_crc[2]);
   end
 
   // compare the CRC word
   // In PAYLOAD the next word must be the inverted CRC after the current one,
-  // and in CHECK the inverted CRC itself.
-  logic payload_match;
-  logic check_match;
+  // which is crc_shifted ^ the current word's data part, so the word is
+  // folded with the inverted data part a cycle early (crc_check) and only
+  // crc_shifted is left to compare. In CHECK the word must be the inverted
+  // CRC itself. The state step is invertible and crc_shifted is the step of
+  // the CRC, so the inverted word is then folded into its own state step
+  // and the same compare serves both states. The zero test of the upper
+  // half resets crc_good, which leaves the compare as its only logic.
+  link_rx_crc_fold #(.CRC_MASKS(CRC_MASKS)) fold (
+    .word_valid(word_valid), .in_payload(in_payload), .in_check(in_check), .payload_last(payload_last),
+    .word(in_word_next[31:0]), .data_thirds(next_crc), .folded(crc_check_next)
+  );
 
-  link_rx_equal #(.WIDTH(32)) payload_compare (.a(crc_check), .b(crc_shifted), .equal(payload_match));
-  link_rx_equal #(.WIDTH(32)) check_compare (.a(in_word[31:0]), .b(~crc), .equal(check_match));
+  always_ff @(posedge clk) crc_check <= crc_check_next;
+
+  link_rx_equal #(.WIDTH(32)) crc_compare (.a(crc_check), .b(crc_shifted), .equal(crc_match));
+
+  always_ff @(posedge clk)
+    if (!high_zero) crc_good <= 1'b0;
+    else            crc_good <= crc_match;
 
   // check the header ahead of the parser
-  // The CRC and sequence compares are made here as well, against the values
-  // that the parser is about to hold, because behind the registered word
-  // they left too little of the cycle for the drop and error decisions.
-  // In PAYLOAD the word must equal the inverted CRC after the word before
-  // it, which is crc_shifted ^ word_crc, so the word is folded with the
-  // inverted data part a cycle early (crc_check) and only crc_shifted is
-  // left to compare.
+  // The sequence compare is made here as well, against the value that the
+  // parser is about to hold, because behind the registered word it left too
+  // little of the cycle for the drop and error decisions.
   always_ff @(posedge clk) begin
     word_valid      <= in_valid && !rst;
     word_live       <= in_valid && !rst && !flush && !link_up;
@@ -283,13 +292,12 @@ module link_rx_parser #(
     word            <= in_word;
     word_zero       <= high_zero && middle_zero && low_zero;
     word_header_ok  <= header_checked(in_word[47:44], next_checks);
-    word_crc        <= next_crc[0] ^ next_crc[1] ^ next_crc[2];
+    word_length_one <= next_checks.one;
     word_crc_shifted <= next_crc_shifted[0] ^ next_crc_shifted[1] ^ next_crc_shifted[2];
     word_flush      <= flush && !rst;
     word_link_up    <= link_up && !rst;
     word_clock_lost <= clock_lost;
     word_quiet      <= quiet;
-    crc_good        <= high_zero && (in_payload ? payload_match : check_match);
     sequence_ok     <= word_restart ? middle_zero : in_word[31:16] == expected_sequence;
   end
 
@@ -297,8 +305,24 @@ module link_rx_parser #(
   // or a cycle in CHECK, and the sequence compare only in IDLE, which no
   // accepted header precedes, so each compare takes only those cases. The
   // sequence compare also leaves out the parser reset, because a word that
-  // follows a reset cycle is never parsed.
+  // follows a reset cycle is never parsed. The CRC itself is formed here
+  // alone, as the reference of the checks, because every compare is made
+  // against its state step.
 `ifndef SYNTHESIS
+  logic [31:0] crc;
+  logic [31:0] word_crc;
+
+  always_ff @(posedge clk) begin
+    word_crc <= next_crc[0] ^ next_crc[1] ^ next_crc[2];
+    if (crc_restart)   crc <= '1;
+    else if (crc_step) crc <= crc_shifted ^ word_crc;
+  end
+
+  always_ff @(posedge clk)
+    if (!rst && (in_payload || in_check)
+        && (high_zero && crc_match) != (high_zero && in_word[31:0] == ~(in_payload ? crc_shifted ^ word_crc : crc)))
+      $error("link_rx_parser: early CRC compare differs from the direct one where it is read");
+
   always_ff @(posedge clk)
     if (!rst && ((state == CHECK && crc_good != (word[47:32] == 16'd0 && word[31:0] == ~crc))
                  || (state == IDLE && word_live && sequence_ok != (word[31:16] == expected_sequence))
@@ -313,8 +337,8 @@ module link_rx_parser #(
     if (!rst && (in_word != in_word_late || high_zero != (in_word[47:32] == 16'd0)
                  || middle_zero != (in_word[31:16] == 16'd0) || low_zero != (in_word[15:0] == 16'd0)
                  || in_payload != (state == PAYLOAD) || in_check != (state == CHECK)
+                 || (in_payload && payload_last != (remaining == 16'd1))
                  || word_header_ok != header_ok(word[47:44], word[43:32], word[15:0])
-                 || crc_check != (in_word[31:0] ^ ~word_crc)
                  || (word_valid && (word_crc != crc_data_part(word)
                                     || word_crc_shifted != crc_shifted_part(word)))
                  || word_live != (word_valid && !word_flush && !word_link_up)
@@ -365,9 +389,9 @@ module link_rx_parser #(
   );
 
   // form the next CRC and sequence number
-  // The CRC is also kept advanced by one state step, and the sequence
-  // number plus one, so that the next values are selected rather than
-  // computed in front of the compares.
+  // The CRC is kept advanced by one state step, and the sequence number
+  // plus one, so that the next values are selected rather than computed in
+  // front of the compares.
   always_comb begin
     // a good header is never zero
     sequence_restart = rst || word_restart;
@@ -379,20 +403,12 @@ module link_rx_parser #(
     else if (sequence_step) sequence_next = sequence_ahead;
     else                    sequence_next = expected_sequence;
 
-    if (crc_restart) begin
-      crc_next         = '1;
-      crc_shifted_next = crc_state_part('1);
-    end else if (crc_step) begin
-      crc_next         = crc_shifted ^ word_crc;
-      crc_shifted_next = crc_advanced;
-    end else begin
-      crc_next         = crc;
-      crc_shifted_next = crc_shifted;
-    end
+    if (crc_restart)   crc_shifted_next = crc_state_part('1);
+    else if (crc_step) crc_shifted_next = crc_advanced;
+    else               crc_shifted_next = crc_shifted;
   end
 
   always_ff @(posedge clk) begin
-    crc               <= crc_next;
     crc_shifted       <= crc_shifted_next;
     expected_sequence <= sequence_next;
     if (sequence_restart)   sequence_ahead <= 16'd1;
@@ -416,6 +432,7 @@ module link_rx_parser #(
       in_payload     <= 1'b0;
       in_check       <= 1'b0;
       remaining      <= '0;
+      payload_last   <= 1'b0;
       packet_type    <= '0;
       record_word    <= '0;
       record_job     <= '0;
@@ -458,6 +475,7 @@ module link_rx_parser #(
               packet_type    <= word[47:44];
               group_first    <= word[47:44] == PKT_GROUP;
               remaining      <= word[15:0];
+              payload_last   <= word_length_one;
               record_word    <= '0;
               state          <= PAYLOAD;
               in_payload     <= 1'b1;
@@ -476,6 +494,7 @@ module link_rx_parser #(
           dropping    <= dropping || (!room_data && !packet_replay) || (group_first && group_refused);
           group_first <= 1'b0;
           remaining   <= remaining - 16'd1;
+          payload_last <= remaining == 16'd2;
           record_word <= record_word + 2'd1;
           if (record_word == 2'd0) begin
             record_job    <= word[15:0];
@@ -588,10 +607,35 @@ module link_rx_crc_thirds #(
 
 endmodule
 
+// CRC word fold
+// Mapped alone, like the state step, so that its parities keep their own
+// depth.
+/* verilator lint_off DECLFILENAME */
+(* keep_hierarchy *)
+module link_rx_crc_fold #(
+  parameter logic [32*80-1:0] CRC_MASKS = '0
+) (
+  /* verilator lint_on DECLFILENAME */
+  input  logic             word_valid, in_payload, in_check, payload_last,
+  input  logic [31:0]      word,
+  input  logic [2:0][31:0] data_thirds,
+  output logic [31:0]      folded
+);
+
+  logic check_next;
+
+  // enter or stay in CHECK
+  assign check_next = in_check || (in_payload && payload_last && word_valid);
+
+  for (genvar i = 0; i < 32; i++) begin : bits
+    assign folded[i] = check_next ? ^(~word & CRC_MASKS[80*i +: 32])
+                                  : word[i] ^ ~(data_thirds[0][i] ^ data_thirds[1][i] ^ data_thirds[2][i]);
+  end
+
+endmodule
+
 // Equality compare
-// Mapped alone, the compare is a tree of three LUT levels. Inside the
-// parser it is merged with the choice between the CRC compares into wide
-// multiplexers.
+// Mapped alone, the compare is a tree of three LUT levels.
 /* verilator lint_off DECLFILENAME */
 (* keep_hierarchy *)
 module link_rx_equal #(
