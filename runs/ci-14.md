@@ -10,8 +10,9 @@ env -i PATH=$PATH HOME=/tmp/ci-home14 CI=true bash .ci/run
 | Commit | Result | Time | Change |
 |---|---|---|---|
 | bd0400e | passed | 760 s | the gearing wait, the credits of a CTU taken before the epoch's picture start, the scenarios `reset_board_training`, `resume_without_picture_narrow`, `resume_without_picture_wide`, `resume_without_picture_long` and `picture_switch_long`, four core bench streams, and `known_miss.py` failing on any listed miss that no longer shows |
+| 4b28229 | passed | 621 s | the receive parser's single CRC compare (runs/receive-crc-compare-timing.md) |
 
-The run shared the machine with two top-level netlist runs and a helper's synthesis, so its time is longer than
+The run of bd0400e shared the machine with two top-level netlist runs and a helper's synthesis, so its time is longer than
 that of ci-13's runs.
 
 ## Tree of bd0400e
@@ -54,3 +55,25 @@ The whole-design netlist of that RTL (`tb/netlist/run.sh NAME 1`, 8-bit samples)
 `resume_without_picture_narrow` in 435 s, with the credit check on and the same status records, times and counters as the 8-bit RTL run at seed 1 (jobs 20, results 20, flagged 8, CRC errors 1, relocks 1, core cycles 120,696).
 It also passes `reset_board_training` in 2,127 s. Every reset reads FRAMING_LOSSES 0, and the link ups, status
 records and counters equal those of the 8-bit RTL run at seed 1 (jobs 309, results 309, core cycles 115,857).
+
+## Tree of 4b28229
+
+```
+LUTs incl. carry and RAM        61342  73.3%
+TRELLIS_FF                      63949  76.5%
+Info: 	              DP16KD:     195/    208    93%
+Info: 	          MULT18X18D:     150/    156    96%
+Info: 	        TRELLIS_COMB:   63397/  83640    75%
+cdc_check: 2231 crossing inputs in 93 groups
+cdc_check: 5 asynchronously asserted resets, 0 inputs outside their resets in 0 groups
+link_rx: link_rx_tb_1 101 passed, 0 failed
+link_rx: link_rx_tb_2 105 passed, 0 failed
+60 passed, 2 failed
+ci: passed in 621 s
+```
+
+The single CRC compare adds 160 LUTs and 160 logic cells and removes 62 flip-flops against bd0400e. The receiver
+bench has the new directed cases of the CRC word after a marker. The core bench passes its 38 runs at each width,
+the five planted faults are caught, and the two top-level failures are the latency misses at 640.9 µs and
+743.8 µs. The 8-bit top-level regression on the working tree of 4b28229 (`SAMPLE_BITS=8 tb/top/run_all.sh 4`)
+passes 60 of 62 runs, with the same two misses at 640.9 µs and 743.8 µs.
