@@ -63,7 +63,7 @@ missed, unchecked or not built, with the reason in the known issues.
 | Protocol models | met at reduced size | `make model`: the link model with result replay and packets held in the receiver's input stages at a clock loss, the early release of column groups, and the buffer ownership model of the current core in three shapes, with the groups' command path and two contexts per whole-buffer job, all pass, cut down as the specification states; every recorded counterexample comes back when its fix is taken out (runs/ownership-model-3.md, runs/rate-128-cus.md, runs/clock-stop-cut-packet.md); `make model` passes again on 33ce4e5 in 5.5 minutes (runs/ci-10.md) |
 | 90% RTL line coverage | met | 96.4% of 3,562 lines over the integrated top-level regression (runs/top-regression-4.md) |
 | Four-state run after reset | met for the ports | Icarus run of the real top level: no unknown value on the control outputs over 30 µs after reset (`tb/icarus/run.sh`, runs/icarus-elaboration.md) |
-| Netlist smoke test | met for the cases run | With models of the registered multipliers and of the block RAM (now with the 36-bit write beside an 18-bit read), which the cell library leaves without behaviour, the synthesized 8-bit netlist of d9a48ba passes `crossfade_ra` at the top level (34 of 34 results) and its core netlist, and that of f7caf8d, pass two core bench cases with the RTL's cycle counts (`make netlist-test`, runs/fit-cut-cells.md, runs/netlist-sim.md, runs/ooc-group-routed.md). On 09985f7 the core netlist passes both core bench cases with the RTL's cycle counts, 52,451 and 75,424 cycles per picture (`tb/netlist/core.sh`), and the whole-design netlist passes `crossfade_ra` at the top level (34 of 34 results, runs/ci-9.md) and the scenarios `clock_stop_held`, `clock_stop_jobs`, `lost_jobs`, `crc_group` and `reset_core` with every counter equal to the RTL's (runs/netlist-scenarios.md). On 987af70 the whole-design netlist passes `crossfade_ra` and the same five scenarios with every counter equal to the RTL's, and the core netlist both core bench cases with the RTL's cycle counts (runs/netlist-scenarios.md, section Tree of 987af70). On 8a4d63e, without the step result queues, the whole-design netlist passes `crossfade_ra` with every counter equal to the RTL's, and the core netlist both core bench cases with 987af70's cycle counts (runs/ooc-group-160-5.md); on f204768, with the SPI error count and the transmitter's second timing round, the whole-design netlist passes `crossfade_ra` (runs/netlist-scenarios.md, section Tree of f204768) |
+| Netlist smoke test | met for the cases run | With models of the registered multipliers and of the block RAM (now with the 36-bit write beside an 18-bit read), which the cell library leaves without behaviour, the synthesized 8-bit netlist of d9a48ba passes `crossfade_ra` at the top level (34 of 34 results) and its core netlist, and that of f7caf8d, pass two core bench cases with the RTL's cycle counts (`make netlist-test`, runs/fit-cut-cells.md, runs/netlist-sim.md, runs/ooc-group-routed.md). On 09985f7 the core netlist passes both core bench cases with the RTL's cycle counts, 52,451 and 75,424 cycles per picture (`tb/netlist/core.sh`), and the whole-design netlist passes `crossfade_ra` at the top level (34 of 34 results, runs/ci-9.md) and the scenarios `clock_stop_held`, `clock_stop_jobs`, `lost_jobs`, `crc_group` and `reset_core` with every counter equal to the RTL's (runs/netlist-scenarios.md). On 987af70 the whole-design netlist passes `crossfade_ra` and the same five scenarios with every counter equal to the RTL's, and the core netlist both core bench cases with the RTL's cycle counts (runs/netlist-scenarios.md, section Tree of 987af70). On 8a4d63e, without the step result queues, the whole-design netlist passes `crossfade_ra` with every counter equal to the RTL's, and the core netlist both core bench cases with 987af70's cycle counts (runs/ooc-group-160-5.md); on f204768, with the SPI error count and the transmitter's second timing round, the whole-design netlist passes `crossfade_ra` (runs/netlist-scenarios.md, section Tree of f204768); on the RTL of bd0400e it passes `resume_without_picture_narrow` and `reset_board_training` with the RTL's status records and counters (runs/ci-14.md) |
 | Second release, plus or minus 40 rows | built | Every bench also builds with 224 window rows; `window_edges_224` runs at the top level and in the core bench |
 
 ## Building and testing
