@@ -379,8 +379,8 @@ checks; an entry that starts to pass there fails CI until it is removed.
     change its expected results follow the old model until `make refmodel`
     runs (`make cases` does that first). CI starts from an empty build
     folder, so it is not affected.
-18. **The reset order and the link's reporting have weak points that no
-    run reaches.** The receive word domain's far sides are closed before
+18. **The reset order, the link's reporting and the credits of a resume
+    have weak points that no run reaches.** The receive word domain's far sides are closed before
     its reset by an ordering argument and a simulation check in
     `link_rx`. The crossing check does not hold that close in place,
     because the event queue's write enable has no reset of its own: a copy
