@@ -95,6 +95,7 @@ class HostLink {
   int credit_records() const { return credit_records_; }
   bool in_last_job_packet() const;
   bool stop_clock_requested() const { return stop_clock_words_ == 0; }
+  void retrain() { retrain_request_ = true; }  // train at the next word, as on a status record
 
   // result sequence numbers and replay requests
   bool on_result_sequence(const Record& r);
@@ -378,10 +379,11 @@ class Bench {
   struct TrainingReset {
     int64_t start = 0, release = 0, training_start = 0;
     int64_t link_up = -1;
-    int framing_losses = -1;  // read after the relock
+    int framing_losses = -1;  // counted from the reset to the relock
     int trainings = 0;        // host trainings up to the next reset
+    int trainings_before = 0; // host trainings of an unbroken stream before the reset
   };
-  std::vector<TrainingReset> training_resets;  // board resets with the forwarded clock running
+  std::vector<TrainingReset> training_resets;  // board or receive resets with the forwarded clock running
   void report_training_resets(int64_t now);
   struct AimedReset {
     int index = 0;            // result record the reset was aimed at

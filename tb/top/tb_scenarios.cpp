@@ -203,13 +203,15 @@ bool Bench::check_after_board_reset(const Record& r) {
   return true;
 }
 
-// Every board reset must bring the link up on the host's first training, with no framing loss reported or counted.
+// Every board or receive reset must bring the link up on the host's first training, with no framing loss reported
+// or counted.
 void Bench::report_training_resets(int64_t now) {
+  const char* kind = test_name == "reset_receive_training" ? "receive" : "board";
   if (training_resets.empty()) {
-    fail("no board reset was taken");
+    fail("no %s reset was taken", kind);
     return;
   }
-  training_resets.back().trainings = host.trainings();
+  training_resets.back().trainings = host.trainings() - training_resets.back().trainings_before;
   int lost = 0;
   for (size_t k = 0; k < training_resets.size(); k++) {
     const TrainingReset& reset = training_resets[k];
@@ -220,19 +222,20 @@ void Bench::report_training_resets(int64_t now) {
       if (r.u8(2) == 2 && r.time >= reset.release && r.time < end) {
         if (losses++ == 0) first_loss = r.time;
       }
-    note("board reset %zu: training from %.1f ns after the release, link up %.1f us after it, %d trainings, %d "
+    note("%s reset %zu: training from %.1f ns after the release, link up %.1f us after it, %d trainings, %d "
          "cause-2 records, FRAMING_LOSSES %d",
-         k, double(reset.training_start - reset.release) / 1000.0,
+         kind, k, double(reset.training_start - reset.release) / 1000.0,
          reset.link_up < 0 ? -1.0 : us(reset.link_up - reset.release), reset.trainings, losses, reset.framing_losses);
     if (losses > 0)
-      fail("board reset %zu: framing lost, cause-2 record %.1f us after the release", k,
+      fail("%s reset %zu: framing lost, cause-2 record %.1f us after the release", kind, k,
            us(first_loss - reset.release));
     if (reset.framing_losses != 0)
-      fail("board reset %zu: FRAMING_LOSSES reads %d after the relock", k, reset.framing_losses);
-    if (reset.trainings != 1) fail("board reset %zu: the host trained %d times", k, reset.trainings);
+      fail("%s reset %zu: FRAMING_LOSSES %s %d after the relock", kind, k,
+           kind[0] == 'b' ? "reads" : "rose by", reset.framing_losses);
+    if (reset.trainings != 1) fail("%s reset %zu: the host trained %d times", kind, k, reset.trainings);
     lost += losses > 0 || reset.framing_losses != 0 || reset.trainings != 1;
   }
-  note("%d of %zu board resets lost the framing or needed a second training", lost, training_resets.size());
+  note("%d of %zu %s resets lost the framing or needed a second training", lost, training_resets.size(), kind);
 }
 
 void Bench::finish_scenario(int64_t now) {
@@ -240,7 +243,7 @@ void Bench::finish_scenario(int64_t now) {
     fail("%d results and %d credit records not at zero came after the board reset before the host trained",
          early_records[1], early_records[3]);
 
-  if (test_name == "reset_board_training") report_training_resets(now);
+  if (test_name == "reset_board_training" || test_name == "reset_receive_training") report_training_resets(now);
 
   // One loss of the forwarded clock gives one cause-1 record, also across a reset taken while it is away. After
   // a board reset only the later stop counts.

@@ -45,6 +45,7 @@ module tb_top;
   import "DPI-C" function void tb_training_reset(input longint start, input longint release_time,
                                                  input longint training_start);
   import "DPI-C" function void tb_training_relocked(input int framing_losses);
+  import "DPI-C" function void tb_host_retrain();
   import "DPI-C" function void tb_fail(input string message);
   import "DPI-C" function void tb_note(input string message);
   import "DPI-C" function void tb_check_counters(input int jobs_received, input int results_sent,
@@ -129,11 +130,13 @@ module tb_top;
   longint spi_half = 50000;
   bit verbose = 1'b0;
 
-  // Board resets of the training scenario
+  // Board and receive resets of the training scenarios
   // At 25 ppm the forwarded clock slips three edge clock periods against the board's clocks in 400 us, so a gearing
   // restart that follows a reset starts the word clock an odd number of edge clock periods from the one before it
-  // and moves every lane's word boundary by two bits. The training start steps by one link word.
+  // and moves every lane's word boundary by two bits. The training start steps by one link word. The host's stream
+  // goes on through a receive reset and ends after a few of them, so the receive scenario takes only 8 resets.
   localparam int TRAINING_RESETS = 16;
+  localparam int RECEIVE_RESETS = 8;
   localparam longint TRAINING_SPACING = 400000000;
   localparam longint TRAINING_STEP = 6667;
   localparam real TRAINING_PPM = 25.0;
@@ -518,6 +521,25 @@ module tb_top;
     board_setup();
   endtask
 
+  // Receive reset with the forwarded clock running
+  // The host retrains a set delay after the write to DOMAIN_RESET has ended, as it would on the status record that
+  // the reset draws, but before the word side leaves its reset. The lanes are delayed by whole bits in between,
+  // while the word side is held in reset, so that no change reaches a framed receiver.
+  task automatic receive_reset_training(input int index, input longint training_delay, output longint write_end);
+    longint start;
+    start = $time;
+    tb_fault_open(FAULT_RESET_RECEIVE, $time);
+    note($sformatf("receive reset %0d written with the forwarded clock running, %0d jobs sent", index,
+                   tb_jobs_issued()));
+    spi_write(REG_DOMAIN_RESET, 32'h1);
+    write_end = $time;
+    zero_lane_offsets(index % 2 == 1);
+    if (training_delay > 0) #(training_delay);
+    tb_training_reset(start, write_end, $time);
+    tb_host_retrain();
+    note($sformatf("receive reset %0d written, the host trains %0d ps after the write", index, training_delay));
+  endtask
+
   // lane bit offsets from LANE_MONITOR
   int lane_offsets[12];
 
@@ -708,6 +730,39 @@ module tb_top;
           tb_training_relocked(int'(data));
           read_lane_offsets();
           tb_fault_close(FAULT_BOARD_RESET, $time + 5000000);
+        end
+      end
+
+      // Receive resets in mid-stream with the forwarded clock running, one every 400 us from the power-up release,
+      // with the same sweep of the host's training start and of the lane skews as the board resets above.
+      "reset_receive_training": begin
+        longint write_end;
+        longint slot;
+        logic [31:0] losses;
+        int resumes;
+        scenario_open = 1'b1;
+        while ((tb_link_up_count() == 0 || tb_resumes() == 0) && !tb_done()) #1000000;
+        read_lane_offsets();
+        for (int index = 0; index < RECEIVE_RESETS; index++) begin
+          slot = power_up_release + longint'(index + 1) * TRAINING_SPACING - 2000000;
+          if ($time > slot - 10000000) begin
+            tb_fail($sformatf("receive reset %0d missed its slot at %0.1f us, the relock before it ended at %0.1f us",
+                              index, slot / 1.0e6, $realtime / 1.0e6));
+            break;
+          end
+          #(slot - 10000000 - $time);
+          spi_read(REG_FRAMING_LOSSES, losses);
+          #(slot - $time);
+          if (tb_host_finished()) note($sformatf("receive reset %0d taken after the host sent its last job", index));
+          links = tb_link_up_count();
+          resumes = tb_resumes();
+          receive_reset_training(index, longint'(index) * TRAINING_STEP, write_end);
+          wait_relock(write_end, links, resumes, "the receive reset");
+          spi_read(REG_FRAMING_LOSSES, data);
+          note($sformatf("FRAMING_LOSSES reads %0d after receive reset %0d, %0d before it", data, index, losses));
+          tb_training_relocked(int'(data - losses));
+          read_lane_offsets();
+          tb_fault_close(FAULT_RESET_RECEIVE, $time + 5000000);
         end
       end
 
@@ -981,8 +1036,8 @@ module tb_top;
     ppm_wander = 20.0;
     wander_period = 200.0e6 + real'($urandom_range(200, 0)) * 1.0e6;
 
-    // The training scenario needs a steady slip of the forwarded clock, fast or slow by the seed.
-    if (test_name == "reset_board_training") begin
+    // The training scenarios need a steady slip of the forwarded clock, fast or slow by the seed.
+    if (test_name == "reset_board_training" || test_name == "reset_receive_training") begin
       ppm_offset = seed % 2 == 1 ? TRAINING_PPM : -TRAINING_PPM;
       ppm_wander = 0.0;
       seed_skew = whole_skew;

@@ -100,7 +100,8 @@ Scenarios drive the sequence numbers and replays through these members of `HostL
 | `Bench::link_fault_time` | Time of the corrupted jobs packet, the left-out marker or the retrain request, -1 before it |
 | `Bench::restart_stream(seed)` | Start the host again from job 0 with its settings, as after a reboot, and forget the jobs and result numbers of the earlier stream |
 | `Bench::board_reset_release` | Time at which a board reset in mid-run ended, or -1. Until the host's next training ends, only status records of causes 1 and 5 and credit records at zero may arrive, and the first result after it must carry number 0 |
-| `Bench::training_resets` | Every board reset of `reset_board_training`, with its release, the host's training start, the link up time, FRAMING_LOSSES read after the relock and the host's trainings up to the next reset |
+| `Bench::training_resets` | Every board reset of `reset_board_training` and receive reset of `reset_receive_training`, with its release (the end of the DOMAIN_RESET write), the host's training start, the link up time, FRAMING_LOSSES after the relock (for a receive reset its rise since before the reset) and the host's trainings up to the next reset |
+| `HostLink::retrain()` | Train at the next word, as on a status record |
 | `Bench::add_picture(path)`, `Bench::later_pictures` | Send the picture of another case after the case's own |
 | `Bench::report_stream_times()` | Print when each picture's start went out and its last result came back, and the time from the first picture start to the last result |
 | `Bench::flag_later_pictures` | Let the later pictures' jobs come back `LINK_LOSS` with no fault (false) |
@@ -115,7 +116,7 @@ Scenarios drive the sequence numbers and replays through these members of `HostL
 | Setting | Value |
 |---|---|
 | Lane skew | 0 to 10 bit times, plus 0, 60, 120 or 180 ps, drawn from the seed |
-| Forwarded clock | 300 MHz, offset up to 80 ppm from nominal, plus a 20 ppm sine wander with a 200 to 400 us period (25 ppm fast at odd seeds and slow at even ones, without wander, in `reset_board_training`) |
+| Forwarded clock | 300 MHz, offset up to 80 ppm from nominal, plus a 20 ppm sine wander with a 200 to 400 us period (25 ppm fast at odd seeds and slow at even ones, without wander, in `reset_board_training`, and `reset_receive_training`) |
 | Board oscillator | 25 MHz exactly |
 | SPI clock | 10 MHz |
 
@@ -171,6 +172,7 @@ Scenarios drive the sequence numbers and replays through these members of `HostL
 | `status_interrupt` | After the last result, `IRQ_STATUS` is cleared and a replay request names the number 9 above the next new one. `IRQ_STATUS` is cleared again, and the forwarded clock stops until the board repeats its retrain request | `IRQ_STATUS` bit 0 set 3 us after the cause-7 record, the cause-1 record and the repeated cause-5 record, and clear after each clearing write |
 | `credit_violation_held` | As `credit_violation`, and the host holds its retraining, sending only markers and idle words, until it has read `FRAMING_LOSSES` 4 us after the cause-2 record | `FRAMING_LOSSES` 1 at that read and at the end, CRC_ERRORS 0, RELOCKS 1, and a retrain |
 | `reset_board_training` | With the forwarded clock running, rst_n is low for 2 us in mid-stream every 400 us from the power-up release, 16 times. The host goes on sending through the reset and starts again from job 0 as rst_n rises, training from 0 to 15 link words later, one word more at each reset. Before each reset every lane is delayed by whole bits so that it needs bit offset 0 by its LANE_MONITOR byte, at every second reset with one skew for all lanes | After every reset link up on the host's first training, no cause-2 record and FRAMING_LOSSES 0 after the relock. At the end FRAMING_LOSSES 0 and the last stream as in a run without faults |
+| `reset_receive_training` | With the forwarded clock running, DOMAIN_RESET bit 0 is written in mid-stream every 400 us from the power-up release, 8 times. The host retrains 0 to 15 link words after the write has ended, one word more at each reset, before the word side leaves its reset. While the receive domain is in reset the lanes are delayed as in `reset_board_training` | After every reset link up on the host's first training, no cause-2 record up to the next reset and no rise of FRAMING_LOSSES. At the end FRAMING_LOSSES and RELOCKS 0, and every job returned once, searched as the model gives it or flagged |
 | `resume_without_picture_narrow` | `picture_switch_ra_128`, one CTU, then `picture_switch_ld`, 256 by 128, whose picture start goes out with one bit of its CRC word flipped, then `picture_switch_ra`. The host retrains and resumes with the low-delay picture's first CTU without its picture start, then its second CTU, then the last picture with its own start. The group credits are checked | A cause-3 status record, the low-delay picture's jobs `LINK_LOSS`, every job of the last picture as the model gives it, and the group credits |
 | `resume_without_picture_wide` | As `resume_without_picture_narrow`, with the three-CTU `picture_switch_ra_384` first | As `resume_without_picture_narrow` |
 | `resume_without_picture_long` | As `resume_without_picture_narrow`, with `picture_switch_ra_640`, two rows of five CTUs, first and twice more after the low-delay picture, all in the epoch of the resume. The stream time is printed | As `resume_without_picture_narrow`, for both later pictures |
@@ -188,6 +190,10 @@ which meets the 500 us limit.
 every lane at bit offset 0 the lanes can align before the receive gearing restarts after the reset, and the clock's
 slip of three edge clock periods between resets makes every such restart move each lane's word boundary by two bits.
 The run prints one line per reset and reports a failure for every reset that lost the framing.
+`reset_receive_training` runs on `mixed_random_ra` with the same clock. The host's stream goes on through every
+receive reset and resumes after it, so the later resets come after the host has sent its last job, which the run
+notes. Each reset waits for the new credit epoch of the one before, which can follow more than 200 us after link up
+while the core drains the old epoch.
 `reset_board_power_up` runs with `+verilator+rand+reset+1` and stops at the third error instead of the first,
 because two of the design's own simulation checks fire on the all-ones state before its resets take hold. Random
 initial values (`+verilator+rand+reset+2`) are not used, because the design's checks of duplicated registers that
