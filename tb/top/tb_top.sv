@@ -703,66 +703,56 @@ module tb_top;
         if (tb_link_up_count() == 0) tb_fail("no link up within 2 ms of the host's first clock");
       end
 
-      // Board resets in mid-stream with the forwarded clock running, one every 400 us from the power-up release.
-      // The host's training start moves one link word further behind the release at each reset, so that the time
-      // at which the lanes align moves across the gearing restart. The lanes keep the seed's skews at even resets
-      // and take one skew for all at odd ones.
-      "reset_board_training": begin
+      // Board or receive resets in mid-stream with the forwarded clock running, one every 400 us from the power-up
+      // release. The host's training start moves one link word further behind the reset at each one, so that the
+      // time at which the lanes align moves across the gearing restart. The lanes keep the seed's skews at even
+      // resets and take one skew for all at odd ones. FRAMING_LOSSES survives a receive reset, so it is read before
+      // each one as well.
+      "reset_board_training", "reset_receive_training": begin
         longint release_time;
-        longint slot;
-        scenario_open = 1'b1;
-        while ((tb_link_up_count() == 0 || tb_resumes() == 0) && !tb_done()) #1000000;
-        read_lane_offsets();
-        for (int index = 0; index < TRAINING_RESETS; index++) begin
-          slot = power_up_release + longint'(index + 1) * TRAINING_SPACING - 2000000;
-          if ($time > slot) begin
-            tb_fail($sformatf("board reset %0d missed its slot at %0.1f us, the relock before it ended at %0.1f us",
-                              index, slot / 1.0e6, $realtime / 1.0e6));
-            break;
-          end
-          #(slot - $time);
-          if (tb_resumes() == 0 || tb_host_finished())
-            tb_fail($sformatf("board reset %0d taken while the host sent no traffic", index));
-          board_reset_clock_running(index, longint'(index) * TRAINING_STEP, release_time);
-          wait_relock(release_time, 0, 0, "the board reset");
-          spi_read(REG_FRAMING_LOSSES, data);
-          note($sformatf("FRAMING_LOSSES reads %0d after board reset %0d", data, index));
-          tb_training_relocked(int'(data));
-          read_lane_offsets();
-          tb_fault_close(FAULT_BOARD_RESET, $time + 5000000);
-        end
-      end
-
-      // Receive resets in mid-stream with the forwarded clock running, one every 400 us from the power-up release,
-      // with the same sweep of the host's training start and of the lane skews as the board resets above.
-      "reset_receive_training": begin
-        longint write_end;
         longint slot;
         logic [31:0] losses;
         int resumes;
+        bit receive;
+        string kind;
+        receive = test_name == "reset_receive_training";
+        kind = receive ? "receive" : "board";
         scenario_open = 1'b1;
         while ((tb_link_up_count() == 0 || tb_resumes() == 0) && !tb_done()) #1000000;
         read_lane_offsets();
-        for (int index = 0; index < RECEIVE_RESETS; index++) begin
+        for (int index = 0; index < (receive ? RECEIVE_RESETS : TRAINING_RESETS); index++) begin
           slot = power_up_release + longint'(index + 1) * TRAINING_SPACING - 2000000;
-          if ($time > slot - 10000000) begin
-            tb_fail($sformatf("receive reset %0d missed its slot at %0.1f us, the relock before it ended at %0.1f us",
-                              index, slot / 1.0e6, $realtime / 1.0e6));
+          if ($time > slot - (receive ? 10000000 : 0)) begin
+            tb_fail($sformatf("%s reset %0d missed its slot at %0.1f us, the relock before it ended at %0.1f us",
+                              kind, index, slot / 1.0e6, $realtime / 1.0e6));
             break;
           end
-          #(slot - 10000000 - $time);
-          spi_read(REG_FRAMING_LOSSES, losses);
+          losses = 0;
+          if (receive) begin
+            #(slot - 10000000 - $time);
+            spi_read(REG_FRAMING_LOSSES, losses);
+          end
           #(slot - $time);
-          if (tb_host_finished()) note($sformatf("receive reset %0d taken after the host sent its last job", index));
           links = tb_link_up_count();
           resumes = tb_resumes();
-          receive_reset_training(index, longint'(index) * TRAINING_STEP, write_end);
-          wait_relock(write_end, links, resumes, "the receive reset");
+          if (receive) begin
+            if (tb_host_finished()) note($sformatf("receive reset %0d taken after the host sent its last job", index));
+            receive_reset_training(index, longint'(index) * TRAINING_STEP, release_time);
+            wait_relock(release_time, links, resumes, "the receive reset");
+          end else begin
+            if (tb_resumes() == 0 || tb_host_finished())
+              tb_fail($sformatf("board reset %0d taken while the host sent no traffic", index));
+            board_reset_clock_running(index, longint'(index) * TRAINING_STEP, release_time);
+            wait_relock(release_time, 0, 0, "the board reset");
+          end
           spi_read(REG_FRAMING_LOSSES, data);
-          note($sformatf("FRAMING_LOSSES reads %0d after receive reset %0d, %0d before it", data, index, losses));
+          if (receive)
+            note($sformatf("FRAMING_LOSSES reads %0d after receive reset %0d, %0d before it", data, index, losses));
+          else
+            note($sformatf("FRAMING_LOSSES reads %0d after board reset %0d", data, index));
           tb_training_relocked(int'(data - losses));
           read_lane_offsets();
-          tb_fault_close(FAULT_RESET_RECEIVE, $time + 5000000);
+          tb_fault_close(receive ? FAULT_RESET_RECEIVE : FAULT_BOARD_RESET, $time + 5000000);
         end
       end
 

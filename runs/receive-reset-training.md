@@ -20,7 +20,7 @@ exact or flagged, with the bench's usual checks.
 ## The order after a receive reset
 
 A probe of the receiver bound in for one run on 9956101 at seed 1 (not committed) gave this order at reset 0, with
-the host training from the end of the write at 405.76 µs:
+the host training from the end of the write at 405.75 µs:
 
 ```
 [probe] 406.403 us word_rst 0
@@ -33,9 +33,10 @@ the host training from the end of the write at 405.76 µs:
 [tb] status record: cause 2, last good job 34, host last job 0 at 407.86 us
 ```
 
-The word side leaves reset 0.64 µs after the write has ended, the lanes lock 87 ns later, and the edge clock stops
-for the restart 0.46 µs after the word side's release, as after a board reset. The cause-5 record that the reset
-draws reaches the host 1.22 µs after the write has ended, 0.12 µs after the edge clock stopped. A host that waits
+The word side leaves reset 0.65 µs after the write has ended, the lanes lock 87 ns later, and the edge clock stops
+for the restart 0.46 µs after the word side's release, as after a board reset. The receiver is in VERIFY at the stop
+and reaches ALIGNED on the old marks 3 ns after the restart, then searches again 47 ns later. The cause-5 record that
+the reset draws reaches the host 1.23 µs after the write has ended, 0.12 µs after the edge clock stopped. A host that waits
 for that record therefore starts its training after the restart has begun and cannot meet the race, which is why
 `reset_receive` passes on 9956101. Only a host that trains from the reset itself, as this scenario's does, lets the
 lanes align before the restart.
@@ -57,17 +58,26 @@ follows:
 ```
 
 After every relock LANE_MONITOR reads offset 2 on all lanes, so every restart moved the word boundary by two bits.
+The probe places the lanes' lock 87 to 113 ns after the word side's release at resets 0 to 4, one link word later at
+each, and the receiver then reaches ALIGNED on the old marks within 30 ns of the restart's end. At resets 5 to 7 the
+lanes lock 120 to 133 ns after the release and VERIFY fails after the restart, so the lanes search again and the
+link comes up with no loss, as in `reset_board_training` at its later resets.
 
 ## Runs
 
 | Run | Width | Seeds | 9956101 | dddffe8 with the scenario |
 |---|---|---|---|---|
-| `reset_receive_training` | 10 bits | 1, 2, 3 | fail, 5, 6 and 5 of 8 resets lose the framing, FRAMING_LOSSES and RELOCKS 5, 6, 5 (26, 31, 33 s) | pass, 0 of 8 resets lose the framing (29, 32, 27 s) |
-| `reset_receive_training` | 8 bits | 1, 2, 3 | not run | see below |
-| `reset_receive` | 10 bits | 1 | not run | see below |
-| `reset_board_training` | 10 bits | 1 | not run | see below |
+| `reset_receive_training` | 10 bits | 1, 2, 3 | fail, 5, 6 and 5 of 8 resets lose the framing, FRAMING_LOSSES and RELOCKS 5, 6 and 5 (24, 31, 30 s) | pass, 0 of 8 resets lose the framing (30, 31, 22 s) |
+| `reset_receive_training` | 8 bits | 1, 2, 3 | not run | pass, 0 of 8 (22, 30, 34 s) |
+| `reset_receive` | 10 bits | 1 | not run | pass (10 s) |
+| `reset_board_training` | 10 bits | 1 | fail, 12 of 16 board resets lose the framing, as before (59 s) | pass, 0 of 16 (59 s) |
 
-The 9956101 runs were made on a copy of the tree with the probe above bound in through `VERILATOR_EXTRA`.
+Times are the wall-clock seconds that `tb/top/run.sh` prints, with up to three runs side by side. The 9956101 runs
+were made on a copy of the tree with the committed testbench and the probe above bound in through `VERILATOR_EXTRA`.
+The scenario shares its loop with `reset_board_training`, which is why that scenario was run again on both trees.
+At seeds 1 to 3 on dddffe8 every lane reads offset 2 after every relock at both widths, and the run ends with all
+309 jobs returned unflagged (seed 1 at 10 bits: `counters: jobs 309, results 309, flagged 0, CRC errors 0, framing 0,
+clock 0, relocks 0`).
 
 ## Unchecked
 

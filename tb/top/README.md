@@ -116,7 +116,7 @@ Scenarios drive the sequence numbers and replays through these members of `HostL
 | Setting | Value |
 |---|---|
 | Lane skew | 0 to 10 bit times, plus 0, 60, 120 or 180 ps, drawn from the seed |
-| Forwarded clock | 300 MHz, offset up to 80 ppm from nominal, plus a 20 ppm sine wander with a 200 to 400 us period (25 ppm fast at odd seeds and slow at even ones, without wander, in `reset_board_training`, and `reset_receive_training`) |
+| Forwarded clock | 300 MHz, offset up to 80 ppm from nominal, plus a 20 ppm sine wander with a 200 to 400 us period (25 ppm fast at odd seeds and slow at even ones, without wander, in `reset_board_training` and `reset_receive_training`) |
 | Board oscillator | 25 MHz exactly |
 | SPI clock | 10 MHz |
 
