@@ -523,8 +523,8 @@ module tb_top;
 
   // Receive reset with the forwarded clock running
   // The host retrains a set delay after the write to DOMAIN_RESET has ended, as it would on the status record that
-  // the reset draws, but before the word side leaves its reset. The lanes are delayed by whole bits in between,
-  // while the word side is held in reset, so that no change reaches a framed receiver.
+  // the reset draws, but before the word side leaves its reset. The word reset is asserted only about 10 ns before
+  // the write ends, so the lanes are delayed 100 ns after it, to keep the change away from a framed receiver.
   task automatic receive_reset_training(input int index, input longint training_delay, output longint write_end);
     longint start;
     start = $time;
@@ -533,11 +533,12 @@ module tb_top;
                    tb_jobs_issued()));
     spi_write(REG_DOMAIN_RESET, 32'h1);
     write_end = $time;
+    #100000;
     zero_lane_offsets(index % 2 == 1);
     if (training_delay > 0) #(training_delay);
     tb_training_reset(start, write_end, $time);
     tb_host_retrain();
-    note($sformatf("receive reset %0d written, the host trains %0d ps after the write", index, training_delay));
+    note($sformatf("receive reset %0d written, the host trains %0d ps after the write", index, $time - write_end));
   endtask
 
   // lane bit offsets from LANE_MONITOR
