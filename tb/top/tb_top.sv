@@ -45,6 +45,7 @@ module tb_top;
   import "DPI-C" function void tb_training_reset(input longint start, input longint release_time,
                                                  input longint training_start);
   import "DPI-C" function void tb_training_relocked(input int framing_losses);
+  import "DPI-C" function void tb_host_retrain();
   import "DPI-C" function void tb_fail(input string message);
   import "DPI-C" function void tb_note(input string message);
   import "DPI-C" function void tb_check_counters(input int jobs_received, input int results_sent,
@@ -129,11 +130,13 @@ module tb_top;
   longint spi_half = 50000;
   bit verbose = 1'b0;
 
-  // Board resets of the training scenario
+  // Board and receive resets of the training scenarios
   // At 25 ppm the forwarded clock slips three edge clock periods against the board's clocks in 400 us, so a gearing
   // restart that follows a reset starts the word clock an odd number of edge clock periods from the one before it
-  // and moves every lane's word boundary by two bits. The training start steps by one link word.
+  // and moves every lane's word boundary by two bits. The training start steps by one link word. The host's stream
+  // goes on through a receive reset and ends after a few of them, so the receive scenario takes only 8 resets.
   localparam int TRAINING_RESETS = 16;
+  localparam int RECEIVE_RESETS = 8;
   localparam longint TRAINING_SPACING = 400000000;
   localparam longint TRAINING_STEP = 6667;
   localparam real TRAINING_PPM = 25.0;
@@ -518,6 +521,26 @@ module tb_top;
     board_setup();
   endtask
 
+  // Receive reset with the forwarded clock running
+  // The host retrains a set delay after the write to DOMAIN_RESET has ended, as it would on the status record that
+  // the reset draws, but before the word side leaves its reset. The word reset is asserted only about 10 ns before
+  // the write ends, so the lanes are delayed 100 ns after it, to keep the change away from a framed receiver.
+  task automatic receive_reset_training(input int index, input longint training_delay, output longint write_end);
+    longint start;
+    start = $time;
+    tb_fault_open(FAULT_RESET_RECEIVE, $time);
+    note($sformatf("receive reset %0d written with the forwarded clock running, %0d jobs sent", index,
+                   tb_jobs_issued()));
+    spi_write(REG_DOMAIN_RESET, 32'h1);
+    write_end = $time;
+    #100000;
+    zero_lane_offsets(index % 2 == 1);
+    if (training_delay > 0) #(training_delay);
+    tb_training_reset(start, write_end, $time);
+    tb_host_retrain();
+    note($sformatf("receive reset %0d written, the host trains %0d ps after the write", index, $time - write_end));
+  endtask
+
   // lane bit offsets from LANE_MONITOR
   int lane_offsets[12];
 
@@ -681,33 +704,56 @@ module tb_top;
         if (tb_link_up_count() == 0) tb_fail("no link up within 2 ms of the host's first clock");
       end
 
-      // Board resets in mid-stream with the forwarded clock running, one every 400 us from the power-up release.
-      // The host's training start moves one link word further behind the release at each reset, so that the time
-      // at which the lanes align moves across the gearing restart. The lanes keep the seed's skews at even resets
-      // and take one skew for all at odd ones.
-      "reset_board_training": begin
+      // Board or receive resets in mid-stream with the forwarded clock running, one every 400 us from the power-up
+      // release. The host's training start moves one link word further behind the reset at each one, so that the
+      // time at which the lanes align moves across the gearing restart. The lanes keep the seed's skews at even
+      // resets and take one skew for all at odd ones. FRAMING_LOSSES survives a receive reset, so it is read before
+      // each one as well.
+      "reset_board_training", "reset_receive_training": begin
         longint release_time;
         longint slot;
+        logic [31:0] losses;
+        int resumes;
+        bit receive;
+        string kind;
+        receive = test_name == "reset_receive_training";
+        kind = receive ? "receive" : "board";
         scenario_open = 1'b1;
         while ((tb_link_up_count() == 0 || tb_resumes() == 0) && !tb_done()) #1000000;
         read_lane_offsets();
-        for (int index = 0; index < TRAINING_RESETS; index++) begin
+        for (int index = 0; index < (receive ? RECEIVE_RESETS : TRAINING_RESETS); index++) begin
           slot = power_up_release + longint'(index + 1) * TRAINING_SPACING - 2000000;
-          if ($time > slot) begin
-            tb_fail($sformatf("board reset %0d missed its slot at %0.1f us, the relock before it ended at %0.1f us",
-                              index, slot / 1.0e6, $realtime / 1.0e6));
+          if ($time > slot - (receive ? 10000000 : 0)) begin
+            tb_fail($sformatf("%s reset %0d missed its slot at %0.1f us, the relock before it ended at %0.1f us",
+                              kind, index, slot / 1.0e6, $realtime / 1.0e6));
             break;
           end
+          losses = 0;
+          if (receive) begin
+            #(slot - 10000000 - $time);
+            spi_read(REG_FRAMING_LOSSES, losses);
+          end
           #(slot - $time);
-          if (tb_resumes() == 0 || tb_host_finished())
-            tb_fail($sformatf("board reset %0d taken while the host sent no traffic", index));
-          board_reset_clock_running(index, longint'(index) * TRAINING_STEP, release_time);
-          wait_relock(release_time, 0, 0, "the board reset");
+          links = tb_link_up_count();
+          resumes = tb_resumes();
+          if (receive) begin
+            if (tb_host_finished()) note($sformatf("receive reset %0d taken after the host sent its last job", index));
+            receive_reset_training(index, longint'(index) * TRAINING_STEP, release_time);
+            wait_relock(release_time, links, resumes, "the receive reset");
+          end else begin
+            if (tb_resumes() == 0 || tb_host_finished())
+              tb_fail($sformatf("board reset %0d taken while the host sent no traffic", index));
+            board_reset_clock_running(index, longint'(index) * TRAINING_STEP, release_time);
+            wait_relock(release_time, 0, 0, "the board reset");
+          end
           spi_read(REG_FRAMING_LOSSES, data);
-          note($sformatf("FRAMING_LOSSES reads %0d after board reset %0d", data, index));
-          tb_training_relocked(int'(data));
+          if (receive)
+            note($sformatf("FRAMING_LOSSES reads %0d after receive reset %0d, %0d before it", data, index, losses));
+          else
+            note($sformatf("FRAMING_LOSSES reads %0d after board reset %0d", data, index));
+          tb_training_relocked(int'(data - losses));
           read_lane_offsets();
-          tb_fault_close(FAULT_BOARD_RESET, $time + 5000000);
+          tb_fault_close(receive ? FAULT_RESET_RECEIVE : FAULT_BOARD_RESET, $time + 5000000);
         end
       end
 
@@ -981,8 +1027,8 @@ module tb_top;
     ppm_wander = 20.0;
     wander_period = 200.0e6 + real'($urandom_range(200, 0)) * 1.0e6;
 
-    // The training scenario needs a steady slip of the forwarded clock, fast or slow by the seed.
-    if (test_name == "reset_board_training") begin
+    // The training scenarios need a steady slip of the forwarded clock, fast or slow by the seed.
+    if (test_name == "reset_board_training" || test_name == "reset_receive_training") begin
       ppm_offset = seed % 2 == 1 ? TRAINING_PPM : -TRAINING_PPM;
       ppm_wander = 0.0;
       seed_skew = whole_skew;
