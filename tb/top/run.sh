@@ -11,7 +11,7 @@ variant=${variant:-plain}
 [[ -n ${NETLIST:-} ]] && variant=netlist
 scenarios="stalls crc_group lost_status lost_jobs clock_stop clock_stop_jobs drop_credit reset_receive reset_transmit reset_core param_commit credit_violation clock_loss_held reset_transmit_end result_replay replay_late reset_transmit_burst replay_draining ctu_overtake clock_stop_held reset_receive_clock_away reset_board_clock_stopped clock_watch_reset clock_watch_board relock_crc_error relock_marker_error relock_retrain_request reset_board_power_up"
 scenarios+=" picture_start_crc picture_start_missed group_order status_interrupt credit_violation_held reset_board_training"
-scenarios+=" reset_receive_training"
+scenarios+=" reset_receive_training reset_receive_close"
 scenarios+=" resume_without_picture_narrow resume_without_picture_wide resume_without_picture_long picture_switch_long"
 
 # The link scenarios run on cases that meet the 500 us limit, the credit violation and the overtake on the case whose

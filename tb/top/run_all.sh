@@ -9,7 +9,7 @@ variant=${COVERAGE:+coverage}
 variant=${variant:-plain}
 scenarios="stalls crc_group lost_status lost_jobs clock_stop clock_stop_jobs drop_credit reset_receive reset_transmit reset_core param_commit credit_violation clock_loss_held reset_transmit_end result_replay replay_late reset_transmit_burst replay_draining ctu_overtake clock_stop_held reset_receive_clock_away reset_board_clock_stopped clock_watch_reset clock_watch_board relock_crc_error relock_marker_error relock_retrain_request reset_board_power_up"
 scenarios+=" picture_start_crc picture_start_missed group_order status_interrupt credit_violation_held reset_board_training"
-scenarios+=" reset_receive_training"
+scenarios+=" reset_receive_training reset_receive_close"
 scenarios+=" resume_without_picture_narrow resume_without_picture_wide resume_without_picture_long picture_switch_long"
 results=$root/build/tb/top/regression-$variant
 rm -rf "$results"
@@ -44,10 +44,13 @@ done
 [[ $variant == coverage ]] && rm -f "$root"/build/tb/top/runs/*-coverage-*/coverage.dat
 
 start=$(date +%s)
-# each test gets its own seed for skew and drift
+# Give each test its own seed for skew and drift. reset_receive_close keeps
+# seed 2, at which it shows the listed miss of receive resets close together.
 export KEEP_BUILD=1
 for index in "${!tests[@]}"; do
-  echo "${tests[$index]} $((index + 1))"
+  seed=$((index + 1))
+  [[ ${tests[$index]} == reset_receive_close ]] && seed=2
+  echo "${tests[$index]} $seed"
 done | xargs -P "$parallel" -L1 sh -c \
   '"$1/tb/top/run.sh" "$3" "$4" >"$2/$3.log" 2>&1; tail -1 "$2/$3.log"' sh "$root" "$results"
 

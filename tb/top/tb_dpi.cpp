@@ -155,7 +155,8 @@ int tb_init(const char* case_path, const char* test, int seed, const char* model
     host.stop_after_words = 7;
     host.idle_percent = 0;
   } else if (name == "reset_receive_clock_away" || name == "clock_watch_reset" || name == "reset_board_clock_stopped" ||
-             name == "clock_watch_board" || name == "reset_board_training" || name == "reset_receive_training") {
+             name == "clock_watch_board" || name == "reset_board_training" || name == "reset_receive_training" ||
+             name == "reset_receive_close") {
     host.retrain_restarts = true;
     host.count_epoch_jobs = true;
   } else if (name == "relock_crc_error" || name == "relock_marker_error" || name == "relock_retrain_request") {
@@ -278,7 +279,8 @@ void tb_training_reset(long long start, long long release, long long training_st
   reset.start = start;
   reset.release = release;
   reset.training_start = training_start;
-  if (bench->test_name == "reset_receive_training") reset.trainings_before = bench->host.trainings();
+  if (bench->test_name == "reset_receive_training" || bench->test_name == "reset_receive_close")
+    reset.trainings_before = bench->host.trainings();
   bench->training_resets.push_back(reset);
 }
 
@@ -314,7 +316,8 @@ void tb_check_counters(int jobs_received, int results_sent, int results_flagged,
                     name == "credit_violation" || name == "clock_loss_held" || name == "replay_draining" ||
                     name == "clock_stop_held" || name == "reset_receive_clock_away" || name == "clock_watch_reset" ||
                     name == "clock_watch_board" || name == "relock_crc_error" || name == "relock_marker_error" ||
-                    name == "relock_retrain_request" || name == "reset_receive_training";
+                    name == "relock_retrain_request" || name == "reset_receive_training" ||
+                    name == "reset_receive_close";
   bool transmit_reset = name == "reset_transmit" || name == "reset_transmit_end" || name == "reset_transmit_burst";
 
   // A bad picture start or a misnumbered group leaves jobs unreceived, and the host's training can then meet a framed
@@ -359,7 +362,7 @@ void tb_check_counters(int jobs_received, int results_sent, int results_flagged,
     b.fail("FRAMING_LOSSES is %d after one group sent past the credit", framing_losses);
 
   // receive resets alone count no framing loss and no relock
-  if (name == "reset_receive_training" && (framing_losses != 0 || relocks != 0))
+  if ((name == "reset_receive_training" || name == "reset_receive_close") && (framing_losses != 0 || relocks != 0))
     b.fail("FRAMING_LOSSES is %d and RELOCKS %d after receive resets alone", framing_losses, relocks);
 
   // one relock after each of these faults, none after a retrain request

@@ -206,7 +206,7 @@ bool Bench::check_after_board_reset(const Record& r) {
 // Every board or receive reset must bring the link up on the host's first training, with no framing loss reported
 // or counted.
 void Bench::report_training_resets(int64_t now) {
-  const char* kind = test_name == "reset_receive_training" ? "receive" : "board";
+  const char* kind = test_name == "reset_board_training" ? "board" : "receive";
   if (training_resets.empty()) {
     fail("no %s reset was taken", kind);
     return;
@@ -243,7 +243,8 @@ void Bench::finish_scenario(int64_t now) {
     fail("%d results and %d credit records not at zero came after the board reset before the host trained",
          early_records[1], early_records[3]);
 
-  if (test_name == "reset_board_training" || test_name == "reset_receive_training") report_training_resets(now);
+  if (test_name == "reset_board_training" || test_name == "reset_receive_training" || test_name == "reset_receive_close")
+    report_training_resets(now);
 
   // One loss of the forwarded clock gives one cause-1 record, also across a reset taken while it is away. After
   // a board reset only the later stop counts.

@@ -708,21 +708,30 @@ module tb_top;
       // release. The host's training start moves one link word further behind the reset at each one, so that the
       // time at which the lanes align moves across the gearing restart. The lanes keep the seed's skews at even
       // resets and take one skew for all at odd ones. FRAMING_LOSSES survives a receive reset, so it is read before
-      // each one as well.
-      "reset_board_training", "reset_receive_training": begin
+      // each one as well. reset_receive_close takes 16 receive resets 200 us apart from 400 us on, and takes a
+      // reset late, once the relock before it has ended, rather than failing on its slot.
+      "reset_board_training", "reset_receive_training", "reset_receive_close": begin
         longint release_time;
         longint slot;
         logic [31:0] losses;
         int resumes;
         bit receive;
         string kind;
-        receive = test_name == "reset_receive_training";
+        bit close;
+        receive = test_name != "reset_board_training";
+        close = test_name == "reset_receive_close";
         kind = receive ? "receive" : "board";
         scenario_open = 1'b1;
         while ((tb_link_up_count() == 0 || tb_resumes() == 0) && !tb_done()) #1000000;
         read_lane_offsets();
-        for (int index = 0; index < (receive ? RECEIVE_RESETS : TRAINING_RESETS); index++) begin
+        for (int index = 0; index < (close ? TRAINING_RESETS : receive ? RECEIVE_RESETS : TRAINING_RESETS); index++) begin
           slot = power_up_release + longint'(index + 1) * TRAINING_SPACING - 2000000;
+          if (close) slot = power_up_release + TRAINING_SPACING + longint'(index) * (TRAINING_SPACING / 2) - 2000000;
+          if (close && $time > slot - 10000000) begin
+            note($sformatf("receive reset %0d taken %0.1f us after its slot, once the relock before it ended",
+                           index, ($time + 10000000 - slot) / 1.0e6));
+            slot = $time + 10000000;
+          end
           if ($time > slot - (receive ? 10000000 : 0)) begin
             tb_fail($sformatf("%s reset %0d missed its slot at %0.1f us, the relock before it ended at %0.1f us",
                               kind, index, slot / 1.0e6, $realtime / 1.0e6));
@@ -1028,7 +1037,8 @@ module tb_top;
     wander_period = 200.0e6 + real'($urandom_range(200, 0)) * 1.0e6;
 
     // The training scenarios need a steady slip of the forwarded clock, fast or slow by the seed.
-    if (test_name == "reset_board_training" || test_name == "reset_receive_training") begin
+    if (test_name == "reset_board_training" || test_name == "reset_receive_training" ||
+        test_name == "reset_receive_close") begin
       ppm_offset = seed % 2 == 1 ? TRAINING_PPM : -TRAINING_PPM;
       ppm_wander = 0.0;
       seed_skew = whole_skew;

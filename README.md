@@ -117,9 +117,9 @@ with `SAMPLE_BITS=8 CORE_BUILD=build/core8` and `--sample-bits 8` for the
 ## Known issues
 
 Each entry is a missed target, a failing or unrun check, or a part not
-built, with its reason. Entries 1 and 5 are also in
-`tests/known_misses.txt` (`lut-target`, `latency-500us`), from
-which CI reports them as expected failures (XFAIL) while still running the
+built, with its reason. Entries 1, 5 and 19 are also in
+`tests/known_misses.txt` (`lut-target`, `latency-500us`,
+`receive-reset-close`), from which CI reports them as expected failures (XFAIL) while still running the
 checks; an entry that starts to pass there fails CI until it is removed.
 
 1. **The requirements' LUT figure is missed.** At 8-bit samples the design
@@ -432,3 +432,14 @@ checks; an entry that starts to pass there fails CI until it is removed.
     record after its CTU, uses the interface's 5-column read bound and runs
     only while the host link runs, in the scenarios that turn it on
     (runs/picture-start-credit-tests.md).
+19. **Receive resets close together return some jobs twice.** In
+    `reset_receive_close`, 16 receive resets 200 µs apart with the
+    forwarded clock running, seed 2 returns 11 jobs twice as separate
+    result records, and seeds 4, 6 and 7 also free CTUs ahead of their
+    results. Seeds 1, 3, 5, 8 and 9 pass. The same seeds fail the same
+    way on the RTL of 9956101, so the fault predates the gearing wait, and
+    its cause in core control or in the testbench's resume has not been
+    found. The regression runs the scenario at seed 2 as the listed miss
+    `receive-reset-close` (runs/receive-reset-training.md). A receive
+    reset taken once the new credit epoch has started, as in
+    `reset_receive_training`, shows no such fault.

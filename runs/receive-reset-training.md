@@ -92,9 +92,29 @@ notes each such reset. The first draft took 16 resets 200 µs apart at 50 ppm. O
 second reset came before the first one's new credit epoch and drew the host's check "credit epoch changed to 3
 without a retrain". The reset taken once the host had sent all 309 jobs with 5 results owed was followed by 12 jobs
 returned twice and two credits that freed a CTU before its result (`job 240 returned 2 times`, `credit frees the CTU
-of job 306 before its result`). Whether that is a fault of the board or of the host model when resets come faster
-than the new epoch was not examined, and the committed scenario waits for each new epoch instead. A version that
+of job 306 before its result`). The committed `reset_receive_training` waits for each new epoch instead, and `reset_receive_close` below keeps the faster resets. A version that
 delayed the lanes as the write ended, 7 ns after the word reset, gave the same outcome on dddffe8 and lost the
 framing at 5, 6 and 5 resets on 9956101. A draft that sent packets on a quarter of the link words never sent a job,
 because each resume's window took longer than the 400 µs between resets. The whole regression, coverage and the
 netlist run were not run with this scenario.
+
+## Resets 200 µs apart
+
+The first draft's outcome was brought back as the scenario `reset_receive_close` on 9f0786d's RTL: 16 receive resets
+200 µs apart from 400 µs on, each taken 10 µs after the relock before it when its slot has passed, with the same
+host and lane delays. At 10 bits it passes at seeds 1, 3, 5, 8 and 9 and fails at seeds 2, 4, 6 and 7 of 1 to 9,
+and it fails at seed 2 at 8 bits. No reset loses the framing. Seed 2 returns jobs 99 to 109 twice, with 320
+results for 309 jobs, and seeds 4, 6 and 7 also free CTUs ahead of their results:
+
+```
+[tb] ERROR: job 99 returned 2 times
+[tb] counters: jobs 232, results 320, flagged 77, CRC errors 0, framing 0, clock 0, relocks 0, port busy 50110, core cycles 426667
+[tb] ERROR: credit frees the CTU of job 158 before its result
+[tb] ERROR: 32 job checks other than latency failed
+```
+
+With the RTL of 9956101 the same seeds 2, 4 and 6 return 11, 16 and 13 jobs twice, and seeds 4 and 6 free 14 and 11
+CTUs ahead of their results, besides the framing losses of the gearing restart. So the fault is older than the
+gearing wait. The duplicates are separate result records with their own sequence numbers, not replays. Whether the
+board's core control or the host model's resume is at fault was not found. The scenario stays in the regression at
+seed 2 as the listed miss `receive-reset-close`.
