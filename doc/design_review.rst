@@ -17,7 +17,7 @@ review of the 8-bit window store layout (56 block RAMs, 18-bit reads and
 an edge bank per row bank), which read only the requirements, the plan and
 the specification's window store section. Rows L1 to L12 are faults of
 the link's loss, relock and reset handling, each shown by a case run on the
-RTL of abf5f10, and rows L13 and L14 are ones shown on 9956101. The reset order that
+RTL of abf5f10, and rows L13 to L15 are ones shown on 9956101. The reset order that
 mends L1 to L4 changes the reset plan and has had no separate review. Rows that concern the exact
 evaluation stay, marked as superseded. A row stays after its fix,
 together with the test or run that shows the fix works.
@@ -684,3 +684,13 @@ together with the test or run that shows the fix works.
      - Top-level scenario ``reset_board_training`` at seeds 1 to 3 and both
        widths, failing on 9956101 (``runs/reset-training-phases.md``,
        ``runs/gearing-restart-alignment.md``)
+   * - L15
+     - Receive resets taken 200 µs apart with the forwarded clock running
+       return some jobs twice, as separate result records, and free CTUs
+       ahead of their results.
+     - high
+     - None yet. The cause, in core control or in the testbench's resume,
+       has not been found.
+     - Top-level scenario ``reset_receive_close`` at seed 2, a listed miss,
+       failing on 9956101 and on b3b5571
+       (``runs/receive-reset-training.md``)
