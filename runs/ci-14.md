@@ -11,6 +11,7 @@ env -i PATH=$PATH HOME=/tmp/ci-home14 CI=true bash .ci/run
 |---|---|---|---|
 | bd0400e | passed | 760 s | the gearing wait, the credits of a CTU taken before the epoch's picture start, the scenarios `reset_board_training`, `resume_without_picture_narrow`, `resume_without_picture_wide`, `resume_without_picture_long` and `picture_switch_long`, four core bench streams, and `known_miss.py` failing on any listed miss that no longer shows |
 | 4b28229 | passed | 621 s | the receive parser's single CRC compare (runs/receive-crc-compare-timing.md) |
+| b3b5571 | passed | 473 s | the scenarios `reset_receive_training` and `reset_receive_close`, the second a listed miss (`receive-reset-close`) run at seed 2 |
 
 The run of bd0400e shared the machine with two top-level netlist runs and a helper's synthesis, so its time is longer than
 that of ci-13's runs.
@@ -77,3 +78,16 @@ bench has the new directed cases of the CRC word after a marker. The core bench 
 the five planted faults are caught, and the two top-level failures are the latency misses at 640.9 µs and
 743.8 µs. The 8-bit top-level regression on the working tree of 4b28229 (`SAMPLE_BITS=8 tb/top/run_all.sh 4`)
 passes 60 of 62 runs, with the same two misses at 640.9 µs and 743.8 µs.
+
+## Tree of b3b5571
+
+The RTL is that of 4b28229, and the synthesis figures are the same (61,342 LUTs, 63,397 logic cells). The 10-bit
+top-level regression passes 61 of 64 runs. The three failures are listed misses, and `known_miss.py` accepts them:
+
+```
+FAIL window_edges_224 (9 s, log /tmp/ci-16/build/tb/top/runs/window_edges_224-plain-24/sim.log)
+FAIL window_edges (14 s, log /tmp/ci-16/build/tb/top/runs/window_edges-plain-23/sim.log)
+FAIL reset_receive_close (25 s, log /tmp/ci-16/build/tb/top/runs/reset_receive_close-plain-2/sim.log)
+61 passed, 3 failed
+ci: passed in 473 s
+```
