@@ -769,8 +769,9 @@ The receive queue hands headers, payload words, packet ends (good or bad)
 and link events to core control. The queue must deliver at least 1.25 link
 words per core cycle, which is the line rate of 150 M words per second at
 the 120 MHz core clock (see `Link bandwidth`_). After a reset of either side
-of the queue, the first entry that core control reads is a link event, so a
-packet in progress is dropped as bad. The queue's block RAM output is
+of the queue, the first entry that core control reads is a link event.
+Core control closes a packet still open at any link event as it closes one
+with a bad end, so the jobs that it had taken from it are discarded. The queue's block RAM output is
 registered once more in the fabric on the core clock before the clock-loss
 logic reads it. This register refills in the cycle it is taken, so the queue
 still delivers an entry every cycle, and it adds one core cycle of receive

@@ -842,8 +842,7 @@ module core_rx
       way.in_group  = in_group;
       way.in_jobs   = in_jobs;
       way.jobs_last = jobs_last;
-      if (rst || (taking && ending && in_packet)
-          || drain_done[0]) begin
+      if (rst || (taking && (ending || link_event) && in_packet)) begin
         way.at_first  = 1'b0;
         way.at_later  = 1'b0;
         way.in_ctu    = 1'b0;
@@ -1131,6 +1130,11 @@ module core_rx
           end else if (take && ending && in_packet) begin
             in_packet <= 1'b0;
           end else if (take && link_event) begin
+            // close a packet that a receive or core reset cut, as a bad end would
+            if (in_packet) begin
+              in_packet <= 1'b0;
+              abort     <= 1'b1;
+            end
             if (lead_data[7:0] == CAUSE_LINK_UP) state <= PARSE_DRAIN;
           end
           if (end_taken) begin
@@ -1260,7 +1264,6 @@ module core_rx
       end
       if (drain_done[3]) begin
         state           <= PARSE_PACKET;
-        in_packet       <= 1'b0;
         picture_known   <= 1'b0;
         row_valid       <= '0;
         next_slot       <= '0;
@@ -1387,6 +1390,21 @@ module core_rx
                  || in_jobs != (in_packet && packet_type == PKT_JOBS)
                  || jobs_last != (in_packet && packet_type == PKT_JOBS && job_word == 2'd3)))
       $error("core_rx: packet decode flags out of date");
+
+  // check that only the open packet's jobs are tentative in the job store
+  logic [15:0] tentative_jobs;
+
+  always_ff @(posedge clk) begin
+    if (rst || abort)  tentative_jobs <= '0;
+    else if (commit)   tentative_jobs <= 16'(push_valid && push_ready);
+    else if (push_valid && push_ready) tentative_jobs <= tentative_jobs + 16'd1;
+    if (!rst && commit && tentative_jobs != 16'(jobs_added_count))
+      $error("core_rx: commit of %0d jobs with %0d tentative", jobs_added_count, tentative_jobs);
+    if (!rst && !abort && !commit && take && header && !in_packet && tentative_jobs != '0)
+      $error("core_rx: %0d jobs of a closed packet left tentative", tentative_jobs);
+    if (!rst && drain_done[0] && in_packet)
+      $error("core_rx: packet open at the end of a drain");
+  end
 
   always_ff @(posedge clk) begin
     logic        covered_now;
