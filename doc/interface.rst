@@ -531,8 +531,10 @@ reset.
 
 A credit record is sent whenever a total changes and at least every 1,024
 core clock cycles (8.5 µs), from the first link up after a board reset,
-except from a core reset until the first record of the new epoch. After
-power-up, records of epoch 0 with zero totals may also be sent before it.
+except from a core reset until the first record of the new epoch, and after
+a relock from the start of the new epoch until the results of the jobs lost
+before its link up have been sent. After power-up, records of epoch 0 with
+zero totals may also be sent before it.
 
 Result sequence numbers and replay
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -575,7 +577,10 @@ link, at most a column group of 1,123 words (224 rows) or 7.5 µs, and it
 reaches the transmitter less than 0.5 µs after its CRC word. You must
 therefore send it within 123 µs of the first byte of the lost record. A
 credit record follows every result within 8.5 µs, so you find a loss in
-time even when no later result follows it. Results that
+time even when no later result follows it. The results for which the new
+epoch's first credit record waits after a relock are the exception. Each
+of them is followed at once by another record, and that credit record
+follows the last of them within 8.5 µs. Results that
 follow a burst of flagged jobs can be numbered faster than this rate, up to
 one record every 24 word clocks (160 ns), so send the request as soon as you
 find the loss.

@@ -786,7 +786,9 @@ credits). The board counts the groups of each list and
 the CTUs that it has freed, and the jobs that it has received, as running
 totals since the start of the current credit epoch. It returns the totals
 in a credit record whenever one changes and at least every 1,024 core
-cycles, so a lost credit record is repaired by the next one. You hold a
+cycles, so a lost credit record is repaired by the next one. The pauses
+after a core reset and after a relock are given in the BCW search board
+interface document (Board-to-host link). You hold a
 group from the time you send it until a total covers it. You may send a
 column group of a list while you hold fewer than 18 groups of that list,
 and CTU samples while you hold fewer than 2 CTUs.
