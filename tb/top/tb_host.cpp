@@ -840,6 +840,9 @@ void HostLink::on_credit(const Record& r) {
       !bench_.fault_overlaps(last_credit_time_, r.time, 0))
     bench_.fail("%.2f us between credit records", double(r.time - last_credit_time_) / kMicrosecond);
   last_credit_time_ = r.time;
+  if (bench_.verbose)
+    bench_.note("credit record of epoch %d at %.1f us: groups %u %u, CTUs %u, jobs %u, next result %u", epoch,
+                double(r.time) / kMicrosecond, groups0, groups1, ctus, unsigned(r.u16(8)), unsigned(r.u16(11)));
 
   if (drop_last_ctu_credit && ctus != freed_ctus_ && mode_ == Mode::Running && plan_done_ &&
       int(uint16_t(sent_ctus_ - ctus)) == 0) {

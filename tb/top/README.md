@@ -25,7 +25,8 @@ COVERAGE=1 tb/top/run_all.sh        # the same with line coverage of the RTL
 The regression leaves out `resume_after`, which only continues a core bench stream: its jobs are numbered on from an earlier picture, and after the board reset the first job must be number 0. Each run prints its progress and ends with `PASS NAME` or `FAIL NAME`. The regression ends with `N passed,
 N failed`. `SCENARIO_CASE` selects another case for the scenarios, `TIMEOUT_US` changes the 20 ms limit on
 simulated time, and `PLUSARGS` passes options to the simulation (`+pace=50` sends packets on only half of the link
-words, which you can use to look past a receive path that cannot take the line rate). A run also stops when no job
+words, which you can use to look past a receive path that cannot take the line rate, and `+verbose` logs every
+job packet, result and credit record). A run also stops when no job
 has been sent and no result received for 3 ms. The log and any coverage data of a run are kept in
 `build/tb/top/runs/`.
 
