@@ -55,7 +55,7 @@ netlist-test:
 	tb/netlist/run.sh crossfade_ra
 
 top-test: refmodel
-	python3 tools/known_miss.py latency-500us,receive-reset-close -- tb/top/run.sh ci
+	python3 tools/known_miss.py latency-500us -- tb/top/run.sh ci
 
 icarus-test:
 	tb/icarus/run.sh

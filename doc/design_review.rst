@@ -685,12 +685,15 @@ together with the test or run that shows the fix works.
        widths, failing on 9956101 (``runs/reset-training-phases.md``,
        ``runs/gearing-restart-alignment.md``)
    * - L15
-     - Receive resets taken 200 µs apart with the forwarded clock running
-       return some jobs twice, as separate result records, and free CTUs
-       ahead of their results.
+     - A receive reset that cuts a job packet after core control has taken
+       some of its jobs leaves those jobs tentative in the job store. They
+       come back ``LINK_LOSS`` at the relock, and the next job packet's
+       commit takes them too, so they are searched and returned a second
+       time, and their returns free the next CTU ahead of its results.
      - high
-     - None yet. The cause, in core control or in the testbench's resume,
-       has not been found.
-     - Top-level scenario ``reset_receive_close`` at seed 2, a listed miss,
-       failing on 9956101 and on b3b5571
-       (``runs/receive-reset-training.md``)
+     - Core control closes a packet still open at any link event as a bad
+       end does, and the job store drops its jobs.
+     - Top-level scenario ``reset_receive_cut_jobs``, failing on 6a9e12b
+       at seeds 1 to 6 at both widths, ``reset_receive_close``, failing
+       at seeds 2, 4, 6 and 7 on b3b5571, and core_rx's simulation checks
+       of the tentative jobs (``runs/receive-reset-cut-packet.md``)

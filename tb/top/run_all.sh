@@ -44,12 +44,10 @@ done
 [[ $variant == coverage ]] && rm -f "$root"/build/tb/top/runs/*-coverage-*/coverage.dat
 
 start=$(date +%s)
-# Give each test its own seed for skew and drift. reset_receive_close keeps
-# seed 2, at which it shows the listed miss of receive resets close together.
+# Give each test its own seed for skew and drift.
 export KEEP_BUILD=1
 for index in "${!tests[@]}"; do
   seed=$((index + 1))
-  [[ ${tests[$index]} == reset_receive_close ]] && seed=2
   echo "${tests[$index]} $seed"
 done | xargs -P "$parallel" -L1 sh -c \
   '"$1/tb/top/run.sh" "$3" "$4" >"$2/$3.log" 2>&1; tail -1 "$2/$3.log"' sh "$root" "$results"

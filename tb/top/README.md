@@ -174,7 +174,7 @@ Scenarios drive the sequence numbers and replays through these members of `HostL
 | `credit_violation_held` | As `credit_violation`, and the host holds its retraining, sending only markers and idle words, until it has read `FRAMING_LOSSES` 4 us after the cause-2 record | `FRAMING_LOSSES` 1 at that read and at the end, CRC_ERRORS 0, RELOCKS 1, and a retrain |
 | `reset_board_training` | With the forwarded clock running, rst_n is low for 2 us in mid-stream every 400 us from the power-up release, 16 times. The host goes on sending through the reset and starts again from job 0 as rst_n rises, training from 0 to 15 link words later, one word more at each reset. Before each reset every lane is delayed by whole bits so that it needs bit offset 0 by its LANE_MONITOR byte, at every second reset with one skew for all lanes | After every reset link up on the host's first training, no cause-2 record and FRAMING_LOSSES 0 after the relock. At the end FRAMING_LOSSES 0 and the last stream as in a run without faults |
 | `reset_receive_training` | With the forwarded clock running, DOMAIN_RESET bit 0 is written in mid-stream every 400 us from the power-up release, 8 times. The host retrains 100 ns plus 0 to 7 link words after the write has ended, one word more at each reset, before the word side leaves its reset. At the start of that wait, with the receive domain in reset, the lanes are delayed as in `reset_board_training` | After every reset link up on the host's first training, no cause-2 record up to the next reset and no rise of FRAMING_LOSSES. At the end FRAMING_LOSSES and RELOCKS 0, and every job returned once, searched as the model gives it or flagged |
-| `reset_receive_close` | As `reset_receive_training`, with 16 receive resets 200 us apart from 400 us on. A reset whose slot has passed is taken 10 us after the relock before it. The regression runs it at seed 2 | As `reset_receive_training`. It fails at seeds 2, 4, 6 and 7 of 1 to 9, a listed miss (`receive-reset-close`) |
+| `reset_receive_close` | As `reset_receive_training`, with 16 receive resets 200 us apart from 400 us on. A reset whose slot has passed is taken 10 us after the relock before it | As `reset_receive_training` |
 | `resume_without_picture_narrow` | `picture_switch_ra_128`, one CTU, then `picture_switch_ld`, 256 by 128, whose picture start goes out with one bit of its CRC word flipped, then `picture_switch_ra`. The host retrains and resumes with the low-delay picture's first CTU without its picture start, then its second CTU, then the last picture with its own start. The group credits are checked | A cause-3 status record, the low-delay picture's jobs `LINK_LOSS`, every job of the last picture as the model gives it, and the group credits |
 | `resume_without_picture_wide` | As `resume_without_picture_narrow`, with the three-CTU `picture_switch_ra_384` first | As `resume_without_picture_narrow` |
 | `resume_without_picture_long` | As `resume_without_picture_narrow`, with `picture_switch_ra_640`, two rows of five CTUs, first and twice more after the low-delay picture, all in the epoch of the resume. The stream time is printed | As `resume_without_picture_narrow`, for both later pictures |
