@@ -54,7 +54,7 @@ grep -q '\$_TBUF_' "$netlist" && models+=" $(yosys-config --datdir)/simcells.v"
 
 # run the top-level testbench on the netlist
 export RTL_FILES="$netlist $cells/cells_sim.v $models"
-export VERILATOR_EXTRA="-I$cells -Wno-UNOPTFLAT -Wno-COMBDLY"
+export VERILATOR_EXTRA="-I$cells -Wno-UNOPTFLAT -Wno-COMBDLY -DBCW_NETLIST"
 
 # Compile the flat netlist model without optimization, because at -O2 its C++ takes hours to build.
 export CXX_OPT=${CXX_OPT:--O0}

@@ -327,6 +327,8 @@ struct JobState {
   bool flag_allowed = false;   // may come back LINK_LOSS although no fault overlaps it
   bool lost_on_result_link = false;
   bool before_picture = false; // sent in its epoch before any picture start of that epoch
+  int packet_first = -1;       // position of the first job of its job packet
+  int packet_jobs = 0;         // jobs in that packet
   std::vector<Record> results;
 };
 
@@ -390,6 +392,10 @@ class Bench {
     int64_t sclk = 0, stop = 0;
   };
   std::vector<AimedReset> aimed_resets;
+  int cut_first = -1, cut_jobs = 0;  // job packet that a receive reset cut, by position
+  bool mark_cut_packet(int number, int position, int least_jobs);
+  bool in_cut_packet(int number) const;
+  void report_cut_jobs();
 
   void check_status_numbers(const Record& r);
   int late_request = -1;

@@ -262,6 +262,8 @@ bool HostLink::build_next_packet(int64_t now) {
           payload.push_back(u16(j.mvp[0][1]) | (u16(j.mvp[1][0]) << 16) | (u16(j.mvp[1][1]) << 32));
           indices.push_back(int(i));
           bench_.jobs[i].data_first_sent = ctu_data_first_;
+          bench_.jobs[i].packet_first = int(job_cursor_);
+          bench_.jobs[i].packet_jobs = int(count);
 
           // the board searches no job of a CTU sent in an epoch before that epoch's picture start
           if (!epoch_picture_sent_) bench_.jobs[i].before_picture = bench_.jobs[i].flag_allowed = true;

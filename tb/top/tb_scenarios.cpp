@@ -238,6 +238,57 @@ void Bench::report_training_resets(int64_t now) {
   note("%d of %zu %s resets lost the framing or needed a second training", lost, training_resets.size(), kind);
 }
 
+// Mark the job packet in which a job sits at a position, counted from 0, if the packet holds at least least_jobs.
+bool Bench::mark_cut_packet(int number, int position, int least_jobs) {
+  auto found = job_by_number.find(number);
+  if (found == job_by_number.end()) return false;
+  const JobState& job = jobs[found->second.front()];
+  if (job.packet_first < 0 || int(found->second.front()) - job.packet_first != position || job.packet_jobs < least_jobs)
+    return false;
+  cut_first = job.packet_first;
+  cut_jobs = job.packet_jobs;
+  return true;
+}
+
+bool Bench::in_cut_packet(int number) const {
+  auto found = job_by_number.find(number);
+  if (found == job_by_number.end() || cut_first < 0) return false;
+  int index = int(found->second.front());
+  return index >= cut_first && index < cut_first + cut_jobs;
+}
+
+// Every job from the cut packet on that the host issued before it resumed was never received intact, so its one
+// result is LINK_LOSS with zero vectors.
+void Bench::report_cut_jobs() {
+  if (cut_first < 0) {
+    fail("no job packet was marked for the receive reset to cut");
+    return;
+  }
+  int64_t from = jobs[size_t(cut_first)].issued, until = host.last_resume_time();
+  int unreceived = 0, flagged = 0, first = -1, last = -1;
+  for (size_t i = 0; i < jobs.size(); i++) {
+    const JobState& job = jobs[i];
+    if (job.issued < 0 || job.issued < from || job.issued > until) continue;
+    unreceived++;
+    if (first < 0) first = test_case.jobs[i].number;
+    last = test_case.jobs[i].number;
+    if (job.results.empty()) continue;
+    const Record& r = job.results.front();
+    bool zero = r.u16(6) == 0 && r.u16(8) == 0 && r.u16(10) == 0 && r.u16(12) == 0;
+    if ((r.u8(4) & 0x02) && zero) {
+      flagged++;
+      continue;
+    }
+    fail_job("job %d, sent from the cut packet on before the resume, came back with status 0x%02x and vectors "
+             "(%d,%d) (%d,%d) as result %u, not LINK_LOSS with zero vectors", test_case.jobs[i].number, r.u8(4),
+             int(int16_t(r.u16(6))), int(int16_t(r.u16(8))), int(int16_t(r.u16(10))), int(int16_t(r.u16(12))),
+             r.u16(18));
+  }
+  note("jobs %d to %d sent from the cut packet on before the resume: %d, %d of them back LINK_LOSS with zero "
+       "vectors", first, last, unreceived, flagged);
+  if (unreceived == 0) fail("no job was sent from the cut packet on before the resume");
+}
+
 void Bench::finish_scenario(int64_t now) {
   if (early_records[1] > 1 || early_records[3] > 1)
     fail("%d results and %d credit records not at zero came after the board reset before the host trained",
@@ -245,6 +296,7 @@ void Bench::finish_scenario(int64_t now) {
 
   if (test_name == "reset_board_training" || test_name == "reset_receive_training" || test_name == "reset_receive_close")
     report_training_resets(now);
+  if (test_name == "reset_receive_cut_jobs") report_cut_jobs();
 
   // One loss of the forwarded clock gives one cause-1 record, also across a reset taken while it is away. After
   // a board reset only the later stop counts.
@@ -710,5 +762,16 @@ void tb_request_replay_ahead(int ahead) {
 void tb_register_checked() { bench->register_checks++; }
 
 void tb_scenario_done() { bench->scenario_busy = false; }
+
+// Mark the packet of a job pushed at this position; its job count, or 0 when it does not qualify.
+int tb_mark_cut_packet(int number, int position, int least_jobs) {
+  return bench->mark_cut_packet(number, position, least_jobs) ? bench->cut_jobs : 0;
+}
+
+int tb_cut_packet_job(int number) { return bench->in_cut_packet(number); }
+
+int tb_cut_packet_first() {
+  return bench->cut_first < 0 ? -1 : bench->test_case.jobs[size_t(bench->cut_first)].number;
+}
 
 }

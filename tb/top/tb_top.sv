@@ -66,6 +66,11 @@ module tb_top;
   import "DPI-C" function void tb_register_checked();
   import "DPI-C" function void tb_scenario_done();
 
+  // receive reset inside a job packet
+  import "DPI-C" function int tb_mark_cut_packet(input int number, input int position, input int least_jobs);
+  import "DPI-C" function int tb_cut_packet_job(input int number);
+  import "DPI-C" function int tb_cut_packet_first();
+
   localparam int FAULT_CLOCK_STOP = 4;
   localparam int FAULT_RESET_RECEIVE = 5;
   localparam int FAULT_RESET_TRANSMIT = 6;
@@ -329,22 +334,12 @@ module tb_top;
     tb_fault_close(fault, $time + 5000000);
   endtask
 
-  // Transmit reset aimed at a record's end
-  // The write to DOMAIN_RESET is shifted up to its last bit. The last rising SCLK edge, on which the board takes
-  // the write, is then placed a set delay after the first byte of the next result record on the result lanes. A
-  // record that would bring that edge less than half an SPI period after the falling one is passed over, because
-  // the board misses a shorter low phase and the write with it.
-  // Returns the index of that record, or -1 when none started within 100 us and the write was cut short.
-  task automatic aimed_transmit_reset(input longint delay, output int index);
-    logic [55:0] out_bits;
-    int starts;
-    longint began;
-    longint sclk;
-    logic [31:0] data;
-    int trainings;
+  // Split transfer
+  // A write can be shifted up to its last bit and held there with SCLK low, so that the board takes it on a later
+  // event. The board has no timeout on a transfer held this way.
+  task automatic spi_shift_leading(input logic [55:0] out_bits);
     while (spi_busy) #(spi_half);
     spi_busy = 1'b1;
-    out_bits = {8'h02, REG_DOMAIN_RESET, 32'h2};
     spi_cs_n = 1'b0;
     for (int i = 55; i >= 1; i--) begin
       spi_mosi = out_bits[i];
@@ -354,6 +349,42 @@ module tb_top;
       spi_sclk = 1'b0;
     end
     spi_mosi = out_bits[0];
+  endtask
+
+  // clock in the last bit and end the transfer
+  task automatic spi_take_last();
+    spi_sclk = 1'b1;
+    #(spi_half);
+    spi_sclk = 1'b0;
+    #(spi_half);
+    spi_cs_n = 1'b1;
+    spi_mosi = 1'b0;
+    #(2 * spi_half);
+    spi_busy = 1'b0;
+  endtask
+
+  // end the transfer before its last bit
+  task automatic spi_cut_short();
+    spi_cut_transfers++;
+    spi_cs_n = 1'b1;
+    spi_mosi = 1'b0;
+    #(2 * spi_half);
+    spi_busy = 1'b0;
+  endtask
+
+  // Transmit reset aimed at a record's end
+  // The write to DOMAIN_RESET is shifted up to its last bit. The last rising SCLK edge, on which the board takes
+  // the write, is then placed a set delay after the first byte of the next result record on the result lanes. A
+  // record that would bring that edge less than half an SPI period after the falling one is passed over, because
+  // the board misses a shorter low phase and the write with it.
+  // Returns the index of that record, or -1 when none started within 100 us and the write was cut short.
+  task automatic aimed_transmit_reset(input longint delay, output int index);
+    int starts;
+    longint began;
+    longint sclk;
+    logic [31:0] data;
+    int trainings;
+    spi_shift_leading({8'h02, REG_DOMAIN_RESET, 32'h2});
 
     // wait for a result record to start late enough
     starts = tb_result_start_count();
@@ -366,11 +397,7 @@ module tb_top;
       starts = tb_result_start_count();
     end
     if (index < 0) begin
-      spi_cut_transfers++;
-      spi_cs_n = 1'b1;
-      spi_mosi = 1'b0;
-      #(2 * spi_half);
-      spi_busy = 1'b0;
+      spi_cut_short();
       return;
     end
     sclk = tb_result_start_time(index) + delay;
@@ -382,14 +409,7 @@ module tb_top;
     clock_pause_edge = -1;
     watch_clock_pause = 1'b1;
     tb_fault_open(FAULT_RESET_TRANSMIT_AIMED, $time);
-    spi_sclk = 1'b1;
-    #(spi_half);
-    spi_sclk = 1'b0;
-    #(spi_half);
-    spi_cs_n = 1'b1;
-    spi_mosi = 1'b0;
-    #(2 * spi_half);
-    spi_busy = 1'b0;
+    spi_take_last();
 
     // wait for the reset to end and the result link to train
     do spi_read(REG_DOMAIN_RESET, data); while (data[1]);
@@ -572,6 +592,98 @@ module tb_top;
     end
     if (same_skew)
       for (int lane = 1; lane < 12; lane++) whole_skew[lane] = whole_skew[0];
+  endtask
+
+  // Receive reset into a job packet
+  // The DOMAIN_RESET write waits on its last bit until core control pushes the fourth job of a job packet of at
+  // least 32 jobs. Core control takes about four more jobs before the reset closes the receive queue, so the packet
+  // is cut with more than 20 of its jobs still to come. From that push to the new credit epoch the packet's pushes
+  // and every commit to the job store are counted, so that a reset that missed the packet shows as a commit or as
+  // the whole packet taken.
+  localparam int CUT_AFTER_JOBS = 4;
+  localparam int CUT_PACKET_JOBS = 32;
+  localparam longint CUT_WAIT_LIMIT = 2000000000;
+  bit cut_armed = 1'b0;
+  bit cut_counting = 1'b0;
+  int cut_packet_jobs = 0;
+  int cut_jobs_taken = 0;
+  int cut_commits = 0;
+  int cut_first_job = -1;
+  int cut_trigger_job = -1;
+
+  // count the pushes and commits of core control
+  // A netlist keeps no core_rx, so its build leaves the watch out.
+`ifndef BCW_NETLIST
+  always @(posedge dut.core.receiver.clk) begin : cut_monitor
+    int number;
+    if (!dut.core.receiver.rst && dut.core.receiver.push_valid && dut.core.receiver.push_ready) begin
+      number = int'(dut.core.receiver.push_job.number);
+      if (cut_counting && tb_cut_packet_job(number)) cut_jobs_taken++;
+      if (cut_armed) begin
+        cut_packet_jobs = tb_mark_cut_packet(number, CUT_AFTER_JOBS - 1, CUT_PACKET_JOBS);
+        if (cut_packet_jobs > 0) begin
+          cut_armed = 1'b0;
+          cut_counting = 1'b1;
+          cut_jobs_taken = CUT_AFTER_JOBS;
+          cut_first_job = tb_cut_packet_first();
+          cut_trigger_job = number;
+        end
+      end
+    end
+    if (cut_counting && !dut.core.receiver.rst && dut.core.receiver.commit) cut_commits++;
+  end
+`endif
+
+  task automatic cut_receive_reset();
+    logic [31:0] data;
+    longint start;
+    int links;
+    int resumes;
+    int polls;
+`ifdef BCW_NETLIST
+    tb_fail("the cut of a job packet is watched inside core control, which the netlist does not keep");
+    return;
+`endif
+    links = tb_link_up_count();
+    resumes = tb_resumes();
+    spi_shift_leading({8'h02, REG_DOMAIN_RESET, 32'h1});
+    note("DOMAIN_RESET write held on its last bit, waiting for a job packet");
+
+    // take the write at the fourth push of a long job packet
+    cut_armed = 1'b1;
+    start = $time;
+    while (cut_armed && $time - start < CUT_WAIT_LIMIT) #1000;
+    if (cut_armed) begin
+      cut_armed = 1'b0;
+      spi_cut_short();
+      tb_fail($sformatf("no job packet of %0d jobs or more reached core control within 2 ms", CUT_PACKET_JOBS));
+      return;
+    end
+    start = $time;
+    tb_fault_open(FAULT_RESET_RECEIVE, $time);
+    spi_take_last();
+    note($sformatf("receive reset taken at the push of job %0d, the fourth of the packet of %0d jobs from job %0d",
+                   cut_trigger_job, cut_packet_jobs, cut_first_job));
+
+    // wait for the reset to end and for the new epoch
+    polls = 0;
+    do begin
+      spi_read(REG_DOMAIN_RESET, data);
+      polls++;
+    end while (data[0] && polls < 200);
+    if (data[0]) tb_fail("receive reset did not end within 200 polls");
+    while (tb_resumes() == resumes && $time - start < 2000000000) #100000;
+    cut_counting = 1'b0;
+    wait_relock(start, links, resumes, "the receive reset");
+
+    // the reset must have cut the packet after some of its jobs were taken
+    note($sformatf("core control took %0d of the %0d jobs of the packet from job %0d, %0d commits to the new epoch",
+                   cut_jobs_taken, cut_packet_jobs, cut_first_job, cut_commits));
+    if (cut_commits > 0 || cut_jobs_taken >= cut_packet_jobs)
+      tb_fail($sformatf({"receive reset cut no job packet: core control took %0d of the %0d jobs of the packet from ",
+                         "job %0d and committed %0d times before the new epoch"}, cut_jobs_taken, cut_packet_jobs,
+                        cut_first_job, cut_commits));
+    tb_fault_close(FAULT_RESET_RECEIVE, $time + 5000000);
   endtask
 
   // The link and reset scenarios below keep the run going until their own checks end.
@@ -773,6 +885,14 @@ module tb_top;
       "reset_receive": begin
         wait_jobs(third);
         domain_reset(0, FAULT_RESET_RECEIVE);
+      end
+
+      // One receive reset taken inside a job packet once the first credit epoch has begun, with the forwarded clock
+      // running. The host sends on until the status record, then relocks and resumes.
+      "reset_receive_cut_jobs": begin
+        scenario_open = 1'b1;
+        while ((tb_link_up_count() == 0 || tb_resumes() == 0) && !tb_done()) #1000000;
+        cut_receive_reset();
       end
 
       // Receive reset 25 us into a stop of the forwarded clock, which returns 30 us after the write. The first
