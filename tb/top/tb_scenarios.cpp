@@ -264,6 +264,11 @@ void Bench::report_cut_jobs() {
     fail("no job packet was marked for the receive reset to cut");
     return;
   }
+  if (!cut_seen) {
+    note("the receive reset cut no job packet, so the results from job %d on are not checked for LINK_LOSS",
+         test_case.jobs[size_t(cut_first)].number);
+    return;
+  }
   int64_t from = jobs[size_t(cut_first)].issued, until = host.last_resume_time();
   int unreceived = 0, flagged = 0, first = -1, last = -1;
   for (size_t i = 0; i < jobs.size(); i++) {
@@ -769,6 +774,8 @@ int tb_mark_cut_packet(int number, int position, int least_jobs) {
 }
 
 int tb_cut_packet_job(int number) { return bench->in_cut_packet(number); }
+
+void tb_cut_seen() { bench->cut_seen = true; }
 
 int tb_cut_packet_first() {
   return bench->cut_first < 0 ? -1 : bench->test_case.jobs[size_t(bench->cut_first)].number;

@@ -70,6 +70,7 @@ module tb_top;
   import "DPI-C" function int tb_mark_cut_packet(input int number, input int position, input int least_jobs);
   import "DPI-C" function int tb_cut_packet_job(input int number);
   import "DPI-C" function int tb_cut_packet_first();
+  import "DPI-C" function void tb_cut_seen();
 
   localparam int FAULT_CLOCK_STOP = 4;
   localparam int FAULT_RESET_RECEIVE = 5;
@@ -680,9 +681,10 @@ module tb_top;
     note($sformatf("core control took %0d of the %0d jobs of the packet from job %0d, %0d commits to the new epoch",
                    cut_jobs_taken, cut_packet_jobs, cut_first_job, cut_commits));
     if (cut_commits > 0 || cut_jobs_taken >= cut_packet_jobs)
-      tb_fail($sformatf({"receive reset cut no job packet: core control took %0d of the %0d jobs of the packet from ",
-                         "job %0d and committed %0d times before the new epoch"}, cut_jobs_taken, cut_packet_jobs,
-                        cut_first_job, cut_commits));
+      tb_fail($sformatf("receive reset cut no job packet: %0d of the %0d jobs from job %0d taken, %0d commits",
+                        cut_jobs_taken, cut_packet_jobs, cut_first_job, cut_commits));
+    else
+      tb_cut_seen();
     tb_fault_close(FAULT_RESET_RECEIVE, $time + 5000000);
   endtask
 
