@@ -1,0 +1,36 @@
+# CI from a clean clone with the close of cut packets
+
+`.ci/run` ran on a fresh clone with an empty HOME and no build folder:
+
+```
+git clone /work/main /tmp/ci-15
+env -i PATH=$PATH HOME=/tmp/ci-home15 CI=true bash .ci/run
+```
+
+| Commit | Result | Time | Change |
+|---|---|---|---|
+| 2676333 | passed | 557 s | core control closes a packet left open at a link event (47c5003), the scenario `reset_receive_cut_jobs`, the listed miss `receive-reset-close` removed, and the credit record pauses in the interface |
+
+## Tree of 2676333
+
+```
+LUTs incl. carry and RAM        61284  73.3%
+TRELLIS_FF                      63949  76.5%
+Info: 	              DP16KD:     195/    208    93%
+Info: 	          MULT18X18D:     150/    156    96%
+Info: 	        TRELLIS_COMB:   63340/  83640    75%
+cdc_check: 2231 crossing inputs in 93 groups
+cdc_check: 5 asynchronously asserted resets, 0 inputs outside their resets in 0 groups
+failed: window_edges (/tmp/ci-15/build/tb/top/regression-plain/window_edges.log)
+failed: window_edges_224 (/tmp/ci-15/build/tb/top/regression-plain/window_edges_224.log)
+63 passed, 2 failed
+ci: passed in 557 s
+```
+
+Against 4b28229 the design takes 58 fewer LUTs and 57 fewer logic cells, with the same flip-flops, block RAMs and
+multipliers, since the clears at the end of core_rx's drain are gone. The core bench passes its 38 runs at each
+width, the five planted faults of `tests/mutants.tsv` are caught, and the two top-level failures are the listed
+latency misses, reported as XFAIL with the LUT target. `reset_receive_close` now runs at its own regression seed
+and passes.
+
+The whole-design netlist runs are outside CI. Their result on this tree is given below when it has run.
