@@ -33,4 +33,15 @@ width, the five planted faults of `tests/mutants.tsv` are caught, and the two to
 latency misses, reported as XFAIL with the LUT target. `reset_receive_close` now runs at its own regression seed
 and passes.
 
-The whole-design netlist runs are outside CI. Their result on this tree is given below when it has run.
+The whole-design netlist runs are outside CI. On the synthesis result of this CI run, `tb/netlist/run.sh
+crossfade_ra 1` builds with `BCW_NETLIST` defined, which leaves out the job store watch of `reset_receive_cut_jobs`,
+and passes in 169 s of simulation (9 min 54 s with the build). Its counters and records equal those of the 8-bit
+RTL run at seed 1:
+
+```
+[tb] counters: jobs 34, results 34, flagged 0, CRC errors 0, framing 0, clock 0, relocks 0, port busy 33915, core cycles 80145
+[tb] 34 results (0 flagged), 1 status records, 112 credit records, 147 records, 104668 link words, 697.8 us
+```
+
+`reset_receive_cut_jobs` itself fails on a netlist by design, since it times its reset from core_rx's job store
+port, and was not run there.
