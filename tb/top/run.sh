@@ -116,6 +116,12 @@ done
 
 # A regression keeps the model it built, so that edits to the tree during the run do not mix two designs.
 [[ -n ${KEEP_BUILD:-} && -x $binary && $build_only == 0 ]] && stale=0
+
+# Remove the testbench objects when the shared header changes, because the generated makefile does not track it
+# and objects of two layouts of Bench would be linked together.
+if [[ $stale == 1 && $root/tb/top/tb_bench.hpp -nt $binary ]]; then
+  rm -f "$build"/obj/tb_*.o
+fi
 if [[ $stale == 1 ]]; then
   echo "run.sh: building $variant testbench in $build"
   coverage_flags=()
