@@ -14,6 +14,7 @@ scenarios+=" picture_start_crc picture_start_missed group_order status_interrupt
 scenarios+=" reset_receive_training reset_receive_close"
 scenarios+=" resume_without_picture_narrow resume_without_picture_wide resume_without_picture_long picture_switch_long"
 scenarios+=" reset_receive_cut_jobs"
+scenarios+=" reset_receive_cut_ctu reset_receive_cut_group"
 
 # The link scenarios run on cases that meet the 500 us limit, the credit violation and the overtake on the case whose
 # host waits for a ring slot, the replay while draining on a case whose large CU outlasts the relock, and the receive

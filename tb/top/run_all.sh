@@ -12,6 +12,7 @@ scenarios+=" picture_start_crc picture_start_missed group_order status_interrupt
 scenarios+=" reset_receive_training reset_receive_close"
 scenarios+=" resume_without_picture_narrow resume_without_picture_wide resume_without_picture_long picture_switch_long"
 scenarios+=" reset_receive_cut_jobs"
+scenarios+=" reset_receive_cut_ctu reset_receive_cut_group"
 results=$root/build/tb/top/regression-$variant
 rm -rf "$results"
 mkdir -p "$results"

@@ -393,7 +393,8 @@ class Bench {
   };
   std::vector<AimedReset> aimed_resets;
   int cut_first = -1, cut_jobs = 0;  // job packet that a receive reset cut, by position
-  bool cut_seen = false;             // the reset cut it after some of its jobs were pushed
+  int64_t cut_time = -1;             // core control's step into the packet at which the reset was taken
+  bool cut_seen = false;             // the reset cut it after some of it was taken
   bool mark_cut_packet(int number, int position, int least_jobs);
   bool in_cut_packet(int number) const;
   void report_cut_jobs();

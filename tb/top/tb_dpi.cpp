@@ -156,10 +156,12 @@ int tb_init(const char* case_path, const char* test, int seed, const char* model
     host.idle_percent = 0;
   } else if (name == "reset_receive_clock_away" || name == "clock_watch_reset" || name == "reset_board_clock_stopped" ||
              name == "clock_watch_board" || name == "reset_board_training" || name == "reset_receive_training" ||
-             name == "reset_receive_close" || name == "reset_receive_cut_jobs") {
+             name == "reset_receive_close" || name == "reset_receive_cut_jobs" || name == "reset_receive_cut_ctu" ||
+             name == "reset_receive_cut_group") {
     host.retrain_restarts = true;
     host.count_epoch_jobs = true;
-    if (name == "reset_receive_cut_jobs") host.check_credits = true;
+    if (name == "reset_receive_cut_jobs" || name == "reset_receive_cut_ctu" || name == "reset_receive_cut_group")
+      host.check_credits = true;
   } else if (name == "relock_crc_error" || name == "relock_marker_error" || name == "relock_retrain_request") {
     host.retrain_restarts = true;
     host.count_epoch_jobs = true;
@@ -318,7 +320,8 @@ void tb_check_counters(int jobs_received, int results_sent, int results_flagged,
                     name == "clock_stop_held" || name == "reset_receive_clock_away" || name == "clock_watch_reset" ||
                     name == "clock_watch_board" || name == "relock_crc_error" || name == "relock_marker_error" ||
                     name == "relock_retrain_request" || name == "reset_receive_training" ||
-                    name == "reset_receive_close" || name == "reset_receive_cut_jobs";
+                    name == "reset_receive_close" || name == "reset_receive_cut_jobs" ||
+                    name == "reset_receive_cut_ctu" || name == "reset_receive_cut_group";
   bool transmit_reset = name == "reset_transmit" || name == "reset_transmit_end" || name == "reset_transmit_burst";
 
   // A bad picture start or a misnumbered group leaves jobs unreceived, and the host's training can then meet a framed

@@ -258,22 +258,44 @@ bool Bench::in_cut_packet(int number) const {
 }
 
 // Every job from the cut packet on that the host issued before it resumed was never received intact, so its one
-// result is LINK_LOSS with zero vectors.
+// result is LINK_LOSS with zero vectors. A cut CTU or group packet splits the jobs at the time of the cut. Every job
+// issued before it was committed before core control took the packet's first word, so it must come back searched.
 void Bench::report_cut_jobs() {
-  if (cut_first < 0) {
-    fail("no job packet was marked for the receive reset to cut");
+  bool jobs_cut = test_name == "reset_receive_cut_jobs";
+  const char* packet = jobs_cut ? "job packet" : test_name == "reset_receive_cut_ctu" ? "CTU samples packet"
+                                                                                     : "column group packet";
+  if (jobs_cut ? cut_first < 0 : cut_time < 0) {
+    fail("no %s was marked for the receive reset to cut", packet);
     return;
   }
   if (!cut_seen) {
-    note("the receive reset cut no job packet, so the results from job %d on are not checked for LINK_LOSS",
-         test_case.jobs[size_t(cut_first)].number);
+    if (jobs_cut)
+      note("the receive reset cut no job packet, so the results from job %d on are not checked for LINK_LOSS",
+           test_case.jobs[size_t(cut_first)].number);
+    else
+      note("the receive reset cut no %s, so the results around %.1f us are not checked", packet, us(cut_time));
     return;
   }
-  int64_t from = jobs[size_t(cut_first)].issued, until = host.last_resume_time();
-  int unreceived = 0, flagged = 0, first = -1, last = -1;
+  int64_t from = jobs_cut ? jobs[size_t(cut_first)].issued : cut_time, until = host.last_resume_time();
+  int unreceived = 0, flagged = 0, first = -1, last = -1, taken = 0, searched = 0;
   for (size_t i = 0; i < jobs.size(); i++) {
     const JobState& job = jobs[i];
-    if (job.issued < 0 || job.issued < from || job.issued > until) continue;
+    if (job.issued < 0 || job.issued > until) continue;
+
+    // jobs committed ahead of a cut CTU or group
+    if (job.issued < from) {
+      if (jobs_cut || job.results.empty()) continue;
+      taken++;
+      const Record& r = job.results.front();
+      if ((r.u8(4) & 0x06) == 0) {
+        searched++;
+        continue;
+      }
+      fail_job("job %d, committed before the cut, came back with status 0x%02x as result %u, not searched",
+               test_case.jobs[i].number, r.u8(4), r.u16(18));
+      continue;
+    }
+
     unreceived++;
     if (first < 0) first = test_case.jobs[i].number;
     last = test_case.jobs[i].number;
@@ -289,9 +311,13 @@ void Bench::report_cut_jobs() {
              int(int16_t(r.u16(6))), int(int16_t(r.u16(8))), int(int16_t(r.u16(10))), int(int16_t(r.u16(12))),
              r.u16(18));
   }
-  note("jobs %d to %d sent from the cut packet on before the resume: %d, %d of them back LINK_LOSS with zero "
-       "vectors", first, last, unreceived, flagged);
-  if (unreceived == 0) fail("no job was sent from the cut packet on before the resume");
+  if (!jobs_cut) note("%d jobs issued before the cut, %d of them back searched", taken, searched);
+  if (unreceived > 0 || jobs_cut)
+    note("jobs %d to %d sent from the cut packet on before the resume: %d, %d of them back LINK_LOSS with zero "
+         "vectors", first, last, unreceived, flagged);
+  else
+    note("no job was sent from the cut packet on before the resume");
+  if (unreceived == 0 && jobs_cut) fail("no job was sent from the cut packet on before the resume");
 }
 
 void Bench::finish_scenario(int64_t now) {
@@ -301,7 +327,9 @@ void Bench::finish_scenario(int64_t now) {
 
   if (test_name == "reset_board_training" || test_name == "reset_receive_training" || test_name == "reset_receive_close")
     report_training_resets(now);
-  if (test_name == "reset_receive_cut_jobs") report_cut_jobs();
+  if (test_name == "reset_receive_cut_jobs" || test_name == "reset_receive_cut_ctu" ||
+      test_name == "reset_receive_cut_group")
+    report_cut_jobs();
 
   // One loss of the forwarded clock gives one cause-1 record, also across a reset taken while it is away. After
   // a board reset only the later stop counts.
@@ -776,6 +804,8 @@ int tb_mark_cut_packet(int number, int position, int least_jobs) {
 int tb_cut_packet_job(int number) { return bench->in_cut_packet(number); }
 
 void tb_cut_seen() { bench->cut_seen = true; }
+
+void tb_mark_cut_time(long long now) { bench->cut_time = now; }
 
 int tb_cut_packet_first() {
   return bench->cut_first < 0 ? -1 : bench->test_case.jobs[size_t(bench->cut_first)].number;

@@ -66,8 +66,9 @@ module tb_top;
   import "DPI-C" function void tb_register_checked();
   import "DPI-C" function void tb_scenario_done();
 
-  // receive reset inside a job packet
+  // receive reset inside a packet
   import "DPI-C" function int tb_mark_cut_packet(input int number, input int position, input int least_jobs);
+  import "DPI-C" function void tb_mark_cut_time(input longint now);
   import "DPI-C" function int tb_cut_packet_job(input int number);
   import "DPI-C" function int tb_cut_packet_first();
   import "DPI-C" function void tb_cut_seen();
@@ -595,76 +596,153 @@ module tb_top;
       for (int lane = 1; lane < 12; lane++) whole_skew[lane] = whole_skew[0];
   endtask
 
-  // Receive reset into a job packet
-  // The DOMAIN_RESET write waits on its last bit until core control pushes the fourth job of a job packet of at
-  // least 32 jobs. Core control takes about four more jobs before the reset closes the receive queue, so the packet
-  // is cut with more than 20 of its jobs still to come. From that push to the new credit epoch the packet's pushes
-  // and every commit to the job store are counted, so that a reset that missed the packet shows as a commit or as
-  // the whole packet taken.
-  localparam int CUT_AFTER_JOBS = 4;
+  // Receive reset into a packet
+  // The DOMAIN_RESET write waits on its last bit until core control is four steps into the packet that it aims at:
+  // the fourth job of a job packet of at least 32 jobs, the fourth CTU buffer write of a CTU samples packet, or the
+  // fourth window row of a column group. A CTU or group is aimed at only while a CTU of the epoch has at least 16
+  // jobs outstanding, so that the cut meets jobs in flight. Core control takes about four more jobs, or some twenty
+  // more words, before the reset closes the receive queue. From that step to the new credit epoch the packet's jobs
+  // or writes, every commit to the job store and the entry that closed the packet are counted, so that a reset that
+  // missed the packet shows.
+  localparam int CUT_JOBS = 0;
+  localparam int CUT_CTU = 1;
+  localparam int CUT_GROUP = 2;
+  localparam int CUT_AFTER = 4;
   localparam int CUT_PACKET_JOBS = 32;
+  localparam int CUT_CTU_WRITES = 2048;
+  localparam int CUT_OUTSTANDING = 16;
   localparam longint CUT_WAIT_LIMIT = 2000000000;
+  int cut_kind = CUT_JOBS;
   bit cut_armed = 1'b0;
   bit cut_counting = 1'b0;
-  int cut_packet_jobs = 0;
-  int cut_jobs_taken = 0;
+  int cut_size = 0;
+  int cut_taken = 0;
   int cut_commits = 0;
   int cut_first_job = -1;
   int cut_trigger_job = -1;
+  int cut_buffer = 0;
+  int cut_list = 0;
+  int cut_column = 0;
+  int cut_row = 0;
+  int cut_group = 0;
+  string cut_closed = "";
 
-  // count the pushes and commits of core control
+  // count the pushes, writes and commits of core control
   // A netlist keeps no core_rx, so its build leaves the watch out.
 `ifndef BCW_NETLIST
   always @(posedge dut.core.receiver.clk) begin : cut_monitor
     int number;
-    if (!dut.core.receiver.rst && dut.core.receiver.push_valid && dut.core.receiver.push_ready) begin
+    int other;
+    if (!dut.core.receiver.rst && cut_kind == CUT_JOBS && dut.core.receiver.push_valid
+        && dut.core.receiver.push_ready) begin
       number = int'(dut.core.receiver.push_job.number);
-      if (cut_counting && tb_cut_packet_job(number)) cut_jobs_taken++;
+      if (cut_counting && tb_cut_packet_job(number)) cut_taken++;
       if (cut_armed) begin
-        cut_packet_jobs = tb_mark_cut_packet(number, CUT_AFTER_JOBS - 1, CUT_PACKET_JOBS);
-        if (cut_packet_jobs > 0) begin
+        cut_size = tb_mark_cut_packet(number, CUT_AFTER - 1, CUT_PACKET_JOBS);
+        if (cut_size > 0) begin
           cut_armed = 1'b0;
           cut_counting = 1'b1;
-          cut_jobs_taken = CUT_AFTER_JOBS;
+          cut_taken = CUT_AFTER;
           cut_first_job = tb_cut_packet_first();
           cut_trigger_job = number;
         end
       end
     end
     if (cut_counting && !dut.core.receiver.rst && dut.core.receiver.commit) cut_commits++;
+
+    // CTU buffer writes, eight samples each
+    if (!dut.core.receiver.rst && cut_kind == CUT_CTU && dut.core.receiver.ctu_write_valid) begin
+      if (cut_counting && int'(dut.core.receiver.ctu_write_buffer) == cut_buffer) cut_taken++;
+      other = 1 - int'(dut.core.receiver.ctu_write_buffer);
+      if (cut_armed && dut.core.receiver.ctu_write_y == 0 && dut.core.receiver.ctu_write_x8 == CUT_AFTER - 1
+          && dut.core.receiver.ctu[other].held
+          && dut.core.receiver.ctu[other].outstanding >= CUT_OUTSTANDING) begin
+        cut_armed = 1'b0;
+        cut_counting = 1'b1;
+        cut_taken = CUT_AFTER;
+        cut_size = CUT_CTU_WRITES;
+        cut_buffer = int'(dut.core.receiver.ctu_write_buffer);
+        cut_column = int'(dut.core.receiver.ctu[cut_buffer].column);
+        cut_row = int'(dut.core.receiver.ctu[cut_buffer].row);
+      end
+    end
+
+    // window rows of a group, one write each
+    if (!dut.core.receiver.rst && cut_kind == CUT_GROUP && dut.core.receiver.win_wr_valid != '0) begin
+      if (cut_counting && dut.core.receiver.win_wr_valid[cut_list]) cut_taken++;
+      if (cut_armed && dut.core.receiver.win_wr_row == CUT_AFTER - 1
+          && ((dut.core.receiver.ctu[0].held && dut.core.receiver.ctu[0].outstanding >= CUT_OUTSTANDING)
+              || (dut.core.receiver.ctu[1].held && dut.core.receiver.ctu[1].outstanding >= CUT_OUTSTANDING))) begin
+        cut_armed = 1'b0;
+        cut_counting = 1'b1;
+        cut_taken = CUT_AFTER;
+        cut_size = tb_window_rows();
+        cut_list = int'(dut.core.receiver.win_wr_valid[1]);
+        cut_group = int'(dut.core.receiver.group_number);
+        cut_row = int'(dut.core.receiver.group_row);
+      end
+    end
+
+    // note the entry that closes the aimed CTU or group packet
+    if (cut_counting && cut_closed == "" && cut_kind != CUT_JOBS && !dut.core.receiver.rst
+        && dut.core.receiver.take && dut.core.receiver.in_packet
+        && (cut_kind == CUT_CTU ? dut.core.receiver.in_ctu : dut.core.receiver.in_group)) begin
+      if (dut.core.receiver.link_event) cut_closed = "a link event";
+      else if (dut.core.receiver.ending) cut_closed = "its end";
+    end
   end
 `endif
 
-  task automatic cut_receive_reset();
+  // name the aimed CTU or group for the messages
+  function automatic string cut_packet_name(input int kind);
+    if (kind == CUT_CTU) return $sformatf("CTU (%0d, %0d)", cut_column, cut_row);
+    return $sformatf("list %0d group %0d of CTU row %0d", cut_list, cut_group, cut_row);
+  endfunction
+
+  task automatic cut_receive_reset(input int kind);
     logic [31:0] data;
     longint start;
     int links;
     int resumes;
     int polls;
+    string packet;
+    string unit;
+    packet = kind == CUT_CTU ? "CTU samples packet" : kind == CUT_GROUP ? "column group packet" : "job packet";
 `ifdef BCW_NETLIST
-    tb_fail("the cut of a job packet is watched inside core control, which the netlist does not keep");
+    tb_fail($sformatf("the cut of a %0s is watched inside core control, which the netlist does not keep", packet));
     return;
 `endif
+    unit = kind == CUT_CTU ? "sample writes" : "rows";
     links = tb_link_up_count();
     resumes = tb_resumes();
+    cut_kind = kind;
     spi_shift_leading({8'h02, REG_DOMAIN_RESET, 32'h1});
-    note("DOMAIN_RESET write held on its last bit, waiting for a job packet");
+    note($sformatf("DOMAIN_RESET write held on its last bit, waiting for a %0s", packet));
 
-    // take the write at the fourth push of a long job packet
+    // take the write at the fourth step into the packet
     cut_armed = 1'b1;
     start = $time;
     while (cut_armed && $time - start < CUT_WAIT_LIMIT) #1000;
     if (cut_armed) begin
       cut_armed = 1'b0;
       spi_cut_short();
-      tb_fail($sformatf("no job packet of %0d jobs or more reached core control within 2 ms", CUT_PACKET_JOBS));
+      if (kind == CUT_JOBS)
+        tb_fail($sformatf("no job packet of %0d jobs or more reached core control within 2 ms", CUT_PACKET_JOBS));
+      else
+        tb_fail($sformatf("no %0s reached core control within 2 ms while a CTU had %0d jobs outstanding", packet,
+                          CUT_OUTSTANDING));
       return;
     end
     start = $time;
+    tb_mark_cut_time($time);
     tb_fault_open(FAULT_RESET_RECEIVE, $time);
     spi_take_last();
-    note($sformatf("receive reset taken at the push of job %0d, the fourth of the packet of %0d jobs from job %0d",
-                   cut_trigger_job, cut_packet_jobs, cut_first_job));
+    if (kind == CUT_JOBS)
+      note($sformatf("receive reset taken at the push of job %0d, the fourth of the packet of %0d jobs from job %0d",
+                     cut_trigger_job, cut_size, cut_first_job));
+    else
+      note($sformatf("receive reset taken at the fourth of the %0d %0s of %0s", cut_size, unit,
+                     cut_packet_name(kind)));
 
     // wait for the reset to end and for the new epoch
     polls = 0;
@@ -677,14 +755,25 @@ module tb_top;
     cut_counting = 1'b0;
     wait_relock(start, links, resumes, "the receive reset");
 
-    // the reset must have cut the packet after some of its jobs were taken
-    note($sformatf("core control took %0d of the %0d jobs of the packet from job %0d, %0d commits to the new epoch",
-                   cut_jobs_taken, cut_packet_jobs, cut_first_job, cut_commits));
-    if (cut_commits > 0 || cut_jobs_taken >= cut_packet_jobs)
-      tb_fail($sformatf("receive reset cut no job packet: %0d of the %0d jobs from job %0d taken, %0d commits",
-                        cut_jobs_taken, cut_packet_jobs, cut_first_job, cut_commits));
-    else
-      tb_cut_seen();
+    // the reset must have cut the packet after some of it was taken
+    if (kind == CUT_JOBS) begin
+      note($sformatf("core control took %0d of the %0d jobs of the packet from job %0d, %0d commits to the new epoch",
+                     cut_taken, cut_size, cut_first_job, cut_commits));
+      if (cut_commits > 0 || cut_taken >= cut_size)
+        tb_fail($sformatf("receive reset cut no job packet: %0d of the %0d jobs from job %0d taken, %0d commits",
+                          cut_taken, cut_size, cut_first_job, cut_commits));
+      else
+        tb_cut_seen();
+    end else begin
+      if (cut_closed == "") cut_closed = "no entry";
+      note($sformatf("core control took %0d of the %0d %0s of %0s and closed the packet at %0s", cut_taken, cut_size,
+                     unit, cut_packet_name(kind), cut_closed));
+      if (cut_closed != "a link event" || cut_taken >= cut_size)
+        tb_fail($sformatf("receive reset cut no %0s: %0d of the %0d %0s of %0s taken, closed at %0s", packet,
+                          cut_taken, cut_size, unit, cut_packet_name(kind), cut_closed));
+      else
+        tb_cut_seen();
+    end
     tb_fault_close(FAULT_RESET_RECEIVE, $time + 5000000);
   endtask
 
@@ -889,12 +978,13 @@ module tb_top;
         domain_reset(0, FAULT_RESET_RECEIVE);
       end
 
-      // One receive reset taken inside a job packet once the first credit epoch has begun, with the forwarded clock
-      // running. The host sends on until the status record, then relocks and resumes.
-      "reset_receive_cut_jobs": begin
+      // One receive reset taken inside a job, CTU samples or column group packet once the first credit epoch has
+      // begun, with the forwarded clock running. The host sends on until the status record, then relocks and resumes.
+      "reset_receive_cut_jobs", "reset_receive_cut_ctu", "reset_receive_cut_group": begin
         scenario_open = 1'b1;
         while ((tb_link_up_count() == 0 || tb_resumes() == 0) && !tb_done()) #1000000;
-        cut_receive_reset();
+        cut_receive_reset(test_name == "reset_receive_cut_ctu" ? CUT_CTU
+                          : test_name == "reset_receive_cut_group" ? CUT_GROUP : CUT_JOBS);
       end
 
       // Receive reset 25 us into a stop of the forwarded clock, which returns 30 us after the write. The first
