@@ -622,6 +622,7 @@ module tb_top;
   int cut_trigger_job = -1;
   int cut_buffer = 0;
   int cut_list = 0;
+  int cut_slot = 0;
   int cut_column = 0;
   int cut_row = 0;
   int cut_group = 0;
@@ -667,9 +668,10 @@ module tb_top;
       end
     end
 
-    // window rows of a group, one write each
+    // window rows of a group, one write each, told from later groups by the ring slot
     if (!dut.core.receiver.rst && cut_kind == CUT_GROUP && dut.core.receiver.win_wr_valid != '0) begin
-      if (cut_counting && dut.core.receiver.win_wr_valid[cut_list]) cut_taken++;
+      if (cut_counting && dut.core.receiver.win_wr_valid[cut_list] && int'(dut.core.receiver.win_wr_slot) == cut_slot)
+        cut_taken++;
       if (cut_armed && dut.core.receiver.win_wr_row == CUT_AFTER - 1
           && ((dut.core.receiver.ctu[0].held && dut.core.receiver.ctu[0].outstanding >= CUT_OUTSTANDING)
               || (dut.core.receiver.ctu[1].held && dut.core.receiver.ctu[1].outstanding >= CUT_OUTSTANDING))) begin
@@ -678,6 +680,7 @@ module tb_top;
         cut_taken = CUT_AFTER;
         cut_size = tb_window_rows();
         cut_list = int'(dut.core.receiver.win_wr_valid[1]);
+        cut_slot = int'(dut.core.receiver.win_wr_slot);
         cut_group = int'(dut.core.receiver.group_number);
         cut_row = int'(dut.core.receiver.group_row);
       end
