@@ -114,7 +114,8 @@ Scenarios drive the sequence numbers and replays through these members of `HostL
 | `Bench::status_time(cause, index)`, `Bench::status_count(cause)` | Time and count of the status records of a cause |
 | `Bench::register_checks` | Register reads that the scenario timed against a record |
 | `Bench::cut_first`, `Bench::cut_jobs` | Position of the first job, and the job count, of the job packet that `reset_receive_cut_jobs` aims its receive reset at (-1, 0) |
-| `Bench::cut_seen` | The reset cut that packet after some of its jobs were pushed, and before any commit (false) |
+| `Bench::cut_time` | Time at which core control reached the step of the packet that a cut scenario waits for (-1) |
+| `Bench::cut_seen` | The reset cut the aimed packet after core control had taken part of it, and before its end or any commit (false) |
 
 | Setting | Value |
 |---|---|
@@ -178,6 +179,8 @@ Scenarios drive the sequence numbers and replays through these members of `HostL
 | `reset_receive_training` | With the forwarded clock running, DOMAIN_RESET bit 0 is written in mid-stream every 400 us from the power-up release, 8 times. The host retrains 100 ns plus 0 to 7 link words after the write has ended, one word more at each reset, before the word side leaves its reset. At the start of that wait, with the receive domain in reset, the lanes are delayed as in `reset_board_training` | After every reset link up on the host's first training, no cause-2 record up to the next reset and no rise of FRAMING_LOSSES. At the end FRAMING_LOSSES and RELOCKS 0, and every job returned once, searched as the model gives it or flagged |
 | `reset_receive_close` | As `reset_receive_training`, with 16 receive resets 200 us apart from 400 us on. A reset whose slot has passed is taken 10 us after the relock before it | As `reset_receive_training` |
 | `reset_receive_cut_jobs` | With the forwarded clock running, once the first credit epoch has begun, a write of DOMAIN_RESET bit 0 is shifted up to its last bit and held there. Its last SCLK edge comes as core control pushes the fourth job of the first job packet of at least 32 jobs. The host sends on until the status record, relocks and resumes with more job packets. The group credits are checked | Core control takes some but not all of the packet's jobs and commits nothing before the new epoch, or the run fails at the relock. Every job from the cut packet on that was sent before the resume returns once, `LINK_LOSS` with zero vectors. Every job is returned once and every CTU freed after its results |
+| `reset_receive_cut_ctu` | As `reset_receive_cut_jobs`, with the last SCLK edge at core control's fourth CTU buffer write of the first CTU samples packet taken while the other CTU buffer holds a CTU with at least 16 jobs outstanding | Core control closes the packet at a link event before its last write, or the run fails at the relock. Every job issued before the cut returns searched as the model gives it, any job sent from the cut on before the resume `LINK_LOSS` with zero vectors, every job is returned once and every CTU freed after its results, and the group credits hold |
+| `reset_receive_cut_group` | As `reset_receive_cut_jobs`, with the last SCLK edge at core control's fourth window row write of the first column group taken while a CTU with at least 16 jobs outstanding is held | As `reset_receive_cut_ctu`, for the group's rows |
 | `resume_without_picture_narrow` | `picture_switch_ra_128`, one CTU, then `picture_switch_ld`, 256 by 128, whose picture start goes out with one bit of its CRC word flipped, then `picture_switch_ra`. The host retrains and resumes with the low-delay picture's first CTU without its picture start, then its second CTU, then the last picture with its own start. The group credits are checked | A cause-3 status record, the low-delay picture's jobs `LINK_LOSS`, every job of the last picture as the model gives it, and the group credits |
 | `resume_without_picture_wide` | As `resume_without_picture_narrow`, with the three-CTU `picture_switch_ra_384` first | As `resume_without_picture_narrow` |
 | `resume_without_picture_long` | As `resume_without_picture_narrow`, with `picture_switch_ra_640`, two rows of five CTUs, first and twice more after the low-delay picture, all in the epoch of the resume. The stream time is printed | As `resume_without_picture_narrow`, for both later pictures |
@@ -203,6 +206,13 @@ while the core drains the old epoch.
 (`push_valid`, `push_ready`, `push_job` and `commit`) through hierarchical references, and the host model gives the
 job packet of each pushed job. Core control takes four more jobs after the last SCLK edge before the reset closes the
 receive queue, so eight of the packet's jobs are taken at seeds 1 to 6 at both sample widths (commit 6f922d5).
+`reset_receive_cut_ctu` watches the CTU buffer port (`ctu_write_valid`, `ctu_write_buffer`, `ctu_write_y` and
+`ctu_write_x8`) and the CTU records (`ctu`), and `reset_receive_cut_group` the window row port (`win_wr_valid`,
+`win_wr_row` and `win_wr_slot`). A write is counted to the cut packet by its CTU buffer or its group's ring slot.
+Both scenarios note the entry that closes the packet from `take`, `in_packet`, `in_ctu` or `in_group`, `link_event`
+and `ending`. At seeds 1 to 6 at both sample widths, CTU (0, 1) is cut after 18 or 19 of its 2,048 writes and
+list 0's group 0 of CTU row 1 after 11 or 12 of its 208 rows (commit 2632ca6). The status record reaches the
+host while it still sends the cut packet, so no job goes out between the cut and the resume.
 `reset_board_power_up` runs with `+verilator+rand+reset+1` and stops at the third error instead of the first,
 because two of the design's own simulation checks fire on the all-ones state before its resets take hold. Random
 initial values (`+verilator+rand+reset+2`) are not used, because the design's checks of duplicated registers that
@@ -214,4 +224,4 @@ are never reset then fire in every cycle.
 `irq_n` (with a pull-up) or `spi_miso` during a read is X or Z. `tb/netlist/run.sh` takes the synthesis result of
 `flow/synth.sh`, writes it as Verilog and runs the testbench on it with the Yosys ECP5 simulation cells and a model
 of the unregistered MULT18X18D. A netlist keeps no core_rx, so its build defines `BCW_NETLIST`, which leaves out
-the watch of `reset_receive_cut_jobs`, and that scenario fails there.
+the watch of the three `reset_receive_cut_` scenarios, and they fail there.
