@@ -14,6 +14,7 @@ scenarios+=" picture_start_crc picture_start_missed group_order status_interrupt
 scenarios+=" reset_receive_training reset_receive_close"
 scenarios+=" resume_without_picture_narrow resume_without_picture_wide resume_without_picture_long picture_switch_long"
 scenarios+=" reset_receive_cut_jobs"
+scenarios+=" reset_receive_cut_ctu reset_receive_cut_group"
 
 # The link scenarios run on cases that meet the 500 us limit, the credit violation and the overtake on the case whose
 # host waits for a ring slot, the replay while draining on a case whose large CU outlasts the relock, and the receive
@@ -116,6 +117,12 @@ done
 
 # A regression keeps the model it built, so that edits to the tree during the run do not mix two designs.
 [[ -n ${KEEP_BUILD:-} && -x $binary && $build_only == 0 ]] && stale=0
+
+# Remove the testbench objects when the shared header changes, because the generated makefile does not track it
+# and objects of two layouts of Bench would be linked together.
+if [[ $stale == 1 && $root/tb/top/tb_bench.hpp -nt $binary ]]; then
+  rm -f "$build"/obj/tb_*.o
+fi
 if [[ $stale == 1 ]]; then
   echo "run.sh: building $variant testbench in $build"
   coverage_flags=()
