@@ -81,8 +81,36 @@ Out of context at 160 MHz (`flow/ooc/unit.sh core_rx SEED`):
 | 6a9e12b | 1,842 | 165.3 MHz | 166.1 MHz | 163.9 MHz |
 | 47c5003 | 1,830 | 177.9 MHz | 170.1 MHz | 173.3 MHz |
 
+## CTU and column group packets
+
+A cut CTU samples packet leaves its CTU record held but neither ended nor checked, so it cannot be freed, and the
+drain's end clears it. A cut column group has been counted as received and placed in a slot that is never marked
+valid, and the epoch's clears take both. Two scenarios aim at these cases in the same way, at the fourth CTU buffer
+write (`reset_receive_cut_ctu`) or the fourth window row write (`reset_receive_cut_group`) of a packet, while a CTU
+with at least 16 jobs outstanding is held. Each fails the run unless core control closed the packet at a link event
+before taking all of it, and checks that the jobs committed before the cut come back searched.
+
+| Scenario | Width | Seeds | Outcome | Cut point |
+|---|---|---|---|---|
+| `reset_receive_cut_ctu` | 10 and 8 bits | 1 to 6 | all pass | CTU (0, 1), after 18 or 19 of its 2,048 writes |
+| `reset_receive_cut_group` | 10 and 8 bits | 1 to 6 | all pass | list 0 group 0 of CTU row 1, after 11 or 12 of its 208 rows |
+
+Both were written after the fix. With 6a9e12b's RTL under the same testbench they pass as well, at seeds 1 to 3 at
+10 bits, because the clears at the end of its drain also close these packets and no jobs are tentative in them. With a delay put before the last SCLK edge for one run
+each, their cut checks fired:
+
+```
+[tb] ERROR: receive reset cut no CTU samples packet: 2048 of the 2048 sample writes of CTU (0, 1) taken, closed at its end
+[tb] ERROR: receive reset cut no column group packet: 208 of the 208 rows of list 0 group 0 of CTU row 1 taken, closed at its end
+```
+
+Adding members to the testbench's `Bench` structure exposed a fault of the testbench build: the generated makefile
+does not track `tb_bench.hpp`, so objects of two layouts were linked together and a run crashed in
+`records_by_sequence`. `tb/top/run.sh` now removes the testbench objects when the header is newer than the binary
+(069aea7).
+
 ## Not covered
 
-The scenario watches core_rx through hierarchical references, so it does not run on the netlist, where it fails on
-purpose. It cuts only job packets. A receive reset inside a CTU or column group packet leaves that packet's CTU
-record or ring slot to the drain's clears, as before, and no scenario aims at those cases.
+The three scenarios watch core_rx through hierarchical references, so they do not run on the netlist, where they
+fail on purpose. None aims a reset at the first one or two words of a CTU or group packet, before core control has
+opened the CTU record or placed the group.
