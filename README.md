@@ -267,6 +267,10 @@ checks; an entry that starts to pass there fails CI until it is removed.
    (runs/netlist-scenarios.md), all of which passed again on 987af70. On
    8a4d63e and f204768 only `crossfade_ra` and, on 8a4d63e, the core cases
    ran, and 1e64216, which joins both, was not run on a netlist. The
+   whole-design netlist passed `resume_without_picture_narrow` and
+   `reset_board_training` on the RTL of bd0400e (runs/ci-14.md), and
+   `crossfade_ra` and `reset_receive_close` on 2676333, each with the
+   8-bit RTL's counters (runs/ci-15.md). The
    other scenarios and the 10-bit width were not run on a netlist, and the netlist runs are
    not in CI (about 15 minutes each to build).
 7. **Rates are shown at core level, not at the top level.** The full
@@ -372,7 +376,8 @@ checks; an entry that starts to pass there fails CI until it is removed.
     (9,238 checks at each width) and the directed group bench for both
     lists at both widths (runs/ci-10.md). On 3ce7c31 the 14 group smoke
     runs pass again, and the core bench with the behavioural stand-in of
-    the groups passes all 25 runs at 10 bits (runs/ci-12.md).
+    the groups passes all 25 runs at 10 bits (runs/ci-12.md). On 1bab4fb
+    the 14 group smoke runs pass (runs/ci-15.md).
 17. **The case generator uses a stale model.** `tools/gen_cases.py` takes
     the model binary in `build/model` as it finds it, so after a model
     change its expected results follow the old model until `make refmodel`

@@ -45,3 +45,17 @@ RTL run at seed 1:
 
 `reset_receive_cut_jobs` itself fails on a netlist by design, since it times its reset from core_rx's job store
 port, and was not run there.
+
+`tb/netlist/run.sh reset_receive_close 1` on the same netlist, 16 receive resets 200 µs apart, passes in 861 s of
+simulation with the counters and record totals of the 8-bit RTL run at seed 1 on 1bab4fb:
+
+```
+[tb] counters: jobs 245, results 309, flagged 64, CRC errors 0, framing 0, clock 0, relocks 0, port busy 50374, core cycles 426667
+[tb] 309 results (64 flagged), 33 status records, 578 credit records, 920 records, 537774 link words, 3585.2 us
+```
+
+## Group smoke benches
+
+`tb/group_smoke/run.sh` on 1bab4fb, whose group RTL is that of 2676333, passes its 14 runs in 12 min 32 s
+(`group smoke: 14 runs passed, 0 failed`), the window store bench at both widths with its early write, the two-group
+bench with 9,238 checks and the directed group bench.
