@@ -107,6 +107,14 @@ class HostLink {
   int64_t last_resume_time() const { return resume_time_; }
   int64_t last_training_end() const { return trained_time_; }
 
+  // where the host stands in a relock, for resets timed against it
+  enum class Stage { Training, BeforeLinkUp, Draining, Resuming, Running };
+  Stage stage() const;
+  int64_t training_words() const { return mode_ == Mode::Training ? train_words_ : -1; }
+  int64_t words_since_marker() const { return mode_ == Mode::Training ? -1 : framed_words_ - 1; }
+  std::vector<int64_t> training_starts, training_ends;  // first word of every training and first word after it
+  bool training_at(int64_t time) const;
+
   // CTUs finished and freed, and ring slots taken again
   struct SlotReuse {
     int list = 0, group = 0, old_picture = 0, old_row = 0, old_group = 0;
@@ -134,12 +142,14 @@ class HostLink {
   int64_t replay_delay = 0;    // wait before a request, in ps
   bool retrain_restarts = false;   // a status record during training restarts the 2,048-word count
   bool corrupt_jobs_crc = false;   // flip a CRC bit of a jobs packet after the first result
+  bool corrupt_next_jobs = false;  // flip a CRC bit of the next jobs packet, with or without a result
   int corrupt_before_marker = 0;   // link words from that CRC word to the next marker, 0 for any
   bool skip_marker = false;        // leave out the first marker after the first result
   int spoil_marker = 0;            // flip a low bit of this marker after the training that follows the skip
   int64_t status_wait_limit = 0;   // longest wait after training for link up or a status record, 0 for none
   bool count_epoch_jobs = false;   // check the jobs total of each credit record against the jobs sent
   bool check_credits = false;      // check each freed group against the CTUs that need it, and the totals at the end
+  bool resume_before_link_up = false;  // resume on the first credit of a new epoch (1 or later), link up or not
   void check_final_credits();
 
   // picture start and link reporting scenarios
@@ -397,6 +407,15 @@ class Bench {
   bool mark_cut_packet(int number, int position, int least_jobs);
   bool in_cut_packet(int number) const;
   void report_cut_jobs();
+  struct TimedReset {
+    std::string moment;       // the moment aimed at
+    std::string stage;        // what the host was doing when the reset was taken
+    int64_t taken = 0;        // last SCLK edge of the DOMAIN_RESET write
+  };
+  std::vector<TimedReset> timed_resets;  // receive resets timed against the host's relock
+  void report_timed_resets(int64_t now);
+  const Record* retrain_record_after(int64_t time) const;
+  int64_t relock_after(int64_t time) const;
 
   void check_status_numbers(const Record& r);
   int late_request = -1;

@@ -160,6 +160,13 @@ int tb_init(const char* case_path, const char* test, int seed, const char* model
     host.retrain_restarts = true;
     host.count_epoch_jobs = true;
     if (name == "reset_receive_cut_jobs") host.check_credits = true;
+  } else if (name == "reset_receive_in_training") {
+    // The host follows the interface: a status record that reaches it while it trains draws no new training, and
+    // the first credit record of a new epoch ends its wait whether or not link up has been reported.
+    host.resume_before_link_up = true;
+    host.count_epoch_jobs = true;
+    host.check_credits = true;
+    host.status_wait_limit = 100 * tb::kMicrosecond;
   } else if (name == "relock_crc_error" || name == "relock_marker_error" || name == "relock_retrain_request") {
     host.retrain_restarts = true;
     host.count_epoch_jobs = true;
@@ -318,7 +325,8 @@ void tb_check_counters(int jobs_received, int results_sent, int results_flagged,
                     name == "clock_stop_held" || name == "reset_receive_clock_away" || name == "clock_watch_reset" ||
                     name == "clock_watch_board" || name == "relock_crc_error" || name == "relock_marker_error" ||
                     name == "relock_retrain_request" || name == "reset_receive_training" ||
-                    name == "reset_receive_close" || name == "reset_receive_cut_jobs";
+                    name == "reset_receive_close" || name == "reset_receive_cut_jobs" ||
+                    name == "reset_receive_in_training";
   bool transmit_reset = name == "reset_transmit" || name == "reset_transmit_end" || name == "reset_transmit_burst";
 
   // A bad picture start or a misnumbered group leaves jobs unreceived, and the host's training can then meet a framed
@@ -347,7 +355,7 @@ void tb_check_counters(int jobs_received, int results_sent, int results_flagged,
 
   // one packet of each of these scenarios fails its CRC or is handled as if it did
   crc_fault = crc_fault || name == "relock_crc_error" || name == "picture_start_crc" || name == "picture_start_missed" ||
-              name == "group_order" || bare_resume;
+              name == "group_order" || bare_resume || name == "reset_receive_in_training";
   bool violation = name == "credit_violation" || name == "credit_violation_held";
   if (crc_fault ? crc_errors != 1 : crc_errors != 0) b.fail("CRC_ERRORS is %d", crc_errors);
   if (!link_fault && framing_losses != 0) b.fail("FRAMING_LOSSES is %d", framing_losses);
@@ -365,6 +373,13 @@ void tb_check_counters(int jobs_received, int results_sent, int results_flagged,
   // receive resets alone count no framing loss and no relock
   if ((name == "reset_receive_training" || name == "reset_receive_close") && (framing_losses != 0 || relocks != 0))
     b.fail("FRAMING_LOSSES is %d and RELOCKS %d after receive resets alone", framing_losses, relocks);
+
+  // A receive reset is reported as cause 5 and counts as no framing loss, and no relock after a domain reset is
+  // counted. The documents leave open whether the relock after the CRC error, which a receive reset interrupts,
+  // is counted, so only its bound of one is checked.
+  if (name == "reset_receive_in_training" && (framing_losses != 0 || relocks > 1))
+    b.fail("FRAMING_LOSSES is %d and RELOCKS %d after one CRC error and receive resets in its relock", framing_losses,
+           relocks);
 
   // one relock after each of these faults, none after a retrain request
   bool one_relock = violation || name == "relock_crc_error" || name == "relock_marker_error" ||

@@ -52,6 +52,8 @@ void HostLink::start(uint64_t seed) {
   for (int list = 0; list < 2; list++) group_sent_[list].assign(size_t(c.groups()), -1);
   mode_ = Mode::Training;
   trainings_ = 1;
+  training_starts.assign(1, 0);
+  training_ends.clear();
 }
 
 int HostLink::group_low(int ctu_column) const { return std::max(0, floor_div(128 * ctu_column - 72, 24)); }
@@ -275,8 +277,9 @@ bool HostLink::build_next_packet(int64_t now) {
 
         // Spoil the CRC word of a jobs packet once a result has come back. Idle words ahead of the packet place
         // its CRC word a set distance before a marker, and so the marker's position in the host's training.
-        if (corrupt_jobs_crc && bench_.results_total > 0) {
+        if ((corrupt_jobs_crc && bench_.results_total > 0) || corrupt_next_jobs) {
           corrupt_jobs_crc = false;
+          corrupt_next_jobs = false;
           int64_t to_marker = kMarkerInterval - (framed_words_ + packet_words_ - 2) % kMarkerInterval;
           if (corrupt_before_marker > 0)
             lead_idle_ = int((to_marker - corrupt_before_marker + kMarkerInterval) % kMarkerInterval);
@@ -459,6 +462,7 @@ uint64_t HostLink::next_word(int64_t now) {
       train_words_ = 0;
       train_phase_ = 0;
       trainings_++;
+      training_starts.push_back(now);
       dropped_until_training_ = false;
     } else if (retrain_restarts) {
       // count the 2,048 words again from the next 16-word boundary of the sequence
@@ -481,6 +485,7 @@ uint64_t HostLink::next_word(int64_t now) {
       reference_epoch_ = epoch_;
       waiting_since_ = now;
       trained_time_ = now;
+      training_ends.push_back(now);
       status_wait_from_ = now;
       markers_since_training_ = 0;
       bench_.note("training done after %lld words, markers follow", (long long)train_words_);
@@ -569,6 +574,19 @@ uint64_t HostLink::next_word(int64_t now) {
   packet_.pop_front();
   if (packet_.empty()) finish_packet(now);
   return word;
+}
+
+HostLink::Stage HostLink::stage() const {
+  if (mode_ == Mode::Training) return Stage::Training;
+  if (mode_ == Mode::Running) return Stage::Running;
+  if (!link_up_seen_) return Stage::BeforeLinkUp;
+  return new_epoch_seen_ ? Stage::Resuming : Stage::Draining;
+}
+
+bool HostLink::training_at(int64_t time) const {
+  for (size_t k = 0; k < training_starts.size(); k++)
+    if (training_starts[k] <= time && (k >= training_ends.size() || time < training_ends[k])) return true;
+  return false;
 }
 
 void HostLink::on_status(const Record& r) {
@@ -869,11 +887,13 @@ void HostLink::on_credit(const Record& r) {
   if (epoch != epoch_) {
     bench_.note("credit epoch %d follows %d at %.1f us", epoch, epoch_, double(r.time) / kMicrosecond);
     epoch_ = epoch;
-    if (mode_ == Mode::Waiting && epoch != reference_epoch_) new_epoch_seen_ = true;
+    if (mode_ == Mode::Waiting && epoch != reference_epoch_ && (epoch != 0 || !resume_before_link_up))
+      new_epoch_seen_ = true;
     if (mode_ == Mode::Running)
       bench_.fail("credit epoch changed to %d without a retrain", epoch);
   }
-  if (mode_ == Mode::Waiting && link_up_seen_ && new_epoch_seen_) {
+  // The interface names the new epoch's first credit record, and not link up, as the signal to resume.
+  if (mode_ == Mode::Waiting && (link_up_seen_ || resume_before_link_up) && new_epoch_seen_) {
     resume(r.time, r);
     accounting_epoch_ = epoch;
     return;

@@ -1,6 +1,7 @@
 // Link fault scenario checks
 #include <algorithm>
 #include <cmath>
+#include <cstdio>
 #include <cstdlib>
 #include <new>
 
@@ -18,6 +19,11 @@ constexpr int64_t kNumberAge = 1 * kMicrosecond;
 constexpr int64_t kFlagLimit = 2000 * kMicrosecond;
 constexpr double kWordClock = 6666.667;
 constexpr int64_t kRequestDeadline = 123 * kMicrosecond;
+
+// A receive reset lasts 52 control cycles and its status record under 1 us. A record that reaches the host while it
+// trains draws no training, so the link may wait for the repeat 8,192 transmit word clocks (54.6 us) later. Training
+// (13.7 us), the marker interval (27.3 us) and the link up record (under 1 us) follow.
+constexpr int64_t kResetLinkLimit = 100 * kMicrosecond;
 
 }  // namespace
 
@@ -294,6 +300,78 @@ void Bench::report_cut_jobs() {
   if (unreceived == 0) fail("no job was sent from the cut packet on before the resume");
 }
 
+// first status record after a time that asks for a retrain, or none
+const Record* Bench::retrain_record_after(int64_t time) const {
+  for (const Record& r : statuses)
+    if (r.time > time && r.u8(2) != 4 && r.u8(2) != 7) return &r;
+  return nullptr;
+}
+
+// A receiver event raised before a reset's close is still reported, so a link up record can follow the reset
+// for framing found before it. The reset's own relock ends with the first link up after its status record.
+int64_t Bench::relock_after(int64_t time) const {
+  const Record* record = retrain_record_after(time);
+  if (!record) return -1;
+  for (const Record& r : statuses)
+    if (r.time > record->time && r.u8(2) == 4) return r.time;
+  return -1;
+}
+
+// The link comes up within the limit of every receive reset that no later one overtook, and only on two markers
+// sent after the reset, because the reset loses the lane alignment and the framing.
+void Bench::report_timed_resets(int64_t now) {
+  if (timed_resets.empty()) {
+    fail("no receive reset was taken against the host's relock");
+    return;
+  }
+  for (size_t k = 0; k < timed_resets.size(); k++) {
+    const TimedReset& reset = timed_resets[k];
+    bool last = k + 1 == timed_resets.size();
+    int64_t next = last ? now : timed_resets[k + 1].taken;
+
+    // its own status record, an earlier framing's link up and its relock
+    const Record* record = retrain_record_after(reset.taken);
+    int64_t link_up = relock_after(reset.taken);
+    int64_t until = link_up >= 0 && link_up < next ? link_up : next;
+    int trainings = 0, markers_after = 0;
+    int64_t early_link_up = -1;
+    for (int64_t start : host.training_starts) trainings += start > reset.taken && start < until;
+    for (const Marker& m : markers) markers_after += m.time > reset.taken && m.time < until;
+    for (const Record& r : statuses)
+      if (early_link_up < 0 && r.u8(2) == 4 && r.time > reset.taken && record && r.time < record->time)
+        early_link_up = r.time;
+    char seen[96] = "no status record";
+    if (record)
+      std::snprintf(seen, sizeof seen, "cause-%u record %.2f us later, %s", record->u8(2),
+                    us(record->time - reset.taken), host.training_at(record->time) ? "while the host trained" :
+                                                                                     "with the host not training");
+    note("receive reset %zu, %s: taken at %.2f us %s, %s", k, reset.moment.c_str(), us(reset.taken),
+         reset.stage.c_str(), seen);
+    if (early_link_up >= 0)
+      note("receive reset %zu: link up reported %.2f us after it, ahead of its status record, for framing found "
+           "before it", k, us(early_link_up - reset.taken));
+    if (!record || record->time >= next)
+      fail("receive reset %zu (%s): no status record before the %s", k, reset.moment.c_str(),
+           last ? "end of the run" : "next reset");
+    else if (record->u8(2) != 5)
+      fail("receive reset %zu (%s): first status record after it has cause %u, not 5", k, reset.moment.c_str(),
+           record->u8(2));
+    if (link_up < 0 || link_up >= next) {
+      if (last) fail("receive reset %zu (%s): no link up by the end of the run", k, reset.moment.c_str());
+      else note("receive reset %zu: overtaken by the next one %.2f us later, before link up", k, us(next - reset.taken));
+      continue;
+    }
+    note("receive reset %zu: link up %.2f us later, after %d host trainings and %d markers", k,
+         us(link_up - reset.taken), trainings, markers_after);
+    if (link_up - reset.taken > kResetLinkLimit)
+      fail("receive reset %zu (%s): link up %.1f us after it, beyond %.0f us", k, reset.moment.c_str(),
+           us(link_up - reset.taken), us(kResetLinkLimit));
+    if (markers_after < 2)
+      fail("receive reset %zu (%s): link up %.2f us after it with %d markers sent since", k, reset.moment.c_str(),
+           us(link_up - reset.taken), markers_after);
+  }
+}
+
 void Bench::finish_scenario(int64_t now) {
   if (early_records[1] > 1 || early_records[3] > 1)
     fail("%d results and %d credit records not at zero came after the board reset before the host trained",
@@ -302,6 +380,7 @@ void Bench::finish_scenario(int64_t now) {
   if (test_name == "reset_board_training" || test_name == "reset_receive_training" || test_name == "reset_receive_close")
     report_training_resets(now);
   if (test_name == "reset_receive_cut_jobs") report_cut_jobs();
+  if (test_name == "reset_receive_in_training") report_timed_resets(now);
 
   // One loss of the forwarded clock gives one cause-1 record, also across a reset taken while it is away. After
   // a board reset only the later stop counts.
@@ -776,6 +855,50 @@ int tb_mark_cut_packet(int number, int position, int least_jobs) {
 int tb_cut_packet_job(int number) { return bench->in_cut_packet(number); }
 
 void tb_cut_seen() { bench->cut_seen = true; }
+
+// the host's place in its relock: 0 training, 1 before link up, 2 draining, 3 resuming, 4 running
+int tb_host_stage() { return int(bench->host.stage()); }
+
+long long tb_host_training_words() { return bench->host.training_words(); }
+
+long long tb_host_words_since_marker() { return bench->host.words_since_marker(); }
+
+long long tb_host_training_start() { return bench->host.training_starts.back(); }
+
+long long tb_relock_time(long long after) { return bench->relock_after(after); }
+
+void tb_spoil_next_jobs() { bench->host.corrupt_next_jobs = true; }
+
+// Note a receive reset with the host's place in its relock.
+void tb_timed_reset(const char* moment, long long now) {
+  tb::HostLink& host = bench->host;
+  char stage[96];
+  switch (host.stage()) {
+    case tb::HostLink::Stage::Training:
+      std::snprintf(stage, sizeof stage, "at word %lld of the host's training", (long long)host.training_words());
+      break;
+    case tb::HostLink::Stage::BeforeLinkUp:
+      std::snprintf(stage, sizeof stage, "%lld words after the host's first marker",
+                    (long long)host.words_since_marker());
+      break;
+    case tb::HostLink::Stage::Draining:
+      std::snprintf(stage, sizeof stage, "%.2f us after link up, before the new epoch",
+                    double(now - host.last_link_up_time()) / tb::kMicrosecond);
+      break;
+    case tb::HostLink::Stage::Resuming:
+      std::snprintf(stage, sizeof stage, "after link up and a credit of the new epoch, before the resume");
+      break;
+    default:
+      std::snprintf(stage, sizeof stage, "with the host sending, %lld jobs issued", (long long)host.jobs_issued());
+  }
+  tb::Bench::TimedReset reset;
+  reset.moment = moment;
+  reset.stage = stage;
+  reset.taken = now;
+  bench->timed_resets.push_back(reset);
+  bench->note("%.2f us: receive reset %zu (%s) taken %s", double(now) / tb::kMicrosecond,
+              bench->timed_resets.size() - 1, moment, stage);
+}
 
 int tb_cut_packet_first() {
   return bench->cut_first < 0 ? -1 : bench->test_case.jobs[size_t(bench->cut_first)].number;
