@@ -11,7 +11,7 @@ scenarios="stalls crc_group lost_status lost_jobs clock_stop clock_stop_jobs dro
 scenarios+=" picture_start_crc picture_start_missed group_order status_interrupt credit_violation_held reset_board_training"
 scenarios+=" reset_receive_training reset_receive_close"
 scenarios+=" resume_without_picture_narrow resume_without_picture_wide resume_without_picture_long picture_switch_long"
-scenarios+=" reset_receive_cut_jobs"
+scenarios+=" reset_receive_cut_jobs reset_receive_in_training"
 results=$root/build/tb/top/regression-$variant
 rm -rf "$results"
 mkdir -p "$results"

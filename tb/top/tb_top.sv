@@ -72,6 +72,15 @@ module tb_top;
   import "DPI-C" function int tb_cut_packet_first();
   import "DPI-C" function void tb_cut_seen();
 
+  // receive resets timed against the host's relock
+  import "DPI-C" function int tb_host_stage();
+  import "DPI-C" function longint tb_host_training_words();
+  import "DPI-C" function longint tb_host_words_since_marker();
+  import "DPI-C" function longint tb_host_training_start();
+  import "DPI-C" function longint tb_relock_time(input longint after);
+  import "DPI-C" function void tb_spoil_next_jobs();
+  import "DPI-C" function void tb_timed_reset(input string moment, input longint now);
+
   localparam int FAULT_CLOCK_STOP = 4;
   localparam int FAULT_RESET_RECEIVE = 5;
   localparam int FAULT_RESET_TRANSMIT = 6;
@@ -688,6 +697,92 @@ module tb_top;
     tb_fault_close(FAULT_RESET_RECEIVE, $time + 5000000);
   endtask
 
+  // Receive resets timed against the host's relock
+  // The DOMAIN_RESET write is shifted up to its last bit ahead of the moment, because the whole write takes 5.6 us,
+  // and its last SCLK edge comes once the host reaches the moment in a relock that began after a given time.
+  localparam int STAGE_TRAINING = 0;
+  localparam int STAGE_BEFORE_LINK_UP = 1;
+  localparam int STAGE_DRAINING = 2;
+  localparam int STAGE_RUNNING = 4;
+  localparam int AT_TRAINING_WORD = 0;
+  localparam int AT_MARKER_WORDS = 1;
+  localparam int AT_DRAIN = 2;
+  localparam int AT_LINK_UP = 3;
+  localparam int AT_JOBS = 4;
+  localparam int RESET_SWEEP_FIRST = 1502;
+  localparam int RESET_SWEEP_LAST = 1517;
+  localparam int RESET_SWEEP_STEP = 1;
+  localparam int MARKER_SWEEP_FIRST = -16;
+  localparam int MARKER_SWEEP_LAST = 0;
+  localparam int MARKER_SWEEP_STEP = 1;
+
+  task automatic hold_receive_reset();
+    spi_shift_leading({8'h02, REG_DOMAIN_RESET, 32'h1});
+  endtask
+
+  // Returns the time of the last SCLK edge, or -1 when the moment did not come within 2 ms.
+  task automatic take_receive_reset(input int moment, input longint value, input longint after, input string label,
+                                    output longint taken);
+    longint began;
+    longint link_up;
+    bit reached;
+    bit missed;
+
+    // keep SCLK low for half a period before the last edge, or the board misses it
+    #(spi_half);
+    began = $time;
+    reached = 1'b0;
+    missed = 1'b0;
+    while (!reached && !missed && $time - began < 2000000000) begin
+      link_up = tb_relock_time(after);
+      case (moment)
+        AT_TRAINING_WORD:
+          reached = tb_host_stage() == STAGE_TRAINING && tb_host_training_start() > after &&
+                    tb_host_training_words() >= value;
+        AT_MARKER_WORDS:
+          reached = tb_host_stage() == STAGE_BEFORE_LINK_UP && tb_host_training_start() > after &&
+                    tb_host_words_since_marker() >= value;
+        AT_DRAIN, AT_LINK_UP: reached = link_up >= 0 && $time >= link_up + value;
+        default: reached = tb_host_stage() == STAGE_RUNNING && tb_jobs_issued() >= value;
+      endcase
+
+      // a drain that ends before the moment misses it
+      if (moment == AT_DRAIN && link_up >= 0 && tb_host_stage() != STAGE_DRAINING) missed = 1'b1;
+      if (!reached && !missed) #1000;
+    end
+    if (!reached) begin
+      spi_cut_short();
+      tb_fail($sformatf("receive reset %0s not taken: the host %0s", label, missed ?
+                        "resumed before the moment" : "did not reach the moment within 2 ms"));
+      taken = -1;
+      return;
+    end
+    taken = $time;
+    tb_timed_reset(label, taken);
+    spi_take_last();
+  endtask
+
+  // take the next reset of a chain, timed from the one before
+  task automatic chain_receive_reset(input int moment, input longint value, input string label, inout longint taken);
+    if (taken < 0) return;
+    hold_receive_reset();
+    take_receive_reset(moment, value, taken, label, taken);
+  endtask
+
+  // Wait up to 2 ms for the link up that follows a reset's own status record and for the host to run again. A link up
+  // reported just after the reset can still stem from framing found before it.
+  task automatic wait_timed_relock(input longint taken);
+    logic [31:0] data;
+    while ((tb_relock_time(taken) < 0 || tb_host_stage() != STAGE_RUNNING) && $time - taken < 2000000000) #1000000;
+    if (tb_relock_time(taken) >= 0 && tb_host_stage() == STAGE_RUNNING) begin
+      note($sformatf("link up %0.1f us after the last receive reset, the host runs again",
+                     (tb_relock_time(taken) - taken) / 1.0e6));
+      return;
+    end
+    spi_read(REG_STATUS, data);
+    tb_fail($sformatf("no relock and resume within 2 ms of the last receive reset (STATUS 0x%02x)", data[4:0]));
+  endtask
+
   // The link and reset scenarios below keep the run going until their own checks end.
   bit scenario_open = 1'b0;
 
@@ -895,6 +990,59 @@ module tb_top;
         scenario_open = 1'b1;
         while ((tb_link_up_count() == 0 || tb_resumes() == 0) && !tb_done()) #1000000;
         cut_receive_reset();
+      end
+
+      // Receive resets in the host's relocks. A CRC error in the job packet behind the first CTU's one 128 by 128 job
+      // starts a relock whose drain lasts while that job runs. It takes a reset early in the training, one after
+      // link up while the board drains and one more 1 us after the next link up, whose training takes a reset
+      // late in it. Once the host runs again, a reset in mid-traffic starts a training that takes a reset at its
+      // very end, and the training after that takes one between the first marker and link up. Two sweeps of
+      // relocks follow once every job is sent, one word apart from relock to relock.
+      "reset_receive_in_training": begin
+        longint taken;
+        scenario_open = 1'b1;
+        while ((tb_link_up_count() == 0 || tb_resumes() == 0) && !tb_done()) #1000000;
+        wait_jobs(1);
+
+        // relock after the CRC error
+        hold_receive_reset();
+        start = $time;
+        tb_spoil_next_jobs();
+        note("DOMAIN_RESET write held on its last bit, the next job packet goes out with a bad CRC");
+        take_receive_reset(AT_TRAINING_WORD, 256, start, "early in the training", taken);
+        if (taken >= 0) tb_fault_open(FAULT_RESET_RECEIVE, taken);
+        chain_receive_reset(AT_DRAIN, 1000000, "after link up while the board drains", taken);
+        chain_receive_reset(AT_LINK_UP, 1000000, "1 us after link up, starting a training", taken);
+        chain_receive_reset(AT_TRAINING_WORD, 1792, "late in the training", taken);
+        if (taken >= 0) wait_timed_relock(taken);
+        tb_fault_close(FAULT_RESET_RECEIVE, $time + 5000000);
+
+        // relock after a reset in mid-traffic
+        chain_receive_reset(AT_JOBS, tb_jobs_issued() + 32, "in mid-traffic, starting a training", taken);
+        if (taken >= 0) tb_fault_open(FAULT_RESET_RECEIVE, taken);
+        chain_receive_reset(AT_TRAINING_WORD, 2000, "at the very end of the training", taken);
+        chain_receive_reset(AT_MARKER_WORDS, 2048, "between the first marker and link up", taken);
+        if (taken >= 0) wait_timed_relock(taken);
+        tb_fault_close(FAULT_RESET_RECEIVE, $time + 5000000);
+
+        // Once the host has sent its last job, relocks with a reset in the training one word later each time,
+        // across the last word at which the lanes can still align before the training ends.
+        start = $time;
+        while (taken >= 0 && !tb_host_finished() && $time - start < 2000000000) #1000000;
+        if (!tb_host_finished()) tb_fail("the host did not send its last job within 2 ms of the second relock");
+        for (int word = RESET_SWEEP_FIRST; word <= RESET_SWEEP_LAST; word += RESET_SWEEP_STEP) begin
+          chain_receive_reset(AT_LINK_UP, 1000000, "after link up, starting a training", taken);
+          if (word == RESET_SWEEP_FIRST && taken >= 0) tb_fault_open(FAULT_RESET_RECEIVE, taken);
+          chain_receive_reset(AT_TRAINING_WORD, word, "in the training, near the last aligning word", taken);
+        end
+
+        // relocks with a reset in the 16 words up to the host's second marker, before the link up record
+        for (int word = MARKER_SWEEP_FIRST; word <= MARKER_SWEEP_LAST; word += MARKER_SWEEP_STEP) begin
+          chain_receive_reset(AT_LINK_UP, 1000000, "after link up, starting a training", taken);
+          chain_receive_reset(AT_MARKER_WORDS, 4096 + word, "near the second marker, before link up", taken);
+        end
+        if (taken >= 0) wait_timed_relock(taken);
+        tb_fault_close(FAULT_RESET_RECEIVE, $time + 5000000);
       end
 
       // Receive reset 25 us into a stop of the forwarded clock, which returns 30 us after the write. The first
