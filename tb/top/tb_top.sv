@@ -1029,7 +1029,8 @@ module tb_top;
         // across the last word at which the lanes can still align before the training ends.
         start = $time;
         while (taken >= 0 && !tb_host_finished() && $time - start < 2000000000) #1000000;
-        if (!tb_host_finished()) tb_fail("the host did not send its last job within 2 ms of the second relock");
+        if (taken >= 0 && !tb_host_finished())
+          tb_fail("the host did not send its last job within 2 ms of the second relock");
         for (int word = RESET_SWEEP_FIRST; word <= RESET_SWEEP_LAST; word += RESET_SWEEP_STEP) begin
           chain_receive_reset(AT_LINK_UP, 1000000, "after link up, starting a training", taken);
           if (word == RESET_SWEEP_FIRST && taken >= 0) tb_fault_open(FAULT_RESET_RECEIVE, taken);

@@ -45,7 +45,9 @@ progress, trains again and waits as at power-up. It then resumes with the first 
 window as at a row start, its samples and the jobs it had not issued. The packet sequence number restarts at 0 after each training.
 A record that arrives while the host trains changes nothing, unless `HostLink::retrain_restarts` is set. The host
 then trains for 2,048 words again, counted from the next 16-word boundary of its sequence, as the interface asks of a
-host that retrains on every status record.
+host that retrains on every status record. The host resumes only once it has seen both link up and the first credit
+record of a new epoch. With `HostLink::resume_before_link_up` set, it resumes on that credit record alone, which is
+the signal that the interface names.
 
 A scenario can send the pictures of other cases after its case's own, each at its own size, with the same window rows
 and parameter sets. The host sends a picture start before each picture, and numbers each later case's jobs on from
@@ -115,6 +117,13 @@ Scenarios drive the sequence numbers and replays through these members of `HostL
 | `Bench::register_checks` | Register reads that the scenario timed against a record |
 | `Bench::cut_first`, `Bench::cut_jobs` | Position of the first job, and the job count, of the job packet that `reset_receive_cut_jobs` aims its receive reset at (-1, 0) |
 | `Bench::cut_seen` | The reset cut that packet after some of its jobs were pushed, and before any commit (false) |
+| `HostLink::resume_before_link_up` | Resume on the first credit record of a new epoch (1 or later) after training, whether or not link up has arrived (false) |
+| `HostLink::corrupt_next_jobs` | Flip one bit in bits 31:0 of the CRC word of the next jobs packet, once, with or without a result (false) |
+| `HostLink::stage()` | Where the host stands in a relock: training, before link up, draining (link up seen, no new epoch), resuming or running |
+| `HostLink::training_words()`, `HostLink::words_since_marker()` | Words sent in the current training, or since the first marker after it (-1 outside) |
+| `HostLink::training_starts`, `HostLink::training_ends`, `HostLink::training_at(time)` | First word of every training, from power-up, the last word of each, and whether the host trained at a time |
+| `Bench::timed_resets` | Every receive reset of `reset_receive_in_training`, with the moment aimed at, the host's stage and the time of the last SCLK edge of its write |
+| `Bench::relock_after(time)` | Time of the first link up record after the first status record that asks for a retrain after a time, or -1 |
 
 | Setting | Value |
 |---|---|
@@ -178,6 +187,7 @@ Scenarios drive the sequence numbers and replays through these members of `HostL
 | `reset_receive_training` | With the forwarded clock running, DOMAIN_RESET bit 0 is written in mid-stream every 400 us from the power-up release, 8 times. The host retrains 100 ns plus 0 to 7 link words after the write has ended, one word more at each reset, before the word side leaves its reset. At the start of that wait, with the receive domain in reset, the lanes are delayed as in `reset_board_training` | After every reset link up on the host's first training, no cause-2 record up to the next reset and no rise of FRAMING_LOSSES. At the end FRAMING_LOSSES and RELOCKS 0, and every job returned once, searched as the model gives it or flagged |
 | `reset_receive_close` | As `reset_receive_training`, with 16 receive resets 200 us apart from 400 us on. A reset whose slot has passed is taken 10 us after the relock before it | As `reset_receive_training` |
 | `reset_receive_cut_jobs` | With the forwarded clock running, once the first credit epoch has begun, a write of DOMAIN_RESET bit 0 is shifted up to its last bit and held there. Its last SCLK edge comes as core control pushes the fourth job of the first job packet of at least 32 jobs. The host sends on until the status record, relocks and resumes with more job packets. The group credits are checked | Core control takes some but not all of the packet's jobs and commits nothing before the new epoch, or the run fails at the relock. Every job from the cut packet on that was sent before the resume returns once, `LINK_LOSS` with zero vectors. Every job is returned once and every CTU freed after its results |
+| `reset_receive_in_training` | With the forwarded clock running, each DOMAIN_RESET bit 0 write is held on its last bit and taken at a moment of the host's relock. A CRC error in the job packet behind the first CTU's 128 by 128 job starts a relock, which takes a reset at word 256 of the training, one 1 us after link up while the board drains, one 1 us after the next link up and one at word 1,792 of the training that follows. A reset in mid-traffic then starts a relock with a reset at word 2,000 of the training and one 2,048 words after the next training's first marker. Once every job is sent, 16 relocks take a reset at training words 1,502 to 1,517, and 17 more take one 16 to 0 words before the second marker. The host resumes on a new epoch's first credit alone, and the group credits are checked | A cause-5 record after every reset, and link up after that record within 100 us of every reset that no later one overtakes, with two markers sent since the reset. The limit is the reset's 52 control cycles (1.04 us), under 1 us for its record, one repeat interval (54.6 us) when the record reaches the host while it trains, 2,048 words of training (13.7 us), one marker interval (27.3 us) and under 1 us for the link up record, 98.6 us in all. Every job returned once, as the model gives it or `LINK_LOSS`, no CTU freed before its results, CRC_ERRORS 1, FRAMING_LOSSES 0 and RELOCKS at most 1 |
 | `resume_without_picture_narrow` | `picture_switch_ra_128`, one CTU, then `picture_switch_ld`, 256 by 128, whose picture start goes out with one bit of its CRC word flipped, then `picture_switch_ra`. The host retrains and resumes with the low-delay picture's first CTU without its picture start, then its second CTU, then the last picture with its own start. The group credits are checked | A cause-3 status record, the low-delay picture's jobs `LINK_LOSS`, every job of the last picture as the model gives it, and the group credits |
 | `resume_without_picture_wide` | As `resume_without_picture_narrow`, with the three-CTU `picture_switch_ra_384` first | As `resume_without_picture_narrow` |
 | `resume_without_picture_long` | As `resume_without_picture_narrow`, with `picture_switch_ra_640`, two rows of five CTUs, first and twice more after the low-delay picture, all in the epoch of the resume. The stream time is printed | As `resume_without_picture_narrow`, for both later pictures |
@@ -203,6 +213,17 @@ while the core drains the old epoch.
 (`push_valid`, `push_ready`, `push_job` and `commit`) through hierarchical references, and the host model gives the
 job packet of each pushed job. Core control takes four more jobs after the last SCLK edge before the reset closes the
 receive queue, so eight of the packet's jobs are taken at seeds 1 to 6 at both sample widths (commit 6f922d5).
+`reset_receive_in_training` shifts each DOMAIN_RESET write up to its last bit ahead of its moment, because a whole
+write takes 5.6 us, and clocks the last bit in once the host reaches the moment. The board sends a receive reset's
+cause-5 record when the word side has left its reset, about 1.4 us after the write, so the record of a reset late in
+the training reaches the host while it still trains and draws no training. The link then comes up only after the
+repeated record. A link up record can also follow a reset by about 0.5 us for framing found before it, because an
+event raised before the close is still reported, and such a record ends no relock. The documents do not say whether
+the relock after the CRC error counts in RELOCKS once a receive reset has interrupted it, so RELOCKS is held to at
+most 1. At seeds 1 to 6 at both widths (commit 03dca8f) the lanes still align after a reset at training word 1,506
+and not after one from word 1,513 on. In the first relock the board starts a new epoch about 520 us into the run,
+while its receiver is down after the resets 1 us after link up and late in the training, and the host resumes about
+40 us before the repeated cause-5 record sends it back to training.
 `reset_board_power_up` runs with `+verilator+rand+reset+1` and stops at the third error instead of the first,
 because two of the design's own simulation checks fire on the all-ones state before its resets take hold. Random
 initial values (`+verilator+rand+reset+2`) are not used, because the design's checks of duplicated registers that
