@@ -317,6 +317,8 @@ int64_t Bench::relock_after(int64_t time) const {
   return -1;
 }
 
+static void count_results(const Bench& b, size_t first, size_t end, int& exact, int& flagged, int& other);
+
 // The link comes up within the limit of every receive reset that no later one overtook, and only on two markers
 // sent after the reset, because the reset loses the lane alignment and the framing.
 void Bench::report_timed_resets(int64_t now) {
@@ -324,6 +326,14 @@ void Bench::report_timed_resets(int64_t now) {
     fail("no receive reset was taken against the host's relock");
     return;
   }
+
+  // no core reset is taken, so no result may carry CORE_RESET
+  int exact = 0, flagged = 0, other = 0, core_reset = 0;
+  count_results(*this, 0, jobs.size(), exact, flagged, other);
+  for (const JobState& job : jobs)
+    if (!job.results.empty() && (job.results.front().u8(4) & 0x04)) core_reset++;
+  note("%d jobs as the model gives them, %d flagged, %d searched otherwise", exact, flagged, other);
+  if (core_reset > 0) fail("%d results flagged CORE_RESET with no core reset", core_reset);
   for (size_t k = 0; k < timed_resets.size(); k++) {
     const TimedReset& reset = timed_resets[k];
     bool last = k + 1 == timed_resets.size();

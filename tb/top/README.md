@@ -187,7 +187,7 @@ Scenarios drive the sequence numbers and replays through these members of `HostL
 | `reset_receive_training` | With the forwarded clock running, DOMAIN_RESET bit 0 is written in mid-stream every 400 us from the power-up release, 8 times. The host retrains 100 ns plus 0 to 7 link words after the write has ended, one word more at each reset, before the word side leaves its reset. At the start of that wait, with the receive domain in reset, the lanes are delayed as in `reset_board_training` | After every reset link up on the host's first training, no cause-2 record up to the next reset and no rise of FRAMING_LOSSES. At the end FRAMING_LOSSES and RELOCKS 0, and every job returned once, searched as the model gives it or flagged |
 | `reset_receive_close` | As `reset_receive_training`, with 16 receive resets 200 us apart from 400 us on. A reset whose slot has passed is taken 10 us after the relock before it | As `reset_receive_training` |
 | `reset_receive_cut_jobs` | With the forwarded clock running, once the first credit epoch has begun, a write of DOMAIN_RESET bit 0 is shifted up to its last bit and held there. Its last SCLK edge comes as core control pushes the fourth job of the first job packet of at least 32 jobs. The host sends on until the status record, relocks and resumes with more job packets. The group credits are checked | Core control takes some but not all of the packet's jobs and commits nothing before the new epoch, or the run fails at the relock. Every job from the cut packet on that was sent before the resume returns once, `LINK_LOSS` with zero vectors. Every job is returned once and every CTU freed after its results |
-| `reset_receive_in_training` | With the forwarded clock running, each DOMAIN_RESET bit 0 write is held on its last bit and taken at a moment of the host's relock. A CRC error in the job packet behind the first CTU's 128 by 128 job starts a relock, which takes a reset at word 256 of the training, one 1 us after link up while the board drains, one 1 us after the next link up and one at word 1,792 of the training that follows. A reset in mid-traffic then starts a relock with a reset at word 2,000 of the training and one 2,048 words after the next training's first marker. Once every job is sent, 16 relocks take a reset at training words 1,502 to 1,517, and 17 more take one 16 to 0 words before the second marker. The host resumes on a new epoch's first credit alone, and the group credits are checked | A cause-5 record after every reset, and link up after that record within 100 us of every reset that no later one overtakes, with two markers sent since the reset. The limit is the reset's 52 control cycles (1.04 us), under 1 us for its record, one repeat interval (54.6 us) when the record reaches the host while it trains, 2,048 words of training (13.7 us), one marker interval (27.3 us) and under 1 us for the link up record, 98.6 us in all. Every job returned once, as the model gives it or `LINK_LOSS`, no CTU freed before its results, CRC_ERRORS 1, FRAMING_LOSSES 0 and RELOCKS at most 1 |
+| `reset_receive_in_training` | With the forwarded clock running, each DOMAIN_RESET bit 0 write is held on its last bit and taken at a moment of the host's relock. A CRC error in the job packet behind the first CTU's 128 by 128 job starts a relock, which takes a reset at word 256 of the training, one 1 us after link up while the board drains, one 1 us after the next link up and one at word 1,792 of the training that follows. A reset in mid-traffic then starts a relock with a reset at word 2,000 of the training and one 2,048 words after the next training's first marker. Once every job is sent, 16 relocks take a reset at training words 1,502 to 1,517, and 17 more take one 16 to 0 words before the second marker. The host resumes on a new epoch's first credit alone, and the group credits are checked | A cause-5 record after every reset, and link up after that record within 100 us of every reset that no later one overtakes, with two markers sent since the reset. The limit is the reset's 52 control cycles (1.04 us), under 1 us for its record, one repeat interval (54.6 us) when the record reaches the host while it trains, 2,048 words of training (13.7 us), one marker interval (27.3 us) and under 1 us for the link up record, 98.6 us in all. Every job returned once, as the model gives it or `LINK_LOSS` and never `CORE_RESET`, no CTU freed before its results, CRC_ERRORS 1, FRAMING_LOSSES 0 and RELOCKS at most 1 |
 | `resume_without_picture_narrow` | `picture_switch_ra_128`, one CTU, then `picture_switch_ld`, 256 by 128, whose picture start goes out with one bit of its CRC word flipped, then `picture_switch_ra`. The host retrains and resumes with the low-delay picture's first CTU without its picture start, then its second CTU, then the last picture with its own start. The group credits are checked | A cause-3 status record, the low-delay picture's jobs `LINK_LOSS`, every job of the last picture as the model gives it, and the group credits |
 | `resume_without_picture_wide` | As `resume_without_picture_narrow`, with the three-CTU `picture_switch_ra_384` first | As `resume_without_picture_narrow` |
 | `resume_without_picture_long` | As `resume_without_picture_narrow`, with `picture_switch_ra_640`, two rows of five CTUs, first and twice more after the low-delay picture, all in the epoch of the resume. The stream time is printed | As `resume_without_picture_narrow`, for both later pictures |
