@@ -13,6 +13,7 @@ scenarios+=" reset_receive_training reset_receive_close"
 scenarios+=" resume_without_picture_narrow resume_without_picture_wide resume_without_picture_long picture_switch_long"
 scenarios+=" reset_receive_cut_jobs"
 scenarios+=" reset_receive_cut_ctu reset_receive_cut_group"
+scenarios+=" reset_receive_in_training"
 results=$root/build/tb/top/regression-$variant
 rm -rf "$results"
 mkdir -p "$results"
