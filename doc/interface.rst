@@ -116,8 +116,9 @@ nibble ``E`` is found. Lanes are deskewed so that ``E`` arrives on all 12 lanes
 in the same link word. The receiver tolerates up to three link words of skew
 between lanes. The host trains after power-up and whenever the board asks for
 it with a link status record, for at least 2,048 link words. It then sends an
-alignment marker, and after it only markers and idle words until the first
-credit record of a new epoch arrives, at power-up (epoch 1) as after a loss.
+alignment marker, and after it only markers and idle words until the link
+up record and a credit record of a new epoch have arrived, at power-up
+(epoch 1) as after a loss.
 
 Alignment markers
 ~~~~~~~~~~~~~~~~~
@@ -333,8 +334,20 @@ It repeats the record with cause 5 (retrain request) every 8,192 transmit word
 clocks until link up, except while your training holds its lanes aligned, so a
 lost status record is repaired. The host retrains on any status record other
 than causes 4 and 7. A status record that arrives while you train needs no new
-training. Once the link status record of cause 4 has arrived, you can also
-send replay requests while you wait for the new epoch. The new epoch's totals
+training, but when it arrives near the end of the training the lanes can fail
+to align before the training ends, and the link then comes up only after you
+train again on the repeated record. In the top-level testbench this happened
+for receive resets taken in the last 540 link words of a 2,048-word training.
+Once the link status record of cause 4 has arrived, you can also
+send replay requests while you wait for the new epoch. Resume once you have
+both the cause 4 record of your latest training and a credit record of an
+epoch other than the one current when that training began, in either order.
+The board drains the old epoch without reading the link, so a loss during
+the drain does not hold the new epoch back, and that epoch's first credit
+record can arrive while the link is down again. The same relock can then
+start a second epoch after the one you resumed on, with no status record
+in between. Its totals count everything that you sent since the resume,
+because the board reads none of it before the second epoch starts. The new epoch's totals
 start at zero, its first row's group ``G`` of each list goes to slot
 ``G mod 18``, and the host sends the picture start of the
 next CTU's picture again, then the groups and the CTU that the next CTU
