@@ -17,7 +17,7 @@ review of the 8-bit window store layout (56 block RAMs, 18-bit reads and
 an edge bank per row bank), which read only the requirements, the plan and
 the specification's window store section. Rows L1 to L12 are faults of
 the link's loss, relock and reset handling, each shown by a case run on the
-RTL of abf5f10, and rows L13 to L15 are ones shown on 9956101. The reset order that
+RTL of abf5f10, and rows L13 to L15 are ones shown on 9956101 and L16 one shown on 2676333. The reset order that
 mends L1 to L4 changes the reset plan and has had no separate review. Rows that concern the exact
 evaluation stay, marked as superseded. A row stays after its fix,
 together with the test or run that shows the fix works.
@@ -697,3 +697,18 @@ together with the test or run that shows the fix works.
        at seeds 1 to 6 at both widths, ``reset_receive_close``, failing
        at seeds 2, 4, 6 and 7 on b3b5571, and core_rx's simulation checks
        of the tentative jobs (``runs/receive-reset-cut-packet.md``)
+   * - L16
+     - A loss while core control drains the old epoch after a relock's link
+       up does not hold the new epoch back, because no link event is read
+       during the drain. The new epoch's first credit record can arrive
+       while the link is down again, or after the link up record of the
+       next training, which then starts a second epoch after the host has
+       resumed.
+     - medium
+     - None in the RTL. Every job still returns once. The interface asks
+       the host to resume on the link up record of its latest training and
+       a new epoch's credit record, in either order, and says that a
+       second epoch can follow with totals that count everything sent
+       since the resume.
+     - Top-level scenario ``reset_receive_in_training``, whose host
+       resumes on the credit alone (``runs/receive-reset-in-training.md``)

@@ -47,13 +47,13 @@ missed, unchecked or not built, with the reason in the known issues.
 | Requirement | State | Evidence |
 |---|---|---|
 | Search algorithm, bit-exact against the model | met in simulation | Core bench with the RTL groups: every result of 25 runs (17 cases, 7 fault scenarios and a stream of two pictures of different widths) matches at 10-bit and at 8-bit samples on 4ed97d7 (runs/rate-128-cus.md, section Review of the early release); the twelve full-length 1080p streams (122,142 jobs) match at both widths on 54b26a7 (runs/rate-current-tree.md) |
-| Top-level testbench against the model, with skew, drift, stalls, errors and resets | met except the listed latency miss | 31 of 33 runs pass at the full link rate, at 10-bit samples on 79b31ca (runs/link-directed-cases.md) and at the synthesized 8 bits on 81d16c2 (runs/top-regression-5.md); `window_edges` and `window_edges_224` match the model and miss only the 500 µs limit. With the two cases of runs/window-review-cases.md and the scenario `clock_stop_held`, 34 of 36 pass on dc8027e at 10 and at 8 bits, and the two that fail are the latency misses (runs/clock-stop-cut-packet.md). With the receive queue's registered read (8b0eee2) the same 34 of 36 pass at both widths and the seven link-loss scenarios pass at seeds 1 to 10 (runs/receive-queue-read.md); CI passes the 10-bit regression on 250ca6a and 987af70 with 35 of 37 runs, `edge_clamp_release` added, and the same two latency misses (runs/ci-10.md); with the scenarios of resets while the forwarded clock is away, the relock faults, the picture start after a relock, the group order, the interrupt, the held credit violation and the receiver's halt, 50 of 52 runs pass on 5f2d952 at 10 bits in CI and at 8 bits, the two failures being the latency misses at 640.9 and 743.8 µs (runs/ci-13.md); with the board resets of a host that trains from the release, the resumes without the picture start and their reference stream, 60 of 62 runs pass on bd0400e and 4b28229 in CI and on 4b28229 at 8 bits, with the same two misses, and with the receive reset training scenarios 61 of 64 on b3b5571 in CI, the third failure being the then listed miss `reset_receive_close` (runs/ci-14.md); with the close of a packet cut by a receive reset and `reset_receive_cut_jobs`, 63 of 65 on 65b55dc at 10 and at 8 bits and in CI on 2676333 (runs/ci-15.md), and with `reset_receive_cut_ctu` and `reset_receive_cut_group` 65 of 67 on 508e3ef at 10 and at 8 bits, with the two latency misses (runs/receive-reset-cut-packet.md) |
+| Top-level testbench against the model, with skew, drift, stalls, errors and resets | met except the listed latency miss | 31 of 33 runs pass at the full link rate, at 10-bit samples on 79b31ca (runs/link-directed-cases.md) and at the synthesized 8 bits on 81d16c2 (runs/top-regression-5.md); `window_edges` and `window_edges_224` match the model and miss only the 500 µs limit. With the two cases of runs/window-review-cases.md and the scenario `clock_stop_held`, 34 of 36 pass on dc8027e at 10 and at 8 bits, and the two that fail are the latency misses (runs/clock-stop-cut-packet.md). With the receive queue's registered read (8b0eee2) the same 34 of 36 pass at both widths and the seven link-loss scenarios pass at seeds 1 to 10 (runs/receive-queue-read.md); CI passes the 10-bit regression on 250ca6a and 987af70 with 35 of 37 runs, `edge_clamp_release` added, and the same two latency misses (runs/ci-10.md); with the scenarios of resets while the forwarded clock is away, the relock faults, the picture start after a relock, the group order, the interrupt, the held credit violation and the receiver's halt, 50 of 52 runs pass on 5f2d952 at 10 bits in CI and at 8 bits, the two failures being the latency misses at 640.9 and 743.8 µs (runs/ci-13.md); with the board resets of a host that trains from the release, the resumes without the picture start and their reference stream, 60 of 62 runs pass on bd0400e and 4b28229 in CI and on 4b28229 at 8 bits, with the same two misses, and with the receive reset training scenarios 61 of 64 on b3b5571 in CI, the third failure being the then listed miss `reset_receive_close` (runs/ci-14.md); with the close of a packet cut by a receive reset and `reset_receive_cut_jobs`, 63 of 65 on 65b55dc at 10 and at 8 bits and in CI on 2676333 (runs/ci-15.md), with `reset_receive_cut_ctu` and `reset_receive_cut_group` 65 of 67 on 508e3ef at 10 and at 8 bits (runs/receive-reset-cut-packet.md), and with `reset_receive_in_training` 66 of 68 on b0f4ec6 at both widths, with the two latency misses (runs/receive-reset-in-training.md) |
 | Random access at 1080p60 | met at core level, except 128 by 128 CUs under a fast pan | 54b26a7 and 250ca6a at 8-bit samples: 1.63 M to 1.82 M cycles per picture against 2.0 M for 16 by 16, 64 by 4, 4 by 64, 32 by 8, 8 by 8, 16 by 8 and mixed CUs, and 1.97 M (98.4%) for 128 by 128 CUs, from 2.08 M before the early credits; the 10-bit figures are within 1.3% of these (runs/rate-current-tree.md, runs/rate-128-cus.md). The 128 by 128 figure holds for vectors near the CU. Under a pan that puts list 0 at the window's left limit, 128 by 128 CUs take 2.14 M (107.1%) on 76cefde, and under half that pan 2.08 M (runs/rate-128-left.md, known issue 3) |
 | Low delay at 1080p30 | met at core level | 54b26a7 and 250ca6a at 8-bit samples: 2.77 M to 2.78 M cycles per picture against 4.0 M for 16 by 16, 64 by 4 and mixed CUs, 2.78 M to 2.80 M at 10 bits (runs/rate-current-tree.md) |
 | Results within 500 µs of a CTU's last job | met for the required streams | At most 385.7 µs over the twelve full-length streams at 8-bit samples and 396.6 µs at 10 bits on 54b26a7 and 250ca6a (runs/rate-current-tree.md); two stress cases miss it at the top level |
 | Flag, relock and resume within 2 ms after a link loss | met in simulation, derived at full load | Top-level scenarios `clock_stop`, `clock_stop_jobs`, `clock_stop_held`, `lost_jobs`, `crc_group`, `lost_status` and `clock_loss_held` pass at every seed from 1 to 40 on dc8027e, 280 runs, and in the 160 runs that stop the clock the new credit epoch follows within 86.1 µs of its return (runs/clock-stop-cut-packet.md); `clock_loss_held` flags its 64 lost jobs within 23 µs with the clock still stopped; relock derived at 588 µs at full load with the early credits (specification, Relock time; runs/rate-128-cus.md). With a host that trains again on every status record, `relock_crc_error`, `relock_marker_error` and `relock_retrain_request` leave the link down on abf5f10 and relock within 2 ms on 5f2d952, link up following 41.3 µs after a CRC error, 82.7 µs after a marker error and 47.2 µs after a retrain request at seeds 1 and 2 (runs/relock-link-faults.md, runs/relock-control-halt.md) |
 | Jobs flagged, never dropped, results recovered on the return link | met in simulation | In the seven link-loss scenarios at seeds 1 to 40, every job comes back searched or `LINK_LOSS`, the jobs of a packet that the receiver finishes from its input stages after the clock returns included (`clock_stop_held` at every seed, `clock_stop_jobs` at seed 22, runs/clock-stop-cut-packet.md). Results are numbered and kept in a 256-entry replay buffer; scenarios `result_replay`, `replay_late`, `replay_draining`, `credit_violation`, `reset_transmit_end` and `reset_transmit_burst` pass (runs/link-replay.md, runs/link-scenarios.md, runs/result-backpressure.md, runs/link-directed-cases.md); a request for the oldest held result in the cycles in which a new result takes its slot is refused or honoured as the interface states, shown by a board bench sweep that fails 36 checks on the earlier RTL (runs/replay-overwrite.md). A CTU sent in a new epoch before that epoch's picture start has its jobs flagged `LINK_LOSS` rather than searched with an earlier picture's mode (`picture_start_missed`, runs/picture-start-epoch.md), and frees the groups sent before it by count, so that the credit totals stay true after a narrower or a wider picture (core bench, runs/picture-start-credits.md) |
-| Each domain reset alone, with an access in the first cycle after | met in simulation | Board bench and top-level scenarios `reset_receive`, `reset_transmit`, `reset_core`, `reset_transmit_end`, `reset_transmit_burst`. On 33d598e the first three and `reset_transmit_burst` pass at seeds 1 to 5 and `reset_transmit_end` at seeds 1 to 20, after a fix of the testbench's aim (runs/reset-transmit-end.md). With the forwarded clock away, `reset_receive_clock_away`, `reset_board_clock_stopped`, `clock_watch_reset`, `clock_watch_board` and `reset_board_power_up` fail on abf5f10 and pass at seeds 1 and 2 on 7c18eaf (the last on 95f41a5), which holds the receive word domain's far sides until it has left reset and asserts the transmit and core resets on their own clocks (runs/receive-reset-order.md). `reset_board_training`, 16 board resets with the forwarded clock running and a host that trains from the release, loses the framing at 12 of them on 9956101 and at none on 4cee78d, which keeps the lanes in search until the receive gearing has restarted, at seeds 1 to 3 at both widths (runs/reset-training-phases.md). `reset_receive_training`, 8 receive resets of the same kind, loses the framing at 6 of them on 9956101 and at none on dddffe8 (runs/receive-reset-training.md). `reset_receive_cut_jobs`, a receive reset inside a job packet after core control has taken some of its jobs, returns 8 jobs twice on 6a9e12b at seeds 1 to 6 at both widths and passes at seeds 1 to 12 on 65b55dc, and `reset_receive_close`, 16 receive resets 200 µs apart, passes at seeds 1 to 12 on 47c5003, where it had returned jobs twice at seeds 2, 4, 6 and 7. `reset_receive_cut_ctu` and `reset_receive_cut_group`, the same inside a CTU samples or column group packet, pass at seeds 1 to 6 at both widths on 508e3ef's testbench (runs/receive-reset-cut-packet.md) |
+| Each domain reset alone, with an access in the first cycle after | met in simulation | Board bench and top-level scenarios `reset_receive`, `reset_transmit`, `reset_core`, `reset_transmit_end`, `reset_transmit_burst`. On 33d598e the first three and `reset_transmit_burst` pass at seeds 1 to 5 and `reset_transmit_end` at seeds 1 to 20, after a fix of the testbench's aim (runs/reset-transmit-end.md). With the forwarded clock away, `reset_receive_clock_away`, `reset_board_clock_stopped`, `clock_watch_reset`, `clock_watch_board` and `reset_board_power_up` fail on abf5f10 and pass at seeds 1 and 2 on 7c18eaf (the last on 95f41a5), which holds the receive word domain's far sides until it has left reset and asserts the transmit and core resets on their own clocks (runs/receive-reset-order.md). `reset_board_training`, 16 board resets with the forwarded clock running and a host that trains from the release, loses the framing at 12 of them on 9956101 and at none on 4cee78d, which keeps the lanes in search until the receive gearing has restarted, at seeds 1 to 3 at both widths (runs/reset-training-phases.md). `reset_receive_training`, 8 receive resets of the same kind, loses the framing at 6 of them on 9956101 and at none on dddffe8 (runs/receive-reset-training.md). `reset_receive_cut_jobs`, a receive reset inside a job packet after core control has taken some of its jobs, returns 8 jobs twice on 6a9e12b at seeds 1 to 6 at both widths and passes at seeds 1 to 12 on 65b55dc, and `reset_receive_close`, 16 receive resets 200 µs apart, passes at seeds 1 to 12 on 47c5003, where it had returned jobs twice at seeds 2, 4, 6 and 7. `reset_receive_cut_ctu` and `reset_receive_cut_group`, the same inside a CTU samples or column group packet, pass at seeds 1 to 6 at both widths on 508e3ef's testbench (runs/receive-reset-cut-packet.md). `reset_receive_in_training`, 73 receive resets at moments of the host's relock, passes at seeds 1 to 6 at both widths, with link up within 100 µs of every reset (runs/receive-reset-in-training.md) |
 | 50,700 LUTs | open | 61,284 LUTs at 8-bit samples on 2676333 (runs/ci-15.md), 61,342 on 4b28229 and 61,182 on bd0400e (runs/ci-14.md), 61,262 on 5f2d952 and 61,158 on f6a9130 (runs/ci-13.md), 61,110 on be4cf63 (runs/ci-12.md), 61,010 on 1e64216 and 61,460 on f204768 (runs/ci-11.md), 61,424 on 987af70 and 61,338 on 250ca6a (runs/ci-10.md), 60,231 on 09985f7 (runs/ci-9.md), 59,157 on d9a48ba (runs/fit-cut-cells.md), and 69,916 at 10 bits on 96bc4c0, whose RTL is d9a48ba's (runs/synth-10bit-current.md) |
 | Fit on the LFE5U-85F, every clock met | open | The 8-bit netlist of 2676333 packs to 63,340 logic cells (75.7%), 63,949 flip-flops (76.5%), 195 of 208 block RAMs and 150 of 156 multipliers (runs/ci-15.md), that of 4b28229 to 63,397 logic cells, and that of bd0400e to 63,237 logic cells (runs/ci-14.md); that of 5f2d952 to 63,317 logic cells (runs/ci-13.md), that of be4cf63 packs to 63,164 logic cells (75.5%), 63,926 flip-flops (76.4%), 195 of 208 block RAMs and 150 of 156 multipliers (runs/ci-12.md), that of 1e64216 to 63,064 logic cells (runs/ci-11.md). The whole design places in 10 to 53 minutes but has not routed after six approaches: cell cuts from 90.6% to 73.2%, placer and router settings, compact window store plans, the largest reset nets on global networks, mapping without wide LUTs, and core control's multipliers placed beside core control, which cut the placed wire by 5.2%. The best run, bot2-s1 on d9a48ba, still had 103,803 of 316,999 arcs left after 254 minutes of router1 (runs/pnr-full-7.md to runs/pnr-full-11.md). On 1e64216 the heap placer needs nextpnr's limit of tries per cell lifted, which the flow now does, and then places with 841,691 tiles of wire against 926,197 for the static placer; router1 had 173,511 of 327,286 arcs left after 60 minutes on the heap placement and 189,512 on the static one, and neither run finished (runs/pnr-full-12.md). The placed design asks for 1.44 to 1.52 times the wire of the last design that routed, while each group alone routes within 15 minutes in its half of the die, even at the whole design's cell density (runs/pnr-full-11.md). Placement estimates on 1e64216 with the committed floorplan are 62.5 MHz (heap) and 80.1 MHz (static) for the 120 MHz core clock, 107.7 and 102.0 MHz (heap) and 132.4 and 117.9 MHz (static) for the 150 MHz receive and transmit word clocks and 69.3 and 69.5 MHz for the 50 MHz control clock (runs/pnr-full-12.md). Without the step result queues (8a4d63e) the 8-bit design packs to 63,077 logic cells (75.4%), 63,857 flip-flops and 195 of 208 block RAMs (runs/ooc-group-160-5.md). Out of context at 160 MHz, a third above the core clock, after the group's fifth timing round (8a4d63e; a sixth was not merged, runs/ooc-group-160-6.md), group 1 routes at 180.1, 165.8 and 154.8 MHz on seeds 1 to 3 and group 0 at 160.4, 170.0 and 172.0 MHz; after the fourth (1aa4c97), group 1 routed at 172.1, 157.2 and 171.9 MHz and group 0 at 170.5 and 166.4 MHz on seeds 1 and 2, with seed 3 not routed in the time; after the third (79e95ff), group 1 routed at 170.7, 154.9 and 154.1 MHz and group 0 at 146.3, 149.2 and 164.9 MHz (runs/ooc-group-160-5.md, runs/ooc-group-160-4.md, runs/ooc-group-160-3.md); every core control unit meets 160 MHz on three seeds with router1, core_rx of 4ed97d7 at 165.2 to 169.1 MHz and of 47c5003 at 170.1 to 177.9 MHz (runs/ooc-core-control-3.md, runs/rate-128-cus.md, runs/receive-reset-cut-packet.md). Against 200 MHz, a third above their 150 MHz clocks, the receiver's word clock part routed at 205.6 to 233.6 MHz (runs/receive-word-clock-200.md) and at 200.8 to 210.6 MHz on seeds 1 to 3 of 8bec2a3, after the link mends (runs/relock-control-halt.md), routed at 199.8 (a miss), 219.7 and 212.9 MHz on seeds 1 to 3 of 21be682 with the gearing wait (runs/gearing-restart-alignment.md), and routes at 203.3 to 228.6 MHz on seeds 1 to 6 after the parser's CRC compare was folded into one compare, all six meeting it, where bd0400e meets it on three (runs/receive-crc-compare-timing.md), and the transmitter's at 211.3 to 234.3 MHz on seeds 1 to 6 of 6e3e9a5, all six meeting it (runs/transmit-word-clock-200-3.md). The last routed whole design was the half-rate core (runs/pnr-full-3.md) |
 | Hold | open | Not analysed by nextpnr-ecp5, and no routed design |
@@ -423,8 +423,17 @@ checks; an entry that starts to pass there fails CI until it is removed.
     search pulse a cycle later, which rests on an argument and no check.
     `reset_board_training` reaches the fault only through the lane delays
     that it sets and a steady host clock, so its seeds differ only in word
-    skew and traffic, and no scenario takes a receive reset while the host
-    trains (runs/reset-training-phases.md). No run reaches a CTU taken
+    skew and traffic (runs/reset-training-phases.md).
+    `reset_receive_in_training` takes receive resets at moments of the
+    host's relock, but no board or core reset is taken at those moments.
+    Core control reads no link event while it drains after a link up, so
+    a loss during the drain does not hold the new epoch back. That epoch's
+    first credit record can then arrive while the link is down again, and
+    a host that resumes on it alone loses what it sends until the repeated
+    status record; the interface therefore asks for the link up record as
+    well. When the stale epoch's first credit follows the next link up
+    record, the relock starts a second epoch after the host has resumed,
+    which the interface describes (runs/receive-reset-in-training.md). No run reaches a CTU taken
     before the epoch's picture start that is still held when the groups
     sent after it are counted at the picture start, and none sends the
     lists different numbers of groups, whose surplus stays held until the
