@@ -10,6 +10,7 @@ env -i PATH=$PATH HOME=/tmp/ci-home15 CI=true bash .ci/run
 | Commit | Result | Time | Change |
 |---|---|---|---|
 | 2676333 | passed | 557 s | core control closes a packet left open at a link event (47c5003), the scenario `reset_receive_cut_jobs`, the listed miss `receive-reset-close` removed, and the credit record pauses in the interface |
+| 4f9ccc9 | passed | 651 s | the scenarios `reset_receive_cut_ctu`, `reset_receive_cut_group` and `reset_receive_in_training`, the testbench objects rebuilt on a header change, and the interface's resume rule; the RTL is that of 2676333 |
 
 ## Tree of 2676333
 
@@ -52,6 +53,20 @@ simulation with the counters and record totals of the 8-bit RTL run at seed 1 on
 ```
 [tb] counters: jobs 245, results 309, flagged 64, CRC errors 0, framing 0, clock 0, relocks 0, port busy 50374, core cycles 426667
 [tb] 309 results (64 flagged), 33 status records, 578 credit records, 920 records, 537774 link words, 3585.2 us
+```
+
+## Tree of 4f9ccc9
+
+The synthesis figures and the crossing check equal those of 2676333, as the RTL is the same. The top-level
+regression passes 66 of 68 runs, the two failures being the listed latency misses, and the five planted faults are
+caught:
+
+```
+LUTs incl. carry and RAM        61284  73.3%
+Info: 	        TRELLIS_COMB:   63340/  83640    75%
+cdc_check: 2231 crossing inputs in 93 groups
+66 passed, 2 failed
+ci: passed in 651 s
 ```
 
 ## Group smoke benches
