@@ -107,6 +107,15 @@ class HostLink {
   int64_t last_resume_time() const { return resume_time_; }
   int64_t last_training_end() const { return trained_time_; }
 
+  // every credit epoch seen, and how the host took it up
+  struct EpochSeen {
+    int epoch = 0;
+    int64_t first = -1;    // its first credit record
+    int64_t resumed = -1;  // the host resumed on it after a training
+    int64_t carried = -1;  // taken up while running, with the accounting since the resume
+  };
+  std::vector<EpochSeen> epochs_seen;
+
   // where the host stands in a relock, for resets timed against it
   enum class Stage { Training, BeforeLinkUp, Draining, Resuming, Running };
   Stage stage() const;
@@ -185,6 +194,7 @@ class HostLink {
   void finish_packet(int64_t now);
   void make_packet(int type, const std::vector<uint64_t>& payload);
   void resume(int64_t now, const Record& r);
+  void carry_epoch(const Record& r, int previous);
   void check_freed_ctus(uint16_t total, int64_t now);
   void check_slot_reuse(int list, int group, int64_t now);
   void check_group_credits(const uint16_t totals[2], uint16_t ctus, int64_t now);
@@ -217,6 +227,8 @@ class HostLink {
   int64_t waiting_since_ = 0;
   int64_t link_up_time_ = -1;
   int64_t resume_time_ = -1;
+  int statuses_since_resume_ = 0;
+  bool epoch_carried_ = false;
   int64_t trained_time_ = -1;
   int64_t status_wait_from_ = -1;
   int markers_since_training_ = 0;

@@ -407,6 +407,9 @@ void HostLink::resume(int64_t now, const Record& r) {
   mode_ = Mode::Running;
   resumes_++;
   resume_time_ = now;
+  statuses_since_resume_ = 0;
+  epoch_carried_ = false;
+  if (!epochs_seen.empty()) epochs_seen.back().resumed = now;
   slot_wait_[0] = slot_wait_[1] = ctu_wait_ = -1;
   sent_groups_[0] = freed_groups_[0] = uint16_t(r.u16(2));
   sent_groups_[1] = freed_groups_[1] = uint16_t(r.u16(4));
@@ -591,6 +594,7 @@ bool HostLink::training_at(int64_t time) const {
 
 void HostLink::on_status(const Record& r) {
   int cause = r.u8(2);
+  statuses_since_resume_++;
   if (cause == 4) {
     link_up_count_++;
     link_up_time_ = r.time;
@@ -886,11 +890,15 @@ void HostLink::on_credit(const Record& r) {
   // a new epoch after training is the signal to resume
   if (epoch != epoch_) {
     bench_.note("credit epoch %d follows %d at %.1f us", epoch, epoch_, double(r.time) / kMicrosecond);
+    int previous = epoch_;
     epoch_ = epoch;
+    EpochSeen seen;
+    seen.epoch = epoch;
+    seen.first = r.time;
+    epochs_seen.push_back(seen);
     if (mode_ == Mode::Waiting && epoch != reference_epoch_ && (epoch != 0 || !resume_before_link_up))
       new_epoch_seen_ = true;
-    if (mode_ == Mode::Running)
-      bench_.fail("credit epoch changed to %d without a retrain", epoch);
+    if (mode_ == Mode::Running) carry_epoch(r, previous);
   }
   // The interface names the new epoch's first credit record, and not link up, as the signal to resume.
   if (mode_ == Mode::Waiting && (link_up_seen_ || resume_before_link_up) && new_epoch_seen_) {
@@ -929,6 +937,40 @@ void HostLink::on_credit(const Record& r) {
   freed_groups_[1] = groups1;
   freed_ctus_ = ctus;
   received_jobs_ = jobs;
+}
+
+// A loss while the board drains the old epoch can leave a second epoch queued behind the one that the host resumed
+// on. The board then reads nothing that the host sent before that epoch starts, so the epoch is taken up as a
+// continuation of the resume: it must follow with no status record since the resume and totals within what was
+// sent since then. Every other epoch change while running fails.
+void HostLink::carry_epoch(const Record& r, int previous) {
+  uint16_t groups0 = uint16_t(r.u16(2)), groups1 = uint16_t(r.u16(4)), ctus = uint16_t(r.u16(6));
+  uint16_t jobs = uint16_t(r.u16(8));
+  int epoch = r.u8(10);
+  if (epoch_carried_ || statuses_since_resume_ > 0 || epoch != ((previous + 1) & 0xFF)) {
+    bench_.fail("credit epoch changed to %d without a retrain", epoch);
+    return;
+  }
+  if (int16_t(uint16_t(sent_groups_[0] - groups0)) < 0 || int16_t(uint16_t(sent_groups_[1] - groups1)) < 0 ||
+      int16_t(uint16_t(sent_ctus_ - ctus)) < 0 || int16_t(uint16_t(uint16_t(epoch_jobs_sent_) - jobs)) < 0) {
+    bench_.fail("credit epoch %d follows %d while running with no status record since the resume, but its first "
+                "totals %u %u %u and %u jobs pass the %u %u %u and %lld jobs sent since the resume", epoch, previous,
+                groups0, groups1, ctus, jobs, sent_groups_[0], sent_groups_[1], sent_ctus_,
+                (long long)epoch_jobs_sent_);
+    return;
+  }
+
+  // keep what was sent since the resume, and count the totals from zero
+  bench_.note("credit epoch %d follows %d at %.1f us while running, %.1f us after the resume with no status record "
+              "since: totals %u %u %u and %u jobs against %u %u %u and %lld jobs sent since the resume, epoch %d "
+              "last read %u %u %u and %u jobs", epoch, previous, double(r.time) / kMicrosecond,
+              double(r.time - resume_time_) / kMicrosecond, groups0, groups1, ctus, jobs, sent_groups_[0],
+              sent_groups_[1], sent_ctus_, (long long)epoch_jobs_sent_, previous, freed_groups_[0],
+              freed_groups_[1], freed_ctus_, received_jobs_);
+  epoch_carried_ = true;
+  epochs_seen.back().carried = r.time;
+  accounting_epoch_ = epoch;
+  freed_groups_[0] = freed_groups_[1] = freed_ctus_ = received_jobs_ = 0;
 }
 
 bool HostLink::in_last_job_packet() const {
