@@ -16,6 +16,7 @@ scenarios+=" resume_without_picture_narrow resume_without_picture_wide resume_wi
 scenarios+=" reset_receive_cut_jobs"
 scenarios+=" reset_receive_cut_ctu reset_receive_cut_group"
 scenarios+=" reset_receive_in_training"
+scenarios+=" relock_drain_loss"
 
 # The link scenarios run on cases that meet the 500 us limit, the credit violation and the overtake on the case whose
 # host waits for a ring slot, the replay while draining on a case whose large CU outlasts the relock, and the receive

@@ -14,6 +14,7 @@ scenarios+=" resume_without_picture_narrow resume_without_picture_wide resume_wi
 scenarios+=" reset_receive_cut_jobs"
 scenarios+=" reset_receive_cut_ctu reset_receive_cut_group"
 scenarios+=" reset_receive_in_training"
+scenarios+=" relock_drain_loss"
 results=$root/build/tb/top/regression-$variant
 rm -rf "$results"
 mkdir -p "$results"

@@ -169,6 +169,11 @@ int tb_init(const char* case_path, const char* test, int seed, const char* model
     host.count_epoch_jobs = true;
     host.check_credits = true;
     host.status_wait_limit = 100 * tb::kMicrosecond;
+  } else if (name == "relock_drain_loss") {
+    // The host keeps its default resume, on link up and a new epoch's first credit in either order.
+    host.count_epoch_jobs = true;
+    host.check_credits = true;
+    host.status_wait_limit = 100 * tb::kMicrosecond;
   } else if (name == "relock_crc_error" || name == "relock_marker_error" || name == "relock_retrain_request") {
     host.retrain_restarts = true;
     host.count_epoch_jobs = true;
@@ -329,7 +334,7 @@ void tb_check_counters(int jobs_received, int results_sent, int results_flagged,
                     name == "relock_retrain_request" || name == "reset_receive_training" ||
                     name == "reset_receive_close" || name == "reset_receive_cut_jobs" ||
                     name == "reset_receive_cut_ctu" || name == "reset_receive_cut_group" ||
-                    name == "reset_receive_in_training";
+                    name == "reset_receive_in_training" || name == "relock_drain_loss";
   bool transmit_reset = name == "reset_transmit" || name == "reset_transmit_end" || name == "reset_transmit_burst";
 
   // A bad picture start or a misnumbered group leaves jobs unreceived, and the host's training can then meet a framed
@@ -358,7 +363,8 @@ void tb_check_counters(int jobs_received, int results_sent, int results_flagged,
 
   // one packet of each of these scenarios fails its CRC or is handled as if it did
   crc_fault = crc_fault || name == "relock_crc_error" || name == "picture_start_crc" || name == "picture_start_missed" ||
-              name == "group_order" || bare_resume || name == "reset_receive_in_training";
+              name == "group_order" || bare_resume || name == "reset_receive_in_training" ||
+              name == "relock_drain_loss";
   bool violation = name == "credit_violation" || name == "credit_violation_held";
   if (crc_fault ? crc_errors != 1 : crc_errors != 0) b.fail("CRC_ERRORS is %d", crc_errors);
   if (!link_fault && framing_losses != 0) b.fail("FRAMING_LOSSES is %d", framing_losses);
@@ -384,9 +390,14 @@ void tb_check_counters(int jobs_received, int results_sent, int results_flagged,
     b.fail("FRAMING_LOSSES is %d and RELOCKS %d after one CRC error and receive resets in its relock", framing_losses,
            relocks);
 
+  // The relock after the CRC error ends at link up, before the receive reset, and the reset's own relock is not
+  // counted.
+  if (name == "relock_drain_loss" && framing_losses != 0)
+    b.fail("FRAMING_LOSSES is %d after one CRC error and one receive reset", framing_losses);
+
   // one relock after each of these faults, none after a retrain request
   bool one_relock = violation || name == "relock_crc_error" || name == "relock_marker_error" ||
-                    name == "crc_group" || name == "lost_status";
+                    name == "crc_group" || name == "lost_status" || name == "relock_drain_loss";
   if (one_relock && relocks != 1) b.fail("RELOCKS is %d after one link fault", relocks);
   if (name == "relock_retrain_request" && relocks != 0) b.fail("RELOCKS is %d after a retrain request", relocks);
   bool clock_fault = name == "clock_stop" || name == "clock_stop_jobs" || name == "clock_loss_held" ||

@@ -408,6 +408,74 @@ void Bench::report_timed_resets(int64_t now) {
   }
 }
 
+// The CRC error's relock comes up and a receive reset 1 us later sends the host back to training while the board
+// still drains. The host must see its new link up before the first credit of the epoch that the drain starts,
+// resume on that epoch and then take up the epoch after it with no status record in between.
+void Bench::report_drain_loss() {
+  if (link_fault_time < 0 || timed_resets.size() != 1) {
+    fail("drain loss not reached: CRC error %s, %zu receive resets taken, not 1", link_fault_time < 0 ? "never made" :
+         "made", timed_resets.size());
+    return;
+  }
+  int64_t reset = timed_resets.front().taken;
+  int64_t first_link_up = relock_after(link_fault_time), link_up = relock_after(reset);
+  const Record* crc_record = retrain_record_after(link_fault_time);
+  const Record* reset_record = retrain_record_after(reset);
+  note("CRC error packet sent at %.2f us, cause-%u record at %.2f us, link up at %.2f us", us(link_fault_time),
+       crc_record ? crc_record->u8(2) : 0, crc_record ? us(crc_record->time) : -1.0, us(first_link_up));
+  note("receive reset at %.2f us, cause-%u record at %.2f us", us(reset), reset_record ? reset_record->u8(2) : 0,
+       reset_record ? us(reset_record->time) : -1.0);
+
+  // the epoch that the drain started and the one after it
+  const HostLink::EpochSeen* stale = nullptr;
+  const HostLink::EpochSeen* second = nullptr;
+  for (size_t k = 0; k < host.epochs_seen.size() && !stale; k++)
+    if (host.epochs_seen[k].first > link_fault_time) {
+      stale = &host.epochs_seen[k];
+      if (k + 1 < host.epochs_seen.size()) second = &host.epochs_seen[k + 1];
+    }
+  if (first_link_up < 0 || !stale) {
+    fail("drain loss not reached: %s after the CRC error", first_link_up < 0 ? "no link up" : "no new epoch");
+    return;
+  }
+
+  // the host's trainings from the reset to its resume
+  int64_t resumed = stale->resumed >= 0 ? stale->resumed : INT64_MAX;
+  int trainings = 0;
+  for (size_t k = 0; k < host.training_starts.size(); k++) {
+    if (host.training_starts[k] <= reset || host.training_starts[k] >= resumed) continue;
+    trainings++;
+    note("host training from %.2f us to %.2f us", us(host.training_starts[k]),
+         k < host.training_ends.size() ? us(host.training_ends[k]) : -1.0);
+  }
+  note("link up of the latest training at %.2f us, epoch %d's first credit at %.2f us, resume at %.2f us",
+       us(link_up), stale->epoch, us(stale->first), us(stale->resumed));
+  if (second)
+    note("epoch %d's first credit at %.2f us, %.2f us after the resume, taken up while running at %.2f us",
+         second->epoch, us(second->first), us(second->first - stale->resumed), us(second->carried));
+  int between = 0;
+  for (const Record& r : statuses) between += second && r.time > stale->resumed && r.time < second->first;
+
+  // each part of the situation, in order
+  if (stale->first <= reset)
+    fail("drain loss not reached: epoch %d began at %.2f us, before the receive reset at %.2f us", stale->epoch,
+         us(stale->first), us(reset));
+  else if (trainings != 1)
+    fail("drain loss not reached: the host trained %d times between the receive reset and its resume", trainings);
+  else if (link_up < 0 || link_up > stale->first)
+    fail("drain loss not reached: epoch %d's first credit at %.2f us came before the link up of the host's latest "
+         "training (%.2f us)", stale->epoch, us(stale->first), us(link_up));
+  else if (stale->resumed < 0)
+    fail("drain loss not reached: the host did not resume on epoch %d", stale->epoch);
+  else if (!second || second->epoch != ((stale->epoch + 1) & 0xFF) || second->carried < 0)
+    fail("drain loss not reached: no second epoch after epoch %d was taken up while the host ran", stale->epoch);
+  else if (between > 0)
+    fail("drain loss not reached: %d status records between the resume and epoch %d", between, second->epoch);
+  else
+    note("drain loss reached: link up %.2f us before epoch %d's first credit, epoch %d %.2f us after the resume",
+         us(stale->first - link_up), stale->epoch, second->epoch, us(second->first - stale->resumed));
+}
+
 void Bench::finish_scenario(int64_t now) {
   if (early_records[1] > 1 || early_records[3] > 1)
     fail("%d results and %d credit records not at zero came after the board reset before the host trained",
@@ -418,7 +486,8 @@ void Bench::finish_scenario(int64_t now) {
   if (test_name == "reset_receive_cut_jobs" || test_name == "reset_receive_cut_ctu" ||
       test_name == "reset_receive_cut_group")
     report_cut_jobs();
-  if (test_name == "reset_receive_in_training") report_timed_resets(now);
+  if (test_name == "reset_receive_in_training" || test_name == "relock_drain_loss") report_timed_resets(now);
+  if (test_name == "relock_drain_loss") report_drain_loss();
 
   // One loss of the forwarded clock gives one cause-1 record, also across a reset taken while it is away. After
   // a board reset only the later stop counts.

@@ -861,6 +861,17 @@ module tb_top;
     take_receive_reset(moment, value, taken, label, taken);
   endtask
 
+  // Once the host runs and has sent the first CTU's job, hold a DOMAIN_RESET write on its last bit and spoil the
+  // CRC of the next job packet.
+  task automatic spoil_jobs_with_reset_held(output longint start);
+    while ((tb_link_up_count() == 0 || tb_resumes() == 0) && !tb_done()) #1000000;
+    wait_jobs(1);
+    hold_receive_reset();
+    start = $time;
+    tb_spoil_next_jobs();
+    note("DOMAIN_RESET write held on its last bit, the next job packet goes out with a bad CRC");
+  endtask
+
   // Wait up to 2 ms for the link up that follows a reset's own status record and for the host to run again. A link up
   // reported just after the reset can still stem from framing found before it.
   task automatic wait_timed_relock(input longint taken);
@@ -1094,14 +1105,9 @@ module tb_top;
       "reset_receive_in_training": begin
         longint taken;
         scenario_open = 1'b1;
-        while ((tb_link_up_count() == 0 || tb_resumes() == 0) && !tb_done()) #1000000;
-        wait_jobs(1);
 
         // relock after the CRC error
-        hold_receive_reset();
-        start = $time;
-        tb_spoil_next_jobs();
-        note("DOMAIN_RESET write held on its last bit, the next job packet goes out with a bad CRC");
+        spoil_jobs_with_reset_held(start);
         take_receive_reset(AT_TRAINING_WORD, 256, start, "early in the training", taken);
         if (taken >= 0) tb_fault_open(FAULT_RESET_RECEIVE, taken);
         chain_receive_reset(AT_DRAIN, 1000000, "after link up while the board drains", taken);
@@ -1136,6 +1142,23 @@ module tb_top;
           chain_receive_reset(AT_MARKER_WORDS, 4096 + word, "near the second marker, before link up", taken);
         end
         if (taken >= 0) wait_timed_relock(taken);
+        tb_fault_close(FAULT_RESET_RECEIVE, $time + 5000000);
+      end
+
+      // One receive reset 1 us after the link up of the relock that the CRC error starts, while the board drains
+      // the first CTU's 128 by 128 job. The host's next training and link up then end before the drain, and no
+      // fault follows.
+      "relock_drain_loss": begin
+        longint taken;
+        scenario_open = 1'b1;
+
+        // spoil the job packet behind the 128 by 128 job
+        spoil_jobs_with_reset_held(start);
+        take_receive_reset(AT_DRAIN, 1000000, start, "after link up while the board drains", taken);
+        if (taken >= 0) begin
+          tb_fault_open(FAULT_RESET_RECEIVE, taken);
+          wait_timed_relock(taken);
+        end
         tb_fault_close(FAULT_RESET_RECEIVE, $time + 5000000);
       end
 
