@@ -448,11 +448,12 @@ void Bench::report_drain_loss() {
     note("host training from %.2f us to %.2f us", us(host.training_starts[k]),
          k < host.training_ends.size() ? us(host.training_ends[k]) : -1.0);
   }
-  note("link up of the latest training at %.2f us, epoch %d's first credit at %.2f us, resume at %.2f us",
-       us(link_up), stale->epoch, us(stale->first), us(stale->resumed));
+  note("link up of the latest training at %.2f us, epoch %d's first credit at %.2f us, %s at %.2f us", us(link_up),
+       stale->epoch, us(stale->first), stale->resumed >= 0 ? "resume on it" : "no resume on it, last resume",
+       us(host.last_resume_time()));
   if (second)
-    note("epoch %d's first credit at %.2f us, %.2f us after the resume, taken up while running at %.2f us",
-         second->epoch, us(second->first), us(second->first - stale->resumed), us(second->carried));
+    note("epoch %d's first credit at %.2f us, %s", second->epoch, us(second->first),
+         second->carried >= 0 ? "taken up while running" : "not taken up while running");
   int between = 0;
   for (const Record& r : statuses) between += second && r.time > stale->resumed && r.time < second->first;
 
