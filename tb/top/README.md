@@ -45,9 +45,15 @@ progress, trains again and waits as at power-up. It then resumes with the first 
 window as at a row start, its samples and the jobs it had not issued. The packet sequence number restarts at 0 after each training.
 A record that arrives while the host trains changes nothing, unless `HostLink::retrain_restarts` is set. The host
 then trains for 2,048 words again, counted from the next 16-word boundary of its sequence, as the interface asks of a
-host that retrains on every status record. The host resumes only once it has seen both link up and the first credit
-record of a new epoch. With `HostLink::resume_before_link_up` set, it resumes on that credit record alone, which is
-the signal that the interface names.
+host that retrains on every status record. The host resumes once it has seen both link up and the first credit
+record of a new epoch, in either order. With `HostLink::resume_before_link_up` set, it resumes on that credit record
+alone.
+
+A new credit epoch while the host runs fails the run, with one exception. A loss while the board drains the old epoch
+can leave a second epoch queued behind the one that the host resumed on, and the board reads nothing of the resumed
+stream before that epoch starts. The host therefore takes up the next epoch number while it runs when no status record
+has arrived since the resume and the epoch's first totals stay within what it sent since the resume. It then counts
+everything sent since the resume in that epoch.
 
 A scenario can send the pictures of other cases after its case's own, each at its own size, with the same window rows
 and parameter sets. The host sends a picture start before each picture, and numbers each later case's jobs on from
@@ -89,6 +95,7 @@ Scenarios drive the sequence numbers and replays through these members of `HostL
 | `ResultLink::corrupted_sequence`, `ResultLink::corrupted_time` | Sequence number of that record and the time of its first byte (-1) |
 | `HostLink::last_link_up_time()` | Time at which the last link up record (cause 4) arrived, or -1 |
 | `HostLink::last_resume_time()` | Time at which the last first credit of a new epoch arrived, or -1 |
+| `HostLink::epochs_seen` | Every credit epoch with the time of its first record, of the host's resume on it and of its take-up while the host ran (-1 where none) |
 | `HostLink::slot_reuses` | Every column group that took the ring slot of an earlier group of the epoch, with the earlier group and the time the host began to wait for the slot |
 | `HostLink::report_ctu_order(require)` | Print the order in which the epoch's CTUs finished and were freed and the slots taken again after an overtaken CTU was freed, and fail unless a CTU overtook another when `require` is set |
 | `Bench::markers` | Every alignment marker sent, with its time and job number |
@@ -123,7 +130,7 @@ Scenarios drive the sequence numbers and replays through these members of `HostL
 | `HostLink::stage()` | Where the host stands in a relock: training, before link up, draining (link up seen, no new epoch), resuming or running |
 | `HostLink::training_words()`, `HostLink::words_since_marker()` | Words sent in the current training, or since the first marker after it (-1 outside) |
 | `HostLink::training_starts`, `HostLink::training_ends`, `HostLink::training_at(time)` | First word of every training, from power-up, the last word of each, and whether the host trained at a time |
-| `Bench::timed_resets` | Every receive reset of `reset_receive_in_training`, with the moment aimed at, the host's stage and the time of the last SCLK edge of its write |
+| `Bench::timed_resets` | Every receive reset of `reset_receive_in_training` and `relock_drain_loss`, with the moment aimed at, the host's stage and the time of the last SCLK edge of its write |
 | `Bench::relock_after(time)` | Time of the first link up record after the first status record that asks for a retrain after a time, or -1 |
 
 | Setting | Value |
@@ -191,6 +198,7 @@ Scenarios drive the sequence numbers and replays through these members of `HostL
 | `reset_receive_cut_ctu` | As `reset_receive_cut_jobs`, with the last SCLK edge at core control's fourth CTU buffer write of the first CTU samples packet taken while the other CTU buffer holds a CTU with at least 16 jobs outstanding | Core control closes the packet at a link event before its last write, or the run fails at the relock. Every job issued before the cut returns searched as the model gives it, any job sent from the cut on before the resume `LINK_LOSS` with zero vectors, every job is returned once and every CTU freed after its results, and the group credits hold |
 | `reset_receive_cut_group` | As `reset_receive_cut_jobs`, with the last SCLK edge at core control's fourth window row write of the first column group taken while a CTU with at least 16 jobs outstanding is held | As `reset_receive_cut_ctu`, for the group's rows |
 | `reset_receive_in_training` | With the forwarded clock running, each DOMAIN_RESET bit 0 write is held on its last bit and taken at a moment of the host's relock. A CRC error in the job packet behind the first CTU's 128 by 128 job starts a relock, which takes a reset at word 256 of the training, one 1 us after link up while the board drains, one 1 us after the next link up and one at word 1,792 of the training that follows. A reset in mid-traffic then starts a relock with a reset at word 2,000 of the training and one 2,048 words after the next training's first marker. Once every job is sent, 16 relocks take a reset at training words 1,502 to 1,517, and 17 more take one 16 to 0 words before the second marker. The host resumes on a new epoch's first credit alone, and the group credits are checked | A cause-5 record after every reset, and link up after that record within 100 us of every reset that no later one overtakes, with two markers sent since the reset. The limit is the reset's 52 control cycles (1.04 us), under 1 us for its record, one repeat interval (54.6 us) when the record reaches the host while it trains, 2,048 words of training (13.7 us), one marker interval (27.3 us) and under 1 us for the link up record, 98.6 us in all. Every job returned once, as the model gives it or `LINK_LOSS` and never `CORE_RESET`, no CTU freed before its results, CRC_ERRORS 1, FRAMING_LOSSES 0 and RELOCKS at most 1 |
+| `relock_drain_loss` | As the start of `reset_receive_in_training`, with one receive reset only, 1 us after the link up of the relock that the CRC error starts, while the board drains. No fault follows. The host resumes on link up and a new epoch's first credit in either order, and the group credits are checked | The link up of the host's training after the reset arrives before the first credit of the epoch that the drain starts, the host resumes on that epoch, and the next epoch follows while it runs, with no status record since the resume and first totals within what it sent since then, or the run fails. The reset as in `reset_receive_in_training`, every job returned once, as the model gives it or `LINK_LOSS` and never `CORE_RESET`, no CTU freed before its results, the final totals equal to everything sent since the resume, CRC_ERRORS 1, FRAMING_LOSSES 0 and RELOCKS 1 |
 | `resume_without_picture_narrow` | `picture_switch_ra_128`, one CTU, then `picture_switch_ld`, 256 by 128, whose picture start goes out with one bit of its CRC word flipped, then `picture_switch_ra`. The host retrains and resumes with the low-delay picture's first CTU without its picture start, then its second CTU, then the last picture with its own start. The group credits are checked | A cause-3 status record, the low-delay picture's jobs `LINK_LOSS`, every job of the last picture as the model gives it, and the group credits |
 | `resume_without_picture_wide` | As `resume_without_picture_narrow`, with the three-CTU `picture_switch_ra_384` first | As `resume_without_picture_narrow` |
 | `resume_without_picture_long` | As `resume_without_picture_narrow`, with `picture_switch_ra_640`, two rows of five CTUs, first and twice more after the low-delay picture, all in the epoch of the resume. The stream time is printed | As `resume_without_picture_narrow`, for both later pictures |
@@ -234,6 +242,11 @@ most 1. At seeds 1 to 6 at both widths (commit 03dca8f) the lanes still align af
 and not after one from word 1,513 on. In the first relock the board starts a new epoch about 520 us into the run,
 while its receiver is down after the resets 1 us after link up and late in the training, and the host resumes about
 40 us before the repeated cause-5 record sends it back to training.
+In `relock_drain_loss` at seeds 1 to 6 at both widths (commit 56a5c0c), the receive reset comes 447 to 454 us into
+the run. Link up of the host's training after it follows 42.8 to 42.9 us later, and the first credit of the epoch that
+the drain starts 29.4 to 29.9 us after that link up. The host resumes on that record, and the next epoch's first credit
+arrives 0.16 us later with totals of zero, because core control reads the reset's link event and the new link up as
+soon as the drain ends.
 `reset_board_power_up` runs with `+verilator+rand+reset+1` and stops at the third error instead of the first,
 because two of the design's own simulation checks fire on the all-ones state before its resets take hold. Random
 initial values (`+verilator+rand+reset+2`) are not used, because the design's checks of duplicated registers that
