@@ -710,5 +710,6 @@ together with the test or run that shows the fix works.
        a new epoch's credit record, in either order, and says that a
        second epoch can follow with totals that count everything sent
        since the resume.
-     - Top-level scenario ``reset_receive_in_training``, whose host
-       resumes on the credit alone (``runs/receive-reset-in-training.md``)
+     - Top-level scenarios ``reset_receive_in_training``, whose host
+       resumes on the credit alone, and ``relock_drain_loss``, which
+       reaches the second epoch (``runs/receive-reset-in-training.md``)

@@ -69,9 +69,43 @@ interface and the specification now state (36e74ed):
 
 The testbench host already resumed on both records in either order, which the interface now asks for. A loss while
 the board drains can also leave the link up record of the next training ahead of the stale epoch's first credit
-record, and the relock then starts a second epoch after the host has resumed. The interface now says so. Whether
-the design behaves as it says in that case is tested by `relock_drain_loss` when it lands; until then it rests on
-reading core_rx.
+record, and the relock then starts a second epoch after the host has resumed. The interface now says so.
+
+## The second epoch
+
+`relock_drain_loss` reaches that case. It starts like `reset_receive_in_training`, with the CRC error behind the
+128 by 128 job, and takes one receive reset 1 µs after the relock's link up, while the board drains. No fault
+follows, and the host resumes on the link up record and a new epoch's credit in either order. The host took any
+epoch change while running as a failure. It now takes up the next epoch when no status record has come since its
+resume and the epoch's first totals are within what it sent since then, and counts on from zero in it. Seed 1 at
+10 bits:
+
+```
+[tb] status record: cause 4, last good job 0, host last job 34 at 452.72 us
+[tb] status record: cause 5, last good job 65535, host last job 65535 at 455.14 us
+[tb] status record: cause 4, last good job 0, host last job 34 at 496.50 us
+[tb] credit epoch 2 follows 1 at 526.0 us
+[tb] epoch 2: resuming at CTU (0, 1) from group 0
+[tb] credit epoch 3 follows 2 at 526.2 us
+[tb] drain loss reached: link up 29.53 us before epoch 2's first credit, epoch 3 0.16 us after the resume
+[tb] 309 results (34 flagged), 5 status records, 167 credit records, 481 records, 150645 link words, 1004.2 us
+```
+
+The drain ends at 526.0 µs and starts epoch 2. Core control then reads the reset's link event and the link up of the
+new training, finds the job store empty and starts epoch 3 at once, before it reads any of the host's packets, so
+epoch 3's totals at the end (11, 11 and 2) equal what the host sent since its resume. The scenario passes at seeds
+1 to 6 at 10 and at 8 bits, with `CRC_ERRORS` 1, `FRAMING_LOSSES` 0 and `RELOCKS` 1, and link up 29.4 to 29.9 µs
+before the stale epoch's first credit at every seed. The top-level regression of c69aaca, with the host's take-up
+of the second epoch, passes 67 of 69 runs at 10 and at 8 bits, the failures being the listed latency misses. Its checks were each seen to fail once on a bad input:
+
+```
+[tb] ERROR: credit epoch 3 follows 2 while running with no status record since the resume, but its first totals 0 0 0 and 1 jobs pass the 1 0 0 and 0 jobs sent since the resume
+[tb] ERROR: drain loss not reached: epoch 2's first credit at 526.03 us came before the link up of the host's latest training (555.65 us)
+```
+
+The host judges a new epoch against the one current when its training ended, where the interface names the one
+current when the training began. Both lead to a resume in the runs here, but a stale epoch whose first credit
+arrives during the training is not taken as new by the host, so that order of the interface's rule is not tested.
 
 The SPI master's own check of its SCLK phases misses a low phase of zero length when both edges fall in one time
 step. A held write taken at once in that way was lost by the board and caught only by `SPI_ERRORS`. The scenario
