@@ -24,7 +24,7 @@ Figures below come from the run records in `runs/`, and the current
 ones from 1e64216, from be4cf63 (the transmitter's third timing round,
 which keeps every output in its cycle) or from the earlier commits named
 with each figure, whose core differs from 1e64216 only in changes that
-keep every cycle. CI passed on 4f9ccc9 and 2676333 (runs/ci-15.md), on b3b5571, 4b28229 and bd0400e (runs/ci-14.md), on 5f2d952 and f6a9130 (runs/ci-13.md), on 730f832 and be4cf63 (runs/ci-12.md) and on 1e64216 and
+keep every cycle. CI passed on 48b4d22, 4f9ccc9 and 2676333 (runs/ci-15.md), on b3b5571, 4b28229 and bd0400e (runs/ci-14.md), on 5f2d952 and f6a9130 (runs/ci-13.md), on 730f832 and be4cf63 (runs/ci-12.md) and on 1e64216 and
 f204768 (runs/ci-11.md). The core is the one of
 the full-rate revision: one refinement group per list at full sample
 rate, no exact evaluation, the decision and the returned cost by the

@@ -10,6 +10,7 @@ env -i PATH=$PATH HOME=/tmp/ci-home15 CI=true bash .ci/run
 | Commit | Result | Time | Change |
 |---|---|---|---|
 | 2676333 | passed | 557 s | core control closes a packet left open at a link event (47c5003), the scenario `reset_receive_cut_jobs`, the listed miss `receive-reset-close` removed, and the credit record pauses in the interface |
+| 48b4d22 | passed | 616 s | the scenario `relock_drain_loss` and the host's take-up of a second epoch after its resume; 67 of 69 top-level runs pass, the failures being the listed latency misses |
 | 4f9ccc9 | passed | 651 s | the scenarios `reset_receive_cut_ctu`, `reset_receive_cut_group` and `reset_receive_in_training`, the testbench objects rebuilt on a header change, and the interface's resume rule; the RTL is that of 2676333 |
 
 ## Tree of 2676333
