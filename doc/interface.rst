@@ -342,12 +342,15 @@ Once the link status record of cause 4 has arrived, you can also
 send replay requests while you wait for the new epoch. Resume once you have
 both the cause 4 record of your latest training and a credit record of an
 epoch other than the one current when that training began, in either order.
-The board drains the old epoch without reading the link, so a loss during
-the drain does not hold the new epoch back, and that epoch's first credit
-record can arrive while the link is down again. The same relock can then
-start a second epoch after the one you resumed on, with no status record
-in between. Its totals count everything that you sent since the resume,
-because the board reads none of it before the second epoch starts. The new epoch's totals
+A loss while the board drains the old epoch holds the new epoch until the
+link up of your next training. A receive reset whose span holds the drain's
+end is the exception, because core control sees its loss only once the
+reset has ended, about 1.5 µs after the write in the top-level testbench.
+The new epoch then starts on the link that the reset took down, and if you
+resume on it, the same relock starts a second epoch
+after your next link up, with no status record in between. Its totals
+count everything that you sent since the resume, because the board reads
+none of it before the second epoch starts. The new epoch's totals
 start at zero, its first row's group ``G`` of each list goes to slot
 ``G mod 18``, and the host sends the picture start of the
 next CTU's picture again, then the groups and the CTU that the next CTU

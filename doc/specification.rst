@@ -979,10 +979,10 @@ credit epoch: every slot and both CTU buffers are free, the totals restart
 from 0 and the epoch number in the credit records goes up by one in the
 same cycle, so no credit record carries the new totals with the old number.
 The first credit record of the new epoch, together with the link up record
-of your latest training, is your signal to resume. A loss while the board
-drains does not hold the new epoch back, because core control reads no link
-event until the drain ends (see the BCW search board interface document,
-Loss and relock). You
+of your latest training, is your signal to resume. Core control takes link
+events while it drains, and a loss among them holds the new epoch until the
+link up of your next training (see the BCW search board interface document,
+Loss and relock, for the exception). You
 resume with the first CTU whose CTU end you had not sent. You send the
 picture start of its picture, its whole window as at a row start, then its
 samples and the jobs that you had not issued.
