@@ -73,6 +73,7 @@ module core_rx
 
   logic                    drain_next;
   logic [DRAIN_COPIES-1:0] draining;
+  logic [DRAIN_COPIES-1:0] drain_finish;
   logic [DRAIN_COPIES-1:0] drain_done;
 
   logic         in_packet;
@@ -868,9 +869,7 @@ module core_rx
               || (state == PARSE_PACKET && !(taking && link_event && lead_data[7:0] == CAUSE_LINK_UP)
                   && !(end_taken && end_ctu_check))
               || check_exit
-              || drain_done[0]
-              || ((state == PARSE_DRAIN || (taking && link_event && lead_data[7:0] == CAUSE_LINK_UP))
-                  && (way.lead_kind == RXQ_EVENT || way.lead_kind == RXQ_END)));
+              || drain_finish[0]);
       end_idle_next = rst || (!(taking && (link_event || (ending && in_jobs && good && packet_jobs != '0)))
                               && !(end_stage && end_gap));
       event_idle_next = !rst && !board_rst && front_valid && link_event && !taking && event_compared
@@ -900,8 +899,7 @@ module core_rx
   always_ff @(posedge clk) begin
     logic open_live;
     logic pair_live;
-    open_live = front_valid && (state == PARSE_PACKET || (state == PARSE_DRAIN && (link_event || ending)))
-                && !first_stage && !end_taken;
+    open_live = front_valid && state == PARSE_PACKET && !first_stage && !end_taken;
     pair_live = front_two && payload && front_kind[1] == RXQ_PAYLOAD
                 && (in_group || (in_ctu && !(at_later && block_word == 3'd3)));
     if (!rst && (go_free != (open_live && (header || (payload && !jobs_last) || (ending && !in_jobs)))
@@ -1265,8 +1263,8 @@ module core_rx
         ctu            <= '0;
         before_picture <= '0;
       end
+      if (drain_finish[3]) state <= PARSE_PACKET;
       if (drain_done[3]) begin
-        state           <= PARSE_PACKET;
         picture_known   <= 1'b0;
         row_valid       <= '0;
         next_slot       <= '0;
@@ -1287,28 +1285,19 @@ module core_rx
   end
 
   // The parser drains from a link-up event until the job store is empty.
-  // It takes link events meanwhile, and a loss among them holds the drain
-  // until the next link up, so that no epoch starts while the link is down
-  // again. An event in front holds it as well, since it may be a loss not
-  // yet taken.
-  logic drain_lost;
-  logic drain_hold;
+  // A link event or packet end waiting in front at that point is a loss
+  // that came during the drain, so the drain then ends without the clears
+  // and the new epoch, which wait for the next link up.
+  logic loss_ahead;
 
-  always_ff @(posedge clk) begin
-    logic lost_next;
-    lost_next = take && link_event ? lead_data[7:0] != CAUSE_LINK_UP : drain_lost;
-    if (rst) begin
-      drain_lost <= 1'b0;
-      drain_hold <= 1'b0;
-    end else begin
-      drain_lost <= lost_next;
-      drain_hold <= lost_next || (next_state.front_valid && next_state.lead_kind == RXQ_EVENT);
-    end
-  end
+  always_ff @(posedge clk)
+    loss_ahead <= !rst && next_state.front_valid
+                  && (next_state.lead_kind == RXQ_EVENT || next_state.lead_kind == RXQ_END);
 
-  assign drain_next = !rst && ((state == PARSE_PACKET && take && link_event && lead_data[7:0] == CAUSE_LINK_UP)
-                               || (state == PARSE_DRAIN && (!store_empty || drain_hold || (take && link_event))));
-  assign drain_done = draining & {DRAIN_COPIES{store_empty && !drain_hold}};
+  assign drain_next   = !rst && ((state == PARSE_PACKET && take && link_event && lead_data[7:0] == CAUSE_LINK_UP)
+                                 || (state == PARSE_DRAIN && !store_empty));
+  assign drain_finish = draining & {DRAIN_COPIES{store_empty}};
+  assign drain_done   = draining & {DRAIN_COPIES{store_empty && !loss_ahead}};
 
   register_copy #(.WIDTH(DRAIN_COPIES)) drain_copies (.clk, .d({DRAIN_COPIES{drain_next}}), .q(draining));
 
@@ -1424,7 +1413,7 @@ module core_rx
       $error("core_rx: commit of %0d jobs with %0d tentative", jobs_added_count, tentative_jobs);
     if (!rst && !abort && !commit && take && header && !in_packet && tentative_jobs != '0)
       $error("core_rx: %0d jobs of a closed packet left tentative", tentative_jobs);
-    if (!rst && drain_done[0] && in_packet)
+    if (!rst && drain_finish[0] && in_packet)
       $error("core_rx: packet open at the end of a drain");
   end
 
