@@ -979,10 +979,13 @@ credit epoch: every slot and both CTU buffers are free, the totals restart
 from 0 and the epoch number in the credit records goes up by one in the
 same cycle, so no credit record carries the new totals with the old number.
 The first credit record of the new epoch, together with the link up record
-of your latest training, is your signal to resume. Core control takes link
-events while it drains, and a loss among them holds the new epoch until the
-link up of your next training (see the BCW search board interface document,
-Loss and relock, for the exception). You
+of your latest training, is your signal to resume. A loss that reaches core
+control while it drains holds the new epoch until the link up of your next
+training. Core control takes nothing from the receive queue while it drains,
+and when the job store is empty and a link event or packet end waits in
+front, it ends the drain without starting the epoch, takes the loss and
+drains again from the next link up (see the BCW search board interface
+document, Loss and relock, for the exception). You
 resume with the first CTU whose CTU end you had not sent. You send the
 picture start of its picture, its whole window as at a row start, then its
 samples and the jobs that you had not issued.
