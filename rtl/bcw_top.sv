@@ -220,6 +220,7 @@ module bcw_top
     .rxq_kind              (rxq_kind),
     .rxq_data              (rxq_data),
     .rxq_second            (rxq_second),
+    .rxq_reset             (rx_queue_rst),
     .recq_valid            (recq_valid),
     .recq_ready            (recq_ready),
     .recq_type             (recq_type),

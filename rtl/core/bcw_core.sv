@@ -14,6 +14,7 @@ module bcw_core
   input  logic [1:0][1:0]    rxq_kind,
   input  logic [1:0][47:0]   rxq_data,
   input  logic               rxq_second,
+  input  logic               rxq_reset,
 
   // record queue
   output logic          recq_valid,
@@ -70,7 +71,7 @@ module bcw_core
 
   core_rx receiver (
     .clk, .rst, .board_rst,
-    .rxq_valid, .rxq_ready, .rxq_kind, .rxq_data, .rxq_second,
+    .rxq_valid, .rxq_ready, .rxq_kind, .rxq_data, .rxq_second, .rxq_reset,
     .win_wr_valid, .win_wr_row, .win_wr_slot, .win_wr_data, .win_wr_width,
     .ctu_write_valid, .ctu_write_buffer, .ctu_write_y, .ctu_write_x8, .ctu_write_data,
     .push_valid, .push_ready, .push_job, .commit, .abort, .store_busy, .store_empty,

@@ -14,6 +14,7 @@ module core_rx
   input  logic [1:0][1:0]     rxq_kind,
   input  logic [1:0][47:0]    rxq_data,
   input  logic                rxq_second,
+  input  logic                rxq_reset,
 
   // window row writes
   output logic [1:0]          win_wr_valid,
@@ -1287,17 +1288,24 @@ module core_rx
   // The parser drains from a link-up event until the job store is empty.
   // A link event or packet end waiting in front at that point is a loss
   // that came during the drain, so the drain then ends without the clears
-  // and the new epoch, which wait for the next link up.
+  // and the new epoch, which wait for the next link up. So does a reset of
+  // the receive queue until its first entry, the reset's own loss, has
+  // been loaded, because a link up already in front can outlive that reset.
   logic loss_ahead;
+  logic queue_fresh;
 
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
     loss_ahead <= !rst && next_state.front_valid
                   && (next_state.lead_kind == RXQ_EVENT || next_state.lead_kind == RXQ_END);
+    if (rst)                         queue_fresh <= 1'b0;
+    else if (rxq_reset)              queue_fresh <= 1'b1;
+    else if (rxq_valid && rxq_ready) queue_fresh <= 1'b0;
+  end
 
   assign drain_next   = !rst && ((state == PARSE_PACKET && take && link_event && lead_data[7:0] == CAUSE_LINK_UP)
                                  || (state == PARSE_DRAIN && !store_empty));
   assign drain_finish = draining & {DRAIN_COPIES{store_empty}};
-  assign drain_done   = draining & {DRAIN_COPIES{store_empty && !loss_ahead}};
+  assign drain_done   = draining & {DRAIN_COPIES{store_empty && !loss_ahead && !queue_fresh}};
 
   register_copy #(.WIDTH(DRAIN_COPIES)) drain_copies (.clk, .d({DRAIN_COPIES{drain_next}}), .q(draining));
 

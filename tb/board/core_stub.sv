@@ -11,6 +11,7 @@ module bcw_core
   input  logic [1:0][1:0]  rxq_kind,
   input  logic [1:0][47:0] rxq_data,
   input  logic          rxq_second,
+  input  logic          rxq_reset,
   input  logic          recq_ready,
   input  logic          param_valid,
   input  logic [1:0]    param_index,

@@ -664,6 +664,7 @@ int main(int argc, char** argv) {
   core->rst = 1;
   core->board_rst = 1;
   core->rxq_valid = 0;
+  core->rxq_reset = 0;
   core->recq_ready = 0;
   core->param_valid = 0;
   core->core_enable = 1;
