@@ -423,6 +423,7 @@ class Bench {
   struct TimedReset {
     std::string moment;       // the moment aimed at
     std::string stage;        // what the host was doing when the reset was taken
+    HostLink::Stage host_stage = HostLink::Stage::Running;
     int64_t taken = 0;        // last SCLK edge of the DOMAIN_RESET write
   };
   std::vector<TimedReset> timed_resets;  // receive resets timed against the host's relock

@@ -939,10 +939,11 @@ void HostLink::on_credit(const Record& r) {
   received_jobs_ = jobs;
 }
 
-// A loss while the board drains the old epoch can leave a second epoch queued behind the one that the host resumed
-// on. The board then reads nothing that the host sent before that epoch starts, so the epoch is taken up as a
-// continuation of the resume: it must follow with no status record since the resume and totals within what was
-// sent since then. Every other epoch change while running fails.
+// A loss that core control takes only after its drain has ended, as a receive reset just before that end can give,
+// can leave a second epoch queued behind the one that the host resumed on. The board then reads nothing that the
+// host sent before that epoch starts, so the epoch is taken up as a continuation of the resume: it must follow with
+// no status record since the resume and totals within what was sent since then. Every other epoch change while
+// running fails, and relock_drain_loss fails on this one as well.
 void HostLink::carry_epoch(const Record& r, int previous) {
   uint16_t groups0 = uint16_t(r.u16(2)), groups1 = uint16_t(r.u16(4)), ctus = uint16_t(r.u16(6));
   uint16_t jobs = uint16_t(r.u16(8));

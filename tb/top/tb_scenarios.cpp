@@ -409,15 +409,16 @@ void Bench::report_timed_resets(int64_t now) {
 }
 
 // The CRC error's relock comes up and a receive reset 1 us later sends the host back to training while the board
-// still drains. The host must see its new link up before the first credit of the epoch that the drain starts,
-// resume on that epoch and then take up the epoch after it with no status record in between.
+// still drains. The loss must hold the new epoch until the link up of the host's next training, so the host resumes
+// once, on an epoch whose first credit follows that link up record, and no epoch changes while it runs.
 void Bench::report_drain_loss() {
   if (link_fault_time < 0 || timed_resets.size() != 1) {
     fail("drain loss not reached: CRC error %s, %zu receive resets taken, not 1", link_fault_time < 0 ? "never made" :
          "made", timed_resets.size());
     return;
   }
-  int64_t reset = timed_resets.front().taken;
+  const TimedReset& timed = timed_resets.front();
+  int64_t reset = timed.taken;
   int64_t first_link_up = relock_after(link_fault_time), link_up = relock_after(reset);
   const Record* crc_record = retrain_record_after(link_fault_time);
   const Record* reset_record = retrain_record_after(reset);
@@ -426,21 +427,20 @@ void Bench::report_drain_loss() {
   note("receive reset at %.2f us, cause-%u record at %.2f us", us(reset), reset_record ? reset_record->u8(2) : 0,
        reset_record ? us(reset_record->time) : -1.0);
 
-  // the epoch that the drain started and the one after it
-  const HostLink::EpochSeen* stale = nullptr;
-  const HostLink::EpochSeen* second = nullptr;
-  for (size_t k = 0; k < host.epochs_seen.size() && !stale; k++)
-    if (host.epochs_seen[k].first > link_fault_time) {
-      stale = &host.epochs_seen[k];
-      if (k + 1 < host.epochs_seen.size()) second = &host.epochs_seen[k + 1];
-    }
-  if (first_link_up < 0 || !stale) {
+  // the epoch that the drain started, and the host's resumes since the CRC error
+  const HostLink::EpochSeen* started = nullptr;
+  int resumes = 0;
+  for (const HostLink::EpochSeen& seen : host.epochs_seen) {
+    if (seen.first > link_fault_time && !started) started = &seen;
+    resumes += seen.resumed > link_fault_time;
+  }
+  if (first_link_up < 0 || !started) {
     fail("drain loss not reached: %s after the CRC error", first_link_up < 0 ? "no link up" : "no new epoch");
     return;
   }
 
   // the host's trainings from the reset to its resume
-  int64_t resumed = stale->resumed >= 0 ? stale->resumed : INT64_MAX;
+  int64_t resumed = started->resumed >= 0 ? started->resumed : INT64_MAX;
   int trainings = 0;
   for (size_t k = 0; k < host.training_starts.size(); k++) {
     if (host.training_starts[k] <= reset || host.training_starts[k] >= resumed) continue;
@@ -448,33 +448,66 @@ void Bench::report_drain_loss() {
     note("host training from %.2f us to %.2f us", us(host.training_starts[k]),
          k < host.training_ends.size() ? us(host.training_ends[k]) : -1.0);
   }
-  note("link up of the latest training at %.2f us, epoch %d's first credit at %.2f us, %s at %.2f us", us(link_up),
-       stale->epoch, us(stale->first), stale->resumed >= 0 ? "resume on it" : "no resume on it, last resume",
-       us(host.last_resume_time()));
-  if (second)
-    note("epoch %d's first credit at %.2f us, %s", second->epoch, us(second->first),
-         second->carried >= 0 ? "taken up while running" : "not taken up while running");
-  int between = 0;
-  for (const Record& r : statuses) between += second && r.time > stale->resumed && r.time < second->first;
+
+  // The host sends nothing between its training and the resume, so a result in that time is the old epoch's, and
+  // one after the link up record shows that the board still drained then.
+  int64_t last_result = -1;
+  for (const JobState& job : jobs)
+    for (const Record& r : job.results)
+      if (r.time < started->first) last_result = std::max(last_result, r.time);
+  note("link up of the latest training at %.2f us, last result of the old epoch at %.2f us, epoch %d's first credit "
+       "at %.2f us, %s at %.2f us", us(link_up), us(last_result), started->epoch, us(started->first),
+       started->resumed >= 0 ? "resume on it" : "no resume on it, last resume", us(host.last_resume_time()));
 
   // each part of the situation, in order
-  if (stale->first <= reset)
-    fail("drain loss not reached: epoch %d began at %.2f us, before the receive reset at %.2f us", stale->epoch,
-         us(stale->first), us(reset));
-  else if (trainings != 1)
+  if (timed.host_stage != HostLink::Stage::Draining) {
+    fail("drain loss not reached: the receive reset at %.2f us was taken %s, not while the host waited for the new "
+         "epoch after link up", us(reset), timed.stage.c_str());
+    return;
+  }
+  if (started->first <= reset) {
+    fail("drain loss not reached: epoch %d began at %.2f us, before the receive reset at %.2f us", started->epoch,
+         us(started->first), us(reset));
+    return;
+  }
+  if (trainings != 1) {
     fail("drain loss not reached: the host trained %d times between the receive reset and its resume", trainings);
-  else if (link_up < 0 || link_up > stale->first)
-    fail("drain loss not reached: epoch %d's first credit at %.2f us came before the link up of the host's latest "
-         "training (%.2f us)", stale->epoch, us(stale->first), us(link_up));
-  else if (stale->resumed < 0)
-    fail("drain loss not reached: the host did not resume on epoch %d", stale->epoch);
-  else if (!second || second->epoch != ((stale->epoch + 1) & 0xFF) || second->carried < 0)
-    fail("drain loss not reached: no second epoch after epoch %d was taken up while the host ran", stale->epoch);
-  else if (between > 0)
-    fail("drain loss not reached: %d status records between the resume and epoch %d", between, second->epoch);
-  else
-    note("drain loss reached: link up %.2f us before epoch %d's first credit, epoch %d %.2f us after the resume",
-         us(stale->first - link_up), stale->epoch, second->epoch, us(second->first - stale->resumed));
+    return;
+  }
+  if (link_up < 0 || last_result <= link_up) {
+    fail("drain loss not reached: the last result of the old epoch at %.2f us came before the link up record of the "
+         "host's latest training (%.2f us), so the drain did not outlast that training", us(last_result), us(link_up));
+    return;
+  }
+
+  // the epoch held until that link up, one resume and no epoch change while the host runs
+  int failed = 0;
+  if (started->first <= link_up) {
+    failed++;
+    fail("epoch %d's first credit at %.2f us came before the link up record of the host's latest training at %.2f us",
+         started->epoch, us(started->first), us(link_up));
+  }
+  if (resumes != 1 || started->resumed < 0) {
+    failed++;
+    fail("the host resumed %d times after the CRC error, %s on epoch %d", resumes,
+         started->resumed >= 0 ? "once" : "never", started->epoch);
+  }
+  for (int64_t start : host.training_starts)
+    if (started->resumed >= 0 && start > started->resumed) {
+      failed++;
+      fail("the host trained again at %.2f us, after its resume on epoch %d", us(start), started->epoch);
+    }
+  for (const HostLink::EpochSeen& seen : host.epochs_seen) {
+    if (started->resumed < 0 || seen.first <= started->resumed) continue;
+    failed++;
+    fail("epoch %d began at %.2f us while the host ran, %.2f us after its resume on epoch %d%s", seen.epoch,
+         us(seen.first), us(seen.first - started->resumed), started->epoch,
+         seen.carried >= 0 ? ", and the host took it up" : "");
+  }
+  if (failed == 0)
+    note("drain loss held: epoch %d's first credit %.2f us after the link up record and %.2f us after the old "
+         "epoch's last result, one resume, no epoch change while the host ran", started->epoch,
+         us(started->first - link_up), us(started->first - last_result));
 }
 
 void Bench::finish_scenario(int64_t now) {
@@ -1004,6 +1037,7 @@ void tb_timed_reset(const char* moment, long long now) {
   tb::Bench::TimedReset reset;
   reset.moment = moment;
   reset.stage = stage;
+  reset.host_stage = host.stage();
   reset.taken = now;
   bench->timed_resets.push_back(reset);
   bench->note("%.2f us: receive reset %zu (%s) taken %s", double(now) / tb::kMicrosecond,
