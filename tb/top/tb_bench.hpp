@@ -429,6 +429,7 @@ class Bench {
   std::vector<TimedReset> timed_resets;  // receive resets timed against the host's relock
   void report_timed_resets(int64_t now);
   void report_drain_loss();
+  void report_resumes();
   const Record* retrain_record_after(int64_t time) const;
   int64_t relock_after(int64_t time) const;
 

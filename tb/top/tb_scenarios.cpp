@@ -25,6 +25,9 @@ constexpr int64_t kRequestDeadline = 123 * kMicrosecond;
 // (13.7 us), the marker interval (27.3 us) and the link up record (under 1 us) follow.
 constexpr int64_t kResetLinkLimit = 100 * kMicrosecond;
 
+// longest lead of a new epoch's first credit over the link up record that it follows
+constexpr int64_t kLinkUpLag = 1 * kMicrosecond;
+
 }  // namespace
 
 // position of a job number among the case's jobs, -1 for the number before the first
@@ -510,6 +513,56 @@ void Bench::report_drain_loss() {
          us(started->first - link_up), us(started->first - last_result));
 }
 
+// A host that resumes on a new epoch's first credit alone must never send into a dead link. Its resume follows the
+// link up record of its latest training, and a status record asking for a retrain after the resume needs a receive
+// reset or the CRC error between the two. An epoch that starts on link up with the job store empty sends its first
+// credit about 0.15 us ahead of the link up record, which the interface allows, so that record may also be the next
+// status record after the resume, within 1 us of it.
+void Bench::report_resumes() {
+  int resumes = 0, lagging = 0;
+  for (const HostLink::EpochSeen& seen : host.epochs_seen) {
+    if (seen.resumed < 0) continue;
+    resumes++;
+    int64_t resumed = seen.resumed;
+
+    // end of the host's latest training, its link up record and the next status record
+    int64_t trained = -1;
+    for (int64_t end : host.training_ends)
+      if (end < resumed) trained = std::max(trained, end);
+    int64_t link_up = -1;
+    const Record* next = nullptr;
+    for (const Record& r : statuses) {
+      if (r.u8(2) == 4 && r.time > trained && r.time <= resumed) link_up = r.time;
+      if (!next && r.time > resumed) next = &r;
+    }
+    bool behind = link_up < 0 && next && next->u8(2) == 4 && next->time - resumed <= kLinkUpLag;
+    lagging += behind;
+
+    // the first retrain request after the resume and a fault that explains it
+    const Record* retrain = retrain_record_after(resumed);
+    int64_t until = retrain ? retrain->time : INT64_MAX;
+    int64_t fault = link_fault_time > resumed && link_fault_time < until ? link_fault_time : -1;
+    for (const TimedReset& reset : timed_resets)
+      if (fault < 0 && reset.taken > resumed && reset.taken < until) fault = reset.taken;
+
+    char order[96];
+    if (link_up >= 0) std::snprintf(order, sizeof order, "%.2f us after its link up record", us(resumed - link_up));
+    else if (behind) std::snprintf(order, sizeof order, "%.2f us ahead of its link up record", us(next->time - resumed));
+    else std::snprintf(order, sizeof order, "with no link up record");
+    note("resume %d on epoch %d at %.2f us, training ended at %.2f us, %s%s", resumes, seen.epoch, us(resumed),
+         us(trained), order, retrain ? "" : ", no retrain request after it");
+    if (link_up < 0 && !behind)
+      fail("resume on epoch %d at %.2f us with no link up record since the host's training ended at %.2f us, next "
+           "status record of cause %u at %.2f us", seen.epoch, us(resumed), us(trained), next ? next->u8(2) : 0,
+           next ? us(next->time) : -1.0);
+    if (retrain && fault < 0)
+      fail("resume on epoch %d at %.2f us into a dead link: cause-%u record at %.2f us with no receive reset or CRC "
+           "error since the resume", seen.epoch, us(resumed), retrain->u8(2), us(retrain->time));
+  }
+  note("%d resumes, %d of them ahead of the link up record", resumes, lagging);
+  if (resumes == 0) fail("the host never resumed");
+}
+
 void Bench::finish_scenario(int64_t now) {
   if (early_records[1] > 1 || early_records[3] > 1)
     fail("%d results and %d credit records not at zero came after the board reset before the host trained",
@@ -521,6 +574,7 @@ void Bench::finish_scenario(int64_t now) {
       test_name == "reset_receive_cut_group")
     report_cut_jobs();
   if (test_name == "reset_receive_in_training" || test_name == "relock_drain_loss") report_timed_resets(now);
+  if (test_name == "reset_receive_in_training") report_resumes();
   if (test_name == "relock_drain_loss") report_drain_loss();
 
   // One loss of the forwarded clock gives one cause-1 record, also across a reset taken while it is away. After
