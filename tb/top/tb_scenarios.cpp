@@ -492,7 +492,7 @@ void Bench::report_drain_loss() {
   }
   if (resumes != 1 || started->resumed < 0) {
     failed++;
-    fail("the host resumed %d times after the CRC error, %s on epoch %d", resumes,
+    fail("the host resumed %d time%s after the CRC error, %s on epoch %d", resumes, resumes == 1 ? "" : "s",
          started->resumed >= 0 ? "once" : "never", started->epoch);
   }
   for (int64_t start : host.training_starts)
