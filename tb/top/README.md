@@ -49,11 +49,12 @@ host that retrains on every status record. The host resumes once it has seen bot
 record of a new epoch, in either order. With `HostLink::resume_before_link_up` set, it resumes on that credit record
 alone.
 
-A new credit epoch while the host runs fails the run, with one exception. A loss while the board drains the old epoch
-can leave a second epoch queued behind the one that the host resumed on, and the board reads nothing of the resumed
-stream before that epoch starts. The host therefore takes up the next epoch number while it runs when no status record
+A new credit epoch while the host runs fails the run, with one exception. A loss that core control reads only after
+its drain has ended, which a receive reset taken as the drain ends can give, can leave a second epoch queued behind the
+one that the host resumed on, and the board reads nothing of the resumed stream before that epoch starts. The host
+therefore takes up the next epoch number while it runs when no status record
 has arrived since the resume and the epoch's first totals stay within what it sent since the resume. It then counts
-everything sent since the resume in that epoch.
+everything sent since the resume in that epoch. `relock_drain_loss` fails on such a take-up as well.
 
 A scenario can send the pictures of other cases after its case's own, each at its own size, with the same window rows
 and parameter sets. The host sends a picture start before each picture, and numbers each later case's jobs on from
@@ -197,8 +198,8 @@ Scenarios drive the sequence numbers and replays through these members of `HostL
 | `reset_receive_cut_jobs` | With the forwarded clock running, once the first credit epoch has begun, a write of DOMAIN_RESET bit 0 is shifted up to its last bit and held there. Its last SCLK edge comes as core control pushes the fourth job of the first job packet of at least 32 jobs. The host sends on until the status record, relocks and resumes with more job packets. The group credits are checked | Core control takes some but not all of the packet's jobs and commits nothing before the new epoch, or the run fails at the relock. Every job from the cut packet on that was sent before the resume returns once, `LINK_LOSS` with zero vectors. Every job is returned once and every CTU freed after its results |
 | `reset_receive_cut_ctu` | As `reset_receive_cut_jobs`, with the last SCLK edge at core control's fourth CTU buffer write of the first CTU samples packet taken while the other CTU buffer holds a CTU with at least 16 jobs outstanding | Core control closes the packet at a link event before its last write, or the run fails at the relock. Every job issued before the cut returns searched as the model gives it, any job sent from the cut on before the resume `LINK_LOSS` with zero vectors, every job is returned once and every CTU freed after its results, and the group credits hold |
 | `reset_receive_cut_group` | As `reset_receive_cut_jobs`, with the last SCLK edge at core control's fourth window row write of the first column group taken while a CTU with at least 16 jobs outstanding is held | As `reset_receive_cut_ctu`, for the group's rows |
-| `reset_receive_in_training` | With the forwarded clock running, each DOMAIN_RESET bit 0 write is held on its last bit and taken at a moment of the host's relock. A CRC error in the job packet behind the first CTU's 128 by 128 job starts a relock, which takes a reset at word 256 of the training, one 1 us after link up while the board drains, one 1 us after the next link up and one at word 1,792 of the training that follows. A reset in mid-traffic then starts a relock with a reset at word 2,000 of the training and one 2,048 words after the next training's first marker. Once every job is sent, 16 relocks take a reset at training words 1,502 to 1,517, and 17 more take one 16 to 0 words before the second marker. The host resumes on a new epoch's first credit alone, and the group credits are checked | A cause-5 record after every reset, and link up after that record within 100 us of every reset that no later one overtakes, with two markers sent since the reset. The limit is the reset's 52 control cycles (1.04 us), under 1 us for its record, one repeat interval (54.6 us) when the record reaches the host while it trains, 2,048 words of training (13.7 us), one marker interval (27.3 us) and under 1 us for the link up record, 98.6 us in all. Every job returned once, as the model gives it or `LINK_LOSS` and never `CORE_RESET`, no CTU freed before its results, CRC_ERRORS 1, FRAMING_LOSSES 0 and RELOCKS at most 1 |
-| `relock_drain_loss` | As the start of `reset_receive_in_training`, with one receive reset only, 1 us after the link up of the relock that the CRC error starts, while the board drains. No fault follows. The host resumes on link up and a new epoch's first credit in either order, and the group credits are checked | The link up of the host's training after the reset arrives before the first credit of the epoch that the drain starts, the host resumes on that epoch, and the next epoch follows while it runs, with no status record since the resume and first totals within what it sent since then, or the run fails. The reset as in `reset_receive_in_training`, every job returned once, as the model gives it or `LINK_LOSS` and never `CORE_RESET`, no CTU freed before its results, the final totals equal to everything sent since the resume, CRC_ERRORS 1, FRAMING_LOSSES 0 and RELOCKS 1 |
+| `reset_receive_in_training` | With the forwarded clock running, each DOMAIN_RESET bit 0 write is held on its last bit and taken at a moment of the host's relock. A CRC error in the job packet behind the first CTU's 128 by 128 job starts a relock, which takes a reset at word 256 of the training, one 1 us after link up while the board drains, one 1 us after the next link up and one at word 1,792 of the training that follows. A reset in mid-traffic then starts a relock with a reset at word 2,000 of the training and one 2,048 words after the next training's first marker. Once every job is sent, 16 relocks take a reset at training words 1,502 to 1,517, and 17 more take one 16 to 0 words before the second marker. The host resumes on a new epoch's first credit alone, and the group credits are checked | A cause-5 record after every reset, and link up after that record within 100 us of every reset that no later one overtakes, with two markers sent since the reset. The limit is the reset's 52 control cycles (1.04 us), under 1 us for its record, one repeat interval (54.6 us) when the record reaches the host while it trains, 2,048 words of training (13.7 us), one marker interval (27.3 us) and under 1 us for the link up record, 98.6 us in all. Every job returned once, as the model gives it or `LINK_LOSS` and never `CORE_RESET`, no CTU freed before its results, CRC_ERRORS 1, FRAMING_LOSSES 0 and RELOCKS at most 1. Every resume follows the link up record of the host's latest training, or has that record as the next status record within 1 us, and no status record asking for a retrain follows a resume unless a receive reset or the CRC error came between them |
+| `relock_drain_loss` | As the start of `reset_receive_in_training`, with one receive reset only, 1 us after the link up of the relock that the CRC error starts, while the board drains. No fault follows. The host resumes on link up and a new epoch's first credit in either order, and the group credits are checked | The reset taken while the host waits for the new epoch after link up, and a result of the old epoch after the link up record of the host's training after the reset, so that the drain outlasts that training, or the run fails as not reached. Then the first credit of the epoch that the drain starts after that link up record, one resume of the host, on that epoch, no training after it and no epoch beginning while the host runs, whether the host takes it up or not. The reset as in `reset_receive_in_training`, every job returned once, as the model gives it or `LINK_LOSS` and never `CORE_RESET`, no CTU freed before its results, the final totals equal to everything sent since the resume, CRC_ERRORS 1, FRAMING_LOSSES 0 and RELOCKS 1 |
 | `resume_without_picture_narrow` | `picture_switch_ra_128`, one CTU, then `picture_switch_ld`, 256 by 128, whose picture start goes out with one bit of its CRC word flipped, then `picture_switch_ra`. The host retrains and resumes with the low-delay picture's first CTU without its picture start, then its second CTU, then the last picture with its own start. The group credits are checked | A cause-3 status record, the low-delay picture's jobs `LINK_LOSS`, every job of the last picture as the model gives it, and the group credits |
 | `resume_without_picture_wide` | As `resume_without_picture_narrow`, with the three-CTU `picture_switch_ra_384` first | As `resume_without_picture_narrow` |
 | `resume_without_picture_long` | As `resume_without_picture_narrow`, with `picture_switch_ra_640`, two rows of five CTUs, first and twice more after the low-delay picture, all in the epoch of the resume. The stream time is printed | As `resume_without_picture_narrow`, for both later pictures |
@@ -239,14 +240,24 @@ repeated record. A link up record can also follow a reset by about 0.5 us for fr
 event raised before the close is still reported, and such a record ends no relock. The documents do not say whether
 the relock after the CRC error counts in RELOCKS once a receive reset has interrupted it, so RELOCKS is held to at
 most 1. At seeds 1 to 6 at both widths (commit 03dca8f) the lanes still align after a reset at training word 1,506
-and not after one from word 1,513 on. In the first relock the board starts a new epoch about 520 us into the run,
-while its receiver is down after the resets 1 us after link up and late in the training, and the host resumes about
-40 us before the repeated cause-5 record sends it back to training.
-In `relock_drain_loss` at seeds 1 to 6 at both widths (commit 56a5c0c), the receive reset comes 447 to 454 us into
-the run. Link up of the host's training after it follows 42.8 to 42.9 us later, and the first credit of the epoch that
-the drain starts 29.4 to 29.9 us after that link up. The host resumes on that record, and the next epoch's first credit
-arrives 0.16 us later with totals of zero, because core control reads the reset's link event and the new link up as
-soon as the drain ends.
+and not after one from word 1,513 on.
+At seeds 1 to 6 at both widths (testbench of 646e6b6 on the RTL of 57a7078), the losses of the first relock hold its new
+epoch until the link up of the host's last training, and the host resumes 601.8 to 602.3 us into the run. An epoch that
+starts on link up with the job store empty sends its first credit 0.16 us ahead of the link up record, which the resume
+check allows for.
+The last reset of the marker sweep, taken on the second marker, fails the resume check at seeds 1, 3, 4 and 6 at
+10 bits and 3, 4 and 6 at 8 bits. The old framing's link up event still waits in core control's front register when
+the receive queue's read side enters its reset, and core control takes it 4 core cycles later (a monitor of core_rx
+added for those runs at 10 bits, not kept). With the job store
+empty the new epoch starts in the next cycle, and its first credit arrives about 0.55 us after the write, behind the
+link up record. The host resumes on it 0.88 us before the reset's cause-5 record, as a host that waits for both
+records would.
+In `relock_drain_loss` at seeds 1 to 6 at both widths (testbench of 646e6b6 on the RTL of 57a7078), the receive
+reset comes 447 to 454 us into the run. Link up of the host's training after it follows 42.8 to 42.9 us later. The old
+epoch's last result arrives about 29 us after that link up record and the new epoch's first credit 0.16 us after that
+result, 29.4 to 29.9 us after the link up record. The host resumes once and no later epoch begins. On the RTL of
+48b4d22, whose core control read no link event while it drained, the next epoch began 0.16 us after the resume and the
+host took it up, which now fails the run.
 `reset_board_power_up` runs with `+verilator+rand+reset+1` and stops at the third error instead of the first,
 because two of the design's own simulation checks fire on the all-ones state before its resets take hold. Random
 initial values (`+verilator+rand+reset+2`) are not used, because the design's checks of duplicated registers that
