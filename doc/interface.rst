@@ -343,11 +343,11 @@ send replay requests while you wait for the new epoch. Resume once you have
 both the cause 4 record of your latest training and a credit record of an
 epoch other than the one current when that training began, in either order.
 A loss while the board drains the old epoch holds the new epoch until the
-link up of your next training. A receive reset whose span holds the drain's
-end is the exception, because core control sees its loss only once the
-reset has ended, about 1.5 µs after the write in the top-level testbench.
-The new epoch then starts on the link that the reset took down, and if you
-resume on it, the same relock starts a second epoch
+link up of your next training. A receive reset whose write ends as the
+drain ends is the exception, because it reaches core control about 0.14 µs
+after the write in the top-level testbench, and the new epoch can start in
+that time on the link that the reset takes down. If you resume on that
+epoch after your next link up, the same relock starts a second epoch
 after your next link up, with no status record in between. Its totals
 count everything that you sent since the resume, because the board reads
 none of it before the second epoch starts. The new epoch's totals

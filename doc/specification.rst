@@ -984,8 +984,11 @@ control while it drains holds the new epoch until the link up of your next
 training. Core control takes nothing from the receive queue while it drains,
 and when the job store is empty and a link event or packet end waits in
 front, it ends the drain without starting the epoch, takes the loss and
-drains again from the next link up (see the BCW search board interface
-document, Loss and relock, for the exception). You
+drains again from the next link up. It does the same from a reset of the
+receive queue's read side until an entry has been loaded after it, because
+the first entry is that reset's loss, while a link up taken just before
+may still be in front (see the BCW search board interface document, Loss
+and relock, for the exception). You
 resume with the first CTU whose CTU end you had not sent. You send the
 picture start of its picture, its whole window as at a row start, then its
 samples and the jobs that you had not issued.
