@@ -74,8 +74,9 @@ module core_rx
 
   logic                    drain_next;
   logic [DRAIN_COPIES-1:0] draining;
-  logic [DRAIN_COPIES-1:0] drain_finish;
-  logic [DRAIN_COPIES-1:0] drain_done;
+  logic                    drain_open;
+  logic                    drain_leave;
+  logic [DRAIN_COPIES-1:1] drain_done;
 
   logic         in_packet;
   logic [3:0]   packet_type;
@@ -870,7 +871,7 @@ module core_rx
               || (state == PARSE_PACKET && !(taking && link_event && lead_data[7:0] == CAUSE_LINK_UP)
                   && !(end_taken && end_ctu_check))
               || check_exit
-              || drain_finish[0]);
+              || drain_open);
       end_idle_next = rst || (!(taking && (link_event || (ending && in_jobs && good && packet_jobs != '0)))
                               && !(end_stage && end_gap));
       event_idle_next = !rst && !board_rst && front_valid && link_event && !taking && event_compared
@@ -1264,7 +1265,7 @@ module core_rx
         ctu            <= '0;
         before_picture <= '0;
       end
-      if (drain_finish[3]) state <= PARSE_PACKET;
+      if (drain_leave) state <= PARSE_PACKET;
       if (drain_done[3]) begin
         picture_known   <= 1'b0;
         row_valid       <= '0;
@@ -1289,23 +1290,24 @@ module core_rx
   // A link event or packet end waiting in front at that point is a loss
   // that came during the drain, so the drain then ends without the clears
   // and the new epoch, which wait for the next link up. So does a reset of
-  // the receive queue until its first entry, the reset's own loss, has
-  // been loaded, because a link up already in front can outlive that reset.
+  // the receive queue until its first entry, the reset's own loss, is
+  // offered, because a link up already in front can outlive that reset.
   logic loss_ahead;
   logic queue_fresh;
 
   always_ff @(posedge clk) begin
     loss_ahead <= !rst && next_state.front_valid
                   && (next_state.lead_kind == RXQ_EVENT || next_state.lead_kind == RXQ_END);
-    if (rst)                         queue_fresh <= 1'b0;
-    else if (rxq_reset)              queue_fresh <= 1'b1;
-    else if (rxq_valid && rxq_ready) queue_fresh <= 1'b0;
+    if (rst)            queue_fresh <= 1'b0;
+    else if (rxq_reset) queue_fresh <= 1'b1;
+    else if (rxq_valid) queue_fresh <= 1'b0;
   end
 
   assign drain_next   = !rst && ((state == PARSE_PACKET && take && link_event && lead_data[7:0] == CAUSE_LINK_UP)
                                  || (state == PARSE_DRAIN && !store_empty));
-  assign drain_finish = draining & {DRAIN_COPIES{store_empty}};
-  assign drain_done   = draining & {DRAIN_COPIES{store_empty && !loss_ahead && !queue_fresh}};
+  assign drain_open  = draining[0] && store_empty;
+  assign drain_leave = draining[3] && store_empty;
+  assign drain_done  = draining[DRAIN_COPIES-1:1] & {(DRAIN_COPIES - 1){store_empty && !loss_ahead && !queue_fresh}};
 
   register_copy #(.WIDTH(DRAIN_COPIES)) drain_copies (.clk, .d({DRAIN_COPIES{drain_next}}), .q(draining));
 
@@ -1421,7 +1423,7 @@ module core_rx
       $error("core_rx: commit of %0d jobs with %0d tentative", jobs_added_count, tentative_jobs);
     if (!rst && !abort && !commit && take && header && !in_packet && tentative_jobs != '0)
       $error("core_rx: %0d jobs of a closed packet left tentative", tentative_jobs);
-    if (!rst && drain_finish[0] && in_packet)
+    if (!rst && drain_open && in_packet)
       $error("core_rx: packet open at the end of a drain");
   end
 
