@@ -985,7 +985,7 @@ training. Core control takes nothing from the receive queue while it drains,
 and when the job store is empty and a link event or packet end waits in
 front, it ends the drain without starting the epoch, takes the loss and
 drains again from the next link up. It does the same from a reset of the
-receive queue's read side until an entry has been loaded after it, because
+receive queue's read side until the queue offers an entry after it, because
 the first entry is that reset's loss, while a link up loaded before the
 reset may still wait in front (see the BCW search board interface document, Loss
 and relock, for the exception). You
