@@ -705,11 +705,12 @@ together with the test or run that shows the fix works.
        next training, which then starts a second epoch after the host has
        resumed.
      - medium
-     - None in the RTL. Every job still returns once. The interface asks
-       the host to resume on the link up record of its latest training and
-       a new epoch's credit record, in either order, and says that a
-       second epoch can follow with totals that count everything sent
-       since the resume.
-     - Top-level scenarios ``reset_receive_in_training``, whose host
-       resumes on the credit alone, and ``relock_drain_loss``, which
-       reaches the second epoch (``runs/receive-reset-in-training.md``)
+     - A drain that ends with a loss waiting in front, or after a reset of
+       the receive queue before the queue offers an entry, ends without
+       the new epoch, which waits for the next link up. A receive reset
+       whose write ends as the drain ends can still let the epoch start,
+       and the interface says what the host then sees.
+     - Top-level scenarios ``relock_drain_loss`` and
+       ``reset_receive_in_training``, failing on 48b4d22
+       (``runs/receive-reset-in-training.md``,
+       ``runs/drain-loss-epoch.md``)

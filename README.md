@@ -425,18 +425,17 @@ checks; an entry that starts to pass there fails CI until it is removed.
     that it sets and a steady host clock, so its seeds differ only in word
     skew and traffic (runs/reset-training-phases.md).
     `reset_receive_in_training` takes receive resets at moments of the
-    host's relock, but no board or core reset is taken at those moments.
-    Core control reads no link event while it drains after a link up, so
-    a loss during the drain does not hold the new epoch back. That epoch's
-    first credit record can then arrive while the link is down again, and
-    a host that resumes on it alone loses what it sends until the repeated
-    status record; the interface therefore asks for the link up record as
-    well. When the stale epoch's first credit follows the next link up
-    record, the relock starts a second epoch after the host has resumed,
-    which the interface describes and `relock_drain_loss` reaches; the
-    testbench host judges a new epoch against the one current at the end
-    of its training, not at its start as the interface words it
-    (runs/receive-reset-in-training.md). No run reaches a CTU taken
+    host's relock, but no board or core reset is taken at those moments
+    (runs/receive-reset-in-training.md). A loss during the drain after a
+    link up now holds the new epoch until the next link up, but a receive
+    reset whose write ends as the drain ends reaches core control about
+    0.14 µs later, and the epoch can start in that time. A host that then
+    resumes after its next link up sees a second epoch with no status
+    record in between, which the interface describes and the testbench
+    host takes up, but no run aims at that window. The testbench host
+    judges a new epoch against the one current at the end of its
+    training, not at its start as the interface words it
+    (runs/drain-loss-epoch.md). No run reaches a CTU taken
     before the epoch's picture start that is still held when the groups
     sent after it are counted at the picture start, and none sends the
     lists different numbers of groups, whose surplus stays held until the
