@@ -245,13 +245,11 @@ At seeds 1 to 6 at both widths (testbench of 646e6b6 on the RTL of 57a7078), the
 epoch until the link up of the host's last training, and the host resumes 601.8 to 602.3 us into the run. An epoch that
 starts on link up with the job store empty sends its first credit 0.16 us ahead of the link up record, which the resume
 check allows for.
-The last reset of the marker sweep, taken on the second marker, fails the resume check at seeds 1, 3, 4 and 6 at
-10 bits and 3, 4 and 6 at 8 bits. The old framing's link up event still waits in core control's front register when
-the receive queue's read side enters its reset, and core control takes it 4 core cycles later (a monitor of core_rx
-added for those runs at 10 bits, not kept). With the job store
-empty the new epoch starts in the next cycle, and its first credit arrives about 0.55 us after the write, behind the
-link up record. The host resumes on it 0.88 us before the reset's cause-5 record, as a host that waits for both
-records would.
+On the RTL of 57a7078 the last reset of the marker sweep, taken on the second marker, failed the resume check at
+seeds 1, 3, 4 and 6 at 10 bits and 3, 4 and 6 at 8 bits. The old framing's link up event still waited in core
+control's front register when the receive queue's read side entered its reset, and with the job store empty the new
+epoch started with the receiver in reset. Since 642225c core control holds the epoch from a queue reset until the
+queue offers an entry, and the scenario passes (runs/drain-loss-epoch.md).
 In `relock_drain_loss` at seeds 1 to 6 at both widths (testbench of 646e6b6 on the RTL of 57a7078), the receive
 reset comes 447 to 454 us into the run. Link up of the host's training after it follows 42.8 to 42.9 us later. The old
 epoch's last result arrives about 29 us after that link up record and the new epoch's first credit 0.16 us after that
