@@ -47,7 +47,7 @@ missed, unchecked or not built, with the reason in the known issues.
 | Requirement | State | Evidence |
 |---|---|---|
 | Search algorithm, bit-exact against the model | met in simulation | Core bench with the RTL groups: every result of 25 runs (17 cases, 7 fault scenarios and a stream of two pictures of different widths) matches at 10-bit and at 8-bit samples on 4ed97d7 (runs/rate-128-cus.md, section Review of the early release); the twelve full-length 1080p streams (122,142 jobs) match at both widths on 54b26a7 (runs/rate-current-tree.md) |
-| Top-level testbench against the model, with skew, drift, stalls, errors and resets | met except the listed latency miss | 31 of 33 runs pass at the full link rate, at 10-bit samples on 79b31ca (runs/link-directed-cases.md) and at the synthesized 8 bits on 81d16c2 (runs/top-regression-5.md); `window_edges` and `window_edges_224` match the model and miss only the 500 µs limit. With the two cases of runs/window-review-cases.md and the scenario `clock_stop_held`, 34 of 36 pass on dc8027e at 10 and at 8 bits, and the two that fail are the latency misses (runs/clock-stop-cut-packet.md). With the receive queue's registered read (8b0eee2) the same 34 of 36 pass at both widths and the seven link-loss scenarios pass at seeds 1 to 10 (runs/receive-queue-read.md); CI passes the 10-bit regression on 250ca6a and 987af70 with 35 of 37 runs, `edge_clamp_release` added, and the same two latency misses (runs/ci-10.md); with the scenarios of resets while the forwarded clock is away, the relock faults, the picture start after a relock, the group order, the interrupt, the held credit violation and the receiver's halt, 50 of 52 runs pass on 5f2d952 at 10 bits in CI and at 8 bits, the two failures being the latency misses at 640.9 and 743.8 µs (runs/ci-13.md); with the board resets of a host that trains from the release, the resumes without the picture start and their reference stream, 60 of 62 runs pass on bd0400e and 4b28229 in CI and on 4b28229 at 8 bits, with the same two misses, and with the receive reset training scenarios 61 of 64 on b3b5571 in CI, the third failure being the then listed miss `reset_receive_close` (runs/ci-14.md); with the close of a packet cut by a receive reset and `reset_receive_cut_jobs`, 63 of 65 on 65b55dc at 10 and at 8 bits and in CI on 2676333 (runs/ci-15.md), with `reset_receive_cut_ctu` and `reset_receive_cut_group` 65 of 67 on 508e3ef at 10 and at 8 bits (runs/receive-reset-cut-packet.md), with `reset_receive_in_training` 66 of 68 on b0f4ec6 at both widths, and with `relock_drain_loss` 67 of 69 on c69aaca at both widths, with the two latency misses (runs/receive-reset-in-training.md) |
+| Top-level testbench against the model, with skew, drift, stalls, errors and resets | met except the listed latency miss | 31 of 33 runs pass at the full link rate, at 10-bit samples on 79b31ca (runs/link-directed-cases.md) and at the synthesized 8 bits on 81d16c2 (runs/top-regression-5.md); `window_edges` and `window_edges_224` match the model and miss only the 500 µs limit. With the two cases of runs/window-review-cases.md and the scenario `clock_stop_held`, 34 of 36 pass on dc8027e at 10 and at 8 bits, and the two that fail are the latency misses (runs/clock-stop-cut-packet.md). With the receive queue's registered read (8b0eee2) the same 34 of 36 pass at both widths and the seven link-loss scenarios pass at seeds 1 to 10 (runs/receive-queue-read.md); CI passes the 10-bit regression on 250ca6a and 987af70 with 35 of 37 runs, `edge_clamp_release` added, and the same two latency misses (runs/ci-10.md); with the scenarios of resets while the forwarded clock is away, the relock faults, the picture start after a relock, the group order, the interrupt, the held credit violation and the receiver's halt, 50 of 52 runs pass on 5f2d952 at 10 bits in CI and at 8 bits, the two failures being the latency misses at 640.9 and 743.8 µs (runs/ci-13.md); with the board resets of a host that trains from the release, the resumes without the picture start and their reference stream, 60 of 62 runs pass on bd0400e and 4b28229 in CI and on 4b28229 at 8 bits, with the same two misses, and with the receive reset training scenarios 61 of 64 on b3b5571 in CI, the third failure being the then listed miss `reset_receive_close` (runs/ci-14.md); with the close of a packet cut by a receive reset and `reset_receive_cut_jobs`, 63 of 65 on 65b55dc at 10 and at 8 bits and in CI on 2676333 (runs/ci-15.md), with `reset_receive_cut_ctu` and `reset_receive_cut_group` 65 of 67 on 508e3ef at 10 and at 8 bits (runs/receive-reset-cut-packet.md), with `reset_receive_in_training` 66 of 68 on b0f4ec6 at both widths, and with `relock_drain_loss` 67 of 69 on c69aaca at both widths (runs/receive-reset-in-training.md), and again on 524a932, which holds the new epoch after a loss while the board drains, with the two latency misses (runs/drain-loss-epoch.md) |
 | Random access at 1080p60 | met at core level, except 128 by 128 CUs under a fast pan | 54b26a7 and 250ca6a at 8-bit samples: 1.63 M to 1.82 M cycles per picture against 2.0 M for 16 by 16, 64 by 4, 4 by 64, 32 by 8, 8 by 8, 16 by 8 and mixed CUs, and 1.97 M (98.4%) for 128 by 128 CUs, from 2.08 M before the early credits; the 10-bit figures are within 1.3% of these (runs/rate-current-tree.md, runs/rate-128-cus.md). The 128 by 128 figure holds for vectors near the CU. Under a pan that puts list 0 at the window's left limit, 128 by 128 CUs take 2.14 M (107.1%) on 76cefde, and under half that pan 2.08 M (runs/rate-128-left.md, known issue 3) |
 | Low delay at 1080p30 | met at core level | 54b26a7 and 250ca6a at 8-bit samples: 2.77 M to 2.78 M cycles per picture against 4.0 M for 16 by 16, 64 by 4 and mixed CUs, 2.78 M to 2.80 M at 10 bits (runs/rate-current-tree.md) |
 | Results within 500 µs of a CTU's last job | met for the required streams | At most 385.7 µs over the twelve full-length streams at 8-bit samples and 396.6 µs at 10 bits on 54b26a7 and 250ca6a (runs/rate-current-tree.md); two stress cases miss it at the top level |

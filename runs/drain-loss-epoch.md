@@ -32,6 +32,10 @@ record) and that no retrain request follows a resume without a reset or CRC erro
 | 48b4d22 | fails at seeds 1 to 3 at 10 bits | fails at seeds 1 to 3 at 10 bits |
 | 57a7078 | passes at seeds 1 to 6 at 10 and 8 bits | fails at 7 of 12 runs at seeds 1 to 6, both widths, at reset 72 |
 | 642225c | passes at seeds 1 to 3 at 10 bits | passes at seeds 1 to 6 and 68 at 10 bits |
+| 524a932 | passes at seeds 1 to 6 at 10 and 8 bits | passes at seeds 1 to 6 at 10 and 8 bits, and 68 at 10 bits |
+
+The top-level regression of 524a932 passes 67 of 69 runs at 10 and at 8 bits, the failures being the listed latency
+misses at 640.9 and 743.8 µs.
 
 On 48b4d22:
 
