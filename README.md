@@ -24,7 +24,7 @@ Figures below come from the run records in `runs/`, and the current
 ones from 1e64216, from be4cf63 (the transmitter's third timing round,
 which keeps every output in its cycle) or from the earlier commits named
 with each figure, whose core differs from 1e64216 only in changes that
-keep every cycle. CI passed on 48b4d22, 4f9ccc9 and 2676333 (runs/ci-15.md), on b3b5571, 4b28229 and bd0400e (runs/ci-14.md), on 5f2d952 and f6a9130 (runs/ci-13.md), on 730f832 and be4cf63 (runs/ci-12.md) and on 1e64216 and
+keep every cycle. CI passed on 524a932, 48b4d22, 4f9ccc9 and 2676333 (runs/ci-15.md), on b3b5571, 4b28229 and bd0400e (runs/ci-14.md), on 5f2d952 and f6a9130 (runs/ci-13.md), on 730f832 and be4cf63 (runs/ci-12.md) and on 1e64216 and
 f204768 (runs/ci-11.md). The core is the one of
 the full-rate revision: one refinement group per list at full sample
 rate, no exact evaluation, the decision and the returned cost by the
@@ -54,8 +54,8 @@ missed, unchecked or not built, with the reason in the known issues.
 | Flag, relock and resume within 2 ms after a link loss | met in simulation, derived at full load | Top-level scenarios `clock_stop`, `clock_stop_jobs`, `clock_stop_held`, `lost_jobs`, `crc_group`, `lost_status` and `clock_loss_held` pass at every seed from 1 to 40 on dc8027e, 280 runs, and in the 160 runs that stop the clock the new credit epoch follows within 86.1 µs of its return (runs/clock-stop-cut-packet.md); `clock_loss_held` flags its 64 lost jobs within 23 µs with the clock still stopped; relock derived at 588 µs at full load with the early credits (specification, Relock time; runs/rate-128-cus.md). With a host that trains again on every status record, `relock_crc_error`, `relock_marker_error` and `relock_retrain_request` leave the link down on abf5f10 and relock within 2 ms on 5f2d952, link up following 41.3 µs after a CRC error, 82.7 µs after a marker error and 47.2 µs after a retrain request at seeds 1 and 2 (runs/relock-link-faults.md, runs/relock-control-halt.md) |
 | Jobs flagged, never dropped, results recovered on the return link | met in simulation | In the seven link-loss scenarios at seeds 1 to 40, every job comes back searched or `LINK_LOSS`, the jobs of a packet that the receiver finishes from its input stages after the clock returns included (`clock_stop_held` at every seed, `clock_stop_jobs` at seed 22, runs/clock-stop-cut-packet.md). Results are numbered and kept in a 256-entry replay buffer; scenarios `result_replay`, `replay_late`, `replay_draining`, `credit_violation`, `reset_transmit_end` and `reset_transmit_burst` pass (runs/link-replay.md, runs/link-scenarios.md, runs/result-backpressure.md, runs/link-directed-cases.md); a request for the oldest held result in the cycles in which a new result takes its slot is refused or honoured as the interface states, shown by a board bench sweep that fails 36 checks on the earlier RTL (runs/replay-overwrite.md). A CTU sent in a new epoch before that epoch's picture start has its jobs flagged `LINK_LOSS` rather than searched with an earlier picture's mode (`picture_start_missed`, runs/picture-start-epoch.md), and frees the groups sent before it by count, so that the credit totals stay true after a narrower or a wider picture (core bench, runs/picture-start-credits.md) |
 | Each domain reset alone, with an access in the first cycle after | met in simulation | Board bench and top-level scenarios `reset_receive`, `reset_transmit`, `reset_core`, `reset_transmit_end`, `reset_transmit_burst`. On 33d598e the first three and `reset_transmit_burst` pass at seeds 1 to 5 and `reset_transmit_end` at seeds 1 to 20, after a fix of the testbench's aim (runs/reset-transmit-end.md). With the forwarded clock away, `reset_receive_clock_away`, `reset_board_clock_stopped`, `clock_watch_reset`, `clock_watch_board` and `reset_board_power_up` fail on abf5f10 and pass at seeds 1 and 2 on 7c18eaf (the last on 95f41a5), which holds the receive word domain's far sides until it has left reset and asserts the transmit and core resets on their own clocks (runs/receive-reset-order.md). `reset_board_training`, 16 board resets with the forwarded clock running and a host that trains from the release, loses the framing at 12 of them on 9956101 and at none on 4cee78d, which keeps the lanes in search until the receive gearing has restarted, at seeds 1 to 3 at both widths (runs/reset-training-phases.md). `reset_receive_training`, 8 receive resets of the same kind, loses the framing at 6 of them on 9956101 and at none on dddffe8 (runs/receive-reset-training.md). `reset_receive_cut_jobs`, a receive reset inside a job packet after core control has taken some of its jobs, returns 8 jobs twice on 6a9e12b at seeds 1 to 6 at both widths and passes at seeds 1 to 12 on 65b55dc, and `reset_receive_close`, 16 receive resets 200 µs apart, passes at seeds 1 to 12 on 47c5003, where it had returned jobs twice at seeds 2, 4, 6 and 7. `reset_receive_cut_ctu` and `reset_receive_cut_group`, the same inside a CTU samples or column group packet, pass at seeds 1 to 6 at both widths on 508e3ef's testbench (runs/receive-reset-cut-packet.md). `reset_receive_in_training`, 73 receive resets at moments of the host's relock, passes at seeds 1 to 6 at both widths, with link up within 100 µs of every reset (runs/receive-reset-in-training.md) |
-| 50,700 LUTs | open | 61,284 LUTs at 8-bit samples on 2676333 (runs/ci-15.md), 61,342 on 4b28229 and 61,182 on bd0400e (runs/ci-14.md), 61,262 on 5f2d952 and 61,158 on f6a9130 (runs/ci-13.md), 61,110 on be4cf63 (runs/ci-12.md), 61,010 on 1e64216 and 61,460 on f204768 (runs/ci-11.md), 61,424 on 987af70 and 61,338 on 250ca6a (runs/ci-10.md), 60,231 on 09985f7 (runs/ci-9.md), 59,157 on d9a48ba (runs/fit-cut-cells.md), and 69,916 at 10 bits on 96bc4c0, whose RTL is d9a48ba's (runs/synth-10bit-current.md) |
-| Fit on the LFE5U-85F, every clock met | open | The 8-bit netlist of 2676333 packs to 63,340 logic cells (75.7%), 63,949 flip-flops (76.5%), 195 of 208 block RAMs and 150 of 156 multipliers (runs/ci-15.md), that of 4b28229 to 63,397 logic cells, and that of bd0400e to 63,237 logic cells (runs/ci-14.md); that of 5f2d952 to 63,317 logic cells (runs/ci-13.md), that of be4cf63 packs to 63,164 logic cells (75.5%), 63,926 flip-flops (76.4%), 195 of 208 block RAMs and 150 of 156 multipliers (runs/ci-12.md), that of 1e64216 to 63,064 logic cells (runs/ci-11.md). The whole design places in 10 to 53 minutes but has not routed after six approaches: cell cuts from 90.6% to 73.2%, placer and router settings, compact window store plans, the largest reset nets on global networks, mapping without wide LUTs, and core control's multipliers placed beside core control, which cut the placed wire by 5.2%. The best run, bot2-s1 on d9a48ba, still had 103,803 of 316,999 arcs left after 254 minutes of router1 (runs/pnr-full-7.md to runs/pnr-full-11.md). On 1e64216 the heap placer needs nextpnr's limit of tries per cell lifted, which the flow now does, and then places with 841,691 tiles of wire against 926,197 for the static placer; router1 had 173,511 of 327,286 arcs left after 60 minutes on the heap placement and 189,512 on the static one, and neither run finished (runs/pnr-full-12.md). The placed design asks for 1.44 to 1.52 times the wire of the last design that routed, while each group alone routes within 15 minutes in its half of the die, even at the whole design's cell density (runs/pnr-full-11.md). Placement estimates on 1e64216 with the committed floorplan are 62.5 MHz (heap) and 80.1 MHz (static) for the 120 MHz core clock, 107.7 and 102.0 MHz (heap) and 132.4 and 117.9 MHz (static) for the 150 MHz receive and transmit word clocks and 69.3 and 69.5 MHz for the 50 MHz control clock (runs/pnr-full-12.md). Without the step result queues (8a4d63e) the 8-bit design packs to 63,077 logic cells (75.4%), 63,857 flip-flops and 195 of 208 block RAMs (runs/ooc-group-160-5.md). Out of context at 160 MHz, a third above the core clock, after the group's fifth timing round (8a4d63e; a sixth was not merged, runs/ooc-group-160-6.md), group 1 routes at 180.1, 165.8 and 154.8 MHz on seeds 1 to 3 and group 0 at 160.4, 170.0 and 172.0 MHz; after the fourth (1aa4c97), group 1 routed at 172.1, 157.2 and 171.9 MHz and group 0 at 170.5 and 166.4 MHz on seeds 1 and 2, with seed 3 not routed in the time; after the third (79e95ff), group 1 routed at 170.7, 154.9 and 154.1 MHz and group 0 at 146.3, 149.2 and 164.9 MHz (runs/ooc-group-160-5.md, runs/ooc-group-160-4.md, runs/ooc-group-160-3.md); every core control unit meets 160 MHz on three seeds with router1, core_rx of 4ed97d7 at 165.2 to 169.1 MHz and of 47c5003 at 170.1 to 177.9 MHz (runs/ooc-core-control-3.md, runs/rate-128-cus.md, runs/receive-reset-cut-packet.md). Against 200 MHz, a third above their 150 MHz clocks, the receiver's word clock part routed at 205.6 to 233.6 MHz (runs/receive-word-clock-200.md) and at 200.8 to 210.6 MHz on seeds 1 to 3 of 8bec2a3, after the link mends (runs/relock-control-halt.md), routed at 199.8 (a miss), 219.7 and 212.9 MHz on seeds 1 to 3 of 21be682 with the gearing wait (runs/gearing-restart-alignment.md), and routes at 203.3 to 228.6 MHz on seeds 1 to 6 after the parser's CRC compare was folded into one compare, all six meeting it, where bd0400e meets it on three (runs/receive-crc-compare-timing.md), and the transmitter's at 211.3 to 234.3 MHz on seeds 1 to 6 of 6e3e9a5, all six meeting it (runs/transmit-word-clock-200-3.md). The last routed whole design was the half-rate core (runs/pnr-full-3.md) |
+| 50,700 LUTs | open | 61,292 LUTs at 8-bit samples on 524a932 and 61,284 on 2676333 (runs/ci-15.md), 61,342 on 4b28229 and 61,182 on bd0400e (runs/ci-14.md), 61,262 on 5f2d952 and 61,158 on f6a9130 (runs/ci-13.md), 61,110 on be4cf63 (runs/ci-12.md), 61,010 on 1e64216 and 61,460 on f204768 (runs/ci-11.md), 61,424 on 987af70 and 61,338 on 250ca6a (runs/ci-10.md), 60,231 on 09985f7 (runs/ci-9.md), 59,157 on d9a48ba (runs/fit-cut-cells.md), and 69,916 at 10 bits on 96bc4c0, whose RTL is d9a48ba's (runs/synth-10bit-current.md) |
+| Fit on the LFE5U-85F, every clock met | open | The 8-bit netlist of 524a932 packs to 63,348 logic cells (75.7%), 63,951 flip-flops (76.5%), 195 of 208 block RAMs and 150 of 156 multipliers, that of 2676333 to 63,340 logic cells (runs/ci-15.md), that of 4b28229 to 63,397 logic cells, and that of bd0400e to 63,237 logic cells (runs/ci-14.md); that of 5f2d952 to 63,317 logic cells (runs/ci-13.md), that of be4cf63 packs to 63,164 logic cells (75.5%), 63,926 flip-flops (76.4%), 195 of 208 block RAMs and 150 of 156 multipliers (runs/ci-12.md), that of 1e64216 to 63,064 logic cells (runs/ci-11.md). The whole design places in 10 to 53 minutes but has not routed after six approaches: cell cuts from 90.6% to 73.2%, placer and router settings, compact window store plans, the largest reset nets on global networks, mapping without wide LUTs, and core control's multipliers placed beside core control, which cut the placed wire by 5.2%. The best run, bot2-s1 on d9a48ba, still had 103,803 of 316,999 arcs left after 254 minutes of router1 (runs/pnr-full-7.md to runs/pnr-full-11.md). On 1e64216 the heap placer needs nextpnr's limit of tries per cell lifted, which the flow now does, and then places with 841,691 tiles of wire against 926,197 for the static placer; router1 had 173,511 of 327,286 arcs left after 60 minutes on the heap placement and 189,512 on the static one, and neither run finished (runs/pnr-full-12.md). The placed design asks for 1.44 to 1.52 times the wire of the last design that routed, while each group alone routes within 15 minutes in its half of the die, even at the whole design's cell density (runs/pnr-full-11.md). Placement estimates on 1e64216 with the committed floorplan are 62.5 MHz (heap) and 80.1 MHz (static) for the 120 MHz core clock, 107.7 and 102.0 MHz (heap) and 132.4 and 117.9 MHz (static) for the 150 MHz receive and transmit word clocks and 69.3 and 69.5 MHz for the 50 MHz control clock (runs/pnr-full-12.md). Without the step result queues (8a4d63e) the 8-bit design packs to 63,077 logic cells (75.4%), 63,857 flip-flops and 195 of 208 block RAMs (runs/ooc-group-160-5.md). Out of context at 160 MHz, a third above the core clock, after the group's fifth timing round (8a4d63e; a sixth was not merged, runs/ooc-group-160-6.md), group 1 routes at 180.1, 165.8 and 154.8 MHz on seeds 1 to 3 and group 0 at 160.4, 170.0 and 172.0 MHz; after the fourth (1aa4c97), group 1 routed at 172.1, 157.2 and 171.9 MHz and group 0 at 170.5 and 166.4 MHz on seeds 1 and 2, with seed 3 not routed in the time; after the third (79e95ff), group 1 routed at 170.7, 154.9 and 154.1 MHz and group 0 at 146.3, 149.2 and 164.9 MHz (runs/ooc-group-160-5.md, runs/ooc-group-160-4.md, runs/ooc-group-160-3.md); every core control unit meets 160 MHz on three seeds with router1, core_rx of 4ed97d7 at 165.2 to 169.1 MHz and of 47c5003 at 170.1 to 177.9 MHz (runs/ooc-core-control-3.md, runs/rate-128-cus.md, runs/receive-reset-cut-packet.md). Against 200 MHz, a third above their 150 MHz clocks, the receiver's word clock part routed at 205.6 to 233.6 MHz (runs/receive-word-clock-200.md) and at 200.8 to 210.6 MHz on seeds 1 to 3 of 8bec2a3, after the link mends (runs/relock-control-halt.md), routed at 199.8 (a miss), 219.7 and 212.9 MHz on seeds 1 to 3 of 21be682 with the gearing wait (runs/gearing-restart-alignment.md), and routes at 203.3 to 228.6 MHz on seeds 1 to 6 after the parser's CRC compare was folded into one compare, all six meeting it, where bd0400e meets it on three (runs/receive-crc-compare-timing.md), and the transmitter's at 211.3 to 234.3 MHz on seeds 1 to 6 of 6e3e9a5, all six meeting it (runs/transmit-word-clock-200-3.md). The last routed whole design was the half-rate core (runs/pnr-full-3.md) |
 | Hold | open | Not analysed by nextpnr-ecp5, and no routed design |
 | Every port with its pin and I/O standard | met | `tools/check_constraints.py` against the Trellis database; pins in doc/pins.rst |
 | Clock crossings listed, synchronized and bounded | listed and synchronized, reset assertions inside their resets; bounds open | `tools/cdc_check.py` finds every crossing of the 8-bit netlists of 4b28229 and bd0400e synchronized or listed (2,231 inputs in 93 groups) and, tracing reset assertions, its five asynchronously asserted resets inside their own resets, as on 5f2d952, 7c18eaf and 461fbe4 (runs/ci-14.md, runs/ci-13.md); on abf5f10, before the core and transmit resets were asserted on their clocks, it found 1,148 inputs where the core, transmit and receive queue resets reached registers and RAM ports that only another reset clears (runs/crossing-reset-assertions.md, runs/crossing-reset-guard.md); the routed bounds need a routed design |
@@ -122,8 +122,8 @@ built, with its reason. Entries 1 and 5 are also in
 checks; an entry that starts to pass there fails CI until it is removed.
 
 1. **The requirements' LUT figure is missed.** At 8-bit samples the design
-   takes 61,284 LUTs on 2676333 against 50,700 (21% over) and packs to
-   63,340 of the 83,640 logic cells (75.7%) and 63,949 flip-flops (76.5%,
+   takes 61,292 LUTs on 524a932 against 50,700 (21% over) and packs to
+   63,348 of the 83,640 logic cells (75.7%) and 63,951 flip-flops (76.5%,
    runs/ci-15.md), so it is within the plan's 80% line. On d9a48ba it took
    59,157 LUTs and 61,183 cells; the group control fixes, the timing
    changes of the group, core control and both link word clocks, and the

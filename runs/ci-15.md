@@ -10,6 +10,7 @@ env -i PATH=$PATH HOME=/tmp/ci-home15 CI=true bash .ci/run
 | Commit | Result | Time | Change |
 |---|---|---|---|
 | 2676333 | passed | 557 s | core control closes a packet left open at a link event (47c5003), the scenario `reset_receive_cut_jobs`, the listed miss `receive-reset-close` removed, and the credit record pauses in the interface |
+| 524a932 | passed | 827 s | core control holds the new epoch after a loss while it drains and after a receive queue reset (runs/drain-loss-epoch.md), with `relock_drain_loss` and `reset_receive_in_training` checking it; run with `CI_JOBS=4` beside both top-level regressions |
 | 48b4d22 | passed | 616 s | the scenario `relock_drain_loss` and the host's take-up of a second epoch after its resume; 67 of 69 top-level runs pass, the failures being the listed latency misses |
 | 4f9ccc9 | passed | 651 s | the scenarios `reset_receive_cut_ctu`, `reset_receive_cut_group` and `reset_receive_in_training`, the testbench objects rebuilt on a header change, and the interface's resume rule; the RTL is that of 2676333 |
 
@@ -55,6 +56,24 @@ simulation with the counters and record totals of the 8-bit RTL run at seed 1 on
 [tb] counters: jobs 245, results 309, flagged 64, CRC errors 0, framing 0, clock 0, relocks 0, port busy 50374, core cycles 426667
 [tb] 309 results (64 flagged), 33 status records, 578 credit records, 920 records, 537774 link words, 3585.2 us
 ```
+
+## Tree of 524a932
+
+```
+LUTs incl. carry and RAM        61292  73.3%
+TRELLIS_FF                      63951  76.5%
+Info: 	              DP16KD:     195/    208    93%
+Info: 	          MULT18X18D:     150/    156    96%
+Info: 	        TRELLIS_COMB:   63348/  83640    75%
+cdc_check: 2231 crossing inputs in 93 groups
+cdc_check: 5 asynchronously asserted resets, 0 inputs outside their resets in 0 groups
+67 passed, 2 failed
+ci: passed in 827 s
+```
+
+The held epoch adds 8 LUTs, 8 logic cells and 2 flip-flops against 2676333, and the queue's read-side reset that
+core control now reads adds no crossing input, since it is already on the core clock. Both core benches pass their
+38 runs and the five planted faults are caught.
 
 ## Tree of 4f9ccc9
 
