@@ -24,7 +24,7 @@ Figures below come from the run records in `runs/`, and the current
 ones from 1e64216, from be4cf63 (the transmitter's third timing round,
 which keeps every output in its cycle) or from the earlier commits named
 with each figure, whose core differs from 1e64216 only in changes that
-keep every cycle. CI passed on 524a932, 48b4d22, 4f9ccc9 and 2676333 (runs/ci-15.md), on b3b5571, 4b28229 and bd0400e (runs/ci-14.md), on 5f2d952 and f6a9130 (runs/ci-13.md), on 730f832 and be4cf63 (runs/ci-12.md) and on 1e64216 and
+keep every cycle. CI passed on 359f69f, 524a932, 48b4d22, 4f9ccc9 and 2676333 (runs/ci-15.md), on b3b5571, 4b28229 and bd0400e (runs/ci-14.md), on 5f2d952 and f6a9130 (runs/ci-13.md), on 730f832 and be4cf63 (runs/ci-12.md) and on 1e64216 and
 f204768 (runs/ci-11.md). The core is the one of
 the full-rate revision: one refinement group per list at full sample
 rate, no exact evaluation, the decision and the returned cost by the
@@ -269,8 +269,9 @@ checks; an entry that starts to pass there fails CI until it is removed.
    ran, and 1e64216, which joins both, was not run on a netlist. The
    whole-design netlist passed `resume_without_picture_narrow` and
    `reset_board_training` on the RTL of bd0400e (runs/ci-14.md), and
-   `crossfade_ra` and `reset_receive_close` on 2676333, each with the
-   8-bit RTL's counters (runs/ci-15.md). The
+   `crossfade_ra` and `reset_receive_close` on 2676333 and
+   `relock_drain_loss` on 524a932, each with the 8-bit RTL's counters
+   (runs/ci-15.md). The
    other scenarios and the 10-bit width were not run on a netlist, and the netlist runs are
    not in CI (about 15 minutes each to build).
 7. **Rates are shown at core level, not at the top level.** The full

@@ -10,6 +10,7 @@ env -i PATH=$PATH HOME=/tmp/ci-home15 CI=true bash .ci/run
 | Commit | Result | Time | Change |
 |---|---|---|---|
 | 2676333 | passed | 557 s | core control closes a packet left open at a link event (47c5003), the scenario `reset_receive_cut_jobs`, the listed miss `receive-reset-close` removed, and the credit record pauses in the interface |
+| 359f69f | passed | 958 s | run records, README and the LUT miss's reason only, after 524a932; run beside a netlist simulation |
 | 524a932 | passed | 827 s | core control holds the new epoch after a loss while it drains and after a receive queue reset (runs/drain-loss-epoch.md), with `relock_drain_loss` and `reset_receive_in_training` checking it; run with `CI_JOBS=4` beside both top-level regressions |
 | 48b4d22 | passed | 616 s | the scenario `relock_drain_loss` and the host's take-up of a second epoch after its resume; 67 of 69 top-level runs pass, the failures being the listed latency misses |
 | 4f9ccc9 | passed | 651 s | the scenarios `reset_receive_cut_ctu`, `reset_receive_cut_group` and `reset_receive_in_training`, the testbench objects rebuilt on a header change, and the interface's resume rule; the RTL is that of 2676333 |
@@ -87,6 +88,14 @@ Info: 	        TRELLIS_COMB:   63340/  83640    75%
 cdc_check: 2231 crossing inputs in 93 groups
 66 passed, 2 failed
 ci: passed in 651 s
+```
+
+`tb/netlist/run.sh relock_drain_loss 1` on the synthesis result of 524a932's CI run passes in 454 s of simulation,
+with the counters and record totals of the 8-bit RTL run at seed 1:
+
+```
+[tb] counters: jobs 275, results 309, flagged 34, CRC errors 1, framing 0, clock 0, relocks 1, port busy 38646, core cycles 116856
+[tb] 309 results (34 flagged), 5 status records, 166 credit records, 480 records, 150495 link words, 1003.2 us
 ```
 
 ## Group smoke benches
